@@ -1,0 +1,69 @@
+#!/usr/bin/env python3
+import csv
+import json
+import re
+import sys
+from pathlib import Path
+
+
+def clock_of(event):
+    return re.sub(r"^(posedge|negedge)\s+", "", event or "")
+
+
+def main():
+    report_path, table_path = Path(sys.argv[1]), Path(sys.argv[2])
+    if not report_path.is_file():
+        sys.exit(f"check_crossings: {report_path} is missing")
+    report = json.loads(report_path.read_text())
+    nets = report.get("detailed_net_timings")
+    if nets is None:
+        sys.exit("check_crossings: the report has no detailed net timing (run nextpnr with --detailed-timing-report)")
+
+    rows = []
+    with table_path.open() as handle:
+        for row in csv.DictReader(line for line in handle if not line.startswith("#")):
+            rows.append({
+                "name": row["crossing"],
+                "source": re.compile(row["source_clock"]),
+                "destination": re.compile(row["destination_clock"]),
+                "endpoint": re.compile(row["endpoint_cell"]),
+                "bound": float(row["bound_ns"]),
+                "seen": 0,
+                "worst": 0.0,
+            })
+
+    problems = []
+    crossings = 0
+    for net in nets:
+        source = clock_of(net.get("event"))
+        if not source or source == "<async>":
+            continue
+        for endpoint in net.get("endpoints", []):
+            destination = clock_of(endpoint.get("event"))
+            if not destination or destination == "<async>" or destination == source:
+                continue
+            crossings += 1
+            delay = max(endpoint["delay"])
+            found = [row for row in rows if row["source"].search(source) and row["destination"].search(destination)
+                     and row["endpoint"].search(endpoint["cell"])]
+            if not found:
+                problems.append(f"unlisted crossing {source} -> {destination}: net {net['net']} to {endpoint['cell']} ({delay:.2f} ns)")
+                continue
+            row = found[0]
+            row["seen"] += 1
+            row["worst"] = max(row["worst"], delay)
+            if delay > row["bound"]:
+                problems.append(f"{row['name']}: net {net['net']} to {endpoint['cell']} routed {delay:.2f} ns, bound {row['bound']:.2f} ns")
+
+    for row in rows:
+        if row["seen"] == 0:
+            problems.append(f"{row['name']}: listed but not found in the routed design")
+        print(f"{row['name']:32s} {row['seen']:4d} nets, worst {row['worst']:6.2f} ns, bound {row['bound']:6.2f} ns")
+    print(f"{crossings} crossing endpoints in the routed design")
+    for problem in problems:
+        print(f"problem: {problem}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

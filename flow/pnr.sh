@@ -1,0 +1,37 @@
+#!/usr/bin/env bash
+set -uo pipefail
+
+json=$1
+grade=$2
+seed=$3
+out=$4
+mkdir -p "$out"
+
+# PLACE AND ROUTE
+PLACEMENT_CSV="$out/placement.csv" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
+  --json "$json" --lpf constraints/fusilier.lpf \
+  --placer static --seed "$seed" \
+  --report "$out/report.json" --detailed-timing-report \
+  --textcfg "$out/fusilier.config" \
+  --post-route flow/dump_placement.py \
+  -l "$out/nextpnr.log" > /dev/null 2>&1
+route=$?
+echo "nextpnr exit $route" >> "$out/nextpnr.log"
+
+# BITSTREAM
+pack=1
+if [ -f "$out/fusilier.config" ]; then
+  ecppack --compress "$out/fusilier.config" "$out/fusilier.bit" > "$out/ecppack.log" 2>&1
+  pack=$?
+fi
+
+# CHECKS
+python3 flow/check_timing.py "$out"
+timing=$?
+python3 flow/check_crossings.py "$out/report.json" constraints/crossings.csv > "$out/crossings.txt"
+crossings=$?
+cat "$out/crossings.txt"
+python3 flow/plot_placement.py "$out/placement.csv" "$out/placement.png"
+
+echo "pnr grade $grade seed $seed: nextpnr $route, ecppack $pack, timing $timing, crossings $crossings"
+[ $route -eq 0 ] && [ $pack -eq 0 ] && [ $timing -eq 0 ] && [ $crossings -eq 0 ]

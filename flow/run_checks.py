@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+import argparse
+import shlex
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def read_table(path):
+    rows = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        fields = [field.strip() for field in line.split("|")]
+        rows.append((number, fields))
+    return rows
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the listed checks and report each, known misses apart.")
+    parser.add_argument("--checks", default="tests/checks.txt")
+    parser.add_argument("--misses", default="tests/known_misses.txt")
+    parser.add_argument("--logs", default="build/checks")
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+
+    checks = []
+    for number, fields in read_table(ROOT / args.checks):
+        if len(fields) != 3:
+            sys.exit(f"{args.checks}:{number}: expected 'name | timeout seconds | command'")
+        name, timeout, command = fields
+        checks.append((name, int(timeout), command))
+    misses = {}
+    for number, fields in read_table(ROOT / args.misses):
+        if len(fields) != 2:
+            sys.exit(f"{args.misses}:{number}: expected 'name | reason'")
+        misses[fields[0]] = fields[1]
+    unknown = set(misses) - {name for name, _, _ in checks}
+    if unknown:
+        sys.exit(f"known misses name no check: {' '.join(sorted(unknown))}")
+    if args.only:
+        checks = [check for check in checks if check[0] in args.only]
+        if not checks:
+            sys.exit("no check matches --only")
+
+    logs = ROOT / args.logs
+    logs.mkdir(parents=True, exist_ok=True)
+    passed, failed, missed = [], [], []
+    for name, timeout, command in checks:
+        log = logs / f"{name}.log"
+        start = time.time()
+        with log.open("w") as handle:
+            try:
+                result = subprocess.run(command, shell=True, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                        timeout=timeout, stdin=subprocess.DEVNULL)
+                code = result.returncode
+            except subprocess.TimeoutExpired:
+                handle.write(f"\ntimed out after {timeout} s\n")
+                code = "timeout"
+        seconds = time.time() - start
+        ok = code == 0
+        if name in misses:
+            if ok:
+                print(f"FAIL {name} ({seconds:.0f} s): listed as a known miss but passed, the list is out of date")
+                failed.append(name)
+            else:
+                print(f"MISS {name} ({seconds:.0f} s): known miss, {misses[name]}")
+                missed.append(name)
+        elif ok:
+            print(f"PASS {name} ({seconds:.0f} s)")
+            passed.append(name)
+        else:
+            print(f"FAIL {name} ({seconds:.0f} s, exit {code}), last lines of {log.relative_to(ROOT)}:")
+            tail = log.read_text(errors="replace").splitlines()[-15:]
+            for line in tail:
+                print(f"    {line}")
+            failed.append(name)
+        sys.stdout.flush()
+
+    if missed:
+        print(f"known misses, each in the known-issues list: {' '.join(missed)}")
+    print(f"{len(passed)} passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

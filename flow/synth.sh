@@ -1,0 +1,12 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+out=$1
+shift
+mkdir -p "$out"
+
+yosys -q -l "$out/yosys.log" -p "
+  read_slang --top fusilier_top $*
+  synth_ecp5 -nowidelut -top fusilier_top -json $out/fusilier.json
+  tee -q -o $out/utilization.txt stat
+"
