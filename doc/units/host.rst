@@ -1,0 +1,374 @@
+Host interface
+==============
+
+The host interface runs in the ctrl domain on the 50 MHz board oscillator. It contains the SPI
+register bus, every register and counter of the design, the interrupt, the ADC clock monitor
+and the reset sequencer of all five domains. Configuration reaches the other domains as shadow
+copies, and events come back as toggles, handshaked increments or synchronized levels. Every
+count is kept in ctrl, so a reset or a clock loss in another domain never changes one.
+
+============================ ========== ==========================================================
+Module                       Domain     Role
+============================ ========== ==========================================================
+``host_interface``           all        wrapper that the top level instantiates
+``spi_slave``                ctrl       SPI mode 0 slave, oversampled, internal register bus
+``register_file``            all        registers, shadows, event crossings, interrupt
+``counter_bank``             ctrl       64 saturating 32-bit counters in one DP16KD
+``config_shadow``            two        continuous handshake from ctrl into one domain
+``clock_monitor``            ctrl       DCO presence from the dco_monitor divider
+``reset_sequencer``          ctrl       domain resets, clock-loss hold and recovery
+``status_leds``              ctrl       LED drive
+``cdc_sync``                 any        two-flop synchronizer
+``cdc_pulse``                two        toggle pulse synchronizer
+``cdc_handshake``            two        toggle handshake with a held bus
+``cdc_event``                two        event accumulator sent through ``cdc_handshake``
+============================ ========== ==========================================================
+
+The crossing primitives (``cdc_*``) are in ``rtl/common`` and other units may use them. The
+configuration records are defined in ``host_pkg`` and the register addresses in
+``register_map_pkg``, which is generated from the register map together with its C++ header
+and the Register map document.
+
+Ports
+-----
+
+All ports are those of ``host_interface``. Resets are active high.
+
+========================== === ======================== ==========================================================
+Port                       Dir Type                     Meaning
+========================== === ======================== ==========================================================
+``clk_ctrl``, ``rst_ctrl`` in  logic                    50 MHz and its reset, which follows RESET_N only
+``spi_sclk``               in  logic                    pin, asynchronous
+``spi_cs_n``               in  logic                    pin, asynchronous
+``spi_mosi``               in  logic                    pin, asynchronous
+``spi_miso``               out logic                    straight from a flop, driven low outside read data
+``irq_n``                  out logic                    low while an unmasked INT_STATUS bit is set
+``led``                    out [3:0]                    active high, see LEDs
+``dco_toggle``             in  logic                    dco_monitor divider output, asynchronous
+``pll_adc_locked``         in  logic                    PLL_ADC LOCK, asynchronous
+``fifo_window_fault``      in  logic                    sample FIFO level-window fault, asynchronous
+``eth_tx_quiet``           in  logic                    MAC ``quiet``, asynchronous
+``reset_pll_adc``          out logic                    ctrl flop, RST of PLL_ADC
+``reset_capture``          out logic                    ctrl flop, asynchronous input of the capture reset synchronizer
+``reset_dsp``              out logic                    ctrl flop, same for dsp
+``reset_eth_tx``           out logic                    ctrl flop, same for eth_tx
+``reset_eth_rx``           out logic                    ctrl flop, same for eth_rx
+``eth_tx_reset_request``   out logic                    ctrl flop, goes to the MAC ``reset_request`` through a ``cdc_sync`` in eth_tx
+``clk_capture``            in  logic                    capture clock and its reset
+``rst_capture``            in  logic
+``capture_config``         out ``capture_config_t``     capture domain
+``capture_config_loaded``  out logic                    a copy has arrived since the last capture reset
+``clk_dsp``, ``rst_dsp``   in  logic                    dsp clock and reset
+``dsp_config``             out ``dsp_config_t``         dsp domain
+``dsp_config_loaded``      out logic                    as for capture
+``frame_ok``               in  [3:0]                    dsp pulses from deframer ``link``
+``crc_error``              in  [3:0]                    dsp pulses
+``overflow``               in  [3:0]                    dsp pulses
+``sync_lost``              in  [3:0]                    dsp pulses
+``misalign_event``         in  [7:0]                    dsp pulses, bit 4 x (stage - 1) + link
+``late_event``             in  [7:0]                    dsp pulses, bit 4 x (stage - 1) + link
+``demod_locked``           in  [3:0][2:0]               dsp levels, ``[link][pass - 1]``
+``estimator_acquired``     in  [3:0]                    dsp levels
+``clk_eth_tx``             in  logic                    eth_tx clock and reset
+``rst_eth_tx``             in  logic
+``eth_tx_config``          out ``eth_tx_config_t``      eth_tx domain
+``eth_tx_config_loaded``   out logic
+``clk_eth_rx``             in  logic                    eth_rx clock and reset
+``rst_eth_rx``             in  logic
+``eth_rx_config``          out ``eth_rx_config_t``      eth_rx domain
+``eth_rx_config_loaded``   out logic
+========================== === ======================== ==========================================================
+
+The five ``reset_*`` outputs are the only drivers, besides RESET_N, that the top level may put on
+the capture and dsp reset synchronizers. Note that ctrl ignores the dsp event crossings exactly
+while ``reset_dsp`` is high, so a dsp reset from any other source (a PLL lock signal, for
+example) would be seen as events.
+
+SPI slave
+---------
+
+The bus is SPI mode 0 at up to 8 MHz, MSB first. A transfer starts when CS_N falls and ends
+when it rises.
+
+======================== ======================================= =======================================
+Bits after CS_N falls    Write (command 0x02)                    Read (command 0x03)
+======================== ======================================= =======================================
+0 to 7                   command                                 command
+8 to 23                  word address, MSB first                 word address, MSB first
+24 to 31                 first data word, bits 31 to 24          dummy byte, MISO low
+following                32-bit data words                       32-bit data words on MISO
+======================== ======================================= =======================================
+
+- The address increments after every data word and wraps from 0xFFFF to 0x0000.
+- A write is applied to its register one ctrl cycle after the rising edge of its 32nd bit is
+  detected. A word cut short by CS_N is discarded, and the words before it stay written.
+- The first read word is taken from its register when the last address bit is detected. Every
+  later word is taken when the first bit of the word before it is launched, 32 bit times before
+  it appears on MISO. Reads have no side effects, so the word fetched after the last one that
+  the master clocks is simply dropped.
+- Any other command makes the slave ignore the rest of the transfer, with MISO low.
+- MISO is low from CS_N falling to the last dummy bit and while CS_N is high.
+
+SCLK, CS_N and MOSI pass through the same two-flop synchronizer. A rising edge of SCLK is
+detected in the ctrl cycle in which the second flop shows it high and the edge detector flop
+still low. MOSI is taken from the second flop in that cycle, so it is sampled by the same ctrl
+edge that first saw SCLK high. On that detection the MISO flop is loaded with the next bit, one
+ctrl cycle later, because a launch on the falling edge would reach the pin after the master has
+sampled it at 8 MHz.
+
+============================================================== ======== ==============
+Item, at 8 MHz (125 ns period)                                 Value    Source
+============================================================== ======== ==============
+SCLK edge to the next ctrl edge, sampling uncertainty          20 ns    design
+Second synchronizer flop, then the MISO flop                   40 ns    design
+MISO flop clock-to-out and LVCMOS33 output buffer              7 ns     assumed
+MISO valid at the FPGA pin after SCLK rises there, at most     67 ns    sum
+Left for the board and the master                              58 ns    125 - 67
+SCLK and MISO traces                                           10 ns    assumed
+Master setup time on MISO                                      10 ns    assumed
+Margin                                                         38 ns    remainder
+============================================================== ======== ==============
+
+MISO changes no earlier than 40 ns after a rising edge at the pin, which covers a master hold
+time of up to 40 ns. The master must meet these rules:
+
+- SCLK high and low times of at least 45 ns each.
+- MOSI stable from 5 ns before to 25 ns after every SCLK rise (a master that changes MOSI on
+  the falling edge meets this at 8 MHz).
+- CS_N low at least 45 ns before the first SCLK rise, CS_N rising at least 45 ns after the last
+  SCLK rise, and CS_N high for at least 60 ns between transfers.
+
+A transfer can start in the first ctrl cycle after ``rst_ctrl`` ends. Above about 12 MHz the
+read data shifts by one bit, which the development testbench shows at 16.7 MHz.
+
+Register bus
+~~~~~~~~~~~~
+
+Between ``spi_slave`` and ``register_file`` the bus is a single-cycle ``bus_write`` or
+``bus_read`` pulse with ``bus_address`` and ``bus_write_data``. ``bus_read_valid`` returns the
+data one cycle after a register read and three to five cycles after a counter read (up to 67
+during the power-on clear of the counters). The slave absorbs this because it asks 32 bit times
+ahead.
+
+Registers and shadows
+---------------------
+
+Every register and its access type, reset value and collision rule is listed in the Register
+map document. The registers that the host writes are held in ctrl and rebuilt into four
+configuration records.
+
+==================== ======================= ======================================================
+Record               Domain                  Fields
+==================== ======================= ======================================================
+``capture_config_t`` capture (35 bits)       ``deskew[3:0]`` (D0 to D3), ``deskew_frame``
+``dsp_config_t``     dsp (94 bits)           ``link_enable``, ``remod_enable``, ``pilot_only``,
+                                             ``slots_per_frame``, ``delay_d1``, ``delay_d2``,
+                                             ``dc_removal``, ``iq_gain``, ``iq_phase``, ``gain``
+``eth_tx_config_t``  eth_tx (192 bits)       ``mac_source``, ``mac_destination``, ``ip_source``,
+                                             ``ip_destination``, ``udp_base_port``,
+                                             ``udp_source_port``
+``eth_rx_config_t``  eth_rx (80 bits)        ``mac_source``, ``ip_source``
+==================== ======================= ======================================================
+
+Each record crosses in its own ``config_shadow``. The ctrl side launches a new copy whenever the
+previous one has been acknowledged, without pause, so no trigger is needed.
+
+- A write reaches the destination within two round trips, at most 250 ns in every domain.
+- A destination reset sets the shadow to the register map's reset values and clears its
+  ``loaded`` flag. The next copy arrives within one round trip after the reset ends (at most
+  120 ns) and sets ``loaded``. A unit that must not run on reset values for those cycles waits
+  for ``loaded``.
+- The whole record changes in one destination cycle, but a change that the host makes in two
+  writes (the two halves of a MAC address, for example) can arrive in two copies.
+- Writes while the destination is in reset or has no clock are kept in ctrl and arrive after
+  the reset.
+
+The SLOTS_PER_FRAME and DELAYS checks are made in ctrl on the written word. D1 and D2 share one
+word so that the sum is checked in one write.
+
+Counters
+--------
+
+Counters live in ``counter_bank``, one DP16KD of 64 words addressed by the low six address bits
+of 0x0100 to 0x013F. A single engine serves them in a loop. Each cycle it either serves a host
+read, clears one counter after a host write, updates the counter under the scan pointer (two
+cycles, read then write of the saturated sum), or moves the pointer on. A whole sweep takes at
+most 110 cycles (2.2 us) plus two cycles per host access. After ``rst_ctrl`` the engine first
+writes zero to all 64 words, which takes 64 cycles, and queues events and host accesses
+meanwhile.
+
+======================== ================= ============================= ===========================================
+Counter                  Source            Crossing                      Exact while
+======================== ================= ============================= ===========================================
+FRAMES_OK, CRC_ERRORS,   deframer pulses   ``cdc_pulse`` per link and    pulses of one signal at least 60 ns apart,
+OVERFLOWS, SYNC_LOSSES                     event                         at most 7 per sweep
+LOCK_LOSSES              ``demod_locked``  ``cdc_sync``, falling edge    at most 7 losses per sweep
+                                           in ctrl
+MISALIGN, REMOD_LATE     dsp pulses        ``cdc_event`` (8-bit batch)   at most 255 pulses per handshake round trip
+CLOCK_LOSSES,            sequencer         none                          always
+FIFO_WINDOW_FAULTS
+======================== ================= ============================= ===========================================
+
+- ``cdc_event`` counts pulses in dsp and sends the count when the previous batch has been
+  taken. The count saturates at 255, so a longer burst is undercounted, never wrapped. At one
+  pulse per sample (40 Msps) a round trip of one sweep brings about 90 pulses.
+- A single event is held as a 3-bit pending count per counter until the scan reaches it.
+- While ``reset_dsp`` is high, every dsp crossing is tracked without counting. Events that had
+  not reached the engine when the reset was asserted are lost, at most the events of one
+  sweep and one round trip (the testbench saw 75 of 345 late pulses lost at a host dsp reset
+  in the middle of a burst at the sample rate). No event is ever counted twice.
+- A lock loss is a falling edge of the synchronized ``demod_locked`` while ``reset_dsp`` is
+  low. Before a clock loss is declared the dsp clock may already be wrong, so a demodulator that
+  drops lock in the last microsecond before the declaration is counted.
+- A counter that reaches 0xFFFFFFFF stays there and sets INT_STATUS.counter_saturated once.
+
+Clock monitor and reset sequencer
+---------------------------------
+
+The dco_monitor divider toggles every eight DCO cycles (66.7 ns at 120 MHz). ``clock_monitor``
+synchronizes it and times the gap since the last toggle in ctrl cycles.
+
+============================ ====================== ===============================================
+Figure                       Value                  Meaning
+============================ ====================== ===============================================
+Loss gap                     50 cycles (1.00 us)    no toggle for this long clears ``dco_running``
+Steady period                5,000 cycles (100 us)  ``dco_running`` throughout, counted again after
+                                                    every return to the wait state
+Lock time-out                10,000 cycles (200 us) PLL_ADC not locked, back to the wait state
+Capture settle               256 cycles (5.12 us)   capture runs alone before dsp is released
+FIFO hold-off                32 cycles (0.64 us)    fault ignored after capture or dsp leaves reset
+============================ ====================== ===============================================
+
+The sequencer has four states, shown in RESET_STATUS.sequencer_state.
+
+======================== ========== ========== ========== ==========================================
+State                    PLL_ADC    capture    dsp        Leaves when
+======================== ========== ========== ========== ==========================================
+0 wait for a steady DCO  reset      reset      reset      the DCO has been steady for 100 us
+1 wait for lock          running    reset      reset      lock (to 2), DCO gap or time-out (to 0)
+2 capture released       running    running    reset      after 5.12 us (to 3), DCO gap or unlock (to 0)
+3 running                running    running    running    any loss cause (to 0, counted)
+======================== ========== ========== ========== ==========================================
+
+After ``rst_ctrl`` the sequencer starts in state 0, and eth_tx and eth_rx leave reset one cycle
+later. A loss is declared only in state 3, on any of three causes:
+
+- no DCO toggle for 1 us (``dco_running`` low),
+- PLL_ADC lock low (synchronized),
+- the sample FIFO window fault, while capture and dsp are both out of reset for the hold-off.
+
+On a loss, within one ctrl cycle, capture, dsp and PLL_ADC are put in reset, CLOCK_LOSSES
+counts one, FIFO_WINDOW_FAULTS counts one if the fault was among the causes, INT_STATUS.clock_loss
+is set and the causes are latched in RESET_STATUS. Every register, counter and shadow value in
+ctrl is kept. A stopped DCO is declared 1.00 to 1.15 us after its last toggle, against the
+specification's 10 us. A gap shorter than 1 us is not seen by the monitor, and is caught by the
+PLL_ADC lock or the FIFO window. When the sequencer later reaches state 3 again, clock_lost is
+cleared and INT_STATUS.clock_recovered is set. The shadows reload by themselves as each domain
+leaves reset.
+
+Host resets
+~~~~~~~~~~~
+
+RESET_CONTROL bits act on top of the sequencer.
+
+- capture and dsp are held in reset while their bit is set. The DCO and PLL_ADC keep running,
+  the FIFO window fault is ignored for the hold-off, and no loss is recorded.
+- eth_rx is held in reset while its bit is set.
+- eth_tx is deferred. Setting the bit raises ``eth_tx_reset_request`` (RESET_STATUS
+  eth_tx_reset_pending). The reset is asserted once ``eth_tx_quiet`` is seen high and held
+  until the bit is cleared. Clearing the bit first withdraws the request without a reset. After
+  either, a new request waits until ``eth_tx_quiet`` has fallen.
+
+LEDs and interrupt
+------------------
+
+====== =========================================================
+LED    Lit while
+====== =========================================================
+0      dsp is out of reset (the ADC clock is good)
+1      every enabled link is locked in pass 3, and one is enabled
+2      an SPI transfer was active in the last 21 to 42 ms
+3      a frame was counted in FRAMES_OK in the last 21 to 42 ms
+====== =========================================================
+
+``irq_n`` is a flop that is low while any INT_STATUS bit is set whose INT_MASK bit is set, one
+cycle after the status changes.
+
+Clock crossings
+---------------
+
+The bound on each synchronizer input is the routed delay from its source flop, at most one
+period of the destination clock. A held bus must also settle within one destination period of
+its request toggle, because the destination samples it two cycles after the toggle arrives.
+
+============================== ============== ============= ======================================
+Signal                         From           To            Mechanism
+============================== ============== ============= ======================================
+SCLK, CS_N, MOSI               pins           ctrl          ``cdc_sync``
+``dco_toggle``                 dco_monitor    ctrl          ``cdc_sync``
+``pll_adc_locked``             PLL_ADC        ctrl          ``cdc_sync``
+``fifo_window_fault``          dsp            ctrl          ``cdc_sync``
+``eth_tx_quiet``               eth_tx         ctrl          ``cdc_sync``
+``demod_locked``, acquired     dsp            ctrl          ``cdc_sync``
+deframer events                dsp            ctrl          ``cdc_pulse``
+misalign and late events       dsp            ctrl          ``cdc_event`` (8-bit held bus)
+configuration records          ctrl           each domain   ``cdc_handshake`` (held bus)
+``eth_tx_reset_request``       ctrl           eth_tx        ``cdc_sync`` in the top level
+``reset_*``                    ctrl           each domain   reset synchronizer in the top level
+============================== ============== ============= ======================================
+
+Results
+-------
+
+Figures from ``make -C tb/dev/host synth timing`` (yosys 0.69 ``synth_ecp5 -nowidelut``,
+nextpnr-ecp5 0.11 out of context with ``--placer static``, speed grade 8). The targets are the
+domain clocks plus a third.
+
+=================== ============================================================
+Item                Result
+=================== ============================================================
+LUT4                1,530, plus 150 CCU2C (300 LUT4 equivalents)
+TRELLIS_COMB        1,952 after packing (nextpnr)
+Flip-flops          2,151
+DP16KD              1 (counters)
+MULT18X18D          0
+clk_ctrl            105.9 to 110.1 MHz over seeds 1 to 4 (target 67)
+clk_dsp             253 MHz or better (target 107)
+clk_capture         358 MHz or better (target 160)
+clk_eth_tx, rx      262 MHz or better (target 167)
+=================== ============================================================
+
+The LUT count is about 22 % above the 1,500 estimated for the host interface. The counter
+engine's multiplexers and pending counts and the 16 ``cdc_event`` accumulators are the largest
+parts. ``make -C tb/dev/host crossings`` checks in the synthesized netlist that each of the 79
+synchronizer first stages is fed straight from a flop or a pin, never through logic.
+
+Development testbench
+---------------------
+
+``tb/dev/host`` drives ``host_interface`` from an SPI master at 8 MHz with 5 ns on SCLK and MOSI
+and 12 ns on MISO, a DCO with the divider, a PLL_ADC model that locks 20 us after its reset
+and loses lock after a set time without reference edges, a dsp clock that stops with the DCO,
+fake deframer, subtractor, remodulator and demodulator outputs, and a MAC that answers a reset
+request after 13 us. ``make -C tb/dev/host sim`` runs it and ends with a pass and fail count.
+It covers:
+
+- ID in the first transfer after RESET_N, reset values, unmapped and not-built addresses,
+- write and read-back, reserved bits, auto-increment over seven words both ways,
+- the four shadows after writes, after a dsp reset and after a clock loss,
+- rejected SLOTS_PER_FRAME and DELAYS writes, the write-one-to-clear and ``irq_n``,
+- counter events, 300 late pulses at the sample rate, a lock loss, a counter clear,
+- LOCK_STATUS and the LEDs, and saturation of a counter preset to 0xFFFFFFFE,
+- a host dsp reset in the middle of a late burst, with an event inside the reset and one in the
+  first dsp cycle after it,
+- a host capture reset with a FIFO fault during it (no loss),
+- a DCO stop (detection time, held resets, kept registers and counters, cause, interrupt),
+  return after 100 us and the release order,
+- a 0.5 us DCO gap caught by PLL_ADC, and one with lock kept (no loss),
+- a FIFO window fault while running, with its cause,
+- the deferred eth_tx reset and a withdrawn request.
+
+Run with ``+sclk_half_ns=30`` (16.7 MHz), the reads come back shifted by one bit and the
+testbench fails, as it should. Not covered: the lock time-out, the SPI timing rules at their
+limits, counter saturation by real events, and a four-state run (Icarus elaborates the RTL but
+not this testbench).

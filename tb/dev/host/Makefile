@@ -1,0 +1,49 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/host
+SEEDS := 1 2 3 4
+
+PACKAGES := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/host/register_map_pkg.sv $(ROOT)/rtl/host/host_pkg.sv
+CROSSINGS := $(addprefix $(ROOT)/rtl/common/,cdc_sync.sv cdc_pulse.sv cdc_handshake.sv cdc_event.sv)
+HOST := $(addprefix $(ROOT)/rtl/host/,config_shadow.sv counter_bank.sv spi_slave.sv clock_monitor.sv \
+          reset_sequencer.sv register_file.sv status_leds.sv host_interface.sv)
+SOURCES := $(PACKAGES) $(CROSSINGS) $(HOST)
+
+.PHONY: all registers lint sim synth crossings pnr timing clean
+
+all: registers lint sim crossings
+
+registers:
+	python3 $(ROOT)/tools/gen_registers.py --check
+
+lint:
+	verilator --lint-only -Wall lint.vlt $(SOURCES) --top-module host_interface
+
+$(BUILD)/sim/Vtb_host: $(SOURCES) tb_reset_sync.sv tb_host.sv
+	mkdir -p $(BUILD)/sim
+	verilator --binary --timing -Wall -Wno-fatal -O2 lint.vlt $(SOURCES) tb_reset_sync.sv tb_host.sv \
+	  --top-module tb_host -Mdir $(BUILD)/sim -o Vtb_host
+
+sim: $(BUILD)/sim/Vtb_host
+	cd $(BUILD)/sim && ./Vtb_host
+
+$(BUILD)/host_interface.json: $(SOURCES)
+	mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/synth.log -p "read_slang $(SOURCES) --top host_interface; \
+	  synth_ecp5 -nowidelut -top host_interface -json $@; tee -o $(BUILD)/synth_stat.txt stat"
+
+synth: $(BUILD)/host_interface.json
+
+crossings: $(BUILD)/host_interface.json
+	python3 check_crossings.py $< host_interface
+
+$(BUILD)/pnr_seed%.json: $(BUILD)/host_interface.json clocks.py
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
+	  --json $< --pre-pack clocks.py --seed $* --report $@ -l $(BUILD)/pnr_seed$*.log
+
+pnr: $(foreach seed,$(SEEDS),$(BUILD)/pnr_seed$(seed).json)
+
+timing: pnr
+	python3 check_timing.py $(foreach seed,$(SEEDS),$(BUILD)/pnr_seed$(seed).json)
+
+clean:
+	rm -rf $(BUILD)
