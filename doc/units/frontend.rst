@@ -1,0 +1,283 @@
+ADC front end
+=============
+
+The front end turns the four LVDS data lanes of the ADC into the composite sample stream of the dsp domain. It has three blocks:
+
+- ``adc_capture`` runs on the DCO (capture domain, 120 MHz). Each data lane and the FCO lane passes through a ``DELAYF`` and an ``IDDRX1F`` clocked by the DCO. A gearbox turns two bits per cycle into 6-bit words, and the FCO pattern places the word boundary.
+- ``sample_fifo`` carries the 12-bit I and Q pairs from capture to dsp. It is kept half full, and its read side creates the ``sample_phase`` strobe and the 16-bit sample index.
+- ``iq_correction`` removes DC, corrects IQ gain and phase imbalance, applies the gain, and delivers a ``sample_stream_t`` in sample units.
+
+The 40 MHz sample rate is never a clock. Capture marks one cycle in three with ``sample_strobe``, and dsp marks one cycle in two with ``sample_phase``.
+
+Lane format
+-----------
+
+Every lane carries 6 bits per sample, MSB first, at 240 Mb/s. The DCO runs at 120 MHz, and each of its edges sits in the middle of a bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Content
+   * - D0
+     - I[11:6]
+   * - D1
+     - I[5:0]
+   * - D2
+     - Q[11:6]
+   * - D3
+     - Q[5:0]
+   * - FCO
+     - 111000 per sample, high for the first three bit times
+
+``IDDRX1F`` gives the bit sampled on the rising edge on ``Q0`` and the bit of the following falling edge on ``Q1``. The simulation model in ``tb/sim_prims`` follows that order, which we took from the Lattice ECP5 high-speed I/O interface guide and have not checked on hardware.
+
+Capture
+-------
+
+Deskew
+~~~~~~
+
+``DELAYF`` has no parallel load. After every capture reset ``LOADN`` is held low for four cycles, which returns each delay to ``DEL_VALUE`` (0). The lanes then step towards their configured values (``DESKEW`` and ``DESKEW_FRAME``), one ``MOVE`` pulse every four cycles, with ``DIRECTION`` low to add delay. A step is nominally 25 ps and the range is 127 steps. A full range takes 508 cycles (4.2 us). A later change of a setting steps the delay while the data keeps flowing, so it should be made in small moves inside the eye.
+
+Word alignment
+~~~~~~~~~~~~~~
+
+Each lane keeps seven bits of history. Because a word is six bits, it starts on the same DCO edge every time, so only two windows need checking: the newest six bits (words on the rising edge) and the six bits before the newest one (words on the falling edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Left when
+   * - SEARCH
+     - every delay has reached its setting and either window of the FCO lane reads 111000
+   * - VERIFY
+     - eight words in a row at that offset and phase show 111000 (to LOCKED), or one does not (to SEARCH)
+   * - LOCKED
+     - three words in a row miss the pattern (to SEARCH)
+
+``sample_strobe`` is high on the cycle after each word boundary, only in LOCKED. ``aligned`` is the LOCKED state. When alignment is lost the strobes stop, the FIFO runs dry and reports a level-window fault, and ctrl restarts capture and dsp as for a lost clock. A slip of one bit is therefore never passed on as shifted data.
+
+Sample FIFO
+-----------
+
+The FIFO has 16 entries of 24 bits in distributed RAM (six ``DPR16X4``), written on ``sample_strobe`` in capture and read every second dsp cycle. The 5-bit write pointer crosses into dsp in Gray code through a two-flop synchronizer. Both clocks come from the DCO, so the level does not drift.
+
+Restart
+~~~~~~~
+
+The writer is held, with its pointer at zero, while either ``rst_capture`` or ``rst_dsp`` is asserted, and for two capture cycles after both are released. A flag that says the writer is held crosses into dsp. Its synchronizer presets to one on ``rst_dsp``, because ``rst_dsp`` has itself put the writer on hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read state
+     - Behaviour
+   * - HOLD
+     - read pointer zero, no strobes, ``centred`` low, fault cleared. Entered on ``rst_dsp`` and whenever the writer is seen held.
+   * - FILL
+     - waits until the level reaches 8 (half full)
+   * - RUN
+     - reads one entry every second cycle, ``centred`` high
+
+The sample index starts at 0 with the first sample after ``rst_dsp``. After a restart caused by a capture reset alone it carries on from the last index, so records that name a future index are not confused by a jump back to zero.
+
+Level window
+~~~~~~~~~~~~
+
+In RUN the read side checks the level at every read. A level below 3 or above 13 at four reads in a row sets ``window_fault``, which stays high until the next restart. Because the check runs only in RUN, the fault is reported only while both sides are out of reset and after the FIFO has been re-centred. A host reset of capture or dsp alone therefore re-centres the FIFO without a fault. The four-read filter covers the one-cycle skew between the synchronized hold flag and the synchronized write pointer when the writer is reset.
+
+The window sizes follow from these figures:
+
+- In steady running the read side sees a level of 8. The testbench measured 8 throughout (table below).
+- A DCO gap stops the writes. The level falls below 3 after six missing samples (150 ns) and the filter adds four reads (200 ns), so the fault comes about 350 ns into the gap. PLL_ADC lock loss and the 1 us toggle time-out in ctrl cover longer gaps.
+- The FIFO adds 8 samples (200 ns) of latency, constant within one sample.
+
+Correction
+----------
+
+The arithmetic is given exactly, so the model can match it bit for bit. Shifts are arithmetic, and ``sat18`` limits a value to -131072 .. 131071.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - scaling
+     - x = code * 2^4 (``ADC_TO_SAMPLE_SHIFT``)
+   * - DC removal
+     - y[n] = x[n] - (A[n] >> 14), A[n+1] = A[n] + y[n], A = 0 at reset and while ``dc_removal`` is 0
+   * - IQ balance
+     - I' = y_I, Q' = sat18(y_Q + ((g * y_Q + p * y_I + 2^14) >> 15)), g = ``iq_gain``, p = ``iq_phase``
+   * - gain
+     - out = sat18((G * v + 2^11) >> 12) for v = I', Q', G = ``gain`` (unsigned, 0x1000 is unity)
+
+DC removal runs separately on I and Q with a time constant of 2^14 samples (410 us). With the reset settings (``dc_removal`` 0, g = p = 0, G = 0x1000) the output is exactly code * 16. The register map resets ``dc_removal`` to 1, so a bit-exact comparison either clears it or models the loop above.
+
+The block uses four ``MULT18X18D`` (g * y_Q, p * y_I and the two gain products). Its latency is five dsp cycles from ``sample_phase`` to ``samples.strobe``, and the index travels with the data.
+
+Ports
+-----
+
+.. list-table:: adc_capture (capture domain)
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - clk_capture, rst_capture
+     - in
+     - 1
+     - DCO and the capture reset, held until the shadow configuration is loaded
+   * - adc_fco, adc_data
+     - in
+     - 1, 4
+     - pad inputs
+   * - data_delay, frame_delay
+     - in
+     - 4 x 7, 7
+     - ``DELAYF`` steps
+   * - sample_strobe
+     - out
+     - 1
+     - one cycle in three while aligned
+   * - sample_i, sample_q
+     - out
+     - 12
+     - two's complement codes, valid with ``sample_strobe``
+   * - aligned
+     - out
+     - 1
+     - word alignment locked
+
+.. list-table:: sample_fifo
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - clk_capture, rst_capture, sample_strobe, sample_i, sample_q
+     - in
+     -
+     - write side, from ``adc_capture``
+   * - clk_dsp, rst_dsp
+     - in
+     - 1
+     - read side
+   * - sample_phase
+     - out
+     - 1
+     - high on one dsp cycle in two while running
+   * - sample_index
+     - out
+     - 16
+     - composite sample index, wraps at 2^16
+   * - out_i, out_q
+     - out
+     - 12
+     - codes, valid with ``sample_phase``
+   * - centred
+     - out
+     - 1
+     - running since the last restart
+   * - window_fault
+     - out
+     - 1
+     - level left the window, held until a restart
+   * - level
+     - out
+     - 5
+     - fill level seen by the read side
+
+.. list-table:: iq_correction (dsp domain)
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - clk, rst
+     - in
+     - 1
+     - dsp clock and reset
+   * - sample_phase, sample_index, adc_i, adc_q
+     - in
+     -
+     - from ``sample_fifo``
+   * - dc_removal, iq_gain, iq_phase, gain
+     - in
+     - 1, 16, 16, 16
+     - shadow configuration (``FRONTEND_CONTROL``, ``IQ_CORRECTION``, ``GAIN``)
+   * - samples
+     - out
+     - ``sample_stream_t``
+     - composite stream
+
+Capture timing budget
+---------------------
+
+The bit time is 4.167 ns and the DCO edge is nominally in its middle, which leaves 2.083 ns on each side. Figures marked assumed are not from a data sheet that we hold and must be replaced by the ADC's and the board's values.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Each side (ns)
+     - Source
+   * - half bit
+     - 2.083
+     - 240 Mb/s
+   * - ADC data to DCO skew
+     - 0.30
+     - assumed
+   * - DCO duty cycle 45 to 55 %
+     - 0.21
+     - assumed, moves the falling edge
+   * - board skew between pairs
+     - 0.05
+     - assumed, 7 mm mismatch
+   * - IDDRX1F setup or hold
+     - 0.45
+     - assumed, to be taken from the ECP5 data sheet for a PCLK-pin clock
+   * - DELAYF quantization
+     - 0.013
+     - half a 25 ps step
+   * - margin
+     - 1.06
+     - remainder
+
+The DCO reaches the ``IDDRX1F`` through the primary clock tree, so it is later at the register than at the pin. ``DELAYF`` on the data and FCO lanes adds up to 3.2 ns to put the data back around the sampling edge. The right setting depends on the board and must be found by a sweep of ``DESKEW`` for each lane. The reset value 0 is not a tuned value.
+
+Verification
+------------
+
+``tb/dev/top/tb_frontend.sv`` drives the ADC pins at 240 Mb/s and runs the front end with its clocks and the behavioural ``DELAYF``, ``IDDRX1F`` and ``EHXPLLL`` models. It checks that every output sample follows the one before it in the generated sequence, with matching I and Q, an index one higher and the strobe never on two cycles in a row. It is run with ``tb/dev/top/sim_frontend.sh``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected
+   * - normal capture, 2,000 samples
+     - no error, level 8
+   * - capture reset alone in mid-traffic
+     - restart without fault, ``dco_monitor`` keeps toggling
+   * - dsp reset alone in mid-traffic
+     - restart without fault
+   * - D2 2.5 ns early, delays 0
+     - wrong samples (negative control)
+   * - D2 2.5 ns early, D2 delay 100 steps
+     - no error, ``DELAYF`` at 100 steps
+   * - one-bit slip of the lanes
+     - window fault
+   * - words on the falling edge after restart
+     - no error
+   * - IQ correction and gain, also at saturation
+     - output equals the formulas above
+   * - 0.5 us DCO gap with a one-bit phase jump
+     - window fault or lock loss, then recovery in the ctrl order
+   * - DC removal with a 4,800 unit offset
+     - mean output within 64 units of zero after 3 ms

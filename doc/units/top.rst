@@ -1,0 +1,250 @@
+Top level
+=========
+
+``fusilier_top`` holds the pins, the two PLLs, the domain resets, the front end, ``receiver_core`` and the link layer and host blocks. ``receiver_core`` contains the twelve demodulators, four estimators, eight remodulators and two subtractors, all in the dsp domain. The four deframers sit inside ``link_layer`` with the descriptor path and the MAC, so ``receiver_core`` hands over the pass-3 symbols of each link.
+
+Datapath wiring
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Input
+     - Output goes to
+   * - demodulator link k, pass 1
+     - corrected composite
+     - remodulator k, stage 1, and estimator k
+   * - subtractor 1
+     - corrected composite, stage 1 remodulators, delay D1
+     - pass 2 demodulators (residual k), subtractor 2 (``composite_delayed``)
+   * - demodulator link k, pass 2
+     - subtractor 1 residual k
+     - remodulator k, stage 2, and estimator k
+   * - subtractor 2
+     - subtractor 1 ``composite_delayed``, stage 2 remodulators, delay D2
+     - pass 3 demodulators (residual k)
+   * - demodulator link k, pass 3
+     - subtractor 2 residual k
+     - deframer k, estimator k
+   * - estimator k
+     - the three pass inputs of link k and their ``meas`` records
+     - ``assist`` of the three demodulators, ``param`` of the two remodulators of link k
+
+Each subtractor drives the ``request`` input of its own four remodulators. Remodulator enables use bit 4 x (stage - 1) + link of ``REMOD_ENABLE``, and the late and misalign events use the same numbering.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - MHz
+     - Source
+     - Net
+   * - capture
+     - 120
+     - ADC DCO on a PCLK pin, used directly
+     - ``adc_dco``
+   * - dsp
+     - 80
+     - PLL_ADC from the DCO: CLKI_DIV 3, CLKFB_DIV 2, CLKOP_DIV 7 (VCO 560 MHz)
+     - ``clk_dsp``
+   * - eth_tx
+     - 125
+     - PLL_SYS from the oscillator: CLKI_DIV 2, CLKFB_DIV 5, CLKOP_DIV 5 (VCO 625 MHz)
+     - ``clk_eth_tx``
+   * - eth_tx at 90 degrees
+     - 125
+     - PLL_SYS CLKOS, one VCO period and two eighths later (2.0 ns)
+     - ``clk_eth_tx90``
+   * - eth_rx
+     - 125
+     - RGMII RXC on a PCLK pin
+     - ``rgmii_rxc``
+   * - ctrl
+     - 50
+     - board oscillator on a PCLK pin
+     - ``clk_osc``
+   * - dco_monitor
+     - 7.5
+     - DCO divided by 16, a bit of a free-running counter
+     - ``dco_monitor``
+
+The DCO reaches PLL_ADC over the primary clock network, because no PLL input pin on the left side is PCLK-capable as well. This adds jitter to the dsp clock that a dedicated PLL input would avoid. The FIFO window tolerates it, since only the average rate has to match.
+
+The ``dco_monitor`` divider has no reset. It starts from its configuration value and runs whenever the DCO runs, so no domain reset can stop it. Each of its levels lasts 66.7 ns, more than three ctrl periods, which the ctrl synchronizer needs.
+
+Resets
+------
+
+Every domain reset is active high, asserted asynchronously and released on the second edge of its own clock (``reset_synchronizer``). The ctrl sequencer drives the requests, and ``rst_ctrl`` is part of every other domain's reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+   * - rst_ctrl
+     - ``reset_n`` low, and the first 16 oscillator cycles after configuration
+   * - rst_capture
+     - capture request from ctrl, ``rst_ctrl``
+   * - rst_dsp
+     - dsp request from ctrl, ``rst_ctrl``, PLL_ADC not locked
+   * - rst_eth_tx
+     - eth_tx request from ctrl (after the MAC is quiet), ``rst_ctrl``, PLL_SYS not locked
+   * - rst_eth_rx
+     - eth_rx request from ctrl, ``rst_ctrl``
+   * - PLL_ADC reset
+     - ctrl, during a clock loss until the DCO has been steady for 100 us
+
+Capture logic and dsp logic are also held until their shadow configuration has been reloaded (``capture_config_loaded``, ``dsp_config_loaded``), so they never run on values from before the reset. The crossings in the host block and the sample FIFO use the plain domain resets.
+
+The table gives what the other domains see when one domain is reset alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - capture
+     - dsp
+     - eth_tx
+     - ctrl
+   * - capture
+     - delays reload and step to their settings, alignment retrains
+     - composite strobes stop within three cycles and resume once the FIFO is half full again, index continues, no window fault
+     - nothing
+     - no loss recorded, counters kept, events from capture ignored while it is in reset
+   * - dsp
+     - runs on, the FIFO writer is held
+     - units restart, FIFO refills and the index restarts at 0, buffers the MAC owns stay owned
+     - datagrams in flight finish
+     - no loss recorded, counters kept
+   * - eth_tx (deferred)
+     - nothing
+     - MAC-owned buffers freed and descriptors flushed while eth_tx is in reset
+     - reset in the gap between datagrams, or after the 13 us time-out with TX_CTL signalling an error
+     - counters kept
+   * - eth_rx
+     - nothing
+     - nothing
+     - nothing (receive is not built)
+     - counters kept
+   * - ctrl (``reset_n``)
+     - held
+     - held
+     - held
+     - registers to reset values, PHY held 21 ms
+
+DCO, PLL and clock monitor
+--------------------------
+
+The clock monitor in ctrl watches three signals: the synchronized ``dco_monitor`` toggle, PLL_ADC lock, and the FIFO ``window_fault``. No toggle within 1 us, a lock loss or a window fault is a clock loss. Capture and dsp are then held in reset, PLL_ADC is held in reset, and every ctrl register and counter keeps its value. When the DCO has toggled steadily for 100 us, ctrl releases PLL_ADC, waits for lock, releases capture, and releases dsp once capture has run alone for its settle time. The FIFO restarts half full, and the links reacquire from their pilots.
+
+``rst_dsp`` also follows PLL_ADC lock directly, so dsp never runs on an unlocked clock, even in the few ctrl cycles before the monitor reacts. A gap shorter than the PLL's loss detection leaves the lock in place. The FIFO window catches that case, about 350 ns into the gap.
+
+Pins and banks
+--------------
+
+The pin plan is ``constraints/pinplan.csv``. ``tools/gen_pinout.py`` checks it against the Trellis database for the LFE5U-85F in CABGA554 and writes ``constraints/fusilier.lpf`` and ``constraints/clocks.csv``. It fails on any row that breaks a rule below, and ``--check`` fails when the committed outputs differ from what the table gives.
+
+- The pin exists in CABGA554, and its bank and side match the table.
+- Left side is banks 6 and 7 with LVDS, right side banks 2 and 3 with LVCMOS25, top banks 0 and 1 with LVCMOS33. Every bank has a single VCCIO.
+- A differential input sits on the true pin of a pair (PIO A or C), its complement is bonded and not used by another row, and it has the 100 ohm on-die termination. Single-ended rows have none.
+- ``adc_dco``, ``rgmii_rxc`` and ``clk_osc`` are on PCLKT pins.
+- Every bit of every ``fusilier_top`` port has exactly one row.
+
+.. csv-table:: Pin plan
+   :file: ../../constraints/pinplan.csv
+   :header-rows: 1
+
+.. list-table:: Banks
+   :header-rows: 1
+
+   * - Bank
+     - Side
+     - VCCIO
+     - Contents
+   * - 6, 7
+     - left
+     - 2.5 V
+     - ADC DCO, FCO and four data pairs, rows 38 to 53
+   * - 2, 3
+     - right
+     - 2.5 V
+     - RGMII receive in bank 2, transmit, MDC, MDIO and PHY reset in bank 3
+   * - 0, 1
+     - top
+     - 3.3 V
+     - oscillator and reset in bank 0, SPI, IRQ_N and LEDs in bank 1
+
+This pin plan is fixed for grade 8 and is kept for grade 7.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - adc_dco, adc_fco, adc_data[3:0]
+     - in
+     - ADC bit clock, frame clock and lanes (positive pins of the pairs)
+   * - clk_osc, reset_n
+     - in
+     - 50 MHz oscillator, board reset
+   * - spi_sclk, spi_cs_n, spi_mosi, spi_miso
+     - in, in, in, out
+     - host register bus
+   * - irq_n, led[3:0]
+     - out
+     - interrupt, status LEDs (driven by the host block)
+   * - rgmii_txc, rgmii_tx_ctl, rgmii_txd[3:0]
+     - out
+     - RGMII transmit
+   * - rgmii_rxc, rgmii_rx_ctl, rgmii_rxd[3:0]
+     - in
+     - RGMII receive, not used in this image
+   * - mdc, mdio
+     - out, inout
+     - MDIO, held low and released in this image
+   * - phy_reset_n
+     - out
+     - PHY reset, low for 2^20 ctrl cycles after every ctrl reset
+
+Floorplan intent
+----------------
+
+Data flows from left to right across the die:
+
+- ADC pins, ``IDDRX1F`` and ``DELAYF`` in the left I/O ring (banks 6 and 7). The sample FIFO, correction and the pass-1 demodulators go in the left third.
+- Subtractors and remodulators go in the middle. Every stream into and out of a subtractor is registered at both ends, because the delay-line EBRs spread over several rows.
+- Pass 3, the deframers and the MAC go in the right third, next to the RGMII pins in banks 2 and 3.
+- The host block goes near the top edge, next to banks 0 and 1.
+
+No placement constraints are in the LPF yet. The placer is left free until the full design exists, and regions are added only where a run shows they are needed.
+
+Checks run
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Result
+   * - pin plan against the database
+     - ``python3 tools/gen_pinout.py --check``
+     - 32 pins pass; bad rows are rejected
+   * - front end on its pins, capture 160 MHz, dsp 107 MHz, seeds 1 to 3
+     - ``tb/dev/top/run_pnr.sh frontend SEED``
+     - capture 182 to 190 MHz, dsp 129 to 136 MHz
+   * - whole top with port-only stand-ins for the missing units, seed 1
+     - ``tb/dev/top/run_pnr.sh top 1``
+     - routes, every clock meets its rate
+   * - front-end testbench
+     - ``tb/dev/top/sim_frontend.sh``
+     - passes

@@ -1,0 +1,186 @@
+// ADC lane capture, deskew and word alignment in the capture domain.
+module adc_capture (
+  input  logic              clk_capture,
+  input  logic              rst_capture,
+
+  input  logic              adc_fco,
+  input  logic [3:0]        adc_data,
+
+  input  logic [6:0]        data_delay [4],  // DELAYF steps per data lane
+  input  logic [6:0]        frame_delay,     // DELAYF steps of FCO
+
+  output logic              sample_strobe,
+  output logic [11:0]       sample_i,
+  output logic [11:0]       sample_q,
+  output logic              aligned
+);
+
+  localparam int LANES = 5;              // D0..D3, then FCO
+  localparam int FRAME_LANE = 4;
+  localparam logic [5:0] FRAME_PATTERN = 6'b111000;
+  localparam int VERIFY_WORDS = 8;
+  localparam int MISS_LIMIT = 3;
+
+  // DELAY CONTROL
+  // DELAYF has no parallel load, so each lane steps from DEL_VALUE 0 towards its setting, one MOVE per four cycles.
+  logic [6:0] target [LANES];
+  logic [6:0] steps [LANES];
+  logic [LANES-1:0] move;
+  logic [LANES-1:0] direction;
+  logic [LANES-1:0] step_needed;
+  logic [1:0] step_timer;
+  logic load_n;
+  logic loaded;
+  logic settled;               // every lane at its setting, alignment may start
+
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) target[lane] = data_delay[lane];
+    target[FRAME_LANE] = frame_delay;
+  end
+
+  always_ff @(posedge clk_capture or posedge rst_capture)
+    if (rst_capture) begin
+      step_timer <= '0;
+      load_n <= 1'b0;
+      loaded <= 1'b0;
+      move <= '0;
+      direction <= '0;
+      step_needed <= '0;
+      settled <= 1'b0;
+      for (int lane = 0; lane < LANES; lane++) steps[lane] <= '0;
+    end else begin
+      step_timer <= step_timer + 2'd1;
+      case (step_timer)
+        2'd0: move <= step_needed;
+        2'd1: begin
+          move <= '0;
+          for (int lane = 0; lane < LANES; lane++)
+            if (step_needed[lane]) steps[lane] <= direction[lane] ? steps[lane] - 7'd1 : steps[lane] + 7'd1;
+        end
+        2'd3: begin
+          load_n <= 1'b1;
+          loaded <= 1'b1;
+          settled <= loaded;
+          for (int lane = 0; lane < LANES; lane++) begin
+            step_needed[lane] <= loaded && (target[lane] != steps[lane]);
+            if (target[lane] != steps[lane]) settled <= 1'b0;
+            direction[lane] <= target[lane] < steps[lane];
+          end
+        end
+        default: ;
+      endcase
+    end
+
+  // INPUT CELLS
+  logic [LANES-1:0] pad;
+  logic [LANES-1:0] delayed;
+  logic [LANES-1:0] first_bit;
+  logic [LANES-1:0] second_bit;
+
+  assign pad = {adc_fco, adc_data};
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    DELAYF #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (0)
+    ) u_delay (
+      .A         (pad[lane]),
+      .LOADN     (load_n),
+      .MOVE      (move[lane]),
+      .DIRECTION (direction[lane]),
+      .Z         (delayed[lane]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .CFLAG     ()
+      /* verilator lint_on PINCONNECTEMPTY */
+    );
+
+    IDDRX1F u_iddr (
+      .D    (delayed[lane]),
+      .SCLK (clk_capture),
+      .RST  (1'b0),
+      .Q0   (first_bit[lane]),
+      .Q1   (second_bit[lane])
+    );
+  end
+
+  // GEARBOX
+  // Seven bits of history per lane cover both word offsets, since a 6-bit word starts on either DCO edge.
+  logic [6:0] history [LANES];
+  logic [5:0] word_even [LANES];
+  logic [5:0] word_odd [LANES];
+
+  always_ff @(posedge clk_capture)
+    for (int lane = 0; lane < LANES; lane++)
+      history[lane] <= {history[lane][4:0], first_bit[lane], second_bit[lane]};
+
+  always_comb
+    for (int lane = 0; lane < LANES; lane++) begin
+      word_even[lane] = history[lane][5:0];
+      word_odd[lane] = history[lane][6:1];
+    end
+
+  // WORD ALIGNMENT
+  // The search waits for the delays to settle after reset, because the lanes slide past each other while they step.
+  typedef enum logic [1:0] {SEARCH, VERIFY, LOCKED} align_state_t;
+  align_state_t state;
+  logic offset;                // 1 when words start on the falling edge
+  logic [1:0] phase;           // 0 on the cycle a whole word sits in the history
+  logic [3:0] good_words;
+  logic [1:0] missed_words;
+  logic frame_even;
+  logic frame_odd;
+  logic frame_seen;
+
+  assign frame_even = word_even[FRAME_LANE] == FRAME_PATTERN;
+  assign frame_odd = word_odd[FRAME_LANE] == FRAME_PATTERN;
+  assign frame_seen = offset ? frame_odd : frame_even;
+
+  always_ff @(posedge clk_capture or posedge rst_capture)
+    if (rst_capture) begin
+      state <= SEARCH;
+      offset <= 1'b0;
+      phase <= '0;
+      good_words <= '0;
+      missed_words <= '0;
+    end else begin
+      phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+      case (state)
+        SEARCH:
+          if (settled && (frame_even || frame_odd)) begin
+            state <= VERIFY;
+            offset <= frame_odd;
+            phase <= 2'd1;
+            good_words <= '0;
+          end
+        VERIFY:
+          if (phase == 2'd0) begin
+            if (!frame_seen) state <= SEARCH;
+            else if (good_words == 4'(VERIFY_WORDS - 1)) begin
+              state <= LOCKED;
+              missed_words <= '0;
+            end else good_words <= good_words + 4'd1;
+          end
+        LOCKED:
+          if (phase == 2'd0) begin
+            if (frame_seen) missed_words <= '0;
+            else if (missed_words == 2'(MISS_LIMIT - 1)) state <= SEARCH;
+            else missed_words <= missed_words + 2'd1;
+          end
+        default: state <= SEARCH;
+      endcase
+    end
+
+  assign aligned = state == LOCKED;
+
+  // SAMPLE OUTPUT
+  always_ff @(posedge clk_capture or posedge rst_capture)
+    if (rst_capture) sample_strobe <= 1'b0;
+    else sample_strobe <= state == LOCKED && phase == 2'd0;
+
+  always_ff @(posedge clk_capture)
+    if (phase == 2'd0) begin
+      sample_i <= offset ? {word_odd[0], word_odd[1]} : {word_even[0], word_even[1]};
+      sample_q <= offset ? {word_odd[2], word_odd[3]} : {word_even[2], word_even[3]};
+    end
+
+endmodule

@@ -1,0 +1,115 @@
+// Three demodulation passes with two cancellation stages, all in the dsp domain.
+module receiver_core
+  import fsic_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst,
+
+  input  sample_stream_t               composite,
+
+  input  logic [LINKS-1:0]             link_enable,
+  input  logic [STAGES*LINKS-1:0]      remod_enable,    // bit 4 x (stage - 1) + link
+  input  logic                         pilot_only,
+  input  logic [3:0]                   slots_per_frame,
+  input  logic [13:0]                  delay_d1,
+  input  logic [13:0]                  delay_d2,
+
+  output symbol_stream_t [LINKS-1:0]   pass3_symbols,
+  output logic [LINKS-1:0][PASSES-1:0] demod_locked,    // [link][pass - 1]
+  output logic [LINKS-1:0]             estimator_acquired,
+  output logic [STAGES*LINKS-1:0]      misalign_event,  // bit 4 x (stage - 1) + link
+  output logic [STAGES*LINKS-1:0]      late_event
+);
+
+  // STREAMS BETWEEN UNITS
+  sample_stream_t pass_input [LINKS][PASSES];     // demodulator input of each link and pass
+  symbol_stream_t decisions [LINKS][PASSES];
+  demod_meas_t    meas [LINKS][PASSES];
+  demod_assist_t  assist [LINKS][PASSES];
+  remod_param_t   param [LINKS][STAGES];
+  remod_request_t request [STAGES];
+  sample_stream_t remodulated [STAGES][LINKS];
+  sample_stream_t residual [STAGES][LINKS];
+  sample_stream_t composite_delayed [STAGES];
+  logic [LINKS-1:0] misalign [STAGES];
+
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  // PASS INPUTS
+  // Pass 1 sees the composite, pass 2 and 3 the residual of the stage before, which leaves out the other three links.
+  for (genvar link = 0; link < LINKS; link++) begin : g_pass_input
+    assign pass_input[link][0] = composite;
+    assign pass_input[link][1] = residual[0][link];
+    assign pass_input[link][2] = residual[1][link];
+  end
+
+  // DEMODULATORS
+  for (genvar link = 0; link < LINKS; link++) begin : g_link
+    for (genvar pass = 1; pass <= PASSES; pass++) begin : g_pass
+      link_demodulator #(.LINK(link), .PASS(pass)) u_demodulator (
+        .clk,
+        .rst,
+        .samples         (pass_input[link][pass-1]),
+        .assist          (assist[link][pass-1]),
+        .enable          (link_enable[link]),
+        .slots_per_frame,
+        .symbols         (decisions[link][pass-1]),
+        .meas            (meas[link][pass-1]),
+        .locked          (demod_locked[link][pass-1]),
+        .snr             ()
+      );
+    end
+
+    // ESTIMATOR
+    estimator #(.LINK(link)) u_estimator (
+      .clk,
+      .rst,
+      .pass_input      (pass_input[link]),
+      .meas            (meas[link]),
+      .enable          (link_enable[link]),
+      .slots_per_frame,
+      .assist          (assist[link]),
+      .param           (param[link]),
+      .acquired        (estimator_acquired[link]),
+      .state           ()
+    );
+
+    assign pass3_symbols[link] = decisions[link][PASSES-1];
+  end
+
+  // CANCELLATION STAGES
+  // Stage 1 works on the composite and the pass-1 decisions, stage 2 on the delayed composite and the pass-2 decisions.
+  for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
+    for (genvar link = 0; link < LINKS; link++) begin : g_remodulator
+      remodulator #(.LINK(link), .STAGE(stage)) u_remodulator (
+        .clk,
+        .rst,
+        .symbols     (decisions[link][stage-1]),
+        .param       (param[link][stage-1]),
+        .enable      (remod_enable[LINKS*(stage-1) + link]),
+        .pilot_only,
+        .request     (request[stage-1]),
+        .remodulated (remodulated[stage-1][link]),
+        .late_event  (late_event[LINKS*(stage-1) + link])
+      );
+
+      assign misalign_event[LINKS*(stage-1) + link] = misalign[stage-1][link];
+    end
+
+    residual_subtractor #(.STAGE(stage)) u_subtractor (
+      .clk,
+      .rst,
+      .composite         (stage == 1 ? composite : composite_delayed[0]),
+      .delay             (stage == 1 ? delay_d1 : delay_d2),
+      .request           (request[stage-1]),
+      .remodulated       (remodulated[stage-1]),
+      .residual          (residual[stage-1]),
+      .residual_all      (),
+      .composite_delayed (composite_delayed[stage-1]),
+      .misalign_event    (misalign[stage-1])
+    );
+  end
+
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule

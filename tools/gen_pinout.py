@@ -1,0 +1,257 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import json
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
+PACKAGE = "CABGA554"
+COLUMNS = ["port", "pin", "bank", "side", "io_type", "termination", "note"]
+
+# PLAN RULES
+SIDES = {
+    "left": ({6, 7}, {"LVDS"}),
+    "right": ({2, 3}, {"LVCMOS25"}),
+    "top": ({0, 1}, {"LVCMOS33"}),
+}
+VCCIO = {"LVDS": "2.5", "LVCMOS25": "2.5", "LVCMOS33": "3.3"}
+DIFFERENTIAL = {"LVDS"}
+PAIR = {"A": "B", "C": "D"}
+
+# CLOCKS
+# name, MHz, LPF object kind, object, regex for the nextpnr clock net
+CLOCKS = [
+    ("capture", 120, "PORT", "adc_dco", "adc_dco"),
+    ("dsp", 80, "NET", "clk_dsp", "clk_dsp"),
+    ("eth_tx", 125, "NET", "clk_eth_tx", r"clk_eth_tx($|[^9])"),
+    ("eth_txc", 125, "NET", "clk_eth_tx90", "clk_eth_tx90"),
+    ("eth_rx", 125, "PORT", "rgmii_rxc", "rgmii_rxc"),
+    ("ctrl", 50, "PORT", "clk_osc", "clk_osc"),
+]
+GROUPS = [
+    ("left", "ADC LANES, CAPTURE CLOCK"),
+    ("right", "RGMII, MDIO AND PHY RESET"),
+    ("top", "OSCILLATOR, RESET AND HOST"),
+]
+
+PORT_LINE = re.compile(
+    r"^(input|output|inout)\s+(?:(?:wire|logic|var)\s+)?(?:signed\s+)?(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_]\w*)\s*,?\s*(//.*)?$")
+
+
+def fail(problems):
+    for problem in problems:
+        print(f"gen_pinout: {problem}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_table(path):
+    with path.open(newline="") as handle:
+        reader = csv.reader(handle)
+        header = next(reader, None)
+        if header != COLUMNS:
+            fail([f"{path}: header must be {','.join(COLUMNS)}"])
+        rows = []
+        for number, fields in enumerate(reader, 2):
+            if len(fields) != len(COLUMNS):
+                fail([f"{path}:{number}: {len(fields)} fields, expected {len(COLUMNS)}"])
+            row = dict(zip(COLUMNS, (field.strip() for field in fields)))
+            row["line"] = number
+            rows.append(row)
+    return rows
+
+
+def read_top_ports(path):
+    text = path.read_text()
+    match = re.search(r"\bmodule\s+fusilier_top\s*(?:import\s+[\w:*]+\s*;\s*)*\((.*?)\);", text, re.S)
+    if not match:
+        fail([f"{path}: no ANSI port list of fusilier_top found"])
+    ports = []
+    for line in match.group(1).splitlines():
+        line = line.strip()
+        if not line or line.startswith("//"):
+            continue
+        parsed = PORT_LINE.match(line)
+        if not parsed:
+            fail([f"{path}: cannot parse port line '{line}'"])
+        _, msb, lsb, name, _ = parsed.groups()
+        if msb is None:
+            ports.append(name)
+        else:
+            low, high = sorted((int(msb), int(lsb)))
+            ports.extend(f"{name}[{bit}]" for bit in range(low, high + 1))
+    return ports
+
+
+def check(rows, iodb, top_ports):
+    package = iodb["packages"].get(PACKAGE)
+    if package is None:
+        fail([f"package {PACKAGE} is not in {IODB}"])
+    metadata = {(entry["row"], entry["col"], entry["pio"]): entry for entry in iodb["pio_metadata"]}
+    last_row = max(site["row"] for site in package.values())
+    last_col = max(site["col"] for site in package.values())
+    clock_ports = {obj for _, _, kind, obj, _ in CLOCKS if kind == "PORT"}
+
+    problems = []
+    ports, pins, bank_vccio = {}, {}, {}
+    for row in rows:
+        where = f"line {row['line']} ({row['port']})"
+        for column in COLUMNS[:6]:
+            if not row[column]:
+                problems.append(f"{where}: empty {column}")
+        if row["port"] in ports:
+            problems.append(f"{where}: port also on line {ports[row['port']]}")
+        ports[row["port"]] = row["line"]
+        if row["pin"] in pins:
+            problems.append(f"{where}: pin {row['pin']} also on line {pins[row['pin']]}")
+        pins[row["pin"]] = row["line"]
+
+        site = package.get(row["pin"])
+        if site is None:
+            problems.append(f"{where}: pin {row['pin']} is not a user I/O of {PACKAGE}")
+            continue
+        entry = metadata.get((site["row"], site["col"], site["pio"]))
+        if entry is None:
+            problems.append(f"{where}: pin {row['pin']} has no PIO metadata")
+            continue
+        function = entry.get("function", "")
+
+        # BANK AND SIDE
+        if row["bank"] != str(entry["bank"]):
+            problems.append(f"{where}: pin {row['pin']} is in bank {entry['bank']}, table says {row['bank']}")
+        if site["row"] == 0:
+            side = "top"
+        elif site["row"] == last_row:
+            side = "bottom"
+        elif site["col"] == 0:
+            side = "left"
+        elif site["col"] == last_col:
+            side = "right"
+        else:
+            side = "inner"
+        if row["side"] != side:
+            problems.append(f"{where}: pin {row['pin']} is on the {side} side, table says {row['side']}")
+        rule = SIDES.get(row["side"])
+        if rule is None:
+            problems.append(f"{where}: the plan puts no port on the {row['side']} side")
+        else:
+            banks, io_types = rule
+            if entry["bank"] not in banks:
+                problems.append(f"{where}: bank {entry['bank']} is not one of the {row['side']} banks {sorted(banks)}")
+            if row["io_type"] not in io_types:
+                problems.append(f"{where}: {row['io_type']} is not allowed on the {row['side']} side")
+
+        # VCCIO PER BANK
+        vccio = VCCIO.get(row["io_type"])
+        if vccio is None:
+            problems.append(f"{where}: unknown io_type {row['io_type']}")
+        else:
+            previous = bank_vccio.setdefault(entry["bank"], (vccio, row["line"]))
+            if previous[0] != vccio:
+                problems.append(f"{where}: bank {entry['bank']} needs {vccio} V, line {previous[1]} needs {previous[0]} V")
+
+        # DIFFERENTIAL PAIRS
+        if row["io_type"] in DIFFERENTIAL:
+            if site["pio"] not in PAIR:
+                problems.append(f"{where}: pin {row['pin']} is PIO {site['pio']}, not the true side of a pair")
+            else:
+                partner = [pin for pin, other in package.items()
+                           if (other["row"], other["col"], other["pio"]) == (site["row"], site["col"], PAIR[site["pio"]])]
+                if not partner:
+                    problems.append(f"{where}: the complement of {row['pin']} is not bonded in {PACKAGE}")
+                else:
+                    row["complement"] = partner[0]
+            if row["termination"] != "100":
+                problems.append(f"{where}: differential input needs termination 100, table says {row['termination']}")
+        elif row["termination"] != "none":
+            problems.append(f"{where}: on-die termination is for differential inputs only")
+
+        # CLOCK PINS
+        if row["port"] in clock_ports and not function.startswith("PCLKT"):
+            problems.append(f"{where}: clock on pin {row['pin']} ({function or 'no function'}), not a PCLKT pin")
+
+    complements = {row["complement"]: row for row in rows if "complement" in row}
+    for row in rows:
+        if row["pin"] in complements:
+            problems.append(f"line {row['line']} ({row['port']}): pin {row['pin']} is the complement of "
+                            f"{complements[row['pin']]['port']}")
+
+    # PORT COVERAGE
+    if top_ports is not None:
+        missing = [port for port in top_ports if port not in ports]
+        extra = [port for port in ports if port not in top_ports]
+        for port in missing:
+            problems.append(f"top-level port {port} has no row")
+        for port in extra:
+            problems.append(f"row for {port}, which is not a top-level port")
+    for _, _, kind, obj, _ in CLOCKS:
+        if kind == "PORT" and obj not in ports:
+            problems.append(f"clock port {obj} has no row")
+    if problems:
+        fail(problems)
+
+
+def render_lpf(rows, table_name):
+    lines = [f"# Generated by tools/gen_pinout.py from {table_name}", "BLOCK RESETPATHS;", "BLOCK ASYNCPATHS;"]
+    frequency = {obj: (kind, mhz) for _, mhz, kind, obj, _ in CLOCKS}
+    for side, title in GROUPS:
+        lines += ["", f"# {title}"]
+        for row in rows:
+            if row["side"] != side:
+                continue
+            port = row["port"]
+            if port in frequency:
+                lines.append(f'FREQUENCY PORT "{port}" {frequency[port][1]:.1f} MHZ;')
+            lines.append(f'LOCATE COMP "{port}" SITE "{row["pin"]}";')
+            options = f"IO_TYPE={row['io_type']}"
+            if row["termination"] != "none":
+                options += f" DIFFRESISTOR={row['termination']}"
+            lines.append(f'IOBUF PORT "{port}" {options};')
+    lines += ["", "# PLL OUTPUTS"]
+    for _, mhz, kind, obj, _ in CLOCKS:
+        if kind == "NET":
+            lines.append(f'FREQUENCY NET "{obj}" {mhz:.1f} MHZ;')
+    return "\n".join(lines) + "\n"
+
+
+def render_clocks():
+    lines = ["# Generated by tools/gen_pinout.py", "clock,net_pattern,mhz"]
+    lines += [f"{name},{pattern},{mhz}" for name, mhz, _, _, pattern in CLOCKS]
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the pin plan against the Trellis database and write the LPF.")
+    parser.add_argument("--table", default="constraints/pinplan.csv")
+    parser.add_argument("--iodb", default=str(IODB))
+    parser.add_argument("--top", default="rtl/top/fusilier_top.sv")
+    parser.add_argument("--lpf", default="constraints/fusilier.lpf")
+    parser.add_argument("--clocks", default="constraints/clocks.csv")
+    parser.add_argument("--check", action="store_true", help="compare with the committed outputs, write nothing")
+    args = parser.parse_args()
+
+    table = ROOT / args.table
+    iodb_path = Path(args.iodb)
+    top = ROOT / args.top
+    for path in (table, iodb_path, top):
+        if not path.is_file():
+            fail([f"{path} is missing"])
+    rows = read_table(table)
+    check(rows, json.loads(iodb_path.read_text()), read_top_ports(top))
+
+    outputs = {ROOT / args.lpf: render_lpf(rows, args.table), ROOT / args.clocks: render_clocks()}
+    if args.check:
+        stale = [str(path) for path, text in outputs.items() if not path.is_file() or path.read_text() != text]
+        if stale:
+            fail([f"{path} is not what the table gives, run tools/gen_pinout.py" for path in stale])
+    else:
+        for path, text in outputs.items():
+            path.write_text(text)
+    print(f"gen_pinout: {len(rows)} pins checked against {PACKAGE}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
