@@ -1,0 +1,260 @@
+Remodulator
+===========
+
+Each link has two remodulators, one per cancellation stage (``remodulator #(LINK, STAGE)``). A
+remodulator keeps the recent decisions of its link, and for every request of its subtractor it
+returns the link's contribution to one composite sample. The contribution is the sum of the
+symbols within eight symbols of that sample, each weighted by the root raised cosine pulse
+(roll-off 0.25) at its distance from the sample, rotated by the link's carrier oscillator and
+multiplied by the link's complex gain. The stage 1 units take pass 1 decisions and the stage 2
+units pass 2 decisions. The RTL is ``rtl/remod/remodulator.sv`` with ``remod_fused_adder.sv`` and
+the generated ``remod_tables_pkg.sv``. The bit-exact model is ``fsic::Remodulator``
+(``model/src/remodulator.cpp``).
+
+For composite index n the unit computes, in exact arithmetic,
+
+.. math::
+
+   y(n) = G \, e^{j\varphi(n)} \sum_{m} \frac{a_m}{7} \, p\!\left(n - t_m\right),
+   \qquad t_m = D + 4\,(T_m - T_\mathrm{ref})
+
+where a_m is the stored complex symbol value (-7 to +7 per dimension), p the pulse in samples
+with p(0) = 1, D the pulse peak of the reference symbol T_ref given by the parameter record, and
+the sum runs over the 16 symbols whose distance from n lies in [-32, 32) samples. The gain G is
+the pulse peak of a unit symbol in sample units, so a hard symbol (+7, +7) with zero phase at
+its own peak gives exactly G (1 + j). The RTL computes this with the arithmetic given below, and
+its output equals the model bit for bit.
+
+Ports
+-----
+
+All ports are in the dsp domain.
+
+================= === ===================== ==========================================================
+Port              Dir Type                  Meaning
+================= === ===================== ==========================================================
+``clk``, ``rst``  in  logic                 dsp clock, reset asserted asynchronously, active high
+``symbols``       in  ``symbol_stream_t``   decisions of the link in tag order, at most one every 2 cycles
+``param``         in  ``remod_param_t``     track records, each valid from its ``index`` on
+``enable``        in  logic                 sampled with each request, 0 forces a zero output
+``pilot_only``    in  logic                 sampled with each symbol record
+``request``       in  ``remod_request_t``   composite index wanted, one request at most every 2 cycles
+``remodulated``   out ``sample_stream_t``   answer, exactly ``REMOD_LATENCY`` (24) cycles after the request
+``late_event``    out logic                 one-cycle pulse with an answer that lacked a symbol
+================= === ===================== ==========================================================
+
+Requests must keep one cycle parity, that is every gap between two requests is even and at
+least 2 cycles. The subtractor derives its requests from the composite strobe, which has this
+property. The four multipliers serve two products per request five cycles apart, so a
+request on the other parity corrupts the answer of the one before it. A simulation assertion
+reports such a request.
+
+Symbol buffer
+-------------
+
+Every symbol record is written to a 512-entry buffer at address ``tag[8:0]``, together with
+``tag[15:9]``. The stored value is chosen when the record arrives:
+
+* At a pilot position (``tag[8:0]`` below 32) the link's known pilot symbol is stored as a hard
+  symbol (bit 0 gives +7, bit 1 gives -7). It is taken from ``FRAME_START_PILOT[LINK]`` when
+  ``frame_slot`` is 0 and from ``REGULAR_PILOT[LINK]`` otherwise, with bit 2k the I bit and bit
+  2k + 1 the Q bit of pilot symbol k = ``tag[4:0]``.
+* At a data position in pilot-only mode the regenerated pilot-only symbol is stored as a hard
+  symbol (rule below).
+* At a data position otherwise ``soft_i`` and ``soft_q`` are stored. A soft value of -8 is
+  stored as -7, and a simulation assertion reports it, because -8 is never produced upstream.
+
+Pilot-only data has every data bit of the frame at zero before scrambling (header, payload and
+CRC included), so the line bits of a data symbol are the scrambler output. The remodulator runs
+its own copy of the scrambler on the symbol records:
+
+* The scrambler is x^15 + x^14 + 1 with a 15-bit state s. One output bit is ``s[14] ^ s[13]``,
+  after which s becomes ``{s[13:0], out}``.
+* At the record with ``tag[8:0]`` = 32 and ``frame_slot`` = 0, s is loaded with
+  ``SCRAMBLER_SEED[LINK]`` before the first bit is taken.
+* Every data-position record takes two bits, the first for I and the second for Q, whether or
+  not pilot-only mode is on. Pilot positions leave the scrambler alone.
+* Until the first load after reset, pilot-only data symbols are stored as zero.
+
+The scrambler steps once per record, so a data record that is missing from the stream shifts
+the sequence until the next frame start.
+
+A stored entry is valid for tag T when its ``tag[15:9]`` equals that of T, at least one symbol
+has been written since reset, and T is not older than the first tag written since reset
+(``T - first`` taken modulo 2^16 is below 2^15). An entry that is overwritten by tag T + 512 or
+not yet written therefore reads as missing. Decisions must reach the remodulator before the
+subtractor asks for them, and they are lost 512 symbols after they arrive. With the delays of
+the architecture (D about 65 us against a decision latency of about 58 us) a symbol waits about
+70 symbols for its first use.
+
+Parameter records
+-----------------
+
+A record goes into a queue of two. When a request for index n arrives and the oldest queued
+record has ``(n - index) mod 2^16`` below 2^15, that record becomes the active one. At most one
+record is taken per request. A record that arrives while two are waiting is dropped, and a
+simulation assertion reports it. After reset no record is active and the output is zero.
+
+The position of a request is computed from the active record in 1/64 sample:
+
+* ``peak = {delay_int, 6'b0} + ((delay_frac + 2) >> 2)``, 22 bits.
+* ``position = ({n, 6'b0} - peak) mod 2^22``, taken as a signed 22-bit value.
+* ``q = position[21:8]`` (signed, in symbols) and ``r = position[7:0]`` (in 1/64 sample).
+* The newest symbol of the window is ``Tq + 8 = tag + 8 + q`` modulo 2^16, and the window is
+  tags Tq - 7 to Tq + 8.
+
+A record is therefore good for 2^15 samples on either side of its reference peak.
+
+The oscillator runs one step per request. At the request that activates a record the phase is
+the record's ``phase`` and a 56-bit frequency accumulator is loaded with ``freq * 2^24``. At
+every other request the phase advances by ``freq_acc[55:24]`` and then ``freq_acc`` advances
+by the sign-extended ``rate``. With ``rate`` at zero the phase at index ``index + k`` is
+``phase + k * freq``, provided the requests are consecutive.
+
+Symbol window
+-------------
+
+The 16 window symbols sit in registers. Each request compares its newest tag with the newest
+tag of the previous request:
+
+* One more: the window shifts by one, and the new symbol is read from the buffer.
+* Equal: the window is kept.
+* Anything else, and the first request after reset: the window is cleared and only the newest
+  symbol is read. The other 15 symbols are missing until they have shifted in, so a jump of the
+  delay or of the request index costs 60 samples with ``late_event``.
+
+A missing symbol, whether cleared or invalid in the buffer, contributes zero. ``late_event``
+is asserted with an answer when any of its 16 symbols is missing, provided ``enable`` and the
+record's ``enable`` are both 1.
+
+The buffer read takes place a fixed number of cycles after the request. A symbol record that
+reaches the ``symbols`` port at most 6 cycles after a request is visible to that request, and
+one that arrives 7 or more cycles after it is not. A parameter record that reaches ``param`` at
+most 4 cycles after a request is queued before that request looks at the queue. The model
+follows these rules when its calls are made in that order.
+
+Arithmetic
+----------
+
+**Pulse table.** Two EBRs hold 257 words of 55 bits, generated by
+``tools/gen_remod_tables.py``. Word a, tap i holds p((a + 256 i) / 64) in units of 2^-10 of
+the peak, rounded to nearest, with the widths below. Half A of a request uses word r with
+symbols Tq - i, half B word 256 - r with symbols Tq + 1 + i (i = 0 to 7).
+
+===== ===== ========================== =====
+Tap i Width Distance covered (symbols) Max
+===== ===== ========================== =====
+0     12    0 to 1                     1024
+1     9     1 to 2                     196
+2     8     2 to 3                     90
+3     7     3 to 4                     43
+4     6     4 to 5                     20
+5     5     5 to 6                     9
+6     4     6 to 7                     8
+7     4     7 to 8                     7
+===== ===== ========================== =====
+
+**Pulse sum.** Symbols are kept as sign and magnitude. Each tap forms c times the magnitude,
+and a negative symbol inverts that product bit by bit. The 16 inverted products need one each
+to become negations, and that count of negative symbols is added to half A. The result z (per
+dimension) is exact, at most 12,180 in magnitude, and is carried as an 18-bit value.
+
+**Oscillator table.** The sine is a quarter wave of 512 entries, entry k =
+round(sin(2 pi (k + 1/2) / 2048) 2^19 / 7), in the free half of the symbol EBR. The phase is
+truncated to 11 bits, and the half-entry offset puts every truncated phase at the centre of its
+bin. With quadrant ``phase[31:30]`` and index k = ``phase[29:21]``, sin uses entry k in
+quadrants 0 and 2 and entry 511 - k in quadrants 1 and 3, negated in quadrants 2 and 3. Cos uses
+entry 511 - k in quadrants 0 and 2 and entry k in 1 and 3, negated in quadrants 1 and 2.
+
+**Gain and rotation.** K = G e^{j phi} 4/7 in 18 bits is ``floor((G_i cos - G_q sin) / 2^17)``
+and ``floor((G_i sin + G_q cos) / 2^17)``. The output is
+``round((K_i z_i - K_q z_q) / 2^12)`` and ``round((K_i z_q + K_q z_i) / 2^12)``, rounding half
+up, saturated to the 18-bit range (-131,072 to 131,071). With both gain components below 2^17
+in magnitude, K never overflows. The pulse sum of hard symbols is at most 1.68 sqrt(2) times
+the peak in magnitude, so only a gain magnitude above about 55,000 can reach saturation.
+
+Accuracy
+--------
+
+Each stage is designed for a residual of 5e-4 of the link's power, of which 0.7e-4 is for pulse
+truncation and 1.4e-4 for parameter prediction and rounding. The remodulator's share of the
+rounding is kept near 1e-5, so that almost all of the 1.4e-4 stays with the estimator. The
+figures below are residual power over link power for symbols of random sign.
+
+============================================ ========= ==============================================
+Source                                       Residual  Derivation
+============================================ ========= ==============================================
+Pulse span (16 symbols, window [-32, 32))    6.57e-5   pulse energy outside the window over the total
+Delay rounded from 1/256 to 1/64 sample      4.9e-6    3.4 tau^2, tau rms 0.00478 samples = 0.0012 symbol
+Coefficients at 2^-10                        1.4e-6    table error power over in-window power, all 256 phases
+Phase truncated to 11 bits                   7.8e-7    (2 pi / 2048)^2 / 12
+K truncated (gain at least 1,000)            2.0e-6    (2/3) / abs(K)^2, abs(K) = 4/7 abs(G)
+Sine amplitude, output rounding              < 2e-7   
+Own arithmetic, total                        9.3e-6    against the 1.4e-4 share
+============================================ ========= ==============================================
+
+Note that the K truncation grows as the gain falls, to 8e-6 at a gain of 500.
+
+Verification
+------------
+
+The development harness in ``tb/dev/remod`` runs the RTL in Verilator against the model on the
+same inputs and compares every output bit. It also measures suppression against a floating-point
+reference link. The commands are ``make -C tb/dev/remod test`` and, per link,
+``make -C tb/dev/remod DEV_LINK=<0..3> test``.
+
+* ``bitexact`` covers 29,876 requests with random soft values, hard codes in every third slot,
+  pilot positions with frame-start and regular sequences, 2,000 symbols in pilot-only mode, a
+  gap of 40 tags, a 1,000-cycle stall of the symbol stream, ``enable`` low for 200 requests, a
+  pause and a jump back of 300 in the request index, a record with new delay, phase, frequency,
+  rate and gain at index 6000, a record with ``enable`` low, a delay jump of -37 samples, two
+  records queued together (one at the largest gain values), and a reset in mid-traffic with a
+  symbol, a record and a request in the first cycle after it.
+* ``suppression`` drives pilot-only symbols with the exact parameters of a reference link and
+  compares with that link computed in double precision with a pulse of 129 symbols. The check
+  passes at 40.46 dB, the truncation allowance plus 0.2e-4.
+* ``minus8`` drives a soft value of -8 and passes only if the simulation stops on the assertion.
+
+===================================================== ======== ======== ======== ========
+Suppression, pilot-only, exact parameters             Link 0   Link 1   Link 2   Link 3
+===================================================== ======== ======== ======== ========
+gain 1800 - 700j, 12.3 kHz, delay fraction 0.2148     41.68 dB 41.31 dB 41.44 dB 41.63 dB
+gain -300 + 400j, -25 kHz, fraction 0.6602            41.25 dB 40.93 dB 41.03 dB 41.23 dB
+gain 9000 + 5000j, 25 kHz, rate 4000, fraction 0.9922 41.17 dB 40.82 dB 40.93 dB 41.14 dB
+===================================================== ======== ======== ======== ========
+
+The fraction 0.9922 is the worst case of the 1/64 rounding. The model gives the same figures to
+the second decimal, and every bit-exact run ends with 0 mismatches.
+
+Implementation
+--------------
+
+The window, the products and the pulse sum are pipelined so that every add is a two-input
+carry chain. ``remod_fused_adder`` gates or inverts its operands inside the CCU2C cells when
+``FSIC_FUSED_CARRY`` is defined, which saves about 450 LUTs per unit because Yosys does not fold
+the gates into the chain by itself. That path needs ``tb/dev/remod/ccu2c_stub.sv`` and
+``--blackboxed-module CCU2C`` on ``read_slang``. Without the define the same adders are plain
+RTL. Both forms are proved equal with a Yosys SAT miter for every width the two units use (7,
+8, 9, 10, 11, 12, 15, 19 and 22) by ``make -C tb/dev/remod equivalence``.
+
+The out-of-context results of both units are in the Implementation results table of the
+residual subtractor note. For the remodulator with the fused adders they are 1,746 LUT4s
+(524 logic, 940 carry, 282 distributed RAM for the record queue), 2,993 flip-flops, 3 EBRs and
+4 multipliers, with a routed Fmax of 140.4 to 148.3 MHz over three seeds. Without the define
+the unit needs 2,178 LUT4s. Most of the flip-flops are the 24-cycle pipeline, with the index,
+gain and addresses carried along it.
+
+Known limitations
+-----------------
+
+* The unit uses 3 EBRs (two for the pulse table, one that holds the symbol buffer and the
+  sine) where the memory table of the architecture (Crosslink receiver architecture, Memories)
+  counts one. One EBR cannot deliver 16 coefficients of about 55 bits per
+  sample, and the 512-symbol buffer needs its own. Eight units take 24 EBRs instead of 8.
+* It uses about 150 LUT4s more than the estimate of 1,600 in the unit table of the
+  Requirements, and 580 more without ``FSIC_FUSED_CARRY``.
+* A record that arrives while two are waiting is dropped. That case stops the simulation on its
+  assertion, so it is not covered by the bit-exact run.
+* A gap in the symbol stream shifts the pilot-only scrambler until the next frame start.
+* Requests must keep one cycle parity, and the index must be consecutive for the oscillator to
+  follow it. After a jump, the next record re-anchors the phase.

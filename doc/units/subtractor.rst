@@ -1,0 +1,127 @@
+Residual subtractor
+===================
+
+Each cancellation stage has one subtractor (``residual_subtractor #(STAGE)``). It writes the
+composite stream into an 8,192-sample delay line, asks the four remodulators of its stage for
+the links' contributions to the delayed sample, and subtracts them. For link k it outputs the
+composite less the other three links, which is the input of that link's next demodulator. It
+also outputs the composite less all four links, and the delayed composite itself, which feeds
+the next stage. The RTL is ``rtl/subtractor/residual_subtractor.sv`` and the bit-exact model
+is ``fsic::ResidualSubtractor`` (``model/src/subtractor.cpp``).
+
+Ports
+-----
+
+All ports are in the dsp domain. Every input is registered where it enters the unit and every
+output leaves from a register, because the remodulators and the delay-line EBRs are spread
+across the die.
+
+======================= === ========================== ===================================================
+Port                    Dir Type                       Meaning
+======================= === ========================== ===================================================
+``clk``, ``rst``        in  logic                      dsp clock, reset asserted asynchronously, active high
+``composite``           in  ``sample_stream_t``        composite samples, strobe on one cycle of two
+``delay``               in  [13:0]                     delay D in samples, sampled with every composite sample
+``request``             out ``remod_request_t``        index wanted from the remodulators
+``remodulated[0..3]``   in  ``sample_stream_t``        the four answers, ``REMOD_LATENCY`` cycles after ``request``
+``residual[0..3]``      out ``sample_stream_t``        composite less the other three links
+``residual_all``        out ``sample_stream_t``        composite less all four links
+``composite_delayed``   out ``sample_stream_t``        delayed composite, input of the next stage
+``misalign_event``      out [3:0]                      bit k pulses when link k was not subtracted
+======================= === ========================== ===================================================
+
+Operation
+---------
+
+For a composite sample with index n that reaches the port in cycle 0:
+
+* The sample is written to the delay line in cycle 1. The applied delay is ``min(delay,
+  8180)``.
+* ``request`` carries index n - D (modulo 2^16) in cycle 2.
+* The remodulators must answer at the ``remodulated`` ports in cycle 26, that is
+  ``REMOD_LATENCY`` cycles after the request.
+* In cycle 31 all outputs carry index n - D, with one strobe for all of them.
+
+The delayed composite is the sample written D samples earlier. Until D samples have been
+written after reset the delayed composite is zero, and the outputs still appear. The delayed
+index is derived from the current index, so it is correct as long as the composite index
+steps by one per sample, which the front end guarantees. A change of ``delay`` takes effect
+with the next sample and makes the delayed stream jump. The remodulators then flush their
+symbol windows, and the next 60 samples come with ``late_event``.
+
+The 8,192-word line can hold a delay of 8,191, but up to 11 newer samples are written between
+a sample's write and its delayed read in cycle 24. A delay above 8,180 would read a word that
+was just overwritten, so it is clamped. Reads happen on the other cycle parity from writes, so
+the two ports of an EBR never meet on one address in one cycle. This relies on the composite
+strobe keeping one parity, and a simulation assertion reports a composite sample that breaks
+it.
+
+Subtraction
+-----------
+
+An answer of link k is used when its strobe is high and its index equals n - D. Otherwise the
+link counts as zero and ``misalign_event[k]`` pulses with the outputs. With r_k the used
+answers and c the delayed composite:
+
+* ``residual_all = sat(c - (r_0 + r_1 + r_2 + r_3))``
+* ``residual[k] = sat(c - (r_0 + r_1 + r_2 + r_3) + r_k)``
+* ``composite_delayed = c``
+
+The sums are exact (21 bits), and ``sat`` saturates to the 18-bit sample range, -131,072 to
+131,071. A remodulator that is disabled answers zero with the right index, so it is
+subtracted as zero without an event.
+
+Verification
+------------
+
+``make -C tb/dev/remod test`` runs the subtractor against the model on 30,000 random composite
+samples. Links answer with random values, link 2 with a wrong index every 89 samples and link 3
+without a strobe every 97 samples. The delay steps through 300, 16,383 (clamped to 8,180),
+8,180, 0 and 45, and the composite index jumps by 777 once. Every output bit and every request
+are compared.
+
+The run also resets the unit after 12,000 samples, with 40 quiet cycles ahead of the reset and
+a composite sample in the first cycle after it.
+
+=================================================================== ============
+Check                                                               Result
+=================================================================== ============
+subtractor, 29,978 samples, 647 misaligned links, 9,232 saturated    0 mismatches
+=================================================================== ============
+
+Implementation results
+----------------------
+
+Both units were synthesized alone (Yosys 0.69, ``synth_ecp5 -nowidelut``) and placed and routed
+out of context with nextpnr-ecp5 0.11 (``--85k --package CABGA554 --speed 8 --placer static
+--freq 107``) by ``make -C tb/dev/remod ooc``. The remodulator is built with
+``FSIC_FUSED_CARRY``, and the subtractor too, because it gates misaligned links inside its
+first and last adders with ``remod_fused_adder``. LUT4s are counted before packing (logic,
+carry and distributed RAM), COMB cells after packing.
+
+===================== =========== ===== ===== ===== === ============================
+Unit                  Build       LUT4  COMB  FF    EBR Fmax, seeds 1 / 2 / 3 (MHz)
+===================== =========== ===== ===== ===== === ============================
+remodulator           fused carry 1,746 2,028 2,993 3   140.35 / 148.26 / 147.91
+remodulator           plain       2,178 2,464 2,993 3   136.67 (seed 1 only)
+residual_subtractor   fused carry 1,216 1,370 2,356 16  147.43 / 153.30 / 148.39
+residual_subtractor   plain       1,508 1,662 2,356 16  138.03 (seed 1 only)
+===================== =========== ===== ===== ===== === ============================
+
+The remodulator uses 4 MULT18X18D and the subtractor none. Every routed figure is above the
+107 MHz target, which is 80 MHz plus a third. ``tb/dev/remod/ooc_report.py`` reads the nextpnr
+logs and fails when a figure is missing or below the target.
+
+The unit table of the Requirements estimates about 1,600 LUTs, 1 EBR and 4 multipliers for a
+remodulator, and about 1,200 LUTs, 16 EBRs and no multipliers for a subtractor.
+
+Known limitations
+-----------------
+
+* The delayed index assumes a composite index that steps by one per sample.
+* Delays from 8,181 to 8,191 are clamped to 8,180.
+* The subtractor needs ``rtl/remod/remod_fused_adder.sv`` in every file list. The fused
+  form also needs ``-D FSIC_FUSED_CARRY``, ``tb/dev/remod/ccu2c_stub.sv`` and
+  ``--blackboxed-module CCU2C`` on ``read_slang``, and the plain form costs 292 LUT4s more.
+* The bit-exact run includes one reset in mid-traffic, with a sample in the first cycle after
+  it. A reset with samples in flight is not covered.

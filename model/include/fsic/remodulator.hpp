@@ -1,0 +1,74 @@
+#pragma once
+#include <array>
+#include <cstdint>
+
+#include "fsic/records.hpp"
+
+namespace fsic {
+
+struct RemodOutput {
+  SampleRecord sample;
+  bool late_event = false;
+};
+
+// Bit-exact model of remodulator.sv. A request sees every symbol and parameter record pushed
+// before it. To follow the RTL cycle by cycle, push the symbols that reach the port up to 6
+// cycles after the request, and the parameter records up to 4 cycles after it, before calling
+// request().
+class Remodulator {
+ public:
+  Remodulator(int link, int stage);
+
+  void reset();
+  void push_symbol(const SymbolRecord& symbol, bool pilot_only);
+  void push_param(const RemodParam& param);
+  RemodOutput request(const RemodRequest& request, bool enable);
+
+  int link() const { return link_; }
+  int stage() const { return stage_; }
+  int dropped_params() const { return dropped_params_; }
+
+ private:
+  struct Track {
+    bool enable = false;
+    uint16_t index = 0;
+    uint16_t tag_ahead = 0;  // reference tag plus 8
+    uint32_t peak = 0;       // 22 bits, reference pulse peak in 1/64 sample
+    uint32_t phase = 0;
+    int32_t freq = 0;
+    int32_t rate = 0;
+    int32_t gain_i = 0;
+    int32_t gain_q = 0;
+  };
+
+  static constexpr int kWindow = 16;
+  static constexpr int kBufferDepth = 512;
+
+  int32_t half_sum(int word, bool mirrored, bool quadrature) const;
+
+  int link_;
+  int stage_;
+
+  // symbol side
+  std::array<uint32_t, kBufferDepth> buffer_{};  // [14:8] tag[15:9], [7:4] Q, [3:0] I, sign and magnitude, zero at power-up
+  uint16_t scrambler_ = 0;
+  bool seeded_ = false;
+  bool have_first_ = false;
+  uint16_t first_tag_ = 0;
+
+  // parameter side
+  std::array<Track, 2> pending_{};
+  int pending_count_ = 0;
+  Track active_{};
+  int dropped_params_ = 0;
+
+  // request side
+  uint32_t phase_acc_ = 0;
+  uint64_t freq_acc_ = 0;  // 56 bits
+  bool window_live_ = false;
+  uint16_t last_newest_ = 0;
+  std::array<uint8_t, kWindow> slot_value_{};
+  std::array<bool, kWindow> slot_valid_{};
+};
+
+}  // namespace fsic

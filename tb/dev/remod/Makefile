@@ -1,0 +1,78 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/remod/dev
+DEV_LINK ?= 1
+VERILATOR ?= verilator
+
+RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv \
+       $(ROOT)/rtl/remod/remod_tables_pkg.sv $(ROOT)/rtl/remod/remod_fused_adder.sv \
+       $(ROOT)/rtl/remod/remodulator.sv $(ROOT)/rtl/subtractor/residual_subtractor.sv remod_dev_top.sv
+MODEL := $(ROOT)/model/src/remodulator.cpp $(ROOT)/model/src/subtractor.cpp
+BINARY := $(BUILD)/link$(DEV_LINK)/Vremod_dev_top
+
+OOC := $(ROOT)/build/remod/ooc
+SEEDS ?= 1 2 3
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107
+
+.PHONY: all test ooc equivalence clean
+
+all: $(BINARY)
+
+$(BINARY): $(RTL) $(MODEL) remod_dev.cpp
+	@mkdir -p $(BUILD)
+	$(VERILATOR) --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module remod_dev_top -GLINK=$(DEV_LINK) --Mdir $(BUILD)/link$(DEV_LINK) \
+	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DDEV_LINK=$(DEV_LINK)" \
+	  $(RTL) remod_dev.cpp $(MODEL) > $(BUILD)/build_link$(DEV_LINK).log 2>&1 || (tail -30 $(BUILD)/build_link$(DEV_LINK).log; exit 1)
+
+# The -8 case must end on the RTL assertion, so a zero exit or a missing message fails
+test: $(BINARY)
+	$(BINARY) --test bitexact
+	$(BINARY) --test subtractor
+	$(BINARY) --test suppression
+	@if $(BINARY) --test minus8 > $(BUILD)/minus8_link$(DEV_LINK).log 2>&1; then \
+	  cat $(BUILD)/minus8_link$(DEV_LINK).log; echo "FAIL minus8"; exit 1; \
+	elif grep -q "Assertion failed.*soft value -8 at tag" $(BUILD)/minus8_link$(DEV_LINK).log; then \
+	  echo "PASS minus8 (assertion fired)"; \
+	else cat $(BUILD)/minus8_link$(DEV_LINK).log; echo "FAIL minus8"; exit 1; fi
+
+# OUT-OF-CONTEXT TIMING
+$(OOC)/remodulator.json: $(RTL) ccu2c_stub.sv
+	@mkdir -p $(OOC)
+	yosys -l $(OOC)/remodulator_synth.log -q -p "read_slang -D SYNTHESIS -D FSIC_FUSED_CARRY ccu2c_stub.sv \
+	  $(filter-out %remod_dev_top.sv %residual_subtractor.sv,$(RTL)) --top remodulator --blackboxed-module CCU2C; \
+	  synth_ecp5 -nowidelut -top remodulator -json $@; stat"
+
+SUBTRACTOR_RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/remod/remod_fused_adder.sv \
+                  $(ROOT)/rtl/subtractor/residual_subtractor.sv
+
+$(OOC)/residual_subtractor.json: $(SUBTRACTOR_RTL) ccu2c_stub.sv
+	@mkdir -p $(OOC)
+	yosys -l $(OOC)/residual_subtractor_synth.log -q -p "read_slang -D SYNTHESIS -D FSIC_FUSED_CARRY ccu2c_stub.sv \
+	  $(SUBTRACTOR_RTL) --top residual_subtractor --blackboxed-module CCU2C; \
+	  synth_ecp5 -nowidelut -top residual_subtractor -json $@; stat"
+
+# nextpnr uses one core, so the seeds run side by side
+ooc: $(OOC)/remodulator.json $(OOC)/residual_subtractor.json
+	for seed in $(SEEDS); do \
+	  $(NEXTPNR) --json $(OOC)/remodulator.json --seed $$seed > $(OOC)/remodulator_s$$seed.log 2>&1 & \
+	  $(NEXTPNR) --json $(OOC)/residual_subtractor.json --seed $$seed > $(OOC)/residual_subtractor_s$$seed.log 2>&1 & \
+	done; wait
+	python3 ooc_report.py $(foreach seed,$(SEEDS),$(OOC)/remodulator_s$(seed).log $(OOC)/residual_subtractor_s$(seed).log)
+
+# FUSED ADDER EQUIVALENCE
+EQUIV_WIDTHS := 7 8 9 10 11 12 15 19 22
+equivalence: $(ROOT)/rtl/remod/remod_fused_adder.sv ccu2c_stub.sv
+	@mkdir -p $(OOC)
+	for invert in 0 1; do for width in $(EQUIV_WIDTHS); do \
+	  yosys -q -l $(OOC)/equivalence_$${invert}_$${width}.log -p "read_slang -D FSIC_FUSED_CARRY ccu2c_stub.sv \
+	    $(ROOT)/rtl/remod/remod_fused_adder.sv --top remod_fused_adder -G WIDTH=$$width -G INVERT=$$invert \
+	    --blackboxed-module CCU2C; rename remod_fused_adder gate; \
+	    read_verilog -D NO_INCLUDES $$(yosys-config --datdir)/ecp5/cells_sim.v; \
+	    read_slang $(ROOT)/rtl/remod/remod_fused_adder.sv --top remod_fused_adder -G WIDTH=$$width -G INVERT=$$invert; \
+	    rename remod_fused_adder gold; miter -equiv -make_assert gold gate miter; hierarchy -top miter; \
+	    flatten miter; proc; opt_clean; sat -verify -prove-asserts miter" || exit 1; \
+	  echo "PASS fused adder invert $$invert width $$width"; \
+	done; done
+
+clean:
+	rm -rf $(BUILD) $(OOC)

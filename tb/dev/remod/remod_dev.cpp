@@ -1,0 +1,638 @@
+#include <array>
+#include <cmath>
+#include <complex>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <deque>
+#include <memory>
+#include <random>
+#include <string>
+#include <vector>
+
+#include "Vremod_dev_top.h"
+#include "fsic/remodulator.hpp"
+#include "fsic/sequences.hpp"
+#include "fsic/subtractor.hpp"
+#include "verilated.h"
+
+#ifndef DEV_LINK
+#error "DEV_LINK must match the LINK parameter of remod_dev_top"
+#endif
+
+namespace {
+
+using Complex = std::complex<double>;
+
+constexpr int kResetCycles = 8;
+constexpr int kSymbolVisible = 6;  // symbols up to this many cycles after a request are seen by it
+constexpr int kParamVisible = 4;
+
+struct Stimulus {
+  bool reset = false;
+  bool symbol = false;
+  fsic::SymbolRecord s;
+  bool param = false;
+  fsic::RemodParam p;
+  bool request = false;
+  uint16_t index = 0;
+  bool enable = true;
+  bool pilot_only = false;
+};
+
+int32_t wrap18(int64_t value) { return fsic::sign_extend(value, 18); }
+
+class Bench {
+ public:
+  Bench() : top_(new Vremod_dev_top) {
+    top_->rst = 1;
+    for (int k = 0; k < kResetCycles; ++k) tick();
+    top_->rst = 0;
+  }
+  ~Bench() { top_->final(); }
+
+  Vremod_dev_top& top() { return *top_; }
+
+  // Applies this cycle's inputs at the rising edge; outputs then show the next cycle's values.
+  void tick() {
+    top_->clk = 1;
+    top_->eval();
+    top_->clk = 0;
+    top_->eval();
+  }
+
+ private:
+  std::unique_ptr<Vremod_dev_top> top_;
+};
+
+void drive_remodulator(Vremod_dev_top& top, const Stimulus& in) {
+  top.symbol_strobe = in.symbol;
+  top.symbol_tag = in.s.tag;
+  top.symbol_frame_slot = in.s.frame_slot & 0xF;
+  top.symbol_soft_i = static_cast<uint8_t>(in.s.soft_i) & 0xF;
+  top.symbol_soft_q = static_cast<uint8_t>(in.s.soft_q) & 0xF;
+  top.param_strobe = in.param;
+  top.param_enable = in.p.enable;
+  top.param_index = in.p.index;
+  top.param_tag = in.p.tag;
+  top.param_frame_slot = in.p.frame_slot & 0xF;
+  top.param_delay_int = in.p.delay_int;
+  top.param_delay_frac = in.p.delay_frac;
+  top.param_phase = in.p.phase;
+  top.param_freq = static_cast<uint32_t>(in.p.freq);
+  top.param_rate = static_cast<uint32_t>(in.p.rate);
+  top.param_gain_i = static_cast<uint32_t>(in.p.gain_i) & 0x3FFFF;
+  top.param_gain_q = static_cast<uint32_t>(in.p.gain_q) & 0x3FFFF;
+  top.enable = in.enable;
+  top.pilot_only = in.pilot_only;
+  top.request_strobe = in.request;
+  top.request_index = in.index;
+}
+
+struct Expected {
+  long cycle;
+  fsic::RemodOutput out;
+};
+
+struct RemodResult {
+  long resets = 0;
+  long compared = 0;
+  long mismatches = 0;
+  long late = 0;
+  long nonzero = 0;
+  std::vector<std::pair<uint16_t, Complex>> rtl;
+  std::vector<std::pair<uint16_t, Complex>> model;
+};
+
+// Runs the timeline through the RTL and the model, and compares every remodulated sample.
+RemodResult run_remodulator(const std::vector<Stimulus>& timeline, bool verbose) {
+  Bench bench;
+  fsic::Remodulator model(DEV_LINK, 1);
+  RemodResult result;
+  std::deque<Expected> expected;
+  const long total = static_cast<long>(timeline.size()) + 64;
+
+  for (long t = 0; t < total; ++t) {
+    const Stimulus idle;
+    const Stimulus& in = t < static_cast<long>(timeline.size()) ? timeline[t] : idle;
+    drive_remodulator(bench.top(), in);
+    bench.top().rst = in.reset;
+    bench.tick();
+
+    // A reset drops the requests in flight and everything the model has not yet taken
+    if (in.reset && (t == 0 || !timeline[t - 1].reset)) {
+      model.reset();
+      expected.clear();
+      ++result.resets;
+    }
+
+    // MODEL IN RTL ORDER
+    if (in.symbol) model.push_symbol(in.s, in.pilot_only);
+    if (t >= kSymbolVisible - kParamVisible) {
+      const long p = t - (kSymbolVisible - kParamVisible);
+      if (p < static_cast<long>(timeline.size()) && timeline[p].param) model.push_param(timeline[p].p);
+    }
+    if (t >= kSymbolVisible) {
+      const long c = t - kSymbolVisible;
+      if (c < static_cast<long>(timeline.size()) && timeline[c].request) {
+        fsic::RemodRequest request;
+        request.strobe = true;
+        request.index = timeline[c].index;
+        expected.push_back({c + fsic::kRemodLatency - 1, model.request(request, timeline[c].enable)});
+      }
+    }
+
+    // COMPARE
+    auto& top = bench.top();
+    if (top.remod_strobe) {
+      if (expected.empty() || expected.front().cycle != t) {
+        std::printf("FAIL remodulated sample at cycle %ld with no request %d cycles before\n", t + 1, fsic::kRemodLatency);
+        ++result.mismatches;
+        continue;
+      }
+      const fsic::RemodOutput want = expected.front().out;
+      expected.pop_front();
+      const int32_t got_i = wrap18(top.remod_i);
+      const int32_t got_q = wrap18(top.remod_q);
+      const bool same = top.remod_index == want.sample.index && got_i == want.sample.i && got_q == want.sample.q &&
+                        static_cast<bool>(top.late_event) == want.late_event;
+      ++result.compared;
+      result.late += want.late_event;
+      if (std::getenv("REMOD_DEV_TRACE") && result.compared % 250 == 0) {
+        std::printf("trace index %u late %d value %d %d\n", want.sample.index, want.late_event ? 1 : 0,
+                    want.sample.i, want.sample.q);
+      }
+      result.nonzero += (want.sample.i != 0 || want.sample.q != 0);
+      result.rtl.push_back({top.remod_index, Complex(got_i, got_q)});
+      result.model.push_back({want.sample.index, Complex(want.sample.i, want.sample.q)});
+      if (!same) {
+        ++result.mismatches;
+        if (verbose && result.mismatches <= 10) {
+          std::printf("MISMATCH index %u: rtl %d %d late %d, model %d %d late %d\n", want.sample.index, got_i, got_q,
+                      static_cast<int>(top.late_event), want.sample.i, want.sample.q, want.late_event ? 1 : 0);
+        }
+      }
+    } else if (!expected.empty() && expected.front().cycle == t) {
+      std::printf("FAIL no remodulated sample %d cycles after the request for index %u\n", fsic::kRemodLatency,
+                  expected.front().out.sample.index);
+      expected.pop_front();
+      ++result.mismatches;
+    }
+  }
+  if (!expected.empty()) {
+    std::printf("FAIL %zu requests never answered\n", expected.size());
+    result.mismatches += static_cast<long>(expected.size());
+  }
+  return result;
+}
+
+// LINK TIMELINE
+// Symbols come one per 8 cycles from tag kStartTag, which is the first symbol of a frame.
+constexpr uint16_t kStartTag = 100 * 512;
+constexpr int kSlotsPerFrame = 3;
+constexpr uint16_t kFirstIndex = 1000;
+constexpr int kLeadSamples = 100;  // pulse peak of the first symbol, samples after the first request index
+constexpr long kResetRequest = 20000;  // the reset starts where this request would have been
+
+fsic::SymbolRecord make_symbol(long number, std::mt19937& random, bool hard) {
+  fsic::SymbolRecord s;
+  s.strobe = true;
+  s.tag = static_cast<uint16_t>(kStartTag + number);
+  s.frame_slot = static_cast<uint8_t>(((s.tag >> 9) - (kStartTag >> 9)) % kSlotsPerFrame);
+  s.pilot = (s.tag & 0x1FF) < 32;
+  if (hard) {
+    s.soft_i = (random() & 1) ? 7 : -7;
+    s.soft_q = (random() & 1) ? 7 : -7;
+  } else {
+    s.soft_i = static_cast<int8_t>(static_cast<int>(random() % 15) - 7);
+    s.soft_q = static_cast<int8_t>(static_cast<int>(random() % 15) - 7);
+  }
+  return s;
+}
+
+fsic::RemodParam make_param(uint16_t index, long reference_symbol, double peak, uint32_t phase, int32_t freq,
+                            int32_t rate, int32_t gain_i, int32_t gain_q, bool enable) {
+  fsic::RemodParam p;
+  p.strobe = true;
+  p.enable = enable;
+  p.index = index;
+  p.tag = static_cast<uint16_t>(kStartTag + reference_symbol);
+  p.frame_slot = static_cast<uint8_t>(((p.tag >> 9) - (kStartTag >> 9)) % kSlotsPerFrame);
+  const double whole = std::floor(peak);
+  p.delay_int = static_cast<uint16_t>(static_cast<long>(whole) & 0xFFFF);
+  p.delay_frac = static_cast<uint8_t>(std::lround((peak - whole) * 256.0) & 0xFF);
+  p.phase = phase;
+  p.freq = freq;
+  p.rate = rate;
+  p.gain_i = gain_i;
+  p.gain_q = gain_q;
+  return p;
+}
+
+void put_param(std::vector<Stimulus>& timeline, long cycle, const fsic::RemodParam& p) {
+  while (timeline[cycle].param) ++cycle;
+  timeline[cycle].param = true;
+  timeline[cycle].p = p;
+}
+
+// Request k at cycle 40 + 2k names index kFirstIndex + k, symbol j arrives at cycle 8j + 3.
+std::vector<Stimulus> bit_exact_timeline() {
+  std::mt19937 random(7);
+  const long requests = 30000;
+  std::vector<Stimulus> timeline(40 + 2 * requests + 200);
+  const double peak0 = kFirstIndex + kLeadSamples + 0.2148;
+
+  // SYMBOLS
+  // A gap of 40 tags, a stall of 1,000 cycles with catch-up at twice the rate, hard codes in
+  // every third slot, and pilot-only mode over 2,000 symbols.
+  for (long j = 0; 8 * j + 3 < static_cast<long>(timeline.size()); ++j) {
+    if (j >= 1500 && j < 1540) continue;
+    long when = 8 * j + 3;
+    if (j >= 3000) when = std::max(when, 8 * 3000 + 3 + 1000 + 4 * (j - 3000));
+    if (when >= static_cast<long>(timeline.size())) break;
+    const bool hard = ((j / 512) % 3) == 1;
+    timeline[when].symbol = true;
+    timeline[when].s = make_symbol(j, random, hard);
+    timeline[when].pilot_only = j >= 4000 && j < 6000;
+  }
+  for (std::size_t t = 1; t < timeline.size(); ++t) {
+    if (!timeline[t].symbol) timeline[t].pilot_only = timeline[t - 1].pilot_only;
+  }
+
+  // RESET IN MID-TRAFFIC
+  // Traffic stops 40 cycles ahead, and a symbol, a request and a record come in the first
+  // cycle after the reset ends.
+  const long reset_cycle = 40 + 2 * kResetRequest;
+  for (long t = reset_cycle - 40; t < reset_cycle + kResetCycles; ++t) {
+    timeline[t].symbol = false;
+    timeline[t].reset = t >= reset_cycle;
+  }
+  const long after_reset = reset_cycle + kResetCycles;
+  timeline[after_reset].symbol = true;
+  timeline[after_reset].s = make_symbol((after_reset - 3) / 8 + 1, random, false);
+  timeline[after_reset].pilot_only = false;
+  for (long t = after_reset + 1; t < after_reset + 8; ++t) timeline[t].symbol = false;
+
+  // REQUESTS
+  // Consecutive indexes, a pause of 100 samples, then a jump back of 300 in the index.
+  uint16_t index = kFirstIndex;
+  for (long k = 0; k < requests; ++k) {
+    const long when = 40 + 2 * k;
+    if (k >= 7000 && k < 7100) continue;
+    if (k >= kResetRequest - 20 && k < kResetRequest + kResetCycles / 2) {
+      ++index;
+      continue;
+    }
+    if (k == 7100) index = static_cast<uint16_t>(index - 300);
+    timeline[when].request = true;
+    timeline[when].index = index;
+    timeline[when].enable = !(index >= 4000 && index < 4200);
+    ++index;
+  }
+
+  // PARAMETERS
+  // Start, a change of delay, phase, frequency, rate and gain at index 6000, a disabled span,
+  // a delay jump of -37.3 samples, and two records queued together.
+  put_param(timeline, 5, make_param(kFirstIndex, 0, peak0, 0x12345678, 1321528, 0, 1800, -700, true));
+  put_param(timeline, 2 * (5800 - kFirstIndex) + 40,
+            make_param(6000, 1200, peak0 + 4 * 1200 + 1.3711, 0x9ABCDEF0, -2100000, -3000, -2500, 1200, true));
+  put_param(timeline, 2 * (8900 - kFirstIndex) + 40,
+            make_param(9000, 1200, peak0 + 4 * 1200 + 1.3711, 0x11111111, 800000, 0, 2000, 0, false));
+  put_param(timeline, 2 * (9400 - kFirstIndex) + 40,
+            make_param(9500, 1200, peak0 + 4 * 1200 - 35.9297, 0x2468ACE0, 800000, 2500, 2000, 300, true));
+  put_param(timeline, 2 * (11500 - kFirstIndex) + 40,
+            make_param(12000, 2500, peak0 + 4 * 2500 - 35.5, 0x7FFFFFFF, -40000, 0, -131072, 131071, true));
+  put_param(timeline, 2 * (11500 - kFirstIndex) + 40,
+            make_param(12500, 2500, peak0 + 4 * 2500 - 35.0117, 0x00000000, 40000, 100000, 30000, -30000, true));
+  put_param(timeline, after_reset,
+            make_param(timeline[after_reset].index, 2500, peak0 + 4 * 2500 - 35.0117, 0x40000000, 40000, 0, 30000,
+                       -30000, true));
+  return timeline;
+}
+
+// FLOATING-POINT REFERENCE LINK
+double rrc(double t) {
+  const double b = 0.25;
+  if (std::fabs(t) < 1e-12) return 1.0 - b + 4.0 * b / M_PI;
+  if (std::fabs(std::fabs(4.0 * b * t) - 1.0) < 1e-12) {
+    return b / std::sqrt(2.0) * ((1 + 2 / M_PI) * std::sin(M_PI / (4 * b)) + (1 - 2 / M_PI) * std::cos(M_PI / (4 * b)));
+  }
+  return (std::sin(M_PI * t * (1 - b)) + 4 * b * t * std::cos(M_PI * t * (1 + b))) / (M_PI * t * (1 - (4 * b * t) * (4 * b * t)));
+}
+
+// Line symbols of pilot-only data, written from the frame format rather than taken from the model
+std::vector<Complex> known_symbols(int link, long count, int slots_per_frame) {
+  std::vector<Complex> symbols(count);
+  uint32_t state = 0;
+  for (long j = 0; j < count; ++j) {
+    const long slot = j / 512;
+    const int position = static_cast<int>(j % 512);
+    const bool frame_start_slot = slot % slots_per_frame == 0;
+    int bit_i = 0;
+    int bit_q = 0;
+    if (position < 32) {
+      const uint64_t word = frame_start_slot ? fsic::kFrameStartPilot[link] : fsic::kRegularPilot[link];
+      bit_i = (word >> (2 * position)) & 1;
+      bit_q = (word >> (2 * position + 1)) & 1;
+    } else {
+      if (position == 32 && frame_start_slot) state = fsic::kScramblerSeed[link];
+      for (int b = 0; b < 2; ++b) {
+        const int out = ((state >> 14) ^ (state >> 13)) & 1;
+        state = ((state << 1) | out) & 0x7FFF;
+        (b == 0 ? bit_i : bit_q) = out;
+      }
+    }
+    symbols[j] = Complex(bit_i ? -1.0 : 1.0, bit_q ? -1.0 : 1.0);
+  }
+  return symbols;
+}
+
+struct SuppressionCase {
+  double peak;
+  uint32_t phase;
+  int32_t freq;
+  int32_t rate;
+  int32_t gain_i;
+  int32_t gain_q;
+};
+
+struct Suppression {
+  double rtl_db = 0;
+  double model_db = 0;
+  long samples = 0;
+  long mismatches = 0;
+  long late = 0;
+};
+
+Suppression run_suppression(const SuppressionCase& setup) {
+  std::mt19937 random(11);
+  const long requests = 12000;
+  const long symbols_sent = requests / 4 + 200;
+  std::vector<Stimulus> timeline(40 + 2 * requests + 200);
+  for (long j = 0; j < symbols_sent && 8 * j + 3 < static_cast<long>(timeline.size()); ++j) {
+    fsic::SymbolRecord s = make_symbol(j, random, false);
+    s.frame_slot = static_cast<uint8_t>((j / 512) % kSlotsPerFrame);
+    timeline[8 * j + 3].symbol = true;
+    timeline[8 * j + 3].s = s;
+  }
+  for (auto& cycle : timeline) cycle.pilot_only = true;
+  for (long k = 0; k < requests; ++k) {
+    timeline[40 + 2 * k].request = true;
+    timeline[40 + 2 * k].index = static_cast<uint16_t>(kFirstIndex + k);
+  }
+  fsic::RemodParam p = make_param(kFirstIndex, 0, setup.peak, setup.phase, setup.freq, setup.rate, setup.gain_i,
+                                  setup.gain_q, true);
+  p.frame_slot = 0;
+  put_param(timeline, 5, p);
+
+  const RemodResult run = run_remodulator(timeline, true);
+
+  // REFERENCE
+  const std::vector<Complex> known = known_symbols(DEV_LINK, symbols_sent + 64, kSlotsPerFrame);
+  const double exact_peak = std::floor(setup.peak) + p.delay_frac / 256.0;
+  const double scale = 1.0 / rrc(0.0);
+  const Complex gain(setup.gain_i, setup.gain_q);
+  double signal = 0;
+  double residual_rtl = 0;
+  double residual_model = 0;
+  Suppression out;
+  for (std::size_t n = 0; n < run.rtl.size(); ++n) {
+    const long k = static_cast<long>(n);
+    if (k < 200 || k > requests - 200) continue;
+    const double t = (kFirstIndex + k) - exact_peak;  // samples after the pulse peak of symbol 0
+    const long centre = static_cast<long>(std::floor(t / 4.0));
+    Complex sum = 0;
+    for (long m = centre - 64; m <= centre + 64; ++m) {
+      if (m < 0 || m >= static_cast<long>(known.size())) continue;
+      sum += known[m] * rrc((t - 4.0 * m) / 4.0) * scale;
+    }
+    const double turns = (setup.phase + static_cast<double>(setup.freq) * k +
+                          static_cast<double>(setup.rate) / 16777216.0 * 0.5 * k * (k - 1)) / 4294967296.0;
+    const Complex reference = gain * std::polar(1.0, 2 * M_PI * turns) * sum;
+    signal += std::norm(reference);
+    residual_rtl += std::norm(reference - run.rtl[n].second);
+    residual_model += std::norm(reference - run.model[n].second);
+    ++out.samples;
+  }
+  out.rtl_db = 10 * std::log10(signal / residual_rtl);
+  out.model_db = 10 * std::log10(signal / residual_model);
+  out.mismatches = run.mismatches;
+  out.late = run.late;
+  return out;
+}
+
+// SUBTRACTOR
+struct SubtractorResult {
+  long resets = 0;
+  long compared = 0;
+  long mismatches = 0;
+  long misaligned = 0;
+  long saturated = 0;
+};
+
+SubtractorResult run_subtractor() {
+  Bench bench;
+  fsic::ResidualSubtractor model(1);
+  std::mt19937 random(3);
+  SubtractorResult result;
+  struct Answer {
+    long cycle;
+    std::array<fsic::SampleRecord, fsic::kLinks> links;
+  };
+  struct Pending {
+    long cycle;
+    fsic::SubtractorOutput out;
+  };
+  std::deque<Answer> answers;
+  std::deque<Pending> expected;
+  std::deque<uint16_t> requests;
+  const long samples = 30000;
+  const long total = 60 + 2 * samples + 100;
+  uint16_t index = 20000;
+
+  auto random_sample = [&](bool extreme) {
+    if (extreme) return (random() & 1) ? 131071 : -131072;
+    return static_cast<int32_t>(random() % 65536) - 32768;
+  };
+
+  // Reset in mid-traffic, quiet for 40 cycles before it, a sample in the first cycle after it
+  const long reset_cycle = 60 + 2 * 12000;
+  for (long t = 0; t < total; ++t) {
+    auto& top = bench.top();
+    const long k = (t - 60) / 2;
+    const bool in_reset = t >= reset_cycle && t < reset_cycle + 4;
+    const bool quiet = t >= reset_cycle - 40 && t < reset_cycle + 4;
+    const bool sample = t >= 60 && (t - 60) % 2 == 0 && k < samples && !quiet;
+    top.rst = in_reset;
+    if (t == reset_cycle) {
+      model.reset();
+      answers.clear();
+      expected.clear();
+      requests.clear();
+      ++result.resets;
+    }
+    fsic::SampleRecord composite;
+    uint16_t delay = 300;
+    if (k >= 10000) delay = 16383;
+    if (k >= 14000) delay = 8180;
+    if (k >= 20000) delay = 0;
+    if (k >= 25000) delay = 45;
+    if (sample) {
+      if (k == 15000) index = static_cast<uint16_t>(index + 777);
+      composite.strobe = true;
+      composite.index = index++;
+      composite.i = random_sample(random() % 50 == 0);
+      composite.q = random_sample(random() % 50 == 0);
+    }
+    top.composite_strobe = composite.strobe;
+    top.composite_index = composite.index;
+    top.composite_i = static_cast<uint32_t>(composite.i) & 0x3FFFF;
+    top.composite_q = static_cast<uint32_t>(composite.q) & 0x3FFFF;
+    top.delay = delay;
+
+    // REMODULATOR ANSWERS
+    top.link_strobe = 0;
+    if (!answers.empty() && answers.front().cycle == t) {
+      const auto& a = answers.front();
+      for (int l = 0; l < fsic::kLinks; ++l) {
+        top.link_strobe |= a.links[l].strobe << l;
+        top.link_index[l] = a.links[l].index;
+        top.link_i[l] = static_cast<uint32_t>(a.links[l].i) & 0x3FFFF;
+        top.link_q[l] = static_cast<uint32_t>(a.links[l].q) & 0x3FFFF;
+      }
+      answers.pop_front();
+    }
+
+    // MODEL
+    if (sample) {
+      const fsic::RemodRequest request = model.request(composite, delay);
+      requests.push_back(request.index);
+      std::array<fsic::SampleRecord, fsic::kLinks> links;
+      for (int l = 0; l < fsic::kLinks; ++l) {
+        links[l].strobe = !(l == 3 && k % 97 == 5);
+        links[l].index = static_cast<uint16_t>(request.index + ((l == 2 && k % 89 == 7) ? 1 : 0));
+        links[l].i = random_sample(random() % 20 == 0);
+        links[l].q = random_sample(random() % 20 == 0);
+      }
+      // the request leaves two cycles after the sample arrives
+      answers.push_back({t + 2 + fsic::kRemodLatency, links});
+      expected.push_back({t + 30, model.finish(links)});
+    }
+
+    bench.tick();
+
+    // REQUEST CHECK
+    if (top.sub_request_strobe) {
+      if (requests.empty() || requests.front() != top.sub_request_index) {
+        std::printf("FAIL subtractor request for index %u not expected\n", top.sub_request_index);
+        ++result.mismatches;
+      }
+      if (!requests.empty()) requests.pop_front();
+    }
+
+    // OUTPUT CHECK
+    if (top.out_strobe) {
+      if (expected.empty() || expected.front().cycle != t) {
+        std::printf("FAIL subtractor output at cycle %ld not expected\n", t + 1);
+        ++result.mismatches;
+        continue;
+      }
+      const fsic::SubtractorOutput want = expected.front().out;
+      expected.pop_front();
+      bool same = top.out_index == want.residual_all.index && wrap18(top.all_i) == want.residual_all.i &&
+                  wrap18(top.all_q) == want.residual_all.q && wrap18(top.delayed_i) == want.composite_delayed.i &&
+                  wrap18(top.delayed_q) == want.composite_delayed.q;
+      for (int l = 0; l < fsic::kLinks; ++l) {
+        same = same && wrap18(top.residual_i[l]) == want.residual[l].i && wrap18(top.residual_q[l]) == want.residual[l].q &&
+               ((top.misalign_event >> l) & 1) == want.misalign_event[l];
+        result.misaligned += want.misalign_event[l];
+        result.saturated += std::abs(want.residual[l].i) == 131072 || want.residual[l].i == 131071;
+      }
+      ++result.compared;
+      if (!same) {
+        ++result.mismatches;
+        if (result.mismatches <= 10) {
+          std::printf("MISMATCH subtractor index %u: all rtl %d %d model %d %d, delayed rtl %d model %d\n",
+                      want.residual_all.index, wrap18(top.all_i), wrap18(top.all_q), want.residual_all.i,
+                      want.residual_all.q, wrap18(top.delayed_i), want.composite_delayed.i);
+        }
+      }
+    } else if (!expected.empty() && expected.front().cycle == t) {
+      std::printf("FAIL no subtractor output for index %u\n", expected.front().out.residual_all.index);
+      expected.pop_front();
+      ++result.mismatches;
+    }
+  }
+  result.mismatches += static_cast<long>(expected.size());
+  return result;
+}
+
+int usage() {
+  std::printf("usage: remod_dev --test bitexact|subtractor|suppression|minus8\n");
+  return 2;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  std::string test;
+  for (int k = 1; k < argc; ++k) {
+    if (std::strcmp(argv[k], "--test") == 0 && k + 1 < argc) test = argv[++k];
+  }
+  if (test.empty()) return usage();
+
+  if (test == "bitexact") {
+    const RemodResult r = run_remodulator(bit_exact_timeline(), true);
+    std::printf("remodulator link %d: %ld samples compared, %ld nonzero, %ld late, %ld resets, %ld mismatches\n",
+                DEV_LINK, r.compared, r.nonzero, r.late, r.resets, r.mismatches);
+    const bool pass = r.mismatches == 0 && r.compared > 29000 && r.late > 0 && r.nonzero > 20000 && r.resets == 1;
+    std::printf("%s bitexact\n", pass ? "PASS" : "FAIL");
+    return pass ? 0 : 1;
+  }
+
+  if (test == "subtractor") {
+    const SubtractorResult r = run_subtractor();
+    std::printf("subtractor: %ld samples compared, %ld misaligned links, %ld saturated residuals, %ld resets, "
+                "%ld mismatches\n", r.compared, r.misaligned, r.saturated, r.resets, r.mismatches);
+    const bool pass = r.mismatches == 0 && r.compared == 29978 && r.misaligned > 0 && r.saturated > 0 && r.resets == 1;
+    std::printf("%s subtractor\n", pass ? "PASS" : "FAIL");
+    return pass ? 0 : 1;
+  }
+
+  if (test == "suppression") {
+    // Truncation allowance 0.7e-4 plus 0.2e-4 for the remodulator's own arithmetic
+    const double bound_db = -10 * std::log10(0.9e-4);
+    const SuppressionCase cases[] = {
+        {kFirstIndex + kLeadSamples + 0.2148, 0x12345678, 1321528, 0, 1800, -700},
+        {kFirstIndex + kLeadSamples + 0.6602, 0xC0000000, -2684355, 0, -300, 400},
+        {kFirstIndex + kLeadSamples + 0.9922, 0x01000000, 2684355, 4000, 9000, 5000},
+    };
+    bool pass = true;
+    for (const auto& setup : cases) {
+      const Suppression s = run_suppression(setup);
+      const bool ok = s.rtl_db >= bound_db && s.mismatches == 0;
+      pass = pass && ok;
+      std::printf("link %d gain %d%+dj, freq %d, rate %d, frac %.4f: suppression %.2f dB RTL, %.2f dB model, "
+                  "%ld samples, %ld late at start-up (bound %.2f dB) %s\n",
+                  DEV_LINK, setup.gain_i, setup.gain_q, setup.freq, setup.rate, setup.peak - std::floor(setup.peak),
+                  s.rtl_db, s.model_db, s.samples, s.late, bound_db, ok ? "ok" : "MISS");
+    }
+    std::printf("%s suppression\n", pass ? "PASS" : "FAIL");
+    return pass ? 0 : 1;
+  }
+
+  if (test == "minus8") {
+    // The RTL must stop on its assertion before this returns
+    std::vector<Stimulus> timeline(200);
+    timeline[20].symbol = true;
+    timeline[20].s.strobe = true;
+    timeline[20].s.tag = 5;
+    timeline[20].s.soft_i = -8;
+    run_remodulator(timeline, false);
+    std::printf("FAIL minus8: soft value -8 was accepted without an assertion\n");
+    return 1;
+  }
+  return usage();
+}
