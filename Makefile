@@ -1,6 +1,7 @@
 SHELL := /bin/bash
 BUILD := build
-RTL := $(shell find rtl -name '*.sv' | sort)
+PACKAGES := $(shell find rtl -name '*_pkg.sv' | sort)
+RTL := $(PACKAGES) $(filter-out $(PACKAGES),$(shell find rtl -name '*.sv' | sort))
 SIM_PRIMS := $(wildcard tb/sim_prims/*.sv)
 STAGE := python3 flow/stage.py
 
@@ -8,7 +9,7 @@ GRADE ?= 8
 SEED ?= $(shell cat flow/seed.txt)
 SEEDS ?= $(SEED) 2 3 4
 
-.PHONY: ci test lint model model-test synth pack pnr pnr-seeds release generated
+.PHONY: ci test lint model cmodel cmodel-test synth pack pnr pnr-seeds release generated
 
 # CI ENTRY
 ci test:
@@ -16,19 +17,23 @@ ci test:
 
 # GENERATED FILES
 generated:
-	python3 tools/gen_sequences.py > /dev/null
-	git diff --exit-code -- rtl/common/sequences_pkg.sv model/include/fsic/sequences.hpp
+	flow/check_generated.sh
 
 # LINT
 lint:
 	verilator --lint-only -Wall --top-module fusilier_top flow/lint_waivers.vlt $(SIM_PRIMS) $(RTL)
 
-# MODEL
-model:
+# C++ MODEL
+cmodel:
 	$(MAKE) -C model
 
-model-test:
+cmodel-test:
 	$(MAKE) -C model test
+
+# PROTOCOL MODEL CHECK, OUTSIDE CI
+model:
+	command -v rumur > /dev/null || apt-get install -y -qq rumur
+	$(MAKE) -C tb/dev/linklayer model
 
 # SYNTHESIS
 $(BUILD)/synth/fusilier.json: $(RTL) flow/synth.sh

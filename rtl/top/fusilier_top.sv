@@ -190,7 +190,13 @@ module fusilier_top
     .quiet                 (mac_quiet),
     .rgmii_txc,
     .rgmii_tx_ctl,
-    .rgmii_txd
+    .rgmii_txd,
+    .clk_eth_rx,
+    .rst_eth_rx,
+    .rx_local_mac          (eth_rx_config.mac_source),
+    .rx_local_ip           (eth_rx_config.ip_source),
+    .rgmii_rx_ctl,
+    .rgmii_rxd
   );
 
   // HOST INTERFACE
@@ -250,13 +256,13 @@ module fusilier_top
   assign phy_reset_n = phy_reset_count[20];
 
   // NOT BUILT
-  // RGMII receive, ARP and the MDIO master are not in this image. MDC is held low and MDIO is released.
+  // The MDIO master is not in this image. MDC is held low and MDIO is released.
   assign mdc = 1'b0;
   assign mdio = 1'bz;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
-  assign unused = ^{rgmii_rx_ctl, rgmii_rxd, clk_eth_rx, rst_eth_rx, eth_rx_config, eth_rx_config_loaded,
+  assign unused = ^{eth_rx_config_loaded,
                     eth_tx_config_loaded, mac_flush, adc_aligned, fifo_centred, fifo_level, pll_sys_locked};
   /* verilator lint_on UNUSEDSIGNAL */
 
