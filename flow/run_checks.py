@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import concurrent.futures
 import shlex
 import subprocess
 import sys
@@ -26,6 +27,7 @@ def main():
     parser.add_argument("--misses", default="tests/known_misses.txt")
     parser.add_argument("--logs", default="build/checks")
     parser.add_argument("--only", nargs="*")
+    parser.add_argument("--jobs", type=int, default=6)
     args = parser.parse_args()
 
     checks = []
@@ -49,37 +51,40 @@ def main():
 
     logs = ROOT / args.logs
     logs.mkdir(parents=True, exist_ok=True)
-    passed, failed, missed = [], [], []
-    for name, timeout, command in checks:
+
+    def run(check):
+        name, timeout, command = check
         log = logs / f"{name}.log"
         start = time.time()
         with log.open("w") as handle:
             try:
-                result = subprocess.run(command, shell=True, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
-                                        timeout=timeout, stdin=subprocess.DEVNULL)
-                code = result.returncode
+                code = subprocess.run(command, shell=True, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                      timeout=timeout, stdin=subprocess.DEVNULL).returncode
             except subprocess.TimeoutExpired:
                 handle.write(f"\ntimed out after {timeout} s\n")
                 code = "timeout"
-        seconds = time.time() - start
-        ok = code == 0
-        if name in misses:
-            if ok:
-                print(f"FAIL {name} ({seconds:.0f} s): listed as a known miss but passed, the list is out of date")
-                failed.append(name)
+        return name, code, time.time() - start, log
+
+    passed, failed, missed = [], [], []
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        for name, code, seconds, log in pool.map(run, checks):
+            ok = code == 0
+            if name in misses:
+                if ok:
+                    print(f"FAIL {name} ({seconds:.0f} s): listed as a known miss but passed, the list is out of date")
+                    failed.append(name)
+                else:
+                    print(f"MISS {name} ({seconds:.0f} s): known miss, {misses[name]}")
+                    missed.append(name)
+            elif ok:
+                print(f"PASS {name} ({seconds:.0f} s)")
+                passed.append(name)
             else:
-                print(f"MISS {name} ({seconds:.0f} s): known miss, {misses[name]}")
-                missed.append(name)
-        elif ok:
-            print(f"PASS {name} ({seconds:.0f} s)")
-            passed.append(name)
-        else:
-            print(f"FAIL {name} ({seconds:.0f} s, exit {code}), last lines of {log.relative_to(ROOT)}:")
-            tail = log.read_text(errors="replace").splitlines()[-15:]
-            for line in tail:
-                print(f"    {line}")
-            failed.append(name)
-        sys.stdout.flush()
+                print(f"FAIL {name} ({seconds:.0f} s, exit {code}), last lines of {log.relative_to(ROOT)}:")
+                for line in log.read_text(errors="replace").splitlines()[-15:]:
+                    print(f"    {line}")
+                failed.append(name)
+            sys.stdout.flush()
 
     if missed:
         print(f"known misses, each in the known-issues list: {' '.join(missed)}")
