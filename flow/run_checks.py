@@ -41,7 +41,7 @@ def main():
         if len(fields) != 2:
             sys.exit(f"{args.misses}:{number}: expected 'name | reason'")
         misses[fields[0]] = fields[1]
-    unknown = set(misses) - {name for name, _, _ in checks}
+    unknown = {name.split("/")[0] for name in misses} - {name for name, _, _ in checks}
     if unknown:
         sys.exit(f"known misses name no check: {' '.join(sorted(unknown))}")
     if args.only:
@@ -79,6 +79,10 @@ def main():
             elif ok:
                 print(f"PASS {name} ({seconds:.0f} s)")
                 passed.append(name)
+                for line in log.read_text(errors="replace").splitlines():
+                    if line.startswith("KNOWN MISS "):
+                        print(f"    {line}")
+                        missed.append(line[len("KNOWN MISS "):].split(":")[0])
             else:
                 print(f"FAIL {name} ({seconds:.0f} s, exit {code}), last lines of {log.relative_to(ROOT)}:")
                 for line in log.read_text(errors="replace").splitlines()[-15:]:
@@ -87,7 +91,7 @@ def main():
             sys.stdout.flush()
 
     if missed:
-        print(f"known misses, each in the known-issues list: {' '.join(missed)}")
+        print(f"known misses, each in the known-issues list: {', '.join(missed)}")
     print(f"{len(passed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 

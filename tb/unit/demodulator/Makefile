@@ -1,0 +1,53 @@
+ROOT := $(abspath ../../..)
+TB_LINK ?= 1
+BUILD := $(ROOT)/build/unit/demodulator/link$(TB_LINK)
+COVERAGE_BUILD := $(ROOT)/build/unit/demodulator/coverage
+
+RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv $(ROOT)/rtl/demod/demod_tables_pkg.sv \
+       $(ROOT)/rtl/demod/demod_block_engine.sv $(ROOT)/rtl/demod/link_demodulator.sv
+UNIT_RTL := $(ROOT)/rtl/demod/link_demodulator.sv $(ROOT)/rtl/demod/demod_block_engine.sv
+MODEL := $(addprefix $(ROOT)/model/src/,demodulator.cpp channel.cpp frame.cpp scrambler.cpp crc.cpp scenario.cpp adc.cpp records.cpp)
+TESTBENCH := demodulator_harness.sv demodulator_tb.cpp
+
+VERILATOR_FLAGS = --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+  --top-module demodulator_harness -GLINK=$(TB_LINK) -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DTB_LINK=$(TB_LINK)"
+
+.PHONY: all test selfcheck coverage clean
+
+all: $(BUILD)/Vdemodulator_harness
+
+$(BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH)
+	@mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj -o $@ $(RTL) $(TESTBENCH) $(MODEL) \
+	  > $(BUILD)/build.log 2>&1 || { tail -30 $(BUILD)/build.log; exit 1; }
+
+test: $(BUILD)/Vdemodulator_harness
+	cd $(BUILD) && ./Vdemodulator_harness full
+
+# PLANTED FAULT
+# The harness flips one output bit now and then, and the run must fail.
+FAULT_BUILD := $(ROOT)/build/unit/demodulator/planted
+$(FAULT_BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH)
+	@mkdir -p $(FAULT_BUILD)
+	verilator $(VERILATOR_FLAGS) -DPLANT_FAULT --Mdir $(FAULT_BUILD)/obj -o $@ $(RTL) $(TESTBENCH) $(MODEL) \
+	  > $(FAULT_BUILD)/build.log 2>&1 || { tail -30 $(FAULT_BUILD)/build.log; exit 1; }
+
+selfcheck: $(FAULT_BUILD)/Vdemodulator_harness
+	cd $(FAULT_BUILD) && if ./Vdemodulator_harness full > run.log 2>&1; then \
+	  echo "FAIL planted fault not detected"; exit 1; fi; grep "^FAIL" run.log; \
+	  grep -q "^FAIL bitexact" run.log || { echo "FAIL planted fault missed by the model comparison"; exit 1; }; \
+	  echo "PASS planted fault detected"
+
+# LINE COVERAGE
+$(COVERAGE_BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH)
+	@mkdir -p $(COVERAGE_BUILD)
+	verilator $(VERILATOR_FLAGS) --coverage-line --Mdir $(COVERAGE_BUILD)/obj -o $@ $(RTL) $(TESTBENCH) $(MODEL) \
+	  > $(COVERAGE_BUILD)/build.log 2>&1 || { tail -30 $(COVERAGE_BUILD)/build.log; exit 1; }
+
+coverage: $(COVERAGE_BUILD)/Vdemodulator_harness
+	cd $(COVERAGE_BUILD) && rm -f coverage_*.dat && ./Vdemodulator_harness coverage > run.log 2>&1; tail -1 run.log
+	verilator_coverage --write-info $(COVERAGE_BUILD)/coverage.info $(COVERAGE_BUILD)/coverage_*.dat
+	awk -v files="$(UNIT_RTL)" -f line_coverage.awk $(COVERAGE_BUILD)/coverage.info
+
+clean:
+	rm -rf $(ROOT)/build/unit/demodulator

@@ -1,0 +1,56 @@
+ROOT := $(abspath ../../..)
+TB_LINK ?= 0
+BUILD := $(ROOT)/build/unit/estimator/link$(TB_LINK)
+COVERAGE_BUILD := $(ROOT)/build/unit/estimator/coverage
+
+RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv $(ROOT)/rtl/estimator/estimator_bias_pkg.sv \
+       $(ROOT)/rtl/estimator/estimator_popcount.sv $(ROOT)/rtl/estimator/estimator_cordic.sv \
+       $(ROOT)/rtl/estimator/estimator.sv
+UNIT_RTL := $(ROOT)/rtl/estimator/estimator.sv $(ROOT)/rtl/estimator/estimator_cordic.sv \
+            $(ROOT)/rtl/estimator/estimator_popcount.sv
+MODEL := $(addprefix $(ROOT)/model/src/,estimator.cpp channel.cpp frame.cpp scrambler.cpp crc.cpp scenario.cpp adc.cpp records.cpp)
+TESTBENCH := estimator_harness.sv estimator_tb.cpp
+
+VERILATOR_FLAGS = --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+  --top-module estimator_harness -GLINK=$(TB_LINK) \
+  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DTB_LINK=$(TB_LINK) -DTB_CASES=\\\"$(ROOT)/tests/cases\\\""
+
+.PHONY: all test selfcheck coverage clean
+
+all: $(BUILD)/Vestimator_harness
+
+$(BUILD)/Vestimator_harness: $(RTL) $(MODEL) $(TESTBENCH)
+	@mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj -o $@ $(RTL) $(TESTBENCH) $(MODEL) \
+	  > $(BUILD)/build.log 2>&1 || { tail -30 $(BUILD)/build.log; exit 1; }
+
+test: $(BUILD)/Vestimator_harness
+	cd $(BUILD) && ./Vestimator_harness
+
+# PLANTED FAULT
+# The harness flips one output bit now and then, and the run must fail.
+FAULT_BUILD := $(ROOT)/build/unit/estimator/planted
+$(FAULT_BUILD)/Vestimator_harness: $(RTL) $(MODEL) $(TESTBENCH)
+	@mkdir -p $(FAULT_BUILD)
+	verilator $(VERILATOR_FLAGS) -DPLANT_FAULT --Mdir $(FAULT_BUILD)/obj -o $@ $(RTL) $(TESTBENCH) $(MODEL) \
+	  > $(FAULT_BUILD)/build.log 2>&1 || { tail -30 $(FAULT_BUILD)/build.log; exit 1; }
+
+selfcheck: $(FAULT_BUILD)/Vestimator_harness
+	cd $(FAULT_BUILD) && if ./Vestimator_harness > run.log 2>&1; then \
+	  echo "FAIL planted fault not detected"; exit 1; fi; grep "^FAIL" run.log; \
+	  grep -q "^FAIL bitexact" run.log || { echo "FAIL planted fault missed by the model comparison"; exit 1; }; \
+	  echo "PASS planted fault detected"
+
+# LINE COVERAGE
+$(COVERAGE_BUILD)/Vestimator_harness: $(RTL) $(MODEL) $(TESTBENCH)
+	@mkdir -p $(COVERAGE_BUILD)
+	verilator $(VERILATOR_FLAGS) --coverage-line --Mdir $(COVERAGE_BUILD)/obj -o $@ $(RTL) $(TESTBENCH) $(MODEL) \
+	  > $(COVERAGE_BUILD)/build.log 2>&1 || { tail -30 $(COVERAGE_BUILD)/build.log; exit 1; }
+
+coverage: $(COVERAGE_BUILD)/Vestimator_harness
+	cd $(COVERAGE_BUILD) && rm -f coverage_*.dat && ./Vestimator_harness > run.log 2>&1; tail -1 run.log
+	verilator_coverage --write-info $(COVERAGE_BUILD)/coverage.info $(COVERAGE_BUILD)/coverage_*.dat
+	awk -v files="$(UNIT_RTL)" -f line_coverage.awk $(COVERAGE_BUILD)/coverage.info
+
+clean:
+	rm -rf $(ROOT)/build/unit/estimator

@@ -1,0 +1,536 @@
+#include <algorithm>
+#include <array>
+#include <cmath>
+#include <cstdint>
+#include <cstdio>
+#include <deque>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "Vestimator_harness.h"
+#include "fsic/channel.hpp"
+#include "fsic/estimator.hpp"
+#include "fsic/scenario.hpp"
+#include "verilated.h"
+#include "verilated_cov.h"
+
+#ifndef TB_LINK
+#define TB_LINK 0
+#endif
+
+#ifndef TB_CASES
+#define TB_CASES "tests/cases"
+#endif
+
+namespace {
+
+constexpr int kLink = TB_LINK;
+constexpr int kPasses = 3;
+constexpr int kStages = 2;
+constexpr double kTurn = 4294967296.0;
+constexpr long kAcquisitionBound = 104452;  // samples of pass 3 input, link present from the start
+constexpr double kAliasMargin = 9765.625;   // half the block-to-block ambiguity, Hz
+constexpr long kMeasDelay = 200;            // samples from a pilot block to its stand-in measurement
+
+// CHECK TALLY
+struct Check {
+  std::string name;
+  long compared = 0;
+  long failed = 0;
+  std::string first;
+};
+
+class Tally {
+ public:
+  void expect(const std::string& name, bool ok, long cycle, const std::string& detail) {
+    Check& check = find(name);
+    ++check.compared;
+    if (ok) return;
+    if (check.failed++ == 0) check.first = "cycle " + std::to_string(cycle) + ": " + detail;
+    if (std::getenv("TB_VERBOSE")) std::printf("miss %s cycle %ld: %s\n", name.c_str(), cycle, detail.c_str());
+  }
+  void note(const std::string& text) {
+    std::printf("%s\n", text.c_str());
+    std::fflush(stdout);
+  }
+  int report() const {
+    int passed = 0, failed = 0;
+    for (const auto& check : checks_) {
+      if (check.failed == 0 && check.compared > 0) {
+        std::printf("PASS %-40s %ld compared\n", check.name.c_str(), check.compared);
+        ++passed;
+      } else {
+        if (check.compared == 0)
+          std::printf("FAIL %-40s never exercised\n", check.name.c_str());
+        else
+          std::printf("FAIL %-40s %ld of %ld, first at %s\n", check.name.c_str(), check.failed, check.compared,
+                      check.first.c_str());
+        ++failed;
+      }
+    }
+    std::printf("%d passed, %d failed\n", passed, failed);
+    return failed ? 1 : 0;
+  }
+
+ private:
+  Check& find(const std::string& name) {
+    for (auto& check : checks_)
+      if (check.name == name) return check;
+    checks_.push_back({name});
+    return checks_.back();
+  }
+  std::deque<Check> checks_;
+};
+
+Tally tally;
+
+double wrap_turn(double radians) { return radians - 2.0 * M_PI * std::round(radians / (2.0 * M_PI)); }
+int64_t signed16(int64_t value) { return static_cast<int16_t>(static_cast<uint16_t>(value)); }
+
+std::string epoch_tag_line(const std::string& tag) { return tag + ": "; }
+
+std::string text(const fsic::DemodAssist& r) {
+  char buffer[160];
+  std::snprintf(buffer, sizeof buffer, "acq %d index %04x tag %04x slot %d delay %04x.%02x phase %08x freq %d", r.acquired,
+                r.index, r.tag, r.frame_slot, r.delay_int, r.delay_frac, r.phase, r.freq);
+  return buffer;
+}
+
+std::string text(const fsic::RemodParam& r) {
+  char buffer[200];
+  std::snprintf(buffer, sizeof buffer,
+                "en %d index %04x tag %04x slot %d delay %04x.%02x phase %08x freq %d rate %d gain %d %d", r.enable,
+                r.index, r.tag, r.frame_slot, r.delay_int, r.delay_frac, r.phase, r.freq, r.rate, r.gain_i, r.gain_q);
+  return buffer;
+}
+
+struct Case {
+  std::string name;
+  std::string file;
+  int d1 = 2600;
+  int d2 = 2600;
+  long run_slots = 70;         // pass 1 slots simulated
+  int frames = 0;              // frames of the channel when not those of the case file
+  bool tracking = false;       // check the settled parameter records
+  long reset_at_sample = -1;   // reset of the unit alone, pass 1 sample number
+};
+
+template <typename Record>
+struct Seen {
+  long cycle;
+  long sample;  // pass 1 sample number when it left
+  Record record;
+};
+
+class Bench {
+ public:
+  explicit Bench(const Case& test) : test_(test), context_(new VerilatedContext), model_(kLink) {
+    top_.reset(new Vestimator_harness{context_.get()});
+    scenario_ = fsic::load_scenario(std::string(TB_CASES) + "/" + test.file);
+    if (test.frames) scenario_.frames = test.frames;
+    channel_ = fsic::run_channel(scenario_);
+    link_ = &channel_.links[kLink];
+    offset_ = {0, test.d1, test.d1 + test.d2};
+  }
+  ~Bench() { top_->final(); }
+
+  void run();
+  void finish_coverage(const std::string& path) {
+#if VM_COVERAGE
+    context_->coveragep()->write(path.c_str());
+#else
+    (void)path;
+#endif
+  }
+
+ private:
+  const Case test_;
+  std::unique_ptr<VerilatedContext> context_;
+  std::unique_ptr<Vestimator_harness> top_;
+  fsic::Estimator model_;
+  fsic::Scenario scenario_;
+  fsic::ChannelOutput channel_;
+  const fsic::TxLink* link_ = nullptr;
+  std::array<long, kPasses> offset_{};
+  long cycle_ = 0;
+  int epoch_ = 0;  // counts resets, records are compared within one epoch
+
+  // stand-in demodulators, one per pass, started by the unit's assists
+  struct Demod {
+    bool running = false;
+    long first_slot = 0;
+    uint16_t first_tag = 0;
+    int first_frame_slot = 0;
+    long next_slot = 0;
+  };
+  std::array<Demod, kPasses> demod_{};
+
+  std::array<std::vector<Seen<fsic::DemodAssist>>, kPasses> rtl_assist_, model_assist_;
+  std::array<std::vector<Seen<fsic::RemodParam>>, kStages> rtl_param_, model_param_;
+  std::vector<std::pair<long, int>> rtl_state_, model_state_;
+  long acquired_at_ = -1;  // pass 3 samples from its first one to acquisition
+  long pass3_start_ = 0;
+
+  long absolute(long near, uint16_t index) const { return near + signed16(index - static_cast<uint16_t>(near)); }
+
+  fsic::DemodMeas meas_for(int pass, long slot) const {
+    const Demod& demod = demod_[pass];
+    const double peak = link_->truth.peak_sample(slot * fsic::kSlotSymbols);
+    const long whole = static_cast<long>(std::floor(peak));
+    fsic::DemodMeas m;
+    m.strobe = true;
+    m.tag = static_cast<uint16_t>(demod.first_tag + (slot - demod.first_slot) * fsic::kSlotSymbols);
+    m.index = static_cast<uint16_t>(whole);
+    m.frac = static_cast<uint8_t>(std::min<long>(255, std::lround((peak - whole) * 256.0)));
+    const double amplitude = link_->truth.amplitude(peak) * fsic::rrc(0.0);
+    m.pilot_i = static_cast<int32_t>(std::lround(amplitude));
+    m.pilot_q = 0;
+    m.phase = static_cast<uint32_t>(static_cast<int64_t>(std::llround(link_->truth.carrier_phase(peak) / (2.0 * M_PI) * kTurn)));
+    m.freq = static_cast<int32_t>(std::llround(link_->truth.doppler(peak) / fsic::kSampleRate * kTurn));
+    m.snr = static_cast<uint16_t>((10 + 2 * pass) * 256);
+    m.locked = true;
+    return m;
+  }
+
+  void start_demod(int pass, const fsic::DemodAssist& assist, long pass_sample) {
+    Demod& demod = demod_[pass];
+    if (!assist.acquired) {
+      demod.running = false;
+      return;
+    }
+    const double peak = absolute(pass_sample, assist.delay_int) + assist.delay_frac / 256.0;
+    demod.running = true;
+    demod.first_slot = std::lround(link_->truth.symbol_time(peak) / fsic::kSlotSymbols);
+    demod.first_tag = assist.tag;
+    demod.first_frame_slot = assist.frame_slot;
+    demod.next_slot = demod.first_slot;
+  }
+
+  void step(long k, bool in_reset, std::array<fsic::DemodMeas, kPasses>& meas_now);
+  void collect(long k, bool in_reset);
+  void check();
+};
+
+void Bench::run() {
+  top_->enable = 1;
+  top_->slots_per_frame = static_cast<uint8_t>(scenario_.slots);
+  top_->rst = 1;
+  for (int n = 0; n < 4; ++n) {
+    top_->clk = 0;
+    top_->eval();
+    top_->clk = 1;
+    top_->eval();
+    ++cycle_;
+  }
+  top_->rst = 0;
+  pass3_start_ = offset_[2];
+
+  const long samples = std::min<long>(static_cast<long>(channel_.adc.size()), test_.run_slots * 2048 + offset_[2]);
+  long reset_left = 0;
+  for (long k = 0; k < samples; ++k) {
+    if (k == test_.reset_at_sample) reset_left = 20;
+    for (int half = 0; half < 2; ++half) {
+      const bool in_reset = reset_left > 0;
+      std::array<fsic::DemodMeas, kPasses> meas_now{};
+      std::array<fsic::SampleRecord, kPasses> inputs{};
+      top_->rst = in_reset;
+
+      // pass inputs, pass p carries the composite delayed by its offset
+      for (int p = 0; p < kPasses; ++p) {
+        const long n = k - offset_[p];
+        fsic::SampleRecord record;
+        if (half == 0 && n >= 0) record = fsic::to_sample_record(channel_.adc[n], static_cast<uint16_t>(n));
+        inputs[p] = record;
+        top_->input_strobe[p] = record.strobe;
+        top_->input_index[p] = record.index;
+        top_->input_i[p] = static_cast<uint32_t>(record.i) & 0x3FFFF;
+        top_->input_q[p] = static_cast<uint32_t>(record.q) & 0x3FFFF;
+      }
+
+      // stand-in measurements on the odd cycle, so that a meas never shares a cycle with a sample
+      for (int p = 0; p < kPasses; ++p) {
+        Demod& demod = demod_[p];
+        const long n = k - offset_[p];
+        if (half == 1 && demod.running && n >= 0) {
+          const double peak = link_->truth.peak_sample(demod.next_slot * fsic::kSlotSymbols);
+          if (n >= static_cast<long>(std::floor(peak)) + kMeasDelay) {
+            meas_now[p] = meas_for(p, demod.next_slot);
+            ++demod.next_slot;
+          }
+        }
+        const fsic::DemodMeas& m = meas_now[p];
+        top_->meas_strobe[p] = m.strobe;
+        top_->meas_tag[p] = m.tag;
+        top_->meas_index[p] = m.index;
+        top_->meas_frac[p] = m.frac;
+        top_->meas_pilot_i[p] = static_cast<uint32_t>(m.pilot_i) & 0x3FFFF;
+        top_->meas_pilot_q[p] = static_cast<uint32_t>(m.pilot_q) & 0x3FFFF;
+        top_->meas_phase[p] = m.phase;
+        top_->meas_freq[p] = static_cast<uint32_t>(m.freq);
+        top_->meas_snr[p] = m.snr;
+        top_->meas_locked[p] = m.locked;
+      }
+
+      // model, one step per cycle with the same records
+      if (!in_reset) {
+        model_.step(inputs, meas_now, true, scenario_.slots);
+        for (int p = 0; p < kPasses; ++p)
+          if (model_.assist[p].strobe) model_assist_[p].push_back({cycle_, k, model_.assist[p]});
+        for (int s = 0; s < kStages; ++s)
+          if (model_.param[s].strobe) model_param_[s].push_back({cycle_, k, model_.param[s]});
+        const int state = (model_.acquired() << 4) | model_.state();
+        if (model_state_.empty() || model_state_.back().second != state) model_state_.emplace_back(k, state);
+      }
+
+      top_->clk = 0;
+      top_->eval();
+      context_->timeInc(1);
+      collect(k, in_reset);
+      top_->clk = 1;
+      top_->eval();
+      context_->timeInc(1);
+      ++cycle_;
+
+      if (in_reset && --reset_left == 0) {
+        // The model restarts with the unit, and the first cycle after reset carries a pass 3
+        // sample and a measurement.
+        check();
+        model_.reset();
+        ++epoch_;
+        for (auto& list : rtl_assist_) list.clear();
+        for (auto& list : model_assist_) list.clear();
+        for (auto& list : rtl_param_) list.clear();
+        for (auto& list : model_param_) list.clear();
+        rtl_state_.clear();
+        model_state_.clear();
+        acquired_at_ = -1;
+        pass3_start_ = -1;
+      }
+    }
+  }
+  check();
+}
+
+void Bench::collect(long k, bool in_reset) {
+  bool any = false;
+  for (int p = 0; p < kPasses; ++p) {
+    if (!top_->assist_strobe[p]) continue;
+    any = true;
+    fsic::DemodAssist r;
+    r.strobe = true;
+    r.acquired = top_->assist_acquired[p];
+    r.index = top_->assist_index[p];
+    r.tag = top_->assist_tag[p];
+    r.frame_slot = top_->assist_frame_slot[p];
+    r.delay_int = top_->assist_delay_int[p];
+    r.delay_frac = top_->assist_delay_frac[p];
+    r.phase = top_->assist_phase[p];
+    r.freq = static_cast<int32_t>(top_->assist_freq[p]);
+    if (!in_reset) {
+      rtl_assist_[p].push_back({cycle_, k, r});
+      start_demod(p, r, k - offset_[p]);
+    }
+  }
+  for (int s = 0; s < kStages; ++s) {
+    if (!top_->param_strobe[s]) continue;
+    any = true;
+    fsic::RemodParam r;
+    r.strobe = true;
+    r.enable = top_->param_enable[s];
+    r.index = top_->param_index[s];
+    r.tag = top_->param_tag[s];
+    r.frame_slot = top_->param_frame_slot[s];
+    r.delay_int = top_->param_delay_int[s];
+    r.delay_frac = top_->param_delay_frac[s];
+    r.phase = top_->param_phase[s];
+    r.freq = static_cast<int32_t>(top_->param_freq[s]);
+    r.rate = static_cast<int32_t>(top_->param_rate[s]);
+    r.gain_i = fsic::sign_extend(top_->param_gain_i[s], 18);
+    r.gain_q = fsic::sign_extend(top_->param_gain_q[s], 18);
+    if (!in_reset) rtl_param_[s].push_back({cycle_, k, r});
+  }
+  if (in_reset) {
+    tally.expect("no transfer in reset", !any, cycle_, "record during reset [" + test_.name + "]");
+    return;
+  }
+  const int state = (top_->acquired << 4) | top_->state;
+  if (rtl_state_.empty() || rtl_state_.back().second != state) {
+    rtl_state_.emplace_back(k, state);
+    if (top_->acquired && acquired_at_ < 0 && pass3_start_ >= 0) acquired_at_ = k - pass3_start_;
+  }
+  if (pass3_start_ < 0) pass3_start_ = k - offset_[2];
+}
+
+void Bench::check() {
+  const std::string where = " [" + test_.name + (epoch_ ? ", after reset" : "") + "]";
+  const std::string epoch_tag = test_.name + (epoch_ ? " after reset" : "");
+
+  // bit-exact, record for record; stage 1 records may leave later in the RTL
+  long worst_lag = 0;
+  for (int p = 0; p < kPasses; ++p) {
+    const auto& rtl = rtl_assist_[p];
+    const auto& model = model_assist_[p];
+    tally.expect("bitexact assist count", rtl.size() == model.size(), cycle_,
+                 std::to_string(rtl.size()) + " rtl, " + std::to_string(model.size()) + " model" + where);
+    for (size_t n = 0; n < std::min(rtl.size(), model.size()); ++n) {
+      tally.expect("bitexact assist", text(rtl[n].record) == text(model[n].record), rtl[n].cycle,
+                   "rtl " + text(rtl[n].record) + ", model " + text(model[n].record) + where);
+      worst_lag = std::max(worst_lag, std::labs(rtl[n].cycle - model[n].cycle));
+    }
+  }
+  tally.expect("assist within 6 cycles of the model", worst_lag <= 6, cycle_,
+               "lag " + std::to_string(worst_lag) + " cycles" + where);
+  tally.note(epoch_tag_line(epoch_tag) + "assist " + std::to_string(worst_lag) + " cycles apart from the model");
+  long worst_stage1 = 0, worst_stage2 = 0;
+  for (int s = 0; s < kStages; ++s) {
+    const auto& rtl = rtl_param_[s];
+    const auto& model = model_param_[s];
+    const bool counts = rtl.size() == model.size() || (rtl.size() + 1 == model.size() && s == 0);
+    tally.expect("bitexact param count", counts, cycle_,
+                 "stage " + std::to_string(s + 1) + ": " + std::to_string(rtl.size()) + " rtl, " +
+                     std::to_string(model.size()) + " model" + where);
+    for (size_t n = 0; n < std::min(rtl.size(), model.size()); ++n) {
+      tally.expect("bitexact param", text(rtl[n].record) == text(model[n].record), rtl[n].cycle,
+                   "stage " + std::to_string(s + 1) + " rtl " + text(rtl[n].record) + ", model " +
+                       text(model[n].record) + where);
+      long& worst = s == 0 ? worst_stage1 : worst_stage2;
+      worst = std::max(worst, std::labs(rtl[n].cycle - model[n].cycle));
+    }
+  }
+  tally.note(epoch_tag_line(epoch_tag) + "stage 2 param " + std::to_string(worst_stage2) +
+             " cycles apart from the model, stage 1 " + std::to_string(worst_stage1));
+  tally.expect("stage 1 param within 60 cycles of the model", worst_stage1 <= 60, cycle_,
+               "lag " + std::to_string(worst_stage1) + " cycles" + where);
+  {
+    bool ok = rtl_state_.size() == model_state_.size();
+    long lag = 0;
+    for (size_t n = 0; ok && n < rtl_state_.size(); ++n) {
+      ok = rtl_state_[n].second == model_state_[n].second;
+      lag = std::max(lag, std::labs(rtl_state_[n].first - model_state_[n].first));
+    }
+    tally.note(epoch_tag_line(epoch_tag) + "state changes " + std::to_string(lag) + " samples apart from the model");
+    tally.expect("bitexact state and acquired", ok, cycle_,
+                 std::to_string(rtl_state_.size()) + " rtl changes, " + std::to_string(model_state_.size()) +
+                     " model changes, lag " + std::to_string(lag) + " samples" + where);
+  }
+
+  // acquisition time and the assist content against the channel truth
+  const bool present_from_start = epoch_ == 0;
+  if (present_from_start) {
+    tally.expect("acquired within 104,452 pass 3 samples", acquired_at_ >= 0 && acquired_at_ <= kAcquisitionBound,
+                 cycle_, "acquired after " + std::to_string(acquired_at_) + " samples" + where);
+  } else {
+    tally.expect("reacquired after reset", acquired_at_ >= 0, cycle_, "never" + where);
+  }
+  const auto& assists = rtl_assist_[0];
+  if (assists.empty()) {
+    tally.expect("assist content", false, cycle_, "no assist" + where);
+    return;
+  }
+  const auto& first = assists.front();
+  const long pass1 = first.sample - offset_[0];
+  const double at = absolute(pass1, first.record.index);
+  const double peak = absolute(pass1, first.record.delay_int) + first.record.delay_frac / 256.0;
+  const double symbol = link_->truth.symbol_time(peak);
+  const double slot_peak = link_->truth.peak_sample(std::lround(symbol / 512.0) * 512);
+  const double frequency = first.record.freq * fsic::kSampleRate / kTurn;
+  const double doppler = link_->truth.doppler(at);
+  const double phase_error = wrap_turn(2.0 * M_PI * first.record.phase / kTurn - link_->truth.carrier_phase(at));
+  char line[240];
+  std::snprintf(line, sizeof line,
+                "%s: acquired after %ld pass 3 samples, frequency error %+.0f Hz, timing error %+.3f samples, "
+                "phase error %+.1f deg, assist %ld samples ahead of pass 1",
+                epoch_tag.c_str(), acquired_at_, frequency - doppler, peak - slot_peak, phase_error * 180.0 / M_PI,
+                static_cast<long>(at) - pass1);
+  tally.note(line);
+  tally.expect("right alias", std::fabs(frequency - doppler) < kAliasMargin, first.cycle, line + where);
+  tally.expect("assist timing within half a sample", std::fabs(peak - slot_peak) < 0.5, first.cycle, line + where);
+  for (int p = 0; p < kPasses; ++p) {
+    for (const auto& seen : rtl_assist_[p]) {
+      const long own = seen.sample - offset_[p];
+      const long ahead = signed16(seen.record.index - static_cast<uint16_t>(own));
+      tally.expect("assist ahead of its index", ahead >= 1, seen.cycle,
+                   "pass " + std::to_string(p + 1) + " index " + std::to_string(ahead) + " samples ahead" + where);
+      tally.expect("assist 1,024 before delay_int",
+                   signed16(seen.record.delay_int - seen.record.index) >= 1024, seen.cycle,
+                   text(seen.record) + where);
+    }
+  }
+
+  // parameter records: ahead of use on their own timeline, and accurate once the track has settled
+  // The carrier loop poles have radius 0.968 per slot and the timing loop's 0.935, so 60 updates
+  // after the first enabled record leave under 15 % of the acquisition error of a few degrees.
+  constexpr long kSettled = 60;
+  for (int s = 0; s < kStages; ++s) {
+    const int pass = s + 1;  // stage 1 requests follow the pass 2 index, stage 2 the pass 3 index
+    long enabled = 0;
+    double worst_timing = 0, worst_phase = 0, worst_frequency = 0, worst_gain = 0;
+    for (const auto& seen : rtl_param_[s]) {
+      const long own = seen.sample - offset_[pass];
+      const long ahead = signed16(seen.record.index - static_cast<uint16_t>(own));
+      tally.expect("param ahead of its index", ahead >= 1, seen.cycle,
+                   "stage " + std::to_string(s + 1) + " index " + std::to_string(ahead) + " samples ahead" + where);
+      if (!seen.record.enable || ++enabled <= kSettled) continue;
+      const double record_peak = absolute(own, seen.record.delay_int) + seen.record.delay_frac / 256.0;
+      const double true_peak =
+          link_->truth.peak_sample(std::lround(link_->truth.symbol_time(record_peak) / 512.0) * 512);
+      const double index = absolute(own, seen.record.index);
+      worst_timing = std::max(worst_timing, std::fabs(record_peak - true_peak));
+      worst_phase = std::max(worst_phase, std::fabs(wrap_turn(2.0 * M_PI * seen.record.phase / kTurn -
+                                                              link_->truth.carrier_phase(index))));
+      worst_frequency =
+          std::max(worst_frequency, std::fabs(seen.record.freq * fsic::kSampleRate / kTurn - link_->truth.doppler(index)));
+      const double amplitude = link_->truth.amplitude(index) * fsic::rrc(0.0);
+      worst_gain = std::max(worst_gain, std::fabs(std::hypot(seen.record.gain_i, seen.record.gain_q) / amplitude - 1.0));
+    }
+    if (!test_.tracking || epoch_ == 0) continue;
+    if (enabled <= kSettled) {
+      tally.expect("tracked param records", false, cycle_,
+                   "stage " + std::to_string(s + 1) + ": " + std::to_string(enabled) + " enabled records" + where);
+      continue;
+    }
+    std::snprintf(line, sizeof line,
+                  "%s stage %d: %ld enabled records, worst after 60: timing %.4f samples, phase %.2f deg, "
+                  "frequency %.0f Hz, gain %.2f %%",
+                  epoch_tag.c_str(), s + 1, enabled, worst_timing, worst_phase * 180.0 / M_PI, worst_frequency,
+                  100.0 * worst_gain);
+    tally.note(line);
+    // stand-in measurements are exact, so only the unit's own quantization and loop lag remain
+    tally.expect("tracked param records", worst_timing < 0.02 && worst_phase < 1.5 * M_PI / 180.0 &&
+                                              worst_frequency < 20.0 && worst_gain < 0.01,
+                 cycle_, line + where);
+  }
+}
+
+std::vector<Case> cases() {
+  std::vector<Case> list;
+  for (const char* name : {"acq_plus_25k", "acq_minus_25k", "acq_plus_9k77", "acq_minus_9k77", "acq_plus_19k5",
+                           "acq_minus_19k5"}) {
+    Case test;
+    test.name = name;
+    test.file = std::string(name) + ".txt";
+    list.push_back(test);
+  }
+  for (Case& test : list) test.run_slots = 96;
+  list[2].frames = 20;
+  list[2].reset_at_sample = 70 * 2048 + 333;
+  list[2].run_slots = 240;
+  list[2].tracking = true;
+  list[4].d1 = 7800;
+  list[4].d2 = 7800;
+  return list;
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+  Verilated::commandArgs(argc, argv);
+  int number = 0;
+  for (const Case& test : cases()) {
+    Bench bench(test);
+    bench.run();
+    bench.finish_coverage("coverage_" + std::to_string(number++) + ".dat");
+  }
+  return tally.report();
+}
