@@ -130,7 +130,8 @@ record's ``enable`` are both 1.
 The buffer read takes place a fixed number of cycles after the request. A symbol record that
 reaches the ``symbols`` port at most 6 cycles after a request is visible to that request, and
 one that arrives 7 or more cycles after it is not. A parameter record that reaches ``param`` at
-most 4 cycles after a request is queued before that request looks at the queue. The model
+most 5 cycles after a request is queued before that request looks at the queue, because the
+record is written into the queue in the cycle it arrives. The model
 follows these rules when its calls are made in that order.
 
 Arithmetic
@@ -229,20 +230,44 @@ the second decimal, and every bit-exact run ends with 0 mismatches.
 Implementation
 --------------
 
+The request pipe is 18 stages from activation to the output register, behind 6 entry cycles
+that set the symbol and parameter visibility above. Only the valid and enable bits shift through
+it. Values that must wait a fixed number of stages sit in distributed-RAM queues of 16 entries
+(TRELLIS_DPR16X4), each written by one stage and read by a later one, with a pointer per end
+that advances on that stage's valid bit:
+
+================= ==== =================== ======================================
+Queue             Bits Written, read       Requests in flight at most
+================= ==== =================== ======================================
+request index     16   entry, stage 0      3 (6 cycles, one request per 2 cycles)
+request index     16   entry, stage 17     12
+gain (``active``) 36   stage 1, 11         5
+parameter records 187  arrival, activation 2 (the queue of two)
+================= ==== =================== ======================================
+
+The index queue has two read ports, so Yosys builds it twice. The pointers are reset with the
+unit, so a reset in mid-traffic leaves no stale entry behind, even though the RAM contents
+survive it.
+
 The window, the products and the pulse sum are pipelined so that every add is a two-input
-carry chain. ``remod_fused_adder`` gates or inverts its operands inside the CCU2C cells when
-``FSIC_FUSED_CARRY`` is defined, which saves about 450 LUTs per unit because Yosys does not fold
-the gates into the chain by itself. That path needs ``tb/dev/remod/ccu2c_stub.sv`` and
-``--blackboxed-module CCU2C`` on ``read_slang``. Without the define the same adders are plain
-RTL. Both forms are proved equal with a Yosys SAT miter for every width the two units use (7,
-8, 9, 10, 11, 12, 15, 19 and 22) by ``make -C tb/dev/remod equivalence``.
+carry chain, except the two chains of each tap product, which share one stage. The pulse sum is
+then ready a cycle before the multipliers are free, and it is held one more stage
+(``pulse_sum_i``) so the next request can start its own. The pulse table is read a stage after
+the fetch, which saves the 55-bit output copy, and the validity of a fetched entry against the
+first tag is decided at the fetch.
+
+``remod_fused_adder`` gates or inverts its operands inside the CCU2C cells when
+``FSIC_FUSED_CARRY`` is defined, because Yosys does not fold the gates into the chain by
+itself. That path needs ``tb/dev/remod/ccu2c_stub.sv`` and ``--blackboxed-module CCU2C`` on
+``read_slang``. Without the define the same adders are plain RTL. Both forms are proved equal
+with a Yosys SAT miter for every width the two units use (7, 8, 9, 10, 11, 12, 15, 19 and 21) by
+``make -C tb/dev/remod equivalence``.
 
 The out-of-context results of both units are in the Implementation results table of the
-residual subtractor note. For the remodulator with the fused adders they are 1,746 LUT4s
-(524 logic, 940 carry, 282 distributed RAM for the record queue), 2,993 flip-flops, 3 EBRs and
-4 multipliers, with a routed Fmax of 140.4 to 148.3 MHz over three seeds. Without the define
-the unit needs 2,178 LUT4s. Most of the flip-flops are the 24-cycle pipeline, with the index,
-gain and addresses carried along it.
+residual subtractor note. Most of the remaining flip-flops are the window (128), the tap
+products (190 with their signs), the multiplier operand and product registers (212) and the
+oscillator accumulators (88). The multiplier registers could move into the MULT18X18D input and
+output registers, which Yosys does not infer for ECP5.
 
 Known limitations
 -----------------
@@ -251,8 +276,10 @@ Known limitations
   sine) where the memory table of the architecture (Crosslink receiver architecture, Memories)
   counts one. One EBR cannot deliver 16 coefficients of about 55 bits per
   sample, and the 512-symbol buffer needs its own. Eight units take 24 EBRs instead of 8.
-* It uses about 150 LUT4s more than the estimate of 1,600 in the unit table of the
-  Requirements, and 580 more without ``FSIC_FUSED_CARRY``.
+* It uses about 290 LUT4s more than the estimate of 1,600 in the unit table of the
+  Requirements. The queues cost 17 TRELLIS_DPR16X4 more than before (6 logic cells each), so
+  the logic cells rose while the flip-flops fell, and the unit misses the fit budget on both
+  counts (see the results table of the residual subtractor note).
 * A record that arrives while two are waiting is dropped. That case stops the simulation on its
   assertion, so it is not covered by the bit-exact run.
 * A gap in the symbol stream shifts the pilot-only scrambler until the next frame start.

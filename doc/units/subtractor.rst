@@ -71,6 +71,29 @@ The sums are exact (21 bits), and ``sat`` saturates to the 18-bit sample range, 
 131,071. A remodulator that is disabled answers zero with the right index, so it is
 subtracted as zero without an event.
 
+Structure
+---------
+
+Only the valid bits shift through the 30-stage sample pipe. The delayed index, the read address
+and the ready flag of a sample are written at stage 2 into two distributed-RAM queues of 16
+entries, read at stage 24 (read address and ready) and at stage 27 (index). At most 13 samples
+lie between those points. The queue pointers are reset with the unit.
+
+Because samples come at most one every two cycles, a register loaded under a strobe holds its
+value for two cycles. The design relies on this in four places:
+
+* The link input registers load only on their own strobe, so the sum stage after the match
+  still finds the link values in them.
+* The EBR read is enabled only at stage 24, so its output register holds through the bank
+  select at stage 26 without a second copy.
+* The delayed composite, loaded at stage 26, serves the sum at stage 28.
+* The output registers load at stage 29 and hold through the strobe at stage 31.
+
+The sums take three stages: the two gated pairs, then the composite less both pairs (two chains
+in one stage), then each link's gated own value added back, followed by saturation. The delay
+line is marked ``no_rw_check``, because reads and writes fall on different cycle parities, and
+without it Yosys builds a read-during-write bypass of about 200 LUTs.
+
 Verification
 ------------
 
@@ -94,23 +117,24 @@ Implementation results
 
 Both units were synthesized alone (Yosys 0.69, ``synth_ecp5 -nowidelut``) and placed and routed
 out of context with nextpnr-ecp5 0.11 (``--85k --package CABGA554 --speed 8 --placer static
---freq 107``) by ``make -C tb/dev/remod ooc``. The remodulator is built with
-``FSIC_FUSED_CARRY``, and the subtractor too, because it gates misaligned links inside its
-first and last adders with ``remod_fused_adder``. LUT4s are counted before packing (logic,
-carry and distributed RAM), COMB cells after packing.
+--freq 107``) by ``make -C tb/dev/remod ooc``, with ``FSIC_FUSED_CARRY``. LUT4s are counted before
+packing (logic, carry and distributed RAM), COMB cells after packing. The fit budget of the
+integration is 1,700 COMB cells and 1,400 flip-flops for a remodulator, and 1,200 COMB cells and
+1,000 flip-flops for a subtractor.
 
-===================== =========== ===== ===== ===== === ============================
-Unit                  Build       LUT4  COMB  FF    EBR Fmax, seeds 1 / 2 / 3 (MHz)
-===================== =========== ===== ===== ===== === ============================
-remodulator           fused carry 1,746 2,028 2,993 3   140.35 / 148.26 / 147.91
-remodulator           plain       2,178 2,464 2,993 3   136.67 (seed 1 only)
-residual_subtractor   fused carry 1,216 1,370 2,356 16  147.43 / 153.30 / 148.39
-residual_subtractor   plain       1,508 1,662 2,356 16  138.03 (seed 1 only)
-===================== =========== ===== ===== ===== === ============================
+===================== ======= ===== ===== ===== === ============================ =========
+Unit                  RTL     LUT4  COMB  FF    EBR Fmax, seeds 1 / 2 / 3 (MHz)  Budget
+===================== ======= ===== ===== ===== === ============================ =========
+remodulator           before  1,746 2,028 2,993 3   140.35 / 148.26 / 147.91     both miss
+remodulator           after   1,887 2,169 1,804 3   139.80 / 150.99 / 150.92     both miss
+residual_subtractor   before  1,216 1,370 2,356 16  147.43 / 153.30 / 148.39     both miss
+residual_subtractor   after   1,145 1,267 989   16  132.26 / 140.43 / 137.97     COMB miss
+===================== ======= ===== ===== ===== === ============================ =========
 
 The remodulator uses 4 MULT18X18D and the subtractor none. Every routed figure is above the
 107 MHz target, which is 80 MHz plus a third. ``tb/dev/remod/ooc_report.py`` reads the nextpnr
-logs and fails when a figure is missing or below the target.
+logs and fails when a figure is missing or below the target. The plain form (without
+``FSIC_FUSED_CARRY``) was not measured again after these changes.
 
 The unit table of the Requirements estimates about 1,600 LUTs, 1 EBR and 4 multipliers for a
 remodulator, and about 1,200 LUTs, 16 EBRs and no multipliers for a subtractor.
@@ -122,6 +146,10 @@ Known limitations
 * Delays from 8,181 to 8,191 are clamped to 8,180.
 * The subtractor needs ``rtl/remod/remod_fused_adder.sv`` in every file list. The fused
   form also needs ``-D FSIC_FUSED_CARRY``, ``tb/dev/remod/ccu2c_stub.sv`` and
-  ``--blackboxed-module CCU2C`` on ``read_slang``, and the plain form costs 292 LUT4s more.
+  ``--blackboxed-module CCU2C`` on ``read_slang``.
+* The subtractor misses its fit budget of 1,200 COMB cells by about 70. The saturation of six
+  outputs, the four index comparisons and the bank select are about 480 LUTs of its total.
+* The two-cycle holds above assume the composite strobe keeps its parity, which a simulation
+  assertion checks, and that the remodulators answer on the same parity.
 * The bit-exact run includes one reset in mid-traffic, with a sample in the first cycle after
   it. A reset with samples in flight is not covered.

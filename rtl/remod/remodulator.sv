@@ -139,9 +139,17 @@ module remodulator
     end
 
   // REQUEST ENTRY
+  // Only the valid and enable bits shift. The request index waits in a distributed-RAM
+  // queue, read at activation and at the output, which holds at most 12 requests.
+  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_WIDTH = $clog2(QUEUE_DEPTH);
+
   logic [ENTRY_STAGES-1:0] entry_valid;
   logic [ENTRY_STAGES-1:0] entry_enable;
-  logic [INDEX_WIDTH-1:0]  entry_index [ENTRY_STAGES];
+  logic [INDEX_WIDTH-1:0]  index_queue [QUEUE_DEPTH];
+  logic [QUEUE_WIDTH-1:0]  index_write;
+  logic [QUEUE_WIDTH-1:0]  activation_slot;
+  logic [QUEUE_WIDTH-1:0]  output_slot;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) entry_valid <= '0;
@@ -149,23 +157,30 @@ module remodulator
 
   always_ff @(posedge clk) begin
     entry_enable <= {entry_enable[ENTRY_STAGES-2:0], enable};
-    entry_index[0] <= request.index;
-    for (int k = 1; k < ENTRY_STAGES; k++) entry_index[k] <= entry_index[k-1];
+    if (request.strobe) index_queue[index_write] <= request.index;
   end
 
   // Stage k of the pipe holds the request that reached activation k cycles ago
   logic [LAST_STAGE:0]    stage_valid;
-  logic [INDEX_WIDTH-1:0] stage_index [LAST_STAGE+1];
+  logic [INDEX_WIDTH-1:0] stage_index [2];
 
   assign stage_valid[0] = entry_valid[ENTRY_STAGES-1];
-  assign stage_index[0] = entry_index[ENTRY_STAGES-1];
+  assign stage_index[0] = index_queue[activation_slot];
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) stage_valid[LAST_STAGE:1] <= '0;
-    else     stage_valid[LAST_STAGE:1] <= stage_valid[LAST_STAGE-1:0];
+    if (rst) begin
+      stage_valid[LAST_STAGE:1] <= '0;
+      index_write               <= '0;
+      activation_slot           <= '0;
+      output_slot               <= '0;
+    end else begin
+      stage_valid[LAST_STAGE:1] <= stage_valid[LAST_STAGE-1:0];
+      if (request.strobe)             index_write     <= index_write + 1'b1;
+      if (stage_valid[0])             activation_slot <= activation_slot + 1'b1;
+      if (stage_valid[LAST_STAGE])    output_slot     <= output_slot + 1'b1;
+    end
 
-  always_ff @(posedge clk)
-    for (int k = 1; k <= LAST_STAGE; k++) stage_index[k] <= stage_index[k-1];
+  always_ff @(posedge clk) stage_index[1] <= stage_index[0];
 
   // PARAMETER QUEUE
   logic       param_valid;
@@ -183,20 +198,18 @@ module remodulator
 
   assign frac_plus = {1'b0, param.delay_frac} + 9'd2;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) param_valid <= 1'b0;
-    else     param_valid <= param.strobe;
+  assign param_valid = param.strobe && !rst;
 
-  always_ff @(posedge clk) begin
-    param_track.enable    <= param.enable;
-    param_track.index     <= param.index;
-    param_track.tag_ahead <= param.tag + TAG_WIDTH'(HALF);
-    param_track.peak      <= {param.delay_int, 6'b000000} + 22'(frac_plus[8:2]);
-    param_track.phase     <= param.phase;
-    param_track.freq      <= param.freq;
-    param_track.rate      <= param.rate;
-    param_track.gain_i    <= param.gain_i;
-    param_track.gain_q    <= param.gain_q;
+  always_comb begin
+    param_track.enable    = param.enable;
+    param_track.index     = param.index;
+    param_track.tag_ahead = param.tag + TAG_WIDTH'(HALF);
+    param_track.peak      = {param.delay_int, 6'b000000} + 22'(frac_plus[8:2]);
+    param_track.phase     = param.phase;
+    param_track.freq      = param.freq;
+    param_track.rate      = param.rate;
+    param_track.gain_i    = param.gain_i;
+    param_track.gain_q    = param.gain_q;
   end
 
   // A record that arrives with two waiting is dropped, one taken in the same cycle frees its slot
@@ -237,8 +250,11 @@ module remodulator
   logic [55:0]                    freq_acc;
   logic                           stage_enable;
   logic [LAST_STAGE:2]            stage_on;
-  logic signed [SAMPLE_WIDTH-1:0] gain_i_pipe [2:11];
-  logic signed [SAMPLE_WIDTH-1:0] gain_q_pipe [2:11];
+  logic [2*SAMPLE_WIDTH-1:0]      gain_queue [QUEUE_DEPTH];  // {gain_q, gain_i} from stage 1 to stage 11
+  logic [QUEUE_WIDTH-1:0]         gain_write;
+  logic [QUEUE_WIDTH-1:0]         gain_read;
+  logic signed [SAMPLE_WIDTH-1:0] gain_i_late;
+  logic signed [SAMPLE_WIDTH-1:0] gain_q_late;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -258,13 +274,19 @@ module remodulator
     stage_enable   <= entry_enable[ENTRY_STAGES-1];
     position_c     <= {stage_index[1], 6'b000000} - active.peak;
     tag_ahead_c    <= active.tag_ahead;
-    gain_i_pipe[2] <= active.gain_i;
-    gain_q_pipe[2] <= active.gain_q;
-    for (int k = 3; k <= 11; k++) begin
-      gain_i_pipe[k] <= gain_i_pipe[k-1];
-      gain_q_pipe[k] <= gain_q_pipe[k-1];
-    end
+    if (stage_valid[1]) gain_queue[gain_write] <= {active.gain_q, active.gain_i};
   end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      gain_write <= '0;
+      gain_read  <= '0;
+    end else begin
+      if (stage_valid[1])  gain_write <= gain_write + 1'b1;
+      if (stage_valid[11]) gain_read  <= gain_read + 1'b1;
+    end
+
+  assign {gain_q_late, gain_i_late} = gain_queue[gain_read];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) stage_on <= '0;
@@ -308,15 +330,18 @@ module remodulator
   logic                 hold;
   logic                 fetch_e;
   logic                 flush_e;
-  logic [TAG_WIDTH-1:0] newest_e;
-  logic                 have_first_e;
-  logic [TAG_WIDTH-1:0] first_tag_e;
+  logic [TAG_WIDTH-1:0] since_first;
+  logic [15:9]          newest_slot_e;
+  logic                 first_ok_e;
+  logic [8:0]           address_a_e;
   logic [8:0]           address_b_e;
+  logic [8:0]           address_b_f;
 
   assign advance_by = newest_d - last_newest;
   assign advance    = window_live && advance_by == TAG_WIDTH'(1);
   assign hold       = window_live && advance_by == '0;
   assign fetch_now  = stage_valid[3] && !hold;
+  assign since_first = newest_d - first_tag;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -328,12 +353,13 @@ module remodulator
     end
 
   always_ff @(posedge clk) begin
-    fetch_e      <= fetch_now;
-    flush_e      <= !advance;
-    newest_e     <= newest_d;
-    have_first_e <= have_first;
-    first_tag_e  <= first_tag;
-    address_b_e  <= address_b_d;
+    fetch_e       <= fetch_now;
+    flush_e       <= !advance;
+    newest_slot_e <= newest_d[15:9];
+    first_ok_e    <= have_first && !since_first[TAG_WIDTH-1];
+    address_a_e   <= address_a_d;
+    address_b_e   <= address_b_d;
+    address_b_f   <= address_b_e;
   end
 
   // BLOCK RAMS
@@ -355,7 +381,7 @@ module remodulator
 
   assign port_a_address = fetch_now ? {1'b0, newest_d[8:0]} : {1'b0, write_tag[8:0]};
   assign port_b_address = stage_valid[7] ? {1'b1, cos_address[7]} : {1'b1, sin_address[8]};
-  assign pulse_address  = stage_valid[3] ? address_a_d : address_b_e;
+  assign pulse_address  = stage_valid[4] ? address_a_e : address_b_f;
 
   always_ff @(posedge clk)
     if (write_now) buffer[port_a_address] <= write_data;
@@ -366,36 +392,30 @@ module remodulator
   always_ff @(posedge clk) pulse_data <= pulse_rom[pulse_address];
 
   // RAM OUTPUT REGISTERS
-  logic [17:0]                entry_f;
-  logic [PULSE_WORD_BITS-1:0] coeff_f;
-  logic signed [17:0]         trig_f;
-  logic                       fetch_f;
-  logic                       flush_f;
-  logic [TAG_WIDTH-1:0]       newest_f;
-  logic                       have_first_f;
-  logic [TAG_WIDTH-1:0]       first_tag_f;
+  logic [17:0]        entry_f;
+  logic signed [17:0] trig_f;
+  logic               fetch_f;
+  logic               flush_f;
+  logic [15:9]        newest_slot_f;
+  logic               first_ok_f;
 
   always_ff @(posedge clk) begin
-    entry_f      <= port_a_data;
-    coeff_f      <= pulse_data;
-    trig_f       <= port_b_data;
-    fetch_f      <= fetch_e;
-    flush_f      <= flush_e;
-    newest_f     <= newest_e;
-    have_first_f <= have_first_e;
-    first_tag_f  <= first_tag_e;
+    entry_f       <= port_a_data;
+    trig_f        <= port_b_data;
+    fetch_f       <= fetch_e;
+    flush_f       <= flush_e;
+    newest_slot_f <= newest_slot_e;
+    first_ok_f    <= first_ok_e;
   end
 
   // SYMBOL WINDOW
   // Slot 0 holds the oldest symbol of the window, slot 15 the newest.
   logic [7:0]           slot_value [WINDOW];
   logic [WINDOW-1:0]    slot_valid;
-  logic [TAG_WIDTH-1:0] since_first;
   logic                 entry_ok;
   logic                 shift_window;
 
-  assign since_first  = newest_f - first_tag_f;
-  assign entry_ok     = entry_f[14:8] == newest_f[15:9] && have_first_f && !since_first[TAG_WIDTH-1];
+  assign entry_ok     = entry_f[14:8] == newest_slot_f && first_ok_f;
   assign shift_window = stage_valid[5] && fetch_f;
 
   always_ff @(posedge clk or posedge rst)
@@ -412,8 +432,8 @@ module remodulator
   // A negative symbol inverts its product, which falls one short of the negation, so the count
   // of negative symbols is added once per request.
   logic [LAST_STAGE:7] stage_late;
-  logic [4:0]          restore_i [7:11];
-  logic [4:0]          restore_q [7:11];
+  logic [4:0]          restore_i [7:10];
+  logic [4:0]          restore_q [7:10];
 
   function automatic logic [4:0] count_negative(input logic [WINDOW-1:0] negative);
     logic [4:0] count;
@@ -435,7 +455,7 @@ module remodulator
     end
     restore_i[7] <= count_negative(negative_i);
     restore_q[7] <= count_negative(negative_q);
-    for (int k = 8; k <= 11; k++) begin
+    for (int k = 8; k <= 10; k++) begin
       restore_i[k] <= restore_i[k-1];
       restore_q[k] <= restore_q[k-1];
     end
@@ -444,14 +464,15 @@ module remodulator
   // PULSE PRODUCTS
   // Half A pairs the word at r with symbols Tq..Tq-7, half B the mirrored word with Tq+1..Tq+8.
   // The symbol bits gate the partial products inside the carry chains, and every add has its
-  // own register so that Yosys keeps two-input chains.
+  // own register so that Yosys keeps two-input chains. The two chains of a tap product share
+  // one stage.
   logic [PULSE_WORD_BITS-1:0]  coeff_mac;
   logic signed [SUM_WIDTH-1:0] product_i [HALF];
   logic signed [SUM_WIDTH-1:0] product_q [HALF];
   logic [HALF-1:0]             negative_i;
   logic [HALF-1:0]             negative_q;
 
-  always_ff @(posedge clk) coeff_mac <= coeff_f;
+  always_ff @(posedge clk) coeff_mac <= pulse_data;
 
   for (genvar tap = 0; tap < HALF; tap++) begin : gen_tap
     localparam int W = TAP_WIDTH[tap] + 3;
@@ -460,18 +481,13 @@ module remodulator
     logic [7:0]          operand;
     logic [W-1:0]        rows_i_sum;
     logic [W-1:0]        rows_q_sum;
-    logic [W-1:0]        rows_i;
-    logic [W-1:0]        rows_q;
     logic [W-1:0]        quadrupled;
-    logic                third_i;
-    logic                third_q;
-    logic                sign_i;
-    logic                sign_q;
     logic [W-1:0]        product_i_sum;
     logic [W-1:0]        product_q_sum;
 
     assign coefficient = W'(signed'(coeff_mac[TAP_OFFSET[tap] +: TAP_WIDTH[tap]]));
     assign doubled     = coefficient <<< 1;
+    assign quadrupled  = coefficient <<< 2;
     assign operand     = stage_valid[7] ? slot_value[HALF + tap] : slot_value[HALF - 1 - tap];
 
     remod_fused_adder #(.WIDTH(W)) rows_i_adder (
@@ -481,28 +497,18 @@ module remodulator
       .a(coefficient), .a_control({W{operand[4]}}), .b(doubled), .b_control({W{operand[5]}}), .sum(rows_q_sum)
     );
 
-    always_ff @(posedge clk) begin
-      rows_i     <= rows_i_sum;
-      rows_q     <= rows_q_sum;
-      quadrupled <= coefficient <<< 2;
-      third_i    <= operand[2];
-      third_q    <= operand[6];
-      sign_i     <= operand[3];
-      sign_q     <= operand[7];
-    end
-
     remod_fused_adder #(.WIDTH(W)) product_i_adder (
-      .a(rows_i), .a_control('1), .b(quadrupled), .b_control({W{third_i}}), .sum(product_i_sum)
+      .a(rows_i_sum), .a_control('1), .b(quadrupled), .b_control({W{operand[2]}}), .sum(product_i_sum)
     );
     remod_fused_adder #(.WIDTH(W)) product_q_adder (
-      .a(rows_q), .a_control('1), .b(quadrupled), .b_control({W{third_q}}), .sum(product_q_sum)
+      .a(rows_q_sum), .a_control('1), .b(quadrupled), .b_control({W{operand[6]}}), .sum(product_q_sum)
     );
 
     always_ff @(posedge clk) begin
       product_i[tap]  <= SUM_WIDTH'(signed'(product_i_sum));
       product_q[tap]  <= SUM_WIDTH'(signed'(product_q_sum));
-      negative_i[tap] <= sign_i;
-      negative_q[tap] <= sign_q;
+      negative_i[tap] <= operand[3];
+      negative_q[tap] <= operand[7];
     end
   end
 
@@ -523,6 +529,8 @@ module remodulator
   logic signed [SUM_WIDTH-1:0] half_q;
   logic signed [SUM_WIDTH-1:0] first_half_i;
   logic signed [SUM_WIDTH-1:0] first_half_q;
+  logic signed [17:0]          pulse_sum_i;  // held one more stage, so the next request can start its sum
+  logic signed [17:0]          pulse_sum_q;
   logic signed [17:0]          pulse_i;
   logic signed [17:0]          pulse_q;
 
@@ -558,11 +566,15 @@ module remodulator
     lower_q      <= lower_pair_q[0] + lower_pair_q[1];
     half_i       <= SUM_WIDTH'(upper_i) + SUM_WIDTH'(lower_i);
     half_q       <= SUM_WIDTH'(upper_q) + SUM_WIDTH'(lower_q);
-    first_half_i <= half_i + SUM_WIDTH'(restore_i[11]);
-    first_half_q <= half_q + SUM_WIDTH'(restore_q[11]);
+    first_half_i <= half_i + SUM_WIDTH'(restore_i[10]);
+    first_half_q <= half_q + SUM_WIDTH'(restore_q[10]);
+    if (stage_valid[11]) begin
+      pulse_sum_i <= 18'(first_half_i) + 18'(half_i);
+      pulse_sum_q <= 18'(first_half_q) + 18'(half_q);
+    end
     if (stage_valid[12]) begin
-      pulse_i <= 18'(first_half_i) + 18'(half_i);
-      pulse_q <= 18'(first_half_q) + 18'(half_q);
+      pulse_i <= pulse_sum_i;
+      pulse_q <= pulse_sum_q;
     end
   end
 
@@ -589,10 +601,10 @@ module remodulator
 
   always_ff @(posedge clk) begin
     if (stage_valid[11]) begin
-      mult_a[0] <= gain_i_pipe[11]; mult_b[0] <= cos_value;
-      mult_a[1] <= gain_q_pipe[11]; mult_b[1] <= sin_value;
-      mult_a[2] <= gain_i_pipe[11]; mult_b[2] <= sin_value;
-      mult_a[3] <= gain_q_pipe[11]; mult_b[3] <= cos_value;
+      mult_a[0] <= gain_i_late; mult_b[0] <= cos_value;
+      mult_a[1] <= gain_q_late; mult_b[1] <= sin_value;
+      mult_a[2] <= gain_i_late; mult_b[2] <= sin_value;
+      mult_a[3] <= gain_q_late; mult_b[3] <= cos_value;
     end else if (stage_valid[14]) begin
       mult_a[0] <= k_i; mult_b[0] <= pulse_i;
       mult_a[1] <= k_q; mult_b[1] <= pulse_q;
@@ -643,7 +655,7 @@ module remodulator
     end
 
   always_ff @(posedge clk) begin
-    out_index <= stage_index[LAST_STAGE];
+    if (stage_valid[LAST_STAGE]) out_index <= index_queue[output_slot];
     out_i     <= stage_on[LAST_STAGE] ? saturate(rounded_i) : '0;
     out_q     <= stage_on[LAST_STAGE] ? saturate(rounded_q) : '0;
   end

@@ -53,11 +53,12 @@ module residual_subtractor
     in_index <= composite.index;
     in_word  <= {composite.q, composite.i};
     delay_q  <= (delay > 14'(MAX_DELAY)) ? ADDRESS_WIDTH'(MAX_DELAY) : delay[ADDRESS_WIDTH-1:0];
-    for (int k = 0; k < LINKS; k++) begin
-      link_index[k] <= remodulated[k].index;
-      link_i[k]     <= remodulated[k].i;
-      link_q[k]     <= remodulated[k].q;
-    end
+    for (int k = 0; k < LINKS; k++)
+      if (remodulated[k].strobe) begin
+        link_index[k] <= remodulated[k].index;
+        link_i[k]     <= remodulated[k].i;
+        link_q[k]     <= remodulated[k].q;
+      end
   end
 
   // WRITE SIDE
@@ -74,10 +75,22 @@ module residual_subtractor
     end
 
   // SAMPLE PIPE
+  // Only the valid bits shift. The index, read address and ready flag of a sample wait in
+  // small distributed-RAM queues, which hold at most 13 samples between stage 2 and stage 27.
+  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_WIDTH = $clog2(QUEUE_DEPTH);
+
   logic [LAST_STAGE:1]      stage_valid;
-  logic [INDEX_WIDTH-1:0]   stage_index [2:LAST_STAGE];
-  logic [ADDRESS_WIDTH-1:0] stage_read [2:READ_STAGE];
-  logic [MATCH_STAGE-1:2]   stage_ready;
+  logic [INDEX_WIDTH-1:0]   request_index;
+  logic [ADDRESS_WIDTH-1:0] request_read;
+  logic                     request_ready;
+  logic [QUEUE_WIDTH-1:0]   queue_write;
+  logic [QUEUE_WIDTH-1:0]   read_slot;
+  logic [QUEUE_WIDTH-1:0]   match_slot;
+  logic [ADDRESS_WIDTH:0]   read_queue [QUEUE_DEPTH];  // {ready, read address}
+  logic [INDEX_WIDTH-1:0]   index_queue [QUEUE_DEPTH];
+  logic [ADDRESS_WIDTH:0]   read_entry;
+  logic [INDEX_WIDTH-1:0]   expected_index;
 
   assign stage_valid[1] = in_valid;
 
@@ -86,44 +99,69 @@ module residual_subtractor
     else     stage_valid[LAST_STAGE:2] <= stage_valid[LAST_STAGE-1:1];
 
   always_ff @(posedge clk) begin
-    stage_index[2] <= in_index - INDEX_WIDTH'(delay_q);
-    stage_read[2]  <= write_address - delay_q;
-    stage_ready[2] <= fill >= (ADDRESS_WIDTH + 1)'(delay_q);
-    for (int k = 3; k <= LAST_STAGE; k++) stage_index[k] <= stage_index[k-1];
-    for (int k = 3; k <= READ_STAGE; k++) stage_read[k] <= stage_read[k-1];
-    for (int k = 3; k < MATCH_STAGE; k++) stage_ready[k] <= stage_ready[k-1];
+    request_index <= in_index - INDEX_WIDTH'(delay_q);
+    request_read  <= write_address - delay_q;
+    request_ready <= fill >= (ADDRESS_WIDTH + 1)'(delay_q);
   end
 
+  always_ff @(posedge clk)
+    if (stage_valid[2]) begin
+      read_queue[queue_write]  <= {request_ready, request_read};
+      index_queue[queue_write] <= request_index;
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      queue_write <= '0;
+      read_slot   <= '0;
+      match_slot  <= '0;
+    end else begin
+      if (stage_valid[2])           queue_write <= queue_write + 1'b1;
+      if (stage_valid[READ_STAGE])  read_slot   <= read_slot + 1'b1;
+      if (stage_valid[MATCH_STAGE]) match_slot  <= match_slot + 1'b1;
+    end
+
+  assign read_entry     = read_queue[read_slot];
+  assign expected_index = index_queue[match_slot];
+
   // REQUEST
-  assign request = '{strobe: stage_valid[2], index: stage_index[2]};
+  assign request = '{strobe: stage_valid[2], index: request_index};
 
   // DELAY LINE
-  // Four banks of 2,048 words keep the EBR outputs registered ahead of the bank select.
+  // Reads fall on the other cycle parity from writes, so Yosys is told to leave out its
+  // read-during-write bypass.
+  logic [ADDRESS_WIDTH-1:0]  read_address;
   logic [2*SAMPLE_WIDTH-1:0] bank_q [BANKS];
   logic [1:0]                bank_select [READ_STAGE+1:READ_STAGE+2];
+  logic                      ready [READ_STAGE+1:READ_STAGE+2];
   logic [2*SAMPLE_WIDTH-1:0] delayed_word;
 
+  assign read_address = read_entry[ADDRESS_WIDTH-1:0];
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
-    logic [2*SAMPLE_WIDTH-1:0] line [BANK_DEPTH];
+    (* no_rw_check *) logic [2*SAMPLE_WIDTH-1:0] line [BANK_DEPTH];
     logic [2*SAMPLE_WIDTH-1:0] line_data;
-    logic [2*SAMPLE_WIDTH-1:0] line_q;
 
     always_ff @(posedge clk)
       if (in_valid && write_address[ADDRESS_WIDTH-1 -: 2] == 2'(bank))
         line[write_address[BANK_WIDTH-1:0]] <= in_word;
 
-    always_ff @(posedge clk) begin
-      line_data <= line[stage_read[READ_STAGE][BANK_WIDTH-1:0]];
-      line_q    <= line_data;
-    end
+    always_ff @(posedge clk)
+      if (stage_valid[READ_STAGE]) line_data <= line[read_address[BANK_WIDTH-1:0]];
 
-    assign bank_q[bank] = line_q;
+    assign bank_q[bank] = line_data;
   end
 
+  // Registers loaded under a strobe hold for two cycles, because samples come at most one
+  // every two cycles, so the later stages read them without extra copies. The EBR output
+  // itself holds until the next read, which lets the bank select use it a cycle late.
   always_ff @(posedge clk) begin
-    bank_select[READ_STAGE+1] <= stage_read[READ_STAGE][ADDRESS_WIDTH-1 -: 2];
+    bank_select[READ_STAGE+1] <= read_address[ADDRESS_WIDTH-1 -: 2];
     bank_select[READ_STAGE+2] <= bank_select[READ_STAGE+1];
-    delayed_word <= stage_ready[MATCH_STAGE-1] ? bank_q[bank_select[READ_STAGE+2]] : '0;
+    ready[READ_STAGE+1]       <= read_entry[ADDRESS_WIDTH];
+    ready[READ_STAGE+2]       <= ready[READ_STAGE+1];
+    if (stage_valid[MATCH_STAGE-1])
+      delayed_word <= ready[READ_STAGE+2] ? bank_q[bank_select[READ_STAGE+2]] : '0;
   end
 
   // ALIGNMENT CHECK
@@ -135,60 +173,64 @@ module residual_subtractor
   assign delayed_q = delayed_word[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH];
 
   always_comb
-    for (int k = 0; k < LINKS; k++) aligned[k] = link_valid[k] && link_index[k] == stage_index[MATCH_STAGE];
+    for (int k = 0; k < LINKS; k++) aligned[k] = link_valid[k] && link_index[k] == expected_index;
 
   // SUMS
-  // A link that is not aligned is gated off inside the carry chain. One two-input add per
-  // stage keeps Yosys from building adder trees out of LUTs.
-  logic [SAMPLE_WIDTH:0]          pair_i_sum [2];
-  logic [SAMPLE_WIDTH:0]          pair_q_sum [2];
-  logic signed [SAMPLE_WIDTH:0]   pair_i [2];
-  logic signed [SAMPLE_WIDTH:0]   pair_q [2];
-  logic signed [SAMPLE_WIDTH+1:0] four_i;
-  logic signed [SAMPLE_WIDTH+1:0] four_q;
-  logic signed [SAMPLE_WIDTH+2:0] all_i;
-  logic signed [SAMPLE_WIDTH+2:0] all_q;
-  logic signed [SAMPLE_WIDTH-1:0] hold_i [MATCH_STAGE+1:MATCH_STAGE+2][LINKS];
-  logic signed [SAMPLE_WIDTH-1:0] hold_q [MATCH_STAGE+1:MATCH_STAGE+2][LINKS];
-  logic [LINKS-1:0]               hold_aligned [MATCH_STAGE+1:MATCH_STAGE+2];
-  logic signed [SAMPLE_WIDTH-1:0] base_i [MATCH_STAGE+1:MATCH_STAGE+3];
-  logic signed [SAMPLE_WIDTH-1:0] base_q [MATCH_STAGE+1:MATCH_STAGE+3];
+  // One two-input add per stage keeps Yosys from building adder trees out of LUTs, except
+  // the sum of all four, whose two chains share a stage.
+  localparam int PAIR_WIDTH = SAMPLE_WIDTH + 1;
+  localparam int WIDE = SAMPLE_WIDTH + 3;
+
+  logic [PAIR_WIDTH-1:0]          pair_i_sum [2];
+  logic [PAIR_WIDTH-1:0]          pair_q_sum [2];
+  logic signed [PAIR_WIDTH-1:0]   pair_i [2];
+  logic signed [PAIR_WIDTH-1:0]   pair_q [2];
+  logic [LINKS-1:0]               pair_aligned;
+  (* keep *) logic signed [WIDE-1:0] less_first_i;  // kept apart, or Yosys merges the two chains into LUT adders
+  (* keep *) logic signed [WIDE-1:0] less_first_q;
+  logic signed [WIDE-1:0]         all_i;
+  logic signed [WIDE-1:0]         all_q;
+  logic signed [SAMPLE_WIDTH-1:0] own_i [LINKS];
+  logic signed [SAMPLE_WIDTH-1:0] own_q [LINKS];
+  logic [LINKS-1:0]               own_aligned;
+  logic signed [SAMPLE_WIDTH-1:0] base_i;
+  logic signed [SAMPLE_WIDTH-1:0] base_q;
+  logic [INDEX_WIDTH-1:0]         match_index;
   logic [LINKS-1:0]               missed [MATCH_STAGE+1:MATCH_STAGE+3];
 
   for (genvar pair = 0; pair < 2; pair++) begin : gen_pair
-    remod_fused_adder #(.WIDTH(SAMPLE_WIDTH + 1)) pair_i_adder (
-      .a((SAMPLE_WIDTH + 1)'(link_i[2*pair])), .a_control({(SAMPLE_WIDTH + 1){aligned[2*pair]}}),
-      .b((SAMPLE_WIDTH + 1)'(link_i[2*pair+1])), .b_control({(SAMPLE_WIDTH + 1){aligned[2*pair+1]}}),
+    remod_fused_adder #(.WIDTH(PAIR_WIDTH)) pair_i_adder (
+      .a(PAIR_WIDTH'(link_i[2*pair])), .a_control({PAIR_WIDTH{aligned[2*pair]}}),
+      .b(PAIR_WIDTH'(link_i[2*pair+1])), .b_control({PAIR_WIDTH{aligned[2*pair+1]}}),
       .sum(pair_i_sum[pair])
     );
-    remod_fused_adder #(.WIDTH(SAMPLE_WIDTH + 1)) pair_q_adder (
-      .a((SAMPLE_WIDTH + 1)'(link_q[2*pair])), .a_control({(SAMPLE_WIDTH + 1){aligned[2*pair]}}),
-      .b((SAMPLE_WIDTH + 1)'(link_q[2*pair+1])), .b_control({(SAMPLE_WIDTH + 1){aligned[2*pair+1]}}),
+    remod_fused_adder #(.WIDTH(PAIR_WIDTH)) pair_q_adder (
+      .a(PAIR_WIDTH'(link_q[2*pair])), .a_control({PAIR_WIDTH{aligned[2*pair]}}),
+      .b(PAIR_WIDTH'(link_q[2*pair+1])), .b_control({PAIR_WIDTH{aligned[2*pair+1]}}),
       .sum(pair_q_sum[pair])
     );
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      pair_i[k] <= pair_i_sum[k];
-      pair_q[k] <= pair_q_sum[k];
-    end
-    four_i <= (SAMPLE_WIDTH + 2)'(pair_i[0]) + (SAMPLE_WIDTH + 2)'(pair_i[1]);
-    four_q <= (SAMPLE_WIDTH + 2)'(pair_q[0]) + (SAMPLE_WIDTH + 2)'(pair_q[1]);
-    all_i  <= (SAMPLE_WIDTH + 3)'(base_i[MATCH_STAGE+2]) - (SAMPLE_WIDTH + 3)'(four_i);
-    all_q  <= (SAMPLE_WIDTH + 3)'(base_q[MATCH_STAGE+2]) - (SAMPLE_WIDTH + 3)'(four_q);
+  assign less_first_i = WIDE'(delayed_i) - WIDE'(pair_i[0]);
+  assign less_first_q = WIDE'(delayed_q) - WIDE'(pair_q[0]);
 
-    hold_i[MATCH_STAGE+1]       <= link_i;
-    hold_q[MATCH_STAGE+1]       <= link_q;
-    hold_aligned[MATCH_STAGE+1] <= aligned;
-    hold_i[MATCH_STAGE+2]       <= hold_i[MATCH_STAGE+1];
-    hold_q[MATCH_STAGE+2]       <= hold_q[MATCH_STAGE+1];
-    hold_aligned[MATCH_STAGE+2] <= hold_aligned[MATCH_STAGE+1];
-    base_i[MATCH_STAGE+1] <= delayed_i;
-    base_q[MATCH_STAGE+1] <= delayed_q;
-    for (int k = MATCH_STAGE + 2; k <= MATCH_STAGE + 3; k++) begin
-      base_i[k] <= base_i[k-1];
-      base_q[k] <= base_q[k-1];
+  always_ff @(posedge clk) begin
+    if (stage_valid[MATCH_STAGE]) begin
+      for (int k = 0; k < 2; k++) begin
+        pair_i[k] <= pair_i_sum[k];
+        pair_q[k] <= pair_q_sum[k];
+      end
+      pair_aligned <= aligned;
+      match_index  <= expected_index;
+    end
+    if (stage_valid[MATCH_STAGE+1]) begin
+      all_i       <= less_first_i - WIDE'(pair_i[1]);
+      all_q       <= less_first_q - WIDE'(pair_q[1]);
+      own_i       <= link_i;
+      own_q       <= link_q;
+      own_aligned <= pair_aligned;
+      base_i      <= delayed_i;
+      base_q      <= delayed_q;
     end
     missed[MATCH_STAGE+1] <= stage_valid[MATCH_STAGE] ? ~aligned : '0;
     missed[MATCH_STAGE+2] <= missed[MATCH_STAGE+1];
@@ -196,17 +238,14 @@ module residual_subtractor
   end
 
   // OUTPUT REGISTERS
-  function automatic logic signed [SAMPLE_WIDTH-1:0] saturate(input logic signed [SAMPLE_WIDTH+3:0] value);
-    if (value > (SAMPLE_WIDTH + 4)'(131071))       return SAMPLE_WIDTH'(131071);
-    else if (value < -(SAMPLE_WIDTH + 4)'(131072)) return SAMPLE_WIDTH'(-131072);
-    else                                           return value[SAMPLE_WIDTH-1:0];
+  function automatic logic signed [SAMPLE_WIDTH-1:0] saturate(input logic signed [WIDE-1:0] value);
+    if (value > WIDE'(131071))       return SAMPLE_WIDTH'(131071);
+    else if (value < -WIDE'(131072)) return SAMPLE_WIDTH'(-131072);
+    else                             return value[SAMPLE_WIDTH-1:0];
   endfunction
 
-  logic signed [SAMPLE_WIDTH-1:0] own_i [LINKS];
-  logic signed [SAMPLE_WIDTH-1:0] own_q [LINKS];
-  logic [LINKS-1:0]               own_aligned;
-  logic [SAMPLE_WIDTH+3:0]        back_i [LINKS];
-  logic [SAMPLE_WIDTH+3:0]        back_q [LINKS];
+  logic [WIDE-1:0]                back_i [LINKS];
+  logic [WIDE-1:0]                back_q [LINKS];
   logic                           out_valid;
   logic [INDEX_WIDTH-1:0]         out_index;
   logic signed [SAMPLE_WIDTH-1:0] out_i [LINKS];
@@ -216,21 +255,15 @@ module residual_subtractor
   logic signed [SAMPLE_WIDTH-1:0] out_delayed_i;
   logic signed [SAMPLE_WIDTH-1:0] out_delayed_q;
 
-  always_ff @(posedge clk) begin
-    own_i       <= hold_i[MATCH_STAGE+2];
-    own_q       <= hold_q[MATCH_STAGE+2];
-    own_aligned <= hold_aligned[MATCH_STAGE+2];
-  end
-
   // Each residual adds its own link back to the sum of all four
   for (genvar link = 0; link < LINKS; link++) begin : gen_back
-    remod_fused_adder #(.WIDTH(SAMPLE_WIDTH + 4)) back_i_adder (
-      .a((SAMPLE_WIDTH + 4)'(all_i)), .a_control('1),
-      .b((SAMPLE_WIDTH + 4)'(own_i[link])), .b_control({(SAMPLE_WIDTH + 4){own_aligned[link]}}), .sum(back_i[link])
+    remod_fused_adder #(.WIDTH(WIDE)) back_i_adder (
+      .a(all_i), .a_control('1),
+      .b(WIDE'(own_i[link])), .b_control({WIDE{own_aligned[link]}}), .sum(back_i[link])
     );
-    remod_fused_adder #(.WIDTH(SAMPLE_WIDTH + 4)) back_q_adder (
-      .a((SAMPLE_WIDTH + 4)'(all_q)), .a_control('1),
-      .b((SAMPLE_WIDTH + 4)'(own_q[link])), .b_control({(SAMPLE_WIDTH + 4){own_aligned[link]}}), .sum(back_q[link])
+    remod_fused_adder #(.WIDTH(WIDE)) back_q_adder (
+      .a(all_q), .a_control('1),
+      .b(WIDE'(own_q[link])), .b_control({WIDE{own_aligned[link]}}), .sum(back_q[link])
     );
   end
 
@@ -243,17 +276,19 @@ module residual_subtractor
       misalign_event <= missed[MATCH_STAGE+3];
     end
 
-  always_ff @(posedge clk) begin
-    out_index <= stage_index[LAST_STAGE];
-    for (int k = 0; k < LINKS; k++) begin
-      out_i[k] <= saturate(back_i[k]);
-      out_q[k] <= saturate(back_q[k]);
+  // The outputs are loaded one cycle ahead of their strobe and hold through it
+  always_ff @(posedge clk)
+    if (stage_valid[MATCH_STAGE+2]) begin
+      out_index <= match_index;
+      for (int k = 0; k < LINKS; k++) begin
+        out_i[k] <= saturate(back_i[k]);
+        out_q[k] <= saturate(back_q[k]);
+      end
+      out_all_i     <= saturate(all_i);
+      out_all_q     <= saturate(all_q);
+      out_delayed_i <= base_i;
+      out_delayed_q <= base_q;
     end
-    out_all_i     <= saturate((SAMPLE_WIDTH + 4)'(all_i));
-    out_all_q     <= saturate((SAMPLE_WIDTH + 4)'(all_q));
-    out_delayed_i <= base_i[MATCH_STAGE+3];
-    out_delayed_q <= base_q[MATCH_STAGE+3];
-  end
 
   for (genvar link = 0; link < LINKS; link++) begin : gen_residual
     assign residual[link] = '{strobe: out_valid, index: out_index, i: out_i[link], q: out_q[link]};

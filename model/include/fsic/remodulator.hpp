@@ -13,7 +13,7 @@ struct RemodOutput {
 
 // Bit-exact model of remodulator.sv. A request sees every symbol and parameter record pushed
 // before it. To follow the RTL cycle by cycle, push the symbols that reach the port up to 6
-// cycles after the request, and the parameter records up to 4 cycles after it, before calling
+// cycles after the request, and the parameter records up to 5 cycles after it, before calling
 // request().
 class Remodulator {
  public:

@@ -60,7 +60,7 @@ ooc: $(OOC)/remodulator.json $(OOC)/residual_subtractor.json
 	python3 ooc_report.py $(foreach seed,$(SEEDS),$(OOC)/remodulator_s$(seed).log $(OOC)/residual_subtractor_s$(seed).log)
 
 # FUSED ADDER EQUIVALENCE
-EQUIV_WIDTHS := 7 8 9 10 11 12 15 19 22
+EQUIV_WIDTHS := 7 8 9 10 11 12 15 19 21
 equivalence: $(ROOT)/rtl/remod/remod_fused_adder.sv ccu2c_stub.sv
 	@mkdir -p $(OOC)
 	for invert in 0 1; do for width in $(EQUIV_WIDTHS); do \

@@ -27,7 +27,7 @@ using Complex = std::complex<double>;
 
 constexpr int kResetCycles = 8;
 constexpr int kSymbolVisible = 6;  // symbols up to this many cycles after a request are seen by it
-constexpr int kParamVisible = 4;
+constexpr int kParamVisible = 5;
 
 struct Stimulus {
   bool reset = false;
