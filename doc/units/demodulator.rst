@@ -1,0 +1,505 @@
+Link demodulator
+================
+
+The link demodulator recovers one QPSK link from one sample stream. Twelve copies are placed, one per
+link and pass. Each copy filters the stream with a root-raised-cosine matched filter at the symbol
+instants chosen by its timing loop, derotates the result with its carrier NCO, and makes a decision per
+symbol. The decisions of a slot are held until the pilot block of the next slot has been measured. The
+slot is then released with a complex correction interpolated between the two pilot blocks, which
+removes the residual phase and normalises the amplitude, so that a unit symbol comes out as +/-7.
+
+The unit does not search for a link. The estimator starts it with an assist record that names the
+sampling instant of a slot's first pilot symbol, with the carrier phase and frequency. From then on the
+timing and carrier loops track the link, and the pilot blocks give the measurement record, the SNR and
+the lock state.
+
+The C++ class ``fsic::LinkDemodulator`` (``model/src/demodulator.cpp``) is the reference for the
+records. The RTL matches it bit for bit and record for record, and the rules below are written so that
+the result depends on sample indexes and not on cycle timing.
+
+Ports
+-----
+
+All ports are in the dsp domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Type
+     - Use
+   * - ``clk``, ``rst``
+     - in
+     - logic
+     - 80 MHz clock, reset asserted asynchronously and released synchronously
+   * - ``samples``
+     - in
+     - ``sample_stream_t``
+     - one sample in two cycles, strobe high on alternate cycles
+   * - ``assist``
+     - in
+     - ``demod_assist_t``
+     - start, re-centre or stop record from the estimator
+   * - ``enable``
+     - in
+     - logic
+     - low stops the link and drops a pending assist record
+   * - ``slots_per_frame``
+     - in
+     - [3:0]
+     - frame length in slots, 1 to 12
+   * - ``symbols``
+     - out
+     - ``symbol_stream_t``
+     - decisions in tag order, one record per symbol
+   * - ``meas``
+     - out
+     - ``demod_meas_t``
+     - one record per pilot block
+   * - ``locked``
+     - out
+     - logic
+     - lock state after the latest pilot block
+   * - ``snr``
+     - out
+     - [15:0]
+     - averaged Es/N0, signed dB in 8.8
+
+``PASS`` does not change the logic. ``LINK`` selects the pilot sequences.
+
+Interface rules
+---------------
+
+- ``samples.strobe`` must alternate, high on one cycle of two. The unit acts on a sample in the cycle
+  after its strobe.
+- An assist record must arrive at least one cycle before the strobe of the sample whose index it names.
+  The unit holds one record, and a later record replaces a pending one.
+- Symbol records come in tag order, one per job. Jobs start three, four or five samples apart, so two
+  records are at least six cycles apart and eight apart on average.
+- ``slots_per_frame`` must only change while the link is stopped, because the decision and release
+  sides count frame slots separately.
+
+Operation
+---------
+
+Input ring and job start
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sample is written into a 48-sample ring. The timing state holds the instant ``t`` of the next
+symbol (16.24 samples, in sample-index units) with its tag and frame slot. Sample ``n`` starts the job of
+that symbol when all of the following hold:
+
+- the link is running and ``enable`` is high,
+- no assist record was acted on at this sample,
+- at least three samples have passed since the previous job started (``gap`` counts samples),
+- ``late = n - floor(t) - 9``, taken as a signed 16-bit value, is zero or more.
+
+In tracking ``late`` is zero. The filter's newest tap is the sample ``floor(t) + 9``, which is
+``late`` positions behind ``n`` in the ring.
+
+Matched filter
+~~~~~~~~~~~~~~
+
+The filter has 18 taps at sample spacing and 32 polyphase phases. Phase ``p`` is the top five bits of
+the fraction of ``t`` and stands for the offset ``mu = (p + 0.5) / 32`` sample. Tap ``j`` weights the
+sample ``floor(t) + 9 - j`` with
+
+``c[p][j] = round(4096 * h(mu + j - 9))``
+
+where ``h`` is the root-raised-cosine pulse (roll-off 0.25, 4 samples per symbol) with unit peak,
+divided by its energy at the sample points, so that a transmitted pulse of peak ``A`` gives ``A`` at the
+filter output. The output is
+
+``y = sat17((2048 + sum_j c[p][j] * x[j]) >> 12)``
+
+for I and Q alike, where ``sat17`` limits to +/-65535 and ``>>`` is an arithmetic shift. The tables
+come from ``tools/gen_demod_tables.py``.
+
+Derotation
+~~~~~~~~~~
+
+The NCO phase register holds the carrier phase at the current sample less nine samples of frequency,
+which is the phase at the symbol's instant when its job starts. The job uses the register value
+``phi`` before this sample's advance. The angle index is ``phi[31:24]`` and the table entry at index
+``i`` is ``round(32768 * sin(2 pi (i + 0.5) / 256))``. With ``c = cos`` and ``d = -sin``,
+
+``k1 = c * (y_i + y_q)``, ``k2 = y_i * (d - c)``, ``k3 = y_q * (c + d)``
+
+``z_i = sat17((k1 - k3 + 2^14) >> 15)``, ``z_q = sat17((k1 + k2 + 2^14) >> 15)``
+
+Decisions and loop errors
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decision ``d`` is the known pilot symbol at positions 0 to 31 and the sign of ``z`` elsewhere (bit
+1 maps to -1, a zero component counts as +1). The raw errors are
+
+- phase: ``e_p = z_q d_i - z_i d_q``,
+- timing (Mueller and Mueller): ``e_t = (d'_i z_i + d'_q z_q) - (d_i z'_i + d_q z'_q)``, where the
+  primes mark the previous job of the track, and ``e_t = 0`` for the first job after a start.
+
+Both are scaled by the amplitude of the latest pilot block. With ``s`` the position of the leading one of
+``|C_i| + |C_q|`` (see below) and ``u = max(s, 10) - 10``, the stored error is
+``(32 e) >> u`` limited to -2048 to 2047. Before the first pilot block of a track the stored errors
+are zero. Errors go into a four-entry store indexed by the job number.
+
+Loop update
+~~~~~~~~~~~
+
+Job ``k`` reads the errors of job ``k - 3`` (``E_p``, ``E_t``) and updates the track as follows.
+
+- Carrier: the NCO advance at this sample becomes ``phi + f + E_p * 2^13``, and the frequency ``f``
+  grows by ``E_p * 2^3`` from the next sample on. The second accumulator adds ``rate`` (2^-24 phase
+  units per sample per sample) to ``f`` each sample. Its input is held at zero.
+- Timing: the next instant is ``t + P + E_t * 2^8`` (2^-24 samples), using the period ``P`` before this
+  job's update, and then ``P`` becomes ``limit(P + (E_t >> 1))`` within 4 +/- 2^-6 samples.
+
+Pilot correlation
+~~~~~~~~~~~~~~~~~
+
+At pilot positions ``r = z conj(p)`` with ``p`` the pilot symbol. Position 0 starts
+``C = r`` and ``S = 0``, and positions 1 to 31 add ``r`` to ``C`` and
+``m(r_i - r'_i) + m(r_q - r'_q)`` to ``S``, where ``r'`` is the previous position's term and ``m`` is
+the one's complement magnitude (``-x - 1`` for negative ``x``). Position 0 also captures the tag,
+``floor(t)``, the top eight fraction bits of ``t``, ``phi`` and ``f`` for the meas record. After
+position 31 the loop scaling ``s`` takes this block's value at once.
+
+Block results
+~~~~~~~~~~~~~
+
+The results of a block take effect with the 96th sample after its last pilot job, ahead of an assist
+record at that sample. A restart or stop at an earlier sample cancels them, with the meas record.
+
+- SNR: ``L(x)`` is the log2 of ``x`` in 8.8, formed from the leading one and a 32-entry table of the
+  five bits below it (zero gives zero). With ``P = C_i^2 + C_q^2``,
+  ``snr = limit(((L(P) - 2 L(S)) * 3083 >> 10) + 969)``, or 32767 when ``S`` is zero. The offset is
+  ``10 log10((98.94 / 64)^2)`` for Gaussian noise, because the mean of ``S`` is ``98.94`` times the noise
+  standard deviation per dimension.
+- Lock: a block counts as good at 3.0 dB or more and as bad below 1.0 dB. The link locks after two good
+  blocks in a row and unlocks after three bad blocks in a row.
+- ``snr`` port: the first block of a track sets it, later blocks move it by a quarter of the difference.
+- Weight: with ``e = s`` of the block and ``X = max(e, 10) + 6``,
+  ``W = conj(C) * 448 * 2^X / P`` per component, truncated toward zero, or zero when ``e < 10``.
+  The bound ``|W| < 40547`` follows from ``|C| >= 2^e / sqrt(2)``.
+- Pair: the previous block's weight ``W_a`` (exponent ``X_a``) and this block's ``W_b`` (``X_b``) are
+  shifted arithmetically to the smaller exponent ``X``. The pair and the new lock state wait for the
+  release of the previous slot.
+- Meas record: tag, index and fraction of position 0, ``pilot = C >> 6`` (input sample units per unit
+  symbol), ``phase = phi`` and ``freq = f`` of position 0, ``snr`` of this block and the new lock state.
+
+Release
+~~~~~~~
+
+Job ``k`` of a track releases decision ``k - 576`` once the track has run 576 jobs, which is one slot
+and 64 symbols. The pair is taken at position 0. Positions 0 to 31 use ``W_a``, and position ``p`` of
+the data uses ``W = W_a + ((p - 16) (W_b - W_a)) >> 9``, formed by an accumulator started at position
+16. The soft values are ``limit((Re(z W) + 2^(X-1)) >> X, 7)`` and the same for the imaginary part,
+with ``z W`` formed by the same three products as the derotation. The hard bit is the sign of the
+unrounded product. The record carries the pilot flag, the frame slot and the lock state of the pair.
+
+Assist records
+~~~~~~~~~~~~~~
+
+A pending record acts at the sample whose index equals ``assist.index``. No job starts at that sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Action
+   * - ``acquired`` low
+     - stop: the link stops and unlocks, and work in flight is cancelled
+   * - position bits of ``tag`` not zero, or ``index - delay_int - 9 > 8``
+     - ignored
+   * - ``tag`` and ``frame_slot`` equal those of the track's next symbol
+     - re-centre: ``t``, ``phi`` and ``f`` are loaded, the loops and the release continue
+   * - any other
+     - restart: as re-centre, and the track starts again at the named symbol with ``P = 4``, cleared
+       loop errors, no pilot history and an unlocked state
+
+Loading sets ``t = delay_int + delay_frac / 256``, ``f = assist.freq`` and the NCO register to
+``assist.phase - 8 f``, which is the register value after this sample's advance. A stop or restart
+cancels the jobs started in the eleven samples before it, with their records, and any block result
+not yet taken.
+
+A re-centre is seamless when ``index`` lies between ``delay_int + 6`` and ``delay_int + 9``, because the
+track's next symbol is then the named one, and we recommend ``delay_int + 7``. A start may name an index
+up to 32,000 samples ahead of ``delay_int``.
+
+Reset
+~~~~~
+
+``rst`` stops the link and clears the pending assist, the lock state, the loop errors, the block history
+and all work in flight, and it drops records not yet sent. The input ring, the NCO and the track
+registers keep their contents. The next start loads the NCO and the track, and the ring is rewritten by
+the next 48 samples, so the first job after a reset must start 48 samples or more after it. The model
+matches the RTL only under that condition.
+
+Fixed-point formats
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - input sample, ring
+     - 18-bit signed
+   * - filter coefficient
+     - 12-bit signed, 4096 for unit gain
+   * - ``y``, ``z``, buffered decision
+     - 17-bit signed, +/-65535, sample units
+   * - sine and cosine
+     - 17-bit signed, 32768 full scale, 256 steps per turn
+   * - NCO phase, frequency
+     - 32 bits per turn, frequency with 24 fraction bits
+   * - instant ``t``, period ``P``
+     - 16.24 and 3.24 samples
+   * - stored loop errors
+     - 12-bit signed
+   * - ``C``, ``S``, ``P``
+     - 24-bit signed, 26-bit, 48-bit
+   * - weights, exponent
+     - 18-bit signed, 5-bit (16 to 28)
+   * - soft decision
+     - 4-bit signed, -7 to +7
+
+Cycle budget
+------------
+
+The dsp clock gives eight cycles per symbol. A job uses six cycles of the matched filter multipliers and
+six of the rotation multiplier, so that jobs can follow each other at the three-sample spacing that the
+timing loop produces when the symbol clock runs fast. Cycle 0 below is the cycle after the strobe of the
+sample that starts the job.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+   * - 0
+     - job start, context captured
+   * - 1 to 6
+     - filter taps and coefficients read, three taps per cycle on six multipliers
+   * - 1 to 3
+     - sine table read twice, derotation constants formed
+   * - 2, 3
+     - errors of job ``k - 3`` read, NCO and timing corrections applied
+   * - 11
+     - filter output ``y``
+   * - 12 to 14
+     - derotation operands, decision buffer read and pair taken for the release
+   * - 15 to 17
+     - correction operands of the released decision
+   * - 16, 17
+     - ``z``, decisions, raw phase error, buffer write
+   * - 18, 19
+     - phase and timing errors scaled and stored, pilot correlation
+   * - 20
+     - block arithmetic started after position 31
+   * - 20 to 22
+     - soft values
+   * - 23
+     - symbol record, loop scaling of a new block
+
+The block arithmetic in ``demod_block_engine`` is sequential and uses no multiplier. It squares ``C``
+one bit per cycle, normalises ``P`` and ``S`` for the logs, applies the SNR scale by shift and add and
+runs two long divisions of at most 28 steps. It needs at most about 140 cycles and has 172 between its
+start in cycle 20 and the sample at which its results are due.
+
+Latency
+-------
+
+A symbol's job starts in the cycle after the strobe of the sample ``floor(t) + 9``, and its record
+leaves 23 cycles after the start of the job 576 places later. At the nominal rate that is
+``18 + 1 + 576 * 8 + 23 = 4650`` cycles (58.1 us) from the strobe of the sample at the symbol's
+instant. A meas record leaves one cycle after the strobe of the 96th sample after the block's last pilot
+job, 2.4 us after that symbol.
+
+Loop design
+-----------
+
+The loop delay is fixed by the job schedule. A job stores its scaled phase error in cycle 18 and its
+timing error in cycle 19. The job three places later reads them in its cycle 2, and three jobs take at
+least 18 cycles, so the read always finds them. The correction is applied with the sample after the job
+start and first acts on the next symbol. Both loops therefore have a delay of four symbols from a
+decision to its effect, and the integral path of the timing loop has one more symbol because the step
+uses the period before its update.
+
+Detector gains follow from the formats. With ``g = |C| / 2^s``, which lies between 0.71 and 2 because
+``s`` comes from the L1 norm, the phase detector gives ``1024 g`` per radian and the timing detector
+``482.5 g`` per sample of offset (the slope of the raised-cosine pulse at one symbol is -0.943). Per
+symbol the gains are
+
+- carrier: ``Kp = 1024 g 2^13 2 pi / 2^32 = 0.0123 g`` and ``Ki = 4 * 1024 g 2^3 2 pi / 2^32 = 4.79e-5 g``,
+- timing: ``Kp = 482.5 g 2^8 / 2^24 = 0.0074 g`` and ``Ki = 482.5 g / 2^25 = 1.44e-5 g``.
+
+For a second-order loop the damping is ``Kp / (2 sqrt(Ki))``. We set the carrier loop near 0.9 and the
+timing loop near 1.0 at ``g = 1``. The noise bandwidths keep the phase jitter near 2 degrees and the
+timing jitter near 2 % of a symbol at the pass 1 SINR of the strongest link (4.8 dB), by the linear
+estimate ``Bn T / (Es/N0)`` for the phase and ``8 Bn T / (3.77^2 Es/N0)`` for the timing, with
+decision errors ignored. The figures below
+come from the discrete model with the four-symbol delay (``tb/dev/demod/loop_design.py``), which takes
+the noise bandwidth from the closed-loop impulse response and the margins from the open-loop response.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - g
+     - Bn T
+     - Bn (kHz)
+     - Damping
+     - Phase margin
+     - Gain margin
+   * - carrier
+     - 0.71
+     - 0.0033
+     - 32.7
+     - 0.75
+     - 66 degrees
+     - 34 dB
+   * - carrier
+     - 1.0
+     - 0.0042
+     - 42.4
+     - 0.89
+     - 71 degrees
+     - 31 dB
+   * - carrier
+     - 2.0
+     - 0.0078
+     - 77.8
+     - 1.26
+     - 76 degrees
+     - 25 dB
+   * - timing
+     - 0.71
+     - 0.0018
+     - 18.3
+     - 0.82
+     - 70 degrees
+     - 39 dB
+   * - timing
+     - 1.0
+     - 0.0024
+     - 23.9
+     - 0.97
+     - 74 degrees
+     - 36 dB
+   * - timing
+     - 2.0
+     - 0.0044
+     - 43.9
+     - 1.37
+     - 80 degrees
+     - 30 dB
+
+Both loops keep at least 25 dB of gain margin and 65 degrees of phase margin over the range of ``g``.
+A longer pipeline changes the lag of three jobs, and the gains must then be derived again with the same
+script.
+
+The pilot correction takes out what the carrier loop leaves, including the quarter-turn ambiguity of the
+decision-directed detector. A cycle slip inside a data block is not corrected and corrupts that block.
+
+Resources and timing
+--------------------
+
+Out-of-context figures for the LFE5U-85F in CABGA554 at speed grade 8 come from
+``make -C tb/dev/demod ooc``, which runs yosys (``synth_ecp5 -nowidelut``) and then nextpnr with
+``--placer static --freq 107`` on four seeds side by side. LUT4 is the TRELLIS_COMB count of nextpnr,
+which includes the carry cells and the LUTs of the distributed RAM.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - LUT4
+     - EBR
+     - MULT18X18D
+     - Fmax (MHz)
+   * - 1
+     - 4,895
+     - 3
+     - 7
+     - 118.4
+   * - 2
+     - 4,895
+     - 3
+     - 7
+     - 111.3
+   * - 3
+     - 4,895
+     - 3
+     - 7
+     - 116.2
+   * - 4
+     - 4,895
+     - 3
+     - 7
+     - 115.5
+
+All four seeds meet 107 MHz, which leaves at least 39 % of margin over 80 MHz. The unit also uses 3,832
+flip-flops and 27 distributed RAM cells.
+
+The unit table of the Requirements gives twelve demodulators 21,600 LUTs, 24 EBRs and 72 multipliers,
+which is 1,800 LUTs, two EBRs and six multipliers each. The unit uses seven multipliers, because six are
+needed to run the 18-tap filter in six cycles and the seventh does all rotations. It uses three EBRs,
+because the decision buffer holds 1,024 decisions of 34 bits. The LUT count is well above 1,800. The
+largest parts are the block arithmetic (about 1,000), the NCO and timing accumulators with their
+assist loads (about 450), the sine table and derotation constants (about 300) and the filter
+accumulators (about 370).
+
+Verification
+------------
+
+``make -C tb/dev/demod run`` builds a Verilator harness that drives the RTL and the C++ model with the
+same samples and assist records and compares the symbol and meas records field by field. The link is
+generated in the harness with the frame format, both pilot sequences, noise, a carrier offset and a
+symbol clock offset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Content
+   * - ``full``
+     - start, re-centre, restart in mid-track, stop, start, enable low and high, start
+   * - ``full`` with ``-amp 8000 -esn0 20 -freq 9770 -ppm 80``
+     - the same at the strongest level
+   * - ``jump``
+     - re-centres that move the instant by six samples, so that jobs start late with the loops running
+   * - ``plain`` at 6 dB, 12 dB (``-amp 800``) and -6 dB
+     - tracking at +/-20 and +/-25 kHz and +/-80 ppm, and a link that never locks
+   * - ``full`` and ``plain`` with ``-interferer -6`` and ``-interferer 12``
+     - a second link (the next link's pilots, another carrier and clock) 6 dB below and 12 dB above the
+       wanted one, as in pass 1
+   * - ``reset``
+     - ``rst`` in mid-track and again while a block result is pending, each followed by a start
+   * - ``full`` on a harness built for ``LINK = 3``
+     - the pilot sequences of another link
+
+A unit testbench should check, besides the records against the model, that the soft code -8 does not
+appear, that symbol tags follow each other without gaps inside a track, that one meas record follows
+each pilot block, and that no record follows a stop. The symbol error rate against the transmitted
+symbols is printed for information. At 6 dB Es/N0 it was 4.7 % (242 of 5,104 symbols), against 4.5 %
+in theory for QPSK.
+
+Known limits
+------------
+
+- The LUT count is about 2.7 times the figure of the Requirements' unit table, and the unit uses one
+  multiplier and one EBR more. Twelve units take about 59,000 LUTs, which does not fit the device beside the
+  rest of the design. The block arithmetic is idle for all but about 170 cycles of a slot, so one copy
+  could serve the three passes of a link and save about 2,000 LUTs per link. The filter accumulators
+  and the NCO are the next places to cut.
+- Symbol records can come six cycles apart (see the interface rules).
+- The timing detector pulls in an assist that misplaces the instant by up to 1.6 samples at 4.8 dB
+  Es/N0, and fails at 2 samples (``make -C tb/dev/demod model_check``, then ``build/demod/model_check
+  -terr 1.6 -esn0 4.8``). The estimator's search can be 1.6 samples off at that SINR, so the margin is
+  small.
+- A link whose pilot correlation has ``|C_i| + |C_q|`` below 1024 (a pulse peak below about 16 sample
+  units) gets a zero correction and soft values of zero.
+- The SNR estimate ignores the self-noise of the decisions and reads low at high SNR, by about 0.5 dB at
+  16 dB, because the truncated filter leaves intersymbol interference near -27 dB.
+
