@@ -304,6 +304,7 @@ ReceiverRun run_unit_receiver(const std::vector<SampleRecord>& composite, const 
         remodulated[k] = out.sample;
         if (config.trace && out.sample.strobe) run.trace.remodulated[stage][k].push_back({t, 0, out.sample});
         late[stage][k] += out.late_event;
+        if (config.trace && out.late_event) run.trace.late[stage][k].push_back(position);
         if (out.sample.strobe && position >= 0 && position < samples && out.sample.index == static_cast<uint16_t>(position))
           run.remodulated[stage][k][static_cast<size_t>(position)] = Complex(out.sample.i, out.sample.q);
       }
@@ -362,6 +363,8 @@ ReceiverRun run_unit_receiver(const std::vector<SampleRecord>& composite, const 
     }
   }
 
+  run.late_events = late;
+  run.misalign_events = misaligned;
   for (int stage = 0; stage < kStages; ++stage) {
     if (misaligned[stage]) run.notes.push_back("subtractor " + std::to_string(stage + 1) + " misalign events: " + std::to_string(misaligned[stage]));
     for (int k = 0; k < kLinks; ++k)
@@ -445,8 +448,12 @@ Measurement measure(const ChannelOutput& channel, const ReceiverRun& run, const 
       const std::vector<Complex>& remodulated = run.remodulated[stage][k];
       const std::vector<Complex>& component = channel.component[k];
       if (!channel.links[k].present || remodulated.size() < component.size()) continue;
+      // The sum stops at the link's last symbol. In pilot-only mode a remodulator keeps regenerating symbols after
+      // the link has ended, and that power would count as residual although no link is left to cancel.
+      const TxLink& tx = channel.links[k];
+      const size_t end = std::min(component.size(), static_cast<size_t>(tx.truth.peak_sample(static_cast<int64_t>(tx.symbols.size()) - 1)));
       double power = 0.0, remaining = 0.0;
-      for (size_t n = static_cast<size_t>(std::max(0.0, std::ceil(measure_from))); n < component.size(); ++n) {
+      for (size_t n = static_cast<size_t>(std::max(0.0, std::ceil(measure_from))); n < end; ++n) {
         power += std::norm(component[n]);
         remaining += std::norm(component[n] - remodulated[n]);
       }
@@ -576,6 +583,322 @@ std::string report(const ChannelOutput& channel, const ReceiverRun& run, const M
     }
   }
   for (const std::string& note : run.notes) out << "note: " << note << "\n";
+  return out.str();
+}
+
+// RESIDUAL DIAGNOSIS
+
+namespace {
+
+constexpr double kDegrees = 180.0 / 3.14159265358979323846;
+
+// Solves the complex normal equations of a small least-squares fit in place, by Gaussian elimination.
+template <int N>
+bool solve(std::array<std::array<Complex, N>, N> a, std::array<Complex, N> b, std::array<Complex, N>& x) {
+  for (int col = 0; col < N; ++col) {
+    int pivot = col;
+    for (int row = col + 1; row < N; ++row)
+      if (std::abs(a[row][col]) > std::abs(a[pivot][col])) pivot = row;
+    if (std::abs(a[pivot][col]) < 1e-30) return false;
+    std::swap(a[col], a[pivot]);
+    std::swap(b[col], b[pivot]);
+    for (int row = col + 1; row < N; ++row) {
+      const Complex f = a[row][col] / a[col][col];
+      for (int j = col; j < N; ++j) a[row][j] -= f * a[col][j];
+      b[row] -= f * b[col];
+    }
+  }
+  for (int row = N - 1; row >= 0; --row) {
+    Complex sum = b[row];
+    for (int j = row + 1; j < N; ++j) sum -= a[row][j] * x[j];
+    x[row] = sum / a[row][row];
+  }
+  return true;
+}
+
+void add_terms(ResidualTerms& sum, const ResidualTerms& window) {
+  sum.power += window.power;
+  sum.total += window.total;
+  sum.zero += window.zero;
+  sum.gain += window.gain;
+  sum.timing += window.timing;
+  sum.frequency += window.frequency;
+  sum.other += window.other;
+  sum.late += window.late;
+  sum.zero_samples += window.zero_samples;
+}
+
+int64_t unwrap(uint16_t value, int64_t near) {
+  return near + static_cast<int16_t>(static_cast<uint16_t>(value - static_cast<uint16_t>(near)));
+}
+
+double ratio_db(double power, double residual) { return residual > 0.0 ? 10.0 * std::log10(power / residual) : 300.0; }
+
+}  // namespace
+
+Diagnosis diagnose(const ChannelOutput& channel, const ReceiverRun& run, const ReceiverConfig& config) {
+  Diagnosis result;
+  const int64_t window = result.window;
+  const int64_t from = static_cast<int64_t>(std::ceil(config.measure_from_us * 1e-6 * kSampleRate));
+  const double peak = rrc(0.0);
+
+  for (int stage = 0; stage < kStages; ++stage) {
+    for (int k = 0; k < kLinks; ++k) {
+      const TxLink& tx = channel.links[k];
+      const std::vector<Complex>& component = channel.component[k];
+      const std::vector<Complex>& answer = run.remodulated[stage][k];
+      if (!tx.present || answer.size() < component.size()) continue;
+      LinkDiagnosis& link = result.stage[stage][k];
+      link.valid = true;
+      const int64_t samples = static_cast<int64_t>(component.size());
+
+      // REGRESSORS
+      // The derivative is taken on the link without its carrier, so a Doppler offset does not leak into timing.
+      std::vector<Complex> slope(component.size());
+      for (int64_t n = 1; n + 1 < samples; ++n) {
+        const Complex g0 = tx.truth.gain(static_cast<double>(n - 1));
+        const Complex g1 = tx.truth.gain(static_cast<double>(n + 1));
+        const Complex g = tx.truth.gain(static_cast<double>(n));
+        if (std::abs(g0) <= 0.0 || std::abs(g1) <= 0.0) continue;
+        slope[static_cast<size_t>(n)] = g * (component[static_cast<size_t>(n + 1)] / g1 - component[static_cast<size_t>(n - 1)] / g0) * 0.5;
+      }
+
+      // LATE ANSWERS
+      std::vector<int> late_count(static_cast<size_t>(samples / window + 1), 0);
+      for (int64_t position : run.trace.late[stage][k])
+        if (position >= from && position < samples) ++late_count[static_cast<size_t>((position - from) / window)];
+
+      // WINDOW FITS
+      // Windows end with the link's last symbol, because the drain after it holds no link power to compare.
+      const int64_t end = std::min<int64_t>(samples, static_cast<int64_t>(tx.truth.peak_sample(static_cast<int64_t>(tx.symbols.size()) - 1)));
+      for (int64_t start = from; start + window <= end; start += window) {
+        ResidualTerms terms;
+        terms.late = late_count[static_cast<size_t>((start - from) / window)];
+        std::array<std::array<Complex, 3>, 3> normal{};
+        std::array<Complex, 3> right{};
+        const double middle = static_cast<double>(start) + 0.5 * static_cast<double>(window);
+        for (int64_t n = start; n < start + window; ++n) {
+          const Complex c = component[static_cast<size_t>(n)];
+          const Complex r = answer[static_cast<size_t>(n)];
+          terms.power += std::norm(c);
+          terms.total += std::norm(c - r);
+          if (r == Complex{}) {
+            terms.zero += std::norm(c);
+            ++terms.zero_samples;
+            continue;
+          }
+          const std::array<Complex, 3> x = {c, slope[static_cast<size_t>(n)],
+                                            Complex(0.0, (static_cast<double>(n) - middle) / static_cast<double>(window)) * c};
+          for (int i = 0; i < 3; ++i) {
+            for (int j = 0; j < 3; ++j) normal[i][j] += std::conj(x[i]) * x[j];
+            right[i] += std::conj(x[i]) * r;
+          }
+        }
+        std::array<Complex, 3> fit{};
+        if (terms.zero_samples < window && solve<3>(normal, right, fit)) {
+          terms.fit_gain = fit[0];
+          terms.fit_timing = (fit[1] / fit[0]).real();
+          terms.fit_frequency = (fit[2] / fit[0]).real() / (2.0 * 3.14159265358979323846 * static_cast<double>(window)) * kSampleRate;
+          double used = 0.0;
+          for (int64_t n = start; n < start + window; ++n) {
+            const Complex c = component[static_cast<size_t>(n)];
+            const Complex r = answer[static_cast<size_t>(n)];
+            if (r == Complex{}) continue;
+            used += std::norm(c);
+            const Complex d = slope[static_cast<size_t>(n)];
+            const Complex ramp = Complex(0.0, (static_cast<double>(n) - middle) / static_cast<double>(window)) * c;
+            terms.timing += std::norm(fit[1] * d);
+            terms.frequency += std::norm(fit[2] * ramp);
+            terms.other += std::norm(r - fit[0] * c - fit[1] * d - fit[2] * ramp);
+          }
+          terms.gain = std::norm(Complex(1.0, 0.0) - fit[0]) * used;
+        }
+        link.window_start.push_back(start);
+        link.windows.push_back(terms);
+        add_terms(link.sum, terms);
+      }
+
+      // PARAMETER RECORDS AGAINST THE TRUTH
+      for (const Traced<RemodParam>& traced : run.trace.param[stage][k]) {
+        const RemodParam& p = traced.record;
+        RecordError error;
+        error.time = traced.time;
+        error.enable = p.enable;
+        error.index = unwrap(p.index, traced.time);
+        const double delay = static_cast<double>(unwrap(p.delay_int, error.index)) + p.delay_frac / 256.0;
+        const int64_t slot = static_cast<int64_t>(std::llround(tx.truth.symbol_time(delay) / kSlotSymbols));
+        error.timing = delay - tx.truth.peak_sample(slot * kSlotSymbols);
+        error.slot_offset = static_cast<int>(((p.tag >> 9) - slot) & 127);
+        const double n = static_cast<double>(error.index);
+        const Complex record = Complex(p.gain_i, p.gain_q) * std::polar(1.0, p.phase * (2.0 * 3.14159265358979323846 / 4294967296.0));
+        const Complex truth = tx.truth.gain(n) * peak;
+        error.phase_deg = std::arg(record / truth) * kDegrees;
+        error.gain_db = std::abs(record) > 0.0 ? 20.0 * std::log10(std::abs(record) / std::abs(truth)) : -300.0;
+        error.frequency_hz = p.freq * (kSampleRate / 4294967296.0) - tx.truth.doppler(n);
+        link.records.push_back(error);
+      }
+
+      // SLOT COUNT OF THE FEEDING PASS
+      std::array<int, 128> offsets{};
+      int total = 0;
+      for (const TimedSymbol& timed : run.symbols[stage][k]) {
+        if (!timed.record.strobe) continue;
+        const double now = tx.truth.symbol_time(static_cast<double>(timed.time - pass_offset(stage, config)));
+        const int position = timed.record.tag & 0x1FF;
+        const double sent = now - config.release_lag;
+        const int64_t slot = static_cast<int64_t>(std::llround((sent - position) / kSlotSymbols));
+        ++offsets[static_cast<size_t>(((timed.record.tag >> 9) - slot) & 127)];
+        ++total;
+      }
+      const auto best = std::max_element(offsets.begin(), offsets.end());
+      if (total) {
+        link.demod_slot_offset = static_cast<int>(best - offsets.begin());
+        link.demod_offset_misses = total - *best;
+      }
+    }
+  }
+  // DEMODULATOR MEAS RECORDS
+  // The carrier phase at the instant of pilot symbol 0 is the record's NCO phase plus the angle of its pilot sum.
+  result.from = from;
+  for (int pass = 0; pass < kPasses; ++pass)
+    for (int k = 0; k < kLinks; ++k) {
+      const TxLink& tx = channel.links[k];
+      if (!tx.present) continue;
+      for (const Traced<DemodMeas>& traced : run.trace.meas[pass][k]) {
+        const DemodMeas& m = traced.record;
+        RecordError error;
+        error.time = traced.time;
+        error.enable = m.locked;
+        error.index = unwrap(m.index, traced.time - pass_offset(pass, config));
+        const double instant = static_cast<double>(error.index) + m.frac / 256.0;
+        const int64_t slot = static_cast<int64_t>(std::llround(tx.truth.symbol_time(instant) / kSlotSymbols));
+        error.timing = instant - tx.truth.peak_sample(slot * kSlotSymbols);
+        error.slot_offset = static_cast<int>(((m.tag >> 9) - slot) & 127);
+        const double measured = m.phase * (2.0 * 3.14159265358979323846 / 4294967296.0) + std::arg(Complex(m.pilot_i, m.pilot_q));
+        error.phase_deg = std::arg(std::polar(1.0, measured - tx.truth.carrier_phase(instant))) * kDegrees;
+        error.gain_db = static_cast<int16_t>(m.snr) / 256.0;
+        error.frequency_hz = m.freq * (kSampleRate / 4294967296.0) - tx.truth.doppler(instant);
+        result.meas[pass][k].push_back(error);
+      }
+    }
+  return result;
+}
+
+std::string diagnosis_summary(const Diagnosis& diagnosis) {
+  std::ostringstream out;
+  char line[320];
+  out << "residual terms, dB below the link (lowest dominates)\n";
+  out << "stage link  total   zero   gain  timing  freq   other  late   zero_samples\n";
+  for (int stage = 0; stage < kStages; ++stage)
+    for (int k = 0; k < kLinks; ++k) {
+      const LinkDiagnosis& link = diagnosis.stage[stage][k];
+      if (!link.valid) continue;
+      const ResidualTerms& s = link.sum;
+      std::snprintf(line, sizeof line, "%5d %4d  %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f  %6d %8d\n", stage + 1, k,
+                    ratio_db(s.power, s.total), ratio_db(s.power, s.zero), ratio_db(s.power, s.gain), ratio_db(s.power, s.timing),
+                    ratio_db(s.power, s.frequency), ratio_db(s.power, s.other), s.late, s.zero_samples);
+      out << line;
+    }
+
+  out << "\nparameter records against the truth, enabled records after the measurement start\n";
+  out << "stage link  records  timing_rms  timing_max  phase_rms  phase_max  gain_rms_dB  freq_rms_Hz  slot_offset  demod_offset/misses\n";
+  for (int stage = 0; stage < kStages; ++stage)
+    for (int k = 0; k < kLinks; ++k) {
+      const LinkDiagnosis& link = diagnosis.stage[stage][k];
+      if (!link.valid) continue;
+      const int64_t from = link.window_start.empty() ? 0 : link.window_start.front();
+      int count = 0;
+      double timing = 0, timing_max = 0, phase = 0, phase_max = 0, gain = 0, frequency = 0;
+      std::array<int, 128> offsets{};
+      const int64_t to = link.window_start.empty() ? 0 : link.window_start.back() + diagnosis.window;
+      for (const RecordError& e : link.records) {
+        if (!e.enable || e.index < from || e.index >= to) continue;
+        ++count;
+        timing += e.timing * e.timing;
+        timing_max = std::max(timing_max, std::fabs(e.timing));
+        phase += e.phase_deg * e.phase_deg;
+        phase_max = std::max(phase_max, std::fabs(e.phase_deg));
+        gain += e.gain_db * e.gain_db;
+        frequency += e.frequency_hz * e.frequency_hz;
+        ++offsets[static_cast<size_t>(e.slot_offset)];
+      }
+      const int offset = static_cast<int>(std::max_element(offsets.begin(), offsets.end()) - offsets.begin());
+      const double scale = count ? 1.0 / count : 0.0;
+      std::snprintf(line, sizeof line, "%5d %4d  %7d  %10.3f  %10.3f  %9.2f  %9.2f  %11.2f  %11.1f  %5d (%d/%d)  %5d/%d\n", stage + 1, k, count,
+                    std::sqrt(timing * scale), timing_max, std::sqrt(phase * scale), phase_max, std::sqrt(gain * scale),
+                    std::sqrt(frequency * scale), offset, count ? offsets[static_cast<size_t>(offset)] : 0, count,
+                    link.demod_slot_offset, link.demod_offset_misses);
+      out << line;
+    }
+
+  out << "\ndemodulator meas records against the truth, locked records after the measurement start\n";
+  out << "pass link  records  timing_rms  timing_max  phase_mean  phase_rms  phase_max  freq_rms_Hz  snr_mean_dB  slot_offset\n";
+  for (int pass = 0; pass < kPasses; ++pass)
+    for (int k = 0; k < kLinks; ++k) {
+      int count = 0;
+      double timing = 0, timing_max = 0, phase_sum = 0, phase = 0, phase_max = 0, frequency = 0, snr = 0;
+      std::array<int, 128> offsets{};
+      const LinkDiagnosis& link = diagnosis.stage[0][k];
+      const int64_t to = link.window_start.empty() ? 0 : link.window_start.back() + diagnosis.window;
+      for (const RecordError& e : diagnosis.meas[pass][k]) {
+        if (!e.enable || e.index < diagnosis.from || e.index >= to) continue;
+        ++count;
+        timing += e.timing * e.timing;
+        timing_max = std::max(timing_max, std::fabs(e.timing));
+        phase_sum += e.phase_deg;
+        phase += e.phase_deg * e.phase_deg;
+        phase_max = std::max(phase_max, std::fabs(e.phase_deg));
+        frequency += e.frequency_hz * e.frequency_hz;
+        snr += e.gain_db;
+        ++offsets[static_cast<size_t>(e.slot_offset)];
+      }
+      if (diagnosis.meas[pass][k].empty()) continue;
+      const int offset = static_cast<int>(std::max_element(offsets.begin(), offsets.end()) - offsets.begin());
+      const double scale = count ? 1.0 / count : 0.0;
+      std::snprintf(line, sizeof line, "%4d %4d  %7d  %10.3f  %10.3f  %10.2f  %9.2f  %9.2f  %11.1f  %11.1f  %5d (%d/%d)\n", pass + 1, k, count,
+                    std::sqrt(timing * scale), timing_max, phase_sum * scale, std::sqrt(phase * scale), phase_max,
+                    std::sqrt(frequency * scale), snr * scale, offset, count ? offsets[static_cast<size_t>(offset)] : 0, count);
+      out << line;
+    }
+  return out.str();
+}
+
+std::string diagnosis_detail(const Diagnosis& diagnosis) {
+  std::ostringstream out;
+  char line[320];
+  out << "# window of " << diagnosis.window << " samples: stage link start_ms total zero gain timing freq other (dB below the link) "
+         "late fit_gain_dB fit_phase_deg fit_timing fit_freq_Hz\n";
+  for (int stage = 0; stage < kStages; ++stage)
+    for (int k = 0; k < kLinks; ++k) {
+      const LinkDiagnosis& link = diagnosis.stage[stage][k];
+      for (size_t w = 0; w < link.windows.size(); ++w) {
+        const ResidualTerms& t = link.windows[w];
+        std::snprintf(line, sizeof line, "window %d %d %8.3f %6.1f %6.1f %6.1f %6.1f %6.1f %6.1f %5d %7.2f %7.2f %7.3f %8.1f\n", stage + 1, k,
+                      static_cast<double>(link.window_start[w]) / kSampleRate * 1e3, ratio_db(t.power, t.total),
+                      ratio_db(t.power, t.zero), ratio_db(t.power, t.gain), ratio_db(t.power, t.timing), ratio_db(t.power, t.frequency),
+                      ratio_db(t.power, t.other), t.late, 20.0 * std::log10(std::max(1e-15, std::abs(t.fit_gain))),
+                      std::arg(t.fit_gain) * kDegrees, t.fit_timing, t.fit_frequency);
+        out << line;
+      }
+    }
+  out << "# record: stage link time_ms index_ms enable timing_samples slot_offset phase_deg gain_dB freq_Hz\n";
+  for (int stage = 0; stage < kStages; ++stage)
+    for (int k = 0; k < kLinks; ++k)
+      for (const RecordError& e : diagnosis.stage[stage][k].records) {
+        std::snprintf(line, sizeof line, "record %d %d %8.3f %8.3f %d %8.3f %3d %8.2f %7.2f %8.1f\n", stage + 1, k,
+                      static_cast<double>(e.time) / kSampleRate * 1e3, static_cast<double>(e.index) / kSampleRate * 1e3, e.enable,
+                      e.timing, e.slot_offset, e.phase_deg, e.gain_db, e.frequency_hz);
+        out << line;
+      }
+  out << "# meas: pass link time_ms index_ms locked timing_samples slot_offset phase_deg snr_dB freq_Hz\n";
+  for (int pass = 0; pass < kPasses; ++pass)
+    for (int k = 0; k < kLinks; ++k)
+      for (const RecordError& e : diagnosis.meas[pass][k]) {
+        std::snprintf(line, sizeof line, "meas %d %d %8.3f %8.3f %d %8.3f %3d %8.2f %7.2f %8.1f\n", pass + 1, k,
+                      static_cast<double>(e.time) / kSampleRate * 1e3, static_cast<double>(e.index) / kSampleRate * 1e3, e.enable,
+                      e.timing, e.slot_offset, e.phase_deg, e.gain_db, e.frequency_hz);
+        out << line;
+      }
   return out.str();
 }
 

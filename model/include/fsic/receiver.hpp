@@ -53,6 +53,7 @@ struct ReceiverTrace {
   std::array<std::array<std::vector<Traced<SampleRecord>>, kLinks>, kStages> residual;
   std::array<std::vector<Traced<SampleRecord>>, kStages> residual_all;
   std::array<std::vector<Traced<SampleRecord>>, kStages> composite_delayed;
+  std::array<std::array<std::vector<int64_t>, kLinks>, kStages> late;  // composite index of each late answer
 };
 
 struct ReceiverRun {
@@ -63,6 +64,8 @@ struct ReceiverRun {
   std::vector<std::string> notes;
   bool acquires = false;                                  // the receiver finds its links itself
   std::array<double, kLinks> acquired_us{{-1, -1, -1, -1}};  // first time the estimator reported the link acquired
+  std::array<std::array<int, kLinks>, kStages> late_events{};
+  std::array<int, kStages> misalign_events{};
   ReceiverTrace trace;
 };
 
@@ -125,5 +128,59 @@ Measurement measure(const ChannelOutput& channel, const ReceiverRun& run, const 
 void schedule_port(std::vector<FrameResult>& frames, const ReceiverConfig& config);
 
 std::string report(const ChannelOutput& channel, const ReceiverRun& run, const Measurement& measurement);
+
+// RESIDUAL DIAGNOSIS
+// Splits each stage's residual of each link into error terms, slot by slot, by a least-squares fit of the
+// remodulated link against the channel's own component: complex gain, timing (derivative term), frequency
+// (phase ramp term), samples with a zero answer, and what is left (wrong or missing symbols, pulse shape).
+// Every parameter record is compared with the channel truth at its index. Needs a units run with trace set.
+
+struct ResidualTerms {
+  double power = 0.0;     // link power over the window
+  double total = 0.0;     // residual energy
+  double zero = 0.0;      // link energy where the answer was exactly zero
+  double gain = 0.0;      // complex gain error, after the fit
+  double timing = 0.0;
+  double frequency = 0.0;
+  double other = 0.0;
+  int late = 0;           // late answers
+  int zero_samples = 0;
+  Complex fit_gain{1.0, 0.0};
+  double fit_timing = 0.0;     // samples, positive when the answer leads the link
+  double fit_frequency = 0.0;  // Hz, of the answer against the link
+};
+
+struct RecordError {
+  int64_t time = 0;        // global sample step at which the record left the estimator
+  int64_t index = 0;       // composite index, unwrapped
+  bool enable = false;
+  double timing = 0.0;     // samples, record peak less the true peak of the nearest slot start
+  int slot_offset = 0;     // tag slot count less the true slot number, modulo 128
+  double phase_deg = 0.0;  // record gain and phase against the true complex gain at the index
+  double gain_db = 0.0;
+  double frequency_hz = 0.0;
+};
+
+struct LinkDiagnosis {
+  bool valid = false;
+  std::vector<int64_t> window_start;
+  std::vector<ResidualTerms> windows;
+  ResidualTerms sum;
+  std::vector<RecordError> records;
+  int demod_slot_offset = -1;    // most common slot offset of the feeding pass's symbol records
+  int demod_offset_misses = 0;   // symbol records with another offset
+};
+
+struct Diagnosis {
+  int window = 2048;
+  std::array<std::array<LinkDiagnosis, kLinks>, kStages> stage;
+  // Demodulator meas records against the truth at their instant, gain_db holding the record's SNR in dB.
+  std::array<std::array<std::vector<RecordError>, kLinks>, kPasses> meas;
+  int64_t from = 0;
+};
+
+Diagnosis diagnose(const ChannelOutput& channel, const ReceiverRun& run, const ReceiverConfig& config);
+std::string diagnosis_summary(const Diagnosis& diagnosis);
+std::string diagnosis_detail(const Diagnosis& diagnosis);
 
 }  // namespace fsic
