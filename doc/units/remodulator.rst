@@ -53,7 +53,7 @@ Symbol buffer
 -------------
 
 Every symbol record is written to a 512-entry buffer at address ``tag[8:0]``, together with
-``tag[15:9]``. The stored value is chosen when the record arrives:
+``tag[15:9]`` and the buffer life (below). The stored value is chosen when the record arrives:
 
 * At a pilot position (``tag[8:0]`` below 32) the link's known pilot symbol is stored as a hard
   symbol (bit 0 gives +7, bit 1 gives -7). It is taken from ``FRAME_START_PILOT[LINK]`` when
@@ -79,13 +79,21 @@ its own copy of the scrambler on the symbol records:
 The scrambler steps once per record, so a data record that is missing from the stream shifts
 the sequence until the next frame start.
 
-A stored entry is valid for tag T when its ``tag[15:9]`` equals that of T, at least one symbol
-has been written since reset, and T is not older than the first tag written since reset
-(``T - first`` taken modulo 2^16 is below 2^15). An entry that is overwritten by tag T + 512 or
-not yet written therefore reads as missing. Decisions must reach the remodulator before the
-subtractor asks for them, and they are lost 512 symbols after they arrive. With the delays of
-the architecture (D about 65 us against a decision latency of about 58 us) a symbol waits about
-70 symbols for its first use.
+A stored entry is valid for tag T when its ``tag[15:9]`` equals that of T and it was written in
+the current life. Every other word reads as missing:
+
+* a word that has not been written since power-up, whatever slot count T has,
+* a word written before the last reset, even when T comes again after it,
+* a word overwritten by a later tag, such as T + 512.
+
+The life is a 3-bit number held with every word. The buffer powers up with every word at life
+0, and the unit starts in life 1. Each reset moves the unit to the next life in the order 1 to
+7 and then 1 again, exactly once and before the first write after the reset. Life 0 is never
+current, so no reset or sweep is needed to clear the EBR.
+
+Decisions must reach the remodulator before the subtractor asks for them, and they are lost 512
+symbols after they arrive. With the delays of the architecture (D about 65 us against a decision
+latency of about 58 us) a symbol waits about 70 symbols for its first use.
 
 Parameter records
 -----------------
@@ -214,6 +222,14 @@ reference link. The commands are ``make -C tb/dev/remod test`` and, per link,
 * ``suppression`` drives pilot-only symbols with the exact parameters of a reference link and
   compares with that link computed in double precision with a pulse of 129 symbols. The check
   passes at 40.46 dB, the truncation allowance plus 0.2e-4.
+* ``buffer`` checks the validity rule against ``late_event``, as well as comparing with the
+  model. After power-up, with tags 0 to 99 written, 400 answers whose windows lie on never written
+  words of slot count 0 must all be late. A run of 34,000 symbols with the window 25 symbols
+  behind the stream, past 2^15 symbols from the first tag, must give no late answer after the
+  window has filled. After a reset the stream restarts 400 tags back, and 400 answers whose
+  windows lie on words written with exactly those tags before the reset must all be late. In the
+  same life, with the window behind the stream again, there must be no late answer after it has
+  filled.
 * ``minus8`` drives a soft value of -8 and passes only if the simulation stops on the assertion.
 
 ===================================================== ======== ======== ======== ========
@@ -249,6 +265,15 @@ The index queue has two read ports, so Yosys builds it twice. The pointers are r
 unit, so a reset in mid-traffic leaves no stale entry behind, even though the RAM contents
 survive it.
 
+The life register has no reset, because it must count resets. Its power-up value of 1 comes from
+the bitstream. It steps when a reset-cleared flag is seen set for the first time, which is the
+second cycle after the reset ends. The earliest buffer write after a reset is at the end of
+that cycle, so it always carries the new life. The life field uses the three spare bits of the
+18-bit buffer word, and the comparison replaced the earlier first-tag check. That check saved a
+16-bit first tag and compared ``T - first`` modulo 2^16 with 2^15, so it also reported every
+symbol missing from 2^15 to 2^16 symbols after a reset (3.3 ms to 6.6 ms, and again every
+6.6 ms).
+
 The window, the products and the pulse sum are pipelined so that every add is a two-input
 carry chain, except the two chains of each tap product, which share one stage. The pulse sum is
 then ready a cycle before the multipliers are free, and it is held one more stage
@@ -276,12 +301,17 @@ Known limitations
   sine) where the memory table of the architecture (Crosslink receiver architecture, Memories)
   counts one. One EBR cannot deliver 16 coefficients of about 55 bits per
   sample, and the 512-symbol buffer needs its own. Eight units take 24 EBRs instead of 8.
-* It uses about 290 LUT4s more than the estimate of 1,600 in the unit table of the
+* It uses about 280 LUT4s more than the estimate of 1,600 in the unit table of the
   Requirements. The queues cost 17 TRELLIS_DPR16X4 more than before (6 logic cells each), so
   the logic cells rose while the flip-flops fell, and the unit misses the fit budget on both
   counts (see the results table of the residual subtractor note).
 * A record that arrives while two are waiting is dropped. That case stops the simulation on its
   assertion, so it is not covered by the bit-exact run.
 * A gap in the symbol stream shifts the pilot-only scrambler until the next frame start.
+* Lives repeat after seven resets. A word that has not been overwritten through seven resets is
+  valid again if its tag comes back, which needs an address that the stream has not written
+  through all of them.
+* Within one life, a word that the stream has not overwritten for 2^16 tags (6.6 ms) reads as
+  valid when its tag comes round again. That needs a gap of at least 65,024 tags in the stream.
 * Requests must keep one cycle parity, and the index must be consecutive for the oscillator to
   follow it. After a jump, the next record re-anchors the phase.

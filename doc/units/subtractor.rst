@@ -127,14 +127,16 @@ Unit                  RTL     LUT4  COMB  FF    EBR Fmax, seeds 1 / 2 / 3 (MHz) 
 ===================== ======= ===== ===== ===== === ============================ =========
 remodulator           before  1,746 2,028 2,993 3   140.35 / 148.26 / 147.91     both miss
 remodulator           after   1,887 2,169 1,804 3   139.80 / 150.99 / 150.92     both miss
+remodulator           life    1,878 2,160 1,794 3   155.38 / 144.82 / 159.57     both miss
 residual_subtractor   before  1,216 1,370 2,356 16  147.43 / 153.30 / 148.39     both miss
 residual_subtractor   after   1,145 1,267 989   16  132.26 / 140.43 / 137.97     COMB miss
 ===================== ======= ===== ===== ===== === ============================ =========
 
-The remodulator uses 4 MULT18X18D and the subtractor none. Every routed figure is above the
-107 MHz target, which is 80 MHz plus a third. ``tb/dev/remod/ooc_report.py`` reads the nextpnr
-logs and fails when a figure is missing or below the target. The plain form (without
-``FSIC_FUSED_CARRY``) was not measured again after these changes.
+The life row is the remodulator with the buffer life in place of the first-tag check. The
+remodulator uses 4 MULT18X18D and the subtractor none. Every routed figure is above the 107 MHz
+target, which is 80 MHz plus a third. ``tb/dev/remod/ooc_report.py`` reads the nextpnr logs and
+fails when a figure is missing or below the target. The plain form (without ``FSIC_FUSED_CARRY``)
+was not measured again after these changes.
 
 The unit table of the Requirements estimates about 1,600 LUTs, 1 EBR and 4 multipliers for a
 remodulator, and about 1,200 LUTs, 16 EBRs and no multipliers for a subtractor.

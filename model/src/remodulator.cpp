@@ -51,12 +51,12 @@ int64_t inverted_pair(int64_t first, bool first_negative, int64_t second, bool s
 
 Remodulator::Remodulator(int link, int stage) : link_(link), stage_(stage) { reset(); }
 
-// The symbol buffer is an EBR and keeps its contents through a reset
+// The symbol buffer is an EBR and keeps its contents through a reset, so the reset moves on to
+// the next life instead. The constructor's call gives life 1, the RTL's power-up value.
 void Remodulator::reset() {
+  life_ = life_ == 7 ? 1 : life_ + 1;
   scrambler_ = 0;
   seeded_ = false;
-  have_first_ = false;
-  first_tag_ = 0;
   pending_ = {};
   pending_count_ = 0;
   active_ = Track{};
@@ -102,11 +102,8 @@ void Remodulator::push_symbol(const SymbolRecord& symbol, bool pilot_only) {
     value_q = sign_magnitude(symbol.soft_q);
   }
 
-  buffer_[symbol.tag & 0x1FF] = (static_cast<uint32_t>(symbol.tag >> 9) << 8) | (value_q << 4) | value_i;
-  if (!have_first_) {
-    have_first_ = true;
-    first_tag_ = symbol.tag;
-  }
+  buffer_[symbol.tag & 0x1FF] =
+      (static_cast<uint32_t>(life_) << 15) | (static_cast<uint32_t>(symbol.tag >> 9) << 8) | (value_q << 4) | value_i;
 }
 
 void Remodulator::push_param(const RemodParam& param) {
@@ -188,8 +185,8 @@ RemodOutput Remodulator::request(const RemodRequest& request, bool enable) {
   last_newest_ = newest;
   if (!hold) {
     const uint32_t entry = buffer_[newest & 0x1FF];
-    const bool ok = ((entry >> 8) & 0x7F) == static_cast<uint32_t>(newest >> 9) && have_first_ &&
-                    (static_cast<uint16_t>(newest - first_tag_) & 0x8000) == 0;
+    const bool ok = (entry >> 15) == static_cast<uint32_t>(life_) &&
+                    ((entry >> 8) & 0x7F) == static_cast<uint32_t>(newest >> 9);
     for (int k = 0; k < kWindow - 1; ++k) {
       slot_value_[k] = advance ? slot_value_[k + 1] : 0;
       slot_valid_[k] = advance ? slot_valid_[k + 1] : false;

@@ -107,14 +107,32 @@ module remodulator
       seeded    <= seeded | frame_start;
     end
 
+  // BUFFER LIFE
+  // The EBR keeps its words through a reset, so each word carries the life it was written in
+  // and a reset moves on to the next one. Life 0 is the power-up content and is never current.
+  // The life register has no reset on purpose. It starts at 1 from the bitstream and steps
+  // once, in the second cycle after a reset, ahead of the first buffer write.
+  logic [2:0] life;
+  logic       running;
+  logic       was_running;
+
+  initial life = 3'd1;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) running <= 1'b0;
+    else     running <= 1'b1;
+
+  always_ff @(posedge clk) begin
+    was_running <= running;
+    if (running && !was_running) life <= (life == 3'd7) ? 3'd1 : life + 3'd1;
+  end
+
   // SYMBOL BUFFER WRITE
   logic                 write_pending;
   logic                 write_now;
-  logic [TAG_WIDTH-1:0] write_tag;
-  logic [17:0]          write_data;
+  logic [8:0]           write_address;
+  logic [14:0]          write_data;
   logic                 fetch_now;
-  logic                 have_first;
-  logic [TAG_WIDTH-1:0] first_tag;
 
   assign write_now = write_pending && !fetch_now;
 
@@ -125,17 +143,8 @@ module remodulator
 
   always_ff @(posedge clk)
     if (symbol_valid) begin
-      write_tag  <= symbol_q.tag;
-      write_data <= {3'b000, symbol_q.tag[15:9], value_q, value_i};
-    end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      have_first <= 1'b0;
-      first_tag  <= '0;
-    end else if (write_now && !have_first) begin
-      have_first <= 1'b1;
-      first_tag  <= write_tag;
+      write_address <= symbol_q.tag[8:0];
+      write_data    <= {symbol_q.tag[15:9], value_q, value_i};
     end
 
   // REQUEST ENTRY
@@ -330,9 +339,7 @@ module remodulator
   logic                 hold;
   logic                 fetch_e;
   logic                 flush_e;
-  logic [TAG_WIDTH-1:0] since_first;
   logic [15:9]          newest_slot_e;
-  logic                 first_ok_e;
   logic [8:0]           address_a_e;
   logic [8:0]           address_b_e;
   logic [8:0]           address_b_f;
@@ -341,7 +348,6 @@ module remodulator
   assign advance    = window_live && advance_by == TAG_WIDTH'(1);
   assign hold       = window_live && advance_by == '0;
   assign fetch_now  = stage_valid[3] && !hold;
-  assign since_first = newest_d - first_tag;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -356,14 +362,13 @@ module remodulator
     fetch_e       <= fetch_now;
     flush_e       <= !advance;
     newest_slot_e <= newest_d[15:9];
-    first_ok_e    <= have_first && !since_first[TAG_WIDTH-1];
     address_a_e   <= address_a_d;
     address_b_e   <= address_b_d;
     address_b_f   <= address_b_e;
   end
 
   // BLOCK RAMS
-  // Words 0-511 hold symbols by tag[8:0], words 512-1023 the quarter-wave sine.
+  // Words 0-511 hold {life, tag[15:9], Q, I} by tag[8:0], words 512-1023 the quarter-wave sine.
   logic [17:0]                buffer [1024];
   logic [9:0]                 port_a_address;
   logic [17:0]                port_a_data;
@@ -379,12 +384,12 @@ module remodulator
     for (int k = 0; k < 512; k++) pulse_rom[k] = (k < PULSE_WORDS) ? PULSE[k] : '0;
   end
 
-  assign port_a_address = fetch_now ? {1'b0, newest_d[8:0]} : {1'b0, write_tag[8:0]};
+  assign port_a_address = fetch_now ? {1'b0, newest_d[8:0]} : {1'b0, write_address};
   assign port_b_address = stage_valid[7] ? {1'b1, cos_address[7]} : {1'b1, sin_address[8]};
   assign pulse_address  = stage_valid[4] ? address_a_e : address_b_f;
 
   always_ff @(posedge clk)
-    if (write_now) buffer[port_a_address] <= write_data;
+    if (write_now) buffer[port_a_address] <= {life, write_data};
     else           port_a_data <= buffer[port_a_address];
 
   always_ff @(posedge clk) port_b_data <= buffer[port_b_address];
@@ -397,7 +402,6 @@ module remodulator
   logic               fetch_f;
   logic               flush_f;
   logic [15:9]        newest_slot_f;
-  logic               first_ok_f;
 
   always_ff @(posedge clk) begin
     entry_f       <= port_a_data;
@@ -405,7 +409,6 @@ module remodulator
     fetch_f       <= fetch_e;
     flush_f       <= flush_e;
     newest_slot_f <= newest_slot_e;
-    first_ok_f    <= first_ok_e;
   end
 
   // SYMBOL WINDOW
@@ -415,7 +418,7 @@ module remodulator
   logic                 entry_ok;
   logic                 shift_window;
 
-  assign entry_ok     = entry_f[14:8] == newest_slot_f && first_ok_f;
+  assign entry_ok     = entry_f[17:15] == life && entry_f[14:8] == newest_slot_f;
   assign shift_window = stage_valid[5] && fetch_f;
 
   always_ff @(posedge clk or posedge rst)

@@ -50,11 +50,10 @@ class Remodulator {
   int stage_;
 
   // symbol side
-  std::array<uint32_t, kBufferDepth> buffer_{};  // [14:8] tag[15:9], [7:4] Q, [3:0] I, sign and magnitude, zero at power-up
+  std::array<uint32_t, kBufferDepth> buffer_{};  // [17:15] life, [14:8] tag[15:9], [7:4] Q, [3:0] I, zero at power-up
+  int life_ = 0;                                 // survives reset(), 1 to 7 once constructed
   uint16_t scrambler_ = 0;
   bool seeded_ = false;
-  bool have_first_ = false;
-  uint16_t first_tag_ = 0;
 
   // parameter side
   std::array<Track, 2> pending_{};

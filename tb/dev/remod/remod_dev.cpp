@@ -103,6 +103,7 @@ struct RemodResult {
   long nonzero = 0;
   std::vector<std::pair<uint16_t, Complex>> rtl;
   std::vector<std::pair<uint16_t, Complex>> model;
+  std::vector<bool> rtl_late;
 };
 
 // Runs the timeline through the RTL and the model, and compares every remodulated sample.
@@ -165,6 +166,7 @@ RemodResult run_remodulator(const std::vector<Stimulus>& timeline, bool verbose)
       }
       result.nonzero += (want.sample.i != 0 || want.sample.q != 0);
       result.rtl.push_back({top.remod_index, Complex(got_i, got_q)});
+      result.rtl_late.push_back(top.late_event);
       result.model.push_back({want.sample.index, Complex(want.sample.i, want.sample.q)});
       if (!same) {
         ++result.mismatches;
@@ -568,8 +570,125 @@ SubtractorResult run_subtractor() {
   return result;
 }
 
+// BUFFER VALIDITY
+// Tags here are absolute symbol numbers from 0, so the first slot has slot count 0. Every phase
+// keeps the window a fixed distance from the head of the stream, and the record is renewed every
+// 8,192 requests because one record spans at most 2^15 samples.
+struct BufferPhase {
+  const char* name;
+  long first;  // answers checked, counted from 0
+  long last;
+  bool late;   // required late_event
+};
+
+struct BufferTimeline {
+  std::vector<Stimulus> timeline;
+  std::vector<BufferPhase> phases;
+};
+
+fsic::SymbolRecord buffer_symbol(long number, std::mt19937& random) {
+  fsic::SymbolRecord s;
+  s.strobe = true;
+  s.tag = static_cast<uint16_t>(number);
+  s.frame_slot = static_cast<uint8_t>((number >> 9) % kSlotsPerFrame);
+  s.pilot = (number & 0x1FF) < 32;
+  s.soft_i = static_cast<int8_t>(static_cast<int>(random() % 15) - 7);
+  s.soft_q = static_cast<int8_t>(static_cast<int>(random() % 15) - 7);
+  return s;
+}
+
+// Record at request index `index` whose window has newest symbol `newest` there and advances one
+// symbol per four requests
+fsic::RemodParam window_param(uint16_t index, long newest) {
+  fsic::RemodParam p;
+  p.strobe = true;
+  p.enable = true;
+  p.index = index;
+  p.tag = static_cast<uint16_t>(newest - 8);
+  p.frame_slot = static_cast<uint8_t>(((newest - 8) >> 9) % kSlotsPerFrame);
+  p.delay_int = index;
+  p.phase = 0x0F0F0F0F;
+  p.freq = 700000;
+  p.gain_i = 4000;
+  p.gain_q = -1500;
+  return p;
+}
+
+BufferTimeline buffer_timeline() {
+  std::mt19937 random(5);
+  constexpr long kHoldFirst = 100;     // symbols written before the window is sent ahead
+  constexpr long kLastSymbol = 34000;  // past 2^15 symbols after the first tag
+  constexpr long kRepeat = 400;        // tags written before the reset and again after it
+  constexpr long kRenew = 8192;
+  BufferTimeline out;
+  std::vector<Stimulus>& timeline = out.timeline;
+  auto at = [&](long cycle) -> Stimulus& {
+    if (static_cast<long>(timeline.size()) <= cycle) timeline.resize(cycle + 1);
+    return timeline[cycle];
+  };
+  long issued = 0;
+  auto request = [&](long k) {
+    ++issued;
+    Stimulus& cycle = at(40 + 2 * k);
+    cycle.request = true;
+    cycle.index = static_cast<uint16_t>(kFirstIndex + k);
+  };
+  auto record = [&](long k, long newest, long ahead = 10) {
+    at(40 + 2 * k - ahead);
+    put_param(timeline, 40 + 2 * k - ahead, window_param(static_cast<uint16_t>(kFirstIndex + k), newest));
+  };
+
+  // POWER-UP, WINDOW AHEAD OF THE STREAM
+  // Words 185 to 300 were never written and hold zero, which has slot count 0.
+  for (long j = 0; j < kHoldFirst; ++j) {
+    at(3 + 8 * j).symbol = true;
+    at(3 + 8 * j).s = buffer_symbol(j, random);
+  }
+  record(0, 200);
+  for (long k = 0; k < 400; ++k) request(k);
+  out.phases.push_back({"never written", 0, 399, true});
+
+  // LONG RUN, WINDOW 25 SYMBOLS BEHIND THE HEAD
+  const long start_b = 400;
+  for (long j = kHoldFirst; j <= kLastSymbol; ++j) {
+    at(801 + 8 * (j - kHoldFirst)).symbol = true;
+    at(801 + 8 * (j - kHoldFirst)).s = buffer_symbol(j, random);
+  }
+  const long end_b = start_b + 4 * (kLastSymbol - 25 - 80);
+  for (long k = start_b; k < end_b; k += kRenew) record(k, 80 + (k - start_b) / 4);
+  for (long k = start_b; k < end_b; ++k) request(k);
+  out.phases.push_back({"run past 2^15 symbols", start_b + 64, end_b - 1, false});
+
+  // RESET, TAGS REPEATED
+  // The stream restarts 400 tags back and the window runs 100 tags ahead of it, over words that
+  // hold exactly those tags from before the reset.
+  const long reset_cycle = 40 + 2 * end_b + 40;
+  for (long t = reset_cycle; t < reset_cycle + kResetCycles; ++t) at(t).reset = true;
+  const long restart = kLastSymbol - kRepeat;
+  const long start_c = (reset_cycle + kResetCycles - 40) / 2 + 1;
+  const long first_symbol_cycle = 40 + 2 * start_c + 1;
+  const long symbols_c = 1200;
+  for (long m = 0; m < symbols_c; ++m) {
+    at(first_symbol_cycle + 8 * m).symbol = true;
+    at(first_symbol_cycle + 8 * m).s = buffer_symbol(restart + m, random);
+  }
+  record(start_c, restart + 100, 0);
+  const long answer_c = issued;
+  for (long k = start_c; k < start_c + 400; ++k) request(k);
+  out.phases.push_back({"written before the reset", answer_c, answer_c + 399, true});
+
+  // SAME LIFE, WINDOW BEHIND THE HEAD AGAIN
+  const long start_d = start_c + 400;
+  record(start_d, restart + 100 - 25);
+  const long answer_d = issued;
+  for (long k = start_d; k < start_d + 3200; ++k) request(k);
+  out.phases.push_back({"written after the reset", answer_d + 64, answer_d + 3199, false});
+  at(40 + 2 * (start_d + 3200) + 100);
+  return out;
+}
+
 int usage() {
-  std::printf("usage: remod_dev --test bitexact|subtractor|suppression|minus8\n");
+  std::printf("usage: remod_dev --test bitexact|subtractor|suppression|buffer|minus8\n");
   return 2;
 }
 
@@ -620,6 +739,28 @@ int main(int argc, char** argv) {
                   s.rtl_db, s.model_db, s.samples, s.late, bound_db, ok ? "ok" : "MISS");
     }
     std::printf("%s suppression\n", pass ? "PASS" : "FAIL");
+    return pass ? 0 : 1;
+  }
+
+  if (test == "buffer") {
+    const BufferTimeline setup = buffer_timeline();
+    const RemodResult r = run_remodulator(setup.timeline, true);
+    bool pass = r.mismatches == 0 && r.resets == 1;
+    std::printf("buffer: %zu samples compared, %ld late, %ld resets, %ld mismatches with the model\n",
+                r.rtl_late.size(), r.late, r.resets, r.mismatches);
+    for (const auto& phase : setup.phases) {
+      long checked = 0;
+      long wrong = 0;
+      for (long k = phase.first; k <= phase.last; ++k) {
+        ++checked;
+        if (k >= static_cast<long>(r.rtl_late.size()) || r.rtl_late[k] != phase.late) ++wrong;
+      }
+      const bool ok = checked > 0 && wrong == 0;
+      pass = pass && ok;
+      std::printf("%-26s late_event %d required on %ld answers, %ld wrong %s\n", phase.name, phase.late ? 1 : 0,
+                  checked, wrong, ok ? "ok" : "MISS");
+    }
+    std::printf("%s buffer\n", pass ? "PASS" : "FAIL");
     return pass ? 0 : 1;
   }
 
