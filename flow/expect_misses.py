@@ -28,7 +28,8 @@ def main():
     output = result.stdout + result.stderr
     print(output, end="")
 
-    failing = [line[5:] for line in output.splitlines() if line.startswith("FAIL ")]
+    # a bracketed simulation time may lead the test name
+    failing = [re.sub(r"^\[[^\]]*\]\s*", "", line[5:]) for line in output.splitlines() if line.startswith("FAIL ")]
     closing = [CLOSING.match(line) for line in output.splitlines() if CLOSING.match(line)]
     problems = []
     if not closing:

@@ -1,0 +1,29 @@
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/unit/mac
+MODEL := $(BUILD)/model
+
+SOURCES := $(ROOT)/tb/sim_prims/ODDRX1F.sv $(addprefix $(ROOT)/rtl/,common/fsic_pkg.sv mac/crc32_pkg.sv \
+             mac/rgmii_tx.sv mac/mac_tx_core.sv mac/eth_mac_tx.sv)
+TESTBENCH := tb_mac_unit.sv $(ROOT)/tb/top/tb_model.cpp $(ROOT)/tb/top/sim_main.cpp
+
+VERILATOR_FLAGS := --cc --exe --build -j 8 --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+  -CFLAGS "-O2 -I$(ROOT)/model/include -DTB_TOP=Vtb_mac_unit -DTB_HEADER='\"Vtb_mac_unit.h\"'" \
+  -LDFLAGS "$(MODEL)/libfsic.a"
+
+.PHONY: all sim clean
+
+all: sim
+
+$(MODEL)/libfsic.a:
+	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL) $@ > /dev/null
+
+$(BUILD)/Vtb_mac_unit: $(SOURCES) $(TESTBENCH) $(MODEL)/libfsic.a
+	mkdir -p $(BUILD)
+	verilator $(VERILATOR_FLAGS) $(SOURCES) $(TESTBENCH) --top-module tb_mac_unit -Mdir $(BUILD)/obj \
+	  -o $@ > $(BUILD)/build.log 2>&1 || { tail -40 $(BUILD)/build.log; exit 1; }
+
+sim: $(BUILD)/Vtb_mac_unit
+	cd $(BUILD) && ./Vtb_mac_unit $(PLUSARGS)
+
+clean:
+	rm -rf $(BUILD)
