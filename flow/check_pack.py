@@ -3,7 +3,7 @@ import json
 import sys
 from pathlib import Path
 
-DEVICE = {"TRELLIS_COMB": 83640, "DP16KD": 208, "MULT18X18D": 156, "EHXPLLL": 4}
+DEVICE = {"TRELLIS_COMB": 83640, "TRELLIS_FF": 83640, "DP16KD": 208, "MULT18X18D": 156, "EHXPLLL": 4}
 
 
 def main():
