@@ -1,0 +1,1059 @@
+// Delay, Doppler and gain estimator of one link.
+module estimator
+  import fsic_pkg::*;
+  import sequences_pkg::*;
+  import estimator_bias_pkg::*;
+#(
+  parameter int LINK = 0
+) (
+  input  logic           clk,
+  input  logic           rst,
+  input  sample_stream_t pass_input [PASSES],
+  input  demod_meas_t    meas [PASSES],
+  input  logic           enable,
+  input  logic [3:0]     slots_per_frame,
+  output demod_assist_t  assist [PASSES],
+  output remod_param_t   param [STAGES],
+  output logic           acquired,
+  output logic [2:0]     state
+);
+
+  localparam logic [63:0] REGULAR = REGULAR_PILOT[LINK];
+  localparam logic [63:0] FRAME_START = FRAME_START_PILOT[LINK];
+  localparam logic signed [17:0] SLOPE_REGULAR = 18'(bias_slope(LINK, 1'b0));
+  localparam logic signed [17:0] SLOPE_FRAME = 18'(bias_slope(LINK, 1'b1));
+
+  localparam int TIMING_BLOCKS = 8;
+  localparam int COARSE_END = 71;       // last of the 64 coarse blocks
+  localparam int LAST_BLOCK = 79;       // last of the 8 fine blocks
+  localparam int CONSUME_OFFSET = 640;
+  localparam int STAGE1_LEAD = 256;
+  localparam int ENABLE_COUNT = 4;
+  localparam int NARROW_COUNT = 64;
+  localparam int LOST_SLOTS = 32;
+  localparam int START_SLOTS = 64;
+  localparam logic signed [23:0] FREQ_LIMIT = 24'sh7f_ffff;
+
+  typedef enum logic [2:0] {
+    IDLE   = 3'd0,
+    SEARCH = 3'd1,
+    TIMING = 3'd2,
+    COARSE = 3'd3,
+    FINE   = 3'd4,
+    WAIT   = 3'd5,
+    TRACK  = 3'd6
+  } mode_t;
+
+  typedef enum logic [5:0] {
+    F_IDLE,
+    F_ARGMAX, F_SHIFT,
+    F_FIRST, F_FIRST2, F_SECOND, F_BLOCK, F_EARLY, F_LATE, F_SIDE, F_SUMS, F_SUMS2, F_SUMS3,
+    F_SPREAD, F_SIGN, F_SHIFTED, F_DIVIDE, F_BIAS, F_BIAS2, F_BIAS3,
+    F_FINISH, F_FINISH2, F_FRAMES, F_FINISH3, F_FINISH4, F_FINISH5, F_FINISH6, F_FINISH7, F_FINISH8,
+    F_PREDICT, F_PREDICT2, F_PREDICT3, F_PREDICT4, F_VECTOR, F_VECTOR2, F_ERROR, F_PRODUCT, F_PRODUCT2,
+    F_STEPS, F_UPDATE, F_MOVE, F_ANCHOR, F_WAIT, F_COMMIT,
+    F_RECORD, F_RECORD2, F_RECORD3, F_RECORD4, F_RECORD5, F_EMIT
+  } step_t;
+
+  typedef struct packed {
+    logic [15:0]        tag;
+    logic [15:0]        index;
+    logic [7:0]         frac;
+    logic signed [17:0] pilot_i;
+    logic signed [17:0] pilot_q;
+    logic [31:0]        phase;
+    logic signed [15:0] snr;
+  } stored_t;
+
+  function automatic logic signed [15:0] difference(input logic [15:0] a, input logic [15:0] b);
+    return $signed(a - b);
+  endfunction
+
+  function automatic logic [3:0] next_frame_slot(input logic [3:0] frame_slot, input logic [3:0] slots);
+    return frame_slot + 4'd1 >= slots ? 4'd0 : frame_slot + 4'd1;
+  endfunction
+
+  // Multiples of the frequency for the small integer steps of a prediction.
+  function automatic logic [31:0] times(input logic signed [23:0] freq, input logic signed [15:0] count);
+    logic [31:0] f;
+    f = 32'($signed(freq));
+    case (count)
+      16'sd1:  times = f;
+      16'sd2:  times = f << 1;
+      16'sd3:  times = (f << 1) + f;
+      -16'sd1: times = -f;
+      -16'sd2: times = -(f << 1);
+      -16'sd3: times = -((f << 1) + f);
+      default: times = '0;
+    endcase
+  endfunction
+
+  // Squares come from a table so that they stay out of the multipliers.
+  typedef logic [12:0] square_table_t [65];
+  function automatic square_table_t build_squares();
+    for (int v = 0; v < 65; v++) build_squares[v] = 13'(v * v);
+  endfunction
+  localparam square_table_t SQUARES = build_squares();
+
+  function automatic logic [12:0] square(input logic signed [7:0] value);
+    logic [6:0] size;
+    size = value < 0 ? 7'(-value) : 7'(value);
+    return size > 7'd64 ? 13'd0 : SQUARES[size];
+  endfunction
+
+  mode_t mode;
+  step_t step;
+  logic  busy;
+  assign busy = step != F_IDLE;
+
+  logic [3:0] slots;
+  assign slots = (slots_per_frame == 4'd0 || slots_per_frame > 4'd12) ? 4'd12 : slots_per_frame;
+
+  // INPUT REGISTERS
+  logic           pass3_strobe, pass3d_strobe, pass3e_strobe, pass2_strobe;
+  sample_stream_t pass3;
+  logic [15:0]    pass2_index;
+  logic           enable_in, enable_d, enable_e;
+  logic [15:0]    index_d, index_e;
+  logic [15:0]    event_index;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      pass3_strobe <= 1'b0;
+      pass3d_strobe <= 1'b0;
+      pass3e_strobe <= 1'b0;
+      pass2_strobe <= 1'b0;
+    end else begin
+      pass3_strobe <= pass_input[2].strobe;
+      pass3d_strobe <= pass3_strobe;
+      pass3e_strobe <= pass3d_strobe;
+      pass2_strobe <= pass_input[1].strobe;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass3 <= pass_input[2];
+    pass2_index <= pass_input[1].index;
+    enable_in <= enable;
+    enable_d <= enable_in;
+    enable_e <= enable_d;
+    index_d <= pass3.index;
+    index_e <= index_d;
+  end
+
+  // BOXCAR AND SIGN DELAY LINE
+  logic signed [17:0] history_i [3];
+  logic signed [17:0] history_q [3];
+  logic signed [19:0] boxcar_i, boxcar_q;
+  logic [1:0]         signs [125];
+  logic [7:0]         fill;
+  logic [15:0]        index1;
+  logic               enable1, path1, full1;
+  logic [6:0]         valid;                  // pipeline position of the newest sample
+
+  wire signed [19:0] sum_i = (20'(pass3.i) + 20'(history_i[0])) + (20'(history_i[1]) + 20'(history_i[2]));
+  wire signed [19:0] sum_q = (20'(pass3.q) + 20'(history_q[0])) + (20'(history_q[1]) + 20'(history_q[2]));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int k = 0; k < 3; k++) begin
+        history_i[k] <= '0;
+        history_q[k] <= '0;
+      end
+      for (int k = 0; k < 125; k++) signs[k] <= '0;
+      fill <= '0;
+      valid <= '0;
+    end else begin
+      valid <= {valid[5:0], pass3_strobe};
+      if (pass3_strobe) begin
+        history_i <= '{pass3.i, history_i[0], history_i[1]};
+        history_q <= '{pass3.q, history_q[0], history_q[1]};
+        for (int k = 124; k > 0; k--) signs[k] <= signs[k-1];
+        signs[0] <= {sum_q < 0, sum_i < 0};
+        if (fill != 8'd128) fill <= fill + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass3_strobe) begin
+      boxcar_i <= sum_i;
+      boxcar_q <= sum_q;
+      index1 <= pass3.index;
+      enable1 <= enable_in;
+      full1 <= fill >= 8'd127;
+      path1 <= mode < WAIT;
+    end
+  end
+
+  // SIGN CORRELATOR
+  // The regular sequence is correlated in the first cycle of a sample and the frame-start
+  // sequence in the second, on one popcount tree.
+  logic [63:0] sequence_word;
+  logic [63:0] word;
+  logic [31:0] plus, minus;
+  logic [6:0]  word_count;
+  logic [5:0]  plus_count, minus_count;
+
+  assign sequence_word = valid[1] ? FRAME_START : REGULAR;
+  always_comb begin
+    for (int k = 0; k < 32; k++) begin
+      word[2*k]   = sequence_word[2*k] ^ signs[124-4*k][0];
+      word[2*k+1] = sequence_word[2*k+1] ^ signs[124-4*k][1];
+      plus[k]     = sequence_word[2*k+1] ^ signs[124-4*k][0];
+      minus[k]    = sequence_word[2*k] ^ signs[124-4*k][1];
+    end
+  end
+
+  estimator_popcount popcount (
+    .clk, .word, .plus, .minus, .word_count, .plus_count, .minus_count
+  );
+
+  logic signed [7:0] in_phase, quadrature;
+  logic [13:0]       metric_regular, metric_frame;
+
+  always_ff @(posedge clk) begin
+    in_phase <= 8'sd64 - $signed({word_count, 1'b0});
+    quadrature <= $signed({1'b0, plus_count, 1'b0}) - $signed({1'b0, minus_count, 1'b0});
+    if (valid[3]) metric_regular <= {1'b0, square(in_phase)} + {1'b0, square(quadrature)};
+    if (valid[4]) metric_frame <= {1'b0, square(in_phase)} + {1'b0, square(quadrature)};
+  end
+
+  // Sample attributes travel beside the metrics to the decision stage.
+  logic [15:0] index_a, index_b, index_c;
+  logic        enable_a, enable_b, enable_c, path_a, path_b, path_c, full_a, full_b, full_c;
+  logic               window_c, window_first_c, window_last_c;
+  logic [4:0]         window_slot_c;
+  logic [15:0] block_end, tap_base;
+
+  always_ff @(posedge clk) begin
+    if (valid[1]) {index_a, enable_a, path_a, full_a} <= {index1, enable1, path1, full1};
+    if (valid[3]) {index_b, enable_b, path_b, full_b} <= {index_a, enable_a, path_a, full_a};
+    if (valid[4]) begin
+      {index_c, enable_c, path_c, full_c} <= {index_b, enable_b, path_b, full_b};
+      window_c <= difference(index_b, block_end) >= -16'sd2 && difference(index_b, block_end) <= 16'sd2;
+      window_first_c <= index_b == block_end - 16'd2;
+      window_last_c <= index_b == block_end + 16'd2;
+      for (int d = 0; d < 5; d++) window_slot_c[d] <= index_b == block_end + 16'(d - 2);
+    end
+  end
+
+  // BLOCK ACCUMULATORS
+  // Taps one sample early, on time and one sample late follow each other within a symbol.
+  // Each sequence keeps its four complex sums in a small distributed RAM with one pair of adders.
+  localparam int ACC_WIDTH = 26;
+
+  logic [15:0]        tap_offset;
+  logic               tap_valid, tap_first;
+  logic [1:0]         tap_kind;
+  logic [4:0]         tap_symbol;
+  logic signed [19:0] hold_boxcar_i, hold_boxcar_q;
+  logic signed [20:0] term_i [2];
+  logic signed [20:0] term_q [2];
+  logic [1:0]         acc_address, fsm_address, tap_address;
+  logic [2*ACC_WIDTH-1:0] acc_memory [2][4];
+  logic [2*ACC_WIDTH-1:0] acc_read [2];
+  logic signed [ACC_WIDTH-1:0] acc_i, acc_q;
+  logic               acc_write, fsm_sequence;
+
+  always_ff @(posedge clk) tap_base <= block_end - 16'd125;
+  assign tap_offset = index1 - tap_base;
+  assign acc_write = tap_valid && valid[3];
+  assign tap_address = {tap_kind != 2'd1, tap_kind == 2'd1 ? tap_symbol[4] : tap_kind[1]};
+  assign acc_address = busy ? fsm_address : tap_address;
+  // The sequencer reads a registered copy, one cycle after it sets the address.
+  always_ff @(posedge clk) begin
+    acc_i <= $signed(acc_read[fsm_sequence][2*ACC_WIDTH-1:ACC_WIDTH]);
+    acc_q <= $signed(acc_read[fsm_sequence][ACC_WIDTH-1:0]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid[1]) begin
+      tap_valid <= (mode == COARSE || mode == FINE) && path1 && tap_offset <= 16'd126 && tap_offset[1:0] != 2'd3;
+      tap_kind <= tap_offset[1:0];
+      tap_symbol <= tap_offset[6:2];
+      tap_first <= tap_offset[1:0] == 2'd1 ? tap_offset[5:2] == 4'd0 : tap_offset[6:2] == 5'd0;
+      hold_boxcar_i <= boxcar_i;
+      hold_boxcar_q <= boxcar_q;
+    end
+    for (int s = 0; s < 2; s++) begin
+      logic a, b;
+      a = s == 0 ? REGULAR[2*tap_symbol] : FRAME_START[2*tap_symbol];
+      b = s == 0 ? REGULAR[2*tap_symbol+1] : FRAME_START[2*tap_symbol+1];
+      term_i[s] <= (a ? -21'(hold_boxcar_i) : 21'(hold_boxcar_i)) + (b ? -21'(hold_boxcar_q) : 21'(hold_boxcar_q));
+      term_q[s] <= (a ? -21'(hold_boxcar_q) : 21'(hold_boxcar_q)) - (b ? -21'(hold_boxcar_i) : 21'(hold_boxcar_i));
+    end
+  end
+
+  for (genvar s = 0; s < 2; s++) begin : sums
+    logic signed [ACC_WIDTH-1:0] old_i, old_q;
+    assign acc_read[s] = acc_memory[s][acc_address];
+    assign old_i = tap_first ? '0 : $signed(acc_read[s][2*ACC_WIDTH-1:ACC_WIDTH]);
+    assign old_q = tap_first ? '0 : $signed(acc_read[s][ACC_WIDTH-1:0]);
+    always_ff @(posedge clk)
+      if (acc_write) acc_memory[s][tap_address] <= {old_i + 26'(term_i[s]), old_q + 26'(term_q[s])};
+  end
+
+  // CORDIC
+  logic               cordic_start, cordic_done;
+  logic signed [29:0] cordic_x, cordic_y, cordic_magnitude;
+  logic [31:0]        cordic_angle;
+
+  estimator_cordic cordic (
+    .clk, .rst, .start(cordic_start), .x_in(cordic_x), .y_in(cordic_y),
+    .done(cordic_done), .angle(cordic_angle), .magnitude(cordic_magnitude)
+  );
+
+  // MEASUREMENT RINGS
+  // A measurement is written on the cycle it arrives. The selection below is three registers
+  // deep and the track event is decided three cycles after its sample, so a sample never uses
+  // a measurement that arrived with it.
+  logic       ring_locked [PASSES][16];
+  stored_t    entry [PASSES];
+  stored_t    entry_q [PASSES];
+  logic [2:0] locked_q;
+  logic [6:0] slot, next_slot;
+
+  for (genvar p = 0; p < PASSES; p++) begin : rings
+    stored_t memory [16];
+    always_ff @(posedge clk)
+      if (meas[p].strobe)
+        memory[meas[p].tag[12:9]] <= '{meas[p].tag, meas[p].index, meas[p].frac, meas[p].pilot_i, meas[p].pilot_q,
+                                       meas[p].phase, $signed(meas[p].snr)};
+    assign entry[p] = memory[next_slot[3:0]];
+  end
+
+  logic [2:0] candidate;
+  logic       two_over_one, two_over_zero, one_over_zero;
+  logic       chosen_valid;
+  logic [1:0] select_pass;
+  stored_t    entry_s [PASSES];
+  stored_t    selected;
+
+  // later pass wins a tie
+  always_comb begin
+    if (candidate[2] && (!candidate[1] || two_over_one) && (!candidate[0] || two_over_zero)) select_pass = 2'd2;
+    else if (candidate[1] && (!candidate[0] || one_over_zero)) select_pass = 2'd1;
+    else select_pass = 2'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < PASSES; p++) begin
+      entry_q[p] <= entry[p];
+      locked_q[p] <= ring_locked[p][next_slot[3:0]];
+      candidate[p] <= locked_q[p] && entry_q[p].tag == {next_slot, 9'd0};
+    end
+    two_over_one <= entry_q[2].snr >= entry_q[1].snr;
+    two_over_zero <= entry_q[2].snr >= entry_q[0].snr;
+    one_over_zero <= entry_q[1].snr >= entry_q[0].snr;
+    entry_s <= entry_q;
+    chosen_valid <= |candidate;
+    selected <= entry_s[select_pass];
+  end
+
+  // TRACK STATE
+  logic [3:0]         frame_slot;
+  logic [31:0]        tau, theta;
+  logic signed [15:0] period_delta;
+  logic signed [23:0] freq;
+  logic signed [17:0] amp;
+  logic               started;
+  logic [6:0]         good;
+  logic [6:0]         miss;
+
+  logic [31:0] freq_word;
+  assign freq_word = 32'($signed(freq));
+
+  // DECISIONS
+  logic        track_event, use_measurement, lost;
+  logic [13:0] best_metric;
+  logic [15:0] best_index;
+  logic [10:0] window_count;
+  logic [6:0]  block, last_frame_block;
+  logic        last_frame_seen;
+  logic [15:0] block_last;
+  logic        in_window, window_end;
+  logic [13:0] larger;
+  logic [16:0] block_regular, block_frame;
+  logic [13:0] block_peak;
+  logic [16:0] timing_sum [5];
+  logic        block_event, decision_event, accept_q, frame_q;
+
+  assign track_event = pass3e_strobe && difference(index_e, event_index) >= 0 && mode >= WAIT && !busy;
+  assign use_measurement = enable_e && chosen_valid;
+  assign lost = !use_measurement
+              && (!enable_e || (started ? miss + 7'd1 >= 7'(LOST_SLOTS) : miss + 7'd1 >= 7'(START_SLOTS)));
+
+  assign in_window = valid[6] && path_c && enable_c && (mode == TIMING || mode == COARSE || mode == FINE) && window_c;
+  assign window_end = in_window && window_last_c;
+
+  logic [13:0] regular_c, frame_c;
+  always_ff @(posedge clk) begin
+    if (valid[5]) begin
+      regular_c <= metric_regular;
+      frame_c <= metric_frame;
+      larger <= metric_regular > metric_frame ? metric_regular : metric_frame;
+    end
+  end
+
+  logic        frame_block, coarse_block, first_block, last_block, spread_block;
+  logic [6:0]  frame_distance;
+  logic        current_frame, block_accept, earlier_frame_ok, final_block;
+  // A frame-start last block is always in range, so only the earlier frame start needs checking.
+  assign current_frame = block_frame > block_regular;
+  assign frame_distance = 7'(LAST_BLOCK) - last_frame_block;
+  always_ff @(posedge clk) begin
+    earlier_frame_ok <= last_frame_seen && frame_distance < 7'(slots);
+    final_block <= block == 7'(LAST_BLOCK);
+  end
+  assign block_accept = block_peak[13:9] != '0 && !(final_block && !current_frame && !earlier_frame_ok);
+
+  stored_t     chosen;
+  logic        chosen_enable, first_measurement, narrow, final_record;
+
+  // SEQUENCER DATA
+  logic [31:0]        first_angle, second_angle, block_angle, previous_angle;
+  logic signed [ACC_WIDTH:0] hold_i, hold_q;
+  logic signed [29:0] centre_magnitude, early_magnitude;
+  logic signed [35:0] early_sum, centre_sum, late_sum;
+  logic signed [18:0] slope_sum;
+  logic signed [39:0] coarse_sum, fine_sum;
+  logic signed [31:0] half_difference, fine_term;
+  logic signed [36:0] numerator, denominator;
+  logic [43:0]        dividend, divisor;
+  logic [3:0]         divide_bit;
+  logic [8:0]         quotient;
+  logic               negative;
+  logic signed [9:0]  fraction;
+  logic [2:0]         argmax;
+  logic signed [2:0]  shift;
+  logic [16:0]        shift_best;
+  logic signed [40:0] advance;
+  logic signed [29:0] centre;
+  logic signed [15:0] count_step;
+  logic [31:0]        tau_work, theta_work, measured_time, measured_phase, predicted_phase, partial;
+  logic [15:0]        predicted;
+  logic signed [31:0] timing_error, phase_error, offset;
+  logic signed [17:0] amplitude, amplitude_step;
+  logic signed [31:0] theta_step;
+  logic signed [24:0] freq_step;
+  logic signed [32:0] delta_step;
+  logic [3:0]         frame_next, frame_ahead, frame_assist, frame_count;
+  logic [3:0]         frame_steps;
+  logic               emitter_reset;
+
+  // SHARED MULTIPLIERS
+  logic signed [17:0] multiply_a, multiply_b;
+  logic signed [35:0] product;
+  logic [17:0]        magnitude_half;
+  logic [33:0]        amplitude_product;
+
+  always_ff @(posedge clk) begin
+    product <= multiply_a * multiply_b;
+    amplitude_product <= magnitude_half * 34'd39797;
+  end
+
+  // RECORDS
+  remod_param_t record_next, record_ahead;
+  logic [31:0]  tau_next, tau_ahead, rounded_next, rounded_ahead, tau_assist, rounded_assist, assist_phase;
+  logic [31:0]  phase_next, phase_ahead;
+  logic signed [15:0] step_next, step_ahead;
+  logic         record_enable;
+  demod_assist_t assist_record;
+  remod_param_t snapshot_mem [8];
+  logic [7:0]   snapshot_written, snapshot_final;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      mode <= IDLE;
+      step <= F_IDLE;
+      window_count <= '0;
+      best_metric <= '0;
+      best_index <= '0;
+      block <= '0;
+      block_end <= '0;
+      block_last <= '0;
+      slot <= '0;
+      next_slot <= 7'd1;
+      frame_slot <= '0;
+      started <= 1'b0;
+      good <= '0;
+      miss <= '0;
+      last_frame_seen <= 1'b0;
+      last_frame_block <= '0;
+      block_event <= 1'b0;
+      decision_event <= 1'b0;
+      event_index <= '0;
+      cordic_start <= 1'b0;
+      emitter_reset <= 1'b0;
+      snapshot_written <= '0;
+      assist_record <= '0;
+      param[1] <= '0;
+      for (int p = 0; p < PASSES; p++)
+        for (int k = 0; k < 16; k++) ring_locked[p][k] <= 1'b0;
+    end else begin
+      cordic_start <= 1'b0;
+      emitter_reset <= 1'b0;
+      block_event <= window_end;
+      assist_record.strobe <= 1'b0;
+      param[1].strobe <= 1'b0;
+
+      // BLOCK DECISION
+      // Flags are registered in the cycle after the window and applied in the next one. The
+      // sample that arrives meanwhile is outside every window and is not searched.
+      decision_event <= block_event;
+      if (block_event) begin
+        accept_q <= block_accept;
+        frame_q <= current_frame;
+      end
+      if (decision_event) begin
+        if (!accept_q) begin
+          mode <= SEARCH;
+          window_count <= '0;
+          best_metric <= '0;
+        end else begin
+          if (frame_q) begin
+            last_frame_block <= block;
+            last_frame_seen <= 1'b1;
+          end
+          frame_block <= frame_q;
+          coarse_block <= mode == COARSE;
+          first_block <= block == 7'(TIMING_BLOCKS);
+          spread_block <= block == 7'(COARSE_END);
+          last_block <= final_block;
+          if (final_block) begin
+            mode <= WAIT;
+            block_last <= block_end;
+            slot <= 7'(LAST_BLOCK);
+            next_slot <= 7'(LAST_BLOCK + 1);
+            frame_slot <= frame_q ? 4'd0 : 4'(frame_distance);
+            started <= 1'b0;
+            good <= '0;
+            miss <= '0;
+            for (int p = 0; p < PASSES; p++)
+              for (int k = 0; k < 16; k++) ring_locked[p][k] <= 1'b0;
+          end else begin
+            block <= block + 7'd1;
+            if (block == 7'(TIMING_BLOCKS - 1)) mode <= COARSE;
+            if (block == 7'(COARSE_END)) mode <= FINE;
+            if (block != 7'(TIMING_BLOCKS - 1)) begin
+              block_end <= block_end + 16'd2048;
+            end
+          end
+          step <= mode == TIMING ? (block == 7'(TIMING_BLOCKS - 1) ? F_ARGMAX : F_IDLE) : F_FIRST;
+          fsm_address <= 2'b00;
+          fsm_sequence <= frame_q;
+          argmax <= 3'd1;
+          shift_best <= timing_sum[0];
+          shift <= -3'sd2;
+        end
+      end
+
+      // SEARCH AND BLOCK WINDOWS, ONE SAMPLE PER DECISION
+      if (valid[6] && path_c && mode < WAIT) begin
+        if (mode == IDLE) begin
+          if (enable_c && full_c) begin
+            mode <= SEARCH;
+            window_count <= '0;
+            best_metric <= '0;
+          end
+        end else if (!enable_c) begin
+          mode <= IDLE;
+        end else if (mode == SEARCH) begin
+          logic [13:0] best;
+          logic [15:0] where;
+          best = best_metric;
+          where = best_index;
+          if (larger > best) begin
+            best = larger;
+            where = index_c;
+          end
+          best_index <= where;
+          window_count <= window_count + 11'd1;
+          best_metric <= best;
+          if (window_count == 11'd2047) begin
+            best_metric <= '0;
+            if (best[13:11] != '0) begin
+              mode <= TIMING;
+              block <= '0;
+              block_end <= where + 16'd4096;
+              last_frame_seen <= 1'b0;
+              for (int d = 0; d < 5; d++) timing_sum[d] <= '0;
+            end
+          end
+        end
+      end
+      if (in_window) begin
+        if (window_first_c) begin
+          block_regular <= 17'(regular_c);
+          block_frame <= 17'(frame_c);
+          block_peak <= larger;
+        end else begin
+          block_regular <= block_regular + 17'(regular_c);
+          block_frame <= block_frame + 17'(frame_c);
+          if (larger > block_peak) block_peak <= larger;
+        end
+        for (int d = 0; d < 5; d++)
+          if (mode == TIMING && window_slot_c[d]) timing_sum[d] <= timing_sum[d] + 17'(larger);
+      end
+
+      // TRACK EVENT
+      if (track_event) begin
+        slot <= next_slot;
+        next_slot <= next_slot + 7'd1;
+        frame_slot <= next_frame_slot(frame_slot, slots);
+        frame_next <= next_frame_slot(frame_next, slots);
+        frame_ahead <= next_frame_slot(frame_ahead, slots);
+        chosen <= selected;
+        chosen_enable <= use_measurement;
+        first_measurement <= !started;
+        narrow <= good >= 7'(NARROW_COUNT);
+        final_record <= lost;
+        if (use_measurement) begin
+          started <= 1'b1;
+          if (good != 7'd127) good <= good + 7'd1;
+          miss <= '0;
+        end else if (miss != 7'd127) begin
+          miss <= miss + 7'd1;
+        end
+        if (lost) begin
+          mode <= enable_e ? SEARCH : IDLE;
+          window_count <= '0;
+          best_metric <= '0;
+        end else begin
+          mode <= (started || use_measurement) ? TRACK : WAIT;
+        end
+        step <= F_PREDICT;
+      end
+
+      // measurement store, after any clear above
+      for (int p = 0; p < PASSES; p++)
+        if (meas[p].strobe) ring_locked[p][meas[p].tag[12:9]] <= meas[p].locked;
+
+      // SEQUENCER
+      case (step)
+        F_IDLE: ;
+
+        // TIMING PHASE
+        F_ARGMAX: begin
+          if (timing_sum[argmax] > shift_best) begin
+            shift_best <= timing_sum[argmax];
+            shift <= 3'(argmax) - 3'sd2;
+          end
+          argmax <= argmax + 3'd1;
+          if (argmax == 3'd4) step <= F_SHIFT;
+        end
+        F_SHIFT: begin
+          block_end <= block_end + 16'd2048 + 16'($signed(shift));
+          step <= F_IDLE;
+        end
+
+        // COARSE AND FINE BLOCKS
+        F_FIRST: step <= F_FIRST2;
+        F_FIRST2: begin
+          fsm_address <= 2'b01;
+          cordic_x <= 30'(acc_i);
+          cordic_y <= 30'(acc_q);
+          hold_i <= 27'(acc_i);
+          hold_q <= 27'(acc_q);
+          cordic_start <= 1'b1;
+          step <= F_SECOND;
+        end
+        F_SECOND: if (cordic_done) begin
+          first_angle <= cordic_angle;
+          cordic_x <= 30'(acc_i);
+          cordic_y <= 30'(acc_q);
+          hold_i <= hold_i + 27'(acc_i);
+          hold_q <= hold_q + 27'(acc_q);
+          cordic_start <= 1'b1;
+          fsm_address <= 2'b10;
+          step <= F_BLOCK;
+        end
+        F_BLOCK: if (cordic_done) begin
+          second_angle <= cordic_angle;
+          cordic_x <= 30'(hold_i);
+          cordic_y <= 30'(hold_q);
+          cordic_start <= 1'b1;
+          step <= F_EARLY;
+        end
+        F_EARLY: if (cordic_done) begin
+          previous_angle <= block_angle;
+          block_angle <= cordic_angle;
+          centre_magnitude <= cordic_magnitude;
+          fsm_address <= 2'b11;
+          cordic_x <= 30'(acc_i);
+          cordic_y <= 30'(acc_q);
+          cordic_start <= coarse_block;
+          step <= coarse_block ? F_LATE : F_SUMS;
+        end
+        F_LATE: if (cordic_done) begin
+          early_magnitude <= cordic_magnitude;
+          cordic_x <= 30'(acc_i);
+          cordic_y <= 30'(acc_q);
+          cordic_start <= 1'b1;
+          step <= F_SIDE;
+        end
+        F_SIDE: if (cordic_done) begin
+          early_sum <= (first_block ? 36'sd0 : early_sum) + 36'(early_magnitude);
+          centre_sum <= (first_block ? 36'sd0 : centre_sum) + 36'(centre_magnitude);
+          late_sum <= (first_block ? 36'sd0 : late_sum) + 36'(cordic_magnitude);
+          slope_sum <= (first_block ? 19'sd0 : slope_sum) + 19'(frame_block ? SLOPE_FRAME : SLOPE_REGULAR);
+          step <= F_SUMS;
+        end
+        F_SUMS: begin
+          half_difference <= $signed(second_angle - first_angle);
+          fine_term <= $signed(block_angle - previous_angle);
+          step <= F_SUMS2;
+        end
+        F_SUMS2: begin
+          if (coarse_block) begin
+            coarse_sum <= (first_block ? 40'sd0 : coarse_sum) + 40'(half_difference);
+            fine_sum <= '0;
+          end
+          fine_term <= fine_term - $signed(coarse_sum[31:0]);
+          step <= F_SUMS3;
+        end
+        F_SUMS3: begin
+          if (!coarse_block) fine_sum <= fine_sum + 40'(fine_term);
+          step <= spread_block ? F_SPREAD : last_block ? F_FINISH : F_IDLE;
+        end
+
+        // FRACTIONAL TIMING AND BIAS
+        F_SPREAD: begin
+          numerator <= 37'(late_sum) - 37'(early_sum);
+          denominator <= 37'(centre_sum) + 37'(centre_sum) - 37'(early_sum);
+          step <= F_SIGN;
+        end
+        F_SIGN: begin
+          logic signed [36:0] size;
+          size = numerator < 0 ? -numerator : numerator;
+          denominator <= denominator - 37'(late_sum);
+          negative <= numerator < 0;
+          dividend <= 44'(size) << 7;
+          step <= F_SHIFTED;
+          divide_bit <= 4'd8;
+          quotient <= '0;
+        end
+        F_SHIFTED: begin
+          divisor <= 44'(denominator) << 8;
+          step <= F_DIVIDE;
+        end
+        F_DIVIDE: begin
+          // restoring division, a quotient of 256 or more saturates
+          logic [44:0] remainder;
+          remainder = {1'b0, dividend} - {1'b0, divisor};
+          if (denominator <= 0) begin
+            quotient <= '0;
+            step <= F_BIAS;
+          end else if (divide_bit == 4'd8) begin
+            if (!remainder[44]) begin
+              quotient <= 9'd256;
+              step <= F_BIAS;
+            end
+          end else if (!remainder[44]) begin
+            dividend <= remainder[43:0];
+            quotient[divide_bit] <= 1'b1;
+          end
+          divisor <= divisor >> 1;
+          divide_bit <= divide_bit - 4'd1;
+          if (divide_bit == 4'd0) step <= F_BIAS;
+        end
+        F_BIAS: begin
+          fraction <= negative ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
+          multiply_a <= negative ? -18'($signed({1'b0, quotient})) : 18'($signed({1'b0, quotient}));
+          multiply_b <= 18'(slope_sum >>> 1);
+          step <= F_BIAS2;
+        end
+        F_BIAS2: step <= F_BIAS3;
+        F_BIAS3: begin
+          // from here on the coarse sum holds the phase advance per slot
+          coarse_sum <= (coarse_sum >>> 1) + (40'(product) <<< 8);
+          step <= F_IDLE;
+        end
+
+        // TRACK START AND ACQUISITION ASSIST
+        F_FINISH: begin
+          advance <= 41'(coarse_sum) + 41'(fine_sum >>> 3);
+          step <= F_FINISH2;
+        end
+        F_FINISH2: begin
+          logic signed [40:0] shifted;
+          shifted = advance >>> 11;
+          if (shifted > 41'(FREQ_LIMIT)) freq <= FREQ_LIMIT;
+          else if (shifted < -41'(FREQ_LIMIT)) freq <= -FREQ_LIMIT;
+          else freq <= 24'(shifted);
+          tau <= {block_last - 16'd126, 16'h8000} + 32'($signed({fraction, 8'd0}));
+          frame_count <= frame_slot;
+          frame_steps <= '0;
+          step <= F_FRAMES;
+        end
+        F_FRAMES: begin
+          // frame slots of the slots 1, 6 and 9 ahead
+          frame_count <= next_frame_slot(frame_count, slots);
+          frame_steps <= frame_steps + 4'd1;
+          if (frame_steps == 4'd0) frame_next <= next_frame_slot(frame_count, slots);
+          if (frame_steps == 4'd5) frame_ahead <= next_frame_slot(frame_count, slots);
+          if (frame_steps == 4'd8) begin
+            frame_assist <= next_frame_slot(frame_count, slots);
+            step <= F_FINISH3;
+          end
+        end
+        F_FINISH3: begin
+          centre <= (30'(freq) <<< 6) - 30'(freq);
+          count_step <= difference(tau[31:16], block_last - 16'd126);
+          tau_assist <= tau + (32'd18432 << 16);
+          step <= F_FINISH4;
+        end
+        F_FINISH4: begin
+          centre <= centre - (30'(freq) >>> 1);
+          partial <= times(freq, count_step);
+          rounded_assist <= tau_assist + 32'h80;
+          step <= F_FINISH5;
+        end
+        F_FINISH5: begin
+          theta <= block_angle - 32'(centre);
+          step <= F_FINISH6;
+        end
+        F_FINISH6: begin
+          theta <= theta + partial;
+          step <= F_FINISH7;
+        end
+        F_FINISH7: begin
+          assist_phase <= theta + (freq_word << 14);
+          event_index <= tau[31:16] + 16'd2048 + 16'(CONSUME_OFFSET);
+          amp <= '0;
+          period_delta <= '0;
+          step <= F_FINISH8;
+        end
+        F_FINISH8: begin
+          assist_record.strobe <= 1'b1;
+          assist_record.acquired <= 1'b1;
+          assist_record.index <= tau_assist[31:16] - 16'd1024;
+          assist_record.tag <= {7'(LAST_BLOCK + 9), 9'd0};
+          assist_record.frame_slot <= frame_assist;
+          assist_record.delay_int <= rounded_assist[31:16];
+          assist_record.delay_frac <= rounded_assist[15:8];
+          assist_record.phase <= assist_phase + (freq_word << 10);
+          assist_record.freq <= freq_word;
+          snapshot_written <= '0;
+          emitter_reset <= 1'b1;
+          step <= F_IDLE;
+        end
+
+        // TRACK STEP
+        F_PREDICT: begin
+          tau_work <= tau + (32'd2048 << 16) + 32'($signed(period_delta));
+          theta_work <= theta + (freq_word << 11);
+          measured_time <= {chosen.index, chosen.frac, 8'd0};
+          step <= F_PREDICT2;
+        end
+        F_PREDICT2: begin
+          predicted <= tau_work[31:16];
+          count_step <= difference(tau_work[31:16], tau[31:16]) - 16'sd2048;
+          cordic_x <= 30'(chosen.pilot_i) <<< 10;
+          cordic_y <= 30'(chosen.pilot_q) <<< 10;
+          cordic_start <= chosen_enable;
+          step <= F_PREDICT3;
+        end
+        F_PREDICT3: begin
+          partial <= times(freq, count_step);
+          step <= F_PREDICT4;
+        end
+        F_PREDICT4: begin
+          theta_work <= theta_work + partial;
+          step <= chosen_enable ? F_VECTOR : F_COMMIT;
+        end
+        F_VECTOR: if (cordic_done) begin
+          measured_phase <= chosen.phase + cordic_angle;
+          timing_error <= $signed(measured_time - tau_work);
+          offset <= $signed(measured_time - {predicted, 16'd0}) >>> 8;
+          magnitude_half <= (cordic_magnitude >>> 11) > 30'sd262143 ? 18'd262143
+                          : cordic_magnitude < 0 ? 18'd0 : 18'(cordic_magnitude >>> 11);
+          step <= F_VECTOR2;
+        end
+        F_VECTOR2: begin
+          multiply_a <= 18'(freq >>> 6);
+          multiply_b <= offset > 32'sd131071 ? 18'sd131071 : offset < -32'sd131072 ? -18'sd131072 : 18'(offset);
+          step <= F_ERROR;
+        end
+        F_ERROR: step <= F_PRODUCT;
+        F_PRODUCT: begin
+          logic [33:0] scaled;
+          predicted_phase <= theta_work + 32'(product >>> 2);
+          scaled = amplitude_product >> 15;
+          amplitude <= scaled > 34'd131071 ? 18'sd131071 : 18'(scaled);
+          step <= F_PRODUCT2;
+        end
+        F_PRODUCT2: begin
+          phase_error <= $signed(measured_phase - predicted_phase);
+          amplitude_step <= amplitude - amp;
+          step <= F_STEPS;
+        end
+        F_STEPS: begin
+          theta_step <= phase_error >>> (narrow ? 5 : 4);
+          freq_step <= 25'(phase_error >>> (narrow ? 21 : 19));
+          amplitude_step <= amplitude_step >>> (narrow ? 5 : 4);
+          delta_step <= 33'(period_delta) + 33'(timing_error >>> 7);
+          step <= F_UPDATE;
+        end
+        F_UPDATE: begin
+          if (first_measurement) begin
+            tau_work <= tau_work + timing_error;
+            theta_work <= theta_work + phase_error;
+            amp <= amplitude;
+          end else begin
+            logic signed [24:0] next_freq;
+            tau_work <= tau_work + 32'(timing_error >>> 3);
+            period_delta <= delta_step > 33'sd32767 ? 16'sd32767 : delta_step < -33'sd32767 ? -16'sd32767
+                          : 16'(delta_step);
+            theta_work <= theta_work + 32'(theta_step);
+            next_freq = 25'(freq) + freq_step;
+            freq <= next_freq > 25'(FREQ_LIMIT) ? FREQ_LIMIT : next_freq < -25'(FREQ_LIMIT) ? -FREQ_LIMIT
+                  : 24'(next_freq);
+            amp <= amp + amplitude_step;
+          end
+          step <= F_MOVE;
+        end
+        F_MOVE: begin
+          logic signed [15:0] moved;
+          moved = difference(tau_work[31:16], predicted);
+          multiply_a <= 18'(freq >>> 6);
+          multiply_b <= moved > 16'sd127 ? 18'sd127 : moved < -16'sd128 ? -18'sd128 : 18'(moved);
+          step <= F_ANCHOR;
+        end
+        F_ANCHOR: step <= F_WAIT;
+        F_WAIT: begin
+          theta_work <= theta_work + (32'(product) << 6);
+          step <= F_COMMIT;
+        end
+        F_COMMIT: begin
+          tau <= tau_work;
+          theta <= theta_work;
+          step <= F_RECORD;
+        end
+        F_RECORD: begin
+          tau_next <= tau + (32'd2048 << 16) + 32'($signed(period_delta));
+          tau_ahead <= tau + (32'd12288 << 16);
+          phase_next <= theta + (freq_word << 10);
+          phase_ahead <= theta + (freq_word << 13);
+          step <= F_RECORD2;
+        end
+        F_RECORD2: begin
+          tau_ahead <= tau_ahead + (32'($signed(period_delta)) << 2) + (32'($signed(period_delta)) << 1);
+          rounded_next <= tau_next + 32'h80;
+          step_next <= difference(tau_next[31:16], tau[31:16]) - 16'sd2048;
+          phase_ahead <= phase_ahead + (freq_word << 11) + (freq_word << 10);
+          step <= F_RECORD3;
+        end
+        F_RECORD3: begin
+          rounded_ahead <= tau_ahead + 32'h80;
+          step_ahead <= difference(tau_ahead[31:16], tau[31:16]) - 16'sd12288;
+          partial <= times(freq, step_next);
+          step <= F_RECORD4;
+        end
+        F_RECORD4: begin
+          phase_next <= phase_next + partial;
+          partial <= times(freq, step_ahead);
+          step <= F_RECORD5;
+        end
+        F_RECORD5: begin
+          phase_ahead <= phase_ahead + partial;
+          event_index <= tau_next[31:16] + 16'(CONSUME_OFFSET);
+          step <= F_EMIT;
+        end
+        F_EMIT: begin
+          param[1] <= record_next;
+          snapshot_written[slot[2:0] + 3'd6] <= 1'b1;
+          snapshot_final[slot[2:0] + 3'd6] <= final_record;
+          if (final_record) begin
+            assist_record <= '0;
+            assist_record.strobe <= 1'b1;
+            assist_record.index <= tau[31:16] + 16'd17408;
+            assist_record.tag <= {slot + 7'd9, 9'd0};
+          end
+          step <= F_IDLE;
+        end
+        default: step <= F_IDLE;
+      endcase
+    end
+  end
+
+  assign record_enable = !final_record && started && good >= 7'(ENABLE_COUNT);
+
+  always_comb begin
+    record_next.strobe = 1'b1;
+    record_next.enable = record_enable;
+    record_next.index = tau_next[31:16] - 16'd1024;
+    record_next.tag = {slot + 7'd1, 9'd0};
+    record_next.frame_slot = frame_next;
+    record_next.delay_int = rounded_next[31:16];
+    record_next.delay_frac = rounded_next[15:8];
+    record_next.phase = phase_next;
+    record_next.freq = freq_word;
+    record_next.rate = '0;
+    record_next.gain_i = amp;
+    record_next.gain_q = '0;
+
+    record_ahead.strobe = 1'b1;
+    record_ahead.enable = record_enable;
+    record_ahead.index = tau_ahead[31:16] - 16'd1024;
+    record_ahead.tag = {slot + 7'd6, 9'd0};
+    record_ahead.frame_slot = frame_ahead;
+    record_ahead.delay_int = rounded_ahead[31:16];
+    record_ahead.delay_frac = rounded_ahead[15:8];
+    record_ahead.phase = phase_ahead;
+    record_ahead.freq = freq_word;
+    record_ahead.rate = '0;
+    record_ahead.gain_i = amp;
+    record_ahead.gain_q = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (step == F_EMIT) snapshot_mem[slot[2:0] + 3'd6] <= record_ahead;
+  end
+
+  // STAGE 1 EMITTER
+  // The target index and tag match of the next snapshot are registered, so the emitter
+  // waits one cycle after every record for them to follow the new slot.
+  logic         emitter_active, emitter_ready, emitter_fired;
+  logic [6:0]   emitter_slot;
+  logic [15:0]  emitter_target;
+  remod_param_t emitter_entry;
+  assign emitter_entry = snapshot_mem[emitter_slot[2:0]];
+
+  always_ff @(posedge clk) begin
+    emitter_target <= emitter_entry.index - 16'(STAGE1_LEAD);
+    emitter_ready <= snapshot_written[emitter_slot[2:0]] && emitter_entry.tag == {emitter_slot, 9'd0};
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      emitter_active <= 1'b0;
+      emitter_fired <= 1'b0;
+      emitter_slot <= '0;
+      param[0] <= '0;
+    end else begin
+      param[0].strobe <= 1'b0;
+      emitter_fired <= 1'b0;
+      if (emitter_reset) begin
+        emitter_active <= 1'b1;
+        emitter_slot <= 7'(LAST_BLOCK + 7);
+        emitter_fired <= 1'b1;
+      end else if (emitter_active && !emitter_fired && pass2_strobe && emitter_ready
+                   && difference(pass2_index, emitter_target) >= 0) begin
+        param[0] <= emitter_entry;
+        emitter_slot <= emitter_slot + 7'd1;
+        emitter_fired <= 1'b1;
+        if (snapshot_final[emitter_slot[2:0]]) emitter_active <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar p = 0; p < PASSES; p++) begin : assists
+    assign assist[p] = assist_record;
+  end
+
+  assign acquired = mode >= WAIT;
+  assign state = mode;
+
+endmodule

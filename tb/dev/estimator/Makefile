@@ -1,0 +1,44 @@
+ROOT := ../../..
+BUILD := $(ROOT)/build/estimator
+RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv $(ROOT)/rtl/estimator/estimator_bias_pkg.sv \
+       $(ROOT)/rtl/estimator/estimator_popcount.sv $(ROOT)/rtl/estimator/estimator_cordic.sv \
+       $(ROOT)/rtl/estimator/estimator.sv
+MODEL := $(ROOT)/model/src/estimator.cpp
+SEEDS := 1 2 3 4
+
+.PHONY: all test model lint synth pnr clean
+
+all: test
+
+lint:
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module estimator $(RTL)
+
+$(BUILD)/sim/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp $(MODEL)
+	verilator --cc --exe --build -O2 -j 8 -Wno-fatal --top-module estimator_harness \
+	  -CFLAGS "-O2 -std=c++17 -I$(abspath $(ROOT))/model/include" \
+	  --Mdir $(BUILD)/sim -o Vestimator_harness $(RTL) estimator_harness.sv harness.cpp $(abspath $(MODEL))
+
+test: $(BUILD)/sim/Vestimator_harness
+	$(BUILD)/sim/Vestimator_harness
+
+model:
+	mkdir -p $(BUILD)
+	g++ -O2 -std=c++17 -Wall -Wextra -DMODEL_ONLY -I$(ROOT)/model/include harness.cpp $(MODEL) -o $(BUILD)/harness_model
+	$(BUILD)/harness_model
+
+synth: $(BUILD)/estimator.json
+
+$(BUILD)/estimator.json: $(RTL)
+	mkdir -p $(BUILD)
+	yosys -q -l $(BUILD)/synth.log -p "read_slang $(RTL) --top estimator; synth_ecp5 -nowidelut -top estimator -json $(BUILD)/estimator.json; stat"
+
+pnr: $(BUILD)/estimator.json
+	for seed in $(SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107 \
+	    --seed $$seed --json $(BUILD)/estimator.json --report $(BUILD)/pnr_$$seed.json \
+	    > $(BUILD)/pnr_$$seed.log 2>&1 & \
+	done; wait
+	python3 ooc_report.py $(BUILD) $(SEEDS)
+
+clean:
+	rm -rf $(BUILD)
