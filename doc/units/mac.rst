@@ -152,7 +152,8 @@ Timing
 RGMII output
 ------------
 
-One byte leaves per eth_tx cycle through ODDRX1F cells clocked by ``clk``.
+One byte leaves per eth_tx cycle through ODDRX1F cells clocked by ``clk``. Between
+datagrams, and during the eth_tx reset, TX_CTL is low and TXD is zero on both edges.
 
 ============== ============================== ==============================
 Pad            Rising edge (D0)               Falling edge (D1)
@@ -244,16 +245,20 @@ waits for ``quiet``.
 - While ``reset_request`` is high, no new descriptor is taken. A datagram that has been taken
   is sent in full.
 - ``quiet`` is high while ``reset_request`` is high, the transmitter is idle and the 12-byte
-  gap after the last datagram has passed. The host may then reset eth_tx.
+  gap after the last datagram has passed at the pads. The host may then reset eth_tx. The idle
+  bytes are counted at the line register, and ``quiet`` is a register because ctrl samples it
+  through a synchronizer. That register makes up for the cycle that the ODDRX1F cells add
+  before the pads, so ``quiet`` rises as the 12th idle byte leaves the pads.
 - A time-out counts ``clk`` cycles while ``reset_request`` is high. After 1,625 cycles
   (13 us, parameter ``RESET_TIMEOUT_CYCLES``) a datagram still being sent is cut. The byte that
   follows the last one sent is a single byte time with TX_EN and TX_ER both high (TX_CTL high on
   the rising edge and low on the falling edge), so the PHY corrupts the frame instead of ending
   it short. TX_EN then falls and the 12-byte gap follows. A descriptor taken but not yet started
   is dropped. In both cases the half is released.
-- ``quiet`` therefore rises at most 13 us plus 13 cycles after ``reset_request``. Without a
-  time-out it rises at most 12.1 us after the request, since preparation takes six cycles, a
-  datagram at most 1,490 byte times and the gap 12.
+- ``quiet`` therefore rises at most 13 us plus 16 cycles after ``reset_request`` (316 cycles
+  with the 300-cycle harness time-out). Without a time-out it rises at most 12.1 us after the
+  request, since preparation takes six cycles, a datagram at most 1,490 byte times, the output
+  pipeline three cycles and the gap 12.
 - If ``reset_request`` falls without a reset, the transmitter carries on with the next
   descriptor.
 - ARP replies follow the same rules, except that a reply has no buffer half to release. A
@@ -273,9 +278,9 @@ Resources and timing
 ========================== ====== ====== ===== ===== ========= ================
 Module                     LUT4   CCU2C  FF    EBR   Target    Fmax, seeds 1-4
 ========================== ====== ====== ===== ===== ========= ================
-``mac_tx_core``            883    105    1120  0     167 MHz   173 to 198 MHz
+``mac_tx_core``            772    105    1125  0     167 MHz   190 to 226 MHz
 ``arp_receiver``           236    20     239   0     167 MHz   211 to 234 MHz
-``eth_mac_tx`` (synthesis) 759    105    1120  0
+``eth_mac_tx`` (synthesis) 902    105    1125  0
 ``eth_mac_rx`` (synthesis) 227    20     249   0
 ========================== ====== ====== ===== ===== ========= ================
 
@@ -287,6 +292,13 @@ cycle after the frame ends brought it to 211 to 234 MHz.
 The header is loaded into a 58-byte shift register at the start of each datagram, which costs
 flip-flops but keeps the byte multiplexer out of the critical path. The figures come from
 ``make -C tb/dev/linklayer synth pnr``.
+
+Unit testbench
+--------------
+
+The independent testbench (``make -C tb/unit/mac``) passes all 35 of its checks, among them
+TX_CTL and TXD low between datagrams and ``quiet`` no earlier than the gap after the last
+datagram.
 
 Not built
 ---------

@@ -195,8 +195,6 @@ module mac_tx_core
     end
   end
 
-  assign quiet = reset_request && state == IDLE && gap_count == 4'd0;
-
   // SEQUENCER
   logic [10:0]               position;
   logic [10:0]               read_index;
@@ -298,9 +296,27 @@ module mac_tx_core
         crc <= CRC32_INIT;
       else if (stream_crc)
         crc <= crc32_byte(crc, stream_byte);
-      line_byte   <= stream_fcs ? fcs[8*fcs_index +: 8] : stream_byte;
+      line_byte   <= !stream_valid ? 8'h00 : stream_fcs ? fcs[8*fcs_index +: 8] : stream_byte;
       line_enable <= stream_valid;
       line_error  <= stream_error;
+    end
+  end
+
+  // GAP AT THE PADS
+  // The ODDRX1F cells put each line byte on the pads one cycle later, and quiet is registered
+  // for the ctrl synchronizer, so counting 12 idle line bytes covers the gap at the pads.
+  logic [3:0] idle_bytes;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      idle_bytes <= 4'(GAP_BYTES);
+      quiet      <= 1'b0;
+    end else begin
+      if (line_enable)
+        idle_bytes <= '0;
+      else if (idle_bytes != 4'(GAP_BYTES))
+        idle_bytes <= idle_bytes + 4'd1;
+      quiet <= reset_request && state == IDLE && idle_bytes == 4'(GAP_BYTES);
     end
   end
 

@@ -18,7 +18,7 @@ RTL := $(ROOT)/rtl/common/fsic_pkg.sv \
        $(ROOT)/rtl/mac/link_layer.sv
 
 SIM_PRIMS := ODDRX1F.sv IDDRX1F.sv
-SCENARIOS := basic full sync dsp_reset eth_reset eth_reset_twice overflow arp
+SCENARIOS := basic full slots sync dsp_reset eth_reset eth_reset_twice overflow arp
 SEEDS     ?= 1 2 3 4
 # Each clock at its rate plus a third
 CLOCKS_deframer        := clk=107

@@ -75,6 +75,7 @@ struct Impairment {
 struct Frame {
   int index = 0;
   bool real = true;
+  int slots = 1;
   uint32_t frame_count = 0;
   uint8_t status = 0;
   std::vector<uint8_t> payload;
@@ -103,14 +104,16 @@ struct Link {
   std::vector<Frame> frames;
 };
 
-void build_link(Link& link, int slots, int frame_total, int first_frame_symbols,
+// Frame index gets slot_plan[index] slots.
+void build_link(Link& link, const std::vector<int>& slot_plan, int first_frame_symbols,
                 const std::map<int, Impairment>& impairments, std::mt19937& rng) {
-  const int frame_bytes = 120 * slots;
-  const int payload_bytes = frame_bytes - 12;
-  const int frame_symbols = slots * kSymbolsPerSlot;
   uint32_t slot_count = 5 * link.id + 3;
+  const int frame_total = static_cast<int>(slot_plan.size());
 
   for (int index = 0; index < frame_total; ++index) {
+    const int slots = slot_plan[index];
+    const int payload_bytes = 120 * slots - 12;
+    const int frame_symbols = slots * kSymbolsPerSlot;
     Impairment impairment;
     auto found = impairments.find(index);
     if (found != impairments.end()) impairment = found->second;
@@ -118,6 +121,7 @@ void build_link(Link& link, int slots, int frame_total, int first_frame_symbols,
     Frame frame;
     frame.index = index;
     frame.real = index > 0 || first_frame_symbols >= frame_symbols;
+    frame.slots = slots;
     frame.frame_count = 1000u * link.id + index;
     frame.payload.resize(payload_bytes);
     for (auto& byte : frame.payload) byte = static_cast<uint8_t>(rng());
@@ -371,6 +375,7 @@ class Bench {
         ++eth_cycle;
         check_ownership();
         check_arp_order();
+        check_quiet();
         rise_enable = dut->rgmii_tx_ctl;
         rise_nibble = dut->rgmii_txd;
         if (eth_cycle == 30) eth_reset = false;
@@ -382,6 +387,15 @@ class Bench {
       if (rx_edge) drive_rx();
       dut->eval();
     }
+  }
+
+  // Quiet lets the host reset eth_tx, so it must wait for the whole gap at the pads.
+  void check_quiet() {
+    if (!dut->quiet) return;
+    if (in_frame) fail("quiet while a datagram is on the wire");
+    else if (seen_frame && eth_cycle - last_end_cycle < 12)
+      fail("quiet %llu byte times after the last datagram, before the 12-byte gap",
+           static_cast<unsigned long long>(eth_cycle - last_end_cycle));
   }
 
   // The MAC may only prepare or send a datagram from a half that its deframer records as
@@ -523,6 +537,8 @@ class Bench {
       frame_error |= error;
     } else {
       if (error) fail("TX_ER without TX_EN at eth cycle %llu", static_cast<unsigned long long>(cycle));
+      if (byte != 0 && !dut->rst_eth_tx)
+        fail("TXD %02x between datagrams at eth cycle %llu", byte, static_cast<unsigned long long>(cycle));
       if (in_frame) {
         in_frame = false;
         seen_frame = true;
@@ -594,7 +610,6 @@ class Bench {
     uint8_t status = wire[header + 1];
     uint32_t length = be(header + 2, 2);
     uint32_t frame_count = be(header + 4, 4);
-    if (length != static_cast<uint32_t>(120 * slots - 12)) fail("receiver header length %u", length);
     if (size != 8 + 14 + 20 + 8 + 8 + length + 4) fail("frame size %zu for length %u", size, length);
 
     Frame* frame = nullptr;
@@ -604,6 +619,9 @@ class Bench {
       fail("datagram for unknown frame %u of link %d", frame_count, link);
       return;
     }
+    if (length != static_cast<uint32_t>(120 * frame->slots - 12))
+      fail("link %d frame %d receiver header length %u, expected %d", link, frame->index, length,
+           120 * frame->slots - 12);
     if (frame->received++) fail("frame %u of link %d sent twice", frame_count, link);
     if (status != frame->status) fail("link %d frame %d status %u, expected %u", link, frame->index, status, frame->status);
     if (!std::equal(frame->payload.begin(), frame->payload.end(), wire.begin() + header + 8))
@@ -680,9 +698,10 @@ struct LinkPlan {
   int first_frame_symbols;
 };
 
-void build(Bench& bench, int slots, int frames, const std::array<LinkPlan, kLinks>& plans,
+void build(Bench& bench, const std::vector<int>& slot_plan, int register_value,
+           const std::array<LinkPlan, kLinks>& plans,
            const std::map<std::pair<int, int>, Impairment>& impairments = {}) {
-  bench.setup(slots);
+  bench.setup(register_value);
   for (int id = 0; id < kLinks; ++id) {
     Link link;
     link.id = id;
@@ -690,9 +709,14 @@ void build(Bench& bench, int slots, int frames, const std::array<LinkPlan, kLink
     std::map<int, Impairment> own;
     for (auto& [key, value] : impairments)
       if (key.first == id) own[key.second] = value;
-    build_link(link, slots, frames, plans[id].first_frame_symbols, own, bench.rng);
+    build_link(link, slot_plan, plans[id].first_frame_symbols, own, bench.rng);
     bench.links.push_back(std::move(link));
   }
+}
+
+void build(Bench& bench, int slots, int frames, const std::array<LinkPlan, kLinks>& plans,
+           const std::map<std::pair<int, int>, Impairment>& impairments = {}) {
+  build(bench, std::vector<int>(frames, slots), slots, plans, impairments);
 }
 
 uint64_t stream_cycles(const Bench& bench) {
@@ -736,6 +760,33 @@ int scenario_full() {
   }
   if (bench.max_spacing_error != 0) bench.fail("back-to-back datagrams not at 1,502 byte times");
   if (bench.max_own_latency_us > 2.4) bench.fail("latency %.3f us beyond 2.4 us", bench.max_own_latency_us);
+  return bench.finish();
+}
+
+// The slots-per-frame register changes after every frame start, through the out-of-range
+// values 0 (read as 1) and 13 and 15 (read as 12). Every frame must keep sync and carry its own
+// S. Frame 0 is a lead-in whose start falls in the dsp reset.
+int scenario_slots() {
+  Bench bench("slots");
+  const std::vector<int> register_values = {2, 2, 0, 13, 1, 15, 3, 2};
+  std::vector<int> slot_plan;
+  for (int value : register_values) slot_plan.push_back(value == 0 ? 1 : std::min(value, 12));
+  const int frames = static_cast<int>(slot_plan.size());
+  build(bench, slot_plan, register_values[0], {{{0, 100}, {2, 100}, {4, 100}, {6, 100}}});
+  int programmed = 1;
+  bench.on_dsp_cycle = [&] {
+    int64_t start = bench.frame(3, programmed).start_cycle;
+    if (programmed + 1 < frames && start > 0 && bench.dsp_cycle == static_cast<uint64_t>(start) + 16)
+      bench.dut->slots_per_frame = register_values[++programmed];
+  };
+  bench.run_until(stream_cycles(bench) + 60 * kMicrosecond);
+  if (programmed != frames - 1) bench.fail("register changed %d times, expected %d", programmed - 1, frames - 2);
+  for (int link = 0; link < kLinks; ++link)
+    for (int index = 1; index < frames; ++index) bench.expect_received(link, index, true);
+  bench.expect_events("frame_ok", bench.frame_ok, {frames - 1, frames - 1, frames - 1, frames - 1});
+  bench.expect_events("crc_error", bench.crc_error, {0, 0, 0, 0});
+  bench.expect_events("overflow", bench.overflow, {0, 0, 0, 0});
+  bench.expect_events("sync_lost", bench.sync_lost, {0, 0, 0, 0});
   return bench.finish();
 }
 
@@ -974,6 +1025,9 @@ int scenario_timeout() {
       if (bench.cut_frames != 1) bench.fail("quiet without a cut datagram");
       if (bench.eth_cycle - request_cycle > 300 + 20) bench.fail("quiet %llu cycles after the request",
                                                                  static_cast<unsigned long long>(bench.eth_cycle - request_cycle));
+      if (std::getenv("HARNESS_TRACE"))
+        std::printf("request at eth cycle %llu, quiet at %llu\n", static_cast<unsigned long long>(request_cycle),
+                    static_cast<unsigned long long>(bench.eth_cycle));
       reset_start = bench.eth_cycle;
       bench.eth_reset = true;
       bench.reset_request = false;
@@ -1139,7 +1193,7 @@ int scenario_known_answers(const std::string& path) {
 
 int main(int argc, char** argv) {
   const std::map<std::string, std::function<int()>> scenarios = {
-      {"basic", scenario_basic}, {"full", scenario_full}, {"sync", scenario_sync}, {"dsp_reset", scenario_dsp_reset},
+      {"basic", scenario_basic}, {"full", scenario_full}, {"slots", scenario_slots}, {"sync", scenario_sync}, {"dsp_reset", scenario_dsp_reset},
       {"eth_reset", scenario_eth_reset},
       {"eth_reset_twice", scenario_eth_reset_twice}, {"overflow", scenario_overflow}, {"timeout", scenario_timeout}, {"arp", scenario_arp}};
   if (argc == 3 && std::string(argv[1]) == "known_answers") return scenario_known_answers(argv[2]);

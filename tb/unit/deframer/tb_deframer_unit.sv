@@ -73,6 +73,8 @@ module tb_deframer_unit;
   bit symbol_locked = 1;
 
   task automatic send_symbol(input int frame_slot, input int position, input int bits);
+    // Drive after the edge, because Verilator runs a non-blocking assignment in a task as a blocking one.
+    #1;
     symbols.strobe <= 1'b1;
     symbols.tag <= {7'(slot_count), 9'(position)};
     symbols.frame_slot <= 4'(frame_slot);
@@ -83,6 +85,7 @@ module tb_deframer_unit;
     symbols.hard_q <= bits[0];
     symbols.locked <= symbol_locked;
     @(posedge clk);
+    #1;
     symbols.strobe <= 1'b0;
     repeat (7) @(posedge clk);
     if (position == SLOT_SYMBOLS - 1) slot_count = (slot_count + 1) % 128;
