@@ -100,21 +100,26 @@ following                32-bit data words                       32-bit data wor
 ======================== ======================================= =======================================
 
 - The address increments after every data word and wraps from 0xFFFF to 0x0000.
-- A write is applied to its register one ctrl cycle after the rising edge of its 32nd bit is
-  detected. A word cut short by CS_N is discarded, and the words before it stay written.
-- The first read word is taken from its register when the last address bit is detected. Every
-  later word is taken when the first bit of the word before it is launched, 32 bit times before
-  it appears on MISO. Reads have no side effects, so the word fetched after the last one that
-  the master clocks is simply dropped.
+- A write takes effect at the ctrl edge 60 to 80 ns after the SCLK rise of its 32nd data bit
+  at the pin. A word cut short by CS_N is discarded, and the words before it stay written.
+- The first read word is sampled at the ctrl edge 60 to 80 ns after the SCLK rise of the last
+  address bit at the pin. Every later word is sampled in the same way, 32 bit times after the
+  word before it. Reads have no side effects, so the word fetched after the last one that the
+  master clocks is simply dropped.
 - Any other command makes the slave ignore the rest of the transfer, with MISO low.
 - MISO is low from CS_N falling to the last dummy bit and while CS_N is high.
 
+At 8 MHz the last address bit rises 2.875 us after the first SCLK rise and the last data bit
+of a single-word write 6.875 us after it. A status bit that changes between the sample edge and
+the end of a read is seen only by the next read.
+
 SCLK, CS_N and MOSI pass through the same two-flop synchronizer. A rising edge of SCLK is
 detected in the ctrl cycle in which the second flop shows it high and the edge detector flop
-still low. MOSI is taken from the second flop in that cycle, so it is sampled by the same ctrl
-edge that first saw SCLK high. On that detection the MISO flop is loaded with the next bit, one
-ctrl cycle later, because a launch on the falling edge would reach the pin after the master has
-sampled it at 8 MHz.
+still low. The bus pulse leaves ``spi_slave`` at the end of that cycle and the register acts
+on it at the next edge, which gives the 60 to 80 ns above. MOSI is taken from the second flop
+in that cycle, so it is sampled by the same ctrl edge that first saw SCLK high. On that
+detection the MISO flop is loaded with the next bit, one ctrl cycle later, because a launch on
+the falling edge would reach the pin after the master has sampled it at 8 MHz.
 
 ============================================================== ======== ==============
 Item, at 8 MHz (125 ns period)                                 Value    Source
@@ -213,7 +218,9 @@ FIFO_WINDOW_FAULTS
   taken. The count saturates at 255, so a longer burst is undercounted, never wrapped. At one
   pulse per sample (40 Msps) a round trip of one sweep brings about 90 pulses.
 - A single event is held as a 3-bit pending count per counter until the scan reaches it.
-- While ``reset_dsp`` is high, every dsp crossing is tracked without counting. Events that had
+- While ``reset_dsp`` is high, every dsp crossing is tracked without counting. ``rst_dsp``
+  falls at the second dsp edge after ctrl lowers ``reset_dsp``, so an event in the first dsp
+  cycle after ``rst_dsp`` falls is counted. Events that had
   not reached the engine when the reset was asserted are lost, at most the events of one
   sweep and one round trip (the testbench saw 75 of 345 late pulses lost at a host dsp reset
   in the middle of a burst at the sample rate). No event is ever counted twice.
@@ -274,10 +281,14 @@ RESET_CONTROL bits act on top of the sequencer.
 - capture and dsp are held in reset while their bit is set. The DCO and PLL_ADC keep running,
   the FIFO window fault is ignored for the hold-off, and no loss is recorded.
 - eth_rx is held in reset while its bit is set.
-- eth_tx is deferred. Setting the bit raises ``eth_tx_reset_request`` (RESET_STATUS
-  eth_tx_reset_pending). The reset is asserted once ``eth_tx_quiet`` is seen high and held
-  until the bit is cleared. Clearing the bit first withdraws the request without a reset. After
-  either, a new request waits until ``eth_tx_quiet`` has fallen.
+- eth_tx is deferred. Setting the bit raises ``eth_tx_reset_request`` and
+  RESET_STATUS.eth_tx_reset_pending one ctrl cycle after the write takes effect. Pending falls
+  at the third ctrl edge after ``eth_tx_quiet`` rises, and the reset is asserted one edge later
+  and held until the bit is cleared. Clearing the bit first withdraws the request without a
+  reset. After either, a new request waits until ``eth_tx_quiet`` has fallen.
+- A RESET_STATUS read shows the pending bit only if the MAC is still busy at the read's sample
+  edge, about 3 us into the transfer at 8 MHz. A read started right after the write therefore
+  sees pending only from a MAC that stays busy for more than about 3 us after the read starts.
 
 LEDs and interrupt
 ------------------
@@ -292,7 +303,9 @@ LED    Lit while
 ====== =========================================================
 
 ``irq_n`` is a flop that is low while any INT_STATUS bit is set whose INT_MASK bit is set, one
-cycle after the status changes.
+cycle after the status changes. A hardware set that reaches INT_STATUS at the edge where a host
+clear of the same bit takes effect is kept. A deframer event sets INT_STATUS at the ctrl edge
+60 to 80 ns after the dsp edge that samples it, and ``irq_n`` falls one cycle later.
 
 Clock crossings
 ---------------
@@ -369,6 +382,10 @@ It covers:
 - the deferred eth_tx reset and a withdrawn request.
 
 Run with ``+sclk_half_ns=30`` (16.7 MHz), the reads come back shifted by one bit and the
-testbench fails, as it should. Not covered: the lock time-out, the SPI timing rules at their
+testbench fails, as it should.
+
+``make -C tb/dev/host pll`` runs ``tb_pll_model`` on the PLL_ADC simulation model, described in
+the top-level unit document. It fails when the dsp edge count strays more than two cycles from
+two thirds of the DCO edge count, which the earlier model did by 20.7 cycles at -20 ppm/ms. Not covered: the lock time-out, the SPI timing rules at their
 limits, counter saturation by real events, and a four-state run (Icarus elaborates the RTL but
 not this testbench).

@@ -144,6 +144,28 @@ The clock monitor in ctrl watches three signals: the synchronized ``dco_monitor`
 
 ``rst_dsp`` also follows PLL_ADC lock directly, so dsp never runs on an unlocked clock, even in the few ctrl cycles before the monitor reacts. A gap shorter than the PLL's loss detection leaves the lock in place. The FIFO window catches that case, about 350 ns into the gap.
 
+In simulation PLL_ADC is the behavioural model in ``tb/sim_prims/EHXPLLL.sv``, which follows its reference as a real PLL does. At every steady DCO edge it sets the output period to the mean of the last 64 reference periods, measured between edge times, and the output dividers pick up the new period at their next half cycle. The dsp clock then stays within two cycles of two thirds of the DCO edge count, which we checked for drifts up to 2,000 ppm/ms either way. LOCK rises after 32 steady periods. It falls when the reference stops for 128 periods (1.07 us) or when four periods in a row lie more than 2 % from the tracked period, and the model then acquires the new period. A single long period is a short gap, which the model rides through on its last period.
+
+.. list-table:: PLL model check (``make -C tb/dev/host pll``, DCO at -40 ppm, rounded to 1 ps)
+   :header-rows: 1
+
+   * - DCO drift
+     - Spread of dsp edges against 2/3 of DCO edges over 5 ms
+     - LOCK
+   * - -20 ppm/ms, with the period fixed at lock as in the earlier model
+     - 20.7 cycles
+     - held
+   * - -20 ppm/ms
+     - 1.7 cycles
+     - held
+   * - -200, -2,000 and +2,000 ppm/ms
+     - 1.3 cycles
+     - held
+
+The spread includes the one-cycle quantization of the edge counts. The same testbench checks LOCK through a 0.3 us gap, its loss 1.07 us into a 2 us stop, its return, a 3 % frequency step and a PLL reset.
+
+With this model the top-level CI case also passes (86 checks, 6.77 ms) when a copy of its testbench drifts the DCO at -20 ppm/ms instead of -2 ppm/ms. The earlier model declared a clock loss at 3.76 ms in that case.
+
 Pins and banks
 --------------
 

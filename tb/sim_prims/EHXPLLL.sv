@@ -69,11 +69,15 @@ module EHXPLLL #(
 
   localparam int LOCK_EDGES = 32;       // reference edges of steady period before LOCK, far shorter than silicon
   localparam int BAD_EDGES = 4;         // consecutive off-frequency reference periods that drop LOCK
+  localparam int WINDOW = 64;           // reference periods averaged into the output period
   localparam real LOSS_PERIODS = 128.0; // missing reference that drops LOCK, about 1 us at 120 MHz
 
   real reference_period;
   real last_edge;
   real vco_period;
+  real window_edges [WINDOW];
+  int window_count;
+  int window_next;
   int steady_edges;
   int bad_edges;
   logic running;
@@ -82,31 +86,53 @@ module EHXPLLL #(
   initial begin
     reference_period = 0.0;
     last_edge = 0.0;
+    window_count = 0;
+    window_next = 0;
     steady_edges = 0;
     bad_edges = 0;
     running = 1'b0;
     reference_lost = 1'b0;
   end
 
-  // REFERENCE MEASUREMENT
+  // REFERENCE TRACKING
+  // The output period is the mean of the last WINDOW reference periods, taken between edge
+  // times. A reference rounded to the simulator precision then leaves no bias, and the phase
+  // error stays bounded however long the drift runs.
   always @(posedge CLKI or posedge RST) begin
     if (RST) begin
       steady_edges <= 0;
       bad_edges <= 0;
+      window_count <= 0;
+      window_next <= 0;
       running <= 1'b0;
     end else begin
-      // A single long period is a gap, which the loop rides through; repeated ones are a new frequency.
       if (last_edge > 0.0) begin
-        if (reference_period > 0.0 && ($realtime - last_edge) > 0.98 * reference_period
-            && ($realtime - last_edge) < 1.02 * reference_period) begin
+        automatic real period = $realtime - last_edge;
+
+        if (reference_period > 0.0 && period > 0.98 * reference_period && period < 1.02 * reference_period) begin
           if (steady_edges < LOCK_EDGES) steady_edges <= steady_edges + 1;
           bad_edges <= 0;
-        end else if (bad_edges + 1 >= BAD_EDGES || steady_edges < LOCK_EDGES) begin
+          if (window_count == WINDOW) reference_period <= ($realtime - window_edges[window_next]) / WINDOW;
+          else window_count <= window_count + 1;
+          window_edges[window_next] <= $realtime;
+          window_next <= (window_next + 1) % WINDOW;
+
+        // A stop longer than the loss time, or a run of off-frequency periods, is a new reference.
+        end else if (period > LOSS_PERIODS * reference_period || bad_edges + 1 >= BAD_EDGES
+                     || steady_edges < LOCK_EDGES) begin
           steady_edges <= 0;
           bad_edges <= 0;
-          reference_period <= $realtime - last_edge;
+          reference_period <= period;
+          window_edges[0] <= $realtime;
+          window_count <= 1;
+          window_next <= 1;
+
+        // A single long period is a short gap, which the loop rides through on its last period.
         end else begin
           bad_edges <= bad_edges + 1;
+          window_edges[0] <= $realtime;
+          window_count <= 1;
+          window_next <= 1;
         end
       end
       last_edge <= $realtime;

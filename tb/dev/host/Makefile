@@ -8,9 +8,9 @@ HOST := $(addprefix $(ROOT)/rtl/host/,config_shadow.sv counter_bank.sv spi_slave
           reset_sequencer.sv register_file.sv status_leds.sv host_interface.sv)
 SOURCES := $(PACKAGES) $(CROSSINGS) $(HOST)
 
-.PHONY: all registers lint sim synth crossings pnr timing clean
+.PHONY: all registers lint sim pll synth crossings pnr timing clean
 
-all: registers lint sim crossings
+all: registers lint sim pll crossings
 
 registers:
 	python3 $(ROOT)/tools/gen_registers.py --check
@@ -25,6 +25,14 @@ $(BUILD)/sim/Vtb_host: $(SOURCES) tb_reset_sync.sv tb_host.sv
 
 sim: $(BUILD)/sim/Vtb_host
 	cd $(BUILD)/sim && ./Vtb_host
+
+$(BUILD)/pll_sim/Vtb_pll_model: $(ROOT)/tb/sim_prims/EHXPLLL.sv tb_pll_model.sv
+	mkdir -p $(BUILD)/pll_sim
+	verilator --binary --timing -Wno-fatal -O2 --timescale 1ns/1fs $^ --top-module tb_pll_model \
+	  -Mdir $(BUILD)/pll_sim -o Vtb_pll_model > $(BUILD)/pll_sim/build.log 2>&1 || { tail -20 $(BUILD)/pll_sim/build.log; exit 1; }
+
+pll: $(BUILD)/pll_sim/Vtb_pll_model
+	cd $(BUILD)/pll_sim && ./Vtb_pll_model $(PLUSARGS)
 
 $(BUILD)/host_interface.json: $(SOURCES)
 	mkdir -p $(BUILD)

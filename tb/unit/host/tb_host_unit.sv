@@ -641,10 +641,10 @@ module tb_host_unit;
       int set_after = 0;
       int inconsistent = 0;
       for (int trial = 0; trial < 280; trial++) begin
-        int fall_cycle = -1;
-        int rise_cycle = -1;
-        int cycle = 0;
-        bit done = 0;
+        automatic int fall_cycle = -1;
+        automatic int rise_cycle = -1;
+        automatic int cycle = 0;
+        automatic bit done = 0;
         event_delay = 4500.0 + 10.0 * trial;
         @(posedge clk_ctrl);
         fork
@@ -736,9 +736,12 @@ module tb_host_unit;
       spi_write(RESET_CONTROL, 32'h0);
       begin
         @(negedge rst_dsp);
-        frame_ok[0] <= 1'b1;
+        // Drive off the edge, because Verilator applies these task assignments before the design samples.
+        #(1.0);
+        frame_ok[0] = 1'b1;
         @(posedge clk_dsp);
-        frame_ok[0] <= 1'b0;
+        #(1.0);
+        frame_ok[0] = 1'b0;
       end
       begin
         @(negedge rst_dsp);
@@ -793,7 +796,8 @@ module tb_host_unit;
     // Deferred eth_tx reset
     $display("[%0.1f us] Deferred eth_tx reset", $realtime / 1000.0);
     count_before = eth_tx_reset_rises;
-    mac_busy_ns = 3000.0;
+    // The status read itself takes about 3 us, so the MAC must stay busy past it.
+    mac_busy_ns = 10000.0;
     spi_write(RESET_CONTROL, 32'h4);
     #(500.0);
     spi_read(RESET_STATUS, value);
