@@ -74,9 +74,13 @@ Interface rules
 - ``samples.strobe`` must alternate, high on one cycle of two. The unit acts on a sample in the cycle
   after its strobe.
 - An assist record must arrive at least one cycle before the strobe of the sample whose index it names.
-  The unit holds one record, and a later record replaces a pending one.
+  The unit holds one record, and a later record replaces a pending one. A record that arrives in the
+  strobe cycle of the sample at which the pending record acts does not stop that record, and it then
+  waits for its own index.
 - Symbol records come in tag order, one per job. Jobs start three, four or five samples apart, so two
   records are at least six cycles apart and eight apart on average.
+- The fields of a symbol or meas record are valid only in the cycle of its strobe. Most of them are
+  read from internal registers that move on afterwards.
 - ``slots_per_frame`` must only change while the link is stopped, because the decision and release
   sides count frame slots separately.
 
@@ -116,17 +120,25 @@ filter output. The output is
 for I and Q alike, where ``sat17`` limits to +/-65535 and ``>>`` is an arithmetic shift. The tables
 come from ``tools/gen_demod_tables.py``.
 
+The input ring puts sample ``n`` in bank ``n mod 3``, and each of the three multipliers of a rail reads
+one bank. The coefficient ROM is therefore addressed by phase, bank of the newest tap and cycle, so that
+each word already holds the coefficients in lane order and no rotation is needed in the fabric.
+
 Derotation
 ~~~~~~~~~~
 
 The NCO phase register holds the carrier phase at the current sample less nine samples of frequency,
 which is the phase at the symbol's instant when its job starts. The job uses the register value
 ``phi`` before this sample's advance. The angle index is ``phi[31:24]`` and the table entry at index
-``i`` is ``round(32768 * sin(2 pi (i + 0.5) / 256))``. With ``c = cos`` and ``d = -sin``,
+``i`` is ``round(32768 * sin(2 pi (i + 0.5) / 256))``, built from a quarter-wave table by symmetry. With
+``c = cos`` and ``d = -sin``,
 
 ``k1 = c * (y_i + y_q)``, ``k2 = y_i * (d - c)``, ``k3 = y_q * (c + d)``
 
 ``z_i = sat17((k1 - k3 + 2^14) >> 15)``, ``z_q = sat17((k1 + k2 + 2^14) >> 15)``
+
+The three constants ``c``, ``d - c`` and ``c + d`` of every angle are stored in one EBR of 1,024 18-bit
+words, addressed by the angle and the product.
 
 Decisions and loop errors
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -278,15 +290,21 @@ sample that starts the job.
    * - Cycle
      - Work
    * - 0
-     - job start, context captured
+     - job start, context captured, meas context captured at position 0
+   * - 1
+     - base of the filter reads captured
    * - 1 to 6
-     - filter taps and coefficients read, three taps per cycle on six multipliers
-   * - 1 to 3
-     - sine table read twice, derotation constants formed
+     - coefficient ROM read, registered once more before the multipliers
+   * - 2 to 7
+     - input ring read, three taps per cycle
+   * - 3 to 8
+     - products on six multipliers
    * - 2, 3
      - errors of job ``k - 3`` read, NCO and timing corrections applied
    * - 11
      - filter output ``y``
+   * - 11 to 13
+     - derotation constants read
    * - 12 to 14
      - derotation operands, decision buffer read and pair taken for the release
    * - 15 to 17
@@ -297,15 +315,22 @@ sample that starts the job.
      - phase and timing errors scaled and stored, pilot correlation
    * - 20
      - block arithmetic started after position 31
-   * - 20 to 22
+   * - 21, 22
      - soft values
    * - 23
      - symbol record, loop scaling of a new block
 
+A job's reads of the ring and the coefficient ROM never overlap those of the next job, because jobs
+start at least six cycles apart. The same holds for the derotation constants (cycles 11 to 13), so each
+of these resources has one set of address registers rather than one per job in flight.
+
 The block arithmetic in ``demod_block_engine`` is sequential and uses no multiplier. It squares ``C``
-one bit per cycle, normalises ``P`` and ``S`` for the logs, applies the SNR scale by shift and add and
-runs two long divisions of at most 28 steps. It needs at most about 140 cycles and has 172 between its
-start in cycle 20 and the sample at which its results are due.
+one bit per cycle with one adder for both squares, normalises ``P`` and ``S`` for the logs in the same
+register, applies the SNR scale by shift and add and runs two long divisions of at most 28 steps. It
+needs at most about 140 cycles and has 172 between its start in cycle 20 and the sample at which its
+results are due. It reads the correlation, the spread and the meas context where the job pipeline left
+them, because none of them changes before the next pilot block, and the release takes the pair from the
+engine at position 0 of the slot, 33 jobs or at least 99 samples after the block's last pilot job.
 
 Latency
 -------
@@ -325,6 +350,11 @@ least 18 cycles, so the read always finds them. The correction is applied with t
 start and first acts on the next symbol. Both loops therefore have a delay of four symbols from a
 decision to its effect, and the integral path of the timing loop has one more symbol because the step
 uses the period before its update.
+
+The area reductions did not move any of these cycles. The errors are still stored in cycles 18 and 19,
+read in cycle 2 and applied in cycle 3, so the loop delay and the gains below are unchanged. The NCO and
+timing steps are now formed in cycle 3 from the registered errors rather than registered themselves,
+which changes no value.
 
 Detector gains follow from the formats. With ``g = |C| / 2^s``, which lies between 0.71 and 2 because
 ``s`` comes from the L1 norm, the phase detector gives ``1024 g`` per radian and the timing detector
@@ -405,50 +435,76 @@ decision-directed detector. A cycle slip inside a data block is not corrected an
 Resources and timing
 --------------------
 
-Out-of-context figures for the LFE5U-85F in CABGA554 at speed grade 8 come from
-``make -C tb/dev/demod ooc``, which runs yosys (``synth_ecp5 -nowidelut``) and then nextpnr with
-``--placer static --freq 107`` on four seeds side by side. LUT4 is the TRELLIS_COMB count of nextpnr,
-which includes the carry cells and the LUTs of the distributed RAM.
+The figures below are for the LFE5U-85F in CABGA554 at speed grade 8. ``make -C tb/dev/demod area``
+runs yosys (``synth_ecp5 -nowidelut``) and prints the cell counts, where logic cells count a CCU2C as
+two LUTs and a distributed RAM cell as four. ``make -C tb/dev/demod ooc SEEDS="1 2 3 4"`` places and
+routes the same netlist out of context with nextpnr (``--placer static --freq 107``), four seeds side
+by side. Its LUT4 figure is the TRELLIS_COMB count, which also holds the feed-through LUTs of the
+packer.
 
 .. list-table::
    :header-rows: 1
 
-   * - Seed
-     - LUT4
-     - EBR
-     - MULT18X18D
-     - Fmax (MHz)
-   * - 1
+   * - Quantity
+     - First version
+     - Now
+   * - LUT4 (yosys)
+     - 2,849
+     - 2,481
+   * - CCU2C (yosys)
+     - 781
+     - 648
+   * - TRELLIS_DPR16X4 (yosys)
+     - 27
+     - 33
+   * - Logic cells
+     - 4,519
+     - 3,909
+   * - TRELLIS_COMB (nextpnr)
      - 4,895
+     - 4,241
+   * - Flip-flops
+     - 3,832
+     - 2,331
+   * - EBR
      - 3
+     - 5
+   * - MULT18X18D
      - 7
-     - 118.4
-   * - 2
-     - 4,895
-     - 3
      - 7
-     - 111.3
-   * - 3
-     - 4,895
-     - 3
-     - 7
-     - 116.2
-   * - 4
-     - 4,895
-     - 3
-     - 7
-     - 115.5
+   * - Fmax, seeds 1 to 4 (MHz)
+     - 118.4, 111.3, 116.2, 115.5
+     - 112.9, 114.4, 112.8, 116.0
 
-All four seeds meet 107 MHz, which leaves at least 39 % of margin over 80 MHz. The unit also uses 3,832
-flip-flops and 27 distributed RAM cells.
+All four seeds meet 107 MHz before and after, with at least 5 % of slack now. On three seeds the worst
+path runs from ``z`` through the sum, the decision sign and the difference of the timing error into
+``error_input``, the same path as in the first version. On seed 1 it is the index comparison of the
+held assist record into the load enable of ``t``.
 
-The unit table of the Requirements gives twelve demodulators 21,600 LUTs, 24 EBRs and 72 multipliers,
-which is 1,800 LUTs, two EBRs and six multipliers each. The unit uses seven multipliers, because six are
-needed to run the 18-tap filter in six cycles and the seventh does all rotations. It uses three EBRs,
-because the decision buffer holds 1,024 decisions of 34 bits. The LUT count is well above 1,800. The
-largest parts are the block arithmetic (about 1,000), the NCO and timing accumulators with their
-assist loads (about 450), the sine table and derotation constants (about 300) and the filter
-accumulators (about 370).
+The unit uses seven multipliers, because six are needed to run the 18-tap filter in six cycles and the
+seventh does all rotations. It uses five EBRs: two for the decision buffer of 1,024 decisions of 34
+bits, two for the coefficient ROM of 1,024 36-bit words (phase, bank and cycle) and one for the
+derotation constants. The block arithmetic takes 1,129 of the logic cells and 457 of the flip-flops
+(yosys on ``demod_block_engine`` alone).
+
+The reductions keep every record and every cycle of the loops.
+
+- The meas record and the correction pair are no longer copied. The engine drives the record from the
+  meas context, the correlation and its own SNR register, and the release reads the pair from the
+  engine, because all of them hold until well after they are used.
+- The job context carries only the sequence number, the pilot flags, the angle and the release
+  state. The release keeps its own position and tag counters, and the meas context is taken once at
+  position 0.
+- The derotation constants come from an EBR, which removes the quarter-wave table, its quadrant logic
+  and three registered constants per job.
+- The coefficient ROM is indexed by the bank of the newest tap, which removes the lane rotation and
+  the second stage of tap registers.
+- The loop errors sit in distributed RAM with a valid bit per entry for the clear.
+- The assist record is held once. An acquiring record loads the NCO and the instant in the strobe
+  cycle of its sample, and only the decision bits and the tag for a restart wait for the act cycle.
+- The engine squares with one adder, normalises in the accumulator and keeps the weight of the last
+  block in its division result register.
+- Saturations and limits test the high bits instead of comparing against wide constants.
 
 Verification
 ------------
@@ -471,11 +527,16 @@ symbol clock offset.
      - re-centres that move the instant by six samples, so that jobs start late with the loops running
    * - ``plain`` at 6 dB, 12 dB (``-amp 800``) and -6 dB
      - tracking at +/-20 and +/-25 kHz and +/-80 ppm, and a link that never locks
+   * - ``plain`` with ``-ppm 6000`` and ``-ppm -6000``
+     - a symbol clock beyond the period limits, so that both limits are reached
    * - ``full`` and ``plain`` with ``-interferer -6`` and ``-interferer 12``
      - a second link (the next link's pilots, another carrier and clock) 6 dB below and 12 dB above the
        wanted one, as in pass 1
    * - ``reset``
      - ``rst`` in mid-track and again while a block result is pending, each followed by a start
+   * - ``collide``
+     - a re-centre and a restart, each met by a new record in the strobe cycle of the sample at which
+       it acts
    * - ``full`` on a harness built for ``LINK = 3``
      - the pilot sequences of another link
 
@@ -488,11 +549,19 @@ in theory for QPSK.
 Known limits
 ------------
 
-- The LUT count is about 2.7 times the figure of the Requirements' unit table, and the unit uses one
-  multiplier and one EBR more. Twelve units take about 59,000 LUTs, which does not fit the device beside the
-  rest of the design. The block arithmetic is idle for all but about 170 cycles of a slot, so one copy
-  could serve the three passes of a link and save about 2,000 LUTs per link. The filter accumulators
-  and the NCO are the next places to cut.
+- The full image fits the device only if a demodulator takes at most about 2,700 logic cells and
+  2,000 flip-flops. The unit is at 3,909 and 2,331, and the Requirements' unit table allows 1,800 LUTs.
+  It also uses one multiplier and three EBRs more than that table, which the device can hold.
+- The block engine is not shared. Its results must take effect at the 96th sample after the block,
+  because the release takes the pair 33 jobs (at least 99 samples) after the last pilot job and the
+  decision latency is fixed. An engine serving the three passes of a link would have to finish three
+  colliding requests within the 172 cycles to that sample, which is at most 57 cycles each against about
+  140 now, since the pilot blocks of the passes are offset by the subtractor delays and can coincide.
+  A shared engine therefore needs a faster radix or a longer release lag, and the second changes the
+  decision latency.
+- The largest remaining parts are the block arithmetic, the filter sums and accumulators, the filter
+  and rotation pipeline registers (about 500 flip-flops) and the NCO and timing accumulators with their
+  loads.
 - Symbol records can come six cycles apart (see the interface rules).
 - The timing detector pulls in an assist that misplaces the instant by up to 1.6 samples at 4.8 dB
   Es/N0, and fails at 2 samples (``make -C tb/dev/demod model_check``, then ``build/demod/model_check

@@ -25,8 +25,7 @@ module demod_block_engine
   output logic signed [17:0]  pair_first_im,
   output logic signed [17:0]  pair_second_re,
   output logic signed [17:0]  pair_second_im,
-  output logic [4:0]          pair_exponent,
-  output logic                pair_locked
+  output logic [4:0]          pair_exponent
 );
 
   // Results commit with the 96th sample after the block's last pilot job, the 86th strobe after start.
@@ -40,50 +39,45 @@ module demod_block_engine
   state_t state;
 
   // BLOCK STATE
-  logic               block_valid;
-  logic signed [17:0] block_weight_re, block_weight_im;
-  logic [4:0]         block_weight_exponent;
   logic [1:0]         good_count, bad_count;
   logic               first_block;
 
   // WORK
   logic               busy;
   logic [6:0]         due_count;
-  logic signed [23:0] work_re, work_im;
-  logic [25:0]        work_spread;
   logic [4:0]         work_exponent;
-  logic [15:0]        work_tag, work_index;
-  logic [7:0]         work_frac;
-  logic [31:0]        work_phase, work_freq;
-  logic               pair_wanted;
   logic [4:0]         step_count;
 
-  logic [47:0]        accumulator;     // sum of squares, then the remainder of the divisions
+  logic [47:0]        accumulator;     // sum of squares, the normalised logs, the division remainder
   logic [47:0]        power;
-  logic [23:0]        shift_re, shift_im;
   logic [23:0]        magnitude_re, magnitude_im;
-  logic [47:0]        normalized;
   logic [5:0]         normal_shifts;
   logic [15:0]        log_power;
   logic signed [27:0] scale_term, scale_sum;
   logic signed [15:0] snr_block;
   logic               locked_new;
-  logic [1:0]         good_new, bad_new;
   logic signed [15:0] average_new;
   logic               division;        // 0 for the real part, 1 for the imaginary part
   logic [15:0]        quotient;
-  logic signed [17:0] weight_re, weight_im;
+  logic signed [17:0] weight_re, weight_im;   // weight of the latest block, kept for the next pair
   logic [4:0]         weight_exponent;
   logic signed [17:0] first_re, first_im, second_re, second_im;
   logic [4:0]         first_exponent, second_exponent;
+
+  // The correlation, the spread and the meas context stay unchanged until the next pilot block, long
+  // after the commit, so they are used here in place without a copy.
 
   function automatic logic [23:0] magnitude(input logic signed [23:0] value);
     return value[23] ? 24'(-value) : 24'(value);
   endfunction
 
+  logic [23:0] correlation_magnitude_re, correlation_magnitude_im;
+  assign correlation_magnitude_re = magnitude(correlation_re);
+  assign correlation_magnitude_im = magnitude(correlation_im);
+
   // BLOCK EXPONENT
   // Leading one of |C_re| + |C_im|, ready three cycles after start.
-  logic [23:0] magnitude_sum;
+  logic [24:0] magnitude_sum;
   logic [4:0]  leading_one;
   always_comb begin
     leading_one = '0;
@@ -91,17 +85,35 @@ module demod_block_engine
   end
 
   always_ff @(posedge clk) begin
-    if (state == SQUARE && step_count == 5'd0) magnitude_sum <= magnitude_re + magnitude_im;
-    if (state == SQUARE && step_count == 5'd1) work_exponent <= leading_one;
+    if (state == IDLE) magnitude_sum <= 25'(correlation_magnitude_re) + 25'(correlation_magnitude_im);
+    if (state == SQUARE && step_count == 5'd0) work_exponent <= leading_one;
   end
   assign exponent = work_exponent;
+
+  // Both squares share one adder, whose addend is picked by one bit of each magnitude. The bits are
+  // selected a step ahead to keep the bit select out of the adder path.
+  logic [1:0]  square_bits;
+  logic [24:0] square_addend;
+  always_ff @(posedge clk) begin
+    if (state == IDLE) square_bits <= {correlation_magnitude_im[23], correlation_magnitude_re[23]};
+    else square_bits <= {magnitude_im[5'd22 - step_count], magnitude_re[5'd22 - step_count]};
+  end
+
+  always_comb begin
+    unique case (square_bits)
+      2'b00: square_addend = '0;
+      2'b01: square_addend = 25'(magnitude_re);
+      2'b10: square_addend = 25'(magnitude_im);
+      default: square_addend = magnitude_sum;
+    endcase
+  end
 
   // NORMALISATION AND LOG
   logic        normal_done;
   logic [15:0] normal_log;
-  assign normal_done = normalized[47] || normalized == '0;
-  assign normal_log = normalized == '0 ? 16'd0
-                    : {2'b00, 6'd47 - normal_shifts, 8'd0} + 16'(LOG_MANTISSA[normalized[46:42]]);
+  assign normal_done = accumulator[47] || accumulator == '0;
+  assign normal_log = accumulator == '0 ? 16'd0
+                    : {2'b00, 6'd47 - normal_shifts, 8'd0} + 16'(LOG_MANTISSA[accumulator[46:42]]);
 
   // DIVISION STEP
   logic        weight_zero;
@@ -118,12 +130,20 @@ module demod_block_engine
   logic [15:0]        quotient_final;
   logic signed [17:0] quotient_signed;
   assign quotient_final = {quotient[14:0], !trial[48]};
-  assign quotient_signed = ((division ? work_im[23] : work_re[23]) ^ division) ? -$signed({2'b00, quotient_final})
+  assign quotient_signed = ((division ? correlation_im[23] : correlation_re[23]) ^ division) ? -$signed({2'b00, quotient_final})
                                                                                : $signed({2'b00, quotient_final});
 
   logic [1:0] good_next, bad_next;
   assign good_next = snr_block >= LOCK_ON ? (good_count == 2'd3 ? 2'd3 : good_count + 2'd1) : 2'd0;
   assign bad_next = snr_block < LOCK_OFF ? (bad_count == 2'd3 ? 2'd3 : bad_count + 2'd1) : 2'd0;
+
+  // The scaled log difference lies within +/-2^17, so 18 bits hold the offset sum.
+  logic signed [17:0] snr_wide;
+  assign snr_wide = 18'(scale_sum >>> 10) + 18'sd969;
+
+  // The counts, the average and this block's SNR only change at a commit, so the new values are
+  // formed there rather than held from the lock step.
+  assign average_new = first_block ? snr_block : 16'(snr_average + 16'((17'(snr_block) - 17'(snr_average)) >>> 2));
 
   logic commit;
   assign commit = busy && strobe && due_count == 7'd1;
@@ -165,34 +185,41 @@ module demod_block_engine
     end
   end
 
+  // ACCUMULATOR
+  // The division step is the slowest input, so it is selected last, after the other states.
+  logic [47:0] accumulator_other;
+  always_comb begin
+    accumulator_other = accumulator;
+    unique case (state)
+      IDLE: accumulator_other = '0;
+      SQUARE: accumulator_other = (accumulator << 1) + 48'(square_addend);
+      LOG_POWER, LOG_SPREAD: begin
+        if (state == LOG_POWER && step_count == 5'd24) accumulator_other = accumulator;
+        else if (normal_done) accumulator_other = state == LOG_POWER ? 48'(spread) : accumulator;
+        else if (accumulator[47:44] == 4'd0) accumulator_other = accumulator << 4;
+        else accumulator_other = accumulator << 1;
+      end
+      LOAD: accumulator_other = (48'(division_magnitude) << 9) - (48'(division_magnitude) << 6);
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    accumulator <= state == DIVIDE ? (trial[48] ? doubled[47:0] : trial[47:0]) : accumulator_other;
+  end
+
   // ARITHMETIC
   always_ff @(posedge clk) begin
     unique case (state)
       IDLE: begin
-        work_re <= correlation_re;
-        work_im <= correlation_im;
-        work_spread <= spread;
-        work_tag <= context_tag;
-        work_index <= context_index;
-        work_frac <= context_frac;
-        work_phase <= context_phase;
-        work_freq <= context_freq;
-        pair_wanted <= block_valid;
-        accumulator <= '0;
-        shift_re <= magnitude(correlation_re);
-        shift_im <= magnitude(correlation_im);
-        magnitude_re <= magnitude(correlation_re);
-        magnitude_im <= magnitude(correlation_im);
+        magnitude_re <= correlation_magnitude_re;
+        magnitude_im <= correlation_magnitude_im;
         step_count <= '0;
         division <= 1'b0;
       end
 
       // Both squares in one accumulator, most significant multiplier bit first.
       SQUARE: begin
-        accumulator <= (accumulator << 1) + (shift_re[23] ? 48'(magnitude_re) : 48'd0)
-                                          + (shift_im[23] ? 48'(magnitude_im) : 48'd0);
-        shift_re <= shift_re << 1;
-        shift_im <= shift_im << 1;
         step_count <= step_count + 5'd1;
         normal_shifts <= '0;
       end
@@ -200,18 +227,12 @@ module demod_block_engine
       LOG_POWER: begin
         if (step_count == 5'd24) begin
           power <= accumulator;
-          normalized <= accumulator;
           step_count <= '0;
         end else if (normal_done) begin
           log_power <= normal_log;
-          normalized <= 48'(work_spread);
           normal_shifts <= '0;
-        end else if (normalized[47:44] == 4'd0) begin
-          normalized <= normalized << 4;
-          normal_shifts <= normal_shifts + 6'd4;
         end else begin
-          normalized <= normalized << 1;
-          normal_shifts <= normal_shifts + 6'd1;
+          normal_shifts <= normal_shifts + (accumulator[47:44] == 4'd0 ? 6'd4 : 6'd1);
         end
       end
 
@@ -220,12 +241,8 @@ module demod_block_engine
           scale_term <= 28'($signed({1'b0, log_power})) - 28'($signed({normal_log, 1'b0}));
           scale_sum <= '0;
           step_count <= '0;
-        end else if (normalized[47:44] == 4'd0) begin
-          normalized <= normalized << 4;
-          normal_shifts <= normal_shifts + 6'd4;
         end else begin
-          normalized <= normalized << 1;
-          normal_shifts <= normal_shifts + 6'd1;
+          normal_shifts <= normal_shifts + (accumulator[47:44] == 4'd0 ? 6'd4 : 6'd1);
         end
       end
 
@@ -236,33 +253,27 @@ module demod_block_engine
       end
 
       SNR: begin
-        if (work_spread == '0 || (scale_sum >>> 10) + 28'sd969 > 28'sd32767) snr_block <= 16'sd32767;
-        else if ((scale_sum >>> 10) + 28'sd969 < -28'sd32768) snr_block <= -16'sd32768;
-        else snr_block <= 16'((scale_sum >>> 10) + 28'sd969);
+        if (spread == '0 || (!snr_wide[17] && snr_wide[16:15] != 2'b00)) snr_block <= 16'sd32767;
+        else if (snr_wide[17] && snr_wide[16:15] != 2'b11) snr_block <= -16'sd32768;
+        else snr_block <= snr_wide[15:0];
       end
 
       LOCK: begin
-        good_new <= good_next;
-        bad_new <= bad_next;
         locked_new <= locked ? bad_next != 2'd3 : good_next >= 2'd2;
-        average_new <= first_block ? snr_block : 16'(snr_average + 16'((17'(snr_block) - 17'(snr_average)) >>> 2));
-        weight_exponent <= (work_exponent < 5'd10 ? 5'd10 : work_exponent) + 5'd6;
         weight_re <= '0;
         weight_im <= '0;
-        first_re <= block_weight_re;
-        first_im <= block_weight_im;
-        first_exponent <= block_weight_exponent;
+        first_re <= weight_re;
+        first_im <= weight_im;
+        first_exponent <= weight_exponent;
       end
 
       LOAD: begin
-        accumulator <= (48'(division_magnitude) << 9) - (48'(division_magnitude) << 6);
         quotient <= '0;
         step_count <= '0;
       end
 
       // Long division of the magnitude times 448 times 2^exponent by the block power.
       DIVIDE: begin
-        accumulator <= trial[48] ? doubled[47:0] : trial[47:0];
         quotient <= quotient_final;
         step_count <= step_count + 5'd1;
         if (step_count == division_steps - 5'd1) begin
@@ -295,62 +306,51 @@ module demod_block_engine
     endcase
   end
 
+  // The exponent starts at 16 so that the alignment of a first block, whose pair is never used, stays short.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) weight_exponent <= 5'd16;
+    else if (state == LOCK) weight_exponent <= (work_exponent < 5'd10 ? 5'd10 : work_exponent) + 5'd6;
+  end
+
   // COMMIT
+  // The record fields come from the meas context, the correlation and this block's results, which all
+  // hold past the record, so only the strobe is registered here.
+  logic meas_strobe;
+  assign meas = '{strobe: meas_strobe, tag: context_tag, index: context_index, frac: context_frac,
+                  pilot_i: 18'(correlation_re >>> 6), pilot_q: 18'(correlation_im >>> 6),
+                  phase: context_phase, freq: context_freq, snr: snr_block, locked: locked_new};
+
+  // The pair is read by the release in place. It is complete before the commit and stays until the
+  // lock step of the next block, long after the release has taken it.
+  assign pair_first_re = first_re;
+  assign pair_first_im = first_im;
+  assign pair_second_re = second_re;
+  assign pair_second_im = second_im;
+  assign pair_exponent = first_exponent;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      meas <= '0;
-      block_valid <= 1'b0;
+      meas_strobe <= 1'b0;
       locked <= 1'b0;
       good_count <= '0;
       bad_count <= '0;
       first_block <= 1'b1;
       snr_average <= '0;
-      block_weight_exponent <= 5'd16;
     end else begin
-      meas.strobe <= 1'b0;
+      meas_strobe <= commit;
       if (commit) begin
-        meas.strobe <= 1'b1;
-        meas.tag <= work_tag;
-        meas.index <= work_index;
-        meas.frac <= work_frac;
-        meas.pilot_i <= 18'(work_re >>> 6);
-        meas.pilot_q <= 18'(work_im >>> 6);
-        meas.phase <= work_phase;
-        meas.freq <= work_freq;
-        meas.snr <= snr_block;
-        meas.locked <= locked_new;
-        block_valid <= 1'b1;
         locked <= locked_new;
-        good_count <= good_new;
-        bad_count <= bad_new;
+        good_count <= good_next;
+        bad_count <= bad_next;
         first_block <= 1'b0;
         snr_average <= average_new;
-        block_weight_exponent <= weight_exponent;
       end
       if (stop || restart) begin
         locked <= 1'b0;
         good_count <= '0;
         bad_count <= '0;
       end
-      if (restart) begin
-        block_valid <= 1'b0;
-        first_block <= 1'b1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (commit) begin
-      block_weight_re <= weight_re;
-      block_weight_im <= weight_im;
-      if (pair_wanted) begin
-        pair_first_re <= first_re;
-        pair_first_im <= first_im;
-        pair_second_re <= second_re;
-        pair_second_im <= second_im;
-        pair_exponent <= first_exponent;
-        pair_locked <= locked_new;
-      end
+      if (restart) first_block <= 1'b1;
     end
   end
 

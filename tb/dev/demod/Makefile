@@ -5,7 +5,7 @@ RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv $(ROOT
 MODEL := $(ROOT)/model/src/demodulator.cpp
 SEEDS ?= 1 2 3 4
 
-.PHONY: all harness run lint synth ooc model_check loops clean
+.PHONY: all harness run lint synth area ooc model_check loops clean
 
 all: run
 
@@ -28,9 +28,12 @@ run: harness
 	$(BUILD)/harness/Vdemod_dev_top -scenario full -seed 11 -amp 8000 -esn0 20 -freq 9770 -ppm 80
 	$(BUILD)/harness/Vdemod_dev_top -scenario jump -slots 12
 	$(BUILD)/harness/Vdemod_dev_top -scenario reset -slots 14
+	$(BUILD)/harness/Vdemod_dev_top -scenario collide -slots 14
 	$(BUILD)/harness/Vdemod_dev_top -scenario plain -esn0 6 -freq -20000 -ppm -40 -seed 7 -slots 12
 	$(BUILD)/harness/Vdemod_dev_top -scenario plain -amp 800 -esn0 12 -freq 25000 -ppm -80 -seed 3 -slots 12
 	$(BUILD)/harness/Vdemod_dev_top -scenario plain -amp 8000 -esn0 -6 -freq 1000 -seed 5 -slots 8
+	$(BUILD)/harness/Vdemod_dev_top -scenario plain -amp 4000 -esn0 20 -ppm 6000 -seed 12 -slots 8
+	$(BUILD)/harness/Vdemod_dev_top -scenario plain -amp 4000 -esn0 20 -ppm -6000 -seed 12 -slots 8
 	$(BUILD)/harness/Vdemod_dev_top -scenario full -amp 6000 -esn0 16 -interferer -6 -seed 9
 	$(BUILD)/harness/Vdemod_dev_top -scenario plain -amp 1500 -esn0 16 -interferer 12 -seed 10 -slots 8
 	$(BUILD)/harness_link3/Vdemod_dev_top -scenario full -seed 4 -esn0 10 -freq -15000
@@ -52,6 +55,13 @@ synth: $(BUILD)/link_demodulator.json
 $(BUILD)/link_demodulator.json: $(RTL)
 	mkdir -p $(BUILD)
 	yosys -q -l $(BUILD)/synth.log -p "read_slang $(RTL) --top link_demodulator; synth_ecp5 -nowidelut -top link_demodulator -json $@; tee -o $(BUILD)/synth_stat.txt stat"
+
+# Logic cells count a CCU2C as two LUTs and a distributed RAM cell as four.
+area: synth
+	awk '/ LUT4$$/ {lut = $$1} / CCU2C$$/ {carry = $$1} / TRELLIS_DPR16X4$$/ {ram = $$1} / TRELLIS_FF$$/ {flop = $$1} \
+	  END {if (lut == "" || carry == "" || flop == "") {print "area: incomplete statistics" > "/dev/stderr"; exit 1} \
+	  printf "LUT4 %d CCU2C %d DPR16X4 %d logic cells %d FF %d\n", lut, carry, ram, lut + 2 * carry + 4 * ram, flop}' \
+	  $(BUILD)/synth_stat.txt
 
 ooc: synth
 	./ooc.sh $(BUILD) $(SEEDS)

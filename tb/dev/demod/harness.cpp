@@ -20,7 +20,7 @@
 namespace {
 
 struct Event {
-  enum Kind { kAssist, kEnable, kReset } kind;
+  enum Kind { kAssist, kEnable, kReset, kAssistWithSample } kind;
   fsic::DemodAssist assist;
   bool enable = true;
 };
@@ -132,6 +132,19 @@ int main(int argc, char** argv) {
     const long second = static_cast<long>(source.instant(9 * fsic::kSlotSymbols + 40));
     events.emplace(second, Event{Event::kReset, {}, true});
     add_assist(11, -40, -0.2, -0.4, -100.0);
+  } else if (scenario == "collide") {
+    // Records that arrive in the strobe cycle of the sample at which the pending record acts. The
+    // pending one must still act, and the new one waits for its own index.
+    auto add_with_sample = [&](long at_slot, long at_offset, long slot, long apply_offset, double timing) {
+      const long at = static_cast<long>(source.instant(at_slot * fsic::kSlotSymbols)) + at_offset;
+      const long symbol = slot * fsic::kSlotSymbols;
+      const long apply = static_cast<long>(source.instant(symbol)) + apply_offset;
+      events.emplace(at, Event{Event::kAssistWithSample, source.assist(symbol, apply, timing, 0.0, 0.0), true});
+    };
+    add_assist(4, 7, 0.05, 0.05, 50.0);
+    add_with_sample(4, 7, 6, 7, -0.05);
+    add_assist(8, -30, -0.2, 1.0, -300.0);
+    add_with_sample(8, -30, 10, 7, 0.1);
   } else if (scenario == "jump") {
     // Continuations that move the instant by six samples, so that jobs start late and catch up.
     add_assist(4, 15, -6.0, 0.0, 0.0);
@@ -200,6 +213,18 @@ int main(int argc, char** argv) {
     }
   };
 
+  auto drive_assist = [&](const fsic::DemodAssist& a) {
+    top->assist_strobe = 1;
+    top->assist_acquired = a.acquired;
+    top->assist_index = a.index;
+    top->assist_tag = a.tag;
+    top->assist_frame_slot = a.frame_slot;
+    top->assist_delay_int = a.delay_int;
+    top->assist_delay_frac = a.delay_frac;
+    top->assist_phase = a.phase;
+    top->assist_freq = static_cast<uint32_t>(a.freq);
+  };
+
   const long samples = static_cast<long>(source.instant(slots * fsic::kSlotSymbols));
   bool enable = false;
   for (long n = 0; n < samples; ++n) {
@@ -207,9 +232,12 @@ int main(int argc, char** argv) {
     top->sample_strobe = 0;
     top->assist_strobe = 0;
     auto range = events.equal_range(n);
+    const fsic::DemodAssist* with_sample = nullptr;
     for (auto it = range.first; it != range.second; ++it) {
       const Event& event = it->second;
-      if (event.kind == Event::kReset) {
+      if (event.kind == Event::kAssistWithSample) {
+        with_sample = &event.assist;
+      } else if (event.kind == Event::kReset) {
         top->rst = 1;
         tick();
         collect_rtl();
@@ -221,15 +249,7 @@ int main(int argc, char** argv) {
         model.set_enable(enable);
       } else {
         const fsic::DemodAssist& a = event.assist;
-        top->assist_strobe = 1;
-        top->assist_acquired = a.acquired;
-        top->assist_index = a.index;
-        top->assist_tag = a.tag;
-        top->assist_frame_slot = a.frame_slot;
-        top->assist_delay_int = a.delay_int;
-        top->assist_delay_frac = a.delay_frac;
-        top->assist_phase = a.phase;
-        top->assist_freq = static_cast<uint32_t>(a.freq);
+        drive_assist(a);
         model.assist(a);
       }
     }
@@ -243,9 +263,12 @@ int main(int argc, char** argv) {
     top->sample_index = sample.index;
     top->sample_i = static_cast<uint32_t>(sample.i) & 0x3ffff;
     top->sample_q = static_cast<uint32_t>(sample.q) & 0x3ffff;
+    if (with_sample) drive_assist(*with_sample);
     tick();
     collect_rtl();
+    top->assist_strobe = 0;
     model.step(sample);
+    if (with_sample) model.assist(*with_sample);
   }
   // Drain: run idle samples so that work in flight finishes on both sides.
   for (long n = samples; n < samples + 200; ++n) {
