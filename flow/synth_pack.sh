@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 set -uo pipefail
 
+mkdir -p build
 passed=0
 failed=0
 
