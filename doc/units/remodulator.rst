@@ -45,9 +45,10 @@ Port              Dir Type                  Meaning
 
 Requests must keep one cycle parity, that is every gap between two requests is even and at
 least 2 cycles. The subtractor derives its requests from the composite strobe, which has this
-property. The four multipliers serve two products per request five cycles apart, so a
-request on the other parity corrupts the answer of the one before it. A simulation assertion
-reports such a request.
+property. The four multipliers serve two products per request in consecutive cycles, and many
+values wait in registers that hold for two cycles, so a request one cycle after another
+corrupts the answer of the one before it. A simulation assertion reports a request that breaks
+the rule.
 
 Symbol buffer
 -------------
@@ -169,7 +170,7 @@ to become negations, and that count of negative symbols is added to half A. The 
 dimension) is exact, at most 12,180 in magnitude, and is carried as an 18-bit value.
 
 **Oscillator table.** The sine is a quarter wave of 512 entries, entry k =
-round(sin(2 pi (k + 1/2) / 2048) 2^19 / 7), in the free half of the symbol EBR. The phase is
+round(sin(2 pi (k + 1/2) / 2048) 2^19 / 7). The phase is
 truncated to 11 bits, and the half-entry offset puts every truncated phase at the centre of its
 bin. With quadrant ``phase[31:30]`` and index k = ``phase[29:21]``, sin uses entry k in
 quadrants 0 and 2 and entry 511 - k in quadrants 1 and 3, negated in quadrants 2 and 3. Cos uses
@@ -247,64 +248,98 @@ Implementation
 --------------
 
 The request pipe is 18 stages from activation to the output register, behind 6 entry cycles
-that set the symbol and parameter visibility above. Only the valid and enable bits shift through
-it. Values that must wait a fixed number of stages sit in distributed-RAM queues of 16 entries
-(TRELLIS_DPR16X4), each written by one stage and read by a later one, with a pointer per end
-that advances on that stage's valid bit:
+that set the symbol and parameter visibility above. Only the valid and enable bits shift
+through it every cycle. A value that must wait a fixed number of stages rides in registers
+that load every second stage, because a register loaded under a request holds for the two
+cycles until the next one:
 
-================= ==== =================== ======================================
-Queue             Bits Written, read       Requests in flight at most
-================= ==== =================== ======================================
-request index     16   entry, stage 0      3 (6 cycles, one request per 2 cycles)
-request index     16   entry, stage 17     12
-gain (``active``) 36   stage 1, 11         5
-parameter records 187  arrival, activation 2 (the queue of two)
-================= ==== =================== ======================================
+=============== ==== ================ =========
+Value           Bits Loaded at stage  Registers
+=============== ==== ================ =========
+request index   16   entry, 0 to 16   12
+gain            36   2 to 10          5
+phase[31:21]    11   2 to 8           4
+=============== ==== ================ =========
 
-The index queue has two read ports, so Yosys builds it twice. The pointers are reset with the
-unit, so a reset in mid-traffic leaves no stale entry behind, even though the RAM contents
-survive it.
+The gain is taken at stage 2, the last cycle before the next request can activate a new
+record. The two waiting parameter records are plain registers with a 187-bit read mux. As a
+two-word memory they went to distributed RAM, at about 1.5 logic cells per bit against one.
+
+The oscillator accumulators load a new record inside their carry chains (``remod_fused_adder``
+mode 2), so the load costs no LUTs. They have no reset, because no answer uses them before
+the first activation.
+
+The sine table is expanded to a full wave of 2,048 words in two EBRs at elaboration, from the
+quarter wave of the generated package. Each multiplier then keeps one operand source, and the
+two cycles of a request carry its two products:
+
+========== ================ ============================== ==============================
+Multiplier A operand        B operand, first cycle         B operand, second cycle
+========== ================ ============================== ==============================
+0          ``G_i``          cos (table port A)             sin (port A)
+1          ``G_q``          sin (port B)                   cos (port B)
+2          K, serial        ``z_i``                        ``z_i``
+3          K, serial        ``z_q``                        ``z_q``
+========== ================ ============================== ==============================
+
+The upper nine bits of every sine word are stored half a turn on and read with address bit 10
+inverted. With identical address nets the two EBRs stayed on one site in the static placer
+(RAM overlap at 20 % after 2,000 iterations on three seeds), and the run did not finish.
+
+One adder forms ``K_i`` at stage 12 and ``K_q`` at stage 13 (subtract, then add), and multipliers
+2 and 3 see them in that order. A second adder forms the imaginary output at stage 15 and the
+real output at stage 16 from the products and their delayed copies, with the operand choice
+and the sign inside the carry chain (mode 3). The rounding and the saturation are shared by the
+two outputs, which are loaded at stages 16 and 17.
+
+The window, the products and the pulse sum are pipelined so that every add is a two-input
+carry chain, except the two chains of each tap product, which share one stage. One adder per
+dimension adds half A and the sign count at stage 10 and half B at stage 11 (mode 4).
+
+``remod_fused_adder`` gates, inverts or selects its operands inside the CCU2C cells when
+``FSIC_FUSED_CARRY`` is defined, because Yosys does not fold the gates into the chain by
+itself. The carry generate of a CCU2C half is its table entry with C and D low, so every mode
+keeps its second operand at zero there:
+
+==== ========================= =========================================
+Mode First operand             Second operand
+==== ========================= =========================================
+0    ``a & a_control``         ``b & b_control``
+1    ``a ^ a_control``         ``b ^ b_control``
+2    ``a & ~a_control``        ``a_control ? b : b_control``
+3    ``a ^ a_control``         ``a_control ? b : b_control``
+4    ``a``                     ``a_control ? b : b_control``
+==== ========================= =========================================
+
+A carry input that is not constant costs one more CCU2C, which nextpnr places to feed the chain.
+The fused path needs ``tb/dev/remod/ccu2c_stub.sv`` and ``--blackboxed-module CCU2C`` on
+``read_slang``. Without the define the same adders are plain RTL. Both forms are proved equal
+with a Yosys SAT miter for every mode and width the two units use by
+``make -C tb/dev/remod equivalence``. A mode whose second operand is not zero with C and D low
+makes that proof fail.
 
 The life register has no reset, because it must count resets. Its power-up value of 1 comes from
 the bitstream. It steps when a reset-cleared flag is seen set for the first time, which is the
 second cycle after the reset ends. The earliest buffer write after a reset is at the end of
 that cycle, so it always carries the new life. The life field uses the three spare bits of the
-18-bit buffer word, and the comparison replaced the earlier first-tag check. That check saved a
-16-bit first tag and compared ``T - first`` modulo 2^16 with 2^15, so it also reported every
-symbol missing from 2^15 to 2^16 symbols after a reset (3.3 ms to 6.6 ms, and again every
-6.6 ms).
-
-The window, the products and the pulse sum are pipelined so that every add is a two-input
-carry chain, except the two chains of each tap product, which share one stage. The pulse sum is
-then ready a cycle before the multipliers are free, and it is held one more stage
-(``pulse_sum_i``) so the next request can start its own. The pulse table is read a stage after
-the fetch, which saves the 55-bit output copy, and the validity of a fetched entry against the
-first tag is decided at the fetch.
-
-``remod_fused_adder`` gates or inverts its operands inside the CCU2C cells when
-``FSIC_FUSED_CARRY`` is defined, because Yosys does not fold the gates into the chain by
-itself. That path needs ``tb/dev/remod/ccu2c_stub.sv`` and ``--blackboxed-module CCU2C`` on
-``read_slang``. Without the define the same adders are plain RTL. Both forms are proved equal
-with a Yosys SAT miter for every width the two units use (7, 8, 9, 10, 11, 12, 15, 19 and 21) by
-``make -C tb/dev/remod equivalence``.
+18-bit buffer word. It replaced a first-tag check that compared ``T - first`` modulo 2^16 with
+2^15, which also reported every symbol missing from 2^15 to 2^16 symbols after a reset.
 
 The out-of-context results of both units are in the Implementation results table of the
-residual subtractor note. Most of the remaining flip-flops are the window (128), the tap
-products (190 with their signs), the multiplier operand and product registers (212) and the
-oscillator accumulators (88). The multiplier registers could move into the MULT18X18D input and
-output registers, which Yosys does not infer for ECP5.
+residual subtractor note. The multiplier operand and product registers (about 250 flip-flops)
+could move into the MULT18X18D registers, which Yosys does not infer for ECP5.
 
 Known limitations
 -----------------
 
-* The unit uses 3 EBRs (two for the pulse table, one that holds the symbol buffer and the
-  sine) where the memory table of the architecture (Crosslink receiver architecture, Memories)
-  counts one. One EBR cannot deliver 16 coefficients of about 55 bits per
-  sample, and the 512-symbol buffer needs its own. Eight units take 24 EBRs instead of 8.
-* It uses about 280 LUT4s more than the estimate of 1,600 in the unit table of the
-  Requirements. The queues cost 17 TRELLIS_DPR16X4 more than before (6 logic cells each), so
-  the logic cells rose while the flip-flops fell, and the unit misses the fit budget on both
-  counts (see the results table of the residual subtractor note).
+* The unit uses 5 EBRs (two for the pulse table, two for the sine and one for the symbol
+  buffer) where the memory table of the architecture (Crosslink receiver architecture,
+  Memories) counts one. One EBR cannot deliver 16 coefficients of about 55 bits per sample,
+  and the 512-symbol buffer needs its own. The full-wave sine takes two EBRs to save about 200
+  logic cells of operand muxes, negation and a second rounding path. Eight units take 40 EBRs
+  instead of 8.
+* The flip-flops rose by about 570 to 2,367, because the queues moved from distributed RAM to
+  registers. Logic cells are the binding resource of the device, flip-flops are not.
 * A record that arrives while two are waiting is dropped. That case stops the simulation on its
   assertion, so it is not covered by the bit-exact run.
 * A gap in the symbol stream shifts the pilot-only scrambler until the next frame start.

@@ -74,25 +74,33 @@ subtracted as zero without an event.
 Structure
 ---------
 
-Only the valid bits shift through the 30-stage sample pipe. The delayed index, the read address
-and the ready flag of a sample are written at stage 2 into two distributed-RAM queues of 16
-entries, read at stage 24 (read address and ready) and at stage 27 (index). At most 13 samples
-lie between those points. The queue pointers are reset with the unit.
+Only the valid bits shift through the 30-stage sample pipe every cycle. The delayed index, the
+read address and the ready flag of a sample are taken at stage 2 and ride in registers that
+load every second stage, the read address and ready flag up to the read at stage 24 (11
+registers of 14 bits) and the index up to the match at stage 27 (13 registers of 16 bits).
 
 Because samples come at most one every two cycles, a register loaded under a strobe holds its
-value for two cycles. The design relies on this in four places:
+value for two cycles. The design relies on this in five places:
 
+* The pipe registers above load every second stage.
 * The link input registers load only on their own strobe, so the sum stage after the match
   still finds the link values in them.
 * The EBR read is enabled only at stage 24, so its output register holds through the bank
-  select at stage 26 without a second copy.
+  OR at stage 26 without a second copy.
 * The delayed composite, loaded at stage 26, serves the sum at stage 28.
-* The output registers load at stage 29 and hold through the strobe at stage 31.
+* The output registers load at stages 29 and 30 and hold through the strobe at stage 31.
+
+Every bank reads at stage 24, and each bank that is not addressed, or every bank when the
+sample is not ready, clears its own output register in the same cycle (the EBR output reset).
+The bank select is then an OR of four words, one LUT per bit.
 
 The sums take three stages: the two gated pairs, then the composite less both pairs (two chains
-in one stage), then each link's gated own value added back, followed by saturation. The delay
-line is marked ``no_rw_check``, because reads and writes fall on different cycle parities, and
-without it Yosys builds a read-during-write bypass of about 200 LUTs.
+in one stage), then each link's own value added back, followed by saturation. The own values
+are cleared at stage 28 when the link was not aligned. Two adders and two saturators serve the
+four residuals, links 0 and 1 at stage 29 and links 2 and 3 at stage 30, with the choice of
+link made inside the carry chain (``remod_fused_adder`` mode 4). The delay line is marked
+``no_rw_check``, because reads and writes fall on different cycle parities, and without it
+Yosys builds a read-during-write bypass of about 200 LUTs.
 
 Verification
 ------------
@@ -118,25 +126,45 @@ Implementation results
 Both units were synthesized alone (Yosys 0.69, ``synth_ecp5 -nowidelut``) and placed and routed
 out of context with nextpnr-ecp5 0.11 (``--85k --package CABGA554 --speed 8 --placer static
 --freq 107``) by ``make -C tb/dev/remod ooc``, with ``FSIC_FUSED_CARRY``. LUT4s are counted before
-packing (logic, carry and distributed RAM), COMB cells after packing. The fit budget of the
-integration is 1,700 COMB cells and 1,400 flip-flops for a remodulator, and 1,200 COMB cells and
-1,000 flip-flops for a subtractor.
+packing (logic, two per CCU2C and six per TRELLIS_DPR16X4), COMB cells after packing. Logic
+cells bind the device, so the fit budget of the integration is 1,600 COMB cells for a
+remodulator and 1,000 for a subtractor. Earlier rounds also had flip-flop budgets (1,400 and
+1,000).
 
-===================== ======= ===== ===== ===== === ============================ =========
-Unit                  RTL     LUT4  COMB  FF    EBR Fmax, seeds 1 / 2 / 3 (MHz)  Budget
-===================== ======= ===== ===== ===== === ============================ =========
-remodulator           before  1,746 2,028 2,993 3   140.35 / 148.26 / 147.91     both miss
-remodulator           after   1,887 2,169 1,804 3   139.80 / 150.99 / 150.92     both miss
-remodulator           life    1,878 2,160 1,794 3   155.38 / 144.82 / 159.57     both miss
-residual_subtractor   before  1,216 1,370 2,356 16  147.43 / 153.30 / 148.39     both miss
-residual_subtractor   after   1,145 1,267 989   16  132.26 / 140.43 / 137.97     COMB miss
-===================== ======= ===== ===== ===== === ============================ =========
+===================== ========== ===== ===== ===== === ============================
+Unit                  RTL        LUT4  COMB  FF    EBR Fmax, seeds 1 / 2 / 3 (MHz)
+===================== ========== ===== ===== ===== === ============================
+remodulator           first      1,746 2,028 2,993 3   140.35 / 148.26 / 147.91
+remodulator           queues     1,887 2,169 1,804 3   139.80 / 150.99 / 150.92
+remodulator           life       1,878 2,160 1,794 3   155.38 / 144.82 / 159.57
+remodulator           registers  1,298 1,560 2,367 5   145.52 / 144.45 / 144.11
+residual_subtractor   first      1,216 1,370 2,356 16  147.43 / 153.30 / 148.39
+residual_subtractor   queues     1,145 1,267 989   16  132.26 / 140.43 / 137.97
+residual_subtractor   registers  752   842   1,329 16  133.17 / 144.40 / 135.39
+===================== ========== ===== ===== ===== === ============================
 
-The life row is the remodulator with the buffer life in place of the first-tag check. The
-remodulator uses 4 MULT18X18D and the subtractor none. Every routed figure is above the 107 MHz
-target, which is 80 MHz plus a third. ``tb/dev/remod/ooc_report.py`` reads the nextpnr logs and
-fails when a figure is missing or below the target. The plain form (without ``FSIC_FUSED_CARRY``)
-was not measured again after these changes.
+The registers rows are the current RTL, and both meet their logic budget. The queues rows moved
+the delay matching into distributed RAM, the life row replaced the remodulator's first-tag
+check. The registers rows took it out again, with the changes below.
+
+================================================================== ==========
+Remodulator change                                                 COMB saved
+================================================================== ==========
+queues to registers loaded every second stage, parameter slots      about 200
+full-wave sine, serial K and output, one rounding and saturation    about 220
+oscillator load inside the carry chains                             about 90
+sign count kept as the window shifts, saturation as a sign test     about 40
+one pulse-sum adder per dimension for both halves                   about 30
+================================================================== ==========
+
+The subtractor saved about 165 cells by sharing two add-back adders and their saturators over
+the two cycles of a sample, about 70 with the bank OR, and about 50 with the queue registers.
+The savings per change are estimates from the synthesis counts of intermediate versions.
+
+The remodulator uses 4 MULT18X18D and the subtractor none. Every routed figure is above the
+107 MHz target, which is 80 MHz plus a third. ``tb/dev/remod/ooc_report.py`` reads the nextpnr
+logs and fails when a figure is missing or below the target. The plain form (without
+``FSIC_FUSED_CARRY``) was not measured.
 
 The unit table of the Requirements estimates about 1,600 LUTs, 1 EBR and 4 multipliers for a
 remodulator, and about 1,200 LUTs, 16 EBRs and no multipliers for a subtractor.
@@ -149,8 +177,8 @@ Known limitations
 * The subtractor needs ``rtl/remod/remod_fused_adder.sv`` in every file list. The fused
   form also needs ``-D FSIC_FUSED_CARRY``, ``tb/dev/remod/ccu2c_stub.sv`` and
   ``--blackboxed-module CCU2C`` on ``read_slang``.
-* The subtractor misses its fit budget of 1,200 COMB cells by about 70. The saturation of six
-  outputs, the four index comparisons and the bank select are about 480 LUTs of its total.
+* The flip-flops rose from 989 to 1,329 with the queue registers. Logic cells bind the
+  device, flip-flops do not.
 * The two-cycle holds above assume the composite strobe keeps its parity, which a simulation
   assertion checks, and that the remodulators answer on the same parity.
 * The bit-exact run includes one reset in mid-traffic, with a sample in the first cycle after

@@ -148,17 +148,14 @@ module remodulator
     end
 
   // REQUEST ENTRY
-  // Only the valid and enable bits shift. The request index waits in a distributed-RAM
-  // queue, read at activation and at the output, which holds at most 12 requests.
-  localparam int QUEUE_DEPTH = 16;
-  localparam int QUEUE_WIDTH = $clog2(QUEUE_DEPTH);
+  // Only the valid and enable bits shift every cycle. The request index rides in registers
+  // loaded every second stage, which is enough because requests come at least two cycles apart.
+  localparam int ENTRY_HOPS = ENTRY_STAGES / 2;
+  localparam int INDEX_HOPS = LAST_STAGE / 2 + 1;
 
   logic [ENTRY_STAGES-1:0] entry_valid;
   logic [ENTRY_STAGES-1:0] entry_enable;
-  logic [INDEX_WIDTH-1:0]  index_queue [QUEUE_DEPTH];
-  logic [QUEUE_WIDTH-1:0]  index_write;
-  logic [QUEUE_WIDTH-1:0]  activation_slot;
-  logic [QUEUE_WIDTH-1:0]  output_slot;
+  logic [INDEX_WIDTH-1:0]  entry_index [ENTRY_HOPS];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) entry_valid <= '0;
@@ -166,39 +163,42 @@ module remodulator
 
   always_ff @(posedge clk) begin
     entry_enable <= {entry_enable[ENTRY_STAGES-2:0], enable};
-    if (request.strobe) index_queue[index_write] <= request.index;
+    if (request.strobe) entry_index[0] <= request.index;
+    for (int k = 1; k < ENTRY_HOPS; k++)
+      if (entry_valid[2*k-1]) entry_index[k] <= entry_index[k-1];
   end
 
   // Stage k of the pipe holds the request that reached activation k cycles ago
   logic [LAST_STAGE:0]    stage_valid;
   logic [INDEX_WIDTH-1:0] stage_index [2];
+  logic [INDEX_WIDTH-1:0] index_hop [INDEX_HOPS];  // loaded at stage 2k, read at 2k + 1 and 2k + 2
 
   assign stage_valid[0] = entry_valid[ENTRY_STAGES-1];
-  assign stage_index[0] = index_queue[activation_slot];
+  assign stage_index[0] = entry_index[ENTRY_HOPS-1];
+  assign stage_index[1] = index_hop[0];
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      stage_valid[LAST_STAGE:1] <= '0;
-      index_write               <= '0;
-      activation_slot           <= '0;
-      output_slot               <= '0;
-    end else begin
-      stage_valid[LAST_STAGE:1] <= stage_valid[LAST_STAGE-1:0];
-      if (request.strobe)             index_write     <= index_write + 1'b1;
-      if (stage_valid[0])             activation_slot <= activation_slot + 1'b1;
-      if (stage_valid[LAST_STAGE])    output_slot     <= output_slot + 1'b1;
-    end
+    if (rst) stage_valid[LAST_STAGE:1] <= '0;
+    else     stage_valid[LAST_STAGE:1] <= stage_valid[LAST_STAGE-1:0];
 
-  always_ff @(posedge clk) stage_index[1] <= stage_index[0];
+  always_ff @(posedge clk) begin
+    if (stage_valid[0]) index_hop[0] <= stage_index[0];
+    for (int k = 1; k < INDEX_HOPS; k++)
+      if (stage_valid[2*k]) index_hop[k] <= index_hop[k-1];
+  end
 
   // PARAMETER QUEUE
+  // Two plain registers, because a two-word memory ends up in distributed RAM at about
+  // three times the cost
   logic       param_valid;
   track_t     param_track;
-  track_t     pending [2];
+  track_t     waiting_0;
+  track_t     waiting_1;
   track_t     head;
   logic [1:0] pending_count;
   logic       write_slot;
   logic       read_slot;
+  logic       accept;
   track_t     active;
   logic [INDEX_WIDTH-1:0] since_head;
   logic       activate;
@@ -222,12 +222,15 @@ module remodulator
   end
 
   // A record that arrives with two waiting is dropped, one taken in the same cycle frees its slot
-  assign head       = pending[read_slot];
+  assign head       = read_slot ? waiting_1 : waiting_0;
   assign since_head = stage_index[0] - head.index;
   assign activate   = stage_valid[0] && pending_count != 2'd0 && !since_head[INDEX_WIDTH-1];
+  assign accept     = param_valid && (pending_count != 2'd2 || activate);
 
-  always_ff @(posedge clk)
-    if (param_valid && (pending_count != 2'd2 || activate)) pending[write_slot] <= param_track;
+  always_ff @(posedge clk) begin
+    if (accept && !write_slot) waiting_0 <= param_track;
+    if (accept && write_slot)  waiting_1 <= param_track;
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -235,9 +238,9 @@ module remodulator
       write_slot    <= 1'b0;
       read_slot     <= 1'b0;
     end else begin
-      if (param_valid && (pending_count != 2'd2 || activate)) write_slot <= !write_slot;
-      if (activate) read_slot <= !read_slot;
-      case ({param_valid && (pending_count != 2'd2 || activate), activate})
+      if (accept)   write_slot <= !write_slot;
+      if (activate) read_slot  <= !read_slot;
+      case ({accept, activate})
         2'b10:   pending_count <= pending_count + 2'd1;
         2'b01:   pending_count <= pending_count - 2'd1;
         default: ;
@@ -253,49 +256,43 @@ module remodulator
     else     activated <= activate;
 
   // POSITION AND OSCILLATOR
+  // The accumulators load inside their carry chains and need no reset, since no answer uses
+  // them before the first activation.
   logic [INDEX_WIDTH+5:0]         position_c;
   logic [TAG_WIDTH-1:0]           tag_ahead_c;
   logic [31:0]                    phase_acc;
   logic [55:0]                    freq_acc;
+  logic [31:0]                    phase_next;
+  logic [55:0]                    freq_next;
   logic                           stage_enable;
   logic [LAST_STAGE:2]            stage_on;
-  logic [2*SAMPLE_WIDTH-1:0]      gain_queue [QUEUE_DEPTH];  // {gain_q, gain_i} from stage 1 to stage 11
-  logic [QUEUE_WIDTH-1:0]         gain_write;
-  logic [QUEUE_WIDTH-1:0]         gain_read;
-  logic signed [SAMPLE_WIDTH-1:0] gain_i_late;
-  logic signed [SAMPLE_WIDTH-1:0] gain_q_late;
+  logic [2*SAMPLE_WIDTH-1:0]      gain_hop [5];  // {gain_q, gain_i}, loaded at stage 2k + 2
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      phase_acc <= '0;
-      freq_acc  <= '0;
-    end else if (stage_valid[1]) begin
-      if (activated) begin
-        phase_acc <= active.phase;
-        freq_acc  <= {active.freq, 24'd0};
-      end else begin
-        phase_acc <= phase_acc + freq_acc[55:24];
-        freq_acc  <= freq_acc + 56'(active.rate);
-      end
+  remod_fused_adder #(.WIDTH(32), .MODE(2)) phase_adder (
+    .a(phase_acc), .a_control({32{activated}}), .b(active.phase), .b_control(freq_acc[55:24]),
+    .carry_in(1'b0), .sum(phase_next)
+  );
+
+  remod_fused_adder #(.WIDTH(56), .MODE(2)) freq_adder (
+    .a(freq_acc), .a_control({56{activated}}), .b({active.freq, 24'd0}), .b_control(56'(active.rate)),
+    .carry_in(1'b0), .sum(freq_next)
+  );
+
+  always_ff @(posedge clk)
+    if (stage_valid[1]) begin
+      phase_acc <= phase_next;
+      freq_acc  <= freq_next;
     end
 
+  // The gain is taken at stage 2, the last cycle before the next request can activate a record
   always_ff @(posedge clk) begin
-    stage_enable   <= entry_enable[ENTRY_STAGES-1];
-    position_c     <= {stage_index[1], 6'b000000} - active.peak;
-    tag_ahead_c    <= active.tag_ahead;
-    if (stage_valid[1]) gain_queue[gain_write] <= {active.gain_q, active.gain_i};
+    stage_enable <= entry_enable[ENTRY_STAGES-1];
+    position_c   <= {stage_index[1], 6'b000000} - active.peak;
+    tag_ahead_c  <= active.tag_ahead;
+    if (stage_valid[2]) gain_hop[0] <= {active.gain_q, active.gain_i};
+    for (int k = 1; k < 5; k++)
+      if (stage_valid[2*k+2]) gain_hop[k] <= gain_hop[k-1];
   end
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      gain_write <= '0;
-      gain_read  <= '0;
-    end else begin
-      if (stage_valid[1])  gain_write <= gain_write + 1'b1;
-      if (stage_valid[11]) gain_read  <= gain_read + 1'b1;
-    end
-
-  assign {gain_q_late, gain_i_late} = gain_queue[gain_read];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) stage_on <= '0;
@@ -306,29 +303,17 @@ module remodulator
   logic [TAG_WIDTH-1:0] newest_d;
   logic [8:0]           address_a_d;
   logic [8:0]           address_b_d;
-  logic [8:0]           phase_index;
-  logic [1:0]           quadrant;
-  logic [8:0]           cos_address [3:7];
-  logic [8:0]           sin_address [3:8];
-  logic [9:3]           cos_negate;
-  logic [10:3]          sin_negate;
+  logic [10:0]          phase_hop [4];  // phase[31:21], loaded at stage 2k + 2
 
   assign symbol_offset = position_c[INDEX_WIDTH+5:8];
-  assign quadrant      = phase_acc[31:30];
-  assign phase_index   = phase_acc[29:21];
 
   always_ff @(posedge clk) begin
-    newest_d       <= tag_ahead_c + {{2{symbol_offset[13]}}, symbol_offset};
-    address_a_d    <= {1'b0, position_c[7:0]};
-    address_b_d    <= 9'd256 - {1'b0, position_c[7:0]};
-    cos_address[3] <= quadrant[0] ? phase_index : ~phase_index;
-    cos_negate[3]  <= quadrant[0] ^ quadrant[1];
-    sin_address[3] <= quadrant[0] ? ~phase_index : phase_index;
-    sin_negate[3]  <= quadrant[1];
-    for (int k = 4; k <= 7; k++) cos_address[k] <= cos_address[k-1];
-    for (int k = 4; k <= 8; k++) sin_address[k] <= sin_address[k-1];
-    cos_negate[9:4]  <= cos_negate[8:3];
-    sin_negate[10:4] <= sin_negate[9:3];
+    newest_d    <= tag_ahead_c + {{2{symbol_offset[13]}}, symbol_offset};
+    address_a_d <= {1'b0, position_c[7:0]};
+    address_b_d <= 9'd256 - {1'b0, position_c[7:0]};
+    if (stage_valid[2]) phase_hop[0] <= phase_acc[31:21];
+    for (int k = 1; k < 4; k++)
+      if (stage_valid[2*k+2]) phase_hop[k] <= phase_hop[k-1];
   end
 
   // FETCH DECISION
@@ -368,44 +353,74 @@ module remodulator
   end
 
   // BLOCK RAMS
-  // Words 0-511 hold {life, tag[15:9], Q, I} by tag[8:0], words 512-1023 the quarter-wave sine.
-  logic [17:0]                buffer [1024];
-  logic [9:0]                 port_a_address;
+  // The buffer holds {life, tag[15:9], Q, I} by tag[8:0]. The sine is kept as a full wave in
+  // two more EBRs, so both ports read without negation and each multiplier sees cos and sin in
+  // consecutive cycles.
+  logic [17:0]                buffer [512];
+  logic [8:0]                 port_a_address;
   logic [17:0]                port_a_data;
-  logic [9:0]                 port_b_address;
-  logic [17:0]                port_b_data;
+  logic [8:0]                 wave_low [2048];
+  logic [8:0]                 wave_high [2048];  // stored half a turn on
+  logic [10:0]                wave_a_address;
+  logic [10:0]                wave_b_address;
+  logic signed [17:0]         wave_a_data;
+  logic signed [17:0]         wave_b_data;
   logic [PULSE_WORD_BITS-1:0] pulse_rom [512];
   logic [8:0]                 pulse_address;
   logic [PULSE_WORD_BITS-1:0] pulse_data;
 
+  // Full-wave entry p from the quarter wave, quadrant p[10:9]
+  function automatic logic [17:0] wave_value(input int p);
+    logic [8:0] k;
+    k = 9'(p);
+    case (p / 512)
+      0:       return SINE[k];
+      1:       return SINE[511 - k];
+      2:       return -SINE[k];
+      default: return -SINE[511 - k];
+    endcase
+  endfunction
+
   initial begin
     for (int k = 0; k < 512; k++) buffer[k] = '0;
-    for (int k = 0; k < 512; k++) buffer[512 + k] = SINE[k];
+    for (int p = 0; p < 2048; p++) begin
+      wave_low[p]          = wave_value(p)[8:0];
+      wave_high[p ^ 1024]  = wave_value(p)[17:9];
+    end
     for (int k = 0; k < 512; k++) pulse_rom[k] = (k < PULSE_WORDS) ? PULSE[k] : '0;
   end
 
-  assign port_a_address = fetch_now ? {1'b0, newest_d[8:0]} : {1'b0, write_address};
-  assign port_b_address = stage_valid[7] ? {1'b1, cos_address[7]} : {1'b1, sin_address[8]};
+  // Port A reads cos then sin, port B sin then cos, a quarter turn being 512 entries
+  assign port_a_address = fetch_now ? newest_d[8:0] : write_address;
+  assign wave_a_address = {phase_hop[3][10:9] + 2'(stage_valid[9]), phase_hop[3][8:0]};
+  assign wave_b_address = {phase_hop[3][10:9] + 2'(stage_valid[10]), phase_hop[3][8:0]};
   assign pulse_address  = stage_valid[4] ? address_a_e : address_b_f;
 
   always_ff @(posedge clk)
     if (write_now) buffer[port_a_address] <= {life, write_data};
     else           port_a_data <= buffer[port_a_address];
 
-  always_ff @(posedge clk) port_b_data <= buffer[port_b_address];
+  // The upper half is stored half a turn on, so the two EBRs differ in their address nets.
+  // With identical nets the static placer never pulls them apart.
+  always_ff @(posedge clk) begin
+    wave_a_data <= {wave_high[wave_a_address ^ 11'h400], wave_low[wave_a_address]};
+    wave_b_data <= {wave_high[wave_b_address ^ 11'h400], wave_low[wave_b_address]};
+  end
 
   always_ff @(posedge clk) pulse_data <= pulse_rom[pulse_address];
 
   // RAM OUTPUT REGISTERS
   logic [17:0]        entry_f;
-  logic signed [17:0] trig_f;
+  logic signed [17:0] trig_a;
+  logic signed [17:0] trig_b;
   logic               fetch_f;
   logic               flush_f;
   logic [15:9]        newest_slot_f;
 
   always_ff @(posedge clk) begin
     entry_f       <= port_a_data;
-    trig_f        <= port_b_data;
+    trig_a        <= wave_a_data;
+    trig_b        <= wave_b_data;
     fetch_f       <= fetch_e;
     flush_f       <= flush_e;
     newest_slot_f <= newest_slot_e;
@@ -433,31 +448,29 @@ module remodulator
 
   // MISSING SYMBOLS AND SIGN COUNT
   // A negative symbol inverts its product, which falls one short of the negation, so the count
-  // of negative symbols is added once per request.
+  // of negative symbols is added once per request. The count follows the window as it shifts,
+  // and every first request after a reset flushes both.
   logic [LAST_STAGE:7] stage_late;
+  logic [4:0]          negative_count_i;
+  logic [4:0]          negative_count_q;
   logic [4:0]          restore_i [7:10];
   logic [4:0]          restore_q [7:10];
 
-  function automatic logic [4:0] count_negative(input logic [WINDOW-1:0] negative);
-    logic [4:0] count;
-    count = '0;
-    for (int k = 0; k < WINDOW; k++) count = count + 5'(negative[k]);
-    return count;
-  endfunction
+  always_ff @(posedge clk)
+    if (shift_window) begin
+      negative_count_i <= (flush_f ? 5'd0 : negative_count_i - 5'(slot_value[0][3]))
+                          + 5'(entry_ok && entry_f[3]);
+      negative_count_q <= (flush_f ? 5'd0 : negative_count_q - 5'(slot_value[0][7]))
+                          + 5'(entry_ok && entry_f[7]);
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) stage_late <= '0;
     else     stage_late <= {stage_late[LAST_STAGE-1:7], stage_valid[6] && !(&slot_valid)};
 
   always_ff @(posedge clk) begin
-    logic [WINDOW-1:0] negative_i;
-    logic [WINDOW-1:0] negative_q;
-    for (int k = 0; k < WINDOW; k++) begin
-      negative_i[k] = slot_value[k][3];
-      negative_q[k] = slot_value[k][7];
-    end
-    restore_i[7] <= count_negative(negative_i);
-    restore_q[7] <= count_negative(negative_q);
+    restore_i[7] <= negative_count_i;
+    restore_q[7] <= negative_count_q;
     for (int k = 8; k <= 10; k++) begin
       restore_i[k] <= restore_i[k-1];
       restore_q[k] <= restore_q[k-1];
@@ -494,17 +507,21 @@ module remodulator
     assign operand     = stage_valid[7] ? slot_value[HALF + tap] : slot_value[HALF - 1 - tap];
 
     remod_fused_adder #(.WIDTH(W)) rows_i_adder (
-      .a(coefficient), .a_control({W{operand[0]}}), .b(doubled), .b_control({W{operand[1]}}), .sum(rows_i_sum)
+      .a(coefficient), .a_control({W{operand[0]}}), .b(doubled), .b_control({W{operand[1]}}),
+      .carry_in(1'b0), .sum(rows_i_sum)
     );
     remod_fused_adder #(.WIDTH(W)) rows_q_adder (
-      .a(coefficient), .a_control({W{operand[4]}}), .b(doubled), .b_control({W{operand[5]}}), .sum(rows_q_sum)
+      .a(coefficient), .a_control({W{operand[4]}}), .b(doubled), .b_control({W{operand[5]}}),
+      .carry_in(1'b0), .sum(rows_q_sum)
     );
 
     remod_fused_adder #(.WIDTH(W)) product_i_adder (
-      .a(rows_i_sum), .a_control('1), .b(quadrupled), .b_control({W{operand[2]}}), .sum(product_i_sum)
+      .a(rows_i_sum), .a_control('1), .b(quadrupled), .b_control({W{operand[2]}}),
+      .carry_in(1'b0), .sum(product_i_sum)
     );
     remod_fused_adder #(.WIDTH(W)) product_q_adder (
-      .a(rows_q_sum), .a_control('1), .b(quadrupled), .b_control({W{operand[6]}}), .sum(product_q_sum)
+      .a(rows_q_sum), .a_control('1), .b(quadrupled), .b_control({W{operand[6]}}),
+      .carry_in(1'b0), .sum(product_q_sum)
     );
 
     always_ff @(posedge clk) begin
@@ -530,29 +547,33 @@ module remodulator
   logic signed [9:0]           lower_q;
   logic signed [SUM_WIDTH-1:0] half_i;
   logic signed [SUM_WIDTH-1:0] half_q;
-  logic signed [SUM_WIDTH-1:0] first_half_i;
-  logic signed [SUM_WIDTH-1:0] first_half_q;
-  logic signed [17:0]          pulse_sum_i;  // held one more stage, so the next request can start its sum
-  logic signed [17:0]          pulse_sum_q;
-  logic signed [17:0]          pulse_i;
+  logic signed [17:0]          pulse_acc_i;  // half A plus the sign count, then plus half B
+  logic signed [17:0]          pulse_acc_q;
+  logic [17:0]                 pulse_next_i;
+  logic [17:0]                 pulse_next_q;
+  logic signed [17:0]          pulse_i;      // held for both output products
   logic signed [17:0]          pulse_q;
 
   for (genvar pair = 0; pair < 2; pair++) begin : gen_pair
-    remod_fused_adder #(.WIDTH(15), .INVERT(1'b1)) upper_i_adder (
+    remod_fused_adder #(.WIDTH(15), .MODE(1)) upper_i_adder (
       .a(15'(product_i[2*pair])), .a_control({15{negative_i[2*pair]}}),
-      .b(15'(product_i[2*pair+1])), .b_control({15{negative_i[2*pair+1]}}), .sum(upper_pair_i_sum[pair])
+      .b(15'(product_i[2*pair+1])), .b_control({15{negative_i[2*pair+1]}}), .carry_in(1'b0),
+      .sum(upper_pair_i_sum[pair])
     );
-    remod_fused_adder #(.WIDTH(15), .INVERT(1'b1)) upper_q_adder (
+    remod_fused_adder #(.WIDTH(15), .MODE(1)) upper_q_adder (
       .a(15'(product_q[2*pair])), .a_control({15{negative_q[2*pair]}}),
-      .b(15'(product_q[2*pair+1])), .b_control({15{negative_q[2*pair+1]}}), .sum(upper_pair_q_sum[pair])
+      .b(15'(product_q[2*pair+1])), .b_control({15{negative_q[2*pair+1]}}), .carry_in(1'b0),
+      .sum(upper_pair_q_sum[pair])
     );
-    remod_fused_adder #(.WIDTH(10), .INVERT(1'b1)) lower_i_adder (
+    remod_fused_adder #(.WIDTH(10), .MODE(1)) lower_i_adder (
       .a(10'(product_i[4+2*pair])), .a_control({10{negative_i[4+2*pair]}}),
-      .b(10'(product_i[5+2*pair])), .b_control({10{negative_i[5+2*pair]}}), .sum(lower_pair_i_sum[pair])
+      .b(10'(product_i[5+2*pair])), .b_control({10{negative_i[5+2*pair]}}), .carry_in(1'b0),
+      .sum(lower_pair_i_sum[pair])
     );
-    remod_fused_adder #(.WIDTH(10), .INVERT(1'b1)) lower_q_adder (
+    remod_fused_adder #(.WIDTH(10), .MODE(1)) lower_q_adder (
       .a(10'(product_q[4+2*pair])), .a_control({10{negative_q[4+2*pair]}}),
-      .b(10'(product_q[5+2*pair])), .b_control({10{negative_q[5+2*pair]}}), .sum(lower_pair_q_sum[pair])
+      .b(10'(product_q[5+2*pair])), .b_control({10{negative_q[5+2*pair]}}), .carry_in(1'b0),
+      .sum(lower_pair_q_sum[pair])
     );
   end
 
@@ -563,90 +584,99 @@ module remodulator
       lower_pair_i[k] <= lower_pair_i_sum[k];
       lower_pair_q[k] <= lower_pair_q_sum[k];
     end
-    upper_i      <= upper_pair_i[0] + upper_pair_i[1];
-    upper_q      <= upper_pair_q[0] + upper_pair_q[1];
-    lower_i      <= lower_pair_i[0] + lower_pair_i[1];
-    lower_q      <= lower_pair_q[0] + lower_pair_q[1];
-    half_i       <= SUM_WIDTH'(upper_i) + SUM_WIDTH'(lower_i);
-    half_q       <= SUM_WIDTH'(upper_q) + SUM_WIDTH'(lower_q);
-    first_half_i <= half_i + SUM_WIDTH'(restore_i[10]);
-    first_half_q <= half_q + SUM_WIDTH'(restore_q[10]);
-    if (stage_valid[11]) begin
-      pulse_sum_i <= 18'(first_half_i) + 18'(half_i);
-      pulse_sum_q <= 18'(first_half_q) + 18'(half_q);
+    upper_i <= upper_pair_i[0] + upper_pair_i[1];
+    upper_q <= upper_pair_q[0] + upper_pair_q[1];
+    lower_i <= lower_pair_i[0] + lower_pair_i[1];
+    lower_q <= lower_pair_q[0] + lower_pair_q[1];
+    half_i  <= SUM_WIDTH'(upper_i) + SUM_WIDTH'(lower_i);
+    half_q  <= SUM_WIDTH'(upper_q) + SUM_WIDTH'(lower_q);
+  end
+
+  // One adder per dimension serves both halves of a request
+  remod_fused_adder #(.WIDTH(18), .MODE(4)) pulse_i_adder (
+    .a(18'(half_i)), .a_control({18{stage_valid[10]}}), .b(18'(restore_i[10])), .b_control(pulse_acc_i),
+    .carry_in(1'b0), .sum(pulse_next_i)
+  );
+  remod_fused_adder #(.WIDTH(18), .MODE(4)) pulse_q_adder (
+    .a(18'(half_q)), .a_control({18{stage_valid[10]}}), .b(18'(restore_q[10])), .b_control(pulse_acc_q),
+    .carry_in(1'b0), .sum(pulse_next_q)
+  );
+
+  always_ff @(posedge clk) begin
+    if (stage_valid[10] || stage_valid[11]) begin
+      pulse_acc_i <= pulse_next_i;
+      pulse_acc_q <= pulse_next_q;
     end
     if (stage_valid[12]) begin
-      pulse_i <= pulse_sum_i;
-      pulse_q <= pulse_sum_q;
+      pulse_i <= pulse_acc_i;
+      pulse_q <= pulse_acc_q;
     end
   end
 
   // ROTATION AND GAIN
-  // Four multipliers serve two complex products per request, the gain times the oscillator
-  // at stage 12 and that times the pulse sum at stage 15. The odd distance keeps them apart
-  // as long as requests come on one cycle parity.
-  logic signed [17:0] cos_value;
-  logic signed [17:0] sin_value;
-  logic signed [17:0] mult_a [4];
-  logic signed [17:0] mult_b [4];
-  logic signed [35:0] mult_p [4];
-  logic signed [36:0] diff_re;
-  logic signed [36:0] diff_im;
-  logic signed [36:0] full_re;
-  logic signed [36:0] full_im;
-  logic signed [17:0] k_i;
-  logic signed [17:0] k_q;
+  // Each multiplier keeps one operand source, and the two cycles of a request carry the two
+  // products it owes. K is formed at stage 12 (real part) and 13 (imaginary part) by one
+  // adder, then K times the pulse sum gives the imaginary output at stage 15 and the real one
+  // at 16, again from one adder.
+  logic signed [17:0] gain_i_late;
+  logic signed [17:0] gain_q_late;
+  logic signed [35:0] rotate_a;
+  logic signed [35:0] rotate_b;
+  logic [34:0]        k_sum;
+  logic signed [17:0] k_value;      // K_i at stage 13, K_q at stage 14
+  logic signed [35:0] scale_i;
+  logic signed [35:0] scale_q;
+  logic signed [35:0] scale_i_d1;
+  logic signed [35:0] scale_i_d2;
+  logic signed [35:0] scale_q_d1;
+  logic [33:0]        out_sum;
+  logic signed [33:0] full;         // imaginary output at stage 16, real at 17
+
+  assign {gain_q_late, gain_i_late} = gain_hop[4];
 
   always_ff @(posedge clk) begin
-    if (stage_valid[9])  cos_value <= cos_negate[9] ? -trig_f : trig_f;
-    if (stage_valid[10]) sin_value <= sin_negate[10] ? -trig_f : trig_f;
+    rotate_a <= gain_i_late * trig_a;
+    rotate_b <= gain_q_late * trig_b;
   end
+
+  remod_fused_adder #(.WIDTH(35), .MODE(1)) k_adder (
+    .a(35'(rotate_b)), .a_control({35{stage_valid[12]}}), .b(35'(rotate_a)), .b_control('0),
+    .carry_in(stage_valid[12]), .sum(k_sum)
+  );
+
+  always_ff @(posedge clk) k_value <= k_sum[34:17];
 
   always_ff @(posedge clk) begin
-    if (stage_valid[11]) begin
-      mult_a[0] <= gain_i_late; mult_b[0] <= cos_value;
-      mult_a[1] <= gain_q_late; mult_b[1] <= sin_value;
-      mult_a[2] <= gain_i_late; mult_b[2] <= sin_value;
-      mult_a[3] <= gain_q_late; mult_b[3] <= cos_value;
-    end else if (stage_valid[14]) begin
-      mult_a[0] <= k_i; mult_b[0] <= pulse_i;
-      mult_a[1] <= k_q; mult_b[1] <= pulse_q;
-      mult_a[2] <= k_i; mult_b[2] <= pulse_q;
-      mult_a[3] <= k_q; mult_b[3] <= pulse_i;
-    end
-    for (int k = 0; k < 4; k++) mult_p[k] <= mult_a[k] * mult_b[k];
+    scale_i    <= k_value * pulse_i;
+    scale_q    <= k_value * pulse_q;
+    scale_i_d1 <= scale_i;
+    scale_i_d2 <= scale_i_d1;
+    scale_q_d1 <= scale_q;
   end
 
-  assign diff_re = 37'(mult_p[0]) - 37'(mult_p[1]);
-  assign diff_im = 37'(mult_p[2]) + 37'(mult_p[3]);
+  remod_fused_adder #(.WIDTH(34), .MODE(3)) out_adder (
+    .a(34'(scale_q_d1)), .a_control({34{stage_valid[16]}}), .b(34'(scale_i_d2)), .b_control(34'(scale_i)),
+    .carry_in(stage_valid[16]), .sum(out_sum)
+  );
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[13]) begin
-      k_i <= diff_re[34:17];
-      k_q <= diff_im[34:17];
-    end
-    if (stage_valid[16]) begin
-      full_re <= diff_re;
-      full_im <= diff_im;
-    end
-  end
+  always_ff @(posedge clk) full <= out_sum;
 
   // OUTPUT
+  // Written as a sign test so that each output bit is one LUT
   function automatic logic signed [SAMPLE_WIDTH-1:0] saturate(input logic signed [21:0] value);
-    if (value > 22'sd131071)       return 18'sd131071;
-    else if (value < -22'sd131072) return -18'sd131072;
-    else                           return value[SAMPLE_WIDTH-1:0];
+    logic in_range;
+    in_range = &value[21:17] || !(|value[21:17]);
+    return in_range ? value[SAMPLE_WIDTH-1:0] : {value[21], {(SAMPLE_WIDTH-1){!value[21]}}};
   endfunction
 
-  logic signed [21:0]             rounded_i;
-  logic signed [21:0]             rounded_q;
+  logic signed [21:0]             rounded;
+  logic signed [SAMPLE_WIDTH-1:0] limited;
   logic                           out_strobe;
-  logic [INDEX_WIDTH-1:0]         out_index;
   logic signed [SAMPLE_WIDTH-1:0] out_i;
   logic signed [SAMPLE_WIDTH-1:0] out_q;
 
-  assign rounded_i = full_re[33:12] + 22'(full_re[11]);
-  assign rounded_q = full_im[33:12] + 22'(full_im[11]);
+  assign rounded = full[33:12] + 22'(full[11]);
+  assign limited = saturate(rounded);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -658,12 +688,11 @@ module remodulator
     end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[LAST_STAGE]) out_index <= index_queue[output_slot];
-    out_i     <= stage_on[LAST_STAGE] ? saturate(rounded_i) : '0;
-    out_q     <= stage_on[LAST_STAGE] ? saturate(rounded_q) : '0;
+    if (stage_valid[LAST_STAGE-1]) out_q <= stage_on[LAST_STAGE-1] ? limited : '0;
+    if (stage_valid[LAST_STAGE])   out_i <= stage_on[LAST_STAGE] ? limited : '0;
   end
 
-  assign remodulated = '{strobe: out_strobe, index: out_index, i: out_i, q: out_q};
+  assign remodulated = '{strobe: out_strobe, index: index_hop[INDEX_HOPS-1], i: out_i, q: out_q};
 
   // CHECKS
 `ifndef SYNTHESIS

@@ -75,20 +75,18 @@ module residual_subtractor
     end
 
   // SAMPLE PIPE
-  // Only the valid bits shift. The index, read address and ready flag of a sample wait in
-  // small distributed-RAM queues, which hold at most 13 samples between stage 2 and stage 27.
-  localparam int QUEUE_DEPTH = 16;
-  localparam int QUEUE_WIDTH = $clog2(QUEUE_DEPTH);
+  // Only the valid bits shift every cycle. The delayed index, read address and ready flag ride
+  // in registers loaded every second stage, which is enough because samples come at least
+  // two cycles apart.
+  localparam int READ_HOPS = (READ_STAGE - 2) / 2;
+  localparam int INDEX_HOPS = (MATCH_STAGE - 1) / 2;
 
   logic [LAST_STAGE:1]      stage_valid;
   logic [INDEX_WIDTH-1:0]   request_index;
   logic [ADDRESS_WIDTH-1:0] request_read;
   logic                     request_ready;
-  logic [QUEUE_WIDTH-1:0]   queue_write;
-  logic [QUEUE_WIDTH-1:0]   read_slot;
-  logic [QUEUE_WIDTH-1:0]   match_slot;
-  logic [ADDRESS_WIDTH:0]   read_queue [QUEUE_DEPTH];  // {ready, read address}
-  logic [INDEX_WIDTH-1:0]   index_queue [QUEUE_DEPTH];
+  logic [ADDRESS_WIDTH:0]   read_hop [READ_HOPS];    // {ready, read address}, loaded at stage 2k + 2
+  logic [INDEX_WIDTH-1:0]   index_hop [INDEX_HOPS];  // loaded at stage 2k + 2
   logic [ADDRESS_WIDTH:0]   read_entry;
   logic [INDEX_WIDTH-1:0]   expected_index;
 
@@ -104,65 +102,58 @@ module residual_subtractor
     request_ready <= fill >= (ADDRESS_WIDTH + 1)'(delay_q);
   end
 
-  always_ff @(posedge clk)
+  always_ff @(posedge clk) begin
     if (stage_valid[2]) begin
-      read_queue[queue_write]  <= {request_ready, request_read};
-      index_queue[queue_write] <= request_index;
+      read_hop[0]  <= {request_ready, request_read};
+      index_hop[0] <= request_index;
     end
+    for (int k = 1; k < READ_HOPS; k++)
+      if (stage_valid[2*k+2]) read_hop[k] <= read_hop[k-1];
+    for (int k = 1; k < INDEX_HOPS; k++)
+      if (stage_valid[2*k+2]) index_hop[k] <= index_hop[k-1];
+  end
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      queue_write <= '0;
-      read_slot   <= '0;
-      match_slot  <= '0;
-    end else begin
-      if (stage_valid[2])           queue_write <= queue_write + 1'b1;
-      if (stage_valid[READ_STAGE])  read_slot   <= read_slot + 1'b1;
-      if (stage_valid[MATCH_STAGE]) match_slot  <= match_slot + 1'b1;
-    end
-
-  assign read_entry     = read_queue[read_slot];
-  assign expected_index = index_queue[match_slot];
+  assign read_entry     = read_hop[READ_HOPS-1];
+  assign expected_index = index_hop[INDEX_HOPS-1];
 
   // REQUEST
   assign request = '{strobe: stage_valid[2], index: request_index};
 
   // DELAY LINE
   // Reads fall on the other cycle parity from writes, so Yosys is told to leave out its
-  // read-during-write bypass.
+  // read-during-write bypass. Every bank but the addressed one clears its output register
+  // at the read, so the bank select is an OR.
   logic [ADDRESS_WIDTH-1:0]  read_address;
+  logic [1:0]                read_bank;
   logic [2*SAMPLE_WIDTH-1:0] bank_q [BANKS];
-  logic [1:0]                bank_select [READ_STAGE+1:READ_STAGE+2];
-  logic                      ready [READ_STAGE+1:READ_STAGE+2];
   logic [2*SAMPLE_WIDTH-1:0] delayed_word;
 
   assign read_address = read_entry[ADDRESS_WIDTH-1:0];
+  assign read_bank    = read_address[ADDRESS_WIDTH-1 -: 2];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : gen_bank
     (* no_rw_check *) logic [2*SAMPLE_WIDTH-1:0] line [BANK_DEPTH];
     logic [2*SAMPLE_WIDTH-1:0] line_data;
+    logic                      clear;
+
+    assign clear = stage_valid[READ_STAGE] && !(read_entry[ADDRESS_WIDTH] && read_bank == 2'(bank));
 
     always_ff @(posedge clk)
       if (in_valid && write_address[ADDRESS_WIDTH-1 -: 2] == 2'(bank))
         line[write_address[BANK_WIDTH-1:0]] <= in_word;
 
     always_ff @(posedge clk)
-      if (stage_valid[READ_STAGE]) line_data <= line[read_address[BANK_WIDTH-1:0]];
+      if (clear)                         line_data <= '0;
+      else if (stage_valid[READ_STAGE])  line_data <= line[read_address[BANK_WIDTH-1:0]];
 
     assign bank_q[bank] = line_data;
   end
 
   // Registers loaded under a strobe hold for two cycles, because samples come at most one
   // every two cycles, so the later stages read them without extra copies. The EBR output
-  // itself holds until the next read, which lets the bank select use it a cycle late.
-  always_ff @(posedge clk) begin
-    bank_select[READ_STAGE+1] <= read_address[ADDRESS_WIDTH-1 -: 2];
-    bank_select[READ_STAGE+2] <= bank_select[READ_STAGE+1];
-    ready[READ_STAGE+1]       <= read_entry[ADDRESS_WIDTH];
-    ready[READ_STAGE+2]       <= ready[READ_STAGE+1];
-    if (stage_valid[MATCH_STAGE-1])
-      delayed_word <= ready[READ_STAGE+2] ? bank_q[bank_select[READ_STAGE+2]] : '0;
-  end
+  // itself holds until the next read, so the OR can wait a cycle.
+  always_ff @(posedge clk)
+    if (stage_valid[MATCH_STAGE-1]) delayed_word <= bank_q[0] | bank_q[1] | bank_q[2] | bank_q[3];
 
   // ALIGNMENT CHECK
   logic signed [SAMPLE_WIDTH-1:0] delayed_i;
@@ -190,9 +181,8 @@ module residual_subtractor
   (* keep *) logic signed [WIDE-1:0] less_first_q;
   logic signed [WIDE-1:0]         all_i;
   logic signed [WIDE-1:0]         all_q;
-  logic signed [SAMPLE_WIDTH-1:0] own_i [LINKS];
+  logic signed [SAMPLE_WIDTH-1:0] own_i [LINKS];   // zero when the link was not aligned
   logic signed [SAMPLE_WIDTH-1:0] own_q [LINKS];
-  logic [LINKS-1:0]               own_aligned;
   logic signed [SAMPLE_WIDTH-1:0] base_i;
   logic signed [SAMPLE_WIDTH-1:0] base_q;
   logic [INDEX_WIDTH-1:0]         match_index;
@@ -202,12 +192,12 @@ module residual_subtractor
     remod_fused_adder #(.WIDTH(PAIR_WIDTH)) pair_i_adder (
       .a(PAIR_WIDTH'(link_i[2*pair])), .a_control({PAIR_WIDTH{aligned[2*pair]}}),
       .b(PAIR_WIDTH'(link_i[2*pair+1])), .b_control({PAIR_WIDTH{aligned[2*pair+1]}}),
-      .sum(pair_i_sum[pair])
+      .carry_in(1'b0), .sum(pair_i_sum[pair])
     );
     remod_fused_adder #(.WIDTH(PAIR_WIDTH)) pair_q_adder (
       .a(PAIR_WIDTH'(link_q[2*pair])), .a_control({PAIR_WIDTH{aligned[2*pair]}}),
       .b(PAIR_WIDTH'(link_q[2*pair+1])), .b_control({PAIR_WIDTH{aligned[2*pair+1]}}),
-      .sum(pair_q_sum[pair])
+      .carry_in(1'b0), .sum(pair_q_sum[pair])
     );
   end
 
@@ -224,13 +214,14 @@ module residual_subtractor
       match_index  <= expected_index;
     end
     if (stage_valid[MATCH_STAGE+1]) begin
-      all_i       <= less_first_i - WIDE'(pair_i[1]);
-      all_q       <= less_first_q - WIDE'(pair_q[1]);
-      own_i       <= link_i;
-      own_q       <= link_q;
-      own_aligned <= pair_aligned;
-      base_i      <= delayed_i;
-      base_q      <= delayed_q;
+      all_i  <= less_first_i - WIDE'(pair_i[1]);
+      all_q  <= less_first_q - WIDE'(pair_q[1]);
+      for (int k = 0; k < LINKS; k++) begin
+        own_i[k] <= pair_aligned[k] ? link_i[k] : '0;
+        own_q[k] <= pair_aligned[k] ? link_q[k] : '0;
+      end
+      base_i <= delayed_i;
+      base_q <= delayed_q;
     end
     missed[MATCH_STAGE+1] <= stage_valid[MATCH_STAGE] ? ~aligned : '0;
     missed[MATCH_STAGE+2] <= missed[MATCH_STAGE+1];
@@ -238,14 +229,17 @@ module residual_subtractor
   end
 
   // OUTPUT REGISTERS
+  // Two adders add the own link back, links 0 and 1 at stage 29 and links 2 and 3 at stage 30.
   function automatic logic signed [SAMPLE_WIDTH-1:0] saturate(input logic signed [WIDE-1:0] value);
     if (value > WIDE'(131071))       return SAMPLE_WIDTH'(131071);
     else if (value < -WIDE'(131072)) return SAMPLE_WIDTH'(-131072);
     else                             return value[SAMPLE_WIDTH-1:0];
   endfunction
 
-  logic [WIDE-1:0]                back_i [LINKS];
-  logic [WIDE-1:0]                back_q [LINKS];
+  localparam int BACK_STAGE = MATCH_STAGE + 2;
+
+  logic [WIDE-1:0]                back_i [2];
+  logic [WIDE-1:0]                back_q [2];
   logic                           out_valid;
   logic [INDEX_WIDTH-1:0]         out_index;
   logic signed [SAMPLE_WIDTH-1:0] out_i [LINKS];
@@ -255,15 +249,14 @@ module residual_subtractor
   logic signed [SAMPLE_WIDTH-1:0] out_delayed_i;
   logic signed [SAMPLE_WIDTH-1:0] out_delayed_q;
 
-  // Each residual adds its own link back to the sum of all four
-  for (genvar link = 0; link < LINKS; link++) begin : gen_back
-    remod_fused_adder #(.WIDTH(WIDE)) back_i_adder (
-      .a(all_i), .a_control('1),
-      .b(WIDE'(own_i[link])), .b_control({WIDE{own_aligned[link]}}), .sum(back_i[link])
+  for (genvar lane = 0; lane < 2; lane++) begin : gen_back
+    remod_fused_adder #(.WIDTH(WIDE), .MODE(4)) back_i_adder (
+      .a(all_i), .a_control({WIDE{stage_valid[BACK_STAGE+1]}}),
+      .b(WIDE'(own_i[lane+2])), .b_control(WIDE'(own_i[lane])), .carry_in(1'b0), .sum(back_i[lane])
     );
-    remod_fused_adder #(.WIDTH(WIDE)) back_q_adder (
-      .a(all_q), .a_control('1),
-      .b(WIDE'(own_q[link])), .b_control({WIDE{own_aligned[link]}}), .sum(back_q[link])
+    remod_fused_adder #(.WIDTH(WIDE), .MODE(4)) back_q_adder (
+      .a(all_q), .a_control({WIDE{stage_valid[BACK_STAGE+1]}}),
+      .b(WIDE'(own_q[lane+2])), .b_control(WIDE'(own_q[lane])), .carry_in(1'b0), .sum(back_q[lane])
     );
   end
 
@@ -276,11 +269,11 @@ module residual_subtractor
       misalign_event <= missed[MATCH_STAGE+3];
     end
 
-  // The outputs are loaded one cycle ahead of their strobe and hold through it
-  always_ff @(posedge clk)
-    if (stage_valid[MATCH_STAGE+2]) begin
+  // The outputs are loaded one or two cycles ahead of their strobe and hold through it
+  always_ff @(posedge clk) begin
+    if (stage_valid[BACK_STAGE]) begin
       out_index <= match_index;
-      for (int k = 0; k < LINKS; k++) begin
+      for (int k = 0; k < 2; k++) begin
         out_i[k] <= saturate(back_i[k]);
         out_q[k] <= saturate(back_q[k]);
       end
@@ -289,6 +282,12 @@ module residual_subtractor
       out_delayed_i <= base_i;
       out_delayed_q <= base_q;
     end
+    if (stage_valid[BACK_STAGE+1])
+      for (int k = 0; k < 2; k++) begin
+        out_i[k+2] <= saturate(back_i[k]);
+        out_q[k+2] <= saturate(back_q[k]);
+      end
+  end
 
   for (genvar link = 0; link < LINKS; link++) begin : gen_residual
     assign residual[link] = '{strobe: out_valid, index: out_index, i: out_i[link], q: out_q[link]};

@@ -61,19 +61,20 @@ ooc: $(OOC)/remodulator.json $(OOC)/residual_subtractor.json
 	python3 ooc_report.py $(foreach seed,$(SEEDS),$(OOC)/remodulator_s$(seed).log $(OOC)/residual_subtractor_s$(seed).log)
 
 # FUSED ADDER EQUIVALENCE
-EQUIV_WIDTHS := 7 8 9 10 11 12 15 19 21
+# Every mode at every width the two units instantiate, as mode:width
+EQUIV_CASES := 0:7 0:8 0:9 0:10 0:11 0:12 0:15 0:19 1:10 1:15 1:35 2:32 2:56 3:34 4:18 4:21
 equivalence: $(ROOT)/rtl/remod/remod_fused_adder.sv ccu2c_stub.sv
 	@mkdir -p $(OOC)
-	for invert in 0 1; do for width in $(EQUIV_WIDTHS); do \
-	  yosys -q -l $(OOC)/equivalence_$${invert}_$${width}.log -p "read_slang -D FSIC_FUSED_CARRY ccu2c_stub.sv \
-	    $(ROOT)/rtl/remod/remod_fused_adder.sv --top remod_fused_adder -G WIDTH=$$width -G INVERT=$$invert \
+	for case in $(EQUIV_CASES); do mode=$${case%:*}; width=$${case#*:}; \
+	  yosys -q -l $(OOC)/equivalence_$${mode}_$${width}.log -p "read_slang -D FSIC_FUSED_CARRY ccu2c_stub.sv \
+	    $(ROOT)/rtl/remod/remod_fused_adder.sv --top remod_fused_adder -G WIDTH=$$width -G MODE=$$mode \
 	    --blackboxed-module CCU2C; rename remod_fused_adder gate; \
 	    read_verilog -D NO_INCLUDES $$(yosys-config --datdir)/ecp5/cells_sim.v; \
-	    read_slang $(ROOT)/rtl/remod/remod_fused_adder.sv --top remod_fused_adder -G WIDTH=$$width -G INVERT=$$invert; \
+	    read_slang $(ROOT)/rtl/remod/remod_fused_adder.sv --top remod_fused_adder -G WIDTH=$$width -G MODE=$$mode; \
 	    rename remod_fused_adder gold; miter -equiv -make_assert gold gate miter; hierarchy -top miter; \
 	    flatten miter; proc; opt_clean; sat -verify -prove-asserts miter" || exit 1; \
-	  echo "PASS fused adder invert $$invert width $$width"; \
-	done; done
+	  echo "PASS fused adder mode $$mode width $$width"; \
+	done
 
 clean:
 	rm -rf $(BUILD) $(OOC)
