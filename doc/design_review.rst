@@ -1,0 +1,172 @@
+===============
+Design review
+===============
+
+The architecture was reviewed before design work began, by working concrete
+cases through it (rates, buffer depths, clock crossings, resources and pins)
+and recomputing its budgets. Each row below is a case that showed a fault,
+with the fix that went into the design and the test or run that must show
+the fix. The last row comes from a second review of the reset and clock-loss
+rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Reference scenario after pass 3. The pass-1 SINRs are 4.8, -6.3, -13.0
+       and -19.2 dB, so a stage removes about one 6 dB level and the weakest
+       link needs three. Tracking the SINR through the passes gives pass-3
+       SERs of 1.3e-2 to 0.64. Symbol-level estimates give 6 to 73 % for
+       parallel cancellation, 6 to 11 % for ordered successive cancellation
+       and a few 1e-3 even for joint detection of all four links per symbol,
+       against the 1e-3 target.
+     - high
+     - No fix fits the device. The target is kept and listed as a known
+       issue with its arithmetic. The model compares three structurally
+       different receivers (soft parallel, power-ordered successive, joint
+       detection of the strongest links). A fourth pass was rejected because
+       it uses all 156 multipliers and still misses.
+     - Model SER study per link and per pass for each receiver, with its run
+       record
+   * - 2
+     - The clock-monitor divider was in the capture domain. A clock loss
+       resets capture, which stops the divider, so the return of the DCO is
+       never seen and the hold is permanent. A host capture reset with the
+       DCO running also stopped it and was declared a loss.
+     - high
+     - The divider has its own dco_monitor domain on the raw DCO and is reset
+       only at power-on.
+     - Top-level test of a DCO stop and return, and of a host capture reset
+       alone with the DCO running
+   * - 3
+     - Counters were kept in their source domains and read across in Gray
+       code. A clock-loss reset clears several bits at once, so a count of
+       1,000 can read as 1,023 or 16 before it reads 0. Capture settings came
+       back at their reset values after the loss.
+     - high
+     - Every counter and register is in ctrl, fed by events, and ctrl ignores
+       a domain's crossings while that domain is in reset. Every domain's
+       shadow configuration is reloaded after its reset.
+     - Top-level test of a clock loss and of each domain reset with non-zero
+       counts and non-default settings, read back afterwards
+   * - 4
+     - The suppression allowances summed to 28.7 to 29.1 dB instead of 30 dB,
+       with nothing for pulse truncation. Even a stage at exactly 30 dB leaves
+       the weakest reference link at 9.7 dB SINR (SER 2.3e-3).
+     - high
+     - Each stage is designed for 33 dB (residual 5.0e-4), with allowances
+       for gain and phase, timing, pulse span, and prediction and rounding.
+     - Pilot-only scenario in the model and the RTL, suppression per stage
+       and per interferer
+   * - 5
+     - In pilot-only mode the stage-1 remodulators used their own links'
+       decisions. Link 4 at -19.2 dB SINR in pass 1 gets 46 % of its
+       decisions wrong per dimension, so its suppression at stage 1 cannot
+       approach 30 dB.
+     - high
+     - The remodulators use the known pilot symbols at pilot positions, and
+       the known symbol at every position in pilot-only mode.
+     - Pilot-only scenario in the model and the RTL, all four links at
+       stages 1 and 2
+   * - 6
+     - Soft codes from -8 to +7 are asymmetric. Hard decisions at -8 and +7
+       put a fixed offset on every symbol that no complex gain can remove,
+       which caps suppression at 23.5 dB.
+     - high
+     - Soft values run from -7 to +7, hard decisions are +/-7, -8 is never
+       produced, and the remodulator scales by 1/7.
+     - Remodulator unit test with hard codes, and an assertion that -8 never
+       reaches a remodulator
+   * - 7
+     - A DCO gap shorter than 1 us escaped the monitor. PLL_ADC lost lock and
+       the sample FIFO underflowed by about 28 samples, which slipped every
+       link by about 7 symbols for good.
+     - medium
+     - PLL_ADC lock loss and the sample FIFO leaving its level window start
+       the same hold and recovery as a DCO stop, and the FIFO restarts half
+       full.
+     - Top-level test of a 0.5 us DCO gap with a phase jump
+   * - 8
+     - A host eth_tx reset in mid-datagram sent a truncated frame and left a
+       deframer buffer owned by the MAC for ever, so that link lost every
+       second frame.
+     - medium
+     - The eth_tx reset waits for the gap between datagrams, with a 13 us
+       time-out. While eth_tx is in reset, dsp frees the buffers the MAC
+       owned and flushes the descriptor FIFO. A datagram cut by the time-out
+       ends with an error code on TX_CTL.
+     - Top-level test of an eth_tx reset in mid-datagram, after which frames
+       of every link continue
+   * - 9
+     - A coarse frequency estimate from one pilot block at the strongest
+       link's pass-1 SINR of 4.8 dB has a Cramer-Rao bound of 12.4 kHz, so 43
+       % of estimates choose the wrong 19.53 kHz alias.
+     - medium
+     - The coarse estimate is averaged over at least 16 blocks before the
+       alias is chosen, and the acquisition time is stated.
+     - Model and top-level acquisition tests at +25 kHz and near +/-9.77 and
+       +/-19.5 kHz
+   * - 10
+     - MISO launched on the falling SCLK edge reaches the pin 47 to 67 ns
+       later, after a 12.5 MHz master has sampled it 40 ns after that edge,
+       so every read is shifted by one bit.
+     - medium
+     - MISO is launched on the detected rising edge for the next bit, and
+       SCLK is limited to 8 MHz, which leaves 58 ns.
+     - Top-level register read-back at 8 MHz with pad delay, and the SPI
+       timing budget
+   * - 11
+     - A host reset of capture or dsp alone was treated as an ADC clock loss.
+       With the DCO running and the sample FIFO half full, a dsp reset lets
+       capture fill the FIFO in about 200 ns, its level leaves the window,
+       capture is reset, PLL_ADC is restarted and a loss is counted. The
+       recovery released capture before dsp and could refill the FIFO
+       without end.
+     - high
+     - The FIFO level window is monitored only while capture and dsp are
+       both out of reset and the FIFO has been re-centred since. A host reset
+       of either re-centres the FIFO and records no loss.
+     - Top-level test of a host dsp reset and of a host capture reset with
+       the DCO running, with no loss counted and no capture reset
+
+The latency, the frame and datagram sizes, the payload rate, the gearbox and
+FIFO ratios and the resource totals were recomputed in the same review and
+found consistent.
+
+Status of the covering tests
+----------------------------
+
+The CI run of the top-level testbench passes a host dsp reset while a
+datagram is on the wire (part of row 11) and SPI reads at 8 MHz against the
+master's setup time (row 10). Its run with a 0.5 us DCO gap (row 7) exists
+but has not been run. The unit harnesses and the independent unit
+testbenches, whose runs and failing checks are recorded in the unit
+sections, cover parts of the rows as follows:
+
+* Row 1 by the receiver-structure study and the model's reference receiver.
+  Neither is the bit-exact composition of the RTL units.
+* Rows 2, 3, 7 and 11 by the host harness and the host unit testbench (DCO
+  stop and return, kept registers and counters, 0.5 us gaps caught by
+  PLL_ADC and by the FIFO window, host capture and dsp resets with a FIFO
+  fault and no loss), and rows 7 and 11 by the front-end harness.
+* Rows 4 and 5 by the remodulator harness in pilot-only mode with exact
+  parameters (40.8 to 41.7 dB), by the receiver-structure study with the
+  design errors (33.1 dB), and by the bit-exact composition of the unit
+  models, which misses with 17.9 to 24.9 dB because of the estimator's
+  gain and phase tracking.
+* Row 6 by the remodulator harness, which stops on the assertion when a
+  soft value of -8 arrives.
+* Row 8 by the link-layer harness (deferred eth_tx reset, time-out cut).
+* Row 9 by the estimator's unit testbench, which acquires all six
+  acquisition scenarios with the right alias. The estimator section still
+  lists a wrong alias for link 1 at -25 kHz from its own harness, and the
+  two records have yet to be reconciled.
+* Row 10 by the host harness and the top-level testbench at 8 MHz with pad
+  delay, and by the host unit testbench at 16.7 MHz, where every read
+  shifts by one bit as the failing case predicts.
