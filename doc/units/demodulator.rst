@@ -315,6 +315,8 @@ sample that starts the job.
      - phase and timing errors scaled and stored, pilot correlation
    * - 20
      - block arithmetic started after position 31
+   * - 20, 21
+     - soft scaling operands on the eighth multiplier
    * - 21, 22
      - soft values
    * - 23
@@ -329,7 +331,7 @@ one bit per cycle with one adder for both squares, normalises ``P`` and ``S`` fo
 register, applies the SNR scale by shift and add and runs two long divisions of at most 28 steps. It
 needs at most about 140 cycles and has 172 between its start in cycle 20 and the sample at which its
 results are due. It reads the correlation, the spread and the meas context where the job pipeline left
-them, because none of them changes before the next pilot block, and the release takes the pair from the
+them, because none of them changes before the last job of the slot, and the release takes the pair from the
 engine at position 0 of the slot, 33 jobs or at least 99 samples after the block's last pilot job.
 
 Latency
@@ -436,8 +438,9 @@ Resources and timing
 --------------------
 
 The figures below are for the LFE5U-85F in CABGA554 at speed grade 8. ``make -C tb/dev/demod area``
-runs yosys (``synth_ecp5 -nowidelut``) and prints the cell counts, where logic cells count a CCU2C as
-two LUTs and a distributed RAM cell as four. ``make -C tb/dev/demod ooc SEEDS="1 2 3 4"`` places and
+runs yosys (``synth_ecp5 -nowidelut``) with ``FSIC_FUSED_CARRY`` defined, as the top-level flow does,
+and prints the cell counts, where logic cells count a CCU2C as two LUTs and a distributed RAM cell as
+four. ``make -C tb/dev/demod ooc SEEDS="1 2 3 4"`` places and
 routes the same netlist out of context with nextpnr (``--placer static --freq 107``), four seeds side
 by side. Its LUT4 figure is the TRELLIS_COMB count, which also holds the feed-through LUTs of the
 packer.
@@ -447,45 +450,55 @@ packer.
 
    * - Quantity
      - First version
+     - Second version
      - Now
    * - LUT4 (yosys)
      - 2,849
      - 2,481
+     - 1,522
    * - CCU2C (yosys)
      - 781
      - 648
+     - 679
    * - TRELLIS_DPR16X4 (yosys)
      - 27
+     - 33
      - 33
    * - Logic cells
      - 4,519
      - 3,909
+     - 3,012
    * - TRELLIS_COMB (nextpnr)
      - 4,895
      - 4,241
+     - 3,352
    * - Flip-flops
      - 3,832
      - 2,331
+     - 2,335
    * - EBR
      - 3
+     - 5
      - 5
    * - MULT18X18D
      - 7
      - 7
+     - 8
    * - Fmax, seeds 1 to 4 (MHz)
      - 118.4, 111.3, 116.2, 115.5
      - 112.9, 114.4, 112.8, 116.0
+     - 119.1, 118.7, 118.8, 115.1
 
-All four seeds meet 107 MHz before and after, with at least 5 % of slack now. On three seeds the worst
-path runs from ``z`` through the sum, the decision sign and the difference of the timing error into
-``error_input``, the same path as in the first version. On seed 1 it is the index comparison of the
-held assist record into the load enable of ``t``.
+All four seeds meet 107 MHz, with at least 7 % of slack. On seeds 2 and 4 the worst path runs from
+``error_input`` through the normaliser shift and limit into the loop error store. On seed 1 it is the
+lateness of a job into the coefficient ROM address, and on seed 3 the division step of the block
+engine from the remainder sign into a weight register.
 
-The unit uses seven multipliers, because six are needed to run the 18-tap filter in six cycles and the
-seventh does all rotations. It uses five EBRs: two for the decision buffer of 1,024 decisions of 34
-bits, two for the coefficient ROM of 1,024 36-bit words (phase, bank and cycle) and one for the
-derotation constants. The block arithmetic takes 1,129 of the logic cells and 457 of the flip-flops
-(yosys on ``demod_block_engine`` alone).
+The unit uses eight multipliers. Six are needed to run the 18-tap filter in six cycles, the seventh
+does all rotations and the eighth does the variable shift of the soft values. It uses five EBRs: two
+for the decision buffer of 1,024 decisions of 34 bits, two for the coefficient ROM of 1,024 36-bit
+words (phase, bank and cycle) and one for the derotation constants. The block arithmetic takes 1,050
+of the logic cells and 457 of the flip-flops (yosys on ``demod_block_engine`` alone).
 
 The reductions keep every record and every cycle of the loops.
 
@@ -505,6 +518,64 @@ The reductions keep every record and every cycle of the loops.
 - The engine squares with one adder, normalises in the accumulator and keeps the weight of the last
   block in its division result register.
 - Saturations and limits test the high bits instead of comparing against wide constants.
+- The filter sums and accumulator are cut to the widths that the coefficients allow (a product fits
+  29 bits because no coefficient exceeds 1,169, a cycle's sum 30 bits and a job's sum 31 bits because
+  the coefficients of a phase add up to at most 6,401 in magnitude). No result changes.
+- The shift of the soft values by ``X - 16`` is a product with ``2^(31 - X)`` on an eighth
+  multiplier, which replaces a 23-bit barrel shifter. The operand is limited to 18 bits first, and
+  this changes no result because a value beyond 18 bits limits to +/-7 after any shift up to 15.
+- The lateness tests of the assist record and of the job start are bit tests on ``index - delay``
+  and ``index - floor(t)``, so that neither a three-input adder nor a comparator is built. The test
+  of the assist record is made when the record is taken.
+- The interpolation step ``W_b - W_a`` is formed once at position 0 rather than in front of the
+  interpolation adder, which yosys had built as a carry-save tree.
+- The spread takes each pilot step one cycle later from a registered pair sum, and the correlation is
+  cleared by the last job of a slot and by a restart rather than loaded at position 0.
+- The selects, gates and inversions in front of 24 adders sit in the tables of their CCU2C cells
+  (``remod_fused_adder``, under ``FSIC_FUSED_CARRY``), because yosys leaves them in separate LUTs.
+  These are the filter accumulators and pair sums, the NCO phase and frequency, the instant, the two
+  tag counters, the four conditional negations of the decision terms, the error operand, the spread
+  step, the interpolation, the data operand and the weight sequence of the rotation multiplier, and
+  in the block engine the correlation magnitudes, the division step, the signed quotient and the SNR
+  average.
+- The rotation multiplier takes its constants on operand a and its data on operand b. The data pair
+  (``y`` in cycles 12 to 14, the released decision in 15 to 17) is shifted through two registers, so
+  that operand b is always the first register plus, in cycles 12 and 15, the second. The three weight
+  operands come from one register that is loaded from a single add or subtract. This removes two
+  six-way selects and three adders.
+- The first job of a track no longer zeroes its timing error, because no error is stored before the
+  loops are active, 32 jobs after a start.
+- The divisions do not restore. A negative partial remainder stays in the accumulator and the next
+  step adds the power, so that the quotient bits are those of the restoring division and no select
+  follows the adder. The remainder stays within the 48-bit accumulator because the dividend
+  ``448 |C_i|`` is below ``P`` whenever ``|C| >= 2^10 / sqrt(2)``.
+
+The steps of the last round were measured with ``make -C tb/dev/demod area`` after each, and every
+step passed ``make -C tb/dev/demod run`` and the unit testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Logic cells
+   * - second version
+     - 3,909
+   * - filter widths, lateness bit tests, interpolation step at position 0
+     - 3,820
+   * - soft value shift on the eighth multiplier
+     - 3,678
+   * - spread in two steps, correlation cleared at the slot end
+     - 3,631
+   * - fused carry cells for the accumulators, negations, NCO phase, spread, interpolation and engine
+     - 3,347
+   * - fused instant and error operand
+     - 3,305
+   * - rotation operands from shifted registers, filter pair sums as ripple adders
+     - 3,133
+   * - fused NCO frequency, SNR average and tag counters
+     - 3,057
+   * - division without restoring, remainder sign in a register
+     - 3,012
 
 Verification
 ------------
@@ -540,6 +611,11 @@ symbol clock offset.
    * - ``full`` on a harness built for ``LINK = 3``
      - the pilot sequences of another link
 
+The runs are listed in ``tb/dev/demod/scenarios.txt``. Each of them runs twice, once on the
+behavioural adders and once on a harness built with ``FSIC_FUSED_CARRY``, in which the fused adders
+are CCU2C cells on the yosys simulation models. ``make -C tb/dev/demod equivalence`` also proves each
+fused adder width and mode that the unit uses equal to its behavioural form with the yosys SAT solver.
+
 A unit testbench should check, besides the records against the model, that the soft code -8 does not
 appear, that symbol tags follow each other without gaps inside a track, that one meas record follows
 each pilot block, and that no record follows a stop. The symbol error rate against the transmitted
@@ -550,8 +626,8 @@ Known limits
 ------------
 
 - The full image fits the device only if a demodulator takes at most about 2,700 logic cells and
-  2,000 flip-flops. The unit is at 3,909 and 2,331, and the Requirements' unit table allows 1,800 LUTs.
-  It also uses one multiplier and three EBRs more than that table, which the device can hold.
+  2,000 flip-flops. The unit is at 3,012 and 2,335, and the Requirements' unit table allows 1,800 LUTs.
+  It also uses two multipliers and three EBRs more than that table, which the device can hold.
 - The block engine is not shared. Its results must take effect at the 96th sample after the block,
   because the release takes the pair 33 jobs (at least 99 samples) after the last pilot job and the
   decision latency is fixed. An engine serving the three passes of a link would have to finish three
@@ -559,9 +635,19 @@ Known limits
   140 now, since the pilot blocks of the passes are offset by the subtractor delays and can coincide.
   A shared engine therefore needs a faster radix or a longer release lag, and the second changes the
   decision latency.
-- The largest remaining parts are the block arithmetic, the filter sums and accumulators, the filter
-  and rotation pipeline registers (about 500 flip-flops) and the NCO and timing accumulators with their
-  loads.
+- The largest remaining parts, found by tracing every LUT of the yosys netlist to the registers it
+  feeds, are the block arithmetic (1,050 logic cells, of which about 335 are the 48-bit accumulator
+  and its select), the saturations of ``y`` and ``z`` with the data pair selects (about 170 LUTs), the
+  error normaliser in front of the loop error store (about 135 LUTs) and the input ring in distributed
+  RAM (108 logic cells).
+- Moving the error normaliser onto the eighth multiplier, which is idle in cycles 17 and 18, was
+  tried and not kept. It saved 34 logic cells but reached only 86.2 to 92.0 MHz on seeds 1 to 4,
+  because the factor select, the multiplier and the 12-bit limit lie in one cycle in front of the
+  error store. The factor cannot be registered without the new block's scale one cycle earlier, and
+  the 19-bit timing error would have to be limited to 18 bits in the model too.
+- The next candidates are two of the three ring banks in EBR, read a cycle ahead into the input
+  registers of the filter multipliers (about 70 logic cells for two EBRs), and a block engine of
+  higher radix.
 - Symbol records can come six cycles apart (see the interface rules).
 - The timing detector pulls in an assist that misplaces the instant by up to 1.6 samples at 4.8 dB
   Es/N0, and fails at 2 samples (``make -C tb/dev/demod model_check``, then ``build/demod/model_check

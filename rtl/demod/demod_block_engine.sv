@@ -64,16 +64,21 @@ module demod_block_engine
   logic signed [17:0] first_re, first_im, second_re, second_im;
   logic [4:0]         first_exponent, second_exponent;
 
-  // The correlation, the spread and the meas context stay unchanged until the next pilot block, long
-  // after the commit, so they are used here in place without a copy.
-
-  function automatic logic [23:0] magnitude(input logic signed [23:0] value);
-    return value[23] ? 24'(-value) : 24'(value);
-  endfunction
+  // The correlation, the spread and the meas context stay unchanged until the last job of the slot,
+  // long after the commit, so they are used here in place without a copy.
 
   logic [23:0] correlation_magnitude_re, correlation_magnitude_im;
-  assign correlation_magnitude_re = magnitude(correlation_re);
-  assign correlation_magnitude_im = magnitude(correlation_im);
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(24), .MODE(1)) magnitude_adder_re (
+    .a(correlation_re), .a_control({24{correlation_re[23]}}), .b('0), .b_control('0),
+    .carry_in(correlation_re[23]), .sum(correlation_magnitude_re));
+  remod_fused_adder #(.WIDTH(24), .MODE(1)) magnitude_adder_im (
+    .a(correlation_im), .a_control({24{correlation_im[23]}}), .b('0), .b_control('0),
+    .carry_in(correlation_im[23]), .sum(correlation_magnitude_im));
+`else
+  assign correlation_magnitude_re = correlation_re[23] ? 24'(-correlation_re) : 24'(correlation_re);
+  assign correlation_magnitude_im = correlation_im[23] ? 24'(-correlation_im) : 24'(correlation_im);
+`endif
 
   // BLOCK EXPONENT
   // Leading one of |C_re| + |C_im|, ready three cycles after start.
@@ -123,15 +128,31 @@ module demod_block_engine
   logic [23:0] division_magnitude;
   assign weight_zero = work_exponent < 5'd10 || power == '0;
   assign division_steps = work_exponent + 5'd6;
+  // The division does not restore. A negative partial remainder stays in the accumulator and the next
+  // step adds the power, which gives the same quotient bits and leaves no select behind the adder.
+  // The sign of the remainder is kept in a register of its own, which takes it off the adder path.
+  logic subtract;
   assign doubled = {accumulator, 1'b0};
-  assign trial = doubled - {1'b0, power};
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(49), .MODE(1)) division_adder (
+    .a(doubled), .a_control('0), .b({1'b0, power}), .b_control({49{subtract}}), .carry_in(subtract), .sum(trial));
+`else
+  assign trial = subtract ? doubled - {1'b0, power} : doubled + {1'b0, power};
+`endif
   assign division_magnitude = division ? magnitude_im : magnitude_re;
 
   logic [15:0]        quotient_final;
   logic signed [17:0] quotient_signed;
+  logic               quotient_negate;
   assign quotient_final = {quotient[14:0], !trial[48]};
-  assign quotient_signed = ((division ? correlation_im[23] : correlation_re[23]) ^ division) ? -$signed({2'b00, quotient_final})
-                                                                               : $signed({2'b00, quotient_final});
+  assign quotient_negate = (division ? correlation_im[23] : correlation_re[23]) ^ division;
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(18), .MODE(1)) quotient_adder (
+    .a({2'b00, quotient_final}), .a_control({18{quotient_negate}}), .b('0), .b_control('0),
+    .carry_in(quotient_negate), .sum(quotient_signed));
+`else
+  assign quotient_signed = quotient_negate ? -$signed({2'b00, quotient_final}) : $signed({2'b00, quotient_final});
+`endif
 
   logic [1:0] good_next, bad_next;
   assign good_next = snr_block >= LOCK_ON ? (good_count == 2'd3 ? 2'd3 : good_count + 2'd1) : 2'd0;
@@ -143,7 +164,15 @@ module demod_block_engine
 
   // The counts, the average and this block's SNR only change at a commit, so the new values are
   // formed there rather than held from the lock step.
-  assign average_new = first_block ? snr_block : 16'(snr_average + 16'((17'(snr_block) - 17'(snr_average)) >>> 2));
+  logic signed [15:0] average_step;
+  assign average_step = 16'((17'(snr_block) - 17'(snr_average)) >>> 2);
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(16), .MODE(2)) average_adder (
+    .a(snr_average), .a_control({16{first_block}}), .b(snr_block), .b_control(average_step), .carry_in(1'b0),
+    .sum(average_new));
+`else
+  assign average_new = first_block ? snr_block : snr_average + average_step;
+`endif
 
   logic commit;
   assign commit = busy && strobe && due_count == 7'd1;
@@ -205,7 +234,7 @@ module demod_block_engine
   end
 
   always_ff @(posedge clk) begin
-    accumulator <= state == DIVIDE ? (trial[48] ? doubled[47:0] : trial[47:0]) : accumulator_other;
+    accumulator <= state == DIVIDE ? trial[47:0] : accumulator_other;
   end
 
   // ARITHMETIC
@@ -270,11 +299,13 @@ module demod_block_engine
       LOAD: begin
         quotient <= '0;
         step_count <= '0;
+        subtract <= 1'b1;
       end
 
       // Long division of the magnitude times 448 times 2^exponent by the block power.
       DIVIDE: begin
         quotient <= quotient_final;
+        subtract <= !trial[48];
         step_count <= step_count + 5'd1;
         if (step_count == division_steps - 5'd1) begin
           if (division) weight_im <= quotient_signed;

@@ -41,6 +41,7 @@ module link_demodulator
     logic       pilot_q;
     logic       first;
     logic       last;
+    logic       slot_end;         // position 511
     logic       releasing;
     logic [7:0] angle;            // carrier phase at the instant, 256 steps per turn
     logic [4:0] exponent;
@@ -55,7 +56,7 @@ module link_demodulator
   logic [7:0]  meas_frac;
   logic [31:0] meas_phase, meas_freq;
   logic [4:0]  block_exponent;
-  logic signed [17:0] active_first_re, active_first_im, active_second_re, active_second_im;
+  logic signed [17:0] active_first_re, active_first_im;
   logic [4:0]         active_exponent;
   logic               active_locked;
 
@@ -70,7 +71,9 @@ module link_demodulator
   demod_assist_t assist_held;
   logic          assist_pending;
 
-  logic [15:0] assist_late, job_late;
+  logic [15:0] assist_offset, job_offset;
+  logic        assist_near, job_waiting;
+  logic [3:0]  job_late_low;
   logic apply_hit, acquire, release_stop, stop, restart, continuation, job_start;
 
   logic        running;
@@ -99,12 +102,17 @@ module link_demodulator
   logic [1:0]  candidate_bank;
   logic [3:0]  candidate_address;
 
-  // A record acts at the sample it names, so its lateness follows from the record alone.
-  assign assist_late = assist_held.index - assist_held.delay_int - JOB_OFFSET;
+  // A record acts at the sample it names, so its lateness follows from the record alone. Lateness is
+  // index - delay - 9 as a signed 16-bit value. Its tests are written as bit tests on index - delay
+  // (at most 8 late is 0 to 17 or 32,777 up, waiting is 0 to 8 or 32,777 up), so that neither a
+  // three-input adder nor a comparator is built.
+  assign assist_offset = assist.index - assist.delay_int;
   assign apply_hit = samples.strobe && enable && assist_pending && assist_held.index == samples.index;
-  assign job_late = samples.index - instant[39:24] - JOB_OFFSET;
-  assign acquire_now = apply_hit && assist_held.acquired && assist_held.tag[8:0] == 9'd0
-                       && $signed(assist_late) <= 16'sd8;
+  assign job_offset = samples.index - instant[39:24];
+  assign job_waiting = job_offset[15:4] == '0 && (!job_offset[3] || job_offset[2:0] == '0)     // 0 to 8
+                       || job_offset[15] && (job_offset[14:4] != '0 || job_offset[3] && job_offset[2:0] != '0);
+  assign job_late_low = job_offset[3:0] - JOB_OFFSET[3:0];
+  assign acquire_now = apply_hit && assist_held.acquired && assist_held.tag[8:0] == 9'd0 && assist_near;
 
   assign acquire = acquire_q;
   assign release_stop = release_stop_q;
@@ -137,11 +145,15 @@ module link_demodulator
   end
 
   always_ff @(posedge clk) begin
-    if (assist.strobe && enable) assist_held <= assist;
+    if (assist.strobe && enable) begin
+      assist_held <= assist;
+      assist_near <= assist_offset[15:5] == '0 && (!assist_offset[4] || assist_offset[3:1] == '0)
+                     || assist_offset[15] && (assist_offset[14:4] != '0 || assist_offset[3] && assist_offset[2:0] != '0);
+    end
     if (samples.strobe) begin
       enable_q <= enable;
-      waiting_q <= job_late[15];
-      late_q <= job_late[3:0];
+      waiting_q <= job_waiting;
+      late_q <= job_late_low;
       sample_bank_q <= write_bank;
       sample_address_q <= write_address;
       continuation_q <= running && assist_held.tag == tag && assist_held.frame_slot == frame_slot;
@@ -167,6 +179,7 @@ module link_demodulator
   logic signed [11:0] symbol_error, carrier_error;
   logic signed [31:0] phase_step, freq_step;
 
+  logic [39:0]        instant_next;
   logic [26:0]        period_next_wide;
   logic [26:0]        period_next;
   logic [39:0]        timing_step;
@@ -180,8 +193,35 @@ module link_demodulator
   logic signed [27:0] timing_step_short;
   assign timing_step_short = $signed({1'b0, period}) + (28'(symbol_error) <<< TIMING_PROPORTIONAL_SHIFT);
   assign timing_step = 40'(timing_step_short);
+
+  // Under FSIC_FUSED_CARRY the selects, gates and inversions in front of an adder are folded into its
+  // CCU2C tables, because yosys leaves them in LUTs of their own. Simulation uses the plain form.
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(40), .MODE(2)) instant_adder (
+    .a(instant), .a_control({40{acquire_now}}), .b({assist_held.delay_int, assist_held.delay_frac, 16'd0}),
+    .b_control(timing_step), .carry_in(1'b0), .sum(instant_next));
+`else
+  assign instant_next = acquire_now ? {assist_held.delay_int, assist_held.delay_frac, 16'd0} : instant + timing_step;
+`endif
   assign phase_step = (32'(carrier_error) <<< CARRIER_PROPORTIONAL_SHIFT) + (32'(carrier_error) <<< CARRIER_INTEGRAL_SHIFT);
   assign freq_step = 32'(carrier_error) <<< CARRIER_INTEGRAL_SHIFT;
+
+  logic [31:0] nco_phase_next;
+  logic [55:0] fine_step;
+  logic [24:0] fine_low_next;     // carry and fraction bits
+  logic [31:0] fine_high_next;    // frequency, or the loaded one
+  assign fine_step = act ? 56'(nco_rate) : {freq_step, 24'd0};
+  assign fine_low_next = {1'b0, nco_fine[23:0]} + {1'b0, fine_step[23:0]};
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(32), .MODE(4)) nco_adder (
+    .a(nco_phase), .a_control({32{act}}), .b(nco_freq), .b_control(phase_step), .carry_in(1'b0), .sum(nco_phase_next));
+  remod_fused_adder #(.WIDTH(32), .MODE(2)) fine_adder (
+    .a(nco_fine[55:24]), .a_control({32{acquire_now}}), .b(assist_held.freq), .b_control(fine_step[55:24]),
+    .carry_in(fine_low_next[24] && !acquire_now), .sum(fine_high_next));
+`else
+  assign nco_phase_next = nco_phase + (act ? nco_freq : phase_step);
+  assign fine_high_next = acquire_now ? assist_held.freq : nco_fine[55:24] + fine_step[55:24] + 32'(fine_low_next[24]);
+`endif
 
   // The errors of the job three back are read two cycles after a job starts and applied in the next
   // cycle. The sequence number has already moved on by one, so its low bits name that job's entry.
@@ -261,52 +301,50 @@ module link_demodulator
   end
 
   // TRACK STATE
+  logic [15:0] tag_next, output_tag_next;
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(16), .MODE(2)) tag_adder (
+    .a(tag), .a_control({16{restart}}), .b(restart_tag), .b_control(16'd1), .carry_in(1'b0), .sum(tag_next));
+  remod_fused_adder #(.WIDTH(16), .MODE(2)) output_tag_adder (
+    .a(output_tag), .a_control({16{restart}}), .b(restart_tag), .b_control(16'd1), .carry_in(1'b0),
+    .sum(output_tag_next));
+`else
+  assign tag_next = restart ? restart_tag : tag + 16'd1;
+  assign output_tag_next = restart ? restart_tag : output_tag + 16'd1;
+`endif
+
   always_ff @(posedge clk) begin
     // NCO, with the loop correction of a job applied with the following sample. An acquiring record
     // overrides a correction in its strobe cycle and holds the NCO through the act cycle.
     if (acquire_now) begin
       nco_phase <= assist_held.phase - (assist_held.freq << 3);
-      nco_fine <= {assist_held.freq, 24'd0};
+      nco_fine <= {fine_high_next, 24'd0};
     end else if (!acquire && (act || correct_now)) begin
-      nco_phase <= nco_phase + (act ? nco_freq : phase_step);
-      nco_fine <= nco_fine + (act ? 56'(nco_rate) : {freq_step, 24'd0});
+      nco_phase <= nco_phase_next;
+      nco_fine <= {fine_high_next, fine_low_next[23:0]};
     end
 
     // Timing, with the proportional step taken from the period before its own update
-    if (acquire_now) instant <= {assist_held.delay_int, assist_held.delay_frac, 16'd0};
-    else if (correct_now) instant <= instant + timing_step;
+    if (acquire_now || correct_now) instant <= instant_next;
     if (restart) period <= PERIOD_NOMINAL;
     else if (at[3]) period <= period_next;
 
-    if (restart) begin
-      tag <= restart_tag;
-      frame_slot <= restart_frame_slot;
-    end else if (job_start) begin
-      if (tag[8:0] == 9'd511) begin
-        tag <= {tag[15:9] + 7'd1, 9'd0};
-        frame_slot <= frame_slot + 4'd1 >= slots_per_frame ? 4'd0 : frame_slot + 4'd1;
-      end else begin
-        tag <= tag + 16'd1;
-      end
-    end
+    // A tag steps by one, which carries from position 511 into the slot count.
+    if (restart || job_start) tag <= tag_next;
+    if (restart) frame_slot <= restart_frame_slot;
+    else if (job_start && tag[8:0] == 9'd511) frame_slot <= frame_slot + 4'd1 >= slots_per_frame ? 4'd0 : frame_slot + 4'd1;
 
     // Releases follow the decisions in order and a restart clears every job in flight, so the
     // release side keeps its own counters instead of carrying the tag through the pipeline. The output
     // counters move on after the record has been shown.
+    if (restart || symbol_strobe) output_tag <= output_tag_next;
     if (restart) begin
       release_position <= '0;
-      output_tag <= restart_tag;
       output_frame_slot <= restart_frame_slot;
     end else begin
       if (at[12] && context1.releasing) release_position <= release_position + 9'd1;
-      if (symbol_strobe) begin
-        if (output_tag[8:0] == 9'd511) begin
-          output_tag <= {output_tag[15:9] + 7'd1, 9'd0};
-          output_frame_slot <= output_frame_slot + 4'd1 >= slots_per_frame ? 4'd0 : output_frame_slot + 4'd1;
-        end else begin
-          output_tag <= output_tag + 16'd1;
-        end
-      end
+      if (symbol_strobe && output_tag[8:0] == 9'd511)
+        output_frame_slot <= output_frame_slot + 4'd1 >= slots_per_frame ? 4'd0 : output_frame_slot + 4'd1;
     end
   end
 
@@ -325,6 +363,7 @@ module link_demodulator
       context0.pilot_q <= frame_slot == 4'd0 ? FRAME_START[{tag[4:0], 1'b1}] : REGULAR[{tag[4:0], 1'b1}];
       context0.first <= tag[8:0] == 9'd0;
       context0.last <= tag[8:0] == 9'd31;
+      context0.slot_end <= tag[8:0] == 9'd511;
       context0.releasing <= jobs_in_track == RELEASE_LAG;
       context0.angle <= nco_phase[31:24];
       context0.exponent <= '0;
@@ -372,10 +411,9 @@ module link_demodulator
   logic [6:0]  coefficient_row;
   logic [35:0] filter_word, coefficient_word;
   logic signed [17:0] tap_i [3], tap_q [3];
-  logic signed [29:0] product_i [3], product_q [3];
-  logic signed [31:0] sum_i, sum_q;
-  logic signed [34:0] accumulator_i, accumulator_q;
-  logic signed [16:0] filtered_i, filtered_q;
+  logic signed [28:0] product_i [3], product_q [3];
+  logic signed [29:0] sum_i, sum_q;
+  logic signed [30:0] accumulator_i, accumulator_q;
 
   logic [35:0] filter_rom [1024];
   initial begin
@@ -400,6 +438,30 @@ module link_demodulator
   assign lane_word[1] = ring_bank1[lane_address(2'd1, base_bank, base_address, filter_cycle)];
   assign lane_word[2] = ring_bank2[lane_address(2'd2, base_bank, base_address, filter_cycle)];
 
+  // Coefficients are at most 1,169 and sum to at most 6,401 per phase, so a product fits 29 bits, a
+  // cycle's sum 30 and the accumulator 31.
+  logic signed [30:0] accumulator_next_i, accumulator_next_q;
+  logic signed [29:0] pair_i, pair_q;
+`ifdef FSIC_FUSED_CARRY
+  // The pair sums are carry cells of their own, so that yosys builds two ripple adders for the three
+  // products rather than a carry-save tree, which costs more LUTs.
+  remod_fused_adder #(.WIDTH(30), .MODE(4)) pair_adder_i (
+    .a(30'(product_i[0])), .a_control('0), .b('0), .b_control(30'(product_i[1])), .carry_in(1'b0), .sum(pair_i));
+  remod_fused_adder #(.WIDTH(30), .MODE(4)) pair_adder_q (
+    .a(30'(product_q[0])), .a_control('0), .b('0), .b_control(30'(product_q[1])), .carry_in(1'b0), .sum(pair_q));
+  remod_fused_adder #(.WIDTH(31), .MODE(4)) accumulator_adder_i (
+    .a(31'(sum_i)), .a_control({31{at[5]}}), .b(31'sd2048), .b_control(accumulator_i), .carry_in(1'b0),
+    .sum(accumulator_next_i));
+  remod_fused_adder #(.WIDTH(31), .MODE(4)) accumulator_adder_q (
+    .a(31'(sum_q)), .a_control({31{at[5]}}), .b(31'sd2048), .b_control(accumulator_q), .carry_in(1'b0),
+    .sum(accumulator_next_q));
+`else
+  assign pair_i = 30'(product_i[0]) + 30'(product_i[1]);
+  assign pair_q = 30'(product_q[0]) + 30'(product_q[1]);
+  assign accumulator_next_i = (at[5] ? 31'sd2048 : accumulator_i) + 31'(sum_i);
+  assign accumulator_next_q = (at[5] ? 31'sd2048 : accumulator_q) + 31'(sum_q);
+`endif
+
   always_ff @(posedge clk) begin
     filter_word <= filter_rom[{coefficient_row, coefficient_cycle}];
     coefficient_word <= filter_word;
@@ -409,37 +471,58 @@ module link_demodulator
       product_i[r] <= tap_i[r] * $signed(coefficient_word[12 * r +: 12]);
       product_q[r] <= tap_q[r] * $signed(coefficient_word[12 * r +: 12]);
     end
-    sum_i <= 32'(product_i[0]) + 32'(product_i[1]) + 32'(product_i[2]);
-    sum_q <= 32'(product_q[0]) + 32'(product_q[1]) + 32'(product_q[2]);
-    accumulator_i <= (at[5] ? 35'sd2048 : accumulator_i) + 35'(sum_i);
-    accumulator_q <= (at[5] ? 35'sd2048 : accumulator_q) + 35'(sum_q);
-    if (at[11]) begin
-      filtered_i <= saturate17(24'(accumulator_i >>> 12));
-      filtered_q <= saturate17(24'(accumulator_q >>> 12));
-    end
+    sum_i <= pair_i + 30'(product_i[2]);
+    sum_q <= pair_q + 30'(product_q[2]);
+    accumulator_i <= accumulator_next_i;
+    accumulator_q <= accumulator_next_q;
   end
 
   // ROTATION MULTIPLIER
   // One multiplier does the three products of the derotation and then those of the pilot correction.
+  // Operand a takes the constants (c, d - c, c + d, then w_i, w_q - w_i, w_q + w_i), and operand b
+  // the data (y_i + y_q, y_i, y_q, then the same of the released decision). The data pair is shifted
+  // so that operand b is always data_i, plus data_q in cycles 12 and 15, and no select is needed.
   logic signed [17:0] operand_a, operand_b;
   logic signed [35:0] rotation_product, rotation_k1, rotation_k2;
   logic signed [16:0] z_i, z_q;
 
+  logic signed [16:0] data_i, data_q;
   logic signed [16:0] release_i, release_q;
-  logic signed [17:0] release_sum;
-  logic signed [17:0] weight_i, weight_q, weight_sum, weight_diff;
+  logic signed [17:0] weight_i, weight_q, weight_step;
+  logic signed [17:0] data_operand, weight_next;
   logic signed [37:0] correction_i, correction_q;
+  logic               data_pair;
+  assign data_pair = at[12] || at[15];
+
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(18), .MODE(0)) data_adder (
+    .a(18'(data_i)), .a_control('1), .b(18'(data_q)), .b_control({18{data_pair}}), .carry_in(1'b0),
+    .sum(data_operand));
+  remod_fused_adder #(.WIDTH(18), .MODE(2)) weight_adder (
+    .a(weight_q), .a_control({18{at[14]}}), .b(weight_i), .b_control(weight_i ^ {18{at[15]}}),
+    .carry_in(at[15]), .sum(weight_next));
+`else
+  assign data_operand = data_pair ? 18'(data_i) + 18'(data_q) : 18'(data_i);
+  assign weight_next = at[14] ? weight_i : at[15] ? weight_q - weight_i : weight_q + weight_i;
+`endif
 
   always_ff @(posedge clk) begin
-    unique case (1'b1)
-      at[12]: begin operand_a <= trig_word; operand_b <= 18'(filtered_i) + 18'(filtered_q); end
-      at[13]: begin operand_a <= 18'(filtered_i); operand_b <= trig_word; end
-      at[14]: begin operand_a <= 18'(filtered_q); operand_b <= trig_word; end
-      at[15]: begin operand_a <= weight_i; operand_b <= release_sum; end
-      at[16]: begin operand_a <= 18'(release_i); operand_b <= weight_diff; end
-      at[17]: begin operand_a <= 18'(release_q); operand_b <= weight_sum; end
-      default: ;
-    endcase
+    if (at[11]) begin
+      data_i <= saturate17(24'(accumulator_i >>> 12));
+      data_q <= saturate17(24'(accumulator_q >>> 12));
+    end
+    if (at[13] || at[16]) data_i <= data_q;
+    if (at[14]) begin
+      data_i <= release_i;
+      data_q <= release_q;
+    end
+
+    if (at[14] || at[15] || at[16]) weight_step <= weight_next;
+
+    if (at[17:12] != '0) begin
+      operand_a <= at[12] || at[13] || at[14] ? trig_word : weight_step;
+      operand_b <= data_operand;
+    end
     rotation_product <= operand_a * operand_b;
 
     // The rounding constant of z rides on k1, so that z needs only a two-input add.
@@ -459,13 +542,14 @@ module link_demodulator
   // DECISIONS AND ERRORS
   // z conj(d) takes one of +/-(z_i + z_q) and +/-(z_q - z_i) per component, picked by the decision.
   logic               decision_i, decision_q;   // 1 for -1
-  logic               decision_i_q, decision_q_q, previous_i, previous_q, previous_valid;
+  logic               decision_i_q, decision_q_q, previous_i, previous_q;
   logic signed [17:0] sum_z, difference_z, previous_sum, previous_difference;
   logic signed [17:0] phase_raw, correlation_term_i;
-  logic signed [18:0] timing_raw;
+  logic signed [18:0] error_operand;
   logic signed [17:0] phase_next;
   logic signed [23:0] correlation_i, correlation_q;
   logic [25:0]        spread;
+  logic [19:0]        spread_step;
   logic signed [17:0] term_i_q, term_q_q;
 
   assign decision_i = context2.pilot ? context2.pilot_i : z_i[16];
@@ -473,24 +557,65 @@ module link_demodulator
   assign sum_z = 18'(z_i) + 18'(z_q);
   assign difference_z = 18'(z_q) - 18'(z_i);
 
-  function automatic logic signed [17:0] negate_if(input logic signed [17:0] value, input logic negate);
-    return negate ? -value : value;
-  endfunction
 
-  // One's complement magnitude, as in the model.
-  function automatic logic [18:0] ones_magnitude(input logic signed [18:0] value);
-    return value[18] ? 19'(~value) : 19'(value);
-  endfunction
+  // The spread step is the sum of the one's complement magnitudes (-x - 1 for negative x) of the two
+  // differences, as in the model.
+  logic signed [18:0] spread_difference_i, spread_difference_q;
+  logic [19:0]        spread_step_next;
+  assign spread_difference_i = 19'(correlation_term_i) - 19'(term_i_q);
+  assign spread_difference_q = 19'(phase_raw) - 19'(term_q_q);
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(20), .MODE(1)) spread_adder (
+    .a({1'b0, spread_difference_i}), .a_control({1'b0, {19{spread_difference_i[18]}}}),
+    .b({1'b0, spread_difference_q}), .b_control({1'b0, {19{spread_difference_q[18]}}}), .carry_in(1'b0),
+    .sum(spread_step_next));
+`else
+  assign spread_step_next = 20'(spread_difference_i ^ {19{spread_difference_i[18]}})
+                          + 20'(spread_difference_q ^ {19{spread_difference_q[18]}});
+`endif
 
-  logic signed [17:0] timing_current, timing_previous;
-  assign timing_current = negate_if(previous_i == previous_q ? sum_z : difference_z, previous_q);
-  assign timing_previous = negate_if(decision_i_q == decision_q_q ? previous_sum : previous_difference, decision_q_q);
-  assign timing_raw = previous_valid ? 19'(timing_current) - 19'(timing_previous) : 19'sd0;
-  assign phase_next = negate_if(decision_i == decision_q ? difference_z : sum_z, decision_i);
+  // Each term is a sum or difference of z, negated by a decision bit.
+  logic signed [17:0] timing_current, previous_negated, correlation_next;
+  logic signed [17:0] current_select, previous_select, phase_select, correlation_select;
+  assign current_select = previous_i == previous_q ? sum_z : difference_z;
+  assign previous_select = decision_i_q == decision_q_q ? previous_sum : previous_difference;
+  assign phase_select = decision_i == decision_q ? difference_z : sum_z;
+  assign correlation_select = decision_i == decision_q ? sum_z : difference_z;
+
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(18), .MODE(1)) current_negate (
+    .a(current_select), .a_control({18{previous_q}}), .b('0), .b_control('0), .carry_in(previous_q),
+    .sum(timing_current));
+  remod_fused_adder #(.WIDTH(18), .MODE(1)) previous_negate (
+    .a(previous_select), .a_control({18{!decision_q_q}}), .b('0), .b_control('0), .carry_in(!decision_q_q),
+    .sum(previous_negated));
+  remod_fused_adder #(.WIDTH(18), .MODE(1)) phase_negate (
+    .a(phase_select), .a_control({18{decision_i}}), .b('0), .b_control('0), .carry_in(decision_i),
+    .sum(phase_next));
+  remod_fused_adder #(.WIDTH(18), .MODE(1)) correlation_negate (
+    .a(correlation_select), .a_control({18{decision_q}}), .b('0), .b_control('0), .carry_in(decision_q),
+    .sum(correlation_next));
+`else
+  assign timing_current = previous_q ? -current_select : current_select;
+  assign previous_negated = decision_q_q ? previous_select : -previous_select;
+  assign phase_next = decision_i ? -phase_select : phase_select;
+  assign correlation_next = decision_q ? -correlation_select : correlation_select;
+`endif
+
+  // The error operand is the phase error in cycle 17 and the timing error in 18. The timing error of
+  // the first job of a track has no previous job, and it is not zeroed here because no error is stored
+  // before the loops are active, which is 32 jobs after a start.
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(19), .MODE(2)) error_adder (
+    .a(19'(timing_current)), .a_control({19{at[17]}}), .b(19'(phase_next)), .b_control(19'(previous_negated)),
+    .carry_in(1'b0), .sum(error_operand));
+`else
+  assign error_operand = at[17] ? 19'(phase_next) : 19'(timing_current) + 19'(previous_negated);
+`endif
 
   always_ff @(posedge clk) begin
     if (at[17]) begin
-      correlation_term_i <= negate_if(decision_i == decision_q ? sum_z : difference_z, decision_q);
+      correlation_term_i <= correlation_next;
       phase_raw <= phase_next;
       decision_i_q <= decision_i;
       decision_q_q <= decision_q;
@@ -501,29 +626,25 @@ module link_demodulator
       previous_i <= decision_i_q;
       previous_q <= decision_q_q;
     end
+    // The correlation is cleared by the last job of a slot and by a restart rather than loaded at
+    // position 0, which saves the select in front of its adder. The block engine has committed long
+    // before position 511.
+    if (restart || at[18] && context2.slot_end) begin
+      correlation_i <= '0;
+      correlation_q <= '0;
+    end else if (at[18] && context2.pilot) begin
+      correlation_i <= correlation_i + 24'(correlation_term_i);
+      correlation_q <= correlation_q + 24'(phase_raw);
+    end
+
     if (at[18] && context2.pilot) begin
       term_i_q <= correlation_term_i;
       term_q_q <= phase_raw;
-      if (context2.first) begin
-        correlation_i <= 24'(correlation_term_i);
-        correlation_q <= 24'(phase_raw);
-        spread <= '0;
-      end else begin
-        correlation_i <= correlation_i + 24'(correlation_term_i);
-        correlation_q <= correlation_q + 24'(phase_raw);
-        spread <= spread + 26'(ones_magnitude(19'(correlation_term_i) - 19'(term_i_q)))
-                         + 26'(ones_magnitude(19'(phase_raw) - 19'(term_q_q)));
-      end
+      spread_step <= spread_step_next;
     end
-  end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      previous_valid <= 1'b0;
-    end else begin
-      if (at[18]) previous_valid <= 1'b1;
-      if (restart) previous_valid <= 1'b0;
-    end
+    // The spread takes each step a cycle later, long before the block engine reads it.
+    if (at[19] && context3.pilot) spread <= context3.first ? '0 : spread + 26'(spread_step);
   end
 
   // ERROR NORMALISATION
@@ -534,8 +655,7 @@ module link_demodulator
   logic               error_fits;
 
   always_ff @(posedge clk) begin
-    if (at[17]) error_input <= 25'(phase_next) <<< 5;
-    if (at[18]) error_input <= 25'(timing_raw) <<< 5;
+    if (at[17] || at[18]) error_input <= 25'(error_operand) <<< 5;
   end
 
   assign error_shifted = error_input >>> amplitude_shift;
@@ -565,9 +685,15 @@ module link_demodulator
 
   // SOFT SCALING
   // floor((u + 2^(X-1)) / 2^X) is formed as (floor(u / 2^(X-1)) + 1) / 2, which needs no wide adder.
-  // The real part is shifted in cycle 21 and limited in 22, the imaginary part one cycle later.
+  // The shift by X - 16 is a product with 2^(31 - X) on a multiplier of its own, whose operands are
+  // loaded in cycle 20 for the real part and 21 for the imaginary part. The operand is first limited
+  // to 18 bits, which changes no result because anything beyond that limits after a shift of up to 15.
   logic signed [22:0] soft_input, soft_shifted;
-  assign soft_input = 23'((at[22] ? correction_q : correction_i) >>> 15);
+  logic signed [17:0] soft_operand;
+  logic [15:0]        soft_scale;
+  logic signed [34:0] soft_product;
+  assign soft_input = 23'((at[21] ? correction_q : correction_i) >>> 15);
+  assign soft_product = soft_operand * $signed({1'b0, soft_scale});
   logic signed [4:0]  soft_limited;
   logic signed [3:0]  soft_value, soft_i_q;
 
@@ -579,7 +705,12 @@ module link_demodulator
   end
 
   always_ff @(posedge clk) begin
-    if (at[21] || at[22]) soft_shifted <= soft_input >>> (context3.exponent - 5'd16);
+    if (at[20] || at[21]) begin
+      if (soft_input[22:17] != '0 && soft_input[22:17] != '1) soft_operand <= soft_input[22] ? -18'sd131072 : 18'sd131071;
+      else soft_operand <= soft_input[17:0];
+      soft_scale <= 16'd1 << ~context3.exponent[3:0];
+    end
+    if (at[21] || at[22]) soft_shifted <= 23'(soft_product >>> 15);
     if (at[22]) soft_i_q <= soft_value;
   end
 
@@ -633,39 +764,43 @@ module link_demodulator
   // PILOT CORRECTION
   logic signed [18:0] delta_re, delta_im;
   logic signed [27:0] interpolation_re, interpolation_im;
-  assign delta_re = 19'(active_second_re) - 19'(active_first_re);
-  assign delta_im = 19'(active_second_im) - 19'(active_first_im);
 
   logic release_in_pilot;
+  logic ramp_start;
+  logic signed [27:0] interpolation_next_re, interpolation_next_im;
+  assign ramp_start = release_position == 9'd16;
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(28), .MODE(2)) interpolation_adder_re (
+    .a(interpolation_re), .a_control({28{ramp_start}}), .b(28'(active_first_re) <<< 9), .b_control(28'(delta_re)),
+    .carry_in(1'b0), .sum(interpolation_next_re));
+  remod_fused_adder #(.WIDTH(28), .MODE(2)) interpolation_adder_im (
+    .a(interpolation_im), .a_control({28{ramp_start}}), .b(28'(active_first_im) <<< 9), .b_control(28'(delta_im)),
+    .carry_in(1'b0), .sum(interpolation_next_im));
+`else
+  assign interpolation_next_re = ramp_start ? 28'(active_first_re) <<< 9 : interpolation_re + 28'(delta_re);
+  assign interpolation_next_im = ramp_start ? 28'(active_first_im) <<< 9 : interpolation_im + 28'(delta_im);
+`endif
 
   always_ff @(posedge clk) begin
     if (at[12] && context1.releasing) begin
       if (release_position == 9'd0) begin
         active_first_re <= pair_first_re;
         active_first_im <= pair_first_im;
-        active_second_re <= pair_second_re;
-        active_second_im <= pair_second_im;
+        delta_re <= 19'(pair_second_re) - 19'(pair_first_re);
+        delta_im <= 19'(pair_second_im) - 19'(pair_first_im);
         active_exponent <= pair_exponent;
         active_locked <= locked;
       end
       // Position 16 starts the ramp, so that position p gets first + (p - 16) * delta / 512.
-      if (release_position == 9'd16) begin
-        interpolation_re <= 28'(active_first_re) <<< 9;
-        interpolation_im <= 28'(active_first_im) <<< 9;
-      end else if (release_position > 9'd16) begin
-        interpolation_re <= interpolation_re + 28'(delta_re);
-        interpolation_im <= interpolation_im + 28'(delta_im);
+      if (release_position >= 9'd16) begin
+        interpolation_re <= interpolation_next_re;
+        interpolation_im <= interpolation_next_im;
       end
     end
     if (at[12]) release_in_pilot <= release_position < 9'd32;
     if (at[13]) begin
       weight_i <= release_in_pilot ? active_first_re : 18'(interpolation_re >>> 9);
       weight_q <= release_in_pilot ? active_first_im : 18'(interpolation_im >>> 9);
-      release_sum <= 18'($signed(buffer_word[33:17])) + 18'($signed(buffer_word[16:0]));
-    end
-    if (at[14]) begin
-      weight_sum <= weight_i + weight_q;
-      weight_diff <= weight_q - weight_i;
     end
   end
 

@@ -5,7 +5,14 @@ RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv $(ROOT
 MODEL := $(ROOT)/model/src/demodulator.cpp
 SEEDS ?= 1 2 3 4
 
-.PHONY: all harness run lint synth area ooc model_check loops clean
+# Synthesis and the fused harness fold selects into the carry chain, as the top-level flow does.
+CELLS := $(shell yosys-config --datdir)/ecp5
+FUSED_ADDER := $(ROOT)/rtl/remod/remod_fused_adder.sv
+SYNTH_RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv $(ROOT)/rtl/demod/demod_tables_pkg.sv \
+             $(FUSED_ADDER) $(ROOT)/rtl/demod/demod_block_engine.sv $(ROOT)/rtl/demod/link_demodulator.sv
+CCU2C_STUB := $(ROOT)/tb/dev/remod/ccu2c_stub.sv
+
+.PHONY: all harness run lint synth area ooc equivalence model_check loops clean
 
 all: run
 
@@ -21,21 +28,21 @@ $(BUILD)/harness_link3/Vdemod_dev_top: $(HARNESS_SOURCES)
 	  -CFLAGS "-std=c++17 -O2 -DHARNESS_LINK=3 -I$(abspath $(ROOT)/model/include) -I$(abspath .)" \
 	  $(RTL) demod_dev_top.sv harness.cpp $(abspath $(MODEL))
 
-harness: $(BUILD)/harness/Vdemod_dev_top $(BUILD)/harness_link3/Vdemod_dev_top
+# The fused harness runs the CCU2C cells of the carry-chain adders on the yosys simulation models.
+$(BUILD)/harness_fused/Vdemod_dev_top: $(HARNESS_SOURCES) $(FUSED_ADDER)
+	verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module demod_dev_top -DFSIC_FUSED_CARRY \
+	  -I$(CELLS) -Mdir $(BUILD)/harness_fused \
+	  -CFLAGS "-std=c++17 -O2 -I$(abspath $(ROOT)/model/include) -I$(abspath .)" \
+	  $(CELLS)/cells_sim.v $(SYNTH_RTL) demod_dev_top.sv harness.cpp $(abspath $(MODEL))
 
-run: harness
-	$(BUILD)/harness/Vdemod_dev_top -scenario full
-	$(BUILD)/harness/Vdemod_dev_top -scenario full -seed 11 -amp 8000 -esn0 20 -freq 9770 -ppm 80
-	$(BUILD)/harness/Vdemod_dev_top -scenario jump -slots 12
-	$(BUILD)/harness/Vdemod_dev_top -scenario reset -slots 14
-	$(BUILD)/harness/Vdemod_dev_top -scenario collide -slots 14
-	$(BUILD)/harness/Vdemod_dev_top -scenario plain -esn0 6 -freq -20000 -ppm -40 -seed 7 -slots 12
-	$(BUILD)/harness/Vdemod_dev_top -scenario plain -amp 800 -esn0 12 -freq 25000 -ppm -80 -seed 3 -slots 12
-	$(BUILD)/harness/Vdemod_dev_top -scenario plain -amp 8000 -esn0 -6 -freq 1000 -seed 5 -slots 8
-	$(BUILD)/harness/Vdemod_dev_top -scenario plain -amp 4000 -esn0 20 -ppm 6000 -seed 12 -slots 8
-	$(BUILD)/harness/Vdemod_dev_top -scenario plain -amp 4000 -esn0 20 -ppm -6000 -seed 12 -slots 8
-	$(BUILD)/harness/Vdemod_dev_top -scenario full -amp 6000 -esn0 16 -interferer -6 -seed 9
-	$(BUILD)/harness/Vdemod_dev_top -scenario plain -amp 1500 -esn0 16 -interferer 12 -seed 10 -slots 8
+harness: $(BUILD)/harness/Vdemod_dev_top $(BUILD)/harness_link3/Vdemod_dev_top $(BUILD)/harness_fused/Vdemod_dev_top
+
+run: harness scenarios.txt
+	for build in harness harness_fused; do \
+	  while read -r arguments; do \
+	    echo "$$build $$arguments"; $(BUILD)/$$build/Vdemod_dev_top $$arguments || exit 1; \
+	  done < scenarios.txt; \
+	done
 	$(BUILD)/harness_link3/Vdemod_dev_top -scenario full -seed 4 -esn0 10 -freq -15000
 
 model_check: $(BUILD)/model_check
@@ -52,9 +59,25 @@ lint:
 
 synth: $(BUILD)/link_demodulator.json
 
-$(BUILD)/link_demodulator.json: $(RTL)
+$(BUILD)/link_demodulator.json: $(SYNTH_RTL) $(CCU2C_STUB)
 	mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/synth.log -p "read_slang $(RTL) --top link_demodulator; synth_ecp5 -nowidelut -top link_demodulator -json $@; tee -o $(BUILD)/synth_stat.txt stat"
+	yosys -q -l $(BUILD)/synth.log -p "read_slang -v $(CELLS)/cells_bb.v -D FSIC_FUSED_CARRY $(CCU2C_STUB) \
+	  --blackboxed-module CCU2C $(SYNTH_RTL) --top link_demodulator; \
+	  synth_ecp5 -nowidelut -top link_demodulator -json $@; tee -o $(BUILD)/synth_stat.txt stat"
+
+# Each fused adder against its behavioural form, as mode:width
+EQUIVALENCE_CASES := 0:18 1:18 1:20 1:24 1:49 2:16 2:18 2:19 2:28 2:32 2:40 4:30 4:31 4:32
+equivalence: $(FUSED_ADDER) $(CCU2C_STUB)
+	mkdir -p $(BUILD)
+	for case in $(EQUIVALENCE_CASES); do mode=$${case%:*}; width=$${case#*:}; \
+	  yosys -q -l $(BUILD)/equivalence_$${mode}_$${width}.log -p "read_slang -D FSIC_FUSED_CARRY $(CCU2C_STUB) \
+	    $(FUSED_ADDER) --top remod_fused_adder -G WIDTH=$$width -G MODE=$$mode --blackboxed-module CCU2C; \
+	    rename remod_fused_adder gate; read_verilog -D NO_INCLUDES $(CELLS)/cells_sim.v; \
+	    read_slang $(FUSED_ADDER) --top remod_fused_adder -G WIDTH=$$width -G MODE=$$mode; \
+	    rename remod_fused_adder gold; miter -equiv -make_assert gold gate miter; hierarchy -top miter; \
+	    flatten miter; proc; opt_clean; sat -verify -prove-asserts miter" || exit 1; \
+	  echo "PASS fused adder mode $$mode width $$width"; \
+	done
 
 # Logic cells count a CCU2C as two LUTs and a distributed RAM cell as four.
 area: synth
