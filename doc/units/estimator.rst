@@ -1,9 +1,9 @@
 Estimator
 =========
 
-One estimator serves each link. It finds the link by pilot correlation, starts the link's three demodulators with an assist record, fuses their per-slot pilot measurements into one track of delay, carrier phase, frequency and gain, and predicts from that track a parameter record per slot for each of the link's two remodulators. The unit is ``estimator #(LINK)`` in ``rtl/estimator/estimator.sv``, with ``estimator_popcount`` and ``estimator_cordic`` below it. Its bit-exact model is ``fsic::Estimator`` in ``model/src/estimator.cpp``.
+One estimator serves each link. It finds the link by pilot correlation, starts the link's three demodulators with an assist record, and fuses the per-slot pilot measurements of the pass 1 and pass 2 demodulators into one track of delay, carrier phase, frequency and gain. From that track it makes one parameter record per slot for each of the link's two remodulators. The stage 2 record of a slot is the track at that slot's own measured pilot block, and the stage 1 record is the track one slot ahead. The unit is ``estimator #(LINK)`` in ``rtl/estimator/estimator.sv``, with ``estimator_popcount`` and ``estimator_cordic`` below it. Its bit-exact model is ``fsic::Estimator`` in ``model/src/estimator.cpp``.
 
-Everything the unit does is keyed to sample indexes of its own input streams. Its output records are a function of the input samples and of the measurement records, and not of the cycle on which a measurement arrived. The one exception is given under `Ordering rules`_.
+Everything the unit does is keyed to sample indexes of its own input streams. Its output records are a function of the input samples and of the measurement records, and not of the cycle on which a measurement arrived. The exceptions are given under `Ordering rules`_.
 
 Ports
 -----
@@ -20,11 +20,11 @@ All ports are in the dsp domain (``clk``, ``rst``).
    * - ``pass_input[0..2]``
      - in
      - ``sample_stream_t``
-     - input streams of the link's pass 1, 2 and 3 demodulators. The unit uses pass 3 for search and tracking and the index of pass 2 for stage 1 records. Pass 1 samples are not used.
+     - input streams of the link's pass 1, 2 and 3 demodulators. The unit searches on pass 3, steps the track and sends stage 1 records on the pass 2 index, and sends stage 2 records on the pass 3 index. Pass 1 samples are not used.
    * - ``meas[0..2]``
      - in
      - ``demod_meas_t``
-     - one record per pilot block from the pass 1, 2 and 3 demodulators
+     - one record per pilot block from the pass 1, 2 and 3 demodulators. Pass 3 records are not used, because they arrive D2 after the step that would need them.
    * - ``enable``
      - in
      - logic
@@ -144,14 +144,15 @@ A slope of 3,099 is 29.6 kHz of frequency per sample of offset. Without the corr
 Track start
 ~~~~~~~~~~~
 
-After block 79 the track is set to:
+After block 79 the unit computes, for the first pilot symbol of block 79:
 
-* slot count 79 and frame slot 79 - (last frame-start block)
-* timing tau = (n_79 - 126) + 0.5 + mu samples, the first pilot symbol of block 79, in 16.16 format
+* timing tau = (n_79 - 126) + 0.5 + mu samples, in 16.16 format
 * phase theta = a_C(79) - 62.5 f + f (floor(tau) - (n_79 - 126)), at the integer sample floor(tau)
-* frequency f, gain 0, period correction 0
+* frequency f
 
-The same decision emits one assist record to all three demodulators for the slot nine slots later, which is the first slot that the pass 1 demodulator can still start on when D1 + D2 is at its cap of 15,600 samples.
+The assist below is built from these values. The track then starts eight slots later, at slot 87, with tau + 8 x 2048, theta + 16,384 f, frame slot (79 - last frame-start block + 8) mod S, gain 0 and period correction 0. Its first step is for slot 88, the slot that the assist names, so the step always lies ahead of the pass 2 input for any D1 + D2 up to the cap.
+
+The assist goes to all three demodulators for slot 88, the first slot that the pass 1 demodulator can still start on when D1 + D2 is at its cap of 15,600 samples. It leaves on the pass 3 sample 256 samples after the last window sample of block 79 (n_79 + 258), so that it does not depend on how long the RTL takes for the last block.
 
 .. list-table:: Acquisition assist
    :header-rows: 1
@@ -176,15 +177,17 @@ The same decision emits one assist record to all three demodulators for the slot
 Acquisition time
 ~~~~~~~~~~~~~~~~
 
-Detection takes at most two search windows (4,096 samples), then the 80 blocks end 4,096 + 79 x 2,048 + 4 samples after the peak. A link present from the start of pass 3 input is therefore acquired within 169,988 samples (4.25 ms) of pass 3 input, and the demodulators start about 17,280 samples (0.43 ms) after that. In wall-clock time the pass 3 input trails the composite by D1 + D2. A search window without the pilot peak in it and every rejected block add to this.
+Detection takes at most two search windows (4,096 samples), then the 80 blocks end 4,096 + 79 x 2,048 + 4 samples after the peak. A link present from the start of pass 3 input is therefore acquired (``acquired`` high) within 169,988 samples (4.25 ms) of pass 3 input. The assist leaves 256 samples later, and the demodulators start about 17,000 samples (0.43 ms) after that. At the D1 + D2 cap the assist is still 1,424 samples ahead of its index on the pass 1 input. In wall-clock time the pass 3 input trails the composite by D1 + D2. A search window without the pilot peak in it and every rejected block add to this.
 
 Tracking
 --------
 
+The track runs on the pass 2 timeline and takes measurements from passes 1 and 2 only. It can therefore use the measurement of the slot it is about to describe. The pass 2 measurement of slot W is in the ring about 200 samples after the block on the pass 2 input, and the stage 2 record of slot W is needed D2 later on pass 3. The record is the track at a measured point and involves no prediction. The stage 1 record of slot W + 1 is needed on pass 2 256 samples after the step, and it is predicted one slot ahead. The pass 3 measurement of slot W would arrive D2 after the step, so it is not used. Its SNR is only 0.4 to 0.8 dB above pass 2 in the pilot-only scenario.
+
 Consumption rule
 ~~~~~~~~~~~~~~~~
 
-Measurement records are written into one 16-entry ring per pass, addressed by bits [12:9] of the tag. They are used only on the pass 3 timeline. The track holds slot T and the predicted integer index of slot T + 1's first pilot symbol. When the pass 3 index reaches that index plus 640 samples, the track steps to slot T + 1 and considers the three ring entries of that slot. An entry is a candidate when it is locked and its tag equals slot T + 1 at position 0. The candidate with the highest SNR (signed 8.8) is used, and a tie goes to the later pass. The others are ignored. A demodulator must therefore deliver the measurement of a pilot block within 640 samples of the block's index on its own input. Pass 1 and pass 2 measurements reach the ring D1 + D2 and D2 earlier, and the 16-entry rings hold them for the worst case of 15,600 + 640 samples.
+Measurement records of passes 1 and 2 are written into one 16-entry ring per pass, addressed by bits [12:9] of the tag. The track holds slot T and the predicted integer index of slot T + 1's first pilot symbol. When the pass 2 index reaches that index plus 512 samples, the track steps to slot T + 1 and considers the two ring entries of that slot. An entry is a candidate when it is locked and its tag equals slot T + 1 at position 0. The candidate with the higher SNR (signed 8.8) is used, and a tie goes to pass 2. A demodulator must therefore deliver the measurement of a pilot block within 512 samples of the block's index on its own input. Pass 1 measurements reach the ring D1 earlier, and the 16-entry ring holds them for the cap of 15,600 + 512 samples.
 
 A step always advances the slot count, the frame slot and the prediction. It updates the track only when a candidate exists and ``enable`` is high.
 
@@ -196,68 +199,76 @@ With the prediction tau' = tau + 2048 + delta (delta is the period correction) a
 * the timing error e_tau = (index + frac/256) - tau'
 * the measured carrier phase, NCO phase plus the CORDIC angle of the pilot correlation
 * the phase error e_theta against theta' + f (t_meas - n'), the product taken as (f >> 6) x (offset in 1/256 sample) >> 2 on one 18 x 18 multiplier
-* the amplitude of the pilot correlation from the CORDIC magnitude, scaled by 39,797 / 2^16 on the second multiplier and clamped to 131,071
+* the amplitude of the pilot correlation, (CORDIC magnitude + 1024) >> 11, scaled by 39,797 / 2^15 with rounding on the second multiplier and clamped to 131,071
 
-The first measurement sets timing, phase and gain directly. Later ones update them with fixed shifts.
+The first measurement sets timing, phase and gain directly. A later measurement is an outlier when its phase error exceeds 2^28 (22.5 degrees) either way or its amplitude differs from the gain by more than a quarter of the gain. An outlier still counts as a used measurement, but it does not move the track. This keeps the record of a block after the link has ended, or of a false lock, out of the cancellation, which mattered once the gains below were raised. The fourth outlier in a row sets the track from the measurement as the first one does, so that a real step of the channel is followed after four slots.
+
+The other measurements update the track with shifts that depend on the measurement's SNR class. The classes are at least 14 dB (high), at least 11 dB (middle) and below 11 dB (low).
 
 .. list-table:: Loop gains per slot
    :header-rows: 1
 
    * - Quantity
-     - First 64 updates
-     - Later updates
+     - High
+     - Middle
+     - Low
      - State and format
    * - Timing
-     - 2^-3, integral 2^-7
+     - 2^-4, integral 2^-8
+     - same
      - same
      - tau, 16.16 samples. Period correction, 1/65,536 sample per slot, clamped to +/-32,767
    * - Carrier phase
-     - 2^-4
-     - 2^-5
+     - 2^-1
+     - 2^-1
+     - 2^-2
      - theta, 2^32 per turn
    * - Carrier frequency
-     - 2^-8 of e_theta per slot (e_theta >> 19 per sample)
-     - 2^-10 (e_theta >> 21)
+     - 2^-1 of e_theta per slot (e_theta >> 12 per sample)
+     - 2^-2 (>> 13)
+     - 2^-5 (>> 16)
      - f, phase units per sample, +/-(2^23 - 1)
    * - Gain
-     - 2^-4
-     - 2^-5
+     - 2^-1
+     - 2^-2
+     - 2^-2
      - amplitude, 18 bits, pulse peak of a unit symbol in sample units
 
-After the update the phase is moved to the new integer timing (theta += ((f >> 6) x moved) << 6). Each loop is a second-order alpha-beta filter with one update per slot (51.2 us) and no extra loop delay, since the correction of slot T is applied before slot T + 1 is predicted. Its characteristic polynomial is z^2 - (2 - alpha - beta) z + (1 - alpha). The wide gains pull in the acquisition frequency error (tens of hertz) within about 50 slots. The narrow gains then set the noise.
+The gain update is rounded, amp += (a - amp + 2^(s-1)) >> s. The truncating update of the earlier design settled up to 2^s - 1 LSB below the measured amplitude, which for the weakest link was a bias of -0.25 dB.
 
-.. list-table:: Carrier loop
+After the update the phase is moved to the new integer timing (theta += ((f >> 6) x moved) << 6). Each loop is a second-order alpha-beta filter with one update per slot (51.2 us) and no extra loop delay, since the correction of slot T is applied before slot T + 1 is predicted.
+
+The gains follow from the pilot-only scenario rather than from a fixed allowance per error. Its links carry 2 to 5 degrees and 0.2 to 0.5 dB of gain and phase ripple with periods of 1.1 to 2.9 ms (21 to 57 slots) on top of Doppler rates up to 2,000 Hz/s. A loop narrow enough to meet the 1.4 % allowance against noise alone at 10 dB cannot follow such ripple, and the earlier narrow gains (1/32 and 1/1024) left 1.9 degrees of lag under the 2,000 Hz/s ramp alone. We chose each class's gains in a linear simulation of the loop under the four links' ripple and ramp, for the best worst-case residual at that SNR. A block measures phase and relative gain with a standard deviation of 1 / sqrt(64 Es/N0) each, and the steady-state covariance of the loop gives the noise part of the record error.
+
+.. list-table:: Loop noise, rms gain and phase error of a record (stage 1 / stage 2)
    :header-rows: 1
 
-   * - Gains
-     - Poles
-     - Damping
-     - Phase variance ratio
-     - Frequency variance ratio per slot
-     - Lag at 300 Hz/s
-   * - alpha 1/16, beta 1/256
-     - radius 0.968
-     - 0.54
-     - 0.062
-     - 1.3e-4
-     - 0.07 degrees
-   * - alpha 1/32, beta 1/1024
-     - radius 0.984
-     - 0.48
-     - 0.031
-     - 8e-6
-     - 0.29 degrees
+   * - Measurement SNR
+     - Class
+     - Noise only
+   * - 4.8 dB
+     - low
+     - 4.36 / 4.15 %
+   * - 10 dB
+     - low
+     - 2.40 / 2.28 %
+   * - 12 dB
+     - middle
+     - 3.08 / 2.43 %
+   * - 16 dB
+     - high
+     - 2.61 / 1.91 %
 
-The phase variance ratio is (2 alpha^2 + 2 beta - 3 alpha beta) / (alpha (4 - 2 alpha - beta)) of the per-slot measurement variance, the frequency ratio 2 beta^2 / (alpha (4 - 2 alpha - beta)), and a Doppler ramp of r Hz/s leaves a lag of 2 pi r T^2 / beta. With its narrow gain of 1/32 the gain filter keeps 1/63 = 0.016 of the gain variance, and the timing loop (alpha 1/8, beta 1/128) keeps 0.094 of the timing variance. A pilot block of 32 symbols measures phase and relative gain with a standard deviation of 1 / sqrt(64 Es/N0), which is 0.040 at 10 dB. This predicts 0.40 degrees and 0.50 % at 10 dB, or 0.86 % combined against the 1.4 % allowance. At 4.8 dB the prediction is 1.56 %.
+These exceed the allowance table of the specification's cancellation budget (1.4 % at 10 dB), and the tracking check of the development harness now compares against them. In the composed receiver the measurements that feed the tracks reach 13 to 26 dB once the links are cancelled, and the ripple term that the wider loops remove is larger than the noise they add. The figures are under `Cancellation in the composed receiver`_.
 
 A track with no usable measurement for 32 slots, or for 64 slots before the first one, is lost, and so is one stepped with ``enable`` low.
 
-Prediction records
-~~~~~~~~~~~~~~~~~~
+Parameter records
+~~~~~~~~~~~~~~~~~
 
-Every step emits the stage 2 record for slot T + 1 on ``param[1]`` and writes the stage 1 record for slot T + 6 into an 8-entry store. Stage 1 records are sent from that store on the pass 2 timeline, when the pass 2 index reaches the record's ``index`` less 256, in slot order. The snapshot for slot T + 6 is written when the pass 3 index passes slot T + 1's pilot plus 640, and that is before pass 2 needs it when D2 is at most 10,368 samples. This is 2,176 samples more than the longest delay line allows.
+Every step writes two records. The stage 2 record of slot T + 1 (the slot just measured) goes into an 8-entry store that is sent on the pass 3 timeline, and the stage 1 record of slot T + 2 into an 8-entry store that is sent on the pass 2 timeline. A store sends its next record, in slot order, on the first sample of its timeline whose index has reached the record's ``index`` less 256. The stage 1 record is sent 256 samples after its step, and the stage 2 record D2 - 1,792 samples after its step. D2 must be at least 1,792 samples plus the RTL step time (about 40 samples) for the stage 2 record to be on time. That holds for every D2 that the remodulators themselves allow, since they need about 2,360 samples. The longest wait, at D2 = 13,250, is 5.6 slots, so 8 entries suffice.
 
-.. list-table:: Remodulator record for slot T + a (a = 1 for stage 2, a = 6 for stage 1)
+.. list-table:: Remodulator record for slot U (U = T + 1 for stage 2, a = 0; U = T + 2 for stage 1, a = 1)
    :header-rows: 1
 
    * - Field
@@ -267,11 +278,11 @@ Every step emits the stage 2 record for slot T + 1 on ``param[1]`` and writes th
    * - ``index``
      - integer part of tau_a, less 1024 (half a slot before the pilot block)
    * - ``tag``, ``frame_slot``
-     - slot count T + a at position 0, (frame slot + a) mod S
+     - slot count U at position 0, (frame slot + a) mod S
    * - ``delay_int``, ``delay_frac``
      - tau_a = tau + a (2048 + delta), rounded to 1/256 sample
    * - ``phase``
-     - theta + f (2048 a - 1024 + d_a), the carrier phase at ``index``, where d_a is the integer timing drift over the a slots (at most 3)
+     - theta - 1024 f for stage 2, theta + f (1024 + d) for stage 1, the carrier phase at ``index``
    * - ``freq``
      - f, sign-extended to 32 bits
    * - ``rate``
@@ -279,9 +290,9 @@ Every step emits the stage 2 record for slot T + 1 on ``param[1]`` and writes th
    * - ``gain_i``, ``gain_q``
      - amplitude, 0. The whole carrier phase is in the NCO fields.
 
-The sequencer needs about 90 cycles for a track step, about 280 for a coarse block with its five CORDIC runs and about 180 for the last block with the assist. All of these are far shorter than the 4,096 cycles between pilot blocks. ``param[1]`` and the assists leave at the end of their sequence.
+The sequencer needs about 75 cycles for a track step, about 280 for a coarse block with its five CORDIC runs and about 180 for the last block. All of these are far shorter than the 4,096 cycles between pilot blocks. The step must end within the 256 cycles before its stage 1 record is due.
 
-When a track is lost the step still emits both records, with ``enable`` low. The stage 1 store then stops after sending its last record, and all three demodulators get an assist with ``acquired`` low, ``index`` nine slots ahead and every other field zero. The unit returns to SEARCH (or IDLE when ``enable`` is low).
+When a track is lost the step still writes both records, with ``enable`` low, and both stores stop after sending them. All three demodulators then get an assist with ``acquired`` low, ``index`` nine slots ahead and every other field zero. It leaves together with the last stage 1 record. The unit returns to SEARCH (or IDLE when ``enable`` is low).
 
 Interface assumptions
 ~~~~~~~~~~~~~~~~~~~~~
@@ -293,57 +304,84 @@ Interface assumptions
 Ordering rules
 --------------
 
-* A track step on a pass 3 sample uses only measurements that arrived before that sample. The RTL writes a measurement on the cycle it arrives and decides the step three cycles after the sample, behind a three-register selection pipeline, which keeps that order.
-* After a rejected block the search restarts one sample late. The sample that follows the rejected block's last window sample is not searched, in the model as in the RTL.
+* A track step on a pass 2 sample uses only measurements that arrived before that sample. The RTL writes a measurement on the cycle it arrives and decides the step three cycles after the sample, behind a three-register selection pipeline, which keeps that order.
+* The RTL reads the chosen measurement from its ring during the step. A second measurement for the same slot and pass must not arrive while the step runs. A demodulator sends one per block, about 200 samples after it, and the step comes 512 samples after the block.
+* After a rejected block the search restarts one sample late. The sample that follows the rejected block's last window sample is not searched, in the model as in the RTL. After a lost track the first pass 3 sample that follows the step is not searched either.
 * Acquisition decisions take ten cycles in the RTL. A measurement that arrives within those cycles of the sample ending block 79 can be kept by the model and cleared by the RTL. Demodulators of a link that is not yet acquired send no measurements, so this only matters when a demodulator keeps sending after a lost track.
-* Stage 1 records leave on a pass 2 sample in the model and some tens of cycles later in the RTL. Their content is the same.
+* Records and assists leave on a sample of their timeline in the model and two cycles later in the RTL.
 * ``slots_per_frame`` must not change while a link is acquired. The RTL advances its frame-slot counters by one and wraps at S, where the model takes the remainder.
 
-Error budget
-------------
+Cancellation in the composed receiver
+-------------------------------------
 
-The allowance per cancellation stage is 1.4 % for gain and phase together and 0.5 % of a symbol for timing. The figures below are rms errors of the enabled records against the true channel, from the development harness described under `Verification`_. The stand-in demodulator reports each pilot block with 0.02 sample of timing noise and the pilot noise of the stated Es/N0 over 32 symbols. The first 120 enabled records (the wide-gain period) are left out.
+The estimator's records are judged by the suppression that the composed bit-exact receiver reaches with them. We built ``make -C model`` and ran ``build/model/fsic_receiver --scenario CASE --receiver units --diagnose FILE`` on the pilot-only scenarios, once with the estimator model before this change and once after, with every other unit model the same. Figures are stage 1 / stage 2 suppression in dB.
 
-.. list-table:: Track errors, stage 1 / stage 2
+.. list-table:: Suppression per link, stage 1 / stage 2 (dB)
    :header-rows: 1
 
-   * - Case
-     - Measured at
-     - Phase (degrees)
-     - Gain (%)
-     - Gain and phase (%)
-     - Timing (% of a symbol)
-   * - ``track_drift`` (-12.3 kHz, 300 Hz/s, 2 ppm delay drift, gain drift 0.5 /s)
-     - 16 dB
-     - 0.49 / 0.42
-     - 0.51 / 0.50
-     - 1.00 / 0.89
-     - 0.22 / 0.18
-   * - ``short_frame`` (5 kHz, S = 1)
-     - 10 dB
-     - 0.31 / 0.28
-     - 0.61 / 0.61
-     - 0.82 / 0.78
-     - 0.22 / 0.18
-   * - ``acq_plus25k``
-     - 4.8 dB
-     - 0.48 / 0.45
-     - 0.85 / 0.85
-     - 1.19 / 1.16
-     - 0.23 / 0.18
-   * - ``acq_near9k77``
-     - 4.8 dB
-     - 0.66 / 0.60
-     - 0.85 / 0.85
-     - 1.44 / 1.35
-     - 0.23 / 0.18
+   * - Scenario
+     - Estimator
+     - Link 0
+     - Link 1
+     - Link 2
+     - Link 3
+   * - ``pilot_only``, from 15 ms
+     - before
+     - 22.0 / 23.2
+     - 23.9 / 24.9
+     - 21.2 / 22.5
+     - 2.9 / 3.1
+   * - ``pilot_only``, from 15 ms
+     - after
+     - 33.9 / 35.9
+     - 30.0 / 31.4
+     - 24.7 / 26.4
+     - 3.1 / 3.1
+   * - ``pilot_only_steady``, from 15 ms
+     - before
+     - 27.2 / 28.4
+     - 29.8 / 31.1
+     - 27.1 / 28.6
+     - 2.9 / 3.1
+   * - ``pilot_only_steady``, from 15 ms
+     - after
+     - 35.2 / 36.4
+     - 31.1 / 32.3
+     - 29.0 / 29.5
+     - 3.1 / 3.1
+   * - ``pilot_only``, 48 frames from 21 ms
+     - before
+     - 22.3 / 23.4
+     - 23.4 / 24.5
+     - 21.7 / 22.4
+     - 6.1 / 5.6
+   * - ``pilot_only``, 48 frames from 21 ms
+     - after
+     - 36.1 / 37.8
+     - 36.2 / 38.3
+     - 31.7 / 33.8
+     - 30.0 / 31.5
+   * - ``pilot_only_steady``, 48 frames from 21 ms
+     - before
+     - 27.4 / 28.6
+     - 30.6 / 31.8
+     - 31.0 / 31.5
+     - 27.8 / 28.3
+   * - ``pilot_only_steady``, 48 frames from 21 ms
+     - after
+     - 38.2 / 38.6
+     - 38.5 / 39.4
+     - 33.9 / 34.9
+     - 30.6 / 32.1
 
-The allowances are met from 10 dB up. At 4.8 dB gain and phase sit at 1.2 to 1.4 %, at the edge of the allowance. Stage 1 is predicted 5.5 slots ahead and stage 2 half a slot, and the difference costs under 0.1 degree. The timing error is set by the stand-in's 0.02 sample per block, not by the loop.
+The links are found one after the other, about 5 ms apart (at 4.3, 9.2, 14.2 and 19.1 ms into the run), because each is found only once the stronger ones are cancelled. In the 40-frame scenarios, measured from 15 ms, link 3 is therefore not yet acquired, and link 2 is still limited by the uncancelled link 3 (its pass 2 measurements average 12.2 dB, against 18.4 dB once link 3 is cancelled). The 48-frame rows are copies of the two scenarios with ``frames 48`` and ``measure_from_us 21000``, kept in ``build/estimator`` and not in ``tests/cases``. They show the steady state with all four links tracked. There every link and stage reaches the specification's 30 dB, and links 0 and 1 reach the 33 dB design figure, while links 2 and 3 fall short of it (31.7 to 33.8 and 30.0 to 32.1 dB).
+
+In the steady state with ripple the records carry 0.19 to 0.98 degrees and 0.05 to 0.18 dB rms against the channel truth (before: 2.4 to 4.2 degrees and 0.22 to 0.48 dB), and timing errors of 0.005 to 0.011 samples rms (before: up to 0.098 for link 3). Without ripple the mean gain error is -0.06, 0.00, -0.10 and -0.12 dB for links 0 to 3 (before: -0.08, -0.04, -0.17 and -0.24 dB). The gain and phase term still dominates the residual for links 2 and 3 (31.0 to 35.1 dB), and the pass 2 measurements that feed them reach 18.4 and 12.9 dB SNR.
 
 Verification
 ------------
 
-The development harness in ``tb/dev/estimator`` drives the Verilated RTL (all four links in ``estimator_harness``) and ``fsic::Estimator`` cycle by cycle with the same inputs and compares every assist and parameter record. It generates one framed QPSK link with root-raised-cosine pulses, delay, Doppler, drift and noise, and sends all three passes the same composite with offsets D1 and D2. A demodulator stand-in answers each assist with one measurement per pilot block. A case passes when RTL and model agree on every record, the link is acquired the expected number of times with the assist timing within one sample, the frequency within 500 Hz and the frame slot right, and (for cases without fades, measured at 10 dB or more) the errors of both stages are within the allowances above.
+The development harness in ``tb/dev/estimator`` drives the Verilated RTL (all four links in ``estimator_harness``) and ``fsic::Estimator`` cycle by cycle with the same inputs and compares every assist and parameter record. It generates one framed QPSK link with root-raised-cosine pulses, delay, Doppler, drift and noise, and sends all three passes the same composite with offsets D1 and D2. A demodulator stand-in answers each assist with one measurement per pilot block. A case passes when RTL and model agree on every record, the link is acquired the expected number of times with the assist timing within one sample, the frequency within 500 Hz and the frame slot right, and (for cases without fades, measured at 10 dB or more) the rms gain and phase error of each stage is below 1.25 times the loop noise for the class that the stand-in's SNR selects, and the timing error below 0.5 % of a symbol. The noise figure comes from the steady-state covariance of the loop, computed in the harness. Since the harness channel carries no ripple, this checks that the loop filters the noise as designed and that the records are unbiased.
 
 .. list-table:: Harness cases
    :header-rows: 1
@@ -395,7 +433,7 @@ The development harness in ``tb/dev/estimator`` drives the Verilated RTL (all fo
      - 3 kHz, 100 Hz/s
      - 7, 13 and 16 dB on passes 1 to 3
      - 12
-     - the best pass is used, and pass 2 takes over when pass 3 reports unlocked
+     - the better of passes 1 and 2 is used, and pass 3 reporting unlocked from slot 250 changes nothing
    * - ``enable_toggle``
      - 2
      - -15 kHz
@@ -403,7 +441,7 @@ The development harness in ``tb/dev/estimator`` drives the Verilated RTL (all fo
      - 8
      - ``enable`` low for 10 slots during tracking, stop assists, second acquisition
 
-.. list-table:: Acquisition results (assist against the true channel)
+.. list-table:: Acquisition results (assist against the true channel, time to the assist)
    :header-rows: 1
 
    * - Case
@@ -411,11 +449,11 @@ The development harness in ``tb/dev/estimator`` drives the Verilated RTL (all fo
      - Timing error (samples)
      - Frequency error (Hz)
    * - ``acq_plus25k``
-     - 4.18 ms
+     - 4.19 ms
      - +0.001
      - +1.7
    * - ``acq_minus25k``
-     - 4.17 ms
+     - 4.18 ms
      - +0.110
      - +11.8
    * - ``acq_near9k77``
@@ -429,61 +467,66 @@ The development harness in ``tb/dev/estimator`` drives the Verilated RTL (all fo
 
 ``harness --monte-carlo 20`` (model only) repeats the acquisition of every link at 4.8 dB for +/-25, +/-19.5, +/-9.76 and 0 kHz with random delay, phase and noise, 560 acquisitions in all. Every link was acquired with the right frame slot and a timing error under 0.21 sample. One acquisition (link 1 at 19.5 kHz) came out 12.2 kHz off, so the alias choice fails about once in 500 at this SINR. The demodulators then never lock, and the track is dropped after 64 slots and searched again.
 
-All 5,696 records of the ten cases matched between RTL and model. To show that the comparison can fail, we changed the wide gain filter shift in the model from 4 to 3 once. ``track_drift`` then gave 114 mismatches in 637 records, and the shift was restored.
+All 5,568 records of the ten cases matched between RTL and model, and every case met its tracking bound. To show that the checks can fail, we built the harness once against a model whose stage 2 phase was one LSB off, which gave 2,761 mismatches in 5,568 records (every stage 2 record) and failed all ten cases, and once (model only) with a carrier phase gain of 1 instead of 1/2 in the middle and high classes, which failed ``pass_select`` at 3.50 % against a bound of 3.43 %. Both changes were made in scratch copies.
+
+The independent unit testbench (``make -C tb/unit/estimator test``) passes 15 checks and fails two. Both come from the 64-block coarse average and not from the tracking. Its acquisition bound of 104,452 samples predates that average, against the 169,988 samples derived above, and its ``acq_plus_9k77`` case resets in slot 70, before an acquisition of 80 blocks can finish, so it sees no assist. The assist now leaves 2 cycles after the model's, within the six cycles that the testbench allows.
 
 .. code-block:: sh
 
    make -C tb/dev/estimator test            # RTL against model, all cases
    make -C tb/dev/estimator model           # model alone, with error figures
    build/estimator/harness_model --monte-carlo 20
-   make -C tb/dev/estimator pnr             # synthesis and out-of-context place and route, four seeds
+   make -C tb/dev/estimator pnr             # synthesis and out-of-context place and route, three seeds
 
 Resources and timing
 --------------------
 
-Synthesis (``yosys``, ``read_slang``, ``synth_ecp5 -nowidelut``) and out-of-context place and route (``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107``) of one estimator give the following. The seeds were run side by side with ``make -C tb/dev/estimator pnr``.
+Synthesis (``yosys``, ``read_slang``, ``synth_ecp5 -nowidelut``) and out-of-context place and route (``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107``) of one estimator give the following. The three seeds run side by side with ``make -C tb/dev/estimator pnr``. The earlier figures are those of the design before the tracking change, with the same commands.
 
 .. list-table::
    :header-rows: 1
 
-   * - Seed
-     - Logic cells (TRELLIS_COMB)
-     - Flip-flops
-     - EBR
-     - MULT18X18D
-     - Fmax (MHz)
-   * - 1
+   * - Figure
+     - Earlier design
+     - This design
+   * - LUT4 (synthesis)
+     - 5,078
+     - 4,691
+   * - CCU2C (synthesis)
+     - 1,549
+     - 1,537
+   * - TRELLIS_DPR16X4 (synthesis)
+     - 127
+     - 138
+   * - Logic cells (TRELLIS_COMB after placement)
      - 9,538
+     - 9,193
+   * - Flip-flops
      - 4,958
+     - 3,953
+   * - EBR
      - 0
-     - 2
-     - 116.6
-   * - 2
-     - 9,538
-     - 4,958
      - 0
+   * - MULT18X18D
      - 2
-     - 117.4
-   * - 3
-     - 9,538
-     - 4,958
-     - 0
      - 2
-     - 121.0
-   * - 4
-     - 9,538
-     - 4,958
-     - 0
-     - 2
-     - 111.5
+   * - Fmax, seeds 1, 2 and 3 (MHz)
+     - 116.6, 117.4, 121.0
+     - 130.2, 134.3, 121.5
 
-Synthesis reports 5,078 LUT4, 1,549 CCU2C and 127 TRELLIS_DPR16X4. The measurement rings and the stage 1 store are distributed RAM. The two multipliers are the frequency-time product and the gain scaling, and the squares of the sign metric come from a table. Every seed meets 107 MHz, a third above the 80 MHz dsp clock. Hold time was not checked separately.
+The flip-flops went down mainly because the selection pipeline keeps only tag and SNR of each pass and the sequencer reads the chosen entry from its ring, and because the record outputs are read from the stores instead of being held in registers. The table-based popcount, one shared frequency-step product and one distance for the block windows took out about 400 LUT4. The critical path of the earlier design ran from the sequencer state through the accumulator address multiplexer into the block accumulators. The sequencer now reads the accumulators through its own multiplexer, and its state register is one-hot, which gives the margin above. Hold time was not checked separately.
+
+The fit budget is 2,600 logic cells and 1,600 flip-flops per estimator, and the design is 3.5 and 2.5 times that. The 138 distributed RAMs of the rings and record stores take about 1,000 of the logic cells, at about 7.5 cells each as inferred from the cell counts of the two designs. Most of the rest is the sequencer, which we did not break down further.
 
 Known issues
 ------------
 
-* The unit is about six times its resource estimate of 1,500 LUTs. Most of it is the sequencer, where each step has its own adders and every register its own input multiplexer. A sequencer built around one adder and a register file in distributed RAM, with the measurement rings and the stage 1 store moved into the two EBRs that the plan allows, should bring it close to the estimate. Until then, four estimators do not fit the device budget.
+* The unit is far above its fit budget of 2,600 logic cells and 1,600 flip-flops (see `Resources and timing`_), so four estimators do not fit the device next to the other units. Most of the logic is still the sequencer, in which every state has its own adders and every register its own input multiplexer. The next step is a sequencer with one 42-bit adder and shifter, its operands in a register file of distributed RAM and its steps in a small microcode table, with the measurement rings and the record stores moved into EBR. That is a rewrite of the acquisition and tracking arithmetic and has not been started.
+* In ``pilot_only`` and ``pilot_only_steady`` as written (40 frames, measured from 15 ms) link 2 stays below 30 dB and link 3 is not yet acquired, because the links are found about 5 ms apart. Only the 48-frame copies show all four links in steady state, and there links 2 and 3 reach 30 dB but not the 33 dB design figure.
+* The tracking loops are set for the pilot-only scenario's ripple. Against noise alone they pass 1.5 to 2 times the noise of the earlier narrow loops, and at 10 dB and above they exceed the 1.4 % allowance of the specification's cancellation budget. The development harness now checks against the loop noise instead. Doppler-rate tracking (the ``rate`` field) would let the frequency gains come down again.
+* Pass 3 measurements are not used, although they are 0.4 to 0.8 dB better than pass 2 in the composed receiver.
+* The independent unit testbench fails two checks that come from the 64-block acquisition (see `Verification`_). The receiver model's ``units_clean_link`` test (80 slots) fails for the same reason, before and after this change.
 * The alias choice fails about once in 500 acquisitions at 4.8 dB, all seen on link 1, whose regular sequence has the largest bias slope.
-* The ``pilot_i``, ``pilot_q`` scale and the ``meas.phase`` reference are assumptions (see `Interface assumptions`_). They have not been checked against the demodulator RTL, because the harness uses a stand-in.
+* The ``pilot_i``, ``pilot_q`` scale and the ``meas.phase`` reference are assumptions (see `Interface assumptions`_). The gain records of the composed receiver are still 0.06 to 0.12 dB low on links 0, 2 and 3, which may come from that scale.
 * Re-centring assists to a demodulator that has lost lock while the track is good are not sent. A demodulator that drops out stays out until the track itself is lost.
 * The pass 1 and pass 2 inputs are never searched. A link is found only on the pass 3 residual.

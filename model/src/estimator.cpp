@@ -14,6 +14,7 @@ constexpr std::array<uint32_t, 24> kAtan = {
 
 constexpr int32_t kFreqLimit = (1 << 23) - 1;
 constexpr uint32_t kSlotSamples = 2048;
+constexpr int64_t kPhaseGate = int64_t(1) << 28;  // 22.5 degrees
 
 int64_t wrap30(int64_t value) {
   value &= (int64_t(1) << 30) - 1;
@@ -282,21 +283,7 @@ void Estimator::finish_acquisition(int slots) {
   const uint16_t reference = uint16_t(tau_ >> 16);
   const int64_t centre = (int64_t(freq_) << 6) - freq_ - (freq_ >> 1);
   theta_ = block_angle_ - uint32_t(centre) + times(freq_, diff16(reference, last_reference));
-  slot_ = uint8_t(block_ & 127);
-  frame_slot_ = uint8_t(block_ - last_frame_block_);
-  period_delta_ = 0;
-  amp_ = 0;
-  started_ = false;
-  good_ = 0;
-  miss_ = 0;
-  event_index_ = uint16_t(reference + kSlotSamples + kConsumeOffset);
-  state_ = kWait;
-
-  for (auto& pass : ring_)
-    for (auto& entry : pass) entry.locked = false;
-  for (auto& entry : snapshot_) entry.written = false;
-  emitter_active_ = true;
-  emitter_slot_ = uint8_t((slot_ + 1 + kStage1Slots) & 127);
+  const int frame_slot = block_ - last_frame_block_;
 
   // DEMODULATOR ASSIST
   const uint32_t tau_assist = tau_ + (uint32_t(kAssistSlots * kSlotSamples) << 16);
@@ -305,13 +292,39 @@ void Estimator::finish_acquisition(int slots) {
   record.strobe = true;
   record.acquired = true;
   record.index = uint16_t((tau_assist >> 16) - 1024);
-  record.tag = uint16_t(((slot_ + kAssistSlots) & 127) << 9);
-  record.frame_slot = uint8_t(advance_slot(frame_slot_, kAssistSlots, slots));
+  record.tag = uint16_t(((block_ + kAssistSlots) & 127) << 9);
+  record.frame_slot = uint8_t(advance_slot(frame_slot, kAssistSlots, slots));
   record.delay_int = uint16_t(rounded >> 8);
   record.delay_frac = uint8_t(rounded);
   record.phase = theta_ + (uint32_t(freq_) << 14) + (uint32_t(freq_) << 10);
   record.freq = freq_;
-  assist = {record, record, record};
+  assist_record_ = record;
+  assist_pending_ = true;
+  stop_pending_ = false;
+  assist_release_ = uint16_t(block_end_ + 2 + kAssistDelay);
+
+  // The track starts on the slot before the assisted one, whose step lies ahead of the pass 2 input
+  // for any D1 + D2 within the cap.
+  constexpr int kSkip = kAssistSlots - 1;
+  tau_ += uint32_t(kSkip * kSlotSamples) << 16;
+  theta_ += uint32_t(freq_) << 14;
+  slot_ = uint8_t((block_ + kSkip) & 127);
+  frame_slot_ = uint8_t(advance_slot(frame_slot, kSkip, slots));
+  period_delta_ = 0;
+  amp_ = 0;
+  started_ = false;
+  good_ = 0;
+  miss_ = 0;
+  outliers_ = 0;
+  event_index_ = uint16_t((tau_ >> 16) + kSlotSamples + kConsumeOffset);
+  state_ = kWait;
+
+  for (auto& pass : ring_)
+    for (auto& entry : pass) entry.locked = false;
+  for (auto& store : store_)
+    for (auto& entry : store) entry.written = false;
+  emitter_active_ = {true, true};
+  emitter_slot_ = {uint8_t((slot_ + 2) & 127), uint8_t((slot_ + 1) & 127)};
 }
 
 void Estimator::track_step(bool enable, int slots_per_frame) {
@@ -329,7 +342,7 @@ void Estimator::track_step(bool enable, int slots_per_frame) {
   // MEASUREMENT SELECTION
   int chosen = -1;
   int16_t chosen_snr = 0;
-  for (int pass = 0; pass < 3; ++pass) {
+  for (int pass = 0; pass < 2; ++pass) {
     const Stored& entry = ring_[pass][slot_ & 15];
     if (entry.locked && entry.tag == uint16_t(slot_ << 9) && (chosen < 0 || int16_t(entry.snr) >= chosen_snr)) {
       chosen = pass;
@@ -351,21 +364,36 @@ void Estimator::track_step(bool enable, int slots_per_frame) {
     const uint32_t correction = uint32_t((int64_t(freq_ >> 6) * offset) >> 2);
     const int32_t phase_error = int32_t(measured_phase - (theta + correction));
 
-    const int64_t half_magnitude = clamp(magnitude >> 11, 0, 262143);
-    const int32_t amplitude = clamp((half_magnitude * 39797) >> 15, 0, 131071);
+    const int64_t half_magnitude = clamp((magnitude + 1024) >> 11, 0, 262143);
+    const int32_t amplitude = clamp((half_magnitude * 39797 + 16384) >> 15, 0, 131071);
 
-    if (!started_) {
+    // A measurement far off the track (a block after the link has ended, or a false lock) is not used.
+    const int64_t gain_error = int64_t(amplitude) - amp_;
+    const bool outlier = int64_t(phase_error) > kPhaseGate || int64_t(phase_error) < -kPhaseGate ||
+                         gain_error > (amp_ >> 2) || gain_error < -(amp_ >> 2);
+
+    // Four outliers in a row restart the track from the measurement, so a real step in the channel
+    // is followed.
+    if (!started_ || (outlier && outliers_ == kOutlierLimit - 1)) {
       tau += uint32_t(timing_error);
       theta += uint32_t(phase_error);
       amp_ = amplitude;
+      outliers_ = 0;
+    } else if (outlier) {
+      ++outliers_;
     } else {
-      tau += uint32_t(timing_error >> 3);
-      period_delta_ = clamp(int64_t(period_delta_) + (timing_error >> 7), -32767, 32767);
-      // Narrower carrier and gain loops once the acquisition frequency error has been pulled in.
-      const bool narrow = good_ >= kNarrowCount;
-      theta += uint32_t(phase_error >> (narrow ? 5 : 4));
-      freq_ = clamp(int64_t(freq_) + (phase_error >> (narrow ? 21 : 19)), -kFreqLimit, kFreqLimit);
-      amp_ += (amplitude - amp_) >> (narrow ? 5 : 4);
+      outliers_ = 0;
+      tau += uint32_t(timing_error >> 4);
+      period_delta_ = clamp(int64_t(period_delta_) + (timing_error >> 8), -32767, 32767);
+      // Carrier and gain gains follow the measurement's SNR, so that the ripple is followed where the
+      // measurement allows it.
+      const int high = chosen_snr >= kHighSnr, middle = chosen_snr >= kMiddleSnr;
+      const int phase_shift = middle ? 1 : 2;
+      const int freq_shift = high ? 12 : (middle ? 13 : 16);
+      const int gain_shift = high ? 1 : 2;
+      theta += uint32_t(phase_error >> phase_shift);
+      freq_ = clamp(int64_t(freq_) + (phase_error >> freq_shift), -kFreqLimit, kFreqLimit);
+      amp_ += (amplitude - amp_ + (1 << (gain_shift - 1))) >> gain_shift;
     }
 
     // Re-anchor the phase to the new integer timing.
@@ -384,10 +412,12 @@ void Estimator::track_step(bool enable, int slots_per_frame) {
   const bool lost = !enable || (started_ ? miss_ >= kLostSlots : miss_ >= kStartSlots);
   emit_records(!lost, slots);
   if (lost) {
+    // The RTL decides the step after the next pass 3 sample has entered its pipeline, so that
+    // sample is not searched.
     state_ = enable ? kSearch : kIdle;
     window_count_ = 0;
     best_metric_ = 0;
-    skip_ = false;
+    skip_ = true;
   } else {
     state_ = started_ ? kTrack : kWait;
   }
@@ -417,19 +447,14 @@ void Estimator::emit_records(bool live, int slots) {
     return record;
   };
 
-  // STAGE 2, NEXT SLOT
+  // STAGE 1, NEXT SLOT
   const uint32_t tau_next = tau_ + (kSlotSamples << 16) + uint32_t(period_delta_);
-  param[1] = fill(1, tau_next, uint32_t(freq_) << 10);
+  Snapshot& next = store_[0][(slot_ + 1) & 7];
+  next = {true, !live, fill(1, tau_next, uint32_t(freq_) << 10)};
 
-  // STAGE 1, SIX SLOTS AHEAD
-  const uint32_t delta = uint32_t(period_delta_);
-  const uint32_t tau_ahead = tau_ + ((uint32_t(kStage1Slots) * kSlotSamples) << 16) + (delta << 2) + (delta << 1);
-  const uint32_t f = uint32_t(freq_);
-  Snapshot& entry = snapshot_[(slot_ + kStage1Slots) & 7];
-  entry.written = true;
-  entry.record = fill(kStage1Slots, tau_ahead, (f << 13) + (f << 11) + (f << 10));
-  entry.record.strobe = true;
-  final_[(slot_ + kStage1Slots) & 7] = !live;
+  // STAGE 2, THIS SLOT
+  Snapshot& now = store_[1][slot_ & 7];
+  now = {true, !live, fill(0, tau_, uint32_t(-(int64_t(freq_) << 10)))};
 
   event_index_ = uint16_t(uint16_t(tau_next >> 16) + kConsumeOffset);
 
@@ -439,18 +464,25 @@ void Estimator::emit_records(bool live, int slots) {
     record.acquired = false;
     record.index = uint16_t(reference + kAssistSlots * kSlotSamples - 1024);
     record.tag = uint16_t(((slot_ + kAssistSlots) & 127) << 9);
-    assist = {record, record, record};
+    assist_record_ = record;
+    stop_pending_ = true;
   }
 }
 
-void Estimator::stage1_emitter(const SampleRecord& sample) {
-  if (!emitter_active_) return;
-  const Snapshot& entry = snapshot_[emitter_slot_ & 7];
-  if (!entry.written || entry.record.tag != uint16_t(emitter_slot_ << 9)) return;
-  if (diff16(sample.index, uint16_t(entry.record.index - kStage1Lead)) < 0) return;
-  param[0] = entry.record;
-  if (final_[emitter_slot_ & 7]) emitter_active_ = false;
-  emitter_slot_ = uint8_t((emitter_slot_ + 1) & 127);
+void Estimator::emitter(int stage, const SampleRecord& sample) {
+  if (!emitter_active_[stage]) return;
+  const Snapshot& entry = store_[stage][emitter_slot_[stage] & 7];
+  if (!entry.written || entry.record.tag != uint16_t(emitter_slot_[stage] << 9)) return;
+  if (diff16(sample.index, uint16_t(entry.record.index - kRecordLead)) < 0) return;
+  param[stage] = entry.record;
+  emitter_slot_[stage] = uint8_t((emitter_slot_[stage] + 1) & 127);
+  if (!entry.final) return;
+  emitter_active_[stage] = false;
+  // The stop assist leaves with the last stage 1 record.
+  if (stage == 0 && stop_pending_) {
+    assist = {assist_record_, assist_record_, assist_record_};
+    stop_pending_ = false;
+  }
 }
 
 void Estimator::step(const std::array<SampleRecord, 3>& input, const std::array<DemodMeas, 3>& meas,
@@ -462,18 +494,22 @@ void Estimator::step(const std::array<SampleRecord, 3>& input, const std::array<
   if (input[2].strobe) {
     int metric_regular, metric_frame;
     correlate(input[2], metric_regular, metric_frame);
-    if (state_ >= kWait) {
-      if (diff16(input[2].index, event_index_) >= 0) track_step(enable, slots_per_frame);
-    } else {
-      acquisition(input[2], metric_regular, metric_frame, enable, slots_per_frame);
+    if (assist_pending_ && diff16(input[2].index, assist_release_) >= 0) {
+      assist = {assist_record_, assist_record_, assist_record_};
+      assist_pending_ = false;
     }
+    if (state_ < kWait) acquisition(input[2], metric_regular, metric_frame, enable, slots_per_frame);
+    emitter(1, input[2]);
   }
 
   // PASS 2 TIMELINE
-  if (input[1].strobe) stage1_emitter(input[1]);
+  if (input[1].strobe) {
+    if (state_ >= kWait && diff16(input[1].index, event_index_) >= 0) track_step(enable, slots_per_frame);
+    emitter(0, input[1]);
+  }
 
   // MEASUREMENT STORE
-  for (int pass = 0; pass < 3; ++pass) {
+  for (int pass = 0; pass < 2; ++pass) {
     if (!meas[pass].strobe) continue;
     Stored& entry = ring_[pass][(meas[pass].tag >> 9) & 15];
     entry.tag = meas[pass].tag;

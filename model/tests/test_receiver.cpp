@@ -81,7 +81,7 @@ TEST(port_queue) {
 #if FSIC_WITH_UNITS
 TEST(units_clean_link) {
   // The unit models acquire a clean link and deliver its frames intact once acquired.
-  Scenario s = parse_scenario("seed 6\nslots 2\nframes 40\nnoise 0\nlink 2 level_db 0 delay_us 12.3 doppler_hz -14000\n", "units_clean");
+  Scenario s = parse_scenario("seed 6\nslots 2\nframes 60\nnoise 0\nlink 2 level_db 0 delay_us 12.3 doppler_hz -14000\n", "units_clean");
   const ChannelOutput channel = run_channel(s);
   const ReceiverConfig config = receiver_config(s);
   const ReceiverRun run = run_receiver("units", channel, config);

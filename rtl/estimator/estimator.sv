@@ -26,10 +26,12 @@ module estimator
   localparam int TIMING_BLOCKS = 8;
   localparam int COARSE_END = 71;       // last of the 64 coarse blocks
   localparam int LAST_BLOCK = 79;       // last of the 8 fine blocks
-  localparam int CONSUME_OFFSET = 640;
-  localparam int STAGE1_LEAD = 256;
+  localparam int CONSUME_OFFSET = 512;
+  localparam int RECORD_LEAD = 256;
+  localparam int ASSIST_DELAY = 256;
   localparam int ENABLE_COUNT = 4;
-  localparam int NARROW_COUNT = 64;
+  localparam logic signed [15:0] HIGH_SNR = 16'sd3584;    // 14 dB in 8.8
+  localparam logic signed [15:0] MIDDLE_SNR = 16'sd2816;  // 11 dB
   localparam int LOST_SLOTS = 32;
   localparam int START_SLOTS = 64;
   localparam logic signed [23:0] FREQ_LIMIT = 24'sh7f_ffff;
@@ -52,18 +54,33 @@ module estimator
     F_FINISH, F_FINISH2, F_FRAMES, F_FINISH3, F_FINISH4, F_FINISH5, F_FINISH6, F_FINISH7, F_FINISH8,
     F_PREDICT, F_PREDICT2, F_PREDICT3, F_PREDICT4, F_VECTOR, F_VECTOR2, F_ERROR, F_PRODUCT, F_PRODUCT2,
     F_STEPS, F_UPDATE, F_MOVE, F_ANCHOR, F_WAIT, F_COMMIT,
-    F_RECORD, F_RECORD2, F_RECORD3, F_RECORD4, F_RECORD5, F_EMIT
+    F_RECORD, F_RECORD2, F_RECORD3, F_RECORD4, F_EMIT
   } step_t;
 
   typedef struct packed {
     logic [15:0]        tag;
+    logic signed [15:0] snr;
+  } head_t;
+
+  typedef struct packed {
     logic [15:0]        index;
     logic [7:0]         frac;
     logic signed [17:0] pilot_i;
     logic signed [17:0] pilot_q;
     logic [31:0]        phase;
-    logic signed [15:0] snr;
   } stored_t;
+
+  typedef struct packed {
+    logic               enable;
+    logic [15:0]        index;
+    logic [6:0]         slot;
+    logic [3:0]         frame_slot;
+    logic [15:0]        delay_int;
+    logic [7:0]         delay_frac;
+    logic [31:0]        phase;
+    logic signed [23:0] freq;
+    logic signed [17:0] gain;
+  } record_t;
 
   function automatic logic signed [15:0] difference(input logic [15:0] a, input logic [15:0] b);
     return $signed(a - b);
@@ -102,7 +119,7 @@ module estimator
   endfunction
 
   mode_t mode;
-  step_t step;
+  (* fsm_encoding = "one-hot" *) step_t step;
   logic  busy;
   assign busy = step != F_IDLE;
 
@@ -110,7 +127,7 @@ module estimator
   assign slots = (slots_per_frame == 4'd0 || slots_per_frame > 4'd12) ? 4'd12 : slots_per_frame;
 
   // INPUT REGISTERS
-  logic           pass3_strobe, pass3d_strobe, pass3e_strobe, pass2_strobe;
+  logic           pass3_strobe, pass2_strobe, pass2d_strobe, pass2e_strobe;
   sample_stream_t pass3;
   logic [15:0]    pass2_index;
   logic           enable_in, enable_d, enable_e;
@@ -120,14 +137,14 @@ module estimator
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pass3_strobe <= 1'b0;
-      pass3d_strobe <= 1'b0;
-      pass3e_strobe <= 1'b0;
       pass2_strobe <= 1'b0;
+      pass2d_strobe <= 1'b0;
+      pass2e_strobe <= 1'b0;
     end else begin
       pass3_strobe <= pass_input[2].strobe;
-      pass3d_strobe <= pass3_strobe;
-      pass3e_strobe <= pass3d_strobe;
       pass2_strobe <= pass_input[1].strobe;
+      pass2d_strobe <= pass2_strobe;
+      pass2e_strobe <= pass2d_strobe;
     end
   end
 
@@ -137,7 +154,7 @@ module estimator
     enable_in <= enable;
     enable_d <= enable_in;
     enable_e <= enable_d;
-    index_d <= pass3.index;
+    index_d <= pass2_index;
     index_e <= index_d;
   end
 
@@ -225,22 +242,25 @@ module estimator
   logic               window_c, window_first_c, window_last_c;
   logic [4:0]         window_slot_c;
   logic [15:0] block_end, tap_base;
+  logic signed [15:0] window_distance;
+  assign window_distance = difference(index_b, block_end);
 
   always_ff @(posedge clk) begin
     if (valid[1]) {index_a, enable_a, path_a, full_a} <= {index1, enable1, path1, full1};
     if (valid[3]) {index_b, enable_b, path_b, full_b} <= {index_a, enable_a, path_a, full_a};
     if (valid[4]) begin
       {index_c, enable_c, path_c, full_c} <= {index_b, enable_b, path_b, full_b};
-      window_c <= difference(index_b, block_end) >= -16'sd2 && difference(index_b, block_end) <= 16'sd2;
-      window_first_c <= index_b == block_end - 16'd2;
-      window_last_c <= index_b == block_end + 16'd2;
-      for (int d = 0; d < 5; d++) window_slot_c[d] <= index_b == block_end + 16'(d - 2);
+      window_c <= window_distance >= -16'sd2 && window_distance <= 16'sd2;
+      window_first_c <= window_distance == -16'sd2;
+      window_last_c <= window_distance == 16'sd2;
+      for (int d = 0; d < 5; d++) window_slot_c[d] <= window_distance == 16'(d - 2);
     end
   end
 
   // BLOCK ACCUMULATORS
   // Taps one sample early, on time and one sample late follow each other within a symbol.
-  // Each sequence keeps its four complex sums in a small distributed RAM with one pair of adders.
+  // Each sequence keeps its four complex sums in registers with one pair of adders. The sequencer
+  // reads them through its own multiplexer, which keeps its state off the accumulation path.
   localparam int ACC_WIDTH = 26;
 
   logic [15:0]        tap_offset;
@@ -250,7 +270,7 @@ module estimator
   logic signed [19:0] hold_boxcar_i, hold_boxcar_q;
   logic signed [20:0] term_i [2];
   logic signed [20:0] term_q [2];
-  logic [1:0]         acc_address, fsm_address, tap_address;
+  logic [1:0]         fsm_address, tap_address;
   logic [2*ACC_WIDTH-1:0] acc_memory [2][4];
   logic [2*ACC_WIDTH-1:0] acc_read [2];
   logic signed [ACC_WIDTH-1:0] acc_i, acc_q;
@@ -260,11 +280,10 @@ module estimator
   assign tap_offset = index1 - tap_base;
   assign acc_write = tap_valid && valid[3];
   assign tap_address = {tap_kind != 2'd1, tap_kind == 2'd1 ? tap_symbol[4] : tap_kind[1]};
-  assign acc_address = busy ? fsm_address : tap_address;
   // The sequencer reads a registered copy, one cycle after it sets the address.
   always_ff @(posedge clk) begin
-    acc_i <= $signed(acc_read[fsm_sequence][2*ACC_WIDTH-1:ACC_WIDTH]);
-    acc_q <= $signed(acc_read[fsm_sequence][ACC_WIDTH-1:0]);
+    acc_i <= $signed(acc_memory[fsm_sequence][fsm_address][2*ACC_WIDTH-1:ACC_WIDTH]);
+    acc_q <= $signed(acc_memory[fsm_sequence][fsm_address][ACC_WIDTH-1:0]);
   end
 
   always_ff @(posedge clk) begin
@@ -287,7 +306,7 @@ module estimator
 
   for (genvar s = 0; s < 2; s++) begin : sums
     logic signed [ACC_WIDTH-1:0] old_i, old_q;
-    assign acc_read[s] = acc_memory[s][acc_address];
+    assign acc_read[s] = acc_memory[s][tap_address];
     assign old_i = tap_first ? '0 : $signed(acc_read[s][2*ACC_WIDTH-1:ACC_WIDTH]);
     assign old_q = tap_first ? '0 : $signed(acc_read[s][ACC_WIDTH-1:0]);
     always_ff @(posedge clk)
@@ -308,47 +327,53 @@ module estimator
   // A measurement is written on the cycle it arrives. The selection below is three registers
   // deep and the track event is decided three cycles after its sample, so a sample never uses
   // a measurement that arrived with it.
-  logic       ring_locked [PASSES][16];
-  stored_t    entry [PASSES];
-  stored_t    entry_q [PASSES];
-  logic [2:0] locked_q;
+  // Only passes 1 and 2 feed the track. Pass 3 measurements arrive D2 after the step that needs them.
+  // Tag and SNR sit in their own small RAM for the selection at next_slot, and the sequencer reads
+  // the chosen entry at slot during the step, so a measurement for that slot must not arrive while
+  // its step runs (it arrives about 200 samples after its block, the step 512 samples after).
+  logic       ring_locked [2][16];
+  head_t      head [2];
+  stored_t    payload [2];
+  logic [1:0] locked_q;
   logic [6:0] slot, next_slot;
 
-  for (genvar p = 0; p < PASSES; p++) begin : rings
+  for (genvar p = 0; p < 2; p++) begin : rings
+    head_t   heads [16];
     stored_t memory [16];
     always_ff @(posedge clk)
-      if (meas[p].strobe)
-        memory[meas[p].tag[12:9]] <= '{meas[p].tag, meas[p].index, meas[p].frac, meas[p].pilot_i, meas[p].pilot_q,
-                                       meas[p].phase, $signed(meas[p].snr)};
-    assign entry[p] = memory[next_slot[3:0]];
+      if (meas[p].strobe) begin
+        heads[meas[p].tag[12:9]] <= '{meas[p].tag, $signed(meas[p].snr)};
+        memory[meas[p].tag[12:9]] <= '{meas[p].index, meas[p].frac, meas[p].pilot_i, meas[p].pilot_q, meas[p].phase};
+      end
+    assign head[p] = heads[next_slot[3:0]];
+    assign payload[p] = memory[slot[3:0]];
   end
 
-  logic [2:0] candidate;
-  logic       two_over_one, two_over_zero, one_over_zero;
-  logic       chosen_valid;
-  logic [1:0] select_pass;
-  stored_t    entry_s [PASSES];
-  stored_t    selected;
+  logic [1:0]         candidate;
+  logic               one_over_zero;
+  logic               chosen_valid, select_pass, select_q, high_q, middle_q, chosen_pass;
+  logic [15:0]        tag_q [2];
+  logic signed [15:0] snr_q [2];
+  logic signed [15:0] snr_s [2];
+  stored_t            chosen;
 
   // later pass wins a tie
-  always_comb begin
-    if (candidate[2] && (!candidate[1] || two_over_one) && (!candidate[0] || two_over_zero)) select_pass = 2'd2;
-    else if (candidate[1] && (!candidate[0] || one_over_zero)) select_pass = 2'd1;
-    else select_pass = 2'd0;
-  end
+  assign select_pass = candidate[1] && (!candidate[0] || one_over_zero);
+  assign chosen = payload[chosen_pass];
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < PASSES; p++) begin
-      entry_q[p] <= entry[p];
+    for (int p = 0; p < 2; p++) begin
+      tag_q[p] <= head[p].tag;
+      snr_q[p] <= head[p].snr;
       locked_q[p] <= ring_locked[p][next_slot[3:0]];
-      candidate[p] <= locked_q[p] && entry_q[p].tag == {next_slot, 9'd0};
+      candidate[p] <= locked_q[p] && tag_q[p] == {next_slot, 9'd0};
     end
-    two_over_one <= entry_q[2].snr >= entry_q[1].snr;
-    two_over_zero <= entry_q[2].snr >= entry_q[0].snr;
-    one_over_zero <= entry_q[1].snr >= entry_q[0].snr;
-    entry_s <= entry_q;
+    one_over_zero <= snr_q[1] >= snr_q[0];
+    snr_s <= snr_q;
     chosen_valid <= |candidate;
-    selected <= entry_s[select_pass];
+    select_q <= select_pass;
+    high_q <= snr_s[select_pass] >= HIGH_SNR;
+    middle_q <= snr_s[select_pass] >= MIDDLE_SNR;
   end
 
   // TRACK STATE
@@ -379,7 +404,7 @@ module estimator
   logic [16:0] timing_sum [5];
   logic        block_event, decision_event, accept_q, frame_q;
 
-  assign track_event = pass3e_strobe && difference(index_e, event_index) >= 0 && mode >= WAIT && !busy;
+  assign track_event = pass2e_strobe && difference(index_e, event_index) >= 0 && mode >= WAIT && !busy;
   assign use_measurement = enable_e && chosen_valid;
   assign lost = !use_measurement
               && (!enable_e || (started ? miss + 7'd1 >= 7'(LOST_SLOTS) : miss + 7'd1 >= 7'(START_SLOTS)));
@@ -408,8 +433,7 @@ module estimator
   end
   assign block_accept = block_peak[13:9] != '0 && !(final_block && !current_frame && !earlier_frame_ok);
 
-  stored_t     chosen;
-  logic        chosen_enable, first_measurement, narrow, final_record;
+  logic        chosen_enable, first_measurement, high_snr, middle_snr, final_record;
 
   // SEQUENCER DATA
   logic [31:0]        first_angle, second_angle, block_angle, previous_angle;
@@ -434,11 +458,14 @@ module estimator
   logic [31:0]        tau_work, theta_work, measured_time, measured_phase, predicted_phase, partial;
   logic [15:0]        predicted;
   logic signed [31:0] timing_error, phase_error, offset;
-  logic signed [17:0] amplitude, amplitude_step;
+  logic signed [17:0] amplitude;
+  logic signed [18:0] amplitude_step, gain_error;
+  logic               outlier;
+  logic [1:0]         outlier_count;
   logic signed [31:0] theta_step;
   logic signed [24:0] freq_step;
   logic signed [32:0] delta_step;
-  logic [3:0]         frame_next, frame_ahead, frame_assist, frame_count;
+  logic [3:0]         frame_next, frame_assist, frame_count;
   logic [3:0]         frame_steps;
   logic               emitter_reset;
 
@@ -454,14 +481,20 @@ module estimator
   end
 
   // RECORDS
-  remod_param_t record_next, record_ahead;
-  logic [31:0]  tau_next, tau_ahead, rounded_next, rounded_ahead, tau_assist, rounded_assist, assist_phase;
-  logic [31:0]  phase_next, phase_ahead;
-  logic signed [15:0] step_next, step_ahead;
+  record_t      record_next, record_now;
+  logic [31:0]  tau_next, rounded_next, rounded_now;  // also the assist during acquisition
+  logic [31:0]  phase_next, phase_now;
+  logic signed [15:0] step_next;
+
+  // One small-step product serves the track start, the prediction and the records.
+  logic [31:0]  frequency_times;
+  assign frequency_times = times(freq, step == F_RECORD3 ? step_next : count_step);
   logic         record_enable;
   demod_assist_t assist_record;
-  remod_param_t snapshot_mem [8];
-  logic [7:0]   snapshot_written, snapshot_final;
+  logic         assist_pending, stop_pending, stop_release;
+  logic [15:0]  assist_release;
+  logic [7:0]   store_written [STAGES];
+  logic [7:0]   store_final [STAGES];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -486,17 +519,29 @@ module estimator
       event_index <= '0;
       cordic_start <= 1'b0;
       emitter_reset <= 1'b0;
-      snapshot_written <= '0;
+      store_written <= '{default: '0};
       assist_record <= '0;
-      param[1] <= '0;
-      for (int p = 0; p < PASSES; p++)
+      assist_pending <= 1'b0;
+      stop_pending <= 1'b0;
+      assist_release <= '0;
+      for (int p = 0; p < 2; p++)
         for (int k = 0; k < 16; k++) ring_locked[p][k] <= 1'b0;
     end else begin
       cordic_start <= 1'b0;
       emitter_reset <= 1'b0;
       block_event <= window_end;
       assist_record.strobe <= 1'b0;
-      param[1].strobe <= 1'b0;
+
+      // ASSIST RELEASE
+      // The acquisition assist leaves on the pass 3 sample 256 samples after the last block window.
+      if (assist_pending && pass3_strobe && difference(pass3.index, assist_release) >= 0) begin
+        assist_record.strobe <= 1'b1;
+        assist_pending <= 1'b0;
+      end
+      if (stop_release) begin
+        assist_record.strobe <= 1'b1;
+        stop_pending <= 1'b0;
+      end
 
       // BLOCK DECISION
       // Flags are registered in the cycle after the window and applied in the next one. The
@@ -524,13 +569,13 @@ module estimator
           if (final_block) begin
             mode <= WAIT;
             block_last <= block_end;
-            slot <= 7'(LAST_BLOCK);
-            next_slot <= 7'(LAST_BLOCK + 1);
+            slot <= 7'(LAST_BLOCK + 8);
+            next_slot <= 7'(LAST_BLOCK + 9);
             frame_slot <= frame_q ? 4'd0 : 4'(frame_distance);
             started <= 1'b0;
             good <= '0;
             miss <= '0;
-            for (int p = 0; p < PASSES; p++)
+            for (int p = 0; p < 2; p++)
               for (int k = 0; k < 16; k++) ring_locked[p][k] <= 1'b0;
           end else begin
             block <= block + 7'd1;
@@ -603,11 +648,11 @@ module estimator
         next_slot <= next_slot + 7'd1;
         frame_slot <= next_frame_slot(frame_slot, slots);
         frame_next <= next_frame_slot(frame_next, slots);
-        frame_ahead <= next_frame_slot(frame_ahead, slots);
-        chosen <= selected;
+        chosen_pass <= select_q;
         chosen_enable <= use_measurement;
         first_measurement <= !started;
-        narrow <= good >= 7'(NARROW_COUNT);
+        high_snr <= high_q;
+        middle_snr <= middle_q;
         final_record <= lost;
         if (use_measurement) begin
           started <= 1'b1;
@@ -627,7 +672,7 @@ module estimator
       end
 
       // measurement store, after any clear above
-      for (int p = 0; p < PASSES; p++)
+      for (int p = 0; p < 2; p++)
         if (meas[p].strobe) ring_locked[p][meas[p].tag[12:9]] <= meas[p].locked;
 
       // SEQUENCER
@@ -788,12 +833,12 @@ module estimator
           step <= F_FRAMES;
         end
         F_FRAMES: begin
-          // frame slots of the slots 1, 6 and 9 ahead
+          // frame slots of the track start and of the assisted slot, 8 and 9 ahead
           frame_count <= next_frame_slot(frame_count, slots);
           frame_steps <= frame_steps + 4'd1;
-          if (frame_steps == 4'd0) frame_next <= next_frame_slot(frame_count, slots);
-          if (frame_steps == 4'd5) frame_ahead <= next_frame_slot(frame_count, slots);
+          if (frame_steps == 4'd7) frame_slot <= next_frame_slot(frame_count, slots);
           if (frame_steps == 4'd8) begin
+            frame_next <= next_frame_slot(frame_count, slots);
             frame_assist <= next_frame_slot(frame_count, slots);
             step <= F_FINISH3;
           end
@@ -801,13 +846,13 @@ module estimator
         F_FINISH3: begin
           centre <= (30'(freq) <<< 6) - 30'(freq);
           count_step <= difference(tau[31:16], block_last - 16'd126);
-          tau_assist <= tau + (32'd18432 << 16);
+          tau_next <= tau + (32'd18432 << 16);
           step <= F_FINISH4;
         end
         F_FINISH4: begin
           centre <= centre - (30'(freq) >>> 1);
-          partial <= times(freq, count_step);
-          rounded_assist <= tau_assist + 32'h80;
+          partial <= frequency_times;
+          rounded_next <= tau_next + 32'h80;
           step <= F_FINISH5;
         end
         F_FINISH5: begin
@@ -819,23 +864,29 @@ module estimator
           step <= F_FINISH7;
         end
         F_FINISH7: begin
-          assist_phase <= theta + (freq_word << 14);
-          event_index <= tau[31:16] + 16'd2048 + 16'(CONSUME_OFFSET);
+          phase_next <= theta + (freq_word << 14);
+          event_index <= tau_next[31:16] + 16'(CONSUME_OFFSET);
           amp <= '0;
           period_delta <= '0;
+          outlier_count <= '0;
           step <= F_FINISH8;
         end
         F_FINISH8: begin
-          assist_record.strobe <= 1'b1;
+          // The track starts on the slot before the assisted one, eight slots on.
           assist_record.acquired <= 1'b1;
-          assist_record.index <= tau_assist[31:16] - 16'd1024;
+          assist_record.index <= tau_next[31:16] - 16'd1024;
           assist_record.tag <= {7'(LAST_BLOCK + 9), 9'd0};
           assist_record.frame_slot <= frame_assist;
-          assist_record.delay_int <= rounded_assist[31:16];
-          assist_record.delay_frac <= rounded_assist[15:8];
-          assist_record.phase <= assist_phase + (freq_word << 10);
+          assist_record.delay_int <= rounded_next[31:16];
+          assist_record.delay_frac <= rounded_next[15:8];
+          assist_record.phase <= phase_next + (freq_word << 10);
           assist_record.freq <= freq_word;
-          snapshot_written <= '0;
+          assist_pending <= 1'b1;
+          assist_release <= block_last + 16'(2 + ASSIST_DELAY);
+          stop_pending <= 1'b0;
+          tau <= tau + (32'd16384 << 16);
+          theta <= phase_next;
+          store_written <= '{default: '0};
           emitter_reset <= 1'b1;
           step <= F_IDLE;
         end
@@ -856,7 +907,7 @@ module estimator
           step <= F_PREDICT3;
         end
         F_PREDICT3: begin
-          partial <= times(freq, count_step);
+          partial <= frequency_times;
           step <= F_PREDICT4;
         end
         F_PREDICT4: begin
@@ -864,11 +915,13 @@ module estimator
           step <= chosen_enable ? F_VECTOR : F_COMMIT;
         end
         F_VECTOR: if (cordic_done) begin
+          logic signed [30:0] rounded_magnitude;
           measured_phase <= chosen.phase + cordic_angle;
           timing_error <= $signed(measured_time - tau_work);
           offset <= $signed(measured_time - {predicted, 16'd0}) >>> 8;
-          magnitude_half <= (cordic_magnitude >>> 11) > 30'sd262143 ? 18'd262143
-                          : cordic_magnitude < 0 ? 18'd0 : 18'(cordic_magnitude >>> 11);
+          rounded_magnitude = (31'(cordic_magnitude) + 31'sd1024) >>> 11;
+          magnitude_half <= rounded_magnitude > 31'sd262143 ? 18'd262143
+                          : rounded_magnitude < 0 ? 18'd0 : 18'(rounded_magnitude);
           step <= F_VECTOR2;
         end
         F_VECTOR2: begin
@@ -878,39 +931,49 @@ module estimator
         end
         F_ERROR: step <= F_PRODUCT;
         F_PRODUCT: begin
-          logic [33:0] scaled;
+          logic [34:0] scaled;
           predicted_phase <= theta_work + 32'(product >>> 2);
-          scaled = amplitude_product >> 15;
-          amplitude <= scaled > 34'd131071 ? 18'sd131071 : 18'(scaled);
+          scaled = (35'(amplitude_product) + 35'd16384) >> 15;
+          amplitude <= scaled > 35'd131071 ? 18'sd131071 : 18'(scaled);
           step <= F_PRODUCT2;
         end
         F_PRODUCT2: begin
           phase_error <= $signed(measured_phase - predicted_phase);
-          amplitude_step <= amplitude - amp;
+          amplitude_step <= 19'(amplitude) - 19'(amp) + (high_snr ? 19'sd1 : 19'sd2);
+          gain_error <= 19'(amplitude) - 19'(amp);
           step <= F_STEPS;
         end
         F_STEPS: begin
-          theta_step <= phase_error >>> (narrow ? 5 : 4);
-          freq_step <= 25'(phase_error >>> (narrow ? 21 : 19));
-          amplitude_step <= amplitude_step >>> (narrow ? 5 : 4);
-          delta_step <= 33'(period_delta) + 33'(timing_error >>> 7);
+          // carrier and gain loop gains by SNR class of the measurement
+          theta_step <= phase_error >>> (middle_snr ? 1 : 2);
+          freq_step <= 25'(phase_error >>> (high_snr ? 12 : middle_snr ? 13 : 16));
+          amplitude_step <= amplitude_step >>> (high_snr ? 1 : 2);
+          delta_step <= 33'(period_delta) + 33'(timing_error >>> 8);
+          // a measurement far off the track is not used
+          outlier <= phase_error > 32'sh1000_0000 || phase_error < -32'sh1000_0000
+                  || gain_error > 19'(amp >>> 2) || gain_error < -19'(amp >>> 2);
           step <= F_UPDATE;
         end
         F_UPDATE: begin
-          if (first_measurement) begin
+          // four outliers in a row restart the track from the measurement
+          if (first_measurement || (outlier && outlier_count == 2'd3)) begin
             tau_work <= tau_work + timing_error;
             theta_work <= theta_work + phase_error;
             amp <= amplitude;
+            outlier_count <= '0;
+          end else if (outlier) begin
+            outlier_count <= outlier_count + 2'd1;
           end else begin
             logic signed [24:0] next_freq;
-            tau_work <= tau_work + 32'(timing_error >>> 3);
+            outlier_count <= '0;
+            tau_work <= tau_work + 32'(timing_error >>> 4);
             period_delta <= delta_step > 33'sd32767 ? 16'sd32767 : delta_step < -33'sd32767 ? -16'sd32767
                           : 16'(delta_step);
             theta_work <= theta_work + 32'(theta_step);
             next_freq = 25'(freq) + freq_step;
             freq <= next_freq > 25'(FREQ_LIMIT) ? FREQ_LIMIT : next_freq < -25'(FREQ_LIMIT) ? -FREQ_LIMIT
                   : 24'(next_freq);
-            amp <= amp + amplitude_step;
+            amp <= amp + 18'(amplitude_step);
           end
           step <= F_MOVE;
         end
@@ -933,43 +996,35 @@ module estimator
         end
         F_RECORD: begin
           tau_next <= tau + (32'd2048 << 16) + 32'($signed(period_delta));
-          tau_ahead <= tau + (32'd12288 << 16);
+          rounded_now <= tau + 32'h80;
           phase_next <= theta + (freq_word << 10);
-          phase_ahead <= theta + (freq_word << 13);
+          phase_now <= theta - (freq_word << 10);
           step <= F_RECORD2;
         end
         F_RECORD2: begin
-          tau_ahead <= tau_ahead + (32'($signed(period_delta)) << 2) + (32'($signed(period_delta)) << 1);
           rounded_next <= tau_next + 32'h80;
           step_next <= difference(tau_next[31:16], tau[31:16]) - 16'sd2048;
-          phase_ahead <= phase_ahead + (freq_word << 11) + (freq_word << 10);
           step <= F_RECORD3;
         end
         F_RECORD3: begin
-          rounded_ahead <= tau_ahead + 32'h80;
-          step_ahead <= difference(tau_ahead[31:16], tau[31:16]) - 16'sd12288;
-          partial <= times(freq, step_next);
+          partial <= frequency_times;
           step <= F_RECORD4;
         end
         F_RECORD4: begin
           phase_next <= phase_next + partial;
-          partial <= times(freq, step_ahead);
-          step <= F_RECORD5;
-        end
-        F_RECORD5: begin
-          phase_ahead <= phase_ahead + partial;
           event_index <= tau_next[31:16] + 16'(CONSUME_OFFSET);
           step <= F_EMIT;
         end
         F_EMIT: begin
-          param[1] <= record_next;
-          snapshot_written[slot[2:0] + 3'd6] <= 1'b1;
-          snapshot_final[slot[2:0] + 3'd6] <= final_record;
+          store_written[0][slot[2:0] + 3'd1] <= 1'b1;
+          store_final[0][slot[2:0] + 3'd1] <= final_record;
+          store_written[1][slot[2:0]] <= 1'b1;
+          store_final[1][slot[2:0]] <= final_record;
           if (final_record) begin
             assist_record <= '0;
-            assist_record.strobe <= 1'b1;
             assist_record.index <= tau[31:16] + 16'd17408;
             assist_record.tag <= {slot + 7'd9, 9'd0};
+            stop_pending <= 1'b1;
           end
           step <= F_IDLE;
         end
@@ -981,73 +1036,102 @@ module estimator
   assign record_enable = !final_record && started && good >= 7'(ENABLE_COUNT);
 
   always_comb begin
-    record_next.strobe = 1'b1;
     record_next.enable = record_enable;
     record_next.index = tau_next[31:16] - 16'd1024;
-    record_next.tag = {slot + 7'd1, 9'd0};
+    record_next.slot = slot + 7'd1;
     record_next.frame_slot = frame_next;
     record_next.delay_int = rounded_next[31:16];
     record_next.delay_frac = rounded_next[15:8];
     record_next.phase = phase_next;
-    record_next.freq = freq_word;
-    record_next.rate = '0;
-    record_next.gain_i = amp;
-    record_next.gain_q = '0;
+    record_next.freq = freq;
+    record_next.gain = amp;
 
-    record_ahead.strobe = 1'b1;
-    record_ahead.enable = record_enable;
-    record_ahead.index = tau_ahead[31:16] - 16'd1024;
-    record_ahead.tag = {slot + 7'd6, 9'd0};
-    record_ahead.frame_slot = frame_ahead;
-    record_ahead.delay_int = rounded_ahead[31:16];
-    record_ahead.delay_frac = rounded_ahead[15:8];
-    record_ahead.phase = phase_ahead;
-    record_ahead.freq = freq_word;
-    record_ahead.rate = '0;
-    record_ahead.gain_i = amp;
-    record_ahead.gain_q = '0;
+    record_now = record_next;
+    record_now.index = tau[31:16] - 16'd1024;
+    record_now.slot = slot;
+    record_now.frame_slot = frame_slot;
+    record_now.delay_int = rounded_now[31:16];
+    record_now.delay_frac = rounded_now[15:8];
+    record_now.phase = phase_now;
   end
 
-  always_ff @(posedge clk) begin
-    if (step == F_EMIT) snapshot_mem[slot[2:0] + 3'd6] <= record_ahead;
-  end
+  // RECORD EMITTERS
+  // Stage 1 records leave on the pass 2 timeline and stage 2 records on pass 3, each 256 samples
+  // before their index. The target index and tag match of the next entry are registered, so an
+  // emitter waits one cycle after every record for them to follow the new slot.
+  logic [1:0] emitter_fire;
 
-  // STAGE 1 EMITTER
-  // The target index and tag match of the next snapshot are registered, so the emitter
-  // waits one cycle after every record for them to follow the new slot.
-  logic         emitter_active, emitter_ready, emitter_fired;
-  logic [6:0]   emitter_slot;
-  logic [15:0]  emitter_target;
-  remod_param_t emitter_entry;
-  assign emitter_entry = snapshot_mem[emitter_slot[2:0]];
+  // The output fields are read from the store at the slot last sent, which is not written again
+  // for at least two slots, so only the strobe is a register.
+  for (genvar k = 0; k < STAGES; k++) begin : emitters
+    logic         active, ready, fired, strobe, sent;
+    logic [6:0]   emitter_slot;
+    logic [2:0]   out_slot;
+    logic [15:0]  target, index;
+    logic [22:0]  next_head;
+    record_t      record, written;
+    record_t      memory [8];
+    logic [22:0]  heads [8];                // index and slot for the emitter
+    logic [2:0]   write_slot;
 
-  always_ff @(posedge clk) begin
-    emitter_target <= emitter_entry.index - 16'(STAGE1_LEAD);
-    emitter_ready <= snapshot_written[emitter_slot[2:0]] && emitter_entry.tag == {emitter_slot, 9'd0};
-  end
+    assign written = k == 0 ? record_next : record_now;
+    assign write_slot = k == 0 ? slot[2:0] + 3'd1 : slot[2:0];
+    always_ff @(posedge clk)
+      if (step == F_EMIT) begin
+        memory[write_slot] <= written;
+        heads[write_slot] <= {written.index, written.slot};
+      end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      emitter_active <= 1'b0;
-      emitter_fired <= 1'b0;
-      emitter_slot <= '0;
-      param[0] <= '0;
-    end else begin
-      param[0].strobe <= 1'b0;
-      emitter_fired <= 1'b0;
-      if (emitter_reset) begin
-        emitter_active <= 1'b1;
-        emitter_slot <= 7'(LAST_BLOCK + 7);
-        emitter_fired <= 1'b1;
-      end else if (emitter_active && !emitter_fired && pass2_strobe && emitter_ready
-                   && difference(pass2_index, emitter_target) >= 0) begin
-        param[0] <= emitter_entry;
-        emitter_slot <= emitter_slot + 7'd1;
-        emitter_fired <= 1'b1;
-        if (snapshot_final[emitter_slot[2:0]]) emitter_active <= 1'b0;
+    assign next_head = heads[emitter_slot[2:0]];
+    assign record = memory[out_slot];
+    assign strobe = k == 0 ? pass2_strobe : pass3_strobe;
+    assign index = k == 0 ? pass2_index : pass3.index;
+    assign emitter_fire[k] = active && !fired && strobe && ready && difference(index, target) >= 0;
+
+    always_comb begin
+      param[k] = '0;
+      param[k].strobe = sent;
+      param[k].enable = record.enable;
+      param[k].index = record.index;
+      param[k].tag = {record.slot, 9'd0};
+      param[k].frame_slot = record.frame_slot;
+      param[k].delay_int = record.delay_int;
+      param[k].delay_frac = record.delay_frac;
+      param[k].phase = record.phase;
+      param[k].freq = 32'(record.freq);
+      param[k].gain_i = record.gain;
+    end
+
+    always_ff @(posedge clk) begin
+      target <= next_head[22:7] - 16'(RECORD_LEAD);
+      ready <= store_written[k][emitter_slot[2:0]] && next_head[6:0] == emitter_slot;
+      if (emitter_fire[k]) out_slot <= emitter_slot[2:0];
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        active <= 1'b0;
+        fired <= 1'b0;
+        sent <= 1'b0;
+        emitter_slot <= '0;
+      end else begin
+        sent <= emitter_fire[k];
+        fired <= 1'b0;
+        if (emitter_reset) begin
+          active <= 1'b1;
+          emitter_slot <= 7'(LAST_BLOCK + 10 - k);
+          fired <= 1'b1;
+        end else if (emitter_fire[k]) begin
+          emitter_slot <= emitter_slot + 7'd1;
+          fired <= 1'b1;
+          if (store_final[k][emitter_slot[2:0]]) active <= 1'b0;
+        end
       end
     end
   end
+
+  // The stop assist leaves with the last stage 1 record.
+  assign stop_release = emitter_fire[0] && store_final[0][emitters[0].emitter_slot[2:0]] && stop_pending;
 
   for (genvar p = 0; p < PASSES; p++) begin : assists
     assign assist[p] = assist_record;

@@ -9,11 +9,19 @@ module estimator_popcount (
   output logic [5:0]  minus_count
 );
 
+  // Nibble counts come from a table, so that each one fits three LUTs instead of a carry chain.
+  function automatic logic [2:0] count4(input logic [3:0] v);
+    case (v)
+      4'b0000: count4 = 3'd0;
+      4'b0001, 4'b0010, 4'b0100, 4'b1000: count4 = 3'd1;
+      4'b0111, 4'b1011, 4'b1101, 4'b1110: count4 = 3'd3;
+      4'b1111: count4 = 3'd4;
+      default: count4 = 3'd2;
+    endcase
+  endfunction
+
   function automatic logic [3:0] count8(input logic [7:0] v);
-    logic [3:0] sum;
-    sum = '0;
-    for (int b = 0; b < 8; b++) sum = sum + {3'd0, v[b]};
-    return sum;
+    return {1'b0, count4(v[3:0])} + {1'b0, count4(v[7:4])};
   endfunction
 
   logic [3:0] word_part [8];

@@ -20,14 +20,16 @@ class Estimator {
   static constexpr int kCoarseBlocks = 64;
   static constexpr int kFineBlocks = 8;
   static constexpr int kLastBlock = kTimingBlocks + kCoarseBlocks + kFineBlocks - 1;
-  static constexpr int kConsumeOffset = 640;
-  static constexpr int kStage1Lead = 256;
-  static constexpr int kStage1Slots = 6;
+  static constexpr int kConsumeOffset = 512;
+  static constexpr int kRecordLead = 256;
   static constexpr int kAssistSlots = 9;
+  static constexpr int kAssistDelay = 256;
   static constexpr int kEnableCount = 4;
-  static constexpr int kNarrowCount = 64;
   static constexpr int kLostSlots = 32;
   static constexpr int kStartSlots = 64;
+  static constexpr int kOutlierLimit = 4;
+  static constexpr int kHighSnr = 14 * 256;   // dB in 8.8
+  static constexpr int kMiddleSnr = 11 * 256;
 
   explicit Estimator(int link);
   void reset();
@@ -62,7 +64,7 @@ class Estimator {
   void finish_acquisition(int slots_per_frame);
   void track_step(bool enable, int slots_per_frame);
   void emit_records(bool live, int slots_per_frame);
-  void stage1_emitter(const SampleRecord& sample);
+  void emitter(int stage, const SampleRecord& sample);
 
   int link_;
   uint64_t regular_;
@@ -106,19 +108,26 @@ class Estimator {
   bool started_ = false;
   int good_ = 0;
   int miss_ = 0;
+  int outliers_ = 0;
   uint16_t event_index_ = 0;
 
-  std::array<std::array<Stored, 16>, 3> ring_{};
+  std::array<std::array<Stored, 16>, 2> ring_{};  // passes 1 and 2
 
-  // STAGE 1 SNAPSHOTS
+  // ASSIST RELEASE
+  DemodAssist assist_record_{};
+  bool assist_pending_ = false;
+  bool stop_pending_ = false;
+  uint16_t assist_release_ = 0;
+
+  // RECORD STORES, STAGE 1 ON THE PASS 2 TIMELINE AND STAGE 2 ON PASS 3
   struct Snapshot {
     bool written = false;
+    bool final = false;
     RemodParam record;
   };
-  std::array<Snapshot, 8> snapshot_{};
-  std::array<bool, 8> final_{};
-  bool emitter_active_ = false;
-  uint8_t emitter_slot_ = 0;
+  std::array<std::array<Snapshot, 8>, 2> store_{};
+  std::array<bool, 2> emitter_active_{};
+  std::array<uint8_t, 2> emitter_slot_{};
 };
 
 }  // namespace fsic

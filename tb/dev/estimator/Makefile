@@ -4,7 +4,7 @@ RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv $(ROOT
        $(ROOT)/rtl/estimator/estimator_popcount.sv $(ROOT)/rtl/estimator/estimator_cordic.sv \
        $(ROOT)/rtl/estimator/estimator.sv
 MODEL := $(ROOT)/model/src/estimator.cpp
-SEEDS := 1 2 3 4
+SEEDS := 1 2 3
 
 .PHONY: all test model lint synth pnr clean
 

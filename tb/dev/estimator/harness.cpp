@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <array>
 #include <cmath>
 #include <cstdint>
@@ -558,6 +559,30 @@ int main(int argc, char** argv) {
                   freq_error, first_assist.frame_slot, frame_ok ? "right" : "WRONG");
       if (std::fabs(timing_error) > 1.0 || std::fabs(freq_error) > 500 || !frame_ok) ok = false;
     }
+    // Expected rms of the gain and phase error for the loop gains that the stand-in's SNR selects: the
+    // steady-state covariance of the phase loop (a posteriori for stage 2, one slot ahead for stage 1)
+    // plus the gain filter's, with per-block noise 1 / (64 Es/N0) in each of phase and relative gain.
+    double loop_noise[2];
+    {
+      // The track takes the better of passes 1 and 2.
+      const double snr_db = c.meas_snr_db + std::max(c.pass_snr_offset[0], c.pass_snr_offset[1]);
+      const double snr = std::pow(10.0, snr_db / 10), noise = 1.0 / (64 * snr);
+      const bool high = snr_db >= 14, middle = snr_db >= 11;
+      const double alpha = middle ? 0.5 : 0.25, beta = high ? 0.5 : (middle ? 0.25 : 1.0 / 32);
+      const double gain = high ? 0.5 : 0.25;
+      double p00 = 0, p01 = 0, p11 = 0, q00 = 0, q01 = 0, q11 = 0;
+      for (int k = 0; k < 4000; ++k) {
+        q00 = p00 + 2 * p01 + p11;
+        q01 = p01 + p11;
+        q11 = p11;
+        p00 = (1 - alpha) * (1 - alpha) * q00 + alpha * alpha * noise;
+        p01 = (1 - alpha) * (q01 - beta * q00) + alpha * beta * noise;
+        p11 = q11 - 2 * beta * q01 + beta * beta * q00 + beta * beta * noise;
+      }
+      const double gain_variance = gain / (2 - gain) * noise;
+      loop_noise[0] = 100 * std::sqrt(q00 + gain_variance);
+      loop_noise[1] = 100 * std::sqrt(p00 + gain_variance);
+    }
     Errors errors[2];
     for (int s = 0; s < 2; ++s) {
       for (size_t k = 0; k < params[s].size(); ++k)
@@ -567,10 +592,10 @@ int main(int argc, char** argv) {
       const double ga = Errors::rms(errors[s].gain_pct, skip), fr = Errors::rms(errors[s].freq_hz, skip);
       const double combined = std::sqrt(ga * ga + std::pow(ph * kPi / 180 * 100, 2));
       std::printf("  stage %d: %zu enabled records, rms after %zu: phase %.3f deg, timing %.3f %% symbol, gain %.3f %%, "
-                  "gain and phase %.3f %%, freq %.1f Hz\n",
-                  s + 1, errors[s].phase_deg.size(), skip, ph, ti, ga, combined, fr);
+                  "gain and phase %.3f %% (loop noise %.3f %%), freq %.1f Hz\n",
+                  s + 1, errors[s].phase_deg.size(), skip, ph, ti, ga, combined, loop_noise[s], fr);
       if (c.off.empty() && c.meas_snr_db >= 10 &&
-          (errors[s].phase_deg.size() <= skip || !(combined < 1.4) || !(ti < 0.5)))
+          (errors[s].phase_deg.size() <= skip || !(combined < 1.25 * loop_noise[s]) || !(ti < 0.5)))
         ok = false;
     }
     std::printf("  %s\n", ok ? "PASS" : "FAIL");

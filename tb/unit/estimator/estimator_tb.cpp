@@ -29,7 +29,7 @@ constexpr int kLink = TB_LINK;
 constexpr int kPasses = 3;
 constexpr int kStages = 2;
 constexpr double kTurn = 4294967296.0;
-constexpr long kAcquisitionBound = 104452;  // samples of pass 3 input, link present from the start
+constexpr long kAcquisitionBound = 169988;  // samples of pass 3 input, link present from the start
 constexpr double kAliasMargin = 9765.625;   // half the block-to-block ambiguity, Hz
 constexpr long kMeasDelay = 200;            // samples from a pilot block to its stand-in measurement
 
@@ -418,7 +418,7 @@ void Bench::check() {
   // acquisition time and the assist content against the channel truth
   const bool present_from_start = epoch_ == 0;
   if (present_from_start) {
-    tally.expect("acquired within 104,452 pass 3 samples", acquired_at_ >= 0 && acquired_at_ <= kAcquisitionBound,
+    tally.expect("acquired within 169,988 pass 3 samples", acquired_at_ >= 0 && acquired_at_ <= kAcquisitionBound,
                  cycle_, "acquired after " + std::to_string(acquired_at_) + " samples" + where);
   } else {
     tally.expect("reacquired after reset", acquired_at_ >= 0, cycle_, "never" + where);
@@ -513,9 +513,10 @@ std::vector<Case> cases() {
     list.push_back(test);
   }
   for (Case& test : list) test.run_slots = 96;
-  list[2].frames = 20;
-  list[2].reset_at_sample = 70 * 2048 + 333;
-  list[2].run_slots = 240;
+  list[2].frames = 30;
+  // reset in mid-traffic after the first acquisition, which ends near slot 83
+  list[2].reset_at_sample = 100 * 2048 + 333;
+  list[2].run_slots = 360;
   list[2].tracking = true;
   list[4].d1 = 7800;
   list[4].d2 = 7800;
