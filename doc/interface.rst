@@ -268,8 +268,8 @@ that repeats without pause, so a write takes effect in its domain within
 and capture and dsp logic stay held until it has. The domain always receives
 the last value written, and an intermediate value can be skipped. A value
 written while its domain is in reset or has no clock takes effect when the
-domain leaves reset. Note that DELAYS accepts each delay up to 8,191, while the
-subtractors apply at most 8,180 and clamp a larger value.
+domain leaves reset. DELAYS rejects a delay above 8,180 samples, the most a
+subtractor's delay line can apply, in the same way as a sum above 15,600.
 
 .. include:: registers.rst
 

@@ -119,6 +119,9 @@ def load(path):
                 value = field["reset"]
                 if not isinstance(value, int) or value < 0 or value >> (msb - lsb + 1):
                     raise MapError(f"{fwhere}: reset {value} does not fit {msb - lsb + 1} bits")
+                limit = field.get("max")
+                if limit is not None and (not isinstance(limit, int) or limit < value or limit >> (msb - lsb + 1)):
+                    raise MapError(f"{fwhere}: max {limit} is below the reset value or does not fit the field")
                 field["msb"], field["lsb"] = msb, lsb
                 reset |= value << lsb
                 if register["access"] in ("rw", "w1c"):
@@ -167,6 +170,8 @@ def emit_sv(data):
                 key = f"{name}_{field['name'].upper()}"
                 lines.append(f"  localparam int {key}_LSB = {field['lsb']};")
                 lines.append(f"  localparam int {key}_WIDTH = {field['msb'] - field['lsb'] + 1};")
+                if "max" in field:
+                    lines.append(f"  localparam int {key}_MAX = {field['max']};")
     lines += ["", "endpackage", ""]
     return "\n".join(lines)
 
@@ -202,6 +207,8 @@ def emit_hpp(data):
             for field in register["fields"]:
                 width = field["msb"] - field["lsb"] + 1
                 lines.append(f"constexpr Field {name}_{field['name'].upper()}{{{field['lsb']}, {width}}};")
+                if "max" in field:
+                    lines.append(f"constexpr std::uint32_t {name}_{field['name'].upper()}_MAX = {field['max']};")
         lines.append("")
     lines += ["}  // namespace fsic::registers", ""]
     return "\n".join(lines)
@@ -271,7 +278,12 @@ def emit_rst(data):
             for field in sorted(register["fields"], key=lambda f: -f["lsb"]):
                 bits = str(field["lsb"]) if field["msb"] == field["lsb"] else f"{field['msb']}:{field['lsb']}"
                 rows.append((bits, field["name"], f"0x{field['reset']:X}", field["description"]))
-            lines += table(("Bits", "Field", "Reset", "Description"), rows) + [""]
+            if any("max" in field for field in register["fields"]):
+                rows = [row + (next((f"{f['max']:,}" for f in register["fields"]
+                                     if f["name"] == row[1] and "max" in f), ""),) for row in rows]
+                lines += table(("Bits", "Field", "Reset", "Description", "Largest"), rows) + [""]
+            else:
+                lines += table(("Bits", "Field", "Reset", "Description"), rows) + [""]
     return "\n".join(lines)
 
 

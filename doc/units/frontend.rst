@@ -79,9 +79,18 @@ The writer is held, with its pointer at zero, while either ``rst_capture`` or ``
    * - FILL
      - waits until the level reaches 8 (half full)
    * - RUN
-     - reads one entry every second cycle, ``centred`` high
+     - reads one entry on every cycle that ``read_slot`` marks, ``centred`` high
 
 The sample index starts at 0 with the first sample after ``rst_dsp``. After a restart caused by a capture reset alone it carries on from the last index, so records that name a future index are not confused by a jump back to zero.
+
+Strobe parity
+~~~~~~~~~~~~~
+
+``sample_phase`` is high on one dsp cycle in two, and from one ``rst_dsp`` to the next it stays on the same cycle parity. A capture reset alone does not change it. The subtractors and remodulators rely on this (the subtractor reads its delay line on the other parity from its writes, and asserts in simulation that composite samples are an even number of cycles apart).
+
+The read side keeps the parity with ``read_slot``, a flop that toggles on every dsp cycle and is reset only by ``rst_dsp``. A read happens only in RUN and with ``read_slot`` high, so the first read after a restart waits at most one extra cycle.
+
+Without it the parity would follow the cycle in which FILL sees the level reach 8, and that can change at a capture restart. PLL_ADC aligns every second dsp edge with a DCO edge, so one capture cycle in three launches its write pointer update right at a dsp edge. Which dsp cycle first sees the update then depends on how the synchronizer resolves, and on the DCO phase after the restart. The parity test below moves the DCO phase by a fraction of a cycle at each capture reset, and without ``read_slot`` 3,050 of its 5,475 strobes fell on the other parity.
 
 Level window
 ~~~~~~~~~~~~
@@ -90,8 +99,8 @@ In RUN the read side checks the level at every read. A level below 3 or above 13
 
 The window sizes follow from these figures:
 
-- In steady running the read side sees a level of 8. The testbench measured 8 throughout (table below).
-- A DCO gap stops the writes. The level falls below 3 after six missing samples (150 ns) and the filter adds four reads (200 ns), so the fault comes about 350 ns into the gap. PLL_ADC lock loss and the 1 us toggle time-out in ctrl cover longer gaps.
+- In steady running the read side sees a level of 8 or 9, depending on the cycle in which FILL ends against ``read_slot``. The testbench measured 8 to 9 (table below).
+- A DCO gap stops the writes. The level falls below 3 after six or seven missing samples (150 to 175 ns) and the filter adds four reads (200 ns), so the fault comes 350 to 375 ns into the gap. PLL_ADC lock loss and the 1 us toggle time-out in ctrl cover longer gaps.
 - The FIFO adds 8 samples (200 ns) of latency, constant within one sample.
 
 Correction
@@ -254,7 +263,7 @@ The DCO reaches the ``IDDRX1F`` through the primary clock tree, so it is later a
 Verification
 ------------
 
-``tb/dev/top/tb_frontend.sv`` drives the ADC pins at 240 Mb/s and runs the front end with its clocks and the behavioural ``DELAYF``, ``IDDRX1F`` and ``EHXPLLL`` models. It checks that every output sample follows the one before it in the generated sequence, with matching I and Q, an index one higher and the strobe never on two cycles in a row. It is run with ``tb/dev/top/sim_frontend.sh``.
+``tb/dev/top/tb_frontend.sv`` drives the ADC pins at 240 Mb/s and runs the front end with its clocks and the behavioural ``DELAYF``, ``IDDRX1F`` and ``EHXPLLL`` models. It checks that every output sample follows the one before it in the generated sequence, with matching I and Q, an index one higher, the strobe never on two cycles in a row and always on the same cycle parity between dsp resets. It is run with ``tb/dev/top/sim_frontend.sh``.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +274,8 @@ Verification
      - no error, level 8
    * - capture reset alone in mid-traffic
      - restart without fault, ``dco_monitor`` keeps toggling
+   * - six more capture resets at offsets of 4.3 ns steps
+     - strobe parity kept
    * - dsp reset alone in mid-traffic
      - restart without fault
    * - D2 2.5 ns early, delays 0
@@ -281,3 +292,21 @@ Verification
      - window fault or lock loss, then recovery in the ctrl order
    * - DC removal with a 4,800 unit offset
      - mean output within 64 units of zero after 3 ms
+
+The PLL_ADC model keeps a fixed phase to the DCO, so in this testbench the parity did not change at a capture reset even before ``read_slot`` was added. ``tb/dev/top/tb_sample_phase.sv`` tests the FIFO alone for that reason. It runs on an 80 MHz dsp clock and a 120 MHz DCO, and pauses the DCO by 0.53 ns more at each of 24 capture resets in mid-traffic, then resets dsp alone. It requires one strobe parity from the dsp reset on, an index one higher at every strobe, rising samples with I and Q paired, 200 strobes within the time-out after each restart and no window fault. It is run with ``tb/dev/top/sim_sample_phase.sh``, which takes ``SAMPLE_FIFO`` to run it on another copy of the FIFO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Strobes
+     - Off parity
+     - Result
+   * - before ``read_slot``
+     - 5,475
+     - 3,050
+     - FAIL
+   * - with ``read_slot``
+     - 5,478
+     - 0
+     - PASS

@@ -79,10 +79,12 @@ Port                       Dir Type                     Meaning
 ``eth_rx_config_loaded``   out logic
 ========================== === ======================== ==========================================================
 
-The five ``reset_*`` outputs are the only drivers, besides RESET_N, that the top level may put on
-the capture and dsp reset synchronizers. Note that ctrl ignores the dsp event crossings exactly
-while ``reset_dsp`` is high, so a dsp reset from any other source (a PLL lock signal, for
-example) would be seen as events.
+The five ``reset_*`` outputs and RESET_N drive the domain reset synchronizers in the top
+level, and the dsp synchronizer also takes the PLL_ADC lock directly. ctrl ignores the dsp
+crossings while its own view of the dsp reset, ``dsp_in_reset``, is high. That view is
+``reset_dsp`` or a lock loss held in ctrl, so it contains every term of the dsp reset. The
+rule for the top level is that a domain reset may contain only terms that ctrl also sees. The
+capture reset has none besides ``reset_capture`` and RESET_N.
 
 SPI slave
 ---------
@@ -218,13 +220,13 @@ FIFO_WINDOW_FAULTS
   taken. The count saturates at 255, so a longer burst is undercounted, never wrapped. At one
   pulse per sample (40 Msps) a round trip of one sweep brings about 90 pulses.
 - A single event is held as a 3-bit pending count per counter until the scan reaches it.
-- While ``reset_dsp`` is high, every dsp crossing is tracked without counting. ``rst_dsp``
+- While ``dsp_in_reset`` is high, every dsp crossing is tracked without counting. ``rst_dsp``
   falls at the second dsp edge after ctrl lowers ``reset_dsp``, so an event in the first dsp
   cycle after ``rst_dsp`` falls is counted. Events that had
   not reached the engine when the reset was asserted are lost, at most the events of one
   sweep and one round trip (the testbench saw 75 of 345 late pulses lost at a host dsp reset
   in the middle of a burst at the sample rate). No event is ever counted twice.
-- A lock loss is a falling edge of the synchronized ``demod_locked`` while ``reset_dsp`` is
+- A lock loss is a falling edge of the synchronized ``demod_locked`` while ``dsp_in_reset`` is
   low. Before a clock loss is declared the dsp clock may already be wrong, so a demodulator that
   drops lock in the last microsecond before the declaration is counted.
 - A counter that reaches 0xFFFFFFFF stays there and sets INT_STATUS.counter_saturated once.
@@ -261,7 +263,7 @@ After ``rst_ctrl`` the sequencer starts in state 0, and eth_tx and eth_rx leave 
 later. A loss is declared only in state 3, on any of three causes:
 
 - no DCO toggle for 1 us (``dco_running`` low),
-- PLL_ADC lock low (synchronized),
+- PLL_ADC lock low (caught asynchronously, held and synchronized, see below),
 - the sample FIFO window fault, while capture and dsp are both out of reset for the hold-off.
 
 On a loss, within one ctrl cycle, capture, dsp and PLL_ADC are put in reset, CLOCK_LOSSES
@@ -272,6 +274,28 @@ specification's 10 us. A gap shorter than 1 us is not seen by the monitor, and i
 PLL_ADC lock or the FIFO window. When the sequencer later reaches state 3 again, clock_lost is
 cleared and INT_STATUS.clock_recovered is set. The shadows reload by themselves as each domain
 leaves reset.
+
+PLL_ADC lock loss
+~~~~~~~~~~~~~~~~~
+
+A lock loss resets dsp at once through the top-level synchronizer, a few ctrl cycles before
+the sequencer can raise ``reset_dsp``. In those cycles the cleared dsp toggles, handshake
+requests and ``demod_locked`` levels would reach the counters as events. The sequencer
+therefore catches the lock loss in a five-flop chain that is set asynchronously while the lock
+is low and released five ctrl cycles after it returns.
+
+- ``dsp_in_reset`` is ``reset_dsp`` or the chain output. It rises with the lock loss itself, so
+  it is high before any cleared dsp flop reaches ctrl, which takes up to four ctrl edges.
+- The chain output also feeds the sequencer, through its own two-flop synchronizer, in place of
+  the raw lock. A lock glitch of any length is then held for at least four whole cycles and is
+  always declared as a clock loss. The sequencer raises ``reset_dsp`` within five edges, before
+  the chain output falls, so ``dsp_in_reset`` has no gap.
+- The chain adds five cycles (100 ns) to the sequencer's view of lock, so capture is released
+  at most nine ctrl edges (180 ns) after PLL_ADC locks.
+
+Note that ``dsp_in_reset`` is asserted asynchronously and is used in the ctrl logic of the
+crossings. A flop that samples it at the edge where it rises may go metastable. The only event
+affected is one already in flight at that edge, which the reset may count or drop in any case.
 
 Host resets
 ~~~~~~~~~~~
@@ -319,7 +343,7 @@ Signal                         From           To            Mechanism
 ============================== ============== ============= ======================================
 SCLK, CS_N, MOSI               pins           ctrl          ``cdc_sync``
 ``dco_toggle``                 dco_monitor    ctrl          ``cdc_sync``
-``pll_adc_locked``             PLL_ADC        ctrl          ``cdc_sync``
+``pll_adc_locked``             PLL_ADC        ctrl          set-reset chain, then ``cdc_sync``
 ``fifo_window_fault``          dsp            ctrl          ``cdc_sync``
 ``eth_tx_quiet``               eth_tx         ctrl          ``cdc_sync``
 ``demod_locked``, acquired     dsp            ctrl          ``cdc_sync``
@@ -340,18 +364,18 @@ domain clocks plus a third.
 =================== ============================================================
 Item                Result
 =================== ============================================================
-LUT4                1,530, plus 150 CCU2C (300 LUT4 equivalents)
-TRELLIS_COMB        1,952 after packing (nextpnr)
-Flip-flops          2,151
+LUT4                1,490, plus 162 CCU2C (324 LUT4 equivalents)
+TRELLIS_COMB        1,944 after packing (nextpnr)
+Flip-flops          2,156
 DP16KD              1 (counters)
 MULT18X18D          0
-clk_ctrl            105.9 to 110.1 MHz over seeds 1 to 4 (target 67)
-clk_dsp             253 MHz or better (target 107)
-clk_capture         358 MHz or better (target 160)
-clk_eth_tx, rx      262 MHz or better (target 167)
+clk_ctrl            100.4 to 109.0 MHz over seeds 1 to 4 (target 67)
+clk_dsp             237 MHz or better (target 107)
+clk_capture         309 MHz or better (target 160)
+clk_eth_tx, rx      231 MHz or better (target 167)
 =================== ============================================================
 
-The LUT count is about 22 % above the 1,500 estimated for the host interface. The counter
+The LUT count, with the carry cells, is about 21 % above the 1,500 estimated for the host interface. The counter
 engine's multiplexers and pending counts and the 16 ``cdc_event`` accumulators are the largest
 parts. ``make -C tb/dev/host crossings`` checks in the synthesized netlist that each of the 79
 synchronizer first stages is fed straight from a flop or a pin, never through logic.
@@ -369,7 +393,8 @@ It covers:
 - ID in the first transfer after RESET_N, reset values, unmapped and not-built addresses,
 - write and read-back, reserved bits, auto-increment over seven words both ways,
 - the four shadows after writes, after a dsp reset and after a clock loss,
-- rejected SLOTS_PER_FRAME and DELAYS writes, the write-one-to-clear and ``irq_n``,
+- rejected SLOTS_PER_FRAME and DELAYS writes (a sum of 15,601, D1 or D2 of 8,181 and 8,191,
+  with 8,180 taken), the write-one-to-clear and ``irq_n``,
 - counter events, 300 late pulses at the sample rate, a lock loss, a counter clear,
 - LOCK_STATUS and the LEDs, and saturation of a counter preset to 0xFFFFFFFE,
 - a host dsp reset in the middle of a late burst, with an event inside the reset and one in the
@@ -379,6 +404,10 @@ It covers:
   return after 100 us and the release order,
 - a 0.5 us DCO gap caught by PLL_ADC, and one with lock kept (no loss),
 - a FIFO window fault while running, with its cause,
+- a 1 us PLL_ADC lock loss and a 5 ns lock glitch with the DCO running, in the middle of a late
+  burst, with every ``demod_locked`` high and a deframer toggle at one. LOCK_LOSSES and
+  FRAMES_OK must not change, REMOD_LATE may count only pulses sent out of reset, and both
+  count as a clock loss,
 - the deferred eth_tx reset and a withdrawn request.
 
 Run with ``+sclk_half_ns=30`` (16.7 MHz), the reads come back shifted by one bit and the

@@ -101,6 +101,14 @@ Every domain reset is active high, asserted asynchronously and released on the s
 
 Capture logic and dsp logic are also held until their shadow configuration has been reloaded (``capture_config_loaded``, ``dsp_config_loaded``), so they never run on values from before the reset. The crossings in the host block and the sample FIFO use the plain domain resets.
 
+ctrl must know of every term of a domain reset, because it ignores the crossings from a domain only while it sees that domain in reset. A term that ctrl does not see clears the source toggles, handshake requests and status levels behind its back, and ctrl counts the changes as events. We keep to this rule as follows:
+
+- ``rst_capture`` has no term besides the ctrl request and ``rst_ctrl``.
+- ``rst_dsp`` has the PLL_ADC lock as a third term. The reset sequencer catches a lock loss asynchronously and holds it for five ctrl cycles after lock returns, and ctrl's view of the dsp reset (``dsp_in_reset``) is the dsp request or that held loss. The host unit document gives the timing.
+- A new term in any domain reset must be added to ctrl's view in the same way.
+
+Without the held loss, a PLL_ADC lock loss with the DCO running counts one lock loss for every locked demodulator and a frame on a link whose toggle is at one, and a 5 ns lock glitch does the same without being recorded as a clock loss. The host development testbench (``make -C tb/dev/host sim``) then fails 27 checks, and none with it.
+
 The table gives what the other domains see when one domain is reset alone.
 
 .. list-table::
@@ -113,7 +121,7 @@ The table gives what the other domains see when one domain is reset alone.
      - ctrl
    * - capture
      - delays reload and step to their settings, alignment retrains
-     - composite strobes stop within three cycles and resume once the FIFO is half full again, index continues, no window fault
+     - composite strobes stop within three cycles and resume once the FIFO is half full again, on the same cycle parity as before, index continues, no window fault
      - nothing
      - no loss recorded, counters kept, events from capture ignored while it is in reset
    * - dsp

@@ -89,6 +89,16 @@ module sample_fifo #(
 
   assign write_pointer_seen = from_gray(write_gray_seen);
 
+  // READ SLOT
+  // Reads fall only on the cycles that read_slot marks. It runs from rst_dsp alone, so the
+  // strobe keeps its cycle parity across a capture restart, which the subtractors and
+  // remodulators rely on.
+  logic read_slot;
+
+  always_ff @(posedge clk_dsp or posedge rst_dsp)
+    if (rst_dsp) read_slot <= 1'b0;
+    else read_slot <= !read_slot;
+
   // READ SIDE
   // The index restarts from zero only with rst_dsp, a capture restart leaves it counting on from the last sample.
   typedef enum logic [1:0] {HOLD, FILL, RUN} read_state_t;
@@ -100,7 +110,7 @@ module sample_fifo #(
 
   assign level = write_pointer_seen - read_pointer;
   assign outside = level < PB'(WINDOW_LOW) || level > PB'(WINDOW_HIGH);
-  assign read_now = state == RUN && !sample_phase;
+  assign read_now = state == RUN && read_slot;
 
   always_ff @(posedge clk_dsp or posedge rst_dsp)
     if (rst_dsp) begin

@@ -88,12 +88,13 @@ module host_interface
   logic loss_event;
   logic recovered_event;
   logic fifo_fault_event;
+  logic dsp_in_reset;
 
   reset_sequencer sequencer (
     .clk(clk_ctrl), .rst(rst_ctrl),
     .dco_running, .dco_steady, .restart_monitor, .pll_adc_locked, .fifo_window_fault, .eth_tx_quiet, .host_reset,
     .reset_pll_adc, .reset_capture, .reset_dsp, .reset_eth_tx, .reset_eth_rx, .eth_tx_reset_request,
-    .loss_event, .recovered_event, .fifo_fault_event, .status(reset_status)
+    .dsp_in_reset, .loss_event, .recovered_event, .fifo_fault_event, .status(reset_status)
   );
 
   // REGISTERS
@@ -103,7 +104,7 @@ module host_interface
   register_file registers (
     .clk_ctrl, .rst_ctrl,
     .bus_write, .bus_read, .bus_address, .bus_write_data, .bus_read_data, .bus_read_valid,
-    .host_reset, .reset_status, .dsp_reset_request(reset_dsp),
+    .host_reset, .reset_status, .dsp_in_reset,
     .loss_event, .recovered_event, .fifo_fault_event,
     .irq_n, .frame_activity, .links_locked,
     .clk_capture, .rst_capture, .capture_config, .capture_config_loaded,

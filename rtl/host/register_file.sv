@@ -18,7 +18,7 @@ module register_file
   // RESET SEQUENCER, ctrl domain
   output logic [3:0]  host_reset,              // capture, dsp, eth_tx, eth_rx
   input  logic [31:0] reset_status,            // RESET_STATUS word
-  input  logic        dsp_reset_request,       // ctrl holds dsp in reset
+  input  logic        dsp_in_reset,            // dsp reset as dsp sees it, asserted asynchronously
   input  logic        loss_event,
   input  logic        recovered_event,
   input  logic        fifo_fault_event,
@@ -91,7 +91,7 @@ module register_file
 
   assign new_d1 = bus_write_data[DELAYS_D1_LSB +: DELAYS_D1_WIDTH];
   assign new_d2 = bus_write_data[DELAYS_D2_LSB +: DELAYS_D2_WIDTH];
-  assign delays_ok = new_d1 < 14'(DELAY_LINE_DEPTH) && new_d2 < 14'(DELAY_LINE_DEPTH)
+  assign delays_ok = new_d1 <= 14'(DELAYS_D1_MAX) && new_d2 <= 14'(DELAYS_D2_MAX)
                      && 15'(new_d1) + 15'(new_d2) <= 15'(MAX_TOTAL_DELAY);
   assign slots_ok = bus_write_data[3:0] >= 4'd1 && bus_write_data[3:0] <= 4'(MAX_SLOTS);
   assign config_rejected = bus_write && ((bus_address == ADDR_SLOTS_PER_FRAME && !slots_ok)
@@ -286,22 +286,22 @@ module register_file
     cdc_pulse frame_ok_crossing (
       .clk_source(clk_dsp), .rst_source(rst_dsp), .pulse_in(frame_ok[link]),
       .clk_destination(clk_ctrl), .rst_destination(rst_ctrl),
-      .source_reset(dsp_reset_request), .pulse_out(frame_ok_ctrl[link])
+      .source_reset(dsp_in_reset), .pulse_out(frame_ok_ctrl[link])
     );
     cdc_pulse crc_error_crossing (
       .clk_source(clk_dsp), .rst_source(rst_dsp), .pulse_in(crc_error[link]),
       .clk_destination(clk_ctrl), .rst_destination(rst_ctrl),
-      .source_reset(dsp_reset_request), .pulse_out(crc_error_ctrl[link])
+      .source_reset(dsp_in_reset), .pulse_out(crc_error_ctrl[link])
     );
     cdc_pulse overflow_crossing (
       .clk_source(clk_dsp), .rst_source(rst_dsp), .pulse_in(overflow[link]),
       .clk_destination(clk_ctrl), .rst_destination(rst_ctrl),
-      .source_reset(dsp_reset_request), .pulse_out(overflow_ctrl[link])
+      .source_reset(dsp_in_reset), .pulse_out(overflow_ctrl[link])
     );
     cdc_pulse sync_lost_crossing (
       .clk_source(clk_dsp), .rst_source(rst_dsp), .pulse_in(sync_lost[link]),
       .clk_destination(clk_ctrl), .rst_destination(rst_ctrl),
-      .source_reset(dsp_reset_request), .pulse_out(sync_lost_ctrl[link])
+      .source_reset(dsp_in_reset), .pulse_out(sync_lost_ctrl[link])
     );
   end
 
@@ -311,13 +311,13 @@ module register_file
   );
 
   // A domain reset clears every locked output, so falling edges count only while ctrl
-  // has dsp out of reset.
+  // sees dsp out of reset.
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) locked_previous <= '0;
     else locked_previous <= locked_ctrl;
   end
 
-  assign lock_lost_ctrl = dsp_reset_request ? '0 : (locked_previous & ~locked_ctrl);
+  assign lock_lost_ctrl = dsp_in_reset ? '0 : (locked_previous & ~locked_ctrl);
 
   logic [STAGES*LINKS-1:0] misalign_valid;
   logic [STAGES*LINKS-1:0] late_valid;
@@ -329,13 +329,13 @@ module register_file
   for (genvar unit = 0; unit < STAGES * LINKS; unit++) begin : g_batch_events
     cdc_event misalign_crossing (
       .clk_source(clk_dsp), .rst_source(rst_dsp), .event_in(misalign_event[unit]),
-      .clk_destination(clk_ctrl), .rst_destination(rst_ctrl), .source_reset(dsp_reset_request),
+      .clk_destination(clk_ctrl), .rst_destination(rst_ctrl), .source_reset(dsp_in_reset),
       .increment_valid(misalign_valid[unit]), .increment(misalign_amount[unit]),
       .increment_accept(misalign_accept[unit])
     );
     cdc_event late_crossing (
       .clk_source(clk_dsp), .rst_source(rst_dsp), .event_in(late_event[unit]),
-      .clk_destination(clk_ctrl), .rst_destination(rst_ctrl), .source_reset(dsp_reset_request),
+      .clk_destination(clk_ctrl), .rst_destination(rst_ctrl), .source_reset(dsp_in_reset),
       .increment_valid(late_valid[unit]), .increment(late_amount[unit]),
       .increment_accept(late_accept[unit])
     );

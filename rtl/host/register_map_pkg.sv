@@ -98,8 +98,10 @@ package register_map_pkg;
   localparam logic [31:0] MASK_DELAYS = 32'h3FFF3FFF;
   localparam int DELAYS_D1_LSB = 0;
   localparam int DELAYS_D1_WIDTH = 14;
+  localparam int DELAYS_D1_MAX = 8180;
   localparam int DELAYS_D2_LSB = 16;
   localparam int DELAYS_D2_WIDTH = 14;
+  localparam int DELAYS_D2_MAX = 8180;
 
   // FRONT END
   localparam logic [15:0] ADDR_DESKEW = 16'h0030;

@@ -4,7 +4,8 @@ module reset_sequencer
 #(
   parameter int LOCK_TIMEOUT_CYCLES = 10000,    // 200 us for PLL_ADC to lock
   parameter int CAPTURE_SETTLE_CYCLES = 256,    // capture runs alone before dsp is released
-  parameter int FIFO_HOLDOFF_CYCLES = 32        // FIFO fault ignored after a capture or dsp reset
+  parameter int FIFO_HOLDOFF_CYCLES = 32,       // FIFO fault ignored after a capture or dsp reset
+  parameter int LOCK_HOLD_CYCLES = 5            // a PLL_ADC lock loss is held this long after lock returns
 ) (
   input  logic       clk,
   input  logic       rst,
@@ -23,6 +24,7 @@ module reset_sequencer
   output logic       reset_eth_tx,
   output logic       reset_eth_rx,
   output logic       eth_tx_reset_request,
+  output logic       dsp_in_reset,              // reset_dsp or a held PLL_ADC lock loss
 
   output logic       loss_event,
   output logic       recovered_event,
@@ -44,26 +46,50 @@ module reset_sequencer
     ETH_DRAIN
   } eth_state_t;
 
+  // PLL_ADC LOCK LOSS
+  // The clocks module resets dsp on the lock loss itself, before this sequencer can react.
+  // The loss therefore sets this chain asynchronously, and the chain holds it for
+  // LOCK_HOLD_CYCLES after lock returns. ctrl then ignores the dsp crossings from the first
+  // reset edge, and a glitch too short for a synchronizer still reaches the sequence below.
+  // Five cycles cover the four that a cleared dsp flop needs to reach the counters and the
+  // five in which the sequencer raises reset_dsp.
+  (* async_reg = "true" *) logic [LOCK_HOLD_CYCLES-1:0] unlock_hold;
+  logic lock_lost;
+  logic pll_unlocked;
+
+  assign lock_lost = rst || !pll_adc_locked;
+
+  always_ff @(posedge clk or posedge lock_lost) begin
+    if (lock_lost) unlock_hold <= '1;
+    else unlock_hold <= {unlock_hold[LOCK_HOLD_CYCLES-2:0], 1'b0};
+  end
+
+  assign pll_unlocked = unlock_hold[LOCK_HOLD_CYCLES-1];
+  assign dsp_in_reset = reset_dsp || pll_unlocked;
+
   // INPUT SYNCHRONIZERS
+  logic pll_unlocked_sync;
   logic pll_locked;
   logic fifo_fault;
   logic quiet;
 
-  cdc_sync #(.WIDTH(3)) sync_inputs (
+  cdc_sync #(.WIDTH(3), .RESET_VALUE(3'b100)) sync_inputs (
     .clk, .rst,
-    .d({pll_adc_locked, fifo_window_fault, eth_tx_quiet}),
-    .q({pll_locked, fifo_fault, quiet})
+    .d({pll_unlocked, fifo_window_fault, eth_tx_quiet}),
+    .q({pll_unlocked_sync, fifo_fault, quiet})
   );
+
+  assign pll_locked = !pll_unlocked_sync;
 
   // FIFO FAULT QUALIFICATION
   // The FIFO gates its own fault, but its level arrives here late, so ctrl also ignores it
-  // while it holds capture or dsp in reset and for a short time after.
+  // while capture or dsp is in reset, by request or by lock loss, and for a short time after.
   logic [$clog2(FIFO_HOLDOFF_CYCLES+1)-1:0] holdoff;
   logic fifo_armed;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) holdoff <= '0;
-    else if (reset_capture || reset_dsp) holdoff <= '0;
+    else if (reset_capture || dsp_in_reset) holdoff <= '0;
     else if (holdoff != ($bits(holdoff))'(FIFO_HOLDOFF_CYCLES)) holdoff <= holdoff + 1'b1;
   end
 

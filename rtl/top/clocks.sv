@@ -148,6 +148,8 @@ module clocks (
   assign power_on = !power_on_count[4];
 
   // DOMAIN RESETS
+  // ctrl must know of every term of a domain reset, or it counts the crossings that the reset
+  // clears. The PLL_ADC lock term of rst_dsp is also caught in the ctrl sequencer for that reason.
   reset_synchronizer u_reset_ctrl (
     .clk       (clk_ctrl),
     .reset_in  (power_on || !reset_n),

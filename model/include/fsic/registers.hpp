@@ -72,7 +72,9 @@ constexpr Field SLOTS_PER_FRAME_SLOTS{0, 4};
 constexpr std::uint16_t DELAYS = 0x0024;
 constexpr std::uint32_t DELAYS_RESET = 0x0A280A28;
 constexpr Field DELAYS_D1{0, 14};
+constexpr std::uint32_t DELAYS_D1_MAX = 8180;
 constexpr Field DELAYS_D2{16, 14};
+constexpr std::uint32_t DELAYS_D2_MAX = 8180;
 
 // FRONT END
 constexpr std::uint16_t DESKEW = 0x0030;

@@ -18,9 +18,11 @@ registers:
 lint:
 	verilator --lint-only -Wall lint.vlt $(SOURCES) --top-module host_interface
 
+# Verilator splits the long initial block of tb_host through a fork and loses its join, so
+# function splitting is turned off for this build.
 $(BUILD)/sim/Vtb_host: $(SOURCES) tb_reset_sync.sv tb_host.sv
 	mkdir -p $(BUILD)/sim
-	verilator --binary --timing -Wall -Wno-fatal -O2 lint.vlt $(SOURCES) tb_reset_sync.sv tb_host.sv \
+	verilator --binary --timing -Wall -Wno-fatal -O2 --output-split-cfuncs 0 lint.vlt $(SOURCES) tb_reset_sync.sv tb_host.sv \
 	  --top-module tb_host -Mdir $(BUILD)/sim -o Vtb_host
 
 sim: $(BUILD)/sim/Vtb_host

@@ -54,6 +54,12 @@ module tb_host;
 
   always @(posedge dco) last_dco_edge = $realtime;
 
+  // A lock drop stands for a loss that the reference edges do not show, a phase jump for one.
+  logic lock_drop = 1'b0;
+  logic pll_lock;
+
+  assign pll_lock = pll_adc_locked && !lock_drop;
+
   always begin
     #10.0;
     if (reset_pll_adc) begin
@@ -82,7 +88,8 @@ module tb_host;
 
   tb_reset_sync sync_ctrl (.clk(clk_ctrl), .request(!reset_n), .rst(rst_ctrl));
   tb_reset_sync sync_capture (.clk(dco), .request(!reset_n || reset_capture), .rst(rst_capture));
-  tb_reset_sync sync_dsp (.clk(clk_dsp), .request(!reset_n || reset_dsp), .rst(rst_dsp));
+  // A lock loss resets dsp directly, as in the clocks module.
+  tb_reset_sync sync_dsp (.clk(clk_dsp), .request(!reset_n || reset_dsp || !pll_lock), .rst(rst_dsp));
   tb_reset_sync sync_eth_tx (.clk(clk_eth_tx), .request(!reset_n || reset_eth_tx), .rst(rst_eth_tx));
   tb_reset_sync sync_eth_rx (.clk(clk_eth_rx), .request(!reset_n || reset_eth_rx), .rst(rst_eth_rx));
 
@@ -153,7 +160,7 @@ module tb_host;
   host_interface dut (
     .clk_ctrl, .rst_ctrl,
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n, .led,
-    .dco_toggle, .pll_adc_locked, .fifo_window_fault, .eth_tx_quiet,
+    .dco_toggle, .pll_adc_locked(pll_lock), .fifo_window_fault, .eth_tx_quiet,
     .reset_pll_adc, .reset_capture, .reset_dsp, .reset_eth_tx, .reset_eth_rx, .eth_tx_reset_request,
     .clk_capture(dco), .rst_capture, .capture_config, .capture_config_loaded,
     .clk_dsp, .rst_dsp, .dsp_config, .dsp_config_loaded,
@@ -266,6 +273,16 @@ module tb_host;
     end
   endtask
 
+  // The drop starts 3 ns after a ctrl edge, so a 5 ns drop spans no edge.
+  task automatic drop_lock(input real hold_ns);
+    #1500;
+    @(posedge clk_ctrl);
+    #3;
+    lock_drop = 1'b1;
+    #(hold_ns);
+    lock_drop = 1'b0;
+  endtask
+
   function automatic logic [15:0] counter_address(input logic [15:0] base, input int offset);
     return base + 16'(offset);
   endfunction
@@ -276,6 +293,78 @@ module tb_host;
     $display("FAIL watchdog: simulation did not finish");
     $fatal(1, "time-out");
   end
+
+  // REJECTED WRITES
+  task automatic rejected_write_checks();
+    logic [31:0] value;
+
+    write1(ADDR_INT_MASK, 32'h3F);
+    write1(ADDR_SLOTS_PER_FRAME, 32'd13);
+    expect_register(ADDR_SLOTS_PER_FRAME, 32'd5, "SLOTS_PER_FRAME 13 rejected");
+    write1(ADDR_SLOTS_PER_FRAME, 32'd0);
+    expect_register(ADDR_SLOTS_PER_FRAME, 32'd5, "SLOTS_PER_FRAME 0 rejected");
+    write1(ADDR_DELAYS, {2'b0, 14'd8000, 2'b0, 14'd7601});
+    expect_register(ADDR_DELAYS, 32'h0FA0_0BB8, "DELAYS sum 15,601 rejected");
+    write1(ADDR_DELAYS, {2'b0, 14'd8180, 2'b0, 14'd7420});
+    expect_register(ADDR_DELAYS, {2'b0, 14'd8180, 2'b0, 14'd7420}, "DELAYS sum 15,600 with D2 8,180 taken");
+    write1(ADDR_INT_STATUS, 32'h3F);
+    write1(ADDR_DELAYS, {2'b0, 14'd8181, 2'b0, 14'd100});
+    expect_register(ADDR_DELAYS, {2'b0, 14'd8180, 2'b0, 14'd7420}, "DELAYS D2 8,181 rejected");
+    read1(ADDR_INT_STATUS, value);
+    check(value[INT_STATUS_CONFIG_REJECTED_LSB], "config_rejected set by D2 8,181");
+    write1(ADDR_DELAYS, {2'b0, 14'd100, 2'b0, 14'd8191});
+    expect_register(ADDR_DELAYS, {2'b0, 14'd8180, 2'b0, 14'd7420}, "DELAYS D1 8,191 rejected");
+    write1(ADDR_DELAYS, {2'b0, 14'd100, 2'b0, 14'd8180});
+    expect_register(ADDR_DELAYS, {2'b0, 14'd100, 2'b0, 14'd8180}, "DELAYS D1 8,180 taken");
+    read1(ADDR_INT_STATUS, value);
+    check(value[INT_STATUS_CONFIG_REJECTED_LSB], "config_rejected set");
+    check(!irq_n, "irq_n low with an unmasked status bit");
+    write1(ADDR_INT_STATUS, 32'h3F);
+    expect_register(ADDR_INT_STATUS, 32'h0, "INT_STATUS cleared by writing ones");
+    check(irq_n, "irq_n high after the clear");
+  endtask
+
+  // LOCK LOSS CHECKS
+  task automatic lock_loss_checks();
+    logic [31:0] value;
+    logic [31:0] losses_before;
+    logic [31:0] frames_before;
+    logic [31:0] late_before;
+    logic [31:0] lock_losses_before[$];
+    logic [31:0] lock_losses_after[$];
+
+    locked_target = '1;
+    #1000;
+    spi_read(ADDR_LOCK_LOSSES, 16, lock_losses_before);
+    read1(counter_address(ADDR_FRAMES_OK, 4), frames_before);
+    read1(ADDR_CLOCK_LOSSES, losses_before);
+    pulse_frame_ok(1);
+    #1000;
+    expect_register(counter_address(ADDR_FRAMES_OK, 4), frames_before + 32'd1, "FRAMES_OK link 1 before the lock loss");
+    for (int trial = 0; trial < 2; trial++) begin
+      read1(counter_address(ADDR_REMOD_LATE, 6), late_before);
+      late_sent_out_of_reset = 0;
+      fork
+        late_burst(6, 400);
+        drop_lock(trial == 0 ? 1000.0 : 5.0);
+      join
+      wait (!reset_dsp && !rst_dsp);
+      #3000;
+      spi_read(ADDR_LOCK_LOSSES, 16, lock_losses_after);
+      foreach (lock_losses_after[n])
+        check_word(lock_losses_after[n], lock_losses_before[n],
+                   $sformatf("LOCK_LOSSES word %0d across a %s", n, trial == 0 ? "lock loss" : "lock glitch"));
+      expect_register(counter_address(ADDR_FRAMES_OK, 4), frames_before + 32'd1,
+                      $sformatf("FRAMES_OK link 1 across a %s", trial == 0 ? "lock loss" : "lock glitch"));
+      read1(counter_address(ADDR_REMOD_LATE, 6), value);
+      check(value - late_before <= 32'(late_sent_out_of_reset),
+            $sformatf("REMOD_LATE across a lock %s: %0d counted, %0d sent out of reset",
+                      trial == 0 ? "loss" : "glitch", value - late_before, late_sent_out_of_reset));
+      expect_register(ADDR_CLOCK_LOSSES, losses_before + 32'(trial + 1),
+                      trial == 0 ? "lock loss counted as a clock loss" : "lock glitch counted as a clock loss");
+    end
+    write1(ADDR_INT_STATUS, 32'h3F);
+  endtask
 
   // TESTS
   logic [31:0] value;
@@ -357,21 +446,7 @@ module tb_host;
     check(eth_rx_config.ip_source == 32'h0A00_0001, "eth_rx shadow");
 
     // Rejected writes
-    write1(ADDR_INT_MASK, 32'h3F);
-    write1(ADDR_SLOTS_PER_FRAME, 32'd13);
-    expect_register(ADDR_SLOTS_PER_FRAME, 32'd5, "SLOTS_PER_FRAME 13 rejected");
-    write1(ADDR_SLOTS_PER_FRAME, 32'd0);
-    expect_register(ADDR_SLOTS_PER_FRAME, 32'd5, "SLOTS_PER_FRAME 0 rejected");
-    write1(ADDR_DELAYS, {2'b0, 14'd8000, 2'b0, 14'd7601});
-    expect_register(ADDR_DELAYS, 32'h0FA0_0BB8, "DELAYS sum 15,601 rejected");
-    write1(ADDR_DELAYS, {2'b0, 14'd8191, 2'b0, 14'd7409});
-    expect_register(ADDR_DELAYS, {2'b0, 14'd8191, 2'b0, 14'd7409}, "DELAYS sum 15,600 taken");
-    read1(ADDR_INT_STATUS, value);
-    check(value[INT_STATUS_CONFIG_REJECTED_LSB], "config_rejected set");
-    check(!irq_n, "irq_n low with an unmasked status bit");
-    write1(ADDR_INT_STATUS, 32'h3F);
-    expect_register(ADDR_INT_STATUS, 32'h0, "INT_STATUS cleared by writing ones");
-    check(irq_n, "irq_n high after the clear");
+    rejected_write_checks();
 
     // Counter events
     for (int n = 0; n < 5; n++) begin
@@ -553,6 +628,9 @@ module tb_host;
           "loss cause FIFO window");
     expect_register(ADDR_CLOCK_LOSSES, 32'd3, "FIFO fault handled as a loss");
     wait (!reset_dsp);
+
+    // PLL_ADC lock loss with the DCO running, then a glitch shorter than a ctrl cycle
+    lock_loss_checks();
 
     // Deferred eth_tx reset
     write1(ADDR_RESET_CONTROL, 32'h4);

@@ -184,6 +184,26 @@ module tb_frontend;
     end
   end
 
+  // STROBE PARITY
+  // From one dsp reset to the next the strobe stays on one cycle parity, capture restarts included.
+  bit dsp_cycle_odd = 1'b0;
+  int strobe_parity = -1;
+  int off_parity = 0;
+
+  always @(posedge clk_dsp)
+    if (rst_dsp) begin
+      dsp_cycle_odd <= 1'b0;
+      strobe_parity <= -1;
+    end else begin
+      dsp_cycle_odd <= !dsp_cycle_odd;
+      if (composite.strobe && strobe_parity < 0) strobe_parity <= int'(dsp_cycle_odd);
+      else if (composite.strobe && int'(dsp_cycle_odd) != strobe_parity) begin
+        off_parity++;
+        errors++;
+        if (off_parity <= 5) $display("%t ERROR strobe on the other cycle parity", $realtime);
+      end
+    end
+
   // FAULT WATCH
   bit fault_allowed = 1'b0;
   int faults = 0;
@@ -259,6 +279,17 @@ module tb_frontend;
     end
     capture_reset_request = 1'b0;
     expect_restart("capture reset");
+
+    // capture resets at other offsets against the sample, each restart keeps the strobe parity
+    for (int trial = 0; trial < 6; trial++) begin
+      @(posedge clk_osc);
+      #(4.3 * trial);
+      capture_reset_request = 1'b1;
+      #(300.0 + 7.0 * trial);
+      capture_reset_request = 1'b0;
+      wait_samples(200);
+    end
+    $display("%t capture resets at six offsets: %0d strobes off parity", $realtime, off_parity);
 
     // dsp reset alone in mid-traffic
     dsp_reset_request = 1'b1;
