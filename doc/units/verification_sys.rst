@@ -21,12 +21,9 @@ non-zero status when any check fails or when the run ends before its final repor
    * - MAC transmit unit
      - ``make -C tb/unit/mac``
      - ``eth_mac_tx`` with ``rgmii_tx`` and the ODDRX1F model
-   * - Top level, CI run
-     - ``make -C tb/top ci``
+   * - Top level
+     - ``make -C tb/top <target>``, targets below
      - ``fusilier_top`` on its pins
-   * - Top level, coverage
-     - ``make -C tb/top coverage``
-     - the CI run with ``--coverage-line``
 
 Builds go to ``build/unit/<unit>/`` and ``build/top_tb/``. The model library is built into the same
 folders with ``make -C model BUILD=...``, so the testbenches never write into another area's build.
@@ -35,7 +32,7 @@ Common parts
 ------------
 
 The SPI master (``tb/top/spi_master.svh``) runs mode 0 at 8 MHz with 5 ns of pad and trace delay on
-SCLK, CS_N and MOSI and 5 ns on MISO. It changes MOSI on the falling edge, samples MISO on the rising
+SCLK, CS_N and MOSI and 5 ns on MISO (``+spi_pad_ns`` sets all four). It changes MOSI on the falling edge, samples MISO on the rising
 edge and counts every sampled bit on which MISO changed less than 10 ns before the edge, which is the
 master setup time of the timing budget. It checks that MISO stays low through the command, address and
 dummy byte of a read and through a whole write.
@@ -62,26 +59,224 @@ when the sample FIFO delivers its first sample and writes the marker it carries.
 identical up to that sample and starts the composite there.
 
 The expected datagrams are ``datagrams.txt`` of ``fsic_receiver --receiver units`` (the bit-exact
-composition of the unit models). The testbench captures TXD and TX_CTL on both edges of TXC and checks:
+composition of the unit models), regenerated whenever a model source changes. The testbench links only
+the model's framework library, so a change of a unit model does not rebuild the simulation. The
+testbench captures TXD and TX_CTL on both edges of TXC and checks:
 
 * every datagram is well-formed (preamble, SFD, FCS, IPv4 header checksum, IPv4 and UDP lengths, no
   TX_ER) and equals the expected datagram of the same position byte for byte,
 * the datagram of the frame that carries the injected ADC error has its CRC error bit set, and
   CRC_ERRORS counts it,
-* gaps between datagrams are at least 12 byte times,
+* gaps between frames on the wire are at least 12 byte times,
 * the FIFO codes equal the driven composite, and the corrected composite (``composite`` in
-  ``fusilier_top``) equals the model's front-end correction, sample by sample,
+  ``fusilier_top``) equals the model's front-end correction, sample by sample, from the first sample
+  after every dsp restart,
 * the index restarts at 0 after every dsp restart and is continuous otherwise,
-* ID reads back in the first ctrl cycle after reset, and CLOCK_LOSSES stays zero.
+* ID reads back in the first ctrl cycle after reset, SCRATCH reads back six patterns, and the 18
+  datapath, front-end, Ethernet and interrupt-mask registers read back as written or at their reset
+  values,
+* CLOCK_LOSSES is zero, or one after a DCO event.
 
-The CI run uses ``ci_clean`` (one link, no noise, two slots per frame). It inverts the data lanes of 16
-samples inside the data of the third expected frame, and a host dsp reset is written so that it lands
-about 1 us into the datagram that follows the sixth one. That datagram must be finished and correct, and
-no datagram may follow it in the run. ``make -C tb/top full CASE=ci_short`` runs the four-link case, and
-``make -C tb/top dco_gap`` adds a 0.5 us DCO gap with a phase jump.
+The host writes SLOTS_PER_FRAME, MODE (pilot_only from the case file), DELAYS, the Ethernet registers
+and INT_MASK = 0x3F before dsp first leaves reset.
 
-The model does not export decisions per pass, remodulator outputs or residuals, so the only internal
-taps compared are the FIFO output and the corrected composite. Pass-3 symbol counts per link are printed.
+In ``ci`` the ADC data error inverts the data lanes of 16 samples inside the data of the third expected
+frame. The datagram on the wire when the host dsp reset lands must be finished and equal the model, and
+no datagram may follow it, because the link cannot reacquire before the run ends.
+
+Targets
+~~~~~~~
+
+Every target builds what it needs and runs in ``build/top_tb/run/<target>/``. Run times are wall-clock
+times on this machine with the other targets running beside them, after a build of about 7 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Case
+     - What happens
+     - Run time
+   * - ``ci``
+     - ``top_ci``
+     - ADC data error in the third expected frame, host dsp reset during the eighth datagram
+     - 153 s
+   * - ``capture_reset``
+     - ``top_events``
+     - host capture reset, held for 9.2 us between datagrams
+     - 204 to 219 s
+   * - ``dsp_reset``
+     - ``top_events``
+     - host dsp reset, held for 9.2 us between datagrams
+     - 204 to 219 s
+   * - ``dco_stop``
+     - ``top_events``
+     - DCO stopped for 20 us
+     - 204 to 219 s
+   * - ``dco_gap``
+     - ``top_events``
+     - DCO stopped for 0.5 us, back with a quarter-bit phase jump
+     - 204 to 219 s
+   * - ``eth_tx_reset``
+     - ``top_ci``
+     - host eth_tx reset requested 1 us into the sixth datagram, cleared 5 us later
+     - 148 to 157 s
+   * - ``eth_rx_reset``
+     - ``top_ci``
+     - host eth_rx reset with an ARP request during it and one in its first cycle after it
+     - 148 to 157 s
+   * - ``spi_timing``
+     - none
+     - register read-back with 20 ns on every SPI line
+     - 5 s
+   * - ``four_links``
+     - ``top_four_links``
+     - four links in pilot-only mode, all acquired
+     - 420 s
+   * - ``scenarios``
+     -
+     - every target above except ``four_links``, side by side
+     - 230 s
+   * - ``evidence``
+     - ``top_ci``
+     - four runs on bad inputs, each of which must fail
+     - 252 s
+   * - ``coverage``
+     -
+     - ``scenarios`` and ``four_links`` on the coverage build, merged
+     - 19 min with its build
+
+The cases are ours and are turned into lanes and expected datagrams by ``fsic_channel --scenario`` and
+``fsic_receiver --scenario ... --receiver units`` in the Makefile. All use two slots per frame and no
+noise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Links
+     - Length
+     - Acquired in the model
+   * - ``top_ci``
+     - link 2 at -14 kHz and +3,000 Hz/s
+     - 64 frames, 6.55 ms
+     - 4.16 ms of pass 3 input
+   * - ``top_events``
+     - link 1 at +17.5 kHz and -2,500 Hz/s
+     - 112 frames, 11.47 ms
+     - 4.19 ms
+   * - ``top_four_links``
+     - links 0 to 3 at 0, -7, -14 and -20 dB, pilot-only
+     - 200 frames, 20.5 ms
+     - 4.15, 9.00, 13.84 and 18.69 ms
+
+The estimator acquires a link within 4.25 ms of pass 3 input, so every case carries at least 1.5 ms of
+frames after that. The four-link case needs pilot-only mode, because the unit models acquire a weaker
+link only after the stronger ones are cancelled, and with data the cancellation of link 0 stays near
+5 dB (``ci_short`` acquires link 0 alone, also at 200 frames). The case therefore checks acquisition,
+four deframers and the MAC queue with datagrams of every link, but its datagrams carry the status of
+all-zero data (CRC error and header mismatch).
+
+Events
+~~~~~~
+
+An event is applied after the fourth datagram, in the gap before the next frame. The host clears
+INT_STATUS and reads the counters just before it, and writes nothing after the reset bit is cleared or
+the DCO returns. Datagrams that start before the event must equal the model by position. Later
+datagrams with status 0 must equal the model's datagram of the same link and frame counter, because the
+receiver reacquires at another index than the model did, at least three of them must arrive, and no
+frame may be missing between them. The end of every event run reads INT_STATUS, RESET_STATUS (running,
+no clock_lost) and the 18 configuration registers, which must be unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Further checks
+   * - Host capture reset
+     - capture reset once, dsp never held, no clock loss or recovery in INT_STATUS, FIFO codes after the
+       reset equal the driven composite at one constant shift for 4,000 samples
+   * - Host dsp reset
+     - dsp reset once, capture never reset, no clock loss or recovery in INT_STATUS
+   * - DCO stop, DCO gap
+     - loss detected within 10 us, RESET_STATUS.clock_lost and the cause read during the hold, counters
+       read during the hold equal to those before, dsp released 100 to 200 us after the DCO returns, held
+       once, CLOCK_LOSSES 1, clock_loss and clock_recovered set and ``irq_n`` low
+   * - Host eth_tx reset
+     - the request lands during a datagram, eth_tx enters reset only after that datagram ends, every
+       expected datagram arrives and equals the model, capture and dsp not reset
+   * - Host eth_rx reset
+     - no reply to the request sent during the reset, a correct reply (addresses, opcode, FCS) to the
+       request that starts in the first eth_rx cycle after it, every expected datagram arrives, no other
+       domain reset
+
+The RGMII receive driver changes RXD and RX_CTL 2 ns after every RXC edge, as a PHY with the receive
+clock delay does.
+
+First cycle after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the pins we reach the first cycle after a reset for three domains. ctrl takes the ID read in its first
+cycle after ``reset_n``, eth_rx takes an ARP request whose first nibble is sampled in its first cycle
+after the host reset, and the first sample after every dsp restart is compared with the model. The
+first capture cycle after a capture reset always sees lane bits, and the code check covers what
+follows. A descriptor in the first eth_tx cycle cannot be timed from the pins, because the frames of
+the link arrive every 102.4 us, so that case is left to the MAC unit testbench.
+
+SPI timing
+~~~~~~~~~~
+
+The master samples MISO on its SCLK rise at 8 MHz and needs it stable 10 ns before (setup) and 10 ns
+after (hold, assumed). Every MISO change seen at the master must therefore fall 10 to 115 ns after the
+master's last SCLK rise. A change that comes more than a whole period late lands early after the next
+rise, so the window catches it too. With a delay of d on every line, MISO reaches the master 2d + 40 to
+2d + 67 ns after the master's rise, so the read-back holds for d up to 24 ns. ``spi_timing`` uses
+d = 20 ns and must pass, and ``evidence`` uses d = 40 ns and must fail. Every run prints the earliest
+and latest change it saw (50.1 to 69.7 ns at the default 5 ns, 80.1 to 99.7 ns at 20 ns, 0.1 to
+124.7 ns at 40 ns).
+
+Failure evidence
+~~~~~~~~~~~~~~~~
+
+``make -C tb/top evidence`` runs the CI case four times with one bad input each and fails unless every
+run fails with the named check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Plusarg
+     - Check that fails
+   * - Composite starts one sample late
+     - ``+adc_start_offset=1``
+     - FIFO codes equal the driven composite
+   * - Byte 60 of expected datagram 1 inverted
+     - ``+corrupt_datagram=1``
+     - datagram 1 equals the model
+   * - UDP base port written as 6001, the model uses 6000
+     - ``+wrong_port``
+     - configuration word 16 reads back, and every datagram equals the model
+   * - 40 ns on every SPI line
+     - ``+spi_pad_ns=40``
+     - MISO met the master setup and hold times
+
+Each of the four runs fails its named check, and the first two fail nothing else (107 passed). The
+failing lines of the last ``evidence`` run:
+
+.. code-block:: text
+
+   FAIL [6972.00 us] FIFO codes equal the driven composite from index 0 on 12150 of 274601 samples
+   FAIL [6972.00 us] datagram 1 (link 2 frame 123) equals the model, first difference at byte 60: 7d, expected 82
+   FAIL [250.50 us] configuration word 16 reads 13881771, expected 13881770
+   FAIL [400.00 us] MISO met the master setup and hold times (37 bits late, 118 changes outside 10 to 115 ns)
+
+Coverage
+~~~~~~~~
+
+``make -C tb/top coverage`` runs every target of ``scenarios`` and ``four_links`` on a build with
+``--coverage-line``, merges their files with ``verilator_coverage`` into ``build/top_tb/coverage/top.dat``
+and prints line coverage per RTL folder. Where unit testbenches have left ``coverage*.dat`` files under
+``build/unit/``, it merges those too and prints a second table.
 
 Unit testbenches
 ----------------
@@ -156,7 +351,8 @@ loss after 300 ns without DCO edges, and a window fault 350 ns into a gap.
 Results
 -------
 
-Figures are from the commands above on the RTL of this checkout.
+Figures are from the commands above on the RTL of this checkout. The top-level rows come from runs with
+the targets side by side, on RTL and model sources that other work was still changing.
 
 .. list-table::
    :header-rows: 1
@@ -176,63 +372,130 @@ Figures are from the commands above on the RTL of this checkout.
    * - MAC transmit unit
      - 33 passed, 2 failed
      - under 1 s
-   * - Top level, CI (``ci_clean``, ADC error, host dsp reset, drifting clocks)
-     - 48 passed, 0 failed, 6 datagrams equal to the model, the errored one flagged
-     - about 65 s for 4.15 ms, plus 3 to 4 min of build
+   * - Top level, ``ci``
+     - 87 passed, 0 failed
+     - 153 s for 6.95 ms
+   * - Top level, ``capture_reset``
+     - 163 passed, 1 failed
+     - 214 s for 11.9 ms
+   * - Top level, ``dsp_reset``
+     - 202 passed, 0 failed
+     - 219 s for 11.9 ms
+   * - Top level, ``dco_stop``
+     - 205 passed, 1 failed
+     - 204 s for 11.9 ms
+   * - Top level, ``dco_gap``
+     - 206 passed, 0 failed
+     - 209 s for 11.9 ms
+   * - Top level, ``eth_tx_reset``
+     - 140 passed, 0 failed
+     - 148 s for 6.95 ms
+   * - Top level, ``eth_rx_reset``
+     - 141 passed, 0 failed
+     - 157 s for 6.95 ms
+   * - Top level, ``spi_timing``
+     - 38 passed, 0 failed
+     - 5 s
+   * - Top level, ``four_links``
+     - 1,073 passed, 0 failed, 341 datagrams of all four links equal to the model
+     - 420 s for 20.8 ms
+   * - Top level, ``evidence``
+     - 4 passed, 0 failed (each bad input caught by its named check)
+     - 252 s
 
-Line coverage of the CI run (``make -C tb/top coverage``):
+Measured values of the event runs:
+
+* capture_reset: FIFO codes after the reset follow the driven composite at a shift of 390 samples.
+* dco_stop and dco_gap: loss detected 0.32 us after the DCO stopped, dsp released 105.8 us (stop) and
+  105.4 us (gap) after the DCO returned.
+
+Line coverage
+~~~~~~~~~~~~~
+
+We ran ``make -C tb/top coverage`` (every target of ``scenarios`` and ``four_links``, the latter still
+with the DCO at a constant 50 ppm) on a build made before the last changes of the demodulator and
+estimator. "Every instance" counts each point of each instance, and "any instance" counts a source
+point once, as covered when some instance covered it.
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Points
+   * - Folder
+     - Points, every instance
+     - Covered
+     - Points, any instance
      - Covered
    * - common
      - 90
      - 90.0 %
+     - 27
+     - 92.6 %
    * - deframer
      - 368
-     - 56.5 %
+     - 92.9 %
+     - 95
+     - 93.7 %
    * - demod
-     - 2,946
-     - 64.1 %
+     - 3,010
+     - 98.3 %
+     - 381
+     - 98.4 %
    * - estimator
-     - 1,254
-     - 49.7 %
+     - 1,294
+     - 89.3 %
+     - 361
+     - 92.5 %
    * - frontend
      - 109
-     - 83.5 %
+     - 86.2 %
+     - 109
+     - 86.2 %
    * - host
      - 244
-     - 80.3 %
+     - 89.8 %
+     - 232
+     - 89.2 %
    * - mac
-     - 187
-     - 69.5 %
+     - 195
+     - 92.8 %
+     - 195
+     - 92.8 %
    * - remod
      - 1,614
-     - 84.9 %
+     - 95.8 %
+     - 201
+     - 98.0 %
    * - subtractor
      - 134
+     - 94.0 %
+     - 67
      - 94.0 %
    * - top
      - 15
      - 93.3 %
+     - 15
+     - 93.3 %
    * - all
-     - 6,961
-     - 67.9 %
+     - 7,073
+     - 95.0 %
+     - 1,683
+     - 93.8 %
 
-The release target of 90 % is not met. Only link 2 is present in ``ci_clean``, so three links of every
-pass, three deframers and most of the estimators' acquisition paths stay idle.
+The whole RTL is above the 90 % of the release, and three folders are below it:
 
-Known failures
-     -
-   * - MAC transmit unit
-     - 33 passed, 2 failed
-     - under 1 s
-   * - Top level, CI
-     - see Known failures
-     - about 60 s for 4.15 ms
+* frontend (86.2 %). DESKEW, DESKEW_FRAME, IQ_CORRECTION and GAIN are never changed and DC removal is
+  never switched off, so the DELAYF stepping, the correction's saturation and the bypass stay idle, as
+  does the word-alignment path that handles a lost frame pattern.
+* host (89.8 %). The writes of DESKEW to GAIN, rejected SLOTS_PER_FRAME and DELAYS writes, counter
+  clears and saturation, the lock time-out, a loss during the capture settling time, a withdrawn eth_tx
+  request, an unknown SPI command and the LED time-outs.
+* estimator (89.3 % of instance points, 92.5 % of source points). The missed lines were not sorted by
+  cause, because the estimator RTL changed while the run was made.
+
+The same command merges the unit testbenches' files under ``build/unit/`` (demodulator, estimator,
+remodulator, subtractor) and prints 94.8 % (every instance) and 93.7 % (any instance). That figure is
+not a sound one here, because those files come from older RTL of the demodulator and estimator, whose
+line numbers have since moved (610 demodulator source points in the merge against 381 in the RTL).
 
 Known failures
 --------------
@@ -253,14 +516,31 @@ These checks fail and stay in.
   of the remaining failures of that run follow from them.
 * MAC. TXD carries a nonzero nibble between datagrams while TX_CTL is low.
 * MAC. ``quiet`` rises 58 ns after the last FCS byte leaves the pins, before the 96 ns gap.
-* Top level. With a DCO drift of -20 ppm/ms the run lost the ADC clock at 3.76 ms. The EHXPLLL model
-  keeps the reference period that it measured at lock, so the dsp clock does not follow the drift and
-  the sample FIFO leaves its window. The CI run uses -2 ppm/ms.
+* Top level, ``capture_reset``. After a host capture reset of 9.2 us the FIFO codes follow the driven
+  composite at a shift of 390 samples while the index carries on, as the reset table states. The two
+  frames already inside the D1 + D2 pipeline arrive, then one with a CRC error, and then no frame in the
+  remaining 6.3 ms. The demodulators drop lock, the estimator keeps ``acquired`` (LOCK_STATUS
+  0x00020000) and nothing reacquires the link without a host write. Failing check: "traffic resumed
+  after the event".
+* Top level, ``dco_stop``. RESET_STATUS read 3 us into a 20 us DCO stop is 0x00040423. The FIFO window
+  fault declared the loss 0.32 us after the stop and is the only cause bit, although the register
+  map says cause_dco_stop is set when the last loss saw no DCO toggle for 1 us. The sequencer takes
+  the cause only in the cycle that declares the loss. Either the RTL or the register description must
+  change. Failing check: "loss cause is the DCO stop".
 
 Not run or not checked
 ----------------------
 
-* The MAC time-out cut with TX_ER, which needs a build with a short ``RESET_TIMEOUT_CYCLES``.
+* The MAC time-out cut with TX_ER, which needs a build with a short ``RESET_TIMEOUT_CYCLES``, at unit
+  and at top level.
 * Latency of each datagram against the model, decisions per pass, remodulator outputs and residuals.
-* The ``ci_short`` and ``dco_gap`` targets, and the LED time-outs (``sim-long``).
-* SPI timing at the limits of the master rules, the lock time-out of the sequencer.
+  The model does not export them, so the only internal taps compared are the FIFO output and the
+  corrected composite.
+* A descriptor in the first eth_tx cycle after a reset, at top level (see above), and the eth_tx reset
+  with more than one link carrying traffic.
+* A host capture reset or dsp reset on the four-link case, and a DCO drift above -2 ppm/ms.
+* The ``ci_short`` case at top level. With the current estimator it acquires link 0 only, after
+  4.15 ms, and is replaced by ``top_ci`` and ``top_four_links``.
+* The LED time-outs (``sim-long``), SPI timing at the limits of the master rules other than the MISO
+  delay, and the lock time-out of the sequencer.
+* The netlist smoke test and the four-state run, which belong to the release flow.

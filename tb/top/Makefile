@@ -2,84 +2,176 @@ SHELL := /bin/bash
 ROOT := $(abspath ../..)
 BUILD := $(ROOT)/build/top_tb
 MODEL := $(BUILD)/model/units
+FRAMEWORK := $(BUILD)/model/framework
 
 FIRST_PACKAGES := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv
 PACKAGES := $(FIRST_PACKAGES) $(filter-out $(FIRST_PACKAGES),$(shell find $(ROOT)/rtl -name '*_pkg.sv' | sort))
 RTL := $(filter-out %_pkg.sv,$(shell find $(ROOT)/rtl -name '*.sv' | sort))
 SIM_PRIMS := $(wildcard $(ROOT)/tb/sim_prims/*.sv)
 TESTBENCH := tb_top.sv spi_master.svh tb_model.cpp sim_main.cpp
+MODEL_SOURCES := $(shell find $(ROOT)/model/src $(ROOT)/model/include $(ROOT)/model/tools -type f)
 
 VERILATOR_FLAGS := --cc --exe --build -j 8 --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -I$(ROOT)/tb/top -CFLAGS "-O2 -I$(ROOT)/model/include -DTB_TOP=Vtb_top -DTB_HEADER='\"Vtb_top.h\"'" \
-  -LDFLAGS "$(MODEL)/libfsic.a"
+  -LDFLAGS "$(FRAMEWORK)/libfsic.a"
 
-CASE ?= ci_clean
-RUN_DIR := $(BUILD)/run/$(CASE)
-CASE_DIR := $(BUILD)/cases/$(CASE)
 SIM := $(BUILD)/sim/Vtb_top
+COVERAGE_SIM := $(BUILD)/coverage/Vtb_top
 
-.PHONY: all ci full ci_short dco_gap coverage coverage-run clean
+# COVERAGE=1 runs any target below on the coverage build and keeps one coverage file per run.
+ifeq ($(COVERAGE),1)
+BINARY := $(COVERAGE_SIM)
+RUNS := $(BUILD)/coverage/run
+else
+BINARY := $(SIM)
+RUNS := $(BUILD)/run
+endif
+
+# Events that need the link to reacquire run on the long case, the port resets on the CI case.
+EVENTS := capture_reset dsp_reset dco_stop dco_gap eth_tx_reset eth_rx_reset
+capture_reset dsp_reset dco_stop dco_gap: EVENT_CASE := top_events
+eth_tx_reset eth_rx_reset: EVENT_CASE := top_ci
+CI_TARGETS := ci $(EVENTS) spi_timing
+LONG_TARGETS := four_links
+
+.PHONY: all ci full four_links $(EVENTS) spi_timing scenarios evidence coverage clean
 
 all: ci
 
 # MODEL AND EXPECTED DATAGRAMS
-$(MODEL)/libfsic.a $(MODEL)/fsic_channel $(MODEL)/fsic_receiver:
+# The testbench links only the framework library, so a change of a unit model regenerates the expected
+# datagrams without rebuilding the simulation.
+UNIT_MODELS := demodulator demod_tables estimator estimator_bias remodulator remodulator_tables subtractor
+FRAMEWORK_SOURCES := $(filter-out $(foreach unit,$(UNIT_MODELS),%/$(unit).cpp %/$(unit).hpp),$(MODEL_SOURCES))
+SIM_SOURCES := $(PACKAGES) $(RTL) $(SIM_PRIMS) $(TESTBENCH) $(FRAMEWORK)/libfsic.a
+
+# Targets started side by side share these files. Every build step therefore runs in a make of its own
+# under one lock, which looks at the file again once it holds the lock and builds it only if still needed.
+ifeq ($(LOCKED),1)
+
+$(MODEL)/fsic_channel $(MODEL)/fsic_receiver &: $(MODEL_SOURCES)
 	$(MAKE) -C $(ROOT)/model UNITS=1 BUILD=$(MODEL) > /dev/null
+
+# The model leaves the library alone when no object changed, so it is touched to record the check.
+$(FRAMEWORK)/libfsic.a: $(FRAMEWORK_SOURCES)
+	$(MAKE) -C $(ROOT)/model UNITS=0 BUILD=$(FRAMEWORK) > /dev/null
+	touch $@
 
 $(BUILD)/cases/%/datagrams.txt: $(ROOT)/tests/cases/%.txt $(MODEL)/fsic_channel $(MODEL)/fsic_receiver
 	mkdir -p $(dir $@)
 	$(MODEL)/fsic_channel --scenario $< --out $(dir $@) > $(dir $@)channel.log
 	$(MODEL)/fsic_receiver --scenario $< --receiver units --out $(dir $@) > $(dir $@)receiver.log
 
-# TESTBENCH BUILDS
-$(SIM): $(PACKAGES) $(RTL) $(SIM_PRIMS) $(TESTBENCH) $(MODEL)/libfsic.a
+$(SIM): $(SIM_SOURCES)
 	mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) $(SIM_PRIMS) $(PACKAGES) $(RTL) tb_top.sv tb_model.cpp sim_main.cpp \
 	  --top-module tb_top -Mdir $(dir $@)obj -o $@ > $(dir $@)build.log 2>&1 || { tail -40 $(dir $@)build.log; exit 1; }
 
-$(BUILD)/coverage/Vtb_top: $(PACKAGES) $(RTL) $(SIM_PRIMS) $(TESTBENCH) $(MODEL)/libfsic.a
+$(COVERAGE_SIM): $(SIM_SOURCES)
 	mkdir -p $(dir $@)
 	verilator $(VERILATOR_FLAGS) --coverage-line $(SIM_PRIMS) $(PACKAGES) $(RTL) tb_top.sv tb_model.cpp sim_main.cpp \
 	  --top-module tb_top -Mdir $(dir $@)obj -o $@ > $(dir $@)build.log 2>&1 || { tail -40 $(dir $@)build.log; exit 1; }
 
+else
+
+LOCKED_MAKE = mkdir -p $(BUILD) && flock $(BUILD)/build.lock $(MAKE) --no-print-directory LOCKED=1 $@
+
+$(MODEL)/fsic_channel $(MODEL)/fsic_receiver &: $(MODEL_SOURCES)
+	$(LOCKED_MAKE)
+
+$(FRAMEWORK)/libfsic.a: $(FRAMEWORK_SOURCES)
+	$(LOCKED_MAKE)
+
+$(BUILD)/cases/%/datagrams.txt: $(ROOT)/tests/cases/%.txt $(MODEL)/fsic_channel $(MODEL)/fsic_receiver
+	$(LOCKED_MAKE)
+
+$(SIM) $(COVERAGE_SIM): $(SIM_SOURCES)
+	$(LOCKED_MAKE)
+
+endif
+
 # RUNS
 # The first run stops once the sample FIFO has taken its first sample, which names the driver sample that must
 # carry composite sample 0. The second run is identical up to that point, so index 0 is composite sample 0.
-CASE_ARGS = +case=$(CASE_DIR) +adc_samples=$$(awk '/^samples/ {print $$2}' $(CASE_DIR)/channel.txt) \
-  +slots=$$(awk '$$1 == "slots" {print $$2}' $(ROOT)/tests/cases/$(CASE).txt)
+# Arguments: case, run name, plusargs. Plusargs given first win, so a run can set its own +run_us.
+case_args = +case=$(BUILD)/cases/$(1) +adc_samples=$$(awk '/^samples/ {print $$2}' $(BUILD)/cases/$(1)/channel.txt) \
+  +slots=$$(awk '$$1 == "slots" {print $$2}' $(ROOT)/tests/cases/$(1).txt) \
+  +pilot_only=$$(awk '$$1 == "pilot_only" {print $$2} END {print 0}' $(ROOT)/tests/cases/$(1).txt | head -1) \
+  +run_us=$$(awk '/^samples/ {print int($$2 / 40 + 400)}' $(BUILD)/cases/$(1)/channel.txt)
 
 define run_case
-	mkdir -p $(RUN_DIR)
-	cd $(RUN_DIR) && $(1) $(CASE_ARGS) $(2) > find_start.log
-	cd $(RUN_DIR) && set -o pipefail && $(1) $(CASE_ARGS) +adc_start=$$(cat adc_start.txt) $(2) $(3) | tee run.log \
-	  | grep -v '^\['
+	mkdir -p $(RUNS)/$(2)
+	cd $(RUNS)/$(2) && rm -f adc_start.txt run.log && $(BINARY) $(3) $(call case_args,$(1)) > find_start.log \
+	  && test -s adc_start.txt
+	cd $(RUNS)/$(2) && set -o pipefail && TB_COVERAGE_FILE=$(RUNS)/$(2)/coverage.dat \
+	  $(BINARY) +adc_start=$$(cat adc_start.txt) $(3) $(call case_args,$(1)) | tee run.log | grep -v '^\['
 endef
 
-ci: $(SIM) $(CASE_DIR)/datagrams.txt
-	mkdir -p $(RUN_DIR)
-	python3 $(ROOT)/tb/top/pick_error.py $(CASE_DIR) > $(RUN_DIR)/error_args.txt
-	$(call run_case,$(SIM),,$$(cat error_args.txt) +dsp_reset_after=5 +run_us=4150)
+ci: $(BINARY) $(BUILD)/cases/top_ci/datagrams.txt
+	mkdir -p $(RUNS)/ci
+	python3 $(ROOT)/tb/top/pick_error.py $(BUILD)/cases/top_ci > $(RUNS)/ci/error_args.txt
+	$(call run_case,top_ci,ci,$$(cat error_args.txt) +dsp_reset_after=5)
 
-full: $(SIM) $(CASE_DIR)/datagrams.txt
-	$(call run_case,$(SIM),,+run_us=4600)
+full: $(BINARY) $(BUILD)/cases/$(CASE)/datagrams.txt
+	$(call run_case,$(CASE),$(CASE),)
 
-ci_short:
-	$(MAKE) full CASE=ci_short
+four_links: $(BINARY) $(BUILD)/cases/top_four_links/datagrams.txt
+	$(call run_case,top_four_links,$@,)
 
-dco_gap: $(SIM) $(CASE_DIR)/datagrams.txt
-	$(call run_case,$(SIM),+dco_gap_at_us=1000,+run_us=1500)
+$(EVENTS): $(BINARY) $(BUILD)/cases/top_events/datagrams.txt $(BUILD)/cases/top_ci/datagrams.txt
+	$(call run_case,$(EVENT_CASE),$@,+event=$@)
 
-# The coverage figures are printed even when a check of the run fails, and the target keeps that failure.
-coverage: $(BUILD)/coverage/Vtb_top $(CASE_DIR)/datagrams.txt
-	rm -f $(BUILD)/coverage/coverage.dat
-	status=0; $(MAKE) --no-print-directory coverage-run RUN_DIR=$(BUILD)/coverage/run || status=$$?; \
-	  python3 coverage_by_unit.py $(BUILD)/coverage/coverage.dat && exit $$status
+# Read-back of every configuration register with 20 ns on each SPI line, which leaves the master 18 ns of setup.
+spi_timing: $(BINARY)
+	mkdir -p $(RUNS)/$@
+	cd $(RUNS)/$@ && set -o pipefail && TB_COVERAGE_FILE=$(RUNS)/$@/coverage.dat \
+	  $(BINARY) +registers_only +spi_pad_ns=20 +run_us=400 | tee run.log | grep -v '^\['
 
-coverage-run:
-	mkdir -p $(RUN_DIR)
-	python3 $(ROOT)/tb/top/pick_error.py $(CASE_DIR) > $(RUN_DIR)/error_args.txt
-	$(call run_case,env TB_COVERAGE_FILE=$(BUILD)/coverage/coverage.dat $(BUILD)/coverage/Vtb_top,,\
-	  $$(cat error_args.txt) +dsp_reset_after=5 +run_us=4150)
+# Every top-level target at once, each in its own folder
+scenarios:
+	status=0; $(MAKE) --no-print-directory -k -j $(words $(CI_TARGETS)) $(CI_TARGETS) || status=$$?; \
+	  for run in $(CI_TARGETS); do printf '%-14s %s\n' $$run "$$(tail -1 $(RUNS)/$$run/run.log 2>/dev/null)"; done; \
+	  exit $$status
+
+# FAILURE EVIDENCE
+# Each run gets one bad input and must fail with the named check. The make target fails unless all of them do.
+EVIDENCE_DIR := $(BUILD)/evidence
+
+evidence: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
+	rm -rf $(EVIDENCE_DIR) && mkdir -p $(EVIDENCE_DIR)
+	cd $(EVIDENCE_DIR) && $(SIM) $(call case_args,top_ci) > find_start.log && test -s adc_start.txt
+	cd $(EVIDENCE_DIR) && echo +adc_start=$$(cat adc_start.txt) $(call case_args,top_ci) > args.txt
+	cd $(EVIDENCE_DIR) && \
+	  { $(SIM) +adc_start_offset=1 $$(cat args.txt) > start.log & \
+	    $(SIM) +corrupt_datagram=1 $$(cat args.txt) > datagram.log & \
+	    $(SIM) +wrong_port $$(cat args.txt) > register.log & \
+	    $(SIM) +registers_only +spi_pad_ns=40 +run_us=400 > spi.log & \
+	    wait; }
+	cd $(EVIDENCE_DIR) && caught=0; \
+	  for bad in "start:FIFO codes equal the driven composite" "datagram:datagram 1 (link" \
+	             "register:configuration word 16 reads" "spi:MISO met the master setup and hold times"; do \
+	    log=$${bad%%:*}.log; name=$${bad#*:}; \
+	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
+	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
+	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
+	  done; \
+	  echo "$$caught passed, $$((4 - caught)) failed"; test $$caught -eq 4
+
+# COVERAGE
+# Every CI target on the coverage build, merged, and merged again with the unit testbenches' files where they
+# exist. The figures are printed even when a run fails, and the target keeps that failure.
+UNIT_COVERAGE = $(shell find $(ROOT)/build/unit -name 'coverage*.dat' 2>/dev/null | sort)
+
+coverage: $(COVERAGE_SIM)
+	status=0; $(MAKE) --no-print-directory COVERAGE=1 scenarios CI_TARGETS="$(CI_TARGETS) $(LONG_TARGETS)" || status=$$?; \
+	  verilator_coverage --write $(BUILD)/coverage/top.dat \
+	    $(foreach run,$(CI_TARGETS) $(LONG_TARGETS),$(BUILD)/coverage/run/$(run)/coverage.dat) \
+	    || status=1; \
+	  echo "Top-level runs"; python3 coverage_by_unit.py $(BUILD)/coverage/top.dat || status=1; \
+	  if [ -n "$(UNIT_COVERAGE)" ]; then \
+	    verilator_coverage --write $(BUILD)/coverage/all.dat $(BUILD)/coverage/top.dat $(UNIT_COVERAGE) || status=1; \
+	    echo "Top-level and unit runs"; python3 coverage_by_unit.py $(BUILD)/coverage/all.dat || status=1; \
+	  fi; exit $$status
 
 clean:
-	rm -rf $(BUILD)/sim $(BUILD)/coverage $(BUILD)/run
+	rm -rf $(BUILD)/sim $(BUILD)/coverage $(BUILD)/run $(EVIDENCE_DIR)

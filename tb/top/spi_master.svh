@@ -7,9 +7,24 @@ real spi_half_ns = 62.5;             // 8 MHz
 real spi_setup_ns = 10.0;            // master setup on MISO
 realtime spi_miso_changed_at = 0;
 int spi_setup_violations = 0;
+real spi_hold_ns = 10.0;             // master hold on MISO
+realtime spi_last_rise = 0;
+int spi_window_violations = 0;
+real spi_earliest_change_ns = 1.0e9; // MISO changes seen at the master, after its last SCLK rise
+real spi_latest_change_ns = 0.0;
 int spi_transfers = 0;
+int spi_writes = 0;
 
-always @(spi_miso_at_master) spi_miso_changed_at = $realtime;
+// A change later than a whole period shows up early after the next rise, so the window catches both.
+always @(spi_miso_at_master) begin
+  spi_miso_changed_at = $realtime;
+  if (!spi_master_cs_n && spi_last_rise > 0) begin
+    if ($realtime - spi_last_rise < spi_earliest_change_ns) spi_earliest_change_ns = $realtime - spi_last_rise;
+    if ($realtime - spi_last_rise > spi_latest_change_ns) spi_latest_change_ns = $realtime - spi_last_rise;
+    if ($realtime - spi_last_rise < spi_hold_ns || $realtime - spi_last_rise > 2.0 * spi_half_ns - spi_setup_ns)
+      spi_window_violations++;
+  end
+end
 
 task automatic spi_bits(input bit tx[$], output bit rx[$]);
   rx = {};
@@ -22,6 +37,7 @@ task automatic spi_bits(input bit tx[$], output bit rx[$]);
     if ($realtime - spi_miso_changed_at < spi_setup_ns) spi_setup_violations++;
     rx.push_back(spi_miso_at_master);
     spi_master_sclk = 1'b1;
+    spi_last_rise = $realtime;
     #(spi_half_ns);
     spi_master_sclk = 1'b0;
   end
@@ -49,6 +65,7 @@ endfunction
 task automatic spi_write_words(input logic [15:0] address, input logic [31:0] words[$]);
   bit tx[$];
   bit rx[$];
+  spi_writes++;
   spi_push_byte(tx, 8'h02);
   spi_push_byte(tx, address[15:8]);
   spi_push_byte(tx, address[7:0]);

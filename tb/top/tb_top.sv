@@ -24,10 +24,18 @@ module tb_top;
   int adc_samples = 0;
   int adc_start = -1;              // driver sample that carries composite sample 0, -1 to find it
   int slots = 2;
+  int pilot_only = 0;
   int delay1 = 2600, delay2 = 2600;
   int error_sample = -1, error_length = 16;
   int dsp_reset_after = -1;        // datagram count after which a host dsp reset meets the next datagram
-  int dco_gap_at_us = -1;
+  string event_name = "";          // capture_reset, dsp_reset, dco_stop, dco_gap, eth_tx_reset or eth_rx_reset
+  int event_after = 3;             // datagram count after which the event is applied
+  real dco_stop_us = 20.0;
+  int adc_start_offset = 0;
+  int corrupt_datagram = -1;       // expected datagram whose byte 60 is inverted
+  bit wrong_port = 0;              // UDP_PORTS written one above the model's base port
+  bit registers_only = 0;
+  real spi_pad_ns = 5.0;           // pad and trace delay of each SPI line
   real run_us = 500.0;
   real dco_ppm = 50.0, dco_drift_ppm_per_ms = -2.0, osc_ppm = 25.0, osc_drift_ppm_per_ms = 5.0, rxc_ppm = -40.0;
 
@@ -36,14 +44,24 @@ module tb_top;
     void'($value$plusargs("adc_samples=%d", adc_samples));
     void'($value$plusargs("adc_start=%d", adc_start));
     void'($value$plusargs("slots=%d", slots));
+    void'($value$plusargs("pilot_only=%d", pilot_only));
     void'($value$plusargs("delay1=%d", delay1));
     void'($value$plusargs("delay2=%d", delay2));
     void'($value$plusargs("error_sample=%d", error_sample));
     void'($value$plusargs("error_length=%d", error_length));
     void'($value$plusargs("dsp_reset_after=%d", dsp_reset_after));
-    void'($value$plusargs("dco_gap_at_us=%d", dco_gap_at_us));
+    void'($value$plusargs("event=%s", event_name));
+    void'($value$plusargs("event_after=%d", event_after));
+    void'($value$plusargs("dco_stop_us=%f", dco_stop_us));
+    void'($value$plusargs("adc_start_offset=%d", adc_start_offset));
+    void'($value$plusargs("corrupt_datagram=%d", corrupt_datagram));
+    wrong_port = $test$plusargs("wrong_port");
+    registers_only = $test$plusargs("registers_only");
+    void'($value$plusargs("spi_pad_ns=%f", spi_pad_ns));
+    if (adc_start >= 0) adc_start += adc_start_offset;
     void'($value$plusargs("run_us=%f", run_us));
     void'($value$plusargs("dco_ppm=%f", dco_ppm));
+    void'($value$plusargs("dco_drift=%f", dco_drift_ppm_per_ms));
     void'($value$plusargs("osc_ppm=%f", osc_ppm));
   end
 
@@ -56,13 +74,14 @@ module tb_top;
 
   // ADC LANES
   // One line per bit time, FCO D3 D2 D1 D0, six per sample. The DCO edge sits in the middle of every bit.
-  localparam int MAX_BITS = 6 * 600_000;
+  localparam int MAX_BITS = 6 * 1_000_000;
   logic [4:0] lane_bits [MAX_BITS];
   logic adc_dco = 0, adc_fco = 0;
   logic [3:0] adc_data = 0;
   longint driver_sample = 0;
   bit dco_stopped = 0;
   realtime sample_driven_at [$];   // driver time of composite sample k, for the latency
+  realtime composite_ended_at = -1;
 
   initial begin
     #(0.1);
@@ -94,15 +113,22 @@ module tb_top;
     return word;
   endfunction
 
+  // DCO interruption, requested by the event sequence and taken at the next sample boundary
+  bit dco_interrupt = 0;
+  real dco_interrupt_ns = 0.0;
+  realtime dco_stopped_at = -1, dco_returned_at = -1;
+
   initial begin
     real bit_ns;
     real elapsed_ms;
     #(1.0);
     forever begin
-      if (dco_gap_at_us >= 0 && !dco_stopped && $realtime >= dco_gap_at_us * 1000.0) begin
-        // DCO gap of 0.5 us, the clock returns with a phase jump of a quarter bit
+      if (dco_interrupt) begin
+        dco_interrupt = 0;
         dco_stopped = 1;
-        #(500.0 + 1.04);
+        dco_stopped_at = $realtime;
+        #(dco_interrupt_ns);
+        dco_returned_at = $realtime;
       end
       if (driver_sample - adc_start >= 0 && adc_start >= 0) sample_driven_at.push_back($realtime);
       for (int bit_index = 0; bit_index < 6; bit_index++) begin
@@ -114,6 +140,7 @@ module tb_top;
         #(bit_ns / 2.0);
       end
       driver_sample++;
+      if (adc_start >= 0 && driver_sample == adc_start + adc_samples) composite_ended_at = $realtime;
     end
   end
 
@@ -122,15 +149,17 @@ module tb_top;
   logic spi_sclk = 0, spi_cs_n = 1, spi_mosi = 0;
   logic spi_miso, spi_miso_at_master;
 
-  always @(spi_master_sclk) spi_sclk <= #(5.0) spi_master_sclk;
-  always @(spi_master_cs_n) spi_cs_n <= #(5.0) spi_master_cs_n;
-  always @(spi_master_mosi) spi_mosi <= #(5.0) spi_master_mosi;
-  always @(spi_miso) spi_miso_at_master <= #(5.0) spi_miso;
+  always @(spi_master_sclk) spi_sclk <= #(spi_pad_ns) spi_master_sclk;
+  always @(spi_master_cs_n) spi_cs_n <= #(spi_pad_ns) spi_master_cs_n;
+  always @(spi_master_mosi) spi_mosi <= #(spi_pad_ns) spi_master_mosi;
+  always @(spi_miso) spi_miso_at_master <= #(spi_pad_ns) spi_miso;
 
   `include "spi_master.svh"
 
   // DUT
   logic reset_n = 0;
+  logic rgmii_rx_ctl = 0;
+  logic [3:0] rgmii_rxd = 0;
   logic irq_n, mdc, phy_reset_n;
   logic [3:0] led;
   logic rgmii_txc, rgmii_tx_ctl;
@@ -143,7 +172,7 @@ module tb_top;
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso,
     .irq_n, .led,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
-    .rgmii_rxc, .rgmii_rx_ctl (1'b0), .rgmii_rxd (4'h0),
+    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
     .mdc, .mdio, .phy_reset_n
   );
 
@@ -152,11 +181,14 @@ module tb_top;
   typedef struct {
     logic [7:0] bytes[$];
     realtime start;
+    realtime finish;
     bit error;
   } datagram_t;
 
   datagram_t captured[$];
+  datagram_t arp_replies[$];       // ARP frames are taken out of the datagram list
   datagram_t current;
+  int frames_on_wire = 0;
   bit in_frame = 0;
   logic [3:0] low_nibble;
   logic tx_enable;
@@ -177,13 +209,16 @@ module tb_top;
         current.start = $realtime;
         current.error = 0;
         in_frame = 1;
-        if (captured.size() > 0 && gap_bytes < 12) short_gaps++;
+        if (frames_on_wire > 0 && gap_bytes < 12) short_gaps++;
       end
       current.bytes.push_back({rgmii_txd, low_nibble});
       if (tx_error) current.error = 1;
     end else begin
       if (in_frame) begin
-        captured.push_back(current);
+        current.finish = $realtime;
+        frames_on_wire++;
+        if (current.bytes.size() > 22 && {current.bytes[20], current.bytes[21]} == 16'h0806) arp_replies.push_back(current);
+        else captured.push_back(current);
         in_frame = 0;
         gap_bytes = 0;
       end
@@ -226,6 +261,64 @@ module tb_top;
     return "";
   endfunction
 
+  // RGMII RECEIVE AND ARP
+  // The PHY adds the receive clock delay, so data changes 2 ns after every RXC edge and is sampled at the next.
+  localparam logic [47:0] HOST_MAC = 48'h02_00_00_00_00_02;
+  localparam logic [31:0] HOST_IP = 32'hC0A8_0A02, OWN_IP = 32'hC0A8_0A01;
+  localparam logic [47:0] OWN_MAC = 48'h02_00_00_00_00_01;
+
+  function automatic void push_field(inout logic [7:0] bytes[$], input logic [63:0] value, input int count);
+    for (int position = count - 1; position >= 0; position--) bytes.push_back(value[8 * position +: 8]);
+  endfunction
+
+  task automatic send_arp_request();
+    logic [7:0] frame[$];
+    logic [31:0] fcs;
+    push_field(frame, 48'hFFFF_FFFF_FFFF, 6);
+    push_field(frame, HOST_MAC, 6);
+    push_field(frame, 16'h0806, 2);
+    push_field(frame, 64'h0001_0800_0604_0001, 8);
+    push_field(frame, HOST_MAC, 6);
+    push_field(frame, HOST_IP, 4);
+    push_field(frame, 48'h0, 6);
+    push_field(frame, OWN_IP, 4);
+    while (frame.size() < 60) frame.push_back(8'h00);
+    fcs = crc32(frame, 0, frame.size() - 1);
+    for (int position = 0; position < 4; position++) frame.push_back(fcs[8 * position +: 8]);
+    frame = {8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'h55, 8'hD5, frame};
+    foreach (frame[position]) begin
+      rgmii_rxd <= frame[position][3:0];
+      rgmii_rx_ctl <= 1'b1;
+      @(posedge rgmii_rxc);
+      #(2.0);
+      rgmii_rxd <= frame[position][7:4];
+      @(negedge rgmii_rxc);
+      #(2.0);
+    end
+    rgmii_rxd <= 4'h0;
+    rgmii_rx_ctl <= 1'b0;
+  endtask
+
+  // Returns an empty string for a correct reply to send_arp_request, otherwise the first wrong field.
+  function automatic string arp_reply_fault(input datagram_t reply);
+    logic [7:0] frame[$];
+    logic [31:0] fcs;
+    if (reply.error) return "TX_ER";
+    if (reply.bytes.size() != 8 + 64) return $sformatf("%0d bytes", reply.bytes.size());
+    frame = reply.bytes[8:$];
+    fcs = crc32(frame, 0, 59);
+    if ({frame[63], frame[62], frame[61], frame[60]} != fcs) return "FCS";
+    if ({frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]} != HOST_MAC) return "destination MAC";
+    if ({frame[6], frame[7], frame[8], frame[9], frame[10], frame[11]} != OWN_MAC) return "source MAC";
+    if ({frame[14], frame[15], frame[16], frame[17], frame[18], frame[19], frame[20], frame[21]} != 64'h0001_0800_0604_0002)
+      return "ARP header or opcode";
+    if ({frame[22], frame[23], frame[24], frame[25], frame[26], frame[27]} != OWN_MAC) return "sender MAC";
+    if ({frame[28], frame[29], frame[30], frame[31]} != OWN_IP) return "sender IP";
+    if ({frame[32], frame[33], frame[34], frame[35], frame[36], frame[37]} != HOST_MAC) return "target MAC";
+    if ({frame[38], frame[39], frame[40], frame[41]} != HOST_IP) return "target IP";
+    return "";
+  endfunction
+
   // EXPECTED DATAGRAMS
   typedef struct {
     int link;
@@ -259,6 +352,8 @@ module tb_top;
       expected.push_back(entry);
     end
     $fclose(file);
+    if (corrupt_datagram >= 0 && corrupt_datagram < expected.size() && expected[corrupt_datagram].bytes.size() > 60)
+      expected[corrupt_datagram].bytes[60] = ~expected[corrupt_datagram].bytes[60];
   endtask
 
   // COMPOSITE TAP
@@ -306,6 +401,12 @@ module tb_top;
   always @(dut.dsp_hold) $display("[%0.2f us] dsp hold %0d", $realtime / 1000.0, dut.dsp_hold);
   always @(dut.rst_capture) $display("[%0.2f us] capture reset %0d", $realtime / 1000.0, dut.rst_capture);
 
+  // Codes after a host capture reset, to find the shift that realignment and re-centring left
+  bit capture_reset_seen = 0;
+  realtime capture_released_at = -1;
+  logic [23:0] codes_after_capture [$];
+  int counts_after_capture [$];
+
   // Record the codes that leave the FIFO and compare them five cycles later at the correction output.
   int pending_i [$], pending_q [$], pending_index [$];
 
@@ -321,7 +422,7 @@ module tb_top;
           fifo_runs++;
           fifo_count = 0;
         end
-        if (fifo_runs == 1 && adc_start >= 0) begin
+        if (fifo_runs == 1 && adc_start >= 0 && !capture_reset_seen && dco_stopped_at < 0) begin
           logic [23:0] code;
           code = file_code(fifo_count);
           if ({dut.fifo_q, dut.fifo_i} != code) begin
@@ -331,6 +432,10 @@ module tb_top;
             code_mismatches++;
           end
           codes_checked++;
+        end
+        if (capture_released_at >= 0 && $realtime > capture_released_at + 5000.0 && codes_after_capture.size() < 4000) begin
+          codes_after_capture.push_back({dut.fifo_q, dut.fifo_i});
+          counts_after_capture.push_back(fifo_count);
         end
         fifo_count++;
         pending_i.push_back(int'($signed(dut.fifo_i)));
@@ -376,7 +481,20 @@ module tb_top;
   realtime dsp_reset_written = 0;
   int reset_datagram = -1;         // index of the datagram on the wire when the dsp reset was applied
 
-  task automatic compare_datagram(input int position, input datagram_t datagram);
+  // The driver sends zero codes after the composite, and a frame can grow from the closing frame-start block
+  // after the model has stopped. Such a datagram carries an error status and is left out of the count.
+  function automatic bit trailing(input datagram_t datagram);
+    return composite_ended_at >= 0 && datagram.start > composite_ended_at && datagram.bytes.size() > 51
+           && datagram.bytes[51] != 8'h00;
+  endfunction
+
+  function automatic int compared_count();
+    int count = 0;
+    foreach (captured[position]) if (position < expected.size() || !trailing(captured[position])) count++;
+    return count;
+  endfunction
+
+  task automatic compare_datagram(input int position, input datagram_t datagram, input int expected_index);
     string fault = frame_fault(datagram);
     expected_t entry;
     logic [7:0] frame[$];
@@ -387,12 +505,16 @@ module tb_top;
     if (fault != "") return;
     frame = datagram.bytes[8:$];
     link = frame[42];
-    if (position >= expected.size()) begin
+    if (expected_index >= expected.size() && trailing(datagram)) begin
+      $display("datagram %0d after the composite, status %02h, not compared", position, frame[43]);
+      return;
+    end
+    if (expected_index >= expected.size()) begin
       check(0, $sformatf("datagram %0d (link %0d, frame %0d, status %0d) beyond the %0d expected", position, link,
                          {frame[46], frame[47], frame[48], frame[49]}, frame[43], expected.size()));
       return;
     end
-    entry = expected[position];
+    entry = expected[expected_index];
     error_frame = error_sample >= 0 && entry.link == error_link && entry.frame_count == error_frame_count;
     if (error_frame) begin
       check(frame[42] == 8'(entry.link) && {frame[46], frame[47], frame[48], frame[49]} == 32'(entry.frame_count)
@@ -435,9 +557,36 @@ module tb_top;
   // MAIN SEQUENCE
   logic [31:0] value;
   logic [31:0] words[$];
+  logic [31:0] configuration[$];   // read back after the configuration, compared after every event
+  bit registers_done = 0;
+  logic [31:0] scratch_patterns[$] = '{32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'hFFFF_FFFF, 32'h0000_0000, 32'h8000_0001,
+                                       32'h7FFF_FFFE};
+  logic [31:0] configured[$];
 
   initial begin
-    load_expected();
+    #(0.2);
+    configured = '{32'hF, 32'hFF, 32'(pilot_only), 32'(slots), {2'b0, 14'(delay2), 2'b0, 14'(delay1)},
+                   32'h0, 32'h0, 32'h1, 32'h0, 32'h1000,
+                   32'h0200, 32'h1, 32'h0200, 32'h2, 32'hC0A8_0A01, 32'hC0A8_0A02, 32'h1388_1770,
+                   32'h3F};
+  end
+
+  // Datapath, front-end, Ethernet and interrupt-mask registers, in one list
+  task automatic read_configuration(output logic [31:0] values[$]);
+    logic [31:0] block[$];
+    values = {};
+    spi_read_words(16'h0020, 5, block);
+    values = {values, block};
+    spi_read_words(16'h0030, 5, block);
+    values = {values, block};
+    spi_read_words(16'h0040, 7, block);
+    values = {values, block};
+    spi_read_words(16'h0201, 1, block);
+    values = {values, block};
+  endtask
+
+  initial begin
+    if (!registers_only) load_expected();
 
     // Power-on reset, then a transfer in the first ctrl cycle after it
     #(500.0);
@@ -449,15 +598,26 @@ module tb_top;
 
     // Configuration
     spi_write(16'h0023, 32'(slots));
+    spi_write(16'h0022, 32'(pilot_only));
     spi_write(16'h0024, {2'b0, 14'(delay2), 2'b0, 14'(delay1)});
     words = {32'h0000_0200, 32'h0000_0001, 32'h0000_0200, 32'h0000_0002, 32'hC0A8_0A01, 32'hC0A8_0A02,
-             32'h1388_1770};
+             wrong_port ? 32'h1388_1771 : 32'h1388_1770};
     spi_write_words(16'h0040, words);
     spi_write(16'h0201, 32'h3F);
-    spi_read_words(16'h0040, 7, words);
-    check(words[0] == 32'h0200 && words[1] == 32'h1 && words[6] == 32'h1388_1770, "Ethernet registers read back");
-    spi_read(16'h0023, value);
-    check(value == 32'(slots), $sformatf("SLOTS_PER_FRAME reads %0d", value));
+
+    // Read-back at 8 MHz through the pad delays
+    foreach (scratch_patterns[pattern]) begin
+      spi_write(16'h0002, scratch_patterns[pattern]);
+      spi_read(16'h0002, value);
+      check(value == scratch_patterns[pattern], $sformatf("SCRATCH reads %08h, written %08h", value,
+                                                        scratch_patterns[pattern]));
+    end
+    read_configuration(configuration);
+    foreach (configuration[position])
+      check(configuration[position] == configured[position], $sformatf("configuration word %0d reads %08h, expected %08h",
+            position, configuration[position], configured[position]));
+    registers_done = 1;
+    wait (!registers_only);
 
     // Wait for the recovery sequence to release dsp
     wait (dut.dsp_hold === 1'b0);
@@ -465,7 +625,9 @@ module tb_top;
     wait (restarts_seen > 0);
     $display("[%0.2f us] FIFO took driver sample %0d first", $realtime / 1000.0, first_fifo_sample);
     if (adc_start < 0) begin
-      int file = $fopen("adc_start.txt", "w");
+      // A declaration with an initializer would open, and empty, the file at time zero of every run
+      int file;
+      file = $fopen("adc_start.txt", "w");
       $fdisplay(file, "%0d", first_fifo_sample);
       $fclose(file);
       $finish;
@@ -491,20 +653,286 @@ module tb_top;
     end
   end
 
+  // HOST AND CLOCK EVENTS
+  // Each event is applied after event_after datagrams. After it the host only reads, so the recovery and the
+  // return of the traffic must need no write.
+  realtime event_time = -1;        // reset bit written or DCO stopped
+  realtime event_end = -1;         // reset bit cleared or DCO back
+  realtime hold_rise = -1, hold_fall = -1, eth_tx_reset_rise = -1;
+  int capture_resets_after_event = 0, dsp_holds_after_event = 0, irq_falls_after_event = 0;
+  int writes_at_event_end = 0;
+  int eth_tx_reset_datagram = -1;
+  realtime arp_sent_after_reset = -1;
+  logic [31:0] counters_before[$], counters_in_hold[$], status_in_hold[$];
+
+  always @(posedge dut.rst_capture) if (event_time >= 0) begin
+    capture_resets_after_event++;
+    capture_reset_seen = 1;
+  end
+  always @(negedge dut.rst_capture) if (event_time >= 0 && event_name == "capture_reset") capture_released_at = $realtime;
+  always @(posedge dut.dsp_hold) if (event_time >= 0) begin
+    dsp_holds_after_event++;
+    if (hold_rise < 0) hold_rise = $realtime;
+  end
+  always @(negedge dut.dsp_hold) if (hold_rise >= 0 && hold_fall < 0) hold_fall = $realtime;
+  always @(posedge dut.rst_eth_tx) if (event_time >= 0 && eth_tx_reset_rise < 0) eth_tx_reset_rise = $realtime;
+  always @(negedge irq_n) if (event_time >= 0) irq_falls_after_event++;
+
+  initial begin
+    realtime period, target;
+    #(1.0);
+    if (event_name != "") begin
+      wait (registers_done && captured.size() > event_after && captured.size() >= 2);
+      period = captured[event_after].start - captured[event_after - 1].start;
+      $display("[%0.2f us] event %s, datagram period %0.2f us", $realtime / 1000.0, event_name, period / 1000.0);
+
+      // Clear the interrupt status, then take the counters in the gap before the next frame
+      spi_write(16'h0200, 32'h3F);
+      spi_read_words(16'h0100, 16, counters_before);
+
+      case (event_name)
+        "capture_reset", "dsp_reset": begin
+          event_time = $realtime;
+          spi_write(16'h0010, event_name == "capture_reset" ? 32'h1 : 32'h2);
+          #(2000.0);
+          spi_write(16'h0010, 32'h0);
+          event_end = $realtime;
+        end
+
+        "dco_stop", "dco_gap": begin
+          // The gap returns with a quarter-bit phase jump
+          dco_interrupt_ns = event_name == "dco_stop" ? dco_stop_us * 1000.0 : 500.0 + 1.04;
+          dco_interrupt = 1;
+          wait (dco_stopped_at >= 0);
+          event_time = dco_stopped_at;
+          fork
+            wait (dut.dsp_hold === 1'b1);
+            #(20000.0);
+          join_any
+          disable fork;
+          if (dut.dsp_hold === 1'b1) begin
+            spi_read_words(16'h0010, 3, status_in_hold);
+            spi_read_words(16'h0100, 16, counters_in_hold);
+          end
+          wait (dco_returned_at >= 0);
+          event_end = dco_returned_at;
+        end
+
+        "eth_tx_reset": begin
+          // The request is timed to land about 1 us into the datagram after the next one
+          target = captured[event_after].start + 2.0 * period + 1000.0;
+          #(target - $realtime - 7070.0);
+          event_time = $realtime;
+          spi_write(16'h0010, 32'h4);
+          eth_tx_reset_datagram = in_frame ? captured.size() : -1;
+          $display("[%0.2f us] host eth_tx reset requested, datagram on the wire: %0d", $realtime / 1000.0,
+                   eth_tx_reset_datagram);
+          #(5000.0);
+          spi_write(16'h0010, 32'h0);
+          event_end = $realtime;
+        end
+
+        "eth_rx_reset": begin
+          // A request sent while eth_rx is in reset must be ignored, one that starts in the first cycle after it answered
+          event_time = $realtime;
+          spi_write(16'h0010, 32'h8);
+          wait (dut.rst_eth_rx === 1'b1);
+          send_arp_request();
+          fork
+            spi_write(16'h0010, 32'h0);
+            begin
+              @(negedge dut.rst_eth_rx);
+              arp_sent_after_reset = $realtime;
+              send_arp_request();
+            end
+          join
+          event_end = $realtime;
+        end
+
+        default: check(0, {"known event ", event_name});
+      endcase
+      writes_at_event_end = spi_writes;
+      $display("[%0.2f us] event %s over", $realtime / 1000.0, event_name);
+    end
+  end
+
+  function automatic int expected_position(input int link, input longint frame_count);
+    foreach (expected[position])
+      if (expected[position].link == link && expected[position].frame_count == frame_count) return position;
+    return -1;
+  endfunction
+
+  // Datagrams that start before the event equal the model by position. Later ones equal the model's datagram of
+  // the same link and frame, because the receiver reacquires at another index than the model did.
+  function automatic bit traffic_event();
+    return event_name != "" && event_name != "eth_tx_reset" && event_name != "eth_rx_reset";
+  endfunction
+
+  task automatic check_traffic_after_event();
+    int resumed = 0, gaps = 0, errored = 0;
+    longint last_count [LINKS];
+    foreach (last_count[link]) last_count[link] = -1;
+    foreach (captured[position]) begin
+      datagram_t datagram = captured[position];
+      logic [7:0] frame[$];
+      int link, status, match;
+      longint count;
+      if (datagram.start < event_time) begin
+        compare_datagram(position, datagram, position);
+        continue;
+      end
+      if (frame_fault(datagram) != "") begin
+        compare_datagram(position, datagram, position);
+        continue;
+      end
+      frame = datagram.bytes[8:$];
+      link = frame[42];
+      status = frame[43];
+      count = {frame[46], frame[47], frame[48], frame[49]};
+      if (status != 0) begin
+        $display("datagram %0d after the event: link %0d frame %0d status %02h, not compared", position, link, count,
+                 status);
+        errored++;
+        continue;
+      end
+      match = expected_position(link, count);
+      check(match >= 0, $sformatf("datagram %0d after the event (link %0d frame %0d) is in the model's list", position,
+                                  link, count));
+      if (match < 0) continue;
+      compare_datagram(position, datagram, match);
+      if (last_count[link] >= 0 && count != last_count[link] + 1) gaps++;
+      last_count[link] = count;
+      resumed++;
+    end
+    check(resumed >= 3, $sformatf("traffic resumed after the event: %0d datagrams equal the model, %0d with errors",
+                                  resumed, errored));
+    check(gaps == 0, $sformatf("no frame missing among the datagrams after the event (%0d gaps)", gaps));
+  endtask
+
+  task automatic check_event_outcome();
+    logic [31:0] after[$];
+    bit clock_event = event_name == "dco_stop" || event_name == "dco_gap";
+    check(event_time >= 0 && event_end >= 0, $sformatf("event %s applied", event_name));
+    check(spi_writes == writes_at_event_end, $sformatf("no host write after the event (%0d)", spi_writes - writes_at_event_end));
+
+    spi_read(16'h0200, value);
+    if (clock_event) begin
+      check(value[1:0] == 2'b11, $sformatf("INT_STATUS has clock_loss and clock_recovered: %08h", value));
+      check(irq_falls_after_event > 0 || irq_n === 1'b0, "irq_n asserted after the loss");
+    end else
+      check(value[1:0] == 2'b00, $sformatf("INT_STATUS has no clock_loss or clock_recovered: %08h", value));
+
+    spi_read(16'h0011, value);
+    check(value[14:12] == 3'd3 && value[10] == 1'b0 && value[5:0] == 6'd0, $sformatf("RESET_STATUS running at the end: %08h",
+                                                                                value));
+    read_configuration(after);
+    foreach (after[position])
+      check(after[position] == configuration[position], $sformatf("configuration word %0d kept: %08h, before %08h", position,
+                                                                 after[position], configuration[position]));
+
+    case (event_name)
+      "capture_reset": begin
+        int shift = 0, mismatches = 0;
+        bit found = 0;
+        check(capture_resets_after_event == 1, $sformatf("capture reset %0d times", capture_resets_after_event));
+        check(dsp_holds_after_event == 0, $sformatf("dsp not reset by the capture reset (%0d holds)", dsp_holds_after_event));
+        // Find the shift from 16 samples, then hold every later sample to it
+        for (int candidate = -2000; candidate <= 2000 && !found && codes_after_capture.size() >= 16; candidate++) begin
+          found = 1;
+          for (int sample = 0; sample < 16; sample++)
+            if (codes_after_capture[sample] != file_code(counts_after_capture[sample] + candidate)) found = 0;
+          if (found) shift = candidate;
+        end
+        foreach (codes_after_capture[sample])
+          if (codes_after_capture[sample] != file_code(counts_after_capture[sample] + shift)) mismatches++;
+        $display("FIFO codes after the capture reset: shift %0d samples", shift);
+        check(found && codes_after_capture.size() > 1000 && mismatches == 0,
+              $sformatf("FIFO codes after the capture reset follow the driven composite, shift %0d samples, %0d of %0d differ",
+                        shift, mismatches, codes_after_capture.size()));
+      end
+
+      "dsp_reset": begin
+        check(capture_resets_after_event == 0, $sformatf("capture not reset by the dsp reset (%0d resets)",
+                                                         capture_resets_after_event));
+        check(dsp_holds_after_event == 1, $sformatf("dsp reset %0d times", dsp_holds_after_event));
+      end
+
+      "dco_stop", "dco_gap": begin
+        check(hold_rise >= 0 && hold_rise - dco_stopped_at <= 10000.0,
+              $sformatf("loss detected %0.2f us after the DCO stopped", (hold_rise - dco_stopped_at) / 1000.0));
+        check(status_in_hold.size() == 3 && status_in_hold[1][10],
+              $sformatf("RESET_STATUS.clock_lost during the hold: %08h", status_in_hold.size() == 3 ? status_in_hold[1] : 0));
+        $display("loss detected %0.2f us after the DCO stopped, dsp released %0.2f us after it returned",
+                 (hold_rise - dco_stopped_at) / 1000.0, (hold_fall - dco_returned_at) / 1000.0);
+        if (event_name == "dco_stop")
+          check(status_in_hold.size() == 3 && status_in_hold[1][16], $sformatf("loss cause is the DCO stop (RESET_STATUS %08h)",
+                status_in_hold.size() == 3 ? status_in_hold[1] : 0));
+        else
+          check(status_in_hold.size() == 3 && status_in_hold[1][18:17] != 2'b00,
+                $sformatf("loss cause is PLL_ADC lock or the FIFO window (RESET_STATUS %08h)",
+                          status_in_hold.size() == 3 ? status_in_hold[1] : 0));
+        check(counters_in_hold.size() == 16 && counters_in_hold == counters_before, "counters kept through the loss");
+        check(hold_fall - dco_returned_at >= 100000.0 && hold_fall - dco_returned_at <= 200000.0,
+              $sformatf("dsp released %0.2f us after the DCO returned", (hold_fall - dco_returned_at) / 1000.0));
+        check(dsp_holds_after_event == 1, $sformatf("dsp held %0d times", dsp_holds_after_event));
+      end
+
+      "eth_tx_reset": begin
+        check(eth_tx_reset_datagram >= 0, "the eth_tx reset request landed while a datagram was on the wire");
+        if (eth_tx_reset_datagram >= 0 && eth_tx_reset_datagram < captured.size())
+          check(eth_tx_reset_rise >= captured[eth_tx_reset_datagram].finish && eth_tx_reset_rise > 0,
+                $sformatf("eth_tx reset %0.2f us after the datagram ended", (eth_tx_reset_rise -
+                          captured[eth_tx_reset_datagram].finish) / 1000.0));
+        check(compared_count() == expected.size(), $sformatf("%0d datagrams captured, %0d expected", compared_count(),
+                                                            expected.size()));
+        check(capture_resets_after_event == 0 && dsp_holds_after_event == 0, "capture and dsp not reset by eth_tx");
+      end
+
+      "eth_rx_reset": begin
+        check(arp_replies.size() == 1, $sformatf("one ARP reply for the two requests, %0d seen", arp_replies.size()));
+        if (arp_replies.size() > 0) begin
+          check(arp_reply_fault(arp_replies[0]) == "", {"ARP reply to the request in the first eth_rx cycle is correct",
+                arp_reply_fault(arp_replies[0]) == "" ? "" : {": ", arp_reply_fault(arp_replies[0])}});
+          check(arp_replies[0].start > arp_sent_after_reset && arp_sent_after_reset > 0,
+                "the ARP reply follows the request sent after the reset");
+        end
+        check(compared_count() == expected.size(), $sformatf("%0d datagrams captured, %0d expected", compared_count(),
+                                                            expected.size()));
+        check(capture_resets_after_event == 0 && dsp_holds_after_event == 0 && eth_tx_reset_rise < 0,
+              "capture, dsp and eth_tx not reset by eth_rx");
+      end
+    endcase
+  endtask
+
   // END OF RUN
   initial begin
-    int reported = 0;
     #(run_us * 1000.0);
     wait (!in_frame);
     $display("[%0.2f us] end of run", $realtime / 1000.0);
 
-    foreach (captured[position]) compare_datagram(position, captured[position]);
-    if (dsp_reset_after >= 0) begin
+    // A register run ends after the read-back
+    $display("MISO changed %0.1f to %0.1f ns after the master raised SCLK", spi_earliest_change_ns, spi_latest_change_ns);
+    if (registers_only) begin
+      check(registers_done, "register read-back finished");
+      check(spi_setup_violations == 0 && spi_window_violations == 0,
+          $sformatf("MISO met the master setup and hold times (%0d bits late, %0d changes outside %0.0f to %0.0f ns)",
+                    spi_setup_violations, spi_window_violations, spi_hold_ns, 2.0 * spi_half_ns - spi_setup_ns));
+      $finish;
+    end else
+      check_run();
+  end
+
+  task automatic check_run();
+    if (traffic_event())
+      check_traffic_after_event();
+    else
+      foreach (captured[position]) compare_datagram(position, captured[position], position);
+    if (event_name == "" && dsp_reset_after >= 0) begin
       check(reset_datagram >= 0, "the host dsp reset landed while a datagram was on the wire");
       check(captured.size() == reset_datagram + 1 || reset_datagram < 0,
             $sformatf("datagrams after the dsp reset: %0d captured, the last expected is %0d", captured.size(), reset_datagram));
-    end else
-      check(captured.size() == expected.size(), $sformatf("%0d datagrams captured, %0d expected", captured.size(), expected.size()));
+    end else if (event_name == "")
+      check(compared_count() == expected.size(), $sformatf("%0d datagrams captured, %0d expected", compared_count(), expected.size()));
     check(short_gaps == 0, $sformatf("inter-frame gaps of at least 12 bytes (%0d short)", short_gaps));
     check(composite_checked > 1000 && composite_mismatches == 0,
           $sformatf("corrected composite equals the model on %0d of %0d samples", composite_checked - composite_mismatches,
@@ -522,13 +950,21 @@ module tb_top;
       $display("link %0d: FRAMES_OK %0d CRC_ERRORS %0d OVERFLOWS %0d SYNC_LOSSES %0d", link, words[4 * link],
                words[4 * link + 1], words[4 * link + 2], words[4 * link + 3]);
     if (error_link >= 0) check(words[4 * error_link + 1] >= 1, "CRC_ERRORS counts the ADC data error");
+    spi_read_words(16'h0110, 32, words);
+    for (int link = 0; link < LINKS; link++)
+      $display("link %0d: LOCK_LOSSES %0d %0d %0d MISALIGN %0d %0d REMOD_LATE %0d %0d", link, words[4 * link],
+               words[4 * link + 1], words[4 * link + 2], words[16 + link], words[20 + link], words[24 + link], words[28 + link]);
     spi_read_words(16'h0130, 2, words);
-    check(words[0] == 32'd0 || dco_gap_at_us >= 0, $sformatf("CLOCK_LOSSES %0d", words[0]));
+    check(words[0] == ((event_name == "dco_stop" || event_name == "dco_gap") ? 32'd1 : 32'd0),
+          $sformatf("CLOCK_LOSSES %0d", words[0]));
+    if (event_name != "") check_event_outcome();
     spi_read(16'h0012, value);
     $display("LOCK_STATUS %08h", value);
-    check(spi_setup_violations == 0, "MISO met the master setup time");
+    check(spi_setup_violations == 0 && spi_window_violations == 0,
+          $sformatf("MISO met the master setup and hold times (%0d bits late, %0d changes outside %0.0f to %0.0f ns)",
+                    spi_setup_violations, spi_window_violations, spi_hold_ns, 2.0 * spi_half_ns - spi_setup_ns));
     $finish;
-  end
+  endtask
 
   final tb_report(passed, failed);
 
