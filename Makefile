@@ -59,3 +59,4 @@ pnr-seeds: $(BUILD)/synth/fusilier.json
 	done; wait; \
 	for seed in $(SEEDS); do tail -1 $(BUILD)/pnr/seed$$seed.out; done; \
 	python3 flow/summarize_seeds.py $(GRADE) $(SEEDS)
+include flow/release.mk

@@ -1,0 +1,79 @@
+RELEASE_OUT := build/release
+RELEASE_GRADE ?= 8
+RELEASE_SEEDS ?= $(shell cat flow/seed.txt) 2 3 4
+RELEASE_STEP := flow/release/run_step.sh
+RELEASE_CELLS := /usr/local/share/yosys/ecp5
+RELEASE_NETLIST := $(RELEASE_OUT)/netlist/fusilier_flat.v
+RELEASE_VVP := $(RELEASE_OUT)/netlist/netlist_smoke_tb.vvp
+RELEASE_MODELS := tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/EHXPLLL.v \
+                  tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv
+
+.PHONY: release release-checks release-synth release-netlist release-pnr release-ports release-smoke release-fourstate \
+        release-coverage release-rates release-summary
+
+# FULL-SIZE CHECKS, OUTSIDE CI
+# Every step runs side by side with its own log and status file, and the summary fails on a missing status.
+release:
+	mkdir -p $(RELEASE_OUT)
+	rm -f $(RELEASE_OUT)/*.status $(RELEASE_OUT)/*.md
+	-$(MAKE) -f flow/release.mk -k -j 6 release-checks
+	$(MAKE) -f flow/release.mk release-summary
+
+release-checks: release-pnr release-ports release-smoke release-fourstate release-coverage release-rates
+
+release-summary:
+	python3 flow/release/summarize.py $(RELEASE_OUT)
+
+# SYNTHESIS AND GATE-LEVEL NETLIST
+release-synth:
+	$(RELEASE_STEP) synth 5400 $(MAKE) synth
+
+# The cell models are flattened by yosys because Icarus elaborates the generate blocks of 80,000
+# TRELLIS_FF instances in quadratic time. The synthesis JSON carries empty boxes of the parameterized
+# cells, and the cells keep their specify blocks, so both are deleted first or flatten leaves the cells.
+# Hiding the hierarchical names and removing their aliases makes the file about ten times smaller.
+$(RELEASE_NETLIST): build/synth/fusilier.json
+	mkdir -p $(dir $@)
+	yosys -q -l $(RELEASE_OUT)/netlist/yosys.log -p " \
+	  read_json $<; \
+	  delete =A:blackbox; \
+	  read_verilog -I $(RELEASE_CELLS) $(RELEASE_CELLS)/common_sim.vh $(RELEASE_CELLS)/ccu2c_sim.vh; \
+	  hierarchy -top fusilier_top; \
+	  delete */t:\$$specify* */t:\$$specrule; \
+	  proc; \
+	  flatten -wb; \
+	  rename -hide w:*.*; \
+	  opt_clean; \
+	  write_verilog -noattr $@.tmp"
+	mv $@.tmp $@
+
+# EHXPLLL comes from tb/netlist because Icarus does not take the ref arguments of the SystemVerilog model.
+$(RELEASE_VVP): $(RELEASE_NETLIST) tb/netlist/netlist_smoke_tb.sv $(RELEASE_MODELS)
+	iverilog -g2012 -o $@ -s netlist_smoke_tb tb/netlist/netlist_smoke_tb.sv $(RELEASE_MODELS) $(RELEASE_NETLIST)
+
+release-netlist: release-synth
+	$(RELEASE_STEP) netlist 3600 $(MAKE) -f flow/release.mk $(RELEASE_VVP)
+
+# PLACE AND ROUTE ON FOUR SEEDS
+release-pnr: release-synth
+	$(RELEASE_STEP) pnr 10800 flow/release/pnr.sh $(RELEASE_GRADE) $(RELEASE_SEEDS)
+
+# PINS AND I/O STANDARDS
+release-ports: release-netlist
+	$(RELEASE_STEP) ports 1800 flow/release/ports.sh
+
+# NETLIST SMOKE TEST AGAINST THE RTL
+release-smoke: release-netlist
+	$(RELEASE_STEP) smoke 7200 flow/release/smoke.sh
+
+# FOUR-STATE RUN IN ICARUS
+release-fourstate: release-netlist
+	$(RELEASE_STEP) fourstate 7200 flow/release/fourstate.sh
+
+# LINE COVERAGE
+release-coverage:
+	$(RELEASE_STEP) coverage 7200 flow/release/coverage.sh
+
+# FULL-LENGTH RATES
+release-rates:
+	$(RELEASE_STEP) rates 7200 flow/release/rates.sh

@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+USAGE = re.compile(r"^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):\s+(\d+)/\s*(\d+)\s+(\d+)%")
+EXIT = re.compile(r"^nextpnr exit (\d+)$")
+
+
+def fresh(path, start):
+    return path.is_file() and path.stat().st_mtime >= start
+
+
+def problems_in(path, last_line):
+    # A checker that crashed leaves a summary without its closing line, which is a failure, not a clean result.
+    text = path.read_text().splitlines()
+    problems = [line[len("problem: "):] for line in text if line.startswith("problem: ")]
+    if not any(re.match(last_line, line) for line in text):
+        problems.append(f"{path.name} has no '{last_line}' line, so its check did not complete")
+    return problems
+
+
+def seed_result(grade, seed, start):
+    out = ROOT / f"build/pnr/grade{grade}_seed{seed}"
+    log, timing, crossings, bitstream = (out / name for name in ("nextpnr.log", "timing.txt", "crossings.txt", "fusilier.bit"))
+    result = {"seed": seed, "notes": [], "clocks": []}
+
+    # A file left over from an earlier run counts as missing.
+    if not fresh(log, start):
+        result.update(nextpnr="no log", usage="-", timing="not run", crossings="not run", bitstream="no", met=False)
+        result["notes"].append(f"{log} was not written by this run")
+        return result
+
+    text = log.read_text(errors="replace").splitlines()
+    codes = [int(match[1]) for line in text if (match := EXIT.match(line))]
+    usage = {}
+    for line in text:
+        if match := USAGE.match(line):
+            usage[match[1]] = f"{match[2]}/{match[3]} ({match[4]} %)"
+    errors = [line for line in text if line.startswith("ERROR:")]
+    result["nextpnr"] = f"exit {codes[-1]}" if codes else "no exit line"
+    result["usage"] = usage.get("TRELLIS_COMB", "not reported")
+    result["notes"].extend(errors[:3])
+
+    timing_problems = problems_in(timing, r"hold: \d+ violation lines") if fresh(timing, start) \
+        else ["no timing summary from this run"]
+    crossing_problems = problems_in(crossings, r"\d+ crossing endpoints in the routed design") if fresh(crossings, start) \
+        else ["no crossing summary from this run"]
+    if fresh(timing, start):
+        result["clocks"] = [line for line in timing.read_text().splitlines() if not line.startswith("problem: ")]
+    result["timing"] = "met" if not timing_problems else f"{len(timing_problems)} problems"
+    result["crossings"] = "bounded" if not crossing_problems else f"{len(crossing_problems)} problems"
+    result["bitstream"] = "yes" if fresh(bitstream, start) else "no"
+    result["notes"].extend(timing_problems[:5] + crossing_problems[:5])
+    result["met"] = (codes[-1:] == [0] and not timing_problems and not crossing_problems and result["bitstream"] == "yes")
+    return result
+
+
+def main():
+    grade, start_file, seeds = sys.argv[1], Path(sys.argv[2]), sys.argv[3:]
+    if not start_file.is_file():
+        sys.exit(f"collect_pnr: {start_file} is missing")
+    start = start_file.stat().st_mtime
+    committed = (ROOT / "flow/seed.txt").read_text().strip()
+    if committed not in seeds or len(set(seeds)) < 4:
+        sys.exit(f"collect_pnr: the seeds {' '.join(seeds)} must be four and include the committed seed {committed}")
+
+    results = [seed_result(grade, seed, start) for seed in seeds]
+    print(f"## Place and route, grade {grade}\n")
+    print("| Seed | nextpnr | Logic cells | Timing | Crossings | Bitstream | Verdict |")
+    print("|---|---|---|---|---|---|---|")
+    for result in results:
+        label = f"{result['seed']} (committed)" if result["seed"] == committed else result["seed"]
+        print(f"| {label} | {result['nextpnr']} | {result['usage']} | {result['timing']} | {result['crossings']} "
+              f"| {result['bitstream']} | {'met' if result['met'] else 'not met'} |")
+    for result in results:
+        if result["clocks"] or result["notes"]:
+            print(f"\nSeed {result['seed']}:\n\n```")
+            for line in result["clocks"] + result["notes"]:
+                print(line)
+            print("```")
+
+    others = [result for result in results if result["seed"] != committed]
+    committed_met = any(result["met"] for result in results if result["seed"] == committed)
+    others_met = sum(result["met"] for result in others)
+    verdict = committed_met and others_met >= 1
+    print(f"\nCommitted seed {committed} {'met' if committed_met else 'not met'}, "
+          f"{others_met} of {len(others)} other seeds met, release requirement {'met' if verdict else 'not met'}.")
+    return 0 if verdict else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

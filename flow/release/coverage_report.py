@@ -1,0 +1,77 @@
+#!/usr/bin/env python3
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+
+
+def relative(name):
+    path = Path(name)
+    if not path.is_absolute():
+        path = ROOT / path
+    try:
+        return path.resolve().relative_to(ROOT).as_posix()
+    except ValueError:
+        return None
+
+
+def main():
+    info, required = Path(sys.argv[1]), float(sys.argv[2])
+    if not info.is_file():
+        sys.exit(f"coverage_report: {info} is missing")
+
+    # LCOV RECORDS
+    lines = defaultdict(dict)
+    current = None
+    for number, line in enumerate(info.read_text().splitlines(), 1):
+        if line.startswith("SF:"):
+            current = relative(line[3:])
+        elif line.startswith("DA:"):
+            fields = line[3:].split(",")
+            if len(fields) < 2 or not fields[0].isdigit():
+                sys.exit(f"coverage_report: {info}:{number}: cannot parse '{line}'")
+            if current and current.startswith("rtl/"):
+                line_number, count = int(fields[0]), int(fields[1])
+                lines[current][line_number] = max(lines[current].get(line_number, 0), count)
+        elif line == "end_of_record":
+            current = None
+
+    # PER DIRECTORY
+    problems = []
+    directories = sorted({path.parent for path in (ROOT / "rtl").glob("*/*.sv")})
+    print(f"## Line coverage\n\nRequired: {required:.0f} % of the lines in every RTL directory.\n")
+    print("| Directory | Files measured | Lines hit | Lines | Coverage | Verdict |")
+    print("|---|---|---|---|---|---|")
+    unmeasured = []
+    for directory in directories:
+        name = directory.relative_to(ROOT).as_posix()
+        files = sorted(path.relative_to(ROOT).as_posix() for path in directory.glob("*.sv"))
+        measured = [file for file in files if file in lines]
+        # A package with only types and constants has no coverage points, so it is listed but not counted.
+        missing = [file for file in files if file not in lines and not file.endswith("_pkg.sv")]
+        unmeasured.extend(file for file in files if file not in lines)
+        total = sum(len(lines[file]) for file in measured)
+        hit = sum(1 for file in measured for count in lines[file].values() if count > 0)
+        percent = 100.0 * hit / total if total else 0.0
+        passed = total > 0 and percent >= required and not missing
+        if not passed:
+            problems.append(f"{name}: {percent:.1f} % over {len(measured)} of {len(files)} files"
+                            + (f", not measured: {', '.join(Path(file).name for file in missing)}" if missing else ""))
+        print(f"| {name} | {len(measured)} of {len(files)} | {hit} | {total} | {percent:.1f} % | {'pass' if passed else 'fail'} |")
+
+    print("\nPer file:\n\n| File | Lines hit | Lines | Coverage |\n|---|---|---|---|")
+    for file in sorted(lines):
+        total = len(lines[file])
+        hit = sum(1 for count in lines[file].values() if count > 0)
+        print(f"| {file} | {hit} | {total} | {100.0 * hit / total if total else 0.0:.1f} % |")
+    if unmeasured:
+        print("\nNot in any coverage run: " + ", ".join(unmeasured) + ".")
+    print()
+    for problem in problems:
+        print(f"problem: {problem}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,43 @@
+#!/usr/bin/env python3
+import sys
+from pathlib import Path
+
+STEPS = ["synth", "netlist", "pnr", "ports", "smoke", "fourstate", "coverage", "rates"]
+TITLES = {
+    "synth": "Synthesis",
+    "netlist": "Gate-level netlist and Icarus build",
+    "pnr": "Place and route, committed seed and three others",
+    "ports": "Pins and I/O standards",
+    "smoke": "Netlist smoke test against the RTL",
+    "fourstate": "Four-state run after reset",
+    "coverage": "Line coverage, 90 % per RTL directory",
+    "rates": "Full-length rates",
+}
+
+
+def main():
+    out = Path(sys.argv[1])
+    lines = ["# Release checks", "", "| Step | Result | Log |", "|---|---|---|"]
+    failed = 0
+    for step in STEPS:
+        status = out / f"{step}.status"
+        if status.is_file():
+            verdict = status.read_text().strip()
+        else:
+            verdict = "not run, counted as failed"
+        if not verdict.startswith("pass"):
+            failed += 1
+        lines.append(f"| {TITLES[step]} | {verdict} | {out / (step + '.log')} |")
+    lines.append("")
+    lines.append(f"{failed} of {len(STEPS)} steps failed." if failed else "Every step passed.")
+    for step in STEPS:
+        section = out / f"{step}.md"
+        if section.is_file():
+            lines += ["", section.read_text().rstrip()]
+    (out / "summary.md").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines[:len(STEPS) + 6]))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
