@@ -91,3 +91,18 @@ It takes 2.5 s and ends with `10 passed, 0 failed` (31.1 / 32.5 dB, SER 0 in 39,
 - One seed only. The RTL was not run on these scenarios.
 - The gain bias and the weak-link timing were measured but not traced to a line of the estimator.
 - The scratch experiments changed the estimator model only, so they say nothing about the RTL.
+
+## After the estimator's second round
+
+The estimator now steps its track on the pass-2 timeline with SNR-dependent gains, rounds its gain path and ignores outlying measurements (unit section Estimator). The links are acquired one after another, about 5 ms apart (4.3, 9.2, 14.2 and 19.1 ms), so the pilot-only scenarios now run 48 frames and measure from 21 ms, when all four links are tracked.
+
+Commit db19864, `make -C model BUILD=../build/model-acq`, then `build/model-acq/fsic_receiver --scenario tests/cases/CASE.txt --receiver units --diagnose FILE`, seed 1, D1 = D2 = 2,600 samples.
+
+| Run | Link 0 | Link 1 | Link 2 | Link 3 |
+|---|---|---|---|---|
+| pilot_only, units | 36.1 / 37.8 | 36.2 / 38.3 | 31.7 / 33.8 | 30.0 / 31.5 |
+| pilot_only_steady, units | 38.2 / 38.6 | 38.5 / 39.4 | 33.9 / 34.9 | 30.6 / 32.1 |
+
+Figures are stage 1 / stage 2 suppression in dB. Every stage suppresses every interferer by at least 30 dB, the specification's figure. Link 3 at stage 1 meets it with no margin (30.0 dB), and links 2 and 3 miss the 33 dB design figure at stage 1. Pass-3 SER with pilot-only data is 0, 2.6e-3, 5.1e-3 and 7.9e-3 (79,672 to 80,577 data symbols per link).
+
+The short case that CI runs (`tests/cases/ci_units.txt`, one link at a 3,000 Hz/s Doppler rate) now gives 38.7 / 38.9 dB, where the first-round estimator gave 28.5 / 29.8 dB. Not run: other seeds, the RTL of the whole receiver on this scenario (the top-level testbench runs shorter cases).
