@@ -47,4 +47,4 @@ This is the cascade that the plan's arithmetic predicts for soft parallel cancel
 
 ## After the estimator's second round
 
-Commit db19864, 48 frames measured from 21 ms, seed 1. With the units receiver only link 0 is acquired and demodulated (pass-3 SER 7.2e-2, 79,672 symbols); links 1 to 3 are never acquired, because the search on the pass-3 input still sees link 0 at 7.9 dB of suppression with data (decision errors of link 0 at 7 % limit its cancellation). With known parameters (`--receiver reference`) the pass-3 SERs are 5.6e-2, 0.236, 0.382 and 0.653 (79,672 to 80,577 symbols per link). The 1e-3 target is missed on every link, as the arithmetic of the specification and the receiver-structure study predict.
+Commit db19864, 48 frames measured from 21 ms, seed 1. With the units receiver only link 0 is acquired and demodulated (pass-3 SER 7.2e-2, 79,672 symbols); links 1 to 3 are never acquired. Link 0 is suppressed by only 7.9 dB with data, so the search on the pass-3 input still sees it; its 7 % decision errors are the likely limit, but this was not traced further. With known parameters (`--receiver reference`) the pass-3 SERs are 5.6e-2, 0.236, 0.382 and 0.653 (79,672 to 80,577 symbols per link). The 1e-3 target is missed on every link, as the arithmetic of the specification and the receiver-structure study predict.
