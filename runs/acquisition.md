@@ -15,4 +15,4 @@ Commit db19864, `make -C model BUILD=../build/model-acq`, then `build/model-acq/
 
 Every case is acquired at the same time, within the unit section's bound of 169,988 pass-3 samples (4.25 ms). The SER matches QPSK at 4.8 dB (about 8 %), which a wrong alias (a residual of 19.5 kHz) could not give, so the right alias was chosen in every case. The estimator's own harness ran 560 acquisitions at 4.8 dB and chose one wrong alias (`build/estimator/harness_model --monte-carlo 20`, tb/dev/estimator), which then recovers through a track loss and a new search.
 
-In the four-link scenarios the links are acquired one after another, about 5 ms apart, because each is searched on a residual from which the stronger links must first be removed. Not run: acquisition of a weak link under interference at the limits, and other seeds.
+In the four-link pilot-only scenario the links are acquired one after another, at 4.3, 9.2, 14.2 and 19.1 ms. Each is searched on its pass-3 residual, but the cause of the even 5 ms spacing was not traced. Not run: acquisition of a weak link under interference at the limits, and other seeds.
