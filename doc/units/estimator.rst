@@ -108,7 +108,7 @@ The next 80 pilot blocks are measured at the sign correlator peak time n_j = n_p
 
    H_1 = \sum_{k=0}^{15} \overline{p_k}\, y_k, \qquad H_2 = \sum_{k=16}^{31} \overline{p_k}\, y_k, \qquad E = \sum_{k=0}^{31} \overline{p_k}\, y_{k}^{-}, \qquad L = \sum_{k=0}^{31} \overline{p_k}\, y_{k}^{+}
 
-The sums of the block's own sequence are used. A serial CORDIC (24 iterations, 30-bit datapath, angle in 2^32 units per turn) gives the angles a_1 of H_1, a_2 of H_2 and a_C of C = H_1 + H_2, and in COARSE blocks the magnitudes of E, C and L.
+The sums of the block's own sequence are used. A serial CORDIC (24 iterations, 30-bit datapath, angle in 2^32 units per turn) gives the angle a_C of C = H_1 + H_2 in every block. In COARSE blocks it also gives the angles a_1 of H_1 and a_2 of H_2 and the magnitudes of E, C and L.
 
 * COARSE blocks add the wrapped differences a_2 - a_1 into a 40-bit coarse sum, and the three magnitudes into three sums. The half-block centres are 64 samples apart, so half the sum of 64 differences is the carrier phase advance over one slot (2,048 samples), without any wrap. This is the unambiguous estimate.
 * After block 71 the pilot peak lies mu = (L - E) / (2 (2C - E - L)) samples after the on-time taps. This is a parabola through the three magnitude sums, in 1/256 sample, truncated towards zero and limited to +/-128. The coarse sum is replaced by the per-slot advance (coarse sum >> 1) + mu x (W >> 1) x 2^8, where W sums over the 64 blocks the bias slope of each block's sequence.
@@ -266,7 +266,7 @@ A track with no usable measurement for 32 slots, or for 64 slots before the firs
 Parameter records
 ~~~~~~~~~~~~~~~~~
 
-Every step writes two records. The stage 2 record of slot T + 1 (the slot just measured) goes into an 8-entry store that is sent on the pass 3 timeline, and the stage 1 record of slot T + 2 into an 8-entry store that is sent on the pass 2 timeline. A store sends its next record, in slot order, on the first sample of its timeline whose index has reached the record's ``index`` less 256. The stage 1 record is sent 256 samples after its step, and the stage 2 record D2 - 1,792 samples after its step. D2 must be at least 1,792 samples plus the RTL step time (about 40 samples) for the stage 2 record to be on time. That holds for every D2 that the remodulators themselves allow, since they need about 2,360 samples. The longest wait, at D2 = 13,250, is 5.6 slots, so 8 entries suffice.
+Every step writes two records. The stage 2 record of slot T + 1 (the slot just measured) goes into an 8-entry store that is sent on the pass 3 timeline, and the stage 1 record of slot T + 2 into a single register that is sent on the pass 2 timeline. A store sends its next record, in slot order, on the first sample of its timeline whose index has reached the record's ``index`` less 256. The stage 1 record is sent 256 samples after its step, and the stage 2 record D2 - 1,792 samples after its step. D2 must be at least 1,792 samples plus the RTL step time (about 165 samples) for the stage 2 record to be on time. That holds for every D2 that the remodulators themselves allow, since they need about 2,360 samples. The longest wait, at D2 = 13,250, is 5.6 slots, so 8 entries suffice. A stage 1 record always leaves before the next step, so one register holds it.
 
 .. list-table:: Remodulator record for slot U (U = T + 1 for stage 2, a = 0; U = T + 2 for stage 1, a = 1)
    :header-rows: 1
@@ -290,7 +290,7 @@ Every step writes two records. The stage 2 record of slot T + 1 (the slot just m
    * - ``gain_i``, ``gain_q``
      - amplitude, 0. The whole carrier phase is in the NCO fields.
 
-The sequencer needs about 75 cycles for a track step, about 280 for a coarse block with its five CORDIC runs and about 180 for the last block. All of these are far shorter than the 4,096 cycles between pilot blocks. The step must end within the 256 cycles before its stage 1 record is due.
+A CORDIC run takes 301 cycles, so the sequencer needs about 325 cycles for a track step, about 1,530 for a coarse block with its five runs and about 335 for the last block. A FINE block runs only the CORDIC of C. All of these are shorter than the 4,096 cycles between pilot blocks. A track step must end within the 512 cycles (256 samples) before its stage 1 record is due, and the last block within the 512 cycles before the assist leaves.
 
 When a track is lost the step still writes both records, with ``enable`` low, and both stores stop after sending them. All three demodulators then get an assist with ``acquired`` low, ``index`` nine slots ahead and every other field zero. It leaves together with the last stage 1 record. The unit returns to SEARCH (or IDLE when ``enable`` is low).
 
@@ -304,8 +304,8 @@ Interface assumptions
 Ordering rules
 --------------
 
-* A track step on a pass 2 sample uses only measurements that arrived before that sample. The RTL writes a measurement on the cycle it arrives and decides the step three cycles after the sample, behind a three-register selection pipeline, which keeps that order.
-* The RTL reads the chosen measurement from its ring during the step. A second measurement for the same slot and pass must not arrive while the step runs. A demodulator sends one per block, about 200 samples after it, and the step comes 512 samples after the block.
+* A track step on a pass 2 sample uses only measurements that arrived before that sample. The RTL writes a measurement's tag and SNR on the cycle it arrives and decides the step three cycles after the sample, behind a three-register selection pipeline, which keeps that order. The rest of the measurement reaches the ring's block RAM within two cycles, pass 1 first when both passes deliver in the same cycle.
+* The RTL reads the chosen measurement from its ring at the start of the step. A second measurement for the same slot and pass must not arrive while the step runs. A demodulator sends one per block, about 200 samples after it, and the step comes 512 samples after the block.
 * After a rejected block the search restarts one sample late. The sample that follows the rejected block's last window sample is not searched, in the model as in the RTL. After a lost track the first pass 3 sample that follows the step is not searched either.
 * Acquisition decisions take ten cycles in the RTL. A measurement that arrives within those cycles of the sample ending block 79 can be kept by the model and cleared by the RTL. Demodulators of a link that is not yet acquired send no measurements, so this only matters when a demodulator keeps sending after a lost track.
 * Records and assists leave on a sample of their timeline in the model and two cycles later in the RTL.
@@ -467,13 +467,14 @@ The development harness in ``tb/dev/estimator`` drives the Verilated RTL (all fo
 
 ``harness --monte-carlo 20`` (model only) repeats the acquisition of every link at 4.8 dB for +/-25, +/-19.5, +/-9.76 and 0 kHz with random delay, phase and noise, 560 acquisitions in all. Every link was acquired with the right frame slot and a timing error under 0.21 sample. One acquisition (link 1 at 19.5 kHz) came out 12.2 kHz off, so the alias choice fails about once in 500 at this SINR. The demodulators then never lock, and the track is dropped after 64 slots and searched again.
 
-All 5,568 records of the ten cases matched between RTL and model, and every case met its tracking bound. To show that the checks can fail, we built the harness once against a model whose stage 2 phase was one LSB off, which gave 2,761 mismatches in 5,568 records (every stage 2 record) and failed all ten cases, and once (model only) with a carrier phase gain of 1 instead of 1/2 in the middle and high classes, which failed ``pass_select`` at 3.50 % against a bound of 3.43 %. Both changes were made in scratch copies.
+All 5,568 records of the ten cases matched between RTL and model, with and without ``FSIC_FUSED_CARRY``, and every case met its tracking bound. To show that the checks can fail, we built the harness once against a model whose stage 2 phase was one LSB off, which gave 2,761 mismatches in 5,568 records (every stage 2 record) and failed all ten cases, and once (model only) with a carrier phase gain of 1 instead of 1/2 in the middle and high classes, which failed ``pass_select`` at 3.50 % against a bound of 3.43 %. Both changes were made in scratch copies. For the fused build we left out the D input of the inverting chain function of the block accumulators, again in a scratch copy, and ``short_frame`` gave 175 mismatches in 626 records.
 
-The independent unit testbench (``make -C tb/unit/estimator test``) passes 15 checks and fails two. Both come from the 64-block coarse average and not from the tracking. Its acquisition bound of 104,452 samples predates that average, against the 169,988 samples derived above, and its ``acq_plus_9k77`` case resets in slot 70, before an acquisition of 80 blocks can finish, so it sees no assist. The assist now leaves 2 cycles after the model's, within the six cycles that the testbench allows.
+The independent unit testbench (``make -C tb/unit/estimator test``) passes all 16 of its checks. The assist leaves 2 cycles after the model's, within the six cycles that the testbench allows.
 
 .. code-block:: sh
 
    make -C tb/dev/estimator test            # RTL against model, all cases
+   make -C tb/dev/estimator test-fused      # the same with the carry-cell adders
    make -C tb/dev/estimator model           # model alone, with error figures
    build/estimator/harness_model --monte-carlo 20
    make -C tb/dev/estimator pnr             # synthesis and out-of-context place and route, three seeds
@@ -481,7 +482,7 @@ The independent unit testbench (``make -C tb/unit/estimator test``) passes 15 ch
 Resources and timing
 --------------------
 
-Synthesis (``yosys``, ``read_slang``, ``synth_ecp5 -nowidelut``) and out-of-context place and route (``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107``) of one estimator give the following. The three seeds run side by side with ``make -C tb/dev/estimator pnr``. The earlier figures are those of the design before the tracking change, with the same commands.
+Synthesis (``yosys``, ``read_slang`` with ``FSIC_FUSED_CARRY`` defined, ``synth_ecp5 -nowidelut``, as the top-level flow synthesizes) and out-of-context place and route (``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107``) of one estimator give the following. ``make -C tb/dev/estimator synth pnr`` runs them, the three seeds side by side. Logic cells are counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4 from the synthesis report, and as TRELLIS_COMB after placement. The earlier figures are those of the design before this change.
 
 .. list-table::
    :header-rows: 1
@@ -490,42 +491,77 @@ Synthesis (``yosys``, ``read_slang``, ``synth_ecp5 -nowidelut``) and out-of-cont
      - Earlier design
      - This design
    * - LUT4 (synthesis)
-     - 5,078
      - 4,691
+     - 3,541
    * - CCU2C (synthesis)
-     - 1,549
      - 1,537
+     - 1,386
    * - TRELLIS_DPR16X4 (synthesis)
-     - 127
      - 138
+     - 79
+   * - Logic cells (synthesis)
+     - 8,317
+     - 6,629
    * - Logic cells (TRELLIS_COMB after placement)
-     - 9,538
      - 9,193
+     - 7,343
    * - Flip-flops
-     - 4,958
      - 3,953
-   * - EBR
+     - 4,220
+   * - EBR (DP16KD)
      - 0
-     - 0
+     - 6
    * - MULT18X18D
      - 2
      - 2
    * - Fmax, seeds 1, 2 and 3 (MHz)
-     - 116.6, 117.4, 121.0
      - 130.2, 134.3, 121.5
+     - 116.0, 122.6, 115.4
 
-The flip-flops went down mainly because the selection pipeline keeps only tag and SNR of each pass and the sequencer reads the chosen entry from its ring, and because the record outputs are read from the stores instead of being held in registers. The table-based popcount, one shared frequency-step product and one distance for the block windows took out about 400 LUT4. The critical path of the earlier design ran from the sequencer state through the accumulator address multiplexer into the block accumulators. The sequencer now reads the accumulators through its own multiplexer, and its state register is one-hot, which gives the margin above. Hold time was not checked separately.
+Implementation
+~~~~~~~~~~~~~~
 
-The fit budget is 2,600 logic cells and 1,600 flip-flops per estimator, and the design is 3.5 and 2.5 times that. The 138 distributed RAMs of the rings and record stores take about 1,000 of the logic cells, at about 7.5 cells each as inferred from the cell counts of the two designs. Most of the rest is the sequencer, which we did not break down further.
+The area was taken out in the following steps, each measured with the synthesis above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Logic cells after (synthesis)
+   * - Earlier design
+     - 8,317
+   * - CORDIC with a one-bit shift per cycle and its add, subtract and start negation in the carry cells; block accumulators in distributed RAM, their terms and sums in fused carry chains
+     - 7,249
+   * - Stage 1 store reduced to one register, stage 2 store in EBR
+     - 7,027
+   * - Measurement payloads of both passes in one EBR store
+     - 6,979
+   * - Timing sums in distributed RAM with one adder
+     - 6,828
+   * - Coarse-block magnitude and phase sums in fused carry chains
+     - 6,705
+   * - Small multiples of the frequency added up one per cycle
+     - 6,629
+
+* The CORDIC shifts each operand right by one bit per cycle instead of through a barrel shifter, so iteration i takes i + 1 cycles and a run 301. The operands are stored already inverted for a subtraction, because an arithmetic shift commutes with inverting every bit. One carry chain per variable then adds, subtracts or, in the load cycle, negates a vector in the left half-plane.
+* A fused adder puts an operand select, gate or inversion into the CCU2C lookup tables. The carry cell's generate comes from the table entries with C and D low, where the second operand is zero, so the generate equals the first operand. The chains are written out in the RTL under ``FSIC_FUSED_CARRY`` and fall back to plain adders otherwise. They are not taken from ``remod_fused_adder`` because the unit testbench compiles only the estimator's own files.
+* A negated term of the block accumulators gets its one as a carry. A term with two negated parts gets the second one in the carry of the accumulator chain, and the term is kept at the accumulator width, which also removes the 21-bit wrap of the earlier design at a full-scale input (the model never wrapped there).
+* A stage 1 record leaves 256 samples after its step, before the next step writes, so one register replaces its store. The stage 2 store keeps index and slot in distributed RAM for the emitter and the other 103 bits in three EBRs, read at the slot being sent.
+* The payload of a measurement (92 bits) waits in a register for the shared write port of three EBRs. The tag, SNR and lock flag stay in distributed RAM and registers for the selection.
+
+``make -C tb/dev/estimator test-fused`` runs the ten harness cases again with ``FSIC_FUSED_CARRY`` defined and the behavioural carry cell in ``tb/dev/estimator/CCU2C.sv``, so the carry-cell tables are simulated as well as the plain adders.
+
+The fit budget is 2,600 logic cells per estimator, and the design is about 2.5 times that. Most of the remaining logic is the sequencer, in which every state has its own adders and every register its own input multiplexer. The worst paths of the three seeds (8.2 to 8.7 ns) run between sequencer registers through its step decisions. Hold time was not checked separately.
 
 Known issues
 ------------
 
-* The unit is far above its fit budget of 2,600 logic cells and 1,600 flip-flops (see `Resources and timing`_), so four estimators do not fit the device next to the other units. Most of the logic is still the sequencer, in which every state has its own adders and every register its own input multiplexer. The next step is a sequencer with one 42-bit adder and shifter, its operands in a register file of distributed RAM and its steps in a small microcode table, with the measurement rings and the record stores moved into EBR. That is a rewrite of the acquisition and tracking arithmetic and has not been started.
+* The unit is far above its fit budget of 2,600 logic cells (6,629 in synthesis, see `Resources and timing`_), so four estimators do not fit the device next to the other units. The stores are now in EBR, and the CORDIC and block accumulators are small. Most of the logic is the sequencer, in which every state has its own adders and every register its own input multiplexer. The remaining step is a sequencer with one 42-bit adder and shifter, its operands in a register file of distributed RAM and its steps in a small microcode table. That is a rewrite of the acquisition and tracking arithmetic and has not been started.
+* All six EBRs that the budget allows are in use, three of them for the measurement payloads, which save only 48 logic cells. They are the first to give back if the EBR budget changes.
 * In ``pilot_only`` and ``pilot_only_steady`` as written (40 frames, measured from 15 ms) link 2 stays below 30 dB and link 3 is not yet acquired, because the links are found about 5 ms apart. Only the 48-frame copies show all four links in steady state, and there links 2 and 3 reach 30 dB but not the 33 dB design figure.
 * The tracking loops are set for the pilot-only scenario's ripple. Against noise alone they pass 1.5 to 2 times the noise of the earlier narrow loops, and at 10 dB and above they exceed the 1.4 % allowance of the specification's cancellation budget. The development harness now checks against the loop noise instead. Doppler-rate tracking (the ``rate`` field) would let the frequency gains come down again.
 * Pass 3 measurements are not used, although they are 0.4 to 0.8 dB better than pass 2 in the composed receiver.
-* The independent unit testbench fails two checks that come from the 64-block acquisition (see `Verification`_). The receiver model's ``units_clean_link`` test (80 slots) fails for the same reason, before and after this change.
+* The receiver model's ``units_clean_link`` test (80 slots) fails because an acquisition of 80 blocks cannot finish in it. We did not rerun it for this change, which leaves the model untouched.
 * The alias choice fails about once in 500 acquisitions at 4.8 dB, all seen on link 1, whose regular sequence has the largest bias slope.
 * The ``pilot_i``, ``pilot_q`` scale and the ``meas.phase`` reference are assumptions (see `Interface assumptions`_). The gain records of the composed receiver are still 0.06 to 0.12 dB low on links 0, 2 and 3, which may come from that scale.
 * Re-centring assists to a demodulator that has lost lock while the track is good are not sent. A demodulator that drops out stays out until the track itself is lost.

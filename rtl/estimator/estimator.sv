@@ -49,7 +49,7 @@ module estimator
   typedef enum logic [5:0] {
     F_IDLE,
     F_ARGMAX, F_SHIFT,
-    F_FIRST, F_FIRST2, F_SECOND, F_BLOCK, F_EARLY, F_LATE, F_SIDE, F_SUMS, F_SUMS2, F_SUMS3,
+    F_FIRST, F_FIRST2, F_GAP, F_SECOND, F_BLOCK, F_EARLY, F_LATE, F_SIDE, F_SUMS, F_SUMS2, F_SUMS3,
     F_SPREAD, F_SIGN, F_SHIFTED, F_DIVIDE, F_BIAS, F_BIAS2, F_BIAS3,
     F_FINISH, F_FINISH2, F_FRAMES, F_FINISH3, F_FINISH4, F_FINISH5, F_FINISH6, F_FINISH7, F_FINISH8,
     F_PREDICT, F_PREDICT2, F_PREDICT3, F_PREDICT4, F_VECTOR, F_VECTOR2, F_ERROR, F_PRODUCT, F_PRODUCT2,
@@ -88,21 +88,6 @@ module estimator
 
   function automatic logic [3:0] next_frame_slot(input logic [3:0] frame_slot, input logic [3:0] slots);
     return frame_slot + 4'd1 >= slots ? 4'd0 : frame_slot + 4'd1;
-  endfunction
-
-  // Multiples of the frequency for the small integer steps of a prediction.
-  function automatic logic [31:0] times(input logic signed [23:0] freq, input logic signed [15:0] count);
-    logic [31:0] f;
-    f = 32'($signed(freq));
-    case (count)
-      16'sd1:  times = f;
-      16'sd2:  times = f << 1;
-      16'sd3:  times = (f << 1) + f;
-      -16'sd1: times = -f;
-      -16'sd2: times = -(f << 1);
-      -16'sd3: times = -((f << 1) + f);
-      default: times = '0;
-    endcase
   endfunction
 
   // Squares come from a table so that they stay out of the multipliers.
@@ -240,7 +225,7 @@ module estimator
   logic [15:0] index_a, index_b, index_c;
   logic        enable_a, enable_b, enable_c, path_a, path_b, path_c, full_a, full_b, full_c;
   logic               window_c, window_first_c, window_last_c;
-  logic [4:0]         window_slot_c;
+  logic [2:0]         window_offset_c;
   logic [15:0] block_end, tap_base;
   logic signed [15:0] window_distance;
   assign window_distance = difference(index_b, block_end);
@@ -253,14 +238,14 @@ module estimator
       window_c <= window_distance >= -16'sd2 && window_distance <= 16'sd2;
       window_first_c <= window_distance == -16'sd2;
       window_last_c <= window_distance == 16'sd2;
-      for (int d = 0; d < 5; d++) window_slot_c[d] <= window_distance == 16'(d - 2);
+      window_offset_c <= 3'(window_distance + 16'sd2);
     end
   end
 
   // BLOCK ACCUMULATORS
   // Taps one sample early, on time and one sample late follow each other within a symbol.
-  // Each sequence keeps its four complex sums in registers with one pair of adders. The sequencer
-  // reads them through its own multiplexer, which keeps its state off the accumulation path.
+  // Each sequence keeps its four complex sums in distributed RAM, one copy for the taps and one
+  // that the sequencer reads, so that its state stays off the accumulation path.
   localparam int ACC_WIDTH = 26;
 
   logic [15:0]        tap_offset;
@@ -268,11 +253,9 @@ module estimator
   logic [1:0]         tap_kind;
   logic [4:0]         tap_symbol;
   logic signed [19:0] hold_boxcar_i, hold_boxcar_q;
-  logic signed [20:0] term_i [2];
-  logic signed [20:0] term_q [2];
   logic [1:0]         fsm_address, tap_address;
-  logic [2*ACC_WIDTH-1:0] acc_memory [2][4];
   logic [2*ACC_WIDTH-1:0] acc_read [2];
+  logic [2*ACC_WIDTH-1:0] acc_copy [2];
   logic signed [ACC_WIDTH-1:0] acc_i, acc_q;
   logic               acc_write, fsm_sequence;
 
@@ -282,11 +265,11 @@ module estimator
   assign tap_address = {tap_kind != 2'd1, tap_kind == 2'd1 ? tap_symbol[4] : tap_kind[1]};
   // The sequencer reads a registered copy, one cycle after it sets the address.
   always_ff @(posedge clk) begin
-    acc_i <= $signed(acc_memory[fsm_sequence][fsm_address][2*ACC_WIDTH-1:ACC_WIDTH]);
-    acc_q <= $signed(acc_memory[fsm_sequence][fsm_address][ACC_WIDTH-1:0]);
+    acc_i <= $signed(acc_copy[fsm_sequence][2*ACC_WIDTH-1:ACC_WIDTH]);
+    acc_q <= $signed(acc_copy[fsm_sequence][ACC_WIDTH-1:0]);
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     if (valid[1]) begin
       tap_valid <= (mode == COARSE || mode == FINE) && path1 && tap_offset <= 16'd126 && tap_offset[1:0] != 2'd3;
       tap_kind <= tap_offset[1:0];
@@ -295,23 +278,106 @@ module estimator
       hold_boxcar_i <= boxcar_i;
       hold_boxcar_q <= boxcar_q;
     end
-    for (int s = 0; s < 2; s++) begin
-      logic a, b;
-      a = s == 0 ? REGULAR[2*tap_symbol] : FRAME_START[2*tap_symbol];
-      b = s == 0 ? REGULAR[2*tap_symbol+1] : FRAME_START[2*tap_symbol+1];
-      term_i[s] <= (a ? -21'(hold_boxcar_i) : 21'(hold_boxcar_i)) + (b ? -21'(hold_boxcar_q) : 21'(hold_boxcar_q));
-      term_q[s] <= (a ? -21'(hold_boxcar_q) : 21'(hold_boxcar_q)) - (b ? -21'(hold_boxcar_i) : 21'(hold_boxcar_i));
+
+  // Chains 0 to 3 form the derotated terms and chains 4 to 7 add them to the sums. A negated
+  // operand is inverted in its chain and gets its one in a carry, the term's second one in
+  // the accumulator chain that follows.
+  localparam int CHAINS = 8;
+
+  logic [ACC_WIDTH-1:0] chain_a [CHAINS];
+  logic [ACC_WIDTH-1:0] chain_a_control [CHAINS];
+  logic [ACC_WIDTH-1:0] chain_b [CHAINS];
+  logic [ACC_WIDTH-1:0] chain_b_control [CHAINS];
+  logic                 chain_carry [CHAINS];
+  logic [ACC_WIDTH-1:0] chain_sum [CHAINS];
+  logic [ACC_WIDTH-1:0] term [4];
+  logic [3:0]           term_carry;
+
+  for (genvar s = 0; s < 2; s++) begin : terms
+    logic a, b;
+    logic [ACC_WIDTH-1:0] old_i, old_q;
+    logic [2*ACC_WIDTH-1:0] bank [4];
+    logic [2*ACC_WIDTH-1:0] copy [4];
+
+    assign a = s == 0 ? REGULAR[2*tap_symbol] : FRAME_START[2*tap_symbol];
+    assign b = s == 0 ? REGULAR[2*tap_symbol+1] : FRAME_START[2*tap_symbol+1];
+
+    // in phase, then quadrature
+    assign chain_a[2*s] = ACC_WIDTH'(hold_boxcar_i);
+    assign chain_a_control[2*s] = {ACC_WIDTH{a}};
+    assign chain_b[2*s] = ACC_WIDTH'(hold_boxcar_q);
+    assign chain_b_control[2*s] = {ACC_WIDTH{b}};
+    assign chain_carry[2*s] = a;
+    assign chain_a[2*s+1] = ACC_WIDTH'(hold_boxcar_q);
+    assign chain_a_control[2*s+1] = {ACC_WIDTH{a}};
+    assign chain_b[2*s+1] = ACC_WIDTH'(hold_boxcar_i);
+    assign chain_b_control[2*s+1] = {ACC_WIDTH{!b}};
+    assign chain_carry[2*s+1] = a;
+
+    always_ff @(posedge clk) begin
+      term[2*s] <= chain_sum[2*s];
+      term[2*s+1] <= chain_sum[2*s+1];
+      term_carry[2*s] <= b;
+      term_carry[2*s+1] <= !b;
     end
+
+    assign acc_read[s] = bank[tap_address];
+    assign acc_copy[s] = copy[fsm_address];
+    assign old_i = acc_read[s][2*ACC_WIDTH-1:ACC_WIDTH];
+    assign old_q = acc_read[s][ACC_WIDTH-1:0];
+
+    for (genvar c = 0; c < 2; c++) begin : sums
+      assign chain_a[4+2*s+c] = c == 0 ? old_i : old_q;
+      assign chain_a_control[4+2*s+c] = {ACC_WIDTH{!tap_first}};
+      assign chain_b[4+2*s+c] = term[2*s+c];
+      assign chain_b_control[4+2*s+c] = '1;
+      assign chain_carry[4+2*s+c] = term_carry[2*s+c];
+    end
+
+    always_ff @(posedge clk)
+      if (acc_write) begin
+        bank[tap_address] <= {chain_sum[4+2*s], chain_sum[4+2*s+1]};
+        copy[tap_address] <= {chain_sum[4+2*s], chain_sum[4+2*s+1]};
+      end
   end
 
-  for (genvar s = 0; s < 2; s++) begin : sums
-    logic signed [ACC_WIDTH-1:0] old_i, old_q;
-    assign acc_read[s] = acc_memory[s][tap_address];
-    assign old_i = tap_first ? '0 : $signed(acc_read[s][2*ACC_WIDTH-1:ACC_WIDTH]);
-    assign old_q = tap_first ? '0 : $signed(acc_read[s][ACC_WIDTH-1:0]);
-    always_ff @(posedge clk)
-      if (acc_write) acc_memory[s][tap_address] <= {old_i + 26'(term_i[s]), old_q + 26'(term_q[s])};
+  // FUSED CARRY CHAINS
+  // Chains below 4 add a ^ a_control and b ^ b_control, the others a & a_control and b & b_control.
+  // Under FSIC_FUSED_CARRY the gates sit in the carry cells, whose generate is the first operand
+  // because the second is zero where C and D are low.
+`ifdef FSIC_FUSED_CARRY
+  function automatic logic [15:0] chain_function(input logic invert);
+    for (int k = 0; k < 16; k++)
+      chain_function[k] = invert ? k[0] ^ k[1] ^ k[2] ^ k[3] : (k[0] & k[1]) ^ (k[2] & k[3]);
+  endfunction
+
+  localparam int CELLS = ACC_WIDTH / 2;
+
+  for (genvar n = 0; n < CHAINS; n++) begin : chains
+    localparam logic [15:0] FUNCTION = chain_function(n < 4);
+    logic [CELLS:0] carry;
+    assign carry[0] = chain_carry[n];
+    for (genvar k = 0; k < CELLS; k++) begin : cells
+      CCU2C #(.INIT0(FUNCTION), .INIT1(FUNCTION), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+        .CIN(carry[k]),
+        .A0(chain_a[n][2*k]), .B0(chain_a_control[n][2*k]), .C0(chain_b[n][2*k]), .D0(chain_b_control[n][2*k]),
+        .A1(chain_a[n][2*k+1]), .B1(chain_a_control[n][2*k+1]), .C1(chain_b[n][2*k+1]), .D1(chain_b_control[n][2*k+1]),
+        .S0(chain_sum[n][2*k]), .S1(chain_sum[n][2*k+1]),
+        .COUT(carry[k+1])
+      );
+    end
   end
+`else
+  for (genvar n = 0; n < CHAINS; n++) begin : chains
+    if (n < 4) begin : invert
+      assign chain_sum[n] = (chain_a[n] ^ chain_a_control[n]) + (chain_b[n] ^ chain_b_control[n])
+                          + ACC_WIDTH'(chain_carry[n]);
+    end else begin : gate
+      assign chain_sum[n] = (chain_a[n] & chain_a_control[n]) + (chain_b[n] & chain_b_control[n])
+                          + ACC_WIDTH'(chain_carry[n]);
+    end
+  end
+`endif
 
   // CORDIC
   logic               cordic_start, cordic_done;
@@ -331,22 +397,40 @@ module estimator
   // Tag and SNR sit in their own small RAM for the selection at next_slot, and the sequencer reads
   // the chosen entry at slot during the step, so a measurement for that slot must not arrive while
   // its step runs (it arrives about 200 samples after its block, the step 512 samples after).
+  // The payloads of both passes share one block RAM. Each arrival waits in its own register
+  // until the write port is free, pass 1 first, which takes at most two cycles.
   logic       ring_locked [2][16];
   head_t      head [2];
-  stored_t    payload [2];
+  stored_t    arrived [2];
+  logic [3:0] arrived_slot [2];
+  logic [1:0] arrived_valid;
+  logic       write_pass;
   logic [1:0] locked_q;
   logic [6:0] slot, next_slot;
 
+  (* ram_style = "block" *) stored_t payloads [32];
+
   for (genvar p = 0; p < 2; p++) begin : rings
-    head_t   heads [16];
-    stored_t memory [16];
+    head_t heads [16];
     always_ff @(posedge clk)
       if (meas[p].strobe) begin
         heads[meas[p].tag[12:9]] <= '{meas[p].tag, $signed(meas[p].snr)};
-        memory[meas[p].tag[12:9]] <= '{meas[p].index, meas[p].frac, meas[p].pilot_i, meas[p].pilot_q, meas[p].phase};
+        arrived[p] <= '{meas[p].index, meas[p].frac, meas[p].pilot_i, meas[p].pilot_q, meas[p].phase};
+        arrived_slot[p] <= meas[p].tag[12:9];
       end
     assign head[p] = heads[next_slot[3:0]];
-    assign payload[p] = memory[slot[3:0]];
+  end
+
+  assign write_pass = !arrived_valid[0];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      arrived_valid <= '0;
+    end else begin
+      for (int p = 0; p < 2; p++)
+        if (meas[p].strobe) arrived_valid[p] <= 1'b1;
+        else if (arrived_valid[p] && write_pass == p[0]) arrived_valid[p] <= 1'b0;
+    end
   end
 
   logic [1:0]         candidate;
@@ -357,9 +441,14 @@ module estimator
   logic signed [15:0] snr_s [2];
   stored_t            chosen;
 
+  // The chosen entry is read one cycle after the track event sets its pass and slot.
+  always_ff @(posedge clk) begin
+    if (arrived_valid[write_pass]) payloads[{write_pass, arrived_slot[write_pass]}] <= arrived[write_pass];
+    chosen <= payloads[{chosen_pass, slot[3:0]}];
+  end
+
   // later pass wins a tie
   assign select_pass = candidate[1] && (!candidate[0] || one_over_zero);
-  assign chosen = payload[chosen_pass];
 
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
@@ -401,7 +490,10 @@ module estimator
   logic [13:0] larger;
   logic [16:0] block_regular, block_frame;
   logic [13:0] block_peak;
-  logic [16:0] timing_sum [5];
+  logic [16:0] timing_sum;
+  logic [4:0]  timing_written;
+  logic [2:0]  timing_address;
+  logic [16:0] timing_sums [8];
   logic        block_event, decision_event, accept_q, frame_q;
 
   assign track_event = pass2e_strobe && difference(index_e, event_index) >= 0 && mode >= WAIT && !busy;
@@ -413,6 +505,7 @@ module estimator
   assign window_end = in_window && window_last_c;
 
   logic [13:0] regular_c, frame_c;
+
   always_ff @(posedge clk) begin
     if (valid[5]) begin
       regular_c <= metric_regular;
@@ -469,6 +562,46 @@ module estimator
   logic [3:0]         frame_steps;
   logic               emitter_reset;
 
+  // The five timing sums sit in distributed RAM, read at the window offset and by the search
+  // for the largest. A sum not yet written in this acquisition reads as zero.
+  assign timing_address = step == F_ARGMAX ? argmax : window_offset_c;
+  assign timing_sum = timing_written[timing_address] ? timing_sums[timing_address] : '0;
+
+  always_ff @(posedge clk)
+    if (in_window && mode == TIMING) timing_sums[window_offset_c] <= timing_sum + 17'(larger);
+
+  // COARSE BLOCK SUMS
+  // The first coarse block clears each sum inside its adder, as the taps do above.
+  localparam int SUM_WIDTH = 40;
+
+  logic [SUM_WIDTH-1:0] coarse_old [4];
+  logic [SUM_WIDTH-1:0] coarse_term [4];
+  logic [SUM_WIDTH-1:0] coarse_total [4];
+
+  assign coarse_old = '{40'(early_sum), 40'(centre_sum), 40'(late_sum), coarse_sum};
+  assign coarse_term = '{40'(early_magnitude), 40'(centre_magnitude), 40'(cordic_magnitude), 40'(half_difference)};
+
+`ifdef FSIC_FUSED_CARRY
+  for (genvar n = 0; n < 4; n++) begin : coarse_chains
+    localparam logic [15:0] FUNCTION = chain_function(1'b0);
+    logic [SUM_WIDTH/2:0] carry;
+    assign carry[0] = 1'b0;
+    for (genvar k = 0; k < SUM_WIDTH / 2; k++) begin : cells
+      CCU2C #(.INIT0(FUNCTION), .INIT1(FUNCTION), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+        .CIN(carry[k]),
+        .A0(coarse_old[n][2*k]), .B0(!first_block), .C0(coarse_term[n][2*k]), .D0(1'b1),
+        .A1(coarse_old[n][2*k+1]), .B1(!first_block), .C1(coarse_term[n][2*k+1]), .D1(1'b1),
+        .S0(coarse_total[n][2*k]), .S1(coarse_total[n][2*k+1]),
+        .COUT(carry[k+1])
+      );
+    end
+  end
+`else
+  for (genvar n = 0; n < 4; n++) begin : coarse_chains
+    assign coarse_total[n] = (first_block ? '0 : coarse_old[n]) + coarse_term[n];
+  end
+`endif
+
   // SHARED MULTIPLIERS
   logic signed [17:0] multiply_a, multiply_b;
   logic signed [35:0] product;
@@ -486,9 +619,18 @@ module estimator
   logic [31:0]  phase_next, phase_now;
   logic signed [15:0] step_next;
 
-  // One small-step product serves the track start, the prediction and the records.
-  logic [31:0]  frequency_times;
-  assign frequency_times = times(freq, step == F_RECORD3 ? step_next : count_step);
+  // SMALL MULTIPLES OF THE FREQUENCY
+  // The track start, the prediction and the records need f times a step of -3 to 3, which is
+  // added up one f per cycle while the step counts down to zero. A step outside that range
+  // counts as zero.
+  logic signed [15:0] multiple_count;
+  logic               multiple_done, multiple_negative;
+  logic [31:0]        multiple_sum;
+
+  assign multiple_count = step == F_RECORD3 ? step_next : count_step;
+  assign multiple_done = multiple_count == 16'sd0 || multiple_count > 16'sd3 || multiple_count < -16'sd3;
+  assign multiple_negative = multiple_count < 0;
+  assign multiple_sum = partial + (freq_word ^ {32{multiple_negative}}) + 32'(multiple_negative);
   logic         record_enable;
   demod_assist_t assist_record;
   logic         assist_pending, stop_pending, stop_release;
@@ -588,8 +730,8 @@ module estimator
           step <= mode == TIMING ? (block == 7'(TIMING_BLOCKS - 1) ? F_ARGMAX : F_IDLE) : F_FIRST;
           fsm_address <= 2'b00;
           fsm_sequence <= frame_q;
-          argmax <= 3'd1;
-          shift_best <= timing_sum[0];
+          argmax <= 3'd0;
+          shift_best <= '0;
           shift <= -3'sd2;
         end
       end
@@ -623,7 +765,7 @@ module estimator
               block <= '0;
               block_end <= where + 16'd4096;
               last_frame_seen <= 1'b0;
-              for (int d = 0; d < 5; d++) timing_sum[d] <= '0;
+              timing_written <= '0;
             end
           end
         end
@@ -638,8 +780,7 @@ module estimator
           block_frame <= block_frame + 17'(frame_c);
           if (larger > block_peak) block_peak <= larger;
         end
-        for (int d = 0; d < 5; d++)
-          if (mode == TIMING && window_slot_c[d]) timing_sum[d] <= timing_sum[d] + 17'(larger);
+        if (mode == TIMING) timing_written[window_offset_c] <= 1'b1;
       end
 
       // TRACK EVENT
@@ -681,8 +822,8 @@ module estimator
 
         // TIMING PHASE
         F_ARGMAX: begin
-          if (timing_sum[argmax] > shift_best) begin
-            shift_best <= timing_sum[argmax];
+          if (timing_sum > shift_best) begin
+            shift_best <= timing_sum;
             shift <= 3'(argmax) - 3'sd2;
           end
           argmax <= argmax + 3'd1;
@@ -701,20 +842,21 @@ module estimator
           cordic_y <= 30'(acc_q);
           hold_i <= 27'(acc_i);
           hold_q <= 27'(acc_q);
-          cordic_start <= 1'b1;
-          step <= F_SECOND;
+          cordic_start <= coarse_block;
+          step <= F_GAP;
         end
-        F_SECOND: if (cordic_done) begin
+        F_GAP: step <= F_SECOND;
+        F_SECOND: if (cordic_done || !coarse_block) begin
           first_angle <= cordic_angle;
           cordic_x <= 30'(acc_i);
           cordic_y <= 30'(acc_q);
           hold_i <= hold_i + 27'(acc_i);
           hold_q <= hold_q + 27'(acc_q);
-          cordic_start <= 1'b1;
+          cordic_start <= coarse_block;
           fsm_address <= 2'b10;
           step <= F_BLOCK;
         end
-        F_BLOCK: if (cordic_done) begin
+        F_BLOCK: if (cordic_done || !coarse_block) begin
           second_angle <= cordic_angle;
           cordic_x <= 30'(hold_i);
           cordic_y <= 30'(hold_q);
@@ -739,9 +881,9 @@ module estimator
           step <= F_SIDE;
         end
         F_SIDE: if (cordic_done) begin
-          early_sum <= (first_block ? 36'sd0 : early_sum) + 36'(early_magnitude);
-          centre_sum <= (first_block ? 36'sd0 : centre_sum) + 36'(centre_magnitude);
-          late_sum <= (first_block ? 36'sd0 : late_sum) + 36'(cordic_magnitude);
+          early_sum <= 36'(coarse_total[0]);
+          centre_sum <= 36'(coarse_total[1]);
+          late_sum <= 36'(coarse_total[2]);
           slope_sum <= (first_block ? 19'sd0 : slope_sum) + 19'(frame_block ? SLOPE_FRAME : SLOPE_REGULAR);
           step <= F_SUMS;
         end
@@ -752,7 +894,7 @@ module estimator
         end
         F_SUMS2: begin
           if (coarse_block) begin
-            coarse_sum <= (first_block ? 40'sd0 : coarse_sum) + 40'(half_difference);
+            coarse_sum <= coarse_total[3];
             fine_sum <= '0;
           end
           fine_term <= fine_term - $signed(coarse_sum[31:0]);
@@ -846,18 +988,23 @@ module estimator
         F_FINISH3: begin
           centre <= (30'(freq) <<< 6) - 30'(freq);
           count_step <= difference(tau[31:16], block_last - 16'd126);
+          partial <= '0;
           tau_next <= tau + (32'd18432 << 16);
           step <= F_FINISH4;
         end
         F_FINISH4: begin
           centre <= centre - (30'(freq) >>> 1);
-          partial <= frequency_times;
           rounded_next <= tau_next + 32'h80;
           step <= F_FINISH5;
         end
         F_FINISH5: begin
           theta <= block_angle - 32'(centre);
-          step <= F_FINISH6;
+          if (multiple_done) begin
+            step <= F_FINISH6;
+          end else begin
+            partial <= multiple_sum;
+            count_step <= count_step - (multiple_negative ? -16'sd1 : 16'sd1);
+          end
         end
         F_FINISH6: begin
           theta <= theta + partial;
@@ -895,20 +1042,25 @@ module estimator
         F_PREDICT: begin
           tau_work <= tau + (32'd2048 << 16) + 32'($signed(period_delta));
           theta_work <= theta + (freq_word << 11);
-          measured_time <= {chosen.index, chosen.frac, 8'd0};
           step <= F_PREDICT2;
         end
         F_PREDICT2: begin
           predicted <= tau_work[31:16];
+          measured_time <= {chosen.index, chosen.frac, 8'd0};
           count_step <= difference(tau_work[31:16], tau[31:16]) - 16'sd2048;
+          partial <= '0;
           cordic_x <= 30'(chosen.pilot_i) <<< 10;
           cordic_y <= 30'(chosen.pilot_q) <<< 10;
           cordic_start <= chosen_enable;
           step <= F_PREDICT3;
         end
         F_PREDICT3: begin
-          partial <= frequency_times;
-          step <= F_PREDICT4;
+          if (multiple_done) begin
+            step <= F_PREDICT4;
+          end else begin
+            partial <= multiple_sum;
+            count_step <= count_step - (multiple_negative ? -16'sd1 : 16'sd1);
+          end
         end
         F_PREDICT4: begin
           theta_work <= theta_work + partial;
@@ -1004,11 +1156,16 @@ module estimator
         F_RECORD2: begin
           rounded_next <= tau_next + 32'h80;
           step_next <= difference(tau_next[31:16], tau[31:16]) - 16'sd2048;
+          partial <= '0;
           step <= F_RECORD3;
         end
         F_RECORD3: begin
-          partial <= frequency_times;
-          step <= F_RECORD4;
+          if (multiple_done) begin
+            step <= F_RECORD4;
+          end else begin
+            partial <= multiple_sum;
+            step_next <= step_next - (multiple_negative ? -16'sd1 : 16'sd1);
+          end
         end
         F_RECORD4: begin
           phase_next <= phase_next + partial;
@@ -1061,29 +1218,64 @@ module estimator
   // emitter waits one cycle after every record for them to follow the new slot.
   logic [1:0] emitter_fire;
 
-  // The output fields are read from the store at the slot last sent, which is not written again
-  // for at least two slots, so only the strobe is a register.
+  // A stage 1 record leaves 256 samples after its step and before the next one, so its store
+  // is one register. Stage 2 records wait up to D2 and are kept in EBR by slot. The output
+  // fields stay at the record last sent until the next step (stage 1) or for at least two
+  // slots (stage 2), so only the strobe is a register.
   for (genvar k = 0; k < STAGES; k++) begin : emitters
     logic         active, ready, fired, strobe, sent;
     logic [6:0]   emitter_slot;
     logic [2:0]   out_slot;
     logic [15:0]  target, index;
-    logic [22:0]  next_head;
+    logic [22:0]  next_head;                // index and slot for the emitter
     record_t      record, written;
-    record_t      memory [8];
-    logic [22:0]  heads [8];                // index and slot for the emitter
     logic [2:0]   write_slot;
 
     assign written = k == 0 ? record_next : record_now;
     assign write_slot = k == 0 ? slot[2:0] + 3'd1 : slot[2:0];
-    always_ff @(posedge clk)
-      if (step == F_EMIT) begin
-        memory[write_slot] <= written;
-        heads[write_slot] <= {written.index, written.slot};
+
+    if (k == 0) begin : single
+      record_t held;
+      always_ff @(posedge clk)
+        if (step == F_EMIT) held <= written;
+      assign next_head = {held.index, held.slot};
+      assign record = held;
+    end else begin : store
+      typedef struct packed {
+        logic               enable;
+        logic [3:0]         frame_slot;
+        logic [15:0]        delay_int;
+        logic [7:0]         delay_frac;
+        logic [31:0]        phase;
+        logic signed [23:0] freq;
+        logic signed [17:0] gain;
+      } body_t;
+
+      (* ram_style = "block" *) body_t bodies [8];
+      logic [22:0] heads [8];
+      logic [22:0] out_head;
+      body_t       body;
+
+      always_ff @(posedge clk)
+        if (step == F_EMIT) begin
+          bodies[write_slot] <= '{written.enable, written.frame_slot, written.delay_int, written.delay_frac,
+                                  written.phase, written.freq, written.gain};
+          heads[write_slot] <= {written.index, written.slot};
+        end
+
+      // The block RAM is read at the slot being sent, so its output is ready with the strobe.
+      always_ff @(posedge clk) begin
+        body <= bodies[emitter_fire[k] ? emitter_slot[2:0] : out_slot];
+        if (emitter_fire[k]) out_head <= next_head;
       end
 
-    assign next_head = heads[emitter_slot[2:0]];
-    assign record = memory[out_slot];
+      assign next_head = heads[emitter_slot[2:0]];
+      always_comb begin
+        record = '{body.enable, out_head[22:7], out_head[6:0], body.frame_slot, body.delay_int,
+                   body.delay_frac, body.phase, body.freq, body.gain};
+      end
+    end
+
     assign strobe = k == 0 ? pass2_strobe : pass3_strobe;
     assign index = k == 0 ? pass2_index : pass3.index;
     assign emitter_fire[k] = active && !fired && strobe && ready && difference(index, target) >= 0;

@@ -6,7 +6,7 @@ RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv $(ROOT
 MODEL := $(ROOT)/model/src/estimator.cpp
 SEEDS := 1 2 3
 
-.PHONY: all test model lint synth pnr clean
+.PHONY: all test test-fused model lint synth pnr clean
 
 all: test
 
@@ -21,6 +21,15 @@ $(BUILD)/sim/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp $(MODEL
 test: $(BUILD)/sim/Vestimator_harness
 	$(BUILD)/sim/Vestimator_harness
 
+# The same comparison with the carry-cell adders that synthesis builds under FSIC_FUSED_CARRY.
+$(BUILD)/sim_fused/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp CCU2C.sv $(MODEL)
+	verilator --cc --exe --build -O2 -j 8 -Wno-fatal --top-module estimator_harness -DFSIC_FUSED_CARRY \
+	  -CFLAGS "-O2 -std=c++17 -I$(abspath $(ROOT))/model/include" \
+	  --Mdir $(BUILD)/sim_fused -o Vestimator_harness CCU2C.sv $(RTL) estimator_harness.sv harness.cpp $(abspath $(MODEL))
+
+test-fused: $(BUILD)/sim_fused/Vestimator_harness
+	$(BUILD)/sim_fused/Vestimator_harness
+
 model:
 	mkdir -p $(BUILD)
 	g++ -O2 -std=c++17 -Wall -Wextra -DMODEL_ONLY -I$(ROOT)/model/include harness.cpp $(MODEL) -o $(BUILD)/harness_model
@@ -30,7 +39,8 @@ synth: $(BUILD)/estimator.json
 
 $(BUILD)/estimator.json: $(RTL)
 	mkdir -p $(BUILD)
-	yosys -q -l $(BUILD)/synth.log -p "read_slang $(RTL) --top estimator; synth_ecp5 -nowidelut -top estimator -json $(BUILD)/estimator.json; stat"
+	yosys -q -l $(BUILD)/synth.log -p "read_slang -v /usr/local/share/yosys/ecp5/cells_bb.v -D FSIC_FUSED_CARRY \
+	  $(ROOT)/tb/dev/remod/ccu2c_stub.sv --blackboxed-module CCU2C $(RTL) --top estimator; synth_ecp5 -nowidelut -top estimator -json $(BUILD)/estimator.json; stat"
 
 pnr: $(BUILD)/estimator.json
 	for seed in $(SEEDS); do \
