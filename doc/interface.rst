@@ -567,8 +567,10 @@ Concurrent requests
        it is applied withdraws it. A pending ARP reply is lost with the
        reset.
    * - Host capture reset during sample traffic
-     - Applied at once. The sample FIFO is re-centred, the sample index
-       carries on from the last sample and no clock loss is recorded.
+     - Applied at once. The sample FIFO is re-centred. The strobe and the
+       sample index keep running, with zero samples while the FIFO refills,
+       so real samples resume on the same index grid within one sample. No
+       clock loss is recorded.
    * - Host dsp reset during sample traffic
      - Applied at once. The sample FIFO is re-centred, the sample index
        restarts at zero and no clock loss is recorded.

@@ -556,7 +556,7 @@ The fit budget is 2,600 logic cells per estimator, and the design is about 2.5 t
 Known issues
 ------------
 
-* The unit is far above its fit budget of 2,600 logic cells (6,629 in synthesis, see `Resources and timing`_), so four estimators do not fit the device next to the other units. The stores are now in EBR, and the CORDIC and block accumulators are small. Most of the logic is the sequencer, in which every state has its own adders and every register its own input multiplexer. The remaining step is a sequencer with one 42-bit adder and shifter, its operands in a register file of distributed RAM and its steps in a small microcode table. That is a rewrite of the acquisition and tracking arithmetic and has not been started.
+* The unit is far above its fit budget of 2,600 logic cells (6,629 in synthesis, see the resources table above), so four estimators do not fit the device next to the other units. The stores are now in EBR, and the CORDIC and block accumulators are small. Most of the logic is the sequencer, in which every state has its own adders and every register its own input multiplexer. The remaining step is a sequencer with one 42-bit adder and shifter, its operands in a register file of distributed RAM and its steps in a small microcode table. That is a rewrite of the acquisition and tracking arithmetic and has not been started.
 * All six EBRs that the budget allows are in use, three of them for the measurement payloads, which save only 48 logic cells. They are the first to give back if the EBR budget changes.
 * In ``pilot_only`` and ``pilot_only_steady`` as written (40 frames, measured from 15 ms) link 2 stays below 30 dB and link 3 is not yet acquired, because the links are found about 5 ms apart. Only the 48-frame copies show all four links in steady state, and there links 2 and 3 reach 30 dB but not the 33 dB design figure.
 * The tracking loops are set for the pilot-only scenario's ripple. Against noise alone they pass 1.5 to 2 times the noise of the earlier narrow loops, and at 10 dB and above they exceed the 1.4 % allowance of the specification's cancellation budget. The development harness now checks against the loop noise instead. Doppler-rate tracking (the ``rate`` field) would let the frequency gains come down again.

@@ -75,13 +75,24 @@ The writer is held, with its pointer at zero, while either ``rst_capture`` or ``
    * - Read state
      - Behaviour
    * - HOLD
-     - read pointer zero, no strobes, ``centred`` low, fault cleared. Entered on ``rst_dsp`` and whenever the writer is seen held.
+     - read pointer zero, fault cleared. Entered on ``rst_dsp`` and whenever the writer is seen held.
    * - FILL
      - waits until the level reaches 8 (half full)
    * - RUN
-     - reads one entry on every cycle that ``read_slot`` marks, ``centred`` high
+     - reads one entry on every cycle that ``read_slot`` marks
 
-The sample index starts at 0 with the first sample after ``rst_dsp``. After a restart caused by a capture reset alone it carries on from the last index, so records that name a future index are not confused by a jump back to zero.
+The sample index starts at 0 with the first sample after ``rst_dsp``. From that sample on, ``sample_phase`` is high on every cycle that ``read_slot`` marks until the next ``rst_dsp``, whether the FIFO has data or not, and the index counts one per strobe. Outside RUN a strobe carries zero codes and ``centred`` is low for it. Before the first sample after ``rst_dsp`` there are no strobes at all, so index 0 is always a real sample.
+
+Capture restart
+~~~~~~~~~~~~~~~
+
+dsp is clocked from PLL_ADC, which stays locked to the DCO through a host capture reset. Because the strobe keeps running, the index keeps counting real time while capture retrains and the FIFO refills. dsp sees the following:
+
+- From the first read slot after the writer is seen held, every strobe carries zero codes with ``centred`` low. The correction treats them as ordinary samples, so a zero code leaves the block as minus the DC estimate.
+- After the FIFO is re-centred, real samples resume on the same index grid. The ADC sample that carries a given index is the one it would have been without the reset, or its neighbour on either side. The read side sees a level of 8 or 9 at every centring, so the FIFO latency can change by one sample, and the demodulator timing loop absorbs that quarter-symbol step.
+- The symbols that fall in the fill are lost. A 9.2 us host capture reset in the top-level testbench gives about 390 zero samples, and the frame that contains them ends with a CRC error. The estimators stay acquired, and from the next frame on every datagram equals the model without a host write. The FIFO codes after the reset follow the driven composite with a shift of 0 samples, where the index that stopped during the refill left a shift of 390.
+
+A dsp reset, a clock loss and a level-window fault all reset dsp, so they restart the index at 0 as before.
 
 Strobe parity
 ~~~~~~~~~~~~~
@@ -179,7 +190,7 @@ Ports
    * - sample_phase
      - out
      - 1
-     - high on one dsp cycle in two while running
+     - high on one dsp cycle in two from the first sample after ``rst_dsp``
    * - sample_index
      - out
      - 16
@@ -187,11 +198,11 @@ Ports
    * - out_i, out_q
      - out
      - 12
-     - codes, valid with ``sample_phase``
+     - codes, valid with ``sample_phase``, zero during a refill
    * - centred
      - out
      - 1
-     - running since the last restart
+     - the codes of the last strobe came from the FIFO (low for a zero fill)
    * - window_fault
      - out
      - 1
@@ -263,7 +274,7 @@ The DCO reaches the ``IDDRX1F`` through the primary clock tree, so it is later a
 Verification
 ------------
 
-``tb/dev/top/tb_frontend.sv`` drives the ADC pins at 240 Mb/s and runs the front end with its clocks and the behavioural ``DELAYF``, ``IDDRX1F`` and ``EHXPLLL`` models. It checks that every output sample follows the one before it in the generated sequence, with matching I and Q, an index one higher, the strobe never on two cycles in a row and always on the same cycle parity between dsp resets. It is run with ``tb/dev/top/sim_frontend.sh``.
+``tb/dev/top/tb_frontend.sv`` drives the ADC pins at 240 Mb/s and runs the front end with its clocks and the behavioural ``DELAYF``, ``IDDRX1F`` and ``EHXPLLL`` models. It checks that every output sample follows the one before it in the generated sequence, with matching I and Q, an index one higher, the strobe never on two cycles in a row and always on the same cycle parity between dsp resets. Zero fills, marked by ``centred`` delayed to the correction output, are skipped. At every restart that is not a dsp reset it also requires the driver sample that carries a given index to move by at most one sample. It is run with ``tb/dev/top/sim_frontend.sh``, which also takes ``SAMPLE_FIFO``.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +284,7 @@ Verification
    * - normal capture, 2,000 samples
      - no error, level 8
    * - capture reset alone in mid-traffic
-     - restart without fault, ``dco_monitor`` keeps toggling
+     - restart without fault, ``dco_monitor`` keeps toggling, index kept on the ADC samples within one
    * - six more capture resets at offsets of 4.3 ns steps
      - strobe parity kept
    * - dsp reset alone in mid-traffic
@@ -293,7 +304,7 @@ Verification
    * - DC removal with a 4,800 unit offset
      - mean output within 64 units of zero after 3 ms
 
-The PLL_ADC model keeps a fixed phase to the DCO, so in this testbench the parity did not change at a capture reset even before ``read_slot`` was added. ``tb/dev/top/tb_sample_phase.sv`` tests the FIFO alone for that reason. It runs on an 80 MHz dsp clock and a 120 MHz DCO, and pauses the DCO by 0.53 ns more at each of 24 capture resets in mid-traffic, then resets dsp alone. It requires one strobe parity from the dsp reset on, an index one higher at every strobe, rising samples with I and Q paired, 200 strobes within the time-out after each restart and no window fault. It is run with ``tb/dev/top/sim_sample_phase.sh``, which takes ``SAMPLE_FIFO`` to run it on another copy of the FIFO.
+The PLL_ADC model keeps a fixed phase to the DCO, so in this testbench the parity did not change at a capture reset even before ``read_slot`` was added. ``tb/dev/top/tb_sample_phase.sv`` tests the FIFO alone for that reason. It runs on an 80 MHz dsp clock and a 120 MHz DCO, and pauses the DCO by 0.53 ns more at each of 24 capture resets in mid-traffic, then resets dsp alone. It requires one strobe parity from the dsp reset on, a strobe every second cycle once the first sample is out, an index one higher at every strobe, zero codes on every strobe with ``centred`` low and none before the first sample, rising real samples with I and Q paired, 200 real samples within the time-out after each restart and no window fault. It is run with ``tb/dev/top/sim_sample_phase.sh``, which takes ``SAMPLE_FIFO`` to run it on another copy of the FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +321,13 @@ The PLL_ADC model keeps a fixed phase to the DCO, so in this testbench the parit
      - 5,478
      - 0
      - PASS
+   * - with ``read_slot``, new checks
+     - 5,478
+     - 0
+     - FAIL (1,032 missed read slots, no zero fill)
+   * - strobe kept through the refill
+     - 5,994 (516 zero fills)
+     - 0
+     - PASS
+
+On the front-end testbench the FIFO without the kept strobe fails the index check at all eight compared capture restarts, by 32 to 40 samples after the short resets and by 189 samples after the deskew restart. The kept strobe passes with no change at any of them.

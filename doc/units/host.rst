@@ -268,12 +268,27 @@ later. A loss is declared only in state 3, on any of three causes:
 
 On a loss, within one ctrl cycle, capture, dsp and PLL_ADC are put in reset, CLOCK_LOSSES
 counts one, FIFO_WINDOW_FAULTS counts one if the fault was among the causes, INT_STATUS.clock_loss
-is set and the causes are latched in RESET_STATUS. Every register, counter and shadow value in
-ctrl is kept. A stopped DCO is declared 1.00 to 1.15 us after its last toggle, against the
+is set and the causes present in that cycle are written to RESET_STATUS. Every register, counter
+and shadow value in ctrl is kept. A stopped DCO is declared 1.00 to 1.15 us after its last toggle, against the
 specification's 10 us. A gap shorter than 1 us is not seen by the monitor, and is caught by the
 PLL_ADC lock or the FIFO window. When the sequencer later reaches state 3 again, clock_lost is
 cleared and INT_STATUS.clock_recovered is set. The shadows reload by themselves as each domain
 leaves reset.
+
+The cause that declares a loss is often not the only one. A stopped DCO drains the sample FIFO
+in about 0.35 us, well before the 1 us toggle time-out, so the FIFO fault declares the loss and
+``dco_running`` falls later. While clock_lost is set, the sequencer therefore adds to RESET_STATUS
+every cause it sees, and the bits stay set after recovery until the next loss replaces them.
+
+- cause_dco_stop is added whenever ``dco_running`` is low during the loss.
+- cause_pll_unlock is added only in state 2, because the sequencer holds PLL_ADC in reset in
+  state 0 and waits for its lock in state 1.
+- cause_fifo_window can only declare a loss, because the fault is disarmed while capture and dsp
+  are in reset.
+
+A DCO stop that the FIFO fault declares first therefore shows both cause_fifo_window and
+cause_dco_stop during the hold. When only the first cause was kept, the top-level testbench read
+RESET_STATUS as 0x00040423 there.
 
 PLL_ADC lock loss
 ~~~~~~~~~~~~~~~~~
@@ -404,6 +419,8 @@ It covers:
   return after 100 us and the release order,
 - a 0.5 us DCO gap caught by PLL_ADC, and one with lock kept (no loss),
 - a FIFO window fault while running, with its cause,
+- a DCO stop that the FIFO fault declares first, which must show both causes during the hold and
+  after recovery (the sequencer that kept only the first cause fails it with 0x00040423),
 - a 1 us PLL_ADC lock loss and a 5 ns lock glitch with the DCO running, in the middle of a late
   burst, with every ``demod_locked`` high and a deframer toggle at one. LOCK_LOSSES and
   FRAMES_OK must not change, REMOD_LATE may count only pulses sent out of reset, and both

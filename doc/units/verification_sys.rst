@@ -502,31 +502,29 @@ Known failures
 
 These checks fail and stay in.
 
-* Host. In every one of the 280 collision trials ``irq_n`` fell 4.6 us into the INT_STATUS clear write,
-  before the injected sync loss, so the set-in-the-clear-cycle case was never reached. The cause is not
-  yet found.
-* Host. A deframer event in the first dsp cycle after a host dsp reset is not counted.
-* Host. RESET_STATUS.eth_tx_reset_pending is not seen, or eth_tx is reset, 0.5 us after the request
-  while the MAC model is not yet quiet.
-* Deframer. The descriptor is seen two cycles after the last data symbol, the unit section says three.
-* Deframer. A change of ``slots_per_frame`` between frames costs a sync loss and the next frame,
-  although S is to be sampled at each frame start.
-* Deframer. A frame that starts with no free half is counted as a sync loss, never as an overflow.
-* Deframer. After the two faults above the later expected counts and halves no longer hold, so most
-  of the remaining failures of that run follow from them.
-* MAC. TXD carries a nonzero nibble between datagrams while TX_CTL is low.
-* MAC. ``quiet`` rises 58 ns after the last FCS byte leaves the pins, before the 96 ns gap.
-* Top level, ``capture_reset``. After a host capture reset of 9.2 us the FIFO codes follow the driven
-  composite at a shift of 390 samples while the index carries on, as the reset table states. The two
-  frames already inside the D1 + D2 pipeline arrive, then one with a CRC error, and then no frame in the
-  remaining 6.3 ms. The demodulators drop lock, the estimator keeps ``acquired`` (LOCK_STATUS
-  0x00020000) and nothing reacquires the link without a host write. Failing check: "traffic resumed
-  after the event".
-* Top level, ``dco_stop``. RESET_STATUS read 3 us into a 20 us DCO stop is 0x00040423. The FIFO window
-  fault declared the loss 0.32 us after the stop and is the only cause bit, although the register
-  map says cause_dco_stop is set when the last loss saw no DCO toggle for 1 us. The sequencer takes
-  the cause only in the cycle that declares the loss. Either the RTL or the register description must
-  change. Failing check: "loss cause is the DCO stop".
+* Deframer. The testbench expects ``frame_ok`` in the cycle the descriptor is first offered, three cycles
+  after the last data symbol; the RTL gives it a cycle earlier, as the unit section now states.
+* Deframer. A frame completed just before a dsp reset and lost in it still gives its ``frame_ok`` or
+  ``crc_error``, because the descriptor arbiter takes its completion order from those events; the
+  testbench expects no event. The final event counts differ by the same frames.
+
+Checks that failed in earlier runs and were resolved:
+
+* Host, four checks. Three were testbench faults (loop variables that were not automatic, a pulse
+  driven in the same simulation step as the edge that samples it, and a MAC kept busy for less time
+  than the status read takes), and the register map's delay limit moved from 8,191 to 8,180.
+* Deframer, seventeen checks. The symbol task drove its inputs in the same step as the clock edge,
+  which Verilator 5.046 runs as a blocking assignment, so the first symbol of some frames was never
+  sampled. The task now drives 1 ns after the edge.
+* MAC, two checks. TXD carried a nonzero nibble between datagrams and ``quiet`` rose before the
+  inter-frame gap had passed; both were RTL faults and are fixed.
+* Top level, ``capture_reset``. The sample index stopped while capture refilled the FIFO, so the
+  composite shifted by 390 samples against the index and no frame arrived without a host write. The
+  FIFO read side now keeps its strobe and index running with zero samples until it is re-centred
+  (unit section Front end). The gap check now counts a datagram with an error status as present,
+  because the frame that overlaps the reset is sent with a CRC error.
+* Top level, ``dco_stop``. RESET_STATUS recorded only the FIFO-window fault that declared the loss
+  first; every cause seen during a loss is now recorded.
 
 Not run or not checked
 ----------------------

@@ -100,7 +100,6 @@ module sample_fifo #(
     else read_slot <= !read_slot;
 
   // READ SIDE
-  // The index restarts from zero only with rst_dsp, a capture restart leaves it counting on from the last sample.
   typedef enum logic [1:0] {HOLD, FILL, RUN} read_state_t;
   read_state_t state;
   logic [PB-1:0] read_pointer;
@@ -110,46 +109,58 @@ module sample_fifo #(
 
   assign level = write_pointer_seen - read_pointer;
   assign outside = level < PB'(WINDOW_LOW) || level > PB'(WINDOW_HIGH);
-  assign read_now = state == RUN && read_slot;
+  assign read_now = state == RUN && read_slot && !writer_held;
 
   always_ff @(posedge clk_dsp or posedge rst_dsp)
     if (rst_dsp) begin
       state <= HOLD;
       read_pointer <= '0;
-      sample_phase <= 1'b0;
-      sample_index <= 16'hFFFF;
-      centred <= 1'b0;
       window_fault <= 1'b0;
       outside_reads <= '0;
     end else if (writer_held) begin
       state <= HOLD;
       read_pointer <= '0;
-      sample_phase <= 1'b0;
-      centred <= 1'b0;
       window_fault <= 1'b0;
       outside_reads <= '0;
     end else begin
-      sample_phase <= read_now;
       case (state)
         HOLD: state <= FILL;
-        FILL:
-          if (level >= PB'(HALF)) begin
-            state <= RUN;
-            centred <= 1'b1;
-          end
+        FILL: if (level >= PB'(HALF)) state <= RUN;
         RUN: ;
         default: state <= HOLD;
       endcase
       if (read_now) begin
         read_pointer <= read_pointer + 1'b1;
-        sample_index <= sample_index + 16'd1;
         if (!outside) outside_reads <= '0;
         else if (outside_reads != FAULT_READS[$bits(outside_reads)-1:0]) outside_reads <= outside_reads + 1'b1;
         if (outside && outside_reads == FAULT_READS[$bits(outside_reads)-1:0] - 1'b1) window_fault <= 1'b1;
       end
     end
 
+  // STROBE AND INDEX
+  // Once the first sample is out, the strobe stays on every read slot until rst_dsp and carries
+  // zero codes with centred low while a capture restart refills the FIFO. The index then keeps
+  // real time across the restart, within the one sample that re-centring can move.
+  logic streaming;
+  logic strobe_now;
+
+  assign strobe_now = read_slot && (streaming || read_now);
+
+  always_ff @(posedge clk_dsp or posedge rst_dsp)
+    if (rst_dsp) begin
+      streaming <= 1'b0;
+      sample_phase <= 1'b0;
+      sample_index <= 16'hFFFF;
+      centred <= 1'b0;
+    end else begin
+      if (read_now) streaming <= 1'b1;
+      sample_phase <= strobe_now;
+      centred <= read_now || (centred && !strobe_now);
+      if (strobe_now) sample_index <= sample_index + 16'd1;
+    end
+
   always_ff @(posedge clk_dsp)
     if (read_now) {out_i, out_q} <= memory[read_pointer[ADDRESS_BITS-1:0]];
+    else if (strobe_now) {out_i, out_q} <= '0;
 
 endmodule

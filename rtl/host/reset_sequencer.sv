@@ -101,8 +101,15 @@ module reset_sequencer
   logic clock_lost;
   logic [2:0] cause;
   logic [2:0] cause_now;
+  logic [2:0] cause_in_loss;
 
   assign cause_now = {fifo_fault && fifo_armed, !pll_locked, !dco_running};
+
+  // CAUSES DURING A LOSS
+  // A stopped DCO drains the FIFO well before the 1 us time-out, so the first cause is often not
+  // the only one. Every cause seen until dsp is released is added. A missing lock counts only in
+  // state 2, because the sequencer itself holds PLL_ADC in reset before that.
+  assign cause_in_loss = {1'b0, state == STATE_CAPTURE_RELEASED && !pll_locked, !dco_running};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -118,6 +125,7 @@ module reset_sequencer
       recovered_event <= 1'b0;
       fifo_fault_event <= 1'b0;
       timer <= timer + 1'b1;
+      if (clock_lost) cause <= cause | cause_in_loss;
 
       unique case (state)
         STATE_WAIT_STEADY: begin

@@ -793,6 +793,8 @@ module tb_top;
         $display("datagram %0d after the event: link %0d frame %0d status %02h, not compared", position, link, count,
                  status);
         errored++;
+        // An errored datagram still stands for the next frame, because its own counter field may be hit too.
+        if (last_count[link] >= 0) last_count[link] = last_count[link] + 1;
         continue;
       end
       match = expected_position(link, count);

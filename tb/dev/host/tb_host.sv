@@ -629,6 +629,26 @@ module tb_host;
     expect_register(ADDR_CLOCK_LOSSES, 32'd3, "FIFO fault handled as a loss");
     wait (!reset_dsp);
 
+    // DCO stop declared first by the FIFO fault, the PLL lock lost later inside the sequencer's own PLL reset
+    #2000;
+    @(posedge dco);
+    fifo_window_fault = 1'b1;
+    dco_enable = 1'b0;
+    wait (reset_dsp);
+    #100;
+    fifo_window_fault = 1'b0;
+    #8000;
+    read1(ADDR_RESET_STATUS, value);
+    check(value[RESET_STATUS_CAUSE_FIFO_WINDOW_LSB] && value[RESET_STATUS_CAUSE_DCO_STOP_LSB]
+          && !value[RESET_STATUS_CAUSE_PLL_UNLOCK_LSB],
+          $sformatf("DCO stop added to the FIFO cause of the same loss (RESET_STATUS %08h)", value));
+    expect_register(ADDR_CLOCK_LOSSES, 32'd4, "one loss for the FIFO fault and the DCO stop");
+    dco_enable = 1'b1;
+    wait (!reset_dsp);
+    read1(ADDR_RESET_STATUS, value);
+    check(value[RESET_STATUS_CAUSE_FIFO_WINDOW_LSB] && value[RESET_STATUS_CAUSE_DCO_STOP_LSB]
+          && !value[RESET_STATUS_CLOCK_LOST_LSB], $sformatf("causes kept after recovery (RESET_STATUS %08h)", value));
+
     // PLL_ADC lock loss with the DCO running, then a glitch shorter than a ctrl cycle
     lock_loss_checks();
 

@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../../.."
 
 block=$1
 seed=$2
-out=build/top/$block
+out=${BUILD_DIR:-build/top/$block}
 mkdir -p "$out"
 cells=/usr/local/share/yosys/ecp5/cells_bb.v
 common="rtl/common/fsic_pkg.sv rtl/common/cdc_sync.sv rtl/frontend/adc_capture.sv rtl/frontend/sample_fifo.sv

@@ -138,8 +138,30 @@ module tb_frontend;
   logic [11:0] i_code;
   bit sample_wrong;
 
+  // The FIFO marks zero fills with centred low, five dsp cycles ahead of the correction output.
+  logic [4:0] centred_pipe = '0;
+  logic centred_at_output;
+
+  always @(posedge clk_dsp) centred_pipe <= {centred_pipe[3:0], centred};
+  assign centred_at_output = centred_pipe[4];
+
+  // A capture reset alone must leave the index on real time, so the driver sample that carries a given
+  // index moves by at most the one sample of re-centring.
+  int index_offset = -1;
+  bit dsp_restarted = 1'b1;
+  int offset_restarts = 0;
+  int offset_largest = 0;
+
+  function automatic int offset_change(input int old_offset, input int new_offset);
+    int change;
+    change = (new_offset - old_offset + 4096) % 4096;
+    return change > 2048 ? change - 4096 : change;
+  endfunction
+
+  always @(posedge clk_dsp) if (rst_dsp) dsp_restarted <= 1'b1;
+
   always @(posedge clk_dsp) begin
-    if (rst_dsp || !centred) begin
+    if (rst_dsp || !centred_at_output) begin
       expected <= -1;
       strobe_seen_last <= 1'b0;
     end else begin
@@ -161,6 +183,20 @@ module tb_frontend;
         end else begin
           expected <= n + 1;
           last_index <= composite.index;
+          if (!expect_mismatch) begin
+            automatic int offset = (n - int'(composite.index) + 65536) % 4096;
+            if (!dsp_restarted && index_offset >= 0) begin
+              automatic int change = offset_change(index_offset, offset);
+              offset_restarts++;
+              if (change > offset_largest || -change > offset_largest) offset_largest = change < 0 ? -change : change;
+              if (change > 1 || change < -1) begin
+                errors++;
+                $display("%t ERROR capture restart moved the index by %0d samples against the ADC", $realtime, change);
+              end
+            end
+            index_offset = offset;
+            dsp_restarted <= 1'b0;
+          end
         end
       end else if (composite.strobe && expected >= 0) begin
         sample_wrong = composite.i !== reference_i(code_i(expected, dc_offset)) ||
@@ -409,6 +445,13 @@ module tb_frontend;
         errors++;
         $display("%t ERROR DC not removed", $realtime);
       end
+    end
+
+    $display("%t index against the ADC after %0d capture restarts: largest change %0d samples", $realtime,
+             offset_restarts, offset_largest);
+    if (offset_restarts < 7) begin
+      errors++;
+      $display("%t ERROR only %0d capture restarts compared the index", $realtime, offset_restarts);
     end
 
     $display("%0d samples checked, FIFO level %0d to %0d in normal running, %0d errors", checked, level_low,

@@ -57,11 +57,16 @@ module tb_sample_phase;
   );
 
   // CHECKER
-  // One parity from the dsp reset on, the index one up at every strobe, I rising and paired with Q.
+  // One parity from the dsp reset on, a strobe every second cycle once the first sample is out, the index
+  // one up at every strobe, zero fills only after a capture reset, real samples rising and paired with Q.
   int errors = 0;
   int strobes = 0;
+  int fills = 0;
+  int samples = 0;
   int off_parity = 0;
+  int missed_slots = 0;
   int first_parity = -1;
+  int cycles_since_strobe = 0;
   bit cycle_odd = 1'b0;
   bit seen = 1'b0;
   logic [15:0] last_index;
@@ -72,8 +77,16 @@ module tb_sample_phase;
       cycle_odd <= 1'b0;
       first_parity <= -1;
       seen <= 1'b0;
+      cycles_since_strobe <= 0;
     end else begin
       cycle_odd <= !cycle_odd;
+      cycles_since_strobe <= sample_phase ? 1 : cycles_since_strobe + 1;
+      if (seen && !sample_phase && cycles_since_strobe >= 2) begin
+        missed_slots++;
+        errors++;
+        if (missed_slots <= 5) $display("%t ERROR no strobe %0d cycles after the last one", $realtime,
+                                        cycles_since_strobe + 1);
+      end
       if (sample_phase) begin
         strobes++;
         if (first_parity < 0) first_parity <= int'(cycle_odd);
@@ -86,13 +99,22 @@ module tb_sample_phase;
           errors++;
           $display("%t ERROR index %0d after %0d", $realtime, sample_index, last_index);
         end
-        if (out_q !== ~out_i || (seen && out_i == last_i)) begin
-          errors++;
-          $display("%t ERROR sample %0d %0d after I %0d", $realtime, out_i, out_q, last_i);
+        if (!centred) begin
+          fills++;
+          if (!seen || out_i !== '0 || out_q !== '0) begin
+            errors++;
+            $display("%t ERROR fill %0d %0d, %0s", $realtime, out_i, out_q, seen ? "not zero" : "before any sample");
+          end
+        end else begin
+          if (out_q !== ~out_i || (seen && out_i == last_i)) begin
+            errors++;
+            $display("%t ERROR sample %0d %0d after I %0d", $realtime, out_i, out_q, last_i);
+          end
+          samples++;
+          last_i <= out_i;
         end
         seen <= 1'b1;
         last_index <= sample_index;
-        last_i <= out_i;
       end
       if (window_fault) begin
         errors++;
@@ -102,15 +124,15 @@ module tb_sample_phase;
   end
 
   // SCENARIO
-  task automatic wait_strobes(input int count);
+  task automatic wait_samples(input int count);
     int target;
     real deadline;
-    target = strobes + count;
+    target = samples + count;
     deadline = $realtime + count * 25.0 + 5000.0;
-    while (strobes < target && $realtime < deadline) #(25.0);
-    if (strobes < target) begin
+    while (samples < target && $realtime < deadline) #(25.0);
+    if (samples < target) begin
       errors++;
-      $display("%t ERROR %0d of %0d strobes after the restart", $realtime, count - (target - strobes), count);
+      $display("%t ERROR %0d of %0d samples after the restart", $realtime, count - (target - samples), count);
     end
   endtask
 
@@ -119,7 +141,7 @@ module tb_sample_phase;
     rst_capture = 1'b0;
     #(37.0);
     rst_dsp = 1'b0;
-    wait_strobes(400);
+    wait_samples(400);
 
     // capture reset alone in mid-traffic, a different DCO phase every time
     for (int trial = 0; trial < TRIALS; trial++) begin
@@ -129,7 +151,7 @@ module tb_sample_phase;
       #(200.0 + 11.0 * trial);
       @(negedge clk_capture);
       rst_capture = 1'b0;
-      wait_strobes(200);
+      wait_samples(200);
     end
 
     // dsp reset alone, a new parity may follow it
@@ -138,10 +160,14 @@ module tb_sample_phase;
     #(100.0);
     @(negedge clk_dsp);
     rst_dsp = 1'b0;
-    wait_strobes(200);
+    wait_samples(200);
 
-    $display("%0d strobes, %0d capture restarts, %0d parity changes, %0d errors", strobes, TRIALS,
-             off_parity, errors);
+    $display("%0d strobes, %0d zero fills, %0d capture restarts, %0d parity changes, %0d missed slots, %0d errors",
+             strobes, fills, TRIALS, off_parity, missed_slots, errors);
+    if (fills == 0) begin
+      errors++;
+      $display("ERROR no zero fill seen across %0d capture restarts", TRIALS);
+    end
     if (errors != 0) $fatal(1, "FAIL");
     $display("PASS");
     $finish;
