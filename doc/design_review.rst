@@ -142,31 +142,37 @@ found consistent.
 Status of the covering tests
 ----------------------------
 
-The CI run of the top-level testbench passes a host dsp reset while a
-datagram is on the wire (part of row 11) and SPI reads at 8 MHz against the
-master's setup time (row 10). Its run with a 0.5 us DCO gap (row 7) exists
-but has not been run. The unit harnesses and the independent unit
-testbenches, whose runs and failing checks are recorded in the unit
-sections, cover parts of the rows as follows:
+The top-level testbench runs in CI with one build and nine targets, each
+with the DCO drifting against the oscillator. They cover the rows as
+follows, and the unit testbenches and harnesses, recorded in the unit
+sections, cover them again at unit level:
 
-* Row 1 by the receiver-structure study and the model's reference receiver.
-  Neither is the bit-exact composition of the RTL units.
-* Rows 2, 3, 7 and 11 by the host harness and the host unit testbench (DCO
-  stop and return, kept registers and counters, 0.5 us gaps caught by
-  PLL_ADC and by the FIFO window, host capture and dsp resets with a FIFO
-  fault and no loss), and rows 7 and 11 by the front-end harness.
-* Rows 4 and 5 by the remodulator harness in pilot-only mode with exact
-  parameters (40.8 to 41.7 dB), by the receiver-structure study with the
-  design errors (33.1 dB), and by the bit-exact composition of the unit
-  models, which misses with 17.9 to 24.9 dB because of the estimator's
-  gain and phase tracking.
-* Row 6 by the remodulator harness, which stops on the assertion when a
-  soft value of -8 arrives.
-* Row 8 by the link-layer harness (deferred eth_tx reset, time-out cut).
-* Row 9 by the estimator's unit testbench, which acquires all six
-  acquisition scenarios with the right alias. The estimator section still
-  lists a wrong alias for link 1 at -25 kHz from its own harness, and the
-  two records have yet to be reconciled.
-* Row 10 by the host harness and the top-level testbench at 8 MHz with pad
-  delay, and by the host unit testbench at 16.7 MHz, where every read
-  shifts by one bit as the failing case predicts.
+* Row 1 by the receiver-structure study and the model's receivers (run
+  records of the receiver-structure study and the reference scenario). The
+  target stays missed.
+* Row 2 by the ``dco_stop`` target (loss counted once, registers and
+  counters kept, recovery after 100 us of steady DCO with no host write)
+  and the ``capture_reset`` target (a host capture reset with the DCO
+  running records no loss).
+* Row 3 by the ``dco_stop``, ``dsp_reset`` and ``capture_reset`` targets,
+  which read the counters and settings back after the event, and by the
+  host unit testbench.
+* Rows 4 and 5 by the bit-exact composition of the unit models in the
+  pilot-only scenario: 30.0 to 38.3 dB per link and stage once all four
+  links are tracked (run record of the pilot-only suppression). The whole
+  RTL has not run this scenario.
+* Row 6 by the remodulator harness and unit testbench, which stop on the
+  assertion when a soft value of -8 arrives.
+* Row 7 by the ``dco_gap`` target (a 0.5 us DCO gap with a phase jump,
+  caught and recovered) and the front-end harness.
+* Row 8 by the ``eth_tx_reset`` target and the link-layer harness
+  (deferred reset, time-out cut with a TX error).
+* Row 9 by the acquisition runs at +/-25 kHz and near the aliases (run
+  record of the acquisition) and the estimator unit testbench.
+* Row 10 by the ``spi_timing`` target (8 MHz with pad delay on every SPI
+  line) and the host unit testbench at 16.7 MHz, where every read shifts by
+  one bit as the failing case predicts.
+* Row 11 by the ``capture_reset`` and ``dsp_reset`` targets (no loss
+  counted, capture not reset by the dsp reset, traffic resumed with no host
+  write) and the directed sample-phase test of the front end, which keeps
+  the strobe parity across 24 capture resets.
