@@ -135,7 +135,7 @@ def check(rows, iodb, top_ports):
             problems.append(f"{where}: pin {row['pin']} is on the {side} side, table says {row['side']}")
         rule = SIDES.get(row["side"])
         if rule is None:
-            problems.append(f"{where}: the plan puts no port on the {row['side']} side")
+            problems.append(f"{where}: the pin plan puts no port on the {row['side']} side")
         else:
             banks, io_types = rule
             if entry["bank"] not in banks:

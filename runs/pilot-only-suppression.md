@@ -1,6 +1,6 @@
 # Pilot-only suppression of the units receiver
 
-The specification asks each stage to suppress every interferer by at least 30 dB with pilot-only data, and the plan designs for 33 dB. The bit-exact units receiver does not meet it. On the pilot-only scenario the best stage reaches 17.9 to 24.9 dB, and on the same scenario without gain and phase ripple 27.3 to 32.2 dB. The residual is set by the complex gain that the estimator hands to the remodulators, for every link and both stages. The known-parameter reference receiver reaches 41.8 to 42.0 dB on the same composite, so the remodulator, subtractor and composition are not what limits.
+The specification asks each stage to suppress every interferer by at least 30 dB with pilot-only data, and the design aims at 33 dB (specification, section Suppression budget). The first runs below missed it: on the pilot-only scenario the best stage reached 17.9 to 24.9 dB, and on the same scenario without gain and phase ripple 27.3 to 32.2 dB. The residual was set by the complex gain that the estimator hands to the remodulators, for every link and both stages. The known-parameter reference receiver reaches 41.8 to 42.0 dB on the same composite, so the remodulator, subtractor and composition are not what limits. After the estimator's second round every stage reaches at least 30 dB once all four links are tracked (last section).
 
 The runs used commit 9cb3aec with the working tree's unit models (sha256 prefixes: demodulator.cpp eea76f6e167d, estimator.cpp 1518bc1f8eb9, remodulator.cpp 9ed5826a6de1, subtractor.cpp 29348eeda1c4). Scenario seed 1, D1 = D2 = 2,600 samples.
 

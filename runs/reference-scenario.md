@@ -1,6 +1,6 @@
 # Reference scenario through the units receiver
 
-The specification asks for every link's SER after the second iteration to be below 1e-3 in the reference scenario (links at 0, -6, -12 and -18 dB, the weakest at 16 dB Es/N0, drifting delay, Doppler and gain). The units receiver misses it by far. Link 0 ends at 7.15e-2 in every pass, and links 1 to 3 are never demodulated in lock, so they have no counted symbols at all. The plan already lists this target as a known issue, and the known-parameter reference receiver also misses it (5.40e-2 to 0.647 after pass 3).
+The specification asks for every link's SER after the second iteration to be below 1e-3 in the reference scenario (links at 0, -6, -12 and -18 dB, the weakest at 16 dB Es/N0, drifting delay, Doppler and gain). The units receiver misses it by far. Link 0 ends at 7.15e-2 in every pass, and links 1 to 3 are never demodulated in lock, so they have no counted symbols at all. The specification already lists this target as a known issue, and the known-parameter reference receiver also misses it (5.40e-2 to 0.647 after pass 3).
 
 The run used commit 9cb3aec with the working tree's unit models (sha256 prefixes: demodulator.cpp eea76f6e167d, estimator.cpp 1518bc1f8eb9, remodulator.cpp 9ed5826a6de1, subtractor.cpp 29348eeda1c4). Scenario seed 1, 40 frames of 12 slots (24.6 ms), measured from 15 ms, D1 = D2 = 2,600 samples.
 
@@ -38,7 +38,7 @@ Figures are stage 1 / stage 2 in dB.
 
 Link 0 is acquired at 2.5 ms (pass-3 timeline) and its remodulators run from then on. Its stage residual is dominated by the decisions themselves (rest term 9.9 dB, gain and phase 12.3 dB), because at the pass-1 SINR of 4.8 dB 7 % of the symbols are wrong. Link 1 is acquired at 5.8 ms, but with link 0 removed by only 7.9 dB its demodulators stay below the 3 dB lock threshold, so the estimator never enables its remodulators. Links 2 and 3 are never found. Pass 2 and pass 3 of link 0 therefore see the same interference as pass 1, and their SER equals it.
 
-This is the cascade that the plan's arithmetic predicts for soft parallel cancellation, made worse by the estimator errors recorded in the pilot-only run record. Even with pilot-only suppression fixed at 30 dB the decision errors of link 0 would keep the stage 1 residual near 10 dB.
+This is the cascade that the arithmetic of the specification (section Reference scenario) predicts for soft parallel cancellation, made worse by the estimator errors recorded in the pilot-only run record. Even with pilot-only suppression fixed at 30 dB the decision errors of link 0 would keep the stage 1 residual near 10 dB.
 
 ## Not run or not checked
 

@@ -1,0 +1,80 @@
+# fusilier-sic crosslink receiver
+
+A four-link QPSK crosslink receiver with a co-channel interference canceller for the Lattice LFE5U-85F in CABGA554. The ADC delivers one composite signal at 40 Msps. Every link is demodulated three times: pass 1 on the composite, then twice more on residuals from which the other three links have been remodulated and subtracted. Pass-3 decisions are deframed, CRC-checked and sent as one UDP datagram per frame over RGMII. All RTL is SystemVerilog. A bit-exact C++ model, including the channel, sets the targets.
+
+The design is described in `doc/specification.rst`, the ports and registers in `doc/interface.rst` and the review of the plan in `doc/design_review.rst`. Each unit has its section under `doc/units/`.
+
+## Build and test
+
+The tools are the machine image's Yosys 0.69 (with read_slang), nextpnr-ecp5 0.11, ecppack, Verilator 5.046 and Icarus Verilog 13, with the Trellis database in `/usr/local/share/trellis`. `.ci/run` installs the Debian packages it needs and fails if one of these tools is missing.
+
+The test command, which CI runs, is:
+
+```
+make test
+```
+
+It runs every check in `tests/checks.txt` six at a time and ends with `N passed, N failed`. Failing tests that are known stay in and are listed in `tests/known_misses.txt` with their reason; a listed miss that starts to pass fails the run, and so does any unlisted failure. The checks are lint, the generated-file check, the pin check, the document check, the C++ model tests and a short scenario, the development and unit testbenches of every unit, the whole-design synthesis with `synth_ecp5 -nowidelut` and nextpnr packing for the device, and the planted-fault check (`tests/faults.csv`), which plants each drawn fault in a copy of the design or constraints and fails unless its check catches it.
+
+Outside CI:
+
+| Command | What it does |
+|---|---|
+| `make pnr` | Full place and route on grade 8 with the committed seed (`flow/seed.txt`), no allow-fail or allow-unconstrained option, bitstream, timing and crossing checks, placement picture, into `build/pnr/` |
+| `make pnr-seeds SEEDS="1 2 3 4"` | The same on several seeds side by side, with the release rule (committed seed and one of three others) |
+| `make model` | The rumur model check of the frame-buffer ownership protocol |
+| `make -C model` | The C++ model and its tools (`build/model/fsic_channel`, `fsic_receiver`, `fsic_vectors`) |
+| `make -C model/studies run` | The receiver-structure study of the reference scenario |
+
+`build/` should be a link to a folder under `/var/cache`. Every stage reruns when the content of its inputs changes.
+
+## Status
+
+Figures name the commit and the run record (under `runs/`) that produced them.
+
+| Item | State | Figures |
+|---|---|---|
+| Specification, interface document, design review table | written | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst`, one row per review finding plus the host-reset case |
+| Bit-exact C++ model with the channel | built, 25 unit tests pass | `make -C model test`; RTL and model agree record for record in every unit's harness |
+| Pilot-only suppression, 30 dB per stage for every interferer | met by the composed unit models once all four links are tracked | 30.0 to 38.3 dB per link and stage from 21 ms of a 48-frame run, commit db19864 (`runs/pilot-only-suppression.md`); not yet run on the whole RTL |
+| Reference-scenario SER below 1e-3 after pass 3 | not met, expected | best pass-3 figures 5.3e-2 (strongest link) and 0.29 (weakest) over six receiver structures, 4.0e6 symbols per link and pass, commit 5f8e83e (`runs/receiver-study.md`); the composed units acquire only the strongest link with data (`runs/reference-scenario.md`) |
+| Acquisition over +/-25 kHz without alias error | met in the six runs | acquired within 4.25 ms of pass-3 input at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
+| Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link; worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency) |
+| Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface, 32 pins checked against the Trellis database |
+| Top-level testbench against the model | 9 targets in CI | datagrams at the RGMII pins match the model byte for byte, including 341 datagrams of four links in `make -C tb/top four_links`; two checks fail and are listed |
+| Fit on the LFE5U-85F | not met | STATUS_FIT |
+| Grade 8 timing of the whole image | not run | waits for the fit; each unit meets 107 MHz (dsp units) or its clock plus a third out of context |
+| Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
+
+## Known issues
+
+Targets missed, failing tests and parts not built, each with its reason. The failing tests are also in `tests/known_misses.txt`, where CI checks that each still fails for the listed reason.
+
+Targets missed:
+
+1. The image does not fit the LFE5U-85F. STATUS_FIT_DETAIL The demodulators and estimators are two to six times their estimates. Three rounds of area work have been made on each of the demodulator (4,895, 4,241 and 3,352 logic cells out of context), the remodulator (2,028, 2,160 and 1,560) and the estimator (9,538, 9,193 and 7,343), each keeping its unit bit-exact with the model (`runs/2026-12-21-pack-baseline.md`). What limits the demodulator now is its per-pilot-block engine (about 1,050 cells) and its selects and normalisers; what limits the estimator is its sequencer, in which every step has its own adders.
+2. Because of the fit, the whole image has not been placed and routed: no grade 8 clock, hold or routed crossing figures exist, `constraints/crossings.csv` (the routed-delay bounds that `flow/check_crossings.py` reads) is not written, and no bitstream has been made.
+3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. The built composition acquires only the strongest link with data (`runs/reference-scenario.md`).
+4. Pilot-only suppression meets 30 dB only once every link is tracked, with no margin on link 3 at stage 1 (30.0 dB); links 2 and 3 miss the 33 dB design figure at stage 1. The four links are acquired one after another, the last at about 19 ms.
+5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
+6. Release checks without a result: the netlist smoke test and the four-state run, because Icarus does not finish building the flat gate-level netlist within an hour; line coverage of the top-level runs is 95.0 % overall but 86.2 % (front end), 89.8 % (host) and 89.3 % (estimator), under the 90 % requirement, and the full-length rate run acquires no link with its pin stimulus.
+7. CI took 32 minutes on a loaded machine, against an aim of 20; whole-image synthesis alone takes about 22 minutes.
+
+Failing tests (listed misses):
+
+- `synth-pack/packing for the LFE5U-85F`: the fit above.
+- `top-capture-reset/traffic resumed after the event` and `top-dco-stop/loss cause is the DCO stop`: see `tests/known_misses.txt`.
+- `deframer-unit/descriptor and frame_ok 3 cycles after the last data symbol`, `deframer-unit/no event for the frames lost in the reset` and `deframer-unit/final counts`: the deframer gives its completion events one cycle before the descriptor and for a frame lost in a dsp reset, while the independent testbench expects otherwise; the rule is not settled.
+
+Parts not built:
+
+- The 8,192-sample snapshot and the MDIO master (their registers are listed and read zero).
+- The grade 7 image and Doppler-rate tracking.
+
+Weaknesses found and not yet removed:
+
+- The estimator picks the wrong frequency alias in about 1 of 560 acquisitions at 4.8 dB; the link recovers through a track loss and a new search.
+- Demodulator symbol records can come six cycles apart when a link's symbol clock runs fast, not eight as the stream rule first said; the units that read them sample on the strobe.
+- The remodulator's buffer words carry a 3-bit reset life, so a word left unwritten through seven resets can read as valid again.
+- ctrl's view of the dsp reset rises asynchronously, so an event in flight on that edge can be lost.
+- Resource use per unit exceeds the requirements' memory and multiplier estimates (5 EBRs and 8 multipliers per demodulator, 5 EBRs per remodulator); the device totals still fit (141 of 208 EBRs and 140 of 156 multipliers at most).

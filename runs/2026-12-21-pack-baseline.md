@@ -1,0 +1,48 @@
+# Whole-image packing baseline on grade 8
+
+The first whole-image synthesis with every unit in place was packed for the LFE5U-85F in CABGA554 before any place and route. It does not fit: the logic cells overflow the device by 42 %, so placement cannot start and no clock figures exist yet. This run decided that the demodulator, estimator and remodulator needed area work before the closure baseline could be routed.
+
+## Run
+
+Commit 41d288b, `make synth` then `make pack` (`flow/synth.sh`: read_slang and `synth_ecp5 -nowidelut`, then `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --pack-only`). Yosys took 1,839 s of wall time (1,283 s of CPU) and 2.7 GB.
+
+```
+Info:               DP16KD:     101/    208    48%
+Info:           MULT18X18D:     128/    156    82%
+Info:           TRELLIS_FF:   81804/  83640    97%
+Info:         TRELLIS_COMB:  119421/  83640   142%
+```
+
+Synthesis gave 62,669 LUT4, 19,813 CCU2C, 1,376 TRELLIS_DPR16X4 and 81,804 flip-flops.
+
+## Cause
+
+Out-of-context figures of each unit at the same time (logic cells are LUT4 plus two per CCU2C plus the distributed-RAM cells):
+
+| Unit | Count | Logic cells each | Flip-flops each | Share of the image | Estimate from the requirements, LUTs each |
+|---|---|---|---|---|---|
+| Link demodulator | 12 | about 4,600 | 3,832 | about 55,000 | 1,800 |
+| Estimator | 4 | 9,538 | 4,958 | about 38,000 | 1,500 |
+| Remodulator | 8 | 2,028 | 2,993 | about 16,000 | 1,600 |
+| Residual subtractor | 2 | 1,370 | 2,356 | about 2,700 | 1,200 |
+| Link layer (deframers, descriptor path, MAC) | 1 | about 3,000 | 2,473 | about 3,000 | 5,700 |
+| Host interface | 1 | about 1,830 | 2,151 | about 1,800 | 1,500 |
+| Front end | 1 | about 1,090 | 719 | about 1,100 | 1,500 |
+
+The demodulators and estimators are three to six times their estimates. The estimates are not targets for the design, but the device is: the image must fit in 83,640 logic cells with room to route.
+
+## Fix that followed
+
+Area rounds on the three largest units, each keeping the unit bit-exact with its model and at or above 107 MHz out of context:
+
+| Unit | Before | After |
+|---|---|---|
+| Link demodulator | 4,519 cells, 3,832 FF, 3 EBR | 3,909 cells, 2,331 FF, 5 EBR |
+| Remodulator | 2,028 cells, 2,993 FF, 3 EBR | 1,560 cells, 2,367 FF, 5 EBR |
+| Residual subtractor | 1,370 cells, 2,356 FF | 842 cells, 1,329 FF |
+
+Further rounds on the demodulator and the estimator are recorded with the next packing run.
+
+## Not checked
+
+No placement, routing, timing, hold or crossing figures exist for the whole image, because packing fails.
