@@ -33,15 +33,25 @@ The demodulators and estimators are three to six times their estimates. The esti
 
 ## Fix that followed
 
-Area rounds on the three largest units, each keeping the unit bit-exact with its model and at or above 107 MHz out of context:
+Area rounds on the three largest units, each keeping the unit bit-exact with its model and at or above 107 MHz out of context. Logic cells are nextpnr's TRELLIS_COMB count of the unit placed out of context.
 
-| Unit | Before | After |
-|---|---|---|
-| Link demodulator | 4,519 cells, 3,832 FF, 3 EBR | 3,909 cells, 2,331 FF, 5 EBR |
-| Remodulator | 2,028 cells, 2,993 FF, 3 EBR | 1,560 cells, 2,367 FF, 5 EBR |
-| Residual subtractor | 1,370 cells, 2,356 FF | 842 cells, 1,329 FF |
+| Unit | First version | Round 1 | Round 2 | Round 3 |
+|---|---|---|---|---|
+| Link demodulator | 4,895 | 4,241 | 3,352 | |
+| Estimator | 9,538 | 9,193 | 7,343 | |
+| Remodulator | 2,028 | 2,160 | 1,560 | |
+| Residual subtractor | 1,370 | 1,267 | 842 | |
 
-Further rounds on the demodulator and the estimator are recorded with the next packing run.
+The whole image was packed again after each step, with the same commands:
+
+| Commit | Logic cells | Share | Flip-flops | EBRs | Multipliers |
+|---|---|---|---|---|---|
+| 41d288b | 119,421 | 142 % | 81,804 | 101 | 128 |
+| 5ff5c0f | 105,565 | 126 % | 67,651 | 141 | 128 |
+| db19864 | 94,802 | 113 % | 63,289 | 141 | 136 |
+| d39071b | 87,474 | 105 % | 64,302 | 165 | 136 |
+
+At d39071b synthesis took 1,428 s and gave 39,484 LUT4, 17,718 CCU2C and 760 TRELLIS_DPR16X4. The image is still 3,834 cells over the device and, at the usual routable share of about 85 %, about 16,000 cells over what can be routed. The estimator (four times 7,343) and the demodulator (twelve times 3,352) are still where the excess is; the estimator's sequencer, in which every state has its own adders, is its largest part. The yosys options of synth_lattice were tried on both units alone: `-dff` changed their cell counts by under 1 %, so the flow was left as it is.
 
 ## Not checked
 
