@@ -35,12 +35,12 @@ The demodulators and estimators are three to six times their estimates. The esti
 
 Area rounds on the three largest units, each keeping the unit bit-exact with its model and at or above 107 MHz out of context. Logic cells are nextpnr's TRELLIS_COMB count of the unit placed out of context.
 
-| Unit | First version | Round 1 | Round 2 | Round 3 |
-|---|---|---|---|---|
-| Link demodulator | 4,895 | 4,241 | 3,352 | |
-| Estimator | 9,538 | 9,193 | 7,343 | |
-| Remodulator | 2,028 | 2,160 | 1,560 | |
-| Residual subtractor | 1,370 | 1,267 | 842 | |
+| Unit | First version | Second | Third |
+|---|---|---|---|
+| Link demodulator | 4,895 | 4,241 | 3,352 |
+| Estimator | 9,538 | 9,193 | 7,343 |
+| Remodulator | 2,028 | 2,160 | 1,560 |
+| Residual subtractor | 1,370 | 1,267 | 842 |
 
 The whole image was packed again after each step, with the same commands:
 
