@@ -2,7 +2,7 @@
 
 A four-link QPSK crosslink receiver with a co-channel interference canceller for the Lattice LFE5U-85F in CABGA554. The ADC delivers one composite signal at 40 Msps. Every link is demodulated three times: pass 1 on the composite, then twice more on residuals from which the other three links have been remodulated and subtracted. Pass-3 decisions are deframed, CRC-checked and sent as one UDP datagram per frame over RGMII. All RTL is SystemVerilog. A bit-exact C++ model, including the channel, sets the targets.
 
-The design is described in `doc/specification.rst`, the ports and registers in `doc/interface.rst` and the review of the plan in `doc/design_review.rst`. Each unit has its section under `doc/units/`.
+The design is described in `doc/specification.rst`, the ports and registers in `doc/interface.rst` and the design review table in `doc/design_review.rst`. Each unit has its section under `doc/units/`.
 
 ## Build and test
 
@@ -39,9 +39,9 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Pilot-only suppression, 30 dB per stage for every interferer | met by the composed unit models once all four links are tracked | 30.0 to 38.3 dB per link and stage from 21 ms of a 48-frame run, commit db19864 (`runs/pilot-only-suppression.md`); not yet run on the whole RTL |
 | Reference-scenario SER below 1e-3 after pass 3 | not met, expected | best pass-3 figures 5.3e-2 (strongest link) and 0.29 (weakest) over six receiver structures, 4.0e6 symbols per link and pass, commit 5f8e83e (`runs/receiver-study.md`); the composed units acquire only the strongest link with data (`runs/reference-scenario.md`) |
 | Acquisition over +/-25 kHz without alias error | met in the six runs | acquired within 4.25 ms of pass-3 input at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
-| Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link; worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency) |
+| Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link (`tests/cases/ci_units.txt` in the CI model check, commit d39071b); worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency); not measured at the RGMII pins of the RTL |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface, 32 pins checked against the Trellis database |
-| Top-level testbench against the model | 9 targets in CI | datagrams at the RGMII pins match the model byte for byte, including 341 datagrams of four links in `make -C tb/top four_links`; two checks fail and are listed |
+| Top-level testbench against the model | 9 targets in CI, all passing at commit d39071b | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; 341 datagrams of four links in `make -C tb/top four_links` (outside CI) |
 | Fit on the LFE5U-85F | not met | 87,474 of 83,640 logic cells (105 %), 64,302 flip-flops, 165 of 208 EBRs, 136 of 156 multipliers, commit d39071b (`runs/2026-12-21-pack-baseline.md`) |
 | Grade 8 timing of the whole image | not run | waits for the fit; each unit meets 107 MHz (dsp units) or its clock plus a third out of context |
 | Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
@@ -52,18 +52,17 @@ Targets missed, failing tests and parts not built, each with its reason. The fai
 
 Targets missed:
 
-1. The image does not fit the LFE5U-85F: packing at commit d39071b needs 87,474 of the device's 83,640 logic cells, and routing needs well under that. The demodulators and estimators are two to six times their estimates. Three rounds of area work have been made on each of the demodulator (4,895, 4,241 and 3,352 logic cells out of context), the remodulator (2,028, 2,160 and 1,560) and the estimator (9,538, 9,193 and 7,343), each keeping its unit bit-exact with the model (`runs/2026-12-21-pack-baseline.md`). What limits the demodulator now is its per-pilot-block engine (about 1,050 cells) and its selects and normalisers; what limits the estimator is its sequencer, in which every step has its own adders.
+1. The image does not fit the LFE5U-85F: packing at commit d39071b needs 87,474 of the device's 83,640 logic cells, and routing needs well under that. The demodulators and estimators are two to six times their estimates. Three versions each of the demodulator (4,895, 4,241 and 3,352 logic cells out of context), the remodulator (2,028, 2,160 and 1,560) and the estimator (9,538, 9,193 and 7,343) have been made, each keeping its unit bit-exact with the model (`runs/2026-12-21-pack-baseline.md`). What limits the demodulator now is its per-pilot-block engine (about 1,050 cells) and its selects and normalisers; what limits the estimator is its sequencer, in which every step has its own adders.
 2. Because of the fit, the whole image has not been placed and routed: no grade 8 clock, hold or routed crossing figures exist, `constraints/crossings.csv` (the routed-delay bounds that `flow/check_crossings.py` reads) is not written, and no bitstream has been made.
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. The built composition acquires only the strongest link with data (`runs/reference-scenario.md`).
 4. Pilot-only suppression meets 30 dB only once every link is tracked, with no margin on link 3 at stage 1 (30.0 dB); links 2 and 3 miss the 33 dB design figure at stage 1. The four links are acquired one after another, the last at about 19 ms.
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
-6. Release checks without a result: the netlist smoke test and the four-state run, because Icarus does not finish building the flat gate-level netlist within an hour; line coverage of the top-level runs is 95.0 % overall but 86.2 % (front end), 89.8 % (host) and 89.3 % (estimator), under the 90 % requirement, and the full-length rate run acquires no link with its pin stimulus.
+6. Release checks without a result: the netlist smoke test and the four-state run, because Icarus does not finish building the flat gate-level netlist within an hour; line coverage of the top-level runs (measured before the last demodulator and estimator changes) is 95.0 % overall but 86.2 % (front end), 89.8 % (host) and 89.3 % (estimator), under the 90 % requirement, and the full-length rate run acquires no link with its pin stimulus.
 7. CI takes 26 minutes (commit d39071b, empty HOME), against an aim of 20; whole-image synthesis alone takes about 24 minutes and the top-level targets about 13 minutes on one shared build.
 
 Failing tests (listed misses):
 
 - `synth-pack/packing for the LFE5U-85F`: the fit above.
-- `top-capture-reset/traffic resumed after the event` and `top-dco-stop/loss cause is the DCO stop`: see `tests/known_misses.txt`.
 - `deframer-unit/descriptor and frame_ok 3 cycles after the last data symbol`, `deframer-unit/no event for the frames lost in the reset` and `deframer-unit/final counts`: the deframer gives its completion events one cycle before the descriptor and for a frame lost in a dsp reset, while the independent testbench expects otherwise; the rule is not settled.
 
 Parts not built:
@@ -77,4 +76,4 @@ Weaknesses found and not yet removed:
 - Demodulator symbol records can come six cycles apart when a link's symbol clock runs fast, not eight as the stream rule first said; the units that read them sample on the strobe.
 - The remodulator's buffer words carry a 3-bit reset life, so a word left unwritten through seven resets can read as valid again.
 - ctrl's view of the dsp reset rises asynchronously, so an event in flight on that edge can be lost.
-- Resource use per unit exceeds the requirements' memory and multiplier estimates (5 EBRs and 8 multipliers per demodulator, 5 EBRs per remodulator); the device totals still fit (141 of 208 EBRs and 140 of 156 multipliers at most).
+- Resource use per unit exceeds the requirements' memory and multiplier estimates (5 EBRs and 8 multipliers per demodulator, 5 EBRs per remodulator); the device totals still fit (165 of 208 EBRs and 136 of 156 multipliers at commit d39071b).
