@@ -326,11 +326,34 @@ A job's reads of the ring and the coefficient ROM never overlap those of the nex
 start at least six cycles apart. The same holds for the derotation constants (cycles 11 to 13), so each
 of these resources has one set of address registers rather than one per job in flight.
 
-The block arithmetic in ``demod_block_engine`` is sequential and uses no multiplier. It squares ``C``
-one bit per cycle with one adder for both squares, normalises ``P`` and ``S`` for the logs in the same
-register, applies the SNR scale by shift and add and runs two long divisions of at most 28 steps. It
-needs at most about 140 cycles and has 172 between its start in cycle 20 and the sample at which its
-results are due. It reads the correlation, the spread and the meas context where the job pipeline left
+The block arithmetic in ``demod_block_engine`` is sequential and uses no multiplier. One 48-bit
+shift-and-add in the accumulator squares both parts of ``C`` one bit per cycle, applies the SNR scale
+and builds each dividend ``448 |C_i|``, always most significant multiplier bit first. The
+same register normalises ``P`` and ``S`` for the logs, and two long divisions of at most 29 steps
+follow. The engine has 172 cycles between its start in cycle 20 and the sample at which its results
+are due. Its longest run is 163 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Cycles at most
+   * - start, squares
+     - 1 + 24
+   * - log of ``P`` (hold, 14 shifts, result)
+     - 16
+   * - log of ``S``
+     - 15
+   * - SNR scale, SNR, lock
+     - 12 + 1 + 1
+   * - two dividends and divisions
+     - 2 x (10 + 29)
+   * - pair copy and alignment (exponents 16 to 29)
+     - 1 + 14
+
+This leaves a margin of nine cycles, which a longer engine step must not use up.
+
+The engine reads the correlation, the spread and the meas context where the job pipeline left
 them, because none of them changes before the last job of the slot, and the release takes the pair from the
 engine at position 0 of the slot, 33 jobs or at least 99 samples after the block's last pilot job.
 
@@ -455,11 +478,11 @@ packer.
    * - LUT4 (yosys)
      - 2,849
      - 2,481
-     - 1,522
+     - 1,452
    * - CCU2C (yosys)
      - 781
      - 648
-     - 679
+     - 653
    * - TRELLIS_DPR16X4 (yosys)
      - 27
      - 33
@@ -467,15 +490,15 @@ packer.
    * - Logic cells
      - 4,519
      - 3,909
-     - 3,012
+     - 2,890
    * - TRELLIS_COMB (nextpnr)
      - 4,895
      - 4,241
-     - 3,352
+     - 3,226
    * - Flip-flops
      - 3,832
      - 2,331
-     - 2,335
+     - 2,296
    * - EBR
      - 3
      - 5
@@ -487,18 +510,19 @@ packer.
    * - Fmax, seeds 1 to 4 (MHz)
      - 118.4, 111.3, 116.2, 115.5
      - 112.9, 114.4, 112.8, 116.0
-     - 119.1, 118.7, 118.8, 115.1
+     - 121.0, 123.8, 119.1, 119.4
 
-All four seeds meet 107 MHz, with at least 7 % of slack. On seeds 2 and 4 the worst path runs from
-``error_input`` through the normaliser shift and limit into the loop error store. On seed 1 it is the
-lateness of a job into the coefficient ROM address, and on seed 3 the division step of the block
-engine from the remainder sign into a weight register.
+All four seeds meet 107 MHz, with at least 11 % of slack. On seed 1 the worst path runs from
+``error_input`` through the normaliser shift and limit into the loop error store, and on seed 2 from
+the rotation product through the limit of ``z``. On seed 3 it is the division step of the block engine
+from the remainder sign into a weight register, and on seed 4 the lateness of a job into the
+coefficient ROM address.
 
 The unit uses eight multipliers. Six are needed to run the 18-tap filter in six cycles, the seventh
 does all rotations and the eighth does the variable shift of the soft values. It uses five EBRs: two
 for the decision buffer of 1,024 decisions of 34 bits, two for the coefficient ROM of 1,024 36-bit
-words (phase, bank and cycle) and one for the derotation constants. The block arithmetic takes 1,050
-of the logic cells and 457 of the flip-flops (yosys on ``demod_block_engine`` alone).
+words (phase, bank and cycle) and one for the derotation constants. The block arithmetic takes 928
+of the logic cells and 419 of the flip-flops (yosys on ``demod_block_engine`` alone).
 
 The reductions keep every record and every cycle of the loops.
 
@@ -517,6 +541,13 @@ The reductions keep every record and every cycle of the loops.
   cycle of its sample, and only the decision bits and the tag for a restart wait for the act cycle.
 - The engine squares with one adder, normalises in the accumulator and keeps the weight of the last
   block in its division result register.
+- The SNR scale and the dividends run on the shift-and-add of the squares instead of a 28-bit adder
+  and a 33-bit subtractor of their own. The scale term is picked inside the carry chain, and the
+  square addend is held at zero outside the squares, so that the single shifts of the log
+  normalisation come from the same adder. The scale term is kept at 18 bits and no longer shifted.
+  Each dividend takes nine cycles more than before. No result changes.
+- A block without a correction is found from the exponent alone, because a zero power comes only from
+  a zero correlation, whose exponent is zero.
 - Saturations and limits test the high bits instead of comparing against wide constants.
 - The filter sums and accumulator are cut to the widths that the coefficients allow (a product fits
   29 bits because no coefficient exceeds 1,169, a cycle's sum 30 bits and a job's sum 31 bits because
@@ -536,8 +567,8 @@ The reductions keep every record and every cycle of the loops.
   These are the filter accumulators and pair sums, the NCO phase and frequency, the instant, the two
   tag counters, the four conditional negations of the decision terms, the error operand, the spread
   step, the interpolation, the data operand and the weight sequence of the rotation multiplier, and
-  in the block engine the correlation magnitudes, the division step, the signed quotient and the SNR
-  average.
+  in the block engine the correlation magnitudes, the shift-and-add, the division step, the signed
+  quotient and the SNR average.
 - The rotation multiplier takes its constants on operand a and its data on operand b. The data pair
   (``y`` in cycles 12 to 14, the released decision in 15 to 17) is shifted through two registers, so
   that operand b is always the first register plus, in cycles 12 and 15, the second. The three weight
@@ -551,7 +582,8 @@ The reductions keep every record and every cycle of the loops.
   ``448 |C_i|`` is below ``P`` whenever ``|C| >= 2^10 / sqrt(2)``.
 
 The steps of the last round were measured with ``make -C tb/dev/demod area`` after each, and every
-step passed ``make -C tb/dev/demod run`` and the unit testbench.
+step passed ``make -C tb/dev/demod run`` and the unit testbench. The last four steps also passed
+``lint`` and ``equivalence`` and met 107 MHz on seeds 1 and 2.
 
 .. list-table::
    :header-rows: 1
@@ -576,6 +608,14 @@ step passed ``make -C tb/dev/demod run`` and the unit testbench.
      - 3,057
    * - division without restoring, remainder sign in a register
      - 3,012
+   * - SNR scale on the shift-and-add of the squares
+     - 2,976
+   * - dividends on the shift-and-add
+     - 2,913
+   * - single normalisation shifts from the shift-and-add
+     - 2,901
+   * - no zero test of the block power
+     - 2,890
 
 Verification
 ------------
@@ -626,18 +666,18 @@ Known limits
 ------------
 
 - The full image fits the device only if a demodulator takes at most about 2,700 logic cells and
-  2,000 flip-flops. The unit is at 3,012 and 2,335, and the Requirements' unit table allows 1,800 LUTs.
+  2,000 flip-flops. The unit is at 2,890 and 2,296, and the Requirements' unit table allows 1,800 LUTs.
   It also uses two multipliers and three EBRs more than that table, which the device can hold.
 - The block engine is not shared. Its results must take effect at the 96th sample after the block,
   because the release takes the pair 33 jobs (at least 99 samples) after the last pilot job and the
   decision latency is fixed. An engine serving the three passes of a link would have to finish three
-  colliding requests within the 172 cycles to that sample, which is at most 57 cycles each against about
-  140 now, since the pilot blocks of the passes are offset by the subtractor delays and can coincide.
+  colliding requests within the 172 cycles to that sample, which is at most 57 cycles each against up to
+  163 now, since the pilot blocks of the passes are offset by the subtractor delays and can coincide.
   A shared engine therefore needs a faster radix or a longer release lag, and the second changes the
   decision latency.
 - The largest remaining parts, found by tracing every LUT of the yosys netlist to the registers it
-  feeds, are the block arithmetic (1,050 logic cells, of which about 335 are the 48-bit accumulator
-  and its select), the saturations of ``y`` and ``z`` with the data pair selects (about 170 LUTs), the
+  feeds, are the block arithmetic (928 logic cells, most of them in the 48-bit accumulator, its select
+  and the division), the saturations of ``y`` and ``z`` with the data pair selects (about 170 LUTs), the
   error normaliser in front of the loop error store (about 135 LUTs) and the input ring in distributed
   RAM (108 logic cells).
 - Moving the error normaliser onto the eighth multiplier, which is idle in cycles 17 and 18, was

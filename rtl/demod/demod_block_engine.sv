@@ -53,7 +53,8 @@ module demod_block_engine
   logic [23:0]        magnitude_re, magnitude_im;
   logic [5:0]         normal_shifts;
   logic [15:0]        log_power;
-  logic signed [27:0] scale_term, scale_sum;
+  logic signed [17:0] scale_term;      // log power minus twice the log spread
+  logic               scale_pick;      // add the scale term in the next SCALE step
   logic signed [15:0] snr_block;
   logic               locked_new;
   logic signed [15:0] average_new;
@@ -101,7 +102,9 @@ module demod_block_engine
   logic [24:0] square_addend;
   always_ff @(posedge clk) begin
     if (state == IDLE) square_bits <= {correlation_magnitude_im[23], correlation_magnitude_re[23]};
-    else square_bits <= {magnitude_im[5'd22 - step_count], magnitude_re[5'd22 - step_count]};
+    else if (state == SQUARE) square_bits <= {magnitude_im[5'd22 - step_count], magnitude_re[5'd22 - step_count]};
+    else if (state == LOAD && step_count < 5'd3) square_bits <= {division, !division};
+    else square_bits <= '0;
   end
 
   always_comb begin
@@ -125,8 +128,8 @@ module demod_block_engine
   logic [4:0]  division_steps;
   logic [48:0] doubled;
   logic [48:0] trial;
-  logic [23:0] division_magnitude;
-  assign weight_zero = work_exponent < 5'd10 || power == '0;
+  // A zero power has a zero correlation and so an exponent of zero, which needs no test of its own.
+  assign weight_zero = work_exponent < 5'd10;
   assign division_steps = work_exponent + 5'd6;
   // The division does not restore. A negative partial remainder stays in the accumulator and the next
   // step adds the power, which gives the same quotient bits and leaves no select behind the adder.
@@ -139,7 +142,6 @@ module demod_block_engine
 `else
   assign trial = subtract ? doubled - {1'b0, power} : doubled + {1'b0, power};
 `endif
-  assign division_magnitude = division ? magnitude_im : magnitude_re;
 
   logic [15:0]        quotient_final;
   logic signed [17:0] quotient_signed;
@@ -160,7 +162,7 @@ module demod_block_engine
 
   // The scaled log difference lies within +/-2^17, so 18 bits hold the offset sum.
   logic signed [17:0] snr_wide;
-  assign snr_wide = 18'(scale_sum >>> 10) + 18'sd969;
+  assign snr_wide = $signed(accumulator[27:10]) + 18'sd969;
 
   // The counts, the average and this block's SNR only change at a commit, so the new values are
   // formed there rather than held from the lock step.
@@ -194,7 +196,7 @@ module demod_block_engine
         SCALE: if (step_count == 5'd11) state <= SNR;
         SNR: state <= LOCK;
         LOCK: state <= LOAD;
-        LOAD: state <= weight_zero ? PREPARE : DIVIDE;
+        LOAD: if (weight_zero) state <= PREPARE; else if (step_count == 5'd9) state <= DIVIDE;
         DIVIDE: if (step_count == division_steps - 5'd1) state <= division ? PREPARE : LOAD;
         PREPARE: state <= ALIGN;
         ALIGN: if (first_exponent == second_exponent) state <= WAIT;
@@ -215,20 +217,34 @@ module demod_block_engine
   end
 
   // ACCUMULATOR
+  // The squares, the SNR scaling and the dividend 448 |C| share one shift-and-add, each most
+  // significant constant bit first. The pick of the scale term is folded into the carry chain.
+  // Both addends are zero in the log states, which take their single shifts from it as well.
+  logic [47:0] shift_sum;
+  logic [47:0] scale_addend;
+  assign scale_addend = 48'(scale_term);
+`ifdef FSIC_FUSED_CARRY
+  remod_fused_adder #(.WIDTH(48), .MODE(4)) shift_adder (
+    .a({accumulator[46:0], 1'b0}), .a_control({48{scale_pick}}), .b(scale_addend), .b_control(48'(square_addend)),
+    .carry_in(1'b0), .sum(shift_sum));
+`else
+  assign shift_sum = (accumulator << 1) + (scale_pick ? scale_addend : 48'(square_addend));
+`endif
+
   // The division step is the slowest input, so it is selected last, after the other states.
   logic [47:0] accumulator_other;
   always_comb begin
     accumulator_other = accumulator;
     unique case (state)
       IDLE: accumulator_other = '0;
-      SQUARE: accumulator_other = (accumulator << 1) + 48'(square_addend);
+      SQUARE, SCALE: accumulator_other = shift_sum;
       LOG_POWER, LOG_SPREAD: begin
         if (state == LOG_POWER && step_count == 5'd24) accumulator_other = accumulator;
-        else if (normal_done) accumulator_other = state == LOG_POWER ? 48'(spread) : accumulator;
+        else if (normal_done) accumulator_other = state == LOG_POWER ? 48'(spread) : '0;
         else if (accumulator[47:44] == 4'd0) accumulator_other = accumulator << 4;
-        else accumulator_other = accumulator << 1;
+        else accumulator_other = shift_sum;
       end
-      LOAD: accumulator_other = (48'(division_magnitude) << 9) - (48'(division_magnitude) << 6);
+      LOAD: accumulator_other = step_count == 5'd0 ? '0 : shift_sum;
       default: ;
     endcase
   end
@@ -267,19 +283,14 @@ module demod_block_engine
 
       LOG_SPREAD: begin
         if (normal_done) begin
-          scale_term <= 28'($signed({1'b0, log_power})) - 28'($signed({normal_log, 1'b0}));
-          scale_sum <= '0;
+          scale_term <= 18'($signed({1'b0, log_power})) - 18'($signed({normal_log, 1'b0}));
           step_count <= '0;
         end else begin
           normal_shifts <= normal_shifts + (accumulator[47:44] == 4'd0 ? 6'd4 : 6'd1);
         end
       end
 
-      SCALE: begin
-        if (SNR_SCALE[step_count[3:0]]) scale_sum <= scale_sum + scale_term;
-        scale_term <= scale_term <<< 1;
-        step_count <= step_count + 5'd1;
-      end
+      SCALE: step_count <= step_count + 5'd1;
 
       SNR: begin
         if (spread == '0 || (!snr_wide[17] && snr_wide[16:15] != 2'b00)) snr_block <= 16'sd32767;
@@ -294,11 +305,13 @@ module demod_block_engine
         first_re <= weight_re;
         first_im <= weight_im;
         first_exponent <= weight_exponent;
+        step_count <= '0;
       end
 
+      // The dividend is cleared in the first step and built from |C| in the next nine.
       LOAD: begin
         quotient <= '0;
-        step_count <= '0;
+        step_count <= step_count == 5'd9 ? '0 : step_count + 5'd1;
         subtract <= 1'b1;
       end
 
@@ -308,6 +321,7 @@ module demod_block_engine
         subtract <= !trial[48];
         step_count <= step_count + 5'd1;
         if (step_count == division_steps - 5'd1) begin
+          step_count <= '0;
           if (division) weight_im <= quotient_signed;
           else weight_re <= quotient_signed;
           division <= 1'b1;
@@ -335,6 +349,13 @@ module demod_block_engine
 
       default: ;
     endcase
+  end
+
+  // Scale term pick
+  always_ff @(posedge clk) begin
+    if (state == LOG_SPREAD) scale_pick <= normal_done && SNR_SCALE[11];
+    else if (state == SCALE) scale_pick <= step_count != 5'd11 && SNR_SCALE[4'd10 - step_count[3:0]];
+    else scale_pick <= 1'b0;
   end
 
   // The exponent starts at 16 so that the alignment of a first block, whose pair is never used, stays short.

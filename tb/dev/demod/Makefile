@@ -66,7 +66,7 @@ $(BUILD)/link_demodulator.json: $(SYNTH_RTL) $(CCU2C_STUB)
 	  synth_ecp5 -nowidelut -top link_demodulator -json $@; tee -o $(BUILD)/synth_stat.txt stat"
 
 # Each fused adder against its behavioural form, as mode:width
-EQUIVALENCE_CASES := 0:18 1:18 1:20 1:24 1:49 2:16 2:18 2:19 2:28 2:32 2:40 4:30 4:31 4:32
+EQUIVALENCE_CASES := 0:18 1:18 1:20 1:24 1:49 2:16 2:18 2:19 2:28 2:32 2:40 4:30 4:31 4:32 4:48
 equivalence: $(FUSED_ADDER) $(CCU2C_STUB)
 	mkdir -p $(BUILD)
 	for case in $(EQUIVALENCE_CASES); do mode=$${case%:*}; width=$${case#*:}; \
