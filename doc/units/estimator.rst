@@ -491,32 +491,32 @@ Synthesis (``yosys``, ``read_slang`` with ``FSIC_FUSED_CARRY`` defined, ``synth_
      - Earlier design
      - This design
    * - LUT4 (synthesis)
-     - 4,691
      - 3,541
+     - 3,645
    * - CCU2C (synthesis)
-     - 1,537
      - 1,386
+     - 1,126
    * - TRELLIS_DPR16X4 (synthesis)
-     - 138
+     - 79
      - 79
    * - Logic cells (synthesis)
-     - 8,317
      - 6,629
+     - 6,213
    * - Logic cells (TRELLIS_COMB after placement)
-     - 9,193
      - 7,343
+     - 6,835
    * - Flip-flops
-     - 3,953
      - 4,220
+     - 4,204
    * - EBR (DP16KD)
-     - 0
+     - 6
      - 6
    * - MULT18X18D
      - 2
      - 2
    * - Fmax, seeds 1, 2 and 3 (MHz)
-     - 130.2, 134.3, 121.5
      - 116.0, 122.6, 115.4
+     - 118.2, 120.7, 123.3
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -542,21 +542,28 @@ The area was taken out in the following steps, each measured with the synthesis 
      - 6,705
    * - Small multiples of the frequency added up one per cycle
      - 6,629
+   * - Range checks against constants made on the top bits instead of in carry chains
+     - 6,450
+   * - One phase adder for every phase update of the track and record steps, one adder for the timing update
+     - 6,246
+   * - Constant offsets added only above their low zero bits, one step counter for all multiples of the frequency
+     - 6,213
 
 * The CORDIC shifts each operand right by one bit per cycle instead of through a barrel shifter, so iteration i takes i + 1 cycles and a run 301. The operands are stored already inverted for a subtraction, because an arithmetic shift commutes with inverting every bit. One carry chain per variable then adds, subtracts or, in the load cycle, negates a vector in the left half-plane.
 * A fused adder puts an operand select, gate or inversion into the CCU2C lookup tables. The carry cell's generate comes from the table entries with C and D low, where the second operand is zero, so the generate equals the first operand. The chains are written out in the RTL under ``FSIC_FUSED_CARRY`` and fall back to plain adders otherwise. They are not taken from ``remod_fused_adder`` because the unit testbench compiles only the estimator's own files.
 * A negated term of the block accumulators gets its one as a carry. A term with two negated parts gets the second one in the carry of the accumulator chain, and the term is kept at the accumulator width, which also removes the 21-bit wrap of the earlier design at a full-scale input (the model never wrapped there).
 * A stage 1 record leaves 256 samples after its step, before the next step writes, so one register replaces its store. The stage 2 store keeps index and slot in distributed RAM for the emitter and the other 103 bits in three EBRs, read at the slot being sent.
+* The track and record steps never update two phases in one cycle, so ``theta``, ``theta_work``, ``phase_next`` and the assist phase share one 32-bit adder. Its base and addend are selected by the sequencer state, and ``restart`` (the first measurement or the fourth outlier in a row) picks the phase error or the loop step in ``F_UPDATE``. Every cycle count is unchanged, so the loop delays are those of the earlier design.
 * The payload of a measurement (92 bits) waits in a register for the shared write port of three EBRs. The tag, SNR and lock flag stay in distributed RAM and registers for the selection.
 
 ``make -C tb/dev/estimator test-fused`` runs the ten harness cases again with ``FSIC_FUSED_CARRY`` defined and the behavioural carry cell in ``tb/dev/estimator/CCU2C.sv``, so the carry-cell tables are simulated as well as the plain adders.
 
-The fit budget is 2,600 logic cells per estimator, and the design is about 2.5 times that. Most of the remaining logic is the sequencer, in which every state has its own adders and every register its own input multiplexer. The worst paths of the three seeds (8.2 to 8.7 ns) run between sequencer registers through its step decisions. Hold time was not checked separately.
+The fit budget is 2,600 logic cells per estimator, and the design is about 2.4 times that. Most of the remaining logic is the sequencer. The worst paths of the three seeds (8.1 to 8.5 ns) run from ``outlier_count`` through the addend select of the shared phase adder (seeds 1 and 2) and into the timing sum address (seed 3). Hold time was not checked separately.
 
 Known issues
 ------------
 
-* The unit is far above its fit budget of 2,600 logic cells (6,629 in synthesis, see the resources table above), so four estimators do not fit the device next to the other units. The stores are now in EBR, and the CORDIC and block accumulators are small. Most of the logic is the sequencer, in which every state has its own adders and every register its own input multiplexer. The remaining step is a sequencer with one 42-bit adder and shifter, its operands in a register file of distributed RAM and its steps in a small microcode table. That is a rewrite of the acquisition and tracking arithmetic and has not been started.
+* The unit is far above its fit budget of 2,600 logic cells (6,213 in synthesis, see the resources table above), so four estimators do not fit the device next to the other units. The stores are in EBR, and the CORDIC and block accumulators are small. Most of the logic is the sequencer, in which the acquisition states still have their own 37 to 45-bit adders. They are never active together, but a plain operand select costs about as many LUT4s as the adder it saves, so sharing them needs the select in the carry cells or a register file. The remaining step is a sequencer with one 42-bit adder and shifter, its operands in a register file of distributed RAM and its steps in a small microcode table. That is a rewrite of the acquisition and tracking arithmetic and has not been started.
 * All six EBRs that the budget allows are in use, three of them for the measurement payloads, which save only 48 logic cells. They are the first to give back if the EBR budget changes.
 * In ``pilot_only`` and ``pilot_only_steady`` as written (40 frames, measured from 15 ms) link 2 stays below 30 dB and link 3 is not yet acquired, because the links are found about 5 ms apart. Only the 48-frame copies show all four links in steady state, and there links 2 and 3 reach 30 dB but not the 33 dB design figure.
 * The tracking loops are set for the pilot-only scenario's ripple. Against noise alone they pass 1.5 to 2 times the noise of the earlier narrow loops, and at 10 dB and above they exceed the 1.4 % allowance of the specification's cancellation budget. The development harness now checks against the loop noise instead. Doppler-rate tracking (the ``rate`` field) would let the frequency gains come down again.

@@ -235,7 +235,7 @@ module estimator
     if (valid[3]) {index_b, enable_b, path_b, full_b} <= {index_a, enable_a, path_a, full_a};
     if (valid[4]) begin
       {index_c, enable_c, path_c, full_c} <= {index_b, enable_b, path_b, full_b};
-      window_c <= window_distance >= -16'sd2 && window_distance <= 16'sd2;
+      window_c <= (window_distance[15:2] == '0 && window_distance[1:0] != 2'd3) || &window_distance[15:1];
       window_first_c <= window_distance == -16'sd2;
       window_last_c <= window_distance == 16'sd2;
       window_offset_c <= 3'(window_distance + 16'sd2);
@@ -271,7 +271,7 @@ module estimator
 
   always_ff @(posedge clk)
     if (valid[1]) begin
-      tap_valid <= (mode == COARSE || mode == FINE) && path1 && tap_offset <= 16'd126 && tap_offset[1:0] != 2'd3;
+      tap_valid <= (mode == COARSE || mode == FINE) && path1 && tap_offset[15:7] == '0 && tap_offset[1:0] != 2'd3;
       tap_kind <= tap_offset[1:0];
       tap_symbol <= tap_offset[6:2];
       tap_first <= tap_offset[1:0] == 2'd1 ? tap_offset[5:2] == 4'd0 : tap_offset[6:2] == 5'd0;
@@ -615,22 +615,62 @@ module estimator
 
   // RECORDS
   record_t      record_next, record_now;
-  logic [31:0]  tau_next, rounded_next, rounded_now;  // also the assist during acquisition
+  // A constant with low zero bits is added only to the bits above them, which keeps the carry
+  // chains short.
+  logic [31:0]  tau_next;                 // also the assist during acquisition
+  logic [23:0]  rounded_next, rounded_now; // delay to 1/256 sample
   logic [31:0]  phase_next, phase_now;
-  logic signed [15:0] step_next;
 
   // SMALL MULTIPLES OF THE FREQUENCY
   // The track start, the prediction and the records need f times a step of -3 to 3, which is
   // added up one f per cycle while the step counts down to zero. A step outside that range
   // counts as zero.
-  logic signed [15:0] multiple_count;
   logic               multiple_done, multiple_negative;
   logic [31:0]        multiple_sum;
 
-  assign multiple_count = step == F_RECORD3 ? step_next : count_step;
-  assign multiple_done = multiple_count == 16'sd0 || multiple_count > 16'sd3 || multiple_count < -16'sd3;
-  assign multiple_negative = multiple_count < 0;
+  // Range checks against constants read the top bits, which keeps them off the carry chains.
+  assign multiple_done = count_step == 16'sd0
+                       || (count_step[15] ? !(&count_step[14:2]) || count_step[1:0] == 2'd0
+                                           : |count_step[14:2]);
+  assign multiple_negative = count_step < 0;
   assign multiple_sum = partial + (freq_word ^ {32{multiple_negative}}) + 32'(multiple_negative);
+
+  // SHARED PHASE ADDER
+  // Every phase update of the track and record steps goes through one adder, because no two of
+  // them fall in the same cycle.
+  logic [31:0] phase_base, phase_addend, phase_sum, time_sum;
+  logic        restart;
+
+  assign restart = first_measurement || (outlier && outlier_count == 2'd3);
+
+  always_comb begin
+    phase_base = theta;
+    phase_addend = partial;
+    case (step)
+      F_FINISH7: phase_addend = freq_word << 14;
+      F_PREDICT: phase_addend = freq_word << 11;
+      F_RECORD:  phase_addend = freq_word << 10;
+      F_FINISH8: begin
+        phase_base = phase_next;
+        phase_addend = freq_word << 10;
+      end
+      F_RECORD4: phase_base = phase_next;
+      F_PREDICT4: phase_base = theta_work;
+      F_UPDATE: begin
+        phase_base = theta_work;
+        phase_addend = restart ? phase_error : theta_step;
+      end
+      F_WAIT: begin
+        phase_base = theta_work;
+        phase_addend = 32'(product) << 6;
+      end
+      default: ;
+    endcase
+  end
+
+  assign phase_sum = phase_base + phase_addend;
+  assign time_sum = tau_work + (restart ? timing_error : 32'(timing_error >>> 4));
+
   logic         record_enable;
   demod_assist_t assist_record;
   logic         assist_pending, stop_pending, stop_release;
@@ -763,7 +803,7 @@ module estimator
             if (best[13:11] != '0) begin
               mode <= TIMING;
               block <= '0;
-              block_end <= where + 16'd4096;
+              block_end <= {where[15:12] + 4'd1, where[11:0]};
               last_frame_seen <= 1'b0;
               timing_written <= '0;
             end
@@ -929,7 +969,7 @@ module estimator
           // restoring division, a quotient of 256 or more saturates
           logic [44:0] remainder;
           remainder = {1'b0, dividend} - {1'b0, divisor};
-          if (denominator <= 0) begin
+          if (denominator[36] || denominator == '0) begin
             quotient <= '0;
             step <= F_BIAS;
           end else if (divide_bit == 4'd8) begin
@@ -966,10 +1006,10 @@ module estimator
         F_FINISH2: begin
           logic signed [40:0] shifted;
           shifted = advance >>> 11;
-          if (shifted > 41'(FREQ_LIMIT)) freq <= FREQ_LIMIT;
-          else if (shifted < -41'(FREQ_LIMIT)) freq <= -FREQ_LIMIT;
+          if (!shifted[40] && |shifted[39:23]) freq <= FREQ_LIMIT;
+          else if (shifted[40] && (!(&shifted[39:23]) || shifted[22:0] == '0)) freq <= -FREQ_LIMIT;
           else freq <= 24'(shifted);
-          tau <= {block_last - 16'd126, 16'h8000} + 32'($signed({fraction, 8'd0}));
+          tau <= {24'({block_last - 16'd126, 8'h80}) + 24'(fraction), 8'h00};
           frame_count <= frame_slot;
           frame_steps <= '0;
           step <= F_FRAMES;
@@ -989,12 +1029,12 @@ module estimator
           centre <= (30'(freq) <<< 6) - 30'(freq);
           count_step <= difference(tau[31:16], block_last - 16'd126);
           partial <= '0;
-          tau_next <= tau + (32'd18432 << 16);
+          tau_next <= {tau[31:27] + 5'd9, tau[26:0]};
           step <= F_FINISH4;
         end
         F_FINISH4: begin
           centre <= centre - (30'(freq) >>> 1);
-          rounded_next <= tau_next + 32'h80;
+          rounded_next <= tau_next[31:8] + 24'(tau_next[7]);
           step <= F_FINISH5;
         end
         F_FINISH5: begin
@@ -1007,12 +1047,12 @@ module estimator
           end
         end
         F_FINISH6: begin
-          theta <= theta + partial;
+          theta <= phase_sum;
           step <= F_FINISH7;
         end
         F_FINISH7: begin
-          phase_next <= theta + (freq_word << 14);
-          event_index <= tau_next[31:16] + 16'(CONSUME_OFFSET);
+          phase_next <= phase_sum;
+          event_index <= {tau_next[31:25] + 7'(CONSUME_OFFSET >> 9), tau_next[24:16]};
           amp <= '0;
           period_delta <= '0;
           outlier_count <= '0;
@@ -1021,17 +1061,17 @@ module estimator
         F_FINISH8: begin
           // The track starts on the slot before the assisted one, eight slots on.
           assist_record.acquired <= 1'b1;
-          assist_record.index <= tau_next[31:16] - 16'd1024;
+          assist_record.index <= {tau_next[31:26] - 6'd1, tau_next[25:16]};
           assist_record.tag <= {7'(LAST_BLOCK + 9), 9'd0};
           assist_record.frame_slot <= frame_assist;
-          assist_record.delay_int <= rounded_next[31:16];
-          assist_record.delay_frac <= rounded_next[15:8];
-          assist_record.phase <= phase_next + (freq_word << 10);
+          assist_record.delay_int <= rounded_next[23:8];
+          assist_record.delay_frac <= rounded_next[7:0];
+          assist_record.phase <= phase_sum;
           assist_record.freq <= freq_word;
           assist_pending <= 1'b1;
           assist_release <= block_last + 16'(2 + ASSIST_DELAY);
           stop_pending <= 1'b0;
-          tau <= tau + (32'd16384 << 16);
+          tau <= {tau[31:30] + 2'd1, tau[29:0]};
           theta <= phase_next;
           store_written <= '{default: '0};
           emitter_reset <= 1'b1;
@@ -1041,7 +1081,7 @@ module estimator
         // TRACK STEP
         F_PREDICT: begin
           tau_work <= tau + (32'd2048 << 16) + 32'($signed(period_delta));
-          theta_work <= theta + (freq_word << 11);
+          theta_work <= phase_sum;
           step <= F_PREDICT2;
         end
         F_PREDICT2: begin
@@ -1063,7 +1103,7 @@ module estimator
           end
         end
         F_PREDICT4: begin
-          theta_work <= theta_work + partial;
+          theta_work <= phase_sum;
           step <= chosen_enable ? F_VECTOR : F_COMMIT;
         end
         F_VECTOR: if (cordic_done) begin
@@ -1072,13 +1112,14 @@ module estimator
           timing_error <= $signed(measured_time - tau_work);
           offset <= $signed(measured_time - {predicted, 16'd0}) >>> 8;
           rounded_magnitude = (31'(cordic_magnitude) + 31'sd1024) >>> 11;
-          magnitude_half <= rounded_magnitude > 31'sd262143 ? 18'd262143
+          magnitude_half <= !rounded_magnitude[30] && |rounded_magnitude[29:18] ? 18'd262143
                           : rounded_magnitude < 0 ? 18'd0 : 18'(rounded_magnitude);
           step <= F_VECTOR2;
         end
         F_VECTOR2: begin
           multiply_a <= 18'(freq >>> 6);
-          multiply_b <= offset > 32'sd131071 ? 18'sd131071 : offset < -32'sd131072 ? -18'sd131072 : 18'(offset);
+          multiply_b <= !offset[31] && |offset[30:17] ? 18'sd131071 : offset[31] && !(&offset[30:17]) ? -18'sd131072
+                      : 18'(offset);
           step <= F_ERROR;
         end
         F_ERROR: step <= F_PRODUCT;
@@ -1086,7 +1127,7 @@ module estimator
           logic [34:0] scaled;
           predicted_phase <= theta_work + 32'(product >>> 2);
           scaled = (35'(amplitude_product) + 35'd16384) >> 15;
-          amplitude <= scaled > 35'd131071 ? 18'sd131071 : 18'(scaled);
+          amplitude <= |scaled[34:17] ? 18'sd131071 : 18'(scaled);
           step <= F_PRODUCT2;
         end
         F_PRODUCT2: begin
@@ -1102,15 +1143,16 @@ module estimator
           amplitude_step <= amplitude_step >>> (high_snr ? 1 : 2);
           delta_step <= 33'(period_delta) + 33'(timing_error >>> 8);
           // a measurement far off the track is not used
-          outlier <= phase_error > 32'sh1000_0000 || phase_error < -32'sh1000_0000
+          outlier <= (!phase_error[31] && (|phase_error[30:29] || (phase_error[28] && |phase_error[27:0])))
+                  || (phase_error[31] && !(&phase_error[30:28]))
                   || gain_error > 19'(amp >>> 2) || gain_error < -19'(amp >>> 2);
           step <= F_UPDATE;
         end
         F_UPDATE: begin
           // four outliers in a row restart the track from the measurement
-          if (first_measurement || (outlier && outlier_count == 2'd3)) begin
-            tau_work <= tau_work + timing_error;
-            theta_work <= theta_work + phase_error;
+          if (restart) begin
+            tau_work <= time_sum;
+            theta_work <= phase_sum;
             amp <= amplitude;
             outlier_count <= '0;
           end else if (outlier) begin
@@ -1118,12 +1160,14 @@ module estimator
           end else begin
             logic signed [24:0] next_freq;
             outlier_count <= '0;
-            tau_work <= tau_work + 32'(timing_error >>> 4);
-            period_delta <= delta_step > 33'sd32767 ? 16'sd32767 : delta_step < -33'sd32767 ? -16'sd32767
+            tau_work <= time_sum;
+            period_delta <= !delta_step[32] && |delta_step[31:15] ? 16'sd32767
+                          : delta_step[32] && (!(&delta_step[31:15]) || delta_step[14:0] == '0) ? -16'sd32767
                           : 16'(delta_step);
-            theta_work <= theta_work + 32'(theta_step);
+            theta_work <= phase_sum;
             next_freq = 25'(freq) + freq_step;
-            freq <= next_freq > 25'(FREQ_LIMIT) ? FREQ_LIMIT : next_freq < -25'(FREQ_LIMIT) ? -FREQ_LIMIT
+            freq <= !next_freq[24] && next_freq[23] ? FREQ_LIMIT
+                  : next_freq[24] && (!next_freq[23] || next_freq[22:0] == '0) ? -FREQ_LIMIT
                   : 24'(next_freq);
             amp <= amp + 18'(amplitude_step);
           end
@@ -1133,12 +1177,12 @@ module estimator
           logic signed [15:0] moved;
           moved = difference(tau_work[31:16], predicted);
           multiply_a <= 18'(freq >>> 6);
-          multiply_b <= moved > 16'sd127 ? 18'sd127 : moved < -16'sd128 ? -18'sd128 : 18'(moved);
+          multiply_b <= !moved[15] && |moved[14:7] ? 18'sd127 : moved[15] && !(&moved[14:7]) ? -18'sd128 : 18'(moved);
           step <= F_ANCHOR;
         end
         F_ANCHOR: step <= F_WAIT;
         F_WAIT: begin
-          theta_work <= theta_work + (32'(product) << 6);
+          theta_work <= phase_sum;
           step <= F_COMMIT;
         end
         F_COMMIT: begin
@@ -1148,14 +1192,14 @@ module estimator
         end
         F_RECORD: begin
           tau_next <= tau + (32'd2048 << 16) + 32'($signed(period_delta));
-          rounded_now <= tau + 32'h80;
-          phase_next <= theta + (freq_word << 10);
+          rounded_now <= tau[31:8] + 24'(tau[7]);
+          phase_next <= phase_sum;
           phase_now <= theta - (freq_word << 10);
           step <= F_RECORD2;
         end
         F_RECORD2: begin
-          rounded_next <= tau_next + 32'h80;
-          step_next <= difference(tau_next[31:16], tau[31:16]) - 16'sd2048;
+          rounded_next <= tau_next[31:8] + 24'(tau_next[7]);
+          count_step <= difference(tau_next[31:16], tau[31:16]) - 16'sd2048;
           partial <= '0;
           step <= F_RECORD3;
         end
@@ -1164,12 +1208,12 @@ module estimator
             step <= F_RECORD4;
           end else begin
             partial <= multiple_sum;
-            step_next <= step_next - (multiple_negative ? -16'sd1 : 16'sd1);
+            count_step <= count_step - (multiple_negative ? -16'sd1 : 16'sd1);
           end
         end
         F_RECORD4: begin
-          phase_next <= phase_next + partial;
-          event_index <= tau_next[31:16] + 16'(CONSUME_OFFSET);
+          phase_next <= phase_sum;
+          event_index <= {tau_next[31:25] + 7'(CONSUME_OFFSET >> 9), tau_next[24:16]};
           step <= F_EMIT;
         end
         F_EMIT: begin
@@ -1179,7 +1223,7 @@ module estimator
           store_final[1][slot[2:0]] <= final_record;
           if (final_record) begin
             assist_record <= '0;
-            assist_record.index <= tau[31:16] + 16'd17408;
+            assist_record.index <= {tau[31:26] + 6'd17, tau[25:16]};
             assist_record.tag <= {slot + 7'd9, 9'd0};
             stop_pending <= 1'b1;
           end
@@ -1194,21 +1238,21 @@ module estimator
 
   always_comb begin
     record_next.enable = record_enable;
-    record_next.index = tau_next[31:16] - 16'd1024;
+    record_next.index = {tau_next[31:26] - 6'd1, tau_next[25:16]};
     record_next.slot = slot + 7'd1;
     record_next.frame_slot = frame_next;
-    record_next.delay_int = rounded_next[31:16];
-    record_next.delay_frac = rounded_next[15:8];
+    record_next.delay_int = rounded_next[23:8];
+    record_next.delay_frac = rounded_next[7:0];
     record_next.phase = phase_next;
     record_next.freq = freq;
     record_next.gain = amp;
 
     record_now = record_next;
-    record_now.index = tau[31:16] - 16'd1024;
+    record_now.index = {tau[31:26] - 6'd1, tau[25:16]};
     record_now.slot = slot;
     record_now.frame_slot = frame_slot;
-    record_now.delay_int = rounded_now[31:16];
-    record_now.delay_frac = rounded_now[15:8];
+    record_now.delay_int = rounded_now[23:8];
+    record_now.delay_frac = rounded_now[7:0];
     record_now.phase = phase_now;
   end
 
@@ -1295,7 +1339,7 @@ module estimator
     end
 
     always_ff @(posedge clk) begin
-      target <= next_head[22:7] - 16'(RECORD_LEAD);
+      target <= {next_head[22:15] - 8'(RECORD_LEAD >> 8), next_head[14:7]};
       ready <= store_written[k][emitter_slot[2:0]] && next_head[6:0] == emitter_slot;
       if (emitter_fire[k]) out_slot <= emitter_slot[2:0];
     end
