@@ -53,6 +53,19 @@ The whole image was packed again after each step, with the same commands:
 
 At d39071b synthesis took 1,428 s and gave 39,484 LUT4, 17,718 CCU2C and 760 TRELLIS_DPR16X4. The image is still 3,834 cells over the device and, at the usual routable share of about 85 %, about 16,000 cells over what can be routed. The estimator (four times 7,343) and the demodulator (twelve times 3,352) are still where the excess is; the estimator's sequencer, in which every state has its own adders, is its largest part. The yosys options of synth_lattice were tried on both units alone: `-dff` changed their cell counts by under 1 %, so the flow was left as it is.
 
+## Place and route attempt
+
+At d39071b we also started `flow/pnr.sh build/synth/fusilier.json 8 1 build/pnr/grade8_seed1` (the full-size flow with the committed seed and no allow options), under a 15-minute limit, to see how the placer fails. It packed and started the static placer with these group loads, and was still placing when the limit stopped it:
+
+```
+Info:   group COMB pre-spacer utilisation 104.58% (target 70.00%)
+Info:   group FF pre-spacer utilisation 76.88% (target 70.00%)
+Info:   group RAM pre-spacer utilisation 79.33% (target 70.00%)
+Info:   group MUL pre-spacer utilisation 87.18% (target 70.00%)
+```
+
+No placement, timing or bitstream came out of it.
+
 ## Not checked
 
 No placement, routing, timing, hold or crossing figures exist for the whole image, because packing fails.
