@@ -42,7 +42,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link (`tests/cases/ci_units.txt` in the CI model check, commit d39071b); worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency); not measured at the RGMII pins of the RTL |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface, 32 pins checked against the Trellis database |
 | Top-level testbench against the model | 9 targets in CI, all passing at commit d39071b | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; 341 datagrams of four links in `make -C tb/top four_links` (outside CI) |
-| Fit on the LFE5U-85F | not met | 87,474 of 83,640 logic cells (105 %), 64,302 flip-flops, 165 of 208 EBRs, 136 of 156 multipliers, commit d39071b (`runs/2026-12-21-pack-baseline.md`) |
+| Fit on the LFE5U-85F | not met | 83,888 of 83,640 logic cells (100.3 %), 63,770 flip-flops, 165 of 208 EBRs, 136 of 156 multipliers, commit f083c5d (`runs/2026-12-21-pack-baseline.md`) |
 | Grade 8 timing of the whole image | not run | waits for the fit; each unit meets 107 MHz (dsp units) or its clock plus a third out of context |
 | Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
 
@@ -52,7 +52,7 @@ Targets missed, failing tests and parts not built, each with its reason. The fai
 
 Targets missed:
 
-1. The image does not fit the LFE5U-85F: packing at commit d39071b needs 87,474 of the device's 83,640 logic cells, and routing needs well under that. The demodulators and estimators are two to six times their estimates. Three versions each of the demodulator (4,895, 4,241 and 3,352 logic cells out of context), the remodulator (2,028, 2,160 and 1,560) and the estimator (9,538, 9,193 and 7,343) have been made, each keeping its unit bit-exact with the model (`runs/2026-12-21-pack-baseline.md`). What limits the demodulator now is its per-pilot-block engine (about 1,050 cells) and its selects and normalisers; what limits the estimator is its sequencer, in which every step has its own adders.
+1. The image does not fit the LFE5U-85F: packing at commit f083c5d needs 83,888 of the device's 83,640 logic cells, and routing needs well under that. The demodulators and estimators are two to six times their estimates. Successive versions of the demodulator (4,895, 4,241, 3,352 and 3,226 logic cells out of context), the remodulator (2,028, 2,160 and 1,560) and the estimator (9,538, 9,193, 7,343 and 6,835) have been made, each keeping its unit bit-exact with the model (`runs/2026-12-21-pack-baseline.md`). What limits the demodulator now is its per-pilot-block engine (about 930 cells) and its selects and normalisers; what limits the estimator is its sequencer, in which every step has its own adders.
 2. Because of the fit, the whole image has not been placed and routed: no grade 8 clock, hold or routed crossing figures exist, `constraints/crossings.csv` (the routed-delay bounds that `flow/check_crossings.py` reads) is not written, and no bitstream has been made.
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. The built composition acquires only the strongest link with data (`runs/reference-scenario.md`).
 4. Pilot-only suppression meets 30 dB only once every link is tracked, with no margin on link 3 at stage 1 (30.0 dB); links 2 and 3 miss the 33 dB design figure at stage 1. The four links are acquired one after another, the last at about 19 ms.

@@ -50,8 +50,9 @@ The whole image was packed again after each step, with the same commands:
 | 5ff5c0f | 105,565 | 126 % | 67,651 | 141 | 128 |
 | db19864 | 94,802 | 113 % | 63,289 | 141 | 136 |
 | d39071b | 87,474 | 105 % | 64,302 | 165 | 136 |
+| f083c5d | 83,888 | 100.3 % | 63,770 | 165 | 136 |
 
-At d39071b synthesis took 1,428 s and gave 39,484 LUT4, 17,718 CCU2C and 760 TRELLIS_DPR16X4. The image is still 3,834 cells over the device and, at the usual routable share of about 85 %, about 16,000 cells over what can be routed. The estimator (four times 7,343) and the demodulator (twelve times 3,352) are still where the excess is; the estimator's sequencer, in which every state has its own adders, is its largest part. The yosys options of synth_lattice were tried on both units alone: `-dff` changed their cell counts by under 1 %, so the flow was left as it is.
+At d39071b synthesis took 1,428 s and gave 39,484 LUT4, 17,718 CCU2C and 760 TRELLIS_DPR16X4. At f083c5d, after a fourth small round on the demodulator (3,226 cells placed) and the estimator (6,835), the image is still 248 cells over the device and, at a routable share of about 85 %, about 12,800 cells over what can be routed. The estimator (four times 7,343) and the demodulator (twelve times 3,352) are still where the excess is; the estimator's sequencer, in which every state has its own adders, is its largest part. The yosys options of synth_lattice were tried on both units alone: `-dff` changed their cell counts by under 1 %, so the flow was left as it is.
 
 ## Place and route attempt
 
