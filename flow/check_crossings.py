@@ -19,6 +19,8 @@ def main():
     if nets is None:
         sys.exit("check_crossings: the report has no detailed net timing (run nextpnr with --detailed-timing-report)")
 
+    if not table_path.is_file():
+        sys.exit(f"check_crossings: {table_path} is missing")
     rows = []
     with table_path.open() as handle:
         for row in csv.DictReader(line for line in handle if not line.startswith("#")):

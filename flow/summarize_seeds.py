@@ -18,7 +18,12 @@ def main():
             print(f"seed {seed}: no timing or crossing summary, counted as failed")
             met[seed] = False
             continue
-        ok = "problem:" not in timing.read_text() and "problem:" not in crossings.read_text()
+        # a crossing summary without its closing count means the check did not run to the end
+        crossing_text = crossings.read_text()
+        finished = "crossing endpoints in the routed design" in crossing_text
+        ok = "problem:" not in timing.read_text() and "problem:" not in crossing_text and finished
+        if not finished:
+            print(f"seed {seed}: the crossing check did not finish, counted as failed")
         met[seed] = ok
         print(f"seed {seed}: {'met' if ok else 'not met'}")
         print("    " + timing.read_text().replace("\n", "\n    ").rstrip())
