@@ -28,6 +28,7 @@ def main():
                 "name": row["crossing"],
                 "source": re.compile(row["source_clock"]),
                 "destination": re.compile(row["destination_clock"]),
+                "net": re.compile(row["net"]),
                 "endpoint": re.compile(row["endpoint_cell"]),
                 "bound": float(row["bound_ns"]),
                 "seen": 0,
@@ -46,8 +47,10 @@ def main():
                 continue
             crossings += 1
             delay = max(endpoint["delay"])
+            # Packed cell names follow whichever signal the packer met first, so a row can match the
+            # launching net or the endpoint cell, each by its own pattern.
             found = [row for row in rows if row["source"].search(source) and row["destination"].search(destination)
-                     and row["endpoint"].search(endpoint["cell"])]
+                     and row["net"].search(net["net"]) and row["endpoint"].search(endpoint["cell"])]
             if not found:
                 problems.append(f"unlisted crossing {source} -> {destination}: net {net['net']} to {endpoint['cell']} ({delay:.2f} ns)")
                 continue
@@ -60,7 +63,7 @@ def main():
     for row in rows:
         if row["seen"] == 0:
             problems.append(f"{row['name']}: listed but not found in the routed design")
-        print(f"{row['name']:32s} {row['seen']:4d} nets, worst {row['worst']:6.2f} ns, bound {row['bound']:6.2f} ns")
+        print(f"{row['name']:32s} {row['seen']:4d} endpoints, worst {row['worst']:6.2f} ns, bound {row['bound']:6.2f} ns")
     print(f"{crossings} crossing endpoints in the routed design")
     for problem in problems:
         print(f"problem: {problem}")

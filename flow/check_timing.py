@@ -7,6 +7,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 FMAX = re.compile(r"Max frequency for clock\s+'(?P<net>[^']+)':\s+(?P<mhz>[\d.]+) MHz \((?P<verdict>PASS|FAIL) at (?P<target>[\d.]+) MHz\)")
 HOLD = re.compile(r"Hold/min time violation")
+IO_REGISTERS = {"IOLOGIC", "SIOLOGIC"}
 
 
 def read_clocks():
@@ -30,6 +31,14 @@ def main():
     if "Routing complete" not in text:
         problems.append("the log shows no completed routing")
 
+    loads = []
+    loads_file = out / "clock_loads.csv"
+    if loads_file.is_file():
+        loads = [(net, kind, int(count)) for net, kind, count in
+                 (line.rsplit(",", 2) for line in loads_file.read_text().splitlines() if line)]
+    else:
+        problems.append(f"{loads_file} is missing")
+
     # LAST ANALYSIS WINS
     achieved = {}
     for match in FMAX.finditer(text):
@@ -46,8 +55,14 @@ def main():
     for name, pattern, mhz in read_clocks():
         nets = [net for net in achieved if pattern.search(net)]
         if not nets:
-            problems.append(f"clock {name} is not in the timing report")
-            lines.append(f"{name:10s} {mhz:7.2f} MHz required, not reported")
+            # A clock that drives only I/O registers, such as the TXC copy, has no Fmax line.
+            kinds = {kind: count for net, kind, count in loads if pattern.search(net)}
+            if kinds and set(kinds) <= IO_REGISTERS:
+                listing = ", ".join(f"{count} {kind}" for kind, count in sorted(kinds.items()))
+                lines.append(f"{name:10s} {mhz:7.2f} MHz required, no register paths (drives {listing})")
+            else:
+                problems.append(f"clock {name} is not in the timing report")
+                lines.append(f"{name:10s} {mhz:7.2f} MHz required, not reported")
             continue
         for net in nets:
             matched.add(net)

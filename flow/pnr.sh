@@ -8,7 +8,7 @@ out=$4
 mkdir -p "$out"
 
 # PLACE AND ROUTE
-PLACEMENT_CSV="$out/placement.csv" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
+PLACEMENT_CSV="$out/placement.csv" CLOCK_LOADS_CSV="$out/clock_loads.csv" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
   --json "$json" --lpf constraints/fusilier.lpf \
   --placer static --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
