@@ -70,6 +70,10 @@ def main():
     sv.append(f"  localparam int COEFF_FRACTION_BITS = {COEFF_FRACTION_BITS};")
     sv.append("  localparam int TAP_WIDTH [8] = '{" + ", ".join(str(w) for w in widths) + "};")
     sv.append("  localparam int TAP_OFFSET [8] = '{" + ", ".join(str(o) for o in offsets) + "};")
+    sv.append("  localparam int TAP_LOWEST [8] = '{"
+              + ", ".join(str(min(coeff[a][i] for a in range(WORDS))) for i in range(TAPS_PER_WORD)) + "};")
+    sv.append("  localparam int TAP_HIGHEST [8] = '{"
+              + ", ".join(str(max(coeff[a][i] for a in range(WORDS))) for i in range(TAPS_PER_WORD)) + "};")
     sv.append("")
     sv.append("  // word a, tap i: p((a + 256 i) / 64 samples) in units of 2^-10 of the peak")
     sv.append(f"  localparam logic [{word_bits - 1}:0] PULSE [{WORDS}] = '{{")

@@ -151,18 +151,21 @@ Arithmetic
 the peak, rounded to nearest, with the widths below. Half A of a request uses word r with
 symbols Tq - i, half B word 256 - r with symbols Tq + 1 + i (i = 0 to 7).
 
-===== ===== ========================== =====
-Tap i Width Distance covered (symbols) Max
-===== ===== ========================== =====
-0     12    0 to 1                     1024
-1     9     1 to 2                     196
-2     8     2 to 3                     90
-3     7     3 to 4                     43
-4     6     4 to 5                     20
-5     5     5 to 6                     9
-6     4     6 to 7                     8
-7     4     7 to 8                     7
-===== ===== ========================== =====
+===== ===== ========================== ====== =======
+Tap i Width Distance covered (symbols) Lowest Highest
+===== ===== ========================== ====== =======
+0     12    0 to 1                     -62    1024
+1     9     1 to 2                     -196   51
+2     8     2 to 3                     -36    90
+3     7     3 to 4                     -43    20
+4     6     4 to 5                     -11    20
+5     5     5 to 6                     -7     9
+6     4     6 to 7                     -8     5
+7     4     7 to 8                     -5     7
+===== ===== ========================== ====== =======
+
+The generator also writes the lowest and highest coefficient of each tap (``TAP_LOWEST``,
+``TAP_HIGHEST``), from which the RTL sizes its tap adders (Implementation, below).
 
 **Pulse sum.** Symbols are kept as sign and magnitude. Each tap forms c times the magnitude,
 and a negative symbol inverts that product bit by bit. The 16 inverted products need one each
@@ -218,8 +221,11 @@ reference link. The commands are ``make -C tb/dev/remod test`` and, per link,
   gap of 40 tags, a 1,000-cycle stall of the symbol stream, ``enable`` low for 200 requests, a
   pause and a jump back of 300 in the request index, a record with new delay, phase, frequency,
   rate and gain at index 6000, a record with ``enable`` low, a delay jump of -37 samples, two
-  records queued together (one at the largest gain values), and a reset in mid-traffic with a
-  symbol, a record and a request in the first cycle after it.
+  records queued together (one at the largest gain values), a record that arrives in the cycle
+  the head is taken with two waiting and one that arrives so with one waiting, and a reset in
+  mid-traffic with a symbol, a record and a request in the first cycle after it. With a
+  planted fault that keeps the arriving record out of ``first`` when the head is taken in its
+  cycle, the run ends with 7,745 mismatches.
 * ``suppression`` drives pilot-only symbols with the exact parameters of a reference link and
   compares with that link computed in double precision with a pulse of 129 symbols. The check
   passes at 40.46 dB, the truncation allowance plus 0.2e-4.
@@ -261,13 +267,30 @@ gain            36   2 to 10          5
 phase[31:21]    11   2 to 8           4
 =============== ==== ================ =========
 
-The gain is taken at stage 2, the last cycle before the next request can activate a new
-record. The two waiting parameter records are plain registers with a 187-bit read mux. As a
-two-word memory they went to distributed RAM, at about 1.5 logic cells per bit against one.
+**Parameter queue.** The oldest waiting record sits in ``first`` and the next one in
+``second``. The head test and the active copy read ``first`` directly, and the select between
+``second`` and an arriving record sits at the input of ``first``. The peak and the newest-tag
+offset are formed there, by adders that pick ``second`` or the arriving record inside their
+carry chain (mode 4), so ``second`` keeps the raw ``delay_int``, ``delay_frac`` and ``tag``.
+The other fields (index, phase, frequency, rate, enable) take a 113-bit select. The earlier
+two-slot ring needed a select for the head index and another for the active copy, 151 bits in
+all, and 187 with the gain.
+
+The gains of the queued and active records are kept in one EBR of four words
+(``gain_store``), written when a record is accepted and read for the active record at stage 1.
+It replaces 108 queue flip-flops and a 36-bit select. At most three records are alive, so the
+active word is never overwritten. The gain is taken from the store at stage 2.
 
 The oscillator accumulators load a new record inside their carry chains (``remod_fused_adder``
 mode 2), so the load costs no LUTs. They have no reset, because no answer uses them before
 the first activation.
+
+**Symbol buffer and pulse address.** Writes use one port of the buffer EBR and fetches the
+other, so neither address needs a select. A write still waits for a cycle without a fetch,
+which keeps the visibility rule above and keeps a read and a write of one word out of one
+cycle. The pulse ROM address is a register that takes r at stage 3 and otherwise becomes 256
+less itself, ``{0, ~address} + 1`` for an address below 256, in mode 5. It holds r during stage
+4 and 256 - r during stage 5, which are the two reads of a request.
 
 The sine table is expanded to a full wave of 2,048 words in two EBRs at elaboration, from the
 quarter wave of the generated package. Each multiplier then keeps one operand source, and the
@@ -290,16 +313,66 @@ One adder forms ``K_i`` at stage 12 and ``K_q`` at stage 13 (subtract, then add)
 2 and 3 see them in that order. A second adder forms the imaginary output at stage 15 and the
 real output at stage 16 from the products and their delayed copies, with the operand choice
 and the sign inside the carry chain (mode 3). The rounding and the saturation are shared by the
-two outputs, which are loaded at stages 16 and 17.
+two outputs, which are loaded at stages 16 and 17. Only the low 17 bits of the rounded value
+come from a chain. The carry out of bit 28 comes out at the junction above them, and the range
+test and bit 17 are formed from ``full[33:29]`` and that carry, so each output bit is one LUT.
 
 The window, the products and the pulse sum are pipelined so that every add is a two-input
-carry chain, except the two chains of each tap product, which share one stage. One adder per
+carry chain, except the rows and products of a tap, which share one stage. One adder per
 dimension adds half A and the sign count at stage 10 and half B at stage 11 (mode 4).
+
+**Adder widths.** Every tap adder is only as wide as the values of its tap can reach, from the
+coefficient range of the table: rows reach 3c and products 7c. A pair sum is as wide as its
+two products, plain or inverted, can reach, and is then sign-extended to the width of its group
+(15 bits upper, 10 bits lower). A value that fits gives the same result wrapped at that width as
+at the wider one of the model, so the model keeps the widths of the tap table.
+
+============== ==== ==== ==== ==== ==== ==== ==== ====
+Tap            0    1    2    3    4    5    6    7
+============== ==== ==== ==== ==== ==== ==== ==== ====
+Rows (bits)    13   11   10   9    7    6    6    6
+Product (bits) 14   12   11   10   9    7    7    7
+============== ==== ==== ==== ==== ==== ==== ==== ====
+
+The pair sums are 15 bits for taps 0 and 1, 11 for taps 2 and 3, 9 for taps 4 and 5 and 8 for
+taps 6 and 7.
+
+**Carry chains.** nextpnr 0.11 gives every CCU2C chain a feed-in CCU2C at its start and a
+feed-out CCU2C at its end, whether its carry in is constant or not and whether its last carry
+out is read or not, so each chain costs 4 logic cells beyond its adders. An 8-bit registered
+adder packs to 14 logic cells, 8 for its four CCU2C, 4 for the feed cells and 2 for the constant
+drivers. The unit therefore stacks independent sums in few chains. A junction bit between two
+sums adds a to itself, so its sum bit is the carry out of the sum below and its carry out is
+a, the carry into the sum above. It is a CCU2C half with B, C and D tied high and table
+``0x000A``, one logic cell against four for a chain of its own. Two rules set the grouping:
+
+* A sum never shares a chain with a sum that feeds it in the same cycle, because the plain form
+  of the adder would become a combinational loop.
+* nextpnr times every carry path of a chain, including the false ones across junctions, so the
+  sums on timing-critical paths sit at the foot of their chain and chains stay below about 70
+  cells.
+
+========== ============================================================================ ======
+Chain      Sums, foot first                                                              Halves
+========== ============================================================================ ======
+control    head test, window advance, position, newest tag, pulse address, sign counts   95
+frequency  frequency accumulator, peak and tag offset of the record moving into first   96
+rows       taps 0, 7, 3 and 4, I then Q of each                                          77
+rows       taps 1, 6, 2 and 5                                                            73
+products   taps 0, 7, 3 and 4                                                            71
+products   taps 1, 6, 2 and 5                                                            65
+pair       eight pair sums, phase accumulator                                            126
+tree       upper and lower sums, the two halves, the two pulse accumulators               125
+output     low 17 bits of the rounding, output adder, K adder                            88
+========== ============================================================================ ======
+
+The 816 halves take 411 CCU2C, and the 9 chains 36 feed cells.
 
 ``remod_fused_adder`` gates, inverts or selects its operands inside the CCU2C cells when
 ``FSIC_FUSED_CARRY`` is defined, because Yosys does not fold the gates into the chain by
-itself. The carry generate of a CCU2C half is its table entry with C and D low, so every mode
-keeps its second operand at zero there:
+itself. ``MODES`` gives each bit its own mode (``MODE`` for all bits by default) and
+``JUNCTION`` marks the junction bits. The carry generate of a CCU2C half is its table entry
+with C and D low, so every mode keeps its second operand at zero there:
 
 ==== ========================= =========================================
 Mode First operand             Second operand
@@ -309,14 +382,18 @@ Mode First operand             Second operand
 2    ``a & ~a_control``        ``a_control ? b : b_control``
 3    ``a ^ a_control``         ``a_control ? b : b_control``
 4    ``a``                     ``a_control ? b : b_control``
+5    ``~a & ~a_control``       ``a_control & b``
 ==== ========================= =========================================
 
 A carry input that is not constant costs one more CCU2C, which nextpnr places to feed the chain.
 The fused path needs ``tb/dev/remod/ccu2c_stub.sv`` and ``--blackboxed-module CCU2C`` on
 ``read_slang``. Without the define the same adders are plain RTL. Both forms are proved equal
-with a Yosys SAT miter for every mode and width the two units use by
-``make -C tb/dev/remod equivalence``. A mode whose second operand is not zero with C and D low
-makes that proof fail.
+with a Yosys SAT miter by ``make -C tb/dev/remod equivalence``, for every mode at a few widths
+and for every parameter set that the two units instantiate. ``tb/dev/remod/adder_cases.py``
+reads those sets from the elaborated units with the adder kept as a black box. A mode whose
+second operand is not zero with C and D low makes the proof fail, and so does a junction
+table of ``0x400A`` in place of ``0x000A``. ``0x000B`` passes, correctly, because it differs
+only in an entry that the tied B input never selects.
 
 The life register has no reset, because it must count resets. Its power-up value of 1 comes from
 the bitstream. It steps when a reset-cleared flag is seen set for the first time, which is the
@@ -327,19 +404,26 @@ that cycle, so it always carries the new life. The life field uses the three spa
 
 The out-of-context results of both units are in the Implementation results table of the
 residual subtractor note. The multiplier operand and product registers (about 250 flip-flops)
-could move into the MULT18X18D registers, which Yosys does not infer for ECP5.
+could move into the MULT18X18D registers, which Yosys does not infer for ECP5. That saves
+flip-flops only, because the registers feed the multipliers without LUTs.
 
 Known limitations
 -----------------
 
-* The unit uses 5 EBRs (two for the pulse table, two for the sine and one for the symbol
-  buffer) where the memory table of the architecture (Crosslink receiver architecture,
-  Memories) counts one. One EBR cannot deliver 16 coefficients of about 55 bits per sample,
-  and the 512-symbol buffer needs its own. The full-wave sine takes two EBRs to save about 200
-  logic cells of operand muxes, negation and a second rounding path. Eight units take 40 EBRs
-  instead of 8.
-* The flip-flops rose by about 570 to 2,367, because the queues moved from distributed RAM to
-  registers. Logic cells are the binding resource of the device, flip-flops are not.
+* The unit uses 6 EBRs (two for the pulse table, two for the sine, one for the symbol buffer and
+  one for the gains) where the memory table of the architecture (Crosslink receiver
+  architecture, Memories) counts one. One EBR cannot deliver 16 coefficients of about 55 bits
+  per sample, and the 512-symbol buffer needs its own. The full-wave sine takes two EBRs to save
+  about 200 logic cells of operand muxes, negation and a second rounding path, and the gain
+  store saves 36. Eight units take 48 EBRs instead of 8.
+* The unit has 2,224 flip-flops, because the queues are registers and not distributed RAM.
+  Logic cells are the binding resource of the device, flip-flops are not.
+* The tap adder widths follow the coefficient ranges of the generated table. A new table
+  changes them at elaboration, and a table value outside ``TAP_LOWEST`` and ``TAP_HIGHEST``
+  cannot occur, because the generator writes both from the same coefficients.
+* The chain grouping relies on nextpnr timing the false carry paths across junctions, which
+  costs margin but not correctness. A carry chain longer than about 70 cells would need its
+  grouping checked against the routed timing.
 * A record that arrives while two are waiting is dropped. That case stops the simulation on its
   assertion, so it is not covered by the bit-exact run.
 * A gap in the symbol stream shifts the pilot-only scrambler until the next frame start.

@@ -94,13 +94,32 @@ Every bank reads at stage 24, and each bank that is not addressed, or every bank
 sample is not ready, clears its own output register in the same cycle (the EBR output reset).
 The bank select is then an OR of four words, one LUT per bit.
 
-The sums take three stages: the two gated pairs, then the composite less both pairs (two chains
-in one stage), then each link's own value added back, followed by saturation. The own values
-are cleared at stage 28 when the link was not aligned. Two adders and two saturators serve the
-four residuals, links 0 and 1 at stage 29 and links 2 and 3 at stage 30, with the choice of
-link made inside the carry chain (``remod_fused_adder`` mode 4). The delay line is marked
-``no_rw_check``, because reads and writes fall on different cycle parities, and without it
-Yosys builds a read-during-write bypass of about 200 LUTs.
+The sums take three stages: the two gated pairs, then the composite less both pairs (two
+subtractions in one stage), then each link's own value added back, followed by saturation. The
+own values are cleared at stage 28 when the link was not aligned. Two adders and two saturators
+serve the four residuals, links 0 and 1 at stage 29 and links 2 and 3 at stage 30, with the
+choice of link made inside the carry chain (``remod_fused_adder`` mode 4). The delay line is
+marked ``no_rw_check``, because reads and writes fall on different cycle parities, and without
+it Yosys builds a read-during-write bypass of about 200 LUTs.
+
+Every add of the unit sits in one of three carry chains, stacked with junction bits as in the
+remodulator note (Implementation, carry chains), because nextpnr adds 4 logic cells to every
+chain:
+
+========= ======================================================================== ======
+Chain     Sums, foot first                                                          Halves
+========= ======================================================================== ======
+address   write address and fill steps, request index, read address, fill test      75
+match     composite less the first pair (I, Q), the four gated pairs                123
+output    the four add-backs, composite less the second pair (I, Q)                 131
+========= ======================================================================== ======
+
+The two subtractions of one stage cannot share a chain, because the second takes the first's
+sum. The first sits at the foot of the match chain and the second at the top of the output
+chain, so the carry path through both stays short. The fill test is the sign of the 15-bit
+difference of fill and delay, and the fill stops at the depth, the only value with bit 13 set.
+The delay limit of 8,180 is tested bit by bit and saturation as a sign test, because Yosys
+builds a comparison as a carry chain of its own.
 
 Verification
 ------------
@@ -126,10 +145,10 @@ Implementation results
 Both units were synthesized alone (Yosys 0.69, ``synth_ecp5 -nowidelut``) and placed and routed
 out of context with nextpnr-ecp5 0.11 (``--85k --package CABGA554 --speed 8 --placer static
 --freq 107``) by ``make -C tb/dev/remod ooc``, with ``FSIC_FUSED_CARRY``. LUT4s are counted before
-packing (logic, two per CCU2C and six per TRELLIS_DPR16X4), COMB cells after packing. Logic
-cells bind the device, so the fit budget of the integration is 1,600 COMB cells for a
-remodulator and 1,000 for a subtractor. Earlier rounds also had flip-flop budgets (1,400 and
-1,000).
+packing (logic, two per CCU2C and six per TRELLIS_DPR16X4), COMB cells after packing, which
+adds the feed cells of the carry chains. Logic cells bind the device, so the fit budget of the
+integration is 1,250 COMB cells for a remodulator and 750 for a subtractor. Earlier rounds had
+budgets of 1,600 and 1,000, and flip-flop budgets of 1,400 and 1,000.
 
 ===================== ========== ===== ===== ===== === ============================
 Unit                  RTL        LUT4  COMB  FF    EBR Fmax, seeds 1 / 2 / 3 (MHz)
@@ -138,12 +157,14 @@ remodulator           first      1,746 2,028 2,993 3   140.35 / 148.26 / 147.91
 remodulator           queues     1,887 2,169 1,804 3   139.80 / 150.99 / 150.92
 remodulator           life       1,878 2,160 1,794 3   155.38 / 144.82 / 159.57
 remodulator           registers  1,298 1,560 2,367 5   145.52 / 144.45 / 144.11
+remodulator           chains     1,149 1,187 2,224 6   133.33 / 140.06 / 142.94
 residual_subtractor   first      1,216 1,370 2,356 16  147.43 / 153.30 / 148.39
 residual_subtractor   queues     1,145 1,267 989   16  132.26 / 140.43 / 137.97
 residual_subtractor   registers  752   842   1,329 16  133.17 / 144.40 / 135.39
+residual_subtractor   chains     580   594   1,329 16  134.52 / 135.17 / 130.72
 ===================== ========== ===== ===== ===== === ============================
 
-The registers rows are the current RTL, and both meet their logic budget. The queues rows moved
+The chains rows are the current RTL, and both meet their logic budget. The queues rows moved
 the delay matching into distributed RAM, the life row replaced the remodulator's first-tag
 check. The registers rows took it out again, with the changes below.
 
@@ -159,12 +180,34 @@ one pulse-sum adder per dimension for both halves                   about 30
 
 The subtractor saved about 165 cells by sharing two add-back adders and their saturators over
 the two cycles of a sample, about 70 with the bank OR, and about 50 with the queue registers.
-The savings per change are estimates from the synthesis counts of intermediate versions.
+
+The chains rows stack the adders in carry chains and take out what the counts showed to be
+left. Each figure below is the packed count after the step, on one synthesis each:
+
+=================================================================== ===== ==========
+Remodulator step                                                    COMB  COMB saved
+=================================================================== ===== ==========
+every adder in one of 14 carry chains with junctions                1,383 177
+tap rows one bit narrower, products above their low two bits        1,322 61
+gain store in an EBR, scrambler loads a constant                    1,279 43
+pilot tables split by dimension                                     1,274 5
+buffer on separate read and write ports, pulse address register     1,257 17
+control chains merged, rounding carry from a junction               1,251 6
+pair sums only as wide as their taps reach, phase on the pair chain 1,236 15
+tap and pair widths from the coefficient ranges of the table        1,222 14
+queue as first and second, peak and tag picked in the carry chain   1,188 34
+=================================================================== ===== ==========
+
+The subtractor went from 842 to 607 with its adders in 4 chains, the two subtractions in
+invert mode in place of Yosys adders with LUT inverters, and saturation as a sign test in place
+of comparison chains, then to 594 with the bit test of the delay limit. The savings per change
+of both rounds are estimates from the synthesis counts of intermediate versions.
 
 The remodulator uses 4 MULT18X18D and the subtractor none. Every routed figure is above the
 107 MHz target, which is 80 MHz plus a third. ``tb/dev/remod/ooc_report.py`` reads the nextpnr
-logs and fails when a figure is missing or below the target. The plain form (without
-``FSIC_FUSED_CARRY``) was not measured.
+logs and fails when a figure is missing or below the target, and it counts only a figure
+printed after routing completed, because nextpnr also prints its placement estimate. The
+plain form (without ``FSIC_FUSED_CARRY``) was not measured.
 
 The unit table of the Requirements estimates about 1,600 LUTs, 1 EBR and 4 multipliers for a
 remodulator, and about 1,200 LUTs, 16 EBRs and no multipliers for a subtractor.

@@ -6,6 +6,8 @@ package remod_tables_pkg;
   localparam int COEFF_FRACTION_BITS = 10;
   localparam int TAP_WIDTH [8] = '{12, 9, 8, 7, 6, 5, 4, 4};
   localparam int TAP_OFFSET [8] = '{0, 12, 21, 29, 36, 42, 47, 51};
+  localparam int TAP_LOWEST [8] = '{-62, -196, -36, -43, -11, -7, -8, -5};
+  localparam int TAP_HIGHEST [8] = '{1024, 51, 90, 20, 20, 9, 5, 7};
 
   // word a, tap i: p((a + 256 i) / 64 samples) in units of 2^-10 of the peak
   localparam logic [54:0] PULSE [257] = '{

@@ -33,9 +33,20 @@ module remodulator
     logic [31:0]                    phase;
     logic signed [31:0]             freq;
     logic signed [31:0]             rate;
-    logic signed [SAMPLE_WIDTH-1:0] gain_i;
-    logic signed [SAMPLE_WIDTH-1:0] gain_q;
   } track_t;
+
+  // The second waiting record keeps the raw fields, and its peak and tag offset are formed when
+  // it moves up
+  typedef struct packed {
+    logic                   enable;
+    logic [INDEX_WIDTH-1:0] index;
+    logic [TAG_WIDTH-1:0]   tag;
+    logic [INDEX_WIDTH-1:0] delay_int;
+    logic [7:1]             delay_frac;
+    logic [31:0]            phase;
+    logic signed [31:0]     freq;
+    logic signed [31:0]     rate;
+  } waiting_t;
 
   // SYMBOL INPUT
   logic           symbol_valid;
@@ -55,7 +66,9 @@ module remodulator
   logic [8:0]  position;
   logic        pilot_position;
   logic        frame_start;
-  logic [63:0] pilot_word;
+  logic        frame_zero;
+  logic        pilot_i;
+  logic        pilot_q;
   logic [14:0] scrambler;
   logic [14:0] scrambler_now;
   logic [14:0] scrambler_mid;
@@ -75,20 +88,41 @@ module remodulator
     return level[3] ? {1'b1, (level == 4'b1000) ? 3'd7 : 3'(4'd0 - level)} : level;
   endfunction
 
+  // Pilot bits split by dimension, so that each lookup is one 32-entry table
+  function automatic logic [31:0] every_second(input logic [63:0] word, input int first);
+    logic [31:0] bits;
+    for (int k = 0; k < 32; k++) bits[k] = word[2*k + first];
+    return bits;
+  endfunction
+
+  localparam logic [31:0] START_I = every_second(FRAME_START_PILOT[LINK], 0);
+  localparam logic [31:0] START_Q = every_second(FRAME_START_PILOT[LINK], 1);
+  localparam logic [31:0] REGULAR_I = every_second(REGULAR_PILOT[LINK], 0);
+  localparam logic [31:0] REGULAR_Q = every_second(REGULAR_PILOT[LINK], 1);
+
   assign position       = symbol_q.tag[8:0];
   assign pilot_position = position < 9'(PILOT_SYMBOLS);
-  assign frame_start    = position == 9'(PILOT_SYMBOLS) && symbol_q.frame_slot == 4'd0;
-  assign pilot_word     = (symbol_q.frame_slot == 4'd0) ? FRAME_START_PILOT[LINK] : REGULAR_PILOT[LINK];
+  assign frame_zero     = symbol_q.frame_slot == 4'd0;
+  assign frame_start    = position == 9'(PILOT_SYMBOLS) && frame_zero;
+  assign pilot_i        = frame_zero ? START_I[position[4:0]] : REGULAR_I[position[4:0]];
+  assign pilot_q        = frame_zero ? START_Q[position[4:0]] : REGULAR_Q[position[4:0]];
 
   assign scrambler_now = frame_start ? SCRAMBLER_SEED[LINK] : scrambler;
   assign line_i        = scrambler_now[14] ^ scrambler_now[13];
   assign scrambler_mid = {scrambler_now[13:0], line_i};
   assign line_q        = scrambler_mid[14] ^ scrambler_mid[13];
 
+  // Two steps of the scrambler, so that a frame start loads a constant
+  function automatic logic [14:0] two_steps(input logic [14:0] state);
+    logic [14:0] middle;
+    middle = {state[13:0], state[14] ^ state[13]};
+    return {middle[13:0], middle[14] ^ middle[13]};
+  endfunction
+
   always_comb begin
     if (pilot_position) begin
-      value_i = hard(pilot_word[{position[4:0], 1'b0}]);
-      value_q = hard(pilot_word[{position[4:0], 1'b1}]);
+      value_i = hard(pilot_i);
+      value_q = hard(pilot_q);
     end else if (pilot_only_q) begin
       value_i = (seeded || frame_start) ? hard(line_i) : 4'b0000;
       value_q = (seeded || frame_start) ? hard(line_q) : 4'b0000;
@@ -99,13 +133,13 @@ module remodulator
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      scrambler <= '0;
-      seeded    <= 1'b0;
-    end else if (symbol_valid && !pilot_position) begin
-      scrambler <= {scrambler_mid[13:0], line_q};
-      seeded    <= seeded | frame_start;
-    end
+    if (rst)                                  seeded <= 1'b0;
+    else if (symbol_valid && !pilot_position) seeded <= seeded | frame_start;
+
+  // The state needs no reset, because nothing reads it before the first frame start
+  always_ff @(posedge clk)
+    if (symbol_valid && !pilot_position)
+      scrambler <= frame_start ? two_steps(SCRAMBLER_SEED[LINK]) : two_steps(scrambler);
 
   // BUFFER LIFE
   // The EBR keeps its words through a reset, so each word carries the life it was written in
@@ -188,72 +222,114 @@ module remodulator
   end
 
   // PARAMETER QUEUE
-  // Two plain registers, because a two-word memory ends up in distributed RAM at about
-  // three times the cost
+  // The head test and the active copy read first without a select. The select sits at the
+  // input of first instead, where the peak and tag adders take it inside their chain.
   logic       param_valid;
-  track_t     param_track;
-  track_t     waiting_0;
-  track_t     waiting_1;
-  track_t     head;
+  track_t     first;
+  track_t     first_next;
+  waiting_t   second;
   logic [1:0] pending_count;
-  logic       write_slot;
-  logic       read_slot;
   logic       accept;
+  logic       shift;        // second moves up to first
+  logic       first_load;   // first takes the arriving record
   track_t     active;
   logic [INDEX_WIDTH-1:0] since_head;
   logic       activate;
   logic       activated;
-  logic [8:0] frac_plus;   // delay_frac rounded to 1/64 sample, 0..64
 
-  assign frac_plus = {1'b0, param.delay_frac} + 9'd2;
+  // CONTROL CHAIN
+  // The head test and the window advance sit at the foot, where their carry paths are shortest
+  localparam int CONTROL_SINCE = 0;
+  localparam int CONTROL_ADVANCE = CONTROL_SINCE + INDEX_WIDTH + 1;
+  localparam int CONTROL_POSITION = CONTROL_ADVANCE + TAG_WIDTH + 1;
+  localparam int CONTROL_NEWEST = CONTROL_POSITION + INDEX_WIDTH + 7;
+  localparam int CONTROL_PULSE = CONTROL_NEWEST + TAG_WIDTH + 1;
+  localparam int CONTROL_COUNT_I = CONTROL_PULSE + 10;
+  localparam int CONTROL_COUNT_Q = CONTROL_COUNT_I + 6;
+  localparam int CONTROL_WIDTH = CONTROL_COUNT_Q + 5;
+  localparam logic [CONTROL_WIDTH-1:0] CONTROL_JUNCTION =
+    CONTROL_WIDTH'(1) << (CONTROL_ADVANCE - 1) | CONTROL_WIDTH'(1) << (CONTROL_POSITION - 1)
+    | CONTROL_WIDTH'(1) << (CONTROL_NEWEST - 1) | CONTROL_WIDTH'(1) << (CONTROL_PULSE - 1)
+    | CONTROL_WIDTH'(1) << (CONTROL_COUNT_I - 1) | CONTROL_WIDTH'(1) << (CONTROL_COUNT_Q - 1);
+  localparam logic [3*CONTROL_WIDTH-1:0] CONTROL_MODES =
+    {{(CONTROL_WIDTH - CONTROL_PULSE - 9){3'd0}}, {9{3'd5}}, {CONTROL_PULSE{3'd1}}};
+
+  logic [CONTROL_WIDTH-1:0] control_sum;
+  logic [INDEX_WIDTH+5:0]   peak_next;
+  logic [TAG_WIDTH-1:0]     tag_ahead_next;
 
   assign param_valid = param.strobe && !rst;
 
-  always_comb begin
-    param_track.enable    = param.enable;
-    param_track.index     = param.index;
-    param_track.tag_ahead = param.tag + TAG_WIDTH'(HALF);
-    param_track.peak      = {param.delay_int, 6'b000000} + 22'(frac_plus[8:2]);
-    param_track.phase     = param.phase;
-    param_track.freq      = param.freq;
-    param_track.rate      = param.rate;
-    param_track.gain_i    = param.gain_i;
-    param_track.gain_q    = param.gain_q;
-  end
-
   // A record that arrives with two waiting is dropped, one taken in the same cycle frees its slot
-  assign head       = read_slot ? waiting_1 : waiting_0;
-  assign since_head = stage_index[0] - head.index;
+  assign since_head = control_sum[CONTROL_SINCE +: INDEX_WIDTH];
   assign activate   = stage_valid[0] && pending_count != 2'd0 && !since_head[INDEX_WIDTH-1];
   assign accept     = param_valid && (pending_count != 2'd2 || activate);
+  assign shift      = activate && pending_count == 2'd2;
+  assign first_load = accept && (pending_count == 2'd0 || (pending_count == 2'd1 && activate));
+
+  always_comb begin
+    first_next.enable    = shift ? second.enable : param.enable;
+    first_next.index     = shift ? second.index : param.index;
+    first_next.tag_ahead = tag_ahead_next;
+    first_next.peak      = peak_next;
+    first_next.phase     = shift ? second.phase : param.phase;
+    first_next.freq      = shift ? second.freq : param.freq;
+    first_next.rate      = shift ? second.rate : param.rate;
+  end
 
   always_ff @(posedge clk) begin
-    if (accept && !write_slot) waiting_0 <= param_track;
-    if (accept && write_slot)  waiting_1 <= param_track;
+    if (shift || first_load) first <= first_next;
+    if (accept && !first_load)
+      second <= '{enable: param.enable, index: param.index, tag: param.tag, delay_int: param.delay_int,
+                  delay_frac: param.delay_frac[7:1], phase: param.phase, freq: param.freq, rate: param.rate};
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      pending_count <= 2'd0;
-      write_slot    <= 1'b0;
-      read_slot     <= 1'b0;
-    end else begin
-      if (accept)   write_slot <= !write_slot;
-      if (activate) read_slot  <= !read_slot;
+    if (rst) pending_count <= 2'd0;
+    else
       case ({accept, activate})
         2'b10:   pending_count <= pending_count + 2'd1;
         2'b01:   pending_count <= pending_count - 2'd1;
         default: ;
       endcase
-    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst)           active <= '0;
-    else if (activate) active <= head;
+    else if (activate) active <= first;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) activated <= 1'b0;
     else     activated <= activate;
+
+  // GAIN STORE
+  // The gains of the queued and active records sit in one EBR of four words, written when a
+  // record is accepted and read for the active one at stage 1. Three records are alive at most,
+  // so the active word is never overwritten.
+  (* ram_style = "block", no_rw_check *) logic [2*SAMPLE_WIDTH-1:0] gain_store [4];
+  logic [1:0]                gain_write;
+  logic [1:0]                gain_head;
+  logic [1:0]                gain_active;
+  logic [2*SAMPLE_WIDTH-1:0] gain_read;
+
+  initial for (int k = 0; k < 4; k++) gain_store[k] = '0;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      gain_write  <= 2'd0;
+      gain_head   <= 2'd0;
+      gain_active <= 2'd0;
+    end else begin
+      if (accept) gain_write <= gain_write + 2'd1;
+      if (activate) begin
+        gain_head   <= gain_head + 2'd1;
+        gain_active <= gain_head;
+      end
+    end
+
+  always_ff @(posedge clk) begin
+    if (accept) gain_store[gain_write] <= {param.gain_q, param.gain_i};
+    gain_read <= gain_store[gain_active];
+  end
 
   // POSITION AND OSCILLATOR
   // The accumulators load inside their carry chains and need no reset, since no answer uses
@@ -268,15 +344,32 @@ module remodulator
   logic [LAST_STAGE:2]            stage_on;
   logic [2*SAMPLE_WIDTH-1:0]      gain_hop [5];  // {gain_q, gain_i}, loaded at stage 2k + 2
 
-  remod_fused_adder #(.WIDTH(32), .MODE(2)) phase_adder (
-    .a(phase_acc), .a_control({32{activated}}), .b(active.phase), .b_control(freq_acc[55:24]),
-    .carry_in(1'b0), .sum(phase_next)
+  // FREQUENCY CHAIN
+  // The peak and tag offset of the record that moves into first pick second or the arriving
+  // record inside the chain, on top of it, so that the path from the head test stays short.
+  // delay_frac rounded to 1/64 sample is delay_frac[7:2] plus delay_frac[1].
+  localparam int FREQUENCY_PEAK = 57;
+  localparam int FREQUENCY_TAG = FREQUENCY_PEAK + INDEX_WIDTH + 7;
+  localparam int FREQUENCY_WIDTH = FREQUENCY_TAG + TAG_WIDTH;
+
+  logic [FREQUENCY_WIDTH-1:0] frequency_sum;
+
+  remod_fused_adder #(
+    .WIDTH(FREQUENCY_WIDTH),
+    .JUNCTION(FREQUENCY_WIDTH'(1) << (FREQUENCY_PEAK - 1) | FREQUENCY_WIDTH'(1) << (FREQUENCY_TAG - 1)),
+    .MODES({{(FREQUENCY_WIDTH - FREQUENCY_PEAK + 1){3'd4}}, {(FREQUENCY_PEAK - 1){3'd2}}})
+  ) frequency_adder (
+    .a({TAG_WIDTH'(HALF), 1'b0, (INDEX_WIDTH + 6)'(0), shift ? second.delay_frac[1] : param.delay_frac[1],
+        freq_acc}),
+    .a_control({{(TAG_WIDTH + INDEX_WIDTH + 8){shift}}, {56{activated}}}),
+    .b({second.tag, 1'b0, second.delay_int, second.delay_frac[7:2], 1'b0, active.freq, 24'd0}),
+    .b_control({param.tag, 1'b0, param.delay_int, param.delay_frac[7:2], 1'b0, 56'(active.rate)}),
+    .carry_in(1'b0), .sum(frequency_sum)
   );
 
-  remod_fused_adder #(.WIDTH(56), .MODE(2)) freq_adder (
-    .a(freq_acc), .a_control({56{activated}}), .b({active.freq, 24'd0}), .b_control(56'(active.rate)),
-    .carry_in(1'b0), .sum(freq_next)
-  );
+  assign freq_next      = frequency_sum[55:0];
+  assign peak_next      = frequency_sum[FREQUENCY_PEAK +: INDEX_WIDTH + 6];
+  assign tag_ahead_next = frequency_sum[FREQUENCY_TAG +: TAG_WIDTH];
 
   always_ff @(posedge clk)
     if (stage_valid[1]) begin
@@ -284,12 +377,12 @@ module remodulator
       freq_acc  <= freq_next;
     end
 
-  // The gain is taken at stage 2, the last cycle before the next request can activate a record
+  // The gain is taken at stage 2, from the store read at stage 1
   always_ff @(posedge clk) begin
     stage_enable <= entry_enable[ENTRY_STAGES-1];
-    position_c   <= {stage_index[1], 6'b000000} - active.peak;
+    position_c   <= control_sum[CONTROL_POSITION +: INDEX_WIDTH+6];
     tag_ahead_c  <= active.tag_ahead;
-    if (stage_valid[2]) gain_hop[0] <= {active.gain_q, active.gain_i};
+    if (stage_valid[2]) gain_hop[0] <= gain_read;
     for (int k = 1; k < 5; k++)
       if (stage_valid[2*k+2]) gain_hop[k] <= gain_hop[k-1];
   end
@@ -302,15 +395,13 @@ module remodulator
   logic [13:0]          symbol_offset;
   logic [TAG_WIDTH-1:0] newest_d;
   logic [8:0]           address_a_d;
-  logic [8:0]           address_b_d;
   logic [10:0]          phase_hop [4];  // phase[31:21], loaded at stage 2k + 2
 
   assign symbol_offset = position_c[INDEX_WIDTH+5:8];
 
   always_ff @(posedge clk) begin
-    newest_d    <= tag_ahead_c + {{2{symbol_offset[13]}}, symbol_offset};
+    newest_d    <= control_sum[CONTROL_NEWEST +: TAG_WIDTH];
     address_a_d <= {1'b0, position_c[7:0]};
-    address_b_d <= 9'd256 - {1'b0, position_c[7:0]};
     if (stage_valid[2]) phase_hop[0] <= phase_acc[31:21];
     for (int k = 1; k < 4; k++)
       if (stage_valid[2*k+2]) phase_hop[k] <= phase_hop[k-1];
@@ -325,11 +416,8 @@ module remodulator
   logic                 fetch_e;
   logic                 flush_e;
   logic [15:9]          newest_slot_e;
-  logic [8:0]           address_a_e;
-  logic [8:0]           address_b_e;
-  logic [8:0]           address_b_f;
 
-  assign advance_by = newest_d - last_newest;
+  assign advance_by = control_sum[CONTROL_ADVANCE +: TAG_WIDTH];
   assign advance    = window_live && advance_by == TAG_WIDTH'(1);
   assign hold       = window_live && advance_by == '0;
   assign fetch_now  = stage_valid[3] && !hold;
@@ -347,9 +435,6 @@ module remodulator
     fetch_e       <= fetch_now;
     flush_e       <= !advance;
     newest_slot_e <= newest_d[15:9];
-    address_a_e   <= address_a_d;
-    address_b_e   <= address_b_d;
-    address_b_f   <= address_b_e;
   end
 
   // BLOCK RAMS
@@ -357,8 +442,7 @@ module remodulator
   // two more EBRs, so both ports read without negation and each multiplier sees cos and sin in
   // consecutive cycles.
   logic [17:0]                buffer [512];
-  logic [8:0]                 port_a_address;
-  logic [17:0]                port_a_data;
+  logic [17:0]                buffer_data;
   logic [8:0]                 wave_low [2048];
   logic [8:0]                 wave_high [2048];  // stored half a turn on
   logic [10:0]                wave_a_address;
@@ -391,14 +475,15 @@ module remodulator
   end
 
   // Port A reads cos then sin, port B sin then cos, a quarter turn being 512 entries
-  assign port_a_address = fetch_now ? newest_d[8:0] : write_address;
   assign wave_a_address = {phase_hop[3][10:9] + 2'(stage_valid[9]), phase_hop[3][8:0]};
   assign wave_b_address = {phase_hop[3][10:9] + 2'(stage_valid[10]), phase_hop[3][8:0]};
-  assign pulse_address  = stage_valid[4] ? address_a_e : address_b_f;
 
-  always_ff @(posedge clk)
-    if (write_now) buffer[port_a_address] <= {life, write_data};
-    else           port_a_data <= buffer[port_a_address];
+  // Writes still give way to fetches, which keeps the stated visibility of a late symbol and
+  // keeps a read and a write of one word out of the same cycle.
+  always_ff @(posedge clk) begin
+    if (write_now) buffer[write_address] <= {life, write_data};
+    if (fetch_now) buffer_data <= buffer[newest_d[8:0]];
+  end
 
   // The upper half is stored half a turn on, so the two EBRs differ in their address nets.
   // With identical nets the static placer never pulls them apart.
@@ -407,7 +492,11 @@ module remodulator
     wave_b_data <= {wave_high[wave_b_address ^ 11'h400], wave_low[wave_b_address]};
   end
 
-  always_ff @(posedge clk) pulse_data <= pulse_rom[pulse_address];
+  // The pulse address is r during stage 4 and 256 - r during stage 5
+  always_ff @(posedge clk) begin
+    pulse_address <= control_sum[CONTROL_PULSE +: 9];
+    pulse_data    <= pulse_rom[pulse_address];
+  end
 
   // RAM OUTPUT REGISTERS
   logic [17:0]        entry_f;
@@ -418,7 +507,7 @@ module remodulator
   logic [15:9]        newest_slot_f;
 
   always_ff @(posedge clk) begin
-    entry_f       <= port_a_data;
+    entry_f       <= buffer_data;
     trig_a        <= wave_a_data;
     trig_b        <= wave_b_data;
     fetch_f       <= fetch_e;
@@ -456,13 +545,38 @@ module remodulator
   logic [4:0]          restore_i [7:10];
   logic [4:0]          restore_q [7:10];
 
+  // A count steps by the entering symbol less the leaving one, or restarts at the entering one
+  logic leaving_i;
+  logic leaving_q;
+  logic entering_i;
+  logic entering_q;
+
+  assign leaving_i  = !flush_f && slot_value[0][3];
+  assign leaving_q  = !flush_f && slot_value[0][7];
+  assign entering_i = entry_ok && entry_f[3];
+  assign entering_q = entry_ok && entry_f[7];
+
   always_ff @(posedge clk)
     if (shift_window) begin
-      negative_count_i <= (flush_f ? 5'd0 : negative_count_i - 5'(slot_value[0][3]))
-                          + 5'(entry_ok && entry_f[3]);
-      negative_count_q <= (flush_f ? 5'd0 : negative_count_q - 5'(slot_value[0][7]))
-                          + 5'(entry_ok && entry_f[7]);
+      negative_count_i <= control_sum[CONTROL_COUNT_I +: 5];
+      negative_count_q <= control_sum[CONTROL_COUNT_Q +: 5];
     end
+
+  // The pulse address takes r at stage 3 and otherwise becomes 256 less itself, which is
+  // {0, ~address} + 1 for an address below 256, in swap mode. The counts are in gate mode and
+  // everything below them in invert mode.
+  remod_fused_adder #(.WIDTH(CONTROL_WIDTH), .JUNCTION(CONTROL_JUNCTION), .MODES(CONTROL_MODES)) control_adder (
+    .a({negative_count_q, entering_q && !leaving_q, negative_count_i, entering_i && !leaving_i,
+        {1'b1, pulse_address[7:0]}, !stage_valid[3], tag_ahead_c, 1'b0,
+        active.peak, 1'b1, last_newest, 1'b1, first.index}),
+    .a_control({{5{!flush_f}}, 1'b0, {5{!flush_f}}, 1'b0, {9{stage_valid[3]}}, 1'b0, {TAG_WIDTH{1'b0}}, 1'b0,
+                {(INDEX_WIDTH + 6){1'b1}}, 1'b0, {TAG_WIDTH{1'b1}}, 1'b0, {INDEX_WIDTH{1'b1}}}),
+    .b({5'b11111, 1'b0, 5'b11111, 1'b0, address_a_d, 1'b0, {{2{symbol_offset[13]}}, symbol_offset}, 1'b0,
+        stage_index[1], 6'b000000, 1'b0, newest_d, 1'b0, stage_index[0]}),
+    .b_control({{5{leaving_q && !entering_q}}, 1'b0, {5{leaving_i && !entering_i}}, 1'b0,
+                (CONTROL_PULSE + 9)'(0)}),
+    .carry_in(1'b1), .sum(control_sum)
+  );
 
   always_ff @(posedge clk or posedge rst)
     if (rst) stage_late <= '0;
@@ -490,46 +604,153 @@ module remodulator
 
   always_ff @(posedge clk) coeff_mac <= pulse_data;
 
+  // TAP RANGES
+  // Tap adders are only as wide as the table's coefficients can reach. A value that fits wraps
+  // to the same result as at the model's wider widths.
+  // A product of a tap with a zero symbol is zero, so each range includes zero
+  function automatic int tap_lowest(input int tap);
+    return (TAP_LOWEST[tap] < 0) ? TAP_LOWEST[tap] : 0;
+  endfunction
+
+  function automatic int tap_highest(input int tap);
+    return (TAP_HIGHEST[tap] > 0) ? TAP_HIGHEST[tap] : 0;
+  endfunction
+
+  function automatic int signed_bits(input int lowest, input int highest);
+    int bits;
+    bits = 1;
+    while (lowest < -(1 << (bits - 1)) || highest > (1 << (bits - 1)) - 1) bits++;
+    return bits;
+  endfunction
+
+  // Rows reach 3c, products 7c
+  function automatic int rows_bits(input int tap);
+    return signed_bits(3 * tap_lowest(tap), 3 * tap_highest(tap));
+  endfunction
+
+  function automatic int product_bits(input int tap);
+    return signed_bits(7 * tap_lowest(tap), 7 * tap_highest(tap));
+  endfunction
+
+  localparam int TAP_BITS = TAP_WIDTH[0] + 3;
+
+  logic [TAP_BITS-1:0] coefficient [HALF];
+  logic [TAP_BITS-1:0] doubled [HALF];
+  logic [7:0]          operand [HALF];
+  logic [TAP_BITS-1:0] product_i_sum [HALF];
+  logic [TAP_BITS-1:0] product_q_sum [HALF];
+
   for (genvar tap = 0; tap < HALF; tap++) begin : gen_tap
-    localparam int W = TAP_WIDTH[tap] + 3;
-    logic signed [W-1:0] coefficient;
-    logic signed [W-1:0] doubled;
-    logic [7:0]          operand;
-    logic [W-1:0]        rows_i_sum;
-    logic [W-1:0]        rows_q_sum;
-    logic [W-1:0]        quadrupled;
-    logic [W-1:0]        product_i_sum;
-    logic [W-1:0]        product_q_sum;
+    localparam int W = product_bits(tap);
 
-    assign coefficient = W'(signed'(coeff_mac[TAP_OFFSET[tap] +: TAP_WIDTH[tap]]));
-    assign doubled     = coefficient <<< 1;
-    assign quadrupled  = coefficient <<< 2;
-    assign operand     = stage_valid[7] ? slot_value[HALF + tap] : slot_value[HALF - 1 - tap];
-
-    remod_fused_adder #(.WIDTH(W)) rows_i_adder (
-      .a(coefficient), .a_control({W{operand[0]}}), .b(doubled), .b_control({W{operand[1]}}),
-      .carry_in(1'b0), .sum(rows_i_sum)
-    );
-    remod_fused_adder #(.WIDTH(W)) rows_q_adder (
-      .a(coefficient), .a_control({W{operand[4]}}), .b(doubled), .b_control({W{operand[5]}}),
-      .carry_in(1'b0), .sum(rows_q_sum)
-    );
-
-    remod_fused_adder #(.WIDTH(W)) product_i_adder (
-      .a(rows_i_sum), .a_control('1), .b(quadrupled), .b_control({W{operand[2]}}),
-      .carry_in(1'b0), .sum(product_i_sum)
-    );
-    remod_fused_adder #(.WIDTH(W)) product_q_adder (
-      .a(rows_q_sum), .a_control('1), .b(quadrupled), .b_control({W{operand[6]}}),
-      .carry_in(1'b0), .sum(product_q_sum)
-    );
+    assign coefficient[tap] = TAP_BITS'(signed'(coeff_mac[TAP_OFFSET[tap] +: TAP_WIDTH[tap]]));
+    assign doubled[tap]     = coefficient[tap] << 1;
+    assign operand[tap]     = stage_valid[7] ? slot_value[HALF + tap] : slot_value[HALF - 1 - tap];
 
     always_ff @(posedge clk) begin
-      product_i[tap]  <= SUM_WIDTH'(signed'(product_i_sum));
-      product_q[tap]  <= SUM_WIDTH'(signed'(product_q_sum));
-      negative_i[tap] <= operand[3];
-      negative_q[tap] <= operand[7];
+      product_i[tap]  <= SUM_WIDTH'(signed'(product_i_sum[tap][W-1:0]));
+      product_q[tap]  <= SUM_WIDTH'(signed'(product_q_sum[tap][W-1:0]));
+      negative_i[tap] <= operand[tap][3];
+      negative_q[tap] <= operand[tap][7];
     end
+  end
+
+  // A tap product c * m is formed as rows c * m[0] + 2c * m[1], then plus 4c * m[2] above the
+  // lowest two bits. The rows feed the products in the same cycle, so they never share a chain,
+  // and both chains keep one segment order, so that the longest carry path crosses only one.
+  // Group 0 takes taps 0, 7, 3 and 4, group 1 taps 1, 6, 2 and 5
+  function automatic int group_tap(input int group, input int place);
+    case (place)
+      0:       return group;
+      1:       return HALF - 1 - group;
+      2:       return HALF / 2 - 1 - group;
+      default: return HALF / 2 + group;
+    endcase
+  endfunction
+
+  // Segment widths of the rows chains, then of the products chains
+  function automatic int segment_bits(input int tap, input bit product);
+    return product ? product_bits(tap) - 2 : rows_bits(tap);
+  endfunction
+
+  function automatic int segment_offset(input int group, input int segment, input bit product);
+    int offset;
+    offset = 0;
+    for (int k = 0; k < segment; k++) offset += segment_bits(group_tap(group, k / 2), product) + 1;
+    return offset;
+  endfunction
+
+  function automatic logic [127:0] segment_junctions(input int group, input bit product);
+    logic [127:0] mask;
+    mask = '0;
+    for (int k = 1; k < 8; k++) mask[segment_offset(group, k, product) - 1] = 1'b1;
+    return mask;
+  endfunction
+
+  for (genvar group = 0; group < 2; group++) begin : gen_tap_group
+    localparam int ROWS_CHAIN = segment_offset(group, 8, 1'b0) - 1;
+    localparam int PRODUCTS_CHAIN = segment_offset(group, 8, 1'b1) - 1;
+
+    logic [ROWS_CHAIN-1:0]     rows_a;
+    logic [ROWS_CHAIN-1:0]     rows_a_control;
+    logic [ROWS_CHAIN-1:0]     rows_b;
+    logic [ROWS_CHAIN-1:0]     rows_b_control;
+    logic [ROWS_CHAIN-1:0]     rows_sum;
+    logic [PRODUCTS_CHAIN-1:0] products_a;
+    logic [PRODUCTS_CHAIN-1:0] products_b;
+    logic [PRODUCTS_CHAIN-1:0] products_b_control;
+    logic [PRODUCTS_CHAIN-1:0] products_sum;
+
+    for (genvar segment = 0; segment < 8; segment++) begin : gen_segment
+      localparam int TAP = group_tap(group, segment / 2);
+      localparam int DIMENSION = 4 * (segment % 2);  // operand bits of I, then of Q
+      localparam int ROWS = segment_bits(TAP, 1'b0);
+      localparam int PRODUCT = segment_bits(TAP, 1'b1);
+      localparam int ROWS_AT = segment_offset(group, segment, 1'b0);
+      localparam int PRODUCT_AT = segment_offset(group, segment, 1'b1);
+
+      logic [PRODUCT+1:0] rows;  // sign-extended to the product width
+
+      assign rows_a[ROWS_AT +: ROWS]         = coefficient[TAP][ROWS-1:0];
+      assign rows_a_control[ROWS_AT +: ROWS] = {ROWS{operand[TAP][DIMENSION]}};
+      assign rows_b[ROWS_AT +: ROWS]         = doubled[TAP][ROWS-1:0];
+      assign rows_b_control[ROWS_AT +: ROWS] = {ROWS{operand[TAP][DIMENSION+1]}};
+      assign rows = (PRODUCT + 2)'(signed'(rows_sum[ROWS_AT +: ROWS]));
+
+      assign products_a[PRODUCT_AT +: PRODUCT]         = rows[PRODUCT+1:2];
+      assign products_b[PRODUCT_AT +: PRODUCT]         = coefficient[TAP][PRODUCT-1:0];
+      assign products_b_control[PRODUCT_AT +: PRODUCT] = {PRODUCT{operand[TAP][DIMENSION+2]}};
+
+      if (segment > 0) begin : gen_junction
+        assign rows_a[ROWS_AT-1]                 = 1'b0;
+        assign rows_a_control[ROWS_AT-1]         = 1'b0;
+        assign rows_b[ROWS_AT-1]                 = 1'b0;
+        assign rows_b_control[ROWS_AT-1]         = 1'b0;
+        assign products_a[PRODUCT_AT-1]          = 1'b0;
+        assign products_b[PRODUCT_AT-1]          = 1'b0;
+        assign products_b_control[PRODUCT_AT-1]  = 1'b0;
+      end
+
+      if (segment % 2 == 0) begin : gen_in_phase
+        assign product_i_sum[TAP] = TAP_BITS'({products_sum[PRODUCT_AT +: PRODUCT], rows[1:0]});
+      end else begin : gen_quadrature
+        assign product_q_sum[TAP] = TAP_BITS'({products_sum[PRODUCT_AT +: PRODUCT], rows[1:0]});
+      end
+    end
+
+    remod_fused_adder #(
+      .WIDTH(ROWS_CHAIN), .MODE(0), .JUNCTION(ROWS_CHAIN'(segment_junctions(group, 1'b0)))
+    ) rows_adder (
+      .a(rows_a), .a_control(rows_a_control), .b(rows_b), .b_control(rows_b_control),
+      .carry_in(1'b0), .sum(rows_sum)
+    );
+
+    remod_fused_adder #(
+      .WIDTH(PRODUCTS_CHAIN), .MODE(0), .JUNCTION(PRODUCTS_CHAIN'(segment_junctions(group, 1'b1)))
+    ) products_adder (
+      .a(products_a), .a_control('1), .b(products_b), .b_control(products_b_control),
+      .carry_in(1'b0), .sum(products_sum)
+    );
   end
 
   // PULSE SUM
@@ -554,53 +775,141 @@ module remodulator
   logic signed [17:0]          pulse_i;      // held for both output products
   logic signed [17:0]          pulse_q;
 
-  for (genvar pair = 0; pair < 2; pair++) begin : gen_pair
-    remod_fused_adder #(.WIDTH(15), .MODE(1)) upper_i_adder (
-      .a(15'(product_i[2*pair])), .a_control({15{negative_i[2*pair]}}),
-      .b(15'(product_i[2*pair+1])), .b_control({15{negative_i[2*pair+1]}}), .carry_in(1'b0),
-      .sum(upper_pair_i_sum[pair])
-    );
-    remod_fused_adder #(.WIDTH(15), .MODE(1)) upper_q_adder (
-      .a(15'(product_q[2*pair])), .a_control({15{negative_q[2*pair]}}),
-      .b(15'(product_q[2*pair+1])), .b_control({15{negative_q[2*pair+1]}}), .carry_in(1'b0),
-      .sum(upper_pair_q_sum[pair])
-    );
-    remod_fused_adder #(.WIDTH(10), .MODE(1)) lower_i_adder (
-      .a(10'(product_i[4+2*pair])), .a_control({10{negative_i[4+2*pair]}}),
-      .b(10'(product_i[5+2*pair])), .b_control({10{negative_i[5+2*pair]}}), .carry_in(1'b0),
-      .sum(lower_pair_i_sum[pair])
-    );
-    remod_fused_adder #(.WIDTH(10), .MODE(1)) lower_q_adder (
-      .a(10'(product_q[4+2*pair])), .a_control({10{negative_q[4+2*pair]}}),
-      .b(10'(product_q[5+2*pair])), .b_control({10{negative_q[5+2*pair]}}), .carry_in(1'b0),
-      .sum(lower_pair_q_sum[pair])
-    );
+  // PAIR CHAIN
+  // Taps 2k and 2k + 1, upper I, upper Q, lower I, lower Q, then the phase accumulator. A pair
+  // sum is only as wide as its products, plain or inverted, can reach.
+  function automatic int pair_width(input int first_tap);
+    int lowest;
+    int highest;
+    lowest  = 0;
+    highest = 0;
+    for (int tap = first_tap; tap < first_tap + 2; tap++) begin
+      lowest  += (7 * tap_lowest(tap) < -7 * tap_highest(tap) - 1) ? 7 * tap_lowest(tap)
+                                                                    : -7 * tap_highest(tap) - 1;
+      highest += (7 * tap_highest(tap) > -7 * tap_lowest(tap) - 1) ? 7 * tap_highest(tap)
+                                                                    : -7 * tap_lowest(tap) - 1;
+    end
+    return signed_bits(lowest, highest);
+  endfunction
+
+  // Segment k of the chain: upper pairs for k below 4, I for k mod 4 below 2, pair k mod 2
+  function automatic int segment_tap(input int segment);
+    return 4 * (segment / 4) + 2 * (segment % 2);
+  endfunction
+
+  function automatic int pair_offset(input int segment);
+    int offset;
+    offset = 0;
+    for (int k = 0; k < segment; k++) offset += pair_width(segment_tap(k)) + 1;
+    return offset;
+  endfunction
+
+  localparam int PAIR_PHASE = pair_offset(8);
+  localparam int PAIR_CHAIN = PAIR_PHASE + 32;
+
+  function automatic logic [PAIR_CHAIN-1:0] pair_junctions();
+    logic [PAIR_CHAIN-1:0] mask;
+    mask = '0;
+    for (int k = 1; k <= 8; k++) mask[pair_offset(k) - 1] = 1'b1;
+    return mask;
+  endfunction
+
+  logic [PAIR_CHAIN-1:0] pair_a;
+  logic [PAIR_CHAIN-1:0] pair_a_control;
+  logic [PAIR_CHAIN-1:0] pair_b;
+  logic [PAIR_CHAIN-1:0] pair_b_control;
+  logic [PAIR_CHAIN-1:0] pair_sum;
+
+  for (genvar segment = 0; segment < 8; segment++) begin : gen_pair_segment
+    localparam int TAP = segment_tap(segment);
+    localparam int WIDTH = pair_width(TAP);
+    localparam int AT = pair_offset(segment);
+    localparam bit UPPER = segment < 4;
+    localparam bit QUADRATURE = (segment % 4) >= 2;
+
+    if (QUADRATURE) begin : gen_quadrature
+      assign pair_a[AT +: WIDTH]         = WIDTH'(product_q[TAP]);
+      assign pair_a_control[AT +: WIDTH] = {WIDTH{negative_q[TAP]}};
+      assign pair_b[AT +: WIDTH]         = WIDTH'(product_q[TAP+1]);
+      assign pair_b_control[AT +: WIDTH] = {WIDTH{negative_q[TAP+1]}};
+    end else begin : gen_in_phase
+      assign pair_a[AT +: WIDTH]         = WIDTH'(product_i[TAP]);
+      assign pair_a_control[AT +: WIDTH] = {WIDTH{negative_i[TAP]}};
+      assign pair_b[AT +: WIDTH]         = WIDTH'(product_i[TAP+1]);
+      assign pair_b_control[AT +: WIDTH] = {WIDTH{negative_i[TAP+1]}};
+    end
+
+    if (segment > 0) begin : gen_junction
+      assign pair_a[AT-1]         = 1'b0;
+      assign pair_a_control[AT-1] = 1'b0;
+      assign pair_b[AT-1]         = 1'b0;
+      assign pair_b_control[AT-1] = 1'b0;
+    end
+
+    if (UPPER && QUADRATURE) begin : gen_upper_q
+      assign upper_pair_q_sum[segment % 2] = 15'(signed'(pair_sum[AT +: WIDTH]));
+    end else if (UPPER) begin : gen_upper_i
+      assign upper_pair_i_sum[segment % 2] = 15'(signed'(pair_sum[AT +: WIDTH]));
+    end else if (QUADRATURE) begin : gen_lower_q
+      assign lower_pair_q_sum[segment % 2] = 10'(signed'(pair_sum[AT +: WIDTH]));
+    end else begin : gen_lower_i
+      assign lower_pair_i_sum[segment % 2] = 10'(signed'(pair_sum[AT +: WIDTH]));
+    end
   end
 
-  always_ff @(posedge clk) begin
+  assign pair_a[PAIR_PHASE-1 +: 33]         = {phase_acc, 1'b0};
+  assign pair_a_control[PAIR_PHASE-1 +: 33] = {{32{activated}}, 1'b0};
+  assign pair_b[PAIR_PHASE-1 +: 33]         = {active.phase, 1'b0};
+  assign pair_b_control[PAIR_PHASE-1 +: 33] = {freq_acc[55:24], 1'b0};
+
+  remod_fused_adder #(
+    .WIDTH(PAIR_CHAIN), .JUNCTION(pair_junctions()), .MODES({{32{3'd2}}, {PAIR_PHASE{3'd1}}})
+  ) pair_adder (
+    .a(pair_a), .a_control(pair_a_control), .b(pair_b), .b_control(pair_b_control),
+    .carry_in(1'b0), .sum(pair_sum)
+  );
+
+  assign phase_next = pair_sum[PAIR_PHASE +: 32];
+
+  // TREE CHAIN
+  // Upper and lower sums, the two halves, then one accumulator per dimension that serves both
+  // halves of a request, in pick mode
+  localparam logic [124:0] TREE_JUNCTION = 125'(1) << 15 | 125'(1) << 31 | 125'(1) << 42 | 125'(1) << 53
+                                         | 125'(1) << 70 | 125'(1) << 87 | 125'(1) << 106;
+
+  logic [124:0] tree_sum;
+
+  always_ff @(posedge clk)
     for (int k = 0; k < 2; k++) begin
       upper_pair_i[k] <= upper_pair_i_sum[k];
       upper_pair_q[k] <= upper_pair_q_sum[k];
       lower_pair_i[k] <= lower_pair_i_sum[k];
       lower_pair_q[k] <= lower_pair_q_sum[k];
     end
-    upper_i <= upper_pair_i[0] + upper_pair_i[1];
-    upper_q <= upper_pair_q[0] + upper_pair_q[1];
-    lower_i <= lower_pair_i[0] + lower_pair_i[1];
-    lower_q <= lower_pair_q[0] + lower_pair_q[1];
-    half_i  <= SUM_WIDTH'(upper_i) + SUM_WIDTH'(lower_i);
-    half_q  <= SUM_WIDTH'(upper_q) + SUM_WIDTH'(lower_q);
-  end
 
-  // One adder per dimension serves both halves of a request
-  remod_fused_adder #(.WIDTH(18), .MODE(4)) pulse_i_adder (
-    .a(18'(half_i)), .a_control({18{stage_valid[10]}}), .b(18'(restore_i[10])), .b_control(pulse_acc_i),
-    .carry_in(1'b0), .sum(pulse_next_i)
+  remod_fused_adder #(
+    .WIDTH(125), .JUNCTION(TREE_JUNCTION), .MODES({{37{3'd4}}, {88{3'd1}}})
+  ) tree_adder (
+    .a({18'(half_q), 1'b0, 18'(half_i), 1'b0, SUM_WIDTH'(upper_q), 1'b0, SUM_WIDTH'(upper_i), 1'b0,
+        lower_pair_q[0], 1'b0, lower_pair_i[0], 1'b0, upper_pair_q[0], 1'b0, upper_pair_i[0]}),
+    .a_control({{18{stage_valid[10]}}, 1'b0, {18{stage_valid[10]}}, 88'(0)}),
+    .b({18'(restore_q[10]), 1'b0, 18'(restore_i[10]), 1'b0, SUM_WIDTH'(lower_q), 1'b0, SUM_WIDTH'(lower_i), 1'b0,
+        lower_pair_q[1], 1'b0, lower_pair_i[1], 1'b0, upper_pair_q[1], 1'b0, upper_pair_i[1]}),
+    .b_control({pulse_acc_q, 1'b0, pulse_acc_i, 88'(0)}),
+    .carry_in(1'b0), .sum(tree_sum)
   );
-  remod_fused_adder #(.WIDTH(18), .MODE(4)) pulse_q_adder (
-    .a(18'(half_q)), .a_control({18{stage_valid[10]}}), .b(18'(restore_q[10])), .b_control(pulse_acc_q),
-    .carry_in(1'b0), .sum(pulse_next_q)
-  );
+
+  assign pulse_next_i = tree_sum[105:88];
+  assign pulse_next_q = tree_sum[124:107];
+
+  always_ff @(posedge clk) begin
+    upper_i <= tree_sum[14:0];
+    upper_q <= tree_sum[30:16];
+    lower_i <= tree_sum[41:32];
+    lower_q <= tree_sum[52:43];
+    half_i  <= tree_sum[69:54];
+    half_q  <= tree_sum[86:71];
+  end
 
   always_ff @(posedge clk) begin
     if (stage_valid[10] || stage_valid[11]) begin
@@ -639,10 +948,24 @@ module remodulator
     rotate_b <= gain_q_late * trig_b;
   end
 
-  remod_fused_adder #(.WIDTH(35), .MODE(1)) k_adder (
-    .a(35'(rotate_b)), .a_control({35{stage_valid[12]}}), .b(35'(rotate_a)), .b_control('0),
-    .carry_in(stage_valid[12]), .sum(k_sum)
+  // OUTPUT CHAIN
+  // The low 17 bits of the output rounding, the output adder above them in toggle mode and the
+  // K adder on top. The rounding carry out of bit 28 comes out at the first junction.
+  logic [87:0] output_sum;
+
+  remod_fused_adder #(
+    .WIDTH(88), .JUNCTION(88'(1) << 17 | 88'(1) << 52),
+    .MODES({{35{3'd1}}, 3'd0, {34{3'd3}}, 3'd0, {17{3'd1}}})
+  ) output_adder (
+    .a({35'(rotate_b), stage_valid[12], 34'(scale_q_d1), stage_valid[16], full[28:12]}),
+    .a_control({{35{stage_valid[12]}}, 1'b0, {34{stage_valid[16]}}, 1'b0, 17'd0}),
+    .b({35'(rotate_a), 1'b0, 34'(scale_i_d2), 1'b0, 17'd0}),
+    .b_control({35'd0, 1'b0, 34'(scale_i), 1'b0, 17'd0}),
+    .carry_in(full[11]), .sum(output_sum)
   );
+
+  assign k_sum   = output_sum[87:53];
+  assign out_sum = output_sum[51:18];
 
   always_ff @(posedge clk) k_value <= k_sum[34:17];
 
@@ -654,29 +977,27 @@ module remodulator
     scale_q_d1 <= scale_q;
   end
 
-  remod_fused_adder #(.WIDTH(34), .MODE(3)) out_adder (
-    .a(34'(scale_q_d1)), .a_control({34{stage_valid[16]}}), .b(34'(scale_i_d2)), .b_control(34'(scale_i)),
-    .carry_in(stage_valid[16]), .sum(out_sum)
-  );
-
   always_ff @(posedge clk) full <= out_sum;
 
   // OUTPUT
-  // Written as a sign test so that each output bit is one LUT
-  function automatic logic signed [SAMPLE_WIDTH-1:0] saturate(input logic signed [21:0] value);
-    logic in_range;
-    in_range = &value[21:17] || !(|value[21:17]);
-    return in_range ? value[SAMPLE_WIDTH-1:0] : {value[21], {(SAMPLE_WIDTH-1){!value[21]}}};
-  endfunction
-
-  logic signed [21:0]             rounded;
+  // The output is full[33:12] + full[11] saturated to 18 bits. Only its low 17 bits come from
+  // the chain. The upper five are full[33:29] plus the rounding carry, and the range test and
+  // bit 17 are formed from those six bits directly, so each output bit is one LUT.
+  logic [4:0]                     top;
+  logic                           round_carry;
+  logic                           in_range;
+  logic                           out_sign;
   logic signed [SAMPLE_WIDTH-1:0] limited;
   logic                           out_strobe;
   logic signed [SAMPLE_WIDTH-1:0] out_i;
   logic signed [SAMPLE_WIDTH-1:0] out_q;
 
-  assign rounded = full[33:12] + 22'(full[11]);
-  assign limited = saturate(rounded);
+  assign top         = full[33:29];
+  assign round_carry = output_sum[17];
+  assign in_range    = (top == 5'b00000 && !round_carry) || top == 5'b11111 || (top == 5'b11110 && round_carry);
+  assign out_sign    = top[4];
+  assign limited     = in_range ? {top[0] ^ round_carry, output_sum[16:0]}
+                                : {out_sign, {(SAMPLE_WIDTH-1){!out_sign}}};
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -720,7 +1041,7 @@ module remodulator
   always_ff @(posedge clk)
     if (!rst) begin
       assert (!(param_valid && !activate && pending_count == 2'd2))
-        else $error("remodulator %0d/%0d: parameter record for index %h dropped", LINK, STAGE, param_track.index);
+        else $error("remodulator %0d/%0d: parameter record for index %h dropped", LINK, STAGE, param.index);
       assert (!(symbol_valid && write_pending && !write_now))
         else $error("remodulator %0d/%0d: symbol records closer than two cycles", LINK, STAGE);
     end

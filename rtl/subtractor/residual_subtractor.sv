@@ -40,6 +40,16 @@ module residual_subtractor
   logic signed [SAMPLE_WIDTH-1:0] link_i [LINKS];
   logic signed [SAMPLE_WIDTH-1:0] link_q [LINKS];
 
+  // The delay limit is 8180, 1 1111 1111 0100 in binary. The test is spelt out in bits, because
+  // Yosys builds a comparison as a carry chain with its own feed cells.
+  logic delay_over;
+
+  assign delay_over = delay[13] || (&delay[12:4] && (delay[3] || (delay[2] && (delay[1] || delay[0]))));
+
+  if (MAX_DELAY != 8180) begin : gen_limit_check
+    $error("residual_subtractor: the delay limit test is written for 8180");
+  end
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       in_valid   <= 1'b0;
@@ -52,7 +62,7 @@ module residual_subtractor
   always_ff @(posedge clk) begin
     in_index <= composite.index;
     in_word  <= {composite.q, composite.i};
-    delay_q  <= (delay > 14'(MAX_DELAY)) ? ADDRESS_WIDTH'(MAX_DELAY) : delay[ADDRESS_WIDTH-1:0];
+    delay_q  <= delay_over ? ADDRESS_WIDTH'(MAX_DELAY) : delay[ADDRESS_WIDTH-1:0];
     for (int k = 0; k < LINKS; k++)
       if (remodulated[k].strobe) begin
         link_index[k] <= remodulated[k].index;
@@ -61,17 +71,42 @@ module residual_subtractor
       end
   end
 
-  // WRITE SIDE
+  // ADDRESS CHAIN
+  // Write address and fill steps, then the request index, the read address and the fill test,
+  // whose sign bit is clear when the fill reaches the delay
+  localparam int ADDRESS_NEXT = 0;
+  localparam int ADDRESS_FILL = ADDRESS_NEXT + ADDRESS_WIDTH + 1;
+  localparam int ADDRESS_INDEX = ADDRESS_FILL + ADDRESS_WIDTH + 2;
+  localparam int ADDRESS_READ = ADDRESS_INDEX + INDEX_WIDTH + 1;
+  localparam int ADDRESS_READY = ADDRESS_READ + ADDRESS_WIDTH + 1;
+  localparam int ADDRESS_CHAIN = ADDRESS_READY + ADDRESS_WIDTH + 2;
+  localparam logic [ADDRESS_CHAIN-1:0] ADDRESS_JUNCTION =
+    ADDRESS_CHAIN'(1) << (ADDRESS_FILL - 1) | ADDRESS_CHAIN'(1) << (ADDRESS_INDEX - 1)
+    | ADDRESS_CHAIN'(1) << (ADDRESS_READ - 1) | ADDRESS_CHAIN'(1) << (ADDRESS_READY - 1);
+
   logic [ADDRESS_WIDTH-1:0] write_address;
   logic [ADDRESS_WIDTH:0]   fill;
+  logic [ADDRESS_CHAIN-1:0] address_sum;
 
+  remod_fused_adder #(.WIDTH(ADDRESS_CHAIN), .MODE(1), .JUNCTION(ADDRESS_JUNCTION)) address_adder (
+    .a({(ADDRESS_WIDTH + 2)'(delay_q), 1'b1, delay_q, 1'b1, INDEX_WIDTH'(delay_q), 1'b1,
+        fill, 1'b1, write_address}),
+    .a_control({{(ADDRESS_WIDTH + 2){1'b1}}, 1'b0, {ADDRESS_WIDTH{1'b1}}, 1'b0, {INDEX_WIDTH{1'b1}},
+                1'b0, (2 * ADDRESS_WIDTH + 2)'(0)}),
+    .b({(ADDRESS_WIDTH + 2)'(fill), 1'b0, write_address, 1'b0, in_index, 1'b0, (2 * ADDRESS_WIDTH + 2)'(0)}),
+    .b_control('0),
+    .carry_in(1'b1), .sum(address_sum)
+  );
+
+  // WRITE SIDE
+  // The fill stops at the depth, which is the only value with bit 13 set
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       write_address <= '0;
       fill          <= '0;
     end else if (in_valid) begin
-      write_address <= write_address + 1'b1;
-      if (fill != (ADDRESS_WIDTH + 1)'(DELAY_LINE_DEPTH)) fill <= fill + 1'b1;
+      write_address <= address_sum[ADDRESS_NEXT +: ADDRESS_WIDTH];
+      if (!fill[ADDRESS_WIDTH]) fill <= address_sum[ADDRESS_FILL +: ADDRESS_WIDTH + 1];
     end
 
   // SAMPLE PIPE
@@ -97,9 +132,9 @@ module residual_subtractor
     else     stage_valid[LAST_STAGE:2] <= stage_valid[LAST_STAGE-1:1];
 
   always_ff @(posedge clk) begin
-    request_index <= in_index - INDEX_WIDTH'(delay_q);
-    request_read  <= write_address - delay_q;
-    request_ready <= fill >= (ADDRESS_WIDTH + 1)'(delay_q);
+    request_index <= address_sum[ADDRESS_INDEX +: INDEX_WIDTH];
+    request_read  <= address_sum[ADDRESS_READ +: ADDRESS_WIDTH];
+    request_ready <= !address_sum[ADDRESS_CHAIN-1];
   end
 
   always_ff @(posedge clk) begin
@@ -167,8 +202,9 @@ module residual_subtractor
     for (int k = 0; k < LINKS; k++) aligned[k] = link_valid[k] && link_index[k] == expected_index;
 
   // SUMS
-  // One two-input add per stage keeps Yosys from building adder trees out of LUTs, except
-  // the sum of all four, whose two chains share a stage.
+  // The link pairs and the first subtraction share the match chain. The second subtraction
+  // depends on the first in the same cycle, so it sits in the output chain, at its top,
+  // which keeps the carry path from the first subtraction short.
   localparam int PAIR_WIDTH = SAMPLE_WIDTH + 1;
   localparam int WIDE = SAMPLE_WIDTH + 3;
 
@@ -177,8 +213,8 @@ module residual_subtractor
   logic signed [PAIR_WIDTH-1:0]   pair_i [2];
   logic signed [PAIR_WIDTH-1:0]   pair_q [2];
   logic [LINKS-1:0]               pair_aligned;
-  (* keep *) logic signed [WIDE-1:0] less_first_i;  // kept apart, or Yosys merges the two chains into LUT adders
-  (* keep *) logic signed [WIDE-1:0] less_first_q;
+  logic signed [WIDE-1:0]         less_first_i;
+  logic signed [WIDE-1:0]         less_first_q;
   logic signed [WIDE-1:0]         all_i;
   logic signed [WIDE-1:0]         all_q;
   logic signed [SAMPLE_WIDTH-1:0] own_i [LINKS];   // zero when the link was not aligned
@@ -188,21 +224,46 @@ module residual_subtractor
   logic [INDEX_WIDTH-1:0]         match_index;
   logic [LINKS-1:0]               missed [MATCH_STAGE+1:MATCH_STAGE+3];
 
-  for (genvar pair = 0; pair < 2; pair++) begin : gen_pair
-    remod_fused_adder #(.WIDTH(PAIR_WIDTH)) pair_i_adder (
-      .a(PAIR_WIDTH'(link_i[2*pair])), .a_control({PAIR_WIDTH{aligned[2*pair]}}),
-      .b(PAIR_WIDTH'(link_i[2*pair+1])), .b_control({PAIR_WIDTH{aligned[2*pair+1]}}),
-      .carry_in(1'b0), .sum(pair_i_sum[pair])
-    );
-    remod_fused_adder #(.WIDTH(PAIR_WIDTH)) pair_q_adder (
-      .a(PAIR_WIDTH'(link_q[2*pair])), .a_control({PAIR_WIDTH{aligned[2*pair]}}),
-      .b(PAIR_WIDTH'(link_q[2*pair+1])), .b_control({PAIR_WIDTH{aligned[2*pair+1]}}),
-      .carry_in(1'b0), .sum(pair_q_sum[pair])
-    );
-  end
+  localparam int OUTPUT_CHAIN = 6 * WIDE + 5;
+  localparam logic [OUTPUT_CHAIN-1:0] OUTPUT_JUNCTION =
+    OUTPUT_CHAIN'(1) << WIDE | OUTPUT_CHAIN'(1) << (2 * WIDE + 1) | OUTPUT_CHAIN'(1) << (3 * WIDE + 2)
+    | OUTPUT_CHAIN'(1) << (4 * WIDE + 3) | OUTPUT_CHAIN'(1) << (5 * WIDE + 4);
 
-  assign less_first_i = WIDE'(delayed_i) - WIDE'(pair_i[0]);
-  assign less_first_q = WIDE'(delayed_q) - WIDE'(pair_q[0]);
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [OUTPUT_CHAIN-1:0] output_sum;  // junction bits unused
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  localparam int MATCH_CHAIN = 2 * WIDE + 4 * PAIR_WIDTH + 5;
+  localparam logic [MATCH_CHAIN-1:0] MATCH_JUNCTION =
+    MATCH_CHAIN'(1) << WIDE | MATCH_CHAIN'(1) << (2 * WIDE + 1)
+    | MATCH_CHAIN'(1) << (2 * WIDE + PAIR_WIDTH + 2) | MATCH_CHAIN'(1) << (2 * WIDE + 2 * PAIR_WIDTH + 3)
+    | MATCH_CHAIN'(1) << (2 * WIDE + 3 * PAIR_WIDTH + 4);
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [MATCH_CHAIN-1:0] match_sum;  // junction bits unused
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  remod_fused_adder #(
+    .WIDTH(MATCH_CHAIN), .JUNCTION(MATCH_JUNCTION),
+    .MODES({{(4 * PAIR_WIDTH + 4){3'd0}}, {(2 * WIDE + 1){3'd1}}})
+  ) match_adder (
+    .a({PAIR_WIDTH'(link_q[2]), 1'b0, PAIR_WIDTH'(link_q[0]), 1'b0, PAIR_WIDTH'(link_i[2]), 1'b0,
+        PAIR_WIDTH'(link_i[0]), 1'b0, WIDE'(pair_q[0]), 1'b1, WIDE'(pair_i[0])}),
+    .a_control({{PAIR_WIDTH{aligned[2]}}, 1'b0, {PAIR_WIDTH{aligned[0]}}, 1'b0, {PAIR_WIDTH{aligned[2]}}, 1'b0,
+                {PAIR_WIDTH{aligned[0]}}, 1'b0, {WIDE{1'b1}}, 1'b0, {WIDE{1'b1}}}),
+    .b({PAIR_WIDTH'(link_q[3]), 1'b0, PAIR_WIDTH'(link_q[1]), 1'b0, PAIR_WIDTH'(link_i[3]), 1'b0,
+        PAIR_WIDTH'(link_i[1]), 1'b0, WIDE'(delayed_q), 1'b0, WIDE'(delayed_i)}),
+    .b_control({{PAIR_WIDTH{aligned[3]}}, 1'b0, {PAIR_WIDTH{aligned[1]}}, 1'b0, {PAIR_WIDTH{aligned[3]}}, 1'b0,
+                {PAIR_WIDTH{aligned[1]}}, 1'b0, (2 * WIDE + 1)'(0)}),
+    .carry_in(1'b1), .sum(match_sum)
+  );
+
+  assign less_first_i  = match_sum[0 +: WIDE];
+  assign less_first_q  = match_sum[WIDE + 1 +: WIDE];
+  assign pair_i_sum[0] = match_sum[2 * WIDE + 2 +: PAIR_WIDTH];
+  assign pair_i_sum[1] = match_sum[2 * WIDE + PAIR_WIDTH + 3 +: PAIR_WIDTH];
+  assign pair_q_sum[0] = match_sum[2 * WIDE + 2 * PAIR_WIDTH + 4 +: PAIR_WIDTH];
+  assign pair_q_sum[1] = match_sum[2 * WIDE + 3 * PAIR_WIDTH + 5 +: PAIR_WIDTH];
 
   always_ff @(posedge clk) begin
     if (stage_valid[MATCH_STAGE]) begin
@@ -214,8 +275,8 @@ module residual_subtractor
       match_index  <= expected_index;
     end
     if (stage_valid[MATCH_STAGE+1]) begin
-      all_i  <= less_first_i - WIDE'(pair_i[1]);
-      all_q  <= less_first_q - WIDE'(pair_q[1]);
+      all_i  <= output_sum[4 * WIDE + 4 +: WIDE];
+      all_q  <= output_sum[5 * WIDE + 5 +: WIDE];
       for (int k = 0; k < LINKS; k++) begin
         own_i[k] <= pair_aligned[k] ? link_i[k] : '0;
         own_q[k] <= pair_aligned[k] ? link_q[k] : '0;
@@ -230,10 +291,11 @@ module residual_subtractor
 
   // OUTPUT REGISTERS
   // Two adders add the own link back, links 0 and 1 at stage 29 and links 2 and 3 at stage 30.
+  // Written as a sign test so that each output bit is one LUT
   function automatic logic signed [SAMPLE_WIDTH-1:0] saturate(input logic signed [WIDE-1:0] value);
-    if (value > WIDE'(131071))       return SAMPLE_WIDTH'(131071);
-    else if (value < -WIDE'(131072)) return SAMPLE_WIDTH'(-131072);
-    else                             return value[SAMPLE_WIDTH-1:0];
+    logic in_range;
+    in_range = &value[WIDE-1:SAMPLE_WIDTH-1] || !(|value[WIDE-1:SAMPLE_WIDTH-1]);
+    return in_range ? value[SAMPLE_WIDTH-1:0] : {value[WIDE-1], {(SAMPLE_WIDTH-1){!value[WIDE-1]}}};
   endfunction
 
   localparam int BACK_STAGE = MATCH_STAGE + 2;
@@ -249,16 +311,30 @@ module residual_subtractor
   logic signed [SAMPLE_WIDTH-1:0] out_delayed_i;
   logic signed [SAMPLE_WIDTH-1:0] out_delayed_q;
 
-  for (genvar lane = 0; lane < 2; lane++) begin : gen_back
-    remod_fused_adder #(.WIDTH(WIDE), .MODE(4)) back_i_adder (
-      .a(all_i), .a_control({WIDE{stage_valid[BACK_STAGE+1]}}),
-      .b(WIDE'(own_i[lane+2])), .b_control(WIDE'(own_i[lane])), .carry_in(1'b0), .sum(back_i[lane])
-    );
-    remod_fused_adder #(.WIDTH(WIDE), .MODE(4)) back_q_adder (
-      .a(all_q), .a_control({WIDE{stage_valid[BACK_STAGE+1]}}),
-      .b(WIDE'(own_q[lane+2])), .b_control(WIDE'(own_q[lane])), .carry_in(1'b0), .sum(back_q[lane])
-    );
-  end
+  // OUTPUT CHAIN
+  // The four add-backs in pick mode below the second subtraction
+  logic                    back_late;
+
+  assign back_late = stage_valid[BACK_STAGE+1];
+
+  remod_fused_adder #(
+    .WIDTH(OUTPUT_CHAIN), .JUNCTION(OUTPUT_JUNCTION),
+    .MODES({{(2 * WIDE + 1){3'd1}}, {(4 * WIDE + 4){3'd4}}})
+  ) output_adder (
+    .a({WIDE'(pair_q[1]), 1'b1, WIDE'(pair_i[1]), 1'b1, all_q, 1'b0, all_q, 1'b0, all_i, 1'b0, all_i}),
+    .a_control({{(2 * WIDE + 1){1'b1}}, 1'b0, {WIDE{back_late}}, 1'b0, {WIDE{back_late}}, 1'b0,
+                {WIDE{back_late}}, 1'b0, {WIDE{back_late}}}),
+    .b({less_first_q, 1'b0, less_first_i, 1'b0, WIDE'(own_q[3]), 1'b0, WIDE'(own_q[2]), 1'b0,
+        WIDE'(own_i[3]), 1'b0, WIDE'(own_i[2])}),
+    .b_control({(2 * WIDE + 2)'(0), WIDE'(own_q[1]), 1'b0, WIDE'(own_q[0]), 1'b0,
+                WIDE'(own_i[1]), 1'b0, WIDE'(own_i[0])}),
+    .carry_in(1'b0), .sum(output_sum)
+  );
+
+  assign back_i[0] = output_sum[0 +: WIDE];
+  assign back_i[1] = output_sum[WIDE + 1 +: WIDE];
+  assign back_q[0] = output_sum[2 * WIDE + 2 +: WIDE];
+  assign back_q[1] = output_sum[3 * WIDE + 3 +: WIDE];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin

@@ -61,20 +61,39 @@ ooc: $(OOC)/remodulator.json $(OOC)/residual_subtractor.json
 	python3 ooc_report.py $(foreach seed,$(SEEDS),$(OOC)/remodulator_s$(seed).log $(OOC)/residual_subtractor_s$(seed).log)
 
 # FUSED ADDER EQUIVALENCE
-# Every mode at every width the two units instantiate, as mode:width
-EQUIV_CASES := 0:7 0:8 0:9 0:10 0:11 0:12 0:15 0:19 1:10 1:15 1:35 2:32 2:56 3:34 4:18 4:21
-equivalence: $(ROOT)/rtl/remod/remod_fused_adder.sv ccu2c_stub.sv
+# Every mode standalone at a few widths, then every parameter set that the two units
+# instantiate, read from their elaborated netlists with the adder kept as a black box
+BASIC_CASES := 0:7 0:8 1:15 1:35 2:32 2:56 3:34 4:18 4:21 5:9
+UNITS_RTL := $(filter-out %remod_dev_top.sv,$(RTL))
+
+$(OOC)/adder_cases.txt: $(UNITS_RTL) adder_cases.py
 	@mkdir -p $(OOC)
-	for case in $(EQUIV_CASES); do mode=$${case%:*}; width=$${case#*:}; \
-	  yosys -q -l $(OOC)/equivalence_$${mode}_$${width}.log -p "read_slang -D FSIC_FUSED_CARRY ccu2c_stub.sv \
-	    $(ROOT)/rtl/remod/remod_fused_adder.sv --top remod_fused_adder -G WIDTH=$$width -G MODE=$$mode \
-	    --blackboxed-module CCU2C; rename remod_fused_adder gate; \
-	    read_verilog -D NO_INCLUDES $$(yosys-config --datdir)/ecp5/cells_sim.v; \
-	    read_slang $(ROOT)/rtl/remod/remod_fused_adder.sv --top remod_fused_adder -G WIDTH=$$width -G MODE=$$mode; \
-	    rename remod_fused_adder gold; miter -equiv -make_assert gold gate miter; hierarchy -top miter; \
-	    flatten miter; proc; opt_clean; sat -verify -prove-asserts miter" || exit 1; \
+	yosys -q -l $(OOC)/adder_cases_remodulator.log -p "read_slang -D SYNTHESIS $(filter-out %residual_subtractor.sv,$(UNITS_RTL)) \
+	  --top remodulator --blackboxed-module remod_fused_adder; write_json $(OOC)/adders_remodulator.json"
+	yosys -q -l $(OOC)/adder_cases_subtractor.log -p "read_slang -D SYNTHESIS $(SUBTRACTOR_RTL) \
+	  --top residual_subtractor --blackboxed-module remod_fused_adder; write_json $(OOC)/adders_subtractor.json"
+	python3 adder_cases.py $(OOC)/adders_remodulator.json $(OOC)/adders_subtractor.json > $@.tmp
+	mv $@.tmp $@
+
+define prove_adder
+yosys -q -l $(OOC)/equivalence.log -p "read_slang -D FSIC_FUSED_CARRY ccu2c_stub.sv \
+  $(ROOT)/rtl/remod/remod_fused_adder.sv --top remod_fused_adder $(1) --blackboxed-module CCU2C; \
+  rename remod_fused_adder gate; read_verilog -D NO_INCLUDES $$(yosys-config --datdir)/ecp5/cells_sim.v; \
+  read_slang $(ROOT)/rtl/remod/remod_fused_adder.sv --top remod_fused_adder $(1); \
+  rename remod_fused_adder gold; miter -equiv -make_assert gold gate miter; hierarchy -top miter; \
+  flatten miter; proc; opt_clean; sat -verify -prove-asserts miter"
+endef
+
+equivalence: $(ROOT)/rtl/remod/remod_fused_adder.sv ccu2c_stub.sv $(OOC)/adder_cases.txt
+	for case in $(BASIC_CASES); do mode=$${case%:*}; width=$${case#*:}; \
+	  $(call prove_adder,-G WIDTH=$$width -G MODE=$$mode) || exit 1; \
 	  echo "PASS fused adder mode $$mode width $$width"; \
 	done
+	test -s $(OOC)/adder_cases.txt
+	while IFS=: read width mode junction modes; do \
+	  $(call prove_adder,-G WIDTH=$$width -G MODE=$$mode -G JUNCTION=$$junction -G MODES=$$modes) || exit 1; \
+	  echo "PASS fused adder chain width $$width junctions $$(echo $${junction#*b} | tr -cd 1 | wc -c)"; \
+	done < $(OOC)/adder_cases.txt
 
 clean:
 	rm -rf $(BUILD) $(OOC)

@@ -15,8 +15,12 @@ def read_log(path):
         if not match:
             raise ValueError(f"{path}: no {field} line in the utilisation report")
         figures[field] = int(match.group(1))
-    # the last figure is the routed one
-    clocks = re.findall(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz", text)
+    # Only a figure after the router has finished counts, because nextpnr also prints the
+    # placement estimate, and a log of a run still in progress must not pass
+    routed = text.partition("Info: Routing complete.")[2]
+    if not routed or "Program finished normally" not in routed:
+        raise ValueError(f"{path}: routing did not complete")
+    clocks = re.findall(r"Max frequency for clock '([^']+)': ([0-9.]+) MHz", routed)
     if not clocks:
         raise ValueError(f"{path}: no routed Max frequency line")
     figures["clock"], figures["fmax"] = clocks[-1][0], float(clocks[-1][1])

@@ -8,6 +8,7 @@
 #include <deque>
 #include <memory>
 #include <random>
+#include <stdexcept>
 #include <string>
 #include <vector>
 
@@ -238,6 +239,25 @@ void put_param(std::vector<Stimulus>& timeline, long cycle, const fsic::RemodPar
   timeline[cycle].p = p;
 }
 
+// Cycle of the request that names index, which must come exactly once
+long request_cycle(const std::vector<Stimulus>& timeline, uint16_t index) {
+  long found = -1;
+  for (long t = 0; t < static_cast<long>(timeline.size()); ++t) {
+    if (!timeline[t].request || timeline[t].index != index) continue;
+    if (found >= 0) throw std::runtime_error("request index named twice");
+    found = t;
+  }
+  if (found < 0) throw std::runtime_error("request index not named");
+  return found;
+}
+
+// A record that must arrive in exactly this cycle
+void put_param_exact(std::vector<Stimulus>& timeline, long cycle, const fsic::RemodParam& p) {
+  if (timeline[cycle].param) throw std::runtime_error("two records in one cycle");
+  timeline[cycle].param = true;
+  timeline[cycle].p = p;
+}
+
 // Request k at cycle 40 + 2k names index kFirstIndex + k, symbol j arrives at cycle 8j + 3.
 std::vector<Stimulus> bit_exact_timeline() {
   std::mt19937 random(7);
@@ -307,6 +327,12 @@ std::vector<Stimulus> bit_exact_timeline() {
             make_param(12000, 2500, peak0 + 4 * 2500 - 35.5, 0x7FFFFFFF, -40000, 0, -131072, 131071, true));
   put_param(timeline, 2 * (11500 - kFirstIndex) + 40,
             make_param(12500, 2500, peak0 + 4 * 2500 - 35.0117, 0x00000000, 40000, 100000, 30000, -30000, true));
+  // Records that arrive in the cycle the head is taken, first with two waiting (index 12000)
+  // and then with one (index 12800), so that each moves in behind the one taken
+  put_param_exact(timeline, request_cycle(timeline, 12000) + kSymbolVisible,
+                  make_param(12800, 2500, peak0 + 4 * 2500 - 34.75, 0x13572468, 60000, -50000, -20000, 25000, true));
+  put_param_exact(timeline, request_cycle(timeline, 12800) + kSymbolVisible,
+                  make_param(13200, 2500, peak0 + 4 * 2500 - 34.5, 0x0F0F0F0F, -60000, 0, 12000, 9000, true));
   put_param(timeline, after_reset,
             make_param(timeline[after_reset].index, 2500, peak0 + 4 * 2500 - 35.0117, 0x40000000, 40000, 0, 30000,
                        -30000, true));
