@@ -124,6 +124,12 @@ The input ring puts sample ``n`` in bank ``n mod 3``, and each of the three mult
 one bank. The coefficient ROM is therefore addressed by phase, bank of the newest tap and cycle, so that
 each word already holds the coefficients in lane order and no rotation is needed in the fabric.
 
+Banks 1 and 2 are block RAMs of which 16 words are used, and bank 0 is distributed RAM. All three are
+addressed one cycle ahead of the tap registers, bank 0 through an address register, so that the taps
+of all lanes arrive together. A block RAM costs no logic cells, while a bank of distributed RAM costs 54
+of them. The ring is never read at a word that is being written, because a job reads samples at most 28
+behind the newest one and the banks hold 48, so read-during-write behaviour is left undefined.
+
 Derotation
 ~~~~~~~~~~
 
@@ -266,7 +272,7 @@ Fixed-point formats
    * - NCO phase, frequency
      - 32 bits per turn, frequency with 24 fraction bits
    * - instant ``t``, period ``P``
-     - 16.24 and 3.24 samples
+     - 16.24 samples, and ``P - 4`` as 20 bits of 2^-24 samples
    * - stored loop errors
      - 12-bit signed
    * - ``C``, ``S``, ``P``
@@ -290,13 +296,11 @@ sample that starts the job.
    * - Cycle
      - Work
    * - 0
-     - job start, context captured, meas context captured at position 0
-   * - 1
-     - base of the filter reads captured
+     - job start, context and base of the filter reads captured, meas context captured at position 0
    * - 1 to 6
-     - coefficient ROM read, registered once more before the multipliers
+     - coefficient ROM and input ring addressed, three taps per cycle
    * - 2 to 7
-     - input ring read, three taps per cycle
+     - coefficient word registered once more, taps registered
    * - 3 to 8
      - products on six multipliers
    * - 2, 3
@@ -323,14 +327,19 @@ sample that starts the job.
      - symbol record, loop scaling of a new block
 
 A job's reads of the ring and the coefficient ROM never overlap those of the next job, because jobs
-start at least six cycles apart. The same holds for the derotation constants (cycles 11 to 13), so each
+start at least six cycles apart. The base of the reads is taken at the job start and is used in cycles 1
+to 6, so the next job, which takes its own base in its cycle 0, cannot disturb it. The same holds for the derotation constants (cycles 11 to 13), so each
 of these resources has one set of address registers rather than one per job in flight.
 
 The block arithmetic in ``demod_block_engine`` is sequential and uses no multiplier. One 48-bit
 shift-and-add in the accumulator squares both parts of ``C`` one bit per cycle, applies the SNR scale
 and builds each dividend ``448 |C_i|``, always most significant multiplier bit first. The
-same register normalises ``P`` and ``S`` for the logs, and two long divisions of at most 29 steps
-follow. The engine has 172 cycles between its start in cycle 20 and the sample at which its results
+same register normalises ``P`` and ``S`` for the logs, with shifts by four or by one from the same
+adder, and two long divisions of at most 29 steps follow. The addend is one of ``|C_re|``, ``|C_im|``
+and a third register that holds ``|C_re| + |C_im|`` for the squares and the scale term after the log of
+``S``, because the sum has no use after the squares. The scale term is extended to 28 bits only, which is
+exact for the bits 10 to 27 of the scaled log that the SNR reads. The accumulator is cleared through the
+reset of its flip-flops and held through their enable. The engine has 172 cycles between its start in cycle 20 and the sample at which its results
 are due. Its longest run is 163 cycles:
 
 .. list-table::
@@ -462,11 +471,12 @@ Resources and timing
 
 The figures below are for the LFE5U-85F in CABGA554 at speed grade 8. ``make -C tb/dev/demod area``
 runs yosys (``synth_ecp5 -nowidelut``) with ``FSIC_FUSED_CARRY`` defined, as the top-level flow does,
-and prints the cell counts, where logic cells count a CCU2C as two LUTs and a distributed RAM cell as
-four. ``make -C tb/dev/demod ooc SEEDS="1 2 3 4"`` places and
-routes the same netlist out of context with nextpnr (``--placer static --freq 107``), four seeds side
-by side. Its LUT4 figure is the TRELLIS_COMB count, which also holds the feed-through LUTs of the
-packer.
+prints the cell counts and then packs the netlist with nextpnr. The packed figure is the TRELLIS_COMB
+count that the top-level packing adds up. It is the LUT4 count, plus two cells per CCU2C, plus six per
+distributed RAM cell (four for the storage and two for its write port), plus four per carry chain,
+because nextpnr puts a carry cell in front of every chain and another after its end, whether or not
+the carry in and out are used. ``make -C tb/dev/demod ooc SEEDS="1 2 3"`` places and routes the same
+netlist out of context with nextpnr (``--placer static --freq 107``), the seeds side by side.
 
 .. list-table::
    :header-rows: 1
@@ -474,55 +484,65 @@ packer.
    * - Quantity
      - First version
      - Second version
+     - Third version
      - Now
    * - LUT4 (yosys)
      - 2,849
      - 2,481
      - 1,452
+     - 1,356
    * - CCU2C (yosys)
      - 781
      - 648
      - 653
+     - 623
    * - TRELLIS_DPR16X4 (yosys)
      - 27
      - 33
      - 33
-   * - Logic cells
-     - 4,519
-     - 3,909
-     - 2,890
+     - 15
+   * - Carry chains
+     -
+     -
+     - 67
+     - 20
    * - TRELLIS_COMB (nextpnr)
      - 4,895
      - 4,241
      - 3,226
+     - 2,774
    * - Flip-flops
      - 3,832
      - 2,331
      - 2,296
+     - 2,276
    * - EBR
      - 3
      - 5
      - 5
+     - 7
    * - MULT18X18D
      - 7
      - 7
      - 8
-   * - Fmax, seeds 1 to 4 (MHz)
-     - 118.4, 111.3, 116.2, 115.5
-     - 112.9, 114.4, 112.8, 116.0
-     - 121.0, 123.8, 119.1, 119.4
+     - 8
+   * - Fmax, seeds 1 to 3 (MHz)
+     - 118.4, 111.3, 116.2
+     - 112.9, 114.4, 112.8
+     - 121.0, 123.8, 119.1
+     - 125.9, 119.7, 122.8
 
-All four seeds meet 107 MHz, with at least 11 % of slack. On seed 1 the worst path runs from
-``error_input`` through the normaliser shift and limit into the loop error store, and on seed 2 from
-the rotation product through the limit of ``z``. On seed 3 it is the division step of the block engine
-from the remainder sign into a weight register, and on seed 4 the lateness of a job into the
-coefficient ROM address.
+All three seeds meet 107 MHz with at least 11 % of slack. On seed 1 the worst path runs from ``z``
+through the sum and difference of its parts and the negated decision terms into ``error_input``, and on
+seeds 2 and 3 from the block accumulator or the remainder sign through the division step and the
+signed quotient into a weight register.
 
 The unit uses eight multipliers. Six are needed to run the 18-tap filter in six cycles, the seventh
-does all rotations and the eighth does the variable shift of the soft values. It uses five EBRs: two
+does all rotations and the eighth does the variable shift of the soft values. It uses seven EBRs: two
 for the decision buffer of 1,024 decisions of 34 bits, two for the coefficient ROM of 1,024 36-bit
-words (phase, bank and cycle) and one for the derotation constants. The block arithmetic takes 928
-of the logic cells and 419 of the flip-flops (yosys on ``demod_block_engine`` alone).
+words (phase, bank and cycle), one for the derotation constants and two for the ring banks 1 and 2.
+The block arithmetic alone packs to 824 logic cells and 402 flip-flops (yosys and nextpnr on
+``demod_block_engine`` by itself), against 1,015 and 419 before this round.
 
 The reductions keep every record and every cycle of the loops.
 
@@ -542,10 +562,9 @@ The reductions keep every record and every cycle of the loops.
 - The engine squares with one adder, normalises in the accumulator and keeps the weight of the last
   block in its division result register.
 - The SNR scale and the dividends run on the shift-and-add of the squares instead of a 28-bit adder
-  and a 33-bit subtractor of their own. The scale term is picked inside the carry chain, and the
-  square addend is held at zero outside the squares, so that the single shifts of the log
-  normalisation come from the same adder. The scale term is kept at 18 bits and no longer shifted.
-  Each dividend takes nine cycles more than before. No result changes.
+  and a 33-bit subtractor of their own. The square addend is held at zero outside the squares, so
+  that the shifts of the log normalisation come from the same adder. Each dividend takes nine cycles
+  more than before. No result changes.
 - A block without a correction is found from the exponent alone, because a zero power comes only from
   a zero correlation, whose exponent is zero.
 - Saturations and limits test the high bits instead of comparing against wide constants.
@@ -581,41 +600,73 @@ The reductions keep every record and every cycle of the loops.
   follows the adder. The remainder stays within the 48-bit accumulator because the dividend
   ``448 |C_i|`` is below ``P`` whenever ``|C| >= 2^10 / sqrt(2)``.
 
-The steps of the last round were measured with ``make -C tb/dev/demod area`` after each, and every
-step passed ``make -C tb/dev/demod run`` and the unit testbench. The last four steps also passed
-``lint`` and ``equivalence`` and met 107 MHz on seeds 1 and 2.
+The last round kept every port, record, cycle of the loops and the model, and took the unit from
+3,226 to 2,774 packed logic cells.
+
+- Ring banks 1 and 2 are block RAMs, addressed a cycle ahead from a base taken at the job start. This
+  removes 18 distributed RAM cells (108 logic cells) and the select of the coefficient ROM address in
+  cycle 1. The memories carry ``no_rw_check``, because yosys otherwise adds a bypass for a read of
+  the word being written, which never happens here.
+- Independent sums share carry chains, which removes 47 of the 67 chains and four packed cells with
+  each. A bit whose two operands both equal the carry in of the upper sum separates two sums, because
+  its carry out is then that value whatever comes from below. The sums whose operands come late sit at
+  the top of their chain, so that no real path runs along a whole chain. The chains are the job
+  counters with the lateness offsets, the ring row and the start phase of a record; the period,
+  timing and phase steps; the tag counters, the NCO frequency and the instant; the rotation operand,
+  the accumulators of the filter and the NCO phase; the pair sums and the cycle sums of the filter;
+  the two pairs of negated decision terms; the interpolation with the weight sequence and the error
+  operand; the sum and difference of ``z``; the correlation with the spread step and the spread; the
+  spread differences; the weight difference with the rounding of ``k1``; the correlation magnitudes;
+  and in the block engine the SNR offset, the average step, the scale term, the magnitude sum and the
+  signed quotient.
+- Counters, decrements and comparisons of a few bits in the block engine, the rounding of the soft
+  value and the lock thresholds are written as plain logic or bit tests, because yosys gives every sum
+  a chain.
+- The block accumulator is cleared through the reset of its flip-flops and held through their enable.
+  The shift by four of the normalisation is picked inside the carry chain of the shift-and-add, and
+  the scale term takes the place of the magnitude sum as its addend. Its data select then has three
+  inputs on 26 bits and two on the others, instead of five. The log position counts down from 47,
+  so that no subtractor follows it.
+- The period is kept as its offset from 4 samples in 20 bits, so that the period and timing sums are
+  20 and 13 bits wide instead of 27 and 20.
+- The carrier error is held for the correction cycle only, so that the frequency step needs no gate
+  in the act cycles, and the loop activity is kept in the valid bits of the error store rather than
+  in front of its data.
+- The NCO value that a record loads (``phase - 8 f``) is formed when the record is taken, on the
+  offset chain.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Logic cells
-   * - second version
-     - 3,909
-   * - filter widths, lateness bit tests, interpolation step at position 0
-     - 3,820
-   * - soft value shift on the eighth multiplier
-     - 3,678
-   * - spread in two steps, correlation cleared at the slot end
-     - 3,631
-   * - fused carry cells for the accumulators, negations, NCO phase, spread, interpolation and engine
-     - 3,347
-   * - fused instant and error operand
-     - 3,305
-   * - rotation operands from shifted registers, filter pair sums as ripple adders
-     - 3,133
-   * - fused NCO frequency, SNR average and tag counters
-     - 3,057
-   * - division without restoring, remainder sign in a register
-     - 3,012
-   * - SNR scale on the shift-and-add of the squares
-     - 2,976
-   * - dividends on the shift-and-add
-     - 2,913
-   * - single normalisation shifts from the shift-and-add
-     - 2,901
-   * - no zero test of the block power
-     - 2,890
+     - Packed logic cells
+   * - third version
+     - 3,226
+   * - ring banks 1 and 2 in EBR
+     - 3,109
+   * - small sums and comparisons as plain logic
+     - 3,061
+   * - first shared chains (offsets, period, tags, counters, negations, spread, engine sums)
+     - 2,986
+   * - shared chains of the filter, correlation and pilot correction
+     - 2,974
+   * - quotient, rotation operand and record phase on shared chains, log position counted down
+     - 2,934
+   * - block accumulator through reset and enable, shift by four and scale term on the adder
+     - 2,870
+   * - carrier error for one cycle, loop activity in the valid bits, more shared chains
+     - 2,819
+   * - period as an offset from 4 samples
+     - 2,792
+   * - counters with the offsets, tags, frequency and instant on one chain
+     - 2,782
+   * - NCO phase, correlation and error operand on shared chains
+     - 2,774
+
+Every step passed ``make -C tb/dev/demod run``, ``equivalence`` and ``lint``, the unit testbench
+(``make -C tb/unit/demodulator test``) and 107 MHz on seeds 1 to 3. A yosys count moves by up to
+about 15 LUTs when unrelated code changes, because of the mapping, so steps below that size were only
+kept when they removed a chain or a select outright.
 
 Verification
 ------------
@@ -655,6 +706,9 @@ The runs are listed in ``tb/dev/demod/scenarios.txt``. Each of them runs twice, 
 behavioural adders and once on a harness built with ``FSIC_FUSED_CARRY``, in which the fused adders
 are CCU2C cells on the yosys simulation models. ``make -C tb/dev/demod equivalence`` also proves each
 fused adder width and mode that the unit uses equal to its behavioural form with the yosys SAT solver.
+The widths and modes are read from the sources, and the target fails if an instance does not name
+both on its first line. ``make -C tb/dev/demod chains`` compares the whole fused unit with the plain
+one (see the known limits), and ``make -C tb/dev/demod lint`` lints both forms.
 
 A unit testbench should check, besides the records against the model, that the soft code -8 does not
 appear, that symbol tags follow each other without gaps inside a track, that one meas record follows
@@ -665,9 +719,9 @@ in theory for QPSK.
 Known limits
 ------------
 
-- The full image fits the device only if a demodulator takes at most about 2,700 logic cells and
-  2,000 flip-flops. The unit is at 2,890 and 2,296, and the Requirements' unit table allows 1,800 LUTs.
-  It also uses two multipliers and three EBRs more than that table, which the device can hold.
+- The full image fits the device only if a demodulator takes at most about 2,850 logic cells. The unit
+  packs to 2,774 out of context and has 2,276 flip-flops, and the Requirements' unit table allows 1,800
+  LUTs. It also uses two multipliers and five EBRs more than that table, which the device can hold.
 - The block engine is not shared. Its results must take effect at the 96th sample after the block,
   because the release takes the pair 33 jobs (at least 99 samples) after the last pilot job and the
   decision latency is fixed. An engine serving the three passes of a link would have to finish three
@@ -675,19 +729,30 @@ Known limits
   163 now, since the pilot blocks of the passes are offset by the subtractor delays and can coincide.
   A shared engine therefore needs a faster radix or a longer release lag, and the second changes the
   decision latency.
-- The largest remaining parts, found by tracing every LUT of the yosys netlist to the registers it
-  feeds, are the block arithmetic (928 logic cells, most of them in the 48-bit accumulator, its select
-  and the division), the saturations of ``y`` and ``z`` with the data pair selects (about 170 LUTs), the
-  error normaliser in front of the loop error store (about 135 LUTs) and the input ring in distributed
-  RAM (108 logic cells).
+- The largest remaining parts, found by tracing every LUT and carry cell of the yosys netlist to the
+  registers it feeds (a shared chain split among its sinks), are the block accumulator with its two
+  adders (about 190 cells), the error normaliser and the error operand in front of the loop error
+  store (about 150), the NCO phase with its load (about 130), the filter sums (about 125), the weights
+  and the pair alignment of the block engine (about 145), the bit select of the squares (about 60),
+  and the saturations of ``y`` and ``z`` with the data pair selects (about 165).
+- ``make -C tb/dev/demod chains`` proves the fused unit equal to the plain one register by register
+  with ``equiv_simple`` over two cycles, but 48 bits stay unproven and are accepted by name. They are
+  the weight sequence of the rotation multiplier, which differs only in states where two jobs start
+  one cycle apart, and bits behind the pilot and log tables and the bit select of the squares, which
+  the SAT model does not see through. An error in a separator that reaches only those bits would be
+  left to the fused simulation runs. The proof is not inductive, and it takes about two and a half
+  minutes.
+- A shared chain makes nextpnr time the false paths along it, which is why the late operands sit at
+  the top. A new sum on a chain must keep that order, or a path that never toggles can set Fmax.
 - Moving the error normaliser onto the eighth multiplier, which is idle in cycles 17 and 18, was
-  tried and not kept. It saved 34 logic cells but reached only 86.2 to 92.0 MHz on seeds 1 to 4,
+  tried in an earlier round and not kept. It saved 34 logic cells but reached only 86.2 to 92.0 MHz,
   because the factor select, the multiplier and the 12-bit limit lie in one cycle in front of the
-  error store. The factor cannot be registered without the new block's scale one cycle earlier, and
-  the 19-bit timing error would have to be limited to 18 bits in the model too.
-- The next candidates are two of the three ring banks in EBR, read a cycle ahead into the input
-  registers of the filter multipliers (about 70 logic cells for two EBRs), and a block engine of
-  higher radix.
+  error store.
+- Merging the weight exponent sum into the shared chain of the block engine was tried and not kept,
+  because it packed to 12 cells more.
+- The next candidates are the pair alignment of the block engine, which shifts one of two weight
+  pairs a bit per cycle through a select on all 72 bits, and the error normaliser, whose saturation
+  test could use a mask formed once per block.
 - Symbol records can come six cycles apart (see the interface rules).
 - The timing detector pulls in an assist that misplaces the instant by up to 1.6 samples at 4.8 dB
   Es/N0, and fails at 2 samples (``make -C tb/dev/demod model_check``, then ``build/demod/model_check

@@ -12,24 +12,27 @@ SYNTH_RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv 
              $(FUSED_ADDER) $(ROOT)/rtl/demod/demod_block_engine.sv $(ROOT)/rtl/demod/link_demodulator.sv
 CCU2C_STUB := $(ROOT)/tb/dev/remod/ccu2c_stub.sv
 
-.PHONY: all harness run lint synth area ooc equivalence model_check loops clean
+.PHONY: all harness run lint synth area ooc equivalence chains model_check loops clean
 
 all: run
 
 HARNESS_SOURCES := $(RTL) demod_dev_top.sv harness.cpp link_source.hpp $(MODEL) $(ROOT)/model/include/fsic/demodulator.hpp
 
 $(BUILD)/harness/Vdemod_dev_top: $(HARNESS_SOURCES)
+	mkdir -p $(@D)
 	verilator --cc --exe --build -j 4 -O2 -Wno-fatal --top-module demod_dev_top -Mdir $(BUILD)/harness \
 	  -CFLAGS "-std=c++17 -O2 -I$(abspath $(ROOT)/model/include) -I$(abspath .)" \
 	  $(RTL) demod_dev_top.sv harness.cpp $(abspath $(MODEL))
 
 $(BUILD)/harness_link3/Vdemod_dev_top: $(HARNESS_SOURCES)
+	mkdir -p $(@D)
 	verilator --cc --exe --build -j 4 -O2 -Wno-fatal --top-module demod_dev_top -GLINK=3 -Mdir $(BUILD)/harness_link3 \
 	  -CFLAGS "-std=c++17 -O2 -DHARNESS_LINK=3 -I$(abspath $(ROOT)/model/include) -I$(abspath .)" \
 	  $(RTL) demod_dev_top.sv harness.cpp $(abspath $(MODEL))
 
 # The fused harness runs the CCU2C cells of the carry-chain adders on the yosys simulation models.
 $(BUILD)/harness_fused/Vdemod_dev_top: $(HARNESS_SOURCES) $(FUSED_ADDER)
+	mkdir -p $(@D)
 	verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-lint -Wno-style --top-module demod_dev_top -DFSIC_FUSED_CARRY \
 	  -I$(CELLS) -Mdir $(BUILD)/harness_fused \
 	  -CFLAGS "-std=c++17 -O2 -I$(abspath $(ROOT)/model/include) -I$(abspath .)" \
@@ -54,8 +57,11 @@ $(BUILD)/model_check: model_check.cpp link_source.hpp $(MODEL) $(ROOT)/model/inc
 loops:
 	python3 loop_design.py
 
+# Both forms of the adders, the plain one and the carry cells of the fused one
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module link_demodulator $(RTL)
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL -DFSIC_FUSED_CARRY \
+	  --top-module link_demodulator lint_fused.vlt $(CCU2C_STUB) $(SYNTH_RTL)
 
 synth: $(BUILD)/link_demodulator.json
 
@@ -65,9 +71,15 @@ $(BUILD)/link_demodulator.json: $(SYNTH_RTL) $(CCU2C_STUB)
 	  --blackboxed-module CCU2C $(SYNTH_RTL) --top link_demodulator; \
 	  synth_ecp5 -nowidelut -top link_demodulator -json $@; tee -o $(BUILD)/synth_stat.txt stat"
 
-# Each fused adder against its behavioural form, as mode:width
-EQUIVALENCE_CASES := 0:18 1:18 1:20 1:24 1:49 2:16 2:18 2:19 2:28 2:32 2:40 4:30 4:31 4:32 4:48
+# Each fused adder width and mode that the unit instantiates, as mode:width, against its behavioural form.
+# Every instance must name its width and mode on its first line, or the count check fails.
+UNIT_SOURCES := $(ROOT)/rtl/demod/demod_block_engine.sv $(ROOT)/rtl/demod/link_demodulator.sv
+EQUIVALENCE_CASES := $(shell sed -n 's/.*remod_fused_adder \#(\.WIDTH(\([0-9]*\)), \.MODE(\([0-9]\))).*/\2:\1/p' $(UNIT_SOURCES) | sort -u)
+INSTANCES := $(shell cat $(UNIT_SOURCES) | grep -c 'remod_fused_adder')
+PARSED := $(shell sed -n 's/.*remod_fused_adder \#(\.WIDTH(\([0-9]*\)), \.MODE(\([0-9]\))).*/x/p' $(UNIT_SOURCES) | wc -l)
 equivalence: $(FUSED_ADDER) $(CCU2C_STUB)
+	test -n "$(EQUIVALENCE_CASES)" && test "$(INSTANCES)" = "$(PARSED)" || \
+	  { echo "equivalence: $(INSTANCES) fused adder instances, $(PARSED) with a width and mode"; exit 1; }
 	mkdir -p $(BUILD)
 	for case in $(EQUIVALENCE_CASES); do mode=$${case%:*}; width=$${case#*:}; \
 	  yosys -q -l $(BUILD)/equivalence_$${mode}_$${width}.log -p "read_slang -D FSIC_FUSED_CARRY $(CCU2C_STUB) \
@@ -79,12 +91,23 @@ equivalence: $(FUSED_ADDER) $(CCU2C_STUB)
 	  echo "PASS fused adder mode $$mode width $$width"; \
 	done
 
-# Logic cells count a CCU2C as two LUTs and a distributed RAM cell as four.
+# The whole fused unit against the plain one, which covers the bits that split the shared chains
+chains: $(SYNTH_RTL) chain_equivalence.sh
+	mkdir -p $(BUILD)
+	./chain_equivalence.sh $(ROOT)/rtl $(BUILD)/chain_equivalence.log
+
+# Logic cells count a CCU2C as two LUTs and a distributed RAM cell as four. The packed count is the
+# TRELLIS_COMB figure of nextpnr, which adds the carry cells at both ends of every chain and the write
+# port cells of the distributed RAM.
 area: synth
 	awk '/ LUT4$$/ {lut = $$1} / CCU2C$$/ {carry = $$1} / TRELLIS_DPR16X4$$/ {ram = $$1} / TRELLIS_FF$$/ {flop = $$1} \
 	  END {if (lut == "" || carry == "" || flop == "") {print "area: incomplete statistics" > "/dev/stderr"; exit 1} \
 	  printf "LUT4 %d CCU2C %d DPR16X4 %d logic cells %d FF %d\n", lut, carry, ram, lut + 2 * carry + 4 * ram, flop}' \
 	  $(BUILD)/synth_stat.txt
+	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $(BUILD)/link_demodulator.json \
+	  --pack-only > $(BUILD)/pack.log 2>&1 || { tail -5 $(BUILD)/pack.log; exit 1; }
+	sed -n 's/.*TRELLIS_COMB: *\([0-9]*\)\/.*/packed logic cells \1/p' $(BUILD)/pack.log | grep . || \
+	  { echo "area: no TRELLIS_COMB line in $(BUILD)/pack.log" >&2; exit 1; }
 
 ooc: synth
 	./ooc.sh $(BUILD) $(SEEDS)
