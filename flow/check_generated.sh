@@ -15,5 +15,6 @@ git diff --exit-code --stat -- \
   tests/cases/release_adc.hex
 
 # GENERATORS WITH ONE
+python3 tools/gen_estimator_microcode.py --check
 python3 tools/gen_registers.py --check
 python3 tools/gen_pinout.py --check

@@ -1,7 +1,7 @@
 Estimator
 =========
 
-One estimator serves each link. It finds the link by pilot correlation, starts the link's three demodulators with an assist record, and fuses the per-slot pilot measurements of the pass 1 and pass 2 demodulators into one track of delay, carrier phase, frequency and gain. From that track it makes one parameter record per slot for each of the link's two remodulators. The stage 2 record of a slot is the track at that slot's own measured pilot block, and the stage 1 record is the track one slot ahead. The unit is ``estimator #(LINK)`` in ``rtl/estimator/estimator.sv``, with ``estimator_popcount`` and ``estimator_cordic`` below it. Its bit-exact model is ``fsic::Estimator`` in ``model/src/estimator.cpp``.
+One estimator serves each link. It finds the link by pilot correlation, starts the link's three demodulators with an assist record, and fuses the per-slot pilot measurements of the pass 1 and pass 2 demodulators into one track of delay, carrier phase, frequency and gain. From that track it makes one parameter record per slot for each of the link's two remodulators. The stage 2 record of a slot is the track at that slot's own measured pilot block, and the stage 1 record is the track one slot ahead. The unit is ``estimator #(LINK)`` in ``rtl/estimator/estimator.sv``, with ``estimator_popcount`` and ``estimator_cordic`` below it. Its sequencer runs a program that ``tools/gen_estimator_microcode.py`` assembles. Its bit-exact model is ``fsic::Estimator`` in ``model/src/estimator.cpp``.
 
 Everything the unit does is keyed to sample indexes of its own input streams. Its output records are a function of the input samples and of the measurement records, and not of the cycle on which a measurement arrived. The exceptions are given under `Ordering rules`_.
 
@@ -290,7 +290,7 @@ Every step writes two records. The stage 2 record of slot T + 1 (the slot just m
    * - ``gain_i``, ``gain_q``
      - amplitude, 0. The whole carrier phase is in the NCO fields.
 
-A CORDIC run takes 301 cycles, so the sequencer needs about 325 cycles for a track step, about 1,530 for a coarse block with its five runs and about 335 for the last block. A FINE block runs only the CORDIC of C. All of these are shorter than the 4,096 cycles between pilot blocks. A track step must end within the 512 cycles (256 samples) before its stage 1 record is due, and the last block within the 512 cycles before the assist leaves.
+A CORDIC run takes 301 cycles. The sequencer programs and their longest runs in the development harness are listed in the implementation section below. A block program must end before the taps of the next block start, about 3,840 cycles after its decision. A track step must write its stage 1 record within the 512 cycles (256 samples) before that record is due, less the distance by which the step moves the record's index earlier, and the last block must arm the assist within the 512 cycles before it leaves.
 
 When a track is lost the step still writes both records, with ``enable`` low, and both stores stop after sending them. All three demodulators then get an assist with ``acquired`` low, ``index`` nine slots ahead and every other field zero. It leaves together with the last stage 1 record. The unit returns to SEARCH (or IDLE when ``enable`` is low).
 
@@ -307,7 +307,7 @@ Ordering rules
 * A track step on a pass 2 sample uses only measurements that arrived before that sample. The RTL writes a measurement's tag and SNR on the cycle it arrives and decides the step three cycles after the sample, behind a three-register selection pipeline, which keeps that order. The rest of the measurement reaches the ring's block RAM within two cycles, pass 1 first when both passes deliver in the same cycle.
 * The RTL reads the chosen measurement from its ring at the start of the step. A second measurement for the same slot and pass must not arrive while the step runs. A demodulator sends one per block, about 200 samples after it, and the step comes 512 samples after the block.
 * After a rejected block the search restarts one sample late. The sample that follows the rejected block's last window sample is not searched, in the model as in the RTL. After a lost track the first pass 3 sample that follows the step is not searched either.
-* Acquisition decisions take ten cycles in the RTL. A measurement that arrives within those cycles of the sample ending block 79 can be kept by the model and cleared by the RTL. Demodulators of a link that is not yet acquired send no measurements, so this only matters when a demodulator keeps sending after a lost track.
+* Acquisition decisions take ten cycles in the RTL. A measurement that arrives within those cycles of the sample ending block 79, or in the cycle in which the RTL clears the ring flags, can be kept by the model and dropped by the RTL. Demodulators of a link that is not yet acquired send no measurements, so this only matters when a demodulator keeps sending after a lost track.
 * Records and assists leave on a sample of their timeline in the model and two cycles later in the RTL.
 * ``slots_per_frame`` must not change while a link is acquired. The RTL advances its frame-slot counters by one and wraps at S, where the model takes the remainder.
 
@@ -469,6 +469,8 @@ The development harness in ``tb/dev/estimator`` drives the Verilated RTL (all fo
 
 All 5,568 records of the ten cases matched between RTL and model, with and without ``FSIC_FUSED_CARRY``, and every case met its tracking bound. To show that the checks can fail, we built the harness once against a model whose stage 2 phase was one LSB off, which gave 2,761 mismatches in 5,568 records (every stage 2 record) and failed all ten cases, and once (model only) with a carrier phase gain of 1 instead of 1/2 in the middle and high classes, which failed ``pass_select`` at 3.50 % against a bound of 3.43 %. Both changes were made in scratch copies. For the fused build we left out the D input of the inverting chain function of the block accumulators, again in a scratch copy, and ``short_frame`` gave 175 mismatches in 626 records.
 
+With the microcoded sequencer we planted two faults in scratch copies. The stage 2 record index of the program one LSB off gave 311 mismatches in 626 records of ``short_frame``, and the adder's carry-cell function without its inversion input gave 269 mismatches and 369 unmatched records in the same case under ``FSIC_FUSED_CARRY``. A ROM table edited by hand fails ``tools/gen_estimator_microcode.py --check``.
+
 The independent unit testbench (``make -C tb/unit/estimator test``) passes all 16 of its checks. The assist leaves 2 cycles after the model's, within the six cycles that the testbench allows.
 
 .. code-block:: sh
@@ -482,89 +484,92 @@ The independent unit testbench (``make -C tb/unit/estimator test``) passes all 1
 Resources and timing
 --------------------
 
-Synthesis (``yosys``, ``read_slang`` with ``FSIC_FUSED_CARRY`` defined, ``synth_ecp5 -nowidelut``, as the top-level flow synthesizes) and out-of-context place and route (``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107``) of one estimator give the following. ``make -C tb/dev/estimator synth pnr`` runs them, the three seeds side by side. Logic cells are counted as LUT4 + 2 CCU2C + 4 TRELLIS_DPR16X4 from the synthesis report, and as TRELLIS_COMB after placement. The earlier figures are those of the design before this change.
+Synthesis (``yosys``, ``read_slang`` with ``FSIC_FUSED_CARRY`` defined, ``synth_ecp5 -nowidelut``, as the top-level flow synthesizes) and out-of-context place and route (``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107``) of one estimator give the following. ``make -C tb/dev/estimator synth pnr`` runs them, the three seeds side by side. Logic cells are TRELLIS_COMB after placement. The packer counts a TRELLIS_DPR16X4 as six of them (four, and two for its write port), and it adds about two carry cells to every carry chain, so the synthesis report alone understates the placed figure by about 340 cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Earlier design
-     - This design
+     - Step sequencer
+     - Microcoded sequencer
    * - LUT4 (synthesis)
-     - 3,541
      - 3,645
+     - 1,988
    * - CCU2C (synthesis)
-     - 1,386
      - 1,126
+     - 415
    * - TRELLIS_DPR16X4 (synthesis)
      - 79
-     - 79
-   * - Logic cells (synthesis)
-     - 6,629
-     - 6,213
+     - 57
    * - Logic cells (TRELLIS_COMB after placement)
-     - 7,343
      - 6,835
+     - 3,384
    * - Flip-flops
-     - 4,220
      - 4,204
+     - 2,498
    * - EBR (DP16KD)
      - 6
-     - 6
+     - 8
    * - MULT18X18D
      - 2
      - 2
    * - Fmax, seeds 1, 2 and 3 (MHz)
-     - 116.0, 122.6, 115.4
      - 118.2, 120.7, 123.3
+     - 134.4, 134.5, 134.1
+
+Before the change we measured where the cells went by tracing each LUT and carry cell of the synthesized netlist forward to the registers it feeds. The sequencer and its registers took about 3,630 of the 5,900 LUT and carry-cell units, the sign correlator 730, the search and block decisions 370, the CORDIC 340, the block accumulators 310, the record emitters 250 and the measurement rings 160.
 
 Implementation
 ~~~~~~~~~~~~~~
 
-The area was taken out in the following steps, each measured with the synthesis above.
+The sequencer is a small microcoded machine with one 44-bit adder. A program is launched by a block decision or a track event and runs until a halt word.
 
-.. list-table::
+* The adder loads, increments, complements, negates, adds or subtracts an operand to or from an accumulator. The accumulator gate and the operand inversion sit in the carry cells.
+* The operand is taken from a register file of 16 words of 44 bits in distributed RAM, the accumulator shifted right by one or four places or left by four, its low 16 bits, a 16-bit immediate at bit 0 or at bit 16, the CORDIC angle or magnitude, a block sum, the measurement time or phase, a product of the shared multiplier, the rounded amplitude product, the link's bias slope, the last block index and a timing sum.
+* Stores and the loads of the CORDIC inputs, multiplier inputs, record and assist fields, event index, frequency and gain take the accumulator through fixed wiring. A field that starts at bit 16 of a 16.16 value is loaded from there, so no index is shifted.
+* The program (640 words) and the CORDIC's arctangent table share one 1,024 by 36-bit ROM in two EBRs, the table in the top 32 words on the second port. The ROM's address register is the program counter, so every branch has one delay slot. ``tools/gen_estimator_microcode.py`` writes the ROM table between two marker lines of ``estimator.sv``, because the unit testbench compiles a fixed list of files, and its ``--check`` option fails when the table differs from the program.
+* The arithmetic of every step is that of the step sequencer, so the model is unchanged. Because the datapath is 44 bits wide no acquisition sum wraps, 32-bit phase and timing differences are sign-extended from bit 31 by shifting, and every clamp is a compare and a branch. The division of the fractional timing is a loop of eight restoring steps.
+* The track step starts the CORDIC on the measurement's pilot correlation in its first word. The prediction, the timing error, the period correction, the offset product and the moved phase of a normal update are computed while the CORDIC runs.
+
+.. list-table:: Longest program runs in the development harness, cycles from the launch
    :header-rows: 1
 
-   * - Change
-     - Logic cells after (synthesis)
-   * - Earlier design
-     - 8,317
-   * - CORDIC with a one-bit shift per cycle and its add, subtract and start negation in the carry cells; block accumulators in distributed RAM, their terms and sums in fused carry chains
-     - 7,249
-   * - Stage 1 store reduced to one register, stage 2 store in EBR
-     - 7,027
-   * - Measurement payloads of both passes in one EBR store
-     - 6,979
-   * - Timing sums in distributed RAM with one adder
-     - 6,828
-   * - Coarse-block magnitude and phase sums in fused carry chains
-     - 6,705
-   * - Small multiples of the frequency added up one per cycle
-     - 6,629
-   * - Range checks against constants made on the top bits instead of in carry chains
-     - 6,450
-   * - One phase adder for every phase update of the track and record steps, one adder for the timing update
-     - 6,246
-   * - Constant offsets added only above their low zero bits, one step counter for all multiples of the frequency
-     - 6,213
+   * - Program
+     - Cycles
+     - Limit
+   * - TIMING shift after block 7
+     - 52
+     - about 3,840
+   * - COARSE block, five CORDIC runs
+     - 1,578
+     - about 3,840
+   * - Block 71 with the division and bias
+     - 1,727
+     - about 3,840
+   * - FINE block
+     - 336
+     - about 3,840
+   * - Block 79 and track start, to the armed assist
+     - 407
+     - 503, when the assist leaves
+   * - Track step, to the stage 1 record
+     - 451
+     - 509 or more, when the record is due
 
-* The CORDIC shifts each operand right by one bit per cycle instead of through a barrel shifter, so iteration i takes i + 1 cycles and a run 301. The operands are stored already inverted for a subtraction, because an arithmetic shift commutes with inverting every bit. One carry chain per variable then adds, subtracts or, in the load cycle, negates a vector in the left half-plane.
-* A fused adder puts an operand select, gate or inversion into the CCU2C lookup tables. The carry cell's generate comes from the table entries with C and D low, where the second operand is zero, so the generate equals the first operand. The chains are written out in the RTL under ``FSIC_FUSED_CARRY`` and fall back to plain adders otherwise. They are not taken from ``remod_fused_adder`` because the unit testbench compiles only the estimator's own files.
-* A negated term of the block accumulators gets its one as a carry. A term with two negated parts gets the second one in the carry of the accumulator chain, and the term is kept at the accumulator width, which also removes the 21-bit wrap of the earlier design at a full-scale input (the model never wrapped there).
-* A stage 1 record leaves 256 samples after its step, before the next step writes, so one register replaces its store. The stage 2 store keeps index and slot in distributed RAM for the emitter and the other 103 bits in three EBRs, read at the slot being sent.
-* The track and record steps never update two phases in one cycle, so ``theta``, ``theta_work``, ``phase_next`` and the assist phase share one 32-bit adder. Its base and addend are selected by the sequencer state, and ``restart`` (the first measurement or the fourth outlier in a row) picks the phase error or the loop step in ``F_UPDATE``. Every cycle count is unchanged, so the loop delays are those of the earlier design.
-* The payload of a measurement (92 bits) waits in a register for the shared write port of three EBRs. The tag, SNR and lock flag stay in distributed RAM and registers for the selection.
+Around the sequencer we also made these changes for area:
+
+* The sequencer reads the block sums through the tap-side RAM, whose read address it takes over while a program runs, so the second copy of the sums is gone.
+* The measurement payload and the stage 2 store are read without the read-first bypass that synthesis otherwise adds, since a read never meets a write of the same entry.
+* The window sums clear inside their carry cells. The ring and store flags are cleared through the flip-flops' synchronous reset, since they are read only after a clear. The ring and stage 2 heads keep only the slot bits above their address, and the SNR thresholds are top-bit checks.
 
 ``make -C tb/dev/estimator test-fused`` runs the ten harness cases again with ``FSIC_FUSED_CARRY`` defined and the behavioural carry cell in ``tb/dev/estimator/CCU2C.sv``, so the carry-cell tables are simulated as well as the plain adders.
-
-The fit budget is 2,600 logic cells per estimator, and the design is about 2.4 times that. Most of the remaining logic is the sequencer. The worst paths of the three seeds (8.1 to 8.5 ns) run from ``outlier_count`` through the addend select of the shared phase adder (seeds 1 and 2) and into the timing sum address (seed 3). Hold time was not checked separately.
 
 Known issues
 ------------
 
-* The unit is far above its fit budget of 2,600 logic cells (6,213 in synthesis, see the resources table above), so four estimators do not fit the device next to the other units. The stores are in EBR, and the CORDIC and block accumulators are small. Most of the logic is the sequencer, in which the acquisition states still have their own 37 to 45-bit adders. They are never active together, but a plain operand select costs about as many LUT4s as the adder it saves, so sharing them needs the select in the carry cells or a register file. The remaining step is a sequencer with one 42-bit adder and shifter, its operands in a register file of distributed RAM and its steps in a small microcode table. That is a rewrite of the acquisition and tracking arithmetic and has not been started.
-* All six EBRs that the budget allows are in use, three of them for the measurement payloads, which save only 48 logic cells. They are the first to give back if the EBR budget changes.
+* The unit takes 3,384 logic cells against its fit budget of 2,600, so four estimators are still about 3,100 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
+* The unit uses eight EBRs, two more than the step sequencer and six more than the plan's two per estimator. The program ROM takes two of them because the program is longer than 480 words, and the measurement payloads take three although they save few logic cells.
+* A track step writes its stage 1 record 451 cycles after the launch in the worst case seen, 58 cycles before the record is due. A step whose timing update moves the record's index more than about 29 samples earlier (a restart on a measurement that far off the track) makes the record late against the model, where the step sequencer allowed about 95 samples. A CORDIC that shifts by four places per cycle would save about 180 cycles for about 60 logic cells.
 * In ``pilot_only`` and ``pilot_only_steady`` as written (40 frames, measured from 15 ms) link 2 stays below 30 dB and link 3 is not yet acquired, because the links are found about 5 ms apart. Only the 48-frame copies show all four links in steady state, and there links 2 and 3 reach 30 dB but not the 33 dB design figure.
 * The tracking loops are set for the pilot-only scenario's ripple. Against noise alone they pass 1.5 to 2 times the noise of the earlier narrow loops, and at 10 dB and above they exceed the 1.4 % allowance of the specification's cancellation budget. The development harness now checks against the loop noise instead. Doppler-rate tracking (the ``rate`` field) would let the frequency gains come down again.
 * Pass 3 measurements are not used, although they are 0.4 to 0.8 dB better than pass 2 in the composed receiver.

@@ -26,15 +26,8 @@ module estimator
   localparam int TIMING_BLOCKS = 8;
   localparam int COARSE_END = 71;       // last of the 64 coarse blocks
   localparam int LAST_BLOCK = 79;       // last of the 8 fine blocks
-  localparam int CONSUME_OFFSET = 512;
   localparam int RECORD_LEAD = 256;
   localparam int ASSIST_DELAY = 256;
-  localparam int ENABLE_COUNT = 4;
-  localparam logic signed [15:0] HIGH_SNR = 16'sd3584;    // 14 dB in 8.8
-  localparam logic signed [15:0] MIDDLE_SNR = 16'sd2816;  // 11 dB
-  localparam int LOST_SLOTS = 32;
-  localparam int START_SLOTS = 64;
-  localparam logic signed [23:0] FREQ_LIMIT = 24'sh7f_ffff;
 
   typedef enum logic [2:0] {
     IDLE   = 3'd0,
@@ -46,19 +39,9 @@ module estimator
     TRACK  = 3'd6
   } mode_t;
 
-  typedef enum logic [5:0] {
-    F_IDLE,
-    F_ARGMAX, F_SHIFT,
-    F_FIRST, F_FIRST2, F_GAP, F_SECOND, F_BLOCK, F_EARLY, F_LATE, F_SIDE, F_SUMS, F_SUMS2, F_SUMS3,
-    F_SPREAD, F_SIGN, F_SHIFTED, F_DIVIDE, F_BIAS, F_BIAS2, F_BIAS3,
-    F_FINISH, F_FINISH2, F_FRAMES, F_FINISH3, F_FINISH4, F_FINISH5, F_FINISH6, F_FINISH7, F_FINISH8,
-    F_PREDICT, F_PREDICT2, F_PREDICT3, F_PREDICT4, F_VECTOR, F_VECTOR2, F_ERROR, F_PRODUCT, F_PRODUCT2,
-    F_STEPS, F_UPDATE, F_MOVE, F_ANCHOR, F_WAIT, F_COMMIT,
-    F_RECORD, F_RECORD2, F_RECORD3, F_RECORD4, F_EMIT
-  } step_t;
-
   typedef struct packed {
-    logic [15:0]        tag;
+    logic [2:0]         slot;             // slot count above the ring address
+    logic               start;            // tag at position 0
     logic signed [15:0] snr;
   } head_t;
 
@@ -104,9 +87,7 @@ module estimator
   endfunction
 
   mode_t mode;
-  (* fsm_encoding = "one-hot" *) step_t step;
   logic  busy;
-  assign busy = step != F_IDLE;
 
   logic [3:0] slots;
   assign slots = (slots_per_frame == 4'd0 || slots_per_frame > 4'd12) ? 4'd12 : slots_per_frame;
@@ -183,7 +164,7 @@ module estimator
       boxcar_q <= sum_q;
       index1 <= pass3.index;
       enable1 <= enable_in;
-      full1 <= fill >= 8'd127;
+      full1 <= fill[7] || &fill[6:0];
       path1 <= mode < WAIT;
     end
   end
@@ -254,20 +235,24 @@ module estimator
   logic [4:0]         tap_symbol;
   logic signed [19:0] hold_boxcar_i, hold_boxcar_q;
   logic [1:0]         fsm_address, tap_address;
+  logic [1:0]         read_address;
+  logic               running;            // sequencer program active
+  logic               next_part;          // low read field bit of the word being fetched
   logic [2*ACC_WIDTH-1:0] acc_read [2];
-  logic [2*ACC_WIDTH-1:0] acc_copy [2];
-  logic signed [ACC_WIDTH-1:0] acc_i, acc_q;
+  logic signed [ACC_WIDTH-1:0] acc_word;
   logic               acc_write, fsm_sequence;
 
   always_ff @(posedge clk) tap_base <= block_end - 16'd125;
   assign tap_offset = index1 - tap_base;
   assign acc_write = tap_valid && valid[3];
   assign tap_address = {tap_kind != 2'd1, tap_kind == 2'd1 ? tap_symbol[4] : tap_kind[1]};
-  // The sequencer reads a registered copy, one cycle after it sets the address.
-  always_ff @(posedge clk) begin
-    acc_i <= $signed(acc_copy[fsm_sequence][2*ACC_WIDTH-1:ACC_WIDTH]);
-    acc_q <= $signed(acc_copy[fsm_sequence][ACC_WIDTH-1:0]);
-  end
+  // The sequencer takes over the read address while its program runs, which is never during
+  // a block window, and gets the sums one cycle after it sets the address.
+  assign read_address = running ? fsm_address : tap_address;
+  // The word being fetched picks the in-phase or quadrature sum, so that it is ready when the
+  // word runs.
+  always_ff @(posedge clk)
+    acc_word <= next_part ? acc_read[fsm_sequence][ACC_WIDTH-1:0] : acc_read[fsm_sequence][2*ACC_WIDTH-1:ACC_WIDTH];
 
   always_ff @(posedge clk)
     if (valid[1]) begin
@@ -297,7 +282,6 @@ module estimator
     logic a, b;
     logic [ACC_WIDTH-1:0] old_i, old_q;
     logic [2*ACC_WIDTH-1:0] bank [4];
-    logic [2*ACC_WIDTH-1:0] copy [4];
 
     assign a = s == 0 ? REGULAR[2*tap_symbol] : FRAME_START[2*tap_symbol];
     assign b = s == 0 ? REGULAR[2*tap_symbol+1] : FRAME_START[2*tap_symbol+1];
@@ -321,8 +305,7 @@ module estimator
       term_carry[2*s+1] <= !b;
     end
 
-    assign acc_read[s] = bank[tap_address];
-    assign acc_copy[s] = copy[fsm_address];
+    assign acc_read[s] = bank[read_address];
     assign old_i = acc_read[s][2*ACC_WIDTH-1:ACC_WIDTH];
     assign old_q = acc_read[s][ACC_WIDTH-1:0];
 
@@ -337,7 +320,6 @@ module estimator
     always_ff @(posedge clk)
       if (acc_write) begin
         bank[tap_address] <= {chain_sum[4+2*s], chain_sum[4+2*s+1]};
-        copy[tap_address] <= {chain_sum[4+2*s], chain_sum[4+2*s+1]};
       end
   end
 
@@ -379,14 +361,23 @@ module estimator
   end
 `endif
 
-  // CORDIC
-  logic               cordic_start, cordic_done;
-  logic signed [29:0] cordic_x, cordic_y, cordic_magnitude;
-  logic [31:0]        cordic_angle;
+  // CORDIC AND MULTIPLIERS
+  logic               cordic_start, cordic_done, cordic_pending;
+  logic signed [29:0] cordic_x, cordic_y, pilot_x, pilot_y;
+  logic               pilot_select;
+  logic signed [17:0] multiply_a, multiply_b;
+  logic [17:0]        magnitude_half;
+  logic signed [35:0] product;
+  logic [33:0]        amplitude_product;
+  logic signed [29:0] cordic_magnitude;
+  logic [31:0]        cordic_angle, rotation;
+  logic [4:0]         rotation_step;
 
   estimator_cordic cordic (
-    .clk, .rst, .start(cordic_start), .x_in(cordic_x), .y_in(cordic_y),
-    .done(cordic_done), .angle(cordic_angle), .magnitude(cordic_magnitude)
+    .clk, .rst, .start(cordic_start), .x_in(pilot_select ? pilot_x : cordic_x),
+    .y_in(pilot_select ? pilot_y : cordic_y),
+    .done(cordic_done), .angle(cordic_angle), .magnitude(cordic_magnitude),
+    .rotation_step, .rotation
   );
 
   // MEASUREMENT RINGS
@@ -408,13 +399,15 @@ module estimator
   logic [1:0] locked_q;
   logic [6:0] slot, next_slot;
 
-  (* ram_style = "block" *) stored_t payloads [32];
+  // A payload is written at least two cycles before a track step reads it, so the read-first
+  // bypass is left out.
+  (* ram_style = "block", no_rw_check *) stored_t payloads [32];
 
   for (genvar p = 0; p < 2; p++) begin : rings
     head_t heads [16];
     always_ff @(posedge clk)
       if (meas[p].strobe) begin
-        heads[meas[p].tag[12:9]] <= '{meas[p].tag, $signed(meas[p].snr)};
+        heads[meas[p].tag[12:9]] <= '{meas[p].tag[15:13], meas[p].tag[8:0] == '0, $signed(meas[p].snr)};
         arrived[p] <= '{meas[p].index, meas[p].frac, meas[p].pilot_i, meas[p].pilot_q, meas[p].phase};
         arrived_slot[p] <= meas[p].tag[12:9];
       end
@@ -436,47 +429,50 @@ module estimator
   logic [1:0]         candidate;
   logic               one_over_zero;
   logic               chosen_valid, select_pass, select_q, high_q, middle_q, chosen_pass;
-  logic [15:0]        tag_q [2];
+  logic [3:0]         tag_q [2];
   logic signed [15:0] snr_q [2];
   logic signed [15:0] snr_s [2];
-  stored_t            chosen;
+  stored_t            chosen_read, chosen;
 
-  // The chosen entry is read one cycle after the track event sets its pass and slot.
+  // The chosen entry is read one cycle after the track event sets its pass and slot, and
+  // registered once more because the block RAM output is slow.
   always_ff @(posedge clk) begin
     if (arrived_valid[write_pass]) payloads[{write_pass, arrived_slot[write_pass]}] <= arrived[write_pass];
-    chosen <= payloads[{chosen_pass, slot[3:0]}];
+    chosen_read <= payloads[{chosen_pass, slot[3:0]}];
+    chosen <= chosen_read;
   end
 
   // later pass wins a tie
   assign select_pass = candidate[1] && (!candidate[0] || one_over_zero);
 
+  // The class thresholds of 14 dB and 11 dB (3584 and 2816 in 8.8) have a zero low byte, so they
+  // are checked on the top bits without a carry chain.
+  logic signed [15:0] chosen_snr;
+  assign chosen_snr = snr_s[select_pass];
+
   always_ff @(posedge clk) begin
     for (int p = 0; p < 2; p++) begin
-      tag_q[p] <= head[p].tag;
+      tag_q[p] <= {head[p].slot, head[p].start};
       snr_q[p] <= head[p].snr;
       locked_q[p] <= ring_locked[p][next_slot[3:0]];
-      candidate[p] <= locked_q[p] && tag_q[p] == {next_slot, 9'd0};
+      candidate[p] <= locked_q[p] && tag_q[p] == {next_slot[6:4], 1'b1};
     end
     one_over_zero <= snr_q[1] >= snr_q[0];
     snr_s <= snr_q;
     chosen_valid <= |candidate;
     select_q <= select_pass;
-    high_q <= snr_s[select_pass] >= HIGH_SNR;
-    middle_q <= snr_s[select_pass] >= MIDDLE_SNR;
+    high_q <= !chosen_snr[15] && (|chosen_snr[14:12] || &chosen_snr[11:9]);
+    middle_q <= !chosen_snr[15] && (|chosen_snr[14:12] || (chosen_snr[11] && (chosen_snr[10] || &chosen_snr[9:8])));
   end
+
 
   // TRACK STATE
   logic [3:0]         frame_slot;
-  logic [31:0]        tau, theta;
-  logic signed [15:0] period_delta;
   logic signed [23:0] freq;
   logic signed [17:0] amp;
   logic               started;
   logic [6:0]         good;
   logic [6:0]         miss;
-
-  logic [31:0] freq_word;
-  assign freq_word = 32'($signed(freq));
 
   // DECISIONS
   logic        track_event, use_measurement, lost;
@@ -498,8 +494,11 @@ module estimator
 
   assign track_event = pass2e_strobe && difference(index_e, event_index) >= 0 && mode >= WAIT && !busy;
   assign use_measurement = enable_e && chosen_valid;
+  // miss + 1 reaching 32 slots (started) or 64 slots in seven bits
+  logic [1:0] miss_limit;
+  assign miss_limit = {(miss[6] || &miss[5:0]) && !(&miss), (|miss[6:5] || &miss[4:0]) && !(&miss)};
   assign lost = !use_measurement
-              && (!enable_e || (started ? miss + 7'd1 >= 7'(LOST_SLOTS) : miss + 7'd1 >= 7'(START_SLOTS)));
+              && (!enable_e || (started ? miss_limit[0] : miss_limit[1]));
 
   assign in_window = valid[6] && path_c && enable_c && (mode == TIMING || mode == COARSE || mode == FINE) && window_c;
   assign window_end = in_window && window_last_c;
@@ -528,160 +527,450 @@ module estimator
 
   logic        chosen_enable, first_measurement, high_snr, middle_snr, final_record;
 
-  // SEQUENCER DATA
-  logic [31:0]        first_angle, second_angle, block_angle, previous_angle;
-  logic signed [ACC_WIDTH:0] hold_i, hold_q;
-  logic signed [29:0] centre_magnitude, early_magnitude;
-  logic signed [35:0] early_sum, centre_sum, late_sum;
-  logic signed [18:0] slope_sum;
-  logic signed [39:0] coarse_sum, fine_sum;
-  logic signed [31:0] half_difference, fine_term;
-  logic signed [36:0] numerator, denominator;
-  logic [43:0]        dividend, divisor;
-  logic [3:0]         divide_bit;
-  logic [8:0]         quotient;
-  logic               negative;
-  logic signed [9:0]  fraction;
-  logic [2:0]         argmax;
+
+  // WINDOW SUMS
+  // The first sample of a window clears each sum inside its adder.
+  logic [17:0] window_old [2];
+  logic [17:0] window_term [2];
+  logic [17:0] window_total [2];
+
+  assign window_old = '{18'(block_regular), 18'(block_frame)};
+  assign window_term = '{18'(regular_c), 18'(frame_c)};
+
+`ifdef FSIC_FUSED_CARRY
+  for (genvar n = 0; n < 2; n++) begin : window_chains
+    localparam logic [15:0] FUNCTION = chain_function(1'b0);
+    logic [9:0] carry;
+    assign carry[0] = 1'b0;
+    for (genvar k = 0; k < 9; k++) begin : cells
+      CCU2C #(.INIT0(FUNCTION), .INIT1(FUNCTION), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+        .CIN(carry[k]),
+        .A0(window_old[n][2*k]), .B0(!window_first_c), .C0(window_term[n][2*k]), .D0(1'b1),
+        .A1(window_old[n][2*k+1]), .B1(!window_first_c), .C1(window_term[n][2*k+1]), .D1(1'b1),
+        .S0(window_total[n][2*k]), .S1(window_total[n][2*k+1]),
+        .COUT(carry[k+1])
+      );
+    end
+  end
+`else
+  for (genvar n = 0; n < 2; n++) begin : window_chains
+    assign window_total[n] = (window_first_c ? '0 : window_old[n]) + window_term[n];
+  end
+`endif
+
+  // SEQUENCER CONTROL
+  logic               shift_step, frames_run;
+  logic [2:0]         timing_read;
   logic signed [2:0]  shift;
-  logic [16:0]        shift_best;
-  logic signed [40:0] advance;
-  logic signed [29:0] centre;
-  logic signed [15:0] count_step;
-  logic [31:0]        tau_work, theta_work, measured_time, measured_phase, predicted_phase, partial;
-  logic [15:0]        predicted;
-  logic signed [31:0] timing_error, phase_error, offset;
-  logic signed [17:0] amplitude;
-  logic signed [18:0] amplitude_step, gain_error;
-  logic               outlier;
   logic [1:0]         outlier_count;
-  logic signed [31:0] theta_step;
-  logic signed [24:0] freq_step;
-  logic signed [32:0] delta_step;
   logic [3:0]         frame_next, frame_assist, frame_count;
   logic [3:0]         frame_steps;
   logic               emitter_reset;
 
   // The five timing sums sit in distributed RAM, read at the window offset and by the search
   // for the largest. A sum not yet written in this acquisition reads as zero.
-  assign timing_address = step == F_ARGMAX ? argmax : window_offset_c;
+  assign timing_address = running ? timing_read : window_offset_c;
   assign timing_sum = timing_written[timing_address] ? timing_sums[timing_address] : '0;
 
   always_ff @(posedge clk)
     if (in_window && mode == TIMING) timing_sums[window_offset_c] <= timing_sum + 17'(larger);
 
-  // COARSE BLOCK SUMS
-  // The first coarse block clears each sum inside its adder, as the taps do above.
-  localparam int SUM_WIDTH = 40;
+  logic         record_enable;
+  demod_assist_t assist_record;
+  logic         assist_pending, stop_pending, stop_release;
+  logic [15:0]  assist_release;
+  logic [7:0]   store_written, store_final;    // stage 2 store, by slot
+  logic         held_written, held_final;      // stage 1 register
 
-  logic [SUM_WIDTH-1:0] coarse_old [4];
-  logic [SUM_WIDTH-1:0] coarse_term [4];
-  logic [SUM_WIDTH-1:0] coarse_total [4];
+  // SEQUENCER PROGRAM
+  // BEGIN MICROCODE, generated by tools/gen_estimator_microcode.py
+  localparam int PROGRAM_WORDS = 640;
+  localparam logic [9:0] BLOCK_ENTRY = 10'd51;
+  localparam logic [9:0] TRACK_ENTRY = 10'd313;
+  localparam logic [9:0] TIMING_ENTRY = 10'd0;
+  localparam logic [35:0] PROGRAM [PROGRAM_WORDS] = '{
+    36'h0a1e00000, 36'h0bfa00ffe, 36'h9a1c00000, 36'h9a1fd0000, 36'h9a1e00000, 36'h1c1e00000,
+    36'hc1be00000, 36'h9a1e0200c, 36'h9a1e00000, 36'h1c1e00000, 36'h0bfa00ffe, 36'h9a1c00000,
+    36'h9a1fd0001, 36'h9a1e00000, 36'h1c1e00000, 36'hc1be00000, 36'h9a1e02015, 36'h9a1e00000,
+    36'h1c1e00000, 36'h0bfa00fff, 36'h9a1c00000, 36'h9a1fd0002, 36'h9a1e00000, 36'h1c1e00000,
+    36'hc1be00000, 36'h9a1e0201e, 36'h9a1e00000, 36'h1c1e00000, 36'h0a1a00000, 36'h9a1c00000,
+    36'h9a1fd0003, 36'h9a1e00000, 36'h1c1e00000, 36'hc1be00000, 36'h9a1e02027, 36'h9a1e00000,
+    36'h1c1e00000, 36'h0a1a00001, 36'h9a1c00000, 36'h9a1fd0004, 36'h9a1e00000, 36'h1c1e00000,
+    36'hc1be00000, 36'h9a1e02030, 36'h9a1e00000, 36'h1c1e00000, 36'h0a1a00002, 36'h9a1c00000,
+    36'h01de00000, 36'h9a1fe0000, 36'h9a1e04000, 36'h9a1e60000, 36'h9a1e06052, 36'h9a1e00000,
+    36'h101e00000, 36'h103a00000, 36'h9a1c60001, 36'h9a1e00000, 36'h101e00000, 36'h81be00000,
+    36'h103a00000, 36'h81de00000, 36'h01bc00000, 36'h01de10000, 36'h9a1e20000, 36'h9a1e05041,
+    36'h9a1e00000, 36'h017e00000, 36'h0e0200000, 36'he03600000, 36'he0be00000, 36'h061e00000,
+    36'h061e00000, 36'h061e00000, 36'h041e00000, 36'h041e00000, 36'h041e00000, 36'h80de00000,
+    36'h9a0c00000, 36'h9a1e090e6, 36'h9a1e00000, 36'h9a1e04000, 36'h101e00000, 36'h103e10000,
+    36'h9a1e20000, 36'h9a1e60001, 36'h9a1e00000, 36'h101e00000, 36'h103a00000, 36'h9a1c00000,
+    36'h9a1e0505a, 36'h9a1e00000, 36'h0e1e00000, 36'h01a000000, 36'h01de10000, 36'h9a1e20000,
+    36'h9a1e60000, 36'h9a1e00000, 36'h101e00000, 36'h81be00000, 36'h103a00000, 36'h81de00000,
+    36'h9a1c00000, 36'h9a1e05067, 36'h9a1e00000, 36'h0e1e00000, 36'he01e00000, 36'h061e00000,
+    36'h061e00000, 36'h061e00000, 36'h041e00000, 36'h041e00000, 36'h041e00000, 36'h9a1e07074,
+    36'h9a1e00000, 36'h80be00000, 36'h01aa00000, 36'h01de10000, 36'h9a1e20000, 36'h9a1e60002,
+    36'h9a1e05078, 36'h9a1e00000, 36'h017e00000, 36'h0e0200000, 36'h0e3600000, 36'h100400000,
+    36'h103e10000, 36'h9a1e20000, 36'h9a1e60003, 36'h9a1e05081, 36'h9a1e00000, 36'h0e3e00000,
+    36'h100600000, 36'h103e10000, 36'h9a1e20000, 36'h9a1e05087, 36'h9a1e00000, 36'h9a1e07095,
+    36'h9a1e00000, 36'h0e3e00000, 36'h813e00000, 36'h007200000, 36'h80fe00000, 36'h004e00000,
+    36'h811e00000, 36'h161000000, 36'h815e00000, 36'h9a140109a, 36'h9a1e00000, 36'h0e3e00000,
+    36'h007200000, 36'h004e00000, 36'h161000000, 36'h9a1400000, 36'h0a1e00000, 36'h9a0c00000,
+    36'h9a1e0809f, 36'h9a1e00000, 36'h9a1e04000, 36'h013e00000, 36'he0fe00000, 36'h010000000,
+    36'h811e00000, 36'he0fe00000, 36'he13e00000, 36'hea0200001, 36'h9a1e020d8, 36'h9a1e00000,
+    36'h001e00000, 36'h9a1e030ac, 36'h9a1e00000, 36'h601e00000, 36'h061e00000, 36'h061e00000,
+    36'h021e00000, 36'h002400000, 36'h061e00000, 36'h061e00000, 36'h004600000, 36'he07e00000,
+    36'h9a1e030cf, 36'h9a1e00000, 36'h0a1e00000, 36'h9a0800000, 36'h0a1e00080, 36'h9a1a00000,
+    36'h007e00000, 36'h021e00000, 36'h004600000, 36'he07e00000, 36'h9a1e020c3, 36'h9a1e00000,
+    36'h008400000, 36'h81be00000, 36'h9a0800000, 36'h01be00000, 36'h021e00000, 36'hea1a00001,
+    36'h9a1e030ba, 36'h9a1e00000, 36'h001e00000, 36'h9a1e020cd, 36'h9a1e00000, 36'h009e010d9,
+    36'h9a1e00000, 36'h609e010d9, 36'h9a1e00000, 36'h001e00000, 36'h9a1e020d5, 36'h9a1e00000,
+    36'h0a1e00100, 36'h9a1e010d9, 36'h9a1e00000, 36'h0bfe00f00, 36'h9a1e010d9, 36'h9a1e00000,
+    36'h0a1e00000, 36'h9a1830000, 36'h015e00000, 36'h021e00000, 36'h9a1e40000, 36'h9a1e00000,
+    36'h141e00000, 36'h061e00000, 36'h061e00000, 36'h00ba00000, 36'h021e00000, 36'h81be00000,
+    36'h9a0a00000, 36'h9a1e04000, 36'h00dfa0000, 36'h021e00000, 36'h021e00000, 36'h021e00000,
+    36'h80be00000, 36'h041e00000, 36'h041e00000, 36'h021e00000, 36'h021e00000, 36'h021e00000,
+    36'h9a1a00000, 36'hec1e00080, 36'h9a1e030fb, 36'h9a1e00000, 36'h01be00000, 36'hcdfe00f80,
+    36'h9a1e020fe, 36'h9a1e00000, 36'h01be00000, 36'h9a1e010ff, 36'h9a1e00000, 36'h4dfe00f80,
+    36'h9a1e010ff, 36'h9a1e00000, 36'h2dfe00f80, 36'h9a0720000, 36'h9a1ea0000, 36'h181e00000,
+    36'h8dfe00f82, 36'h019c00000, 36'h8a1e00080, 36'h061a00000, 36'h061e00000, 36'h81de00000,
+    36'h006000000, 36'h061e00000, 36'h061e00000, 36'h021e00000, 36'h021e00000, 36'he07e00000,
+    36'h007c00000, 36'h021e00000, 36'h01c400000, 36'he05e00000, 36'h017c00000, 36'he1de00000,
+    36'h01a200000, 36'h9a1e0211e, 36'h9a1e00000, 36'hea1e00100, 36'h9a1e02121, 36'h9a1e00000,
+    36'h003e00000, 36'h807e00000, 36'h9a0201121, 36'h9a1e00000, 36'h003e00000, 36'he07e00000,
+    36'h9a0200000, 36'h007e00000, 36'h061e00000, 36'h061e00000, 36'h061e00000, 36'h021e00000,
+    36'h021e00000, 36'h061a00000, 36'h803e00000, 36'h81a200000, 36'h001e90000, 36'h8c9e00800,
+    36'h8a1a00080, 36'h01be80000, 36'h8dfe00c00, 36'h01be70000, 36'h8c1e00200, 36'h001f10000,
+    36'h8c9e00000, 36'h0a0000000, 36'h9a0400000, 36'h9a0930000, 36'h9a1f90000, 36'h9a1f60000,
+    36'h9a1e04000, 36'h9a1fb0000, 36'h001e00000, 36'h8c1e00800, 36'h805e00000, 36'h006a00000,
+    36'h061e00000, 36'h061e00000, 36'h061e00000, 36'h021e00000, 36'h803e00000, 36'h9a1000000,
+    36'h001e00000, 36'h081e00000, 36'h805e00000, 36'h9a1e0214e, 36'hec1e00001, 36'h9a1e02151,
+    36'h011e00000, 36'h807e00000, 36'h9a1001151, 36'h9a1e00000, 36'h011e00000, 36'he07e00000,
+    36'h9a1000000, 36'h9a1e0a24b, 36'h9a1e00000, 36'h121e00000, 36'he0be00000, 36'h061e00000,
+    36'h061e00000, 36'h061e00000, 36'h041e00000, 36'h041e00000, 36'h041e00000, 36'h80ba00000,
+    36'h01ac00000, 36'h041e00000, 36'h80bc00000, 36'h01ae00000, 36'h041e00000, 36'h041e00000,
+    36'h805e00000, 36'hcaf400fff, 36'h9a1e0316c, 36'h9a1e00000, 36'h015e00000, 36'h8afe00fff,
+    36'h9a1e0216f, 36'h9a1e00000, 36'h9a1e01171, 36'h9a1e00000, 36'h0afe00fff, 36'h9a1401171,
+    36'h9a1e00000, 36'h0b1e00001, 36'h9a1400000, 36'h00be00000, 36'h081e00000, 36'h81de00000,
+    36'h041e00000, 36'h041e00000, 36'h041e00000, 36'h041e00000, 36'h9a1a00000, 36'hea1e00080,
+    36'h9a1e03183, 36'h9a1e00000, 36'h01be00000, 36'h8a1e00080, 36'h9a1e02186, 36'h9a1e00000,
+    36'h01be00000, 36'h9a1e01187, 36'h9a1e00000, 36'h0a1e0007f, 36'h9a1e01187, 36'h9a1e00000,
+    36'h0bfe00f80, 36'h9a1600000, 36'h00be00000, 36'h081e00000, 36'h921e00000, 36'he0be00000,
+    36'h061e00000, 36'h061e00000, 36'h061e00000, 36'h041e00000, 36'h041e00000, 36'h041e00000,
+    36'h041e00000, 36'h041e00000, 36'h9a1a00000, 36'hec1e00002, 36'h9a1e0319f, 36'h9a1e00000,
+    36'h01be00000, 36'h8c1e00002, 36'h9a1e021a2, 36'h9a1e00000, 36'h01be00000, 36'h9a1e011a3,
+    36'h9a1e00000, 36'h4dfe00ffe, 36'h9a1e011a3, 36'h9a1e00000, 36'h0dfe00ffe, 36'h007e40000,
+    36'h041e00000, 36'h021e00000, 36'h021e00000, 36'h9a1e30000, 36'h9a1e00000, 36'h141e00000,
+    36'h021e00000, 36'h021e00000, 36'h811e00000, 36'h009200000, 36'h021e00000, 36'h021e00000,
+    36'h9a1800000, 36'h9a1e051b1, 36'h0e1e00000, 36'h923e00000, 36'he13e00000, 36'h061e00000,
+    36'h061e00000, 36'h061e00000, 36'h041e00000, 36'h041e00000, 36'h041e00000, 36'h0e3200000,
+    36'h8a1e00400, 36'h9a1a00000, 36'hec5e00000, 36'h9a1e031c5, 36'h01be00000, 36'h9a1e021c8,
+    36'h9a1e00000, 36'h9a1e511ca, 36'h9a1e00000, 36'h4dde00000, 36'h9a1e511ca, 36'h9a1e00000,
+    36'h0a1e00000, 36'h9a1e50000, 36'h9a1e00000, 36'h143e00000, 36'h8a1e00001, 36'h021e00000,
+    36'h9a1a00000, 36'hec1e00002, 36'h9a1e021d3, 36'h4dfe00ffe, 36'h9a1a00000, 36'h01be00000,
+    36'he09e00000, 36'h9a1c00000, 36'h9a1e0b1eb, 36'h9a1e00000, 36'h013e00000, 36'hcc3e00000,
+    36'h9a1e031e7, 36'h013e00000, 36'h8c3e00000, 36'h9a1e021e7, 36'h01de00000, 36'hc19e00000,
+    36'h9a1e031e7, 36'h01de00000, 36'h819e00000, 36'h9a1e021e7, 36'h9a1e00000, 36'h9a1e0120d,
+    36'h9a1e00000, 36'h9a1e0e1eb, 36'h9a1e00000, 36'h9a1f8124b, 36'h9a1e00000, 36'h011f90000,
+    36'h813e00000, 36'h01b000000, 36'h9a0930000, 36'h00be00000, 36'h081e00000, 36'h80de00000,
+    36'he0be00000, 36'h041e00000, 36'h041e00000, 36'h041e00000, 36'h041e00000, 36'h9a1c00000,
+    36'hcafe00fff, 36'h9a1e03209, 36'h9a1e00000, 36'h01de00000, 36'hea1e00080, 36'h9a1e03206,
+    36'h9a1e00000, 36'h01de00000, 36'h8a1e00080, 36'h9a1e02209, 36'h9a1e00000, 36'h01de00000,
+    36'h9a1e0120a, 36'h9a1e00000, 36'h0a1e0007f, 36'h9a1e0120a, 36'h9a1e00000, 36'h0bfe00f80,
+    36'h00de40000, 36'h9a0a0123c, 36'h9a1e00000, 36'h00ff90000, 36'h014a00000, 36'h012400000,
+    36'h021e00000, 36'h9a1e0d214, 36'h9a1e00000, 36'h021e00000, 36'h811e00000, 36'h013000000,
+    36'h041e00000, 36'h041e00000, 36'h041e00000, 36'h9a1e0c221, 36'h9a1e00000, 36'h021e00000,
+    36'h9a1e0d221, 36'h9a1e00000, 36'h021e00000, 36'h021e00000, 36'h021e00000, 36'h807e00000,
+    36'h9a1c00000, 36'hec1e00080, 36'h9a1e0322b, 36'h01de00000, 36'hcdfe00f80, 36'h9a1e0222e,
+    36'h01de00000, 36'h9a1e0122f, 36'h9a1e00000, 36'h4dfe00f80, 36'h9a1e0122f, 36'h9a1e00000,
+    36'h2dfe00f80, 36'h01a720000, 36'he09e00000, 36'h9a1e0c237, 36'h9a1e00000, 36'h8a1e00002,
+    36'h021e00000, 36'h021e01239, 36'h9a1e00000, 36'h8a1e00001, 36'h021e00000, 36'h809e00000,
+    36'h016930000, 36'h9a1e40000, 36'h007e00000, 36'h041e00000, 36'h021e00000, 36'h021e00000,
+    36'h9a1e30000, 36'h9a1e00000, 36'h141e00000, 36'h061e00000, 36'h061e00000, 36'h021e00000,
+    36'h021e00000, 36'h811e00000, 36'h9a1000000, 36'h9a1e0124b, 36'h9a1e00000, 36'h00be00000,
+    36'h010000000, 36'h9a0200000, 36'h001e00000, 36'h8dfe00c00, 36'h001eb0000, 36'h8a1e00080,
+    36'h9a1ec0000, 36'h007e00000, 36'h061e00000, 36'h061e00000, 36'h061e00000, 36'h021e00000,
+    36'h021e00000, 36'h003a00000, 36'he1be00000, 36'h001ed0000, 36'h8c1f40800, 36'h805e00000,
+    36'h8dfc00c00, 36'h8dfee0f00, 36'h01dfc0000, 36'h8a1e00080, 36'h01def0000, 36'h8c1e00200,
+    36'h003f10000, 36'h81be00000, 36'h9a1c00000, 36'h001e00000, 36'h081e00000, 36'h805e00000,
+    36'h9a1e02271, 36'hec1e00001, 36'h9a1e02274, 36'h01de00000, 36'h807e00000, 36'h9a1c01274,
+    36'h9a1e00000, 36'h01de00000, 36'he07e00000, 36'h9a1c00000, 36'h01de00000, 36'h9a1f00000,
+    36'h9a1f50000, 36'h9a1e0f27a, 36'h9a1e00000, 36'h9a1e04000, 36'h001e00000, 36'h8c9e00400,
+    36'h0a1f70000, 36'h9a1e80000, 36'h9a1e90000, 36'h9a1ea4000
+  };
+  localparam logic [31:0] ARCTANGENT [32] = '{
+    32'd536870912, 32'd316933406, 32'd167458907, 32'd85004756, 32'd42667331, 32'd21354465,
+    32'd10679838, 32'd5340245, 32'd2670163, 32'd1335087, 32'd667544, 32'd333772,
+    32'd166886, 32'd83443, 32'd41722, 32'd20861, 32'd10430, 32'd5215,
+    32'd2608, 32'd1304, 32'd652, 32'd326, 32'd163, 32'd81,
+    32'd81, 32'd81, 32'd81, 32'd81, 32'd81, 32'd81,
+    32'd81, 32'd81
+  };
+  // END MICROCODE
 
-  assign coarse_old = '{40'(early_sum), 40'(centre_sum), 40'(late_sum), coarse_sum};
-  assign coarse_term = '{40'(early_magnitude), 40'(centre_magnitude), 40'(cordic_magnitude), 40'(half_difference)};
+  typedef enum logic [2:0] {
+    OP_LOAD, OP_INC, OP_NOT, OP_NEG, OP_ADD, OP_ADD1, OP_SUBB, OP_SUB
+  } operation_t;
 
-`ifdef FSIC_FUSED_CARRY
-  for (genvar n = 0; n < 4; n++) begin : coarse_chains
-    localparam logic [15:0] FUNCTION = chain_function(1'b0);
-    logic [SUM_WIDTH/2:0] carry;
-    assign carry[0] = 1'b0;
-    for (genvar k = 0; k < SUM_WIDTH / 2; k++) begin : cells
-      CCU2C #(.INIT0(FUNCTION), .INIT1(FUNCTION), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
-        .CIN(carry[k]),
-        .A0(coarse_old[n][2*k]), .B0(!first_block), .C0(coarse_term[n][2*k]), .D0(1'b1),
-        .A1(coarse_old[n][2*k+1]), .B1(!first_block), .C1(coarse_term[n][2*k+1]), .D1(1'b1),
-        .S0(coarse_total[n][2*k]), .S1(coarse_total[n][2*k+1]),
-        .COUT(carry[k+1])
-      );
+  typedef enum logic [3:0] {
+    S_REGISTER, S_RIGHT, S_RIGHT4, S_LEFT4, S_LOW, S_IMMEDIATE, S_HIGH,
+    S_CORDIC, S_BLOCK, S_MEASUREMENT, S_PRODUCT, S_SLOPE, S_BLOCK_LAST, S_ZERO, S_TIMING
+  } source_t;
+
+  typedef enum logic [4:0] {
+    L_NONE, L_CORDIC_X, L_CORDIC_Y, L_MULTIPLY_A, L_MULTIPLY_B, L_MAGNITUDE, L_ADDRESS,
+    L_ASSIST_INDEX, L_ASSIST_DELAY, L_ASSIST_PHASE, L_ASSIST_FREQ,
+    L_RECORD_INDEX, L_RECORD_DELAY, L_RECORD_PHASE, L_HELD_INDEX, L_HELD_DELAY, L_HELD_PHASE,
+    L_EVENT, L_FREQ, L_AMP, L_EMIT_NOW, L_EMIT_NEXT, L_ASSIST, L_STOP, L_OUTLIER, L_OUTLIER_CLEAR,
+    L_FRAMES, L_CORDIC_PILOT, L_HELD_TARGET, L_TIMING_ADDRESS, L_SHIFT
+  } load_t;
+
+  typedef enum logic [3:0] {
+    C_NONE, C_ALWAYS, C_NEGATIVE, C_POSITIVE, C_HALT, C_CORDIC, C_COARSE, C_FIRST, C_SPREAD,
+    C_LAST, C_NO_MEASUREMENT, C_FIRST_MEASUREMENT, C_HIGH, C_MIDDLE, C_OUTLIERS, C_FINAL
+  } condition_t;
+
+  typedef struct packed {
+    operation_t op;
+    source_t    source;
+    logic [3:0] read;
+    logic [3:0] write;
+    load_t      load;
+    condition_t condition;
+    logic [11:0] low;
+  } word_t;
+
+  localparam int WIDTH = 44;
+
+  (* ram_style = "block" *) logic [35:0] program_rom [1024];
+  initial
+    for (int k = 0; k < 1024; k++)
+      program_rom[k] = k < PROGRAM_WORDS ? PROGRAM[k] : k >= 992 ? 36'(ARCTANGENT[k - 992]) : '0;
+
+  // The CORDIC reads its arctangent table through the second port.
+  logic [35:0] rotation_word;
+  always_ff @(posedge clk) rotation_word <= program_rom[{5'b11111, rotation_step}];
+  assign rotation = rotation_word[31:0];
+
+  logic [35:0]  fetched;
+  word_t        instruction;
+  logic [9:0]   program_counter, fetch_address;
+  logic         launching, launch;
+  logic [9:0]   launch_address;
+  logic         taken, condition_met;
+
+  logic signed [WIDTH-1:0] accumulator, operand, alu_sum;
+  logic [WIDTH-1:0]        registers [16];
+  logic [WIDTH-1:0]        register_read;
+  logic signed [15:0]      immediate;
+  load_t                   load;
+
+  assign busy = running || launching || launch;
+  assign immediate = {instruction.read, instruction.low};
+  assign load = running ? instruction.load : L_NONE;
+
+  // FETCH
+  // The block RAM address register is the program counter, so a branch takes effect after
+  // one delay slot.
+  always_comb begin
+    case (instruction.condition)
+      C_ALWAYS:            condition_met = 1'b1;
+      C_NEGATIVE:          condition_met = accumulator[WIDTH-1];
+      C_POSITIVE:          condition_met = !accumulator[WIDTH-1];
+      C_CORDIC:            condition_met = cordic_pending;
+      C_COARSE:            condition_met = coarse_block;
+      C_FIRST:             condition_met = first_block;
+      C_SPREAD:            condition_met = spread_block;
+      C_LAST:              condition_met = last_block;
+      C_NO_MEASUREMENT:    condition_met = !chosen_enable;
+      C_FIRST_MEASUREMENT: condition_met = first_measurement;
+      C_HIGH:              condition_met = high_snr;
+      C_MIDDLE:            condition_met = middle_snr;
+      C_OUTLIERS:          condition_met = outlier_count == 2'd3;
+      C_FINAL:             condition_met = final_record;
+      default:             condition_met = 1'b0;
+    endcase
+  end
+
+  assign taken = running && condition_met;
+  assign fetch_address = launch ? launch_address : taken ? instruction.low[9:0] : program_counter + 10'd1;
+
+  always_ff @(posedge clk) begin
+    fetched <= program_rom[fetch_address];
+    instruction <= fetched;
+    program_counter <= fetch_address;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      running <= 1'b0;
+      launching <= 1'b0;
+    end else begin
+      launching <= launch;
+      if (launching) running <= 1'b1;
+      else if (running && instruction.condition == C_HALT) running <= 1'b0;
     end
   end
-`else
-  for (genvar n = 0; n < 4; n++) begin : coarse_chains
-    assign coarse_total[n] = (first_block ? '0 : coarse_old[n]) + coarse_term[n];
+
+  // FETCH-SIDE SELECTS
+  word_t fetched_word;
+  assign fetched_word = fetched;
+  assign next_part = fetched_word.read[0];
+
+
+  // A track step starts its CORDIC on the pilot correlation straight from the measurement.
+  assign pilot_x = 30'($signed({chosen.pilot_i, 10'd0}));
+  assign pilot_y = 30'($signed({chosen.pilot_q, 10'd0}));
+
+  always_ff @(posedge clk)
+    if (load == L_CORDIC_PILOT) pilot_select <= 1'b1;
+    else if (load == L_CORDIC_Y) pilot_select <= 1'b0;
+
+  // OPERAND
+  // Every source is gated by its own select and the terms are ORed. Narrow sources share one
+  // sign bit, which fills the bits above them.
+  logic [15:0]      pick;
+  logic [WIDTH-1:0] extension;
+  logic             sign;
+  logic [1:0]       part;
+
+  always_comb begin
+    pick = '0;
+    pick[instruction.source] = 1'b1;
+    part = '0;
+    part[instruction.read[0]] = 1'b1;
   end
+
+  always_comb begin
+    extension = '0;
+    sign = 1'b0;
+    case (instruction.source)
+      S_IMMEDIATE: begin
+        extension[WIDTH-1:16] = '1;
+        sign = immediate[15];
+      end
+      S_HIGH: begin
+        extension[WIDTH-1:32] = '1;
+        sign = immediate[15];
+      end
+      S_CORDIC: begin
+        extension[WIDTH-1:30] = '1;
+        sign = instruction.read[0] && cordic_magnitude[29];
+      end
+      S_BLOCK: begin
+        extension[WIDTH-1:ACC_WIDTH] = '1;
+        sign = acc_word[ACC_WIDTH-1];
+      end
+      S_PRODUCT: begin
+        extension[WIDTH-1:36] = '1;
+        sign = !instruction.read[0] && product[35];
+      end
+      S_SLOPE: begin
+        extension[WIDTH-1:18] = '1;
+        sign = frame_block ? SLOPE_FRAME[17] : SLOPE_REGULAR[17];
+      end
+      default: ;
+    endcase
+  end
+
+  logic [WIDTH-1:0] shifted, external;
+  assign register_read = registers[instruction.read];
+
+  always_comb begin
+    shifted = ({accumulator[WIDTH-1], accumulator[WIDTH-1:1]} & {WIDTH{pick[S_RIGHT]}})
+            | ({{4{accumulator[WIDTH-1]}}, accumulator[WIDTH-1:4]} & {WIDTH{pick[S_RIGHT4]}})
+            | ({accumulator[WIDTH-5:0], 4'd0} & {WIDTH{pick[S_LEFT4]}})
+            | (WIDTH'(accumulator[15:0]) & {WIDTH{pick[S_LOW]}});
+    external = (WIDTH'($unsigned(immediate)) & {WIDTH{pick[S_IMMEDIATE]}})
+             | (WIDTH'({immediate, 16'd0}) & {WIDTH{pick[S_HIGH]}})
+             | (WIDTH'(cordic_angle) & {WIDTH{pick[S_CORDIC] && part[0]}})
+             | (WIDTH'($unsigned(cordic_magnitude)) & {WIDTH{pick[S_CORDIC] && part[1]}})
+             | (WIDTH'($unsigned(acc_word)) & {WIDTH{pick[S_BLOCK]}})
+             | (WIDTH'({chosen.index, chosen.frac, 8'd0}) & {WIDTH{pick[S_MEASUREMENT] && part[0]}})
+             | (WIDTH'(chosen.phase) & {WIDTH{pick[S_MEASUREMENT] && part[1]}})
+             | (WIDTH'($unsigned(product)) & {WIDTH{pick[S_PRODUCT] && part[0]}})
+             | (WIDTH'(amplitude_product[33:14]) & {WIDTH{pick[S_PRODUCT] && part[1]}})
+             | (WIDTH'($unsigned(frame_block ? SLOPE_FRAME : SLOPE_REGULAR)) & {WIDTH{pick[S_SLOPE]}})
+             | (WIDTH'({block_last, 16'd0}) & {WIDTH{pick[S_BLOCK_LAST]}})
+             | (WIDTH'(timing_sum) & {WIDTH{pick[S_TIMING]}});
+    operand = (register_read & {WIDTH{pick[S_REGISTER]}}) | shifted | external | (extension & {WIDTH{sign}});
+  end
+
+  // ADDER
+  // One carry chain gives load, negate, add and subtract. The accumulator is gated and the
+  // operand inverted inside the carry cells.
+  logic gate, invert, carry_in;
+  assign {gate, invert, carry_in} = instruction.op;
+
+`ifdef FSIC_FUSED_CARRY
+  function automatic logic [15:0] alu_function();
+    for (int k = 0; k < 16; k++) alu_function[k] = (k[0] & k[1]) ^ k[2] ^ k[3];
+  endfunction
+  localparam logic [15:0] ALU_FUNCTION = alu_function();
+
+  logic [WIDTH/2:0] alu_carry;
+  assign alu_carry[0] = carry_in;
+  for (genvar k = 0; k < WIDTH / 2; k++) begin : alu_cells
+    CCU2C #(.INIT0(ALU_FUNCTION), .INIT1(ALU_FUNCTION), .INJECT1_0("NO"), .INJECT1_1("NO")) carry_cell (
+      .CIN(alu_carry[k]),
+      .A0(accumulator[2*k]), .B0(gate), .C0(operand[2*k]), .D0(invert),
+      .A1(accumulator[2*k+1]), .B1(gate), .C1(operand[2*k+1]), .D1(invert),
+      .S0(alu_sum[2*k]), .S1(alu_sum[2*k+1]),
+      .COUT(alu_carry[k+1])
+    );
+  end
+`else
+  assign alu_sum = (accumulator & {WIDTH{gate}}) + (operand ^ {WIDTH{invert}}) + WIDTH'(carry_in);
 `endif
 
+  // REGISTER FILE
+  // Stores and loads take the accumulator as it was before the instruction, the result of the instruction
+  // before it.
+  always_ff @(posedge clk) begin
+    accumulator <= alu_sum;
+    if (running && instruction.write != 4'hf) registers[instruction.write] <= accumulator;
+  end
+
+  // CORDIC AND MULTIPLIER INPUTS
+
+  always_ff @(posedge clk) begin
+    case (load)
+      L_CORDIC_X:   cordic_x <= accumulator[29:0];
+      L_CORDIC_Y:   cordic_y <= accumulator[29:0];
+      L_MULTIPLY_A: multiply_a <= accumulator[17:0];
+      L_MULTIPLY_B: multiply_b <= accumulator[17:0];
+      L_MAGNITUDE:  magnitude_half <= accumulator[28:11];
+      L_ADDRESS:    fsm_address <= instruction.low[1:0];
+      L_TIMING_ADDRESS: timing_read <= instruction.low[2:0];
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      cordic_start <= 1'b0;
+      cordic_pending <= 1'b0;
+    end else begin
+      cordic_start <= load == L_CORDIC_Y || load == L_CORDIC_PILOT;
+      if (load == L_CORDIC_Y || load == L_CORDIC_PILOT) cordic_pending <= 1'b1;
+      else if (cordic_done) cordic_pending <= 1'b0;
+    end
+  end
+
   // SHARED MULTIPLIERS
-  logic signed [17:0] multiply_a, multiply_b;
-  logic signed [35:0] product;
-  logic [17:0]        magnitude_half;
-  logic [33:0]        amplitude_product;
 
   always_ff @(posedge clk) begin
     product <= multiply_a * multiply_b;
     amplitude_product <= magnitude_half * 34'd39797;
   end
 
-  // RECORDS
-  record_t      record_next, record_now;
-  // A constant with low zero bits is added only to the bits above them, which keeps the carry
-  // chains short.
-  logic [31:0]  tau_next;                 // also the assist during acquisition
-  logic [23:0]  rounded_next, rounded_now; // delay to 1/256 sample
-  logic [31:0]  phase_next, phase_now;
-
-  // SMALL MULTIPLES OF THE FREQUENCY
-  // The track start, the prediction and the records need f times a step of -3 to 3, which is
-  // added up one f per cycle while the step counts down to zero. A step outside that range
-  // counts as zero.
-  logic               multiple_done, multiple_negative;
-  logic [31:0]        multiple_sum;
-
-  // Range checks against constants read the top bits, which keeps them off the carry chains.
-  assign multiple_done = count_step == 16'sd0
-                       || (count_step[15] ? !(&count_step[14:2]) || count_step[1:0] == 2'd0
-                                           : |count_step[14:2]);
-  assign multiple_negative = count_step < 0;
-  assign multiple_sum = partial + (freq_word ^ {32{multiple_negative}}) + 32'(multiple_negative);
-
-  // SHARED PHASE ADDER
-  // Every phase update of the track and record steps goes through one adder, because no two of
-  // them fall in the same cycle.
-  logic [31:0] phase_base, phase_addend, phase_sum, time_sum;
-  logic        restart;
-
-  assign restart = first_measurement || (outlier && outlier_count == 2'd3);
-
-  always_comb begin
-    phase_base = theta;
-    phase_addend = partial;
-    case (step)
-      F_FINISH7: phase_addend = freq_word << 14;
-      F_PREDICT: phase_addend = freq_word << 11;
-      F_RECORD:  phase_addend = freq_word << 10;
-      F_FINISH8: begin
-        phase_base = phase_next;
-        phase_addend = freq_word << 10;
-      end
-      F_RECORD4: phase_base = phase_next;
-      F_PREDICT4: phase_base = theta_work;
-      F_UPDATE: begin
-        phase_base = theta_work;
-        phase_addend = restart ? phase_error : theta_step;
-      end
-      F_WAIT: begin
-        phase_base = theta_work;
-        phase_addend = 32'(product) << 6;
-      end
-      default: ;
-    endcase
-  end
-
-  assign phase_sum = phase_base + phase_addend;
-  assign time_sum = tau_work + (restart ? timing_error : 32'(timing_error >>> 4));
-
-  logic         record_enable;
-  demod_assist_t assist_record;
-  logic         assist_pending, stop_pending, stop_release;
-  logic [15:0]  assist_release;
-  logic [7:0]   store_written [STAGES];
-  logic [7:0]   store_final [STAGES];
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       mode <= IDLE;
-      step <= F_IDLE;
+      launch <= 1'b0;
+      launch_address <= '0;
+      shift_step <= 1'b0;
+      frames_run <= 1'b0;
+      outlier_count <= '0;
       window_count <= '0;
       best_metric <= '0;
       best_index <= '0;
@@ -699,17 +988,13 @@ module estimator
       block_event <= 1'b0;
       decision_event <= 1'b0;
       event_index <= '0;
-      cordic_start <= 1'b0;
       emitter_reset <= 1'b0;
-      store_written <= '{default: '0};
       assist_record <= '0;
       assist_pending <= 1'b0;
       stop_pending <= 1'b0;
       assist_release <= '0;
-      for (int p = 0; p < 2; p++)
-        for (int k = 0; k < 16; k++) ring_locked[p][k] <= 1'b0;
     end else begin
-      cordic_start <= 1'b0;
+      launch <= 1'b0;
       emitter_reset <= 1'b0;
       block_event <= window_end;
       assist_record.strobe <= 1'b0;
@@ -757,8 +1042,6 @@ module estimator
             started <= 1'b0;
             good <= '0;
             miss <= '0;
-            for (int p = 0; p < 2; p++)
-              for (int k = 0; k < 16; k++) ring_locked[p][k] <= 1'b0;
           end else begin
             block <= block + 7'd1;
             if (block == 7'(TIMING_BLOCKS - 1)) mode <= COARSE;
@@ -767,12 +1050,14 @@ module estimator
               block_end <= block_end + 16'd2048;
             end
           end
-          step <= mode == TIMING ? (block == 7'(TIMING_BLOCKS - 1) ? F_ARGMAX : F_IDLE) : F_FIRST;
-          fsm_address <= 2'b00;
+          if (mode != TIMING) begin
+            launch <= 1'b1;
+            launch_address <= BLOCK_ENTRY;
+          end else if (block == 7'(TIMING_BLOCKS - 1)) begin
+            launch <= 1'b1;
+            launch_address <= TIMING_ENTRY;
+          end
           fsm_sequence <= frame_q;
-          argmax <= 3'd0;
-          shift_best <= '0;
-          shift <= -3'sd2;
         end
       end
 
@@ -811,15 +1096,9 @@ module estimator
         end
       end
       if (in_window) begin
-        if (window_first_c) begin
-          block_regular <= 17'(regular_c);
-          block_frame <= 17'(frame_c);
-          block_peak <= larger;
-        end else begin
-          block_regular <= block_regular + 17'(regular_c);
-          block_frame <= block_frame + 17'(frame_c);
-          if (larger > block_peak) block_peak <= larger;
-        end
+        block_regular <= window_total[0][16:0];
+        block_frame <= window_total[1][16:0];
+        if (window_first_c || larger > block_peak) block_peak <= larger;
         if (mode == TIMING) timing_written[window_offset_c] <= 1'b1;
       end
 
@@ -849,412 +1128,114 @@ module estimator
         end else begin
           mode <= (started || use_measurement) ? TRACK : WAIT;
         end
-        step <= F_PREDICT;
+        launch <= 1'b1;
+        launch_address <= TRACK_ENTRY;
       end
 
-      // measurement store, after any clear above
-      for (int p = 0; p < 2; p++)
-        if (meas[p].strobe) ring_locked[p][meas[p].tag[12:9]] <= meas[p].locked;
+      // TIMING SHIFT
+      if (shift_step) begin
+        block_end <= block_end + 16'd2048 + 16'($signed(shift));
+        shift_step <= 1'b0;
+      end
 
-      // SEQUENCER
-      case (step)
-        F_IDLE: ;
+      // FRAME SLOTS OF THE TRACK START AND OF THE ASSISTED SLOT, 8 AND 9 AHEAD
+      if (load == L_FRAMES) begin
+        frame_count <= frame_slot;
+        frame_steps <= '0;
+        frames_run <= 1'b1;
+      end
+      if (frames_run) begin
+        frame_count <= next_frame_slot(frame_count, slots);
+        frame_steps <= frame_steps + 4'd1;
+        if (frame_steps == 4'd7) frame_slot <= next_frame_slot(frame_count, slots);
+        if (frame_steps == 4'd8) begin
+          frame_next <= next_frame_slot(frame_count, slots);
+          frame_assist <= next_frame_slot(frame_count, slots);
+          frames_run <= 1'b0;
+        end
+      end
 
-        // TIMING PHASE
-        F_ARGMAX: begin
-          if (timing_sum > shift_best) begin
-            shift_best <= timing_sum;
-            shift <= 3'(argmax) - 3'sd2;
-          end
-          argmax <= argmax + 3'd1;
-          if (argmax == 3'd4) step <= F_SHIFT;
+      // PROGRAM LOADS
+      case (load)
+        L_ASSIST_INDEX: assist_record.index <= accumulator[31:16];
+        L_ASSIST_DELAY: {assist_record.delay_int, assist_record.delay_frac} <= accumulator[31:8];
+        L_ASSIST_PHASE: assist_record.phase <= accumulator[31:0];
+        L_ASSIST_FREQ:  assist_record.freq <= accumulator[31:0];
+        L_EVENT:        event_index <= accumulator[31:16];
+        L_OUTLIER:      outlier_count <= outlier_count + 2'd1;
+        L_OUTLIER_CLEAR: outlier_count <= '0;
+        L_SHIFT: begin
+          shift <= accumulator[2:0];
+          shift_step <= 1'b1;
         end
-        F_SHIFT: begin
-          block_end <= block_end + 16'd2048 + 16'($signed(shift));
-          step <= F_IDLE;
-        end
-
-        // COARSE AND FINE BLOCKS
-        F_FIRST: step <= F_FIRST2;
-        F_FIRST2: begin
-          fsm_address <= 2'b01;
-          cordic_x <= 30'(acc_i);
-          cordic_y <= 30'(acc_q);
-          hold_i <= 27'(acc_i);
-          hold_q <= 27'(acc_q);
-          cordic_start <= coarse_block;
-          step <= F_GAP;
-        end
-        F_GAP: step <= F_SECOND;
-        F_SECOND: if (cordic_done || !coarse_block) begin
-          first_angle <= cordic_angle;
-          cordic_x <= 30'(acc_i);
-          cordic_y <= 30'(acc_q);
-          hold_i <= hold_i + 27'(acc_i);
-          hold_q <= hold_q + 27'(acc_q);
-          cordic_start <= coarse_block;
-          fsm_address <= 2'b10;
-          step <= F_BLOCK;
-        end
-        F_BLOCK: if (cordic_done || !coarse_block) begin
-          second_angle <= cordic_angle;
-          cordic_x <= 30'(hold_i);
-          cordic_y <= 30'(hold_q);
-          cordic_start <= 1'b1;
-          step <= F_EARLY;
-        end
-        F_EARLY: if (cordic_done) begin
-          previous_angle <= block_angle;
-          block_angle <= cordic_angle;
-          centre_magnitude <= cordic_magnitude;
-          fsm_address <= 2'b11;
-          cordic_x <= 30'(acc_i);
-          cordic_y <= 30'(acc_q);
-          cordic_start <= coarse_block;
-          step <= coarse_block ? F_LATE : F_SUMS;
-        end
-        F_LATE: if (cordic_done) begin
-          early_magnitude <= cordic_magnitude;
-          cordic_x <= 30'(acc_i);
-          cordic_y <= 30'(acc_q);
-          cordic_start <= 1'b1;
-          step <= F_SIDE;
-        end
-        F_SIDE: if (cordic_done) begin
-          early_sum <= 36'(coarse_total[0]);
-          centre_sum <= 36'(coarse_total[1]);
-          late_sum <= 36'(coarse_total[2]);
-          slope_sum <= (first_block ? 19'sd0 : slope_sum) + 19'(frame_block ? SLOPE_FRAME : SLOPE_REGULAR);
-          step <= F_SUMS;
-        end
-        F_SUMS: begin
-          half_difference <= $signed(second_angle - first_angle);
-          fine_term <= $signed(block_angle - previous_angle);
-          step <= F_SUMS2;
-        end
-        F_SUMS2: begin
-          if (coarse_block) begin
-            coarse_sum <= coarse_total[3];
-            fine_sum <= '0;
-          end
-          fine_term <= fine_term - $signed(coarse_sum[31:0]);
-          step <= F_SUMS3;
-        end
-        F_SUMS3: begin
-          if (!coarse_block) fine_sum <= fine_sum + 40'(fine_term);
-          step <= spread_block ? F_SPREAD : last_block ? F_FINISH : F_IDLE;
-        end
-
-        // FRACTIONAL TIMING AND BIAS
-        F_SPREAD: begin
-          numerator <= 37'(late_sum) - 37'(early_sum);
-          denominator <= 37'(centre_sum) + 37'(centre_sum) - 37'(early_sum);
-          step <= F_SIGN;
-        end
-        F_SIGN: begin
-          logic signed [36:0] size;
-          size = numerator < 0 ? -numerator : numerator;
-          denominator <= denominator - 37'(late_sum);
-          negative <= numerator < 0;
-          dividend <= 44'(size) << 7;
-          step <= F_SHIFTED;
-          divide_bit <= 4'd8;
-          quotient <= '0;
-        end
-        F_SHIFTED: begin
-          divisor <= 44'(denominator) << 8;
-          step <= F_DIVIDE;
-        end
-        F_DIVIDE: begin
-          // restoring division, a quotient of 256 or more saturates
-          logic [44:0] remainder;
-          remainder = {1'b0, dividend} - {1'b0, divisor};
-          if (denominator[36] || denominator == '0) begin
-            quotient <= '0;
-            step <= F_BIAS;
-          end else if (divide_bit == 4'd8) begin
-            if (!remainder[44]) begin
-              quotient <= 9'd256;
-              step <= F_BIAS;
-            end
-          end else if (!remainder[44]) begin
-            dividend <= remainder[43:0];
-            quotient[divide_bit] <= 1'b1;
-          end
-          divisor <= divisor >> 1;
-          divide_bit <= divide_bit - 4'd1;
-          if (divide_bit == 4'd0) step <= F_BIAS;
-        end
-        F_BIAS: begin
-          fraction <= negative ? -$signed({1'b0, quotient}) : $signed({1'b0, quotient});
-          multiply_a <= negative ? -18'($signed({1'b0, quotient})) : 18'($signed({1'b0, quotient}));
-          multiply_b <= 18'(slope_sum >>> 1);
-          step <= F_BIAS2;
-        end
-        F_BIAS2: step <= F_BIAS3;
-        F_BIAS3: begin
-          // from here on the coarse sum holds the phase advance per slot
-          coarse_sum <= (coarse_sum >>> 1) + (40'(product) <<< 8);
-          step <= F_IDLE;
-        end
-
-        // TRACK START AND ACQUISITION ASSIST
-        F_FINISH: begin
-          advance <= 41'(coarse_sum) + 41'(fine_sum >>> 3);
-          step <= F_FINISH2;
-        end
-        F_FINISH2: begin
-          logic signed [40:0] shifted;
-          shifted = advance >>> 11;
-          if (!shifted[40] && |shifted[39:23]) freq <= FREQ_LIMIT;
-          else if (shifted[40] && (!(&shifted[39:23]) || shifted[22:0] == '0)) freq <= -FREQ_LIMIT;
-          else freq <= 24'(shifted);
-          tau <= {24'({block_last - 16'd126, 8'h80}) + 24'(fraction), 8'h00};
-          frame_count <= frame_slot;
-          frame_steps <= '0;
-          step <= F_FRAMES;
-        end
-        F_FRAMES: begin
-          // frame slots of the track start and of the assisted slot, 8 and 9 ahead
-          frame_count <= next_frame_slot(frame_count, slots);
-          frame_steps <= frame_steps + 4'd1;
-          if (frame_steps == 4'd7) frame_slot <= next_frame_slot(frame_count, slots);
-          if (frame_steps == 4'd8) begin
-            frame_next <= next_frame_slot(frame_count, slots);
-            frame_assist <= next_frame_slot(frame_count, slots);
-            step <= F_FINISH3;
-          end
-        end
-        F_FINISH3: begin
-          centre <= (30'(freq) <<< 6) - 30'(freq);
-          count_step <= difference(tau[31:16], block_last - 16'd126);
-          partial <= '0;
-          tau_next <= {tau[31:27] + 5'd9, tau[26:0]};
-          step <= F_FINISH4;
-        end
-        F_FINISH4: begin
-          centre <= centre - (30'(freq) >>> 1);
-          rounded_next <= tau_next[31:8] + 24'(tau_next[7]);
-          step <= F_FINISH5;
-        end
-        F_FINISH5: begin
-          theta <= block_angle - 32'(centre);
-          if (multiple_done) begin
-            step <= F_FINISH6;
-          end else begin
-            partial <= multiple_sum;
-            count_step <= count_step - (multiple_negative ? -16'sd1 : 16'sd1);
-          end
-        end
-        F_FINISH6: begin
-          theta <= phase_sum;
-          step <= F_FINISH7;
-        end
-        F_FINISH7: begin
-          phase_next <= phase_sum;
-          event_index <= {tau_next[31:25] + 7'(CONSUME_OFFSET >> 9), tau_next[24:16]};
-          amp <= '0;
-          period_delta <= '0;
-          outlier_count <= '0;
-          step <= F_FINISH8;
-        end
-        F_FINISH8: begin
+        L_ASSIST: begin
           // The track starts on the slot before the assisted one, eight slots on.
           assist_record.acquired <= 1'b1;
-          assist_record.index <= {tau_next[31:26] - 6'd1, tau_next[25:16]};
           assist_record.tag <= {7'(LAST_BLOCK + 9), 9'd0};
           assist_record.frame_slot <= frame_assist;
-          assist_record.delay_int <= rounded_next[23:8];
-          assist_record.delay_frac <= rounded_next[7:0];
-          assist_record.phase <= phase_sum;
-          assist_record.freq <= freq_word;
           assist_pending <= 1'b1;
           assist_release <= block_last + 16'(2 + ASSIST_DELAY);
           stop_pending <= 1'b0;
-          tau <= {tau[31:30] + 2'd1, tau[29:0]};
-          theta <= phase_next;
-          store_written <= '{default: '0};
           emitter_reset <= 1'b1;
-          step <= F_IDLE;
         end
-
-        // TRACK STEP
-        F_PREDICT: begin
-          tau_work <= tau + (32'd2048 << 16) + 32'($signed(period_delta));
-          theta_work <= phase_sum;
-          step <= F_PREDICT2;
+        L_STOP: begin
+          assist_record.acquired <= 1'b0;
+          assist_record.index <= accumulator[31:16];
+          assist_record.tag <= {slot + 7'd9, 9'd0};
+          assist_record.frame_slot <= '0;
+          stop_pending <= 1'b1;
         end
-        F_PREDICT2: begin
-          predicted <= tau_work[31:16];
-          measured_time <= {chosen.index, chosen.frac, 8'd0};
-          count_step <= difference(tau_work[31:16], tau[31:16]) - 16'sd2048;
-          partial <= '0;
-          cordic_x <= 30'(chosen.pilot_i) <<< 10;
-          cordic_y <= 30'(chosen.pilot_q) <<< 10;
-          cordic_start <= chosen_enable;
-          step <= F_PREDICT3;
-        end
-        F_PREDICT3: begin
-          if (multiple_done) begin
-            step <= F_PREDICT4;
-          end else begin
-            partial <= multiple_sum;
-            count_step <= count_step - (multiple_negative ? -16'sd1 : 16'sd1);
-          end
-        end
-        F_PREDICT4: begin
-          theta_work <= phase_sum;
-          step <= chosen_enable ? F_VECTOR : F_COMMIT;
-        end
-        F_VECTOR: if (cordic_done) begin
-          logic signed [30:0] rounded_magnitude;
-          measured_phase <= chosen.phase + cordic_angle;
-          timing_error <= $signed(measured_time - tau_work);
-          offset <= $signed(measured_time - {predicted, 16'd0}) >>> 8;
-          rounded_magnitude = (31'(cordic_magnitude) + 31'sd1024) >>> 11;
-          magnitude_half <= !rounded_magnitude[30] && |rounded_magnitude[29:18] ? 18'd262143
-                          : rounded_magnitude < 0 ? 18'd0 : 18'(rounded_magnitude);
-          step <= F_VECTOR2;
-        end
-        F_VECTOR2: begin
-          multiply_a <= 18'(freq >>> 6);
-          multiply_b <= !offset[31] && |offset[30:17] ? 18'sd131071 : offset[31] && !(&offset[30:17]) ? -18'sd131072
-                      : 18'(offset);
-          step <= F_ERROR;
-        end
-        F_ERROR: step <= F_PRODUCT;
-        F_PRODUCT: begin
-          logic [34:0] scaled;
-          predicted_phase <= theta_work + 32'(product >>> 2);
-          scaled = (35'(amplitude_product) + 35'd16384) >> 15;
-          amplitude <= |scaled[34:17] ? 18'sd131071 : 18'(scaled);
-          step <= F_PRODUCT2;
-        end
-        F_PRODUCT2: begin
-          phase_error <= $signed(measured_phase - predicted_phase);
-          amplitude_step <= 19'(amplitude) - 19'(amp) + (high_snr ? 19'sd1 : 19'sd2);
-          gain_error <= 19'(amplitude) - 19'(amp);
-          step <= F_STEPS;
-        end
-        F_STEPS: begin
-          // carrier and gain loop gains by SNR class of the measurement
-          theta_step <= phase_error >>> (middle_snr ? 1 : 2);
-          freq_step <= 25'(phase_error >>> (high_snr ? 12 : middle_snr ? 13 : 16));
-          amplitude_step <= amplitude_step >>> (high_snr ? 1 : 2);
-          delta_step <= 33'(period_delta) + 33'(timing_error >>> 8);
-          // a measurement far off the track is not used
-          outlier <= (!phase_error[31] && (|phase_error[30:29] || (phase_error[28] && |phase_error[27:0])))
-                  || (phase_error[31] && !(&phase_error[30:28]))
-                  || gain_error > 19'(amp >>> 2) || gain_error < -19'(amp >>> 2);
-          step <= F_UPDATE;
-        end
-        F_UPDATE: begin
-          // four outliers in a row restart the track from the measurement
-          if (restart) begin
-            tau_work <= time_sum;
-            theta_work <= phase_sum;
-            amp <= amplitude;
-            outlier_count <= '0;
-          end else if (outlier) begin
-            outlier_count <= outlier_count + 2'd1;
-          end else begin
-            logic signed [24:0] next_freq;
-            outlier_count <= '0;
-            tau_work <= time_sum;
-            period_delta <= !delta_step[32] && |delta_step[31:15] ? 16'sd32767
-                          : delta_step[32] && (!(&delta_step[31:15]) || delta_step[14:0] == '0) ? -16'sd32767
-                          : 16'(delta_step);
-            theta_work <= phase_sum;
-            next_freq = 25'(freq) + freq_step;
-            freq <= !next_freq[24] && next_freq[23] ? FREQ_LIMIT
-                  : next_freq[24] && (!next_freq[23] || next_freq[22:0] == '0) ? -FREQ_LIMIT
-                  : 24'(next_freq);
-            amp <= amp + 18'(amplitude_step);
-          end
-          step <= F_MOVE;
-        end
-        F_MOVE: begin
-          logic signed [15:0] moved;
-          moved = difference(tau_work[31:16], predicted);
-          multiply_a <= 18'(freq >>> 6);
-          multiply_b <= !moved[15] && |moved[14:7] ? 18'sd127 : moved[15] && !(&moved[14:7]) ? -18'sd128 : 18'(moved);
-          step <= F_ANCHOR;
-        end
-        F_ANCHOR: step <= F_WAIT;
-        F_WAIT: begin
-          theta_work <= phase_sum;
-          step <= F_COMMIT;
-        end
-        F_COMMIT: begin
-          tau <= tau_work;
-          theta <= theta_work;
-          step <= F_RECORD;
-        end
-        F_RECORD: begin
-          tau_next <= tau + (32'd2048 << 16) + 32'($signed(period_delta));
-          rounded_now <= tau[31:8] + 24'(tau[7]);
-          phase_next <= phase_sum;
-          phase_now <= theta - (freq_word << 10);
-          step <= F_RECORD2;
-        end
-        F_RECORD2: begin
-          rounded_next <= tau_next[31:8] + 24'(tau_next[7]);
-          count_step <= difference(tau_next[31:16], tau[31:16]) - 16'sd2048;
-          partial <= '0;
-          step <= F_RECORD3;
-        end
-        F_RECORD3: begin
-          if (multiple_done) begin
-            step <= F_RECORD4;
-          end else begin
-            partial <= multiple_sum;
-            count_step <= count_step - (multiple_negative ? -16'sd1 : 16'sd1);
-          end
-        end
-        F_RECORD4: begin
-          phase_next <= phase_sum;
-          event_index <= {tau_next[31:25] + 7'(CONSUME_OFFSET >> 9), tau_next[24:16]};
-          step <= F_EMIT;
-        end
-        F_EMIT: begin
-          store_written[0][slot[2:0] + 3'd1] <= 1'b1;
-          store_final[0][slot[2:0] + 3'd1] <= final_record;
-          store_written[1][slot[2:0]] <= 1'b1;
-          store_final[1][slot[2:0]] <= final_record;
-          if (final_record) begin
-            assist_record <= '0;
-            assist_record.index <= {tau[31:26] + 6'd17, tau[25:16]};
-            assist_record.tag <= {slot + 7'd9, 9'd0};
-            stop_pending <= 1'b1;
-          end
-          step <= F_IDLE;
-        end
-        default: step <= F_IDLE;
+        default: ;
       endcase
     end
   end
 
-  assign record_enable = !final_record && started && good >= 7'(ENABLE_COUNT);
+  // STORE AND RING FLAGS
+  // These flags are cleared when a track starts and read only while it runs, so they need no
+  // reset, and the clear is the flip-flops' own synchronous reset. A measurement that arrives
+  // in the cycle of the clear is dropped.
+  logic clear_locked;
+  assign clear_locked = decision_event && accept_q && final_block;
 
-  always_comb begin
-    record_next.enable = record_enable;
-    record_next.index = {tau_next[31:26] - 6'd1, tau_next[25:16]};
-    record_next.slot = slot + 7'd1;
-    record_next.frame_slot = frame_next;
-    record_next.delay_int = rounded_next[23:8];
-    record_next.delay_frac = rounded_next[7:0];
-    record_next.phase = phase_next;
-    record_next.freq = freq;
-    record_next.gain = amp;
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++)
+      for (int k = 0; k < 16; k++)
+        if (clear_locked) ring_locked[p][k] <= 1'b0;
+        else if (meas[p].strobe && meas[p].tag[12:9] == 4'(k)) ring_locked[p][k] <= meas[p].locked;
 
-    record_now = record_next;
-    record_now.index = {tau[31:26] - 6'd1, tau[25:16]};
-    record_now.slot = slot;
-    record_now.frame_slot = frame_slot;
-    record_now.delay_int = rounded_now[23:8];
-    record_now.delay_frac = rounded_now[7:0];
-    record_now.phase = phase_now;
+    if (load == L_ASSIST) begin
+      store_written <= '0;
+      held_written <= 1'b0;
+    end else if (load == L_EMIT_NOW) begin
+      store_written[slot[2:0]] <= 1'b1;
+    end else if (load == L_EMIT_NEXT) begin
+      held_written <= 1'b1;
+    end
+    if (load == L_EMIT_NOW) store_final[slot[2:0]] <= final_record;
+    if (load == L_EMIT_NEXT) held_final <= final_record;
   end
+
+  // RECORD FIELDS
+  logic [15:0] record_index, held_index, held_target;
+  logic [23:0] record_delay, held_delay;
+  logic [31:0] record_phase, held_phase;
+
+  always_ff @(posedge clk) begin
+    case (load)
+      L_RECORD_INDEX: record_index <= accumulator[31:16];
+      L_RECORD_DELAY: record_delay <= accumulator[31:8];
+      L_RECORD_PHASE: record_phase <= accumulator[31:0];
+      L_HELD_INDEX:   held_index <= accumulator[31:16];
+      L_HELD_TARGET:  held_target <= accumulator[31:16];
+      L_HELD_DELAY:   held_delay <= accumulator[31:8];
+      L_HELD_PHASE:   held_phase <= accumulator[31:0];
+      L_FREQ:         freq <= accumulator[23:0];
+      L_AMP:          amp <= accumulator[17:0];
+      default: ;
+    endcase
+  end
+
+  assign record_enable = !final_record && started && |good[6:2];   // at least four updates
 
   // RECORD EMITTERS
   // Stage 1 records leave on the pass 2 timeline and stage 2 records on pass 3, each 256 samples
@@ -1272,18 +1253,22 @@ module estimator
     logic [2:0]   out_slot;
     logic [15:0]  target, index;
     logic [22:0]  next_head;                // index and slot for the emitter
-    record_t      record, written;
-    logic [2:0]   write_slot;
-
-    assign written = k == 0 ? record_next : record_now;
-    assign write_slot = k == 0 ? slot[2:0] + 3'd1 : slot[2:0];
+    record_t      record;
 
     if (k == 0) begin : single
-      record_t held;
+      logic               held_enable;
+      logic [6:0]         held_slot;
+      logic [3:0]         held_frame_slot;
+      logic signed [23:0] held_freq;
+      logic signed [17:0] held_gain;
       always_ff @(posedge clk)
-        if (step == F_EMIT) held <= written;
-      assign next_head = {held.index, held.slot};
-      assign record = held;
+        if (load == L_EMIT_NEXT)
+          {held_enable, held_slot, held_frame_slot, held_freq, held_gain}
+            <= {record_enable, slot + 7'd1, frame_next, freq, amp};
+      assign record = '{held_enable, held_index, held_slot, held_frame_slot, held_delay[23:8],
+                        held_delay[7:0], held_phase, held_freq, held_gain};
+      assign next_head = {held_index, held_slot};
+      assign target = held_target;   // index less RECORD_LEAD, from the program
     end else begin : store
       typedef struct packed {
         logic               enable;
@@ -1295,16 +1280,17 @@ module estimator
         logic signed [17:0] gain;
       } body_t;
 
-      (* ram_style = "block" *) body_t bodies [8];
-      logic [22:0] heads [8];
+      // A write never meets a read of the same slot, so the read-first bypass is left out.
+      (* ram_style = "block", no_rw_check *) body_t bodies [8];
+      logic [19:0] heads [8];             // index and the slot count above the store address
       logic [22:0] out_head;
       body_t       body;
 
       always_ff @(posedge clk)
-        if (step == F_EMIT) begin
-          bodies[write_slot] <= '{written.enable, written.frame_slot, written.delay_int, written.delay_frac,
-                                  written.phase, written.freq, written.gain};
-          heads[write_slot] <= {written.index, written.slot};
+        if (load == L_EMIT_NOW) begin
+          bodies[slot[2:0]] <= '{record_enable, frame_slot, record_delay[23:8], record_delay[7:0],
+                                 record_phase, freq, amp};
+          heads[slot[2:0]] <= {record_index, slot[6:3]};
         end
 
       // The block RAM is read at the slot being sent, so its output is ready with the strobe.
@@ -1313,13 +1299,13 @@ module estimator
         if (emitter_fire[k]) out_head <= next_head;
       end
 
-      assign next_head = heads[emitter_slot[2:0]];
+      assign next_head = {heads[emitter_slot[2:0]], emitter_slot[2:0]};
+      always_ff @(posedge clk) target <= {next_head[22:15] - 8'(RECORD_LEAD >> 8), next_head[14:7]};
       always_comb begin
         record = '{body.enable, out_head[22:7], out_head[6:0], body.frame_slot, body.delay_int,
                    body.delay_frac, body.phase, body.freq, body.gain};
       end
     end
-
     assign strobe = k == 0 ? pass2_strobe : pass3_strobe;
     assign index = k == 0 ? pass2_index : pass3.index;
     assign emitter_fire[k] = active && !fired && strobe && ready && difference(index, target) >= 0;
@@ -1339,8 +1325,7 @@ module estimator
     end
 
     always_ff @(posedge clk) begin
-      target <= {next_head[22:15] - 8'(RECORD_LEAD >> 8), next_head[14:7]};
-      ready <= store_written[k][emitter_slot[2:0]] && next_head[6:0] == emitter_slot;
+      ready <= (k == 0 ? held_written : store_written[emitter_slot[2:0]]) && next_head[6:0] == emitter_slot;
       if (emitter_fire[k]) out_slot <= emitter_slot[2:0];
     end
 
@@ -1360,14 +1345,14 @@ module estimator
         end else if (emitter_fire[k]) begin
           emitter_slot <= emitter_slot + 7'd1;
           fired <= 1'b1;
-          if (store_final[k][emitter_slot[2:0]]) active <= 1'b0;
+          if (k == 0 ? held_final : store_final[emitter_slot[2:0]]) active <= 1'b0;
         end
       end
     end
   end
 
   // The stop assist leaves with the last stage 1 record.
-  assign stop_release = emitter_fire[0] && store_final[0][emitters[0].emitter_slot[2:0]] && stop_pending;
+  assign stop_release = emitter_fire[0] && held_final && stop_pending;
 
   for (genvar p = 0; p < PASSES; p++) begin : assists
     assign assist[p] = assist_record;

@@ -7,43 +7,14 @@ module estimator_cordic (
   input  logic signed [29:0]  y_in,
   output logic                done,
   output logic [31:0]         angle,
-  output logic signed [29:0]  magnitude
+  output logic signed [29:0]  magnitude,
+  output logic [4:0]          rotation_step,   // arctangent table address
+  input  logic [31:0]         rotation         // atan(2^-i), one cycle after its address
 );
-
-  // ARCTANGENT TABLE
-  // atan(2^-i) in 2^32 units per turn
-  function automatic logic [31:0] arctangent(input logic [4:0] i);
-    case (i)
-      5'd0:  arctangent = 32'd536870912;
-      5'd1:  arctangent = 32'd316933406;
-      5'd2:  arctangent = 32'd167458907;
-      5'd3:  arctangent = 32'd85004756;
-      5'd4:  arctangent = 32'd42667331;
-      5'd5:  arctangent = 32'd21354465;
-      5'd6:  arctangent = 32'd10679838;
-      5'd7:  arctangent = 32'd5340245;
-      5'd8:  arctangent = 32'd2670163;
-      5'd9:  arctangent = 32'd1335087;
-      5'd10: arctangent = 32'd667544;
-      5'd11: arctangent = 32'd333772;
-      5'd12: arctangent = 32'd166886;
-      5'd13: arctangent = 32'd83443;
-      5'd14: arctangent = 32'd41722;
-      5'd15: arctangent = 32'd20861;
-      5'd16: arctangent = 32'd10430;
-      5'd17: arctangent = 32'd5215;
-      5'd18: arctangent = 32'd2608;
-      5'd19: arctangent = 32'd1304;
-      5'd20: arctangent = 32'd652;
-      5'd21: arctangent = 32'd326;
-      5'd22: arctangent = 32'd163;
-      default: arctangent = 32'd81;
-    endcase
-  endfunction
 
   logic signed [29:0] x, y, x_sum, y_sum;
   logic [29:0]        x_operand, y_operand;   // shifted and already inverted for a subtraction
-  logic [31:0]        z, z_sum, rotation;
+  logic [31:0]        z, z_sum;
   logic [4:0]         step, shifts;
   logic               busy, load, add, negative, sign;
 
@@ -141,9 +112,9 @@ module estimator_cordic (
       x_operand <= {x_operand[29], x_operand[29:1]};
       y_operand <= {y_operand[29], y_operand[29:1]};
     end
-    rotation <= arctangent(load ? 5'd0 : add ? step + 5'd1 : step);
   end
 
+  assign rotation_step = load ? 5'd0 : add ? step + 5'd1 : step;
   assign angle = z;
   assign magnitude = x;
 

@@ -12,8 +12,10 @@ all: test
 
 lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module estimator $(RTL)
+	python3 $(ROOT)/tools/gen_estimator_microcode.py --check
 
 $(BUILD)/sim/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp $(MODEL)
+	mkdir -p $(BUILD)/sim
 	verilator --cc --exe --build -O2 -j 8 -Wno-fatal --top-module estimator_harness \
 	  -CFLAGS "-O2 -std=c++17 -I$(abspath $(ROOT))/model/include" \
 	  --Mdir $(BUILD)/sim -o Vestimator_harness $(RTL) estimator_harness.sv harness.cpp $(abspath $(MODEL))
@@ -23,6 +25,7 @@ test: $(BUILD)/sim/Vestimator_harness
 
 # The same comparison with the carry-cell adders that synthesis builds under FSIC_FUSED_CARRY.
 $(BUILD)/sim_fused/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp CCU2C.sv $(MODEL)
+	mkdir -p $(BUILD)/sim_fused
 	verilator --cc --exe --build -O2 -j 8 -Wno-fatal --top-module estimator_harness -DFSIC_FUSED_CARRY \
 	  -CFLAGS "-O2 -std=c++17 -I$(abspath $(ROOT))/model/include" \
 	  --Mdir $(BUILD)/sim_fused -o Vestimator_harness CCU2C.sv $(RTL) estimator_harness.sv harness.cpp $(abspath $(MODEL))
