@@ -19,8 +19,9 @@ module estimator_cordic (
   logic               busy, load, add, negative, sign;
 
   // CONTROL
-  // Iteration i shifts its operands right by one bit per cycle for i cycles, then adds. The load
-  // cycle after start negates a vector in the left half-plane through the same adders.
+  // Iteration i shifts its operands right by i places, four per cycle while four or more remain
+  // and then one, and adds. The load cycle after start negates a vector in the left half-plane
+  // through the same adders.
   assign add = busy && shifts == '0;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -47,7 +48,7 @@ module estimator_cordic (
           done <= 1'b1;
         end
       end else if (busy) begin
-        shifts <= shifts - 5'd1;
+        shifts <= shifts - (|shifts[4:2] ? 5'd4 : 5'd1);
       end
     end
   end
@@ -108,6 +109,9 @@ module estimator_cordic (
       z <= z_sum;
       x_operand <= y_sum ^ {30{y_sum[29]}};
       y_operand <= x_sum ^ {30{!y_sum[29]}};
+    end else if (busy && |shifts[4:2]) begin
+      x_operand <= {{4{x_operand[29]}}, x_operand[29:4]};
+      y_operand <= {{4{y_operand[29]}}, y_operand[29:4]};
     end else if (busy) begin
       x_operand <= {x_operand[29], x_operand[29:1]};
       y_operand <= {y_operand[29], y_operand[29:1]};
