@@ -10,7 +10,7 @@ mkdir -p "$out"
 # PLACE AND ROUTE
 PLACEMENT_CSV="$out/placement.csv" CLOCK_LOADS_CSV="$out/clock_loads.csv" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
   --json "$json" --lpf constraints/fusilier.lpf \
-  --placer static --seed "$seed" \
+  --placer static --router router2 --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/fusilier.config" \
   --post-route flow/dump_placement.py \

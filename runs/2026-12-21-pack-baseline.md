@@ -54,6 +54,19 @@ The whole image was packed again after each step, with the same commands:
 
 At d39071b synthesis took 1,428 s and gave 39,484 LUT4, 17,718 CCU2C and 760 TRELLIS_DPR16X4. At f083c5d, after a fourth small round on the demodulator (3,226 cells placed) and the estimator (6,835), the image is still 248 cells over the device and, at a routable share of about 85 %, about 12,800 cells over what can be routed. The estimator (four times 7,343) and the demodulator (twelve times 3,352) are still where the excess is; the estimator's sequencer, in which every state has its own adders, is its largest part. The yosys options of synth_lattice were tried on both units alone: `-dff` changed their cell counts by under 1 %, so the flow was left as it is.
 
+## Fifth round
+
+The last round counted what the packer adds. nextpnr-ecp5 0.11 gives every carry chain a feed-in and a feed-out carry cell, even with a constant carry-in and an unused carry-out, and a TRELLIS_DPR16X4 costs 6 logic cells rather than 4. Independent sums were therefore put on shared chains, split by a junction bit (`remod_fused_adder`, parameter `JUNCTION`), and the estimator's sequencer became a microcoded machine on one 44-bit adder with its registers in distributed RAM and its program in an EBR.
+
+| Unit | Before | After | EBRs each |
+|---|---|---|---|
+| Link demodulator | 3,226 | 2,774 | 7 |
+| Estimator | 6,835 | 3,384 | 8 |
+| Remodulator | 1,560 | 1,187 | 6 |
+| Residual subtractor | 842 | 594 | 16 |
+
+Each unit stays bit-exact with its model and above 107 MHz out of context. A trial synthesis of these versions, before they were committed, packed to 63,538 logic cells (76 %), 57,716 flip-flops and 205 of the 208 EBRs. The figures of the committed image are in the grade 8 place-and-route record of the same day.
+
 ## Place and route attempt
 
 At d39071b we also started `flow/pnr.sh build/synth/fusilier.json 8 1 build/pnr/grade8_seed1` (the full-size flow with the committed seed and no allow options), under a 15-minute limit, to see how the placer fails. It packed and started the static placer with these group loads, and was still placing when the limit stopped it:
