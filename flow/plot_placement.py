@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+import json
+import re
 import struct
 import sys
 import zlib
@@ -40,11 +42,25 @@ def write_png(path, width, height, pixels):
     Path(path).write_bytes(b"\x89PNG\r\n\x1a\n" + chunk(b"IHDR", header) + chunk(b"IDAT", zlib.compress(raw, 9)) + chunk(b"IEND", b""))
 
 
-def main():
+def read_cells(path):
+    # A placed design written by nextpnr --write carries each cell's bel as X<x>/Y<y>/<site>.
+    if path.suffix == ".json":
+        cells = []
+        for module in json.loads(path.read_text())["modules"].values():
+            for name, cell in module["cells"].items():
+                match = re.match(r"X(\d+)/Y(\d+)/", cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+                if match:
+                    cells.append((name, cell["type"], int(match[1]), int(match[2])))
+        return cells
     cells = []
-    for line in Path(sys.argv[1]).read_text().splitlines():
+    for line in path.read_text().splitlines():
         name, kind, x, y = line.rsplit(",", 3)
         cells.append((name, kind, int(x), int(y)))
+    return cells
+
+
+def main():
+    cells = read_cells(Path(sys.argv[1]))
     if not cells:
         sys.exit("plot_placement: no placed cells")
     width = (max(c[2] for c in cells) + 1) * SCALE
