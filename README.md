@@ -20,7 +20,7 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr` | Full place and route on grade 8 with the committed seed (`flow/seed.txt`), no allow-fail or allow-unconstrained option, bitstream, timing and crossing checks, placement picture, into `build/pnr/` |
+| `make pnr` | Full place and route on grade 8 with the committed seed (`flow/seed.txt`), static placer and router2, no allow-fail or allow-unconstrained option, bitstream, timing and crossing checks, placement picture, into `build/pnr/`; nextpnr stops after four hours (`PNR_TIME_LIMIT`, in seconds) |
 | `make pnr-seeds SEEDS="1 2 3 4"` | The same on several seeds side by side, with the release rule (committed seed and one of three others) |
 | `make model` | The rumur model check of the frame-buffer ownership protocol |
 | `make -C model` | The C++ model and its tools (`build/model/fsic_channel`, `fsic_receiver`, `fsic_vectors`) |
@@ -42,8 +42,8 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link (`tests/cases/ci_units.txt` in the CI model check, commit d39071b); worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency); not measured at the RGMII pins of the RTL |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface, 32 pins checked against the Trellis database |
 | Top-level testbench against the model | 9 targets in CI, all passing at commit d39071b | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; 341 datagrams of four links in `make -C tb/top four_links` (outside CI) |
-| Fit on the LFE5U-85F | not met | 83,888 of 83,640 logic cells (100.3 %), 63,770 flip-flops, 165 of 208 EBRs, 136 of 156 multipliers, commit f083c5d (`runs/2026-12-21-pack-baseline.md`) |
-| Grade 8 timing of the whole image | not run | waits for the fit; each unit meets 107 MHz (dsp units) or its clock plus a third out of context |
+| Fit on the LFE5U-85F | packs and places | 62,646 of 83,640 logic cells (74.9 %), 56,768 flip-flops, 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 18af3bb (`runs/2026-12-21-grade8-route-attempt.md`, area history in `runs/2026-12-21-pack-baseline.md`) |
+| Grade 8 place and route of the whole image | not met: routing does not converge | router2 stalls at 28,000 to 31,000 overused wires after 7 or 8 iterations on seeds 1 and 2 and then diverges, commit 18af3bb (`runs/2026-12-21-grade8-route-attempt.md`); no clock, hold, worst-path or routed-crossing figures and no bitstream; each unit meets 107 MHz (dsp units) or its clock plus a third out of context |
 | Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
 
 ## Known issues
@@ -52,8 +52,8 @@ Targets missed, failing tests and parts not built, each with its reason. The fai
 
 Targets missed:
 
-1. The image does not fit the LFE5U-85F: packing at commit f083c5d needs 83,888 of the device's 83,640 logic cells, and routing needs well under that. The demodulators and estimators are two to six times their estimates. Successive versions of the demodulator (4,895, 4,241, 3,352 and 3,226 logic cells out of context), the remodulator (2,028, 2,160 and 1,560) and the estimator (9,538, 9,193, 7,343 and 6,835) have been made, each keeping its unit bit-exact with the model (`runs/2026-12-21-pack-baseline.md`). What limits the demodulator now is its per-pilot-block engine (about 930 cells) and its selects and normalisers; what limits the estimator is its sequencer, in which every step has its own adders.
-2. Because of the fit, the whole image has not been placed and routed: no grade 8 clock, hold or routed crossing figures exist, `constraints/crossings.csv` (the routed-delay bounds that `flow/check_crossings.py` reads) is not written, and no bitstream has been made.
+1. The whole image does not route on grade 8. It packs to 62,646 logic cells (74.9 %) and places, but router2 stalls at 28,000 to 31,000 overused wires on seeds 1 and 2 and then diverges (36,000 to 40,000 by its twelfth iteration), and router1 made no headway (`runs/2026-12-21-grade8-route-attempt.md`, commit 18af3bb). router2's congestion maps show the overuse spread over the whole die, mostly in the slices' local input wires and the short V02 and H06 segments, with none on the block RAM and multiplier pins, so the image asks for more routing than the fabric has at this density. So no grade 8 clock, hold, worst-path or routed crossing figures exist for the whole image, and no bitstream has been made. The crossing table (`constraints/crossings.csv`) was written from, and checked on, a routed trial with links 1 to 3 removed, which is not a product image.
+2. The units are still larger than their estimates after five area rounds (`runs/2026-12-21-pack-baseline.md`): 2,774 logic cells per demodulator against an estimate of 1,800 LUTs, 3,396 per estimator against 1,500, and 1,187 per remodulator against 1,600. The image uses 205 EBRs against the plan's 112, which leaves three, too few for the 16 of the snapshot.
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. The built composition acquires only the strongest link with data (`runs/reference-scenario.md`).
 4. Pilot-only suppression meets 30 dB only once every link is tracked, with no margin on link 3 at stage 1 (30.0 dB); links 2 and 3 miss the 33 dB design figure at stage 1. The four links are acquired one after another, the last at about 19 ms.
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
@@ -62,7 +62,6 @@ Targets missed:
 
 Failing tests (listed misses):
 
-- `synth-pack/packing for the LFE5U-85F`: the fit above.
 - `deframer-unit/descriptor and frame_ok 3 cycles after the last data symbol`, `deframer-unit/no event for the frames lost in the reset` and `deframer-unit/final counts`: the deframer gives its completion events one cycle before the descriptor and for a frame lost in a dsp reset, while the independent testbench expects otherwise; the rule is not settled.
 
 Parts not built:
@@ -76,4 +75,8 @@ Weaknesses found and not yet removed:
 - Demodulator symbol records can come six cycles apart when a link's symbol clock runs fast, not eight as the stream rule first said; the units that read them sample on the strobe.
 - The remodulator's buffer words carry a 3-bit reset life, so a word left unwritten through seven resets can read as valid again.
 - ctrl's view of the dsp reset rises asynchronously, so an event in flight on that edge can be lost.
-- Resource use per unit exceeds the requirements' memory and multiplier estimates (5 EBRs and 8 multipliers per demodulator, 5 EBRs per remodulator); the device totals still fit (165 of 208 EBRs and 136 of 156 multipliers at commit d39071b).
+- Resource use per unit exceeds the requirements' memory and multiplier estimates (7 EBRs and 8 multipliers per demodulator, 6 EBRs per remodulator, 8 per estimator); the device totals fit (205 of 208 EBRs and 136 of 156 multipliers at commit 18af3bb).
+- The top-level testbench simulates the plain form of the adders. The carry-cell form that synthesis builds (`FSIC_FUSED_CARRY`) is covered by each unit's development harness in both forms, by the SAT proofs of every fused adder case and, for the demodulator, by a two-cycle equivalence check of the whole fused unit against the plain one, not by the top-level runs.
+- The demodulator's independent unit testbench passed with a carrier-error fault that the development harness caught during the last area round, so it is weak on that path.
+- The estimator's microcoded track step has about 95 samples of slack before its stage 1 record is due; no test moves the timing by a large amount in one step, so that limit is untested.
+- Shared carry chains carry false paths across their junction bits, which nextpnr times; sums with late inputs must stay at the top of a chain, and nothing checks that automatically.
