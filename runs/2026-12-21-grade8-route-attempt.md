@@ -59,7 +59,7 @@ The placement picture below was drawn from a placement-only run of seed 1 with t
 
 ## Fix that follows
 
-- Spread the placement further than the static placer's 70 % target allows at 75 % logic use, for example with the heap placer and a lower maximum density (`--placer-heap-beta`), and compare the first router2 iterations with the table above before a full run.
+- A first try at spreading did not help. The heap placer with a maximum density of 0.8 (`--placer heap --placer-heap-beta 0.8`, seed 1) left 15 % more wire (922,046 against 800,438) and more overuse after router2's first two iterations (122,388 and 84,828 against 112,716 and 71,254), and was stopped there. Other spreading settings have not been tried.
 - Cut the pin demand where it costs few cells: fused adders whose controls are constant in a unit can go back to plain two-input chains.
 - If neither brings the overuse down to where router2 converges, take the logic use down further, starting with the demodulators (46 % of the congestion by net).
 - Then route again with the committed seed and record clocks, hold and crossings.
