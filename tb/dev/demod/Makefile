@@ -71,25 +71,25 @@ $(BUILD)/link_demodulator.json: $(SYNTH_RTL) $(CCU2C_STUB)
 	  --blackboxed-module CCU2C $(SYNTH_RTL) --top link_demodulator; \
 	  synth_ecp5 -nowidelut -top link_demodulator -json $@; tee -o $(BUILD)/synth_stat.txt stat"
 
-# Each fused adder width and mode that the unit instantiates, as mode:width, against its behavioural form.
-# Every instance must name its width and mode on its first line, or the count check fails.
-UNIT_SOURCES := $(ROOT)/rtl/demod/demod_block_engine.sv $(ROOT)/rtl/demod/link_demodulator.sv
-EQUIVALENCE_CASES := $(shell sed -n 's/.*remod_fused_adder \#(\.WIDTH(\([0-9]*\)), \.MODE(\([0-9]\))).*/\2:\1/p' $(UNIT_SOURCES) | sort -u)
-INSTANCES := $(shell cat $(UNIT_SOURCES) | grep -c 'remod_fused_adder')
-PARSED := $(shell sed -n 's/.*remod_fused_adder \#(\.WIDTH(\([0-9]*\)), \.MODE(\([0-9]\))).*/x/p' $(UNIT_SOURCES) | wc -l)
-equivalence: $(FUSED_ADDER) $(CCU2C_STUB)
-	test -n "$(EQUIVALENCE_CASES)" && test "$(INSTANCES)" = "$(PARSED)" || \
-	  { echo "equivalence: $(INSTANCES) fused adder instances, $(PARSED) with a width and mode"; exit 1; }
+# Every fused adder parameter set that the unit instantiates, read from its elaborated netlist with
+# the adder kept as a black box, against its behavioural form
+ADDER_CASES := $(ROOT)/tb/dev/remod/adder_cases.py
+PROVE := $(ROOT)/tb/dev/remod/prove_fused_adder.sh
+
+$(BUILD)/adder_cases.txt: $(SYNTH_RTL) $(CCU2C_STUB) $(ADDER_CASES)
 	mkdir -p $(BUILD)
-	for case in $(EQUIVALENCE_CASES); do mode=$${case%:*}; width=$${case#*:}; \
-	  yosys -q -l $(BUILD)/equivalence_$${mode}_$${width}.log -p "read_slang -D FSIC_FUSED_CARRY $(CCU2C_STUB) \
-	    $(FUSED_ADDER) --top remod_fused_adder -G WIDTH=$$width -G MODE=$$mode --blackboxed-module CCU2C; \
-	    rename remod_fused_adder gate; read_verilog -D NO_INCLUDES $(CELLS)/cells_sim.v; \
-	    read_slang $(FUSED_ADDER) --top remod_fused_adder -G WIDTH=$$width -G MODE=$$mode; \
-	    rename remod_fused_adder gold; miter -equiv -make_assert gold gate miter; hierarchy -top miter; \
-	    flatten miter; proc; opt_clean; sat -verify -prove-asserts miter" || exit 1; \
+	yosys -q -l $(BUILD)/adder_cases.log -p "read_slang -D FSIC_FUSED_CARRY $(CCU2C_STUB) $(SYNTH_RTL) --top link_demodulator \
+	  --blackboxed-module remod_fused_adder --blackboxed-module CCU2C; write_json $(BUILD)/adders.json"
+	python3 $(ADDER_CASES) $(BUILD)/adders.json > $@.tmp
+	mv $@.tmp $@
+
+equivalence: $(FUSED_ADDER) $(CCU2C_STUB) $(PROVE) $(BUILD)/adder_cases.txt
+	test -s $(BUILD)/adder_cases.txt
+	while IFS=: read width mode junction modes; do \
+	  $(PROVE) $(BUILD)/equivalence_$${mode}_$${width}.log \
+	    -G WIDTH=$$width -G MODE=$$mode -G JUNCTION=$$junction -G MODES=$$modes || exit 1; \
 	  echo "PASS fused adder mode $$mode width $$width"; \
-	done
+	done < $(BUILD)/adder_cases.txt
 
 # The whole fused unit against the plain one, which covers the bits that split the shared chains
 chains: $(SYNTH_RTL) chain_equivalence.sh

@@ -75,23 +75,16 @@ $(OOC)/adder_cases.txt: $(UNITS_RTL) adder_cases.py
 	python3 adder_cases.py $(OOC)/adders_remodulator.json $(OOC)/adders_subtractor.json > $@.tmp
 	mv $@.tmp $@
 
-define prove_adder
-yosys -q -l $(OOC)/equivalence.log -p "read_slang -D FSIC_FUSED_CARRY ccu2c_stub.sv \
-  $(ROOT)/rtl/remod/remod_fused_adder.sv --top remod_fused_adder $(1) --blackboxed-module CCU2C; \
-  rename remod_fused_adder gate; read_verilog -D NO_INCLUDES $$(yosys-config --datdir)/ecp5/cells_sim.v; \
-  read_slang $(ROOT)/rtl/remod/remod_fused_adder.sv --top remod_fused_adder $(1); \
-  rename remod_fused_adder gold; miter -equiv -make_assert gold gate miter; hierarchy -top miter; \
-  flatten miter; proc; opt_clean; sat -verify -prove-asserts miter"
-endef
+PROVE := ./prove_fused_adder.sh
 
-equivalence: $(ROOT)/rtl/remod/remod_fused_adder.sv ccu2c_stub.sv $(OOC)/adder_cases.txt
+equivalence: $(ROOT)/rtl/remod/remod_fused_adder.sv ccu2c_stub.sv prove_fused_adder.sh $(OOC)/adder_cases.txt
 	for case in $(BASIC_CASES); do mode=$${case%:*}; width=$${case#*:}; \
-	  $(call prove_adder,-G WIDTH=$$width -G MODE=$$mode) || exit 1; \
+	  $(PROVE) $(OOC)/equivalence.log -G WIDTH=$$width -G MODE=$$mode || exit 1; \
 	  echo "PASS fused adder mode $$mode width $$width"; \
 	done
 	test -s $(OOC)/adder_cases.txt
 	while IFS=: read width mode junction modes; do \
-	  $(call prove_adder,-G WIDTH=$$width -G MODE=$$mode -G JUNCTION=$$junction -G MODES=$$modes) || exit 1; \
+	  $(PROVE) $(OOC)/equivalence.log -G WIDTH=$$width -G MODE=$$mode -G JUNCTION=$$junction -G MODES=$$modes || exit 1; \
 	  echo "PASS fused adder chain width $$width junctions $$(echo $${junction#*b} | tr -cd 1 | wc -c)"; \
 	done < $(OOC)/adder_cases.txt
 
