@@ -8,15 +8,16 @@ out=$4
 mkdir -p "$out"
 
 # PLACE AND ROUTE
-# The placement is dumped before routing as well, so that a run whose routing does not finish
-# still leaves its picture. The time limit turns a router that does not converge into a failure.
+# The placement and clock loads are dumped before routing, which moves no cell, so that a run
+# whose routing does not finish still leaves its picture. The time limit turns a router that
+# does not converge into a failure.
 PLACEMENT_CSV="$out/placement.csv" CLOCK_LOADS_CSV="$out/clock_loads.csv" \
 timeout "${PNR_TIME_LIMIT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
   --json "$json" --lpf constraints/fusilier.lpf \
   --placer static --router router2 --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/fusilier.config" \
-  --pre-route flow/dump_placement.py --post-route flow/dump_placement.py \
+  --pre-route flow/dump_placement.py \
   -l "$out/nextpnr.log" > /dev/null 2>&1
 route=$?
 echo "nextpnr exit $route" >> "$out/nextpnr.log"
