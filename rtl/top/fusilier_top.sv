@@ -70,9 +70,16 @@ module fusilier_top
     .clk (clk_capture), .reset_in (rst_capture || !capture_config_loaded), .reset_out (capture_hold)
   );
 
+  logic dsp_hold_local;
+
   reset_synchronizer u_dsp_hold (
-    .clk (clk_dsp), .reset_in (rst_dsp || !dsp_config_loaded), .reset_out (dsp_hold)
+    .clk (clk_dsp), .reset_in (rst_dsp || !dsp_config_loaded), .reset_out (dsp_hold_local)
   );
+
+  // The dsp hold reaches about 6,800 flip-flops over the whole die, so it rides a global line
+  // instead of the general routing. The buffer adds no logic, and nextpnr times the path from the
+  // synchronizer through the buffer to every reset input as an ordinary dsp clock path.
+  DCCA u_dsp_hold_buffer (.CLKI (dsp_hold_local), .CE (1'b1), .CLKO (dsp_hold));
 
   // ADC CAPTURE
   logic [6:0] data_delay [4];
