@@ -41,9 +41,9 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Acquisition over +/-25 kHz without alias error | met in the six runs | acquired within 4.25 ms of pass-3 input at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
 | Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link (`tests/cases/ci_units.txt` in the CI model check, commit d39071b); worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency); not measured at the RGMII pins of the RTL |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface, 32 pins checked against the Trellis database |
-| Top-level testbench against the model | 9 targets in CI, all passing at commit aae061a | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; 341 datagrams of four links in `make -C tb/top four_links` (outside CI) |
-| Fit on the LFE5U-85F | packs and places | 62,646 of 83,640 logic cells (74.9 %), 56,768 flip-flops, 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 18af3bb (`runs/2026-12-21-grade8-route-attempt.md`, area history in `runs/2026-12-21-pack-baseline.md`) |
-| Grade 8 place and route of the whole image | not met: routing does not converge | router2 stalls at 28,000 to 31,000 overused wires after 7 or 8 iterations on seeds 1 and 2 and then diverges, commit 18af3bb (`runs/2026-12-21-grade8-route-attempt.md`); no clock, hold, worst-path or routed-crossing figures and no bitstream; each unit meets 107 MHz (dsp units) or its clock plus a third out of context |
+| Top-level testbench against the model | 9 targets in CI, all passing at commit c659316 | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; 341 datagrams of four links in `make -C tb/top four_links` (outside CI) |
+| Fit on the LFE5U-85F | packs and places | 62,672 of 83,640 logic cells (74.9 %), 56,768 flip-flops, 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 5d2c2e3 (`runs/2026-12-21-grade8-routing-trials.md`; area history in `runs/2026-12-21-pack-baseline.md`) |
+| Grade 8 place and route of the whole image | not met: routing does not converge | router2's best is 23,837 to 32,292 overused wires, after which it settles or turns upward, whatever the router weights, with the dsp hold on a global line and in a trial with constant carry inputs off the constant-zero net, commits 18af3bb and 5d2c2e3 (`runs/2026-12-21-grade8-route-attempt.md`, `runs/2026-12-21-grade8-routing-trials.md`); trial images with two and four pass-3 demodulators removed (68 % and 60 % of the logic cells) did not finish either; no clock, hold, worst-path or routed-crossing figures and no bitstream; each unit meets 107 MHz (dsp units) or its clock plus a third out of context |
 | Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
 
 ## Known issues
@@ -52,13 +52,13 @@ Targets missed, failing tests and parts not built, each with its reason. The fai
 
 Targets missed:
 
-1. The whole image does not route on grade 8. It packs to 62,646 logic cells (74.9 %) and places, but router2 stalls at 28,000 to 31,000 overused wires on seeds 1 and 2 and then diverges (36,000 to 40,000 by its twelfth iteration), and router1 made no headway (`runs/2026-12-21-grade8-route-attempt.md`, commit 18af3bb). router2's congestion maps show the overuse spread over the whole die, mostly in the slices' local input wires and the short V02 and H06 segments, with none on the block RAM and multiplier pins, so the image asks for more routing than the fabric has at this density. So no grade 8 clock, hold, worst-path or routed crossing figures exist for the whole image, and no bitstream has been made. The crossing table (`constraints/crossings.csv`) was written from, and checked on, a routed trial with links 1 to 3 removed, which is not a product image.
+1. The whole image does not route on grade 8. It packs to 62,672 logic cells (74.9 %) and places, but router2 does not converge (`runs/2026-12-21-grade8-route-attempt.md`, `runs/2026-12-21-grade8-routing-trials.md`). Three kinds of attempt have missed: router settings on one placement (the default weights turn upward after 8 iterations at about 28,000 overused wires, the alternative weights settle at about 25,500, slower congestion growth and wider bounding boxes track the default; router1 made no headway); taking die-wide nets off the general routing (the dsp hold on a global line, commit 5d2c2e3, best 23,837 at iteration 27 on seed 2 with the alternative weights; the constant-zero net cut from 18,390 to 3,512 pins by tying constant carry inputs high in a map after synthesis, commit c659316, 32,292 at iteration 7 on seed 1 with the default weights, then upward, so the map was taken out again); and lower density (trial images with two and four pass-3 demodulators removed, 67.8 % and 60.1 % of the logic cells: the first turned upward at 9,775, the second came down to 41 overused wires at iteration 68 and then rose, and 797 at best with the carry map). The overuse is spread over the whole die, mostly in the slices' input wires and the V02 and H06 segments. That even the 60 % trial leaves a small set of conflicts unresolved suggests a cause beyond wire supply that has not been found. So no grade 8 clock, hold, worst-path or routed crossing figures exist for the whole image, and no bitstream has been made; the placer's own estimates for the dsp clock are 52.9 to 61.3 MHz against 80 (seeds 1 and 2 at commit 5d2c2e3, with and without the carry map), so timing would also miss. The crossing table (`constraints/crossings.csv`) was written from, and checked on, a routed trial with links 1 to 3 removed, which is not a product image.
 2. The units are still larger than their estimates after five area rounds (`runs/2026-12-21-pack-baseline.md`): 2,774 logic cells per demodulator against an estimate of 1,800 LUTs, 3,396 per estimator against 1,500, and 1,187 per remodulator against 1,600. The image uses 205 EBRs against the plan's 112, which leaves three, too few for the 16 of the snapshot.
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. The built composition acquires only the strongest link with data (`runs/reference-scenario.md`).
 4. Pilot-only suppression meets 30 dB only once every link is tracked, with no margin on link 3 at stage 1 (30.0 dB); links 2 and 3 miss the 33 dB design figure at stage 1. The four links are acquired one after another, the last at about 19 ms.
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
 6. Release checks without a result: the netlist smoke test and the four-state run, because Icarus does not finish building the flat gate-level netlist within an hour; line coverage of the top-level runs (measured before the last demodulator and estimator changes) is 95.0 % overall but 86.2 % (front end), 89.8 % (host) and 89.3 % (estimator), under the 90 % requirement, and the full-length rate run acquires no link with its pin stimulus.
-7. CI takes 36 minutes (commit aae061a, empty HOME, 29 checks passed, with one place-and-route run sharing the machine), against an aim of 20; whole-image synthesis and packing alone take about 25 minutes and the longest top-level target about 28 minutes.
+7. CI takes 40 minutes (commit c659316, empty HOME, 29 checks passed, with two or three place-and-route runs sharing the machine), against an aim of 20; whole-image synthesis and packing alone take about 25 minutes and the longest top-level target about 28 minutes.
 
 Failing tests (listed misses):
 
@@ -79,4 +79,5 @@ Weaknesses found and not yet removed:
 - The top-level testbench simulates the plain form of the adders. The carry-cell form that synthesis builds (`FSIC_FUSED_CARRY`) is covered by each unit's development harness in both forms, by the SAT proofs of every fused adder case and, for the demodulator, by a two-cycle equivalence check of the whole fused unit against the plain one, not by the top-level runs.
 - The demodulator's independent unit testbench passed with a carrier-error fault that the development harness caught during the last area round, so it is weak on that path.
 - The estimator's microcoded track step has about 95 samples of slack before its stage 1 record is due; no test moves the timing by a large amount in one step, so that limit is untested.
+- On seed 2 of the trial netlist with the carry map (commit 5d2c2e3 put through the map of c659316), router2 stopped in its first iteration on an arc it could not route at all (into input B of the logic cell at X27/Y79 SLICEC); seed 1 of the same netlist and both seeds of commit 5d2c2e3 did not show it. The cause is not established, and nothing shows that it cannot happen to the product image.
 - Shared carry chains carry false paths across their junction bits, which nextpnr times; sums with late inputs must stay at the top of a chain, and nothing checks that automatically.
