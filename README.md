@@ -52,7 +52,7 @@ Targets missed, failing tests and parts not built, each with its reason. The fai
 
 Targets missed:
 
-1. The whole image does not route on grade 8. It packs to 62,672 logic cells (74.9 %) and places, but router2 does not converge (`runs/2026-12-21-grade8-route-attempt.md`, `runs/2026-12-21-grade8-routing-trials.md`). Three kinds of attempt have missed: router settings on one placement (the default weights turn upward after 8 iterations at about 28,000 overused wires, the alternative weights settle at about 25,500, slower congestion growth and wider bounding boxes track the default; router1 made no headway); taking die-wide nets off the general routing (the dsp hold on a global line, commit 5d2c2e3, best 23,837 at iteration 27 on seed 2 with the alternative weights; the constant-zero net cut from 18,390 to 3,512 pins by tying constant carry inputs high in a map after synthesis, commit c659316, 32,292 at iteration 7 on seed 1 with the default weights, then upward, so the map was taken out again); and lower density (trial images with two and four pass-3 demodulators removed, 67.8 % and 60.1 % of the logic cells: the first turned upward at 9,775, the second came down to 41 overused wires at iteration 68 and then rose, and 797 at best with the carry map). The overuse is spread over the whole die, mostly in the slices' input wires and the V02 and H06 segments. That even the 60 % trial leaves a small set of conflicts unresolved suggests a cause beyond wire supply that has not been found. So no grade 8 clock, hold, worst-path or routed crossing figures exist for the whole image, and no bitstream has been made; the placer's own estimates for the dsp clock are 52.9 to 61.3 MHz against 80 (seeds 1 and 2 at commit 5d2c2e3, with and without the carry map), so timing would also miss. The crossing table (`constraints/crossings.csv`) was written from, and checked on, a routed trial with links 1 to 3 removed, which is not a product image.
+1. The whole image does not route on grade 8. It packs to 62,672 logic cells (74.9 %) and places, but router2 does not converge (`runs/2026-12-21-grade8-route-attempt.md`, `runs/2026-12-21-grade8-routing-trials.md`). Three kinds of attempt have missed: router settings on one placement (the default weights turn upward after 8 iterations at about 28,000 overused wires, the alternative weights settle at about 25,500, slower congestion growth and wider bounding boxes track the default; router1 made no headway); taking die-wide nets off the general routing (the dsp hold on a global line, commit 5d2c2e3, best 23,837 at iteration 27 on seed 2 with the alternative weights; the constant-zero net cut from 18,390 to 3,512 pins by tying constant carry inputs high in a map after synthesis, commit c659316, 32,292 at iteration 7 on seed 1 with the default weights, then upward, so the map was taken out again); and lower density (trial images with two and four pass-3 demodulators removed, 67.8 % and 60.1 % of the logic cells: the first turned upward at 9,775, the second came down to 41 overused wires at iteration 68 and then rose, and 797 at best with the carry map). The overuse is spread over the whole die, mostly in the slices' input wires and the V02 and H06 segments. When the 60 % trial gets close, its last conflicts sit in one window of the die (X 78 to 91, Y 51 to 64) around link 2's estimator, whose microcode brings every register output to one 44-bit adder, and a stage-1 remodulator; that the estimator's shared adder is the cause is likely but untested. So no grade 8 clock, hold, worst-path or routed crossing figures exist for the whole image, and no bitstream has been made; the placer's own estimates for the dsp clock are 52.9 to 61.3 MHz against 80 (seeds 1 and 2 at commit 5d2c2e3, with and without the carry map), so timing would also miss. The crossing table (`constraints/crossings.csv`) was written from, and checked on, a routed trial with links 1 to 3 removed, which is not a product image.
 2. The units are still larger than their estimates after five area rounds (`runs/2026-12-21-pack-baseline.md`): 2,774 logic cells per demodulator against an estimate of 1,800 LUTs, 3,396 per estimator against 1,500, and 1,187 per remodulator against 1,600. The image uses 205 EBRs against the plan's 112, which leaves three, too few for the 16 of the snapshot.
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. The built composition acquires only the strongest link with data (`runs/reference-scenario.md`).
 4. Pilot-only suppression meets 30 dB only once every link is tracked, with no margin on link 3 at stage 1 (30.0 dB); links 2 and 3 miss the 33 dB design figure at stage 1. The four links are acquired one after another, the last at about 19 ms.

@@ -1,8 +1,8 @@
 # Grade 8 routing trials
 
-The whole image placed but did not route (`runs/2026-12-21-grade8-route-attempt.md`). These trials looked for the cause. Router settings do not change the outcome, a global line for the dsp hold does not change the router's course, and trial images with two and four demodulators removed (68 % and 60 % of the logic cells) did not route either. That last result pointed away from density alone and towards the packer's constant-zero net, which reached 18,390 input pins across the die, 15,700 of them carry-cell C and D inputs tied low. Taking those inputs off that net, by tying them high with the cell tables rewritten, cut it to 3,512 pins, but neither the whole image nor the 60 % trial routed any better, so that change was taken out again. What stops the router is not found yet.
+The whole image placed but did not route (`runs/2026-12-21-grade8-route-attempt.md`). These trials looked for the cause. Router settings do not change the outcome, a global line for the dsp hold does not change the router's course, and trial images with two and four demodulators removed (68 % and 60 % of the logic cells) did not route either. That last result pointed away from density alone and towards the packer's constant-zero net, which reached 18,390 input pins across the die, 15,700 of them carry-cell C and D inputs tied low. Taking those inputs off that net, by tying them high with the cell tables rewritten, cut it to 3,512 pins, but neither the whole image nor the 60 % trial routed any better, so that change was taken out again. When the 60 % trial gets close, its last conflicts sit in one window of the die around link 2's microcoded estimator, which points at that unit's one shared adder rather than at the fabric as a whole; that has not been tested yet.
 
-All runs used nextpnr-ecp5 0.11.1 on grade 8 with the static placer and router2, as `flow/pnr.sh` does, with `--threads 3` to `--threads 6` in the router (which gives the same figures, iteration for iteration, as one thread). The machine ran four to six of them side by side.
+All runs used nextpnr-ecp5 0.11.1 on grade 8 with the static placer and router2, as `flow/pnr.sh` does, with `--threads 3` to `--threads 6` in the router. The thread count changes router2's course a little: the four-demodulator trial below, routed twice from the same placement with 3 and 4 threads, gave 82,189 and 82,405 overused wires after the first iteration and 41 and 172 at best, so differences of that order between runs mean nothing. The machine ran four to six of them side by side.
 
 ## Router settings on one placement
 
@@ -50,6 +50,10 @@ Overused wires, seed 1, both weight settings routed from the same saved placemen
 
 With two demodulators removed the default router reached 9,775 at iteration 12 and then rose (13,199 at 17). With four removed it came down to 41 overused wires at iteration 68 and then rose again to 485 by iteration 150. So even at 60 % of the logic cells router2 does not finish: a small set of conflicts stays unresolved, which is not what a lack of wires over the die looks like. The default weights are better than the alternative ones whenever the image is close to routable.
 
+## Where the last conflicts are
+
+The four-demodulator trial was routed once more from the same placement with the default weights, 4 threads and `--router2-heatmap`. It came down to 172 overused wires at iteration 39 and rose to 819 by iteration 72. At iterations 39 and 60 the overused wires were of every general type (at 39: 43 H02, 26 V02, 25 tile-local, 21 V06, 18 H06, 14 H01, 12 V01, 11 H00, 2 V00), but not spread over the die: the worst tiles lie between X 78 and 91 and Y 51 and 64. That window holds 1,094 cells of link 2's estimator and 1,001 of link 3's stage-1 remodulator, 1,278 logic cells and 1,275 flip-flops in all, in 240 tiles that would hold 1,920 of each if every one were a logic tile; the density of the window against the rest of the image was not measured. The most overused nets there are the outputs of the estimator's register file in distributed RAM, the operand and carry nets of its one shared adder, and the remodulator's control-adder and hop nets. The microcoded estimator brings every register output to one 44-bit adder, so its nets converge on one spot; that is the likeliest cause, but it has not been tested by changing the estimator.
+
 ## The constant-zero net
 
 nextpnr folds a constant input into a LUT's table and leaves it unrouted, and does the same for the A and B inputs of a carry cell. For the C and D inputs of a carry cell it does so only when the other input of the pair is tied high; otherwise the input stays on `$PACKER_GND_NET`, a single net driven from one place. In the whole image that net had 18,390 input pins: 8,904 D and 6,854 C inputs of carry halves, 1,644 A and B inputs of logic cells and the rest on distributed RAM, multipliers and PLLs. In the synthesized netlist 3,606 carry halves had both C and D tied low, 2,368 had C low with D live and 5,298 had D low with C live. They come from the fused adders, whose second operand or its control is constant in some instances and in the padding half of chains of odd width.
@@ -73,7 +77,7 @@ The map was therefore taken out again (commit acecf8f). It stays in the history 
 
 - The hold on a global line stays: it takes a die-wide net off the general routing at no cost in cells, and nextpnr times its path. The carry-input map does not, because it brought no measured gain.
 - `flow/pnr.sh` keeps router2's default weights, which do better than the alternative ones wherever an image is close to routable.
-- The next step is to find the conflicts that remain when the 60 % trial is down to a few dozen overused wires: which wires and which pins they are, since router2's maps sort them only by wire type and net. Only then is it clear how far the logic use must come down, and whether a change of cell mix (fewer flip-flop-only slices, fewer carry halves with four live inputs) helps more than fewer cells.
+- The next step is to test the estimator hotspot: spread its datapath (for example two adders, or the register file split so that not every output meets at one chain), or hold its cells to a larger region, and route the 60 % trial and the whole image again. If the hotspot moves to the next unit rather than going away, the logic use has to come down or the cell mix change (fewer flip-flop-only slices, fewer carry halves with four live inputs).
 
 ## Not checked
 
