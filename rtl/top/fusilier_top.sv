@@ -77,8 +77,8 @@ module fusilier_top
   );
 
   // The dsp hold reaches about 6,800 flip-flops over the whole die, so it rides a global line
-  // instead of the general routing. The buffer adds no logic, and nextpnr times the path from the
-  // synchronizer through the buffer to every reset input as an ordinary dsp clock path.
+  // instead of the general routing. The buffer adds no logic; nextpnr models it as a combinational
+  // cell with no delay, so the path from the synchronizer to every reset input is a dsp path.
   DCCA u_dsp_hold_buffer (.CLKI (dsp_hold_local), .CE (1'b1), .CLKO (dsp_hold));
 
   // ADC CAPTURE

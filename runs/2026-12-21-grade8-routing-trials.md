@@ -27,7 +27,7 @@ The dsp hold reached 6,749 flip-flop reset inputs over the whole die. Commit 5d2
 | 1 | 839,887 | 61.3 | 98.6 | 62.6 | 118.6 | 149.6 |
 | 2 | 795,166 | 55.4 | 127.4 | 92.3 | 97.9 | 148.1 |
 
-The clock figures in MHz are the placer's estimates after placement, not routed figures; the targets are 80, 125, 125, 50 and 120 MHz. With the alternative weights, router2 on seed 1 was still at 38,675 overused wires at iteration 10 and was stopped; seed 2 went 67,550, 54,007, 46,582, 40,378, 37,581 in its first five iterations, 27,687 at 13, 25,653 at 19 and 23,837 at 27, where it turned up again (24,538 to 24,730 by iteration 30). The hold on a global line stays in the design: it takes a die-wide net off the general routing and its path is timed like any other dsp path, but it is not what stops the router.
+The clock figures in MHz are the placer's estimates after placement, not routed figures; the targets are 80, 125, 125, 50 and 120 MHz. With the alternative weights, router2 on seed 1 was still at 38,675 overused wires at iteration 10 and was stopped; seed 2 went 67,550, 54,007, 46,582, 40,378, 37,581 in its first five iterations, 27,687 at 13, 25,653 at 19 and 23,837 at 27, where it turned up again (24,538 to 24,730 by iteration 30). The hold on a global line stays in the design: it takes a die-wide net off the general routing, and nextpnr models the buffer as a combinational cell with no delay, so its path stays a dsp path (no routed report shows it yet), but it is not what stops the router.
 
 ## Density
 
@@ -75,7 +75,7 @@ The map was therefore taken out again (commit acecf8f). It stays in the history 
 
 ## Fix that follows
 
-- The hold on a global line stays: it takes a die-wide net off the general routing at no cost in cells, and nextpnr times its path. The carry-input map does not, because it brought no measured gain.
+- The hold on a global line stays: it takes a die-wide net off the general routing at no cost in cells, and its path stays a dsp path in nextpnr's timing model. The carry-input map does not, because it brought no measured gain.
 - `flow/pnr.sh` keeps router2's default weights, which do better than the alternative ones wherever an image is close to routable.
 - The next step is to test the estimator hotspot: spread its datapath (for example two adders, or the register file split so that not every output meets at one chain), or hold its cells to a larger region, and route the 60 % trial and the whole image again. If the hotspot moves to the next unit rather than going away, the logic use has to come down or the cell mix change (fewer flip-flop-only slices, fewer carry halves with four live inputs).
 
