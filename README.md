@@ -41,7 +41,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Acquisition over +/-25 kHz without alias error | met in the six runs | acquired within 4.25 ms of pass-3 input at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
 | Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link (`tests/cases/ci_units.txt` in the CI model check, commit d39071b); worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency); not measured at the RGMII pins of the RTL |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface, 32 pins checked against the Trellis database |
-| Top-level testbench against the model | 9 targets in CI, all passing at commit b6c4ac0 | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; 341 datagrams of four links in `make -C tb/top four_links` (outside CI) |
+| Top-level testbench against the model | 9 targets in CI, all passing at commit a3f5708 | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; 341 datagrams of four links in `make -C tb/top four_links` (outside CI) |
 | Fit on the LFE5U-85F | packs and places | 62,672 of 83,640 logic cells (74.9 %), 56,768 flip-flops, 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 5d2c2e3 (`runs/2026-12-21-grade8-routing-trials.md`; area history in `runs/2026-12-21-pack-baseline.md`) |
 | Grade 8 place and route of the whole image | not met: routing does not converge | router2's best is 23,837 to 32,292 overused wires, after which it settles or turns upward, whatever the router weights, with the dsp hold on a global line and in a trial with constant carry inputs off the constant-zero net, commits 18af3bb and 5d2c2e3 (`runs/2026-12-21-grade8-route-attempt.md`, `runs/2026-12-21-grade8-routing-trials.md`); trial images with two and four pass-3 demodulators removed (68 % and 60 % of the logic cells) did not finish either; no clock, hold, worst-path or routed-crossing figures and no bitstream; each unit meets 107 MHz (dsp units) or its clock plus a third out of context |
 | Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
@@ -58,7 +58,7 @@ Targets missed:
 4. Pilot-only suppression meets 30 dB only once every link is tracked, with no margin on link 3 at stage 1 (30.0 dB); links 2 and 3 miss the 33 dB design figure at stage 1. The four links are acquired one after another, the last at about 19 ms.
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
 6. Release checks without a result: the netlist smoke test and the four-state run, because Icarus does not finish building the flat gate-level netlist within an hour; line coverage of the top-level runs (measured before the last demodulator and estimator changes) is 95.0 % overall but 86.2 % (front end), 89.8 % (host) and 89.3 % (estimator), under the 90 % requirement, and the full-length rate run acquires no link with its pin stimulus.
-7. CI takes 30 minutes (commit b6c4ac0, empty HOME, 29 checks passed, with one place-and-route run sharing the machine for most of it), against an aim of 20; whole-image synthesis and packing alone take about 25 minutes and the longest top-level target about 28 minutes.
+7. CI takes 30 to 41 minutes (commits b6c4ac0 and a3f5708, empty HOME, 29 checks passed; the longer run had the machine to itself, so the spread is not load), against an aim of 20; whole-image synthesis and packing alone take about 25 minutes and the longest top-level target about 28 minutes.
 
 Failing tests (listed misses):
 
