@@ -264,12 +264,14 @@ Every register and counter lives in the ctrl domain, so every register can be
 read and written while any other domain is in reset or has no clock.
 Registers marked as shadowed are copied into their domain by a handshake
 that repeats without pause, so a write takes effect in its domain within
-250 ns. After a reset of the domain the first copy arrives within 120 ns,
-and capture and dsp logic stay held until it has. The domain always receives
-the last value written, and an intermediate value can be skipped. A value
-written while its domain is in reset or has no clock takes effect when the
-domain leaves reset. DELAYS rejects a delay above 8,180 samples, the most a
-subtractor's delay line can apply, in the same way as a sum above 15,600.
+250 ns. The demodulators, estimators, remodulators and subtractors take
+their fields through a register of their own, one dsp cycle later. After a
+reset of the domain the first copy arrives within 120 ns, and capture and
+dsp logic stay held until it has. The domain always receives the last value
+written, and an intermediate value can be skipped. A value written while
+its domain is in reset or has no clock takes effect when the domain leaves
+reset. DELAYS rejects a delay above 8,180 samples, the most a subtractor's
+delay line can apply, in the same way as a sum above 15,600.
 
 .. include:: registers.rst
 

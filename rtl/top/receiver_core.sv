@@ -46,13 +46,23 @@ module receiver_core
   // DEMODULATORS
   for (genvar link = 0; link < LINKS; link++) begin : g_link
     for (genvar pass = 1; pass <= PASSES; pass++) begin : g_pass
+      // Every unit takes its configuration through its own register, so that the die-wide
+      // configuration nets end at a flip-flop. keep stops Yosys merging the copies.
+      logic       enable_local;
+      logic [3:0] slots_local;
+
+      (* keep *) always_ff @(posedge clk) begin
+        enable_local <= link_enable[link];
+        slots_local  <= slots_per_frame;
+      end
+
       link_demodulator #(.LINK(link), .PASS(pass)) u_demodulator (
         .clk,
         .rst,
         .samples         (pass_input[link][pass-1]),
         .assist          (assist[link][pass-1]),
-        .enable          (link_enable[link]),
-        .slots_per_frame,
+        .enable          (enable_local),
+        .slots_per_frame (slots_local),
         .symbols         (decisions[link][pass-1]),
         .meas            (meas[link][pass-1]),
         .locked          (demod_locked[link][pass-1]),
@@ -61,13 +71,21 @@ module receiver_core
     end
 
     // ESTIMATOR
+    logic       estimator_enable;
+    logic [3:0] estimator_slots;
+
+    (* keep *) always_ff @(posedge clk) begin
+      estimator_enable <= link_enable[link];
+      estimator_slots  <= slots_per_frame;
+    end
+
     estimator #(.LINK(link)) u_estimator (
       .clk,
       .rst,
       .pass_input      (pass_input[link]),
       .meas            (meas[link]),
-      .enable          (link_enable[link]),
-      .slots_per_frame,
+      .enable          (estimator_enable),
+      .slots_per_frame (estimator_slots),
       .assist          (assist[link]),
       .param           (param[link]),
       .acquired        (estimator_acquired[link]),
@@ -81,13 +99,20 @@ module receiver_core
   // Stage 1 works on the composite and the pass-1 decisions, stage 2 on the delayed composite and the pass-2 decisions.
   for (genvar stage = 1; stage <= STAGES; stage++) begin : g_stage
     for (genvar link = 0; link < LINKS; link++) begin : g_remodulator
+      logic enable_local, pilot_only_local;
+
+      (* keep *) always_ff @(posedge clk) begin
+        enable_local     <= remod_enable[LINKS*(stage-1) + link];
+        pilot_only_local <= pilot_only;
+      end
+
       remodulator #(.LINK(link), .STAGE(stage)) u_remodulator (
         .clk,
         .rst,
         .symbols     (decisions[link][stage-1]),
         .param       (param[link][stage-1]),
-        .enable      (remod_enable[LINKS*(stage-1) + link]),
-        .pilot_only,
+        .enable      (enable_local),
+        .pilot_only  (pilot_only_local),
         .request     (request[stage-1]),
         .remodulated (remodulated[stage-1][link]),
         .late_event  (late_event[LINKS*(stage-1) + link])
@@ -96,11 +121,15 @@ module receiver_core
       assign misalign_event[LINKS*(stage-1) + link] = misalign[stage-1][link];
     end
 
+    logic [13:0] delay_local;
+
+    (* keep *) always_ff @(posedge clk) delay_local <= stage == 1 ? delay_d1 : delay_d2;
+
     residual_subtractor #(.STAGE(stage)) u_subtractor (
       .clk,
       .rst,
       .composite         (stage == 1 ? composite : composite_delayed[0]),
-      .delay             (stage == 1 ? delay_d1 : delay_d2),
+      .delay             (delay_local),
       .request           (request[stage-1]),
       .remodulated       (remodulated[stage-1]),
       .residual          (residual[stage-1]),
