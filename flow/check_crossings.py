@@ -47,10 +47,11 @@ def main():
                 continue
             crossings += 1
             delay = max(endpoint["delay"])
-            # Packed cell names follow whichever signal the packer met first, so a row can match the
-            # launching net or the endpoint cell, each by its own pattern.
+            # Packed cell and net names follow whichever signal the packer met first, so a row can match
+            # the launching net or register, and the endpoint cell, each by its own pattern.
+            launch = (net["net"], net.get("driver", ""))
             found = [row for row in rows if row["source"].search(source) and row["destination"].search(destination)
-                     and row["net"].search(net["net"]) and row["endpoint"].search(endpoint["cell"])]
+                     and any(row["net"].search(name) for name in launch) and row["endpoint"].search(endpoint["cell"])]
             if not found:
                 problems.append(f"unlisted crossing {source} -> {destination}: net {net['net']} to {endpoint['cell']} ({delay:.2f} ns)")
                 continue
