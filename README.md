@@ -20,7 +20,7 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr` | Full place and route on grade 8 with the committed seed (`flow/seed.txt`), static placer and router2, no allow-fail or allow-unconstrained option, bitstream, timing and crossing checks, placement picture, into `build/pnr/`; nextpnr stops after four hours (`PNR_TIME_LIMIT`, in seconds) |
+| `make pnr` | Full place and route on grade 8 with the committed seed (`flow/seed.txt`), static placer without timing drive and router1, no allow-fail or allow-unconstrained option, bitstream, timing and crossing checks, placement picture, into `build/pnr/`; nextpnr stops after four hours (`PNR_TIME_LIMIT`, in seconds) |
 | `make pnr-seeds SEEDS="1 2 3 4"` | The same on several seeds side by side, with the release rule (committed seed and one of three others) |
 | `make model` | The rumur model check of the frame-buffer ownership protocol |
 | `make -C model` | The C++ model and its tools (`build/model/fsic_channel`, `fsic_receiver`, `fsic_vectors`) |
@@ -42,8 +42,8 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link (`tests/cases/ci_units.txt` in the CI model check, commit d39071b); worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency); not measured at the RGMII pins of the RTL |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface, 32 pins checked against the Trellis database |
 | Top-level testbench against the model | 9 targets in CI, all passing at commit a3f5708 | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; 341 datagrams of four links in `make -C tb/top four_links` (outside CI) |
-| Fit on the LFE5U-85F | packs and places | 62,672 of 83,640 logic cells (74.9 %), 56,768 flip-flops, 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 5d2c2e3 (`runs/2026-12-21-grade8-routing-trials.md`; area history in `runs/2026-12-21-pack-baseline.md`) |
-| Grade 8 place and route of the whole image | not met: routing does not converge | router2's best is 23,837 to 32,292 overused wires, after which it settles or turns upward, whatever the router weights, with the dsp hold on a global line and in a trial with constant carry inputs off the constant-zero net, commits 18af3bb and 5d2c2e3 (`runs/2026-12-21-grade8-route-attempt.md`, `runs/2026-12-21-grade8-routing-trials.md`); trial images with two and four pass-3 demodulators removed (68 % and 60 % of the logic cells) did not finish either; no clock, hold, worst-path or routed-crossing figures and no bitstream; each unit meets 107 MHz (dsp units) or its clock plus a third out of context |
+| Fit on the LFE5U-85F | packs, places and routes | 62,672 of 83,640 logic cells (74.9 %), 56,768 flip-flops, 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 5d2c2e3 (`runs/2026-12-22-grade8-router1.md`; area history in `runs/2026-12-21-pack-baseline.md`) |
+| Grade 8 place and route of the whole image | routes; dsp and eth_tx timing not met | placed without timing drive (seed 1, netlist of commit 5d2c2e3) and routed with router1 in 6,160 s in a second run from the saved placement: dsp 58.35 MHz against 80, eth_tx 109.52 against 125, and capture 131.41 (120), rgmii_rxc 146.54 (125) and ctrl 94.80 (50), whose constraints the saved design had lost; no hold violation line, all 27 crossing rows within their bounds, the bitstream packs (`runs/2026-12-22-grade8-router1.md`); `make pnr` with the committed flow has not finished yet |
 | Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
 
 ## Known issues
@@ -52,7 +52,7 @@ Targets missed, failing tests and parts not built, each with its reason. The fai
 
 Targets missed:
 
-1. The whole image does not route on grade 8. It packs to 62,672 logic cells (74.9 %) and places, but router2 does not converge (`runs/2026-12-21-grade8-route-attempt.md`, `runs/2026-12-21-grade8-routing-trials.md`). Three kinds of attempt have missed: router settings on one placement (the default weights turn upward after 8 iterations at about 28,000 overused wires, the alternative weights settle at about 25,500, slower congestion growth and wider bounding boxes track the default; router1 made no headway); taking die-wide nets off the general routing (the dsp hold on a global line, commit 5d2c2e3, best 23,837 at iteration 27 on seed 2 with the alternative weights; the constant-zero net cut from 18,390 to 3,512 pins by tying constant carry inputs high in a map after synthesis, commit c659316, 32,292 at iteration 7 on seed 1 with the default weights, then upward, so the map was taken out again); and lower density (trial images with two and four pass-3 demodulators removed, 67.8 % and 60.1 % of the logic cells: the first turned upward at 9,775, the second came down to 41 overused wires at iteration 68 and then rose, and 797 at best with the carry map). The overuse is spread over the whole die, mostly in the slices' input wires and the V02 and H06 segments. When the 60 % trial gets close, its last conflicts sit in one window of the die (X 78 to 91, Y 51 to 64) around link 2's estimator, whose microcode brings every register output to one 44-bit adder, and a stage-1 remodulator; that the estimator's shared adder is the cause is likely but untested. So no grade 8 clock, hold, worst-path or routed crossing figures exist for the whole image, and no bitstream has been made; the placer's own estimates for the dsp clock are 52.9 to 61.3 MHz against 80 (seeds 1 and 2 at commit 5d2c2e3, with and without the carry map), so timing would also miss. The crossing table (`constraints/crossings.csv`) was written from, and checked on, a routed trial with links 1 to 3 removed, which is not a product image.
+1. The dsp and eth_tx clocks are not met on grade 8. The whole image routes (seed 1, netlist of commit 5d2c2e3, placed without timing drive and routed with router1 in 6,160 s, `runs/2026-12-22-grade8-router1.md`), and reaches 58.35 MHz on dsp against 80 and 109.52 MHz on eth_tx against 125. The dsp path that fails runs from a pass-3 demodulator's symbol output through six LUT levels of its deframer's frame-complete logic and a 6.42 ns route (14.63 ns of the 17.14 ns are routing); the eth_tx path reads a frame buffer EBR without its output register (4.26 ns clock to output) across the die into the MAC. On the routed trial images the worst dsp path was a die-wide configuration net, which commit b14b2d8 now ends at a register in every unit; that change has not been placed and routed yet. Getting there took three kinds of attempt with router2, which never converged (`runs/2026-12-21-grade8-route-attempt.md`, `runs/2026-12-21-grade8-routing-trials.md`), then router1, which finished trials at 60.1 % and 67.8 % of the logic cells (dsp 81.67 and 78.55 MHz) but with timing-driven placement had not finished any seed of the whole image (the closest, seed 2, still had 26,044 of its 320,116 arcs to route after 3.1 hours). The crossing table (`constraints/crossings.csv`) passes on the routed image. The capture, ctrl and rgmii_rxc figures come from a design routed again from its saved placement, which lost their frequency constraints, so they are achieved frequencies, not checked against their targets by the flow. `make pnr` with the committed flow, from a clean checkout, has not finished a run: the timing-driven run at commit 1d3e33d and the router2 run at f7ae514 were still in their four-hour limit, and the two seeds with the flow of commit ae6e566 were still routing, when the record was written.
 2. The units are still larger than their estimates after five area rounds (`runs/2026-12-21-pack-baseline.md`): 2,774 logic cells per demodulator against an estimate of 1,800 LUTs, 3,396 per estimator against 1,500, and 1,187 per remodulator against 1,600. The image uses 205 EBRs against the plan's 112, which leaves three, too few for the 16 of the snapshot.
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. The built composition acquires only the strongest link with data (`runs/reference-scenario.md`).
 4. Pilot-only suppression meets 30 dB only once every link is tracked, with no margin on link 3 at stage 1 (30.0 dB); links 2 and 3 miss the 33 dB design figure at stage 1. The four links are acquired one after another, the last at about 19 ms.
@@ -79,5 +79,6 @@ Weaknesses found and not yet removed:
 - The top-level testbench simulates the plain form of the adders. The carry-cell form that synthesis builds (`FSIC_FUSED_CARRY`) is covered by each unit's development harness in both forms, by the SAT proofs of every fused adder case and, for the demodulator, by a two-cycle equivalence check of the whole fused unit against the plain one, not by the top-level runs.
 - The demodulator's independent unit testbench passed with a carrier-error fault that the development harness caught during the last area round, so it is weak on that path.
 - The estimator's microcoded track step has about 95 samples of slack before its stage 1 record is due; no test moves the timing by a large amount in one step, so that limit is untested.
-- On seed 2 of the trial netlist with the carry map (commit 5d2c2e3 put through the map of c659316), router2 stopped in its first iteration on an arc it could not route at all (into input B of the logic cell at X27/Y79 SLICEC); seed 1 of the same netlist and both seeds of commit 5d2c2e3 did not show it. The cause is not established, and nothing shows that it cannot happen to the product image.
+- On seed 2 of the trial netlist with the carry map (commit 5d2c2e3 put through the map of c659316), router2, which the flow no longer uses, stopped in its first iteration on an arc it could not route at all (into input B of the logic cell at X27/Y79 SLICEC); seed 1 of the same netlist and both seeds of commit 5d2c2e3 did not show it. The cause is not established, and nothing shows that it cannot happen to the product image.
+- The routed timing report gives the dsp hold's global line no delay (the path from its synchronizer is timed only up to the buffer, 2.05 ns, and after the line), so the hold's release to its 6,800 reset inputs is not bounded by a routed figure.
 - Shared carry chains carry false paths across their junction bits, which nextpnr times; sums with late inputs must stay at the top of a chain, and nothing checks that automatically.
