@@ -22,12 +22,12 @@ The whole image used 56,768 flip-flops (67.9 %), 205 of 208 EBRs, 136 of 156 mul
 
 ## Timing-driven placement
 
-With timing-driven placement router1 clears arcs more and more slowly on the whole image and had not finished any seed when the runs were stopped. Unrouted arcs against routing time:
+With timing-driven placement router1 clears arcs more and more slowly on the whole image and had not finished any seed. The two saved placements were stopped by the 12,000 s limit of the trial script, seed 2 still losing about 10 arcs a second. Unrouted arcs against routing time:
 
-| Run | Placement | 600 s | 1,200 s | 2,400 s | 3,600 s | 4,800 s | 7,200 s | 10,800 s |
-|---|---|---|---|---|---|---|---|---|
-| Saved placement, seed 1 | timing-driven | 276,479 | 230,692 | 176,631 | 153,335 | 131,007 | 102,252 | |
-| Saved placement, seed 2 | timing-driven | 230,284 | 178,308 | 114,778 | 92,091 | 77,828 | 53,317 | 28,254 |
+| Run | Placement | 600 s | 1,200 s | 2,400 s | 3,600 s | 4,800 s | 7,200 s | 10,800 s | 12,000 s |
+|---|---|---|---|---|---|---|---|---|---|
+| Saved placement, seed 1 | timing-driven | 276,479 | 230,692 | 176,631 | 153,335 | 131,007 | 102,252 | 68,987 | 63,912, stopped |
+| Saved placement, seed 2 | timing-driven | 230,284 | 178,308 | 114,778 | 92,091 | 77,828 | 53,317 | 28,254 | 19,520, stopped |
 | `make pnr` at 1d3e33d, seed 1 | timing-driven | 270,989 | 230,244 | 189,979 | 165,328 | 142,267 | | |
 | `flow/pnr.sh` at 1d3e33d, seed 2 | timing-driven | 239,355 | 190,292 | 141,941 | 105,736 | 84,722 | | |
 | `flow/pnr.sh` at 1d3e33d, seed 3 | timing-driven | 290,440 | 267,404 | 234,124 | 204,426 | 184,348 | | |
@@ -39,6 +39,11 @@ With timing-driven placement router1 clears arcs more and more slowly on the who
 `make pnr` at commit f7ae514, whose flow still used router2, was also run from a clean checkout. router2 left 115,328 overused wires after its first iteration and 39,414 at its best (iteration 6), then 70,140 at iteration 14, after which it was left to run into the four-hour limit.
 
 Placement is deterministic, so `make pnr` on seed 1 and the saved placement of seed 1 are one placement (annealer wirelength 839,889), and so are the two of seed 2 (795,166). Their routing times differ because the machine ran ten or more jobs at once. Without timing drive the annealer ends at 734,700 to 755,813 instead of 795,166 to 839,889, and router1 clears arcs two to four times faster. `--no-tmdriv` also turns off the router's timing drive. The timing-driven placements' own estimates for the dsp clock were 52.9 to 61.3 MHz, so the routed 58.35 MHz does not show a loss from dropping timing drive, but no timing-driven placement has been routed to compare.
+
+## Placement trials that did not help
+
+- The heap placer (`--placer heap`, default settings) left more wire than the static placer: 731,842 against 532,996 on the 60 % trial and 938,796 against 795,166 to 839,889 on the whole image, by the annealer's figure. Both runs were stopped before routing.
+- A floorplan of vertical stripes, one per link with its demodulators, estimator and remodulators, the front end at the left edge and the link layer at the right, was applied as region constraints on the logic cells from a pre-place script. The packer names 2,604 carry cells `$nextpnr_CCU2C_*`, with no unit prefix. With the heap placer, where all of them stayed unconstrained inside constrained chains, the first analytic iteration had not ended after 20 minutes. With the static placer, where 717 of them took the region of their driver, the strict legaliser had not ended after 35 minutes. Both were stopped, and the flow has no floorplan.
 
 ## Where timing fails
 
