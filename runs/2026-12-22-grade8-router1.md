@@ -73,7 +73,7 @@ On both routed trials the worst dsp path was a link enable of the configuration,
 ## Fix that follows
 
 - `flow/pnr.sh` routes with router1 (commit 1d3e33d) and places without timing drive (commit ae6e566).
-- The demodulators, estimators, remodulators and subtractors take their configuration through their own registers in `receiver_core`, marked keep so that Yosys does not merge the copies (commit b14b2d8). That ends every die-wide configuration net at a flip-flop, against the trials' worst path. A write reaches those units one dsp cycle later. `make -C tb/top ci` (87 checks) and `dsp_reset` (202 checks) passed with it. It has not been placed and routed, so the figures above are from the netlist before it.
+- The demodulators, estimators, remodulators and subtractors take their configuration through their own registers in `receiver_core`, marked keep so that Yosys does not merge the copies (commit b14b2d8). That ends every die-wide configuration net at a flip-flop, against the trials' worst path. A write reaches those units one dsp cycle later. `make -C tb/top ci` (87 checks) and `dsp_reset` (202 checks) passed with it. The image grows from 56,768 to 57,595 flip-flops with no more LUTs or carry cells (CI synthesis at a353a56): 638 of the new flip-flops are the demodulators' held assist records, which Yosys had merged across the three demodulators of a link while they shared one enable, so one register had driven units on different parts of the die. It has not been placed and routed, so the figures above are from the netlist before it.
 - The crossing table lacked the row for the sample FIFO's writer hold on a dsp reset, which the specification's crossing table lists (dsp to capture, 8.33 ns); the check flagged it as unlisted on the 67.8 % trial (commit ec7cb2b). On the whole image the packer named the descriptor FIFO's write-pointer net after a deframer LUT, so the check now matches a row's net pattern against the launching register too (commit fe2ca2d). A 1 ns bound on that row makes the check fail.
 - Next for timing: register the pass-3 symbol stream at each deframer and place the deframers near their demodulators, and use the frame buffer EBR's output register on the MAC side.
 
