@@ -42,7 +42,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link (`tests/cases/ci_units.txt` in the CI model check, commit d39071b); worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency); not measured at the RGMII pins of the RTL |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface, 32 pins checked against the Trellis database |
 | Top-level testbench against the model | 9 targets in CI, all passing at commit a353a56 | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; 341 datagrams of four links in `make -C tb/top four_links` (outside CI) |
-| Fit on the LFE5U-85F | packs, places and routes | 62,672 of 83,640 logic cells (74.9 %), 56,768 flip-flops, 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 5d2c2e3 (`runs/2026-12-22-grade8-router1.md`; area history in `runs/2026-12-21-pack-baseline.md`) |
+| Fit on the LFE5U-85F | packs, places and routes | 62,672 of 83,640 logic cells (74.9 %), 56,768 flip-flops (57,595 in the synthesis of a353a56, with the per-unit configuration registers), 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 5d2c2e3 (`runs/2026-12-22-grade8-router1.md`; area history in `runs/2026-12-21-pack-baseline.md`) |
 | Grade 8 place and route of the whole image | routes; dsp and eth_tx timing not met | placed without timing drive (seed 1, netlist of commit 5d2c2e3) and routed with router1 in 6,160 s in a second run from the saved placement: dsp 58.35 MHz against 80, eth_tx 109.52 against 125, and capture 131.41 (120), rgmii_rxc 146.54 (125) and ctrl 94.80 (50), whose constraints the saved design had lost; no hold violation line, all 27 crossing rows within their bounds, the bitstream packs (`runs/2026-12-22-grade8-router1.md`); `make pnr` with the committed flow has not finished yet |
 | Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
 
