@@ -52,7 +52,7 @@ Targets missed, failing tests and parts not built, each with its reason. The fai
 
 Targets missed:
 
-1. The dsp and eth_tx clocks are not met on grade 8. The whole image routes (seed 1, netlist of commit 5d2c2e3, placed without timing drive and routed with router1 in 6,160 s, `runs/2026-12-22-grade8-router1.md`), and reaches 58.35 MHz on dsp against 80 and 109.52 MHz on eth_tx against 125. The dsp path that fails runs from a pass-3 demodulator's symbol output through six LUT levels of its deframer's frame-complete logic and a 6.42 ns route (14.63 ns of the 17.14 ns are routing); the eth_tx path reads a frame buffer EBR without its output register (4.26 ns clock to output) across the die into the MAC. On the routed trial images the worst dsp path was a die-wide configuration net, which commit b14b2d8 now ends at a register in every unit; that change has not been placed and routed yet. Getting there took three kinds of attempt with router2, which never converged (`runs/2026-12-21-grade8-route-attempt.md`, `runs/2026-12-21-grade8-routing-trials.md`), then router1, which finished trials at 60.1 % and 67.8 % of the logic cells (dsp 81.67 and 78.55 MHz) but with timing-driven placement had not finished any seed of the whole image (the closest, seed 2, still had 19,520 of its 320,116 arcs to route when it was stopped after 3.3 hours). The crossing table (`constraints/crossings.csv`) passes on the routed image. The capture, ctrl and rgmii_rxc figures come from a design routed again from its saved placement, which lost their frequency constraints, so they are achieved frequencies, not checked against their targets by the flow. `make pnr` with the committed flow, from a clean checkout, has not finished a run: the timing-driven run at commit 1d3e33d and the router2 run at f7ae514 were still in their four-hour limit, and the two seeds with the flow of commit ae6e566 were still routing, when the record was written.
+1. The dsp and eth_tx clocks are not met on grade 8. The whole image routes (seed 1, netlist of commit 5d2c2e3, placed without timing drive and routed with router1 in 6,160 s, `runs/2026-12-22-grade8-router1.md`), and reaches 58.35 MHz on dsp against 80 and 109.52 MHz on eth_tx against 125. The dsp path that fails runs from a pass-3 demodulator's symbol output through six LUT levels of its deframer's frame-complete logic and a 6.42 ns route (14.63 ns of the 17.14 ns are routing); the eth_tx path reads a frame buffer EBR without its output register (4.26 ns clock to output) across the die into the MAC. On the routed trial images the worst dsp path was a die-wide configuration net, which commit b14b2d8 now ends at a register in every unit; that change has not been placed and routed yet. Getting there took three kinds of attempt with router2, which never converged (`runs/2026-12-21-grade8-route-attempt.md`, `runs/2026-12-21-grade8-routing-trials.md`), then router1, which finished trials at 60.1 % and 67.8 % of the logic cells (dsp 81.67 and 78.55 MHz) but with timing-driven placement had not finished any seed of the whole image (the closest, seed 2, still had 19,520 of its 320,116 arcs to route when it was stopped after 3.3 hours). The crossing table (`constraints/crossings.csv`) passes on the routed image. The capture, ctrl and rgmii_rxc figures come from a design routed again from its saved placement, which lost their frequency constraints, so they are achieved frequencies, not checked against their targets by the flow. `make pnr` with the committed flow, from a clean checkout, has not finished a run: the router2 run at f7ae514 ended at its four-hour limit with 76,466 overused wires, the timing-driven router1 run at 1d3e33d still had 73,291 arcs to route near its limit, and the two seeds with the flow of commit ae6e566 still had about 23,000 each after 7,900 s of routing when the record was written.
 2. The units are still larger than their estimates after five area rounds (`runs/2026-12-21-pack-baseline.md`): 2,774 logic cells per demodulator against an estimate of 1,800 LUTs, 3,396 per estimator against 1,500, and 1,187 per remodulator against 1,600. The image uses 205 EBRs against the plan's 112, which leaves three, too few for the 16 of the snapshot.
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. The built composition acquires only the strongest link with data (`runs/reference-scenario.md`).
 4. Pilot-only suppression meets 30 dB only once every link is tracked, with no margin on link 3 at stage 1 (30.0 dB); links 2 and 3 miss the 33 dB design figure at stage 1. The four links are acquired one after another, the last at about 19 ms.

@@ -28,15 +28,17 @@ With timing-driven placement router1 clears arcs more and more slowly on the who
 |---|---|---|---|---|---|---|---|---|---|
 | Saved placement, seed 1 | timing-driven | 276,479 | 230,692 | 176,631 | 153,335 | 131,007 | 102,252 | 68,987 | 63,912, stopped |
 | Saved placement, seed 2 | timing-driven | 230,284 | 178,308 | 114,778 | 92,091 | 77,828 | 53,317 | 28,254 | 19,520, stopped |
-| `make pnr` at 1d3e33d, seed 1 | timing-driven | 270,989 | 230,244 | 189,979 | 165,328 | 142,267 | | |
-| `flow/pnr.sh` at 1d3e33d, seed 2 | timing-driven | 239,355 | 190,292 | 141,941 | 105,736 | 84,722 | | |
-| `flow/pnr.sh` at 1d3e33d, seed 3 | timing-driven | 290,440 | 267,404 | 234,124 | 204,426 | 184,348 | | |
-| `flow/pnr.sh` at 1d3e33d, seed 4 | timing-driven | 234,302 | 197,434 | 157,938 | 125,914 | 107,007 | | |
-| Saved design, seed 1, `--no-tmdriv` | wirelength only | 161,548 | 107,799 | 61,755 | 35,680 | 23,169 | routed at 6,160 s | |
-| `flow/pnr.sh` at 1d3e33d with `--no-tmdriv`, seed 1 | wirelength only | 164,766 | 119,864 | 77,838 | 55,162 | | | |
-| `flow/pnr.sh` at 1d3e33d with `--no-tmdriv`, seed 2 | wirelength only | 169,845 | 123,971 | 72,964 | 50,412 | | | |
+| `make pnr` at 1d3e33d, seed 1 | timing-driven | 270,989 | 230,244 | 189,979 | 165,328 | 142,267 | 106,982 | 76,511 | |
+| `flow/pnr.sh` at 1d3e33d, seed 2 | timing-driven | 239,355 | 190,292 | 141,941 | 105,736 | 84,722 | 54,992 | 34,128 | |
+| `flow/pnr.sh` at 1d3e33d, seed 3 | timing-driven | 290,440 | 267,404 | 234,124 | 204,426 | 184,348 | 149,504, stopped | | |
+| `flow/pnr.sh` at 1d3e33d, seed 4 | timing-driven | 234,302 | 197,434 | 157,938 | 125,914 | 107,007 | 80,606, stopped | | |
+| Saved design, seed 1, `--no-tmdriv` | wirelength only | 161,548 | 107,799 | 61,755 | 35,680 | 23,169 | routed at 6,160 s | | |
+| `flow/pnr.sh` at 1d3e33d with `--no-tmdriv`, seed 1 | wirelength only | 164,766 | 119,864 | 77,838 | 55,162 | 43,241 | 27,265 | | |
+| `flow/pnr.sh` at 1d3e33d with `--no-tmdriv`, seed 2 | wirelength only | 169,845 | 123,971 | 72,964 | 50,412 | 39,451 | 25,852 | | |
 
-`make pnr` at commit f7ae514, whose flow still used router2, was also run from a clean checkout. router2 left 115,328 overused wires after its first iteration and 39,414 at its best (iteration 6), then 70,140 at iteration 14, after which it was left to run into the four-hour limit.
+Seeds 3 and 4 were stopped after two hours of routing to free the machine.
+
+`make pnr` at commit f7ae514, whose flow still used router2, was also run from a clean checkout. router2 left 115,328 overused wires after its first iteration and 39,414 at its best (iteration 6), then 70,140 at iteration 14 and 76,466 at iteration 15, when the four-hour limit stopped it. The flow then failed as it should: nextpnr exit 124, no bitstream, and the timing and crossing checks failing on the unrouted design and the missing report.
 
 Placement is deterministic, so `make pnr` on seed 1 and the saved placement of seed 1 are one placement (annealer wirelength 839,889), and so are the two of seed 2 (795,166). Their routing times differ because the machine ran ten or more jobs at once. Without timing drive the annealer ends at 734,700 to 755,813 instead of 795,166 to 839,889, and router1 clears arcs two to four times faster. `--no-tmdriv` also turns off the router's timing drive. The timing-driven placements' own estimates for the dsp clock were 52.9 to 61.3 MHz, so the routed 58.35 MHz does not show a loss from dropping timing drive, but no timing-driven placement has been routed to compare.
 
@@ -79,6 +81,6 @@ On both routed trials the worst dsp path was a link enable of the configuration,
 
 ## Not checked
 
-- `make pnr` with the committed flow (router1 without timing drive, from a clean checkout) has not finished: the two seeds started from the flow at 1d3e33d with `--no-tmdriv` added, which is the flow of ae6e566, were still routing when this record was written. The routed figures above come from a saved placement routed again, which lost three clock constraints.
+- `make pnr` with the committed flow (router1 without timing drive, from a clean checkout) has not finished: the two seeds started from the flow at 1d3e33d with `--no-tmdriv` added, which is the flow of ae6e566, still had about 23,000 arcs to route after 7,900 s when this record was written. The routed figures above come from a saved placement routed again, which lost three clock constraints.
 - Seeds other than 1 without timing drive, and the image with the configuration registers.
 - No device was programmed.
