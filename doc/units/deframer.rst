@@ -48,7 +48,7 @@ Port                 Dir Type                   Meaning
 ``sync_lost``        out logic                  pulse, frame sync lost
 ``clk_eth_tx``       in  logic                  buffer read clock
 ``rd_addr``          in  [11:0]                 ``{half, byte[10:0]}``, payload byte address
-``rd_data``          out [7:0]                  data one ``clk_eth_tx`` cycle after ``rd_addr``
+``rd_data``          out [7:0]                  data two ``clk_eth_tx`` cycles after ``rd_addr``
 ==================== === ====================== ===============================================
 
 The release port is named ``buffer_release`` because ``release`` is a SystemVerilog keyword.
@@ -62,6 +62,13 @@ A record is taken in every cycle with ``symbols.strobe`` high. Only ``tag``, ``f
 symbol is a pilot when that position is below 32. The ``pilot`` flag and the soft values are
 ignored. A hard bit of 0 stands for +1 and 1 for -1, as in the contract mapping, so the hard bit
 is the line bit.
+
+Each record is registered once at the input, together with its position tests, the frame-start
+block count and the continuity terms against the previous record, and the frame logic works
+from those registers. That stage costs one dsp cycle of latency and nothing else: the frame-start
+count and the previous record are tracked on every record, whatever the frame state, as the
+rules below describe. The timing reason is the route from the pass-3 demodulator, which ends in
+that register instead of in six levels of frame logic.
 
 Frame sync
 ----------
@@ -113,8 +120,8 @@ Payload byte i is written to buffer address ``{half, i}``. Header and CRC bytes 
 Completion and the descriptor
 -----------------------------
 
-The frame is complete on the second rising edge after the one that samples its last data
-symbol. If the frame had a buffer half, its descriptor is queued on that edge, ``frame_ok`` or
+The frame is complete on the third rising edge after the one on which the input register takes
+its last data symbol (one for the input register and two for the frame logic). If the frame had a buffer half, its descriptor is queued on that edge, ``frame_ok`` or
 ``crc_error`` pulses for the following cycle, and ``descriptor_valid`` is high from then on.
 Note that the event and ``descriptor_valid`` rise on the same edge, so a counter clocked by
 ``clk`` counts the event on the edge after ``descriptor_valid`` is first high.
@@ -366,19 +373,9 @@ was planted in a copy that also had the ``quiet`` fault and predates the ``slots
 Unit testbench
 --------------
 
-The independent testbench (``make -C tb/unit/deframer``) passes 48 of its 68 checks under
-Verilator 5.046. Its misses do not come from the deframer. The testbench drives ``symbols``
-from a task with non-blocking assignments after ``@(posedge clk)``, and Verilator 5.046
-executes such an assignment in an initial block or task as a blocking one. The deframer
-then samples each symbol on the edge at which it is driven, one edge earlier than in Icarus,
-so the completion is measured as two cycles instead of three. Where a burst of symbols starts
-from a delay or a falling-edge task rather than from a rising edge, the strobe of its first
-symbol is set and cleared before the deframer samples it. Ten of its 25 frames (103, 105, 110, 113, 115, 122, 123, 130, 131 and 134) lose their first
-frame-start symbol this way. The missing S = 0 and S = 13 frames, the extra sync losses, the
-missing overflows and the wrong half after the dsp reset all follow from those lost frames.
-
-With the symbol drive of a copy of that testbench moved 1 ns after the edge, 74 of 77 checks
-pass (more checks run, because fewer frames time out). The three left expect something that
+The independent testbench (``make -C tb/unit/deframer``) drives its symbols 1 ns after the
+clock edge and reads the buffer with the two-cycle latency of ``rd_data``. Under Verilator 5.046
+it passes 74 of its 77 checks. The three left expect something that
 this section does not state:
 
 - the completion check wants ``frame_ok`` counted by the time ``descriptor_valid`` is first

@@ -140,14 +140,15 @@ Timing
 - Back-to-back datagrams are spaced by exactly 74 + L byte times from preamble to preamble,
   1,502 byte times (12.02 us) at L = 1,428, which is the figure the latency budget assumes.
   The inter-frame gap is exactly 12 byte times when the next descriptor is waiting.
-- The payload is read two cycles ahead of its place in the stream (address register, then the
-  registered deframer output). Byte i of the payload is read with ``buffer_address`` equal to
-  ``{buffer, i}``.
-- With the port idle, the first byte of the receiver header reaches the pins 0.55 us after the
+- The payload is read three cycles ahead of its place in the stream (address register, then
+  the frame buffer's two read registers, see the deframer's ``rd_data``). Byte i of the payload
+  is read with ``buffer_address`` equal to ``{buffer, i}``.
+- With the port idle, the first byte of the receiver header reaches the pins 0.57 us after the
   deframer receives the frame's last data symbol (harness figure, scenarios ``basic`` and
   ``full``). The latency budget allows 2.4 us for this step.
-- ``release_valid`` pulses while the last FCS byte is on its way to the pads. The half was
-  read for the last time five cycles earlier.
+- ``release_valid`` pulses while the last FCS byte is on its way to the pads. It rises on the
+  seventh rising edge after the one that samples the last payload address, so the half's last
+  byte has left both read registers five edges before the release.
 
 RGMII output
 ------------
@@ -296,7 +297,7 @@ flip-flops but keeps the byte multiplexer out of the critical path. The figures 
 Unit testbench
 --------------
 
-The independent testbench (``make -C tb/unit/mac``) passes all 35 of its checks, among them
+The independent testbench (``make -C tb/unit/mac``) passes all 46 of its checks, among them
 TX_CTL and TXD low between datagrams and ``quiet`` no earlier than the gap after the last
 datagram.
 

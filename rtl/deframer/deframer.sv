@@ -29,17 +29,21 @@ module deframer
 
   typedef enum logic [1:0] {HUNT, FRAME, EXPECT} sync_state_t;
 
-  // SYMBOL FIELDS
+  // SYMBOL STAGE
+  // Everything that depends only on the record stream (position tests, the frame-start block
+  // count and the continuity terms against the previous record) is decided here and
+  // registered with the record, so that the long route from the demodulator ends in a register
+  // and the frame logic below starts from flip-flops. The stage delays every record by one
+  // cycle and changes nothing else: last_tag, last_frame_slot, last_valid, start_count and
+  // start_run are updated on every record, whatever the frame state.
   logic [8:0] position;
   logic [4:0] pilot_index;
-  logic       in_pilot;
   logic       start_match;
   logic [3:0] slots_clamped;
   logic       unused_symbol_fields;
 
   assign position    = symbols.tag[8:0];
   assign pilot_index = position[4:0];
-  assign in_pilot    = position < 9'(PILOT_SYMBOLS);
 
   assign unused_symbol_fields = ^{symbols.pilot, symbols.soft_i, symbols.soft_q};
 
@@ -59,64 +63,106 @@ module deframer
       slots_clamped = slots_per_frame;
   end
 
-  // CONTINUITY
   logic [TAG_WIDTH-1:0] last_tag;
   logic [3:0]           last_frame_slot;
   logic                 last_valid;
-  logic [3:0]           frame_slots;       // S of the frame in progress
-  logic [3:0]           expected_slot;
-  logic                 continuous;
+  logic                 tag_step;
+  logic [5:0]           start_count;
+  logic                 start_run;
+  logic [5:0]           start_total;
+  logic                 in_start_block;
 
-  always_comb begin
-    expected_slot = last_frame_slot;
-    if (last_tag[8:0] == 9'(SLOT_SYMBOLS - 1))
-      expected_slot = (last_frame_slot == frame_slots - 4'd1) ? 4'd0 : last_frame_slot + 4'd1;
-  end
+  assign tag_step       = symbols.tag == last_tag + TAG_WIDTH'(1);
+  assign start_total    = start_count + 6'(start_match);
+  assign in_start_block = symbols.locked && symbols.frame_slot == 4'd0;
 
-  assign continuous = last_valid && symbols.locked
-                   && symbols.tag == last_tag + TAG_WIDTH'(1)
-                   && symbols.frame_slot == expected_slot;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      last_tag        <= '0;
-      last_frame_slot <= '0;
-      last_valid      <= 1'b0;
-    end else if (symbols.strobe) begin
-      last_tag        <= symbols.tag;
-      last_frame_slot <= symbols.frame_slot;
-      last_valid      <= 1'b1;
-    end
-  end
-
-  // FRAME START DETECTION
-  logic [5:0] start_count;
-  logic       start_run;
-  logic [5:0] start_total;
-  logic       start_pass;
-
-  assign start_total = start_count + 6'(start_match);
-  assign start_pass  = symbols.strobe && symbols.locked && symbols.frame_slot == 4'd0
-                    && position == 9'(PILOT_SYMBOLS - 1) && start_run
-                    && symbols.tag == last_tag + TAG_WIDTH'(1)
-                    && start_total >= 6'(START_MATCH_THRESHOLD);
+  // Registered record and decisions, valid with s_strobe
+  logic       s_strobe;
+  logic       s_hard_i, s_hard_q;
+  logic [3:0] s_frame_slot;
+  logic       s_in_pilot;        // position below 32
+  logic       s_pilot_last;      // position 31
+  logic       s_slot_last;       // position 511
+  logic       s_start_pass;      // frame-start block passes on this record
+  logic       s_linked;          // previous record valid, locked, tag is the previous plus one
+  logic       s_after_slot_end;  // previous record was at position 511
+  logic [3:0] s_last_frame_slot; // frame_slot of the previous record
+  logic       s_slot_same;       // frame_slot equal to the previous one
+  logic       s_slot_next;       // frame_slot one higher than the previous one
+  logic       s_slot_zero;
+  logic [3:0] s_slots_clamped;
+  logic [10:0] s_slot_bytes;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      start_count <= '0;
-      start_run   <= 1'b0;
-    end else if (symbols.strobe) begin
-      if (symbols.locked && symbols.frame_slot == 4'd0 && position == 9'd0) begin
-        start_count <= 6'(start_match);
-        start_run   <= 1'b1;
-      end else if (start_run && symbols.locked && symbols.frame_slot == 4'd0 && in_pilot
-                   && symbols.tag == last_tag + TAG_WIDTH'(1)) begin
-        start_count <= start_total;
-      end else begin
-        start_run <= 1'b0;
+      last_tag          <= '0;
+      last_frame_slot   <= '0;
+      last_valid        <= 1'b0;
+      start_count       <= '0;
+      start_run         <= 1'b0;
+      s_strobe          <= 1'b0;
+      s_hard_i          <= 1'b0;
+      s_hard_q          <= 1'b0;
+      s_frame_slot      <= '0;
+      s_in_pilot        <= 1'b0;
+      s_pilot_last      <= 1'b0;
+      s_slot_last       <= 1'b0;
+      s_start_pass      <= 1'b0;
+      s_linked          <= 1'b0;
+      s_after_slot_end  <= 1'b0;
+      s_last_frame_slot <= '0;
+      s_slot_same       <= 1'b0;
+      s_slot_next       <= 1'b0;
+      s_slot_zero       <= 1'b0;
+      s_slots_clamped   <= 4'd1;
+      s_slot_bytes      <= '0;
+    end else begin
+      s_strobe <= symbols.strobe;
+      if (symbols.strobe) begin
+        s_hard_i          <= symbols.hard_i;
+        s_hard_q          <= symbols.hard_q;
+        s_frame_slot      <= symbols.frame_slot;
+        s_in_pilot        <= position < 9'(PILOT_SYMBOLS);
+        s_pilot_last      <= position == 9'(PILOT_SYMBOLS - 1);
+        s_slot_last       <= position == 9'(SLOT_SYMBOLS - 1);
+        s_start_pass      <= in_start_block && position == 9'(PILOT_SYMBOLS - 1) && start_run
+                          && tag_step && start_total >= 6'(START_MATCH_THRESHOLD);
+        s_linked          <= last_valid && symbols.locked && tag_step;
+        s_after_slot_end  <= last_tag[8:0] == 9'(SLOT_SYMBOLS - 1);
+        s_last_frame_slot <= last_frame_slot;
+        s_slot_same       <= symbols.frame_slot == last_frame_slot;
+        s_slot_next       <= symbols.frame_slot == last_frame_slot + 4'd1;
+        s_slot_zero       <= symbols.frame_slot == 4'd0;
+        s_slots_clamped   <= slots_clamped;
+        s_slot_bytes      <= slot_bytes;
+
+        last_tag        <= symbols.tag;
+        last_frame_slot <= symbols.frame_slot;
+        last_valid      <= 1'b1;
+
+        if (in_start_block && position == 9'd0) begin
+          start_count <= 6'(start_match);
+          start_run   <= 1'b1;
+        end else if (start_run && in_start_block && position < 9'(PILOT_SYMBOLS) && tag_step) begin
+          start_count <= start_total;
+        end else begin
+          start_run <= 1'b0;
+        end
       end
     end
   end
+
+  // CONTINUITY
+  // The wrap of frame_slot after position 511 depends on S of the frame in progress, which the
+  // frame logic holds, so that one comparison stays here.
+  logic [3:0] frame_slots;       // S of the frame in progress
+  logic       continuous;
+  logic       start_pass;
+
+  assign start_pass = s_strobe && s_start_pass;
+  assign continuous = s_linked
+                   && (!s_after_slot_end ? s_slot_same
+                       : (s_last_frame_slot == frame_slots - 4'd1) ? s_slot_zero : s_slot_next);
 
   // BUFFER HANDOFF STATE
   // The handoff flops use a synchronous copy of rst so that an asynchronous reset edge can
@@ -150,7 +196,8 @@ module deframer
   logic        byte_valid;
   logic [7:0]  byte_value;
   logic [10:0] byte_index;
-  logic [10:0] frame_bytes;
+  logic [10:0] payload_end;    // bytes in the frame - 4, index of the first CRC byte
+  logic [10:0] last_index;     // bytes in the frame - 1
   logic [10:0] payload_length;
   logic [31:0] crc;
   logic [31:0] crc_next;
@@ -176,12 +223,11 @@ module deframer
   assign scrambler_mid  = {scrambler[13:0], out_i};
   assign out_q          = scrambler_mid[14] ^ scrambler_mid[13];
   assign scrambler_next = {scrambler_mid[13:0], out_q};
-  assign data_i         = symbols.hard_i ^ out_i;
-  assign data_q         = symbols.hard_q ^ out_q;
+  assign data_i         = s_hard_i ^ out_i;
+  assign data_q         = s_hard_q ^ out_q;
 
   logic last_data_symbol;
-  assign last_data_symbol = symbols.frame_slot == frame_slots - 4'd1
-                         && position == 9'(SLOT_SYMBOLS - 1);
+  assign last_data_symbol = s_frame_slot == frame_slots - 4'd1 && s_slot_last;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -194,7 +240,8 @@ module deframer
       byte_valid     <= 1'b0;
       byte_value     <= '0;
       frame_slots    <= 4'd1;
-      frame_bytes    <= '0;
+      payload_end    <= '0;
+      last_index     <= '0;
       payload_length <= '0;
       overflow       <= 1'b0;
       sync_lost      <= 1'b0;
@@ -205,7 +252,7 @@ module deframer
       if (frame_end)
         filling <= 1'b0;
 
-      if (symbols.strobe) begin
+      if (s_strobe) begin
         case (state)
           HUNT: ;
 
@@ -215,7 +262,7 @@ module deframer
               filling   <= 1'b0;
               sync_lost <= 1'b1;
             end else begin
-              if (!in_pilot) begin
+              if (!s_in_pilot) begin
                 scrambler  <= scrambler_next;
                 bit_shift  <= {bit_shift[3:0], data_i, data_q};
                 pair_count <= pair_count + 2'd1;
@@ -230,7 +277,7 @@ module deframer
           end
 
           EXPECT: begin
-            if (!continuous || (position == 9'(PILOT_SYMBOLS - 1) && !start_pass)) begin
+            if (!continuous || (s_pilot_last && !start_pass)) begin
               state     <= HUNT;
               sync_lost <= 1'b1;
             end
@@ -245,9 +292,10 @@ module deframer
           scrambler      <= SEED;
           bit_shift      <= '0;
           pair_count     <= '0;
-          frame_slots    <= slots_clamped;
-          frame_bytes    <= slot_bytes;
-          payload_length <= slot_bytes - 11'(FRAME_HEADER_BYTES + CRC_BYTES);
+          frame_slots    <= s_slots_clamped;
+          payload_end    <= s_slot_bytes - 11'(CRC_BYTES);
+          last_index     <= s_slot_bytes - 11'd1;
+          payload_length <= s_slot_bytes - 11'(FRAME_HEADER_BYTES + CRC_BYTES);
           if (free != 2'b00) begin
             filling   <= 1'b1;
             fill_half <= !free[0];
@@ -296,7 +344,7 @@ module deframer
             3'd7: header_frame_count[7:0] <= byte_value;
             default: ;
           endcase
-        end else if (byte_index < frame_bytes - 11'(CRC_BYTES)) begin
+        end else if (byte_index < payload_end) begin
           crc           <= crc_next;
           write_enable  <= filling;
           write_address <= {fill_half, byte_index - 11'(FRAME_HEADER_BYTES)};
@@ -304,7 +352,7 @@ module deframer
         end else begin
           received_crc <= {byte_value, received_crc[31:8]};
         end
-        if (byte_index == frame_bytes - 11'd1)
+        if (byte_index == last_index)
           frame_end <= 1'b1;
       end
     end

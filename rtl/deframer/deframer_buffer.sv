@@ -1,4 +1,6 @@
-// Dual-clock ping-pong frame buffer, written on dsp and read on eth_tx.
+// Dual-clock ping-pong frame buffer, written on dsp and read on eth_tx. The read has two
+// registers: the EBR's own (address to array output) and one in the fabric next to the EBR, so
+// that the EBR's slow array-to-output delay and the route to the MAC fall in different cycles.
 module deframer_buffer (
   input  logic        write_clock,
   input  logic        write_enable,
@@ -15,7 +17,11 @@ module deframer_buffer (
     if (write_enable)
       memory[write_address] <= write_data;
 
-  always_ff @(posedge read_clock)
-    read_data <= memory[read_address];
+  logic [7:0] array_data;
+
+  always_ff @(posedge read_clock) begin
+    array_data <= memory[read_address];
+    read_data  <= array_data;
+  end
 
 endmodule

@@ -36,7 +36,7 @@ module mac_tx_core
   localparam int HEADER_BYTES = 8 + 14 + 20 + 8 + RECEIVER_HEADER_BYTES;
   localparam int ARP_BYTES = 8 + 60;          // preamble, ARP reply padded to the minimum
   localparam int GAP_BYTES = 12;
-  localparam int FETCH_LEAD = 2;              // buffer read and data register
+  localparam int FETCH_LEAD = 3;              // buffer read, buffer output and data registers
   localparam int TIMEOUT_WIDTH = $clog2(RESET_TIMEOUT_CYCLES + 1);
 
   typedef enum logic [1:0] {IDLE, PREPARE, SEND} mac_state_t;

@@ -151,11 +151,14 @@ module tb_deframer_unit;
     buffer_release <= 2'b00;
   endtask
 
+  // One address per cycle, the byte two cycles later
+  localparam int READ_LATENCY = 2;
+
   task automatic read_payload(input int half, input int length, output logic [7:0] bytes[$]);
     bytes = {};
-    for (int position = 0; position <= length; position++) begin
+    for (int position = 0; position < length + READ_LATENCY; position++) begin
       @(negedge clk_eth_tx);
-      if (position > 0) bytes.push_back(rd_data);
+      if (position >= READ_LATENCY) bytes.push_back(rd_data);
       if (position < length) rd_addr = {1'(half), 11'(position)};
     end
   endtask
@@ -225,14 +228,15 @@ module tb_deframer_unit;
     fork
       send_frame(2);
       begin
-        // Sampled on falling edges, so the descriptor register is set on rising edge 2 after the symbol is taken.
+        // Sampled on falling edges. The input register takes the symbol on the next rising edge and the frame
+        // logic one edge later, and the descriptor is queued on the second edge after that.
         do @(negedge clk); while (!(symbols.strobe && symbols.frame_slot == 4'd1 && symbols.tag[8:0] == 9'd511));
         cycles = 0;
         do begin
           @(negedge clk);
           cycles++;
         end while (!descriptor_valid && cycles < 20);
-        check(cycles == 3 && frame_ok_count == 3,
+        check(cycles == 4 && frame_ok_count == 3,
               $sformatf("descriptor and frame_ok %0d cycles after the last data symbol", cycles));
       end
     join

@@ -41,13 +41,16 @@ module tb_mac_unit;
   logic [7:0] memory [LINKS][2][2048];
   logic [11:0] buffer_address;
   logic [LINKS-1:0][7:0] buffer_data;
+  logic [LINKS-1:0][7:0] array_data;
   int taken_count = 0;
 
   assign descriptor_valid = queue.size() > 0;
   assign descriptor = queue.size() > 0 ? queue[0] : '0;
 
+  // Two read registers, as in the deframer buffer
   always @(posedge clk) begin
-    for (int link = 0; link < LINKS; link++) buffer_data[link] <= memory[link][buffer_address[11]][buffer_address[10:0]];
+    for (int link = 0; link < LINKS; link++) array_data[link] <= memory[link][buffer_address[11]][buffer_address[10:0]];
+    buffer_data <= array_data;
     if (descriptor_valid && descriptor_ready) begin
       void'(queue.pop_front());
       taken_count++;
@@ -60,11 +63,23 @@ module tb_mac_unit;
   logic release_valid, release_buffer;
   logic [1:0] release_link;
 
-  always @(posedge clk)
+  int release_leads[$];
+  int cycle = 0;
+  int last_read_cycle = -1;
+
+  // The last payload byte of the datagram in flight is read when its address is sampled
+  always @(posedge clk) begin
+    cycle++;
+    if (releases.size() < expected.size()
+        && buffer_address == {expected[releases.size()].descriptor.buffer,
+                              expected[releases.size()].descriptor.length - 11'd1})
+      last_read_cycle = cycle;
     if (release_valid) begin
       releases.push_back(4 * release_buffer + release_link);
       release_times.push_back($realtime);
+      release_leads.push_back(cycle - last_read_cycle);
     end
+  end
 
   // CONFIGURATION
   logic [47:0] source_mac = 48'h02_00_00_00_00_01, destination_mac = 48'h02_00_00_00_00_02;
@@ -268,6 +283,13 @@ module tb_mac_unit;
     #(200.0);
     compare(8, "datagram during a withdrawn request");
     compare(9, "next descriptor after the withdrawal");
+    check(release_leads.size() >= 10, $sformatf("%0d releases for 10 whole datagrams", release_leads.size()));
+    foreach (release_leads[position])
+      if (position < 10)
+        // release_valid rises on the seventh edge after the one that samples the last payload address and is
+        // first seen high on the eighth
+        check(release_leads[position] == 8, $sformatf("release %0d seen %0d edges after the last payload read, expected 8",
+                                                      position, release_leads[position]));
 
     // Reset alone in mid-datagram without a request: the datagram stops, the next one is whole
     offer(3, 1, 12, 50, 0);

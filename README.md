@@ -62,7 +62,7 @@ Targets missed:
 
 Failing tests (listed misses):
 
-- `deframer-unit/descriptor and frame_ok 3 cycles after the last data symbol`, `deframer-unit/no event for the frames lost in the reset` and `deframer-unit/final counts`: the deframer gives its completion events one cycle before the descriptor and for a frame lost in a dsp reset, while the independent testbench expects otherwise; the rule is not settled.
+- `deframer-unit/descriptor and frame_ok 4 cycles after the last data symbol`, `deframer-unit/no event for the frames lost in the reset` and `deframer-unit/final counts`: the deframer gives its completion event on the same edge as the descriptor, and gives events for a frame that a dsp reset then loses, while the independent testbench wants the event a cycle ahead and no event for the lost frame; the rule is not settled.
 
 Parts not built:
 
