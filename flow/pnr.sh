@@ -13,14 +13,15 @@ mkdir -p "$out"
 # does not converge into a failure. router1 is used because router2 kept circling at a few
 # dozen overused wires on a trial image that router1 finished. Timing drive (placer and router)
 # is off because it left router1 with two to four times as many arcs to clear, and the whole
-# image only finished routing without it.
+# image only finished routing without it. flow/floorplan.py binds every EBR and multiplier next
+# to its unit's anchor in constraints/floorplan.csv before placement.
 PLACEMENT_CSV="$out/placement.csv" CLOCK_LOADS_CSV="$out/clock_loads.csv" \
 timeout "${PNR_TIME_LIMIT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
   --json "$json" --lpf constraints/fusilier.lpf \
   --placer static --no-tmdriv --router router1 --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/fusilier.config" \
-  --pre-route flow/dump_placement.py \
+  --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
   -l "$out/nextpnr.log" > /dev/null 2>&1
 route=$?
 echo "nextpnr exit $route" >> "$out/nextpnr.log"
