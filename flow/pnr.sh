@@ -11,14 +11,14 @@ mkdir -p "$out"
 # The placement and clock loads are dumped before routing, which moves no cell, so that a run
 # whose routing does not finish still leaves its picture. The time limit turns a router that
 # does not converge into a failure. router1 is used because router2 kept circling at a few
-# dozen overused wires on a trial image that router1 finished. Timing drive (placer and router)
-# is off because it left router1 with two to four times as many arcs to clear, and the whole
-# image only finished routing without it. flow/floorplan.py binds every EBR and multiplier next
-# to its unit's anchor in constraints/floorplan.csv before placement.
+# dozen overused wires on a trial image that router1 finished. flow/floorplan.py binds every EBR
+# and multiplier next to its unit's anchor in constraints/floorplan.csv before placement. With
+# the hard blocks bound, the timing-driven placer and router1 finish the whole image in about
+# half an hour of routing; without the floorplan, timing drive left router1 unfinished.
 PLACEMENT_CSV="$out/placement.csv" CLOCK_LOADS_CSV="$out/clock_loads.csv" \
 timeout "${PNR_TIME_LIMIT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
   --json "$json" --lpf constraints/fusilier.lpf \
-  --placer static --no-tmdriv --router router1 --seed "$seed" \
+  --placer static --router router1 --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/fusilier.config" \
   --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \

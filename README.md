@@ -20,7 +20,7 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make pnr` | Full place and route on grade 8 with the committed seed (`flow/seed.txt`), every EBR and multiplier first bound next to its unit's anchor in `constraints/floorplan.csv` (`flow/floorplan.py`), static placer without timing drive and router1, no allow-fail or allow-unconstrained option, bitstream, timing and crossing checks, placement picture, into `build/pnr/`; nextpnr stops after four hours (`PNR_TIME_LIMIT`, in seconds) |
+| `make pnr` | Full place and route on grade 8 with the committed seed (`flow/seed.txt`), every EBR and multiplier first bound next to its unit's anchor in `constraints/floorplan.csv` (`flow/floorplan.py`), timing-driven static placer and router1, no allow-fail or allow-unconstrained option, bitstream, timing and crossing checks, placement picture, into `build/pnr/`; nextpnr stops after four hours (`PNR_TIME_LIMIT`, in seconds) |
 | `make pnr-seeds SEEDS="1 2 3 4"` | The same on several seeds side by side, with the release rule (committed seed and one of three others) |
 | `make model` | The rumur model check of the frame-buffer ownership protocol |
 | `make -C model` | The C++ model and its tools (`build/model/fsic_channel`, `fsic_receiver`, `fsic_vectors`) |
