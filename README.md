@@ -41,9 +41,9 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Acquisition over +/-25 kHz without alias error | met in the six runs | acquired within 4.25 ms of pass-3 input at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
 | Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link (`tests/cases/ci_units.txt` in the CI model check, commit d39071b); worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency); not measured at the RGMII pins of the RTL |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface, 32 pins checked against the Trellis database |
-| Top-level testbench against the model | 9 targets in CI, all passing at commit a353a56 | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; 341 datagrams of four links in `make -C tb/top four_links` (outside CI) |
-| Fit on the LFE5U-85F | packs, places and routes | 62,672 of 83,640 logic cells (74.9 %), 56,768 flip-flops (57,595 in the synthesis of a353a56, with the per-unit configuration registers), 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 5d2c2e3 (`runs/2026-12-22-grade8-router1.md`; area history in `runs/2026-12-21-pack-baseline.md`) |
-| Grade 8 place and route of the whole image | routes; dsp and eth_tx timing not met | placed without timing drive (seed 1, netlist of commit 5d2c2e3) and routed with router1 in 6,160 s in a second run from the saved placement: dsp 58.35 MHz against 80, eth_tx 109.52 against 125, and capture 131.41 (120), rgmii_rxc 146.54 (125) and ctrl 94.80 (50), whose constraints the saved design had lost; no hold violation line, all 27 crossing rows within their bounds, the bitstream packs (`runs/2026-12-22-grade8-router1.md`); `make pnr` with the committed flow has not finished yet |
+| Top-level testbench against the model | 9 targets in CI, all passing at commit 3ca16c1 | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; 341 datagrams of four links in `make -C tb/top four_links` (outside CI) |
+| Fit on the LFE5U-85F | packs, places and routes | 62,763 of 83,640 logic cells (75.0 %), 57,743 flip-flops (69.0 %), 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 2ae5e0f (`runs/2026-12-22-grade8-floorplan.md`; area history in `runs/2026-12-21-pack-baseline.md`) |
+| Grade 8 place and route of the whole image | every clock met on the committed seed and on seeds 3 and 4; seed 2 misses eth_rx | `make pnr` at commit 2ae5e0f, seed 1, hard-block floorplan, timing-driven placement and router1 routing in 1,639 s: dsp 84.67 MHz (80), eth_tx 154.37 (125), capture 162.00 (120), eth_rx 136.35 (125), ctrl 103.62 (50), no hold violation line, all 27 crossing rows within their bounds, the bitstream packs; trials of seeds 3 and 4 with the same settings meet every clock, seed 2 reaches eth_rx 123.02 MHz (`runs/2026-12-22-grade8-floorplan.md`) |
 | Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
 
 ## Known issues
@@ -52,13 +52,13 @@ Targets missed, failing tests and parts not built, each with its reason. The fai
 
 Targets missed:
 
-1. The dsp and eth_tx clocks are not met on grade 8. The whole image routes (seed 1, netlist of commit 5d2c2e3, placed without timing drive and routed with router1 in 6,160 s, `runs/2026-12-22-grade8-router1.md`), and reaches 58.35 MHz on dsp against 80 and 109.52 MHz on eth_tx against 125. The dsp path that fails runs from a pass-3 demodulator's symbol output through six LUT levels of its deframer's frame-complete logic and a 6.42 ns route (14.63 ns of the 17.14 ns are routing); the eth_tx path reads a frame buffer EBR without its output register (4.26 ns clock to output) across the die into the MAC. On the routed trial images the worst dsp path was a die-wide configuration net, which commit b14b2d8 now ends at a register in every unit; that change has not been placed and routed yet. Getting there took three kinds of attempt with router2, which never converged (`runs/2026-12-21-grade8-route-attempt.md`, `runs/2026-12-21-grade8-routing-trials.md`), then router1, which finished trials at 60.1 % and 67.8 % of the logic cells (dsp 81.67 and 78.55 MHz) but with timing-driven placement had not finished any seed of the whole image (the closest, seed 2, still had 19,520 of its 320,116 arcs to route when it was stopped after 3.3 hours). The crossing table (`constraints/crossings.csv`) passes on the routed image. The capture, ctrl and rgmii_rxc figures come from a design routed again from its saved placement, which lost their frequency constraints, so they are achieved frequencies, not checked against their targets by the flow. `make pnr` with the committed flow, from a clean checkout, has not finished a run: the router2 run at f7ae514 ended at its four-hour limit with 76,466 overused wires, the timing-driven router1 run at 1d3e33d still had 73,291 arcs to route near its limit, and the two seeds with the flow of commit ae6e566 still had about 23,000 each after 7,900 s of routing when the record was written.
+1. Grade 8 timing is met on the committed seed with thin margins, and not on every seed. `make pnr` at commit 2ae5e0f (seed 1) reaches dsp 84.67 MHz against 80 and eth_rx 136.35 MHz against 125; seed 2 of the same flow misses eth_rx at 123.02 MHz (RGMII receive data through six LUT levels to the ARP receiver), while seeds 3 and 4 meet every clock with eth_rx at 126.10 and 127.45 MHz (`runs/2026-12-22-grade8-floorplan.md`). The dsp worst path on seed 1 is inside the link 3 estimator, whose logic spreads over 40 tiles. The closure depends on the hand-written hard-block floorplan: without it the timing-driven router1 runs never finished, and the placement without timing drive reached 58.35 MHz on dsp (`runs/2026-12-22-grade8-router1.md`, `runs/2026-12-21-grade8-routing-trials.md`). Only the demodulator has been timed alone against the rule of a third faster than its clock (107 MHz); in the whole image no clock keeps that margin.
 2. The units are still larger than their estimates after five area rounds (`runs/2026-12-21-pack-baseline.md`): 2,774 logic cells per demodulator against an estimate of 1,800 LUTs, 3,396 per estimator against 1,500, and 1,187 per remodulator against 1,600. The image uses 205 EBRs against the plan's 112, which leaves three, too few for the 16 of the snapshot.
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. The built composition acquires only the strongest link with data (`runs/reference-scenario.md`).
 4. Pilot-only suppression meets 30 dB only once every link is tracked, with no margin on link 3 at stage 1 (30.0 dB); links 2 and 3 miss the 33 dB design figure at stage 1. The four links are acquired one after another, the last at about 19 ms.
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
 6. Release checks without a result: the netlist smoke test and the four-state run, because Icarus does not finish building the flat gate-level netlist within an hour; line coverage of the top-level runs (measured before the last demodulator and estimator changes) is 95.0 % overall but 86.2 % (front end), 89.8 % (host) and 89.3 % (estimator), under the 90 % requirement, and the full-length rate run acquires no link with its pin stimulus.
-7. CI takes 30 to 41 minutes (commits b6c4ac0, a3f5708 and a353a56, empty HOME, 29 checks passed; the 41-minute run had the machine to itself and the 33-minute run at a353a56 shared it with seven place-and-route runs, so the spread is not load), against an aim of 20; whole-image synthesis and packing alone take about 25 minutes and the longest top-level target about 28 minutes.
+7. CI took about 17 minutes at commit 3ca16c1 (empty HOME, 29 checks passed, sharing the machine with four place-and-route runs) on this machine; earlier runs on another machine took 30 to 41 minutes (commits b6c4ac0, a3f5708 and a353a56), so the 20-minute aim depends on the machine. Whole-image synthesis and packing take about 10 minutes and the longest top-level targets about 13 minutes here.
 
 Failing tests (listed misses):
 
