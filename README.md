@@ -68,6 +68,7 @@ Parts not built:
 
 - The 8,192-sample snapshot and the MDIO master (their registers are listed and read zero).
 - The grade 7 image and Doppler-rate tracking.
+- The top-level comparison of internal taps other than the sample FIFO output and the corrected composite: decisions per pass, remodulator outputs and residuals are not compared against the model at top level, because the model does not export those vectors, and so the pilot-only suppression per stage has not been measured from the RTL taps of the whole design (the 30 dB figures come from the composed unit models).
 
 Weaknesses found and not yet removed:
 
