@@ -3,6 +3,7 @@
 #include <exception>
 
 #include "cli.hpp"
+#include "ports.hpp"
 #include "fsic/receiver.hpp"
 
 using namespace fsic;
@@ -31,7 +32,12 @@ const char* kUsage =
     "  --no-late               fail on any remodulator late event or subtractor misalign event\n"
     "  --diagnose FILE         units receiver only: split each stage's residual into error terms, compare the\n"
     "                          parameter records with the channel truth, print the summary and write the\n"
-    "                          per-slot figures and records to FILE\n";
+    "                          per-slot figures and records to FILE\n"
+    "  --ports DIR             units receiver only: write the records at the unit ports into DIR, as fsic_vectors\n"
+    "                          does (demod/, estimator/, remod/, subtractor/)\n"
+    "  --taps FILE             run no receiver: measure the suppression of each stage from the remodulated links\n"
+    "                          in FILE, lines 'stage link position i q' (stage 1 or 2, position the composite\n"
+    "                          sample), as a simulation of the RTL writes them; only --min-suppression applies\n";
 
 std::vector<AdcSample> read_composite(const std::string& path) {
   FILE* file = std::fopen(path.c_str(), "rb");
@@ -44,6 +50,37 @@ std::vector<AdcSample> read_composite(const std::string& path) {
   std::fclose(file);
   if (got != 0) throw std::runtime_error(path + ": length is not a whole number of samples");
   return samples;
+}
+
+// Remodulated links of another implementation, indexed by composite sample like ReceiverRun::remodulated.
+// Every line must parse and every stage and link must appear, so that a truncated file cannot pass.
+void read_taps(const std::string& path, const ChannelOutput& channel, const ReceiverConfig& config, ReceiverRun& run) {
+  FILE* file = std::fopen(path.c_str(), "r");
+  if (!file) throw std::runtime_error("cannot read " + path);
+  const size_t samples = corrected_composite(channel, config).size();
+  for (auto& stage : run.remodulated)
+    for (auto& link : stage) link.assign(samples, Complex{});
+  std::array<std::array<long long, kLinks>, kStages> count{};
+  char line[256];
+  int number = 0;
+  while (std::fgets(line, sizeof line, file)) {
+    ++number;
+    if (line[0] == '#' || line[0] == '\n') continue;
+    int stage = 0, link = 0;
+    long long position = 0, i = 0, q = 0;
+    if (std::sscanf(line, "%d %d %lld %lld %lld", &stage, &link, &position, &i, &q) != 5 || stage < 1 || stage > kStages ||
+        link < 0 || link >= kLinks)
+      throw std::runtime_error(path + " line " + std::to_string(number) + " does not parse");
+    ++count[stage - 1][link];
+    if (position >= 0 && static_cast<size_t>(position) < samples)
+      run.remodulated[stage - 1][link][static_cast<size_t>(position)] = Complex(static_cast<double>(i), static_cast<double>(q));
+  }
+  std::fclose(file);
+  for (int stage = 0; stage < kStages; ++stage)
+    for (int k = 0; k < kLinks; ++k)
+      if (count[stage][k] == 0)
+        throw std::runtime_error(path + " has no record of stage " + std::to_string(stage + 1) + " link " + std::to_string(k));
+  run.name = "remodulated taps of " + path;
 }
 
 double number(const fsic_cli::Options& options, const std::string& name) {
@@ -61,7 +98,8 @@ int main(int argc, char** argv) {
                                   {{"--scenario", true}, {"--composite", true}, {"--receiver", true}, {"--out", true},
                                    {"--min-suppression", true}, {"--max-ser", true}, {"--max-latency-us", true},
                                    {"--max-variation-us", true}, {"--all-frames", false},
-                                   {"--diagnose", true}, {"--acquired", false}, {"--no-late", false}},
+                                   {"--diagnose", true}, {"--acquired", false}, {"--no-late", false},
+                                   {"--ports", true}, {"--taps", true}},
                                   kUsage);
   try {
     const Scenario scenario = load_scenario(options.need("--scenario", kUsage));
@@ -73,18 +111,61 @@ int main(int argc, char** argv) {
       if (!same) throw std::runtime_error("composite file does not match the scenario, so the channel truth would not apply");
     }
 
-    // RECEIVER
+    // TAPS OF ANOTHER IMPLEMENTATION
     ReceiverConfig config = receiver_config(scenario);
-    config.trace = options.has("--diagnose");
+    if (options.has("--taps")) {
+      for (const char* other : {"--receiver", "--out", "--max-ser", "--max-latency-us", "--max-variation-us", "--all-frames",
+                                "--diagnose", "--acquired", "--no-late", "--ports"})
+        if (options.has(other)) fsic_cli::Options::fail(kUsage, std::string(other) + " does not apply to --taps");
+      ReceiverRun taps;
+      read_taps(options.get("--taps"), channel, config, taps);
+      const Measurement m = measure(channel, taps, config);
+      int passed = 0, failed = 0;
+      std::printf("suppression from %s, measured from %.0f us\nlink  stage1  stage2\n", options.get("--taps").c_str(),
+                  scenario.measure_from_us);
+      for (int k = 0; k < kLinks; ++k) {
+        if (!channel.links[k].present) continue;
+        std::printf("%4d", k);
+        for (int stage = 0; stage < kStages; ++stage)
+          if (m.suppression_valid[stage][k]) std::printf("  %6.1f", m.suppression_db[stage][k]);
+          else std::printf("  %6s", "-");
+        std::printf("\n");
+      }
+      if (options.has("--min-suppression")) {
+        const double limit = number(options, "--min-suppression");
+        for (int stage = 0; stage < kStages; ++stage)
+          for (int k = 0; k < kLinks; ++k) {
+            if (!channel.links[k].present) continue;
+            const bool good = m.suppression_valid[stage][k] && m.suppression_db[stage][k] >= limit;
+            if (good) ++passed;
+            else {
+              ++failed;
+              std::printf("CHECK FAILED: stage %d link %d suppression %s\n", stage + 1, k,
+                          m.suppression_valid[stage][k] ? (std::to_string(m.suppression_db[stage][k]) + " dB").c_str() : "not measured");
+            }
+          }
+        std::printf("%d passed, %d failed\n", passed, failed);
+      }
+      return failed ? 3 : 0;
+    }
+
+    // RECEIVER
+    config.trace = options.has("--diagnose") || options.has("--ports");
     const std::string name = options.get("--receiver", default_receiver());
-    if (config.trace && name != "units") throw std::runtime_error("--diagnose needs the units receiver");
+    if (config.trace && name != "units") throw std::runtime_error("--diagnose and --ports need the units receiver");
     const ReceiverRun run = run_receiver(name, channel, config);
     const Measurement m = measure(channel, run, config);
     const std::string text = report(channel, run, m);
     std::fputs(text.c_str(), stdout);
 
+    // PORT RECORDS
+    if (options.has("--ports")) {
+      if (!run.acquires) throw std::runtime_error("receiver " + name + " has no unit ports");
+      fsic_ports::write_unit_ports(options.get("--ports"), "Generated by fsic_receiver --ports from " + options.get("--scenario"), run);
+    }
+
     // DIAGNOSIS
-    if (config.trace) {
+    if (options.has("--diagnose")) {
       const Diagnosis diagnosis = diagnose(channel, run, config);
       std::printf("\n%s", diagnosis_summary(diagnosis).c_str());
       const std::string path = options.get("--diagnose");

@@ -2,6 +2,7 @@
 #include <exception>
 
 #include "cli.hpp"
+#include "ports.hpp"
 #include "fsic/adc.hpp"
 #include "fsic/channel.hpp"
 #include "fsic/crc.hpp"
@@ -34,15 +35,6 @@ const char* kUsage =
     "\n"
     "--known-answers writes the framing known answers (CRC, scrambler, one-slot frames, their line symbols and\n"
     "datagrams) to FILE, the generator of tests/cases/known_answers.txt.\n";
-
-template <typename Record>
-void write_trace(const std::string& path, const std::string& stamp, const std::vector<Traced<Record>>& records) {
-  FILE* file = fsic_cli::open_output(path);
-  std::fprintf(file, "// %s\n// step cycle record\n", stamp.c_str());
-  for (const Traced<Record>& traced : records)
-    std::fprintf(file, "%lld %d %s\n", static_cast<long long>(traced.time), traced.cycle, pack(traced.record).c_str());
-  fsic_cli::close_output(file, path);
-}
 
 void write_lines(const std::string& path, const std::string& stamp, const std::vector<std::string>& lines) {
   FILE* file = fsic_cli::open_output(path);
@@ -103,32 +95,7 @@ int main(int argc, char** argv) {
     write_lines(folder + "/top/network.txt", stamp, lines);
 
     // UNIT PORTS
-    if (run.acquires) {
-      for (const char* part : {"/demod", "/estimator", "/remod", "/subtractor"}) fsic_cli::make_directories(folder + part);
-      const ReceiverTrace& trace = run.trace;
-      for (int k = 0; k < kLinks; ++k) {
-        for (int pass = 0; pass < kPasses; ++pass) {
-          const std::string name = "pass" + std::to_string(pass + 1) + "_link" + std::to_string(k);
-          write_trace(folder + "/demod/" + name + "_assist.txt", stamp, trace.assist[pass][k]);
-          write_trace(folder + "/demod/" + name + "_meas.txt", stamp, trace.meas[pass][k]);
-          std::vector<Traced<SymbolRecord>> symbols;
-          for (const TimedSymbol& timed : run.symbols[pass][k]) symbols.push_back({timed.time, 0, timed.record});
-          write_trace(folder + "/demod/" + name + "_symbols.txt", stamp, symbols);
-        }
-        for (int stage = 0; stage < kStages; ++stage) {
-          const std::string name = "stage" + std::to_string(stage + 1) + "_link" + std::to_string(k);
-          write_trace(folder + "/estimator/" + name + "_param.txt", stamp, trace.param[stage][k]);
-          write_trace(folder + "/remod/" + name + "_remodulated.txt", stamp, trace.remodulated[stage][k]);
-          write_trace(folder + "/subtractor/" + name + "_residual.txt", stamp, trace.residual[stage][k]);
-        }
-      }
-      for (int stage = 0; stage < kStages; ++stage) {
-        const std::string name = "stage" + std::to_string(stage + 1);
-        write_trace(folder + "/subtractor/" + name + "_request.txt", stamp, trace.request[stage]);
-        write_trace(folder + "/subtractor/" + name + "_residual_all.txt", stamp, trace.residual_all[stage]);
-        write_trace(folder + "/subtractor/" + name + "_composite_delayed.txt", stamp, trace.composite_delayed[stage]);
-      }
-    }
+    if (run.acquires) fsic_ports::write_unit_ports(folder, stamp, run);
 
     // FRONT END
     lines.clear();

@@ -8,7 +8,7 @@ FIRST_PACKAGES := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pk
 PACKAGES := $(FIRST_PACKAGES) $(filter-out $(FIRST_PACKAGES),$(shell find $(ROOT)/rtl -name '*_pkg.sv' | sort))
 RTL := $(filter-out %_pkg.sv,$(shell find $(ROOT)/rtl -name '*.sv' | sort))
 SIM_PRIMS := $(wildcard $(ROOT)/tb/sim_prims/*.sv)
-TESTBENCH := tb_top.sv spi_master.svh tb_model.cpp sim_main.cpp
+TESTBENCH := tb_top.sv spi_master.svh tb_model.cpp tb_taps.cpp sim_main.cpp
 MODEL_SOURCES := $(shell find $(ROOT)/model/src $(ROOT)/model/include $(ROOT)/model/tools -type f)
 
 VERILATOR_FLAGS := --cc --exe --build -j 8 --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
@@ -60,16 +60,17 @@ $(FRAMEWORK)/libfsic.a: $(FRAMEWORK_SOURCES)
 $(BUILD)/cases/%/datagrams.txt: $(ROOT)/tests/cases/%.txt $(MODEL)/fsic_channel $(MODEL)/fsic_receiver
 	mkdir -p $(dir $@)
 	$(MODEL)/fsic_channel --scenario $< --out $(dir $@) > $(dir $@)channel.log
-	$(MODEL)/fsic_receiver --scenario $< --receiver units --out $(dir $@) > $(dir $@)receiver.log
+	rm -rf $(dir $@)ports
+	$(MODEL)/fsic_receiver --scenario $< --receiver units --out $(dir $@) --ports $(dir $@)ports > $(dir $@)receiver.log
 
 $(SIM): $(SIM_SOURCES)
 	mkdir -p $(dir $@)
-	verilator $(VERILATOR_FLAGS) $(SIM_PRIMS) $(PACKAGES) $(RTL) tb_top.sv tb_model.cpp sim_main.cpp \
+	verilator $(VERILATOR_FLAGS) $(SIM_PRIMS) $(PACKAGES) $(RTL) tb_top.sv tb_model.cpp tb_taps.cpp sim_main.cpp \
 	  --top-module tb_top -Mdir $(dir $@)obj -o $@ > $(dir $@)build.log 2>&1 || { tail -40 $(dir $@)build.log; exit 1; }
 
 $(COVERAGE_SIM): $(SIM_SOURCES)
 	mkdir -p $(dir $@)
-	verilator $(VERILATOR_FLAGS) --coverage-line $(SIM_PRIMS) $(PACKAGES) $(RTL) tb_top.sv tb_model.cpp sim_main.cpp \
+	verilator $(VERILATOR_FLAGS) --coverage-line $(SIM_PRIMS) $(PACKAGES) $(RTL) tb_top.sv tb_model.cpp tb_taps.cpp sim_main.cpp \
 	  --top-module tb_top -Mdir $(dir $@)obj -o $@ > $(dir $@)build.log 2>&1 || { tail -40 $(dir $@)build.log; exit 1; }
 
 else
@@ -115,8 +116,16 @@ ci: $(BINARY) $(BUILD)/cases/top_ci/datagrams.txt
 full: $(BINARY) $(BUILD)/cases/$(CASE)/datagrams.txt
 	$(call run_case,$(CASE),$(CASE),)
 
+# Pilot-only suppression of each stage, measured on the remodulated links that the RTL gave the subtractors
 four_links: $(BINARY) $(BUILD)/cases/top_four_links/datagrams.txt
-	$(call run_case,top_four_links,$@,)
+	$(call run_case,top_four_links,$@,+remodulated_taps=remodulated_taps.txt)
+	cd $(RUNS)/$@ && set -o pipefail && $(MODEL)/fsic_receiver --scenario $(ROOT)/tests/cases/top_four_links.txt \
+	  --taps remodulated_taps.txt --min-suppression 30 | tee suppression.txt
+	@# The same measurement must fail when the RTL's stage 1 answer for link 3 is taken away.
+	cd $(RUNS)/$@ && awk '$$1 == 1 && $$2 == 3 {$$4 = 0; $$5 = 0} {print}' remodulated_taps.txt > bad_taps.txt \
+	  && { ! $(MODEL)/fsic_receiver --scenario $(ROOT)/tests/cases/top_four_links.txt --taps bad_taps.txt \
+	         --min-suppression 30 > bad_suppression.txt; } \
+	  && grep "CHECK FAILED: stage 1 link 3" bad_suppression.txt && rm bad_taps.txt
 
 $(EVENTS): $(BINARY) $(BUILD)/cases/top_events/datagrams.txt $(BUILD)/cases/top_ci/datagrams.txt
 	$(call run_case,$(EVENT_CASE),$@,+event=$@)
@@ -146,16 +155,18 @@ evidence: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	    $(SIM) +corrupt_datagram=1 $$(cat args.txt) > datagram.log & \
 	    $(SIM) +wrong_port $$(cat args.txt) > register.log & \
 	    $(SIM) +registers_only +spi_pad_ns=40 +run_us=400 > spi.log & \
+	    $(SIM) +tap_corrupt=6 $$(cat args.txt) > taps.log & \
 	    wait; }
 	cd $(EVIDENCE_DIR) && caught=0; \
 	  for bad in "start:FIFO codes equal the driven composite" "datagram:datagram 1 (link" \
-	             "register:configuration word 16 reads" "spi:MISO met the master setup and hold times"; do \
+	             "register:configuration word 16 reads" "spi:MISO met the master setup and hold times" \
+	             "taps:pass 2 decisions of all links equal the model"; do \
 	    log=$${bad%%:*}.log; name=$${bad#*:}; \
 	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
 	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
 	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
 	  done; \
-	  echo "$$caught passed, $$((4 - caught)) failed"; test $$caught -eq 4
+	  echo "$$caught passed, $$((5 - caught)) failed"; test $$caught -eq 5
 
 # COVERAGE
 # Every CI target on the coverage build, merged, and merged again with the unit testbenches' files where they

@@ -756,6 +756,83 @@ module tb_top;
     end
   end
 
+  // INTERNAL TAPS
+  // Decisions of every pass, remodulated links and per-link residuals of both stages go record by record to the
+  // comparison with the model's port records (tb_taps.cpp). The comparison stops for good at the first event that
+  // the model does not have: an injected ADC error reaching the composite, a dsp hold, or a host or clock event
+  // that touches the samples. Records up to that point must all be there and equal.
+  import "DPI-C" function int model_taps_open(input string dir, input int delay1, input int delay2, input int corrupt,
+                                              input string remodulated_path);
+  import "DPI-C" function void model_tap(input int stream, input longint count, input longint value);
+  import "DPI-C" function void model_taps_cut(input longint count);
+  import "DPI-C" function int model_taps_group(input int group, output longint compared, output longint differ,
+                                               output longint missing, output longint extra, output longint lag_min,
+                                               output longint lag_max);
+
+  bit taps_open = 0, taps_started = 0, taps_cut = 0;
+  longint tap_count = 0;           // composite samples into the core since dsp first ran
+  longint tap_cut_at = -1;
+  string tap_cut_reason = "end of run";
+  int tap_corrupt = -1;            // stream whose 1001st record is altered, for the failure evidence
+  string remodulated_taps = "";    // file for the suppression measurement
+
+  initial begin
+    #(0.3);
+    void'($value$plusargs("tap_corrupt=%d", tap_corrupt));
+    void'($value$plusargs("remodulated_taps=%s", remodulated_taps));
+    if (!registers_only && adc_start >= 0)
+      taps_open = model_taps_open({case_dir, "/ports"}, delay1, delay2, tap_corrupt, remodulated_taps) != 0;
+  end
+
+  function automatic bit traffic_event();
+    return event_name != "" && event_name != "eth_tx_reset" && event_name != "eth_rx_reset";
+  endfunction
+
+  task automatic cut_taps(input string reason);
+    taps_cut = 1;
+    tap_cut_at = tap_count;
+    tap_cut_reason = reason;
+    model_taps_cut(tap_count);
+    $display("[%0.2f us] internal taps compared up to composite sample %0d: %s", $realtime / 1000.0, tap_count, reason);
+  endtask
+
+  always @(posedge dut.clk_dsp) if (taps_open && !taps_cut) begin
+    if (!dut.dsp_hold) taps_started = 1;
+    if (taps_started && dut.dsp_hold) cut_taps("dsp hold");
+    else if (event_time >= 0 && traffic_event()) cut_taps({"event ", event_name});
+    else if (error_sample >= 0 && tap_count >= longint'(error_sample) - 8) cut_taps("ADC data error");
+    else if (taps_started) begin
+      for (int link = 0; link < LINKS; link++) begin
+        for (int pass = 0; pass < PASSES; pass++)
+          if (dut.u_core.decisions[link][pass].strobe)
+            model_tap(4 * pass + link, tap_count, longint'(dut.u_core.decisions[link][pass]));
+        for (int stage = 0; stage < STAGES; stage++) begin
+          if (dut.u_core.remodulated[stage][link].strobe)
+            model_tap(12 + 4 * stage + link, tap_count, longint'(dut.u_core.remodulated[stage][link]));
+          if (dut.u_core.residual[stage][link].strobe)
+            model_tap(20 + 4 * stage + link, tap_count, longint'(dut.u_core.residual[stage][link]));
+        end
+      end
+      if (dut.composite.strobe) tap_count++;
+    end
+  end
+
+  task automatic check_taps();
+    string names[7] = '{"pass 1 decisions", "pass 2 decisions", "pass 3 decisions", "stage 1 remodulated links",
+                        "stage 2 remodulated links", "stage 1 residuals", "stage 2 residuals"};
+    if (!taps_cut) cut_taps("end of run");
+    for (int group = 0; group < 7; group++) begin
+      longint compared, differ, missing, extra, lag_min, lag_max;
+      int ok;
+      ok = model_taps_group(group, compared, differ, missing, extra, lag_min, lag_max);
+      $display("taps %s: %0d records compared, %0d differ, %0d missing, %0d extra, lag %0d to %0d samples", names[group],
+               compared, differ, missing, extra, lag_min, lag_max);
+      check(taps_open && ok != 0 && compared > 0 && differ == 0 && missing == 0 && extra == 0,
+            $sformatf("%s of all links equal the model up to composite sample %0d (%s): %0d records compared, %0d differ, %0d missing, %0d extra, lag %0d to %0d samples",
+                      names[group], tap_cut_at, tap_cut_reason, compared, differ, missing, extra, lag_min, lag_max));
+    end
+  endtask
+
   function automatic int expected_position(input int link, input longint frame_count);
     foreach (expected[position])
       if (expected[position].link == link && expected[position].frame_count == frame_count) return position;
@@ -764,9 +841,6 @@ module tb_top;
 
   // Datagrams that start before the event equal the model by position. Later ones equal the model's datagram of
   // the same link and frame, because the receiver reacquires at another index than the model did.
-  function automatic bit traffic_event();
-    return event_name != "" && event_name != "eth_tx_reset" && event_name != "eth_rx_reset";
-  endfunction
 
   task automatic check_traffic_after_event();
     int resumed = 0, gaps = 0, errored = 0;
@@ -943,6 +1017,7 @@ module tb_top;
           $sformatf("FIFO codes equal the driven composite from index 0 on %0d of %0d samples", codes_checked - code_mismatches,
                     codes_checked));
     check(composite_index_jumps == 0, $sformatf("composite index continuous (%0d jumps)", composite_index_jumps));
+    check_taps();
     for (int link = 0; link < LINKS; link++)
       $display("link %0d: %0d pass-3 symbols, %0d locked", link, pass3_symbols[link], pass3_locked[link]);
 
