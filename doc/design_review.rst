@@ -157,10 +157,15 @@ sections, cover them again at unit level:
 * Row 3 by the ``dco_stop``, ``dsp_reset`` and ``capture_reset`` targets,
   which read the counters and settings back after the event, and by the
   host unit testbench.
-* Rows 4 and 5 by the bit-exact composition of the unit models in the
-  pilot-only scenario: 30.0 to 38.3 dB per link and stage once all four
-  links are tracked (run record of the pilot-only suppression). The whole
-  RTL has not run this scenario.
+* Rows 4 and 5 by the ``pilot_only`` and ``four_links`` targets of the
+  top-level testbench, in which the whole RTL runs four links in pilot-only
+  mode, its decisions, remodulated links and residuals equal the model
+  record for record, and the suppression is measured from the remodulated
+  links at the subtractor inputs (run record of the internal taps and
+  pilot-only suppression of the whole RTL). In the specification's
+  pilot-only scenario the stages reach 29.97 to 38.3 dB once all four links
+  are tracked, so link 3 at stage 1 misses 30 dB by 0.03 dB; the noiseless
+  four-link case, which CI runs, gives 34.5 to 40.6 dB.
 * Row 6 by the remodulator harness and unit testbench, which stop on the
   assertion when a soft value of -8 arrives.
 * Row 7 by the ``dco_gap`` target (a 0.5 us DCO gap with a phase jump,

@@ -360,7 +360,7 @@ The estimator's records are judged by the suppression that the composed bit-exac
      - 36.1 / 37.8
      - 36.2 / 38.3
      - 31.7 / 33.8
-     - 30.0 / 31.5
+     - 29.97 / 31.5
    * - ``pilot_only_steady``, 48 frames from 21 ms
      - before
      - 27.4 / 28.6
@@ -374,7 +374,7 @@ The estimator's records are judged by the suppression that the composed bit-exac
      - 33.9 / 34.9
      - 30.6 / 32.1
 
-The links are found one after the other, about 5 ms apart (at 4.3, 9.2, 14.2 and 19.1 ms into the run), because each is found only once the stronger ones are cancelled. In the 40-frame scenarios, measured from 15 ms, link 3 is therefore not yet acquired, and link 2 is still limited by the uncancelled link 3 (its pass 2 measurements average 12.2 dB, against 18.4 dB once link 3 is cancelled). The 48-frame rows are copies of the two scenarios with ``frames 48`` and ``measure_from_us 21000``, kept in ``build/estimator`` and not in ``tests/cases``. They show the steady state with all four links tracked. There every link and stage reaches the specification's 30 dB, and links 0 and 1 reach the 33 dB design figure, while links 2 and 3 fall short of it (31.7 to 33.8 and 30.0 to 32.1 dB).
+The links are found one after the other, about 5 ms apart (at 4.3, 9.2, 14.2 and 19.1 ms into the run), because each is found only once the stronger ones are cancelled. In the 40-frame scenarios, measured from 15 ms, link 3 is therefore not yet acquired, and link 2 is still limited by the uncancelled link 3 (its pass 2 measurements average 12.2 dB, against 18.4 dB once link 3 is cancelled). The 48-frame rows are copies of the two scenarios with ``frames 48`` and ``measure_from_us 21000``, kept in ``build/estimator`` and not in ``tests/cases``. They show the steady state with all four links tracked. There links 0 and 1 reach the 33 dB design figure, while links 2 and 3 fall short of it (31.7 to 33.8 and 29.97 to 32.1 dB), and link 3 at stage 1 misses the specification's 30 dB by 0.03 dB in the scenario with ripple.
 
 In the steady state with ripple the records carry 0.19 to 0.98 degrees and 0.05 to 0.18 dB rms against the channel truth (before: 2.4 to 4.2 degrees and 0.22 to 0.48 dB), and timing errors of 0.005 to 0.011 samples rms (before: up to 0.098 for link 3). Without ripple the mean gain error is -0.06, 0.00, -0.10 and -0.12 dB for links 0 to 3 (before: -0.08, -0.04, -0.17 and -0.24 dB). The gain and phase term still dominates the residual for links 2 and 3 (31.0 to 35.1 dB), and the pass 2 measurements that feed them reach 18.4 and 12.9 dB SNR.
 

@@ -77,6 +77,32 @@ testbench captures TXD and TX_CTL on both edges of TXC and checks:
   values,
 * CLOCK_LOSSES is zero, or one after a DCO event.
 
+Internal taps
+~~~~~~~~~~~~~
+
+``fsic_receiver --ports`` writes the records at every unit port of the model's run into the case's
+``ports/`` folder, one ``step cycle record`` line each, the record being the packed struct in hex. The
+testbench hands every record of 28 streams of ``receiver_core`` to ``tb/top/tb_taps.cpp`` through DPI:
+the decisions of each link and pass (``decisions``), the remodulated link of each stage at the
+subtractor input (``remodulated``) and each link's residual of each stage (``residual``). Each stream is
+compared in order with the model's records of the same port, together with the number of composite
+samples that had entered the core when the RTL gave the record. The check of each of the seven groups
+(three passes, two stages of remodulated links, two stages of residuals) fails when a record differs,
+when the RTL gives a record more than 64 samples away from the model's step, when it gives one the
+model lacks before the end of the model's run, or when a model record more than 64 samples before the
+end of the comparison never came.
+
+The comparison ends for good at the first event that the model does not have: the injected ADC error
+eight samples before it reaches the composite, a dsp hold, or a host reset or DCO event that touches the
+samples. The Ethernet resets leave it running to the end. The compared span and the reason it ended are
+printed with the counts of each group.
+
+``four_links`` also writes every remodulated record with its composite position to
+``remodulated_taps.txt``, and ``fsic_receiver --taps`` measures each stage's suppression of each link
+from it against the channel's own component of the link, from the case's ``measure_from_us`` to the
+link's last symbol, as the model measures its own run. The target fails below 30 dB, and then checks
+that the same measurement fails once the stage 1 answer for link 3 is set to zero.
+
 The host writes SLOTS_PER_FRAME, MODE (pilot_only from the case file), DELAYS, the Ethernet registers
 and INT_MASK = 0x3F before dsp first leaves reset.
 
@@ -131,15 +157,20 @@ times on this machine with the other targets running beside them, after a build 
      - 5 s
    * - ``four_links``
      - ``top_four_links``
-     - four links in pilot-only mode, all acquired
-     - 420 s
+     - four links in pilot-only mode, all acquired, suppression of each stage from the RTL taps
+     - 600 s
+   * - ``pilot_only``
+     - ``pilot_only``
+     - the specification's pilot-only scenario, suppression of each stage from the RTL taps
+     - 18 min with its build
    * - ``scenarios``
      -
-     - every target above except ``four_links``, side by side
+     - every target above except ``four_links``, side by side (CI runs ``four_links`` as a check of its
+       own)
      - 230 s
    * - ``evidence``
      - ``top_ci``
-     - four runs on bad inputs, each of which must fail
+     - five runs on bad inputs, each of which must fail
      - 252 s
    * - ``coverage``
      -
@@ -147,8 +178,8 @@ times on this machine with the other targets running beside them, after a build 
      - 19 min with its build
 
 The cases are ours and are turned into lanes and expected datagrams by ``fsic_channel --scenario`` and
-``fsic_receiver --scenario ... --receiver units`` in the Makefile. All use two slots per frame and no
-noise.
+``fsic_receiver --scenario ... --receiver units`` in the Makefile. All but ``pilot_only``, the
+specification's pilot-only scenario, use two slots per frame and no noise.
 
 .. list-table::
    :header-rows: 1
@@ -167,8 +198,12 @@ noise.
      - 4.19 ms
    * - ``top_four_links``
      - links 0 to 3 at 0, -7, -14 and -20 dB, pilot-only
-     - 200 frames, 20.5 ms
-     - 4.15, 9.00, 13.84 and 18.69 ms
+     - 240 frames, 24.6 ms, measured from 20.5 ms
+     - 4.15, 8.95, 13.74 and 18.53 ms
+   * - ``pilot_only``
+     - links 0 to 3 at 0, -6, -12 and -18 dB, pilot-only, 16 dB Es/N0, Doppler rates, gain and phase ripple
+     - 48 frames of 12 slots, 29.5 ms, measured from 21 ms
+     - 4.15, 9.10, 14.05 and 19.00 ms
 
 The estimator acquires a link within 4.25 ms of pass 3 input, so every case carries at least 1.5 ms of
 frames after that. The four-link case needs pilot-only mode, because the unit models acquire a weaker
@@ -238,7 +273,7 @@ and latest change it saw (50.1 to 69.7 ns at the default 5 ns, 80.1 to 99.7 ns a
 Failure evidence
 ~~~~~~~~~~~~~~~~
 
-``make -C tb/top evidence`` runs the CI case four times with one bad input each and fails unless every
+``make -C tb/top evidence`` runs the CI case five times with one bad input each and fails unless every
 run fails with the named check.
 
 .. list-table::
@@ -259,16 +294,21 @@ run fails with the named check.
    * - 40 ns on every SPI line
      - ``+spi_pad_ns=40``
      - MISO met the master setup and hold times
+   * - Bit 0 of the 1,001st pass 2 decision of link 2 inverted before the comparison
+     - ``+tap_corrupt=6``
+     - pass 2 decisions of all links equal the model
 
-Each of the four runs fails its named check, and the first two fail nothing else (107 passed). The
-failing lines of the last ``evidence`` run:
+Each of the five runs fails its named check. The first run also fails the remodulated and residual
+groups of the internal taps, whose records follow the shifted samples, while its decisions still equal
+the model's. The failing lines of the last ``evidence`` run (commit 2a9987b):
 
 .. code-block:: text
 
-   FAIL [6972.00 us] FIFO codes equal the driven composite from index 0 on 12150 of 274601 samples
+   FAIL [6972.00 us] FIFO codes equal the driven composite from index 0 on 12152 of 274603 samples
    FAIL [6972.00 us] datagram 1 (link 2 frame 123) equals the model, first difference at byte 60: 7d, expected 82
    FAIL [250.50 us] configuration word 16 reads 13881771, expected 13881770
    FAIL [400.00 us] MISO met the master setup and hold times (37 bits late, 118 changes outside 10 to 115 ns)
+   FAIL [6972.00 us] pass 2 decisions of all links equal the model up to composite sample 274601 (end of run): 20292 records compared, 1 differ, 0 missing, 0 extra, lag 16 to 16 samples
 
 Coverage
 ~~~~~~~~
@@ -373,41 +413,52 @@ the targets side by side, on RTL and model sources that other work was still cha
      - 33 passed, 2 failed
      - under 1 s
    * - Top level, ``ci``
-     - 87 passed, 0 failed
-     - 153 s for 6.95 ms
+     - 94 passed, 0 failed
+     - 
    * - Top level, ``capture_reset``
-     - 163 passed, 1 failed
-     - 214 s for 11.9 ms
+     - 351 passed, 0 failed
+     - 
    * - Top level, ``dsp_reset``
-     - 202 passed, 0 failed
-     - 219 s for 11.9 ms
+     - 209 passed, 0 failed
+     - 
    * - Top level, ``dco_stop``
-     - 205 passed, 1 failed
-     - 204 s for 11.9 ms
+     - 213 passed, 0 failed
+     - 
    * - Top level, ``dco_gap``
-     - 206 passed, 0 failed
-     - 209 s for 11.9 ms
+     - 213 passed, 0 failed
+     - 
    * - Top level, ``eth_tx_reset``
-     - 140 passed, 0 failed
-     - 148 s for 6.95 ms
+     - 147 passed, 0 failed
+     - 
    * - Top level, ``eth_rx_reset``
-     - 141 passed, 0 failed
-     - 157 s for 6.95 ms
+     - 148 passed, 0 failed
+     - 
    * - Top level, ``spi_timing``
      - 38 passed, 0 failed
-     - 5 s
+     - 
+   * - Top level, ``scenarios`` (the eight targets above side by side)
+     - all eight pass
+     - 300 s, 6.97 ms (``top_ci``) and 11.9 ms (``top_events``) each
    * - Top level, ``four_links``
-     - 1,073 passed, 0 failed, 341 datagrams of all four links equal to the model
-     - 420 s for 20.8 ms
+     - 1,560 passed, 0 failed, 501 datagrams of all four links equal to the model; suppression 8 passed,
+       0 failed, and the zeroed answer caught
+     - 645 s for 25.1 ms
+   * - Top level, ``pilot_only``
+     - 393 passed, 0 failed, 112 datagrams equal to the model; suppression 7 passed, 1 failed (link 3 at
+       stage 1, 29.97 dB)
+     - 18 min for 30.0 ms, with the simulation build
    * - Top level, ``evidence``
-     - 4 passed, 0 failed (each bad input caught by its named check)
-     - 252 s
+     - 5 passed, 0 failed (each bad input caught by its named check)
+     - 176 s
+
+The top-level rows are from commit 2a9987b (``pilot_only`` with the target and lane memory added on top
+of it), with the other targets, a synthesis and place-and-route runs on the machine.
 
 Measured values of the event runs:
 
-* capture_reset: FIFO codes after the reset follow the driven composite at a shift of 390 samples.
-* dco_stop and dco_gap: loss detected 0.32 us after the DCO stopped, dsp released 105.8 us (stop) and
-  105.4 us (gap) after the DCO returned.
+* capture_reset: FIFO codes after the reset follow the driven composite at a shift of 0 samples.
+* dco_stop and dco_gap: loss detected 0.31 us after the DCO stopped, dsp released 105.78 us (stop) and
+  105.51 us (gap) after the DCO returned.
 
 Line coverage
 ~~~~~~~~~~~~~

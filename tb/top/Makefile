@@ -32,9 +32,9 @@ EVENTS := capture_reset dsp_reset dco_stop dco_gap eth_tx_reset eth_rx_reset
 capture_reset dsp_reset dco_stop dco_gap: EVENT_CASE := top_events
 eth_tx_reset eth_rx_reset: EVENT_CASE := top_ci
 CI_TARGETS := ci $(EVENTS) spi_timing
-LONG_TARGETS := four_links
+LONG_TARGETS := four_links pilot_only
 
-.PHONY: all ci full four_links $(EVENTS) spi_timing scenarios evidence coverage clean
+.PHONY: all ci full four_links pilot_only $(EVENTS) spi_timing scenarios evidence coverage clean
 
 all: ci
 
@@ -116,16 +116,25 @@ ci: $(BINARY) $(BUILD)/cases/top_ci/datagrams.txt
 full: $(BINARY) $(BUILD)/cases/$(CASE)/datagrams.txt
 	$(call run_case,$(CASE),$(CASE),)
 
-# Pilot-only suppression of each stage, measured on the remodulated links that the RTL gave the subtractors
-four_links: $(BINARY) $(BUILD)/cases/top_four_links/datagrams.txt
-	$(call run_case,top_four_links,$@,+remodulated_taps=remodulated_taps.txt)
-	cd $(RUNS)/$@ && set -o pipefail && $(MODEL)/fsic_receiver --scenario $(ROOT)/tests/cases/top_four_links.txt \
+# Pilot-only suppression of each stage, measured on the remodulated links that the RTL gave the subtractors.
+# The same measurement must then fail when the RTL's stage 1 answer for link 3 is taken away.
+define suppression
+	cd $(RUNS)/$(2) && set -o pipefail && $(MODEL)/fsic_receiver --scenario $(ROOT)/tests/cases/$(1).txt \
 	  --taps remodulated_taps.txt --min-suppression 30 | tee suppression.txt
-	@# The same measurement must fail when the RTL's stage 1 answer for link 3 is taken away.
-	cd $(RUNS)/$@ && awk '$$1 == 1 && $$2 == 3 {$$4 = 0; $$5 = 0} {print}' remodulated_taps.txt > bad_taps.txt \
-	  && { ! $(MODEL)/fsic_receiver --scenario $(ROOT)/tests/cases/top_four_links.txt --taps bad_taps.txt \
+	cd $(RUNS)/$(2) && awk '$$1 == 1 && $$2 == 3 {$$4 = 0; $$5 = 0} {print}' remodulated_taps.txt > bad_taps.txt \
+	  && { ! $(MODEL)/fsic_receiver --scenario $(ROOT)/tests/cases/$(1).txt --taps bad_taps.txt \
 	         --min-suppression 30 > bad_suppression.txt; } \
 	  && grep "CHECK FAILED: stage 1 link 3" bad_suppression.txt && rm bad_taps.txt
+endef
+
+four_links: $(BINARY) $(BUILD)/cases/top_four_links/datagrams.txt
+	$(call run_case,top_four_links,$@,+remodulated_taps=remodulated_taps.txt)
+	$(call suppression,top_four_links,$@)
+
+# The specification's pilot-only scenario, 48 frames of 12 slots with noise, rates and ripple
+pilot_only: $(BINARY) $(BUILD)/cases/pilot_only/datagrams.txt
+	$(call run_case,pilot_only,$@,+remodulated_taps=remodulated_taps.txt)
+	$(call suppression,pilot_only,$@)
 
 $(EVENTS): $(BINARY) $(BUILD)/cases/top_events/datagrams.txt $(BUILD)/cases/top_ci/datagrams.txt
 	$(call run_case,$(EVENT_CASE),$@,+event=$@)

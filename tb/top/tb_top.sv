@@ -74,7 +74,7 @@ module tb_top;
 
   // ADC LANES
   // One line per bit time, FCO D3 D2 D1 D0, six per sample. The DCO edge sits in the middle of every bit.
-  localparam int MAX_BITS = 6 * 1_000_000;
+  localparam int MAX_BITS = 6 * 1_500_000;
   logic [4:0] lane_bits [MAX_BITS];
   logic adc_dco = 0, adc_fco = 0;
   logic [3:0] adc_data = 0;

@@ -22,6 +22,7 @@ Outside CI:
 |---|---|
 | `make pnr` | Full place and route on grade 8 with the committed seed (`flow/seed.txt`), every EBR and multiplier first bound next to its unit's anchor in `constraints/floorplan.csv` (`flow/floorplan.py`), timing-driven static placer and router1, no allow-fail or allow-unconstrained option, bitstream, timing and crossing checks, placement picture, into `build/pnr/`; nextpnr stops after four hours (`PNR_TIME_LIMIT`, in seconds) |
 | `make pnr-seeds SEEDS="1 2 3 4"` | The same on several seeds side by side, with the release rule (committed seed and one of three others) |
+| `make -C tb/top pilot_only` | The specification's pilot-only scenario on the whole RTL, internal taps against the model and suppression of each stage from the RTL's remodulated links (18 minutes) |
 | `make model` | The rumur model check of the frame-buffer ownership protocol |
 | `make -C model` | The C++ model and its tools (`build/model/fsic_channel`, `fsic_receiver`, `fsic_vectors`) |
 | `make -C model/studies run` | The receiver-structure study of the reference scenario |
@@ -36,12 +37,12 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 |---|---|---|
 | Specification, interface document, design review table | written | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst`, one row per review finding plus the host-reset case |
 | Bit-exact C++ model with the channel | built, 25 unit tests pass | `make -C model test`; RTL and model agree record for record in every unit's harness |
-| Pilot-only suppression, 30 dB per stage for every interferer | met by the composed unit models once all four links are tracked | 30.0 to 38.3 dB per link and stage from 21 ms of a 48-frame run, commit db19864 (`runs/pilot-only-suppression.md`); not yet run on the whole RTL |
+| Pilot-only suppression, 30 dB per stage for every interferer | missed by 0.03 dB in the specification's pilot-only scenario; met in the noiseless four-link case | measured on the remodulated links that the whole RTL gives its subtractors, commit 2a9987b (`runs/2026-12-22-top-taps.md`): `make -C tb/top pilot_only` (the specification's scenario, 48 frames of 12 slots, from 21 ms) 29.97 dB for link 3 at stage 1 and 31.5 to 38.3 dB for every other link and stage; `make -C tb/top four_links` (noiseless, no ripple, 240 frames of 2 slots, from 20.5 ms) 34.5 to 40.6 dB; both equal the model's own figures |
 | Reference-scenario SER below 1e-3 after pass 3 | not met, expected | best pass-3 figures 5.3e-2 (strongest link) and 0.29 (weakest) over six receiver structures, 4.0e6 symbols per link and pass, commit 5f8e83e (`runs/receiver-study.md`); the composed units acquire only the strongest link with data (`runs/reference-scenario.md`) |
 | Acquisition over +/-25 kHz without alias error | met in the six runs | acquired within 4.25 ms of pass-3 input at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
 | Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link (`tests/cases/ci_units.txt` in the CI model check, commit d39071b); worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency); not measured at the RGMII pins of the RTL |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface, 32 pins checked against the Trellis database |
-| Top-level testbench against the model | 9 targets in CI, all passing at commit 3ca16c1 | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; 341 datagrams of four links in `make -C tb/top four_links` (outside CI) |
+| Top-level testbench against the model | 10 targets in CI, all passing at commit CI_COMMIT | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; the decisions of every pass, the remodulated links and the residuals of both stages equal the model's port records, record by record, up to the first event the model lacks (0 of 17.5 million records differ in `four_links`, 501 datagrams of four links, commit 2a9987b, `runs/2026-12-22-top-taps.md`); `pilot_only` runs outside CI (18 minutes) |
 | Fit on the LFE5U-85F | packs, places and routes | 62,763 of 83,640 logic cells (75.0 %), 57,743 flip-flops (69.0 %), 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 2ae5e0f (`runs/2026-12-22-grade8-floorplan.md`; area history in `runs/2026-12-21-pack-baseline.md`) |
 | Grade 8 place and route of the whole image | every clock met on the committed seed and on seeds 3 and 4; seed 2 misses eth_rx | `make pnr` at commit 2ae5e0f, seed 1, hard-block floorplan, timing-driven placement and router1 routing in 1,639 s: dsp 84.67 MHz (80), eth_tx 154.37 (125), capture 162.00 (120), eth_rx 136.35 (125), ctrl 103.62 (50), no hold violation line, all 27 crossing rows within their bounds, the bitstream packs; trials of seeds 3 and 4 with the same settings meet every clock, seed 2 reaches eth_rx 123.02 MHz (`runs/2026-12-22-grade8-floorplan.md`) |
 | Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
@@ -55,20 +56,21 @@ Targets missed:
 1. Grade 8 timing is met on the committed seed with thin margins, and not on every seed. `make pnr` at commit 2ae5e0f (seed 1) reaches dsp 84.67 MHz against 80 and eth_rx 136.35 MHz against 125; seed 2 of the same flow misses eth_rx at 123.02 MHz (RGMII receive data through six LUT levels to the ARP receiver), while seeds 3 and 4 meet every clock with eth_rx at 126.10 and 127.45 MHz (`runs/2026-12-22-grade8-floorplan.md`). The dsp worst path on seed 1 is inside the link 3 estimator, whose logic spreads over 40 tiles. The closure depends on the hand-written hard-block floorplan: without it the timing-driven router1 runs never finished, and the placement without timing drive reached 58.35 MHz on dsp (`runs/2026-12-22-grade8-router1.md`, `runs/2026-12-21-grade8-routing-trials.md`). Only the demodulator has been timed alone against the rule of a third faster than its clock (107 MHz); in the whole image no clock keeps that margin.
 2. The units are still larger than their estimates after five area rounds (`runs/2026-12-21-pack-baseline.md`): 2,774 logic cells per demodulator against an estimate of 1,800 LUTs, 3,396 per estimator against 1,500, and 1,187 per remodulator against 1,600. The image uses 205 EBRs against the plan's 112, which leaves three, too few for the 16 of the snapshot.
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. The built composition acquires only the strongest link with data (`runs/reference-scenario.md`).
-4. Pilot-only suppression meets 30 dB only once every link is tracked, with no margin on link 3 at stage 1 (30.0 dB); links 2 and 3 miss the 33 dB design figure at stage 1. The four links are acquired one after another, the last at about 19 ms.
+4. Pilot-only suppression misses 30 dB by 0.03 dB: in the specification's pilot-only scenario link 3 reaches 29.97 dB at stage 1 once every link is tracked, measured on the whole RTL's taps and equal to the model (`make -C tb/top pilot_only`, commit 2a9987b, `runs/2026-12-22-top-taps.md`; the earlier unit-model record printed the same figure rounded to 30.0 and called it met). Links 2 and 3 miss the 33 dB design figure at stage 1 (31.7 and 29.97 dB). Before all four links are tracked no stage meets it, because the links are acquired one after another, the last at about 19 ms. The limit is the estimator's gain and phase tracking of the scenario's ripple (`runs/pilot-only-suppression.md`).
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
 6. Release checks without a result: the netlist smoke test and the four-state run, because Icarus does not finish building the flat gate-level netlist within an hour; line coverage of the top-level runs (measured before the last demodulator and estimator changes) is 95.0 % overall but 86.2 % (front end), 89.8 % (host) and 89.3 % (estimator), under the 90 % requirement, and the full-length rate run acquires no link with its pin stimulus.
 7. CI took about 17 minutes at commit 3ca16c1 (empty HOME, 29 checks passed, sharing the machine with four place-and-route runs) on this machine; earlier runs on another machine took 30 to 41 minutes (commits b6c4ac0, a3f5708 and a353a56), so the 20-minute aim depends on the machine. Whole-image synthesis and packing take about 10 minutes and the longest top-level targets about 13 minutes here.
 
 Failing tests (listed misses):
 
+- `make -C tb/top pilot_only` (outside CI, because it takes 18 minutes): the suppression check fails for link 3 at stage 1 (29.97 dB against 30), as target 4 above says; the testbench itself passes (393 checks).
 - `deframer-unit/descriptor and frame_ok 4 cycles after the last data symbol`, `deframer-unit/no event for the frames lost in the reset` and `deframer-unit/final counts`: the deframer gives its completion event on the same edge as the descriptor, and gives events for a frame that a dsp reset then loses, while the independent testbench wants the event a cycle ahead and no event for the lost frame; the rule is not settled.
 
 Parts not built:
 
 - The 8,192-sample snapshot and the MDIO master (their registers are listed and read zero).
 - The grade 7 image and Doppler-rate tracking.
-- The top-level comparison of internal taps other than the sample FIFO output and the corrected composite: decisions per pass, remodulator outputs and residuals are not compared against the model at top level, because the model does not export those vectors, and so the pilot-only suppression per stage has not been measured from the RTL taps of the whole design (the 30 dB figures come from the composed unit models).
+- The top-level comparison of the estimator's parameter records, the demodulators' measurement and assist records and the subtractors' requests: the model writes them (`fsic_receiver --ports`), but only the units' own harnesses compare them.
 
 Weaknesses found and not yet removed:
 

@@ -106,3 +106,7 @@ Commit db19864, `make -C model BUILD=../build/model-acq`, then `build/model-acq/
 Figures are stage 1 / stage 2 suppression in dB. Every stage suppresses every interferer by at least 30 dB, the specification's figure. Link 3 at stage 1 meets it with no margin (30.0 dB), and links 2 and 3 miss the 33 dB design figure at stage 1. Pass-3 SER with pilot-only data is 0, 2.6e-3, 5.1e-3 and 7.9e-3 (79,672 to 80,577 data symbols per link).
 
 The short case that CI runs (`tests/cases/ci_units.txt`, one link at a 3,000 Hz/s Doppler rate) now gives 38.7 / 38.9 dB, where the first-round estimator gave 28.5 / 29.8 dB. Not run: other seeds, the RTL of the whole receiver on this scenario (the top-level testbench runs shorter cases).
+
+## Correction
+
+The figure for link 3 at stage 1 in the pilot_only row above is 29.97 dB before rounding (`results.txt` of `fsic_receiver`), so that stage misses the specification's 30 dB by 0.03 dB and the sentence "Every stage suppresses every interferer by at least 30 dB" does not hold. The whole RTL gives the same figure from its own taps (run record *Internal taps and pilot-only suppression of the whole RTL*).
