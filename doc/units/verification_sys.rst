@@ -391,8 +391,8 @@ loss after 300 ns without DCO edges, and a window fault 350 ns into a gap.
 Results
 -------
 
-Figures are from the commands above on the RTL of this checkout. The top-level rows come from runs with
-the targets side by side, on RTL and model sources that other work was still changing.
+The unit rows are from the CI run of commit 91cb77d (checks six at a time, empty HOME). The SPI row at
+16.7 MHz is from an earlier run and was not repeated.
 
 .. list-table::
    :header-rows: 1
@@ -401,17 +401,17 @@ the targets side by side, on RTL and model sources that other work was still cha
      - Result
      - Run time
    * - Host unit
-     - 562 passed, 4 failed
-     - 59 s for 8.1 ms
+     - 566 passed, 0 failed
+     - 22 s
    * - Host unit, SPI at 16.7 MHz (``PLUSARGS=+fast_spi``)
      - 444 passed, 122 failed, every read shifted by one bit, as expected
      - 
    * - Deframer unit
-     - 48 passed, 20 failed
-     - 2 s
+     - 74 passed, 3 failed, the three listed misses
+     - 22 s with its build
    * - MAC transmit unit
-     - 33 passed, 2 failed
-     - under 1 s
+     - 46 passed, 0 failed
+     - 13 s with its build
    * - Top level, ``ci``
      - 94 passed, 0 failed
      - 
