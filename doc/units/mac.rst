@@ -189,7 +189,11 @@ Receive path
 ``eth_mac_rx`` runs on RXC (eth_rx). IDDRX1F cells capture RXD and RX_CTL on both edges, with
 the low nibble and RX_DV on the rising edge and the high nibble and RX_DV xor RX_ER on the
 falling edge, as the PHY drives them with its own receive clock delay. ``arp_receiver`` then
-checks every frame.
+checks every frame. It compares each data byte in the cycle it arrives and registers the result
+as one flag per check (not broadcast, not the local MAC, wrong fixed field, sender field), and its
+frame checks take the flags a cycle later. The input registers sit at the pins and the parser
+wherever the placer puts it, and with the compares in front of the checks the whole image had
+taken the byte through six LUT levels after a 3 ns route from the pins.
 
 - A frame begins with 0x55 bytes and the SFD 0xD5. Anything else, or RX_ER in the preamble,
   discards the frame until RX_DV falls.
@@ -200,8 +204,9 @@ checks every frame.
   register at the residue 0xDEBB20E3.
 
 The requester's MAC and IP (bytes 22 to 31) are placed on a held bus and the request toggle
-flips three cycles after the parser sees RX_DV fall. With the transmitter idle, the reply
-starts 16 eth_tx cycles after the last byte of the request (harness figure). A request that
+flips four cycles after the parser sees RX_DV fall. With the transmitter idle, the reply
+started 16 eth_tx cycles after the last byte of the request in the harness before the flags were
+registered, which adds one eth_rx cycle. A request that
 arrives while the previous one has not been echoed is dropped, which ARP tolerates. The toggles have no reset on either side, so a reset
 never fakes a request. An eth_rx reset discards the frame being received. The next frame is
 taken normally, even one whose preamble starts in the first cycle after the reset.
@@ -280,15 +285,16 @@ Resources and timing
 Module                     LUT4   CCU2C  FF    EBR   Target    Fmax, seeds 1-4
 ========================== ====== ====== ===== ===== ========= ================
 ``mac_tx_core``            772    105    1125  0     167 MHz   190 to 226 MHz
-``arp_receiver``           236    20     239   0     167 MHz   211 to 234 MHz
+``arp_receiver``           228    23     256   0     167 MHz   198 to 225 MHz
 ``eth_mac_tx`` (synthesis) 902    105    1125  0
-``eth_mac_rx`` (synthesis) 227    20     249   0
+``eth_mac_rx`` (synthesis) 232    20     266   0
 ========================== ====== ====== ===== ===== ========= ================
 
 No multipliers are used. The receive path needed a second attempt: with the byte checks
 decoded in the same cycle as the data compare, ``arp_receiver`` reached only 157 to 173 MHz
 (three seeds missed). Decoding each check one byte ahead and comparing the CRC residue one
-cycle after the frame ends brought it to 211 to 234 MHz.
+cycle after the frame ends brought it to 211 to 234 MHz. Registering the byte compares as flags
+for the whole-image path from the pins (above) left it at 198 to 225 MHz out of context.
 
 The header is loaded into a 58-byte shift register at the start of each datagram, which costs
 flip-flops but keeps the byte multiplexer out of the critical path. The figures come from

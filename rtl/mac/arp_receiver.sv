@@ -80,26 +80,56 @@ module arp_receiver
       capture_mac  <= next_index >= 11'd22 && next_index < 11'd28;
       capture_ip   <= next_index >= 11'd28 && next_index < 11'd32;
     end
-    crc_good <= crc == CRC32_RESIDUE;
+  end
+
+  // BYTE FLAGS
+  // The input registers sit at the RGMII pins, and the parser's logic wherever the placer puts it.
+  // Every compare of a data byte is therefore made in the cycle the byte arrives and registered
+  // as one flag, and the frame checks below take the flags one cycle later. In the whole image the
+  // checks had taken the byte through six LUT levels after a 3 ns route from the pins.
+  logic       byte_valid;                    // a body byte is in byte_data
+  logic [7:0] byte_data;
+  logic       byte_error;
+  logic       byte_not_broadcast;
+  logic       byte_not_unicast;
+  logic       byte_field_wrong;
+  logic       byte_capture_mac;
+  logic       byte_capture_ip;
+  logic       frame_start;                   // the SFD of a clean preamble was taken
+  logic       frame_end;                     // the body has ended
+  logic       finish;
+
+  always_ff @(posedge clk) begin
+    byte_data          <= data;
+    byte_error         <= error;
+    byte_not_broadcast <= mac_byte && data != 8'hFF;
+    byte_not_unicast   <= mac_byte && data != mac_expected;
+    byte_field_wrong   <= checked && data != expected;
+    byte_capture_mac   <= capture_mac;
+    byte_capture_ip    <= capture_ip;
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      byte_valid  <= 1'b0;
+      frame_start <= 1'b0;
+      frame_end   <= 1'b0;
+    end else begin
+      byte_valid  <= state == BODY && valid;
+      frame_start <= state == PREAMBLE && valid && !error && data == 8'hD5;
+      frame_end   <= state == BODY && !valid;
+    end
   end
 
   // FRAME PARSER
+  // Finds the preamble and the SFD, counts the body bytes and moves the byte decode along.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      state        <= IDLE;
-      next_index   <= '0;
-      crc          <= CRC32_INIT;
-      long_enough  <= 1'b0;
-      too_long     <= 1'b0;
-      broadcast    <= 1'b0;
-      unicast      <= 1'b0;
-      fields_match <= 1'b0;
-      frame_error  <= 1'b0;
-      sender_mac   <= '0;
-      sender_ip    <= '0;
-      accept       <= 1'b0;
+      state       <= IDLE;
+      next_index  <= '0;
+      long_enough <= 1'b0;
+      too_long    <= 1'b0;
     end else begin
-      accept <= 1'b0;
       case (state)
         IDLE: begin
           next_index <= '0;
@@ -115,47 +145,26 @@ module arp_receiver
           else if (error || (data != 8'h55 && data != 8'hD5))
             state <= DISCARD;
           else if (data == 8'hD5) begin
-            state        <= BODY;
-            next_index   <= 11'd1;
-            crc          <= CRC32_INIT;
-            long_enough  <= 1'b0;
-            too_long     <= 1'b0;
-            broadcast    <= 1'b1;
-            unicast      <= 1'b1;
-            fields_match <= 1'b1;
-            frame_error  <= 1'b0;
+            state       <= BODY;
+            next_index  <= 11'd1;
+            long_enough <= 1'b0;
+            too_long    <= 1'b0;
           end
 
         BODY:
           if (valid) begin
-            crc         <= crc32_byte(crc, data);
-            frame_error <= frame_error || error;
             if (!too_long)
               next_index <= next_index + 11'd1;
             if (next_index == 11'(MIN_FRAME_BYTES))
               long_enough <= 1'b1;
             if (next_index == 11'(MAX_FRAME_BYTES + 1))
               too_long <= 1'b1;
-            if (mac_byte) begin
-              broadcast <= broadcast && data == 8'hFF;
-              unicast   <= unicast && data == mac_expected;
-            end
-            if (checked && data != expected)
-              fields_match <= 1'b0;
-            if (capture_mac)
-              sender_mac <= {sender_mac[39:0], data};
-            if (capture_ip)
-              sender_ip <= {sender_ip[23:0], data};
           end else begin
             state <= FINISH;
           end
 
-        // crc_good now reflects the last byte
-        FINISH: begin
-          state  <= IDLE;
-          accept <= !frame_error && (broadcast || unicast) && fields_match
-                 && long_enough && !too_long && crc_good;
-        end
+        FINISH:
+          state <= IDLE;
 
         DISCARD:
           if (!valid)
@@ -165,6 +174,47 @@ module arp_receiver
       endcase
     end
   end
+
+  // FRAME CHECKS
+  // One cycle behind the parser. The CRC register takes the last byte in the cycle after the
+  // parser saw RX_DV fall, crc_good compares it a cycle later, and accept follows. The earliest
+  // next SFD is taken three cycles after RX_DV fell, so the length flags still belong to this frame.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      crc          <= CRC32_INIT;
+      broadcast    <= 1'b0;
+      unicast      <= 1'b0;
+      fields_match <= 1'b0;
+      frame_error  <= 1'b0;
+      sender_mac   <= '0;
+      sender_ip    <= '0;
+      finish       <= 1'b0;
+      accept       <= 1'b0;
+    end else begin
+      finish <= frame_end;
+      accept <= finish && !frame_error && (broadcast || unicast) && fields_match
+             && long_enough && !too_long && crc_good;
+      if (frame_start) begin
+        crc          <= CRC32_INIT;
+        broadcast    <= 1'b1;
+        unicast      <= 1'b1;
+        fields_match <= 1'b1;
+        frame_error  <= 1'b0;
+      end else if (byte_valid) begin
+        crc          <= crc32_byte(crc, byte_data);
+        frame_error  <= frame_error || byte_error;
+        broadcast    <= broadcast && !byte_not_broadcast;
+        unicast      <= unicast && !byte_not_unicast;
+        fields_match <= fields_match && !byte_field_wrong;
+        if (byte_capture_mac)
+          sender_mac <= {sender_mac[39:0], byte_data};
+        if (byte_capture_ip)
+          sender_ip <= {sender_ip[23:0], byte_data};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) crc_good <= crc == CRC32_RESIDUE;
 
   // REQUEST HANDSHAKE
   // The toggles have no reset so that a reset on either side cannot fake an edge. A request
