@@ -43,8 +43,8 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link (`tests/cases/ci_units.txt` in the CI model check, commit d39071b); worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency); not measured at the RGMII pins of the RTL |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface, 32 pins checked against the Trellis database |
 | Top-level testbench against the model | 10 targets in CI, all passing at commit 91cb77d | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; the decisions of every pass, the remodulated links and the residuals of both stages equal the model's port records, record by record, up to the first event the model lacks (0 of 17.5 million records differ in `four_links`, 501 datagrams of four links, commit 2a9987b, `runs/2026-12-22-top-taps.md`); `pilot_only` runs outside CI (18 minutes) |
-| Fit on the LFE5U-85F | packs, places and routes | 62,763 of 83,640 logic cells (75.0 %), 57,743 flip-flops (69.0 %), 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 2ae5e0f (`runs/2026-12-22-grade8-floorplan.md`; area history in `runs/2026-12-21-pack-baseline.md`) |
-| Grade 8 place and route of the whole image | every clock met on the committed seed and on seeds 3 and 4; seed 2 misses eth_rx | `make pnr` at commit 2ae5e0f, seed 1, hard-block floorplan, timing-driven placement and router1 routing in 1,639 s: dsp 84.67 MHz (80), eth_tx 154.37 (125), capture 162.00 (120), eth_rx 136.35 (125), ctrl 103.62 (50), no hold violation line, all 27 crossing rows within their bounds, the bitstream packs; trials of seeds 3 and 4 with the same settings meet every clock, seed 2 reaches eth_rx 123.02 MHz (`runs/2026-12-22-grade8-floorplan.md`) |
+| Fit on the LFE5U-85F | packs, places and routes | 62,746 of 83,640 logic cells (75.0 %), 57,760 flip-flops (69.1 %), 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit e41b9fa seed 1 (`runs/2026-12-22-grade8-eth-rx.md`; area history in `runs/2026-12-21-pack-baseline.md`) |
+| Grade 8 place and route of the whole image | every clock met on the committed seed and on the three others | `make pnr-seeds SEEDS="1 2 3 4"` at commit e41b9fa, hard-block floorplan, timing-driven placement and router1: seed 1 (committed) dsp 93.53 MHz (80), eth_tx 157.23 (125), capture 164.20 (120), eth_rx 139.33 (125), ctrl 104.18 (50), routed in 1,884 s; seeds 2 to 4 dsp 91.00 to 92.24 and eth_rx 140.83 to 145.88; every seed with no hold violation line, all 27 crossing rows within their bounds and a packed bitstream (`runs/2026-12-22-grade8-eth-rx.md`) |
 | Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
 
 ## Known issues
@@ -53,7 +53,7 @@ Targets missed, failing tests and parts not built, each with its reason. The fai
 
 Targets missed:
 
-1. Grade 8 timing is met on the committed seed with thin margins, and not on every seed. `make pnr` at commit 2ae5e0f (seed 1) reaches dsp 84.67 MHz against 80 and eth_rx 136.35 MHz against 125; seed 2 of the same flow misses eth_rx at 123.02 MHz (RGMII receive data through six LUT levels to the ARP receiver), while seeds 3 and 4 meet every clock with eth_rx at 126.10 and 127.45 MHz (`runs/2026-12-22-grade8-floorplan.md`). The dsp worst path on seed 1 is inside the link 3 estimator, whose logic spreads over 40 tiles. The closure depends on the hand-written hard-block floorplan: without it the timing-driven router1 runs never finished, and the placement without timing drive reached 58.35 MHz on dsp (`runs/2026-12-22-grade8-router1.md`, `runs/2026-12-21-grade8-routing-trials.md`). Only the demodulator has been timed alone against the rule of a third faster than its clock (107 MHz); in the whole image no clock keeps that margin.
+1. Grade 8 timing is met on all four seeds tried, but no clock keeps the margin of a third that the units get out of context: at commit e41b9fa the smallest margins are dsp 91.00 MHz against 80 (seed 2) and eth_rx 139.33 MHz against 125 (seed 1) (`runs/2026-12-22-grade8-eth-rx.md`). The dsp worst path on seed 1 runs from an estimator parameter EBR read without its output register across 3.9 ns of routing into a stage 2 remodulator. Before the ARP receiver registered its byte compares, seed 2 missed eth_rx at 123.02 MHz (`runs/2026-12-22-grade8-floorplan.md`). The closure depends on the hand-written hard-block floorplan: without it the timing-driven router1 runs never finished, and the placement without timing drive reached 58.35 MHz on dsp (`runs/2026-12-22-grade8-router1.md`, `runs/2026-12-21-grade8-routing-trials.md`). The units were timed alone against the rule of a third faster than their clock (demodulator, estimator, deframer, MAC, ARP receiver and host in their unit sections); in the whole image no clock keeps that margin.
 2. The units are still larger than their estimates after five area rounds (`runs/2026-12-21-pack-baseline.md`): 2,774 logic cells per demodulator against an estimate of 1,800 LUTs, 3,396 per estimator against 1,500, and 1,187 per remodulator against 1,600. The image uses 205 EBRs against the plan's 112, which leaves three, too few for the 16 of the snapshot.
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. The built composition acquires only the strongest link with data (`runs/reference-scenario.md`).
 4. Pilot-only suppression misses 30 dB by 0.03 dB: in the specification's pilot-only scenario link 3 reaches 29.97 dB at stage 1 once every link is tracked, measured on the whole RTL's taps and equal to the model (`make -C tb/top pilot_only`, commit 2a9987b, `runs/2026-12-22-top-taps.md`; the earlier unit-model record printed the same figure rounded to 30.0 and called it met). Links 2 and 3 miss the 33 dB design figure at stage 1 (31.7 and 29.97 dB). Before all four links are tracked no stage meets it, because the links are acquired one after another, the last at about 19 ms. The limit is the estimator's gain and phase tracking of the scenario's ripple (`runs/pilot-only-suppression.md`).
