@@ -42,7 +42,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Acquisition over +/-25 kHz without alias error | met in the six runs | acquired within 4.25 ms of pass-3 input at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
 | Latency at most 500 us, constant within 40 us | met in the model | 190.0 us with 0.03 us of variation on one link (`tests/cases/ci_units.txt` in the CI model check, commit d39071b); worst case derived as 488.2 us with 36.8 us of variation (specification, section Latency); not measured at the RGMII pins of the RTL |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface, 32 pins checked against the Trellis database |
-| Top-level testbench against the model | 10 targets in CI, all passing at commit 91cb77d | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; the decisions of every pass, the remodulated links and the residuals of both stages equal the model's port records, record by record, up to the first event the model lacks (0 of 17.5 million records differ in `four_links`, 501 datagrams of four links, commit 2a9987b, `runs/2026-12-22-top-taps.md`); `pilot_only` runs outside CI (18 minutes) |
+| Top-level testbench against the model | 10 targets in CI, all passing at commits 91cb77d and 750cc15 | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap, with no host write after the event; the decisions of every pass, the remodulated links and the residuals of both stages equal the model's port records, record by record, up to the first event the model lacks (0 of 17.5 million records differ in `four_links`, 501 datagrams of four links, commit 2a9987b, `runs/2026-12-22-top-taps.md`); `pilot_only` runs outside CI (18 minutes) |
 | Fit on the LFE5U-85F | packs, places and routes | 62,746 of 83,640 logic cells (75.0 %), 57,760 flip-flops (69.1 %), 205 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit e41b9fa seed 1 (`runs/2026-12-22-grade8-eth-rx.md`; area history in `runs/2026-12-21-pack-baseline.md`) |
 | Grade 8 place and route of the whole image | every clock met on the committed seed and on the three others | `make pnr-seeds SEEDS="1 2 3 4"` at commit e41b9fa, hard-block floorplan, timing-driven placement and router1: seed 1 (committed) dsp 93.53 MHz (80), eth_tx 157.23 (125), capture 164.20 (120), eth_rx 139.33 (125), ctrl 104.18 (50), routed in 1,884 s; seeds 2 to 4 dsp 91.00 to 92.24 and eth_rx 140.83 to 145.88; every seed with no hold violation line, all 27 crossing rows within their bounds and a packed bitstream (`runs/2026-12-22-grade8-eth-rx.md`) |
 | Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
@@ -59,7 +59,7 @@ Targets missed:
 4. Pilot-only suppression misses 30 dB by 0.03 dB: in the specification's pilot-only scenario link 3 reaches 29.97 dB at stage 1 once every link is tracked, measured on the whole RTL's taps and equal to the model (`make -C tb/top pilot_only`, commit 2a9987b, `runs/2026-12-22-top-taps.md`; the earlier unit-model record printed the same figure rounded to 30.0 and called it met). Links 2 and 3 miss the 33 dB design figure at stage 1 (31.7 and 29.97 dB). Before all four links are tracked no stage meets it, because the links are acquired one after another, the last at about 19 ms. The limit is the estimator's gain and phase tracking of the scenario's ripple (`runs/pilot-only-suppression.md`).
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
 6. Release checks without a result: the netlist smoke test and the four-state run, because Icarus does not finish building the flat gate-level netlist within an hour; line coverage of the top-level runs (measured before the last demodulator and estimator changes) is 95.0 % overall but 86.2 % (front end), 89.8 % (host) and 89.3 % (estimator), under the 90 % requirement, and the full-length rate run acquires no link with its pin stimulus.
-7. CI took 17 minutes 11 seconds at commit 91cb77d (empty HOME, 30 checks passed, the longest the four-link pilot-only case at 17 minutes with its simulation build, sharing the machine with a synthesis and up to four place-and-route runs) on this machine; earlier runs on another machine took 30 to 41 minutes (commits b6c4ac0, a3f5708 and a353a56), so the 20-minute aim depends on the machine. Whole-image synthesis and packing take about 8 minutes here, and the four-link case sets the length of the run.
+7. CI took 17 minutes 11 seconds at commit 91cb77d and 17 minutes 4 seconds at 750cc15 (empty HOME, 30 checks passed each time, the longest the four-link pilot-only case at 17 minutes with its simulation build, sharing the machine with a synthesis and up to four place-and-route runs) on this machine; earlier runs on another machine took 30 to 41 minutes (commits b6c4ac0, a3f5708 and a353a56), so the 20-minute aim depends on the machine. Whole-image synthesis and packing take about 8 minutes here, and the four-link case sets the length of the run.
 
 Failing tests (listed misses):
 
