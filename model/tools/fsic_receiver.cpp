@@ -111,16 +111,27 @@ int main(int argc, char** argv) {
       if (!same) throw std::runtime_error("composite file does not match the scenario, so the channel truth would not apply");
     }
 
-    // TAPS OF ANOTHER IMPLEMENTATION
+    // RECEIVER, OR THE TAPS OF ANOTHER IMPLEMENTATION
+    // With --taps no receiver runs: the file's remodulated links are measured and only the suppression check applies.
     ReceiverConfig config = receiver_config(scenario);
-    if (options.has("--taps")) {
+    const bool taps = options.has("--taps");
+    ReceiverRun run;
+    std::string name;
+    if (taps) {
       for (const char* other : {"--receiver", "--out", "--max-ser", "--max-latency-us", "--max-variation-us", "--all-frames",
                                 "--diagnose", "--acquired", "--no-late", "--ports"})
         if (options.has(other)) fsic_cli::Options::fail(kUsage, std::string(other) + " does not apply to --taps");
-      ReceiverRun taps;
-      read_taps(options.get("--taps"), channel, config, taps);
-      const Measurement m = measure(channel, taps, config);
-      int passed = 0, failed = 0;
+      read_taps(options.get("--taps"), channel, config, run);
+      name = run.name;
+    } else {
+      config.trace = options.has("--diagnose") || options.has("--ports");
+      name = options.get("--receiver", default_receiver());
+      if (config.trace && name != "units") throw std::runtime_error("--diagnose and --ports need the units receiver");
+      run = run_receiver(name, channel, config);
+    }
+    const Measurement m = measure(channel, run, config);
+    std::string text;
+    if (taps) {
       std::printf("suppression from %s, measured from %.0f us\nlink  stage1  stage2\n", options.get("--taps").c_str(),
                   scenario.measure_from_us);
       for (int k = 0; k < kLinks; ++k) {
@@ -131,32 +142,10 @@ int main(int argc, char** argv) {
           else std::printf("  %6s", "-");
         std::printf("\n");
       }
-      if (options.has("--min-suppression")) {
-        const double limit = number(options, "--min-suppression");
-        for (int stage = 0; stage < kStages; ++stage)
-          for (int k = 0; k < kLinks; ++k) {
-            if (!channel.links[k].present) continue;
-            const bool good = m.suppression_valid[stage][k] && m.suppression_db[stage][k] >= limit;
-            if (good) ++passed;
-            else {
-              ++failed;
-              std::printf("CHECK FAILED: stage %d link %d suppression %s\n", stage + 1, k,
-                          m.suppression_valid[stage][k] ? (std::to_string(m.suppression_db[stage][k]) + " dB").c_str() : "not measured");
-            }
-          }
-        std::printf("%d passed, %d failed\n", passed, failed);
-      }
-      return failed ? 3 : 0;
+    } else {
+      text = report(channel, run, m);
+      std::fputs(text.c_str(), stdout);
     }
-
-    // RECEIVER
-    config.trace = options.has("--diagnose") || options.has("--ports");
-    const std::string name = options.get("--receiver", default_receiver());
-    if (config.trace && name != "units") throw std::runtime_error("--diagnose and --ports need the units receiver");
-    const ReceiverRun run = run_receiver(name, channel, config);
-    const Measurement m = measure(channel, run, config);
-    const std::string text = report(channel, run, m);
-    std::fputs(text.c_str(), stdout);
 
     // PORT RECORDS
     if (options.has("--ports")) {

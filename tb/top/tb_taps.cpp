@@ -29,9 +29,8 @@ struct Stream {
   int64_t next_step = 0;
   uint64_t next_value = 0;
   bool ended = false;      // model file exhausted
-  int64_t compared = 0, differ = 0, extra = 0, missing = 0, after_cut = 0;
+  int64_t compared = 0, differ = 0, extra = 0, missing = 0;
   int64_t lag_min = INT64_MAX, lag_max = INT64_MIN;
-  int64_t unwrapped = -1;  // remodulated streams: last composite position
   int shown = 0;
 };
 
@@ -136,11 +135,8 @@ extern "C" int model_taps_open(const char* dir, int delay1, int delay2, int corr
 // One RTL record of a stream, given while the composite sample count was `count`.
 extern "C" void model_tap(int stream, long long count, long long value) {
   if (!ready || stream < 0 || stream >= kStreams) return;
+  if (cut) return;
   Stream& s = streams[stream];
-  if (cut) {
-    ++s.after_cut;
-    return;
-  }
   uint64_t rtl = static_cast<uint64_t>(value) & ((uint64_t{1} << s.width) - 1);
   if (stream == corrupt_stream && s.compared == 1000) rtl ^= 1;  // a bad input for the failure evidence
 
@@ -183,7 +179,7 @@ extern "C" void model_tap(int stream, long long count, long long value) {
 }
 
 // Ends the comparison at the composite sample count `count`: every model record more than the margin before it
-// must have been compared, and records after it are only counted.
+// must have been compared, and records after it are ignored.
 extern "C" void model_taps_cut(long long count) {
   if (!ready || cut) return;
   cut = true;
