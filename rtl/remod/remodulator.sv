@@ -302,10 +302,10 @@ module remodulator
     else     activated <= activate;
 
   // GAIN STORE
-  // The gains of the queued and active records sit in one EBR of four words, written when a
-  // record is accepted and read for the active one at stage 1. Three records are alive at most,
-  // so the active word is never overwritten.
-  (* ram_style = "block", no_rw_check *) logic [2*SAMPLE_WIDTH-1:0] gain_store [4];
+  // The gains of the queued and active records sit in four words of distributed RAM, written
+  // when a record is accepted and read for the active one at stage 1. Three records are alive at
+  // most, so the active word is never overwritten. An EBR here cost the device eight blocks.
+  (* ram_style = "distributed", no_rw_check *) logic [2*SAMPLE_WIDTH-1:0] gain_store [4];
   logic [1:0]                gain_write;
   logic [1:0]                gain_head;
   logic [1:0]                gain_active;
