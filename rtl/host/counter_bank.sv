@@ -31,7 +31,7 @@ module counter_bank #(
   } state_t;
 
   // STORAGE
-  (* ram_style = "block" *) logic [31:0] memory [WORDS];
+  (* ram_style = "distributed" *) logic [31:0] memory [WORDS];
   logic ram_read;
   logic [ADDRESS_WIDTH-1:0] ram_read_address;
   logic [31:0] ram_q;
