@@ -54,7 +54,10 @@ module host_interface
   input  logic           clk_eth_rx,
   input  logic           rst_eth_rx,
   output eth_rx_config_t eth_rx_config,
-  output logic           eth_rx_config_loaded
+  output logic           eth_rx_config_loaded,
+
+  // SNAPSHOT TAPS, dsp domain
+  input  sample_stream_t [STAGES*LINKS:0] snapshot_taps  // 0 composite, 1 + 4 x (stage - 1) + link residual
 );
 
   // SPI
@@ -97,13 +100,36 @@ module host_interface
     .dsp_in_reset, .loss_event, .recovered_event, .fifo_fault_event, .status(reset_status)
   );
 
+  // SNAPSHOT
+  // The snapshot decodes its own addresses, so the register file never sees their reads.
+  logic snapshot_selected;
+  logic snapshot_read_valid;
+  logic [31:0] snapshot_read_data;
+  logic snapshot_done;
+  logic snapshot_rejected;
+  logic file_read_valid;
+  logic [31:0] file_read_data;
+
+  snapshot capture_window (
+    .clk_ctrl, .rst_ctrl,
+    .bus_write, .bus_read, .bus_address, .bus_write_data,
+    .selected(snapshot_selected), .read_valid(snapshot_read_valid), .read_data(snapshot_read_data),
+    .dsp_in_reset, .capture_in_reset(reset_capture),
+    .done_event(snapshot_done), .rejected(snapshot_rejected),
+    .clk_dsp, .rst_dsp, .taps(snapshot_taps)
+  );
+
+  assign bus_read_valid = file_read_valid || snapshot_read_valid;
+  assign bus_read_data = snapshot_read_valid ? snapshot_read_data : file_read_data;
+
   // REGISTERS
   logic frame_activity;
   logic links_locked;
 
   register_file registers (
     .clk_ctrl, .rst_ctrl,
-    .bus_write, .bus_read, .bus_address, .bus_write_data, .bus_read_data, .bus_read_valid,
+    .bus_write, .bus_read(bus_read && !snapshot_selected), .bus_address, .bus_write_data,
+    .bus_read_data(file_read_data), .bus_read_valid(file_read_valid),
     .host_reset, .reset_status, .dsp_in_reset,
     .loss_event, .recovered_event, .fifo_fault_event,
     .irq_n, .frame_activity, .links_locked,
@@ -112,7 +138,8 @@ module host_interface
     .frame_ok, .crc_error, .overflow, .sync_lost, .misalign_event, .late_event,
     .demod_locked, .estimator_acquired,
     .clk_eth_tx, .rst_eth_tx, .eth_tx_config, .eth_tx_config_loaded,
-    .clk_eth_rx, .rst_eth_rx, .eth_rx_config, .eth_rx_config_loaded
+    .clk_eth_rx, .rst_eth_rx, .eth_rx_config, .eth_rx_config_loaded,
+    .snapshot_done, .snapshot_rejected
   );
 
   // LEDS

@@ -54,7 +54,11 @@ module register_file
   input  logic           clk_eth_rx,
   input  logic           rst_eth_rx,
   output eth_rx_config_t eth_rx_config,
-  output logic           eth_rx_config_loaded
+  output logic           eth_rx_config_loaded,
+
+  // SNAPSHOT, ctrl domain
+  input  logic           snapshot_done,           // one cycle per completed capture
+  input  logic           snapshot_rejected        // a SNAPSHOT_CONTROL write with a reserved tap
 );
 
   localparam int COUNTER_INDEX_WIDTH = $clog2(COUNTER_WORDS);
@@ -388,8 +392,9 @@ module register_file
     .saturated(counter_saturated), .ready(unused_counters_ready)
   );
 
-  assign int_set = {26'b0,
-                    config_rejected,
+  assign int_set = {25'b0,
+                    snapshot_done,
+                    config_rejected || snapshot_rejected,
                     counter_saturated,
                     |{crc_error_ctrl, overflow_ctrl, sync_lost_ctrl},
                     |lock_lost_ctrl,

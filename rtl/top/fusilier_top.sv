@@ -147,6 +147,7 @@ module fusilier_top
   logic [LINKS-1:0][PASSES-1:0] demod_locked;
   logic [LINKS-1:0] estimator_acquired;
   logic [STAGES*LINKS-1:0] misalign_event, late_event;
+  sample_stream_t [STAGES*LINKS-1:0] residual_tap;
 
   receiver_core u_core (
     .clk                (clk_dsp),
@@ -162,7 +163,8 @@ module fusilier_top
     .demod_locked,
     .estimator_acquired,
     .misalign_event,
-    .late_event
+    .late_event,
+    .residual_tap
   );
 
   // LINK LAYER
@@ -249,7 +251,8 @@ module fusilier_top
     .clk_eth_rx,
     .rst_eth_rx,
     .eth_rx_config,
-    .eth_rx_config_loaded
+    .eth_rx_config_loaded,
+    .snapshot_taps         ({residual_tap, composite})
   );
 
   // PHY RESET

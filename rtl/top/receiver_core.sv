@@ -18,7 +18,10 @@ module receiver_core
   output logic [LINKS-1:0][PASSES-1:0] demod_locked,    // [link][pass - 1]
   output logic [LINKS-1:0]             estimator_acquired,
   output logic [STAGES*LINKS-1:0]      misalign_event,  // bit 4 x (stage - 1) + link
-  output logic [STAGES*LINKS-1:0]      late_event
+  output logic [STAGES*LINKS-1:0]      late_event,
+
+  // SNAPSHOT TAPS
+  output sample_stream_t [STAGES*LINKS-1:0] residual_tap  // 4 x (stage - 1) + link
 );
 
   // STREAMS BETWEEN UNITS
@@ -140,5 +143,12 @@ module receiver_core
   end
 
   /* verilator lint_on PINCONNECTEMPTY */
+
+  // SNAPSHOT TAPS
+  for (genvar stage = 0; stage < STAGES; stage++) begin : g_residual_tap
+    for (genvar link = 0; link < LINKS; link++) begin : g_link
+      assign residual_tap[LINKS*stage + link] = residual[stage][link];
+    end
+  end
 
 endmodule

@@ -5,12 +5,12 @@ SEEDS := 1 2 3 4
 PACKAGES := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/host/register_map_pkg.sv $(ROOT)/rtl/host/host_pkg.sv
 CROSSINGS := $(addprefix $(ROOT)/rtl/common/,cdc_sync.sv cdc_pulse.sv cdc_handshake.sv cdc_event.sv)
 HOST := $(addprefix $(ROOT)/rtl/host/,config_shadow.sv counter_bank.sv spi_slave.sv clock_monitor.sv \
-          reset_sequencer.sv register_file.sv status_leds.sv host_interface.sv)
+          reset_sequencer.sv register_file.sv status_leds.sv snapshot.sv host_interface.sv)
 SOURCES := $(PACKAGES) $(CROSSINGS) $(HOST)
 
-.PHONY: all registers lint sim pll synth crossings pnr timing clean
+.PHONY: all registers lint sim snapshot pll synth crossings pnr timing clean
 
-all: registers lint sim pll crossings
+all: registers lint sim snapshot pll crossings
 
 registers:
 	python3 $(ROOT)/tools/gen_registers.py --check
@@ -27,6 +27,17 @@ $(BUILD)/sim/Vtb_host: $(SOURCES) tb_reset_sync.sv tb_host.sv
 
 sim: $(BUILD)/sim/Vtb_host
 	cd $(BUILD)/sim && ./Vtb_host
+
+SNAPSHOT := $(PACKAGES) $(ROOT)/rtl/common/cdc_sync.sv $(ROOT)/rtl/host/snapshot.sv
+
+$(BUILD)/snapshot_sim/Vtb_snapshot: $(SNAPSHOT) tb_reset_sync.sv tb_snapshot.sv
+	mkdir -p $(BUILD)/snapshot_sim
+	verilator --binary --timing -Wall -Wno-fatal -O2 lint.vlt $(SNAPSHOT) tb_reset_sync.sv tb_snapshot.sv \
+	  --top-module tb_snapshot -Mdir $(BUILD)/snapshot_sim -o Vtb_snapshot > $(BUILD)/snapshot_sim.log 2>&1 \
+	  || { tail -30 $(BUILD)/snapshot_sim.log; exit 1; }
+
+snapshot: $(BUILD)/snapshot_sim/Vtb_snapshot
+	cd $(BUILD)/snapshot_sim && ./Vtb_snapshot | tee run.log; grep -q "^[0-9]* passed, 0 failed" run.log
 
 $(BUILD)/pll_sim/Vtb_pll_model: $(ROOT)/tb/sim_prims/EHXPLLL.sv tb_pll_model.sv
 	mkdir -p $(BUILD)/pll_sim

@@ -4,8 +4,9 @@ import re
 import sys
 
 # Synchronizer first stages in host_interface: SPI pins 3, DCO toggle 1, sequencer inputs 3,
-# lock and acquired levels 16, deframer toggles 16, two per event handshake 32, two per shadow 8.
-EXPECTED = 79
+# lock and acquired levels 16, deframer toggles 16, two per event handshake 32, two per shadow 8,
+# four in the snapshot's arm and report channels.
+EXPECTED = 83
 FIRST_STAGE = re.compile(r"\.meta(_TRELLIS_FF_Q(_\d+)?)?$")
 OUTPUT_PINS = {"TRELLIS_FF": {"Q"}, "LUT4": {"Z"}, "CCU2C": {"S0", "S1", "COUT"},
                "DP16KD": {f"DO{i}" for i in range(18)} | {f"DOA{i}" for i in range(18)}

@@ -167,7 +167,8 @@ module tb_host;
     .frame_ok, .crc_error, .overflow, .sync_lost, .misalign_event, .late_event,
     .demod_locked, .estimator_acquired,
     .clk_eth_tx, .rst_eth_tx, .eth_tx_config, .eth_tx_config_loaded,
-    .clk_eth_rx, .rst_eth_rx, .eth_rx_config, .eth_rx_config_loaded
+    .clk_eth_rx, .rst_eth_rx, .eth_rx_config, .eth_rx_config_loaded,
+    .snapshot_taps('0)
   );
 
   // RESULTS
@@ -397,7 +398,10 @@ module tb_host;
     expect_register(ADDR_DELAYS, RESET_DELAYS, "DELAYS reset");
     expect_register(ADDR_UDP_PORTS, RESET_UDP_PORTS, "UDP_PORTS reset");
     expect_register(16'h0555, 32'h0, "unmapped address");
-    expect_register(ADDR_SNAPSHOT_CONTROL, 32'h0, "snapshot not built");
+    expect_register(ADDR_SNAPSHOT_STATUS, 32'h0, "SNAPSHOT_STATUS reset");
+    write1(ADDR_SNAPSHOT_START, 32'hFFFF_1234);
+    expect_register(ADDR_SNAPSHOT_START, 32'h0000_1234, "SNAPSHOT_START over SPI");
+    expect_register(ADDR_SNAPSHOT_WINDOW + 16'd8191, 32'h0, "last snapshot window word over SPI");
     read1(ADDR_RESET_STATUS, value);
     check(value[RESET_STATUS_DSP_IN_RESET_LSB] && value[RESET_STATUS_PLL_ADC_IN_RESET_LSB],
           "datapath held before the DCO is steady");
