@@ -34,7 +34,7 @@ eth_tx_reset eth_rx_reset: EVENT_CASE := top_ci
 CI_TARGETS := ci $(EVENTS) spi_timing
 LONG_TARGETS := four_links pilot_only
 
-.PHONY: all ci full four_links pilot_only $(EVENTS) spi_timing scenarios evidence coverage clean
+.PHONY: all ci full four_links pilot_only $(EVENTS) spi_timing snapshot_smoke scenarios evidence coverage clean
 
 all: ci
 
@@ -135,6 +135,11 @@ four_links: $(BINARY) $(BUILD)/cases/top_four_links/datagrams.txt
 pilot_only: $(BINARY) $(BUILD)/cases/pilot_only/datagrams.txt
 	$(call run_case,pilot_only,$@,+remodulated_taps=remodulated_taps.txt)
 	$(call suppression,pilot_only,$@)
+
+# Snapshot smoke run of the composite and two residuals, directed, on the CI case without its dsp reset
+snapshot_smoke: $(BINARY) $(BUILD)/cases/top_ci/datagrams.txt
+	$(call run_case,top_ci,$@,+snapshot_taps=31)
+	grep -q "snapshot smoke: 3 captures compared" $(RUNS)/$@/run.log
 
 $(EVENTS): $(BINARY) $(BUILD)/cases/top_events/datagrams.txt $(BUILD)/cases/top_ci/datagrams.txt
 	$(call run_case,$(EVENT_CASE),$@,+event=$@)

@@ -1043,6 +1043,58 @@ module tb_top;
     $finish;
   endtask
 
+  // SNAPSHOT SMOKE RUN
+  // +snapshot_taps=<hex mask> arms the snapshot on each tap of the mask in turn with immediate set, keeps
+  // what the RTL stream of that tap carried, and compares the first and last 128 words of the window with it.
+  int snapshot_mask = 0;
+  int snapshot_tap = -1;
+  int snapshot_compared = 0;
+  logic [31:0] snapshot_expected [int];
+
+  function automatic logic [15:0] snapshot_half(input logic signed [17:0] value);
+    logic [11:0] stored;
+    stored = value > 18'sd32767 ? 12'h7FF : value < -18'sd32768 ? 12'h800 : value[15:4];
+    return {{4{stored[11]}}, stored};
+  endfunction
+
+  always @(posedge dut.clk_dsp) if (snapshot_tap >= 0) begin
+    sample_stream_t stream;
+    stream = snapshot_tap == 0 ? dut.composite : dut.u_core.residual[(snapshot_tap - 1) / 4][(snapshot_tap - 1) % 4];
+    if (stream.strobe) snapshot_expected[int'(stream.index)] = {snapshot_half(stream.i), snapshot_half(stream.q)};
+  end
+
+  initial begin
+    logic [31:0] status, window[$];
+    int wrong;
+    if ($value$plusargs("snapshot_taps=%h", snapshot_mask)) begin
+      wait (registers_done && dut.dsp_hold === 1'b0);
+      #(300000.0);
+      for (int tap = 0; tap < 1 + STAGES * LINKS; tap++) if (snapshot_mask[tap]) begin
+        snapshot_expected.delete();
+        snapshot_tap = tap;
+        spi_write(16'h0300, 32'h110 | 32'(tap));
+        do begin
+          #(20000.0);
+          spi_read(16'h0302, status);
+        end while (!status[2] && !status[3]);
+        snapshot_tap = -1;
+        check(status[2] && status[6:3] == 4'b0000, $sformatf("snapshot of tap %0d done and whole, status %08h", tap, status));
+        wrong = 0;
+        for (int part = 0; part < 2; part++) begin
+          spi_read_words(16'h2000 + 16'(part * 8064), 128, window);
+          foreach (window[n]) begin
+            int index;
+            index = (int'(status[31:16]) + part * 8064 + n) % 65536;
+            if (!snapshot_expected.exists(index) || window[n] != snapshot_expected[index]) wrong++;
+          end
+        end
+        check(wrong == 0, $sformatf("snapshot of tap %0d: %0d of 256 words differ from the tap", tap, wrong));
+        snapshot_compared++;
+      end
+      $display("snapshot smoke: %0d captures compared", snapshot_compared);
+    end
+  end
+
   final tb_report(passed, failed);
 
 endmodule

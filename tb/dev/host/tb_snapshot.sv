@@ -367,6 +367,21 @@ module tb_snapshot;
     check(value[SNAPSHOT_STATUS_DONE_LSB] && done_events == events_before + 1, "the new arm completes once");
     check_window(8, value[31:16], 1, "tap 8 after the collision");
 
+    // Arm while the done report of the previous arm is in flight
+    $display("[%0.1f us] arm against a done report in flight", $realtime / 1000.0);
+    write_register(ADDR_SNAPSHOT_CONTROL, arm_word(2, 1'b1));
+    events_before = done_events;
+    @(posedge clk_dsp);
+    while (!(dut.report_send && dut.capture_done)) @(posedge clk_dsp);
+    write_register(ADDR_SNAPSHOT_CONTROL, arm_word(6, 1'b1));
+    #200;
+    check(done_events == events_before, "a done report that arrives after the arm gives no done event");
+    status(value);
+    check(!value[SNAPSHOT_STATUS_DONE_LSB], $sformatf("the late report leaves done clear, status 0x%08x", value));
+    wait_done(400.0, value);
+    check(value[SNAPSHOT_STATUS_DONE_LSB] && done_events == events_before + 1, "the arm after the late report completes once");
+    check_window(6, value[31:16], 1, "tap 6 after the late report");
+
     $display("Arm reached dsp at most %0.1f ns after its write", worst_arm_ns);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
