@@ -310,15 +310,119 @@ listed in the register map.
 Snapshot capture
 ================
 
-The snapshot stores 8,192 consecutive samples of a selected tap, written on
-dsp into a dual-clock memory and read by the host through SNAPSHOT_WINDOW.
-The host selects the tap and the start index in SNAPSHOT_CONTROL and
-SNAPSHOT_START, then sets arm. Capture begins at the first sample of the tap
-whose index equals the start index, and done is set after the 8,192nd sample.
-Each word holds the upper 16 bits of I and of Q.
+The snapshot stores 8,192 consecutive samples of one tap in a dual-clock
+block memory. The memory is written on dsp and read by the host through
+SNAPSHOT_WINDOW, and its registers live in ctrl, so they can be read in any
+state of the other domains.
 
-The snapshot is not built in this release. Its registers read zero and ignore
-writes.
+.. list-table:: Taps
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Tap
+     - Stream
+   * - 0
+     - Corrected composite, the input of the pass-1 demodulators
+   * - 1 to 4
+     - Stage 1 residual of link 0 to 3, the pass-2 input of that link
+   * - 5 to 8
+     - Stage 2 residual of link 0 to 3, the pass-3 input of that link
+   * - 9 to 15
+     - Reserved. A SNAPSHOT_CONTROL write with one of them is rejected.
+
+Sample format
+-------------
+
+Each stored value is 12 bits, taken from the 18-bit dsp sample x as
+follows:
+
+* x above 32,767 is stored as 2,047 (0x7FF), and x below -32,768 as
+  -2,048 (0x800). Either case sets SNAPSHOT_STATUS.clipped.
+* Any other x is stored as bits 15:4 of x, which is x / 16 rounded towards
+  minus infinity.
+
+Word n of SNAPSHOT_WINDOW holds sample n of the capture, with I in bits
+31:16 and Q in bits 15:0, each sign-extended from 12 to 16 bits. A
+12-bit ADC code enters the dsp domain shifted left by 4, so with GAIN at
+0x1000, FRONTEND_CONTROL.dc_removal at 0 and IQ_CORRECTION at 0 a composite
+capture returns the ADC codes themselves, and clipped stays clear. A
+residual capture compares with the model's residual records of the same
+link and stage (``fsic_receiver --ports``): word n equals the stored value
+of the record whose index is first_index + n modulo 2^16.
+
+Capture
+-------
+
+1. The host writes SNAPSHOT_START, unless it uses immediate.
+2. It writes SNAPSHOT_CONTROL with the tap, immediate and arm at one. The
+   tap, immediate and the SNAPSHOT_START value are taken into the capture
+   at this write. Every status bit is cleared and armed is set.
+3. It waits for SNAPSHOT_STATUS.done, or for INT_STATUS.snapshot_done with
+   its INT_MASK bit set.
+4. It reads SNAPSHOT_WINDOW. Word n holds the sample whose index is
+   first_index + n modulo 2^16, unless index_gap is set.
+
+Timing of the first sample, where the write takes effect at a ctrl edge W
+(see Transfers):
+
+* The capture watches every sample that the tap carries at a dsp edge
+  later than W + 70 ns, and never one that it carries before W + 57.5 ns.
+* Without immediate, the first stored sample is the first watched sample
+  whose index equals SNAPSHOT_START. If that index went by before, the
+  capture waits until it comes round again, up to 65,536 samples
+  (1.64 ms) later.
+* With immediate, the first watched sample is stored, so the first stored
+  sample is carried between W + 57.5 ns and W + 95 ns. first_index gives
+  its index.
+* The capture stores the tap's next 8,191 samples as they come, 204.8 us
+  at 40 Msps. armed falls and capturing rises within 150 ns after the
+  first stored sample is on the tap. capturing falls, done rises and
+  INT_STATUS.snapshot_done is set within 150 ns after the last one, and
+  every word is written before done rises.
+
+clipped, index_gap and first_index describe the last capture once done is
+set. index_gap is set when two consecutive stored samples have indexes that
+differ by other than one, which a write of DELAYS can cause on a residual
+tap. capture_reset is set when the capture domain is in reset at any time
+while the arm is armed or capturing, because the composite then carries
+zero samples while the sample FIFO refills.
+
+Before done, a word that the capture has not yet written reads as the
+previous capture left it, zero after configuration. A word that is written
+during its read can return the old value, the new one or a mix of the two.
+A read never disturbs the capture. After done, every word belongs to the
+last capture.
+
+Resets and clock loss
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Event
+     - Snapshot
+   * - reset_n
+     - Registers and status return to zero. The window keeps its contents.
+   * - dsp reset (RESET_CONTROL.dsp, PLL_ADC lock loss or clock loss)
+       while armed or capturing
+     - The capture is abandoned in the ctrl cycle in which the reset
+       starts. armed and capturing fall and aborted is set. No done and no
+       interrupt follow, and the capture does not resume after the reset.
+       Words already written stay.
+   * - dsp reset while done or idle
+     - No change. done, the flags and the window are kept.
+   * - Arm written in or after the ctrl cycle in which a dsp reset starts
+     - Kept while dsp is in reset, with armed set. It is sent to dsp when
+       dsp leaves reset and the capture then runs normally. An arm written
+       in the first ctrl cycle after the reset ends runs normally too.
+   * - Capture reset while armed or capturing
+     - The capture continues and capture_reset is set.
+   * - ADC clock loss
+     - Holds capture and dsp in reset, so a capture that is armed or in
+       progress is abandoned with aborted and capture_reset set.
+   * - eth_tx or eth_rx reset
+     - No effect.
 
 UDP datagrams
 =============
@@ -559,10 +663,24 @@ Concurrent requests
        only when no descriptor waits, and once started it is finished, so it
        delays a data datagram by at most 0.67 us. At most one reply is
        pending and a request that arrives meanwhile is dropped.
-   * - Snapshot arm during read-out
-     - The arm clears done and restarts the capture. Words read before done
-       is set again can hold samples of either capture, so the host reads
-       only after done. This applies once the snapshot is built.
+   * - Snapshot arm while armed, capturing or during read-out
+     - The new arm replaces the old one at once. The old capture stores no
+       further sample, its done is never set and its reports are dropped.
+       Words read before the new done can hold samples of either capture,
+       so the host reads only after done.
+   * - Snapshot arm in the ctrl cycle in which a done report arrives
+     - The arm wins. done stays clear and INT_STATUS.snapshot_done is not
+       set for the replaced capture.
+   * - Write of SNAPSHOT_START, or of SNAPSHOT_CONTROL without arm, during
+       a capture
+     - Kept for the next arm. The running capture keeps its own tap and
+       start.
+   * - Write of SNAPSHOT_CONTROL with a reserved tap
+     - Rejected, the register keeps its value, nothing is armed and
+       INT_STATUS.config_rejected is set.
+   * - Host read of SNAPSHOT_WINDOW during a capture
+     - Returned without effect on the capture. Each word is the old or the
+       new sample, as Snapshot capture states.
    * - Host eth_tx reset during a datagram
      - Deferred to the gap after the datagram, or applied after 13 us with
        the datagram cut and marked as an error. Clearing the request before

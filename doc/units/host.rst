@@ -13,11 +13,12 @@ Module                       Domain     Role
 ``host_interface``           all        wrapper that the top level instantiates
 ``spi_slave``                ctrl       SPI mode 0 slave, oversampled, internal register bus
 ``register_file``            all        registers, shadows, event crossings, interrupt
-``counter_bank``             ctrl       64 saturating 32-bit counters in one DP16KD
+``counter_bank``             ctrl       64 saturating 32-bit counters in distributed RAM
 ``config_shadow``            two        continuous handshake from ctrl into one domain
 ``clock_monitor``            ctrl       DCO presence from the dco_monitor divider
 ``reset_sequencer``          ctrl       domain resets, clock-loss hold and recovery
 ``status_leds``              ctrl       LED drive
+``snapshot``                 two        8,192-sample snapshot, its registers and its crossings
 ``cdc_sync``                 any        two-flop synchronizer
 ``cdc_pulse``                two        toggle pulse synchronizer
 ``cdc_handshake``            two        toggle handshake with a held bus
@@ -77,6 +78,7 @@ Port                       Dir Type                     Meaning
 ``rst_eth_rx``             in  logic
 ``eth_rx_config``          out ``eth_rx_config_t``      eth_rx domain
 ``eth_rx_config_loaded``   out logic
+``snapshot_taps``          in  ``sample_stream_t`` [9]  dsp, 0 composite, 1 + 4 x (stage - 1) + link residual
 ========================== === ======================== ==========================================================
 
 The five ``reset_*`` outputs and RESET_N drive the domain reset synchronizers in the top
@@ -196,8 +198,10 @@ word so that the sum is checked in one write.
 Counters
 --------
 
-Counters live in ``counter_bank``, one DP16KD of 64 words addressed by the low six address bits
-of 0x0100 to 0x013F. A single engine serves them in a loop. Each cycle it either serves a host
+Counters live in ``counter_bank``, 64 words of distributed RAM (32 TRELLIS_DPR16X4) addressed by
+the low six address bits of 0x0100 to 0x013F. The words were first kept in a DP16KD, which the
+snapshot needs, and the move costs about 300 logic cells. The read keeps its register, so the
+engine's timing is unchanged. A single engine serves them in a loop. Each cycle it either serves a host
 read, clears one counter after a host write, updates the counter under the scan pointer (two
 cycles, read then write of the saturated sum), or moves the pointer on. A whole sweep takes at
 most 110 cycles (2.2 us) plus two cycles per host access. After ``rst_ctrl`` the engine first
@@ -329,6 +333,67 @@ RESET_CONTROL bits act on top of the sequencer.
   edge, about 3 us into the transfer at 8 MHz. A read started right after the write therefore
   sees pending only from a MAC that stays busy for more than about 3 us after the read starts.
 
+Snapshot
+--------
+
+``snapshot`` holds the three snapshot registers, the window memory and both of its crossings.
+It decodes its own addresses (0x0300 to 0x0302 and 0x2000 to 0x3FFF), and ``host_interface``
+withholds those reads from ``register_file``, so each read is answered once. A register read
+is answered one ctrl cycle after ``bus_read``, a window read two cycles after it. The register
+file sets INT_STATUS.snapshot_done from ``done_event`` and config_rejected from ``rejected``.
+The register-level behaviour is specified in *Crosslink receiver interface*, section *Snapshot
+capture*.
+
+Memory. The window is one array of 8,192 x 24 bits, written on dsp and read on ctrl, which
+Yosys maps to 12 DP16KD with port A on dsp and port B on ctrl. The read takes the EBR's own
+register and one fabric register that also sign-extends both halves. Nothing else connects the
+two ports.
+
+Tap select. Nine taps arrive from across the die, so the select has two registered steps. The
+first selects the link of each stage and registers the composite alongside. The second selects
+the group and clips I and Q. Only bits 17:4 of each sample pass the steps, and the index and
+strobe of a stage come from link 0, because the subtractor emits its four residuals on one
+strobe with one index. A change to that rule in the subtractor breaks the snapshot.
+
+Arm channel. A write with arm set increments a 3-bit arm id and copies tap, immediate and
+SNAPSHOT_START into a pending record. The record is launched onto a held bus with a toggle
+when the previous toggle has been acknowledged and ``dsp_in_reset`` is low. dsp takes it two
+flops later and restarts its capture state. While ``dsp_in_reset`` is high the toggle is held at
+zero, which is the value that the dsp reset gives the acknowledge, so the channel is empty in
+both domains when dsp leaves reset. A pending record stays pending through the reset. The first
+sample watched after a take is the one that the first select step loads at the edge after the
+take, and two settle cycles keep the previous tap out of the comparison.
+
+================================================ =============== ================
+Step, after the ctrl edge W where the write acts dsp edge        Time after W
+================================================ =============== ================
+Toggle launched                                  none            20 ns
+First synchronizer flop                          E1              20 to 32.5 ns
+Second flop, take seen                           E2 = E1 + 1     32.5 to 45 ns
+Settings loaded                                  E3 = E1 + 2     45 to 57.5 ns
+First watched sample in the first select step    E4 = E1 + 3     57.5 to 70 ns
+================================================ =============== ================
+
+Capture. In state wait the second step's sample is stored when the settle count is zero and
+its index equals the start, or at once with immediate. The capture then stores every strobe
+until the 8,192nd, compares each index with the last one plus one for index_gap, and ORs the
+clip flags. A write lands one dsp cycle after its accept, before the done report leaves.
+
+Report channel. dsp sends its current state (arm id, capturing, done, clipped, gap, first
+index) on a second held bus when the capture starts and when it ends. A new take drops a report
+that has not left. ctrl takes a report only if its id is the current one and the arm has been
+sent, so a report of a replaced arm is dropped. While ``dsp_in_reset`` is high, ctrl follows
+the request toggle without taking it, which re-aligns the channel with the reset dsp side. The
+same cycle of ``dsp_in_reset`` ends a capture that has been sent, with aborted, and an arm write
+in the cycle of a report wins, because its assignments come last.
+
+From the sample on the tap to the status in ctrl there are three dsp edges (both select steps
+and the accept), one more to launch the report, and three ctrl edges, at most 97.5 ns. The
+interrupt status follows one ctrl cycle later.
+
+``capture_in_reset`` is the sequencer's ``reset_capture``, which is high for a host capture
+reset and for a clock loss.
+
 LEDs and interrupt
 ------------------
 
@@ -367,6 +432,11 @@ misalign and late events       dsp            ctrl          ``cdc_event`` (8-bit
 configuration records          ctrl           each domain   ``cdc_handshake`` (held bus)
 ``eth_tx_reset_request``       ctrl           eth_tx        ``cdc_sync`` in the top level
 ``reset_*``                    ctrl           each domain   reset synchronizer in the top level
+snapshot arm                   ctrl           dsp           held bus, toggle through ``cdc_sync``
+snapshot arm acknowledge       dsp            ctrl          ``cdc_sync``
+snapshot report                dsp            ctrl          held bus, toggle through ``cdc_sync``
+snapshot report acknowledge    ctrl           dsp           ``cdc_sync``
+snapshot window                dsp            ctrl          dual-clock EBR, no fabric path
 ============================== ============== ============= ======================================
 
 Results
@@ -374,26 +444,31 @@ Results
 
 Figures from ``make -C tb/dev/host synth timing`` (yosys 0.69 ``synth_ecp5 -nowidelut``,
 nextpnr-ecp5 0.11 out of context with ``--placer static``, speed grade 8). The targets are the
-domain clocks plus a third.
+domain clocks plus a third. The snapshot column is the current RTL, run on seeds 1 and 2 only.
+Out of context the taps are ports, so the routes from the subtractors across the die are not in
+these figures.
 
-=================== ============================================================
-Item                Result
-=================== ============================================================
-LUT4                1,490, plus 162 CCU2C (324 LUT4 equivalents)
-TRELLIS_COMB        1,944 after packing (nextpnr)
-Flip-flops          2,156
-DP16KD              1 (counters)
-MULT18X18D          0
-clk_ctrl            100.4 to 109.0 MHz over seeds 1 to 4 (target 67)
-clk_dsp             237 MHz or better (target 107)
-clk_capture         309 MHz or better (target 160)
-clk_eth_tx, rx      231 MHz or better (target 167)
-=================== ============================================================
+=================== ================================== ====================================
+Item                Without snapshot, counters in EBR  With snapshot, counters in LUT RAM
+=================== ================================== ====================================
+LUT4                1,490, plus 162 CCU2C              2,137, plus 177 CCU2C and 32 DPR16X4
+TRELLIS_COMB        1,944 after packing (nextpnr)      2,821 after packing (nextpnr)
+Flip-flops          2,156                              2,671
+DP16KD              1 (counters)                       12 (snapshot)
+MULT18X18D          0                                  0
+clk_ctrl            100.4 to 109.0 MHz, seeds 1 to 4   123.3 and 125.0 MHz (target 67)
+clk_dsp             237 MHz or better                  162.8 MHz or better (target 107)
+clk_capture         309 MHz or better                  316.8 MHz or better (target 160)
+clk_eth_tx, rx      231 MHz or better                  317.1 MHz or better (target 167)
+=================== ================================== ====================================
 
-The LUT count, with the carry cells, is about 21 % above the 1,500 estimated for the host interface. The counter
-engine's multiplexers and pending counts and the 16 ``cdc_event`` accumulators are the largest
-parts. ``make -C tb/dev/host crossings`` checks in the synthesized netlist that each of the 79
-synchronizer first stages is fed straight from a flop or a pin, never through logic.
+Synthesized alone, the snapshot takes 525 LUT4, 22 CCU2C, 481 flip-flops and 12 DP16KD (687
+LUT4 before its select was narrowed to bits 17:4 and the stage index), and the counter bank grew
+from 1,203 LUT4 and one DP16KD to 1,309 LUT4 and 32 DPR16X4. The LUT count, with the carry cells, is well above the 1,500 estimated for the host
+interface. The counter engine's multiplexers and pending counts, the 16 ``cdc_event``
+accumulators and the snapshot's tap select are the largest parts. ``make -C tb/dev/host
+crossings`` checks in the synthesized netlist that each of the 83 synchronizer first stages is fed
+straight from a flop or a pin, never through logic.
 
 Development testbench
 ---------------------
@@ -425,7 +500,30 @@ It covers:
   burst, with every ``demod_locked`` high and a deframer toggle at one. LOCK_LOSSES and
   FRAMES_OK must not change, REMOD_LATE may count only pulses sent out of reset, and both
   count as a clock loss,
-- the deferred eth_tx reset and a withdrawn request.
+- the deferred eth_tx reset and a withdrawn request,
+- the snapshot registers over SPI, and the last window word.
+
+``make -C tb/dev/host snapshot`` runs ``tb_snapshot``, which drives ``snapshot`` alone on its
+register bus with nine synthetic taps (one index for all, residuals beyond the 16-bit range) and
+a dsp reset that behaves as ``dsp_in_reset`` does. It compares whole windows word for word with a
+model of the clip and covers:
+
+- reset values, the address decode, and a window of zeros after configuration,
+- an arm while dsp is in reset, held until the reset ends, then a capture at SNAPSHOT_START,
+- every tap with immediate, and clipped set by the residuals,
+- reserved taps 9 to 15 and an all-ones write rejected,
+- a re-arm during a capture, and 2,000 window reads during a capture,
+- a dsp reset during a capture (aborted, no done, no resumption), an arm in the first ctrl cycle
+  after a dsp reset, and a dsp reset after done (result kept),
+- capture_reset and index_gap, and their clearing by the next arm,
+- an arm in the cycle of a done report, and an arm while a done report of the previous arm is in
+  flight.
+
+It prints the largest delay from the arm write to the take in dsp (43.8 ns in the current run,
+within the 45 ns of the table in Snapshot). Each of three changes to ``snapshot.sv`` makes it fail:
+no settle cycles (the first word of a tap holds the previous tap), no hold of the arm toggle
+during a dsp reset (the old arm is delivered again and overwrites a finished window), and no id
+check on reports (a late done report of a replaced arm sets done).
 
 Run with ``+sclk_half_ns=30`` (16.7 MHz), the reads come back shifted by one bit and the
 testbench fails, as it should.

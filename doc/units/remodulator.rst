@@ -276,10 +276,13 @@ The other fields (index, phase, frequency, rate, enable) take a 113-bit select. 
 two-slot ring needed a select for the head index and another for the active copy, 151 bits in
 all, and 187 with the gain.
 
-The gains of the queued and active records are kept in one EBR of four words
-(``gain_store``), written when a record is accepted and read for the active record at stage 1.
-It replaces 108 queue flip-flops and a 36-bit select. At most three records are alive, so the
-active word is never overwritten. The gain is taken from the store at stage 2.
+The gains of the queued and active records are kept in four words of distributed RAM
+(``gain_store``, nine TRELLIS_DPR16X4), written when a record is accepted and read for the
+active record at stage 1 into a fabric register. It replaces 108 queue flip-flops and a 36-bit
+select. At most three records are alive, so the active word is never overwritten. The gain is
+taken from the register at stage 2. The store first used an EBR, which saved 57 logic cells
+and 36 flip-flops per unit but cost eight of the device's EBRs, and the snapshot needs them.
+As flip-flops with a select it would cost 115 LUT4 and 180 flip-flops more than the EBR.
 
 The oscillator accumulators load a new record inside their carry chains (``remod_fused_adder``
 mode 2), so the load costs no LUTs. They have no reset, because no answer uses them before
@@ -410,13 +413,13 @@ flip-flops only, because the registers feed the multipliers without LUTs.
 Known limitations
 -----------------
 
-* The unit uses 6 EBRs (two for the pulse table, two for the sine, one for the symbol buffer and
-  one for the gains) where the memory table of the architecture (Crosslink receiver
-  architecture, Memories) counts one. One EBR cannot deliver 16 coefficients of about 55 bits
-  per sample, and the 512-symbol buffer needs its own. The full-wave sine takes two EBRs to save
-  about 200 logic cells of operand muxes, negation and a second rounding path, and the gain
-  store saves 36. Eight units take 48 EBRs instead of 8.
-* The unit has 2,224 flip-flops, because the queues are registers and not distributed RAM.
+* The unit uses 5 EBRs (two for the pulse table, two for the sine and one for the symbol
+  buffer) where the memory table of the architecture (Crosslink receiver architecture,
+  Memories) counts one. One EBR cannot deliver 16 coefficients of about 55 bits per sample, and
+  the 512-symbol buffer needs its own. The full-wave sine takes two EBRs to save about 200
+  logic cells of operand muxes, negation and a second rounding path. Eight units take 40 EBRs
+  instead of 8.
+* The unit has 2,260 flip-flops, because the queues are registers and not distributed RAM.
   Logic cells are the binding resource of the device, flip-flops are not.
 * The tap adder widths follow the coefficient ranges of the generated table. A new table
   changes them at elaboration, and a table value outside ``TAP_LOWEST`` and ``TAP_HIGHEST``

@@ -158,15 +158,19 @@ remodulator           queues     1,887 2,169 1,804 3   139.80 / 150.99 / 150.92
 remodulator           life       1,878 2,160 1,794 3   155.38 / 144.82 / 159.57
 remodulator           registers  1,298 1,560 2,367 5   145.52 / 144.45 / 144.11
 remodulator           chains     1,149 1,187 2,224 6   133.33 / 140.06 / 142.94
+remodulator           gain RAM   1,206 1,244 2,260 5   147.56 / 140.96 / 134.19
 residual_subtractor   first      1,216 1,370 2,356 16  147.43 / 153.30 / 148.39
 residual_subtractor   queues     1,145 1,267 989   16  132.26 / 140.43 / 137.97
 residual_subtractor   registers  752   842   1,329 16  133.17 / 144.40 / 135.39
 residual_subtractor   chains     580   594   1,329 16  134.52 / 135.17 / 130.72
 ===================== ========== ===== ===== ===== === ============================
 
-The chains rows are the current RTL, and both meet their logic budget. The queues rows moved
-the delay matching into distributed RAM, the life row replaced the remodulator's first-tag
-check. The registers rows took it out again, with the changes below.
+The gain RAM row is the current remodulator and the chains row the current subtractor. The
+gain RAM row moved the remodulator's gain store from an EBR into distributed RAM, to free eight
+EBRs for the snapshot, and was run with the same synthesis and nextpnr commands for the
+remodulator alone. Its 1,244 cells are within the logic budget, and so are the subtractor's.
+The queues rows moved the delay matching into distributed RAM, the life row replaced the
+remodulator's first-tag check. The registers rows took it out again, with the changes below.
 
 ================================================================== ==========
 Remodulator change                                                 COMB saved

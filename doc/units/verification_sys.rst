@@ -155,6 +155,11 @@ times on this machine with the other targets running beside them, after a build 
      - none
      - register read-back with 20 ns on every SPI line
      - 5 s
+   * - ``snapshot_smoke``
+     - ``top_ci``
+     - the snapshot designer's directed run, not CI: taps 0, 4 and 5 captured with immediate in turn,
+       the first and last 128 words of each window compared with what the RTL stream carried
+     - 175 s
    * - ``four_links``
      - ``top_four_links``
      - four links in pilot-only mode, all acquired, suppression of each stage from the RTL taps
