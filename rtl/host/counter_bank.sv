@@ -23,10 +23,12 @@ module counter_bank #(
   output logic                     ready                   // power-on clear finished
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     STATE_INIT,
     STATE_IDLE,
+    STATE_READ_FETCH,
     STATE_READ,
+    STATE_UPDATE_FETCH,
     STATE_UPDATE
   } state_t;
 
@@ -35,6 +37,7 @@ module counter_bank #(
   logic ram_read;
   logic [ADDRESS_WIDTH-1:0] ram_read_address;
   logic [31:0] ram_q;
+  logic [31:0] ram_word;                                   // ram_q one cycle later
   logic ram_write;
   logic [ADDRESS_WIDTH-1:0] ram_write_address;
   logic [31:0] ram_write_data;
@@ -43,6 +46,10 @@ module counter_bank #(
     if (ram_write) memory[ram_write_address] <= ram_write_data;
     if (ram_read) ram_q <= memory[ram_read_address];
   end
+
+  // The EBR output goes straight into this register, so no logic follows the RAM's own
+  // clock-to-output delay.
+  always_ff @(posedge clk) ram_word <= ram_q;
 
   // REQUESTS
   state_t state;
@@ -59,7 +66,7 @@ module counter_bank #(
 
   assign take = (state == STATE_IDLE) && !read_pending && !clear_pending
                 && (pending[scan] != '0 || batch_valid[scan]);
-  assign sum = {1'b0, ram_q} + 33'(amount);
+  assign sum = {1'b0, ram_word} + 33'(amount);
 
   // RAM PORTS
   always_comb begin
@@ -131,27 +138,31 @@ module counter_bank #(
         STATE_IDLE: begin
           if (read_pending) begin
             read_pending <= read_request;
-            state <= STATE_READ;
+            state <= STATE_READ_FETCH;
           end else if (clear_pending) begin
             clear_pending <= clear_request;
           end else if (take) begin
             amount <= (AMOUNT_WIDTH + 1)'(pending[scan])
                     + (batch_valid[scan] ? (AMOUNT_WIDTH + 1)'(batch_amount[scan]) : '0);
             update_address <= scan;
-            state <= STATE_UPDATE;
+            state <= STATE_UPDATE_FETCH;
           end else begin
             scan <= scan + 1'b1;
           end
         end
 
+        STATE_READ_FETCH: state <= STATE_READ;
+
         STATE_READ: begin
           read_valid <= 1'b1;
-          read_data <= ram_q;
+          read_data <= ram_word;
           state <= STATE_IDLE;
         end
 
+        STATE_UPDATE_FETCH: state <= STATE_UPDATE;
+
         STATE_UPDATE: begin
-          saturated <= (sum[32] || sum[31:0] == '1) && ram_q != '1;
+          saturated <= (sum[32] || sum[31:0] == '1) && ram_word != '1;
           scan <= scan + 1'b1;
           state <= STATE_IDLE;
         end
