@@ -1,6 +1,7 @@
 // Event counter crossing that sends the number of source events since the last handshake.
 module cdc_event #(
-  parameter int COUNT_WIDTH = 8
+  parameter int COUNT_WIDTH = 8,
+  parameter int SYNC_STAGES = 2
 ) (
   input  logic                   clk_source,
   input  logic                   rst_source,
@@ -29,7 +30,7 @@ module cdc_event #(
   end
 
   // CROSSING
-  cdc_handshake #(.WIDTH(COUNT_WIDTH)) crossing (
+  cdc_handshake #(.WIDTH(COUNT_WIDTH), .SYNC_STAGES(SYNC_STAGES)) crossing (
     .clk_source, .rst_source,
     .source_valid(pending != '0), .source_data(pending), .source_ready(launch_ready),
     .clk_destination, .rst_destination, .source_reset,

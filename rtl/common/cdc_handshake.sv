@@ -1,6 +1,7 @@
 // Toggle handshake that carries a held bus from clk_source to clk_destination.
 module cdc_handshake #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int SYNC_STAGES = 2          // request synchronizer depth in the destination
 ) (
   input  logic             clk_source,
   input  logic             rst_source,
@@ -42,7 +43,7 @@ module cdc_handshake #(
   end
 
   // DESTINATION
-  cdc_sync sync_request (
+  cdc_sync #(.STAGES(SYNC_STAGES)) sync_request (
     .clk(clk_destination), .rst(rst_destination), .d(request), .q(request_sync)
   );
 

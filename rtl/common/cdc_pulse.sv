@@ -1,5 +1,7 @@
 // Toggle pulse synchronizer for single events spaced at least three destination cycles apart.
-module cdc_pulse (
+module cdc_pulse #(
+  parameter int SYNC_STAGES = 2
+) (
   input  logic clk_source,
   input  logic rst_source,
   input  logic pulse_in,
@@ -22,7 +24,7 @@ module cdc_pulse (
   logic toggle_sync;
   logic toggle_seen;
 
-  cdc_sync sync_toggle (
+  cdc_sync #(.STAGES(SYNC_STAGES)) sync_toggle (
     .clk(clk_destination), .rst(rst_destination), .d(toggle), .q(toggle_sync)
   );
 

@@ -18,7 +18,7 @@ module register_file
   // RESET SEQUENCER, ctrl domain
   output logic [3:0]  host_reset,              // capture, dsp, eth_tx, eth_rx
   input  logic [31:0] reset_status,            // RESET_STATUS word
-  input  logic        dsp_in_reset,            // dsp reset as dsp sees it, asserted asynchronously
+  input  logic        dsp_in_reset,            // ctrl view of the dsp reset, synchronous
   input  logic        loss_event,
   input  logic        recovered_event,
   input  logic        fifo_fault_event,
@@ -258,6 +258,11 @@ module register_file
   );
 
   // EVENT CROSSINGS FROM DSP
+  // ctrl's view of the dsp reset is itself synchronized, so a lock loss reaches the crossings up
+  // to two cycles after it cleared dsp. Four stages keep every cleared toggle, request and level
+  // behind that view, with one ctrl period to spare for the routing of the two paths.
+  localparam int DSP_SYNC_STAGES = 4;
+
   localparam int FRAMES_OK_INDEX = int'(ADDR_FRAMES_OK) - int'(COUNTER_BASE);
   localparam int CRC_ERRORS_INDEX = int'(ADDR_CRC_ERRORS) - int'(COUNTER_BASE);
   localparam int OVERFLOWS_INDEX = int'(ADDR_OVERFLOWS) - int'(COUNTER_BASE);
@@ -283,29 +288,29 @@ module register_file
   logic [LINKS-1:0] acquired_ctrl;
 
   for (genvar link = 0; link < LINKS; link++) begin : g_deframer_events
-    cdc_pulse frame_ok_crossing (
+    cdc_pulse #(.SYNC_STAGES(DSP_SYNC_STAGES)) frame_ok_crossing (
       .clk_source(clk_dsp), .rst_source(rst_dsp), .pulse_in(frame_ok[link]),
       .clk_destination(clk_ctrl), .rst_destination(rst_ctrl),
       .source_reset(dsp_in_reset), .pulse_out(frame_ok_ctrl[link])
     );
-    cdc_pulse crc_error_crossing (
+    cdc_pulse #(.SYNC_STAGES(DSP_SYNC_STAGES)) crc_error_crossing (
       .clk_source(clk_dsp), .rst_source(rst_dsp), .pulse_in(crc_error[link]),
       .clk_destination(clk_ctrl), .rst_destination(rst_ctrl),
       .source_reset(dsp_in_reset), .pulse_out(crc_error_ctrl[link])
     );
-    cdc_pulse overflow_crossing (
+    cdc_pulse #(.SYNC_STAGES(DSP_SYNC_STAGES)) overflow_crossing (
       .clk_source(clk_dsp), .rst_source(rst_dsp), .pulse_in(overflow[link]),
       .clk_destination(clk_ctrl), .rst_destination(rst_ctrl),
       .source_reset(dsp_in_reset), .pulse_out(overflow_ctrl[link])
     );
-    cdc_pulse sync_lost_crossing (
+    cdc_pulse #(.SYNC_STAGES(DSP_SYNC_STAGES)) sync_lost_crossing (
       .clk_source(clk_dsp), .rst_source(rst_dsp), .pulse_in(sync_lost[link]),
       .clk_destination(clk_ctrl), .rst_destination(rst_ctrl),
       .source_reset(dsp_in_reset), .pulse_out(sync_lost_ctrl[link])
     );
   end
 
-  cdc_sync #(.WIDTH(LINKS * PASSES + LINKS)) sync_lock (
+  cdc_sync #(.WIDTH(LINKS * PASSES + LINKS), .STAGES(DSP_SYNC_STAGES)) sync_lock (
     .clk(clk_ctrl), .rst(rst_ctrl),
     .d({estimator_acquired, demod_locked}), .q({acquired_ctrl, locked_ctrl})
   );
@@ -327,13 +332,13 @@ module register_file
   logic [STAGES*LINKS-1:0] late_accept;
 
   for (genvar unit = 0; unit < STAGES * LINKS; unit++) begin : g_batch_events
-    cdc_event misalign_crossing (
+    cdc_event #(.SYNC_STAGES(DSP_SYNC_STAGES)) misalign_crossing (
       .clk_source(clk_dsp), .rst_source(rst_dsp), .event_in(misalign_event[unit]),
       .clk_destination(clk_ctrl), .rst_destination(rst_ctrl), .source_reset(dsp_in_reset),
       .increment_valid(misalign_valid[unit]), .increment(misalign_amount[unit]),
       .increment_accept(misalign_accept[unit])
     );
-    cdc_event late_crossing (
+    cdc_event #(.SYNC_STAGES(DSP_SYNC_STAGES)) late_crossing (
       .clk_source(clk_dsp), .rst_source(rst_dsp), .event_in(late_event[unit]),
       .clk_destination(clk_ctrl), .rst_destination(rst_ctrl), .source_reset(dsp_in_reset),
       .increment_valid(late_valid[unit]), .increment(late_amount[unit]),

@@ -24,7 +24,7 @@ module reset_sequencer
   output logic       reset_eth_tx,
   output logic       reset_eth_rx,
   output logic       eth_tx_reset_request,
-  output logic       dsp_in_reset,              // reset_dsp or a held PLL_ADC lock loss
+  output logic       dsp_in_reset,              // reset_dsp or a held PLL_ADC lock loss, synchronous
 
   output logic       loss_event,
   output logic       recovered_event,
@@ -49,10 +49,11 @@ module reset_sequencer
   // PLL_ADC LOCK LOSS
   // The clocks module resets dsp on the lock loss itself, before this sequencer can react.
   // The loss therefore sets this chain asynchronously, and the chain holds it for
-  // LOCK_HOLD_CYCLES after lock returns. ctrl then ignores the dsp crossings from the first
-  // reset edge, and a glitch too short for a synchronizer still reaches the sequence below.
-  // Five cycles cover the four that a cleared dsp flop needs to reach the counters and the
-  // five in which the sequencer raises reset_dsp.
+  // LOCK_HOLD_CYCLES after lock returns, so a glitch too short for a synchronizer still
+  // reaches the sequence below. The chain output changes between clock edges and reaches
+  // ctrl logic only through sync_inputs, because flops that sampled it directly could take
+  // different values at the edge where it rises. Five cycles cover the two in which the
+  // sequencer raises reset_dsp after the synchronizer.
   (* async_reg = "true" *) logic [LOCK_HOLD_CYCLES-1:0] unlock_hold;
   logic lock_lost;
   logic pll_unlocked;
@@ -65,7 +66,6 @@ module reset_sequencer
   end
 
   assign pll_unlocked = unlock_hold[LOCK_HOLD_CYCLES-1];
-  assign dsp_in_reset = reset_dsp || pll_unlocked;
 
   // INPUT SYNCHRONIZERS
   logic pll_unlocked_sync;
@@ -80,6 +80,7 @@ module reset_sequencer
   );
 
   assign pll_locked = !pll_unlocked_sync;
+  assign dsp_in_reset = reset_dsp || pll_unlocked_sync;
 
   // FIFO FAULT QUALIFICATION
   // The FIFO gates its own fault, but its level arrives here late, so ctrl also ignores it

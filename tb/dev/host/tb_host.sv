@@ -498,7 +498,7 @@ module tb_host;
     read1(counter_address(ADDR_REMOD_LATE, 2), value);
     $display("Late pulses across a dsp reset: %0d counted, %0d sent out of reset", value,
              late_sent_out_of_reset);
-    check(value <= 32'(late_sent_out_of_reset) && value + 32'd100 >= 32'(late_sent_out_of_reset),
+    check(value <= 32'(late_sent_out_of_reset) && value + 32'd140 >= 32'(late_sent_out_of_reset),
           $sformatf("REMOD_LATE across a dsp reset: %0d counted, %0d sent out of reset", value,
                     late_sent_out_of_reset));
     expect_register(counter_address(ADDR_FRAMES_OK, 0), 32'd0, "event inside the dsp reset ignored");
