@@ -54,7 +54,14 @@ module host_interface
   input  logic           clk_eth_rx,
   input  logic           rst_eth_rx,
   output eth_rx_config_t eth_rx_config,
-  output logic           eth_rx_config_loaded
+  output logic           eth_rx_config_loaded,
+
+  // PHY MANAGEMENT PINS
+  output logic           mdc,
+  output logic           mdio_out,
+  output logic           mdio_drive,           // MDIO output enable
+  input  logic           mdio_in,
+  output logic           phy_reset_n
 );
 
   // SPI
@@ -65,6 +72,8 @@ module host_interface
   logic [31:0] bus_read_data;
   logic bus_read_valid;
   logic bus_active;
+  logic [31:0] register_read_data;
+  logic [31:0] mdio_read_data;
 
   spi_slave spi (
     .clk(clk_ctrl), .rst(rst_ctrl),
@@ -103,7 +112,7 @@ module host_interface
 
   register_file registers (
     .clk_ctrl, .rst_ctrl,
-    .bus_write, .bus_read, .bus_address, .bus_write_data, .bus_read_data, .bus_read_valid,
+    .bus_write, .bus_read, .bus_address, .bus_write_data, .bus_read_data(register_read_data), .bus_read_valid,
     .host_reset, .reset_status, .dsp_in_reset,
     .loss_event, .recovered_event, .fifo_fault_event,
     .irq_n, .frame_activity, .links_locked,
@@ -114,6 +123,16 @@ module host_interface
     .clk_eth_tx, .rst_eth_tx, .eth_tx_config, .eth_tx_config_loaded,
     .clk_eth_rx, .rst_eth_rx, .eth_rx_config, .eth_rx_config_loaded
   );
+
+  // MDIO MASTER
+  // register_file answers the MDIO addresses with zero in the same cycle, so the words combine.
+  mdio_master mdio (
+    .clk(clk_ctrl), .rst(rst_ctrl),
+    .bus_write, .bus_read, .bus_address, .bus_write_data, .read_word(mdio_read_data),
+    .mdc, .mdio_out, .mdio_drive, .mdio_in, .phy_reset_n
+  );
+
+  assign bus_read_data = register_read_data | mdio_read_data;
 
   // LEDS
   status_leds leds (

@@ -291,6 +291,7 @@ package register_map_pkg;
   // MDIO
   localparam logic [15:0] ADDR_MDIO_COMMAND = 16'h0400;
   localparam logic [31:0] RESET_MDIO_COMMAND = 32'h00000000;
+  localparam logic [31:0] MASK_MDIO_COMMAND = 32'h8FFFFFFF;
   localparam int MDIO_COMMAND_WRITE_DATA_LSB = 0;
   localparam int MDIO_COMMAND_WRITE_DATA_WIDTH = 16;
   localparam int MDIO_COMMAND_REGISTER_LSB = 16;
@@ -305,7 +306,14 @@ package register_map_pkg;
   localparam logic [31:0] RESET_MDIO_STATUS = 32'h00000000;
   localparam int MDIO_STATUS_READ_DATA_LSB = 0;
   localparam int MDIO_STATUS_READ_DATA_WIDTH = 16;
+  localparam int MDIO_STATUS_REJECTED_LSB = 30;
+  localparam int MDIO_STATUS_REJECTED_WIDTH = 1;
   localparam int MDIO_STATUS_BUSY_LSB = 31;
   localparam int MDIO_STATUS_BUSY_WIDTH = 1;
+  localparam logic [15:0] ADDR_PHY_CONTROL = 16'h0402;
+  localparam logic [31:0] RESET_PHY_CONTROL = 32'h00000000;
+  localparam logic [31:0] MASK_PHY_CONTROL = 32'h00000001;
+  localparam int PHY_CONTROL_RESET_LSB = 0;
+  localparam int PHY_CONTROL_RESET_WIDTH = 1;
 
 endpackage

@@ -207,6 +207,8 @@ module fusilier_top
   );
 
   // HOST INTERFACE
+  logic mdio_out, mdio_drive, mdio_in;
+
   host_interface u_host (
     .clk_ctrl,
     .rst_ctrl,
@@ -249,23 +251,17 @@ module fusilier_top
     .clk_eth_rx,
     .rst_eth_rx,
     .eth_rx_config,
-    .eth_rx_config_loaded
+    .eth_rx_config_loaded,
+    .mdc,
+    .mdio_out,
+    .mdio_drive,
+    .mdio_in,
+    .phy_reset_n
   );
 
-  // PHY RESET
-  // The PHY is held for 2^20 oscillator cycles (21 ms) after every ctrl reset.
-  logic [20:0] phy_reset_count;
-
-  always_ff @(posedge clk_ctrl or posedge rst_ctrl)
-    if (rst_ctrl) phy_reset_count <= '0;
-    else if (!phy_reset_count[20]) phy_reset_count <= phy_reset_count + 21'd1;
-
-  assign phy_reset_n = phy_reset_count[20];
-
-  // NOT BUILT
-  // The MDIO master is not in this image. MDC is held low and MDIO is released.
-  assign mdc = 1'b0;
-  assign mdio = 1'bz;
+  // MDIO PIN
+  assign mdio = mdio_drive ? mdio_out : 1'bz;
+  assign mdio_in = mdio;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;

@@ -203,6 +203,10 @@ constexpr Field MDIO_COMMAND_START{31, 1};
 constexpr std::uint16_t MDIO_STATUS = 0x0401;
 constexpr std::uint32_t MDIO_STATUS_RESET = 0x00000000;
 constexpr Field MDIO_STATUS_READ_DATA{0, 16};
+constexpr Field MDIO_STATUS_REJECTED{30, 1};
 constexpr Field MDIO_STATUS_BUSY{31, 1};
+constexpr std::uint16_t PHY_CONTROL = 0x0402;
+constexpr std::uint32_t PHY_CONTROL_RESET = 0x00000000;
+constexpr Field PHY_CONTROL_RESET{0, 1};
 
 }  // namespace fsic::registers

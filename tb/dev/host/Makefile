@@ -5,12 +5,12 @@ SEEDS := 1 2 3 4
 PACKAGES := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/host/register_map_pkg.sv $(ROOT)/rtl/host/host_pkg.sv
 CROSSINGS := $(addprefix $(ROOT)/rtl/common/,cdc_sync.sv cdc_pulse.sv cdc_handshake.sv cdc_event.sv)
 HOST := $(addprefix $(ROOT)/rtl/host/,config_shadow.sv counter_bank.sv spi_slave.sv clock_monitor.sv \
-          reset_sequencer.sv register_file.sv status_leds.sv host_interface.sv)
+          reset_sequencer.sv register_file.sv status_leds.sv mdio_master.sv host_interface.sv)
 SOURCES := $(PACKAGES) $(CROSSINGS) $(HOST)
 
-.PHONY: all registers lint sim pll synth crossings pnr timing clean
+.PHONY: all registers lint sim mdio pll synth crossings pnr timing clean
 
-all: registers lint sim pll crossings
+all: registers lint sim mdio pll crossings
 
 registers:
 	python3 $(ROOT)/tools/gen_registers.py --check
@@ -27,6 +27,14 @@ $(BUILD)/sim/Vtb_host: $(SOURCES) tb_reset_sync.sv tb_host.sv
 
 sim: $(BUILD)/sim/Vtb_host
 	cd $(BUILD)/sim && ./Vtb_host
+
+$(BUILD)/mdio_sim/Vtb_mdio: $(PACKAGES) $(ROOT)/rtl/host/mdio_master.sv tb_mdio.sv
+	mkdir -p $(BUILD)/mdio_sim
+	verilator --binary --timing -Wall -Wno-fatal -O2 lint.vlt $^ --top-module tb_mdio -Mdir $(BUILD)/mdio_sim -o Vtb_mdio \
+	  > $(BUILD)/mdio_sim/build.log 2>&1 || { tail -20 $(BUILD)/mdio_sim/build.log; exit 1; }
+
+mdio: $(BUILD)/mdio_sim/Vtb_mdio
+	cd $(BUILD)/mdio_sim && ./Vtb_mdio
 
 $(BUILD)/pll_sim/Vtb_pll_model: $(ROOT)/tb/sim_prims/EHXPLLL.sv tb_pll_model.sv
 	mkdir -p $(BUILD)/pll_sim

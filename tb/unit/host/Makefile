@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build/unit/host
 PACKAGES := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/host/register_map_pkg.sv $(ROOT)/rtl/host/host_pkg.sv
 CROSSINGS := $(addprefix $(ROOT)/rtl/common/,cdc_sync.sv cdc_pulse.sv cdc_handshake.sv cdc_event.sv)
 HOST := $(addprefix $(ROOT)/rtl/host/,config_shadow.sv counter_bank.sv spi_slave.sv clock_monitor.sv \
-          reset_sequencer.sv register_file.sv status_leds.sv host_interface.sv)
+          reset_sequencer.sv register_file.sv status_leds.sv mdio_master.sv host_interface.sv)
 SOURCES := $(PACKAGES) $(CROSSINGS) $(HOST)
 TESTBENCH := tb_host_unit.sv $(ROOT)/tb/top/spi_master.svh $(ROOT)/tb/top/sim_main.cpp
 
