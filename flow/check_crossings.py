@@ -26,6 +26,7 @@ def main():
         for row in csv.DictReader(line for line in handle if not line.startswith("#")):
             rows.append({
                 "name": row["crossing"],
+                "fanout": row["source_clock"] == row["destination_clock"],
                 "source": re.compile(row["source_clock"]),
                 "destination": re.compile(row["destination_clock"]),
                 "net": re.compile(row["net"]),
@@ -37,10 +38,31 @@ def main():
 
     problems = []
     crossings = 0
+    fanouts = [row for row in rows if row["fanout"]]
     for net in nets:
         source = clock_of(net.get("event"))
         if not source or source == "<async>":
             continue
+        launch = (net["net"], net.get("driver", ""))
+
+        # A reset fan-out row bounds every endpoint of its nets in the source clock itself. A net
+        # that leaves a global buffer has no routed delay in the report, so it fails the row.
+        for row in fanouts:
+            if not row["source"].search(source) or not any(row["net"].search(name) for name in launch):
+                continue
+            if net.get("port") == "CLKO":
+                problems.append(f"{row['name']}: net {net['net']} leaves global buffer {net.get('driver')}, "
+                                f"whose line has no routed delay")
+            for endpoint in net.get("endpoints", []):
+                if clock_of(endpoint.get("event")) != source or not row["endpoint"].search(endpoint["cell"]):
+                    continue
+                delay = max(endpoint["delay"])
+                row["seen"] += 1
+                row["worst"] = max(row["worst"], delay)
+                if delay > row["bound"]:
+                    problems.append(f"{row['name']}: net {net['net']} to {endpoint['cell']} routed {delay:.2f} ns, "
+                                    f"bound {row['bound']:.2f} ns")
+
         for endpoint in net.get("endpoints", []):
             destination = clock_of(endpoint.get("event"))
             if not destination or destination == "<async>" or destination == source:
@@ -49,8 +71,8 @@ def main():
             delay = max(endpoint["delay"])
             # Packed cell and net names follow whichever signal the packer met first, so a row can match
             # the launching net or register, and the endpoint cell, each by its own pattern.
-            launch = (net["net"], net.get("driver", ""))
-            found = [row for row in rows if row["source"].search(source) and row["destination"].search(destination)
+            found = [row for row in rows if not row["fanout"]
+                     and row["source"].search(source) and row["destination"].search(destination)
                      and any(row["net"].search(name) for name in launch) and row["endpoint"].search(endpoint["cell"])]
             if not found:
                 problems.append(f"unlisted crossing {source} -> {destination}: net {net['net']} to {endpoint['cell']} ({delay:.2f} ns)")

@@ -14,5 +14,5 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/estimator/*.sv"
 // PASS names the instance in the contract and changes nothing inside the demodulator
 lint_off -rule UNUSEDPARAM -file "*rtl/demod/link_demodulator.sv" -match "*'PASS'*"
 
-// dsp_hold is already synchronous to clk_dsp, and the remodulator uses it as a synchronous reset
-lint_off -rule SYNCASYNCNET -file "*rtl/top/fusilier_top.sv" -match "*dsp_hold*"
+// The dsp hold legs are already synchronous to clk_dsp, and the remodulator uses its leg as a synchronous reset
+lint_off -rule SYNCASYNCNET -file "*rtl/remod/remodulator.sv" -match "*u_remodulator__rst*"

@@ -70,16 +70,18 @@ module fusilier_top
     .clk (clk_capture), .reset_in (rst_capture || !capture_config_loaded), .reset_out (capture_hold)
   );
 
-  logic dsp_hold_local;
+  // The dsp hold reaches about 6,800 flip-flops over the whole die. It leaves the synchronizer
+  // through one register per unit instead of a global line, because the router reports no delay
+  // for a global line, and so the release to every reset input is a routed dsp path. Leg 0 serves
+  // the sample FIFO, 1 the correction, 2 the link layer and the rest the receiver core's units.
+  localparam int CORE_HOLD_LEGS = LINKS * PASSES + LINKS + STAGES * LINKS + STAGES;
+  logic [CORE_HOLD_LEGS+2:0] dsp_hold_legs;
 
-  reset_synchronizer u_dsp_hold (
-    .clk (clk_dsp), .reset_in (rst_dsp || !dsp_config_loaded), .reset_out (dsp_hold_local)
+  reset_tree #(.LEGS(CORE_HOLD_LEGS + 3)) u_dsp_hold (
+    .clk (clk_dsp), .reset_in (rst_dsp || !dsp_config_loaded), .reset_out (dsp_hold_legs)
   );
 
-  // The dsp hold reaches about 6,800 flip-flops over the whole die, so it rides a global line
-  // instead of the general routing. The buffer adds no logic; nextpnr models it as a combinational
-  // cell with no delay, so the path from the synchronizer to every reset input is a dsp path.
-  DCCA u_dsp_hold_buffer (.CLKI (dsp_hold_local), .CE (1'b1), .CLKO (dsp_hold));
+  assign dsp_hold = dsp_hold_legs[0];
 
   // ADC CAPTURE
   logic [6:0] data_delay [4];
@@ -130,7 +132,7 @@ module fusilier_top
 
   iq_correction u_correction (
     .clk          (clk_dsp),
-    .rst          (dsp_hold),
+    .rst          (dsp_hold_legs[1]),
     .sample_phase,
     .sample_index,
     .adc_i        (fifo_i),
@@ -150,7 +152,7 @@ module fusilier_top
 
   receiver_core u_core (
     .clk                (clk_dsp),
-    .rst                (dsp_hold),
+    .rst                (dsp_hold_legs[CORE_HOLD_LEGS+2:3]),
     .composite,
     .link_enable        (dsp_config.link_enable),
     .remod_enable       (dsp_config.remod_enable),
@@ -176,7 +178,7 @@ module fusilier_top
 
   link_layer u_link_layer (
     .clk_dsp,
-    .rst_dsp               (dsp_hold),
+    .rst_dsp               (dsp_hold_legs[2]),
     .symbols               (pass3_symbols),
     .slots_per_frame       (dsp_config.slots_per_frame),
     .frame_ok,

@@ -1,9 +1,11 @@
 // Three demodulation passes with two cancellation stages, all in the dsp domain.
 module receiver_core
   import fsic_pkg::*;
-(
+#(
+  localparam int RESET_LEGS = LINKS * PASSES + LINKS + STAGES * LINKS + STAGES
+) (
   input  logic                         clk,
-  input  logic                         rst,
+  input  logic [RESET_LEGS-1:0]        rst,             // one per unit, released together
 
   input  sample_stream_t               composite,
 
@@ -58,7 +60,7 @@ module receiver_core
 
       link_demodulator #(.LINK(link), .PASS(pass)) u_demodulator (
         .clk,
-        .rst,
+        .rst             (rst[PASSES*link + pass-1]),
         .samples         (pass_input[link][pass-1]),
         .assist          (assist[link][pass-1]),
         .enable          (enable_local),
@@ -81,7 +83,7 @@ module receiver_core
 
     estimator #(.LINK(link)) u_estimator (
       .clk,
-      .rst,
+      .rst             (rst[LINKS*PASSES + link]),
       .pass_input      (pass_input[link]),
       .meas            (meas[link]),
       .enable          (estimator_enable),
@@ -108,7 +110,7 @@ module receiver_core
 
       remodulator #(.LINK(link), .STAGE(stage)) u_remodulator (
         .clk,
-        .rst,
+        .rst         (rst[LINKS*PASSES + LINKS + LINKS*(stage-1) + link]),
         .symbols     (decisions[link][stage-1]),
         .param       (param[link][stage-1]),
         .enable      (enable_local),
@@ -127,7 +129,7 @@ module receiver_core
 
     residual_subtractor #(.STAGE(stage)) u_subtractor (
       .clk,
-      .rst,
+      .rst               (rst[LINKS*PASSES + LINKS + STAGES*LINKS + stage-1]),
       .composite         (stage == 1 ? composite : composite_delayed[0]),
       .delay             (delay_local),
       .request           (request[stage-1]),
