@@ -102,19 +102,20 @@ on the top side at 3.3 V.
      - LVCMOS25
      - 2, 3 (right)
      - clk_osc
-     - MDIO clock, held low in this release
+     - MDIO clock, 2.08 MHz during a frame and low between frames
    * - mdio
      - inout
      - LVCMOS25
      - 2, 3 (right)
      - mdc
-     - MDIO data, high impedance in this release
+     - MDIO data, released between frames, needs a pull-up on the board
    * - phy_reset_n
      - out
      - LVCMOS25
      - 2, 3 (right)
      - clk_osc
      - PHY reset, low for 2^20 ctrl cycles (21 ms) after every ctrl reset
+       and while PHY_CONTROL.reset is set
 
 The LVDS inputs use the on-die 100 ohm termination. The pins are fixed by the
 pin plan below, which is kept through the speed grade 7 release.
@@ -484,19 +485,157 @@ is dropped, which ARP tolerates. No receive counters exist.
 MDIO master
 ===========
 
-The MDIO master is to send IEEE 802.3 clause 22 frames, started by
-MDIO_COMMAND, with busy and the read data in MDIO_STATUS. It is not built in
-this release. Its registers read zero and ignore writes, mdc stays low and
-mdio is released.
+The MDIO master sends IEEE 802.3 clause 22 frames from the ctrl domain. The
+host writes MDIO_COMMAND with start set and operation 1 (write) or 2 (read),
+polls MDIO_STATUS until busy is clear, and then finds the data of a read in
+MDIO_STATUS.read_data.
 
-phy_reset_n is low for 2^20 ctrl cycles (21 ms) after every ctrl reset, and
-then high.
+Frames
+------
+
+A frame takes 66 bit slots of 24 ctrl cycles (480 ns, MDC at 2.08 MHz), in
+all 31.68 us. In every slot MDC is low for 12 cycles and high for 12, and
+MDC is low between frames.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Slots
+     - Content
+     - MDIO driven by
+   * - 0 to 31
+     - Preamble, 32 ones
+     - Master
+   * - 32, 33
+     - Start, 01
+     - Master
+   * - 34, 35
+     - Operation, 10 read or 01 write
+     - Master
+   * - 36 to 40
+     - PHY address, MSB first
+     - Master
+   * - 41 to 45
+     - Register address, MSB first
+     - Master
+   * - 46, 47
+     - Turnaround, 10 on a write
+     - Master on a write. On a read nobody in slot 46 and the PHY (zero)
+       in slot 47
+   * - 48 to 63
+     - Data, bit 15 first
+     - Master on a write, PHY on a read
+   * - 64, 65
+     - Idle
+     - Nobody, MDC still runs
+
+The master changes MDIO at the ctrl edge that lowers MDC at the start of a
+slot, so its data is stable for the whole 240 ns low phase before the rising
+edge and the 240 ns high phase after it. On a read it releases MDIO at the
+start of slot 46 and takes bit 15 - k of read_data from the pin 20 ns before
+it launches the MDC rise of slot 48 + k. The two idle slots give the PHY an
+MDC edge to release MDIO after the last data bit before the next frame can
+start.
+
+Registers
+---------
+
+* busy rises at the ctrl edge where the starting write takes effect and
+  falls at the end of slot 65. read_data changes at the end of slot 63 of a
+  read and keeps its value through writes.
+* A write to MDIO_COMMAND while busy is set is ignored whole. The frame in
+  progress finishes unchanged, MDIO_COMMAND keeps its fields and
+  MDIO_STATUS.rejected is set.
+* A write while busy is clear stores the fields. With start set and an
+  operation of 1 or 2 it starts a frame at once. With start set and an
+  operation of 0 or 3 it starts nothing and sets rejected. Every write that
+  is not rejected clears rejected. start always reads zero.
+* A frame can start in the first ctrl cycle after a ctrl reset ends.
+* A read of a PHY address that no PHY answers returns 0xFFFF through the
+  board pull-up.
+
+phy_reset_n is low while reset_n holds ctrl in reset, for 2^20 ctrl cycles
+(20.97 ms) after every ctrl reset ends, and while PHY_CONTROL.reset is set.
+It follows a write to PHY_CONTROL one ctrl cycle after the write takes
+effect. Frames are sent while the PHY is held in reset, and a PHY in reset
+does not answer, so the host waits for the PHY's own start-up time after
+phy_reset_n rises before it sends the first frame.
+
+A ctrl reset (reset_n) in the middle of a frame acts at once, without a
+clock: MDC goes low, which can cut a high phase short, MDIO is released and
+phy_reset_n goes low. MDIO_COMMAND, MDIO_STATUS and PHY_CONTROL return to
+zero. The PHY, left in the middle of a frame, is then held in reset for
+21 ms after the ctrl reset ends, so it starts again from idle.
+
+Timing budget
+-------------
+
+The PHY figures are the clause 22 limits, and the pin and board figures are
+assumed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - Item, master to PHY
+     - Value
+     - Source
+   * - MDC low and high phases
+     - 240 ns
+     - Design
+   * - Skew between the MDC and MDIO outputs (flops, routing, LVCMOS25
+       buffers)
+     - 3 ns
+     - Assumed
+   * - Board skew between MDC and MDIO
+     - 1 ns
+     - Assumed
+   * - Setup and hold at the PHY pins, each at least
+     - 236 ns
+     - 240 - 3 - 1
+   * - PHY requirement, setup and hold
+     - 10 ns
+     - Assumed
+   * - Margin
+     - 226 ns
+     - Remainder
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - Item, PHY to master
+     - Value
+     - Source
+   * - MDC rise launched to the sampling ctrl edge of the next slot
+     - 460 ns
+     - Design
+   * - MDC flop clock-to-out, routing and output buffer
+     - 7 ns
+     - Assumed
+   * - MDC and MDIO board traces
+     - 2 ns
+     - Assumed
+   * - PHY output delay after the MDC rise, at most
+     - 300 ns
+     - Assumed
+   * - MDIO input buffer and routing to the sampling flop, with setup
+     - 6 ns
+     - Assumed
+   * - Setup margin at the sampling flop
+     - 145 ns
+     - 460 - 315
+   * - Hold margin, the PHY's next change comes after the next MDC rise,
+       launched 20 ns after the sampling edge
+     - 20 ns
+     - Design, with a PHY minimum delay of 0 ns
 
 Resets seen at the ports
 ========================
 
 * While reset_n is low, spi_miso is low, irq_n high, rgmii_tx_ctl and
-  rgmii_txd low, and phy_reset_n low.
+  rgmii_txd low, mdc low, mdio released and phy_reset_n low.
 * While eth_tx is in reset, rgmii_tx_ctl and rgmii_txd stay low.
 * While eth_rx is in reset, received frames are ignored, and the frame in
   progress when it starts is discarded.
@@ -585,6 +724,15 @@ Concurrent requests
    * - Write to RESET_CONTROL inside a longer SPI transfer
      - Takes effect at the end of its word. The rest of the transfer
        continues, because ctrl is not reset.
+   * - Write to MDIO_COMMAND during a frame
+     - Ignored whole, and MDIO_STATUS.rejected is set. The frame in
+       progress finishes unchanged.
+   * - Write to PHY_CONTROL during a frame
+     - Takes effect at once and the frame continues. A PHY held in reset
+       ignores the rest, and a read then returns what the pull-up gives.
+   * - reset_n during an MDIO frame
+     - The frame is cut at once, as stated in section MDIO master, and the
+       PHY is held in reset for 21 ms.
    * - ADC clock loss while the host holds capture or dsp in reset
      - The loss is recorded. The domain leaves reset only when the host bit
        is clear and the recovery has released it.

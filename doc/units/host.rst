@@ -2,8 +2,8 @@ Host interface
 ==============
 
 The host interface runs in the ctrl domain on the 50 MHz board oscillator. It contains the SPI
-register bus, every register and counter of the design, the interrupt, the ADC clock monitor
-and the reset sequencer of all five domains. Configuration reaches the other domains as shadow
+register bus, every register and counter of the design, the interrupt, the ADC clock monitor,
+the reset sequencer of all five domains and the MDIO master with the PHY reset. Configuration reaches the other domains as shadow
 copies, and events come back as toggles, handshaked increments or synchronized levels. Every
 count is kept in ctrl, so a reset or a clock loss in another domain never changes one.
 
@@ -18,6 +18,7 @@ Module                       Domain     Role
 ``clock_monitor``            ctrl       DCO presence from the dco_monitor divider
 ``reset_sequencer``          ctrl       domain resets, clock-loss hold and recovery
 ``status_leds``              ctrl       LED drive
+``mdio_master``              ctrl       clause 22 MDIO frames, PHY reset, MDIO registers
 ``cdc_sync``                 any        two-flop synchronizer
 ``cdc_pulse``                two        toggle pulse synchronizer
 ``cdc_handshake``            two        toggle handshake with a held bus
@@ -77,14 +78,20 @@ Port                       Dir Type                     Meaning
 ``rst_eth_rx``             in  logic
 ``eth_rx_config``          out ``eth_rx_config_t``      eth_rx domain
 ``eth_rx_config_loaded``   out logic
+``mdc``                    out logic                    ctrl flop, to the pin
+``mdio_out``               out logic                    ctrl flop, MDIO value while ``mdio_drive`` is high
+``mdio_drive``             out logic                    ctrl flop, output enable of the MDIO pin
+``mdio_in``                in  logic                    MDIO pin, sampled at a fixed point of the MDC period
+``phy_reset_n``            out logic                    ctrl flop, to the pin
 ========================== === ======================== ==========================================================
 
 The five ``reset_*`` outputs and RESET_N drive the domain reset synchronizers in the top
 level, and the dsp synchronizer also takes the PLL_ADC lock directly. ctrl ignores the dsp
 crossings while its own view of the dsp reset, ``dsp_in_reset``, is high. That view is
-``reset_dsp`` or a lock loss held in ctrl, so it contains every term of the dsp reset. The
-rule for the top level is that a domain reset may contain only terms that ctrl also sees. The
-capture reset has none besides ``reset_capture`` and RESET_N.
+``reset_dsp`` or a synchronized lock loss held in ctrl, so it contains every term of the dsp
+reset and changes only on ctrl edges. The rule for the top level is that a domain reset may
+contain only terms that ctrl also sees. The capture reset has none besides ``reset_capture``
+and RESET_N.
 
 SPI slave
 ---------
@@ -153,9 +160,11 @@ Register bus
 
 Between ``spi_slave`` and ``register_file`` the bus is a single-cycle ``bus_write`` or
 ``bus_read`` pulse with ``bus_address`` and ``bus_write_data``. ``bus_read_valid`` returns the
-data one cycle after a register read and three to five cycles after a counter read (up to 67
+data one cycle after a register read and four to six cycles after a counter read (up to 68
 during the power-on clear of the counters). The slave absorbs this because it asks 32 bit times
-ahead.
+ahead. ``mdio_master`` decodes the bus itself and answers its three addresses one cycle after
+the read, while ``register_file`` answers them with zero, and ``host_interface`` joins the two
+words with an OR.
 
 Registers and shadows
 ---------------------
@@ -198,34 +207,39 @@ Counters
 
 Counters live in ``counter_bank``, one DP16KD of 64 words addressed by the low six address bits
 of 0x0100 to 0x013F. A single engine serves them in a loop. Each cycle it either serves a host
-read, clears one counter after a host write, updates the counter under the scan pointer (two
-cycles, read then write of the saturated sum), or moves the pointer on. A whole sweep takes at
-most 110 cycles (2.2 us) plus two cycles per host access. After ``rst_ctrl`` the engine first
-writes zero to all 64 words, which takes 64 cycles, and queues events and host accesses
-meanwhile.
+read, clears one counter after a host write, updates the counter under the scan pointer, or
+moves the pointer on. The RAM output is registered in the fabric before anything uses it,
+because the EBR's own clock-to-output of about 4 ns left little of the ctrl period for the
+33-bit adder and the read-back mux. An update therefore takes three cycles (read, register,
+write of the saturated sum) and a host read three. The 46 counters in use give a whole sweep of
+at most 64 + 2 x 46 = 156 cycles (3.12 us), plus three cycles per host read and one per clear.
+After ``rst_ctrl`` the engine first writes zero to all 64 words, which takes 64 cycles, and
+queues events and host accesses meanwhile.
 
 ======================== ================= ============================= ===========================================
 Counter                  Source            Crossing                      Exact while
 ======================== ================= ============================= ===========================================
 FRAMES_OK, CRC_ERRORS,   deframer pulses   ``cdc_pulse`` per link and    pulses of one signal at least 60 ns apart,
-OVERFLOWS, SYNC_LOSSES                     event                         at most 7 per sweep
-LOCK_LOSSES              ``demod_locked``  ``cdc_sync``, falling edge    at most 7 losses per sweep
-                                           in ctrl
-MISALIGN, REMOD_LATE     dsp pulses        ``cdc_event`` (8-bit batch)   at most 255 pulses per handshake round trip
+OVERFLOWS, SYNC_LOSSES                     event, four stages            at most 7 per sweep
+LOCK_LOSSES              ``demod_locked``  ``cdc_sync`` of four stages,  at most 7 losses per sweep
+                                           falling edge in ctrl
+MISALIGN, REMOD_LATE     dsp pulses        ``cdc_event`` (8-bit batch,   at most 255 pulses per handshake round trip
+                                           four-stage request)
 CLOCK_LOSSES,            sequencer         none                          always
 FIFO_WINDOW_FAULTS
 ======================== ================= ============================= ===========================================
 
 - ``cdc_event`` counts pulses in dsp and sends the count when the previous batch has been
   taken. The count saturates at 255, so a longer burst is undercounted, never wrapped. At one
-  pulse per sample (40 Msps) a round trip of one sweep brings about 90 pulses.
+  pulse per sample (40 Msps) a round trip of one sweep brings about 130 pulses.
 - A single event is held as a 3-bit pending count per counter until the scan reaches it.
 - While ``dsp_in_reset`` is high, every dsp crossing is tracked without counting. ``rst_dsp``
   falls at the second dsp edge after ctrl lowers ``reset_dsp``, so an event in the first dsp
-  cycle after ``rst_dsp`` falls is counted. Events that had
-  not reached the engine when the reset was asserted are lost, at most the events of one
-  sweep and one round trip (the testbench saw 75 of 345 late pulses lost at a host dsp reset
-  in the middle of a burst at the sample rate). No event is ever counted twice.
+  cycle after ``rst_dsp`` falls is counted. Events that had not reached the engine when the
+  reset was asserted are lost, at most the events of one sweep and one round trip (the
+  testbench saw 103 of 345 late pulses lost at a host dsp reset in the middle of a burst at the
+  sample rate, 75 before the RAM output register and the four-stage crossings, and allows
+  140). No event is ever counted twice.
 - A lock loss is a falling edge of the synchronized ``demod_locked`` while ``dsp_in_reset`` is
   low. Before a clock loss is declared the dsp clock may already be wrong, so a demodulator that
   drops lock in the last microsecond before the declaration is counted.
@@ -299,18 +313,24 @@ requests and ``demod_locked`` levels would reach the counters as events. The seq
 therefore catches the lock loss in a five-flop chain that is set asynchronously while the lock
 is low and released five ctrl cycles after it returns.
 
-- ``dsp_in_reset`` is ``reset_dsp`` or the chain output. It rises with the lock loss itself, so
-  it is high before any cleared dsp flop reaches ctrl, which takes up to four ctrl edges.
-- The chain output also feeds the sequencer, through its own two-flop synchronizer, in place of
-  the raw lock. A lock glitch of any length is then held for at least four whole cycles and is
-  always declared as a clock loss. The sequencer raises ``reset_dsp`` within five edges, before
+- The chain output reaches ctrl logic only through the sequencer's two-flop synchronizer.
+  ``dsp_in_reset`` is ``reset_dsp`` or the synchronized chain, so it changes only on ctrl edges
+  and rises at most two edges after the first edge that sees the lock loss.
+- The dsp crossings into ctrl have four synchronizer stages, so a cleared dsp flop reaches the
+  counters at the earliest three edges after that first edge, after ``dsp_in_reset``. The fourth
+  stage covers up to one ctrl period of difference between the routes of the lock loss into the
+  chain and of the cleared flop into its synchronizer.
+- A lock glitch of any length is held for at least four whole cycles and is always declared as
+  a clock loss. The sequencer raises ``reset_dsp`` two edges after the synchronized chain, before
   the chain output falls, so ``dsp_in_reset`` has no gap.
 - The chain adds five cycles (100 ns) to the sequencer's view of lock, so capture is released
   at most nine ctrl edges (180 ns) after PLL_ADC locks.
 
-Note that ``dsp_in_reset`` is asserted asynchronously and is used in the ctrl logic of the
-crossings. A flop that samples it at the edge where it rises may go metastable. The only event
-affected is one already in flight at that edge, which the reset may count or drop in any case.
+Before this rule the chain fed ``dsp_in_reset`` directly. The netlist check below found 153 ctrl
+flops taking it through logic, among them the counter engine's state, scan pointer, amount and
+pending counts, the RAM read enable, the event crossings and the FIFO hold-off. Flops that
+sample such a level at the edge where it rises can disagree, so the engine could start an update
+without reading the RAM, and write a stale amount or another counter's word.
 
 Host resets
 ~~~~~~~~~~~
@@ -344,7 +364,7 @@ LED    Lit while
 ``irq_n`` is a flop that is low while any INT_STATUS bit is set whose INT_MASK bit is set, one
 cycle after the status changes. A hardware set that reaches INT_STATUS at the edge where a host
 clear of the same bit takes effect is kept. A deframer event sets INT_STATUS at the ctrl edge
-60 to 80 ns after the dsp edge that samples it, and ``irq_n`` falls one cycle later.
+100 to 120 ns after the dsp edge that samples it, and ``irq_n`` falls one cycle later.
 
 Clock crossings
 ---------------
@@ -361,13 +381,18 @@ SCLK, CS_N, MOSI               pins           ctrl          ``cdc_sync``
 ``pll_adc_locked``             PLL_ADC        ctrl          set-reset chain, then ``cdc_sync``
 ``fifo_window_fault``          dsp            ctrl          ``cdc_sync``
 ``eth_tx_quiet``               eth_tx         ctrl          ``cdc_sync``
-``demod_locked``, acquired     dsp            ctrl          ``cdc_sync``
-deframer events                dsp            ctrl          ``cdc_pulse``
-misalign and late events       dsp            ctrl          ``cdc_event`` (8-bit held bus)
+``demod_locked``, acquired     dsp            ctrl          ``cdc_sync``, four stages
+deframer events                dsp            ctrl          ``cdc_pulse``, four stages
+misalign and late events       dsp            ctrl          ``cdc_event`` (8-bit held bus), four-stage request
 configuration records          ctrl           each domain   ``cdc_handshake`` (held bus)
 ``eth_tx_reset_request``       ctrl           eth_tx        ``cdc_sync`` in the top level
 ``reset_*``                    ctrl           each domain   reset synchronizer in the top level
+``mdio_in``                    pin            ctrl          none, sampled 20 ns before an MDC rise
 ============================== ============== ============= ======================================
+
+``mdio_in`` needs no synchronizer because the master samples it at a fixed point of its own MDC
+period, at least 145 ns after the PHY's latest change and 20 ns before its next one (timing
+budget in *Crosslink receiver interface*, section *MDIO master*).
 
 Results
 -------
