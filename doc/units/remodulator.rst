@@ -54,7 +54,7 @@ Symbol buffer
 -------------
 
 Every symbol record is written to a 512-entry buffer at address ``tag[8:0]``, together with
-``tag[15:9]`` and the buffer life (below). The stored value is chosen when the record arrives:
+``tag[15:9]`` and a valid bit. The stored value is chosen when the record arrives:
 
 * At a pilot position (``tag[8:0]`` below 32) the link's known pilot symbol is stored as a hard
   symbol (bit 0 gives +7, bit 1 gives -7). It is taken from ``FRAME_START_PILOT[LINK]`` when
@@ -80,17 +80,24 @@ its own copy of the scrambler on the symbol records:
 The scrambler steps once per record, so a data record that is missing from the stream shifts
 the sequence until the next frame start.
 
-A stored entry is valid for tag T when its ``tag[15:9]`` equals that of T and it was written in
-the current life. Every other word reads as missing:
+A stored entry is valid for tag T when its valid bit is set and its ``tag[15:9]`` equals that
+of T. Every other word reads as missing:
 
-* a word that has not been written since power-up, whatever slot count T has,
-* a word written before the last reset, even when T comes again after it,
+* a word that has not been written since the last reset, whatever slot count T has,
+* a word written before the last reset, however many resets ago and even when T comes again,
 * a word overwritten by a later tag, such as T + 512.
 
-The life is a 3-bit number held with every word. The buffer powers up with every word at life
-0, and the unit starts in life 1. Each reset moves the unit to the next life in the order 1 to
-7 and then 1 again, exactly once and before the first write after the reset. Life 0 is never
-current, so no reset or sweep is needed to clear the EBR.
+The EBR keeps its contents through a reset, so the unit clears it after every reset. In the
+512 cycles that follow the end of a reset (the power-up reset included) the write port clears
+the valid bit of one word per cycle, and the unit takes no symbol record. A record that reaches
+``symbols`` in those cycles is dropped as if the unit were still in reset, and it does not step
+the pilot-only scrambler. A request in those cycles is answered as usual, and every buffer
+word it fetches reads as missing. The first record taken is the one that arrives in the 513th
+cycle after the reset ends. Because every word is cleared after every reset, no number of
+resets can make a word from before the last one valid.
+
+The receiver loses nothing by the clear. After a dsp reset the demodulators send no symbol record
+until their estimator has acquired the link again, which takes far longer than 512 cycles.
 
 Decisions must reach the remodulator before the subtractor asks for them, and they are lost 512
 symbols after they arrive. With the delays of the architecture (D about 65 us against a decision
@@ -138,7 +145,8 @@ record's ``enable`` are both 1.
 
 The buffer read takes place a fixed number of cycles after the request. A symbol record that
 reaches the ``symbols`` port at most 6 cycles after a request is visible to that request, and
-one that arrives 7 or more cycles after it is not. A parameter record that reaches ``param`` at
+one that arrives 7 or more cycles after it is not, and neither is a record dropped by the
+clear after a reset. A parameter record that reaches ``param`` at
 most 5 cycles after a request is queued before that request looks at the queue, because the
 record is written into the queue in the cycle it arrives. The model
 follows these rules when its calls are made in that order.
@@ -225,7 +233,8 @@ reference link. The commands are ``make -C tb/dev/remod test`` and, per link,
   the head is taken with two waiting and one that arrives so with one waiting, and a reset in
   mid-traffic with a symbol, a record and a request in the first cycle after it. With a
   planted fault that keeps the arriving record out of ``first`` when the head is taken in its
-  cycle, the run ends with 7,745 mismatches.
+  cycle, the run ends with 7,745 mismatches. The symbol after the reset and the 63 that follow it
+  fall in the buffer clear, and the harness gives none of them to the model.
 * ``suppression`` drives pilot-only symbols with the exact parameters of a reference link and
   compares with that link computed in double precision with a pulse of 129 symbols. The check
   passes at 40.46 dB, the truncation allowance plus 0.2e-4.
@@ -235,8 +244,13 @@ reference link. The commands are ``make -C tb/dev/remod test`` and, per link,
   behind the stream, past 2^15 symbols from the first tag, must give no late answer after the
   window has filled. After a reset the stream restarts 400 tags back, and 400 answers whose
   windows lie on words written with exactly those tags before the reset must all be late. In the
-  same life, with the window behind the stream again, there must be no late answer after it has
-  filled.
+  same reset period, with the window behind the stream again, there must be no late answer after
+  it has filled. Seven more resets follow with no symbol, and 400 answers whose windows lie on
+  words written after the first reset must all be late. The 3-bit life tag that the buffer
+  words carried before the clear came round after exactly seven resets, and on that RTL the
+  last phase failed with 340 of its 400 answers not late. Without the gate that marks fetches
+  made during the clear, 176 answers of the first post-reset phase and 148 of the last are not
+  late.
 * ``minus8`` drives a soft value of -8 and passes only if the simulation stops on the assertion.
 
 ===================================================== ======== ======== ======== ========
@@ -395,12 +409,15 @@ second operand is not zero with C and D low makes the proof fail, and so does a 
 table of ``0x400A`` in place of ``0x000A``. ``0x000B`` passes, correctly, because it differs
 only in an entry that the tied B input never selects.
 
-The life register has no reset, because it must count resets. Its power-up value of 1 comes from
-the bitstream. It steps when a reset-cleared flag is seen set for the first time, which is the
-second cycle after the reset ends. The earliest buffer write after a reset is at the end of
-that cycle, so it always carries the new life. The life field uses the three spare bits of the
-18-bit buffer word. It replaced a first-tag check that compared ``T - first`` modulo 2^16 with
-2^15, which also reported every symbol missing from 2^15 to 2^16 symbols after a reset.
+The buffer clear uses the write address register as its counter. Its bit 9 is cleared by the
+reset and ends the clear when the count passes word 511. The count and the load of a symbol tag
+share one 10-bit chain in load mode, so the select between them costs no LUTs. A clear write
+can meet a fetch of the same word, so the buffer carries ``no_rw_check``, and a flag that goes
+with each fetch through the two read registers marks the fetched word missing when the fetch
+was made during the clear. The clear replaced a 3-bit life number held in each word, which came
+round after seven resets and made a word left unwritten through them valid again. The life
+had itself replaced a first-tag check that reported every symbol missing from 2^15 to 2^16
+symbols after a reset.
 
 The out-of-context results of both units are in the Implementation results table of the
 residual subtractor note. The multiplier operand and product registers (about 250 flip-flops)
@@ -427,9 +444,6 @@ Known limitations
 * A record that arrives while two are waiting is dropped. That case stops the simulation on its
   assertion, so it is not covered by the bit-exact run.
 * A gap in the symbol stream shifts the pilot-only scrambler until the next frame start.
-* Lives repeat after seven resets. A word that has not been overwritten through seven resets is
-  valid again if its tag comes back, which needs an address that the stream has not written
-  through all of them.
 * Within one life, a word that the stream has not overwritten for 2^16 tags (6.6 ms) reads as
   valid when its tag comes round again. That needs a gap of at least 65,024 tags in the stream.
 * Requests must keep one cycle parity, and the index must be consecutive for the oscillator to

@@ -51,10 +51,9 @@ int64_t inverted_pair(int64_t first, bool first_negative, int64_t second, bool s
 
 Remodulator::Remodulator(int link, int stage) : link_(link), stage_(stage) { reset(); }
 
-// The symbol buffer is an EBR and keeps its contents through a reset, so the reset moves on to
-// the next life instead. The constructor's call gives life 1, the RTL's power-up value.
+// The RTL clears every buffer word after a reset, before it takes a symbol again
 void Remodulator::reset() {
-  life_ = life_ == 7 ? 1 : life_ + 1;
+  buffer_.fill(0);
   scrambler_ = 0;
   seeded_ = false;
   pending_ = {};
@@ -103,7 +102,7 @@ void Remodulator::push_symbol(const SymbolRecord& symbol, bool pilot_only) {
   }
 
   buffer_[symbol.tag & 0x1FF] =
-      (static_cast<uint32_t>(life_) << 15) | (static_cast<uint32_t>(symbol.tag >> 9) << 8) | (value_q << 4) | value_i;
+      (uint32_t{1} << 15) | (static_cast<uint32_t>(symbol.tag >> 9) << 8) | (value_q << 4) | value_i;
 }
 
 void Remodulator::push_param(const RemodParam& param) {
@@ -185,7 +184,7 @@ RemodOutput Remodulator::request(const RemodRequest& request, bool enable) {
   last_newest_ = newest;
   if (!hold) {
     const uint32_t entry = buffer_[newest & 0x1FF];
-    const bool ok = (entry >> 15) == static_cast<uint32_t>(life_) &&
+    const bool ok = ((entry >> 15) & 1) &&
                     ((entry >> 8) & 0x7F) == static_cast<uint32_t>(newest >> 9);
     for (int k = 0; k < kWindow - 1; ++k) {
       slot_value_[k] = advance ? slot_value_[k + 1] : 0;

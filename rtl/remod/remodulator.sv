@@ -49,13 +49,15 @@ module remodulator
   } waiting_t;
 
   // SYMBOL INPUT
+  // No record is taken while the buffer is being cleared after a reset
   logic           symbol_valid;
   symbol_stream_t symbol_q;
   logic           pilot_only_q;
+  logic           clearing;
 
   always_ff @(posedge clk or posedge rst)
     if (rst) symbol_valid <= 1'b0;
-    else     symbol_valid <= symbols.strobe;
+    else     symbol_valid <= symbols.strobe && !clearing;
 
   always_ff @(posedge clk) begin
     symbol_q     <= symbols;
@@ -141,34 +143,28 @@ module remodulator
     if (symbol_valid && !pilot_position)
       scrambler <= frame_start ? two_steps(SCRAMBLER_SEED[LINK]) : two_steps(scrambler);
 
-  // BUFFER LIFE
-  // The EBR keeps its words through a reset, so each word carries the life it was written in
-  // and a reset moves on to the next one. Life 0 is the power-up content and is never current.
-  // The life register has no reset on purpose. It starts at 1 from the bitstream and steps
-  // once, in the second cycle after a reset, ahead of the first buffer write.
-  logic [2:0] life;
-  logic       running;
-  logic       was_running;
-
-  initial life = 3'd1;
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) running <= 1'b0;
-    else     running <= 1'b1;
-
-  always_ff @(posedge clk) begin
-    was_running <= running;
-    if (running && !was_running) life <= (life == 3'd7) ? 3'd1 : life + 3'd1;
-  end
-
   // SYMBOL BUFFER WRITE
+  // The EBR keeps its words through a reset. After every reset the write address counts through
+  // all 512 words and clears their valid bit, one per cycle, and bit 9 ends the sweep. The count
+  // and the load of a symbol tag share one carry chain (load mode).
   logic                 write_pending;
   logic                 write_now;
-  logic [8:0]           write_address;
+  logic [9:0]           write_address;  // {sweep done, word}
+  logic [9:0]           address_next;
   logic [14:0]          write_data;
   logic                 fetch_now;
 
+  assign clearing  = !write_address[9];
   assign write_now = write_pending && !fetch_now;
+
+  remod_fused_adder #(.WIDTH(10), .MODE(2)) sweep_adder (
+    .a(write_address), .a_control({10{!clearing}}), .b({1'b1, symbol_q.tag[8:0]}), .b_control(10'd1),
+    .carry_in(1'b0), .sum(address_next)
+  );
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst)                            write_address <= '0;
+    else if (clearing || symbol_valid)  write_address <= address_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)               write_pending <= 1'b0;
@@ -176,10 +172,7 @@ module remodulator
     else if (write_now)    write_pending <= 1'b0;
 
   always_ff @(posedge clk)
-    if (symbol_valid) begin
-      write_address <= symbol_q.tag[8:0];
-      write_data    <= {symbol_q.tag[15:9], value_q, value_i};
-    end
+    if (symbol_valid) write_data <= {symbol_q.tag[15:9], value_q, value_i};
 
   // REQUEST ENTRY
   // Only the valid and enable bits shift every cycle. The request index rides in registers
@@ -415,6 +408,7 @@ module remodulator
   logic                 hold;
   logic                 fetch_e;
   logic                 flush_e;
+  logic                 swept_e;        // fetched after the sweep, so the word can be trusted
   logic [15:9]          newest_slot_e;
 
   assign advance_by = control_sum[CONTROL_ADVANCE +: TAG_WIDTH];
@@ -434,15 +428,17 @@ module remodulator
   always_ff @(posedge clk) begin
     fetch_e       <= fetch_now;
     flush_e       <= !advance;
+    swept_e       <= !clearing;
     newest_slot_e <= newest_d[15:9];
   end
 
   // BLOCK RAMS
-  // The buffer holds {life, tag[15:9], Q, I} by tag[8:0]. The sine is kept as a full wave in
+  // The buffer holds {valid, tag[15:9], Q, I} by tag[8:0]. The sine is kept as a full wave in
   // two more EBRs, so both ports read without negation and each multiplier sees cos and sin in
-  // consecutive cycles.
-  logic [17:0]                buffer [512];
-  logic [17:0]                buffer_data;
+  // consecutive cycles. A sweep write can meet a fetch of the same word, whose data is then
+  // discarded, so the buffer needs no bypass for that case.
+  (* no_rw_check *) logic [15:0] buffer [512];
+  logic [15:0]                buffer_data;
   logic [8:0]                 wave_low [2048];
   logic [8:0]                 wave_high [2048];  // stored half a turn on
   logic [10:0]                wave_a_address;
@@ -481,7 +477,7 @@ module remodulator
   // Writes still give way to fetches, which keeps the stated visibility of a late symbol and
   // keeps a read and a write of one word out of the same cycle.
   always_ff @(posedge clk) begin
-    if (write_now) buffer[write_address] <= {life, write_data};
+    if (write_now || clearing) buffer[write_address[8:0]] <= {!clearing, write_data};
     if (fetch_now) buffer_data <= buffer[newest_d[8:0]];
   end
 
@@ -499,11 +495,12 @@ module remodulator
   end
 
   // RAM OUTPUT REGISTERS
-  logic [17:0]        entry_f;
+  logic [15:0]        entry_f;
   logic signed [17:0] trig_a;
   logic signed [17:0] trig_b;
   logic               fetch_f;
   logic               flush_f;
+  logic               swept_f;
   logic [15:9]        newest_slot_f;
 
   always_ff @(posedge clk) begin
@@ -512,6 +509,7 @@ module remodulator
     trig_b        <= wave_b_data;
     fetch_f       <= fetch_e;
     flush_f       <= flush_e;
+    swept_f       <= swept_e;
     newest_slot_f <= newest_slot_e;
   end
 
@@ -522,7 +520,7 @@ module remodulator
   logic                 entry_ok;
   logic                 shift_window;
 
-  assign entry_ok     = entry_f[17:15] == life && entry_f[14:8] == newest_slot_f;
+  assign entry_ok     = swept_f && entry_f[15] && entry_f[14:8] == newest_slot_f;
   assign shift_window = stage_valid[5] && fetch_f;
 
   always_ff @(posedge clk or posedge rst)

@@ -6,6 +6,8 @@
 
 namespace fsic {
 
+constexpr int kRemodClearCycles = 512;  // symbol buffer clear after a reset
+
 struct RemodOutput {
   SampleRecord sample;
   bool late_event = false;
@@ -14,7 +16,8 @@ struct RemodOutput {
 // Bit-exact model of remodulator.sv. A request sees every symbol and parameter record pushed
 // before it. To follow the RTL cycle by cycle, push the symbols that reach the port up to 6
 // cycles after the request, and the parameter records up to 5 cycles after it, before calling
-// request().
+// request(). After reset() the RTL clears its symbol buffer for kRemodClearCycles cycles and
+// takes no symbol record that reaches the port in that time, so push none of those.
 class Remodulator {
  public:
   Remodulator(int link, int stage);
@@ -50,8 +53,7 @@ class Remodulator {
   int stage_;
 
   // symbol side
-  std::array<uint32_t, kBufferDepth> buffer_{};  // [17:15] life, [14:8] tag[15:9], [7:4] Q, [3:0] I, zero at power-up
-  int life_ = 0;                                 // survives reset(), 1 to 7 once constructed
+  std::array<uint32_t, kBufferDepth> buffer_{};  // [15] valid, [14:8] tag[15:9], [7:4] Q, [3:0] I
   uint16_t scrambler_ = 0;
   bool seeded_ = false;
 

@@ -46,10 +46,12 @@ int32_t wrap18(int64_t value) { return fsic::sign_extend(value, 18); }
 
 class Bench {
  public:
+  // Every timeline starts once the buffer clear after the power-up reset is over
   Bench() : top_(new Vremod_dev_top) {
     top_->rst = 1;
     for (int k = 0; k < kResetCycles; ++k) tick();
     top_->rst = 0;
+    for (int k = 0; k < fsic::kRemodClearCycles; ++k) tick();
   }
   ~Bench() { top_->final(); }
 
@@ -98,6 +100,7 @@ struct Expected {
 
 struct RemodResult {
   long resets = 0;
+  long dropped = 0;  // symbols that came during a buffer clear
   long compared = 0;
   long mismatches = 0;
   long late = 0;
@@ -114,6 +117,7 @@ RemodResult run_remodulator(const std::vector<Stimulus>& timeline, bool verbose)
   RemodResult result;
   std::deque<Expected> expected;
   const long total = static_cast<long>(timeline.size()) + 64;
+  long release = -fsic::kRemodClearCycles;  // first cycle after the last reset
 
   for (long t = 0; t < total; ++t) {
     const Stimulus idle;
@@ -128,9 +132,16 @@ RemodResult run_remodulator(const std::vector<Stimulus>& timeline, bool verbose)
       expected.clear();
       ++result.resets;
     }
+    if (in.reset) release = t + 1;
 
     // MODEL IN RTL ORDER
-    if (in.symbol) model.push_symbol(in.s, in.pilot_only);
+    // A symbol that arrives while the buffer is being cleared is not taken
+    if (in.symbol && !in.reset) {
+      if (t - release >= fsic::kRemodClearCycles)
+        model.push_symbol(in.s, in.pilot_only);
+      else
+        ++result.dropped;
+    }
     if (t >= kSymbolVisible - kParamVisible) {
       const long p = t - (kSymbolVisible - kParamVisible);
       if (p < static_cast<long>(timeline.size()) && timeline[p].param) model.push_param(timeline[p].p);
@@ -284,7 +295,7 @@ std::vector<Stimulus> bit_exact_timeline() {
 
   // RESET IN MID-TRAFFIC
   // Traffic stops 40 cycles ahead, and a symbol, a request and a record come in the first
-  // cycle after the reset ends.
+  // cycle after the reset ends. The symbol and the next 63 fall in the buffer clear.
   const long reset_cycle = 40 + 2 * kResetRequest;
   for (long t = reset_cycle - 40; t < reset_cycle + kResetCycles; ++t) {
     timeline[t].symbol = false;
@@ -600,6 +611,8 @@ SubtractorResult run_subtractor() {
 // Tags here are absolute symbol numbers from 0, so the first slot has slot count 0. Every phase
 // keeps the window a fixed distance from the head of the stream, and the record is renewed every
 // 8,192 requests because one record spans at most 2^15 samples.
+constexpr int kWrapResets = 7;  // a 3-bit life in 1 to 7 comes round after this many
+
 struct BufferPhase {
   const char* name;
   long first;  // answers checked, counted from 0
@@ -709,7 +722,21 @@ BufferTimeline buffer_timeline() {
   const long answer_d = issued;
   for (long k = start_d; k < start_d + 3200; ++k) request(k);
   out.phases.push_back({"written after the reset", answer_d + 64, answer_d + 3199, false});
-  at(40 + 2 * (start_d + 3200) + 100);
+
+  // SEVEN MORE RESETS, NO WRITES
+  // The window goes back over words written in the life above, which no later record has
+  // touched. They must read as missing however many resets have passed.
+  long cursor = 40 + 2 * (start_d + 3200) + 100;
+  for (int n = 0; n < kWrapResets; ++n) {
+    for (long t = cursor; t < cursor + kResetCycles; ++t) at(t).reset = true;
+    cursor += kResetCycles + 40;
+  }
+  const long start_e = (cursor - 40) / 2 + 1;
+  record(start_e, restart + 600, 0);
+  const long answer_e = issued;
+  for (long k = start_e; k < start_e + 400; ++k) request(k);
+  out.phases.push_back({"written seven resets ago", answer_e, answer_e + 399, true});
+  at(40 + 2 * (start_e + 400) + 100);
   return out;
 }
 
@@ -730,9 +757,11 @@ int main(int argc, char** argv) {
 
   if (test == "bitexact") {
     const RemodResult r = run_remodulator(bit_exact_timeline(), true);
-    std::printf("remodulator link %d: %ld samples compared, %ld nonzero, %ld late, %ld resets, %ld mismatches\n",
-                DEV_LINK, r.compared, r.nonzero, r.late, r.resets, r.mismatches);
-    const bool pass = r.mismatches == 0 && r.compared > 29000 && r.late > 0 && r.nonzero > 20000 && r.resets == 1;
+    std::printf("remodulator link %d: %ld samples compared, %ld nonzero, %ld late, %ld resets, %ld symbols in the "
+                "buffer clear, %ld mismatches\n", DEV_LINK, r.compared, r.nonzero, r.late, r.resets, r.dropped,
+                r.mismatches);
+    const bool pass = r.mismatches == 0 && r.compared > 29000 && r.late > 0 && r.nonzero > 20000 && r.resets == 1 &&
+                      r.dropped > 0;
     std::printf("%s bitexact\n", pass ? "PASS" : "FAIL");
     return pass ? 0 : 1;
   }
@@ -771,7 +800,7 @@ int main(int argc, char** argv) {
   if (test == "buffer") {
     const BufferTimeline setup = buffer_timeline();
     const RemodResult r = run_remodulator(setup.timeline, true);
-    bool pass = r.mismatches == 0 && r.resets == 1;
+    bool pass = r.mismatches == 0 && r.resets == 1 + kWrapResets;
     std::printf("buffer: %zu samples compared, %ld late, %ld resets, %ld mismatches with the model\n",
                 r.rtl_late.size(), r.late, r.resets, r.mismatches);
     for (const auto& phase : setup.phases) {

@@ -141,7 +141,9 @@ class Reference {
     int distance = 0;  // of the last non-zero window symbol, 1/64 sample
   };
 
+  // Every word reads as missing after a reset
   void reset() {
+    buffer_.fill(Entry{});
     have_first_ = false;
     scrambler_ = 0;
     seeded_ = false;
@@ -480,7 +482,10 @@ class Bench {
         symbol_pointer = std::max(symbol_pointer, c);
         param_pointer = std::max(param_pointer, c);
       }
-      if (!cycle.rst && was_in_reset) release_cycle = static_cast<long>(c);
+      if (!cycle.rst && was_in_reset) {
+        release_cycle = static_cast<long>(c);
+        clear_end_ = c + fsic::kRemodClearCycles;
+      }
       was_in_reset = cycle.rst;
 
       // model and reference see the request after the records that are visible to it
@@ -534,6 +539,7 @@ class Bench {
   std::unique_ptr<Vremodulator_harness> top_;
   fsic::Remodulator model_;
   Reference reference_;
+  size_t clear_end_ = 0;  // first cycle that takes a symbol after the last reset
 
   void feed(const std::vector<Cycle>& cycles, size_t& symbol_pointer, size_t symbol_limit, size_t& param_pointer,
             size_t param_limit) {
@@ -541,6 +547,7 @@ class Bench {
       const Cycle& cycle = cycles[symbol_pointer];
       if (cycle.rst) continue;
       if (!cycle.symbol) continue;
+      if (symbol_pointer < clear_end_) continue;  // the buffer is still being cleared
       model_.push_symbol(cycle.record, cycle.pilot_only);
       reference_.symbol(cycle.record, cycle.pilot_only);
     }
@@ -798,6 +805,27 @@ void build(Generator& g) {
     g.put_symbol(g.cursor);
   }
   g.requests(1200);
+
+  // Seven resets in a row with nothing written after them, then a window on words written
+  // before the first of them
+  g.segment = "seven resets, no writes";
+  {
+    const int64_t written = g.next_symbol;
+    g.lead = -100000;
+    for (int n = 0; n < 7; ++n) {
+      g.quiet(20);
+      g.reset(10);
+    }
+    g.quiet(20);
+    const uint16_t start = g.next_index;
+    const int64_t symbol = written - 150;
+    g.send(g.record(start, symbol, start + 32, 99, 0x11111111u, 30000, 0, 3000, -3000), symbol);
+    g.expect_late = 1;
+    g.late_check = "word written before seven resets is missing";
+    g.requests(200);
+    g.expect_late = -1;
+    g.lead = 70;
+  }
   g.quiet(20);
 }
 
