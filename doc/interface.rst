@@ -287,6 +287,15 @@ counted twice. A counter is cleared by a write of any value to it. The
 event rates up to which every counter is exact are given in *Crosslink
 receiver specification*, unit section *Host interface*.
 
+FRAMES_OK and CRC_ERRORS count a frame when its deframer completes it, in
+the dsp cycle in which its descriptor is first offered, and OVERFLOWS counts
+a frame at its start. A frame is therefore counted before its datagram
+leaves, and a later reset does not take the count back. A dsp reset discards
+up to two completed frames per link whose descriptors still wait in the
+deframer, and an eth_tx reset flushes the descriptors in the FIFO. Those
+frames stay counted and are never sent. A frame that is still being received
+at a dsp reset is counted in no register.
+
 irq_n is low while any bit of INT_STATUS is set whose INT_MASK bit is set,
 one ctrl cycle after the status changes. Hardware sets a status bit on its
 event, and the host clears it by writing one. The bits and their events are

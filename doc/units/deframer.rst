@@ -375,16 +375,22 @@ Unit testbench
 
 The independent testbench (``make -C tb/unit/deframer``) drives its symbols 1 ns after the
 clock edge and reads the buffer with the two-cycle latency of ``rd_data``. Under Verilator 5.046
-it passes 74 of its 77 checks. The three left expect something that
-this section does not state:
+it passes all 92 of its checks.
 
-- the completion check wants ``frame_ok`` counted by the time ``descriptor_valid`` is first
-  seen, which needs the event one cycle ahead of the descriptor,
-- no ``frame_ok`` for the frame that was waiting at the dsp reset and no ``overflow`` for the
-  frame that the reset cut, although both events were given before the reset (two checks).
+The testbench follows the event rules of this section and of the reset summary. Its earlier
+version expected ``frame_ok`` one cycle ahead of ``descriptor_valid``, no ``frame_ok`` for the
+frame that was waiting at the dsp reset and no ``overflow`` for the frame that found no free half
+just before it. We kept the RTL and changed the testbench, for these reasons:
 
-We keep the rules above because the descriptor arbiter takes its completion order from
-``frame_ok`` and ``crc_error``, and the ctrl counters count every event given outside a reset.
+- The deframer cannot know at completion that a later reset will discard the descriptor, and a
+  count that a reset could take back would break the counter rule of the interface document.
+- Nothing outside dsp can tell the event one cycle ahead of the descriptor from the event on the
+  same edge. What matters is that no descriptor is taken before its event, because the
+  arbiter queues a link on the event and only then offers ``descriptor_ready``. The testbench
+  checks that on every take, and it takes frame 102 in the first cycle it is offered.
+
+With ``frame_ok`` delayed by two cycles in a copy of the RTL, the completion check and the take
+check both fail.
 
 Ownership model
 ---------------

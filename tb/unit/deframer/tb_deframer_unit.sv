@@ -47,7 +47,9 @@ module tb_deframer_unit;
   );
 
   // EVENT COUNTS
+  // A descriptor is never taken before its frame's event has been counted
   int frame_ok_count = 0, crc_error_count = 0, overflow_count = 0, sync_lost_count = 0;
+  int taken_count = 0;
 
   always @(posedge clk) begin
     if (frame_ok) frame_ok_count++;
@@ -55,6 +57,10 @@ module tb_deframer_unit;
     if (overflow) overflow_count++;
     if (sync_lost) sync_lost_count++;
     if (frame_ok && crc_error) check(0, "frame_ok and crc_error in one cycle");
+    if (descriptor_valid && descriptor_ready) begin
+      taken_count++;
+      check(frame_ok_count + crc_error_count >= taken_count, "descriptor taken before its event");
+    end
   end
 
   // EVENT LOG
@@ -229,18 +235,19 @@ module tb_deframer_unit;
       send_frame(2);
       begin
         // Sampled on falling edges. The input register takes the symbol on the next rising edge and the frame
-        // logic one edge later, and the descriptor is queued on the second edge after that.
+        // logic one edge later, and the descriptor is queued on the second edge after that. frame_ok is high in
+        // the first cycle of descriptor_valid and is counted on the edge that ends it.
         do @(negedge clk); while (!(symbols.strobe && symbols.frame_slot == 4'd1 && symbols.tag[8:0] == 9'd511));
         cycles = 0;
         do begin
           @(negedge clk);
           cycles++;
         end while (!descriptor_valid && cycles < 20);
-        check(cycles == 4 && frame_ok_count == 3,
+        check(cycles == 4 && frame_ok === 1'b1 && frame_ok_count == 2,
               $sformatf("descriptor and frame_ok %0d cycles after the last data symbol", cycles));
       end
+      take_check_release(2, 0, "frame 102, taken in the first cycle it is offered");
     join
-    take_check_release(2, 0, "frame 102");
     expect_counts(3, 0, 0, 0, "three good frames");
 
     // S = 0 is read as 1, CRC errors in the payload and in the CRC bytes
@@ -355,7 +362,9 @@ module tb_deframer_unit;
     read_payload(0, sent[19].length, bytes);
     check(bytes == sent[19].payload, "half 0 kept its payload through the dsp reset");
     release_half(1);
-    expect_counts(12, 2, 3, 3, "no event for the frames lost in the reset");
+    // Frame 131 was counted when it completed and is not sent. Frame 132 found no free half and
+    // overflowed at its start, before the reset cut it.
+    expect_counts(13, 2, 4, 3, "frames lost in the reset keep the events of their completion and start");
 
     // Release during a dsp reset, and a symbol in the first cycle after it
     build(134, 1);
@@ -370,7 +379,7 @@ module tb_deframer_unit;
     build(135, 1);
     send_frame(1);
     take_check_release(24, 0, "release during the reset frees half 0 for the next frame");
-    expect_counts(13, 2, 3, 3, "final counts");
+    expect_counts(14, 2, 4, 3, "final counts");
 
     $display("[%0.1f us] done", $realtime / 1000.0);
     $finish;
