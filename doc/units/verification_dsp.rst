@@ -104,6 +104,8 @@ late_event low only when complete   no answer without ``late_event`` may miss a 
 symbol 6 / 7 cycles late            a symbol 6 cycles after the request is used, 7 is missing
 symbol overwritten after 512        with a 530-symbol lead every answer has ``late_event``
 unwritten word reads as missing     after power-up, a symbol not yet written is missing
+word written before seven resets    after seven resets with nothing written, every answer on
+is missing                          words written before them has ``late_event``
 disabled / no record answers zero   ``enable`` or the record's ``enable`` low, or no record
 assertion minus8                    a soft value of -8 stops the simulation
 =================================== ===========================================================
@@ -115,7 +117,10 @@ in every fourth slot and garbage at pilot positions. The stimulus has new record
 with new delay, phase, frequency, rate and gain, two queued records including the largest gain,
 a disabled record, ``enable`` low, a request pause, a jump back of 300, a delay jump of -37
 samples and a reset of 20 cycles in mid-traffic. After the reset a symbol, a record and a request
-arrive together in the first cycle.
+arrive together in the first cycle. The symbol falls in the 512-cycle buffer clear, so neither the
+model nor the reference takes it, nor any symbol in that clear. Seven more resets follow with no
+symbol written, and a record then puts the window on words written before them. With the 3-bit
+buffer life of the earlier RTL that segment failed 143 of its 200 answers.
 
 Link demodulator
 ----------------
@@ -139,6 +144,8 @@ decision latency 4649 cycles           within 16 cycles, from the strobe of the 
                                        symbol's instant
 one meas per pilot block               consecutive slot tags at position 0
 lock after the second good block       first meas unlocked, every later one locked
+carrier loop idle before the first     the first meas of every track carries the start frequency,
+pilot block                            and the start phase advanced by that frequency per sample
 pull-in within four blocks             from the fifth block: timing within 0.05 sample,
                                        frequency within 100 Hz of the truth
 meas carrier phase                     NCO phase plus pilot angle within 3 degrees
@@ -155,7 +162,19 @@ replaced by the derived one, whose range is 0.040 to 0.063 sample.
 
 The cases are a clean link at +14 kHz with 3 kHz/s and a reset of 30 cycles in slot 9 followed by
 a restart assist in the first cycle after it, a clean link at -22 kHz with 2 ppm delay drift and
-three-slot frames, and a link at 10 dB Es/N0 and +5 kHz over 28 slots.
+three-slot frames, and a link at 10 dB Es/N0 and +5 kHz over 28 slots with a restart assist to
+the running link in slot 14.
+
+The restart in mid-track was added because the testbench passed with a carrier-error fault that
+the development harness caught. In that fault a restart leaves the phase error store of the old
+track valid, so the first three jobs of the new track apply the old track's carrier errors, where
+the unit section requires a restart to clear the loop errors. Before the restart in mid-track
+the testbench passed all 19 checks with the fault, while 5 of the 12 development runs failed. It
+now fails ``bitexact meas`` (14 of 58) and ``bitexact symbols`` (28 of 23,953) on the restarted
+track. ``make -C tb/unit/demodulator restart-fault`` plants the fault in a copy of the RTL and
+passes only when the run fails on the model comparison. The fault cannot be a row of the planted
+fault table, because its line occurs twice in the unit and no operator of the table writes it.
+The old errors act from the second pilot position on, so the idle check does not see this fault.
 
 Estimator
 ---------
@@ -181,7 +200,26 @@ param ahead of its index            stage 1 on the pass 2 index, stage 2 on the 
 tracked param records               after 60 updates: timing 0.02 sample, phase 1.5 degrees,
                                     frequency 20 Hz, gain 1 %
 reacquired after reset              a reset in TRACK, then a new acquisition
+param on time after a timing step   every record of both stages at most 2 cycles after the
+                                    model's, the lag that every record shows
 =================================== ===========================================================
+
+The specification states no limit on how fast a link's delay may change, so the timing step case
+takes its size from the unit notes. A demodulator's instant moves by at most 2^-6 sample per
+symbol through its period limit and 2^-5 through its timing correction (an error of 2047 at
+2^8 in 2^-24 samples), 24 samples per slot in all. A normal track update moves the track by a
+sixteenth of its timing error. Only a track that is set from a measurement moves by the whole
+error in one step, and after acquisition that is the fourth outlier in a row, four slots after
+the last update. The largest step is therefore 96 samples. The case (``acq_minus_9k77`` over 12
+frames) moves every measurement from slot 110 on by 96 samples earlier with a carrier phase step
+of 90 degrees, so that slots 110 to 113 are outliers and the fourth restarts the track. The stage
+1 and stage 2 indexes then step by -96 samples, and the records stay 2 cycles behind the
+model's. With a step of 130 samples the stage 1 record leaves 50 cycles after the model's and
+the check fails, so the restart leaves about 105 samples of slack. That copy still passes the
+older bound of 60 cycles. The estimator note gives 29 samples of slack, from the longest step
+program it saw (451 cycles), and the restart in this case is shorter than that. Steps of 248 to 744 samples after 31 slots without a locked
+measurement, taken as normal updates with the phase kept, moved the index by 16 to 47 samples
+and left every record on time.
 
 The tracking bounds follow from the loop poles in the note (radius 0.968 per slot for the carrier,
 0.935 for the timing), which leave under 15 % of the acquisition error after 60 updates. The
@@ -197,15 +235,18 @@ Run on the checkout of this note with Verilator 5.046 and g++ 12.
 Unit        Passed  Failed  Failed checks                                         Line coverage
 =========== ======= ======= ===================================================== ==============
 subtractor  12      0                                                             97.1 %
-remodulator 13      3       unwritten word, late_event low, specified arithmetic  98.9 %
-demodulator 19      0                                                             98.2 %
-estimator   15      1       assist within 6 cycles of the model                   96.4 %
+remodulator 17      0                                                             78.5 %
+demodulator 20      0                                                             98.6 %
+estimator   17      0                                                             96.4 %
 =========== ======= ======= ===================================================== ==============
 
 Line coverage counts the lines of the unit's own RTL files (the packages excluded) from
 ``verilator --coverage-line``. Verilator reports the bodies of functions called with constant or
 inlined arguments as unexecuted, which accounts for the three missed lines of the subtractor and
-of the remodulator (their ``saturate`` functions, though both tests saturate).
+for the 60 missed lines of the remodulator, all in the functions that size its carry chains and
+expand the sine table. The remodulator, demodulator and estimator rows were run again after the
+buffer clear, the restart in mid-track and the timing step were added. The estimator coverage and
+the subtractor row are from the earlier run.
 
 Measured figures:
 
@@ -221,16 +262,8 @@ Measured figures:
 Misses
 ------
 
-* Remodulator, unwritten buffer words. After power-up every buffer word holds zero, so a word that
-  was never written matches a tag whose slot count is 0 modulo 128. A symbol that is missing there
-  reads as a valid zero without ``late_event``, which contradicts the note's statement that a word
-  not yet written reads as missing. The model does the same, so the bit-exact check passes. The
-  three failed checks all come from this one case in the first segment, and every link shows it.
-  The effect is limited to the first 128 slots after power-up.
-* Estimator, decision time. The assist records leave 109 cycles apart from the model, and the
-  note states that acquisition decisions take six cycles. The content is the same and the assist
-  is still about 12,000 samples ahead of use. Stage 2 parameter records leave 46 cycles apart from
-  the model and state changes 5 samples apart, for which the note states no bound.
+The runs in the table above have no failed check. The estimator's assists now leave 2 cycles
+apart from the model, where an earlier version missed the six-cycle bound by 103 cycles.
 
 Not covered
 -----------
@@ -242,7 +275,9 @@ Not covered
   stops on an assertion.
 * The demodulator's ``enable`` input, stop assists (``acquired`` low), re-centring assists, cycle
   slips and frames of 12 slots are not exercised, and the loop delay is seen only through the
-  bit-exact comparison.
+  bit-exact comparison. A copy of the RTL in which a re-centre in the cycle before keeps the job's
+  correction (``correct_now`` without ``acquired_last``) passes both this testbench and the 12
+  development runs. We did not establish whether that copy is equivalent.
 * The estimator's ``enable`` input, a lost track, rejected blocks and the frequency clamp are not
   exercised (its uncovered lines). Its measurements come from the channel truth, not from
   demodulators.

@@ -12,7 +12,7 @@ TESTBENCH := demodulator_harness.sv demodulator_tb.cpp
 VERILATOR_FLAGS = --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
   --top-module demodulator_harness -GLINK=$(TB_LINK) -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DTB_LINK=$(TB_LINK)"
 
-.PHONY: all test selfcheck coverage clean
+.PHONY: all test selfcheck restart-fault coverage clean
 
 all: $(BUILD)/Vdemodulator_harness
 
@@ -37,6 +37,27 @@ selfcheck: $(FAULT_BUILD)/Vdemodulator_harness
 	  echo "FAIL planted fault not detected"; exit 1; fi; grep "^FAIL" run.log; \
 	  grep -q "^FAIL bitexact" run.log || { echo "FAIL planted fault missed by the model comparison"; exit 1; }; \
 	  echo "PASS planted fault detected"
+
+# RESTART FAULT
+# A copy of the RTL whose restart leaves the old track's phase errors valid must fail. The
+# development harness caught this fault and the testbench missed it before the mid-track restart.
+RESTART_BUILD := $(ROOT)/build/unit/demodulator/restart_fault
+RESTART_RTL := $(filter-out %link_demodulator.sv,$(RTL)) $(RESTART_BUILD)/link_demodulator.sv
+
+$(RESTART_BUILD)/link_demodulator.sv: $(ROOT)/rtl/demod/link_demodulator.sv
+	@mkdir -p $(RESTART_BUILD)
+	awk 'previous ~ /if \(restart\) begin/ && sub(/phase_valid <= .0;/, "phase_valid <= phase_valid;") \
+	  { planted++ } { print; previous = $$0 } END { exit planted != 1 }' $< > $@
+
+$(RESTART_BUILD)/Vdemodulator_harness: $(RESTART_RTL) $(MODEL) $(TESTBENCH)
+	verilator $(VERILATOR_FLAGS) --Mdir $(RESTART_BUILD)/obj -o $@ $(RESTART_RTL) $(TESTBENCH) $(MODEL) \
+	  > $(RESTART_BUILD)/build.log 2>&1 || { tail -30 $(RESTART_BUILD)/build.log; exit 1; }
+
+restart-fault: $(RESTART_BUILD)/Vdemodulator_harness
+	cd $(RESTART_BUILD) && if ./Vdemodulator_harness full > run.log 2>&1; then \
+	  echo "FAIL restart fault not detected"; exit 1; fi; grep "^FAIL" run.log; \
+	  grep -q "^FAIL bitexact" run.log || { echo "FAIL restart fault missed by the model comparison"; exit 1; }; \
+	  echo "PASS restart fault detected"
 
 # LINE COVERAGE
 $(COVERAGE_BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH)

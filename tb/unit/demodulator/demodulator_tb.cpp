@@ -107,6 +107,7 @@ struct Case {
   double phase_error_deg = 0.0;
   long reset_at_sample = -1;  // reset of the unit alone, then a restart in the first cycle after it
   int reset_cycles = 30;
+  long restart_at_sample = -1;  // restart assist to the running link, no reset
   bool noisy = false;
 };
 
@@ -274,6 +275,13 @@ void Bench::run() {
         model_.set_slots_per_frame(slots_);
         new_track(pending, slot);
         restart_due = false;
+        assist_due = true;
+      }
+      // restart of the running link, naming a slot after the one in progress
+      if (strobe && n == test_.restart_at_sample) {
+        const long slot = static_cast<long>(std::ceil((n + 200 - link_->truth.delay(n)) / 2048.0));
+        pending = assist_for(slot, 0.0, 0.0, 0.0);
+        new_track(pending, slot);
         assist_due = true;
       }
       if (!in_reset && assist_due && (!strobe || n > 0)) {
@@ -464,6 +472,18 @@ void Bench::check_track() {
     tally.expect("noisy link symbol error rate", ser < 4e-3, cycle_, line + where);
   }
 
+  // A track starts with no loop errors, so up to its first pilot block the NCO runs at the start
+  // frequency from the start phase, and that block's meas record carries both unchanged.
+  if (!rtl_meas_.empty()) {
+    const fsic::DemodMeas& m = rtl_meas_[0].record;
+    const int16_t samples = static_cast<int16_t>(static_cast<uint16_t>(m.index - start_.index));
+    const uint32_t phase = start_.phase + static_cast<uint32_t>(start_.freq) * static_cast<uint32_t>(samples);
+    char line[120];
+    std::snprintf(line, sizeof line, ", start phase %08x freq %d, expected phase %08x", start_.phase, start_.freq, phase);
+    tally.expect("carrier loop idle before the first pilot block", m.freq == start_.freq && m.phase == phase,
+                 rtl_meas_[0].cycle, text(m) + line + where);
+  }
+
   // meas records: one per pilot block, lock after two good blocks, accuracy after pull-in
   std::vector<double> phase_errors, timing_errors;
   for (size_t k = 0; k < rtl_meas_.size(); ++k) {
@@ -567,6 +587,7 @@ std::vector<Case> cases() {
   noisy.scenario.frames = 7;
   noisy.scenario.esn0_db = 10.0;
   noisy.scenario.links[kLink] = {true, 0.0, 3.1, 0.0, 5000.0, 0.0, 75.0};
+  noisy.restart_at_sample = 14 * 2048 + 1000;
   list.push_back(noisy);
   return list;
 }
