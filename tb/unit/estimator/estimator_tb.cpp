@@ -114,6 +114,10 @@ struct Case {
   int frames = 0;              // frames of the channel when not those of the case file
   bool tracking = false;       // check the settled parameter records
   long reset_at_sample = -1;   // reset of the unit alone, pass 1 sample number
+  long step_slot = -1;         // first slot whose measurements carry the step below
+  double step_samples = 0.0;   // timing step of the measurements, negative is earlier
+  double step_phase_deg = 0.0; // carrier phase step that comes with it
+  int unlocked_slots = 0;      // slots before the step whose measurements are unlocked
 };
 
 template <typename Record>
@@ -176,7 +180,9 @@ class Bench {
 
   fsic::DemodMeas meas_for(int pass, long slot) const {
     const Demod& demod = demod_[pass];
-    const double peak = link_->truth.peak_sample(slot * fsic::kSlotSymbols);
+    const bool stepped = test_.step_slot >= 0 && slot >= test_.step_slot;
+    const double true_peak = link_->truth.peak_sample(slot * fsic::kSlotSymbols);
+    const double peak = true_peak + (stepped ? test_.step_samples : 0.0);
     const long whole = static_cast<long>(std::floor(peak));
     fsic::DemodMeas m;
     m.strobe = true;
@@ -186,10 +192,11 @@ class Bench {
     const double amplitude = link_->truth.amplitude(peak) * fsic::rrc(0.0);
     m.pilot_i = static_cast<int32_t>(std::lround(amplitude));
     m.pilot_q = 0;
-    m.phase = static_cast<uint32_t>(static_cast<int64_t>(std::llround(link_->truth.carrier_phase(peak) / (2.0 * M_PI) * kTurn)));
+    const double phase = link_->truth.carrier_phase(peak) + (stepped ? test_.step_phase_deg * M_PI / 180.0 : 0.0);
+    m.phase = static_cast<uint32_t>(static_cast<int64_t>(std::llround(phase / (2.0 * M_PI) * kTurn)));
     m.freq = static_cast<int32_t>(std::llround(link_->truth.doppler(peak) / fsic::kSampleRate * kTurn));
     m.snr = static_cast<uint16_t>((10 + 2 * pass) * 256);
-    m.locked = true;
+    m.locked = !(test_.step_slot >= 0 && slot < test_.step_slot && slot >= test_.step_slot - test_.unlocked_slots);
     return m;
   }
 
@@ -458,6 +465,29 @@ void Bench::check() {
     }
   }
 
+  // A store sends a record on the first sample of its timeline whose index has reached the record's
+  // index less 256, as the model does. Every record of the RTL leaves two cycles after the model's,
+  // and after a timing step it must not leave later than that.
+  if (test_.step_slot >= 0) {
+    for (int s = 0; s < kStages; ++s) {
+      const auto& rtl = rtl_param_[s];
+      const auto& model = model_param_[s];
+      long worst = 0, largest_move = 0;
+      for (size_t n = 0; n < std::min(rtl.size(), model.size()); ++n) {
+        worst = std::max(worst, rtl[n].cycle - model[n].cycle);
+        if (n > 0) {
+          const long move = signed16(rtl[n].record.index - rtl[n - 1].record.index - 4 * fsic::kSlotSymbols);
+          if (std::labs(move) > std::labs(largest_move)) largest_move = move;
+        }
+      }
+      std::snprintf(line, sizeof line, "stage %d: largest index step %+ld samples, records up to %ld cycles after the model",
+                    s + 1, largest_move, worst);
+      tally.note(epoch_tag_line(epoch_tag) + line);
+      tally.expect("param on time after a timing step", worst <= 2 && rtl.size() + (s == 0) >= model.size(), cycle_,
+                   line + where);
+    }
+  }
+
   // parameter records: ahead of use on their own timeline, and accurate once the track has settled
   // The carrier loop poles have radius 0.968 per slot and the timing loop's 0.935, so 60 updates
   // after the first enabled record leave under 15 % of the acquisition error of a few degrees.
@@ -520,6 +550,18 @@ std::vector<Case> cases() {
   list[2].tracking = true;
   list[4].d1 = 7800;
   list[4].d2 = 7800;
+
+  // The largest timing change of one track step is a restart on the fourth outlier, 96 samples
+  // earlier (see the estimator section of the DSP verification note)
+  Case step;
+  step.name = "timing step at a restart";
+  step.file = "acq_minus_9k77.txt";
+  step.frames = 12;
+  step.run_slots = 135;
+  step.step_slot = 110;
+  step.step_samples = -96.0;
+  step.step_phase_deg = 90.0;
+  list.push_back(step);
   return list;
 }
 
