@@ -433,7 +433,7 @@ Known limitations
   per sample, and the 512-symbol buffer needs its own. The full-wave sine takes two EBRs to save
   about 200 logic cells of operand muxes, negation and a second rounding path, and the gain
   store saves 36. Eight units take 48 EBRs instead of 8.
-* The unit has 2,224 flip-flops, because the queues are registers and not distributed RAM.
+* The unit has 2,220 flip-flops, because the queues are registers and not distributed RAM.
   Logic cells are the binding resource of the device, flip-flops are not.
 * The tap adder widths follow the coefficient ranges of the generated table. A new table
   changes them at elaboration, and a table value outside ``TAP_LOWEST`` and ``TAP_HIGHEST``
