@@ -492,32 +492,43 @@ Synthesis (``yosys``, ``read_slang`` with ``FSIC_FUSED_CARRY`` defined, ``synth_
    * - Figure
      - Step sequencer
      - Microcoded sequencer
+     - Stage 2 store in distributed RAM
    * - LUT4 (synthesis)
      - 3,645
      - 1,988
+     - 2,001
    * - CCU2C (synthesis)
      - 1,126
+     - 415
      - 415
    * - TRELLIS_DPR16X4 (synthesis)
      - 79
      - 57
+     - 83
    * - Logic cells (TRELLIS_COMB after placement)
      - 6,835
      - 3,384
+     - 3,553
    * - Flip-flops
      - 4,204
      - 2,498
+     - 2,601
    * - EBR (DP16KD)
      - 6
      - 8
+     - 5
    * - MULT18X18D
+     - 2
      - 2
      - 2
    * - Fmax, seeds 1, 2 and 3 (MHz)
      - 118.2, 120.7, 123.3
      - 134.4, 134.5, 134.1
+     - 133.5, 138.1, 128.5
 
-Before the change we measured where the cells went by tracing each LUT and carry cell of the synthesized netlist forward to the registers it feeds. The sequencer and its registers took about 3,630 of the 5,900 LUT and carry-cell units, the sign correlator 730, the search and block decisions 370, the CORDIC 340, the block accumulators 310, the record emitters 250 and the measurement rings 160.
+The stage 2 record store moved from three EBRs to distributed RAM. Its block RAM read, without the output register, drove the remodulators' parameter inputs directly, and in the whole image it was the slowest dsp path (4.10 ns clock to output and 3.9 ns of routing into a stage 2 remodulator on seed 1). The store is now read into fabric registers, so every record and assist output of the unit comes from a flip-flop, and the records keep their content and cycle. The move costs 157 logic cells and 103 flip-flops per estimator and frees three EBRs, twelve in the image. Rerun at commit 92091f7 before the move, the same flow gave 3,396 logic cells, 2,498 flip-flops, eight EBRs and 138.97, 136.87 and 136.18 MHz.
+
+Before the change to the microcoded sequencer we measured where the cells went by tracing each LUT and carry cell of the synthesized netlist forward to the registers it feeds. The sequencer and its registers took about 3,630 of the 5,900 LUT and carry-cell units, the sign correlator 730, the search and block decisions 370, the CORDIC 340, the block accumulators 310, the record emitters 250 and the measurement rings 160.
 
 Implementation
 ~~~~~~~~~~~~~~
@@ -567,8 +578,8 @@ Around the sequencer we also made these changes for area:
 Known issues
 ------------
 
-* The unit takes 3,384 logic cells against its fit budget of 2,600, so four estimators are still about 3,100 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
-* The unit uses eight EBRs, two more than the step sequencer and six more than the plan's two per estimator. The program ROM takes two of them because the program is longer than 480 words, and the measurement payloads take three although they save few logic cells.
+* The unit takes 3,553 logic cells against its fit budget of 2,600, so four estimators are still about 3,800 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
+* The unit uses five EBRs, three more than the plan's two per estimator. The program ROM takes two of them because the program is longer than 480 words, and the measurement payloads take three although they save few logic cells. Moving the payloads (32 entries of 92 bits) to distributed RAM as well would cost about 370 logic cells per estimator (46 distributed RAM cells and a 92-bit read multiplexer).
 * A track step writes its stage 1 record 451 cycles after the launch in the worst case seen, 58 cycles before the record is due. A step whose timing update moves the record's index more than about 29 samples earlier (a restart on a measurement that far off the track) makes the record late against the model, where the step sequencer allowed about 95 samples. A CORDIC that shifts by four places per cycle would save about 180 cycles for about 60 logic cells.
 * In ``pilot_only`` and ``pilot_only_steady`` as written (40 frames, measured from 15 ms) link 2 stays below 30 dB and link 3 is not yet acquired, because the links are found about 5 ms apart. Only the 48-frame copies show all four links in steady state, and there links 2 and 3 reach 30 dB but not the 33 dB design figure.
 * The tracking loops are set for the pilot-only scenario's ripple. Against noise alone they pass 1.5 to 2 times the noise of the earlier narrow loops, and at 10 dB and above they exceed the 1.4 % allowance of the specification's cancellation budget. The development harness now checks against the loop noise instead. Doppler-rate tracking (the ``rate`` field) would let the frequency gains come down again.

@@ -1261,9 +1261,9 @@ module estimator
   logic [1:0] emitter_fire;
 
   // A stage 1 record leaves 256 samples after its step and before the next one, so its store
-  // is one register. Stage 2 records wait up to D2 and are kept in EBR by slot. The output
-  // fields stay at the record last sent until the next step (stage 1) or for at least two
-  // slots (stage 2), so only the strobe is a register.
+  // is one register. Stage 2 records wait up to D2 and are kept by slot in distributed RAM. The
+  // output fields stay at the record last sent until the next step (stage 1) or for at least
+  // two slots (stage 2), so only the strobe is added to them.
   for (genvar k = 0; k < STAGES; k++) begin : emitters
     logic         active, ready, fired, strobe, sent;
     logic [6:0]   emitter_slot;
@@ -1297,8 +1297,10 @@ module estimator
         logic signed [17:0] gain;
       } body_t;
 
-      // A write never meets a read of the same slot, so the read-first bypass is left out.
-      (* ram_style = "block", no_rw_check *) body_t bodies [8];
+      // The store is kept out of block RAM because its read runs to the remodulators across the
+      // die, and an EBR output without its register was the slowest dsp path of the image. A
+      // write never meets a read of the same slot, so the read-first bypass is left out.
+      (* ram_style = "distributed", no_rw_check *) body_t bodies [8];
       logic [19:0] heads [8];             // index and the slot count above the store address
       logic [22:0] out_head;
       body_t       body;
@@ -1310,7 +1312,8 @@ module estimator
           heads[slot[2:0]] <= {record_index, slot[6:3]};
         end
 
-      // The block RAM is read at the slot being sent, so its output is ready with the strobe.
+      // The store is read into a register at the slot being sent, so the record is ready with
+      // the strobe.
       always_ff @(posedge clk) begin
         body <= bodies[emitter_fire[k] ? emitter_slot[2:0] : out_slot];
         if (emitter_fire[k]) out_head <= next_head;
