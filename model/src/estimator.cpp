@@ -365,7 +365,9 @@ void Estimator::track_step(bool enable, int slots_per_frame) {
     const int32_t phase_error = int32_t(measured_phase - (theta + correction));
 
     const int64_t half_magnitude = clamp((magnitude + 1024) >> 11, 0, 262143);
-    const int32_t amplitude = clamp((half_magnitude * 39797 + 16384) >> 15, 0, 131071);
+    // The scale also removes the gain that the pilot sequence gives the demodulator's short matched filter.
+    const int64_t scale = kEstimatorAmplitudeScale[link_][frame_slot_ == 0];
+    const int32_t amplitude = clamp((half_magnitude * scale + 16384) >> 15, 0, 131071);
 
     // A measurement far off the track (a block after the link has ended, or a false lock) is not used.
     const int64_t gain_error = int64_t(amplitude) - amp_;

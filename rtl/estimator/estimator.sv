@@ -975,9 +975,14 @@ module estimator
 
   // SHARED MULTIPLIERS
 
+  // The amplitude scale also removes the gain that the pilot sequence gives the demodulators'
+  // short matched filter, so it depends on the measured slot's sequence.
+  localparam logic [33:0] SCALE_REGULAR = 34'(amplitude_scale(LINK, 1'b0));
+  localparam logic [33:0] SCALE_FRAME = 34'(amplitude_scale(LINK, 1'b1));
+
   always_ff @(posedge clk) begin
     product <= multiply_a * multiply_b;
-    amplitude_product <= magnitude_half * 34'd39797;
+    amplitude_product <= magnitude_half * (frame_slot == '0 ? SCALE_FRAME : SCALE_REGULAR);
   end
 
   always_ff @(posedge clk or posedge rst) begin

@@ -16,4 +16,19 @@ package estimator_bias_pkg;
     endcase
   endfunction
 
+  // pilot amplitude per CORDIC magnitude unit, 2^-15 units
+  function automatic int amplitude_scale(input int link, input bit frame_start);
+    case ({link[1:0], frame_start})
+      3'd0: return 40017;
+      3'd1: return 40026;
+      3'd2: return 39783;
+      3'd3: return 40198;
+      3'd4: return 40216;
+      3'd5: return 39944;
+      3'd6: return 40342;
+      3'd7: return 40320;
+      default: return 0;
+    endcase
+  endfunction
+
 endpackage

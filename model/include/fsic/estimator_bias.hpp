@@ -12,4 +12,12 @@ constexpr std::array<std::array<int, 2>, 4> kEstimatorBiasSlope = {{
     {86, -154}
 }};
 
+// pilot amplitude per CORDIC magnitude unit, 2^-15 units, regular then frame-start
+constexpr std::array<std::array<int, 2>, 4> kEstimatorAmplitudeScale = {{
+    {40017, 40026},
+    {39783, 40198},
+    {40216, 39944},
+    {40342, 40320}
+}};
+
 }  // namespace fsic
