@@ -378,9 +378,10 @@ products   taps 1, 6, 2 and 5                                                   
 pair       eight pair sums, phase accumulator                                            126
 tree       upper and lower sums, the two halves, the two pulse accumulators               125
 output     low 17 bits of the rounding, output adder, K adder                            88
+write      buffer write address, the clear count or a symbol tag                         10
 ========== ============================================================================ ======
 
-The 816 halves take 411 CCU2C, and the 9 chains 36 feed cells.
+The 826 halves take 416 CCU2C, and the 10 chains 40 feed cells.
 
 ``remod_fused_adder`` gates, inverts or selects its operands inside the CCU2C cells when
 ``FSIC_FUSED_CARRY`` is defined, because Yosys does not fold the gates into the chain by
