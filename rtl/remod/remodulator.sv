@@ -163,8 +163,8 @@ module remodulator
   );
 
   always_ff @(posedge clk or posedge rst)
-    if (rst)                            write_address <= '0;
-    else if (clearing || symbol_valid)  write_address <= address_next;
+    if (rst)                           write_address <= '0;
+    else if (clearing || symbol_valid) write_address <= address_next;
 
   always_ff @(posedge clk or posedge rst)
     if (rst)               write_pending <= 1'b0;
@@ -474,8 +474,8 @@ module remodulator
   assign wave_a_address = {phase_hop[3][10:9] + 2'(stage_valid[9]), phase_hop[3][8:0]};
   assign wave_b_address = {phase_hop[3][10:9] + 2'(stage_valid[10]), phase_hop[3][8:0]};
 
-  // Writes still give way to fetches, which keeps the stated visibility of a late symbol and
-  // keeps a read and a write of one word out of the same cycle.
+  // Symbol writes still give way to fetches, which keeps the stated visibility of a late symbol
+  // and keeps a read and a write of one word out of the same cycle.
   always_ff @(posedge clk) begin
     if (write_now || clearing) buffer[write_address[8:0]] <= {!clearing, write_data};
     if (fetch_now) buffer_data <= buffer[newest_d[8:0]];
