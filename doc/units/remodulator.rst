@@ -420,6 +420,19 @@ round after seven resets and made a word left unwritten through them valid again
 had itself replaced a first-tag check that reported every symbol missing from 2^15 to 2^16
 symbols after a reset.
 
+The clear costs 10 logic cells and saves 4 flip-flops against the life, with the synthesis and
+nextpnr commands of ``make -C tb/dev/remod ooc`` on the remodulator alone:
+
+=========== ===== ===== ===== === ============================
+RTL         LUT4  COMB  FF    EBR Fmax, seeds 1 / 2 / 3 (MHz)
+=========== ===== ===== ===== === ============================
+life        1,149 1,187 2,224 6   133.33 / 140.06 / 142.94
+clear       1,155 1,197 2,220 6   134.26 / 142.63 / 140.65
+=========== ===== ===== ===== === ============================
+
+The life row is the chains row of the residual subtractor note, and our own runs of it on
+seeds 1 and 2 gave the same figures. The extra cells are the 10-bit chain with its feed cells.
+
 The out-of-context results of both units are in the Implementation results table of the
 residual subtractor note. The multiplier operand and product registers (about 250 flip-flops)
 could move into the MULT18X18D registers, which Yosys does not infer for ECP5. That saves
@@ -434,7 +447,7 @@ Known limitations
   per sample, and the 512-symbol buffer needs its own. The full-wave sine takes two EBRs to save
   about 200 logic cells of operand muxes, negation and a second rounding path, and the gain
   store saves 36. Eight units take 48 EBRs instead of 8.
-* The unit has 2,220 flip-flops, because the queues are registers and not distributed RAM.
+* The unit has 2,224 flip-flops, because the queues are registers and not distributed RAM.
   Logic cells are the binding resource of the device, flip-flops are not.
 * The tap adder widths follow the coefficient ranges of the generated table. A new table
   changes them at elaboration, and a table value outside ``TAP_LOWEST`` and ``TAP_HIGHEST``

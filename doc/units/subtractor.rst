@@ -158,17 +158,13 @@ remodulator           queues     1,887 2,169 1,804 3   139.80 / 150.99 / 150.92
 remodulator           life       1,878 2,160 1,794 3   155.38 / 144.82 / 159.57
 remodulator           registers  1,298 1,560 2,367 5   145.52 / 144.45 / 144.11
 remodulator           chains     1,149 1,187 2,224 6   133.33 / 140.06 / 142.94
-remodulator           clear      1,155 1,197 2,220 6   134.26 / 142.63 / 140.65
 residual_subtractor   first      1,216 1,370 2,356 16  147.43 / 153.30 / 148.39
 residual_subtractor   queues     1,145 1,267 989   16  132.26 / 140.43 / 137.97
 residual_subtractor   registers  752   842   1,329 16  133.17 / 144.40 / 135.39
 residual_subtractor   chains     580   594   1,329 16  134.52 / 135.17 / 130.72
 ===================== ========== ===== ===== ===== === ============================
 
-The clear row and the subtractor chains row are the current RTL, and both meet their logic
-budget. The clear row replaced the remodulator's 3-bit buffer life with a clear of the buffer
-after every reset, which costs 10 logic cells (the 10-bit count with its carry feed cells) and
-saves 4 flip-flops. The queues rows moved
+The chains rows are the current RTL, and both meet their logic budget. The queues rows moved
 the delay matching into distributed RAM, the life row replaced the remodulator's first-tag
 check. The registers rows took it out again, with the changes below.
 
