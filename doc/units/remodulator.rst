@@ -381,9 +381,10 @@ products   taps 1, 6, 2 and 5                                                   
 pair       eight pair sums, phase accumulator                                            126
 tree       upper and lower sums, the two halves, the two pulse accumulators               125
 output     low 17 bits of the rounding, output adder, K adder                            88
+write      buffer write address, the clear count or a symbol tag                         10
 ========== ============================================================================ ======
 
-The 816 halves take 411 CCU2C, and the 9 chains 36 feed cells.
+The 826 halves take 416 CCU2C, and the 10 chains 40 feed cells.
 
 ``remod_fused_adder`` gates, inverts or selects its operands inside the CCU2C cells when
 ``FSIC_FUSED_CARRY`` is defined, because Yosys does not fold the gates into the chain by
@@ -421,6 +422,19 @@ was made during the clear. The clear replaced a 3-bit life number held in each w
 round after seven resets and made a word left unwritten through them valid again. The life
 had itself replaced a first-tag check that reported every symbol missing from 2^15 to 2^16
 symbols after a reset.
+
+The clear costs 10 logic cells and saves 4 flip-flops against the life, with the synthesis and
+nextpnr commands of ``make -C tb/dev/remod ooc`` on the remodulator alone:
+
+=========== ===== ===== ===== === ============================
+RTL         LUT4  COMB  FF    EBR Fmax, seeds 1 / 2 / 3 (MHz)
+=========== ===== ===== ===== === ============================
+life        1,149 1,187 2,224 6   133.33 / 140.06 / 142.94
+clear       1,155 1,197 2,220 6   134.26 / 142.63 / 140.65
+=========== ===== ===== ===== === ============================
+
+The life row is the chains row of the residual subtractor note, and our own runs of it on
+seeds 1 and 2 gave the same figures. The extra cells are the 10-bit chain with its feed cells.
 
 The out-of-context results of both units are in the Implementation results table of the
 residual subtractor note. The multiplier operand and product registers (about 250 flip-flops)
