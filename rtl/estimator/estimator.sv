@@ -976,13 +976,17 @@ module estimator
   // SHARED MULTIPLIERS
 
   // The amplitude scale also removes the gain that the pilot sequence gives the demodulators'
-  // short matched filter, so it depends on the measured slot's sequence.
+  // short matched filter, so it depends on the measured slot's sequence. The choice is
+  // registered to keep it off the multiplier path, and frame_slot settles long before a step
+  // reaches its amplitude.
   localparam logic [33:0] SCALE_REGULAR = 34'(amplitude_scale(LINK, 1'b0));
   localparam logic [33:0] SCALE_FRAME = 34'(amplitude_scale(LINK, 1'b1));
+  logic [33:0] scale;
 
   always_ff @(posedge clk) begin
+    scale <= frame_slot == '0 ? SCALE_FRAME : SCALE_REGULAR;
     product <= multiply_a * multiply_b;
-    amplitude_product <= magnitude_half * (frame_slot == '0 ? SCALE_FRAME : SCALE_REGULAR);
+    amplitude_product <= magnitude_half * scale;
   end
 
   always_ff @(posedge clk or posedge rst) begin
