@@ -163,9 +163,10 @@ sections, cover them again at unit level:
   record for record, and the suppression is measured from the remodulated
   links at the subtractor inputs (run record of the internal taps and
   pilot-only suppression of the whole RTL). In the specification's
-  pilot-only scenario the stages reach 29.97 to 38.3 dB once all four links
-  are tracked, so link 3 at stage 1 misses 30 dB by 0.03 dB; the noiseless
-  four-link case, which CI runs, gives 34.5 to 40.6 dB.
+  pilot-only scenario the stages reach 30.71 to 39.09 dB once all four links
+  are tracked, since the estimator removes each pilot sequence's gain through
+  the matched filter; the noiseless four-link case, which CI runs, gives
+  38.6 to 41.7 dB.
 * Row 6 by the remodulator harness and unit testbench, which stop on the
   assertion when a soft value of -8 arrives.
 * Row 7 by the ``dco_gap`` target (a 0.5 us DCO gap with a phase jump,

@@ -199,7 +199,38 @@ With the prediction tau' = tau + 2048 + delta (delta is the period correction) a
 * the timing error e_tau = (index + frac/256) - tau'
 * the measured carrier phase, NCO phase plus the CORDIC angle of the pilot correlation
 * the phase error e_theta against theta' + f (t_meas - n'), the product taken as (f >> 6) x (offset in 1/256 sample) >> 2 on one 18 x 18 multiplier
-* the amplitude of the pilot correlation, (CORDIC magnitude + 1024) >> 11, scaled by 39,797 / 2^15 with rounding on the second multiplier and clamped to 131,071
+* the amplitude of the pilot correlation, (CORDIC magnitude + 1024) >> 11, scaled by A / 2^15 (below) with rounding on the second multiplier and clamped to 131,071
+
+The amplitude scale A removes two gains. The CORDIC magnitude carries the gain of its 24 iterations (1.6468), which 2^16 / 1.6468 = 39,797 undoes. The demodulators' matched filter spans only 18 taps (4.5 symbols), so its output keeps intersymbol terms (about 0.9 % of the peak at one symbol and -2.5 % at two), and across a pilot block they add up to a gain that depends on the sequence. Without a correction the records carried it as a gain bias of -0.6, 0.0, -1.1 and -1.4 % on links 0 to 3, which cost link 3 about 0.7 dB of suppression. ``tools/gen_estimator_bias.py`` computes that gain from the pulse and the demodulator's filter table, averaged over the filter phases, and writes A = 39,797 / gain for each link and sequence into ``estimator_bias_pkg`` and ``estimator_bias.hpp``. The sequence is the frame-start one when the measured slot's frame slot is 0.
+
+.. list-table:: Pilot sequence gain through the matched filter, and amplitude scale A
+   :header-rows: 1
+
+   * - Link
+     - Regular gain
+     - Regular A
+     - Frame-start gain
+     - Frame-start A
+   * - 0
+     - 0.9945
+     - 40,017
+     - 0.9943
+     - 40,026
+   * - 1
+     - 1.0003
+     - 39,783
+     - 0.9900
+     - 40,198
+   * - 2
+     - 0.9896
+     - 40,216
+     - 0.9963
+     - 39,944
+   * - 3
+     - 0.9865
+     - 40,342
+     - 0.9870
+     - 40,320
 
 The first measurement sets timing, phase and gain directly. A later measurement is an outlier when its phase error exceeds 2^28 (22.5 degrees) either way or its amplitude differs from the gain by more than a quarter of the gain. An outlier still counts as a used measurement, but it does not move the track. This keeps the record of a block after the link has ended, or of a false lock, out of the cancellation, which mattered once the gains below were raised. The fourth outlier in a row sets the track from the measurement as the first one does, so that a real step of the channel is followed after four slots.
 
@@ -298,7 +329,7 @@ Interface assumptions
 ~~~~~~~~~~~~~~~~~~~~~
 
 * ``meas.phase`` is the demodulator's NCO phase at the block's first pilot symbol, and the link's carrier phase is that plus the angle of ``pilot_i``, ``pilot_q``.
-* ``pilot_i``, ``pilot_q`` are scaled like the remodulator gain (pulse peak of a unit symbol in sample units). If a demodulator scales them differently, the gain output carries the same factor.
+* ``pilot_i``, ``pilot_q`` are scaled like the remodulator gain (pulse peak of a unit symbol in sample units), apart from the sequence gain of the matched filter that the amplitude scale removes. If a demodulator scales them differently, or its filter table changes without a rerun of ``tools/gen_estimator_bias.py``, the gain output carries the difference.
 * A demodulator accepts an assist whose ``index`` is 1,024 samples or more before ``delay_int``.
 
 Ordering rules
@@ -377,6 +408,71 @@ The estimator's records are judged by the suppression that the composed bit-exac
 The links are found one after the other, about 5 ms apart (at 4.3, 9.2, 14.2 and 19.1 ms into the run), because each is found only once the stronger ones are cancelled. In the 40-frame scenarios, measured from 15 ms, link 3 is therefore not yet acquired, and link 2 is still limited by the uncancelled link 3 (its pass 2 measurements average 12.2 dB, against 18.4 dB once link 3 is cancelled). The 48-frame rows are copies of the two scenarios with ``frames 48`` and ``measure_from_us 21000``, kept in ``build/estimator`` and not in ``tests/cases``. They show the steady state with all four links tracked. There links 0 and 1 reach the 33 dB design figure, while links 2 and 3 fall short of it (31.7 to 33.8 and 29.97 to 32.1 dB), and link 3 at stage 1 misses the specification's 30 dB by 0.03 dB in the scenario with ripple.
 
 In the steady state with ripple the records carry 0.19 to 0.98 degrees and 0.05 to 0.18 dB rms against the channel truth (before: 2.4 to 4.2 degrees and 0.22 to 0.48 dB), and timing errors of 0.005 to 0.011 samples rms (before: up to 0.098 for link 3). Without ripple the mean gain error is -0.06, 0.00, -0.10 and -0.12 dB for links 0 to 3 (before: -0.08, -0.04, -0.17 and -0.24 dB). The gain and phase term still dominates the residual for links 2 and 3 (31.0 to 35.1 dB), and the pass 2 measurements that feed them reach 18.4 and 12.9 dB SNR.
+
+Amplitude scale per sequence
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We split the stage 1 residual of link 3 in ``pilot_only`` into its terms, from the window fit of ``fsic_receiver --diagnose`` and from the records against the channel truth. The largest parts were the phase (1.14 degrees rms, 34.0 dB below the link) and the gain (2.05 % rms, 33.8 dB), and 1.33 % of the gain error was a constant bias. The bias is the sequence gain of the matched filter described under `Update`_, and with the scale it is gone on every link. Loop gains, filter order and the prediction stay as they were. The figures below are stage 1 / stage 2 suppression in dB of the model, which the whole RTL equals record for record. ``pilot_only_ripple`` moves the ripples of ``pilot_only`` between the links (the weakest gets 4 degrees and 0.3 dB at 1.7 ms) with other delays, Dopplers and seed, and we checked the change on it and on the CI cases without tuning anything on them.
+
+.. list-table:: Suppression per link, stage 1 / stage 2 (dB), before and after the amplitude scale
+   :header-rows: 1
+
+   * - Case
+     - Scale
+     - Link 0
+     - Link 1
+     - Link 2
+     - Link 3
+   * - ``pilot_only``
+     - before
+     - 36.10 / 37.81
+     - 36.18 / 38.26
+     - 31.74 / 33.77
+     - 29.97 / 31.54
+   * - ``pilot_only``
+     - after
+     - 36.92 / 39.09
+     - 36.27 / 38.38
+     - 32.84 / 35.64
+     - 30.71 / 32.94
+   * - ``pilot_only_ripple``
+     - before
+     - 36.56 / 38.17
+     - 34.51 / 37.82
+     - 33.24 / 34.10
+     - 29.12 / 30.81
+   * - ``pilot_only_ripple``
+     - after
+     - 37.58 / 39.77
+     - 34.60 / 37.96
+     - 34.48 / 35.80
+     - 30.65 / 32.90
+   * - ``pilot_only_steady``
+     - before
+     - 38.24 / 38.55
+     - 38.52 / 39.36
+     - 33.88 / 34.86
+     - 30.62 / 32.07
+   * - ``pilot_only_steady``
+     - after
+     - 39.66 / 40.07
+     - 38.80 / 39.61
+     - 35.80 / 37.18
+     - 31.57 / 33.69
+   * - ``top_four_links``
+     - before
+     - 39.83 / 39.95
+     - 40.57 / 40.48
+     - 37.50 / 38.33
+     - 34.46 / 34.81
+   * - ``top_four_links``
+     - after
+     - 41.61 / 41.72
+     - 40.67 / 40.60
+     - 40.66 / 41.18
+     - 38.62 / 39.09
+
+In ``ci_units`` (link 2 alone) the stages went from 38.71 / 38.90 to 41.18 / 41.53 dB. After the change link 3 at stage 1 in ``pilot_only`` is limited by the phase (1.07 degrees, 34.6 dB), the gain about its mean (1.51 %, 36.4 dB), the phase slope within the slot (40.5 dB), the remodulator's pulse span and rounding (39.8 dB) and the timing (46.7 dB). The loop noise is most of the phase error, and the loop gains that would lower it lose more on links with faster ripple (run record *Estimator amplitude scale and loop trials for pilot-only suppression*).
 
 Verification
 ------------
@@ -526,7 +622,7 @@ Synthesis (``yosys``, ``read_slang`` with ``FSIC_FUSED_CARRY`` defined, ``synth_
      - 134.4, 134.5, 134.1
      - 133.5, 138.1, 128.5
 
-The stage 2 record store moved from three EBRs to distributed RAM. Its block RAM read, without the output register, drove the remodulators' parameter inputs directly, and in the whole image it was the slowest dsp path (4.10 ns clock to output and 3.9 ns of routing into a stage 2 remodulator on seed 1). The store is now read into fabric registers, so every record and assist output of the unit comes from a flip-flop, and the records keep their content and cycle. The move costs 157 logic cells and 103 flip-flops per estimator and frees three EBRs, twelve in the image. Rerun at commit 92091f7 before the move, the same flow gave 3,396 logic cells, 2,498 flip-flops, eight EBRs and 138.97, 136.87 and 136.18 MHz.
+The stage 2 record store moved from three EBRs to distributed RAM. Its block RAM read, without the output register, drove the remodulators' parameter inputs directly, and in the whole image it was the slowest dsp path (4.10 ns clock to output and 3.9 ns of routing into a stage 2 remodulator on seed 1). The store is now read into fabric registers, so every record and assist output of the unit comes from a flip-flop, and the records keep their content and cycle. The move costs 157 logic cells and 103 flip-flops per estimator and frees three EBRs, twelve in the image. Rerun at commit 92091f7 before the move, the same flow gave 3,396 logic cells, 2,498 flip-flops, eight EBRs and 138.97, 136.87 and 136.18 MHz. The amplitude scale per pilot sequence (section Update) came after the move, with its choice of sequence registered in front of the multiplier, and leaves 3,558 logic cells (2,006 LUT4s) and 2,603 flip-flops, with the same EBRs and multipliers, at 135.34, 130.75 and 132.45 MHz.
 
 Before the change to the microcoded sequencer we measured where the cells went by tracing each LUT and carry cell of the synthesized netlist forward to the registers it feeds. The sequencer and its registers took about 3,630 of the 5,900 LUT and carry-cell units, the sign correlator 730, the search and block decisions 370, the CORDIC 340, the block accumulators 310, the record emitters 250 and the measurement rings 160.
 
@@ -578,14 +674,13 @@ Around the sequencer we also made these changes for area:
 Known issues
 ------------
 
-* The unit takes 3,553 logic cells against its fit budget of 2,600, so four estimators are still about 3,800 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
+* The unit takes 3,558 logic cells against its fit budget of 2,600, so four estimators are still about 3,800 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
 * The unit uses five EBRs, three more than the plan's two per estimator. The program ROM takes two of them because the program is longer than 480 words, and the measurement payloads take three although they save few logic cells. Moving the payloads (32 entries of 92 bits) to distributed RAM as well would cost about 370 logic cells per estimator (46 distributed RAM cells and a 92-bit read multiplexer).
 * A track step writes its stage 1 record 451 cycles after the launch in the worst case seen, 58 cycles before the record is due. A step whose timing update moves the record's index more than about 29 samples earlier (a restart on a measurement that far off the track) makes the record late against the model, where the step sequencer allowed about 95 samples. A CORDIC that shifts by four places per cycle would save about 180 cycles for about 60 logic cells.
-* In ``pilot_only`` and ``pilot_only_steady`` as written (40 frames, measured from 15 ms) link 2 stays below 30 dB and link 3 is not yet acquired, because the links are found about 5 ms apart. Only the 48-frame copies show all four links in steady state, and there links 2 and 3 reach 30 dB but not the 33 dB design figure.
+* In ``pilot_only`` links 2 and 3 reach the specification's 30 dB at every stage but not the 33 dB design figure at stage 1 (32.84 and 30.71 dB), and link 3 misses it at stage 2 as well (32.94 dB). Before all four links are tracked (the last at about 19 ms) no stage meets it, because the links are found about 5 ms apart.
 * The tracking loops are set for the pilot-only scenario's ripple. Against noise alone they pass 1.5 to 2 times the noise of the earlier narrow loops, and at 10 dB and above they exceed the 1.4 % allowance of the specification's cancellation budget. The development harness now checks against the loop noise instead. Doppler-rate tracking (the ``rate`` field) would let the frequency gains come down again.
 * Pass 3 measurements are not used, although they are 0.4 to 0.8 dB better than pass 2 in the composed receiver.
-* The receiver model's ``units_clean_link`` test (80 slots) fails because an acquisition of 80 blocks cannot finish in it. We did not rerun it for this change, which leaves the model untouched.
 * The alias choice fails about once in 500 acquisitions at 4.8 dB, all seen on link 1, whose regular sequence has the largest bias slope.
-* The ``pilot_i``, ``pilot_q`` scale and the ``meas.phase`` reference are assumptions (see `Interface assumptions`_). The gain records of the composed receiver are still 0.06 to 0.12 dB low on links 0, 2 and 3, which may come from that scale.
+* The ``pilot_i``, ``pilot_q`` scale and the ``meas.phase`` reference are assumptions (see `Interface assumptions`_). With the amplitude scale the mean gain error of the records in ``pilot_only`` is -0.14 to +0.07 % on every link and stage.
 * Re-centring assists to a demodulator that has lost lock while the track is good are not sent. A demodulator that drops out stays out until the track itself is lost.
 * The pass 1 and pass 2 inputs are never searched. A link is found only on the pass 3 residual.

@@ -444,9 +444,9 @@ The unit rows are from the CI run of commit 91cb77d (checks six at a time, empty
        0 failed, and the zeroed answer caught
      - 645 s for 25.1 ms
    * - Top level, ``pilot_only``
-     - 393 passed, 0 failed, 112 datagrams equal to the model; suppression 7 passed, 1 failed (link 3 at
-       stage 1, 29.97 dB)
-     - 18 min for 30.0 ms, with the simulation build
+     - 393 passed, 0 failed, 112 datagrams equal to the model; suppression 8 passed, 0 failed (30.71 to
+       39.09 dB, commit 379d349)
+     - 14 min for 30.0 ms, with the simulation build
    * - Top level, ``evidence``
      - 5 passed, 0 failed (each bad input caught by its named check)
      - 176 s
