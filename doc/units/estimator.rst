@@ -565,7 +565,7 @@ The development harness in ``tb/dev/estimator`` drives the Verilated RTL (all fo
 
 All 5,568 records of the ten cases matched between RTL and model, with and without ``FSIC_FUSED_CARRY``, and every case met its tracking bound. To show that the checks can fail, we built the harness once against a model whose stage 2 phase was one LSB off, which gave 2,761 mismatches in 5,568 records (every stage 2 record) and failed all ten cases, and once (model only) with a carrier phase gain of 1 instead of 1/2 in the middle and high classes, which failed ``pass_select`` at 3.50 % against a bound of 3.43 %. Both changes were made in scratch copies. For the fused build we left out the D input of the inverting chain function of the block accumulators, again in a scratch copy, and ``short_frame`` gave 175 mismatches in 626 records.
 
-With the microcoded sequencer we planted two faults in scratch copies. The stage 2 record index of the program one LSB off gave 311 mismatches in 626 records of ``short_frame``, and the adder's carry-cell function without its inversion input gave 269 mismatches and 369 unmatched records in the same case under ``FSIC_FUSED_CARRY``. A ROM table edited by hand fails ``tools/gen_estimator_microcode.py --check``.
+With the microcoded sequencer we planted two faults in scratch copies. The stage 2 record index of the program one LSB off gave 311 mismatches in 626 records of ``short_frame``, and the adder's carry-cell function without its inversion input gave 269 mismatches and 369 unmatched records in the same case under ``FSIC_FUSED_CARRY``. A ROM table edited by hand fails ``tools/gen_estimator_microcode.py --check``. With the regular sequence's amplitude scale on every slot, again in a scratch copy, nine of the ten cases failed (619 of 626 records differ in ``short_frame``).
 
 The independent unit testbench (``make -C tb/unit/estimator test``) passes all 16 of its checks. The assist leaves 2 cycles after the model's, within the six cycles that the testbench allows.
 

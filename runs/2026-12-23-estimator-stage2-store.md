@@ -17,13 +17,14 @@ One estimator, `make -C tb/dev/estimator synth pnr` (Yosys with `FSIC_FUSED_CARR
 
 The store is on none of the critical paths after the move. At 379d349 the slowest path of seed 1 ran from `frame_slot` through the choice of amplitude scale and the multiplier (7.85 ns), so the choice is now registered. The critical paths of the last row end in the sequencer's adder (seeds 1 and 2) and in the block timing (seed 3).
 
-Whole image, `python3 flow/run_checks.py --only synth-pack` (passed, 731 s at 89e527f and 647 s at 379d349):
+Whole image, `python3 flow/run_checks.py --only synth-pack` (passed, 731 s at 89e527f, 647 s at 379d349 and 713 s at 8713072):
 
 | Commit | Logic cells | Flip-flops | EBRs | Multipliers |
 |---|---|---|---|---|
 | e41b9fa (README figure) | 62,746 | 57,760 | 205 | 136 |
 | 89e527f | 63,385 | 58,152 | 193 | 136 |
 | 379d349 | 63,376 | 58,152 | 193 | 136 |
+| 8713072 | 63,379 | 58,158 | 193 | 136 |
 
 The image figures between e41b9fa and 89e527f also contain other commits (the README's figures come from that place-and-route run).
 
