@@ -377,6 +377,10 @@ one of its checks fails.
        sample
    * - ``tx_frames.txt``
      - link, frame, frame counter, frame bytes in hex
+   * - ``frame_ends.txt``
+     - link, frame, frame counter, number of the frame's last symbol, and
+       the composite sample that carries it (the first at or after its
+       peak, as the receiver's latency takes it)
    * - ``channel.txt``
      - per link: power in dBFS, amplitude, pulse peak of a unit symbol (the
        remodulator gain), first peak sample, Doppler

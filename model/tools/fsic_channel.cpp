@@ -19,6 +19,7 @@ const char* kUsage =
     "  adc_lanes.mem   LVDS lane bits for $readmemb, FCO D3 D2 D1 D0 per bit time\n"
     "  tx_symbols.txt  every transmitted symbol: link, symbol, frame, slot, position, I bit, Q bit, peak sample\n"
     "  tx_frames.txt   every transmitted frame: link, frame, frame count, header, payload and CRC in hex\n"
+    "  frame_ends.txt  every transmitted frame: link, frame, frame count, last symbol, ADC sample that carries it\n"
     "  channel.txt     levels, gains and noise of the run\n";
 
 }  // namespace
@@ -74,6 +75,23 @@ int main(int argc, char** argv) {
     }
     fsic_cli::close_output(symbols, folder + "/tx_symbols.txt");
     fsic_cli::close_output(frames, folder + "/tx_frames.txt");
+
+    // FRAME ENDS
+    // The sample is the first at or after the peak of the frame's last symbol, as the receiver's latency takes it.
+    path = folder + "/frame_ends.txt";
+    FILE* ends = fsic_cli::open_output(path);
+    std::fprintf(ends, "# %s\n# link frame frame_count last_symbol last_symbol_sample\n", stamp.c_str());
+    const int64_t frame_length = frame_symbols_count(scenario.slots);
+    for (int k = 0; k < kLinks; ++k) {
+      const TxLink& tx = channel.links[k];
+      if (!tx.present) continue;
+      for (size_t f = 0; f < tx.frames.size(); ++f) {
+        const int64_t last = static_cast<int64_t>(f + 1) * frame_length - 1;
+        std::fprintf(ends, "%d %zu %u %lld %lld\n", k, f, tx.frame_counts[f], static_cast<long long>(last),
+                     static_cast<long long>(std::ceil(tx.truth.peak_sample(last))));
+      }
+    }
+    fsic_cli::close_output(ends, path);
 
     // SUMMARY
     path = folder + "/channel.txt";
