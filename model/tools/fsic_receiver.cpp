@@ -18,6 +18,7 @@ const char* kUsage =
     "  report.txt      the printed report\n"
     "  results.txt     'ser PASS LINK SYMBOLS ERRORS', 'suppression STAGE LINK DB', 'frame LINK COUNT STATUS LATENCY_US'\n"
     "  datagrams.txt   expected datagrams in port order: link, frame count, status, frame bytes in hex\n"
+    "  datagram_frames.txt  the same datagrams: link, frame count, status, transmitted frame (-1 for none)\n"
     "\n"
     "  --composite FILE        composite.bin of fsic_channel, checked against the scenario\n"
     "  --receiver NAME         reference, reference-hard, reference-successive, units; units by default\n"
@@ -194,6 +195,14 @@ int main(int argc, char** argv) {
       std::fprintf(file, "# %s\n# link frame_count status bytes from destination MAC through FCS\n", stamp.c_str());
       for (const FrameResult& frame : m.frames)
         std::fprintf(file, "%d %u %d %s\n", frame.link, frame.frame_count, frame.status, fsic_cli::hex(frame.datagram).c_str());
+      fsic_cli::close_output(file, path);
+
+      // Pilot-only frames carry a zero counter, so the transmitted frame is named here for the testbench's latency
+      path = folder + "/datagram_frames.txt";
+      file = fsic_cli::open_output(path);
+      std::fprintf(file, "# %s\n# link frame_count status tx_frame\n", stamp.c_str());
+      for (const FrameResult& frame : m.frames)
+        std::fprintf(file, "%d %u %d %d\n", frame.link, frame.frame_count, frame.status, frame.tx_frame);
       fsic_cli::close_output(file, path);
     }
 

@@ -177,6 +177,50 @@ evidence: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	  done; \
 	  echo "$$caught passed, $$((5 - caught)) failed"; test $$caught -eq 5
 
+# LATENCY
+# Each latency target takes D1 and D2 from its case and runs 800 us past the composite, so that frames held
+# by delays at the cap still drain.
+.PHONY: latency_cap latency_queue latency_wide latency_evidence
+CI_TARGETS += latency_cap
+
+$(SIM) $(COVERAGE_SIM): tb_latency.svh
+
+case_delays = +delay1=$$(awk '$$1 == "delay1" {print $$2} END {print 2600}' $(ROOT)/tests/cases/$(1).txt | head -1) \
+  +delay2=$$(awk '$$1 == "delay2" {print $$2} END {print 2600}' $(ROOT)/tests/cases/$(1).txt | head -1) \
+  +run_us=$$(awk '/^samples/ {print int($$2 / 40 + 800)}' $(BUILD)/cases/$(1)/channel.txt)
+
+# One link at D1 + D2 = 15,600, ARP replies aimed at its datagrams, rejected DELAYS writes in mid-run
+latency_cap: $(BINARY) $(BUILD)/cases/top_latency_cap/datagrams.txt
+	$(call run_case,top_latency_cap,$@,$(call case_delays,top_latency_cap) +latency_arp +latency_queue=1 \
+	  +delays_rejected_after=4)
+
+# Four links whose frames end within 0.3 us of each other, so that an ARP reply and three datagrams wait ahead of
+# the last one. The wide case repeats it at D1 = D2 = 4,200.
+latency_queue latency_wide: latency_%: $(BINARY) $(BUILD)/cases/top_latency_%/datagrams.txt
+	$(call run_case,top_$@,$@,$(call case_delays,top_$@) +latency_arp +latency_queue=4)
+
+# A limit below the measured latency, and one frame taken to end 50 us early, must each fail their check.
+LATENCY_EVIDENCE_DIR := $(BUILD)/evidence_latency
+
+latency_evidence: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
+	rm -rf $(LATENCY_EVIDENCE_DIR) && mkdir -p $(LATENCY_EVIDENCE_DIR)
+	cd $(LATENCY_EVIDENCE_DIR) && $(SIM) $(call case_args,top_ci) > find_start.log && test -s adc_start.txt
+	cd $(LATENCY_EVIDENCE_DIR) && echo +adc_start=$$(cat adc_start.txt) $(call case_args,top_ci) > args.txt
+	cd $(LATENCY_EVIDENCE_DIR) && \
+	  { $(SIM) +latency_limit_us=150 $$(cat args.txt) > limit.log & \
+	    $(SIM) +latency_corrupt=1 $$(cat args.txt) > timing.log & \
+	    wait; }
+	cd $(LATENCY_EVIDENCE_DIR) && caught=0; \
+	  for bad in "limit:latency .* within 150.0 us" "timing:latency spread"; do \
+	    log=$${bad%%:*}.log; name=$${bad#*:}; \
+	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
+	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
+	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
+	  done; \
+	  echo "$$caught passed, $$((2 - caught)) failed"; test $$caught -eq 2
+
+evidence: latency_evidence
+
 # COVERAGE
 # Every CI target on the coverage build, merged, and merged again with the unit testbenches' files where they
 # exist. The figures are printed even when a run fails, and the target keeps that failure.

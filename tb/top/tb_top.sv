@@ -980,6 +980,9 @@ module tb_top;
     endcase
   endtask
 
+  // LATENCY
+  `include "tb_latency.svh"
+
   // END OF RUN
   initial begin
     #(run_us * 1000.0);
@@ -1018,6 +1021,7 @@ module tb_top;
                     codes_checked));
     check(composite_index_jumps == 0, $sformatf("composite index continuous (%0d jumps)", composite_index_jumps));
     check_taps();
+    check_latency();
     for (int link = 0; link < LINKS; link++)
       $display("link %0d: %0d pass-3 symbols, %0d locked", link, pass3_symbols[link], pass3_locked[link]);
 
