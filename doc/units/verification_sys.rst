@@ -163,6 +163,18 @@ times on this machine with the other targets running beside them, after a build 
      - ``pilot_only``
      - the specification's pilot-only scenario, suppression of each stage from the RTL taps
      - 18 min with its build
+   * - ``latency_cap``
+     - ``top_latency_cap``
+     - one link at D1 + D2 = 15,600, ARP replies aimed at its datagrams, rejected DELAYS writes
+     - 258 s
+   * - ``latency_queue``
+     - ``top_latency_queue``
+     - four links whose frames end 0.1 us apart, with ARP replies, so that the queue is full
+     - 13 min
+   * - ``latency_wide``
+     - ``top_latency_wide``
+     - as ``latency_queue`` at D1 = D2 = 4,200
+     - 13 min
    * - ``scenarios``
      -
      - every target above except ``four_links``, side by side (CI runs ``four_links`` as a check of its
@@ -170,8 +182,8 @@ times on this machine with the other targets running beside them, after a build 
      - 230 s
    * - ``evidence``
      - ``top_ci``
-     - five runs on bad inputs, each of which must fail
-     - 252 s
+     - five runs on bad inputs, each of which must fail, after the two of ``latency_evidence``
+     - 252 s without ``latency_evidence``, about 230 s for it
    * - ``coverage``
      -
      - ``scenarios`` and ``four_links`` on the coverage build, merged
@@ -179,7 +191,8 @@ times on this machine with the other targets running beside them, after a build 
 
 The cases are ours and are turned into lanes and expected datagrams by ``fsic_channel --scenario`` and
 ``fsic_receiver --scenario ... --receiver units`` in the Makefile. All but ``pilot_only``, the
-specification's pilot-only scenario, use two slots per frame and no noise.
+specification's pilot-only scenario, use no noise, and all but it and the two four-link latency cases
+use two slots per frame.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +217,18 @@ specification's pilot-only scenario, use two slots per frame and no noise.
      - links 0 to 3 at 0, -6, -12 and -18 dB, pilot-only, 16 dB Es/N0, Doppler rates, gain and phase ripple
      - 48 frames of 12 slots, 29.5 ms, measured from 21 ms
      - 4.15, 9.10, 14.05 and 19.00 ms
+   * - ``top_latency_cap``
+     - link 0 at +15.5 kHz and -2,000 Hz/s, D1 = 8,180, D2 = 7,420
+     - 84 frames, 8.67 ms
+     - 4.21 ms
+   * - ``top_latency_queue``
+     - links 0 to 3 at 0, -7, -14 and -20 dB, delays 10.0 to 10.3 us, pilot-only
+     - 42 frames of 12 slots, 25.8 ms
+     - 4.16, 8.97, 13.79 and 18.60 ms
+   * - ``top_latency_wide``
+     - as ``top_latency_queue``, D1 = D2 = 4,200
+     - 42 frames of 12 slots, 25.8 ms
+     - 4.16, 8.97, 13.79 and 18.60 ms
 
 The estimator acquires a link within 4.25 ms of pass 3 input, so every case carries at least 1.5 ms of
 frames after that. The four-link case needs pilot-only mode, because the unit models acquire a weaker
@@ -270,6 +295,57 @@ d = 20 ns and must pass, and ``evidence`` uses d = 40 ns and must fail. Every ru
 and latest change it saw (50.1 to 69.7 ns at the default 5 ns, 80.1 to 99.7 ns at 20 ns, 0.1 to
 124.7 ns at 40 ns).
 
+Latency
+~~~~~~~
+
+Every run times every datagram at the pins (``tb/top/tb_latency.svh``). A datagram's latency runs from
+the moment the ADC driver starts the composite sample that carries its frame's last symbol to the TXC
+rise that takes the first nibble of byte 50, the first byte of the receiver header. ``fsic_channel``
+writes that sample for every transmitted frame into ``frame_ends.txt``, as the first sample at or after
+the peak of the last symbol, which is how the model takes it. The frame of a datagram is named by its
+counter when the status is good. Pilot-only frames carry a zero counter, so the frame is then the
+model's transmitted frame of the expected datagram paired with it (``datagram_frames.txt`` of
+``fsic_receiver``), and a good counter must agree with it. The run fails when:
+
+* a datagram's latency exceeds 500 us (``+latency_limit_us`` sets another limit),
+* the latencies of the run spread by more than 40 us,
+* a datagram with a good status names no transmitted frame, or no datagram is timed at all.
+
+A datagram that the model pairs with no transmitted frame, or whose error status has damaged its
+counter, is listed and left out. Datagrams after the composite that grew from the closing frame-start
+block are left out, as in the datagram check. Each run prints the minimum and maximum latency per link.
+
+With ``+latency_arp`` the PHY model sends ARP requests timed to meet datagrams. A first request on the
+idle port measures the turnaround from request to reply (0.74 us). After that, every second datagram
+of the first link to deliver gets a request aimed so that the reply starts 40, 120, 240 or 400 ns, in
+turn, before the datagram would have started. The aim is predicted from that link's datagrams that met
+no reply. Every request must get one correct reply, and at least one reply must be followed back to
+back (within 20 byte times) by a data datagram. With ``+latency_queue=4`` one reply must be followed by
+four, which is the full queue: an ARP reply in progress and three datagrams ahead of the last link's.
+
+With ``+delays_rejected_after=N`` the host reads DELAYS and INT_STATUS after N datagrams, to confirm
+that the configured delays were taken without ``config_rejected``. It then writes four values that
+break the limits: D1 of 8,181, D2 of 8,181, D1 of 8,180 with D2 of 7,421 (sum 15,601), and both fields
+at 16,383. After each write DELAYS must read the configured value and ``config_rejected`` must be set,
+and the host clears it. At least three datagrams must follow, and they are compared with the model and
+timed like the others, so a changed delay would fail them.
+
+Four links deliver datagrams only in pilot-only mode with the level spread of ``top_four_links``, since
+the links are acquired one after another about 4.8 ms apart. For the full queue their frames must also
+end within one datagram time (12.02 us) of each other at S = 12. We place them 0.1 us apart. With all
+four at the same delay the model acquires three and delivers one link's frames.
+
+The remodulators keep a decision for 512 symbols after it arrives, so they can serve D1 and D2 of up to
+about 4,400 samples each. In ten-frame model runs of the four-link case with D2 = 2,600, D1 = 4,400
+gives no late answer, and 4,405 and 4,410 give 44,520 and 57,904. At the cap every answer is late,
+cancellation stops and only the strongest link is received. The cap of 15,600 samples is therefore measured on one link, and the four-link queue at
+D1 = D2 = 4,200. At D1 = D2 = 4,400 the RTL already gives late (zero) answers where the model does
+not. In a run of that case, stopped early, the stage 1 and stage 2 remodulators of link 0 answered
+zero at model steps 201,377 to 201,379 and 205,777 to 205,779, where the model had values.
+
+``make -C tb/top latency_evidence`` runs the CI case twice more with a bad latency input each, and
+``evidence`` runs it first (table below).
+
 Failure evidence
 ~~~~~~~~~~~~~~~~
 
@@ -297,6 +373,12 @@ run fails with the named check.
    * - Bit 0 of the 1,001st pass 2 decision of link 2 inverted before the comparison
      - ``+tap_corrupt=6``
      - pass 2 decisions of all links equal the model
+   * - Latency limit set to 150 us, under the measured 189.8 us (``latency_evidence``)
+     - ``+latency_limit_us=150``
+     - latency of each datagram within the limit
+   * - The frame of expected datagram 1 taken to end 2,000 samples (50 us) early (``latency_evidence``)
+     - ``+latency_corrupt=1``
+     - latency spread within 40 us
 
 Each of the five runs fails its named check. The first run also fails the remodulated and residual
 groups of the internal taps, whose records follow the shifted samples, while its decisions still equal
@@ -450,9 +532,23 @@ The unit rows are from the CI run of commit 91cb77d (checks six at a time, empty
    * - Top level, ``evidence``
      - 5 passed, 0 failed (each bad input caught by its named check)
      - 176 s
+   * - Top level, ``latency_cap``
+     - 479 passed, 0 failed, 39 datagrams from 449.80 to 450.44 us, four DELAYS writes rejected
+     - 258 s for 9.5 ms
+   * - Top level, ``latency_queue``
+     - 856 passed, 0 failed, 89 datagrams of four links from 189.79 to 226.16 us (spread 36.37 us), one
+       ARP reply followed by four datagrams back to back
+     - 13 min for 26.6 ms
+   * - Top level, ``latency_wide``
+     - 856 passed, 0 failed, 89 datagrams of four links from 269.79 to 306.16 us (spread 36.37 us)
+     - 13 min for 26.6 ms
+   * - Top level, ``latency_evidence``
+     - 2 passed, 0 failed (each bad input caught by its named check)
+     - about 230 s
 
 The top-level rows are from commit 2a9987b (``pilot_only`` with the target and lane memory added on top
-of it), with the other targets, a synthesis and place-and-route runs on the machine.
+of it), with the other targets, a synthesis and place-and-route runs on the machine. The latency rows
+are from commit cd08c5b (run record *Latency at the RGMII pins*).
 
 Measured values of the event runs:
 
@@ -582,7 +678,7 @@ Not run or not checked
 
 * The MAC time-out cut with TX_ER, which needs a build with a short ``RESET_TIMEOUT_CYCLES``, at unit
   and at top level.
-* Latency of each datagram against the model, decisions per pass, remodulator outputs and residuals.
+* Decisions per pass, remodulator outputs and residuals.
   The model does not export them, so the only internal taps compared are the FIFO output and the
   corrected composite.
 * A descriptor in the first eth_tx cycle after a reset, at top level (see above), and the eth_tx reset
