@@ -177,8 +177,8 @@ times on this machine with the other targets running beside them, after a build 
      - 13 min
    * - ``scenarios``
      -
-     - every target above except ``four_links``, side by side (CI runs ``four_links`` as a check of its
-       own)
+     - every target above except ``four_links``, ``pilot_only``, ``latency_queue`` and ``latency_wide``,
+       side by side (CI runs ``four_links`` as a check of its own)
      - 230 s
    * - ``evidence``
      - ``top_ci``
@@ -298,9 +298,10 @@ and latest change it saw (50.1 to 69.7 ns at the default 5 ns, 80.1 to 99.7 ns a
 Latency
 ~~~~~~~
 
-Every run times every datagram at the pins (``tb/top/tb_latency.svh``). A datagram's latency runs from
-the moment the ADC driver starts the composite sample that carries its frame's last symbol to the TXC
-rise that takes the first nibble of byte 50, the first byte of the receiver header. ``fsic_channel``
+Every run with traffic times every datagram at the pins (``tb/top/tb_latency.svh``). A datagram's
+latency runs from the moment the ADC driver starts the composite sample that carries its frame's last
+symbol to the TXC rise that takes the first nibble of byte 50, the first byte of the receiver header.
+``fsic_channel``
 writes that sample for every transmitted frame into ``frame_ends.txt``, as the first sample at or after
 the peak of the last symbol, which is how the model takes it. The frame of a datagram is named by its
 counter when the status is good. Pilot-only frames carry a zero counter, so the frame is then the
