@@ -35,7 +35,7 @@ The last link's datagram starts 0.62 + 3 x 12.02 - 0.3 = 36.4 us later than the 
 
 `latency_cap` also checks the DELAYS limits at the pins. The configured D1 = 8,180 and D2 = 7,420 (sum exactly 15,600) read back with `config_rejected` clear. After six datagrams the host wrote D1 = 8,181, D2 = 8,181, a sum of 15,601 and both fields at 16,383. Each left DELAYS at its value and set `config_rejected`, and the 33 datagrams after them equal the model and keep the same latency.
 
-The check runs in every top-level target. With it the other targets passed as well: `capture_reset` 802 passed, `dsp_reset` 469, `dco_stop` 469, `dco_gap` 469, `eth_tx_reset` 311, `eth_rx_reset` 312 and `four_links` 4,505, each with 0 failed and every datagram between 189.78 and 189.83 us. All but `dco_stop`, `dco_gap` and `eth_tx_reset` ran just before the last fix below, which changes only the pilot-only runs (`four_links` then timed 493 of its 501 datagrams).
+The check runs in every top-level target. With it the other targets passed as well, at the same commit: `capture_reset` 802 passed, `dsp_reset` 469, `dco_stop` 469, `dco_gap` 469, `eth_tx_reset` 311, `eth_rx_reset` 312 and `four_links` 4,526, each with 0 failed and every datagram between 189.78 and 189.83 us. `four_links` timed 500 of its 501 datagrams. The last one grew from a link's closing frame-start block, and the model pairs it with no transmitted frame.
 
 ## The delay cap cannot be reached with four links
 
