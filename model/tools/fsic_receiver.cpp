@@ -1,5 +1,7 @@
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
+#include <cstring>
 #include <exception>
 
 #include "cli.hpp"
@@ -37,7 +39,11 @@ const char* kUsage =
     "                          does (demod/, estimator/, remod/, subtractor/)\n"
     "  --taps FILE             run no receiver: measure the suppression of each stage from the remodulated links\n"
     "                          in FILE, lines 'stage link position i q' (stage 1 or 2, position the composite\n"
-    "                          sample), as a simulation of the RTL writes them; only --min-suppression applies\n";
+    "                          sample), as a simulation of the RTL writes them; only --min-suppression applies\n"
+    "  --decisions FILE        with --taps: measure the SER of each link and pass from the decisions in FILE, lines\n"
+    "                          'pass link time record' (pass 1 to 3, time the composite sample at which the record\n"
+    "                          left, record the packed symbol_stream_t in hex), and print 'ser' and 'suppression'\n"
+    "                          lines as in results.txt\n";
 
 std::vector<AdcSample> read_composite(const std::string& path) {
   FILE* file = std::fopen(path.c_str(), "rb");
@@ -83,6 +89,43 @@ void read_taps(const std::string& path, const ChannelOutput& channel, const Rece
   run.name = "remodulated taps of " + path;
 }
 
+// Decisions of another implementation, per pass and link in the order given. Every line must parse and some
+// record must be there, so that an empty or truncated file cannot pass.
+void read_decisions(const std::string& path, ReceiverRun& run) {
+  FILE* file = std::fopen(path.c_str(), "r");
+  if (!file) throw std::runtime_error("cannot read " + path);
+  for (auto& pass : run.symbols)
+    for (auto& link : pass) link.clear();
+  char line[256];
+  int number = 0;
+  long long records = 0;
+  while (std::fgets(line, sizeof line, file)) {
+    ++number;
+    if (line[0] == '#' || line[0] == '\n') continue;
+    int pass = 0, link = 0;
+    long long time = 0;
+    char text[32];
+    if (std::sscanf(line, "%d %d %lld %31s", &pass, &link, &time, text) != 4 || pass < 1 || pass > kPasses || link < 0 ||
+        link >= kLinks || std::strlen(text) != 9 || std::strspn(text, "0123456789abcdefABCDEF") != 9)
+      throw std::runtime_error(path + " line " + std::to_string(number) + " does not parse");
+    const uint64_t bits = std::strtoull(text, nullptr, 16);
+    SymbolRecord record;
+    record.strobe = (bits >> 32) & 1;
+    record.tag = static_cast<uint16_t>(bits >> 16);
+    record.frame_slot = (bits >> 12) & 0xF;
+    record.pilot = (bits >> 11) & 1;
+    record.soft_i = static_cast<int8_t>(sign_extend(static_cast<int64_t>(bits >> 7), 4));
+    record.soft_q = static_cast<int8_t>(sign_extend(static_cast<int64_t>(bits >> 3), 4));
+    record.hard_i = (bits >> 2) & 1;
+    record.hard_q = (bits >> 1) & 1;
+    record.locked = bits & 1;
+    run.symbols[pass - 1][link].push_back({time, record});
+    ++records;
+  }
+  std::fclose(file);
+  if (records == 0) throw std::runtime_error(path + " has no decision");
+}
+
 double number(const fsic_cli::Options& options, const std::string& name) {
   try {
     return std::stod(options.get(name));
@@ -99,7 +142,7 @@ int main(int argc, char** argv) {
                                    {"--min-suppression", true}, {"--max-ser", true}, {"--max-latency-us", true},
                                    {"--max-variation-us", true}, {"--all-frames", false},
                                    {"--diagnose", true}, {"--acquired", false}, {"--no-late", false},
-                                   {"--ports", true}, {"--taps", true}},
+                                   {"--ports", true}, {"--taps", true}, {"--decisions", true}},
                                   kUsage);
   try {
     const Scenario scenario = load_scenario(options.need("--scenario", kUsage));
@@ -122,8 +165,10 @@ int main(int argc, char** argv) {
                                 "--diagnose", "--acquired", "--no-late", "--ports"})
         if (options.has(other)) fsic_cli::Options::fail(kUsage, std::string(other) + " does not apply to --taps");
       read_taps(options.get("--taps"), channel, config, run);
+      if (options.has("--decisions")) read_decisions(options.get("--decisions"), run);
       name = run.name;
     } else {
+      if (options.has("--decisions")) fsic_cli::Options::fail(kUsage, "--decisions needs --taps");
       config.trace = options.has("--diagnose") || options.has("--ports");
       name = options.get("--receiver", default_receiver());
       if (config.trace && name != "units") throw std::runtime_error("--diagnose and --ports need the units receiver");
@@ -141,6 +186,25 @@ int main(int argc, char** argv) {
           if (m.suppression_valid[stage][k]) std::printf("  %6.1f", m.suppression_db[stage][k]);
           else std::printf("  %6s", "-");
         std::printf("\n");
+      }
+      if (options.has("--decisions")) {
+        std::printf("SER from %s, measured from %.0f us\nlink  pass1  pass2  pass3\n", options.get("--decisions").c_str(),
+                    scenario.measure_from_us);
+        for (int k = 0; k < kLinks; ++k) {
+          if (!channel.links[k].present) continue;
+          std::printf("%4d", k);
+          for (int pass = 0; pass < kPasses; ++pass)
+            std::printf("  %.3e/%lld", m.ser[pass][k].rate(), static_cast<long long>(m.ser[pass][k].symbols));
+          std::printf("\n");
+        }
+        for (int pass = 0; pass < kPasses; ++pass)
+          for (int k = 0; k < kLinks; ++k)
+            if (channel.links[k].present)
+              std::printf("ser %d %d %lld %lld\n", pass + 1, k, static_cast<long long>(m.ser[pass][k].symbols),
+                          static_cast<long long>(m.ser[pass][k].errors));
+        for (int stage = 0; stage < kStages; ++stage)
+          for (int k = 0; k < kLinks; ++k)
+            if (m.suppression_valid[stage][k]) std::printf("suppression %d %d %.2f\n", stage + 1, k, m.suppression_db[stage][k]);
       }
     } else {
       text = report(channel, run, m);

@@ -33,8 +33,9 @@ capture_reset dsp_reset dco_stop dco_gap: EVENT_CASE := top_events
 eth_tx_reset eth_rx_reset: EVENT_CASE := top_ci
 CI_TARGETS := ci $(EVENTS) spi_timing
 LONG_TARGETS := four_links pilot_only
+DATA_TARGETS := data_links reference
 
-.PHONY: all ci full four_links pilot_only $(EVENTS) spi_timing scenarios evidence coverage clean
+.PHONY: all ci full four_links pilot_only $(EVENTS) spi_timing scenarios evidence coverage clean $(DATA_TARGETS)
 
 all: ci
 
@@ -136,6 +137,34 @@ pilot_only: $(BINARY) $(BUILD)/cases/pilot_only/datagrams.txt
 	$(call run_case,pilot_only,$@,+remodulated_taps=remodulated_taps.txt)
 	$(call suppression,pilot_only,$@)
 
+# CANCELLATION WITH DATA
+# SER of every pass and suppression of each stage, measured on the RTL's decisions and remodulated links, must equal
+# the model's own figures. The comparison must then fail when every hundredth decision is dropped.
+define data_measure
+	cd $(RUNS)/$(2) && set -o pipefail && $(MODEL)/fsic_receiver --scenario $(ROOT)/tests/cases/$(1).txt \
+	  --taps remodulated_taps.txt --decisions decision_taps.txt | tee measurement.txt
+	cd $(RUNS)/$(2) && diff <(grep -E '^(ser|suppression) [0-9]' measurement.txt) \
+	  <(grep -E '^(ser|suppression) [0-9]' $(BUILD)/cases/$(1)/results.txt) && echo "SER and suppression equal the model"
+	cd $(RUNS)/$(2) && awk '/^#/ || ++line % 100 != 0' decision_taps.txt > bad_decisions.txt \
+	  && $(MODEL)/fsic_receiver --scenario $(ROOT)/tests/cases/$(1).txt --taps remodulated_taps.txt \
+	       --decisions bad_decisions.txt > bad_measurement.txt \
+	  && ! diff -q <(grep -E '^ser [0-9]' bad_measurement.txt) <(grep -E '^ser [0-9]' $(BUILD)/cases/$(1)/results.txt) \
+	  && echo "SER from the decisions less every hundredth differs from the model, as it must" \
+	  && rm bad_decisions.txt
+endef
+
+DATA_TAPS := +remodulated_taps=remodulated_taps.txt +decision_taps=decision_taps.txt
+
+# Links 1 and 3 with data: link 1 locks in every pass, link 3 in passes 2 and 3 once link 1 is cancelled.
+data_links: $(BINARY) $(BUILD)/cases/top_data_links/datagrams.txt
+	$(call run_case,top_data_links,$@,$(DATA_TAPS) +expect_locked=6070)
+	$(call data_measure,top_data_links,$@)
+
+# The reference scenario, 48 frames of 12 slots, in which only link 0 locks
+reference: $(BINARY) $(BUILD)/cases/reference/datagrams.txt
+	$(call run_case,reference,$@,$(DATA_TAPS) +expect_locked=0007 +lock_status_every_us=1000)
+	$(call data_measure,reference,$@)
+
 $(EVENTS): $(BINARY) $(BUILD)/cases/top_events/datagrams.txt $(BUILD)/cases/top_ci/datagrams.txt
 	$(call run_case,$(EVENT_CASE),$@,+event=$@)
 
@@ -164,18 +193,23 @@ evidence: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	    $(SIM) +corrupt_datagram=1 $$(cat args.txt) > datagram.log & \
 	    $(SIM) +wrong_port $$(cat args.txt) > register.log & \
 	    $(SIM) +registers_only +spi_pad_ns=40 +run_us=400 > spi.log & \
-	    $(SIM) +tap_corrupt=6 $$(cat args.txt) > taps.log & \
+	    $(SIM) +tap_corrupt=6,56:10,36:10,52:0,29:1000 +expect_locked=0001 $$(cat args.txt) > taps.log & \
 	    wait; }
 	cd $(EVIDENCE_DIR) && caught=0; \
 	  for bad in "start:FIFO codes equal the driven composite" "datagram:datagram 1 (link" \
 	             "register:configuration word 16 reads" "spi:MISO met the master setup and hold times" \
-	             "taps:pass 2 decisions of all links equal the model"; do \
+	             "taps:pass 2 decisions of all links equal the model" \
+	             "taps:stage 1 parameter records of all links equal the model" \
+	             "taps:pass 2 measurement records of all links equal the model" \
+	             "taps:pass 3 assist records of all links equal the model" \
+	             "taps:stage 2 subtractor requests equal the model" \
+	             "taps:stage 1 remodulates link 0 from its data decisions"; do \
 	    log=$${bad%%:*}.log; name=$${bad#*:}; \
 	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
 	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
 	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
 	  done; \
-	  echo "$$caught passed, $$((5 - caught)) failed"; test $$caught -eq 5
+	  echo "$$caught passed, $$((10 - caught)) failed"; test $$caught -eq 10
 
 # COVERAGE
 # Every CI target on the coverage build, merged, and merged again with the unit testbenches' files where they

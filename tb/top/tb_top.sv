@@ -757,31 +757,44 @@ module tb_top;
   end
 
   // INTERNAL TAPS
-  // Decisions of every pass, remodulated links and per-link residuals of both stages go record by record to the
-  // comparison with the model's port records (tb_taps.cpp). The comparison stops for good at the first event that
-  // the model does not have: an injected ADC error reaching the composite, a dsp hold, or a host or clock event
-  // that touches the samples. Records up to that point must all be there and equal.
-  import "DPI-C" function int model_taps_open(input string dir, input int delay1, input int delay2, input int corrupt,
-                                              input string remodulated_path);
+  // Decisions, measurements and assists of every pass, parameter records, remodulated links and per-link residuals
+  // of both stages, and both subtractors' requests go record by record to the comparison with the model's port
+  // records (tb_taps.cpp). The comparison stops for good at the first event that the model does not have: an
+  // injected ADC error reaching the composite, a dsp hold, or a host or clock event that touches the samples.
+  // Records up to that point must all be there and equal.
+  import "DPI-C" function int model_taps_open(input string dir, input int delay1, input int delay2, input string corrupt,
+                                              input string remodulated_path, input string decisions_path);
   import "DPI-C" function void model_tap(input int stream, input longint count, input longint value);
+  import "DPI-C" function void model_tap_wide(input int stream, input longint count, input bit [255:0] value);
   import "DPI-C" function void model_taps_cut(input longint count);
   import "DPI-C" function int model_taps_group(input int group, output longint compared, output longint differ,
                                                output longint missing, output longint extra, output longint lag_min,
                                                output longint lag_max);
+  import "DPI-C" function void model_taps_data(input int pass, input int link, output longint locked,
+                                               output longint enabled, output longint data);
+
+  localparam int TAP_GROUPS = 17;
 
   bit taps_open = 0, taps_started = 0, taps_cut = 0;
   longint tap_count = 0;           // composite samples into the core since dsp first ran
   longint tap_cut_at = -1;
   string tap_cut_reason = "end of run";
-  int tap_corrupt = -1;            // stream whose 1001st record is altered, for the failure evidence
+  string tap_corrupt = "";         // records altered for the failure evidence, STREAM or STREAM:RECORD, comma separated
   string remodulated_taps = "";    // file for the suppression measurement
+  string decision_taps = "";       // file for the SER measurement
+  logic [15:0] expect_locked = '0; // bit 4 x link + pass - 1, as in LOCK_STATUS
+  real lock_status_every_us = 0;
 
   initial begin
     #(0.3);
-    void'($value$plusargs("tap_corrupt=%d", tap_corrupt));
+    void'($value$plusargs("tap_corrupt=%s", tap_corrupt));
     void'($value$plusargs("remodulated_taps=%s", remodulated_taps));
+    void'($value$plusargs("decision_taps=%s", decision_taps));
+    void'($value$plusargs("expect_locked=%h", expect_locked));
+    void'($value$plusargs("lock_status_every_us=%f", lock_status_every_us));
     if (!registers_only && adc_start >= 0)
-      taps_open = model_taps_open({case_dir, "/ports"}, delay1, delay2, tap_corrupt, remodulated_taps) != 0;
+      taps_open = model_taps_open({case_dir, "/ports"}, delay1, delay2, tap_corrupt, remodulated_taps,
+                                  decision_taps) != 0;
   end
 
   function automatic bit traffic_event();
@@ -796,40 +809,122 @@ module tb_top;
     $display("[%0.2f us] internal taps compared up to composite sample %0d: %s", $realtime / 1000.0, tap_count, reason);
   endtask
 
+  // Parameter records go after the remodulated links of the same cycle, because an answer belongs to a request
+  // made REMOD_LATENCY cycles earlier and the count of data-path records places it with the records seen so far.
   always @(posedge dut.clk_dsp) if (taps_open && !taps_cut) begin
     if (!dut.dsp_hold) taps_started = 1;
     if (taps_started && dut.dsp_hold) cut_taps("dsp hold");
     else if (event_time >= 0 && traffic_event()) cut_taps({"event ", event_name});
     else if (error_sample >= 0 && tap_count >= longint'(error_sample) - 8) cut_taps("ADC data error");
     else if (taps_started) begin
+      for (int stage = 0; stage < STAGES; stage++)
+        if (dut.u_core.request[stage].strobe) model_tap(28 + stage, tap_count, longint'(dut.u_core.request[stage]));
       for (int link = 0; link < LINKS; link++) begin
-        for (int pass = 0; pass < PASSES; pass++)
+        for (int pass = 0; pass < PASSES; pass++) begin
           if (dut.u_core.decisions[link][pass].strobe)
             model_tap(4 * pass + link, tap_count, longint'(dut.u_core.decisions[link][pass]));
+          if (dut.u_core.meas[link][pass].strobe)
+            model_tap_wide(30 + 4 * pass + link, tap_count, 256'(dut.u_core.meas[link][pass]));
+          if (dut.u_core.assist[link][pass].strobe)
+            model_tap_wide(42 + 4 * pass + link, tap_count, 256'(dut.u_core.assist[link][pass]));
+        end
         for (int stage = 0; stage < STAGES; stage++) begin
           if (dut.u_core.remodulated[stage][link].strobe)
             model_tap(12 + 4 * stage + link, tap_count, longint'(dut.u_core.remodulated[stage][link]));
           if (dut.u_core.residual[stage][link].strobe)
             model_tap(20 + 4 * stage + link, tap_count, longint'(dut.u_core.residual[stage][link]));
+          if (dut.u_core.param[link][stage].strobe)
+            model_tap_wide(54 + 4 * stage + link, tap_count, 256'(dut.u_core.param[link][stage]));
         end
       end
       if (dut.composite.strobe) tap_count++;
     end
   end
 
+  // LOCK HISTORY
+  longint acquired_at [LINKS];
+  longint locked_at [LINKS][PASSES];
+  int lock_changes [LINKS][PASSES];
+  logic [LINKS-1:0] acquired_before = '0;
+  logic [LINKS-1:0][PASSES-1:0] locked_before = '0;
+
+  initial begin
+    foreach (acquired_at[link]) acquired_at[link] = -1;
+    foreach (locked_at[link, pass]) locked_at[link][pass] = -1;
+    foreach (lock_changes[link, pass]) lock_changes[link][pass] = 0;
+  end
+
+  always @(posedge dut.clk_dsp) if (taps_started && !taps_cut) begin
+    for (int link = 0; link < LINKS; link++) begin
+      if (dut.u_core.estimator_acquired[link] && !acquired_before[link] && acquired_at[link] < 0)
+        acquired_at[link] = tap_count;
+      for (int pass = 0; pass < PASSES; pass++) begin
+        if (dut.u_core.demod_locked[link][pass] != locked_before[link][pass]) lock_changes[link][pass]++;
+        if (dut.u_core.demod_locked[link][pass] && locked_at[link][pass] < 0) locked_at[link][pass] = tap_count;
+      end
+    end
+    acquired_before <= dut.u_core.estimator_acquired;
+    locked_before <= dut.u_core.demod_locked;
+  end
+
+  // LOCK_STATUS as the host sees it, read at a fixed period when the run asks for it
+  initial begin
+    logic [31:0] status;
+    #(1.0);
+    if (lock_status_every_us > 0) begin
+      wait (registers_done && taps_started);
+      #(lock_status_every_us * 1000.0);
+      while ($realtime < (run_us - 2.0 * lock_status_every_us) * 1000.0 && !taps_cut) begin
+        spi_read(16'h0012, status);
+        $display("[%0.2f us] LOCK_STATUS %08h at composite sample %0d", $realtime / 1000.0, status, tap_count);
+        #(lock_status_every_us * 1000.0);
+      end
+    end
+  end
+
   task automatic check_taps();
-    string names[7] = '{"pass 1 decisions", "pass 2 decisions", "pass 3 decisions", "stage 1 remodulated links",
-                        "stage 2 remodulated links", "stage 1 residuals", "stage 2 residuals"};
+    string names[TAP_GROUPS] = '{"pass 1 decisions", "pass 2 decisions", "pass 3 decisions", "stage 1 remodulated links",
+                                 "stage 2 remodulated links", "stage 1 residuals", "stage 2 residuals",
+                                 "stage 1 subtractor requests", "stage 2 subtractor requests",
+                                 "stage 1 parameter records", "stage 2 parameter records",
+                                 "pass 1 measurement records", "pass 2 measurement records", "pass 3 measurement records",
+                                 "pass 1 assist records", "pass 2 assist records", "pass 3 assist records"};
     if (!taps_cut) cut_taps("end of run");
-    for (int group = 0; group < 7; group++) begin
+    for (int group = 0; group < TAP_GROUPS; group++) begin
       longint compared, differ, missing, extra, lag_min, lag_max;
       int ok;
       ok = model_taps_group(group, compared, differ, missing, extra, lag_min, lag_max);
       $display("taps %s: %0d records compared, %0d differ, %0d missing, %0d extra, lag %0d to %0d samples", names[group],
                compared, differ, missing, extra, lag_min, lag_max);
       check(taps_open && ok != 0 && compared > 0 && differ == 0 && missing == 0 && extra == 0,
-            $sformatf("%s of all links equal the model up to composite sample %0d (%s): %0d records compared, %0d differ, %0d missing, %0d extra, lag %0d to %0d samples",
-                      names[group], tap_cut_at, tap_cut_reason, compared, differ, missing, extra, lag_min, lag_max));
+            $sformatf("%s%s equal the model up to composite sample %0d (%s): %0d records compared, %0d differ, %0d missing, %0d extra, lag %0d to %0d samples",
+                      names[group], group == 7 || group == 8 ? "" : " of all links", tap_cut_at, tap_cut_reason,
+                      compared, differ, missing, extra, lag_min, lag_max));
+    end
+
+    // Data path. Remodulated records count only where the remodulator was enabled and its 16 symbols are data.
+    for (int link = 0; link < LINKS; link++) begin
+      if (acquired_at[link] >= 0 || expect_locked[4 * link +: PASSES] != '0)
+        $display("link %0d: acquired at composite sample %0d", link, acquired_at[link]);
+      for (int pass = 0; pass < PASSES; pass++) begin
+        longint locked, enabled, data;
+        string stage_text = "", source = "decisions";
+        model_taps_data(pass, link, locked, enabled, data);
+        if (pilot_only != 0) source = "symbols regenerated in pilot-only mode";
+        if (pass < STAGES)
+          stage_text = $sformatf(", stage %0d: %0d remodulated records, %0d from data %s", pass + 1, enabled, data,
+                                 source);
+        if (acquired_at[link] >= 0 || expect_locked[4 * link + pass])
+          $display("link %0d pass %0d: locked from composite sample %0d, %0d lock changes, %0d locked data decisions%s",
+                   link, pass + 1, locked_at[link][pass], lock_changes[link][pass], locked, stage_text);
+        if (expect_locked[4 * link + pass]) begin
+          check(taps_open && locked > 0, $sformatf("link %0d locked in pass %0d with data: %0d locked data decisions", link,
+                                                   pass + 1, locked));
+          if (pass < STAGES && pilot_only == 0)
+            check(taps_open && data > 0, $sformatf("stage %0d remodulates link %0d from its data decisions: %0d records",
+                                                   pass + 1, link, data));
+        end
+      end
     end
   endtask
 
