@@ -893,12 +893,15 @@ module tb_top;
     for (int group = 0; group < TAP_GROUPS; group++) begin
       longint compared, differ, missing, extra, lag_min, lag_max;
       int ok;
+      string scope;
+      if (group == 7 || group == 8) scope = "";
+      else scope = " of all links";
       ok = model_taps_group(group, compared, differ, missing, extra, lag_min, lag_max);
       $display("taps %s: %0d records compared, %0d differ, %0d missing, %0d extra, lag %0d to %0d samples", names[group],
                compared, differ, missing, extra, lag_min, lag_max);
       check(taps_open && ok != 0 && compared > 0 && differ == 0 && missing == 0 && extra == 0,
             $sformatf("%s%s equal the model up to composite sample %0d (%s): %0d records compared, %0d differ, %0d missing, %0d extra, lag %0d to %0d samples",
-                      names[group], group == 7 || group == 8 ? "" : " of all links", tap_cut_at, tap_cut_reason,
+                      names[group], scope, tap_cut_at, tap_cut_reason,
                       compared, differ, missing, extra, lag_min, lag_max));
     end
 
@@ -908,9 +911,11 @@ module tb_top;
         $display("link %0d: acquired at composite sample %0d", link, acquired_at[link]);
       for (int pass = 0; pass < PASSES; pass++) begin
         longint locked, enabled, data;
-        string stage_text = "", source = "decisions";
+        string stage_text, source;
         model_taps_data(pass, link, locked, enabled, data);
+        stage_text = "";
         if (pilot_only != 0) source = "symbols regenerated in pilot-only mode";
+        else source = "decisions";
         if (pass < STAGES)
           stage_text = $sformatf(", stage %0d: %0d remodulated records, %0d from data %s", pass + 1, enabled, data,
                                  source);
