@@ -33,6 +33,8 @@ Datapath wiring
 
 Each subtractor drives the ``request`` input of its own four remodulators. Remodulator enables use bit 4 x (stage - 1) + link of ``REMOD_ENABLE``, and the late and misalign events use the same numbering.
 
+The top-level testbench compares the records that pass between these units with the model's port records of the same case, record by record and at a constant lag, all but the delayed composite between the subtractors: the decisions, measurement and assist records of every demodulator, the parameter records of every estimator, the requests of both subtractors, the remodulated links at the subtractor inputs and the residuals (unit section *System verification*, Internal taps).
+
 Clocks
 ------
 

@@ -82,20 +82,93 @@ Internal taps
 
 ``fsic_receiver --ports`` writes the records at every unit port of the model's run into the case's
 ``ports/`` folder, one ``step cycle record`` line each, the record being the packed struct in hex. The
-testbench hands every record of 28 streams of ``receiver_core`` to ``tb/top/tb_taps.cpp`` through DPI:
-the decisions of each link and pass (``decisions``), the remodulated link of each stage at the
-subtractor input (``remodulated``) and each link's residual of each stage (``residual``). Each stream is
-compared in order with the model's records of the same port, together with the number of composite
-samples that had entered the core when the RTL gave the record. The check of each of the seven groups
-(three passes, two stages of remodulated links, two stages of residuals) fails when a record differs,
-when the RTL gives a record more than 64 samples away from the model's step, when it gives one the
-model lacks before the end of the model's run, or when a model record more than 64 samples before the
-end of the comparison never came.
+testbench hands every record of 62 streams of ``receiver_core`` to ``tb/top/tb_taps.cpp`` through DPI,
+records of up to 64 bits as a ``longint`` and wider ones as a 256-bit vector:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Port of ``receiver_core``
+     - One per
+     - Bits
+     - Model file
+   * - decisions
+     - ``decisions``
+     - link and pass
+     - 33
+     - ``demod/pass<P>_link<K>_symbols.txt``
+   * - measurement records
+     - ``meas``
+     - link and pass
+     - 158
+     - ``demod/pass<P>_link<K>_meas.txt``
+   * - assist records
+     - ``assist``
+     - link and pass
+     - 126
+     - ``demod/pass<P>_link<K>_assist.txt``
+   * - parameter records
+     - ``param``
+     - link and stage
+     - 194
+     - ``estimator/stage<S>_link<K>_param.txt``
+   * - subtractor requests
+     - ``request``
+     - stage
+     - 17
+     - ``subtractor/stage<S>_request.txt``
+   * - remodulated links at the subtractor input
+     - ``remodulated``
+     - link and stage
+     - 53
+     - ``remod/stage<S>_link<K>_remodulated.txt``
+   * - residuals
+     - ``residual``
+     - link and stage
+     - 53
+     - ``subtractor/stage<S>_link<K>_residual.txt``
+
+Each stream is compared in order with the model's records of the same port, together with the number
+of composite samples that had entered the core when the RTL gave the record. The streams form 17
+groups, one per pass or stage of each kind. The check of a group fails when it compared no record, when
+a record differs, when the RTL gives a record more than 64 samples away from the model's step, when it
+gives one the model lacks before the end of the model's run, or when a model record more than 64
+samples before the end of the comparison never came. A model line that does not parse, or whose record
+has the wrong number of digits, fails every group. The model's ``residual_all`` and
+``composite_delayed`` files are not compared. ``receiver_core`` leaves ``residual_all`` unconnected,
+and the delayed composite of stage 1 enters every stage 2 residual.
 
 The comparison ends for good at the first event that the model does not have: the injected ADC error
 eight samples before it reaches the composite, a dsp hold, or a host reset or DCO event that touches the
 samples. The Ethernet resets leave it running to the end. The compared span and the reason it ended are
 printed with the counts of each group.
+
+Cancellation with data
+~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench counts, for every link and stage, the remodulated records that were made from data
+decisions. It places each record in its slot with the parameter record that its remodulator holds,
+taken by the remodulator's own rule (the oldest queued record becomes active once the request index
+reaches its ``index``), and counts a record when the record's ``enable`` is set, the answer is not zero
+and all 16 symbols of its window lie in the data part of one slot. It also counts the locked data
+decisions of every link and pass, and prints the composite sample at which each estimator first
+reported ``acquired`` and each demodulator first locked, with the number of lock changes.
+
+``+expect_locked`` names the links that the specification says are locked in each pass, with bit
+4 x link + pass - 1 as in LOCK_STATUS. For every named link and pass the run fails unless that pass
+gave locked data decisions and, in passes 1 and 2 and outside pilot-only mode, the stage that takes
+them has records made from data decisions. ``+lock_status_every_us`` reads LOCK_STATUS over SPI at
+that period and prints it.
+
+``data_links`` and ``reference`` write the RTL's decisions to ``decision_taps.txt`` and the
+remodulated records to ``remodulated_taps.txt``. ``fsic_receiver --taps remodulated_taps.txt
+--decisions decision_taps.txt`` measures the SER of every link and pass and the suppression of every
+stage from them, and the target fails unless both equal the model's ``results.txt`` line for line. It
+then drops every hundredth decision and checks that the SER no longer equals the model's.
+
+Pilot-only suppression
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``four_links`` also writes every remodulated record with its composite position to
 ``remodulated_taps.txt``, and ``fsic_receiver --taps`` measures each stage's suppression of each link
@@ -163,6 +236,16 @@ times on this machine with the other targets running beside them, after a build 
      - ``pilot_only``
      - the specification's pilot-only scenario, suppression of each stage from the RTL taps
      - 18 min with its build
+   * - ``data_links``
+     - ``top_data_links``
+     - two links with data, both locked, every locked link remodulated from its data decisions, SER and
+       suppression from the RTL taps equal to the model
+     - 367 s
+   * - ``reference``
+     - ``reference``
+     - the specification's reference scenario, outside CI, with LOCK_STATUS read every millisecond and SER
+       and suppression from the RTL taps equal to the model
+     - 19 min
    * - ``scenarios``
      -
      - every target above except ``four_links``, side by side (CI runs ``four_links`` as a check of its
@@ -178,8 +261,9 @@ times on this machine with the other targets running beside them, after a build 
      - 19 min with its build
 
 The cases are ours and are turned into lanes and expected datagrams by ``fsic_channel --scenario`` and
-``fsic_receiver --scenario ... --receiver units`` in the Makefile. All but ``pilot_only``, the
-specification's pilot-only scenario, use two slots per frame and no noise.
+``fsic_receiver --scenario ... --receiver units`` in the Makefile. All but ``pilot_only`` and
+``reference``, the specification's scenarios, use two slots per frame, and all but those two and
+``top_data_links`` have no noise.
 
 .. list-table::
    :header-rows: 1
@@ -204,6 +288,15 @@ specification's pilot-only scenario, use two slots per frame and no noise.
      - links 0 to 3 at 0, -6, -12 and -18 dB, pilot-only, 16 dB Es/N0, Doppler rates, gain and phase ripple
      - 48 frames of 12 slots, 29.5 ms, measured from 21 ms
      - 4.15, 9.10, 14.05 and 19.00 ms
+   * - ``top_data_links``
+     - links 1 and 3 at 0 and -14 dB with data, 16 dB Es/N0, -21 and +16.5 kHz with Doppler rates, delays
+       60.05 and 35.0 us
+     - 120 frames, 12.3 ms, measured from 10.5 ms
+     - 4.21 and 9.25 ms
+   * - ``reference``
+     - the ``pilot_only`` links with data, the specification's reference scenario
+     - 48 frames of 12 slots, 29.5 ms, measured from 21 ms
+     - link 0 at 4.15 ms, link 1 at 9.05 ms, links 2 and 3 not acquired
 
 The estimator acquires a link within 4.25 ms of pass 3 input, so every case carries at least 1.5 ms of
 frames after that. The four-link case needs pilot-only mode, because the unit models acquire a weaker
@@ -211,6 +304,13 @@ link only after the stronger ones are cancelled, and with data the cancellation 
 5 dB (``ci_short`` acquires link 0 alone, also at 200 frames). The case therefore checks acquisition,
 four deframers and the MAC queue with datagrams of every link, but its datagrams carry the status of
 all-zero data (CRC error and header mismatch).
+
+``top_data_links`` carries data on two links, so decisions reach the remodulators and subtractors of
+both. Link 3 sits 14 dB below link 1 and half a symbol away from it, because a stage working from soft
+decisions also removes part of a symbol-synchronous weaker link (specification, section Cancellation
+with data). Link 3 then reaches about 3 dB in pass 2, which is enough to lock there for most of the
+run and in pass 3 throughout. Its pass-2 and pass-3 SER is about 0.27, so its datagrams carry CRC
+errors, and they must still equal the model byte for byte.
 
 Events
 ~~~~~~
@@ -273,8 +373,9 @@ and latest change it saw (50.1 to 69.7 ns at the default 5 ns, 80.1 to 99.7 ns a
 Failure evidence
 ~~~~~~~~~~~~~~~~
 
-``make -C tb/top evidence`` runs the CI case five times with one bad input each and fails unless every
-run fails with the named check.
+``make -C tb/top evidence`` runs the CI case five times with bad inputs and fails unless each of the
+ten named checks fails. The last run alters one record in each of five tap groups and names a link
+that never locks, so it must fail six checks.
 
 .. list-table::
    :header-rows: 1
@@ -295,12 +396,28 @@ run fails with the named check.
      - ``+spi_pad_ns=40``
      - MISO met the master setup and hold times
    * - Bit 0 of the 1,001st pass 2 decision of link 2 inverted before the comparison
-     - ``+tap_corrupt=6``
+     - ``+tap_corrupt=6,56:10,36:10,52:0,29:1000``
      - pass 2 decisions of all links equal the model
+   * - Bit 0 (``gain_q``) of the 11th stage 1 parameter record of link 2 inverted
+     - ``56:10`` of the same list
+     - stage 1 parameter records of all links equal the model
+   * - Bit 0 (``locked``) of the 11th pass 2 measurement record of link 2 inverted
+     - ``36:10`` of the same list
+     - pass 2 measurement records of all links equal the model
+   * - Bit 0 (``freq``) of the first pass 3 assist record of link 2 inverted
+     - ``52:0`` of the same list
+     - pass 3 assist records of all links equal the model
+   * - Bit 0 (``index``) of the 1,001st stage 2 request inverted
+     - ``29:1000`` of the same list
+     - stage 2 subtractor requests equal the model
+   * - Link 0, which the case does not have, named as locked in pass 1
+     - ``+expect_locked=0001``
+     - stage 1 remodulates link 0 from its data decisions
 
-Each of the five runs fails its named check. The first run also fails the remodulated and residual
+Each run fails its named checks. The first run also fails the remodulated and residual
 groups of the internal taps, whose records follow the shifted samples, while its decisions still equal
-the model's. The failing lines of the last ``evidence`` run (commit 2a9987b):
+the model's. The last run also fails ``link 0 locked in pass 1 with data``. The failing lines of the
+last ``evidence`` run (commit 797eea8):
 
 .. code-block:: text
 
@@ -309,6 +426,11 @@ the model's. The failing lines of the last ``evidence`` run (commit 2a9987b):
    FAIL [250.50 us] configuration word 16 reads 13881771, expected 13881770
    FAIL [400.00 us] MISO met the master setup and hold times (37 bits late, 118 changes outside 10 to 115 ns)
    FAIL [6972.00 us] pass 2 decisions of all links equal the model up to composite sample 274601 (end of run): 20292 records compared, 1 differ, 0 missing, 0 extra, lag 16 to 16 samples
+   FAIL [6972.00 us] stage 1 parameter records of all links equal the model up to composite sample 274601 (end of run): 41 records compared, 1 differ, 0 missing, 0 extra, lag 17 to 17 samples
+   FAIL [6972.00 us] pass 2 measurement records of all links equal the model up to composite sample 274601 (end of run): 41 records compared, 1 differ, 0 missing, 0 extra, lag 17 to 17 samples
+   FAIL [6972.00 us] pass 3 assist records of all links equal the model up to composite sample 274601 (end of run): 1 records compared, 1 differ, 0 missing, 0 extra, lag 32 to 32 samples
+   FAIL [6972.00 us] stage 2 subtractor requests equal the model up to composite sample 274601 (end of run): 270904 records compared, 1 differ, 0 missing, 0 extra, lag 17 to 17 samples
+   FAIL [6972.00 us] stage 1 remodulates link 0 from its data decisions: 0 records
 
 Coverage
 ~~~~~~~~

@@ -48,3 +48,5 @@ Figures are stage 1 / stage 2. The RTL's taps equal the model's record for recor
 - Both cases measure only after all four links are tracked (the last at about 19 ms). Before that, the untracked links are not cancelled at all.
 - One seed of each scenario was run. The `pilot_only` target runs outside CI because it takes 18 minutes; `four_links` runs in CI.
 - The comparison covers the decisions, remodulated links and residuals. The estimator's parameter records, the demodulators' measurement and assist records, and the subtractor's request and delayed composite are written by the model but not compared at top level; only the units' own harnesses compare them, on their own stimulus.
+
+The estimator's parameter records, the demodulators' measurement and assist records and the subtractors' requests are compared at the top level since the record *Cancellation with data on the whole RTL*.
