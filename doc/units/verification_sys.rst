@@ -144,6 +144,19 @@ eight samples before it reaches the composite, a dsp hold, or a host reset or DC
 samples. The Ethernet resets leave it running to the end. The compared span and the reason it ended are
 printed with the counts of each group.
 
+``four_links`` also writes every remodulated record with its composite position to
+``remodulated_taps.txt``, and ``fsic_receiver --taps`` measures each stage's suppression of each link
+from it against the channel's own component of the link, from the case's ``measure_from_us`` to the
+link's last symbol, as the model measures its own run. The target fails below 30 dB, and then checks
+that the same measurement fails once the stage 1 answer for link 3 is set to zero.
+
+The host writes SLOTS_PER_FRAME, MODE (pilot_only from the case file), DELAYS, the Ethernet registers
+and INT_MASK = 0x3F before dsp first leaves reset.
+
+In ``ci`` the ADC data error inverts the data lanes of 16 samples inside the data of the third expected
+frame. The datagram on the wire when the host dsp reset lands must be finished and equal the model, and
+no datagram may follow it, because the link cannot reacquire before the run ends.
+
 Cancellation with data
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -158,30 +171,16 @@ reported ``acquired`` and each demodulator first locked, with the number of lock
 ``+expect_locked`` names the links that the specification says are locked in each pass, with bit
 4 x link + pass - 1 as in LOCK_STATUS. For every named link and pass the run fails unless that pass
 gave locked data decisions and, in passes 1 and 2 and outside pilot-only mode, the stage that takes
-them has records made from data decisions. ``+lock_status_every_us`` reads LOCK_STATUS over SPI at
-that period and prints it.
+them has records made from data decisions. ``data_links`` names link 1 in every pass and link 3 in
+passes 2 and 3 (0x6070), and ``reference`` names link 0 in every pass (0x0007), as the specification's
+section Cancellation with data derives. ``+lock_status_every_us`` reads LOCK_STATUS over SPI at that
+period and prints it.
 
 ``data_links`` and ``reference`` write the RTL's decisions to ``decision_taps.txt`` and the
 remodulated records to ``remodulated_taps.txt``. ``fsic_receiver --taps remodulated_taps.txt
 --decisions decision_taps.txt`` measures the SER of every link and pass and the suppression of every
 stage from them, and the target fails unless both equal the model's ``results.txt`` line for line. It
 then drops every hundredth decision and checks that the SER no longer equals the model's.
-
-Pilot-only suppression
-~~~~~~~~~~~~~~~~~~~~~~
-
-``four_links`` also writes every remodulated record with its composite position to
-``remodulated_taps.txt``, and ``fsic_receiver --taps`` measures each stage's suppression of each link
-from it against the channel's own component of the link, from the case's ``measure_from_us`` to the
-link's last symbol, as the model measures its own run. The target fails below 30 dB, and then checks
-that the same measurement fails once the stage 1 answer for link 3 is set to zero.
-
-The host writes SLOTS_PER_FRAME, MODE (pilot_only from the case file), DELAYS, the Ethernet registers
-and INT_MASK = 0x3F before dsp first leaves reset.
-
-In ``ci`` the ADC data error inverts the data lanes of 16 samples inside the data of the third expected
-frame. The datagram on the wire when the host dsp reset lands must be finished and equal the model, and
-no datagram may follow it, because the link cannot reacquire before the run ends.
 
 Targets
 ~~~~~~~
