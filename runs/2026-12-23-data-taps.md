@@ -13,13 +13,14 @@ We tried two-link cases in the model first (`fsic_receiver --receiver units --po
 | Target | Case | Parameter records, stage 1 / 2 | Measurements, pass 1 / 2 / 3 | Assists, pass 1 / 2 / 3 | Requests, stage 1 / 2 | Differ, missing, extra |
 |---|---|---|---|---|---|---|
 | `ci` | `top_ci` | 3 / 3 | 5 / 4 / 2 | 1 / 1 / 1 | 194,189 / 194,173 | 0 |
-| `capture_reset` | `top_events` | 12 / 12 | 14 / 12 / 11 | 1 / 1 / 1 | 213,040 / 213,025 | 0 |
-| `dco_gap` | `top_events` | 12 / 12 | 14 / 12 / 11 | 1 / 1 / 1 | 213,041 / 213,025 | 0 |
+| `capture_reset`, `dsp_reset` | `top_events` | 12 / 12 | 14 / 12 / 11 | 1 / 1 / 1 | 213,040 / 213,025 | 0 |
+| `dco_stop`, `dco_gap` | `top_events` | 12 / 12 | 14 / 12 / 11 | 1 / 1 / 1 | 213,041 / 213,025 | 0 |
+| `eth_tx_reset`, `eth_rx_reset` | `top_ci` | 41 / 41 | 42 / 41 / 40 | 1 / 1 / 1 | 270,904 / 270,904 | 0 |
 | `four_links` | `top_four_links` | 1,017 / 1,017 | 1,023 / 1,018 / 1,013 | 4 / 4 / 4 | 995,288 / 995,288 | 0 |
 | `data_links` | `top_data_links` | 207 / 207 | 210 / 208 / 205 | 2 / 2 / 2 | 502,190 / 502,190 | 0 |
 | `reference` | `reference` | 600 / 600 | 611 / 608 / 606 | 4 / 4 / 4 | 1,191,955 / 1,191,955 | 0 |
 
-Counts are records summed over the four links, up to the end of the comparison of each run (the ADC data error in `ci`, the event in `capture_reset` and `dco_gap`, the end of the run otherwise).
+Counts are records summed over the four links, up to the end of the comparison of each run (the ADC data error in `ci`, the event in the four runs on `top_events`, the end of the run otherwise). `python3 flow/run_checks.py --only` passed every top-level CI check except `four_links` at commit 797eea8, in 8 s (`spi_timing`) to 467 s (`data_links`), and `four_links` passed at commit b244405 in 1,028 s.
 
 Every group of every run above also kept the 28 older streams equal, with the lags of the earlier record. Every new stream keeps one lag per record kind: 1, 17 and 32 samples for the measurements of passes 1 to 3, 17 and 32 for the parameter records of stages 1 and 2, 1 and 17 for the requests. An assist leaves 32 samples behind the model's step when it starts a link and 17 when it stops one, because a stop leaves with the last stage 1 record, so the assist groups of `reference` show 17 to 32.
 
