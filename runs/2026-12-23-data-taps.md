@@ -2,7 +2,7 @@
 
 Until now the only top-level case with several links ran in pilot-only mode, so no data decision of more than one link reached the remodulators and subtractors of the whole RTL, and the estimators' parameter records, the demodulators' measurement and assist records and the subtractors' requests were compared only in the units' own harnesses. The top-level testbench now compares those streams as well, 62 streams in 17 groups, and two data targets run on the whole RTL: `data_links` in CI and `reference` outside it.
 
-The runs used Verilator 5.046 and no RTL change. `reference` and `four_links` ran at commit b244405. `evidence` and every other top-level CI check ran through `python3 flow/run_checks.py --only ...` at commit 797eea8, which changes only two message texts of the testbench. Up to eight of our simulations ran at once (`evidence` runs five side by side), on a machine loaded by other engineers' runs.
+The runs used Verilator 5.046 and no RTL change. `reference` and `four_links` ran at commit b244405, `pilot_only` at c264056. `evidence` and every other top-level CI check ran through `python3 flow/run_checks.py --only ...` at commit 797eea8, which changes only two message texts of the testbench. Up to eight of our simulations ran at once (`evidence` runs five side by side), on a machine loaded by other engineers' runs.
 
 ## Finding a data case with two locked links
 
@@ -17,6 +17,7 @@ We tried two-link cases in the model first (`fsic_receiver --receiver units --po
 | `dco_stop`, `dco_gap` | `top_events` | 12 / 12 | 14 / 12 / 11 | 1 / 1 / 1 | 213,041 / 213,025 | 0 |
 | `eth_tx_reset`, `eth_rx_reset` | `top_ci` | 41 / 41 | 42 / 41 / 40 | 1 / 1 / 1 | 270,904 / 270,904 | 0 |
 | `four_links` | `top_four_links` | 1,017 / 1,017 | 1,023 / 1,018 / 1,013 | 4 / 4 / 4 | 995,288 / 995,288 | 0 |
+| `pilot_only` | `pilot_only` | 1,383 / 1,383 | 1,389 / 1,384 / 1,379 | 4 / 4 / 4 | 1,191,955 / 1,191,955 | 0 |
 | `data_links` | `top_data_links` | 207 / 207 | 210 / 208 / 205 | 2 / 2 / 2 | 502,190 / 502,190 | 0 |
 | `reference` | `reference` | 600 / 600 | 611 / 608 / 606 | 4 / 4 / 4 | 1,191,955 / 1,191,955 | 0 |
 
@@ -84,5 +85,5 @@ The SER comparison of the data targets is checked the same way: with every hundr
 
 - One seed of each case. The pass-2 lock of link 3 in `top_data_links` rests on about 3 dB of SINR against a 3.0 dB rule, so a change of the estimator's tracking or of the soft decisions can move it. The case then fails its `expect_locked` check rather than passing silently.
 - The model's `residual_all` and `composite_delayed` records are still not compared at the top level.
-- `pilot_only` was not run again with the new groups. `four_links` and `reference` cover all four links in pilot-only mode and with data.
+- `make -C tb/top pilot_only` (outside CI, commit c264056, 779 s) passed 403 checks in the testbench, every new group equal, and then failed its suppression check as before (`CHECK FAILED: stage 1 link 3 suppression 29.969813 dB`), which is the listed miss.
 - The data-path count places a record with the parameter record that the testbench sees as active, which mirrors the remodulator's rule but is not read from the remodulator.
