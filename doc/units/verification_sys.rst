@@ -358,6 +358,11 @@ Unit testbenches
 The PLL_ADC and FIFO models of the host testbench are simple: lock 20 us after the PLL reset ends, lock
 loss after 300 ns without DCO edges, and a window fault 350 ns into a gap.
 
+The host unit testbench was written while the snapshot was not built. Since the snapshot went in it
+gives 564 passed and 2 failed, both listed misses: INT_MASK now holds seven bits, and SNAPSHOT_START
+is writable. It does not yet test the snapshot itself. The snapshot has its development testbench and
+the directed ``snapshot_smoke`` run, which are the designer's own.
+
 .. list-table:: Deframer unit
    :header-rows: 1
 
