@@ -200,7 +200,8 @@ Counters
 
 Counters live in ``counter_bank``, 64 words of distributed RAM (32 TRELLIS_DPR16X4) addressed by
 the low six address bits of 0x0100 to 0x013F. The words were first kept in a DP16KD, which the
-snapshot needs, and the move costs about 300 logic cells. The read keeps its register, so the
+snapshot needs, and the move costs 298 logic cells and 32 flip-flops (1,267 to 1,565 cells
+packed alone). The read keeps its register, so the
 engine's timing is unchanged. A single engine serves them in a loop. Each cycle it either serves a host
 read, clears one counter after a host write, updates the counter under the scan pointer (two
 cycles, read then write of the saturated sum), or moves the pointer on. A whole sweep takes at
@@ -462,7 +463,8 @@ clk_capture         309 MHz or better                  316.8 MHz or better (targ
 clk_eth_tx, rx      231 MHz or better                  317.1 MHz or better (target 167)
 =================== ================================== ====================================
 
-Synthesized alone, the snapshot takes 525 LUT4, 22 CCU2C, 481 flip-flops and 12 DP16KD (687
+Synthesized alone, the snapshot takes 525 LUT4, 22 CCU2C, 481 flip-flops and 12 DP16KD, which
+pack to 583 logic cells (687
 LUT4 before its select was narrowed to bits 17:4 and the stage index), and the counter bank grew
 from 1,203 LUT4 and one DP16KD to 1,309 LUT4 and 32 DPR16X4. The LUT count, with the carry cells, is well above the 1,500 estimated for the host
 interface. The counter engine's multiplexers and pending counts, the 16 ``cdc_event``
