@@ -405,15 +405,18 @@ Resets and clock loss
    * - reset_n
      - Registers and status return to zero. The window keeps its contents.
    * - dsp reset (RESET_CONTROL.dsp, PLL_ADC lock loss or clock loss)
-       while armed or capturing
+       while capturing, or while armed by a write that took effect two or
+       more ctrl edges before the reset starts
      - The capture is abandoned in the ctrl cycle in which the reset
        starts. armed and capturing fall and aborted is set. No done and no
        interrupt follow, and the capture does not resume after the reset.
        Words already written stay.
    * - dsp reset while done or idle
      - No change. done, the flags and the window are kept.
-   * - Arm written in or after the ctrl cycle in which a dsp reset starts
-     - Kept while dsp is in reset, with armed set. It is sent to dsp when
+   * - Arm whose write takes effect at the last ctrl edge before a dsp
+       reset starts, or during the reset
+     - Kept while dsp is in reset, with armed set, because the arm is sent
+       to dsp one ctrl cycle after its write. It is sent to dsp when
        dsp leaves reset and the capture then runs normally. An arm written
        in the first ctrl cycle after the reset ends runs normally too.
    * - Capture reset while armed or capturing

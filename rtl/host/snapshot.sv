@@ -52,7 +52,7 @@ module snapshot
   // Written only by dsp and read only by ctrl, so the block has no fabric path between the clocks.
   (* ram_style = "block" *) logic [23:0] memory [DEPTH];
   logic                     write_enable;
-  logic [WINDOW_BITS-1:0] write_address;
+  logic [WINDOW_BITS-1:0]   write_address;
   logic [23:0]              write_data;
   logic [23:0]              array_data;
 
@@ -62,9 +62,7 @@ module snapshot
   always_ff @(posedge clk_ctrl)
     array_data <= memory[bus_address[WINDOW_BITS-1:0]];
 
-  // ================================================================================
   // CTRL SIDE
-  // ================================================================================
 
   // ADDRESS DECODE
   logic window_selected;
@@ -267,9 +265,7 @@ module snapshot
   assign read_valid = register_valid || window_valid;
   assign read_data = window_valid ? window_data : register_data;
 
-  // ================================================================================
   // DSP SIDE
-  // ================================================================================
 
   // ARM ARRIVAL
   logic arm_request_dsp;
