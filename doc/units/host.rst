@@ -516,7 +516,8 @@ model of the clip and covers:
 - reserved taps 9 to 15 and an all-ones write rejected,
 - a re-arm during a capture, and 2,000 window reads during a capture,
 - a dsp reset during a capture (aborted, no done, no resumption), an arm in the first ctrl cycle
-  after a dsp reset, and a dsp reset after done (result kept),
+  after a dsp reset, a dsp reset one ctrl edge after an arm (kept) and two edges after it
+  (abandoned), and a dsp reset after done (result kept),
 - capture_reset and index_gap, and their clearing by the next arm,
 - an arm in the cycle of a done report, and an arm while a done report of the previous arm is in
   flight.

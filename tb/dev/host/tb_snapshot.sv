@@ -317,6 +317,27 @@ module tb_snapshot;
     check(value[SNAPSHOT_STATUS_DONE_LSB] && !value[SNAPSHOT_STATUS_ABORTED_LSB], "arm right after the reset completes");
     check_window(5, value[31:16], 1, "tap 5 armed right after a dsp reset");
 
+    // A dsp reset one and two ctrl edges after the arm write: kept, then abandoned
+    for (int edges = 1; edges <= 2; edges++) begin
+      $display("[%0.1f us] dsp reset %0d ctrl edges after an arm", $realtime / 1000.0, edges);
+      write_register(ADDR_SNAPSHOT_CONTROL, arm_word(3, 1'b0));
+      if (edges == 2) @(negedge clk_ctrl);
+      dsp_request = 1'b1;
+      #1000;
+      status(value);
+      if (edges == 1)
+        check(value[SNAPSHOT_STATUS_ARMED_LSB] && !value[SNAPSHOT_STATUS_ABORTED_LSB],
+              $sformatf("arm one edge before the reset is kept, status 0x%08x", value));
+      else
+        check(!value[SNAPSHOT_STATUS_ARMED_LSB] && value[SNAPSHOT_STATUS_ABORTED_LSB],
+              $sformatf("arm two edges before the reset is abandoned, status 0x%08x", value));
+      @(negedge clk_ctrl);
+      dsp_request = 1'b0;
+      #1000;
+    end
+    write_register(ADDR_SNAPSHOT_CONTROL, arm_word(5, 1'b1));
+    wait_done(400.0, value);
+
     // dsp reset after done keeps the result
     $display("[%0.1f us] dsp reset after done", $realtime / 1000.0);
     @(negedge clk_ctrl);
