@@ -382,15 +382,18 @@ clip flags. A write lands one dsp cycle after its accept, before the done report
 
 Report channel. dsp sends its current state (arm id, capturing, done, clipped, gap, first
 index) on a second held bus when the capture starts and when it ends. A new take drops a report
-that has not left. ctrl takes a report only if its id is the current one and the arm has been
-sent, so a report of a replaced arm is dropped. While ``dsp_in_reset`` is high, ctrl follows
+that has not left. ctrl first copies the held bus into a plain register, so that every crossing
+net ends at a flip-flop under the bus name that the crossing table matches, and acts on the copy
+one cycle later. It acts only if the id is the current one and the arm has been sent, so a report
+of a replaced arm is dropped. While ``dsp_in_reset`` is high, ctrl follows
 the request toggle without taking it, which re-aligns the channel with the reset dsp side. The
 same cycle of ``dsp_in_reset`` ends a capture that has been sent, with aborted, and an arm write
 in the cycle of a report wins, because its assignments come last.
 
 From the sample on the tap to the status in ctrl there are three dsp edges (both select steps
-and the accept), one more to launch the report, and three ctrl edges, at most 97.5 ns. The
-interrupt status follows one ctrl cycle later.
+and the accept), one more to launch the report, and four ctrl edges (two synchronizer flops, the
+copy and the status), at most 117.5 ns. The interrupt status follows one ctrl cycle later, at most
+137.5 ns after the sample.
 
 ``capture_in_reset`` is the sequencer's ``reset_capture``, which is high for a host capture
 reset and for a clock loss.
@@ -517,7 +520,7 @@ model of the clip and covers:
 - a re-arm during a capture, and 2,000 window reads during a capture,
 - a dsp reset during a capture (aborted, no done, no resumption), an arm in the first ctrl cycle
   after a dsp reset, a dsp reset one ctrl edge after an arm (kept) and two edges after it
-  (abandoned), and a dsp reset after done (result kept),
+  (abandoned), and two dsp resets after done (result kept, no capture follows),
 - capture_reset and index_gap, and their clearing by the next arm,
 - an arm in the cycle of a done report, and an arm while a done report of the previous arm is in
   flight.

@@ -118,30 +118,37 @@ module snapshot
     if (launch) arm_bus <= arm_next;
 
   // REPORT CHANNEL FROM DSP
+  // The held bus is taken into a plain register before any logic, so that every crossing net
+  // ends at a flip-flop and keeps the bus name for the crossing check.
   logic    report_request;                         // dsp side
   report_t report_bus;                             // dsp side, held
   logic    report_request_ctrl;
   logic    report_acknowledge;
-  logic    report_arrived;
+  logic    report_arrived;                         // report holds a new copy
   report_t report;
 
   cdc_sync sync_report_request (
     .clk(clk_ctrl), .rst(rst_ctrl), .d(report_request), .q(report_request_ctrl)
   );
 
-  assign report_arrived = report_request_ctrl != report_acknowledge && !dsp_in_reset;
-  assign report = report_bus;
-
   always_ff @(posedge clk_ctrl or posedge rst_ctrl)
-    if (rst_ctrl) report_acknowledge <= 1'b0;
-    else          report_acknowledge <= report_request_ctrl;
+    if (rst_ctrl) begin
+      report_acknowledge <= 1'b0;
+      report_arrived <= 1'b0;
+    end else begin
+      report_acknowledge <= report_request_ctrl;
+      report_arrived <= report_request_ctrl != report_acknowledge && !dsp_in_reset;
+    end
+
+  always_ff @(posedge clk_ctrl)
+    if (report_request_ctrl != report_acknowledge) report <= report_bus;
 
   // CONTROL
   // An arm write outranks a report in the same cycle, and a report of any earlier arm is dropped
   // by its id.
   logic report_current;
 
-  assign report_current = report_arrived && report.id == arm_id && (sent || capturing)
+  assign report_current = report_arrived && !dsp_in_reset && report.id == arm_id && (sent || capturing)
                           && (report.capturing || report.done);
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin

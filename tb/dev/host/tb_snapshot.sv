@@ -187,9 +187,12 @@ module tb_snapshot;
   always @(posedge clk_ctrl)
     if (bus_write && bus_address == ADDR_SNAPSHOT_CONTROL && bus_write_data[SNAPSHOT_CONTROL_ARM_LSB]) write_time = $realtime;
 
+  // Measured over the tap loop only, where no reset delays an arm
+  bit measuring = 0;
+
   always @(posedge dut.take) begin
     take_time = $realtime;
-    if (take_time - write_time > worst_arm_ns) worst_arm_ns = take_time - write_time;
+    if (measuring && take_time - write_time > worst_arm_ns) worst_arm_ns = take_time - write_time;
   end
 
   initial begin
@@ -234,7 +237,7 @@ module tb_snapshot;
     check(value[31:16] == 16'd3000, $sformatf("first index %0d is SNAPSHOT_START", value[31:16]));
     check(done_events == events_before + 1, "one done event");
     check_window(0, 16'd3000, 1, "composite from index 3000, every word");
-    worst_arm_ns = 0.0;
+    measuring = 1;
 
     // Every tap, immediate
     for (int tap = 1; tap < TAPS; tap++) begin
@@ -249,6 +252,8 @@ module tb_snapshot;
       check(done_events == events_before + 1, $sformatf("tap %0d one done event", tap));
       check_window(tap, value[31:16], tap == 6 ? 1 : 61, $sformatf("tap %0d", tap));
     end
+
+    measuring = 0;
 
     // Reserved taps
     $display("[%0.1f us] reserved taps", $realtime / 1000.0);
@@ -338,17 +343,26 @@ module tb_snapshot;
     write_register(ADDR_SNAPSHOT_CONTROL, arm_word(5, 1'b1));
     wait_done(400.0, value);
 
-    // dsp reset after done keeps the result
-    $display("[%0.1f us] dsp reset after done", $realtime / 1000.0);
-    @(negedge clk_ctrl);
-    dsp_request = 1'b1;
-    #3000;
-    @(negedge clk_ctrl);
-    dsp_request = 1'b0;
-    #3000;
-    status(value);
-    check(value[SNAPSHOT_STATUS_DONE_LSB] && !value[SNAPSHOT_STATUS_ABORTED_LSB], "done kept through a dsp reset");
-    check_window(5, value[31:16], 1, "tap 5 window kept through a dsp reset");
+    // dsp reset after done keeps the result, with the arm toggle at either value
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0.1f us] dsp reset after done, arm toggle %0d", $realtime / 1000.0, dut.arm_request);
+      @(negedge clk_ctrl);
+      dsp_request = 1'b1;
+      #3000;
+      @(negedge clk_ctrl);
+      dsp_request = 1'b0;
+      #3000;
+      status(value);
+      check(value[SNAPSHOT_STATUS_DONE_LSB] && !value[SNAPSHOT_STATUS_ABORTED_LSB], "done kept through a dsp reset");
+      #250000;
+      status(value);
+      check(value[SNAPSHOT_STATUS_DONE_LSB] && !value[SNAPSHOT_STATUS_CAPTURING_LSB], "no capture after the reset");
+      check_window(round == 0 ? 5 : 1, value[31:16], 1, "window kept through a dsp reset");
+      if (round == 0) begin
+        write_register(ADDR_SNAPSHOT_CONTROL, arm_word(1, 1'b1));
+        wait_done(400.0, value);
+      end
+    end
 
     // Capture reset and an index gap during a capture
     $display("[%0.1f us] capture reset and index gap", $realtime / 1000.0);
@@ -403,7 +417,7 @@ module tb_snapshot;
     check(value[SNAPSHOT_STATUS_DONE_LSB] && done_events == events_before + 1, "the arm after the late report completes once");
     check_window(6, value[31:16], 1, "tap 6 after the late report");
 
-    $display("Arm reached dsp at most %0.1f ns after its write", worst_arm_ns);
+    $display("Arm reached dsp at most %0.1f ns after its write, over the tap loop", worst_arm_ns);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end
