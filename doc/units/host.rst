@@ -209,7 +209,8 @@ Counters
 
 Counters live in ``counter_bank``, 64 words of distributed RAM (32 TRELLIS_DPR16X4) addressed by
 the low six address bits of 0x0100 to 0x013F. The words were first kept in a DP16KD, which the
-snapshot needs, and the move costs about 300 logic cells. A single engine serves them in a loop.
+snapshot needs, and the move costs 298 logic cells and 32 flip-flops (1,267 to 1,565 cells
+packed alone). A single engine serves them in a loop.
 Each cycle it either serves a host read, clears one counter after a host write, updates the
 counter under the scan pointer, or moves the pointer on. The RAM's read register is followed by a
 second register before anything uses it. That register was added while the words were in the
@@ -401,15 +402,18 @@ clip flags. A write lands one dsp cycle after its accept, before the done report
 
 Report channel. dsp sends its current state (arm id, capturing, done, clipped, gap, first
 index) on a second held bus when the capture starts and when it ends. A new take drops a report
-that has not left. ctrl takes a report only if its id is the current one and the arm has been
-sent, so a report of a replaced arm is dropped. While ``dsp_in_reset`` is high, ctrl follows
+that has not left. ctrl first copies the held bus into a plain register, so that every crossing
+net ends at a flip-flop under the bus name that the crossing table matches, and acts on the copy
+one cycle later. It acts only if the id is the current one and the arm has been sent, so a report
+of a replaced arm is dropped. While ``dsp_in_reset`` is high, ctrl follows
 the request toggle without taking it, which re-aligns the channel with the reset dsp side. The
 same cycle of ``dsp_in_reset`` ends a capture that has been sent, with aborted, and an arm write
 in the cycle of a report wins, because its assignments come last.
 
 From the sample on the tap to the status in ctrl there are three dsp edges (both select steps
-and the accept), one more to launch the report, and three ctrl edges, at most 97.5 ns. The
-interrupt status follows one ctrl cycle later.
+and the accept), one more to launch the report, and four ctrl edges (two synchronizer flops, the
+copy and the status), at most 117.5 ns. The interrupt status follows one ctrl cycle later, at most
+137.5 ns after the sample.
 
 ``capture_in_reset`` is the sequencer's ``reset_capture``, which is high for a host capture
 reset and for a clock loss.
@@ -487,7 +491,8 @@ clk_capture         309 MHz or better                  316.8 MHz or better (targ
 clk_eth_tx, rx      231 MHz or better                  317.1 MHz or better (target 167)
 =================== ================================== ====================================
 
-Synthesized alone, the snapshot takes 525 LUT4, 22 CCU2C, 481 flip-flops and 12 DP16KD (687
+Synthesized alone, the snapshot takes 525 LUT4, 22 CCU2C, 481 flip-flops and 12 DP16KD, which
+pack to 583 logic cells (687
 LUT4 before its select was narrowed to bits 17:4 and the stage index), and the counter bank grew
 from 1,203 LUT4 and one DP16KD to 1,309 LUT4 and 32 DPR16X4. The LUT count, with the carry cells, is well above the 1,500 estimated for the host
 interface. The counter engine's multiplexers and pending counts, the 16 ``cdc_event``
@@ -539,7 +544,8 @@ model of the clip and covers:
 - reserved taps 9 to 15 and an all-ones write rejected,
 - a re-arm during a capture, and 2,000 window reads during a capture,
 - a dsp reset during a capture (aborted, no done, no resumption), an arm in the first ctrl cycle
-  after a dsp reset, and a dsp reset after done (result kept),
+  after a dsp reset, a dsp reset one ctrl edge after an arm (kept) and two edges after it
+  (abandoned), and two dsp resets after done (result kept, no capture follows),
 - capture_reset and index_gap, and their clearing by the next arm,
 - an arm in the cycle of a done report, and an arm while a done report of the previous arm is in
   flight.

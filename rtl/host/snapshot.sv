@@ -52,7 +52,7 @@ module snapshot
   // Written only by dsp and read only by ctrl, so the block has no fabric path between the clocks.
   (* ram_style = "block" *) logic [23:0] memory [DEPTH];
   logic                     write_enable;
-  logic [WINDOW_BITS-1:0] write_address;
+  logic [WINDOW_BITS-1:0]   write_address;
   logic [23:0]              write_data;
   logic [23:0]              array_data;
 
@@ -62,9 +62,7 @@ module snapshot
   always_ff @(posedge clk_ctrl)
     array_data <= memory[bus_address[WINDOW_BITS-1:0]];
 
-  // ================================================================================
   // CTRL SIDE
-  // ================================================================================
 
   // ADDRESS DECODE
   logic window_selected;
@@ -120,30 +118,37 @@ module snapshot
     if (launch) arm_bus <= arm_next;
 
   // REPORT CHANNEL FROM DSP
+  // The held bus is taken into a plain register before any logic, so that every crossing net
+  // ends at a flip-flop and keeps the bus name for the crossing check.
   logic    report_request;                         // dsp side
   report_t report_bus;                             // dsp side, held
   logic    report_request_ctrl;
   logic    report_acknowledge;
-  logic    report_arrived;
+  logic    report_arrived;                         // report holds a new copy
   report_t report;
 
   cdc_sync sync_report_request (
     .clk(clk_ctrl), .rst(rst_ctrl), .d(report_request), .q(report_request_ctrl)
   );
 
-  assign report_arrived = report_request_ctrl != report_acknowledge && !dsp_in_reset;
-  assign report = report_bus;
-
   always_ff @(posedge clk_ctrl or posedge rst_ctrl)
-    if (rst_ctrl) report_acknowledge <= 1'b0;
-    else          report_acknowledge <= report_request_ctrl;
+    if (rst_ctrl) begin
+      report_acknowledge <= 1'b0;
+      report_arrived <= 1'b0;
+    end else begin
+      report_acknowledge <= report_request_ctrl;
+      report_arrived <= report_request_ctrl != report_acknowledge && !dsp_in_reset;
+    end
+
+  always_ff @(posedge clk_ctrl)
+    if (report_request_ctrl != report_acknowledge) report <= report_bus;
 
   // CONTROL
   // An arm write outranks a report in the same cycle, and a report of any earlier arm is dropped
   // by its id.
   logic report_current;
 
-  assign report_current = report_arrived && report.id == arm_id && (sent || capturing)
+  assign report_current = report_arrived && !dsp_in_reset && report.id == arm_id && (sent || capturing)
                           && (report.capturing || report.done);
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
@@ -267,9 +272,7 @@ module snapshot
   assign read_valid = register_valid || window_valid;
   assign read_data = window_valid ? window_data : register_data;
 
-  // ================================================================================
   // DSP SIDE
-  // ================================================================================
 
   // ARM ARRIVAL
   logic arm_request_dsp;
