@@ -27,6 +27,7 @@ def main():
             rows.append({
                 "name": row["crossing"],
                 "fanout": row["source_clock"] == row["destination_clock"],
+                "through_registers": (row.get("through") or "") == "register",
                 "source": re.compile(row["source_clock"]),
                 "destination": re.compile(row["destination_clock"]),
                 "net": re.compile(row["net"]),
@@ -38,18 +39,28 @@ def main():
 
     problems = []
     crossings = 0
-    fanouts = [row for row in rows if row["fanout"]]
-    for net in nets:
-        source = clock_of(net.get("event"))
-        if not source or source == "<async>":
-            continue
-        launch = (net["net"], net.get("driver", ""))
 
-        # A reset fan-out row bounds every endpoint of its nets in the source clock itself. A net
-        # that leaves a global buffer has no routed delay in the report, so it fails the row.
-        for row in fanouts:
-            if not row["source"].search(source) or not any(row["net"].search(name) for name in launch):
-                continue
+    # RESET FAN-OUTS
+    # A fan-out row bounds every endpoint of its nets in the source clock itself. With through=register
+    # it also takes the nets of the registers that its nets feed on a data input, which are the legs of
+    # a registered reset tree whose names the packer chooses. A net that leaves a global buffer has no
+    # routed delay in the report, so it fails the row.
+    for row in (row for row in rows if row["fanout"]):
+        matched = {}
+        for net in nets:
+            source = clock_of(net.get("event"))
+            if source and row["source"].search(source) and \
+                    any(row["net"].search(name) for name in (net["net"], net.get("driver", ""))):
+                matched[net["net"]] = net
+        if row["through_registers"]:
+            legs = {endpoint["cell"] for net in matched.values() for endpoint in net.get("endpoints", [])
+                    if endpoint.get("port") in ("M", "DI")}
+            for net in nets:
+                if net.get("driver") in legs and clock_of(net.get("event")):
+                    matched[net["net"]] = net
+        row["nets"] = len(matched)
+        for net in matched.values():
+            source = clock_of(net.get("event"))
             if net.get("port") == "CLKO":
                 problems.append(f"{row['name']}: net {net['net']} leaves global buffer {net.get('driver')}, "
                                 f"whose line has no routed delay")
@@ -63,6 +74,12 @@ def main():
                     problems.append(f"{row['name']}: net {net['net']} to {endpoint['cell']} routed {delay:.2f} ns, "
                                     f"bound {row['bound']:.2f} ns")
 
+    # CROSSINGS
+    for net in nets:
+        source = clock_of(net.get("event"))
+        if not source or source == "<async>":
+            continue
+        launch = (net["net"], net.get("driver", ""))
         for endpoint in net.get("endpoints", []):
             destination = clock_of(endpoint.get("event"))
             if not destination or destination == "<async>" or destination == source:
@@ -86,7 +103,9 @@ def main():
     for row in rows:
         if row["seen"] == 0:
             problems.append(f"{row['name']}: listed but not found in the routed design")
-        print(f"{row['name']:32s} {row['seen']:4d} endpoints, worst {row['worst']:6.2f} ns, bound {row['bound']:6.2f} ns")
+        nets_text = f" on {row['nets']} nets" if row["fanout"] else ""
+        print(f"{row['name']:32s} {row['seen']:4d} endpoints{nets_text}, worst {row['worst']:6.2f} ns, "
+              f"bound {row['bound']:6.2f} ns")
     print(f"{crossings} crossing endpoints in the routed design")
     for problem in problems:
         print(f"problem: {problem}")

@@ -349,6 +349,25 @@ RESET_CONTROL bits act on top of the sequencer.
   edge, about 3 us into the transfer at 8 MHz. A read started right after the write therefore
   sees pending only from a MAC that stays busy for more than about 3 us after the read starts.
 
+MDIO master
+-----------
+
+``mdio_master`` holds MDIO_COMMAND, MDIO_STATUS and PHY_CONTROL, the frame engine and the
+power-on PHY reset that the top level had before. The frame, the register rules, the reset
+behaviour and the pin timing are specified in *Crosslink receiver interface*, section *MDIO
+master*. The engine is a 63-bit shift register loaded from the written word with the preamble
+and header, a phase counter of 24 ctrl cycles and a slot counter of 66.
+
+- ``mdc``, ``mdio_out`` and ``mdio_drive`` are flops with an asynchronous reset, so a ctrl reset
+  drops MDC, releases MDIO and lowers ``phy_reset_n`` without a clock.
+- MDIO changes on the ctrl edge that lowers MDC. ``mdio_drive`` falls at the end of slot 45 on a
+  read and at the end of slot 63 on a write.
+- ``mdio_in`` is taken straight from the pin at phase 10 of slots 48 to 63, two cycles before
+  MDC rises, and copied to read_data at the end of slot 63.
+- The PHY reset counter runs 2^20 cycles after ``rst_ctrl``, and ``phy_reset_n`` is a flop of
+  its top bit and of PHY_CONTROL.reset.
+- A write to MDIO_COMMAND while busy changes nothing but MDIO_STATUS.rejected.
+
 LEDs and interrupt
 ------------------
 
@@ -418,7 +437,14 @@ clk_eth_tx, rx      231 MHz or better (target 167)
 The LUT count, with the carry cells, is about 21 % above the 1,500 estimated for the host interface. The counter
 engine's multiplexers and pending counts and the 16 ``cdc_event`` accumulators are the largest
 parts. ``make -C tb/dev/host crossings`` checks in the synthesized netlist that each of the 79
-synchronizer first stages is fed straight from a flop or a pin, never through logic.
+synchronizer first stages is fed straight from a flop or a pin, never through logic. It also
+follows the output of every flop that is set or reset asynchronously by anything other than a
+domain reset port (the five flops of the lock-loss chain) through logic, and fails when it
+reaches any flop other than a synchronizer first stage or the next flop of its own chain. On the
+RTL before the synchronized ``dsp_in_reset`` it failed with 153 such flops (16 in
+``cdc_handshake``, 16 in ``cdc_pulse``, 111 in ``counter_bank``, 6 in the FIFO hold-off, the
+INT_STATUS lock-loss bit, the counter RAM and two flops that only the cell library names), and
+it passes with none.
 
 Development testbench
 ---------------------
@@ -450,7 +476,21 @@ It covers:
   burst, with every ``demod_locked`` high and a deframer toggle at one. LOCK_LOSSES and
   FRAMES_OK must not change, REMOD_LATE may count only pulses sent out of reset, and both
   count as a clock loss,
-- the deferred eth_tx reset and a withdrawn request.
+- the deferred eth_tx reset and a withdrawn request,
+- the MDIO registers through the SPI bus with the PHY pins left open.
+
+``make -C tb/dev/host mdio`` runs ``tb_mdio``, which drives ``mdio_master`` on its register bus
+against a clause 22 PHY model. The model answers at address 3, drives read data 0 to 300 ns after
+each MDC rise (random, then fixed at 300 ns), and sees the pins through 6 ns of output delay,
+1.5 ns more on MDIO than on MDC, and 4 ns of input delay. Its 40 checks cover a read in the first
+cycle after reset, reads of seven registers and of an absent PHY (0xFFFF), writes and their
+read-back, busy and the frame length, a write while busy and starts with operation 0 and 3,
+PHY_CONTROL, the power-on PHY reset with a shortened counter, a ctrl reset in the middle of a
+read (MDC low, MDIO released and ``phy_reset_n`` low at once) and a read after it. Over every
+frame it checks a preamble of 32 ones, MDC period and phases of at least 400 and 160 ns, setup
+and hold of at least 10 ns at the PHY, and that the master and the PHY never drive together. It
+measures an MDC period of 480 ns with 240 ns phases, and 238.5 ns of setup and 241.5 ns of hold
+at the PHY.
 
 Run with ``+sclk_half_ns=30`` (16.7 MHz), the reads come back shifted by one bit and the
 testbench fails, as it should.

@@ -101,10 +101,34 @@ Every domain reset is active high, asserted asynchronously and released on the s
 
 Capture logic and dsp logic are also held until their shadow configuration has been reloaded (``capture_config_loaded``, ``dsp_config_loaded``), so they never run on values from before the reset. The crossings in the host block and the sample FIFO use the plain domain resets.
 
+The dsp hold (``u_dsp_hold``, a ``reset_tree``) is a two-flop synchronizer followed by 29 leg registers. Every leg is set asynchronously by the synchronizer's input and released one dsp cycle after the synchronizer, so the whole dsp domain leaves the hold on one edge, one cycle later than the single global line that it replaces. The legs are numbered as follows, and ``receiver_core`` takes legs 3 to 28 as its ``rst`` vector.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leg
+     - Reset inputs
+   * - 0 (``dsp_hold``)
+     - sample FIFO read side
+   * - 1
+     - correction
+   * - 2
+     - link layer, dsp side (deframers and descriptor path)
+   * - 3 + 3 x link + pass - 1
+     - demodulator of that link and pass
+   * - 15 + link
+     - estimator of that link
+   * - 19 + 4 x (stage - 1) + link
+     - remodulator of that link and stage
+   * - 27 + stage - 1
+     - subtractor of that stage
+
+A leg drives one unit's reset inputs over the general routing, so every part of the release has a routed delay in the dsp clock, and ``flow/check_crossings.py`` bounds it with the other domains' reset nets.
+
 ctrl must know of every term of a domain reset, because it ignores the crossings from a domain only while it sees that domain in reset. A term that ctrl does not see clears the source toggles, handshake requests and status levels behind its back, and ctrl counts the changes as events. We keep to this rule as follows:
 
 - ``rst_capture`` has no term besides the ctrl request and ``rst_ctrl``.
-- ``rst_dsp`` has the PLL_ADC lock as a third term. The reset sequencer catches a lock loss asynchronously and holds it for five ctrl cycles after lock returns, and ctrl's view of the dsp reset (``dsp_in_reset``) is the dsp request or that held loss. The host unit document gives the timing.
+- ``rst_dsp`` has the PLL_ADC lock as a third term. The reset sequencer catches a lock loss asynchronously and holds it for five ctrl cycles after lock returns, and ctrl's view of the dsp reset (``dsp_in_reset``) is the dsp request or that held loss after a two-flop synchronizer. The dsp crossings into ctrl have four stages, so a source cleared by the lock loss arrives after the view. The host unit document gives the timing.
 - A new term in any domain reset must be added to ctrl's view in the same way.
 
 Without the held loss, a PLL_ADC lock loss with the DCO running counts one lock loss for every locked demodulator and a frame on a link whose toggle is at one, and a 5 ns lock glitch does the same without being recorded as a clock loss. The host development testbench (``make -C tb/dev/host sim``) then fails 27 checks, and none with it.
@@ -240,10 +264,10 @@ Ports
      - RGMII receive, not used in this image
    * - mdc, mdio
      - out, inout
-     - MDIO, held low and released in this image
+     - MDIO master in the host block. The top level turns ``mdio_out`` and ``mdio_drive`` into the tristate output of the MDIO pin and returns the pin as ``mdio_in``
    * - phy_reset_n
      - out
-     - PHY reset, low for 2^20 ctrl cycles after every ctrl reset
+     - PHY reset from the host block, low for 2^20 ctrl cycles after every ctrl reset and while PHY_CONTROL.reset is set
 
 Floorplan intent
 ----------------
