@@ -423,20 +423,22 @@ domain clocks plus a third.
 =================== ============================================================
 Item                Result
 =================== ============================================================
-LUT4                1,490, plus 162 CCU2C (324 LUT4 equivalents)
-TRELLIS_COMB        1,944 after packing (nextpnr)
-Flip-flops          2,156
+LUT4                1,644, plus 183 CCU2C (366 LUT4 equivalents)
+TRELLIS_COMB        2,156 after packing (nextpnr)
+Flip-flops          2,480
 DP16KD              1 (counters)
 MULT18X18D          0
-clk_ctrl            100.4 to 109.0 MHz over seeds 1 to 4 (target 67)
-clk_dsp             237 MHz or better (target 107)
-clk_capture         309 MHz or better (target 160)
-clk_eth_tx, rx      231 MHz or better (target 167)
+clk_ctrl            133.0 to 137.1 MHz over seeds 1 to 4 (target 67)
+clk_dsp             248 MHz or better (target 107)
+clk_capture         387 MHz or better (target 160)
+clk_eth_tx, rx      266 MHz or better (target 167)
 =================== ============================================================
 
-The LUT count, with the carry cells, is about 21 % above the 1,500 estimated for the host interface. The counter
+The LUT count, with the carry cells, is about 34 % above the 1,500 estimated for the host interface. The counter
 engine's multiplexers and pending counts and the 16 ``cdc_event`` accumulators are the largest
-parts. ``make -C tb/dev/host crossings`` checks in the synthesized netlist that each of the 79
+parts. The MDIO master alone synthesizes to 167 LUT4s, 21 CCU2C and 194 flip-flops. Before the counter RAM had its
+output register, the same runs gave clk_ctrl 100.4 to 109.0 MHz with 1,490 LUT4s, 162 CCU2C and
+2,156 flip-flops, without the MDIO master and with two-stage dsp crossings. ``make -C tb/dev/host crossings`` checks in the synthesized netlist that each of the 79
 synchronizer first stages is fed straight from a flop or a pin, never through logic. It also
 follows the output of every flop that is set or reset asynchronously by anything other than a
 domain reset port (the five flops of the lock-loss chain) through logic, and fails when it
