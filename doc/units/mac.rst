@@ -310,8 +310,9 @@ datagram.
 Not built
 ---------
 
-The MDIO master is not built. Receive frames other than ARP requests are dropped after the
-check, and no receive counters exist.
+The MDIO master is built in the host interface instead, because its registers and the PHY reset
+live in ctrl (unit section *Host interface*). Receive frames other than ARP requests are dropped
+after the check, and no receive counters exist.
 
 Simulation models
 -----------------
