@@ -82,15 +82,20 @@ def main():
         launch = (net["net"], net.get("driver", ""))
         for endpoint in net.get("endpoints", []):
             destination = clock_of(endpoint.get("event"))
-            if not destination or destination == "<async>" or destination == source:
+            if not destination or destination == "<async>":
                 continue
-            crossings += 1
             delay = max(endpoint["delay"])
             # Packed cell and net names follow whichever signal the packer met first, so a row can match
             # the launching net or register, and the endpoint cell, each by its own pattern.
             found = [row for row in rows if not row["fanout"]
                      and row["source"].search(source) and row["destination"].search(destination)
                      and any(row["net"].search(name) for name in launch) and row["endpoint"].search(endpoint["cell"])]
+            # The report labels a net that two clocks launch with one of them only. A listed crossing
+            # net that it labels with the destination clock is still bounded by its row.
+            if destination == source:
+                if not found:
+                    continue
+            crossings += 1
             if not found:
                 problems.append(f"unlisted crossing {source} -> {destination}: net {net['net']} to {endpoint['cell']} ({delay:.2f} ns)")
                 continue
