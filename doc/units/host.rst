@@ -478,8 +478,10 @@ It covers:
   burst, with every ``demod_locked`` high and a deframer toggle at one. LOCK_LOSSES and
   FRAMES_OK must not change, REMOD_LATE may count only pulses sent out of reset, and both
   count as a clock loss,
-- the deferred eth_tx reset and a withdrawn request,
-- the MDIO registers through the SPI bus with the PHY pins left open.
+- the deferred eth_tx reset and a withdrawn request.
+
+It does not exercise the MDIO registers. The host unit testbench checks their reset values and
+access through the SPI bus with the PHY pins left open.
 
 ``make -C tb/dev/host mdio`` runs ``tb_mdio``, which drives ``mdio_master`` on its register bus
 against a clause 22 PHY model. The model answers at address 3, drives read data 0 to 300 ns after
