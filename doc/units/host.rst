@@ -385,7 +385,7 @@ both domains when dsp leaves reset. A pending record stays pending through the r
 sample watched after a take is the one that the first select step loads at the edge after the
 take, and two settle cycles keep the previous tap out of the comparison.
 
-================================================ =============== ================
+================================================ =============== =========
 Step, after the ctrl edge W where the write acts dsp edge        Time after W
 ================================================ =============== ================
 Toggle launched                                  none            20 ns
@@ -417,6 +417,25 @@ copy and the status), at most 117.5 ns. The interrupt status follows one ctrl cy
 
 ``capture_in_reset`` is the sequencer's ``reset_capture``, which is high for a host capture
 reset and for a clock loss.
+=======
+MDIO master
+-----------
+
+``mdio_master`` holds MDIO_COMMAND, MDIO_STATUS and PHY_CONTROL, the frame engine and the
+power-on PHY reset that the top level had before. The frame, the register rules, the reset
+behaviour and the pin timing are specified in *Crosslink receiver interface*, section *MDIO
+master*. The engine is a 63-bit shift register loaded from the written word with the preamble
+and header, a phase counter of 24 ctrl cycles and a slot counter of 66.
+
+- ``mdc``, ``mdio_out`` and ``mdio_drive`` are flops with an asynchronous reset, so a ctrl reset
+  drops MDC, releases MDIO and lowers ``phy_reset_n`` without a clock.
+- MDIO changes on the ctrl edge that lowers MDC. ``mdio_drive`` falls at the end of slot 45 on a
+  read and at the end of slot 63 on a write.
+- ``mdio_in`` is taken straight from the pin at phase 10 of slots 48 to 63, two cycles before
+  MDC rises, and copied to read_data at the end of slot 63.
+- The PHY reset counter runs 2^20 cycles after ``rst_ctrl``, and ``phy_reset_n`` is a flop of
+  its top bit and of PHY_CONTROL.reset.
+- A write to MDIO_COMMAND while busy changes nothing but MDIO_STATUS.rejected.
 
 LEDs and interrupt
 ------------------
@@ -477,7 +496,10 @@ domain clocks plus a third. The snapshot column is the current RTL, run on seeds
 Out of context the taps are ports, so the routes from the subtractors across the die are not in
 these figures.
 
-=================== ================================== ====================================
+=================== ================================== =============================
+The table above was run before the MDIO master and the four-stage dsp crossings. The host
+interface with those and the counter RAM output register, but without the snapshot, gave:
+
 Item                Without snapshot, counters in EBR  With snapshot, counters in LUT RAM
 =================== ================================== ====================================
 LUT4                1,490, plus 162 CCU2C              2,137, plus 177 CCU2C and 32 DPR16X4
@@ -499,6 +521,36 @@ interface. The counter engine's multiplexers and pending counts, the 16 ``cdc_ev
 accumulators and the snapshot's tap select are the largest parts. ``make -C tb/dev/host
 crossings`` checks in the synthesized netlist that each of the 83 synchronizer first stages is fed
 straight from a flop or a pin, never through logic.
+=======
+=================== ============================================================
+Item                Result
+=================== ============================================================
+LUT4                1,644, plus 183 CCU2C (366 LUT4 equivalents)
+TRELLIS_COMB        2,156 after packing (nextpnr)
+Flip-flops          2,480
+DP16KD              1 (counters)
+MULT18X18D          0
+clk_ctrl            133.0 to 137.1 MHz over seeds 1 to 4 (target 67)
+clk_dsp             248 MHz or better (target 107)
+clk_capture         387 MHz or better (target 160)
+clk_eth_tx, rx      266 MHz or better (target 167)
+=================== ============================================================
+
+The LUT count, with the carry cells, is about 34 % above the 1,500 estimated for the host interface. The counter
+engine's multiplexers and pending counts and the 16 ``cdc_event`` accumulators are the largest
+parts. The MDIO master alone synthesizes to 167 LUT4s, 21 CCU2C and 194 flip-flops. Before the counter RAM had its
+output register, the same runs gave clk_ctrl 100.4 to 109.0 MHz with 1,490 LUT4s, 162 CCU2C and
+2,156 flip-flops, without the MDIO master and with two-stage dsp crossings. ``make -C tb/dev/host crossings`` checks in the synthesized netlist that each of the 79
+synchronizer first stages is fed straight from a flop or a pin, never through logic. It also
+follows the output of every flop that is set or reset asynchronously by anything other than a
+domain reset port (the five flops of the lock-loss chain) through logic, and fails when it
+reaches any flop other than a synchronizer first stage or the next flop of its own chain. On the
+RTL before the synchronized ``dsp_in_reset`` it failed with 153 such flops (16 in
+``cdc_handshake``, 16 in ``cdc_pulse``, 111 in ``counter_bank``, 6 in the FIFO hold-off, the
+INT_STATUS lock-loss bit, the counter RAM and two flops that only the cell library names), and
+it passes with none.
+
+The host interface with both has not been timed alone.
 
 Development testbench
 ---------------------
@@ -555,6 +607,22 @@ within the 45 ns of the table in Snapshot). Each of three changes to ``snapshot.
 no settle cycles (the first word of a tap holds the previous tap), no hold of the arm toggle
 during a dsp reset (the old arm is delivered again and overwrites a finished window), and no id
 check on reports (a late done report of a replaced arm sets done).
+
+It does not exercise the MDIO registers. The host unit testbench checks their reset values and
+access through the SPI bus with the PHY pins left open.
+
+``make -C tb/dev/host mdio`` runs ``tb_mdio``, which drives ``mdio_master`` on its register bus
+against a clause 22 PHY model. The model answers at address 3, drives read data 0 to 300 ns after
+each MDC rise (random, then fixed at 300 ns), and sees the pins through 6 ns of output delay,
+1.5 ns more on MDIO than on MDC, and 4 ns of input delay. Its 40 checks cover a read in the first
+cycle after reset, reads of seven registers and of an absent PHY (0xFFFF), writes and their
+read-back, busy and the frame length, a write while busy and starts with operation 0 and 3,
+PHY_CONTROL, the power-on PHY reset with a shortened counter, a ctrl reset in the middle of a
+read (MDC low, MDIO released and ``phy_reset_n`` low at once) and a read after it. Over every
+frame it checks a preamble of 32 ones, MDC period and phases of at least 400 and 160 ns, setup
+and hold of at least 10 ns at the PHY, and that the master and the PHY never drive together. It
+measures an MDC period of 480 ns with 240 ns phases, and 238.5 ns of setup and 241.5 ns of hold
+at the PHY.
 
 Run with ``+sclk_half_ns=30`` (16.7 MHz), the reads come back shifted by one bit and the
 testbench fails, as it should.
