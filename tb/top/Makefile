@@ -195,3 +195,85 @@ coverage: $(COVERAGE_SIM)
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/coverage $(BUILD)/run $(EVIDENCE_DIR)
+
+# RESETS, FIRST-CYCLE ACCESSES AND MDIO
+# ctrl_reset needs the link to reacquire after reset_n, so it runs on the long case. The MDIO runs keep the DCO
+# stopped, so only ctrl and the Ethernet clocks run through their two 21 ms PHY resets.
+ACCESS_EVENTS := ctrl_reset eth_tx_hold eth_rx_cut
+ctrl_reset: EVENT_CASE := top_events
+eth_tx_hold eth_rx_cut: EVENT_CASE := top_ci
+MDIO_RUNS := mdio_stub mdio
+CI_TARGETS += $(ACCESS_EVENTS) $(MDIO_RUNS)
+
+.PHONY: $(ACCESS_EVENTS) mdio_stub mdio evidence_access
+
+$(SIM) $(COVERAGE_SIM): tb_host_access.svh phy_mdio.svh tb_mdio.svh tb_snapshot.svh
+
+$(ACCESS_EVENTS): $(BINARY) $(BUILD)/cases/top_events/datagrams.txt $(BUILD)/cases/top_ci/datagrams.txt
+	$(call run_case,$(EVENT_CASE),$@,+event=$@)
+
+mdio_stub: MDIO_TEST := stub
+mdio: MDIO_TEST := master
+
+mdio_stub mdio: $(BINARY)
+	mkdir -p $(RUNS)/$@
+	cd $(RUNS)/$@ && set -o pipefail && TB_COVERAGE_FILE=$(RUNS)/$@/coverage.dat \
+	  $(BINARY) +registers_only +mdio_test=$(MDIO_TEST) +run_us=60000 | tee run.log | grep -v '^\['
+
+# The composite and reset snapshot runs drive marker codes and need no case. The residual run is the CI case
+# without its error and dsp reset, so the internal taps are compared over the whole capture.
+SNAPSHOT_RUNS := snapshot snapshot_reset snapshot_residual
+CI_TARGETS += $(SNAPSHOT_RUNS)
+
+.PHONY: $(SNAPSHOT_RUNS)
+
+snapshot: SNAPSHOT_TEST := composite
+snapshot_reset: SNAPSHOT_TEST := reset
+
+snapshot snapshot_reset: $(BINARY)
+	mkdir -p $(RUNS)/$@
+	cd $(RUNS)/$@ && set -o pipefail && TB_COVERAGE_FILE=$(RUNS)/$@/coverage.dat \
+	  $(BINARY) +registers_only +snapshot_test=$(SNAPSHOT_TEST) +run_us=60000 | tee run.log | grep -v '^\['
+
+snapshot_residual: $(BINARY) $(BUILD)/cases/top_ci/datagrams.txt
+	$(call run_case,top_ci,$@,+snapshot_test=residual)
+
+# One bad input for each check above. Every run must fail with the named check.
+ACCESS_EVIDENCE_DIR := $(BUILD)/evidence_access
+
+evidence_access: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt $(BUILD)/cases/top_events/datagrams.txt
+	rm -rf $(ACCESS_EVIDENCE_DIR) && mkdir -p $(ACCESS_EVIDENCE_DIR)/ci $(ACCESS_EVIDENCE_DIR)/events
+	cd $(ACCESS_EVIDENCE_DIR)/ci && $(SIM) $(call case_args,top_ci) > find_start.log && test -s adc_start.txt
+	cd $(ACCESS_EVIDENCE_DIR)/events && $(SIM) $(call case_args,top_events) > find_start.log && test -s adc_start.txt
+	cd $(ACCESS_EVIDENCE_DIR) && echo +adc_start=$$(cat ci/adc_start.txt) $(call case_args,top_ci) > ci_args.txt
+	cd $(ACCESS_EVIDENCE_DIR) && echo +adc_start=$$(cat events/adc_start.txt) $(call case_args,top_events) > events_args.txt
+	cd $(ACCESS_EVIDENCE_DIR) && \
+	  { $(SIM) +event=capture_reset +first_access_at_reset $$(cat events_args.txt) > capture_first.log & \
+	    $(SIM) +event=dsp_reset +first_access_at_reset $$(cat events_args.txt) > dsp_first.log & \
+	    $(SIM) +event=ctrl_reset +skip_rewrite $$(cat events_args.txt) > ctrl.log & \
+	    $(SIM) +event=eth_tx_hold +eth_tx_release_early $$(cat ci_args.txt) > eth_tx.log & \
+	    $(SIM) +event=eth_rx_cut +cut_request_early $$(cat ci_args.txt) > eth_rx.log & \
+	    wait; } && \
+	  { $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_preamble=31 > preamble.log & \
+	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_period=380 > period.log & \
+	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_setup=5 > setup.log & \
+	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_setup=395 > hold.log & \
+	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +phy_corrupt_read > phy_data.log & \
+	    wait; }
+	cd $(ACCESS_EVIDENCE_DIR) && caught=0; total=0; \
+	  for bad in "capture_first:RESET_STATUS read from the first capture cycle" \
+	             "dsp_first:LOCK_STATUS read from the first dsp cycle" \
+	             "ctrl:configuration word 3 kept" \
+	             "eth_tx:leaves within 2.4 us of the eth_tx release" \
+	             "eth_rx:one ARP reply for the cut request" \
+	             "preamble:every MDIO frame has 32 preamble bits" \
+	             "period:MDC period at least 400 ns" \
+	             "setup:MDIO setup 10 ns and hold 10 ns at the PHY" \
+	             "hold:MDIO setup 10 ns and hold 10 ns at the PHY" \
+	             "phy_data:stub read of PHY 1 register 2"; do \
+	    log=$${bad%%:*}.log; name=$${bad#*:}; total=$$((total + 1)); \
+	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
+	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
+	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
+	  done; \
+	  echo "$$caught passed, $$((total - caught)) failed"; test $$caught -eq $$total

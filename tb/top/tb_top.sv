@@ -749,6 +749,8 @@ module tb_top;
           event_end = $realtime;
         end
 
+        "ctrl_reset", "eth_tx_hold", "eth_rx_cut": access_event();
+
         default: check(0, {"known event ", event_name});
       endcase
       writes_at_event_end = spi_writes;
@@ -785,7 +787,8 @@ module tb_top;
   end
 
   function automatic bit traffic_event();
-    return event_name != "" && event_name != "eth_tx_reset" && event_name != "eth_rx_reset";
+    return event_name != "" && event_name != "eth_tx_reset" && event_name != "eth_rx_reset"
+           && event_name != "eth_tx_hold" && event_name != "eth_rx_cut";
   endfunction
 
   task automatic cut_taps(input string reason);
@@ -978,6 +981,7 @@ module tb_top;
               "capture, dsp and eth_tx not reset by eth_rx");
       end
     endcase
+    access_event_outcome();
   endtask
 
   // END OF RUN
@@ -1042,6 +1046,8 @@ module tb_top;
                     spi_setup_violations, spi_window_violations, spi_hold_ns, 2.0 * spi_half_ns - spi_setup_ns));
     $finish;
   endtask
+
+  `include "tb_host_access.svh"
 
   final tb_report(passed, failed);
 
