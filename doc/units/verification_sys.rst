@@ -151,6 +151,38 @@ times on this machine with the other targets running beside them, after a build 
      - ``top_ci``
      - host eth_rx reset with an ARP request during it and one in its first cycle after it
      - 148 to 157 s
+   * - ``ctrl_reset``
+     - ``top_events``
+     - ``reset_n`` for 1.9 us between datagrams with an SPI read cut, then the configuration again
+     - 292 s
+   * - ``eth_tx_hold``
+     - ``top_ci``
+     - host eth_tx reset from the gap until a frame has completed in the deframer
+     - 190 s
+   * - ``eth_rx_cut``
+     - ``top_ci``
+     - host eth_rx reset 0.3 us into an ARP request, and a request in its first cycle after it
+     - 188 s
+   * - ``mdio_stub``
+     - none
+     - the PHY model against a station in the testbench, DCO stopped
+     - 75 s
+   * - ``mdio``
+     - none
+     - the MDIO master against the PHY model, with ``reset_n`` in a frame, DCO stopped
+     - 191 s
+   * - ``snapshot``
+     - none
+     - composite captures against the driven codes, a read during a capture, a rejected tap, ``reset_n``
+     - 164 s
+   * - ``snapshot_reset``
+     - none
+     - dsp reset, capture reset and DCO stop in mid-capture, arms after them
+     - 80 s
+   * - ``snapshot_residual``
+     - ``top_ci``
+     - the CI case without its error and dsp reset, a stage 2 residual capture against the tap records
+     - 193 s
    * - ``spi_timing``
      - none
      - register read-back with 20 ns on every SPI line
@@ -172,6 +204,14 @@ times on this machine with the other targets running beside them, after a build 
      - ``top_ci``
      - five runs on bad inputs, each of which must fail
      - 252 s
+   * - ``evidence_access``
+     - ``top_ci``, ``top_events``
+     - ten runs on bad inputs for the reset, first-cycle and MDIO checks, each of which must fail
+     - 644 s, run beside the other checks
+   * - ``evidence_snapshot``
+     - ``top_ci``
+     - three runs with one expected snapshot word altered, each of which must fail
+     - 185 s
    * - ``coverage``
      -
      - ``scenarios`` and ``four_links`` on the coverage build, merged
@@ -248,15 +288,132 @@ no clock_lost) and the 18 configuration registers, which must be unchanged.
 The RGMII receive driver changes RXD and RX_CTL 2 ns after every RXC edge, as a PHY with the receive
 clock delay does.
 
-First cycle after a reset
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Domain resets and the first cycle after them
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At the pins we reach the first cycle after a reset for three domains. ctrl takes the ID read in its first
-cycle after ``reset_n``, eth_rx takes an ARP request whose first nibble is sampled in its first cycle
-after the host reset, and the first sample after every dsp restart is compared with the model. The
-first capture cycle after a capture reset always sees lane bits, and the code check covers what
-follows. A descriptor in the first eth_tx cycle cannot be timed from the pins, because the frames of
-the link arrive every 102.4 us, so that case is left to the MAC unit testbench.
+Every domain is reset alone while samples flow, the link is tracked and datagrams leave, and an access
+follows on the domain's first clock edge after its release. The testbench watches the release inside
+the DUT (``capture_hold``, ``dsp_hold``, ``rst_eth_tx``, ``rst_eth_rx`` and ``rst_ctrl``) and starts
+the access at the pins on the next edge of that domain's clock: an SPI transfer for ctrl registers, an
+ARP request on RGMII receive for eth_rx, and for eth_tx a datagram whose descriptor was already waiting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Target
+     - Traffic when the reset lands
+     - Access in the first cycle after it
+   * - capture, host
+     - ``capture_reset``
+     - samples and index running, link tracked, 9.2 us between datagrams
+     - SPI read of RESET_STATUS and LOCK_STATUS, capture and dsp shown running
+   * - dsp, host
+     - ``dsp_reset``, ``ci``
+     - as above, and in ``ci`` a datagram on the wire
+     - the same read, with LOCK_STATUS clear, and the first sample compared with the model
+   * - dsp, host
+     - ``snapshot_reset``
+     - a snapshot capture in progress
+     - snapshot arm, then a capture and a window read
+   * - eth_tx, host
+     - ``eth_tx_reset``
+     - request 1 us into a datagram, deferred to its end
+     - none, the reset ends between two frames
+   * - eth_tx, host
+     - ``eth_tx_hold``
+     - request in the gap, held until one frame has completed in the deframer
+     - the waiting descriptor must leave as a datagram within 2.4 us of the release
+   * - eth_rx, host
+     - ``eth_rx_reset``
+     - an ARP request sent during the reset
+     - ARP request whose first nibble is sampled on the first RXC edge, answered
+   * - eth_rx, host
+     - ``eth_rx_cut``
+     - reset lands 0.3 us into an ARP request, which must be dropped
+     - as above
+   * - ctrl, ``reset_n``
+     - ``ctrl_reset``
+     - gap between datagrams, with a 16-word SPI read cut by the reset
+     - SPI read of ID, then the registers at their reset values and a new configuration
+   * - ctrl, ``reset_n``
+     - ``mdio``
+     - an MDIO write frame at data bit 4
+     - MDIO read command, sent while the PHY is still held in reset
+   * - ADC clock loss
+     - ``dco_stop``, ``dco_gap``, ``snapshot_reset``
+     - as for the capture reset, and a snapshot capture in ``snapshot_reset``
+     - first sample after the recovery compared with the model, a new snapshot capture
+
+In ``capture_reset`` and ``dsp_reset`` the read starts on the first edge after ``capture_hold`` or
+``dsp_hold`` falls, and fails if the bus is still busy with the transfer that cleared the reset bit.
+``ctrl_reset`` raises CS_N while ``reset_n`` is low, as the master rules ask, checks spi_miso,
+rgmii_tx_ctl, rgmii_txd and phy_reset_n low and irq_n high every 19 ns of the 1.9 us pulse, and reads
+the 18 configuration registers and SCRATCH at their reset values after it. The host then writes
+SLOTS_PER_FRAME, MODE and DELAYS within 55 us of the release, well before the recovery releases dsp,
+followed by the Ethernet registers and INT_MASK. capture, dsp and eth_tx must each have been reset and
+the link must come back as after a dsp reset. In ``eth_tx_hold`` a second frame completing during the
+reset would fill both deframer halves and overflow the frame after it, as section *Reset of one domain
+alone* states, so the release follows the first completion by 10 us.
+
+MDIO
+~~~~
+
+``tb/top/phy_mdio.svh`` puts a PHY on mdc and mdio, with a pull-up on mdio. It answers at all 32
+addresses, each with 32 registers of 16 bits preset to 0x1140, 0x796D, 0x0022 and 0x1620 plus the
+address in registers 0 to 3 and zero above. It decodes clause 22 frames on the MDC rise, drives the
+second turnaround bit and the read data 300 ns after the MDC rise (the clause 22 maximum), releases
+mdio after the last data bit and stores a write after its last data bit. A frame whose MDC stops for
+100 periods is counted as cut and dropped. While phy_reset_n is low the PHY ignores MDC and holds its
+presets. It fails the run when, inside a frame:
+
+* an MDC period is below 400 ns or a phase below 160 ns, except a high phase that ``reset_n`` cuts,
+* mdio changes less than 10 ns before or after an MDC rise while the master drives it,
+* the preamble has fewer than 32 ones, or the start, opcode or write turnaround is wrong,
+* the master drives mdio while the PHY does.
+
+It also fails when phy_reset_n is high while ``reset_n`` is low, or rises other than 2^20 ctrl cycles
+(within 0.05 %, the oscillator drift of these runs) after a ctrl reset ends.
+
+``mdio_stub`` tries the model with a station in the testbench before the master existed: two preset
+reads and a write and read-back at four PHY addresses. ``mdio`` runs the same on the MDIO master
+through the registers and adds, in order: MDIO_STATUS clear and phy_reset_n low after power-on, read
+data kept through writes, MDIO_COMMAND read back with start as zero, busy during a frame, a write during
+a frame ignored with rejected set and the frame finished, operations 0 and 3 rejected without a frame,
+rejected cleared by the next command, PHY_CONTROL.reset on the pin and the PHY back at its presets,
+``reset_n`` at data bit 4 of a write (mdc low, mdio released, the write not stored), a read started in
+the first ctrl cycle after ``reset_n`` (66 MDC periods while the PHY is held in reset, 0xFFFF from the
+pull-up), PHY_CONTROL clear, and a write and read-back after the second PHY reset. Both runs keep the DCO
+stopped, so the datapath stays in reset and the two 21 ms PHY resets take little time.
+
+Snapshot
+~~~~~~~~
+
+``tb/top/tb_snapshot.svh`` keeps, while a capture may run, the value that the selected tap carries at
+every index, in the stored 12-bit form, and the driver sample that every index came from. ``snapshot``
+and ``snapshot_reset`` need no case. The driver then sends its marker codes all the time, so driver
+sample d carries I = d[11:0] and Q = d[23:12], and the marker of the first FIFO sample after every dsp
+restart names the driver sample of index 0. With GAIN at 0x1000, DC removal off and IQ_CORRECTION at 0,
+word n of a composite capture must equal the marker of its driver sample.
+
+* ``snapshot`` arms the composite at a start index 4,000 samples ahead and checks armed, then done with
+  no flag and the start as first_index, INT_STATUS.snapshot_done and irq_n, which rises again once the
+  bit is cleared. A second arm with immediate follows at once, with a read of 40 words from word 200
+  that crosses the front of the new capture. Each of those words must match the first or the second
+  capture bit by bit. A write with tap 9 must leave SNAPSHOT_CONTROL and the status alone and set
+  INT_STATUS.config_rejected. The DCO is then stopped, which holds the datapath, and all 8,192 words of
+  the second capture are compared with the driven codes. done must survive the clock loss, and after
+  ``reset_n`` the three snapshot registers read zero while the window keeps its words.
+* ``snapshot_reset`` puts a host dsp reset, a host capture reset and a 20 us DCO stop each 50 us into a
+  capture. The dsp reset and the DCO stop must leave aborted without done or interrupt, the DCO stop also
+  capture_reset, and the capture reset must leave done with capture_reset. An arm on the first dsp edge
+  after the dsp reset, and another after the clock recovery, must each complete, and their first 256
+  words must equal the driven codes.
+* ``snapshot_residual`` runs the CI case without its error and dsp reset, arms the stage 2 residual of
+  link 0 (tap 5) 1,000 samples ahead once the first datagram has left, and compares words 0 to 191 and
+  8,128 to 8,191 with the tap. That link's residual then carries the subtraction of link 2. The internal
+  tap check of the same run compares the same residual records with the model's port records, so equal
+  words mean equal to the model.
 
 SPI timing
 ~~~~~~~~~~
@@ -309,6 +466,65 @@ the model's. The failing lines of the last ``evidence`` run (commit 2a9987b):
    FAIL [250.50 us] configuration word 16 reads 13881771, expected 13881770
    FAIL [400.00 us] MISO met the master setup and hold times (37 bits late, 118 changes outside 10 to 115 ns)
    FAIL [6972.00 us] pass 2 decisions of all links equal the model up to composite sample 274601 (end of run): 20292 records compared, 1 differ, 0 missing, 0 extra, lag 16 to 16 samples
+
+``make -C tb/top evidence_access`` does the same for the reset, first-cycle and MDIO checks. Its ten runs
+use the cases of the targets they stand for.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Plusarg
+     - Check that fails
+   * - First-cycle read expected to show capture still in reset (``capture_reset``)
+     - ``+first_access_expect_reset``
+     - RESET_STATUS read from the first capture cycle shows capture and dsp running
+   * - First-cycle read 5 ms late, after the link has locked again (``dsp_reset``)
+     - ``+first_access_delay_us=5000``
+     - LOCK_STATUS read from the first dsp cycle is clear
+   * - No configuration after ``reset_n`` (``ctrl_reset``)
+     - ``+skip_rewrite``
+     - configuration word 3 kept
+   * - eth_tx released at once, before a frame completes in its reset (``eth_tx_hold``)
+     - ``+eth_tx_release_early``
+     - the descriptor that waited in the deframer leaves within 2.4 us of the eth_tx release
+   * - ARP request ending before the eth_rx reset lands (``eth_rx_cut``)
+     - ``+cut_request_early``
+     - one ARP reply for the cut request and the one after the reset
+   * - Stub preamble of 31 ones (``mdio_stub``)
+     - ``+stub_preamble=31``
+     - every MDIO frame has 32 preamble bits
+   * - Stub MDC period of 380 ns
+     - ``+stub_period=380``
+     - MDC period at least 400 ns in every frame
+   * - Stub data changed 5 ns before the MDC rise
+     - ``+stub_setup=5``
+     - MDIO setup 10 ns and hold 10 ns at the PHY
+   * - Stub data changed again 5 ns after the MDC rise
+     - ``+stub_hold=5``
+     - MDIO setup 10 ns and hold 10 ns at the PHY
+   * - PHY model answering reads with bit 0 inverted
+     - ``+phy_corrupt_read``
+     - stub read of PHY 1 register 2 gives the preset
+
+The failing lines of the last ``evidence_access`` run:
+
+.. code-block:: text
+
+   FAIL [12234.02 us] RESET_STATUS read from the first capture cycle shows capture and dsp running: 00003300
+   FAIL [12234.02 us] LOCK_STATUS read from the first dsp cycle is clear: 00020070
+   FAIL [12234.02 us] configuration word 3 kept: 0000000c, before 00000002
+   FAIL [7290.02 us] the descriptor that waited in the deframer leaves within 2.4 us of the eth_tx release: 10.24 us
+   FAIL [7290.02 us] one ARP reply for the cut request and the one after the reset, 2 seen
+   FAIL [21234.69 us] every MDIO frame has 32 preamble bits (10 short)
+   FAIL [21225.49 us] MDC period at least 400 ns in every frame (630 short, shortest 380.0 ns)
+   FAIL [21238.69 us] MDIO setup 10 ns and hold 10 ns at the PHY (111 setup and 0 hold violations, 5.0 and 395.0 ns seen)
+   FAIL [21238.69 us] MDIO setup 10 ns and hold 10 ns at the PHY (0 setup and 528 hold violations, 100.0 and 5.0 ns seen)
+   FAIL [21001.09 us] stub read of PHY 1 register 2 gives the preset 0022: 0023
+
+``make -C tb/top evidence_snapshot`` alters one expected word in each snapshot run (word 5,000 of the
+composite, word 10 after the dsp reset, word 8,150 of the residual), and each run fails its window check
+with exactly one word differing.
 
 Coverage
 ~~~~~~~~
@@ -454,6 +670,65 @@ The unit rows are from the CI run of commit 91cb77d (checks six at a time, empty
 The top-level rows are from commit 2a9987b (``pilot_only`` with the target and lane memory added on top
 of it), with the other targets, a synthesis and place-and-route runs on the machine.
 
+The reset, first-cycle, MDIO and snapshot targets were run on this branch with the MDIO master merged,
+and the snapshot targets on the snapshot branch's RTL with this testbench on top of it, because the two
+branches do not yet merge without conflicts in the host interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Run time
+   * - ``capture_reset``, with the first-cycle read
+     - 354 passed, 0 failed
+     - 298 s
+   * - ``dsp_reset``, with the first-cycle read
+     - 213 passed, 0 failed
+     - 293 s
+   * - ``ctrl_reset``
+     - 233 passed, 0 failed
+     - 292 s
+   * - ``eth_tx_hold``
+     - 148 passed, 0 failed
+     - 190 s
+   * - ``eth_rx_cut``
+     - 148 passed, 0 failed
+     - 188 s
+   * - ``mdio_stub``
+     - 51 passed, 0 failed
+     - 75 s
+   * - ``mdio``
+     - 161 passed, 0 failed
+     - 191 s
+   * - ``evidence_access``
+     - 10 passed, 0 failed (each bad input caught by its named check)
+     - 644 s
+   * - ``snapshot``
+     - 89 passed, 0 failed
+     - 164 s
+   * - ``snapshot_reset``
+     - 95 passed, 0 failed
+     - 80 s
+   * - ``snapshot_residual``
+     - 149 passed, 0 failed
+     - 193 s
+   * - ``evidence_snapshot``
+     - 3 passed, 0 failed
+     - 185 s
+
+Measured values of these runs:
+
+* capture_reset and dsp_reset: the first-cycle read started 8.3 ns and 12.5 ns after the release, on the
+  next capture and dsp edge, with the bus free.
+* ctrl_reset: the ID read started on the first ctrl edge after ``rst_ctrl`` fell, dsp was released
+  105.8 us after it, and traffic came back as after a dsp reset.
+* eth_tx_hold: the datagram of the frame that completed in the reset started 0.07 us after eth_tx left
+  reset.
+* mdio: MDC period 480.1 ns at the shortest, both phases 240 ns, setup and hold 240 ns at the PHY, one
+  frame cut by ``reset_n``, and phy_reset_n high 1,048,658 and 1,048,773 periods of 20 ns after the two
+  ctrl resets (2^20 ctrl cycles of the oscillator, which runs 25 ppm slow and drifts by 5 ppm/ms).
+
 Measured values of the event runs:
 
 * capture_reset: FIFO codes after the reset follow the driven composite at a shift of 0 samples.
@@ -585,8 +860,15 @@ Not run or not checked
 * Latency of each datagram against the model, decisions per pass, remodulator outputs and residuals.
   The model does not export them, so the only internal taps compared are the FIFO output and the
   corrected composite.
-* A descriptor in the first eth_tx cycle after a reset, at top level (see above), and the eth_tx reset
-  with more than one link carrying traffic.
+* The eth_tx reset with more than one link carrying traffic, and one held over two frame completions,
+  whose overflow of the following frame the specification states.
+* The timing of the first stored snapshot sample against the arm write (57.5 to 95 ns with immediate),
+  the 150 ns from the first and last sample to the status bits, an arm that replaces a running capture,
+  and a snapshot across a DELAYS write (index_gap).
+* An MDIO frame while PHY_CONTROL.reset is set mid-frame, and a PHY output delay other than 300 ns at
+  top level.
+* ``reset_n`` during a datagram on the wire. The specification lets it cut the frame, and the testbench
+  applies it in the gap between datagrams.
 * A host capture reset or dsp reset on the four-link case, and a DCO drift above -2 ppm/ms.
 * The ``ci_short`` case at top level. With the current estimator it acquires link 0 only, after
   4.15 ms, and is replaced by ``top_ci`` and ``top_four_links``.

@@ -225,7 +225,7 @@ mdio_stub mdio: $(BINARY)
 SNAPSHOT_RUNS := snapshot snapshot_reset snapshot_residual
 CI_TARGETS += $(SNAPSHOT_RUNS)
 
-.PHONY: $(SNAPSHOT_RUNS)
+.PHONY: $(SNAPSHOT_RUNS) evidence_snapshot
 
 snapshot: SNAPSHOT_TEST := composite
 snapshot_reset: SNAPSHOT_TEST := reset
@@ -248,16 +248,17 @@ evidence_access: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt $(BUILD)/cases/top_e
 	cd $(ACCESS_EVIDENCE_DIR) && echo +adc_start=$$(cat ci/adc_start.txt) $(call case_args,top_ci) > ci_args.txt
 	cd $(ACCESS_EVIDENCE_DIR) && echo +adc_start=$$(cat events/adc_start.txt) $(call case_args,top_events) > events_args.txt
 	cd $(ACCESS_EVIDENCE_DIR) && \
-	  { $(SIM) +event=capture_reset +first_access_at_reset $$(cat events_args.txt) > capture_first.log & \
-	    $(SIM) +event=dsp_reset +first_access_at_reset $$(cat events_args.txt) > dsp_first.log & \
+	  { $(SIM) +event=capture_reset +first_access_expect_reset $$(cat events_args.txt) > capture_first.log & \
+	    $(SIM) +event=dsp_reset +first_access_delay_us=5000 $$(cat events_args.txt) > dsp_first.log & \
 	    $(SIM) +event=ctrl_reset +skip_rewrite $$(cat events_args.txt) > ctrl.log & \
 	    $(SIM) +event=eth_tx_hold +eth_tx_release_early $$(cat ci_args.txt) > eth_tx.log & \
-	    $(SIM) +event=eth_rx_cut +cut_request_early $$(cat ci_args.txt) > eth_rx.log & \
 	    wait; } && \
-	  { $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_preamble=31 > preamble.log & \
+	  { $(SIM) +event=eth_rx_cut +cut_request_early $$(cat ci_args.txt) > eth_rx.log & \
+	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_preamble=31 > preamble.log & \
 	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_period=380 > period.log & \
 	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_setup=5 > setup.log & \
-	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_setup=395 > hold.log & \
+	    wait; } && \
+	  { $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_hold=5 > hold.log & \
 	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +phy_corrupt_read > phy_data.log & \
 	    wait; }
 	cd $(ACCESS_EVIDENCE_DIR) && caught=0; total=0; \
@@ -277,3 +278,26 @@ evidence_access: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt $(BUILD)/cases/top_e
 	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
 	  done; \
 	  echo "$$caught passed, $$((total - caught)) failed"; test $$caught -eq $$total
+
+# One corrupted expected word for each snapshot run
+SNAPSHOT_EVIDENCE_DIR := $(BUILD)/evidence_snapshot
+
+evidence_snapshot: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
+	rm -rf $(SNAPSHOT_EVIDENCE_DIR) && mkdir -p $(SNAPSHOT_EVIDENCE_DIR)
+	cd $(SNAPSHOT_EVIDENCE_DIR) && $(SIM) $(call case_args,top_ci) > find_start.log && test -s adc_start.txt
+	cd $(SNAPSHOT_EVIDENCE_DIR) && \
+	  { $(SIM) +registers_only +snapshot_test=composite +run_us=60000 +snapshot_corrupt_word=5000 > composite.log & \
+	    $(SIM) +registers_only +snapshot_test=reset +run_us=60000 +snapshot_corrupt_word=10 > reset.log & \
+	    $(SIM) +adc_start=$$(cat adc_start.txt) +snapshot_test=residual +snapshot_corrupt_word=8150 \
+	      $(call case_args,top_ci) > residual.log & \
+	    wait; }
+	cd $(SNAPSHOT_EVIDENCE_DIR) && caught=0; \
+	  for bad in "composite:composite snapshot equals the driven codes" \
+	             "reset:snapshot after the dsp reset equals the driven codes" \
+	             "residual:stage 2 link 0 residual snapshot equals the tap records"; do \
+	    log=$${bad%%:*}.log; name=$${bad#*:}; \
+	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
+	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
+	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
+	  done; \
+	  echo "$$caught passed, $$((3 - caught)) failed"; test $$caught -eq 3

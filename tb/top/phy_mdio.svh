@@ -282,6 +282,7 @@ endtask
 // and gives the protocol checks their bad inputs.
 real stub_half_ns = 200.0;
 real stub_setup_ns = 100.0;          // data change before the MDC rise
+real stub_hold_ns = -1.0;            // bad input: data also changes this long after the MDC rise
 int stub_preamble = 32;
 
 initial begin
@@ -290,6 +291,7 @@ initial begin
   void'($value$plusargs("stub_period=%f", stub_period_ns));
   stub_half_ns = stub_period_ns / 2.0;
   void'($value$plusargs("stub_setup=%f", stub_setup_ns));
+  void'($value$plusargs("stub_hold=%f", stub_hold_ns));
   void'($value$plusargs("stub_preamble=%d", stub_preamble));
 end
 
@@ -299,7 +301,11 @@ task automatic stub_bit_out(input logic value, input bit drive);
   stub_bit = value;
   #(stub_setup_ns);
   stub_mdc = 1'b1;
-  #(stub_half_ns);
+  if (stub_hold_ns >= 0.0) begin
+    #(stub_hold_ns);
+    stub_bit = ~value;
+    #(stub_half_ns - stub_hold_ns);
+  end else #(stub_half_ns);
   stub_mdc = 1'b0;
 endtask
 

@@ -1,11 +1,13 @@
 // ACCESS RUN SETTINGS
-bit first_access_at_reset = 0;       // bad input: the access is issued when the reset rises instead
+real first_access_delay_us = 0.0;    // bad input: the access comes this much later
+bit first_access_expect_reset = 0;   // bad input: the check expects capture still in reset
 bit skip_rewrite = 0;                // bad input: no configuration after the ctrl reset
 bit cut_request_early = 0;           // bad input: the request ends before the eth_rx reset lands
-bit eth_tx_release_early = 0;        // bad input: eth_tx leaves reset before a frame has completed
+bit eth_tx_release_early = 0;        // bad input: eth_tx leaves reset at once, before a frame completes
 
 initial begin
-  first_access_at_reset = $test$plusargs("first_access_at_reset");
+  void'($value$plusargs("first_access_delay_us=%f", first_access_delay_us));
+  first_access_expect_reset = $test$plusargs("first_access_expect_reset");
   skip_rewrite = $test$plusargs("skip_rewrite");
   cut_request_early = $test$plusargs("cut_request_early");
   eth_tx_release_early = $test$plusargs("eth_tx_release_early");
@@ -25,15 +27,16 @@ initial begin
     wait (event_time >= 0);
     if (event_name == "capture_reset") begin
       @(posedge dut.capture_hold);
-      if (!first_access_at_reset) @(negedge dut.capture_hold);
+      @(negedge dut.capture_hold);
       first_access_release = $realtime;
       @(posedge dut.clk_capture);
     end else begin
       @(posedge dut.dsp_hold);
-      if (!first_access_at_reset) @(negedge dut.dsp_hold);
+      @(negedge dut.dsp_hold);
       first_access_release = $realtime;
       @(posedge dut.clk_dsp);
     end
+    #(first_access_delay_us * 1000.0);
     first_access_bus_busy = spi_master_cs_n !== 1'b1;
     first_access_at = $realtime;
     $display("[%0.2f us] first-cycle read %0.1f ns after the release of %s", $realtime / 1000.0,
@@ -47,7 +50,7 @@ task automatic check_first_access();
   check(first_access_at >= 0 && !first_access_bus_busy,
         $sformatf("SPI bus free for a read in the first %s cycle after its reset", domain));
   if (first_access_words.size() != 2) return;
-  check(first_access_words[0][1:0] == 2'b00 && first_access_words[0][10] == 1'b0,
+  check(first_access_words[0][1:0] == {1'b0, first_access_expect_reset} && first_access_words[0][10] == 1'b0,
         $sformatf("RESET_STATUS read from the first %s cycle shows capture and dsp running: %08h", domain,
                   first_access_words[0]));
   if (event_name == "dsp_reset")
@@ -143,8 +146,7 @@ task automatic eth_tx_hold_event();
   spi_write(16'h0010, 32'h4);
   wait (dut.rst_eth_tx === 1'b1);
   eth_tx_reset_rise = $realtime;
-  if (eth_tx_release_early) #(10000.0);
-  else begin
+  if (!eth_tx_release_early) begin
     do @(posedge dut.clk_dsp); while (dut.frame_ok == '0 && dut.crc_error == '0);
     frames_completed_in_reset++;
     #(10000.0);

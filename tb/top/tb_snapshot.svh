@@ -17,7 +17,7 @@ end
 
 // TAP RECORDS
 // Every sample of the selected tap is kept by index while a capture may run, with the driver sample it came from.
-int snapshot_tap = 0;
+int capture_tap = 0;                 // tap of the running capture
 bit snapshot_recording = 0;
 logic [31:0] tap_word_by_index [int];
 longint driver_by_index [int];
@@ -50,12 +50,12 @@ always @(posedge dut.clk_dsp) begin
     samples_since_restart++;
   end
   if (snapshot_recording && !dut.dsp_hold) begin
-    if (snapshot_tap == 0 && dut.composite.strobe)
+    if (capture_tap == 0 && dut.composite.strobe)
       tap_word_by_index[int'(dut.composite.index)] = {snapshot_field(dut.composite.i), snapshot_field(dut.composite.q)};
-    if (snapshot_tap > 0 && dut.u_core.residual[(snapshot_tap - 1) / 4][(snapshot_tap - 1) % 4].strobe)
-      tap_word_by_index[int'(dut.u_core.residual[(snapshot_tap - 1) / 4][(snapshot_tap - 1) % 4].index)] =
-        {snapshot_field(dut.u_core.residual[(snapshot_tap - 1) / 4][(snapshot_tap - 1) % 4].i),
-         snapshot_field(dut.u_core.residual[(snapshot_tap - 1) / 4][(snapshot_tap - 1) % 4].q)};
+    if (capture_tap > 0 && dut.u_core.residual[(capture_tap - 1) / 4][(capture_tap - 1) % 4].strobe)
+      tap_word_by_index[int'(dut.u_core.residual[(capture_tap - 1) / 4][(capture_tap - 1) % 4].index)] =
+        {snapshot_field(dut.u_core.residual[(capture_tap - 1) / 4][(capture_tap - 1) % 4].i),
+         snapshot_field(dut.u_core.residual[(capture_tap - 1) / 4][(capture_tap - 1) % 4].q)};
   end
 end
 
@@ -63,7 +63,7 @@ end
 task automatic snapshot_arm(input int tap, input bit immediate, input logic [15:0] start);
   tap_word_by_index.delete();
   driver_by_index.delete();
-  snapshot_tap = tap;
+  capture_tap = tap;
   snapshot_recording = 1;
   if (!immediate) spi_write(SNAPSHOT_START, 32'(start));
   spi_write(SNAPSHOT_CONTROL, 32'(tap) | (immediate ? 32'h10 : 32'h0) | 32'h100);
@@ -150,10 +150,22 @@ task automatic snapshot_composite_sequence();
   snapshot_wait(1000.0, status);
   check(status[5:2] == 4'b0001, $sformatf("second capture done: %08h", status));
   spi_read_words(SNAPSHOT_WINDOW, 256, window);
+  // A word written during its read may also mix the two
   foreach (during[word])
-    if (during[word] !== first_window[200 + word] && during[word] !== window[200 + word]) mixed++;
+    if (((during[word] ^ first_window[200 + word]) & (during[word] ^ window[200 + word])) != 0) mixed++;
   check(mixed == 0 && during[0] !== window[200],
-        $sformatf("window words read during the capture hold the first or the second capture (%0d hold neither)", mixed));
+        $sformatf("window words read during the capture hold the first or the second capture bit by bit (%0d hold neither)",
+                  mixed));
+
+  // A reserved tap is rejected and leaves the register and the status alone
+  spi_write(16'h0200, 32'h20);
+  spi_write(SNAPSHOT_CONTROL, 32'h109);
+  spi_read(SNAPSHOT_CONTROL, value);
+  check(value == 32'h10, $sformatf("SNAPSHOT_CONTROL keeps its value after a write with tap 9: %08h", value));
+  spi_read(SNAPSHOT_STATUS, value);
+  check(value == status, $sformatf("a write with tap 9 arms nothing: %08h, before %08h", value, status));
+  spi_read(16'h0200, value);
+  check(value[5] == 1'b1, $sformatf("INT_STATUS.config_rejected set by tap 9: %08h", value));
 
   // Full read of the second capture with the datapath stopped
   snapshot_recording = 0;
@@ -165,6 +177,21 @@ task automatic snapshot_composite_sequence();
   spi_read(SNAPSHOT_STATUS, status);
   check(status[2] == 1'b1 && status[3] == 1'b0, $sformatf("a clock loss after done leaves done and the window: %08h",
                                                         status));
+
+  // reset_n clears the registers and keeps the window
+  first_window = window;
+  reset_n = 1'b0;
+  #(1000.0);
+  reset_n = 1'b1;
+  wait (dut.rst_ctrl === 1'b0);
+  @(posedge dut.clk_ctrl);
+  spi_read_words(SNAPSHOT_CONTROL, 3, during);
+  check(during[0] == 32'h0 && during[1] == 32'h0 && during[2] == 32'h0,
+        $sformatf("snapshot registers zero after reset_n: %08h %08h %08h", during[0], during[1], during[2]));
+  spi_read_words(SNAPSHOT_WINDOW, 64, window);
+  mixed = 0;
+  foreach (window[word]) if (window[word] !== first_window[word]) mixed++;
+  check(mixed == 0, $sformatf("window kept through reset_n (%0d of 64 words changed)", mixed));
 endtask
 
 // RESETS IN MID-CAPTURE
@@ -221,7 +248,8 @@ task automatic snapshot_reset_sequence();
   dco_interrupt = 1;
   wait (dut.dsp_hold === 1'b1);
   spi_read(SNAPSHOT_STATUS, status);
-  check(status[3:0] == 4'b1000, $sformatf("SNAPSHOT_STATUS aborted by the clock loss: %08h", status));
+  check(status[6] == 1'b1 && status[3:0] == 4'b1000,
+        $sformatf("SNAPSHOT_STATUS aborted with capture_reset by the clock loss: %08h", status));
   started = $realtime;
   wait (dut.dsp_hold === 1'b0 || $realtime - started > 400000.0);
   #(20000.0);

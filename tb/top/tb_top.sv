@@ -984,6 +984,8 @@ module tb_top;
     access_event_outcome();
   endtask
 
+  `include "tb_host_access.svh"
+
   // END OF RUN
   initial begin
     #(run_us * 1000.0);
@@ -1046,8 +1048,6 @@ module tb_top;
                     spi_setup_violations, spi_window_violations, spi_hold_ns, 2.0 * spi_half_ns - spi_setup_ns));
     $finish;
   endtask
-
-  `include "tb_host_access.svh"
 
   final tb_report(passed, failed);
 
