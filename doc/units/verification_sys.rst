@@ -670,9 +670,12 @@ The unit rows are from the CI run of commit 91cb77d (checks six at a time, empty
 The top-level rows are from commit 2a9987b (``pilot_only`` with the target and lane memory added on top
 of it), with the other targets, a synthesis and place-and-route runs on the machine.
 
-The reset, first-cycle, MDIO and snapshot targets were run on this branch with the MDIO master merged,
-and the snapshot targets on the snapshot branch's RTL with this testbench on top of it, because the two
-branches do not yet merge without conflicts in the host interface.
+The reset, first-cycle and MDIO rows below are from commit b446f50, which has the MDIO master. The
+snapshot rows are from the snapshot RTL with the same testbench on top of it, because the MDIO master
+and the snapshot do not yet merge without conflicts in the host interface. With the new hooks in the
+testbench, the targets above were run again at commit 942fef3 with the same counts: ``ci`` 94,
+``dco_stop`` and ``dco_gap`` 213, ``eth_tx_reset`` 147, ``eth_rx_reset`` 148 and ``spi_timing`` 38
+passed, ``four_links`` 1,560 passed with its suppression check, and ``evidence`` caught all five.
 
 .. list-table::
    :header-rows: 1

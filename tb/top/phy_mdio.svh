@@ -278,7 +278,7 @@ task automatic check_mdio_protocol();
 endtask
 
 // STUB STATION
-// A station in the testbench, with its timing set by plusargs, tries the PHY model before the MDIO master exists
+// A station in the testbench, with its timing set by plusargs, tries the PHY model without the MDIO master
 // and gives the protocol checks their bad inputs.
 real stub_half_ns = 200.0;
 real stub_setup_ns = 100.0;          // data change before the MDC rise

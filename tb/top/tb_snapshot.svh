@@ -109,9 +109,9 @@ task automatic snapshot_compare(input string what, input logic [15:0] first_inde
 endtask
 
 // COMPOSITE AGAINST THE DRIVEN CODES
-// The first capture is compared in full once the DCO is stopped, because the datapath is then held and a
-// read of 8,192 words at 8 MHz takes 33 ms. A second arm restarts the capture, and a read of the window during
-// it may return either capture's words.
+// The second capture is compared in full once the DCO is stopped, because the datapath is then held and a
+// read of 8,192 words at 8 MHz takes 33 ms. A read of the window during that capture may return either
+// capture's words.
 task automatic snapshot_composite_sequence();
   logic [31:0] status, window[$], first_window[$], during[$];
   logic [15:0] start;
