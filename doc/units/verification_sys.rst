@@ -671,8 +671,8 @@ The top-level rows are from commit 2a9987b (``pilot_only`` with the target and l
 of it), with the other targets, a synthesis and place-and-route runs on the machine.
 
 The reset, first-cycle and MDIO rows below are from commit b446f50, which has the MDIO master. The
-snapshot rows are from the snapshot RTL with the same testbench on top of it, because the MDIO master
-and the snapshot do not yet merge without conflicts in the host interface. With the new hooks in the
+snapshot rows are from the snapshot RTL of commit 62141ce with the same testbench on top of it, because
+the MDIO master and the snapshot do not yet merge without conflicts in the host interface. With the new hooks in the
 testbench, the targets above were run again at commit 942fef3 with the same counts: ``ci`` 94,
 ``dco_stop`` and ``dco_gap`` 213, ``eth_tx_reset`` 147, ``eth_rx_reset`` 148 and ``spi_timing`` 38
 passed, ``four_links`` 1,560 passed with its suppression check, and ``evidence`` caught all five.
@@ -709,16 +709,16 @@ passed, ``four_links`` 1,560 passed with its suppression check, and ``evidence``
      - 644 s
    * - ``snapshot``
      - 89 passed, 0 failed
-     - 164 s
+     - 167 s
    * - ``snapshot_reset``
      - 95 passed, 0 failed
-     - 80 s
+     - 89 s
    * - ``snapshot_residual``
      - 149 passed, 0 failed
-     - 193 s
+     - 197 s
    * - ``evidence_snapshot``
      - 3 passed, 0 failed
-     - 185 s
+     - 179 s
 
 Measured values of these runs:
 
