@@ -868,8 +868,8 @@ Not run or not checked
 * The timing of the first stored snapshot sample against the arm write (57.5 to 95 ns with immediate),
   the 150 ns from the first and last sample to the status bits, an arm that replaces a running capture,
   and a snapshot across a DELAYS write (index_gap).
-* An MDIO frame while PHY_CONTROL.reset is set mid-frame, and a PHY output delay other than 300 ns at
-  top level.
+* An MDIO frame while PHY_CONTROL.reset is set mid-frame. PHY output delays of 0 and 100 ns were run
+  once by hand (``+phy_output_delay``, 161 passed each); CI runs 300 ns only.
 * ``reset_n`` during a datagram on the wire. The specification lets it cut the frame, and the testbench
   applies it in the gap between datagrams.
 * A host capture reset or dsp reset on the four-link case, and a DCO drift above -2 ppm/ms.
