@@ -385,7 +385,7 @@ both domains when dsp leaves reset. A pending record stays pending through the r
 sample watched after a take is the one that the first select step loads at the edge after the
 take, and two settle cycles keep the previous tap out of the comparison.
 
-================================================ =============== =========
+================================================ =============== ================
 Step, after the ctrl edge W where the write acts dsp edge        Time after W
 ================================================ =============== ================
 Toggle launched                                  none            20 ns
@@ -417,7 +417,7 @@ copy and the status), at most 117.5 ns. The interrupt status follows one ctrl cy
 
 ``capture_in_reset`` is the sequencer's ``reset_capture``, which is high for a host capture
 reset and for a clock loss.
-=======
+
 MDIO master
 -----------
 
@@ -496,10 +496,7 @@ domain clocks plus a third. The snapshot column is the current RTL, run on seeds
 Out of context the taps are ports, so the routes from the subtractors across the die are not in
 these figures.
 
-=================== ================================== =============================
-The table above was run before the MDIO master and the four-stage dsp crossings. The host
-interface with those and the counter RAM output register, but without the snapshot, gave:
-
+=================== ================================== ====================================
 Item                Without snapshot, counters in EBR  With snapshot, counters in LUT RAM
 =================== ================================== ====================================
 LUT4                1,490, plus 162 CCU2C              2,137, plus 177 CCU2C and 32 DPR16X4
@@ -521,7 +518,11 @@ interface. The counter engine's multiplexers and pending counts, the 16 ``cdc_ev
 accumulators and the snapshot's tap select are the largest parts. ``make -C tb/dev/host
 crossings`` checks in the synthesized netlist that each of the 83 synchronizer first stages is fed
 straight from a flop or a pin, never through logic.
-=======
+
+The table above was run before the MDIO master and the four-stage dsp crossings. The host
+interface with those and the counter RAM output register, but without the snapshot, gave the
+figures below. The host interface with both has not been timed alone.
+
 =================== ============================================================
 Item                Result
 =================== ============================================================
@@ -549,8 +550,6 @@ RTL before the synchronized ``dsp_in_reset`` it failed with 153 such flops (16 i
 ``cdc_handshake``, 16 in ``cdc_pulse``, 111 in ``counter_bank``, 6 in the FIFO hold-off, the
 INT_STATUS lock-loss bit, the counter RAM and two flops that only the cell library names), and
 it passes with none.
-
-The host interface with both has not been timed alone.
 
 Development testbench
 ---------------------
