@@ -53,8 +53,8 @@ the rule.
 Symbol buffer
 -------------
 
-Every symbol record is written to a 512-entry buffer at address ``tag[8:0]``, together with
-``tag[15:9]`` and a valid bit. The stored value is chosen when the record arrives:
+Every symbol record is written to a 2,048-entry buffer at address ``tag[10:0]``, together with
+``tag[15:11]`` and a valid bit. The stored value is chosen when the record arrives:
 
 * At a pilot position (``tag[8:0]`` below 32) the link's known pilot symbol is stored as a hard
   symbol (bit 0 gives +7, bit 1 gives -7). It is taken from ``FRAME_START_PILOT[LINK]`` when
@@ -85,23 +85,55 @@ of T. Every other word reads as missing:
 
 * a word that has not been written since the last reset, whatever slot count T has,
 * a word written before the last reset, however many resets ago and even when T comes again,
-* a word overwritten by a later tag, such as T + 512.
+* a word overwritten by a later tag, such as T + 2,048.
 
-The EBR keeps its contents through a reset, so the unit clears it after every reset. In the
-512 cycles that follow the end of a reset (the power-up reset included) the write port clears
+The EBRs keep their contents through a reset, so the unit clears them after every reset. In the
+2,048 cycles (25.6 us) that follow the end of a reset (the power-up reset included) the write port clears
 the valid bit of one word per cycle, and the unit takes no symbol record. A record that reaches
 ``symbols`` in those cycles is dropped as if the unit were still in reset, and it does not step
 the pilot-only scrambler. A request in those cycles is answered as usual, and every buffer
-word it fetches reads as missing. The first record taken is the one that arrives in the 513th
+word it fetches reads as missing. The first record taken is the one that arrives in the 2,049th
 cycle after the reset ends. Because every word is cleared after every reset, no number of
 resets can make a word from before the last one valid.
 
 The receiver loses nothing by the clear. After a dsp reset the demodulators send no symbol record
-until their estimator has acquired the link again, which takes far longer than 512 cycles.
+until their estimator has acquired the link again, which takes far longer than 2,048 cycles.
+A request in the clear is answered with every symbol missing, so after a reset the remodulator
+gives late answers for at least 25.6 us, against 6.4 us with the earlier 512-word buffer.
 
-Decisions must reach the remodulator before the subtractor asks for them, and they are lost 512
-symbols after they arrive. With the delays of the architecture (D about 65 us against a decision
-latency of about 58 us) a symbol waits about 70 symbols for its first use.
+Buffer depth
+------------
+
+Only the newest symbol of a window is read from the buffer. It is fetched when the request
+index lies 32 samples before its pulse peak, and the older 15 symbols of the window are held in
+registers. For a subtractor delay D a decision is therefore fetched D - 32 samples after its
+pulse peak reaches the composite. It arrives L samples after that peak and stays until the
+record with the same address and the next ``tag[15:11]`` overwrites it, 4N samples later for a
+buffer of N words. A decision is served in time when
+
+.. math::
+
+   L \le D - 32 < L + 4N
+
+We take L = 2,320 samples (58 us) as the earliest arrival. That figure comes from the model with
+the 512-word buffer, where the four-link case with D2 = 2,600 gave no late answer at
+D1 = 4,400 and 44,520 late answers at D1 = 4,405 (4,400 - 32 - 2,048 = 2,320). It matches the
+demodulator's release lag of 576 symbols plus its filter and pipeline.
+
+* The DELAYS register accepts D1 and D2 up to 8,180 samples each. That needs
+  4N > 8,180 - 32 - 2,320 = 5,828 samples, or N of at least 1,458 words. The address is the low
+  part of the tag, so N is a power of two, and N = 2,048 is the first that serves it. Counting
+  the whole pulse span instead of the newest symbol, (8,180 + 32 - 2,320) / 4 = 1,473 words,
+  still fits.
+* With N = 2,048 the upper limit is D = 2,320 + 32 + 8,192 = 10,544 samples, 2,364 samples
+  above the largest accepted delay. The subtractor's 8,192-sample delay line is reached first.
+* With N = 1,024 the upper limit would be 6,448 samples, and with the earlier 512 words it was
+  4,400.
+* Below D = 2,352 samples a decision arrives after its fetch, and every answer is late. The
+  architecture's 2,600 samples leave 248 samples (62 symbols).
+
+A word is 14 bits, ``{valid, tag[15:11], Q, I}``, and the 2,048 words take two EBRs of
+2,048 x 9 bits.
 
 Parameter records
 -----------------
@@ -233,7 +265,7 @@ reference link. The commands are ``make -C tb/dev/remod test`` and, per link,
   the head is taken with two waiting and one that arrives so with one waiting, and a reset in
   mid-traffic with a symbol, a record and a request in the first cycle after it. With a
   planted fault that keeps the arriving record out of ``first`` when the head is taken in its
-  cycle, the run ends with 7,745 mismatches. The symbol after the reset and the 63 that follow it
+  cycle, the run ends with 7,745 mismatches. The symbol after the reset and the 255 that follow it
   fall in the buffer clear, and the harness gives none of them to the model.
 * ``suppression`` drives pilot-only symbols with the exact parameters of a reference link and
   compares with that link computed in double precision with a pulse of 129 symbols. The check
@@ -242,15 +274,22 @@ reference link. The commands are ``make -C tb/dev/remod test`` and, per link,
   model. After power-up, with tags 0 to 99 written, 400 answers whose windows lie on never written
   words of slot count 0 must all be late. A run of 34,000 symbols with the window 25 symbols
   behind the stream, past 2^15 symbols from the first tag, must give no late answer after the
-  window has filled. After a reset the stream restarts 400 tags back, and 400 answers whose
-  windows lie on words written with exactly those tags before the reset must all be late. In the
-  same reset period, with the window behind the stream again, there must be no late answer after
-  it has filled. Seven more resets follow with no symbol, and 400 answers whose windows lie on
-  words written after the first reset must all be late. The 3-bit life tag that the buffer
-  words carried before the clear came round after exactly seven resets, and on that RTL the
-  last phase failed with 340 of its 400 answers not late. Without the gate that marks fetches
-  made during the clear, 176 answers of the first post-reset phase and 148 of the last are not
-  late.
+  window has filled. After a reset, requests run through the 1,024 requests of the clear and
+  the stream then restarts 400 tags back. All 1,424 answers, whose windows lie on words written
+  with exactly those tags before the reset, must be late. In the same reset period, with the
+  window behind the stream again, there must be no late answer after it has filled. Seven more
+  resets follow with no symbol, and 1,424 answers from the end of the last reset, whose windows
+  lie on words written after the first reset, must all be late. The 3-bit life tag that the
+  buffer words carried before the clear came round after exactly seven resets, and on that RTL
+  the last phase failed with 340 of its 400 answers not late. Without the gate that marks
+  fetches made during the clear, 324 answers of the first post-reset phase and 732 of the last
+  are not late (2,048-word buffer).
+* ``edge`` runs the window close to the buffer depth behind the stream, with the lead from
+  2,046 to 2,050 symbols and the symbol records at each of the 8 cycles against the requests,
+  and compares every answer with the model. A delay step 2,000 answers before the end flushes
+  the window, which then refetches only its newest word near the edge. The test passes when
+  every run matches the model, and some runs end with late answers and some without, so the edge
+  is crossed. The 40 runs all match, with 22 late and 18 clean.
 * ``minus8`` drives a soft value of -8 and passes only if the simulation stops on the assertion.
 
 ===================================================== ======== ======== ======== ========
@@ -381,10 +420,10 @@ products   taps 1, 6, 2 and 5                                                   
 pair       eight pair sums, phase accumulator                                            126
 tree       upper and lower sums, the two halves, the two pulse accumulators               125
 output     low 17 bits of the rounding, output adder, K adder                            88
-write      buffer write address, the clear count or a symbol tag                         10
+write      buffer write address, the clear count or a symbol tag                         12
 ========== ============================================================================ ======
 
-The 826 halves take 416 CCU2C, and the 10 chains 40 feed cells.
+The 828 halves take 417 CCU2C, and the 10 chains 40 feed cells.
 
 ``remod_fused_adder`` gates, inverts or selects its operands inside the CCU2C cells when
 ``FSIC_FUSED_CARRY`` is defined, because Yosys does not fold the gates into the chain by
@@ -413,9 +452,9 @@ second operand is not zero with C and D low makes the proof fail, and so does a 
 table of ``0x400A`` in place of ``0x000A``. ``0x000B`` passes, correctly, because it differs
 only in an entry that the tied B input never selects.
 
-The buffer clear uses the write address register as its counter. Its bit 9 is cleared by the
-reset and ends the clear when the count passes word 511. The count and the load of a symbol tag
-share one 10-bit chain in load mode, so the select between them costs no LUTs. A clear write
+The buffer clear uses the write address register as its counter. Its bit 11 is cleared by the
+reset and ends the clear when the count passes word 2,047. The count and the load of a symbol tag
+share one 12-bit chain in load mode, so the select between them costs no LUTs. A clear write
 can meet a fetch of the same word, so the buffer carries ``no_rw_check``, and a flag that goes
 with each fetch through the two read registers marks the fetched word missing when the fetch
 was made during the clear. The clear replaced a 3-bit life number held in each word, which came
@@ -436,6 +475,20 @@ clear       1,155 1,197 2,220 6   134.26 / 142.63 / 140.65
 The life row is the chains row of the residual subtractor note, and our own runs of it on
 seeds 1 and 2 gave the same figures. The extra cells are the 10-bit chain with its feed cells.
 
+The 2,048-word buffer adds one EBR and leaves the logic almost unchanged. Each word is two bits
+narrower, which removes 6 flip-flops, and the write chain is two halves longer. Out of context,
+with the commands of ``make -C tb/dev/remod ooc`` on the remodulator alone, at the same three
+seeds:
+
+============= ===== ===== === ============================
+Buffer        COMB  FF    EBR Fmax, seeds 1 / 2 / 3 (MHz)
+============= ===== ===== === ============================
+512 words     1,251 2,256 5   149.70 / 138.10 / 139.94
+2,048 words   1,250 2,250 6   131.68 / 142.45 / 135.48
+============= ===== ===== === ============================
+
+Eight units take 8 more EBRs.
+
 The out-of-context results of both units are in the Implementation results table of the
 residual subtractor note. The multiplier operand and product registers (about 250 flip-flops)
 could move into the MULT18X18D registers, which Yosys does not infer for ECP5. That saves
@@ -444,11 +497,11 @@ flip-flops only, because the registers feed the multipliers without LUTs.
 Known limitations
 -----------------
 
-* The unit uses 5 EBRs (two for the pulse table, two for the sine and one for the symbol
+* The unit uses 6 EBRs (two for the pulse table, two for the sine and two for the symbol
   buffer) where the memory table of the architecture (Crosslink receiver architecture,
   Memories) counts one. One EBR cannot deliver 16 coefficients of about 55 bits per sample, and
-  the 512-symbol buffer needs its own. The full-wave sine takes two EBRs to save about 200
-  logic cells of operand muxes, negation and a second rounding path. Eight units take 40 EBRs
+  the 2,048-symbol buffer needs its own two. The full-wave sine takes two EBRs to save about 200
+  logic cells of operand muxes, negation and a second rounding path. Eight units take 48 EBRs
   instead of 8.
 * The unit has about 2,250 flip-flops, because the queues are registers and not distributed RAM.
   Logic cells are the binding resource of the device, flip-flops are not.

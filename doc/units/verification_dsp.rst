@@ -117,7 +117,7 @@ in every fourth slot and garbage at pilot positions. The stimulus has new record
 with new delay, phase, frequency, rate and gain, two queued records including the largest gain,
 a disabled record, ``enable`` low, a request pause, a jump back of 300, a delay jump of -37
 samples and a reset of 20 cycles in mid-traffic. After the reset a symbol, a record and a request
-arrive together in the first cycle. The symbol falls in the 512-cycle buffer clear, so neither the
+arrive together in the first cycle. The symbol falls in the 2,048-cycle buffer clear, so neither the
 model nor the reference takes it, nor any symbol in that clear. Seven more resets follow with no
 symbol written, and a record then puts the window on words written before them. With the 3-bit
 buffer life of the earlier RTL that segment failed 143 of its 200 answers.

@@ -8,6 +8,9 @@ namespace fsic {
 namespace {
 
 constexpr int kHalf = 8;
+constexpr int kAddressBits = 11;
+constexpr int kAddressMask = kRemodBufferDepth - 1;
+static_assert(kRemodBufferDepth == 1 << kAddressBits);
 
 // Low `width` bits of value as a two's complement number
 int64_t wrap(int64_t value, int width) {
@@ -101,8 +104,8 @@ void Remodulator::push_symbol(const SymbolRecord& symbol, bool pilot_only) {
     value_q = sign_magnitude(symbol.soft_q);
   }
 
-  buffer_[symbol.tag & 0x1FF] =
-      (uint32_t{1} << 15) | (static_cast<uint32_t>(symbol.tag >> 9) << 8) | (value_q << 4) | value_i;
+  buffer_[symbol.tag & kAddressMask] =
+      (uint32_t{1} << 13) | (static_cast<uint32_t>(symbol.tag >> kAddressBits) << 8) | (value_q << 4) | value_i;
 }
 
 void Remodulator::push_param(const RemodParam& param) {
@@ -183,9 +186,8 @@ RemodOutput Remodulator::request(const RemodRequest& request, bool enable) {
   window_live_ = true;
   last_newest_ = newest;
   if (!hold) {
-    const uint32_t entry = buffer_[newest & 0x1FF];
-    const bool ok = ((entry >> 15) & 1) &&
-                    ((entry >> 8) & 0x7F) == static_cast<uint32_t>(newest >> 9);
+    const uint32_t entry = buffer_[newest & kAddressMask];
+    const bool ok = ((entry >> 13) & 1) && ((entry >> 8) & 0x1F) == static_cast<uint32_t>(newest >> kAddressBits);
     for (int k = 0; k < kWindow - 1; ++k) {
       slot_value_[k] = advance ? slot_value_[k + 1] : 0;
       slot_valid_[k] = advance ? slot_valid_[k + 1] : false;

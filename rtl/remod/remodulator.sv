@@ -24,6 +24,10 @@ module remodulator
   localparam int WINDOW = 16;
   localparam int HALF = WINDOW / 2;
   localparam int SUM_WIDTH = 16;
+  localparam int BUFFER_DEPTH = 2048;
+  localparam int BUFFER_BITS = $clog2(BUFFER_DEPTH);
+  localparam int STORED_TAG = TAG_WIDTH - BUFFER_BITS;  // tag bits above the address
+  localparam int WORD_BITS = STORED_TAG + 9;           // {valid, stored tag, Q, I}
 
   typedef struct packed {
     logic                           enable;
@@ -144,21 +148,22 @@ module remodulator
       scrambler <= frame_start ? two_steps(SCRAMBLER_SEED[LINK]) : two_steps(scrambler);
 
   // SYMBOL BUFFER WRITE
-  // The EBR keeps its words through a reset. After every reset the write address counts through
-  // all 512 words and clears their valid bit, one per cycle, and bit 9 ends the sweep. The count
-  // and the load of a symbol tag share one carry chain (load mode).
-  logic                 write_pending;
-  logic                 write_now;
-  logic [9:0]           write_address;  // {sweep done, word}
-  logic [9:0]           address_next;
-  logic [14:0]          write_data;
-  logic                 fetch_now;
+  // The EBRs keep their words through a reset. After every reset the write address counts through
+  // all 2,048 words and clears their valid bit, one per cycle, and the top bit ends the sweep. The
+  // count and the load of a symbol tag share one carry chain (load mode).
+  logic                         write_pending;
+  logic                         write_now;
+  logic [BUFFER_BITS:0]         write_address;  // {sweep done, word}
+  logic [BUFFER_BITS:0]         address_next;
+  logic [WORD_BITS-2:0]         write_data;
+  logic                         fetch_now;
 
-  assign clearing  = !write_address[9];
+  assign clearing  = !write_address[BUFFER_BITS];
   assign write_now = write_pending && !fetch_now;
 
-  remod_fused_adder #(.WIDTH(10), .MODE(2)) sweep_adder (
-    .a(write_address), .a_control({10{!clearing}}), .b({1'b1, symbol_q.tag[8:0]}), .b_control(10'd1),
+  remod_fused_adder #(.WIDTH(BUFFER_BITS + 1), .MODE(2)) sweep_adder (
+    .a(write_address), .a_control({(BUFFER_BITS + 1){!clearing}}),
+    .b({1'b1, symbol_q.tag[BUFFER_BITS-1:0]}), .b_control((BUFFER_BITS + 1)'(1)),
     .carry_in(1'b0), .sum(address_next)
   );
 
@@ -172,7 +177,7 @@ module remodulator
     else if (write_now)    write_pending <= 1'b0;
 
   always_ff @(posedge clk)
-    if (symbol_valid) write_data <= {symbol_q.tag[15:9], value_q, value_i};
+    if (symbol_valid) write_data <= {symbol_q.tag[TAG_WIDTH-1:BUFFER_BITS], value_q, value_i};
 
   // REQUEST ENTRY
   // Only the valid and enable bits shift every cycle. The request index rides in registers
@@ -409,7 +414,7 @@ module remodulator
   logic                 fetch_e;
   logic                 flush_e;
   logic                 swept_e;        // fetched after the sweep, so the word can be trusted
-  logic [15:9]          newest_slot_e;
+  logic [TAG_WIDTH-1:BUFFER_BITS] newest_upper_e;
 
   assign advance_by = control_sum[CONTROL_ADVANCE +: TAG_WIDTH];
   assign advance    = window_live && advance_by == TAG_WIDTH'(1);
@@ -429,16 +434,16 @@ module remodulator
     fetch_e       <= fetch_now;
     flush_e       <= !advance;
     swept_e       <= !clearing;
-    newest_slot_e <= newest_d[15:9];
+    newest_upper_e <= newest_d[TAG_WIDTH-1:BUFFER_BITS];
   end
 
   // BLOCK RAMS
-  // The buffer holds {valid, tag[15:9], Q, I} by tag[8:0]. The sine is kept as a full wave in
+  // The buffer holds {valid, tag[15:11], Q, I} by tag[10:0]. The sine is kept as a full wave in
   // two more EBRs, so both ports read without negation and each multiplier sees cos and sin in
   // consecutive cycles. A sweep write can meet a fetch of the same word, whose data is then
   // discarded, so the buffer needs no bypass for that case.
-  (* no_rw_check *) logic [15:0] buffer [512];
-  logic [15:0]                buffer_data;
+  (* no_rw_check *) logic [WORD_BITS-1:0] buffer [BUFFER_DEPTH];
+  logic [WORD_BITS-1:0]       buffer_data;
   logic [8:0]                 wave_low [2048];
   logic [8:0]                 wave_high [2048];  // stored half a turn on
   logic [10:0]                wave_a_address;
@@ -462,7 +467,7 @@ module remodulator
   endfunction
 
   initial begin
-    for (int k = 0; k < 512; k++) buffer[k] = '0;
+    for (int k = 0; k < BUFFER_DEPTH; k++) buffer[k] = '0;
     for (int p = 0; p < 2048; p++) begin
       wave_low[p]          = wave_value(p)[8:0];
       wave_high[p ^ 1024]  = wave_value(p)[17:9];
@@ -477,8 +482,8 @@ module remodulator
   // Symbol writes still give way to fetches, which keeps the stated visibility of a late symbol
   // and keeps a read and a write of one word out of the same cycle.
   always_ff @(posedge clk) begin
-    if (write_now || clearing) buffer[write_address[8:0]] <= {!clearing, write_data};
-    if (fetch_now) buffer_data <= buffer[newest_d[8:0]];
+    if (write_now || clearing) buffer[write_address[BUFFER_BITS-1:0]] <= {!clearing, write_data};
+    if (fetch_now) buffer_data <= buffer[newest_d[BUFFER_BITS-1:0]];
   end
 
   // The upper half is stored half a turn on, so the two EBRs differ in their address nets.
@@ -495,13 +500,13 @@ module remodulator
   end
 
   // RAM OUTPUT REGISTERS
-  logic [15:0]        entry_f;
+  logic [WORD_BITS-1:0] entry_f;
   logic signed [17:0] trig_a;
   logic signed [17:0] trig_b;
   logic               fetch_f;
   logic               flush_f;
   logic               swept_f;
-  logic [15:9]        newest_slot_f;
+  logic [TAG_WIDTH-1:BUFFER_BITS] newest_upper_f;
 
   always_ff @(posedge clk) begin
     entry_f       <= buffer_data;
@@ -510,7 +515,7 @@ module remodulator
     fetch_f       <= fetch_e;
     flush_f       <= flush_e;
     swept_f       <= swept_e;
-    newest_slot_f <= newest_slot_e;
+    newest_upper_f <= newest_upper_e;
   end
 
   // SYMBOL WINDOW
@@ -520,7 +525,7 @@ module remodulator
   logic                 entry_ok;
   logic                 shift_window;
 
-  assign entry_ok     = swept_f && entry_f[15] && entry_f[14:8] == newest_slot_f;
+  assign entry_ok     = swept_f && entry_f[WORD_BITS-1] && entry_f[WORD_BITS-2:8] == newest_upper_f;
   assign shift_window = stage_valid[5] && fetch_f;
 
   always_ff @(posedge clk or posedge rst)

@@ -6,7 +6,8 @@
 
 namespace fsic {
 
-constexpr int kRemodClearCycles = 512;  // symbol buffer clear after a reset
+constexpr int kRemodBufferDepth = 2048;  // symbols, addressed by tag[10:0]
+constexpr int kRemodClearCycles = kRemodBufferDepth;  // symbol buffer clear after a reset
 
 struct RemodOutput {
   SampleRecord sample;
@@ -45,7 +46,6 @@ class Remodulator {
   };
 
   static constexpr int kWindow = 16;
-  static constexpr int kBufferDepth = 512;
 
   int32_t half_sum(int word, bool mirrored, bool quadrature) const;
 
@@ -53,7 +53,7 @@ class Remodulator {
   int stage_;
 
   // symbol side
-  std::array<uint32_t, kBufferDepth> buffer_{};  // [15] valid, [14:8] tag[15:9], [7:4] Q, [3:0] I
+  std::array<uint32_t, kRemodBufferDepth> buffer_{};  // [13] valid, [12:8] tag[15:11], [7:4] Q, [3:0] I
   uint16_t scrambler_ = 0;
   bool seeded_ = false;
 

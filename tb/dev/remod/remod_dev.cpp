@@ -295,7 +295,7 @@ std::vector<Stimulus> bit_exact_timeline() {
 
   // RESET IN MID-TRAFFIC
   // Traffic stops 40 cycles ahead, and a symbol, a request and a record come in the first
-  // cycle after the reset ends. The symbol and the next 63 fall in the buffer clear.
+  // cycle after the reset ends. The symbol and the next 255 fall in the buffer clear.
   const long reset_cycle = 40 + 2 * kResetRequest;
   for (long t = reset_cycle - 40; t < reset_cycle + kResetCycles; ++t) {
     timeline[t].symbol = false;
@@ -699,25 +699,27 @@ BufferTimeline buffer_timeline() {
   out.phases.push_back({"run past 2^15 symbols", start_b + 64, end_b - 1, false});
 
   // RESET, TAGS REPEATED
-  // The stream restarts 400 tags back and the window runs 100 tags ahead of it, over words that
-  // hold exactly those tags from before the reset.
+  // Requests start in the first cycle after the reset and run through the clear. The stream
+  // restarts 400 tags back once the clear is over, and the window then runs 100 tags ahead of it,
+  // over words that hold exactly those tags from before the reset.
   const long reset_cycle = 40 + 2 * end_b + 40;
   for (long t = reset_cycle; t < reset_cycle + kResetCycles; ++t) at(t).reset = true;
   const long restart = kLastSymbol - kRepeat;
   const long start_c = (reset_cycle + kResetCycles - 40) / 2 + 1;
-  const long first_symbol_cycle = 40 + 2 * start_c + 1;
+  const long clear_requests = fsic::kRemodClearCycles / 2;
+  const long first_symbol_cycle = 40 + 2 * (start_c + clear_requests) + 1;
   const long symbols_c = 1200;
   for (long m = 0; m < symbols_c; ++m) {
     at(first_symbol_cycle + 8 * m).symbol = true;
     at(first_symbol_cycle + 8 * m).s = buffer_symbol(restart + m, random);
   }
-  record(start_c, restart + 100, 0);
+  record(start_c, restart + 100 - clear_requests / 4, 0);
   const long answer_c = issued;
-  for (long k = start_c; k < start_c + 400; ++k) request(k);
-  out.phases.push_back({"written before the reset", answer_c, answer_c + 399, true});
+  for (long k = start_c; k < start_c + clear_requests + 400; ++k) request(k);
+  out.phases.push_back({"written before the reset", answer_c, answer_c + clear_requests + 399, true});
 
   // SAME LIFE, WINDOW BEHIND THE HEAD AGAIN
-  const long start_d = start_c + 400;
+  const long start_d = start_c + clear_requests + 400;
   record(start_d, restart + 100 - 25);
   const long answer_d = issued;
   for (long k = start_d; k < start_d + 3200; ++k) request(k);
@@ -734,14 +736,44 @@ BufferTimeline buffer_timeline() {
   const long start_e = (cursor - 40) / 2 + 1;
   record(start_e, restart + 600, 0);
   const long answer_e = issued;
-  for (long k = start_e; k < start_e + 400; ++k) request(k);
-  out.phases.push_back({"written seven resets ago", answer_e, answer_e + 399, true});
-  at(40 + 2 * (start_e + 400) + 100);
+  for (long k = start_e; k < start_e + clear_requests + 400; ++k) request(k);
+  out.phases.push_back({"written seven resets ago", answer_e, answer_e + clear_requests + 399, true});
+  at(40 + 2 * (start_e + clear_requests + 400) + 100);
   return out;
 }
 
+// BUFFER EDGE
+// The window trails the stream by about the buffer depth, so the symbol that overwrites the
+// newest word of a window reaches the port within a few cycles of its fetch. Each run sets the
+// lead in symbols and the cycle of the symbols against the requests, and a delay step half way
+// flushes the window, which then reads only its newest word.
+std::vector<Stimulus> edge_timeline(long lead, int phase) {
+  std::mt19937 random(11 + static_cast<unsigned>(phase));
+  const long requests = 4 * (lead + 1500);
+  std::vector<Stimulus> timeline(40 + 2 * requests + 200);
+  for (long j = 0; 8 * j + 3 + phase < static_cast<long>(timeline.size()); ++j) {
+    const long when = 8 * j + 3 + phase;
+    timeline[when].symbol = true;
+    timeline[when].s = make_symbol(j, random, false);
+  }
+  for (long k = 0; k < requests; ++k) {
+    timeline[40 + 2 * k].request = true;
+    timeline[40 + 2 * k].index = static_cast<uint16_t>(kFirstIndex + k);
+  }
+
+  // Request k needs symbol (k - 68) / 4 - shift, which arrived lead symbols earlier
+  const long shift = lead - 22;
+  const double peak = kFirstIndex + kLeadSamples + 4 * shift + 0.5;
+  put_param(timeline, 5, make_param(kFirstIndex, 0, peak, 0x12345678, 1321528, 0, 1800, -700, true));
+  const long step = requests - 2000;
+  put_param(timeline, 40 + 2 * step - 20,
+            make_param(static_cast<uint16_t>(kFirstIndex + step), 0, peak + 8.25, 0x12345678, 1321528, 0, 1800, -700,
+                       true));
+  return timeline;
+}
+
 int usage() {
-  std::printf("usage: remod_dev --test bitexact|subtractor|suppression|buffer|minus8\n");
+  std::printf("usage: remod_dev --test bitexact|subtractor|suppression|buffer|edge|minus8\n");
   return 2;
 }
 
@@ -816,6 +848,30 @@ int main(int argc, char** argv) {
                   checked, wrong, ok ? "ok" : "MISS");
     }
     std::printf("%s buffer\n", pass ? "PASS" : "FAIL");
+    return pass ? 0 : 1;
+  }
+
+  if (test == "edge") {
+    long runs = 0, failed = 0, late_runs = 0, clean_runs = 0;
+    for (long lead = fsic::kRemodBufferDepth - 2; lead <= fsic::kRemodBufferDepth + 2; ++lead) {
+      for (int phase = 0; phase < 8; ++phase) {
+        const RemodResult r = run_remodulator(edge_timeline(lead, phase), false);
+        ++runs;
+        failed += r.mismatches > 0;
+        const long settled = static_cast<long>(r.rtl_late.size()) - 4000;
+        long late = 0;
+        for (long k = settled; k < settled + 2000; ++k) late += r.rtl_late[k];
+        late_runs += late > 0;
+        clean_runs += late == 0;
+        if (r.mismatches > 0)
+          std::printf("lead %ld phase %d: %ld compared, %ld late before the step, %ld mismatches\n", lead, phase, r.compared,
+                      late, r.mismatches);
+      }
+    }
+    std::printf("edge: %ld runs, %ld with late answers before the step, %ld without, %ld with mismatches\n", runs, late_runs,
+                clean_runs, failed);
+    const bool pass = failed == 0 && late_runs > 0 && clean_runs > 0;
+    std::printf("%s edge\n", pass ? "PASS" : "FAIL");
     return pass ? 0 : 1;
   }
 

@@ -177,7 +177,7 @@ class Reference {
         entry.q = record.soft_q == -8 ? -7 : record.soft_q;
       }
     }
-    buffer_[record.tag & 0x1FF] = entry;
+    buffer_[record.tag % kBufferWords] = entry;
     if (!have_first_) {
       have_first_ = true;
       first_ = record.tag;
@@ -217,7 +217,7 @@ class Reference {
     for (int j = -7; j <= 8; ++j) {
       const uint16_t tag = static_cast<uint16_t>(record_.tag + q + j);
       const int distance = std::abs(r - 256 * j);
-      const Entry& entry = buffer_[tag & 0x1FF];
+      const Entry& entry = buffer_[tag % kBufferWords];
       const bool valid = entry.written && entry.tag == tag && have_first_ &&
                          ((static_cast<uint16_t>(tag - first_) & 0x8000) == 0);
       if (!valid) {
@@ -272,7 +272,8 @@ class Reference {
     return out;
   }
 
-  std::array<Entry, 512> buffer_{};
+  static constexpr int kBufferWords = 2048;
+  std::array<Entry, kBufferWords> buffer_{};
   bool have_first_ = false;
   uint16_t first_ = 0;
   uint16_t scrambler_ = 0;
@@ -648,6 +649,7 @@ void build(Generator& g) {
   g.at(0).rst = true;
   g.at(1).rst = true;
   g.cursor = 2;
+  g.quiet(fsic::kRemodClearCycles / 2);  // no symbol is taken until the power-up clear is over
   g.mode = Symbols::just_in_time;
   g.late_offset = 7;
   g.next_index = 1000;
@@ -779,10 +781,10 @@ void build(Generator& g) {
   // compared while the lead grows.
   g.segment = "lead beyond the buffer";
   g.compare_reference = false;
-  g.lead = 530;
-  g.requests(2400);
+  g.lead = 2070;
+  g.requests(9600);
   g.expect_late = 1;
-  g.late_check = "symbol overwritten after 512 is missing";
+  g.late_check = "symbol overwritten after 2048 is missing";
   g.requests(400);
   g.expect_late = -1;
   g.lead = 70;
@@ -852,6 +854,7 @@ void build_soft_value(Generator& g, int value) {
   g.at(0).rst = true;
   g.at(1).rst = true;
   g.cursor = 2;
+  g.quiet(fsic::kRemodClearCycles / 2);  // no symbol is taken until the power-up clear is over
   g.next_index = 500;
   g.send(g.record(500, 0, 540, 0, 0, 0, 0, 2000, 0), 0);
   g.requests(400);
