@@ -204,6 +204,11 @@ latency_cap: $(BINARY) $(BUILD)/cases/top_latency_cap/datagrams.txt
 latency_queue latency_wide: latency_%: $(BINARY) $(BUILD)/cases/top_latency_%/datagrams.txt
 	$(call run_case,top_$@,$@,$(call case_delays,top_$@) +latency_arp +latency_queue=4)
 
+# The full queue at D1 + D2 = 15,600, with D1 = 8,180 and D2 = 7,420, outside CI
+.PHONY: latency_cap_four
+latency_cap_four: $(BINARY) $(BUILD)/cases/top_latency_cap_four/datagrams.txt
+	$(call run_case,top_latency_cap_four,$@,$(call case_delays,top_latency_cap_four) +latency_arp +latency_queue=4)
+
 # A limit below the measured latency, and one frame taken to end 50 us early, must each fail their check.
 LATENCY_EVIDENCE_DIR := $(BUILD)/evidence_latency
 
