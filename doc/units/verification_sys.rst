@@ -180,9 +180,14 @@ times on this machine with the other targets running beside them, after a build 
      - ``top_latency_wide``
      - as ``latency_queue`` at D1 = D2 = 4,200
      - 13 min
+   * - ``latency_cap_four``
+     - ``top_latency_cap_four``
+     - as ``latency_queue`` at D1 = 8,180 and D2 = 7,420, the full queue at the cap
+     - 17 min with its build
    * - ``scenarios``
      -
-     - every target above except ``four_links``, ``pilot_only``, ``latency_queue`` and ``latency_wide``,
+     - every target above except ``four_links``, ``pilot_only``, ``latency_queue``, ``latency_wide`` and
+       ``latency_cap_four``,
        side by side (CI runs ``four_links`` as a check of its own)
      - 230 s
    * - ``evidence``
@@ -232,6 +237,10 @@ use two slots per frame.
      - 4.16, 8.97, 13.79 and 18.60 ms
    * - ``top_latency_wide``
      - as ``top_latency_queue``, D1 = D2 = 4,200
+     - 42 frames of 12 slots, 25.8 ms
+     - 4.16, 8.97, 13.79 and 18.60 ms
+   * - ``top_latency_cap_four``
+     - as ``top_latency_queue``, D1 = 8,180, D2 = 7,420
      - 42 frames of 12 slots, 25.8 ms
      - 4.16, 8.97, 13.79 and 18.60 ms
 
@@ -341,13 +350,25 @@ the links are acquired one after another about 4.8 ms apart. For the full queue 
 end within one datagram time (12.02 us) of each other at S = 12. We place them 0.1 us apart. With all
 four at the same delay the model acquires three and delivers one link's frames.
 
-The remodulators keep a decision for 512 symbols after it arrives, so they can serve D1 and D2 of up to
-about 4,400 samples each. In ten-frame model runs of the four-link case with D2 = 2,600, D1 = 4,400
-gives no late answer, and 4,405 and 4,410 give 44,520 and 57,904. At the cap every answer is late,
-cancellation stops and only the strongest link is received. The cap of 15,600 samples is therefore measured on one link, and the four-link queue at
-D1 = D2 = 4,200. At D1 = D2 = 4,400 the RTL already gives late (zero) answers where the model does
-not. In a run of that case, stopped early, the stage 1 and stage 2 remodulators of link 0 answered
-zero at model steps 201,377 to 201,379 and 205,777 to 205,779, where the model had values.
+The remodulators keep 2,048 decisions, which serves D1 and D2 up to about 10,500 samples each, beyond
+the 8,180 that DELAYS accepts (unit section *Remodulator*, Buffer depth). ``latency_cap_four`` runs the
+full queue at the cap. With the earlier 512-decision buffer the reach was about 4,400 samples, and the
+four-link case at the cap received only link 0.
+
+The model steps and the RTL cycles order a symbol record and a request differently. A request of
+model step t sees the symbol records of steps up to t - 1. In the RTL a pass 1 record of step s reaches
+the remodulator one sample after step s and a stage 1 request of step t one sample after step t (tap
+lags of 1 and 13 samples, less the 12 samples of ``REMOD_LATENCY``), and a record that arrives up to
+6 cycles after a request is seen by it. The RTL therefore sees records of steps up to about t + 3 (t + 4
+at stage 2, with lags of 16 and 29). The two agree while every decision is first fetched more than a
+few samples after it arrives and overwritten more than a few samples after its last fetch. At the edge
+of the buffer they did not. With D1 = D2 = 4,400 and 512 words, tag 48,640 of link 0 reached the model
+at step 201,380, just after the requests of steps 201,377 to 201,379 had read word 0 for tag 48,128.
+The RTL had already written tag 48,640 there, so it answered those requests with the symbol missing,
+and the same happened at stage 2 at steps 205,777 to 205,779. With 2,048 words the upper edge lies
+beyond every accepted delay. The lower edge, a decision that arrives just as it is first fetched, lies
+near D = 2,352 samples and can still be configured. There the RTL can see a decision that the model
+reports missing.
 
 ``make -C tb/top latency_evidence`` runs the CI case twice more with a bad latency input each, and
 ``evidence`` runs it first (table below).
