@@ -515,6 +515,6 @@ Known limitations
   assertion, so it is not covered by the bit-exact run.
 * A gap in the symbol stream shifts the pilot-only scrambler until the next frame start.
 * Within one life, a word that the stream has not overwritten for 2^16 tags (6.6 ms) reads as
-  valid when its tag comes round again. That needs a gap of at least 65,024 tags in the stream.
+  valid when its tag comes round again. That needs a gap of at least 63,488 tags in the stream.
 * Requests must keep one cycle parity, and the index must be consecutive for the oscillator to
   follow it. After a jump, the next record re-anchors the phase.
