@@ -487,7 +487,7 @@ Buffer        COMB  FF    EBR Fmax, seeds 1 / 2 / 3 (MHz)
 2,048 words   1,250 2,250 6   131.68 / 142.45 / 135.48
 ============= ===== ===== === ============================
 
-Eight units take 8 more EBRs.
+Eight units take 8 more EBRs, and the image then uses 204 of the device's 208.
 
 The out-of-context results of both units are in the Implementation results table of the
 residual subtractor note. The multiplier operand and product registers (about 250 flip-flops)

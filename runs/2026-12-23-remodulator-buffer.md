@@ -19,8 +19,9 @@ The word shrinks from 16 to 14 bits (`{valid, tag[15:11], Q, I}`), and the 2,048
 | RTL `make -C tb/top latency_cap_four` | not run | 856 passed, 0 failed, 89 datagrams, 449.80 to 486.19 us |
 | Remodulator out of context, COMB / FF / EBR | 1,251 / 2,256 / 5 | 1,250 / 2,250 / 6 |
 | Fmax, seeds 1 / 2 / 3, target 107 MHz | 149.70 / 138.10 / 139.94 | 131.68 / 142.45 / 135.48 |
+| Whole image after synthesis (`make synth`), EBRs of 208 | 196 | 204 |
 
-The model runs used `fsic_receiver --scenario tests/cases/top_latency_cap_four.txt --receiver units --acquired --no-late --min-suppression 30 --max-latency-us 500 --max-variation-us 40`. The 512-word figures came from the model of the merge commit before 4b60e7f. The out-of-context figures came from the synthesis and nextpnr commands of `make -C tb/dev/remod ooc` on the remodulator alone, and from `ooc_report.py` on the routed logs. Eight units take 8 more EBRs.
+The model runs used `fsic_receiver --scenario tests/cases/top_latency_cap_four.txt --receiver units --acquired --no-late --min-suppression 30 --max-latency-us 500 --max-variation-us 40`. The 512-word figures came from the model of the merge commit before 4b60e7f. The out-of-context figures came from the synthesis and nextpnr commands of `make -C tb/dev/remod ooc` on the remodulator alone, and from `ooc_report.py` on the routed logs. Eight units take 8 more EBRs, which leaves 4 of the device's 208 free. The 512-word count comes from `make synth` on the merge commit 1b1270b, the 2,048-word count from synth-pack, whose packing reported `DP16KD: 204/ 208 98%`.
 
 From the RTL run at the cap:
 
@@ -66,6 +67,6 @@ We changed neither side for the edge. With 2,048 words the upper edge lies near 
 
 ## Not checked
 
-- Place and route of the whole image with the 8 added EBRs. Only synth-pack and the out-of-context runs were made.
+- Place and route of the whole image with the 8 added EBRs. Only synth-pack and the out-of-context runs were made. With 204 of 208 EBRs bound by the floorplan, the hard rows are nearly full, and routed timing may move.
 - The lower edge near D = 2,352, in model or RTL.
 - `latency_cap_four` ran once, on one seed, outside CI.
