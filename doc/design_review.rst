@@ -6,8 +6,10 @@ The architecture was reviewed before design work began, by working concrete
 cases through it (rates, buffer depths, clock crossings, resources and pins)
 and recomputing its budgets. Each row below is a case that showed a fault,
 with the fix that went into the design and the test or run that must show
-the fix. The last row comes from a second review of the reset and clock-loss
-rules.
+the fix. Row 11 comes from a second review of the reset and clock-loss
+rules, and rows 12 to 16 from a review of the snapshot, the MDIO master, the
+synchronized view of the dsp reset in ctrl, the registered dsp hold legs and
+the 2,048-word remodulator buffer.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +136,57 @@ rules.
        of either re-centres the FIFO and records no loss.
      - Top-level test of a host dsp reset and of a host capture reset with
        the DCO running, with no loss counted and no capture reset
+   * - 12
+     - A DELAYS write while links run, D1 from 2,600 to 8,180. The
+       remodulator oscillators keep stepping once per request and are
+       re-anchored only by the next parameter record, 5,580 to 7,628 samples
+       later. At 25 kHz the phase is off by 3.49 cycles meanwhile, and even a
+       change of 100 samples leaves 8.2 dB of suppression, so a weak link
+       held by cancellation loses lock. The interface promised only about 60
+       samples of late events.
+     - medium
+     - The interface now states the loss and tells the host to write DELAYS
+       with the links disabled. Re-aligning the oscillator on an index jump
+       is not built.
+     - None yet. A top-level run with a DELAYS step of +/-5,580 samples in
+       mid-traffic would show it
+   * - 13
+     - A snapshot arm written one ctrl edge before ctrl's view of the dsp
+       reset rises (a clock loss or lock loss, not a host reset) is sent and
+       then abandoned, where the interface said it was kept. A probe of the
+       snapshot alone showed pending 0, sent 0, aborted 1.
+     - low
+     - The interface now places the boundary at the edge where ctrl's view
+       of the dsp reset rises.
+     - Probe of the snapshot alone; the snapshot harness changes its reset
+       on the falling edge and does not reach this case
+   * - 14
+     - A frame completed less than about 80 ns before ctrl sees a host dsp
+       reset (120 ns for a lock loss) loses its FRAMES_OK or CRC_ERRORS
+       count, although its datagram can still be sent, and an overflowed
+       frame in progress is counted in OVERFLOWS. The counter text said every
+       completed frame was counted.
+     - low
+     - The interface now names the window and the OVERFLOWS exception. The
+       count is an event in flight, which the reset rules already lose.
+     - None yet. A ``dsp_reset`` sweep of 0 to 8 ctrl cycles after a
+       completion would show it
+   * - 15
+     - A clock loss first seen as a PLL_ADC lock loss raises ctrl's view of
+       the dsp reset two ctrl cycles before the capture reset, so an
+       abandoned snapshot has capture_reset clear where the interface said
+       it was set.
+     - low
+     - The interface now states the exception.
+     - None. No target drops PLL_ADC lock alone with the DCO running
+   * - 16
+     - The specification's whole-image figures (205 EBRs, every clock met on
+       four seeds) dated from before the snapshot, the dsp hold legs and the
+       2,048-word buffer. The image now uses 204 of 208 EBRs.
+     - low
+     - The figures were replaced by those of the place and route of the
+       merged image.
+     - ``make pnr-seeds`` on the merged image, in its run record
 
 The latency, the frame and datagram sizes, the payload rate, the gearbox and
 FIFO ratios and the resource totals were recomputed in the same review and
@@ -182,3 +235,7 @@ sections, cover them again at unit level:
   counted, capture not reset by the dsp reset, traffic resumed with no host
   write) and the directed sample-phase test of the front end, which keeps
   the strobe parity across 24 capture resets.
+* Rows 12 to 15 are corrections of the interface document. Their failing
+  cases are not yet run at the top level, as the table says.
+* Row 16 by the run record of the grade 8 place and route of the merged
+  image.

@@ -295,7 +295,12 @@ leaves, and a later reset does not take the count back. A dsp reset discards
 up to two completed frames per link whose descriptors still wait in the
 deframer, and an eth_tx reset flushes the descriptors in the FIFO. Those
 frames stay counted and are never sent. A frame that is still being received
-at a dsp reset is counted in no register.
+at a dsp reset is counted in no register, unless it had already found no
+free buffer half, which OVERFLOWS counted at its start. The count is an event
+in flight like any other, so a frame completed less than about 80 ns before
+ctrl sees a host dsp reset (about 120 ns for a PLL_ADC lock loss) is not
+counted. Its datagram is still sent if its descriptor had reached the FIFO,
+and it is discarded uncounted if the descriptor still waited.
 
 irq_n is low while any bit of INT_STATUS is set whose INT_MASK bit is set,
 one ctrl cycle after the status changes. Hardware sets a status bit on its
@@ -415,25 +420,31 @@ Resets and clock loss
    * - reset_n
      - Registers and status return to zero. The window keeps its contents.
    * - dsp reset (RESET_CONTROL.dsp, PLL_ADC lock loss or clock loss)
-       while capturing, or while armed by a write that took effect two or
-       more ctrl edges before the reset starts
-     - The capture is abandoned in the ctrl cycle in which the reset
-       starts. armed and capturing fall and aborted is set. No done and no
-       interrupt follow, and the capture does not resume after the reset.
-       Words already written stay.
+       while capturing, or while armed by a write that took effect one or
+       more ctrl edges before the edge R at which ctrl's view of the dsp
+       reset rises
+     - The capture is abandoned in the ctrl cycle after R. armed and
+       capturing fall and aborted is set. No done and no interrupt follow,
+       and the capture does not resume after the reset. Words already
+       written stay.
    * - dsp reset while done or idle
      - No change. done, the flags and the window are kept.
-   * - Arm whose write takes effect at the last ctrl edge before a dsp
-       reset starts, or during the reset
+   * - Arm whose write takes effect at R or later, during the reset
      - Kept while dsp is in reset, with armed set, because the arm is sent
-       to dsp one ctrl cycle after its write. It is sent to dsp when
-       dsp leaves reset and the capture then runs normally. An arm written
-       in the first ctrl cycle after the reset ends runs normally too.
+       to dsp only while ctrl's view of the dsp reset is low. It is sent to
+       dsp when dsp leaves reset and the capture then runs normally. An arm
+       written in the first ctrl cycle after the reset ends runs normally
+       too. A host dsp reset cannot follow an arm write by one edge, because
+       two SPI words are at least 4 us apart, but a clock loss or a PLL_ADC
+       lock loss can.
    * - Capture reset while armed or capturing
      - The capture continues and capture_reset is set.
    * - ADC clock loss
      - Holds capture and dsp in reset, so a capture that is armed or in
-       progress is abandoned with aborted and capture_reset set.
+       progress is abandoned with aborted and capture_reset set. A loss that
+       is first seen as a PLL_ADC lock loss raises ctrl's view of the dsp
+       reset two ctrl cycles before the capture reset, so the capture is
+       abandoned with aborted set and capture_reset clear.
    * - eth_tx or eth_rx reset
      - No effect.
 
@@ -805,7 +816,12 @@ Concurrent requests
      - Each subtractor applies its new delay with the next sample. The
        delayed stream jumps, the remodulators report late events for about
        60 samples, and the latency of later frames changes by the
-       difference.
+       difference. Each remodulator's oscillator keeps stepping once per
+       request and is re-anchored only by its next parameter record, up to
+       the delay change plus 2,048 samples later, so cancellation is lost
+       meanwhile (a change of 100 samples at 25 kHz leaves 8 dB) and a link
+       held by cancellation can lose lock. The host should therefore write
+       DELAYS with the links disabled, as for SLOTS_PER_FRAME.
    * - Four links' datagrams on the port
      - Sent in order of frame completion, ties in link order (link 0 first).
        A datagram in progress is never interrupted.

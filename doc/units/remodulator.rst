@@ -80,7 +80,7 @@ its own copy of the scrambler on the symbol records:
 The scrambler steps once per record, so a data record that is missing from the stream shifts
 the sequence until the next frame start.
 
-A stored entry is valid for tag T when its valid bit is set and its ``tag[15:9]`` equals that
+A stored entry is valid for tag T when its valid bit is set and its ``tag[15:11]`` equals that
 of T. Every other word reads as missing:
 
 * a word that has not been written since the last reset, whatever slot count T has,

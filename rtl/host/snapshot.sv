@@ -21,7 +21,7 @@ module snapshot
   output logic [31:0] read_data,
 
   // CTRL STATUS
-  input  logic        dsp_in_reset,            // asserted asynchronously with every term of the dsp reset
+  input  logic        dsp_in_reset,            // ctrl's synchronous view of the dsp reset
   input  logic        capture_in_reset,        // ctrl request of the capture reset
   output logic        done_event,              // one cycle, sets INT_STATUS.snapshot_done
   output logic        rejected,                // one cycle, a write with a reserved tap
