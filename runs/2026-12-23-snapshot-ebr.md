@@ -68,7 +68,7 @@ The dsp worst path of 24169f0 runs from a stage 2 subtractor valid flag placed a
 
 ## Place and route of 62141ce
 
-Started with `make pnr` after the pack above. Its result is added here when it ends.
+`make pnr` (seed 1) printed `nextpnr 0, ecppack 0, timing 0, crossings 0` after 2,364 s of routing. Every clock is met with no hold violation line: dsp 83.20, eth_tx 130.86, capture 175.99, eth_rx 139.04 and ctrl 117.34 MHz. All 31 crossing rows were found within their bounds on 662 endpoints, among them snapshot arm (25 endpoints, worst 1.92 ns of 12.5) and snapshot report (24 endpoints, worst 1.57 ns of 20). The dsp margin fell from 93.53 MHz at e41b9fa to 83.20 MHz. Only seed 1 was run, and the cause of the drop was not examined.
 
 ## Not checked here
 
