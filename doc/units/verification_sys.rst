@@ -797,10 +797,11 @@ Unit testbenches
 The PLL_ADC and FIFO models of the host testbench are simple: lock 20 us after the PLL reset ends, lock
 loss after 300 ns without DCO edges, and a window fault 350 ns into a gap.
 
-The host unit testbench was written while the snapshot was not built. Since the snapshot went in it
-gives 564 passed and 2 failed, both listed misses: INT_MASK now holds seven bits, and SNAPSHOT_START
-is writable. It does not yet test the snapshot itself. The snapshot has its development testbench and
-the directed ``snapshot_smoke`` run, which are the designer's own.
+The host unit testbench was written while the snapshot was not built. Its register table now has
+seven INT_MASK bits, a writable SNAPSHOT_START and the read-only SNAPSHOT_STATUS, and it passes. It
+does not test the snapshot itself, which the top-level ``snapshot``, ``snapshot_reset`` and
+``snapshot_residual`` targets do. The snapshot's development testbench and the directed
+``snapshot_smoke`` run are the designer's own.
 
 .. list-table:: Deframer unit
    :header-rows: 1
@@ -918,8 +919,9 @@ of it), with the other targets, a synthesis and place-and-route runs on the mach
 are from commit cd08c5b (run record *Latency at the RGMII pins*).
 
 The reset, first-cycle and MDIO rows below are from commit b446f50, which has the MDIO master. The
-snapshot rows are from the snapshot RTL of commit 62141ce with the same testbench on top of it, because
-the MDIO master and the snapshot do not yet merge without conflicts in the host interface. With the new hooks in the
+snapshot rows are from the snapshot RTL of commit 62141ce with the same testbench on top of it, before
+the MDIO master and the snapshot were merged. Every one of these targets passed again in the CI run of
+the merged RTL at commit b108629 (42 checks passed). With the new hooks in the
 testbench, the targets above were run again at commit 942fef3 with the same counts: ``ci`` 94,
 ``dco_stop`` and ``dco_gap`` 213, ``eth_tx_reset`` 147, ``eth_rx_reset`` 148 and ``spi_timing`` 38
 passed, ``four_links`` 1,560 passed with its suppression check, and ``evidence`` caught all five.
