@@ -2,7 +2,7 @@
 
 Until now the only top-level case with several links ran in pilot-only mode, so no data decision of more than one link reached the remodulators and subtractors of the whole RTL, and the estimators' parameter records, the demodulators' measurement and assist records and the subtractors' requests were compared only in the units' own harnesses. The top-level testbench now compares those streams as well, 62 streams in 17 groups, and two data targets run on the whole RTL: `data_links` in CI and `reference` outside it.
 
-The runs used Verilator 5.046 and no RTL change. `reference` and `four_links` ran at commit b244405, `pilot_only` at c264056. `evidence` and every other top-level CI check ran through `python3 flow/run_checks.py --only ...` at commit 797eea8, which changes only two message texts of the testbench. Up to eight of our simulations ran at once (`evidence` runs five side by side), on a machine loaded by other engineers' runs.
+The runs used Verilator 5.046 and no RTL change. `reference` and `four_links` ran at commit b244405, `pilot_only` at c264056. `evidence` and every other top-level CI check ran through `python3 flow/run_checks.py --only ...` at commit 797eea8, which changes only two message texts of the testbench. Up to eight of our simulations ran at once (`evidence` runs five side by side), on a machine loaded by other runs.
 
 ## Finding a data case with two locked links
 

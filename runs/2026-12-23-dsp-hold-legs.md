@@ -21,7 +21,7 @@ The exit code was 1. Every other row, the 27 crossing rows among them, passed on
 
 ## The image with the legs
 
-`make pnr` at commit a352ea2 (seed 1, hard-block floorplan, timing-driven static placer, router1, no allow-fail or allow-unconstrained option), with two other engineers' place-and-route runs and simulations on the machine. pnr.sh printed `nextpnr 0, ecppack 0, timing 0, crossings 1`. The one crossing problem was the sample FIFO writer hold: the report labels the net `u_sample_fifo.either_reset`, which both rst_capture and the dsp hold launch, with the capture clock now instead of dsp, so the dsp-to-capture row no longer found it. Commit 36c7dfa lets a listed crossing row take a net that the report labels with the destination clock, and gives that row both source clocks. Run again on the same report, the check passes every row:
+`make pnr` at commit a352ea2 (seed 1, hard-block floorplan, timing-driven static placer, router1, no allow-fail or allow-unconstrained option), with two other place-and-route runs and simulations on the machine. pnr.sh printed `nextpnr 0, ecppack 0, timing 0, crossings 1`. The one crossing problem was the sample FIFO writer hold: the report labels the net `u_sample_fifo.either_reset`, which both rst_capture and the dsp hold launch, with the capture clock now instead of dsp, so the dsp-to-capture row no longer found it. Commit 36c7dfa lets a listed crossing row take a net that the report labels with the destination clock, and gives that row both source clocks. Run again on the same report, the check passes every row:
 
 ```
 sample FIFO writer hold on a dsp reset    4 endpoints, worst   4.24 ns, bound   8.33 ns
