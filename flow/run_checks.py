@@ -27,7 +27,7 @@ def main():
     parser.add_argument("--misses", default="tests/known_misses.txt")
     parser.add_argument("--logs", default="build/checks")
     parser.add_argument("--only", nargs="*")
-    parser.add_argument("--jobs", type=int, default=6)
+    parser.add_argument("--jobs", type=int, default=10)
     args = parser.parse_args()
 
     checks = []
