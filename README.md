@@ -61,7 +61,7 @@ Targets missed:
 4. Pilot-only suppression meets the 30 dB target only once all four links are tracked, the last at about 19 ms, because the links are acquired one after another. Links 2 and 3 miss the 33 dB design figure at stage 1 (32.84 and 30.71 dB) and link 3 at stage 2 (32.94 dB). Estimator phase loop noise is the largest remaining term; three loop changes tried in the model each lost elsewhere and were not adopted (`runs/2026-12-23-estimator-pilot-only.md`).
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
 6. Release checks without a result: the netlist smoke test and the four-state run, because Icarus does not finish building the flat gate-level netlist within an hour; line coverage of the top-level runs (measured before this round's units were added) is 95.0 % overall but 86.2 % (front end), 89.8 % (host) and 89.3 % (estimator), under the 90 % requirement, and the full-length rate run acquires no link with its pin stimulus.
-7. CI took 30 minutes 9 seconds at commit 88f1144 with six checks at a time and nothing else on the machine, and 26 minutes 46 seconds at b108629 beside four place-and-route runs (empty HOME, 42 checks passed each time), against the aim of twenty minutes. This round added twelve top-level checks (the data links, the delay cap, the reset matrix, the MDIO master, the snapshot and their evidence runs), and the four-link pilot-only case (1,199 s with its share of the simulation build) sets the length of the run. CI now runs ten checks at a time, which has not yet been timed.
+7. CI took 30 minutes 9 seconds at commit 88f1144 with six checks at a time and nothing else on the machine, and 26 minutes 46 seconds at b108629 beside four place-and-route runs (empty HOME, 42 checks passed each time), against the aim of twenty minutes. This round added twelve top-level checks (the data links, the delay cap, the reset matrix, the MDIO master, the snapshot and their evidence runs), and the four-link pilot-only case (1,199 s with its share of the simulation build) sets the length of the run. With ten checks at a time CI took 22 minutes 46 seconds at commit 9e0f218 (42 passed, nothing else on the machine).
 
 Failing tests (listed misses): none. `tests/known_misses.txt` lists no test.
 
