@@ -92,9 +92,8 @@ def main():
                      and any(row["net"].search(name) for name in launch) and row["endpoint"].search(endpoint["cell"])]
             # The report labels a net that two clocks launch with one of them only. A listed crossing
             # net that it labels with the destination clock is still bounded by its row.
-            if destination == source:
-                if not found:
-                    continue
+            if destination == source and not found:
+                continue
             crossings += 1
             if not found:
                 problems.append(f"unlisted crossing {source} -> {destination}: net {net['net']} to {endpoint['cell']} ({delay:.2f} ns)")
