@@ -203,73 +203,7 @@ With this model the top-level CI case also passes (86 checks, 6.77 ms) when a co
 Pins and banks
 --------------
 
-The pin plan is ``constraints/pinplan.csv``. ``tools/gen_pinout.py`` checks it against the Trellis database for the LFE5U-85F in CABGA554 and writes ``constraints/fusilier.lpf`` and ``constraints/clocks.csv``. It fails on any row that breaks a rule below, and ``--check`` fails when the committed outputs differ from what the table gives.
-
-- The pin exists in CABGA554, and its bank and side match the table.
-- Left side is banks 6 and 7 with LVDS, right side banks 2 and 3 with LVCMOS25, top banks 0 and 1 with LVCMOS33. Every bank has a single VCCIO.
-- A differential input sits on the true pin of a pair (PIO A or C), its complement is bonded and not used by another row, and it has the 100 ohm on-die termination. Single-ended rows have none.
-- ``adc_dco``, ``rgmii_rxc`` and ``clk_osc`` are on PCLKT pins.
-- Every bit of every ``fusilier_top`` port has exactly one row.
-
-.. csv-table:: Pin plan
-   :file: ../../constraints/pinplan.csv
-   :header-rows: 1
-
-.. list-table:: Banks
-   :header-rows: 1
-
-   * - Bank
-     - Side
-     - VCCIO
-     - Contents
-   * - 6, 7
-     - left
-     - 2.5 V
-     - ADC DCO, FCO and four data pairs, rows 38 to 53
-   * - 2, 3
-     - right
-     - 2.5 V
-     - RGMII receive in bank 2, transmit, MDC, MDIO and PHY reset in bank 3
-   * - 0, 1
-     - top
-     - 3.3 V
-     - oscillator and reset in bank 0, SPI, IRQ_N and LEDs in bank 1
-
-This pin plan is fixed for grade 8 and is kept for grade 7.
-
-Ports
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Port
-     - Direction
-     - Meaning
-   * - adc_dco, adc_fco, adc_data[3:0]
-     - in
-     - ADC bit clock, frame clock and lanes (positive pins of the pairs)
-   * - clk_osc, reset_n
-     - in
-     - 50 MHz oscillator, board reset
-   * - spi_sclk, spi_cs_n, spi_mosi, spi_miso
-     - in, in, in, out
-     - host register bus
-   * - irq_n, led[3:0]
-     - out
-     - interrupt, status LEDs (driven by the host block)
-   * - rgmii_txc, rgmii_tx_ctl, rgmii_txd[3:0]
-     - out
-     - RGMII transmit
-   * - rgmii_rxc, rgmii_rx_ctl, rgmii_rxd[3:0]
-     - in
-     - RGMII receive, not used in this image
-   * - mdc, mdio
-     - out, inout
-     - MDIO master in the host block. The top level turns ``mdio_out`` and ``mdio_drive`` into the tristate output of the MDIO pin and returns the pin as ``mdio_in``
-   * - phy_reset_n
-     - out
-     - PHY reset from the host block, low for 2^20 ctrl cycles after every ctrl reset and while PHY_CONTROL.reset is set
+Every port's ball, bank, I/O standard, pair and termination, the bank voltages, the board notes and the rules of the pin check are given in *Pin and bank plan*. What each port carries is given in *Crosslink receiver interface*, section Ports.
 
 Floorplan intent
 ----------------

@@ -1,0 +1,115 @@
+==================
+Pin and bank plan
+==================
+
+Design
+======
+
+The receiver uses 32 user pins of the LFE5U-85F in CABGA554, 38 balls with the
+complements of the LVDS pairs. They sit in three groups, one per side of the
+die, so that each bank has a single I/O voltage:
+
+* the ADC on the left, in banks 6 and 7 at 2.5 V: the DCO, FCO and four data
+  lanes as LVDS inputs with the on-die 100 ohm termination,
+* the Ethernet PHY on the right, in banks 2 and 3 at 2.5 V: RGMII receive in
+  bank 2, and RGMII transmit, MDC, MDIO and the PHY reset in bank 3, all
+  LVCMOS25,
+* the board on the top, in banks 0 and 1 at 3.3 V: the 50 MHz oscillator and
+  ``reset_n`` in bank 0, and the SPI register bus, ``irq_n`` and the four LEDs
+  in bank 1, all LVCMOS33.
+
+The plan is fixed for the speed grade 8 release, and the grade 7 image keeps
+every pin, I/O standard and bank voltage in the tables below. Nothing in the
+plan depends on the speed grade, so only a new pin plan could change it.
+
+What each port carries, its clock and its timing at the pins are given in
+*Crosslink receiver interface*, section Ports and the sections on each
+interface.
+
+Pins and banks
+==============
+
+The tables are generated from the pin plan table (``constraints/pinplan.csv``)
+and the Trellis database for the LFE5U-85F by ``tools/gen_pinout.py``, which
+writes the LPF from the same table. The ball function is the database's name
+for the ball. A pair gives the ball of the negative (complement) side, which
+the board routes as the N leg of that port's pair. Direction is taken from the
+port list of ``fusilier_top``.
+
+.. include:: generated/pin_table.rst
+
+Balls used counts the complement of every LVDS pair as used. Each LVDS port is
+on the true side of its pair (PIO A), and the complement (PIO B) carries no
+other port.
+
+I/O settings
+============
+
+The LPF sets the I/O standard of every pin and the 100 ohm differential
+termination of the six LVDS inputs, and nothing else. No pin has a DRIVE,
+SLEWRATE or PULLMODE setting, and the routed configuration of seed 1 at
+commit b108629 (run record *Grade 8 with the snapshot, the MDIO master and
+the dsp hold legs*) carries no drive or slew setting for any pin. Every
+output therefore has the default drive and slew of its standard. ``mdio``
+needs a pull-up on the board, because the image sets none.
+
+Sixteen pins use their I/O registers, so their timing at the ball does not
+depend on placement:
+
+* ``adc_fco`` and ``adc_data[3:0]``: ``DELAYF`` then ``IDDRX1F``, clocked by
+  the DCO,
+* ``rgmii_rx_ctl`` and ``rgmii_rxd[3:0]``: ``IDDRX1F`` on ``rgmii_rxc``,
+* ``rgmii_tx_ctl`` and ``rgmii_txd[3:0]``: ``ODDRX1F`` on eth_tx,
+* ``rgmii_txc``: ``ODDRX1F`` on the 90 degree copy of eth_tx.
+
+``mdio`` is the one bidirectional pin. The top level drives it from the MDIO
+master's ``mdio_out`` while ``mdio_drive`` is high, releases it otherwise, and
+returns the ball as ``mdio_in``.
+
+The three clock inputs are on true PCLK balls: ``adc_dco`` on PCLKT6_1,
+``rgmii_rxc`` on PCLKT2_1 and ``clk_osc`` on PCLKT0_0. How they reach the
+PLLs and the logic is given in *Clock and reset plan*, section Clocks.
+
+Board notes
+===========
+
+* Banks 2, 3, 6 and 7 must be at 2.5 V and banks 0 and 1 at 3.3 V, as the
+  standards of their pins require.
+* Bank 4 (14 balls on the bottom edge) has no port, so its VCCIO is set by
+  the board alone.
+* Bank 8 (13 balls on the bottom edge) holds the dual-purpose configuration
+  balls, which the database names by their configuration function (for
+  example D0/MOSI on AE2, D1/MISO on AD2 and SN/CSN on AB2). The image places
+  no port there, so they stay with the configuration flash, and bank 8 is at
+  the flash's voltage.
+* The dedicated configuration and JTAG balls are not user I/O and are not in
+  the database's package table, so the pin check cannot cover them. The board
+  takes them from the device pinout.
+* The bitstream is packed with ``ecppack --compress`` and no configuration
+  options, so the configuration mode is set by the board alone.
+* The LPF locates no other ball, and the image does not configure unused
+  balls.
+
+Checks
+======
+
+``tools/gen_pinout.py`` fails on any row of the pin plan table that breaks
+one of these rules, and the pins check of CI (``python3 tools/gen_pinout.py
+--check``) also fails when the committed LPF, ``constraints/clocks.csv`` or
+the tables above differ from what the table gives:
+
+* the ball exists in CABGA554, and its bank and side match the table,
+* the left side is banks 6 and 7 with LVDS, the right side banks 2 and 3 with
+  LVCMOS25 and the top banks 0 and 1 with LVCMOS33, and every bank has a
+  single VCCIO,
+* a differential input sits on the true ball of a pair (PIO A or C), its
+  complement is bonded and used by no other row, and it has the 100 ohm
+  on-die termination, while single-ended rows have none,
+* ``adc_dco``, ``rgmii_rxc`` and ``clk_osc`` are on PCLKT balls,
+* every bit of every ``fusilier_top`` port has exactly one row.
+
+A pin is changed by editing ``constraints/pinplan.csv`` and running
+``python3 tools/gen_pinout.py``, which rewrites the LPF, the clock table and
+the generated tables. With the complement of ``adc_dco`` changed from J3 to
+J4 in a copy of the generated table, ``--check`` failed with "is not what
+the table gives", and it passed again on the generated file.
