@@ -35,148 +35,15 @@ Each subtractor drives the ``request`` input of its own four remodulators. Remod
 
 The top-level testbench compares the records that pass between these units with the model's port records of the same case, record by record and at a constant lag, all but the delayed composite between the subtractors: the decisions, measurement and assist records of every demodulator, the parameter records of every estimator, the requests of both subtractors, the remodulated links at the subtractor inputs and the residuals (unit section *System verification*, Internal taps).
 
-Clocks
-------
+Clocks and resets
+-----------------
 
-.. list-table::
-   :header-rows: 1
+``clocks`` holds the two PLLs, the domain reset synchronizers and the dco_monitor divider, and ``u_dsp_hold`` registers the dsp hold again in 29 legs. The clocks, the PLL settings, the reset sources and their order of release, the dsp hold legs and what each domain sees when another is reset alone are given in *Clock and reset plan*.
 
-   * - Clock
-     - MHz
-     - Source
-     - Net
-   * - capture
-     - 120
-     - ADC DCO on a PCLK pin, used directly
-     - ``adc_dco``
-   * - dsp
-     - 80
-     - PLL_ADC from the DCO: CLKI_DIV 3, CLKFB_DIV 2, CLKOP_DIV 7 (VCO 560 MHz)
-     - ``clk_dsp``
-   * - eth_tx
-     - 125
-     - PLL_SYS from the oscillator: CLKI_DIV 2, CLKFB_DIV 5, CLKOP_DIV 5 (VCO 625 MHz)
-     - ``clk_eth_tx``
-   * - eth_tx at 90 degrees
-     - 125
-     - PLL_SYS CLKOS, one VCO period and two eighths later (2.0 ns)
-     - ``clk_eth_tx90``
-   * - eth_rx
-     - 125
-     - RGMII RXC on a PCLK pin
-     - ``rgmii_rxc``
-   * - ctrl
-     - 50
-     - board oscillator on a PCLK pin
-     - ``clk_osc``
-   * - dco_monitor
-     - 7.5
-     - DCO divided by 16, a bit of a free-running counter
-     - ``dco_monitor``
+PLL model
+---------
 
-The DCO reaches PLL_ADC over the primary clock network, because no PLL input pin on the left side is PCLK-capable as well. This adds jitter to the dsp clock that a dedicated PLL input would avoid. The FIFO window tolerates it, since only the average rate has to match.
-
-The ``dco_monitor`` divider has no reset. It starts from its configuration value and runs whenever the DCO runs, so no domain reset can stop it. Each of its levels lasts 66.7 ns, more than three ctrl periods, which the ctrl synchronizer needs.
-
-Resets
-------
-
-Every domain reset is active high, asserted asynchronously and released on the second edge of its own clock (``reset_synchronizer``). The ctrl sequencer drives the requests, and ``rst_ctrl`` is part of every other domain's reset.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset
-     - Asserted by
-   * - rst_ctrl
-     - ``reset_n`` low, and the first 16 oscillator cycles after configuration
-   * - rst_capture
-     - capture request from ctrl, ``rst_ctrl``
-   * - rst_dsp
-     - dsp request from ctrl, ``rst_ctrl``, PLL_ADC not locked
-   * - rst_eth_tx
-     - eth_tx request from ctrl (after the MAC is quiet), ``rst_ctrl``, PLL_SYS not locked
-   * - rst_eth_rx
-     - eth_rx request from ctrl, ``rst_ctrl``
-   * - PLL_ADC reset
-     - ctrl, during a clock loss until the DCO has been steady for 100 us
-
-Capture logic and dsp logic are also held until their shadow configuration has been reloaded (``capture_config_loaded``, ``dsp_config_loaded``), so they never run on values from before the reset. The crossings in the host block and the sample FIFO use the plain domain resets.
-
-The dsp hold (``u_dsp_hold``, a ``reset_tree``) is a two-flop synchronizer followed by 29 leg registers. Every leg is set asynchronously by the synchronizer's input and released one dsp cycle after the synchronizer, so the whole dsp domain leaves the hold on one edge, one cycle later than the single global line that it replaces. The legs are numbered as follows, and ``receiver_core`` takes legs 3 to 28 as its ``rst`` vector.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Leg
-     - Reset inputs
-   * - 0 (``dsp_hold``)
-     - sample FIFO read side
-   * - 1
-     - correction
-   * - 2
-     - link layer, dsp side (deframers and descriptor path)
-   * - 3 + 3 x link + pass - 1
-     - demodulator of that link and pass
-   * - 15 + link
-     - estimator of that link
-   * - 19 + 4 x (stage - 1) + link
-     - remodulator of that link and stage
-   * - 27 + stage - 1
-     - subtractor of that stage
-
-A leg drives one unit's reset inputs over the general routing, so every part of the release has a routed delay in the dsp clock, and ``flow/check_crossings.py`` bounds it with the other domains' reset nets.
-
-ctrl must know of every term of a domain reset, because it ignores the crossings from a domain only while it sees that domain in reset. A term that ctrl does not see clears the source toggles, handshake requests and status levels behind its back, and ctrl counts the changes as events. We keep to this rule as follows:
-
-- ``rst_capture`` has no term besides the ctrl request and ``rst_ctrl``.
-- ``rst_dsp`` has the PLL_ADC lock as a third term. The reset sequencer catches a lock loss asynchronously and holds it for five ctrl cycles after lock returns, and ctrl's view of the dsp reset (``dsp_in_reset``) is the dsp request or that held loss after a two-flop synchronizer. The dsp crossings into ctrl have four stages, so a source cleared by the lock loss arrives after the view. The host unit document gives the timing.
-- A new term in any domain reset must be added to ctrl's view in the same way.
-
-Without the held loss, a PLL_ADC lock loss with the DCO running counts one lock loss for every locked demodulator and a frame on a link whose toggle is at one, and a 5 ns lock glitch does the same without being recorded as a clock loss. The host development testbench (``make -C tb/dev/host sim``) then fails 27 checks, and none with it.
-
-The table gives what the other domains see when one domain is reset alone.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Reset alone
-     - capture
-     - dsp
-     - eth_tx
-     - ctrl
-   * - capture
-     - delays reload and step to their settings, alignment retrains
-     - composite strobes stop within three cycles and resume once the FIFO is half full again, on the same cycle parity as before, index continues, no window fault
-     - nothing
-     - no loss recorded, counters kept, events from capture ignored while it is in reset
-   * - dsp
-     - runs on, the FIFO writer is held
-     - units restart, FIFO refills and the index restarts at 0, buffers the MAC owns stay owned
-     - datagrams in flight finish
-     - no loss recorded, counters kept
-   * - eth_tx (deferred)
-     - nothing
-     - MAC-owned buffers freed and descriptors flushed while eth_tx is in reset
-     - reset in the gap between datagrams, or after the 13 us time-out with TX_CTL signalling an error
-     - counters kept
-   * - eth_rx
-     - nothing
-     - nothing
-     - nothing (receive is not built)
-     - counters kept
-   * - ctrl (``reset_n``)
-     - held
-     - held
-     - held
-     - registers to reset values, PHY held 21 ms
-
-DCO, PLL and clock monitor
---------------------------
-
-The clock monitor in ctrl watches three signals: the synchronized ``dco_monitor`` toggle, PLL_ADC lock, and the FIFO ``window_fault``. No toggle within 1 us, a lock loss or a window fault is a clock loss. Capture and dsp are then held in reset, PLL_ADC is held in reset, and every ctrl register and counter keeps its value. When the DCO has toggled steadily for 100 us, ctrl releases PLL_ADC, waits for lock, releases capture, and releases dsp once capture has run alone for its settle time. The FIFO restarts half full, and the links reacquire from their pilots.
-
-``rst_dsp`` also follows PLL_ADC lock directly, so dsp never runs on an unlocked clock, even in the few ctrl cycles before the monitor reacts. A gap shorter than the PLL's loss detection leaves the lock in place. The FIFO window catches that case, about 350 ns into the gap.
+The clock monitor and the recovery after a clock loss are given in *Clock and reset plan*, section Clock loss.
 
 In simulation PLL_ADC is the behavioural model in ``tb/sim_prims/EHXPLLL.sv``, which follows its reference as a real PLL does. At every steady DCO edge it sets the output period to the mean of the last 64 reference periods, measured between edge times, and the output dividers pick up the new period at their next half cycle. The dsp clock then stays within two cycles of two thirds of the DCO edge count, which we checked for drifts up to 2,000 ppm/ms either way. LOCK rises after 32 steady periods. It falls when the reference stops for 128 periods (1.07 us) or when four periods in a row lie more than 2 % from the tracked period, and the model then acquires the new period. A single long period is a short gap, which the model rides through on its last period.
 
