@@ -46,8 +46,9 @@ Clocks
      - PLL_ADC CLKOP (``clk_dsp``)
      - 80
      - PLL output, rising edge only
-     - correction, demodulators, estimators, remodulators, subtractors,
-       deframers, descriptor path, snapshot write side
+     - sample FIFO read side, correction, demodulators, estimators,
+       remodulators, subtractors, deframers, descriptor path, snapshot write
+       side
      - ``dsp``, net ``clk_dsp``
    * - eth_tx
      - PLL_SYS CLKOP (``clk_eth_tx``)
@@ -92,8 +93,8 @@ section Clocking and data formats).
 
 In the routed image of seed 1 at commit b108629 the dsp clock drives 57,152
 of the 61,043 flip-flops, ctrl 1,968, eth_tx 1,387, eth_rx 351 and capture
-185 (run record *Clock loads and crossing figures of the grade 8 merged
-image*). The 90 degree copy drives one I/O register and has no register path,
+185 (run record *Clock loads, crossings and hard-block placement of the
+grade 8 merged image*). The 90 degree copy drives one I/O register and has no register path,
 so the timer prints no Fmax for it. The timing check accepts a clock without
 an Fmax line only when every load of its global buffer is an I/O register,
 which it reads from the routed design.
@@ -676,8 +677,8 @@ endpoint cell that match it.
      - 20.00
      - 6.61 (3)
 
-Worst figures are from run record *Clock loads and crossing figures of the
-grade 8 merged image*, which gives every seed. The closest row to its bound
+Worst figures are from run record *Clock loads, crossings and hard-block
+placement of the grade 8 merged image*, which gives every seed. The closest row to its bound
 is the eth_tx reset release, at 62 % of it.
 
 Notes on the rows

@@ -72,17 +72,10 @@ Pins and banks
 
 Every port's ball, bank, I/O standard, pair and termination, the bank voltages, the board notes and the rules of the pin check are given in *Pin and bank plan*. What each port carries is given in *Crosslink receiver interface*, section Ports.
 
-Floorplan intent
-----------------
+Floorplan
+---------
 
-Data flows from left to right across the die:
-
-- ADC pins, ``IDDRX1F`` and ``DELAYF`` in the left I/O ring (banks 6 and 7). The sample FIFO, correction and the pass-1 demodulators go in the left third.
-- Subtractors and remodulators go in the middle. Every stream into and out of a subtractor is registered at both ends, because the delay-line EBRs spread over several rows.
-- Pass 3, the deframers and the MAC go in the right third, next to the RGMII pins in banks 2 and 3.
-- The host block goes near the top edge, next to banks 0 and 1.
-
-No placement constraints are in the LPF yet. The placer is left free until the full design exists, and regions are added only where a run shows they are needed.
+The hard blocks of every unit are bound next to its anchor before placement, and the logic is placed freely around them. The anchors, the use of each hard-block row and the closure figures are given in *Floorplan*.
 
 Checks run
 ----------

@@ -1,0 +1,364 @@
+==========
+Floorplan
+==========
+
+Design
+======
+
+The floorplan binds hard blocks only. Before placement, ``flow/floorplan.py``
+(run by nextpnr as its pre-place script) binds every EBR and multiplier of a
+unit to the free site nearest that unit's anchor in
+``constraints/floorplan.csv``. The timing-driven static placer then puts the
+unit's logic around its hard blocks, with no region constraint on any logic
+cell. The LPF holds no placement constraint.
+
+The LFE5U-85F has seven hard-block rows of 52 sites each: multipliers in rows
+10, 34 and 58 and EBRs in rows 22, 46, 70 and 82, with rows counted from the
+top edge. The anchors place each link's units in a column of their own, the
+two subtractors in the middle of the die and the correction and the host
+block near the top edge:
+
+* link k sits at x = 17 + 31 k, with pass 3 at the top and the estimator at
+  the bottom: pass 3 demodulator (y 16), stage 2 remodulator (28), pass 2
+  demodulator (40), stage 1 remodulator (52), pass 1 demodulator (64) and
+  estimator (80),
+* deframer k sits eight tiles right of its link column in the EBR row 22,
+* subtractor 1 is at (62, 76) and subtractor 2 at (62, 34), between the
+  columns of links 1 and 2,
+* the correction is at (80, 16) and the host block, with the snapshot, at
+  (96, 16), near the top edge where banks 0 and 1 are.
+
+The capture logic, the sample FIFO, the MAC and the crossings have no hard
+blocks and no anchor, and the placer puts them freely. The ADC lanes and the
+RGMII lines keep their I/O registers in the I/O ring of their pins (*Pin and
+bank plan*, section I/O settings).
+
+Every stream into and out of a subtractor is registered at both ends, because
+a subtractor's 16 delay-line EBRs spread over two rows and its remodulators
+over four columns.
+
+Anchors and hard blocks
+=======================
+
+The table gives every anchor of ``constraints/floorplan.csv`` with the
+number of hard blocks bound to it and the distance from the anchor to the
+farthest of them, on seed 1 at commit b108629 (run record *Clock loads,
+crossings and hard-block placement of the grade 8 merged image*). The binding
+is made before placement and does not depend on the seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 10 14 18
+
+   * - Unit
+     - Anchor (x, y)
+     - EBRs
+     - Multipliers
+     - Farthest (tiles)
+   * - demodulator, link 0, pass 3
+     - 17, 16
+     - 7
+     - 7
+     - 14.3
+   * - remodulator, link 0, stage 2
+     - 17, 28
+     - 6
+     - 4
+     - 20.1
+   * - demodulator, link 0, pass 2
+     - 17, 40
+     - 7
+     - 8
+     - 14.3
+   * - remodulator, link 0, stage 1
+     - 17, 52
+     - 6
+     - 4
+     - 22.2
+   * - demodulator, link 0, pass 1
+     - 17, 64
+     - 7
+     - 8
+     - 19.3
+   * - estimator, link 0
+     - 17, 80
+     - 5
+     - 2
+     - 26.6
+   * - deframer 0
+     - 25, 22
+     - 2
+     - 0
+     - 3.0
+   * - demodulator, link 1, pass 3
+     - 48, 16
+     - 7
+     - 7
+     - 16.2
+   * - remodulator, link 1, stage 2
+     - 48, 28
+     - 6
+     - 4
+     - 26.9
+   * - demodulator, link 1, pass 2
+     - 48, 40
+     - 7
+     - 8
+     - 36.1
+   * - remodulator, link 1, stage 1
+     - 48, 52
+     - 6
+     - 4
+     - 28.4
+   * - demodulator, link 1, pass 1
+     - 48, 64
+     - 7
+     - 8
+     - 24.8
+   * - estimator, link 1
+     - 48, 80
+     - 5
+     - 2
+     - 24.6
+   * - deframer 1
+     - 56, 22
+     - 2
+     - 0
+     - 5.0
+   * - demodulator, link 2, pass 3
+     - 79, 16
+     - 7
+     - 7
+     - 17.1
+   * - remodulator, link 2, stage 2
+     - 79, 28
+     - 6
+     - 4
+     - 21.6
+   * - demodulator, link 2, pass 2
+     - 79, 40
+     - 7
+     - 8
+     - 30.4
+   * - remodulator, link 2, stage 1
+     - 79, 52
+     - 6
+     - 4
+     - 22.2
+   * - demodulator, link 2, pass 1
+     - 79, 64
+     - 7
+     - 8
+     - 24.8
+   * - estimator, link 2
+     - 79, 80
+     - 5
+     - 2
+     - 22.0
+   * - deframer 2
+     - 87, 22
+     - 2
+     - 0
+     - 25.6
+   * - demodulator, link 3, pass 3
+     - 110, 16
+     - 7
+     - 7
+     - 11.7
+   * - remodulator, link 3, stage 2
+     - 110, 28
+     - 6
+     - 4
+     - 20.6
+   * - demodulator, link 3, pass 2
+     - 110, 40
+     - 7
+     - 8
+     - 33.1
+   * - remodulator, link 3, stage 1
+     - 110, 52
+     - 6
+     - 4
+     - 19.0
+   * - demodulator, link 3, pass 1
+     - 110, 64
+     - 7
+     - 8
+     - 21.6
+   * - estimator, link 3
+     - 110, 80
+     - 5
+     - 2
+     - 29.1
+   * - deframer 3
+     - 118, 22
+     - 2
+     - 0
+     - 24.1
+   * - subtractor, stage 1
+     - 62, 76
+     - 16
+     - 0
+     - 19.0
+   * - subtractor, stage 2
+     - 62, 34
+     - 16
+     - 0
+     - 20.0
+   * - correction (``u_correction``)
+     - 80, 16
+     - 0
+     - 4
+     - 13.4
+   * - host block (``u_host``)
+     - 96, 16
+     - 12
+     - 0
+     - 30.1
+
+The unit names in the table stand for the instance paths of the anchor file,
+for example ``u_core.g_link[1].g_pass[2].u_demodulator`` and
+``u_core.g_stage[2].g_remodulator[3].u_remodulator``. A pass 3 demodulator has
+one multiplier fewer than the others after synthesis.
+
+Use per row
+-----------
+
+The image uses 204 of the 208 EBRs and 136 of the 156 multipliers, so the
+EBR rows are full and a unit's blocks spill into the next row. This is why a
+unit's farthest block lies up to 36 tiles from its anchor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 64
+
+   * - Row
+     - Kind
+     - Used of 52
+     - Units
+   * - 10
+     - multipliers
+     - 34
+     - pass 3 demodulators (28), correction (4), stage 2 remodulators (2)
+   * - 22
+     - EBRs
+     - 52
+     - pass 3 demodulators (28), host block (11), stage 2 remodulators (5),
+       deframers 0 and 1 (4), subtractor 2 (4)
+   * - 34
+     - multipliers
+     - 50
+     - pass 2 demodulators (32), stage 2 remodulators (14), stage 1
+       remodulators (4)
+   * - 46
+     - EBRs
+     - 52
+     - stage 2 remodulators (19), pass 2 demodulators (15), subtractor 2
+       (12), deframers 2 and 3 (4), stage 1 remodulators (1), host block (1)
+   * - 58
+     - multipliers
+     - 52
+     - pass 1 demodulators (32), stage 1 remodulators (12), estimators (8)
+   * - 70
+     - EBRs
+     - 52
+     - stage 1 remodulators (23), pass 2 demodulators (13), pass 1
+       demodulators (12), subtractor 1 (4)
+   * - 82
+     - EBRs
+     - 48
+     - estimators (20), pass 1 demodulators (16), subtractor 1 (12)
+
+Why closure depends on it
+=========================
+
+Left to itself, the placer without timing drive scattered a demodulator's
+hard blocks over all seven hard-block rows, which put routes of 6 ns and more
+inside units that close alone at 107 MHz. Without the floorplan,
+timing-driven placement left router1 unfinished on every seed tried, each
+stopped after two to 3.3 hours of routing, and placement
+without timing drive routed at 58.35 MHz on dsp against 80 (run record
+*Grade 8 routing with router1*). With the hard blocks bound, the
+timing-driven placement routed and met every clock (run record *Grade 8 with
+a hard-block floorplan*).
+
+.. list-table:: dsp clock of the whole image on grade 8
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Flow
+     - dsp (MHz)
+     - Router1
+   * - no floorplan, timing-driven placement, commit 1d3e33d
+     - not routed
+     - stopped at 2 to 3.3 h
+   * - no floorplan, no timing drive, commit 5d2c2e3, seed 1
+     - 58.35
+     - 6,160 s
+   * - floorplan, timing-driven, commit 2ae5e0f, seed 1
+     - 84.67
+     - 1,639 s
+   * - floorplan, timing-driven, commit b108629, seeds 1 to 4
+     - 86.97, 91.01, 84.49, 88.98
+     - 2,757 to 4,796 s
+
+Each unit is timed alone out of context and left about a third faster than
+its clock (107 MHz for dsp units). In the whole image the dsp clock keeps
+5.6 % (seed 3) to 13.8 % (seed 2) of margin at b108629, and 8.7 % on the
+committed seed. The worst dsp paths differ by seed and are mostly routing
+(run record *Grade 8 with the snapshot, the MDIO master and the dsp hold
+legs*):
+
+* seeds 1 and 2: the correction's index and strobe registers across the die
+  to the pass 1 demodulator of link 0, 11.50 ns of 12.5 on seed 1, of which
+  7.38 ns is routing,
+* seed 3: a pass 3 demodulator's block-engine divider, 8.29 ns of routing,
+* seed 4: an estimator's launch chain, 8.54 ns of routing.
+
+The correction's anchor at (80, 16) is far from both the ADC pins (left
+edge, rows 38 to 53) and the pass 1 demodulators in row 64, and its
+composite reaches all four pass 1 demodulators and subtractor 1. A register stage where those outputs reach the pass
+1 demodulators would shorten the seed 1 and 2 paths, and has not been tried.
+
+The twelve demodulator loops are the hard part of the dsp clock. Their
+pipeline depth is chosen once and their gains are derived for that delay,
+so later retiming never changes their dynamics silently.
+
+Placement picture
+=================
+
+.. figure:: ../runs/2026-12-23-grade8-merged-placement.png
+   :alt: Placement of seed 1 at commit b108629
+
+   Placement of seed 1 at commit b108629, one square per tile, top edge at
+   the top. Red is demodulators, blue remodulators, orange estimators, cyan
+   subtractors, purple deframers, green the MAC, olive the host block, pink
+   the capture, sample FIFO and correction, and grey the rest.
+
+The picture shows the three demodulator bands of the link columns filling
+most of the die, the remodulators between them, the estimators along the
+bottom edge, and the host block and the MAC near the top, right of the
+middle. The dotted white rows are the hard-block rows, where only the EBR
+and multiplier sites hold cells.
+
+Grade 7
+=======
+
+On grade 7 the design is expected to fail at 80 MHz as built. Its
+reorganization (deeper loop pipelines with new gains, a wider
+time-multiplexed datapath, or a split of the 80 MHz work) keeps the sample
+and symbol rates, the latency and the pins. After grade 7 the estimators and the remodulator NCOs gain Doppler-rate
+tracking and the image is closed again on grade 7.
+
+Changing the floorplan
+======================
+
+* A unit that gains a hard block needs no change, because its instance path
+  already matches its anchor. A new instance with hard blocks needs a row in
+  ``constraints/floorplan.csv``, or nextpnr stops before placement with
+  "hard cells have no anchor in the floorplan table" (exit 125 with the
+  ``u_host`` row removed, run record *Grade 8 with a hard-block floorplan*).
+* The script binds the longest matching instance path, so a nested unit can
+  have an anchor of its own.
+* Only 4 EBR sites are left, all in row 82, so a unit that grows by more
+  than four EBRs does not fit.

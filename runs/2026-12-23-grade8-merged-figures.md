@@ -1,6 +1,6 @@
-# Clock loads and crossing figures of the grade 8 merged image
+# Clock loads, crossings and hard-block placement of the grade 8 merged image
 
-These are the clock loads and the crossing check's figures for the four place-and-route runs of commit b108629 recorded in *Grade 8 with the snapshot, the MDIO master and the dsp hold legs*, which quotes only a few rows of seed 1. Every crossing row below was read from the `crossings.txt` that `flow/pnr.sh` wrote for each seed (`flow/check_crossings.py` on the seed's `report.json` against `constraints/crossings.csv`), and each seed's check ended with "662 crossing endpoints in the routed design" and exit 0.
+These are the clock loads, the crossing check's figures and the hard-block placement for the four place-and-route runs of commit b108629 recorded in *Grade 8 with the snapshot, the MDIO master and the dsp hold legs*, which quotes only a few rows of seed 1. Every crossing row below was read from the `crossings.txt` that `flow/pnr.sh` wrote for each seed (`flow/check_crossings.py` on the seed's `report.json` against `constraints/crossings.csv`), and each seed's check ended with "662 crossing endpoints in the routed design" and exit 0.
 
 ## Clock loads, seed 1
 
@@ -63,7 +63,59 @@ Worst routed delay of each row in ns. The endpoint counts are the same on every 
 
 Against its bound the closest row is the eth_tx reset release (4.99 ns of 8.0 on seed 1), then the dsp hold release (7.74 ns of 12.5 on seed 1) and the eth_rx reset release (4.61 ns of 8.0 on seed 4). The largest absolute figure is the misalign and late count bus into the counter bank (7.85 ns of 20 on seed 3), which passes an adder before its endpoint cells.
 
+## Hard blocks, seed 1
+
+Where `flow/floorplan.py` bound each unit's EBRs and multipliers, from the `placement.csv` that `flow/dump_placement.py` wrote before routing. The distance is from the anchor in `constraints/floorplan.csv` to the farthest hard block of the unit, in tiles. The floorplan script prints only the farthest block of each kind over all units, and the flow discards it.
+
+| Unit | Anchor | EBRs | Multipliers | Farthest from anchor (tiles) |
+|---|---|---|---|---|
+| `u_core.g_link[0].g_pass[3].u_demodulator` | 17, 16 | 7 | 7 | 14.3 |
+| `u_core.g_stage[2].g_remodulator[0].u_remodulator` | 17, 28 | 6 | 4 | 20.1 |
+| `u_core.g_link[0].g_pass[2].u_demodulator` | 17, 40 | 7 | 8 | 14.3 |
+| `u_core.g_stage[1].g_remodulator[0].u_remodulator` | 17, 52 | 6 | 4 | 22.2 |
+| `u_core.g_link[0].g_pass[1].u_demodulator` | 17, 64 | 7 | 8 | 19.3 |
+| `u_core.g_link[0].u_estimator` | 17, 80 | 5 | 2 | 26.6 |
+| `u_link_layer.gen_deframer[0].deframer` | 25, 22 | 2 | 0 | 3.0 |
+| `u_core.g_link[1].g_pass[3].u_demodulator` | 48, 16 | 7 | 7 | 16.2 |
+| `u_core.g_stage[2].g_remodulator[1].u_remodulator` | 48, 28 | 6 | 4 | 26.9 |
+| `u_core.g_link[1].g_pass[2].u_demodulator` | 48, 40 | 7 | 8 | 36.1 |
+| `u_core.g_stage[1].g_remodulator[1].u_remodulator` | 48, 52 | 6 | 4 | 28.4 |
+| `u_core.g_link[1].g_pass[1].u_demodulator` | 48, 64 | 7 | 8 | 24.8 |
+| `u_core.g_link[1].u_estimator` | 48, 80 | 5 | 2 | 24.6 |
+| `u_link_layer.gen_deframer[1].deframer` | 56, 22 | 2 | 0 | 5.0 |
+| `u_core.g_link[2].g_pass[3].u_demodulator` | 79, 16 | 7 | 7 | 17.1 |
+| `u_core.g_stage[2].g_remodulator[2].u_remodulator` | 79, 28 | 6 | 4 | 21.6 |
+| `u_core.g_link[2].g_pass[2].u_demodulator` | 79, 40 | 7 | 8 | 30.4 |
+| `u_core.g_stage[1].g_remodulator[2].u_remodulator` | 79, 52 | 6 | 4 | 22.2 |
+| `u_core.g_link[2].g_pass[1].u_demodulator` | 79, 64 | 7 | 8 | 24.8 |
+| `u_core.g_link[2].u_estimator` | 79, 80 | 5 | 2 | 22.0 |
+| `u_link_layer.gen_deframer[2].deframer` | 87, 22 | 2 | 0 | 25.6 |
+| `u_core.g_link[3].g_pass[3].u_demodulator` | 110, 16 | 7 | 7 | 11.7 |
+| `u_core.g_stage[2].g_remodulator[3].u_remodulator` | 110, 28 | 6 | 4 | 20.6 |
+| `u_core.g_link[3].g_pass[2].u_demodulator` | 110, 40 | 7 | 8 | 33.1 |
+| `u_core.g_stage[1].g_remodulator[3].u_remodulator` | 110, 52 | 6 | 4 | 19.0 |
+| `u_core.g_link[3].g_pass[1].u_demodulator` | 110, 64 | 7 | 8 | 21.6 |
+| `u_core.g_link[3].u_estimator` | 110, 80 | 5 | 2 | 29.1 |
+| `u_link_layer.gen_deframer[3].deframer` | 118, 22 | 2 | 0 | 24.1 |
+| `u_core.g_stage[1].u_subtractor` | 62, 76 | 16 | 0 | 19.0 |
+| `u_core.g_stage[2].u_subtractor` | 62, 34 | 16 | 0 | 20.0 |
+| `u_correction` | 80, 16 | 0 | 4 | 13.4 |
+| `u_host` | 96, 16 | 12 | 0 | 30.1 |
+
+Use of the seven hard-block rows, with y counted from the top edge. A row holds 52 sites, which matches the device totals of 156 multipliers in three rows and 208 EBRs in four.
+
+| Row (y) | Kind | Used | Sites |
+|---|---|---|---|
+| 10 | multipliers | 34 | 52 |
+| 34 | multipliers | 50 | 52 |
+| 58 | multipliers | 52 | 52 |
+| 22 | EBRs | 52 | 52 |
+| 46 | EBRs | 52 | 52 |
+| 70 | EBRs | 52 | 52 |
+| 82 | EBRs | 48 | 52 |
+
 ## What this does not show
 
 - The deframer frame buffers, the snapshot memory and the data words of the two distributed-RAM FIFOs have no routed figure, because the timer does not follow a RAM from its write clock to its read data. They are bounded by ownership or by their pointers, not by this table.
 - The figures are nextpnr's own routed delays on grade 8. Grade 7 has not been placed.
+- The hard-block placement was read for seed 1 only. The binding does not depend on the seed, because it is made before placement, but this was not compared across seeds.
