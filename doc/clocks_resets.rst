@@ -94,8 +94,8 @@ section Clocking and data formats).
 In the routed image of seed 1 at commit b108629 the dsp clock drives 57,152
 of the 61,043 flip-flops, ctrl 1,968, eth_tx 1,387, eth_rx 351 and capture
 185 (run record *Clock loads, crossings and hard-block placement of the
-grade 8 merged image*). The 90 degree copy drives one I/O register and has no register path,
-so the timer prints no Fmax for it. The timing check accepts a clock without
+grade 8 merged image*). The 90 degree copy drives one I/O register and has
+no register path, so the timer prints no Fmax for it. The timing check accepts a clock without
 an Fmax line only when every load of its global buffer is an I/O register,
 which it reads from the routed design.
 
@@ -190,8 +190,7 @@ The ctrl sequencer raises the domain requests for these causes:
    * - Cause
      - Domains reset
    * - ``reset_n`` pin
-     - Every domain and every register, to reset values. The PHY is held
-       in reset for 21 ms after it. An MDIO frame in progress is cut at
+     - Every domain and every register, to reset values. An MDIO frame in progress is cut at
        once, with MDC low and MDIO released. The dco_monitor divider is not
        reset, because it needs no reset to toggle.
    * - Host, RESET_CONTROL
@@ -327,8 +326,8 @@ hold legs*).
 Reset of one domain alone
 -------------------------
 
-The table gives what every domain sees when one domain is reset alone, by the
-host or by its own PLL.
+The table gives what every domain sees when the host resets one domain
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -384,9 +383,9 @@ host or by its own PLL.
      - The frame being received is discarded, and the next one is taken.
      - eth_rx events are ignored.
 
-A reset of ctrl happens only through ``reset_n``, which resets every domain,
-returns every register to its reset value and holds the PHY in reset for
-21 ms. Every domain takes its configuration again after each of these resets.
+A reset of ctrl happens only through ``reset_n``, which resets every domain
+and returns every register to its reset value. Every domain takes its
+configuration again after each of these resets.
 
 Clock loss
 ==========

@@ -48,8 +48,9 @@ I/O settings
 The LPF sets the I/O standard of every pin and the 100 ohm differential
 termination of the six LVDS inputs, and nothing else. No pin has a DRIVE,
 SLEWRATE or PULLMODE setting, and the routed configuration of seed 1 at
-commit b108629 (run record *Grade 8 with the snapshot, the MDIO master and
-the dsp hold legs*) carries no drive or slew setting for any pin. Every
+commit b108629 carries no drive or slew setting for any pin (run record
+*Clock loads, crossings and hard-block placement of the grade 8 merged
+image*). Every
 output therefore has the default drive and slew of its standard. ``mdio``
 needs a pull-up on the board, because the image sets none.
 

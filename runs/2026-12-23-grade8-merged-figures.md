@@ -17,6 +17,10 @@ What each global clock buffer drives, from the `clock_loads.csv` that `flow/dump
 
 The logic cells on a clock are distributed RAM written on it.
 
+## I/O settings, seed 1
+
+The configuration that nextpnr wrote for seed 1 (`fusilier.config`) carries no DRIVE, SLEWRATE or OPENDRAIN setting for any pin, so every output is at the default drive and slew of its standard. It sets DIFFRESISTOR 100 on the six LVDS inputs, PULLMODE NONE on both balls of each of their pairs, and HYSTERESIS ON on the eleven LVCMOS inputs and on `mdio`, twelve balls in all.
+
 ## Crossings, four seeds
 
 Worst routed delay of each row in ns. The endpoint counts are the same on every seed.
