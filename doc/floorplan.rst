@@ -289,9 +289,10 @@ a hard-block floorplan*).
    * - Flow
      - dsp (MHz)
      - Router1
-   * - no floorplan, timing-driven placement, commit 1d3e33d
+   * - no floorplan, timing-driven placement, commits 5d2c2e3 and 1d3e33d,
+       seeds 1 to 4
      - not routed
-     - stopped at 2 to 3.3 h
+     - stopped after 2 to 3.3 h
    * - no floorplan, no timing drive, commit 5d2c2e3, seed 1
      - 58.35
      - 6,160 s
