@@ -44,7 +44,8 @@ The table gives every anchor of ``constraints/floorplan.csv`` with the
 number of hard blocks bound to it and the distance from the anchor to the
 farthest of them, on seed 1 at commit b108629 (run record *Clock loads,
 crossings and hard-block placement of the grade 8 merged image*). The binding
-is made before placement and does not depend on the seed.
+is made before placement from the anchors alone, so it should not change with
+the seed, but only seed 1 was read.
 
 .. list-table::
    :header-rows: 1
@@ -276,8 +277,8 @@ Left to itself, the placer without timing drive scattered a demodulator's
 hard blocks over all seven hard-block rows, which put routes of 6 ns and more
 inside units that close alone at 107 MHz. Without the floorplan,
 timing-driven placement left router1 unfinished on every seed tried, each
-stopped after two to 3.3 hours of routing, and placement
-without timing drive routed at 58.35 MHz on dsp against 80 (run record
+stopped after two to 3.3 hours of routing, and placement without timing
+drive routed at 58.35 MHz on dsp against 80 (run record
 *Grade 8 routing with router1*). With the hard blocks bound, the
 timing-driven placement routed and met every clock (run record *Grade 8 with
 a hard-block floorplan*).
@@ -318,8 +319,9 @@ legs*):
 
 The correction's anchor at (80, 16) is far from both the ADC pins (left
 edge, rows 38 to 53) and the pass 1 demodulators in row 64, and its
-composite reaches all four pass 1 demodulators and subtractor 1. A register stage where those outputs reach the pass
-1 demodulators would shorten the seed 1 and 2 paths, and has not been tried.
+composite reaches all four pass 1 demodulators and subtractor 1. A register
+stage where those outputs reach the pass 1 demodulators would shorten the
+seed 1 and 2 paths, and has not been tried.
 
 The twelve demodulator loops are the hard part of the dsp clock. Their
 pipeline depth is chosen once and their gains are derived for that delay,
@@ -348,7 +350,8 @@ Grade 7
 On grade 7 the design is expected to fail at 80 MHz as built. Its
 reorganization (deeper loop pipelines with new gains, a wider
 time-multiplexed datapath, or a split of the 80 MHz work) keeps the sample
-and symbol rates, the latency and the pins. After grade 7 the estimators and the remodulator NCOs gain Doppler-rate
+and symbol rates, the latency and the pins. After grade 7 the estimators and
+the remodulator NCOs gain Doppler-rate
 tracking and the image is closed again on grade 7.
 
 Changing the floorplan
