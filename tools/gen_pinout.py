@@ -8,6 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
+TILE_KINDS = {"input": "INPUT", "output": "OUTPUT", "inout": "BIDIR"}
 PACKAGE = "CABGA554"
 COLUMNS = ["port", "pin", "bank", "side", "io_type", "termination", "note"]
 
@@ -76,16 +77,74 @@ def read_top_ports(path):
         parsed = PORT_LINE.match(line)
         if not parsed:
             fail([f"{path}: cannot parse port line '{line}'"])
-        _, msb, lsb, name, _ = parsed.groups()
+        direction, msb, lsb, name, _ = parsed.groups()
         if msb is None:
-            ports.append(name)
+            ports.append((name, direction))
         else:
             low, high = sorted((int(msb), int(lsb)))
-            ports.extend(f"{name}[{bit}]" for bit in range(low, high + 1))
+            ports.extend((f"{name}[{bit}]", direction) for bit in range(low, high + 1))
     return ports
 
 
-def check(rows, iodb, top_ports):
+# DEVICE TILE OPTIONS
+# The Trellis tile data lists, per tile type, the values that each PIO and bank setting can
+# take. A pin's settings live in the PIC tiles at its own row and the two below on the left and
+# right edges, and for the top edge in the PIOT and PICT tiles of its own column (PIO A) or the
+# next one (PIO B).
+def read_enums(path):
+    enums, name = {}, None
+    for line in path.read_text().splitlines():
+        if line.startswith(".config_enum "):
+            name = line.split()[1]
+            enums[name] = set()
+        elif not line.strip():
+            name = None
+        elif name is not None:
+            enums[name].add(line.split()[0])
+    return enums
+
+
+class DeviceTiles:
+    def __init__(self, iodb_path):
+        self.device = iodb_path.parent
+        self.tiledata = iodb_path.parent.parent / "tiledata"
+        grid_path = self.device / "tilegrid.json"
+        if not grid_path.is_file() or not self.tiledata.is_dir():
+            fail([f"{grid_path} or {self.tiledata} is missing"])
+        self.types = {}
+        for key in json.loads(grid_path.read_text()):
+            match = re.match(r"^\w+_R(\d+)C(\d+):(\w+)$", key)
+            if match:
+                self.types.setdefault((int(match[1]), int(match[2])), []).append(match[3])
+        self.cache = {}
+
+    def enums(self, tile_type):
+        if tile_type not in self.cache:
+            path = self.tiledata / tile_type / "bits.db"
+            self.cache[tile_type] = read_enums(path) if path.is_file() else {}
+        return self.cache[tile_type]
+
+    def options(self, places, setting):
+        values = set()
+        for place in places:
+            for tile_type in self.types.get(place, []):
+                values |= self.enums(tile_type).get(setting, set())
+        return values
+
+    def pio_places(self, site, side):
+        row, col = site["row"], site["col"]
+        if side in ("left", "right"):
+            return [(row + step, col) for step in range(3)]
+        if side == "top":
+            col += 0 if site["pio"] == "A" else 1
+            return [(row, col), (row + 1, col)]
+        return []
+
+    def bank_places(self, bank):
+        return [place for place, kinds in self.types.items() if f"BANKREF{bank}" in kinds]
+
+
+def check(rows, iodb, top_ports, tiles):
     package = iodb["packages"].get(PACKAGE)
     if package is None:
         fail([f"package {PACKAGE} is not in {IODB}"])
@@ -93,6 +152,7 @@ def check(rows, iodb, top_ports):
     last_row = max(site["row"] for site in package.values())
     last_col = max(site["col"] for site in package.values())
     clock_ports = {obj for _, _, kind, obj, _ in CLOCKS if kind == "PORT"}
+    directions = dict(top_ports or [])
 
     problems = []
     ports, pins, bank_vccio = {}, {}, {}
@@ -168,6 +228,24 @@ def check(rows, iodb, top_ports):
         elif row["termination"] != "none":
             problems.append(f"{where}: on-die termination is for differential inputs only")
 
+        # SETTINGS THE DEVICE OFFERS
+        places = tiles.pio_places(site, side)
+        pio = site["pio"]
+        direction = directions.get(row["port"])
+        if not places:
+            problems.append(f"{where}: no PIC tiles known for a pin on the {side} side")
+        elif direction is not None:
+            base_type = f"{TILE_KINDS[direction]}_{row['io_type']}"
+            if base_type not in tiles.options(places, f"PIO{pio}.BASE_TYPE"):
+                problems.append(f"{where}: the device offers no {base_type} on pin {row['pin']} (PIO {pio})")
+        if places and row["termination"] != "none":
+            if row["termination"] not in tiles.options(places, f"PIO{pio}.DIFFRESISTOR"):
+                problems.append(f"{where}: the device offers no {row['termination']} ohm termination on pin {row['pin']}")
+        if vccio is not None:
+            setting = vccio.replace(".", "V")
+            if setting not in tiles.options(tiles.bank_places(entry["bank"]), "BANK.VCCIO"):
+                problems.append(f"{where}: bank {entry['bank']} cannot be set to VCCIO {vccio} V")
+
         # CLOCK PINS
         if row["port"] in clock_ports and not function.startswith("PCLKT"):
             problems.append(f"{where}: clock on pin {row['pin']} ({function or 'no function'}), not a PCLKT pin")
@@ -180,8 +258,9 @@ def check(rows, iodb, top_ports):
 
     # PORT COVERAGE
     if top_ports is not None:
-        missing = [port for port in top_ports if port not in ports]
-        extra = [port for port in ports if port not in top_ports]
+        names = [name for name, _ in top_ports]
+        missing = [port for port in names if port not in ports]
+        extra = [port for port in ports if port not in names]
         for port in missing:
             problems.append(f"top-level port {port} has no row")
         for port in extra:
@@ -239,7 +318,7 @@ def main():
         if not path.is_file():
             fail([f"{path} is missing"])
     rows = read_table(table)
-    check(rows, json.loads(iodb_path.read_text()), read_top_ports(top))
+    check(rows, json.loads(iodb_path.read_text()), read_top_ports(top), DeviceTiles(iodb_path))
 
     outputs = {ROOT / args.lpf: render_lpf(rows, args.table), ROOT / args.clocks: render_clocks()}
     if args.check:
