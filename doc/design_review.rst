@@ -187,6 +187,42 @@ the 2,048-word remodulator buffer.
      - The figures were replaced by those of the place and route of the
        merged image.
      - ``make pnr-seeds`` on the merged image, in its run record
+   * - 17
+     - RGMII receive. RXC reaches the IDDRX1F cells through its PCLK pin and
+       the primary clock tree, while RXD and RX_CTL come straight from their
+       pads. With the PHY's internal delay the data is valid 1.2 ns on each
+       side of RXC at the pins, so hold at the IDDRX1F needs the clock-tree
+       delay under 0.55 ns. nextpnr does not model the tree, and a PCLK
+       input through it is expected to take several nanoseconds, so a
+       received nibble can be taken from the wrong half bit.
+     - medium
+     - None in this release. The interface gives the open budget. A DELAYF
+       on RXD and RX_CTL with a setting register and a board sweep, as on
+       the ADC lanes, would close it. Only ARP replies use the path.
+     - None. Needs the ECP5 clock-tree figure or a board
+   * - 18
+     - An ARP request held in eth_rx across an eth_tx reset is taken by the
+       MAC at the first eth_tx edge after the reset ends, and its reply
+       takes MAC_SOURCE and IP_SOURCE at the edge where the first shadow
+       copy arrives, before that copy is visible, so it goes out with their
+       reset values. ``eth_tx_config_loaded`` is left unused in the top
+       level.
+     - low
+     - None yet. Holding the MAC's ``running`` flag low until
+       ``eth_tx_config_loaded``, as capture and dsp are held until their
+       copies arrive, would remove it.
+     - None. No run holds an ARP request across an eth_tx reset
+   * - 19
+     - ADC capture. DELAYF spans 3.175 ns of the 4.167 ns bit. If the DCO
+       clock-tree delay less the 0.60 ns data path, taken modulo one bit,
+       falls in the remaining 0.99 ns, a lane is sampled up to 0.50 ns off
+       centre, more where every lane must take the same end of the range to
+       keep the FCO's bit order. The capture budget has 0.60 ns of margin.
+     - medium
+     - None. The interface states the condition under which its budget
+       holds. The clock-tree delay has to come from the ECP5 data sheet or
+       from the DESKEW sweep on the board.
+     - None. Needs a board
 
 The latency, the frame and datagram sizes, the payload rate, the gearbox and
 FIFO ratios and the resource totals were recomputed in the same review and
@@ -239,3 +275,6 @@ sections, cover them again at unit level:
   cases are not yet run at the top level, as the table says.
 * Row 16 by the run record of the grade 8 place and route of the merged
   image.
+* Rows 17 to 19 come from the timing budgets and the concurrent requests of
+  the interface document, worked out from the routed reports and the RTL.
+  No run covers them.

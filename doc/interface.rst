@@ -120,7 +120,28 @@ on the top side at 3.3 V.
 The LVDS inputs use the on-die 100 ohm termination. The pins are fixed by the
 pin plan below, which is kept through the speed grade 7 release.
 ``tools/gen_pinout.py`` checks it against the Trellis database and writes the
-LPF from it.
+LPF from it. For every row the ball must be a user I/O of CABGA554 in the
+bank and on the side that the row gives, and every bank must have one VCCIO.
+The Trellis tile data of the pin must offer the row's I/O type in the
+port's direction (INPUT_LVDS, OUTPUT_LVCMOS25 and so on), the 100 ohm
+termination where the row asks for it, and the bank's VCCIO. An LVDS input
+must sit on the true pin of a pair whose complement is bonded and unused, and
+the three clock inputs must sit on PCLKT pins. ``flow/check_pin_evidence.py``
+runs the check on seven bad pin plans in ``tests/cases/pinplan`` and fails
+unless each is rejected with its own message.
+
+The LPF sets no pull mode, so every LVCMOS pin keeps the device default, a
+weak pull-down, and only the LVDS pins have none. A board pull-up, as on
+MDIO, works against it.
+
+nextpnr reads no I/O timing constraint. It times the register paths of each
+clock, including those into and out of the I/O cells, treats every clock net
+as ideal, and reports pad paths only as unconstrained maximum delays. The
+routed figures in the budgets below are arrival times at the pad cell or at
+the first flop, taken from ``report.json`` of the four grade 8 runs of
+commit b108629 (seeds 1 to 4), and include the 0.40 ns clock-to-out where a
+flop launches. Where nextpnr gives no figure the budget says so and uses an
+assumed one.
 
 .. csv-table:: Pin plan
    :file: ../constraints/pinplan.csv
@@ -152,9 +173,74 @@ DCO edge in the middle of each 4.17 ns bit.
 
 Codes are two's complement. Each lane and the FCO have their own DELAYF,
 set by DESKEW and DESKEW_FRAME. Word alignment is taken from the FCO pattern
-after every capture reset. The capture timing budget, with the ADC's figures
-marked as assumed, is in *Crosslink receiver specification*, unit section
-*ADC front end*.
+after every capture reset.
+
+Timing budget
+-------------
+
+Each lane and the FCO pass from the pad through their DELAYF into an
+IDDRX1F clocked by the DCO. The DCO edge sits in the middle of each
+4.167 ns bit at the ADC pins, so the capture is centred. The DCO reaches the
+IDDRX1F through its PCLK pin and the primary clock tree, so at the IDDRX1F
+it comes later than the data by the clock-tree delay less the 0.60 ns data
+path. DELAYF moves the data back under the clock, in steps of nominally
+25 ps from 0 to 127 (3.175 ns). The setting of each lane must be found on
+the board by a sweep of DESKEW and DESKEW_FRAME, reading the composite
+through the snapshot while the ADC sends a test pattern. The reset value 0
+is not a tuned value.
+
+.. list-table:: Capture budget, each side of the sampling edge
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - Term
+     - Value
+     - Source
+   * - Half bit at 240 Mb/s
+     - 2.083 ns
+     - Design
+   * - ADC data to DCO skew
+     - 0.30 ns
+     - Assumed
+   * - DCO duty cycle 45 to 55 %, for the bits taken on the falling edge
+     - 0.42 ns
+     - Assumed
+   * - Board skew between pairs (7 mm)
+     - 0.05 ns
+     - Assumed
+   * - Package skew between pairs
+     - 0.05 ns
+     - Assumed
+   * - Pad to IDDRX1F data input, difference between lanes
+     - 0 ns
+     - Routed, 0.60 ns on every lane and seed
+   * - IDDRX1F setup or hold with a primary clock
+     - 0.45 ns
+     - Assumed, from no ECP5 data sheet that we hold
+   * - Half a DELAYF step
+     - 0.013 ns
+     - Design
+   * - Drift of the clock tree and DELAYF after the sweep
+     - 0.20 ns
+     - Assumed
+   * - Setup and hold margin, each
+     - 0.60 ns
+     - Remainder
+
+The budget holds when the delay that centres a lane, the clock-tree delay
+less 0.60 ns taken modulo one bit, lies within the DELAYF range. DELAYF
+covers 3.175 ns of the 4.167 ns bit. If the centring delay falls in the
+remaining 0.99 ns, the nearer end of the range leaves the lane up to
+0.50 ns off centre, plus the lane-to-lane skew when every lane must take the
+same end to keep the FCO's bit order, and the margin is lost. We have no
+figure for the clock-tree delay, so this case is open (design review,
+row 19).
+
+The LPF places the six pairs, sets LVDS with DIFFRESISTOR=100 and constrains
+adc_dco to 120 MHz. nextpnr therefore times the capture domain from the
+IDDRX1F outputs on, where the first flops are reached 1.49 to 5.16 ns after
+the clock edge and capture runs at 150.67 to 185.70 MHz on the four seeds.
+The pad to IDDRX1F path and the DCO clock tree are not timed.
 
 SPI register bus
 ================
@@ -207,41 +293,65 @@ Timing budget
 
 The slave samples SCLK, spi_cs_n and spi_mosi with the 50 MHz ctrl clock
 through two-flop synchronizers. The MISO register changes 40 to 60 ns after
-a rising edge reaches the pin. MOSI goes through the same synchronizer depth
-and is taken in the cycle that detects the edge, so it is sampled 0 to 20 ns
-after the edge.
+a rising edge reaches the first synchronizer flop. MOSI goes through the
+same synchronizer depth and is taken in the cycle that detects the edge, so
+it is sampled 0 to 20 ns after the edge.
 
-.. list-table::
+.. list-table:: MISO at 8 MHz (125 ns period)
    :header-rows: 1
    :widths: 56 16 28
 
-   * - Item, at 8 MHz (125 ns period)
+   * - Term
      - Value
      - Source
+   * - LVCMOS33 input buffer of spi_sclk
+     - 1.0 ns
+     - Assumed
+   * - spi_sclk pad to the first synchronizer flop
+     - 1.35 ns
+     - Routed, 0.95 to 1.35 ns
    * - First synchronizer flop, sampling uncertainty of one ctrl period
      - 20 ns
      - Design
    * - Second synchronizer flop and the MISO register, two ctrl periods
      - 40 ns
      - Design
-   * - MISO flop clock-to-out and LVCMOS33 output buffer
-     - 7 ns
+   * - MISO flop clock-to-out and routing to the pad
+     - 3.09 ns
+     - Routed, 2.61 to 3.09 ns
+   * - LVCMOS33 output buffer
+     - 3.5 ns
      - Assumed
-   * - MISO valid at the FPGA pin after the SCLK rise, at most
-     - 67 ns
+   * - MISO valid at the FPGA pin after the SCLK rise there, at most
+     - 69 ns
      - Sum
    * - Time left in the period
-     - 58 ns
-     - 125 - 67
+     - 56 ns
+     - 125 - 69
    * - SCLK trace and MISO trace
      - 10 ns
      - Assumed
    * - Master setup time on MISO
      - 10 ns
      - Assumed
-   * - Margin
-     - 38 ns
+   * - Setup margin
+     - 36 ns
      - Remainder
+   * - Hold, MISO changes at least 40 ns after the SCLK rise, less the
+       master's hold time
+     - 40 ns
+     - Design, master hold up to 40 ns
+
+One ctrl edge samples SCLK and MOSI together, so MOSI must be stable while
+that edge can fall, from the SCLK rise to 20 ns after it. The routed MOSI
+path (0.75 to 1.27 ns) differs from the SCLK path by at most 0.20 ns on any
+one seed, which leaves nearly 5 ns of the MOSI rule below on each side.
+Above about 12 MHz read data shifts by one bit.
+
+The LPF places the pins and sets LVCMOS33. clk_osc is constrained to
+50 MHz, so nextpnr times the slave from the synchronizer flops on (ctrl at
+95.29 to 98.34 MHz on the four seeds). The pad paths are reported only as
+unconstrained delays and are not checked.
 
 The master must also meet these, which verification checks at 8 MHz:
 
@@ -255,8 +365,6 @@ The master must also meet these, which verification checks at 8 MHz:
 * spi_cs_n high while reset_n is low. A transfer can start in the first ctrl
   cycle after the ctrl reset ends.
 
-MISO changes no earlier than 40 ns after a rising edge, which covers a master
-hold time of up to 40 ns. Above about 12 MHz read data shifts by one bit.
 
 Registers
 =========
@@ -561,23 +669,28 @@ of the data bits. The PHY must therefore add no transmit clock delay.
 * While eth_tx is in reset rgmii_tx_ctl and rgmii_txd are low and rgmii_txc
   keeps running.
 
-.. list-table:: Transmit timing at the FPGA pins
+The 90 degree copy is CLKOS of PLL_SYS, one VCO cycle and two eighths of
+one (2.0 ns at 625 MHz) after CLKOP, so the FPGA adds the 2 ns transmit
+delay at its own pins.
+
+.. list-table:: Transmit budget at the PHY pins, each side
    :header-rows: 1
    :widths: 56 16 28
 
-   * - Item
+   * - Term
      - Value
      - Source
    * - Half bit time at 125 MHz DDR
      - 4.0 ns
      - Design
-   * - Clock offset from the data edge (90 degrees)
+   * - TXC after the data edge, CLKOS against CLKOP
      - 2.0 ns
      - Design
-   * - Skew between the RGMII output pads
+   * - Output skew, TXC cell on clk_eth_tx90 against the data cells on
+       clk_eth_tx, with both clock nets, the output buffers and the package
      - 0.4 ns
-     - Assumed
-   * - PLL phase error of the 90 degree copy
+     - Assumed, nextpnr reports none of these
+   * - PLL phase error of CLKOS against CLKOP
      - 0.2 ns
      - Assumed
    * - Board skew, TXC to data
@@ -589,6 +702,17 @@ of the data bits. The PHY must therefore add no transmit clock delay.
    * - PHY requirement, setup and hold
      - 1.0 ns
      - Assumed
+   * - Setup and hold margin, each
+     - 0.2 ns
+     - Remainder
+
+Inside the FPGA the line registers reach the ODDRX1F inputs 2.10 to
+3.47 ns after their clock edge (3.86 ns for the second TX_CTL bit, which
+passes an XOR). nextpnr times these paths against the 8 ns eth_tx period,
+which it meets at 136.89 to 146.67 MHz on the four seeds. The LPF
+constrains clk_eth_tx and clk_eth_tx90 to 125 MHz. nextpnr reports eth_txc
+as having no register paths, because clk_eth_tx90 drives only the TXC cell,
+and it times nothing from the ODDRX1F cells to the pads.
 
 Receive
 -------
@@ -606,8 +730,54 @@ when all of these hold, and every other frame is dropped:
 
 The reply goes to the requester's MAC and IP, from MAC_SOURCE and
 IP_SOURCE, padded to 60 bytes before the FCS (84 byte times with preamble
-and gap). A request that arrives while the previous one is not yet answered
-is dropped, which ARP tolerates. No receive counters exist.
+and gap). One accepted request waits in eth_tx for its reply and a second
+one is held in eth_rx until the first reply starts. A request that arrives
+while both places are taken is dropped, which ARP tolerates. No receive
+counters exist.
+
+The receive budget does not close from the figures we have. RXC reaches
+the IDDRX1F cells through its PCLK pin and the primary clock tree, while
+RXD and RX_CTL go straight from their pads, so the sampling point lies
+later than at the pins by the clock-tree delay less the data path. nextpnr
+does not model the clock tree and reports no figure for it.
+
+.. list-table:: Receive budget at the IDDRX1F, each side
+   :header-rows: 1
+   :widths: 56 16 28
+
+   * - Term
+     - Value
+     - Source
+   * - Data valid before and after RXC at the PHY pins, PHY with internal
+       delay
+     - 1.2 ns
+     - Assumed
+   * - Board skew, RXC to data
+     - 0.2 ns
+     - Assumed
+   * - IDDRX1F setup or hold with a primary clock
+     - 0.45 ns
+     - Assumed
+   * - Margin before the clock tree is counted, each
+     - 0.55 ns
+     - 1.2 - 0.2 - 0.45
+   * - Clock-tree delay of RXC less the data path
+     - T
+     - Not reported
+   * - Setup margin
+     - 0.55 ns + T
+     - Sum
+   * - Hold margin
+     - 0.55 ns - T
+     - Sum
+
+Hold is met only if T is below 0.55 ns, and a PCLK input that drives the
+primary clock tree is expected to take several nanoseconds. Only ARP
+replies depend on this path. A DELAYF on RXD and RX_CTL with a setting
+register and a board sweep, as on the ADC lanes, would close it
+(design review, row 17). The LPF constrains rgmii_rxc to 125 MHz, so
+nextpnr times eth_rx from the IDDRX1F outputs on (1.01 to 3.07 ns to the
+first flops, 153.52 to 165.81 MHz on the four seeds).
 
 MDIO master
 ===========
@@ -698,65 +868,119 @@ zero. The PHY, left in the middle of a frame, is then held in reset for
 Timing budget
 -------------
 
-The PHY figures are the clause 22 limits, and the pin and board figures are
-assumed.
+The PHY figures are the clause 22 limits. MDC and MDIO leave flops of the
+ctrl domain, and the master samples MDIO with a ctrl flop, so the routed
+figures below are the only FPGA terms besides the buffers.
 
-.. list-table::
+.. list-table:: Master to PHY, each side of the MDC rise
    :header-rows: 1
    :widths: 56 16 28
 
-   * - Item, master to PHY
+   * - Term
      - Value
      - Source
    * - MDC low and high phases
      - 240 ns
      - Design
-   * - Skew between the MDC and MDIO outputs (flops, routing, LVCMOS25
-       buffers)
-     - 3 ns
+   * - MDC and MDIO flops to their pads, difference on one seed
+     - 0.28 ns
+     - Routed, MDC 2.99 to 3.93 ns, MDIO 2.97 to 3.84 ns
+   * - Output buffer and package skew between MDC and MDIO
+     - 1 ns
      - Assumed
    * - Board skew between MDC and MDIO
      - 1 ns
      - Assumed
    * - Setup and hold at the PHY pins, each at least
-     - 236 ns
-     - 240 - 3 - 1
+     - 237.7 ns
+     - 240 - 0.28 - 1 - 1
    * - PHY requirement, setup and hold
      - 10 ns
-     - Assumed
+     - Clause 22
    * - Margin
-     - 226 ns
+     - 227.7 ns
      - Remainder
 
-.. list-table::
+.. list-table:: PHY to master
    :header-rows: 1
    :widths: 56 16 28
 
-   * - Item, PHY to master
+   * - Term
      - Value
      - Source
    * - MDC rise launched to the sampling ctrl edge of the next slot
      - 460 ns
      - Design
-   * - MDC flop clock-to-out, routing and output buffer
-     - 7 ns
+   * - MDC flop clock-to-out and routing to the pad
+     - 3.93 ns
+     - Routed, 2.99 to 3.93 ns
+   * - LVCMOS25 output buffer
+     - 3 ns
      - Assumed
    * - MDC and MDIO board traces
      - 2 ns
      - Assumed
    * - PHY output delay after the MDC rise, at most
      - 300 ns
+     - Clause 22
+   * - LVCMOS25 input buffer
+     - 1 ns
      - Assumed
-   * - MDIO input buffer and routing to the sampling flop, with setup
-     - 6 ns
-     - Assumed
+   * - mdio pad to the sampling flop
+     - 4.09 ns
+     - Routed, 3.41 to 4.09 ns
    * - Setup margin at the sampling flop
-     - 145 ns
-     - 460 - 315
+     - 146 ns
+     - 460 - 314
    * - Hold margin, the PHY's next change comes after the next MDC rise,
        launched 20 ns after the sampling edge
      - 20 ns
      - Design, with a PHY minimum delay of 0 ns
+
+The master releases MDIO through the output enable, which reaches the pad
+3.71 to 4.49 ns after its ctrl edge, at the same edge that lowers MDC, so
+the PHY sees the release within the low phase before the turnaround rise.
+The LPF places the pins and sets LVCMOS25. nextpnr times the master inside
+ctrl and reports the pad paths only as unconstrained delays.
+
+Interrupt, LEDs and other slow pins
+===================================
+
+irq_n, the LEDs and phy_reset_n are asynchronous to anything on the board.
+Each leaves a flop of the ctrl domain without logic after it, so it never
+glitches and changes only shortly after a rising edge of clk_osc. The
+board must take each as an asynchronous level and synchronize irq_n before
+use. All three are push-pull, so irq_n cannot share a wired-OR line.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Pin
+     - What the board may assume
+     - Flop to pad
+   * - irq_n
+     - Falls one ctrl cycle after an unmasked INT_STATUS bit is set, and
+       rises one ctrl cycle after the write that clears or masks the last
+       one takes effect. High while reset_n is low.
+     - Routed 1.72 to 2.21 ns, LVCMOS33 buffer assumed 3.5 ns
+   * - led[3:0]
+     - High is lit. Activity lamps are stretched to 21 to 42 ms, so no
+       pulse is shorter. Low while reset_n is low.
+     - Routed 1.23 to 1.93 ns
+   * - phy_reset_n
+     - Low for at least 2^20 ctrl cycles (20.97 ms) after every ctrl reset,
+       and one ctrl cycle after a write of PHY_CONTROL.reset takes effect.
+     - Routed 3.36 to 3.49 ns
+
+reset_n is asserted into every domain without a clock, and any low pulse
+that passes its input buffer resets ctrl and with it every other domain.
+The board must therefore drive it free of glitches. Its release is
+synchronized, and ctrl leaves reset two to three clk_osc cycles after it
+rises. clk_osc clocks ctrl directly and is the reference of PLL_SYS, from
+which TXC is made, so its frequency error is the error of TXC. The LPF
+constrains it to 50 MHz. No other pin of this group is timed by nextpnr,
+and none needs more than the figures above.
 
 Resets seen at the ports
 ========================
@@ -775,43 +999,122 @@ The effect of each domain reset on the other domains is stated in
 Concurrent requests
 ===================
 
+Every register, counter and status bit is written in the ctrl domain by one
+clocked process, so two requests on one register never merge at random.
+The table gives, for every place where requests can meet, what the RTL does
+and which check runs the case. Check names are those of
+``tests/checks.txt``, and top-level targets are those of
+``make -C tb/top``. "Not run" means that no testbench makes the two requests
+meet, and the outcome is read from the RTL.
+
+The counters share one memory and one adder. A scan visits the 64 counter
+words in turn and adds the events that have reached ctrl since the last
+visit, one ctrl cycle per idle word and three per word with events, so an
+event reaches its word at most 156 ctrl cycles (3.12 us) after it reaches
+ctrl. A host read or clear waits at most for the update in progress and
+then goes ahead of the scan.
+
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 26 52 22
 
    * - Requests that meet
      - Outcome
-   * - Host write and hardware update of one counter
-     - The clear and the increment are applied one after the other. An
-       increment before the clear is lost and one after it is kept, so the
-       count read after a clear holds only later events.
-   * - Host clear and hardware set of one INT_STATUS bit
-     - Set wins and the bit stays set, so no event is lost between a read and
-       its clear.
-   * - Host write to a read-only or status register
-     - Ignored. Status registers are written only by hardware.
+     - Covered by
+   * - Clear of a counter and an increment of the same counter
+     - The clear takes effect when its word ends and is applied between
+       two updates, never inside one. An event already added is cleared. An
+       event still waiting for the scan is added after the clear and kept.
+       An event that reaches ctrl before the first data bit of the clearing
+       word is always cleared, because the scan takes it within 3.12 us and
+       a word lasts 4 us at 8 MHz. One that reaches ctrl after the clear is
+       always kept. This holds for every counter, FRAMES_OK to
+       FIFO_WINDOW_FAULTS, since all share the scan.
+     - host-unit, FRAMES_OK cleared in a burst of increments 375 ns apart
+   * - Read of a counter in the cycle in which it increments
+     - The read returns the count with or without that event, never a
+       mix, because the 32-bit word is read from the memory in one access
+       after the update in progress is written. The event is seen by the
+       next read at the latest.
+     - Not run as a timed case
+   * - Increment of a counter at 0xFFFFFFFF
+     - The counter stays at 0xFFFFFFFF. INT_STATUS.counter_saturated is
+       set once, when the count first reaches it. A clear then starts the
+       counter from zero.
+     - host-unit
+   * - Host write of ones to an INT_STATUS bit and hardware set of the
+       same bit
+     - A set in the cycle of the write wins and the bit stays set. A set
+       between the host's read and its clear merges into the bit already
+       set and is cleared with it, so the host handles every event behind
+       a bit it clears (the counters hold the number). irq_n follows the
+       bit one ctrl cycle later.
+     - host-unit, 280 trials across the clear cycle
+   * - Two events of different INT_STATUS bits, or one bit set by several
+       sources in one cycle
+     - Every bit is set. frame_error is one bit for CRC errors, overflows
+       and sync losses of every link.
+     - Not run as a timed case
+   * - Host write to a read-only register (ID, VERSION, RESET_STATUS,
+       LOCK_STATUS, SNAPSHOT_STATUS, MDIO_STATUS, SNAPSHOT_WINDOW) while
+       hardware changes it
+     - The write is ignored and the hardware update goes ahead.
+     - host-unit, writes of ones to RESET_STATUS and LOCK_STATUS, not timed
+       against an update
+   * - Read of RESET_STATUS, LOCK_STATUS or SNAPSHOT_STATUS in the cycle in
+       which it changes
+     - The word is taken whole at one ctrl edge and holds the state before
+       that edge. The change is seen by the next read.
+     - Not run as a timed case
+   * - Lock loss of a demodulator (LOCK_STATUS bit falling) and a dsp reset
+     - A fall seen while ctrl's view of the dsp reset is high is not
+       counted and sets no interrupt, so a dsp reset, a lock loss of
+       PLL_ADC or a clock loss never adds to LOCK_LOSSES. A fall before
+       that view rises is counted.
+     - host-dev, PLL_ADC lock loss and a 5 ns lock glitch with every
+       demodulator locked
    * - Counter event and a reset of its source domain
-     - Events that have not reached ctrl when the reset is asserted are
-       lost and never counted twice. An event in the first cycle after the
-       reset ends is counted.
-   * - Host read of a counter during an increment
-     - Either value is returned, the order is free. The 32-bit word is
-       always consistent.
+     - Events that have not reached ctrl when ctrl's view of the reset
+       rises are lost and never counted twice. An event in the first cycle
+       after the reset ends is counted. A frame completed less than about
+       80 ns before ctrl sees a host dsp reset is therefore not counted.
+     - host-unit; dsp_reset
    * - Two writes to one shadowed register in quick succession
      - The domain receives the last value. The first may never reach it.
+     - host-unit, the dsp shadow checked 250 ns after eight writes to its
+       registers
+   * - Register write while its domain is in reset or has no clock
+     - The ctrl register takes the write at once, with the same limits as
+       at any other time. The domain receives it with the first copy after
+       its reset ends, and capture and dsp stay held until that copy has
+       arrived. eth_tx and eth_rx do not wait for it (next row).
+     - host-unit, reload of values written before the reset; dsp_reset and
+       capture_reset read the settings back. A write during the reset is
+       not run.
+   * - ARP request held in eth_rx across an eth_tx reset
+     - The reply starts two eth_tx cycles after the reset ends and takes
+       its addresses at the edge where the first copy of the Ethernet
+       settings arrives, so it is sent from the reset values of MAC_SOURCE
+       and IP_SOURCE (design review, row 18). Data datagrams wait for the
+       flush handshake after the reset, which takes longer than the copy.
+     - Not run
    * - A setting written in two registers (the halves of a MAC address)
      - The two writes can arrive in two copies. The MAC takes its addresses
        when it takes a descriptor, so a datagram that starts between the two
        carries one half new. The host therefore changes addresses while
        eth_tx is held in reset.
+     - Not run
    * - Write of SLOTS_PER_FRAME or DELAYS with an illegal value
      - Rejected, the register keeps its value and
        INT_STATUS.config_rejected is set.
+     - host-unit; latency_cap
    * - Write of SLOTS_PER_FRAME while links run
      - Not allowed, because the demodulators count frame slots on two sides
        and accept a change only while stopped. The host clears LINK_ENABLE
        (or holds dsp in reset), writes the register and enables the links
        again, which then reacquire.
+     - Not run for the demodulators. linklayer-dev (slots) changes it after
+       every frame start for the deframers alone
    * - Write of DELAYS while links run
      - Each subtractor applies its new delay with the next sample. The
        delayed stream jumps, the remodulators report late events for about
@@ -822,63 +1125,111 @@ Concurrent requests
        meanwhile (a change of 100 samples at 25 kHz leaves 8 dB) and a link
        held by cancellation can lose lock. The host should therefore write
        DELAYS with the links disabled, as for SLOTS_PER_FRAME.
+     - Not run at the top level
+   * - Write of DESKEW or DESKEW_FRAME while the ADC runs
+     - The lane's DELAYF steps towards the new value by one 25 ps step
+       every four capture cycles while data flows. Word alignment is not
+       repeated, so a move across a bit edge corrupts samples until the next
+       capture reset. The host makes small moves inside the eye, or holds
+       capture in reset while it writes.
+     - frontend-dev, setting applied through a capture reset only
+   * - Two deframers completing frames in the same dsp cycle
+     - Both descriptors enter the order queue in that cycle, the lower link
+       first, and their datagrams leave in that order.
+     - linklayer-dev, whose basic scenario runs links 0 and 1 on the same
+       symbol timing and checks order and ties on every datagram
    * - Four links' datagrams on the port
-     - Sent in order of frame completion, ties in link order (link 0 first).
-       A datagram in progress is never interrupted.
-   * - ARP reply and data datagram
-     - A data datagram that is waiting always goes first. An ARP reply starts
-       only when no descriptor waits, and once started it is finished, so it
-       delays a data datagram by at most 0.67 us. At most one reply is
-       pending and a request that arrives meanwhile is dropped.
+     - Sent in order of frame completion, ties in link order. A datagram in
+       progress is never interrupted.
+     - linklayer-dev; latency_cap; latency_queue (outside CI)
+   * - ARP reply and a waiting data datagram
+     - The data datagram goes first. An ARP reply starts only when the MAC
+       is idle, no reset is requested and no descriptor waits, and once
+       started it is finished, so it delays a data datagram by at most
+       0.67 us. One request waits in eth_tx and one more in eth_rx, and a
+       third that arrives meanwhile is dropped.
+     - linklayer-dev (arp), order checked every cycle; latency_cap
    * - Snapshot arm while armed, capturing or during read-out
      - The new arm replaces the old one at once. The old capture stores no
        further sample, its done is never set and its reports are dropped.
        Words read before the new done can hold samples of either capture,
        so the host reads only after done.
+     - host-dev (snapshot); not run at the top level
    * - Snapshot arm in the ctrl cycle in which a done report arrives
      - The arm wins. done stays clear and INT_STATUS.snapshot_done is not
        set for the replaced capture.
+     - host-dev (snapshot)
+   * - Snapshot arm and a dsp reset
+     - As in the table of section Snapshot capture. An arm whose write
+       takes effect before ctrl's view of the reset rises is abandoned with
+       aborted set. One at that edge or later is kept and sent when dsp
+       leaves reset.
+     - host-dev (snapshot), reset one and two edges after the arm;
+       snapshot_reset
    * - Write of SNAPSHOT_START, or of SNAPSHOT_CONTROL without arm, during
        a capture
      - Kept for the next arm. The running capture keeps its own tap and
        start.
+     - host-dev (snapshot)
    * - Write of SNAPSHOT_CONTROL with a reserved tap
      - Rejected, the register keeps its value, nothing is armed and
        INT_STATUS.config_rejected is set.
+     - host-dev (snapshot)
    * - Host read of SNAPSHOT_WINDOW during a capture
      - Returned without effect on the capture. Each word is the old or the
        new sample, as Snapshot capture states.
+     - host-dev (snapshot); snapshot
+   * - Write to MDIO_COMMAND during a frame
+     - Ignored whole, and MDIO_STATUS.rejected is set. The frame in
+       progress finishes unchanged and MDIO_COMMAND keeps its fields.
+     - host-dev (mdio); mdio
+   * - Write to MDIO_COMMAND as busy falls
+     - A write that takes effect at the ctrl edge where busy falls, the end
+       of slot 65, is still rejected. One at the next edge starts the
+       frame.
+     - Not run as a timed case
+   * - Write to PHY_CONTROL during an MDIO frame
+     - Takes effect at once and the frame continues. A PHY held in reset
+       ignores the rest, and a read then returns what the pull-up gives.
+     - Not run
+   * - Write to PHY_CONTROL while a datagram is sent
+     - The MAC does not see it. The datagram is finished into a PHY held
+       in reset and is lost on the wire, its buffer is released and its
+       frame stays counted in FRAMES_OK.
+     - Not run
+   * - reset_n during an MDIO frame
+     - The frame is cut at once, as stated in section MDIO master, and the
+       PHY is held in reset for 21 ms.
+     - mdio
    * - Host eth_tx reset during a datagram
      - Deferred to the gap after the datagram, or applied after 13 us with
        the datagram cut and marked as an error. Clearing the request before
        it is applied withdraws it. A pending ARP reply is lost with the
        reset.
+     - eth_tx_reset; eth_tx_hold; linklayer-dev
    * - Host capture reset during sample traffic
      - Applied at once. The sample FIFO is re-centred. The strobe and the
        sample index keep running, with zero samples while the FIFO refills,
        so real samples resume on the same index grid within one sample. No
        clock loss is recorded.
+     - capture_reset
    * - Host dsp reset during sample traffic
      - Applied at once. The sample FIFO is re-centred, the sample index
        restarts at zero and no clock loss is recorded.
+     - dsp_reset
    * - Host dsp reset while a datagram is sent
      - The datagram is finished. Buffers owned by the MAC stay owned until
        their release.
+     - linklayer-dev (dsp_reset); dsp_reset
    * - reset_n during an SPI transfer
      - The transfer is lost. The master must raise spi_cs_n and start
        again.
+     - host-unit, the ctrl reset in a read; ctrl_reset
    * - Write to RESET_CONTROL inside a longer SPI transfer
      - Takes effect at the end of its word. The rest of the transfer
        continues, because ctrl is not reset.
-   * - Write to MDIO_COMMAND during a frame
-     - Ignored whole, and MDIO_STATUS.rejected is set. The frame in
-       progress finishes unchanged.
-   * - Write to PHY_CONTROL during a frame
-     - Takes effect at once and the frame continues. A PHY held in reset
-       ignores the rest, and a read then returns what the pull-up gives.
-   * - reset_n during an MDIO frame
-     - The frame is cut at once, as stated in section MDIO master, and the
-       PHY is held in reset for 21 ms.
+     - Not run
    * - ADC clock loss while the host holds capture or dsp in reset
      - The loss is recorded. The domain leaves reset only when the host bit
        is clear and the recovery has released it.
+     - host-unit
