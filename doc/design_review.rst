@@ -211,7 +211,9 @@ the 2,048-word remodulator buffer.
      - None yet. Holding the MAC's ``running`` flag low until
        ``eth_tx_config_loaded``, as capture and dsp are held until their
        copies arrive, would remove it.
-     - None. No run holds an ARP request across an eth_tx reset
+     - ``make -C tb/dev/arp_reset`` (check arp-reset), the MAC core behind
+       the shadow with a request held across the reset. It fails on both
+       addresses and stays a listed miss until the fix
    * - 19
      - ADC capture. DELAYF spans 3.175 ns of the 4.167 ns bit. If the DCO
        clock-tree delay less the 0.60 ns data path, taken modulo one bit,
@@ -277,4 +279,5 @@ sections, cover them again at unit level:
   image.
 * Rows 17 to 19 come from the timing budgets and the concurrent requests of
   the interface document, worked out from the routed reports and the RTL.
-  No run covers them.
+  Row 18 is shown by the arp-reset check, a listed miss. No run covers
+  rows 17 and 19.

@@ -1097,7 +1097,7 @@ then goes ahead of the scan.
        settings arrives, so it is sent from the reset values of MAC_SOURCE
        and IP_SOURCE (design review, row 18). Data datagrams wait for the
        flush handshake after the reset, which takes longer than the copy.
-     - Not run
+     - arp-reset, which fails on both addresses and is a listed miss
    * - A setting written in two registers (the halves of a MAC address)
      - The two writes can arrive in two copies. The MAC takes its addresses
        when it takes a descriptor, so a datagram that starts between the two
