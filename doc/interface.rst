@@ -135,8 +135,8 @@ weak pull-down, and only the LVDS pins have none. A board pull-up, as on
 MDIO, works against it.
 
 nextpnr reads no I/O timing constraint. It times the register paths of each
-clock, including those into and out of the I/O cells, treats every clock net
-as ideal, and reports pad paths only as unconstrained maximum delays. The
+clock, including those into and out of the I/O cells, shows no delay for any
+clock net, and reports pad paths only as unconstrained maximum delays. The
 routed figures in the budgets below are arrival times at the pad cell or at
 the first flop, taken from ``report.json`` of the four grade 8 runs of
 commit b108629 (seeds 1 to 4), and include the 0.40 ns clock-to-out where a
@@ -231,10 +231,10 @@ The budget holds when the delay that centres a lane, the clock-tree delay
 less 0.60 ns taken modulo one bit, lies within the DELAYF range. DELAYF
 covers 3.175 ns of the 4.167 ns bit. If the centring delay falls in the
 remaining 0.99 ns, the nearer end of the range leaves the lane up to
-0.50 ns off centre, plus the lane-to-lane skew when every lane must take the
-same end to keep the FCO's bit order, and the margin is lost. We have no
-figure for the clock-tree delay, so this case is open (design review,
-row 19).
+0.50 ns off centre and the margin at 0.10 ns. Where every lane must take the
+same end to keep the FCO's bit order, the lane-to-lane skew adds to the
+offset and the margin can vanish. We have no figure for the clock-tree
+delay, so this case is open (design review, row 19).
 
 The LPF places the six pairs, sets LVDS with DIFFRESISTOR=100 and constrains
 adc_dco to 120 MHz. nextpnr therefore times the capture domain from the
@@ -965,8 +965,9 @@ use. All three are push-pull, so irq_n cannot share a wired-OR line.
        one takes effect. High while reset_n is low.
      - Routed 1.72 to 2.21 ns, LVCMOS33 buffer assumed 3.5 ns
    * - led[3:0]
-     - High is lit. Activity lamps are stretched to 21 to 42 ms, so no
-       pulse is shorter. Low while reset_n is low.
+     - High is lit, low while reset_n is low. led[2] and led[3] are
+       stretched to 21 to 42 ms. led[0] and led[1] follow their state and
+       can change at any ctrl edge.
      - Routed 1.23 to 1.93 ns
    * - phy_reset_n
      - Low for at least 2^20 ctrl cycles (20.97 ms) after every ctrl reset,
@@ -1009,9 +1010,9 @@ meet, and the outcome is read from the RTL.
 
 The counters share one memory and one adder. A scan visits the 64 counter
 words in turn and adds the events that have reached ctrl since the last
-visit, one ctrl cycle per idle word and three per word with events, so an
-event reaches its word at most 156 ctrl cycles (3.12 us) after it reaches
-ctrl. A host read or clear waits at most for the update in progress and
+visit, one ctrl cycle per idle word and three per word with events. Events
+come to 46 of the words, so an event reaches its word at most 156 ctrl
+cycles (3.12 us) after it reaches ctrl. A host read or clear waits at most for the update in progress and
 then goes ahead of the scan.
 
 .. list-table::
