@@ -1137,8 +1137,9 @@ then goes ahead of the scan.
    * - Two deframers completing frames in the same dsp cycle
      - Both descriptors enter the order queue in that cycle, the lower link
        first, and their datagrams leave in that order.
-     - linklayer-dev, whose basic scenario runs links 0 and 1 on the same
-       symbol timing and checks order and ties on every datagram
+     - linklayer-dev, whose basic scenario ends five frames of links 0 and
+       1 in the same dsp cycle, and which checks order and ties on every
+       datagram
    * - Four links' datagrams on the port
      - Sent in order of frame completion, ties in link order. A datagram in
        progress is never interrupted.
