@@ -337,10 +337,10 @@ it is sampled 0 to 20 ns after the edge.
    * - Setup margin
      - 36 ns
      - Remainder
-   * - Hold, MISO changes at least 40 ns after the SCLK rise, less the
-       master's hold time
+   * - Earliest MISO change after the SCLK rise, the longest master hold
+       time allowed
      - 40 ns
-     - Design, master hold up to 40 ns
+     - Design
 
 One ctrl edge samples SCLK and MOSI together, so MOSI must be stable while
 that edge can fall, from the SCLK rise to 20 ns after it. The routed MOSI
@@ -1143,7 +1143,7 @@ then goes ahead of the scan.
    * - Four links' datagrams on the port
      - Sent in order of frame completion, ties in link order. A datagram in
        progress is never interrupted.
-     - linklayer-dev; latency_cap; latency_queue (outside CI)
+     - linklayer-dev; latency_queue (outside CI)
    * - ARP reply and a waiting data datagram
      - The data datagram goes first. An ARP reply starts only when the MAC
        is idle, no reset is requested and no descriptor waits, and once
