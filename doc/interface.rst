@@ -1012,8 +1012,8 @@ The counters share one memory and one adder. A scan visits the 64 counter
 words in turn and adds the events that have reached ctrl since the last
 visit, one ctrl cycle per idle word and three per word with events. Events
 come to 46 of the words, so an event reaches its word at most 156 ctrl
-cycles (3.12 us) after it reaches ctrl. A host read or clear waits at most for the update in progress and
-then goes ahead of the scan.
+cycles (3.12 us) after it reaches ctrl. A host read or clear waits at most
+for the update in progress and then goes ahead of the scan.
 
 .. list-table::
    :header-rows: 1
