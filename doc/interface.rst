@@ -868,9 +868,9 @@ zero. The PHY, left in the middle of a frame, is then held in reset for
 Timing budget
 -------------
 
-The PHY figures are the clause 22 limits. MDC and MDIO leave flops of the
-ctrl domain, and the master samples MDIO with a ctrl flop, so the routed
-figures below are the only FPGA terms besides the buffers.
+The PHY figures are the clause 22 limits. MDC and MDIO leave ctrl flops and
+MDIO is sampled by one, so the FPGA terms are the routed pad paths and the
+buffers.
 
 .. list-table:: Master to PHY, each side of the MDC rise
    :header-rows: 1
@@ -937,9 +937,9 @@ figures below are the only FPGA terms besides the buffers.
      - 20 ns
      - Design, with a PHY minimum delay of 0 ns
 
-The master releases MDIO through the output enable, which reaches the pad
-3.71 to 4.49 ns after its ctrl edge, at the same edge that lowers MDC, so
-the PHY sees the release within the low phase before the turnaround rise.
+The master releases MDIO at the ctrl edge that lowers MDC at the start of
+slot 46. The output enable reaches the pad 3.71 to 4.49 ns after that edge,
+well within the low phase before the turnaround rise.
 The LPF places the pins and sets LVCMOS25. nextpnr times the master inside
 ctrl and reports the pad paths only as unconstrained delays.
 
