@@ -128,7 +128,11 @@ termination where the row asks for it, and the bank's VCCIO. An LVDS input
 must sit on the true pin of a pair whose complement is bonded and unused, and
 the three clock inputs must sit on PCLKT pins. ``flow/check_pin_evidence.py``
 runs the check on seven bad pin plans in ``tests/cases/pinplan`` and fails
-unless each is rejected with its own message.
+unless each is rejected with its own message. After place and route,
+``flow/release/check_routed_pins.py`` finds every port on its pin with its
+I/O type and termination, and every driving bank at its VCCIO, in the
+routed configuration of each seed. The four grade 8 seeds of commit b108629
+pass with 32 ports each.
 
 The LPF sets no pull mode, so every LVCMOS pin keeps the device default, a
 weak pull-down, and only the LVDS pins have none. A board pull-up, as on

@@ -58,6 +58,12 @@ netlist, so it sees the ports that synthesis kept, and checks each bit against
 The step also runs ``tools/gen_pinout.py --check``, which checks the pin plan against the
 package and the bank rules.
 
+After place and route, ``flow/release/check_routed_pins.py`` reads each seed's ``nextpnr.log``
+and ``fusilier.config``. Every port must be placed on the PIO of its pin in the Trellis
+database, with the base type of its direction and I/O type, the 100 ohm termination where the
+plan asks for it, and the plan's VCCIO in every bank that drives an output. The release
+place-and-route step runs it on every seed and fails on any problem.
+
 Gate-level netlist
 ------------------
 
@@ -177,6 +183,9 @@ Each checker was run once on a bad input and seen to fail:
 
 - ``check_ports.py`` on a copy of the LPF with the IOBUF of IRQ_N removed and MDC moved onto the
   pin of MDIO reports both (2 problems, exit 1).
+- ``check_routed_pins.py`` on a copy of seed 1 of commit b108629 with MDC placed on PIO D, the
+  termination of ADC_DATA[0] removed and SPI_MISO set to LVCMOS25 in one of its tiles reports all
+  three (3 problems, exit 1). The four unaltered seeds pass with 32 ports each.
 - ``compare_smoke.py`` on a netlist transcript with one SCRATCH read changed reports the two
   differing records, and on a transcript without its result line reports the unfinished run.
 - ``collect_pnr.py`` with no place and route output reports all four seeds as not run, and it

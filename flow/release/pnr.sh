@@ -22,5 +22,18 @@ make -o build/synth/fusilier.json pnr-seeds GRADE="$grade" SEEDS="$seeds" || sta
 
 # SUMMARY
 python3 flow/release/collect_pnr.py "$grade" "$out/pnr.start" $seeds > "$out/pnr.md" || status=1
+
+# PINS AND I/O TYPES IN THE ROUTED IMAGE
+{
+  echo
+  echo "## Pins in the routed image"
+  echo
+  echo '```'
+  for seed in $seeds; do
+    python3 flow/release/check_routed_pins.py "build/pnr/grade${grade}_seed${seed}" > "$out/pins_seed${seed}.txt" || status=1
+    grep -E '^(problem: |[0-9]+ ports checked)' "$out/pins_seed${seed}.txt"
+  done
+  echo '```'
+} >> "$out/pnr.md"
 cat "$out/pnr.md"
 exit $status
