@@ -145,7 +145,11 @@ routed figures in the budgets below are arrival times at the pad cell or at
 the first flop, taken from ``report.json`` of the four grade 8 runs of
 commit b108629 (seeds 1 to 4), and include the 0.40 ns clock-to-out where a
 flop launches. Where nextpnr gives no figure the budget says so and uses an
-assumed one.
+assumed one. ``constraints/clocks.csv`` names the nextpnr net and the rate
+of every clock. ``flow/check_timing.py`` fails a run when a clock is
+missing from the report, constrained below its rate or slower than it, and
+it accepts eth_txc without a frequency because that clock drives only the
+TXC cell.
 
 .. csv-table:: Pin plan
    :file: ../constraints/pinplan.csv
