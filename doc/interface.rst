@@ -760,7 +760,7 @@ does not model the clock tree and reports no figure for it.
        delay
      - 1.2 ns
      - Assumed
-   * - Board skew, RXC to data
+   * - Board and package skew, RXC to data
      - 0.2 ns
      - Assumed
    * - IDDRX1F setup or hold with a primary clock
