@@ -180,6 +180,8 @@ through both sides before it carries data again.
      - ``rst_capture``, or the capture shadow not yet reloaded
    * - dsp hold (``u_dsp_hold``)
      - ``rst_dsp``, or the dsp shadow not yet reloaded
+   * - ``eth_tx_hold``
+     - ``rst_eth_tx``, or the eth_tx shadow not yet reloaded
 
 The ctrl sequencer raises the domain requests for these causes:
 
@@ -207,8 +209,11 @@ The ctrl sequencer raises the domain requests for these causes:
 Every domain's shadow configuration is reloaded from ctrl after the domain's
 reset. Capture and dsp logic stay held until the first copy after the reset
 has arrived (``capture_hold`` and the dsp hold), so they never run on reset
-values. The crossings in the host block and the sample FIFO use the plain
-domain resets.
+values. The link layer's eth_tx side is held the same way (``eth_tx_hold``),
+because an ARP request can wait in eth_rx across an eth_tx reset and would
+otherwise be answered with the reset values of MAC_SOURCE and IP_SOURCE. The
+crossings in the host block, the sample FIFO and the MAC reset request use the
+plain domain resets.
 
 Order of release
 ----------------
@@ -657,12 +662,12 @@ endpoint cell that match it.
      - Reset and hold synchronizer outputs to every reset input
      - 8.33
      - 2.81 (1)
-   * - Eth_tx reset fan-out
+   * - Eth_tx reset and hold fan-out
      - eth_tx
      - eth_tx
-     - Reset synchronizer output to every reset input
+     - Reset and hold synchronizer outputs to every reset input
      - 8.00
-     - 3.92 (4)
+     - 3.92 (4), before the hold
    * - Eth_rx reset fan-out
      - eth_rx
      - eth_rx

@@ -205,15 +205,15 @@ the 2,048-word remodulator buffer.
        MAC at the first eth_tx edge after the reset ends, and its reply
        takes MAC_SOURCE and IP_SOURCE at the edge where the first shadow
        copy arrives, before that copy is visible, so it goes out with their
-       reset values. ``eth_tx_config_loaded`` is left unused in the top
+       reset values. ``eth_tx_config_loaded`` was left unused in the top
        level.
      - low
-     - None yet. Holding the MAC's ``running`` flag low until
-       ``eth_tx_config_loaded``, as capture and dsp are held until their
-       copies arrive, would remove it.
+     - The link layer's eth_tx side is held in reset until the first copy
+       after the reset has arrived (``eth_tx_hold``), as capture and dsp
+       are held until their copies arrive.
      - ``make -C tb/dev/arp_reset`` (check arp-reset), the MAC core behind
-       the shadow with a request held across the reset. It fails on both
-       addresses and stays a listed miss until the fix
+       the shadow and the hold with a request held across the reset. Its
+       evidence run, without the hold, fails on both addresses
    * - 19
      - ADC capture. DELAYF spans 3.175 ns of the 4.167 ns bit. If the DCO
        clock-tree delay less the 0.60 ns data path, taken modulo one bit,
@@ -279,5 +279,5 @@ sections, cover them again at unit level:
   image.
 * Rows 17 to 19 come from the timing budgets and the concurrent requests of
   the interface document, worked out from the routed reports and the RTL.
-  Row 18 is shown by the arp-reset check, a listed miss. No run covers
+  Row 18 was shown by the arp-reset check and is fixed. No run covers
   rows 17 and 19.

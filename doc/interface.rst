@@ -1101,12 +1101,14 @@ for the update in progress and then goes ahead of the scan.
        capture_reset read the settings back. A write during the reset is
        not run.
    * - ARP request held in eth_rx across an eth_tx reset
-     - The reply starts two eth_tx cycles after the reset ends and takes
-       its addresses at the edge where the first copy of the Ethernet
-       settings arrives, so it is sent from the reset values of MAC_SOURCE
-       and IP_SOURCE (design review, row 18). Data datagrams wait for the
-       flush handshake after the reset, which takes longer than the copy.
-     - arp-reset, which fails on both addresses and is a listed miss
+     - The link layer's eth_tx side stays held until the first copy of
+       the Ethernet settings after the reset has arrived, and the reply
+       starts two eth_tx cycles after that hold ends, with the written
+       MAC_SOURCE and IP_SOURCE (design review, row 18). Data datagrams
+       wait for the flush handshake after the reset, which takes longer
+       than the copy.
+     - arp-reset, with an evidence run without the hold that must fail on
+       both addresses
    * - A setting written in two registers (the halves of a MAC address)
      - The two writes can arrive in two copies. The MAC takes its addresses
        when it takes a descriptor, so a datagram that starts between the two

@@ -64,10 +64,15 @@ module fusilier_top
   eth_tx_config_t eth_tx_config;
   eth_rx_config_t eth_rx_config;
   logic capture_config_loaded, dsp_config_loaded, eth_tx_config_loaded, eth_rx_config_loaded;
-  logic capture_hold, dsp_hold;
+  logic capture_hold, dsp_hold, eth_tx_hold;
 
   reset_synchronizer u_capture_hold (
     .clk (clk_capture), .reset_in (rst_capture || !capture_config_loaded), .reset_out (capture_hold)
+  );
+
+  // An ARP request can wait in eth_rx across an eth_tx reset, so the MAC must not answer it before the addresses arrive.
+  reset_synchronizer u_eth_tx_hold (
+    .clk (clk_eth_tx), .reset_in (rst_eth_tx || !eth_tx_config_loaded), .reset_out (eth_tx_hold)
   );
 
   // The dsp hold reaches about 6,800 flip-flops over the whole die. It leaves the synchronizer
@@ -190,7 +195,7 @@ module fusilier_top
     .mac_flush,
     .clk_eth_tx,
     .clk_eth_tx_90         (clk_eth_tx90),
-    .rst_eth_tx,
+    .rst_eth_tx            (eth_tx_hold),
     .source_mac            (eth_tx_config.mac_source),
     .destination_mac       (eth_tx_config.mac_destination),
     .source_ip             (eth_tx_config.ip_source),
@@ -271,7 +276,7 @@ module fusilier_top
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused;
   assign unused = ^{eth_rx_config_loaded,
-                    eth_tx_config_loaded, mac_flush, adc_aligned, fifo_centred, fifo_level, pll_sys_locked};
+                    mac_flush, adc_aligned, fifo_centred, fifo_level, pll_sys_locked};
   /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule

@@ -38,6 +38,17 @@ module tb_arp_reset;
     .shadow(config_eth), .loaded(config_loaded)
   );
 
+  // ETH_TX HOLD, as the top level builds it
+  logic eth_tx_hold;
+
+`ifdef WITHOUT_HOLD
+  assign eth_tx_hold = rst_eth_tx;
+`else
+  reset_synchronizer hold (
+    .clk (clk_eth_tx), .reset_in (rst_eth_tx || !config_loaded), .reset_out (eth_tx_hold)
+  );
+`endif
+
   // MAC TRANSMIT CORE
   // The request bus stands for eth_rx, which holds it until the toggle is echoed.
   logic arp_toggle = 1'b0;
@@ -53,7 +64,7 @@ module tb_arp_reset;
   logic [11:0] buffer_address;
 
   mac_tx_core core (
-    .clk(clk_eth_tx), .rst(rst_eth_tx),
+    .clk(clk_eth_tx), .rst(eth_tx_hold),
     .descriptor_valid(1'b0), .descriptor_ready, .descriptor('0),
     .buffer_address, .buffer_data('0),
     .release_valid, .release_link, .release_buffer,
