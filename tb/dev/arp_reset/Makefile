@@ -23,7 +23,7 @@ evidence: $(SOURCES) tb_arp_reset.sv
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps --top-module tb_arp_reset \
 	  -DWITHOUT_HOLD $(SOURCES) tb_arp_reset.sv -Mdir $(BUILD)/evidence/obj -o $(BUILD)/evidence/Vtb_arp_reset \
 	  > $(BUILD)/evidence/build.log 2>&1 || { tail -40 $(BUILD)/evidence/build.log; exit 1; }
-	cd $(BUILD)/evidence && ./Vtb_arp_reset > run.log 2>&1; status=$$?; cat run.log; \
+	cd $(BUILD)/evidence && ./Vtb_arp_reset > run.log 2>&1; status=$$?; sed 's/^/evidence run: /' run.log; \
 	  if [ $$status -ne 0 ] && grep -q "FAIL .*after an eth_tx reset carries MAC_SOURCE" run.log \
 	     && grep -q "FAIL .*after an eth_tx reset carries IP_SOURCE" run.log; then \
 	    echo "evidence: without the hold the reply carries the reset addresses"; \
