@@ -2,29 +2,23 @@
 set -uo pipefail
 
 out=build/release/rates
-run_us=3000
+run_log=build/top_tb/run/rates/run.log
 mkdir -p "$out"
+rm -f "$run_log"
 status=0
 
-# TOP-LEVEL TESTBENCH
-if [ -f tb/top/Makefile ] && make -s -C tb/top -n rates > /dev/null 2>&1; then
-  make -C tb/top rates > "$out/top_rates.log" 2>&1 || { echo "problem: the top-level rate run failed"; status=1; }
-else
-  echo "problem: tb/top has no rates target, so no full-length run with the model's composite was made"
-  status=1
-fi
+# CHECKER SELF-TEST
+python3 flow/release/check_rates.py --self-test > "$out/self_test.log" 2>&1 \
+  || { cat "$out/self_test.log"; echo "problem: the rate checker self-test failed"; status=1; }
 
-# RTL RATE RUN AT THE PINS
-packages=$(find rtl -name '*_pkg.sv' | sort)
-sources=$(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 -DRATE_MONITOR \
-  --top-module netlist_smoke_tb -Mdir "$out/obj" \
-  tb/netlist/EHXPLLL.v tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv \
-  $packages $sources tb/netlist/netlist_smoke_tb.sv > "$out/build.log" 2>&1 \
-  || { tail -20 "$out/build.log"; echo "problem: the rate build failed"; exit 1; }
-"$out/obj/Vnetlist_smoke_tb" +run_us=$run_us +slots=12 > "$out/run.log" 2>&1
+# PILOT-ONLY SCENARIO AT THE PINS
+start=$(date +%s)
+make -C tb/top rates > "$out/top_rates.log" 2>&1 \
+  || { tail -20 "$out/top_rates.log"; echo "problem: make -C tb/top rates failed"; status=1; }
+elapsed=$(( $(date +%s) - start ))
 
 # COMPARISON WITH THE STATED RATES
-python3 flow/release/check_rates.py "$out/run.log" "$out/top_rates.log" > build/release/rates.md || status=1
+python3 flow/release/check_rates.py "$run_log" > build/release/rates.md || status=1
+echo "make -C tb/top rates took $elapsed s, simulation build and model runs included." >> build/release/rates.md
 cat build/release/rates.md
 exit $status

@@ -200,60 +200,6 @@ module netlist_smoke_tb;
       release irq_n;
     end
 
-`ifdef RATE_MONITOR
-  // RATE MONITOR
-  // RTL names only, so this block is built into the RTL rate run and never into the netlist.
-  localparam real SLOT_PERIOD_US = 51.2;
-  real window_start = 0.0;
-  reg window_open = 1'b0;
-  integer fifo_writes = 0;
-  integer fifo_reads = 0;
-  integer datagrams = 0;
-  integer symbols [0:3][0:2];
-  integer link;
-  integer pass;
-
-  initial
-    for (link = 0; link < 4; link = link + 1)
-      for (pass = 0; pass < 3; pass = pass + 1) symbols[link][pass] = 0;
-
-  // The window opens 20 us after dsp leaves reset, once the FIFO has re-centred.
-  always @(negedge dut.dsp_hold) if (!window_open) begin
-    #20000.0;
-    window_start = $realtime;
-    window_open = 1'b1;
-  end
-
-  always @(posedge dut.clk_capture) if (window_open && dut.sample_strobe) fifo_writes = fifo_writes + 1;
-  always @(posedge dut.clk_dsp) if (window_open && dut.composite.strobe) fifo_reads = fifo_reads + 1;
-  always @(posedge rgmii_tx_ctl) if (window_open) datagrams = datagrams + 1;
-
-  genvar rate_link, rate_pass;
-  generate
-    for (rate_link = 0; rate_link < 4; rate_link = rate_link + 1) begin : g_rate_link
-      for (rate_pass = 0; rate_pass < 3; rate_pass = rate_pass + 1) begin : g_rate_pass
-        always @(posedge dut.clk_dsp)
-          if (window_open && dut.u_core.decisions[rate_link][rate_pass].strobe)
-            symbols[rate_link][rate_pass] = symbols[rate_link][rate_pass] + 1;
-      end
-    end
-  endgenerate
-
-  task report_rates;
-    real window_us;
-    begin
-      window_us = ($realtime - window_start) / 1000.0;
-      $display("RATE window %0.1f us", window_us);
-      $display("RATE fifo_write %0.4f Msps", fifo_writes / window_us);
-      $display("RATE fifo_read %0.4f Msps", fifo_reads / window_us);
-      for (link = 0; link < 4; link = link + 1)
-        for (pass = 0; pass < 3; pass = pass + 1)
-          $display("RATE symbols link %0d pass %0d %0.4f Msym/s", link, pass + 1, symbols[link][pass] / window_us);
-      $display("RATE datagrams %0.3f per frame period", datagrams * SLOT_PERIOD_US * slots_per_frame / window_us);
-    end
-  endtask
-`endif
-
   // SEQUENCE
   reg [31:0] value;
 
@@ -303,9 +249,6 @@ module netlist_smoke_tb;
              led, irq_n, rgmii_tx_ctl, rgmii_txd, mdc, phy_reset_n);
     $display("ACTIVITY tx_ctl_edges=%0d irq_edges=%0d txc_running=%0d", tx_ctl_edges, irq_edges, txc_edges > 1000);
 
-`ifdef RATE_MONITOR
-    report_rates;
-`endif
     finish_run;
   end
 

@@ -389,3 +389,13 @@ evidence_snapshot: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
 	  done; \
 	  echo "$$caught passed, $$((3 - caught)) failed"; test $$caught -eq 3
+
+# FULL-LENGTH RATES
+# The pilot-only scenario with the rate monitor, which prints the sample, symbol and datagram rates once all four
+# links are locked. flow/release/check_rates.py judges the figures.
+.PHONY: rates
+
+$(SIM) $(COVERAGE_SIM): tb_rates.svh
+
+rates: $(BINARY) $(BUILD)/cases/pilot_only/datagrams.txt
+	$(call run_case,pilot_only,$@,+rates)

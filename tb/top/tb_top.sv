@@ -1090,6 +1090,9 @@ module tb_top;
   // HOST ACCESS AFTER RESETS
   `include "tb_host_access.svh"
 
+  // RATES
+  `include "tb_rates.svh"
+
   // END OF RUN
   initial begin
     #(run_us * 1000.0);
