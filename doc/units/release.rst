@@ -152,23 +152,66 @@ and of every unit testbench in ``tb/unit``, merges every coverage file that the 
 Rates
 -----
 
-``flow/release/rates.sh`` builds the RTL with the harness above and ``RATE_MONITOR`` defined,
-runs 3 ms at 12 slots per frame and counts, from 20 us after dsp leaves reset: samples written
-into the sample FIFO, samples read from it, the symbol records of every demodulator, and
-datagram starts on TX_CTL. ``flow/release/check_rates.py`` compares them with the stated rates.
+The rate run is the specification's pilot-only scenario (``tests/cases/pilot_only.txt``, 48 frames
+of 12 slots, links at 0, -6, -12 and -18 dB, 16 dB Es/N0) on the whole RTL, driven at the pins by
+the top-level testbench as in ``make -C tb/top pilot_only``. The model's channel writes the
+composite as ADC lane bits, and the testbench sends them on the four data lanes and the frame lane
+as LVDS DDR bits at 240 Mb/s, with the DCO edge in the middle of each bit. The DCO period
+starts 50 ppm long and drifts by 2 ppm per ms. ``flow/release/rates.sh`` runs ``make -C tb/top rates``, which is
+this run with ``+rates``, and ``flow/release/check_rates.py`` compares the printed figures with the
+stated ones.
 
-=============================== ================== =========
-Quantity                        Stated             Tolerance
-=============================== ================== =========
-FIFO write and read             40 Msps            0.1 %
-Symbols, every link and pass    10 Msym/s          0.1 %
-Datagrams                       4 per frame period 10 %
-=============================== ================== =========
+The rate monitor (``tb/top/tb_rates.svh``) opens its window one frame after the pass-3
+demodulators of all four links report lock at the same time, or when PHY_RESET_N rises if that is
+later, and closes it when the driver sends the last composite sample. The MAC can send while the
+PHY is held in reset, and such datagrams would not reach the wire. Inside the window it counts:
 
-The pin stimulus carries no framed links, so no demodulator acquires and no datagram is sent.
-Symbol and datagram rates need the full-length scenario of the top-level testbench with the
-model's composite. The step calls ``make -C tb/top rates`` for it and fails while that target
-does not exist.
+- DCO words sent on the lanes, sample strobes of the front end (``sample_strobe`` on capture) and
+  corrected composite samples (``composite.strobe`` on dsp),
+- symbol records of every demodulator, and those that carry the lock flag,
+- datagrams whose first preamble byte leaves on TX_CTL inside the window, sorted by the receiver
+  header's link byte, with their UDP destination port, length on the wire and payload length.
+
+The datagram rate of a link is taken from the spacing of its first and last datagram in the
+window, because a count over a window of about 14 frames is only good to one datagram. The payload
+rate is that rate times the payload length. Every other check of the testbench still applies, so
+each datagram must also equal the model's byte for byte and meet the latency limits.
+
+=================================== ============================= ==========
+Quantity                            Stated                        Rule
+=================================== ============================= ==========
+DCO words, front-end samples,       40 Msps                       +/- 0.1 %
+composite samples
+Symbol records, every link and pass 10 Msym/s                     +/- 0.1 %
+Pass-3 records with lock            100 %                         exact
+Window                              8 frames (4,915.2 us)         at least
+Datagrams of each link in window    8                             at least
+Frames missing between them         0                             exact
+UDP destination port                ``base_port`` + link          every one
+Datagram on the wire, with gap      1,502 byte times              every one
+Payload per datagram                1,428 bytes                   every one
+Datagrams per link                  1,627.6 per s (one per frame) +/- 1 %
+Payload per link                    18.59 Mb/s                    +/- 1 %
+Datagrams, four links               6,510.4 per s                 +/- 1 %
+Payload, four links                 74.38 Mb/s, under 80 Mb/s     +/- 1 %
+=================================== ============================= ==========
+
+The 0.1 % on the sample and symbol rates leaves room for the DCO offset of the testbench. A single
+lost or repeated sample is caught by the testbench's own checks of the FIFO codes and the composite
+index. The 1 % on the datagram rates covers the queue on the shared port, at most 36.7 us on one
+datagram against a span of at least seven frames.
+
+- The lock shares of passes 1 and 2 are printed but not judged, because the weaker links cannot
+  lock on the composite (pass-1 SINRs of -6.3 to -19.2 dB).
+- The checker fails on a missing figure, on a ``RATE`` line that it cannot parse or that repeats a
+  figure, on a missing testbench result line and on any failed testbench check.
+- Pilot-only datagrams carry status 0x03 (CRC error and header mismatch), because every data bit
+  of a frame is zero before scrambling, so FRAMES_OK stays at zero. The check counts them like any
+  other datagram.
+
+The step takes about 23 minutes on a loaded machine: 8 to 9 minutes for the simulation build with
+three compile jobs, half a minute for the model's channel and receiver, and 13 to 14 minutes for the
+simulation of the 29.5 ms scenario.
 
 Self-tests
 ----------
@@ -182,6 +225,10 @@ Each checker was run once on a bad input and seen to fail:
 - ``collect_pnr.py`` with no place and route output reports all four seeds as not run, and it
   treats a crossing summary without its closing line as a crashed check.
 - ``coverage_report.py`` fails every RTL directory that no testbench measures.
+- ``check_rates.py --self-test`` reads ``tests/cases/rates_bad.log``, a rate log with one line
+  malformed, one figure left out, one symbol rate 2 % low and one failed testbench check, and must
+  report all four. It must pass ``tests/cases/rates_good.log``, the figures of a full run. CI runs
+  it as the check ``release-rates-check``, and the release step runs it before the simulation.
 
 Current state
 -------------
@@ -190,9 +237,11 @@ The first release run was made on the working tree, not on a clean checkout. Syn
 in 1,522 s (57,743 LUT4, 18,294 CCU2C, 67,344 TRELLIS_FF, 125 DP16KD, 128 MULT18X18D). The
 placer reports 111,097 of 83,640 logic cells (132 %), so place and route cannot meet the release
 requirement until the image shrinks, and all four seeds were still placing after 70 minutes. The pins check passed for all 32 port bits. The RTL half of
-the smoke test passes its own checks (21 records, 162 us), and the rate run measured 39.997 Msps
-into and out of the sample FIFO, which is the 8.334 ns DCO period of the stimulus. Symbol and
-datagram rates were zero because no link is acquired. Line coverage fails for ``rtl/common``,
+the smoke test passes its own checks (21 records, 162 us). That release run measured its rates on
+the looped carriers of the smoke harness, which carry no pilot block, so no link was acquired and
+the symbol and datagram rates were zero. The rate run of the pilot-only scenario has since
+acquired all four links and met every stated rate (run record *Full-length rate run from the
+pins*). Line coverage fails for ``rtl/common``,
 ``rtl/deframer``, ``rtl/frontend``, ``rtl/host``, ``rtl/mac`` and ``rtl/top``, which no
 coverage run measures, while the four DSP directories are at 96 to 99 %. The Icarus build of the
 flat gate-level netlist was stopped unfinished after 56 minutes, so the netlist smoke test and the
