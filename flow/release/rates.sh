@@ -19,6 +19,6 @@ elapsed=$(( $(date +%s) - start ))
 
 # COMPARISON WITH THE STATED RATES
 python3 flow/release/check_rates.py "$run_log" > build/release/rates.md || status=1
-echo "make -C tb/top rates took $elapsed s, simulation build and model runs included." >> build/release/rates.md
+echo "make -C tb/top rates took $elapsed s." >> build/release/rates.md
 cat build/release/rates.md
 exit $status
