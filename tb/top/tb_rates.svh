@@ -1,7 +1,5 @@
-// RATE MONITOR
-// +rates opens a window once every link's pass-3 demodulator has locked, one more frame has passed and the PHY is out
-// of reset, and closes it when the driver sends the last composite sample. Each figure is printed as one RATE line.
-bit rate_monitor = 0;
+// RATE MONITOR SETTINGS
+bit rate_monitor = 0;              // +rates
 bit rate_window_open = 0;
 realtime rate_window_start = -1, rate_window_end = -1;
 realtime rate_locked_at [LINKS];
@@ -45,6 +43,7 @@ function automatic bit rate_all_locked();
 endfunction
 
 // WINDOW
+// The window opens one frame after every pass-3 demodulator is locked at once and closes at the last composite sample.
 initial begin
   realtime frame_period;
   longint first_word;
