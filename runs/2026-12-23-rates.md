@@ -61,8 +61,9 @@ The estimators acquired at composite samples 171,412, 369,363, 567,318 and 765,1
 |---|---|---|---|---|
 | First, window without the PHY wait | 534 s | 35 s | 802 s | 1,371 s |
 | Second, with the PHY wait | 484 s | up to date | 844 s | 1,328 s |
+| Release step at c7da4fd, empty build folder | 475 s | 35 s | 817 s | 1,327 s |
 
-The release step itself, `make -f flow/release.mk release-rates`, then passed in 825 s with the simulation already built (`release rates: pass, 825 s`). Both builds used three compile jobs, set on the make command line. The release step uses the eight of `tb/top/Makefile`. Either way the step stays far inside its 120 minute limit.
+The release step itself, `make -f flow/release.mk release-rates`, passed in 825 s with the simulation already built, and in 1,327 s at commit c7da4fd from an empty build folder (`release rates: pass, 1327 s`), with every `RATE` figure equal to the second run's. Both builds used three compile jobs, set on the make command line. The release step uses the eight of `tb/top/Makefile`. Either way the step stays far inside its 120 minute limit.
 
 ## Failed or unchecked
 
