@@ -7,8 +7,14 @@ rm -f "$out"/*.dat "$out"/*.info
 touch "$out/start"
 status=0
 
+# A dry run (make -n) still runs every recipe line that calls $(MAKE), so a target is looked up in the
+# database that make prints instead.
+has_coverage_target() {
+  [ -f "$1/Makefile" ] && make -C "$1" -pq .DEFAULT 2> /dev/null | grep -q '^coverage:'
+}
+
 # TOP-LEVEL TESTBENCH
-if [ -f tb/top/Makefile ] && make -s -C tb/top -n coverage > /dev/null 2>&1; then
+if has_coverage_target tb/top; then
   make -C tb/top coverage || { echo "problem: the top-level coverage run failed"; status=1; }
 else
   echo "problem: tb/top has no coverage target, so the top-level testbench is not measured"
@@ -16,10 +22,12 @@ else
 fi
 
 # UNIT TESTBENCHES
-# A unit run that fails still leaves its coverage data, which is merged, but the step fails.
+# Each run is held to the known misses of its CI check (<unit>-unit), so a listed miss passes and any
+# other failure fails the step. A failing run still leaves its coverage data, which is merged.
 for unit in tb/unit/*/; do
-  if [ -f "$unit/Makefile" ] && make -s -C "$unit" -n coverage > /dev/null 2>&1; then
-    make -C "$unit" coverage || { echo "problem: coverage run of $unit failed"; status=1; }
+  if has_coverage_target "$unit"; then
+    python3 flow/expect_misses.py "$(basename "$unit")-unit" -- make -C "$unit" coverage \
+      || { echo "problem: coverage run of $unit failed"; status=1; }
   else
     echo "problem: $unit has no coverage target"
     status=1
@@ -27,7 +35,9 @@ for unit in tb/unit/*/; do
 done
 
 # MERGE
-mapfile -t data < <(find build/unit build/top_tb -name '*.dat' ! -name '*__verFiles.dat' -newer "$out/start" 2> /dev/null | sort)
+# all.dat of tb/top merges whatever unit files were on disk before this step, so it is left out.
+mapfile -t data < <(find build/unit build/top_tb -name '*.dat' ! -name '*__verFiles.dat' ! -path build/top_tb/coverage/all.dat \
+  -newer "$out/start" 2> /dev/null | sort)
 echo "merging ${#data[@]} coverage files:"
 printf '  %s\n' "${data[@]}"
 if [ ${#data[@]} -eq 0 ]; then
