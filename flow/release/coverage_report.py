@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import re
 import sys
 from collections import defaultdict
 from pathlib import Path
@@ -14,6 +15,11 @@ def relative(name):
         return path.resolve().relative_to(ROOT).as_posix()
     except ValueError:
         return None
+
+
+def declares_module(path):
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(errors="replace"), flags=re.S)
+    return re.search(r"^\s*module\b", text, re.M) is not None
 
 
 def main():
@@ -39,18 +45,23 @@ def main():
 
     # PER DIRECTORY
     problems = []
-    directories = sorted({path.parent for path in (ROOT / "rtl").glob("*/*.sv")})
+    # Every folder under rtl/ with its sub-folders. A file is a module file by its content, not its name.
+    sources = [path for path in (ROOT / "rtl").rglob("*") if path.suffix in (".sv", ".v") and path.is_file()]
+    directories = sorted({(ROOT / "rtl" / path.relative_to(ROOT / "rtl").parts[0]) for path in sources
+                          if len(path.relative_to(ROOT / "rtl").parts) > 1})
     print(f"## Line coverage\n\nRequired: {required:.0f} % of the lines in every RTL directory.\n")
     print("| Directory | Files measured | Lines hit | Lines | Coverage | Verdict |")
     print("|---|---|---|---|---|---|")
     unmeasured = []
+    uncounted = []
     for directory in directories:
         name = directory.relative_to(ROOT).as_posix()
-        files = sorted(path.relative_to(ROOT).as_posix() for path in directory.glob("*.sv"))
+        files = sorted(path.relative_to(ROOT).as_posix() for path in sources if directory in path.parents)
         measured = [file for file in files if file in lines]
-        # A package with only types and constants has no coverage points, so it is listed but not counted.
-        missing = [file for file in files if file not in lines and not file.endswith("_pkg.sv")]
-        unmeasured.extend(file for file in files if file not in lines)
+        # A package without coverage points (types, constants or unused functions) is listed but not counted.
+        missing = [file for file in files if file not in lines and declares_module(ROOT / file)]
+        unmeasured.extend(missing)
+        uncounted.extend(file for file in files if file not in lines and file not in missing)
         total = sum(len(lines[file]) for file in measured)
         hit = sum(1 for file in measured for count in lines[file].values() if count > 0)
         percent = 100.0 * hit / total if total else 0.0
@@ -66,7 +77,9 @@ def main():
         hit = sum(1 for count in lines[file].values() if count > 0)
         print(f"| {file} | {hit} | {total} | {100.0 * hit / total if total else 0.0:.1f} % |")
     if unmeasured:
-        print("\nNot in any coverage run: " + ", ".join(unmeasured) + ".")
+        print("\nModule files in no coverage run: " + ", ".join(unmeasured) + ".")
+    if uncounted:
+        print("\nPackages without coverage points, not counted: " + ", ".join(uncounted) + ".")
     print()
     for problem in problems:
         print(f"problem: {problem}")
