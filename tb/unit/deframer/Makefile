@@ -27,3 +27,16 @@ sim: $(BUILD)/Vtb_deframer_unit
 
 clean:
 	rm -rf $(BUILD)
+
+# LINE COVERAGE
+COVERAGE_BUILD := $(BUILD)/coverage
+
+$(COVERAGE_BUILD)/Vtb_deframer_unit: $(SOURCES) $(TESTBENCH) $(MODEL)/libfsic.a
+	mkdir -p $(COVERAGE_BUILD)
+	verilator $(VERILATOR_FLAGS) --coverage-line $(SOURCES) $(TESTBENCH) --top-module tb_deframer_unit \
+	  -Mdir $(COVERAGE_BUILD)/obj -o $@ > $(COVERAGE_BUILD)/build.log 2>&1 || { tail -40 $(COVERAGE_BUILD)/build.log; exit 1; }
+
+.PHONY: coverage
+coverage: $(COVERAGE_BUILD)/Vtb_deframer_unit
+	cd $(COVERAGE_BUILD) && rm -f coverage.dat && ./Vtb_deframer_unit > run.log 2>&1; status=$$?; grep "^FAIL" run.log; tail -1 run.log; \
+	  test -s coverage.dat && exit $$status

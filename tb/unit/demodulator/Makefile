@@ -66,7 +66,8 @@ $(COVERAGE_BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH)
 	  > $(COVERAGE_BUILD)/build.log 2>&1 || { tail -30 $(COVERAGE_BUILD)/build.log; exit 1; }
 
 coverage: $(COVERAGE_BUILD)/Vdemodulator_harness
-	cd $(COVERAGE_BUILD) && rm -f coverage_*.dat && ./Vdemodulator_harness coverage > run.log 2>&1; tail -1 run.log
+	cd $(COVERAGE_BUILD) && rm -f coverage_*.dat && ./Vdemodulator_harness coverage > run.log 2>&1; status=$$?; \
+	  grep "^FAIL" run.log; tail -1 run.log; exit $$status
 	verilator_coverage --write-info $(COVERAGE_BUILD)/coverage.info $(COVERAGE_BUILD)/coverage_*.dat
 	awk -v files="$(UNIT_RTL)" -f line_coverage.awk $(COVERAGE_BUILD)/coverage.info
 

@@ -48,7 +48,8 @@ $(COVERAGE_BUILD)/Vestimator_harness: $(RTL) $(MODEL) $(TESTBENCH)
 	  > $(COVERAGE_BUILD)/build.log 2>&1 || { tail -30 $(COVERAGE_BUILD)/build.log; exit 1; }
 
 coverage: $(COVERAGE_BUILD)/Vestimator_harness
-	cd $(COVERAGE_BUILD) && rm -f coverage_*.dat && ./Vestimator_harness > run.log 2>&1; tail -1 run.log
+	cd $(COVERAGE_BUILD) && rm -f coverage_*.dat && ./Vestimator_harness > run.log 2>&1; status=$$?; \
+	  grep "^FAIL" run.log; tail -1 run.log; exit $$status
 	verilator_coverage --write-info $(COVERAGE_BUILD)/coverage.info $(COVERAGE_BUILD)/coverage_*.dat
 	awk -v files="$(UNIT_RTL)" -f line_coverage.awk $(COVERAGE_BUILD)/coverage.info
 

@@ -30,3 +30,16 @@ sim-long: $(BUILD)/Vtb_host_unit
 
 clean:
 	rm -rf $(BUILD)
+
+# LINE COVERAGE
+COVERAGE_BUILD := $(BUILD)/coverage
+
+$(COVERAGE_BUILD)/Vtb_host_unit: $(SOURCES) $(TESTBENCH)
+	mkdir -p $(COVERAGE_BUILD)
+	verilator $(VERILATOR_FLAGS) --coverage-line $(SOURCES) tb_host_unit.sv $(ROOT)/tb/top/sim_main.cpp --top-module tb_host_unit \
+	  -Mdir $(COVERAGE_BUILD)/obj -o $@ > $(COVERAGE_BUILD)/build.log 2>&1 || { tail -40 $(COVERAGE_BUILD)/build.log; exit 1; }
+
+.PHONY: coverage
+coverage: $(COVERAGE_BUILD)/Vtb_host_unit
+	cd $(COVERAGE_BUILD) && rm -f coverage.dat && ./Vtb_host_unit > run.log 2>&1; status=$$?; grep "^FAIL" run.log; tail -1 run.log; \
+	  test -s coverage.dat && exit $$status

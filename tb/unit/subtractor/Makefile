@@ -44,7 +44,8 @@ $(COVERAGE_BUILD)/Vsubtractor_harness: $(RTL) $(MODEL) $(TESTBENCH)
 	  > $(COVERAGE_BUILD)/build.log 2>&1 || { tail -30 $(COVERAGE_BUILD)/build.log; exit 1; }
 
 coverage: $(COVERAGE_BUILD)/Vsubtractor_harness
-	cd $(COVERAGE_BUILD) && ./Vsubtractor_harness coverage > run.log 2>&1; tail -1 run.log
+	cd $(COVERAGE_BUILD) && ./Vsubtractor_harness coverage > run.log 2>&1; status=$$?; \
+	  grep "^FAIL" run.log; tail -1 run.log; exit $$status
 	verilator_coverage --write-info $(COVERAGE_BUILD)/coverage.info $(COVERAGE_BUILD)/coverage.dat
 	awk -v files="$(UNIT_RTL)" -f line_coverage.awk $(COVERAGE_BUILD)/coverage.info
 
