@@ -17,9 +17,18 @@ def relative(name):
         return None
 
 
+def source_text(path):
+    return re.sub(r"//[^\n]*|/\*.*?\*/|\"[^\"\n]*\"", "", path.read_text(errors="replace"), flags=re.S)
+
+
 def declares_module(path):
-    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(errors="replace"), flags=re.S)
-    return re.search(r"^\s*module\b", text, re.M) is not None
+    return re.search(r"^\s*module\b", source_text(path), re.M) is not None
+
+
+# Verilator puts line coverage points on procedural blocks and on conditional operators. A module of
+# instances and plain assigns has none, so it cannot be measured and is listed instead.
+def can_be_measured(path):
+    return re.search(r"\b(always\w*|initial|final)\b|\?", source_text(path)) is not None
 
 
 def main():
@@ -58,8 +67,10 @@ def main():
         name = directory.relative_to(ROOT).as_posix()
         files = sorted(path.relative_to(ROOT).as_posix() for path in sources if directory in path.parents)
         measured = [file for file in files if file in lines]
-        # A package without coverage points (types, constants or unused functions) is listed but not counted.
-        missing = [file for file in files if file not in lines and declares_module(ROOT / file)]
+        # A package without coverage points (types, constants or unused functions) is listed but not counted,
+        # and so is a module that has nothing to measure.
+        missing = [file for file in files
+                   if file not in lines and declares_module(ROOT / file) and can_be_measured(ROOT / file)]
         unmeasured.extend(missing)
         uncounted.extend(file for file in files if file not in lines and file not in missing)
         total = sum(len(lines[file]) for file in measured)
@@ -79,7 +90,8 @@ def main():
     if unmeasured:
         print("\nModule files in no coverage run: " + ", ".join(unmeasured) + ".")
     if uncounted:
-        print("\nPackages without coverage points, not counted: " + ", ".join(uncounted) + ".")
+        print("\nPackages, and modules of instances and plain assigns, without coverage points and not counted: "
+              + ", ".join(uncounted) + ".")
     print()
     for problem in problems:
         print(f"problem: {problem}")
