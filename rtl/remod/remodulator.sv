@@ -95,11 +95,13 @@ module remodulator
   endfunction
 
   // Pilot bits split by dimension, so that each lookup is one 32-entry table
+  // verilator coverage_off
   function automatic logic [31:0] every_second(input logic [63:0] word, input int first);
     logic [31:0] bits;
     for (int k = 0; k < 32; k++) bits[k] = word[2*k + first];
     return bits;
   endfunction
+  // verilator coverage_on
 
   localparam logic [31:0] START_I = every_second(FRAME_START_PILOT[LINK], 0);
   localparam logic [31:0] START_Q = every_second(FRAME_START_PILOT[LINK], 1);
@@ -611,6 +613,7 @@ module remodulator
   // Tap adders are only as wide as the table's coefficients can reach. A value that fits wraps
   // to the same result as at the model's wider widths.
   // A product of a tap with a zero symbol is zero, so each range includes zero
+  // verilator coverage_off
   function automatic int tap_lowest(input int tap);
     return (TAP_LOWEST[tap] < 0) ? TAP_LOWEST[tap] : 0;
   endfunction
@@ -634,6 +637,7 @@ module remodulator
   function automatic int product_bits(input int tap);
     return signed_bits(7 * tap_lowest(tap), 7 * tap_highest(tap));
   endfunction
+  // verilator coverage_on
 
   localparam int TAP_BITS = TAP_WIDTH[0] + 3;
 
@@ -662,6 +666,7 @@ module remodulator
   // lowest two bits. The rows feed the products in the same cycle, so they never share a chain,
   // and both chains keep one segment order, so that the longest carry path crosses only one.
   // Group 0 takes taps 0, 7, 3 and 4, group 1 taps 1, 6, 2 and 5
+  // verilator coverage_off
   function automatic int group_tap(input int group, input int place);
     case (place)
       0:       return group;
@@ -689,6 +694,7 @@ module remodulator
     for (int k = 1; k < 8; k++) mask[segment_offset(group, k, product) - 1] = 1'b1;
     return mask;
   endfunction
+  // verilator coverage_on
 
   for (genvar group = 0; group < 2; group++) begin : gen_tap_group
     localparam int ROWS_CHAIN = segment_offset(group, 8, 1'b0) - 1;
@@ -781,6 +787,7 @@ module remodulator
   // PAIR CHAIN
   // Taps 2k and 2k + 1, upper I, upper Q, lower I, lower Q, then the phase accumulator. A pair
   // sum is only as wide as its products, plain or inverted, can reach.
+  // verilator coverage_off
   function automatic int pair_width(input int first_tap);
     int lowest;
     int highest;
@@ -806,16 +813,19 @@ module remodulator
     for (int k = 0; k < segment; k++) offset += pair_width(segment_tap(k)) + 1;
     return offset;
   endfunction
+  // verilator coverage_on
 
   localparam int PAIR_PHASE = pair_offset(8);
   localparam int PAIR_CHAIN = PAIR_PHASE + 32;
 
+  // verilator coverage_off
   function automatic logic [PAIR_CHAIN-1:0] pair_junctions();
     logic [PAIR_CHAIN-1:0] mask;
     mask = '0;
     for (int k = 1; k <= 8; k++) mask[pair_offset(k) - 1] = 1'b1;
     return mask;
   endfunction
+  // verilator coverage_on
 
   logic [PAIR_CHAIN-1:0] pair_a;
   logic [PAIR_CHAIN-1:0] pair_a_control;
