@@ -8,9 +8,12 @@ touch "$out/start"
 status=0
 
 # A dry run (make -n) still runs every recipe line that calls $(MAKE), so a target is looked up in the
-# database that make prints instead.
+# database that make prints instead. That make exits non-zero, because .DEFAULT has no rule.
 has_coverage_target() {
-  [ -f "$1/Makefile" ] && make -C "$1" -pq .DEFAULT 2> /dev/null | grep -q '^coverage:'
+  local rules
+  [ -f "$1/Makefile" ] || return 1
+  rules=$(make -C "$1" -pq .DEFAULT 2> /dev/null || true)
+  grep -q '^coverage:' <<< "$rules"
 }
 
 # TOP-LEVEL TESTBENCH
