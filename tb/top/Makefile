@@ -270,7 +270,9 @@ evidence: latency_evidence
 # exist. The figures are printed even when a run fails, and the target keeps that failure.
 UNIT_COVERAGE = $(shell find $(ROOT)/build/unit -name 'coverage*.dat' 2>/dev/null | sort)
 
+# The run files of an earlier build are removed first, so that a run which writes none fails the merge.
 coverage: $(COVERAGE_SIM)
+	rm -f $(foreach run,$(CI_TARGETS) $(LONG_TARGETS),$(BUILD)/coverage/run/$(run)/coverage.dat)
 	status=0; $(MAKE) --no-print-directory COVERAGE=1 scenarios CI_TARGETS="$(CI_TARGETS) $(LONG_TARGETS)" || status=$$?; \
 	  verilator_coverage --write $(BUILD)/coverage/top.dat \
 	    $(foreach run,$(CI_TARGETS) $(LONG_TARGETS),$(BUILD)/coverage/run/$(run)/coverage.dat) \
