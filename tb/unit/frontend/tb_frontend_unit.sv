@@ -82,7 +82,7 @@ module tb_frontend_unit;
   // must pair. The DCO edge sits in the middle of every bit.
   int sample_number = 0;
   bit dco_running = 1'b1;
-  int inserted_bits = 0;        // idle bit times mark the next word, a slip of the lanes
+  int inserted_bits = 0;        // idle bit times ahead of the next word, a slip of the lanes
   int bad_frame_words = 0;      // next FCO words sent as 110100
   int bad_frame_every = 0;      // when non-zero, one FCO word in this many is bad
   realtime last_dco_edge = 0;
@@ -283,9 +283,10 @@ module tb_frontend_unit;
     check(steps == expected, $sformatf("%s: lane %0d at %0d steps, expected %0d", message, lane, steps, expected));
   endtask
 
-  // Counts the strobes of a window and whether the fault or a lost alignment was seen in it.
+  // FAULT AND ALIGNMENT WATCH
   int fault_seen_at_ns = -1;
   bit alignment_lost = 1'b0;
+
   always @(posedge window_fault) fault_seen_at_ns = int'($realtime - last_dco_edge);
   always @(negedge aligned) if (!rst_capture) alignment_lost = 1'b1;
 
@@ -362,7 +363,7 @@ module tb_frontend_unit;
     #(500.0);
     check(!alignment_lost && !window_fault, "two missed FCO words in a row keep alignment");
 
-    // One slip of the lanes: alignment is lost, the FIFO runs dry, and the words then sit on the other edge
+    // One-bit slip of the lanes
     mark = capture.offset;
     alignment_lost = 1'b0;
     pairing_only = 1'b1;
@@ -408,7 +409,7 @@ module tb_frontend_unit;
     wait_dsp(600);
     check(real_codes - mark > 200 && !window_fault, "a dsp reset alone restarts the FIFO without a fault");
 
-    // DCO gap of 600 ns: the fault comes 350 to 375 ns into the gap, by the level window
+    // DCO gap of 600 ns
     fault_seen_at_ns = -1;
     pairing_only = 1'b1;
     dco_running = 1'b0;
