@@ -143,11 +143,119 @@ Line coverage
 
 ``flow/release/coverage.sh`` runs the ``coverage`` target of the top-level testbench in ``tb/top``
 and of every unit testbench in ``tb/unit``, merges every coverage file that the runs wrote with
-``verilator_coverage`` and reports each RTL directory with ``flow/release/coverage_report.py``.
+``verilator_coverage`` and reports each RTL folder with ``flow/release/coverage_report.py``. The
+figures count source lines, a line being hit when any instance in any run executed it. The tables
+that ``make -C tb/top coverage`` prints count coverage points instead, so a line with a branch
+counts more than once there, and their figures are lower.
 
-- A directory passes with at least 90 % of its recorded lines hit and every module file measured.
-- A package without coverage points is listed but not counted.
-- A testbench directory without a ``coverage`` target, or a run that fails, fails the step.
+- A folder passes with at least 90 % of its recorded lines hit and every module file measured.
+  Sub-folders belong to their folder, and a file is told from a package by its content.
+- A package without coverage points is listed but not counted. So is a module made only of
+  instances and plain assigns, because Verilator puts line points only on procedural blocks and
+  conditional operators (``eth_mac_rx``, ``eth_mac_tx``, ``link_layer`` and ``rgmii_tx``).
+- A testbench folder without a ``coverage`` target fails the step. The target is looked up in the
+  rule database that ``make -pq`` prints, because a dry run (``make -n``) still runs every recipe
+  line that calls ``$(MAKE)``.
+- Each unit run is held to the known misses of its CI check (``<unit>-unit``) by
+  ``flow/expect_misses.py``. A listed miss passes, and any other failing check fails the step.
+  The data of a failing run is merged all the same.
+- The top-level target also writes ``all.dat``, a merge with whatever unit files were on disk
+  before the step, and the step leaves that file out.
+
+The top-level target runs every CI target of ``tb/top`` and ``four_links`` and ``pilot_only``
+on the coverage build, about an hour on three cores. The unit runs take a few minutes together.
+
+Front-end unit testbench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/frontend`` drives the lane pins of ``adc_capture``, ``sample_fifo`` and
+``iq_correction`` with the DCO edge in the middle of every bit. Sample n carries the codes
+1237 n + 5 and 2731 n + 99 (mod 4096), so every FIFO code names its sample and I and Q must pair.
+dsp runs at two thirds of the DCO. The correction output is compared bit for bit with the
+arithmetic of the front-end specification, DC accumulators included, and settings change only
+while dsp is in reset. The CI check ``frontend-unit`` takes under a minute with its build.
+
+======================================================= ===========================================
+Case                                                    Expected
+======================================================= ===========================================
+normal capture                                          level 8 or 9, codes in order, index 0 first,
+                                                        strobe on every second cycle
+IQ balance and gain, then gain 0xFFFF                   bit-exact, saturated at both limits
+DC removal                                              bit-exact for 4,000 samples
+deskew after a capture reset, then moves both ways      every ``DELAYF`` at its setting, alignment
+                                                        kept
+one bad FCO word, then two in a row                     alignment kept
+one-bit slip of the lanes                               alignment lost, window fault held until a
+                                                        restart, words on the other DCO edge after
+                                                        it, no shifted sample passed on
+one bad FCO word in five                                verification never completes
+capture reset alone                                     zero fills, index within one sample of the
+                                                        ADC, no fault
+dsp reset alone                                         restart without a fault
+600 ns DCO gap                                          window fault 350 to 375 ns into the gap
+======================================================= ===========================================
+
+Two cases fail and are listed misses. After a slip the capture stays locked for the three missed
+FCO words that declare it and writes them, so three samples with shifted bits reach the correction
+before the strobes stop. The DCO gap fault comes 254 ns after the last DCO edge, because the four
+reads of the level filter take 100 ns at the sample rate, not 200 ns. A copy of the correction
+with the output rounding constant at 2,047 fails 95 comparisons, and a copy of the capture that
+gives up lock after two missed words fails the two-word case.
+
+Lines excluded
+~~~~~~~~~~~~~~
+
+Only functions that size parameters and localparams are excluded, with
+``verilator coverage_off``. No simulation runs them, because they are evaluated when the design is
+elaborated. Verilator still gives their bodies line points, which can never be hit.
+
+================================ ===================================================================
+File                             Functions
+================================ ===================================================================
+``rtl/remod/remodulator.sv``     ``every_second`` (pilot tables), ``tap_lowest``, ``tap_highest``,
+                                 ``signed_bits``, ``rows_bits``, ``product_bits`` (tap widths),
+                                 ``group_tap``, ``segment_bits``, ``segment_offset``,
+                                 ``segment_junctions`` (product chains), ``pair_width``,
+                                 ``segment_tap``, ``pair_offset``, ``pair_junctions`` (pair chain)
+================================ ===================================================================
+
+Two groups of function lines stay counted and unhit, because their results do reach the
+datapath: ``wave_value`` of the remodulator fills the sine table in an initial block, and
+``first_operand`` and ``second_operand`` of ``remod_fused_adder`` select each bit of the plain
+adder form. Verilator folds both with constant arguments, and the bit-exact comparisons with the
+model check their results.
+
+Results
+~~~~~~~
+
+We ran ``make -f flow/release.mk release-coverage`` at commit 18294ff, in 2,629 s on three cores.
+Every folder passes. Every top-level run and every unit run passed, the front-end run with its
+two listed misses. Before this round the step measured only the four DSP folders, and the
+remodulator was at 78.5 % (run record *Line coverage per RTL folder*).
+
+==================== ========== ======= ========
+Folder               Lines hit  Lines   Coverage
+==================== ========== ======= ========
+``rtl/common``       37         37      100.0 %
+``rtl/deframer``     204        205     99.5 %
+``rtl/demod``        435        437     99.5 %
+``rtl/estimator``    535        550     97.3 %
+``rtl/frontend``     170        172     98.8 %
+``rtl/host``         704        712     98.9 %
+``rtl/mac``          328        342     95.9 %
+``rtl/remod``        248        260     95.4 %
+``rtl/subtractor``   98         98      100.0 %
+``rtl/top``          31         31      100.0 %
+==================== ========== ======= ========
+
+Self-test
+~~~~~~~~~
+
+``flow/release/selftest_coverage_report.sh`` (CI check ``coverage-report``) runs a copy of the
+report on a folder with one module measured at 100 %, a module in a file named like a package, a
+module in a sub-folder, a package and a module of instances. The report must fail the folder for
+the two unmeasured modules, and pass it at 92.3 % once they are measured. The report before this
+round passed the first case.
 
 Rates
 -----
