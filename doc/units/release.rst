@@ -163,7 +163,7 @@ counts more than once there, and their figures are lower.
   before the step, and the step leaves that file out.
 
 The top-level target runs every CI target of ``tb/top`` and ``four_links`` and ``pilot_only``
-on the coverage build, about an hour on three cores. The unit runs take a few minutes together.
+on the coverage build, about 40 minutes on three cores. The unit runs take a few minutes together.
 
 Front-end unit testbench
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -181,7 +181,7 @@ Case                                                    Expected
 normal capture                                          level 8 or 9, codes in order, index 0 first,
                                                         strobe on every second cycle
 IQ balance and gain, then gain 0xFFFF                   bit-exact, saturated at both limits
-DC removal                                              bit-exact for 4,000 samples
+DC removal                                              bit-exact for about 4,000 samples
 deskew after a capture reset, then moves both ways      every ``DELAYF`` at its setting, alignment
                                                         kept
 one bad FCO word, then two in a row                     alignment kept
