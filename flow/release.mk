@@ -67,7 +67,8 @@ release-smoke: release-netlist
 	$(RELEASE_STEP) smoke 7200 flow/release/smoke.sh
 
 # FOUR-STATE RUN IN ICARUS
-release-fourstate: release-netlist
+# The netlist is kept at cell level with the project's four-state cell models, not the flat one above.
+release-fourstate: release-synth
 	$(RELEASE_STEP) fourstate 7200 flow/release/fourstate.sh
 
 # LINE COVERAGE

@@ -127,16 +127,72 @@ monitor, after which the reset sequencer releases PLL_ADC, capture and dsp.
 Four-state run
 --------------
 
-The same Icarus build runs with ``+short=1`` for about 26 us: reset, an ID read and a SCRATCH
-write and read-back. On every oscillator edge after its own reset has ended, each control output
-(IRQ_N, LED, MDC, PHY_RESET_N, and SPI_MISO while CS_N is low, after ``rst_ctrl`` falls, and
-RGMII_TXC, RGMII_TX_CTL and RGMII_TXD after ``rst_eth_tx`` falls) must be 0 or 1. The check then
-runs again with ``+force_x=1``, which forces IRQ_N to X from 15 to 16 us, and that run must
-fail with IRQ_N reported. The step fails if the forced X goes unnoticed.
+The four-state run simulates the gate-level netlist in Icarus at cell level. Yosys writes
+``build/synth/fusilier.json`` back as Verilog with every cell kept as an instance and every
+internal net split into single bits, and the cells get the project's own four-state models from
+``tb/fourstate`` instead of the Yosys ECP5 models. The netlist (106,917 cells) then builds in
+about a minute, where the build of the flattened form above was stopped unfinished after 56 minutes. We found the split
+necessary because Icarus slows down sharply on a vector net with thousands of taps.
 
-Note that every ECP5 flip-flop and RAM starts at its configuration value, so an X can only come
-from a pin, a primitive model or a real conflict in the logic. The run does not reach the release
-of capture and dsp, so it says nothing about X in the datapath.
+Every model is written from the cell behaviour with pessimistic X propagation: an unknown select
+or input gives X wherever it can change the result, and a known result is kept where it cannot.
+
+=================== ============================== =============================================
+Cell                Model                          Unknown inputs
+=================== ============================== =============================================
+LUT4, CCU2C         ``cells_fourstate.v``          mux trees of conditional operators, so an X
+                                                   input that matters gives X
+TRELLIS_FF          ``cells_fourstate.v``          an unknown enable, reset or clock level
+                                                   merges the old and new state
+TRELLIS_DPR16X4     ``cells_fourstate.v``          an unknown read address merges the words, an
+                                                   unknown write merges every word it can reach
+DP16KD              ``tb/fourstate/DP16KD.v``      an unknown CE, WE or RST gives an unknown
+                                                   output, and a write that may happen writes X
+                                                   (the whole array if the address is unknown)
+MULT18X18D          ``tb/netlist/MULT18X18D.v``    any unknown operand bit gives an unknown
+                                                   product
+IDDRX1F, ODDRX1F    ``cells_fourstate.v``          an unknown reset merges the registers with 0
+``$_TBUF_`` (MDIO)  ``cells_fourstate.v``          an unknown enable gives X on the pin
+EHXPLLL, DELAYF     as for the smoke test          not four-state models
+=================== ============================== =============================================
+
+The block RAM model keeps the array layout of the smoke test's model and adds the 1 and 2-bit
+widths, which the snapshot uses (2 bits on both ports). Those two widths are only consistent
+with themselves, so the model stops the run if one meets another width. Every flip-flop starts
+at its ``REGSET`` value and every RAM at its ``INITVAL``, as after configuration.
+
+The stimulus is the smoke test harness, unchanged, run for 130 us (``+run_us=130``). It covers
+reset, the release of ctrl, eth_rx and eth_tx, the identification read, SCRATCH writes and
+read-backs and the configuration accesses of the smoke test table. The release of capture and dsp
+follows after the clock monitor's 100 us, and the reads at 130 us run on a live datapath.
+``tb/fourstate/fourstate_monitor.sv`` is built beside the harness as a second top module and
+checks each output on both edges of its own domain's clock once that domain's reset has ended:
+
+- on ``clk_ctrl`` after ``rst_ctrl``: IRQ_N, LED, MDC, the MDIO output enable, MDIO while it is
+  driven, PHY_RESET_N, and SPI_MISO while CS_N is low
+- on ``clk_eth_tx`` after ``rst_eth_tx``: RGMII_TXC, RGMII_TX_CTL and RGMII_TXD
+
+The harness keeps its own check on the oscillator edges. The step passes only if the harness
+ends with ``RESULT PASS``, no line starts with ``FAIL``, the monitor checked edges in both
+domains and saw no unknown sample, and all five domain resets ended.
+
+Two self-tests run first:
+
+- Cell models. ``tb/fourstate/cells_compare_tb.v`` drives every modelled cell type with 2,000
+  steps of known values, built once with the four-state models and once with the Yosys ECP5
+  models and the smoke test's block RAM model. The 4,000 output lines must be equal, and a set of
+  unknown-input cases must give the expected X or known value. A copy of the models with the
+  CCU2C carry select swapped gave 965 differing lines, and one whose flip-flop ignores its
+  enable gave 1,384.
+- Forced X. The same build runs with ``+short=1 +force_x=1``. The harness forces IRQ_N to X from
+  15 to 16 us and the monitor forces RGMII_TX_CTL from 20 to 21 us. The run must report both and
+  end with ``RESULT FAIL``.
+
+Note that with the pin stimulus no link is acquired and no datagram is sent, so the RGMII outputs
+are checked at their idle levels, and no MDIO frame is issued in the run. The models have no
+delays, so the run says nothing about glitches. Because every register starts at its
+configuration value, an X can only come from a pin, a model or a real conflict in the logic, and
+the run does not show whether reset alone would clear a register that configuration had not set.
 
 Line coverage
 -------------
