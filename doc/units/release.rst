@@ -131,8 +131,9 @@ The four-state run simulates the gate-level netlist in Icarus at cell level. Yos
 ``build/synth/fusilier.json`` back as Verilog with every cell kept as an instance and every
 internal net split into single bits, and the cells get the project's own four-state models from
 ``tb/fourstate`` instead of the Yosys ECP5 models. The netlist (106,917 cells) then builds in
-about a minute, where the build of the flattened form above was stopped unfinished after 56 minutes. We found the split
-necessary because Icarus slows down sharply on a vector net with thousands of taps.
+about a minute, where the build of the flattened form above was stopped unfinished after 56
+minutes. The split is needed because Icarus slows down sharply on a vector net with thousands of
+taps.
 
 Every model is written from the cell behaviour with pessimistic X propagation: an unknown select
 or input gives X wherever it can change the result, and a known result is kept where it cannot.
@@ -187,6 +188,21 @@ Two self-tests run first:
 - Forced X. The same build runs with ``+short=1 +force_x=1``. The harness forces IRQ_N to X from
   15 to 16 us and the monitor forces RGMII_TX_CTL from 20 to 21 us. The run must report both and
   end with ``RESULT FAIL``.
+
+The step at commit ccfdcf4, on the synthesis of commit 0e35b35, passed in 1,295 s:
+
+=================================== ==================================================
+Item                                Result
+=================================== ==================================================
+Netlist conversion                  14 s, 145.6 MB of Verilog
+Icarus build                        49 s, 5.25 GB peak
+Forced-X run (27 us)                IRQ_N and RGMII_TX_CTL reported, ``RESULT FAIL``
+Main run                            180 us in 1,174 s, 2.4 GB, ``RESULT PASS``
+Reset releases                      ctrl 0.350 us, eth_rx 0.380 us, eth_tx 0.682 us,
+                                    capture 101.002 us, dsp 106.144 us
+Edges checked                       17,970 on ``clk_ctrl``, 44,842 on ``clk_eth_tx``,
+                                    no unknown sample
+=================================== ==================================================
 
 Note that with the pin stimulus no link is acquired and no datagram is sent, so the RGMII outputs
 are checked at their idle levels, and no MDIO frame is issued in the run. The models have no

@@ -72,7 +72,7 @@ start=$(date +%s)
 vvp -n "$out/fourstate.vvp" +run_us=$run_us > "$out/run.log" 2>&1
 run_seconds=$(( $(date +%s) - start ))
 grep -E "^(RELEASE|READ|WRITE|FAIL|RESULT|FOURSTATE)" "$out/run.log"
-echo "Icarus run of $run_us us: $run_seconds s"
+echo "Icarus run, late reads from $run_us us: $run_seconds s"
 if ! grep -q "^RESULT PASS" "$out/run.log" || grep -q "^FAIL" "$out/run.log"; then
   echo "problem: the four-state run did not pass"
   status=1
@@ -91,8 +91,8 @@ done
 {
   echo "## Four-state run"
   echo
-  echo "Gate-level netlist at cell level in Icarus with the four-state cell models, $run_us us from power-on"
-  echo "($run_seconds s), register reads and a write and read-back, every control output checked on its own domain's clock edges."
+  echo "Gate-level netlist at cell level in Icarus with the four-state cell models, from power-on to the late"
+  echo "reads at $run_us us ($run_seconds s), every control output checked on its own domain's clock edges."
   echo
   echo '```'
   grep -E "^(RELEASE|READ|WRITE|FAIL|RESULT|FOURSTATE)" "$out/run.log"
