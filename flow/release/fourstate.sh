@@ -56,11 +56,12 @@ echo "Icarus build: $(( $(date +%s) - start )) s"
 status=0
 
 # THE CHECK MUST SEE A FORCED X
-# The harness forces IRQ_N from 15 to 16 us and the monitor forces RGMII_TX_CTL from 20 to 21 us.
+# IRQ_N and RGMII_TX_CTL are forced at the pins. MOSI is forced during a SCRATCH write, and its X
+# must come back on SPI_MISO through the netlist.
 vvp -n "$out/fourstate.vvp" +short=1 +force_x=1 > "$out/forced.log" 2>&1
 if grep -q "^FAIL irq_n is" "$out/forced.log" && grep -q "^FAIL rgmii_tx_ctl is" "$out/forced.log" \
-   && grep -q "^RESULT FAIL" "$out/forced.log"; then
-  echo "self-test: X forced on irq_n and on rgmii_tx_ctl is reported"
+   && grep -q "^FAIL spi_miso is" "$out/forced.log" && grep -q "^RESULT FAIL" "$out/forced.log"; then
+  echo "self-test: X forced on irq_n, on rgmii_tx_ctl and through spi_mosi is reported"
 else
   echo "problem: a forced X was not reported, so the check proves nothing"
   status=1
@@ -98,11 +99,13 @@ done
   grep -E "^(RELEASE|READ|WRITE|FAIL|RESULT|FOURSTATE)" "$out/run.log"
   echo '```'
   echo
-  echo "Self-test with irq_n and rgmii_tx_ctl forced to X:"
+  echo "Self-test with irq_n, rgmii_tx_ctl and spi_mosi forced to X:"
   echo
   echo '```'
   grep -m 1 "^FAIL irq_n" "$out/forced.log"
   grep -m 1 "^FAIL rgmii_tx_ctl" "$out/forced.log"
+  grep -m 1 "^FAIL spi_miso" "$out/forced.log"
+  grep -m 1 "^READ 0002" "$out/forced.log"
   grep -E "^(RESULT|FOURSTATE)" "$out/forced.log"
   echo '```'
 } > build/release/fourstate.md

@@ -118,11 +118,17 @@ module fourstate_monitor;
     end
   end
 
-  // SELF-TEST ON ETH_TX
-  // The harness forces irq_n from 15 to 16 us. TX_CTL is forced later, so each domain's check must fire.
+  // SELF-TESTS
+  // The harness forces IRQ_N from 15 to 16 us. TX_CTL is forced later, so each domain's check must fire.
+  // MOSI is unknown for eight bits of the SCRATCH write data, so the read-back must carry X out on MISO
+  // through the cells of the SPI slave and the register file.
   initial
     if (force_x != 0) begin
-      #(20000.0);
+      #(16000.0);
+      force netlist_smoke_tb.spi_mosi = 1'bx;
+      #(1000.0);
+      release netlist_smoke_tb.spi_mosi;
+      #(3000.0);
       force netlist_smoke_tb.rgmii_tx_ctl = 1'bx;
       #(1000.0);
       release netlist_smoke_tb.rgmii_tx_ctl;
