@@ -181,23 +181,27 @@ Two self-tests run first:
 
 - Cell models. ``tb/fourstate/cells_compare_tb.v`` drives every modelled cell type with 2,000
   steps of known values, built once with the four-state models and once with the Yosys ECP5
-  models and the smoke test's block RAM model. The 4,000 output lines must be equal, and a set of
+  models and the smoke test's block RAM model. It covers every flip-flop, carry and distributed
+  RAM setting in the netlist and the block RAM widths 4 (with asynchronous reset), 9, 18 and 36. The 4,000 output lines must be equal, and a set of
   unknown-input cases must give the expected X or known value. A copy of the models with the
   CCU2C carry select swapped gave 965 differing lines, and one whose flip-flop ignores its
   enable gave 1,384.
 - Forced X. The same build runs with ``+short=1 +force_x=1``. The harness forces IRQ_N to X from
-  15 to 16 us and the monitor forces RGMII_TX_CTL from 20 to 21 us. The run must report both and
+  15 to 16 us and the monitor forces RGMII_TX_CTL from 20 to 21 us. The monitor also forces
+  SPI_MOSI to X from 16 to 17 us, in the data of the SCRATCH write, so the read-back carries X
+  out on SPI_MISO through the SPI slave and the register file. The run must report all three and
   end with ``RESULT FAIL``.
 
-The step at commit ccfdcf4, on the synthesis of commit 0e35b35, passed in 1,295 s:
+The step at commit da12eee, on the synthesis of commit 0e35b35, passed in 1,262 s:
 
 =================================== ==================================================
 Item                                Result
 =================================== ==================================================
 Netlist conversion                  14 s, 145.6 MB of Verilog
 Icarus build                        49 s, 5.25 GB peak
-Forced-X run (27 us)                IRQ_N and RGMII_TX_CTL reported, ``RESULT FAIL``
-Main run                            180 us in 1,174 s, 2.4 GB, ``RESULT PASS``
+Forced-X run (27 us)                IRQ_N, RGMII_TX_CTL and SPI_MISO reported, SCRATCH
+                                    read as ``a5Xxxf96``, ``RESULT FAIL``
+Main run                            180 us in 1,143 s, 2.4 GB, ``RESULT PASS``
 Reset releases                      ctrl 0.350 us, eth_rx 0.380 us, eth_tx 0.682 us,
                                     capture 101.002 us, dsp 106.144 us
 Edges checked                       17,970 on ``clk_ctrl``, 44,842 on ``clk_eth_tx``,

@@ -56,9 +56,10 @@ module cells_compare_tb;
     .DI(ram_data), .WAD(write_address), .WRE(write_enable), .WCK(clk), .RAD(read_address), .DO(ram_out));
 
   // BLOCK RAMS
-  // One per width the image uses, the 36-bit one written on port A and read on port B.
+  // The widths the image uses except 2 bits, the 36-bit one written on port A and read on port B.
   wire [17:0] out_9, out_18, out_36_low, out_36_high;
   wire [17:0] unused_9, unused_18;
+  wire [3:0] out_4, unused_4;
 
   DP16KD #(.DATA_WIDTH_A(9), .DATA_WIDTH_B(9), .WRITEMODE_A("READBEFOREWRITE"), .INITVAL_00({16{20'h0A5A5}})) bram_9 (
     .DIA17(bram_low[17]), .DIA16(bram_low[16]), .DIA15(bram_low[15]), .DIA14(bram_low[14]), .DIA13(bram_low[13]), .DIA12(bram_low[12]),
@@ -98,6 +99,20 @@ module cells_compare_tb;
     .DOB12(out_18[12]), .DOB11(out_18[11]), .DOB10(out_18[10]), .DOB9(out_18[9]), .DOB8(out_18[8]),
     .DOB7(out_18[7]), .DOB6(out_18[6]), .DOB5(out_18[5]), .DOB4(out_18[4]), .DOB3(out_18[3]),
     .DOB2(out_18[2]), .DOB1(out_18[1]), .DOB0(out_18[0])
+  );
+
+  DP16KD #(.DATA_WIDTH_A(4), .DATA_WIDTH_B(4), .RESETMODE("ASYNC"), .INITVAL_01({16{20'h3C96A}})) bram_4 (
+    .DIA3(bram_low[3]), .DIA2(bram_low[2]), .DIA1(bram_low[1]), .DIA0(bram_low[0]),
+    .ADA13(bram_write_address[13]), .ADA12(bram_write_address[12]), .ADA11(bram_write_address[11]), .ADA10(bram_write_address[10]),
+    .ADA9(bram_write_address[9]), .ADA8(bram_write_address[8]), .ADA7(bram_write_address[7]), .ADA6(bram_write_address[6]),
+    .ADA5(bram_write_address[5]), .ADA4(bram_write_address[4]), .ADA3(bram_low[5]), .ADA2(bram_low[4]), .ADA1(1'b0), .ADA0(1'b0),
+    .CEA(1'b1), .OCEA(1'b1), .CLKA(clk), .WEA(bram_write), .RSTA(1'b0), .CSA2(1'b0), .CSA1(1'b0), .CSA0(1'b0),
+    .DOA3(unused_4[3]), .DOA2(unused_4[2]), .DOA1(unused_4[1]), .DOA0(unused_4[0]),
+    .ADB13(bram_read_address[13]), .ADB12(bram_read_address[12]), .ADB11(bram_read_address[11]), .ADB10(bram_read_address[10]),
+    .ADB9(bram_read_address[9]), .ADB8(bram_read_address[8]), .ADB7(bram_read_address[7]), .ADB6(bram_read_address[6]),
+    .ADB5(bram_read_address[5]), .ADB4(bram_read_address[4]), .ADB3(bram_high[5]), .ADB2(bram_high[4]), .ADB1(1'b0), .ADB0(1'b0),
+    .CEB(1'b1), .OCEB(1'b1), .CLKB(clk), .WEB(1'b0), .RSTB(reset), .CSB2(1'b0), .CSB1(1'b0), .CSB0(1'b0),
+    .DOB3(out_4[3]), .DOB2(out_4[2]), .DOB1(out_4[1]), .DOB0(out_4[0])
   );
 
   DP16KD #(.DATA_WIDTH_A(36), .DATA_WIDTH_B(36)) bram_36 (
@@ -153,7 +168,7 @@ module cells_compare_tb;
       $display("STEP %0d lut %b%b carry %b%b%b ram %h", step, lut_plain, lut_xor, sum_low, sum_high, carry_out, ram_out);
       @(posedge clk);
       #1;
-      $display("STEP %0d flops %b bram %h %h %h %h", step, flops, out_9[8:0], out_18, out_36_low, out_36_high);
+      $display("STEP %0d flops %b bram %h %h %h %h %h", step, flops, out_4, out_9[8:0], out_18, out_36_low, out_36_high);
     end
 
 `ifdef FOURSTATE_MODELS

@@ -41,12 +41,12 @@ The cell types and counts of the netlist (synthesis of commit 0e35b35, 565 s):
 
 ## Results
 
-`make -f flow/release.mk release-fourstate` at commit ccfdcf4 with the netlist above:
+`make -f flow/release.mk release-fourstate` at commit da12eee with the netlist above:
 
 ```
 cell models: 4000 output lines equal to the reference models, unknown-input cases pass
 Icarus build: 49 s
-self-test: X forced on irq_n and on rgmii_tx_ctl is reported
+self-test: X forced on irq_n, on rgmii_tx_ctl and through spi_mosi is reported
 RELEASE ctrl at 0.350 us
 RELEASE eth_rx at 0.380 us
 RELEASE eth_tx at 0.682 us
@@ -65,24 +65,29 @@ READ 0200 00000000
 READ 0002 5a3cf069
 RESULT PASS after 180 us, 0 failures
 FOURSTATE 17970 ctrl and 44842 eth_tx edges checked, 0 unknown samples, stopped at 180.051 us
-Icarus run of 130 us: 1174 s
-release fourstate: pass, 1295 s, log build/release/fourstate.log
+Icarus run, late reads from 130 us: 1143 s
+release fourstate: pass, 1262 s, log build/release/fourstate.log
 ```
+
+The same step at commit ccfdcf4, before the SPI_MOSI self-test, passed in 1,295 s with the same reads and releases.
 
 | Item | Before | After |
 |---|---|---|
 | Icarus build of the whole netlist | flat, stopped unfinished after 56 minutes | cell level, 49 s, 5.25 GB peak |
 | `+short=1` run (27 us: reset, ID read, SCRATCH write and read-back) | no result | pass in 52 s, 2.4 GB |
-| Run to the late reads at 130 us | no result | pass, 180 us in 1,174 s, 2.4 GB, capture released at 101.0 us and dsp at 106.1 us, 17,970 ctrl and 44,842 eth_tx edges checked, none unknown |
-| Forced X | no result | IRQ_N and RGMII_TX_CTL reported, `RESULT FAIL`, 58 s |
-| Cell models against the Yosys models, known values | none | 4,000 output lines equal |
+| Run to the late reads at 130 us | no result | pass, 180 us in 1,143 s, 2.4 GB, capture released at 101.0 us and dsp at 106.1 us, 17,970 ctrl and 44,842 eth_tx edges checked, none unknown |
+| Forced X | no result | IRQ_N and RGMII_TX_CTL reported at the pins, X from SPI_MOSI read back on SPI_MISO, `RESULT FAIL`, about 60 s |
+| Cell models against the Yosys models and the smoke test's block RAM model, known values | none | 4,000 output lines equal |
 
-The forced run reported, among its 350 unknown samples:
+The forced run reported, among its 464 unknown samples:
 
 ```
 FAIL irq_n is 000x at 15000000000 ns
 FAIL rgmii_tx_ctl is 000x at 20.002 us
-RESULT FAIL after 27 us, 1 failures
+FAIL spi_miso is 000x at 24.280 us
+READ 0002 a5Xxxf96
+FAIL register 0002 read a5Xxxf96, expected a5c30f96 under mask ffffffff
+RESULT FAIL after 27 us, 2 failures
 ```
 
 The first line is the harness's own check. It prints the time with `%t`, which Icarus gives in the simulation precision (1 fs, set by the DELAYF model), so the figure is in femtoseconds although it is labelled ns. The cell comparison was seen to fail: a copy of the models with the CCU2C carry select swapped gave 965 differing lines, and one whose flip-flop ignores its enable gave 1,384.
@@ -92,6 +97,7 @@ The first line is the harness's own check. It prints the time with `%t`, which I
 - The first build stopped on `$_TBUF_`, the cell Yosys leaves for the MDIO driver, so the models file now has one.
 - The first run stopped at time 0 in the smoke test's block RAM model, which does not cover the 2-bit width. The harness then also warned that its ADC file name was not a string, because the `$finish` came before the plusargs were read. With our block RAM model neither happens.
 - In the first forced run the monitor printed only its first 20 samples, all IRQ_N, so TX_CTL was counted but not named. The first sample of every signal is now always printed.
+- To show an X travelling through the cells rather than only at a pin, we first forced `rst_ctrl` to X for 1 us. Only `rst_ctrl` itself was reported. The net of that name in the written netlist is an alias, and the cells hang on the driver's own net, so the force never reached them. The self-test now forces SPI_MOSI to X for eight bits of the SCRATCH write data instead, and the read-back gives `a5Xxxf96` and X on SPI_MISO at 24.28 us.
 - We also ran the short run with every flip-flop starting at X instead of its configuration value. `rst_ctrl` stayed X after RESET_N, because ctrl's power-on count starts from its configuration value by design, so that variant says nothing about the reset design and was not kept.
 
 ## Not checked
