@@ -129,8 +129,8 @@ Four-state run
 
 The four-state run simulates the gate-level netlist in Icarus at cell level. Yosys writes
 ``build/synth/fusilier.json`` back as Verilog with every cell kept as an instance and every
-internal net split into single bits, and the cells get the project's own four-state models from
-``tb/fourstate`` instead of the Yosys ECP5 models. The netlist (106,917 cells) then builds in
+internal net split into single bits, and the cells get the four-state models below instead of
+the Yosys ECP5 models. The netlist (106,917 cells) then builds in
 about a minute, where the build of the flattened form above was stopped unfinished after 56
 minutes. The split is needed because Icarus slows down sharply on a vector net with thousands of
 taps.
@@ -162,8 +162,8 @@ widths, which the snapshot uses (2 bits on both ports). Those two widths are onl
 with themselves, so the model stops the run if one meets another width. Every flip-flop starts
 at its ``REGSET`` value and every RAM at its ``INITVAL``, as after configuration.
 
-The stimulus is the smoke test harness, unchanged, run for 130 us (``+run_us=130``). It covers
-reset, the release of ctrl, eth_rx and eth_tx, the identification read, SCRATCH writes and
+The stimulus is the smoke test harness, unchanged, with its late reads at 130 us
+(``+run_us=130``), so the run ends at 180 us. It covers reset, the release of ctrl, eth_rx and eth_tx, the identification read, SCRATCH writes and
 read-backs and the configuration accesses of the smoke test table. The release of capture and dsp
 follows after the clock monitor's 100 us, and the reads at 130 us run on a live datapath.
 ``tb/fourstate/fourstate_monitor.sv`` is built beside the harness as a second top module and
@@ -182,8 +182,9 @@ Two self-tests run first:
 - Cell models. ``tb/fourstate/cells_compare_tb.v`` drives every modelled cell type with 2,000
   steps of known values, built once with the four-state models and once with the Yosys ECP5
   models and the smoke test's block RAM model. It covers every flip-flop, carry and distributed
-  RAM setting in the netlist and the block RAM widths 4 (with asynchronous reset), 9, 18 and 36. The 4,000 output lines must be equal, and a set of
-  unknown-input cases must give the expected X or known value. A copy of the models with the
+  RAM setting in the netlist and the block RAM widths 4 (with asynchronous reset), 9, 18 and 36.
+  The 4,000 output lines must be equal, and a set of unknown-input cases must give the expected
+  X or known value. A copy of the models with the
   CCU2C carry select swapped gave 965 differing lines, and one whose flip-flop ignores its
   enable gave 1,384.
 - Forced X. The same build runs with ``+short=1 +force_x=1``. The harness forces IRQ_N to X from
@@ -211,8 +212,9 @@ Edges checked                       17,970 on ``clk_ctrl``, 44,842 on ``clk_eth_
 Note that with the pin stimulus no link is acquired and no datagram is sent, so the RGMII outputs
 are checked at their idle levels, and no MDIO frame is issued in the run. The models have no
 delays, so the run says nothing about glitches. Because every register starts at its
-configuration value, an X can only come from a pin, a model or a real conflict in the logic, and
-the run does not show whether reset alone would clear a register that configuration had not set.
+configuration value, an X can only come from a pin, a model or a real conflict in the logic. A
+start with every register at X is not meaningful, because ctrl's power-on count starts from its
+configuration value by design, so every domain reset would stay X.
 
 Line coverage
 -------------

@@ -1,6 +1,6 @@
 # Four-state run on the gate-level netlist
 
-The release's four-state run had no result, because Icarus did not finish building the flattened gate-level netlist (68,744 always blocks in one module, stopped after 56 minutes). We now keep the netlist at cell level and give Icarus the project's own four-state models of the eleven cell types in it. The whole netlist builds in under a minute and the run goes past the release of capture and dsp.
+The release's four-state run had no result, because Icarus did not finish building the flattened gate-level netlist (68,744 always blocks in one module, stopped after 56 minutes). We now keep the netlist at cell level and give Icarus four-state models of our own for eight of the eleven cell types in it. The whole netlist builds in under a minute and the run goes past the release of capture and dsp.
 
 ## Cause
 
@@ -14,7 +14,7 @@ Yosys' ECP5 models put generate blocks in every `TRELLIS_FF`, and the first cell
 | 4,000 pairs, the same | 2.3 s | 246 MB | 18.8 s |
 | 8,000 pairs, the same | 4.2 s | 484 MB | 39.2 s |
 
-The build is linear once every net is a scalar. The slow part is a vector net with thousands of taps, so the flow now splits every internal net (`splitnets`) before writing the netlist.
+The build is linear once every net is a scalar. The slow part is a vector net with thousands of taps, so the flow now splits every internal net (`splitnets`) before writing the netlist. We did not try the Yosys models on the split netlist, so whether their generate blocks or the vector nets slowed the earlier cell-level build is not known.
 
 ## Fix
 
@@ -97,12 +97,12 @@ The first line is the harness's own check. It prints the time with `%t`, which I
 - The first build stopped on `$_TBUF_`, the cell Yosys leaves for the MDIO driver, so the models file now has one.
 - The first run stopped at time 0 in the smoke test's block RAM model, which does not cover the 2-bit width. The harness then also warned that its ADC file name was not a string, because the `$finish` came before the plusargs were read. With our block RAM model neither happens.
 - In the first forced run the monitor printed only its first 20 samples, all IRQ_N, so TX_CTL was counted but not named. The first sample of every signal is now always printed.
-- To show an X travelling through the cells rather than only at a pin, we first forced `rst_ctrl` to X for 1 us. Only `rst_ctrl` itself was reported. The net of that name in the written netlist is an alias, and the cells hang on the driver's own net, so the force never reached them. The self-test now forces SPI_MOSI to X for eight bits of the SCRATCH write data instead, and the read-back gives `a5Xxxf96` and X on SPI_MISO at 24.28 us.
+- To show an X travelling through the cells rather than only at a pin, we first forced `rst_ctrl` to X for 1 us. Only `rst_ctrl` itself was reported. In the written netlist that net is an alias (`assign rst_ctrl = \u_host.spi.sync_pins.rst ;`) and no cell is connected to it by that name, so the force never reached them. The self-test now forces SPI_MOSI to X for eight bits of the SCRATCH write data instead, and the read-back gives `a5Xxxf96` and X on SPI_MISO at 24.28 us.
 - We also ran the short run with every flip-flop starting at X instead of its configuration value. `rst_ctrl` stayed X after RESET_N, because ctrl's power-on count starts from its configuration value by design, so that variant says nothing about the reset design and was not kept.
 
 ## Not checked
 
 - No link is acquired with the pin stimulus and no datagram or MDIO frame is sent, so RGMII and MDIO are checked at their idle levels only. X inside the datapath is not checked unless it reaches a control output.
 - EHXPLLL and DELAYF are the smoke test's behavioural models, not four-state ones. The models have no delays, so glitches are not seen.
-- The 1 and 2-bit block RAM layout is consistent with itself only, which holds for the snapshot (2 bits on both ports, no initial contents).
+- The 1 and 2-bit block RAM layout is consistent with itself only, which holds for the snapshot (2 bits on both ports, all 768 INITVAL rows of its 12 EBRs zero).
 - The run does not reset a domain from the host, and it does not compare its reads with the RTL (the smoke test does that).
