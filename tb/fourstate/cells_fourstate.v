@@ -54,7 +54,7 @@ module CCU2C (
 endmodule
 
 // FLIP-FLOP
-// Q starts at the REGSET value, as the configuration sets every flip-flop through GSR.
+// Q starts at its REGSET value, which is its value after configuration, as in the Yosys model.
 module TRELLIS_FF (input CLK, LSR, CE, DI, M, output reg Q);
   parameter GSR = "ENABLED";
   parameter [127:0] CEMUX = "1";
