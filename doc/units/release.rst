@@ -193,16 +193,16 @@ Two self-tests run first:
   out on SPI_MISO through the SPI slave and the register file. The run must report all three and
   end with ``RESULT FAIL``.
 
-The step at commit da12eee, on the synthesis of commit 0e35b35, passed in 1,262 s:
+The step at commit 1752f4d, on the synthesis of commit 0e35b35, passed in 1,225 s:
 
 =================================== ==================================================
 Item                                Result
 =================================== ==================================================
 Netlist conversion                  14 s, 145.6 MB of Verilog
-Icarus build                        49 s, 5.25 GB peak
+Icarus build                        40 to 52 s, 5.25 GB peak
 Forced-X run (27 us)                IRQ_N, RGMII_TX_CTL and SPI_MISO reported, SCRATCH
                                     read as ``a5Xxxf96``, ``RESULT FAIL``
-Main run                            180 us in 1,143 s, 2.4 GB, ``RESULT PASS``
+Main run                            180 us in 1,123 s, 2.4 GB, ``RESULT PASS``
 Reset releases                      ctrl 0.350 us, eth_rx 0.380 us, eth_tx 0.682 us,
                                     capture 101.002 us, dsp 106.144 us
 Edges checked                       17,970 on ``clk_ctrl``, 44,842 on ``clk_eth_tx``,

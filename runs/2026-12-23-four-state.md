@@ -41,11 +41,11 @@ The cell types and counts of the netlist (synthesis of commit 0e35b35, 565 s):
 
 ## Results
 
-`make -f flow/release.mk release-fourstate` at commit da12eee with the netlist above:
+`make -f flow/release.mk release-fourstate` at commit 1752f4d with the netlist above:
 
 ```
 cell models: 4000 output lines equal to the reference models, unknown-input cases pass
-Icarus build: 49 s
+Icarus build: 40 s
 self-test: X forced on irq_n, on rgmii_tx_ctl and through spi_mosi is reported
 RELEASE ctrl at 0.350 us
 RELEASE eth_rx at 0.380 us
@@ -65,17 +65,17 @@ READ 0200 00000000
 READ 0002 5a3cf069
 RESULT PASS after 180 us, 0 failures
 FOURSTATE 17970 ctrl and 44842 eth_tx edges checked, 0 unknown samples, stopped at 180.051 us
-Icarus run, late reads from 130 us: 1143 s
-release fourstate: pass, 1262 s, log build/release/fourstate.log
+Icarus run, late reads from 130 us: 1123 s
+release fourstate: pass, 1225 s, log build/release/fourstate.log
 ```
 
-The same step at commit ccfdcf4, before the SPI_MOSI self-test, passed in 1,295 s with the same reads and releases.
+The same step passed at commit ccfdcf4, before the SPI_MOSI self-test, in 1,295 s, and at da12eee in 1,262 s, with the same reads and releases. Later commits change comments and documents only.
 
 | Item | Before | After |
 |---|---|---|
-| Icarus build of the whole netlist | flat, stopped unfinished after 56 minutes | cell level, 49 s, 5.25 GB peak |
+| Icarus build of the whole netlist | flat, stopped unfinished after 56 minutes | cell level, 40 to 52 s, 5.25 GB peak |
 | `+short=1` run (27 us: reset, ID read, SCRATCH write and read-back) | no result | pass in 52 s, 2.4 GB |
-| Run to the late reads at 130 us | no result | pass, 180 us in 1,143 s, 2.4 GB, capture released at 101.0 us and dsp at 106.1 us, 17,970 ctrl and 44,842 eth_tx edges checked, none unknown |
+| Run to the late reads at 130 us | no result | pass, 180 us in 1,123 s, 2.4 GB, capture released at 101.0 us and dsp at 106.1 us, 17,970 ctrl and 44,842 eth_tx edges checked, none unknown |
 | Forced X | no result | IRQ_N and RGMII_TX_CTL reported at the pins, X from SPI_MOSI read back on SPI_MISO, `RESULT FAIL`, about 60 s |
 | Cell models against the Yosys models and the smoke test's block RAM model, known values | none | 4,000 output lines equal |
 
