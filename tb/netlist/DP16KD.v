@@ -107,8 +107,8 @@ module DP16KD (
       $display("DP16KD %m: chip-select decode is not modelled");
       $finish(1);
     end
-    if (!(DATA_WIDTH_A == 4 || DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36) ||
-        !(DATA_WIDTH_B == 4 || DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18 || DATA_WIDTH_B == 36)) begin
+    if (!(DATA_WIDTH_A == 2 || DATA_WIDTH_A == 4 || DATA_WIDTH_A == 9 || DATA_WIDTH_A == 18 || DATA_WIDTH_A == 36) ||
+        !(DATA_WIDTH_B == 2 || DATA_WIDTH_B == 4 || DATA_WIDTH_B == 9 || DATA_WIDTH_B == 18 || DATA_WIDTH_B == 36)) begin
       $display("DP16KD %m: data width %0d/%0d is not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
       $finish(1);
     end
@@ -204,10 +204,12 @@ module DP16KD (
   assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = dob;
 
   // ACCESS HELPERS
-  // Nibble n of a 4-bit port sits at bits 4n, skipping the ninth bit of each byte.
+  // Nibble n of a 4-bit port and pair p of a 2-bit port sit at bits 4n and 2p, skipping the ninth bit of
+  // each byte.
   function [17:0] read_word(input integer width, input [13:0] address);
     reg [17:0] word;
     integer nibble;
+    integer pair;
     begin
       read_word = 18'h0;
       case (width)
@@ -222,6 +224,11 @@ module DP16KD (
           nibble = address[3:2];
           read_word = {14'h0, word[nibble * 4 + (nibble >= 2 ? 1 : 0) +: 4]};
         end
+        2: begin
+          word = memory[address[13:4]];
+          pair = address[3:1];
+          read_word = {16'h0, word[pair * 2 + (pair >= 4 ? 1 : 0) +: 2]};
+        end
         default: read_word = 18'hx;
       endcase
     end
@@ -230,6 +237,7 @@ module DP16KD (
   task write_word(input integer width, input [13:0] address, input [17:0] low, input [17:0] high);
     reg [17:0] word;
     integer nibble;
+    integer pair;
     begin
       case (width)
         36: begin
@@ -258,6 +266,12 @@ module DP16KD (
           word = memory[address[13:4]];
           nibble = address[3:2];
           word[nibble * 4 + (nibble >= 2 ? 1 : 0) +: 4] = low[3:0];
+          memory[address[13:4]] <= word;
+        end
+        2: begin
+          word = memory[address[13:4]];
+          pair = address[3:1];
+          word[pair * 2 + (pair >= 4 ? 1 : 0) +: 2] = low[1:0];
           memory[address[13:4]] <= word;
         end
         default: ;
