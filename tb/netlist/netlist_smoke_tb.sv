@@ -38,6 +38,7 @@ module netlist_smoke_tb;
   integer force_x;
   integer short_run;
   integer slots_per_frame;
+  integer snapshot_words;
   integer failures = 0;
   reg [1023:0] adc_file;
 
@@ -46,6 +47,8 @@ module netlist_smoke_tb;
     if (!$value$plusargs("force_x=%d", force_x)) force_x = 0;
     if (!$value$plusargs("short=%d", short_run)) short_run = 0;
     if (!$value$plusargs("slots=%d", slots_per_frame)) slots_per_frame = 2;
+    if (!$value$plusargs("snapshot_words=%d", snapshot_words)) snapshot_words = 0;
+    if (snapshot_words > 16) snapshot_words = 16;
     if (!$value$plusargs("adc=%s", adc_file)) adc_file = "tests/cases/release_adc.hex";
   end
 
@@ -155,9 +158,11 @@ module netlist_smoke_tb;
   integer tx_ctl_edges = 0;
   integer irq_edges = 0;
 
-  always @(posedge rgmii_txc) txc_edges = txc_edges + 1;
-  always @(rgmii_tx_ctl) tx_ctl_edges = tx_ctl_edges + 1;
-  always @(irq_n) irq_edges = irq_edges + 1;
+  // Edges are counted from the release of reset_n. Before it the RTL registers sit at zero and the netlist
+  // flip-flops at their configuration values, and the simulator reports time-zero updates as edges.
+  always @(posedge rgmii_txc) if (reset_n) txc_edges = txc_edges + 1;
+  always @(rgmii_tx_ctl) if (reset_n) tx_ctl_edges = tx_ctl_edges + 1;
+  always @(irq_n) if (reset_n) irq_edges = irq_edges + 1;
 
   // FOUR-STATE CHECK
   // Outputs are checked on every oscillator edge once the reset of their own domain has ended.
@@ -254,6 +259,64 @@ module netlist_smoke_tb;
   endtask
 `endif
 
+  // SNAPSHOT READS
+  // Each capture is armed with immediate set and read back while it runs, because the first words are
+  // written within a few microseconds and a full capture takes 204.8 us.
+  localparam integer SNAPSHOT_MAX_WORDS = 16;
+  localparam real SNAPSHOT_SETTLE_NS = 2000.0;
+  reg [31:0] snapshot_word [0:SNAPSHOT_MAX_WORDS-1];
+  reg [31:0] snapshot_status;
+  integer word_index;
+
+  task register_burst_read(input [15:0] address, input integer count);
+    begin
+      spi_begin;
+      spi_bits(32, {32'h0, 8'h03, address, 8'h00});
+      for (word_index = 0; word_index < count; word_index = word_index + 1) begin
+        spi_bits(32, 64'h0);
+        snapshot_word[word_index] = spi_received;
+        $display("READ %04h %08h", address + word_index[15:0], spi_received);
+      end
+      spi_end;
+      $fflush;
+    end
+  endtask
+
+  task snapshot_sample(input [3:0] tap);
+    begin
+      register_write(16'h0300, {23'h0, 1'b1, 3'h0, 1'b1, tap});
+      #(SNAPSHOT_SETTLE_NS);
+      register_read(16'h0302, snapshot_status);
+      expect_value(16'h0302, snapshot_status, 32'h0000007F, 32'h00000002);
+      register_burst_read(16'h2000, snapshot_words);
+    end
+  endtask
+
+  // With DC removal off, unity gain and no IQ correction, a composite word is the ADC code pair itself.
+  function [31:0] code_word(input [23:0] sample);
+    code_word = {{4{sample[23]}}, sample[23:12], {4{sample[11]}}, sample[11:0]};
+  endfunction
+
+  task expect_stimulus_run(input [8*12-1:0] name);
+    integer start;
+    integer offset;
+    integer matched;
+    integer found;
+    begin
+      found = -1;
+      for (start = 0; start < ADC_SAMPLES; start = start + 1) begin
+        matched = 1;
+        for (offset = 0; offset < snapshot_words; offset = offset + 1)
+          if (snapshot_word[offset] !== code_word(adc_words[(start + offset) % ADC_SAMPLES])) matched = 0;
+        if (matched != 0 && found < 0) found = start;
+      end
+      if (found < 0) begin
+        $display("FAIL %0s snapshot words are not %0d consecutive ADC samples", name, snapshot_words);
+        failures = failures + 1;
+      end
+    end
+  endtask
+
   // SEQUENCE
   reg [31:0] value;
 
@@ -285,6 +348,7 @@ module netlist_smoke_tb;
     expect_value(16'h0023, value, 32'h0000000F, slots_per_frame);
     register_write(16'h0201, 32'hFFFFFFFF);
     register_read(16'h0201, value);
+    if (snapshot_words > 0) register_write(16'h0032, 32'h0);
     register_read(16'h0044, value);
     expect_value(16'h0044, value, 32'hFFFFFFFF, 32'hC0A8010A);
     register_read(16'h0011, value);
@@ -302,6 +366,15 @@ module netlist_smoke_tb;
     $display("ACTIVITY late led=%b irq_n=%b tx_ctl=%b txd=%h mdc=%b phy_reset_n=%b",
              led, irq_n, rgmii_tx_ctl, rgmii_txd, mdc, phy_reset_n);
     $display("ACTIVITY tx_ctl_edges=%0d irq_edges=%0d txc_running=%0d", tx_ctl_edges, irq_edges, txc_edges > 1000);
+
+    // Composite and stage 1 residual of link 0 through the snapshot
+    // No link is tracked this early, so the residual is the composite delayed by D1 through the EBR delay line.
+    if (snapshot_words > 0) begin
+      snapshot_sample(4'd0);
+      expect_stimulus_run("composite");
+      snapshot_sample(4'd1);
+      expect_stimulus_run("residual");
+    end
 
 `ifdef RATE_MONITOR
     report_rates;
