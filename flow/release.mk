@@ -5,6 +5,7 @@ RELEASE_STEP := flow/release/run_step.sh
 RELEASE_CELLS := /usr/local/share/yosys/ecp5
 RELEASE_NETLIST := $(RELEASE_OUT)/netlist/fusilier_flat.v
 RELEASE_VVP := $(RELEASE_OUT)/netlist/netlist_smoke_tb.vvp
+RELEASE_NETLIST_SIM := $(RELEASE_OUT)/netlist/obj/Vnetlist_smoke_tb
 RELEASE_MODELS := tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/EHXPLLL.v \
                   tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv
 
@@ -28,15 +29,24 @@ release-summary:
 release-synth:
 	$(RELEASE_STEP) synth 5400 $(MAKE) synth
 
-# The cell models are flattened by yosys because Icarus elaborates the generate blocks of 80,000
-# TRELLIS_FF instances in quadratic time. The synthesis JSON carries empty boxes of the parameterized
-# cells, and the cells keep their specify blocks, so both are deleted first or flatten leaves the cells.
-# Hiding the hierarchical names and removing their aliases makes the file about ten times smaller.
+# The netlist keeps every cell as an instance, and Verilator builds it with the cell models.
+$(RELEASE_NETLIST_SIM): build/synth/fusilier.json flow/release/build_netlist_sim.sh tb/netlist/netlist_smoke_tb.sv \
+                        $(RELEASE_MODELS)
+	flow/release/build_netlist_sim.sh $< $(RELEASE_OUT)/netlist
+
+release-netlist: release-synth
+	$(RELEASE_STEP) netlist 3600 $(MAKE) -f flow/release.mk $(RELEASE_NETLIST_SIM) $(RELEASE_NETLIST)
+
+# Icarus takes a netlist with the cell models flattened in, because it elaborates the generate blocks of
+# the flip-flop cells in quadratic time. The JSON carries empty boxes of the parameterized cells and the
+# cells keep their specify blocks, so both are deleted first or flatten leaves those cells in place. The
+# MDIO tristate gate has no model in either library and is mapped to an assignment.
 $(RELEASE_NETLIST): build/synth/fusilier.json
 	mkdir -p $(dir $@)
 	yosys -q -l $(RELEASE_OUT)/netlist/yosys.log -p " \
 	  read_json $<; \
 	  delete =A:blackbox; \
+	  techmap -map +/simcells.v t:\$$_TBUF_; \
 	  read_verilog -I $(RELEASE_CELLS) $(RELEASE_CELLS)/common_sim.vh $(RELEASE_CELLS)/ccu2c_sim.vh; \
 	  hierarchy -top fusilier_top; \
 	  delete */t:\$$specify* */t:\$$specrule; \
@@ -50,9 +60,6 @@ $(RELEASE_NETLIST): build/synth/fusilier.json
 # EHXPLLL comes from tb/netlist because Icarus does not take the ref arguments of the SystemVerilog model.
 $(RELEASE_VVP): $(RELEASE_NETLIST) tb/netlist/netlist_smoke_tb.sv $(RELEASE_MODELS)
 	iverilog -g2012 -o $@ -s netlist_smoke_tb tb/netlist/netlist_smoke_tb.sv $(RELEASE_MODELS) $(RELEASE_NETLIST)
-
-release-netlist: release-synth
-	$(RELEASE_STEP) netlist 3600 $(MAKE) -f flow/release.mk $(RELEASE_VVP)
 
 # PLACE AND ROUTE ON FOUR SEEDS
 release-pnr: release-synth

@@ -44,7 +44,7 @@ def main():
         problems.append("no records to compare")
 
     print("## Netlist smoke test\n")
-    print("| RTL (Verilator) | Netlist | Match |")
+    print("| RTL (Verilator) | Netlist (Verilator) | Match |")
     print("|---|---|---|")
     for left, right, same in rows:
         print(f"| `{left}` | `{right}` | {'yes' if same else 'no'} |")

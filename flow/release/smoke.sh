@@ -2,29 +2,39 @@
 set -uo pipefail
 
 out=build/release/smoke
-vvp_file=build/release/netlist/netlist_smoke_tb.vvp
+netlist_sim=build/release/netlist/obj/Vnetlist_smoke_tb
 run_us=112
+snapshot_words=8
 mkdir -p "$out"
-if [ ! -f "$vvp_file" ]; then
-  echo "problem: $vvp_file is missing"
+if [ ! -x "$netlist_sim" ]; then
+  echo "problem: $netlist_sim is missing"
   exit 1
 fi
+
+# NETLIST IN VERILATOR
+# The netlist model is built by release-netlist, so its run starts while the RTL is compiled.
+netlist_start=$(date +%s)
+( "$netlist_sim" +run_us=$run_us +snapshot_words=$snapshot_words > "$out/netlist_run.log" 2>&1
+  echo "$(( $(date +%s) - netlist_start ))" > "$out/netlist_run.seconds" ) &
+netlist_pid=$!
 
 # RTL IN VERILATOR
 # The same plain-Verilog EHXPLLL model is used as for the netlist, so both runs see identical clocks.
 packages=$(find rtl -name '*_pkg.sv' | sort)
 sources=$(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -O2 -j 4 \
+rtl_start=$(date +%s)
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
   --top-module netlist_smoke_tb -Mdir "$out/rtl_obj" \
   tb/netlist/EHXPLLL.v tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv \
   $packages $sources tb/netlist/netlist_smoke_tb.sv > "$out/rtl_build.log" 2>&1 \
-  || { tail -20 "$out/rtl_build.log"; echo "problem: the RTL smoke build failed"; exit 1; }
-"$out/rtl_obj/Vnetlist_smoke_tb" +run_us=$run_us > "$out/rtl_run.log" 2>&1 &
-rtl_pid=$!
-
-# NETLIST IN ICARUS
-vvp -n "$vvp_file" +run_us=$run_us > "$out/netlist_run.log" 2>&1
-wait $rtl_pid
+  || { tail -20 "$out/rtl_build.log"; echo "problem: the RTL smoke build failed"; kill $netlist_pid; exit 1; }
+rtl_built=$(date +%s)
+"$out/rtl_obj/Vnetlist_smoke_tb" +run_us=$run_us +snapshot_words=$snapshot_words > "$out/rtl_run.log" 2>&1
+rtl_done=$(date +%s)
+wait $netlist_pid
+echo "RTL build $(( rtl_built - rtl_start )) s, RTL run $(( rtl_done - rtl_built )) s," \
+     "netlist run $(cat "$out/netlist_run.seconds" 2>/dev/null || echo unknown) s"
 
 # COMPARISON
 python3 flow/release/compare_smoke.py "$out/rtl_run.log" "$out/netlist_run.log" > build/release/smoke.md

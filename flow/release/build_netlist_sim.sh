@@ -1,0 +1,30 @@
+#!/usr/bin/env bash
+set -euo pipefail
+
+json=$1
+out=$2
+cells=/usr/local/share/yosys/ecp5
+models="tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/EHXPLLL.v
+        tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv"
+mkdir -p "$out"
+
+# CELL-LEVEL NETLIST
+# The empty boxes of the library cells are deleted so that the simulation models define them. The MDIO
+# tristate is a yosys gate without an ECP5 model, so it goes back to a conditional assignment.
+yosys -q -l "$out/cells_yosys.log" -p "
+  read_json $json
+  delete =A:blackbox
+  techmap -map +/simcells.v t:\$_TBUF_
+  write_verilog -noattr $out/fusilier_cells.v
+"
+
+# VERILATOR MODEL
+# gcc is run at -O1 because the generated evaluation functions of the netlist are very large and -O2
+# costs far more build time than the short smoke run gains.
+rm -rf "$out/obj"
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
+  --top-module netlist_smoke_tb -Mdir "$out/obj" -I$cells \
+  tb/netlist/netlist_smoke_tb.sv $cells/common_sim.vh $cells/ccu2c_sim.vh $models "$out/fusilier_cells.v" \
+  > "$out/verilator.log" 2>&1 \
+  || { tail -20 "$out/verilator.log"; echo "problem: the netlist model did not build"; exit 1; }
