@@ -10,7 +10,7 @@ RELEASE_MODELS := tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/EHXPLLL
                   tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv
 
 .PHONY: release release-checks release-synth release-netlist release-pnr release-ports release-smoke release-fourstate \
-        release-coverage release-rates release-summary
+        release-coverage release-rates release-summary release-smoke-evidence
 
 # FULL-SIZE CHECKS, OUTSIDE CI
 # Every step runs side by side with its own log and status file, and the summary fails on a missing status.
@@ -72,6 +72,11 @@ release-ports: release-netlist
 # NETLIST SMOKE TEST AGAINST THE RTL
 release-smoke: release-netlist
 	$(RELEASE_STEP) smoke 7200 flow/release/smoke.sh
+
+# A copy of the netlist with one LUT inverted must fail the comparison. It builds a second netlist model,
+# so it is not part of the release target.
+release-smoke-evidence:
+	$(RELEASE_STEP) smoke-evidence 3600 flow/release/smoke_evidence.sh
 
 # FOUR-STATE RUN IN ICARUS
 release-fourstate: release-netlist

@@ -19,8 +19,8 @@ yosys -q -l "$out/cells_yosys.log" -p "
 "
 
 # VERILATOR MODEL
-# gcc is run at -O1 because the generated evaluation functions of the netlist are very large and -O2
-# costs far more build time than the short smoke run gains.
+# gcc runs at -O1 as for the RTL. Parsing the 31 MB model header takes most of each compile here, and -O2
+# only adds code generation time for a run of well under a minute.
 rm -rf "$out/obj"
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
