@@ -13,7 +13,7 @@ can never look like a pass. The release target exits non-zero unless every step 
 Target                  What passing shows                            Time limit
 ======================= ============================================= ===========
 ``release-synth``       the current RTL synthesizes (``make synth``)  90 min
-``release-netlist``     the netlist converts and builds in Icarus     60 min
+``release-netlist``     the netlist converts and builds in Verilator  60 min
 ``release-pnr``         timing, hold and crossings are met on the     180 min
                         committed seed and on at least one of three
                         others, and the bitstream packs
@@ -61,33 +61,56 @@ package and the bank rules.
 Gate-level netlist
 ------------------
 
-The netlist is ``build/synth/fusilier.json`` written back as Verilog by yosys. The Yosys ECP5
-simulation cells are used where they are installed (``common_sim.vh`` and ``ccu2c_sim.vh`` in
-``/usr/local/share/yosys/ecp5``). Three points need care.
+The netlist is ``build/synth/fusilier.json`` written back as Verilog by yosys, with every cell kept
+as an instance (``flow/release/build_netlist_sim.sh``). Verilator builds it with the Yosys ECP5
+simulation cells (``common_sim.vh`` and ``ccu2c_sim.vh`` in ``/usr/local/share/yosys/ecp5``), the
+models in ``tb/netlist`` and the I/O primitives of ``tb/sim_prims``, around the same harness as the
+RTL. No yosys flatten is needed for Verilator, because it inlines the 106,917 cell instances itself
+and folds each LUT's ``INIT`` into plain logic.
 
-- Icarus elaborates the generate blocks of every ``TRELLIS_FF`` instance in a time that grows with
-  the square of their number, and a first build of the cell-level netlist had not finished after
-  40 minutes. The cells are therefore flattened into the netlist by yosys (``proc``,
-  ``flatten -wb``). The JSON carries empty boxes of the parameterized cells and the cells keep
-  their specify blocks, so both are deleted first, or flatten leaves those cells in place. The
-  hierarchical names are then hidden and their aliases removed (``opt_clean``), and only the
-  top-level nets keep their names. The flat netlist still holds 68,744 always blocks in one
-  module, and Icarus searches the event list of the module and the links of the clock nets for
-  each of them. Its build was still running after 45 minutes on a loaded host, so the 60-minute
-  limit of ``release-netlist`` may not be enough.
+- The JSON carries empty boxes of every library cell, parameterized copies included. They are
+  deleted so that the simulation models define the cells.
+- The MDIO tristate is a yosys ``$_TBUF_`` gate, which no ECP5 model covers. It is mapped to a
+  conditional assignment with the yosys gate library before the netlist is written.
+- Verilator ignores the specify blocks of the cells and warns about each (``SPECIFYIGN``). The run
+  has zero delay in both forms.
 - ``cells_sim.v`` declares ``DP16KD`` as an empty box and has no ``MULT18X18D``. The models in
-  ``tb/netlist`` fill the gap. The block RAM model covers the widths that synthesis uses (4, 9,
+  ``tb/netlist`` fill the gap. The block RAM model covers the widths that synthesis uses (2, 4, 9,
   18 and the 36-bit pseudo dual port), the three write modes, the ``INITVAL`` contents and the
-  output reset. The multiplier model covers the unregistered mode only. Either model stops the run
-  on any other configuration.
+  output reset. The 2-bit mode holds the snapshot. The multiplier model covers the unregistered
+  mode only. Either model stops the run on any other configuration.
 - The EHXPLLL model in ``tb/sim_prims`` passes a clock to a task by reference, which Icarus 13
   rejects. ``tb/netlist/EHXPLLL.v`` is the same model in plain Verilog, with the same lock and
-  loss figures, and both smoke runs use it. IDDRX1F, ODDRX1F and DELAYF come from
+  loss figures, and every smoke and four-state run uses it. IDDRX1F, ODDRX1F and DELAYF come from
   ``tb/sim_prims``.
 
+gcc compiles both models at ``-O1`` (``OPT_FAST``, ``OPT_SLOW`` and ``OPT_GLOBAL``). At
+Verilator's default of ``-Os`` the RTL model took 7.9 minutes to compile against 45 s at ``-O1``,
+for a run of 4.5 s against 4.1 s. For the netlist model the level matters less, because parsing
+its 31 MB model header takes about 111 s of every compile. The largest evaluation file then
+needs about 17 s of code generation at ``-O1``, 22 s at ``-O2`` and 7 s at ``-Os``. The netlist
+build below was measured with three jobs on a host shared with other runs.
+
+================================ ============ ===========
+Stage                            Wall time    Peak memory
+================================ ============ ===========
+yosys write-back of the JSON     12 s
+Verilator elaboration and C++    7.1 min      6.1 GB
+gcc, three jobs at -O1           8.2 min
+Netlist model in total           16.1 min     6.1 GB
+Smoke run of the netlist, 270 us 36 s
+================================ ============ ===========
+
+The four-state run stays in Icarus, which still takes the netlist with the cell models flattened
+in by yosys (``fusilier_flat.v``, written by ``release-netlist`` in about 1.5 minutes). Icarus
+elaborates the generate blocks of every ``TRELLIS_FF`` instance in a time that grows with the
+square of their number, so the cells are flattened (``proc``, ``flatten -wb``) after the empty
+boxes and the specify blocks are deleted. The Icarus model itself (``netlist_smoke_tb.vvp``) is
+no longer built by ``release-netlist``, because that build has never finished within its limit.
+
 The layout of a 36-bit word in the block RAM array (two 18-bit ``INITVAL`` words, low half first)
-follows the yosys memory mapping. The pulse and filter ROMs depend on it, and the smoke test does
-not check it, because no datapath value reaches a register that the test reads.
+follows the yosys memory mapping. The remodulator pulse ROMs depend on it, and the smoke test does
+not reach them, because no link is tracked in a run this short.
 
 Netlist smoke test
 ------------------
@@ -108,6 +131,7 @@ Time        Access                    Expected
             read VERSION              0x00010000
             write SLOTS_PER_FRAME     read back
             write INT_MASK            read back (only the implemented bits)
+            write FRONTEND_CONTROL    DC removal off
             read IP_SOURCE            0xC0A8010A
             read RESET_STATUS         capture and dsp still held, DCO running
 112 us      read RESET_STATUS         sequencer running, capture and dsp released
@@ -116,13 +140,43 @@ Time        Access                    Expected
             FIFO_WINDOW_FAULTS,
             INT_STATUS
             read SCRATCH              0x5A3CF069 kept
+162 us      arm tap 0 (composite),    capturing, no flag set, first_index as in the RTL
+            read SNAPSHOT_STATUS
+            read SNAPSHOT_WINDOW      eight consecutive ADC samples of the stimulus
+            words 0 to 7
+216 us      arm tap 1 (stage 1        capturing, no flag set, first_index as in the RTL
+            residual of link 0),
+            read SNAPSHOT_STATUS
+            read SNAPSHOT_WINDOW      eight consecutive ADC samples of the stimulus
+            words 0 to 7
 =========== ========================= =================================================
 
-The RTL runs in Verilator and the netlist in Icarus with the same harness.
-``flow/release/compare_smoke.py`` requires a passing result line from both and compares every
-read, write and activity record (LEDs, IRQ_N, TX_CTL and TXD levels, edge counts of TX_CTL and
-IRQ_N, TXC running) in order. The 112 us wait covers the 100 us steady-DCO time of the clock
-monitor, after which the reset sequencer releases PLL_ADC, capture and dsp.
+The 112 us wait covers the 100 us steady-DCO time of the clock monitor, after which the reset
+sequencer releases PLL_ADC, capture and dsp. Both captures are armed with immediate set and read
+2 us later, while they run, because a full capture takes 204.8 us. The composite words pass the
+capture lanes, the sample FIFO, the correction multipliers and the 2-bit snapshot EBRs. No link is
+tracked this early, so the stage 1 residual is the composite delayed by D1 through the 9-bit EBRs
+of the subtractor delay line. The window words are read in one burst transfer, and
+``+snapshot_words`` sets their number. The smoke run reads 8. Without the option the snapshot part
+is skipped, so the four-state and rate runs are unchanged.
+
+``flow/release/smoke.sh`` runs the netlist model and builds and runs the RTL in Verilator with the
+same harness and options, side by side. ``flow/release/compare_smoke.py`` requires a passing result
+line from both and compares every read, write and activity record (LEDs, IRQ_N, TX_CTL and TXD
+levels, edge counts of TX_CTL and IRQ_N, TXC running) in order. Edges are counted from the release
+of RESET_N. Before it the RTL registers start at zero and the netlist flip-flops at their
+configuration values, and Verilator reports the time-zero updates as edges (irq_n had 2 in the RTL
+and 1 in the netlist when they were counted from time zero).
+
+``make -f flow/release.mk release-smoke-evidence`` is the self-test of the comparison. It inverts
+the ``INIT`` of the LUT that feeds bit 0 of the snapshot sample index in a copy of the JSON
+(``flow/release/plant_lut.py``), builds a second netlist model from it and fails unless the
+comparison with the RTL transcript of the last smoke run reports a differing record. It is not part
+of the release target, because it builds the model again.
+
+On the RTL of commit 0e35b35 the comparison passed with all 42 records equal. The planted netlist
+passed its own harness and failed the comparison on the two SNAPSHOT_STATUS reads, whose
+first_index was 0x09D7 and 0x080C against 0x09D6 and 0x080D.
 
 Four-state run
 --------------
