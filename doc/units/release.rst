@@ -174,7 +174,8 @@ the ``INIT`` of the LUT that feeds bit 0 of the snapshot sample index in a copy 
 comparison with the RTL transcript of the last smoke run reports a differing record. It is not part
 of the release target, because it builds the model again.
 
-On the RTL of commit 0e35b35 the comparison passed with all 42 records equal. The planted netlist
+On the RTL of commit 0e35b35 ``release-netlist`` passed in 909 s and ``release-smoke`` in 43 s,
+with all 42 records equal. The planted netlist
 passed its own harness and failed the comparison on the two SNAPSHOT_STATUS reads, whose
 first_index was 0x09D7 and 0x080C against 0x09D6 and 0x080D.
 

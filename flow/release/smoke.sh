@@ -20,6 +20,7 @@ netlist_pid=$!
 
 # RTL IN VERILATOR
 # The same plain-Verilog EHXPLLL model is used as for the netlist, so both runs see identical clocks.
+# gcc runs at -O1 because at the default -Os this model took 8 minutes to compile instead of 45 s.
 packages=$(find rtl -name '*_pkg.sv' | sort)
 sources=$(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
 rtl_start=$(date +%s)
@@ -33,11 +34,11 @@ rtl_built=$(date +%s)
 "$out/rtl_obj/Vnetlist_smoke_tb" +run_us=$run_us +snapshot_words=$snapshot_words > "$out/rtl_run.log" 2>&1
 rtl_done=$(date +%s)
 wait $netlist_pid
-echo "RTL build $(( rtl_built - rtl_start )) s, RTL run $(( rtl_done - rtl_built )) s," \
-     "netlist run $(cat "$out/netlist_run.seconds" 2>/dev/null || echo unknown) s"
+timing="RTL build $(( rtl_built - rtl_start )) s, RTL run $(( rtl_done - rtl_built )) s, netlist run $(cat "$out/netlist_run.seconds" 2>/dev/null || echo unknown) s"
 
 # COMPARISON
 python3 flow/release/compare_smoke.py "$out/rtl_run.log" "$out/netlist_run.log" > build/release/smoke.md
 status=$?
+echo "$timing" >> build/release/smoke.md
 cat build/release/smoke.md
 exit $status

@@ -17,7 +17,8 @@ We also added datapath reads after the 112 us release. Two snapshot captures are
 - `make synth` at commit 0e35b35, 9.6 minutes.
 - `make -f flow/release.mk build/release/netlist/obj/Vnetlist_smoke_tb` under `/usr/bin/time -v`, 16 minutes 6 seconds.
 - `flow/release/smoke.sh`.
-- `make -f flow/release.mk release-smoke-evidence`.
+- `make -f flow/release.mk release-smoke-evidence`, 1,056 s.
+- `make -f flow/release.mk release-smoke` after the flow scripts were final, with synthesis kept: `release netlist: pass, 909 s` and `release smoke: pass, 43 s` (RTL build 39 s, RTL run 4 s, netlist run 27 s).
 
 ## Results
 
@@ -54,7 +55,8 @@ problem: record 34 differs: RTL 'READ 0302 080d0002', netlist 'READ 0302 080c000
 
 ## Not checked
 
-- The whole release target was not run, and not from a clean checkout. Synthesis, the netlist model and the smoke test were run one after another in the working tree.
+- The whole release target was not run, and not from a clean checkout. Synthesis, the netlist steps and the smoke test were run one after another in the working tree.
+- The `compare_smoke.py` self-tests were repeated on the new transcripts: one SCRATCH read changed gives 2 differing records and exit 1, and a transcript without its result line is reported as unfinished.
 - The four-state run was not run. `release-netlist` no longer builds the Icarus model `netlist_smoke_tb.vvp`, which `flow/release/fourstate.sh` reads. The flat netlist that it is built from is still written.
 - Verilator is a two-state simulator, so the smoke test says nothing about X. The run has zero delay, and the specify blocks of the cells are ignored.
 - No link is tracked in 270 us, so the demodulators, remodulators and the pulse ROMs are not reached by any read. The 36-bit INITVAL layout of the pulse ROMs is still unchecked.
