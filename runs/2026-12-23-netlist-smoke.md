@@ -6,7 +6,7 @@ The release's netlist smoke test had no result. Icarus was given the flat gate-l
 
 Three problems stood between the netlist and a passing comparison.
 
-- The MDIO tristate is a yosys `$_TBUF_` gate, and neither Verilator nor Icarus has a model for it (`Can't resolve module reference: '$_TBUF_'`). It is now mapped to a conditional assignment with `techmap -map +/simcells.v` before the netlist is written, in the cell-level netlist and in the flat one that the four-state run uses.
+- The MDIO tristate is a yosys `$_TBUF_` gate, which the ECP5 cell library does not model, so Verilator stopped at it (`Can't resolve module reference: '$_TBUF_'`). The flat netlist for Icarus held the same instance. It is now mapped to a conditional assignment with `techmap -map +/simcells.v` before the netlist is written, in the cell-level netlist and in the flat one that the four-state run uses.
 - The snapshot moved into twelve EBRs in 2-bit mode, which the DP16KD model did not cover, so every netlist run would have stopped at its configuration check. The model now has the 2-bit mode, with the same placement of each pair in the 18-bit word as the 4-bit mode uses for its nibbles.
 - The first netlist run differed from the RTL in one record, `irq_edges=2` in the RTL against `irq_edges=1` in the netlist. A probe bound into the RTL harness showed both RTL edges at time zero, with reset_n still low (`PROBE 0 irq_n=0`, `PROBE 0 irq_n=1`). The RTL registers start at zero and the netlist flip-flops at their configuration value, and Verilator reports the time-zero updates as edges. The harness now counts TX_CTL, IRQ_N and TXC edges only once reset_n is high. Every level record is compared as before.
 
