@@ -4,7 +4,6 @@ RELEASE_SEEDS ?= $(shell cat flow/seed.txt) 2 3 4
 RELEASE_STEP := flow/release/run_step.sh
 RELEASE_CELLS := /usr/local/share/yosys/ecp5
 RELEASE_NETLIST := $(RELEASE_OUT)/netlist/fusilier_flat.v
-RELEASE_VVP := $(RELEASE_OUT)/netlist/netlist_smoke_tb.vvp
 RELEASE_NETLIST_SIM := $(RELEASE_OUT)/netlist/obj/Vnetlist_smoke_tb
 RELEASE_MODELS := tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/EHXPLLL.v \
                   tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv
@@ -37,10 +36,9 @@ $(RELEASE_NETLIST_SIM): build/synth/fusilier.json flow/release/build_netlist_sim
 release-netlist: release-synth
 	$(RELEASE_STEP) netlist 3600 $(MAKE) -f flow/release.mk $(RELEASE_NETLIST_SIM) $(RELEASE_NETLIST)
 
-# Icarus takes a netlist with the cell models flattened in, because it elaborates the generate blocks of
-# the flip-flop cells in quadratic time. The JSON carries empty boxes of the parameterized cells and the
-# cells keep their specify blocks, so both are deleted first or flatten leaves those cells in place. The
-# MDIO tristate gate has no model in either library and is mapped to an assignment.
+# The pin check reads the port list of a flat netlist. The JSON carries empty boxes of the parameterized
+# cells and the cells keep their specify blocks, so both are deleted first or flatten leaves those cells
+# in place. The MDIO tristate gate has no model in the cell library and is mapped to an assignment.
 $(RELEASE_NETLIST): build/synth/fusilier.json
 	mkdir -p $(dir $@)
 	yosys -q -l $(RELEASE_OUT)/netlist/yosys.log -p " \
@@ -56,10 +54,6 @@ $(RELEASE_NETLIST): build/synth/fusilier.json
 	  opt_clean; \
 	  write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
-
-# EHXPLLL comes from tb/netlist because Icarus does not take the ref arguments of the SystemVerilog model.
-$(RELEASE_VVP): $(RELEASE_NETLIST) tb/netlist/netlist_smoke_tb.sv $(RELEASE_MODELS)
-	iverilog -g2012 -o $@ -s netlist_smoke_tb tb/netlist/netlist_smoke_tb.sv $(RELEASE_MODELS) $(RELEASE_NETLIST)
 
 # PLACE AND ROUTE ON FOUR SEEDS
 release-pnr: release-synth

@@ -107,12 +107,9 @@ Netlist model in total           16.1 min     6.1 GB
 Smoke run of the netlist, 270 us 36 s
 ================================ ============ ===========
 
-The four-state run stays in Icarus, which still takes the netlist with the cell models flattened
-in by yosys (``fusilier_flat.v``, written by ``release-netlist`` in about 1.5 minutes). Icarus
-elaborates the generate blocks of every ``TRELLIS_FF`` instance in a time that grows with the
-square of their number, so the cells are flattened (``proc``, ``flatten -wb``) after the empty
-boxes and the specify blocks are deleted. The Icarus model itself (``netlist_smoke_tb.vvp``) is
-no longer built by ``release-netlist``, because that build has never finished within its limit.
+The pin check reads its port list from a second form of the netlist, with the cell models
+flattened in by yosys (``fusilier_flat.v``, written by ``release-netlist`` in about 1.5 minutes).
+The four-state run builds its own cell-level netlist for Icarus (section Four-state run).
 
 The layout of a 36-bit word in the block RAM array (two 18-bit ``INITVAL`` words, low half first)
 follows the yosys memory mapping. The remodulator pulse ROMs depend on it, and the smoke test does
