@@ -118,7 +118,8 @@ on the top side at 3.3 V.
        and while PHY_CONTROL.reset is set
 
 The LVDS inputs use the on-die 100 ohm termination. The pins are fixed by the
-pin plan below, which is kept through the speed grade 7 release.
+pin plan, which is kept through the speed grade 7 release. Its balls, banks
+and pairs are listed in *Pin and bank plan*.
 ``tools/gen_pinout.py`` checks it against the Trellis database and writes the
 LPF from it. For every row the ball must be a user I/O of CABGA554 in the
 bank and on the side that the row gives, and every bank must have one VCCIO.
@@ -150,10 +151,6 @@ of every clock. ``flow/check_timing.py`` fails a run when a clock is
 missing from the report, constrained below its rate or slower than it, and
 it accepts eth_txc without a frequency because that clock drives only the
 TXC cell.
-
-.. csv-table:: Pin plan
-   :file: ../constraints/pinplan.csv
-   :header-rows: 1
 
 ADC lanes
 =========
@@ -1003,7 +1000,7 @@ Resets seen at the ports
   alignment restart when it leaves reset.
 
 The effect of each domain reset on the other domains is stated in
-*Crosslink receiver specification*, section *Reset of one domain alone*.
+*Clock and reset plan*, section *Reset of one domain alone*.
 
 Concurrent requests
 ===================

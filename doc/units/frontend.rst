@@ -239,35 +239,7 @@ Ports
 Capture timing budget
 ---------------------
 
-The bit time is 4.167 ns and the DCO edge is nominally in its middle, which leaves 2.083 ns on each side. Figures marked assumed are not from a data sheet that we hold and must be replaced by the ADC's and the board's values.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Each side (ns)
-     - Source
-   * - half bit
-     - 2.083
-     - 240 Mb/s
-   * - ADC data to DCO skew
-     - 0.30
-     - assumed
-   * - DCO duty cycle 45 to 55 %
-     - 0.21
-     - assumed, moves the falling edge
-   * - board skew between pairs
-     - 0.05
-     - assumed, 7 mm mismatch
-   * - IDDRX1F setup or hold
-     - 0.45
-     - assumed, to be taken from the ECP5 data sheet for a PCLK-pin clock
-   * - DELAYF quantization
-     - 0.013
-     - half a 25 ps step
-   * - margin
-     - 1.06
-     - remainder
+The budget of the lanes at the IDDRX1F, with its assumed ADC, board and device figures, is given in *Crosslink receiver interface*, section ADC lanes, Timing budget.
 
 The DCO reaches the ``IDDRX1F`` through the primary clock tree, so it is later at the register than at the pin. ``DELAYF`` on the data and FCO lanes adds up to 3.2 ns to put the data back around the sampling edge. The right setting depends on the board and must be found by a sweep of ``DESKEW`` for each lane. The reset value 0 is not a tuned value.
 

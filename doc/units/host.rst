@@ -132,18 +132,8 @@ in that cycle, so it is sampled by the same ctrl edge that first saw SCLK high. 
 detection the MISO flop is loaded with the next bit, one ctrl cycle later, because a launch on
 the falling edge would reach the pin after the master has sampled it at 8 MHz.
 
-============================================================== ======== ==============
-Item, at 8 MHz (125 ns period)                                 Value    Source
-============================================================== ======== ==============
-SCLK edge to the next ctrl edge, sampling uncertainty          20 ns    design
-Second synchronizer flop, then the MISO flop                   40 ns    design
-MISO flop clock-to-out and LVCMOS33 output buffer              7 ns     assumed
-MISO valid at the FPGA pin after SCLK rises there, at most     67 ns    sum
-Left for the board and the master                              58 ns    125 - 67
-SCLK and MISO traces                                           10 ns    assumed
-Master setup time on MISO                                      10 ns    assumed
-Margin                                                         38 ns    remainder
-============================================================== ======== ==============
+The resulting pin budget at 8 MHz, with the routed figures and the assumed board and master
+figures, is given in *Crosslink receiver interface*, section SPI register bus, Timing budget.
 
 MISO changes no earlier than 40 ns after a rising edge at the pin, which covers a master hold
 time of up to 40 ns. The master must meet these rules:
