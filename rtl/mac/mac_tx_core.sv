@@ -207,30 +207,11 @@ module mac_tx_core
   logic [1:0]                fcs_index;
   logic [7:0]                stream_byte;
   logic                      start_send;
-  logic                      start_next;
   logic                      abandon;
   logic                      cut;
   logic                      last_byte;
 
-  // START OF SEND
-  // start_send is a register loaded one cycle ahead, because its decode fanned out to every header
-  // bit and set the eth_tx critical path. It holds what the decode of state == PREPARE, no time-out,
-  // prepare_step == 5 and gap_count == 0 would give in the same cycle: the step reaches 5 from 4,
-  // the gap reaches 0 from 1, and the time-out stays clear unless its count is at its last value.
-  assign start_next = state == PREPARE && !timed_out && !start_send
-                      && (prepare_step == 3'd4 || prepare_step == 3'd5) && gap_count <= 4'd1
-                      && (!reset_request || timeout_count != TIMEOUT_WIDTH'(RESET_TIMEOUT_CYCLES - 1));
-
-  always_ff @(posedge clk or posedge rst)
-    if (rst) start_send <= 1'b0;
-    else start_send <= start_next;
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clk)
-    assert (start_send == (state == PREPARE && !timed_out && prepare_step == 3'd5 && gap_count == 4'd0))
-      else $error("mac_tx_core: start_send register differs from its decode");
-`endif
-
+  assign start_send = state == PREPARE && !timed_out && prepare_step == 3'd5 && gap_count == 4'd0;
   assign abandon    = state == PREPARE && timed_out;
   assign cut        = state == SEND && timed_out;
   assign last_byte  = state == SEND && !timed_out && position == frame_end;
