@@ -92,3 +92,8 @@ On the image with both changes: `top-ci`, `top-eth-tx-reset`, `top-eth-tx-hold`,
 - No clock keeps the margin of a third. dsp is held by the pass 3 block engine of link 2 on every seed, at 10.6 to 11.8 ns, and a cheap fix for it was not found. Its normalization, division step and signed quotient each fill one cycle of the block sequencer, and a register stage there changes the sequence.
 - The copies were not timed out of context.
 - The gain of the estimators and the remodulator buffer write is attributed to the copies from the arrivals above and was not traced path by path.
+
+## Decision
+
+The copies were taken out again before release 1.0, because the one routed image that holds them moved dsp by -1.27 to +5.40 MHz over the four seeds, within the spread between seeds, and the form that would ship (copies without the registered send start) was never routed. Release 1.0 keeps the RTL of b108629 here, and the copies remain in the history for the grade 7 work.
+
