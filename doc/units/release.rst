@@ -27,7 +27,7 @@ Target                  What passing shows                            Time limit
 ======================= ============================================= ===========
 
 The steps after synthesis run side by side (``make -j 6``), because nextpnr and the simulators
-use one core each. Synthesis takes about 20 minutes and every place and route 15 to 40 minutes.
+use one core each. In the release 1.0 run synthesis took 9 minutes, place and route 37 to 54 minutes of router1 per seed, and the whole target 83 minutes.
 
 Place and route
 ---------------
@@ -480,16 +480,9 @@ Each checker was run once on a bad input and seen to fail:
 Current state
 -------------
 
-The first release run was made on the working tree, not on a clean checkout. Synthesis passed
-in 1,522 s (57,743 LUT4, 18,294 CCU2C, 67,344 TRELLIS_FF, 125 DP16KD, 128 MULT18X18D). The
-placer reports 111,097 of 83,640 logic cells (132 %), so place and route cannot meet the release
-requirement until the image shrinks, and all four seeds were still placing after 70 minutes. The pins check passed for all 32 port bits. The RTL half of
-the smoke test passes its own checks (21 records, 162 us). That release run measured its rates on
-the looped carriers of the smoke harness, which carry no pilot block, so no link was acquired and
-the symbol and datagram rates were zero. The rate run of the pilot-only scenario has since
-acquired all four links and met every stated rate (run record *Full-length rate run from the
-pins*). Line coverage fails for ``rtl/common``,
-``rtl/deframer``, ``rtl/frontend``, ``rtl/host``, ``rtl/mac`` and ``rtl/top``, which no
-coverage run measures, while the four DSP directories are at 96 to 99 %. The Icarus build of the
-flat gate-level netlist was stopped unfinished after 56 minutes, so the netlist smoke test and the
-four-state run, including its forced-X self-test, have not yet produced a result.
+Release 1.0 is commit 8cce64d. The release target ran once on a clean checkout of it, with an
+empty HOME, and every step passed in 83 minutes (run record *Release 1.0 run*). Place and route
+met every clock with hold on all four seeds, with dsp at 85.59 to 89.58 MHz. The netlist smoke
+test compared 42 records equal, the four-state run checked 62,812 clock edges of ctrl and eth_tx
+with no unknown control output, every RTL folder has 95.4 % line coverage or more, and the rate
+run met every stated rate with all four links locked.

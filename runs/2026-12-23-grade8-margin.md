@@ -95,5 +95,5 @@ On the image with both changes: `top-ci`, `top-eth-tx-reset`, `top-eth-tx-hold`,
 
 ## Decision
 
-The copies were taken out again before release 1.0, because the one routed image that holds them moved dsp by -1.27 to +5.40 MHz over the four seeds, within the spread between seeds, and the form that would ship (copies without the registered send start) was never routed. Release 1.0 keeps the RTL of b108629 here, and the copies remain in the history for the grade 7 work.
+The copies were taken out again before release 1.0, because the one routed image that holds them moved dsp by -1.27 to +5.40 MHz over the four seeds, within the spread between seeds, and the form that would ship (copies without the registered send start) was never routed. Release 1.0 leaves the correction and the subtractors as they were at b108629, and the copies remain in the history (4f51105) for the grade 7 work.
 
