@@ -5,7 +5,7 @@ from pathlib import Path
 STEPS = ["synth", "netlist", "pnr", "ports", "smoke", "fourstate", "coverage", "rates"]
 TITLES = {
     "synth": "Synthesis",
-    "netlist": "Gate-level netlist and Icarus build",
+    "netlist": "Gate-level netlist and its Verilator model",
     "pnr": "Place and route, committed seed and three others",
     "ports": "Pins and I/O standards",
     "smoke": "Netlist smoke test against the RTL",
