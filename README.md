@@ -20,7 +20,7 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make -f flow/release.mk release` | The release checks from a clean checkout, side by side: synthesis, the gate-level netlist in Verilator, place and route on four seeds, pins and I/O standards in the netlist and the routed image, the netlist smoke test against the RTL, the four-state run in Icarus, line coverage per RTL folder and the full-length rate run, with `build/release/summary.md` (about 2.5 hours) |
+| `make -f flow/release.mk release` | The release checks from a clean checkout, side by side: synthesis, the gate-level netlist in Verilator, place and route on four seeds, pins and I/O standards in the netlist and the routed image, the netlist smoke test against the RTL, the four-state run in Icarus, line coverage per RTL folder and the full-length rate run, with `build/release/summary.md` (83 minutes in the release 1.0 run) |
 | `make -f flow/release.mk release-smoke-evidence` | The netlist smoke comparison on a netlist with one LUT inverted, which must fail (18 minutes) |
 | `make -C tb/top rates` | The pilot-only scenario driven at the pins with the rate monitor: sample, symbol, datagram and payload rates once all four links lock (14 minutes) |
 | `make pnr` | Full place and route on grade 8 with the committed seed (`flow/seed.txt`), every EBR and multiplier first bound next to its unit's anchor in `constraints/floorplan.csv` (`flow/floorplan.py`), timing-driven static placer and router1, no allow-fail or allow-unconstrained option, bitstream, timing and crossing checks, placement picture, into `build/pnr/`; nextpnr stops after four hours (`PNR_TIME_LIMIT`, in seconds) |
@@ -41,7 +41,7 @@ Release 1.0 is the grade 8 image at commit 8cce64d. `make -f flow/release.mk rel
 | Release check | Result at 8cce64d |
 |---|---|
 | Synthesis | passed in 511 s |
-| Place and route, committed seed and three others | met on all four seeds, hold included: dsp 85.59 (committed seed 1), 89.58, 87.02 and 88.53 MHz against 80; eth_tx 146.58, 146.22, 143.93 and 137.53 against 125; capture 178.76 to 169.58 against 120; eth_rx 163.35 to 172.18 against 125; ctrl 97.06 to 109.83 against 50; all 37 crossing and reset fan-out rows within their routed bounds, and the bitstream packs |
+| Place and route, committed seed and three others | met on all four seeds, hold included: dsp 85.59 (committed seed 1), 89.58, 87.02 and 88.53 MHz against 80; eth_tx 146.58, 146.22, 143.93 and 137.53 against 125; capture 169.58 to 178.76 against 120; eth_rx 163.35 to 172.18 against 125; ctrl 97.06 to 109.83 against 50; all 37 crossing and reset fan-out rows within their routed bounds, and the bitstream packs |
 | Pins and I/O standards | 32 port bits in the gate-level netlist each with one pin and one I/O standard; the pin plan checked against the Trellis database for ball, bank, side, pairing, clock pins and the I/O types, termination and VCCIO that each pin's tiles offer; every port found on its pin with its I/O type, termination and bank VCCIO in the routed configuration of all four seeds |
 | Netlist smoke test | the gate-level netlist in Verilator (cell level, Yosys ECP5 simulation cells and the project's DP16KD and MULT18X18D models) answers the harness exactly as the RTL does: 42 records equal, including 16 snapshot words of the composite and of a stage 1 residual, which must be consecutive ADC stimulus samples; netlist model built in 1,466 s, runs 30 s |
 | Four-state run | the gate-level netlist at cell level in Icarus with four-state cell models, 180 us from power-on past the release of capture (101.0 us) and dsp (106.1 us): 17,970 ctrl and 44,842 eth_tx clock edges checked, no control output X or Z; an X forced on IRQ_N, RGMII_TX_CTL and through SPI_MOSI is reported |
