@@ -41,5 +41,11 @@ crossings=$?
 cat "$out/crossings.txt"
 python3 flow/plot_placement.py "$out/placement.csv" "$out/placement.png"
 
-echo "pnr grade $grade seed $seed: nextpnr $route, ecppack $pack, timing $timing, crossings $crossings"
-[ $route -eq 0 ] && [ $pack -eq 0 ] && [ $timing -eq 0 ] && [ $crossings -eq 0 ]
+# ADC CAPTURE BUDGET
+# nextpnr gives no DCO clock-tree delay, so this fails until CAPTURE_CLOCK_TREE gives one as MIN:MAX in ns.
+python3 flow/check_capture_budget.py "$out" ${CAPTURE_CLOCK_TREE:+--clock-tree "$CAPTURE_CLOCK_TREE"} > "$out/capture_budget.txt"
+capture=$?
+cat "$out/capture_budget.txt"
+
+echo "pnr grade $grade seed $seed: nextpnr $route, ecppack $pack, timing $timing, crossings $crossings, capture budget $capture"
+[ $route -eq 0 ] && [ $pack -eq 0 ] && [ $timing -eq 0 ] && [ $crossings -eq 0 ] && [ $capture -eq 0 ]
