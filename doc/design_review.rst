@@ -223,8 +223,11 @@ the 2,048-word remodulator buffer.
      - medium
      - None. The interface states the condition under which its budget
        holds. The clock-tree delay has to come from the ECP5 data sheet or
-       from the DESKEW sweep on the board.
-     - None. Needs a board
+       from the DESKEW sweep on the board. A DELAYF on the DCO ahead of the
+       DCC would cover any clock-tree delay and is proposed, not built.
+     - The capture budget check after every place and route, which fails on
+       every grade 8 and grade 7 seed because nextpnr reports no clock-tree
+       delay. Its self-test is check capture-budget
 
 The latency, the frame and datagram sizes, the payload rate, the gearbox and
 FIFO ratios and the resource totals were recomputed in the same review and
@@ -280,4 +283,5 @@ sections, cover them again at unit level:
 * Rows 17 to 19 come from the timing budgets and the concurrent requests of
   the interface document, worked out from the routed reports and the RTL.
   Row 18 was shown by the arp-reset check and is fixed. No run covers
-  rows 17 and 19.
+  row 17. For row 19 the capture budget check reads every routed report and
+  fails for want of a clock-tree figure.

@@ -218,7 +218,8 @@ is not a tuned value.
      - Assumed
    * - Pad to IDDRX1F data input, difference between lanes
      - 0 ns
-     - Routed, 0.60 ns on every lane and seed
+     - Routed, 0.600 ns on every lane of the four grade 8 and four grade 7
+       seeds
    * - IDDRX1F setup or hold with a primary clock
      - 0.45 ns
      - Assumed, from no ECP5 data sheet that we hold
@@ -233,13 +234,67 @@ is not a tuned value.
      - Remainder
 
 The budget holds when the delay that centres a lane, the clock-tree delay
-less 0.60 ns taken modulo one bit, lies within the DELAYF range. DELAYF
-covers 3.175 ns of the 4.167 ns bit. If the centring delay falls in the
-remaining 0.99 ns, the nearer end of the range leaves the lane up to
-0.50 ns off centre and the margin at 0.10 ns. Where every lane must take the
-same end to keep the FCO's bit order, the lane-to-lane skew adds to the
-offset and the margin can vanish. We have no figure for the clock-tree
-delay, so this case is open (design review, row 19).
+less the 0.60 ns data path taken modulo one bit, lies within the DELAYF
+range. DELAYF covers 3.175 ns of the 4.167 ns bit, so the budget holds for a
+clock-tree delay of 0.60 to 3.775 ns or 4.767 to 7.942 ns. Below 0.60 ns and
+from 3.775 to 4.767 ns the centring delay falls in the remaining 0.99 ns, the
+nearer end of the range leaves the lane up to 0.50 ns off centre and the
+margin at 0.10 ns. Where every lane must take the same end to keep the FCO's
+bit order, the lane-to-lane skew adds to the offset and the margin can
+vanish.
+
+.. list-table:: Capture delays in the routed reports
+   :header-rows: 1
+   :widths: 10 34 20 12 24
+
+   * - Grade
+     - Run
+     - Pad to IDDRX1F data input
+     - Lane spread
+     - DCO clock tree
+   * - 8
+     - Release 1.0, commit 8cce64d, seeds 1 to 4
+     - 0.600 ns on every lane
+     - 0 ns
+     - Not reported, global 1
+   * - 7
+     - Commit 8cce64d routed for grade 7, seeds 1 to 4
+     - 0.600 ns on every lane
+     - 0 ns
+     - Not reported, global 1
+
+nextpnr does not report the clock-tree delay. It times every clock as ideal,
+and ``report.json`` has no net timing for the DCO global
+(``$glbnet$adc_dco$TRELLIS_IO_IN``). It does show that on all eight seeds the
+DCO goes from its pad through a DCC onto global 1 of the primary network, and
+that all five IDDRX1F cells are clocked from that global. No figure can be
+derived from the tools either. The routing graph of nextpnr puts the same
+50 ps on every pip of the global network and no delay on its wires, and the
+Trellis timing database of grades 7 and 8 has no class for the global wires.
+We therefore cannot show on any seed of either grade that the DELAYF range
+covers the centring delay (design review, row 19).
+
+``flow/check_capture_budget.py`` reads the lane delays from a routed report
+and checks the centring delay of every lane against one window of the DELAYF
+range, for a clock-tree delay given as MIN:MAX (``--clock-tree``, or
+``CAPTURE_CLOCK_TREE`` for ``flow/pnr.sh``). Without that figure it fails, so
+every place and route reports the capture budget as failed until a
+characterised figure is available. Its self-test (check capture-budget) runs
+it on copies of the five lane nets of the grade 8 seed 1 report. The copy in
+which adc_data[2] is moved to 2.60 ns must fail, as must a copy without the
+FCO lane and one without net timing.
+
+A delay on the clock side would remove the dependence on the clock tree. A
+DELAYF on the DCO ahead of the DCC, with a setting of its own that the board
+sweep sets together with DESKEW, adds up to 3.175 ns to the clock. Data and
+clock delays then reach 6.35 ns together, more than the 4.167 ns bit, for
+any clock-tree delay, and all lanes keep one window because they share the
+clock. The DCO then reaches the DCC through general routing, which adds
+jitter and a routed delay that the sweep absorbs. A probe of this path (DCO
+pad, DELAYF, fabric, DCCA, global, five IDDRX1F) placed and routed with
+nextpnr for grade 8. Its 120 MHz constraint had to name the DCC output net,
+because the one on the port no longer reaches the clock. The change is not
+built.
 
 The LPF places the six pairs, sets LVDS with DIFFRESISTOR=100 and constrains
 adc_dco to 120 MHz. nextpnr therefore times the capture domain from the

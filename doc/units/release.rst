@@ -47,6 +47,10 @@ delay of every listed crossing, and ``ecppack`` for the bitstream.
 - The release needs the committed seed and at least one other seed met, and all four reported.
 - The step fails if ``flow/pnr.sh`` or the Makefile passes ``--timing-allow-fail``,
   ``--lpf-allow-unconstrained``, ``--ignore-loops`` or ``--ignore-rel-clk`` to nextpnr.
+- ``flow/pnr.sh`` also runs ``flow/check_capture_budget.py`` on each seed into
+  ``capture_budget.txt`` and exits non-zero when it fails, which it does on every seed while no
+  DCO clock-tree delay is known. ``collect_pnr.py`` does not read it, so the release rule does
+  not include the capture budget, which stands as a known issue instead.
 
 Pins
 ----
