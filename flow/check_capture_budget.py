@@ -61,8 +61,6 @@ def check(run, clock_tree):
     if delays:
         spread = max(high for _, high in delays.values()) - min(low for low, _ in delays.values())
         print(f"{'lanes':12s} spread {spread:6.3f} ns")
-
-    if delays:
         print(f"{'adc_dco':12s} reaches every IDDRX1F as {CLOCK_NET}, through a DCC and the primary clock network")
 
     # CLOCK TREE
