@@ -4,6 +4,7 @@ RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv $(ROOT
        $(ROOT)/rtl/demod/demod_block_engine.sv $(ROOT)/rtl/demod/link_demodulator.sv
 MODEL := $(ROOT)/model/src/demodulator.cpp
 SEEDS ?= 1 2 3 4
+GRADE ?= 8
 
 # Synthesis and the fused harness fold selects into the carry chain, as the top-level flow does.
 CELLS := $(shell yosys-config --datdir)/ecp5
@@ -104,13 +105,13 @@ area: synth
 	  END {if (lut == "" || carry == "" || flop == "") {print "area: incomplete statistics" > "/dev/stderr"; exit 1} \
 	  printf "LUT4 %d CCU2C %d DPR16X4 %d logic cells %d FF %d\n", lut, carry, ram, lut + 2 * carry + 4 * ram, flop}' \
 	  $(BUILD)/synth_stat.txt
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --json $(BUILD)/link_demodulator.json \
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --out-of-context --json $(BUILD)/link_demodulator.json \
 	  --pack-only > $(BUILD)/pack.log 2>&1 || { tail -5 $(BUILD)/pack.log; exit 1; }
 	sed -n 's/.*TRELLIS_COMB: *\([0-9]*\)\/.*/packed logic cells \1/p' $(BUILD)/pack.log | grep . || \
 	  { echo "area: no TRELLIS_COMB line in $(BUILD)/pack.log" >&2; exit 1; }
 
 ooc: synth
-	./ooc.sh $(BUILD) $(SEEDS)
+	./ooc.sh $(BUILD) $(GRADE) $(SEEDS)
 
 clean:
 	rm -rf $(BUILD)

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import cmath
 import math
 
@@ -8,12 +9,21 @@ import numpy as np
 CARRIER_DETECTOR = 1024.0
 TIMING_DETECTOR = 482.5
 PHASE_UNIT = 2 * math.pi / 2 ** 32
+SYMBOL_RATE = 10e6
 LAG = 3
+# factors of the stored error into the NCO phase and frequency, and into the instant and period
+CARRIER_GAINS = (8192, 8)
+TIMING_GAINS = (256, 0.5)
+
+# Pilot cross-correlation worst case and the stage suppression, from the specification
+PILOT_CROSS = 24.0 / 64.0
+STAGE_SUPPRESSION_DB = 30.0
+LOCK_SNR_DB = 3.0
 
 
 def carrier_loop(g):
-    kp = CARRIER_DETECTOR * g * 2 ** 13 * PHASE_UNIT
-    ki = CARRIER_DETECTOR * g * 2 ** 3 * PHASE_UNIT
+    kp = CARRIER_DETECTOR * g * CARRIER_GAINS[0] * PHASE_UNIT
+    ki = CARRIER_DETECTOR * g * CARRIER_GAINS[1] * PHASE_UNIT
     # phi(z) (z - 1) = (kp + 3 ki) U + 4 F, F (z - 1) = ki U, U = z^-LAG E
     numerator = np.polyadd(np.polymul([kp + 3 * ki], [1, -1]), [4 * ki])
     denominator = np.polymul([1, -1], [1, -1])
@@ -21,8 +31,8 @@ def carrier_loop(g):
 
 
 def timing_loop(g):
-    kp = TIMING_DETECTOR * g * 2 ** 8 / 2 ** 24
-    ki = TIMING_DETECTOR * g * 0.5 / 2 ** 24
+    kp = TIMING_DETECTOR * g * TIMING_GAINS[0] / 2 ** 24
+    ki = TIMING_DETECTOR * g * TIMING_GAINS[1] / 2 ** 24
     numerator = np.polyadd(np.polymul([kp], [1, -1]), [ki])
     denominator = np.polymul([1, -1], [1, -1])
     return numerator, denominator
@@ -66,14 +76,100 @@ def analyse(numerator, denominator):
     return stable, bandwidth, damping, phase_margin, gain_margin, crossover
 
 
-def main():
+def detector_slope(snr_db):
+    # slope at zero of the hard-decision phase detector in Gaussian noise, against the noiseless one
+    ratio = math.sqrt(10 ** (snr_db / 10))
+
+    def mean_error(x):
+        upper = ratio * (math.cos(x) + math.sin(x))
+        lower = ratio * (math.cos(x) - math.sin(x))
+        return upper * math.erf(lower / math.sqrt(2)) - lower * math.erf(upper / math.sqrt(2))
+
+    step = 1e-4
+    return (mean_error(step) - mean_error(-step)) / (2 * step) / (2 * ratio)
+
+
+def level_range(spread_db):
+    # effective detector gain over the nominal one, lowest and highest
+    interferer = 10 ** (spread_db / 20)
+    low_snr = detector_slope(LOCK_SNR_DB)
+    # a locked link in pass 1 has at most half its power in interference, spread over three links
+    pass1 = PILOT_CROSS * math.sqrt(3 * 10 ** (-LOCK_SNR_DB / 10))
+    # in passes 2 and 3 three links up to the spread above are left after a stage's suppression
+    later = PILOT_CROSS * 3 * interferer * 10 ** (-STAGE_SUPPRESSION_DB / 20)
+    return low_snr, pass1, later
+
+
+def slip_free_step(g, limit_khz=200.0):
+    # largest carrier frequency step that the loop pulls in without its error passing 45 degrees
+    def peak(step_khz):
+        kp = CARRIER_DETECTOR * g * CARRIER_GAINS[0] * PHASE_UNIT
+        ki = CARRIER_DETECTOR * g * CARRIER_GAINS[1] * PHASE_UNIT
+        ramp = 2 * math.pi * step_khz * 1e3 / SYMBOL_RATE
+        phase = frequency = 0.0
+        history = [0.0] * LAG
+        worst = 0.0
+        for symbol in range(40000):
+            error = symbol * ramp - phase
+            worst = max(worst, abs(error))
+            if worst > math.pi / 4:
+                return worst
+            history.append(math.sin(error))
+            used = history.pop(0)
+            phase += 4 * frequency + (kp + 3 * ki) * used
+            frequency += ki * used
+        return worst
+
+    low, high = 0.0, limit_khz
+    while high - low > 0.05:
+        middle = 0.5 * (low + high)
+        low, high = (middle, high) if peak(middle) <= math.pi / 4 else (low, middle)
+    return low, math.degrees(peak(25.0)) if peak(25.0) <= math.pi / 4 else None
+
+
+def print_table(gains):
     print("loop     g     Bn*T      Bn(kHz)  damping  PM(deg)  GM(dB)")
     for name, loop in (("carrier", carrier_loop), ("timing", timing_loop)):
-        for g in (0.71, 1.0, 1.41, 2.0):
+        for g in gains:
             stable, bandwidth, damping, margin, gain, _ = analyse(*loop(g))
+            margin_text = f"{margin:7.1f}" if margin is not None else "    n/a"
+            gain_text = f"{gain:6.1f}" if gain is not None else "   n/a"
             print(f"{name:8s} {g:4.2f}  {bandwidth:.5f}  {bandwidth * 10e3:7.1f}  {damping:7.2f}  "
-                  f"{margin:7.1f}  {gain:6.1f}  {'stable' if stable else 'UNSTABLE'}")
+                  f"{margin_text}  {gain_text}  {'stable' if stable else 'UNSTABLE'}")
+
+
+def main():
+    global LAG, CARRIER_GAINS, TIMING_GAINS
+    parser = argparse.ArgumentParser(description="Demodulator carrier and timing loop design")
+    parser.add_argument("--lag", type=int, default=LAG, help="jobs between an error and the job that reads it")
+    parser.add_argument("--carrier", type=float, nargs=2, default=CARRIER_GAINS, metavar=("P", "I"),
+                        help="factors of the carrier error into the NCO phase and frequency")
+    parser.add_argument("--timing", type=float, nargs=2, default=TIMING_GAINS, metavar=("P", "I"),
+                        help="factors of the timing error into the instant (2^-24 sample) and the period")
+    parser.add_argument("--spread", type=float, help="also check the loops at this level spread in dB")
+    args = parser.parse_args()
+    LAG, CARRIER_GAINS, TIMING_GAINS = args.lag, tuple(args.carrier), tuple(args.timing)
+    print(f"lag {LAG} jobs, carrier gains {CARRIER_GAINS[0]:g} and {CARRIER_GAINS[1]:g}, "
+          f"timing gains {TIMING_GAINS[0]:g} and {TIMING_GAINS[1]:g}")
+    print_table((0.71, 1.0, 1.41, 2.0))
+    if args.spread is None:
+        return 0
+
+    low_snr, pass1, later = level_range(args.spread)
+    lowest = 0.71 * low_snr / (1 + max(pass1, later))
+    highest = 2.0 / (1 - max(pass1, later))
+    print(f"\nlevel spread {args.spread:.0f} dB: detector slope {low_snr:.3f} at {LOCK_SNR_DB:.1f} dB, "
+          f"pilot amplitude error up to {pass1:.3f} in pass 1 and {later:.3f} in passes 2 and 3")
+    print(f"effective g from {lowest:.2f} to {highest:.2f}")
+    print_table((lowest, highest))
+
+    print("\ncarrier frequency step pulled in without passing 45 degrees, noiseless")
+    for g in (0.71, 1.0, 2.0, lowest, highest):
+        step, peak25 = slip_free_step(g)
+        peak_text = f"peak {peak25:.1f} degrees at 25 kHz" if peak25 is not None else "25 kHz slips"
+        print(f"g {g:4.2f}: {step:6.1f} kHz, {peak_text}")
+    return 0
 
 
 if __name__ == "__main__":
-    main()
+    raise SystemExit(main())

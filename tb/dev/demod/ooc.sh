@@ -1,21 +1,24 @@
 #!/bin/sh
 set -eu
 build=$1
-shift
+grade=$2
+shift 2
 json=$build/link_demodulator.json
 test -s "$json" || { echo "ooc: missing netlist $json" >&2; exit 1; }
+routed=$build/grade$grade
+mkdir -p "$routed"
 
 for seed in "$@"; do
-  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107 \
-    --seed "$seed" --json "$json" --report "$build/ooc_seed$seed.json" \
-    > "$build/ooc_seed$seed.log" 2>&1 &
+  nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" --out-of-context --placer static --freq 107 \
+    --seed "$seed" --json "$json" --report "$routed/ooc_seed$seed.json" \
+    > "$routed/ooc_seed$seed.log" 2>&1 &
 done
 wait
 
 status=0
 printf '%-6s %8s %8s %6s %6s %10s\n' seed LUT4 FF EBR MULT Fmax_MHz
 for seed in "$@"; do
-  log=$build/ooc_seed$seed.log
+  log=$routed/ooc_seed$seed.log
   fmax=$(grep -o "Max frequency for clock '[^']*': [0-9.]* MHz" "$log" | tail -1 | sed 's/.*: \([0-9.]*\) MHz/\1/')
   luts=$(sed -n 's/.*TRELLIS_COMB: *\([0-9]*\)\/.*/\1/p' "$log" | tail -1)
   flops=$(sed -n 's/.*TRELLIS_FF: *\([0-9]*\)\/.*/\1/p' "$log" | tail -1)

@@ -5,6 +5,8 @@ RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv $(ROOT
        $(ROOT)/rtl/estimator/estimator.sv
 MODEL := $(ROOT)/model/src/estimator.cpp
 SEEDS := 1 2 3
+GRADE ?= 8
+PNR := $(BUILD)/grade$(GRADE)
 
 .PHONY: all test test-fused model lint synth pnr clean
 
@@ -46,12 +48,13 @@ $(BUILD)/estimator.json: $(RTL)
 	  $(ROOT)/tb/dev/remod/ccu2c_stub.sv --blackboxed-module CCU2C $(RTL) --top estimator; synth_ecp5 -nowidelut -top estimator -json $(BUILD)/estimator.json; stat"
 
 pnr: $(BUILD)/estimator.json
+	mkdir -p $(PNR)
 	for seed in $(SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107 \
-	    --seed $$seed --json $(BUILD)/estimator.json --report $(BUILD)/pnr_$$seed.json \
-	    > $(BUILD)/pnr_$$seed.log 2>&1 & \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --out-of-context --placer static --freq 107 \
+	    --seed $$seed --json $(BUILD)/estimator.json --report $(PNR)/pnr_$$seed.json \
+	    > $(PNR)/pnr_$$seed.log 2>&1 & \
 	done; wait
-	python3 ooc_report.py $(BUILD) $(SEEDS)
+	python3 ooc_report.py $(PNR) $(SEEDS)
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,8 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/host
 SEEDS := 1 2 3 4
+GRADE ?= 8
+PNR := $(BUILD)/grade$(GRADE)
 
 PACKAGES := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/host/register_map_pkg.sv $(ROOT)/rtl/host/host_pkg.sv
 CROSSINGS := $(addprefix $(ROOT)/rtl/common/,cdc_sync.sv cdc_pulse.sv cdc_handshake.sv cdc_event.sv)
@@ -65,14 +67,15 @@ synth: $(BUILD)/host_interface.json
 crossings: $(BUILD)/host_interface.json
 	python3 check_crossings.py $< host_interface
 
-$(BUILD)/pnr_seed%.json: $(BUILD)/host_interface.json clocks.py
-	nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-	  --json $< --pre-pack clocks.py --seed $* --report $@ -l $(BUILD)/pnr_seed$*.log
+$(PNR)/pnr_seed%.json: $(BUILD)/host_interface.json clocks.py
+	mkdir -p $(PNR)
+	nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --out-of-context --placer static \
+	  --json $< --pre-pack clocks.py --seed $* --report $@ -l $(PNR)/pnr_seed$*.log
 
-pnr: $(foreach seed,$(SEEDS),$(BUILD)/pnr_seed$(seed).json)
+pnr: $(foreach seed,$(SEEDS),$(PNR)/pnr_seed$(seed).json)
 
 timing: pnr
-	python3 check_timing.py $(foreach seed,$(SEEDS),$(BUILD)/pnr_seed$(seed).json)
+	python3 check_timing.py $(foreach seed,$(SEEDS),$(PNR)/pnr_seed$(seed).json)
 
 clean:
 	rm -rf $(BUILD)

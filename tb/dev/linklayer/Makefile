@@ -20,8 +20,10 @@ RTL := $(ROOT)/rtl/common/fsic_pkg.sv \
 SIM_PRIMS := ODDRX1F.sv IDDRX1F.sv
 SCENARIOS := basic full slots sync dsp_reset eth_reset eth_reset_twice overflow arp
 SEEDS     ?= 1 2 3 4
+GRADE     ?= 8
+PNR       := $(BUILD)/pnr/grade$(GRADE)
 # Each clock at its rate plus a third
-CLOCKS_deframer        := clk=107
+CLOCKS_deframer        := clk=107 clk_eth_tx=167
 CLOCKS_mac_tx_core     := clk=167
 CLOCKS_descriptor_path := clk_dsp=107 clk_eth_tx=167
 CLOCKS_arp_receiver    := clk=167
@@ -65,15 +67,15 @@ synth: $(BUILD)/synth/deframer.json $(BUILD)/synth/mac_tx_core.json $(BUILD)/syn
 # One core per nextpnr run, so seeds run side by side. The ODDRX1F cells need real pads,
 # so the MAC is timed without its RGMII cells.
 pnr-%: $(BUILD)/synth/%.json
-	mkdir -p $(BUILD)/pnr
+	mkdir -p $(PNR)
 	python3 -c 'import sys; [print(f"ctx.addClock(\"{n}\", {f})") for n, f in (a.split("=") for a in sys.argv[1:])]' \
-	  $(CLOCKS_$*) > $(BUILD)/pnr/$*_clocks.py
+	  $(CLOCKS_$*) > $(PNR)/$*_clocks.py
 	for seed in $(SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static \
-	    --json $< --pre-pack $(BUILD)/pnr/$*_clocks.py --seed $$seed \
-	    --report $(BUILD)/pnr/$*_seed$$seed.json > $(BUILD)/pnr/$*_seed$$seed.log 2>&1 & \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --out-of-context --placer static \
+	    --json $< --pre-pack $(PNR)/$*_clocks.py --seed $$seed \
+	    --report $(PNR)/$*_seed$$seed.json > $(PNR)/$*_seed$$seed.log 2>&1 & \
 	done; wait
-	python3 pnr_summary.py $(BUILD)/pnr $* "$(CLOCKS_$*)" $(SEEDS)
+	python3 pnr_summary.py $(PNR) $* "$(CLOCKS_$*)" $(SEEDS)
 
 pnr: pnr-deframer pnr-mac_tx_core pnr-descriptor_path pnr-arp_receiver
 

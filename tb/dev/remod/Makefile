@@ -11,7 +11,9 @@ BINARY := $(BUILD)/link$(DEV_LINK)/Vremod_dev_top
 
 OOC := $(ROOT)/build/remod/ooc
 SEEDS ?= 1 2 3
-NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107
+GRADE ?= 8
+ROUTED := $(OOC)/grade$(GRADE)
+NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --out-of-context --placer static --freq 107
 
 .PHONY: all test ooc equivalence clean
 
@@ -55,11 +57,14 @@ $(OOC)/residual_subtractor.json: $(SUBTRACTOR_RTL) ccu2c_stub.sv
 
 # nextpnr uses one core, so the seeds run side by side
 ooc: $(OOC)/remodulator.json $(OOC)/residual_subtractor.json
+	mkdir -p $(ROUTED)
 	for seed in $(SEEDS); do \
-	  $(NEXTPNR) --json $(OOC)/remodulator.json --seed $$seed > $(OOC)/remodulator_s$$seed.log 2>&1 & \
-	  $(NEXTPNR) --json $(OOC)/residual_subtractor.json --seed $$seed > $(OOC)/residual_subtractor_s$$seed.log 2>&1 & \
+	  $(NEXTPNR) --json $(OOC)/remodulator.json --seed $$seed --report $(ROUTED)/remodulator_s$$seed.json \
+	    > $(ROUTED)/remodulator_s$$seed.log 2>&1 & \
+	  $(NEXTPNR) --json $(OOC)/residual_subtractor.json --seed $$seed --report $(ROUTED)/residual_subtractor_s$$seed.json \
+	    > $(ROUTED)/residual_subtractor_s$$seed.log 2>&1 & \
 	done; wait
-	python3 ooc_report.py $(foreach seed,$(SEEDS),$(OOC)/remodulator_s$(seed).log $(OOC)/residual_subtractor_s$(seed).log)
+	python3 ooc_report.py $(foreach seed,$(SEEDS),$(ROUTED)/remodulator_s$(seed).log $(ROUTED)/residual_subtractor_s$(seed).log)
 
 # FUSED ADDER EQUIVALENCE
 # Every mode standalone at a few widths, then every parameter set that the two units

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tb/dev/top/run_pnr.sh frontend|top SEED
+# Usage: [GRADE=7] tb/dev/top/run_pnr.sh frontend|top SEED
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
@@ -33,6 +33,7 @@ fi
 [ "$seed" = synth ] && exit 0
 
 # PLACE AND ROUTE
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 --json "$out/$top.json" --lpf "$out/block.lpf" \
-  --placer static --seed "$seed" --report "$out/report_seed$seed.json" -l "$out/nextpnr_seed$seed.log" > /dev/null 2>&1
-grep -E "Max frequency for clock|Hold|ERROR" "$out/nextpnr_seed$seed.log" | tail -8
+grade=${GRADE:-8}
+nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" --json "$out/$top.json" --lpf "$out/block.lpf" \
+  --placer static --seed "$seed" --report "$out/report_grade${grade}_seed$seed.json" -l "$out/nextpnr_grade${grade}_seed$seed.log" > /dev/null 2>&1
+grep -E "Max frequency for clock|Hold|ERROR" "$out/nextpnr_grade${grade}_seed$seed.log" | tail -8
