@@ -79,12 +79,51 @@ def print_nets(report, clock_filter, pattern, count, depth):
         print(f"        {unit_of(driver, depth)} -> {unit_of(sink, depth)}")
 
 
+def split_unit(cell):
+    # the unit is the deepest u_ instance of the name, and the register the rest without the
+    # bit index and the suffixes of the cell mapping
+    parts = cell.split(".")
+    ends = [index for index, part in enumerate(parts[:-1]) if part.startswith("u_") and part != "u_core"]
+    cut = ends[-1] + 1 if ends else min(1, len(parts) - 1)
+    if parts[cut - 1] == "u_link_layer" and cut < len(parts) - 1:
+        cut += 1
+    rest = ".".join(parts[cut:])
+    rest = re.split(r"_(?:TRELLIS_|LUT4_|CCU2C_|DPR16X4)|\$", rest)[0]
+    rest = re.sub(r"(\.\d+)+$", "", re.sub(r"\[\d+\]$", "", rest))
+    return ".".join(parts[:cut]), rest
+
+
+def print_endpoints(report, clock_filter, count):
+    # nextpnr gives the arrival at every register and memory input in the detailed net timings
+    nets = report.get("detailed_net_timings")
+    if nets is None:
+        sys.exit("path_report: no detailed_net_timings section (run nextpnr with --detailed-timing-report)")
+    groups = {}
+    for net in nets:
+        if clock_filter and not re.search(clock_filter, clock_name(net.get("event"))):
+            continue
+        for endpoint in net.get("endpoints", []):
+            if clock_filter and not re.search(clock_filter, clock_name(endpoint.get("event"))):
+                continue
+            arrival = endpoint["delay"][-1]
+            unit, leaf = split_unit(endpoint["cell"])
+            # the same register of every link and pass counts as one group
+            key = (re.sub(r"\[\d+\]", "[*]", unit), leaf)
+            if key not in groups or arrival > groups[key][0]:
+                groups[key] = (arrival, unit, endpoint["cell"], endpoint["port"], net["net"])
+    rows = sorted(groups.items(), key=lambda item: -item[1][0])[:count]
+    for (_, leaf), (arrival, unit, cell, port, net) in rows:
+        print(f"{arrival:6.2f} ns  {unit} {leaf}.{port}  from net {net}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Critical paths and routed net delays of nextpnr reports")
     parser.add_argument("reports", nargs="+")
     parser.add_argument("--clock", help="regular expression on the clock net name")
     parser.add_argument("--nets", type=int, default=0, help="also list the N nets with the longest routed delay")
     parser.add_argument("--match", help="regular expression on the net name for --nets")
+    parser.add_argument("--endpoints", type=int, default=0,
+                        help="also list the N register groups with the latest arrival")
     parser.add_argument("--depth", type=int, default=4, help="instance levels that name a unit")
     args = parser.parse_args()
     for path in args.reports:
@@ -97,6 +136,8 @@ def main():
         print_paths(report, args.clock, args.depth)
         if args.nets:
             print_nets(report, args.clock, args.match, args.nets, args.depth)
+        if args.endpoints:
+            print_endpoints(report, args.clock, args.endpoints)
     return 0
 
 
