@@ -11,8 +11,8 @@ def clock_name(event):
 
 
 def unit_of(cell, depth):
-    parts = [part for part in cell.split(".") if not part.startswith("$")]
-    return ".".join(parts[:depth]) if len(parts) > depth else parts[0]
+    parts = [part for part in cell.split(".") if not part.startswith("$")] or [cell]
+    return ".".join(parts[:depth])
 
 
 def load(path):
