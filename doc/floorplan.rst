@@ -347,11 +347,48 @@ and multiplier sites hold cells.
 Grade 7
 =======
 
-On grade 7 the design is expected to fail at 80 MHz as built. Its
-reorganization (deeper loop pipelines with new gains, a wider
-time-multiplexed datapath, or a split of the 80 MHz work) keeps the sample
-and symbol rates, the latency and the pins. After grade 7 the estimators and
-the remodulator NCOs gain Doppler-rate
+On grade 7 the release 1.0 image routes at 75.83 to 77.48 MHz on dsp and
+120.86 to 137.97 MHz on eth_tx (run record *Grade 7 baseline of release
+1.0*). The register changes that close it are planned in the specification,
+section Grade 7 timing. Two of the worst paths are long because of where
+their logic lands, and the floorplan changes for them as follows.
+
+* The block engine of the pass 3 demodulator of link 2 is the worst dsp
+  path on every seed. Row 22 is full, so the unit's EBRs spill into row 46,
+  and its logic follows them. On seed 3 the path crosses 47 tiles from
+  ``power`` at (83,40) to the division at (97,7), 3.07 ns, and 39 tiles
+  back to ``weight_re`` at (85,36), 2.67 ns. The quotient register of the
+  plan cuts this path in two. If a half stays above 11 ns, each block engine
+  is constrained to a box of 24 x 24 tiles centred on its unit's anchor,
+  which limits each of the two nets to about 1.5 ns (about 24 tiles, from
+  the 23-tile net of 1.67 ns in the eth_tx path of seed 2).
+* The MAC transmit core has no hard block and no anchor, and the placer
+  spreads it from the descriptor FIFO at about (43,2) to ``header_shift``
+  at (99,43) and (48,6). On seed 3 ``start_send`` crosses 30 and 55 tiles
+  (2.07 and 3.29 ns). The MAC transmit core, the ARP record and the read
+  side of the descriptor FIFO are constrained to the region x = 60 to 90,
+  y = 2 to 28, which holds the sequencer's placement on seeds 1, 3 and 4 and
+  lies under the deframer EBRs of row 22.
+
+The regions are made by ``flow/floorplan.py``, the pre-place script that
+binds the hard blocks, from a table of instance prefixes and boxes, with
+nextpnr's ``createRectangularRegion`` and ``constrainCellToRegion``. This is
+not built yet. A region must leave the placer room. The MAC region has 25
+logic rows of 31 tiles (rows 10 and 22 hold hard blocks), about 6,200 logic
+cells, which the MAC transmit core (1,173 cells out of context) shares with
+the pass 3 demodulators of links 1 and 2.
+
+The correction stays at (80, 16). Its composite reaches the pass 1
+demodulators in row 64 and subtractor 1, but the multiplier rows 34 and 58
+are full (50 and 52 of 52), so its four multipliers cannot move nearer.
+One copy of its strobe and index registers per pass 1 link takes the place
+of a move, and the placer is expected to put each copy next to the
+demodulator it feeds, as it did on grade 8 (3.6 ns from the copy of link 0,
+where the shared register took 7.2 ns). The subtractors give each residual its own copy in the same way. No
+planned change adds an EBR or a multiplier, so the binding of every other
+unit stays as in the table above.
+
+After grade 7 the estimators and the remodulator NCOs gain Doppler-rate
 tracking and the image is closed again on grade 7.
 
 Changing the floorplan
