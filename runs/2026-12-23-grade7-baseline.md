@@ -28,7 +28,7 @@ Command: `make pnr-seeds GRADE=7 SEEDS="1 2 3 4"` on a checkout of 8cce64d (flow
 | Loop recurrence: demodulator error normaliser into the error store | `phase_error`, `timing_error` (write data) | 9.86, 9.56, 9.57, 10.10 | 11.07, 11.39, 11.25, 11.17 |
 | Others: descriptor arbiter in dsp | `arbiter.order` | 9.23, 9.10, 9.39, 10.10 | 11.06, 10.65, 11.07, 11.00 |
 | Block RAM write: remodulator symbol buffer | `buffer` write enable, `first` | 9.38, 9.72, 9.64, 10.07 | 10.93, 10.91, 10.43, 11.01 |
-| Multiplier output: demodulator products | `product_i`, `z_i` and others | 9.22, 9.35, 9.29, 9.72 | 10.78, 10.74, 10.28, 10.43 |
+| Multiplier output and others in the demodulators | `product_i`, `z_q`, `assist_near` | 9.22, 9.35, 9.29, 9.72 | 10.78, 10.74, 10.28, 10.43 |
 | Others: correction | `balanced_q` | 8.92, 8.69, 8.71, 8.51 | 10.40, 10.53, 9.92, 10.10 |
 | Others: sample FIFO read side | `read_now` | 8.29, -, 8.59, 7.97 | -, -, 10.49, - |
 
@@ -45,7 +45,7 @@ clk-to-q  0.46  0.46 Source u_core.g_link[2].g_pass[3].u_demodulator.block_engin
 4.09 ns logic, 8.83 ns routing
 ```
 
-The other seeds start at the block accumulator, at (102,6), (104,11) and (103,9), and end at a weight register 29 to 30 rows lower. The track adder arrival grows by about 0.036 ns per carry bit from bit 18 to bit 39 (12.06 to 12.72 ns on seed 3), so its operands arrive at about 11.4 ns. The margin run record traced this group at grade 8 to the shared strobe and index registers of the correction (pass 1) and of the subtractors (passes 2 and 3), through the assist index compare into the adder select.
+The other seeds start at the block accumulator, at (102,6), (104,11) and (103,9), and end at a weight register 27 to 29 rows lower. The track adder arrival grows by about 0.032 ns per carry bit from bit 18 to bit 39 (12.06 to 12.72 ns on seed 3), so its operands arrive at about 11.5 ns. The margin run record traced this group at grade 8 to the shared strobe and index registers of the correction (pass 1) and of the subtractors (passes 2 and 3), through the assist index compare into the adder select.
 
 eth_tx is held by the MAC sequencer on seeds 1 and 3, the decode of `start_send` into the synchronous reset of `header_shift`. Seed 3:
 
