@@ -93,7 +93,7 @@ The worst out-of-context paths on grade 7:
 ## Flow changes with this run
 
 - The out-of-context flows took `--speed 8` as a constant. They now take `GRADE ?= 8` as the top Makefile does (`tb/dev/top/run_pnr.sh` reads `GRADE` from the environment), and each grade's routed results go into a folder of their own, so both grades can stand side by side. The remodulator flow now writes a report as the others do.
-- The deframer's out-of-context run failed on both grades with "unexpected clock clk_eth_tx", because the frame buffer read moved onto the deframer's own eth_tx port after its clock list was written. Its eth_tx target is now 167 MHz like the other eth_tx units.
+- The deframer's out-of-context summary failed with "deframer seed 1: unexpected clock clk_eth_tx in the report" on the grade 7 runs, and gives the same line on the grade 8 reports with the old clock list, because the deframer has its own eth_tx port for the frame buffer read. Its eth_tx target is now 167 MHz like the other eth_tx units.
 - `flow/path_report.py` prints the critical paths of a report and the latest arrival per register group. `tb/dev/demod/loop_design.py` takes the loop lag and gains, and checks a level spread and the carrier pull-in, for the plan.
 
 ## Not checked
