@@ -172,15 +172,43 @@ module adc_capture (
 
   assign aligned = state == LOCKED;
 
-  // SAMPLE OUTPUT
-  always_ff @(posedge clk_capture or posedge rst_capture)
-    if (rst_capture) sample_strobe <= 1'b0;
-    else sample_strobe <= state == LOCKED && phase == 2'd0;
+  // HOLDING STAGE
+  // Every word waits for the next two FCO words before it is written. A slip is declared on the third missed word
+  // in a row, and the two words held then are the other two misses, so all three are dropped and no shifted sample
+  // leaves the capture.
+  localparam int HELD_WORDS = MISS_LIMIT - 1;
+  logic [23:0] word_now;
+  logic [23:0] held_word [HELD_WORDS];
+  logic [HELD_WORDS-1:0] held_valid;
+  logic slip;
+
+  assign word_now = offset ? {word_odd[0], word_odd[1], word_odd[2], word_odd[3]}
+                           : {word_even[0], word_even[1], word_even[2], word_even[3]};
+  assign slip = !frame_seen && missed_words == 2'(MISS_LIMIT - 1);
 
   always_ff @(posedge clk_capture)
     if (phase == 2'd0) begin
-      sample_i <= offset ? {word_odd[0], word_odd[1]} : {word_even[0], word_even[1]};
-      sample_q <= offset ? {word_odd[2], word_odd[3]} : {word_even[2], word_even[3]};
+      held_word[0] <= word_now;
+      for (int word = 1; word < HELD_WORDS; word++) held_word[word] <= held_word[word - 1];
     end
+
+  // SAMPLE OUTPUT
+  always_ff @(posedge clk_capture or posedge rst_capture)
+    if (rst_capture) begin
+      held_valid <= '0;
+      sample_strobe <= 1'b0;
+    end else begin
+      sample_strobe <= 1'b0;
+      if (phase == 2'd0) begin
+        if (state != LOCKED || slip) held_valid <= '0;
+        else begin
+          held_valid <= {held_valid[HELD_WORDS-2:0], 1'b1};
+          sample_strobe <= held_valid[HELD_WORDS-1];
+        end
+      end
+    end
+
+  always_ff @(posedge clk_capture)
+    if (phase == 2'd0) {sample_i, sample_q} <= held_word[HELD_WORDS-1];
 
 endmodule
