@@ -404,7 +404,7 @@ capture reset would stop at the first loss and never show the clock's return.
    1.15 us after the last one, well inside the specification's 10 us.
    PLL_ADC losing lock and a sample FIFO window fault are treated the same
    way, which catches DCO gaps shorter than 1 us (the window fault comes
-   about 350 ns into a gap). A word-alignment loss in capture stops the
+   250 to 275 ns into a gap). A word-alignment loss in capture stops the
    samples and shows as a window fault, so it is handled as a loss too.
 2. Hold. capture, dsp and PLL_ADC are put in reset. Every ctrl register and
    counter keeps its value. CLOCK_LOSSES counts one and the clock-loss

@@ -111,7 +111,7 @@ In RUN the read side checks the level at every read. A level below 3 or above 13
 The window sizes follow from these figures:
 
 - In steady running the read side sees a level of 8 or 9, depending on the cycle in which FILL ends against ``read_slot``. The testbench measured 8 to 9 (table below).
-- A DCO gap stops the writes. The level falls below 3 after six or seven missing samples (150 to 175 ns) and the filter adds four reads (200 ns), so the fault comes 350 to 375 ns into the gap. PLL_ADC lock loss and the 1 us toggle time-out in ctrl cover longer gaps.
+- A DCO gap stops the writes. The level seen falls below 3 six or seven reads after the last write (150 to 175 ns). The fault is set at the fourth read outside the window, three reads (75 ns) later, because the FIFO is read once per sample. The write pointer reaches the read side through two dsp flops (25 ns), so the fault comes 250 to 275 ns into the gap. PLL_ADC lock loss and the 1 us toggle time-out in ctrl cover longer gaps.
 - The FIFO adds 8 samples (200 ns) of latency, constant within one sample.
 
 Correction

@@ -328,15 +328,17 @@ one bad FCO word in five                                verification never compl
 capture reset alone                                     zero fills, index within one sample of the
                                                         ADC, no fault
 dsp reset alone                                         restart without a fault
-600 ns DCO gap                                          window fault 350 to 375 ns into the gap
+16 DCO gaps from 600 ns, in steps of 1.5625 ns          window fault 250 to 275 ns into every gap
+                                                        (253 to 264 ns measured)
 ======================================================= ===========================================
 
-Two cases fail and are listed misses. After a slip the capture stays locked for the three missed
-FCO words that declare it and writes them, so three samples with shifted bits reach the correction
-before the strobes stop. The DCO gap fault comes 254 ns after the last DCO edge, because the four
-reads of the level filter take 100 ns at the sample rate, not 200 ns. A copy of the correction
-with the output rounding constant at 2,047 fails 95 comparisons, and a copy of the capture that
-gives up lock after two missed words fails the two-word case.
+Every case passes. The capture of release 1.0 stayed locked for the three missed FCO words that
+declare a slip and wrote them, so three samples with shifted bits reached the correction, and it
+failed the slip case. The level-window fault came 254 ns into the gap, where the front-end section
+gave 350 to 375 ns. The section was wrong, because it took the four reads of the level filter as
+200 ns where they take 100 ns at the sample rate. A copy of the correction with the output
+rounding constant at 2,047 fails 95 comparisons, and a copy of the capture that gives up lock
+after two missed words fails the two-word case.
 
 Lines excluded
 ~~~~~~~~~~~~~~

@@ -85,6 +85,7 @@ module tb_frontend_unit;
   int inserted_bits = 0;        // idle bit times ahead of the next word, a slip of the lanes
   int bad_frame_words = 0;      // next FCO words sent as 110100
   int bad_frame_every = 0;      // when non-zero, one FCO word in this many is bad
+  real dco_pause_ns = 0.0;      // one DCO gap of this length ahead of the next word
   realtime last_dco_edge = 0;
 
   function automatic logic [11:0] code_i(input int n);
@@ -106,7 +107,10 @@ module tb_frontend_unit;
   initial begin
     #(50.0);
     forever begin
-      if (!dco_running) #(BIT_NS);
+      if (dco_pause_ns > 0.0) begin
+        #(dco_pause_ns);
+        dco_pause_ns = 0.0;
+      end else if (!dco_running) #(BIT_NS);
       else if (inserted_bits > 0) begin
         send_bit('0);
         inserted_bits--;
@@ -285,6 +289,7 @@ module tb_frontend_unit;
 
   // FAULT AND ALIGNMENT WATCH
   int fault_seen_at_ns = -1;
+  int earliest_fault_ns, latest_fault_ns;
   bit alignment_lost = 1'b0;
 
   always @(posedge window_fault) fault_seen_at_ns = int'($realtime - last_dco_edge);
@@ -409,19 +414,27 @@ module tb_frontend_unit;
     wait_dsp(600);
     check(real_codes - mark > 200 && !window_fault, "a dsp reset alone restarts the FIFO without a fault");
 
-    // DCO gap of 600 ns
-    fault_seen_at_ns = -1;
-    pairing_only = 1'b1;
-    dco_running = 1'b0;
-    #(600.0);
-    dco_running = 1'b1;
-    wait_dsp(100);
-    check(fault_seen_at_ns >= 350 - 13 && fault_seen_at_ns <= 375 + 13,
-          $sformatf("window fault 350 to 375 ns into a DCO gap (%0d ns after the last DCO edge)", fault_seen_at_ns));
-    restart(1'b1, 1'b1);
-    wait_aligned(10, "alignment locks after the DCO gap");
-    wait_dsp(400);
-    check(!window_fault && real_codes > 0, "running again after the DCO gap");
+    // DCO gaps of 600 ns
+    // Each gap is 1.5625 ns longer than the one before, so that 16 gaps start at every eighth of a dsp cycle
+    // against the 25 ns that the DCO and dsp clocks take to return to one phase.
+    earliest_fault_ns = 1000;
+    latest_fault_ns = 0;
+    for (int gap = 0; gap < 16; gap++) begin
+      fault_seen_at_ns = -1;
+      pairing_only = 1'b1;
+      dco_pause_ns = 600.0 + 1.5625 * gap;
+      wait (dco_pause_ns == 0.0);
+      wait_dsp(100);
+      check(fault_seen_at_ns >= 250 && fault_seen_at_ns <= 275,
+            $sformatf("window fault 250 to 275 ns into a DCO gap (%0d ns after the last DCO edge)", fault_seen_at_ns));
+      if (fault_seen_at_ns >= 0 && fault_seen_at_ns < earliest_fault_ns) earliest_fault_ns = fault_seen_at_ns;
+      if (fault_seen_at_ns > latest_fault_ns) latest_fault_ns = fault_seen_at_ns;
+      restart(1'b1, 1'b1);
+      wait_aligned(10, "alignment locks after the DCO gap");
+      wait_dsp(400);
+      check(!window_fault && real_codes > 0, "running again after the DCO gap");
+    end
+    $display("window fault %0d to %0d ns into 16 DCO gaps", earliest_fault_ns, latest_fault_ns);
 
     $display("[%0.1f us] %0d real samples, %0d zero fills, %0d corrected, %0d saturated", $realtime / 1000.0,
              real_codes, zero_fills, corrected, saturated_high + saturated_low);
