@@ -180,6 +180,11 @@ Codes are two's complement. Each lane and the FCO have their own DELAYF,
 set by DESKEW and DESKEW_FRAME. Word alignment is taken from the FCO pattern
 after every capture reset.
 
+Three missed FCO words in a row are a word slip. No sample of the missed
+words is passed on, and the slip is handled as a clock loss whose cause is
+the FIFO window (RESET_STATUS.cause_fifo_window, CLOCK_LOSSES and
+FIFO_WINDOW_FAULTS each count one).
+
 Timing budget
 -------------
 

@@ -57,7 +57,11 @@ Each lane keeps seven bits of history. Because a word is six bits, it starts on 
    * - LOCKED
      - three words in a row miss the pattern (to SEARCH)
 
-``sample_strobe`` is high on the cycle after each word boundary, only in LOCKED. ``aligned`` is the LOCKED state. When alignment is lost the strobes stop, the FIFO runs dry and reports a level-window fault, and ctrl restarts capture and dsp as for a lost clock. A slip of one bit is therefore never passed on as shifted data.
+``aligned`` is the LOCKED state. A word is written only after the next two FCO words have been checked. It waits in a two-word holding stage, and ``sample_strobe`` is high on the cycle after the word boundary at which it leaves. The stage is emptied at every word boundary outside LOCKED, so the first word written after a lock is the first word of LOCKED. The holding stage adds two words (50 ns) to the capture latency.
+
+A slip is declared at the third missed FCO word in a row. The two words held at that moment are the other two misses, so all three are dropped. A word is therefore written only if it or one of the next two FCO words matched, and a slip of one bit, which makes every later FCO word miss, is never passed on as shifted data. One or two missed words followed by a good one are written as usual, because an error on the FCO lane alone does not move the data.
+
+After a slip the strobes stop, the FIFO runs dry and reports a level-window fault, and ctrl restarts capture and dsp as for a lost clock (*Clock and reset plan*, section Clock loss). CLOCK_LOSSES and FIFO_WINDOW_FAULTS each count one. The DCO keeps running, so dsp is released about 100 us after the fault, capture aligns on the new word boundary, and the links reacquire from their pilots without a host write.
 
 Sample FIFO
 -----------
@@ -113,6 +117,8 @@ The window sizes follow from these figures:
 - In steady running the read side sees a level of 8 or 9, depending on the cycle in which FILL ends against ``read_slot``. The testbench measured 8 to 9 (table below).
 - A DCO gap stops the writes. The level seen falls below 3 six or seven reads after the last write (150 to 175 ns). The fault is set at the fourth read outside the window, three reads (75 ns) later, because the FIFO is read once per sample. The write pointer reaches the read side through two dsp flops (25 ns), so the fault comes 250 to 275 ns into the gap. PLL_ADC lock loss and the 1 us toggle time-out in ctrl cover longer gaps.
 - The FIFO adds 8 samples (200 ns) of latency, constant within one sample.
+
+The read side keeps reading in RUN after the FIFO is empty. Between the fault and the dsp hold, the correction therefore receives entries written 16 samples earlier. They are real ADC codes and never shifted ones, and the dsp reset that follows discards everything derived from them. The top-level slip run counted 4 such reads.
 
 Correction
 ----------
@@ -275,6 +281,8 @@ Verification
      - window fault or lock loss, then recovery in the ctrl order
    * - DC removal with a 4,800 unit offset
      - mean output within 64 units of zero after 3 ms
+
+The top-level target ``slip`` inserts one bit time on every lane in mid-traffic and checks that no shifted sample reaches the correction and that the links recover without a host write (unit section *System verification*).
 
 The PLL_ADC model keeps a fixed phase to the DCO, so in this testbench the parity did not change at a capture reset even before ``read_slot`` was added. ``tb/dev/top/tb_sample_phase.sv`` tests the FIFO alone for that reason. It runs on an 80 MHz dsp clock and a 120 MHz DCO, and pauses the DCO by 0.53 ns more at each of 24 capture resets in mid-traffic, then resets dsp alone. It requires one strobe parity from the dsp reset on, a strobe every second cycle once the first sample is out, an index one higher at every strobe, zero codes on every strobe with ``centred`` low and none before the first sample, rising real samples with I and Q paired, 200 real samples within the time-out after each restart and no window fault. It is run with ``tb/dev/top/sim_sample_phase.sh``, which takes ``SAMPLE_FIFO`` to run it on another copy of the FIFO.
 

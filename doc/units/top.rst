@@ -91,7 +91,7 @@ Checks run
      - 32 pins pass; bad rows are rejected
    * - front end on its pins, capture 160 MHz, dsp 107 MHz, seeds 1 to 3
      - ``tb/dev/top/run_pnr.sh frontend SEED``
-     - capture 182 to 190 MHz, dsp 129 to 136 MHz
+     - capture 192 to 223 MHz, dsp 131 to 136 MHz, with the capture's holding stage (182 to 190 and 129 to 136 MHz before it)
    * - whole top with port-only stand-ins for the missing units, seed 1
      - ``tb/dev/top/run_pnr.sh top 1``
      - routes, every clock meets its rate

@@ -424,6 +424,41 @@ no clock_lost) and the 18 configuration registers, which must be unchanged.
 The RGMII receive driver changes RXD and RX_CTL 2 ns after every RXC edge, as a PHY with the receive
 clock delay does.
 
+Word slip
+~~~~~~~~~
+
+``slip`` (CI check ``top-slip``) runs ``top_events`` and, at the time of the events above, drives one
+extra bit time with every lane low, so that every later word starts one bit late, on the other DCO
+edge. The DCO itself runs on. Every real code that leaves the FIFO between the slip and the dsp hold is
+sorted into the next driven sample, another driven sample within 64 (a read of the emptied FIFO), or no
+driven sample at all, which is a shifted word. Besides the common event checks, the run requires:
+
+- alignment lost, samples in sequence after the slip, and no shifted sample reaching the correction
+- the loss declared within 1 us, RESET_STATUS.clock_lost with cause_fifo_window as the only cause during
+  the hold, and the counters read during the hold equal to those before
+- dsp held once and released 100 to 200 us after the loss, CLOCK_LOSSES and FIFO_WINDOW_FAULTS 1,
+  clock_loss and clock_recovered set and ``irq_n`` low
+- words on the other DCO edge after the recovery, and 4,000 FIFO codes after it equal to the driven
+  composite from one sample on
+
+``slip_evidence``, which ``evidence`` runs, puts the slip 210 us into ``top_ci`` and ends at 260 us. Of
+two runs side by side, the plain one must pass the shifted-sample check, and one that forces the
+capture's ``slip`` term low, so that it writes the first of the three missed words, must fail it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``slip``
+     - 484 passed, 0 failed, 13 samples in sequence, 4 reads of the emptied FIFO, 0 shifted, loss
+       0.432 us after the slip, dsp released 105.72 us after the loss, link 1 locked again in every pass
+       and 18 datagrams equal to the model, in 314 s after the build
+   * - ``slip_evidence``
+     - plain run passes, forced run caught with 1 shifted sample
+   * - ``slip`` on the capture of release 1.0, built apart outside the repository
+     - 483 passed, 1 failed, 3 shifted samples reach the correction
+
 Domain resets and the first cycle after them
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -401,3 +401,33 @@ $(SIM) $(COVERAGE_SIM): tb_rates.svh
 
 rates: $(BINARY) $(BUILD)/cases/pilot_only/datagrams.txt
 	$(call run_case,pilot_only,$@,+rates)
+
+# WORD SLIP
+# One bit time is inserted on every lane in mid-traffic. The links must reacquire, so the run takes the long case.
+.PHONY: slip slip_evidence
+CI_TARGETS += slip
+
+$(SIM) $(COVERAGE_SIM): tb_slip.svh
+
+slip: $(BINARY) $(BUILD)/cases/top_events/datagrams.txt
+	$(call run_case,top_events,$@,+event=slip)
+
+# The same slip 100 us after the FIFO starts, in two short runs. The capture that is kept from dropping its held
+# words must fail the shifted-sample check, and the plain capture must pass it.
+SLIP_EVIDENCE_DIR := $(BUILD)/evidence_slip
+
+slip_evidence: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
+	rm -rf $(SLIP_EVIDENCE_DIR) && mkdir -p $(SLIP_EVIDENCE_DIR)
+	cd $(SLIP_EVIDENCE_DIR) && $(SIM) $(call case_args,top_ci) > find_start.log && test -s adc_start.txt
+	cd $(SLIP_EVIDENCE_DIR) && echo +adc_start=$$(cat adc_start.txt) +slip_at_us=210 +run_us=260 \
+	  $(call case_args,top_ci) > args.txt
+	cd $(SLIP_EVIDENCE_DIR) && \
+	  { $(SIM) $$(cat args.txt) > plain.log & $(SIM) +slip_pass_shifted $$(cat args.txt) > shifted.log & wait; }
+	cd $(SLIP_EVIDENCE_DIR) && name="no shifted sample reaches the correction"; \
+	  grep "^after the slip" plain.log shifted.log; \
+	  if grep -q "^after the slip" plain.log && ! grep -q "^FAIL .*$$name" plain.log; then echo "plain.log passed: $$name"; \
+	  else echo "plain.log did not pass: $$name"; exit 1; fi; \
+	  if grep -q "^FAIL .*$$name" shifted.log; then echo "shifted.log caught: $$(grep -m1 "^FAIL .*$$name" shifted.log)"; \
+	  else echo "shifted.log NOT caught: $$(tail -1 shifted.log)"; exit 1; fi
+
+evidence: slip_evidence

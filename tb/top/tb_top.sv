@@ -118,6 +118,10 @@ module tb_top;
   real dco_interrupt_ns = 0.0;
   realtime dco_stopped_at = -1, dco_returned_at = -1;
 
+  // Word slip, one bit time with every lane low ahead of the next sample
+  bit slip_request = 0;
+  realtime slip_at = -1;
+
   initial begin
     real bit_ns;
     real elapsed_ms;
@@ -129,6 +133,15 @@ module tb_top;
         dco_stopped_at = $realtime;
         #(dco_interrupt_ns);
         dco_returned_at = $realtime;
+      end
+      if (slip_request) begin
+        slip_request = 0;
+        slip_at = $realtime;
+        $display("[%0.2f us] word slip ahead of driver sample %0d", $realtime / 1000.0, driver_sample);
+        {adc_fco, adc_data} = '0;
+        #(bit_ns / 2.0);
+        adc_dco = ~adc_dco;
+        #(bit_ns / 2.0);
       end
       if (driver_sample - adc_start >= 0 && adc_start >= 0) sample_driven_at.push_back($realtime);
       for (int bit_index = 0; bit_index < 6; bit_index++) begin
@@ -422,7 +435,7 @@ module tb_top;
           fifo_runs++;
           fifo_count = 0;
         end
-        if (fifo_runs == 1 && adc_start >= 0 && !capture_reset_seen && dco_stopped_at < 0) begin
+        if (fifo_runs == 1 && adc_start >= 0 && !capture_reset_seen && dco_stopped_at < 0 && slip_at < 0) begin
           logic [23:0] code;
           code = file_code(fifo_count);
           if ({dut.fifo_q, dut.fifo_i} != code) begin
@@ -751,6 +764,8 @@ module tb_top;
 
         "ctrl_reset", "eth_tx_hold", "eth_rx_cut": access_event();
 
+        "slip": apply_slip();
+
         default: check(0, {"known event ", event_name});
       endcase
       writes_at_event_end = spi_writes;
@@ -990,7 +1005,7 @@ module tb_top;
 
   task automatic check_event_outcome();
     logic [31:0] after[$];
-    bit clock_event = event_name == "dco_stop" || event_name == "dco_gap";
+    bit clock_event = event_name == "dco_stop" || event_name == "dco_gap" || event_name == "slip";
     check(event_time >= 0 && event_end >= 0, $sformatf("event %s applied", event_name));
     check(spi_writes == writes_at_event_end, $sformatf("no host write after the event (%0d)", spi_writes - writes_at_event_end));
 
@@ -1080,6 +1095,8 @@ module tb_top;
         check(capture_resets_after_event == 0 && dsp_holds_after_event == 0 && eth_tx_reset_rise < 0,
               "capture, dsp and eth_tx not reset by eth_rx");
       end
+
+      "slip": check_slip_outcome();
     endcase
     access_event_outcome();
   endtask
@@ -1092,6 +1109,9 @@ module tb_top;
 
   // RATES
   `include "tb_rates.svh"
+
+  // WORD SLIP
+  `include "tb_slip.svh"
 
   // END OF RUN
   initial begin
@@ -1112,6 +1132,7 @@ module tb_top;
   end
 
   task automatic check_run();
+    check_slip_samples();
     if (traffic_event())
       check_traffic_after_event();
     else
@@ -1146,7 +1167,7 @@ module tb_top;
       $display("link %0d: LOCK_LOSSES %0d %0d %0d MISALIGN %0d %0d REMOD_LATE %0d %0d", link, words[4 * link],
                words[4 * link + 1], words[4 * link + 2], words[16 + link], words[20 + link], words[24 + link], words[28 + link]);
     spi_read_words(16'h0130, 2, words);
-    check(words[0] == ((event_name == "dco_stop" || event_name == "dco_gap") ? 32'd1 : 32'd0),
+    check(words[0] == ((event_name == "dco_stop" || event_name == "dco_gap" || event_name == "slip") ? 32'd1 : 32'd0),
           $sformatf("CLOCK_LOSSES %0d", words[0]));
     if (event_name != "") check_event_outcome();
     spi_read(16'h0012, value);
