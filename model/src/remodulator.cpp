@@ -91,7 +91,10 @@ void Remodulator::push_symbol(const SymbolRecord& symbol, bool pilot_only) {
   // STORED VALUE
   uint8_t value_i = 0;
   uint8_t value_q = 0;
-  if (pilot_position) {
+  if (!symbol.locked && !pilot_only) {
+    value_i = 0;  // unlocked pass, pilots included
+    value_q = 0;
+  } else if (pilot_position) {
     const uint64_t word = frame_slot == 0 ? kFrameStartPilot[link_] : kRegularPilot[link_];
     value_i = hard((word >> (2 * (position & 31))) & 1);
     value_q = hard((word >> (2 * (position & 31) + 1)) & 1);

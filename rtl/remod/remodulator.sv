@@ -127,8 +127,13 @@ module remodulator
     return {middle[13:0], middle[14] ^ middle[13]};
   endfunction
 
+  // A decision from a pass that has not locked is stored as zero, pilots included, so the stage
+  // cancels nothing of that slot. Pilot-only mode knows every symbol and ignores the lock.
   always_comb begin
-    if (pilot_position) begin
+    if (!symbol_q.locked && !pilot_only_q) begin
+      value_i = 4'b0000;
+      value_q = 4'b0000;
+    end else if (pilot_position) begin
       value_i = hard(pilot_i);
       value_q = hard(pilot_q);
     end else if (pilot_only_q) begin

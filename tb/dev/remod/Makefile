@@ -31,6 +31,7 @@ test: $(BINARY)
 	$(BINARY) --test suppression
 	$(BINARY) --test buffer
 	$(BINARY) --test edge
+	$(BINARY) --test lock
 	@if $(BINARY) --test minus8 > $(BUILD)/minus8_link$(DEV_LINK).log 2>&1; then \
 	  cat $(BUILD)/minus8_link$(DEV_LINK).log; echo "FAIL minus8"; exit 1; \
 	elif grep -q "Assertion failed.*soft value -8 at tag" $(BUILD)/minus8_link$(DEV_LINK).log; then \

@@ -75,6 +75,7 @@ void drive_remodulator(Vremod_dev_top& top, const Stimulus& in) {
   top.symbol_frame_slot = in.s.frame_slot & 0xF;
   top.symbol_soft_i = static_cast<uint8_t>(in.s.soft_i) & 0xF;
   top.symbol_soft_q = static_cast<uint8_t>(in.s.soft_q) & 0xF;
+  top.symbol_locked = in.s.locked;
   top.param_strobe = in.param;
   top.param_enable = in.p.enable;
   top.param_index = in.p.index;
@@ -215,6 +216,7 @@ fsic::SymbolRecord make_symbol(long number, std::mt19937& random, bool hard) {
   s.tag = static_cast<uint16_t>(kStartTag + number);
   s.frame_slot = static_cast<uint8_t>(((s.tag >> 9) - (kStartTag >> 9)) % kSlotsPerFrame);
   s.pilot = (s.tag & 0x1FF) < 32;
+  s.locked = true;
   if (hard) {
     s.soft_i = (random() & 1) ? 7 : -7;
     s.soft_q = (random() & 1) ? 7 : -7;
@@ -278,7 +280,8 @@ std::vector<Stimulus> bit_exact_timeline() {
 
   // SYMBOLS
   // A gap of 40 tags, a stall of 1,000 cycles with catch-up at twice the rate, hard codes in
-  // every third slot, and pilot-only mode over 2,000 symbols.
+  // every third slot, slots 2 and 10 unlocked, and pilot-only mode over 2,000 symbols, which
+  // covers slot 10.
   for (long j = 0; 8 * j + 3 < static_cast<long>(timeline.size()); ++j) {
     if (j >= 1500 && j < 1540) continue;
     long when = 8 * j + 3;
@@ -287,6 +290,7 @@ std::vector<Stimulus> bit_exact_timeline() {
     const bool hard = ((j / 512) % 3) == 1;
     timeline[when].symbol = true;
     timeline[when].s = make_symbol(j, random, hard);
+    timeline[when].s.locked = j / 512 != 2 && j / 512 != 10;
     timeline[when].pilot_only = j >= 4000 && j < 6000;
   }
   for (std::size_t t = 1; t < timeline.size(); ++t) {
@@ -631,6 +635,7 @@ fsic::SymbolRecord buffer_symbol(long number, std::mt19937& random) {
   s.tag = static_cast<uint16_t>(number);
   s.frame_slot = static_cast<uint8_t>((number >> 9) % kSlotsPerFrame);
   s.pilot = (number & 0x1FF) < 32;
+  s.locked = true;
   s.soft_i = static_cast<int8_t>(static_cast<int>(random() % 15) - 7);
   s.soft_q = static_cast<int8_t>(static_cast<int>(random() % 15) - 7);
   return s;
@@ -772,8 +777,37 @@ std::vector<Stimulus> edge_timeline(long lead, int phase) {
   return timeline;
 }
 
+// LOCK
+// Four slots: locked, unlocked, locked, and unlocked in pilot-only mode. An answer whose window
+// lies wholly in the unlocked slot must be zero and on time, the others must carry the link.
+constexpr int kLockSlots = 4;
+
+std::vector<Stimulus> lock_timeline() {
+  std::mt19937 random(13);
+  const long symbols = kLockSlots * fsic::kSlotSymbols + 64;
+  const long requests = 4 * symbols;
+  std::vector<Stimulus> timeline(40 + 2 * requests + 200);
+  for (long j = 0; j < symbols; ++j) {
+    const long slot = j / fsic::kSlotSymbols;
+    Stimulus& cycle = timeline[8 * j + 3];
+    cycle.symbol = true;
+    cycle.s = make_symbol(j, random, false);
+    cycle.s.locked = slot % 2 == 0 || slot >= kLockSlots;
+    cycle.pilot_only = slot == 3;
+  }
+  for (std::size_t t = 1; t < timeline.size(); ++t)
+    if (!timeline[t].symbol) timeline[t].pilot_only = timeline[t - 1].pilot_only;
+  for (long k = 0; k < requests; ++k) {
+    timeline[40 + 2 * k].request = true;
+    timeline[40 + 2 * k].index = static_cast<uint16_t>(kFirstIndex + k);
+  }
+  put_param(timeline, 5, make_param(kFirstIndex, 0, kFirstIndex + kLeadSamples + 0.5, 0x12345678, 1321528, 0, 1800,
+                                    -700, true));
+  return timeline;
+}
+
 int usage() {
-  std::printf("usage: remod_dev --test bitexact|subtractor|suppression|buffer|edge|minus8\n");
+  std::printf("usage: remod_dev --test bitexact|subtractor|suppression|buffer|edge|lock|minus8\n");
   return 2;
 }
 
@@ -872,6 +906,32 @@ int main(int argc, char** argv) {
                 clean_runs, failed);
     const bool pass = failed == 0 && late_runs > 0 && clean_runs > 0;
     std::printf("%s edge\n", pass ? "PASS" : "FAIL");
+    return pass ? 0 : 1;
+  }
+
+  if (test == "lock") {
+    const RemodResult r = run_remodulator(lock_timeline(), true);
+    std::array<long, kLockSlots> answers{}, nonzero{}, late{};
+    for (std::size_t n = 0; n < r.rtl.size(); ++n) {
+      const long centre = static_cast<long>(std::floor((static_cast<double>(n) - kLeadSamples - 0.5) / 4.0));
+      const long first = (centre - 9) / fsic::kSlotSymbols;
+      if (centre < 9 || first != (centre + 9) / fsic::kSlotSymbols || first >= kLockSlots) continue;
+      ++answers[first];
+      nonzero[first] += r.rtl[n].second != Complex(0, 0);
+      late[first] += r.rtl_late[n];
+    }
+    const char* names[kLockSlots] = {"locked", "unlocked", "locked", "unlocked, pilot-only"};
+    bool pass = r.mismatches == 0;
+    for (int slot = 0; slot < kLockSlots; ++slot) {
+      const bool zero = slot == 1;
+      const bool ok = answers[slot] > 1500 && late[slot] == 0 &&
+                      (zero ? nonzero[slot] == 0 : nonzero[slot] > answers[slot] * 9 / 10);
+      pass = pass && ok;
+      std::printf("slot %d (%s): %ld answers, %ld not zero, %ld late %s\n", slot, names[slot], answers[slot],
+                  nonzero[slot], late[slot], ok ? "ok" : "MISS");
+    }
+    std::printf("lock: %ld samples compared, %ld mismatches with the model\n", r.compared, r.mismatches);
+    std::printf("%s lock\n", pass ? "PASS" : "FAIL");
     return pass ? 0 : 1;
   }
 

@@ -13,6 +13,7 @@ module remod_dev_top
   input  logic [3:0]  symbol_frame_slot,
   input  logic [3:0]  symbol_soft_i,
   input  logic [3:0]  symbol_soft_q,
+  input  logic        symbol_locked,
   input  logic        param_strobe,
   input  logic        param_enable,
   input  logic [15:0] param_index,
@@ -65,7 +66,7 @@ module remod_dev_top
 
   assign symbols = '{strobe: symbol_strobe, tag: symbol_tag, frame_slot: symbol_frame_slot,
                      pilot: symbol_tag[8:0] < 9'd32, soft_i: symbol_soft_i, soft_q: symbol_soft_q,
-                     hard_i: symbol_soft_i[3], hard_q: symbol_soft_q[3], locked: 1'b1};
+                     hard_i: symbol_soft_i[3], hard_q: symbol_soft_q[3], locked: symbol_locked};
   assign param = '{strobe: param_strobe, enable: param_enable, index: param_index, tag: param_tag,
                    frame_slot: param_frame_slot, delay_int: param_delay_int, delay_frac: param_delay_frac,
                    phase: param_phase, freq: param_freq, rate: param_rate, gain_i: param_gain_i,

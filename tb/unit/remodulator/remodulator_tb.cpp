@@ -177,6 +177,7 @@ class Reference {
         entry.q = record.soft_q == -8 ? -7 : record.soft_q;
       }
     }
+    if (!record.locked && !pilot_only) entry.i = entry.q = 0;
     buffer_[record.tag % kBufferWords] = entry;
     if (!have_first_) {
       have_first_ = true;
@@ -314,6 +315,7 @@ class Generator {
   int lead = 70;
   int late_offset = kSymbolVisible;
   bool pilot_only = false;
+  bool locked = true;
   bool enable = true;
   bool isolated = false;
   bool compare_reference = true;
@@ -390,7 +392,7 @@ class Generator {
     symbol.soft_q = static_cast<int8_t>(value_q);
     symbol.hard_i = value_i < 0;
     symbol.hard_q = value_q < 0;
-    symbol.locked = true;
+    symbol.locked = locked;
     return symbol;
   }
 
@@ -620,6 +622,8 @@ class Bench {
       std::snprintf(text, sizeof text, "rtl %d %d, specification %d %d, all present %d", value_i, value_q, want.i,
                     want.q, want.present);
       tally.expect("late_event low only when complete", want.present, c, text + where);
+      if (want.present && expected.cycle.segment == "unlocked decisions" && want.nonzero == 0)
+        tally.expect("unlocked decisions answer zero", value_i == 0 && value_q == 0, c, text + where);
       if (want.present) {
         tally.expect(expected.cycle.pilot_only ? "pilot-only symbols" : "specified arithmetic",
                      value_i == want.i && value_q == want.q, c, text + where);
@@ -712,6 +716,15 @@ void build(Generator& g) {
   g.pilot_only = true;
   g.requests(4 * 512 * 4);
   g.pilot_only = false;
+
+  g.segment = "unlocked decisions";
+  g.locked = false;
+  g.requests(4 * 512 * 2);
+  g.segment = "unlocked, pilot-only";
+  g.pilot_only = true;
+  g.requests(4 * 512 * 2);
+  g.pilot_only = false;
+  g.locked = true;
 
   g.segment = "rate and large gain";
   {
