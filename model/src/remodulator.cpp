@@ -91,10 +91,7 @@ void Remodulator::push_symbol(const SymbolRecord& symbol, bool pilot_only) {
   // STORED VALUE
   uint8_t value_i = 0;
   uint8_t value_q = 0;
-  if (!symbol.locked && !pilot_only) {
-    value_i = 0;  // unlocked pass, pilots included
-    value_q = 0;
-  } else if (pilot_position) {
+  if (pilot_position) {
     const uint64_t word = frame_slot == 0 ? kFrameStartPilot[link_] : kRegularPilot[link_];
     value_i = hard((word >> (2 * (position & 31))) & 1);
     value_q = hard((word >> (2 * (position & 31) + 1)) & 1);
@@ -102,6 +99,9 @@ void Remodulator::push_symbol(const SymbolRecord& symbol, bool pilot_only) {
     const bool known = seeded_;  // already includes this frame start
     value_i = known ? hard(line_i) : 0;
     value_q = known ? hard(line_q) : 0;
+  } else if (!symbol.locked) {
+    value_i = 0;  // decision of an unlocked pass
+    value_q = 0;
   } else {
     value_i = sign_magnitude(symbol.soft_i);
     value_q = sign_magnitude(symbol.soft_q);

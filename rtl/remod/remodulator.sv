@@ -127,18 +127,18 @@ module remodulator
     return {middle[13:0], middle[14] ^ middle[13]};
   endfunction
 
-  // A decision from a pass that has not locked is stored as zero, pilots included, so the stage
-  // cancels nothing of that slot. Pilot-only mode knows every symbol and ignores the lock.
+  // A data decision from a pass that has not locked is stored as zero, so the stage never
+  // cancels a link with it. Known symbols do not depend on the lock.
   always_comb begin
-    if (!symbol_q.locked && !pilot_only_q) begin
-      value_i = 4'b0000;
-      value_q = 4'b0000;
-    end else if (pilot_position) begin
+    if (pilot_position) begin
       value_i = hard(pilot_i);
       value_q = hard(pilot_q);
     end else if (pilot_only_q) begin
       value_i = (seeded || frame_start) ? hard(line_i) : 4'b0000;
       value_q = (seeded || frame_start) ? hard(line_q) : 4'b0000;
+    end else if (!symbol_q.locked) begin
+      value_i = 4'b0000;
+      value_q = 4'b0000;
     end else begin
       value_i = sign_magnitude(symbol_q.soft_i);
       value_q = sign_magnitude(symbol_q.soft_q);

@@ -932,6 +932,11 @@ module tb_top;
             check(taps_open && data > 0, $sformatf("stage %0d remodulates link %0d from its data decisions: %0d records",
                                                    pass + 1, link, data));
         end
+
+        // A pass that never locked gives its stage no data decision to cancel, outside pilot-only mode
+        if (pass < STAGES && pilot_only == 0 && acquired_at[link] >= 0 && locked_at[link][pass] < 0)
+          check(taps_open && data == 0, $sformatf("stage %0d remodulates no data decision of link %0d, never locked in pass %0d: %0d records",
+                                                  pass + 1, link, pass + 1, data));
       end
     end
   endtask

@@ -779,7 +779,8 @@ std::vector<Stimulus> edge_timeline(long lead, int phase) {
 
 // LOCK
 // Four slots: locked, unlocked, locked, and unlocked in pilot-only mode. An answer whose window
-// lies wholly in the unlocked slot must be zero and on time, the others must carry the link.
+// lies wholly in the data of the unlocked slot must be zero and on time, the others must carry
+// the link.
 constexpr int kLockSlots = 4;
 
 std::vector<Stimulus> lock_timeline() {
@@ -910,25 +911,36 @@ int main(int argc, char** argv) {
   }
 
   if (test == "lock") {
+    // Windows wholly inside the data of one slot, and windows wholly inside the pilot block of the
+    // unlocked slot, whose known pilots are still remodulated
+    constexpr int kGroups = kLockSlots + 1;
     const RemodResult r = run_remodulator(lock_timeline(), true);
-    std::array<long, kLockSlots> answers{}, nonzero{}, late{};
+    std::array<long, kGroups> answers{}, nonzero{}, late{};
     for (std::size_t n = 0; n < r.rtl.size(); ++n) {
       const long centre = static_cast<long>(std::floor((static_cast<double>(n) - kLeadSamples - 0.5) / 4.0));
-      const long first = (centre - 9) / fsic::kSlotSymbols;
-      if (centre < 9 || first != (centre + 9) / fsic::kSlotSymbols || first >= kLockSlots) continue;
-      ++answers[first];
-      nonzero[first] += r.rtl[n].second != Complex(0, 0);
-      late[first] += r.rtl_late[n];
+      if (centre < 9) continue;
+      const long slot = (centre - 9) / fsic::kSlotSymbols;
+      const long first = (centre - 9) % fsic::kSlotSymbols;
+      const long last = first + 18;
+      int group = -1;
+      if (slot < kLockSlots && first >= 32 && last < fsic::kSlotSymbols) group = static_cast<int>(slot);
+      if (slot == 1 && last < 32) group = kLockSlots;
+      if (group < 0) continue;
+      ++answers[group];
+      nonzero[group] += r.rtl[n].second != Complex(0, 0);
+      late[group] += r.rtl_late[n];
     }
-    const char* names[kLockSlots] = {"locked", "unlocked", "locked", "unlocked, pilot-only"};
+    const char* names[kGroups] = {"locked data", "unlocked data", "locked data", "unlocked data, pilot-only",
+                                  "unlocked pilots"};
     bool pass = r.mismatches == 0;
-    for (int slot = 0; slot < kLockSlots; ++slot) {
-      const bool zero = slot == 1;
-      const bool ok = answers[slot] > 1500 && late[slot] == 0 &&
-                      (zero ? nonzero[slot] == 0 : nonzero[slot] > answers[slot] * 9 / 10);
+    for (int group = 0; group < kGroups; ++group) {
+      const bool zero = group == 1;
+      const long least = group == kLockSlots ? 40 : 1500;
+      const bool ok = answers[group] >= least && late[group] == 0 &&
+                      (zero ? nonzero[group] == 0 : nonzero[group] > answers[group] * 9 / 10);
       pass = pass && ok;
-      std::printf("slot %d (%s): %ld answers, %ld not zero, %ld late %s\n", slot, names[slot], answers[slot],
-                  nonzero[slot], late[slot], ok ? "ok" : "MISS");
+      std::printf("%-26s %ld answers, %ld not zero, %ld late %s\n", names[group], answers[group], nonzero[group],
+                  late[group], ok ? "ok" : "MISS");
     }
     std::printf("lock: %ld samples compared, %ld mismatches with the model\n", r.compared, r.mismatches);
     std::printf("%s lock\n", pass ? "PASS" : "FAIL");

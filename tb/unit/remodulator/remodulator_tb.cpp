@@ -177,7 +177,7 @@ class Reference {
         entry.q = record.soft_q == -8 ? -7 : record.soft_q;
       }
     }
-    if (!record.locked && !pilot_only) entry.i = entry.q = 0;
+    if (!record.locked && !pilot_only && !pilot_position) entry.i = entry.q = 0;
     buffer_[record.tag % kBufferWords] = entry;
     if (!have_first_) {
       have_first_ = true;
