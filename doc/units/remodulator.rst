@@ -62,8 +62,16 @@ Every symbol record is written to a 2,048-entry buffer at address ``tag[10:0]``,
   2k + 1 the Q bit of pilot symbol k = ``tag[4:0]``.
 * At a data position in pilot-only mode the regenerated pilot-only symbol is stored as a hard
   symbol (rule below).
+* At a data position of a record with ``locked`` low, outside pilot-only mode, zero is stored.
 * At a data position otherwise ``soft_i`` and ``soft_q`` are stored. A soft value of -8 is
   stored as -7, and a simulation assertion reports it, because -8 is never produced upstream.
+
+A decision of an unlocked pass is stored as zero rather than left missing, so it gives no
+``late_event``. The demodulator marks a whole slot locked or unlocked, and the stored value is
+fixed when the record arrives, so the stage stops or starts cancelling the link's data at the slot
+boundary in tag order. The known pilots of an unlocked slot are still stored. They cost nothing
+in decisions, and in the data case they keep the weaker link's pass-3 lock (run record
+*Remodulation from locked passes only*).
 
 Pilot-only data has every data bit of the frame at zero before scrambling (header, payload and
 CRC included), so the line bits of a data symbol are the scrambler output. The remodulator runs
@@ -257,7 +265,7 @@ reference link. The commands are ``make -C tb/dev/remod test`` and, per link,
 ``make -C tb/dev/remod DEV_LINK=<0..3> test``.
 
 * ``bitexact`` covers 29,876 requests with random soft values, hard codes in every third slot,
-  pilot positions with frame-start and regular sequences, 2,000 symbols in pilot-only mode, a
+  slots 2 and 10 unlocked (slot 10 in pilot-only mode), pilot positions with frame-start and regular sequences, 2,000 symbols in pilot-only mode, a
   gap of 40 tags, a 1,000-cycle stall of the symbol stream, ``enable`` low for 200 requests, a
   pause and a jump back of 300 in the request index, a record with new delay, phase, frequency,
   rate and gain at index 6000, a record with ``enable`` low, a delay jump of -37 samples, two
@@ -290,6 +298,12 @@ reference link. The commands are ``make -C tb/dev/remod test`` and, per link,
   the window, which then refetches only its newest word near the edge. The test passes when
   every run matches the model, and some runs end with late answers and some without, so the edge
   is crossed. The 40 runs all match, with 22 late and 18 clean.
+* ``lock`` sends four slots (locked, unlocked, locked, and unlocked in pilot-only mode) and
+  requires every answer whose window lies in the data of the unlocked slot to be zero and on
+  time, every answer in the data of the other three and in the pilot block of the unlocked slot
+  to be non-zero, and every answer to equal the model. On the RTL before the lock was used,
+  1,848 answers of the unlocked data were not zero. With the pilots of the unlocked slot zeroed
+  as well, its 56 pilot answers were zero. Both runs also failed ``bitexact``.
 * ``minus8`` drives a soft value of -8 and passes only if the simulation stops on the assertion.
 
 ===================================================== ======== ======== ======== ========

@@ -97,6 +97,7 @@ latency                             one answer exactly 24 cycles after every req
 bitexact                            every answer and ``late_event`` against ``fsic::Remodulator``
 specified arithmetic                answer equals the specification reference
 pilot-only symbols                  the same in pilot-only mode, with garbage soft values
+unlocked decisions answer zero      a window of data decisions with ``locked`` low gives zero
 record applies from its index       the reference on requests that activate a record
 hard symbol gives pulse times gain  an isolated +/-7 symbol gives G e^(j phi) p(d) (1 + j) within
                                     3.2 + 2.02e-3 abs(G) sqrt(2)
@@ -121,6 +122,10 @@ arrive together in the first cycle. The symbol falls in the 2,048-cycle buffer c
 model nor the reference takes it, nor any symbol in that clear. Seven more resets follow with no
 symbol written, and a record then puts the window on words written before them. With the 3-bit
 buffer life of the earlier RTL that segment failed 143 of its 200 answers.
+
+Two segments of 2,048 requests send decisions with ``locked`` low, the second in pilot-only mode.
+On the RTL that ignored the lock, ``unlocked decisions answer zero`` failed all 3,566 of its
+answers, and ``bitexact``, ``specified arithmetic`` and ``pilot-only symbols`` failed with it.
 
 Link demodulator
 ----------------

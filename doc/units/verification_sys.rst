@@ -176,6 +176,11 @@ passes 2 and 3 (0x6070), and ``reference`` names link 0 in every pass (0x0007), 
 section Cancellation with data derives. ``+lock_status_every_us`` reads LOCK_STATUS over SPI at that
 period and prints it.
 
+Outside pilot-only mode the run also fails when a stage has records made from data decisions of an
+acquired link whose demodulator in the stage's pass never locked. In ``data_links`` this is stage 1
+of link 3, which gave 77,253 such records before the remodulator took the decision's lock into
+account, and in ``reference`` both stages of link 1.
+
 ``data_links`` and ``reference`` write the RTL's decisions to ``decision_taps.txt`` and the
 remodulated records to ``remodulated_taps.txt``. ``fsic_receiver --taps remodulated_taps.txt
 --decisions decision_taps.txt`` measures the SER of every link and pass and the suppression of every
