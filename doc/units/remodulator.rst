@@ -503,6 +503,11 @@ Buffer        COMB  FF    EBR Fmax, seeds 1 / 2 / 3 (MHz)
 
 Eight units take 8 more EBRs, and the image then uses 204 of the device's 208.
 
+Storing zero for a data decision of an unlocked pass costs 4 logic cells and one flip-flop (1,254
+COMB, 2,251 FF, 143.51 and 132.89 MHz on seeds 1 and 2), which puts the unit 4 cells over its fit
+budget. Clearing the soft value in the input register instead costs 1 cell and was not adopted
+(run record *Remodulation from locked passes only*).
+
 The out-of-context results of both units are in the Implementation results table of the
 residual subtractor note. The multiplier operand and product registers (about 250 flip-flops)
 could move into the MULT18X18D registers, which Yosys does not infer for ECP5. That saves
