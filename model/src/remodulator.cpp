@@ -99,6 +99,9 @@ void Remodulator::push_symbol(const SymbolRecord& symbol, bool pilot_only) {
     const bool known = seeded_;  // already includes this frame start
     value_i = known ? hard(line_i) : 0;
     value_q = known ? hard(line_q) : 0;
+  } else if (!symbol.locked) {
+    value_i = 0;  // decision of an unlocked pass
+    value_q = 0;
   } else {
     value_i = sign_magnitude(symbol.soft_i);
     value_q = sign_magnitude(symbol.soft_q);
