@@ -9,7 +9,10 @@ with the fix that went into the design and the test or run that must show
 the fix. Row 11 comes from a second review of the reset and clock-loss
 rules, and rows 12 to 16 from a review of the snapshot, the MDIO master, the
 synchronized view of the dsp reset in ctrl, the registered dsp hold legs and
-the 2,048-word remodulator buffer.
+the 2,048-word remodulator buffer. Rows 20 to 33 come from a review of the
+grade 7 timing plan (specification, section Grade 7 timing, and *Floorplan*,
+section Grade 7), which worked loop, buffer, crossing, resource, pin and path
+cases through the plan and the requirements alone, before any RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -228,6 +231,161 @@ the 2,048-word remodulator buffer.
      - The capture budget check after every place and route, which fails on
        every grade 8 and grade 7 seed because nextpnr reports no clock-tree
        delay. Its self-test is check capture-budget
+   * - 20
+     - Grade 7 plan, carrier pull-in. The plan's 30.6 degrees for a 25 kHz
+       step holds only at a detector gain g of 2. At g = 0.71 the 45 degree
+       limit is 15.3 kHz and a 25 kHz step peaks at 87 degrees and slips. At g
+       = 0.21, the lower end at 20 dB of level spread, the limit is 6.3 kHz at
+       lag 3 and 4.5 kHz at lag 4 with gains 6144 and 4. The plan does not
+       bound the step the loop sees after the assist record.
+     - medium
+     - Open. The plan must give the estimator's worst assist frequency error
+       and record-to-record step and show them below the limit at g = 0.21,
+       and drop the carrier lag 4 branch, which its own cycle count does not
+       need.
+     - ``loop_design.py`` with a frequency step at g = 0.21, 0.71, 2 and 3.70,
+       a model run at 20 dB spread with the worst assist error on the weakest
+       link, and a testbench case with a frequency step. Not yet written
+   * - 21
+     - Grade 7 plan, margin rule. The rule of 25 dB and 65 degrees covers g =
+       0.71 to 2, but 20 dB of spread gives g = 0.21 to 3.70. Over that range
+       the carrier loop keeps 43.0 degrees and 19.8 dB at lag 3 and the timing
+       loop 46.7 degrees and 22.1 dB at lag 4. The plan shows only that these
+       are stable.
+     - medium
+     - Open. Either the rule is stated over g = 0.21 to 3.70 with its limits
+       and reason, or a gain normalisation keeps g within 0.71 to 2.
+     - ``loop_design.py --spread 20`` over g = 0.21 to 3.70 for every
+       candidate, in the loop table. Not yet run
+   * - 22
+     - Grade 7 plan, pass 1 below lock. At 20 dB of spread the weakest link's
+       pilot amplitude is off by 11.25, so g = 0.025 and the carrier loop
+       keeps 15.7 degrees of phase margin. The g range of the plan assumes a
+       locked link.
+     - low
+     - Open. The plan must say what the pass 1 loops of a link below lock do,
+       for example hold their integrators until the block SNR reaches 3 dB.
+     - Model run with links at 0, -20, -20 and -20 dB. Not yet run
+   * - 23
+     - Grade 7 plan, estimator compare flags. The cut path ends at
+       ``frame_slot``, ``acquired``, ``mode`` and ``record_enable``, which are
+       written from compare results. Registered flags delay every conditional
+       write by one cycle, but the plan adds a delay slot only to branches,
+       and the 1.67 ns fan-out net stays after the new register, so the
+       expected 10.9 ns is unfounded.
+     - medium
+     - Open. The rule for conditional writes is defined with the branches, the
+       model and the program assembler change with it, and the compare-to-flag
+       arrival is quoted. If the fan-out net limits, the flag register is
+       duplicated per destination group.
+     - Estimator unit testbench with a compare followed by a conditional write
+       and a branch in each of the next two slots, bit-exact against the
+       model, and an out-of-context estimator run. Not yet written
+   * - 24
+     - Grade 7 plan, assist record slack. The demodulator would need the
+       record two cycles before the strobe instead of one, while the
+       estimator's programs get longer. Only the stage 2 slack is argued, and
+       the stage 1 slack at D1 = 2,352 samples is not given.
+     - medium
+     - Open. The plan gives both slacks in cycles with the longest new
+       program. Under one cycle of slack the demodulator takes the record with
+       a ready flag.
+     - The ``collide`` harness and a testbench case with D1 = D2 = 2,352
+       samples, the longest program and three 6-cycle jobs in a row. Not yet
+       written
+   * - 25
+     - Grade 7 plan, MAC region. The region x = 60 to 90 takes the descriptor
+       FIFO's read side, but its EBR stays near (43,2), so the read address
+       and data nets cross at least 17 tiles (about 1.2 ns) and the gray-
+       pointer crossing grows by as much. The crossing and its bound are not
+       listed, and the read side is not a sub-instance of its own.
+     - medium
+     - Open. The region is extended to x = 43 or the read pointer and
+       synchronizers are placed next to the EBR, the crossing is listed with
+       its routed bound, and the FIFO is split into write and read sub-
+       instances if the region keeps the read side.
+     - Routed crossing report of the descriptor FIFO on four seeds and an
+       eth_tx report of the EBR read paths. Not yet run
+   * - 26
+     - Grade 7 plan, out-of-context target. The changed units must reach 9.375
+       ns (107 MHz) or 6.0 ns (167 MHz) alone, but the plan expects the track
+       adder at 9.1 to 10.8 ns, the estimator at about 10.9 ns, the
+       demodulator multiplier path at 10.78 ns and the eth_tx pointer path
+       below 7.0 ns.
+     - medium
+     - Open. The plan gets a table of out-of-context baseline and expected
+       figure per changed unit, and the registers needed to reach the target
+       go into it.
+     - Out-of-context runs of every changed unit on grade 7, four seeds. Not
+       yet run
+   * - 27
+     - Grade 7 plan, eth_tx decode. "At most 2.9 ns" uses the 30-tile branch.
+       The 55-tile branch gives 0.46 + 3.29 + 0.36 = 4.11 ns, still within 8
+       ns and 6 ns.
+     - low
+     - Open. The figure is corrected to 4.1 ns.
+     - Routed eth_tx report
+   * - 28
+     - Grade 7 plan, block engine figures. The gain is taken from seed 3
+       (12.91 ns) while the arrival column gives the worst seed (13.19 ns).
+       The floorplan gives 39 tiles where the coordinates give 41, and a 24 x
+       24 fallback box allows 46-tile nets of about 3.3 ns, not 1.5 ns.
+     - low
+     - Open. The plan quotes the worst-seed split and restates the fallback
+       bound.
+     - Routed block engine paths on four seeds
+   * - 29
+     - Grade 7 plan, setup in the arrivals. The arrivals are labelled as
+       excluding setup, yet 13.19, 12.91 and 8.27 ns are exactly the
+       reciprocals of 75.83, 77.48 and 120.86 MHz.
+     - low
+     - Open. The plan states how setup is counted and adds it to the margins
+       where it is left out, which matters for the 11.01 ns EBR write.
+     - Routed reports
+   * - 30
+     - Grade 7 plan, loop lag text. The plan allows one more delay only to the
+       timing loop and then gives a carrier lag 4 case with no trigger. The
+       timing lag is left open, while the bit-exact model needs one answer.
+       The carrier read margin is zero cycles with three 6-cycle jobs.
+     - low
+     - Open. The carrier lag 4 case goes or gets its trigger, and the timing
+       lag is fixed from the RTL before the model changes.
+     - Bit-exact RTL and model run with three 6-cycle jobs in a row. Not yet
+       written
+   * - 31
+     - Grade 7 plan, normaliser width. The new register sits before the 12-bit
+       limit, so 2 x 12 bits per demodulator undercounts. At 2 x 24 bits the
+       image has about 1,470 more flip-flops (74.7 %).
+     - low
+     - Open. The width before the limit is counted.
+     - Synthesis utilization report
+   * - 32
+     - Grade 7 plan, hold and reset of new registers. The plan does not say
+       how the quotient, normaliser, ``aligned``, assist compare, compare flag
+       and ``start_send`` registers behave under the clock-loss hold and their
+       domain's reset. A ``start_send`` left set across an eth_tx reset would
+       start a send in the first cycle after it.
+     - low
+     - Open. Every new register takes its neighbours' hold enable and its
+       domain's reset, stated in the plan.
+     - The per-domain reset cases in mid-traffic and the ADC clock-loss case
+       with a division in flight
+   * - 33
+     - Grade 7 plan, MAC region fill. The MAC transmit core (1,173 cells) and
+       two pass 3 demodulators (about 1,800 each) fill 4,773 of the region's
+       6,200 cells (77 %) before the ARP record, the FIFO read side and
+       deframer logic, and the block engine's fallback box may overlap the
+       region.
+     - low
+     - Open. The plan gives the region fill with every occupant and checks the
+       overlap.
+     - Placer utilization of the region on the committed seed
+
+The grade 7 review reproduced the plan's loop table to within 0.3 degrees
+and 0.3 kHz with a loop model of its own, and found the latency bound
+(488.22 us against 500 us), the subtractor delay limit, the D1 + D2 cap, the
+added flip-flops (about 1,180) and the EBR and multiplier counts consistent.
+No planned change moves a pin, bank or I/O type.
 
 The latency, the frame and datagram sizes, the payload rate, the gearbox and
 FIFO ratios and the resource totals were recomputed in the same review and
