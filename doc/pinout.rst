@@ -45,21 +45,37 @@ other port.
 I/O settings
 ============
 
-The LPF sets the I/O standard of every pin and the 100 ohm differential
-termination of the six LVDS inputs, and nothing else. No pin has a DRIVE,
-SLEWRATE or PULLMODE setting, and the routed configuration of seed 1 at
-commit b108629 carries no drive or slew setting for any pin (run record
-*Clock loads, crossings and hard-block placement of the grade 8 merged
-image*). Every
-output therefore has the default drive and slew of its standard. ``mdio``
-needs a pull-up on the board, because the image sets none.
+The LPF sets the I/O standard and the pull mode of every pin and the 100 ohm
+differential termination of the six LVDS inputs. No pin has a DRIVE or
+SLEWRATE setting, and the routed configuration of seed 1 at commit b108629
+carries no drive or slew setting for any pin (run record *Clock loads,
+crossings and hard-block placement of the grade 8 merged image*). Every
+output therefore has the default drive and slew of its standard.
+
+Without a PULLMODE setting every LVCMOS pin keeps the device's weak
+pull-down, so each pin now states its pull mode, chosen for its interface:
+
+* ``mdio`` has UP. It is an open-drain bus, and the weak pull-up agrees
+  with the pull-up that the board must still fit for clause 22 rise times.
+* ``reset_n`` and ``spi_cs_n`` have UP, so an undriven or open-drain line
+  reads as idle (no reset, no transfer).
+* ``spi_sclk`` and ``spi_mosi`` have DOWN, the idle level of SPI mode 0.
+* ``rgmii_rxc``, ``rgmii_rx_ctl`` and ``rgmii_rxd[3:0]`` have NONE. Many
+  PHYs read their strap settings (RGMII-ID mode among them) from these pins
+  while held in reset, and a weak pull in the FPGA can pull a strap
+  resistor of several kilohms to the wrong level. The board straps hold
+  them while the PHY drives nothing.
+* ``clk_osc`` has NONE, because the oscillator always drives it.
+* The LVDS inputs and every output have NONE. An output is always driven,
+  and a pull on it only costs current.
 
 Sixteen pins use their I/O registers, so their timing at the ball does not
 depend on placement:
 
 * ``adc_fco`` and ``adc_data[3:0]``: ``DELAYF`` then ``IDDRX1F``, clocked by
   the DCO,
-* ``rgmii_rx_ctl`` and ``rgmii_rxd[3:0]``: ``IDDRX1F`` on ``rgmii_rxc``,
+* ``rgmii_rx_ctl`` and ``rgmii_rxd[3:0]``: ``DELAYF`` then ``IDDRX1F`` on
+  ``rgmii_rxc``,
 * ``rgmii_tx_ctl`` and ``rgmii_txd[3:0]``: ``ODDRX1F`` on eth_tx,
 * ``rgmii_txc``: ``ODDRX1F`` on the 90 degree copy of eth_tx.
 
@@ -107,10 +123,17 @@ the tables above differ from what the table gives:
   complement is bonded and used by no other row, and it has the 100 ohm
   on-die termination, while single-ended rows have none,
 * ``adc_dco``, ``rgmii_rxc`` and ``clk_osc`` are on PCLKT balls,
+* every row has a pull mode of UP, DOWN or NONE that its tiles offer, NONE on
+  outputs and differential inputs and UP on the bidirectional pin,
 * every bit of every ``fusilier_top`` port has exactly one row.
 
 A pin is changed by editing ``constraints/pinplan.csv`` and running
 ``python3 tools/gen_pinout.py``, which rewrites the LPF, the clock table and
 the generated tables. With the complement of ``adc_dco`` changed from J3 to
 J4 in a copy of the generated table, ``--check`` failed with "is not what
-the table gives", and it passed again on the generated file.
+the table gives", and it passed again on the generated file. The pins-evidence
+check (``flow/check_pin_evidence.py``) runs eleven bad pin plans from
+``tests/cases/pinplan`` and fails unless each is rejected with its own
+message. Four of them break the pull rules: a receive pin without a pull
+mode, ``mdio`` with DOWN, an LVDS input with UP and ``phy_reset_n`` with
+DOWN.

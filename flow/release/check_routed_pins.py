@@ -76,6 +76,9 @@ def main():
             resistor = values(settings, places, f"PIO{site['pio']}.DIFFRESISTOR")
             if resistor != {row["termination"]}:
                 problems.append(f"{port}: routed termination {sorted(resistor) or 'none'}, expected {row['termination']}")
+        pull = values(settings, places, f"PIO{site['pio']}.PULLMODE")
+        if pull != {row["pull"]}:
+            problems.append(f"{port}: routed pull mode {sorted(pull) or 'none'}, expected {row['pull']}")
         if direction in ("output", "inout"):
             bank_vccio[int(row["bank"])] = gen_pinout.VCCIO[row["io_type"]].replace(".", "V")
 
