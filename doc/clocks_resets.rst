@@ -596,6 +596,12 @@ endpoint cell that match it.
      - Level through two flops
      - 20.00
      - 0.92 (1, 3)
+   * - PHY hold
+     - ctrl
+     - eth_tx
+     - Level through two flops
+     - 8.00
+     - not routed yet
    * - Capture reset release
      - ctrl
      - capture

@@ -15,7 +15,7 @@ Module              Domain  Role
 ``mac_tx_core``     eth_tx  datagram and ARP reply byte stream, FCS, reset deferral
 ``rgmii_tx``        eth_tx  ODDRX1F cells for TXD, TX_CTL and TXC
 ``eth_mac_rx``      eth_rx  ``rgmii_rx`` and ``arp_receiver``
-``rgmii_rx``        eth_rx  IDDRX1F cells for RXD and RX_CTL
+``rgmii_rx``        eth_rx  DELAYF and IDDRX1F cells for RXD and RX_CTL, byte assembly
 ``arp_receiver``    eth_rx  frame parser, FCS check, ARP request decode
 =================== ======= ===========================================================
 
@@ -50,6 +50,7 @@ Port                      Dir    Type                       Meaning
 ``arp_ack_toggle``        out    logic                      echo of the last request taken
 ``reset_request``         in     logic                      host asks for an eth_tx reset (synchronized)
 ``quiet``                 out    logic                      the reset can be applied now
+``phy_held``              in     logic                      PHY_CONTROL.reset (synchronized)
 ``rgmii_txc``             out    logic                      to the TXC pad
 ``rgmii_tx_ctl``          out    logic                      to the TX_CTL pad
 ``rgmii_txd``             out    [3:0]                      to the TXD pads
@@ -131,6 +132,10 @@ Scheduling
   descriptor is waiting. A management frame therefore never passes a waiting data frame.
 - A data frame that arrives while a reply is on the wire waits for that reply only, because
   the next choice prefers data. At most one reply (0.67 us) is ever ahead of a data frame.
+- While ``phy_held`` is high, a datagram or reply that has been taken is dropped before its
+  preamble, in the same way as one dropped by the reset time-out, and a datagram's half is
+  released. One already on the wire is finished. Descriptors keep being taken, so the
+  deframers never stall behind a PHY held in reset.
 
 Timing
 ------
@@ -214,10 +219,20 @@ taken normally, even one whose preamble starts in the first cycle after the rese
 ``local_mac`` and ``local_ip`` are eth_rx copies of the source MAC and IP registers, from the
 ctrl shadow of eth_rx.
 
+``rgmii_rx`` puts a DELAYF in front of each IDDRX1F, all five at ``rx_delay`` taps, to bring
+the sampling point into the middle of the nibble (*Crosslink receiver interface*, section
+RGMII, Receive). DELAYF has no parallel load. The cells start at ``START_DELAY`` taps, the reset
+value of RGMII_RX_DELAY, after configuration and while ``rst`` is high, and then take one MOVE
+every four cycles until they reach ``rx_delay``. With ``rx_half_bit`` set, a byte is the
+falling-edge nibble of one cycle below the rising-edge nibble of the next, with RX_DV from the
+first and RX_ER from both, which adds one cycle of latency.
+
 ========================= ====== ========================== ==========================================
 Port of ``eth_mac_rx``    Dir    Type                       Meaning
 ========================= ====== ========================== ==========================================
 ``clk``, ``rst``          in     logic                      RXC and the eth_rx reset
+``rx_delay``              in     [6:0]                      DELAYF taps on RXD and RX_CTL
+``rx_half_bit``           in     logic                      byte from a falling then a rising nibble
 ``rgmii_rx_ctl``          in     logic                      from the RX_CTL pad
 ``rgmii_rxd``             in     [3:0]                      from the RXD pads
 ``local_mac``             in     [47:0]                     own MAC address
@@ -240,6 +255,8 @@ ARP echo toggle             eth_tx to eth_rx toggle, two flops, no reset
 ``reset_request``           ctrl to eth_tx   synchronized on the host side
 address and port inputs     ctrl to eth_tx   shadow registers, sampled once per datagram
 ``local_mac``, ``local_ip`` ctrl to eth_rx   shadow registers of eth_rx
+RGMII_RX_DELAY fields       ctrl to eth_rx   shadow registers of eth_rx
+``phy_held``                ctrl to eth_tx   two flops at the top level
 =========================== ================ =====================================================================
 
 Reset deferral
@@ -321,4 +338,5 @@ The harness uses its own behavioural ODDRX1F and IDDRX1F, kept with the harness 
 shared simulation models of the top level exist. The ODDRX1F registers D0 and D1 on the rising
 edge and drives D0 while the clock is high and D1 while it is low. The IDDRX1F presents the
 rising-edge sample as Q0 and the following falling-edge sample as Q1, both after the next
-rising edge.
+rising edge. Its DELAYF passes the line straight through, because the harness runs without
+delays.

@@ -62,6 +62,7 @@ module host_interface
   output logic           mdio_drive,           // MDIO output enable
   input  logic           mdio_in,
   output logic           phy_reset_n,
+  output logic           phy_held,             // PHY_CONTROL.reset, ctrl flop
 
   // SNAPSHOT TAPS, dsp domain
   input  sample_stream_t [STAGES*LINKS:0] snapshot_taps  // 0 composite, 1 + 4 x (stage - 1) + link residual
@@ -156,7 +157,7 @@ module host_interface
   mdio_master mdio (
     .clk(clk_ctrl), .rst(rst_ctrl),
     .bus_write, .bus_read, .bus_address, .bus_write_data, .read_word(mdio_read_data),
-    .mdc, .mdio_out, .mdio_drive, .mdio_in, .phy_reset_n
+    .mdc, .mdio_out, .mdio_drive, .mdio_in, .phy_reset_n, .phy_held
   );
 
   assign file_read_data = register_read_data | mdio_read_data;

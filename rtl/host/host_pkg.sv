@@ -29,6 +29,8 @@ package host_pkg;
   } eth_tx_config_t;
 
   typedef struct packed {
+    logic rx_half_bit;                 // byte from a falling then a rising nibble
+    logic [6:0] rx_delay;              // DELAYF taps on RXD and RX_CTL
     logic [31:0] ip_source;
     logic [47:0] mac_source;
   } eth_rx_config_t;

@@ -20,7 +20,8 @@ module mdio_master
   output logic        mdio_out,
   output logic        mdio_drive,
   input  logic        mdio_in,
-  output logic        phy_reset_n
+  output logic        phy_reset_n,
+  output logic        phy_held                // PHY_CONTROL.reset
 );
 
   localparam int FRAME_SLOTS = 66;            // preamble to data, then two released MDC cycles
@@ -153,6 +154,8 @@ module mdio_master
       phy_reset_n <= phy_reset_count[PHY_RESET_BITS] && !phy_hold;
     end
   end
+
+  assign phy_held = phy_hold;
 
   // READ BACK
   always_ff @(posedge clk or posedge rst) begin

@@ -83,6 +83,7 @@ module register_file
   logic [31:0] ip_source;
   logic [31:0] ip_destination;
   logic [31:0] udp_ports;
+  logic [31:0] rgmii_rx_delay;
   logic [31:0] int_status;
   logic [31:0] int_mask;
 
@@ -122,6 +123,7 @@ module register_file
       ip_source <= RESET_IP_SOURCE;
       ip_destination <= RESET_IP_DESTINATION;
       udp_ports <= RESET_UDP_PORTS;
+      rgmii_rx_delay <= RESET_RGMII_RX_DELAY;
       int_mask <= RESET_INT_MASK;
     end else if (bus_write) begin
       unique case (bus_address)
@@ -144,6 +146,7 @@ module register_file
         ADDR_IP_SOURCE: ip_source <= bus_write_data & MASK_IP_SOURCE;
         ADDR_IP_DESTINATION: ip_destination <= bus_write_data & MASK_IP_DESTINATION;
         ADDR_UDP_PORTS: udp_ports <= bus_write_data & MASK_UDP_PORTS;
+        ADDR_RGMII_RX_DELAY: rgmii_rx_delay <= bus_write_data & MASK_RGMII_RX_DELAY;
         ADDR_INT_MASK: int_mask <= bus_write_data & MASK_INT_MASK;
         default: ;
       endcase
@@ -225,7 +228,8 @@ module register_file
   localparam eth_tx_config_t ETH_TX_RESET = eth_tx_from(
     RESET_MAC_SOURCE_HIGH[15:0], RESET_MAC_SOURCE_LOW, RESET_MAC_DESTINATION_HIGH[15:0],
     RESET_MAC_DESTINATION_LOW, RESET_IP_SOURCE, RESET_IP_DESTINATION, RESET_UDP_PORTS);
-  localparam eth_rx_config_t ETH_RX_RESET = {RESET_IP_SOURCE, RESET_MAC_SOURCE_HIGH[15:0], RESET_MAC_SOURCE_LOW};
+  localparam eth_rx_config_t ETH_RX_RESET = {RESET_RGMII_RX_DELAY[RGMII_RX_DELAY_HALF_BIT_LSB],
+    RESET_RGMII_RX_DELAY[6:0], RESET_IP_SOURCE, RESET_MAC_SOURCE_HIGH[15:0], RESET_MAC_SOURCE_LOW};
 
   assign capture_value = capture_from(deskew[6:0], deskew[14:8], deskew[22:16], deskew[30:24],
                                       deskew_frame[6:0]);
@@ -235,7 +239,8 @@ module register_file
                               gain[15:0]);
   assign eth_tx_value = eth_tx_from(mac_source_high[15:0], mac_source_low, mac_destination_high[15:0],
                                     mac_destination_low, ip_source, ip_destination, udp_ports);
-  assign eth_rx_value = {ip_source, mac_source_high[15:0], mac_source_low};
+  assign eth_rx_value = {rgmii_rx_delay[RGMII_RX_DELAY_HALF_BIT_LSB], rgmii_rx_delay[6:0], ip_source,
+                         mac_source_high[15:0], mac_source_low};
 
   config_shadow #(.WIDTH($bits(capture_config_t)), .RESET_VALUE(CAPTURE_RESET)) capture_shadow (
     .clk_ctrl, .rst_ctrl, .value(capture_value),
@@ -449,6 +454,7 @@ module register_file
         ADDR_IP_SOURCE: register_data <= ip_source;
         ADDR_IP_DESTINATION: register_data <= ip_destination;
         ADDR_UDP_PORTS: register_data <= udp_ports;
+        ADDR_RGMII_RX_DELAY: register_data <= rgmii_rx_delay;
         ADDR_INT_STATUS: register_data <= int_status;
         ADDR_INT_MASK: register_data <= int_mask;
         default: register_data <= '0;

@@ -176,6 +176,13 @@ package register_map_pkg;
   localparam int UDP_PORTS_BASE_PORT_WIDTH = 16;
   localparam int UDP_PORTS_SOURCE_PORT_LSB = 16;
   localparam int UDP_PORTS_SOURCE_PORT_WIDTH = 16;
+  localparam logic [15:0] ADDR_RGMII_RX_DELAY = 16'h0047;
+  localparam logic [31:0] RESET_RGMII_RX_DELAY = 32'h00000064;
+  localparam logic [31:0] MASK_RGMII_RX_DELAY = 32'h0000017F;
+  localparam int RGMII_RX_DELAY_DELAY_LSB = 0;
+  localparam int RGMII_RX_DELAY_DELAY_WIDTH = 7;
+  localparam int RGMII_RX_DELAY_HALF_BIT_LSB = 8;
+  localparam int RGMII_RX_DELAY_HALF_BIT_WIDTH = 1;
 
   // COUNTERS
   localparam logic [15:0] ADDR_FRAMES_OK = 16'h0100;

@@ -1,7 +1,11 @@
 // RGMII receive path of the MAC, answering ARP requests for the configured address.
-module eth_mac_rx (
+module eth_mac_rx #(
+  parameter logic [6:0] START_DELAY = 7'd0
+) (
   input  logic        clk,
   input  logic        rst,
+  input  logic [6:0]  rx_delay,
+  input  logic        rx_half_bit,
   input  logic        rgmii_rx_ctl,
   input  logic [3:0]  rgmii_rxd,
   input  logic [47:0] local_mac,
@@ -16,8 +20,11 @@ module eth_mac_rx (
   logic       valid;
   logic       error;
 
-  rgmii_rx rgmii (
-    .clk          (clk),
+  rgmii_rx #(.START_DELAY(START_DELAY)) rgmii (
+    .clk           (clk),
+    .rst           (rst),
+    .delay_setting (rx_delay),
+    .half_bit      (rx_half_bit),
     .rgmii_rx_ctl (rgmii_rx_ctl),
     .rgmii_rxd    (rgmii_rxd),
     .data         (data),

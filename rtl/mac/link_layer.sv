@@ -2,7 +2,8 @@
 module link_layer
   import fsic_pkg::*;
 #(
-  parameter int RESET_TIMEOUT_CYCLES = 1625
+  parameter int RESET_TIMEOUT_CYCLES = 1625,
+  parameter logic [6:0] RX_START_DELAY = 7'd0
 ) (
   input  logic                       clk_dsp,
   input  logic                       rst_dsp,
@@ -23,6 +24,7 @@ module link_layer
   input  logic [15:0]                source_port,
   input  logic [15:0]                destination_port_base,
   input  logic                       reset_request,
+  input  logic                       phy_held,
   output logic                       quiet,
   output logic                       rgmii_txc,
   output logic                       rgmii_tx_ctl,
@@ -31,6 +33,8 @@ module link_layer
   input  logic                       rst_eth_rx,
   input  logic [47:0]                rx_local_mac,
   input  logic [31:0]                rx_local_ip,
+  input  logic [6:0]                 rx_delay,
+  input  logic                       rx_half_bit,
   input  logic                       rgmii_rx_ctl,
   input  logic [3:0]                 rgmii_rxd
 );
@@ -96,9 +100,11 @@ module link_layer
   logic [31:0] arp_request_ip;
   logic        arp_ack_toggle;
 
-  eth_mac_rx mac_rx (
+  eth_mac_rx #(.START_DELAY(RX_START_DELAY)) mac_rx (
     .clk                (clk_eth_rx),
     .rst                (rst_eth_rx),
+    .rx_delay           (rx_delay),
+    .rx_half_bit        (rx_half_bit),
     .rgmii_rx_ctl       (rgmii_rx_ctl),
     .rgmii_rxd          (rgmii_rxd),
     .local_mac          (rx_local_mac),
@@ -133,6 +139,7 @@ module link_layer
     .arp_request_ip        (arp_request_ip),
     .arp_ack_toggle        (arp_ack_toggle),
     .reset_request         (reset_request),
+    .phy_held              (phy_held),
     .quiet                 (quiet),
     .rgmii_txc             (rgmii_txc),
     .rgmii_tx_ctl          (rgmii_tx_ctl),

@@ -26,6 +26,7 @@ module mac_tx_core
   input  logic [31:0]           arp_request_ip,
   output logic                  arp_ack_toggle,
   input  logic                  reset_request,
+  input  logic                  phy_held,          // PHY_CONTROL.reset, synchronized
   output logic                  quiet,
   output logic [7:0]            line_byte,
   output logic                  line_enable,
@@ -212,7 +213,7 @@ module mac_tx_core
   logic                      last_byte;
 
   assign start_send = state == PREPARE && !timed_out && prepare_step == 3'd5 && gap_count == 4'd0;
-  assign abandon    = state == PREPARE && timed_out;
+  assign abandon    = state == PREPARE && (timed_out || phy_held);
   assign cut        = state == SEND && timed_out;
   assign last_byte  = state == SEND && !timed_out && position == frame_end;
 

@@ -1,6 +1,11 @@
 // RGMII receive input cells, one byte per RXC cycle.
-module rgmii_rx (
+module rgmii_rx #(
+  parameter logic [6:0] START_DELAY = 7'd0   // DELAYF taps at configuration and after every reset
+) (
   input  logic       clk,
+  input  logic       rst,
+  input  logic [6:0] delay_setting,       // DELAYF taps on every line
+  input  logic       half_bit,            // byte from a falling then a rising nibble
   input  logic       rgmii_rx_ctl,
   input  logic [3:0] rgmii_rxd,
   output logic [7:0] data,
@@ -8,35 +13,92 @@ module rgmii_rx (
   output logic       error
 );
 
-  logic [3:0] rise_nibble;
-  logic [3:0] fall_nibble;
-  logic       rise_control;
-  logic       fall_control;
+  // DELAY CONTROL
+  // DELAYF has no parallel load, so the lines step together from DEL_VALUE, one MOVE per four cycles. DEL_VALUE is
+  // the register's reset value, so a request in the first cycle after a reset is taken at that setting.
+  logic [6:0] steps;
+  logic [1:0] step_timer;
+  logic       step_needed;
+  logic       move;
+  logic       direction;
+  logic       load_n;
+  logic       loaded;
 
-  // DATA AND CONTROL
-  // Low nibble and RX_DV on the rising edge, high nibble and RX_DV xor RX_ER on the falling.
-  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : gen_rxd
-    IDDRX1F rxd_cell (
-      .D    (rgmii_rxd[bit_index]),
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      steps       <= START_DELAY;
+      step_timer  <= '0;
+      step_needed <= 1'b0;
+      move        <= 1'b0;
+      direction   <= 1'b0;
+      load_n      <= 1'b0;
+      loaded      <= 1'b0;
+    end else begin
+      step_timer <= step_timer + 2'd1;
+      case (step_timer)
+        2'd0: move <= step_needed;
+        2'd1: begin
+          move <= 1'b0;
+          if (step_needed) steps <= direction ? steps - 7'd1 : steps + 7'd1;
+        end
+        2'd3: begin
+          step_needed <= loaded && delay_setting != steps;
+          direction   <= delay_setting < steps;
+          load_n      <= 1'b1;
+          loaded      <= 1'b1;
+        end
+        default: ;
+      endcase
+    end
+
+  // INPUT CELLS
+  logic [4:0] pad;
+  logic [4:0] delayed;
+  logic [4:0] rise_sample;
+  logic [4:0] fall_sample;
+
+  assign pad = {rgmii_rx_ctl, rgmii_rxd};
+
+  for (genvar line = 0; line < 5; line++) begin : g_line
+    DELAYF #(
+      .DEL_MODE  ("USER_DEFINED"),
+      .DEL_VALUE (int'(START_DELAY))
+    ) delay_cell (
+      .A         (pad[line]),
+      .LOADN     (load_n),
+      .MOVE      (move),
+      .DIRECTION (direction),
+      .Z         (delayed[line]),
+      /* verilator lint_off PINCONNECTEMPTY */
+      .CFLAG     ()
+      /* verilator lint_on PINCONNECTEMPTY */
+    );
+
+    IDDRX1F input_cell (
+      .D    (delayed[line]),
       .SCLK (clk),
       .RST  (1'b0),
-      .Q0   (rise_nibble[bit_index]),
-      .Q1   (fall_nibble[bit_index])
+      .Q0   (rise_sample[line]),
+      .Q1   (fall_sample[line])
     );
   end
 
-  IDDRX1F rx_ctl_cell (
-    .D    (rgmii_rx_ctl),
-    .SCLK (clk),
-    .RST  (1'b0),
-    .Q0   (rise_control),
-    .Q1   (fall_control)
-  );
+  // BYTE ASSEMBLY
+  // Low nibble and RX_DV on the rising edge, high nibble and RX_DV xor RX_ER on the falling. With the
+  // sampling point half a bit late, a byte starts with the falling-edge sample of the previous cycle.
+  logic [4:0] fall_previous;
 
   always_ff @(posedge clk) begin
-    data  <= {fall_nibble, rise_nibble};
-    valid <= rise_control;
-    error <= rise_control ^ fall_control;
+    fall_previous <= fall_sample;
+    if (half_bit) begin
+      data  <= {rise_sample[3:0], fall_previous[3:0]};
+      valid <= fall_previous[4];
+      error <= fall_previous[4] ^ rise_sample[4];
+    end else begin
+      data  <= {fall_sample[3:0], rise_sample[3:0]};
+      valid <= rise_sample[4];
+      error <= rise_sample[4] ^ fall_sample[4];
+    end
   end
 
 endmodule

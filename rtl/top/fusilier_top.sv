@@ -183,7 +183,15 @@ module fusilier_top
     .clk (clk_eth_tx), .rst (rst_eth_tx), .d (mac_reset_request), .q (mac_reset_request_eth)
   );
 
-  link_layer u_link_layer (
+  // PHY HOLD
+  // While PHY_CONTROL holds the PHY in reset the MAC drops each datagram and ARP reply before it starts.
+  logic phy_held, phy_held_eth;
+
+  cdc_sync u_sync_phy_held (
+    .clk (clk_eth_tx), .rst (rst_eth_tx), .d (phy_held), .q (phy_held_eth)
+  );
+
+  link_layer #(.RX_START_DELAY(register_map_pkg::RESET_RGMII_RX_DELAY[6:0])) u_link_layer (
     .clk_dsp,
     .rst_dsp               (dsp_hold_legs[2]),
     .symbols               (pass3_symbols),
@@ -203,6 +211,7 @@ module fusilier_top
     .source_port           (eth_tx_config.udp_source_port),
     .destination_port_base (eth_tx_config.udp_base_port),
     .reset_request         (mac_reset_request_eth),
+    .phy_held              (phy_held_eth),
     .quiet                 (mac_quiet),
     .rgmii_txc,
     .rgmii_tx_ctl,
@@ -211,6 +220,8 @@ module fusilier_top
     .rst_eth_rx,
     .rx_local_mac          (eth_rx_config.mac_source),
     .rx_local_ip           (eth_rx_config.ip_source),
+    .rx_delay              (eth_rx_config.rx_delay),
+    .rx_half_bit           (eth_rx_config.rx_half_bit),
     .rgmii_rx_ctl,
     .rgmii_rxd
   );
@@ -266,6 +277,7 @@ module fusilier_top
     .mdio_drive,
     .mdio_in,
     .phy_reset_n,
+    .phy_held,
     .snapshot_taps         ({residual_tap, composite})
   );
 

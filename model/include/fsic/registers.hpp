@@ -120,6 +120,10 @@ constexpr std::uint16_t UDP_PORTS = 0x0046;
 constexpr std::uint32_t UDP_PORTS_RESET = 0x13881388;
 constexpr Field UDP_PORTS_BASE_PORT{0, 16};
 constexpr Field UDP_PORTS_SOURCE_PORT{16, 16};
+constexpr std::uint16_t RGMII_RX_DELAY = 0x0047;
+constexpr std::uint32_t RGMII_RX_DELAY_RESET = 0x00000064;
+constexpr Field RGMII_RX_DELAY_DELAY{0, 7};
+constexpr Field RGMII_RX_DELAY_HALF_BIT{8, 1};
 
 // COUNTERS
 constexpr std::uint16_t FRAMES_OK(unsigned link) {

@@ -72,7 +72,7 @@ module tb_arp_reset;
     .source_ip(config_eth.ip_source), .destination_ip(config_eth.ip_destination),
     .source_port(config_eth.udp_source_port), .destination_port_base(config_eth.udp_base_port),
     .arp_request_toggle(arp_toggle), .arp_request_mac(REQUESTER_MAC), .arp_request_ip(REQUESTER_IP),
-    .arp_ack_toggle(arp_echo), .reset_request(1'b0), .quiet,
+    .arp_ack_toggle(arp_echo), .reset_request(1'b0), .phy_held(1'b0), .quiet,
     .line_byte, .line_enable, .line_error
   );
 

@@ -17,7 +17,7 @@ RTL := $(ROOT)/rtl/common/fsic_pkg.sv \
        $(ROOT)/rtl/mac/eth_mac_tx.sv \
        $(ROOT)/rtl/mac/link_layer.sv
 
-SIM_PRIMS := ODDRX1F.sv IDDRX1F.sv
+SIM_PRIMS := ODDRX1F.sv IDDRX1F.sv DELAYF.sv
 SCENARIOS := basic full slots sync dsp_reset eth_reset eth_reset_twice overflow arp
 SEEDS     ?= 1 2 3 4
 # Each clock at its rate plus a third

@@ -12,7 +12,7 @@ VERILATOR_FLAGS := --cc --exe --build -j 8 --timing -O2 -Wno-fatal -Wno-lint -Wn
 
 .PHONY: all sim clean
 
-all: sim
+all: sim evidence
 
 $(MODEL)/libfsic.a:
 	$(MAKE) -C $(ROOT)/model BUILD=$(MODEL) $@ > /dev/null
@@ -27,6 +27,13 @@ sim: $(BUILD)/Vtb_mac_unit
 
 clean:
 	rm -rf $(BUILD)
+
+# The PHY hold check must fail when the MAC is not told of the hold.
+.PHONY: evidence
+evidence: $(BUILD)/Vtb_mac_unit
+	cd $(BUILD) && { ./Vtb_mac_unit +phy_hold_ignored > evidence.log 2>&1 || true; } \
+	  && grep -q "^FAIL .*no datagram starts while the PHY is held" evidence.log \
+	  && echo "evidence.log caught: $$(grep -m1 '^FAIL .*no datagram starts' evidence.log)"
 
 # LINE COVERAGE
 COVERAGE_BUILD := $(BUILD)/coverage

@@ -86,6 +86,12 @@ module tb_mac_unit;
   logic [31:0] source_ip = 32'hC0A8_0A01, destination_ip = 32'hC0A8_0A02;
   logic [15:0] source_port = 16'd5000, destination_port_base = 16'd6000;
   logic reset_request = 0;
+  logic phy_held = 0;
+  logic phy_held_at_dut;
+  bit phy_hold_ignored = 0;        // bad input: the DUT never sees the hold
+
+  initial phy_hold_ignored = $test$plusargs("phy_hold_ignored");
+  assign phy_held_at_dut = phy_held && !phy_hold_ignored;
   logic quiet;
   logic rgmii_txc, rgmii_tx_ctl;
   logic [3:0] rgmii_txd;
@@ -97,7 +103,7 @@ module tb_mac_unit;
     .release_valid, .release_link, .release_buffer,
     .source_mac, .destination_mac, .source_ip, .destination_ip, .source_port, .destination_port_base,
     .arp_request_toggle (1'b0), .arp_request_mac (48'h0), .arp_request_ip (32'h0), .arp_ack_toggle (),
-    .reset_request, .quiet,
+    .reset_request, .phy_held (phy_held_at_dut), .quiet,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd
   );
 
@@ -306,6 +312,26 @@ module tb_mac_unit;
     #(200.0);
     check(captured[10].bytes.size() < expected[10].bytes.size(), "datagram cut by a forced reset is short (no request)");
     compare(11, "first datagram after a forced reset");
+
+    // PHY held in reset: the datagram on the wire is finished, the waiting one is dropped and released
+    offer(1, 0, 2, 60, 0);
+    offer(0, 1, 1, 61, 0);
+    wait (in_frame);
+    phy_held <= 1'b1;
+    count = releases.size();
+    wait (!in_frame);
+    #(3000.0);
+    check(captured.size() == 13 && queue.size() == 0,
+          $sformatf("no datagram starts while the PHY is held, the waiting one is taken (%0d captured, %0d waiting)",
+                    captured.size(), queue.size()));
+    check(releases.size() == count + 2, $sformatf("both halves released while the PHY is held (%0d)", releases.size() - count));
+    phy_held <= 1'b0;
+    expected.delete(13);
+    offer(2, 0, 1, 62, 0);
+    wait (captured.size() >= 14);
+    #(200.0);
+    compare(12, "datagram on the wire when the PHY hold rises");
+    compare(13, "first datagram after the PHY hold");
 
     $display("[%0.1f us] done", $realtime / 1000.0);
     $finish;
