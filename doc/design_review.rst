@@ -196,10 +196,12 @@ the 2,048-word remodulator buffer.
        input through it is expected to take several nanoseconds, so a
        received nibble can be taken from the wrong half bit.
      - medium
-     - None in this release. The interface gives the open budget. A DELAYF
-       on RXD and RX_CTL with a setting register and a board sweep, as on
-       the ADC lanes, would close it. Only ARP replies use the path.
-     - None. Needs the ECP5 clock-tree figure or a board
+     - A DELAYF on each of RXD and RX_CTL at the RGMII_RX_DELAY setting
+       (reset 100 taps, 2.5 ns for an assumed 2.5 ns tree), and a half_bit
+       setting that pairs the nibbles the other way for a tree near half a
+       bit, so every tree delay has a setting. The board sweep finds it.
+     - ``rgmii_window``, ``rgmii_half_bit`` and ``evidence_rgmii`` at the
+       assumed figures. The real tree delay needs a board
    * - 18
      - An ARP request held in eth_rx across an eth_tx reset is taken by the
        MAC at the first eth_tx edge after the reset ends, and its reply
@@ -279,5 +281,8 @@ sections, cover them again at unit level:
   image.
 * Rows 17 to 19 come from the timing budgets and the concurrent requests of
   the interface document, worked out from the routed reports and the RTL.
-  Row 18 was shown by the arp-reset check and is fixed. No run covers
-  rows 17 and 19.
+  Row 18 was shown by the arp-reset check and is fixed. Row 17 is covered
+  by the ``rgmii_window`` and ``rgmii_half_bit`` targets, which model the
+  RXC tree delay in the testbench and check the sampling window at both
+  ends of the budget's range, and only at the assumed figures. No run
+  covers row 19.

@@ -128,16 +128,24 @@ port's direction (INPUT_LVDS, OUTPUT_LVCMOS25 and so on), the 100 ohm
 termination where the row asks for it, and the bank's VCCIO. An LVDS input
 must sit on the true pin of a pair whose complement is bonded and unused, and
 the three clock inputs must sit on PCLKT pins. ``flow/check_pin_evidence.py``
-runs the check on seven bad pin plans in ``tests/cases/pinplan`` and fails
-unless each is rejected with its own message. After place and route,
+runs the check on eleven bad pin plans in ``tests/cases/pinplan`` and fails
+unless each is rejected with its own message. Every row must give a pull
+mode that the pin's tiles offer, NONE on outputs and differential inputs and
+UP on the bidirectional pin. After place and route,
 ``flow/release/check_routed_pins.py`` finds every port on its pin with its
 I/O type and termination, and every driving bank at its VCCIO, in the
 routed configuration of each seed. The four grade 8 seeds of commit b108629
 pass with 32 ports each.
 
-The LPF sets no pull mode, so every LVCMOS pin keeps the device default, a
-weak pull-down, and only the LVDS pins have none. A board pull-up, as on
-MDIO, works against it.
+Every pin has its pull mode in the pin plan and the LPF. mdio has a weak
+pull-up, which keeps the bus high with the board's pull-up, and so do
+reset_n and spi_cs_n, which are high when idle. spi_sclk and spi_mosi have a
+weak pull-down, which keeps SPI mode 0 idle low. Outputs, the LVDS inputs,
+clk_osc and the RGMII receive pins have none. The receive pins are left to
+the PHY and the board, because many PHYs read their strap settings (RGMII-ID
+mode among them) from these pins while in reset, and a pull in the FPGA
+could override a strap. The reasons per pin are in *Pin and bank plan*,
+section I/O settings.
 
 nextpnr reads no I/O timing constraint. It times the register paths of each
 clock, including those into and out of the I/O cells, shows no delay for any
@@ -674,6 +682,17 @@ of the data bits. The PHY must therefore add no transmit clock delay.
 * While eth_tx is in reset rgmii_tx_ctl and rgmii_txd are low and rgmii_txc
   keeps running.
 
+While PHY_CONTROL.reset holds the PHY in reset, the MAC sends nothing into
+it. Each datagram and ARP reply that it takes up in that time is dropped
+before its preamble, the datagram's buffer is released and its frame stays
+counted in FRAMES_OK. The hold crosses from ctrl to eth_tx through two flops,
+so no frame starts at the pins later than 100 ns after the write takes
+effect, and a frame already on the wire then is finished. Traffic resumes
+with the next frame completed after the release. An ARP request answered
+in the hold is lost, which ARP tolerates. The 2^20 ctrl cycles of PHY reset
+after every ctrl reset are not gated, so datagrams completed in the first
+21 ms after reset_n are sent into the PHY while it is still held.
+
 The 90 degree copy is CLKOS of PLL_SYS, one VCO cycle and two eighths of
 one (2.0 ns at 625 MHz) after CLKOP, so the FPGA adds the 2 ns transmit
 delay at its own pins.
@@ -723,9 +742,10 @@ Receive
 -------
 
 rgmii_rxc is the eth_rx clock, and IDDRX1F cells take RXD and RX_CTL on
-both of its edges. The PHY must add the receive clock delay (RGMII-ID,
-assumed), since the FPGA adds none. A frame is accepted as an ARP request
-when all of these hold, and every other frame is dropped:
+both of its edges after a DELAYF on each line. The PHY must add the receive
+clock delay (RGMII-ID mode, assumed), so RXC sits in the middle of each
+nibble at the pins. A frame is accepted as an ARP request when all of these
+hold, and every other frame is dropped:
 
 * It begins with 0x55 bytes and the SFD, with no RX_ER in the preamble.
 * Its destination MAC is the broadcast address or MAC_SOURCE.
@@ -740,11 +760,12 @@ one is held in eth_rx until the first reply starts. A request that arrives
 while both places are taken is dropped, which ARP tolerates. No receive
 counters exist.
 
-The receive budget does not close from the figures we have. RXC reaches
-the IDDRX1F cells through its PCLK pin and the primary clock tree, while
-RXD and RX_CTL go straight from their pads, so the sampling point lies
-later than at the pins by the clock-tree delay less the data path. nextpnr
-does not model the clock tree and reports no figure for it.
+RXC reaches the IDDRX1F cells through its PCLK pin and the primary clock
+tree, while RXD and RX_CTL go straight from their pads, so the cells would
+sample later than the centre of the nibble by the clock-tree delay less the
+data path (T). nextpnr does not model the clock tree and reports no figure
+for T. We delay the five lines by the same DELAYF setting (D), held in
+RGMII_RX_DELAY, so that the sampling point lies T - D after the centre.
 
 .. list-table:: Receive budget at the IDDRX1F, each side
    :header-rows: 1
@@ -753,8 +774,8 @@ does not model the clock tree and reports no figure for it.
    * - Term
      - Value
      - Source
-   * - Data valid before and after RXC at the PHY pins, PHY with internal
-       delay
+   * - Data valid before and after RXC at the PHY pins, PHY in RGMII-ID
+       mode
      - 1.2 ns
      - Assumed
    * - Board and package skew, RXC to data
@@ -763,26 +784,58 @@ does not model the clock tree and reports no figure for it.
    * - IDDRX1F setup or hold with a primary clock
      - 0.45 ns
      - Assumed
-   * - Margin before the clock tree is counted, each
+   * - Margin with the sampling point centred, each side
      - 0.55 ns
      - 1.2 - 0.2 - 0.45
-   * - Clock-tree delay of RXC less the data path
-     - T
-     - Not reported
-   * - Setup margin
-     - 0.55 ns + T
-     - Sum
-   * - Hold margin
-     - 0.55 ns - T
-     - Sum
+   * - Clock-tree delay of RXC less the data path, T
+     - 2.5 ns
+     - Assumed, nextpnr reports none
+   * - DELAYF tap
+     - 25 ps
+     - Assumed
+   * - Data delay D at the reset setting of 100 taps
+     - 2.5 ns
+     - 100 x 25 ps
+   * - Setup margin, 0.55 ns + T - D
+     - 0.55 ns
+     - At the reset setting
+   * - Hold margin, 0.55 ns - T + D
+     - 0.55 ns
+     - At the reset setting
 
-Hold is met only if T is below 0.55 ns, and a PCLK input that drives the
-primary clock tree is expected to take several nanoseconds. Only ARP
-replies depend on this path. A DELAYF on RXD and RX_CTL with a setting
-register and a board sweep, as on the ADC lanes, would close it
-(design review, row 17). The LPF constrains rgmii_rxc to 125 MHz, so
+At the assumed figures both margins stay positive from 78 to 122 taps
+(D from 1.95 to 3.05 ns). The DELAYF range of 127 taps centres the
+sampling point for any T up to 3.175 ns. For a longer tree, half_bit takes
+each byte from the falling-edge nibble of one cycle and the rising-edge
+nibble of the next, which moves the centre by 4 ns, so D = T - 4 ns
+centres it for T from 4.0 to 7.175 ns. Between these ranges the better of
+the two modes still leaves at least 0.13 ns on each side, and a tree longer
+than one RXC period only delays the bytes by a cycle. Every value of T
+therefore has a setting, and T, the tap size and the PHY's window only
+decide which one. On the board the setting is found by a sweep: the host
+sends ARP requests at each setting, records which are answered and writes
+the centre of the answered range. The DELAYF modes that the device offers
+for a zero-hold system clock (SCLK_ZEROHOLD and SCLK_ALIGNED) set a fixed
+delay for which we have no figure, so the user-defined mode is used.
+
+The DELAYF cells start at the reset value, 100 taps, after configuration
+and after every eth_rx reset, so a request in the first eth_rx cycle is
+taken at that setting. After a write, or once a new shadow copy arrives
+after a reset, they step one tap every four RXC cycles (32 ns) to the new
+setting, and the largest change takes 4.1 us. Frames received while they
+move can fail their FCS and are dropped. half_bit acts at once.
+
+The top-level testbench delays RXC by T before the DUT, since the
+simulation has no clock tree, and checks in every ARP exchange that each
+change of RXD and RX_CTL at the IDDRX1F inputs keeps 1.45 ns from every RXC
+edge at the cells. With the PHY model's ideal 2.0 ns on each side of the
+edge this is the budget's window. ``rgmii_window`` answers requests at the
+reset setting, at 78 and at 122 taps with T = 2.5 ns, ``rgmii_half_bit`` at
+58, 80 and 102 taps with half_bit and T = 6.0 ns, and ``evidence_rgmii``
+fails the check at 123 taps. The LPF constrains rgmii_rxc to 125 MHz, so
 nextpnr times eth_rx from the IDDRX1F outputs on (1.01 to 3.07 ns to the
-first flops, 153.52 to 165.81 MHz on the four seeds).
+first flops, 153.52 to 165.81 MHz on the four seeds of b108629, before the
+DELAYF cells were added).
 
 MDIO master
 ===========
@@ -994,6 +1047,8 @@ Resets seen at the ports
 * While reset_n is low, spi_miso is low, irq_n high, rgmii_tx_ctl and
   rgmii_txd low, mdc low, mdio released and phy_reset_n low.
 * While eth_tx is in reset, rgmii_tx_ctl and rgmii_txd stay low.
+* While PHY_CONTROL.reset is set, no datagram or ARP reply starts later
+  than 100 ns after the write takes effect.
 * While eth_rx is in reset, received frames are ignored, and the frame in
   progress when it starts is discarded.
 * While capture is in reset, the ADC lanes are ignored, and deskew and word
@@ -1202,10 +1257,10 @@ for the update in progress and then goes ahead of the scan.
        ignores the rest, and a read then returns what the pull-up gives.
      - Not run
    * - Write to PHY_CONTROL while a datagram is sent
-     - The MAC does not see it. The datagram is finished into a PHY held
-       in reset and is lost on the wire, its buffer is released and its
-       frame stays counted in FRAMES_OK.
-     - Not run
+     - The datagram on the wire is finished into a PHY held in reset and
+       is lost. Every later datagram and ARP reply is dropped before it
+       starts until the hold is released (section RGMII, Transmit).
+     - ``phy_hold`` with ARP replies. A datagram cut by the hold is not run
    * - reset_n during an MDIO frame
      - The frame is cut at once, as stated in section MDIO master, and the
        PHY is held in reset for 21 ms.

@@ -401,3 +401,42 @@ $(SIM) $(COVERAGE_SIM): tb_rates.svh
 
 rates: $(BINARY) $(BUILD)/cases/pilot_only/datagrams.txt
 	$(call run_case,pilot_only,$@,+rates)
+
+# RGMII RECEIVE WINDOW AND PHY HOLD
+# ARP replies at the reset setting of RGMII_RX_DELAY and at both ends of the budget's window for the assumed
+# 2.5 ns RXC tree, at a 6.0 ns tree with half_bit, and requests while PHY_CONTROL holds the PHY in reset.
+RGMII_RUNS := rgmii_window rgmii_half_bit phy_hold
+CI_TARGETS += $(RGMII_RUNS)
+
+.PHONY: rgmii $(RGMII_RUNS) evidence_rgmii
+
+$(SIM) $(COVERAGE_SIM): tb_rgmii.svh
+
+rgmii_window: RGMII_ARGS := +rgmii_test=window +rgmii_delays=78:122
+rgmii_half_bit: RGMII_ARGS := +rgmii_test=window +rxc_tree_ns=6.0 +rgmii_half_bit +rgmii_skip_reset +rgmii_delays=58:80:102
+phy_hold: RGMII_ARGS := +rgmii_test=phy_hold
+
+$(RGMII_RUNS): $(BINARY)
+	mkdir -p $(RUNS)/$@
+	cd $(RUNS)/$@ && set -o pipefail && TB_COVERAGE_FILE=$(RUNS)/$@/coverage.dat \
+	  $(BINARY) +registers_only $(RGMII_ARGS) +run_us=700 | tee run.log | grep -v '^\['
+
+rgmii: $(RGMII_RUNS)
+
+# A setting outside the window, and the MAC without the hold, must each fail their check.
+RGMII_EVIDENCE_DIR := $(BUILD)/evidence_rgmii
+
+evidence_rgmii: $(SIM)
+	rm -rf $(RGMII_EVIDENCE_DIR) && mkdir -p $(RGMII_EVIDENCE_DIR)
+	cd $(RGMII_EVIDENCE_DIR) && \
+	  { $(SIM) +registers_only +run_us=700 +rgmii_test=window +rgmii_skip_reset +rgmii_delays=123 > window.log & \
+	    $(SIM) +registers_only +run_us=700 +rgmii_test=phy_hold +phy_gate_off > hold.log & \
+	    wait; }
+	cd $(RGMII_EVIDENCE_DIR) && caught=0; \
+	  for bad in "window:from every RXC edge at 123 taps" "hold:no frame starts while PHY_CONTROL holds the PHY"; do \
+	    log=$${bad%%:*}.log; name=$${bad#*:}; \
+	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
+	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
+	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
+	  done; \
+	  echo "$$caught passed, $$((2 - caught)) failed"; test $$caught -eq 2

@@ -72,6 +72,18 @@ module tb_top;
   initial forever #(10.0 * (1.0 + (osc_ppm + osc_drift_ppm_per_ms * $realtime / 1.0e6) * 1e-6)) clk_osc = ~clk_osc;
   initial forever #(4.0 * (1.0 + rxc_ppm * 1e-6)) rgmii_rxc = ~rgmii_rxc;
 
+  // RXC CLOCK TREE
+  // The simulation has no clock tree, so RXC reaches the DUT late by the interface budget's assumed tree
+  // delay less the data path, and the IDDRX1F cells see RXD and RX_CTL as the device would.
+  // The delay is taken in two halves because a delayed assignment holds its process, and each half must stay
+  // below the 4 ns between RXC edges, which allows trees up to 8 ns.
+  real rxc_tree_ns = 2.5;
+  logic rgmii_rxc_half = 0, rgmii_rxc_tree = 0;
+
+  initial void'($value$plusargs("rxc_tree_ns=%f", rxc_tree_ns));
+  always @(rgmii_rxc) rgmii_rxc_half <= #(rxc_tree_ns / 2.0) rgmii_rxc;
+  always @(rgmii_rxc_half) rgmii_rxc_tree <= #(rxc_tree_ns / 2.0) rgmii_rxc_half;
+
   // ADC LANES
   // One line per bit time, FCO D3 D2 D1 D0, six per sample. The DCO edge sits in the middle of every bit.
   localparam int MAX_BITS = 6 * 1_500_000;
@@ -172,7 +184,7 @@ module tb_top;
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso,
     .irq_n, .led,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd,
-    .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
+    .rgmii_rxc (rgmii_rxc_tree), .rgmii_rx_ctl, .rgmii_rxd,
     .mdc, .mdio, .phy_reset_n
   );
 
@@ -1092,6 +1104,9 @@ module tb_top;
 
   // RATES
   `include "tb_rates.svh"
+
+  // RGMII RECEIVE WINDOW AND PHY HOLD
+  `include "tb_rgmii.svh"
 
   // END OF RUN
   initial begin
