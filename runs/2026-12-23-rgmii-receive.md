@@ -19,10 +19,11 @@ Commit 252e3de for synthesis and packing, e854074 for the top-level runs.
 | `flow/synth_pack.sh` | synthesis and packing passed, 10 DELAYF and 10 IDDRX1F, 64,902 logic cells and 61,090 flip-flops against 64,875 and 61,046 at 8cce64d |
 | `make -C tb/top rgmii` | `rgmii_window` 48 passed, `rgmii_half_bit` 48 passed, `phy_hold` 44 passed, 0 failed |
 | `make -C tb/top evidence_rgmii` | 2 of 2 caught |
+| `make -C tb/top eth_rx_reset eth_rx_cut` | 322 passed each, 0 failed, with the ARP request in the first eth_rx cycle after the reset answered at the reset setting |
 | `make -C tb/unit/mac` | 50 passed, and the run without the hold fails as it must |
 | `python3 flow/check_pin_evidence.py` | 11 bad plans, 0 failures |
 
-Lines from the evidence run (the blank run in the setting name comes from the message format and is harmless):
+Lines from the evidence run (the spaces before the comma come from the message format):
 
 ```
 window.log caught: FAIL [272.54 us] RXD and RX_CTL at the IDDRX1F at least 1.45 ns from every RXC edge at 123 taps              , RXC tree 2.50 ns (closest 1.425 ns)
