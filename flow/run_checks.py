@@ -25,6 +25,7 @@ def main():
     parser = argparse.ArgumentParser(description="Run the listed checks and report each, known misses apart.")
     parser.add_argument("--checks", default="tests/checks.txt")
     parser.add_argument("--misses", default="tests/known_misses.txt")
+    parser.add_argument("--times", default="tests/check_times.txt")
     parser.add_argument("--logs", default="build/checks")
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--jobs", type=int, default=10)
@@ -44,13 +45,28 @@ def main():
     unknown = {name.split("/")[0] for name in misses} - {name for name, _, _ in checks}
     if unknown:
         sys.exit(f"known misses name no check: {' '.join(sorted(unknown))}")
+
+    # START ORDER
+    # The longest checks start first, so that none of them starts late and sets the length of the run.
+    # A check without a recorded time starts ahead of them, because it may be long.
+    recorded = {}
+    for number, fields in read_table(ROOT / args.times):
+        if len(fields) != 2 or not fields[1].isdigit():
+            sys.exit(f"{args.times}:{number}: expected 'name | seconds'")
+        recorded[fields[0]] = int(fields[1])
+    unknown = set(recorded) - {name for name, _, _ in checks}
+    if unknown:
+        sys.exit(f"check times name no check: {' '.join(sorted(unknown))}")
+    order = sorted(checks, key=lambda check: -recorded.get(check[0], 1 << 30))
+
     if args.only:
-        checks = [check for check in checks if check[0] in args.only]
-        if not checks:
+        order = [check for check in order if check[0] in args.only]
+        if not order:
             sys.exit("no check matches --only")
 
     logs = ROOT / args.logs
     logs.mkdir(parents=True, exist_ok=True)
+    begin = time.time()
 
     def run(check):
         name, timeout, command = check
@@ -63,28 +79,30 @@ def main():
             except subprocess.TimeoutExpired:
                 handle.write(f"\ntimed out after {timeout} s\n")
                 code = "timeout"
-        return name, code, time.time() - start, log
+        return name, code, start - begin, time.time() - start, log
 
     passed, failed, missed = [], [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for name, code, seconds, log in pool.map(run, checks):
+        futures = [pool.submit(run, check) for check in order]
+        for future in concurrent.futures.as_completed(futures):
+            name, code, started, seconds, log = future.result()
             ok = code == 0
             if name in misses:
                 if ok:
                     print(f"FAIL {name} ({seconds:.0f} s): listed as a known miss but passed, the list is out of date")
                     failed.append(name)
                 else:
-                    print(f"MISS {name} ({seconds:.0f} s): known miss, {misses[name]}")
+                    print(f"MISS {name} ({seconds:.0f} s from {started:.0f} s): known miss, {misses[name]}")
                     missed.append(name)
             elif ok:
-                print(f"PASS {name} ({seconds:.0f} s)")
+                print(f"PASS {name} ({seconds:.0f} s from {started:.0f} s)")
                 passed.append(name)
                 for line in log.read_text(errors="replace").splitlines():
                     if line.startswith("KNOWN MISS "):
                         print(f"    {line}")
                         missed.append(line[len("KNOWN MISS "):].split(":")[0])
             else:
-                print(f"FAIL {name} ({seconds:.0f} s, exit {code}), last lines of {log.relative_to(ROOT)}:")
+                print(f"FAIL {name} ({seconds:.0f} s from {started:.0f} s, exit {code}), last lines of {log.relative_to(ROOT)}:")
                 for line in log.read_text(errors="replace").splitlines()[-15:]:
                     print(f"    {line}")
                 failed.append(name)
@@ -92,6 +110,7 @@ def main():
 
     if missed:
         print(f"known misses, each in the known-issues list: {', '.join(missed)}")
+    print(f"wall time {time.time() - begin:.0f} s with {args.jobs} checks at a time")
     print(f"{len(passed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 

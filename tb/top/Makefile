@@ -11,9 +11,14 @@ SIM_PRIMS := $(wildcard $(ROOT)/tb/sim_prims/*.sv)
 TESTBENCH := tb_top.sv spi_master.svh tb_model.cpp tb_taps.cpp sim_main.cpp
 MODEL_SOURCES := $(shell find $(ROOT)/model/src $(ROOT)/model/include $(ROOT)/model/tools -type f)
 
-VERILATOR_FLAGS := --cc --exe --build -j 8 --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+VERILATOR_FLAGS := --cc --exe --build -j 0 --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   -I$(ROOT)/tb/top -CFLAGS "-O2 -I$(ROOT)/model/include -DTB_TOP=Vtb_top -DTB_HEADER='\"Vtb_top.h\"'" \
   -LDFLAGS "$(FRAMEWORK)/libfsic.a"
+
+# Unless long functions are split, gcc spends six of the seven build minutes on the one function that
+# updates most of the receiver. The split also cuts long testbench initial blocks into pieces, and a cut
+# through a fork can lose its join, so a change that moves a fork wants its run compared with the last.
+VERILATOR_FLAGS += --output-split-cfuncs 2000
 
 SIM := $(BUILD)/sim/Vtb_top
 COVERAGE_SIM := $(BUILD)/coverage/Vtb_top
@@ -342,13 +347,11 @@ evidence_access: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt $(BUILD)/cases/top_e
 	    $(SIM) +event=dsp_reset +first_access_delay_us=5000 $$(cat events_args.txt) > dsp_first.log & \
 	    $(SIM) +event=ctrl_reset +skip_rewrite $$(cat events_args.txt) > ctrl.log & \
 	    $(SIM) +event=eth_tx_hold +eth_tx_release_early $$(cat ci_args.txt) > eth_tx.log & \
-	    wait; } && \
-	  { $(SIM) +event=eth_rx_cut +cut_request_early $$(cat ci_args.txt) > eth_rx.log & \
+	    $(SIM) +event=eth_rx_cut +cut_request_early $$(cat ci_args.txt) > eth_rx.log & \
 	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_preamble=31 > preamble.log & \
 	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_period=380 > period.log & \
 	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_setup=5 > setup.log & \
-	    wait; } && \
-	  { $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_hold=5 > hold.log & \
+	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_hold=5 > hold.log & \
 	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +phy_corrupt_read > phy_data.log & \
 	    wait; }
 	cd $(ACCESS_EVIDENCE_DIR) && caught=0; total=0; \
