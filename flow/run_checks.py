@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import os
 import shlex
 import subprocess
 import sys
@@ -19,6 +20,21 @@ def read_table(path):
         fields = [field.strip() for field in line.split("|")]
         rows.append((number, fields))
     return rows
+
+
+def wait_with_usage(process, deadline):
+    # wait4 gives the processor time of the whole check, every descendant that was waited for included.
+    killed = False
+    while True:
+        pid, status, usage = os.wait4(process.pid, os.WNOHANG)
+        if pid:
+            break
+        if not killed and time.time() > deadline:
+            process.kill()
+            killed = True
+        time.sleep(0.5)
+    process.returncode = os.waitstatus_to_exitcode(status)
+    return "timeout" if killed else process.returncode, usage.ru_utime + usage.ru_stime
 
 
 def main():
@@ -73,19 +89,19 @@ def main():
         log = logs / f"{name}.log"
         start = time.time()
         with log.open("w") as handle:
-            try:
-                code = subprocess.run(command, shell=True, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
-                                      timeout=timeout, stdin=subprocess.DEVNULL).returncode
-            except subprocess.TimeoutExpired:
+            process = subprocess.Popen(command, shell=True, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
+                                       stdin=subprocess.DEVNULL)
+            code, processor = wait_with_usage(process, start + timeout)
+            if code == "timeout":
                 handle.write(f"\ntimed out after {timeout} s\n")
-                code = "timeout"
-        return name, code, start - begin, time.time() - start, log
+        return name, code, start - begin, time.time() - start, processor, log
 
-    passed, failed, missed = [], [], []
+    passed, failed, missed, usage = [], [], [], []
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(run, check) for check in order]
         for future in concurrent.futures.as_completed(futures):
-            name, code, started, seconds, log = future.result()
+            name, code, started, seconds, processor, log = future.result()
+            usage.append((name, started, seconds, processor))
             ok = code == 0
             if name in misses:
                 if ok:
@@ -110,7 +126,11 @@ def main():
 
     if missed:
         print(f"known misses, each in the known-issues list: {', '.join(missed)}")
-    print(f"wall time {time.time() - begin:.0f} s with {args.jobs} checks at a time")
+    (logs / "times.txt").write_text("# name | start s | wall s | processor s\n"
+                                    + "".join(f"{line[0]} | {line[1]:.0f} | {line[2]:.0f} | {line[3]:.0f}\n"
+                                              for line in usage))
+    print(f"wall time {time.time() - begin:.0f} s with {args.jobs} checks at a time, "
+          f"processor time {sum(line[3] for line in usage):.0f} s")
     print(f"{len(passed)} passed, {len(failed)} failed")
     return 1 if failed else 0
 
