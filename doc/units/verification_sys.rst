@@ -309,8 +309,8 @@ times on this machine with the other targets running beside them, after a build 
      - 252 s without ``latency_evidence``, about 230 s for it
    * - ``evidence_access``
      - ``top_ci``, ``top_events``
-     - ten runs on bad inputs for the reset, first-cycle and MDIO checks, each of which must fail
-     - 644 s, run beside the other checks
+     - ten runs on bad inputs for the reset, first-cycle and MDIO checks, side by side, each of which must fail
+     - 401 s, run beside the other checks
    * - ``evidence_snapshot``
      - ``top_ci``
      - three runs with one expected snapshot word altered, each of which must fail
