@@ -1129,6 +1129,7 @@ module tb_top;
 
   // WORD SLIP
   `include "tb_slip.svh"
+
   // RGMII RECEIVE WINDOW AND PHY HOLD
   `include "tb_rgmii.svh"
 
