@@ -19,10 +19,11 @@ yosys -q -l "$out/cells_yosys.log" -p "
 "
 
 # VERILATOR MODEL
-# gcc runs at -O1 as for the RTL. Parsing the 31 MB model header takes most of each compile here, and -O2
-# only adds code generation time for a run of well under a minute.
+# gcc runs at -O1 as for the RTL. Parsing the 31 MB model header takes most of each compile here.
+# The smoke run of the netlist was not timed at -O2.
+jobs=${NETLIST_JOBS:-3}
 rm -rf "$out/obj"
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 3 \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $jobs \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
   --top-module netlist_smoke_tb -Mdir "$out/obj" -I$cells \
   tb/netlist/netlist_smoke_tb.sv $cells/common_sim.vh $cells/ccu2c_sim.vh $models "$out/fusilier_cells.v" \

@@ -68,11 +68,13 @@ else
 fi
 
 # RUN PAST THE RELEASE OF CAPTURE AND DSP
+# An ARP request at 20 us brings a reply frame onto TXD and TX_CTL, and a PHY register is read over MDIO.
+# No UDP datagram is reached, because a link is acquired only after about 5 ms.
 run_us=130
 start=$(date +%s)
-vvp -n "$out/fourstate.vvp" +run_us=$run_us > "$out/run.log" 2>&1
+vvp -n "$out/fourstate.vvp" +run_us=$run_us +arp_us=20 +mdio=1 > "$out/run.log" 2>&1
 run_seconds=$(( $(date +%s) - start ))
-grep -E "^(RELEASE|READ|WRITE|FAIL|RESULT|FOURSTATE)" "$out/run.log"
+grep -E "^(RELEASE|READ|WRITE|FRAME|FAIL|RESULT|FOURSTATE)" "$out/run.log"
 echo "Icarus run, late reads from $run_us us: $run_seconds s"
 if ! grep -q "^RESULT PASS" "$out/run.log" || grep -q "^FAIL" "$out/run.log"; then
   echo "problem: the four-state run did not pass"
@@ -80,6 +82,12 @@ if ! grep -q "^RESULT PASS" "$out/run.log" || grep -q "^FAIL" "$out/run.log"; th
 fi
 if ! grep -q "^FOURSTATE [1-9][0-9]* ctrl and [1-9][0-9]* eth_tx edges checked, 0 unknown" "$out/run.log"; then
   echo "problem: the monitor did not check both domains or saw an unknown output"
+  status=1
+fi
+if ! grep -q "^FRAME 0 at [0-9]* ns, 72 bytes, ethertype 0806, TX_ER 0$" "$out/run.log" \
+   || ! grep -q "^READ 0401 0000796d$" "$out/run.log" \
+   || ! grep -q "^FOURSTATE [1-9][0-9]* eth_tx edges checked with TX_CTL high$" "$out/run.log"; then
+  echo "problem: the ARP reply or the MDIO read is missing"
   status=1
 fi
 for domain in ctrl eth_tx eth_rx capture dsp; do
@@ -93,10 +101,11 @@ done
   echo "## Four-state run"
   echo
   echo "Gate-level netlist at cell level in Icarus with the four-state cell models, from power-on to the late"
-  echo "reads at $run_us us ($run_seconds s), every control output checked on its own domain's clock edges."
+  echo "reads at $run_us us ($run_seconds s), every control output checked on its own domain's clock edges,"
+  echo "with an ARP reply on RGMII and an MDIO read."
   echo
   echo '```'
-  grep -E "^(RELEASE|READ|WRITE|FAIL|RESULT|FOURSTATE)" "$out/run.log"
+  grep -E "^(RELEASE|READ|WRITE|FRAME|RGMII|FAIL|RESULT|FOURSTATE)" "$out/run.log"
   echo '```'
   echo
   echo "Self-test with irq_n, rgmii_tx_ctl and spi_mosi forced to X:"

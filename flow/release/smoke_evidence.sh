@@ -3,9 +3,11 @@ set -uo pipefail
 
 out=build/release/evidence
 rtl_log=build/release/smoke/rtl_run.log
+options_file=build/release/smoke/options.txt
 mkdir -p "$out"
-if [ ! -f "$rtl_log" ]; then
-  echo "problem: $rtl_log is missing, so release-smoke has not run"
+rm -f "$out/netlist_run.log" "$out/compare.md"
+if [ ! -f "$rtl_log" ] || [ ! -f "$options_file" ]; then
+  echo "problem: $rtl_log or $options_file is missing, so release-smoke has not run"
   exit 1
 fi
 
@@ -14,12 +16,13 @@ fi
 python3 flow/release/plant_lut.py build/synth/fusilier.json "$out/fusilier.json" \
   u_host.capture_window.chosen_index 0 || exit 1
 flow/release/build_netlist_sim.sh "$out/fusilier.json" "$out" || exit 1
-"$out/obj/Vnetlist_smoke_tb" +run_us=112 +snapshot_words=8 > "$out/netlist_run.log" 2>&1
+"$out/obj/Vnetlist_smoke_tb" $(cat "$options_file") > "$out/netlist_run.log" 2>&1
 
 # THE COMPARISON MUST FAIL
 python3 flow/release/compare_smoke.py "$rtl_log" "$out/netlist_run.log" > "$out/compare.md"
 status=$?
 grep -E "^(problem|[0-9]+ records)" "$out/compare.md"
+grep -E "^(RESULT|ACTIVITY frames)" "$out/netlist_run.log"
 if [ $status -eq 0 ] || ! grep -q "^problem: record .* differs" "$out/compare.md"; then
   echo "problem: the comparison passed a netlist with an inverted LUT"
   exit 1

@@ -69,6 +69,7 @@ module fourstate_monitor;
   integer unknown_samples = 0;
   integer ctrl_edges = 0;
   integer eth_tx_edges = 0;
+  integer frame_edges = 0;                 // eth_tx edges with TX_CTL high
   reg [15:0] reported = 16'h0;
 
   task report_unknown(input integer signal, input [8*16-1:0] name, input [3:0] value);
@@ -100,6 +101,7 @@ module fourstate_monitor;
   always @(posedge clk_eth_tx or negedge clk_eth_tx)
     if (eth_tx_released) begin
       eth_tx_edges = eth_tx_edges + 1;
+      if (rgmii_tx_ctl === 1'b1) frame_edges = frame_edges + 1;
       if (^rst_eth_tx === 1'bx) report_unknown(8, "rst_eth_tx", {3'b0, rst_eth_tx});
       if (^rgmii_txc === 1'bx) report_unknown(9, "rgmii_txc", {3'b0, rgmii_txc});
       if (^rgmii_tx_ctl === 1'bx) report_unknown(10, "rgmii_tx_ctl", {3'b0, rgmii_tx_ctl});
@@ -134,8 +136,10 @@ module fourstate_monitor;
       release netlist_smoke_tb.rgmii_tx_ctl;
     end
 
-  final
+  final begin
     $display("FOURSTATE %0d ctrl and %0d eth_tx edges checked, %0d unknown samples, stopped at %0.3f us",
              ctrl_edges, eth_tx_edges, unknown_samples, $realtime / 1000.0);
+    $display("FOURSTATE %0d eth_tx edges checked with TX_CTL high", frame_edges);
+  end
 
 endmodule

@@ -39,6 +39,11 @@ module netlist_smoke_tb;
   integer short_run;
   integer slots_per_frame;
   integer snapshot_words;
+  integer adc_samples;
+  integer datagram_target;
+  integer traffic_us;
+  integer arp_us;
+  integer mdio_read;
   integer failures = 0;
   reg [1023:0] adc_file;
 
@@ -50,6 +55,11 @@ module netlist_smoke_tb;
     if (!$value$plusargs("snapshot_words=%d", snapshot_words)) snapshot_words = 0;
     if (snapshot_words > 16) snapshot_words = 16;
     if (!$value$plusargs("adc=%s", adc_file)) adc_file = "tests/cases/release_adc.hex";
+    if (!$value$plusargs("adc_samples=%d", adc_samples)) adc_samples = 256;
+    if (!$value$plusargs("datagrams=%d", datagram_target)) datagram_target = 0;
+    if (!$value$plusargs("traffic_us=%d", traffic_us)) traffic_us = 8000;
+    if (!$value$plusargs("arp_us=%d", arp_us)) arp_us = 0;
+    if (!$value$plusargs("mdio=%d", mdio_read)) mdio_read = 0;
   end
 
   // CLOCKS
@@ -58,22 +68,28 @@ module netlist_smoke_tb;
 
   // ADC LANES
   // Each sample is six bit times per lane at 240 Mb/s, with the DCO edge in the middle of each bit.
-  localparam integer ADC_SAMPLES = 256;
-  reg [23:0] adc_words [0:ADC_SAMPLES-1];
+  // The stimulus repeats after adc_samples words.
+  localparam integer ADC_MAX_SAMPLES = 262144;
+  reg [23:0] adc_words [0:ADC_MAX_SAMPLES-1];
   integer sample_number = 0;
   integer bit_index;
   reg [11:0] sample_i;
   reg [11:0] sample_q;
 
   initial begin
-    $readmemh(adc_file, adc_words);
-    if (^adc_words[ADC_SAMPLES-1] === 1'bx) begin
-      $display("FAIL ADC stimulus %0s is missing or shorter than %0d samples", adc_file, ADC_SAMPLES);
+    if (adc_samples < 1 || adc_samples > ADC_MAX_SAMPLES) begin
+      $display("FAIL ADC stimulus length %0d is outside 1 to %0d", adc_samples, ADC_MAX_SAMPLES);
+      $finish(1);
+    end
+    adc_words[adc_samples-1] = 24'hxxxxxx;
+    $readmemh(adc_file, adc_words, 0, adc_samples - 1);
+    if (^adc_words[adc_samples-1] === 1'bx) begin
+      $display("FAIL ADC stimulus %0s is missing or shorter than %0d samples", adc_file, adc_samples);
       $finish(1);
     end
     #100.0;
     forever begin
-      {sample_i, sample_q} = adc_words[sample_number % ADC_SAMPLES];
+      {sample_i, sample_q} = adc_words[sample_number % adc_samples];
       for (bit_index = 5; bit_index >= 0; bit_index = bit_index - 1) begin
         adc_fco = bit_index >= 3;
         adc_data = {sample_q[bit_index], sample_q[6 + bit_index], sample_i[bit_index], sample_i[6 + bit_index]};
@@ -205,6 +221,218 @@ module netlist_smoke_tb;
       release irq_n;
     end
 
+  // ETHERNET FRAMES
+  localparam integer FRAME_MAX_BYTES = 1600;
+  localparam [47:0] HOST_MAC = 48'h020000000002;
+  localparam [31:0] HOST_IP = 32'hC0A80101;
+  localparam [47:0] OWN_MAC = 48'h020000000001;
+  localparam [31:0] OWN_IP = 32'hC0A8010A;
+  reg [7:0] frame_bytes [0:FRAME_MAX_BYTES-1];
+
+  function [31:0] frame_crc(input integer first, input integer last);
+    integer position;
+    integer bit_number;
+    reg [31:0] crc;
+    begin
+      crc = 32'hFFFFFFFF;
+      for (position = first; position <= last; position = position + 1) begin
+        crc = crc ^ {24'h0, frame_bytes[position]};
+        for (bit_number = 0; bit_number < 8; bit_number = bit_number + 1)
+          crc = crc[0] ? (crc >> 1) ^ 32'hEDB88320 : crc >> 1;
+      end
+      frame_crc = ~crc;
+    end
+  endfunction
+
+  // RGMII TRANSMIT CAPTURE
+  // The low nibble and TX_EN come on the rising TXC edge, the high nibble and TX_EN xor TX_ER on the falling one.
+  // Every frame is printed whole, 32 bytes to a record, from the first preamble byte through the FCS.
+  reg [3:0] low_nibble;
+  reg tx_enable = 1'b0;
+  reg in_frame = 1'b0;
+  reg frame_error;
+  integer frame_length;
+  integer frame_start_ns;
+  integer frames_seen = 0;
+  integer datagrams_seen = 0;
+  integer arp_replies_seen = 0;
+
+  always @(posedge rgmii_txc) begin
+    low_nibble = rgmii_txd;
+    tx_enable = rgmii_tx_ctl;
+  end
+
+  always @(negedge rgmii_txc)
+    if (reset_n) begin
+      if (tx_enable === 1'b1) begin
+        if (!in_frame) begin
+          in_frame = 1'b1;
+          frame_length = 0;
+          frame_error = 1'b0;
+          frame_start_ns = $time;
+        end
+        if (frame_length < FRAME_MAX_BYTES) frame_bytes[frame_length] = {rgmii_txd, low_nibble};
+        frame_length = frame_length + 1;
+        if (rgmii_tx_ctl !== 1'b1) frame_error = 1'b1;
+      end else if (in_frame) begin
+        in_frame = 1'b0;
+        report_frame;
+      end
+    end
+
+  task report_frame;
+    integer offset;
+    integer position;
+    reg [15:0] ethertype;
+    begin
+      ethertype = frame_length > 21 ? {frame_bytes[20], frame_bytes[21]} : 16'h0;
+      $display("FRAME %0d at %0d ns, %0d bytes, ethertype %h, TX_ER %0d",
+               frames_seen, frame_start_ns, frame_length, ethertype, frame_error);
+      for (offset = 0; offset < frame_length && offset < FRAME_MAX_BYTES; offset = offset + 32) begin
+        $write("RGMII %0d %0d ", frames_seen, offset);
+        for (position = offset; position < offset + 32 && position < frame_length; position = position + 1)
+          $write("%h", frame_bytes[position]);
+        $write("\n");
+      end
+      $fflush;
+      check_frame(ethertype);
+      frames_seen = frames_seen + 1;
+    end
+  endtask
+
+  task frame_fault(input [8*40-1:0] what);
+    begin
+      $display("FAIL frame %0d: %0s", frames_seen, what);
+      failures = failures + 1;
+    end
+  endtask
+
+  // A UDP datagram needs a correct preamble, FCS, IPv4 protocol and UDP length. An ARP reply must answer
+  // the request of send_arp_request.
+  task check_frame(input [15:0] ethertype);
+    integer position;
+    reg [31:0] fcs;
+    begin
+      if (frame_length < 72 || frame_length > FRAME_MAX_BYTES) frame_fault("length out of range");
+      else begin
+        for (position = 0; position < 7; position = position + 1)
+          if (frame_bytes[position] !== 8'h55) frame_fault("preamble");
+        if (frame_bytes[7] !== 8'hD5) frame_fault("start delimiter");
+        fcs = frame_crc(8, frame_length - 5);
+        if ({frame_bytes[frame_length-1], frame_bytes[frame_length-2], frame_bytes[frame_length-3],
+             frame_bytes[frame_length-4]} !== fcs) frame_fault("FCS");
+        if (frame_error) frame_fault("TX_ER asserted");
+        if (ethertype == 16'h0800) begin
+          if (frame_bytes[31] !== 8'h11) frame_fault("IPv4 protocol is not UDP");
+          if ({frame_bytes[46], frame_bytes[47]} !== frame_length - 46) frame_fault("UDP length");
+          datagrams_seen = datagrams_seen + 1;
+        end else if (ethertype == 16'h0806) begin
+          if ({frame_bytes[28], frame_bytes[29]} !== 16'h0002) frame_fault("ARP opcode");
+          if ({frame_bytes[30], frame_bytes[31], frame_bytes[32], frame_bytes[33], frame_bytes[34],
+               frame_bytes[35]} !== OWN_MAC) frame_fault("ARP sender MAC");
+          if ({frame_bytes[36], frame_bytes[37], frame_bytes[38], frame_bytes[39]} !== OWN_IP)
+            frame_fault("ARP sender IP");
+          if ({frame_bytes[40], frame_bytes[41], frame_bytes[42], frame_bytes[43], frame_bytes[44],
+               frame_bytes[45]} !== HOST_MAC) frame_fault("ARP target MAC");
+          if ({frame_bytes[46], frame_bytes[47], frame_bytes[48], frame_bytes[49]} !== HOST_IP)
+            frame_fault("ARP target IP");
+          arp_replies_seen = arp_replies_seen + 1;
+        end else frame_fault("unknown ethertype");
+      end
+    end
+  endtask
+
+  // ARP REQUEST
+  // The PHY adds the receive clock delay, so data changes 2 ns after every RXC edge.
+  reg [7:0] request [0:71];
+  integer request_position;
+  reg [31:0] request_fcs;
+
+  initial
+    if (arp_us > 0) begin
+      for (request_position = 0; request_position < 72; request_position = request_position + 1)
+        request[request_position] = 8'h00;
+      {request[0], request[1], request[2], request[3], request[4], request[5], request[6], request[7]} =
+        64'h55555555555555D5;
+      {request[8], request[9], request[10], request[11], request[12], request[13]} = 48'hFFFFFFFFFFFF;
+      {request[14], request[15], request[16], request[17], request[18], request[19]} = HOST_MAC;
+      {request[20], request[21]} = 16'h0806;
+      {request[22], request[23], request[24], request[25], request[26], request[27], request[28],
+       request[29]} = 64'h0001080006040001;
+      {request[30], request[31], request[32], request[33], request[34], request[35]} = HOST_MAC;
+      {request[36], request[37], request[38], request[39]} = HOST_IP;
+      {request[46], request[47], request[48], request[49]} = OWN_IP;
+      request_fcs = 32'hFFFFFFFF;
+      for (request_position = 8; request_position < 68; request_position = request_position + 1)
+        request_fcs = next_crc(request_fcs, request[request_position]);
+      request_fcs = ~request_fcs;
+      {request[71], request[70], request[69], request[68]} = request_fcs;
+
+      #(arp_us * 1000.0);
+      @(negedge rgmii_rxc);
+      #2.0;
+      for (request_position = 0; request_position < 72; request_position = request_position + 1) begin
+        rgmii_rxd = request[request_position][3:0];
+        rgmii_rx_ctl = 1'b1;
+        @(posedge rgmii_rxc);
+        #2.0;
+        rgmii_rxd = request[request_position][7:4];
+        @(negedge rgmii_rxc);
+        #2.0;
+      end
+      rgmii_rxd = 4'h0;
+      rgmii_rx_ctl = 1'b0;
+      $display("ARP request sent at %0d ns", $time);
+    end
+
+  function [31:0] next_crc(input [31:0] crc, input [7:0] value);
+    integer bit_number;
+    begin
+      next_crc = crc ^ {24'h0, value};
+      for (bit_number = 0; bit_number < 8; bit_number = bit_number + 1)
+        next_crc = next_crc[0] ? (next_crc >> 1) ^ 32'hEDB88320 : next_crc >> 1;
+    end
+  endfunction
+
+  // MDIO PHY
+  // A clause 22 PHY at every address. It answers reads although PHY_RESET_N is still low, because the
+  // power-on PHY reset lasts 21 ms. Read data changes 100 ns after each MDC rise.
+  reg phy_drive = 1'b0;
+  reg phy_bit = 1'b0;
+  reg [13:0] phy_header;
+  reg [15:0] phy_data;
+  integer preamble_ones = 0;
+  integer phy_position = -1;               // bit of the frame after the start bit, idle below 0
+
+  assign mdio = phy_drive ? phy_bit : 1'bz;
+
+  function [15:0] phy_register(input [4:0] phy, input [4:0] register);
+    case (register)
+      5'd1: phy_register = 16'h796D;
+      5'd2: phy_register = 16'h0022;
+      5'd3: phy_register = 16'h1620 | {11'h0, phy};
+      default: phy_register = 16'h0000;
+    endcase
+  endfunction
+
+  always @(posedge mdc)
+    if (phy_position < 0) begin
+      if (preamble_ones >= 32 && mdio === 1'b0) begin
+        phy_position = 1;
+        phy_header = 14'h0;
+      end
+      preamble_ones = mdio === 1'b1 ? preamble_ones + 1 : 0;
+    end else begin
+      if (phy_position <= 13) phy_header = {phy_header[12:0], mdio === 1'b1};
+      if (phy_position == 13) phy_data = phy_register(phy_header[9:5], phy_header[4:0]);
+      #100.0;
+      if (phy_header[13:10] == 4'b0110 && phy_position >= 14 && phy_position <= 30) begin
+        phy_drive = 1'b1;
+        phy_bit = phy_position == 14 ? 1'b0 : phy_data[30 - phy_position];
+      end else phy_drive = 1'b0;
+      phy_position = phy_position == 31 ? -1 : phy_position + 1;
+    end
+
   // SNAPSHOT READS
   // Each capture is armed with immediate set and read back while it runs, because the first words are
   // written within a few microseconds and a full capture takes 204.8 us.
@@ -250,11 +478,11 @@ module netlist_smoke_tb;
     integer found;
     begin
       found = -1;
-      for (start = 0; start < ADC_SAMPLES; start = start + 1) begin
+      for (start = 0; start < adc_samples && found < 0; start = start + 1) begin
         matched = 1;
         for (offset = 0; offset < snapshot_words; offset = offset + 1)
-          if (snapshot_word[offset] !== code_word(adc_words[(start + offset) % ADC_SAMPLES])) matched = 0;
-        if (matched != 0 && found < 0) found = start;
+          if (snapshot_word[offset] !== code_word(adc_words[(start + offset) % adc_samples])) matched = 0;
+        if (matched != 0) found = start;
       end
       if (found < 0) begin
         $display("FAIL %0s snapshot words are not %0d consecutive ADC samples", name, snapshot_words);
@@ -300,6 +528,15 @@ module netlist_smoke_tb;
     register_read(16'h0011, value);
     $display("ACTIVITY early txc_edges>0=%0d phy_reset_n=%b", txc_edges > 0, phy_reset_n);
 
+    // MDIO read of PHY 1 register 1
+    // A frame takes 66 MDC periods of 480 ns, so busy has cleared 40 us after the command.
+    if (mdio_read != 0) begin
+      register_write(16'h0400, 32'h88210000);
+      #(40000.0);
+      register_read(16'h0401, value);
+      expect_value(16'h0401, value, 32'hC000FFFF, 32'h0000796D);
+    end
+
     // Clock monitor, PLL_ADC and the release of capture and dsp
     while ($time < run_us * 1000) #1000.0;
     register_read(16'h0011, value);
@@ -322,11 +559,36 @@ module netlist_smoke_tb;
       expect_stimulus_run("residual");
     end
 
+    // Traffic of a tracked link
+    if (datagram_target > 0) begin
+      while (datagrams_seen < datagram_target && $time < traffic_us * 1000) #1000.0;
+      if (datagrams_seen < datagram_target) begin
+        $display("FAIL %0d of %0d datagrams by %0d us", datagrams_seen, datagram_target, traffic_us);
+        failures = failures + 1;
+      end
+      register_read(16'h0012, value);
+      if ((value & 32'h00004444) == 0) begin
+        $display("FAIL no pass-3 demodulator is locked");
+        failures = failures + 1;
+      end
+      register_read(16'h0100, value);
+      register_read(16'h0104, value);
+      register_read(16'h0108, value);
+      register_read(16'h010C, value);
+      register_read(16'h0101, value);
+    end
+
     finish_run;
   end
 
   task finish_run;
     begin
+      if (datagram_target > 0 || arp_us > 0)
+        $display("ACTIVITY frames=%0d datagrams=%0d arp_replies=%0d", frames_seen, datagrams_seen, arp_replies_seen);
+      if (arp_us > 0 && arp_replies_seen != 1) begin
+        $display("FAIL %0d ARP replies to one request", arp_replies_seen);
+        failures = failures + 1;
+      end
       if (unknown_reports > 0) begin
         $display("FAIL %0d unknown control output samples after reset", unknown_reports);
         failures = failures + 1;
