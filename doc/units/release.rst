@@ -112,17 +112,23 @@ flattened in by yosys (``fusilier_flat.v``, written by ``release-netlist`` in ab
 The four-state run builds its own cell-level netlist for Icarus (section Four-state run).
 
 The layout of a 36-bit word in the block RAM array (two 18-bit ``INITVAL`` words, low half first)
-follows the yosys memory mapping. The remodulator pulse ROMs depend on it, and the smoke test does
-not reach them, because no link is tracked in a run this short.
+follows the yosys memory mapping. The remodulator pulse ROMs depend on it. The smoke test now
+tracks link 0, so its remodulators run in the netlist, but their output only enters the residuals
+of links 1 to 3, which no compared record reads after the link is tracked. The pulse ROMs are
+therefore still not checked in gates.
 
 Netlist smoke test
 ------------------
 
 ``tb/netlist/netlist_smoke_tb.sv`` drives only the board pins: the 50 MHz oscillator, RESET_N, the
 SPI bus as a mode 0 master at 8 MHz, the PHY receive clock with an idle link, and the ADC lanes at
-240 Mb/s with the DCO edge in the middle of each bit. The ADC samples loop over the 256 words of
+240 Mb/s with the DCO edge in the middle of each bit. The smoke run drives one link with data
+(``tests/cases/release_link.txt``: link 0 at 20 dB Es/N0, 6 kHz Doppler, frames of 2 slots), whose
+composite the model's channel writes at run time and ``flow/release/composite_hex.py`` turns into
+254,496 ADC words. Without ``+adc`` the harness loops over the 256 words of
 ``tests/cases/release_adc.hex``, written by ``flow/release/make_adc_stimulus.py`` (four QPSK
-carriers at 0, -6, -12 and -18 dB with noise, about a quarter of full scale). The SPI edges are
+carriers at 0, -6, -12 and -18 dB with noise, about a quarter of full scale), which the four-state
+run uses. The SPI edges are
 offset from the oscillator grid by 1.3 ns to avoid simultaneous edges, which two simulators can
 order differently.
 
@@ -137,24 +143,33 @@ Time        Access                    Expected
             write FRONTEND_CONTROL    DC removal off
             read IP_SOURCE            0xC0A8010A
             read RESET_STATUS         capture and dsp still held, DCO running
-112 us      read RESET_STATUS         sequencer running, capture and dsp released
+20 us       ARP request on RGMII RX   one ARP reply with a correct FCS
+about       MDIO read of PHY 1        MDIO_STATUS 0x0000796D, not busy
+110 us      register 1
+about       read RESET_STATUS         sequencer running, capture and dsp released
+160 us
             read LOCK_STATUS,         as in the RTL
             CLOCK_LOSSES,
             FIFO_WINDOW_FAULTS,
             INT_STATUS
             read SCRATCH              0x5A3CF069 kept
-162 us      arm tap 0 (composite),    capturing, no flag set, first_index as in the RTL
+210 us      arm tap 0 (composite),    capturing, no flag set, first_index as in the RTL
             read SNAPSHOT_STATUS
             read SNAPSHOT_WINDOW      eight consecutive ADC samples of the stimulus
             words 0 to 7
-216 us      arm tap 1 (stage 1        capturing, no flag set, first_index as in the RTL
+265 us      arm tap 1 (stage 1        capturing, no flag set, first_index as in the RTL
             residual of link 0),
             read SNAPSHOT_STATUS
             read SNAPSHOT_WINDOW      eight consecutive ADC samples of the stimulus
             words 0 to 7
+5.0 ms      two datagrams of link 0   preamble, FCS, UDP length correct, payload
+                                      equal to the model's
+            read LOCK_STATUS,         a pass-3 demodulator locked
+            FRAMES_OK of every link,
+            CRC_ERRORS of link 0
 =========== ========================= =================================================
 
-The 112 us wait covers the 100 us steady-DCO time of the clock monitor, after which the reset
+The reads at about 160 us wait for the 100 us steady-DCO time of the clock monitor, after which the reset
 sequencer releases PLL_ADC, capture and dsp. Both captures are armed with immediate set and read
 2 us later, while they run, because a full capture takes 204.8 us. The composite words pass the
 capture lanes, the sample FIFO, the correction multipliers and the 2-bit snapshot EBRs. No link is
@@ -163,10 +178,21 @@ of the subtractor delay line. The window words are read in one burst transfer, a
 ``+snapshot_words`` sets their number. The smoke run reads 8. Without the option the snapshot part
 is skipped, so the four-state and rate runs are unchanged.
 
+Link 0 is acquired about 4.3 ms after dsp starts, as the specification's acquisition time gives,
+and the first datagram leaves at 5.01 ms. The harness decodes every frame at the RGMII pins and
+prints it whole, 32 bytes to a ``RGMII`` record, after a ``FRAME`` record with its start time,
+length and ethertype. Its PHY model answers MDIO reads at every address although PHY_RESET_N is
+still low, because the power-on PHY reset lasts 21 ms. The run length was chosen from the speed of
+the netlist model, measured on the release 1.0 harness: 50 us after the release of capture took
+12 s and 1,050 us took 179 s, so the netlist runs at about 0.17 s per microsecond once dsp runs.
+
 ``flow/release/smoke.sh`` runs the netlist model and builds and runs the RTL in Verilator with the
 same harness and options, side by side. ``flow/release/compare_smoke.py`` requires a passing result
-line from both and compares every read, write and activity record (LEDs, IRQ_N, TX_CTL and TXD
-levels, edge counts of TX_CTL and IRQ_N, TXC running) in order. Edges are counted from the release
+line from both and compares every read, write, frame and activity record (LEDs, IRQ_N, TX_CTL and
+TXD levels, edge counts of TX_CTL and IRQ_N, TXC running) in order. It also requires a UDP
+datagram, an ARP reply and an MDIO_STATUS read in both runs, and the UDP payload of every datagram
+must equal one of the datagrams that the model's receiver gives for the same case (the headers
+differ, because the top-level case sets other addresses and ports). Edges are counted from the release
 of RESET_N. Before it the RTL registers start at zero and the netlist flip-flops at their
 configuration values, and Verilator reports the time-zero updates as edges (irq_n had 2 in the RTL
 and 1 in the netlist when they were counted from time zero).
@@ -181,6 +207,25 @@ On the RTL of commit 0e35b35 ``release-netlist`` passed in 909 s and ``release-s
 with all 42 records equal. The planted netlist
 passed its own harness and failed the comparison on the two SNAPSHOT_STATUS reads, whose
 first_index was 0x09D7 and 0x080C against 0x09D6 and 0x080D.
+
+With traffic, on the synthesis of commit 040f7b6, the step passed in 830 s with all 77 records
+equal, among them the ARP reply, two datagrams of 290 bytes from the first preamble byte (frame
+counts 86 and 87, both payloads equal to the model's) and the MDIO read. LOCK_STATUS read
+0x00010007 (link 0 acquired and locked in every pass) and FRAMES_OK of link 0 read 2.
+
+=================================== ============
+Stage                               Wall time
+=================================== ============
+Netlist model (release-netlist)     1,339 s
+RTL model build                     45 s
+RTL run to 5,164 us                 121 s
+Netlist run to 5,164 us             828 s
+=================================== ============
+
+The planted-LUT self-test was not run again with the traffic records, because its second netlist
+build and its 14-minute run did not fit in the round. The snapshot reads that failed before still
+come before the traffic in the same order, so it is expected to fail there again, which is
+reasoning and not a run.
 
 Four-state run
 --------------
@@ -220,8 +265,9 @@ widths, which the snapshot uses (2 bits on both ports). Those two widths are onl
 with themselves, so the model stops the run if one meets another width. Every flip-flop starts
 at its ``REGSET`` value and every RAM at its ``INITVAL``, as after configuration.
 
-The stimulus is the smoke test harness, unchanged, with its late reads at 130 us
-(``+run_us=130``), so the run ends at 180 us. It covers reset, the release of ctrl, eth_rx and eth_tx, the identification read, SCRATCH writes and
+The stimulus is the smoke test harness with ``+run_us=130 +arp_us=20 +mdio=1``, so the run ends
+at 204.7 us. An ARP request at 20 us brings a 72-byte reply frame onto RGMII_TXD and RGMII_TX_CTL,
+and a PHY register is read over MDIO after the configuration accesses. It covers reset, the release of ctrl, eth_rx and eth_tx, the identification read, SCRATCH writes and
 read-backs and the configuration accesses of the smoke test table. The release of capture and dsp
 follows after the clock monitor's 100 us, and the reads at 130 us run on a live datapath.
 ``tb/fourstate/fourstate_monitor.sv`` is built beside the harness as a second top module and
@@ -251,7 +297,12 @@ Two self-tests run first:
   out on SPI_MISO through the SPI slave and the register file. The run must report all three and
   end with ``RESULT FAIL``.
 
-The step at commit 1752f4d, on the synthesis of commit 0e35b35, passed in 1,225 s:
+With the ARP reply and the MDIO read, on the synthesis of commit 040f7b6, the step passed in
+1,542 s on a loaded host. The main run took 1,417 s for 204.7 us. The ARP reply left at 20.736 us
+with a correct FCS, MDIO_STATUS read 0x0000796D, and the monitor checked 20,435 edges on
+``clk_ctrl`` and 51,004 on ``clk_eth_tx``, 144 of them with TX_CTL high, with no unknown sample.
+
+The earlier step at commit 1752f4d, on the synthesis of commit 0e35b35, passed in 1,225 s:
 
 =================================== ==================================================
 Item                                Result
@@ -267,8 +318,17 @@ Edges checked                       17,970 on ``clk_ctrl``, 44,842 on ``clk_eth_
                                     no unknown sample
 =================================== ==================================================
 
-Note that with the pin stimulus no link is acquired and no datagram is sent, so the RGMII outputs
-are checked at their idle levels, and no MDIO frame is issued in the run. The models have no
+Note that no link is acquired in the four-state run, so no UDP datagram is sent and the deframers
+and the datagram path of the MAC are not seen in four states. Only the ARP reply crosses the
+transmit pins. A datagram needs about 5 ms of simulated time, and Icarus is far too slow for that.
+We profiled the run with ``perf`` over its first 480 s. Loading the 145 MB netlist takes about
+45 s, the first 100 us run at about 0.6 s per microsecond, and from the start of PLL_ADC at
+100 us the rate drops to about 20 s per microsecond, before dsp leaves reset at 106 us. The top
+symbols were ``of_LOAD_VEC4`` (18.6 %), ``__dynamic_cast`` (16.3 %), ``vvp_net_t::send_vec4``
+(16.2 %) and ``vthread_run`` (5.3 %). The cost is therefore the flip-flop processes that every
+edge of the 80 MHz dsp clock wakes, reading their inputs, and not data activity, because it
+appears while dsp is still held in reset. At that rate 5 ms would take more than a day. No
+acquisition shortcut was used, because none exists without an RTL change. The models have no
 delays, so the run says nothing about glitches. Because every register starts at its
 configuration value, an X can only come from a pin, a model or a real conflict in the logic. A
 start with every register at X is not meaningful, because ctrl's power-on count starts from its
