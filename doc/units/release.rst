@@ -529,6 +529,8 @@ Each checker was run once on a bad input and seen to fail:
   three (3 problems, exit 1). The four unaltered seeds pass with 32 ports each.
 - ``compare_smoke.py`` on a netlist transcript with one SCRATCH read changed reports the two
   differing records, and on a transcript without its result line reports the unfinished run.
+  On the netlist transcript of the traffic run with two bytes of the first datagram set to 0xFF
+  it reports the differing ``RGMII`` record and a UDP payload that is none of the model's (exit 1).
 - ``collect_pnr.py`` with no place and route output reports all four seeds as not run, and it
   treats a crossing summary without its closing line as a crashed check.
 - ``coverage_report.py`` fails every RTL directory that no testbench measures.
