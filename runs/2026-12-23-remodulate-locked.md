@@ -66,7 +66,11 @@ Both runs also failed the development `bitexact` test (1,837 and 188 mismatches)
 FAIL [12754.00 us] stage 1 remodulates no data decision of link 3, never locked in pass 1: 77253 records
 ```
 
+At 3abfc67 `python3 flow/run_checks.py --only` passed all 22 top-level checks (8 s for `top-spi-timing` to 1,037 s for `top-four-links`, three at a time on three cores) and `remod-dev`, `remodulator-unit`, `subtractor-unit`, `estimator-unit`, `model`, `model-units-pilot-only`, `lint`, `docs` and `generated`.
+
 ## Not covered
+
+- `planted-faults`, `synth-pack` and the whole `make test` were not run. No row of the fault table points at a line that changed.
 
 - One seed of each scenario. Link 3's pass-2 lock in `top_data_links` still rests on about 3 dB of SINR against the 3.0 dB rule.
 - The pilots-zeroed variant was run in the model only. The RTL of that commit passed the unit and development tests that it was written with.
