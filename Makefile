@@ -55,8 +55,8 @@ pnr: $(BUILD)/synth/fusilier.json
 
 pnr-seeds: $(BUILD)/synth/fusilier.json
 	mkdir -p $(BUILD)/pnr; for seed in $(SEEDS); do \
-	  flow/pnr.sh $< $(GRADE) $$seed $(BUILD)/pnr/grade$(GRADE)_seed$$seed > $(BUILD)/pnr/seed$$seed.out 2>&1 & \
+	  flow/pnr.sh $< $(GRADE) $$seed $(BUILD)/pnr/grade$(GRADE)_seed$$seed > $(BUILD)/pnr/grade$(GRADE)_seed$$seed.out 2>&1 & \
 	done; wait; \
-	for seed in $(SEEDS); do tail -1 $(BUILD)/pnr/seed$$seed.out; done; \
+	for seed in $(SEEDS); do tail -1 $(BUILD)/pnr/grade$(GRADE)_seed$$seed.out; done; \
 	python3 flow/summarize_seeds.py $(GRADE) $(SEEDS)
 include flow/release.mk
