@@ -56,7 +56,7 @@ $(BUILD)/model_check: model_check.cpp link_source.hpp $(MODEL) $(ROOT)/model/inc
 	g++ -std=c++17 -O2 -Wall -Wextra -Werror -I$(ROOT)/model/include -I. model_check.cpp $(MODEL) -o $@
 
 loops:
-	python3 loop_design.py
+	python3 loop_design.py --spread 20
 
 # Both forms of the adders, the plain one and the carry cells of the fused one
 lint:
