@@ -357,26 +357,66 @@ their logic lands, and the floorplan changes for them as follows.
   path on every seed. Row 22 is full, so the unit's EBRs spill into row 46,
   and its logic follows them. On seed 3 the path crosses 47 tiles from
   ``power`` at (83,40) to the division at (97,7), 3.07 ns, and 39 tiles
-  back to ``weight_re`` at (85,36), 2.67 ns. The quotient register of the
-  plan cuts this path in two. If a half stays above 11 ns, each block engine
-  is constrained to a box of 24 x 24 tiles centred on its unit's anchor,
-  which limits each of the two nets to about 1.5 ns (about 24 tiles, from
-  the 23-tile net of 1.67 ns in the eth_tx path of seed 2).
+  from the shared adder at (95,7) back to ``weight_re`` at (85,36), 2.67 ns.
+  On the other seeds it starts at the block accumulator near (103,9) and
+  ends at a weight register 41 to 48 tiles away. The register at the output
+  of the shared adder chain puts that last net into a path of about 4.3 ns,
+  and the rest ends at 10.34 ns at most, so no box is planned for the block
+  engine. If a routed seed shows the first part above 11 ns, the next step
+  is a register where the scale term enters the chain, not a box.
 * The MAC transmit core has no hard block and no anchor, and the placer
-  spreads it from the descriptor FIFO at about (43,2) to ``header_shift``
-  at (99,43) and (48,6). On seed 3 ``start_send`` crosses 30 and 55 tiles
-  (2.07 and 3.29 ns). The MAC transmit core, the ARP record and the read
-  side of the descriptor FIFO are constrained to the region x = 60 to 90,
-  y = 2 to 28, which holds the sequencer's placement on seeds 1, 3 and 4 and
-  lies under the deframer EBRs of row 22.
+  spreads it from about x = 47 to x = 108 and y = 2 to 32, from near the
+  descriptor FIFO at about (43,2) to ``header_shift`` at (99,43) and (48,6).
+  On seed 3 the ``start_send`` decode crosses 30 and 55 tiles (2.07 and
+  3.29 ns). The MAC transmit core (``u_link_layer.mac.core``) is constrained
+  to the region x = 60 to 90, y = 2 to 28, which holds the sequencer's
+  placement on seeds 1, 3 and 4 and lies under the deframer EBRs of row 22.
+* The descriptor FIFO (``u_link_layer.path.fifo``) stays one instance. Its
+  memory is distributed RAM, not an EBR, and its two Gray pointers, both
+  synchronizers and the RAM lie within x = 44 to 61, y = 2 to 14 on all four
+  seeds. It is constrained to the box x = 42 to 61, y = 2 to 14, which
+  touches the MAC region, so that the MAC region cannot pull its read side
+  away. Every crossing net of the FIFO then spans at most 19 + 12 = 31
+  tiles, about 2.1 ns at 0.069 ns per tile, against its bounds of 8.00 ns
+  (write pointer) and 12.50 ns (read pointer) in *Clock and reset plan*. The
+  routed figures are 1.08 to 1.41 ns today.
 
 The regions are made by ``flow/floorplan.py``, the pre-place script that
 binds the hard blocks, from a table of instance prefixes and boxes, with
 nextpnr's ``createRectangularRegion`` and ``constrainCellToRegion``. This is
-not built yet. A region must leave the placer room. The MAC region has 25
-logic rows of 31 tiles (rows 10 and 22 hold hard blocks), about 6,200 logic
-cells, which the MAC transmit core (1,173 cells out of context) shares with
-the pass 3 demodulators of links 1 and 2.
+not built yet. A region binds only the cells it names, and the placer can
+move any other cell out of it.
+
+The MAC region has 25 logic rows of 31 tiles (rows 10 and 22 hold hard
+blocks), 6,200 logic cells. On the four grade 7 seeds it already holds
+4,609 to 4,697 of them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Occupant
+     - Logic cells in the region now
+   * - Pass 3 demodulator of link 2 (anchor (79,16))
+     - 1,794 to 1,918
+   * - Host interface (anchor (96,16))
+     - 833 to 901
+   * - MAC transmit core, of 977 in the image
+     - 666 to 738
+   * - Correction (anchor (80,16))
+     - 324 to 358
+   * - Sample FIFO, stage 2 remodulator of link 2, deframers, descriptor
+       arbiter, capture, estimator of link 2, ARP receiver, clocks and
+       glue logic
+     - under 100 each, 887 to 921 together
+
+With the rest of the MAC transmit core moved in (239 to 311 cells) the
+region would hold 4,920 to 4,940 cells, 79 to 80 %, if nothing else moved
+out. The ARP request record is not in the
+region, so the eth_rx to eth_tx crossing keeps its placement (2.99 ns of
+8.00 at worst). The block engine has no box, so nothing overlaps the MAC
+region. The FIFO box (20 tiles by 12 logic rows, 1,920 cells) holds 1,483 to
+1,524 cells now, the FIFO's 232 among the deframers and the pass 3
+demodulator of link 1, and only the FIFO is bound to it.
 
 The correction stays at (80, 16). Its composite reaches the pass 1
 demodulators in row 64 and subtractor 1, but the multiplier rows 34 and 58
