@@ -241,13 +241,16 @@ cases through the plan and the requirements alone, before any RTL change.
        lag 3 and 4.5 kHz at lag 4 with gains 6144 and 4. The plan does not
        bound the step the loop sees after the assist record.
      - medium
-     - Open. The plan must give the estimator's worst assist frequency error
-       and record-to-record step and show them below the limit at g = 0.21,
-       and drop the carrier lag 4 branch, which its own cycle count does not
-       need.
-     - ``loop_design.py`` with a frequency step at g = 0.21, 0.71, 2 and 3.70,
-       a model run at 20 dB spread with the worst assist error on the weakest
-       link, and a testbench case with a frequency step. Not yet written
+     - Settled in the plan. The estimator sends one start assist per track
+       and no re-centring assist, so the only step is the assist error: 40
+       Hz rms at 4.8 dB, 1.7 to 55.4 Hz in the acquisition cases and at
+       most 500 Hz by the harness bound, against 6.2 kHz at g = 0.21 (3.5
+       degrees peak for 0.5 kHz). The carrier lag 4 branch is removed. A
+       wrong alias stays a lost track and a new search, as now.
+     - ``make -C tb/dev/demod loops``, run, with 6.2, 15.2, 35.4 and 60.0
+       kHz at g = 0.21, 0.71, 2 and 3.70. A model run at 20 dB spread with
+       the worst assist error on the weakest link, and a testbench case with
+       a frequency step. Not yet written
    * - 21
      - Grade 7 plan, margin rule. The rule of 25 dB and 65 degrees covers g =
        0.71 to 2, but 20 dB of spread gives g = 0.21 to 3.70. Over that range
@@ -255,19 +258,29 @@ cases through the plan and the requirements alone, before any RTL change.
        loop 46.7 degrees and 22.1 dB at lag 4. The plan shows only that these
        are stable.
      - medium
-     - Open. Either the rule is stated over g = 0.21 to 3.70 with its limits
-       and reason, or a gain normalisation keeps g within 0.71 to 2.
-     - ``loop_design.py --spread 20`` over g = 0.21 to 3.70 for every
-       candidate, in the loop table. Not yet run
+     - Settled in the plan. The rule is 65 degrees and 25 dB over g = 0.71
+       to 2 and 40 degrees and 15 dB over g = 0.21 to 3.70, with its reason.
+       Both loops at lag 3 meet it (carrier 42.8 degrees and 19.8 dB,
+       timing 46.5 degrees and 24.2 dB at the ends). A gain normalisation
+       cannot keep g within 0.71 to 2, because the spread lies in the
+       measured pilot amplitude.
+     - ``make -C tb/dev/demod loops`` (``loop_design.py --spread 20``), run,
+       both rules met. It fails when a rule is missed, as carrier gains of
+       16384 and 16 show
    * - 22
      - Grade 7 plan, pass 1 below lock. At 20 dB of spread the weakest link's
        pilot amplitude is off by 11.25, so g = 0.025 and the carrier loop
        keeps 15.7 degrees of phase margin. The g range of the plan assumes a
        locked link.
      - low
-     - Open. The plan must say what the pass 1 loops of a link below lock do,
-       for example hold their integrators until the block SNR reaches 3 dB.
-     - Model run with links at 0, -20, -20 and -20 dB. Not yet run
+     - Settled in the plan. The stored errors are written as zero while the
+       latest block is below the good threshold of 3.0 dB, so the loops of
+       a link below lock hold, and a running loop stays within g = 0.21 to
+       3.70. A hold longer than about 3.1 s at 2 kHz/s of Doppler rate
+       leaves a step above the 6.2 kHz limit, and the demodulator then
+       stays unlocked until the track is lost.
+     - Model run with links at 0, -20, -20 and -20 dB and the demodulator
+       harness with the hold. Not yet run
    * - 23
      - Grade 7 plan, estimator compare flags. The cut path ends at
        ``frame_slot``, ``acquired``, ``mode`` and ``record_enable``, which are
@@ -276,22 +289,30 @@ cases through the plan and the requirements alone, before any RTL change.
        and the 1.67 ns fan-out net stays after the new register, so the
        expected 10.9 ns is unfounded.
      - medium
-     - Open. The rule for conditional writes is defined with the branches, the
-       model and the program assembler change with it, and the compare-to-flag
-       arrival is quoted. If the fan-out net limits, the flag register is
-       duplicated per destination group.
-     - Estimator unit testbench with a compare followed by a conditional write
-       and a branch in each of the next two slots, bit-exact against the
-       model, and an out-of-context estimator run. Not yet written
+     - Settled in the plan, figure open. The group ends at the event logic
+       (``frame_slot``, ``mode``, the ``good`` counter), which is written on
+       ``track_event`` and ``lost``, not at the sequencer flags. The
+       registered flags and second delay slot are dropped, so the assembler
+       and the model keep their rules. ``track_event`` and ``lost`` are
+       registered from terms formed one stage earlier, and every register
+       written on the event moves by the same cycle. The compare-to-flag
+       arrival is not in the baseline reports, which give endpoint arrivals
+       and one path per clock, so it stays open until the out-of-context
+       run.
+     - Estimator harness, every record against the model, with a track event
+       in the first cycle after a program halts, and an out-of-context
+       estimator run with detailed timing. Not yet written
    * - 24
      - Grade 7 plan, assist record slack. The demodulator would need the
        record two cycles before the strobe instead of one, while the
        estimator's programs get longer. Only the stage 2 slack is argued, and
        the stage 1 slack at D1 = 2,352 samples is not given.
      - medium
-     - Open. The plan gives both slacks in cycles with the longest new
-       program. Under one cycle of slack the demodulator takes the record with
-       a ready flag.
+     - Settled in the plan. The acquisition assist keeps 1,424 samples
+       (about 2,846 cycles) at the D1 + D2 cap against the two cycles now
+       needed, so no ready flag is needed. The track step keeps 57 cycles
+       to its stage 1 record, which does not depend on D1, and the stage 2
+       record keeps about 330 samples at D2 = 2,352.
      - The ``collide`` harness and a testbench case with D1 = D2 = 2,352
        samples, the longest program and three 6-cycle jobs in a row. Not yet
        written
@@ -302,12 +323,15 @@ cases through the plan and the requirements alone, before any RTL change.
        pointer crossing grows by as much. The crossing and its bound are not
        listed, and the read side is not a sub-instance of its own.
      - medium
-     - Open. The region is extended to x = 43 or the read pointer and
-       synchronizers are placed next to the EBR, the crossing is listed with
-       its routed bound, and the FIFO is split into write and read sub-
-       instances if the region keeps the read side.
+     - Settled in the plan. The descriptor FIFO has no EBR. Its memory is
+       distributed RAM, placed with both pointers and synchronizers at x =
+       44 to 61, y = 2 to 14 on every seed. It stays one instance in the box
+       x = 42 to 61, y = 2 to 14 beside the MAC region, so no split is
+       needed and each crossing net spans at most 31 tiles (about 2.1 ns)
+       against its bounds of 8.00 and 12.50 ns. The region binds only the
+       MAC transmit core.
      - Routed crossing report of the descriptor FIFO on four seeds and an
-       eth_tx report of the EBR read paths. Not yet run
+       eth_tx report of the FIFO read paths into the sequencer. Not yet run
    * - 26
      - Grade 7 plan, out-of-context target. The changed units must reach 9.375
        ns (107 MHz) or 6.0 ns (167 MHz) alone, but the plan expects the track
@@ -315,9 +339,14 @@ cases through the plan and the requirements alone, before any RTL change.
        demodulator multiplier path at 10.78 ns and the eth_tx pointer path
        below 7.0 ns.
      - medium
-     - Open. The plan gets a table of out-of-context baseline and expected
-       figure per changed unit, and the registers needed to reach the target
-       go into it.
+     - Settled in the plan, figures open. A table gives the baseline and
+       the expected figure per changed unit (demodulator about 8.2 ns,
+       subtractor 8.80 ns, estimator about 8.9 ns). The correction is
+       expected at 9.3 ns, 0.09 ns inside the target, and the MAC transmit
+       core needs its registered ``start_send`` net below 5.18 ns, which no
+       recorded figure shows. If either misses, its next register goes into
+       the plan. The 10.78 ns multiplier figure is a whole-image arrival,
+       and out of context that group is below 8.19 ns.
      - Out-of-context runs of every changed unit on grade 7, four seeds. Not
        yet run
    * - 27
@@ -325,7 +354,8 @@ cases through the plan and the requirements alone, before any RTL change.
        The 55-tile branch gives 0.46 + 3.29 + 0.36 = 4.11 ns, still within 8
        ns and 6 ns.
      - low
-     - Open. The figure is corrected to 4.1 ns.
+     - Fixed in the plan: 0.46 + 3.29 + 0.36 = 4.11 ns on seed 3, and at
+       most about 4.7 ns for a 56-tile net inside the region.
      - Routed eth_tx report
    * - 28
      - Grade 7 plan, block engine figures. The gain is taken from seed 3
@@ -333,16 +363,24 @@ cases through the plan and the requirements alone, before any RTL change.
        The floorplan gives 39 tiles where the coordinates give 41, and a 24 x
        24 fallback box allows 46-tile nets of about 3.3 ns, not 1.5 ns.
      - low
-     - Open. The plan quotes the worst-seed split and restates the fallback
-       bound.
+     - Fixed in the plan. On the worst seed (2, 13.19 ns) the path does not
+       pass the division. It enters the shared adder chain at the scale
+       term at 7.29 ns and leaves the chain's top field at 10.34 ns. The
+       quotient register is replaced by a register at the chain output,
+       which cuts all four seeds (at most 10.34 ns and about 4.3 ns). The
+       net runs 39 tiles from the adder at (95,7). The fallback box is
+       dropped, and the next step would be a register at the chain entry.
      - Routed block engine paths on four seeds
    * - 29
      - Grade 7 plan, setup in the arrivals. The arrivals are labelled as
        excluding setup, yet 13.19, 12.91 and 8.27 ns are exactly the
        reciprocals of 75.83, 77.48 and 120.86 MHz.
      - low
-     - Open. The plan states how setup is counted and adds it to the margins
-       where it is left out, which matters for the 11.01 ns EBR write.
+     - Fixed in the plan. The arrivals exclude setup, which on grade 7 is
+       zero on DI, M and CE, 0.36 ns on LSR and 0.13 to 0.30 ns on EBR
+       inputs. nextpnr's Fmax includes it, so 13.19 ns is exact because its
+       endpoint is an M input, and 8.27 ns is 7.92 ns plus 0.36 ns. The EBR
+       write keeps 10.9 % with its 0.13 ns.
      - Routed reports
    * - 30
      - Grade 7 plan, loop lag text. The plan allows one more delay only to the
@@ -350,8 +388,11 @@ cases through the plan and the requirements alone, before any RTL change.
        timing lag is left open, while the bit-exact model needs one answer.
        The carrier read margin is zero cycles with three 6-cycle jobs.
      - low
-     - Open. The carrier lag 4 case goes or gets its trigger, and the timing
-       lag is fixed from the RTL before the model changes.
+     - Fixed in the plan. Both loops keep lag 3 and their gains. The phase
+       error is stored in cycle 19 and read in cycle 20. The timing error is
+       stored in cycle 20, read in cycle 3 and applied in cycle 4, before
+       its next use at the strobe of cycle 5, with that step gated by
+       ``acquire``. The carrier lag 4 case is removed.
      - Bit-exact RTL and model run with three 6-cycle jobs in a row. Not yet
        written
    * - 31
@@ -359,7 +400,10 @@ cases through the plan and the requirements alone, before any RTL change.
        limit, so 2 x 12 bits per demodulator undercounts. At 2 x 24 bits the
        image has about 1,470 more flip-flops (74.7 %).
      - low
-     - Open. The width before the limit is counted.
+     - Fixed in the plan. One 25-bit register per demodulator, shared by
+       the two errors as ``error_input`` is (300 flip-flops). With the
+       quotient registers replaced by 18 bits at the chain output the total
+       is about 940 to 950 flip-flops (74.1 %).
      - Synthesis utilization report
    * - 32
      - Grade 7 plan, hold and reset of new registers. The plan does not say
@@ -368,8 +412,11 @@ cases through the plan and the requirements alone, before any RTL change.
        domain's reset. A ``start_send`` left set across an eth_tx reset would
        start a send in the first cycle after it.
      - low
-     - Open. Every new register takes its neighbours' hold enable and its
-       domain's reset, stated in the plan.
+     - Fixed in the plan. The clock-loss hold is the dsp reset. The assist
+       compare, ``aligned``, ``track_event``, ``lost`` and ``start_send`` are
+       cleared by their domain's reset. The chain and normaliser registers
+       need none, because nothing reads them after a reset before they are
+       loaded.
      - The per-domain reset cases in mid-traffic and the ADC clock-loss case
        with a division in flight
    * - 33
@@ -379,15 +426,19 @@ cases through the plan and the requirements alone, before any RTL change.
        deframer logic, and the block engine's fallback box may overlap the
        region.
      - low
-     - Open. The plan gives the region fill with every occupant and checks the
-       overlap.
+     - Fixed in the plan. The region holds 4,609 to 4,697 of its 6,200
+       cells on the four seeds now (pass 3 demodulator of link 2, host, MAC
+       transmit core, correction and small groups), and 4,920 to 4,940 (79
+       to 80 %) with the whole MAC transmit core. It binds only that core.
+       The block engine gets no box, so nothing overlaps the region.
      - Placer utilization of the region on the committed seed
 
 The grade 7 review reproduced the plan's loop table to within 0.3 degrees
 and 0.3 kHz with a loop model of its own, and found the latency bound
 (488.22 us against 500 us), the subtractor delay limit, the D1 + D2 cap, the
 added flip-flops (about 1,180) and the EBR and multiplier counts consistent.
-No planned change moves a pin, bank or I/O type.
+No planned change moves a pin, bank or I/O type. The revised plan counts
+about 940 to 950 added flip-flops (row 31).
 
 The latency, the frame and datagram sizes, the payload rate, the gearbox and
 FIFO ratios and the resource totals were recomputed in the same review and
@@ -448,3 +499,8 @@ sections, cover them again at unit level:
   ends of the budget's range, and only at the assumed figures. For row 19
   the capture budget check reads every routed report and fails for want of
   a clock-tree figure.
+* Rows 20 to 33 are settled in the grade 7 plan, from the RTL, the model,
+  the estimator's unit section and the four routed grade 7 reports. Of
+  their covering runs only the loop script has run (rows 20 and 21). The
+  others need the RTL changes, a build or a place and route, and rows 23
+  and 26 keep figures open until the out-of-context runs.
