@@ -294,8 +294,9 @@ cases through the plan and the requirements alone, before any RTL change.
        ``track_event`` and ``lost``, not at the sequencer flags. The
        registered flags and second delay slot are dropped, so the assembler
        and the model keep their rules. ``track_event`` and ``lost`` are
-       registered from terms formed one stage earlier, and every register
-       written on the event moves by the same cycle. The compare-to-flag
+       registered at the end of the selection pipeline with the selection
+       results they use, and every register written on the event moves by
+       the same cycle. The compare-to-flag
        arrival is not in the baseline reports, which give endpoint arrivals
        and one path per clock, so it stays open until the out-of-context
        run.
@@ -403,7 +404,7 @@ cases through the plan and the requirements alone, before any RTL change.
      - Fixed in the plan. One 25-bit register per demodulator, shared by
        the two errors as ``error_input`` is (300 flip-flops). With the
        quotient registers replaced by 18 bits at the chain output the total
-       is about 940 to 950 flip-flops (74.1 %).
+       is about 960 flip-flops (74.1 %).
      - Synthesis utilization report
    * - 32
      - Grade 7 plan, hold and reset of new registers. The plan does not say
@@ -438,7 +439,7 @@ and 0.3 kHz with a loop model of its own, and found the latency bound
 (488.22 us against 500 us), the subtractor delay limit, the D1 + D2 cap, the
 added flip-flops (about 1,180) and the EBR and multiplier counts consistent.
 No planned change moves a pin, bank or I/O type. The revised plan counts
-about 940 to 950 added flip-flops (row 31).
+about 960 added flip-flops (row 31).
 
 The latency, the frame and datagram sizes, the payload rate, the gearbox and
 FIFO ratios and the resource totals were recomputed in the same review and
