@@ -326,9 +326,9 @@ cases through the plan and the requirements alone, before any RTL change.
      - medium
      - Settled in the plan. The descriptor FIFO has no EBR. Its memory is
        distributed RAM, placed with both pointers and synchronizers at x =
-       44 to 61, y = 2 to 14 on every seed. It stays one instance in the box
-       x = 42 to 61, y = 2 to 14 beside the MAC region, so no split is
-       needed and each crossing net spans at most 31 tiles (about 2.1 ns)
+       41 to 61, y = 2 to 14 on every seed. It stays one instance in the box
+       x = 40 to 61, y = 2 to 14 beside the MAC region, so no split is
+       needed and each crossing net spans at most 33 tiles (about 2.3 ns)
        against its bounds of 8.00 and 12.50 ns. The region binds only the
        MAC transmit core.
      - Routed crossing report of the descriptor FIFO on four seeds and an

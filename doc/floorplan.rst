@@ -373,11 +373,11 @@ their logic lands, and the floorplan changes for them as follows.
   placement on seeds 1, 3 and 4 and lies under the deframer EBRs of row 22.
 * The descriptor FIFO (``u_link_layer.path.fifo``) stays one instance. Its
   memory is distributed RAM, not an EBR, and its two Gray pointers, both
-  synchronizers and the RAM lie within x = 44 to 61, y = 2 to 14 on all four
-  seeds. It is constrained to the box x = 42 to 61, y = 2 to 14, which
+  synchronizers and the RAM lie within x = 41 to 61, y = 2 to 14 on all four
+  seeds. It is constrained to the box x = 40 to 61, y = 2 to 14, which
   touches the MAC region, so that the MAC region cannot pull its read side
-  away. Every crossing net of the FIFO then spans at most 19 + 12 = 31
-  tiles, about 2.1 ns at 0.069 ns per tile, against its bounds of 8.00 ns
+  away. Every crossing net of the FIFO then spans at most 21 + 12 = 33
+  tiles, about 2.3 ns at 0.069 ns per tile, against its bounds of 8.00 ns
   (write pointer) and 12.50 ns (read pointer) in *Clock and reset plan*. The
   routed figures are 1.08 to 1.41 ns today.
 
@@ -414,8 +414,8 @@ region would hold 4,920 to 4,940 cells, 79 to 80 %, if nothing else moved
 out. The ARP request record is not in the
 region, so the eth_rx to eth_tx crossing keeps its placement (2.99 ns of
 8.00 at worst). The block engine has no box, so nothing overlaps the MAC
-region. The FIFO box (20 tiles by 12 logic rows, 1,920 cells) holds 1,483 to
-1,524 cells now, the FIFO's 232 among the deframers and the pass 3
+region. The FIFO box (22 tiles by 12 logic rows, 2,112 cells) holds 1,639 to
+1,687 cells now, the FIFO's 232 among the deframers and the pass 3
 demodulator of link 1, and only the FIFO is bound to it.
 
 The correction stays at (80, 16). Its composite reaches the pass 1
