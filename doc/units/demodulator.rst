@@ -460,6 +460,10 @@ the noise bandwidth from the closed-loop impulse response and the margins from t
      - 30 dB
 
 Both loops keep at least 25 dB of gain margin and 65 degrees of phase margin over the range of ``g``.
+At 20 dB of level spread a locked link can see ``g`` from 0.21 to 3.70, where the loops keep 42.8 and 46.5
+degrees and 19.8 and 24.2 dB against the spread rule of 40 degrees and 15 dB (specification, section Grade 7
+timing). ``make loops`` checks both rules and fails when one is missed. A link below the good threshold can
+see ``g`` near 0.025 (15.7 degrees of phase margin), and the loops run there until the planned hold is built.
 A longer pipeline changes the lag of three jobs, and the gains must then be derived again with the same
 script.
 
