@@ -369,7 +369,8 @@ cases through the plan and the requirements alone, before any RTL change.
        term at 7.29 ns and leaves the chain's top field at 10.34 ns. The
        quotient register is replaced by a register at the chain output,
        which cuts all four seeds (at most 10.34 ns and about 4.3 ns). The
-       net runs 39 tiles from the adder at (95,7). The fallback box is
+       39-tile net starts at the adder at (95,7), not at the division at
+       (97,7). The fallback box is
        dropped, and the next step would be a register at the chain entry.
      - Routed block engine paths on four seeds
    * - 29
