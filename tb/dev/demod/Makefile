@@ -13,7 +13,7 @@ SYNTH_RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv 
              $(FUSED_ADDER) $(ROOT)/rtl/demod/demod_block_engine.sv $(ROOT)/rtl/demod/link_demodulator.sv
 CCU2C_STUB := $(ROOT)/tb/dev/remod/ccu2c_stub.sv
 
-.PHONY: all harness run lint synth area ooc equivalence chains model_check loops clean
+.PHONY: all harness run lint synth area ooc equivalence chains model_check loops loops_evidence clean
 
 all: run
 
@@ -57,6 +57,12 @@ $(BUILD)/model_check: model_check.cpp link_source.hpp $(MODEL) $(ROOT)/model/inc
 
 loops:
 	python3 loop_design.py --spread 20
+
+# Carrier gains of 16384 and 16 leave 19.1 dB of gain margin, so the rule must report a miss.
+loops_evidence:
+	mkdir -p $(BUILD)
+	python3 loop_design.py --spread 20 --carrier 16384 16 > $(BUILD)/loops_evidence.txt; test $$? -eq 1
+	grep "carrier  g 0.71 to 2.00: .* FAILED" $(BUILD)/loops_evidence.txt
 
 # Both forms of the adders, the plain one and the carry cells of the fused one
 lint:
