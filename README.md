@@ -14,7 +14,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs every check in `tests/checks.txt` ten at a time and ends with `N passed, N failed`. Failing tests that are known stay in and are listed in `tests/known_misses.txt` with their reason; a listed miss that starts to pass fails the run, and so does any unlisted failure. The checks are lint, the generated-file check, the pin check, the document check, the C++ model tests and a short scenario, the development and unit testbenches of every unit, the whole-design synthesis with `synth_ecp5 -nowidelut` and nextpnr packing for the device, the self-tests of the pin, rate and coverage checkers, and the planted-fault check (`tests/faults.csv`), which plants each drawn fault in a copy of the design or constraints and fails unless its check catches it.
+It runs every check in `tests/checks.txt` ten at a time, the longest first by the times in `tests/check_times.txt`, and ends with `N passed, N failed`. Failing tests that are known stay in and are listed in `tests/known_misses.txt` with their reason; a listed miss that starts to pass fails the run, and so does any unlisted failure. The checks are lint, the generated-file check, the pin check, the document check, the C++ model tests and a short scenario, the development and unit testbenches of every unit, the whole-design synthesis with `synth_ecp5 -nowidelut` and nextpnr packing for the device, the self-tests of the pin, rate, coverage and capture-budget checkers, and the planted-fault check (`tests/faults.csv`), which plants each drawn fault in a copy of the design or constraints and fails unless its check catches it.
 
 Outside CI:
 
@@ -23,8 +23,8 @@ Outside CI:
 | `make -f flow/release.mk release` | The release checks from a clean checkout, side by side: synthesis, the gate-level netlist in Verilator, place and route on four seeds, pins and I/O standards in the netlist and the routed image, the netlist smoke test against the RTL, the four-state run in Icarus, line coverage per RTL folder and the full-length rate run, with `build/release/summary.md` (83 minutes in the release 1.0 run) |
 | `make -f flow/release.mk release-smoke-evidence` | The netlist smoke comparison on a netlist with one LUT inverted, which must fail (18 minutes) |
 | `make -C tb/top rates` | The pilot-only scenario driven at the pins with the rate monitor: sample, symbol, datagram and payload rates once all four links lock (14 minutes) |
-| `make pnr` | Full place and route on grade 8 with the committed seed (`flow/seed.txt`), every EBR and multiplier first bound next to its unit's anchor in `constraints/floorplan.csv` (`flow/floorplan.py`), timing-driven static placer and router1, no allow-fail or allow-unconstrained option, bitstream, timing and crossing checks, placement picture, into `build/pnr/`; nextpnr stops after four hours (`PNR_TIME_LIMIT`, in seconds) |
-| `make pnr-seeds SEEDS="1 2 3 4"` | The same on several seeds side by side, with the release rule (committed seed and one of three others) |
+| `make pnr` | Full place and route on grade 8 (`GRADE=7` for speed grade 7) with the committed seed (`flow/seed.txt`), every EBR and multiplier first bound next to its unit's anchor in `constraints/floorplan.csv` (`flow/floorplan.py`), timing-driven static placer and router1, no allow-fail or allow-unconstrained option, bitstream, timing, crossing and ADC capture-budget checks, placement picture, into `build/pnr/`; nextpnr stops after four hours (`PNR_TIME_LIMIT`, in seconds) |
+| `make pnr-seeds SEEDS="1 2 3 4"` | The same on several seeds side by side, with the release rule (committed seed and one of three others); both grades can run side by side in one build folder |
 | `make -C tb/top pilot_only` | The specification's pilot-only scenario on the whole RTL, internal taps against the model and suppression of each stage from the RTL's remodulated links (18 minutes) |
 | `make -C tb/top reference` | The specification's reference scenario on the whole RTL, every internal tap against the model, LOCK_STATUS read every millisecond, SER and suppression from the RTL taps required equal to the model's (19 minutes) |
 | `make -C tb/top latency_queue`, `latency_wide`, `latency_cap_four` | Four links whose frames end within 0.3 us of each other, ARP replies aimed at the datagrams, the latency of every datagram at the RGMII pins, at D1 = D2 = 2,600, at D1 = D2 = 4,200 and at the D1 + D2 cap (13 to 17 minutes each) |
@@ -62,13 +62,20 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Reference-scenario SER below 1e-3 after pass 3 | not met, expected | best pass-3 figures 5.3e-2 (strongest link) and 0.29 (weakest) over six receiver structures, 4.0e6 symbols per link and pass, commit 5f8e83e (`runs/receiver-study.md`); on the whole RTL only link 0 locks (SER 7.2e-2 in every pass, 7.9 dB per stage) and link 1 is acquired but never locks, as the specification's arithmetic predicts (`make -C tb/top reference`, commit b244405, `runs/2026-12-23-data-taps.md`) |
 | Acquisition over +/-25 kHz without alias error | met in the six runs | acquired within 4.25 ms of pass-3 input at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
 | Latency at most 500 us, constant within 40 us | met at the RGMII pins of the RTL | every datagram timed by the top-level testbench from the driven ADC sample of its frame's last symbol to its first receiver-header byte at the pins: four links with an ARP reply and three datagrams queued 189.79 to 226.16 us (spread 36.37 us, `latency_queue`), at D1 = D2 = 4,200 269.79 to 306.16 us (`latency_wide`), commit cd08c5b (`runs/2026-12-23-latency.md`); four links at the cap D1 = 8,180, D2 = 7,420 with a full queue 449.80 to 486.19 us (spread 36.39 us, `latency_cap_four`, commit 43f47f8, `runs/2026-12-23-remodulator-buffer.md`); in CI one link at the cap, 449.80 to 450.44 us, with rejected DELAYS writes above the cap (`latency_cap`) |
-| Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface with the 8,192-sample snapshot of nine taps and the clause 22 MDIO master, 32 pins checked against the Trellis database, including the I/O type, termination and bank VCCIO that each pin's tiles offer (seven bad pin plans rejected by `pins-evidence`) |
-| Top-level testbench against the model | 22 top-level checks in CI, all passing at commit 8cce64d | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap; 62 internal streams in 17 groups (decisions, measurement and assist records of every pass, parameter records, remodulated links and residuals of both stages, both subtractors' requests) equal the model's port records record by record up to the first event the model lacks (`runs/2026-12-22-top-taps.md`, `runs/2026-12-23-data-taps.md`); `data_links` runs links 1 and 3 with data, both locked, each remodulated from its data decisions at both stages, SER and suppression from the RTL taps equal to the model's; every domain reset (capture, dsp, eth_tx, eth_rx, and ctrl through reset_n) runs alone in mid-traffic with a host or port access on the domain's first clock edge after its release; the MDIO master runs against a clause 22 PHY model, with reset_n in a frame; the snapshot of the composite equals the driven ADC codes in all 8,192 words and a stage 2 residual equals the tap records; every new check fails on a bad input (`evidence`, `evidence_access`, `evidence_snapshot`, `latency_evidence`) |
+| Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface with the 8,192-sample snapshot of nine taps and the clause 22 MDIO master, 32 pins checked against the Trellis database, including the I/O type, termination, bank VCCIO and pull mode that each pin's tiles offer (eleven bad pin plans rejected by `pins-evidence`); pull-up on MDIO, reset_n and SPI_CS_N, pull-down on SPI_SCLK and SPI_MOSI, none on the RGMII receive pins, the LVDS inputs and the outputs (`runs/2026-12-23-rgmii-receive.md`) |
+| Top-level testbench against the model | 25 top-level checks in CI, all passing at commit COMMIT_CI | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap; 62 internal streams in 17 groups (decisions, measurement and assist records of every pass, parameter records, remodulated links and residuals of both stages, both subtractors' requests) equal the model's port records record by record up to the first event the model lacks (`runs/2026-12-22-top-taps.md`, `runs/2026-12-23-data-taps.md`); `data_links` runs links 1 and 3 with data, both locked, each remodulated from its data decisions at both stages, SER and suppression from the RTL taps equal to the model's; every domain reset (capture, dsp, eth_tx, eth_rx, and ctrl through reset_n) runs alone in mid-traffic with a host or port access on the domain's first clock edge after its release; the MDIO master runs against a clause 22 PHY model, with reset_n in a frame; the snapshot of the composite equals the driven ADC codes in all 8,192 words and a stage 2 residual equals the tap records; every new check fails on a bad input (`evidence`, `evidence_access`, `evidence_snapshot`, `latency_evidence`, `slip_evidence`, `evidence_rgmii`) |
 | Fit on the LFE5U-85F | packs, places and routes | 64,875 of 83,640 logic cells (77.6 %), 61,046 flip-flops (73.0 %), 204 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 8cce64d seed 1 (`runs/2026-12-23-release-1.0.md`; EBR moves in `runs/2026-12-23-snapshot-ebr.md`, area history in `runs/2026-12-21-pack-baseline.md`) |
 | Grade 8 place and route of the whole image | every clock met, hold included, on the committed seed and on the three others | release 1.0 at commit 8cce64d, `make pnr-seeds` through the release target, hard-block floorplan, timing-driven placement and router1: seed 1 (committed) dsp 85.59 MHz (80), eth_tx 146.58 (125), capture 178.76 (120), eth_rx 164.93 (125), ctrl 107.75 (50), routed in 2,853 s; seed 2 dsp 89.58, eth_tx 146.22, capture 170.56, eth_rx 172.18, ctrl 104.35; seed 3 dsp 87.02, eth_tx 143.93, capture 169.58, eth_rx 169.92, ctrl 97.06; seed 4 dsp 88.53, eth_tx 137.53, capture 173.40, eth_rx 163.35, ctrl 109.83; no hold violation line, all 37 crossing and reset fan-out rows within their bounds (the dsp hold's 7,302 reset inputs through registered legs, 6.40 to 7.30 ns of 12.5) and a packed bitstream on every seed (`runs/2026-12-23-release-1.0.md`) |
 | Hand-off documents | written | pin and bank plan with every ball, bank and pair checked against the Trellis database; clock and reset plan with every clock, the PLL settings, the order of release and all 37 crossing and reset fan-out rows with their worst routed delay over the four seeds of b108629 (`runs/2026-12-23-grade8-merged-figures.md`); floorplan with the 32 hard-block anchors and the use of each hard-block row |
-| Interface timing budgets | written, with assumed figures marked | ADC capture 0.60 ns each side (design review, row 19), SPI MISO valid at most 69 ns after SCLK with 36 ns of setup margin at 8 MHz, RGMII transmit 0.2 ns each side with the 2 ns delay added in the FPGA, MDIO 227.7 ns towards the PHY; RGMII receive does not close (design review, row 17); interrupt, LEDs and resets asynchronous; routed figures from the four seeds of b108629; every concurrent request on one register or resource has its outcome read from the RTL and its covering check or "Not run" |
-| Grade 7 image, Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
+| Interface timing budgets | written, with assumed figures marked; ADC capture not shown | ADC capture 0.60 ns each side only for a DCO clock-tree delay of 0.60 to 3.775 ns or 4.767 to 7.942 ns, which nextpnr does not report, so `flow/check_capture_budget.py` fails on all four seeds of both grades of 8cce64d (0.600 ns on every lane, design review row 19, `runs/2026-12-23-capture-budget.md`); SPI MISO valid at most 69 ns after SCLK with 36 ns of setup margin at 8 MHz, RGMII transmit 0.2 ns each side with the 2 ns delay added in the FPGA, MDIO 227.7 ns towards the PHY; RGMII receive closes at the assumed figures with a DELAYF on RXD and RX_CTL at RGMII_RX_DELAY (reset 100 taps, window 78 to 122 taps for an assumed 2.5 ns RXC tree, `half_bit` for a tree near half a bit), ARP answered at 78, 100 and 122 taps and at 58, 80 and 102 taps with a 6 ns tree (`make -C tb/top rgmii`, design review row 17, `runs/2026-12-23-rgmii-receive.md`); interrupt, LEDs and resets asynchronous; routed figures from the four seeds of b108629; every concurrent request on one register or resource has its outcome read from the RTL and its covering check or "Not run" |
+| Word slip and level window | met in simulation | a one-bit slip in mid-traffic passes no shifted sample to the correction and the links recover, dsp released 105.72 us after the loss (`make -C tb/top slip`, 484 passed; the release 1.0 capture fails it with 3 shifted samples); the capture holds each word for two FCO words, 50 ns more latency; level-window fault 253 to 264 ns into a DCO gap against the specification's corrected 250 to 275 ns (`make -C tb/unit/frontend`, 82,347 passed, 0 failed), commit 63696ce (`runs/2026-12-23-word-slip.md`) |
+| Remodulation from locked passes only | built | a stage remodulates a data symbol only from a locked decision of its pass, known pilots always, pilot-only mode as before; `make -C tb/top data_links` at commit 3abfc67: link 3 stage 1 0.25 dB (was -1.27), link 1 17.13 and 17.42 dB (was 16.87 and 16.95), link 3 SER 0.263 and 0.251 in passes 2 and 3 (was 0.276 and 0.257); `reference` and `pilot_only` unchanged (`runs/2026-12-23-remodulate-locked.md`) |
+| No frames into a PHY held in reset | built for PHY_CONTROL | while PHY_CONTROL.reset is set every datagram and ARP reply is dropped before its preamble and its buffer released (`make -C tb/top phy_hold`, MAC unit test with failing evidence, commit e854074) |
+| Gate-level runs with traffic | run on the branch, not in a release | the netlist smoke test tracks link 0 of a one-link data case and answers as the RTL, 77 records equal, including an ARP reply, two whole datagrams at the RGMII pins whose payloads equal the model's and an MDIO read (netlist model 1,339 s, run 828 s); the four-state run covers 204.7 us with an ARP reply on RGMII_TXD and RGMII_TX_CTL and an MDIO read, 20,435 ctrl and 51,004 eth_tx edges with no X or Z (1,542 s); both on the synthesis of 040f7b6 with commit 82d8be7's harness (`doc/units/release.rst`) |
+| CI run time | under twenty minutes on a fairly quiet machine | 12 min 38 s at commit 6c87a63 (load average 17 including its own jobs) against 22 min 58 s at 040f7b6 under the same load, 47 checks passed each time; one Verilator model build of 48 s shared by every top-level target, checks started longest first (`runs/2026-12-23-ci-time.md`); CI_FINAL |
+| Grade 7 place and route of the whole image | not met, baseline recorded, plan written and reviewed, not built | release 1.0 (8cce64d) on grade 7, `make pnr-seeds GRADE=7`: dsp 77.29 (committed seed 1), 75.83, 77.44 and 77.48 MHz against 80; eth_tx 124.05, 132.50, 120.86 and 137.97 against 125; capture, eth_rx and ctrl met; no hold violation line, all 37 crossing rows within bounds, bitstream packs on every seed; router1 3,527 to 4,034 s (`runs/2026-12-23-grade7-baseline.md`); out of context on grade 7 the demodulator reaches 106.92 to 109.47 MHz against 107 and the MAC transmit core 152.81 to 166.42 against 167; reorganization planned in the specification (section Grade 7 timing) and the floorplan |
+| Grade 7 timing plan | reviewed, findings settled on paper, not built | a review of the plan against the requirements found seven medium and seven low faults (design review, rows 20 to 33), each now answered in the plan with its covering run still to be made; the block engine register moved to the shared adder chain's output, which the worst path of every seed but one crosses, and the estimator's registered flags were replaced by a registered track event; both loops keep lag 3 and meet 65 degrees and 25 dB over g = 0.71 to 2 and 40 degrees and 15 dB over the 20 dB spread (carrier 42.8 degrees and 19.8 dB, `make -C tb/dev/demod loops`, check demod-loops) (`runs/2026-12-23-grade7-plan-review.md`) |
+| Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
 
 ## Known issues
 
@@ -77,20 +84,20 @@ Targets missed, failing tests and parts not built, each with its reason. A faili
 Targets missed:
 
 1. Grade 8 timing is met on all four seeds, but no clock keeps the margin of a third that the units get out of context: in release 1.0 (commit 8cce64d) the smallest is dsp at 85.59 MHz against 80 on the committed seed and 89.58 at best (`runs/2026-12-23-release-1.0.md`), against 91.00 to 93.53 at e41b9fa. At b108629 the worst dsp paths differed by seed and were mostly routing (7.3 to 8.5 ns of it): the correction's index and strobe registers across the die to the pass 1 demodulators (seeds 1 and 2), a pass 3 demodulator's block-engine divider (seed 3) and an estimator's launch chain (seed 4) (`runs/2026-12-23-grade8-merged.md`). Per-link copies of the index and strobe registers removed the first of these, and then the pass 3 block engine of link 2 set dsp on every seed (`runs/2026-12-23-grade8-margin.md`). Router1 takes 2,211 to 3,246 s in the release run against 1,401 to 1,884 s before the dsp hold legs went back on general routing. The closure depends on the hand-written hard-block floorplan: without it the timing-driven router1 runs never finished, and the placement without timing drive reached 58.35 MHz on dsp (`runs/2026-12-22-grade8-router1.md`, `runs/2026-12-21-grade8-routing-trials.md`). The units were timed alone against the rule of a third faster than their clock; in the whole image no clock keeps that margin.
-2. The units are still larger than their estimates after five area rounds (`runs/2026-12-21-pack-baseline.md`): 2,774 logic cells per demodulator against an estimate of 1,800 LUTs, 3,558 per estimator against 1,500 (`runs/2026-12-23-estimator-stage2-store.md`), and 1,250 per remodulator against 1,600 (`runs/2026-12-23-remodulator-buffer.md`). The image uses 204 of the 208 EBRs against the plan's 112: 12 for the snapshot, 6 per remodulator (two of them for the 2,048-word symbol buffer), 5 per estimator and 7 per demodulator. To make room for the snapshot the remodulators' gain stores, the ctrl counters and the estimators' stage 2 stores moved to distributed RAM (`runs/2026-12-23-snapshot-ebr.md`).
+2. The units are larger than their estimates. In release 1.0 (seed 1 routed) a demodulator takes 2,594 to 2,672 logic cells against an estimate of 1,800 LUTs and an estimator 3,317 to 3,361 against 1,500, while a remodulator takes 1,146 to 1,157 against 1,600 (specification, section Resources, from `flow/unit_resources.py` on the routed placement; area history in `runs/2026-12-21-pack-baseline.md`). The image uses 204 of the 208 EBRs against the plan's 112: 12 for the snapshot, 6 per remodulator (two of them for the 2,048-word symbol buffer), 5 per estimator and 7 per demodulator. To make room for the snapshot the remodulators' gain stores, the ctrl counters and the estimators' stage 2 stores moved to distributed RAM (`runs/2026-12-23-snapshot-ebr.md`).
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. On the whole RTL only link 0 locks (SER 7.2e-2 in every pass, 7.9 dB per stage) and link 1 is acquired but never locks, as the specification's arithmetic predicts (`make -C tb/top reference`, commit b244405, `runs/2026-12-23-data-taps.md`).
 4. Pilot-only suppression meets the 30 dB target only once all four links are tracked, the last at about 19 ms, because the links are acquired one after another. Links 2 and 3 miss the 33 dB design figure at stage 1 (32.84 and 30.71 dB) and link 3 at stage 2 (32.94 dB). Estimator phase loop noise is the largest remaining term; three loop changes tried in the model each lost elsewhere and were not adopted (`runs/2026-12-23-estimator-pilot-only.md`).
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
-6. CI is above its twenty-minute aim: 29 minutes 29 seconds at commit 8cce64d beside the release run and 24 minutes 11 seconds at cf5d191 beside a four-seed place and route (empty HOME, 47 checks passed each time), and 22 minutes 46 seconds at 9e0f218 with nothing else on the machine (42 checks). The four-link pilot-only case (about 1,200 s with its share of the simulation build) sets the length of the run.
+6. CI keeps its twenty-minute aim only on a fairly quiet machine. On a machine shared with place and route it gets one session's share of the processors and took 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`). The four-link pilot-only case (665 s of simulation on one core) sets the length of the run. CI_LOADED
+7. Grade 7 is not met by release 1.0: dsp misses on all four seeds (75.83 to 77.48 MHz against 80), set by the demodulator block engine and the track adder, and eth_tx misses on seeds 1 and 3 (124.05 and 120.86 MHz), set by the MAC send start (`runs/2026-12-23-grade7-baseline.md`). The reorganization is planned (specification, section Grade 7 timing) and the review's fourteen findings are answered in the plan on paper (design review, rows 20 to 33), but no planned change is built, so no grade 7 attempt has been routed and release 2.0 has not been made. The plan's out-of-context figures for the estimator, the correction and the MAC transmit core are estimates: the correction is expected 0.09 ns inside its 9.375 ns target, the MAC core has no recorded figure that shows 6.0 ns, and the estimator path ahead of `acquired` keeps only 5.4 % margin and is untraced. GRADE7_MERGED
 
-Failing tests (listed misses), both in `frontend-unit`, the front-end unit testbench written from the specification:
-
-- After a one-bit slip the capture stays LOCKED for the three missed FCO words that declare it and writes them, so three samples with shifted bits reach the correction before the strobes stop. The front-end specification (Word alignment) says that a slip is never passed on as shifted data. An RTL or specification change is needed and neither was made for release 1.0.
-- The level-window fault comes about 254 ns into a DCO gap, not 350 to 375 ns as the front-end specification (Level window) gives, because four reads at the sample rate take 100 ns, not 200 ns. The ten-microsecond clock-loss rule is not affected.
+Failing tests (listed misses): none. The two front-end listed misses of release 1.0 pass since the capture holds each word until the next two FCO words are checked and the specification's level-window arithmetic was corrected (`runs/2026-12-23-word-slip.md`).
 
 Parts not built:
 
-- The grade 7 image and Doppler-rate tracking. The rate field and the second NCO accumulator are in every interface and carry zero.
+- The grade 7 reorganization (specification, section Grade 7 timing) and release 2.0.
+- Doppler-rate tracking. The rate field and the second NCO accumulator are in every interface and carry zero.
+- A DELAYF on the DCO ahead of its DCC, which would make the ADC capture budget hold for any clock-tree delay (`runs/2026-12-23-capture-budget.md`).
 - The model's `residual_all` and `composite_delayed` records are not compared at the top level.
 
 Weaknesses found and not yet removed:
@@ -99,7 +106,7 @@ Weaknesses found and not yet removed:
 - Demodulator symbol records can come six cycles apart when a link's symbol clock runs fast, not eight as the stream rule first said; the units that read them sample on the strobe.
 - Resource use per unit exceeds the requirements' memory and multiplier estimates (7 EBRs and 8 multipliers per demodulator, 6 EBRs per remodulator, 5 per estimator); the device totals fit, with 4 EBRs to spare.
 - With data, a stage that works from soft decisions also removes part of a weaker link that is symbol-synchronous with the stronger one. With two links a whole number of symbols apart the weaker link never locked in the model at 9 to 20 dB below, and half a symbol apart it locked in 9 of 11 cases with a pass-2 SER of 0.26 to 0.36 (specification, section Cancellation with data). The CI data case relies on that half-symbol offset, and the pass-2 lock of its weaker link sits at the 3.0 dB lock rule, so an estimator or decision change can make it fail its lock expectation.
-- Remodulators are enabled by the estimator's track, not by the pass's lock, so a link tracked from pass 2 is remodulated at stage 1 from unlocked pass-1 decisions (-1.3 dB in `top_data_links`); only REMOD_ENABLE stops it. The demodulator's block SNR reads low at low SINR (link 1 averages -2.0 dB in the model where the arithmetic gives about 0.1 dB).
+- The remodulator takes 1,254 logic cells out of context, 4 over its fit budget, for the lock of its decisions; clearing the soft value in the input register would cost 1 and is not built (commit 3abfc67, `runs/2026-12-23-remodulate-locked.md`). A weak link's pass-3 block SNR reads well above its data SINR (link 3 in `top_data_links`: 7 to 13 dB at SER 0.25), because its pilots are cleaner than its data, and the top-level lock check catches only a pass that never locks. The demodulator's block SNR reads low at low SINR (link 1 averages -2.0 dB in the model where the arithmetic gives about 0.1 dB).
 - With all four links at the same delay the model acquires three and delivers one link's frames (`runs/2026-12-23-latency.md`). Pilot-only datagrams carry a zero frame counter.
 - Near D = 2,352 samples, where a decision reaches the remodulator just as it is first needed, the model and the RTL can disagree by a few answers, because the units receiver model sees symbol records up to about four steps later than the RTL does (`runs/2026-12-23-remodulator-buffer.md`). Nothing was run near that delay.
 - The remodulator clears its 2,048-word symbol buffer for 2,048 cycles (25.6 us) after every reset and gives late answers meanwhile.
@@ -109,7 +116,7 @@ Weaknesses found and not yet removed:
 - The estimator's pilot amplitude scales depend on the demodulator's filter table; the generated-file check fails when the table changes without the scales being regenerated.
 - The dsp crossings into ctrl have four synchronizer stages so that every source that a dsp reset clears arrives after ctrl sees the reset; that four cover the routing difference is reasoning, not a measurement, and the netlist check behind it covers the host interface only. The host development harness's bound on late pulses lost at a host dsp reset was raised from 100 to 140 of 345 (103 measured) for the longer round trip (`runs/2026-12-23-dsp-reset-view.md`).
 - The dsp hold legs put about 7,200 reset pins back on general routing. The image gained 2,358 flip-flops with the legs and the host changes, most of them believed to be registers that Yosys no longer merges across units, which is not confirmed (`runs/2026-12-23-dsp-hold-legs.md`).
-- The constraints set no pull mode, so every LVCMOS pin keeps the device's weak pull-down, and the board's pull-up on MDIO, which the interface document assumes, works against it. Datagrams can be sent while the PHY is still held in reset; the interface document tells the host to wait.
+- The PHY reset of 2^20 ctrl cycles (21 ms) after every reset_n does not gate the MAC, only PHY_CONTROL.reset does, so a datagram completed in that window would go to a PHY held in reset. A link cannot lock that early in any scenario run, which is reasoning, not a check. The smoke harness's PHY model answers MDIO while PHY_RESET_N is still low.
 - The residual snapshot is compared with the RTL's residual stream, which the same run compares record by record with the model, and only 256 of its 8,192 words are read, because the whole window over SPI takes 33 ms of simulation. The evidence run for the capture first-cycle RESET_STATUS check alters the expected value rather than the design. Not tested at the top level: reset_n during a datagram on the wire, an eth_tx reset held over two frame completions, the snapshot's first-sample and status timing, an arm that replaces a running capture, index_gap after a DELAYS write and PHY_CONTROL.reset in the middle of an MDIO frame.
 - The top-level testbench simulates the plain form of the adders. The carry-cell form that synthesis builds (`FSIC_FUSED_CARRY`) is covered by each unit's development harness in both forms, by the SAT proofs of every fused adder case and, for the demodulator, by a two-cycle equivalence check of the whole fused unit against the plain one, not by the top-level runs.
 - On seed 2 of the trial netlist with the carry map (commit 5d2c2e3 put through the map of c659316), router2, which the flow no longer uses, stopped in its first iteration on an arc it could not route at all (into input B of the logic cell at X27/Y79 SLICEC); seed 1 of the same netlist and both seeds of commit 5d2c2e3 did not show it. The cause is not established, and nothing shows that it cannot happen to the product image.
@@ -117,9 +124,11 @@ Weaknesses found and not yet removed:
 - A DELAYS write while links run leaves each remodulator's oscillator phase unaligned until its next parameter record, up to the delay change plus 2,048 samples later, so cancellation is lost meanwhile and a weak link can lose lock. The interface document tells the host to write DELAYS with the links disabled; re-aligning the oscillator on an index jump is not built, and no top-level run steps DELAYS in mid-traffic (design review, row 12).
 - A frame completed less than about 80 ns before ctrl sees a host dsp reset loses its FRAMES_OK or CRC_ERRORS count, although its datagram can still be sent (design review, row 14).
 - The snapshot takes the index and strobe of a stage's residuals from link 0, because the subtractor emits its four residuals on one strobe, so a change to that rule in the subtractor breaks it. The host interface with the snapshot was timed out of context on two seeds only, before the snapshot's report copy register was added, and with its taps as ports.
-- The RGMII receive budget does not close: RXC reaches the IDDRX1F through the primary clock tree with no delay on RXD and RX_CTL, and hold needs that clock-tree delay below 0.55 ns, which nextpnr does not report (design review, row 17). Only ARP uses the path. A DELAYF on the data with a setting register and a board sweep would close it and is not built.
-- The ADC capture budget (0.60 ns each side) holds only while the DCO clock-tree delay, less 0.60 ns and taken modulo one bit, lies inside the 3.175 ns DELAYF range (design review, row 19).
+- The RGMII receive budget rests on assumed figures (PHY window of +/-1.2 ns in RGMII-ID mode, 0.2 ns board skew, 0.45 ns cell setup and hold, 25 ps per tap, 2.5 ns RXC tree), and the setting must come from a board sweep. The testbench checks the window against ideal PHY-model edges (design review, row 17).
+- The ADC capture budget is not shown on any seed of either grade. nextpnr times the DCO as an ideal clock and neither it nor the Trellis database has a figure for the clock tree, so the capture-budget check after every place and route fails, and `make pnr` and every seed of `make pnr-seeds` exit non-zero for it whatever the timing; the seed summary reports the timing alone (design review, row 19, `runs/2026-12-23-capture-budget.md`). The check takes an assumed tree delay only through `CAPTURE_CLOCK_TREE`, which no run sets. nextpnr's pad-to-IDDRX1F delay is 0.600 ns on both grades, which looks like a fixed figure.
+- After a slip or a short DCO gap the sample FIFO is read past empty until dsp is held, so 4 old ADC samples reach the correction before the dsp reset discards what was made from them. A slip of one data lane against the FCO lane is not detected. The host unit testbench's stand-in for the FIFO still raises its fault 350 ns into a gap, and the measured latency table of the specification predates the 50 ns holding stage (`runs/2026-12-23-word-slip.md`).
 - Every interface timing budget uses assumed device, ADC, PHY and board figures, marked as such in the interface document, because no ECP5 data sheet figure was available.
 - The rate run shows the rates in pilot-only mode only, where every datagram carries status 0x03 and FRAMES_OK stays 0, and the DCO offset in its window averages 0.7 ppm, under one sample, so it does not measure tolerance to a DCO offset.
-- The netlist smoke test and the four-state run track no link in their short runs, so RGMII and MDIO are seen at their idle levels only and the remodulator pulse ROMs and their 36-bit word layout are not exercised in the netlist. The smoke test is two-state and without delays. In the four-state run EHXPLLL and DELAYF are behavioural models, and a register starts at its configuration value. The four-state run keeps a block RAM model of its own beside the smoke test's, largely the same text.
+- The four-state run reaches no UDP datagram, only an ARP reply, because Icarus runs at about 20 s per simulated microsecond once the dsp clock starts and a link needs about 5 ms to acquire. The remodulator pulse ROMs run in the smoke test's netlist but reach no compared record. The planted-LUT self-test was not run again with the traffic records, and the runs with traffic were made on the synthesis of 040f7b6, before the RTL changes that followed. The smoke test is two-state and without delays. In the four-state run EHXPLLL and DELAYF are behavioural models, and a register starts at its configuration value. The four-state run keeps a block RAM model of its own beside the smoke test's, largely the same text.
+- The top-level model is built with its long functions split (`--output-split-cfuncs`), which also cuts the testbench's long initial blocks; a cut through a fork could lose its join, and none was found by reading them (`runs/2026-12-23-ci-time.md`).
 - A per-link copy of the correction's and the subtractors' strobe and index registers shortened the pass 1 and pass 2/3 track adder paths by 0.6 to 2.1 ns but moved dsp by -1.27 to +5.40 MHz over four seeds, within the spread between seeds, and a registered MAC send start lowered eth_tx on every seed, so neither is in release 1.0 (`runs/2026-12-23-grade8-margin.md`). The worst dsp path of that image is the pass 3 block engine of link 2 on every seed.
