@@ -18,6 +18,8 @@ module netlist_smoke_tb;
   wire       rgmii_tx_ctl;
   wire [3:0] rgmii_txd;
   reg        rgmii_rxc = 1'b0;
+  reg        rgmii_rxc_half = 1'b0;
+  reg        rgmii_rxc_tree = 1'b0;   // RXC after the assumed clock tree
   reg        rgmii_rx_ctl = 1'b0;
   reg  [3:0] rgmii_rxd = 4'h0;
   wire       mdc;
@@ -29,7 +31,7 @@ module netlist_smoke_tb;
   fusilier_top dut (
     .adc_dco, .adc_fco, .adc_data, .clk_osc, .reset_n,
     .spi_sclk, .spi_cs_n, .spi_mosi, .spi_miso, .irq_n, .led,
-    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc, .rgmii_rx_ctl, .rgmii_rxd,
+    .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd, .rgmii_rxc (rgmii_rxc_tree), .rgmii_rx_ctl, .rgmii_rxd,
     .mdc, .mdio, .phy_reset_n
   );
 
@@ -65,6 +67,13 @@ module netlist_smoke_tb;
   // CLOCKS
   always #10.0 clk_osc = ~clk_osc;        // 50 MHz oscillator
   always #4.0 rgmii_rxc = ~rgmii_rxc;     // PHY receive clock, link idle
+
+  // RXC CLOCK TREE
+  // The netlist has no clock tree, so RXC reaches the DUT 2.5 ns late, the receive budget's assumed tree delay,
+  // which the reset setting of RGMII_RX_DELAY centres RXD and RX_CTL on. Each half of the delay stays below the
+  // 4 ns between RXC edges.
+  always @(rgmii_rxc) rgmii_rxc_half <= #1.25 rgmii_rxc;
+  always @(rgmii_rxc_half) rgmii_rxc_tree <= #1.25 rgmii_rxc_half;
 
   // ADC LANES
   // Each sample is six bit times per lane at 240 Mb/s, with the DCO edge in the middle of each bit.
