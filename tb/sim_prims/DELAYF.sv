@@ -31,8 +31,10 @@ module DELAYF #(
   assign CFLAG = (DIRECTION && steps == 0) || (!DIRECTION && steps == LAST_STEP);
 
   // DELAY LINE
+  // LOADN is in the event list so that an input held since time zero, which gives no event on A, still reaches Z
+  // once the cell is loaded, instead of leaving Z unknown in a four-state run.
   /* verilator lint_off ZERODLY */
-  always @(A) Z <= #(steps * STEP_NS) A;
+  always @(A or LOADN) Z <= #(steps * STEP_NS) A;
   /* verilator lint_on ZERODLY */
 
 endmodule

@@ -66,6 +66,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Top-level testbench against the model | 25 top-level checks in CI, all passing at commit COMMIT_CI | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap; 62 internal streams in 17 groups (decisions, measurement and assist records of every pass, parameter records, remodulated links and residuals of both stages, both subtractors' requests) equal the model's port records record by record up to the first event the model lacks (`runs/2026-12-22-top-taps.md`, `runs/2026-12-23-data-taps.md`); `data_links` runs links 1 and 3 with data, both locked, each remodulated from its data decisions at both stages, SER and suppression from the RTL taps equal to the model's; every domain reset (capture, dsp, eth_tx, eth_rx, and ctrl through reset_n) runs alone in mid-traffic with a host or port access on the domain's first clock edge after its release; the MDIO master runs against a clause 22 PHY model, with reset_n in a frame; the snapshot of the composite equals the driven ADC codes in all 8,192 words and a stage 2 residual equals the tap records; every new check fails on a bad input (`evidence`, `evidence_access`, `evidence_snapshot`, `latency_evidence`, `slip_evidence`, `evidence_rgmii`) |
 | Fit on the LFE5U-85F | packs, places and routes | 64,875 of 83,640 logic cells (77.6 %), 61,046 flip-flops (73.0 %), 204 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 8cce64d seed 1 (`runs/2026-12-23-release-1.0.md`; EBR moves in `runs/2026-12-23-snapshot-ebr.md`, area history in `runs/2026-12-21-pack-baseline.md`) |
 | Grade 8 place and route of the whole image | every clock met, hold included, on the committed seed and on the three others | release 1.0 at commit 8cce64d, `make pnr-seeds` through the release target, hard-block floorplan, timing-driven placement and router1: seed 1 (committed) dsp 85.59 MHz (80), eth_tx 146.58 (125), capture 178.76 (120), eth_rx 164.93 (125), ctrl 107.75 (50), routed in 2,853 s; seed 2 dsp 89.58, eth_tx 146.22, capture 170.56, eth_rx 172.18, ctrl 104.35; seed 3 dsp 87.02, eth_tx 143.93, capture 169.58, eth_rx 169.92, ctrl 97.06; seed 4 dsp 88.53, eth_tx 137.53, capture 173.40, eth_rx 163.35, ctrl 109.83; no hold violation line, all 37 crossing and reset fan-out rows within their bounds (the dsp hold's 7,302 reset inputs through registered legs, 6.40 to 7.30 ns of 12.5) and a packed bitstream on every seed (`runs/2026-12-23-release-1.0.md`) |
+| Grade 8 place and route of the merged image | every clock met, hold included, on the committed seed and on the three others | the tree after release 1.0 with the word-slip holding stage, the RGMII receive DELAYF cells, the PHY hold, the lock rule and the pull modes (commit 8d21302), `make pnr-seeds GRADE=8`: dsp 87.05 (committed seed 1), 84.08, 88.27 and 89.39 MHz; eth_tx 138.37, 151.45, 132.66 and 133.17; capture 183.08 to 190.55; eth_rx 161.52 to 179.18; ctrl 101.58 to 109.31; no hold violation line, all 38 crossing and reset fan-out rows within their bounds, every port on its pin with its pull mode, bitstream packed on every seed; router1 3,403 to 3,715 s; 64,899 logic cells on seed 1 (`runs/2026-12-23-merged-both-grades.md`). Every seed line also reports the failing capture-budget check |
 | Hand-off documents | written | pin and bank plan with every ball, bank and pair checked against the Trellis database; clock and reset plan with every clock, the PLL settings, the order of release and all 37 crossing and reset fan-out rows with their worst routed delay over the four seeds of b108629 (`runs/2026-12-23-grade8-merged-figures.md`); floorplan with the 32 hard-block anchors and the use of each hard-block row |
 | Interface timing budgets | written, with assumed figures marked; ADC capture not shown | ADC capture 0.60 ns each side only for a DCO clock-tree delay of 0.60 to 3.775 ns or 4.767 to 7.942 ns, which nextpnr does not report, so `flow/check_capture_budget.py` fails on all four seeds of both grades of 8cce64d (0.600 ns on every lane, design review row 19, `runs/2026-12-23-capture-budget.md`); SPI MISO valid at most 69 ns after SCLK with 36 ns of setup margin at 8 MHz, RGMII transmit 0.2 ns each side with the 2 ns delay added in the FPGA, MDIO 227.7 ns towards the PHY; RGMII receive closes at the assumed figures with a DELAYF on RXD and RX_CTL at RGMII_RX_DELAY (reset 100 taps, window 78 to 122 taps for an assumed 2.5 ns RXC tree, `half_bit` for a tree near half a bit), ARP answered at 78, 100 and 122 taps and at 58, 80 and 102 taps with a 6 ns tree (`make -C tb/top rgmii`, design review row 17, `runs/2026-12-23-rgmii-receive.md`); interrupt, LEDs and resets asynchronous; routed figures from the four seeds of b108629; every concurrent request on one register or resource has its outcome read from the RTL and its covering check or "Not run" |
 | Word slip and level window | met in simulation | a one-bit slip in mid-traffic passes no shifted sample to the correction and the links recover, dsp released 105.72 us after the loss (`make -C tb/top slip`, 484 passed; the release 1.0 capture fails it with 3 shifted samples); the capture holds each word for two FCO words, 50 ns more latency; level-window fault 253 to 264 ns into a DCO gap against the specification's corrected 250 to 275 ns (`make -C tb/unit/frontend`, 82,347 passed, 0 failed), commit 63696ce (`runs/2026-12-23-word-slip.md`) |
@@ -89,7 +90,7 @@ Targets missed:
 4. Pilot-only suppression meets the 30 dB target only once all four links are tracked, the last at about 19 ms, because the links are acquired one after another. Links 2 and 3 miss the 33 dB design figure at stage 1 (32.84 and 30.71 dB) and link 3 at stage 2 (32.94 dB). Estimator phase loop noise is the largest remaining term; three loop changes tried in the model each lost elsewhere and were not adopted (`runs/2026-12-23-estimator-pilot-only.md`).
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
 6. CI keeps its twenty-minute aim only on a fairly quiet machine. On a machine shared with place and route it gets one session's share of the processors and took 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`). The four-link pilot-only case (665 s of simulation on one core) sets the length of the run. CI_LOADED
-7. Grade 7 is not met by release 1.0: dsp misses on all four seeds (75.83 to 77.48 MHz against 80), set by the demodulator block engine and the track adder, and eth_tx misses on seeds 1 and 3 (124.05 and 120.86 MHz), set by the MAC send start (`runs/2026-12-23-grade7-baseline.md`). The reorganization is planned (specification, section Grade 7 timing) and the review's fourteen findings are answered in the plan on paper (design review, rows 20 to 33), but no planned change is built, so no grade 7 attempt has been routed and release 2.0 has not been made. The plan's out-of-context figures for the estimator, the correction and the MAC transmit core are estimates: the correction is expected 0.09 ns inside its 9.375 ns target, the MAC core has no recorded figure that shows 6.0 ns, and the estimator path ahead of `acquired` keeps only 5.4 % margin and is untraced. GRADE7_MERGED
+7. Grade 7 is not met by release 1.0: dsp misses on all four seeds (75.83 to 77.48 MHz against 80), set by the demodulator block engine and the track adder, and eth_tx misses on seeds 1 and 3 (124.05 and 120.86 MHz), set by the MAC send start (`runs/2026-12-23-grade7-baseline.md`). The reorganization is planned (specification, section Grade 7 timing) and the review's fourteen findings are answered in the plan on paper (design review, rows 20 to 33), but no planned change is built, so no grade 7 attempt has been routed and release 2.0 has not been made. The plan's out-of-context figures for the estimator, the correction and the MAC transmit core are estimates: the correction is expected 0.09 ns inside its 9.375 ns target, the MAC core has no recorded figure that shows 6.0 ns, and the estimator path ahead of `acquired` keeps only 5.4 % margin and is untraced. The fixes merged after release 1.0 were routed on grade 7 without any grade 7 change and reach dsp 75.73 to 75.95 MHz and eth_tx 116.70 to 124.75 MHz, eth_tx lower than release 1.0 on three seeds because the PHY hold widens the MAC sequencer's next-state logic (`runs/2026-12-23-merged-both-grades.md`).
 
 Failing tests (listed misses): none. The two front-end listed misses of release 1.0 pass since the capture holds each word until the next two FCO words are checked and the specification's level-window arithmetic was corrected (`runs/2026-12-23-word-slip.md`).
 
