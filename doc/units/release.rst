@@ -217,6 +217,13 @@ equal, among them the ARP reply, two datagrams of 290 bytes from the first pream
 counts 86 and 87, both payloads equal to the model's) and the MDIO read. LOCK_STATUS read
 0x00010007 (link 0 acquired and locked in every pass) and FRAMES_OK of link 0 read 2.
 
+On the merged tree with the RGMII receive DELAYF cells the ARP request was first lost in both
+runs, because the harness drove RXD and RX_CTL against an RXC with no clock tree, and both runs
+reported ``RESULT FAIL``. With RXC delayed by the receive budget's assumed 2.5 ns tree, as in
+the top-level testbench, the step passed on the synthesis of commit 8d21302 with all 77 records
+equal, the ARP reply and both datagrams included (netlist model 860 s, RTL build 46 s, RTL run
+125 s, netlist run 921 s, harness of commit 9b53c48).
+
 =================================== ============
 Stage                               Wall time
 =================================== ============

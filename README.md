@@ -63,7 +63,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Acquisition over +/-25 kHz without alias error | met in the six runs | acquired within 4.25 ms of pass-3 input at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
 | Latency at most 500 us, constant within 40 us | met at the RGMII pins of the RTL | every datagram timed by the top-level testbench from the driven ADC sample of its frame's last symbol to its first receiver-header byte at the pins: four links with an ARP reply and three datagrams queued 189.79 to 226.16 us (spread 36.37 us, `latency_queue`), at D1 = D2 = 4,200 269.79 to 306.16 us (`latency_wide`), commit cd08c5b (`runs/2026-12-23-latency.md`); four links at the cap D1 = 8,180, D2 = 7,420 with a full queue 449.80 to 486.19 us (spread 36.39 us, `latency_cap_four`, commit 43f47f8, `runs/2026-12-23-remodulator-buffer.md`); in CI one link at the cap, 449.80 to 450.44 us, with rejected DELAYS writes above the cap (`latency_cap`) |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface with the 8,192-sample snapshot of nine taps and the clause 22 MDIO master, 32 pins checked against the Trellis database, including the I/O type, termination, bank VCCIO and pull mode that each pin's tiles offer (eleven bad pin plans rejected by `pins-evidence`); pull-up on MDIO, reset_n and SPI_CS_N, pull-down on SPI_SCLK and SPI_MOSI, none on the RGMII receive pins, the LVDS inputs and the outputs (`runs/2026-12-23-rgmii-receive.md`) |
-| Top-level testbench against the model | 25 top-level checks in CI, all passing at commit COMMIT_CI | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap; 62 internal streams in 17 groups (decisions, measurement and assist records of every pass, parameter records, remodulated links and residuals of both stages, both subtractors' requests) equal the model's port records record by record up to the first event the model lacks (`runs/2026-12-22-top-taps.md`, `runs/2026-12-23-data-taps.md`); `data_links` runs links 1 and 3 with data, both locked, each remodulated from its data decisions at both stages, SER and suppression from the RTL taps equal to the model's; every domain reset (capture, dsp, eth_tx, eth_rx, and ctrl through reset_n) runs alone in mid-traffic with a host or port access on the domain's first clock edge after its release; the MDIO master runs against a clause 22 PHY model, with reset_n in a frame; the snapshot of the composite equals the driven ADC codes in all 8,192 words and a stage 2 residual equals the tap records; every new check fails on a bad input (`evidence`, `evidence_access`, `evidence_snapshot`, `latency_evidence`, `slip_evidence`, `evidence_rgmii`) |
+| Top-level testbench against the model | 25 top-level checks in CI, all passing at commit 89daa1a | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap; 62 internal streams in 17 groups (decisions, measurement and assist records of every pass, parameter records, remodulated links and residuals of both stages, both subtractors' requests) equal the model's port records record by record up to the first event the model lacks (`runs/2026-12-22-top-taps.md`, `runs/2026-12-23-data-taps.md`); `data_links` runs links 1 and 3 with data, both locked, each remodulated from its data decisions at both stages, SER and suppression from the RTL taps equal to the model's; every domain reset (capture, dsp, eth_tx, eth_rx, and ctrl through reset_n) runs alone in mid-traffic with a host or port access on the domain's first clock edge after its release; the MDIO master runs against a clause 22 PHY model, with reset_n in a frame; the snapshot of the composite equals the driven ADC codes in all 8,192 words and a stage 2 residual equals the tap records; every new check fails on a bad input (`evidence`, `evidence_access`, `evidence_snapshot`, `latency_evidence`, `slip_evidence`, `evidence_rgmii`) |
 | Fit on the LFE5U-85F | packs, places and routes | 64,875 of 83,640 logic cells (77.6 %), 61,046 flip-flops (73.0 %), 204 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 8cce64d seed 1 (`runs/2026-12-23-release-1.0.md`; EBR moves in `runs/2026-12-23-snapshot-ebr.md`, area history in `runs/2026-12-21-pack-baseline.md`) |
 | Grade 8 place and route of the whole image | every clock met, hold included, on the committed seed and on the three others | release 1.0 at commit 8cce64d, `make pnr-seeds` through the release target, hard-block floorplan, timing-driven placement and router1: seed 1 (committed) dsp 85.59 MHz (80), eth_tx 146.58 (125), capture 178.76 (120), eth_rx 164.93 (125), ctrl 107.75 (50), routed in 2,853 s; seed 2 dsp 89.58, eth_tx 146.22, capture 170.56, eth_rx 172.18, ctrl 104.35; seed 3 dsp 87.02, eth_tx 143.93, capture 169.58, eth_rx 169.92, ctrl 97.06; seed 4 dsp 88.53, eth_tx 137.53, capture 173.40, eth_rx 163.35, ctrl 109.83; no hold violation line, all 37 crossing and reset fan-out rows within their bounds (the dsp hold's 7,302 reset inputs through registered legs, 6.40 to 7.30 ns of 12.5) and a packed bitstream on every seed (`runs/2026-12-23-release-1.0.md`) |
 | Grade 8 place and route of the merged image | every clock met, hold included, on the committed seed and on the three others | the tree after release 1.0 with the word-slip holding stage, the RGMII receive DELAYF cells, the PHY hold, the lock rule and the pull modes (commit 8d21302), `make pnr-seeds GRADE=8`: dsp 87.05 (committed seed 1), 84.08, 88.27 and 89.39 MHz; eth_tx 138.37, 151.45, 132.66 and 133.17; capture 183.08 to 190.55; eth_rx 161.52 to 179.18; ctrl 101.58 to 109.31; no hold violation line, all 38 crossing and reset fan-out rows within their bounds, every port on its pin with its pull mode, bitstream packed on every seed; router1 3,403 to 3,715 s; 64,899 logic cells on seed 1 (`runs/2026-12-23-merged-both-grades.md`). Every seed line also reports the failing capture-budget check |
@@ -73,7 +73,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Remodulation from locked passes only | built | a stage remodulates a data symbol only from a locked decision of its pass, known pilots always, pilot-only mode as before; `make -C tb/top data_links` at commit 3abfc67: link 3 stage 1 0.25 dB (was -1.27), link 1 17.13 and 17.42 dB (was 16.87 and 16.95), link 3 SER 0.263 and 0.251 in passes 2 and 3 (was 0.276 and 0.257); `reference` and `pilot_only` unchanged (`runs/2026-12-23-remodulate-locked.md`) |
 | No frames into a PHY held in reset | built for PHY_CONTROL | while PHY_CONTROL.reset is set every datagram and ARP reply is dropped before its preamble and its buffer released (`make -C tb/top phy_hold`, MAC unit test with failing evidence, commit e854074) |
 | Gate-level runs with traffic | run on the branch, not in a release | the netlist smoke test tracks link 0 of a one-link data case and answers as the RTL, 77 records equal, including an ARP reply, two whole datagrams at the RGMII pins whose payloads equal the model's and an MDIO read (netlist model 1,339 s, run 828 s); the four-state run covers 204.7 us with an ARP reply on RGMII_TXD and RGMII_TX_CTL and an MDIO read, 20,435 ctrl and 51,004 eth_tx edges with no X or Z (1,542 s); both on the synthesis of 040f7b6 with commit 82d8be7's harness (`doc/units/release.rst`) |
-| CI run time | under twenty minutes on a fairly quiet machine | 12 min 38 s at commit 6c87a63 (load average 17 including its own jobs) against 22 min 58 s at 040f7b6 under the same load, 47 checks passed each time; one Verilator model build of 48 s shared by every top-level target, checks started longest first (`runs/2026-12-23-ci-time.md`); CI_FINAL |
+| CI run time | under twenty minutes on a fairly quiet machine | 12 min 38 s at commit 6c87a63 (load average 17 including its own jobs) against 22 min 58 s at 040f7b6 under the same load, 47 checks passed each time; one Verilator model build of 48 s shared by every top-level target, checks started longest first (`runs/2026-12-23-ci-time.md`); 19 min 49 s at 89daa1a with 52 checks passed, beside a four-state run and a netlist model build (load average 2.0 at its start, 5.7 at its end and 11.5 over its last five minutes), after the word-slip and RGMII cases were added |
 | Grade 7 place and route of the whole image | not met, baseline recorded, plan written and reviewed, not built | release 1.0 (8cce64d) on grade 7, `make pnr-seeds GRADE=7`: dsp 77.29 (committed seed 1), 75.83, 77.44 and 77.48 MHz against 80; eth_tx 124.05, 132.50, 120.86 and 137.97 against 125; capture, eth_rx and ctrl met; no hold violation line, all 37 crossing rows within bounds, bitstream packs on every seed; router1 3,527 to 4,034 s (`runs/2026-12-23-grade7-baseline.md`); out of context on grade 7 the demodulator reaches 106.92 to 109.47 MHz against 107 and the MAC transmit core 152.81 to 166.42 against 167; reorganization planned in the specification (section Grade 7 timing) and the floorplan |
 | Grade 7 timing plan | reviewed, findings settled on paper, not built | a review of the plan against the requirements found seven medium and seven low faults (design review, rows 20 to 33), each now answered in the plan with its covering run still to be made; the block engine register moved to the shared adder chain's output, which the worst path of every seed but one crosses, and the estimator's registered flags were replaced by a registered track event; both loops keep lag 3 and meet 65 degrees and 25 dB over g = 0.71 to 2 and 40 degrees and 15 dB over the 20 dB spread (carrier 42.8 degrees and 19.8 dB, `make -C tb/dev/demod loops`, check demod-loops) (`runs/2026-12-23-grade7-plan-review.md`) |
 | Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
@@ -89,7 +89,7 @@ Targets missed:
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. On the whole RTL only link 0 locks (SER 7.2e-2 in every pass, 7.9 dB per stage) and link 1 is acquired but never locks, as the specification's arithmetic predicts (`make -C tb/top reference`, commit b244405, `runs/2026-12-23-data-taps.md`).
 4. Pilot-only suppression meets the 30 dB target only once all four links are tracked, the last at about 19 ms, because the links are acquired one after another. Links 2 and 3 miss the 33 dB design figure at stage 1 (32.84 and 30.71 dB) and link 3 at stage 2 (32.94 dB). Estimator phase loop noise is the largest remaining term; three loop changes tried in the model each lost elsewhere and were not adopted (`runs/2026-12-23-estimator-pilot-only.md`).
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
-6. CI keeps its twenty-minute aim only on a fairly quiet machine. On a machine shared with place and route it gets one session's share of the processors and took 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`). The four-link pilot-only case (665 s of simulation on one core) sets the length of the run. CI_LOADED
+6. CI keeps its twenty-minute aim only on a fairly quiet machine. On a machine shared with place and route it gets one session's share of the processors and took 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`). The four-link pilot-only case (665 s of simulation on one core) sets the length of the run.
 7. Grade 7 is not met by release 1.0: dsp misses on all four seeds (75.83 to 77.48 MHz against 80), set by the demodulator block engine and the track adder, and eth_tx misses on seeds 1 and 3 (124.05 and 120.86 MHz), set by the MAC send start (`runs/2026-12-23-grade7-baseline.md`). The reorganization is planned (specification, section Grade 7 timing) and the review's fourteen findings are answered in the plan on paper (design review, rows 20 to 33), but no planned change is built, so no grade 7 attempt has been routed and release 2.0 has not been made. The plan's out-of-context figures for the estimator, the correction and the MAC transmit core are estimates: the correction is expected 0.09 ns inside its 9.375 ns target, the MAC core has no recorded figure that shows 6.0 ns, and the estimator path ahead of `acquired` keeps only 5.4 % margin and is untraced. The fixes merged after release 1.0 were routed on grade 7 without any grade 7 change and reach dsp 75.73 to 75.95 MHz and eth_tx 116.70 to 124.75 MHz, eth_tx lower than release 1.0 on three seeds because the PHY hold widens the MAC sequencer's next-state logic (`runs/2026-12-23-merged-both-grades.md`).
 
 Failing tests (listed misses): none. The two front-end listed misses of release 1.0 pass since the capture holds each word until the next two FCO words are checked and the specification's level-window arithmetic was corrected (`runs/2026-12-23-word-slip.md`).
