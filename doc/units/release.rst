@@ -223,6 +223,10 @@ reported ``RESULT FAIL``. With RXC delayed by the receive budget's assumed 2.5 n
 the top-level testbench, the step passed on the synthesis of commit 8d21302 with all 77 records
 equal, the ARP reply and both datagrams included (netlist model 860 s, RTL build 46 s, RTL run
 125 s, netlist run 921 s, harness of commit 9b53c48).
+The planted-LUT self-test (``release-smoke-evidence``) then ran on the same synthesis with the
+traffic records and passed in 2,314 s: the netlist with the inverted LUT differed from the RTL in
+2 of 77 records, both SNAPSHOT_STATUS reads (0x11960002 against 0x11970002 and 0x0fce0002 against
+0x0fcf0002).
 
 =================================== ============
 Stage                               Wall time
@@ -233,10 +237,8 @@ RTL run to 5,164 us                 121 s
 Netlist run to 5,164 us             828 s
 =================================== ============
 
-The planted-LUT self-test was not run again with the traffic records, because its second netlist
-build and its 14-minute run did not fit in the round. The snapshot reads that failed before still
-come before the traffic in the same order, so it is expected to fail there again, which is
-reasoning and not a run.
+On the synthesis of 040f7b6 the planted-LUT self-test was not run with the traffic records. Its
+run on the merged tree is given above.
 
 Four-state run
 --------------
