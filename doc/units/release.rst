@@ -315,6 +315,12 @@ With the ARP reply and the MDIO read, on the synthesis of commit 040f7b6, the st
 with a correct FCS, MDIO_STATUS read 0x0000796D, and the monitor checked 20,435 edges on
 ``clk_ctrl`` and 51,004 on ``clk_eth_tx``, 144 of them with TX_CTL high, with no unknown sample.
 
+On the merged tree (synthesis of 8d21302) the run first failed: RGMII_TXD and RGMII_TX_CTL were
+unknown from 0.806 us and no ARP reply came, because the DELAYF model woke only on a change of its
+input, so the RGMII receive lines, held low from time zero, left its output unknown. With LOADN
+in the model's event list (commit 89daa1a) the step passed in 2,027 s: 20,435 ctrl and 51,004
+eth_tx edges, 144 with TX_CTL high, no unknown sample.
+
 The earlier step at commit 1752f4d, on the synthesis of commit 0e35b35, passed in 1,225 s:
 
 =================================== ==================================================

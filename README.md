@@ -72,7 +72,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Word slip and level window | met in simulation | a one-bit slip in mid-traffic passes no shifted sample to the correction and the links recover, dsp released 105.72 us after the loss (`make -C tb/top slip`, 484 passed; the release 1.0 capture fails it with 3 shifted samples); the capture holds each word for two FCO words, 50 ns more latency; level-window fault 253 to 264 ns into a DCO gap against the specification's corrected 250 to 275 ns (`make -C tb/unit/frontend`, 82,347 passed, 0 failed), commit 63696ce (`runs/2026-12-23-word-slip.md`) |
 | Remodulation from locked passes only | built | a stage remodulates a data symbol only from a locked decision of its pass, known pilots always, pilot-only mode as before; `make -C tb/top data_links` at commit 3abfc67: link 3 stage 1 0.25 dB (was -1.27), link 1 17.13 and 17.42 dB (was 16.87 and 16.95), link 3 SER 0.263 and 0.251 in passes 2 and 3 (was 0.276 and 0.257); `reference` and `pilot_only` unchanged (`runs/2026-12-23-remodulate-locked.md`) |
 | No frames into a PHY held in reset | built for PHY_CONTROL | while PHY_CONTROL.reset is set every datagram and ARP reply is dropped before its preamble and its buffer released (`make -C tb/top phy_hold`, MAC unit test with failing evidence, commit e854074) |
-| Gate-level runs with traffic | smoke test run on the merged tree, four-state run without a datagram, not in a release | the netlist smoke test tracks link 0 of a one-link data case and answers as the RTL, 77 records equal, including an ARP reply, two whole datagrams at the RGMII pins whose payloads equal the model's and an MDIO read (netlist model 1,339 s, run 828 s); the four-state run covers 204.7 us with an ARP reply on RGMII_TXD and RGMII_TX_CTL and an MDIO read, 20,435 ctrl and 51,004 eth_tx edges with no X or Z (1,542 s); both on the synthesis of 040f7b6 with commit 82d8be7's harness (`doc/units/release.rst`) |
+| Gate-level runs with traffic | smoke test run on the merged tree, four-state run without a datagram, not in a release | the netlist smoke test tracks link 0 of a one-link data case and answers as the RTL, 77 records equal, including an ARP reply, two whole datagrams at the RGMII pins whose payloads equal the model's and an MDIO read (netlist model 1,339 s, run 828 s); the four-state run covers 204.7 us with an ARP reply on RGMII_TXD and RGMII_TX_CTL and an MDIO read, 20,435 ctrl and 51,004 eth_tx edges with no X or Z; on the merged tree (synthesis of 8d21302, commit 89daa1a) the smoke test passed in 923 s after a netlist build of 860 s and the four-state run in 2,027 s (`doc/units/release.rst`) |
 | CI run time | under twenty minutes on a fairly quiet machine | 12 min 38 s at commit 6c87a63 (load average 17 including its own jobs) against 22 min 58 s at 040f7b6 under the same load, 47 checks passed each time; one Verilator model build of 48 s shared by every top-level target, checks started longest first (`runs/2026-12-23-ci-time.md`); 19 min 49 s at 89daa1a with 52 checks passed, beside a four-state run and a netlist model build (load average 2.0 at its start, 5.7 at its end and 11.5 over its last five minutes), after the word-slip and RGMII cases were added |
 | Grade 7 place and route of the whole image | not met, baseline recorded, plan written and reviewed, not built | release 1.0 (8cce64d) on grade 7, `make pnr-seeds GRADE=7`: dsp 77.29 (committed seed 1), 75.83, 77.44 and 77.48 MHz against 80; eth_tx 124.05, 132.50, 120.86 and 137.97 against 125; capture, eth_rx and ctrl met; no hold violation line, all 37 crossing rows within bounds, bitstream packs on every seed; router1 3,527 to 4,034 s (`runs/2026-12-23-grade7-baseline.md`); out of context on grade 7 the demodulator reaches 106.92 to 109.47 MHz against 107 and the MAC transmit core 152.81 to 166.42 against 167; reorganization planned in the specification (section Grade 7 timing) and the floorplan |
 | Grade 7 timing plan | reviewed, findings settled on paper, not built | a review of the plan against the requirements found seven medium and seven low faults (design review, rows 20 to 33), each now answered in the plan with its covering run still to be made; the block engine register moved to the shared adder chain's output, which the worst path of every seed but one crosses, and the estimator's registered flags were replaced by a registered track event; both loops keep lag 3 and meet 65 degrees and 25 dB over g = 0.71 to 2 and 40 degrees and 15 dB over the 20 dB spread (carrier 42.8 degrees and 19.8 dB, `make -C tb/dev/demod loops`, check demod-loops) (`runs/2026-12-23-grade7-plan-review.md`) |
