@@ -114,6 +114,18 @@ define run_case
 	  $(BINARY) +adc_start=$$(cat adc_start.txt) $(3) $(call case_args,$(1)) | tee run.log | grep -v '^\['
 endef
 
+# Every "log:check" pair must show a FAIL of that check in its log, and the log must not end with 0 failed.
+define expect_caught
+	cd $(1) && caught=0; total=0; \
+	  for bad in $(2); do \
+	    log=$${bad%%:*}.log; name=$${bad#*:}; total=$$((total + 1)); \
+	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
+	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
+	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
+	  done; \
+	  echo "$$caught passed, $$((total - caught)) failed"; test $$caught -eq $$total
+endef
+
 ci: $(BINARY) $(BUILD)/cases/top_ci/datagrams.txt
 	mkdir -p $(RUNS)/ci
 	python3 $(ROOT)/tb/top/pick_error.py $(BUILD)/cases/top_ci > $(RUNS)/ci/error_args.txt
@@ -193,6 +205,16 @@ scenarios:
 # FAILURE EVIDENCE
 # Each run gets one bad input and must fail with the named check. The make target fails unless all of them do.
 EVIDENCE_DIR := $(BUILD)/evidence
+EVIDENCE_CHECKS := "start:FIFO codes equal the driven composite" \
+  "datagram:datagram 1 (link" \
+  "register:configuration word 16 reads" \
+  "spi:MISO met the master setup and hold times" \
+  "taps:pass 2 decisions of all links equal the model" \
+  "taps:stage 1 parameter records of all links equal the model" \
+  "taps:pass 2 measurement records of all links equal the model" \
+  "taps:pass 3 assist records of all links equal the model" \
+  "taps:stage 2 subtractor requests equal the model" \
+  "taps:stage 1 remodulates link 0 from its data decisions"
 
 evidence: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	rm -rf $(EVIDENCE_DIR) && mkdir -p $(EVIDENCE_DIR)
@@ -205,21 +227,7 @@ evidence: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	    $(SIM) +registers_only +spi_pad_ns=40 +run_us=400 > spi.log & \
 	    $(SIM) +tap_corrupt=6,56:10,36:10,52:0,29:1000 +expect_locked=0001 $$(cat args.txt) > taps.log & \
 	    wait; }
-	cd $(EVIDENCE_DIR) && caught=0; \
-	  for bad in "start:FIFO codes equal the driven composite" "datagram:datagram 1 (link" \
-	             "register:configuration word 16 reads" "spi:MISO met the master setup and hold times" \
-	             "taps:pass 2 decisions of all links equal the model" \
-	             "taps:stage 1 parameter records of all links equal the model" \
-	             "taps:pass 2 measurement records of all links equal the model" \
-	             "taps:pass 3 assist records of all links equal the model" \
-	             "taps:stage 2 subtractor requests equal the model" \
-	             "taps:stage 1 remodulates link 0 from its data decisions"; do \
-	    log=$${bad%%:*}.log; name=$${bad#*:}; \
-	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
-	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
-	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
-	  done; \
-	  echo "$$caught passed, $$((10 - caught)) failed"; test $$caught -eq 10
+	$(call expect_caught,$(EVIDENCE_DIR),$(EVIDENCE_CHECKS))
 
 # LATENCY
 # Each latency target takes D1 and D2 from its case and runs 800 us past the composite, so that frames held
@@ -250,6 +258,8 @@ latency_cap_four: $(BINARY) $(BUILD)/cases/top_latency_cap_four/datagrams.txt
 
 # A limit below the measured latency, and one frame taken to end 50 us early, must each fail their check.
 LATENCY_EVIDENCE_DIR := $(BUILD)/evidence_latency
+LATENCY_EVIDENCE_CHECKS := "limit:latency .* within 150.0 us" \
+  "timing:latency spread"
 
 latency_evidence: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	rm -rf $(LATENCY_EVIDENCE_DIR) && mkdir -p $(LATENCY_EVIDENCE_DIR)
@@ -259,14 +269,7 @@ latency_evidence: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	  { $(SIM) +latency_limit_us=150 $$(cat args.txt) > limit.log & \
 	    $(SIM) +latency_corrupt=1 $$(cat args.txt) > timing.log & \
 	    wait; }
-	cd $(LATENCY_EVIDENCE_DIR) && caught=0; \
-	  for bad in "limit:latency .* within 150.0 us" "timing:latency spread"; do \
-	    log=$${bad%%:*}.log; name=$${bad#*:}; \
-	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
-	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
-	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
-	  done; \
-	  echo "$$caught passed, $$((2 - caught)) failed"; test $$caught -eq 2
+	$(call expect_caught,$(LATENCY_EVIDENCE_DIR),$(LATENCY_EVIDENCE_CHECKS))
 
 evidence: latency_evidence
 
@@ -335,6 +338,16 @@ snapshot_residual: $(BINARY) $(BUILD)/cases/top_ci/datagrams.txt
 
 # One bad input for each check above. Every run must fail with the named check.
 ACCESS_EVIDENCE_DIR := $(BUILD)/evidence_access
+ACCESS_EVIDENCE_CHECKS := "capture_first:RESET_STATUS read from the first capture cycle" \
+  "dsp_first:LOCK_STATUS read from the first dsp cycle" \
+  "ctrl:configuration word 3 kept" \
+  "eth_tx:leaves within 2.4 us of the eth_tx release" \
+  "eth_rx:one ARP reply for the cut request" \
+  "preamble:every MDIO frame has 32 preamble bits" \
+  "period:MDC period at least 400 ns" \
+  "setup:MDIO setup 10 ns and hold 10 ns at the PHY" \
+  "hold:MDIO setup 10 ns and hold 10 ns at the PHY" \
+  "phy_data:stub read of PHY 1 register 2"
 
 evidence_access: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt $(BUILD)/cases/top_events/datagrams.txt
 	rm -rf $(ACCESS_EVIDENCE_DIR) && mkdir -p $(ACCESS_EVIDENCE_DIR)/ci $(ACCESS_EVIDENCE_DIR)/events
@@ -354,26 +367,13 @@ evidence_access: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt $(BUILD)/cases/top_e
 	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +stub_hold=5 > hold.log & \
 	    $(SIM) +registers_only +mdio_test=stub +run_us=60000 +phy_corrupt_read > phy_data.log & \
 	    wait; }
-	cd $(ACCESS_EVIDENCE_DIR) && caught=0; total=0; \
-	  for bad in "capture_first:RESET_STATUS read from the first capture cycle" \
-	             "dsp_first:LOCK_STATUS read from the first dsp cycle" \
-	             "ctrl:configuration word 3 kept" \
-	             "eth_tx:leaves within 2.4 us of the eth_tx release" \
-	             "eth_rx:one ARP reply for the cut request" \
-	             "preamble:every MDIO frame has 32 preamble bits" \
-	             "period:MDC period at least 400 ns" \
-	             "setup:MDIO setup 10 ns and hold 10 ns at the PHY" \
-	             "hold:MDIO setup 10 ns and hold 10 ns at the PHY" \
-	             "phy_data:stub read of PHY 1 register 2"; do \
-	    log=$${bad%%:*}.log; name=$${bad#*:}; total=$$((total + 1)); \
-	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
-	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
-	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
-	  done; \
-	  echo "$$caught passed, $$((total - caught)) failed"; test $$caught -eq $$total
+	$(call expect_caught,$(ACCESS_EVIDENCE_DIR),$(ACCESS_EVIDENCE_CHECKS))
 
 # One corrupted expected word for each snapshot run
 SNAPSHOT_EVIDENCE_DIR := $(BUILD)/evidence_snapshot
+SNAPSHOT_EVIDENCE_CHECKS := "composite:composite snapshot equals the driven codes" \
+  "reset:snapshot after the dsp reset equals the driven codes" \
+  "residual:stage 2 link 0 residual snapshot equals the tap records"
 
 evidence_snapshot: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	rm -rf $(SNAPSHOT_EVIDENCE_DIR) && mkdir -p $(SNAPSHOT_EVIDENCE_DIR)
@@ -384,16 +384,7 @@ evidence_snapshot: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	    $(SIM) +adc_start=$$(cat adc_start.txt) +snapshot_test=residual +snapshot_corrupt_word=8150 \
 	      $(call case_args,top_ci) > residual.log & \
 	    wait; }
-	cd $(SNAPSHOT_EVIDENCE_DIR) && caught=0; \
-	  for bad in "composite:composite snapshot equals the driven codes" \
-	             "reset:snapshot after the dsp reset equals the driven codes" \
-	             "residual:stage 2 link 0 residual snapshot equals the tap records"; do \
-	    log=$${bad%%:*}.log; name=$${bad#*:}; \
-	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
-	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
-	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
-	  done; \
-	  echo "$$caught passed, $$((3 - caught)) failed"; test $$caught -eq 3
+	$(call expect_caught,$(SNAPSHOT_EVIDENCE_DIR),$(SNAPSHOT_EVIDENCE_CHECKS))
 
 # FULL-LENGTH RATES
 # The pilot-only scenario with the rate monitor, which prints the sample, symbol and datagram rates once all four
@@ -458,6 +449,8 @@ rgmii: $(RGMII_RUNS)
 
 # A setting outside the window, and the MAC without the hold, must each fail their check.
 RGMII_EVIDENCE_DIR := $(BUILD)/evidence_rgmii
+RGMII_EVIDENCE_CHECKS := "window:from every RXC edge at 123 taps" \
+  "hold:no frame starts while PHY_CONTROL holds the PHY"
 
 evidence_rgmii: $(SIM)
 	rm -rf $(RGMII_EVIDENCE_DIR) && mkdir -p $(RGMII_EVIDENCE_DIR)
@@ -465,11 +458,4 @@ evidence_rgmii: $(SIM)
 	  { $(SIM) +registers_only +run_us=700 +rgmii_test=window +rgmii_skip_reset +rgmii_delays=123 > window.log & \
 	    $(SIM) +registers_only +run_us=700 +rgmii_test=phy_hold +phy_gate_off > hold.log & \
 	    wait; }
-	cd $(RGMII_EVIDENCE_DIR) && caught=0; \
-	  for bad in "window:from every RXC edge at 123 taps" "hold:no frame starts while PHY_CONTROL holds the PHY"; do \
-	    log=$${bad%%:*}.log; name=$${bad#*:}; \
-	    if grep -q "^FAIL .*$$name" $$log && ! tail -1 $$log | grep -q ' 0 failed'; then \
-	      caught=$$((caught + 1)); echo "$$log caught: $$(grep -m1 "^FAIL .*$$name" $$log)"; \
-	    else echo "$$log NOT caught: $$(tail -1 $$log)"; fi; \
-	  done; \
-	  echo "$$caught passed, $$((2 - caught)) failed"; test $$caught -eq 2
+	$(call expect_caught,$(RGMII_EVIDENCE_DIR),$(RGMII_EVIDENCE_CHECKS))
