@@ -1,5 +1,5 @@
 RELEASE_OUT := build/release
-RELEASE_GRADE ?= 8
+RELEASE_GRADES ?= 7 8
 RELEASE_SEEDS ?= $(shell cat flow/seed.txt) 2 3 4
 RELEASE_STEP := flow/release/run_step.sh
 RELEASE_CELLS := /usr/local/share/yosys/ecp5
@@ -8,7 +8,7 @@ RELEASE_NETLIST_SIM := $(RELEASE_OUT)/netlist/obj/Vnetlist_smoke_tb
 RELEASE_MODELS := tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/EHXPLLL.v \
                   tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv
 
-.PHONY: release release-checks release-synth release-netlist release-pnr release-ports release-smoke release-fourstate \
+.PHONY: release release-checks release-synth release-netlist release-pnr $(foreach grade,$(RELEASE_GRADES),release-pnr-grade$(grade)) release-ports release-smoke release-fourstate \
         release-coverage release-rates release-summary release-smoke-evidence
 
 # FULL-SIZE CHECKS, OUTSIDE CI
@@ -16,13 +16,13 @@ RELEASE_MODELS := tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/EHXPLLL
 release:
 	mkdir -p $(RELEASE_OUT)
 	rm -f $(RELEASE_OUT)/*.status $(RELEASE_OUT)/*.md
-	-$(MAKE) -f flow/release.mk -k -j 6 release-checks
+	-$(MAKE) -f flow/release.mk -k -j 8 release-checks
 	$(MAKE) -f flow/release.mk release-summary
 
-release-checks: release-pnr release-ports release-smoke release-fourstate release-coverage release-rates
+release-checks: $(foreach grade,$(RELEASE_GRADES),release-pnr-grade$(grade)) release-ports release-smoke release-fourstate release-coverage release-rates
 
 release-summary:
-	python3 flow/release/summarize.py $(RELEASE_OUT)
+	python3 flow/release/summarize.py $(RELEASE_OUT) $(RELEASE_GRADES)
 
 # SYNTHESIS AND GATE-LEVEL NETLIST
 release-synth:
@@ -55,9 +55,11 @@ $(RELEASE_NETLIST): build/synth/fusilier.json
 	  write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
 
-# PLACE AND ROUTE ON FOUR SEEDS
-release-pnr: release-synth
-	$(RELEASE_STEP) pnr 10800 flow/release/pnr.sh $(RELEASE_GRADE) $(RELEASE_SEEDS)
+# PLACE AND ROUTE ON FOUR SEEDS OF EACH GRADE
+release-pnr: $(foreach grade,$(RELEASE_GRADES),release-pnr-grade$(grade))
+
+$(foreach grade,$(RELEASE_GRADES),release-pnr-grade$(grade)): release-pnr-grade%: release-synth
+	$(RELEASE_STEP) pnr-grade$* 10800 flow/release/pnr.sh $* $(RELEASE_SEEDS)
 
 # PINS AND I/O STANDARDS
 release-ports: release-netlist

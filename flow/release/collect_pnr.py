@@ -23,12 +23,14 @@ def problems_in(path, last_line):
 
 def seed_result(grade, seed, start):
     out = ROOT / f"build/pnr/grade{grade}_seed{seed}"
-    log, timing, crossings, bitstream = (out / name for name in ("nextpnr.log", "timing.txt", "crossings.txt", "fusilier.bit"))
+    log, timing, crossings, capture, bitstream = (out / name for name in
+                                                  ("nextpnr.log", "timing.txt", "crossings.txt", "capture_budget.txt", "fusilier.bit"))
     result = {"seed": seed, "notes": [], "clocks": []}
 
     # A file left over from an earlier run counts as missing.
     if not fresh(log, start):
-        result.update(nextpnr="no log", usage="-", timing="not run", crossings="not run", bitstream="no", met=False)
+        result.update(nextpnr="no log", usage="-", timing="not run", crossings="not run", capture="not run", bitstream="no",
+                      met=False)
         result["notes"].append(f"{log} was not written by this run")
         return result
 
@@ -47,13 +49,17 @@ def seed_result(grade, seed, start):
         else ["no timing summary from this run"]
     crossing_problems = problems_in(crossings, r"\d+ crossing endpoints in the routed design") if fresh(crossings, start) \
         else ["no crossing summary from this run"]
+    capture_problems = problems_in(capture, r"capture budget: \d+ problems") if fresh(capture, start) \
+        else ["no capture budget from this run"]
     if fresh(timing, start):
         result["clocks"] = [line for line in timing.read_text().splitlines() if not line.startswith("problem: ")]
     result["timing"] = "met" if not timing_problems else f"{len(timing_problems)} problems"
     result["crossings"] = "bounded" if not crossing_problems else f"{len(crossing_problems)} problems"
+    result["capture"] = "holds" if not capture_problems else f"{len(capture_problems)} problems"
     result["bitstream"] = "yes" if fresh(bitstream, start) else "no"
-    result["notes"].extend(timing_problems[:5] + crossing_problems[:5])
-    result["met"] = (codes[-1:] == [0] and not timing_problems and not crossing_problems and result["bitstream"] == "yes")
+    result["notes"].extend(timing_problems[:5] + crossing_problems[:5] + capture_problems[:5])
+    result["met"] = (codes[-1:] == [0] and not timing_problems and not crossing_problems and not capture_problems
+                     and result["bitstream"] == "yes")
     return result
 
 
@@ -68,12 +74,12 @@ def main():
 
     results = [seed_result(grade, seed, start) for seed in seeds]
     print(f"## Place and route, grade {grade}\n")
-    print("| Seed | nextpnr | Logic cells | Timing | Crossings | Bitstream | Verdict |")
-    print("|---|---|---|---|---|---|---|")
+    print("| Seed | nextpnr | Logic cells | Timing | Crossings | Capture budget | Bitstream | Verdict |")
+    print("|---|---|---|---|---|---|---|---|")
     for result in results:
         label = f"{result['seed']} (committed)" if result["seed"] == committed else result["seed"]
         print(f"| {label} | {result['nextpnr']} | {result['usage']} | {result['timing']} | {result['crossings']} "
-              f"| {result['bitstream']} | {'met' if result['met'] else 'not met'} |")
+              f"| {result['capture']} | {result['bitstream']} | {'met' if result['met'] else 'not met'} |")
     for result in results:
         if result["clocks"] or result["notes"]:
             print(f"\nSeed {result['seed']}:\n\n```")

@@ -6,7 +6,7 @@ shift
 seeds="$*"
 out=build/release
 mkdir -p "$out"
-touch "$out/pnr.start"
+touch "$out/pnr_grade$grade.start"
 status=0
 
 # OPTIONS THAT LET A FAILURE PASS
@@ -21,19 +21,19 @@ fi
 make -o build/synth/fusilier.json pnr-seeds GRADE="$grade" SEEDS="$seeds" || status=1
 
 # SUMMARY
-python3 flow/release/collect_pnr.py "$grade" "$out/pnr.start" $seeds > "$out/pnr.md" || status=1
+python3 flow/release/collect_pnr.py "$grade" "$out/pnr_grade$grade.start" $seeds > "$out/pnr-grade$grade.md" || status=1
 
 # PINS AND I/O TYPES IN THE ROUTED IMAGE
 {
   echo
-  echo "## Pins in the routed image"
+  echo "## Pins in the routed image, grade $grade"
   echo
   echo '```'
   for seed in $seeds; do
-    python3 flow/release/check_routed_pins.py "build/pnr/grade${grade}_seed${seed}" > "$out/pins_seed${seed}.txt" || status=1
-    grep -E '^(problem: |[0-9]+ ports checked)' "$out/pins_seed${seed}.txt"
+    python3 flow/release/check_routed_pins.py "build/pnr/grade${grade}_seed${seed}" > "$out/pins_grade${grade}_seed${seed}.txt" || status=1
+    grep -E '^(problem: |[0-9]+ ports checked)' "$out/pins_grade${grade}_seed${seed}.txt"
   done
   echo '```'
-} >> "$out/pnr.md"
-cat "$out/pnr.md"
+} >> "$out/pnr-grade$grade.md"
+cat "$out/pnr-grade$grade.md"
 exit $status

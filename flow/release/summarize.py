@@ -2,11 +2,9 @@
 import sys
 from pathlib import Path
 
-STEPS = ["synth", "netlist", "pnr", "ports", "smoke", "fourstate", "coverage", "rates"]
 TITLES = {
     "synth": "Synthesis",
     "netlist": "Gate-level netlist and its Verilator model",
-    "pnr": "Place and route, committed seed and three others",
     "ports": "Pins and I/O standards",
     "smoke": "Netlist smoke test against the RTL",
     "fourstate": "Four-state run after reset",
@@ -16,7 +14,13 @@ TITLES = {
 
 
 def main():
-    out = Path(sys.argv[1])
+    out, grades = Path(sys.argv[1]), sys.argv[2:]
+    if not grades:
+        sys.exit("summarize: no grade given")
+    pnr_steps = [f"pnr-grade{grade}" for grade in grades]
+    for grade, step in zip(grades, pnr_steps):
+        TITLES[step] = f"Place and route on grade {grade}, committed seed and three others"
+    STEPS = ["synth", "netlist"] + pnr_steps + ["ports", "smoke", "fourstate", "coverage", "rates"]
     lines = ["# Release checks", "", "| Step | Result | Log |", "|---|---|---|"]
     failed = 0
     for step in STEPS:
