@@ -52,8 +52,8 @@ module demod_block_engine
     for (int k = 0; k < 5; k++) greater = left[k] && !right[k] || !(left[k] ^ right[k]) && greater;
   endfunction
 
-  typedef enum logic [3:0] {IDLE, SQUARE, LOG_POWER, LOG_SPREAD, SCALE, SNR, LOCK, LOAD, DIVIDE, PREPARE, ALIGN, WAIT}
-    state_t;
+  typedef enum logic [3:0] {IDLE, SQUARE, LOG_POWER, LOG_SPREAD, SCALE, SNR, LOCK, LOAD, DIVIDE, STORE, PREPARE, ALIGN,
+                            WAIT} state_t;
   state_t state;
 
   // BLOCK STATE
@@ -76,6 +76,7 @@ module demod_block_engine
   logic signed [15:0] average_new;
   logic               division;        // 0 for the real part, 1 for the imaginary part
   logic [15:0]        quotient;
+  logic signed [17:0] quotient_held;   // signed quotient of the last division step
   logic signed [17:0] weight_re, weight_im;   // weight of the latest block, kept for the next pair
   logic [4:0]         weight_exponent;
   logic signed [17:0] first_re, first_im, second_re, second_im;
@@ -215,6 +216,11 @@ module demod_block_engine
   assign quotient_signed = quotient_negate ? -$signed({2'b00, quotient_final}) : $signed({2'b00, quotient_final});
 `endif
 
+  // The signed quotient is registered beside the chain and the weights load from it in STORE,
+  // because the carry path from the scale term to the top of the chain leaves no time for the long
+  // net to the weights. It needs no reset, since STORE is only entered from a division step.
+  always_ff @(posedge clk) quotient_held <= quotient_signed;
+
   logic [1:0] good_next, bad_next;
   // The lock thresholds are tested on the high bits, 768 = 3 * 2^8 and 256 = 2^8.
   logic lock_good, lock_bad;
@@ -258,7 +264,8 @@ module demod_block_engine
         SNR: state <= LOCK;
         LOCK: state <= LOAD;
         LOAD: if (weight_zero) state <= PREPARE; else if (step_count == 5'd9) state <= DIVIDE;
-        DIVIDE: if (5'(count_step(7'(step_count), 1'b0)) == weight_exponent) state <= division ? PREPARE : LOAD;
+        DIVIDE: if (5'(count_step(7'(step_count), 1'b0)) == weight_exponent) state <= STORE;
+        STORE: state <= division ? PREPARE : LOAD;
         PREPARE: state <= ALIGN;
         ALIGN: if (first_exponent == second_exponent) state <= WAIT;
         WAIT: if (commit) state <= IDLE;
@@ -374,12 +381,13 @@ module demod_block_engine
         quotient <= quotient_final;
         subtract <= !trial[48];
         step_count <= 5'(count_step(7'(step_count), 1'b0));
-        if (5'(count_step(7'(step_count), 1'b0)) == weight_exponent) begin
-          step_count <= '0;
-          if (division) weight_im <= quotient_signed;
-          else weight_re <= quotient_signed;
-          division <= 1'b1;
-        end
+        if (5'(count_step(7'(step_count), 1'b0)) == weight_exponent) step_count <= '0;
+      end
+
+      STORE: begin
+        if (division) weight_im <= quotient_held;
+        else weight_re <= quotient_held;
+        division <= 1'b1;
       end
 
       PREPARE: begin
