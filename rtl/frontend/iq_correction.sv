@@ -2,7 +2,8 @@
 module iq_correction
   import fsic_pkg::*;
 #(
-  parameter int DC_SHIFT = 14         // DC tracking time constant, 2^14 samples (410 us)
+  parameter int DC_SHIFT = 14,        // DC tracking time constant, 2^14 samples (410 us)
+  parameter int COPIES = 1            // copies of the output stream for distant readers
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -17,7 +18,8 @@ module iq_correction
   input  logic signed [15:0]    iq_phase,   // quadrature correction, 2^-15 units
   input  logic [15:0]           gain,       // 2^-12 units, 0x1000 is unity
 
-  output sample_stream_t        samples
+  output sample_stream_t        samples,
+  output sample_stream_t [COPIES-1:0] sample_copies
 );
 
   localparam int DEPTH = 5;           // pipeline registers from input to output
@@ -31,15 +33,30 @@ module iq_correction
 
   // STROBE AND INDEX PIPELINE
   logic [DEPTH-1:0] strobe_pipe;
-  logic [15:0] index_pipe [DEPTH];
+  logic [DEPTH-1:0][15:0] index_pipe;
 
-  always_ff @(posedge clk or posedge rst)
+  (* keep *) always_ff @(posedge clk or posedge rst)
     if (rst) strobe_pipe <= '0;
     else strobe_pipe <= {strobe_pipe[DEPTH-2:0], sample_phase};
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     index_pipe[0] <= sample_index;
     for (int stage = 1; stage < DEPTH; stage++) index_pipe[stage] <= index_pipe[stage - 1];
+  end
+
+  // STROBE AND INDEX COPIES
+  // Each copy loads what the last pipeline stage loads, so that a reader across the die gets its own
+  // register placed next to it and no extra cycle. Every copy is a block of its own with keep,
+  // because Yosys merges equal bits of one register and equal registers without it.
+  logic [COPIES-1:0]       strobe_copy;
+  logic [COPIES-1:0][15:0] index_copy;
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy_register
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) strobe_copy[copy] <= 1'b0;
+      else strobe_copy[copy] <= strobe_pipe[DEPTH-2];
+
+    (* keep *) always_ff @(posedge clk) index_copy[copy] <= index_pipe[DEPTH-2];
   end
 
   // DC REMOVAL
@@ -123,5 +140,9 @@ module iq_correction
   end
 
   assign samples = '{strobe: strobe_pipe[DEPTH-1], index: index_pipe[DEPTH-1], i: out_i, q: out_q};
+
+  for (genvar copy = 0; copy < COPIES; copy++) begin : g_copy
+    assign sample_copies[copy] = '{strobe: strobe_copy[copy], index: index_copy[copy], i: out_i, q: out_q};
+  end
 
 endmodule

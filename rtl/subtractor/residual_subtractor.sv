@@ -310,6 +310,8 @@ module residual_subtractor
   logic signed [SAMPLE_WIDTH-1:0] out_all_q;
   logic signed [SAMPLE_WIDTH-1:0] out_delayed_i;
   logic signed [SAMPLE_WIDTH-1:0] out_delayed_q;
+  logic [LINKS-1:0]               residual_valid;  // out_valid and out_index per residual
+  logic [LINKS-1:0][INDEX_WIDTH-1:0] residual_index;
 
   // OUTPUT CHAIN
   // The four add-backs in pick mode below the second subtraction
@@ -337,18 +339,33 @@ module residual_subtractor
   assign back_q[1] = output_sum[3 * WIDE + 3 +: WIDE];
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      out_valid      <= 1'b0;
-      misalign_event <= '0;
-    end else begin
-      out_valid      <= stage_valid[LAST_STAGE];
-      misalign_event <= missed[MATCH_STAGE+3];
-    end
+    if (rst) misalign_event <= '0;
+    else misalign_event <= missed[MATCH_STAGE+3];
+
+  // PER-LINK STROBE AND INDEX
+  // Every residual carries its own copy of the strobe and index, loaded as out_valid and
+  // out_index are, because the four demodulators that read them sit across the die. Each copy,
+  // and the pair that the delayed composite keeps, is a block of its own with keep, or Yosys
+  // merges them.
+  (* keep *) always_ff @(posedge clk or posedge rst)
+    if (rst) out_valid <= 1'b0;
+    else out_valid <= stage_valid[LAST_STAGE];
+
+  (* keep *) always_ff @(posedge clk)
+    if (stage_valid[BACK_STAGE]) out_index <= match_index;
+
+  for (genvar link = 0; link < LINKS; link++) begin : g_residual_register
+    (* keep *) always_ff @(posedge clk or posedge rst)
+      if (rst) residual_valid[link] <= 1'b0;
+      else residual_valid[link] <= stage_valid[LAST_STAGE];
+
+    (* keep *) always_ff @(posedge clk)
+      if (stage_valid[BACK_STAGE]) residual_index[link] <= match_index;
+  end
 
   // The outputs are loaded one or two cycles ahead of their strobe and hold through it
   always_ff @(posedge clk) begin
     if (stage_valid[BACK_STAGE]) begin
-      out_index <= match_index;
       for (int k = 0; k < 2; k++) begin
         out_i[k] <= saturate(back_i[k]);
         out_q[k] <= saturate(back_q[k]);
@@ -366,7 +383,7 @@ module residual_subtractor
   end
 
   for (genvar link = 0; link < LINKS; link++) begin : gen_residual
-    assign residual[link] = '{strobe: out_valid, index: out_index, i: out_i[link], q: out_q[link]};
+    assign residual[link] = '{strobe: residual_valid[link], index: residual_index[link], i: out_i[link], q: out_q[link]};
   end
 
   assign residual_all      = '{strobe: out_valid, index: out_index, i: out_all_i, q: out_all_q};

@@ -134,8 +134,9 @@ module fusilier_top
 
   // CORRECTION
   sample_stream_t composite;
+  sample_stream_t [LINKS-1:0] composite_copies;
 
-  iq_correction u_correction (
+  iq_correction #(.COPIES(LINKS)) u_correction (
     .clk          (clk_dsp),
     .rst          (dsp_hold_legs[1]),
     .sample_phase,
@@ -146,7 +147,8 @@ module fusilier_top
     .iq_gain      (dsp_config.iq_gain),
     .iq_phase     (dsp_config.iq_phase),
     .gain         (dsp_config.gain),
-    .samples      (composite)
+    .samples      (composite),
+    .sample_copies (composite_copies)
   );
 
   // RECEIVER CORE
@@ -160,6 +162,7 @@ module fusilier_top
     .clk                (clk_dsp),
     .rst                (dsp_hold_legs[CORE_HOLD_LEGS+2:3]),
     .composite,
+    .composite_copies,
     .link_enable        (dsp_config.link_enable),
     .remod_enable       (dsp_config.remod_enable),
     .pilot_only         (dsp_config.pilot_only),

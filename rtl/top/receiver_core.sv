@@ -8,6 +8,7 @@ module receiver_core
   input  logic [RESET_LEGS-1:0]        rst,             // one per unit, released together
 
   input  sample_stream_t               composite,
+  input  sample_stream_t [LINKS-1:0]   composite_copies,  // pass 1 input, own strobe and index per link
 
   input  logic [LINKS-1:0]             link_enable,
   input  logic [STAGES*LINKS-1:0]      remod_enable,    // bit 4 x (stage - 1) + link
@@ -43,7 +44,7 @@ module receiver_core
   // PASS INPUTS
   // Pass 1 sees the composite, pass 2 and 3 the residual of the stage before, which leaves out the other three links.
   for (genvar link = 0; link < LINKS; link++) begin : g_pass_input
-    assign pass_input[link][0] = composite;
+    assign pass_input[link][0] = composite_copies[link];
     assign pass_input[link][1] = residual[0][link];
     assign pass_input[link][2] = residual[1][link];
   end
