@@ -139,6 +139,14 @@ The arithmetic is given exactly, so the model can match it bit for bit. Shifts a
    * - gain
      - out = sat18((G * v + 2^11) >> 12) for v = I', Q', G = ``gain`` (unsigned, 0x1000 is unity)
 
+The composite goes to the four pass 1 demodulators, the first subtractor and the snapshot,
+which are spread across the die. With ``COPIES`` set to 4 in the top level, each pass 1 link
+reads its own strobe and index register (``strobe_copy``, ``index_copy``), and the subtractor
+and the snapshot keep the pipeline's last stage. A copy loads from the stage before the output
+in the same cycle as the register it copies, so every reader sees the same stream. Each copy
+is written as a separate ``always_ff`` block with ``keep``, because Yosys otherwise merges the
+copies back into one register.
+
 DC removal runs separately on I and Q with a time constant of 2^14 samples (410 us). With the reset settings (``dc_removal`` 0, g = p = 0, G = 0x1000) the output is exactly code * 16. The register map resets ``dc_removal`` to 1, so a bit-exact comparison either clears it or models the loop above.
 
 The block uses four ``MULT18X18D`` (g * y_Q, p * y_I and the two gain products). Its latency is five dsp cycles from ``sample_phase`` to ``samples.strobe``, and the index travels with the data.
@@ -241,6 +249,10 @@ Ports
      - out
      - ``sample_stream_t``
      - composite stream
+   * - sample_copies
+     - out
+     - ``COPIES`` x ``sample_stream_t``
+     - the composite with a strobe and index register of its own per pass 1 link
 
 Capture timing budget
 ---------------------

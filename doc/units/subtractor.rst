@@ -83,26 +83,40 @@ Because samples come at most one every two cycles, a register loaded under a str
 value for two cycles. The design relies on this in five places:
 
 * The pipe registers above load every second stage.
-* The link input registers load only on their own strobe, so the sum stage after the match
-  still finds the link values in them.
+* The link input registers load only on their own strobe, so the pair sums at stage 28
+  still find the values that the index compare saw at stage 27.
 * The EBR read is enabled only at stage 24, so its output register holds through the bank
   OR at stage 26 without a second copy.
-* The delayed composite, loaded at stage 26, serves the sum at stage 28.
-* The output registers load at stages 29 and 30 and hold through the strobe at stage 31.
+* The delayed composite, loaded at stage 26, is copied at stage 28 for the subtractions at
+  stage 29 and for ``composite_delayed``.
+* The output index loads at stage 29 and the samples at stage 30, and both hold through the
+  strobe at stage 31.
+
+Each residual carries its own strobe and index register (``residual_valid``,
+``residual_index``), loaded in the same cycle and from the same input as ``out_valid`` and
+``out_index``, because the four demodulators that read them sit across the die. The first
+stage keeps ``out_valid`` and ``out_index`` for ``composite_delayed`` and the snapshot. Every copy
+is a separate ``always_ff`` block with ``keep``, because Yosys otherwise merges the copies.
 
 Every bank reads at stage 24, and each bank that is not addressed, or every bank when the
 sample is not ready, clears its own output register in the same cycle (the EBR output reset).
 The bank select is then an OR of four words, one LUT per bit.
 
-The sums take three stages: the two gated pairs, then the composite less both pairs (two
-subtractions in one stage), then each link's own value added back, followed by saturation. The
-own values are cleared at stage 28 when the link was not aligned. Two adders and two saturators
-serve the four residuals, links 0 and 1 at stage 29 and links 2 and 3 at stage 30, with the
-choice of link made inside the carry chain (``remod_fused_adder`` mode 4). The delay line is
-marked ``no_rw_check``, because reads and writes fall on different cycle parities, and without
-it Yosys builds a read-during-write bypass of about 200 LUTs.
+The index match of each link (``aligned``) is formed at stage 27 from the link input registers
+and ``expected_index``, and registered. The register is cleared by the dsp reset, so that no
+pair is formed from inputs left over from before it. The sums then take three stages:
 
-Every add of the unit sits in one of three carry chains, stacked with junction bits as in the
+* stage 28, the two gated pairs, with the own value of each link cleared when it was not aligned
+* stage 29, the composite less both pairs (two subtractions in one stage)
+* stage 30, each link's own value added back, followed by saturation
+
+The compare is registered because, when it fed the pair sums in the same cycle, it set the
+unit's timing on grade 7. With the pairs a stage later the add-back can no longer share two
+adders over stages 29 and 30, so each dimension has four. The delay line is marked
+``no_rw_check``, because reads and writes fall on different cycle parities, and without it
+Yosys builds a read-during-write bypass of about 200 LUTs.
+
+Every add of the unit sits in one of four carry chains, stacked with junction bits as in the
 remodulator note (Implementation, carry chains), because nextpnr adds 4 logic cells to every
 chain:
 
@@ -111,11 +125,12 @@ Chain     Sums, foot first                                                      
 ========= ======================================================================== ======
 address   write address and fill steps, request index, read address, fill test      75
 match     composite less the first pair (I, Q), the four gated pairs                123
-output    the four add-backs, composite less the second pair (I, Q)                 131
+output I  the four add-backs, composite less the second pair                        109
+output Q  the four add-backs, composite less the second pair                        109
 ========= ======================================================================== ======
 
 The two subtractions of one stage cannot share a chain, because the second takes the first's
-sum. The first sits at the foot of the match chain and the second at the top of the output
+sum. The first sits at the foot of the match chain and the second at the top of an output
 chain, so the carry path through both stays short. The fill test is the sign of the 15-bit
 difference of fill and delay, and the fill stops at the depth, the only value with bit 13 set.
 The delay limit of 8,180 is tested bit by bit and saturation as a sign test, because Yosys
@@ -132,6 +147,14 @@ are compared.
 
 The run also resets the unit after 12,000 samples, with 40 quiet cycles ahead of the reset and
 a composite sample in the first cycle after it.
+
+A simulation assertion checks the hold that the registered ``aligned`` relies on. At the pair
+sums it requires every aligned link's index, I and Q registers to equal what they held at the
+match, one cycle earlier. Misaligned links are left out, because they count as zero and the
+unit testbench sends some answers a cycle late on purpose. The assertion was seen to fire on a
+copy of the unit whose link input registers load in every cycle instead of on their strobe.
+``make -C tb/unit/subtractor test`` on that copy stopped at the first answer with "link 0 input
+changed between the match and the pair sums".
 
 =================================================================== ============
 Check                                                               Result
@@ -168,8 +191,8 @@ residual_subtractor   chains     580   594   1,329 16  134.52 / 135.17 / 130.72
 The gain RAM row is the remodulator with its gain store moved from an EBR into distributed RAM,
 to free eight EBRs for the snapshot, run with the same synthesis and nextpnr commands for the
 remodulator alone. The current remodulator also clears its symbol buffer after every reset, which
-the remodulator note measures. The chains row of the subtractor is the current subtractor, and
-both meet their logic budget. The queues rows moved the delay matching into distributed RAM, the
+the remodulator note measures. The chains row of the subtractor is the form of release 1.0, and
+the current form is measured on grade 7 below. The queues rows moved the delay matching into distributed RAM, the
 life row replaced the remodulator's first-tag check. The registers rows took it out again, with
 the changes below.
 
@@ -185,6 +208,34 @@ one pulse-sum adder per dimension for both halves                   about 30
 
 The subtractor saved about 165 cells by sharing two add-back adders and their saturators over
 the two cycles of a sample, about 70 with the bank OR, and about 50 with the queue registers.
+The registered ``aligned`` gives the sharing up again.
+
+On grade 7 the subtractor was run by ``make -C tb/dev/remod ooc GRADE=7 UNITS=residual_subtractor``
+with the same synthesis and nextpnr options and ``--speed 7``. The target is 9.375 ns.
+
+==================== ===== ===== ===== === ======================================
+RTL                  LUT4  COMB  FF    EBR Fmax, seeds 1 / 2 / 3 / 4 (MHz)
+==================== ===== ===== ===== === ======================================
+chains               580   594   1,329 16  113.61 / 120.03 / 114.97 / 115.33
+registered aligned   739   757   1,393 16  130.36 / 128.60 / 132.86 / no result
+==================== ===== ===== ===== === ======================================
+
+The chains row is set by ``aligned`` into the gated pair sums (8.33 to 8.70 ns) and on seed 1
+by the output adder. With the compare registered, the worst path of seeds 1 to 3 runs from
+``all_i`` or ``all_q`` into a link 3 output register, 7.53 to 7.78 ns. Its carry enters the
+output chain in the field of link 0 or 1 and crosses the junctions, which nextpnr times
+although no sum uses that carry. On seed 2 the ``aligned`` register is reached at 5.27 ns,
+the pair sums at 6.33 ns and the composite less both pairs at 6.22 ns. Yosys names the
+``aligned`` flip-flops after the compare logic in front of them
+(``link_index[k]_LUT4_..._TRELLIS_FF_DI``).
+
+On seed 4 the static placer did not converge. Its penalty rose by one per iteration for more
+than 14,000 iterations, against 397 iterations on seed 1, and the run was stopped without a
+placement.
+
+The unit takes 757 COMB cells out of context, 7 over its fit budget. ``residual_all`` is left
+open in the top level, so synthesis there removes its two saturators of about 19 LUTs each, but
+the unit's share of the image was not measured.
 
 The chains rows stack the adders in carry chains and take out what the counts showed to be
 left. Each figure below is the packed count after the step, on one synthesis each:
@@ -228,6 +279,8 @@ Known limitations
 * The flip-flops rose from 989 to 1,329 with the queue registers. Logic cells bind the
   device, flip-flops do not.
 * The two-cycle holds above assume the composite strobe keeps its parity, which a simulation
-  assertion checks, and that the remodulators answer on the same parity.
+  assertion checks, and that the remodulators answer on the same parity. A second assertion
+  checks that an aligned link's input registers hold from the match to the pair sums.
+* Out of context the unit is 7 COMB cells over its budget of 750.
 * The bit-exact run includes one reset in mid-traffic, with a sample in the first cycle after
   it. A reset with samples in flight is not covered.

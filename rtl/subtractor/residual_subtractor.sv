@@ -191,6 +191,9 @@ module residual_subtractor
     if (stage_valid[MATCH_STAGE-1]) delayed_word <= bank_q[0] | bank_q[1] | bank_q[2] | bank_q[3];
 
   // ALIGNMENT CHECK
+  // The index compare is registered at the match stage and the pairs are summed one stage later,
+  // from link input registers that still hold, because they load only on their own strobe.
+  // Reset clears it, so that no pair is formed from inputs left over from before the reset.
   logic signed [SAMPLE_WIDTH-1:0] delayed_i;
   logic signed [SAMPLE_WIDTH-1:0] delayed_q;
   logic [LINKS-1:0]               aligned;
@@ -198,12 +201,13 @@ module residual_subtractor
   assign delayed_i = delayed_word[SAMPLE_WIDTH-1:0];
   assign delayed_q = delayed_word[2*SAMPLE_WIDTH-1:SAMPLE_WIDTH];
 
-  always_comb
-    for (int k = 0; k < LINKS; k++) aligned[k] = link_valid[k] && link_index[k] == expected_index;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) aligned <= '0;
+    else for (int k = 0; k < LINKS; k++) aligned[k] <= link_valid[k] && link_index[k] == expected_index;
 
   // SUMS
   // The link pairs and the first subtraction share the match chain. The second subtraction
-  // depends on the first in the same cycle, so it sits in the output chain, at its top,
+  // depends on the first in the same cycle, so it sits at the top of the output chains,
   // which keeps the carry path from the first subtraction short.
   localparam int PAIR_WIDTH = SAMPLE_WIDTH + 1;
   localparam int WIDE = SAMPLE_WIDTH + 3;
@@ -212,7 +216,6 @@ module residual_subtractor
   logic [PAIR_WIDTH-1:0]          pair_q_sum [2];
   logic signed [PAIR_WIDTH-1:0]   pair_i [2];
   logic signed [PAIR_WIDTH-1:0]   pair_q [2];
-  logic [LINKS-1:0]               pair_aligned;
   logic signed [WIDE-1:0]         less_first_i;
   logic signed [WIDE-1:0]         less_first_q;
   logic signed [WIDE-1:0]         all_i;
@@ -222,15 +225,16 @@ module residual_subtractor
   logic signed [SAMPLE_WIDTH-1:0] base_i;
   logic signed [SAMPLE_WIDTH-1:0] base_q;
   logic [INDEX_WIDTH-1:0]         match_index;
-  logic [LINKS-1:0]               missed [MATCH_STAGE+1:MATCH_STAGE+3];
+  logic [LINKS-1:0]               missed [MATCH_STAGE+2:MATCH_STAGE+3];
 
-  localparam int OUTPUT_CHAIN = 6 * WIDE + 5;
+  localparam int OUTPUT_CHAIN = 5 * WIDE + 4;
   localparam logic [OUTPUT_CHAIN-1:0] OUTPUT_JUNCTION =
     OUTPUT_CHAIN'(1) << WIDE | OUTPUT_CHAIN'(1) << (2 * WIDE + 1) | OUTPUT_CHAIN'(1) << (3 * WIDE + 2)
-    | OUTPUT_CHAIN'(1) << (4 * WIDE + 3) | OUTPUT_CHAIN'(1) << (5 * WIDE + 4);
+    | OUTPUT_CHAIN'(1) << (4 * WIDE + 3);
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [OUTPUT_CHAIN-1:0] output_sum;  // junction bits unused
+  logic [OUTPUT_CHAIN-1:0] output_i_sum;  // junction bits unused
+  logic [OUTPUT_CHAIN-1:0] output_q_sum;
   /* verilator lint_on UNUSEDSIGNAL */
 
   localparam int MATCH_CHAIN = 2 * WIDE + 4 * PAIR_WIDTH + 5;
@@ -252,7 +256,7 @@ module residual_subtractor
     .a_control({{PAIR_WIDTH{aligned[2]}}, 1'b0, {PAIR_WIDTH{aligned[0]}}, 1'b0, {PAIR_WIDTH{aligned[2]}}, 1'b0,
                 {PAIR_WIDTH{aligned[0]}}, 1'b0, {WIDE{1'b1}}, 1'b0, {WIDE{1'b1}}}),
     .b({PAIR_WIDTH'(link_q[3]), 1'b0, PAIR_WIDTH'(link_q[1]), 1'b0, PAIR_WIDTH'(link_i[3]), 1'b0,
-        PAIR_WIDTH'(link_i[1]), 1'b0, WIDE'(delayed_q), 1'b0, WIDE'(delayed_i)}),
+        PAIR_WIDTH'(link_i[1]), 1'b0, WIDE'(base_q), 1'b0, WIDE'(base_i)}),
     .b_control({{PAIR_WIDTH{aligned[3]}}, 1'b0, {PAIR_WIDTH{aligned[1]}}, 1'b0, {PAIR_WIDTH{aligned[3]}}, 1'b0,
                 {PAIR_WIDTH{aligned[1]}}, 1'b0, (2 * WIDE + 1)'(0)}),
     .carry_in(1'b1), .sum(match_sum)
@@ -266,32 +270,30 @@ module residual_subtractor
   assign pair_q_sum[1] = match_sum[2 * WIDE + 3 * PAIR_WIDTH + 5 +: PAIR_WIDTH];
 
   always_ff @(posedge clk) begin
-    if (stage_valid[MATCH_STAGE]) begin
+    if (stage_valid[MATCH_STAGE]) match_index <= expected_index;
+    if (stage_valid[MATCH_STAGE+1]) begin
       for (int k = 0; k < 2; k++) begin
         pair_i[k] <= pair_i_sum[k];
         pair_q[k] <= pair_q_sum[k];
       end
-      pair_aligned <= aligned;
-      match_index  <= expected_index;
-    end
-    if (stage_valid[MATCH_STAGE+1]) begin
-      all_i  <= output_sum[4 * WIDE + 4 +: WIDE];
-      all_q  <= output_sum[5 * WIDE + 5 +: WIDE];
       for (int k = 0; k < LINKS; k++) begin
-        own_i[k] <= pair_aligned[k] ? link_i[k] : '0;
-        own_q[k] <= pair_aligned[k] ? link_q[k] : '0;
+        own_i[k] <= aligned[k] ? link_i[k] : '0;
+        own_q[k] <= aligned[k] ? link_q[k] : '0;
       end
       base_i <= delayed_i;
       base_q <= delayed_q;
     end
-    missed[MATCH_STAGE+1] <= stage_valid[MATCH_STAGE] ? ~aligned : '0;
-    missed[MATCH_STAGE+2] <= missed[MATCH_STAGE+1];
+    if (stage_valid[MATCH_STAGE+2]) begin
+      all_i <= output_i_sum[4 * WIDE + 4 +: WIDE];
+      all_q <= output_q_sum[4 * WIDE + 4 +: WIDE];
+    end
+    missed[MATCH_STAGE+2] <= stage_valid[MATCH_STAGE+1] ? ~aligned : '0;
     missed[MATCH_STAGE+3] <= missed[MATCH_STAGE+2];
   end
 
   // OUTPUT REGISTERS
-  // Two adders add the own link back, links 0 and 1 at stage 29 and links 2 and 3 at stage 30.
-  // Written as a sign test so that each output bit is one LUT
+  // Every link is added back at stage 30. Saturation is written as a sign test so that each
+  // output bit is one LUT
   function automatic logic signed [SAMPLE_WIDTH-1:0] saturate(input logic signed [WIDE-1:0] value);
     logic in_range;
     in_range = &value[WIDE-1:SAMPLE_WIDTH-1] || !(|value[WIDE-1:SAMPLE_WIDTH-1]);
@@ -300,8 +302,8 @@ module residual_subtractor
 
   localparam int BACK_STAGE = MATCH_STAGE + 2;
 
-  logic [WIDE-1:0]                back_i [2];
-  logic [WIDE-1:0]                back_q [2];
+  logic [WIDE-1:0]                back_i [LINKS];
+  logic [WIDE-1:0]                back_q [LINKS];
   logic                           out_valid;
   logic [INDEX_WIDTH-1:0]         out_index;
   logic signed [SAMPLE_WIDTH-1:0] out_i [LINKS];
@@ -313,30 +315,36 @@ module residual_subtractor
   logic [LINKS-1:0]               residual_valid;  // out_valid and out_index per residual
   logic [LINKS-1:0][INDEX_WIDTH-1:0] residual_index;
 
-  // OUTPUT CHAIN
-  // The four add-backs in pick mode below the second subtraction
-  logic                    back_late;
-
-  assign back_late = stage_valid[BACK_STAGE+1];
+  // OUTPUT CHAINS
+  // One chain per dimension, the four add-backs below the second subtraction
+  remod_fused_adder #(
+    .WIDTH(OUTPUT_CHAIN), .JUNCTION(OUTPUT_JUNCTION),
+    .MODES({{WIDE{3'd1}}, {(4 * WIDE + 4){3'd0}}})
+  ) output_i_adder (
+    .a({WIDE'(pair_i[1]), 1'b1, all_i, 1'b0, all_i, 1'b0, all_i, 1'b0, all_i}),
+    .a_control({{WIDE{1'b1}}, 1'b0, {(4 * WIDE + 3){1'b1}}}),
+    .b({less_first_i, 1'b0, WIDE'(own_i[3]), 1'b0, WIDE'(own_i[2]), 1'b0, WIDE'(own_i[1]), 1'b0,
+        WIDE'(own_i[0])}),
+    .b_control({WIDE'(0), 1'b0, {(4 * WIDE + 3){1'b1}}}),
+    .carry_in(1'b0), .sum(output_i_sum)
+  );
 
   remod_fused_adder #(
     .WIDTH(OUTPUT_CHAIN), .JUNCTION(OUTPUT_JUNCTION),
-    .MODES({{(2 * WIDE + 1){3'd1}}, {(4 * WIDE + 4){3'd4}}})
-  ) output_adder (
-    .a({WIDE'(pair_q[1]), 1'b1, WIDE'(pair_i[1]), 1'b1, all_q, 1'b0, all_q, 1'b0, all_i, 1'b0, all_i}),
-    .a_control({{(2 * WIDE + 1){1'b1}}, 1'b0, {WIDE{back_late}}, 1'b0, {WIDE{back_late}}, 1'b0,
-                {WIDE{back_late}}, 1'b0, {WIDE{back_late}}}),
-    .b({less_first_q, 1'b0, less_first_i, 1'b0, WIDE'(own_q[3]), 1'b0, WIDE'(own_q[2]), 1'b0,
-        WIDE'(own_i[3]), 1'b0, WIDE'(own_i[2])}),
-    .b_control({(2 * WIDE + 2)'(0), WIDE'(own_q[1]), 1'b0, WIDE'(own_q[0]), 1'b0,
-                WIDE'(own_i[1]), 1'b0, WIDE'(own_i[0])}),
-    .carry_in(1'b0), .sum(output_sum)
+    .MODES({{WIDE{3'd1}}, {(4 * WIDE + 4){3'd0}}})
+  ) output_q_adder (
+    .a({WIDE'(pair_q[1]), 1'b1, all_q, 1'b0, all_q, 1'b0, all_q, 1'b0, all_q}),
+    .a_control({{WIDE{1'b1}}, 1'b0, {(4 * WIDE + 3){1'b1}}}),
+    .b({less_first_q, 1'b0, WIDE'(own_q[3]), 1'b0, WIDE'(own_q[2]), 1'b0, WIDE'(own_q[1]), 1'b0,
+        WIDE'(own_q[0])}),
+    .b_control({WIDE'(0), 1'b0, {(4 * WIDE + 3){1'b1}}}),
+    .carry_in(1'b0), .sum(output_q_sum)
   );
 
-  assign back_i[0] = output_sum[0 +: WIDE];
-  assign back_i[1] = output_sum[WIDE + 1 +: WIDE];
-  assign back_q[0] = output_sum[2 * WIDE + 2 +: WIDE];
-  assign back_q[1] = output_sum[3 * WIDE + 3 +: WIDE];
+  for (genvar link = 0; link < LINKS; link++) begin : gen_back
+    assign back_i[link] = output_i_sum[link * (WIDE + 1) +: WIDE];
+    assign back_q[link] = output_q_sum[link * (WIDE + 1) +: WIDE];
+  end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) misalign_event <= '0;
@@ -363,10 +371,10 @@ module residual_subtractor
       if (stage_valid[BACK_STAGE]) residual_index[link] <= match_index;
   end
 
-  // The outputs are loaded one or two cycles ahead of their strobe and hold through it
-  always_ff @(posedge clk) begin
-    if (stage_valid[BACK_STAGE]) begin
-      for (int k = 0; k < 2; k++) begin
+  // The index is loaded a cycle ahead of the strobe and the samples in the cycle before it
+  always_ff @(posedge clk)
+    if (stage_valid[BACK_STAGE+1]) begin
+      for (int k = 0; k < LINKS; k++) begin
         out_i[k] <= saturate(back_i[k]);
         out_q[k] <= saturate(back_q[k]);
       end
@@ -375,12 +383,6 @@ module residual_subtractor
       out_delayed_i <= base_i;
       out_delayed_q <= base_q;
     end
-    if (stage_valid[BACK_STAGE+1])
-      for (int k = 0; k < 2; k++) begin
-        out_i[k+2] <= saturate(back_i[k]);
-        out_q[k+2] <= saturate(back_q[k]);
-      end
-  end
 
   for (genvar link = 0; link < LINKS; link++) begin : gen_residual
     assign residual[link] = '{strobe: residual_valid[link], index: residual_index[link], i: out_i[link], q: out_q[link]};
@@ -406,6 +408,25 @@ module residual_subtractor
     end else begin
       composite_gap <= composite_gap + 1;
     end
+
+  // An aligned link must still hold at the pair sums what it held at the match
+  logic [INDEX_WIDTH-1:0]         matched_index [LINKS];
+  logic signed [SAMPLE_WIDTH-1:0] matched_i [LINKS];
+  logic signed [SAMPLE_WIDTH-1:0] matched_q [LINKS];
+
+  always_ff @(posedge clk)
+    for (int k = 0; k < LINKS; k++) begin
+      matched_index[k] <= link_index[k];
+      matched_i[k]     <= link_i[k];
+      matched_q[k]     <= link_q[k];
+    end
+
+  always_ff @(posedge clk)
+    if (stage_valid[MATCH_STAGE+1])
+      for (int k = 0; k < LINKS; k++)
+        if (aligned[k])
+          assert (link_index[k] == matched_index[k] && link_i[k] == matched_i[k] && link_q[k] == matched_q[k])
+            else $error("residual_subtractor %0d: link %0d input changed between the match and the pair sums", STAGE, k);
 `endif
 
 endmodule

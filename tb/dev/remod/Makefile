@@ -57,15 +57,15 @@ $(OOC)/residual_subtractor.json: $(SUBTRACTOR_RTL) ccu2c_stub.sv
 	  synth_ecp5 -nowidelut -top residual_subtractor -json $@; stat"
 
 # nextpnr uses one core, so the seeds run side by side
-ooc: $(OOC)/remodulator.json $(OOC)/residual_subtractor.json
+UNITS ?= remodulator residual_subtractor
+
+ooc: $(foreach unit,$(UNITS),$(OOC)/$(unit).json)
 	mkdir -p $(ROUTED)
-	for seed in $(SEEDS); do \
-	  $(NEXTPNR) --json $(OOC)/remodulator.json --seed $$seed --report $(ROUTED)/remodulator_s$$seed.json \
-	    > $(ROUTED)/remodulator_s$$seed.log 2>&1 & \
-	  $(NEXTPNR) --json $(OOC)/residual_subtractor.json --seed $$seed --report $(ROUTED)/residual_subtractor_s$$seed.json \
-	    > $(ROUTED)/residual_subtractor_s$$seed.log 2>&1 & \
-	done; wait
-	python3 ooc_report.py $(foreach seed,$(SEEDS),$(ROUTED)/remodulator_s$(seed).log $(ROUTED)/residual_subtractor_s$(seed).log)
+	for seed in $(SEEDS); do for unit in $(UNITS); do \
+	  $(NEXTPNR) --json $(OOC)/$$unit.json --seed $$seed --report $(ROUTED)/$${unit}_s$$seed.json \
+	    > $(ROUTED)/$${unit}_s$$seed.log 2>&1 & \
+	done; done; wait
+	python3 ooc_report.py $(foreach seed,$(SEEDS),$(foreach unit,$(UNITS),$(ROUTED)/$(unit)_s$(seed).log))
 
 # FUSED ADDER EQUIVALENCE
 # Every mode standalone at a few widths, then every parameter set that the two units
