@@ -147,6 +147,12 @@ in the same cycle as the register it copies, so every reader sees the same strea
 is written as a separate ``always_ff`` block with ``keep``, because Yosys otherwise merges the
 copies back into one register.
 
+On grade 7 the front-end block of ``GRADE=7 tb/dev/top/run_pnr.sh frontend SEED`` reaches
+109.41, 114.67, 110.23 and 110.42 MHz on dsp over seeds 1 to 4, against a target of 106.67 MHz.
+Every seed is set by the IQ balance, ``phase_product`` or ``gain_product`` through the
+saturation into ``balanced_q`` (8.72 to 9.14 ns). That block keeps the default of one copy, so
+the four copies of the top level are not timed there.
+
 DC removal runs separately on I and Q with a time constant of 2^14 samples (410 us). With the reset settings (``dc_removal`` 0, g = p = 0, G = 0x1000) the output is exactly code * 16. The register map resets ``dc_removal`` to 1, so a bit-exact comparison either clears it or models the loop above.
 
 The block uses four ``MULT18X18D`` (g * y_Q, p * y_I and the two gain products). Its latency is five dsp cycles from ``sample_phase`` to ``samples.strobe``, and the index travels with the data.

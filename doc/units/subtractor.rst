@@ -94,9 +94,9 @@ value for two cycles. The design relies on this in five places:
 
 Each residual carries its own strobe and index register (``residual_valid``,
 ``residual_index``), loaded in the same cycle and from the same input as ``out_valid`` and
-``out_index``, because the four demodulators that read them sit across the die. The first
-stage keeps ``out_valid`` and ``out_index`` for ``composite_delayed`` and the snapshot. Every copy
-is a separate ``always_ff`` block with ``keep``, because Yosys otherwise merges the copies.
+``out_index``, because the four demodulators that read them sit across the die.
+``out_valid`` and ``out_index`` stay for ``composite_delayed`` and ``residual_all``. Every copy is
+a separate ``always_ff`` block with ``keep``, because Yosys otherwise merges the copies.
 
 Every bank reads at stage 24, and each bank that is not addressed, or every bank when the
 sample is not ready, clears its own output register in the same cycle (the EBR output reset).
@@ -191,10 +191,10 @@ residual_subtractor   chains     580   594   1,329 16  134.52 / 135.17 / 130.72
 The gain RAM row is the remodulator with its gain store moved from an EBR into distributed RAM,
 to free eight EBRs for the snapshot, run with the same synthesis and nextpnr commands for the
 remodulator alone. The current remodulator also clears its symbol buffer after every reset, which
-the remodulator note measures. The chains row of the subtractor is the form of release 1.0, and
-the current form is measured on grade 7 below. The queues rows moved the delay matching into distributed RAM, the
-life row replaced the remodulator's first-tag check. The registers rows took it out again, with
-the changes below.
+the remodulator note measures. The chains row of the subtractor is the form of release 1.0,
+and the current form is measured on grade 7 below. The queues rows moved the delay matching
+into distributed RAM, the life row replaced the remodulator's first-tag check. The registers
+rows took it out again, with the changes below.
 
 ================================================================== ==========
 Remodulator change                                                 COMB saved
@@ -234,8 +234,9 @@ than 14,000 iterations, against 397 iterations on seed 1, and the run was stoppe
 placement.
 
 The unit takes 757 COMB cells out of context, 7 over its fit budget. ``residual_all`` is left
-open in the top level, so synthesis there removes its two saturators of about 19 LUTs each, but
-the unit's share of the image was not measured.
+open in the top level, so synthesis there removes its two saturators of about 19 LUTs each. In
+the whole-design synthesis the registered ``aligned`` adds 116 LUT4s and 88 CCU2Cs over both
+subtractors, but the unit's own share of the image was not measured.
 
 The chains rows stack the adders in carry chains and take out what the counts showed to be
 left. Each figure below is the packed count after the step, on one synthesis each:
