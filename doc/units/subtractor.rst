@@ -229,7 +229,9 @@ the pair sums at 6.33 ns and the composite less both pairs at 6.22 ns. Yosys nam
 ``aligned`` flip-flops after the compare logic in front of them
 (``link_index[k]_LUT4_..._TRELLIS_FF_DI``).
 
-On seed 4 the static placer did not converge. Its penalty rose by one per iteration for more
+On grade 8 the same netlist reaches 147.54, 144.13, 151.88 and 149.48 MHz on seeds 1 to 4.
+
+On grade 7 seed 4 the static placer did not converge. Its penalty rose by one per iteration for more
 than 14,000 iterations, against 397 iterations on seed 1, and the run was stopped without a
 placement.
 
