@@ -382,8 +382,8 @@ module estimator
 
   // MEASUREMENT RINGS
   // A measurement is written on the cycle it arrives. The selection below is three registers
-  // deep and the track event is decided three cycles after its sample, so a sample never uses
-  // a measurement that arrived with it.
+  // deep, the track event is formed from it three cycles after its sample and applied in the
+  // fourth, so a sample never uses a measurement that arrived with it.
   // Only passes 1 and 2 feed the track. Pass 3 measurements arrive D2 after the step that needs them.
   // Tag and SNR sit in their own small RAM for the selection at next_slot, and the sequencer reads
   // the chosen entry at slot during the step, so a measurement for that slot must not arrive while
@@ -475,7 +475,9 @@ module estimator
   logic [6:0]         miss;
 
   // DECISIONS
-  logic        track_event, use_measurement, lost;
+  logic        event_now, use_now, lost_now;
+  logic        track_event, use_measurement, lost;     // registered, applied one cycle later
+  logic        event_pass, event_high, event_middle, event_enable;
   logic [13:0] best_metric;
   logic [15:0] best_index;
   logic [10:0] window_count;
@@ -492,13 +494,36 @@ module estimator
   logic [16:0] timing_sums [8];
   logic        block_event, decision_event, accept_q, frame_q;
 
-  assign track_event = pass2e_strobe && difference(index_e, event_index) >= 0 && mode >= WAIT && !busy;
-  assign use_measurement = enable_e && chosen_valid;
+  assign event_now = pass2e_strobe && difference(index_e, event_index) >= 0 && mode >= WAIT && !busy;
+  assign use_now = enable_e && chosen_valid;
   // miss + 1 reaching 32 slots (started) or 64 slots in seven bits
   logic [1:0] miss_limit;
   assign miss_limit = {(miss[6] || &miss[5:0]) && !(&miss), (|miss[6:5] || &miss[4:0]) && !(&miss)};
-  assign lost = !use_measurement
-              && (!enable_e || (started ? miss_limit[0] : miss_limit[1]));
+  assign lost_now = !use_now && (!enable_e || (started ? miss_limit[0] : miss_limit[1]));
+
+  // EVENT REGISTERS
+  // The selection results are taken with the event, because the pipeline behind them moves on
+  // in the cycle before the event is applied. Nothing else writes started, miss or next_slot in
+  // that cycle, since block decisions and the search run only below WAIT.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      track_event <= 1'b0;
+      use_measurement <= 1'b0;
+      lost <= 1'b0;
+      event_pass <= 1'b0;
+      event_high <= 1'b0;
+      event_middle <= 1'b0;
+      event_enable <= 1'b0;
+    end else begin
+      track_event <= event_now;
+      use_measurement <= use_now;
+      lost <= lost_now;
+      event_pass <= select_q;
+      event_high <= high_q;
+      event_middle <= middle_q;
+      event_enable <= enable_e;
+    end
+  end
 
   assign in_window = valid[6] && path_c && enable_c && (mode == TIMING || mode == COARSE || mode == FINE) && window_c;
   assign window_end = in_window && window_last_c;
@@ -1134,11 +1159,11 @@ module estimator
         next_slot <= next_slot + 7'd1;
         frame_slot <= next_frame_slot(frame_slot, slots);
         frame_next <= next_frame_slot(frame_next, slots);
-        chosen_pass <= select_q;
+        chosen_pass <= event_pass;
         chosen_enable <= use_measurement;
         first_measurement <= !started;
-        high_snr <= high_q;
-        middle_snr <= middle_q;
+        high_snr <= event_high;
+        middle_snr <= event_middle;
         final_record <= lost;
         if (use_measurement) begin
           started <= 1'b1;
@@ -1148,7 +1173,7 @@ module estimator
           miss <= miss + 7'd1;
         end
         if (lost) begin
-          mode <= enable_e ? SEARCH : IDLE;
+          mode <= event_enable ? SEARCH : IDLE;
           window_count <= '0;
           best_metric <= '0;
         end else begin
@@ -1389,5 +1414,41 @@ module estimator
 
   assign acquired = mode >= WAIT;
   assign state = mode;
+
+  // CHECKS
+`ifndef SYNTHESIS
+  logic step_open;                        // event applied, its program not yet halted
+  logic block_launch;
+  logic [1:0] halted;                     // a program halted one or two cycles ago
+  int unsigned events;
+  int unsigned events_after_halt /*verilator public_flat_rd*/;
+
+  assign block_launch = decision_event && accept_q && (mode != TIMING || block == 7'(TIMING_BLOCKS - 1));
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      step_open <= 1'b0;
+      halted <= '0;
+      events <= 0;
+      events_after_halt <= 0;
+    end else begin
+      assert (!(event_now && (track_event || step_open)))
+        else $error("estimator %0d: track event for slot %0d taken twice", LINK, next_slot);
+      assert (!(track_event && block_launch) && !(launch && (running || launching)))
+        else $error("estimator %0d: launch at %0d collides with another", LINK, launch_address);
+      if (track_event) step_open <= 1'b1;
+      else if (running && instruction.condition == C_HALT) step_open <= 1'b0;
+      halted <= {halted[0], running && instruction.condition == C_HALT};
+      if (event_now) events <= events + 1;
+      if (event_now && |halted) events_after_halt <= events_after_halt + 1;
+    end
+
+`ifdef ESTIMATOR_EVENT_COUNT
+  final
+    if (events > 0)
+      $display("  estimator %0d: %0d track events, %0d at the first strobe after a halt", LINK, events,
+               events_after_halt);
+`endif
+`endif
 
 endmodule

@@ -4,9 +4,10 @@ RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv $(ROOT
        $(ROOT)/rtl/estimator/estimator_popcount.sv $(ROOT)/rtl/estimator/estimator_cordic.sv \
        $(ROOT)/rtl/estimator/estimator.sv
 MODEL := $(ROOT)/model/src/estimator.cpp
-SEEDS := 1 2 3
+SEEDS := 1 2 3 4
 GRADE ?= 8
 PNR := $(BUILD)/grade$(GRADE)
+PNR_OPTIONS ?=
 
 .PHONY: all test test-fused model lint synth pnr clean
 
@@ -18,7 +19,7 @@ lint:
 
 $(BUILD)/sim/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp $(MODEL)
 	mkdir -p $(BUILD)/sim
-	verilator --cc --exe --build -O2 -j 8 -Wno-fatal --top-module estimator_harness \
+	verilator --cc --exe --build -O2 -j 4 --assert -DESTIMATOR_EVENT_COUNT -Wno-fatal --top-module estimator_harness \
 	  -CFLAGS "-O2 -std=c++17 -I$(abspath $(ROOT))/model/include" \
 	  --Mdir $(BUILD)/sim -o Vestimator_harness $(RTL) estimator_harness.sv harness.cpp $(abspath $(MODEL))
 
@@ -28,7 +29,7 @@ test: $(BUILD)/sim/Vestimator_harness
 # The same comparison with the carry-cell adders that synthesis builds under FSIC_FUSED_CARRY.
 $(BUILD)/sim_fused/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp CCU2C.sv $(MODEL)
 	mkdir -p $(BUILD)/sim_fused
-	verilator --cc --exe --build -O2 -j 8 -Wno-fatal --top-module estimator_harness -DFSIC_FUSED_CARRY \
+	verilator --cc --exe --build -O2 -j 4 --assert -DESTIMATOR_EVENT_COUNT -Wno-fatal --top-module estimator_harness -DFSIC_FUSED_CARRY \
 	  -CFLAGS "-O2 -std=c++17 -I$(abspath $(ROOT))/model/include" \
 	  --Mdir $(BUILD)/sim_fused -o Vestimator_harness CCU2C.sv $(RTL) estimator_harness.sv harness.cpp $(abspath $(MODEL))
 
@@ -51,7 +52,7 @@ pnr: $(BUILD)/estimator.json
 	mkdir -p $(PNR)
 	for seed in $(SEEDS); do \
 	  nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --out-of-context --placer static --freq 107 \
-	    --seed $$seed --json $(BUILD)/estimator.json --report $(PNR)/pnr_$$seed.json \
+	    --seed $$seed --json $(BUILD)/estimator.json --report $(PNR)/pnr_$$seed.json $(PNR_OPTIONS) \
 	    > $(PNR)/pnr_$$seed.log 2>&1 & \
 	done; wait
 	python3 ooc_report.py $(PNR) $(SEEDS)

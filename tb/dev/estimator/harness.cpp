@@ -15,6 +15,7 @@
 
 #ifndef MODEL_ONLY
 #include "Vestimator_harness.h"
+#include "Vestimator_harness___024root.h"
 #include "verilated.h"
 #endif
 
@@ -42,6 +43,7 @@ struct Case {
   std::array<double, 3> pass_snr_offset = {0, 0, 0};  // dB added to meas_snr_db per pass
   int pass3_unlocked_from = -1;                      // pass 3 reports unlocked from this slot on
   std::array<int, 2> disabled = {-1, -1};             // pass 3 slots [first, last) with enable low
+  int early = 0;                                      // samples taken off the timing of glitched blocks
 };
 
 // CHANNEL
@@ -165,7 +167,10 @@ class StandIn {
     if (!running_) return false;
     const double t = channel_.instant(slot_ * 512);
     if (n < long(std::floor(t)) + 300) return false;
-    const double timing = t + 0.02 * normal_(rng_);
+    // Blocks 2 to 5 of every 24 are glitched when the case asks for it: early by c.early samples and
+    // half a turn off in phase, so that the fourth restarts the track.
+    const bool glitch = c_.early != 0 && blocks_ % 24 >= 2 && blocks_ % 24 <= 5;
+    const double timing = t + 0.02 * normal_(rng_) - (glitch ? c_.early : 0);
     const double residual = 0.05 * normal_(rng_);
     const double a = channel_.amplitude(t);
     out = {};
@@ -173,7 +178,7 @@ class StandIn {
     out.tag = uint16_t((tag_slot_ & 127) << 9);
     out.index = uint16_t(long(std::floor(timing)));
     out.frac = uint8_t(int(std::floor((timing - std::floor(timing)) * 256)));
-    const double nco = channel_.phase(timing) - residual;
+    const double nco = channel_.phase(timing) - residual + (glitch ? kPi : 0);
     out.phase = uint32_t(int64_t(std::llround(std::remainder(nco, 2 * kPi) / (2 * kPi) * 4294967296.0)));
     const double pi = a * (std::cos(residual) + sigma_ * normal_(rng_));
     const double pq = a * (std::sin(residual) + sigma_ * normal_(rng_));
@@ -321,6 +326,10 @@ int main(int argc, char** argv) {
       {"burst_then_link", 15000, 0, 800.2, 0, 3000, 0, 12, 12, 3, 2600, 2600, 3, 300, {{0, 12}, {18, 40}}},
       {"pass_select", 3000, 100, 640.7, 1e-6, 3000, 0, 16, 16, 12, 2600, 2600, 1, 400, {}, 0, {-9, -3, 0}, 250},
       {"enable_toggle", -15000, 0, 1111.1, 0, 3000, 0, 14, 14, 8, 2600, 2600, 2, 400, {}, 0, {0, 0, 0}, -1, {150, 160}},
+      // A track restarted 1,900 samples early has its next step due before the restart's program
+      // halts, so that step is taken at the first pass 2 strobe after the halt.
+      {"event_after_halt", -3000, 0, 900.4, 0, 3000, 0, 12, 8, 12, 2600, 2600, 0, 600, {}, 0, {0, 0, 0}, -1,
+       {-1, -1}, 1900},
   };
   const char* only = argc > 1 ? argv[1] : nullptr;
 
@@ -521,6 +530,14 @@ int main(int argc, char** argv) {
 #endif
     }
 
+#ifndef MODEL_ONLY
+    dut->final();
+    const unsigned after_halt[4] = {
+        dut->rootp->estimator_harness__DOT__links__BRA__0__KET____DOT__unit__DOT__events_after_halt,
+        dut->rootp->estimator_harness__DOT__links__BRA__1__KET____DOT__unit__DOT__events_after_halt,
+        dut->rootp->estimator_harness__DOT__links__BRA__2__KET____DOT__unit__DOT__events_after_halt,
+        dut->rootp->estimator_harness__DOT__links__BRA__3__KET____DOT__unit__DOT__events_after_halt};
+#endif
     bool ok = true;
     std::printf("%s: f=%.0f Hz rate=%.0f Hz/s Es/N0=%.1f dB slots=%d D1=%d D2=%d link=%d\n", c.name.c_str(), c.freq,
                 c.freq_rate, c.es_n0_db, c.slots, c.d1, c.d2, c.link);
@@ -532,10 +549,15 @@ int main(int argc, char** argv) {
     for (auto& q : rtl_param) left += long(q.size());
     std::printf("  rtl against model: %ld records compared, %ld mismatches, %ld unmatched\n", compared, mismatches, left);
     if (mismatches || left > 2 || compared == 0) ok = false;
+    if (c.early != 0 && after_halt[c.link] == 0) ok = false;
 #endif
     std::printf("  %d acquisitions, %d losses\n", acquisitions, losses);
-    const int expected = (c.name == "fade_reacquire" || c.name == "enable_toggle") ? 2 : 1;
-    if (acquisitions != expected || losses != expected - 1) ok = false;
+    if (c.early != 0) {
+      if (acquisitions < 1 || losses > acquisitions) ok = false;
+    } else {
+      const int expected = (c.name == "fade_reacquire" || c.name == "enable_toggle") ? 2 : 1;
+      if (acquisitions != expected || losses != expected - 1) ok = false;
+    }
     if (assist_cycle < 0) {
       std::printf("  acquisition: none\n");
       ok = false;
