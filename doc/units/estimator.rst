@@ -335,7 +335,7 @@ Interface assumptions
 Ordering rules
 --------------
 
-* A track step on a pass 2 sample uses only measurements that arrived before that sample. The RTL writes a measurement's tag and SNR on the cycle it arrives and decides the step three cycles after the sample, behind a three-register selection pipeline, which keeps that order. The rest of the measurement reaches the ring's block RAM within two cycles, pass 1 first when both passes deliver in the same cycle.
+* A track step on a pass 2 sample uses only measurements that arrived before that sample. The RTL writes a measurement's tag and SNR on the cycle it arrives and forms the step three cycles after the sample, behind a three-register selection pipeline, which keeps that order. The step is applied in the fourth cycle (see `Track events`_). The rest of the measurement reaches the ring's block RAM within two cycles, pass 1 first when both passes deliver in the same cycle.
 * The RTL reads the chosen measurement from its ring at the start of the step. A second measurement for the same slot and pass must not arrive while the step runs. A demodulator sends one per block, about 200 samples after it, and the step comes 512 samples after the block.
 * After a rejected block the search restarts one sample late. The sample that follows the rejected block's last window sample is not searched, in the model as in the RTL. After a lost track the first pass 3 sample that follows the step is not searched either.
 * Acquisition decisions take ten cycles in the RTL. A measurement that arrives within those cycles of the sample ending block 79, or in the cycle in which the RTL clears the ring flags, can be kept by the model and dropped by the RTL. Demodulators of a link that is not yet acquired send no measurements, so this only matters when a demodulator keeps sending after a lost track.
@@ -563,11 +563,15 @@ The development harness in ``tb/dev/estimator`` drives the Verilated RTL (all fo
 
 ``harness --monte-carlo 20`` (model only) repeats the acquisition of every link at 4.8 dB for +/-25, +/-19.5, +/-9.76 and 0 kHz with random delay, phase and noise, 560 acquisitions in all. Every link was acquired with the right frame slot and a timing error under 0.21 sample. One acquisition (link 1 at 19.5 kHz) came out 12.2 kHz off, so the alias choice fails about once in 500 at this SINR. The demodulators then never lock, and the track is dropped after 64 slots and searched again.
 
+``event_after_halt`` (link 0, -3 kHz, 12 dB, S = 12) glitches blocks 2 to 5 of every 24 in every stand-in, 1,900 samples early and half a turn off in phase. The fourth of them restarts the track 1,900 samples early, so that the next step is due before the restart's program halts. The case passes when RTL and model agree on every record and at least one track event is formed at the first pass 2 strobe after a halt. It has no tracking bound. In the current run 21 events of 512 were formed there, every one in the second cycle after the halt, which is the first with a pass 2 strobe. With the glitch at 1,000 samples (a scratch copy) no event meets a halt and the case fails.
+
 All 5,568 records of the ten cases matched between RTL and model, with and without ``FSIC_FUSED_CARRY``, and every case met its tracking bound. To show that the checks can fail, we built the harness once against a model whose stage 2 phase was one LSB off, which gave 2,761 mismatches in 5,568 records (every stage 2 record) and failed all ten cases, and once (model only) with a carrier phase gain of 1 instead of 1/2 in the middle and high classes, which failed ``pass_select`` at 3.50 % against a bound of 3.43 %. Both changes were made in scratch copies. For the fused build we left out the D input of the inverting chain function of the block accumulators, again in a scratch copy, and ``short_frame`` gave 175 mismatches in 626 records.
 
 With the microcoded sequencer we planted two faults in scratch copies. The stage 2 record index of the program one LSB off gave 311 mismatches in 626 records of ``short_frame``, and the adder's carry-cell function without its inversion input gave 269 mismatches and 369 unmatched records in the same case under ``FSIC_FUSED_CARRY``. A ROM table edited by hand fails ``tools/gen_estimator_microcode.py --check``. With the regular sequence's amplitude scale on every slot, again in a scratch copy, nine of the ten cases failed (619 of 626 records differ in ``short_frame``).
 
-The independent unit testbench (``make -C tb/unit/estimator test``) passes all 16 of its checks. The assist leaves 2 cycles after the model's, within the six cycles that the testbench allows.
+With ``event_after_halt`` the harness compares 6,595 records, all equal, with and without ``FSIC_FUSED_CARRY``.
+
+The independent unit testbench (``make -C tb/unit/estimator test``) passes all 17 of its checks. The assist leaves 2 cycles after the model's, within the six cycles that the testbench allows.
 
 .. code-block:: sh
 
@@ -575,12 +579,12 @@ The independent unit testbench (``make -C tb/unit/estimator test``) passes all 1
    make -C tb/dev/estimator test-fused      # the same with the carry-cell adders
    make -C tb/dev/estimator model           # model alone, with error figures
    build/estimator/harness_model --monte-carlo 20
-   make -C tb/dev/estimator pnr             # synthesis and out-of-context place and route, three seeds
+   make -C tb/dev/estimator pnr GRADE=7     # synthesis and out-of-context place and route, four seeds
 
 Resources and timing
 --------------------
 
-Synthesis (``yosys``, ``read_slang`` with ``FSIC_FUSED_CARRY`` defined, ``synth_ecp5 -nowidelut``, as the top-level flow synthesizes) and out-of-context place and route (``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107``) of one estimator give the following. ``make -C tb/dev/estimator synth pnr`` runs them, the three seeds side by side. Logic cells are TRELLIS_COMB after placement. The packer counts a TRELLIS_DPR16X4 as six of them (four, and two for its write port), and it adds about two carry cells to every carry chain, so the synthesis report alone understates the placed figure by about 340 cells.
+Synthesis (``yosys``, ``read_slang`` with ``FSIC_FUSED_CARRY`` defined, ``synth_ecp5 -nowidelut``, as the top-level flow synthesizes) and out-of-context place and route (``nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --placer static --freq 107``) of one estimator give the following. ``make -C tb/dev/estimator synth pnr`` runs them, the seeds side by side (four since the grade 7 work, ``SEEDS`` and ``GRADE`` select them, and ``PNR_OPTIONS=--detailed-timing-report`` adds the net timings to the reports). Logic cells are TRELLIS_COMB after placement. The packer counts a TRELLIS_DPR16X4 as six of them (four, and two for its write port), and it adds about two carry cells to every carry chain, so the synthesis report alone understates the placed figure by about 340 cells.
 
 .. list-table::
    :header-rows: 1
@@ -661,7 +665,7 @@ The sequencer is a small microcoded machine with one 44-bit adder. A program is 
      - 503, when the assist leaves
    * - Track step, to the stage 1 record
      - 451
-     - 509 or more, when the record is due
+     - 508 or more, when the record is due
 
 Around the sequencer we also made these changes for area:
 
@@ -671,12 +675,92 @@ Around the sequencer we also made these changes for area:
 
 ``make -C tb/dev/estimator test-fused`` runs the ten harness cases again with ``FSIC_FUSED_CARRY`` defined and the behavioural carry cell in ``tb/dev/estimator/CCU2C.sv``, so the carry-cell tables are simulated as well as the plain adders.
 
+Track events
+~~~~~~~~~~~~
+
+A track step is formed from the 16-bit compare of ``index_e`` with ``event_index``, the mode, ``busy`` and the selection results, and it fans out to about a hundred enables. On grade 7 the combinational form was the slowest path of the unit (``lost`` into the ``block_end`` enables, 9.11 ns on seed 4). The event is therefore registered at the end of the selection pipeline and applied one cycle later.
+
+.. list-table:: Event registers, all cleared by ``rst``
+   :header-rows: 1
+
+   * - Register
+     - Formed from
+     - Used for
+   * - ``track_event``
+     - pass 2 strobe three cycles old, ``index_e`` at or past ``event_index``, WAIT or TRACK, not ``busy``
+     - every write of the step and the program launch
+   * - ``lost``
+     - no measurement used, and ``enable`` low or the miss limit reached
+     - the mode, the search restart, ``final_record``
+   * - ``use_measurement``
+     - ``enable_e`` and a candidate
+     - ``started``, ``good``, ``miss``, ``chosen_enable``
+   * - ``event_pass``, ``event_high``, ``event_middle``
+     - ``select_q``, ``high_q``, ``middle_q``
+     - ``chosen_pass``, ``high_snr``, ``middle_snr``
+   * - ``event_enable``
+     - ``enable_e``
+     - SEARCH or IDLE after a lost track
+
+The selection results must be taken with the event, because the pipeline behind them follows ``next_slot`` and new arrivals in the cycle before the event is applied. The other inputs of a step (``started``, ``good``, ``miss``, ``slot``, ``next_slot``, ``frame_slot``) are written only by the step itself or by block decisions, and block decisions run only below WAIT, so they hold over that cycle.
+
+A pass 2 sample whose strobe enters at cycle c forms its event in cycle c + 3 and applies it in c + 4. ``frame_slot``, ``slot``, ``mode``, ``good``, ``miss``, the chosen pass and ``launch`` all take their new values at c + 5, and the program runs from c + 7. The chosen measurement is read from the ring in the cycle after the launch, as before. The stage 1 record is due at the emitter at c + 513, so a step program has 508 cycles from its launch to write it.
+
+* No other launch can meet a track launch. A block decision needs a window of TIMING, COARSE or FINE, and a track event needs WAIT or TRACK, which only a final block decision enters, more than 2,048 samples after any window.
+* An event is never taken twice. The next pass 2 strobe comes two cycles after the event was formed, when ``launch`` is already high, and ``busy`` stays high until the program halts. The program loads the next ``event_index`` before it halts.
+* After a lost track the first pass 3 sample after the step is still not searched, because ``path1`` of the sample whose strobe enters at c + 2 is taken at c + 3, before the mode changes at c + 5. This holds when the pass 2 and pass 3 strobes come in the same cycle, as in the development harness. With the pass 3 strobe one cycle after the pass 2 strobe the RTL now also leaves out the sample entering at c + 3, which the earlier RTL searched. No run covers that phase, and whether the model agrees there was not checked.
+
+Two simulation assertions check these rules. One fails when an event is formed while an applied event's program has not halted, and the other when a track launch meets a block launch or a launch arrives while a program is launching or running. The development harness and the unit testbench build with ``--assert``. In scratch copies, dropping ``!busy`` from the event fires the first at slot 89 of ``acq_plus25k``, and dropping ``running`` from ``busy`` fires it as well. With the error limit raised (``+verilator+error+limit+20``) both copies also fire the second (launch at the track entry 337 while a program runs). No copy was found in which the launch check fires alone.
+
+Out of context on grade 7 (``make -C tb/dev/estimator pnr GRADE=7``, seeds 1 to 4) the unit reaches the following. The arrivals into the event registers and the longest fan-out nets come from ``--detailed-timing-report`` and a post-route script with the same seeds, which reproduced the same Fmax.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Fmax before (MHz)
+     - Fmax (MHz)
+     - Worst path
+     - Compare into ``track_event``
+     - ``track_event`` net, 38 sinks
+     - ``lost`` net
+   * - 1
+     - 112.65
+     - 115.82
+     - arctangent ROM port through the CORDIC adder into ``z``, 8.63 ns
+     - 4.77 ns
+     - 1.60 ns
+     - 0.89 ns
+   * - 2
+     - 118.25
+     - 116.33
+     - ``window_offset_c`` through the timing sum read into ``accumulator``, 8.60 ns
+     - 5.01 ns
+     - 1.67 ns
+     - 1.28 ns
+   * - 3
+     - 113.06
+     - 118.11
+     - ``launching`` through the timing sum read into ``accumulator``, 8.47 ns
+     - 4.55 ns
+     - 1.81 ns
+     - 1.39 ns
+   * - 4
+     - 109.83
+     - 117.33
+     - arctangent ROM port through the CORDIC adder into ``z``, 8.52 ns
+     - 5.41 ns
+     - 1.74 ns
+     - 0.94 ns
+
+``lost`` now arrives at its register at 3.90 to 4.35 ns. Every fan-out net of the event registers stays below 2 ns, so they have no second copies. The unit has 3,560 logic cells and 2,610 flip-flops after placement, 2 and 7 more than before. The new worst paths start at the unregistered arctangent port of the program ROM (about 4.8 ns to its first adder input) and at the timing sums' distributed RAM read into the sequencer operand.
+
 Known issues
 ------------
 
 * The unit takes 3,558 logic cells against its fit budget of 2,600, so four estimators are still about 3,800 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
 * The unit uses five EBRs, three more than the plan's two per estimator. The program ROM takes two of them because the program is longer than 480 words, and the measurement payloads take three although they save few logic cells. Moving the payloads (32 entries of 92 bits) to distributed RAM as well would cost about 370 logic cells per estimator (46 distributed RAM cells and a 92-bit read multiplexer).
-* A track step writes its stage 1 record 451 cycles after the launch in the worst case seen, 58 cycles before the record is due. A step whose timing update moves the record's index more than about 29 samples earlier (a restart on a measurement that far off the track) makes the record late against the model, where the step sequencer allowed about 95 samples. A CORDIC that shifts by four places per cycle would save about 180 cycles for about 60 logic cells.
+* A track step writes its stage 1 record 451 cycles after the launch in the worst case seen, 57 cycles before the record is due. A step whose timing update moves the record's index more than about 28 samples earlier (a restart on a measurement that far off the track) makes the record late against the model, where the step sequencer allowed about 95 samples. A CORDIC that shifts by four places per cycle would save about 180 cycles for about 60 logic cells.
 * In ``pilot_only`` links 2 and 3 reach the specification's 30 dB at every stage but not the 33 dB design figure at stage 1 (32.84 and 30.71 dB), and link 3 misses it at stage 2 as well (32.94 dB). Before all four links are tracked (the last at about 19 ms) no stage meets it, because the links are found about 5 ms apart.
 * The tracking loops are set for the pilot-only scenario's ripple. Against noise alone they pass 1.5 to 2 times the noise of the earlier narrow loops, and at 10 dB and above they exceed the 1.4 % allowance of the specification's cancellation budget. The development harness now checks against the loop noise instead. Doppler-rate tracking (the ``rate`` field) would let the frequency gains come down again.
 * Pass 3 measurements are not used, although they are 0.4 to 0.8 dB better than pass 2 in the composed receiver.
