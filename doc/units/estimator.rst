@@ -673,7 +673,7 @@ Around the sequencer we also made these changes for area:
 * The measurement payload and the stage 2 store are read without the read-first bypass that synthesis otherwise adds, since a read never meets a write of the same entry.
 * The window sums clear inside their carry cells. The ring and store flags are cleared through the flip-flops' synchronous reset, since they are read only after a clear. The ring and stage 2 heads keep only the slot bits above their address, and the SNR thresholds are top-bit checks.
 
-``make -C tb/dev/estimator test-fused`` runs the ten harness cases again with ``FSIC_FUSED_CARRY`` defined and the behavioural carry cell in ``tb/dev/estimator/CCU2C.sv``, so the carry-cell tables are simulated as well as the plain adders.
+``make -C tb/dev/estimator test-fused`` runs the eleven harness cases again with ``FSIC_FUSED_CARRY`` defined and the behavioural carry cell in ``tb/dev/estimator/CCU2C.sv``, so the carry-cell tables are simulated as well as the plain adders.
 
 Track events
 ~~~~~~~~~~~~
@@ -706,13 +706,13 @@ The selection results must be taken with the event, because the pipeline behind 
 
 A pass 2 sample whose strobe enters at cycle c forms its event in cycle c + 3 and applies it in c + 4. ``frame_slot``, ``slot``, ``mode``, ``good``, ``miss``, the chosen pass and ``launch`` all take their new values at c + 5, and the program runs from c + 7. The chosen measurement is read from the ring in the cycle after the launch, as before. The stage 1 record is due at the emitter at c + 513, so a step program has 508 cycles from its launch to write it.
 
-* No other launch can meet a track launch. A block decision needs a window of TIMING, COARSE or FINE, and a track event needs WAIT or TRACK, which only a final block decision enters, more than 2,048 samples after any window.
+* No other launch can meet a track launch. A block decision needs a window in TIMING, COARSE or FINE, and a track event needs WAIT or TRACK. WAIT is entered only by the final block decision, after which no block window is taken until the track is lost.
 * An event is never taken twice. The next pass 2 strobe comes two cycles after the event was formed, when ``launch`` is already high, and ``busy`` stays high until the program halts. The program loads the next ``event_index`` before it halts.
 * After a lost track the first pass 3 sample after the step is still not searched, because ``path1`` of the sample whose strobe enters at c + 2 is taken at c + 3, before the mode changes at c + 5. This holds when the pass 2 and pass 3 strobes come in the same cycle, as in the development harness. With the pass 3 strobe one cycle after the pass 2 strobe the RTL now also leaves out the sample entering at c + 3, which the earlier RTL searched. No run covers that phase, and whether the model agrees there was not checked.
 
 Two simulation assertions check these rules. One fails when an event is formed while an applied event's program has not halted, and the other when a track launch meets a block launch or a launch arrives while a program is launching or running. The development harness and the unit testbench build with ``--assert``. In scratch copies, dropping ``!busy`` from the event fires the first at slot 89 of ``acq_plus25k``, and dropping ``running`` from ``busy`` fires it as well. With the error limit raised (``+verilator+error+limit+20``) both copies also fire the second (launch at the track entry 337 while a program runs). No copy was found in which the launch check fires alone.
 
-Out of context on grade 7 (``make -C tb/dev/estimator pnr GRADE=7``, seeds 1 to 4) the unit reaches the following. The arrivals into the event registers and the longest fan-out nets come from ``--detailed-timing-report`` and a post-route script with the same seeds, which reproduced the same Fmax.
+Out of context on grade 7 (``make -C tb/dev/estimator pnr GRADE=7``, seeds 1 to 4) the unit reaches the following. The arrivals into the event registers come from ``PNR_OPTIONS=--detailed-timing-report``, and the longest fan-out nets from ``make -C tb/dev/estimator fanout GRADE=7``, which routes the same seeds again with a post-route script (``event_fanout.py``) and reproduced the same Fmax.
 
 .. list-table::
    :header-rows: 1
@@ -753,7 +753,7 @@ Out of context on grade 7 (``make -C tb/dev/estimator pnr GRADE=7``, seeds 1 to 
      - 1.74 ns
      - 0.94 ns
 
-``lost`` now arrives at its register at 3.90 to 4.35 ns. Every fan-out net of the event registers stays below 2 ns, so they have no second copies. The unit has 3,560 logic cells and 2,610 flip-flops after placement, 2 and 7 more than before. The new worst paths start at the unregistered arctangent port of the program ROM (about 4.8 ns to its first adder input) and at the timing sums' distributed RAM read into the sequencer operand.
+On grade 8 the same sources reach 132.26, 137.67, 130.77 and 131.98 MHz (before 135.34, 130.75, 132.45 and 117.90), limited by the sequencer operand into ``accumulator`` (7.26 to 7.65 ns). ``lost`` now arrives at its register at 3.90 to 4.35 ns on grade 7. Every fan-out net of the event registers stays below 2 ns, so they have no second copies. The unit has 3,560 logic cells and 2,610 flip-flops after placement, 2 and 7 more than before. The new worst paths start at the unregistered arctangent port of the program ROM (about 4.8 ns to its first adder input) and at the timing sums' distributed RAM read into the sequencer operand.
 
 Known issues
 ------------

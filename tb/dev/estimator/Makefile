@@ -9,7 +9,7 @@ GRADE ?= 8
 PNR := $(BUILD)/grade$(GRADE)
 PNR_OPTIONS ?=
 
-.PHONY: all test test-fused model lint synth pnr clean
+.PHONY: all test test-fused model lint synth pnr fanout clean
 
 all: test
 
@@ -56,6 +56,18 @@ pnr: $(BUILD)/estimator.json
 	    > $(PNR)/pnr_$$seed.log 2>&1 & \
 	done; wait
 	python3 ooc_report.py $(PNR) $(SEEDS)
+
+# Fan-out nets of the event registers, on the same placements as pnr.
+fanout: $(BUILD)/estimator.json
+	mkdir -p $(PNR)
+	for seed in $(SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --out-of-context --placer static --freq 107 \
+	    --seed $$seed --json $(BUILD)/estimator.json --post-route event_fanout.py \
+	    > $(PNR)/fanout_$$seed.log 2>&1 & \
+	done; wait
+	for seed in $(SEEDS); do echo "seed $$seed"; grep "Max frequency" $(PNR)/fanout_$$seed.log | tail -1; \
+	  grep "event fan-out" $(PNR)/fanout_$$seed.log \
+	  || { echo "seed $$seed: no fan-out lines in $(PNR)/fanout_$$seed.log"; exit 1; }; done
 
 clean:
 	rm -rf $(BUILD)
