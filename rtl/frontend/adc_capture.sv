@@ -22,15 +22,10 @@ module adc_capture (
   localparam int MISS_LIMIT = 3;
 
   // DELAY CONTROL
-  // DELAYF has no parallel load, so each lane steps from DEL_VALUE 0 towards its setting, one MOVE per four cycles.
   logic [6:0] target [LANES];
-  logic [6:0] steps [LANES];
   logic [LANES-1:0] move;
   logic [LANES-1:0] direction;
-  logic [LANES-1:0] step_needed;
-  logic [1:0] step_timer;
   logic load_n;
-  logic loaded;
   logic settled;               // every lane at its setting, alignment may start
 
   always_comb begin
@@ -38,38 +33,15 @@ module adc_capture (
     target[FRAME_LANE] = frame_delay;
   end
 
-  always_ff @(posedge clk_capture or posedge rst_capture)
-    if (rst_capture) begin
-      step_timer <= '0;
-      load_n <= 1'b0;
-      loaded <= 1'b0;
-      move <= '0;
-      direction <= '0;
-      step_needed <= '0;
-      settled <= 1'b0;
-      for (int lane = 0; lane < LANES; lane++) steps[lane] <= '0;
-    end else begin
-      step_timer <= step_timer + 2'd1;
-      case (step_timer)
-        2'd0: move <= step_needed;
-        2'd1: begin
-          move <= '0;
-          for (int lane = 0; lane < LANES; lane++)
-            if (step_needed[lane]) steps[lane] <= direction[lane] ? steps[lane] - 7'd1 : steps[lane] + 7'd1;
-        end
-        2'd3: begin
-          load_n <= 1'b1;
-          loaded <= 1'b1;
-          settled <= loaded;
-          for (int lane = 0; lane < LANES; lane++) begin
-            step_needed[lane] <= loaded && (target[lane] != steps[lane]);
-            if (target[lane] != steps[lane]) settled <= 1'b0;
-            direction[lane] <= target[lane] < steps[lane];
-          end
-        end
-        default: ;
-      endcase
-    end
+  delay_stepper #(.LINES(LANES)) u_stepper (
+    .clk       (clk_capture),
+    .rst       (rst_capture),
+    .setting   (target),
+    .move,
+    .direction,
+    .load_n,
+    .settled
+  );
 
   // INPUT CELLS
   logic [LANES-1:0] pad;

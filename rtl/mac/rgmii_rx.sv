@@ -14,42 +14,25 @@ module rgmii_rx #(
 );
 
   // DELAY CONTROL
-  // DELAYF has no parallel load, so the lines step together from DEL_VALUE, one MOVE per four cycles. DEL_VALUE is
-  // the register's reset value, so a request in the first cycle after a reset is taken at that setting.
-  logic [6:0] steps;
-  logic [1:0] step_timer;
-  logic       step_needed;
+  // The lines step together from DEL_VALUE, which is the register's reset value, so a request in the first cycle
+  // after a reset is taken at that setting.
+  logic [6:0] setting [1];
   logic       move;
   logic       direction;
   logic       load_n;
-  logic       loaded;
+  logic       unused_settled;
 
-  always_ff @(posedge clk or posedge rst)
-    if (rst) begin
-      steps       <= START_DELAY;
-      step_timer  <= '0;
-      step_needed <= 1'b0;
-      move        <= 1'b0;
-      direction   <= 1'b0;
-      load_n      <= 1'b0;
-      loaded      <= 1'b0;
-    end else begin
-      step_timer <= step_timer + 2'd1;
-      case (step_timer)
-        2'd0: move <= step_needed;
-        2'd1: begin
-          move <= 1'b0;
-          if (step_needed) steps <= direction ? steps - 7'd1 : steps + 7'd1;
-        end
-        2'd3: begin
-          step_needed <= loaded && delay_setting != steps;
-          direction   <= delay_setting < steps;
-          load_n      <= 1'b1;
-          loaded      <= 1'b1;
-        end
-        default: ;
-      endcase
-    end
+  assign setting[0] = delay_setting;
+
+  delay_stepper #(.LINES(1), .START_DELAY(START_DELAY)) stepper (
+    .clk,
+    .rst,
+    .setting,
+    .move,
+    .direction,
+    .load_n,
+    .settled   (unused_settled)
+  );
 
   // INPUT CELLS
   logic [4:0] pad;

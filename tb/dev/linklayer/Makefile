@@ -10,6 +10,7 @@ RTL := $(ROOT)/rtl/common/fsic_pkg.sv \
        $(ROOT)/rtl/mac/descriptor_fifo.sv \
        $(ROOT)/rtl/mac/descriptor_path.sv \
        $(ROOT)/rtl/mac/rgmii_tx.sv \
+       $(ROOT)/rtl/common/delay_stepper.sv \
        $(ROOT)/rtl/mac/rgmii_rx.sv \
        $(ROOT)/rtl/mac/arp_receiver.sv \
        $(ROOT)/rtl/mac/eth_mac_rx.sv \

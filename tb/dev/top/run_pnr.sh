@@ -8,7 +8,7 @@ seed=$2
 out=${BUILD_DIR:-build/top/$block}
 mkdir -p "$out"
 cells=/usr/local/share/yosys/ecp5/cells_bb.v
-common="rtl/common/fsic_pkg.sv rtl/common/cdc_sync.sv rtl/frontend/adc_capture.sv rtl/frontend/sample_fifo.sv
+common="rtl/common/fsic_pkg.sv rtl/common/cdc_sync.sv rtl/common/delay_stepper.sv rtl/frontend/adc_capture.sv rtl/frontend/sample_fifo.sv
   rtl/frontend/iq_correction.sv rtl/top/clocks.sv rtl/top/reset_synchronizer.sv"
 
 # SYNTHESIS
@@ -16,7 +16,9 @@ if [ "$block" = frontend ]; then
   top=frontend_pins
   sources="$common tb/dev/top/frontend_block.sv tb/dev/top/frontend_pins.sv"
   # capture at 120 MHz plus a third, PLL_ADC then derives 107 MHz for dsp
-  sed -e 's/"adc_dco" 120.0 MHZ/"adc_dco" 160.0 MHZ/' -e '/^FREQUENCY NET/d' constraints/fusilier.lpf > "$out/block.lpf"
+  sed -e 's/"adc_dco" 120.0 MHZ/"adc_dco" 160.0 MHZ/' \
+    -e 's/NET "clk_capture" 120.0 MHZ/NET "u_frontend.clk_capture" 160.0 MHZ/' \
+    -e '/^FREQUENCY NET "clk_/d' constraints/fusilier.lpf > "$out/block.lpf"
 else
   top=fusilier_top
   sources="$(ls rtl/common/*.sv rtl/*/*_pkg.sv | sort -u) $(ls rtl/*/*.sv | grep -v _pkg.sv | grep -v rtl/common/)"

@@ -2,7 +2,7 @@ ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/unit/frontend
 
 SOURCES := $(ROOT)/tb/sim_prims/DELAYF.sv $(ROOT)/tb/sim_prims/IDDRX1F.sv \
-  $(addprefix $(ROOT)/rtl/,common/fsic_pkg.sv common/cdc_sync.sv frontend/adc_capture.sv frontend/sample_fifo.sv \
+  $(addprefix $(ROOT)/rtl/,common/fsic_pkg.sv common/cdc_sync.sv common/delay_stepper.sv frontend/adc_capture.sv frontend/sample_fifo.sv \
     frontend/iq_correction.sv)
 TESTBENCH := tb_frontend_unit.sv $(ROOT)/tb/top/sim_main.cpp
 
