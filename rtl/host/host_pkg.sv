@@ -2,6 +2,7 @@
 package host_pkg;
 
   typedef struct packed {
+    logic [6:0] deskew_clock;          // DELAYF steps of DCO
     logic [6:0] deskew_frame;          // DELAYF steps of FCO
     logic [3:0][6:0] deskew;           // DELAYF steps of D3 .. D0
   } capture_config_t;

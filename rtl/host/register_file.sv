@@ -73,6 +73,7 @@ module register_file
   logic [31:0] delays;
   logic [31:0] deskew;
   logic [31:0] deskew_frame;
+  logic [31:0] deskew_clock;
   logic [31:0] frontend_control;
   logic [31:0] iq_correction;
   logic [31:0] gain;
@@ -113,6 +114,7 @@ module register_file
       delays <= RESET_DELAYS;
       deskew <= RESET_DESKEW;
       deskew_frame <= RESET_DESKEW_FRAME;
+      deskew_clock <= RESET_DESKEW_CLOCK;
       frontend_control <= RESET_FRONTEND_CONTROL;
       iq_correction <= RESET_IQ_CORRECTION;
       gain <= RESET_GAIN;
@@ -136,6 +138,7 @@ module register_file
         ADDR_DELAYS: if (delays_ok) delays <= bus_write_data & MASK_DELAYS;
         ADDR_DESKEW: deskew <= bus_write_data & MASK_DESKEW;
         ADDR_DESKEW_FRAME: deskew_frame <= bus_write_data & MASK_DESKEW_FRAME;
+        ADDR_DESKEW_CLOCK: deskew_clock <= bus_write_data & MASK_DESKEW_CLOCK;
         ADDR_FRONTEND_CONTROL: frontend_control <= bus_write_data & MASK_FRONTEND_CONTROL;
         ADDR_IQ_CORRECTION: iq_correction <= bus_write_data & MASK_IQ_CORRECTION;
         ADDR_GAIN: gain <= bus_write_data & MASK_GAIN;
@@ -178,11 +181,12 @@ module register_file
 
   function automatic capture_config_t capture_from(
     input logic [6:0] lane0, input logic [6:0] lane1, input logic [6:0] lane2, input logic [6:0] lane3,
-    input logic [6:0] frame
+    input logic [6:0] frame, input logic [6:0] clock
   );
     capture_config_t value;
     value.deskew = {lane3, lane2, lane1, lane0};
     value.deskew_frame = frame;
+    value.deskew_clock = clock;
     return value;
   endfunction
 
@@ -221,7 +225,8 @@ module register_file
   endfunction
 
   localparam capture_config_t CAPTURE_RESET = capture_from(
-    RESET_DESKEW[6:0], RESET_DESKEW[14:8], RESET_DESKEW[22:16], RESET_DESKEW[30:24], RESET_DESKEW_FRAME[6:0]);
+    RESET_DESKEW[6:0], RESET_DESKEW[14:8], RESET_DESKEW[22:16], RESET_DESKEW[30:24], RESET_DESKEW_FRAME[6:0],
+    RESET_DESKEW_CLOCK[6:0]);
   localparam dsp_config_t DSP_RESET = dsp_from(
     RESET_LINK_ENABLE[3:0], RESET_REMOD_ENABLE[7:0], RESET_MODE[0], RESET_SLOTS_PER_FRAME[3:0],
     RESET_DELAYS[DELAYS_D1_LSB +: 14], RESET_DELAYS[DELAYS_D2_LSB +: 14], RESET_FRONTEND_CONTROL[0], RESET_IQ_CORRECTION, RESET_GAIN[15:0]);
@@ -232,7 +237,7 @@ module register_file
     RESET_RGMII_RX_DELAY[6:0], RESET_IP_SOURCE, RESET_MAC_SOURCE_HIGH[15:0], RESET_MAC_SOURCE_LOW};
 
   assign capture_value = capture_from(deskew[6:0], deskew[14:8], deskew[22:16], deskew[30:24],
-                                      deskew_frame[6:0]);
+                                      deskew_frame[6:0], deskew_clock[6:0]);
   assign dsp_value = dsp_from(link_enable[3:0], remod_enable[7:0], mode[MODE_PILOT_ONLY_LSB],
                               slots_per_frame[3:0], delays[DELAYS_D1_LSB +: 14], delays[DELAYS_D2_LSB +: 14],
                               frontend_control[FRONTEND_CONTROL_DC_REMOVAL_LSB], iq_correction,
@@ -444,6 +449,7 @@ module register_file
         ADDR_DELAYS: register_data <= delays;
         ADDR_DESKEW: register_data <= deskew;
         ADDR_DESKEW_FRAME: register_data <= deskew_frame;
+        ADDR_DESKEW_CLOCK: register_data <= deskew_clock;
         ADDR_FRONTEND_CONTROL: register_data <= frontend_control;
         ADDR_IQ_CORRECTION: register_data <= iq_correction;
         ADDR_GAIN: register_data <= gain;

@@ -12,7 +12,7 @@ package register_map_pkg;
   localparam int ID_VALUE_LSB = 0;
   localparam int ID_VALUE_WIDTH = 32;
   localparam logic [15:0] ADDR_VERSION = 16'h0001;
-  localparam logic [31:0] RESET_VERSION = 32'h00010000;
+  localparam logic [31:0] RESET_VERSION = 32'h00010001;
   localparam int VERSION_MINOR_LSB = 0;
   localparam int VERSION_MINOR_WIDTH = 16;
   localparam int VERSION_MAJOR_LSB = 16;
@@ -137,6 +137,11 @@ package register_map_pkg;
   localparam logic [31:0] MASK_GAIN = 32'h0000FFFF;
   localparam int GAIN_GAIN_LSB = 0;
   localparam int GAIN_GAIN_WIDTH = 16;
+  localparam logic [15:0] ADDR_DESKEW_CLOCK = 16'h0035;
+  localparam logic [31:0] RESET_DESKEW_CLOCK = 32'h00000000;
+  localparam logic [31:0] MASK_DESKEW_CLOCK = 32'h0000007F;
+  localparam int DESKEW_CLOCK_CLOCK_LSB = 0;
+  localparam int DESKEW_CLOCK_CLOCK_WIDTH = 7;
 
   // ETHERNET
   localparam logic [15:0] ADDR_MAC_SOURCE_HIGH = 16'h0040;

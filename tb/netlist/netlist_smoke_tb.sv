@@ -520,7 +520,7 @@ module netlist_smoke_tb;
     expect_value(16'h0002, value, 32'hFFFFFFFF, 32'hA5C30F96);
     if (short_run != 0) finish_run;
     register_read(16'h0001, value);
-    expect_value(16'h0001, value, 32'hFFFFFFFF, 32'h00010000);
+    expect_value(16'h0001, value, 32'hFFFFFFFF, 32'h00010001);
     register_write(16'h0002, 32'h5A3CF069);
     register_read(16'h0002, value);
     expect_value(16'h0002, value, 32'hFFFFFFFF, 32'h5A3CF069);

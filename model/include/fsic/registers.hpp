@@ -21,7 +21,7 @@ constexpr std::uint16_t ID = 0x0000;
 constexpr std::uint32_t ID_RESET = 0x46534943;
 constexpr Field ID_VALUE{0, 32};
 constexpr std::uint16_t VERSION = 0x0001;
-constexpr std::uint32_t VERSION_RESET = 0x00010000;
+constexpr std::uint32_t VERSION_RESET = 0x00010001;
 constexpr Field VERSION_MINOR{0, 16};
 constexpr Field VERSION_MAJOR{16, 16};
 constexpr std::uint16_t SCRATCH = 0x0002;
@@ -96,6 +96,9 @@ constexpr Field IQ_CORRECTION_IQ_PHASE{16, 16};
 constexpr std::uint16_t GAIN = 0x0034;
 constexpr std::uint32_t GAIN_RESET = 0x00001000;
 constexpr Field GAIN_GAIN{0, 16};
+constexpr std::uint16_t DESKEW_CLOCK = 0x0035;
+constexpr std::uint32_t DESKEW_CLOCK_RESET = 0x00000000;
+constexpr Field DESKEW_CLOCK_CLOCK{0, 7};
 
 // ETHERNET
 constexpr std::uint16_t MAC_SOURCE_HIGH = 0x0040;
