@@ -26,13 +26,15 @@ PAIR = {"A": "B", "C": "D"}
 # CLOCKS
 # name, MHz, LPF object kind, object, regex for the nextpnr clock net
 CLOCKS = [
-    ("capture", 120, "PORT", "adc_dco", "adc_dco"),
+    ("capture", 120, "NET", "clk_capture", "clk_capture"),
     ("dsp", 80, "NET", "clk_dsp", "clk_dsp"),
     ("eth_tx", 125, "NET", "clk_eth_tx", r"clk_eth_tx($|[^9])"),
     ("eth_txc", 125, "NET", "clk_eth_tx90", "clk_eth_tx90"),
     ("eth_rx", 125, "PORT", "rgmii_rxc", "rgmii_rxc"),
     ("ctrl", 50, "PORT", "clk_osc", "clk_osc"),
 ]
+# The DCO reaches its clock buffer through a DELAYF and is timed on the buffer output, but stays on a clock pin.
+DELAYED_CLOCK_PORTS = {"adc_dco"}
 GROUPS = [
     ("left", "ADC LANES, CAPTURE CLOCK"),
     ("right", "RGMII, MDIO AND PHY RESET"),
@@ -164,7 +166,7 @@ def check(rows, iodb, top_ports, tiles):
     metadata = {(entry["row"], entry["col"], entry["pio"]): entry for entry in iodb["pio_metadata"]}
     last_row = max(site["row"] for site in package.values())
     last_col = max(site["col"] for site in package.values())
-    clock_ports = {obj for _, _, kind, obj, _ in CLOCKS if kind == "PORT"}
+    clock_ports = {obj for _, _, kind, obj, _ in CLOCKS if kind == "PORT"} | DELAYED_CLOCK_PORTS
     directions = dict(top_ports or [])
 
     problems = []
@@ -309,7 +311,7 @@ def render_lpf(rows, table_name):
                 options += f" DIFFRESISTOR={row['termination']}"
             options += f" PULLMODE={row['pull']}"
             lines.append(f'IOBUF PORT "{port}" {options};')
-    lines += ["", "# PLL OUTPUTS"]
+    lines += ["", "# CLOCK BUFFER AND PLL OUTPUTS"]
     for _, mhz, kind, obj, _ in CLOCKS:
         if kind == "NET":
             lines.append(f'FREQUENCY NET "{obj}" {mhz:.1f} MHZ;')

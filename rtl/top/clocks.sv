@@ -11,6 +11,8 @@ module clocks (
   input  logic eth_tx_reset_request,
   input  logic eth_rx_reset_request,
   input  logic pll_adc_reset,
+  input  logic [6:0] clock_delay,      // DELAYF steps of DCO, capture domain
+  input  logic clock_delay_loaded,     // clock_delay is a reloaded copy
 
   output logic clk_capture,
   output logic clk_dsp,
@@ -30,11 +32,57 @@ module clocks (
   output logic dco_monitor             // DCO divided by 16
 );
 
-  assign clk_capture = adc_dco;
   assign clk_ctrl = clk_osc;
   assign clk_eth_rx = rgmii_rxc;
 
   /* verilator lint_off PINCONNECTEMPTY */
+
+  // CAPTURE CLOCK DELAY
+  // nextpnr packs a DELAYF only when the pad has no other load, so PLL_ADC and the monitor divider run from the
+  // delayed DCO as well. The stepper therefore has no reset and its target holds while the capture shadow reloads.
+  // A reset would return the cell to DEL_VALUE at once, a phase jump of up to 3.175 ns on the PLL_ADC reference.
+  logic [6:0] clock_target;
+  logic [6:0] clock_setting [1];
+  logic dco_delayed;
+  logic dco_move;
+  logic dco_direction;
+  logic dco_load_n;
+  logic unused_dco_settled;
+
+  initial clock_target = '0;
+
+  always_ff @(posedge clk_capture)
+    if (clock_delay_loaded) clock_target <= clock_delay;
+
+  assign clock_setting[0] = clock_target;
+
+  delay_stepper #(.LINES(1)) u_dco_stepper (
+    .clk       (clk_capture),
+    .rst       (1'b0),
+    .setting   (clock_setting),
+    .move      (dco_move),
+    .direction (dco_direction),
+    .load_n    (dco_load_n),
+    .settled   (unused_dco_settled)
+  );
+
+  DELAYF #(
+    .DEL_MODE  ("USER_DEFINED"),
+    .DEL_VALUE (0)
+  ) u_dco_delay (
+    .A         (adc_dco),
+    .LOADN     (dco_load_n),
+    .MOVE      (dco_move),
+    .DIRECTION (dco_direction),
+    .Z         (dco_delayed),
+    .CFLAG     ()
+  );
+
+  DCCA u_capture_buffer (
+    .CLKI (dco_delayed),
+    .CE   (1'b1),
+    .CLKO (clk_capture)
+  );
 
   // PLL_ADC
   // 120 MHz in, VCO 560 MHz, 80 MHz out.

@@ -30,6 +30,8 @@ module fusilier_top
   logic rst_capture, rst_dsp, rst_eth_tx, rst_eth_rx, rst_ctrl;
   logic capture_reset_request, dsp_reset_request, eth_tx_reset_request, eth_rx_reset_request;
   logic pll_adc_reset, pll_adc_locked, pll_sys_locked, dco_monitor;
+  capture_config_t capture_config;
+  logic capture_config_loaded;
 
   clocks u_clocks (
     .adc_dco,
@@ -41,6 +43,8 @@ module fusilier_top
     .eth_tx_reset_request,
     .eth_rx_reset_request,
     .pll_adc_reset,
+    .clock_delay   (capture_config.deskew_clock),
+    .clock_delay_loaded (capture_config_loaded),
     .clk_capture,
     .clk_dsp,
     .clk_eth_tx,
@@ -59,11 +63,10 @@ module fusilier_top
 
   // CONFIGURATION HOLD
   // Capture and dsp logic stays in reset until its shadow configuration has been reloaded, so it never runs on stale settings.
-  capture_config_t capture_config;
   dsp_config_t dsp_config;
   eth_tx_config_t eth_tx_config;
   eth_rx_config_t eth_rx_config;
-  logic capture_config_loaded, dsp_config_loaded, eth_tx_config_loaded, eth_rx_config_loaded;
+  logic dsp_config_loaded, eth_tx_config_loaded, eth_rx_config_loaded;
   logic capture_hold, dsp_hold, eth_tx_hold;
 
   reset_synchronizer u_capture_hold (

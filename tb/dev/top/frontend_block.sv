@@ -13,6 +13,7 @@ module frontend_block
 
   input  logic [6:0]     data_delay [4],
   input  logic [6:0]     frame_delay,
+  input  logic [6:0]     clock_delay,
   input  logic           dc_removal,
   input  logic [15:0]    iq_gain,
   input  logic [15:0]    iq_phase,
@@ -38,7 +39,7 @@ module frontend_block
   clocks u_clocks (
     .adc_dco, .clk_osc, .rgmii_rxc (1'b0), .reset_n,
     .capture_reset_request, .dsp_reset_request,
-    .eth_tx_reset_request (1'b0), .eth_rx_reset_request (1'b0), .pll_adc_reset,
+    .eth_tx_reset_request (1'b0), .eth_rx_reset_request (1'b0), .pll_adc_reset, .clock_delay, .clock_delay_loaded (1'b1),
     .clk_capture, .clk_dsp, .clk_eth_tx (), .clk_eth_tx90 (), .clk_eth_rx (), .clk_ctrl (),
     .rst_capture, .rst_dsp, .rst_eth_tx (), .rst_eth_rx (), .rst_ctrl (),
     .pll_adc_locked, .pll_sys_locked (), .dco_monitor

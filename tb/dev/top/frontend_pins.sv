@@ -13,7 +13,7 @@ module frontend_pins
   output logic [3:0] led
 );
 
-  localparam int CONFIG_BITS = 4 * 7 + 7 + 1 + 3 * 16 + 3;
+  localparam int CONFIG_BITS = 4 * 7 + 7 + 1 + 3 * 16 + 3 + 7;
 
   // CONFIGURATION SHIFT REGISTER
   logic [CONFIG_BITS-1:0] settings;
@@ -26,6 +26,7 @@ module frontend_pins
 
   logic [6:0] data_delay [4];
   logic [6:0] frame_delay;
+  logic [6:0] clock_delay;
   logic dc_removal;
   logic [15:0] iq_gain, iq_phase, gain;
   logic capture_reset_request, dsp_reset_request, pll_adc_reset;
@@ -38,6 +39,7 @@ module frontend_pins
     iq_phase = settings[52 +: 16];
     gain = settings[68 +: 16];
     {capture_reset_request, dsp_reset_request, pll_adc_reset} = settings[84 +: 3];
+    clock_delay = settings[87 +: 7];
   end
 
   // FRONT END
@@ -48,7 +50,7 @@ module frontend_pins
   frontend_block u_frontend (
     .adc_dco, .adc_fco, .adc_data, .clk_osc, .reset_n,
     .capture_reset_request, .dsp_reset_request, .pll_adc_reset,
-    .data_delay, .frame_delay, .dc_removal, .iq_gain, .iq_phase, .gain,
+    .data_delay, .frame_delay, .clock_delay, .dc_removal, .iq_gain, .iq_phase, .gain,
     .composite, .aligned, .centred, .window_fault, .level, .pll_adc_locked, .dco_monitor,
     .clk_dsp_out (clk_dsp), .rst_dsp_out (rst_dsp)
   );

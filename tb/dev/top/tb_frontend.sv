@@ -17,6 +17,7 @@ module tb_frontend;
   logic pll_adc_reset = 1'b0;
   logic [6:0] data_delay [4] = '{default: '0};
   logic [6:0] frame_delay = '0;
+  logic [6:0] clock_delay = '0;
   logic dc_removal = 1'b0;
   logic [15:0] iq_gain = '0;
   logic [15:0] iq_phase = '0;
@@ -29,7 +30,7 @@ module tb_frontend;
   frontend_block dut (
     .adc_dco, .adc_fco, .adc_data, .clk_osc, .reset_n,
     .capture_reset_request, .dsp_reset_request, .pll_adc_reset,
-    .data_delay, .frame_delay, .dc_removal, .iq_gain, .iq_phase, .gain,
+    .data_delay, .frame_delay, .clock_delay, .dc_removal, .iq_gain, .iq_phase, .gain,
     .composite, .aligned, .centred, .window_fault, .level, .pll_adc_locked, .dco_monitor,
     .clk_dsp_out (clk_dsp), .rst_dsp_out (rst_dsp)
   );
