@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import json
 import subprocess
 import sys
@@ -9,23 +10,21 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests/cases/capture_budget"
 
 BIT_NS = 1000.0 / 240
-STEP_NS = 0.025
+STEP_NS = 0.025             # nominal DELAYF step, assumed
 STEPS = 127
-RANGE_NS = STEPS * STEP_NS
-MARGIN_NS = 0.60            # setup and hold margin of the capture budget, each side
+RANGE_NS = STEPS * STEP_NS  # each of the clock and data delays
+DRIFT_NS = 0.20             # clock tree and DELAYF drift after the sweep, assumed
 LANES = ["adc_data[0]", "adc_data[1]", "adc_data[2]", "adc_data[3]", "adc_fco"]
-CLOCK_NET = "$glbnet$adc_dco$TRELLIS_IO_IN"
+CLOCK_SUFFIX = "clk_capture"
+DCO_CELL = "adc_dco$tr_io$IOL"
+BUFFER_COLUMNS = ["buffer", "output_net", "input_net", "driver", "driver_type", "driver_port", "route_ns"]
 
 
-def offset_from_range(delay):
-    # DELAYF reaches [0, RANGE_NS] in every bit, so a centring delay in the gap is met at the nearer end
-    phase = delay % BIT_NS
-    if phase <= RANGE_NS:
-        return 0.0
-    return min(phase - RANGE_NS, BIT_NS - phase)
+def clock_of(event):
+    return event.split(" ", 1)[1] if event.startswith(("posedge ", "negedge ")) else event
 
 
-def lane_delays(report, problems):
+def lane_delays(report, clock, problems):
     nets = {net["net"]: net for net in report["detailed_net_timings"]}
     delays = {}
     for lane in LANES:
@@ -35,14 +34,42 @@ def lane_delays(report, problems):
         if len(sinks) != 1:
             problems.append(f"no routed delay from the {lane} pad to its IDDRX1F")
             continue
-        if sinks[0]["event"] != f"posedge {CLOCK_NET}":
-            problems.append(f"{lane} IDDRX1F is clocked by '{sinks[0]['event']}', not by the DCO global")
+        if clock is not None and clock_of(sinks[0]["event"]) != clock:
+            problems.append(f"{lane} IDDRX1F is clocked by '{sinks[0]['event']}', not by the capture clock buffer "
+                            f"output {clock}")
             continue
         delays[lane] = (min(sinks[0]["delay"]), max(sinks[0]["delay"]))
     return delays
 
 
-def check(run, clock_tree):
+def capture_buffer(path, problems):
+    # The buffer whose output is the capture clock, and the DCO route into it.
+    if not path.is_file():
+        problems.append(f"{path} is missing (flow/dump_clock_buffers.py writes it after routing)")
+        return None
+    with path.open(newline="") as handle:
+        reader = csv.DictReader(handle)
+        if reader.fieldnames != BUFFER_COLUMNS:
+            problems.append(f"{path}: header must be {','.join(BUFFER_COLUMNS)}")
+            return None
+        rows = [row for row in reader if row["output_net"].endswith(CLOCK_SUFFIX)]
+    if len(rows) != 1:
+        problems.append(f"{path}: {len(rows)} DCCA outputs named *{CLOCK_SUFFIX}, expected exactly one")
+        return None
+    row = rows[0]
+    if row["driver"] != DCO_CELL:
+        problems.append(f"no DELAYF on the DCO ahead of its DCC: {row['buffer']} is fed by {row['driver']} "
+                        f"({row['driver_type']}.{row['driver_port']}) over {row['input_net']}, not by {DCO_CELL}")
+        return None
+    try:
+        row["route"] = float(row["route_ns"])
+    except ValueError:
+        problems.append(f"no routed delay from the DCO DELAYF to {row['buffer']} ('{row['route_ns']}')")
+        return None
+    return row
+
+
+def check(run):
     problems = []
     report_path = run / "report.json"
 
@@ -55,44 +82,43 @@ def check(run, clock_tree):
     if "detailed_net_timings" not in report:
         print(f"problem: {report_path} has no detailed net timing (nextpnr --detailed-timing-report)")
         return 1
-    delays = lane_delays(report, problems)
+
+    # CLOCK PATH
+    buffer = capture_buffer(run / "clock_buffers.csv", problems)
+    clock = None
+    if buffer is not None:
+        clock = buffer["output_net"]
+        print(f"{'adc_dco':12s} pad, DELAYF in {DCO_CELL}, {buffer['route']:6.3f} ns of routing to "
+              f"{buffer['buffer']}, global {clock}")
+        fmax = report.get("fmax", {}).get(clock)
+        if fmax is None:
+            problems.append(f"{report_path} has no Fmax for {clock}, so the capture clock is not constrained")
+        else:
+            print(f"{'capture':12s} {fmax['achieved']:7.2f} MHz at a {fmax['constraint']:.2f} MHz constraint")
+
+    # DATA PATHS
+    delays = lane_delays(report, clock, problems)
     for lane, (low, high) in delays.items():
         print(f"{lane:12s} pad to IDDRX1F {low:6.3f} to {high:6.3f} ns")
-    if delays:
-        spread = max(high for _, high in delays.values()) - min(low for low, _ in delays.values())
+
+    # SPAN AGAINST ONE BIT
+    # The tree delay is unknown, so the clock and data settings together must reach every phase of a bit
+    # with all five lanes in the same window. The DCO route and the tree only shift that phase.
+    if buffer is not None and len(delays) == len(LANES):
+        earliest = min(low for low, _ in delays.values())
+        latest = max(high for _, high in delays.values())
+        spread = latest - earliest
+        span = 2 * RANGE_NS
+        needed = BIT_NS + spread + DRIFT_NS
         print(f"{'lanes':12s} spread {spread:6.3f} ns")
-        print(f"{'adc_dco':12s} reaches every IDDRX1F as {CLOCK_NET}, through a DCC and the primary clock network")
-
-    # CLOCK TREE
-    # nextpnr times every clock as ideal and writes no net timing for a global, so the DCO tree
-    # delay has to be given from a characterised figure.
-    tree = clock_tree
-    if tree is None:
-        problems.append(f"no DCO clock-tree delay: nextpnr times the capture clock as ideal and report.json "
-                        f"has no timing for {CLOCK_NET}, so the DELAYF range cannot be checked "
-                        f"(give --clock-tree MIN:MAX from a characterised figure)")
-    elif len(delays) == len(LANES):
-        print(f"{'clock tree':12s} pad to IDDRX1F clock {tree[0]:6.3f} to {tree[1]:6.3f} ns (given)")
-
-        # CENTRING DELAY AGAINST THE DELAYF RANGE
-        # Every lane must find its centre inside one window of the range, because the word alignment
-        # takes one bit order from the FCO for all lanes.
-        earliest = tree[0] - max(high for _, high in delays.values())
-        latest = tree[1] - min(low for low, _ in delays.values())
-        window = earliest - (earliest % BIT_NS)
-        low_margin = earliest - window
-        high_margin = window + RANGE_NS - latest
-        print(f"{'centring':12s} {earliest:6.3f} to {latest:6.3f} ns, DELAYF 0 to {RANGE_NS:.3f} ns "
-              f"in {STEP_NS:.3f} ns steps, bit {BIT_NS:.3f} ns")
-        if low_margin >= 0 and high_margin >= 0:
-            print(f"{'range':12s} covered, {low_margin:6.3f} ns to the low end and {high_margin:6.3f} ns "
-                  f"to the high end, setting {round((earliest + latest) / 2 % BIT_NS / STEP_NS)} steps")
-        else:
-            samples = [earliest + (latest - earliest) * index / 1000 for index in range(1001)]
-            worst = max(offset_from_range(delay) for delay in samples)
-            problems.append(f"centring delay {earliest:.3f} to {latest:.3f} ns is outside the DELAYF range "
-                            f"of one window, a lane sits up to {worst:.3f} ns off centre and the "
-                            f"{MARGIN_NS:.2f} ns budget margin falls to {MARGIN_NS - worst:.3f} ns")
+        print(f"{'span':12s} {span:6.3f} ns of clock and data DELAYF, needed {needed:6.3f} ns "
+              f"(bit {BIT_NS:.3f}, spread {spread:.3f}, drift {DRIFT_NS:.3f}), slack {span - needed:6.3f} ns")
+        if span < needed:
+            late = max(delays, key=lambda lane: delays[lane][1])
+            early = min(delays, key=lambda lane: delays[lane][0])
+            problems.append(f"clock and data DELAYF span {span:.3f} ns is below one bit plus the lane spread "
+                            f"and the drift ({needed:.3f} ns), {early} from {earliest:.3f} ns to {late} at "
+                            f"{latest:.3f} ns")
 
     for problem in problems:
         print(f"problem: {problem}")
@@ -108,19 +134,17 @@ def self_test():
         sys.exit("check_capture_budget: tests/cases/capture_budget/expected.txt lists no case")
     for number, row in enumerate(rows, 1):
         fields = [field.strip() for field in row.split("|")]
-        if len(fields) != 3:
+        if len(fields) != 2:
             sys.exit(f"check_capture_budget: expected.txt row {number}: cannot parse '{row}'")
-        case, tree, expected = fields
-        command = [sys.executable, str(Path(__file__).resolve()), str(CASES / case)]
-        if tree != "-":
-            command += ["--clock-tree", tree]
-        result = subprocess.run(command, capture_output=True, text=True)
+        case, expected = fields
+        result = subprocess.run([sys.executable, str(Path(__file__).resolve()), str(CASES / case)],
+                                capture_output=True, text=True)
         output = result.stdout + result.stderr
         if expected == "pass":
             good = result.returncode == 0
         else:
             good = result.returncode == 1 and expected in output
-        print(f"{case} with clock tree {tree}: exit {result.returncode}, {'as expected' if good else 'NOT AS EXPECTED'}")
+        print(f"{case}: exit {result.returncode}, {'as expected' if good else 'NOT AS EXPECTED'}")
         if not good:
             print(output, end="")
             failures += 1
@@ -129,25 +153,15 @@ def self_test():
 
 
 def main():
-    parser = argparse.ArgumentParser(description="ADC capture delays of a routed run against the DELAYF range.")
-    parser.add_argument("run", nargs="?", help="place and route folder with its report.json")
-    parser.add_argument("--clock-tree", help="DCO pad to IDDRX1F clock delay, MIN:MAX in ns")
+    parser = argparse.ArgumentParser(description="ADC capture delays of a routed run against the DELAYF span.")
+    parser.add_argument("run", nargs="?", help="place and route folder with report.json and clock_buffers.csv")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
         return self_test()
     if args.run is None:
         parser.error("a run folder is needed")
-    clock_tree = None
-    if args.clock_tree is not None:
-        try:
-            low, high = (float(value) for value in args.clock_tree.split(":"))
-        except ValueError:
-            parser.error(f"--clock-tree '{args.clock_tree}' is not MIN:MAX")
-        if not 0 <= low <= high:
-            parser.error(f"--clock-tree '{args.clock_tree}' needs 0 <= MIN <= MAX")
-        clock_tree = (low, high)
-    return check(Path(args.run), clock_tree)
+    return check(Path(args.run))
 
 
 if __name__ == "__main__":

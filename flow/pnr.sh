@@ -15,13 +15,13 @@ mkdir -p "$out"
 # and multiplier next to its unit's anchor in constraints/floorplan.csv before placement. With
 # the hard blocks bound, the timing-driven placer and router1 finish the whole image in about
 # half an hour of routing; without the floorplan, timing drive left router1 unfinished.
-PLACEMENT_CSV="$out/placement.csv" CLOCK_LOADS_CSV="$out/clock_loads.csv" \
+PLACEMENT_CSV="$out/placement.csv" CLOCK_LOADS_CSV="$out/clock_loads.csv" CLOCK_BUFFERS_CSV="$out/clock_buffers.csv" \
 timeout "${PNR_TIME_LIMIT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
   --json "$json" --lpf constraints/fusilier.lpf \
   --placer static --router router1 --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/fusilier.config" \
-  --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
+  --pre-place flow/floorplan.py --pre-route flow/dump_placement.py --post-route flow/dump_clock_buffers.py \
   -l "$out/nextpnr.log" > /dev/null 2>&1
 route=$?
 echo "nextpnr exit $route" >> "$out/nextpnr.log"
@@ -42,8 +42,7 @@ cat "$out/crossings.txt"
 python3 flow/plot_placement.py "$out/placement.csv" "$out/placement.png"
 
 # ADC CAPTURE BUDGET
-# nextpnr gives no DCO clock-tree delay, so this fails until CAPTURE_CLOCK_TREE gives one as MIN:MAX in ns.
-python3 flow/check_capture_budget.py "$out" ${CAPTURE_CLOCK_TREE:+--clock-tree "$CAPTURE_CLOCK_TREE"} > "$out/capture_budget.txt"
+python3 flow/check_capture_budget.py "$out" > "$out/capture_budget.txt"
 capture=$?
 cat "$out/capture_budget.txt"
 
