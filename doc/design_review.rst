@@ -226,13 +226,17 @@ cases through the plan and the requirements alone, before any RTL change.
        centre, more where every lane must take the same end of the range to
        keep the FCO's bit order. The capture budget has 0.60 ns of margin.
      - medium
-     - None. The interface states the condition under which its budget
-       holds. The clock-tree delay has to come from the ECP5 data sheet or
-       from the DESKEW sweep on the board. A DELAYF on the DCO ahead of the
-       DCC would cover any clock-tree delay and is proposed, not built.
-     - The capture budget check after every place and route, which fails on
-       every grade 8 and grade 7 seed because nextpnr reports no clock-tree
-       delay. Its self-test is check capture-budget
+     - The DCO passes through a DELAYF of its own (DESKEW_CLOCK) ahead of
+       the DCCA that drives clk_capture. Clock and data delays then span
+       6.35 ns together, more than one bit plus the lane spread and 0.20 ns
+       of drift (4.367 ns at the routed 0 ns spread), so a setting with every
+       lane in one window exists for any clock-tree delay. The 120 MHz
+       constraint names clk_capture.
+     - The capture budget check after every place and route, which checks
+       that condition from the routed lane delays and the DCO route into the
+       DCCA. It passes on seed 1 of the front end on both grades. Its
+       self-test is check capture-budget. No full-image place and route with
+       the clock delay has been run, and the sweep is not tested on a board
    * - 20
      - Grade 7 plan, carrier pull-in. The plan's 30.6 degrees for a 25 kHz
        step holds only at a detector gain g of 2. At g = 0.71 the 45 degree

@@ -197,15 +197,21 @@ Timing budget
 -------------
 
 Each lane and the FCO pass from the pad through their DELAYF into an
-IDDRX1F clocked by the DCO. The DCO edge sits in the middle of each
-4.167 ns bit at the ADC pins, so the capture is centred. The DCO reaches the
-IDDRX1F through its PCLK pin and the primary clock tree, so at the IDDRX1F
-it comes later than the data by the clock-tree delay less the 0.60 ns data
-path. DELAYF moves the data back under the clock, in steps of nominally
-25 ps from 0 to 127 (3.175 ns). The setting of each lane must be found on
-the board by a sweep of DESKEW and DESKEW_FRAME, reading the composite
-through the snapshot while the ADC sends a test pattern. The reset value 0
-is not a tuned value.
+IDDRX1F. The DCO passes through a DELAYF of its own, then through general
+routing into a DCCA, whose output (clk_capture) drives the primary clock
+tree to every IDDRX1F and to the capture logic. The DCO edge sits in the
+middle of each 4.167 ns bit at the ADC pins, so at the IDDRX1F the clock is
+late against the data by its route to the DCCA and the clock-tree delay,
+less the 0.60 ns data path. Both delays step from 0 to 127 in steps of
+nominally 25 ps (3.175 ns). DESKEW and DESKEW_FRAME move each lane, and
+DESKEW_CLOCK moves the clock against all five lanes at once.
+
+The settings must be found on the board by a sweep, reading the composite
+through the snapshot while the ADC sends a test pattern. We sweep
+DESKEW_CLOCK until every lane finds its eye centre inside the data range,
+then centre each lane with DESKEW and DESKEW_FRAME. The reset values of 0
+are not tuned values. PLL_ADC and the DCO monitor also run from clk_capture,
+because nextpnr packs a DELAYF only when the pad has no other load.
 
 .. list-table:: Capture budget, each side of the sampling edge
    :header-rows: 1
@@ -246,74 +252,71 @@ is not a tuned value.
      - 0.60 ns
      - Remainder
 
-The budget holds when the delay that centres a lane, the clock-tree delay
-less the 0.60 ns data path taken modulo one bit, lies within the DELAYF
-range. DELAYF covers 3.175 ns of the 4.167 ns bit, so the budget holds for a
-clock-tree delay of 0.60 to 3.775 ns or 4.767 to 7.942 ns. Below 0.60 ns and
-from 3.775 to 4.767 ns the centring delay falls in the remaining 0.99 ns, the
-nearer end of the range leaves the lane up to 0.50 ns off centre and the
-margin at 0.10 ns. Where every lane must take the same end to keep the FCO's
-bit order, the lane-to-lane skew adds to the offset and the margin can
-vanish.
+The sampling point of a lane moves by the clock setting less the lane
+setting, so together the two delays reach 6.35 ns of relative shift, more
+than the 4.167 ns bit. The tree delay and the DCO route only shift where in
+the bit the sweep starts. Every lane must find its centre in the same window
+of the clock, because the word alignment takes one bit order from the FCO
+for all five. The budget therefore holds for any clock-tree delay when
 
-.. list-table:: Capture delays in the routed reports
+  clock range + data range > one bit + lane spread + drift,
+
+where the lane spread is the difference between the earliest and the latest
+pad-to-IDDRX1F delay over the five lanes, both ends of their routed figures
+included. With the nominal ranges (assumed), the 0.20 ns drift (assumed) and
+the routed 0 ns spread, the span is 6.350 ns against 4.367 ns needed, so a
+lane spread of up to 1.983 ns is covered. A step that is shorter than
+nominal shrinks both ranges, and the condition still holds down to a step of
+17.2 ps at the routed spread.
+
+.. list-table:: Capture delays of the front end with the DCO DELAYF, seed 1
    :header-rows: 1
-   :widths: 10 34 20 12 24
+   :widths: 10 30 20 12 28
 
    * - Grade
      - Run
      - Pad to IDDRX1F data input
      - Lane spread
-     - DCO clock tree
+     - DCO DELAYF to DCCA
    * - 8
-     - Release 1.0, commit 8cce64d, seeds 1 to 4
+     - Front end on its pins (``tb/dev/top/run_pnr.sh frontend``)
      - 0.600 ns on every lane
      - 0 ns
-     - Not reported, global 1
+     - 0.801 ns, general routing
    * - 7
-     - Commit 8cce64d routed for grade 7, seeds 1 to 4
+     - The same, for grade 7
      - 0.600 ns on every lane
      - 0 ns
-     - Not reported, global 1
+     - 0.884 ns, general routing
 
-nextpnr does not report the clock-tree delay. It times every clock as ideal,
-and ``report.json`` has no net timing for the DCO global
-(``$glbnet$adc_dco$TRELLIS_IO_IN``). It does show that on all eight seeds the
-DCO goes from its pad through a DCC onto global 1 of the primary network, and
-that all five IDDRX1F cells are clocked from that global. No figure can be
-derived from the tools either. The routing graph of nextpnr puts the same
-50 ps on every pip of the global network and no delay on its wires, and the
-Trellis timing database of grades 7 and 8 has no class for the global wires.
-We therefore cannot show on any seed of either grade that the DELAYF range
-covers the centring delay (design review, row 19).
+nextpnr still times the clock as ideal and gives no tree figure, and none is
+needed. The routed DCO path is taken from ``clock_buffers.csv``, which
+``flow/dump_clock_buffers.py`` writes after routing, because ``report.json``
+has no timing for a net without a clocked launch.
 
-``flow/check_capture_budget.py`` reads the lane delays from a routed report
-and checks the centring delay of every lane against one window of the DELAYF
-range, for a clock-tree delay given as MIN:MAX (``--clock-tree``, or
-``CAPTURE_CLOCK_TREE`` for ``flow/pnr.sh``). Without that figure it fails, so
-every place and route reports the capture budget as failed until a
-characterised figure is available. Its self-test (check capture-budget) runs
-it on copies of the five lane nets of the grade 8 seed 1 report. The copy in
-which adc_data[2] is moved to 2.60 ns must fail, as must a copy without the
-FCO lane and one without net timing.
+``flow/check_capture_budget.py`` checks the condition above on a routed run
+folder. It fails when the DCCA that drives clk_capture is not fed from the
+DCO IOLOGIC (no DELAYF on the DCO), when a lane has no routed delay to its
+IDDRX1F or is clocked by another net, when the span falls below one bit plus
+the spread and the drift, or when ``report.json``, its detailed net timing or
+``clock_buffers.csv`` is missing. Its self-test (check capture-budget) runs
+it on copies of a routed front-end report, one good copy and one for each
+failure.
 
-A delay on the clock side would remove the dependence on the clock tree. A
-DELAYF on the DCO ahead of the DCC, with a setting of its own that the board
-sweep sets together with DESKEW, adds up to 3.175 ns to the clock. Data and
-clock delays then reach 6.35 ns together, more than the 4.167 ns bit, for
-any clock-tree delay, and all lanes keep one window because they share the
-clock. The DCO then reaches the DCC through general routing, which adds
-jitter and a routed delay that the sweep absorbs. A probe of this path (DCO
-pad, DELAYF, fabric, DCCA, global, five IDDRX1F) placed and routed with
-nextpnr for grade 8. Its 120 MHz constraint had to name the DCC output net,
-because the one on the port no longer reaches the clock. The change is not
-built.
+While DESKEW_CLOCK moves, the capture clock steps against all lanes by
+25 ps every four cycles, and so does the PLL_ADC reference. That is a
+frequency offset of 0.075 % for as long as the delay moves. We assume that
+PLL_ADC keeps lock through it, and this has not been checked. Word
+alignment can slip during such a move. A slip is found and handled as any
+other slip, and no shifted sample is passed on. A capture reset leaves the clock delay where it is, because a
+return to DEL_VALUE would be a phase jump of up to 3.175 ns on the PLL_ADC
+reference.
 
-The LPF places the six pairs, sets LVDS with DIFFRESISTOR=100 and constrains
-adc_dco to 120 MHz. nextpnr therefore times the capture domain from the
-IDDRX1F outputs on, where the first flops are reached 1.49 to 5.16 ns after
-the clock edge and capture runs at 150.67 to 185.70 MHz on the four seeds.
-The pad to IDDRX1F path and the DCO clock tree are not timed.
+The LPF constrains clk_capture, the DCCA output, to 120 MHz. A constraint
+on the adc_dco port no longer reaches the clock through the DELAYF, and
+nextpnr would then time the capture domain at its 12 MHz default. nextpnr
+times the capture domain from the IDDRX1F outputs on. The pad to IDDRX1F
+path and the clock tree are not timed.
 
 SPI register bus
 ================

@@ -3,7 +3,7 @@ ADC front end
 
 The front end turns the four LVDS data lanes of the ADC into the composite sample stream of the dsp domain. It has three blocks:
 
-- ``adc_capture`` runs on the DCO (capture domain, 120 MHz). Each data lane and the FCO lane passes through a ``DELAYF`` and an ``IDDRX1F`` clocked by the DCO. A gearbox turns two bits per cycle into 6-bit words, and the FCO pattern places the word boundary.
+- ``adc_capture`` runs on clk_capture (capture domain, 120 MHz), the DCO after its own ``DELAYF`` and a ``DCCA`` in ``clocks``. Each data lane and the FCO lane passes through a ``DELAYF`` and an ``IDDRX1F`` clocked by clk_capture. A gearbox turns two bits per cycle into 6-bit words, and the FCO pattern places the word boundary.
 - ``sample_fifo`` carries the 12-bit I and Q pairs from capture to dsp. It is kept half full, and its read side creates the ``sample_phase`` strobe and the 16-bit sample index.
 - ``iq_correction`` removes DC, corrects IQ gain and phase imbalance, applies the gain, and delivers a ``sample_stream_t`` in sample units.
 
@@ -38,7 +38,7 @@ Capture
 Deskew
 ~~~~~~
 
-``DELAYF`` has no parallel load. After every capture reset ``LOADN`` is held low for four cycles, which returns each delay to ``DEL_VALUE`` (0). The lanes then step towards their configured values (``DESKEW`` and ``DESKEW_FRAME``), one ``MOVE`` pulse every four cycles, with ``DIRECTION`` low to add delay. A step is nominally 25 ps and the range is 127 steps. A full range takes 508 cycles (4.2 us). A later change of a setting steps the delay while the data keeps flowing, so it should be made in small moves inside the eye.
+``DELAYF`` has no parallel load. ``delay_stepper`` drives every delay of the design, the five lanes here, the DCO in ``clocks`` and the RGMII lines. After every capture reset ``LOADN`` is held low for four cycles, which returns each lane delay to ``DEL_VALUE`` (0). The lanes then step towards their configured values (``DESKEW`` and ``DESKEW_FRAME``), one ``MOVE`` pulse every four cycles, with ``DIRECTION`` low to add delay. A step is nominally 25 ps and the range is 127 steps. A full range takes 508 cycles (4.2 us). A later change of a setting steps the delay while the data keeps flowing, so it should be made in small moves inside the eye.
 
 Word alignment
 ~~~~~~~~~~~~~~
@@ -247,7 +247,9 @@ Capture timing budget
 
 The budget of the lanes at the IDDRX1F, with its assumed ADC, board and device figures, is given in *Crosslink receiver interface*, section ADC lanes, Timing budget.
 
-The DCO reaches the ``IDDRX1F`` through the primary clock tree, so it is later at the register than at the pin. ``DELAYF`` on the data and FCO lanes adds up to 3.2 ns to put the data back around the sampling edge. The right setting depends on the board and must be found by a sweep of ``DESKEW`` for each lane. The reset value 0 is not a tuned value.
+The DCO reaches the ``IDDRX1F`` through its ``DELAYF``, general routing to the ``DCCA`` and the primary clock tree, so it is later at the register than at the pin. The lane delays and the clock delay each reach 3.175 ns, and together they cover more than a bit, so the sampling edge can be put in the middle of every lane for any clock-tree delay. The settings depend on the board and must be found by a sweep of ``DESKEW_CLOCK``, then ``DESKEW`` and ``DESKEW_FRAME``. The reset values 0 are not tuned values.
+
+The clock delay steps like a lane delay, but a capture reset does not return it to ``DEL_VALUE``. Its stepper has no reset and follows ``DESKEW_CLOCK`` only while the capture shadow is loaded, so PLL_ADC, which runs from clk_capture, never sees a phase jump. While the clock delay moves, word alignment can slip and is found again as after any slip.
 
 Verification
 ------------
