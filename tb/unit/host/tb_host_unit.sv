@@ -203,7 +203,7 @@ module tb_host_unit;
 
   register_entry_t plain_registers[$] = '{
     '{ID, 32'h4653_4943, 32'h0, "ID"},
-    '{VERSION, 32'h0001_0000, 32'h0, "VERSION"},
+    '{VERSION, 32'h0001_0001, 32'h0, "VERSION"},
     '{SCRATCH, 32'h0, 32'hFFFF_FFFF, "SCRATCH"},
     '{LINK_ENABLE, 32'hF, 32'hF, "LINK_ENABLE"},
     '{REMOD_ENABLE, 32'hFF, 32'hFF, "REMOD_ENABLE"},
@@ -397,7 +397,7 @@ module tb_host_unit;
     spi_read_words(16'hFFFF, 3, words);
     expect_word(words[0], 32'h0, "read at FFFF");
     expect_word(words[1], 32'h4653_4943, "address wraps from FFFF to 0000 (ID)");
-    expect_word(words[2], 32'h0001_0000, "then VERSION");
+    expect_word(words[2], 32'h0001_0001, "then VERSION");
     words = {32'hDEAD_0000, 32'hCAFE_F00D};
     spi_write_words(16'hFFFF, words);
     spi_read(SCRATCH, value);
