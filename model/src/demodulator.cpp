@@ -50,6 +50,7 @@ void LinkDemodulator::reset() {
   LinkDemodulator fresh(link_, pass_);
   fresh.enable_ = enable_;
   fresh.slots_per_frame_ = slots_per_frame_;
+  fresh.index_ahead_ = index_ahead_;
   fresh.symbols = std::move(symbols);
   fresh.meas = std::move(meas);
   *this = std::move(fresh);
@@ -62,10 +63,11 @@ void LinkDemodulator::drain() {
 
 void LinkDemodulator::set_slots_per_frame(int slots) { slots_per_frame_ = slots; }
 
-void LinkDemodulator::assist(const DemodAssist& record) {
+void LinkDemodulator::assist(const DemodAssist& record, bool last_cycle) {
   if (!record.strobe || !enable_) return;
   pending_ = record;
   assist_pending_ = true;
+  assist_blocked_ = last_cycle;
 }
 
 void LinkDemodulator::cancel() {
@@ -91,6 +93,7 @@ void LinkDemodulator::restart(const DemodAssist& record) {
   phase_error_.fill(0);
   timing_error_.fill(0);
   loop_active_ = false;
+  block_below_ = false;
   amplitude_shift_ = 0;
   previous_valid_ = false;
   jobs_in_track_ = 0;
@@ -134,11 +137,16 @@ void LinkDemodulator::step(const SampleRecord& sample) {
   }
 
   // ENABLE AND ASSIST
+  // The RTL compares the record with the previous index plus one, which differs from this index only
+  // where the stream index jumps.
+  const bool due = assist_pending_ && !assist_blocked_ && pending_.index == index_ahead_;
+  assist_blocked_ = false;
+  index_ahead_ = static_cast<uint16_t>(index + 1);
   bool applied = false;
   if (!enable_) {
     stop();
     assist_pending_ = false;
-  } else if (assist_pending_ && pending_.index == index) {
+  } else if (due) {
     assist_pending_ = false;
     const DemodAssist& record = pending_;
     const int16_t late = static_cast<int16_t>(index - record.delay_int - kJobOffset);
@@ -228,7 +236,7 @@ void LinkDemodulator::job(int current, int late, uint32_t phase, int32_t frequen
   }
   int32_t phase_error = 0;
   int32_t timing_error = 0;
-  if (loop_active_) {
+  if (loop_active_ && !block_below_) {
     // Errors scale as raw * 2^15 / 2^shift, with the shift held at 10 or more.
     const int shift = std::max(amplitude_shift_, 10) - 10;
     phase_error = static_cast<int32_t>(clamp((phase_raw * 32) >> shift, -kErrorLimit - 1, kErrorLimit));
@@ -313,7 +321,8 @@ void LinkDemodulator::block_end() {
     snr = clamp(((difference * 3083) >> 10) + kSnrOffset, -32768, 32767);
   }
 
-  // LOCK
+  // LOCK AND LOOP HOLD
+  block_below_ = snr < kLockOn;
   good_count_ = snr >= kLockOn ? std::min(good_count_ + 1, 3) : 0;
   bad_count_ = snr < kLockOff ? std::min(bad_count_ + 1, 3) : 0;
   locked_ = locked_ ? bad_count_ < 3 : good_count_ >= 2;

@@ -45,6 +45,7 @@ module link_demodulator
     logic [7:0] angle;            // carrier phase at the instant, 256 steps per turn
     logic [4:0] exponent;
     logic       pair_locked;
+    logic       hold;             // latest block below the good threshold at cycle 2
   } job_context_t;
 
   job_context_t context0, context1, context2, context3;
@@ -69,6 +70,8 @@ module link_demodulator
   // ASSIST AND START
   demod_assist_t assist_held;
   logic          assist_pending;
+  logic [15:0]   index_ahead;     // index of the next sample
+  logic          assist_due;      // held record names the next sample
 
   logic [15:0] assist_offset, job_offset;
   logic        assist_near, job_waiting;
@@ -140,7 +143,7 @@ module link_demodulator
   assign job_offset = samples.index - instant[39:24];
   assign assist_start_phase = assist.phase - (assist.freq << 3);
 `endif
-  assign apply_hit = samples.strobe && enable && assist_pending && assist_held.index == samples.index;
+  assign apply_hit = samples.strobe && enable && assist_pending && assist_due;
   assign job_waiting = job_offset[15:4] == '0 && (!job_offset[3] || job_offset[2:0] == '0)     // 0 to 8
                        || job_offset[15] && (job_offset[14:4] != '0 || job_offset[3] && job_offset[2:0] != '0);
   assign job_late_low = job_offset[3:0] - JOB_OFFSET[3:0];
@@ -169,15 +172,20 @@ module link_demodulator
   assign candidate_address = sample_address_q - late_rows - {3'd0, !row_borrow};
 `endif
 
+  // The index compare is made a cycle ahead against the previous index plus one, so that the track adder
+  // select comes from a flip-flop. A record taken in the cycle just before a strobe clears it and cannot
+  // act at that sample, which is why a record must arrive two cycles ahead.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       act <= 1'b0;
       acquire_q <= 1'b0;
       release_stop_q <= 1'b0;
+      assist_due <= 1'b0;
     end else begin
       act <= samples.strobe;
       acquire_q <= acquire_now;
       release_stop_q <= apply_hit && !assist_held.acquired;
+      assist_due <= !(assist.strobe && enable) && assist_held.index == index_ahead;
     end
   end
 
@@ -189,6 +197,7 @@ module link_demodulator
                      || assist_offset[15] && (assist_offset[14:4] != '0 || assist_offset[3] && assist_offset[2:0] != '0);
     end
     if (samples.strobe) begin
+      index_ahead <= samples.index + 16'd1;
       enable_q <= enable;
       waiting_q <= job_waiting;
       late_q <= job_late_low;
@@ -213,6 +222,7 @@ module link_demodulator
   logic signed [11:0] timing_error [4];
   logic [3:0]         phase_valid, timing_valid;
   logic               loop_active;
+  logic               block_below, restart_last;
   logic [3:0]         amplitude_shift;   // block exponent less 10, floored at zero
   logic signed [11:0] symbol_error, carrier_error;
   logic signed [31:0] phase_step, freq_step;
@@ -272,22 +282,30 @@ module link_demodulator
   assign fine_high_next = acquire_now ? assist_held.freq : nco_fine[55:24] + fine_step[55:24] + 32'(fine_low_next[24]);
 `endif
 
-  // The errors of the job three back are read two cycles after a job starts and applied in the next
-  // cycle. The sequence number has already moved on by one, so its low bits name that job's entry.
-  // The carrier error is held for the correction cycle only, so that it is zero in every act cycle and
-  // the frequency step needs no gate there. A job cancelled after its read leaves nothing behind.
+  // The errors of the job three back are read in cycles 2 (carrier) and 3 (timing) and applied in the
+  // cycle after each. The sequence number has already moved on by one, so its low bits name that job's
+  // entry. The carrier error is held for the correction cycle only, so that it is zero in every act
+  // cycle and the frequency step needs no gate there. A job cancelled after its read leaves nothing
+  // behind.
   always_ff @(posedge clk) begin
-    if (at[2]) symbol_error <= timing_valid[sequence_number[1:0]] ? timing_error[sequence_number[1:0]] : 12'sd0;
+    if (at[3]) symbol_error <= timing_valid[sequence_number[1:0]] ? timing_error[sequence_number[1:0]] : 12'sd0;
     carrier_error <= at[2] && phase_valid[sequence_number[1:0]] ? phase_error[sequence_number[1:0]] : 12'sd0;
   end
 
-  // A re-centre in the cycle before replaces the track, so the job's correction is dropped.
-  logic acquired_last, correct_now;
+  // A record loaded in cycle 1 or 3 replaces the instant, so the timing step of cycle 4 is dropped, and
+  // one loaded in cycle 1 also drops the carrier correction of cycle 3.
+  logic acquired_last, correct_now, timing_due, step_now;
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) acquired_last <= 1'b0;
-    else acquired_last <= acquire;
+    if (rst) begin
+      acquired_last <= 1'b0;
+      timing_due <= 1'b0;
+    end else begin
+      acquired_last <= acquire;
+      timing_due <= correct_now;
+    end
   end
   assign correct_now = at[3] && !acquired_last;
+  assign step_now = timing_due && !acquire;
 
   // INPUT RING
   // Three banks of sixteen, so that the three taps a cycle needs sit in different banks. Banks 1 and 2
@@ -390,10 +408,11 @@ module link_demodulator
       nco_fine <= {fine_high_next, fine_low_next[23:0]};
     end
 
-    // Timing, with the proportional step taken from the period before its own update
-    if (acquire_now || correct_now) instant <= instant_next;
+    // Timing, with the proportional step taken from the period before its own update. The instant is
+    // next read at the strobe of cycle 5.
+    if (acquire_now || step_now) instant <= instant_next;
     if (restart) period_offset <= '0;
-    else if (at[3]) period_offset <= period_next;
+    else if (at[4]) period_offset <= period_next;
 
     // A tag steps by one, which carries from position 511 into the slot count.
     if (restart || job_start) tag <= tag_next;
@@ -435,6 +454,7 @@ module link_demodulator
       context0.exponent <= '0;
       context0.pair_locked <= 1'b0;
     end
+    if (at[2]) context0.hold <= block_below;
     if (job_start) begin
       base_bank <= candidate_bank;
       base_address <= candidate_address;
@@ -763,22 +783,38 @@ module link_demodulator
 
   // ERROR NORMALISATION
   // The phase error is scaled in the cycle after the decision and the timing error in the next, both
-  // from one register so that no select sits in front of the shifter.
+  // from one register so that no select sits in front of the shifter. The shifted error is registered
+  // before the limit, so each store is one cycle after its shift.
   logic signed [24:0] error_input, error_shifted;
   logic signed [11:0] error_result;
   logic               error_fits;
 
   always_ff @(posedge clk) begin
     if (at[17] || at[18]) error_input <= 25'(error_operand) <<< 5;
+    if (at[18] || at[19]) error_shifted <= error_input >>> amplitude_shift;
   end
 
-  assign error_shifted = error_input >>> amplitude_shift;
   assign error_fits = error_shifted[24:11] == '0 || error_shifted[24:11] == '1;
   assign error_result = error_fits ? error_shifted[11:0] : (error_shifted[24] ? -12'sd2048 : 12'sd2047);
 
   always_ff @(posedge clk) begin
-    if (at[18]) phase_error[context2.sequence_number[1:0]] <= error_result;
-    if (at[19]) timing_error[context3.sequence_number[1:0]] <= error_result;
+    if (at[19]) phase_error[context3.sequence_number[1:0]] <= error_result;
+    if (at[20]) timing_error[context3.sequence_number[1:0]] <= error_result;
+  end
+
+  // LOOP HOLD
+  // The hold follows the SNR of the latest block against the good threshold of the lock rule. The
+  // record of a block that commits together with a restart belongs to the old track and is ignored.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      block_below <= 1'b0;
+      restart_last <= 1'b0;
+    end else begin
+      restart_last <= restart;
+      if (restart) block_below <= 1'b0;
+      else if (meas.strobe && !restart_last)
+        block_below <= meas.snr[15] || (meas.snr[14:10] == '0 && meas.snr[9:8] != 2'b11);
+    end
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -787,9 +823,10 @@ module link_demodulator
       timing_valid <= '0;
       amplitude_shift <= '0;
     end else begin
-      // An error stored before the loops are active reads as zero through its valid bit.
-      if (at[18]) phase_valid[context2.sequence_number[1:0]] <= loop_active;
-      if (at[19]) timing_valid[context3.sequence_number[1:0]] <= loop_active;
+      // An error stored before the loops are active, or while they hold, reads as zero through its
+      // valid bit.
+      if (at[19]) phase_valid[context3.sequence_number[1:0]] <= loop_active && !context3.hold;
+      if (at[20]) timing_valid[context3.sequence_number[1:0]] <= loop_active && !context3.hold;
       if (at[23] && context3.last) amplitude_shift <= block_exponent < 5'd10 ? 4'd0 : 4'(block_exponent - 5'd10);
       if (restart) begin
         phase_valid <= '0;

@@ -40,7 +40,9 @@ class LinkDemodulator {
   void reset();
   void set_enable(bool enable);
   void set_slots_per_frame(int slots);
-  void assist(const DemodAssist& record);
+  // A record given with last_cycle arrives in the cycle just before the strobe of the next sample. It
+  // replaces the pending record but cannot act at that sample.
+  void assist(const DemodAssist& record, bool last_cycle = false);
   void step(const SampleRecord& sample);
   // Releases the records of jobs in flight at the end of a run.
   void drain();
@@ -88,6 +90,8 @@ class LinkDemodulator {
 
   // ASSIST
   bool assist_pending_ = false;
+  bool assist_blocked_ = false;
+  uint16_t index_ahead_ = 0;        // previous sample index plus one, kept through a reset
   DemodAssist pending_{};
 
   // CARRIER NCO
@@ -111,6 +115,7 @@ class LinkDemodulator {
   std::array<int32_t, kErrorSlots> phase_error_{};
   std::array<int32_t, kErrorSlots> timing_error_{};
   bool loop_active_ = false;
+  bool block_below_ = false;        // latest block of the track below the good threshold
   int amplitude_shift_ = 0;
   bool previous_valid_ = false;
   Complex previous_z_{};

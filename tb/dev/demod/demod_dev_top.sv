@@ -41,7 +41,17 @@ module demod_dev_top
   output logic [15:0] meas_snr,
   output logic        meas_locked,
   output logic        locked,
-  output logic [15:0] snr
+  output logic [15:0] snr,
+  // loop error store, read through the hierarchy
+  output logic        job_start,
+  output logic        phase_store,
+  output logic        timing_store,
+  output logic [11:0] store_value,
+  output logic        store_valid,
+  output logic        carrier_read_cycle,
+  output logic        timing_read_cycle,
+  output logic [11:0] carrier_read,
+  output logic [11:0] timing_read
 );
 
   sample_stream_t samples;
@@ -77,5 +87,16 @@ module demod_dev_top
   assign meas_freq = meas.freq;
   assign meas_snr = meas.snr;
   assign meas_locked = meas.locked;
+
+  // LOOP ERROR TAPS
+  assign job_start = dut.job_start;
+  assign phase_store = dut.at[19];
+  assign timing_store = dut.at[20];
+  assign store_value = dut.error_result;
+  assign store_valid = dut.loop_active && !dut.context3.hold;
+  assign carrier_read_cycle = dut.at[2];
+  assign timing_read_cycle = dut.at[3];
+  assign carrier_read = dut.carrier_error;
+  assign timing_read = dut.symbol_error;
 
 endmodule

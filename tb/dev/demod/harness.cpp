@@ -145,6 +145,13 @@ int main(int argc, char** argv) {
     add_with_sample(4, 7, 6, 7, -0.05);
     add_assist(8, -30, -0.2, 1.0, -300.0);
     add_with_sample(8, -30, 10, 7, 0.1);
+
+    // A record in the cycle just before the strobe of its own index does not act.
+    const long late_apply = static_cast<long>(source.instant(11 * fsic::kSlotSymbols)) + 7;
+    events.emplace(late_apply, Event{Event::kAssist, source.assist(11 * fsic::kSlotSymbols, late_apply, 0.3, 0.0, 0.0), true});
+
+    // A re-centre six samples early with the loops running, so that jobs start three samples apart.
+    add_assist(12, 7, -6.0, 0.0, 0.0);
   } else if (scenario == "jump") {
     // Continuations that move the instant by six samples, so that jobs start late and catch up.
     add_assist(4, 15, -6.0, 0.0, 0.0);
@@ -179,8 +186,54 @@ int main(int argc, char** argv) {
   long minus_eight = 0;
   long minimum_gap = 1000;
   long last_symbol_cycle = -1000;
+
+  // LOOP ERROR READS
+  // After three jobs six cycles apart, the fourth reads the errors of the first in that job's cycles
+  // 20 (carrier) and 21 (timing), one cycle after each store. The read must return the stored value.
+  std::map<long, int> phase_stored, timing_stored;   // by the start cycle of the writing job
+  std::deque<long> starts;
+  long carrier_writer = -1, timing_writer = -1;
+  long close_carrier = 0, close_timing = 0, close_carrier_nonzero = 0, close_timing_nonzero = 0;
+  long close_wrong = 0;
+  auto after_three_close = [&](long job) {
+    return starts.size() == 4 && starts[0] == job - 18 && starts[1] == job - 12 && starts[2] == job - 6 &&
+           starts[3] == job;
+  };
+  auto check_read = [&](const char* what, long writer, const std::map<long, int>& stored, int read, long& count,
+                        long& nonzero) {
+    const auto entry = stored.find(writer);
+    if (entry == stored.end()) return;
+    ++count;
+    if (entry->second != 0) ++nonzero;
+    if (entry->second != read) {
+      ++close_wrong;
+      std::printf("FAIL %s read at cycle %ld: %d, stored %d by the job of cycle %ld\n", what, cycle, read,
+                  entry->second, writer);
+    }
+  };
+  auto watch_loop_reads = [&]() {
+    if (carrier_writer >= 0)
+      check_read("carrier", carrier_writer, phase_stored, fsic::sign_extend(top->carrier_read, 12), close_carrier,
+                 close_carrier_nonzero);
+    if (timing_writer >= 0)
+      check_read("timing", timing_writer, timing_stored, fsic::sign_extend(top->timing_read, 12), close_timing,
+                 close_timing_nonzero);
+    carrier_writer = -1;
+    timing_writer = -1;
+    const int value = top->store_valid ? fsic::sign_extend(top->store_value, 12) : 0;
+    if (top->phase_store) phase_stored[cycle - 19] = value;
+    if (top->timing_store) timing_stored[cycle - 20] = value;
+    if (top->job_start) {
+      starts.push_back(cycle);
+      if (starts.size() > 4) starts.pop_front();
+    }
+    if (top->carrier_read_cycle && after_three_close(cycle - 2)) carrier_writer = cycle - 20;
+    if (top->timing_read_cycle && after_three_close(cycle - 3)) timing_writer = cycle - 21;
+  };
+
   auto collect_rtl = [&]() {
     ++cycle;
+    watch_loop_reads();
     if (top->symbol_strobe) {
       minimum_gap = std::min(minimum_gap, cycle - last_symbol_cycle);
       last_symbol_cycle = cycle;
@@ -250,7 +303,7 @@ int main(int argc, char** argv) {
       } else {
         const fsic::DemodAssist& a = event.assist;
         drive_assist(a);
-        model.assist(a);
+        model.assist(a, true);
       }
     }
     tick();
@@ -321,6 +374,13 @@ int main(int argc, char** argv) {
     std::printf("FAIL soft code -8 in %ld RTL records\n", minus_eight);
   }
   compare("meas", rtl_meas, model_meas);
+  std::printf("loop reads after three jobs six cycles apart: carrier %ld (%ld not zero), timing %ld (%ld not zero)\n",
+              close_carrier, close_carrier_nonzero, close_timing, close_timing_nonzero);
+  if (close_wrong) ++failures;
+  if (scenario == "collide" && (close_carrier_nonzero == 0 || close_timing_nonzero == 0)) {
+    ++failures;
+    std::printf("FAIL collide: no loop error read in cycles 20 and 21 of its writer\n");
+  }
 
   long errors = 0;
   for (const auto& r : model_symbols) {
