@@ -73,10 +73,15 @@ Interface rules
 
 - ``samples.strobe`` must alternate, high on one cycle of two. The unit acts on a sample in the cycle
   after its strobe.
-- An assist record must arrive at least one cycle before the strobe of the sample whose index it names.
+- An assist record must arrive at least two cycles before the strobe of the sample whose index it names.
   The unit holds one record, and a later record replaces a pending one. A record that arrives in the
-  strobe cycle of the sample at which the pending record acts does not stop that record, and it then
-  waits for its own index.
+  cycle just before that strobe replaces the pending one and clears the registered compare, so neither
+  acts at that sample. A record that arrives in the strobe cycle of the sample at which the pending
+  record acts does not stop that record, and it then waits for its own index.
+- The record is compared with the index of the previous sample plus one. Where the stream index jumps
+  (a residual stream after a DELAYS write), a record that names the first index after the jump does not
+  act there, and one that names the index after the last one before the jump acts at the first sample
+  after it.
 - Symbol records come in tag order, one per job. Jobs start three, four or five samples apart, so two
   records are at least six cycles apart and eight apart on average.
 - The fields of a symbol or meas record are valid only in the cycle of its strobe. Most of them are
@@ -159,7 +164,10 @@ The decision ``d`` is the known pilot symbol at positions 0 to 31 and the sign o
 Both are scaled by the amplitude of the latest pilot block. With ``s`` the position of the leading one of
 ``|C_i| + |C_q|`` (see below) and ``u = max(s, 10) - 10``, the stored error is
 ``(32 e) >> u`` limited to -2048 to 2047. Before the first pilot block of a track the stored errors
-are zero. Errors go into a four-entry store indexed by the job number.
+are zero. They are also zero while the latest block result of the track is below the good threshold
+of 3.0 dB (see Block results), which holds both loops. A job takes that state at its own sample, so it
+sees a block result due at that sample. A restart clears it, and the first block of a track then
+decides. Errors go into a four-entry store indexed by the job number.
 
 Loop update
 ~~~~~~~~~~~
@@ -171,6 +179,8 @@ Job ``k`` reads the errors of job ``k - 3`` (``E_p``, ``E_t``) and updates the t
   units per sample per sample) to ``f`` each sample. Its input is held at zero.
 - Timing: the next instant is ``t + P + E_t * 2^8`` (2^-24 samples), using the period ``P`` before this
   job's update, and then ``P`` becomes ``limit(P + (E_t >> 1))`` within 4 +/- 2^-6 samples.
+- While the loops hold, both errors read as zero, so ``f`` and ``P`` keep their values and ``t`` and
+  ``phi`` advance by them alone.
 
 Pilot correlation
 ~~~~~~~~~~~~~~~~~
@@ -218,7 +228,8 @@ unrounded product. The record carries the pilot flag, the frame slot and the loc
 Assist records
 ~~~~~~~~~~~~~~
 
-A pending record acts at the sample whose index equals ``assist.index``. No job starts at that sample.
+A pending record acts at the sample whose index equals ``assist.index``, found by comparing it with the
+previous index plus one in the cycle before the strobe. No job starts at that sample.
 
 .. list-table::
    :header-rows: 1
@@ -247,8 +258,10 @@ up to 32,000 samples ahead of ``delay_int``.
 Reset
 ~~~~~
 
-``rst`` stops the link and clears the pending assist, the lock state, the loop errors, the block history
-and all work in flight, and it drops records not yet sent. The input ring, the NCO and the track
+``rst`` stops the link and clears the pending assist with its registered compare, the lock state, the
+loop errors and their hold, the block history and all work in flight, and it drops records not yet
+sent. The normaliser register has no reset, because the job pipeline and the valid bits are cleared
+and nothing reads it before a job loads it. The input ring, the NCO and the track
 registers keep their contents. The next start loads the NCO and the track, and the ring is rewritten by
 the next 48 samples, so the first job after a reset must start 48 samples or more after it. The model
 matches the RTL only under that condition.
@@ -303,8 +316,9 @@ sample that starts the job.
      - coefficient word registered once more, taps registered
    * - 3 to 8
      - products on six multipliers
-   * - 2, 3
-     - errors of job ``k - 3`` read, NCO and timing corrections applied
+   * - 2 to 4
+     - errors of job ``k - 3`` read (carrier in 2, timing in 3), NCO correction in 3, period and instant
+       in 4
    * - 11
      - filter output ``y``
    * - 11 to 13
@@ -315,8 +329,8 @@ sample that starts the job.
      - correction operands of the released decision
    * - 16, 17
      - ``z``, decisions, raw phase error, buffer write
-   * - 18, 19
-     - phase and timing errors scaled and stored, pilot correlation
+   * - 18 to 20
+     - phase and timing errors scaled (18, 19), limited and stored (19, 20), pilot correlation
    * - 20
      - block arithmetic started after position 31
    * - 20, 21
@@ -378,17 +392,20 @@ job, 2.4 us after that symbol.
 Loop design
 -----------
 
-The loop delay is fixed by the job schedule. A job stores its scaled phase error in cycle 18 and its
-timing error in cycle 19. The job three places later reads them in its cycle 2, and three jobs take at
-least 18 cycles, so the read always finds them. The correction is applied with the sample after the job
-start and first acts on the next symbol. Both loops therefore have a delay of four symbols from a
-decision to its effect, and the integral path of the timing loop has one more symbol because the step
-uses the period before its update.
+The loop delay is fixed by the job schedule. The shifted error is registered before its limit, so a job
+stores its phase error in cycle 19 and its timing error in cycle 20. The job three places later reads
+the phase error in its cycle 2 and the timing error in its cycle 3. Three jobs take at least 18 cycles,
+so the reads fall in cycles 20 and 21 of the writing job or later, one cycle after each store, with
+none to spare. The carrier correction is applied in cycle 3 and the period update and instant step in
+cycle 4. The instant is next used at the strobe of cycle 5, which decides a job start in cycle 6, the
+earliest that the gap allows, so every correction acts on the next symbol. Both loops therefore keep a
+delay of four symbols from a decision to its effect, and the integral path of the timing loop has one
+more symbol because the step uses the period before its update. The lag is three jobs for both loops,
+and the gains below are unchanged.
 
-The area reductions did not move any of these cycles. The errors are still stored in cycles 18 and 19,
-read in cycle 2 and applied in cycle 3, so the loop delay and the gains below are unchanged. The NCO and
-timing steps are now formed in cycle 3 from the registered errors rather than registered themselves,
-which changes no value.
+The cycle 4 step is an act cycle, so a record that loads the instant in the strobe of cycle 3 drops
+it, as does a record loaded in cycle 1. The carrier correction is dropped only by a record loaded in
+cycle 1, because one loaded in cycle 3 overrides it in the same cycle.
 
 Detector gains follow from the formats. With ``g = |C| / 2^s``, which lies between 0.71 and 2 because
 ``s`` comes from the L1 norm, the phase detector gives ``1024 g`` per radian and the timing detector
@@ -463,7 +480,10 @@ Both loops keep at least 25 dB of gain margin and 65 degrees of phase margin ove
 At 20 dB of level spread a locked link can see ``g`` from 0.21 to 3.70, where the loops keep 42.8 and 46.5
 degrees and 19.8 and 24.2 dB against the spread rule of 40 degrees and 15 dB (specification, section Grade 7
 timing). ``make loops`` checks both rules and fails when one is missed. A link below the good threshold can
-see ``g`` near 0.025 (15.7 degrees of phase margin), and the loops run there until the planned hold is built.
+see ``g`` near 0.025 (15.7 degrees of phase margin). The loops hold while the latest block is below the
+good threshold of 3.0 dB, so they do not run there. The NCO frequency and the period keep their values
+during a hold, and when the link comes back above the threshold the loops start from the Doppler change
+over the hold. The script does not model the hold.
 A longer pipeline changes the lag of three jobs, and the gains must then be derived again with the same
 script.
 
@@ -540,6 +560,52 @@ All three seeds meet 107 MHz with at least 11 % of slack. On seed 1 the worst pa
 through the sum and difference of its parts and the negated decision terms into ``error_input``, and on
 seeds 2 and 3 from the block accumulator or the remainder sign through the division step and the
 signed quotient into a weight register.
+
+On grade 7 we ran ``make -C tb/dev/demod ooc GRADE=7 SEEDS="1 2 3 4"`` with the registered assist
+compare, the normaliser register and the hold, but without the register at the block engine's chain
+output. The netlist packs to 2,803 logic cells with 2,324 flip-flops. Arrivals are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Fmax (MHz)
+     - Block engine into ``weight_im``
+     - Into ``error_input``
+     - Track adder into ``instant``
+     - Error store
+   * - 1
+     - 102.54
+     - 9.75
+     - 8.88
+     - 7.32
+     - 5.88
+   * - 2
+     - 103.14
+     - 9.70
+     - 8.84
+     - 7.72
+     - 6.41
+   * - 3
+     - 109.70
+     - 9.12
+     - 8.76
+     - 7.47
+     - 5.81
+   * - 4
+     - 102.61
+     - 9.75
+     - 8.58
+     - 7.48
+     - 6.12
+
+The worst path of every seed still runs from the block accumulator through the log normalisation and
+the shared adder chain into ``weight_im``, which the chain output register is meant to cut. The loop
+error store, which took 8.75 to 8.97 ns before the normaliser register, and the track adder, which took
+8.19 to 8.66 ns, are no longer near the target. The next path runs from ``z`` through the negated
+decision terms into ``error_input`` (8.58 to 8.88 ns), and on seed 4 the block engine also has
+``square_bits`` at 9.35 ns. With the block engine cut, the unit can therefore be expected near 8.9 ns
+(112 MHz) rather than 8.2 ns.
 
 The unit uses eight multipliers. Six are needed to run the 18-tap filter in six cycles, the seventh
 does all rotations and the eighth does the variable shift of the soft values. It uses seven EBRs: two
@@ -694,7 +760,8 @@ symbol clock offset.
    * - ``plain`` at 6 dB, 12 dB (``-amp 800``) and -6 dB
      - tracking at +/-20 and +/-25 kHz and +/-80 ppm, and a link that never locks
    * - ``plain`` with ``-ppm 6000`` and ``-ppm -6000``
-     - a symbol clock beyond the period limits, so that both limits are reached
+     - a symbol clock beyond the period limits. The second block falls below 3.0 dB and the loops then
+       hold, so neither limit is reached any more
    * - ``full`` and ``plain`` with ``-interferer -6`` and ``-interferer 12``
      - a second link (the next link's pilots, another carrier and clock) 6 dB below and 12 dB above the
        wanted one, as in pass 1
@@ -702,9 +769,16 @@ symbol clock offset.
      - ``rst`` in mid-track and again while a block result is pending, each followed by a start
    * - ``collide``
      - a re-centre and a restart, each met by a new record in the strobe cycle of the sample at which
-       it acts
+       it acts, a record that arrives in the cycle just before the strobe of its own index and does not
+       act, and a re-centre six samples early with the loops running, so that jobs start three samples
+       apart
    * - ``full`` on a harness built for ``LINK = 3``
      - the pilot sequences of another link
+
+In every run the harness also watches the loop error store through the hierarchy. After three jobs
+six cycles apart, the fourth job must read in its cycles 2 and 3 exactly the errors that the first
+stored in its cycles 19 and 20. A wrong read fails the run, and ``collide`` fails unless it has such
+reads with errors that are not zero (four of each now).
 
 The runs are listed in ``tb/dev/demod/scenarios.txt``. Each of them runs twice, once on the
 behavioural adders and once on a harness built with ``FSIC_FUSED_CARRY``, in which the fused adders
@@ -758,6 +832,12 @@ Known limits
   pairs a bit per cycle through a select on all 72 bits, and the error normaliser, whose saturation
   test could use a mask formed once per block.
 - Symbol records can come six cycles apart (see the interface rules).
+- A loop that holds keeps its frequency and period. A link whose clock offset or assist error the loops
+  cannot take out before a block falls below 3.0 dB stays held and drifts until the estimator restarts
+  it. The ``-ppm 6000`` runs show this from their second block, and no development run reaches the period
+  limits any more.
+- The loops use the amplitude of a block from the end of its last pilot job, while its SNR, which
+  decides the hold, is known only 96 samples later.
 - The timing detector pulls in an assist that misplaces the instant by up to 1.6 samples at 4.8 dB
   Es/N0, and fails at 2 samples (``make -C tb/dev/demod model_check``, then ``build/demod/model_check
   -terr 1.6 -esn0 4.8``). The estimator's search can be 1.6 samples off at that SINR, so the margin is

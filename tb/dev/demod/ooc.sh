@@ -10,7 +10,7 @@ mkdir -p "$routed"
 
 for seed in "$@"; do
   nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" --out-of-context --placer static --freq 107 \
-    --seed "$seed" --json "$json" --report "$routed/ooc_seed$seed.json" \
+    --seed "$seed" --json "$json" --report "$routed/ooc_seed$seed.json" --detailed-timing-report \
     > "$routed/ooc_seed$seed.log" 2>&1 &
 done
 wait
