@@ -562,50 +562,50 @@ seeds 2 and 3 from the block accumulator or the remainder sign through the divis
 signed quotient into a weight register.
 
 On grade 7 we ran ``make -C tb/dev/demod ooc GRADE=7 SEEDS="1 2 3 4"`` with the registered assist
-compare, the normaliser register and the hold, but without the register at the block engine's chain
-output. The netlist packs to 2,803 logic cells with 2,324 flip-flops. Arrivals are in ns.
+compare, the normaliser register, the hold and the register at the block engine's chain output. The
+netlist packs to 2,805 logic cells with 2,343 flip-flops. Arrivals are in ns, and the LSR input adds
+0.36 ns of setup.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
      - Fmax (MHz)
-     - Block engine into ``weight_im``
-     - Into ``error_input``
+     - Worst path
      - Track adder into ``instant``
      - Error store
+     - Into ``weight_im``
    * - 1
-     - 102.54
-     - 9.75
-     - 8.88
-     - 7.32
-     - 5.88
-   * - 2
-     - 103.14
-     - 9.70
-     - 8.84
-     - 7.72
-     - 6.41
-   * - 3
-     - 109.70
-     - 9.12
-     - 8.76
-     - 7.47
+     - 110.38
+     - ``z`` through the negated decision terms into ``error_input``, 9.06
+     - 7.14
      - 5.81
+     - 3.29
+   * - 2
+     - 112.18
+     - the same, 8.91
+     - 7.68
+     - 6.79
+     - 3.04
+   * - 3
+     - 104.54
+     - ``rotation_k1`` through the saturation of ``z_i`` into its LSR, 9.21
+     - 7.62
+     - 6.26
+     - 2.93
    * - 4
-     - 102.61
-     - 9.75
-     - 8.58
-     - 7.48
-     - 6.12
+     - 113.03
+     - the same as seed 1, 8.85
+     - 7.34
+     - 5.86
+     - 2.94
 
-The worst path of every seed still runs from the block accumulator through the log normalisation and
-the shared adder chain into ``weight_im``, which the chain output register is meant to cut. The loop
-error store, which took 8.75 to 8.97 ns before the normaliser register, and the track adder, which took
-8.19 to 8.66 ns, are no longer near the target. The next path runs from ``z`` through the negated
-decision terms into ``error_input`` (8.58 to 8.88 ns), and on seed 4 the block engine also has
-``square_bits`` at 9.35 ns. With the block engine cut, the unit can therefore be expected near 8.9 ns
-(112 MHz) rather than 8.2 ns.
+The loop error store took 8.75 to 8.97 ns and the track adder 8.19 to 8.66 ns before these changes,
+and the block engine 9.13 to 9.35 ns. Seed 3 misses the 9.375 ns target by 0.19 ns. Its worst path is the
+saturation of ``z``, which yosys maps onto the set and reset of the ``z_i`` flip-flops, and 6.56 of its
+9.57 ns are routing over nets of 10, 3, 7 and 9 tiles. On the other seeds the path from ``z`` into
+``error_input`` limits the unit near 9 ns, not at the 8.2 ns that the grade 7 plan expected, because
+neither of these paths was in the baseline figures.
 
 The unit uses eight multipliers. Six are needed to run the 18-tap filter in six cycles, the seventh
 does all rotations and the eighth does the variable shift of the soft values. It uses seven EBRs: two
