@@ -60,11 +60,13 @@ module link_demodulator
   logic [4:0]         active_exponent;
   logic               active_locked;
 
-  // Limit to +/-65535 by testing the high bits, which is cheaper than two wide comparisons.
+  // Limit to +/-65535 by testing the high bits, which is cheaper than two wide comparisons. The limit is
+  // formed from the sign rather than as two constants, so that yosys puts less of the overflow test on
+  // the slow LSR inputs of the result flip-flops.
   function automatic logic signed [16:0] saturate17(input logic signed [23:0] value);
-    if (!value[23] && value[22:16] != '0) return 17'sd65535;
-    if (value[23] && (value[22:16] != '1 || value[15:0] == '0)) return -17'sd65535;
-    return 17'(value);
+    logic overflow;
+    overflow = value[23] ? value[22:16] != '1 || value[15:0] == '0 : value[22:16] != '0;
+    return overflow ? {value[23], {15{!value[23]}}, 1'b1} : 17'(value);
   endfunction
 
   // ASSIST AND START
