@@ -563,49 +563,44 @@ signed quotient into a weight register.
 
 On grade 7 we ran ``make -C tb/dev/demod ooc GRADE=7 SEEDS="1 2 3 4"`` with the registered assist
 compare, the normaliser register, the hold and the register at the block engine's chain output. The
-netlist packs to 2,805 logic cells with 2,343 flip-flops. Arrivals are in ns, and the LSR input adds
-0.36 ns of setup.
+netlist packs to 2,806 logic cells with 2,343 flip-flops. Arrivals are in ns.
 
 .. list-table::
    :header-rows: 1
 
    * - Seed
      - Fmax (MHz)
-     - Worst path
+     - Worst path, ``z`` into ``error_input``
      - Track adder into ``instant``
      - Error store
-     - Into ``weight_im``
    * - 1
-     - 110.38
-     - ``z`` through the negated decision terms into ``error_input``, 9.06
-     - 7.14
-     - 5.81
-     - 3.29
+     - 113.82
+     - 8.79
+     - 7.48
+     - 5.90
    * - 2
-     - 112.18
-     - the same, 8.91
-     - 7.68
-     - 6.79
-     - 3.04
+     - 114.06
+     - 8.77
+     - 7.89
+     - 5.73
    * - 3
-     - 104.54
-     - ``rotation_k1`` through the saturation of ``z_i`` into its LSR, 9.21
-     - 7.62
-     - 6.26
-     - 2.93
+     - 114.51
+     - 8.73
+     - 7.36
+     - 5.84
    * - 4
-     - 113.03
-     - the same as seed 1, 8.85
-     - 7.34
-     - 5.86
-     - 2.94
+     - 112.42
+     - 8.90
+     - 7.62
+     - 6.40
 
-The loop error store took 8.75 to 8.97 ns and the track adder 8.19 to 8.66 ns before these changes,
-and the block engine 9.13 to 9.35 ns. Seed 3 misses the 9.375 ns target by 0.19 ns. Its worst path is the
-saturation of ``z``, which yosys maps onto the set and reset of the ``z_i`` flip-flops, and 6.56 of its
-9.57 ns are routing over nets of 10, 3, 7 and 9 tiles. On the other seeds the path from ``z`` into
-``error_input`` limits the unit near 9 ns, not at the 8.2 ns that the grade 7 plan expected, because
-neither of these paths was in the baseline figures.
+Every seed meets 107 MHz with 5 to 7 % of slack. Before these changes the block engine took 9.13 to
+9.35 ns, the loop error store 8.75 to 8.97 ns and the track adder 8.19 to 8.66 ns. The worst path now
+runs from ``z`` through its sum and difference and the negated decision terms into ``error_input``,
+which the grade 7 plan did not name, so the unit sits near 8.8 ns rather than 8.2 ns. Before the limit
+of ``y`` and ``z`` was formed from the sign, seed 3 reached only 104.54 MHz, because yosys had put the
+overflow test of ``z_i`` on the LSR inputs of its flip-flops and the path took 9.57 ns with 6.56 ns of
+routing.
 
 The unit uses eight multipliers. Six are needed to run the 18-tap filter in six cycles, the seventh
 does all rotations and the eighth does the variable shift of the soft values. It uses seven EBRs: two
