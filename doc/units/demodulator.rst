@@ -765,8 +765,8 @@ symbol clock offset.
    * - ``collide``
      - a re-centre and a restart, each met by a new record in the strobe cycle of the sample at which
        it acts, a record that arrives in the cycle just before the strobe of its own index and does not
-       act, and a re-centre six samples early with the loops running, so that jobs start three samples
-       apart
+       act, a re-centre six samples early with the loops running, so that jobs start three samples
+       apart, and a restart that arrives with the sample before its own, two cycles ahead, and acts
    * - ``full`` on a harness built for ``LINK = 3``
      - the pilot sequences of another link
 

@@ -152,6 +152,9 @@ int main(int argc, char** argv) {
 
     // A re-centre six samples early with the loops running, so that jobs start three samples apart.
     add_assist(12, 7, -6.0, 0.0, 0.0);
+
+    // A restart that arrives with the sample before its own, two cycles ahead of its strobe, must act.
+    add_with_sample(13, -31, 13, -30, 0.2);
   } else if (scenario == "jump") {
     // Continuations that move the instant by six samples, so that jobs start late and catch up.
     add_assist(4, 15, -6.0, 0.0, 0.0);
