@@ -34,6 +34,8 @@ clk -> clk: 9.57 ns, 3.00 ns logic, 6.56 ns routing, 14 logic steps
 
 The saturation constants of ±65535 are not all zeros or all ones, so yosys had built them from the set and reset of each flip-flop. Formed from the sign, most of the test moves to the data inputs, and in the third run every seed meets, ending at `error_input` from `z` (8.73 to 8.90 ns) with the track adder at 7.36 to 7.89 ns and the error store at 5.73 to 6.40 ns. That path was not in the baseline figures, so the plan's 8.2 ns for the unit does not hold. The netlist packs to 2,806 logic cells and 2,343 flip-flops (2,774 and 2,276 in release 1.0).
 
+On grade 8 the same netlist reaches 132.50, 131.77, 126.31 and 131.56 MHz on seeds 1 to 4 (`GRADE=8`). Seeds 2 and 4 end at `error_input` from `z`, seed 3 at `square_bits` in the block engine, and seed 1 runs from `weight_step` along 115 logic steps of the shared chain into `nco_phase`, one of the false paths across a chain junction that nextpnr times.
+
 The development harness passes its 25 runs against the model (12 scenarios on both adder forms and one on the link 3 harness), before and after the merge. The collide run now contains three jobs six cycles apart, and the harness checks that the fourth reads in cycles 20 and 21 of the first exactly the errors that it stored (four reads of each, none zero). With the timing read put back in cycle 2 the check reported four wrong reads and the records differed from the model. A model that ignored `last_cycle` failed collide, a model without the hold failed 6 of the 12 runs, and a model that applied the hold one sample late failed 5.
 
 | Check | Result |
@@ -42,7 +44,7 @@ The development harness passes its 25 runs against the model (12 scenarios on bo
 | `make -C tb/dev/demod loops loops_evidence` | passed, loop figures unchanged |
 | `make -C model test` | 25 passed |
 | `make -C tb/unit/demodulator test` | 20 passed |
-| `make -C tb/top ci` | 223 passed, before and after the merge |
+| `make -C tb/top ci` | 223 passed before the merge, after it and with the limit from the sign (built with `-j 4` in place of `-j 0`) |
 | `make lint` | passed |
 
 ## Open
