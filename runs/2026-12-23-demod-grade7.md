@@ -45,11 +45,13 @@ The development harness passes its 25 runs against the model (12 scenarios on bo
 | `make -C model test` | 25 passed |
 | `make -C tb/unit/demodulator test` | 20 passed |
 | `make -C tb/top ci` | 223 passed before the merge, after it and with the limit from the sign (built with `-j 4` in place of `-j 0`) |
+| `make -C tb/top data_links`, `four_links`, `dsp_reset` | 1,063, 4,536 and 8, and 483 passed, with the limit from the sign |
 | `make lint` | passed |
+| model CI runs (`ci_clean` and the units receiver on `ci_units`) | 15 and 10 passed |
 
 ## Open
 
 - The unit keeps 5 to 7 % over 107 MHz, set by `z` into `error_input`, which no planned register touches.
 - With the hold, the `-ppm 6000` and `-ppm -6000` runs hold from their second block and no longer reach the period limits. A link that falls below 3.0 dB before its loops have pulled in stays held until the estimator restarts it.
 - The compare against the previous index plus one differs from an exact compare where the stream index jumps. No run has an index jump.
-- The whole-design synthesis, the planted-fault check and the top-level runs other than `ci` were not run.
+- The whole-design synthesis, the planted-fault check and the other top-level runs were not run, and no whole image was placed.
