@@ -26,7 +26,7 @@ module mac_tx_core
   input  logic [31:0]           arp_request_ip,
   output logic                  arp_ack_toggle,
   input  logic                  reset_request,
-  input  logic                  phy_held,          // PHY_CONTROL.reset, synchronized
+  input  logic                  phy_held,          // PHY reset pin low, synchronized
   output logic                  quiet,
   output logic [7:0]            line_byte,
   output logic                  line_enable,
@@ -181,6 +181,7 @@ module mac_tx_core
 
   // RESET DEFERRAL
   logic [TIMEOUT_WIDTH-1:0] timeout_count;
+  logic                     timeout_next;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -196,6 +197,18 @@ module mac_tx_core
     end
   end
 
+  assign timeout_next = reset_request && timeout_count == TIMEOUT_WIDTH'(RESET_TIMEOUT_CYCLES - 1);
+
+  // DROP BEFORE THE PREAMBLE
+  // The time-out and the PHY hold reach the sequencer as one flip-flop, because the hold had widened
+  // its next-state logic. The time-out keeps its cycle, and the hold, which comes from ctrl
+  // through a synchronizer, acts one cycle later.
+  logic drop;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) drop <= 1'b0;
+    else drop <= timeout_next || phy_held;
+
   // SEQUENCER
   logic [10:0]               position;
   logic [10:0]               read_index;
@@ -208,12 +221,32 @@ module mac_tx_core
   logic [1:0]                fcs_index;
   logic [7:0]                stream_byte;
   logic                      start_send;
+  logic                      start_next;
   logic                      abandon;
   logic                      cut;
   logic                      last_byte;
 
-  assign start_send = state == PREPARE && !timed_out && prepare_step == 3'd5 && gap_count == 4'd0;
-  assign abandon    = state == PREPARE && (timed_out || phy_held);
+  // START OF SEND
+  // start_send is loaded one cycle ahead, because its decode fanned out to every header bit and set
+  // the eth_tx critical path. It holds what state == PREPARE, no time-out, prepare_step == 5 and
+  // gap_count == 0 give in its own cycle: the step reaches 5 from 4, the gap reaches 0 from 1, the
+  // sequencer stays in PREPARE unless it abandons or starts, and the time-out stays clear unless
+  // its count is at its last value.
+  assign start_next = state == PREPARE && !abandon && !start_send
+                      && (prepare_step == 3'd4 || prepare_step == 3'd5) && gap_count <= 4'd1
+                      && !timeout_next;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) start_send <= 1'b0;
+    else start_send <= start_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    assert (start_send == (state == PREPARE && !timed_out && prepare_step == 3'd5 && gap_count == 4'd0))
+      else $error("mac_tx_core: start_send register differs from its decode");
+`endif
+
+  assign abandon    = state == PREPARE && drop;
   assign cut        = state == SEND && timed_out;
   assign last_byte  = state == SEND && !timed_out && position == frame_end;
 

@@ -28,7 +28,7 @@ CLOCKS_mac_tx_core     := clk=167
 CLOCKS_descriptor_path := clk_dsp=107 clk_eth_tx=167
 CLOCKS_arp_receiver    := clk=167
 
-VERILATOR_FLAGS := -Wall --cc --exe --build -O2 --public-flat-rw -CFLAGS -O2 -CFLAGS -std=c++17 \
+VERILATOR_FLAGS := -Wall --assert --cc --exe --build -O2 --public-flat-rw -CFLAGS -O2 -CFLAGS -std=c++17 \
                    -CFLAGS -I$(ROOT)/model/include lint.vlt
 
 .PHONY: all lint sim synth pnr model clean
