@@ -26,11 +26,14 @@ def unit_of(name):
 
 
 sites = {kind: [] for kind in HARD}
+logic_sites = []
 for bel in ctx.getBels():
     kind = ctx.getBelType(bel)
+    location = ctx.getBelLocation(bel)
     if kind in sites and ctx.checkBelAvail(bel):
-        location = ctx.getBelLocation(bel)
         sites[kind].append((bel, location.x, location.y))
+    elif kind == "TRELLIS_COMB":
+        logic_sites.append((location.x, location.y))
 
 cells = {kind: [] for kind in HARD}
 unanchored = 0
@@ -100,3 +103,53 @@ def assign(kind):
 
 for kind in HARD:
     assign(kind)
+
+
+# PLACEMENT REGIONS
+# A region binds the cells of one instance to a box of tiles, inclusive at both ends. Yosys names some
+# cells after a neighbouring net of another unit (the MAC time-out counter after u_sync_phy_held.meta),
+# so a cell that no prefix names is also taken when its src attribute names the region's source file.
+# LUTs carry only the techmap file in src, so a LUT named that way stays unbound.
+regions = []
+with open(os.environ.get("REGIONS_CSV", "constraints/regions.csv")) as table:
+    for row in csv.DictReader(table):
+        box = tuple(int(row[key]) for key in ("x0", "y0", "x1", "y1"))
+        regions.append((row["instance"], row["source"], box))
+regions.sort(key=lambda region: -len(region[0]))
+
+columns = max(x for x, _ in logic_sites)
+rows = max(y for _, y in logic_sites)
+for instance, source, (x0, y0, x1, y1) in regions:
+    if not (0 <= x0 <= x1 <= columns and 0 <= y0 <= y1 <= rows):
+        raise RuntimeError(f"floorplan: region of {instance} ({x0},{y0})-({x1},{y1}) lies off the device, "
+                           f"logic tiles are x = 0 to {columns}, y = 0 to {rows}")
+    if not any(x0 <= x <= x1 and y0 <= y <= y1 for x, y in logic_sites):
+        raise RuntimeError(f"floorplan: region of {instance} ({x0},{y0})-({x1},{y1}) holds no logic tile")
+    ctx.createRectangularRegion(instance, x0, y0, x1, y1)
+
+
+def region_of(name, cell):
+    plain = name.replace("\\", "")
+    for instance, _, _ in regions:
+        if plain.startswith(instance + "."):
+            return instance, "name"
+    files = [part.split(":")[0] for part in str(cell.attrs["src"]).split("|")] if "src" in cell.attrs else []
+    for instance, source, _ in regions:
+        if any(file == source or file.endswith("/" + source) for file in files):
+            return instance, "source"
+    return None, None
+
+
+members = {instance: {"name": 0, "source": 0} for instance, _, _ in regions}
+for name, cell in ctx.cells:
+    instance, how = region_of(name, cell)
+    if instance is None:
+        continue
+    ctx.constrainCellToRegion(name, instance)
+    members[instance][how] += 1
+
+empty = [instance for instance, count in members.items() if count["name"] == 0]
+for instance, count in members.items():
+    print(f"floorplan: region {instance}: {count['name']} cells by name, {count['source']} by source file")
+if empty:
+    raise RuntimeError(f"floorplan: no cell matches the region prefix {', '.join(empty)}")
