@@ -382,10 +382,41 @@ their logic lands, and the floorplan changes for them as follows.
   routed figures are 1.08 to 1.41 ns today.
 
 The regions are made by ``flow/floorplan.py``, the pre-place script that
-binds the hard blocks, from a table of instance prefixes and boxes, with
-nextpnr's ``createRectangularRegion`` and ``constrainCellToRegion``. This is
-not built yet. A region binds only the cells it names, and the placer can
-move any other cell out of it.
+binds the hard blocks, with nextpnr's ``createRectangularRegion`` and
+``constrainCellToRegion``. Each row of ``constraints/regions.csv`` gives an
+instance prefix, the source file of its module and a box of tiles that is
+inclusive at both ends.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Source
+     - x
+     - y
+     - Cells bound after packing
+   * - ``u_link_layer.mac.core``
+     - ``rtl/mac/mac_tx_core.sv``
+     - 60 to 90
+     - 2 to 28
+     - 2,086 by name, 25 by source file
+   * - ``u_link_layer.path.fifo``
+     - ``rtl/mac/descriptor_fifo.sv``
+     - 40 to 61
+     - 2 to 14
+     - 276 by name
+
+Yosys names some cells after a neighbouring net of another unit. In the
+MAC core this applies to the time-out counter, which is named after
+``u_sync_phy_held.meta``, to one register of the sequencer and to one of
+the FCS and line registers. A cell that no prefix names is therefore also
+bound when its ``src`` attribute names the region's source file. A LUT carries only the
+techmap file in ``src``, so a LUT named after another unit's net stays
+unbound, and the placer can pull it out of the box. The script stops before
+placement when a prefix names no cell, when a box lies off the device
+(logic tiles x = 0 to 124, y = 0 to 93) or when a box holds no logic tile.
+A region binds only the cells it names, and the placer can move any other
+cell out of it.
 
 The MAC region has 25 logic rows of 31 tiles (rows 10 and 22 hold hard
 blocks), 6,200 logic cells. On the four grade 7 seeds it already holds

@@ -301,24 +301,36 @@ Resources and timing
 ``synth_ecp5 -nowidelut`` and out-of-context place and route of ``mac_tx_core`` and
 ``arp_receiver`` on the LFE5U-85F, CABGA554, grade 8, ``--placer static``:
 
-========================== ====== ====== ===== ===== ========= ================
-Module                     LUT4   CCU2C  FF    EBR   Target    Fmax, seeds 1-4
-========================== ====== ====== ===== ===== ========= ================
-``mac_tx_core``            772    105    1125  0     167 MHz   190 to 226 MHz
-``arp_receiver``           228    23     256   0     167 MHz   198 to 225 MHz
-``eth_mac_tx`` (synthesis) 902    105    1125  0
-``eth_mac_rx`` (synthesis) 232    20     266   0
-========================== ====== ====== ===== ===== ========= ================
+========================== ====== ====== ===== =.. list-table::
+   :header-rows: 1
 
-No multipliers are used. The receive path needed a second attempt: with the byte checks
-decoded in the same cycle as the data compare, ``arp_receiver`` reached only 157 to 173 MHz
-(three seeds missed). Decoding each check one byte ahead and comparing the CRC residue one
-cycle after the frame ends brought it to 211 to 234 MHz. Registering the byte compares as flags
-for the whole-image path from the pins (above) left it at 198 to 225 MHz out of context.
+   * - Seed
+     - Fmax
+     - Worst path
+     - Delay
+   * - 1
+     - 207.2 MHz
+     - ``position`` through the ``last_byte`` compare into a sequencer clock enable
+     - 4.83 ns
+   * - 2
+     - 207.1 MHz
+     - the same
+     - 4.83 ns
+   * - 3
+     - 198.0 MHz
+     - ``state`` through ``descriptor_ready`` and ``pop`` back into ``state``
+     - 5.05 ns
+   * - 4
+     - 202.3 MHz
+     - ``frame_end`` through the ``last_byte`` compare into ``state``
+     - 4.94 ns
 
-The header is loaded into a 58-byte shift register at the start of each datagram, which costs
-flip-flops but keeps the byte multiplexer out of the critical path. The figures come from
-``make -C tb/dev/linklayer synth pnr``.
+Before these registers the core reached 152.81, 155.47, 166.42 and 161.06 MHz, set by the send
+decode into ``header_shift``. Each of the paths above has four LUT levels, and about 3.5 ns of
+it is routing. The core takes 1,051 logic cells and 1,127 flip-flops.
+
+In the whole image on grade 7 the core is placed in its own region, x = 60 to 90 and y = 2 to 28,
+next to the box of the descriptor FIFO (*Floorplan*, section Grade 7).
 
 Unit testbench
 --------------
