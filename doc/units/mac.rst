@@ -301,7 +301,41 @@ Resources and timing
 ``synth_ecp5 -nowidelut`` and out-of-context place and route of ``mac_tx_core`` and
 ``arp_receiver`` on the LFE5U-85F, CABGA554, grade 8, ``--placer static``:
 
-========================== ====== ====== ===== =.. list-table::
+========================== ====== ====== ===== ===== ========= ================
+Module                     LUT4   CCU2C  FF    EBR   Target    Fmax, seeds 1-4
+========================== ====== ====== ===== ===== ========= ================
+``mac_tx_core``            772    105    1125  0     167 MHz   190 to 226 MHz
+``arp_receiver``           228    23     256   0     167 MHz   198 to 225 MHz
+``eth_mac_tx`` (synthesis) 902    105    1125  0
+``eth_mac_rx`` (synthesis) 232    20     266   0
+========================== ====== ====== ===== ===== ========= ================
+
+No multipliers are used. The receive path needed a second attempt: with the byte checks
+decoded in the same cycle as the data compare, ``arp_receiver`` reached only 157 to 173 MHz
+(three seeds missed). Decoding each check one byte ahead and comparing the CRC residue one
+cycle after the frame ends brought it to 211 to 234 MHz. Registering the byte compares as flags
+for the whole-image path from the pins (above) left it at 198 to 225 MHz out of context.
+
+The header is loaded into a 58-byte shift register at the start of each datagram, which costs
+flip-flops but keeps the byte multiplexer out of the critical path. The figures come from
+``make -C tb/dev/linklayer synth pnr``.
+
+Two registers keep the sequencer's decodes short for grade 7.
+
+- ``start_send`` is a flip-flop loaded one cycle ahead from the terms that give PREPARE, no
+  time-out, ``prepare_step`` 5 and ``gap_count`` 0 in the next cycle, and it is cleared by the
+  eth_tx reset. It loads all 464 header bits, so the decode no longer sits in front of that
+  fan-out. The register equals the decode in every cycle, so no cycle of latency is added, and a
+  simulation assertion in ``mac_tx_core`` compares the two in every harness that is built with
+  assertions (``tb/dev/linklayer``).
+- ``drop`` is a flip-flop of the time-out's next value and ``phy_held``, cleared by the eth_tx
+  reset. PREPARE is abandoned when it is set, so the sequencer reads one flip-flop for both. The
+  time-out acts in the same cycle as before, and ``phy_held`` one eth_tx cycle later.
+
+Out of context on grade 7 (``make -C tb/dev/linklayer pnr-mac_tx_core GRADE=7``, target
+6.0 ns):
+
+.. list-table::
    :header-rows: 1
 
    * - Seed
@@ -318,11 +352,11 @@ Resources and timing
      - 4.83 ns
    * - 3
      - 198.0 MHz
-     - ``state`` through ``descriptor_ready`` and ``pop`` back into ``state``
+     - a sequencer state flip-flop through ``descriptor_ready`` and ``pop`` back into the state
      - 5.05 ns
    * - 4
      - 202.3 MHz
-     - ``frame_end`` through the ``last_byte`` compare into ``state``
+     - ``frame_end`` through the ``last_byte`` compare into the state
      - 4.94 ns
 
 Before these registers the core reached 152.81, 155.47, 166.42 and 161.06 MHz, set by the send
