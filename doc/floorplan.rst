@@ -410,9 +410,9 @@ Yosys names some cells after a neighbouring net of another unit. In the
 MAC core this applies to the time-out counter, which is named after
 ``u_sync_phy_held.meta``, to one register of the sequencer and to one of
 the FCS and line registers. A cell that no prefix names is therefore also
-bound when its ``src`` attribute names the region's source file. A LUT carries only the
-techmap file in ``src``, so a LUT named after another unit's net stays
-unbound, and the placer can pull it out of the box. The script stops before
+bound when its ``src`` attribute names the region's source file. A LUT
+carries only the techmap file in ``src``, so a LUT named after another
+unit's net stays unbound, and the placer can pull it out of the box. The script stops before
 placement when a prefix names no cell, when a box lies off the device
 (logic tiles x = 0 to 124, y = 0 to 93) or when a box holds no logic tile.
 A region binds only the cells it names, and the placer can move any other
