@@ -8,6 +8,7 @@ module adc_capture (
 
   input  logic [6:0]        data_delay [4],  // DELAYF steps per data lane
   input  logic [6:0]        frame_delay,     // DELAYF steps of FCO
+  input  logic              clock_settled,   // DCO delay at its setting
 
   output logic              sample_strobe,
   output logic [11:0]       sample_i,
@@ -26,7 +27,8 @@ module adc_capture (
   logic [LANES-1:0] move;
   logic [LANES-1:0] direction;
   logic load_n;
-  logic settled;               // every lane at its setting, alignment may start
+  logic lanes_settled;
+  logic settled;               // every lane and the DCO at their settings, alignment may start
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) target[lane] = data_delay[lane];
@@ -40,8 +42,10 @@ module adc_capture (
     .move,
     .direction,
     .load_n,
-    .settled
+    .settled   (lanes_settled)
   );
+
+  assign settled = lanes_settled && clock_settled;
 
   // INPUT CELLS
   logic [LANES-1:0] pad;
@@ -124,8 +128,11 @@ module adc_capture (
             phase <= 2'd1;
             good_words <= '0;
           end
+        // A delay move starts at least one cycle after settled falls, so leaving LOCKED then keeps every word
+        // sampled during the move out of the holding stage.
         VERIFY:
-          if (phase == 2'd0) begin
+          if (!settled) state <= SEARCH;
+          else if (phase == 2'd0) begin
             if (!frame_seen) state <= SEARCH;
             else if (good_words == 4'(VERIFY_WORDS - 1)) begin
               state <= LOCKED;
@@ -133,7 +140,8 @@ module adc_capture (
             end else good_words <= good_words + 4'd1;
           end
         LOCKED:
-          if (phase == 2'd0) begin
+          if (!settled) state <= SEARCH;
+          else if (phase == 2'd0) begin
             if (frame_seen) missed_words <= '0;
             else if (missed_words == 2'(MISS_LIMIT - 1)) state <= SEARCH;
             else missed_words <= missed_words + 2'd1;

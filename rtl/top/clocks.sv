@@ -15,6 +15,7 @@ module clocks (
   input  logic clock_delay_loaded,     // clock_delay is a reloaded copy
 
   output logic clk_capture,
+  output logic clock_delay_settled,    // DCO delay at its setting, capture domain
   output logic clk_dsp,
   output logic clk_eth_tx,
   output logic clk_eth_tx90,
@@ -47,7 +48,6 @@ module clocks (
   logic dco_move;
   logic dco_direction;
   logic dco_load_n;
-  logic unused_dco_settled;
 
   initial clock_target = '0;
 
@@ -63,7 +63,7 @@ module clocks (
     .move      (dco_move),
     .direction (dco_direction),
     .load_n    (dco_load_n),
-    .settled   (unused_dco_settled)
+    .settled   (clock_delay_settled)
   );
 
   DELAYF #(

@@ -33,6 +33,8 @@ module fusilier_top
   capture_config_t capture_config;
   logic capture_config_loaded;
 
+  logic clock_delay_settled;
+
   clocks u_clocks (
     .adc_dco,
     .clk_osc,
@@ -46,6 +48,7 @@ module fusilier_top
     .clock_delay   (capture_config.deskew_clock),
     .clock_delay_loaded (capture_config_loaded),
     .clk_capture,
+    .clock_delay_settled,
     .clk_dsp,
     .clk_eth_tx,
     .clk_eth_tx90,
@@ -106,6 +109,7 @@ module fusilier_top
     .adc_data,
     .data_delay,
     .frame_delay   (capture_config.deskew_frame),
+    .clock_settled (clock_delay_settled),
     .sample_strobe,
     .sample_i,
     .sample_q,

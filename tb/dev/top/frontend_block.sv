@@ -35,19 +35,21 @@ module frontend_block
   logic [11:0] sample_i, sample_q, fifo_i, fifo_q;
   logic [15:0] sample_index;
 
+  logic clock_delay_settled;
+
   /* verilator lint_off PINCONNECTEMPTY */
   clocks u_clocks (
     .adc_dco, .clk_osc, .rgmii_rxc (1'b0), .reset_n,
     .capture_reset_request, .dsp_reset_request,
     .eth_tx_reset_request (1'b0), .eth_rx_reset_request (1'b0), .pll_adc_reset, .clock_delay, .clock_delay_loaded (1'b1),
-    .clk_capture, .clk_dsp, .clk_eth_tx (), .clk_eth_tx90 (), .clk_eth_rx (), .clk_ctrl (),
+    .clk_capture, .clock_delay_settled, .clk_dsp, .clk_eth_tx (), .clk_eth_tx90 (), .clk_eth_rx (), .clk_ctrl (),
     .rst_capture, .rst_dsp, .rst_eth_tx (), .rst_eth_rx (), .rst_ctrl (),
     .pll_adc_locked, .pll_sys_locked (), .dco_monitor
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   adc_capture u_capture (
-    .clk_capture, .rst_capture, .adc_fco, .adc_data, .data_delay, .frame_delay,
+    .clk_capture, .rst_capture, .adc_fco, .adc_data, .data_delay, .frame_delay, .clock_settled (clock_delay_settled),
     .sample_strobe, .sample_i, .sample_q, .aligned
   );
 
