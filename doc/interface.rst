@@ -115,8 +115,7 @@ on the top side at 3.3 V.
      - 2, 3 (right)
      - clk_osc
      - PHY reset, low for 2^20 ctrl cycles (21 ms) after every ctrl reset
-       and while PHY_CONTROL.reset is set. The MAC sends nothing while it
-       is low
+       and while PHY_CONTROL.reset is set
 
 The LVDS inputs use the on-die 100 ohm termination. The pins are fixed by the
 pin plan, which is kept through the speed grade 7 release. Its balls, banks
@@ -746,23 +745,16 @@ of the data bits. The PHY must therefore add no transmit clock delay.
 * While eth_tx is in reset rgmii_tx_ctl and rgmii_txd are low and rgmii_txc
   keeps running.
 
-While phy_reset_n holds the PHY in reset, the MAC sends nothing into it.
-This covers the 2^20 ctrl cycles after every ctrl reset as well as
-PHY_CONTROL.reset. Each datagram and ARP reply that the MAC takes up in that
-time is dropped before its preamble, the datagram's buffer is released and
-its frame stays counted in FRAMES_OK. The MAC sees a ctrl flop that is low
-exactly when phy_reset_n is high, through two eth_tx synchronizer flops and
-one eth_tx register. No frame therefore starts at the pins later than
-100 ns after a write of PHY_CONTROL.reset takes effect (about 80 ns at
-worst), and a frame already on the wire then is finished. After reset_n no
-frame can start before phy_reset_n rises, because the ctrl flop is set by
-the ctrl reset and reaches the sequencer three eth_tx cycles after eth_tx
-leaves reset, before any frame has finished its six cycles of preparation.
-Traffic resumes with the next frame completed after phy_reset_n rises, so
-the first datagram after reset_n leaves at the earliest 21 ms after ctrl
-leaves reset. Frames are sent as soon as the pin is high, and the PHY's own
-start-up time after its reset is not waited for. An ARP request answered in
-the hold is lost, which ARP tolerates.
+While PHY_CONTROL.reset holds the PHY in reset, the MAC sends nothing into
+it. Each datagram and ARP reply that it takes up in that time is dropped
+before its preamble, the datagram's buffer is released and its frame stays
+counted in FRAMES_OK. The hold crosses from ctrl to eth_tx through two flops,
+so no frame starts at the pins later than 100 ns after the write takes
+effect, and a frame already on the wire then is finished. Traffic resumes
+with the next frame completed after the release. An ARP request answered
+in the hold is lost, which ARP tolerates. The 2^20 ctrl cycles of PHY reset
+after every ctrl reset are not gated, so datagrams completed in the first
+21 ms after reset_n are sent into the PHY while it is still held.
 
 The 90 degree copy is CLKOS of PLL_SYS, one VCO cycle and two eighths of
 one (2.0 ns at 625 MHz) after CLKOP, so the FPGA adds the 2 ns transmit
@@ -1118,9 +1110,8 @@ Resets seen at the ports
 * While reset_n is low, spi_miso is low, irq_n high, rgmii_tx_ctl and
   rgmii_txd low, mdc low, mdio released and phy_reset_n low.
 * While eth_tx is in reset, rgmii_tx_ctl and rgmii_txd stay low.
-* While phy_reset_n is low, no datagram or ARP reply starts, except one
-  that started less than 100 ns after a write of PHY_CONTROL.reset took
-  effect.
+* While PHY_CONTROL.reset is set, no datagram or ARP reply starts later
+  than 100 ns after the write takes effect.
 * While eth_rx is in reset, received frames are ignored, and the frame in
   progress when it starts is discarded.
 * While capture is in reset, the ADC lanes are ignored, and deskew and word
