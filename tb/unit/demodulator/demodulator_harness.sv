@@ -52,7 +52,14 @@ module demodulator_harness
   output logic        meas_locked,
 
   output logic        locked,
-  output logic [15:0] snr
+  output logic [15:0] snr,
+
+  // CHECKS ON THE RTL
+  output logic [31:0] nco_phase_tap,
+  output logic [31:0] hold_checks,
+  output logic [31:0] hold_failures,
+  output logic [31:0] period_checks,
+  output logic [31:0] period_failures
 );
 
   sample_stream_t samples;
@@ -94,5 +101,55 @@ module demodulator_harness
   assign meas_freq = meas.freq;
   assign meas_snr = meas.snr;
   assign meas_locked = meas.locked;
+
+  assign nco_phase_tap = dut.nco_phase;
+
+  // LOOP HOLD ASSERTIONS
+  // After two blocks in a row below the good threshold (768, 3.0 dB) every job of the slot between
+  // their position 0 reads zero errors, so the NCO frequency is unchanged and the phase has advanced
+  // by exactly that frequency per sample. After three such blocks the period has not moved either,
+  // so two instant steps of one slot agree within the 1/256 sample of the record. Any record that
+  // arrives starts the history again, because a re-centre or restart loads the NCO and the instant.
+  logic [2:0]         below;             // latest, previous and third meas record below 3.0 dB
+  logic [15:0]        last_index;
+  logic [23:0]        last_instant, last_step;
+  logic [31:0]        last_phase, last_freq;
+  logic [15:0]        index_step;
+  logic [23:0]        instant_now, instant_step, step_change;
+
+  assign index_step = meas.index - last_index;
+  assign instant_now = {meas.index, meas.frac};
+  assign instant_step = instant_now - last_instant;
+  assign step_change = instant_step - last_step;
+
+  initial begin
+    hold_checks = '0;
+    hold_failures = '0;
+    period_checks = '0;
+    period_failures = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || assist_strobe) begin
+      below <= '0;
+    end else if (meas.strobe) begin
+      if (below[1:0] == 2'b11) begin
+        hold_checks <= hold_checks + 1;
+        assert (meas.freq == last_freq && meas.phase == last_phase + last_freq * 32'($signed(index_step)))
+          else hold_failures <= hold_failures + 1;
+      end
+      if (below == 3'b111) begin
+        period_checks <= period_checks + 1;
+        assert (step_change == 24'd0 || step_change == 24'd1 || step_change == 24'hFFFFFF)
+          else period_failures <= period_failures + 1;
+      end
+      below <= {below[1:0], $signed(meas.snr) < 16'sd768};
+      last_index <= meas.index;
+      last_instant <= instant_now;
+      last_step <= instant_step;
+      last_phase <= meas.phase;
+      last_freq <= meas.freq;
+    end
+  end
 
 endmodule

@@ -5,6 +5,7 @@
 #include <deque>
 #include <map>
 #include <memory>
+#include <random>
 #include <string>
 #include <vector>
 
@@ -98,6 +99,19 @@ bool same(const fsic::SymbolRecord& a, const fsic::SymbolRecord& b) { return tex
 bool same(const fsic::DemodMeas& a, const fsic::DemodMeas& b) { return text(a) == text(b); }
 
 // CASE
+// A record sent at a chosen cycle before the strobe of its own index. The index is the floor of the
+// true instant of the slot's first pilot symbol plus apply_offset.
+struct Delivery {
+  long slot = 0;
+  int apply_offset = -40;
+  int cycles_ahead = 2;         // 2 is the strobe cycle of the sample before, 1 the cycle after it
+  double timing_error = 0.0;    // samples
+  double frequency_error = 0.0; // Hz
+  int tag_offset = 0;           // slots added to the tag, so that this record's track is told apart
+  long acts_after = 0;          // samples from the index to the action, 65536 at the next match, -1 never
+  bool restart = true;          // the action starts a new track
+};
+
 struct Case {
   std::string name;
   fsic::Scenario scenario;
@@ -109,6 +123,25 @@ struct Case {
   int reset_cycles = 30;
   long restart_at_sample = -1;  // restart assist to the running link, no reset
   bool noisy = false;
+  std::vector<Delivery> deliveries;
+  bool steady = true;           // lock after two blocks, decisions, SER and jitter of a steady link apply
+  bool locks = true;
+  long fade_from = -1;          // samples from here to fade_to carry noise alone
+  long fade_to = -1;
+  double fade_sigma = 8000.0;   // per component, sample units
+  bool hold_expected = false;   // the case must exercise the hold assertions
+  long short_runs_expected = 0; // re-centres that must give three jobs six cycles apart
+  long nco_window = 0;          // samples after a start over which the peak NCO error is taken
+  double nco_peak_bound = 0.0;  // degrees
+};
+
+struct Scheduled {
+  Delivery plan;
+  fsic::DemodAssist record;
+  long index_sample = 0;
+  long arrival_sample = 0;
+  int arrival_half = 0;
+  long act_sample = -1;
 };
 
 struct Emitted {
@@ -163,7 +196,50 @@ class Bench {
   std::map<long, long> strobe_cycle_;                      // sample number to its strobe cycle
   fsic::DemodAssist start_{};
   long start_slot_ = 0;
+  long start_sample_ = -1;
   int track_ = 0;
+
+  // scheduled records and what the RTL did with them
+  std::vector<Scheduled> scheduled_;
+  std::vector<MeasEmitted> all_meas_;
+  std::vector<long> all_symbol_cycles_;
+  std::mt19937 fade_random_{97};
+
+  // NCO against the carrier of the channel
+  double nco_peak_ = 0.0;
+  long nco_peak_at_ = -1;
+  double nco_square_ = 0.0;
+  long nco_settled_ = 0;
+
+  fsic::DemodAssist assist_at(long slot, long apply, double timing_error, double frequency_error) const {
+    const int64_t symbol = slot * fsic::kSlotSymbols;
+    const double peak = link_->truth.peak_sample(symbol) + timing_error;
+    const int64_t whole = static_cast<int64_t>(std::floor(peak));
+    int64_t fraction = std::lround((peak - whole) * 256.0);
+    int64_t delay_int = whole;
+    if (fraction == 256) {
+      fraction = 0;
+      ++delay_int;
+    }
+    fsic::DemodAssist assist;
+    assist.strobe = true;
+    assist.acquired = true;
+    assist.index = static_cast<uint16_t>(apply);
+    assist.tag = fsic::make_tag(kSlotBase + slot, 0);
+    assist.frame_slot = static_cast<uint8_t>(slot % slots_);
+    assist.delay_int = static_cast<uint16_t>(delay_int);
+    assist.delay_frac = static_cast<uint8_t>(fraction);
+    const double at = static_cast<double>(apply);
+    const double phase = link_->truth.carrier_phase(at);
+    assist.phase = static_cast<uint32_t>(static_cast<int64_t>(std::llround(phase / (2.0 * M_PI) * kTurn)));
+    assist.freq =
+        static_cast<int32_t>(std::llround((link_->truth.doppler(at) + frequency_error) / fsic::kSampleRate * kTurn));
+    return assist;
+  }
+
+  void schedule();
+  void check_schedule();
+  void watch_nco(long sample_number);
 
   fsic::DemodAssist assist_for(long slot, double timing_error, double frequency_error, double phase_error) const {
     const int64_t symbol = slot * fsic::kSlotSymbols;
@@ -205,6 +281,7 @@ class Bench {
 
   void collect(long sample_number, bool in_reset);
   void compare_records(bool final_pass);
+  void check_hold_assertions();
   void check_track();
   void new_track(const fsic::DemodAssist& assist, long slot);
 };
@@ -220,7 +297,143 @@ void Bench::new_track(const fsic::DemodAssist& assist, long slot) {
   model_port_changes_.clear();
   start_ = assist;
   start_slot_ = slot;
+  start_sample_ = -1;
+  nco_peak_ = 0.0;
+  nco_peak_at_ = -1;
+  nco_square_ = 0.0;
+  nco_settled_ = 0;
   ++track_;
+}
+
+// The record for each delivery is built when the run starts, and its arrival is counted in half
+// samples back from the strobe of its index.
+void Bench::schedule() {
+  for (const Delivery& plan : test_.deliveries) {
+    Scheduled entry;
+    entry.plan = plan;
+    const long peak = static_cast<long>(std::floor(link_->truth.peak_sample(plan.slot * fsic::kSlotSymbols)));
+    entry.index_sample = peak + plan.apply_offset;
+    const long act = plan.acts_after < 0 ? -1 : entry.index_sample + plan.acts_after;
+    entry.record = assist_at(plan.slot, act < 0 ? entry.index_sample : act, plan.timing_error, plan.frequency_error);
+    entry.record.index = static_cast<uint16_t>(entry.index_sample);
+    entry.record.tag = fsic::make_tag(kSlotBase + plan.slot + plan.tag_offset, 0);
+    const long half = 2 * entry.index_sample - plan.cycles_ahead;
+    entry.arrival_sample = half / 2;
+    entry.arrival_half = static_cast<int>(half % 2);
+    entry.act_sample = act;
+    scheduled_.push_back(entry);
+  }
+}
+
+// A record acts at a sample when the first meas record with its tag carries the start phase advanced
+// by the start frequency over the samples from that one, as the carrier loop is idle up to then.
+void Bench::check_schedule() {
+  const std::string where = " [" + test_.name + "]";
+  for (const Scheduled& entry : scheduled_) {
+    const fsic::DemodAssist& record = entry.record;
+    char label[120];
+    std::snprintf(label, sizeof label, "record for slot %ld, index %ld, %d cycles ahead", entry.plan.slot,
+                  entry.index_sample, entry.plan.cycles_ahead);
+    const MeasEmitted* first = nullptr;
+    for (const auto& seen : all_meas_)
+      if (seen.record.tag == record.tag) {
+        first = &seen;
+        break;
+      }
+    if (!entry.plan.restart) continue;
+    if (entry.act_sample < 0) {
+      tally.expect("replaced or late record does not act", first == nullptr, first ? first->cycle : cycle_,
+                   std::string(label) + " acted" + where);
+      continue;
+    }
+    bool ok = first != nullptr;
+    std::string detail = std::string(label) + ": no meas record of its track";
+    if (first) {
+      const int16_t samples = static_cast<int16_t>(static_cast<uint16_t>(first->record.index - record.index));
+      const uint32_t phase = record.phase + static_cast<uint32_t>(record.freq) * static_cast<uint32_t>(samples);
+      const auto strobe = strobe_cycle_.find(entry.act_sample);
+      const bool after = strobe != strobe_cycle_.end() && first->cycle > strobe->second;
+      ok = first->record.freq == record.freq && first->record.phase == phase && after;
+      char line[200];
+      std::snprintf(line, sizeof line, ": first meas %s, expected phase %08x for an action at sample %ld", 
+                    text(first->record).c_str(), phase, entry.act_sample);
+      detail = label + std::string(line);
+    }
+    const char* name = entry.plan.acts_after > 0      ? "late record acts at the next match of its index"
+                       : entry.plan.cycles_ahead == 2 ? "record two cycles ahead acts at its sample"
+                                                      : "replacing record acts at its sample";
+    tally.expect(name, ok, first ? first->cycle : cycle_, detail + where);
+    if (entry.plan.acts_after > 0) {
+      // nothing of its track may appear before the sample at which it acts
+      bool early = false;
+      const auto strobe = strobe_cycle_.find(entry.act_sample);
+      for (const auto& seen : all_meas_)
+        if (seen.record.tag == record.tag && strobe != strobe_cycle_.end() && seen.cycle < strobe->second) early = true;
+      tally.expect("record one cycle ahead does not act at its sample", !early && strobe != strobe_cycle_.end(), cycle_,
+                   std::string(label) + where);
+    }
+  }
+
+  // three jobs six cycles apart after each re-centre that moves the instant back by eight samples
+  if (test_.short_runs_expected > 0) {
+    long runs = 0;
+    for (const Scheduled& entry : scheduled_) {
+      if (entry.plan.restart || entry.plan.timing_error != 0.0) continue;
+      const auto strobe = strobe_cycle_.find(entry.index_sample);
+      if (strobe == strobe_cycle_.end()) continue;
+      long longest = 0, current = 0, previous = -1000;
+      for (long at : all_symbol_cycles_) {
+        if (at < strobe->second || at > strobe->second + 120) continue;
+        current = at - previous == 6 ? current + 1 : 0;
+        longest = std::max(longest, current);
+        previous = at;
+      }
+      // the latest block ahead of the run must keep the loops running
+      const MeasEmitted* latest = nullptr;
+      for (const auto& seen : all_meas_)
+        if (seen.cycle < strobe->second) latest = &seen;
+      const bool running = latest && latest->record.locked && static_cast<int16_t>(latest->record.snr) >= 768;
+      char line[160];
+      std::snprintf(line, sizeof line, "re-centre at sample %ld: %ld records six cycles apart in a row, latest block %s",
+                    entry.index_sample, longest, latest ? text(latest->record).c_str() : "none");
+      tally.expect("loops running at the re-centre", running, strobe->second, line + where);
+      if (longest >= 3) ++runs;
+      else tally.expect("three jobs six cycles apart", false, strobe->second, line + where);
+    }
+    tally.note(test_.name + ": " + std::to_string(runs) + " runs of three or more jobs six cycles apart");
+    tally.expect("three jobs six cycles apart", runs >= test_.short_runs_expected, cycle_,
+                 std::to_string(runs) + " runs" + where);
+  }
+}
+
+// The NCO register holds the carrier phase of the sample nine before the next strobe.
+void Bench::watch_nco(long sample_number) {
+  if (test_.nco_window <= 0 || start_sample_ < 0 || sample_number <= start_sample_) return;
+  const double nco = 2.0 * M_PI * top_->nco_phase_tap / kTurn;
+  const double error = std::fabs(degrees(wrap_turn(nco - link_->truth.carrier_phase(sample_number - 9.0))));
+  if (sample_number - start_sample_ < test_.nco_window) {
+    if (error > nco_peak_) {
+      nco_peak_ = error;
+      nco_peak_at_ = sample_number - start_sample_;
+    }
+  } else {
+    nco_square_ += error * error;
+    ++nco_settled_;
+  }
+}
+
+void Bench::check_hold_assertions() {
+  const std::string where = " [" + test_.name + "]";
+  const long checks = top_->hold_checks, failures = top_->hold_failures;
+  const long period_checks = top_->period_checks, period_failures = top_->period_failures;
+  if (checks > 0 || test_.hold_expected) {
+    char line[160];
+    std::snprintf(line, sizeof line, "%s: hold assertions %ld of %ld failed, period %ld of %ld failed",
+                  test_.name.c_str(), failures, checks, period_failures, period_checks);
+    tally.note(line);
+    tally.expect("hold assertion on the RTL, frequency and phase", checks > 0 && failures == 0, cycle_, line + where);
+    tally.expect("hold assertion on the RTL, period", period_checks > 0 && period_failures == 0, cycle_, line + where);
+  }
 }
 
 void Bench::run() {
@@ -246,11 +459,27 @@ void Bench::run() {
   bool assist_due = true;
   fsic::DemodAssist pending = first;
 
+  schedule();
   const long samples = static_cast<long>(channel_.adc.size());
   long reset_left = 0;
   bool restart_due = false;
   for (long n = 0; n < samples; ++n) {
-    const fsic::SampleRecord sample = fsic::to_sample_record(channel_.adc[n], static_cast<uint16_t>(n));
+    fsic::SampleRecord sample = fsic::to_sample_record(channel_.adc[n], static_cast<uint16_t>(n));
+
+    // fade, noise alone
+    if (n >= test_.fade_from && n < test_.fade_to) {
+      std::normal_distribution<double> noise(0.0, test_.fade_sigma);
+      sample.i = static_cast<int32_t>(std::lround(noise(fade_random_)));
+      sample.q = static_cast<int32_t>(std::lround(noise(fade_random_)));
+    }
+
+    // A scheduled record starts a track one sample ahead of its action, so that the port history of
+    // both sides begins with the old state.
+    for (const Scheduled& entry : scheduled_)
+      if (entry.plan.restart && entry.act_sample == n + 1)
+        new_track(entry.record, entry.plan.slot + entry.plan.acts_after / 2048);
+    if (start_sample_ < 0 && static_cast<uint16_t>(n) == start_.index) start_sample_ = n;
+    watch_nco(n);
 
     // reset of the unit alone, samples keep coming
     if (n == test_.reset_at_sample) reset_left = test_.reset_cycles;
@@ -289,9 +518,19 @@ void Bench::run() {
         model_.assist(pending);
         assist_due = false;
       }
+      // The model takes a record of the strobe cycle after that sample, and one of the cycle after
+      // the strobe as arriving just before the next strobe.
+      const Scheduled* arriving = nullptr;
+      for (const Scheduled& entry : scheduled_)
+        if (entry.arrival_sample == n && entry.arrival_half == half) arriving = &entry;
+      if (arriving && !in_reset) {
+        drive_assist(arriving->record);
+        if (half == 1) model_.assist(arriving->record, true);
+      }
       if (strobe && !in_reset) {
         strobe_cycle_[n] = cycle_;
         model_.step(sample);
+        if (arriving) model_.assist(arriving->record, false);
         while (!model_.symbols.empty()) {
           model_symbols_.push_back(model_.symbols.front());
           model_.symbols.pop_front();
@@ -320,6 +559,8 @@ void Bench::run() {
   }
   compare_records(true);
   check_track();
+  check_schedule();
+  check_hold_assertions();
 }
 
 void Bench::collect(long sample_number, bool in_reset) {
@@ -339,6 +580,7 @@ void Bench::collect(long sample_number, bool in_reset) {
     r.hard_q = top_->symbol_hard_q;
     r.locked = top_->symbol_locked;
     rtl_symbols_.push_back({cycle_, r});
+    all_symbol_cycles_.push_back(cycle_);
   }
   if (top_->meas_strobe) {
     fsic::DemodMeas r;
@@ -353,6 +595,7 @@ void Bench::collect(long sample_number, bool in_reset) {
     r.snr = top_->meas_snr;
     r.locked = top_->meas_locked;
     rtl_meas_.push_back({cycle_, r});
+    all_meas_.push_back({cycle_, r});
   }
   const int ports = (top_->locked << 16) | top_->snr;
   if (rtl_port_changes_.empty() || rtl_port_changes_.back().second != ports)
@@ -461,8 +704,24 @@ void Bench::check_track() {
     tally.expect("decision latency 4649 cycles", worst_latency <= 16, cycle_,
                  "worst deviation " + std::to_string(worst_latency) + " cycles" + where);
   }
-  tally.expect("link locks", locked_seen, cycle_, "no locked symbol record" + where);
-  if (test_.noisy && data_symbols > 0) {
+  if (test_.locks) {
+    tally.expect("link locks", locked_seen, cycle_, "no locked symbol record" + where);
+  } else {
+    bool meas_locked = false;
+    for (const auto& entry : rtl_meas_) meas_locked = meas_locked || entry.record.locked;
+    tally.expect("link below lock never locks", !locked_seen && !meas_locked, cycle_, "locked record" + where);
+  }
+  if (test_.nco_window > 0 && start_sample_ >= 0) {
+    char line[200];
+    std::snprintf(line, sizeof line,
+                  "%s track %d: peak NCO error %.2f deg at %ld samples after the start, %.2f deg rms after %ld samples",
+                  test_.name.c_str(), track_, nco_peak_, nco_peak_at_, nco_settled_ ? std::sqrt(nco_square_ / nco_settled_) : 0.0,
+                  test_.nco_window);
+    tally.note(line);
+    tally.expect("frequency step pulled in, peak NCO error", nco_peak_at_ > 0 && nco_peak_ < test_.nco_peak_bound, cycle_,
+                 line + where);
+  }
+  if (test_.noisy && test_.steady && data_symbols > 0) {
     const double ser = static_cast<double>(errors) / data_symbols;
     char line[160];
     std::snprintf(line, sizeof line, "%s: SER %.2e over %ld locked symbols at Es/N0 %.1f dB", test_.name.c_str(), ser,
@@ -491,7 +750,7 @@ void Bench::check_track() {
     const uint16_t block = static_cast<uint16_t>(m.tag - start_.tag);
     tally.expect("one meas per pilot block", block == (k << 9), rtl_meas_[k].cycle, text(m) + where);
     const int64_t symbol = first_symbol + static_cast<int64_t>(k) * fsic::kSlotSymbols;
-    if (!test_.noisy) {
+    if (!test_.noisy && test_.steady) {
       if (k == 0) tally.expect("lock after the second good block", !m.locked, rtl_meas_[k].cycle, text(m) + where);
       if (k >= 1) tally.expect("lock after the second good block", m.locked, rtl_meas_[k].cycle, text(m) + where);
     }
@@ -507,7 +766,7 @@ void Bench::check_track() {
       phase_errors.push_back(wrap_turn(nco - carrier));
       timing_errors.push_back(instant - peak);
     }
-    if (k < 4 || test_.noisy) continue;
+    if (k < 4 || test_.noisy || !test_.steady) continue;
     char line[200];
     std::snprintf(line, sizeof line, "timing %+.3f samples, frequency %+.0f Hz, carrier phase %+.2f deg", instant - peak,
                   frequency - doppler, degrees(wrap_turn(measured - carrier)));
@@ -516,11 +775,36 @@ void Bench::check_track() {
     tally.expect("meas carrier phase", std::fabs(degrees(wrap_turn(measured - carrier))) < 3.0, rtl_meas_[k].cycle,
                  line + where);
   }
+  // After the fade the first good block lets the loops run again, and two good blocks lock the link.
+  if (test_.fade_from >= 0) {
+    bool resumed = false, relocked = false, held = false;
+    for (size_t k = 2; k < rtl_meas_.size(); ++k) {
+      const auto& before = rtl_meas_[k - 2].record;
+      const auto& good = rtl_meas_[k - 1].record;
+      const auto& next = rtl_meas_[k].record;
+      if (static_cast<int16_t>(before.snr) < 768) held = true;
+      if (held && static_cast<int16_t>(before.snr) < 768 && static_cast<int16_t>(good.snr) >= 768)
+        resumed = resumed || next.freq != good.freq;
+      if (held && next.locked) relocked = true;
+    }
+    tally.expect("loops run again after a good block", held && resumed, cycle_, "no frequency change" + where);
+    tally.expect("link locks again after the fade", relocked, cycle_, "still unlocked" + where);
+  }
+  if (!test_.locks && rtl_meas_.size() > 2) {
+    bool constant = true;
+    for (size_t k = 2; k < rtl_meas_.size(); ++k) constant = constant && rtl_meas_[k].record.freq == rtl_meas_[1].record.freq;
+    char line[160];
+    std::snprintf(line, sizeof line, "%s: frequency %d at the first block, %d from the second block on%s",
+                  test_.name.c_str(), rtl_meas_[0].record.freq, rtl_meas_[1].record.freq, constant ? "" : " and moving");
+    tally.note(line);
+    tally.expect("loops held below lock", constant, cycle_, line + where);
+  }
+
   tally.expect("meas records seen", rtl_meas_.size() >= 6, cycle_,
                std::to_string(rtl_meas_.size()) + " meas records" + where);
 
   // steady-state jitter of the carrier and timing loops at the pilot instants
-  if (test_.noisy && phase_errors.size() >= 8) {
+  if (test_.noisy && test_.steady && phase_errors.size() >= 8) {
     auto spread = [](const std::vector<double>& values) {
       double mean = 0.0, square = 0.0;
       for (double v : values) mean += v;
@@ -589,6 +873,143 @@ std::vector<Case> cases() {
   noisy.scenario.links[kLink] = {true, 0.0, 3.1, 0.0, 5000.0, 0.0, 75.0};
   noisy.restart_at_sample = 14 * 2048 + 1000;
   list.push_back(noisy);
+
+  // ASSIST ARRIVAL
+  // A restart two cycles ahead of its index acts there. A pending restart is replaced by a later
+  // record. A restart in the cycle just before its strobe does not act, stays pending and acts when
+  // the index comes round again 65,536 samples later, 32 slots on, where the link without delay drift
+  // has the same instant.
+  Case arrival;
+  arrival.name = "assist arrival";
+  arrival.scenario.seed = 14;
+  arrival.scenario.slots = 4;
+  arrival.scenario.frames = 15;
+  arrival.scenario.noise = false;
+  arrival.scenario.links[kLink] = {true, 0.0, 20.1, 0.0, -9000.0, 0.0, 15.0};
+  arrival.timing_error = 0.2;
+  arrival.frequency_error = 800.0;
+  arrival.phase_error_deg = 10.0;
+  {
+    Delivery two_ahead;
+    two_ahead.slot = 8;
+    two_ahead.timing_error = 0.1;
+    two_ahead.frequency_error = 200.0;
+    arrival.deliveries.push_back(two_ahead);
+
+    Delivery replaced;
+    replaced.slot = 15;
+    replaced.cycles_ahead = 600;
+    replaced.tag_offset = 100;
+    replaced.acts_after = -1;
+    arrival.deliveries.push_back(replaced);
+
+    Delivery replacing;
+    replacing.slot = 16;
+    replacing.cycles_ahead = 2 * (2048 + 100);
+    replacing.frequency_error = -300.0;
+    arrival.deliveries.push_back(replacing);
+
+    Delivery one_ahead;
+    one_ahead.slot = 19;
+    one_ahead.cycles_ahead = 1;
+    one_ahead.tag_offset = 64;
+    one_ahead.acts_after = 65536;
+    arrival.deliveries.push_back(one_ahead);
+  }
+  list.push_back(arrival);
+
+  // JOBS SIX CYCLES APART
+  // A re-centre moves the instant eight samples later before the job of position 0 starts, and a
+  // second one moves it back, so that eight jobs start three samples apart with the loops running.
+  Case close;
+  close.name = "jobs six cycles apart, 12 dB";
+  close.noisy = true;
+  close.steady = false;
+  close.scenario.seed = 15;
+  close.scenario.slots = 4;
+  close.scenario.frames = 4;
+  close.scenario.esn0_db = 12.0;
+  close.scenario.links[kLink] = {true, 0.0, 9.9, 0.0, 7000.0, 0.0, 120.0};
+  for (long slot : {5, 7, 9, 11, 13}) {
+    Delivery later;
+    later.slot = slot;
+    later.apply_offset = 7;
+    later.timing_error = 8.0;
+    later.restart = false;
+    close.deliveries.push_back(later);
+    Delivery back;
+    back.slot = slot;
+    back.apply_offset = 15;
+    back.restart = false;
+    close.deliveries.push_back(back);
+  }
+  close.short_runs_expected = 5;
+  list.push_back(close);
+
+  // LOOP HOLD
+  // Five slots of noise alone put five blocks below the good threshold.
+  Case fade;
+  fade.name = "loop hold in a fade, 14 dB";
+  fade.noisy = true;
+  fade.steady = false;
+  fade.scenario.seed = 16;
+  fade.scenario.slots = 4;
+  fade.scenario.frames = 5;
+  fade.scenario.esn0_db = 14.0;
+  fade.scenario.links[kLink] = {true, 0.0, 5.5, 0.0, -12000.0, 2000.0, 200.0};
+  fade.fade_from = 7 * 2048;
+  fade.fade_to = 12 * 2048;
+  fade.hold_expected = true;
+  list.push_back(fade);
+
+  // FREQUENCY STEP
+  // The only step a loop meets is the error of the start assist, at most 500 Hz by the estimator's
+  // bound. At g = 0.21 the loop design gives a peak of 3.5 degrees for it, and the NCO also runs
+  // open over the first pilot block (0.6 degrees at 500 Hz). With noise the bound is the 45 degrees
+  // at which the decision-directed detector slips.
+  Case step;
+  step.name = "assist 500 Hz off, clean";
+  step.scenario.seed = 17;
+  step.scenario.slots = 4;
+  step.scenario.frames = 2;
+  step.scenario.noise = false;
+  step.scenario.links[kLink] = {true, 0.0, 14.7, 0.0, 9760.0, 2000.0, 300.0};
+  step.frequency_error = 500.0;
+  step.nco_window = 2048;
+  step.nco_peak_bound = 3.5 + 0.6;
+  list.push_back(step);
+
+  Case weak = step;
+  weak.name = "assist 500 Hz off, 4.8 dB";
+  weak.noisy = true;
+  weak.steady = false;
+  weak.scenario.seed = 18;
+  weak.scenario.noise = true;
+  weak.scenario.esn0_db = 4.8;
+  weak.scenario.frames = 3;
+  weak.frequency_error = -500.0;
+  weak.nco_peak_bound = 45.0;
+  list.push_back(weak);
+
+  // PASS 1 BELOW LOCK
+  // The link 20 dB below another and beside two more at its own level never locks, and its loops
+  // hold from the first block result on.
+  Case below;
+  below.name = "pass 1 at -20 dB";
+  below.noisy = true;
+  below.steady = false;
+  below.locks = false;
+  below.hold_expected = true;
+  below.scenario.seed = 19;
+  below.scenario.slots = 4;
+  below.scenario.frames = 4;
+  below.scenario.esn0_db = 16.0;
+  const std::array<fsic::LinkScenario, 3> others = {{{true, 0.0, 3.0, 0.0, 11300.0, 2000.0, 10.0},
+                                                     {true, -20.0, 71.23, 0.0, 4300.0, 800.0, 200.0},
+                                                     {true, -20.0, 101.0, 0.0, -9760.0, 1200.0, 300.0}}};
+  for (int k = 1; k < fsic::kLinks; ++k) below.scenario.links[(kLink + k) % fsic::kLinks] = others[k - 1];
+  below.scenario.links[kLink] = {true, -20.0, 37.55, 0.0, -17800.0, -1500.0, 95.0};
+  list.push_back(below);
   return list;
 }
 
