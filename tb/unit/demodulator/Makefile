@@ -12,7 +12,7 @@ TESTBENCH := demodulator_harness.sv demodulator_tb.cpp
 VERILATOR_FLAGS = --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
   --top-module demodulator_harness -GLINK=$(TB_LINK) -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DTB_LINK=$(TB_LINK)"
 
-.PHONY: all test selfcheck restart-fault coverage clean
+.PHONY: all test selfcheck restart-fault rule-faults coverage clean
 
 all: $(BUILD)/Vdemodulator_harness
 
@@ -58,6 +58,44 @@ restart-fault: $(RESTART_BUILD)/Vdemodulator_harness
 	  echo "FAIL restart fault not detected"; exit 1; fi; grep "^FAIL" run.log; \
 	  grep -q "^FAIL bitexact" run.log || { echo "FAIL restart fault missed by the model comparison"; exit 1; }; \
 	  echo "PASS restart fault detected"
+
+# RULE FAULTS
+# Each copy of the RTL breaks one rule of the grade 7 changes and must fail the testbench: the assist
+# compare made at the strobe itself, so that a record one cycle ahead acts, the carrier or the timing
+# error stored one cycle late, which only the jobs six cycles apart read too early, and no loop hold.
+RULE_FAULTS := arrival carrier timing hold
+fault_edit_arrival := s/assist_pending \&\& assist_due;/assist_pending \&\& assist_held.index == samples.index;/
+fault_edit_carrier := s/if (at\[19\]) phase_/if (at[20]) phase_/
+fault_edit_timing := s/if (at\[20\]) timing_/if (at[21]) timing_/
+fault_edit_hold := s/<= loop_active \&\& !context3.hold;/<= loop_active;/
+fault_lines_arrival := 1
+fault_lines_carrier := 2
+fault_lines_timing := 2
+fault_lines_hold := 2
+fault_caught_arrival := FAIL record one cycle ahead does not act
+fault_caught_carrier := FAIL bitexact
+fault_caught_timing := FAIL bitexact
+fault_caught_hold := FAIL hold assertion on the RTL
+
+RULE_BUILD := $(ROOT)/build/unit/demodulator/rule_fault
+
+$(RULE_BUILD)/%/link_demodulator.sv: $(ROOT)/rtl/demod/link_demodulator.sv Makefile
+	@mkdir -p $(@D)
+	sed -e '$(fault_edit_$*)' $< > $@
+	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = "$(fault_lines_$*)" || \
+	  { echo "FAIL fault $* changed $$changed lines, not $(fault_lines_$*)"; rm -f $@; exit 1; }
+
+$(RULE_BUILD)/%/Vdemodulator_harness: $(RULE_BUILD)/%/link_demodulator.sv $(RTL) $(MODEL) $(TESTBENCH)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D)/obj -o $@ $(filter-out %link_demodulator.sv,$(RTL)) $< $(TESTBENCH) $(MODEL) \
+	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+rule-fault-%: $(RULE_BUILD)/%/Vdemodulator_harness
+	cd $(RULE_BUILD)/$* && if ./Vdemodulator_harness full > run.log 2>&1; then \
+	  echo "FAIL rule fault $* not detected"; exit 1; fi; grep "^FAIL" run.log; \
+	  grep -q "^$(fault_caught_$*)" run.log || { echo "FAIL rule fault $* missed by '$(fault_caught_$*)'"; exit 1; }; \
+	  echo "PASS rule fault $* detected"
+
+rule-faults: $(addprefix rule-fault-,$(RULE_FAULTS))
 
 # LINE COVERAGE
 $(COVERAGE_BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH)
