@@ -15,7 +15,7 @@ VERILATOR_FLAGS = --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL 
   --top-module estimator_harness -GLINK=$(TB_LINK) \
   -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DTB_LINK=$(TB_LINK) -DTB_CASES=\\\"$(ROOT)/tests/cases\\\""
 
-.PHONY: all test selfcheck coverage clean
+.PHONY: all test selfcheck event-fault coverage clean
 
 all: $(BUILD)/Vestimator_harness
 
@@ -40,6 +40,29 @@ selfcheck: $(FAULT_BUILD)/Vestimator_harness
 	  echo "FAIL planted fault not detected"; exit 1; fi; grep "^FAIL" run.log; \
 	  grep -q "^FAIL bitexact" run.log || { echo "FAIL planted fault missed by the model comparison"; exit 1; }; \
 	  echo "PASS planted fault detected"
+
+# EVENT FAULT
+# A copy of the RTL whose track event also waits out the two cycles after a halt must fail the check
+# that a due step is taken at the first pass 2 strobe after the halt.
+EVENT_BUILD := $(ROOT)/build/unit/estimator/event_fault
+EVENT_RTL := $(filter-out %/estimator.sv,$(RTL)) $(EVENT_BUILD)/estimator.sv
+
+$(EVENT_BUILD)/estimator.sv: $(ROOT)/rtl/estimator/estimator.sv Makefile
+	@mkdir -p $(@D)
+	sed -e 's/mode >= WAIT \&\& !busy;/mode >= WAIT \&\& !busy \&\& !(|halted);/' $< > $@
+	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = 1 || \
+	  { echo "FAIL event fault changed $$changed lines, not 1"; rm -f $@; exit 1; }
+
+$(EVENT_BUILD)/Vestimator_harness: $(EVENT_RTL) $(MODEL) $(TESTBENCH)
+	verilator $(VERILATOR_FLAGS) --Mdir $(EVENT_BUILD)/obj -o $@ $(EVENT_RTL) $(TESTBENCH) $(MODEL) \
+	  > $(EVENT_BUILD)/build.log 2>&1 || { tail -30 $(EVENT_BUILD)/build.log; exit 1; }
+
+event-fault: $(EVENT_BUILD)/Vestimator_harness
+	cd $(EVENT_BUILD) && if ./Vestimator_harness > run.log 2>&1; then \
+	  echo "FAIL event fault not detected"; exit 1; fi; grep "^FAIL" run.log; \
+	  grep -q "^FAIL track event at the first strobe after a halt" run.log || \
+	  { echo "FAIL event fault missed by the halt check"; exit 1; }; \
+	  echo "PASS event fault detected"
 
 # LINE COVERAGE
 $(COVERAGE_BUILD)/Vestimator_harness: $(RTL) $(MODEL) $(TESTBENCH)

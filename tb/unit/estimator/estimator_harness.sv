@@ -54,7 +54,9 @@ module estimator_harness
   output logic [17:0] param_gain_q [STAGES],
 
   output logic        acquired,
-  output logic [2:0]  state
+  output logic [2:0]  state,
+  output logic        program_busy,
+  output logic        event_strobe
 );
 
   sample_stream_t pass_input [PASSES];
@@ -96,6 +98,9 @@ module estimator_harness
     assign param_gain_i[s] = param[s].gain_i;
     assign param_gain_q[s] = param[s].gain_q;
   end
+
+  assign program_busy = dut.busy;
+  assign event_strobe = dut.pass2e_strobe;
 
   estimator #(.LINK(LINK)) dut (
     .clk, .rst, .pass_input, .meas, .enable, .slots_per_frame, .assist, .param, .acquired, .state

@@ -118,6 +118,8 @@ struct Case {
   double step_samples = 0.0;   // timing step of the measurements, negative is earlier
   double step_phase_deg = 0.0; // carrier phase step that comes with it
   int unlocked_slots = 0;      // slots before the step whose measurements are unlocked
+  long halt_events = 0;        // track events that must be taken at the first pass 2 strobe after a halt
+  long late_records = 0;       // records per stage that may leave late, their index passed before their step
 };
 
 template <typename Record>
@@ -175,6 +177,14 @@ class Bench {
   std::vector<std::pair<long, int>> rtl_state_, model_state_;
   long acquired_at_ = -1;  // pass 3 samples from its first one to acquisition
   long pass3_start_ = 0;
+
+  // program runs, seen through the sequencer's busy flag
+  bool busy_ = false;
+  long halted_at_ = -1;
+  long halt_events_ = 0;
+  long first_cycle_events_ = 0;
+  long first_strobe_ = -1;
+  long shortest_gap_ = 1 << 30;
 
   long absolute(long near, uint16_t index) const { return near + signed16(index - static_cast<uint16_t>(near)); }
 
@@ -361,6 +371,24 @@ void Bench::collect(long k, bool in_reset) {
     tally.expect("no transfer in reset", !any, cycle_, "record during reset [" + test_.name + "]");
     return;
   }
+  // A step launched within two cycles of the first pass 2 strobe after a halt had its event taken at
+  // that strobe, while the event logic saw the program's last writes. A later strobe would launch it
+  // four cycles or more after the first one.
+  if (busy_ && !top_->program_busy) {
+    halted_at_ = cycle_;
+    first_strobe_ = -1;
+  }
+  if (!top_->program_busy && halted_at_ >= 0 && first_strobe_ < 0 && top_->event_strobe) first_strobe_ = cycle_;
+  if (!busy_ && top_->program_busy && halted_at_ >= 0 && first_strobe_ >= 0 && top_->state >= 5) {
+    const long gap = cycle_ - halted_at_;
+    shortest_gap_ = std::min(shortest_gap_, gap);
+    if (cycle_ - first_strobe_ <= 2) {
+      ++halt_events_;
+      if (first_strobe_ == halted_at_) ++first_cycle_events_;
+    }
+  }
+  busy_ = top_->program_busy;
+
   const int state = (top_->acquired << 4) | top_->state;
   if (rtl_state_.empty() || rtl_state_.back().second != state) {
     rtl_state_.emplace_back(k, state);
@@ -407,8 +435,24 @@ void Bench::check() {
   }
   tally.note(epoch_tag_line(epoch_tag) + "stage 2 param " + std::to_string(worst_stage2) +
              " cycles apart from the model, stage 1 " + std::to_string(worst_stage1));
-  tally.expect("stage 1 param within 60 cycles of the model", worst_stage1 <= 60, cycle_,
-               "lag " + std::to_string(worst_stage1) + " cycles" + where);
+  long late = 0;
+  for (size_t n = 0; n < std::min(rtl_param_[0].size(), model_param_[0].size()); ++n)
+    if (std::labs(rtl_param_[0][n].cycle - model_param_[0][n].cycle) > 60) ++late;
+  if (test_.late_records > 0) {
+    tally.note(epoch_tag_line(epoch_tag) + std::to_string(late) + " stage 1 records more than 60 cycles after the model");
+    tally.expect("stage 1 param within 60 cycles of the model", late <= test_.late_records, cycle_,
+                 std::to_string(late) + " late, lag " + std::to_string(worst_stage1) + " cycles" + where);
+  } else {
+    tally.expect("stage 1 param within 60 cycles of the model", worst_stage1 <= 60, cycle_,
+                 "lag " + std::to_string(worst_stage1) + " cycles" + where);
+  }
+  if (test_.halt_events > 0) {
+    tally.note(epoch_tag_line(epoch_tag) + std::to_string(halt_events_) + " track events at the first pass 2 strobe after a halt, " +
+               std::to_string(first_cycle_events_) + " of them in the first cycle after it, shortest gap " +
+               std::to_string(shortest_gap_) + " cycles");
+    tally.expect("track event at the first strobe after a halt", halt_events_ >= test_.halt_events, cycle_,
+                 std::to_string(halt_events_) + " steps" + where);
+  }
   {
     bool ok = rtl_state_.size() == model_state_.size();
     long lag = 0;
@@ -459,6 +503,12 @@ void Bench::check() {
       const long ahead = signed16(seen.record.index - static_cast<uint16_t>(own));
       tally.expect("assist ahead of its index", ahead >= 1, seen.cycle,
                    "pass " + std::to_string(p + 1) + " index " + std::to_string(ahead) + " samples ahead" + where);
+      // A demodulator needs the record two cycles before the strobe of its index, and the strobe of
+      // sample k falls in cycle 4 + 2 k after the power-up reset.
+      const long strobe = 4 + 2 * (seen.sample + ahead);
+      tally.expect("assist two cycles before the strobe of its index", strobe - seen.cycle >= 2, seen.cycle,
+                   "pass " + std::to_string(p + 1) + " record " + std::to_string(strobe - seen.cycle) +
+                       " cycles ahead" + where);
       tally.expect("assist 1,024 before delay_int",
                    signed16(seen.record.delay_int - seen.record.index) >= 1024, seen.cycle,
                    text(seen.record) + where);
@@ -472,16 +522,20 @@ void Bench::check() {
     for (int s = 0; s < kStages; ++s) {
       const auto& rtl = rtl_param_[s];
       const auto& model = model_param_[s];
-      long worst = 0, largest_move = 0;
+      long worst = 0, largest_move = 0, late = 0;
       for (size_t n = 0; n < std::min(rtl.size(), model.size()); ++n) {
-        worst = std::max(worst, rtl[n].cycle - model[n].cycle);
+        const long lag = rtl[n].cycle - model[n].cycle;
+        // a record already due when its step ran leaves when the program writes it
+        const bool due = lag > 2 && lag <= 512 && ++late <= test_.late_records;
+        if (!due) worst = std::max(worst, lag);
         if (n > 0) {
           const long move = signed16(rtl[n].record.index - rtl[n - 1].record.index - 4 * fsic::kSlotSymbols);
           if (std::labs(move) > std::labs(largest_move)) largest_move = move;
         }
       }
-      std::snprintf(line, sizeof line, "stage %d: largest index step %+ld samples, records up to %ld cycles after the model",
-                    s + 1, largest_move, worst);
+      std::snprintf(line, sizeof line,
+                    "stage %d: largest index step %+ld samples, records up to %ld cycles after the model, %ld already due",
+                    s + 1, largest_move, worst, late);
       tally.note(epoch_tag_line(epoch_tag) + line);
       tally.expect("param on time after a timing step", worst <= 2 && rtl.size() + (s == 0) >= model.size(), cycle_,
                    line + where);
@@ -494,11 +548,16 @@ void Bench::check() {
   constexpr long kSettled = 60;
   for (int s = 0; s < kStages; ++s) {
     const int pass = s + 1;  // stage 1 requests follow the pass 2 index, stage 2 the pass 3 index
-    long enabled = 0;
+    long enabled = 0, behind = 0;
     double worst_timing = 0, worst_phase = 0, worst_frequency = 0, worst_gain = 0;
     for (const auto& seen : rtl_param_[s]) {
       const long own = seen.sample - offset_[pass];
       const long ahead = signed16(seen.record.index - static_cast<uint16_t>(own));
+      if (ahead < 1 && ++behind <= test_.late_records) {
+        tally.note(epoch_tag_line(epoch_tag) + "stage " + std::to_string(s + 1) + " record " +
+                   std::to_string(-ahead) + " samples behind its index, named by a step that moved it there");
+        continue;
+      }
       tally.expect("param ahead of its index", ahead >= 1, seen.cycle,
                    "stage " + std::to_string(s + 1) + " index " + std::to_string(ahead) + " samples ahead" + where);
       if (!seen.record.enable || ++enabled <= kSettled) continue;
@@ -562,6 +621,25 @@ std::vector<Case> cases() {
   step.step_samples = -96.0;
   step.step_phase_deg = 90.0;
   list.push_back(step);
+
+  // A restart 1,900 samples early puts the next step's index behind the pass 2 input before the
+  // restart's program halts, so that step is taken at the first pass 2 strobe after the halt. The
+  // restart's own stage 1 and stage 2 records name indexes already passed and leave when the
+  // program writes them.
+  Case halt = step;
+  halt.name = "track event after a halt";
+  halt.step_samples = -1900.0;
+  halt.halt_events = 1;
+  halt.late_records = 1;
+  list.push_back(halt);
+
+  // At D1 = D2 = 2,352 samples the stage 2 record has its least slack, and the restart program is
+  // the longest track step (451 cycles against 508 or more).
+  Case shortest = step;
+  shortest.name = "timing step at a restart, D1 = D2 = 2,352";
+  shortest.d1 = 2352;
+  shortest.d2 = 2352;
+  list.push_back(shortest);
   return list;
 }
 
