@@ -393,12 +393,12 @@ void Bench::check_schedule() {
       for (const auto& seen : all_meas_)
         if (seen.cycle < strobe->second) latest = &seen;
       const bool running = latest && latest->record.locked && static_cast<int16_t>(latest->record.snr) >= 768;
-      char line[160];
-      std::snprintf(line, sizeof line, "re-centre at sample %ld: %ld records six cycles apart in a row, latest block %s",
+      char line[240];
+      std::snprintf(line, sizeof line, "re-centre at sample %ld: %ld gaps of six cycles in a row, latest block %s",
                     entry.index_sample, longest, latest ? text(latest->record).c_str() : "none");
       tally.expect("loops running at the re-centre", running, strobe->second, line + where);
       if (longest >= 3) ++runs;
-      else tally.expect("three jobs six cycles apart", false, strobe->second, line + where);
+      tally.note(line);
     }
     tally.note(test_.name + ": " + std::to_string(runs) + " runs of three or more jobs six cycles apart");
     tally.expect("three jobs six cycles apart", runs >= test_.short_runs_expected, cycle_,
@@ -927,10 +927,10 @@ std::vector<Case> cases() {
   close.steady = false;
   close.scenario.seed = 15;
   close.scenario.slots = 4;
-  close.scenario.frames = 4;
+  close.scenario.frames = 6;
   close.scenario.esn0_db = 12.0;
   close.scenario.links[kLink] = {true, 0.0, 9.9, 0.0, 7000.0, 0.0, 120.0};
-  for (long slot : {5, 7, 9, 11, 13}) {
+  for (long slot : {5, 7, 9, 11, 13, 15}) {
     Delivery later;
     later.slot = slot;
     later.apply_offset = 7;
@@ -943,6 +943,11 @@ std::vector<Case> cases() {
     back.restart = false;
     close.deliveries.push_back(back);
   }
+  // A restart two cycles ahead of a sample in the middle of the last run, which it cuts short.
+  Delivery restart;
+  restart.slot = 16;
+  restart.apply_offset = 23 - 2048;
+  close.deliveries.push_back(restart);
   close.short_runs_expected = 5;
   list.push_back(close);
 
