@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Lock, loop hold and assist error of every demodulator from the records of fsic_receiver --ports."""
-
 import argparse
 import pathlib
 import sys
@@ -56,7 +54,8 @@ def absolute(near, index):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Lock, loop hold and assist error of every demodulator from the records of fsic_receiver --ports.")
     parser.add_argument("--ports", required=True)
     parser.add_argument("--scenario", required=True)
     parser.add_argument("--locked", nargs="*", default=[], help="LINK:PASS that must lock")
