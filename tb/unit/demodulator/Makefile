@@ -61,15 +61,18 @@ restart-fault: $(RESTART_BUILD)/Vdemodulator_harness
 
 # RULE FAULTS
 # Each copy of the RTL breaks one rule of the grade 7 changes and must fail the testbench: the assist
-# compare made at the strobe itself, so that a record one cycle ahead acts, the carrier or the timing
-# error stored one cycle late, which only the jobs six cycles apart read too early, and no loop hold.
+# compare made at the strobe itself, so that a record one cycle ahead acts, the carrier error read a
+# cycle early or the timing error stored a cycle late, which only three jobs six cycles apart in a row
+# expose, and no loop hold.
 RULE_FAULTS := arrival carrier timing hold
 fault_edit_arrival := s/assist_pending \&\& assist_due;/assist_pending \&\& assist_held.index == samples.index;/
-fault_edit_carrier := s/if (at\[19\]) phase_/if (at[20]) phase_/
+fault_edit_carrier := s/^  \/\/ The errors of the job three back are read/  logic early_valid;\n  logic signed [11:0] early_error;\n&/;\
+  s/carrier_error <= at\[2\] \&\& phase_valid\[sequence_number\[1:0\]\] ? phase_error\[sequence_number\[1:0\]\]/early_valid <= \
+  phase_valid[sequence_number[1:0]]; early_error <= phase_error[sequence_number[1:0]]; carrier_error <= at[2] \&\& early_valid ? early_error/
 fault_edit_timing := s/if (at\[20\]) timing_/if (at[21]) timing_/
 fault_edit_hold := s/<= loop_active \&\& !context3.hold;/<= loop_active;/
 fault_lines_arrival := 1
-fault_lines_carrier := 2
+fault_lines_carrier := 3
 fault_lines_timing := 2
 fault_lines_hold := 2
 fault_caught_arrival := FAIL record one cycle ahead does not act
