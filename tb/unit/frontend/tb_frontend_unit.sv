@@ -62,7 +62,7 @@ module tb_frontend_unit;
   sample_stream_t samples;
 
   adc_capture capture (
-    .clk_capture (adc_dco), .rst_capture, .adc_fco, .adc_data, .data_delay, .frame_delay,
+    .clk_capture (adc_dco), .rst_capture, .adc_fco, .adc_data, .data_delay, .frame_delay, .clock_settled (1'b1),
     .sample_strobe, .sample_i (capture_i), .sample_q (capture_q), .aligned
   );
 
