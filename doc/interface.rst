@@ -306,9 +306,10 @@ failure.
 While DESKEW_CLOCK moves, the capture clock steps against all lanes by
 25 ps every four cycles, and so does the PLL_ADC reference. That is a
 frequency offset of 0.075 % for as long as the delay moves. We assume that
-PLL_ADC keeps lock through it, and this has not been checked. Word
-alignment can slip during such a move. A slip is found and handled as any
-other slip, and no shifted sample is passed on. A capture reset leaves the clock delay where it is, because a
+PLL_ADC keeps lock through it, and this has not been checked. While any
+lane or clock delay moves, the capture leaves its word alignment and writes
+no sample, and it searches the alignment again once every delay has reached
+its setting. A capture reset leaves the clock delay where it is, because a
 return to DEL_VALUE would be a phase jump of up to 3.175 ns on the PLL_ADC
 reference.
 
