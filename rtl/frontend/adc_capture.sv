@@ -128,10 +128,11 @@ module adc_capture (
             phase <= 2'd1;
             good_words <= '0;
           end
-        // A delay move starts at least one cycle after settled falls, so leaving LOCKED then keeps every word
-        // sampled during the move out of the holding stage.
+        // A DCO delay step moves every lane at once and can cross a bit edge on some lanes before the FCO lane, so
+        // alignment is left while the clock delay moves. Its first step comes at least one cycle after
+        // clock_settled falls, which keeps every word sampled during the move out of the holding stage.
         VERIFY:
-          if (!settled) state <= SEARCH;
+          if (!clock_settled) state <= SEARCH;
           else if (phase == 2'd0) begin
             if (!frame_seen) state <= SEARCH;
             else if (good_words == 4'(VERIFY_WORDS - 1)) begin
@@ -140,7 +141,7 @@ module adc_capture (
             end else good_words <= good_words + 4'd1;
           end
         LOCKED:
-          if (!settled) state <= SEARCH;
+          if (!clock_settled) state <= SEARCH;
           else if (phase == 2'd0) begin
             if (frame_seen) missed_words <= '0;
             else if (missed_words == 2'(MISS_LIMIT - 1)) state <= SEARCH;
