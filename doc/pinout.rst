@@ -125,7 +125,16 @@ the tables above differ from what the table gives:
 * ``adc_dco``, ``rgmii_rxc`` and ``clk_osc`` are on PCLKT balls,
 * every row has a pull mode of UP, DOWN or NONE that its tiles offer, NONE on
   outputs and differential inputs and UP on the bidirectional pin,
-* every bit of every ``fusilier_top`` port has exactly one row.
+* every bit of every ``fusilier_top`` port has exactly one row,
+* every port keeps the ball, bank and I/O type that it had in release 1.0, and
+  no port is added or removed.
+
+The pinout of release 1.0 is frozen in ``constraints/pins_release_1.0.csv``,
+which ``tools/gen_pin_reference.py`` writes from the pin plan and the LPF of
+commit 8cce64d after checking that the two agree. The pin-reference check of
+CI regenerates it from the git history and fails if it differs or if that
+commit cannot be read. ``flow/release/check_routed_pins.py`` compares the
+routed site and base type of every placed port with the same table.
 
 A pin is changed by editing ``constraints/pinplan.csv`` and running
 ``python3 tools/gen_pinout.py``, which rewrites the LPF, the clock table and
@@ -136,4 +145,12 @@ check (``flow/check_pin_evidence.py``) runs eleven bad pin plans from
 ``tests/cases/pinplan`` and fails unless each is rejected with its own
 message. Four of them break the pull rules: a receive pin without a pull
 mode, ``mdio`` with DOWN, an LVDS input with UP and ``phy_reset_n`` with
-DOWN.
+DOWN. Six more move a port away from the frozen pinout, three in the plan (a
+ball, a bank and an I/O type moved) and three in a copy of the frozen table (a
+ball and an I/O type changed, and ``led[3]`` dropped), and the plan without
+``led[3]`` must also be reported as missing a frozen port. The
+same check builds a placement log and a text configuration from the plan in
+the form that nextpnr writes them, which the routed check must pass, and five
+copies with one port moved, retyped, dropped or added, which it must reject.
+With the comparison taken out of either checker, every one of these cases is
+reported as not caught.

@@ -11,6 +11,8 @@ IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
 TILE_KINDS = {"input": "INPUT", "output": "OUTPUT", "inout": "BIDIR"}
 PACKAGE = "CABGA554"
 COLUMNS = ["port", "pin", "bank", "side", "io_type", "termination", "pull", "note"]
+FROZEN = "constraints/pins_release_1.0.csv"
+FROZEN_COLUMNS = ["port", "ball", "bank", "io_type"]
 
 # PLAN RULES
 SIDES = {
@@ -63,6 +65,39 @@ def read_table(path):
             row["line"] = number
             rows.append(row)
     return rows
+
+
+# FROZEN PINOUT
+# The product stays on the pinout of release 1.0, so every port keeps its ball, bank and I/O type.
+def read_reference(path):
+    lines = [line for line in path.read_text().splitlines() if line.strip() and not line.startswith("#")]
+    reader = csv.reader(lines)
+    if next(reader, None) != FROZEN_COLUMNS:
+        fail([f"{path}: header must be {','.join(FROZEN_COLUMNS)}"])
+    reference = {}
+    for fields in reader:
+        if len(fields) != len(FROZEN_COLUMNS) or not all(fields) or fields[0] in reference:
+            fail([f"{path}: cannot use row '{','.join(fields)}'"])
+        reference[fields[0]] = dict(zip(FROZEN_COLUMNS, fields))
+    if not reference:
+        fail([f"{path}: no rows"])
+    return reference
+
+
+def frozen_problems(ports, reference, release="release 1.0"):
+    problems = []
+    for port, frozen in reference.items():
+        now = ports.get(port)
+        if now is None:
+            problems.append(f"frozen port {port} of {release} is missing")
+            continue
+        for column in FROZEN_COLUMNS[1:]:
+            if now[column] != frozen[column]:
+                problems.append(f"frozen port {port} moved: {column} {frozen[column]} in {release}, now {now[column]}")
+    for port in ports:
+        if port not in reference:
+            problems.append(f"port {port} is not in the frozen pinout of {release}")
+    return problems
 
 
 def read_top_ports(path):
@@ -157,7 +192,7 @@ class DeviceTiles:
         return [place for place, kinds in self.types.items() if f"BANKREF{bank}" in kinds]
 
 
-def check(rows, iodb, top_ports, tiles):
+def check(rows, iodb, top_ports, tiles, reference=None):
     package = iodb["packages"].get(PACKAGE)
     if package is None:
         fail([f"package {PACKAGE} is not in {IODB}"])
@@ -288,6 +323,9 @@ def check(rows, iodb, top_ports, tiles):
     for _, _, kind, obj, _ in CLOCKS:
         if kind == "PORT" and obj not in ports:
             problems.append(f"clock port {obj} has no row")
+    if reference is not None:
+        planned = {row["port"]: {"ball": row["pin"], "bank": row["bank"], "io_type": row["io_type"]} for row in rows}
+        problems += frozen_problems(planned, reference)
     if problems:
         fail(problems)
 
@@ -389,19 +427,21 @@ def main():
     parser.add_argument("--lpf", default="constraints/fusilier.lpf")
     parser.add_argument("--clocks", default="constraints/clocks.csv")
     parser.add_argument("--doc", default="doc/generated/pin_table.rst")
+    parser.add_argument("--reference", default=FROZEN, help="frozen pinout that every port must keep")
     parser.add_argument("--check", action="store_true", help="compare with the committed outputs, write nothing")
     args = parser.parse_args()
 
     table = ROOT / args.table
     iodb_path = Path(args.iodb)
     top = ROOT / args.top
-    for path in (table, iodb_path, top):
+    reference_path = ROOT / args.reference
+    for path in (table, iodb_path, top, reference_path):
         if not path.is_file():
             fail([f"{path} is missing"])
     rows = read_table(table)
     iodb = json.loads(iodb_path.read_text())
     top_ports = read_top_ports(top)
-    check(rows, iodb, top_ports, DeviceTiles(iodb_path))
+    check(rows, iodb, top_ports, DeviceTiles(iodb_path), read_reference(reference_path))
 
     outputs = {ROOT / args.lpf: render_lpf(rows, args.table), ROOT / args.clocks: render_clocks(),
                ROOT / args.doc: render_pin_doc(rows, iodb, top_ports, args.table)}
@@ -413,7 +453,7 @@ def main():
         for path, text in outputs.items():
             path.parent.mkdir(parents=True, exist_ok=True)
             path.write_text(text)
-    print(f"gen_pinout: {len(rows)} pins checked against {PACKAGE}")
+    print(f"gen_pinout: {len(rows)} pins checked against {PACKAGE} and the frozen pinout of release 1.0")
     return 0
 
 

@@ -41,8 +41,11 @@ def main():
             sys.exit(f"check_routed_pins: {path} is missing")
 
     rows = gen_pinout.read_table(ROOT / "constraints/pinplan.csv")
+    reference = gen_pinout.read_reference(ROOT / gen_pinout.FROZEN)
     directions = dict(gen_pinout.read_top_ports(ROOT / "rtl/top/fusilier_top.sv"))
-    package = json.loads(gen_pinout.IODB.read_text())["packages"][gen_pinout.PACKAGE]
+    iodb = json.loads(gen_pinout.IODB.read_text())
+    package = iodb["packages"][gen_pinout.PACKAGE]
+    bank_of = {(entry["row"], entry["col"], entry["pio"]): entry["bank"] for entry in iodb["pio_metadata"]}
     tiles = gen_pinout.DeviceTiles(gen_pinout.IODB)
     placed = {}
     for line in log.read_text(errors="replace").splitlines():
@@ -81,6 +84,26 @@ def main():
             problems.append(f"{port}: routed pull mode {sorted(pull) or 'none'}, expected {row['pull']}")
         if direction in ("output", "inout"):
             bank_vccio[int(row["bank"])] = gen_pinout.VCCIO[row["io_type"]].replace(".", "V")
+
+    # FROZEN PINOUT OF RELEASE 1.0
+    # The routed site and base type of every placed port are compared with the frozen table itself, so that an
+    # image built from a moved plan fails here even where the plan check was skipped.
+    sites = {(site["row"], site["col"], site["pio"]): pin for pin, site in package.items()}
+    last_row = max(site["row"] for site in package.values())
+    last_col = max(site["col"] for site in package.values())
+    routed = {}
+    for port, where in placed.items():
+        pin = sites.get(where)
+        direction = directions.get(port)
+        io_type = "none"
+        if pin is not None and direction is not None:
+            side = gen_pinout.side_of(package[pin], last_row, last_col)
+            prefix = f"{gen_pinout.TILE_KINDS[direction]}_"
+            found = values(settings, tiles.pio_places(package[pin], side), f"PIO{where[2]}.BASE_TYPE")
+            io_type = "/".join(sorted(kind[len(prefix):] for kind in found if kind.startswith(prefix))) or "none"
+        routed[port] = {"ball": pin or "R%dC%d PIO%s" % where, "bank": str(bank_of.get(where, "none")),
+                        "io_type": io_type}
+    problems += gen_pinout.frozen_problems(routed, reference)
 
     # VCCIO OF EVERY BANK THAT DRIVES
     for bank, vccio in sorted(bank_vccio.items()):
