@@ -459,3 +459,21 @@ evidence_rgmii: $(SIM)
 	    $(SIM) +registers_only +run_us=700 +rgmii_test=phy_hold +phy_gate_off > hold.log & \
 	    wait; }
 	$(call expect_caught,$(RGMII_EVIDENCE_DIR),$(RGMII_EVIDENCE_CHECKS))
+
+# PHY RESET GATE
+# No frame may start while phy_reset_n is low: in the power-on PHY reset after reset_n, with an ARP request sent
+# into it, and while PHY_CONTROL.reset holds the PHY in mid-traffic on the CI case.
+PHY_GATE_RUNS := phy_power_on phy_hold_traffic
+CI_TARGETS += $(PHY_GATE_RUNS)
+
+.PHONY: $(PHY_GATE_RUNS) evidence_phy_gate
+
+$(SIM) $(COVERAGE_SIM): tb_phy_gate.svh
+
+phy_power_on: $(BINARY)
+	mkdir -p $(RUNS)/$@
+	cd $(RUNS)/$@ && set -o pipefail && TB_COVERAGE_FILE=$(RUNS)/$@/coverage.dat \
+	  $(BINARY) +registers_only +phy_gate_test=power_on +run_us=700 | tee run.log | grep -v '^\['
+
+phy_hold_traffic: $(BINARY) $(BUILD)/cases/top_ci/datagrams.txt
+	$(call run_case,top_ci,$@,+event=phy_hold_traffic)

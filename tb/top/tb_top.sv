@@ -778,6 +778,8 @@ module tb_top;
 
         "slip": apply_slip();
 
+        "phy_hold_traffic": phy_hold_traffic_event();
+
         default: check(0, {"known event ", event_name});
       endcase
       writes_at_event_end = spi_writes;
@@ -828,7 +830,7 @@ module tb_top;
 
   function automatic bit traffic_event();
     return event_name != "" && event_name != "eth_tx_reset" && event_name != "eth_rx_reset"
-           && event_name != "eth_tx_hold" && event_name != "eth_rx_cut";
+           && event_name != "eth_tx_hold" && event_name != "eth_rx_cut" && event_name != "phy_hold_traffic";
   endfunction
 
   task automatic cut_taps(input string reason);
@@ -1133,6 +1135,9 @@ module tb_top;
   // RGMII RECEIVE WINDOW AND PHY HOLD
   `include "tb_rgmii.svh"
 
+  // PHY RESET GATE
+  `include "tb_phy_gate.svh"
+
   // END OF RUN
   initial begin
     #(run_us * 1000.0);
@@ -1153,7 +1158,9 @@ module tb_top;
 
   task automatic check_run();
     check_slip_samples();
-    if (traffic_event())
+    if (event_name == "phy_hold_traffic")
+      check_phy_hold_traffic();
+    else if (traffic_event())
       check_traffic_after_event();
     else
       foreach (captured[position]) compare_datagram(position, captured[position], position);

@@ -92,6 +92,7 @@ module tb_mac_unit;
 
   initial phy_hold_ignored = $test$plusargs("phy_hold_ignored");
   assign phy_held_at_dut = phy_held && !phy_hold_ignored;
+  logic arp_toggle = 0, arp_ack_toggle;
   logic quiet;
   logic rgmii_txc, rgmii_tx_ctl;
   logic [3:0] rgmii_txd;
@@ -102,10 +103,21 @@ module tb_mac_unit;
     .buffer_address, .buffer_data,
     .release_valid, .release_link, .release_buffer,
     .source_mac, .destination_mac, .source_ip, .destination_ip, .source_port, .destination_port_base,
-    .arp_request_toggle (1'b0), .arp_request_mac (48'h0), .arp_request_ip (32'h0), .arp_ack_toggle (),
+    .arp_request_toggle (arp_toggle), .arp_request_mac (48'h02_00_00_00_00_77), .arp_request_ip (32'hC0A8_0A77),
+    .arp_ack_toggle,
     .reset_request, .phy_held (phy_held_at_dut), .quiet,
     .rgmii_txc, .rgmii_tx_ctl, .rgmii_txd
   );
+
+  // TX_CTL RISES
+  // Every frame starts with a rise of TX_CTL at the pins.
+  realtime last_tx_rise = -1;
+  int tx_rises = 0;
+
+  always @(posedge rgmii_tx_ctl) begin
+    last_tx_rise = $realtime;
+    tx_rises++;
+  end
 
   // RGMII CAPTURE
   typedef struct {
@@ -332,6 +344,62 @@ module tb_mac_unit;
     #(200.0);
     compare(12, "datagram on the wire when the PHY hold rises");
     compare(13, "first datagram after the PHY hold");
+
+    // eth_tx reset in every cycle around a send start
+    // The reset meets the descriptor from the cycle it is offered to past the send start, and the queue is emptied
+    // while in reset. A start kept across the reset would put a preamble on the wire after the release.
+    #(2000.0);
+    for (int offset = 0; offset < 12; offset++) begin
+      realtime released;
+      offer(1, 0, 1, 70 + offset, 0);
+      repeat (offset) @(posedge clk);
+      rst <= 1'b1;
+      queue.delete();
+      repeat (4) @(posedge clk);
+      rst <= 1'b0;
+      @(posedge clk);
+      released = $realtime;
+      #(3000.0);
+      check(last_tx_rise < released, $sformatf("no frame starts after an eth_tx reset %0d cycles after the offer", offset));
+    end
+    expected.delete();
+    captured.delete();
+
+    // PHY hold in every cycle around a send start
+    // From the edge that first samples phy_held, at most 7 cycles (56 ns) may pass before a frame is stopped at the
+    // pins: 100 ns after the PHY_CONTROL write less one ctrl cycle for the register and two eth_tx flops for the
+    // synchronizer.
+    for (int offset = 0; offset < 12; offset++) begin
+      realtime held_at;
+      count = tx_rises;
+      offer(2, 1, 1, 90 + offset, 0);
+      repeat (offset) @(posedge clk);
+      phy_held <= 1'b1;
+      @(posedge clk);
+      held_at = $realtime;
+      #(3000.0);
+      check(last_tx_rise <= held_at + 7 * 8.0 || tx_rises == count,
+            $sformatf("no frame starts later than 7 cycles after the PHY hold, held %0d cycles after the offer (%0.1f ns)",
+                      offset, last_tx_rise - held_at));
+      check(queue.size() == 0 && !in_frame, $sformatf("the held descriptor is taken and dropped (offset %0d)", offset));
+      phy_held <= 1'b0;
+      #(2000.0);
+    end
+
+    // ARP request while the PHY is held: dropped, not answered after the release
+    count = tx_rises;
+    phy_held <= 1'b1;
+    repeat (4) @(posedge clk);
+    arp_toggle <= ~arp_toggle;
+    #(5000.0);
+    check(tx_rises == count, "no ARP reply starts while the PHY is held");
+    phy_held <= 1'b0;
+    #(5000.0);
+    check(tx_rises == count, "the ARP request taken in the hold is not answered after the release");
+    check(arp_ack_toggle == arp_toggle, "the ARP request taken in the hold is acknowledged");
+    arp_toggle <= ~arp_toggle;
+    #(5000.0);
+    check(tx_rises == count + 1, $sformatf("an ARP request after the release is answered (%0d frames)", tx_rises - count));
 
     $display("[%0.1f us] done", $realtime / 1000.0);
     $finish;
