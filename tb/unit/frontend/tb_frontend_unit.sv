@@ -24,8 +24,8 @@ module tb_frontend_unit;
   // and released through two flops of its own clock.
   logic clk_dsp = 1'b0;
   logic adc_dco = 1'b0;
-  logic adc_fco = 1'b0;
-  logic [3:0] adc_data = '0;
+  logic adc_fco;
+  logic [3:0] adc_data;
   logic capture_reset_request = 1'b1;
   logic dsp_reset_request = 1'b1;
   logic [1:0] capture_release = 2'b11;
@@ -33,7 +33,17 @@ module tb_frontend_unit;
 
   always #(6.25) clk_dsp = ~clk_dsp;
 
-  always @(posedge adc_dco or posedge capture_reset_request)
+  // DCO CLOCK TREE
+  // clock_tree_ns stands for the delay from the DCO pad to the IDDRX1F clock less the data path.
+  real clock_tree_ns = 0.0;
+  logic dco_delayed;
+  logic clk_capture = 1'b0;
+
+  always @(dco_delayed)
+    if (clock_tree_ns == 0.0) clk_capture = dco_delayed;
+    else clk_capture <= #(clock_tree_ns) dco_delayed;
+
+  always @(posedge clk_capture or posedge capture_reset_request)
     if (capture_reset_request) capture_release <= 2'b11;
     else capture_release <= {capture_release[0], 1'b0};
 
@@ -53,6 +63,8 @@ module tb_frontend_unit;
   logic [15:0] gain = 16'h1000;
 
   // DUT
+  assign dco_delayed = adc_dco;
+
   logic sample_strobe, aligned;
   logic [11:0] capture_i, capture_q;
   logic fifo_phase, centred, window_fault;
@@ -62,12 +74,12 @@ module tb_frontend_unit;
   sample_stream_t samples;
 
   adc_capture capture (
-    .clk_capture (adc_dco), .rst_capture, .adc_fco, .adc_data, .data_delay, .frame_delay,
+    .clk_capture, .rst_capture, .adc_fco, .adc_data, .data_delay, .frame_delay,
     .sample_strobe, .sample_i (capture_i), .sample_q (capture_q), .aligned
   );
 
   sample_fifo fifo (
-    .clk_capture (adc_dco), .rst_capture, .sample_strobe, .sample_i (capture_i), .sample_q (capture_q),
+    .clk_capture, .rst_capture, .sample_strobe, .sample_i (capture_i), .sample_q (capture_q),
     .clk_dsp, .rst_dsp, .sample_phase (fifo_phase), .sample_index (fifo_index), .out_i (fifo_i), .out_q (fifo_q),
     .centred, .window_fault, .level
   );
@@ -96,12 +108,43 @@ module tb_frontend_unit;
     return 12'((n * 2731 + 99) % 4096);
   endfunction
 
+  // BOARD
+  // Each lane reaches its pad late by its own skew. With eye_ns set, a line that changes between two bits holds
+  // either value at random from eye_ns after one bit centre to eye_ns before the next, so a sample taken further
+  // than eye_ns from the centre can be wrong.
+  real lane_skew_ns [5] = '{default: 0.0};   // D0 to D3, then FCO
+  real eye_ns = 0.0;
+  logic [4:0] line = '0;
+  logic [4:0] last_line = '0;
+  logic [4:0] pad = '0;
+
+  for (genvar lane = 0; lane < 5; lane++) begin : g_board
+    always @(line[lane])
+      if (lane_skew_ns[lane] == 0.0) pad[lane] = line[lane];
+      else pad[lane] <= #(lane_skew_ns[lane]) line[lane];
+  end
+
+  assign {adc_fco, adc_data} = pad;
+
   task automatic send_bit(input logic [4:0] lanes);
-    {adc_fco, adc_data} = lanes;
-    #(BIT_NS / 2.0);
-    adc_dco = ~adc_dco;
-    last_dco_edge = $realtime;
-    #(BIT_NS / 2.0);
+    if (eye_ns <= 0.0) begin
+      line = lanes;
+      #(BIT_NS / 2.0);
+      adc_dco = ~adc_dco;
+      last_dco_edge = $realtime;
+      #(BIT_NS / 2.0);
+    end else begin
+      for (int part = 0; part < 4; part++) begin
+        line = last_line ^ ((last_line ^ lanes) & 5'($urandom));
+        #((BIT_NS - 2.0 * eye_ns) / 4.0);
+      end
+      line = lanes;
+      #(eye_ns);
+      adc_dco = ~adc_dco;
+      last_dco_edge = $realtime;
+      #(eye_ns);
+    end
+    last_line = lanes;
   endtask
 
   initial begin
