@@ -33,11 +33,43 @@ module tb_frontend_unit;
 
   always #(6.25) clk_dsp = ~clk_dsp;
 
-  // DCO CLOCK TREE
-  // clock_tree_ns stands for the delay from the DCO pad to the IDDRX1F clock less the data path.
+  // DCO DELAY AND CLOCK TREE
+  // The DCO passes the DELAYF and clock buffer of the clock block, set by DESKEW_CLOCK (clock_delay) once the
+  // capture shadow is loaded. clock_tree_ns stands for the delay from the buffer to the IDDRX1F clock less the
+  // data path.
   real clock_tree_ns = 0.0;
+  logic [6:0] clock_delay = '0;
+  logic clock_delay_loaded;
   logic dco_delayed;
   logic clk_capture = 1'b0;
+  logic clk_osc = 1'b0;
+
+  always #(10.0) clk_osc = ~clk_osc;
+
+  assign clock_delay_loaded = !capture_reset_request;
+
+  /* verilator lint_off PINCONNECTEMPTY */
+  clocks clock_block (
+    .adc_dco, .clk_osc, .rgmii_rxc (1'b0), .reset_n (1'b1),
+    .capture_reset_request (1'b0), .dsp_reset_request (1'b0), .eth_tx_reset_request (1'b0),
+    .eth_rx_reset_request (1'b0), .pll_adc_reset (1'b0), .clock_delay, .clock_delay_loaded,
+    .clk_capture (dco_delayed), .clk_dsp (), .clk_eth_tx (), .clk_eth_tx90 (), .clk_eth_rx (), .clk_ctrl (),
+    .rst_capture (), .rst_dsp (), .rst_eth_tx (), .rst_eth_rx (), .rst_ctrl (), .pll_adc_locked (),
+    .pll_sys_locked (), .dco_monitor ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // Bad inputs for the DCO delay cases
+  real dco_eye_ns = 0.45;
+  int dco_move_steps = 4;
+  bit dco_delay_ignored = 1'b0;     // the delay never leaves zero
+
+  initial begin
+    void'($value$plusargs("dco_eye_ns=%f", dco_eye_ns));
+    void'($value$plusargs("dco_move_steps=%d", dco_move_steps));
+    dco_delay_ignored = $test$plusargs("dco_delay_ignored");
+    if (dco_delay_ignored) force clock_block.clock_target = '0;
+  end
 
   always @(dco_delayed)
     if (clock_tree_ns == 0.0) clk_capture = dco_delayed;
@@ -63,8 +95,6 @@ module tb_frontend_unit;
   logic [15:0] gain = 16'h1000;
 
   // DUT
-  assign dco_delayed = adc_dco;
-
   logic sample_strobe, aligned;
   logic [11:0] capture_i, capture_q;
   logic fifo_phase, centred, window_fault;
@@ -109,7 +139,7 @@ module tb_frontend_unit;
   endfunction
 
   // BOARD
-  // Each lane reaches its pad late by its own skew. With eye_ns set, a line that changes between two bits holds
+  // Each lane reaches its pad late by its own skew, which must not be negative. With eye_ns set, a line that changes between two bits holds
   // either value at random from eye_ns after one bit centre to eye_ns before the next, so a sample taken further
   // than eye_ns from the centre can be wrong.
   real lane_skew_ns [5] = '{default: 0.0};   // D0 to D3, then FCO
@@ -478,6 +508,82 @@ module tb_frontend_unit;
       check(!window_fault && real_codes > 0, "running again after the DCO gap");
     end
     $display("window fault %0d to %0d ns into 16 DCO gaps", earliest_fault_ns, latest_fault_ns);
+
+    // DCO DELAY
+    // The clock tree is 3.675 ns later than the data path, so the delay that centres a lane falls in the 0.99 ns
+    // that the lane range misses. The lanes arrive with skews that are no multiple of a step, and a line is only
+    // certain within 0.45 ns of its bit centre, about the 0.60 ns margin of the capture budget less half a step
+    // and the drift.
+    clock_tree_ns = 3.675;
+    lane_skew_ns = '{0.137, 0.347, 0.0, 0.23, 0.177};
+    eye_ns = dco_eye_ns;
+
+    // Lanes alone, every lane at the end of its range, which keeps the FCO bit order
+    data_delay = '{default: 7'd127};
+    frame_delay = 7'd127;
+    clock_delay = '0;
+    restart(1'b1, 1'b1);
+    pairing_only = 1'b1;
+    unpaired = 0;
+    mark = real_codes;
+    #(20000.0);
+    $display("lanes alone at 127 steps: aligned %0d, %0d samples, %0d not paired", aligned, real_codes - mark, unpaired);
+    check(aligned !== 1'b1 || unpaired > 0,
+          "with the lane range alone a clock tree 3.675 ns behind the data leaves the capture off centre");
+
+    // DESKEW_CLOCK at 40 steps puts the clock 0.508 ns past the next bit centre, and each lane is set to that less
+    // its own skew, so every lane and the FCO sample within 0.01 ns of a centre
+    clock_delay = 7'd40;
+    data_delay = '{7'd15, 7'd6, 7'd20, 7'd11};
+    frame_delay = 7'd13;
+    restart(1'b1, 1'b1);
+    wait_aligned(20, "alignment locks with the DCO delay");
+    mark = real_codes;
+    begin
+      int failed_before = failed;
+      alignment_lost = 1'b0;
+      wait_dsp(4000);
+      check(failed == failed_before && real_codes - mark >= 1900 && !alignment_lost && !window_fault,
+            $sformatf("DESKEW_CLOCK at 40 steps gives clean words on every lane in the FCO bit order (%0d samples)",
+                      real_codes - mark));
+    end
+    check(clock_block.u_dco_delay.steps == 40,
+          $sformatf("the DCO delay steps to DESKEW_CLOCK (%0d steps)", clock_block.u_dco_delay.steps));
+
+    // A move inside the eye keeps every word
+    begin
+      int failed_before = failed;
+      mark = real_codes;
+      clock_delay = 7'(40 + dco_move_steps);
+      #(10000.0);
+      check(failed == failed_before && real_codes - mark >= 350 && !alignment_lost && !window_fault,
+            $sformatf("a DESKEW_CLOCK move of %0d steps inside the eye keeps every word clean (%0d samples)",
+                      dco_move_steps, real_codes - mark));
+    end
+
+    // A move across the bit edge, with clean edges, so that every wrong word is a shifted one. The driver changes
+    // its bit timing with the eye, so the capture starts again first.
+    eye_ns = 0.0;
+    restart(1'b1, 1'b1);
+    wait_aligned(20, "alignment locks with clean edges at DESKEW_CLOCK 44");
+    wait_dsp(200);
+    alignment_lost = 1'b0;
+    pairing_only = 1'b1;
+    unpaired = 0;
+    mark = real_codes;
+    clock_delay = 7'd127;
+    #(5000.0);
+    $display("DESKEW_CLOCK 44 to 127 steps while capturing: slip %0d, %0d samples, %0d shifted", window_fault,
+             real_codes - mark, unpaired);
+    check(window_fault || !alignment_lost, "a DESKEW_CLOCK move across a bit edge declares a slip when alignment is lost");
+    check(unpaired == 0, $sformatf("a DESKEW_CLOCK move across a bit edge passes no shifted data (%0d shifted samples)",
+                                   unpaired));
+
+    // The clock block keeps the DCO delay through a capture reset
+    restart(1'b1, 1'b1);
+    wait_aligned(20, "alignment locks after the capture reset at DESKEW_CLOCK 127");
+    check(clock_block.u_dco_delay.steps == 127, $sformatf("the DCO delay holds 127 steps through a capture reset (%0d)",
+                                                          clock_block.u_dco_delay.steps));
 
     $display("[%0.1f us] %0d real samples, %0d zero fills, %0d corrected, %0d saturated", $realtime / 1000.0,
              real_codes, zero_fills, corrected, saturated_high + saturated_low);
