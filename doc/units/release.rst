@@ -419,6 +419,27 @@ gave 350 to 375 ns. The section was wrong, because it took the four reads of the
 rounding constant at 2,047 fails 95 comparisons, and a copy of the capture that gives up lock
 after two missed words fails the two-word case.
 
+The capture clock reaches the testbench's IDDRX1F cells through the DCO delay and clock buffer of
+the ``clocks`` block. For the DCO delay cases we add a clock tree 3.675 ns later than the data path,
+lane skews of 0 to 0.347 ns that are no multiple of a step, and a 0.45 ns eye on each side of the bit
+centre, outside which a changing line holds either value at random.
+
+=================================================== ==============================================
+Case                                                Expected
+=================================================== ==============================================
+every lane at 127 steps, DESKEW_CLOCK 0             capture off centre (574 of 607 samples
+                                                    unpaired)
+DESKEW_CLOCK 40, each lane at 40 less its skew      clean words in the FCO bit order, delay at 40
+move to 44 steps while capturing                    every word clean, no slip
+move from 44 to 127 steps with clean edges          a slip, no shifted sample passed on
+capture reset at 127 steps                          DCO delay kept at 127, alignment again
+=================================================== ==============================================
+
+The move across the bit edge fails. Lanes whose sampling point sits a few picoseconds later
+cross the edge one step before the FCO lane, and 4 shifted samples are written before three FCO
+words are missed. ``make -C tb/unit/frontend evidence`` runs the testbench with clean edges, with
+the DCO delay held at zero and with a move of 40 steps, and each must fail its check.
+
 Lines excluded
 ~~~~~~~~~~~~~~
 

@@ -591,6 +591,39 @@ word n of a composite capture must equal the marker of its driver sample.
   tap check of the same run compares the same residual records with the model's port records, so equal
   words mean equal to the model.
 
+PHY reset gate and DCO delay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/top/tb_phy_gate.svh`` counts every rise of rgmii_tx_ctl while phy_reset_n is low after reset_n.
+A rise less than 100 ns after a fall of the pin in mid-run is allowed, as the PHY_CONTROL rules
+state. The power-on PHY reset gets no such grace.
+
+* ``phy_power_on`` keeps the DCO stopped, as the MDIO runs do, and the whole count of 2^20 ctrl
+  cycles. An ARP request is sent once the register run ends, about 250 us after reset_n, and the run
+  fails if phy_reset_n is high by then. No frame may start before phy_reset_n rises, the request must
+  still be unanswered 30 us after the rise, and a request sent after it must be answered correctly.
+* ``phy_hold_traffic`` runs the CI case with DESKEW_CLOCK at 40 steps. PHY_CONTROL.reset is timed to
+  land about 1 us into a datagram and held for two and a half frame periods. The datagram on the wire
+  must be finished and no frame may start later than 100 ns after phy_reset_n falls. The frames
+  completed in the hold must be missing as one block of at least two, every other datagram must equal
+  the model's datagram of its link and frame, at least three must follow the release, and FRAMES_OK
+  must still count the dropped frames. DESKEW_CLOCK must read 40 at the end, with the DCO delay there.
+* ``deskew_clock`` writes FFFFFF28 to DESKEW_CLOCK, reads 28 back and waits for the DCO delay to reach
+  40 steps. After a host capture reset the register must read 40 and the delay must be back at 40,
+  having gone through zero, as the register description states. A write of 100 while capture is held
+  in reset must not move the delay before the release, and the reloaded shadow must step it to 100
+  after it.
+
+``fusilier_top`` has no parameter for the PHY reset count, and every case ends long before 21 ms. The
+case runs and the RGMII runs therefore get ``+phy_release_us=100``, which forces the count to its end
+100 us after each rise of reset_n and releases it when reset_n falls. Without it no datagram leaves in
+any case on the tree with the gate, and ``ci`` saw none. The power-on run and the MDIO runs keep the
+whole count.
+
+``evidence_phy_gate`` (check top-evidence-phy-gate) gives each check a bad input. ``+phy_gate_off``
+forces the MAC's synchronized hold low in both PHY gate runs, and ``+deskew_clock_ignored`` forces the
+DCO delay target to zero in ``deskew_clock`` and in a CI case run at 40 steps.
+
 SPI timing
 ~~~~~~~~~~
 
@@ -877,6 +910,12 @@ does not test the snapshot itself, which the top-level ``snapshot``, ``snapshot_
      - request during a datagram (finished, quiet, no new descriptor), outputs low and TXC running in
        reset, a descriptor in the first cycle after it, a withdrawn request, a reset in mid-datagram
        without a request
+   * - Send start and PHY hold
+     - an eth_tx reset 0 to 11 cycles after a descriptor is offered, with the queue emptied in reset and
+       no frame after the release; the PHY hold 0 to 11 cycles after the offer, with no frame starting
+       later than 7 cycles after the edge that first samples ``phy_held`` (100 ns less one ctrl cycle
+       and two eth_tx flops) and the held descriptor taken; an ARP request in the hold, acknowledged and
+       never answered, and one after the release, answered
 
 Results
 -------

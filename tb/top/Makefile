@@ -101,7 +101,10 @@ endif
 # The first run stops once the sample FIFO has taken its first sample, which names the driver sample that must
 # carry composite sample 0. The second run is identical up to that point, so index 0 is composite sample 0.
 # Arguments: case, run name, plusargs. Plusargs given first win, so a run can set its own +run_us.
-case_args = +case=$(BUILD)/cases/$(1) +adc_samples=$$(awk '/^samples/ {print $$2}' $(BUILD)/cases/$(1)/channel.txt) \
+# Every case ends the 21 ms power-on PHY reset 100 us after reset_n, because the MAC sends nothing before, and the
+# cases are much shorter. phy_power_on and the MDIO runs keep the whole count.
+PHY_RELEASE := +phy_release_us=100
+case_args = $(PHY_RELEASE) +case=$(BUILD)/cases/$(1) +adc_samples=$$(awk '/^samples/ {print $$2}' $(BUILD)/cases/$(1)/channel.txt) \
   +slots=$$(awk '$$1 == "slots" {print $$2}' $(ROOT)/tests/cases/$(1).txt) \
   +pilot_only=$$(awk '$$1 == "pilot_only" {print $$2} END {print 0}' $(ROOT)/tests/cases/$(1).txt | head -1) \
   +run_us=$$(awk '/^samples/ {print int($$2 / 40 + 400)}' $(BUILD)/cases/$(1)/channel.txt)
@@ -443,7 +446,7 @@ phy_hold: RGMII_ARGS := +rgmii_test=phy_hold
 $(RGMII_RUNS): $(BINARY)
 	mkdir -p $(RUNS)/$@
 	cd $(RUNS)/$@ && set -o pipefail && TB_COVERAGE_FILE=$(RUNS)/$@/coverage.dat \
-	  $(BINARY) +registers_only $(RGMII_ARGS) +run_us=700 | tee run.log | grep -v '^\['
+	  $(BINARY) +registers_only $(RGMII_ARGS) $(PHY_RELEASE) +run_us=700 | tee run.log | grep -v '^\['
 
 rgmii: $(RGMII_RUNS)
 
@@ -455,8 +458,8 @@ RGMII_EVIDENCE_CHECKS := "window:from every RXC edge at 123 taps" \
 evidence_rgmii: $(SIM)
 	rm -rf $(RGMII_EVIDENCE_DIR) && mkdir -p $(RGMII_EVIDENCE_DIR)
 	cd $(RGMII_EVIDENCE_DIR) && \
-	  { $(SIM) +registers_only +run_us=700 +rgmii_test=window +rgmii_skip_reset +rgmii_delays=123 > window.log & \
-	    $(SIM) +registers_only +run_us=700 +rgmii_test=phy_hold +phy_gate_off > hold.log & \
+	  { $(SIM) +registers_only +run_us=700 +rgmii_test=window +rgmii_skip_reset +rgmii_delays=123 $(PHY_RELEASE) > window.log & \
+	    $(SIM) +registers_only +run_us=700 +rgmii_test=phy_hold +phy_gate_off $(PHY_RELEASE) > hold.log & \
 	    wait; }
 	$(call expect_caught,$(RGMII_EVIDENCE_DIR),$(RGMII_EVIDENCE_CHECKS))
 
@@ -473,7 +476,42 @@ $(SIM) $(COVERAGE_SIM): tb_phy_gate.svh
 phy_power_on: $(BINARY)
 	mkdir -p $(RUNS)/$@
 	cd $(RUNS)/$@ && set -o pipefail && TB_COVERAGE_FILE=$(RUNS)/$@/coverage.dat \
-	  $(BINARY) +registers_only +phy_gate_test=power_on +run_us=700 | tee run.log | grep -v '^\['
+	  $(BINARY) +registers_only +phy_gate_test=power_on +run_us=21200 | tee run.log | grep -v '^\['
 
+# The traffic run also keeps DESKEW_CLOCK at 40 steps, so that the links are shown at a non-zero DCO delay without
+# a run of their own.
 phy_hold_traffic: $(BINARY) $(BUILD)/cases/top_ci/datagrams.txt
-	$(call run_case,top_ci,$@,+event=phy_hold_traffic)
+	$(call run_case,top_ci,$@,+event=phy_hold_traffic +deskew_clock=40)
+
+# DCO DELAY
+# DESKEW_CLOCK read back, stepped to and reloaded through two host capture resets, one with a write made in reset.
+CI_TARGETS += deskew_clock
+
+.PHONY: deskew_clock
+
+$(SIM) $(COVERAGE_SIM): tb_deskew_clock.svh
+
+deskew_clock: $(BINARY)
+	mkdir -p $(RUNS)/$@
+	cd $(RUNS)/$@ && set -o pipefail && TB_COVERAGE_FILE=$(RUNS)/$@/coverage.dat \
+	  $(BINARY) +registers_only +deskew_clock_test +run_us=700 | tee run.log | grep -v '^\['
+
+# The MAC without the hold in both PHY gate runs, and a DCO delay that never leaves zero in the DCO delay run and
+# the traffic run, must each fail their check.
+PHY_GATE_EVIDENCE_DIR := $(BUILD)/evidence_phy_gate
+PHY_GATE_EVIDENCE_CHECKS := "power_on:no preamble on RGMII_TX_CTL before phy_reset_n rises" \
+  "traffic:no preamble on RGMII_TX_CTL later than 100 ns" \
+  "deskew:the DCO delay steps to 40" \
+  "deskew_traffic:the links ran with DESKEW_CLOCK at 40"
+
+evidence_phy_gate: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
+	rm -rf $(PHY_GATE_EVIDENCE_DIR) && mkdir -p $(PHY_GATE_EVIDENCE_DIR)
+	cd $(PHY_GATE_EVIDENCE_DIR) && $(SIM) $(call case_args,top_ci) > find_start.log && test -s adc_start.txt
+	cd $(PHY_GATE_EVIDENCE_DIR) && echo +adc_start=$$(cat adc_start.txt) $(call case_args,top_ci) > args.txt
+	cd $(PHY_GATE_EVIDENCE_DIR) && \
+	  { $(SIM) +registers_only +phy_gate_test=power_on +run_us=21200 +phy_gate_off > power_on.log & \
+	    $(SIM) +event=phy_hold_traffic +phy_gate_off $$(cat args.txt) > traffic.log & \
+	    $(SIM) +registers_only +deskew_clock_test +run_us=700 +deskew_clock_ignored > deskew.log & \
+	    $(SIM) +deskew_clock=40 +deskew_clock_ignored $$(cat args.txt) > deskew_traffic.log & \
+	    wait; }
+	$(call expect_caught,$(PHY_GATE_EVIDENCE_DIR),$(PHY_GATE_EVIDENCE_CHECKS))

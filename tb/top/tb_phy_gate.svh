@@ -6,8 +6,36 @@ localparam realtime PHY_GATE_GRACE_NS = 100.0;   // pin fall to the closed gate,
 
 string phy_gate_test = "";
 bit phy_gate_done = 0;
+real phy_release_us = 0.0;
 
-initial void'($value$plusargs("phy_gate_test=%s", phy_gate_test));
+// The power-on run keeps the DCO stopped, as the MDIO runs do, so that the 21 ms PHY reset takes little time.
+initial begin
+  void'($value$plusargs("phy_gate_test=%s", phy_gate_test));
+  #(0.5);
+  if (phy_gate_test == "power_on") begin
+    dco_interrupt_ns = 1.0e12;
+    dco_interrupt = 1;
+  end
+end
+
+// EARLY PHY RELEASE
+// fusilier_top has no parameter for the PHY reset count, so +phy_release_us ends the count that long after every
+// rise of reset_n by forcing the counter to its last value, and a fall of reset_n releases it again. The traffic
+// cases need this, because they are over long before 2^20 ctrl cycles. The power-on and MDIO runs keep the count.
+initial begin
+  void'($value$plusargs("phy_release_us=%f", phy_release_us));
+  if (phy_release_us > 0.0)
+    forever begin
+      wait (reset_n === 1'b1);
+      #(phy_release_us * 1000.0);
+      if (reset_n === 1'b1) begin
+        force dut.u_host.mdio.phy_reset_count = {1'b1, 20'h0};
+        $display("[%0.2f us] PHY reset count ended early", $realtime / 1000.0);
+        wait (reset_n === 1'b0);
+      end
+      release dut.u_host.mdio.phy_reset_count;
+    end
+end
 
 // FRAME STARTS AGAINST THE PHY RESET PIN
 // A rise of TX_CTL starts every frame. While phy_reset_n is low none may start, except within the grace after
@@ -39,8 +67,8 @@ task automatic phy_power_on_sequence();
   wait (phy_reset_n === 1'b1);
   $display("[%0.2f us] phy_reset_n rises, %0.2f us after the request in the power-on hold", $realtime / 1000.0,
            ($realtime - sent) / 1000.0);
-  check(phy_pin_rose_at - sent >= 5000.0, $sformatf("the request ends %0.2f us before phy_reset_n rises, 5 us at least",
-                                                    (phy_pin_rose_at - sent) / 1000.0 - 0.6));
+  check($realtime - sent >= 5000.0, $sformatf("the request is sent %0.2f us before phy_reset_n rises, 5 us at least",
+                                              ($realtime - sent) / 1000.0));
   check(arp_replies.size() == replies_before && tx_starts_in_phy_reset == 0,
         $sformatf("no preamble on RGMII_TX_CTL before phy_reset_n rises after reset_n (%0d started, first at %0.2f us)",
                   tx_starts_in_phy_reset, first_start_in_phy_reset / 1000.0));
@@ -142,6 +170,10 @@ task automatic check_phy_hold_traffic();
                   PHY_GATE_GRACE_NS, tx_starts_in_phy_reset, (first_start_in_phy_reset - phy_pin_fell_at) / 1000.0));
   check(missing >= 2 && block, $sformatf("the frames completed in the hold are dropped, %0d datagrams from model position %0d, %s",
                                          missing, missing_first, block ? "in one block" : "not in one block"));
+
+  // The latency check pairs datagrams and model entries by position, so the dropped block leaves the list
+  if (block && missing_first >= 0)
+    for (int position = missing_last; position >= missing_first; position--) expected.delete(position);
   check(after_release >= 3, $sformatf("traffic resumes after the release: %0d datagrams equal the model", after_release));
 
   spi_read_words(16'h0100, 16, counters);

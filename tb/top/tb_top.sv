@@ -629,6 +629,7 @@ module tb_top;
              wrong_port ? 32'h1388_1771 : 32'h1388_1770};
     spi_write_words(16'h0040, words);
     spi_write(16'h0201, 32'h3F);
+    if (deskew_clock >= 0) spi_write(16'h0035, 32'(deskew_clock));
 
     // Read-back at 8 MHz through the pad delays
     foreach (scratch_patterns[pattern]) begin
@@ -1138,6 +1139,9 @@ module tb_top;
   // PHY RESET GATE
   `include "tb_phy_gate.svh"
 
+  // DCO DELAY
+  `include "tb_deskew_clock.svh"
+
   // END OF RUN
   initial begin
     #(run_us * 1000.0);
@@ -1180,6 +1184,7 @@ module tb_top;
     check(composite_index_jumps == 0, $sformatf("composite index continuous (%0d jumps)", composite_index_jumps));
     check_taps();
     check_latency();
+    check_deskew_clock_setting();
     for (int link = 0; link < LINKS; link++)
       $display("link %0d: %0d pass-3 symbols, %0d locked", link, pass3_symbols[link], pass3_locked[link]);
 
