@@ -620,6 +620,12 @@ case runs and the RGMII runs therefore get ``+phy_release_us=100``, which forces
 any case on the tree with the gate, and ``ci`` saw none. The power-on run and the MDIO runs keep the
 whole count.
 
+On the tree with the gate and the DCO delay, ``phy_power_on`` passed 46 checks in 144 s, with
+phy_reset_n rising 20.97 ms after reset_n and the request sent 20.72 ms before it. ``phy_hold_traffic``
+passed 331 checks. Its hold took the datagram on the wire to its end and dropped the next two, and the
+17 datagrams that were sent had a latency of 189.85 to 189.89 us. ``deskew_clock`` passed 48 of 49
+checks, and the return to zero fails (section Known failures).
+
 ``evidence_phy_gate`` (check top-evidence-phy-gate) gives each check a bad input. ``+phy_gate_off``
 forces the MAC's synchronized hold low in both PHY gate runs, and ``+deskew_clock_ignored`` forces the
 DCO delay target to zero in ``deskew_clock`` and in a CI case run at 40 steps.
@@ -1164,6 +1170,15 @@ These checks fail and stay in.
 * Deframer. A frame completed just before a dsp reset and lost in it still gives its ``frame_ok`` or
   ``crc_error``, because the descriptor arbiter takes its completion order from those events; the
   testbench expects no event. The final event counts differ by the same frames.
+
+* Front end, DCO delay. A move of DESKEW_CLOCK from 44 to 127 steps while capturing passes 4 shifted
+  samples before the slip is declared, because lanes whose sampling point sits a few picoseconds later
+  cross the bit edge one step before the FCO lane. The DESKEW_CLOCK description says that no shifted
+  sample is written.
+* Top level, ``deskew_clock``. The clock block keeps the DCO delay through a capture reset, because its
+  stepper has no reset, while the DESKEW_CLOCK description says that a capture reset returns the delay
+  to zero. The register reads back, and the delay is at its setting after the reset and after a write
+  made during it.
 
 Checks that failed in earlier runs and were resolved:
 

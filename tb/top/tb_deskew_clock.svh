@@ -1,6 +1,5 @@
 // DCO DELAY
-// +deskew_clock=N writes DESKEW_CLOCK with the configuration, so the links run with the DCO delayed by N steps.
-// +deskew_clock_test steps the delay, reads the register back and reloads it through two host capture resets.
+// +deskew_clock=N is written with the configuration, so the links run with the DCO delayed by N steps.
 localparam logic [15:0] DESKEW_CLOCK_ADDRESS = 16'h0035;
 localparam realtime DCO_STEP_NS = 4.0 * 1000.0 / 120.0;   // one step every four capture cycles
 

@@ -1,6 +1,4 @@
 // PHY RESET GATE
-// +phy_gate_test=power_on sends one ARP request while phy_reset_n is still low after reset_n and one after it rises.
-// +event=phy_hold_traffic holds the PHY through PHY_CONTROL.reset in mid-traffic for two and a half frame periods.
 localparam logic [15:0] PHY_CONTROL_ADDRESS = 16'h0402;
 localparam realtime PHY_GATE_GRACE_NS = 100.0;   // pin fall to the closed gate, from the PHY_CONTROL rules
 
@@ -55,6 +53,7 @@ always @(posedge rgmii_tx_ctl)
   end
 
 // POWER-ON HOLD
+// One ARP request goes into the power-on PHY reset and one follows the rise of phy_reset_n.
 task automatic phy_power_on_sequence();
   int replies_before;
   realtime sent;
@@ -103,7 +102,9 @@ initial begin
 end
 
 // HOLD IN MID-TRAFFIC
-// The write is timed, as the eth_tx reset event is, to land about 1 us into the datagram after the next one.
+// The write is timed, as the eth_tx reset event is, to land about 1 us into the datagram after the next one. The
+// event counts as a traffic event, so the internal taps stop at it and the latency check pairs the later datagrams
+// with the model by link and frame.
 int phy_hold_datagram = -1;      // datagram on the wire when phy_reset_n falls
 
 task automatic phy_hold_traffic_event();
@@ -171,9 +172,6 @@ task automatic check_phy_hold_traffic();
   check(missing >= 2 && block, $sformatf("the frames completed in the hold are dropped, %0d datagrams from model position %0d, %s",
                                          missing, missing_first, block ? "in one block" : "not in one block"));
 
-  // The latency check pairs datagrams and model entries by position, so the dropped block leaves the list
-  if (block && missing_first >= 0)
-    for (int position = missing_last; position >= missing_first; position--) expected.delete(position);
   check(after_release >= 3, $sformatf("traffic resumes after the release: %0d datagrams equal the model", after_release));
 
   spi_read_words(16'h0100, 16, counters);

@@ -831,7 +831,7 @@ module tb_top;
 
   function automatic bit traffic_event();
     return event_name != "" && event_name != "eth_tx_reset" && event_name != "eth_rx_reset"
-           && event_name != "eth_tx_hold" && event_name != "eth_rx_cut" && event_name != "phy_hold_traffic";
+           && event_name != "eth_tx_hold" && event_name != "eth_rx_cut";
   endfunction
 
   task automatic cut_taps(input string reason);
