@@ -320,6 +320,52 @@ The header is loaded into a 58-byte shift register at the start of each datagram
 flip-flops but keeps the byte multiplexer out of the critical path. The figures come from
 ``make -C tb/dev/linklayer synth pnr``.
 
+Two registers keep the sequencer's decodes short for grade 7.
+
+- ``start_send`` is a flip-flop loaded one cycle ahead from the terms that give PREPARE, no
+  time-out, ``prepare_step`` 5 and ``gap_count`` 0 in the next cycle, and it is cleared by the
+  eth_tx reset. It loads all 464 header bits, so the decode no longer sits in front of that
+  fan-out. The register equals the decode in every cycle, so no cycle of latency is added, and a
+  simulation assertion in ``mac_tx_core`` compares the two in every harness that is built with
+  assertions (``tb/dev/linklayer``).
+- ``drop`` is a flip-flop of the time-out's next value and ``phy_held``, cleared by the eth_tx
+  reset. PREPARE is abandoned when it is set, so the sequencer reads one flip-flop for both. The
+  time-out acts in the same cycle as before, and ``phy_held`` one eth_tx cycle later.
+
+Out of context on grade 7 (``make -C tb/dev/linklayer pnr-mac_tx_core GRADE=7``, target
+6.0 ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Fmax
+     - Worst path
+     - Delay
+   * - 1
+     - 207.2 MHz
+     - ``position`` through the ``last_byte`` compare into a sequencer clock enable
+     - 4.83 ns
+   * - 2
+     - 207.1 MHz
+     - the same
+     - 4.83 ns
+   * - 3
+     - 198.0 MHz
+     - a sequencer state flip-flop through ``descriptor_ready`` and ``pop`` back into the state
+     - 5.05 ns
+   * - 4
+     - 202.3 MHz
+     - ``frame_end`` through the ``last_byte`` compare into the state
+     - 4.94 ns
+
+Before these registers the core reached 152.81, 155.47, 166.42 and 161.06 MHz, set by the send
+decode into ``header_shift``. Each of the paths above has four LUT levels, and about 3.5 ns of
+it is routing. The core takes 1,051 logic cells and 1,127 flip-flops.
+
+In the whole image on grade 7 the core is placed in its own region, x = 60 to 90 and y = 2 to 28,
+next to the box of the descriptor FIFO (*Floorplan*, section Grade 7).
+
 Unit testbench
 --------------
 
