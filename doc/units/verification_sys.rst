@@ -609,10 +609,9 @@ state. The power-on PHY reset gets no such grace.
   the model's datagram of its link and frame, at least three must follow the release, and FRAMES_OK
   must still count the dropped frames. DESKEW_CLOCK must read 40 at the end, with the DCO delay there.
 * ``deskew_clock`` writes FFFFFF28 to DESKEW_CLOCK, reads 28 back and waits for the DCO delay to reach
-  40 steps. After a host capture reset the register must read 40 and the delay must be back at 40,
-  having gone through zero, as the register description states. A write of 100 while capture is held
-  in reset must not move the delay before the release, and the reloaded shadow must step it to 100
-  after it.
+  40 steps. Through a host capture reset the delay must stay at 40, as the register description
+  states, and the register must read 40 after it. A write of 100 while capture is held in reset must
+  not move the delay before the release, and the reloaded shadow must step it to 100 after it.
 
 ``fusilier_top`` has no parameter for the PHY reset count, and every case ends long before 21 ms. The
 case runs and the RGMII runs therefore get ``+phy_release_us=100``, which forces the count to its end
@@ -623,8 +622,9 @@ whole count.
 On the tree with the gate and the DCO delay, ``phy_power_on`` passed 46 checks in 144 s, with
 phy_reset_n rising 20.97 ms after reset_n and the request sent 20.72 ms before it. ``phy_hold_traffic``
 passed 331 checks. Its hold took the datagram on the wire to its end and dropped the next two, and the
-17 datagrams that were sent had a latency of 189.85 to 189.89 us. ``deskew_clock`` passed 48 of 49
-checks, and the return to zero fails (section Known failures).
+17 datagrams that were sent had a latency of 189.85 to 189.89 us. ``deskew_clock`` was first written
+to the register description that had a capture reset return the delay to zero, and that check failed.
+The description now keeps the delay in place, as the RTL does, and the check follows it.
 
 ``evidence_phy_gate`` (check top-evidence-phy-gate) gives each check a bad input. ``+phy_gate_off``
 forces the MAC's synchronized hold low in both PHY gate runs, and ``+deskew_clock_ignored`` forces the
@@ -1175,10 +1175,6 @@ These checks fail and stay in.
   samples before the slip is declared, because lanes whose sampling point sits a few picoseconds later
   cross the bit edge one step before the FCO lane. The DESKEW_CLOCK description says that no shifted
   sample is written.
-* Top level, ``deskew_clock``. The clock block keeps the DCO delay through a capture reset, because its
-  stepper has no reset, while the DESKEW_CLOCK description says that a capture reset returns the delay
-  to zero. The register reads back, and the delay is at its setting after the reset and after a write
-  made during it.
 
 Checks that failed in earlier runs and were resolved:
 

@@ -502,6 +502,7 @@ PHY_GATE_EVIDENCE_DIR := $(BUILD)/evidence_phy_gate
 PHY_GATE_EVIDENCE_CHECKS := "power_on:no preamble on RGMII_TX_CTL before phy_reset_n rises" \
   "traffic:no preamble on RGMII_TX_CTL later than 100 ns" \
   "deskew:the DCO delay steps to 40" \
+  "deskew:a capture reset leaves the DCO delay where it is" \
   "deskew_traffic:the links ran with DESKEW_CLOCK at 40"
 
 evidence_phy_gate: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt

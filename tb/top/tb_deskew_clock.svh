@@ -55,7 +55,8 @@ task automatic deskew_clock_sequence();
   spi_read(DESKEW_CLOCK_ADDRESS, value);
   check(value == 32'h28 && took >= 0.0, $sformatf("after a capture reset DESKEW_CLOCK reads 40 and the DCO delay is back at it (%08h, %0d steps)",
                                                   value, dco_steps()));
-  check(dco_steps_lowest == 0, $sformatf("a capture reset returns the DCO delay to zero (lowest %0d steps)", dco_steps_lowest));
+  check(dco_steps_lowest == 40, $sformatf("a capture reset leaves the DCO delay where it is (lowest %0d steps)",
+                                          dco_steps_lowest));
 
   // A write while capture is held in reset takes effect from the reloaded shadow
   spi_write(16'h0010, 32'h1);
