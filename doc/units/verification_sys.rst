@@ -613,18 +613,19 @@ state. The power-on PHY reset gets no such grace.
   states, and the register must read 40 after it. A write of 100 while capture is held in reset must
   not move the delay before the release, and the reloaded shadow must step it to 100 after it.
 
-``fusilier_top`` has no parameter for the PHY reset count, and every case ends long before 21 ms. The
-case runs and the RGMII runs therefore get ``+phy_release_us=100``, which forces the count to its end
-100 us after each rise of reset_n and releases it when reset_n falls. Without it no datagram leaves in
-any case on the tree with the gate, and ``ci`` saw none. The power-on run and the MDIO runs keep the
-whole count.
+``fusilier_top`` has no parameter for the PHY reset count, and the CI cases end before 21 ms. Every
+case run and the RGMII runs therefore get ``+phy_release_us=100``, which forces the count to its end
+100 us after each rise of reset_n and releases it when reset_n falls. Without it no datagram of the CI
+case leaves on the tree with the gate, and ``ci`` saw none. The power-on run and the MDIO runs keep
+the whole count.
 
 On the tree with the gate and the DCO delay, ``phy_power_on`` passed 46 checks in 144 s, with
 phy_reset_n rising 20.97 ms after reset_n and the request sent 20.72 ms before it. ``phy_hold_traffic``
 passed 331 checks. Its hold took the datagram on the wire to its end and dropped the next two, and the
 17 datagrams that were sent had a latency of 189.85 to 189.89 us. ``deskew_clock`` was first written
 to the register description that had a capture reset return the delay to zero, and that check failed.
-The description now keeps the delay in place, as the RTL does, and the check follows it.
+The description now keeps the delay in place, as the RTL does, and the check follows it. The run
+then passed 49 checks.
 
 ``evidence_phy_gate`` (check top-evidence-phy-gate) gives each check a bad input. ``+phy_gate_off``
 forces the MAC's synchronized hold low in both PHY gate runs, and ``+deskew_clock_ignored`` forces the

@@ -101,8 +101,8 @@ endif
 # The first run stops once the sample FIFO has taken its first sample, which names the driver sample that must
 # carry composite sample 0. The second run is identical up to that point, so index 0 is composite sample 0.
 # Arguments: case, run name, plusargs. Plusargs given first win, so a run can set its own +run_us.
-# Every case ends the 21 ms power-on PHY reset 100 us after reset_n, because the MAC sends nothing before, and the
-# cases are much shorter. phy_power_on and the MDIO runs keep the whole count.
+# Every case ends the 21 ms power-on PHY reset 100 us after reset_n, because the MAC sends nothing before and the CI
+# cases end sooner. phy_power_on and the MDIO runs keep the whole count.
 PHY_RELEASE := +phy_release_us=100
 case_args = $(PHY_RELEASE) +case=$(BUILD)/cases/$(1) +adc_samples=$$(awk '/^samples/ {print $$2}' $(BUILD)/cases/$(1)/channel.txt) \
   +slots=$$(awk '$$1 == "slots" {print $$2}' $(ROOT)/tests/cases/$(1).txt) \
