@@ -611,7 +611,8 @@ state. The power-on PHY reset gets no such grace.
 * ``deskew_clock`` writes FFFFFF28 to DESKEW_CLOCK, reads 28 back and waits for the DCO delay to reach
   40 steps. Through a host capture reset the delay must stay at 40, as the register description
   states, and the register must read 40 after it. A write of 100 while capture is held in reset must
-  not move the delay before the release, and the reloaded shadow must step it to 100 after it.
+  not move the delay before the release, and the reloaded shadow must step it to 100 after it. After
+  a reset_n pulse the register must read 0 and the delay must step down to 0.
 
 ``fusilier_top`` has no parameter for the PHY reset count, and the CI cases end before 21 ms. Every
 case run and the RGMII runs therefore get ``+phy_release_us=100``, which forces the count to its end
@@ -628,8 +629,9 @@ The description now keeps the delay in place, as the RTL does, and the check fol
 then passed 49 checks.
 
 ``evidence_phy_gate`` (check top-evidence-phy-gate) gives each check a bad input. ``+phy_gate_off``
-forces the MAC's synchronized hold low in both PHY gate runs, and ``+deskew_clock_ignored`` forces the
-DCO delay target to zero in ``deskew_clock`` and in a CI case run at 40 steps.
+forces the MAC's synchronized hold low in both PHY gate runs. ``+deskew_clock_ignored`` forces the
+DCO delay target to zero in ``deskew_clock`` and in a CI case run at 40 steps, and
+``+deskew_clock_stuck`` holds it at 100 through the reset_n pulse.
 
 SPI timing
 ~~~~~~~~~~

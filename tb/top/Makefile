@@ -484,7 +484,8 @@ phy_hold_traffic: $(BINARY) $(BUILD)/cases/top_ci/datagrams.txt
 	$(call run_case,top_ci,$@,+event=phy_hold_traffic +deskew_clock=40)
 
 # DCO DELAY
-# DESKEW_CLOCK read back, stepped to and reloaded through two host capture resets, one with a write made in reset.
+# DESKEW_CLOCK read back, stepped to, kept and reloaded through two host capture resets, one with a write made in
+# reset, and returned to zero by reset_n.
 CI_TARGETS += deskew_clock
 
 .PHONY: deskew_clock
@@ -503,6 +504,7 @@ PHY_GATE_EVIDENCE_CHECKS := "power_on:no preamble on RGMII_TX_CTL before phy_res
   "traffic:no preamble on RGMII_TX_CTL later than 100 ns" \
   "deskew:the DCO delay steps to 40" \
   "deskew:a capture reset leaves the DCO delay where it is" \
+  "deskew_stuck:after reset_n DESKEW_CLOCK reads 0 and the DCO delay steps down to 0" \
   "deskew_traffic:the links ran with DESKEW_CLOCK at 40"
 
 evidence_phy_gate: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
@@ -513,6 +515,7 @@ evidence_phy_gate: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	  { $(SIM) +registers_only +phy_gate_test=power_on +run_us=21200 +phy_gate_off > power_on.log & \
 	    $(SIM) +event=phy_hold_traffic +phy_gate_off $$(cat args.txt) > traffic.log & \
 	    $(SIM) +registers_only +deskew_clock_test +run_us=700 +deskew_clock_ignored > deskew.log & \
+	    $(SIM) +registers_only +deskew_clock_test +run_us=700 +deskew_clock_stuck > deskew_stuck.log & \
 	    $(SIM) +deskew_clock=40 +deskew_clock_ignored $$(cat args.txt) > deskew_traffic.log & \
 	    wait; }
 	$(call expect_caught,$(PHY_GATE_EVIDENCE_DIR),$(PHY_GATE_EVIDENCE_CHECKS))

@@ -8,13 +8,14 @@ bit deskew_clock_test = 0;
 bit deskew_clock_done = 0;
 int dco_steps_lowest = 127;
 
-bit deskew_clock_ignored = 0;     // bad input: the DCO delay never leaves zero
+bit deskew_clock_ignored = 0;     // bad input: the DCO delay never leaves zero, +deskew_clock_stuck keeps it at 100
 
 initial begin
   void'($value$plusargs("deskew_clock=%d", deskew_clock));
   deskew_clock_test = $test$plusargs("deskew_clock_test");
   deskew_clock_ignored = $test$plusargs("deskew_clock_ignored");
   if (deskew_clock_ignored) force dut.u_clocks.clock_target = '0;
+  if ($test$plusargs("deskew_clock_stuck")) force dut.u_clocks.clock_target = 7'd100;
 end
 
 function automatic int dco_steps();
@@ -69,6 +70,18 @@ task automatic deskew_clock_sequence();
   wait (dut.capture_hold === 1'b0);
   wait_dco_steps(100, took);
   check(took >= 0.0, $sformatf("the reloaded shadow steps the DCO delay to 100 after the capture reset (%0d steps)", dco_steps()));
+
+  // reset_n returns the register to 0, and the delay steps down to it once capture is released again
+  reset_n = 1'b0;
+  #(1000.0);
+  reset_n = 1'b1;
+  wait (dut.rst_ctrl === 1'b0);
+  @(posedge dut.clk_ctrl);
+  spi_read(DESKEW_CLOCK_ADDRESS, value);
+  wait (dut.capture_hold === 1'b0);
+  wait_dco_steps(0, took);
+  check(value == 32'h0 && took >= 0.0, $sformatf("after reset_n DESKEW_CLOCK reads 0 and the DCO delay steps down to 0 (%08h, %0d steps)",
+                                                value, dco_steps()));
 endtask
 
 initial begin
