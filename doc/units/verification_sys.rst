@@ -626,7 +626,7 @@ passed 331 checks. Its hold took the datagram on the wire to its end and dropped
 17 datagrams that were sent had a latency of 189.85 to 189.89 us. ``deskew_clock`` was first written
 to the register description that had a capture reset return the delay to zero, and that check failed.
 The description now keeps the delay in place, as the RTL does, and the check follows it. The run
-then passed 49 checks.
+then passed 51 checks, the reset_n pulse included.
 
 ``evidence_phy_gate`` (check top-evidence-phy-gate) gives each check a bad input. ``+phy_gate_off``
 forces the MAC's synchronized hold low in both PHY gate runs. ``+deskew_clock_ignored`` forces the

@@ -33,10 +33,10 @@ FAIL [417.081 us] a DESKEW_CLOCK move across a bit edge passes no shifted data (
 
 The lanes sit within 0.011 ns of their centres but not at one point, so some cross the edge one step before the FCO lane, and their words are written before three FCO words are missed. The check stays in as a known miss.
 
-The top-level `deskew_clock` run was written to the first register description, in which a capture reset returned the delay to zero, and that check failed (48 passed, 1 failed). The RTL keeps the delay, and the description now says so. The check follows it and the run passes 49 checks.
+The top-level `deskew_clock` run was written to the first register description, in which a capture reset returned the delay to zero, and that check failed (48 passed, 1 failed). The RTL keeps the delay, and the description now says so. The check follows it, and with a reset_n pulse added the run passes 51 checks.
 
 ## Not run
 
 - The routed pin check on a real grade 8 image of the merged tree. A place and route of the tree before the merge was started and had not finished routing when the work stopped.
-- A DESKEW_CLOCK move with the finite eye across the bit edge, and the delay after a ctrl reset.
+- A DESKEW_CLOCK move with the finite eye across the bit edge.
 - The MAC reset sweep against a copy with start_send left unreset. That copy passes, because the sequencer returns to IDLE in reset, and its own assertion flags the difference. The sweep fails on a copy whose sequencer leaves reset in PREPARE.
