@@ -35,8 +35,16 @@ The lanes sit within 0.011 ns of their centres but not at one point, so some cro
 
 The top-level `deskew_clock` run was written to the first register description, in which a capture reset returned the delay to zero, and that check failed (48 passed, 1 failed). The RTL keeps the delay, and the description now says so. The check follows it, and with a reset_n pulse added the run passes 51 checks.
 
+## Frozen pinout
+
+`tools/gen_pin_reference.py` writes the 32 ports of commit 8cce64d, and pins-evidence rejects all 17 bad plans and frozen tables and all 5 planted routed images. With the comparison taken out of a copy of either checker, every new case is reported as not caught. `check_routed_pins.py` passed on grade 8 seed 1 of the tree before the merge (32 ports, 0 problems), and a copy of its log with adc_fco placed on D4 gave 3 problems:
+
+```
+problem: frozen port adc_fco moved: ball K4 in release 1.0, now D4
+```
+
 ## Not run
 
-- The routed pin check on a real grade 8 image of the merged tree. A place and route of the tree before the merge was started and had not finished routing when the work stopped.
+- The routed pin check on an image of the merged tree. The seed 1 image above was synthesized before the DCO DELAYF was merged, so its timing and crossing checks, which read the merged clock table, report the renamed capture clock as missing (dsp 87.05 MHz, eth_tx 138.37 MHz, no hold violation line).
 - A DESKEW_CLOCK move with the finite eye across the bit edge.
 - The MAC reset sweep against a copy with start_send left unreset. That copy passes, because the sequencer returns to IDLE in reset, and its own assertion flags the difference. The sweep fails on a copy whose sequencer leaves reset in PREPARE.
