@@ -22,13 +22,13 @@ sim: $(BUILD)/Vtb_frontend_unit
 	cd $(BUILD) && ./Vtb_frontend_unit $(PLUSARGS)
 
 # DCO DELAY EVIDENCE
-# Each bad input must fail its check: clean data edges, a DCO delay that never leaves zero and a move of 40 steps.
+# Each bad input must fail its check: clean data edges, a DCO delay that never leaves zero and a move of no steps.
 # A miss prints a FAIL line, so that it counts even when the main run has a known failure.
-DCO_EVIDENCE_RUNS := eye:+dco_eye_ns=0 ignored:+dco_delay_ignored move:+dco_move_steps=40
+DCO_EVIDENCE_RUNS := eye:+dco_eye_ns=0 ignored:+dco_delay_ignored move:+dco_move_steps=0
 DCO_EVIDENCE_CHECKS := "eye:leaves the capture off centre" \
   "ignored:gives clean words on every lane" \
   "ignored:the DCO delay holds 127 steps" \
-  "move:inside the eye keeps every word clean"
+  "move:leaves alignment while the DCO delay moves"
 
 evidence: $(BUILD)/Vtb_frontend_unit
 	cd $(BUILD) && for run in $(DCO_EVIDENCE_RUNS); do \

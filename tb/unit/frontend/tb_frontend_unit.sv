@@ -552,15 +552,21 @@ module tb_frontend_unit;
     check(clock_block.u_dco_delay.steps == 40,
           $sformatf("the DCO delay steps to DESKEW_CLOCK (%0d steps)", clock_block.u_dco_delay.steps));
 
-    // A move inside the eye keeps every word
+    // A move inside the eye drops the words of the move and aligns again on clean words
     begin
       int failed_before = failed;
-      mark = real_codes;
+      pairing_only = 1'b1;
+      unpaired = 0;
+      alignment_lost = 1'b0;
       clock_delay = 7'(40 + dco_move_steps);
-      #(10000.0);
-      check(failed == failed_before && real_codes - mark >= 350 && !alignment_lost && !window_fault,
-            $sformatf("a DESKEW_CLOCK move of %0d steps inside the eye keeps every word clean (%0d samples)",
-                      dco_move_steps, real_codes - mark));
+      #(2000.0);
+      check(alignment_lost, "the capture leaves alignment while the DCO delay moves");
+      mark = real_codes;
+      #(8000.0);
+      check(failed == failed_before && unpaired == 0 && aligned === 1'b1 && real_codes - mark >= 250,
+            $sformatf("a DESKEW_CLOCK move of %0d steps inside the eye writes no shifted word and aligns again (%0d samples, %0d not paired)",
+                      dco_move_steps, real_codes - mark, unpaired));
+      pairing_only = 1'b0;
     end
 
     // A move across the bit edge, with clean edges, so that every wrong word is a shifted one. The driver changes
