@@ -354,7 +354,10 @@ and a third register that holds ``|C_re| + |C_im|`` for the squares and the scal
 ``S``, because the sum has no use after the squares. The scale term is extended to 28 bits only, which is
 exact for the bits 10 to 27 of the scaled log that the SNR reads. The accumulator is cleared through the
 reset of its flip-flops and held through their enable. The engine has 172 cycles between its start in cycle 20 and the sample at which its results
-are due. Its longest run is 163 cycles:
+are due. The signed quotient at the top of the shared adder chain is registered beside the chain
+(``quotient_held``, 18 bits, no reset), and ``weight_re`` and ``weight_im`` load from it in a store
+cycle after the last division step, which keeps the chain out of the path into the weights. Its
+longest run is 165 cycles:
 
 .. list-table::
    :header-rows: 1
@@ -369,12 +372,13 @@ are due. Its longest run is 163 cycles:
      - 15
    * - SNR scale, SNR, lock
      - 12 + 1 + 1
-   * - two dividends and divisions
-     - 2 x (10 + 29)
+   * - two dividends, divisions and stores
+     - 2 x (10 + 29 + 1)
    * - pair copy and alignment (exponents 16 to 29)
      - 1 + 14
 
-This leaves a margin of nine cycles, which a longer engine step must not use up.
+This leaves a margin of seven cycles, which a longer engine step must not use up. The results still
+commit with the 96th sample after the block, so the added cycles change no record.
 
 The engine reads the correlation, the spread and the meas context where the job pipeline left
 them, because none of them changes before the last job of the slot, and the release takes the pair from the
