@@ -45,3 +45,7 @@ The worst eth_tx path is now the frame buffer read of deframer 0, its EBR output
 - Seed 1 was still routing when this record was written.
 - Grade 8 was not placed and routed from this tree.
 - The netlist smoke test and the four-state run were not run. Both send an ARP request 20 us after power-on and expect its reply, which the PHY reset gate now drops.
+
+## Later
+
+The PHY hold that follows `phy_reset_n`, and so the 21 ms power-on count, was taken out again before the image was routed with the other grade 7 changes. The netlist smoke test and the four-state run use the synthesized count, which they cannot shorten, and would have seen no datagram or ARP reply. The hold again follows PHY_CONTROL.reset only, through the registered drop flag, and the power-on checks of `phy_power_on` are listed misses.

@@ -48,3 +48,8 @@ problem: frozen port adc_fco moved: ball K4 in release 1.0, now D4
 - The routed pin check on an image of the merged tree. The seed 1 image above was synthesized before the DCO DELAYF was merged, so its timing and crossing checks, which read the merged clock table, report the renamed capture clock as missing (dsp 87.05 MHz, eth_tx 138.37 MHz, no hold violation line).
 - A DESKEW_CLOCK move with the finite eye across the bit edge.
 - The MAC reset sweep against a copy with start_send left unreset. That copy passes, because the sequencer returns to IDLE in reset, and its own assertion flags the difference. The sweep fails on a copy whose sequencer leaves reset in PREPARE.
+
+## Later
+
+- The power-on part of the PHY gate was taken out before routing, because the gate-level runs cannot shorten the synthesized count. The three power-on checks of `phy_power_on` now fail and are listed misses. `phy_hold_traffic` and `evidence_phy_gate` test the PHY_CONTROL.reset hold and still pass.
+- The capture now leaves its alignment while the DCO delay moves, so the move across the bit edge writes no shifted sample (0 of 200) and its listed miss left the list. The small-move case was changed with the rule: a 4-step move drops its words and aligns again on clean words, and a move of no steps is its bad input.
