@@ -253,8 +253,11 @@ cases through the plan and the requirements alone, before any RTL change.
        wrong alias stays a lost track and a new search, as now.
      - ``make -C tb/dev/demod loops``, run, with 6.2, 15.2, 35.4 and 60.0
        kHz at g = 0.21, 0.71, 2 and 3.70. A model run at 20 dB spread with
-       the worst assist error on the weakest link, and a testbench case with
-       a frequency step. Not yet written
+       the worst assist error on the weakest link (check model-spread-hold,
+       every link acquired, suppression 31.2 dB or more) and the
+       demodulator unit cases with a 500 Hz step (peak 1.24 degrees clean,
+       6.01 degrees at 4.8 dB). Run. The 500 Hz step is tested only at a
+       single link's detector gain, not at g = 0.21
    * - 21
      - Grade 7 plan, margin rule. The rule of 25 dB and 65 degrees covers g =
        0.71 to 2, but 20 dB of spread gives g = 0.21 to 3.70. Over that range
@@ -283,8 +286,12 @@ cases through the plan and the requirements alone, before any RTL change.
        3.70. A hold longer than about 3.1 s at 2 kHz/s of Doppler rate
        leaves a step above the 6.2 kHz limit, and the demodulator then
        stays unlocked until the track is lost.
-     - Model run with links at 0, -20, -20 and -20 dB and the demodulator
-       harness with the hold. Not yet run
+     - Model run with links at 0, -20, -20 and -20 dB (check
+       model-spread-hold: only link 0 locks, the hold acts on every
+       demodulator of links 1 and 2 with no frequency change) and the
+       demodulator harness and unit cases with the hold. Run. The hold
+       starts only at a track's first block, so a new track's loops can
+       move about 1 kHz before it
    * - 23
      - Grade 7 plan, estimator compare flags. The cut path ends at
        ``frame_slot``, ``acquired``, ``mode`` and ``record_enable``, which are
@@ -304,9 +311,12 @@ cases through the plan and the requirements alone, before any RTL change.
        arrival is not in the baseline reports, which give endpoint arrivals
        and one path per clock, so it stays open until the out-of-context
        run.
-     - Estimator harness, every record against the model, with a track event
-       in the first cycle after a program halts, and an out-of-context
-       estimator run with detailed timing. Not yet written
+     - Estimator harness and unit case ``event_after_halt``, every record
+       against the model, and the out-of-context run with detailed timing:
+       the compare reaches ``track_event`` at 4.55 to 5.41 ns, the unit
+       115.82 to 118.11 MHz. Run. No program halt leaves a pass 2 strobe in
+       the first cycle after it, so the case takes the event at the first
+       strobe after a halt, which is the second cycle
    * - 24
      - Grade 7 plan, assist record slack. The demodulator would need the
        record two cycles before the strobe instead of one, while the
@@ -318,9 +328,9 @@ cases through the plan and the requirements alone, before any RTL change.
        needed, so no ready flag is needed. The track step keeps 57 cycles
        to its stage 1 record, which does not depend on D1, and the stage 2
        record keeps about 330 samples at D2 = 2,352.
-     - The ``collide`` harness and a testbench case with D1 = D2 = 2,352
-       samples, the longest program and three 6-cycle jobs in a row. Not yet
-       written
+     - The ``collide`` harness and the estimator unit case with D1 = D2 =
+       2,352 samples, the longest program and three 6-cycle jobs in a row,
+       every stage 1 and stage 2 record on time. Run
    * - 25
      - Grade 7 plan, MAC region. The region x = 60 to 90 takes the descriptor
        FIFO's read side, but its EBR stays near (43,2), so the read address
@@ -352,8 +362,11 @@ cases through the plan and the requirements alone, before any RTL change.
        recorded figure shows. If either misses, its next register goes into
        the plan. The 10.78 ns multiplier figure is a whole-image arrival,
        and out of context that group is below 8.19 ns.
-     - Out-of-context runs of every changed unit on grade 7, four seeds. Not
-       yet run
+     - Out-of-context runs of every changed unit on grade 7, four seeds, in
+       the specification's table (section Grade 7 timing, Out of context).
+       Run, every finished seed met. The demodulator ends at 8.73 to 8.90
+       ns on a path the plan did not name, the correction at 9.06 to 9.14
+       ns, and seed 4 of the subtractor did not place
    * - 27
      - Grade 7 plan, eth_tx decode. "At most 2.9 ns" uses the 30-tile branch.
        The 55-tile branch gives 0.46 + 3.29 + 0.36 = 4.11 ns, still within 8
@@ -399,8 +412,9 @@ cases through the plan and the requirements alone, before any RTL change.
        stored in cycle 20, read in cycle 3 and applied in cycle 4, before
        its next use at the strobe of cycle 5, with that step gated by
        ``acquire``. The carrier lag 4 case is removed.
-     - Bit-exact RTL and model run with three 6-cycle jobs in a row. Not yet
-       written
+     - The ``collide`` harness, three jobs six cycles apart, bit-exact with
+       the model, the fourth job reading in cycles 20 and 21 of the first
+       what it stored. Run
    * - 31
      - Grade 7 plan, normaliser width. The new register sits before the 12-bit
        limit, so 2 x 12 bits per demodulator undercounts. At 2 x 24 bits the
