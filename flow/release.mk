@@ -6,7 +6,7 @@ RELEASE_CELLS := /usr/local/share/yosys/ecp5
 RELEASE_NETLIST := $(RELEASE_OUT)/netlist/fusilier_flat.v
 RELEASE_NETLIST_SIM := $(RELEASE_OUT)/netlist/obj/Vnetlist_smoke_tb
 RELEASE_MODELS := tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/EHXPLLL.v \
-                  tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv
+                  tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv tb/sim_prims/DCCA.sv
 
 .PHONY: release release-checks release-synth release-netlist release-pnr $(foreach grade,$(RELEASE_GRADES),release-pnr-grade$(grade)) release-ports release-smoke release-fourstate \
         release-coverage release-rates release-summary release-smoke-evidence

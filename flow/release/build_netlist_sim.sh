@@ -5,7 +5,7 @@ json=$1
 out=$2
 cells=/usr/local/share/yosys/ecp5
 models="tb/netlist/DP16KD.v tb/netlist/MULT18X18D.v tb/netlist/EHXPLLL.v
-        tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv"
+        tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv tb/sim_prims/DCCA.sv"
 mkdir -p "$out"
 
 # CELL-LEVEL NETLIST

@@ -49,7 +49,7 @@ start=$(date +%s)
 iverilog -g2012 -o "$out/fourstate.vvp" -s netlist_smoke_tb -s fourstate_monitor \
   tb/netlist/netlist_smoke_tb.sv tb/fourstate/fourstate_monitor.sv \
   tb/fourstate/cells_fourstate.v tb/fourstate/DP16KD.v \
-  tb/netlist/MULT18X18D.v tb/netlist/EHXPLLL.v tb/sim_prims/DELAYF.sv \
+  tb/netlist/MULT18X18D.v tb/netlist/EHXPLLL.v tb/sim_prims/DELAYF.sv tb/sim_prims/DCCA.sv \
   "$out/fusilier_cells.v" > "$out/build.log" 2>&1 \
   || { tail -20 "$out/build.log"; echo "problem: the Icarus build failed"; exit 1; }
 echo "Icarus build: $(( $(date +%s) - start )) s"

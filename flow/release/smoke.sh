@@ -44,7 +44,7 @@ rtl_start=$(date +%s)
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
   -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
   --top-module netlist_smoke_tb -Mdir "$out/rtl_obj" \
-  tb/netlist/EHXPLLL.v tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv \
+  tb/netlist/EHXPLLL.v tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv tb/sim_prims/DCCA.sv \
   $packages $sources tb/netlist/netlist_smoke_tb.sv > "$out/rtl_build.log" 2>&1 \
   || { tail -20 "$out/rtl_build.log"; echo "problem: the RTL smoke build failed"; kill $netlist_pid; exit 1; }
 rtl_built=$(date +%s)
