@@ -126,7 +126,7 @@ Weaknesses found and not yet removed:
 - A frame completed less than about 80 ns before ctrl sees a host dsp reset loses its FRAMES_OK or CRC_ERRORS count, although its datagram can still be sent (design review, row 14).
 - The snapshot takes the index and strobe of a stage's residuals from link 0, because the subtractor emits its four residuals on one strobe, so a change to that rule in the subtractor breaks it. The host interface with the snapshot was timed out of context on two seeds only, before the snapshot's report copy register was added, and with its taps as ports.
 - The RGMII receive budget rests on assumed figures (PHY window of +/-1.2 ns in RGMII-ID mode, 0.2 ns board skew, 0.45 ns cell setup and hold, 25 ps per tap, 2.5 ns RXC tree), and the setting must come from a board sweep. The testbench checks the window against ideal PHY-model edges (design review, row 17).
-- The ADC capture budget now holds for any clock-tree delay because the DCO has its own DELAYF ahead of the capture clock buffer, but it rests on the nominal 25 ps step, and the jitter of the general route into the DCCA, the DELAYF stepping a running clock and PLL_ADC keeping lock while the clock delay moves (a 0.075 % frequency offset) are assumed, not checked. nextpnr does not pack a DELAYF whose pad has another load, so PLL_ADC and the DCO monitor divider run behind the delay. While the clock delay moves the capture writes no sample, so a move ends in the FIFO's level-window fault and a restart as after a slip. nextpnr's pad-to-IDDRX1F delay is 0.600 ns on both grades, which looks like a fixed figure (`runs/2026-12-23-capture-clock-delay.md`).
+- The ADC capture budget now holds for any clock-tree delay because the DCO has its own DELAYF ahead of the capture clock buffer, but it rests on the nominal 25 ps step, and the jitter of the general route into the DCCA, the DELAYF stepping a running clock and PLL_ADC keeping lock while the clock delay moves (a 0.075 % frequency offset) are assumed, not checked. nextpnr does not pack a DELAYF whose pad has another load, so PLL_ADC and the DCO monitor divider run behind the delay. While the clock delay moves the capture writes no sample, and the gap this leaves can raise the FIFO's level-window fault and a restart as after a slip; which moves do so was not measured. nextpnr's pad-to-IDDRX1F delay is 0.600 ns on both grades, which looks like a fixed figure (`runs/2026-12-23-capture-clock-delay.md`).
 - After a slip or a short DCO gap the sample FIFO is read past empty until dsp is held, so 4 old ADC samples reach the correction before the dsp reset discards what was made from them. A slip of one data lane against the FCO lane is not detected. The host unit testbench's stand-in for the FIFO still raises its fault 350 ns into a gap, and the measured latency table of the specification predates the 50 ns holding stage (`runs/2026-12-23-word-slip.md`).
 - Every interface timing budget uses assumed device, ADC, PHY and board figures, marked as such in the interface document, because no ECP5 data sheet figure was available.
 - The rate run shows the rates in pilot-only mode only, where every datagram carries status 0x03 and FRAMES_OK stays 0, and the DCO offset in its window averages 0.7 ppm, under one sample, so it does not measure tolerance to a DCO offset.
