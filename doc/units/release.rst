@@ -14,9 +14,10 @@ Target                  What passing shows                            Time limit
 ======================= ============================================= ===========
 ``release-synth``       the current RTL synthesizes (``make synth``)  90 min
 ``release-netlist``     the netlist converts and builds in Verilator  60 min
-``release-pnr``         timing, hold and crossings are met on the     180 min
-                        committed seed and on at least one of three
-                        others, and the bitstream packs
+``release-pnr-grade7``, timing, hold, crossings and the capture      180 min
+``release-pnr-grade8``  budget are met on the committed seed and on   each
+                        at least one of three others of that grade,
+                        and the bitstream packs
 ``release-ports``       every port bit has one pin and one I/O        30 min
                         standard, and the pin plan suits the package
 ``release-smoke``       the netlist answers the same register         120 min
@@ -26,13 +27,14 @@ Target                  What passing shows                            Time limit
 ``release-rates``       a long run shows the stated rates             120 min
 ======================= ============================================= ===========
 
-The steps after synthesis run side by side (``make -j 6``), because nextpnr and the simulators
-use one core each. In the release 1.0 run synthesis took 9 minutes, place and route 37 to 54 minutes of router1 per seed, and the whole target 83 minutes.
+The steps after synthesis run side by side (``make -j 8``), because nextpnr and the simulators
+use one core each. ``RELEASE_GRADES`` names the grades that are placed and routed, 7 and 8 by
+default, each as a step of its own with its own summary (``pnr-grade7.md``, ``pnr-grade8.md``). In the release 1.0 run synthesis took 9 minutes, place and route 37 to 54 minutes of router1 per seed, and the whole target 83 minutes.
 
 Place and route
 ---------------
 
-``flow/release/pnr.sh`` runs ``make pnr-seeds`` on the committed seed of ``flow/seed.txt`` and
+``flow/release/pnr.sh`` runs ``make pnr-seeds`` for one grade on the committed seed of ``flow/seed.txt`` and
 on seeds 2, 3 and 4 (``RELEASE_SEEDS`` changes them, and there must be four including the
 committed one). The per-seed checks are the project's own: ``flow/check_timing.py`` for every
 clock of ``constraints/clocks.csv`` and for hold, ``flow/check_crossings.py`` for the routed
@@ -48,9 +50,8 @@ delay of every listed crossing, and ``ecppack`` for the bitstream.
 - The step fails if ``flow/pnr.sh`` or the Makefile passes ``--timing-allow-fail``,
   ``--lpf-allow-unconstrained``, ``--ignore-loops`` or ``--ignore-rel-clk`` to nextpnr.
 - ``flow/pnr.sh`` also runs ``flow/check_capture_budget.py`` on each seed into
-  ``capture_budget.txt`` and exits non-zero when it fails, which it does on every seed while no
-  DCO clock-tree delay is known. ``collect_pnr.py`` does not read it, so the release rule does
-  not include the capture budget, which stands as a known issue instead.
+  ``capture_budget.txt``, and a seed counts as met only if the budget holds there (closing line
+  ``capture budget: 0 problems``).
 
 Pins
 ----
