@@ -15,7 +15,7 @@ Commands: `make -C model BUILD=../build/model-acq` and `build/model-acq/fsic_rec
 | acq_plus_19k5 | 4,303.8 us | 9.444e-2 | 9.444e-2 |
 | acq_minus_19k5 | 4,303.8 us | 8.264e-2 | 8.264e-2 |
 
-The figures are the same to the symbol. At 4.8 dB no block of these runs falls below the 3.0 dB threshold, so the hold never acts, and the cycle moves change no record.
+The figures are the same to the symbol. We did not count whether any block of these runs fell below the 3.0 dB threshold, so this shows only that the acquisition and its SER did not change.
 
 ## Whole RTL against the model
 
