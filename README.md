@@ -34,6 +34,30 @@ Outside CI:
 
 `build/` should be a link to a folder under `/var/cache`. Every stage reruns when the content of its inputs changes.
 
+## Release 2.0
+
+Release 2.0 is the grade 7 and the grade 8 image from one set of sources, at commit 25b3743 for the release run; 5884c84 differs from it only in the top-level coverage target and in documents. `make -f flow/release.mk release`, which now places and routes both grades on four seeds each, ran once on a clean checkout of 25b3743 with an empty HOME (`runs/2026-12-24-release-2.0.md`, grade 7 placement `runs/2026-12-24-release-2.0-grade7-placement.png`). Every step passed except line coverage, which failed only because its run list held `phy_power_on`, a listed miss; with that run left out, the coverage step passed alone on a clean checkout of 5884c84. CI passed 60 of 60 checks at adc0551, whose RTL is that of the release. Both grades meet the release rule of the committed seed and one other. Grade 7 eth_tx misses on seed 3.
+
+| Release check | Grade 7 | Grade 8 |
+|---|---|---|
+| dsp (80 MHz), seeds 1 (committed), 2, 3, 4 | 92.18, G7S2DSP, 85.27, 85.48 | 105.64, G8S2DSP, 103.73, 101.41 |
+| eth_tx (125 MHz) | 135.34, G7S2ETH, **121.34**, 134.12 | 161.21, G8S2ETH, 160.41, 161.34 |
+| capture (120 MHz) | 145.88 to 153.66 | 155.18 to 182.58 |
+| eth_rx (125 MHz) | 130.07 to 140.04 | 137.89 to 158.55 |
+| ctrl (50 MHz) | 86.95 to 94.40 | 96.42 to 104.29 |
+| Hold, 38 crossing and reset fan-out rows, capture budget, bitstream | met on every finished seed; capture budget slack 1.983 ns | the same |
+| Router1 | 2,020 to 2,708 s | 2,105 to 4,097 s |
+| Release rule | met: seeds 1 and 4 | met: seeds 1, 3 and 4 |
+
+| Release check | Result at 25b3743 |
+|---|---|
+| Synthesis | 757 s; 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops (74.7 %), 204 of 208 EBRs, 136 of 156 multipliers |
+| Pins | 32 port bits, each on its release 1.0 ball, bank and I/O type (`constraints/pins_release_1.0.csv`, written from 8cce64d by `tools/gen_pin_reference.py`; `gen_pinout.py --check` and the routed-pin check fail on a move, 17 bad plans and tables and 5 planted routed images rejected by `pins-evidence`) |
+| Netlist smoke test | 77 records equal, two datagrams with the model's payloads, an ARP reply and an MDIO read; netlist model 1,048 s, netlist run 811 s |
+| Four-state run | 204.7 us, 20,435 ctrl and 51,004 eth_tx edges, no unknown sample, an ARP reply on the pins, no UDP datagram (known issues) |
+| Line coverage, 90 % per RTL folder | 95.4 % (remod) to 100 % on the rerun at 5884c84; failed in the release run for `phy_power_on` |
+| Full-length rates | 40 Msps, 10 Msym/s per link and pass, 6,510.42 datagrams/s and 74.375 Mb/s of payload, all four links locked in pass 3 from 19.64 ms |
+
 ## Release 1.0
 
 Release 1.0 is the grade 8 image at commit 8cce64d. `make -f flow/release.mk release` ran once on a clean checkout of that commit with an empty HOME and passed every step (83 minutes, `runs/2026-12-23-release-1.0.md`, placement picture `runs/2026-12-23-release-1.0-placement.png`). CI passed 47 of 47 checks on the same commit.
@@ -64,18 +88,18 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Latency at most 500 us, constant within 40 us | met at the RGMII pins of the RTL | every datagram timed by the top-level testbench from the driven ADC sample of its frame's last symbol to its first receiver-header byte at the pins: four links with an ARP reply and three datagrams queued 189.79 to 226.16 us (spread 36.37 us, `latency_queue`), at D1 = D2 = 4,200 269.79 to 306.16 us (`latency_wide`), commit cd08c5b (`runs/2026-12-23-latency.md`); four links at the cap D1 = 8,180, D2 = 7,420 with a full queue 449.80 to 486.19 us (spread 36.39 us, `latency_cap_four`, commit 43f47f8, `runs/2026-12-23-remodulator-buffer.md`); in CI one link at the cap, 449.80 to 450.44 us, with rejected DELAYS writes above the cap (`latency_cap`) |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface with the 8,192-sample snapshot of nine taps and the clause 22 MDIO master, 32 pins checked against the Trellis database, including the I/O type, termination, bank VCCIO and pull mode that each pin's tiles offer (eleven bad pin plans rejected by `pins-evidence`); pull-up on MDIO, reset_n and SPI_CS_N, pull-down on SPI_SCLK and SPI_MOSI, none on the RGMII receive pins, the LVDS inputs and the outputs (`runs/2026-12-23-rgmii-receive.md`) |
 | Top-level testbench against the model | 25 top-level checks in CI, all passing at commit 89daa1a | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap; 62 internal streams in 17 groups (decisions, measurement and assist records of every pass, parameter records, remodulated links and residuals of both stages, both subtractors' requests) equal the model's port records record by record up to the first event the model lacks (`runs/2026-12-22-top-taps.md`, `runs/2026-12-23-data-taps.md`); `data_links` runs links 1 and 3 with data, both locked, each remodulated from its data decisions at both stages, SER and suppression from the RTL taps equal to the model's; every domain reset (capture, dsp, eth_tx, eth_rx, and ctrl through reset_n) runs alone in mid-traffic with a host or port access on the domain's first clock edge after its release; the MDIO master runs against a clause 22 PHY model, with reset_n in a frame; the snapshot of the composite equals the driven ADC codes in all 8,192 words and a stage 2 residual equals the tap records; every new check fails on a bad input (`evidence`, `evidence_access`, `evidence_snapshot`, `latency_evidence`, `slip_evidence`, `evidence_rgmii`) |
-| Fit on the LFE5U-85F | packs, places and routes | 64,875 of 83,640 logic cells (77.6 %), 61,046 flip-flops (73.0 %), 204 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 8cce64d seed 1 (`runs/2026-12-23-release-1.0.md`; EBR moves in `runs/2026-12-23-snapshot-ebr.md`, area history in `runs/2026-12-21-pack-baseline.md`) |
+| Fit on the LFE5U-85F | packs, places and routes | release 2.0: 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops (74.7 %), 204 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 25b3743 (`runs/2026-12-24-release-2.0.md`); release 1.0: 64,875 logic cells and 61,046 flip-flops (`runs/2026-12-23-release-1.0.md`; EBR moves in `runs/2026-12-23-snapshot-ebr.md`, area history in `runs/2026-12-21-pack-baseline.md`) |
 | Grade 8 place and route of the whole image | every clock met, hold included, on the committed seed and on the three others | release 1.0 at commit 8cce64d, `make pnr-seeds` through the release target, hard-block floorplan, timing-driven placement and router1: seed 1 (committed) dsp 85.59 MHz (80), eth_tx 146.58 (125), capture 178.76 (120), eth_rx 164.93 (125), ctrl 107.75 (50), routed in 2,853 s; seed 2 dsp 89.58, eth_tx 146.22, capture 170.56, eth_rx 172.18, ctrl 104.35; seed 3 dsp 87.02, eth_tx 143.93, capture 169.58, eth_rx 169.92, ctrl 97.06; seed 4 dsp 88.53, eth_tx 137.53, capture 173.40, eth_rx 163.35, ctrl 109.83; no hold violation line, all 37 crossing and reset fan-out rows within their bounds (the dsp hold's 7,302 reset inputs through registered legs, 6.40 to 7.30 ns of 12.5) and a packed bitstream on every seed (`runs/2026-12-23-release-1.0.md`) |
 | Grade 8 place and route of the merged image | every clock met, hold included, on the committed seed and on the three others | the tree after release 1.0 with the word-slip holding stage, the RGMII receive DELAYF cells, the PHY hold, the lock rule and the pull modes (commit 8d21302), `make pnr-seeds GRADE=8`: dsp 87.05 (committed seed 1), 84.08, 88.27 and 89.39 MHz; eth_tx 138.37, 151.45, 132.66 and 133.17; capture 183.08 to 190.55; eth_rx 161.52 to 179.18; ctrl 101.58 to 109.31; no hold violation line, all 38 crossing and reset fan-out rows within their bounds, every port on its pin with its pull mode, bitstream packed on every seed; router1 3,403 to 3,715 s; 64,899 logic cells on seed 1 (`runs/2026-12-23-merged-both-grades.md`). Every seed line also reports the failing capture-budget check |
 | Hand-off documents | written | pin and bank plan with every ball, bank and pair checked against the Trellis database; clock and reset plan with every clock, the PLL settings, the order of release and all 37 crossing and reset fan-out rows with their worst routed delay over the four seeds of b108629 (`runs/2026-12-23-grade8-merged-figures.md`); floorplan with the 32 hard-block anchors and the use of each hard-block row |
-| Interface timing budgets | written, with assumed figures marked; ADC capture not shown | ADC capture 0.60 ns each side only for a DCO clock-tree delay of 0.60 to 3.775 ns or 4.767 to 7.942 ns, which nextpnr does not report, so `flow/check_capture_budget.py` fails on all four seeds of both grades of 8cce64d (0.600 ns on every lane, design review row 19, `runs/2026-12-23-capture-budget.md`); SPI MISO valid at most 69 ns after SCLK with 36 ns of setup margin at 8 MHz, RGMII transmit 0.2 ns each side with the 2 ns delay added in the FPGA, MDIO 227.7 ns towards the PHY; RGMII receive closes at the assumed figures with a DELAYF on RXD and RX_CTL at RGMII_RX_DELAY (reset 100 taps, window 78 to 122 taps for an assumed 2.5 ns RXC tree, `half_bit` for a tree near half a bit), ARP answered at 78, 100 and 122 taps and at 58, 80 and 102 taps with a 6 ns tree (`make -C tb/top rgmii`, design review row 17, `runs/2026-12-23-rgmii-receive.md`); interrupt, LEDs and resets asynchronous; routed figures from the four seeds of b108629; every concurrent request on one register or resource has its outcome read from the RTL and its covering check or "Not run" |
+| Interface timing budgets | written, with assumed figures marked | ADC capture: the DCO passes its own DELAYF (DESKEW_CLOCK) ahead of the capture clock buffer, so clock and data delays together span 6.350 ns against the 4.367 ns that one bit, the lane spread and 0.2 ns of drift need, for any clock-tree delay; `flow/check_capture_budget.py` passes on every seed of release 2.0 on both grades with a slack of 1.983 ns (design review row 19, `runs/2026-12-23-capture-clock-delay.md`); SPI MISO valid at most 69 ns after SCLK with 36 ns of setup margin at 8 MHz, RGMII transmit 0.2 ns each side with the 2 ns delay added in the FPGA, MDIO 227.7 ns towards the PHY; RGMII receive closes at the assumed figures with a DELAYF on RXD and RX_CTL at RGMII_RX_DELAY (reset 100 taps, window 78 to 122 taps for an assumed 2.5 ns RXC tree, `half_bit` for a tree near half a bit), ARP answered at 78, 100 and 122 taps and at 58, 80 and 102 taps with a 6 ns tree (`make -C tb/top rgmii`, design review row 17, `runs/2026-12-23-rgmii-receive.md`); interrupt, LEDs and resets asynchronous; routed figures from the four seeds of b108629; every concurrent request on one register or resource has its outcome read from the RTL and its covering check or "Not run" |
 | Word slip and level window | met in simulation | a one-bit slip in mid-traffic passes no shifted sample to the correction and the links recover, dsp released 105.72 us after the loss (`make -C tb/top slip`, 484 passed; the release 1.0 capture fails it with 3 shifted samples); the capture holds each word for two FCO words, 50 ns more latency; level-window fault 253 to 264 ns into a DCO gap against the specification's corrected 250 to 275 ns (`make -C tb/unit/frontend`, 82,347 passed, 0 failed), commit 63696ce (`runs/2026-12-23-word-slip.md`) |
 | Remodulation from locked passes only | built | a stage remodulates a data symbol only from a locked decision of its pass, known pilots always, pilot-only mode as before; `make -C tb/top data_links` at commit 3abfc67: link 3 stage 1 0.25 dB (was -1.27), link 1 17.13 and 17.42 dB (was 16.87 and 16.95), link 3 SER 0.263 and 0.251 in passes 2 and 3 (was 0.276 and 0.257); `reference` and `pilot_only` unchanged (`runs/2026-12-23-remodulate-locked.md`) |
-| No frames into a PHY held in reset | built for PHY_CONTROL | while PHY_CONTROL.reset is set every datagram and ARP reply is dropped before its preamble and its buffer released (`make -C tb/top phy_hold`, MAC unit test with failing evidence, commit e854074) |
-| Gate-level runs with traffic | smoke test run on the merged tree, four-state run without a datagram, not in a release | the netlist smoke test tracks link 0 of a one-link data case and answers as the RTL, 77 records equal, including an ARP reply, two whole datagrams at the RGMII pins whose payloads equal the model's and an MDIO read (netlist model 1,339 s, run 828 s); the four-state run covers 204.7 us with an ARP reply on RGMII_TXD and RGMII_TX_CTL and an MDIO read, 20,435 ctrl and 51,004 eth_tx edges with no X or Z; on the merged tree (synthesis of 8d21302, commit 89daa1a) the smoke test passed in 923 s after a netlist build of 860 s and the four-state run in 2,027 s (`doc/units/release.rst`) |
-| CI run time | under twenty minutes on a fairly quiet machine | 12 min 38 s at commit 6c87a63 (load average 17 including its own jobs) against 22 min 58 s at 040f7b6 under the same load, 47 checks passed each time; one Verilator model build of 48 s shared by every top-level target, checks started longest first (`runs/2026-12-23-ci-time.md`); 19 min 49 s at 89daa1a with 52 checks passed, beside a four-state run and a netlist model build (load average 2.0 at its start, 5.7 at its end and 11.5 over its last five minutes), after the word-slip and RGMII cases were added |
-| Grade 7 place and route of the whole image | not met, baseline recorded, plan written and reviewed, not built | release 1.0 (8cce64d) on grade 7, `make pnr-seeds GRADE=7`: dsp 77.29 (committed seed 1), 75.83, 77.44 and 77.48 MHz against 80; eth_tx 124.05, 132.50, 120.86 and 137.97 against 125; capture, eth_rx and ctrl met; no hold violation line, all 37 crossing rows within bounds, bitstream packs on every seed; router1 3,527 to 4,034 s (`runs/2026-12-23-grade7-baseline.md`); out of context on grade 7 the demodulator reaches 106.92 to 109.47 MHz against 107 and the MAC transmit core 152.81 to 166.42 against 167; reorganization planned in the specification (section Grade 7 timing) and the floorplan |
-| Grade 7 timing plan | reviewed, findings settled on paper, not built | a review of the plan against the requirements found seven medium and seven low faults (design review, rows 20 to 33), each now answered in the plan with its covering run still to be made; the block engine register moved to the shared adder chain's output, which the worst path of every seed but one crosses, and the estimator's registered flags were replaced by a registered track event; both loops keep lag 3 and meet 65 degrees and 25 dB over g = 0.71 to 2 and 40 degrees and 15 dB over the 20 dB spread (carrier 42.8 degrees and 19.8 dB, `make -C tb/dev/demod loops`, check demod-loops) (`runs/2026-12-23-grade7-plan-review.md`) |
+| No frames into a PHY held in reset | built for PHY_CONTROL, not for the power-on PHY reset | while PHY_CONTROL.reset is set every datagram and ARP reply is dropped before its preamble and its buffer released, now through one registered drop flag (`make -C tb/top phy_hold` and `phy_hold_traffic`, MAC unit test sweeping the hold over every cycle around a send start, `evidence_phy_gate`); the 21 ms power-on PHY reset is not gated and `phy_power_on` is a listed miss (known issues) |
+| Gate-level runs with traffic | smoke test with datagrams in release 2.0, four-state run without a datagram | in the release 2.0 run the netlist smoke test tracks link 0 of a one-link data case and answers as the RTL, 77 records equal, including an ARP reply, two whole datagrams at the RGMII pins whose payloads equal the model's and an MDIO read (netlist model 1,048 s, run 811 s); the four-state run covers 204.7 us with an ARP reply on RGMII_TXD and RGMII_TX_CTL and an MDIO read, 20,435 ctrl and 51,004 eth_tx edges with no X or Z (1,550 s) (`runs/2026-12-24-release-2.0.md`, `doc/units/release.rst`) |
+| CI run time | under twenty minutes on a fairly quiet machine, not under load | 12 min 38 s at commit 6c87a63 on a fairly quiet machine (`runs/2026-12-23-ci-time.md`); 29 min 35 s at adc0551 with 60 checks passed, on a clean clone with an empty HOME beside the release run's place and route and coverage (load average about 30) |
+| Grade 7 place and route of the whole image | every clock met, hold included, on the committed seed and on two of the three others; eth_tx missed on seed 3 | release 2.0, see its section above; before the grade 7 changes release 1.0 (8cce64d) reached dsp 75.83 to 77.48 MHz and eth_tx 120.86 to 137.97 on grade 7 (`runs/2026-12-23-grade7-baseline.md`) |
+| Grade 7 timing changes | built and reviewed | the plan of the specification (section Grade 7 timing) was reviewed against the requirements (seven medium and seven low faults, design review rows 20 to 33) and built: per-link strobe and index copies, a register at the block engine's shared adder chain output, a registered assist compare (an assist record must now arrive two cycles ahead), a normaliser register with the loops' error stores one cycle later (lag 3 and gains unchanged), a loop hold below the 3.0 dB good threshold, registered estimator events, a registered subtractor link match, a registered MAC send start and drop flag, and placement regions for the MAC transmit core and the descriptor FIFO; every changed unit meets its clock plus a third out of context on grade 7 on every seed that finished (specification, section Grade 7 timing, Out of context); both loops meet 65 degrees and 25 dB over g = 0.71 to 2 and 40 degrees and 15 dB over the 20 dB spread (check demod-loops); the model changed with the RTL and stays bit-exact in every harness; before and after figures of the acquisition, pilot-only, data_links, reference and latency runs in `runs/2026-12-24-grade7-loops-before-after.md` (`runs/2026-12-23-demod-grade7.md`, `runs/2026-12-23-grade7-mac-transmit.md`, `runs/2026-12-23-grade7-plan-review.md`) |
 | Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
 
 ## Known issues
@@ -84,19 +108,20 @@ Targets missed, failing tests and parts not built, each with its reason. A faili
 
 Targets missed:
 
-1. Grade 8 timing is met on all four seeds, but no clock keeps the margin of a third that the units get out of context: in release 1.0 (commit 8cce64d) the smallest is dsp at 85.59 MHz against 80 on the committed seed and 89.58 at best (`runs/2026-12-23-release-1.0.md`), against 91.00 to 93.53 at e41b9fa. At b108629 the worst dsp paths differed by seed and were mostly routing (7.3 to 8.5 ns of it): the correction's index and strobe registers across the die to the pass 1 demodulators (seeds 1 and 2), a pass 3 demodulator's block-engine divider (seed 3) and an estimator's launch chain (seed 4) (`runs/2026-12-23-grade8-merged.md`). Per-link copies of the index and strobe registers removed the first of these, and then the pass 3 block engine of link 2 set dsp on every seed (`runs/2026-12-23-grade8-margin.md`). Router1 takes 2,211 to 3,246 s in the release run against 1,401 to 1,884 s before the dsp hold legs went back on general routing. The closure depends on the hand-written hard-block floorplan: without it the timing-driven router1 runs never finished, and the placement without timing drive reached 58.35 MHz on dsp (`runs/2026-12-22-grade8-router1.md`, `runs/2026-12-21-grade8-routing-trials.md`). The units were timed alone against the rule of a third faster than their clock; in the whole image no clock keeps that margin.
+1. No clock of either image keeps the margin of a third that the units get out of context. In release 2.0 grade 8 dsp reaches 101.41 to 105.64 MHz against the 106.67 MHz that a third over 80 would be, and grade 7 dsp 85.27 to 92.18 MHz; both are set by the block engines and the estimators, mostly routing (`runs/2026-12-24-release-2.0.md`). The closure depends on the hand-written hard-block floorplan and, since release 2.0, on the MAC placement regions: without the floorplan the timing-driven router1 runs never finished (`runs/2026-12-22-grade8-router1.md`, `runs/2026-12-21-grade8-routing-trials.md`). Router1 takes 34 to 68 minutes per seed, and seed 2 of each grade took longer than the rest of the release run.
 2. The units are larger than their estimates. In release 1.0 (seed 1 routed) a demodulator takes 2,594 to 2,672 logic cells against an estimate of 1,800 LUTs and an estimator 3,317 to 3,361 against 1,500, while a remodulator takes 1,146 to 1,157 against 1,600 (specification, section Resources, from `flow/unit_resources.py` on the routed placement; area history in `runs/2026-12-21-pack-baseline.md`). The image uses 204 of the 208 EBRs against the plan's 112: 12 for the snapshot, 6 per remodulator (two of them for the 2,048-word symbol buffer), 5 per estimator and 7 per demodulator. To make room for the snapshot the remodulators' gain stores, the ctrl counters and the estimators' stage 2 stores moved to distributed RAM (`runs/2026-12-23-snapshot-ebr.md`).
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. On the whole RTL only link 0 locks (SER 7.2e-2 in every pass, 7.9 dB per stage) and link 1 is acquired but never locks, as the specification's arithmetic predicts (`make -C tb/top reference`, commit b244405, `runs/2026-12-23-data-taps.md`).
 4. Pilot-only suppression meets the 30 dB target only once all four links are tracked, the last at about 19 ms, because the links are acquired one after another. Links 2 and 3 miss the 33 dB design figure at stage 1 (32.84 and 30.71 dB) and link 3 at stage 2 (32.94 dB). Estimator phase loop noise is the largest remaining term; three loop changes tried in the model each lost elsewhere and were not adopted (`runs/2026-12-23-estimator-pilot-only.md`).
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
 6. CI keeps its twenty-minute aim only on a fairly quiet machine. On a machine shared with place and route it gets one session's share of the processors and took 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`). The four-link pilot-only case (665 s of simulation on one core) sets the length of the run.
-7. Grade 7 is not met by release 1.0: dsp misses on all four seeds (75.83 to 77.48 MHz against 80), set by the demodulator block engine and the track adder, and eth_tx misses on seeds 1 and 3 (124.05 and 120.86 MHz), set by the MAC send start (`runs/2026-12-23-grade7-baseline.md`). The reorganization is planned (specification, section Grade 7 timing) and the review's fourteen findings are answered in the plan on paper (design review, rows 20 to 33), but no planned change is built, so no grade 7 attempt has been routed and release 2.0 has not been made. The plan's out-of-context figures for the estimator, the correction and the MAC transmit core are estimates: the correction is expected 0.09 ns inside its 9.375 ns target, the MAC core has no recorded figure that shows 6.0 ns, and the estimator path ahead of `acquired` keeps only 5.4 % margin and is untraced. The fixes merged after release 1.0 were routed on grade 7 without any grade 7 change and reach dsp 75.73 to 75.95 MHz and eth_tx 116.70 to 124.75 MHz, eth_tx lower than release 1.0 on three seeds because the PHY hold widens the MAC sequencer's next-state logic (`runs/2026-12-23-merged-both-grades.md`).
+7. Grade 7 eth_tx misses on one of the four seeds of release 2.0: seed 3 reaches 121.34 MHz against 125, while the committed seed 1 (135.34 MHz) and seed 4 (134.12 MHz) meet, so the release rule holds. The path is the deframer frame-buffer EBR output, which on grade 7 comes 5.05 ns after the clock, into the register that follows it; the placer put that register beside the MAC, 55 tiles from the EBR of deframer 3 (3.19 ns). Keeping each register fed from a deframer EBR output within three tiles of its EBR, a pre-place rule of about 30 lines in `flow/floorplan.py`, was written and tried up to placement (it bound the 32 registers) but is not in release 2.0 and was not routed (`runs/2026-12-24-release-2.0.md`). No clock of the grade 7 image keeps a third of margin: dsp keeps 6.6 to 15.2 % over 80 MHz.
 
-Failing tests (listed misses): none. The two front-end listed misses of release 1.0 pass since the capture holds each word until the next two FCO words are checked and the specification's level-window arithmetic was corrected (`runs/2026-12-23-word-slip.md`).
+Failing tests (listed misses):
+
+- `top-phy-power-on`: no preamble before phy_reset_n rises after reset_n, the request taken in the power-on hold answered after it, and no frame start while phy_reset_n is low. The 21 ms power-on PHY reset does not gate the MAC, because the gate-level runs cannot shorten the synthesized count (Parts not built).
 
 Parts not built:
 
-- The grade 7 reorganization (specification, section Grade 7 timing) and release 2.0.
 - Doppler-rate tracking. The rate field and the second NCO accumulator are in every interface and carry zero.
 - A MAC gate for the power-on PHY reset. It was built and taken out again, because the netlist smoke test and the four-state run cannot shorten the synthesized count of 2^20 ctrl cycles and would then see no datagram or ARP reply; the three power-on checks of `phy_power_on` are listed misses (interface document, PHY hold; `runs/2026-12-23-grade7-mac-transmit.md`).
 - The model's `residual_all` and `composite_delayed` records are not compared at the top level.
