@@ -113,7 +113,7 @@ Targets missed:
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. On the whole RTL only link 0 locks (SER 7.2e-2 in every pass, 7.9 dB per stage) and link 1 is acquired but never locks, as the specification's arithmetic predicts (`make -C tb/top reference`, commit b244405, `runs/2026-12-23-data-taps.md`).
 4. Pilot-only suppression meets the 30 dB target only once all four links are tracked, the last at about 19 ms, because the links are acquired one after another. Links 2 and 3 miss the 33 dB design figure at stage 1 (32.84 and 30.71 dB) and link 3 at stage 2 (32.94 dB). Estimator phase loop noise is the largest remaining term; three loop changes tried in the model each lost elsewhere and were not adopted (`runs/2026-12-23-estimator-pilot-only.md`).
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
-6. CI keeps its twenty-minute aim only on a fairly quiet machine. On a machine shared with place and route it gets one session's share of the processors and took 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`). The four-link pilot-only case (665 s of simulation on one core) sets the length of the run.
+6. CI keeps its twenty-minute aim only on a fairly quiet machine. On a machine shared with place and route it gets one session's share of the processors: 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`) and 29 minutes 35 seconds at adc0551 with 60 checks, beside the release run. The four-link pilot-only case (665 s of simulation on one core) sets the length of the run, and the grade 7 work added eight checks. The time on a quiet machine was not measured again.
 7. Grade 7 eth_tx misses on one of the four seeds of release 2.0: seed 3 reaches 121.34 MHz against 125, while the committed seed 1 (135.34 MHz) and seed 4 (134.12 MHz) meet, so the release rule holds. The path is the deframer frame-buffer EBR output, which on grade 7 comes 5.05 ns after the clock, into the register that follows it; the placer put that register beside the MAC, 55 tiles from the EBR of deframer 3 (3.19 ns). Keeping each register fed from a deframer EBR output within three tiles of its EBR, a pre-place rule of about 30 lines in `flow/floorplan.py`, was written and tried up to placement (it bound the 32 registers) but is not in release 2.0 and was not routed (`runs/2026-12-24-release-2.0.md`). No clock of the grade 7 image keeps a third of margin: dsp keeps 6.6 to 15.2 % over 80 MHz.
 
 Failing tests (listed misses):
