@@ -345,8 +345,11 @@ cases through the plan and the requirements alone, before any RTL change.
        needed and each crossing net spans at most 33 tiles (about 2.3 ns)
        against its bounds of 8.00 and 12.50 ns. The region binds only the
        MAC transmit core.
-     - Routed crossing report of the descriptor FIFO on four seeds and an
-       eth_tx report of the FIFO read paths into the sequencer. Not yet run
+     - Routed crossing report of the descriptor FIFO in release 2.0: write
+       and read pointers 0.94 to 1.30 ns against 8.00 and 12.50 ns on the
+       six seeds of both grades that finished. Run. The worst eth_tx path of
+       every finished grade 7 seed is the deframer EBR output, not the FIFO
+       read path
    * - 26
      - Grade 7 plan, out-of-context target. The changed units must reach 9.375
        ns (107 MHz) or 6.0 ns (167 MHz) alone, but the plan expects the track
