@@ -40,14 +40,14 @@ Release 2.0 is the grade 7 and the grade 8 image from one set of sources, at com
 
 | Release check | Grade 7 | Grade 8 |
 |---|---|---|
-| dsp (80 MHz), seeds 1 (committed), 2, 3, 4 | 92.18, G7S2DSP, 85.27, 85.48 | 105.64, G8S2DSP, 103.73, 101.41 |
-| eth_tx (125 MHz) | 135.34, G7S2ETH, **121.34**, 134.12 | 161.21, G8S2ETH, 160.41, 161.34 |
+| dsp (80 MHz), seeds 1 (committed), 2, 3, 4 | 92.18, 86.36, 85.27, 85.48 | 105.64, G8S2DSP, 103.73, 101.41 |
+| eth_tx (125 MHz) | 135.34, 132.73, **121.34**, 134.12 | 161.21, G8S2ETH, 160.41, 161.34 |
 | capture (120 MHz) | 145.88 to 153.66 | 155.18 to 182.58 |
 | eth_rx (125 MHz) | 130.07 to 140.04 | 137.89 to 158.55 |
-| ctrl (50 MHz) | 86.95 to 94.40 | 96.42 to 104.29 |
+| ctrl (50 MHz) | 86.91 to 94.40 | 96.42 to 104.29 |
 | Hold, 38 crossing and reset fan-out rows, capture budget, bitstream | met on every finished seed; capture budget slack 1.983 ns | the same |
-| Router1 | 2,020 to 2,708 s | 2,105 to 4,097 s |
-| Release rule | met: seeds 1 and 4 | met: seeds 1, 3 and 4 |
+| Router1 | 2,020 to 5,088 s | 2,105 to 4,097 s |
+| Release rule | met: seeds 1, 2 and 4 | met: seeds 1, 3 and 4 |
 
 | Release check | Result at 25b3743 |
 |---|---|
@@ -114,7 +114,7 @@ Targets missed:
 4. Pilot-only suppression meets the 30 dB target only once all four links are tracked, the last at about 19 ms, because the links are acquired one after another. Links 2 and 3 miss the 33 dB design figure at stage 1 (32.84 and 30.71 dB) and link 3 at stage 2 (32.94 dB). Estimator phase loop noise is the largest remaining term; three loop changes tried in the model each lost elsewhere and were not adopted (`runs/2026-12-23-estimator-pilot-only.md`).
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
 6. CI keeps its twenty-minute aim only on a fairly quiet machine. On a machine shared with place and route it gets one session's share of the processors: 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`) and 29 minutes 35 seconds at adc0551 with 60 checks, beside the release run. The four-link pilot-only case (665 s of simulation on one core) sets the length of the run, and the grade 7 work added eight checks. The time on a quiet machine was not measured again.
-7. Grade 7 eth_tx misses on one of the four seeds of release 2.0: seed 3 reaches 121.34 MHz against 125, while the committed seed 1 (135.34 MHz) and seed 4 (134.12 MHz) meet, so the release rule holds. The path is the deframer frame-buffer EBR output, which on grade 7 comes 5.05 ns after the clock, into the register that follows it; the placer put that register beside the MAC, 55 tiles from the EBR of deframer 3 (3.19 ns). Keeping each register fed from a deframer EBR output within three tiles of its EBR, a pre-place rule of about 30 lines in `flow/floorplan.py`, was written and tried up to placement (it bound the 32 registers) but is not in release 2.0 and was not routed (`runs/2026-12-24-release-2.0.md`). No clock of the grade 7 image keeps a third of margin: dsp keeps 6.6 to 15.2 % over 80 MHz.
+7. Grade 7 eth_tx misses on one of the four seeds of release 2.0: seed 3 reaches 121.34 MHz against 125, while the committed seed 1 (135.34 MHz), seed 2 (132.73 MHz) and seed 4 (134.12 MHz) meet, so the release rule holds. The path is the deframer frame-buffer EBR output, which on grade 7 comes 5.05 ns after the clock, into the register that follows it; the placer put that register beside the MAC, 55 tiles from the EBR of deframer 3 (3.19 ns). Keeping each register fed from a deframer EBR output within three tiles of its EBR, a pre-place rule of about 30 lines in `flow/floorplan.py`, was written and tried up to placement (it bound the 32 registers) but is not in release 2.0 and was not routed (`runs/2026-12-24-release-2.0.md`). No clock of the grade 7 image keeps a third of margin: dsp keeps 6.6 to 15.2 % over 80 MHz.
 
 Failing tests (listed misses):
 

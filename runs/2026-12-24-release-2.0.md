@@ -8,7 +8,7 @@ Release 2.0 carries the grade 7 changes of the specification (section Grade 7 ti
 |---|---|
 | Synthesis | pass, 757 s: 31,949 LUT4, 62,467 flip-flops, 13,538 CCU2C, 204 DP16KD, 136 MULT18X18D |
 | Gate-level netlist and its Verilator model | pass, 1,048 s |
-| Place and route, grade 7 | committed seed 1 and seed 4 met, seed 3 missed eth_tx, seed 2 see below |
+| Place and route, grade 7 | committed seed 1 and seeds 2 and 4 met, seed 3 missed eth_tx |
 | Place and route, grade 8 | seeds 1, 3 and 4 met, seed 2 see below |
 | Pins and I/O standards | pass, 32 port bits with one pin and one I/O standard each |
 | Netlist smoke test | pass, 77 records equal, two datagrams whose payloads equal the model's, an ARP reply and an MDIO read; RTL build 45 s, RTL run 131 s, netlist run 811 s |
@@ -38,7 +38,7 @@ The RTL, constraints and flow of 5884c84 are those of 25b3743. A second release 
 | Grade, seed | dsp (80) | eth_tx (125) | capture (120) | eth_rx (125) | ctrl (50) | Router1 |
 |---|---|---|---|---|---|---|
 | 7, 1 (committed) | 92.18 | 135.34 | 147.95 | 140.04 | 94.40 | 2,708 s |
-| 7, 2 | G7S2 |
+| 7, 2 | 86.36 | 132.73 | 146.89 | 136.28 | 86.91 | 5,088 s |
 | 7, 3 | 85.27 | **121.34** | 153.66 | 131.89 | 93.61 | 2,020 s |
 | 7, 4 | 85.48 | 134.12 | 145.88 | 130.07 | 86.95 | 2,498 s |
 | 8, 1 (committed) | 105.64 | 161.21 | 160.59 | 158.55 | 96.42 | 2,105 s |
@@ -66,6 +66,7 @@ Grade 7 eth_tx is set on every finished seed by the deframer 3 frame-buffer EBR 
 seed 1: 7.39 ns, 5.05 ns logic, 2.34 ns routing, memory.0.1.DOB1 (118,46) -> read_data (102,25), 37 tiles
 seed 3: 8.24 ns, 5.05 ns logic, 3.19 ns routing, memory.0.0.DOB0 (120,46) -> read_data (85,26), 55 tiles
 seed 4: 7.46 ns, 5.05 ns logic, 2.41 ns routing, memory.0.0.DOB1 (120,46) -> read_data (99,31), 36 tiles
+seed 2: 7.53 ns, 5.05 ns logic, 2.49 ns routing, memory.0.0.DOB1 (120,46) -> read_data (94,31)
 ```
 
 The buffer's second register was meant to sit next to the EBR, so that the 5.05 ns EBR output and the route to the MAC fall in different cycles, but nothing keeps it there. A pre-place rule that binds every register fed from a deframer EBR output within three tiles of its EBR was written and run up to placement (32 registers bound). It is not in release 2.0, because it changes the flow after this run, and it has not been routed.
@@ -74,6 +75,6 @@ Grade 8 dsp is set by the same block engine path (9.47 and 9.86 ns, seeds 1 and 
 
 ## Not run or not shown
 
-- Seeds 2 of both grades were still routing when this record was written (see the table).
+- Seed 2 of grade 8 was still routing when this record was written (see the table).
 - The four-state run reaches an ARP reply but no UDP datagram (README, known issues).
 - The capture budget rests on assumed DELAYF and clock-route figures (interface document).
