@@ -36,7 +36,7 @@ Outside CI:
 
 ## Release 2.0
 
-Release 2.0 is the grade 7 and the grade 8 image from one set of sources, at commit 25b3743 for the release run; 5884c84 differs from it only in the top-level coverage target and in documents. `make -f flow/release.mk release`, which now places and routes both grades on four seeds each, ran once on a clean checkout of 25b3743 with an empty HOME (`runs/2026-12-24-release-2.0.md`, grade 7 placement `runs/2026-12-24-release-2.0-grade7-placement.png`). Every step passed except line coverage, which failed only because its run list held `phy_power_on`, a listed miss; with that run left out, the coverage step passed alone on a clean checkout of 5884c84. CI passed 60 of 60 checks at adc0551, whose RTL is that of the release. Both grades meet the release rule of the committed seed and one other. Grade 7 eth_tx misses on seed 3.
+Release 2.0 is the grade 7 and the grade 8 image from one set of sources, at commit 25b3743 for the release run; 5884c84 differs from it only in the top-level coverage target and in documents. `make -f flow/release.mk release`, which now places and routes both grades on four seeds each, ran once on a clean checkout of 25b3743 with an empty HOME (`runs/2026-12-24-release-2.0.md`, grade 7 placement `runs/2026-12-24-release-2.0-grade7-placement.png`). Every step passed except line coverage, which failed only because its run list held `phy_power_on`, a listed miss; with that run left out, a second release run on a clean checkout of 5884c84 passed synthesis (the same netlist, byte for byte), the netlist build, pins, smoke test, four-state run, line coverage and rates; its place and route was stopped because it would repeat the first run's on the same netlist. CI passed 60 of 60 checks at adc0551, whose RTL is that of the release. Both grades meet the release rule of the committed seed and one other. Grade 7 eth_tx misses on seed 3.
 
 | Release check | Grade 7 | Grade 8 |
 |---|---|---|

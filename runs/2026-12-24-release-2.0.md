@@ -31,7 +31,7 @@ The coverage target now leaves `phy_power_on` out (commit 613984c, a change of `
 | subtractor | 100.0 % |
 | top | 100.0 % |
 
-The RTL, constraints and flow of 5884c84 are those of 25b3743. A second release run on a clean checkout of 5884c84 was started at 01:30 and its place and route stopped after synthesis to leave the processors to the first run, so its place and route steps fail for that reason and only its other steps count.
+The RTL, constraints and flow of 5884c84 are those of 25b3743. A second release run on a clean checkout of 5884c84 synthesized the same netlist (`build/synth/fusilier.json` with the same md5 as the first run's), so its place and route would repeat the first run's, and we stopped its nextpnr runs to leave the processors to the first run; its two place and route steps fail for that reason. Its other steps all passed: synthesis 689 s, netlist 1,059 s, pins 1 s, smoke test 877 s, four-state run 1,771 s, line coverage 1,623 s and rates 1,278 s.
 
 ## Place and route (MHz)
 
