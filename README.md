@@ -40,14 +40,14 @@ Release 2.0 is the grade 7 and the grade 8 image from one set of sources, at com
 
 | Release check | Grade 7 | Grade 8 |
 |---|---|---|
-| dsp (80 MHz), seeds 1 (committed), 2, 3, 4 | 92.18, 86.36, 85.27, 85.48 | 105.64, G8S2DSP, 103.73, 101.41 |
-| eth_tx (125 MHz) | 135.34, 132.73, **121.34**, 134.12 | 161.21, G8S2ETH, 160.41, 161.34 |
-| capture (120 MHz) | 145.88 to 153.66 | 155.18 to 182.58 |
+| dsp (80 MHz), seeds 1 (committed), 2, 3, 4 | 92.18, 86.36, 85.27, 85.48 | 105.64, 98.54, 103.73, 101.41 |
+| eth_tx (125 MHz) | 135.34, 132.73, **121.34**, 134.12 | 161.21, 136.99, 160.41, 161.34 |
+| capture (120 MHz) | 145.88 to 153.66 | 151.65 to 182.58 |
 | eth_rx (125 MHz) | 130.07 to 140.04 | 137.89 to 158.55 |
 | ctrl (50 MHz) | 86.91 to 94.40 | 96.42 to 104.29 |
-| Hold, 38 crossing and reset fan-out rows, capture budget, bitstream | met on every finished seed; capture budget slack 1.983 ns | the same |
-| Router1 | 2,020 to 5,088 s | 2,105 to 4,097 s |
-| Release rule | met: seeds 1, 2 and 4 | met: seeds 1, 3 and 4 |
+| Hold, 38 crossing and reset fan-out rows, capture budget, routed pins, bitstream | met on every seed; capture budget slack 1.983 ns; 32 ports on their pins | the same |
+| Router1 | 2,020 to 5,088 s | 2,105 to 6,879 s |
+| Release rule | met: seeds 1, 2 and 4 | met: all four seeds |
 
 | Release check | Result at 25b3743 |
 |---|---|
@@ -108,7 +108,7 @@ Targets missed, failing tests and parts not built, each with its reason. A faili
 
 Targets missed:
 
-1. No clock of either image keeps the margin of a third that the units get out of context. In release 2.0 grade 8 dsp reaches 101.41 to 105.64 MHz against the 106.67 MHz that a third over 80 would be, and grade 7 dsp 85.27 to 92.18 MHz; both are set by the block engines and the estimators, mostly routing (`runs/2026-12-24-release-2.0.md`). The closure depends on the hand-written hard-block floorplan and, since release 2.0, on the MAC placement regions: without the floorplan the timing-driven router1 runs never finished (`runs/2026-12-22-grade8-router1.md`, `runs/2026-12-21-grade8-routing-trials.md`). Router1 takes 34 to 68 minutes per seed, and seed 2 of each grade took longer than the rest of the release run.
+1. No clock of either image keeps the margin of a third that the units get out of context. In release 2.0 grade 8 dsp reaches 98.54 to 105.64 MHz against the 106.67 MHz that a third over 80 would be, and grade 7 dsp 85.27 to 92.18 MHz; both are set by the block engines and the estimators, mostly routing (`runs/2026-12-24-release-2.0.md`). The closure depends on the hand-written hard-block floorplan and, since release 2.0, on the MAC placement regions: without the floorplan the timing-driven router1 runs never finished (`runs/2026-12-22-grade8-router1.md`, `runs/2026-12-21-grade8-routing-trials.md`). Router1 takes 34 to 115 minutes per seed; seed 2 of each grade took longest (5,088 and 6,879 s), and the release run took 143 minutes.
 2. The units are larger than their estimates. In release 1.0 (seed 1 routed) a demodulator takes 2,594 to 2,672 logic cells against an estimate of 1,800 LUTs and an estimator 3,317 to 3,361 against 1,500, while a remodulator takes 1,146 to 1,157 against 1,600 (specification, section Resources, from `flow/unit_resources.py` on the routed placement; area history in `runs/2026-12-21-pack-baseline.md`). The image uses 204 of the 208 EBRs against the plan's 112: 12 for the snapshot, 6 per remodulator (two of them for the 2,048-word symbol buffer), 5 per estimator and 7 per demodulator. To make room for the snapshot the remodulators' gain stores, the ctrl counters and the estimators' stage 2 stores moved to distributed RAM (`runs/2026-12-23-snapshot-ebr.md`).
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. On the whole RTL only link 0 locks (SER 7.2e-2 in every pass, 7.9 dB per stage) and link 1 is acquired but never locks, as the specification's arithmetic predicts (`make -C tb/top reference`, commit b244405, `runs/2026-12-23-data-taps.md`).
 4. Pilot-only suppression meets the 30 dB target only once all four links are tracked, the last at about 19 ms, because the links are acquired one after another. Links 2 and 3 miss the 33 dB design figure at stage 1 (32.84 and 30.71 dB) and link 3 at stage 2 (32.94 dB). Estimator phase loop noise is the largest remaining term; three loop changes tried in the model each lost elsewhere and were not adopted (`runs/2026-12-23-estimator-pilot-only.md`).

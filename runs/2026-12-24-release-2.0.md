@@ -9,7 +9,7 @@ Release 2.0 carries the grade 7 changes of the specification (section Grade 7 ti
 | Synthesis | pass, 757 s: 31,949 LUT4, 62,467 flip-flops, 13,538 CCU2C, 204 DP16KD, 136 MULT18X18D |
 | Gate-level netlist and its Verilator model | pass, 1,048 s |
 | Place and route, grade 7 | committed seed 1 and seeds 2 and 4 met, seed 3 missed eth_tx |
-| Place and route, grade 8 | seeds 1, 3 and 4 met, seed 2 see below |
+| Place and route, grade 8 | all four seeds met |
 | Pins and I/O standards | pass, 32 port bits with one pin and one I/O standard each |
 | Netlist smoke test | pass, 77 records equal, two datagrams whose payloads equal the model's, an ARP reply and an MDIO read; RTL build 45 s, RTL run 131 s, netlist run 811 s |
 | Four-state run | pass, 204.7 us, 20,435 ctrl and 51,004 eth_tx edges, 0 unknown samples, an ARP reply on the pins (144 eth_tx edges with TX_CTL high); its self-test with X forced on three outputs reported 464 unknown samples; Icarus run 1,550 s |
@@ -42,13 +42,13 @@ The RTL, constraints and flow of 5884c84 are those of 25b3743. A second release 
 | 7, 3 | 85.27 | **121.34** | 153.66 | 131.89 | 93.61 | 2,020 s |
 | 7, 4 | 85.48 | 134.12 | 145.88 | 130.07 | 86.95 | 2,498 s |
 | 8, 1 (committed) | 105.64 | 161.21 | 160.59 | 158.55 | 96.42 | 2,105 s |
-| 8, 2 | G8S2 |
+| 8, 2 | 98.54 | 136.99 | 151.65 | 142.53 | 100.74 | 6,879 s |
 | 8, 3 | 103.73 | 160.41 | 155.18 | 143.66 | 101.04 | 2,448 s |
 | 8, 4 | 101.41 | 161.34 | 182.58 | 137.89 | 104.29 | 4,097 s |
 
-Every finished seed has no hold violation line, all 38 crossing and reset fan-out rows within their bounds (678 crossing endpoints), its capture budget holding (span 6.350 ns against 4.367 ns, slack 1.983 ns) and a packed bitstream. The image takes 65,664 of 83,640 logic cells (78.5 %) and 62,467 flip-flops (74.7 %), against 64,875 and 61,046 in release 1.0.
+The release summary reads: grade 7 "Committed seed 1 met, 2 of 3 other seeds met, release requirement met", grade 8 "Committed seed 1 met, 3 of 3 other seeds met". The whole run took 143 minutes. Every seed has no hold violation line, every port found on its pin with its I/O type in the routed configuration (32 ports, 0 problems), all 38 crossing and reset fan-out rows within their bounds (678 crossing endpoints), its capture budget holding (span 6.350 ns against 4.367 ns, slack 1.983 ns) and a packed bitstream. The image takes 65,664 of 83,640 logic cells (78.5 %) and 62,467 flip-flops (74.7 %), against 64,875 and 61,046 in release 1.0.
 
-Against release 1.0 on grade 7 (dsp 75.83 to 77.48, eth_tx 120.86 to 137.97) dsp gained 8 to 15 MHz. On grade 8 dsp went from 85.59 to 89.58 MHz to 101.41 to 105.64 and eth_tx from 137.53 to 146.58 to 160.41 to 161.34.
+Against release 1.0 on grade 7 (dsp 75.83 to 77.48, eth_tx 120.86 to 137.97) dsp gained 8 to 15 MHz. On grade 8 dsp went from 85.59 to 89.58 MHz to 98.54 to 105.64 and eth_tx from 137.53 to 146.58 to 136.99 to 161.34.
 
 ## Worst paths
 
@@ -75,6 +75,5 @@ Grade 8 dsp is set by the same block engine path (9.47 and 9.86 ns, seeds 1 and 
 
 ## Not run or not shown
 
-- Seed 2 of grade 8 was still routing when this record was written (see the table).
 - The four-state run reaches an ARP reply but no UDP datagram (README, known issues).
 - The capture budget rests on assumed DELAYF and clock-route figures (interface document).
