@@ -20,7 +20,7 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make -f flow/release.mk release` | The release checks from a clean checkout, side by side: synthesis, the gate-level netlist in Verilator, place and route on four seeds, pins and I/O standards in the netlist and the routed image, the netlist smoke test against the RTL, the four-state run in Icarus, line coverage per RTL folder and the full-length rate run, with `build/release/summary.md` (83 minutes in the release 1.0 run) |
+| `make -f flow/release.mk release` | The release checks from a clean checkout, side by side: synthesis, the gate-level netlist in Verilator, place and route on four seeds of each grade in `RELEASE_GRADES` (7 and 8), pins and I/O standards in the netlist and the routed image, the netlist smoke test against the RTL, the four-state run in Icarus, line coverage per RTL folder and the full-length rate run, with `build/release/summary.md` (83 minutes for grade 8 alone in the release 1.0 run, 143 minutes for both grades in the release 2.0 run) |
 | `make -f flow/release.mk release-smoke-evidence` | The netlist smoke comparison on a netlist with one LUT inverted, which must fail (18 minutes) |
 | `make -C tb/top rates` | The pilot-only scenario driven at the pins with the rate monitor: sample, symbol, datagram and payload rates once all four links lock (14 minutes) |
 | `make pnr` | Full place and route on grade 8 (`GRADE=7` for speed grade 7) with the committed seed (`flow/seed.txt`), every EBR and multiplier first bound next to its unit's anchor in `constraints/floorplan.csv` (`flow/floorplan.py`), timing-driven static placer and router1, no allow-fail or allow-unconstrained option, bitstream, timing, crossing and ADC capture-budget checks, placement picture, into `build/pnr/`; nextpnr stops after four hours (`PNR_TIME_LIMIT`, in seconds) |
