@@ -118,6 +118,13 @@ define run_case
 endef
 
 # Every "log:check" pair must show a FAIL of that check in its log, and the log must not end with 0 failed.
+# The evidence runs of one case share its start sample, found once, and its argument list in args.txt.
+define evidence_start
+	rm -rf $(1) && mkdir -p $(1)
+	cd $(1) && $(SIM) $(call case_args,$(2)) > find_start.log && test -s adc_start.txt
+	cd $(1) && echo +adc_start=$$(cat adc_start.txt) $(call case_args,$(2)) > args.txt
+endef
+
 define expect_caught
 	cd $(1) && caught=0; total=0; \
 	  for bad in $(2); do \
@@ -220,9 +227,7 @@ EVIDENCE_CHECKS := "start:FIFO codes equal the driven composite" \
   "taps:stage 1 remodulates link 0 from its data decisions"
 
 evidence: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
-	rm -rf $(EVIDENCE_DIR) && mkdir -p $(EVIDENCE_DIR)
-	cd $(EVIDENCE_DIR) && $(SIM) $(call case_args,top_ci) > find_start.log && test -s adc_start.txt
-	cd $(EVIDENCE_DIR) && echo +adc_start=$$(cat adc_start.txt) $(call case_args,top_ci) > args.txt
+	$(call evidence_start,$(EVIDENCE_DIR),top_ci)
 	cd $(EVIDENCE_DIR) && \
 	  { $(SIM) +adc_start_offset=1 $$(cat args.txt) > start.log & \
 	    $(SIM) +corrupt_datagram=1 $$(cat args.txt) > datagram.log & \
@@ -265,9 +270,7 @@ LATENCY_EVIDENCE_CHECKS := "limit:latency .* within 150.0 us" \
   "timing:latency spread"
 
 latency_evidence: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
-	rm -rf $(LATENCY_EVIDENCE_DIR) && mkdir -p $(LATENCY_EVIDENCE_DIR)
-	cd $(LATENCY_EVIDENCE_DIR) && $(SIM) $(call case_args,top_ci) > find_start.log && test -s adc_start.txt
-	cd $(LATENCY_EVIDENCE_DIR) && echo +adc_start=$$(cat adc_start.txt) $(call case_args,top_ci) > args.txt
+	$(call evidence_start,$(LATENCY_EVIDENCE_DIR),top_ci)
 	cd $(LATENCY_EVIDENCE_DIR) && \
 	  { $(SIM) +latency_limit_us=150 $$(cat args.txt) > limit.log & \
 	    $(SIM) +latency_corrupt=1 $$(cat args.txt) > timing.log & \
@@ -511,9 +514,7 @@ PHY_GATE_EVIDENCE_CHECKS := "power_on:no preamble on RGMII_TX_CTL before phy_res
   "deskew_traffic:the links ran with DESKEW_CLOCK at 40"
 
 evidence_phy_gate: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
-	rm -rf $(PHY_GATE_EVIDENCE_DIR) && mkdir -p $(PHY_GATE_EVIDENCE_DIR)
-	cd $(PHY_GATE_EVIDENCE_DIR) && $(SIM) $(call case_args,top_ci) > find_start.log && test -s adc_start.txt
-	cd $(PHY_GATE_EVIDENCE_DIR) && echo +adc_start=$$(cat adc_start.txt) $(call case_args,top_ci) > args.txt
+	$(call evidence_start,$(PHY_GATE_EVIDENCE_DIR),top_ci)
 	cd $(PHY_GATE_EVIDENCE_DIR) && \
 	  { $(SIM) +registers_only +phy_gate_test=power_on +run_us=21200 +phy_gate_off > power_on.log & \
 	    $(SIM) +event=phy_hold_traffic +phy_gate_off $$(cat args.txt) > traffic.log & \
