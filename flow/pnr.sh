@@ -22,7 +22,7 @@ timeout "${PNR_TIME_LIMIT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed
   --report "$out/report.json" --detailed-timing-report \
   --textcfg "$out/fusilier.config" \
   --pre-place flow/floorplan.py --pre-route flow/dump_placement.py --post-route flow/dump_clock_buffers.py \
-  -l "$out/nextpnr.log" > /dev/null 2>&1
+  -l "$out/nextpnr.log" > "$out/nextpnr.out" 2>&1
 route=$?
 echo "nextpnr exit $route" >> "$out/nextpnr.log"
 
