@@ -78,6 +78,10 @@ class Tally {
 
 Tally tally;
 
+// block engine commits over the whole run
+long engine_commits = 0;
+long engine_least_wait = -1;
+
 double wrap_turn(double radians) { return radians - 2.0 * M_PI * std::round(radians / (2.0 * M_PI)); }
 double degrees(double radians) { return radians * 180.0 / M_PI; }
 
@@ -282,6 +286,7 @@ class Bench {
   void collect(long sample_number, bool in_reset);
   void compare_records(bool final_pass);
   void check_hold_assertions();
+  void check_engine_deadline();
   void check_track();
   void new_track(const fsic::DemodAssist& assist, long slot);
 };
@@ -436,6 +441,21 @@ void Bench::check_hold_assertions() {
   }
 }
 
+void Bench::check_engine_deadline() {
+  const long commits = top_->engine_commits, late = top_->engine_late_commits;
+  const long over = top_->engine_budget_commits;
+  const long least = commits ? static_cast<long>(top_->engine_least_wait) : -1;
+  char line[200];
+  std::snprintf(line, sizeof line,
+                "%s: block engine late at %ld of %ld commits, %ld with a step over its budget, fewest cycles in WAIT %s",
+                test_.name.c_str(), late, commits, over, commits ? std::to_string(least).c_str() : "none");
+  tally.note(line);
+  tally.expect("block engine in WAIT with its margin at every commit", commits > 0 && late == 0, cycle_,
+               line + std::string(" [") + test_.name + "]");
+  engine_commits += commits;
+  if (commits && (engine_least_wait < 0 || least < engine_least_wait)) engine_least_wait = least;
+}
+
 void Bench::run() {
   top_->enable = 1;
   top_->slots_per_frame = static_cast<uint8_t>(slots_);
@@ -561,6 +581,7 @@ void Bench::run() {
   check_track();
   check_schedule();
   check_hold_assertions();
+  check_engine_deadline();
 }
 
 void Bench::collect(long sample_number, bool in_reset) {
@@ -1028,5 +1049,8 @@ int main(int argc, char** argv) {
     bench.run();
     bench.finish_coverage(("coverage_" + std::to_string(number++) + ".dat").c_str());
   }
+  tally.note("block engine: " + std::to_string(engine_commits) + " commits checked, fewest cycles in WAIT before a commit " +
+             (engine_commits ? std::to_string(engine_least_wait) : std::string("none")));
+  tally.expect("block engine commits checked", engine_commits > 0, 0, "no commit in the run");
   return tally.report();
 }
