@@ -63,8 +63,8 @@ restart-fault: $(RESTART_BUILD)/Vdemodulator_harness
 # Each copy of the RTL breaks one rule of the grade 7 changes and must fail the testbench: the assist
 # compare made at the strobe itself, so that a record one cycle ahead acts, the carrier error read a
 # cycle early or the timing error stored a cycle late, which only three jobs six cycles apart in a row
-# expose, and no loop hold.
-RULE_FAULTS := arrival carrier timing hold
+# expose, no loop hold, and a block engine step longer than its budget.
+RULE_FAULTS := arrival carrier timing hold engine
 fault_edit_arrival := s/assist_pending \&\& assist_due;/assist_pending \&\& assist_held.index == samples.index;/
 fault_edit_carrier := s/^  \/\/ The errors of the job three back are read/  logic early_valid;\n  logic signed [11:0] early_error;\n&/;\
   s/carrier_error <= at\[2\] \&\& phase_valid\[sequence_number\[1:0\]\] ? phase_error\[sequence_number\[1:0\]\]/early_valid <= \
@@ -80,16 +80,29 @@ fault_caught_carrier := FAIL bitexact
 fault_caught_timing := FAIL bitexact
 fault_caught_hold := FAIL hold assertion on the RTL
 
+# The SNR step of the engine takes four cycles instead of one. No result changes, and the testbench
+# data still leave the engine 31 cycles in WAIT, so only the step budget of the assertion sees it.
+fault_file_engine := demod_block_engine.sv
+fault_edit_engine := s/^        SNR: state <= LOCK;/        SNR: if (step_count == 5'\''d15) state <= LOCK;/;\
+  s/^      SNR: begin/& step_count <= 5'\''(count_step(7'\''(step_count), 1'\''b0));/
+fault_lines_engine := 2
+fault_caught_engine := FAIL block engine in WAIT with its margin at every commit
+
 RULE_BUILD := $(ROOT)/build/unit/demodulator/rule_fault
 
-$(RULE_BUILD)/%/link_demodulator.sv: $(ROOT)/rtl/demod/link_demodulator.sv Makefile
-	@mkdir -p $(@D)
-	sed -e '$(fault_edit_$*)' $< > $@
-	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = "$(fault_lines_$*)" || \
-	  { echo "FAIL fault $* changed $$changed lines, not $(fault_lines_$*)"; rm -f $@; exit 1; }
+# A fault copies link_demodulator.sv unless it names another file of rtl/demod. The copy and the
+# harness take that name from the fault, which needs a second expansion of their prerequisites.
+fault_file = $(or $(fault_file_$(1)),link_demodulator.sv)
+.SECONDEXPANSION:
 
-$(RULE_BUILD)/%/Vdemodulator_harness: $(RULE_BUILD)/%/link_demodulator.sv $(RTL) $(MODEL) $(TESTBENCH)
-	verilator $(VERILATOR_FLAGS) --Mdir $(@D)/obj -o $@ $(filter-out %link_demodulator.sv,$(RTL)) $< $(TESTBENCH) $(MODEL) \
+$(RULE_BUILD)/%.sv: $(ROOT)/rtl/demod/$$(notdir $$*).sv Makefile
+	@mkdir -p $(@D)
+	sed -e '$(fault_edit_$(notdir $(@D)))' $< > $@ || { rm -f $@; exit 1; }
+	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = "$(fault_lines_$(notdir $(@D)))" || \
+	  { echo "FAIL fault $(notdir $(@D)) changed $$changed lines, not $(fault_lines_$(notdir $(@D)))"; rm -f $@; exit 1; }
+
+$(RULE_BUILD)/%/Vdemodulator_harness: $(RULE_BUILD)/$$*/$$(call fault_file,$$*) $(RTL) $(MODEL) $(TESTBENCH)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D)/obj -o $@ $(filter-out %/$(notdir $<),$(RTL)) $< $(TESTBENCH) $(MODEL) \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
 rule-fault-%: $(RULE_BUILD)/%/Vdemodulator_harness
