@@ -793,6 +793,18 @@ each pilot block, and that no record follows a stop. The symbol error rate again
 symbols is printed for information. At 6 dB Es/N0 it was 4.7 % (242 of 5,104 symbols), against 4.5 %
 in theory for QPSK.
 
+The unit testbench (``make -C tb/unit/demodulator test``) also asserts at every commit of the block
+engine that the engine is in WAIT with at least the margin of the cycle budget, and that no step of the
+run took longer than its row of the engine's table there. A run with no commit fails. The testbench
+checks 195 commits, and its longest engine run is 138 cycles, which leaves 34 in WAIT. No block can
+take 165 cycles, because the table adds the longest case of every step and a long log of ``P`` comes
+only with a power too small for the divisions.
+
+A fixed step that takes a few cycles more is therefore caught by its budget and not by the margin.
+The rule fault ``engine`` (``make -C tb/unit/demodulator rule-faults``) gives the SNR step four cycles
+to show this. The steps that depend on the data (the logs, the divisions and the alignment) stay below
+their budgets in the testbench, so a few cycles more in one of them would still pass.
+
 Known limits
 ------------
 
