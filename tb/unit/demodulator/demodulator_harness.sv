@@ -159,9 +159,9 @@ module demodulator_harness
   // BLOCK ENGINE DEADLINE
   // With every step within its budget below, an engine run takes at most 165 of the 172 cycles from
   // its start to the commit of its results. A commit must find the engine in WAIT for seven cycles or
-  // more and no step of the run over its budget, so that a longer step fails on any data and not only
-  // where the test data reach the worst case. A start that does not find the engine in IDLE counts no
-  // WAIT cycles, because the engine would then commit the results of an older run.
+  // more and no step of the run over its budget, so that a step past its budget fails whether or not
+  // the test data reach the worst case. A start that does not find the engine in IDLE counts no WAIT
+  // cycles, because the engine would then commit the results of an older run.
   localparam int ENGINE_MARGIN = 7;
 
   logic [3:0] engine_state, engine_state_last;
