@@ -157,7 +157,7 @@ Weaknesses found and not yet removed:
 - The rate run shows the rates in pilot-only mode only, where every datagram carries status 0x03 and FRAMES_OK stays 0, and the DCO offset in its window averages 0.7 ppm, under one sample, so it does not measure tolerance to a DCO offset.
 - The four-state run reaches no UDP datagram, only an ARP reply, because Icarus runs at about 20 s per simulated microsecond once the dsp clock starts and a link needs about 5 ms to acquire. The remodulator pulse ROMs run in the smoke test's netlist but reach no compared record. On the merged tree (synthesis of 8d21302) the smoke test passed with 77 records equal once its harness gave RXC the assumed 2.5 ns clock tree, and the planted-LUT self-test failed the comparison in 2 of 77 records, as it must (`doc/units/release.rst`). The smoke test is two-state and without delays. In the four-state run EHXPLLL and DELAYF are behavioural models, and a register starts at its configuration value. The four-state run keeps a block RAM model of its own beside the smoke test's, largely the same text.
 - The top-level model is built with its long functions split (`--output-split-cfuncs`), which also cuts the testbench's long initial blocks; a cut through a fork could lose its join, and none was found by reading them (`runs/2026-12-23-ci-time.md`).
-- The demodulator's registered assist compare tests the held index against the previous stream index plus one, which differs from an exact compare where a stream index jumps (a residual after a DELAYS write); no run has an index jump. With the loop hold the +/-6000 ppm harness runs hold from their second block and no longer reach the period limits, a link that falls below 3.0 dB before its loops have pulled in stays held until the estimator restarts it, and a new track's loops run until its first block result (about 1 kHz of movement at -20 dB before the hold in `pass1_below_lock`). The block engine's 165 of 172 cycles are worked out from its state lengths. The demodulator unit testbench asserts that every commit finds the engine in WAIT for at least 7 cycles with no step over its cycle budget (195 commits, fewest cycles in WAIT 34, and a rule fault whose SNR step takes four cycles fails it), but its data reach only 9 of 16 cycles of the log of P, 11 of 15 of the log of S, 25 of 29 of the division and 10 of 14 of the alignment, so a few extra cycles in one of those steps would pass. Only the unit testbench's one engine is checked (`runs/2026-12-23-demod-grade7.md`).
+- The demodulator's registered assist compare tests the held index against the previous stream index plus one, which differs from an exact compare where a stream index jumps (a residual after a DELAYS write); no run has an index jump. With the loop hold the +/-6000 ppm harness runs hold from their second block and no longer reach the period limits, a link that falls below 3.0 dB before its loops have pulled in stays held until the estimator restarts it, and a new track's loops run until its first block result (about 1 kHz of movement at -20 dB before the hold in `pass1_below_lock`). The block engine's 165 of 172 cycles are worked out from its state lengths. The demodulator unit testbench asserts that every commit finds the engine in WAIT for at least 7 cycles with no step over its cycle budget (195 commits, fewest cycles in WAIT 34, and a rule fault whose SNR step takes four cycles fails it), but its data reach only 9 of 16 cycles of the log of P, 11 of 15 of the log of S, 25 of 29 of the division and 10 of 14 of the alignment, so a few extra cycles in one of those steps would pass. Only the unit testbench's one engine is checked (`make -C tb/unit/demodulator test rule-faults` at commit db79788).
 - No estimator program halt leaves a pass 2 strobe in the first cycle after it, so the `event_after_halt` case takes its events at the first strobe after a halt, the second cycle. The estimator's launch-collision assertion has fired only together with the taken-twice one. A pass 3 strobe one cycle after the pass 2 strobe would skip one more pass 3 sample after a lost track, and nothing was run at that phase.
 - The subtractor with its registered link match takes 757 logic cells out of context, 7 over its 750-cell budget, because its add-backs no longer share two adders; on grade 7 seed 4 out of context the static placer did not converge. The out-of-context front end times the correction with one strobe and index copy, not the four of the image.
 - The MAC send-start assertion is checked only in the link layer's development harness build. LUTs that Yosys names after another unit's net fall outside the MAC region. Up to 2a07328 `flow/pnr.sh` sent nextpnr's standard output, which carries the floorplan script's messages, to /dev/null, so the runs of that commit have no record of them. It now goes to `nextpnr.out` in the run folder.
