@@ -474,3 +474,20 @@ Changing the floorplan
   have an anchor of its own.
 * Only 4 EBR sites are left, all in row 82, so a unit that grows by more
   than four EBRs does not fit.
+
+Deframer buffer outputs
+-----------------------
+
+The frame buffers of the four deframers are EBRs in row 22, read on eth_tx
+without the EBR output register. On grade 7 the EBR output comes 5.05 ns
+after the clock, so the net to the register behind it has about 2.5 ns. On
+seed 3 of release 2.0 the placer pulled that register next to the MAC, 55
+tiles from the EBR of deframer 3 (3.19 ns), and eth_tx reached only
+121.34 MHz.
+
+The pre-place script therefore keeps every flip-flop fed straight from a
+DO pin of a deframer EBR within 3 tiles of the EBR it belongs to, after the
+EBRs are bound. It makes one region per EBR and binds 32 flip-flops, and it
+stops before placement when it finds none. The net then spans at most
+about 6 tiles. With the rule, grade 7 eth_tx reaches 142.76 to 155.67 MHz
+on the four seeds (run record *Deframer EBR output registers*).

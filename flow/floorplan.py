@@ -135,7 +135,7 @@ def region_of(name, cell):
             return instance, "name"
     files = [part.split(":")[0] for part in str(cell.attrs["src"]).split("|")] if "src" in cell.attrs else []
     for instance, source, _ in regions:
-        if any(file == source or file.endswith("/" + source) for file in files):
+        if source and any(file == source or file.endswith("/" + source) for file in files):
             return instance, "source"
     return None, None
 
@@ -153,3 +153,34 @@ for instance, count in members.items():
     print(f"floorplan: region {instance}: {count['name']} cells by name, {count['source']} by source file")
 if empty:
     raise RuntimeError(f"floorplan: no cell matches the region prefix {', '.join(empty)}")
+
+
+# DEFRAMER EBR OUTPUT REGISTERS
+# A deframer buffer is read on eth_tx, and on grade 7 its EBR output comes 5.05 ns after the clock.
+# The placer pulled the register behind it towards the MAC, up to 55 tiles away, so each register
+# fed straight from such an EBR output is kept within a few tiles of its EBR.
+NEAR_EBR = ("u_link_layer.gen_deframer",)
+NEAR_TILES = 3
+
+near = 0
+for name, cell in ctx.cells:
+    plain = name.replace("\\", "")
+    if cell.type != "DP16KD" or not plain.startswith(NEAR_EBR):
+        continue
+    if cell.bel is None:
+        raise RuntimeError(f"floorplan: {name} is not bound, so its output registers cannot be placed near it")
+    location = ctx.getBelLocation(cell.bel)
+    box = (max(location.x - NEAR_TILES, 0), max(location.y - NEAR_TILES, 0),
+           min(location.x + NEAR_TILES, columns), min(location.y + NEAR_TILES, rows))
+    region = f"{plain}.output_registers"
+    ctx.createRectangularRegion(region, *box)
+    for port, info in cell.ports:
+        if not str(port).startswith("DO") or info.net is None:
+            continue
+        for user in info.net.users:
+            if str(user.cell.type) == "TRELLIS_FF" and str(user.port) in ("DI", "M"):
+                ctx.constrainCellToRegion(str(user.cell.name), region)
+                near += 1
+print(f"floorplan: {near} EBR output registers kept within {NEAR_TILES} tiles of their EBR")
+if near == 0:
+    raise RuntimeError("floorplan: no register is fed from a deframer EBR output")
