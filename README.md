@@ -114,7 +114,7 @@ Targets missed:
 4. Pilot-only suppression meets the 30 dB target only once all four links are tracked, the last at about 19 ms, because the links are acquired one after another. Links 2 and 3 miss the 33 dB design figure at stage 1 (32.84 and 30.71 dB) and link 3 at stage 2 (32.94 dB). Estimator phase loop noise is the largest remaining term; three loop changes tried in the model each lost elsewhere and were not adopted (`runs/2026-12-23-estimator-pilot-only.md`).
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
 6. CI keeps its twenty-minute aim only on a fairly quiet machine. On a machine shared with place and route it gets one session's share of the processors: 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`) and 29 minutes 35 seconds at adc0551 with 60 checks, beside the release run. The four-link pilot-only case (665 s of simulation on one core) sets the length of the run, and the grade 7 work added eight checks. With no other job on the machine the 60 checks took 16 minutes 11 seconds at 2a07328.
-7. Grade 7 eth_tx misses on one of the four seeds of release 2.0: seed 3 reaches 121.34 MHz against 125, while the committed seed 1 (135.34 MHz), seed 2 (132.73 MHz) and seed 4 (134.12 MHz) meet, so the release rule holds. The path is the deframer frame-buffer EBR output, which on grade 7 comes 5.05 ns after the clock, into the register that follows it; the placer put that register beside the MAC, 55 tiles from the EBR of deframer 3 (3.19 ns). Keeping each register fed from a deframer EBR output within three tiles of its EBR, a pre-place rule of about 30 lines in `flow/floorplan.py`, was written and tried up to placement (it bound the 32 registers) but is not in release 2.0 and was not routed (`runs/2026-12-24-release-2.0.md`). No clock of the grade 7 image keeps a third of margin: dsp keeps 6.6 to 15.2 % over 80 MHz.
+7. Grade 7 eth_tx missed on one of the four seeds of the release 2.0 run at 25b3743: seed 3 reached 121.34 MHz against 125, while the committed seed 1 (135.34 MHz), seed 2 (132.73 MHz) and seed 4 (134.12 MHz) met, so the release rule held. The path was the deframer frame-buffer EBR output, which on grade 7 comes 5.05 ns after the clock, into the register behind it, which the placer put beside the MAC, 55 tiles from the EBR of deframer 3 (3.19 ns). Since commit 754971e the pre-place script keeps each of the 32 registers fed from a deframer EBR output within three tiles of its EBR. On the same netlist grade 7 then met every clock on all four seeds, eth_tx at 142.76 to 155.67 MHz and dsp at 82.71 to 91.11 MHz (`runs/2026-12-24-deframer-ebr-output-registers.md`); grade 8 with the rule has not been routed outside the release run. No clock of the grade 7 image keeps a third of margin: dsp keeps 3.4 to 15.2 % over 80 MHz.
 
 Failing tests (listed misses):
 
