@@ -500,6 +500,29 @@ module netlist_smoke_tb;
     end
   endtask
 
+`ifdef SYMBOL_RECORD
+  // SYMBOL RECORD
+  // The RTL build writes the link layer's symbol inputs on every falling dsp edge after the dsp reset, so the
+  // four-state run of the netlist can replay them from the same edge.
+  integer record_file = 0;
+  reg [1023:0] record_name;
+
+  initial
+    if ($value$plusargs("symbol_record=%s", record_name)) begin
+      record_file = $fopen(record_name, "w");
+      if (record_file == 0) begin
+        $display("FAIL symbol record %0s cannot be written", record_name);
+        $finish(1);
+      end
+    end
+
+  always @(negedge dut.clk_dsp)
+    if (record_file != 0 && reset_n && !dut.rst_dsp)
+      $fwrite(record_file, "%0.3f %h\n", $realtime, dut.u_link_layer.symbols);
+
+  final if (record_file != 0) $fclose(record_file);
+`endif
+
   // SEQUENCE
   reg [31:0] value;
 
