@@ -23,7 +23,9 @@ Target                  What passing shows                            Time limit
                         standard, and the pin plan suits the package
 ``release-smoke``       the netlist answers the same register         120 min
                         accesses as the RTL, with the same activity
-``release-fourstate``   no control output is X or Z after its reset   120 min
+``release-fourstate``   no control output is X or Z after its reset,  120 min
+                        and a datagram from recorded RTL symbols
+                        leaves the netlist equal to the RTL's
 ``release-coverage``    every RTL directory has 90 % line coverage    120 min
 ``release-rates``       a long run shows the stated rates             120 min
 ======================= ============================================= ===========
@@ -296,7 +298,7 @@ The harness keeps its own check on the oscillator edges. The step passes only if
 ends with ``RESULT PASS``, no line starts with ``FAIL``, the monitor checked edges in both
 domains and saw no unknown sample, and all five domain resets ended.
 
-Two self-tests run first:
+Two self-tests go with the main run:
 
 - Cell models. ``tb/fourstate/cells_compare_tb.v`` drives every modelled cell type with 2,000
   steps of known values, built once with the four-state models and once with the Yosys ECP5
@@ -339,21 +341,111 @@ Edges checked                       17,970 on ``clk_ctrl``, 44,842 on ``clk_eth_
                                     no unknown sample
 =================================== ==================================================
 
-Note that no link is acquired in the four-state run, so no UDP datagram is sent and the deframers
-and the datagram path of the MAC are not seen in four states. Only the ARP reply crosses the
-transmit pins. A datagram needs about 5 ms of simulated time, and Icarus is far too slow for that.
-We profiled the run with ``perf`` over its first 480 s. Loading the 145 MB netlist takes about
-45 s, the first 100 us run at about 0.6 s per microsecond, and from the start of PLL_ADC at
-100 us the rate drops to about 20 s per microsecond, before dsp leaves reset at 106 us. The top
-symbols were ``of_LOAD_VEC4`` (18.6 %), ``__dynamic_cast`` (16.3 %), ``vvp_net_t::send_vec4``
-(16.2 %) and ``vthread_run`` (5.3 %). The cost is therefore the flip-flop processes that every
-edge of the 80 MHz dsp clock wakes, reading their inputs, and not data activity, because it
-appears while dsp is still held in reset. At that rate 5 ms would take more than a day. No
-acquisition shortcut was used, because none exists without an RTL change. The models have no
-delays, so the run says nothing about glitches. Because every register starts at its
-configuration value, an X can only come from a pin, a model or a real conflict in the logic. A
-start with every register at X is not meaningful, because ctrl's power-on count starts from its
-configuration value by design, so every domain reset would stay X.
+No link is acquired in the main run, so it sends no UDP datagram, and a datagram from the ADC pins
+is out of reach in Icarus. It needs about 5 ms of simulated time. We profiled the run with ``perf``
+over its first 480 s. Loading the 145 MB netlist takes about 45 s, the first 100 us run at about
+0.6 s per microsecond, and from the start of PLL_ADC at 100 us the rate drops to about 20 s per
+microsecond, before dsp leaves reset at 106 us. The top symbols were ``of_LOAD_VEC4`` (18.6 %),
+``__dynamic_cast`` (16.3 %), ``vvp_net_t::send_vec4`` (16.2 %) and ``vthread_run`` (5.3 %). The
+cost is therefore the flip-flop processes that every edge of the 80 MHz dsp clock wakes, reading
+their inputs, and not data activity, because it appears while dsp is still held in reset. At that
+rate 5 ms would take more than a day. No acquisition shortcut was used, because none exists
+without an RTL change. The models have no delays, so the run says nothing about glitches. Because
+every register starts at its configuration value, an X can only come from a pin, a model or a real
+conflict in the logic. A start with every register at X is not meaningful, because ctrl's power-on
+count starts from its configuration value by design, so every domain reset would stay X.
+
+Datagram run
+~~~~~~~~~~~~
+
+To see the deframers, the descriptor path and the MAC transmitter in four states, the datagram run
+starts the link layer from symbols that the RTL produced. The RTL is built in Verilator with the
+smoke harness and the define ``SYMBOL_RECORD``, and runs the smoke test's link case
+(``tests/cases/release_link.txt``) with the smoke test's options, but only to its first datagram. On every
+falling dsp edge after the dsp reset, the harness writes the link layer's ``symbols`` input, the
+``symbol_stream_t`` of all four links (132 bits). ``flow/release/symbol_record.py window`` takes
+from that record the frame that the first datagram carries, from 2 us before its first pilot block
+to 2 us after the datagram has left, and writes it to ``build/release/fourstate/symbols.hex``.
+``tb/fourstate/symbol_replay.sv``, a third top module of the Icarus build, loads the window and
+drives one record per falling dsp edge onto the netlist, starting 320 dsp cycles after the dsp
+reset ends. SLOTS_PER_FRAME needs no force, because the harness writes it (2) in both runs.
+
+- ``symbol_record.py nets`` finds the nets to force in the split netlist. Starting from every
+  ``u_link_layer.symbols`` net, it follows the LUT and carry cells to the registers and RAMs
+  they reach, because Yosys names many deframer LUTs after nets of the demodulators. Bits 0 to 2
+  and 12 to 32 of each link's 33 (locked, hard_q, hard_i, frame_slot, tag and strobe) reach a
+  register of that link's deframer, and the pilot and soft bits reach none. The 96 nets are
+  forced. The step fails if one of them is missing or does not reach its deframer, or if a link
+  layer register depends on a bit that is not forced.
+- The forced nets are the Q outputs of the output registers of the pass-3 demodulators, so the
+  demodulators' outputs are overridden, and so is what their own logic reads back from those
+  registers (the same nets also feed registers in ``u_core.g_link[0..3].g_pass[3]``). Everything
+  ahead of the link layer still runs, but none of its symbols reach a deframer.
+- A pass-3 demodulator sends no record before it locks, so the RTL record holds no symbol on any
+  link before the window, and the deframers meet the window in the state they had in the RTL.
+  The generator checks this and fails if a symbol comes earlier.
+- The ADC lanes repeat one zero word, which keeps the capture aligned on FCO. This does not make
+  the run faster. From 112 to 140 us, with dsp running, the zero word and the four-carrier
+  stimulus both ran at 12.6 to 12.7 s per simulated microsecond.
+- Icarus evaluates the right-hand side of a procedural force only when the force is executed (its
+  build prints one "sorry" line per forced net), so the replay forces all 96 nets again with every
+  record.
+- After the window the last record stays on the nets with its strobes cleared. Once no frame is on
+  the wire, the replay ends the run through the harness's own result task, so the late register
+  reads of the main run are not repeated.
+
+The run passes only with ``RESULT PASS``, no ``FAIL`` line, the end of the replay, a monitor
+summary with zero unknown samples and a nonzero count of eth_tx edges with TX_CTL high, and a
+``FRAME`` record with ethertype 0800 and TX_ER 0. The datagram must also equal the RTL's first
+datagram byte for byte, from the first preamble byte through the FCS (``symbol_record.py
+compare``), so a datagram that differs in any byte or in length, or that is missing, fails the
+step. The harness checks the preamble, FCS, IPv4 protocol and UDP length of every frame as before.
+
+Two self-tests belong to the datagram run:
+
+- Unknown symbol. A second run of the same window has bit 2 (hard_i of link 0) set to X in the
+  record of the first symbol of payload byte 9. It must report ``FAIL rgmii_txd`` and end with
+  ``RESULT FAIL``. Note that the X also reaches RGMII_TX_CTL from the first preamble byte, and
+  IRQ_N and LED in ctrl. Every payload bit enters the CRC, and an unknown CRC leaves both
+  ``frame_ok`` and ``crc_error`` X, so the frame completion that the descriptor path sees (their
+  OR) is X as well, although in two states it is known, and both events cross to the counters and
+  the interrupt.
+- Comparison. Every step also runs the comparison on a copy of the datagram log with byte 64 (in
+  the payload) set to 0xFF, which must be rejected.
+
+The generator was seen to fail once on a netlist copy with ``u_link_layer.symbols[45]`` renamed
+(``u_link_layer.symbols[45] (link 1 bit 12) is not in the netlist``) and on a record cut off before
+the datagram's frame ended (``no frame of link 0 ends before the datagram``).
+
+On the netlist of the current RTL the step passed in 2,096 s, with up to three Icarus runs side by
+side on a loaded host. The parts and their wall times:
+
+=================================== ==================================================
+Part                                Result
+=================================== ==================================================
+RTL record in Verilator             build 50 s and run 158 s, beside the Icarus build
+                                    (47 s) and the forced-X run
+Window                              8,703 dsp cycles (108.8 us) from 4,905.509 us of the
+                                    RTL run, the frame of link 0 at records 160 to 8,344
+                                    (tags 45,056 to 46,079)
+RTL datagram                        frame 1 at 5,009,984 ns, 290 bytes, 167 ns after the
+                                    frame's last data symbol
+Replay in the netlist               110.139 to 218.944 us, dsp released at 106.144 us
+Datagram on the pins                ``FRAME 0 at 214624 ns, 290 bytes, ethertype 0800,
+                                    TX_ER 0``, equal to the RTL's, FCS ``dd79b6b3``
+Monitor                             21,959 ctrl and 54,815 eth_tx edges, 580 of them with
+                                    TX_CTL high, 0 unknown samples, ``RESULT PASS`` at
+                                    219.9 us
+Datagram run                        1,848 s
+Unknown-symbol self-test            ``FAIL rgmii_txd is xxxx at 214.614 us``,
+                                    ``RESULT FAIL``, 3,722 unknown samples, 1,824 s
+Forced-X run, main run              61 s and 1,650 s, results as above
+=================================== ==================================================
+
+The datagram run does not show the receiver core in four states. Its symbols are overridden at the
+link layer and the record comes from the RTL, so an X that the netlist's demodulators would produce
+is not seen. A difference between the RTL and the netlist ahead of the link layer is left to the
+smoke test.
 
 Line coverage
 -------------
