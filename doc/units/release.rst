@@ -415,7 +415,8 @@ Two self-tests belong to the datagram run:
 
 The generator was seen to fail once on a netlist copy with ``u_link_layer.symbols[45]`` renamed
 (``u_link_layer.symbols[45] (link 1 bit 12) is not in the netlist``) and on a record cut off before
-the datagram's frame ended (``no frame of link 0 ends before the datagram``).
+the datagram's frame ended (``no frame of link 0 ends before the datagram``). The replay stops at
+time zero with a ``FAIL`` line when its record file is missing or shorter than the count it is given.
 
 On the netlist of the current RTL the step passed in 2,096 s, with up to three Icarus runs side by
 side on a loaded host. The parts and their wall times:
