@@ -7,7 +7,7 @@ TITLES = {
     "netlist": "Gate-level netlist and its Verilator model",
     "ports": "Pins and I/O standards",
     "smoke": "Netlist smoke test against the RTL",
-    "fourstate": "Four-state run after reset",
+    "fourstate": "Four-state runs after reset and through a datagram",
     "coverage": "Line coverage, 90 % per RTL directory",
     "rates": "Full-length rates",
 }

@@ -96,7 +96,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Word slip and level window | met in simulation | a one-bit slip in mid-traffic passes no shifted sample to the correction and the links recover, dsp released 105.72 us after the loss (`make -C tb/top slip`, 484 passed; the release 1.0 capture fails it with 3 shifted samples); the capture holds each word for two FCO words, 50 ns more latency; level-window fault 253 to 264 ns into a DCO gap against the specification's corrected 250 to 275 ns (`make -C tb/unit/frontend`, 82,347 passed, 0 failed), commit 63696ce (`runs/2026-12-23-word-slip.md`) |
 | Remodulation from locked passes only | built | a stage remodulates a data symbol only from a locked decision of its pass, known pilots always, pilot-only mode as before; `make -C tb/top data_links` at commit 3abfc67: link 3 stage 1 0.25 dB (was -1.27), link 1 17.13 and 17.42 dB (was 16.87 and 16.95), link 3 SER 0.263 and 0.251 in passes 2 and 3 (was 0.276 and 0.257); `reference` and `pilot_only` unchanged (`runs/2026-12-23-remodulate-locked.md`) |
 | No frames into a PHY held in reset | built for PHY_CONTROL, not for the power-on PHY reset | while PHY_CONTROL.reset is set every datagram and ARP reply is dropped before its preamble and its buffer released, now through one registered drop flag (`make -C tb/top phy_hold` and `phy_hold_traffic`, MAC unit test sweeping the hold over every cycle around a send start, `evidence_phy_gate`); the 21 ms power-on PHY reset is not gated and `phy_power_on` is a listed miss (known issues) |
-| Gate-level runs with traffic | smoke test with datagrams in release 2.0, four-state run without a datagram | in the release 2.0 run the netlist smoke test tracks link 0 of a one-link data case and answers as the RTL, 77 records equal, including an ARP reply, two whole datagrams at the RGMII pins whose payloads equal the model's and an MDIO read (netlist model 1,048 s, run 811 s); the four-state run covers 204.7 us with an ARP reply on RGMII_TXD and RGMII_TX_CTL and an MDIO read, 20,435 ctrl and 51,004 eth_tx edges with no X or Z (1,550 s) (`runs/2026-12-24-release-2.0.md`, `doc/units/release.rst`) |
+| Gate-level runs with traffic | smoke test with datagrams in release 2.0; four-state run with a datagram since commit 115c87c, with the link layer's symbols recorded from the RTL | in the release 2.0 run the netlist smoke test tracks link 0 of a one-link data case and answers as the RTL, 77 records equal, including an ARP reply, two whole datagrams at the RGMII pins whose payloads equal the model's and an MDIO read (netlist model 1,048 s, run 811 s); the four-state run covers 204.7 us with an ARP reply on RGMII_TXD and RGMII_TX_CTL and an MDIO read, 20,435 ctrl and 51,004 eth_tx edges with no X or Z (1,550 s) (`runs/2026-12-24-release-2.0.md`, `doc/units/release.rst`). The four-state datagram run forces the RTL's pass 3 symbols of one frame (96 nets at the link layer's inputs, a 108.8 us window) onto the release netlist after dsp is released; one 290-byte UDP datagram leaves on RGMII_TXD and RGMII_TX_CTL, equal byte for byte to the RTL's first datagram, with 21,959 ctrl and 54,815 eth_tx edges (580 with TX_CTL high) and no X or Z in 219.9 us (1,848 s); an X on one payload symbol is reported on RGMII_TXD, and the whole four-state step took 2,096 s (`make -f flow/release.mk -o release-synth release-fourstate` on the release 2.0 netlist at commit f3dbc63, `runs/2026-12-24-four-state-datagram.md`) |
 | CI run time | under twenty minutes on a fairly quiet machine, not under load | 12 min 38 s at commit 6c87a63 on a fairly quiet machine with 47 checks and 16 min 11 s at 2a07328 with 60 checks and no other job (`runs/2026-12-23-ci-time.md`); 29 min 35 s at adc0551 with 60 checks passed, on a clean clone with an empty HOME beside the release run's place and route and coverage (load average about 30) |
 | Grade 7 place and route of the whole image | every clock met, hold included, on the committed seed and on two of the three others; eth_tx missed on seed 3 | release 2.0, see its section above; before the grade 7 changes release 1.0 (8cce64d) reached dsp 75.83 to 77.48 MHz and eth_tx 120.86 to 137.97 on grade 7 (`runs/2026-12-23-grade7-baseline.md`) |
 | Grade 7 timing changes | built and reviewed | the plan of the specification (section Grade 7 timing) was reviewed against the requirements (seven medium and seven low faults, design review rows 20 to 33) and built: per-link strobe and index copies, a register at the block engine's shared adder chain output, a registered assist compare (an assist record must now arrive two cycles ahead), a normaliser register with the loops' error stores one cycle later (lag 3 and gains unchanged), a loop hold below the 3.0 dB good threshold, registered estimator events, a registered subtractor link match, a registered MAC send start and drop flag, and placement regions for the MAC transmit core and the descriptor FIFO; every changed unit meets its clock plus a third out of context on grade 7 on every seed that finished (specification, section Grade 7 timing, Out of context); both loops meet 65 degrees and 25 dB over g = 0.71 to 2 and 40 degrees and 15 dB over the 20 dB spread (check demod-loops); the model changed with the RTL and stays bit-exact in every harness; before and after figures of the acquisition, pilot-only, data_links, reference and latency runs in `runs/2026-12-24-grade7-loops-before-after.md` (`runs/2026-12-23-demod-grade7.md`, `runs/2026-12-23-grade7-mac-transmit.md`, `runs/2026-12-23-grade7-plan-review.md`) |
@@ -155,7 +155,7 @@ Weaknesses found and not yet removed:
 - After a slip or a short DCO gap the sample FIFO is read past empty until dsp is held, so 4 old ADC samples reach the correction before the dsp reset discards what was made from them. A slip of one data lane against the FCO lane is not detected. The host unit testbench's stand-in for the FIFO still raises its fault 350 ns into a gap, and the measured latency table of the specification predates the 50 ns holding stage (`runs/2026-12-23-word-slip.md`).
 - Every interface timing budget uses assumed device, ADC, PHY and board figures, marked as such in the interface document, because no ECP5 data sheet figure was available.
 - The rate run shows the rates in pilot-only mode only, where every datagram carries status 0x03 and FRAMES_OK stays 0, and the DCO offset in its window averages 0.7 ppm, under one sample, so it does not measure tolerance to a DCO offset.
-- The four-state run reaches no UDP datagram, only an ARP reply, because Icarus runs at about 20 s per simulated microsecond once the dsp clock starts and a link needs about 5 ms to acquire. The remodulator pulse ROMs run in the smoke test's netlist but reach no compared record. On the merged tree (synthesis of 8d21302) the smoke test passed with 77 records equal once its harness gave RXC the assumed 2.5 ns clock tree, and the planted-LUT self-test failed the comparison in 2 of 77 records, as it must (`doc/units/release.rst`). The smoke test is two-state and without delays. In the four-state run EHXPLLL and DELAYF are behavioural models, and a register starts at its configuration value. The four-state run keeps a block RAM model of its own beside the smoke test's, largely the same text.
+- The four-state run does not acquire a link, because Icarus runs at 12 to 20 s per simulated microsecond once the dsp clock starts and a link needs about 5 ms to acquire. Its datagram run therefore starts the link layer from the RTL's recorded pass 3 symbols, forced onto the netlist, so the demodulators, estimators, subtractors and remodulators are not seen in four states with traffic. Only one datagram of one link is sent, through one half of its frame buffer. An X on a payload symbol also reaches RGMII_TX_CTL, IRQ_N and the LEDs, because an unknown CRC makes both frame_ok and crc_error unknown, so the self-test does not isolate the data path. The remodulator pulse ROMs run in the smoke test's netlist but reach no compared record. On the merged tree (synthesis of 8d21302) the smoke test passed with 77 records equal once its harness gave RXC the assumed 2.5 ns clock tree, and the planted-LUT self-test failed the comparison in 2 of 77 records, as it must (`doc/units/release.rst`). The smoke test is two-state and without delays. In the four-state run EHXPLLL and DELAYF are behavioural models, and a register starts at its configuration value. The four-state run keeps a block RAM model of its own beside the smoke test's, largely the same text.
 - The top-level model is built with its long functions split (`--output-split-cfuncs`), which also cuts the testbench's long initial blocks; a cut through a fork could lose its join, and none was found by reading them (`runs/2026-12-23-ci-time.md`).
 - The demodulator's registered assist compare tests the held index against the previous stream index plus one, which differs from an exact compare where a stream index jumps (a residual after a DELAYS write); no run has an index jump. With the loop hold the +/-6000 ppm harness runs hold from their second block and no longer reach the period limits, a link that falls below 3.0 dB before its loops have pulled in stays held until the estimator restarts it, and a new track's loops run until its first block result (about 1 kHz of movement at -20 dB before the hold in `pass1_below_lock`). The block engine's 165 of 172 cycles are worked out from its state lengths. The demodulator unit testbench asserts that every commit finds the engine in WAIT for at least 7 cycles with no step over its cycle budget (195 commits, fewest cycles in WAIT 34, and a rule fault whose SNR step takes four cycles fails it), but its data reach only 9 of 16 cycles of the log of P, 11 of 15 of the log of S, 25 of 29 of the division and 10 of 14 of the alignment, so a few extra cycles in one of those steps would pass. Only the unit testbench's one engine is checked (`make -C tb/unit/demodulator test rule-faults` at commit db79788).
 - No estimator program halt leaves a pass 2 strobe in the first cycle after it, so the `event_after_halt` case takes its events at the first strobe after a halt, the second cycle. The estimator's launch-collision assertion has fired only together with the taken-twice one. A pass 3 strobe one cycle after the pass 2 strobe would skip one more pass 3 sample after a lost track, and nothing was run at that phase.
