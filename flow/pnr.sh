@@ -15,8 +15,10 @@ mkdir -p "$out"
 # and multiplier next to its unit's anchor in constraints/floorplan.csv before placement. With
 # the hard blocks bound, the timing-driven placer and router1 finish the whole image in about
 # half an hour of routing; without the floorplan, timing drive left router1 unfinished.
+# The time limit runs in the foreground, so that nextpnr stays in the caller's process group and
+# a release step that times out stops it too.
 PLACEMENT_CSV="$out/placement.csv" CLOCK_LOADS_CSV="$out/clock_loads.csv" CLOCK_BUFFERS_CSV="$out/clock_buffers.csv" \
-timeout "${PNR_TIME_LIMIT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
+timeout --foreground "${PNR_TIME_LIMIT:-14400}" nextpnr-ecp5 --85k --package CABGA554 --speed "$grade" \
   --json "$json" --lpf constraints/fusilier.lpf \
   --placer static --router router1 --seed "$seed" \
   --report "$out/report.json" --detailed-timing-report \

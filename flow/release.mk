@@ -56,10 +56,12 @@ $(RELEASE_NETLIST): build/synth/fusilier.json
 	mv $@.tmp $@
 
 # PLACE AND ROUTE ON FOUR SEEDS OF EACH GRADE
+# The step limit lies just above the 14,400 s that flow/pnr.sh gives each nextpnr run, so a seed that
+# runs long under load ends by its own limit and is reported as such.
 release-pnr: $(foreach grade,$(RELEASE_GRADES),release-pnr-grade$(grade))
 
 $(foreach grade,$(RELEASE_GRADES),release-pnr-grade$(grade)): release-pnr-grade%: release-synth
-	$(RELEASE_STEP) pnr-grade$* 10800 flow/release/pnr.sh $* $(RELEASE_SEEDS)
+	$(RELEASE_STEP) pnr-grade$* 15000 flow/release/pnr.sh $* $(RELEASE_SEEDS)
 
 # PINS AND I/O STANDARDS
 release-ports: release-netlist

@@ -14,11 +14,11 @@ Target                  What passing shows                            Time limit
 ======================= ============================================= ===========
 ``release-synth``       the current RTL synthesizes (``make synth``)  90 min
 ``release-netlist``     the netlist converts and builds in Verilator  60 min
-``release-pnr-grade7``  timing, hold, crossings and the capture       180 min
+``release-pnr-grade7``  timing, hold, crossings and the capture       250 min
                         budget are met on the committed seed and on
                         at least one of three others of grade 7, and
                         the bitstream packs
-``release-pnr-grade8``  the same on grade 8                           180 min
+``release-pnr-grade8``  the same on grade 8                           250 min
 ``release-ports``       every port bit has one pin and one I/O        30 min
                         standard, and the pin plan suits the package
 ``release-smoke``       the netlist answers the same register         120 min
