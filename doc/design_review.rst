@@ -349,7 +349,9 @@ cases through the plan and the requirements alone, before any RTL change.
        and read pointers 0.94 to 1.30 ns against 8.00 and 12.50 ns on the
        six seeds of both grades that finished. Run. The worst eth_tx path of
        every finished grade 7 seed is the deframer EBR output, not the FIFO
-       read path
+       read path. With the registers behind the deframer EBRs kept next to
+       them it is inside the MAC sequencer on all four seeds (run record
+       *Deframer EBR output registers*)
    * - 26
      - Grade 7 plan, out-of-context target. The changed units must reach 9.375
        ns (107 MHz) or 6.0 ns (167 MHz) alone, but the plan expects the track

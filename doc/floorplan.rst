@@ -481,7 +481,7 @@ Deframer buffer outputs
 The frame buffers of the four deframers are EBRs in row 22, read on eth_tx
 without the EBR output register. On grade 7 the EBR output comes 5.05 ns
 after the clock, so the net to the register behind it has about 2.5 ns. On
-seed 3 of release 2.0 the placer pulled that register next to the MAC, 55
+seed 3 of the first release 2.0 run the placer pulled that register next to the MAC, 55
 tiles from the EBR of deframer 3 (3.19 ns), and eth_tx reached only
 121.34 MHz.
 

@@ -20,7 +20,7 @@ Outside CI:
 
 | Command | What it does |
 |---|---|
-| `make -f flow/release.mk release` | The release checks from a clean checkout, side by side: synthesis, the gate-level netlist in Verilator, place and route on four seeds of each grade in `RELEASE_GRADES` (7 and 8), pins and I/O standards in the netlist and the routed image, the netlist smoke test against the RTL, the four-state run in Icarus, line coverage per RTL folder and the full-length rate run, with `build/release/summary.md` (83 minutes for grade 8 alone in the release 1.0 run, 143 minutes for both grades in the release 2.0 run) |
+| `make -f flow/release.mk release` | The release checks from a clean checkout, side by side: synthesis, the gate-level netlist in Verilator, place and route on four seeds of each grade in `RELEASE_GRADES` (7 and 8), pins and I/O standards in the netlist and the routed image, the netlist smoke test against the RTL, the four-state runs in Icarus, line coverage per RTL folder and the full-length rate run, with `build/release/summary.md` (83 minutes for grade 8 alone in the release 1.0 run, 111 minutes for both grades in the release 2.0 run) |
 | `make -f flow/release.mk release-smoke-evidence` | The netlist smoke comparison on a netlist with one LUT inverted, which must fail (18 minutes) |
 | `make -C tb/top rates` | The pilot-only scenario driven at the pins with the rate monitor: sample, symbol, datagram and payload rates once all four links lock (14 minutes) |
 | `make pnr` | Full place and route on grade 8 (`GRADE=7` for speed grade 7) with the committed seed (`flow/seed.txt`), every EBR and multiplier first bound next to its unit's anchor in `constraints/floorplan.csv` (`flow/floorplan.py`), timing-driven static placer and router1, no allow-fail or allow-unconstrained option, bitstream, timing, crossing and ADC capture-budget checks, placement picture, into `build/pnr/`; nextpnr stops after four hours (`PNR_TIME_LIMIT`, in seconds) |
@@ -36,26 +36,26 @@ Outside CI:
 
 ## Release 2.0
 
-Release 2.0 is the grade 7 and the grade 8 image from one set of sources, at commit 25b3743 for the release run; 5884c84 differs from it only in the top-level coverage target and in documents. `make -f flow/release.mk release`, which now places and routes both grades on four seeds each, ran once on a clean checkout of 25b3743 with an empty HOME (`runs/2026-12-24-release-2.0.md`, grade 7 placement `runs/2026-12-24-release-2.0-grade7-placement.png`). Every step passed except line coverage, which failed only because its run list held `phy_power_on`, a listed miss; with that run left out, a second release run on a clean checkout of 5884c84 passed synthesis (the same netlist, byte for byte), the netlist build, pins, smoke test, four-state run, line coverage and rates; its place and route was stopped because it would repeat the first run's on the same netlist. CI passed 60 of 60 checks at adc0551, whose RTL is that of the release. Both grades meet the release rule of the committed seed and one other. Grade 7 eth_tx misses on seed 3.
+Release 2.0 is the grade 7 and the grade 8 image from one set of sources, at commit 61ae8c6. `make -f flow/release.mk release` ran once on a clean checkout of 61ae8c6 with an empty HOME and passed every step in 111 minutes, with every clock met on all four seeds of both grades (`runs/2026-12-24-release-2.0-one-run.md`, grade 7 placement `runs/2026-12-24-release-2.0-one-run-grade7-placement.png`). CI passed 60 of 60 checks on the same commit. The RTL is that of the first release 2.0 run at 25b3743 (`runs/2026-12-24-release-2.0.md`), which failed its coverage step and missed grade 7 eth_tx on seed 3; since then the pre-place script keeps the registers behind the deframer EBR outputs next to their EBRs, and the four-state step also runs a datagram.
 
 | Release check | Grade 7 | Grade 8 |
 |---|---|---|
-| dsp (80 MHz), seeds 1 (committed), 2, 3, 4 | 92.18, 86.36, 85.27, 85.48 | 105.64, 98.54, 103.73, 101.41 |
-| eth_tx (125 MHz) | 135.34, 132.73, **121.34**, 134.12 | 161.21, 136.99, 160.41, 161.34 |
-| capture (120 MHz) | 145.88 to 153.66 | 151.65 to 182.58 |
-| eth_rx (125 MHz) | 130.07 to 140.04 | 137.89 to 158.55 |
-| ctrl (50 MHz) | 86.91 to 94.40 | 96.42 to 104.29 |
+| dsp (80 MHz), seeds 1 (committed), 2, 3, 4 | 91.11, 84.09, 82.71, 88.24 | 104.82, 101.62, 100.72, 97.78 |
+| eth_tx (125 MHz) | 155.67, 143.76, 147.84, 142.76 | 168.92, 185.70, 187.86, 160.77 |
+| capture (120 MHz) | 123.72 to 143.45 | 160.62 to 179.08 |
+| eth_rx (125 MHz) | 126.37 to 142.29 | 149.16 to 161.52 |
+| ctrl (50 MHz) | 85.83 to 91.98 | 99.71 to 111.76 |
 | Hold, 38 crossing and reset fan-out rows, capture budget, routed pins, bitstream | met on every seed; capture budget slack 1.983 ns; 32 ports on their pins | the same |
-| Router1 | 2,020 to 5,088 s | 2,105 to 6,879 s |
-| Release rule | met: seeds 1, 2 and 4 | met: all four seeds |
+| Router1 | 3,151 to 3,706 s | 3,600 to 4,513 s |
+| Release rule | met: all four seeds | met: all four seeds |
 
-| Release check | Result at 25b3743 |
+| Release check | Result at 61ae8c6 |
 |---|---|
-| Synthesis | 757 s; 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops (74.7 %), 204 of 208 EBRs, 136 of 156 multipliers |
+| Synthesis | 805 s; 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops (74.7 %), 204 of 208 EBRs, 136 of 156 multipliers |
 | Pins | 32 port bits, each on its release 1.0 ball, bank and I/O type (`constraints/pins_release_1.0.csv`, written from 8cce64d by `tools/gen_pin_reference.py`; `gen_pinout.py --check` and the routed-pin check fail on a move, 17 bad plans and tables and 5 planted routed images rejected by `pins-evidence`) |
-| Netlist smoke test | 77 records equal, two datagrams with the model's payloads, an ARP reply and an MDIO read; netlist model 1,048 s, netlist run 811 s |
-| Four-state run | 204.7 us, 20,435 ctrl and 51,004 eth_tx edges, no unknown sample, an ARP reply on the pins, no UDP datagram (known issues) |
-| Line coverage, 90 % per RTL folder | 95.4 % (remod) to 100 % on the rerun at 5884c84; failed in the release run for `phy_power_on` |
+| Netlist smoke test | 77 records equal, two datagrams with the model's payloads, an ARP reply and an MDIO read; 1,745 s |
+| Four-state runs | after reset 204.7 us, 20,435 ctrl and 51,004 eth_tx edges, no unknown sample, an ARP reply and an MDIO read; through a datagram 219.9 us with the RTL's pass 3 symbols forced at the link layer, one 290-byte UDP datagram equal to the RTL's, 21,959 ctrl and 54,815 eth_tx edges, no unknown sample; both self-tests caught; 3,287 s |
+| Line coverage, 90 % per RTL folder | 95.4 % (remod) to 100 % |
 | Full-length rates | 40 Msps, 10 Msym/s per link and pass, 6,510.42 datagrams/s and 74.375 Mb/s of payload, all four links locked in pass 3 from 19.64 ms |
 
 ## Release 1.0
@@ -88,7 +88,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Latency at most 500 us, constant within 40 us | met at the RGMII pins of the RTL | every datagram timed by the top-level testbench from the driven ADC sample of its frame's last symbol to its first receiver-header byte at the pins: four links with an ARP reply and three datagrams queued 189.79 to 226.16 us (spread 36.37 us, `latency_queue`), at D1 = D2 = 4,200 269.79 to 306.16 us (`latency_wide`), commit cd08c5b (`runs/2026-12-23-latency.md`); four links at the cap D1 = 8,180, D2 = 7,420 with a full queue 449.80 to 486.19 us (spread 36.39 us, `latency_cap_four`, commit 43f47f8, `runs/2026-12-23-remodulator-buffer.md`); in CI one link at the cap, 449.80 to 450.44 us, with rejected DELAYS writes above the cap (`latency_cap`) |
 | Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface with the 8,192-sample snapshot of nine taps and the clause 22 MDIO master, 32 pins checked against the Trellis database, including the I/O type, termination, bank VCCIO and pull mode that each pin's tiles offer (eleven bad pin plans rejected by `pins-evidence`); pull-up on MDIO, reset_n and SPI_CS_N, pull-down on SPI_SCLK and SPI_MOSI, none on the RGMII receive pins, the LVDS inputs and the outputs (`runs/2026-12-23-rgmii-receive.md`) |
 | Top-level testbench against the model | 25 top-level checks in CI, all passing at commit 89daa1a | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap; 62 internal streams in 17 groups (decisions, measurement and assist records of every pass, parameter records, remodulated links and residuals of both stages, both subtractors' requests) equal the model's port records record by record up to the first event the model lacks (`runs/2026-12-22-top-taps.md`, `runs/2026-12-23-data-taps.md`); `data_links` runs links 1 and 3 with data, both locked, each remodulated from its data decisions at both stages, SER and suppression from the RTL taps equal to the model's; every domain reset (capture, dsp, eth_tx, eth_rx, and ctrl through reset_n) runs alone in mid-traffic with a host or port access on the domain's first clock edge after its release; the MDIO master runs against a clause 22 PHY model, with reset_n in a frame; the snapshot of the composite equals the driven ADC codes in all 8,192 words and a stage 2 residual equals the tap records; every new check fails on a bad input (`evidence`, `evidence_access`, `evidence_snapshot`, `latency_evidence`, `slip_evidence`, `evidence_rgmii`) |
-| Fit on the LFE5U-85F | packs, places and routes | release 2.0: 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops (74.7 %), 204 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 25b3743 (`runs/2026-12-24-release-2.0.md`); release 1.0: 64,875 logic cells and 61,046 flip-flops (`runs/2026-12-23-release-1.0.md`; EBR moves in `runs/2026-12-23-snapshot-ebr.md`, area history in `runs/2026-12-21-pack-baseline.md`) |
+| Fit on the LFE5U-85F | packs, places and routes | release 2.0: 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops (74.7 %), 204 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0: 64,875 logic cells and 61,046 flip-flops (`runs/2026-12-23-release-1.0.md`; EBR moves in `runs/2026-12-23-snapshot-ebr.md`, area history in `runs/2026-12-21-pack-baseline.md`) |
 | Grade 8 place and route of the whole image | every clock met, hold included, on the committed seed and on the three others | release 1.0 at commit 8cce64d, `make pnr-seeds` through the release target, hard-block floorplan, timing-driven placement and router1: seed 1 (committed) dsp 85.59 MHz (80), eth_tx 146.58 (125), capture 178.76 (120), eth_rx 164.93 (125), ctrl 107.75 (50), routed in 2,853 s; seed 2 dsp 89.58, eth_tx 146.22, capture 170.56, eth_rx 172.18, ctrl 104.35; seed 3 dsp 87.02, eth_tx 143.93, capture 169.58, eth_rx 169.92, ctrl 97.06; seed 4 dsp 88.53, eth_tx 137.53, capture 173.40, eth_rx 163.35, ctrl 109.83; no hold violation line, all 37 crossing and reset fan-out rows within their bounds (the dsp hold's 7,302 reset inputs through registered legs, 6.40 to 7.30 ns of 12.5) and a packed bitstream on every seed (`runs/2026-12-23-release-1.0.md`) |
 | Grade 8 place and route of the merged image | every clock met, hold included, on the committed seed and on the three others | the tree after release 1.0 with the word-slip holding stage, the RGMII receive DELAYF cells, the PHY hold, the lock rule and the pull modes (commit 8d21302), `make pnr-seeds GRADE=8`: dsp 87.05 (committed seed 1), 84.08, 88.27 and 89.39 MHz; eth_tx 138.37, 151.45, 132.66 and 133.17; capture 183.08 to 190.55; eth_rx 161.52 to 179.18; ctrl 101.58 to 109.31; no hold violation line, all 38 crossing and reset fan-out rows within their bounds, every port on its pin with its pull mode, bitstream packed on every seed; router1 3,403 to 3,715 s; 64,899 logic cells on seed 1 (`runs/2026-12-23-merged-both-grades.md`). Every seed line also reports the failing capture-budget check |
 | Hand-off documents | written | pin and bank plan with every ball, bank and pair checked against the Trellis database; clock and reset plan with every clock, the PLL settings, the order of release and all 37 crossing and reset fan-out rows with their worst routed delay over the four seeds of b108629 (`runs/2026-12-23-grade8-merged-figures.md`); floorplan with the 32 hard-block anchors and the use of each hard-block row |
@@ -96,9 +96,9 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Word slip and level window | met in simulation | a one-bit slip in mid-traffic passes no shifted sample to the correction and the links recover, dsp released 105.72 us after the loss (`make -C tb/top slip`, 484 passed; the release 1.0 capture fails it with 3 shifted samples); the capture holds each word for two FCO words, 50 ns more latency; level-window fault 253 to 264 ns into a DCO gap against the specification's corrected 250 to 275 ns (`make -C tb/unit/frontend`, 82,347 passed, 0 failed), commit 63696ce (`runs/2026-12-23-word-slip.md`) |
 | Remodulation from locked passes only | built | a stage remodulates a data symbol only from a locked decision of its pass, known pilots always, pilot-only mode as before; `make -C tb/top data_links` at commit 3abfc67: link 3 stage 1 0.25 dB (was -1.27), link 1 17.13 and 17.42 dB (was 16.87 and 16.95), link 3 SER 0.263 and 0.251 in passes 2 and 3 (was 0.276 and 0.257); `reference` and `pilot_only` unchanged (`runs/2026-12-23-remodulate-locked.md`) |
 | No frames into a PHY held in reset | built for PHY_CONTROL, not for the power-on PHY reset | while PHY_CONTROL.reset is set every datagram and ARP reply is dropped before its preamble and its buffer released, now through one registered drop flag (`make -C tb/top phy_hold` and `phy_hold_traffic`, MAC unit test sweeping the hold over every cycle around a send start, `evidence_phy_gate`); the 21 ms power-on PHY reset is not gated and `phy_power_on` is a listed miss (known issues) |
-| Gate-level runs with traffic | smoke test with datagrams in release 2.0; four-state run with a datagram since commit 115c87c, with the link layer's symbols recorded from the RTL | in the release 2.0 run the netlist smoke test tracks link 0 of a one-link data case and answers as the RTL, 77 records equal, including an ARP reply, two whole datagrams at the RGMII pins whose payloads equal the model's and an MDIO read (netlist model 1,048 s, run 811 s); the four-state run covers 204.7 us with an ARP reply on RGMII_TXD and RGMII_TX_CTL and an MDIO read, 20,435 ctrl and 51,004 eth_tx edges with no X or Z (1,550 s) (`runs/2026-12-24-release-2.0.md`, `doc/units/release.rst`). The four-state datagram run forces the RTL's pass 3 symbols of one frame (96 nets at the link layer's inputs, a 108.8 us window) onto the release netlist after dsp is released; one 290-byte UDP datagram leaves on RGMII_TXD and RGMII_TX_CTL, equal byte for byte to the RTL's first datagram, with 21,959 ctrl and 54,815 eth_tx edges (580 with TX_CTL high) and no X or Z in 219.9 us (1,848 s); an X on one payload symbol is reported on RGMII_TXD, and the whole four-state step took 2,096 s (`make -f flow/release.mk -o release-synth release-fourstate` on the release 2.0 netlist at commit f3dbc63, `runs/2026-12-24-four-state-datagram.md`) |
-| CI run time | under twenty minutes on a fairly quiet machine, not under load | 12 min 38 s at commit 6c87a63 on a fairly quiet machine with 47 checks and 16 min 11 s at 2a07328 with 60 checks and no other job (`runs/2026-12-23-ci-time.md`); 29 min 35 s at adc0551 with 60 checks passed, on a clean clone with an empty HOME beside the release run's place and route and coverage (load average about 30) |
-| Grade 7 place and route of the whole image | every clock met, hold included, on the committed seed and on two of the three others; eth_tx missed on seed 3 | release 2.0, see its section above; before the grade 7 changes release 1.0 (8cce64d) reached dsp 75.83 to 77.48 MHz and eth_tx 120.86 to 137.97 on grade 7 (`runs/2026-12-23-grade7-baseline.md`) |
+| Gate-level runs with traffic | smoke test and four-state run with datagrams, the four-state datagram from the RTL's recorded link-layer symbols | in the release 2.0 run at 61ae8c6 the netlist smoke test tracks link 0 of a one-link data case and answers as the RTL, 77 records equal, including an ARP reply, two whole datagrams at the RGMII pins whose payloads equal the model's and an MDIO read (1,745 s for the step). The four-state run after reset covers 204.7 us with an ARP reply on RGMII_TXD and RGMII_TX_CTL and an MDIO read, 20,435 ctrl and 51,004 eth_tx edges with no X or Z (2,737 s). The four-state datagram run forces the RTL's pass 3 symbols of one frame (96 nets at the link layer's inputs, a 108.8 us window) onto the release netlist after dsp is released; one 290-byte UDP datagram leaves on RGMII_TXD and RGMII_TX_CTL, equal byte for byte to the RTL's first datagram, with 21,959 ctrl and 54,815 eth_tx edges (580 with TX_CTL high) and no X or Z in 219.9 us (2,868 s); an X on one payload symbol is reported on RGMII_TXD; the four-state step took 3,287 s (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-four-state-datagram.md`, `doc/units/release.rst`) |
+| CI run time | under twenty minutes on a quiet machine, not under load | 12 min 38 s at commit 6c87a63 on a fairly quiet machine with 47 checks and 16 min 11 s at 2a07328 with 60 checks and no other job (`runs/2026-12-23-ci-time.md`); on a clean clone with an empty HOME beside a release run's place and route, 29 min 35 s at adc0551 and 34 min 49 s at 61ae8c6, 60 checks passed each time (load average about 30 and 9 to 35) |
+| Grade 7 place and route of the whole image | every clock met, hold included, on the committed seed and on the three others | release 2.0 at 61ae8c6, see its section above; before the grade 7 changes release 1.0 (8cce64d) reached dsp 75.83 to 77.48 MHz and eth_tx 120.86 to 137.97 on grade 7 (`runs/2026-12-23-grade7-baseline.md`), and before the deframer EBR output rule eth_tx missed on seed 3 at 121.34 MHz (`runs/2026-12-24-release-2.0.md`, `runs/2026-12-24-deframer-ebr-output-registers.md`) |
 | Grade 7 timing changes | built and reviewed | the plan of the specification (section Grade 7 timing) was reviewed against the requirements (seven medium and seven low faults, design review rows 20 to 33) and built: per-link strobe and index copies, a register at the block engine's shared adder chain output, a registered assist compare (an assist record must now arrive two cycles ahead), a normaliser register with the loops' error stores one cycle later (lag 3 and gains unchanged), a loop hold below the 3.0 dB good threshold, registered estimator events, a registered subtractor link match, a registered MAC send start and drop flag, and placement regions for the MAC transmit core and the descriptor FIFO; every changed unit meets its clock plus a third out of context on grade 7 on every seed that finished (specification, section Grade 7 timing, Out of context); both loops meet 65 degrees and 25 dB over g = 0.71 to 2 and 40 degrees and 15 dB over the 20 dB spread (check demod-loops); the model changed with the RTL and stays bit-exact in every harness; before and after figures of the acquisition, pilot-only, data_links, reference and latency runs in `runs/2026-12-24-grade7-loops-before-after.md` (`runs/2026-12-23-demod-grade7.md`, `runs/2026-12-23-grade7-mac-transmit.md`, `runs/2026-12-23-grade7-plan-review.md`) |
 | Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
 
@@ -108,13 +108,12 @@ Targets missed, failing tests and parts not built, each with its reason. A faili
 
 Targets missed:
 
-1. No clock of either image keeps the margin of a third that the units get out of context. In release 2.0 grade 8 dsp reaches 98.54 to 105.64 MHz against the 106.67 MHz that a third over 80 would be, and grade 7 dsp 85.27 to 92.18 MHz; both are set by the block engines and the estimators, mostly routing (`runs/2026-12-24-release-2.0.md`). The closure depends on the hand-written hard-block floorplan and, since release 2.0, on the MAC placement regions: without the floorplan the timing-driven router1 runs never finished (`runs/2026-12-22-grade8-router1.md`, `runs/2026-12-21-grade8-routing-trials.md`). Router1 takes 34 to 115 minutes per seed; seed 2 of each grade took longest (5,088 and 6,879 s), and the release run took 143 minutes.
+1. No clock of either image keeps the margin of a third that the units get out of context. In release 2.0 grade 8 dsp reaches 97.78 to 104.82 MHz against the 106.67 MHz that a third over 80 would be, and grade 7 dsp 82.71 to 91.11 MHz (3.4 to 13.9 % over 80); the worst dsp paths are the estimators' program step, the pass 3 block engines, a remodulator's symbol registers and, on grade 7, the descriptor arbiter, mostly routing (`runs/2026-12-24-release-2.0-one-run.md`). Grade 7 capture on seed 4 keeps only 3.1 % (123.72 MHz), because one LUT of the word alignment landed 41 tiles from the rest of the capture. The closure depends on the hand-written hard-block floorplan and, since release 2.0, on the MAC placement regions and the rule that keeps the deframer EBR output registers next to their EBRs: without the floorplan the timing-driven router1 runs never finished (`runs/2026-12-22-grade8-router1.md`, `runs/2026-12-21-grade8-routing-trials.md`), and without the EBR rule grade 7 eth_tx missed on seed 3 (121.34 MHz, `runs/2026-12-24-deframer-ebr-output-registers.md`). Router1 takes 53 to 75 minutes per seed in the release run, and more than 146 minutes on a machine loaded with other place and route (grade 8 seed 2 of the run at 2a07328, which its step limit then cut).
 2. The units are larger than their estimates. In release 1.0 (seed 1 routed) a demodulator takes 2,594 to 2,672 logic cells against an estimate of 1,800 LUTs and an estimator 3,317 to 3,361 against 1,500, while a remodulator takes 1,146 to 1,157 against 1,600 (specification, section Resources, from `flow/unit_resources.py` on the routed placement; area history in `runs/2026-12-21-pack-baseline.md`). The image uses 204 of the 208 EBRs against the plan's 112: 12 for the snapshot, 6 per remodulator (two of them for the 2,048-word symbol buffer), 5 per estimator and 7 per demodulator. To make room for the snapshot the remodulators' gain stores, the ctrl counters and the estimators' stage 2 stores moved to distributed RAM (`runs/2026-12-23-snapshot-ebr.md`).
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. On the whole RTL only link 0 locks (SER 7.2e-2 in every pass, 7.9 dB per stage) and link 1 is acquired but never locks, as the specification's arithmetic predicts (`make -C tb/top reference`, commit b244405, `runs/2026-12-23-data-taps.md`).
 4. Pilot-only suppression meets the 30 dB target only once all four links are tracked, the last at about 19 ms, because the links are acquired one after another. Links 2 and 3 miss the 33 dB design figure at stage 1 (32.84 and 30.71 dB) and link 3 at stage 2 (32.94 dB). Estimator phase loop noise is the largest remaining term; three loop changes tried in the model each lost elsewhere and were not adopted (`runs/2026-12-23-estimator-pilot-only.md`).
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
-6. CI keeps its twenty-minute aim only on a fairly quiet machine. On a machine shared with place and route it gets one session's share of the processors: 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`) and 29 minutes 35 seconds at adc0551 with 60 checks, beside the release run. The four-link pilot-only case (665 s of simulation on one core) sets the length of the run, and the grade 7 work added eight checks. With no other job on the machine the 60 checks took 16 minutes 11 seconds at 2a07328.
-7. Grade 7 eth_tx missed on one of the four seeds of the release 2.0 run at 25b3743: seed 3 reached 121.34 MHz against 125, while the committed seed 1 (135.34 MHz), seed 2 (132.73 MHz) and seed 4 (134.12 MHz) met, so the release rule held. The path was the deframer frame-buffer EBR output, which on grade 7 comes 5.05 ns after the clock, into the register behind it, which the placer put beside the MAC, 55 tiles from the EBR of deframer 3 (3.19 ns). Since commit 754971e the pre-place script keeps each of the 32 registers fed from a deframer EBR output within three tiles of its EBR. On the same netlist grade 7 then met every clock on all four seeds, eth_tx at 142.76 to 155.67 MHz and dsp at 82.71 to 91.11 MHz (`runs/2026-12-24-deframer-ebr-output-registers.md`); grade 8 with the rule has not been routed outside the release run. No clock of the grade 7 image keeps a third of margin: dsp keeps 3.4 to 15.2 % over 80 MHz.
+6. CI keeps its twenty-minute aim only on a quiet machine. On a machine shared with place and route it gets one session's share of the processors: 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`), 29 minutes 35 seconds at adc0551 and 34 minutes 49 seconds at 61ae8c6 with 60 checks, beside release runs. The four-link pilot-only case (665 s of simulation on one core) sets the length of the run. With no other job on the machine the 60 checks took 16 minutes 11 seconds at 2a07328.
 
 Failing tests (listed misses):
 
