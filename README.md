@@ -97,7 +97,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Remodulation from locked passes only | built | a stage remodulates a data symbol only from a locked decision of its pass, known pilots always, pilot-only mode as before; `make -C tb/top data_links` at commit 3abfc67: link 3 stage 1 0.25 dB (was -1.27), link 1 17.13 and 17.42 dB (was 16.87 and 16.95), link 3 SER 0.263 and 0.251 in passes 2 and 3 (was 0.276 and 0.257); `reference` and `pilot_only` unchanged (`runs/2026-12-23-remodulate-locked.md`) |
 | No frames into a PHY held in reset | built for PHY_CONTROL, not for the power-on PHY reset | while PHY_CONTROL.reset is set every datagram and ARP reply is dropped before its preamble and its buffer released, now through one registered drop flag (`make -C tb/top phy_hold` and `phy_hold_traffic`, MAC unit test sweeping the hold over every cycle around a send start, `evidence_phy_gate`); the 21 ms power-on PHY reset is not gated and `phy_power_on` is a listed miss (known issues) |
 | Gate-level runs with traffic | smoke test and four-state run with datagrams, the four-state datagram from the RTL's recorded link-layer symbols | in the release 2.0 run at 61ae8c6 the netlist smoke test tracks link 0 of a one-link data case and answers as the RTL, 77 records equal, including an ARP reply, two whole datagrams at the RGMII pins whose payloads equal the model's and an MDIO read (1,745 s for the step). The four-state run after reset covers 204.7 us with an ARP reply on RGMII_TXD and RGMII_TX_CTL and an MDIO read, 20,435 ctrl and 51,004 eth_tx edges with no X or Z (2,737 s). The four-state datagram run forces the RTL's pass 3 symbols of one frame (96 nets at the link layer's inputs, a 108.8 us window) onto the release netlist after dsp is released; one 290-byte UDP datagram leaves on RGMII_TXD and RGMII_TX_CTL, equal byte for byte to the RTL's first datagram, with 21,959 ctrl and 54,815 eth_tx edges (580 with TX_CTL high) and no X or Z in 219.9 us (2,868 s); an X on one payload symbol is reported on RGMII_TXD; the four-state step took 3,287 s (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-four-state-datagram.md`, `doc/units/release.rst`) |
-| CI run time | under twenty minutes on a quiet machine, not under load | 12 min 38 s at commit 6c87a63 on a fairly quiet machine with 47 checks and 16 min 11 s at 2a07328 with 60 checks and no other job (`runs/2026-12-23-ci-time.md`); on a clean clone with an empty HOME beside a release run's place and route, 29 min 35 s at adc0551 and 34 min 49 s at 61ae8c6, 60 checks passed each time (load average about 30 and 9 to 35) |
+| CI run time | under twenty minutes on a quiet machine, not under load | 12 min 38 s at commit 6c87a63 on a fairly quiet machine with 47 checks, and with 60 checks and no other job 16 min 11 s at 2a07328 and 17 min 57 s at 68abaf4 (`runs/2026-12-23-ci-time.md`); on a clean clone with an empty HOME beside a release run's place and route, 29 min 35 s at adc0551 and 34 min 49 s at 61ae8c6, 60 checks passed each time (load average about 30 and 9 to 35) |
 | Grade 7 place and route of the whole image | every clock met, hold included, on the committed seed and on the three others | release 2.0 at 61ae8c6, see its section above; before the grade 7 changes release 1.0 (8cce64d) reached dsp 75.83 to 77.48 MHz and eth_tx 120.86 to 137.97 on grade 7 (`runs/2026-12-23-grade7-baseline.md`), and before the deframer EBR output rule eth_tx missed on seed 3 at 121.34 MHz (`runs/2026-12-24-release-2.0.md`, `runs/2026-12-24-deframer-ebr-output-registers.md`) |
 | Grade 7 timing changes | built and reviewed | the plan of the specification (section Grade 7 timing) was reviewed against the requirements (seven medium and seven low faults, design review rows 20 to 33) and built: per-link strobe and index copies, a register at the block engine's shared adder chain output, a registered assist compare (an assist record must now arrive two cycles ahead), a normaliser register with the loops' error stores one cycle later (lag 3 and gains unchanged), a loop hold below the 3.0 dB good threshold, registered estimator events, a registered subtractor link match, a registered MAC send start and drop flag, and placement regions for the MAC transmit core and the descriptor FIFO; every changed unit meets its clock plus a third out of context on grade 7 on every seed that finished (specification, section Grade 7 timing, Out of context); both loops meet 65 degrees and 25 dB over g = 0.71 to 2 and 40 degrees and 15 dB over the 20 dB spread (check demod-loops); the model changed with the RTL and stays bit-exact in every harness; before and after figures of the acquisition, pilot-only, data_links, reference and latency runs in `runs/2026-12-24-grade7-loops-before-after.md` (`runs/2026-12-23-demod-grade7.md`, `runs/2026-12-23-grade7-mac-transmit.md`, `runs/2026-12-23-grade7-plan-review.md`) |
 | Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
@@ -113,7 +113,7 @@ Targets missed:
 3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. On the whole RTL only link 0 locks (SER 7.2e-2 in every pass, 7.9 dB per stage) and link 1 is acquired but never locks, as the specification's arithmetic predicts (`make -C tb/top reference`, commit b244405, `runs/2026-12-23-data-taps.md`).
 4. Pilot-only suppression meets the 30 dB target only once all four links are tracked, the last at about 19 ms, because the links are acquired one after another. Links 2 and 3 miss the 33 dB design figure at stage 1 (32.84 and 30.71 dB) and link 3 at stage 2 (32.94 dB). Estimator phase loop noise is the largest remaining term; three loop changes tried in the model each lost elsewhere and were not adopted (`runs/2026-12-23-estimator-pilot-only.md`).
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
-6. CI keeps its twenty-minute aim only on a quiet machine. On a machine shared with place and route it gets one session's share of the processors: 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`), 29 minutes 35 seconds at adc0551 and 34 minutes 49 seconds at 61ae8c6 with 60 checks, beside release runs. The four-link pilot-only case (665 s of simulation on one core) sets the length of the run. With no other job on the machine the 60 checks took 16 minutes 11 seconds at 2a07328.
+6. CI keeps its twenty-minute aim only on a quiet machine. On a machine shared with place and route it gets one session's share of the processors: 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`), 29 minutes 35 seconds at adc0551 and 34 minutes 49 seconds at 61ae8c6 with 60 checks, beside release runs. The four-link pilot-only case (665 s of simulation on one core) sets the length of the run. With no other job on the machine the 60 checks took 16 minutes 11 seconds at 2a07328 and 17 minutes 57 seconds at 68abaf4.
 
 Failing tests (listed misses):
 

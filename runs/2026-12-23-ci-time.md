@@ -32,8 +32,10 @@ The machine shares processor time per session (`sched_autogroup_enabled` is 1), 
 | After, loaded | 6c87a63 | 44.7 | 32.4 (17.5 to 51.8) | up to eight nextpnr runs, 17 other running processes on average | 25 min 48 s | 9,000 s | 47 passed |
 | After, quiet | 6c87a63 | 4.5 | 17.0 (5.8 to 21.3) | 7 other running processes on average, nextpnr for part of a minute | 12 min 38 s | 8,278 s | 47 passed |
 | Later, idle | 2a07328 | not sampled | not sampled | none, the machine ran nothing else | 16 min 11 s | not recorded | 60 passed |
+| Later, loaded | 61ae8c6 | about 18 | 9 to 35 | a release run's eight nextpnr runs, coverage and four-state runs | 34 min 49 s | 14,520 s | 60 passed |
+| Later, idle | 68abaf4 | 0.1 | up to 13, the CI's own | none | 17 min 57 s | 12,842 s | 60 passed |
 
-Processor time is user plus system time from `time`. The first run was sampled without the process counts. The run at 2a07328 is `.ci/run` on a clean checkout with no other job on the machine; only its pass count and wall time (971 s) were kept. It has the 13 checks added for the grade 7 image and the top-level defects, and it was not timed check by check. "Quiet" means that no other place and route ran for most of the run, not an idle machine. In the quiet run before the change, the model was ready at 426 s, `top-four-links` ended at 1,169 s and `top-evidence-access`, started at 786 s, ended the run at 1,378 s.
+Processor time is user plus system time from `time`. The first run was sampled without the process counts. The run at 2a07328 is `.ci/run` on a clean checkout with no other job on the machine; only its pass count and wall time (971 s) were kept. It has the 13 checks added for the grade 7 image and the top-level defects, and it was not timed check by check. At 68abaf4 the run list printed 1,074 s from the first check to the last. "Quiet" means that no other place and route ran for most of the run, not an idle machine. In the quiet run before the change, the model was ready at 426 s, `top-four-links` ended at 1,169 s and `top-evidence-access`, started at 786 s, ended the run at 1,378 s.
 
 In the quiet run, the critical path was the four-link case:
 
