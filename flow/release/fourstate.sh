@@ -72,14 +72,8 @@ mkdir -p "$record"
     && build/model/fsic_channel --scenario $scenario --out "$record/channel" --no-lanes > "$record/channel.log" \
     && adc_samples=$(python3 flow/release/composite_hex.py "$record/channel/composite.txt" "$record/link_adc.hex") \
     || { echo "problem: the model did not write the link stimulus"; exit 1; }
-  packages=$(find rtl -name '*_pkg.sv' | sort)
-  sources=$(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
   start=$(date +%s)
-  verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
-    -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" -DSYMBOL_RECORD \
-    --top-module netlist_smoke_tb -Mdir "$record/rtl_obj" \
-    tb/netlist/EHXPLLL.v tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv tb/sim_prims/DCCA.sv \
-    $packages $sources tb/netlist/netlist_smoke_tb.sv > "$record/rtl_build.log" 2>&1 \
+  flow/release/build_rtl_sim.sh "$record/rtl_obj" -DSYMBOL_RECORD > "$record/rtl_build.log" 2>&1 \
     || { tail -20 "$record/rtl_build.log"; echo "problem: the RTL record build failed"; exit 1; }
   built=$(date +%s)
   "$record/rtl_obj/Vnetlist_smoke_tb" +run_us=112 +snapshot_words=8 +adc="$record/link_adc.hex" +adc_samples=$adc_samples \
@@ -103,17 +97,20 @@ iverilog -g2012 -o "$out/fourstate.vvp" -I "$out" -s netlist_smoke_tb -s foursta
   || { tail -20 "$out/build.log"; echo "problem: the Icarus build failed"; kill $record_pid; exit 1; }
 echo "Icarus build: $(( $(date +%s) - start )) s"
 
+# Each run writes its log and, beside it, its wall time in seconds.
+simulate() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  vvp -n "$out/fourstate.vvp" "$@" > "$out/$name.log" 2>&1
+  echo "$(( $(date +%s) - start ))" > "$out/$name.seconds"
+}
+
 # FORCED-X AND MAIN RUNS
 # Both run one after the other, beside the two datagram runs below, so that four simulators run at most.
 run_us=130
-(
-  start=$(date +%s)
-  vvp -n "$out/fourstate.vvp" +short=1 +force_x=1 > "$out/forced.log" 2>&1
-  echo "$(( $(date +%s) - start ))" > "$out/forced.seconds"
-  start=$(date +%s)
-  vvp -n "$out/fourstate.vvp" +run_us=$run_us +arp_us=20 +mdio=1 > "$out/run.log" 2>&1
-  echo "$(( $(date +%s) - start ))" > "$out/run.seconds"
-) &
+( simulate forced +short=1 +force_x=1
+  simulate run +run_us=$run_us +arp_us=20 +mdio=1 ) &
 
 # DATAGRAM RUNS
 # The ADC carries one constant word, which keeps the capture aligned on FCO. The demodulators' symbol
@@ -127,21 +124,12 @@ if [ $record_status -eq 0 ] && [ $symbol_nets -eq 1 ] && [ -f "$out/window.txt" 
   unknown_record=$(sed -n 's/^unknown_record=//p' "$out/window.txt")
   unknown_bit=$(sed -n 's/^unknown_bit=//p' "$out/window.txt")
   window_us=$(sed -n 's/^window_us=//p' "$out/window.txt")
-  datagram_run_us=$(awk -v window="$window_us" 'BEGIN { printf "%d", 130 + window }')
+  datagram_run_us=$(awk -v start="$run_us" -v window="$window_us" 'BEGIN { printf "%d", start + window }')
   echo 000000 > "$out/quiet_adc.hex"
   datagram_options="+adc=$out/quiet_adc.hex +adc_samples=1 +run_us=$datagram_run_us +symbols=$out/symbols.hex
                     +symbol_records=$records"
-  (
-    start=$(date +%s)
-    vvp -n "$out/fourstate.vvp" $datagram_options > "$out/datagram.log" 2>&1
-    echo "$(( $(date +%s) - start ))" > "$out/datagram.seconds"
-  ) &
-  (
-    start=$(date +%s)
-    vvp -n "$out/fourstate.vvp" $datagram_options +symbol_x_record=$unknown_record +symbol_x_bit=$unknown_bit \
-      > "$out/datagram_x.log" 2>&1
-    echo "$(( $(date +%s) - start ))" > "$out/datagram_x.seconds"
-  ) &
+  simulate datagram $datagram_options &
+  simulate datagram_x $datagram_options +symbol_x_record=$unknown_record +symbol_x_bit=$unknown_bit &
   datagram=1
 else
   echo "problem: no symbol record for the datagram run"

@@ -36,16 +36,8 @@ netlist_start=$(date +%s)
 netlist_pid=$!
 
 # RTL IN VERILATOR
-# The same plain-Verilog EHXPLLL model is used as for the netlist, so both runs see identical clocks.
-# gcc runs at -O1 because at the default -Os this model took 8 minutes to compile instead of 45 s.
-packages=$(find rtl -name '*_pkg.sv' | sort)
-sources=$(find rtl -name '*.sv' ! -name '*_pkg.sv' | sort)
 rtl_start=$(date +%s)
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
-  -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
-  --top-module netlist_smoke_tb -Mdir "$out/rtl_obj" \
-  tb/netlist/EHXPLLL.v tb/sim_prims/IDDRX1F.sv tb/sim_prims/ODDRX1F.sv tb/sim_prims/DELAYF.sv tb/sim_prims/DCCA.sv \
-  $packages $sources tb/netlist/netlist_smoke_tb.sv > "$out/rtl_build.log" 2>&1 \
+flow/release/build_rtl_sim.sh "$out/rtl_obj" > "$out/rtl_build.log" 2>&1 \
   || { tail -20 "$out/rtl_build.log"; echo "problem: the RTL smoke build failed"; kill $netlist_pid; exit 1; }
 rtl_built=$(date +%s)
 "$out/rtl_obj/Vnetlist_smoke_tb" $options > "$out/rtl_run.log" 2>&1
