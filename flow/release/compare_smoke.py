@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 RECORD = re.compile(r"^(READ|WRITE|ACTIVITY|FRAME|RGMII) ")
-FRAME = re.compile(r"^FRAME (\d+) at \d+ ns, (\d+) bytes, ethertype ([0-9a-f]{4}), TX_ER (\d)$")
+FRAME = re.compile(r"^FRAME (\d+) at (\d+) ns, (\d+) bytes, ethertype ([0-9a-f]{4}), TX_ER (\d)$")
 BYTES = re.compile(r"^RGMII (\d+) (\d+) ([0-9a-fx]*)$")
 RESULT = re.compile(r"^RESULT (PASS|FAIL) after (\d+) us, (\d+) failures$")
 
@@ -33,7 +33,8 @@ def frames_of(records, problems):
     frames, texts = {}, {}
     for record in records:
         if match := FRAME.match(record):
-            frames[int(match[1])] = (match[3], int(match[2]))
+            frames[int(match[1])] = {"start_ns": int(match[2]), "length": int(match[3]), "ethertype": match[4],
+                                     "tx_er": int(match[5])}
             texts[int(match[1])] = ""
         elif record.startswith("FRAME"):
             problems.append(f"cannot parse '{record}'")
@@ -44,10 +45,10 @@ def frames_of(records, problems):
                 continue
             texts[int(match[1])] += match[3]
     result = []
-    for number, (ethertype, length) in sorted(frames.items()):
-        if len(texts[number]) != 2 * length:
-            problems.append(f"frame {number} has {len(texts[number]) // 2} of its {length} bytes")
-        result.append((number, ethertype, texts[number]))
+    for number, frame in sorted(frames.items()):
+        if len(texts[number]) != 2 * frame["length"]:
+            problems.append(f"frame {number} has {len(texts[number]) // 2} of its {frame['length']} bytes")
+        result.append({"number": number, **frame, "data": texts[number]})
     return result
 
 
@@ -67,14 +68,14 @@ def check_payloads(frames, model_path, problems):
             continue
         expected[fields[3][84:-8]] = fields[1]
     notes = []
-    for number, ethertype, text in frames:
-        if ethertype != "0800":
+    for frame in frames:
+        if frame["ethertype"] != "0800":
             continue
-        payload = text[16 + 84:-8]
+        payload = frame["data"][16 + 84:-8]
         if payload in expected:
-            notes.append(f"datagram {number}: UDP payload of {len(payload) // 2} bytes equals the model's, frame count {expected[payload]}")
+            notes.append(f"datagram {frame['number']}: UDP payload of {len(payload) // 2} bytes equals the model's, frame count {expected[payload]}")
         else:
-            problems.append(f"datagram {number}: UDP payload is not one of the model's {len(expected)} datagrams")
+            problems.append(f"datagram {frame['number']}: UDP payload is not one of the model's {len(expected)} datagrams")
     return notes
 
 

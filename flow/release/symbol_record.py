@@ -5,6 +5,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from compare_smoke import frames_of, read_run
+
 LINKS = 4
 LINK_BITS = 33
 WORD_DIGITS = (LINKS * LINK_BITS + 3) // 4
@@ -38,17 +40,8 @@ def decode(word, link):
 
 # RTL RUN LOG
 def first_datagram(log):
-    frames = []
-    for line in log.read_text().splitlines():
-        match = re.match(r"FRAME (\d+) at (\d+) ns, (\d+) bytes, ethertype ([0-9a-f]{4}), TX_ER (\d)$", line)
-        if match:
-            frames.append({"number": int(match[1]), "start_ns": int(match[2]), "length": int(match[3]),
-                           "ethertype": match[4], "tx_er": int(match[5]), "data": ""})
-            continue
-        match = re.match(r"RGMII (\d+) (\d+) ([0-9a-fx]+)$", line)
-        if match and frames and int(match[1]) == frames[-1]["number"]:
-            frames[-1]["data"] += match[3]
-    for frame in frames:
+    _, records, _ = read_run(log)
+    for frame in frames_of(records, []):
         if frame["ethertype"] == "0800" and frame["tx_er"] == 0:
             return frame
     return None
