@@ -62,7 +62,7 @@ module host_interface
   output logic           mdio_drive,           // MDIO output enable
   input  logic           mdio_in,
   output logic           phy_reset_n,
-  output logic           phy_held,             // PHY_CONTROL.reset, ctrl flop
+  output logic           phy_held,             // phy_reset_n low, ctrl flop
 
   // SNAPSHOT TAPS, dsp domain
   input  sample_stream_t [STAGES*LINKS:0] snapshot_taps  // 0 composite, 1 + 4 x (stage - 1) + link residual

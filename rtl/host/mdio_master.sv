@@ -21,7 +21,7 @@ module mdio_master
   output logic        mdio_drive,
   input  logic        mdio_in,
   output logic        phy_reset_n,
-  output logic        phy_held                // PHY_CONTROL.reset
+  output logic        phy_held                // phy_reset_n low, for the MAC
 );
 
   localparam int FRAME_SLOTS = 66;            // preamble to data, then two released MDC cycles
@@ -145,17 +145,19 @@ module mdio_master
   // PHY RESET
   logic [PHY_RESET_BITS:0] phy_reset_count;
 
+  // phy_held is a flop of its own, the complement of phy_reset_n, so that the MAC also stops during
+  // the power-on count and the pin flop keeps a single load.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       phy_reset_count <= '0;
       phy_reset_n <= 1'b0;
+      phy_held <= 1'b1;
     end else begin
       if (!phy_reset_count[PHY_RESET_BITS]) phy_reset_count <= phy_reset_count + 1'b1;
       phy_reset_n <= phy_reset_count[PHY_RESET_BITS] && !phy_hold;
+      phy_held <= !phy_reset_count[PHY_RESET_BITS] || phy_hold;
     end
   end
-
-  assign phy_held = phy_hold;
 
   // READ BACK
   always_ff @(posedge clk or posedge rst) begin

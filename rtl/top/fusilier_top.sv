@@ -194,7 +194,7 @@ module fusilier_top
   );
 
   // PHY HOLD
-  // While PHY_CONTROL holds the PHY in reset the MAC drops each datagram and ARP reply before it starts.
+  // While phy_reset_n holds the PHY in reset the MAC drops each datagram and ARP reply before it starts.
   logic phy_held, phy_held_eth;
 
   cdc_sync u_sync_phy_held (

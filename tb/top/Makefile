@@ -285,8 +285,7 @@ evidence: latency_evidence
 UNIT_COVERAGE = $(shell find $(ROOT)/build/unit -name 'coverage*.dat' 2>/dev/null | sort)
 
 # The run files of an earlier build are removed first, so that a run which writes none fails the merge.
-# phy_power_on is a listed miss (tests/known_misses.txt), so it would fail the coverage run for a known reason.
-COVERAGE_TARGETS = $(filter-out phy_power_on,$(CI_TARGETS)) $(LONG_TARGETS)
+COVERAGE_TARGETS = $(CI_TARGETS) $(LONG_TARGETS)
 
 coverage: $(COVERAGE_SIM)
 	rm -f $(foreach run,$(COVERAGE_TARGETS),$(BUILD)/coverage/run/$(run)/coverage.dat)
@@ -503,11 +502,11 @@ deskew_clock: $(BINARY)
 	cd $(RUNS)/$@ && set -o pipefail && TB_COVERAGE_FILE=$(RUNS)/$@/coverage.dat \
 	  $(BINARY) +registers_only +deskew_clock_test +run_us=700 | tee run.log | grep -v '^\['
 
-# The MAC without the hold in the PHY hold traffic run, and a DCO delay that never leaves zero in the DCO delay run
-# and the traffic run, must each fail their check. The power-on run has no bad input, because it fails on the
-# design itself while the power-on gate is not built.
+# The MAC without the hold in the power-on and PHY hold traffic runs, and a DCO delay that never leaves zero in the
+# DCO delay run and the traffic run, must each fail their check.
 PHY_GATE_EVIDENCE_DIR := $(BUILD)/evidence_phy_gate
-PHY_GATE_EVIDENCE_CHECKS := "traffic:no preamble on RGMII_TX_CTL later than 100 ns" \
+PHY_GATE_EVIDENCE_CHECKS := "power_on:no preamble on RGMII_TX_CTL before phy_reset_n rises after reset_n" \
+  "traffic:no preamble on RGMII_TX_CTL later than 100 ns" \
   "deskew:the DCO delay steps to 40" \
   "deskew:a capture reset leaves the DCO delay where it is" \
   "deskew_stuck:after reset_n DESKEW_CLOCK reads 0 and the DCO delay steps down to 0" \
@@ -516,7 +515,8 @@ PHY_GATE_EVIDENCE_CHECKS := "traffic:no preamble on RGMII_TX_CTL later than 100 
 evidence_phy_gate: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	$(call evidence_start,$(PHY_GATE_EVIDENCE_DIR),top_ci)
 	cd $(PHY_GATE_EVIDENCE_DIR) && \
-	  { $(SIM) +event=phy_hold_traffic +phy_gate_off $$(cat args.txt) > traffic.log & \
+	  { $(SIM) +registers_only +phy_gate_test=power_on +run_us=21200 +phy_gate_off > power_on.log & \
+	    $(SIM) +event=phy_hold_traffic +phy_gate_off $$(cat args.txt) > traffic.log & \
 	    $(SIM) +registers_only +deskew_clock_test +run_us=700 +deskew_clock_ignored > deskew.log & \
 	    $(SIM) +registers_only +deskew_clock_test +run_us=700 +deskew_clock_stuck > deskew_stuck.log & \
 	    $(SIM) +deskew_clock=40 +deskew_clock_ignored $$(cat args.txt) > deskew_traffic.log & \
