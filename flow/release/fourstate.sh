@@ -44,6 +44,19 @@ yosys -q -l "$out/yosys.log" -p "
   write_verilog -noattr $out/fusilier_cells.v
 " || { echo "problem: the netlist was not written"; exit 1; }
 
+# PHY RESET COUNT END
+# Every run forces the Q net of the count's terminal flip-flop 10 us after reset_n, as the RTL record run forces
+# the RTL counter, because the MAC sends nothing while the PHY is held. Without that net no run can pass.
+python3 flow/release/phy_reset_net.py netlist "$out/fusilier_cells.v" --out "$out/phy_reset_net.vh" \
+  > "$out/phy_reset_net.log" 2>&1
+phy_net_status=$?
+cat "$out/phy_reset_net.log"
+if [ $phy_net_status -ne 0 ]; then
+  echo "problem: the PHY reset count net was not found in the netlist, so the MAC would stay held"
+  exit 1
+fi
+phy_release="+phy_release_us=10"
+
 status=0
 
 # LINK LAYER SYMBOL NETS
@@ -77,7 +90,8 @@ mkdir -p "$record"
     || { tail -20 "$record/rtl_build.log"; echo "problem: the RTL record build failed"; exit 1; }
   built=$(date +%s)
   "$record/rtl_obj/Vnetlist_smoke_tb" +run_us=112 +snapshot_words=8 +adc="$record/link_adc.hex" +adc_samples=$adc_samples \
-    +datagrams=1 +traffic_us=8000 +arp_us=20 +mdio=1 +symbol_record="$record/symbols_rtl.txt" > "$record/rtl_run.log" 2>&1
+    +datagrams=1 +traffic_us=8000 +arp_us=20 +mdio=1 $phy_release +symbol_record="$record/symbols_rtl.txt" \
+    > "$record/rtl_run.log" 2>&1
   echo "RTL record: build $(( built - start )) s, run $(( $(date +%s) - built )) s"
   grep -q "^RESULT PASS" "$record/rtl_run.log" || { echo "problem: the RTL record run did not pass"; exit 1; }
   python3 flow/release/symbol_record.py window "$record/symbols_rtl.txt" "$record/rtl_run.log" \
@@ -90,7 +104,7 @@ record_pid=$!
 # An unknown cell type is an elaboration error here, so no cell can fall back to an empty box.
 start=$(date +%s)
 iverilog -g2012 -o "$out/fourstate.vvp" -I "$out" -s netlist_smoke_tb -s fourstate_monitor -s symbol_replay \
-  tb/netlist/netlist_smoke_tb.sv tb/fourstate/fourstate_monitor.sv tb/fourstate/symbol_replay.sv \
+  "$out/phy_reset_net.vh" tb/netlist/netlist_smoke_tb.sv tb/fourstate/fourstate_monitor.sv tb/fourstate/symbol_replay.sv \
   tb/fourstate/cells_fourstate.v tb/fourstate/DP16KD.v \
   tb/netlist/MULT18X18D.v tb/netlist/EHXPLLL.v tb/sim_prims/DELAYF.sv tb/sim_prims/DCCA.sv \
   "$out/fusilier_cells.v" > "$out/build.log" 2>&1 \
@@ -109,8 +123,8 @@ simulate() {
 # FORCED-X AND MAIN RUNS
 # Both run one after the other, beside the two datagram runs below, so that four simulators run at most.
 run_us=130
-( simulate forced +short=1 +force_x=1
-  simulate run +run_us=$run_us +arp_us=20 +mdio=1 ) &
+( simulate forced +short=1 +force_x=1 $phy_release
+  simulate run +run_us=$run_us +arp_us=20 +mdio=1 $phy_release ) &
 
 # DATAGRAM RUNS
 # The ADC carries one constant word, which keeps the capture aligned on FCO. The demodulators' symbol
@@ -127,7 +141,7 @@ if [ $record_status -eq 0 ] && [ $symbol_nets -eq 1 ] && [ -f "$out/window.txt" 
   datagram_run_us=$(awk -v start="$run_us" -v window="$window_us" 'BEGIN { printf "%d", start + window }')
   echo 000000 > "$out/quiet_adc.hex"
   datagram_options="+adc=$out/quiet_adc.hex +adc_samples=1 +run_us=$datagram_run_us +symbols=$out/symbols.hex
-                    +symbol_records=$records"
+                    +symbol_records=$records $phy_release"
   simulate datagram $datagram_options &
   simulate datagram_x $datagram_options +symbol_x_record=$unknown_record +symbol_x_bit=$unknown_bit &
   datagram=1

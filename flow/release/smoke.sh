@@ -24,8 +24,10 @@ adc_samples=$(python3 flow/release/composite_hex.py "$out/channel/composite.txt"
   || { echo "problem: the link stimulus was not converted"; exit 1; }
 
 # The harness waits for two datagrams, and sends an ARP request and reads a PHY register over MDIO on the way.
+# Both runs end the power-on PHY reset 10 us after reset_n, ahead of the ARP request, because the MAC sends
+# nothing before.
 options="+run_us=112 +snapshot_words=8 +adc=$out/link_adc.hex +adc_samples=$adc_samples +datagrams=2 +traffic_us=8000
-         +arp_us=20 +mdio=1"
+         +arp_us=20 +mdio=1 +phy_release_us=10"
 echo $options > "$out/options.txt"
 
 # NETLIST IN VERILATOR

@@ -64,6 +64,35 @@ module netlist_smoke_tb;
     if (!$value$plusargs("mdio=%d", mdio_read)) mdio_read = 0;
   end
 
+  // EARLY PHY RELEASE
+  // The count of 2^20 ctrl cycles that holds the PHY and the MAC after reset_n would outlast every run, so
+  // +phy_release_us forces its terminal bit high that long after each rise of reset_n. The force is held until
+  // reset_n falls, because a released net of the netlist takes the value of its own flip-flop again, and that
+  // flip-flop never reached the end of the count. After the fall the next rise starts a whole count again.
+  integer phy_release_us;
+
+`ifdef PHY_RESET_DONE
+  initial begin
+    if (!$value$plusargs("phy_release_us=%d", phy_release_us)) phy_release_us = 0;
+    if (phy_release_us > 0)
+      forever begin
+        wait (reset_n === 1'b1);
+        #(phy_release_us * 1000.0);
+        if (reset_n === 1'b1) begin
+          force `PHY_RESET_DONE = 1'b1;
+          $display("PHY reset count ended at %0d ns", $time);
+          wait (reset_n === 1'b0);
+        end
+        release `PHY_RESET_DONE ;
+      end
+  end
+`else
+  initial begin
+    $display("FAIL PHY_RESET_DONE names no net of the PHY reset count in this build");
+    $finish(1);
+  end
+`endif
+
   // CLOCKS
   always #10.0 clk_osc = ~clk_osc;        // 50 MHz oscillator
   always #4.0 rgmii_rxc = ~rgmii_rxc;     // PHY receive clock, link idle
@@ -404,8 +433,8 @@ module netlist_smoke_tb;
   endfunction
 
   // MDIO PHY
-  // A clause 22 PHY at every address. It answers reads although PHY_RESET_N is still low, because the
-  // power-on PHY reset lasts 21 ms. Read data changes 100 ns after each MDC rise.
+  // A clause 22 PHY at every address. It answers reads whatever PHY_RESET_N is, so that a run without the
+  // early release still reads it. Read data changes 100 ns after each MDC rise.
   reg phy_drive = 1'b0;
   reg phy_bit = 1'b0;
   reg [13:0] phy_header;
