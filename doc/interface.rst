@@ -115,7 +115,8 @@ on the top side at 3.3 V.
      - 2, 3 (right)
      - clk_osc
      - PHY reset, low for 2^20 ctrl cycles (21 ms) after every ctrl reset
-       and while PHY_CONTROL.reset is set
+       and while PHY_CONTROL.reset is set. The MAC sends nothing while it
+       is low
 
 The LVDS inputs use the on-die 100 ohm termination. The pins are fixed by the
 pin plan, which is kept through the speed grade 7 release. Its balls, banks
@@ -746,20 +747,29 @@ of the data bits. The PHY must therefore add no transmit clock delay.
 * While eth_tx is in reset rgmii_tx_ctl and rgmii_txd are low and rgmii_txc
   keeps running.
 
-While PHY_CONTROL.reset holds the PHY in reset, the MAC sends nothing into
-it. Each datagram and ARP reply that it takes up in that time is dropped
-before its preamble, the datagram's buffer is released and its frame stays
-counted in FRAMES_OK. The hold crosses from ctrl to eth_tx through two flops,
-so no frame starts at the pins later than 100 ns after the write takes
-effect, and a frame already on the wire then is finished. Traffic resumes
-with the next frame completed after the release. An ARP request answered
-in the hold is lost, which ARP tolerates. The 2^20 ctrl cycles of PHY reset
-after every ctrl reset are not gated, so datagrams completed in the first
-21 ms after reset_n are sent into the PHY while it is still held, and are
-lost there as a dropped one would be. We built that gate and took it out
-again, because the netlist smoke test and the four-state run use the
-synthesized count, which they cannot shorten, and would then see no
-datagram or ARP reply inside their 5 ms and 0.2 ms.
+While phy_reset_n holds the PHY in reset, the MAC sends nothing into it.
+This covers the 2^20 ctrl cycles after every ctrl reset as well as
+PHY_CONTROL.reset. Each datagram and ARP reply that the MAC takes up in that
+time is dropped before its preamble, the datagram's buffer is released and
+its frame stays counted in FRAMES_OK. An ARP request answered in the hold is
+therefore lost, which ARP tolerates, and is not answered after the hold.
+
+The MAC sees a ctrl flop that is high exactly when phy_reset_n is low,
+through two eth_tx synchronizer flops and one eth_tx register.
+
+* No frame starts at the pins later than 100 ns after a write of
+  PHY_CONTROL.reset takes effect (about 80 ns at worst), and a frame already
+  on the wire then is finished.
+* After reset_n no frame starts before phy_reset_n rises. The ctrl flop is
+  set by the ctrl reset and reaches the sequencer three eth_tx cycles after
+  eth_tx leaves reset, before any frame has finished its six cycles of
+  preparation.
+* Traffic resumes with the next frame completed after phy_reset_n rises, so
+  the first datagram after reset_n leaves 21 ms after ctrl leaves reset at
+  the earliest.
+
+Frames are sent as soon as phy_reset_n is high, and the PHY's own start-up
+time after its reset is not waited for.
 
 The 90 degree copy is CLKOS of PLL_SYS, one VCO cycle and two eighths of
 one (2.0 ns at 625 MHz) after CLKOP, so the FPGA adds the 2 ns transmit
@@ -981,9 +991,9 @@ Registers
 phy_reset_n is low while reset_n holds ctrl in reset, for 2^20 ctrl cycles
 (20.97 ms) after every ctrl reset ends, and while PHY_CONTROL.reset is set.
 It follows a write to PHY_CONTROL one ctrl cycle after the write takes
-effect. Frames are sent while the PHY is held in reset, and a PHY in reset
-does not answer, so the host waits for the PHY's own start-up time after
-phy_reset_n rises before it sends the first frame.
+effect. The MAC sends no frame while phy_reset_n is low (section *RGMII*). A
+PHY in reset does not answer MDIO either, so the host waits for the PHY's own
+start-up time after phy_reset_n rises before its first MDIO access.
 
 A ctrl reset (reset_n) in the middle of a frame acts at once, without a
 clock: MDC goes low, which can cut a high phase short, MDIO is released and
@@ -1115,8 +1125,9 @@ Resets seen at the ports
 * While reset_n is low, spi_miso is low, irq_n high, rgmii_tx_ctl and
   rgmii_txd low, mdc low, mdio released and phy_reset_n low.
 * While eth_tx is in reset, rgmii_tx_ctl and rgmii_txd stay low.
-* While PHY_CONTROL.reset is set, no datagram or ARP reply starts later
-  than 100 ns after the write takes effect.
+* While phy_reset_n is low, no datagram or ARP reply starts, except one
+  that started less than 100 ns after a write of PHY_CONTROL.reset took
+  effect.
 * While eth_rx is in reset, received frames are ignored, and the frame in
   progress when it starts is discarded.
 * While capture is in reset, the ADC lanes are ignored, and deskew and word

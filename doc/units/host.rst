@@ -424,7 +424,12 @@ and header, a phase counter of 24 ctrl cycles and a slot counter of 66.
 - ``mdio_in`` is taken straight from the pin at phase 10 of slots 48 to 63, two cycles before
   MDC rises, and copied to read_data at the end of slot 63.
 - The PHY reset counter runs 2^20 cycles after ``rst_ctrl``, and ``phy_reset_n`` is a flop of
-  its top bit and of PHY_CONTROL.reset.
+  its top bit and of PHY_CONTROL.reset. ``phy_held``, which gates the MAC, is a second flop of the
+  same terms. It is set by ``rst_ctrl`` and is high exactly when ``phy_reset_n`` is low, and the
+  pin flop keeps a single load.
+- The counter has no parameter at the top level. The top-level cases end it early by forcing it
+  to its last value, and the gate-level runs force its top bit (``phy_reset_count[20]``), which
+  also stops the count (*Release checks*, section *Power-on PHY reset*).
 - A write to MDIO_COMMAND while busy changes nothing but MDIO_STATUS.rejected.
 
 LEDs and interrupt

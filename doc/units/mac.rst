@@ -50,7 +50,7 @@ Port                      Dir    Type                       Meaning
 ``arp_ack_toggle``        out    logic                      echo of the last request taken
 ``reset_request``         in     logic                      host asks for an eth_tx reset (synchronized)
 ``quiet``                 out    logic                      the reset can be applied now
-``phy_held``              in     logic                      PHY_CONTROL.reset (synchronized)
+``phy_held``              in     logic                      ``phy_reset_n`` low (synchronized)
 ``rgmii_txc``             out    logic                      to the TXC pad
 ``rgmii_tx_ctl``          out    logic                      to the TX_CTL pad
 ``rgmii_txd``             out    [3:0]                      to the TXD pads
@@ -136,6 +136,9 @@ Scheduling
   preamble, in the same way as one dropped by the reset time-out, and a datagram's half is
   released. One already on the wire is finished. Descriptors keep being taken, so the
   deframers never stall behind a PHY held in reset.
+- ``phy_held`` is high while ``phy_reset_n`` is low, which is during the 2^20 ctrl cycles
+  (21 ms) of power-on PHY reset after every ctrl reset and while PHY_CONTROL.reset is set. No
+  datagram or reply therefore leaves in the first 21 ms after reset_n.
 
 Timing
 ------
@@ -256,7 +259,7 @@ ARP echo toggle             eth_tx to eth_rx toggle, two flops, no reset
 address and port inputs     ctrl to eth_tx   shadow registers, sampled once per datagram
 ``local_mac``, ``local_ip`` ctrl to eth_rx   shadow registers of eth_rx
 RGMII_RX_DELAY fields       ctrl to eth_rx   shadow registers of eth_rx
-``phy_held``                ctrl to eth_tx   two flops at the top level
+``phy_held``                ctrl to eth_tx   ctrl flop, two flops at the top level
 =========================== ================ =====================================================================
 
 Reset deferral

@@ -119,6 +119,40 @@ The pin check reads its port list from a second form of the netlist, with the ce
 flattened in by yosys (``fusilier_flat.v``, written by ``release-netlist`` in about 1.5 minutes).
 The four-state run builds its own cell-level netlist for Icarus (section Four-state run).
 
+Power-on PHY reset
+------------------
+
+The MAC sends nothing while phy_reset_n is low, and the count of 2^20 ctrl cycles (21 ms) that
+holds it low after reset_n outlasts every gate-level run. The smoke runs, the four-state runs and
+the RTL symbol record therefore end the count 10 us after reset_n, ahead of the ARP request at
+20 us, by forcing its terminal bit high (``+phy_release_us=10``). The harness prints the time of
+the force (10,200 ns, since reset_n rises at 200 ns).
+
+- In the netlist the forced net is the Q output of the count's terminal flip-flop. Yosys names
+  the flip-flop ``u_host.mdio.phy_reset_count_TRELLIS_FF_Q`` and its Q net
+  ``u_host.mdio.phy_reset_count_TRELLIS_FF_Q_DI_LUT4_Z_D[0]``. ``u_host.mdio.phy_reset_count[20]``
+  is only assigned from that net, so a force on it would reach none of the flop's loads.
+- ``flow/release/phy_reset_net.py`` starts from the name of the count bit, follows the plain
+  assignments of the written netlist to the one TRELLIS_FF output that drives them, and writes
+  ``phy_reset_net.vh``, which defines ``PHY_RESET_DONE`` for the harness. It runs on the netlist of
+  the smoke test and on the split netlist of the four-state run. A netlist without that net, or
+  with more than one flop on it, stops the build with a message, because its runs would see no
+  frame.
+- The RTL builds take ``dut.u_host.mdio.phy_reset_count[20]`` from the same script, so both sides
+  of every comparison force the same bit at the same time. A harness built without the define
+  fails at time zero.
+- The force is held until reset_n falls, because a released net takes the value of its own
+  flip-flop again. In this netlist the flop's input is its Q or the carry, so it takes the forced
+  1 one ctrl cycle later, but that depends on how yosys maps the count. After a fall of reset_n
+  the count starts again from zero and the harness forces the bit again 10 us after the next
+  rise. No gate-level run lowers reset_n a second time.
+
+A copy of the JSON with the count renamed (``phy_reset_count`` to ``phy_reset_tally``) stops
+``build_netlist_sim.sh`` after the yosys write-back with this message::
+
+  phy_reset_net: u_host.mdio.phy_reset_count[20] is not a net of build/nonet/fusilier_cells.v, so the power-on PHY reset cannot be shortened and the MAC would stay held for the whole run
+  problem: the PHY reset count net was not found in the netlist
+
 The layout of a 36-bit word in the block RAM array (two 18-bit ``INITVAL`` words, low half first)
 follows the yosys memory mapping. The remodulator pulse ROMs depend on it. The smoke test now
 tracks link 0, so its remodulators run in the netlist, but their output only enters the residuals
@@ -189,8 +223,8 @@ is skipped, so the four-state and rate runs are unchanged.
 Link 0 is acquired about 4.3 ms after dsp starts, as the specification's acquisition time gives,
 and the first datagram leaves at 5.01 ms. The harness decodes every frame at the RGMII pins and
 prints it whole, 32 bytes to a ``RGMII`` record, after a ``FRAME`` record with its start time,
-length and ethertype. Its PHY model answers MDIO reads at every address although PHY_RESET_N is
-still low, because the power-on PHY reset lasts 21 ms. The run length was chosen from the speed of
+length and ethertype. Its PHY model answers MDIO reads at every address whatever PHY_RESET_N
+is. The run length was chosen from the speed of
 the netlist model, measured on the release 1.0 harness: 50 us after the release of capture took
 12 s and 1,050 us took 179 s, so the netlist runs at about 0.17 s per microsecond once dsp runs.
 
@@ -282,7 +316,7 @@ widths, which the snapshot uses (2 bits on both ports). Those two widths are onl
 with themselves, so the model stops the run if one meets another width. Every flip-flop starts
 at its ``REGSET`` value and every RAM at its ``INITVAL``, as after configuration.
 
-The stimulus is the smoke test harness with ``+run_us=130 +arp_us=20 +mdio=1``, so the run ends
+The stimulus is the smoke test harness with ``+run_us=130 +arp_us=20 +mdio=1 +phy_release_us=10``, so the run ends
 at 204.7 us. An ARP request at 20 us brings a 72-byte reply frame onto RGMII_TXD and RGMII_TX_CTL,
 and a PHY register is read over MDIO after the configuration accesses. It covers reset, the release of ctrl, eth_rx and eth_tx, the identification read, SCRATCH writes and
 read-backs and the configuration accesses of the smoke test table. The release of capture and dsp
@@ -604,8 +638,8 @@ stated ones.
 
 The rate monitor (``tb/top/tb_rates.svh``) opens its window one frame after the pass-3
 demodulators of all four links report lock at the same time, or when PHY_RESET_N rises if that is
-later, and closes it when the driver sends the last composite sample. The MAC can send while the
-PHY is held in reset, and such datagrams would not reach the wire. Inside the window it counts:
+later, and closes it when the driver sends the last composite sample. The MAC sends nothing while
+the PHY is held in reset. Inside the window it counts:
 
 - DCO words sent on the lanes, sample strobes of the front end (``sample_strobe`` on capture) and
   corrected composite samples (``composite.strobe`` on dsp),
