@@ -64,7 +64,7 @@ restart-fault: $(RESTART_BUILD)/Vdemodulator_harness
 # compare made at the strobe itself, so that a record one cycle ahead acts, the carrier error read a
 # cycle early or the timing error stored a cycle late, which only three jobs six cycles apart in a row
 # expose, no loop hold, and a block engine step longer than its budget.
-RULE_FAULTS := arrival carrier timing hold engine
+RULE_FAULTS := arrival carrier timing hold engine recentre
 fault_edit_arrival := s/assist_pending \&\& assist_due;/assist_pending \&\& assist_held.index == samples.index;/
 fault_edit_carrier := s/^  \/\/ The errors of the job three back are read/  logic early_valid;\n  logic signed [11:0] early_error;\n&/;\
   s/carrier_error <= at\[2\] \&\& phase_valid\[sequence_number\[1:0\]\] ? phase_error\[sequence_number\[1:0\]\]/early_valid <= \
@@ -79,6 +79,12 @@ fault_caught_arrival := FAIL record one cycle ahead does not act
 fault_caught_carrier := FAIL bitexact
 fault_caught_timing := FAIL bitexact
 fault_caught_hold := FAIL hold assertion on the RTL
+
+# A re-centre that acts in the sample after a job start keeps that job's carrier correction and
+# instant step, which then land on the loaded values.
+fault_edit_recentre := s/assign correct_now = at\[3\] \&\& !acquired_last;/assign correct_now = at[3];/
+fault_lines_recentre := 1
+fault_caught_recentre := FAIL seamless re-centre carries on at the named instant
 
 # The SNR step of the engine takes four cycles instead of one. No result changes, and the testbench
 # data still leave the engine 31 cycles in WAIT, so only the step budget of the assertion sees it.

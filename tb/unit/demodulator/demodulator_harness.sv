@@ -63,7 +63,9 @@ module demodulator_harness
   output logic [31:0] engine_commits,
   output logic [31:0] engine_late_commits,
   output logic [31:0] engine_budget_commits,
-  output logic [31:0] engine_least_wait
+  output logic [31:0] engine_least_wait,
+  output logic [31:0] recentre_after_job,
+  output logic [31:0] recentre_corrections
 );
 
   sample_stream_t samples;
@@ -153,6 +155,24 @@ module demodulator_harness
       last_step <= instant_step;
       last_phase <= meas.phase;
       last_freq <= meas.freq;
+    end
+  end
+
+  // RE-CENTRE AFTER A JOB START
+  // A re-centre that acts in the sample after a job start is seen in cycle 2 of that job, and the job's
+  // carrier error is read by cycle 3.
+  logic recentre_seen;
+
+  initial begin
+    recentre_after_job = '0;
+    recentre_corrections = '0;
+  end
+
+  always_ff @(posedge clk) begin
+    recentre_seen <= !rst && dut.acquire && dut.continuation && dut.at[2];
+    if (recentre_seen) begin
+      recentre_after_job <= recentre_after_job + 1;
+      if (dut.carrier_error != '0) recentre_corrections <= recentre_corrections + 1;
     end
   end
 

@@ -114,6 +114,7 @@ struct Delivery {
   int tag_offset = 0;           // slots added to the tag, so that this record's track is told apart
   long acts_after = 0;          // samples from the index to the action, 65536 at the next match, -1 never
   bool restart = true;          // the action starts a new track
+  bool seamless = false;        // a re-centre that must carry on at the named instant, phase and frequency
 };
 
 struct Case {
@@ -137,6 +138,7 @@ struct Case {
   long short_runs_expected = 0; // re-centres that must give three jobs six cycles apart
   long nco_window = 0;          // samples after a start over which the peak NCO error is taken
   double nco_peak_bound = 0.0;  // degrees
+  long recentres_after_job = 0; // re-centres that must act in the sample after a job start
 };
 
 struct Scheduled {
@@ -243,6 +245,7 @@ class Bench {
 
   void schedule();
   void check_schedule();
+  void check_seamless(const Scheduled& entry, const MeasEmitted* first, const char* label);
   void watch_nco(long sample_number);
 
   fsic::DemodAssist assist_for(long slot, double timing_error, double frequency_error, double phase_error) const {
@@ -287,6 +290,7 @@ class Bench {
   void compare_records(bool final_pass);
   void check_hold_assertions();
   void check_engine_deadline();
+  void check_recentre_reach();
   void check_track();
   void new_track(const fsic::DemodAssist& assist, long slot);
 };
@@ -345,6 +349,10 @@ void Bench::check_schedule() {
         first = &seen;
         break;
       }
+    if (entry.plan.seamless) {
+      check_seamless(entry, first, label);
+      continue;
+    }
     if (!entry.plan.restart) continue;
     if (entry.act_sample < 0) {
       tally.expect("replaced or late record does not act", first == nullptr, first ? first->cycle : cycle_,
@@ -411,6 +419,33 @@ void Bench::check_schedule() {
   }
 }
 
+// A seamless re-centre names the first symbol of a slot, which is the track's next one. That job
+// starts at delay_int + 9, or in the sample after the record when the record acts there. Nothing of
+// the jobs before the record may reach the loaded values, so the slot's meas record carries the named
+// instant and frequency, and the loaded phase advanced to that job.
+void Bench::check_seamless(const Scheduled& entry, const MeasEmitted* first, const char* label) {
+  const std::string where = " [" + test_.name + "]";
+  const fsic::DemodAssist& record = entry.record;
+  const int offset = static_cast<int16_t>(static_cast<uint16_t>(record.index - record.delay_int));
+  const int advance = std::max(9 - offset, 1) - 9;
+  const uint32_t phase = record.phase + static_cast<uint32_t>(record.freq) * static_cast<uint32_t>(advance);
+  char line[240];
+  std::snprintf(line, sizeof line, "%s, index - delay_int = %d: first meas %s, expected index %04x.%02x phase %08x freq %d",
+                label, offset, first ? text(first->record).c_str() : "none", record.delay_int, record.delay_frac, phase,
+                record.freq);
+  const bool ok = first && first->record.index == record.delay_int && first->record.frac == record.delay_frac &&
+                  first->record.freq == record.freq && first->record.phase == phase;
+  tally.expect("seamless re-centre carries on at the named instant", ok, first ? first->cycle : cycle_, line + where);
+
+  const auto strobe = strobe_cycle_.find(entry.index_sample);
+  const MeasEmitted* latest = nullptr;
+  for (const auto& seen : all_meas_)
+    if (strobe != strobe_cycle_.end() && seen.cycle < strobe->second) latest = &seen;
+  const bool running = latest && latest->record.locked && static_cast<int16_t>(latest->record.snr) >= 768;
+  tally.expect("loops running at the re-centre", running, cycle_,
+               std::string(label) + ", latest block " + (latest ? text(latest->record) : std::string("none")) + where);
+}
+
 // The NCO register holds the carrier phase of the sample nine before the next strobe.
 void Bench::watch_nco(long sample_number) {
   if (test_.nco_window <= 0 || start_sample_ < 0 || sample_number <= start_sample_) return;
@@ -439,6 +474,19 @@ void Bench::check_hold_assertions() {
     tally.expect("hold assertion on the RTL, frequency and phase", checks > 0 && failures == 0, cycle_, line + where);
     tally.expect("hold assertion on the RTL, period", period_checks > 0 && period_failures == 0, cycle_, line + where);
   }
+}
+
+// The case must place its re-centres where they test the drop of the job's corrections. The count
+// comes from the RTL, because a job start is not visible at the ports.
+void Bench::check_recentre_reach() {
+  if (test_.recentres_after_job <= 0) return;
+  const long reached = top_->recentre_after_job, corrections = top_->recentre_corrections;
+  char line[200];
+  std::snprintf(line, sizeof line, "%s: %ld re-centres in the sample after a job start, %ld of them with a carrier error to drop",
+                test_.name.c_str(), reached, corrections);
+  tally.note(line);
+  tally.expect("re-centre in the sample after a job start", reached >= test_.recentres_after_job && corrections > 0,
+               cycle_, line + std::string(" [") + test_.name + "]");
 }
 
 void Bench::check_engine_deadline() {
@@ -581,6 +629,7 @@ void Bench::run() {
   check_track();
   check_schedule();
   check_hold_assertions();
+  check_recentre_reach();
   check_engine_deadline();
 }
 
@@ -971,6 +1020,32 @@ std::vector<Case> cases() {
   close.deliveries.push_back(restart);
   close.short_runs_expected = 5;
   list.push_back(close);
+
+  // SEAMLESS RE-CENTRES
+  // Re-centres at index - delay_int of 6 to 9 on a locked link with the loops running, most of them at
+  // 6. With the instant tracked, the job of the symbol before the named one starts one sample ahead
+  // of a record at 6, so the record arrives before that job's carrier correction and instant step.
+  Case recentre;
+  recentre.name = "seamless re-centres";
+  recentre.scenario.seed = 20;
+  recentre.scenario.slots = 4;
+  recentre.scenario.frames = 6;
+  recentre.scenario.noise = false;
+  recentre.scenario.links[kLink] = {true, 0.0, 10.3125, 0.0, 6000.0, 1500.0, 50.0};
+  recentre.timing_error = 0.2;
+  recentre.frequency_error = 400.0;
+  recentre.phase_error_deg = 15.0;
+  const std::array<int, 8> offsets = {6, 7, 8, 9, 6, 6, 6, 6};
+  for (size_t k = 0; k < offsets.size(); ++k) {
+    Delivery record;
+    record.slot = 6 + 2 * static_cast<long>(k);
+    record.apply_offset = offsets[k];
+    record.restart = false;
+    record.seamless = true;
+    recentre.deliveries.push_back(record);
+  }
+  recentre.recentres_after_job = 5;
+  list.push_back(recentre);
 
   // LOOP HOLD
   // Five slots of noise alone put five blocks below the good threshold.
