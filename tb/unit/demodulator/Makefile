@@ -9,14 +9,16 @@ UNIT_RTL := $(ROOT)/rtl/demod/link_demodulator.sv $(ROOT)/rtl/demod/demod_block_
 MODEL := $(addprefix $(ROOT)/model/src/,demodulator.cpp channel.cpp frame.cpp scrambler.cpp crc.cpp scenario.cpp adc.cpp records.cpp)
 TESTBENCH := demodulator_harness.sv demodulator_tb.cpp
 
-VERILATOR_FLAGS = --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+HEADERS := engine_deadline.svh
+
+VERILATOR_FLAGS = --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -I$(CURDIR) \
   --top-module demodulator_harness -GLINK=$(TB_LINK) -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DTB_LINK=$(TB_LINK)"
 
-.PHONY: all test selfcheck restart-fault rule-faults coverage clean
+.PHONY: all test engine selfcheck restart-fault rule-faults coverage clean
 
 all: $(BUILD)/Vdemodulator_harness
 
-$(BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH)
+$(BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH) $(HEADERS)
 	@mkdir -p $(BUILD)
 	verilator $(VERILATOR_FLAGS) --Mdir $(BUILD)/obj -o $@ $(RTL) $(TESTBENCH) $(MODEL) \
 	  > $(BUILD)/build.log 2>&1 || { tail -30 $(BUILD)/build.log; exit 1; }
@@ -24,10 +26,28 @@ $(BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH)
 test: $(BUILD)/Vdemodulator_harness
 	cd $(BUILD) && ./Vdemodulator_harness full
 
+# BLOCK ENGINE
+# Directed blocks on the engine alone take every data-dependent step to its longest run, and the
+# results are compared with the note's arithmetic.
+ENGINE_BUILD := $(ROOT)/build/unit/demodulator/engine
+ENGINE_RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/demod/demod_tables_pkg.sv $(ROOT)/rtl/demod/demod_block_engine.sv
+ENGINE_TESTBENCH := engine_harness.sv engine_tb.cpp
+ENGINE_BLOCKS := $(ROOT)/tests/cases/demod_engine_blocks.txt
+ENGINE_FLAGS = --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -I$(CURDIR) --top-module engine_harness \
+  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include"
+
+$(ENGINE_BUILD)/Vengine_harness: $(ENGINE_RTL) $(ENGINE_TESTBENCH) $(HEADERS)
+	@mkdir -p $(ENGINE_BUILD)
+	verilator $(ENGINE_FLAGS) --Mdir $(ENGINE_BUILD)/obj -o $@ $(ENGINE_RTL) $(ENGINE_TESTBENCH) \
+	  > $(ENGINE_BUILD)/build.log 2>&1 || { tail -30 $(ENGINE_BUILD)/build.log; exit 1; }
+
+engine: $(ENGINE_BUILD)/Vengine_harness
+	cd $(ENGINE_BUILD) && ./Vengine_harness $(ENGINE_BLOCKS)
+
 # PLANTED FAULT
 # The harness flips one output bit now and then, and the run must fail.
 FAULT_BUILD := $(ROOT)/build/unit/demodulator/planted
-$(FAULT_BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH)
+$(FAULT_BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH) $(HEADERS)
 	@mkdir -p $(FAULT_BUILD)
 	verilator $(VERILATOR_FLAGS) -DPLANT_FAULT --Mdir $(FAULT_BUILD)/obj -o $@ $(RTL) $(TESTBENCH) $(MODEL) \
 	  > $(FAULT_BUILD)/build.log 2>&1 || { tail -30 $(FAULT_BUILD)/build.log; exit 1; }
@@ -49,7 +69,7 @@ $(RESTART_BUILD)/link_demodulator.sv: $(ROOT)/rtl/demod/link_demodulator.sv
 	awk 'previous ~ /if \(restart\) begin/ && sub(/phase_valid <= .0;/, "phase_valid <= phase_valid;") \
 	  { planted++ } { print; previous = $$0 } END { exit planted != 1 }' $< > $@
 
-$(RESTART_BUILD)/Vdemodulator_harness: $(RESTART_RTL) $(MODEL) $(TESTBENCH)
+$(RESTART_BUILD)/Vdemodulator_harness: $(RESTART_RTL) $(MODEL) $(TESTBENCH) $(HEADERS)
 	verilator $(VERILATOR_FLAGS) --Mdir $(RESTART_BUILD)/obj -o $@ $(RESTART_RTL) $(TESTBENCH) $(MODEL) \
 	  > $(RESTART_BUILD)/build.log 2>&1 || { tail -30 $(RESTART_BUILD)/build.log; exit 1; }
 
@@ -64,7 +84,7 @@ restart-fault: $(RESTART_BUILD)/Vdemodulator_harness
 # compare made at the strobe itself, so that a record one cycle ahead acts, the carrier error read a
 # cycle early or the timing error stored a cycle late, which only three jobs six cycles apart in a row
 # expose, no loop hold, and a block engine step longer than its budget.
-RULE_FAULTS := arrival carrier timing hold engine recentre
+RULE_FAULTS := arrival carrier timing hold engine recentre log_power log_spread divide align
 fault_edit_arrival := s/assist_pending \&\& assist_due;/assist_pending \&\& assist_held.index == samples.index;/
 fault_edit_carrier := s/^  \/\/ The errors of the job three back are read/  logic early_valid;\n  logic signed [11:0] early_error;\n&/;\
   s/carrier_error <= at\[2\] \&\& phase_valid\[sequence_number\[1:0\]\] ? phase_error\[sequence_number\[1:0\]\]/early_valid <= \
@@ -94,11 +114,48 @@ fault_edit_engine := s/^        SNR: state <= LOCK;/        SNR: if (step_count 
 fault_lines_engine := 2
 fault_caught_engine := FAIL block engine in WAIT with its margin at every commit
 
+# Each step of the engine whose length depends on the data takes one cycle more, without changing a
+# result. The directed blocks of the engine testbench take every such step to its budget, so the
+# budget assertion must fail. The log of P holds its first cycle twice, the log of S and the division
+# hold their first cycle, and the alignment leaves a cycle after the exponents agree.
+fault_bench_log_power := engine
+fault_edit_log_power := s/^  logic \[47:0\]        power;/&\n  logic power_held;/;\
+  /power <= accumulator;/{n;s/step_count <= '\''0;/step_count <= power_held ? '\''0 : step_count; power_held <= !power_held;/}
+fault_lines_log_power := 2
+fault_caught_log_power := FAIL block engine in WAIT with its margin at every commit
+
+fault_bench_log_spread := engine
+fault_edit_log_spread := s/^  logic \[47:0\]        power;/&\n  logic spread_held; always_ff @(posedge clk) spread_held <= state == LOG_SPREAD;/;\
+  s/LOG_SPREAD: if (normal_done) state/LOG_SPREAD: if (normal_done \&\& spread_held) state/;\
+  s/|| state == LOG_SPREAD ||/|| state == LOG_SPREAD \&\& spread_held ||/;\
+  s/^        if (normal_done) begin/        if (!spread_held) begin end else if (normal_done) begin/
+fault_lines_log_spread := 4
+fault_caught_log_spread := FAIL block engine in WAIT with its margin at every commit
+
+fault_bench_divide := engine
+fault_edit_divide := s/^  logic \[47:0\]        power;/&\n  logic divide_held; always_ff @(posedge clk) divide_held <= state == DIVIDE;/;\
+  s/DIVIDE: if (\(.*\) state <= STORE;/DIVIDE: if (divide_held \&\& \1 state <= STORE;/;\
+  s/|| state == DIVIDE ||/|| state == DIVIDE \&\& divide_held ||/;\
+  s/^      DIVIDE: begin/      DIVIDE: if (divide_held) begin/
+fault_lines_divide := 4
+fault_caught_divide := FAIL block engine in WAIT with its margin at every commit
+
+fault_bench_align := engine
+fault_edit_align := s/^  logic \[4:0\]         first_exponent, second_exponent;/&\n  logic aligned_last; \
+  always_ff @(posedge clk) aligned_last <= state == ALIGN \&\& first_exponent == second_exponent;/;\
+  s/ALIGN: if (first_exponent == second_exponent) state/ALIGN: if (aligned_last) state/
+fault_lines_align := 2
+fault_caught_align := FAIL block engine in WAIT with its margin at every commit
+
 RULE_BUILD := $(ROOT)/build/unit/demodulator/rule_fault
 
 # A fault copies link_demodulator.sv unless it names another file of rtl/demod. The copy and the
 # harness take that name from the fault, which needs a second expansion of their prerequisites.
 fault_file = $(or $(fault_file_$(1)),link_demodulator.sv)
+# A fault runs on the demodulator testbench unless it names the engine testbench.
+fault_bench = $(or $(fault_bench_$(1)),demodulator)
+bench_arguments_demodulator := full
+bench_arguments_engine = $(ENGINE_BLOCKS)
 .SECONDEXPANSION:
 
 $(RULE_BUILD)/%.sv: $(ROOT)/rtl/demod/$$(notdir $$*).sv Makefile
@@ -107,12 +164,16 @@ $(RULE_BUILD)/%.sv: $(ROOT)/rtl/demod/$$(notdir $$*).sv Makefile
 	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = "$(fault_lines_$(notdir $(@D)))" || \
 	  { echo "FAIL fault $(notdir $(@D)) changed $$changed lines, not $(fault_lines_$(notdir $(@D)))"; rm -f $@; exit 1; }
 
-$(RULE_BUILD)/%/Vdemodulator_harness: $(RULE_BUILD)/$$*/$$(call fault_file,$$*) $(RTL) $(MODEL) $(TESTBENCH)
+$(RULE_BUILD)/%/Vdemodulator_harness: $(RULE_BUILD)/$$*/$$(call fault_file,$$*) $(RTL) $(MODEL) $(TESTBENCH) $(HEADERS)
 	verilator $(VERILATOR_FLAGS) --Mdir $(@D)/obj -o $@ $(filter-out %/$(notdir $<),$(RTL)) $< $(TESTBENCH) $(MODEL) \
 	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-rule-fault-%: $(RULE_BUILD)/%/Vdemodulator_harness
-	cd $(RULE_BUILD)/$* && if ./Vdemodulator_harness full > run.log 2>&1; then \
+$(RULE_BUILD)/%/Vengine_harness: $(RULE_BUILD)/%/demod_block_engine.sv $(ENGINE_RTL) $(ENGINE_TESTBENCH) $(HEADERS)
+	verilator $(ENGINE_FLAGS) --Mdir $(@D)/obj -o $@ $(filter-out %/demod_block_engine.sv,$(ENGINE_RTL)) $< \
+	  $(ENGINE_TESTBENCH) > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+rule-fault-%: $(RULE_BUILD)/%/V$$(call fault_bench,$$*)_harness
+	cd $(RULE_BUILD)/$* && if ./V$(call fault_bench,$*)_harness $(bench_arguments_$(call fault_bench,$*)) > run.log 2>&1; then \
 	  echo "FAIL rule fault $* not detected"; exit 1; fi; grep "^FAIL" run.log; \
 	  grep -q "^$(fault_caught_$*)" run.log || { echo "FAIL rule fault $* missed by '$(fault_caught_$*)'"; exit 1; }; \
 	  echo "PASS rule fault $* detected"
@@ -120,7 +181,7 @@ rule-fault-%: $(RULE_BUILD)/%/Vdemodulator_harness
 rule-faults: $(addprefix rule-fault-,$(RULE_FAULTS))
 
 # LINE COVERAGE
-$(COVERAGE_BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH)
+$(COVERAGE_BUILD)/Vdemodulator_harness: $(RTL) $(MODEL) $(TESTBENCH) $(HEADERS)
 	@mkdir -p $(COVERAGE_BUILD)
 	verilator $(VERILATOR_FLAGS) --coverage-line --Mdir $(COVERAGE_BUILD)/obj -o $@ $(RTL) $(TESTBENCH) $(MODEL) \
 	  > $(COVERAGE_BUILD)/build.log 2>&1 || { tail -30 $(COVERAGE_BUILD)/build.log; exit 1; }

@@ -64,6 +64,7 @@ module demodulator_harness
   output logic [31:0] engine_late_commits,
   output logic [31:0] engine_budget_commits,
   output logic [31:0] engine_least_wait,
+  output logic [63:0] engine_longest,
   output logic [31:0] recentre_after_job,
   output logic [31:0] recentre_corrections
 );
@@ -177,71 +178,8 @@ module demodulator_harness
   end
 
   // BLOCK ENGINE DEADLINE
-  // With every step within its budget below, an engine run takes at most 165 of the 172 cycles from
-  // its start to the commit of its results. A commit must find the engine in WAIT for seven cycles or
-  // more and no step of the run over its budget, so that a step past its budget fails whether or not
-  // the test data reach the worst case. A start that does not find the engine in IDLE counts no WAIT
-  // cycles, because the engine would then commit the results of an older run.
-  localparam int ENGINE_MARGIN = 7;
-
-  logic [3:0] engine_state, engine_state_last;
-  logic [7:0] step_cycles, step_cycles_last;   // cycles in the present state, this one included
-  logic [7:0] step_budget;                     // zero in IDLE and WAIT, which have none
-  logic [7:0] engine_wait;                     // cycles in WAIT since the latest start, before this one
-  logic       engine_started;                  // the latest start found the engine in IDLE
-  logic       engine_over;                     // a step of this run went over its budget
-
-  assign engine_state = dut.block_engine.state;
-  assign step_cycles = engine_state != engine_state_last ? 8'd1 : step_cycles_last == '1 ? '1 : step_cycles_last + 8'd1;
-
-  always_comb begin
-    unique case (engine_state)
-      dut.block_engine.SQUARE:     step_budget = 8'd24;
-      dut.block_engine.LOG_POWER:  step_budget = 8'd16;
-      dut.block_engine.LOG_SPREAD: step_budget = 8'd15;
-      dut.block_engine.SCALE:      step_budget = 8'd12;
-      dut.block_engine.LOAD:       step_budget = 8'd10;
-      dut.block_engine.DIVIDE:     step_budget = 8'd29;
-      dut.block_engine.ALIGN:      step_budget = 8'd14;
-      dut.block_engine.IDLE, dut.block_engine.WAIT: step_budget = 8'd0;
-      default:                     step_budget = 8'd1;    // SNR, LOCK, STORE, PREPARE
-    endcase
-  end
-
-  initial begin
-    engine_commits = '0;
-    engine_late_commits = '0;
-    engine_budget_commits = '0;
-    engine_least_wait = '1;
-  end
-
-  always_ff @(posedge clk) begin
-    engine_state_last <= engine_state;
-    step_cycles_last <= step_cycles;
-
-    if (rst) begin
-      engine_wait <= '0;
-      engine_started <= 1'b0;
-      engine_over <= 1'b0;
-    end else begin
-      if (dut.block_engine.start) begin
-        engine_wait <= '0;
-        engine_started <= engine_state == dut.block_engine.IDLE;
-        engine_over <= 1'b0;
-      end else begin
-        if (engine_state != dut.block_engine.WAIT) engine_wait <= '0;
-        else if (engine_started && engine_wait != '1) engine_wait <= engine_wait + 8'd1;
-        if (step_budget != '0 && step_cycles > step_budget) engine_over <= 1'b1;
-      end
-
-      if (dut.block_engine.commit) begin
-        engine_commits <= engine_commits + 1;
-        if (engine_over) engine_budget_commits <= engine_budget_commits + 1;
-        if (32'(engine_wait) < engine_least_wait) engine_least_wait <= 32'(engine_wait);
-        assert (engine_state == dut.block_engine.WAIT && engine_wait >= 8'(ENGINE_MARGIN) && !engine_over)
-          else engine_late_commits <= engine_late_commits + 1;
-      end
-    end
-  end
+`define ENGINE dut.block_engine
+`include "engine_deadline.svh"
+`undef ENGINE
 
 endmodule

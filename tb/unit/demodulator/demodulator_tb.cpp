@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <array>
 #include <cmath>
 #include <cstdint>
 #include <cstdio>
@@ -81,6 +82,8 @@ Tally tally;
 // block engine commits over the whole run
 long engine_commits = 0;
 long engine_least_wait = -1;
+// longest squares, log of P, log of S, SNR scale, dividend, division, alignment and whole run
+std::array<int, 8> engine_longest{};
 
 double wrap_turn(double radians) { return radians - 2.0 * M_PI * std::round(radians / (2.0 * M_PI)); }
 double degrees(double radians) { return radians * 180.0 / M_PI; }
@@ -502,6 +505,8 @@ void Bench::check_engine_deadline() {
                line + std::string(" [") + test_.name + "]");
   engine_commits += commits;
   if (commits && (engine_least_wait < 0 || least < engine_least_wait)) engine_least_wait = least;
+  for (int step = 0; step < 8; ++step)
+    engine_longest[step] = std::max(engine_longest[step], static_cast<int>((top_->engine_longest >> (8 * step)) & 0xFF));
 }
 
 void Bench::run() {
@@ -1126,6 +1131,13 @@ int main(int argc, char** argv) {
   }
   tally.note("block engine: " + std::to_string(engine_commits) + " commits checked, fewest cycles in WAIT before a commit " +
              (engine_commits ? std::to_string(engine_least_wait) : std::string("none")));
+  char steps[200];
+  std::snprintf(steps, sizeof steps,
+                "block engine longest steps: squares %d, log of P %d, log of S %d, SNR scale %d, dividend %d, division %d, "
+                "alignment %d, whole run %d",
+                engine_longest[0], engine_longest[1], engine_longest[2], engine_longest[3], engine_longest[4],
+                engine_longest[5], engine_longest[6], engine_longest[7]);
+  tally.note(steps);
   tally.expect("block engine commits checked", engine_commits > 0, 0, "no commit in the run");
   return tally.report();
 }
