@@ -380,6 +380,13 @@ longest run is 165 cycles:
 This leaves a margin of seven cycles, which a longer engine step must not use up. The results still
 commit with the 96th sample after the block, so the added cycles change no record.
 
+The rows hold for any correlation that the 24-bit ports can carry. The unit itself never drives the
+longest division or alignment, because each part of ``C`` sums 32 terms of at most 2 x 65535, so
+``|C_i| + |C_q|`` stays below 2^23, ``e`` is at most 22 and ``X`` at most 28. Inside the unit a division
+therefore takes at most 28 cycles, an alignment at most 13 and a whole run at most 151 cycles, which
+leaves 21 in WAIT. The single port value with ``|C_i| + |C_q| = 2^24`` (both parts at -2^23) is
+outside the exponent search of 24 bits and gives a block without a correction.
+
 The engine reads the correlation, the spread and the meas context where the job pipeline left
 them, because none of them changes before the last job of the slot, and the release takes the pair from the
 engine at position 0 of the slot, 33 jobs or at least 99 samples after the block's last pilot job.
@@ -793,17 +800,76 @@ each pilot block, and that no record follows a stop. The symbol error rate again
 symbols is printed for information. At 6 dB Es/N0 it was 4.7 % (242 of 5,104 symbols), against 4.5 %
 in theory for QPSK.
 
+The unit testbench gives a locked link eight seamless re-centres, with ``index - delay_int`` of 6, 7, 8
+and 9 and four more of 6. With the instant tracked, a record at 6 acts in the sample after the job of
+the symbol before the named one. It is then loaded before that job's carrier correction (cycle 3) and
+instant step (cycle 4), and both must be dropped. The meas record of each such slot must carry the
+record's ``delay_int``, ``delay_frac`` and ``freq``, and its phase advanced to the slot's first job,
+and every record stays bit-exact with the model. The testbench counts the re-centres that act in the
+sample after a job start (five, all with a carrier error that is not zero) and fails with fewer. A copy
+of the unit whose ``correct_now`` leaves out ``acquired_last`` is the rule fault ``recentre``. At commit
+8ea53e9 it put the slot's instant 4 samples late, failed the named-instant check on 3 of the 8
+re-centres and ``bitexact meas`` on 17 of 229 records.
+
 The unit testbench (``make -C tb/unit/demodulator test``) also asserts at every commit of the block
 engine that the engine is in WAIT with at least the margin of the cycle budget, and that no step of the
 run took longer than its row of the engine's table there. A run with no commit fails. The testbench
-checks 195 commits, and its longest engine run is 138 cycles, which leaves 34 in WAIT. No block can
-take 165 cycles, because the table adds the longest case of every step and a long log of ``P`` comes
-only with a power too small for the divisions.
+checks 219 commits. Its data reach 9 of 16 cycles of the log of ``P``, 11 of 15 of the log of ``S``,
+25 of 29 of the division and 10 of 14 of the alignment, and its longest engine run is 138 cycles,
+which leaves 34 in WAIT.
 
-A fixed step that takes a few cycles more is therefore caught by its budget and not by the margin.
-The rule fault ``engine`` (``make -C tb/unit/demodulator rule-faults``) gives the SNR step four cycles
-to show this. The steps that depend on the data (the logs, the divisions and the alignment) stay below
-their budgets in the testbench, so a few cycles more in one of them would still pass.
+The steps that depend on the data are therefore driven to their full length by a testbench of the
+engine alone (``make -C tb/unit/demodulator engine``). It takes 32 directed blocks from
+``tests/cases/demod_engine_blocks.txt`` and 400 random ones, each started in an act cycle with the
+strobe running, and it compares every meas record, the exponent, lock and average ports and the
+correction pair with the arithmetic of Block results above. The model keeps that arithmetic inside
+its class, so the testbench has its own copy of it, with the generated log table. The same budget
+assertion is included in both testbenches. At commit 8ea53e9 every block agreed, and the longest
+steps were as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Budget
+     - Longest, directed blocks
+     - Longest within the unit's correlation
+     - Block that reaches it
+   * - log of ``P``
+     - 16
+     - 16
+     - 16
+     - ``C = 1``, so ``P = 1``
+   * - log of ``S``
+     - 15
+     - 15
+     - 15
+     - ``S = 1``
+   * - division
+     - 29
+     - 29
+     - 28
+     - ``e = 23``, for example ``C = 6,000,000 - 5,000,000 j``
+   * - alignment
+     - 14
+     - 14
+     - 13
+     - ``X = 29`` after ``X = 16``, and the reverse
+   * - whole run
+     - 165
+     - 153
+     - 151
+     - ``C = (2^22 + 1)(1 + j)``, or ``3 x 2^20 (1 + j)`` inside the unit, with ``S = 1`` after a
+       block with ``X = 16``
+
+No run comes near 165 cycles, because a long log of ``P`` needs a power too small for the divisions.
+A block with a correction has ``P >= 2^19``, which limits its log of ``P`` to 11 cycles.
+
+The rule faults (``make -C tb/unit/demodulator rule-faults``) show that both testbenches see a step
+that runs long. The fault ``engine`` gives the SNR step four cycles and fails the unit testbench. The
+faults ``log_power``, ``log_spread``, ``divide`` and ``align`` each add one cycle to a data-dependent
+step without changing a result, and each fails the budget assertion of the engine testbench. All four
+pass the unit testbench, which is why the engine testbench is needed.
 
 Known limits
 ------------

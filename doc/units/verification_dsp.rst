@@ -39,6 +39,8 @@ Command                                     What it runs
 ``make -C tb/unit/<unit> selfcheck``        the same run with a planted output fault, must fail
 ``make -C tb/unit/<unit> coverage``         a line-coverage build and run, summary per RTL file
 ``make -C tb/unit/remodulator test-links``  the remodulator test for links 0 to 3, outside CI
+``make -C tb/unit/demodulator engine``      the demodulator's block engine alone on directed blocks
+``make -C tb/unit/demodulator rule-faults`` copies of the demodulator that break one rule, must fail
 =========================================== ==========================================================
 
 The planted fault (``PLANT_FAULT``) lives in the harness and flips one output bit on some records
@@ -157,6 +159,10 @@ meas carrier phase                     NCO phase plus pilot angle within 3 degre
 carrier and timing jitter against      rms error at the pilot instants within a factor of 2
 loop bandwidth                         of the prediction from the note's noise bandwidths
 noisy link symbol error rate           below 4e-3 at 10 dB (1.6e-3 for ideal QPSK)
+seamless re-centre carries on at the   the slot's meas record carries the record's instant and
+named instant                          frequency, and its phase advanced to the slot's first job
+re-centre in the sample after a job    at least five such re-centres, counted on the RTL, and one
+start                                  of them with a carrier error that is not zero
 ====================================== ========================================================
 
 The jitter predictions are sigma^2 = Bn T / (Es/N0) for the carrier loop and
@@ -168,7 +174,17 @@ replaced by the derived one, whose range is 0.040 to 0.063 sample.
 The cases are a clean link at +14 kHz with 3 kHz/s and a reset of 30 cycles in slot 9 followed by
 a restart assist in the first cycle after it, a clean link at -22 kHz with 2 ppm delay drift and
 three-slot frames, and a link at 10 dB Es/N0 and +5 kHz over 28 slots with a restart assist to
-the running link in slot 14.
+the running link in slot 14. The case ``seamless re-centres`` gives a clean locked link re-centres
+at ``index - delay_int`` of 6, 7, 8 and 9 and four more at 6, where the record acts in the sample
+after a job start and must drop that job's carrier correction and instant step.
+
+The block engine has a testbench of its own (``make -C tb/unit/demodulator engine``, about 7 s
+with the build). It drives the engine's ports with the directed blocks of
+``tests/cases/demod_engine_blocks.txt`` and 400 random blocks, and compares each meas record, the
+exponent, lock and average ports and the correction pair with the demodulator note's block
+arithmetic. The directed blocks must take every step of the engine's cycle table to its budget,
+and the budget assertion of the unit testbench is included unchanged. The figures are in the
+demodulator note, section Verification.
 
 The restart in mid-track was added because the testbench passed with a carrier-error fault that
 the development harness caught. In that fault a restart leaves the phase error store of the old
@@ -278,11 +294,18 @@ Not covered
 * A dropped third parameter record, a symbol record in the cycles just before a reset and a
   request on the other cycle parity are not driven, since the note leaves their outcome open or
   stops on an assertion.
-* The demodulator's ``enable`` input, stop assists (``acquired`` low), re-centring assists, cycle
-  slips and frames of 12 slots are not exercised, and the loop delay is seen only through the
-  bit-exact comparison. A copy of the RTL in which a re-centre in the cycle before keeps the job's
-  correction (``correct_now`` without ``acquired_last``) passes both this testbench and the 12
-  development runs. We did not establish whether that copy is equivalent.
+* The demodulator's ``enable`` input, stop assists (``acquired`` low), cycle slips and frames of
+  12 slots are not exercised, and the loop delay is seen only through the bit-exact comparison.
+  The copy whose re-centre keeps the job's correction (``correct_now`` without ``acquired_last``)
+  is not equivalent. It is the rule fault ``recentre`` and fails the seamless re-centre case, but
+  it still passes the 12 development runs (``make -C tb/dev/demod run`` on the copy at commit
+  8ea53e9), so none of their re-centres can both act in the sample after a job start and meet a
+  correction that changes a record.
+* The block engine testbench holds ``restart`` and ``stop`` low, which the unit testbench covers.
+  Its longest division (29 cycles) and alignment (14) need a correlation above 2^23 in
+  ``|C_i| + |C_q|``, which the unit cannot produce, so inside the unit the longest steps are
+  28 and 13 cycles. The one port value with ``|C_i| + |C_q| = 2^24`` is not driven. The unit
+  testbench's own data still reach 9, 11, 25 and 10 cycles of those four steps.
 * The estimator's ``enable`` input, a lost track, rejected blocks and the frequency clamp are not
   exercised (its uncovered lines). Its measurements come from the channel truth, not from
   demodulators.
