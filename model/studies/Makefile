@@ -7,7 +7,7 @@ SEED ?= 1
 SYMBOLS ?= 4000000
 THREADS ?= 4
 
-.PHONY: all check run bounds suppression clean
+.PHONY: all check run bounds suppression rate-loops rate-loops-evidence clean
 
 all: $(BUILD)/receiver_study $(BUILD)/study_check
 
@@ -39,6 +39,16 @@ bounds: $(BUILD)/receiver_study
 suppression: $(BUILD)/receiver_study
 	$(BUILD)/receiver_study --suppression --seed $(SEED) --symbols 400000 --threads $(THREADS) \
 	  | tee $(BUILD)/suppression_seed$(SEED).md
+
+# Linear model of the estimator track with a rate state, about five minutes
+rate-loops:
+	python3 rate_loops.py > rate_loops.txt
+
+# A rate gain of 1/4 in every class leaves the loop without its margins, so the study must fail.
+rate-loops-evidence:
+	@mkdir -p $(BUILD)
+	python3 rate_loops.py --gains 1 1 2 --gains 1 2 2 --gains 2 5 2 > $(BUILD)/rate_loops_evidence.txt; test $$? -eq 1
+	grep "^FAILED: .*margins" $(BUILD)/rate_loops_evidence.txt
 
 clean:
 	rm -rf $(BUILD)
