@@ -755,6 +755,88 @@ Out of context on grade 7 (``make -C tb/dev/estimator pnr GRADE=7``, seeds 1 to 
 
 On grade 8 the same sources reach 132.26, 137.67, 130.77 and 131.98 MHz (before 135.34, 130.75, 132.45 and 117.90), limited by the sequencer operand into ``accumulator`` (7.26 to 7.65 ns). ``lost`` now arrives at its register at 3.90 to 4.35 ns on grade 7. Every fan-out net of the event registers stays below 2 ns, so they have no second copies. The unit has 3,560 logic cells and 2,610 flip-flops after placement, 2 and 7 more than before. The new worst paths start at the unregistered arctangent port of the program ROM (about 4.8 ns to its first adder input) and at the timing sums' distributed RAM read into the sequencer operand.
 
+Doppler-rate tracking
+---------------------
+
+This is the planned change, not yet built. The rules and figures are in the specification, section Doppler-rate tracking. The track gains a rate R (20 bits, 2^-24 phase units per sample per sample, clamped to +/-(2^19 - 1)), and its frequency is held as F = f 2^13, so that one slot of rate adds exactly R to it. The other units see the change only in the ``rate`` field and in the records' phase and frequency.
+
+.. list-table:: Track state after the change
+   :header-rows: 1
+
+   * - State
+     - Register file word
+     - Format
+     - Set at the track start
+   * - tau
+     - 0 (``TAU``)
+     - 16.16 samples, as now
+     - as now
+   * - theta
+     - 1 (``THETA``)
+     - 2^32 per turn, as now
+     - as now
+   * - period correction
+     - 2 (``PD``)
+     - as now
+     - 0
+   * - F
+     - 3 (``FREQ``)
+     - phase units per sample with 13 fraction bits, within +/-(2^23 - 1) 2^13
+     - f << 13
+   * - R
+     - 12 (``FRAC`` during acquisition)
+     - 2^-24 phase units per sample per sample, within +/-(2^19 - 1)
+     - 0
+   * - gain
+     - 4 (``AMP``)
+     - as now
+     - 0
+
+Word 12 holds the fractional timing only until the track start has used it, so R can live there once the track runs. The track step loses its temporary ``AMP4`` with it and forms the gain over four again in each of the two gain compares of the outlier gate.
+
+Program
+~~~~~~~
+
+* Prediction, before the CORDIC wait: theta' = theta + (F >> 2) + (R >> 3) + d (F >> 13), F' = F + R with its clamp, and F >> 13 kept in a temporary for ``step_multiple`` and the offset product, which takes its frequency from F' >> 19. These words run while the CORDIC does.
+* Normal update, after the wait: theta += e >> p, F += e >> (q - 2) (a left shift by one in the high class), R += e >> 12 with its clamp, and R = 0 when F ends at its clamp. The restart path leaves F and R alone.
+* Records: the phase terms (F >> 3) and (R >> 5), the two frequencies (F -/+ (R >> 1)) >> 13, each loaded into ``freq`` just before its record's load (``emit2``, then ``emit1``), and R into the new ``rate`` register. The assist keeps its rule, with R = 0 at that point.
+* Track start: F = f << 13 and R = 0, after the last use of the fractional timing.
+
+The frequency clamps compare F >> 13 against the immediates of today, because an immediate at bit 16 cannot reach 2^36. Every sign extension and wrap keeps the rules of the 44-bit datapath.
+
+.. list-table:: Program runs, cycles from the launch (planned figures are estimates from the word count)
+   :header-rows: 1
+
+   * - Program
+     - Today
+     - Planned
+     - Limit
+   * - Block 79 and track start, to the armed assist
+     - 407
+     - about 412
+     - 503
+   * - Track step, to the stage 1 record
+     - 451
+     - about 497
+     - 508 or more
+
+The words before the CORDIC wait add about 18 cycles to a part of the program that ends well inside the CORDIC's 301 cycles, so only the 46 or so after it count. With 11 cycles left, a restart that moves the stage 1 record's index more than about 5 samples earlier makes that record late against the model. If the built program is longer than 500 cycles, the CORDIC that shifts four places per cycle goes in as well.
+
+Datapath and records
+~~~~~~~~~~~~~~~~~~~~
+
+* A ``rate`` load target takes the last free load code and loads a 20-bit register from the accumulator. No operand source is added, so the operand select in front of the adder does not change.
+* The stage 1 record takes ``rate`` at ``emit1`` beside its frequency and gain. The stage 2 store body gains a 20-bit rate field (5 TRELLIS_DPR16X4), written at ``emit2``.
+* ``param[k].rate`` is the stored rate sign-extended to 32 bits.
+* The program grows to about 710 words, inside the 992 words below the arctangent table.
+
+The unit is expected to grow by about 40 logic cells and 60 flip-flops, with the same five EBRs and two multipliers, and must reach 107 MHz out of context on grade 7 on seeds 1 to 4 (``make -C tb/dev/estimator pnr GRADE=7``). The baseline at commit f60e9b0 is 115.82, 116.33, 118.11 and 117.33 MHz, the figures of the table above.
+
+Checks
+~~~~~~
+
+The development harness gets the cases of the specification's test list, and its tracking bound takes the loop noise of the new gains, computed as now but for the three-state loop. Its rate check compares each enabled record's ``rate`` with the channel's rate and allows 3 times the class's rate noise after the settling time of the class. The assertion that a track step writes its stage 1 record within 508 cycles of its launch is new, and so is a harness figure of the longest step. A scratch copy of the model without the rate term in the record extrapolation must fail the ramp cases.
+
 Known issues
 ------------
 

@@ -513,6 +513,89 @@ residual subtractor note. The multiplier operand and product registers (about 25
 could move into the MULT18X18D registers, which Yosys does not infer for ECP5. That saves
 flip-flops only, because the registers feed the multipliers without LUTs.
 
+Doppler-rate tracking
+---------------------
+
+This is the planned change, not yet built. The oscillator rule at consecutive requests stays as it is,
+and the ``rate`` field of the records now carries the track's rate (specification, section Doppler-rate
+tracking). The change is a re-alignment of the oscillator to the active record wherever the phase of
+the next request cannot follow from the last one by a single step.
+
+A request starts a re-alignment when
+
+* it is not an activation and its index is not the previous request's index plus one, or
+* it activates a record and its index is not the record's ``index``.
+
+The first request after reset has no active record and gives zero, as now. For k = n - ``index``, taken
+as a signed 16-bit value, the unit computes
+
+.. math::
+
+   \varphi = \mathrm{phase} + \mathrm{freq}\,k + \left\lfloor R\,k^2 / 2^{25} \right\rfloor \bmod 2^{32},
+   \qquad \mathrm{freq\_acc} = \mathrm{freq}\,2^{24} + R\,k \bmod 2^{56}
+
+with R the sign-extended ``rate``. An activation at its own index needs no re-alignment and loads the
+record as now.
+
+.. list-table:: Re-alignment arithmetic
+   :header-rows: 1
+
+   * - Cycles
+     - Work
+     - Width
+   * - 1 to 15
+     - ``freq`` times abs(k) and R times abs(k), one magnitude bit of k per cycle
+     - 47 and 35 bits
+   * - 16 to 30
+     - R abs(k) times abs(k), again one bit per cycle
+     - 50 bits
+   * - 31
+     - signs of k applied to the two odd terms, the square term shifted right by 25 (floor)
+     - 32 and 56 bits
+   * - 32
+     - phi and ``freq_acc`` written into the active record's phase and frequency registers, and the
+       accumulators loaded from them at the next request through their record load
+     - 
+
+The 16 requests that arrive while it runs are answered with zero and ``late_event``, because a phase
+left from before the jump can put more than the link itself into the residual. They fall inside the
+60 samples that the window takes to refill after the same jump. A request that starts a re-alignment
+while one runs restarts it with its own k. The re-alignment state (its counter and a busy flag) is
+cleared by ``rst``, and the operand and product registers need no reset, because they are loaded
+before they are read.
+
+The rate term is needed only for long jumps. At k = 7,628 (a DELAYS step of 5,580 samples plus a slot)
+it is 0.02 degrees at 3,000 Hz/s, and at k near 2^15 it reaches 0.36 degrees at 3,000 Hz/s and
+1.4 degrees at the rate clamp.
+
+Cost and timing
+~~~~~~~~~~~~~~~
+
+The three adders, their operand registers and the counter are expected to take about 150 logic cells
+and 190 flip-flops, with no EBR and no multiplier, since every multiplier cycle serves the requests. The
+adders go in a chain of their own, because none of their paths is fast enough to share the timing-critical
+chains. The re-aligned values enter the accumulators through the record load that already selects them
+inside the carry chain (mode 2), so the request path gains no select. The select is in front of the active
+record's phase and frequency registers instead, which load once per record.
+
+The unit must reach 107 MHz out of context on grade 7 on seeds 1 to 4 (``make -C tb/dev/remod ooc
+GRADE=7 UNITS=remodulator SEEDS="1 2 3 4"``). At commit f60e9b0 it reaches 123.46, 118.55, 127.86 and
+122.67 MHz with 1,254 logic cells and 2,251 flip-flops. The worst paths are ``stage_valid`` into a product
+register (8.10 ns, seed 1) and ``first`` into the symbol buffer write enable (8.44 ns with its 0.13 ns of
+setup, seed 2).
+
+Checks
+~~~~~~
+
+* ``bitexact`` keeps its pause and jump back of 300, which now re-aligns, and gains jumps of +5,580,
+  -5,580, +1 and -1 samples and one with k near 2^15, each answer equal to the model.
+* A new ``realign`` test compares the phase after each re-alignment with phase + freq k + R k^2 / 2^25
+  in double precision and allows 2^12 phase units.
+* A new ``ramp`` test drives noise-free records of a 3,000 Hz/s ramp, and every new record must agree
+  with the running accumulator at its index within 4,160 phase units and 2 LSB of frequency.
+* A scratch copy of the model without the rate term in the re-alignment must fail ``realign`` at the
+  longest k.
+
 Known limitations
 -----------------
 
