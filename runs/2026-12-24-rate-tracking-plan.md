@@ -58,9 +58,12 @@ make -C tb/dev/remod ooc GRADE=7 SEEDS="3 4" UNITS=remodulator
 
 The estimator figures equal those of its note. The remodulator's worst paths are `stage_valid` into `product_q` (8.10 ns, seed 1) and `first` into the symbol buffer write enable (8.44 ns with 0.13 ns of setup, seed 2).
 
+A first run of the study asked for 40 degrees and 10 dB of margin, the spread rule of the demodulator loops. Today's high class has 29.8 degrees and 8.5 dB, so that run moved the high class to a frequency gain of 2^-2, the change that cost link 2 1.9 dB at stage 1 in the model trials of run record *Estimator amplitude scale and loop trials for pilot-only suppression*. The estimator's detector is the CORDIC angle with a gain of exactly one, so no spread of detector gain needs covering, and the rule became 25 degrees and 6 dB. The high class then keeps its gains.
+
 ## Not run or not checked
 
 - The linear model gives link 3 at stage 1 29.0 dB where the model measures 30.71 dB, because a third of link 3's measurements fall in the high class and the ripple is not a pure sine. The model's suppression with the new gains needs the model change and was not run.
 - The cycle counts of the planned programs (about 497 of 508 for the track step, about 412 of 503 for block 79) are estimates from the words to be added, not from an assembled program.
 - The cost of the remodulator re-alignment (about 150 logic cells and 190 flip-flops) is an estimate, not a synthesis.
+- The rate shift came out at 2^-14 in every class, the edge of the searched range, so the objective does not fix it. A slower rate state would settle later after a rate step (515 slots in the low class now).
 - The before figures of the plan's test list (pilot-only per interferer, acquisitions, `top_data_links`, `reference` and the latency cases) were not rerun. They stand in the existing run records at their commits.
