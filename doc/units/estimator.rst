@@ -321,7 +321,11 @@ Every step writes two records. The stage 2 record of slot T + 1 (the slot just m
    * - ``gain_i``, ``gain_q``
      - amplitude, 0. The whole carrier phase is in the NCO fields.
 
-A CORDIC run takes 301 cycles. The sequencer programs and their longest runs in the development harness are listed in the implementation section below. A block program must end before the taps of the next block start, about 3,840 cycles after its decision. A track step must write its stage 1 record within the 512 cycles (256 samples) before that record is due, less the distance by which the step moves the record's index earlier, and the last block must arm the assist within the 512 cycles before it leaves.
+A CORDIC run takes 121 cycles. The sequencer programs and their longest runs are listed in the implementation section below. A block program must end before the taps of the next block start, about 3,840 cycles after its decision, and the last block must arm the assist within the 512 cycles before it leaves.
+
+A track step must write its stage 1 record within the 508 cycles from its launch to the record's due time (see `Track events`_), less two cycles for every sample by which the step moves the record's index earlier. A normal update writes the record 309 to 313 cycles after the launch and a restart 290 to 296 cycles after it, which leaves 98 and 106 samples. The largest timing step at a restart that keeps every record on time is therefore 105 samples. In the unit testbench's restart case a step of 105 samples keeps every record on time, one of 106 samples makes the stage 1 record leave 4 cycles after the model's, one of 130 samples 50 cycles after it, and from about 360 samples the record leaves behind its index. The stage 2 record is written earlier in the same program and is sent D2 - 1,792 samples after the step, and at the lowest D2 of 2,352 samples it has 414 samples of slack after a normal update and 420 after a restart. These figures come from ``make -C tb/unit/estimator test`` at f60e9b0, with a probe on the program counter and the step size changed in scratch copies of the testbench.
+
+The track rules keep the step of a restart below that limit. A demodulator's instant moves by at most 24 samples per slot, 2^-6 sample per symbol through its period limit and 2^-5 through its timing correction. An outlier does not move the track, and the fourth outlier in a row restarts it from the measurement. With the outliers in consecutive slots the restart comes four slots after the last update and moves the record's index by at most 4 x 24 = 96 samples beyond the error left by that update. A normal update moves the index by a sixteenth of the timing error, and by at most one more sample through the clamped period correction, so it would need an error of about 1,550 samples to use up its 98. The cases in which these rules do not bound the step are given under Known issues below.
 
 When a track is lost the step still writes both records, with ``enable`` low, and both stores stop after sending them. All three demodulators then get an assist with ``acquired`` low, ``index`` nine slots ahead and every other field zero. It leaves together with the last stage 1 record. The unit returns to SEARCH (or IDLE when ``enable`` is low).
 
@@ -642,30 +646,35 @@ The sequencer is a small microcoded machine with one 44-bit adder. A program is 
 * The arithmetic of every step is that of the step sequencer, so the model is unchanged. Because the datapath is 44 bits wide no acquisition sum wraps, 32-bit phase and timing differences are sign-extended from bit 31 by shifting, and every clamp is a compare and a branch. The division of the fractional timing is a loop of eight restoring steps.
 * The track step starts the CORDIC on the measurement's pilot correlation in its first word. The prediction, the timing error, the period correction, the offset product and the moved phase of a normal update are computed while the CORDIC runs.
 
-.. list-table:: Longest program runs in the development harness, cycles from the launch
+.. list-table:: Longest program runs in the unit testbench, cycles from the launch
    :header-rows: 1
 
    * - Program
      - Cycles
      - Limit
-   * - TIMING shift after block 7
-     - 52
+   * - TIMING shift after block 7, to the halt
+     - 49
      - about 3,840
-   * - COARSE block, five CORDIC runs
-     - 1,578
+   * - COARSE block, five CORDIC runs, to the halt
+     - 687
      - about 3,840
-   * - Block 71 with the division and bias
-     - 1,727
+   * - Block 71 with the division and bias, to the halt
+     - 831
      - about 3,840
-   * - FINE block
-     - 336
+   * - FINE block, to the halt
+     - 165
      - about 3,840
    * - Block 79 and track start, to the armed assist
-     - 407
+     - 245
      - 503, when the assist leaves
-   * - Track step, to the stage 1 record
-     - 451
-     - 508 or more, when the record is due
+   * - Track step with a normal update, to the stage 1 record
+     - 313
+     - 508, when the record is due
+   * - Track step with a restart, to the stage 1 record
+     - 296
+     - 508, less two for every sample the record's index moves earlier
+
+The figures are from the same probe runs as the step limit in section Parameter records. The development harness figures that this table gave before (1,578 cycles for a COARSE block, 1,727 for block 71, 407 to the armed assist and 451 for a track step) were measured at commit 9ed4ca3, when a CORDIC run took 301 cycles. Commit 6f81183 made the CORDIC shift four places per cycle.
 
 Around the sequencer we also made these changes for area:
 
@@ -760,7 +769,7 @@ Known issues
 
 * The unit takes 3,558 logic cells against its fit budget of 2,600, so four estimators are still about 3,800 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
 * The unit uses five EBRs, three more than the plan's two per estimator. The program ROM takes two of them because the program is longer than 480 words, and the measurement payloads take three although they save few logic cells. Moving the payloads (32 entries of 92 bits) to distributed RAM as well would cost about 370 logic cells per estimator (46 distributed RAM cells and a 92-bit read multiplexer).
-* A track step writes its stage 1 record 451 cycles after the launch in the worst case seen, 57 cycles before the record is due. A step whose timing update moves the record's index more than about 28 samples earlier (a restart on a measurement that far off the track) makes the record late against the model, where the step sequencer allowed about 95 samples. A CORDIC that shifts by four places per cycle would save about 180 cycles for about 60 logic cells.
+* The bound of 96 samples on a restart's step (section Parameter records) holds only for outliers in consecutive slots and a track that followed its link at the last update. A slot without a usable measurement neither counts as an outlier nor clears the count, while an outlier clears the miss count, so up to 31 missed slots can lie between two outliers and the restart can come up to 128 slots after the last update. The first measurement of a track also sets it directly, up to 63 slots after the track start, and a link whose delay changes by more than the period correction's 0.5 sample per slot leaves a growing error. In these cases a restart, or a normal update after a long run of outliers and missed slots, can move the stage 1 record's index by more than the 105 samples of slack, and the record then leaves later than the model's. No run covers them.
 * In ``pilot_only`` links 2 and 3 reach the specification's 30 dB at every stage but not the 33 dB design figure at stage 1 (32.84 and 30.71 dB), and link 3 misses it at stage 2 as well (32.94 dB). Before all four links are tracked (the last at about 19 ms) no stage meets it, because the links are found about 5 ms apart.
 * The tracking loops are set for the pilot-only scenario's ripple. Against noise alone they pass 1.5 to 2 times the noise of the earlier narrow loops, and at 10 dB and above they exceed the 1.4 % allowance of the specification's cancellation budget. The development harness now checks against the loop noise instead. Doppler-rate tracking (the ``rate`` field) would let the frequency gains come down again.
 * Pass 3 measurements are not used, although they are 0.4 to 0.8 dB better than pass 2 in the composed receiver.

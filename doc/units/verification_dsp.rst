@@ -220,11 +220,11 @@ frames) moves every measurement from slot 110 on by 96 samples earlier with a ca
 of 90 degrees, so that slots 110 to 113 are outliers and the fourth restarts the track. The stage
 1 and stage 2 indexes then step by -96 samples, and the records stay 2 cycles behind the
 model's. With a step of 130 samples the stage 1 record leaves 50 cycles after the model's and
-the check fails, so the restart leaves about 105 samples of slack. That copy still passes the
-older bound of 60 cycles. The estimator note gives 29 samples of slack, from the longest step
-program it saw (451 cycles), and the restart in this case is shorter than that. Steps of 248 to 744 samples after 31 slots without a locked
-measurement, taken as normal updates with the phase kept, moved the index by 16 to 47 samples
-and left every record on time.
+the check fails. That copy still passes the older bound of 60 cycles. Both results agree with
+the limit of 105 samples for a step at a restart that the estimator derives (unit section
+Estimator, Parameter records), which also gives the cases that the 96-sample bound leaves out.
+Steps of 248 to 744 samples after 31 slots without a locked measurement, taken as normal
+updates with the phase kept, moved the index by 16 to 47 samples and left every record on time.
 
 The tracking bounds follow from the loop poles in the note (radius 0.968 per slot for the carrier,
 0.935 for the timing), which leave under 15 % of the acquisition error after 60 updates. The

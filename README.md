@@ -135,7 +135,7 @@ Weaknesses found and not yet removed:
 - With all four links at the same delay the model acquires three and delivers one link's frames (`runs/2026-12-23-latency.md`). Pilot-only datagrams carry a zero frame counter.
 - Near D = 2,352 samples, where a decision reaches the remodulator just as it is first needed, the model and the RTL can disagree by a few answers, because the units receiver model sees symbol records up to about four steps later than the RTL does (`runs/2026-12-23-remodulator-buffer.md`). Nothing was run near that delay.
 - The remodulator clears its 2,048-word symbol buffer for 2,048 cycles (25.6 us) after every reset and gives late answers meanwhile.
-- The specification states no limit on a link's delay rate. The estimator unit test steps a link's timing by 96 samples at a restart, the largest step that the demodulator's loop limits let one track step apply, and every record stays on time and bit-exact; a restart has about 105 samples of slack, and a step of 130 samples makes the stage 1 record 50 cycles late (commit c2a2887). The estimator note's figure of 29 samples disagrees with this and has not been reconciled.
+- The specification states no limit on a link's delay rate. A timing step of up to 105 samples at an estimator restart keeps every record on time, and the track rules hold a restart to 96 samples only while its outliers come in consecutive slots. Missed slots between outliers, a late first measurement or a delay rate above 0.5 sample per slot can exceed the limit, and the stage 1 record then leaves later than the model's (unit section Estimator, Parameter records and Known issues).
 - A demodulator copy whose re-centre keeps the job's correction passes both the unit testbench and the development harness; whether it is equivalent is not established.
 - Line coverage leaves out the remodulator's functions that only size parameters and split tables (56 lines under `coverage_off`, listed in the release note), and the carry-cell adder form (`FSIC_FUSED_CARRY`) is not line-measured (`remod_fused_adder.sv` 57.9 % on its own). The coverage report tells a module without coverage points from its text.
 - The estimator's pilot amplitude scales depend on the demodulator's filter table; the generated-file check fails when the table changes without the scales being regenerated.
