@@ -522,10 +522,113 @@ sections, cover them again at unit level:
   by the ``rgmii_window`` and ``rgmii_half_bit`` targets, which model the
   RXC tree delay in the testbench and check the sampling window at both
   ends of the budget's range, and only at the assumed figures. For row 19
-  the capture budget check reads every routed report and fails for want of
-  a clock-tree figure.
-* Rows 20 to 33 are settled in the grade 7 plan, from the RTL, the model,
-  the estimator's unit section and the four routed grade 7 reports. Of
-  their covering runs only the loop script has run (rows 20 and 21). The
-  others need the RTL changes, a build or a place and route, and rows 23
-  and 26 keep figures open until the out-of-context runs.
+  the capture budget check reads every routed report. It held on all eight
+  seeds of both release 2.0 runs with 1.983 ns of slack (run records
+  *Release 2.0: the grade 7 and grade 8 images from one commit* and
+  *Release 2.0 in one run*), at the assumed DELAYF step and clock-route
+  figures.
+* Rows 20 to 33 were settled in the grade 7 plan and built into release
+  2.0. Their covering runs are listed below, with the run records cited by
+  title. The checks named by their CI name passed in CI at 61ae8c6 (60 of
+  60). The demodulator and estimator development harnesses, which hold the
+  ``collide`` and ``event_after_halt`` runs, are not CI checks, and their
+  results are those of the run records and unit sections.
+
+.. list-table:: Covering runs of rows 20 to 33
+   :header-rows: 1
+   :widths: 5 45 50
+
+   * - Row
+     - Run and what it shows
+     - Not shown
+   * - 20
+     - ``make -C tb/dev/demod loops`` (check demod-loops) gives the pull-in
+       limits of 6.2 to 60.0 kHz over g = 0.21 to 3.70 (run record *Grade 7
+       plan against the routed reports*). Check model-spread-hold acquires
+       every link with the worst assist error on the weakest, and the
+       demodulator unit cases take a 500 Hz step.
+     - The 500 Hz step only at a single link's detector gain, not at
+       g = 0.21.
+   * - 21
+     - The same loop script meets both margin rules and fails with carrier
+       gains of 16384 and 16 (same run record).
+     - Nothing further.
+   * - 22
+     - Check model-spread-hold locks only link 0 and holds every
+       demodulator of links 1 and 2 with no frequency change. The demodulator development harness (25 runs) and unit
+       testbench pass with the hold, and a model without it fails 6 of 12
+       harness runs (run record *Demodulator on grade 7: registered assist
+       compare, normaliser register and loop hold*). The whole-RTL runs of
+       run record *Loop and assist changes of the grade 7 image: whole-RTL
+       runs before and after* move only the weak link 3 of ``data_links``.
+     - No whole-RTL run holds a link for long, and a new track's loops can
+       move about 1 kHz before the hold starts.
+   * - 23
+     - The estimator development harness case ``event_after_halt`` and the
+       unit testbench's case of a track event after a halt keep every record
+       equal to the model, and check
+       estimator-event-fault fails a copy whose event waits after a halt.
+       The out-of-context runs on grade 7 give 4.55 to 5.41 ns into
+       ``track_event`` and 115.82 to 118.11 MHz (unit section Estimator,
+       Track events).
+     - No halt leaves a pass 2 strobe in the first cycle after it, so an
+       event in that cycle is never seen.
+   * - 24
+     - The ``collide`` harness (run record *Demodulator on grade 7*) and
+       the estimator unit case at D1 = D2 = 2,352 samples, every stage 1 and
+       stage 2 record on time. The row's 57 cycles and 330 samples predate
+       the four-place CORDIC. The current slack is given in the unit section
+       Estimator, Parameter records.
+     - Nothing further.
+   * - 25
+     - The row gives the descriptor FIFO pointers at 0.94 to 1.30 ns from
+       routed reports of release 2.0. Both release 2.0 run records show all
+       38 crossing and reset fan-out rows within their bounds on every seed,
+       and after the deframer EBR output rule the worst grade 7 eth_tx path
+       lies in the MAC sequencer (run record *Deframer EBR output
+       registers*).
+     - The per-row figures are in the build reports, not in a run record.
+   * - 26
+     - The out-of-context grade 7 runs of every changed unit (specification,
+       section Grade 7 timing, Out of context, and the run records of the
+       demodulator and the MAC transmit core). Every finished seed met.
+     - Seed 4 of the subtractor did not place.
+   * - 27
+     - Every grade 7 seed of release 2.0 meets eth_tx at 142.76 to 155.67
+       MHz (run record *Release 2.0 in one run*).
+     - No record gives the decode net's own delay after the change.
+   * - 28
+     - With the chain register the demodulator's weights arrive at 2.93 to
+       3.29 ns out of context on four seeds (run record *Demodulator on
+       grade 7*).
+     - In the whole image the pass 3 block engines are still among the
+       worst dsp paths (9.84 and 9.93 ns on grade 8), and no record says
+       whether those paths pass the chain output.
+   * - 29
+     - The setup figures come from the Trellis timing data of speed grade 7
+       and the baseline reports (run record *Grade 7 plan against the routed
+       reports*). No run is needed.
+     - Nothing further.
+   * - 30
+     - The ``collide`` harness runs three jobs six cycles apart, and the
+       fourth reads in cycles 20 and 21 of the first exactly what it stored.
+       With the timing read put back in cycle 2 the check reports four wrong
+       reads (run record *Demodulator on grade 7*).
+     - Nothing further.
+   * - 31
+     - Release 2.0 synthesis gives 62,467 flip-flops (74.7 %), 457 more than
+       the revised estimate. The registered assist compare accounts for
+       about 200 of them (specification, section Grade 7 timing, Resources).
+     - The other 257 were not traced.
+   * - 32
+     - The per-domain reset targets of the top-level testbench in mid-traffic
+       (``capture_reset``, ``dsp_reset``, ``eth_tx_reset``,
+       ``eth_rx_reset``, ``ctrl_reset``) and ``dco_stop`` for the clock loss.
+     - No run places a division in flight at the clock loss.
+   * - 33
+     - The region fill of 4,609 to 4,697 cells comes from the release 1.0
+       grade 7 placements (run record *Grade 7 plan against the routed
+       reports*), and 4,920 to 4,940 with the whole MAC transmit core is
+       arithmetic. Every bound cell lay inside its box on seeds 1 and 2 of
+       4a42f8a (run record *Grade 7 MAC transmit core*).
+     - No record counts the region's fill in the built image.
