@@ -849,6 +849,18 @@ Known limits
   limits any more.
 - The loops use the amplitude of a block from the end of its last pilot job, while its SNR, which
   decides the hold, is known only 96 samples later.
+- A hold starts only at a track's first block result, so a new track's loops move freely until then
+  (about 1 kHz at -20 dB in ``pass1_below_lock``).
+- The block engine assertion of the unit testbench sees data that reach only 9 of 16 cycles of the
+  log of ``P``, 11 of 15 of the log of ``S``, 25 of 29 of the division and 10 of 14 of the alignment,
+  and only the testbench's one engine is checked (``make -C tb/unit/demodulator test rule-faults`` at
+  commit db79788).
+- A copy of the unit whose re-centre keeps the job's correction passes both the unit testbench and the
+  development harness. Whether it is equivalent to the unit is not established.
+- A weak link's pass 3 block SNR reads well above its data SINR (link 3 in ``top_data_links``: 7 to
+  13 dB at SER 0.25), because its pilots are cleaner than its data, and the top-level lock check
+  catches only a pass that never locks. At low SINR the block SNR reads low (link 1 averages -2.0 dB
+  in the model where the arithmetic gives about 0.1 dB).
 - The timing detector pulls in an assist that misplaces the instant by up to 1.6 samples at 4.8 dB
   Es/N0, and fails at 2 samples (``make -C tb/dev/demod model_check``, then ``build/demod/model_check
   -terr 1.6 -esn0 4.8``). The estimator's search can be 1.6 samples off at that SINR, so the margin is

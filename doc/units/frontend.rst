@@ -331,3 +331,18 @@ The PLL_ADC model keeps a fixed phase to the DCO, so in this testbench the parit
      - PASS
 
 On the front-end testbench the FIFO without the kept strobe fails the index check at all eight compared capture restarts, by 32 to 40 samples after the short resets and by 189 samples after the deskew restart. The kept strobe passes with no change at any of them.
+
+Known limits
+------------
+
+- After a slip or a short DCO gap the sample FIFO is read past empty until dsp is held, so 4 old ADC
+  samples reach the correction before the dsp reset discards what was made from them.
+- A slip of one data lane against the FCO lane is not detected.
+- While the clock delay moves the capture writes no sample, and the gap this leaves can raise the
+  FIFO's level-window fault and a restart as after a slip. Which moves do so was not measured.
+- The host unit testbench's stand-in for the FIFO still raises its fault 350 ns into a gap, and the
+  measured latency table of the specification predates the 50 ns holding stage.
+- nextpnr does not pack a DELAYF whose pad has another load, so PLL_ADC and the DCO monitor divider
+  run behind the clock delay.
+- The out-of-context front end times the correction with one strobe and index copy, not the four of
+  the image.

@@ -448,6 +448,9 @@ link layer and the record comes from the RTL, so an X that the netlist's demodul
 is not seen. A difference between the RTL and the netlist ahead of the link layer is left to the
 smoke test.
 
+Only one datagram of one link is sent, through one half of its frame buffer. The four-state run
+keeps a block RAM model of its own beside the smoke test's, largely the same text.
+
 Line coverage
 -------------
 

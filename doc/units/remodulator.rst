@@ -537,3 +537,11 @@ Known limitations
   valid when its tag comes round again. That needs a gap of at least 63,488 tags in the stream.
 * Requests must keep one cycle parity, and the index must be consecutive for the oscillator to
   follow it. After a jump, the next record re-anchors the phase.
+* A DELAYS write while links run therefore leaves each oscillator's phase unaligned until its
+  next parameter record, up to the delay change plus 2,048 samples later. Cancellation is lost
+  meanwhile and a weak link can lose lock. The interface document tells the host to write
+  DELAYS with the links disabled (design review, row 12). Re-aligning the oscillator on an index
+  jump is not built, and no top-level run steps DELAYS in mid-traffic.
+* Near D = 2,352 samples, where a decision reaches the unit just as it is first needed, the
+  model and the RTL can disagree by a few answers, because the units receiver model sees symbol
+  records up to about four steps later than the RTL does. Nothing was run near that delay.

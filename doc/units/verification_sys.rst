@@ -1174,6 +1174,11 @@ These checks fail and stay in.
   ``crc_error``, because the descriptor arbiter takes its completion order from those events; the
   testbench expects no event. The final event counts differ by the same frames.
 
+* Top level, ``phy_power_on``. With the power-on PHY reset not gating the MAC (unit section
+  *Ethernet MAC*, Not built) the run sees a frame start while phy_reset_n is low, an ARP reply leaving
+  251 us after reset_n and the request taken in the power-on hold answered after it. The smoke
+  harness's PHY model answers MDIO while PHY_RESET_N is still low, and the other top-level cases end
+  the count after 100 us (``+phy_release_us``), which with the gate out changes nothing they check.
 * Front end, DCO delay. A move of DESKEW_CLOCK from 44 to 127 steps while capturing passes 4 shifted
   samples before the slip is declared, because lanes whose sampling point sits a few picoseconds later
   cross the bit edge one step before the FCO lane. The DESKEW_CLOCK description says that no shifted
@@ -1220,3 +1225,12 @@ Not run or not checked
 * The LED time-outs (``sim-long``), SPI timing at the limits of the master rules other than the MISO
   delay, and the lock time-out of the sequencer.
 * The netlist smoke test and the four-state run, which belong to the release flow.
+* The whole residual snapshot. It is compared with the RTL's residual stream, which the same run
+  compares record by record with the model, and only 256 of its 8,192 words are read, because the
+  whole window over SPI takes 33 ms of simulation. The evidence run for the capture first-cycle
+  RESET_STATUS check alters the expected value rather than the design.
+* The carry-cell form of the adders (``FSIC_FUSED_CARRY``). The top-level testbench simulates the
+  plain form. The fused form is covered by each unit's development harness in both forms, by the
+  SAT proofs of every fused adder case and, for the demodulator, by a two-cycle equivalence check
+  of the whole fused unit against the plain one.
+* A DELAYS write in mid-traffic and any stream index jump.

@@ -80,83 +80,83 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 
 | Item | State | Figures |
 |---|---|---|
-| Specification, interface document, design review table | written | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst`, one row per review finding plus the host-reset case |
+| Specification, interface document, design review table | written | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst` |
 | Bit-exact C++ model with the channel | built, 25 unit tests pass | `make -C model test`; RTL and model agree record for record in every unit's harness |
-| Pilot-only suppression, 30 dB per stage for every interferer | met once every link is tracked | measured on the remodulated links that the whole RTL gives its subtractors and equal to the model: `make -C tb/top pilot_only` (the specification's scenario, 48 frames of 12 slots, from 21 ms) 30.71 to 39.09 dB, link 3 at stage 1 the lowest, commit 8713072 (`runs/2026-12-23-estimator-pilot-only.md`); `make -C tb/top four_links` 38.6 to 41.7 dB; the estimator scales each pilot amplitude for its sequence's gain through the demodulator filter, which raised link 3 at stage 1 from 29.97 dB; the 33 dB design figure is missed by links 2 and 3 at stage 1 (32.84 and 30.71 dB) and by link 3 at stage 2 (32.94 dB) |
-| Reference-scenario SER below 1e-3 after pass 3 | not met, expected | best pass-3 figures 5.3e-2 (strongest link) and 0.29 (weakest) over six receiver structures, 4.0e6 symbols per link and pass, commit 5f8e83e (`runs/receiver-study.md`); on the whole RTL only link 0 locks (SER 7.2e-2 in every pass, 7.9 dB per stage) and link 1 is acquired but never locks, as the specification's arithmetic predicts (`make -C tb/top reference`, commit b244405, `runs/2026-12-23-data-taps.md`) |
-| Acquisition over +/-25 kHz without alias error | met in the six runs | acquired within 4.25 ms of pass-3 input at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
-| Latency at most 500 us, constant within 40 us | met at the RGMII pins of the RTL | every datagram timed by the top-level testbench from the driven ADC sample of its frame's last symbol to its first receiver-header byte at the pins: four links with an ARP reply and three datagrams queued 189.79 to 226.16 us (spread 36.37 us, `latency_queue`), at D1 = D2 = 4,200 269.79 to 306.16 us (`latency_wide`), commit cd08c5b (`runs/2026-12-23-latency.md`); four links at the cap D1 = 8,180, D2 = 7,420 with a full queue 449.80 to 486.19 us (spread 36.39 us, `latency_cap_four`, commit 43f47f8, `runs/2026-12-23-remodulator-buffer.md`); in CI one link at the cap, 449.80 to 450.44 us, with rejected DELAYS writes above the cap (`latency_cap`) |
-| Every unit at full count in the top level, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC transmit and receive with ARP, SPI host interface with the 8,192-sample snapshot of nine taps and the clause 22 MDIO master, 32 pins checked against the Trellis database, including the I/O type, termination, bank VCCIO and pull mode that each pin's tiles offer (eleven bad pin plans rejected by `pins-evidence`); pull-up on MDIO, reset_n and SPI_CS_N, pull-down on SPI_SCLK and SPI_MOSI, none on the RGMII receive pins, the LVDS inputs and the outputs (`runs/2026-12-23-rgmii-receive.md`) |
-| Top-level testbench against the model | 25 top-level checks in CI, all passing at commit 89daa1a | datagrams at the RGMII pins match the model byte for byte through host resets of every domain, a DCO stop and a 0.5 us DCO gap; 62 internal streams in 17 groups (decisions, measurement and assist records of every pass, parameter records, remodulated links and residuals of both stages, both subtractors' requests) equal the model's port records record by record up to the first event the model lacks (`runs/2026-12-22-top-taps.md`, `runs/2026-12-23-data-taps.md`); `data_links` runs links 1 and 3 with data, both locked, each remodulated from its data decisions at both stages, SER and suppression from the RTL taps equal to the model's; every domain reset (capture, dsp, eth_tx, eth_rx, and ctrl through reset_n) runs alone in mid-traffic with a host or port access on the domain's first clock edge after its release; the MDIO master runs against a clause 22 PHY model, with reset_n in a frame; the snapshot of the composite equals the driven ADC codes in all 8,192 words and a stage 2 residual equals the tap records; every new check fails on a bad input (`evidence`, `evidence_access`, `evidence_snapshot`, `latency_evidence`, `slip_evidence`, `evidence_rgmii`) |
-| Fit on the LFE5U-85F | packs, places and routes | release 2.0: 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops (74.7 %), 204 of 208 EBRs, 136 of 156 multipliers, 32 I/O pins, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0: 64,875 logic cells and 61,046 flip-flops (`runs/2026-12-23-release-1.0.md`; EBR moves in `runs/2026-12-23-snapshot-ebr.md`, area history in `runs/2026-12-21-pack-baseline.md`) |
-| Grade 8 place and route of the whole image | every clock met, hold included, on the committed seed and on the three others | release 1.0 at commit 8cce64d, `make pnr-seeds` through the release target, hard-block floorplan, timing-driven placement and router1: seed 1 (committed) dsp 85.59 MHz (80), eth_tx 146.58 (125), capture 178.76 (120), eth_rx 164.93 (125), ctrl 107.75 (50), routed in 2,853 s; seed 2 dsp 89.58, eth_tx 146.22, capture 170.56, eth_rx 172.18, ctrl 104.35; seed 3 dsp 87.02, eth_tx 143.93, capture 169.58, eth_rx 169.92, ctrl 97.06; seed 4 dsp 88.53, eth_tx 137.53, capture 173.40, eth_rx 163.35, ctrl 109.83; no hold violation line, all 37 crossing and reset fan-out rows within their bounds (the dsp hold's 7,302 reset inputs through registered legs, 6.40 to 7.30 ns of 12.5) and a packed bitstream on every seed (`runs/2026-12-23-release-1.0.md`) |
-| Grade 8 place and route of the merged image | every clock met, hold included, on the committed seed and on the three others | the tree after release 1.0 with the word-slip holding stage, the RGMII receive DELAYF cells, the PHY hold, the lock rule and the pull modes (commit 8d21302), `make pnr-seeds GRADE=8`: dsp 87.05 (committed seed 1), 84.08, 88.27 and 89.39 MHz; eth_tx 138.37, 151.45, 132.66 and 133.17; capture 183.08 to 190.55; eth_rx 161.52 to 179.18; ctrl 101.58 to 109.31; no hold violation line, all 38 crossing and reset fan-out rows within their bounds, every port on its pin with its pull mode, bitstream packed on every seed; router1 3,403 to 3,715 s; 64,899 logic cells on seed 1 (`runs/2026-12-23-merged-both-grades.md`). Every seed line also reports the failing capture-budget check |
-| Hand-off documents | written | pin and bank plan with every ball, bank and pair checked against the Trellis database; clock and reset plan with every clock, the PLL settings, the order of release and all 37 crossing and reset fan-out rows with their worst routed delay over the four seeds of b108629 (`runs/2026-12-23-grade8-merged-figures.md`); floorplan with the 32 hard-block anchors and the use of each hard-block row |
-| Interface timing budgets | written, with assumed figures marked | ADC capture: the DCO passes its own DELAYF (DESKEW_CLOCK) ahead of the capture clock buffer, so clock and data delays together span 6.350 ns against the 4.367 ns that one bit, the lane spread and 0.2 ns of drift need, for any clock-tree delay; `flow/check_capture_budget.py` passes on every seed of release 2.0 on both grades with a slack of 1.983 ns (design review row 19, `runs/2026-12-23-capture-clock-delay.md`); SPI MISO valid at most 69 ns after SCLK with 36 ns of setup margin at 8 MHz, RGMII transmit 0.2 ns each side with the 2 ns delay added in the FPGA, MDIO 227.7 ns towards the PHY; RGMII receive closes at the assumed figures with a DELAYF on RXD and RX_CTL at RGMII_RX_DELAY (reset 100 taps, window 78 to 122 taps for an assumed 2.5 ns RXC tree, `half_bit` for a tree near half a bit), ARP answered at 78, 100 and 122 taps and at 58, 80 and 102 taps with a 6 ns tree (`make -C tb/top rgmii`, design review row 17, `runs/2026-12-23-rgmii-receive.md`); interrupt, LEDs and resets asynchronous; routed figures from the four seeds of b108629; every concurrent request on one register or resource has its outcome read from the RTL and its covering check or "Not run" |
-| Word slip and level window | met in simulation | a one-bit slip in mid-traffic passes no shifted sample to the correction and the links recover, dsp released 105.72 us after the loss (`make -C tb/top slip`, 484 passed; the release 1.0 capture fails it with 3 shifted samples); the capture holds each word for two FCO words, 50 ns more latency; level-window fault 253 to 264 ns into a DCO gap against the specification's corrected 250 to 275 ns (`make -C tb/unit/frontend`, 82,347 passed, 0 failed), commit 63696ce (`runs/2026-12-23-word-slip.md`) |
-| Remodulation from locked passes only | built | a stage remodulates a data symbol only from a locked decision of its pass, known pilots always, pilot-only mode as before; `make -C tb/top data_links` at commit 3abfc67: link 3 stage 1 0.25 dB (was -1.27), link 1 17.13 and 17.42 dB (was 16.87 and 16.95), link 3 SER 0.263 and 0.251 in passes 2 and 3 (was 0.276 and 0.257); `reference` and `pilot_only` unchanged (`runs/2026-12-23-remodulate-locked.md`) |
-| No frames into a PHY held in reset | built for PHY_CONTROL, not for the power-on PHY reset | while PHY_CONTROL.reset is set every datagram and ARP reply is dropped before its preamble and its buffer released, now through one registered drop flag (`make -C tb/top phy_hold` and `phy_hold_traffic`, MAC unit test sweeping the hold over every cycle around a send start, `evidence_phy_gate`); the 21 ms power-on PHY reset is not gated and `phy_power_on` is a listed miss (known issues) |
-| Gate-level runs with traffic | smoke test and four-state run with datagrams, the four-state datagram from the RTL's recorded link-layer symbols | in the release 2.0 run at 61ae8c6 the netlist smoke test tracks link 0 of a one-link data case and answers as the RTL, 77 records equal, including an ARP reply, two whole datagrams at the RGMII pins whose payloads equal the model's and an MDIO read (1,745 s for the step). The four-state run after reset covers 204.7 us with an ARP reply on RGMII_TXD and RGMII_TX_CTL and an MDIO read, 20,435 ctrl and 51,004 eth_tx edges with no X or Z (2,737 s). The four-state datagram run forces the RTL's pass 3 symbols of one frame (96 nets at the link layer's inputs, a 108.8 us window) onto the release netlist after dsp is released; one 290-byte UDP datagram leaves on RGMII_TXD and RGMII_TX_CTL, equal byte for byte to the RTL's first datagram, with 21,959 ctrl and 54,815 eth_tx edges (580 with TX_CTL high) and no X or Z in 219.9 us (2,868 s); an X on one payload symbol is reported on RGMII_TXD; the four-state step took 3,287 s (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-four-state-datagram.md`, `doc/units/release.rst`) |
-| CI run time | under twenty minutes on a quiet machine, not under load | 12 min 38 s at commit 6c87a63 on a fairly quiet machine with 47 checks, and with 60 checks and no other job 16 min 11 s at 2a07328 and 17 min 57 s at 68abaf4 (`runs/2026-12-23-ci-time.md`); on a clean clone with an empty HOME beside a release run's place and route, 29 min 35 s at adc0551 and 34 min 49 s at 61ae8c6, 60 checks passed each time (load average about 30 and 9 to 35) |
-| Grade 7 place and route of the whole image | every clock met, hold included, on the committed seed and on the three others | release 2.0 at 61ae8c6, see its section above; before the grade 7 changes release 1.0 (8cce64d) reached dsp 75.83 to 77.48 MHz and eth_tx 120.86 to 137.97 on grade 7 (`runs/2026-12-23-grade7-baseline.md`), and before the deframer EBR output rule eth_tx missed on seed 3 at 121.34 MHz (`runs/2026-12-24-release-2.0.md`, `runs/2026-12-24-deframer-ebr-output-registers.md`) |
-| Grade 7 timing changes | built and reviewed | the plan of the specification (section Grade 7 timing) was reviewed against the requirements (seven medium and seven low faults, design review rows 20 to 33) and built: per-link strobe and index copies, a register at the block engine's shared adder chain output, a registered assist compare (an assist record must now arrive two cycles ahead), a normaliser register with the loops' error stores one cycle later (lag 3 and gains unchanged), a loop hold below the 3.0 dB good threshold, registered estimator events, a registered subtractor link match, a registered MAC send start and drop flag, and placement regions for the MAC transmit core and the descriptor FIFO; every changed unit meets its clock plus a third out of context on grade 7 on every seed that finished (specification, section Grade 7 timing, Out of context); both loops meet 65 degrees and 25 dB over g = 0.71 to 2 and 40 degrees and 15 dB over the 20 dB spread (check demod-loops); the model changed with the RTL and stays bit-exact in every harness; before and after figures of the acquisition, pilot-only, data_links, reference and latency runs in `runs/2026-12-24-grade7-loops-before-after.md` (`runs/2026-12-23-demod-grade7.md`, `runs/2026-12-23-grade7-mac-transmit.md`, `runs/2026-12-23-grade7-plan-review.md`) |
-| Doppler-rate tracking | not built | the rate field and the second NCO accumulator are in every interface and carry zero |
+| Pilot-only suppression, 30 dB per stage | met once every link is tracked | 30.71 to 39.09 dB from 21 ms, commit 8713072 (`runs/2026-12-23-estimator-pilot-only.md`); `four_links` 38.6 to 41.7 dB |
+| Reference-scenario SER below 1e-3 after pass 3 | not met, expected | best pass 3 SER 5.3e-2 to 0.29 over six receivers, commit 5f8e83e (`runs/receiver-study.md`); whole RTL: link 0 locks at SER 7.2e-2, commit b244405 (`runs/2026-12-23-data-taps.md`) |
+| Acquisition over +/-25 kHz without alias error | met in the six runs | within 4.25 ms at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
+| Latency at most 500 us, constant within 40 us | met at the RGMII pins of the RTL | 189.79 to 226.16 us (`latency_queue`), 269.79 to 306.16 us (`latency_wide`), commit cd08c5b (`runs/2026-12-23-latency.md`); 449.80 to 486.19 us at the D1 + D2 cap (`latency_cap_four`), commit 43f47f8 (`runs/2026-12-23-remodulator-buffer.md`) |
+| Every unit at full count, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC, host with snapshot and MDIO; 32 pins with pull modes (`runs/2026-12-23-rgmii-receive.md`) |
+| Top-level testbench against the model | 25 top-level checks in CI, all passing at commit 89daa1a | 62 internal streams in 17 groups equal the model's (`runs/2026-12-22-top-taps.md`, `runs/2026-12-23-data-taps.md`); checks listed in the unit section System verification |
+| Fit on the LFE5U-85F | packs, places and routes | release 2.0: 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops, 204 of 208 EBRs, 136 of 156 multipliers, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0: 64,875 logic cells (`runs/2026-12-23-release-1.0.md`) |
+| Grade 8 place and route | every clock met on four seeds | release 2.0 dsp 97.78 to 104.82 MHz, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0 dsp 85.59 to 89.58 MHz, commit 8cce64d (`runs/2026-12-23-release-1.0.md`); merged image dsp 84.08 to 89.39 MHz, commit 8d21302 (`runs/2026-12-23-merged-both-grades.md`) |
+| Grade 7 place and route | every clock met on four seeds | release 2.0 dsp 82.71 to 91.11 MHz, eth_tx 142.76 to 155.67 MHz, commit 61ae8c6; release 1.0 dsp 75.83 to 77.48 MHz (`runs/2026-12-23-grade7-baseline.md`); eth_tx 121.34 MHz on seed 3 before the deframer EBR rule (`runs/2026-12-24-release-2.0.md`) |
+| Grade 7 timing changes | built and reviewed | design review rows 20 to 33; every changed unit meets its clock plus a third out of context on every finished seed (specification, section Grade 7 timing, Out of context); before and after figures in `runs/2026-12-24-grade7-loops-before-after.md` |
+| Hand-off documents | written | pin and bank plan, clock and reset plan with 37 crossing rows from the four seeds of b108629 (`runs/2026-12-23-grade8-merged-figures.md`), floorplan with 32 hard-block anchors |
+| Interface timing budgets | written, with assumed figures marked | capture budget slack 1.983 ns on every release 2.0 seed (`runs/2026-12-23-capture-clock-delay.md`); RGMII receive window 78 to 122 taps (`runs/2026-12-23-rgmii-receive.md`) |
+| Word slip and level window | met in simulation | `slip` 484 passed, front-end unit 82,347 passed, fault 253 to 264 ns into a DCO gap, commit 63696ce (`runs/2026-12-23-word-slip.md`) |
+| Remodulation from locked passes only | built | `data_links` link 3 stage 1 0.25 dB (was -1.27), commit 3abfc67 (`runs/2026-12-23-remodulate-locked.md`) |
+| No frames into a PHY held in reset | built for PHY_CONTROL, not for the power-on PHY reset | `phy_hold`, `phy_hold_traffic`, `evidence_phy_gate` pass; `phy_power_on` is a listed miss |
+| Gate-level runs with traffic | smoke test and four-state runs pass | 77 records equal, two datagrams, 1,745 s; four-state datagram of 290 bytes equal to the RTL's, 3,287 s, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-four-state-datagram.md`) |
+| CI run time | under twenty minutes on a quiet machine, not under load | 16 min 11 s at 2a07328 and 17 min 57 s at 68abaf4 idle, 34 min 49 s at 61ae8c6 beside a release run, 60 checks (`runs/2026-12-23-ci-time.md`) |
+| Doppler-rate tracking | not built | the rate field and the second NCO accumulator carry zero |
 
 ## Known issues
 
-Targets missed, failing tests and parts not built, each with its reason. A failing test also stands in `tests/known_misses.txt`, where CI checks that it still fails for the listed reason.
+Each item gives its reason and where its detail lives. A failing test also stands in `tests/known_misses.txt`, where CI checks that it still fails for the listed reason.
 
 Targets missed:
 
-1. No clock of either image keeps the margin of a third that the units get out of context. In release 2.0 grade 8 dsp reaches 97.78 to 104.82 MHz against the 106.67 MHz that a third over 80 would be, and grade 7 dsp 82.71 to 91.11 MHz (3.4 to 13.9 % over 80); the worst dsp paths are the estimators' program step, the pass 3 block engines, a remodulator's symbol registers and, on grade 7, the descriptor arbiter, mostly routing (`runs/2026-12-24-release-2.0-one-run.md`). Grade 7 capture on seed 4 keeps only 3.1 % (123.72 MHz), because one LUT of the word alignment landed 41 tiles from the rest of the capture. The closure depends on the hand-written hard-block floorplan and, since release 2.0, on the MAC placement regions and the rule that keeps the deframer EBR output registers next to their EBRs: without the floorplan the timing-driven router1 runs never finished (`runs/2026-12-22-grade8-router1.md`, `runs/2026-12-21-grade8-routing-trials.md`), and without the EBR rule grade 7 eth_tx missed on seed 3 (121.34 MHz, `runs/2026-12-24-deframer-ebr-output-registers.md`). Router1 takes 53 to 75 minutes per seed in the release run, and more than 146 minutes on a machine loaded with other place and route (grade 8 seed 2 of the run at 2a07328, which its step limit then cut).
-2. The units are larger than their estimates. In release 1.0 (seed 1 routed) a demodulator takes 2,594 to 2,672 logic cells against an estimate of 1,800 LUTs and an estimator 3,317 to 3,361 against 1,500, while a remodulator takes 1,146 to 1,157 against 1,600 (specification, section Resources, from `flow/unit_resources.py` on the routed placement; area history in `runs/2026-12-21-pack-baseline.md`). The image uses 204 of the 208 EBRs against the plan's 112: 12 for the snapshot, 6 per remodulator (two of them for the 2,048-word symbol buffer), 5 per estimator and 7 per demodulator. To make room for the snapshot the remodulators' gain stores, the ctrl counters and the estimators' stage 2 stores moved to distributed RAM (`runs/2026-12-23-snapshot-ebr.md`).
-3. The reference-scenario SER target of 1e-3 after pass 3 is missed on every link by every receiver structure tried (`runs/receiver-study.md`): stage-by-stage removal cannot clear three 6 dB levels for the weakest link, and even joint detection of all four links per symbol gives 3.4e-3 to 6.6e-3. On the whole RTL only link 0 locks (SER 7.2e-2 in every pass, 7.9 dB per stage) and link 1 is acquired but never locks, as the specification's arithmetic predicts (`make -C tb/top reference`, commit b244405, `runs/2026-12-23-data-taps.md`).
-4. Pilot-only suppression meets the 30 dB target only once all four links are tracked, the last at about 19 ms, because the links are acquired one after another. Links 2 and 3 miss the 33 dB design figure at stage 1 (32.84 and 30.71 dB) and link 3 at stage 2 (32.94 dB). Estimator phase loop noise is the largest remaining term; three loop changes tried in the model each lost elsewhere and were not adopted (`runs/2026-12-23-estimator-pilot-only.md`).
-5. The estimator's gain and phase error exceeds its 1.4 % allowance at measurement Es/N0 of 10 dB and below.
-6. CI keeps its twenty-minute aim only on a quiet machine. On a machine shared with place and route it gets one session's share of the processors: 25 minutes 48 seconds at 6c87a63 (`runs/2026-12-23-ci-time.md`), 29 minutes 35 seconds at adc0551 and 34 minutes 49 seconds at 61ae8c6 with 60 checks, beside release runs. The four-link pilot-only case (665 s of simulation on one core) sets the length of the run. With no other job on the machine the 60 checks took 16 minutes 11 seconds at 2a07328 and 17 minutes 57 seconds at 68abaf4.
+1. No clock of either image keeps the third of margin that the units get out of context (release 2.0 dsp 82.71 to 91.11 MHz on grade 7 and 97.78 to 104.82 MHz on grade 8 against 106.67), mostly on routing. Closure depends on the hard-block floorplan, the MAC regions and the deframer EBR output rule (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-deframer-ebr-output-registers.md`, `runs/2026-12-22-grade8-router1.md`).
+2. The units are larger than their estimates, and the image uses 204 of 208 EBRs against the plan's 112 (specification, section Resources; `runs/2026-12-23-snapshot-ebr.md`).
+3. The reference-scenario SER target is missed by every receiver structure tried, because stage-by-stage removal cannot clear three 6 dB levels for the weakest link (`runs/receiver-study.md`, `runs/2026-12-23-data-taps.md`).
+4. Pilot-only suppression meets 30 dB only once all four links are tracked, and links 2 and 3 miss the 33 dB design figure, mainly through estimator phase loop noise (unit section Estimator, Known issues; `runs/2026-12-23-estimator-pilot-only.md`).
+5. The estimator's gain and phase error exceeds its 1.4 % allowance at 10 dB and below, because its loops are set for the pilot-only ripple (unit section Estimator, Update).
+6. CI keeps its twenty-minute aim only on a quiet machine, because under load it gets one session's share of the processors (`runs/2026-12-23-ci-time.md`).
 
 Failing tests (listed misses):
 
-- `top-phy-power-on`: no preamble before phy_reset_n rises after reset_n, the request taken in the power-on hold answered after it, and no frame start while phy_reset_n is low. The 21 ms power-on PHY reset does not gate the MAC, because the gate-level runs cannot shorten the synthesized count (Parts not built).
+- `top-phy-power-on`: frames leave while the power-on PHY reset holds the PHY, because that reset does not gate the MAC (unit section System verification, Known failures).
 
 Parts not built:
 
 - Doppler-rate tracking. The rate field and the second NCO accumulator are in every interface and carry zero.
-- A MAC gate for the power-on PHY reset. It was built and taken out again, because the netlist smoke test and the four-state run cannot shorten the synthesized count of 2^20 ctrl cycles and would then see no datagram or ARP reply; the three power-on checks of `phy_power_on` are listed misses (interface document, PHY hold; `runs/2026-12-23-grade7-mac-transmit.md`).
-- The model's `residual_all` and `composite_delayed` records are not compared at the top level.
+- A MAC gate for the power-on PHY reset, taken out because the gate-level runs cannot shorten its count (unit section Ethernet MAC, Not built; `runs/2026-12-23-grade7-mac-transmit.md`).
+- Comparison of the model's `residual_all` and `composite_delayed` records at the top level (unit section System verification).
 
 Weaknesses found and not yet removed:
 
-- The estimator picks the wrong frequency alias in about 1 of 560 acquisitions at 4.8 dB; the link recovers through a track loss and a new search.
-- Demodulator symbol records can come six cycles apart when a link's symbol clock runs fast, not eight as the stream rule first said; the units that read them sample on the strobe.
-- Resource use per unit exceeds the requirements' memory and multiplier estimates (7 EBRs and 8 multipliers per demodulator, 6 EBRs per remodulator, 5 per estimator); the device totals fit, with 4 EBRs to spare.
-- With data, a stage that works from soft decisions also removes part of a weaker link that is symbol-synchronous with the stronger one. With two links a whole number of symbols apart the weaker link never locked in the model at 9 to 20 dB below, and half a symbol apart it locked in 9 of 11 cases with a pass-2 SER of 0.26 to 0.36 (specification, section Cancellation with data). The CI data case relies on that half-symbol offset, and the pass-2 lock of its weaker link sits at the 3.0 dB lock rule, so an estimator or decision change can make it fail its lock expectation.
-- The remodulator takes 1,254 logic cells out of context, 4 over its fit budget, for the lock of its decisions; clearing the soft value in the input register would cost 1 and is not built (commit 3abfc67, `runs/2026-12-23-remodulate-locked.md`). A weak link's pass-3 block SNR reads well above its data SINR (link 3 in `top_data_links`: 7 to 13 dB at SER 0.25), because its pilots are cleaner than its data, and the top-level lock check catches only a pass that never locks. The demodulator's block SNR reads low at low SINR (link 1 averages -2.0 dB in the model where the arithmetic gives about 0.1 dB).
-- With all four links at the same delay the model acquires three and delivers one link's frames (`runs/2026-12-23-latency.md`). Pilot-only datagrams carry a zero frame counter.
-- Near D = 2,352 samples, where a decision reaches the remodulator just as it is first needed, the model and the RTL can disagree by a few answers, because the units receiver model sees symbol records up to about four steps later than the RTL does (`runs/2026-12-23-remodulator-buffer.md`). Nothing was run near that delay.
-- The remodulator clears its 2,048-word symbol buffer for 2,048 cycles (25.6 us) after every reset and gives late answers meanwhile.
-- The specification states no limit on a link's delay rate. A timing step of up to 105 samples at an estimator restart keeps every record on time, and the track rules hold a restart to 96 samples only while its outliers come in consecutive slots. Missed slots between outliers, a late first measurement or a delay rate above 0.5 sample per slot can exceed the limit, and the stage 1 record then leaves later than the model's (unit section Estimator, Parameter records and Known issues).
-- A demodulator copy whose re-centre keeps the job's correction passes both the unit testbench and the development harness; whether it is equivalent is not established.
-- Line coverage leaves out the remodulator's functions that only size parameters and split tables (56 lines under `coverage_off`, listed in the release note), and the carry-cell adder form (`FSIC_FUSED_CARRY`) is not line-measured (`remod_fused_adder.sv` 57.9 % on its own). The coverage report tells a module without coverage points from its text.
-- The estimator's pilot amplitude scales depend on the demodulator's filter table; the generated-file check fails when the table changes without the scales being regenerated.
-- The dsp crossings into ctrl have four synchronizer stages so that every source that a dsp reset clears arrives after ctrl sees the reset; that four cover the routing difference is reasoning, not a measurement, and the netlist check behind it covers the host interface only. The host development harness's bound on late pulses lost at a host dsp reset was raised from 100 to 140 of 345 (103 measured) for the longer round trip (`runs/2026-12-23-dsp-reset-view.md`).
-- The dsp hold legs put about 7,200 reset pins back on general routing. The image gained 2,358 flip-flops with the legs and the host changes, most of them believed to be registers that Yosys no longer merges across units, which is not confirmed (`runs/2026-12-23-dsp-hold-legs.md`).
-- The PHY reset of 2^20 ctrl cycles (21 ms) after every reset_n does not gate the MAC, only PHY_CONTROL.reset does, so a datagram or ARP reply completed in that window goes to a PHY held in reset and is lost. `phy_power_on` shows an ARP reply leaving 251 us after reset_n. The smoke harness's PHY model answers MDIO while PHY_RESET_N is still low. The top-level cases end the count after 100 us by forcing the counter (`+phy_release_us`), which with the gate out changes nothing they check.
-- The residual snapshot is compared with the RTL's residual stream, which the same run compares record by record with the model, and only 256 of its 8,192 words are read, because the whole window over SPI takes 33 ms of simulation. The evidence run for the capture first-cycle RESET_STATUS check alters the expected value rather than the design. Not tested at the top level: reset_n during a datagram on the wire, an eth_tx reset held over two frame completions, the snapshot's first-sample and status timing, an arm that replaces a running capture, index_gap after a DELAYS write and PHY_CONTROL.reset in the middle of an MDIO frame.
-- The top-level testbench simulates the plain form of the adders. The carry-cell form that synthesis builds (`FSIC_FUSED_CARRY`) is covered by each unit's development harness in both forms, by the SAT proofs of every fused adder case and, for the demodulator, by a two-cycle equivalence check of the whole fused unit against the plain one, not by the top-level runs.
-- On seed 2 of the trial netlist with the carry map (commit 5d2c2e3 put through the map of c659316), router2, which the flow no longer uses, stopped in its first iteration on an arc it could not route at all (into input B of the logic cell at X27/Y79 SLICEC); seed 1 of the same netlist and both seeds of commit 5d2c2e3 did not show it. The cause is not established, and nothing shows that it cannot happen to the product image.
-- Shared carry chains carry false paths across their junction bits, which nextpnr times; sums with late inputs must stay at the top of a chain, and nothing checks that automatically.
-- A DELAYS write while links run leaves each remodulator's oscillator phase unaligned until its next parameter record, up to the delay change plus 2,048 samples later, so cancellation is lost meanwhile and a weak link can lose lock. The interface document tells the host to write DELAYS with the links disabled; re-aligning the oscillator on an index jump is not built, and no top-level run steps DELAYS in mid-traffic (design review, row 12).
-- A frame completed less than about 80 ns before ctrl sees a host dsp reset loses its FRAMES_OK or CRC_ERRORS count, although its datagram can still be sent (design review, row 14).
-- The snapshot takes the index and strobe of a stage's residuals from link 0, because the subtractor emits its four residuals on one strobe, so a change to that rule in the subtractor breaks it. The host interface with the snapshot was timed out of context on two seeds only, before the snapshot's report copy register was added, and with its taps as ports.
-- The RGMII receive budget rests on assumed figures (PHY window of +/-1.2 ns in RGMII-ID mode, 0.2 ns board skew, 0.45 ns cell setup and hold, 25 ps per tap, 2.5 ns RXC tree), and the setting must come from a board sweep. The testbench checks the window against ideal PHY-model edges (design review, row 17).
-- The ADC capture budget now holds for any clock-tree delay because the DCO has its own DELAYF ahead of the capture clock buffer, but it rests on the nominal 25 ps step, and the jitter of the general route into the DCCA, the DELAYF stepping a running clock and PLL_ADC keeping lock while the clock delay moves (a 0.075 % frequency offset) are assumed, not checked. nextpnr does not pack a DELAYF whose pad has another load, so PLL_ADC and the DCO monitor divider run behind the delay. While the clock delay moves the capture writes no sample, and the gap this leaves can raise the FIFO's level-window fault and a restart as after a slip; which moves do so was not measured. nextpnr's pad-to-IDDRX1F delay is 0.600 ns on both grades, which looks like a fixed figure (`runs/2026-12-23-capture-clock-delay.md`).
-- After a slip or a short DCO gap the sample FIFO is read past empty until dsp is held, so 4 old ADC samples reach the correction before the dsp reset discards what was made from them. A slip of one data lane against the FCO lane is not detected. The host unit testbench's stand-in for the FIFO still raises its fault 350 ns into a gap, and the measured latency table of the specification predates the 50 ns holding stage (`runs/2026-12-23-word-slip.md`).
-- Every interface timing budget uses assumed device, ADC, PHY and board figures, marked as such in the interface document, because no ECP5 data sheet figure was available.
-- The rate run shows the rates in pilot-only mode only, where every datagram carries status 0x03 and FRAMES_OK stays 0, and the DCO offset in its window averages 0.7 ppm, under one sample, so it does not measure tolerance to a DCO offset.
-- The four-state run does not acquire a link, because Icarus runs at 12 to 20 s per simulated microsecond once the dsp clock starts and a link needs about 5 ms to acquire. Its datagram run therefore starts the link layer from the RTL's recorded pass 3 symbols, forced onto the netlist, so the demodulators, estimators, subtractors and remodulators are not seen in four states with traffic. Only one datagram of one link is sent, through one half of its frame buffer. An X on a payload symbol also reaches RGMII_TX_CTL, IRQ_N and the LEDs, because an unknown CRC makes both frame_ok and crc_error unknown, so the self-test does not isolate the data path. The remodulator pulse ROMs run in the smoke test's netlist but reach no compared record. On the merged tree (synthesis of 8d21302) the smoke test passed with 77 records equal once its harness gave RXC the assumed 2.5 ns clock tree, and the planted-LUT self-test failed the comparison in 2 of 77 records, as it must (`doc/units/release.rst`). The smoke test is two-state and without delays. In the four-state run EHXPLLL and DELAYF are behavioural models, and a register starts at its configuration value. The four-state run keeps a block RAM model of its own beside the smoke test's, largely the same text.
-- The top-level model is built with its long functions split (`--output-split-cfuncs`), which also cuts the testbench's long initial blocks; a cut through a fork could lose its join, and none was found by reading them (`runs/2026-12-23-ci-time.md`).
-- The demodulator's registered assist compare tests the held index against the previous stream index plus one, which differs from an exact compare where a stream index jumps (a residual after a DELAYS write); no run has an index jump. With the loop hold the +/-6000 ppm harness runs hold from their second block and no longer reach the period limits, a link that falls below 3.0 dB before its loops have pulled in stays held until the estimator restarts it, and a new track's loops run until its first block result (about 1 kHz of movement at -20 dB before the hold in `pass1_below_lock`). The block engine's 165 of 172 cycles are worked out from its state lengths. The demodulator unit testbench asserts that every commit finds the engine in WAIT for at least 7 cycles with no step over its cycle budget (195 commits, fewest cycles in WAIT 34, and a rule fault whose SNR step takes four cycles fails it), but its data reach only 9 of 16 cycles of the log of P, 11 of 15 of the log of S, 25 of 29 of the division and 10 of 14 of the alignment, so a few extra cycles in one of those steps would pass. Only the unit testbench's one engine is checked (`make -C tb/unit/demodulator test rule-faults` at commit db79788).
-- No estimator program halt leaves a pass 2 strobe in the first cycle after it, so the `event_after_halt` case takes its events at the first strobe after a halt, the second cycle. The estimator's launch-collision assertion has fired only together with the taken-twice one. A pass 3 strobe one cycle after the pass 2 strobe would skip one more pass 3 sample after a lost track, and nothing was run at that phase.
-- The subtractor with its registered link match takes 757 logic cells out of context, 7 over its 750-cell budget, because its add-backs no longer share two adders; on grade 7 seed 4 out of context the static placer did not converge. The out-of-context front end times the correction with one strobe and index copy, not the four of the image.
-- The MAC send-start assertion is checked only in the link layer's development harness build. LUTs that Yosys names after another unit's net fall outside the MAC region. Up to 2a07328 `flow/pnr.sh` sent nextpnr's standard output, which carries the floorplan script's messages, to /dev/null, so the runs of that commit have no record of them. It now goes to `nextpnr.out` in the run folder.
+- The estimator picks the wrong alias in about 1 of 560 acquisitions at 4.8 dB, and the link recovers through a new search (unit section Estimator, Known issues).
+- Demodulator symbol records can come six cycles apart when a link's symbol clock runs fast (unit section Link demodulator, Known limits).
+- Per-unit EBR and multiplier use exceeds the requirements' estimates, and the device keeps 4 EBRs spare (unit sections Link demodulator, Remodulator and Estimator).
+- With data, a stage removes part of a weaker symbol-synchronous link, and the CI data case relies on a half-symbol offset with its weak link at the lock rule (specification, section Cancellation with data; `runs/2026-12-23-data-taps.md`).
+- The remodulator is 4 logic cells over its fit budget for the lock of its decisions (unit section Remodulator; `runs/2026-12-23-remodulate-locked.md`).
+- The demodulator's block SNR reads high for a weak link's data and low at low SINR, so the top-level lock check catches only a pass that never locks (unit section Link demodulator, Known limits).
+- With all four links at the same delay the model delivers one link's frames, and pilot-only datagrams carry a zero frame counter (unit section System verification; `runs/2026-12-23-latency.md`).
+- Near D = 2,352 samples the model and the RTL can disagree by a few remodulator answers, and nothing was run there (unit section Remodulator, Known limitations).
+- The remodulator gives late answers for 25.6 us after every reset while it clears its symbol buffer (unit section Remodulator).
+- The specification states no limit on a link's delay rate. A timing step of up to 105 samples at an estimator restart keeps every record on time, but missed slots between outliers, a late first measurement or a delay rate above 0.5 sample per slot can exceed it (unit section Estimator, Parameter records and Known issues).
+- A demodulator copy whose re-centre keeps the job's correction passes every check, and its equivalence is not established (unit section Link demodulator, Known limits).
+- The demodulator block engine assertion leaves a few extra cycles in the logs, the division and the alignment unseen (unit section Link demodulator, Known limits).
+- A demodulator loop hold can keep a link below 3.0 dB held until the estimator restarts it, and the registered assist compare differs from an exact one at an index jump, which no run has (unit section Link demodulator, Known limits).
+- Line coverage leaves out 56 remodulator lines under `coverage_off` and does not measure the carry-cell adder form (unit section Release checks, Line coverage).
+- The estimator's pilot amplitude scales depend on the demodulator's filter table, and the generated-file check fails when the table changes without them (unit section Estimator, Interface assumptions).
+- That four synchronizer stages cover the dsp-to-ctrl routing difference is reasoning, not a measurement (unit section Host interface; `runs/2026-12-23-dsp-reset-view.md`).
+- The dsp hold legs put about 7,200 reset pins back on general routing, and most of the 2,358 added flip-flops are not traced (`runs/2026-12-23-dsp-hold-legs.md`).
+- The 21 ms power-on PHY reset does not gate the MAC, so a datagram or ARP reply in that window is lost (unit section Ethernet MAC, Not built).
+- The residual snapshot is read in 256 of its 8,192 words, and several snapshot, reset and MDIO cases are not run at the top level (unit section System verification, Not run or not checked).
+- The top-level testbench simulates only the plain adder form, and the carry-cell form is covered at unit level (unit section System verification, Not run or not checked).
+- Router2, which the flow no longer uses, stopped on an unroutable arc on one trial seed for a reason not established (`runs/2026-12-21-grade8-routing-trials.md`).
+- Shared carry chains carry false paths that nextpnr times, and nothing checks automatically that late sums stay at the top of a chain (unit sections Link demodulator and Remodulator).
+- A DELAYS write while links run leaves the remodulators' oscillators unaligned until their next record, and no run steps DELAYS in mid-traffic (unit section Remodulator, Known limitations; design review, row 12).
+- A frame completed less than about 80 ns before ctrl sees a host dsp reset loses its count (interface document; design review, row 14).
+- The snapshot takes a stage's index and strobe from link 0, and the host was timed out of context on two seeds only (unit section Host interface, Snapshot; `runs/2026-12-23-snapshot-ebr.md`).
+- The RGMII receive budget rests on assumed figures, and its setting must come from a board sweep (interface document; design review, row 17).
+- The ADC capture budget rests on the nominal DELAYF step and assumed jitter and PLL figures (interface document; `runs/2026-12-23-capture-clock-delay.md`), and the front end has further limits after a slip or a clock delay move (unit section ADC front end, Known limits).
+- Every interface timing budget uses assumed device, ADC, PHY and board figures, because no ECP5 data sheet figure was available (interface document).
+- The rate run covers pilot-only mode only, with a DCO offset under one sample (`runs/2026-12-23-rates.md`).
+- The four-state runs do not acquire a link, because Icarus is too slow, so the receiver core is not seen in four states with traffic (unit section Release checks, Four-state run and Datagram run).
+- The top-level model is built with split functions, which could cut a fork from its join, and none was found by reading (`runs/2026-12-23-ci-time.md`).
+- No estimator program halt leaves a pass 2 strobe in its first cycle, the launch-collision assertion never fired alone, and the phase of a pass 3 strobe one cycle after pass 2 was not run (unit section Estimator, Track events).
+- The subtractor is 7 logic cells over its budget, and its grade 7 seed 4 did not place out of context (unit section Residual subtractor, Known limitations).
+- The MAC send-start assertion is checked only in the link layer's development harness, and the runs up to 2a07328 have no record of nextpnr's messages (unit section Ethernet MAC, Not built; `runs/2026-12-24-release-2.0-one-run.md`).

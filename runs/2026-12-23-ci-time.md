@@ -32,6 +32,7 @@ The machine shares processor time per session (`sched_autogroup_enabled` is 1), 
 | After, loaded | 6c87a63 | 44.7 | 32.4 (17.5 to 51.8) | up to eight nextpnr runs, 17 other running processes on average | 25 min 48 s | 9,000 s | 47 passed |
 | After, quiet | 6c87a63 | 4.5 | 17.0 (5.8 to 21.3) | 7 other running processes on average, nextpnr for part of a minute | 12 min 38 s | 8,278 s | 47 passed |
 | Later, idle | 2a07328 | not sampled | not sampled | none, the machine ran nothing else | 16 min 11 s | not recorded | 60 passed |
+| Later, loaded | adc0551 | not recorded | about 30 | a release run's place and route | 29 min 35 s | not recorded | 60 passed |
 | Later, loaded | 61ae8c6 | about 18 | 9 to 35 | a release run's eight nextpnr runs, coverage and four-state runs | 34 min 49 s | 14,520 s | 60 passed |
 | Later, idle | 68abaf4 | 0.1 | up to 13, the CI's own | none | 17 min 57 s | 12,842 s | 60 passed |
 

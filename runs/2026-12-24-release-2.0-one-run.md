@@ -29,7 +29,7 @@ The first release 2.0 run (25b3743, `runs/2026-12-24-release-2.0.md`) failed its
 | ctrl, 50 | 90.08, 89.33, 85.83, 91.98 | 100.84, 111.76, 99.71, 106.32 |
 | Router1 | 3,564, 3,706, 3,151, 3,582 s | 4,223, 3,600, 3,661, 4,513 s |
 
-On all eight seeds hold shows no violation, the 38 crossing and reset fan-out rows are within their routed bounds, the capture budget holds with 1.983 ns of slack, the 32 ports sit on their pins with their I/O types, and the bitstream packs. nextpnr's standard output now reaches `nextpnr.out`, which shows `floorplan: 32 EBR output registers kept within 3 tiles of their EBR` on every seed.
+On all eight seeds hold shows no violation, the 38 crossing and reset fan-out rows are within their routed bounds, the capture budget holds with 1.983 ns of slack, the 32 ports sit on their pins with their I/O types, and the bitstream packs. nextpnr's standard output now reaches `nextpnr.out`. Up to 2a07328 `flow/pnr.sh` sent it, with the floorplan script's messages, to /dev/null, so the runs of that commit have no record of them. The new file shows `floorplan: 32 EBR output registers kept within 3 tiles of their EBR` on every seed.
 
 The grade 7 figures equal those of the trial runs of the EBR output rule, as they must for the same netlist, script and seed. On grade 8 the rule raised eth_tx on every seed (from 161.21, 136.99, 160.41 and 161.34 MHz in the first release 2.0 run) and left dsp within 3.7 MHz of its earlier figures (105.64, 98.54, 103.73, 101.41). The worst grade 8 dsp paths are the estimator's program step into its accumulator (9.54 ns, seed 1), the pass 3 block engines (9.84 and 9.93 ns) and a remodulator's symbol registers (10.23 ns, seed 4), most of it routing. No clock keeps a third of margin on any seed of either grade.
 
@@ -37,5 +37,5 @@ The grade 7 placement of seed 1 is in `runs/2026-12-24-release-2.0-one-run-grade
 
 ## Other runs on the way
 
-- A release run on a clean clone of 2a07328, which has the RTL and flow of the first release 2.0 run, reproduced that run's grade 7 figures exactly and passed synthesis, the netlist, pins, smoke test, four-state run, coverage and rates. Its grade 8 step timed out at 10,800 s with seed 2 still routing, because the machine also ran the trial runs of the EBR rule, this release run and CI (load average 14 to 40). The time-out left that nextpnr running, since the inner time limit of `flow/pnr.sh` put nextpnr in a process group of its own. Since aefc3f5 that limit runs in the foreground, so a timed-out step stops nextpnr, and the release place-and-route steps have 15,000 s, above the 14,400 s that each nextpnr run gets. This was tried on a stand-in command and not on a place-and-route run.
+- A release run on a clean clone of 2a07328, which has the RTL and flow of the first release 2.0 run, reproduced that run's grade 7 figures exactly and passed synthesis, the netlist, pins, smoke test, four-state run, coverage and rates. Its grade 8 step timed out at 10,800 s with seed 2 still routing after more than 146 minutes of router1, because the machine also ran the trial runs of the EBR rule, this release run and CI (load average 14 to 40). The time-out left that nextpnr running, since the inner time limit of `flow/pnr.sh` put nextpnr in a process group of its own. Since aefc3f5 that limit runs in the foreground, so a timed-out step stops nextpnr, and the release place-and-route steps have 15,000 s, above the 14,400 s that each nextpnr run gets. This was tried on a stand-in command and not on a place-and-route run.
 - CI on a clean clone of 61ae8c6 with an empty HOME passed 60 of 60 checks in 34 minutes 49 seconds, beside this release run's place and route (load average 9 to 35).
