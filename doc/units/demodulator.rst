@@ -917,12 +917,13 @@ Known limits
   decides the hold, is known only 96 samples later.
 - A hold starts only at a track's first block result, so a new track's loops move freely until then
   (about 1 kHz at -20 dB in ``pass1_below_lock``).
-- The block engine assertion of the unit testbench sees data that reach only 9 of 16 cycles of the
-  log of ``P``, 11 of 15 of the log of ``S``, 25 of 29 of the division and 10 of 14 of the alignment,
-  and only the testbench's one engine is checked (``make -C tb/unit/demodulator test rule-faults`` at
-  commit db79788).
-- A copy of the unit whose re-centre keeps the job's correction passes both the unit testbench and the
-  development harness. Whether it is equivalent to the unit is not established.
+- The block engine testbench (``make -C tb/unit/demodulator engine``) takes every data-dependent
+  step to its row, but the unit's own correlations keep the division and the alignment to 28 and 13
+  cycles. Its results are checked against the testbench's copy of the block arithmetic, not the
+  model. The port value ``|C_i| + |C_q| = 2^24`` gives exponent 0 where the rule gives 24, and the
+  unit cannot produce it.
+- The copy whose re-centre keeps the job's correction fails the unit testbench's seamless re-centre
+  case (rule fault ``recentre``) but still passes the development harness.
 - A weak link's pass 3 block SNR reads well above its data SINR (link 3 in ``top_data_links``: 7 to
   13 dB at SER 0.25), because its pilots are cleaner than its data, and the top-level lock check
   catches only a pass that never locks. At low SINR the block SNR reads low (link 1 averages -2.0 dB

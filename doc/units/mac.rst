@@ -380,12 +380,6 @@ The MDIO master is built in the host interface instead, because its registers an
 live in ctrl (unit section *Host interface*). Receive frames other than ARP requests are dropped
 after the check, and no receive counters exist.
 
-The 21 ms power-on PHY reset does not gate the MAC. Only PHY_CONTROL.reset does, so a datagram or
-ARP reply completed in that window goes to a PHY held in reset and is lost. The gate was built and
-taken out again, because the netlist smoke test and the four-state run cannot shorten the
-synthesized count of 2^20 ctrl cycles and would then see no datagram or ARP reply (interface
-document, PHY hold).
-
 The send-start assertion is checked only in the link layer's development harness build. LUTs that
 Yosys names after another unit's net fall outside the MAC region.
 

@@ -1174,11 +1174,6 @@ These checks fail and stay in.
   ``crc_error``, because the descriptor arbiter takes its completion order from those events; the
   testbench expects no event. The final event counts differ by the same frames.
 
-* Top level, ``phy_power_on``. With the power-on PHY reset not gating the MAC (unit section
-  *Ethernet MAC*, Not built) the run sees a frame start while phy_reset_n is low, an ARP reply leaving
-  251 us after reset_n and the request taken in the power-on hold answered after it. The smoke
-  harness's PHY model answers MDIO while PHY_RESET_N is still low, and the other top-level cases end
-  the count after 100 us (``+phy_release_us``), which with the gate out changes nothing they check.
 * Front end, DCO delay. A move of DESKEW_CLOCK from 44 to 127 steps while capturing passes 4 shifted
   samples before the slip is declared, because lanes whose sampling point sits a few picoseconds later
   cross the bit edge one step before the FCO lane. The DESKEW_CLOCK description says that no shifted

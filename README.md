@@ -96,10 +96,11 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Interface timing budgets | written, with assumed figures marked | capture budget slack 1.983 ns on every release 2.0 seed (`runs/2026-12-23-capture-clock-delay.md`); RGMII receive window 78 to 122 taps (`runs/2026-12-23-rgmii-receive.md`) |
 | Word slip and level window | met in simulation | `slip` 484 passed, front-end unit 82,347 passed, fault 253 to 264 ns into a DCO gap, commit 63696ce (`runs/2026-12-23-word-slip.md`) |
 | Remodulation from locked passes only | built | `data_links` link 3 stage 1 0.25 dB (was -1.27), commit 3abfc67 (`runs/2026-12-23-remodulate-locked.md`) |
-| No frames into a PHY held in reset | built for PHY_CONTROL, not for the power-on PHY reset | `phy_hold`, `phy_hold_traffic`, `evidence_phy_gate` pass; `phy_power_on` is a listed miss |
+| No frames into a PHY held in reset | met in simulation, power-on PHY reset and PHY_CONTROL.reset | `phy_power_on` 46 passed, `phy_hold` 44, `phy_hold_traffic` 331, `evidence_phy_gate` 6 of 6 bad inputs caught; smoke 77 records equal and four-state datagram equal with the count's terminal flip-flop forced 10 us after reset_n, commit 2e2bd20 (`runs/2026-12-24-phy-power-on-gate.md`) |
 | Gate-level runs with traffic | smoke test and four-state runs pass | 77 records equal, two datagrams, 1,745 s; four-state datagram of 290 bytes equal to the RTL's, 3,287 s, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-four-state-datagram.md`) |
 | CI run time | under twenty minutes on a quiet machine, not under load | 16 min 11 s at 2a07328 and 17 min 57 s at 68abaf4 idle, 34 min 49 s at 61ae8c6 beside a release run, 60 checks (`runs/2026-12-23-ci-time.md`) |
-| Doppler-rate tracking | not built | the rate field and the second NCO accumulator carry zero |
+| Doppler-rate tracking | planned, plan not yet reviewed, not built | specification, section Doppler-rate tracking, with its loop study (`make -C model/studies rate-loops`, `runs/2026-12-24-rate-tracking-plan.md`); the rate field and the second NCO accumulator carry zero |
+| Demodulator re-centre and block engine tests | met | seamless re-centre case catches the `recentre` rule fault; block engine testbench takes every data-dependent step to its row (longest run 153 of 172 cycles) and catches four one-cycle rule faults, commit 7b7c193 (`make -C tb/unit/demodulator test engine rule-faults`) |
 
 ## Known issues
 
@@ -114,18 +115,17 @@ Targets missed:
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at 10 dB and below, because its loops are set for the pilot-only ripple (unit section Estimator, Update).
 6. CI keeps its twenty-minute aim only on a quiet machine, because under load it gets one session's share of the processors (`runs/2026-12-23-ci-time.md`).
 
-Failing tests (listed misses):
-
-- `top-phy-power-on`: frames leave while the power-on PHY reset holds the PHY, because that reset does not gate the MAC (unit section System verification, Known failures).
+Failing tests (listed misses): none.
 
 Parts not built:
 
-- Doppler-rate tracking. The rate field and the second NCO accumulator are in every interface and carry zero.
-- A MAC gate for the power-on PHY reset, taken out because the gate-level runs cannot shorten its count (unit section Ethernet MAC, Not built; `runs/2026-12-23-grade7-mac-transmit.md`).
+- Doppler-rate tracking. The plan is written (specification, section Doppler-rate tracking) but its independent review has not been done, and nothing of it is built. The plan's own study finds that rate tracking alone reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
+- A placement region that keeps the ADC capture logic next to its pins. Every box tried at the pins (x = 2 to 17, y = 34 to 57) kept the static placer in strict legalisation for 24 to 30 minutes on grade 7 seed 4 without a placement, because that area is 91 to 95 % full of link 0's demodulators. Grade 7 capture on seed 4 therefore still keeps only 3.1 % (123.72 MHz, `runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-capture-region.md`).
 - Comparison of the model's `residual_all` and `composite_delayed` records at the top level (unit section System verification).
 
 Weaknesses found and not yet removed:
 
+- The power-on PHY gate added one ctrl flip-flop to the image after release 2.0, and this tree has been synthesized (557 s) but not placed and routed, so the release 2.0 figures are those of 61ae8c6.
 - The estimator picks the wrong alias in about 1 of 560 acquisitions at 4.8 dB, and the link recovers through a new search (unit section Estimator, Known issues).
 - Demodulator symbol records can come six cycles apart when a link's symbol clock runs fast (unit section Link demodulator, Known limits).
 - Per-unit EBR and multiplier use exceeds the requirements' estimates, and the device keeps 4 EBRs spare (unit sections Link demodulator, Remodulator and Estimator).
@@ -136,14 +136,13 @@ Weaknesses found and not yet removed:
 - Near D = 2,352 samples the model and the RTL can disagree by a few remodulator answers, and nothing was run there (unit section Remodulator, Known limitations).
 - The remodulator gives late answers for 25.6 us after every reset while it clears its symbol buffer (unit section Remodulator).
 - The specification states no limit on a link's delay rate. A timing step of up to 105 samples at an estimator restart keeps every record on time, but missed slots between outliers, a late first measurement or a delay rate above 0.5 sample per slot can exceed it (unit section Estimator, Parameter records and Known issues).
-- A demodulator copy whose re-centre keeps the job's correction passes every check, and its equivalence is not established (unit section Link demodulator, Known limits).
-- The demodulator block engine assertion leaves a few extra cycles in the logs, the division and the alignment unseen (unit section Link demodulator, Known limits).
+- The demodulator copy whose re-centre keeps the job's correction passes the development harness, and only the unit testbench's seamless re-centre case catches it. The block engine's division and alignment reach their full rows only with correlations that the unit never produces, and its results are checked against the testbench's copy of the block arithmetic, not the model (unit section Link demodulator, Known limits).
 - A demodulator loop hold can keep a link below 3.0 dB held until the estimator restarts it, and the registered assist compare differs from an exact one at an index jump, which no run has (unit section Link demodulator, Known limits).
 - Line coverage leaves out 56 remodulator lines under `coverage_off` and does not measure the carry-cell adder form (unit section Release checks, Line coverage).
 - The estimator's pilot amplitude scales depend on the demodulator's filter table, and the generated-file check fails when the table changes without them (unit section Estimator, Interface assumptions).
 - That four synchronizer stages cover the dsp-to-ctrl routing difference is reasoning, not a measurement (unit section Host interface; `runs/2026-12-23-dsp-reset-view.md`).
 - The dsp hold legs put about 7,200 reset pins back on general routing, and most of the 2,358 added flip-flops are not traced (`runs/2026-12-23-dsp-hold-legs.md`).
-- The 21 ms power-on PHY reset does not gate the MAC, so a datagram or ARP reply in that window is lost (unit section Ethernet MAC, Not built).
+- The gate-level runs end the power-on PHY reset 10 us after reset_n by forcing the count's terminal flip-flop, no gate-level run lowers reset_n a second time, and the smoke harness's PHY model answers MDIO while PHY_RESET_N is low (unit section Release checks, Power-on PHY reset).
 - The residual snapshot is read in 256 of its 8,192 words, and several snapshot, reset and MDIO cases are not run at the top level (unit section System verification, Not run or not checked).
 - The top-level testbench simulates only the plain adder form, and the carry-cell form is covered at unit level (unit section System verification, Not run or not checked).
 - Router2, which the flow no longer uses, stopped on an unroutable arc on one trial seed for a reason not established (`runs/2026-12-21-grade8-routing-trials.md`).
