@@ -478,10 +478,11 @@ CI_TARGETS += $(PHY_GATE_RUNS)
 
 $(SIM) $(COVERAGE_SIM): tb_phy_gate.svh
 
+PHY_POWER_ON_ARGS := +registers_only +phy_gate_test=power_on +run_us=21200
 phy_power_on: $(BINARY)
 	mkdir -p $(RUNS)/$@
 	cd $(RUNS)/$@ && set -o pipefail && TB_COVERAGE_FILE=$(RUNS)/$@/coverage.dat \
-	  $(BINARY) +registers_only +phy_gate_test=power_on +run_us=21200 | tee run.log | grep -v '^\['
+	  $(BINARY) $(PHY_POWER_ON_ARGS) | tee run.log | grep -v '^\['
 
 # The traffic run also keeps DESKEW_CLOCK at 40 steps, so that the links are shown at a non-zero DCO delay without
 # a run of their own.
@@ -497,10 +498,11 @@ CI_TARGETS += deskew_clock
 
 $(SIM) $(COVERAGE_SIM): tb_deskew_clock.svh
 
+DESKEW_CLOCK_ARGS := +registers_only +deskew_clock_test +run_us=700
 deskew_clock: $(BINARY)
 	mkdir -p $(RUNS)/$@
 	cd $(RUNS)/$@ && set -o pipefail && TB_COVERAGE_FILE=$(RUNS)/$@/coverage.dat \
-	  $(BINARY) +registers_only +deskew_clock_test +run_us=700 | tee run.log | grep -v '^\['
+	  $(BINARY) $(DESKEW_CLOCK_ARGS) | tee run.log | grep -v '^\['
 
 # The MAC without the hold in the power-on and PHY hold traffic runs, and a DCO delay that never leaves zero in the
 # DCO delay run and the traffic run, must each fail their check.
@@ -515,10 +517,10 @@ PHY_GATE_EVIDENCE_CHECKS := "power_on:no preamble on RGMII_TX_CTL before phy_res
 evidence_phy_gate: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	$(call evidence_start,$(PHY_GATE_EVIDENCE_DIR),top_ci)
 	cd $(PHY_GATE_EVIDENCE_DIR) && \
-	  { $(SIM) +registers_only +phy_gate_test=power_on +run_us=21200 +phy_gate_off > power_on.log & \
+	  { $(SIM) $(PHY_POWER_ON_ARGS) +phy_gate_off > power_on.log & \
 	    $(SIM) +event=phy_hold_traffic +phy_gate_off $$(cat args.txt) > traffic.log & \
-	    $(SIM) +registers_only +deskew_clock_test +run_us=700 +deskew_clock_ignored > deskew.log & \
-	    $(SIM) +registers_only +deskew_clock_test +run_us=700 +deskew_clock_stuck > deskew_stuck.log & \
+	    $(SIM) $(DESKEW_CLOCK_ARGS) +deskew_clock_ignored > deskew.log & \
+	    $(SIM) $(DESKEW_CLOCK_ARGS) +deskew_clock_stuck > deskew_stuck.log & \
 	    $(SIM) +deskew_clock=40 +deskew_clock_ignored $$(cat args.txt) > deskew_traffic.log & \
 	    wait; }
 	$(call expect_caught,$(PHY_GATE_EVIDENCE_DIR),$(PHY_GATE_EVIDENCE_CHECKS))
