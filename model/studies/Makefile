@@ -7,7 +7,7 @@ SEED ?= 1
 SYMBOLS ?= 4000000
 THREADS ?= 4
 
-.PHONY: all check run bounds suppression rate-loops rate-loops-evidence clean
+.PHONY: all check run bounds suppression rate-loops rate-loops-evidence rate-plan-review clean
 
 all: $(BUILD)/receiver_study $(BUILD)/study_check
 
@@ -49,6 +49,11 @@ rate-loops-evidence:
 	@mkdir -p $(BUILD)
 	python3 rate_loops.py --gains 1 1 2 --gains 1 2 2 --gains 2 5 2 > $(BUILD)/rate_loops_evidence.txt; test $$? -eq 1
 	grep "^FAILED: .*margins" $(BUILD)/rate_loops_evidence.txt
+
+# Cases worked through the rate plan: record boundaries, rate settling, re-alignment, track step
+rate-plan-review:
+	@mkdir -p $(BUILD)
+	python3 rate_plan_review.py | tee $(BUILD)/rate_plan_review.txt
 
 clean:
 	rm -rf $(BUILD)
