@@ -13,6 +13,10 @@ the 2,048-word remodulator buffer. Rows 20 to 33 come from a review of the
 grade 7 timing plan (specification, section Grade 7 timing, and *Floorplan*,
 section Grade 7), which worked loop, buffer, crossing, resource, pin and path
 cases through the plan and the requirements alone, before any RTL change.
+Rows 34 to 40 come from a review of the Doppler-rate tracking plan
+(specification, section Doppler-rate tracking), which worked ramp, rate
+step, re-alignment, budget and timing cases through the plan and the
+requirements alone, before any RTL change.
 
 .. list-table::
    :header-rows: 1
@@ -457,6 +461,126 @@ cases through the plan and the requirements alone, before any RTL change.
        to 80 %) with the whole MAC transmit core. It binds only that core.
        The block engine gets no box, so nothing overlaps the region.
      - Placer utilization of the region on the committed seed
+   * - 34
+     - Rate plan, re-alignment offset. The oscillator takes k = n - ``index``
+       at the request n that starts the re-alignment and loads the result
+       through the record load 32 cycles later, so the first answer after it
+       is at least 16 requests past n with the phase of n. The phase then
+       lags by 16 ``freq`` or more, 3.60 degrees at 25 kHz (suppression at most 24.0 dB) and
+       1.44 degrees at 10 kHz (32.0 dB), until the next record becomes
+       active, up to 7,628 samples after a DELAYS step back. The ``realign``
+       check compares against the k of the starting request, so it passes
+       with the error.
+     - medium
+     - The plan must take k for the request at which the accumulators load
+       (k + 16 with the fixed request spacing, or the count of requests
+       since the start), and the ``realign`` check must use that request's
+       k.
+     - ``realign`` and ``bitexact`` in the remodulator harness, each answer
+       after the zeroed ones against the double-precision phase at its own
+       index, and the top-level DELAYS step run at 25 kHz
+   * - 35
+     - Rate plan, re-alignment state. The result is written into the active
+       record's phase and frequency registers while the record keeps its
+       ``index``, so a second jump before the next record re-aligns from the
+       moved phase with k counted from the old ``index``. A jump of +1 at
+       k = 1,000 followed by one of -1 at k = 1,500 leaves the phase off by
+       1,001 ``freq``, 225 degrees at 25 kHz. ``freq_acc`` has 56 bits while
+       the record's frequency register has 32. The plan also does not say
+       what a record activated at its own index does to a re-alignment that
+       is still running, whose result would then overwrite the new record.
+     - medium
+     - The plan must keep the record's fields unchanged and load the
+       accumulators from registers of the re-alignment, or rebase the
+       record's ``index`` with them. An activation at its own index must
+       cancel a running re-alignment.
+     - Remodulator harness cases of two jumps within one record (+1 then
+       -1, and the pause and jump back of 300 followed by a jump of +5,580),
+       and of a record that becomes due 1 to 16 requests after a jump, each
+       answer equal to the model and within 2^12 phase units of the double
+       precision phase
+   * - 36
+     - Rate plan, track step budget. The plan counts from 451 cycles today,
+       a 301-cycle CORDIC and block 79 at 407 cycles, figures from before
+       the four-place CORDIC, which is built and is also the plan's only
+       fallback. Today a normal update writes its stage 1 record 309 to 313
+       cycles after the launch and a restart 290 to 296, and the wait for
+       the 121-cycle CORDIC is reached 153 cycles after the first word, so
+       the words before it add their full time. Each right shift is one
+       word of one place, and F >> 13, F' >> 13 and the record frequencies
+       need 13 shifts each, which the 18 + 46 words do not hold. The
+       program has 745 words today, not 640, so the ROM's 992 words leave
+       247. The track rules
+       bound a restart's step at 96 samples, which needs its stage 1 record
+       by cycle 316 (508 - 2 x 96). The plan's own figures leave about 5
+       samples. From today's 296 cycles, the 18 words before the wait, AMP4
+       (6) and the 26 shifts of the two record frequencies alone take a
+       restart to 346 cycles, which leaves 81 samples. The stage 2 slack of
+       330 samples is also stale (414 today).
+     - medium
+     - The plan must state its budget from the current program and count
+       the words before the wait. The restart path must keep its stage 1
+       record by cycle 316, for example by forming the record frequencies
+       and rate terms, which a restart does not change, before the branch,
+       or the lower bound must be written into the known issues of the
+       estimator with the track rules that exceed it.
+     - The stage 1 assertion of the estimator harness (508 cycles less two
+       per sample moved) in the restart case under a ramp with a 96-sample
+       step, and the unit testbench's restart step sweep rerun on the new
+       program
+   * - 37
+     - Rate plan, rate settling. The rate state is the slowest mode of the
+       high and middle loops (poles 0.99988 and 0.99976). After a step
+       from 0 to 5,000 Hz/s the record's rate reaches 3 times the class's
+       rate noise (279 and 421 Hz/s) only after 23,648 slots (1.21 s) and
+       10,130 slots (0.52 s), and in the low class after 435 slots. The
+       settling column of the plan gives "at once" for the phase, and the
+       harness rate check waits for "the settling time of the class".
+     - low
+     - The plan must give the rate's settling time per class and let the
+       rate check wait for it or apply it to the low class only. The slow
+       rate costs little, 0.03 degrees at k = 7,628 for a rate error of
+       5,000 Hz/s.
+     - Estimator harness rate check, with a case long enough for the high
+       class or the check limited as stated
+   * - 38
+     - Rate plan, record frequency near the clamp. The stage 1 ``freq`` is
+       (F + (R >> 1)) >> 13 in the 24-bit ``freq`` register. With F =
+       (2^23 - 1) 2^13 - 2^17 and R = 2^19 - 1 it is 2^23 + 14, which reads
+       as -8,388,594 (-78.1 kHz) for a track at +78.1 kHz. The plan says no
+       term can overflow. Only a track at the clamp can reach this, which no
+       link within +/-25 kHz does.
+     - low
+     - The record frequency must saturate at +/-(2^23 - 1), or the plan
+       must state the wrap as accepted.
+     - Estimator unit case of a track driven into the frequency clamp with
+       a positive rate
+   * - 39
+     - Rate plan, prediction arithmetic. The rate term left out of the
+       slot prediction is R (4,096 d + 1) / 2^25, up to 64 phase units, not
+       the 32 that the plan gives. The 32 holds for the stage 1 record
+       (k = 1,024 + d).
+     - low
+     - The figure must be corrected to 64 phase units (5.4e-6 degrees). No
+       design change.
+     - None needed. The model and the RTL use the same formula
+   * - 40
+     - Rate plan, re-alignment cost. The plan counts three adders (about 150
+       logic cells), but the re-alignment also needs k = n - ``index``, the
+       signs of two products (47 and 35 bits), the 32-bit phase sum of three
+       terms, the upper 32 bits of ``freq_acc`` and a select in front of
+       the active record's phase and frequency registers. At one cell per
+       bit this is about 300 to 400 cells per unit, or about 68,200 to
+       69,000 cells in the image (82 %) against the plan's 67,020. The
+       select sits on the path from ``first`` into the active record, and
+       ``first`` starts the baseline's worst path (8.44 ns, seed 2), which
+       the plan's timing argument does not cover.
+     - low
+     - The plan must count the cells bit by bit, say which adders are reused
+       in cycles 31 and 32, and give the expected delay of ``first`` into
+       the active record.
+     - Synthesis utilization report and the remodulator's out-of-context
+       runs on grade 7, seeds 1 to 4
 
 The grade 7 review reproduced the plan's loop table to within 0.3 degrees
 and 0.3 kHz with a loop model of its own, and found the latency bound
@@ -527,6 +651,9 @@ sections, cover them again at unit level:
   *Release 2.0: the grade 7 and grade 8 images from one commit* and
   *Release 2.0 in one run*), at the assumed DELAYF step and clock-route
   figures.
+* Rows 34 to 40 are open against the Doppler-rate tracking plan, which is
+  not built. The cases that showed no fault are in the run record
+  *Doppler-rate tracking plan review*.
 * Rows 20 to 33 were settled in the grade 7 plan and built into release
   2.0. Their covering runs are listed below, with the run records cited by
   title. The checks named by their CI name passed in CI at 61ae8c6 (60 of

@@ -116,12 +116,19 @@ def realignment():
 def track_path():
     # executes today's program along one path, one cycle per word, a branch taking effect after
     # its delay slot, and the CORDIC already finished when the wait is reached
-    words, labels = [], {}
+    # the assembler puts a nop into every delay slot that no "+" line fills
+    words, labels, slot_open = [], {}, False
     for line in microcode.program():
+        line = line.strip()
+        fills = line.startswith("+")
+        if slot_open and not fills:
+            words.append("nop")
+        slot_open = False
         if line.endswith(":"):
             labels[line[:-1]] = len(words)
-        else:
-            words.append(line)
+            continue
+        words.append(line.lstrip("+ ").strip())
+        slot_open = any(part.strip().startswith("br ") for part in line.split("|"))
 
     def cycles(taken, stop):
         pc, count, pending = labels["track"], 0, None
@@ -140,7 +147,8 @@ def track_path():
             pc = following
         raise SystemExit("track path did not reach " + stop)
 
-    print("TRACK STEP, today's program, cycles from the first word")
+    assembled = len(microcode.assemble(microcode.program())[0])
+    print(f"TRACK STEP, today's program of {assembled} words, cycles from the first word")
     print(f"normal update, low class, to the CORDIC wait: {cycles({}, 'br cbusy vector_wait')}")
     for name, taken in (("high", {"high": True}), ("middle", {"middle": True}), ("low", {})):
         print(f"normal update, {name} class, to the stage 1 record: {cycles(taken, 'ld emit1')}")
