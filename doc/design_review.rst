@@ -466,8 +466,9 @@ requirements alone, before any RTL change.
        at the request n that starts the re-alignment and loads the result
        through the record load 32 cycles later, so the first answer after it
        is at least 16 requests past n with the phase of n. The phase then
-       lags by 16 ``freq`` or more, 3.60 degrees at 25 kHz (suppression at most 24.0 dB) and
-       1.44 degrees at 10 kHz (32.0 dB), until the next record becomes
+       lags by 16 ``freq`` or more, 3.60 degrees at 25 kHz (suppression at
+       most 24.0 dB) and 1.44 degrees at 10 kHz (32.0 dB), until the next
+       record becomes
        active, up to 7,628 samples after a DELAYS step back. The ``realign``
        check compares against the k of the starting request, so it passes
        with the error.
