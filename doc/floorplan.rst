@@ -5,12 +5,15 @@ Floorplan
 Design
 ======
 
-The floorplan binds hard blocks only. Before placement, ``flow/floorplan.py``
-(run by nextpnr as its pre-place script) binds every EBR and multiplier of a
-unit to the free site nearest that unit's anchor in
+The floorplan is made mainly of hard blocks. Before placement,
+``flow/floorplan.py`` (run by nextpnr as its pre-place script) binds every
+EBR and multiplier of a unit to the free site nearest that unit's anchor in
 ``constraints/floorplan.csv``. The timing-driven static placer then puts the
-unit's logic around its hard blocks, with no region constraint on any logic
-cell. The LPF holds no placement constraint.
+unit's logic around its hard blocks. Logic is constrained in a few places
+only, all for grade 7 (section Grade 7): the MAC transmit core and the
+descriptor FIFO are held to regions, the registers behind the deframer EBRs
+stay next to their EBRs, and the capture logic is bound beside the ADC pins.
+The LPF holds no placement constraint.
 
 The LFE5U-85F has seven hard-block rows of 52 sites each: multipliers in rows
 10, 34 and 58 and EBRs in rows 22, 46, 70 and 82, with rows counted from the
@@ -28,8 +31,10 @@ block near the top edge:
 * the correction is at (80, 16) and the host block, with the snapshot, at
   (96, 16), near the top edge where banks 0 and 1 are.
 
-The capture logic, the sample FIFO, the MAC and the crossings have no hard
-blocks and no anchor, and the placer puts them freely. The ADC lanes and the
+The sample FIFO and the crossings have no hard blocks and no anchor, and the
+placer puts them freely. The MAC transmit core and the descriptor FIFO are
+held to regions, and the capture logic is bound beside the ADC pins before
+placement (section Grade 7). The ADC lanes and the
 RGMII lines keep their I/O registers in the I/O ring of their pins (*Pin and
 bank plan*, section I/O settings).
 

@@ -184,3 +184,136 @@ for name, cell in ctx.cells:
 print(f"floorplan: {near} EBR output registers kept within {NEAR_TILES} tiles of their EBR")
 if near == 0:
     raise RuntimeError("floorplan: no register is fed from a deframer EBR output")
+
+
+# LOGIC NEXT TO ITS PINS
+# The capture must sit beside the ADC pins, but a region alone does not bring it there. The
+# static placer spreads cells without regard to regions, so its legaliser met the capture cells
+# 40 tiles from their box, in a part of the device already full, and never finished. Every LUT and
+# flip-flop of such an instance is therefore bound here, nearest its pins first and in the order
+# of its nets, and the whole instance is also held to the box, which keeps its carry chains and
+# any cell that the legaliser moves inside it.
+pinned = []
+with open(os.environ.get("PINNED_CSV", "constraints/pinned.csv")) as table:
+    for row in csv.DictReader(table):
+        pinned.append((row["instance"], tuple(int(row[key]) for key in ("x0", "y0", "x1", "y1", "x", "y"))))
+
+for instance, (x0, y0, x1, y1, px, py) in pinned:
+    region = f"{instance}.pinned"
+    ctx.createRectangularRegion(region, x0, y0, x1, y1)
+
+    members = []
+    for name, cell in ctx.cells:
+        if name.replace("\\", "").startswith(instance + "."):
+            members.append(name)
+    if not members:
+        raise RuntimeError(f"floorplan: no cell matches the pinned prefix {instance}")
+    for name in members:
+        ctx.constrainCellToRegion(name, region)
+
+    # Order by nets, starting from the cells that the pins drive
+    member_set = set(members)
+    order, seen = [], set()
+    def pin_driven(name):
+        for _, info in list(ctx.cells[name].ports):
+            driver = info.net.driver.cell if info.net is not None else None
+            if driver is not None and str(driver.type) in ("IDDRX1F", "DELAYF", "TRELLIS_IO"):
+                return True
+        return False
+
+    start = [name for name in members if pin_driven(name)]
+    queue = sorted(start) + sorted(member_set - set(start))
+    while queue:
+        name = queue.pop(0)
+        if name in seen:
+            continue
+        seen.add(name)
+        order.append(name)
+        neighbours = []
+        for _, info in list(ctx.cells[name].ports):
+            net = info.net
+            if net is None:
+                continue
+            users = list(net.users)
+            if len(users) > 16:
+                continue
+            ends = [net.driver.cell] + [user.cell for user in users]
+            neighbours += [str(end.name) for end in ends if end is not None and str(end.name) in member_set]
+        queue[0:0] = [n for n in neighbours if n not in seen]
+
+    # A flip-flop fed on DI sits in the slice of its LUT (K0 with FF0, K1 with FF1), so the two are
+    # bound as a pair. Carry chains, and any pair that reaches outside the instance, are left to the
+    # legaliser inside the box.
+    def data_flop(name):
+        flops = []
+        for _, info in list(ctx.cells[name].ports):
+            if info.net is None or info.net.driver.cell is None or str(info.net.driver.cell.name) != name:
+                continue
+            for user in info.net.users:
+                if str(user.cell.type) == "TRELLIS_FF" and str(user.port) == "DI":
+                    flops.append(str(user.cell.name))
+        return flops
+
+    def data_driver(name):
+        for port, info in list(ctx.cells[name].ports):
+            if str(port) == "DI" and info.net is not None and info.net.driver.cell is not None:
+                return str(info.net.driver.cell.name)
+        return None
+
+    free = {}
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        location = ctx.getBelLocation(bel)
+        if kind in ("TRELLIS_COMB", "TRELLIS_FF") and x0 <= location.x <= x1 and y0 <= location.y <= y1 \
+                and ctx.checkBelAvail(bel):
+            free[str(bel)] = ((location.x - px) ** 2 + (location.y - py) ** 2, str(bel), bel)
+    sites = {kind: sorted(entry for key, entry in free.items() if key.split(".")[-1].startswith(kind))
+             for kind in ("K", "FF")}
+
+    def try_bind(pairs):
+        done = []
+        for cell_name, bel in pairs:
+            ctx.bindBel(bel, ctx.cells[cell_name], STRENGTH_USER)
+            done.append(bel)
+        if all(ctx.isBelLocationValid(bel, True) for bel in done):
+            return True
+        for bel in done:
+            ctx.unbindBel(bel)
+        return False
+
+    bound = 0
+    left = 0
+    taken = set()
+    for name in order:
+        kind = str(ctx.cells[name].type)
+        if "$CCU2_COMB" in name:
+            left += 1
+            continue
+        if kind == "TRELLIS_FF" and data_driver(name) is not None:
+            if data_driver(name) not in member_set or "$CCU2_COMB" in data_driver(name):
+                left += 1
+            continue
+        flops = data_flop(name) if kind == "TRELLIS_COMB" else []
+        if len(flops) > 1 or any(flop not in member_set for flop in flops):
+            left += 1 + len(flops)
+            continue
+        placed = False
+        for _, key, bel in sites["K" if kind == "TRELLIS_COMB" else "FF"]:
+            if key in taken:
+                continue
+            pairs = [(name, bel)]
+            if flops:
+                partner = key.replace(".K", ".FF")
+                if partner in taken or partner not in free:
+                    continue
+                pairs.append((flops[0], free[partner][2]))
+            if try_bind(pairs):
+                taken.update(str(bel) for _, bel in pairs)
+                bound += len(pairs)
+                placed = True
+                break
+        if not placed:
+            raise RuntimeError(f"floorplan: no legal site for {name} in the box of {instance}")
+    chains = left
+    print(f"floorplan: pinned {instance}: {bound} cells bound, {chains} carry and other cells held to "
+          f"({x0},{y0})-({x1},{y1})")

@@ -12,7 +12,8 @@ mkdir -p "$out"
 # whose routing does not finish still leaves its picture. The time limit turns a router that
 # does not converge into a failure. router1 is used because router2 kept circling at a few
 # dozen overused wires on a trial image that router1 finished. flow/floorplan.py binds every EBR
-# and multiplier next to its unit's anchor in constraints/floorplan.csv before placement. With
+# and multiplier next to its unit's anchor in constraints/floorplan.csv before placement, and the
+# capture logic beside the ADC pins (constraints/pinned.csv). With
 # the hard blocks bound, the timing-driven placer and router1 finish the whole image in about
 # half an hour of routing; without the floorplan, timing drive left router1 unfinished.
 # The time limit runs in the foreground, so that nextpnr stays in the caller's process group and
