@@ -13,6 +13,8 @@ constexpr std::array<uint32_t, 24> kAtan = {
     10430u,     5215u,      2608u,      1304u,     652u,      326u,      163u,      81u};
 
 constexpr int32_t kFreqLimit = (1 << 23) - 1;
+constexpr int32_t kRateLimit = (1 << 19) - 1;
+constexpr int kFreqFraction = 13;
 constexpr uint32_t kSlotSamples = 2048;
 constexpr int64_t kPhaseGate = int64_t(1) << 28;  // 22.5 degrees
 
@@ -39,7 +41,22 @@ int limit_slots(int slots_per_frame) {
 }
 
 // Phase of a sample that lies `count` samples later, for small signed counts.
-uint32_t times(int32_t freq, int count) { return uint32_t(int64_t(freq) * count); }
+uint32_t times(int64_t freq, int count) { return uint32_t(freq * count); }
+
+// The limit is tested on the whole part of the frequency, and a frequency at its limit drops the
+// rate so that a link beyond the range does not wind it up.
+void limit_frequency(int64_t& freq, int32_t& rate) {
+  const int64_t whole = freq >> kFreqFraction;
+  if (whole > kFreqLimit || whole < -kFreqLimit) {
+    freq = int64_t(whole > 0 ? kFreqLimit : -kFreqLimit) * (int64_t(1) << kFreqFraction);
+    rate = 0;
+  }
+}
+
+// Record frequency, the whole part of the track frequency k samples on, in the 24-bit field.
+int32_t record_frequency(int64_t freq) {
+  return int32_t(uint32_t(freq >> kFreqFraction) << 8) >> 8;
+}
 
 }  // namespace
 
@@ -276,13 +293,13 @@ void Estimator::acquisition(const SampleRecord& sample, int metric_regular, int 
 void Estimator::finish_acquisition(int slots) {
   // Whole-turn alias comes from the 37-bit coarse sum, the fraction from the fine residual.
   const int64_t advance = coarse_sum_ + (fine_sum_ >> 3);
-  freq_ = clamp(advance >> 11, -kFreqLimit, kFreqLimit);
+  const int32_t freq = clamp(advance >> 11, -kFreqLimit, kFreqLimit);
 
   const uint16_t last_reference = uint16_t(block_end_ - 126);
   tau_ = ((uint32_t(last_reference) << 16) | 0x8000u) + uint32_t(fraction_ * 256);
   const uint16_t reference = uint16_t(tau_ >> 16);
-  const int64_t centre = (int64_t(freq_) << 6) - freq_ - (freq_ >> 1);
-  theta_ = block_angle_ - uint32_t(centre) + times(freq_, diff16(reference, last_reference));
+  const int64_t centre = (int64_t(freq) << 6) - freq - (freq >> 1);
+  theta_ = block_angle_ - uint32_t(centre) + times(freq, diff16(reference, last_reference));
   const int frame_slot = block_ - last_frame_block_;
 
   // DEMODULATOR ASSIST
@@ -296,8 +313,8 @@ void Estimator::finish_acquisition(int slots) {
   record.frame_slot = uint8_t(advance_slot(frame_slot, kAssistSlots, slots));
   record.delay_int = uint16_t(rounded >> 8);
   record.delay_frac = uint8_t(rounded);
-  record.phase = theta_ + (uint32_t(freq_) << 14) + (uint32_t(freq_) << 10);
-  record.freq = freq_;
+  record.phase = theta_ + (uint32_t(freq) << 14) + (uint32_t(freq) << 10);
+  record.freq = freq;
   assist_record_ = record;
   assist_pending_ = true;
   stop_pending_ = false;
@@ -307,7 +324,10 @@ void Estimator::finish_acquisition(int slots) {
   // for any D1 + D2 within the cap.
   constexpr int kSkip = kAssistSlots - 1;
   tau_ += uint32_t(kSkip * kSlotSamples) << 16;
-  theta_ += uint32_t(freq_) << 14;
+  theta_ += uint32_t(freq) << 14;
+  // The rate of an earlier track is never carried into a new one.
+  freq_ = int64_t(freq) * (int64_t(1) << kFreqFraction);
+  rate_ = 0;
   slot_ = uint8_t((block_ + kSkip) & 127);
   frame_slot_ = uint8_t(advance_slot(frame_slot, kSkip, slots));
   period_delta_ = 0;
@@ -335,7 +355,9 @@ void Estimator::track_step(bool enable, int slots_per_frame) {
   uint32_t tau = tau_ + (kSlotSamples << 16) + uint32_t(period_delta_);
   const uint16_t predicted = uint16_t(tau >> 16);
   const int step = diff16(predicted, uint16_t(reference + kSlotSamples));
-  uint32_t theta = theta_ + (uint32_t(freq_) << 11) + times(freq_, step);
+  uint32_t theta = theta_ + uint32_t(freq_ >> 2) + uint32_t(rate_ >> 3) + times(freq_ >> kFreqFraction, step);
+  freq_ += rate_;
+  limit_frequency(freq_, rate_);
   slot_ = uint8_t((slot_ + 1) & 127);
   frame_slot_ = uint8_t(advance_slot(frame_slot_, 1, slots));
 
@@ -361,7 +383,7 @@ void Estimator::track_step(bool enable, int slots_per_frame) {
     const uint32_t measured_phase = m.phase + angle;
 
     const int32_t offset = clamp(int32_t(measured_time - (uint32_t(predicted) << 16)) >> 8, -131072, 131071);
-    const uint32_t correction = uint32_t((int64_t(freq_ >> 6) * offset) >> 2);
+    const uint32_t correction = uint32_t(((freq_ >> 19) * offset) >> 2);
     const int32_t phase_error = int32_t(measured_phase - (theta + correction));
 
     const int64_t half_magnitude = clamp((magnitude + 1024) >> 11, 0, 262143);
@@ -375,7 +397,8 @@ void Estimator::track_step(bool enable, int slots_per_frame) {
                          gain_error > (amp_ >> 2) || gain_error < -(amp_ >> 2);
 
     // Four outliers in a row restart the track from the measurement, so a real step in the channel
-    // is followed.
+    // is followed. A restart keeps the frequency and the rate, because it follows a step of phase,
+    // timing or gain.
     if (!started_ || (outlier && outliers_ == kOutlierLimit - 1)) {
       tau += uint32_t(timing_error);
       theta += uint32_t(phase_error);
@@ -390,17 +413,17 @@ void Estimator::track_step(bool enable, int slots_per_frame) {
       // Carrier and gain gains follow the measurement's SNR, so that the ripple is followed where the
       // measurement allows it.
       const int high = chosen_snr >= kHighSnr, middle = chosen_snr >= kMiddleSnr;
-      const int phase_shift = middle ? 1 : 2;
-      const int freq_shift = high ? 12 : (middle ? 13 : 16);
       const int gain_shift = high ? 1 : 2;
-      theta += uint32_t(phase_error >> phase_shift);
-      freq_ = clamp(int64_t(freq_) + (phase_error >> freq_shift), -kFreqLimit, kFreqLimit);
+      theta += uint32_t(phase_error >> 1);
+      freq_ += high ? int64_t(phase_error) * 2 : (middle ? int64_t(phase_error) : int64_t(phase_error >> 6));
+      rate_ = clamp(int64_t(rate_) + (phase_error >> 12), -kRateLimit, kRateLimit);
+      limit_frequency(freq_, rate_);
       amp_ += (amplitude - amp_ + (1 << (gain_shift - 1))) >> gain_shift;
     }
 
     // Re-anchor the phase to the new integer timing.
     const int moved = clamp(diff16(uint16_t(tau >> 16), predicted), -128, 127);
-    theta += uint32_t((int64_t(freq_ >> 6) * moved) << 6);
+    theta += uint32_t(((freq_ >> 19) * moved) << 6);
 
     started_ = true;
     if (good_ < 127) ++good_;
@@ -429,7 +452,7 @@ void Estimator::emit_records(bool live, int slots) {
   const bool enable = live && started_ && good_ >= kEnableCount;
   const uint16_t reference = uint16_t(tau_ >> 16);
 
-  auto fill = [&](int ahead, uint32_t tau, uint32_t whole) {
+  auto fill = [&](int ahead, uint32_t tau, uint32_t phase, int64_t freq) {
     const uint16_t pilot = uint16_t(tau >> 16);
     const int step = diff16(pilot, uint16_t(reference + ahead * kSlotSamples));
     const uint32_t rounded = (tau + 0x80u) >> 8;
@@ -441,22 +464,26 @@ void Estimator::emit_records(bool live, int slots) {
     record.frame_slot = uint8_t(advance_slot(frame_slot_, ahead, slots));
     record.delay_int = uint16_t(rounded >> 8);
     record.delay_frac = uint8_t(rounded);
-    record.phase = theta_ + whole + times(freq_, step);
-    record.freq = freq_;
-    record.rate = 0;
+    record.phase = phase + times(freq_ >> kFreqFraction, step);
+    record.freq = record_frequency(freq);
+    record.rate = rate_;
     record.gain_i = amp_;
     record.gain_q = 0;
     return record;
   };
 
+  // Both records lie 1,024 samples from the track reference, stage 2 before it and stage 1 after.
+  const uint32_t rate_phase = theta_ + uint32_t(rate_ >> 5);
+  const uint32_t half_slot = uint32_t(freq_ >> 3);
+
   // STAGE 1, NEXT SLOT
   const uint32_t tau_next = tau_ + (kSlotSamples << 16) + uint32_t(period_delta_);
   Snapshot& next = store_[0][(slot_ + 1) & 7];
-  next = {true, !live, fill(1, tau_next, uint32_t(freq_) << 10)};
+  next = {true, !live, fill(1, tau_next, rate_phase + half_slot, freq_ + (rate_ >> 1))};
 
   // STAGE 2, THIS SLOT
   Snapshot& now = store_[1][slot_ & 7];
-  now = {true, !live, fill(0, tau_, uint32_t(-(int64_t(freq_) << 10)))};
+  now = {true, !live, fill(0, tau_, rate_phase - half_slot, freq_ - (rate_ >> 1))};
 
   event_index_ = uint16_t(uint16_t(tau_next >> 16) + kConsumeOffset);
 

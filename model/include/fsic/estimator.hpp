@@ -103,7 +103,8 @@ class Estimator {
   uint32_t tau_ = 0;
   int32_t period_delta_ = 0;
   uint32_t theta_ = 0;
-  int32_t freq_ = 0;
+  int64_t freq_ = 0;   // phase units per sample, 13 fraction bits
+  int32_t rate_ = 0;   // 2^-24 phase units per sample per sample
   int32_t amp_ = 0;
   bool started_ = false;
   int good_ = 0;

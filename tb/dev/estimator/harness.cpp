@@ -582,28 +582,36 @@ int main(int argc, char** argv) {
       if (std::fabs(timing_error) > 1.0 || std::fabs(freq_error) > 500 || !frame_ok) ok = false;
     }
     // Expected rms of the gain and phase error for the loop gains that the stand-in's SNR selects: the
-    // steady-state covariance of the phase loop (a posteriori for stage 2, one slot ahead for stage 1)
-    // plus the gain filter's, with per-block noise 1 / (64 Es/N0) in each of phase and relative gain.
+    // steady-state covariance of the phase, advance and rate loop (a posteriori for stage 2, one slot
+    // ahead for stage 1) plus the gain filter's, with per-block noise 1 / (64 Es/N0) in each of phase
+    // and relative gain.
     double loop_noise[2];
     {
       // The track takes the better of passes 1 and 2.
       const double snr_db = c.meas_snr_db + std::max(c.pass_snr_offset[0], c.pass_snr_offset[1]);
       const double snr = std::pow(10.0, snr_db / 10), noise = 1.0 / (64 * snr);
       const bool high = snr_db >= 14, middle = snr_db >= 11;
-      const double alpha = middle ? 0.5 : 0.25, beta = high ? 0.5 : (middle ? 0.25 : 1.0 / 32);
+      const double k[3] = {0.5, high ? 0.5 : (middle ? 0.25 : 1.0 / 256), 1.0 / 16384};
       const double gain = high ? 0.5 : 0.25;
-      double p00 = 0, p01 = 0, p11 = 0, q00 = 0, q01 = 0, q11 = 0;
-      for (int k = 0; k < 4000; ++k) {
-        q00 = p00 + 2 * p01 + p11;
-        q01 = p01 + p11;
-        q11 = p11;
-        p00 = (1 - alpha) * (1 - alpha) * q00 + alpha * alpha * noise;
-        p01 = (1 - alpha) * (q01 - beta * q00) + alpha * beta * noise;
-        p11 = q11 - 2 * beta * q01 + beta * beta * q00 + beta * beta * noise;
+      const double a[3][3] = {{1, 1, 0.5}, {0, 1, 1}, {0, 0, 1}};
+      double p[3][3] = {}, q[3][3] = {};
+      for (int n = 0; n < 4000; ++n) {
+        double t[3][3] = {};
+        for (int i = 0; i < 3; ++i)
+          for (int j = 0; j < 3; ++j)
+            for (int l = 0; l < 3; ++l) t[i][j] += a[i][l] * p[l][j];
+        for (int i = 0; i < 3; ++i)
+          for (int j = 0; j < 3; ++j) {
+            q[i][j] = 0;
+            for (int l = 0; l < 3; ++l) q[i][j] += t[i][l] * a[j][l];
+          }
+        for (int i = 0; i < 3; ++i)
+          for (int j = 0; j < 3; ++j)
+            p[i][j] = q[i][j] - k[i] * q[0][j] - k[j] * q[i][0] + k[i] * k[j] * (q[0][0] + noise);
       }
       const double gain_variance = gain / (2 - gain) * noise;
-      loop_noise[0] = 100 * std::sqrt(q00 + gain_variance);
-      loop_noise[1] = 100 * std::sqrt(p00 + gain_variance);
+      loop_noise[0] = 100 * std::sqrt(q[0][0] + gain_variance);
+      loop_noise[1] = 100 * std::sqrt(p[0][0] + gain_variance);
     }
     Errors errors[2];
     for (int s = 0; s < 2; ++s) {
