@@ -34,7 +34,7 @@ LOADS = {
     "r_index": 11, "r_delay": 12, "r_phase": 13, "h_index": 14, "h_delay": 15, "h_phase": 16,
     "event": 17, "freq": 18, "amp": 19, "emit2": 20, "emit1": 21, "assist": 22, "stop": 23,
     "ocount_inc": 24, "ocount_clr": 25, "frames": 26, "cordic_pilot": 27,
-    "h_target": 28, "taddr": 29, "shift": 30,
+    "h_target": 28, "taddr": 29, "shift": 30, "rate": 31,
 }
 CONDITIONS = {
     "always": 1, "neg": 2, "nonneg": 3, "halt": 4, "cbusy": 5, "coarse": 6, "first": 7,
@@ -43,16 +43,21 @@ CONDITIONS = {
 }
 
 # REGISTER FILE
-# Track state in 0 to 4, acquisition sums in 5 to 12; both share the rest as temporaries.
+# Track state in 0 to 4 and 12, acquisition sums in 5 to 12; both share the rest as temporaries.
+# The rate takes the word of the fractional timing, which the track start reads before it clears the rate.
 TAU, THETA, PD, FREQ, AMP = 0, 1, 2, 3, 4
 COARSE, FINE, ESUM, CSUM, LSUM, SLOPE, BA, FRAC = 5, 6, 7, 8, 9, 10, 11, 12
+RATE = FRAC
 T0, T1 = 13, 14
 # block temporaries
 A1, BP, CM, EM = 0, 1, 2, 3
 NUM, DEN, REM, DIV, QUO = 0, 1, 2, 3, 4
-# track temporaries
-TW, TWR, TWN, THW, PE, PDN, MN, AMP4, AMPL, GE = 5, 6, 7, 8, 9, 10, 11, 12, 13, 14
+# track temporaries; the timing error waits in TE through the CORDIC run, and the whole part of F
+# in WHOLE from the prediction to the records
+TW, TWR, TWN, THW, PE, TE, WHOLE, AMPL, GE = 5, 6, 7, 8, 9, 10, 11, 13, 14
 PP, TMP, TN = PE, AMPL, GE
+# record temporaries
+BEND, HALF, CENTRE = TW, TWR, TWN
 NAMES = {k: v for k, v in globals().items() if re.fullmatch(r"[A-Z][A-Z0-9]*", k) and isinstance(v, int)}
 
 
@@ -85,8 +90,8 @@ def program():
         emit("load imm -128")
         emit("{0}_done:")
 
-    def step_multiple(register, label):
-        # register += f * floor((lo16(tau) + pd) / 2^16), which is -1, 0 or 1
+    def step_multiple(register, label, frequency):
+        # register += frequency * floor((lo16(tau) + pd) / 2^16), which is -1, 0 or 1
         emit("load rf TAU")
         emit("load lo16")
         emit("add rf PD")
@@ -94,11 +99,11 @@ def program():
         emit("+ sub immh 1")
         emit(f"br neg {label}_done")
         emit(f"+ load rf {register}")
-        emit("add rf FREQ")
+        emit(f"add rf {frequency}")
         emit(f"nop | st {register} | br always {label}_done")
         emit(f"{label}_minus:")
         emit(f"load rf {register}")
-        emit("sub rf FREQ")
+        emit(f"sub rf {frequency}")
         emit(f"nop | st {register}")
         emit(f"{label}_done:")
 
@@ -127,6 +132,28 @@ def program():
     def freq_shifted(left, store=""):
         emit("load rf FREQ" + store)
         shift_left(left)
+
+    def limit_frequency(label):
+        # F in acc to FREQ and its whole part to WHOLE; a whole part beyond +/-(2^23 - 1) clamps F
+        # and clears the rate
+        emit("nop | st FREQ")
+        shift_right(13)
+        emit("nop | st WHOLE")
+        emit("sub immh 128")
+        emit(f"br nonneg {label}_high")
+        emit("+ load rf WHOLE")
+        emit("subb immh -128")
+        emit(f"br nonneg {label}_done")
+        emit("+ inc immh -128")
+        emit(f"br always {label}_clamp")
+        emit(f"{label}_high:")
+        emit("not immh -128")
+        emit(f"{label}_clamp:")
+        emit("nop | st WHOLE")
+        shift_left(13)
+        emit("load imm 0 | st FREQ")
+        emit("nop | st RATE")
+        emit(f"{label}_done:")
 
     # TIMING SHIFT
     # The offset with the largest timing sum wins, the earliest on a tie.
@@ -297,8 +324,9 @@ def program():
     emit("quotient_zero:")
     emit("load imm 0")
     emit("quotient_sign:")
-    emit("nop | st FRAC | ld mul_a")
-    emit("load rf SLOPE")
+    emit("nop | st FRAC")
+    shift_left(19)
+    emit("load rf SLOPE | ld mul_a")
     emit("load shr")
     emit("nop | ld mul_b")
     emit("nop")
@@ -337,7 +365,7 @@ def program():
     emit("finish_low:")
     emit("inc immh -128")
     emit("finish_freq:")
-    emit("nop | st FREQ | ld freq")
+    emit("nop | st FREQ")
     emit("nop | ld a_freq")
     emit("load blocklast")
     emit("add immh -126")
@@ -380,8 +408,11 @@ def program():
     emit("add immh 512")
     emit("load rf TAU | ld event")
     emit("add immh 16384")
-    emit("load imm 0 | st TAU")
+    emit("load rf FREQ | st TAU")
+    shift_left(13)
+    emit("load imm 0 | st FREQ")
     emit("nop | st PD")
+    emit("nop | st RATE")
     emit("nop | st AMP | ld amp")
     emit("nop | ld ocount_clr")
     emit("nop | ld assist")
@@ -391,52 +422,31 @@ def program():
     emit("track:")
     emit("nop | ld cordic_pilot")
 
-    def predict():
-        emit("load rf TAU")
-        emit("add immh 2048")
-        emit("add rf PD")
-        freq_shifted(11, " | st TW")
-        emit("add rf THETA")
-        emit("nop | st THW")
-
-    predict()
-    step_multiple("THW", "predict")
+    # prediction, while the CORDIC runs
+    emit("load rf TAU")
+    emit("add immh 2048")
+    emit("add rf PD")
+    emit("load rf FREQ | st TW")
+    shift_right(2)
+    emit("add rf THETA")
+    emit("load rf RATE | st THW")
+    shift_right(3)
+    emit("add rf THW")
+    emit("load rf FREQ | st THW")
+    shift_right(13)
+    emit("nop | st WHOLE")
+    step_multiple("THW", "predict", "WHOLE")
+    emit("load rf FREQ")
+    emit("add rf RATE")
+    limit_frequency("predict_limit")
     emit("br notchosen commit")
 
-    # timing error and the tau candidates
+    # timing error; the normal update forms its own tau, period and moved from it after the wait
     emit("load mtime")
     emit("sub rf TW")
     extend()
-    emit("add rf TW | st T0")
-    emit("load rf T0 | st TWR")
-    shift_right(4)
-    emit("add rf TW | st T1")
-    emit("load rf T0 | st TWN")
-    shift_right(4)
-    shift_right(4)
-    emit("add rf PD")
-    emit("subb imm 32767 | st PDN")
-    emit("br nonneg delta_high")
-    emit("load rf PDN")
-    emit("add imm 32767")
-    emit("br neg delta_low")
-    emit("br always delta_done")
-    emit("delta_high:")
-    emit("load imm 32767")
-    emit("nop | st PDN | br always delta_done")
-    emit("delta_low:")
-    emit("load imm -32767")
-    emit("nop | st PDN")
-    emit("delta_done:")
-
-    # moved of a normal update
-    emit("load rf TW")
-    emit("load lo16")
-    emit("add rf T1")
-    clamp_tail = len(p)
-    clamp_moved("TMP", False)
-    p[clamp_tail:] = [line.format("moved") for line in p[clamp_tail:]]
-    emit("nop | st MN")
+    emit("add rf TW | st TE")
+    emit("nop | st TWR")
 
     # offset of the measurement from the predicted integer sample
     emit("load rf TW")
@@ -461,19 +471,13 @@ def program():
     emit("load immh -2")
     emit("offset_done:")
     emit("load rf FREQ | ld mul_b")
-    shift_right(4)
-    emit("load shr")
-    emit("load shr")
     emit("nop | ld mul_a")
     emit("nop")
     emit("load product")
     emit("load shr")
     emit("load shr")
     emit("add rf THW")
-    emit("load rf AMP | st PP")
-    emit("load shr")
-    emit("load shr")
-    emit("nop | st AMP4")
+    emit("nop | st PP")
 
     # measurement vector
     wait("vector_wait")
@@ -511,25 +515,27 @@ def program():
     emit("nop | st GE")
     emit("br firstmeas restart")
 
-    # outlier gates
+    # outlier gates, the gain over four formed in each
     emit("load rf PE")
     emit("subb immh 4096")
     emit("br nonneg outlier")
     emit("+ load rf PE")
     emit("add immh 4096")
     emit("br neg outlier")
-    emit("+ load rf GE")
-    emit("subb rf AMP4")
-    emit("br nonneg outlier")
-    emit("+ load rf GE")
-    emit("add rf AMP4")
+    emit("+ load rf AMP")
+    shift_right(2)
+    emit("sub rf GE")
+    emit("br neg outlier")
+    emit("+ load rf AMP")
+    shift_right(2)
+    emit("add rf GE")
     emit("br neg outlier")
     emit("br always normal")
     emit("outlier:")
     emit("br ocount3 restart")
     emit("nop | ld ocount_inc | br always commit")
 
-    # restart from the measurement
+    # restart from the measurement, frequency and rate kept
     emit("restart:")
     emit("load rf THW | ld ocount_clr")
     emit("add rf PE")
@@ -547,41 +553,64 @@ def program():
 
     # normal update
     emit("normal:")
-    emit("load rf TWN | ld ocount_clr")
-    emit("load rf PDN | st TW")
+    emit("load rf TE | ld ocount_clr")
+    shift_right(4)
+    emit("add rf TW | st GE")
+    emit("load rf TW | st TWN")
+    emit("load lo16")
+    emit("add rf GE")
+    clamp_tail = len(p)
+    clamp_moved("GE", False)
+    p[clamp_tail:] = [line.format("moved") for line in p[clamp_tail:]]
+    emit("load rf TE | ld mul_b")
+    shift_right(4)
+    shift_right(4)
+    emit("add rf PD")
+    emit("subb imm 32767 | st TE")
+    emit("br nonneg delta_high")
+    emit("load rf TE")
+    emit("add imm 32767")
+    emit("br neg delta_low")
+    emit("br always delta_done")
+    emit("delta_high:")
+    emit("load imm 32767")
+    emit("nop | st TE | br always delta_done")
+    emit("delta_low:")
+    emit("load imm -32767")
+    emit("nop | st TE")
+    emit("delta_done:")
+    emit("load rf TWN")
+    emit("load rf TE | st TW")
     emit("load rf PE | st PD")
     emit("load shr")
-    emit("br middle theta_add")
-    emit("load shr")
-    emit("theta_add:")
     emit("add rf THW")
     emit("load rf PE | st THW")
-    shift_right(4)
-    shift_right(4)
-    shift_right(4)
+    shift_right(12)
+    emit("add rf RATE")
+    emit("nop | st RATE")
+    emit("sub immh 8")
+    emit("br nonneg rate_high")
+    emit("+ load rf RATE")
+    emit("subb immh -8")
+    emit("br nonneg rate_done")
+    emit("+ inc immh -8")
+    emit("br always rate_clamp")
+    emit("rate_high:")
+    emit("not immh -8")
+    emit("rate_clamp:")
+    emit("nop | st RATE")
+    emit("rate_done:")
+    # F gets 2 e, e or e / 64 by class; the delay slot doubles e, and the other classes reload it
+    emit("load rf PE")
     emit("br high freq_add")
-    emit("load shr")
+    emit("+ add rf PE")
+    emit("load rf PE")
     emit("br middle freq_add")
-    emit("load shr")
-    emit("load shr")
-    emit("load shr")
+    shift_right(6)
     emit("freq_add:")
     emit("add rf FREQ")
-    emit("nop | st GE")
-    emit("sub immh 128")
-    emit("br nonneg freq_high")
-    emit("+ load rf GE")
-    emit("subb immh -128")
-    emit("br neg freq_low")
-    emit("+ load rf GE")
-    emit("br always freq_done")
-    emit("freq_high:")
-    emit("not immh -128")
-    emit("br always freq_done")
-    emit("freq_low:")
-    emit("inc immh -128")
-    emit("freq_done:")
-    emit("load rf AMPL | st FREQ | ld freq")
+    limit_frequency("update_limit")
+    emit("load rf AMPL")
     emit("sub rf AMP")
     emit("br high gain_high")
     emit("add imm 2")
@@ -592,22 +621,17 @@ def program():
     emit("load shr")
     emit("gain_add:")
     emit("add rf AMP")
-    emit("load rf MN | st AMP | ld amp")
-    emit("nop | ld mul_b")
+    emit("nop | st AMP | ld amp")
 
     # phase moved to the new integer timing
     emit("anchor:")
     emit("load rf FREQ")
-    shift_right(4)
-    emit("load shr")
-    emit("load shr")
     emit("nop | ld mul_a")
     emit("nop")
     emit("load product")
     shift_left(6)
     emit("add rf THW")
     emit("nop | st THW")
-    emit("br always commit")
 
     emit("commit:")
     emit("load rf TW")
@@ -615,14 +639,22 @@ def program():
     emit("nop | st THETA")
 
     # PARAMETER RECORDS
+    # Stage 2 lies 1,024 samples before the track reference and stage 1 1,024 + d after it.
     emit("load rf TAU")
     emit("add immh -1024")
     emit("load rf TAU | ld r_index")
     emit("add imm 128")
-    emit("nop | ld r_delay")
-    freq_shifted(10)
-    emit("load rf THETA | st T0")
-    emit("sub rf T0")
+    emit("load rf RATE | ld r_delay")
+    emit("load shr | ld rate")
+    emit("load rf FREQ | st BEND")
+    emit("sub rf BEND")
+    emit("load rf BEND | ld freq")
+    shift_right(4)
+    emit("add rf THETA")
+    emit("load rf FREQ | st CENTRE")
+    shift_right(3)
+    emit("load rf CENTRE | st HALF")
+    emit("sub rf HALF")
     emit("load rf TAU | ld r_phase")
     emit("add immh 2048 | ld emit2")
     emit("add rf PD")
@@ -632,10 +664,12 @@ def program():
     emit("add imm 128")
     emit("load rf TN | ld h_delay")
     emit("add immh 512")
-    emit("load rf THETA | ld event")
-    emit("add rf T0")
+    emit("load rf FREQ | ld event")
+    emit("add rf BEND")
+    emit("load rf CENTRE | ld freq")
+    emit("add rf HALF")
     emit("nop | st TN")
-    step_multiple("TN", "record")
+    step_multiple("TN", "record", "WHOLE")
     emit("load rf TN")
     emit("nop | ld h_phase")
     emit("nop | ld emit1")
@@ -676,6 +710,8 @@ def assemble(lines):
         if not line:
             continue
         if line.endswith(":"):
+            if line[:-1] in labels:
+                sys.exit(f"label {line[:-1]} defined twice")
             labels[line[:-1]] = len(words)
             continue
         parts = [part.strip() for part in line.split("|")]

@@ -53,10 +53,9 @@ void limit_frequency(int64_t& freq, int32_t& rate) {
   }
 }
 
-// Record frequency, the whole part of the track frequency k samples on, in the 24-bit field.
-int32_t record_frequency(int64_t freq) {
-  return int32_t(uint32_t(freq >> kFreqFraction) << 8) >> 8;
-}
+// Record frequency, the whole part of the track frequency 1,024 samples away. Half a slot of rate
+// can take it past the frequency clamp by 32, so it saturates there.
+int32_t record_frequency(int64_t freq) { return clamp(freq >> kFreqFraction, -kFreqLimit, kFreqLimit); }
 
 }  // namespace
 

@@ -326,10 +326,10 @@ int main(int argc, char** argv) {
       {"burst_then_link", 15000, 0, 800.2, 0, 3000, 0, 12, 12, 3, 2600, 2600, 3, 300, {{0, 12}, {18, 40}}},
       {"pass_select", 3000, 100, 640.7, 1e-6, 3000, 0, 16, 16, 12, 2600, 2600, 1, 400, {}, 0, {-9, -3, 0}, 250},
       {"enable_toggle", -15000, 0, 1111.1, 0, 3000, 0, 14, 14, 8, 2600, 2600, 2, 400, {}, 0, {0, 0, 0}, -1, {150, 160}},
-      // A track restarted 1,900 samples early has its next step due before the restart's program
+      // A track restarted 1,950 samples early has its next step due before the restart's program
       // halts, so that step is taken at the first pass 2 strobe after the halt.
       {"event_after_halt", -3000, 0, 900.4, 0, 3000, 0, 12, 8, 12, 2600, 2600, 0, 600, {}, 0, {0, 0, 0}, -1,
-       {-1, -1}, 1900},
+       {-1, -1}, 1950},
   };
   const char* only = argc > 1 ? argv[1] : nullptr;
 

@@ -622,13 +622,13 @@ std::vector<Case> cases() {
   step.step_phase_deg = 90.0;
   list.push_back(step);
 
-  // A restart 1,900 samples early puts the next step's index behind the pass 2 input before the
+  // A restart 1,950 samples early puts the next step's index behind the pass 2 input before the
   // restart's program halts, so that step is taken at the first pass 2 strobe after the halt. The
   // restart's own stage 1 and stage 2 records name indexes already passed and leave when the
   // program writes them.
   Case halt = step;
   halt.name = "track event after a halt";
-  halt.step_samples = -1900.0;
+  halt.step_samples = -1950.0;
   halt.halt_events = 1;
   halt.late_records = 1;
   list.push_back(halt);
