@@ -1,7 +1,7 @@
 Estimator
 =========
 
-One estimator serves each link. It finds the link by pilot correlation, starts the link's three demodulators with an assist record, and fuses the per-slot pilot measurements of the pass 1 and pass 2 demodulators into one track of delay, carrier phase, frequency and gain. From that track it makes one parameter record per slot for each of the link's two remodulators. The stage 2 record of a slot is the track at that slot's own measured pilot block, and the stage 1 record is the track one slot ahead. The unit is ``estimator #(LINK)`` in ``rtl/estimator/estimator.sv``, with ``estimator_popcount`` and ``estimator_cordic`` below it. Its sequencer runs a program that ``tools/gen_estimator_microcode.py`` assembles. Its bit-exact model is ``fsic::Estimator`` in ``model/src/estimator.cpp``.
+One estimator serves each link. It finds the link by pilot correlation, starts the link's three demodulators with an assist record, and fuses the per-slot pilot measurements of the pass 1 and pass 2 demodulators into one track of delay, carrier phase, frequency, Doppler rate and gain. From that track it makes one parameter record per slot for each of the link's two remodulators. The stage 2 record of a slot is the track at that slot's own measured pilot block, and the stage 1 record is the track one slot ahead. The unit is ``estimator #(LINK)`` in ``rtl/estimator/estimator.sv``, with ``estimator_popcount`` and ``estimator_cordic`` below it. Its sequencer runs a program that ``tools/gen_estimator_microcode.py`` assembles. Its bit-exact model is ``fsic::Estimator`` in ``model/src/estimator.cpp``.
 
 Everything the unit does is keyed to sample indexes of its own input streams. Its output records are a function of the input samples and of the measurement records, and not of the cycle on which a measurement arrived. The exceptions are given under `Ordering rules`_.
 
@@ -194,11 +194,17 @@ A step always advances the slot count, the frame slot and the prediction. It upd
 Update
 ~~~~~~
 
-With the prediction tau' = tau + 2048 + delta (delta is the period correction) and theta' = theta + 2048 f + d f, where d in {-1, 0, 1} is the change of the integer timing beyond 2,048, a measurement gives
+The frequency is held as F = f 2^13, with 13 fraction bits, and the rate R in 2^-24 phase units per sample per sample, the unit of the record's ``rate`` field (0.0222 Hz/s). The prediction is
+
+* tau' = tau + 2048 + delta, where delta is the period correction
+* theta' = theta + (F >> 2) + (R >> 3) + d (F >> 13), where d in {-1, 0, 1} is the change of the integer timing beyond 2,048
+* F' = F + R, and R' = R
+
+The rate term of d, R (4,096 d + 1) / 2^25, is left out of theta'. It is at most 64 phase units (5.4e-6 degrees). A measurement then gives
 
 * the timing error e_tau = (index + frac/256) - tau'
 * the measured carrier phase, NCO phase plus the CORDIC angle of the pilot correlation
-* the phase error e_theta against theta' + f (t_meas - n'), the product taken as (f >> 6) x (offset in 1/256 sample) >> 2 on one 18 x 18 multiplier
+* the phase error e_theta against theta' + f (t_meas - n'), the product taken as (F' >> 19) x (offset in 1/256 sample) >> 2 on one 18 x 18 multiplier
 * the amplitude of the pilot correlation, (CORDIC magnitude + 1024) >> 11, scaled by A / 2^15 (below) with rounding on the second multiplier and clamped to 131,071
 
 The amplitude scale A removes two gains. The CORDIC magnitude carries the gain of its 24 iterations (1.6468), which 2^16 / 1.6468 = 39,797 undoes. The demodulators' matched filter spans only 18 taps (4.5 symbols), so its output keeps intersymbol terms (about 0.9 % of the peak at one symbol and -2.5 % at two), and across a pilot block they add up to a gain that depends on the sequence. Without a correction the records carried it as a gain bias of -0.6, 0.0, -1.1 and -1.4 % on links 0 to 3, which cost link 3 about 0.7 dB of suppression. ``tools/gen_estimator_bias.py`` computes that gain from the pulse and the demodulator's filter table, averaged over the filter phases, and writes A = 39,797 / gain for each link and sequence into ``estimator_bias_pkg`` and ``estimator_bias.hpp``. The sequence is the frame-start one when the measured slot's frame slot is 0.
@@ -252,13 +258,18 @@ The other measurements update the track with shifts that depend on the measureme
    * - Carrier phase
      - 2^-1
      - 2^-1
-     - 2^-2
+     - 2^-1
      - theta, 2^32 per turn
-   * - Carrier frequency
-     - 2^-1 of e_theta per slot (e_theta >> 12 per sample)
-     - 2^-2 (>> 13)
-     - 2^-5 (>> 16)
-     - f, phase units per sample, +/-(2^23 - 1)
+   * - Carrier frequency, on the advance per slot F / 4
+     - 2^-1 (F += e_theta << 1)
+     - 2^-2 (F += e_theta)
+     - 2^-8 (F += e_theta >> 6)
+     - F, phase units per sample with 13 fraction bits. When its whole part F >> 13 passes +/-(2^23 - 1), F is set to that limit and R to zero
+   * - Doppler rate, on the change of the advance per slot R / 4
+     - 2^-14 (R += e_theta >> 12)
+     - same
+     - same
+     - R, clamped to +/-(2^19 - 1) (+/-11,642 Hz/s)
    * - Gain
      - 2^-1
      - 2^-2
@@ -267,9 +278,11 @@ The other measurements update the track with shifts that depend on the measureme
 
 The gain update is rounded, amp += (a - amp + 2^(s-1)) >> s. The truncating update of the earlier design settled up to 2^s - 1 LSB below the measured amplitude, which for the weakest link was a bias of -0.25 dB.
 
-After the update the phase is moved to the new integer timing (theta += ((f >> 6) x moved) << 6). Each loop is a second-order alpha-beta filter with one update per slot (51.2 us) and no extra loop delay, since the correction of slot T is applied before slot T + 1 is predicted.
+The frequency limit is also applied to F' in the prediction, so a link far beyond the range cannot wind up the rate. A restart from a measurement (the first one, or the fourth outlier in a row) sets timing, phase and gain and keeps F and R, because it follows a step of phase, timing or gain and not of Doppler. The track start loads F = f << 13 and R = 0, so no rate of a lost track is used again.
 
-The gains follow from the pilot-only scenario rather than from a fixed allowance per error. Its links carry 2 to 5 degrees and 0.2 to 0.5 dB of gain and phase ripple with periods of 1.1 to 2.9 ms (21 to 57 slots) on top of Doppler rates up to 2,000 Hz/s. A loop narrow enough to meet the 1.4 % allowance against noise alone at 10 dB cannot follow such ripple, and the earlier narrow gains (1/32 and 1/1024) left 1.9 degrees of lag under the 2,000 Hz/s ramp alone. We chose each class's gains in a linear simulation of the loop under the four links' ripple and ramp, for the best worst-case residual at that SNR. A block measures phase and relative gain with a standard deviation of 1 / sqrt(64 Es/N0) each, and the steady-state covariance of the loop gives the noise part of the record error.
+After the update the phase is moved to the new integer timing (theta += ((F >> 19) x moved) << 6). The timing and gain loops are second-order and first-order filters as before, and the carrier loop is third-order with the rate state. Each updates once per slot (51.2 us) with no extra loop delay, since the correction of slot T is applied before slot T + 1 is predicted.
+
+The phase and gain loop gains follow from the pilot-only scenario rather than from a fixed allowance per error. Its links carry 2 to 5 degrees and 0.2 to 0.5 dB of gain and phase ripple with periods of 1.1 to 2.9 ms (21 to 57 slots) on top of Doppler rates up to 2,000 Hz/s. A loop narrow enough to meet the 1.4 % allowance against noise alone at 10 dB cannot follow such ripple, and the earlier narrow gains (1/32 and 1/1024) left 1.9 degrees of lag under the 2,000 Hz/s ramp alone. We chose each class's gains in a linear simulation of the loop under the four links' ripple and ramp, for the best worst-case residual at that SNR. The low class moved to phase 2^-1 and frequency 2^-8 with the rate state, whose 2^-14 takes up the ramp that the narrow frequency gain alone would lag behind. A block measures phase and relative gain with a standard deviation of 1 / sqrt(64 Es/N0) each, and the steady-state covariance of the loop gives the noise part of the record error.
 
 .. list-table:: Loop noise, rms gain and phase error of a record (stage 1 / stage 2)
    :header-rows: 1
@@ -279,10 +292,10 @@ The gains follow from the pilot-only scenario rather than from a fixed allowance
      - Noise only
    * - 4.8 dB
      - low
-     - 4.36 / 4.15 %
+     - 5.00 / 4.97 %
    * - 10 dB
      - low
-     - 2.40 / 2.28 %
+     - 2.75 / 2.73 %
    * - 12 dB
      - middle
      - 3.08 / 2.43 %
@@ -313,19 +326,21 @@ Every step writes two records. The stage 2 record of slot T + 1 (the slot just m
    * - ``delay_int``, ``delay_frac``
      - tau_a = tau + a (2048 + delta), rounded to 1/256 sample
    * - ``phase``
-     - theta - 1024 f for stage 2, theta + f (1024 + d) for stage 1, the carrier phase at ``index``
+     - theta + (R >> 5) - (F >> 3) for stage 2, theta + (R >> 5) + (F >> 3) + d (F >> 13) for stage 1, the carrier phase at ``index``, modulo 2^32
    * - ``freq``
-     - f, sign-extended to 32 bits
+     - (F - (R >> 1)) >> 13 for stage 2 and (F + (R >> 1)) >> 13 for stage 1, the frequency at ``index``, saturated at +/-(2^23 - 1) and sign-extended to 32 bits
    * - ``rate``
-     - 0
+     - R, sign-extended to 32 bits
    * - ``gain_i``, ``gain_q``
      - amplitude, 0. The whole carrier phase is in the NCO fields.
 
 A CORDIC run takes 121 cycles. The sequencer programs and their longest runs are listed in the implementation section below. A block program must end before the taps of the next block start, about 3,840 cycles after its decision, and the last block must arm the assist within the 512 cycles before it leaves.
 
-A track step must write its stage 1 record within the 508 cycles from its launch to the record's due time (see `Track events`_), less two cycles for every sample by which the step moves the record's index earlier. A normal update writes the record 309 to 313 cycles after the launch and a restart 290 to 296 cycles after it, which leaves 98 and 106 samples. The largest timing step at a restart that keeps every record on time is therefore 105 samples. In the unit testbench's restart case a step of 105 samples keeps every record on time, one of 106 samples makes the stage 1 record leave 4 cycles after the model's, one of 130 samples 50 cycles after it, and from about 360 samples the record leaves behind its index. The stage 2 record is written earlier in the same program and is sent D2 - 1,792 samples after the step, and at the lowest D2 of 2,352 samples it has 414 samples of slack after a normal update and 420 after a restart. These figures come from ``make -C tb/unit/estimator test`` at f60e9b0, with a probe on the program counter and the step size changed in scratch copies of the testbench.
+A track step must write its stage 1 record within the 508 cycles from its launch to the record's due time (see `Track events`_), less two cycles for every sample by which the step moves the record's index earlier. A normal update writes the record 357 to 368 cycles after the launch and a restart 266 to 273 cycles after it, which leaves 70 and 117 samples. These are the longest runs that the probe in the unit's simulation checks (``longest_step``, ``longest_restart``) saw in ``make -C tb/dev/estimator test`` and ``make -C tb/unit/estimator test`` at commit 3485320, and an assertion there fails a step that writes its stage 1 record more than 508 cycles after its launch. With the bound lowered to 300 cycles in a scratch copy, the assertion stopped ``short_frame`` at a step of 368 cycles.
 
-The track rules keep the step of a restart below that limit. A demodulator's instant moves by at most 24 samples per slot, 2^-6 sample per symbol through its period limit and 2^-5 through its timing correction. An outlier does not move the track, and the fourth outlier in a row restarts it from the measurement. With the outliers in consecutive slots the restart comes four slots after the last update and moves the record's index by at most 4 x 24 = 96 samples beyond the error left by that update. A normal update moves the index by a sixteenth of the timing error, and by at most one more sample through the clamped period correction, so it would need an error of about 1,550 samples to use up its 98. The cases in which these rules do not bound the step are given under Known issues below.
+Before the rate state, at f60e9b0, the normal update took 309 to 313 cycles and the restart 290 to 296, and the unit testbench's restart case showed the margin directly: a step of 105 samples kept every record on time, one of 106 samples made the stage 1 record leave 4 cycles after the model's, one of 130 samples 50 cycles after it, and from about 360 samples the record left behind its index. That sweep was not repeated, so the new restart margin of 117 samples is arithmetic from the cycle counts. The stage 2 record is written earlier in the same program and is sent D2 - 1,792 samples after the step. At the lowest D2 of 2,352 samples it had 414 samples of slack after a normal update and 420 after a restart at f60e9b0. The rate terms put its write about 50 cycles later in a normal update, about 25 samples, which was not measured.
+
+The track rules keep the step of a restart below that limit. A demodulator's instant moves by at most 24 samples per slot, 2^-6 sample per symbol through its period limit and 2^-5 through its timing correction. An outlier does not move the track, and the fourth outlier in a row restarts it from the measurement. With the outliers in consecutive slots the restart comes four slots after the last update and moves the record's index by at most 4 x 24 = 96 samples beyond the error left by that update. A normal update moves the index by a sixteenth of the timing error, and by at most one more sample through the clamped period correction, so it would need an error of about 1,100 samples to use up its 70. The cases in which these rules do not bound the step are given under Known issues below.
 
 When a track is lost the step still writes both records, with ``enable`` low, and both stores stop after sending them. All three demodulators then get an assist with ``acquired`` low, ``index`` nine slots ahead and every other field zero. It leaves together with the last stage 1 record. The unit returns to SEARCH (or IDLE when ``enable`` is low).
 
@@ -640,11 +655,11 @@ Implementation
 The sequencer is a small microcoded machine with one 44-bit adder. A program is launched by a block decision or a track event and runs until a halt word.
 
 * The adder loads, increments, complements, negates, adds or subtracts an operand to or from an accumulator. The accumulator gate and the operand inversion sit in the carry cells.
-* The operand is taken from a register file of 16 words of 44 bits in distributed RAM, the accumulator shifted right by one or four places or left by four, its low 16 bits, a 16-bit immediate at bit 0 or at bit 16, the CORDIC angle or magnitude, a block sum, the measurement time or phase, a product of the shared multiplier, the rounded amplitude product, the link's bias slope, the last block index and a timing sum.
-* Stores and the loads of the CORDIC inputs, multiplier inputs, record and assist fields, event index, frequency and gain take the accumulator through fixed wiring. A field that starts at bit 16 of a 16.16 value is loaded from there, so no index is shifted.
-* The program (640 words) and the CORDIC's arctangent table share one 1,024 by 36-bit ROM in two EBRs, the table in the top 32 words on the second port. The ROM's address register is the program counter, so every branch has one delay slot. ``tools/gen_estimator_microcode.py`` writes the ROM table between two marker lines of ``estimator.sv``, because the unit testbench compiles a fixed list of files, and its ``--check`` option fails when the table differs from the program.
+* The operand is taken from a register file of 16 words of 44 bits in distributed RAM, the accumulator shifted right by one place or left by four, its low 16 bits, a 16-bit immediate at bit 0 or at bit 16, the CORDIC angle or magnitude, a block sum, the measurement time or phase, a product of the shared multiplier, the rounded amplitude product, the link's bias slope, the last block index and a timing sum.
+* Stores and the loads of the CORDIC inputs, multiplier inputs, record and assist fields, event index, frequency, rate and gain take the accumulator through fixed wiring. A field that starts at bit 16 of a 16.16 value is loaded from there, so no index is shifted. In the same way the record frequency is loaded from bits 37 to 13 (F >> 13, saturated at +/-(2^23 - 1)) and the first multiplier input from bits 36 to 19 (F >> 19), because a right shift costs one word per place.
+* The program (842 words) and the CORDIC's arctangent table share one 1,024 by 36-bit ROM in two EBRs, the table in the top 32 words on the second port. The ROM's address register is the program counter, so every branch has one delay slot. ``tools/gen_estimator_microcode.py`` writes the ROM table between two marker lines of ``estimator.sv``, because the unit testbench compiles a fixed list of files, and its ``--check`` option fails when the table differs from the program.
 * The arithmetic of every step is that of the step sequencer, so the model is unchanged. Because the datapath is 44 bits wide no acquisition sum wraps, 32-bit phase and timing differences are sign-extended from bit 31 by shifting, and every clamp is a compare and a branch. The division of the fractional timing is a loop of eight restoring steps.
-* The track step starts the CORDIC on the measurement's pilot correlation in its first word. The prediction, the timing error, the period correction, the offset product and the moved phase of a normal update are computed while the CORDIC runs.
+* The track step starts the CORDIC on the measurement's pilot correlation in its first word. The prediction, the timing error and the offset product are computed while the CORDIC runs. The program reaches the CORDIC wait after the CORDIC has finished, so every word before the wait counts. The normal update therefore forms its new timing, period correction and moved phase after the wait, from the timing error kept in a register, and the restart does not pay for them.
 
 .. list-table:: Longest program runs in the unit testbench, cycles from the launch
    :header-rows: 1
@@ -659,22 +674,22 @@ The sequencer is a small microcoded machine with one 44-bit adder. A program is 
      - 687
      - about 3,840
    * - Block 71 with the division and bias, to the halt
-     - 831
+     - about 837 (831 at f60e9b0 and 6 new words, not measured)
      - about 3,840
    * - FINE block, to the halt
      - 165
      - about 3,840
    * - Block 79 and track start, to the armed assist
-     - 245
+     - 253
      - 503, when the assist leaves
    * - Track step with a normal update, to the stage 1 record
-     - 313
+     - 368
      - 508, when the record is due
    * - Track step with a restart, to the stage 1 record
-     - 296
+     - 273
      - 508, less two for every sample the record's index moves earlier
 
-The figures are from the same probe runs as the step limit in section Parameter records. The development harness figures that this table gave before (1,578 cycles for a COARSE block, 1,727 for block 71, 407 to the armed assist and 451 for a track step) were measured at commit 9ed4ca3, when a CORDIC run took 301 cycles. Commit 6f81183 made the CORDIC shift four places per cycle.
+The last three rows come from the probe in the unit's simulation checks at commit 3485320. The first four are the probe runs of section Parameter records at f60e9b0, and of them only block 71 changed in its program, by six words. The development harness figures that this table gave before (1,578 cycles for a COARSE block, 1,727 for block 71, 407 to the armed assist and 451 for a track step) were measured at commit 9ed4ca3, when a CORDIC run took 301 cycles. Commit 6f81183 made the CORDIC shift four places per cycle.
 
 Around the sequencer we also made these changes for area:
 
@@ -767,9 +782,9 @@ On grade 8 the same sources reach 132.26, 137.67, 130.77 and 131.98 MHz (before 
 Doppler-rate tracking
 ---------------------
 
-This is the planned change, not yet built. The rules and figures are in the specification, section Doppler-rate tracking. The track gains a rate R (20 bits, 2^-24 phase units per sample per sample, clamped to +/-(2^19 - 1)), and its frequency is held as F = f 2^13, so that one slot of rate adds exactly R to it. The other units see the change only in the ``rate`` field and in the records' phase and frequency.
+The track carries a rate R beside its frequency, as the specification's section Doppler-rate tracking plans. Its rules are given in sections Update and Parameter records above. The other units see the change only in the ``rate`` field and in the records' phase and frequency.
 
-.. list-table:: Track state after the change
+.. list-table:: Track state
    :header-rows: 1
 
    * - State
@@ -778,82 +793,123 @@ This is the planned change, not yet built. The rules and figures are in the spec
      - Set at the track start
    * - tau
      - 0 (``TAU``)
-     - 16.16 samples, as now
-     - as now
+     - 16.16 samples
+     - tau of block 79 plus eight slots
    * - theta
      - 1 (``THETA``)
-     - 2^32 per turn, as now
-     - as now
+     - 2^32 per turn
+     - theta of block 79 plus eight slots of f
    * - period correction
      - 2 (``PD``)
-     - as now
+     - 1/65,536 sample per slot
      - 0
    * - F
      - 3 (``FREQ``)
-     - phase units per sample with 13 fraction bits, within +/-(2^23 - 1) 2^13
+     - phase units per sample with 13 fraction bits, whole part within +/-(2^23 - 1)
      - f << 13
    * - R
-     - 12 (``FRAC`` during acquisition)
+     - 12 (``RATE``, ``FRAC`` during acquisition)
      - 2^-24 phase units per sample per sample, within +/-(2^19 - 1)
      - 0
    * - gain
      - 4 (``AMP``)
-     - as now
+     - 18 bits
      - 0
 
-Word 12 holds the fractional timing only until the track start has used it, so R can live there once the track runs. The track step loses its temporary ``AMP4`` with it and forms the gain over four again in each of the two gain compares of the outlier gate.
+Word 12 holds the fractional timing until the track start has used it. The outlier gate forms the gain over four in each of its two compares, since the temporary that held it is gone.
 
-Program
-~~~~~~~
+Built against the plan
+~~~~~~~~~~~~~~~~~~~~~~
 
-* Prediction, before the CORDIC wait: theta' = theta + (F >> 2) + (R >> 3) + d (F >> 13), F' = F + R with its clamp, and F >> 13 kept in a temporary for ``step_multiple`` and the offset product, which takes its frequency from F' >> 19. These words run while the CORDIC does.
-* Normal update, after the wait: theta += e >> p, F += e >> (q - 2) (a left shift by one in the high class), R += e >> 12 with its clamp, and R = 0 when F ends at its clamp. The restart path leaves F and R alone.
-* Records: the phase terms (F >> 3) and (R >> 5), the two frequencies (F -/+ (R >> 1)) >> 13, each loaded into ``freq`` just before its record's load (``emit2``, then ``emit1``), and R into the new ``rate`` register. The assist keeps its rule, with R = 0 at that point.
-* Track start: F = f << 13 and R = 0, after the last use of the fractional timing.
+The arithmetic is the plan's, with one addition. The record frequency (F +/- (R >> 1)) >> 13 can pass the frequency limit by up to 32 when F is just inside it and R is large, and in the 24-bit field it would then read as the opposite band edge. The ``freq`` load therefore saturates it at +/-(2^23 - 1), and the model does the same. No run reaches the limit, so the saturation is covered only by reading.
 
-The frequency clamps compare F >> 13 against the immediates of today, because an immediate at bit 16 cannot reach 2^36. Every sign extension and wrap keeps the rules of the 44-bit datapath.
+The program differs from the plan in three ways.
 
-.. list-table:: Program runs, cycles from the launch (planned figures are estimates from the word count)
+* The ``freq`` load takes accumulator bits 37 to 13 and the first multiplier input bits 36 to 19, so the record frequencies and F >> 19 need no right shifts. The block 71 product shifts its fraction up by 19 places to match, six words in a program that has about 3,000 cycles to spare.
+* The normal update forms its timing, period correction and moved phase after the CORDIC wait. The step reaches the wait after the CORDIC has finished, so this takes the work off the restart's path.
+* The assembler rejects a label that is defined twice.
+
+.. list-table:: Program figures
    :header-rows: 1
 
-   * - Program
-     - Today
-     - Planned
+   * - Figure
+     - Before, f60e9b0
+     - Built, 3485320
      - Limit
-   * - Block 79 and track start, to the armed assist
-     - 407
-     - about 412
+   * - Program words
+     - 745
+     - 842
+     - 992
+   * - Track step with a normal update, to the stage 1 record
+     - 309 to 313 cycles
+     - 357 to 368 cycles
+     - 508
+   * - Track step with a restart, to the stage 1 record
+     - 290 to 296 cycles
+     - 266 to 273 cycles
+     - 316 for a step of 96 samples
+   * - Block 79, to the armed assist
+     - 245 cycles
+     - 249 to 253 cycles
      - 503
-   * - Track step, to the stage 1 record
-     - 451
-     - about 497
-     - 508 or more
 
-The words before the CORDIC wait add about 18 cycles to a part of the program that ends well inside the CORDIC's 301 cycles, so only the 46 or so after it count. With 11 cycles left, a restart that moves the stage 1 record's index more than about 5 samples earlier makes that record late against the model. If the built program is longer than 500 cycles, the CORDIC that shifts four places per cycle goes in as well.
+The plan started from 640 words and a 451-cycle step, figures from before the four-place CORDIC, and estimated about 710 words and 497 cycles. The restart limit of 316 cycles is 508 less two cycles for each of the 96 samples that the track rules allow a restart to move its record.
 
-Datapath and records
+Resources and timing
 ~~~~~~~~~~~~~~~~~~~~
 
-* A ``rate`` load target takes the last free load code and loads a 20-bit register from the accumulator. No operand source is added, so the operand select in front of the adder does not change.
-* The stage 1 record takes ``rate`` at ``emit1`` beside its frequency and gain. The stage 2 store body gains a 20-bit rate field (5 TRELLIS_DPR16X4), written at ``emit2``.
-* ``param[k].rate`` is the stored rate sign-extended to 32 bits.
-* The program grows to about 710 words, inside the 992 words below the arctangent table.
+Synthesis adds 2 LUT4s, 13 carry cells, 5 TRELLIS_DPR16X4 (the rate field of the stage 2 store) and 67 flip-flops, to 2,008, 428, 88 and 2,670. The EBRs and multipliers stay at five and two. Out of context on grade 7 (``make -C tb/dev/estimator pnr GRADE=7`` with ``SEEDS="1 2"`` and then ``SEEDS="3 4"``, at commit 3485320) every seed meets 107 MHz.
 
-The unit is expected to grow by about 40 logic cells and 60 flip-flops, with the same five EBRs and two multipliers, and must reach 107 MHz out of context on grade 7 on seeds 1 to 4 (``make -C tb/dev/estimator pnr GRADE=7``). The baseline at commit f60e9b0 is 115.82, 116.33, 118.11 and 117.33 MHz, the figures of the table above.
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Fmax at f60e9b0 (MHz)
+     - Fmax (MHz)
+     - Worst path
+   * - 1
+     - 115.82
+     - 120.26
+     - ``instruction`` through the register file read into ``accumulator``, 8.31 ns
+   * - 2
+     - 116.33
+     - 119.20
+     - ``window_offset_c`` through the timing sum read into ``accumulator``, 8.39 ns
+   * - 3
+     - 118.11
+     - 115.04
+     - arctangent ROM port through the CORDIC adder into ``z``, 8.70 ns
+   * - 4
+     - 117.33
+     - 121.74
+     - ``instruction`` through the register file read into ``accumulator``, 8.21 ns
+
+The unit takes 3,622 logic cells after placement, 62 more than before and 22 more than the plan's estimate, and 2,670 flip-flops. The new loads sit behind the accumulator register and add no term to the operand select, so the paths into ``accumulator`` and ``z`` keep their cells.
+
+Rate settling
+~~~~~~~~~~~~~
+
+The rate gain of 2^-14 is small against the frequency gains of the high and middle classes. There the wide frequency loop takes up a rate step at once in phase, and R follows it only with a time constant of about 2^(14 - q) slots, 8,192 slots in the high class and 4,096 in the middle class. After a step of 5,000 Hz/s the linear loop brings R within 3 times its noise (93, 140 and 171 Hz/s at 16, 12 and 10 dB) after 1.21 s in the high class, 0.52 s in the middle class and 22 ms in the low class. A harness case that checks the ``rate`` field must wait that long or check the low class only. In ``ramp`` trials of 1,200 slots at 3,000 Hz/s (scratch copies of the development harness, model only) the high class left R 2,750 Hz/s short and the low class 125 Hz/s short on average, while the gain and phase error of the records stayed within the harness bound of 1.25 times the loop noise in both.
 
 Checks
 ~~~~~~
 
-The development harness gets the cases of the specification's test list, and its tracking bound takes the loop noise of the new gains, computed as now but for the three-state loop. Its rate check compares each enabled record's ``rate`` with the channel's rate and allows 3 times the class's rate noise after the settling time of the class. The assertion that a track step writes its stage 1 record within 508 cycles of its launch is new, and so is a harness figure of the longest step. A scratch copy of the model without the rate term in the record extrapolation must fail the ramp cases.
+* The development harness bounds the record noise by the steady-state covariance of the three-state loop with the new gains (2.75 / 2.73 % at 10 dB), because ``short_frame`` at 10 dB fails the figure of the earlier two-state loop (3.09 % against 1.25 x 2.40 %).
+* The unit's simulation checks assert that a track step writes its stage 1 record within 508 cycles of its launch, and keep the longest runs, which ``ESTIMATOR_EVENT_COUNT`` prints.
+* ``make -C tb/dev/estimator test`` passes its 11 cases with 6,595 records equal, ``test-fused`` as well, and ``make -C tb/unit/estimator test`` passes its 19 checks, all at 3485320. ``event-fault`` is still caught.
+* The glitch of ``event_after_halt`` and of the unit testbench's case with a track event after a halt is now 1,950 samples, because the shorter restart halted before a step 1,900 samples early fell due and both cases then missed the event at the first strobe after the halt.
+* With the rate term left out of the record phase in a scratch copy of the model, ``short_frame`` gave 617 mismatches in 626 records. The ramp, reversal and rate cases of the specification's test list are not in these harnesses yet.
 
 Known issues
 ------------
 
-* The unit takes 3,558 logic cells against its fit budget of 2,600, so four estimators are still about 3,800 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
+* The unit takes 3,622 logic cells against its fit budget of 2,600, so four estimators are about 4,100 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
 * The unit uses five EBRs, three more than the plan's two per estimator. The program ROM takes two of them because the program is longer than 480 words, and the measurement payloads take three although they save few logic cells. Moving the payloads (32 entries of 92 bits) to distributed RAM as well would cost about 370 logic cells per estimator (46 distributed RAM cells and a 92-bit read multiplexer).
 * The bound of 96 samples on a restart's step (section Parameter records) holds only for outliers in consecutive slots and a track that followed its link at the last update. A slot without a usable measurement neither counts as an outlier nor clears the count, while an outlier clears the miss count, so up to 31 missed slots can lie between two outliers and the restart can come up to 128 slots after the last update. The first measurement of a track also sets it directly, up to 63 slots after the track start, and a link whose delay changes by more than the period correction's 0.5 sample per slot leaves a growing error. In these cases a restart, or a normal update after a long run of outliers and missed slots, can move the stage 1 record's index by more than the 105 samples of slack, and the record then leaves later than the model's. No run covers them.
 * In ``pilot_only`` links 2 and 3 reach the specification's 30 dB at every stage but not the 33 dB design figure at stage 1 (32.84 and 30.71 dB), and link 3 misses it at stage 2 as well (32.94 dB). Before all four links are tracked (the last at about 19 ms) no stage meets it, because the links are found about 5 ms apart.
-* The tracking loops are set for the pilot-only scenario's ripple. Against noise alone they pass 1.5 to 2 times the noise of the earlier narrow loops, and at 10 dB and above they exceed the 1.4 % allowance of the specification's cancellation budget. The development harness now checks against the loop noise instead. Doppler-rate tracking (the ``rate`` field) would let the frequency gains come down again.
+* The tracking loops are set for the pilot-only scenario's ripple. Against noise alone they pass 1.5 to 2 times the noise of the earlier narrow loops, and at 10 dB and above they exceed the 1.4 % allowance of the specification's cancellation budget. The development harness checks against the loop noise instead. The rate state would allow narrow loops that meet the allowance, but those lose the specification's 30 dB against the ripple, so the gains stay wide.
+* The ``rate`` field is a usable estimate of the link's rate only after 1.21 s in the high class and 0.52 s in the middle class (section Rate settling). The records' phase and frequency do not depend on it.
+* The frequency saturation of the records and the frequency and rate clamps of the track are not reached by any run.
 * Pass 3 measurements are not used, although they are 0.4 to 0.8 dB better than pass 2 in the composed receiver.
 * The alias choice fails about once in 500 acquisitions at 4.8 dB, all seen on link 1, whose regular sequence has the largest bias slope.
 * The ``pilot_i``, ``pilot_q`` scale and the ``meas.phase`` reference are assumptions (see `Interface assumptions`_). With the amplitude scale the mean gain error of the records in ``pilot_only`` is -0.14 to +0.07 % on every link and stage.
