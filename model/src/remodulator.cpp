@@ -10,6 +10,7 @@ namespace {
 constexpr int kHalf = 8;
 constexpr int kAddressBits = 11;
 constexpr int kAddressMask = kRemodBufferDepth - 1;
+constexpr uint64_t kFrequencyMask = (uint64_t{1} << 56) - 1;
 static_assert(kRemodBufferDepth == 1 << kAddressBits);
 
 // Low `width` bits of value as a two's complement number
@@ -18,6 +19,11 @@ int64_t wrap(int64_t value, int width) {
   uint64_t bits = static_cast<uint64_t>(value) & mask;
   if (bits >> (width - 1)) bits |= ~mask;
   return static_cast<int64_t>(bits);
+}
+
+int64_t floor_div(int64_t value, int64_t divisor) {
+  const int64_t quotient = value / divisor;
+  return (value % divisor != 0 && (value < 0) != (divisor < 0)) ? quotient - 1 : quotient;
 }
 
 uint8_t hard(int line_bit) { return line_bit ? 0xF : 0x7; }
@@ -65,6 +71,11 @@ void Remodulator::reset() {
   dropped_params_ = 0;
   phase_acc_ = 0;
   freq_acc_ = 0;
+  has_previous_ = false;
+  previous_index_ = 0;
+  realign_left_ = 0;
+  realign_phase_ = 0;
+  realign_freq_ = 0;
   window_live_ = false;
   last_newest_ = 0;
   slot_value_.fill(0);
@@ -167,13 +178,42 @@ RemodOutput Remodulator::request(const RemodRequest& request, bool enable) {
   }
   const bool on = enable && active_.enable;
 
+  // RE-ALIGNMENT
+  // A jump of the request index, or an activation away from the record's index, restarts it.
+  // The values are those of the request that follows the zero answers, so k counts to that one.
+  const bool follows = has_previous_ && index == static_cast<uint16_t>(previous_index_ + 1);
+  const bool restart = activated ? index != active_.index : has_previous_ && !follows;
+  has_previous_ = true;
+  previous_index_ = index;
+  bool load_realigned = false;
+  if (restart) {
+    realign_left_ = kRemodRealignRequests;
+    const int k = static_cast<int16_t>(index + kRemodRealignRequests - active_.index);
+    const int64_t magnitude = (k < 0 ? -k : k) & 0x7FFF;  // -2^15 counts as 0
+    const int64_t signed_k = k < 0 ? -magnitude : magnitude;
+    const int64_t square = floor_div(int64_t{active_.rate} * magnitude * magnitude, int64_t{1} << 25);
+    realign_phase_ = active_.phase + static_cast<uint32_t>(active_.freq) * static_cast<uint32_t>(signed_k) +
+                     static_cast<uint32_t>(square);
+    realign_freq_ = ((static_cast<uint64_t>(static_cast<uint32_t>(active_.freq)) << 24) +
+                     static_cast<uint64_t>(int64_t{active_.rate} * signed_k)) &
+                    kFrequencyMask;
+  } else if (activated) {
+    realign_left_ = 0;
+  } else if (realign_left_ > 0) {
+    load_realigned = --realign_left_ == 0;
+  }
+  const bool blank = realign_left_ > 0;
+
   // OSCILLATOR
   if (activated) {
     phase_acc_ = active_.phase;
-    freq_acc_ = (static_cast<uint64_t>(static_cast<uint32_t>(active_.freq)) << 24) & ((uint64_t{1} << 56) - 1);
+    freq_acc_ = (static_cast<uint64_t>(static_cast<uint32_t>(active_.freq)) << 24) & kFrequencyMask;
+  } else if (load_realigned) {
+    phase_acc_ = realign_phase_;
+    freq_acc_ = realign_freq_;
   } else {
     phase_acc_ += static_cast<uint32_t>(freq_acc_ >> 24);
-    freq_acc_ = (freq_acc_ + static_cast<uint64_t>(static_cast<int64_t>(active_.rate))) & ((uint64_t{1} << 56) - 1);
+    freq_acc_ = (freq_acc_ + static_cast<uint64_t>(static_cast<int64_t>(active_.rate))) & kFrequencyMask;
   }
 
   // POSITION
@@ -237,9 +277,9 @@ RemodOutput Remodulator::request(const RemodRequest& request, bool enable) {
 
   out.sample.strobe = true;
   out.sample.index = index;
-  out.sample.i = on ? saturate(rounded_i) : 0;
-  out.sample.q = on ? saturate(rounded_q) : 0;
-  out.late_event = on && late;
+  out.sample.i = on && !blank ? saturate(rounded_i) : 0;
+  out.sample.q = on && !blank ? saturate(rounded_q) : 0;
+  out.late_event = on && (late || blank);
   return out;
 }
 

@@ -8,6 +8,7 @@ namespace fsic {
 
 constexpr int kRemodBufferDepth = 2048;  // symbols, addressed by tag[10:0]
 constexpr int kRemodClearCycles = kRemodBufferDepth;  // symbol buffer clear after a reset
+constexpr int kRemodRealignRequests = 16;  // answered zero while the oscillator re-aligns
 
 struct RemodOutput {
   SampleRecord sample;
@@ -31,6 +32,11 @@ class Remodulator {
   int link() const { return link_; }
   int stage() const { return stage_; }
   int dropped_params() const { return dropped_params_; }
+
+  // Oscillator after the last request, as the next request steps it
+  uint32_t phase_accumulator() const { return phase_acc_; }
+  uint64_t frequency_accumulator() const { return freq_acc_; }
+  bool realigning() const { return realign_left_ > 0; }
 
  private:
   struct Track {
@@ -66,6 +72,11 @@ class Remodulator {
   // request side
   uint32_t phase_acc_ = 0;
   uint64_t freq_acc_ = 0;  // 56 bits
+  bool has_previous_ = false;
+  uint16_t previous_index_ = 0;
+  int realign_left_ = 0;          // requests still answered zero
+  uint32_t realign_phase_ = 0;    // loaded by the request after them
+  uint64_t realign_freq_ = 0;
   bool window_live_ = false;
   uint16_t last_newest_ = 0;
   std::array<uint8_t, kWindow> slot_value_{};
