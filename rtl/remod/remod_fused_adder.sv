@@ -1,7 +1,7 @@
 // Two-input adder whose operands are gated, inverted or selected inside the ECP5 carry chain.
 module remod_fused_adder #(
   parameter int WIDTH = 8,
-  parameter int MODE = 0,                                  // 0 gate, 1 invert, 2 load, 3 toggle, 4 pick, 5 swap
+  parameter int MODE = 0,                                  // 0 gate, 1 invert, 2 load, 3 toggle, 4 pick, 5 swap, 6 signed
   parameter logic [WIDTH-1:0]   JUNCTION = '0,             // bits that separate two sums
   parameter logic [3*WIDTH-1:0] MODES = {WIDTH{3'(MODE)}}  // mode of each bit
 ) (
@@ -17,6 +17,8 @@ module remod_fused_adder #(
   // Modes 2 to 4 take the second operand from b where a_control is set and from b_control
   // elsewhere, and the first from a cleared (load), inverted (toggle) or unchanged (pick).
   // Mode 5 adds the complement of a where a_control is clear, and takes b where it is set.
+  // Mode 6 adds a to b gated by a_control and then inverted by b_control, which with b_control
+  // as the carry in adds plus or minus b or nothing.
   function automatic logic first_operand(input int mode, input logic a_bit, input logic control);
     case (mode)
       0:       return a_bit & control;
@@ -33,6 +35,7 @@ module remod_fused_adder #(
       0:       return b_bit & b_control_bit;
       1:       return b_bit ^ b_control_bit;
       5:       return control & b_bit;
+      6:       return (b_bit & control) ^ b_control_bit;
       default: return control ? b_bit : b_control_bit;
     endcase
   endfunction

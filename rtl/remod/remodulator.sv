@@ -28,6 +28,7 @@ module remodulator
   localparam int BUFFER_BITS = $clog2(BUFFER_DEPTH);
   localparam int STORED_TAG = TAG_WIDTH - BUFFER_BITS;  // tag bits above the address
   localparam int WORD_BITS = STORED_TAG + 9;           // {valid, stored tag, Q, I}
+  localparam int REALIGN_REQUESTS = 16;                // answered zero while the oscillator re-aligns
 
   typedef struct packed {
     logic                           enable;
@@ -240,7 +241,7 @@ module remodulator
   track_t     active;
   logic [INDEX_WIDTH-1:0] since_head;
   logic       activate;
-  logic       activated;
+  logic       oscillator_load;  // the accumulators load at stage 1
 
   // CONTROL CHAIN
   // The head test and the window advance sit at the foot, where their carry paths are shortest
@@ -302,9 +303,200 @@ module remodulator
     if (rst)           active <= '0;
     else if (activate) active <= first;
 
+  // OSCILLATOR RE-ALIGNMENT
+  // A request that does not follow the one before it, or an activation away from the record's
+  // index, answers zero for itself and the next 15 requests while the record is extended to
+  // k = n + 16 - index, the index of the request that loads the result. The accumulators take
+  // the result through their record load, from load registers that an activation fills with
+  // the record. Cycle 0 below is the stage 1 cycle of the starting request.
+  logic                   index_seen;
+  logic                   jumped;            // the request at stage 0 does not follow the last one
+  logic [INDEX_WIDTH-1:0] index_behind;      // ~(n + 16) of the request at stage 0
+  logic [2*INDEX_WIDTH:0] index_sum;
+  logic [2*INDEX_WIDTH:0] offset_sum;
+  logic [INDEX_WIDTH-1:0] offset_complement; // ~k
+  logic [INDEX_WIDTH-1:0] offset_negated;    // -k
+  logic [14:0]            offset_magnitude;  // abs(k) at stage 1, with -2^15 taken as 0
+  logic                   offset_negative;
+  logic                   restart;
+  logic                   realign_start;
+  logic                   realign_cancel;
+  logic [3:0]             zero_left;         // requests still to answer zero
+  logic                   load_due;
+  logic                   blank;
+  logic                   realign_busy;
+  logic [4:0]             realign_step;
+  logic                   product_step;      // cycles 1 to 14
+  logic                   square_step;       // cycles 15 to 29
+  logic                   keep_record;       // low in cycle 30, when the load registers take the result
+  logic [14:0]            digits;            // abs(k) rotated left once per cycle
+  logic                   negative;
+  logic                   digit;
+  logic                   minus;
+  logic [79:0]            product_sum;
+  logic [31:0]            phase_product;     // f k modulo 2^32
+  logic [46:0]            rate_product;      // R k
+  logic [56:0]            square_sum;
+  logic [56:0]            square_acc;        // phase 2^25 + R k^2
+  logic [64:0]            load_sum;
+  logic [31:0]            load_phase;
+  logic [55:0]            load_freq;
+
+  // Index tests at stage -1, follow gap then ~(n + 16)
+  remod_fused_adder #(
+    .WIDTH(2 * INDEX_WIDTH + 1), .MODE(1), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
+  ) index_adder (
+    .a({entry_index[ENTRY_HOPS-1], 1'b0, index_hop[0]}),
+    .a_control({{INDEX_WIDTH{1'b1}}, 1'b0, {INDEX_WIDTH{1'b1}}}),
+    .b({-INDEX_WIDTH'(REALIGN_REQUESTS), 1'b0, entry_index[ENTRY_HOPS-1]}),
+    .b_control('0), .carry_in(1'b0), .sum(index_sum)
+  );
+
   always_ff @(posedge clk or posedge rst)
-    if (rst) activated <= 1'b0;
-    else     activated <= activate;
+    if (rst) begin
+      index_seen <= 1'b0;
+      jumped     <= 1'b0;
+    end else begin
+      if (stage_valid[0]) index_seen <= 1'b1;
+      if (entry_valid[ENTRY_STAGES-2]) jumped <= index_seen && index_sum[INDEX_WIDTH-1:0] != '0;
+    end
+
+  always_ff @(posedge clk)
+    if (entry_valid[ENTRY_STAGES-2]) index_behind <= index_sum[2*INDEX_WIDTH:INDEX_WIDTH+1];
+
+  // Offset at stage 0 from the record that will be active at stage 1, picked inside the chain
+  remod_fused_adder #(
+    .WIDTH(2 * INDEX_WIDTH + 1), .MODE(4), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
+  ) offset_adder (
+    .a({index_behind, 1'b1, index_behind}),
+    .a_control({(2 * INDEX_WIDTH + 1){activate}}),
+    .b({first.index, 1'b0, first.index}),
+    .b_control({active.index, 1'b0, active.index}),
+    .carry_in(1'b0), .sum(offset_sum)
+  );
+
+  assign offset_complement = offset_sum[INDEX_WIDTH-1:0];
+  assign offset_negated    = offset_sum[2*INDEX_WIDTH:INDEX_WIDTH+1];
+
+  always_ff @(posedge clk) begin
+    offset_magnitude <= offset_complement[15] ? ~offset_complement[14:0] : offset_negated[14:0];
+    offset_negative  <= !offset_complement[15];
+  end
+
+  // CONTROL
+  assign restart = stage_valid[0] && (activate ? since_head != '0 : jumped);
+  assign blank   = realign_start || (stage_valid[1] && !realign_cancel && zero_left != 4'd0);
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      realign_start  <= 1'b0;
+      realign_cancel <= 1'b0;
+      zero_left      <= 4'd0;
+      load_due       <= 1'b0;
+    end else begin
+      realign_start  <= restart;
+      realign_cancel <= activate && since_head == '0;
+      if (realign_start) begin
+        zero_left <= 4'(REALIGN_REQUESTS - 1);
+        load_due  <= 1'b0;
+      end else if (realign_cancel) begin
+        zero_left <= 4'd0;
+        load_due  <= 1'b0;
+      end else if (stage_valid[1]) begin
+        if (zero_left != 4'd0) zero_left <= zero_left - 4'd1;
+        load_due <= zero_left == 4'd1;
+      end
+    end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) oscillator_load <= 1'b0;
+    else     oscillator_load <= activate || (stage_valid[0] && load_due);
+
+  // The write in cycle 30 has the parity of stage 1, so it never meets an activation at stage 0.
+  // One at stage 0 in cycle 29 still cancels it.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      realign_busy <= 1'b0;
+      realign_step <= 5'd0;
+      product_step <= 1'b0;
+      square_step  <= 1'b0;
+      keep_record  <= 1'b1;
+    end else if (realign_start) begin
+      realign_busy <= 1'b1;
+      realign_step <= 5'd1;
+      product_step <= 1'b1;
+      square_step  <= 1'b0;
+      keep_record  <= 1'b1;
+    end else if (realign_cancel) begin
+      realign_busy <= 1'b0;
+      product_step <= 1'b0;
+      square_step  <= 1'b0;
+      keep_record  <= 1'b1;
+    end else if (realign_busy) begin
+      realign_busy <= realign_step != 5'd30;
+      realign_step <= realign_step + 5'd1;
+      product_step <= realign_step < 5'd14;
+      square_step  <= realign_step >= 5'd14 && realign_step < 5'd29;
+      keep_record  <= !(realign_step == 5'd29 && !(stage_valid[0] && (activate || jumped)));
+    end
+
+  // SHIFT AND ADD
+  // The top bit of abs(k) comes first, and after 15 rotations the square pass sees it again
+  assign digit = realign_start ? offset_magnitude[14] : digits[14];
+  assign minus = realign_start ? offset_negative : negative;
+
+  always_ff @(posedge clk)
+    if (realign_start) begin
+      digits   <= {offset_magnitude[13:0], offset_magnitude[14]};
+      negative <= offset_negative;
+    end else if (realign_busy) begin
+      digits <= {digits[13:0], digits[14]};
+    end
+
+  // f k at the foot, R k above it. The sign of k inverts each added term and enters as its carry.
+  remod_fused_adder #(.WIDTH(80), .MODE(6), .JUNCTION(80'(1) << 32)) product_adder (
+    .a({rate_product[45:0], 1'b0, minus, phase_product[30:0], 1'b0}),
+    .a_control({{47{digit}}, 1'b0, {32{digit}}}),
+    .b({{15{active.rate[31]}}, active.rate, 1'b0, active.freq}),
+    .b_control({{47{minus}}, 1'b0, {32{minus}}}),
+    .carry_in(minus), .sum(product_sum)
+  );
+
+  // The products start from zero in cycle 0, so they are cleared with the stage 0 decision
+  always_ff @(posedge clk)
+    if (restart) begin
+      rate_product  <= '0;
+      phase_product <= '0;
+    end else if (realign_start || product_step) begin
+      rate_product  <= product_sum[79:33];
+      phase_product <= product_sum[31:0];
+    end
+
+  remod_fused_adder #(.WIDTH(57), .MODE(6)) square_adder (
+    .a({square_acc[55:0], 1'b0}), .a_control({57{digit}}),
+    .b({{10{rate_product[46]}}, rate_product}), .b_control({57{minus}}),
+    .carry_in(minus), .sum(square_sum)
+  );
+
+  always_ff @(posedge clk)
+    if (realign_start)    square_acc <= {15'd0, active.phase, 10'd0};
+    else if (square_step) square_acc <= square_sum;
+
+  // LOAD REGISTERS
+  // The phase and the upper frequency sum pick the arriving record inside the chain
+  remod_fused_adder #(.WIDTH(65), .MODE(2), .JUNCTION(65'(1) << 32)) load_adder (
+    .a({active.freq, 1'b0, square_acc[56:25]}),
+    .a_control({{32{keep_record}}, 1'b0, {32{keep_record}}}),
+    .b({first.freq, 1'b0, first.phase}),
+    .b_control({{9{rate_product[46]}}, rate_product[46:24], 1'b0, phase_product}),
+    .carry_in(1'b0), .sum(load_sum)
+  );
+
+  always_ff @(posedge clk)
+    if (activate || !keep_record) begin
+      load_phase <= load_sum[31:0];
+      load_freq  <= {load_sum[64:33], keep_record ? 24'd0 : rate_product[23:0]};
+    end
 
   // GAIN STORE
   // The gains of the queued and active records sit in four words of distributed RAM, written
@@ -347,6 +539,8 @@ module remodulator
   logic [55:0]                    freq_next;
   logic                           stage_enable;
   logic [LAST_STAGE:2]            stage_on;
+  logic [LAST_STAGE-2:2]          stage_quiet;  // answered zero with late_event while re-aligning
+  logic [LAST_STAGE:LAST_STAGE-1] stage_live;   // on and not quiet
   logic [2*SAMPLE_WIDTH-1:0]      gain_hop [5];  // {gain_q, gain_i}, loaded at stage 2k + 2
 
   // FREQUENCY CHAIN
@@ -366,8 +560,8 @@ module remodulator
   ) frequency_adder (
     .a({TAG_WIDTH'(HALF), 1'b0, (INDEX_WIDTH + 6)'(0), shift ? second.delay_frac[1] : param.delay_frac[1],
         freq_acc}),
-    .a_control({{(TAG_WIDTH + INDEX_WIDTH + 8){shift}}, {56{activated}}}),
-    .b({second.tag, 1'b0, second.delay_int, second.delay_frac[7:2], 1'b0, active.freq, 24'd0}),
+    .a_control({{(TAG_WIDTH + INDEX_WIDTH + 8){shift}}, {56{oscillator_load}}}),
+    .b({second.tag, 1'b0, second.delay_int, second.delay_frac[7:2], 1'b0, load_freq}),
     .b_control({param.tag, 1'b0, param.delay_int, param.delay_frac[7:2], 1'b0, 56'(active.rate)}),
     .carry_in(1'b0), .sum(frequency_sum)
   );
@@ -393,8 +587,15 @@ module remodulator
   end
 
   always_ff @(posedge clk or posedge rst)
-    if (rst) stage_on <= '0;
-    else     stage_on <= {stage_on[LAST_STAGE-1:2], stage_valid[1] && stage_enable && active.enable};
+    if (rst) begin
+      stage_on    <= '0;
+      stage_quiet <= '0;
+      stage_live  <= '0;
+    end else begin
+      stage_on    <= {stage_on[LAST_STAGE-1:2], stage_valid[1] && stage_enable && active.enable};
+      stage_quiet <= {stage_quiet[LAST_STAGE-3:2], blank};
+      stage_live  <= {stage_live[LAST_STAGE-1], stage_on[LAST_STAGE-2] && !stage_quiet[LAST_STAGE-2]};
+    end
 
   // WINDOW AND TABLE ADDRESSES
   logic [13:0]          symbol_offset;
@@ -590,7 +791,7 @@ module remodulator
 
   always_ff @(posedge clk or posedge rst)
     if (rst) stage_late <= '0;
-    else     stage_late <= {stage_late[LAST_STAGE-1:7], stage_valid[6] && !(&slot_valid)};
+    else     stage_late <= {stage_late[LAST_STAGE-1:7], stage_valid[6] && (!(&slot_valid) || stage_quiet[6])};
 
   always_ff @(posedge clk) begin
     restore_i[7] <= negative_count_i;
@@ -876,8 +1077,8 @@ module remodulator
   end
 
   assign pair_a[PAIR_PHASE-1 +: 33]         = {phase_acc, 1'b0};
-  assign pair_a_control[PAIR_PHASE-1 +: 33] = {{32{activated}}, 1'b0};
-  assign pair_b[PAIR_PHASE-1 +: 33]         = {active.phase, 1'b0};
+  assign pair_a_control[PAIR_PHASE-1 +: 33] = {{32{oscillator_load}}, 1'b0};
+  assign pair_b[PAIR_PHASE-1 +: 33]         = {load_phase, 1'b0};
   assign pair_b_control[PAIR_PHASE-1 +: 33] = {freq_acc[55:24], 1'b0};
 
   remod_fused_adder #(
@@ -1027,8 +1228,8 @@ module remodulator
     end
 
   always_ff @(posedge clk) begin
-    if (stage_valid[LAST_STAGE-1]) out_q <= stage_on[LAST_STAGE-1] ? limited : '0;
-    if (stage_valid[LAST_STAGE])   out_i <= stage_on[LAST_STAGE] ? limited : '0;
+    if (stage_valid[LAST_STAGE-1]) out_q <= stage_live[LAST_STAGE-1] ? limited : '0;
+    if (stage_valid[LAST_STAGE])   out_i <= stage_live[LAST_STAGE] ? limited : '0;
   end
 
   assign remodulated = '{strobe: out_strobe, index: index_hop[INDEX_HOPS-1], i: out_i, q: out_q};
@@ -1062,6 +1263,8 @@ module remodulator
         else $error("remodulator %0d/%0d: parameter record for index %h dropped", LINK, STAGE, param.index);
       assert (!(symbol_valid && write_pending && !write_now))
         else $error("remodulator %0d/%0d: symbol records closer than two cycles", LINK, STAGE);
+      assert (!(activate && !keep_record))
+        else $error("remodulator %0d/%0d: re-aligned oscillator written in an activation cycle", LINK, STAGE);
     end
 `endif
 
