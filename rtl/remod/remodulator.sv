@@ -311,11 +311,14 @@ module remodulator
   // the record. Cycle 0 below is the stage 1 cycle of the starting request.
   logic                   index_seen;
   logic                   jumped;            // the request at stage 0 does not follow the last one
-  logic [INDEX_WIDTH-1:0] index_behind;      // ~(n + 16) of the request at stage 0
+  logic [INDEX_WIDTH-1:0] index_behind;      // ~(n + 16), from stage -1 to stage 0
   logic [2*INDEX_WIDTH:0] index_sum;
-  logic [2*INDEX_WIDTH:0] offset_sum;
-  logic [INDEX_WIDTH-1:0] offset_complement; // ~k
-  logic [INDEX_WIDTH-1:0] offset_negated;    // -k
+  logic [2*INDEX_WIDTH:0] active_sum;        // ~k and -k for the active record, stage -1
+  logic [2*INDEX_WIDTH:0] first_sum;         // the same for first, stage 0
+  logic [14:0]            active_magnitude;
+  logic                   active_negative;
+  logic [14:0]            first_magnitude;
+  logic                   first_negative;
   logic [14:0]            offset_magnitude;  // abs(k) at stage 1, with -2^15 taken as 0
   logic                   offset_negative;
   logic                   restart;
@@ -342,11 +345,11 @@ module remodulator
   logic [31:0]            load_phase;
   logic [55:0]            load_freq;
 
-  // Index tests at stage -1, follow gap then ~(n + 16)
+  // Follow gap at stage -1, ~(n + 16) at stage -2
   remod_fused_adder #(
     .WIDTH(2 * INDEX_WIDTH + 1), .MODE(1), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
   ) index_adder (
-    .a({entry_index[ENTRY_HOPS-1], 1'b0, index_hop[0]}),
+    .a({entry_index[ENTRY_HOPS-2], 1'b0, index_hop[0]}),
     .a_control({{INDEX_WIDTH{1'b1}}, 1'b0, {INDEX_WIDTH{1'b1}}}),
     .b({-INDEX_WIDTH'(REALIGN_REQUESTS), 1'b0, entry_index[ENTRY_HOPS-1]}),
     .b_control('0), .carry_in(1'b0), .sum(index_sum)
@@ -362,25 +365,42 @@ module remodulator
     end
 
   always_ff @(posedge clk)
-    if (entry_valid[ENTRY_STAGES-2]) index_behind <= index_sum[2*INDEX_WIDTH:INDEX_WIDTH+1];
+    if (entry_valid[ENTRY_STAGES-3]) index_behind <= index_sum[2*INDEX_WIDTH:INDEX_WIDTH+1];
 
-  // Offset at stage 0 from the record that will be active at stage 1, picked inside the chain
+  // OFFSET
+  // The active record is final at stage -1, but first can still change at the end of it. Both
+  // offsets are formed from registers, and activate only picks between them, so that no chain
+  // follows the head test in one cycle.
+  function automatic logic [15:0] magnitude(input logic [2*INDEX_WIDTH:0] sums);
+    logic [INDEX_WIDTH-1:0] complement;
+    logic [INDEX_WIDTH-1:0] negated;
+    complement = sums[INDEX_WIDTH-1:0];
+    negated    = sums[2*INDEX_WIDTH:INDEX_WIDTH+1];
+    return {!complement[15], complement[15] ? ~complement[14:0] : negated[14:0]};
+  endfunction
+
   remod_fused_adder #(
-    .WIDTH(2 * INDEX_WIDTH + 1), .MODE(4), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
-  ) offset_adder (
-    .a({index_behind, 1'b1, index_behind}),
-    .a_control({(2 * INDEX_WIDTH + 1){activate}}),
-    .b({first.index, 1'b0, first.index}),
-    .b_control({active.index, 1'b0, active.index}),
-    .carry_in(1'b0), .sum(offset_sum)
+    .WIDTH(2 * INDEX_WIDTH + 1), .MODE(0), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
+  ) active_adder (
+    .a({index_behind, 1'b1, index_behind}), .a_control('1),
+    .b({active.index, 1'b0, active.index}), .b_control('1),
+    .carry_in(1'b0), .sum(active_sum)
   );
 
-  assign offset_complement = offset_sum[INDEX_WIDTH-1:0];
-  assign offset_negated    = offset_sum[2*INDEX_WIDTH:INDEX_WIDTH+1];
+  remod_fused_adder #(
+    .WIDTH(2 * INDEX_WIDTH + 1), .MODE(0), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
+  ) first_adder (
+    .a({index_behind, 1'b1, index_behind}), .a_control('1),
+    .b({first.index, 1'b0, first.index}), .b_control('1),
+    .carry_in(1'b0), .sum(first_sum)
+  );
+
+  assign {first_negative, first_magnitude} = magnitude(first_sum);
 
   always_ff @(posedge clk) begin
-    offset_magnitude <= offset_complement[15] ? ~offset_complement[14:0] : offset_negated[14:0];
-    offset_negative  <= !offset_complement[15];
+    if (entry_valid[ENTRY_STAGES-2]) {active_negative, active_magnitude} <= magnitude(active_sum);
+    offset_magnitude <= activate ? first_magnitude : active_magnitude;
+    offset_negative  <= activate ? first_negative : active_negative;
   end
 
   // CONTROL
