@@ -40,7 +40,7 @@ Port              Dir Type                  Meaning
 ``pilot_only``    in  logic                 sampled with each symbol record
 ``request``       in  ``remod_request_t``   composite index wanted, one request at most every 2 cycles
 ``remodulated``   out ``sample_stream_t``   answer, exactly ``REMOD_LATENCY`` (24) cycles after the request
-``late_event``    out logic                 one-cycle pulse with an answer that lacked a symbol
+``late_event``    out logic                 one-cycle pulse with an answer that lacked a symbol or re-aligned
 ================= === ===================== ==========================================================
 
 Requests must keep one cycle parity, that is every gap between two requests is even and at
@@ -165,7 +165,8 @@ The oscillator runs one step per request. At the request that activates a record
 the record's ``phase`` and a 56-bit frequency accumulator is loaded with ``freq * 2^24``. At
 every other request the phase advances by ``freq_acc[55:24]`` and then ``freq_acc`` advances
 by the sign-extended ``rate``. With ``rate`` at zero the phase at index ``index + k`` is
-``phase + k * freq``, provided the requests are consecutive.
+``phase + k * freq``, provided the requests are consecutive. After a jump the oscillator
+re-aligns (section Oscillator re-alignment).
 
 Symbol window
 -------------
@@ -437,7 +438,8 @@ output     low 17 bits of the rounding, output adder, K adder                   
 write      buffer write address, the clear count or a symbol tag                         12
 ========== ============================================================================ ======
 
-The 828 halves take 417 CCU2C, and the 10 chains 40 feed cells.
+The 828 halves take 417 CCU2C, and the 10 chains 40 feed cells. The six chains of the oscillator
+re-alignment come on top of these (section Oscillator re-alignment).
 
 ``remod_fused_adder`` gates, inverts or selects its operands inside the CCU2C cells when
 ``FSIC_FUSED_CARRY`` is defined, because Yosys does not fold the gates into the chain by
@@ -454,6 +456,7 @@ Mode First operand             Second operand
 3    ``a ^ a_control``         ``a_control ? b : b_control``
 4    ``a``                     ``a_control ? b : b_control``
 5    ``~a & ~a_control``       ``a_control & b``
+6    ``a``                     ``(b & a_control) ^ b_control``
 ==== ========================= =========================================
 
 A carry input that is not constant costs one more CCU2C, which nextpnr places to feed the chain.
@@ -513,88 +516,118 @@ residual subtractor note. The multiplier operand and product registers (about 25
 could move into the MULT18X18D registers, which Yosys does not infer for ECP5. That saves
 flip-flops only, because the registers feed the multipliers without LUTs.
 
-Doppler-rate tracking
----------------------
+Oscillator re-alignment
+-----------------------
 
-This is the planned change, not yet built. The oscillator rule at consecutive requests stays as it is,
-and the ``rate`` field of the records now carries the track's rate (specification, section Doppler-rate
-tracking). The change is a re-alignment of the oscillator to the active record wherever the phase of
-the next request cannot follow from the last one by a single step.
+The ``rate`` field of the records carries the track's rate (specification, section Doppler-rate
+tracking), and the oscillator rule at consecutive requests is unchanged. When the phase of a
+request cannot follow from the last one by a single step, the oscillator re-aligns to the active
+record. A request starts a re-alignment when
 
-A request starts a re-alignment when
+* it activates a record and its index is not the record's ``index``, or
+* it activates no record, a request has been seen since reset, and its index is not the previous
+  request's index plus one.
 
-* it is not an activation and its index is not the previous request's index plus one, or
-* it activates a record and its index is not the record's ``index``.
+An activation at the record's own index loads the record as before and ends any re-alignment that
+is running. A start while one runs begins again with the new request.
 
-The first request after reset has no active record and gives zero, as now. For k = n - ``index``, taken
-as a signed 16-bit value, the unit computes
+The starting request and the next 15 answer zero, with ``late_event`` when ``enable`` and the
+record's ``enable`` are both 1. The 16th request after the start loads the accumulators and is
+answered normally, so the values are formed for its index. With n the starting index,
+k = n + 16 - ``index`` taken as a signed 16-bit value, m = abs(k) in 15 bits (so k = -2^15 gives
+m = 0) and k' = m with the sign of k, the loaded values are
 
 .. math::
 
-   \varphi = \mathrm{phase} + \mathrm{freq}\,k + \left\lfloor R\,k^2 / 2^{25} \right\rfloor \bmod 2^{32},
-   \qquad \mathrm{freq\_acc} = \mathrm{freq}\,2^{24} + R\,k \bmod 2^{56}
+   \varphi = \mathrm{phase} + \mathrm{freq}\,k' + \left\lfloor R\,m^2 / 2^{25} \right\rfloor \bmod 2^{32},
+   \qquad \mathrm{freq\_acc} = \mathrm{freq}\,2^{24} + R\,k' \bmod 2^{56}
 
-with R the sign-extended ``rate``. An activation at its own index needs no re-alignment and loads the
-record as now.
+with R the whole 32-bit ``rate``. Taking k at the loading request matters. Taken at the starting
+request, the phase would lag by 16 ``freq``, 3.6 degrees at 25 kHz.
 
-.. list-table:: Re-alignment arithmetic
+The arithmetic runs from the stage 1 cycle of the starting request (cycle 0), one bit of m per
+cycle, top bit first:
+
+.. list-table::
    :header-rows: 1
 
    * - Cycles
      - Work
      - Width
-   * - 1 to 15
-     - ``freq`` times abs(k) and R times abs(k), one magnitude bit of k per cycle
-     - 47 and 35 bits
-   * - 16 to 30
-     - R abs(k) times abs(k), again one bit per cycle
-     - 50 bits
-   * - 31
-     - signs of k applied to the two odd terms, the square term shifted right by 25 (floor)
-     - 32 and 56 bits
-   * - 32
-     - phi and ``freq_acc`` written into the active record's phase and frequency registers, and the
-       accumulators loaded from them at the next request through their record load
-     - 
+   * - -1
+     - k from ``index`` of the record that stage 1 will hold, ``first`` or the active one picked
+       inside the chain, as ~k and -k; the products are cleared
+     - 16 + 16
+   * - 0 to 14
+     - f k' modulo 2^32 and R k', each step adding plus or minus the operand or nothing (mode 6)
+     - 32 + 47
+   * - 15 to 29
+     - phase 2^25 + m (R k') = phase 2^25 + R m^2, whose bits 56 to 25 hold phase plus the square
+       term
+     - 57
+   * - 30
+     - phase and upper frequency sums written into the load registers
+     - 32 + 32
 
-The 16 requests that arrive while it runs are answered with zero and ``late_event``, because a phase
-left from before the jump can put more than the link itself into the residual. They fall inside the
-60 samples that the window takes to refill after the same jump. A request that starts a re-alignment
-while one runs restarts it with its own k. The re-alignment state (its counter and a busy flag) is
-cleared by ``rst``, and the operand and product registers need no reset, because they are loaded
-before they are read.
+The accumulators no longer load from the active record. They load from ``load_phase`` and
+``load_freq`` (56 bits) through their record load as before, so the request path gains no select.
+An activation fills the load registers with the arriving record, and the re-alignment writes them
+in cycle 30. The active record itself is never changed, so a second jump within one record starts
+from the record and not from the first result. Cycle 30 has the parity of stage 1, and every
+activation happens at stage 0, so the write never meets an activation. An activation at stage 0 in
+cycle 29 still suppresses the write, and a simulation assertion reports a write in an activation
+cycle. The re-alignment state is cleared by ``rst``. The product and load registers have no reset,
+because no answer reads them before they are loaded.
 
-The rate term is needed only for long jumps. At k = 7,628 (a DELAYS step of 5,580 samples plus a slot)
-it is 0.02 degrees at 3,000 Hz/s, and at k near 2^15 it reaches 0.36 degrees at 3,000 Hz/s and
-1.4 degrees at the rate clamp.
+The rate term matters for long jumps only. At k = 7,628 (a DELAYS step of 5,580 samples plus a
+slot) it is 0.02 degrees at 3,000 Hz/s, and at k near 2^15 it reaches 0.36 degrees at 3,000 Hz/s
+and 1.4 degrees at the rate clamp.
 
 Cost and timing
 ~~~~~~~~~~~~~~~
 
-The three adders, their operand registers and the counter are expected to take about 150 logic cells
-and 190 flip-flops, with no EBR and no multiplier, since every multiplier cycle serves the requests. The
-adders go in a chain of their own, because none of their paths is fast enough to share the timing-critical
-chains. The re-aligned values enter the accumulators through the record load that already selects them
-inside the carry chain (mode 2), so the request path gains no select. The select is in front of the active
-record's phase and frequency registers instead, which load once per record.
+The figures come from ``make -C tb/dev/remod ooc GRADE=7 UNITS=remodulator`` with ``SEEDS="1 2"``
+and ``SEEDS="3 4"`` run side by side at commit 9a365a4. The figures before the change are those of
+the plan at commit f60e9b0 (run record *Doppler-rate tracking plan*), and the RTL had not changed
+between the two.
 
-The unit must reach 107 MHz out of context on grade 7 on seeds 1 to 4 (``make -C tb/dev/remod ooc
-GRADE=7 UNITS=remodulator SEEDS="1 2 3 4"``). At commit f60e9b0 it reaches 123.46, 118.55, 127.86 and
-122.67 MHz with 1,254 logic cells and 2,251 flip-flops. The worst paths are ``stage_valid`` into a product
-register (8.10 ns, seed 1) and ``first`` into the symbol buffer write enable (8.44 ns with its 0.13 ns of
-setup, seed 2).
+============== =========== =========== ==========================================
+Unit           Logic cells Flip-flops  Fmax, seeds 1 / 2 / 3 / 4 (MHz)
+============== =========== =========== ==========================================
+f60e9b0        1,254       2,251       123.46 / 118.55 / 127.86 / 122.67
+9a365a4        1,740       2,589       122.67 / 117.79 / 112.04 / 111.82
+============== =========== =========== ==========================================
+
+The unit grows by 486 logic cells and 338 flip-flops, with no EBR and no multiplier, where the plan
+expected about 150 and 190. The plan counted the three shift-and-add adders. The two offsets and
+their magnitudes, the jump test, the two final sums, the 88 load register bits and the kept record
+make up the rest. The re-alignment has six chains of its own (index 33, the two offsets 33 each,
+product 80, square 57 and load 65 halves). Eight units add about 3,900 cells, and the image would
+then hold about 69,700 of the device's 83,640 (83 %). The image has not been placed with them.
+
+Every seed meets 107 MHz. The worst paths are those of the unit before the change, ``first``
+through the false carry path of the control chain into the symbol buffer write enable (8.93 and
+8.94 ns on seeds 3 and 4), into the clock enable of ``first`` (8.49 ns, seed 2) and, new, through
+``restart`` into the synchronous clear of ``rate_product`` (8.15 ns, seed 1). nextpnr reports only
+the worst path, so the delay of ``first`` into the load registers through the load chain was not
+measured by itself. It lies below the worst path of each seed. A first form picked the record
+inside the offset chain by ``activate``, which put a chain behind the head test. It reached only
+109.59 MHz on seed 1 (9.12 ns, ``first`` into ``offset_magnitude``), so both offsets are now formed
+from registers and ``activate`` only picks between them.
 
 Checks
 ~~~~~~
 
-* ``bitexact`` keeps its pause and jump back of 300, which now re-aligns, and gains jumps of +5,580,
-  -5,580, +1 and -1 samples and one with k near 2^15, each answer equal to the model.
-* A new ``realign`` test compares the phase after each re-alignment with phase + freq k + R k^2 / 2^25
-  in double precision and allows 2^12 phase units.
-* A new ``ramp`` test drives noise-free records of a 3,000 Hz/s ramp, and every new record must agree
-  with the running accumulator at its index within 4,160 phase units and 2 LSB of frequency.
-* A scratch copy of the model without the rate term in the re-alignment must fail ``realign`` at the
-  longest k.
+* The model tests ``remodulator_realign_*`` (``make -C model test``) check that every jump answers
+  exactly 16 requests zero with ``late_event``, and that the loaded phase lies within 2^12 phase
+  units and ``freq_acc[55:24]`` within 2 LSB of the exact extension to the loading index. They use
+  jumps of +5,580, -5,580, +1 and -1 samples and k = +/-32,767, two jumps in one record, an
+  activation away from its index and a record due 1 to 16 requests after a jump. With the square
+  term removed from a scratch copy of the model, 4 of the 6 jumps fail.
+* ``make -C tb/dev/remod test`` and ``make -C tb/unit/remodulator test`` pass unchanged. Their
+  only jump (back by 300) now re-aligns, and ``bitexact`` gives 16 fewer non-zero answers
+  (22,937).
+* ``make -C tb/dev/remod equivalence`` proves mode 6 and every new chain.
 
 Known limitations
 -----------------
@@ -618,13 +651,17 @@ Known limitations
 * A gap in the symbol stream shifts the pilot-only scrambler until the next frame start.
 * Within one life, a word that the stream has not overwritten for 2^16 tags (6.6 ms) reads as
   valid when its tag comes round again. That needs a gap of at least 63,488 tags in the stream.
-* Requests must keep one cycle parity, and the index must be consecutive for the oscillator to
-  follow it. After a jump, the next record re-anchors the phase.
-* A DELAYS write while links run therefore leaves each oscillator's phase unaligned until its
-  next parameter record, up to the delay change plus 2,048 samples later. Cancellation is lost
-  meanwhile and a weak link can lose lock. The interface document tells the host to write
-  DELAYS with the links disabled (design review, row 12). Re-aligning the oscillator on an index
-  jump is not built, and no top-level run steps DELAYS in mid-traffic.
+* Requests must keep one cycle parity. The re-alignment write relies on it as well.
+* After a jump the oscillator re-aligns, but the extension uses the record's own frequency and
+  rate, so its error grows with k. A DELAYS step back keeps the old record active for up to the
+  step plus 2,048 samples (specification, section Doppler-rate tracking).
+* A record activated 2^15 - 16 samples or more after its index gives k of 2^15 or more, which
+  wraps to a negative k. k = -2^15 is taken as 0. Neither occurs within the 2^15 samples for
+  which a record is good.
+* A DELAYS write while links run costs each stage the 60-sample window refill, of which the first
+  16 answers are zero while the oscillator re-aligns. No top-level run steps DELAYS in
+  mid-traffic yet, and the interface document still tells the host to write DELAYS with the links
+  disabled (design review, row 12).
 * Near D = 2,352 samples, where a decision reaches the unit just as it is first needed, the
   model and the RTL can disagree by a few answers, because the units receiver model sees symbol
   records up to about four steps later than the RTL does. Nothing was run near that delay.
