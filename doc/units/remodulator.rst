@@ -623,11 +623,13 @@ Checks
   units and ``freq_acc[55:24]`` within 2 LSB of the exact extension to the loading index. They use
   jumps of +5,580, -5,580, +1 and -1 samples and k = +/-32,767, two jumps in one record, an
   activation away from its index and a record due 1 to 16 requests after a jump. With the square
-  term removed from a scratch copy of the model, 4 of the 6 jumps fail.
-* ``make -C tb/dev/remod test`` and ``make -C tb/unit/remodulator test`` pass unchanged. Their
-  only jump (back by 300) now re-aligns, and ``bitexact`` gives 16 fewer non-zero answers
-  (22,937).
-* ``make -C tb/dev/remod equivalence`` proves mode 6 and every new chain.
+  term removed from a scratch copy of the model (commit 841c7d8), 4 of the 6 jumps fail.
+* ``make -C tb/dev/remod test`` and ``make -C tb/unit/remodulator test`` pass unchanged at commit
+  9a365a4. Their only jump (back by 300) now re-aligns, and ``bitexact`` gives 16 fewer non-zero
+  answers (22,937). The unit testbench's own reference does not re-align. It still agrees there,
+  because the record active at that jump has zero frequency and rate.
+* ``make -C tb/dev/remod equivalence`` proves mode 6 and every new chain at commit 9a365a4.
+* No committed harness case drives jumps with a non-zero rate through the RTL yet.
 
 Known limitations
 -----------------
