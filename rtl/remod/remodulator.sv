@@ -311,7 +311,7 @@ module remodulator
   // the record. Cycle 0 below is the stage 1 cycle of the starting request.
   logic                   index_seen;
   logic                   jumped;            // the request at stage 0 does not follow the last one
-  logic [INDEX_WIDTH-1:0] index_behind;      // ~(n + 16), from stage -1 to stage 0
+  logic [INDEX_WIDTH-1:0] index_behind;      // ~(n + 16), read at stages -1 and 0
   logic [2*INDEX_WIDTH:0] index_sum;
   logic [2*INDEX_WIDTH:0] active_sum;        // ~k and -k for the active record, stage -1
   logic [2*INDEX_WIDTH:0] first_sum;         // the same for first, stage 0
