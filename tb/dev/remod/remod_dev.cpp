@@ -109,6 +109,7 @@ struct RemodResult {
   std::vector<std::pair<uint16_t, Complex>> rtl;
   std::vector<std::pair<uint16_t, Complex>> model;
   std::vector<bool> rtl_late;
+  std::vector<std::pair<uint32_t, uint64_t>> oscillator;  // phase and frequency accumulator of each request
 };
 
 // Runs the timeline through the RTL and the model, and compares every remodulated sample.
@@ -159,6 +160,7 @@ RemodResult run_remodulator(const std::vector<Stimulus>& timeline, bool verbose)
 
     // COMPARE
     auto& top = bench.top();
+    if (top.osc_strobe) result.oscillator.push_back({top.osc_phase, top.osc_freq});
     if (top.remod_strobe) {
       if (expected.empty() || expected.front().cycle != t) {
         std::printf("FAIL remodulated sample at cycle %ld with no request %d cycles before\n", t + 1, fsic::kRemodLatency);
@@ -807,8 +809,300 @@ std::vector<Stimulus> lock_timeline() {
   return timeline;
 }
 
+// DOPPLER RATE
+// Records come from a track with frequency F (13 fraction bits) and rate R, advanced slot by slot
+// without corrections, and extrapolated by k = 1,024 (stage 1) or k = -1,024 (stage 2).
+constexpr int64_t kAccumulatorMask = (int64_t{1} << 56) - 1;
+constexpr double kRateLsb = 40e6 * 40e6 / 72057594037927936.0;  // Hz/s
+constexpr long kRealignRequests = 16;
+constexpr long kRampPhaseUnits = 4160;
+constexpr long kRampFrequencyLsb = 2;
+constexpr long kRealignPhaseUnits = 4096;
+
+struct RateTrack {
+  uint32_t theta;
+  int64_t frequency;  // F = f 2^13
+  int64_t rate;       // R
+};
+
+int32_t signed32(int64_t value) { return static_cast<int32_t>(static_cast<uint32_t>(value)); }
+
+fsic::RemodParam track_record(const RateTrack& track, int stage, uint16_t index, long reference_symbol, double peak) {
+  const int64_t sign = stage == 1 ? 1 : -1;
+  const uint32_t phase = static_cast<uint32_t>(track.theta + sign * (track.frequency >> 3) + (track.rate >> 5));
+  const int32_t freq = static_cast<int32_t>((track.frequency + sign * (track.rate >> 1)) >> 13);
+  return make_param(index, reference_symbol, peak, phase, freq, static_cast<int32_t>(track.rate), 1800, -700, true);
+}
+
+// Oscillator rule at a request that does not activate a record or re-align
+std::pair<uint32_t, uint64_t> oscillator_step(const std::pair<uint32_t, uint64_t>& before, int32_t rate) {
+  const uint32_t phase = before.first + static_cast<uint32_t>(before.second >> 24);
+  const uint64_t freq = (before.second + static_cast<uint64_t>(static_cast<int64_t>(rate))) & kAccumulatorMask;
+  return {phase, freq};
+}
+
+struct RampSetup {
+  int stage;
+  double start_hz;
+  double rate_hz_s;
+};
+
+struct RampTimeline {
+  std::vector<Stimulus> timeline;
+  std::vector<fsic::RemodParam> records;
+  std::vector<uint16_t> requests;  // index of each request in order
+};
+
+RampTimeline ramp_timeline(const RampSetup& setup) {
+  std::mt19937 random(17);
+  constexpr long kRecords = 28;
+  const long requests = 512 + 2048 * kRecords + 1000;
+  RampTimeline out;
+  out.timeline.resize(40 + 2 * requests + 200);
+  auto& timeline = out.timeline;
+  for (long j = 0; 8 * j + 3 < static_cast<long>(timeline.size()); ++j) {
+    timeline[8 * j + 3].symbol = true;
+    timeline[8 * j + 3].s = make_symbol(j, random, false);
+  }
+  for (long k = 0; k < requests; ++k) {
+    timeline[40 + 2 * k].request = true;
+    timeline[40 + 2 * k].index = static_cast<uint16_t>(kFirstIndex + k);
+    out.requests.push_back(static_cast<uint16_t>(kFirstIndex + k));
+  }
+
+  RateTrack track;
+  track.theta = 0x2468ACE0;
+  track.frequency = std::llround(setup.start_hz / 40e6 * 4294967296.0 * 8192.0);
+  track.rate = std::llround(setup.rate_hz_s / kRateLsb);
+  const double peak0 = kFirstIndex + kLeadSamples + 0.2148;
+  for (long m = 0; m < kRecords; ++m) {
+    const long index = kFirstIndex + 512 + 2048 * m;
+    const fsic::RemodParam record = track_record(track, setup.stage, static_cast<uint16_t>(index), 512 * m, peak0 + 2048.0 * m);
+    put_param(timeline, std::max(5L, 40 + 2 * (index - 600 - kFirstIndex)), record);
+    out.records.push_back(record);
+    track.theta += static_cast<uint32_t>((track.frequency >> 2) + (track.rate >> 3));
+    track.frequency += track.rate;
+  }
+  return out;
+}
+
+struct RateReport {
+  int passed = 0;
+  int failed = 0;
+  void expect(const std::string& name, bool ok, const std::string& detail) {
+    std::printf("%s %s: %s\n", ok ? "PASS" : "FAIL", name.c_str(), detail.c_str());
+    ++(ok ? passed : failed);
+  }
+};
+
+// Every new record against the running accumulator at its index, and the accumulator at every
+// request against the oscillator rule
+void run_ramp(RateReport& report) {
+  const RampSetup setups[] = {{1, -12000.0, 3000.0}, {2, 20000.0, -3000.0}};
+  for (const auto& setup : setups) {
+    char name[80];
+    std::snprintf(name, sizeof name, "ramp stage %d form, %+.0f Hz/s from %+.0f Hz", setup.stage, setup.rate_hz_s,
+                  setup.start_hz);
+    const RampTimeline ramp = ramp_timeline(setup);
+    const RemodResult r = run_remodulator(ramp.timeline, true);
+    char line[240];
+    std::snprintf(line, sizeof line, "%ld answers, %ld not zero, %ld mismatches with the model", r.compared, r.nonzero,
+                  r.mismatches);
+    report.expect(std::string(name) + " bitexact", r.mismatches == 0 && r.nonzero > 50000, line);
+
+    const auto& osc = r.oscillator;
+    long rule_checked = 0, rule_wrong = 0, records_checked = 0, records_wrong = 0;
+    long worst_phase = 0, worst_freq = 0;
+    size_t next = 0;
+    bool active = false;
+    int32_t rate = 0;
+    for (size_t i = 0; i < osc.size() && i < ramp.requests.size(); ++i) {
+      const bool activation = next < ramp.records.size() && ramp.requests[i] == ramp.records[next].index;
+      if (activation) {
+        const fsic::RemodParam& record = ramp.records[next++];
+        if (active) {
+          const auto running = oscillator_step(osc[i - 1], rate);
+          const long phase_error = signed32(static_cast<int64_t>(record.phase) - running.first);
+          const long freq_error = signed32(static_cast<int64_t>(record.freq) - static_cast<int64_t>(running.second >> 24));
+          worst_phase = std::max(worst_phase, std::labs(phase_error));
+          worst_freq = std::max(worst_freq, std::labs(freq_error));
+          ++records_checked;
+          records_wrong += std::labs(phase_error) > kRampPhaseUnits || std::labs(freq_error) > kRampFrequencyLsb;
+        }
+        const uint64_t loaded = (static_cast<uint64_t>(static_cast<uint32_t>(record.freq)) << 24) & kAccumulatorMask;
+        ++rule_checked;
+        rule_wrong += osc[i].first != record.phase || osc[i].second != loaded;
+        active = true;
+        rate = record.rate;
+      } else if (active) {
+        ++rule_checked;
+        const bool off = osc[i] != oscillator_step(osc[i - 1], rate);
+        if (off && rule_wrong < 3 && std::getenv("REMOD_DEV_TRACE"))
+          std::printf("off the rule at request %zu index %u, record %zu: %08x %014lx after %08x %014lx, rate %d\n", i,
+                      ramp.requests[i], next, osc[i].first, static_cast<unsigned long>(osc[i].second), osc[i - 1].first,
+                      static_cast<unsigned long>(osc[i - 1].second), rate);
+        rule_wrong += off;
+      }
+    }
+    std::snprintf(line, sizeof line, "%ld requests, %ld off the rule", rule_checked, rule_wrong);
+    report.expect(std::string(name) + " oscillator rule", rule_checked > 50000 && rule_wrong == 0, line);
+    std::snprintf(line, sizeof line,
+                  "%ld records, %ld outside, worst %ld phase units (limit %ld) and %ld LSB of frequency (limit %ld)",
+                  records_checked, records_wrong, worst_phase, kRampPhaseUnits, worst_freq, kRampFrequencyLsb);
+    report.expect(std::string(name) + " records on the running accumulator", records_checked >= 20 && records_wrong == 0,
+                  line);
+  }
+}
+
+// RE-ALIGNMENT
+// Each jump J makes the next request name the previous index plus 1 + J. The symbol stream leads
+// the requests by about 1,700 symbols, so that the window stays in the buffer after the jumps of
+// +/-5,580 samples. The last two jumps reach k = +/-32,767 from a record at the rate clamp.
+struct Jump {
+  long request;      // request number that carries the new index
+  long offset;       // J, or the k to reach from the active record when absolute
+  bool absolute_k;
+};
+
+struct RealignTimeline {
+  std::vector<Stimulus> timeline;
+  std::vector<uint16_t> requests;
+  std::vector<long> unwrapped;  // request index without the wrap at 2^16
+  std::vector<int> active;      // record active at each request, by number in records
+  std::vector<fsic::RemodParam> records;
+  std::vector<long> planned_index;
+  std::vector<Jump> jumps;
+};
+
+RealignTimeline realign_timeline() {
+  std::mt19937 random(19);
+  constexpr long kRequests = 21000;
+  constexpr double kLead = 4.0 * 1680;
+  RealignTimeline out;
+  out.timeline.resize(40 + 2 * kRequests + 200);
+  auto& timeline = out.timeline;
+  for (long j = 0; 8 * j + 3 < static_cast<long>(timeline.size()); ++j) {
+    timeline[8 * j + 3].symbol = true;
+    timeline[8 * j + 3].s = make_symbol(j, random, false);
+  }
+  const double peak0 = kFirstIndex + kLeadSamples + kLead + 0.2148;
+
+  // Record A from the start, B after the first jump, C at the rate clamp before the last two jumps
+  struct Planned {
+    long index;
+    long reference_symbol;
+    uint32_t phase;
+    int32_t freq;
+    int32_t rate;
+  };
+  out.jumps = {{3000, 5580, false}, {9000, -5580, false}, {12000, 1, false}, {15000, -1, false},
+               {18000, 32767, true}, {19500, -32767, true}};
+  std::vector<Planned> planned = {
+      {kFirstIndex, 0, 0x12345678, 1321528, 135107},
+      {13000, 3000, 0x9ABCDEF0, -1700000, -135107},
+      {0, 0, 0x0F0F0F0F, 2684355, 524287},
+  };
+
+  long index = kFirstIndex;
+  size_t jump = 0;
+  int active = -1;
+  for (long k = 0; k < kRequests; ++k) {
+    if (k > 0) ++index;
+    if (k == 16000) {
+      planned[2].index = index + 500;
+      planned[2].reference_symbol = std::lround((index + 500 - peak0) / 4.0);
+    }
+    if (jump < out.jumps.size() && out.jumps[jump].request == k) {
+      index = out.jumps[jump].absolute_k ? planned[active].index + out.jumps[jump].offset : index + out.jumps[jump].offset;
+      ++jump;
+    }
+    for (size_t m = 0; m < planned.size(); ++m)
+      if (static_cast<long>(m) == active + 1 && planned[m].index == index && (m == 0 || k > 0)) active = static_cast<int>(m);
+    timeline[40 + 2 * k].request = true;
+    timeline[40 + 2 * k].index = static_cast<uint16_t>(index);
+    out.requests.push_back(static_cast<uint16_t>(index));
+    out.unwrapped.push_back(index);
+    out.active.push_back(active);
+  }
+  for (const auto& record : planned) {
+    const double peak = peak0 + 4.0 * record.reference_symbol;
+    fsic::RemodParam p = make_param(static_cast<uint16_t>(record.index), record.reference_symbol, peak, record.phase,
+                                    record.freq, record.rate, 1800, -700, true);
+    out.records.push_back(p);
+    out.planned_index.push_back(record.index);
+  }
+  // each record arrives 400 requests before its index, the first at the start
+  put_param(timeline, 5, out.records[0]);
+  for (size_t m = 1; m < planned.size(); ++m) {
+    long when = -1;
+    for (size_t k = 0; k < out.requests.size(); ++k)
+      if (out.active[k] == static_cast<int>(m)) { when = static_cast<long>(k); break; }
+    if (when < 400) throw std::runtime_error("record never activated");
+    put_param(timeline, 40 + 2 * (when - 400), out.records[m]);
+  }
+  return out;
+}
+
+long wrapped_phase_error(uint32_t phase, long double reference) {
+  const long double turn = 4294967296.0L;
+  long double error = static_cast<long double>(phase) - std::fmod(reference, turn);
+  error = std::fmod(error, turn);
+  if (error > turn / 2) error -= turn;
+  if (error < -turn / 2) error += turn;
+  return static_cast<long>(std::llround(error));
+}
+
+void run_realign(RateReport& report) {
+  const RealignTimeline setup = realign_timeline();
+  const RemodResult r = run_remodulator(setup.timeline, true);
+  char line[320];
+  std::snprintf(line, sizeof line, "%ld answers, %ld not zero, %ld late, %ld mismatches with the model", r.compared,
+                r.nonzero, r.late, r.mismatches);
+  report.expect("realign bitexact", r.mismatches == 0 && r.compared == static_cast<long>(setup.requests.size()) &&
+                                        r.nonzero > 10000, line);
+
+  for (const auto& jump : setup.jumps) {
+    const long k0 = jump.request;
+    const int number = setup.active[k0];
+    const fsic::RemodParam& record = setup.records[number];
+    char name[80];
+    if (jump.absolute_k)
+      std::snprintf(name, sizeof name, "realign to k = %+ld", jump.offset);
+    else
+      std::snprintf(name, sizeof name, "realign after a jump of %+ld", jump.offset);
+
+    // zero with late_event while the oscillator re-aligns
+    long zero_late = 0;
+    for (long k = k0; k < k0 + kRealignRequests && k < static_cast<long>(r.rtl.size()); ++k)
+      zero_late += r.rtl[k].second == Complex(0, 0) && r.rtl_late[k];
+    std::snprintf(line, sizeof line, "%ld of the %ld answers from index %u zero with late_event", zero_late,
+                  kRealignRequests, setup.requests[k0]);
+    report.expect(std::string(name) + " zero output", zero_late == kRealignRequests, line);
+
+    // phase and frequency of the first request after it
+    const long after = k0 + kRealignRequests;
+    if (after >= static_cast<long>(r.oscillator.size())) {
+      report.expect(std::string(name) + " phase", false, "no request after the re-alignment");
+      continue;
+    }
+    // The requests after k = 32,767 go on past 2^15 without a wrap of the oscillator.
+    const long k = setup.unwrapped[after] - setup.planned_index[number];
+    const long double reference = static_cast<long double>(record.phase) + static_cast<long double>(record.freq) * k +
+                                  static_cast<long double>(record.rate) * k * k / 33554432.0L;
+    const long phase_error = wrapped_phase_error(r.oscillator[after].first, reference);
+    const int64_t freq_exact = (static_cast<int64_t>(record.freq) << 24) + static_cast<int64_t>(record.rate) * k;
+    const long freq_error = signed32((static_cast<int64_t>(r.oscillator[after].second) >> 24) - (freq_exact >> 24));
+    std::snprintf(line, sizeof line,
+                  "k = %ld at index %u: phase %ld units from phase + freq k + R k^2 / 2^25 (limit %ld), frequency %ld LSB "
+                  "from freq + R k / 2^24, rate %d",
+                  k, setup.requests[after], phase_error, kRealignPhaseUnits, freq_error, record.rate);
+    report.expect(std::string(name) + " phase", std::labs(phase_error) <= kRealignPhaseUnits && std::labs(freq_error) <= 2,
+                  line);
+  }
+}
+
 int usage() {
-  std::printf("usage: remod_dev --test bitexact|subtractor|suppression|buffer|edge|lock|minus8\n");
+  std::printf("usage: remod_dev --test bitexact|subtractor|suppression|buffer|edge|lock|minus8|ramp|realign|rate\n");
   return 2;
 }
 
@@ -945,6 +1239,14 @@ int main(int argc, char** argv) {
     std::printf("lock: %ld samples compared, %ld mismatches with the model\n", r.compared, r.mismatches);
     std::printf("%s lock\n", pass ? "PASS" : "FAIL");
     return pass ? 0 : 1;
+  }
+
+  if (test == "ramp" || test == "realign" || test == "rate") {
+    RateReport report;
+    if (test != "realign") run_ramp(report);
+    if (test != "ramp") run_realign(report);
+    std::printf("%d passed, %d failed\n", report.passed, report.failed);
+    return report.failed ? 1 : 0;
   }
 
   if (test == "minus8") {

@@ -35,6 +35,9 @@ module remod_dev_top
   output logic [17:0] remod_i,
   output logic [17:0] remod_q,
   output logic        late_event,
+  output logic        osc_strobe,      // a request has passed the oscillator
+  output logic [31:0] osc_phase,
+  output logic [55:0] osc_freq,
 
   // SUBTRACTOR
   input  logic        composite_strobe,
@@ -76,6 +79,11 @@ module remod_dev_top
   remodulator #(.LINK(LINK), .STAGE(1)) remodulator (
     .clk, .rst, .symbols, .param, .enable, .pilot_only, .request, .remodulated, .late_event
   );
+
+  // The accumulators hold a request's phase and frequency from the cycle after its first stage.
+  assign osc_strobe = remodulator.stage_valid[2];
+  assign osc_phase  = remodulator.phase_acc;
+  assign osc_freq   = remodulator.freq_acc;
 
   assign remod_strobe = remodulated.strobe;
   assign remod_index  = remodulated.index;

@@ -9,13 +9,13 @@ RTL := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/common/sequences_pkg.sv $(ROOT
 UNIT_RTL := $(ROOT)/rtl/estimator/estimator.sv $(ROOT)/rtl/estimator/estimator_cordic.sv \
             $(ROOT)/rtl/estimator/estimator_popcount.sv
 MODEL := $(addprefix $(ROOT)/model/src/,estimator.cpp channel.cpp frame.cpp scrambler.cpp crc.cpp scenario.cpp adc.cpp records.cpp)
-TESTBENCH := estimator_harness.sv estimator_tb.cpp
+TESTBENCH := track_step_probe.sv estimator_harness.sv estimator_tb.cpp
 
 VERILATOR_FLAGS = --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
   --top-module estimator_harness -GLINK=$(TB_LINK) \
   -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DTB_LINK=$(TB_LINK) -DTB_CASES=\\\"$(ROOT)/tests/cases\\\""
 
-.PHONY: all test selfcheck event-fault coverage clean
+.PHONY: all test rate selfcheck event-fault coverage clean
 
 all: $(BUILD)/Vestimator_harness
 
@@ -26,6 +26,9 @@ $(BUILD)/Vestimator_harness: $(RTL) $(MODEL) $(TESTBENCH)
 
 test: $(BUILD)/Vestimator_harness
 	cd $(BUILD) && ./Vestimator_harness
+
+rate: $(BUILD)/Vestimator_harness
+	cd $(BUILD) && ./Vestimator_harness rate
 
 # PLANTED FAULT
 # The harness flips one output bit now and then, and the run must fail.

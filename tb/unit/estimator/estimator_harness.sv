@@ -56,7 +56,11 @@ module estimator_harness
   output logic        acquired,
   output logic [2:0]  state,
   output logic        program_busy,
-  output logic        event_strobe
+  output logic        event_strobe,
+  output logic [15:0] step_longest,
+  output logic [15:0] step_last,
+  output logic [31:0] step_count,
+  output logic [31:0] step_unwritten
 );
 
   sample_stream_t pass_input [PASSES];
@@ -101,6 +105,10 @@ module estimator_harness
 
   assign program_busy = dut.busy;
   assign event_strobe = dut.pass2e_strobe;
+  assign step_longest = dut.step_probe.longest;
+  assign step_last = dut.step_probe.last;
+  assign step_count = dut.step_probe.steps;
+  assign step_unwritten = dut.step_probe.unwritten;
 
   estimator #(.LINK(LINK)) dut (
     .clk, .rst, .pass_input, .meas, .enable, .slots_per_frame, .assist, .param, .acquired, .state

@@ -3,8 +3,10 @@
 #include <cmath>
 #include <cstdint>
 #include <cstdio>
+#include <cstring>
 #include <deque>
 #include <memory>
+#include <random>
 #include <string>
 #include <vector>
 
@@ -32,6 +34,28 @@ constexpr double kTurn = 4294967296.0;
 constexpr long kAcquisitionBound = 169988;  // samples of pass 3 input, link present from the start
 constexpr double kAliasMargin = 9765.625;   // half the block-to-block ambiguity, Hz
 constexpr long kMeasDelay = 200;            // samples from a pilot block to its stand-in measurement
+constexpr double kRateLsb = fsic::kSampleRate * fsic::kSampleRate / 72057594037927936.0;  // Hz/s, 40e6^2 / 2^56
+constexpr long kStepCycles = 508;           // launch of a track step to the write of its stage 1 record
+
+// LOOP NOISE OF THE RATE TRACK
+// Record noise for measurement noise alone and rate noise, by measurement SNR, from the
+// specification's Doppler-rate tracking gains. Settling is counted from a track start (the rate
+// pulled in from zero) in slots, and "at once" is zero.
+struct LoopNoise {
+  double snr_db;
+  const char* loop_class;
+  double gain_phase_percent[2];  // stage 1, stage 2
+  double rate_hz_s;
+  long settle_slots;
+};
+constexpr LoopNoise kLoopNoise[] = {
+    {4.8, "low", {5.00, 4.97}, 312.0, 508},
+    {10.0, "low", {2.75, 2.73}, 171.0, 508},
+    {12.0, "middle", {3.08, 2.43}, 140.0, 0},
+    {16.0, "high", {2.61, 1.91}, 93.0, 0},
+};
+constexpr long kReversalSettle = 754;   // slots, low class, after +5,000 to -5,000 Hz/s
+constexpr double kNoiseMargin = 1.25;   // rms over a finite run against the steady-state figure
 
 // CHECK TALLY
 struct Check {
@@ -120,6 +144,19 @@ struct Case {
   int unlocked_slots = 0;      // slots before the step whose measurements are unlocked
   long halt_events = 0;        // track events that must be taken at the first pass 2 strobe after a halt
   long late_records = 0;       // records per stage that may leave late, their index passed before their step
+
+  // DOPPLER RATE
+  struct RateChange {
+    long slot;       // pass 1 slot from which the measurements carry the change
+    double rate;     // Hz/s added to the channel's rate
+    long settle;     // slots before the rate is checked again
+  };
+  bool rate_case = false;             // run the rate checks below
+  double meas_snr_db = 0.0;           // stand-in measurements with phase and gain noise at this SNR
+  std::vector<RateChange> rate_changes;
+  long fade_slot = -1;                // first pass 1 slot without measurements
+  int fade_slots = 0;
+  long first_track_start_settle = -1; // slots, -1 for the class figure
 };
 
 template <typename Record>
@@ -138,6 +175,7 @@ class Bench {
     channel_ = fsic::run_channel(scenario_);
     link_ = &channel_.links[kLink];
     offset_ = {0, test.d1, test.d1 + test.d2};
+    noise_.seed(scenario_.seed * 7919 + 17);
   }
   ~Bench() { top_->final(); }
 
@@ -186,9 +224,44 @@ class Bench {
   long first_strobe_ = -1;
   long shortest_gap_ = 1 << 30;
 
+  std::mt19937_64 noise_{0};
+  std::normal_distribution<double> normal_{0.0, 1.0};
+
   long absolute(long near, uint16_t index) const { return near + signed16(index - static_cast<uint16_t>(near)); }
 
-  fsic::DemodMeas meas_for(int pass, long slot) const {
+  // channel truth with the case's rate changes on top of the scenario's constant rate
+  double extra_rate(double n) const {
+    double rate = 0.0;
+    for (const auto& change : test_.rate_changes)
+      if (n >= change.slot * 2048.0) rate += change.rate;
+    return rate;
+  }
+  double extra_doppler(double n) const {
+    double hz = 0.0;
+    for (const auto& change : test_.rate_changes) {
+      const double t = (n - change.slot * 2048.0) / fsic::kSampleRate;
+      if (t > 0) hz += change.rate * t;
+    }
+    return hz;
+  }
+  double extra_phase(double n) const {
+    double radians = 0.0;
+    for (const auto& change : test_.rate_changes) {
+      const double t = (n - change.slot * 2048.0) / fsic::kSampleRate;
+      if (t > 0) radians += M_PI * change.rate * t * t;
+    }
+    return radians;
+  }
+  double true_phase(double n) const { return link_->truth.carrier_phase(n) + extra_phase(n); }
+  double true_doppler(double n) const { return link_->truth.doppler(n) + extra_doppler(n); }
+  double true_rate(double n) const { return scenario_.links[kLink].doppler_rate_hz_s + extra_rate(n); }
+  bool faded(long slot) const {
+    return test_.fade_slot >= 0 && slot >= test_.fade_slot && slot < test_.fade_slot + test_.fade_slots;
+  }
+
+  void rate_checks();
+
+  fsic::DemodMeas meas_for(int pass, long slot) {
     const Demod& demod = demod_[pass];
     const bool stepped = test_.step_slot >= 0 && slot >= test_.step_slot;
     const double true_peak = link_->truth.peak_sample(slot * fsic::kSlotSymbols);
@@ -200,12 +273,20 @@ class Bench {
     m.index = static_cast<uint16_t>(whole);
     m.frac = static_cast<uint8_t>(std::min<long>(255, std::lround((peak - whole) * 256.0)));
     const double amplitude = link_->truth.amplitude(peak) * fsic::rrc(0.0);
-    m.pilot_i = static_cast<int32_t>(std::lround(amplitude));
-    m.pilot_q = 0;
-    const double phase = link_->truth.carrier_phase(peak) + (stepped ? test_.step_phase_deg * M_PI / 180.0 : 0.0);
+    // A block measures phase and relative gain with a deviation of 1 / sqrt(64 Es/N0) each.
+    double noise_i = 0.0, noise_q = 0.0;
+    if (test_.meas_snr_db > 0) {
+      const double sigma = 1.0 / std::sqrt(64.0 * std::pow(10.0, test_.meas_snr_db / 10.0));
+      noise_i = sigma * normal_(noise_);
+      noise_q = sigma * normal_(noise_);
+    }
+    m.pilot_i = static_cast<int32_t>(std::lround(amplitude * (1.0 + noise_i)));
+    m.pilot_q = static_cast<int32_t>(std::lround(amplitude * noise_q));
+    const double phase = true_phase(peak) + (stepped ? test_.step_phase_deg * M_PI / 180.0 : 0.0);
     m.phase = static_cast<uint32_t>(static_cast<int64_t>(std::llround(phase / (2.0 * M_PI) * kTurn)));
-    m.freq = static_cast<int32_t>(std::llround(link_->truth.doppler(peak) / fsic::kSampleRate * kTurn));
-    m.snr = static_cast<uint16_t>((10 + 2 * pass) * 256);
+    m.freq = static_cast<int32_t>(std::llround(true_doppler(peak) / fsic::kSampleRate * kTurn));
+    m.snr = test_.meas_snr_db > 0 ? static_cast<uint16_t>(std::lround(test_.meas_snr_db * 256))
+                                  : static_cast<uint16_t>((10 + 2 * pass) * 256);
     m.locked = !(test_.step_slot >= 0 && slot < test_.step_slot && slot >= test_.step_slot - test_.unlocked_slots);
     return m;
   }
@@ -272,7 +353,7 @@ void Bench::run() {
         if (half == 1 && demod.running && n >= 0) {
           const double peak = link_->truth.peak_sample(demod.next_slot * fsic::kSlotSymbols);
           if (n >= static_cast<long>(std::floor(peak)) + kMeasDelay) {
-            meas_now[p] = meas_for(p, demod.next_slot);
+            if (!faded(demod.next_slot)) meas_now[p] = meas_for(p, demod.next_slot);
             ++demod.next_slot;
           }
         }
@@ -466,6 +547,8 @@ void Bench::check() {
                      " model changes, lag " + std::to_string(lag) + " samples" + where);
   }
 
+  rate_checks();
+
   // acquisition time and the assist content against the channel truth
   const bool present_from_start = epoch_ == 0;
   if (present_from_start) {
@@ -509,9 +592,11 @@ void Bench::check() {
       tally.expect("assist two cycles before the strobe of its index", strobe - seen.cycle >= 2, seen.cycle,
                    "pass " + std::to_string(p + 1) + " record " + std::to_string(strobe - seen.cycle) +
                        " cycles ahead" + where);
-      tally.expect("assist 1,024 before delay_int",
-                   signed16(seen.record.delay_int - seen.record.index) >= 1024, seen.cycle,
-                   text(seen.record) + where);
+      // the assist of a lost track carries no delay
+      if (seen.record.acquired)
+        tally.expect("assist 1,024 before delay_int",
+                     signed16(seen.record.delay_int - seen.record.index) >= 1024, seen.cycle,
+                     text(seen.record) + where);
     }
   }
 
@@ -592,6 +677,103 @@ void Bench::check() {
   }
 }
 
+// RATE CHECKS
+// Every enabled record after the settling of its class is compared with the channel: its rate
+// within 3 times the rate noise, and the rms gain and phase error of each stage against the loop
+// noise. The first record of every track carries no rate, because a track starts with R = 0 and
+// neither its first measurement nor a coasting step changes it.
+void Bench::rate_checks() {
+  if (!test_.rate_case) return;
+  const std::string name = test_.name + ": ";
+  char line[320];
+
+  const LoopNoise* noise = nullptr;
+  for (const auto& entry : kLoopNoise)
+    if (std::fabs(entry.snr_db - test_.meas_snr_db) < 0.01) noise = &entry;
+  if (noise == nullptr) {
+    tally.expect(name + "loop noise of its class", false, cycle_, "no figure at this SNR");
+    return;
+  }
+  const long start_settle = test_.first_track_start_settle >= 0 ? test_.first_track_start_settle : noise->settle_slots;
+
+  // TRACK STARTS
+  std::vector<long> starts;  // pass 1 sample at which an acquired assist left
+  for (const auto& seen : rtl_assist_[0])
+    if (seen.record.acquired) starts.push_back(seen.sample);
+  tally.expect(name + "tracks started", !starts.empty(), cycle_, "no acquired assist");
+
+  for (int s = 0; s < kStages; ++s) {
+    const int pass = s + 1;
+    const auto& records = rtl_param_[s];
+
+    // first record of every track
+    for (size_t t = 0; t < starts.size(); ++t) {
+      auto first = std::find_if(records.begin(), records.end(), [&](const auto& seen) { return seen.sample > starts[t]; });
+      const bool found = first != records.end() && (t + 1 == starts.size() || first->sample < starts[t + 1]);
+      std::snprintf(line, sizeof line, "stage %d track %zu: %s", s + 1, t + 1,
+                    found ? text(first->record).c_str() : "no record");
+      tally.expect(name + "first record of a track without rate", found && first->record.rate == 0,
+                   found ? first->cycle : cycle_, line);
+    }
+
+    // SETTLED RECORDS
+    long checked = 0, outside = 0;
+    double worst_sigma = 0.0, sum_square = 0.0, sum_rate_error = 0.0;
+    for (const auto& seen : records) {
+      if (!seen.record.enable) continue;
+      const long own = seen.sample - offset_[pass];
+      const double x = absolute(own, seen.record.index);
+      long start = -1;
+      for (long candidate : starts)
+        if (candidate < seen.sample) start = candidate;
+      if (start < 0 || x < start + start_settle * 2048.0) continue;
+      // Records of the old track between the stepped measurements and the restart are left out,
+      // and the restarted track follows the stepped phase.
+      double phase_offset = 0.0;
+      if (test_.step_slot >= 0 && x >= (test_.step_slot - 1) * 2048.0) {
+        if (x < (test_.step_slot + 6) * 2048.0) continue;
+        phase_offset = test_.step_phase_deg * M_PI / 180.0;
+      }
+      bool settled = true;
+      for (const auto& change : test_.rate_changes)
+        if (x >= change.slot * 2048.0 && x < (change.slot + change.settle) * 2048.0) settled = false;
+      if (!settled) continue;
+
+      const double rate_error = seen.record.rate * kRateLsb - true_rate(x);
+      const double sigmas = std::fabs(rate_error) / noise->rate_hz_s;
+      if (sigmas > 3.0 && ++outside <= 3 && std::getenv("TB_VERBOSE"))
+        std::printf("%sstage %d rate %+.0f Hz/s off at index %.0f\n", name.c_str(), s + 1, rate_error, x);
+      tally.expect(name + "rate within 3 sigma of the channel", sigmas <= 3.0, seen.cycle,
+                   "stage " + std::to_string(s + 1) + " rate error " + std::to_string(std::lround(rate_error)) + " Hz/s");
+      worst_sigma = std::max(worst_sigma, sigmas);
+      sum_rate_error += rate_error;
+
+      const double amplitude = link_->truth.amplitude(x) * fsic::rrc(0.0);
+      const double gain_error = std::hypot(seen.record.gain_i, seen.record.gain_q) / amplitude - 1.0;
+      const double phase_error = wrap_turn(2.0 * M_PI * seen.record.phase / kTurn - true_phase(x) - phase_offset);
+      sum_square += gain_error * gain_error + phase_error * phase_error;
+      ++checked;
+    }
+    const double rms = checked ? 100.0 * std::sqrt(sum_square / checked) : 0.0;
+    const double limit = kNoiseMargin * noise->gain_phase_percent[s];
+    std::snprintf(line, sizeof line,
+                  "stage %d: %ld settled records, gain and phase %.2f %% rms (loop noise %.2f %%, %s class), "
+                  "rate mean error %+.0f Hz/s, worst %.2f sigma of %.0f Hz/s",
+                  s + 1, checked, rms, noise->gain_phase_percent[s], noise->loop_class,
+                  checked ? sum_rate_error / checked : 0.0, worst_sigma, noise->rate_hz_s);
+    tally.note(name + line);
+    tally.expect(name + "settled records", checked >= 40, cycle_, line);
+    tally.expect(name + "record noise within the loop noise of its class", checked > 0 && rms <= limit, cycle_, line);
+  }
+
+  // TRACK STEP LENGTH
+  std::snprintf(line, sizeof line, "%u track steps, longest %u cycles from launch to the stage 1 record, %u launches "
+                "before the previous record", top_->step_count, top_->step_longest, top_->step_unwritten);
+  tally.note(name + line);
+  tally.expect(name + "stage 1 record within 508 cycles of its launch",
+               top_->step_count > 0 && top_->step_longest <= kStepCycles && top_->step_unwritten == 0, cycle_, line);
+}
+
 std::vector<Case> cases() {
   std::vector<Case> list;
   for (const char* name : {"acq_plus_25k", "acq_minus_25k", "acq_plus_9k77", "acq_minus_9k77", "acq_plus_19k5",
@@ -643,12 +825,78 @@ std::vector<Case> cases() {
   return list;
 }
 
+// DOPPLER-RATE CASES
+// Measurements carry phase and gain noise at the stated SNR, so that the track runs in the class
+// whose loop noise it is checked against. The first track starts near slot 86 of pass 1.
+std::vector<Case> rate_cases() {
+  std::vector<Case> list;
+  auto add = [&](const std::string& name, const std::string& file, double snr_db, long run_slots) -> Case& {
+    Case test;
+    test.name = name;
+    test.file = file + ".txt";
+    test.rate_case = true;
+    test.meas_snr_db = snr_db;
+    test.run_slots = run_slots;
+    list.push_back(test);
+    return list.back();
+  };
+
+  // CONSTANT RAMPS
+  add("ramp +3,000 Hz/s", "rate_ramp_plus_3k", 10.0, 720);
+  add("ramp -3,000 Hz/s", "rate_ramp_minus_3k", 10.0, 720);
+  add("ramp +5,000 Hz/s", "rate_ramp_plus_5k", 10.0, 720);
+  add("ramp -5,000 Hz/s", "rate_ramp_minus_5k", 10.0, 720);
+  add("ramp through 0 Hz", "rate_through_zero", 10.0, 720);
+  add("ramp ending at +25 kHz", "rate_end_plus_25k", 10.0, 720);
+  add("ramp ending at -25 kHz", "rate_end_minus_25k", 10.0, 720);
+
+  // RATE STEP AND REVERSAL IN TRACKING
+  add("rate step 0 to 5,000 Hz/s", "rate_flat", 10.0, 720).rate_changes = {{110, 5000.0, 508}};
+  add("reversal +5,000 to -5,000 Hz/s", "rate_reversal", 10.0, 1460).rate_changes = {{620, -10000.0, kReversalSettle}};
+
+  // ACQUISITION UNDER A RAMP
+  // The +9.77 and -19.5 kHz ramps cross their alias boundary about 2 ms into the search.
+  add("acquisition near +9.77 kHz at 3,000 Hz/s", "rate_acq_plus_9k77", 4.8, 720);
+  add("acquisition near -19.5 kHz at -3,000 Hz/s", "rate_acq_minus_19k5", 4.8, 720);
+  add("acquisition at +25 kHz at -3,000 Hz/s", "rate_acq_plus_25k", 4.8, 720);
+  add("acquisition at -25 kHz at 3,000 Hz/s", "rate_acq_minus_25k", 4.8, 720);
+
+  // FADE, LOST TRACK, SECOND ACQUISITION
+  Case& fade = add("fade and second acquisition under a ramp", "rate_fade", 10.0, 905);
+  fade.fade_slot = 200;
+  fade.fade_slots = 40;
+
+  // RESTART BY FOUR OUTLIERS
+  // F and R are kept through the restart, so the rate check goes on without a new settling.
+  Case& restart = add("restart by four outliers under a ramp", "rate_ramp_plus_3k", 10.0, 720);
+  restart.step_slot = 620;
+  restart.step_samples = -96.0;
+  restart.step_phase_deg = 90.0;
+
+  // At D1 = D2 = 2,352 the stage 2 record has its least slack, with the restart of the largest step.
+  Case& shortest = add("D1 = D2 = 2,352, restart under a ramp", "rate_ramp_minus_5k", 10.0, 720);
+  shortest.d1 = 2352;
+  shortest.d2 = 2352;
+  shortest.step_slot = 620;
+  shortest.step_samples = -96.0;
+  shortest.step_phase_deg = 90.0;
+
+  // MIDDLE AND HIGH CLASSES
+  // The specification settles these classes at once after a rate change.
+  add("ramp -5,000 Hz/s, middle class", "rate_ramp_minus_5k", 12.0, 260);
+  add("ramp +3,000 Hz/s, high class", "rate_ramp_plus_3k", 16.0, 260);
+  return list;
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
+  bool rate = false;
+  for (int k = 1; k < argc; ++k)
+    if (std::strcmp(argv[k], "rate") == 0) rate = true;
   int number = 0;
-  for (const Case& test : cases()) {
+  for (const Case& test : rate ? rate_cases() : cases()) {
     Bench bench(test);
     bench.run();
     bench.finish_coverage("coverage_" + std::to_string(number++) + ".dat");
