@@ -15,7 +15,7 @@ GRADE ?= 8
 ROUTED := $(OOC)/grade$(GRADE)
 NEXTPNR := nextpnr-ecp5 --85k --package CABGA554 --speed $(GRADE) --out-of-context --placer static --freq 107
 
-.PHONY: all test ooc equivalence clean
+.PHONY: all test rate rate-faults ooc equivalence clean
 
 all: $(BINARY)
 
@@ -39,6 +39,54 @@ test: $(BINARY)
 	elif grep -q "Assertion failed.*soft value -8 at tag" $(BUILD)/minus8_link$(DEV_LINK).log; then \
 	  echo "PASS minus8 (assertion fired)"; \
 	else cat $(BUILD)/minus8_link$(DEV_LINK).log; echo "FAIL minus8"; exit 1; fi
+
+# DOPPLER RATE
+rate: $(BINARY)
+	$(BINARY) --test rate
+
+# RULE FAULTS
+# Each copy changes one line, and its run must fail the named check.
+FAULTS := $(BUILD)/faults
+
+$(FAULTS)/rtl_rate/remodulator.sv: $(ROOT)/rtl/remod/remodulator.sv Makefile
+	@mkdir -p $(@D)
+	sed -e "s/1'b0, 56'(active.rate)}),/1'b0, 56'(0)}),/" $< > $@
+	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = 1 || \
+	  { echo "FAIL rate fault changed $$changed lines, not 1"; rm -f $@; exit 1; }
+
+$(FAULTS)/model_square/remodulator.cpp: $(ROOT)/model/src/remodulator.cpp Makefile
+	@mkdir -p $(@D)
+	sed -e 's/const int64_t square = floor_div(.*$$/const int64_t square = 0;/' $< > $@
+	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = 1 || \
+	  { echo "FAIL square fault changed $$changed lines, not 1"; rm -f $@; exit 1; }
+
+$(FAULTS)/rtl_rate/Vremod_dev_top: $(FAULTS)/rtl_rate/remodulator.sv $(RTL) $(MODEL) remod_dev.cpp
+	$(VERILATOR) --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module remod_dev_top -GLINK=$(DEV_LINK) --Mdir $(@D)/obj -o $@ \
+	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DDEV_LINK=$(DEV_LINK)" \
+	  $(filter-out %/remodulator.sv,$(RTL)) $< remod_dev.cpp $(MODEL) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+$(FAULTS)/model_square/Vremod_dev_top: $(FAULTS)/model_square/remodulator.cpp $(RTL) $(MODEL) remod_dev.cpp
+	$(VERILATOR) --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module remod_dev_top -GLINK=$(DEV_LINK) --Mdir $(@D)/obj -o $@ \
+	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DDEV_LINK=$(DEV_LINK)" \
+	  $(RTL) remod_dev.cpp $< $(filter-out %/remodulator.cpp,$(MODEL)) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+# The oscillator without the rate at consecutive requests, and the re-alignment without its
+# square term, which matters most at the largest k
+rate-faults: $(FAULTS)/rtl_rate/Vremod_dev_top $(FAULTS)/model_square/Vremod_dev_top
+	@if $(FAULTS)/rtl_rate/Vremod_dev_top --test ramp > $(FAULTS)/rtl_rate/run.log 2>&1; then \
+	  echo "FAIL rate fault not detected"; exit 1; fi
+	@grep "^FAIL" $(FAULTS)/rtl_rate/run.log
+	@grep -q "^FAIL ramp stage 1 form.*records on the running accumulator (RTL)" $(FAULTS)/rtl_rate/run.log || \
+	  { echo "FAIL rate fault missed by the running accumulator check"; exit 1; }
+	@echo "PASS rate fault detected"
+	@if $(FAULTS)/model_square/Vremod_dev_top --test realign > $(FAULTS)/model_square/run.log 2>&1; then \
+	  echo "FAIL square fault not detected"; exit 1; fi
+	@grep "^FAIL" $(FAULTS)/model_square/run.log
+	@grep -q "^FAIL realign to k = +32751 phase (model)" $(FAULTS)/model_square/run.log || \
+	  { echo "FAIL square fault missed by the re-alignment phase check"; exit 1; }
+	@echo "PASS square fault detected"
 
 # OUT-OF-CONTEXT TIMING
 $(OOC)/remodulator.json: $(RTL) ccu2c_stub.sv

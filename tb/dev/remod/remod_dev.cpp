@@ -110,6 +110,7 @@ struct RemodResult {
   std::vector<std::pair<uint16_t, Complex>> model;
   std::vector<bool> rtl_late;
   std::vector<std::pair<uint32_t, uint64_t>> oscillator;  // phase and frequency accumulator of each request
+  std::vector<std::pair<uint32_t, uint64_t>> model_oscillator;
 };
 
 // Runs the timeline through the RTL and the model, and compares every remodulated sample.
@@ -155,6 +156,7 @@ RemodResult run_remodulator(const std::vector<Stimulus>& timeline, bool verbose)
         request.strobe = true;
         request.index = timeline[c].index;
         expected.push_back({c + fsic::kRemodLatency - 1, model.request(request, timeline[c].enable)});
+        result.model_oscillator.push_back({model.phase_accumulator(), model.frequency_accumulator()});
       }
     }
 
@@ -910,7 +912,9 @@ void run_ramp(RateReport& report) {
                   r.mismatches);
     report.expect(std::string(name) + " bitexact", r.mismatches == 0 && r.nonzero > 50000, line);
 
-    const auto& osc = r.oscillator;
+    for (const bool model_side : {false, true}) {
+    const auto& osc = model_side ? r.model_oscillator : r.oscillator;
+    const std::string side = model_side ? " (model)" : " (RTL)";
     long rule_checked = 0, rule_wrong = 0, records_checked = 0, records_wrong = 0;
     long worst_phase = 0, worst_freq = 0;
     size_t next = 0;
@@ -945,19 +949,21 @@ void run_ramp(RateReport& report) {
       }
     }
     std::snprintf(line, sizeof line, "%ld requests, %ld off the rule", rule_checked, rule_wrong);
-    report.expect(std::string(name) + " oscillator rule", rule_checked > 50000 && rule_wrong == 0, line);
+    report.expect(std::string(name) + " oscillator rule" + side, rule_checked > 50000 && rule_wrong == 0, line);
     std::snprintf(line, sizeof line,
                   "%ld records, %ld outside, worst %ld phase units (limit %ld) and %ld LSB of frequency (limit %ld)",
                   records_checked, records_wrong, worst_phase, kRampPhaseUnits, worst_freq, kRampFrequencyLsb);
-    report.expect(std::string(name) + " records on the running accumulator", records_checked >= 20 && records_wrong == 0,
-                  line);
+    report.expect(std::string(name) + " records on the running accumulator" + side,
+                  records_checked >= 20 && records_wrong == 0, line);
+    }
   }
 }
 
 // RE-ALIGNMENT
 // Each jump J makes the next request name the previous index plus 1 + J. The symbol stream leads
 // the requests by about 1,700 symbols, so that the window stays in the buffer after the jumps of
-// +/-5,580 samples. The last two jumps reach k = +/-32,767 from a record at the rate clamp.
+// +/-5,580 samples. The last two jumps reach k = 32,751 and -32,767 from a record at the rate
+// clamp, so that the request after the zero answers still lies within 2^15 of the record.
 struct Jump {
   long request;      // request number that carries the new index
   long offset;       // J, or the k to reach from the active record when absolute
@@ -996,7 +1002,7 @@ RealignTimeline realign_timeline() {
     int32_t rate;
   };
   out.jumps = {{3000, 5580, false}, {9000, -5580, false}, {12000, 1, false}, {15000, -1, false},
-               {18000, 32767, true}, {19500, -32767, true}};
+               {18000, 32751, true}, {19500, -32767, true}};
   std::vector<Planned> planned = {
       {kFirstIndex, 0, 0x12345678, 1321528, 135107},
       {13000, 3000, 0x9ABCDEF0, -1700000, -135107},
@@ -1071,33 +1077,40 @@ void run_realign(RateReport& report) {
     else
       std::snprintf(name, sizeof name, "realign after a jump of %+ld", jump.offset);
 
-    // zero with late_event while the oscillator re-aligns
-    long zero_late = 0;
-    for (long k = k0; k < k0 + kRealignRequests && k < static_cast<long>(r.rtl.size()); ++k)
+    // zero with late_event while the oscillator re-aligns, the model's answers included
+    long zero_late = 0, model_zero = 0;
+    for (long k = k0; k < k0 + kRealignRequests && k < static_cast<long>(r.rtl.size()); ++k) {
       zero_late += r.rtl[k].second == Complex(0, 0) && r.rtl_late[k];
+      model_zero += r.model[k].second == Complex(0, 0);
+    }
+    zero_late = std::min(zero_late, model_zero);
     std::snprintf(line, sizeof line, "%ld of the %ld answers from index %u zero with late_event", zero_late,
                   kRealignRequests, setup.requests[k0]);
     report.expect(std::string(name) + " zero output", zero_late == kRealignRequests, line);
 
     // phase and frequency of the first request after it
     const long after = k0 + kRealignRequests;
-    if (after >= static_cast<long>(r.oscillator.size())) {
-      report.expect(std::string(name) + " phase", false, "no request after the re-alignment");
+    for (const bool model_side : {false, true}) {
+    const auto& osc = model_side ? r.model_oscillator : r.oscillator;
+    const std::string side = model_side ? " (model)" : " (RTL)";
+    if (after >= static_cast<long>(osc.size())) {
+      report.expect(std::string(name) + " phase" + side, false, "no request after the re-alignment");
       continue;
     }
     // The requests after k = 32,767 go on past 2^15 without a wrap of the oscillator.
     const long k = setup.unwrapped[after] - setup.planned_index[number];
     const long double reference = static_cast<long double>(record.phase) + static_cast<long double>(record.freq) * k +
                                   static_cast<long double>(record.rate) * k * k / 33554432.0L;
-    const long phase_error = wrapped_phase_error(r.oscillator[after].first, reference);
+    const long phase_error = wrapped_phase_error(osc[after].first, reference);
     const int64_t freq_exact = (static_cast<int64_t>(record.freq) << 24) + static_cast<int64_t>(record.rate) * k;
-    const long freq_error = signed32((static_cast<int64_t>(r.oscillator[after].second) >> 24) - (freq_exact >> 24));
+    const long freq_error = signed32((static_cast<int64_t>(osc[after].second) >> 24) - (freq_exact >> 24));
     std::snprintf(line, sizeof line,
                   "k = %ld at index %u: phase %ld units from phase + freq k + R k^2 / 2^25 (limit %ld), frequency %ld LSB "
                   "from freq + R k / 2^24, rate %d",
                   k, setup.requests[after], phase_error, kRealignPhaseUnits, freq_error, record.rate);
-    report.expect(std::string(name) + " phase", std::labs(phase_error) <= kRealignPhaseUnits && std::labs(freq_error) <= 2,
-                  line);
+    report.expect(std::string(name) + " phase" + side,
+                  std::labs(phase_error) <= kRealignPhaseUnits && std::labs(freq_error) <= 2, line);
+    }
   }
 }
 
