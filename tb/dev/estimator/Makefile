@@ -9,7 +9,7 @@ GRADE ?= 8
 PNR := $(BUILD)/grade$(GRADE)
 PNR_OPTIONS ?=
 
-.PHONY: all test test-fused model lint synth pnr fanout clean
+.PHONY: all test rate test-fused model lint synth pnr fanout clean
 
 all: test
 
@@ -17,21 +17,27 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDPARAM -Wno-UNUSEDSIGNAL --top-module estimator $(RTL)
 	python3 $(ROOT)/tools/gen_estimator_microcode.py --check
 
-$(BUILD)/sim/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp $(MODEL)
+PROBE := $(ROOT)/tb/unit/estimator/track_step_probe.sv
+
+$(BUILD)/sim/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp $(MODEL) $(PROBE)
 	mkdir -p $(BUILD)/sim
 	verilator --cc --exe --build -O2 -j 4 --assert -DESTIMATOR_EVENT_COUNT -Wno-fatal --top-module estimator_harness \
 	  -CFLAGS "-O2 -std=c++17 -I$(abspath $(ROOT))/model/include" \
-	  --Mdir $(BUILD)/sim -o Vestimator_harness $(RTL) estimator_harness.sv harness.cpp $(abspath $(MODEL))
+	  --Mdir $(BUILD)/sim -o Vestimator_harness $(RTL) $(PROBE) estimator_harness.sv harness.cpp $(abspath $(MODEL))
 
 test: $(BUILD)/sim/Vestimator_harness
 	$(BUILD)/sim/Vestimator_harness
 
 # The same comparison with the carry-cell adders that synthesis builds under FSIC_FUSED_CARRY.
-$(BUILD)/sim_fused/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp CCU2C.sv $(MODEL)
+$(BUILD)/sim_fused/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp CCU2C.sv $(MODEL) $(PROBE)
 	mkdir -p $(BUILD)/sim_fused
 	verilator --cc --exe --build -O2 -j 4 --assert -DESTIMATOR_EVENT_COUNT -Wno-fatal --top-module estimator_harness -DFSIC_FUSED_CARRY \
 	  -CFLAGS "-O2 -std=c++17 -I$(abspath $(ROOT))/model/include" \
-	  --Mdir $(BUILD)/sim_fused -o Vestimator_harness CCU2C.sv $(RTL) estimator_harness.sv harness.cpp $(abspath $(MODEL))
+	  --Mdir $(BUILD)/sim_fused -o Vestimator_harness CCU2C.sv $(RTL) $(PROBE) estimator_harness.sv harness.cpp $(abspath $(MODEL))
+
+# Doppler-rate cases from the case file
+rate: $(BUILD)/sim/Vestimator_harness
+	$(BUILD)/sim/Vestimator_harness --cases $(ROOT)/tests/cases/estimator_rate_dev.txt
 
 test-fused: $(BUILD)/sim_fused/Vestimator_harness
 	$(BUILD)/sim_fused/Vestimator_harness

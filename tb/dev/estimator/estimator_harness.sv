@@ -12,7 +12,10 @@ module estimator_harness
   output logic [$bits(demod_assist_t)-1:0]  assist1, assist2, assist3,
   output logic [$bits(remod_param_t)-1:0]   param1, param2,
   output logic                            acquired,
-  output logic [2:0]                      state
+  output logic [2:0]                      state,
+  output logic [15:0]                     step_longest,
+  output logic [31:0]                     step_count,
+  output logic [31:0]                     step_unwritten
 );
 
   sample_stream_t samples [PASSES];
@@ -24,6 +27,9 @@ module estimator_harness
   remod_param_t  param [LINKS][STAGES];
   logic          link_acquired [LINKS];
   logic [2:0]    link_state [LINKS];
+  logic [15:0]   link_step_longest [LINKS];
+  logic [31:0]   link_step_count [LINKS];
+  logic [31:0]   link_step_unwritten [LINKS];
 
   for (genvar k = 0; k < LINKS; k++) begin : links
     estimator #(.LINK(k)) unit (
@@ -37,6 +43,9 @@ module estimator_harness
       .acquired(link_acquired[k]),
       .state(link_state[k])
     );
+    assign link_step_longest[k] = unit.step_probe.longest;
+    assign link_step_count[k] = unit.step_probe.steps;
+    assign link_step_unwritten[k] = unit.step_probe.unwritten;
   end
 
   assign assist1 = assist[link][0];
@@ -46,5 +55,8 @@ module estimator_harness
   assign param2 = param[link][1];
   assign acquired = link_acquired[link];
   assign state = link_state[link];
+  assign step_longest = link_step_longest[link];
+  assign step_count = link_step_count[link];
+  assign step_unwritten = link_step_unwritten[link];
 
 endmodule

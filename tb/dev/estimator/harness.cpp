@@ -6,7 +6,9 @@
 #include <cstdlib>
 #include <cstring>
 #include <deque>
+#include <fstream>
 #include <random>
+#include <sstream>
 #include <string>
 #include <vector>
 
@@ -44,7 +46,27 @@ struct Case {
   int pass3_unlocked_from = -1;                      // pass 3 reports unlocked from this slot on
   std::array<int, 2> disabled = {-1, -1};             // pass 3 slots [first, last) with enable low
   int early = 0;                                      // samples taken off the timing of glitched blocks
+  // Doppler-rate cases, read from tests/cases/estimator_rate_dev.txt
+  struct RateChange {
+    int slot;         // slot of the link from which the rate changes
+    double rate;      // Hz/s added
+    int settle;       // slots before the rate is checked again
+  };
+  std::vector<RateChange> rate_changes = {};
+  bool rate_case = false;
 };
+
+constexpr double kRateLsb = kSampleRate * kSampleRate / 72057594037927936.0;  // Hz/s, 40e6^2 / 2^56
+constexpr unsigned kStepCycles = 508;   // launch of a track step to the write of its stage 1 record
+
+// Rate noise of the records and the settling of the rate from a track start, by class, from the
+// specification's Doppler-rate tracking figures. The middle and high classes settle at once.
+struct RateNoise {
+  double snr_db;
+  double rate_hz_s;
+  int settle_slots;
+};
+constexpr RateNoise kRateNoise[] = {{4.8, 312.0, 508}, {10.0, 171.0, 508}, {12.0, 140.0, 0}, {16.0, 93.0, 0}};
 
 // CHANNEL
 class Channel {
@@ -68,9 +90,34 @@ class Channel {
   double instant(long symbol) const { return c_.delay + 4.0 * symbol * (1 + c_.delay_rate); }
   double phase(double n) const {
     const double t = n / kSampleRate;
-    return 0.7 + 2 * kPi * (c_.freq * t + 0.5 * c_.freq_rate * t * t);
+    double turns = c_.freq * t + 0.5 * c_.freq_rate * t * t;
+    for (const auto& change : c_.rate_changes) {
+      const double after = (n - change_sample(change)) / kSampleRate;
+      if (after > 0) turns += 0.5 * change.rate * after * after;
+    }
+    return 0.7 + 2 * kPi * turns;
   }
-  double freq_at(double n) const { return c_.freq + c_.freq_rate * n / kSampleRate; }
+  double freq_at(double n) const {
+    double hz = c_.freq + c_.freq_rate * n / kSampleRate;
+    for (const auto& change : c_.rate_changes) {
+      const double after = (n - change_sample(change)) / kSampleRate;
+      if (after > 0) hz += change.rate * after;
+    }
+    return hz;
+  }
+  double rate_at(double n) const {
+    double rate = c_.freq_rate;
+    for (const auto& change : c_.rate_changes)
+      if (n >= change_sample(change)) rate += change.rate;
+    return rate;
+  }
+  double change_sample(const Case::RateChange& change) const { return c_.delay + 2048.0 * change.slot; }
+  bool settled(double n, int start_settle, double start) const {
+    if (n < start + 2048.0 * start_settle) return false;
+    for (const auto& change : c_.rate_changes)
+      if (n >= change_sample(change) && n < change_sample(change) + 2048.0 * change.settle) return false;
+    return true;
+  }
   double amplitude(double n) const {
     const double slot = (n - c_.delay) / 2048.0;
     for (const auto& range : c_.off)
@@ -313,6 +360,57 @@ int monte_carlo(int runs) {
 
 }  // namespace
 
+// CASE FILE
+// One case per line: a name, then key value pairs. Fields not given keep the defaults below.
+std::vector<Case> read_cases(const std::string& path) {
+  std::ifstream file(path);
+  if (!file) {
+    std::printf("FAIL cannot read %s\n", path.c_str());
+    std::exit(1);
+  }
+  std::vector<Case> list;
+  std::string text;
+  int number = 0;
+  while (std::getline(file, text)) {
+    ++number;
+    if (text.empty() || text[0] == '#') continue;
+    std::istringstream words(text);
+    Case c{"", 0, 0, 1000.5, 0, 3000, 0, 4.8, 10, 12, 2600, 2600, 0, 720};
+    c.rate_case = true;
+    words >> c.name;
+    std::string key;
+    while (words >> key) {
+      double value = 0;
+      if (!(words >> value)) {
+        std::printf("FAIL %s:%d: no value for %s\n", path.c_str(), number, key.c_str());
+        std::exit(1);
+      }
+      if (key == "freq") c.freq = value;
+      else if (key == "freq_rate") c.freq_rate = value;
+      else if (key == "delay") c.delay = value;
+      else if (key == "es_n0_db") c.es_n0_db = value;
+      else if (key == "meas_snr_db") c.meas_snr_db = value;
+      else if (key == "d1") c.d1 = int(value);
+      else if (key == "d2") c.d2 = int(value);
+      else if (key == "link") c.link = int(value);
+      else if (key == "run_slots") c.run_slots = int(value);
+      else if (key == "seed") c.seed = unsigned(value);
+      else if (key == "early") c.early = int(value);
+      else if (key == "off_first") c.off.push_back({int(value), int(value)});
+      else if (key == "off_last" && !c.off.empty()) c.off.back()[1] = int(value);
+      else if (key == "change_slot") c.rate_changes.push_back({int(value), 0.0, 0});
+      else if (key == "change_rate" && !c.rate_changes.empty()) c.rate_changes.back().rate = value;
+      else if (key == "change_settle" && !c.rate_changes.empty()) c.rate_changes.back().settle = int(value);
+      else {
+        std::printf("FAIL %s:%d: unknown key %s\n", path.c_str(), number, key.c_str());
+        std::exit(1);
+      }
+    }
+    list.push_back(c);
+  }
+  return list;
+}
+
 int main(int argc, char** argv) {
   if (argc > 2 && std::string(argv[1]) == "--monte-carlo") return monte_carlo(std::atoi(argv[2]));
   std::vector<Case> cases = {
@@ -332,6 +430,10 @@ int main(int argc, char** argv) {
        {-1, -1}, 1900},
   };
   const char* only = argc > 1 ? argv[1] : nullptr;
+  if (argc > 2 && std::string(argv[1]) == "--cases") {
+    cases = read_cases(argv[2]);
+    only = argc > 3 ? argv[3] : nullptr;
+  }
 
 #ifndef MODEL_ONLY
   Verilated::commandArgs(argc, argv);
@@ -360,6 +462,9 @@ int main(int argc, char** argv) {
     [[maybe_unused]] long mismatches = 0, compared = 0;
     std::vector<fsic::RemodParam> params[2];
     std::vector<long> param_base[2];
+    std::vector<long> param_time[2];  // composite sample at which each record left
+    std::vector<long> track_starts;   // composite sample of every acquired assist
+    std::string missed;               // failed checks of a rate case
     fsic::DemodAssist first_assist{};
     long assist_cycle = -1, pass3_start = -1;
     long acquire_pass3 = -1;
@@ -397,6 +502,7 @@ int main(int argc, char** argv) {
           model_assist[p].push_back(model.assist[p]);
           standin[p].assist(model.assist[p]);
           if (p == 0) ++(model.assist[p].acquired ? acquisitions : losses);
+          if (p == 0 && model.assist[p].acquired) track_starts.push_back(k);
           if (p == 0 && model.assist[p].acquired && assist_cycle < 0) {
             assist_cycle = cycle;
             first_assist = model.assist[p];
@@ -409,6 +515,7 @@ int main(int argc, char** argv) {
           model_param[s].push_back(model.param[s]);
           params[s].push_back(model.param[s]);
           param_base[s].push_back(n_pass[s + 1]);
+          param_time[s].push_back(k);
         }
       }
 
@@ -548,15 +655,30 @@ int main(int argc, char** argv) {
     for (auto& q : model_param) left += long(q.size());
     for (auto& q : rtl_param) left += long(q.size());
     std::printf("  rtl against model: %ld records compared, %ld mismatches, %ld unmatched\n", compared, mismatches, left);
-    if (mismatches || left > 2 || compared == 0) ok = false;
-    if (c.early != 0 && after_halt[c.link] == 0) ok = false;
+    if (mismatches || left > 2 || compared == 0) {
+      ok = false;
+      missed += " bitexact;";
+    }
+    if (c.early != 0 && !c.rate_case && after_halt[c.link] == 0) ok = false;
+    if (c.rate_case) {
+      std::printf("  track steps: %u, longest %u cycles from launch to the stage 1 record, %u launches before the "
+                  "previous record\n", dut->step_count, dut->step_longest, dut->step_unwritten);
+      if (dut->step_count == 0 || dut->step_longest > kStepCycles || dut->step_unwritten != 0) {
+        ok = false;
+        missed += " stage 1 record within 508 cycles of its launch;";
+      }
+    }
 #endif
     std::printf("  %d acquisitions, %d losses\n", acquisitions, losses);
     if (c.early != 0) {
       if (acquisitions < 1 || losses > acquisitions) ok = false;
     } else {
-      const int expected = (c.name == "fade_reacquire" || c.name == "enable_toggle") ? 2 : 1;
-      if (acquisitions != expected || losses != expected - 1) ok = false;
+      const int expected = c.rate_case ? 1 + int(c.off.size())
+                                       : (c.name == "fade_reacquire" || c.name == "enable_toggle") ? 2 : 1;
+      if (acquisitions != expected || losses != expected - 1) {
+        ok = false;
+        missed += " acquisitions;";
+      }
     }
     if (assist_cycle < 0) {
       std::printf("  acquisition: none\n");
@@ -613,22 +735,81 @@ int main(int argc, char** argv) {
       loop_noise[0] = 100 * std::sqrt(q[0][0] + gain_variance);
       loop_noise[1] = 100 * std::sqrt(p[0][0] + gain_variance);
     }
+    // RATE OF THE RECORDS
+    // The first record of every track carries no rate, and every enabled record after the settling
+    // of its class is within 3 times the class's rate noise of the channel's rate.
+    const RateNoise* rate_noise = nullptr;
+    std::vector<bool> in_window[2];
+    if (c.rate_case) {
+      const double snr_db = c.meas_snr_db + std::max(c.pass_snr_offset[0], c.pass_snr_offset[1]);
+      for (const auto& entry : kRateNoise)
+        if (std::fabs(entry.snr_db - snr_db) < 0.01) rate_noise = &entry;
+      if (rate_noise == nullptr) {
+        ok = false;
+        missed += " no rate noise figure at this SNR;";
+      }
+    }
+    for (int s = 0; s < 2 && rate_noise != nullptr; ++s) {
+      long first_with_rate = 0, checked = 0, outside = 0;
+      double worst = 0, sum = 0;
+      for (long start : track_starts) {
+        size_t k = 0;
+        while (k < params[s].size() && param_time[s][k] <= start) ++k;
+        if (k == params[s].size() || params[s][k].rate != 0) ++first_with_rate;
+      }
+      in_window[s].assign(params[s].size(), false);
+      for (size_t k = 0; k < params[s].size(); ++k) {
+        const fsic::RemodParam& r = params[s][k];
+        if (!r.enable) continue;
+        long start = -1;
+        for (long candidate : track_starts)
+          if (candidate < param_time[s][k]) start = candidate;
+        const long base = param_base[s][k];
+        const double x = double(base + int16_t(uint16_t(r.index - uint16_t(base))));
+        if (start < 0 || !channel.settled(x, rate_noise->settle_slots, double(start)) || channel.amplitude(x) == 0) continue;
+        in_window[s][k] = true;
+        const double error = r.rate * kRateLsb - channel.rate_at(x);
+        worst = std::max(worst, std::fabs(error));
+        sum += error;
+        outside += std::fabs(error) > 3 * rate_noise->rate_hz_s;
+        ++checked;
+      }
+      std::printf("  stage %d rate: %zu track starts, %ld first records with a rate, %ld settled records, mean error "
+                  "%+.0f Hz/s, worst %.0f Hz/s, %ld beyond 3 x %.0f Hz/s\n",
+                  s + 1, track_starts.size(), first_with_rate, checked, checked ? sum / checked : 0.0, worst, outside,
+                  rate_noise->rate_hz_s);
+      if (first_with_rate) {
+        ok = false;
+        missed += " first record of a track without rate;";
+      }
+      if (checked < 40 || outside) {
+        ok = false;
+        missed += " rate within 3 sigma of the channel;";
+      }
+    }
+
     Errors errors[2];
     for (int s = 0; s < 2; ++s) {
       for (size_t k = 0; k < params[s].size(); ++k)
-        if (params[s][k].enable) errors[s].add(channel, params[s][k], param_base[s][k]);
-      const size_t skip = 120;
+        if (params[s][k].enable && (!c.rate_case || (!in_window[s].empty() && in_window[s][k])))
+          errors[s].add(channel, params[s][k], param_base[s][k]);
+      const size_t skip = c.rate_case ? 0 : 120;
       const double ph = Errors::rms(errors[s].phase_deg, skip), ti = Errors::rms(errors[s].timing_pct, skip);
       const double ga = Errors::rms(errors[s].gain_pct, skip), fr = Errors::rms(errors[s].freq_hz, skip);
       const double combined = std::sqrt(ga * ga + std::pow(ph * kPi / 180 * 100, 2));
       std::printf("  stage %d: %zu enabled records, rms after %zu: phase %.3f deg, timing %.3f %% symbol, gain %.3f %%, "
                   "gain and phase %.3f %% (loop noise %.3f %%), freq %.1f Hz\n",
                   s + 1, errors[s].phase_deg.size(), skip, ph, ti, ga, combined, loop_noise[s], fr);
-      if (c.off.empty() && c.meas_snr_db >= 10 &&
-          (errors[s].phase_deg.size() <= skip || !(combined < 1.25 * loop_noise[s]) || !(ti < 0.5)))
+      const bool noise_checked = c.rate_case ? c.early == 0 : c.off.empty() && c.meas_snr_db >= 10;
+      if (noise_checked && (errors[s].phase_deg.size() <= skip || !(combined < 1.25 * loop_noise[s]) || !(ti < 0.5))) {
         ok = false;
+        missed += " record noise within the loop noise of its class;";
+      }
     }
-    std::printf("  %s\n", ok ? "PASS" : "FAIL");
+    if (c.rate_case)
+      std::printf("%s %s%s\n", ok ? "PASS" : "FAIL", c.name.c_str(), ok ? "" : (":" + missed).c_str());
+    else
+      std::printf("  %s\n", ok ? "PASS" : "FAIL");
     if (!ok) ++failures;
   }
   std::printf("%d passed, %d failed\n", runs - failures, failures);

@@ -15,7 +15,7 @@ VERILATOR_FLAGS = --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL 
   --top-module estimator_harness -GLINK=$(TB_LINK) \
   -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DTB_LINK=$(TB_LINK) -DTB_CASES=\\\"$(ROOT)/tests/cases\\\""
 
-.PHONY: all test rate selfcheck event-fault coverage clean
+.PHONY: all test rate rate-faults selfcheck event-fault coverage clean
 
 all: $(BUILD)/Vestimator_harness
 
@@ -66,6 +66,48 @@ event-fault: $(EVENT_BUILD)/Vestimator_harness
 	  grep -q "^FAIL track event at the first strobe after a halt" run.log || \
 	  { echo "FAIL event fault missed by the halt check"; exit 1; }; \
 	  echo "PASS event fault detected"
+
+# RATE FAULTS
+# Scratch copies of the model, one line each: the rate left out of the stage 1 record phase, the
+# rate left out of the predicted frequency, and a track start that keeps the rate of the lost track.
+RATE_FAULTS := $(ROOT)/build/unit/estimator/rate_faults
+RATE_FAULT_MODEL := $(filter-out %/estimator.cpp,$(MODEL))
+
+$(RATE_FAULTS)/extrapolation/estimator.cpp: $(ROOT)/model/src/estimator.cpp Makefile
+	@mkdir -p $(@D)
+	sed -e 's/const uint32_t rate_phase = theta_ + uint32_t(rate_ >> 5);/const uint32_t rate_phase = theta_;/' $< > $@
+	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = 1 || \
+	  { echo "FAIL extrapolation fault changed $$changed lines, not 1"; rm -f $@; exit 1; }
+
+$(RATE_FAULTS)/prediction/estimator.cpp: $(ROOT)/model/src/estimator.cpp Makefile
+	@mkdir -p $(@D)
+	sed -e 's/^\(  *\)freq_ += rate_;/\1freq_ += 0;/' $< > $@
+	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = 1 || \
+	  { echo "FAIL prediction fault changed $$changed lines, not 1"; rm -f $@; exit 1; }
+
+$(RATE_FAULTS)/track_start/estimator.cpp: $(ROOT)/model/src/estimator.cpp Makefile
+	@mkdir -p $(@D)
+	sed -e '/never carried into a new one/,/rate_ = 0;/ s/rate_ = 0;/rate_ = rate_;/' $< > $@
+	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = 1 || \
+	  { echo "FAIL track start fault changed $$changed lines, not 1"; rm -f $@; exit 1; }
+
+$(RATE_FAULTS)/%/Vestimator_harness: $(RATE_FAULTS)/%/estimator.cpp $(RTL) $(MODEL) $(TESTBENCH)
+	verilator $(VERILATOR_FLAGS) --Mdir $(@D)/obj -o $@ $(RTL) $(TESTBENCH) $(RATE_FAULT_MODEL) $< \
+	  > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+# Each copy must fail its named check in the case given.
+comma := ,
+define rate_fault
+	@cd $(RATE_FAULTS)/$(1) && if ./Vestimator_harness rate --case "$(2)" > run.log 2>&1; then \
+	  echo "FAIL $(1) fault not detected"; exit 1; fi; grep "^FAIL" run.log | cut -c1-160; \
+	  grep -q "^FAIL $(3)" run.log || { echo "FAIL $(1) fault missed by: $(3)"; exit 1; }; \
+	  echo "PASS $(1) fault detected"
+endef
+
+rate-faults: $(foreach fault,extrapolation prediction track_start,$(RATE_FAULTS)/$(fault)/Vestimator_harness)
+	$(call rate_fault,extrapolation,ramp +5$(comma)000 Hz/s,bitexact param )
+	$(call rate_fault,prediction,ramp +3$(comma)000 Hz/s,ramp +3$(comma)000 Hz/s (model): rate within 3 sigma)
+	$(call rate_fault,track_start,fade and second acquisition under a ramp,fade and second acquisition under a ramp (model): first record of a track without rate)
 
 # LINE COVERAGE
 $(COVERAGE_BUILD)/Vestimator_harness: $(RTL) $(MODEL) $(TESTBENCH)

@@ -259,7 +259,8 @@ class Bench {
     return test_.fade_slot >= 0 && slot >= test_.fade_slot && slot < test_.fade_slot + test_.fade_slots;
   }
 
-  void rate_checks();
+  void rate_checks(const std::array<std::vector<Seen<fsic::DemodAssist>>, kPasses>& assists,
+                   const std::array<std::vector<Seen<fsic::RemodParam>>, kStages>& params, const std::string& side);
 
   fsic::DemodMeas meas_for(int pass, long slot) {
     const Demod& demod = demod_[pass];
@@ -547,7 +548,10 @@ void Bench::check() {
                      " model changes, lag " + std::to_string(lag) + " samples" + where);
   }
 
-  rate_checks();
+  if (test_.rate_case) {
+    rate_checks(rtl_assist_, rtl_param_, "");
+    rate_checks(model_assist_, model_param_, " (model)");
+  }
 
   // acquisition time and the assist content against the channel truth
   const bool present_from_start = epoch_ == 0;
@@ -682,9 +686,9 @@ void Bench::check() {
 // within 3 times the rate noise, and the rms gain and phase error of each stage against the loop
 // noise. The first record of every track carries no rate, because a track starts with R = 0 and
 // neither its first measurement nor a coasting step changes it.
-void Bench::rate_checks() {
-  if (!test_.rate_case) return;
-  const std::string name = test_.name + ": ";
+void Bench::rate_checks(const std::array<std::vector<Seen<fsic::DemodAssist>>, kPasses>& assists,
+                        const std::array<std::vector<Seen<fsic::RemodParam>>, kStages>& params, const std::string& side) {
+  const std::string name = test_.name + side + ": ";
   char line[320];
 
   const LoopNoise* noise = nullptr;
@@ -698,13 +702,13 @@ void Bench::rate_checks() {
 
   // TRACK STARTS
   std::vector<long> starts;  // pass 1 sample at which an acquired assist left
-  for (const auto& seen : rtl_assist_[0])
+  for (const auto& seen : assists[0])
     if (seen.record.acquired) starts.push_back(seen.sample);
   tally.expect(name + "tracks started", !starts.empty(), cycle_, "no acquired assist");
 
   for (int s = 0; s < kStages; ++s) {
     const int pass = s + 1;
-    const auto& records = rtl_param_[s];
+    const auto& records = params[s];
 
     // first record of every track
     for (size_t t = 0; t < starts.size(); ++t) {
@@ -767,6 +771,7 @@ void Bench::rate_checks() {
   }
 
   // TRACK STEP LENGTH
+  if (!side.empty()) return;
   std::snprintf(line, sizeof line, "%u track steps, longest %u cycles from launch to the stage 1 record, %u launches "
                 "before the previous record", top_->step_count, top_->step_longest, top_->step_unwritten);
   tally.note(name + line);
@@ -893,10 +898,14 @@ std::vector<Case> rate_cases() {
 int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   bool rate = false;
-  for (int k = 1; k < argc; ++k)
+  std::string only;
+  for (int k = 1; k < argc; ++k) {
     if (std::strcmp(argv[k], "rate") == 0) rate = true;
+    if (std::strcmp(argv[k], "--case") == 0 && k + 1 < argc) only = argv[++k];
+  }
   int number = 0;
   for (const Case& test : rate ? rate_cases() : cases()) {
+    if (!only.empty() && test.name != only) continue;
     Bench bench(test);
     bench.run();
     bench.finish_coverage("coverage_" + std::to_string(number++) + ".dat");
