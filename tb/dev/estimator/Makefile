@@ -36,8 +36,14 @@ $(BUILD)/sim_fused/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp C
 	  --Mdir $(BUILD)/sim_fused -o Vestimator_harness CCU2C.sv $(RTL) $(PROBE) estimator_harness.sv harness.cpp $(abspath $(MODEL))
 
 # Doppler-rate cases from the case file
-rate: $(BUILD)/sim/Vestimator_harness
-	$(BUILD)/sim/Vestimator_harness --cases $(ROOT)/tests/cases/estimator_rate_dev.txt
+$(BUILD)/sim_rate/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp $(MODEL) $(PROBE)
+	mkdir -p $(BUILD)/sim_rate
+	verilator --cc --exe --build -O2 -j 4 --assert -DESTIMATOR_EVENT_COUNT -Wno-fatal --top-module estimator_harness \
+	  -CFLAGS "-O2 -std=c++17 -I$(abspath $(ROOT))/model/include" \
+	  --Mdir $(BUILD)/sim_rate -o Vestimator_harness $(RTL) $(PROBE) estimator_harness.sv harness.cpp $(abspath $(MODEL))
+
+rate: $(BUILD)/sim_rate/Vestimator_harness
+	$(BUILD)/sim_rate/Vestimator_harness --cases $(ROOT)/tests/cases/estimator_rate_dev.txt
 
 test-fused: $(BUILD)/sim_fused/Vestimator_harness
 	$(BUILD)/sim_fused/Vestimator_harness

@@ -41,8 +41,17 @@ test: $(BINARY)
 	else cat $(BUILD)/minus8_link$(DEV_LINK).log; echo "FAIL minus8"; exit 1; fi
 
 # DOPPLER RATE
-rate: $(BINARY)
-	$(BINARY) --test rate
+RATE_BINARY := $(BUILD)/rate/link$(DEV_LINK)/Vremod_dev_top
+
+$(RATE_BINARY): $(RTL) $(MODEL) remod_dev.cpp
+	@mkdir -p $(@D)
+	$(VERILATOR) --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module remod_dev_top -GLINK=$(DEV_LINK) --Mdir $(@D) \
+	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DDEV_LINK=$(DEV_LINK)" \
+	  $(RTL) remod_dev.cpp $(MODEL) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
+
+rate: $(RATE_BINARY)
+	$(RATE_BINARY) --test rate
 
 # RULE FAULTS
 # Each copy changes one line, and its run must fail the named check.

@@ -27,8 +27,15 @@ $(BUILD)/Vestimator_harness: $(RTL) $(MODEL) $(TESTBENCH)
 test: $(BUILD)/Vestimator_harness
 	cd $(BUILD) && ./Vestimator_harness
 
-rate: $(BUILD)/Vestimator_harness
-	cd $(BUILD) && ./Vestimator_harness rate
+# The rate cases build apart, so that CI can run them beside test.
+RATE_BUILD := $(ROOT)/build/unit/estimator/rate
+$(RATE_BUILD)/Vestimator_harness: $(RTL) $(MODEL) $(TESTBENCH)
+	@mkdir -p $(RATE_BUILD)
+	verilator $(VERILATOR_FLAGS) --Mdir $(RATE_BUILD)/obj -o $@ $(RTL) $(TESTBENCH) $(MODEL) \
+	  > $(RATE_BUILD)/build.log 2>&1 || { tail -30 $(RATE_BUILD)/build.log; exit 1; }
+
+rate: $(RATE_BUILD)/Vestimator_harness
+	cd $(RATE_BUILD) && ./Vestimator_harness rate
 
 # PLANTED FAULT
 # The harness flips one output bit now and then, and the run must fail.
