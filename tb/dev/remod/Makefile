@@ -67,7 +67,19 @@ $(FAULTS)/model_square/remodulator.cpp: $(ROOT)/model/src/remodulator.cpp Makefi
 	@mkdir -p $(@D)
 	sed -e 's/const int64_t square = floor_div(.*$$/const int64_t square = 0;/' $< > $@
 	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = 1 || \
+	  { echo "FAIL model square fault changed $$changed lines, not 1"; rm -f $@; exit 1; }
+
+$(FAULTS)/rtl_square/remodulator.sv: $(ROOT)/rtl/remod/remodulator.sv Makefile
+	@mkdir -p $(@D)
+	sed -e "s/\.b({{10{rate_product\[46\]}}, rate_product}), \.b_control({57{minus}}),/.b(57'd0), .b_control({57{minus}}),/" $< > $@
+	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = 1 || \
 	  { echo "FAIL square fault changed $$changed lines, not 1"; rm -f $@; exit 1; }
+
+$(FAULTS)/rtl_square/Vremod_dev_top: $(FAULTS)/rtl_square/remodulator.sv $(RTL) $(MODEL) remod_dev.cpp
+	$(VERILATOR) --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
+	  --top-module remod_dev_top -GLINK=$(DEV_LINK) --Mdir $(@D)/obj -o $@ \
+	  -CFLAGS "-std=c++17 -O2 -I$(ROOT)/model/include -DDEV_LINK=$(DEV_LINK)" \
+	  $(filter-out %/remodulator.sv,$(RTL)) $< remod_dev.cpp $(MODEL) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
 $(FAULTS)/rtl_rate/Vremod_dev_top: $(FAULTS)/rtl_rate/remodulator.sv $(RTL) $(MODEL) remod_dev.cpp
 	$(VERILATOR) --cc --exe --build -j 4 --assert -Wno-fatal -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM \
@@ -82,14 +94,20 @@ $(FAULTS)/model_square/Vremod_dev_top: $(FAULTS)/model_square/remodulator.cpp $(
 	  $(RTL) remod_dev.cpp $< $(filter-out %/remodulator.cpp,$(MODEL)) > $(@D)/build.log 2>&1 || (tail -30 $(@D)/build.log; exit 1)
 
 # The oscillator without the rate at consecutive requests, and the re-alignment without its
-# square term, which matters most at the largest k
-rate-faults: $(FAULTS)/rtl_rate/Vremod_dev_top $(FAULTS)/model_square/Vremod_dev_top
+# square term in the RTL and in the model, which matters most at the largest k
+rate-faults: $(FAULTS)/rtl_rate/Vremod_dev_top $(FAULTS)/rtl_square/Vremod_dev_top $(FAULTS)/model_square/Vremod_dev_top
 	@if $(FAULTS)/rtl_rate/Vremod_dev_top --test ramp > $(FAULTS)/rtl_rate/run.log 2>&1; then \
 	  echo "FAIL rate fault not detected"; exit 1; fi
 	@grep "^FAIL" $(FAULTS)/rtl_rate/run.log
 	@grep -q "^FAIL ramp stage 1 form.*records on the running accumulator (RTL)" $(FAULTS)/rtl_rate/run.log || \
 	  { echo "FAIL rate fault missed by the running accumulator check"; exit 1; }
 	@echo "PASS rate fault detected"
+	@if $(FAULTS)/rtl_square/Vremod_dev_top --test realign > $(FAULTS)/rtl_square/run.log 2>&1; then \
+	  echo "FAIL RTL square fault not detected"; exit 1; fi
+	@grep "^FAIL" $(FAULTS)/rtl_square/run.log
+	@grep -q "^FAIL realign to k = +32751 phase (RTL)" $(FAULTS)/rtl_square/run.log || \
+	  { echo "FAIL RTL square fault missed by the re-alignment phase check"; exit 1; }
+	@echo "PASS RTL square fault detected"
 	@if $(FAULTS)/model_square/Vremod_dev_top --test realign > $(FAULTS)/model_square/run.log 2>&1; then \
 	  echo "FAIL square fault not detected"; exit 1; fi
 	@grep "^FAIL" $(FAULTS)/model_square/run.log
