@@ -175,7 +175,7 @@ class Bench {
     channel_ = fsic::run_channel(scenario_);
     link_ = &channel_.links[kLink];
     offset_ = {0, test.d1, test.d1 + test.d2};
-    noise_.seed(scenario_.seed * 7919 + 17);
+    noise_.seed(scenario_.seed * 7919 + 17 + (std::getenv("TB_NOISE_SEED") ? std::atol(std::getenv("TB_NOISE_SEED")) : 0));
   }
   ~Bench() { top_->final(); }
 
