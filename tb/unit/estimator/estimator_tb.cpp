@@ -277,7 +277,8 @@ class Bench {
     // A block measures phase and relative gain with a deviation of 1 / sqrt(64 Es/N0) each.
     double noise_i = 0.0, noise_q = 0.0;
     if (test_.meas_snr_db > 0) {
-      const double sigma = 1.0 / std::sqrt(64.0 * std::pow(10.0, test_.meas_snr_db / 10.0));
+      const char* scale = std::getenv("TB_NOISE_SCALE");  // probe runs only
+      const double sigma = (scale ? std::atof(scale) : 1.0) / std::sqrt(64.0 * std::pow(10.0, test_.meas_snr_db / 10.0));
       noise_i = sigma * normal_(noise_);
       noise_q = sigma * normal_(noise_);
     }
