@@ -43,7 +43,7 @@ CONDITIONS = {
 }
 
 # REGISTER FILE
-# Track state in 0 to 4 and 12, acquisition sums in 5 to 12; both share the rest as temporaries.
+# Track state in 0 to 4 and 12, acquisition sums in 5 to 12, and the rest temporaries of both.
 # The rate takes the word of the fractional timing, which the track start reads before it clears the rate.
 TAU, THETA, PD, FREQ, AMP = 0, 1, 2, 3, 4
 COARSE, FINE, ESUM, CSUM, LSUM, SLOPE, BA, FRAC = 5, 6, 7, 8, 9, 10, 11, 12
@@ -52,8 +52,9 @@ T0, T1 = 13, 14
 # block temporaries
 A1, BP, CM, EM = 0, 1, 2, 3
 NUM, DEN, REM, DIV, QUO = 0, 1, 2, 3, 4
-# track temporaries; the timing error waits in TE through the CORDIC run, and the whole part of F
-# in WHOLE from the prediction to the records
+# track temporaries
+# TE keeps the timing error through the CORDIC wait, and WHOLE keeps F >> 13 from the prediction to
+# the records.
 TW, TWR, TWN, THW, PE, TE, WHOLE, AMPL, GE = 5, 6, 7, 8, 9, 10, 11, 13, 14
 PP, TMP, TN = PE, AMPL, GE
 # record temporaries
@@ -134,8 +135,8 @@ def program():
         shift_left(left)
 
     def limit_frequency(label):
-        # F in acc to FREQ and its whole part to WHOLE; a whole part beyond +/-(2^23 - 1) clamps F
-        # and clears the rate
+        # F goes from acc to FREQ and F >> 13 to WHOLE. A whole part beyond +/-(2^23 - 1) clamps F
+        # and clears the rate.
         emit("nop | st FREQ")
         shift_right(13)
         emit("nop | st WHOLE")
@@ -441,7 +442,8 @@ def program():
     limit_frequency("predict_limit")
     emit("br notchosen commit")
 
-    # timing error; the normal update forms its own tau, period and moved from it after the wait
+    # timing error
+    # The normal update forms its tau, period and moved from TE after the wait, so a restart skips them.
     emit("load mtime")
     emit("sub rf TW")
     extend()
@@ -600,7 +602,7 @@ def program():
     emit("rate_clamp:")
     emit("nop | st RATE")
     emit("rate_done:")
-    # F gets 2 e, e or e / 64 by class; the delay slot doubles e, and the other classes reload it
+    # The delay slot doubles e for the high class, and the other classes reload it.
     emit("load rf PE")
     emit("br high freq_add")
     emit("+ add rf PE")

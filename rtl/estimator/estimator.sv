@@ -1474,8 +1474,8 @@ module estimator
     end
 
   // PROGRAM RUN LENGTHS
-  // Cycles from a launch to the stage 1 record load of a track step, apart for restarts, and to
-  // the armed assist of block 79. The record is due 508 cycles after the launch.
+  // Cycles from a launch to the stage 1 record load of a track step, kept apart for restarts, and
+  // to the armed assist of block 79. The record is due 508 cycles after the launch.
   int unsigned program_cycles;
   logic        track_program, restart_program;
   int unsigned longest_step /*verilator public_flat_rd*/;
