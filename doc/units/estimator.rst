@@ -891,6 +891,58 @@ Rate settling
 
 The rate gain of 2^-14 is small against the frequency gains of the high and middle classes. There the wide frequency loop takes up a rate step at once in phase, and R follows it only with a time constant of about 2^(14 - q) slots, 8,192 slots in the high class and 4,096 in the middle class. After a step of 5,000 Hz/s the linear loop brings R within 3 times its noise (93, 140 and 171 Hz/s at 16, 12 and 10 dB) after 1.21 s in the high class, 0.52 s in the middle class and 22 ms in the low class. A harness case that checks the ``rate`` field must wait that long or check the low class only. In ``ramp`` trials of 1,200 slots at 3,000 Hz/s (scratch copies of the development harness, model only) the high class left R 2,750 Hz/s short and the low class 125 Hz/s short on average, while the gain and phase error of the records stayed within the harness bound of 1.25 times the loop noise in both.
 
+
+Pilot-only suppression
+~~~~~~~~~~~~~~~~~~~~~~
+
+The composed bit-exact receiver (``build/model/fsic_receiver --scenario tests/cases/CASE.txt --receiver units``) was run on the three pilot-only scenarios with the model of bba607f (before) and of 3485320 (with the rate state). Every stage keeps the specification's 30 dB, and no link moves by more than 0.53 dB. The scenarios' links are measured mostly in the middle and high classes, where only the rate gain changed, and their ramps of up to 2,000 Hz/s cost those classes little. The RTL was not run on these scenarios.
+
+.. list-table:: Suppression per link, stage 1 / stage 2 (dB)
+   :header-rows: 1
+
+   * - Case
+     - Model
+     - Link 0
+     - Link 1
+     - Link 2
+     - Link 3
+   * - ``pilot_only``
+     - before
+     - 36.92 / 39.09
+     - 36.29 / 38.38
+     - 32.83 / 35.67
+     - 30.61 / 32.87
+   * - ``pilot_only``
+     - after
+     - 36.88 / 39.03
+     - 36.29 / 38.38
+     - 32.80 / 35.58
+     - 30.71 / 32.86
+   * - ``pilot_only_ripple``
+     - before
+     - 37.59 / 39.77
+     - 34.62 / 37.97
+     - 34.44 / 35.86
+     - 30.54 / 32.82
+   * - ``pilot_only_ripple``
+     - after
+     - 37.58 / 39.77
+     - 34.61 / 37.96
+     - 34.27 / 35.33
+     - 30.46 / 32.74
+   * - ``pilot_only_steady``
+     - before
+     - 39.72 / 40.11
+     - 38.79 / 39.59
+     - 35.77 / 37.16
+     - 31.63 / 33.72
+   * - ``pilot_only_steady``
+     - after
+     - 39.66 / 40.10
+     - 38.80 / 39.60
+     - 35.82 / 37.20
+     - 31.55 / 33.64
+
 Checks
 ~~~~~~
 
