@@ -950,6 +950,7 @@ Checks
 * The unit's simulation checks assert that a track step writes its stage 1 record within 508 cycles of its launch, and keep the longest runs, which ``ESTIMATOR_EVENT_COUNT`` prints.
 * ``make -C tb/dev/estimator test`` passes its 11 cases with 6,595 records equal, ``test-fused`` as well, and ``make -C tb/unit/estimator test`` passes its 19 checks, all at 3485320. ``event-fault`` is still caught.
 * The glitch of ``event_after_halt`` and of the unit testbench's case with a track event after a halt is now 1,950 samples, because the shorter restart halted before a step 1,900 samples early fell due and both cases then missed the event at the first strobe after the halt.
+* At the top level, at 45f6a49, ``make -C tb/top ci`` passed 223 checks and ``make -C tb/top four_links`` 4,536, with suppression from the RTL's remodulated links of 38.5 to 41.7 dB. The other top-level runs were not repeated.
 * With the rate term left out of the record phase in a scratch copy of the model, ``short_frame`` gave 617 mismatches in 626 records. The ramp, reversal and rate cases of the specification's test list are not in these harnesses yet.
 
 Known issues
