@@ -166,12 +166,16 @@ TEST(scenario_parser) {
   int refused = 0;
   for (const char* text : {"slots 2\nlink 0 level_db 0 colour 3\n", "link 0 level_db 0\nlink 1 level_db -20.5\n",
                            "slots 13\nlink 0\n", "link 0 level_db 0\nwobble 1\n", "link 0 level_db 0 doppler_hz 1e5\n",
-                           "delay1 8000\ndelay2 8000\nlink 0\n", "link 0 level_db x\n"}) {
+                           "delay1 8000\ndelay2 8000\nlink 0\n", "link 0 level_db x\n",
+                           "slots 12\nframes 48\nlink 0 doppler_hz 24900 doppler_rate_hz_s 5000\n"}) {
     try {
       parse_scenario(text, "bad");
     } catch (const std::exception&) {
       ++refused;
     }
   }
-  CHECK_EQ(refused, 7);
+  CHECK_EQ(refused, 8);
+
+  // The rate limit case stays inside +/-25 kHz to its last symbol
+  CHECK_EQ(load_scenario(std::string(FSIC_CASES_DIR) + "/pilot_only_rate_limit.txt").link_count(), 4);
 }

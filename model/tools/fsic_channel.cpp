@@ -99,12 +99,14 @@ int main(int argc, char** argv) {
     std::fprintf(summary, "# %s\n%s\n", stamp.c_str(), describe(scenario).c_str());
     std::fprintf(summary, "samples %lld\nnoise_variance %.3f\nclipped_codes %lld\n", static_cast<long long>(channel.samples),
                  channel.noise_variance, static_cast<long long>(channel.clipped));
-    std::fprintf(summary, "# link power_dBFS amplitude pulse_peak_gain first_peak_sample doppler_hz\n");
+    std::fprintf(summary, "# link power_dBFS amplitude pulse_peak_gain first_peak_sample doppler_hz doppler_end_hz\n");
     for (int k = 0; k < kLinks; ++k) {
       const TxLink& tx = channel.links[k];
       if (!tx.present) continue;
-      std::fprintf(summary, "link %d %.2f %.2f %.2f %.4f %.1f\n", k, 10.0 * std::log10(tx.power / (2.0 * kFullScale * kFullScale)),
-                   tx.truth.nominal_amplitude(), tx.truth.nominal_amplitude() * rrc(0.0), tx.truth.peak_sample(0), tx.truth.doppler(0));
+      std::fprintf(summary, "link %d %.2f %.2f %.2f %.4f %.1f %.1f\n", k,
+                   10.0 * std::log10(tx.power / (2.0 * kFullScale * kFullScale)), tx.truth.nominal_amplitude(),
+                   tx.truth.nominal_amplitude() * rrc(0.0), tx.truth.peak_sample(0), tx.truth.doppler(0),
+                   tx.truth.doppler(static_cast<double>(channel.samples - 1)));
     }
     fsic_cli::close_output(summary, path);
 

@@ -164,6 +164,16 @@ pilot_only: $(BINARY) $(BUILD)/cases/pilot_only/datagrams.txt
 	$(call run_case,pilot_only,$@,+remodulated_taps=remodulated_taps.txt)
 	$(call suppression,pilot_only,$@)
 
+# The pilot-only scenario with every link at the specification's Doppler-rate limit, two rising and two falling.
+# Every link's Doppler at the first and the last sample of the channel must lie within +/-25 kHz.
+.PHONY: pilot_only_rate_limit
+pilot_only_rate_limit: $(BINARY) $(BUILD)/cases/pilot_only_rate_limit/datagrams.txt
+	awk '$$1 == "link" {print "link", $$2, "Doppler", $$7, "Hz at the start,", $$8, "Hz at the end"; \
+	  if ($$7 > 25000 || $$7 < -25000 || $$8 > 25000 || $$8 < -25000 || $$8 == "") bad = 1; links++} \
+	  END {exit bad || links != 4}' $(BUILD)/cases/pilot_only_rate_limit/channel.txt
+	$(call run_case,pilot_only_rate_limit,$@,+remodulated_taps=remodulated_taps.txt)
+	$(call suppression,pilot_only_rate_limit,$@)
+
 # Snapshot smoke run of the composite and two residuals, directed, on the CI case without its dsp reset
 snapshot_smoke: $(BINARY) $(BUILD)/cases/top_ci/datagrams.txt
 	$(call run_case,top_ci,$@,+snapshot_taps=31)
@@ -524,3 +534,43 @@ evidence_phy_gate: $(SIM) $(BUILD)/cases/top_ci/datagrams.txt
 	    $(SIM) +deskew_clock=40 +deskew_clock_ignored $$(cat args.txt) > deskew_traffic.log & \
 	    wait; }
 	$(call expect_caught,$(PHY_GATE_EVIDENCE_DIR),$(PHY_GATE_EVIDENCE_CHECKS))
+
+# DELAYS STEP
+# Once every link is locked in pass 3, D1 and D2 step to 8,180 and 7,420 and 4 ms later back to the configured
+# 2,600, with the links running. Each stage's suppression of each link, in windows of 512 samples of answer time,
+# must be back at 30 dB within two windows of each step, and no demodulator locked at the first step may lose lock.
+.PHONY: delays_step delays_step_windows delays_step_evidence
+
+$(SIM) $(COVERAGE_SIM): tb_delays_step.svh
+
+WINDOWS := $(BUILD)/suppression_windows
+
+$(WINDOWS): suppression_windows.cpp $(FRAMEWORK)/libfsic.a
+	g++ -O2 -std=c++17 -Wall -Wextra -I$(ROOT)/model/include $< $(FRAMEWORK)/libfsic.a -o $@
+
+DELAYS_STEP_ARGS := +event=delays_step +delays_step=8180:7420 +delays_taps=delays_taps.txt
+
+delays_step: $(BINARY) $(WINDOWS) $(BUILD)/cases/top_delays_step/datagrams.txt
+	$(call run_case,top_delays_step,$@,$(DELAYS_STEP_ARGS))
+	$(MAKE) --no-print-directory delays_step_windows
+
+# The window check of the last delays_step run, which must then fail when stage 1 answers for link 2 are zeroed
+# for 100 us after the first step
+delays_step_windows: $(WINDOWS)
+	cd $(RUNS)/delays_step && set -o pipefail && $(WINDOWS) --scenario $(ROOT)/tests/cases/top_delays_step.txt \
+	  --taps delays_taps.txt --out windows.txt | tee windows_summary.txt
+	cd $(RUNS)/delays_step && awk '/^# step/ && !step {step = $$3} \
+	  !/^#/ && step && $$1 == 1 && $$2 == 2 && $$6 >= step + 1000 && $$6 < step + 5000 {$$4 = 0; $$5 = 0} {print}' \
+	  delays_taps.txt > bad_delays_taps.txt \
+	  && { ! $(WINDOWS) --scenario $(ROOT)/tests/cases/top_delays_step.txt --taps bad_delays_taps.txt \
+	         --out bad_windows.txt > bad_windows_summary.txt; } \
+	  && grep "CHECK FAILED: step 1 stage 1 link 2" bad_windows_summary.txt && rm bad_delays_taps.txt
+
+# Link 2 pass 3 forced unlocked for 50 us, 500 us after the first step, must fail the lock check.
+DELAYS_EVIDENCE_DIR := $(BUILD)/evidence_delays
+
+delays_step_evidence: $(SIM) $(BUILD)/cases/top_delays_step/datagrams.txt
+	$(call evidence_start,$(DELAYS_EVIDENCE_DIR),top_delays_step)
+	cd $(DELAYS_EVIDENCE_DIR) && $(SIM) +event=delays_step +delays_step=8180:7420 +delays_force_unlock_us=500 \
+	  $$(cat args.txt) > unlock.log; true
+	$(call expect_caught,$(DELAYS_EVIDENCE_DIR),"unlock:every demodulator locked at the DELAYS step stays locked")

@@ -173,7 +173,8 @@ task automatic check_latency();
   real low [LINKS], high [LINKS];
   int timed [LINKS];
   real all_low = 1.0e9, all_high = -1.0e9;
-  int untimed = 0, total = 0;
+  int untimed = 0, total = 0, stepped = 0;
+  real stepped_low = 1.0e9, stepped_high = -1.0e9;
 
   check(frame_ends_read, "frame ends of the case read");
   foreach (timed[link]) begin
@@ -226,6 +227,14 @@ task automatic check_latency();
     latency_us = (header_at - sample_driven_at[sample]) / 1000.0;
     check(latency_us <= latency_limit_us, $sformatf("datagram %0d (link %0d frame %0d) latency %0.2f us within %0.1f us",
                                                     position, link, frame_count, latency_us, latency_limit_us));
+
+    // The latency of frames after a DELAYS step changes by the step, so they stay out of the spread
+    if (event_name == "delays_step" && datagram.start >= event_time) begin
+      stepped++;
+      if (latency_us < stepped_low) stepped_low = latency_us;
+      if (latency_us > stepped_high) stepped_high = latency_us;
+      continue;
+    end
     timed[link]++;
     total++;
     if (latency_us < low[link]) low[link] = latency_us;
@@ -237,6 +246,8 @@ task automatic check_latency();
   foreach (timed[link])
     if (timed[link] > 0)
       $display("latency link %0d: %0d datagrams, min %0.2f us, max %0.2f us", link, timed[link], low[link], high[link]);
+  if (stepped > 0)
+    $display("latency after the DELAYS step: %0d datagrams, min %0.2f us, max %0.2f us", stepped, stepped_low, stepped_high);
   check(total > 0, $sformatf("latency measured on %0d datagrams, %0d errored ones left out", total, untimed));
   if (total > 0)
     check(all_high - all_low <= latency_spread_limit_us,

@@ -781,6 +781,8 @@ module tb_top;
 
         "phy_hold_traffic": phy_hold_traffic_event();
 
+        "delays_step": delays_step_event();
+
         default: check(0, {"known event ", event_name});
       endcase
       writes_at_event_end = spi_writes;
@@ -1020,7 +1022,11 @@ module tb_top;
     end
     check(resumed >= 3, $sformatf("traffic resumed after the event: %0d datagrams equal the model, %0d with errors",
                                   resumed, errored));
-    check(gaps == 0, $sformatf("no frame missing among the datagrams after the event (%0d gaps)", gaps));
+    // A DELAYS step moves pass 3 input by the change of D1 + D2, which repeats or skips frames by design
+    if (event_name == "delays_step")
+      $display("frames repeated or skipped among the datagrams after the DELAYS steps: %0d gaps", gaps);
+    else
+      check(gaps == 0, $sformatf("no frame missing among the datagrams after the event (%0d gaps)", gaps));
   endtask
 
   task automatic check_event_outcome();
@@ -1117,6 +1123,8 @@ module tb_top;
       end
 
       "slip": check_slip_outcome();
+
+      "delays_step": delays_step_outcome();
     endcase
     access_event_outcome();
   endtask
@@ -1141,6 +1149,9 @@ module tb_top;
 
   // DCO DELAY
   `include "tb_deskew_clock.svh"
+
+  // DELAYS STEP
+  `include "tb_delays_step.svh"
 
   // END OF RUN
   initial begin
