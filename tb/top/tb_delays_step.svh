@@ -7,7 +7,8 @@ string delays_taps = "";           // remodulated links with their answer time, 
 real delays_force_unlock_us = -1;  // forces link 2 pass 3 unlocked for 50 us this long after the first step
 
 initial begin
-  void'($value$plusargs("delays_step=%d:%d", delays_step_d1, delays_step_d2));
+  string text;
+  if ($value$plusargs("delays_step=%s", text)) void'($sscanf(text, "%d:%d", delays_step_d1, delays_step_d2));
   void'($value$plusargs("delays_settle_us=%f", delays_settle_us));
   void'($value$plusargs("delays_hold_us=%f", delays_hold_us));
   void'($value$plusargs("delays_taps=%s", delays_taps));
@@ -65,18 +66,19 @@ end
 final if (delays_file != 0) $fclose(delays_file);
 
 // LOCK THROUGH THE STEPS
-// Every demodulator locked at the first step must stay locked to the end of the run, seen both on the core's own
-// outputs and in LOCK_STATUS as the host reads it. LOCK_LOSSES must not move either.
+// Every demodulator locked at the first step must stay locked until the hold after the second step ends, seen both
+// on the core's own outputs and in LOCK_STATUS as the host reads it, and LOCK_LOSSES must not move. The end of the
+// run is left out, because every link unlocks once the composite ends.
 logic [15:0] delays_locked_at_step = '0;
 logic [LINKS-1:0][PASSES-1:0] delays_locked_previous = '0;
 int delays_falls [LINKS][PASSES];
 int delays_status_reads = 0, delays_status_misses = 0;
-logic [31:0] delays_losses_before [$];
+logic [31:0] delays_losses_before [$], delays_losses_after [$];
 bit delays_done = 0;
 
 initial foreach (delays_falls[link, pass]) delays_falls[link][pass] = 0;
 
-always @(posedge dut.clk_dsp) if (event_name == "delays_step" && event_time >= 0)
+always @(posedge dut.clk_dsp) if (event_name == "delays_step" && event_time >= 0 && !delays_done)
   for (int link = 0; link < LINKS; link++)
     for (int pass = 0; pass < PASSES; pass++)
       if (delays_locked_at_step[4 * link + pass] && delays_locked_previous[link][pass] && !dut.u_core.demod_locked[link][pass]) begin
@@ -101,8 +103,8 @@ end
 
 task automatic delays_poll_lock(input real span_us);
   logic [31:0] status;
-  realtime until = $realtime + span_us * 1000.0;
-  while ($realtime < until) begin
+  realtime span_end = $realtime + span_us * 1000.0;
+  while ($realtime < span_end) begin
     #(delays_lock_poll_us * 1000.0);
     spi_read(16'h0012, status);
     delays_status_reads++;
@@ -143,12 +145,12 @@ task automatic delays_step_event();
   spi_write(16'h0024, {2'b0, 14'(delay2), 2'b0, 14'(delay1)});
   $display("[%0.2f us] DELAYS written back to D1 %0d and D2 %0d", $realtime / 1000.0, delay1, delay2);
   delays_poll_lock(delays_hold_us);
+  spi_read_words(16'h0110, 16, delays_losses_after);
   event_end = $realtime;
   delays_done = 1;
 endtask
 
 task automatic delays_step_outcome();
-  logic [31:0] losses[$];
   int falls = 0;
   string list = "";
 
@@ -159,9 +161,8 @@ task automatic delays_step_outcome();
     falls += delays_falls[link][pass];
     list = {list, $sformatf(" link %0d pass %0d (%0d)", link, pass + 1, delays_falls[link][pass])};
   end
-  spi_read_words(16'h0110, 16, losses);
-  check(delays_done && falls == 0 && delays_status_misses == 0 && losses == delays_losses_before,
+  check(delays_done && falls == 0 && delays_status_misses == 0 && delays_losses_after == delays_losses_before,
         $sformatf("every demodulator locked at the DELAYS step stays locked: LOCK_STATUS %04h at the step, %0d of %0d reads lack a bit, %0d falls%s, LOCK_LOSSES %s",
                   delays_locked_at_step, delays_status_misses, delays_status_reads, falls, list,
-                  losses == delays_losses_before ? "unchanged" : "moved"));
+                  delays_losses_after == delays_losses_before ? "unchanged" : "moved"));
 endtask
