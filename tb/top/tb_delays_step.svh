@@ -91,8 +91,8 @@ always @(posedge dut.clk_dsp) delays_locked_previous <= dut.u_core.demod_locked;
 
 initial begin
   #(1.0);
-  if (delays_force_unlock_us >= 0) begin
-    wait (event_time >= 0 && event_name == "delays_step");
+  if (delays_force_unlock_us >= 0 && event_name == "delays_step") begin
+    wait (event_time >= 0);
     #(delays_force_unlock_us * 1000.0);
     $display("[%0.2f us] link 2 pass 3 forced unlocked for 50 us", $realtime / 1000.0);
     force dut.u_core.demod_locked[2][2] = 1'b0;
