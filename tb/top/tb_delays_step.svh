@@ -42,6 +42,9 @@ initial begin
   end
 end
 
+// Writing starts once every link is locked, ahead of the settling time, which keeps the file and the run time down.
+bit delays_writing = 0;
+
 always @(posedge dut.clk_dsp) if (delays_file != 0 && taps_started && !dut.dsp_hold) begin
   longint stage_delay;
   if (dut.dsp_config.delay_d1 != delays_d1_seen || dut.dsp_config.delay_d2 != delays_d2_seen) begin
@@ -52,7 +55,7 @@ always @(posedge dut.clk_dsp) if (delays_file != 0 && taps_started && !dut.dsp_h
     delays_d1_seen <= dut.dsp_config.delay_d1;
     delays_d2_seen <= dut.dsp_config.delay_d2;
   end
-  for (int stage = 0; stage < STAGES; stage++) begin
+  if (delays_writing) for (int stage = 0; stage < STAGES; stage++) begin
     stage_delay = longint'(dut.dsp_config.delay_d1) + (stage == 1 ? longint'(dut.dsp_config.delay_d2) : 0);
     for (int link = 0; link < LINKS; link++)
       if (dut.u_core.remodulated[stage][link].strobe)
@@ -131,6 +134,7 @@ task automatic delays_step_event();
   $display("[%0.2f us] LOCK_STATUS %08h before the DELAYS step", $realtime / 1000.0, status);
   check((status & 32'h4444) == 32'h4444, $sformatf("every link locked in pass 3 before the DELAYS step: LOCK_STATUS %08h",
                                                    status));
+  delays_writing = 1;
   #(delays_settle_us * 1000.0);
 
   spi_read(16'h0012, status);
@@ -165,4 +169,28 @@ task automatic delays_step_outcome();
         $sformatf("every demodulator locked at the DELAYS step stays locked: LOCK_STATUS %04h at the step, %0d of %0d reads lack a bit, %0d falls%s, LOCK_LOSSES %s",
                   delays_locked_at_step, delays_status_misses, delays_status_reads, falls, list,
                   delays_losses_after == delays_losses_before ? "unchanged" : "moved"));
+endtask
+
+// DATAGRAMS THROUGH THE STEPS
+// Pilot-only datagrams carry no frame counter, and a step repeats or skips pass 3 input by the change of D1 + D2,
+// so the datagrams from the first step on cannot be paired with the model's. Those before it must equal the model
+// by position, and every link must still deliver well-formed datagrams after the last hold.
+task automatic check_delays_traffic();
+  int during = 0, fewest = 1 << 30, after [LINKS];
+  string counts = "";
+  foreach (after[link]) after[link] = 0;
+  foreach (captured[position]) begin
+    datagram_t datagram = captured[position];
+    if (datagram.start < event_time) compare_datagram(position, datagram, position);
+    else if (frame_fault(datagram) != "" || datagram.bytes.size() <= 51) begin
+      check(0, $sformatf("datagram %0d after the DELAYS step well-formed: %s", position, frame_fault(datagram)));
+    end else if (datagram.start < event_end) during++;
+    else after[datagram.bytes[50]]++;
+  end
+  foreach (after[link]) begin
+    counts = {counts, $sformatf(" %0d", after[link])};
+    if (after[link] < fewest) fewest = after[link];
+  end
+  $display("datagrams from the first DELAYS step to the end of the hold: %0d", during);
+  check(fewest >= 3, $sformatf("datagrams of links 0 to 3 after the DELAYS steps:%s", counts));
 endtask

@@ -985,6 +985,10 @@ module tb_top;
   task automatic check_traffic_after_event();
     int resumed = 0, gaps = 0, errored = 0;
     longint last_count [LINKS];
+    if (event_name == "delays_step") begin
+      check_delays_traffic();
+      return;
+    end
     foreach (last_count[link]) last_count[link] = -1;
     foreach (captured[position]) begin
       datagram_t datagram = captured[position];
@@ -1022,11 +1026,7 @@ module tb_top;
     end
     check(resumed >= 3, $sformatf("traffic resumed after the event: %0d datagrams equal the model, %0d with errors",
                                   resumed, errored));
-    // A DELAYS step moves pass 3 input by the change of D1 + D2, which repeats or skips frames by design
-    if (event_name == "delays_step")
-      $display("frames repeated or skipped among the datagrams after the DELAYS steps: %0d gaps", gaps);
-    else
-      check(gaps == 0, $sformatf("no frame missing among the datagrams after the event (%0d gaps)", gaps));
+    check(gaps == 0, $sformatf("no frame missing among the datagrams after the event (%0d gaps)", gaps));
   endtask
 
   task automatic check_event_outcome();
