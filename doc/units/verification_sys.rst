@@ -303,6 +303,20 @@ times on this machine with the other targets running beside them, after a build 
      - ``top_latency_cap_four``
      - as ``latency_queue`` at D1 = 8,180 and D2 = 7,420, the full queue at the cap
      - 17 min with its build
+   * - ``pilot_only_rate_limit``
+     - ``pilot_only_rate_limit``
+     - as ``pilot_only`` with every link at 5,000 Hz/s, two rising and two falling, each link's Doppler at the
+       first and last channel sample within +/-25 kHz
+     - 18 min
+   * - ``delays_step``
+     - ``top_delays_step``
+     - D1 and D2 stepped to 8,180 and 7,420 once every link is locked in pass 3, and back 4 ms later, see
+       DELAYS step below
+     - 35 min
+   * - ``delays_step_evidence``
+     - ``top_delays_step``
+     - as ``delays_step`` with link 2 pass 3 forced unlocked for 50 us, which must fail the lock check
+     - 35 min
    * - ``scenarios``
      -
      - every target above except ``four_links``, ``pilot_only``, ``reference``, ``latency_queue``,
@@ -378,6 +392,14 @@ two scenarios and the two four-link latency cases use two slots per frame.
      - as ``top_latency_queue``, D1 = 8,180, D2 = 7,420
      - 42 frames of 12 slots, 25.8 ms
      - 4.16, 8.97, 13.79 and 18.60 ms
+   * - ``pilot_only_rate_limit``
+     - the ``pilot_only`` links at -5,000, +5,000, +5,000 and -5,000 Hz/s
+     - 48 frames of 12 slots, 29.5 ms, measured from 21 ms
+     -
+   * - ``top_delays_step``
+     - as ``top_four_links`` with +2,000, -1,500, +3,000 and +1,200 Hz/s
+     - 300 frames, 30.7 ms
+     -
 
 The estimator acquires a link within 4.25 ms of pass 3 input, so every case carries at least 1.5 ms of
 frames after that. The four-link case needs pilot-only mode, because the unit models acquire a weaker
@@ -428,6 +450,31 @@ no clock_lost) and the 18 configuration registers, which must be unchanged.
 
 The RGMII receive driver changes RXD and RX_CTL 2 ns after every RXC edge, as a PHY with the receive
 clock delay does.
+
+DELAYS step
+~~~~~~~~~~~
+
+``delays_step`` runs ``top_delays_step``. Once LOCK_STATUS shows every link locked in pass 3, the host waits
+1 ms, writes DELAYS with D1 = 8,180 and D2 = 7,420, and 4 ms later writes the configured 2,600 back, so that
+stage 1 input jumps by 5,580 samples and stage 2 input by 10,400, once back and once forward. The tap
+comparison ends at the first write. The run requires:
+
+- both values taken by dsp, and every demodulator locked at the first write still locked until 4 ms after
+  the second, on ``demod_locked`` of the core, in LOCK_STATUS read every 20 us and in LOCK_LOSSES
+- the datagrams before the first write equal to the model, and at least three well-formed datagrams of
+  every link after the last hold; pilot-only datagrams carry no frame counter, and the step repeats or skips
+  frames, so the datagrams in between are counted and not paired
+- the latency checks on the datagrams before the first write only
+- after the run, ``suppression_windows`` measures each stage's suppression of each link in windows of 512
+  samples of answer time from every remodulated answer and the channel's own component, and requires every
+  window of the 800 us before the first write at 30 dB or more, and no window that ends later than 25.6 us
+  after either write below 30 dB
+
+The 25.6 us are two windows, one holding the write and one for the 60 samples of window refill and the 16
+answers per re-alignment that the remodulator specifies. The target then zeroes the stage 1 answers of
+link 2 from 25 to 125 us after the first write and requires the window check to fail.
+``delays_step_evidence`` forces ``demod_locked`` of link 2 pass 3 low for 50 us, 500 us after the first
+write, and requires the lock check to fail.
 
 Word slip
 ~~~~~~~~~
