@@ -168,7 +168,7 @@ int main(int argc, char** argv) {
         for (int k = 0; k < kLinks; ++k) {
           if (!channel.links[k].present) continue;
           double lowest = 1e9, db = 0.0;
-          long long last_low_end = -1;
+          long long last_low_end = -1, first_back = -1;
           int low = 0, judged = 0;
           for (long long slot = steps[s].count / window; (slot + 1) * window <= next; ++slot)
             if (suppression(static_cast<size_t>(slot), stage, k, db)) {
@@ -177,14 +177,19 @@ int main(int argc, char** argv) {
               if (db < min_db) {
                 ++low;
                 last_low_end = (slot + 1) * window;
+              } else if (first_back < 0 && slot * window >= steps[s].count) {
+                first_back = slot * window;
               }
             }
           const double loss_us = last_low_end < 0 ? 0.0 : static_cast<double>(last_low_end - steps[s].count) / 40.0;
-          char text[240];
+          char back[48] = "never";
+          if (first_back >= 0)
+            std::snprintf(back, sizeof back, "%.1f us", static_cast<double>(first_back - steps[s].count) / 40.0);
+          char text[300];
           std::snprintf(text, sizeof text,
-                        "step %zu stage %d link %d: below %.1f dB until %.1f us after the step (%d of %d windows), lowest %.1f dB, "
-                        "at most %.1f us allowed",
-                        s + 1, stage + 1, k, min_db, loss_us, low, judged, judged ? lowest : 0.0, max_loss_us);
+                        "step %zu stage %d link %d: below %.1f dB until %.1f us after the step (%d of %d windows, first window "
+                        "back %s after it), lowest %.1f dB, at most %.1f us allowed",
+                        s + 1, stage + 1, k, min_db, loss_us, low, judged, back, judged ? lowest : 0.0, max_loss_us);
           check(judged > 0 && loss_us <= max_loss_us, text);
         }
     }
