@@ -156,11 +156,12 @@ endtask
 
 task automatic delays_step_outcome();
   int falls = 0;
-  string list = "";
+  string list = "", losses = "unchanged";
 
   check(delays_applied_at.size() == 2, $sformatf("two DELAYS steps taken by dsp: %0d", delays_applied_at.size()));
   foreach (delays_applied_at[step])
     $display("DELAYS step %0d taken at composite sample %0d", step + 1, delays_applied_at[step]);
+  if (delays_losses_after != delays_losses_before) losses = "moved";
   foreach (delays_falls[link, pass]) if (delays_falls[link][pass] > 0) begin
     falls += delays_falls[link][pass];
     list = {list, $sformatf(" link %0d pass %0d (%0d)", link, pass + 1, delays_falls[link][pass])};
@@ -168,7 +169,7 @@ task automatic delays_step_outcome();
   check(delays_done && falls == 0 && delays_status_misses == 0 && delays_losses_after == delays_losses_before,
         $sformatf("every demodulator locked at the DELAYS step stays locked: LOCK_STATUS %04h at the step, %0d of %0d reads lack a bit, %0d falls%s, LOCK_LOSSES %s",
                   delays_locked_at_step, delays_status_misses, delays_status_reads, falls, list,
-                  delays_losses_after == delays_losses_before ? "unchanged" : "moved"));
+                  losses));
 endtask
 
 // DATAGRAMS THROUGH THE STEPS
