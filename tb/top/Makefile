@@ -566,11 +566,12 @@ delays_step_windows: $(WINDOWS)
 	         --out bad_windows.txt > bad_windows_summary.txt; } \
 	  && grep "CHECK FAILED: step 1 stage 1 link 2" bad_windows_summary.txt && rm bad_delays_taps.txt
 
-# Link 2 pass 3 forced unlocked for 50 us, 500 us after the first step, must fail the lock check.
+# Link 2 pass 3 forced unlocked for 50 us, 500 us after the first step, must fail the lock check. The holds are
+# cut to 1 ms and the run ends at 23 ms, after the second hold, to save half the run time.
 DELAYS_EVIDENCE_DIR := $(BUILD)/evidence_delays
 
 delays_step_evidence: $(SIM) $(BUILD)/cases/top_delays_step/datagrams.txt
 	$(call evidence_start,$(DELAYS_EVIDENCE_DIR),top_delays_step)
 	cd $(DELAYS_EVIDENCE_DIR) && $(SIM) +event=delays_step +delays_step=8180:7420 +delays_force_unlock_us=500 \
-	  $$(cat args.txt) > unlock.log; true
+	  +delays_hold_us=1000 +run_us=23000 $$(cat args.txt) > unlock.log; true
 	$(call expect_caught,$(DELAYS_EVIDENCE_DIR),"unlock:every demodulator locked at the DELAYS step stays locked")
