@@ -781,6 +781,8 @@ module tb_top;
 
         "phy_hold_traffic": phy_hold_traffic_event();
 
+        "delays_step": delays_step_event();
+
         default: check(0, {"known event ", event_name});
       endcase
       writes_at_event_end = spi_writes;
@@ -983,6 +985,10 @@ module tb_top;
   task automatic check_traffic_after_event();
     int resumed = 0, gaps = 0, errored = 0;
     longint last_count [LINKS];
+    if (event_name == "delays_step") begin
+      check_delays_traffic();
+      return;
+    end
     foreach (last_count[link]) last_count[link] = -1;
     foreach (captured[position]) begin
       datagram_t datagram = captured[position];
@@ -1117,6 +1123,8 @@ module tb_top;
       end
 
       "slip": check_slip_outcome();
+
+      "delays_step": delays_step_outcome();
     endcase
     access_event_outcome();
   endtask
@@ -1141,6 +1149,9 @@ module tb_top;
 
   // DCO DELAY
   `include "tb_deskew_clock.svh"
+
+  // DELAYS STEP
+  `include "tb_delays_step.svh"
 
   // END OF RUN
   initial begin
