@@ -496,3 +496,26 @@ EBRs are bound. It makes one region per EBR and binds 32 flip-flops, and it
 stops before placement when it finds none. The net then spans at most
 about 6 tiles. With the rule, grade 7 eth_tx reaches 142.76 to 155.67 MHz
 on the four seeds (run record *Deframer EBR output registers*).
+
+Capture beside its pins
+-----------------------
+
+On grade 7 seed 4 of release 2.0 one LUT of the capture's word alignment lay
+41 tiles from the rest, and capture kept only 3.1 % of margin. A region box
+at the ADC pins did not help, because the static placer spreads cells
+without regard to regions and its legaliser never brought the capture cells
+back into the box (run record *ADC capture region*).
+
+The pre-place script therefore binds every LUT and flip-flop of each
+instance in ``constraints/pinned.csv`` itself, nearest the given point
+first and in the order of the instance's nets, and holds the whole instance
+to the row's box, so that its carry chains are legalised inside it. A
+flip-flop fed on DI sits in the slice of its LUT, so the two are bound as a
+pair. The only row is ``u_capture``, with the box x = 2 to 13, y = 36 to 55
+and the point (2, 45) beside the ADC pins. The script stops before placement
+when a prefix names no cell or when a cell finds no legal site in its box.
+
+The 478 capture cells then lie within x = 2 to 8, y = 38 to 50, and capture
+reaches 163.32 to 166.56 MHz on the grade 7 seeds that routed and 173.04 to
+192.60 MHz on grade 8. Grade 7 seeds 1 and 2 stopped in routing, for a cause
+not yet found (run record *ADC capture bound beside its pins*).

@@ -99,7 +99,8 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | No frames into a PHY held in reset | met in simulation, power-on PHY reset and PHY_CONTROL.reset | `phy_power_on` 46 passed, `phy_hold` 44, `phy_hold_traffic` 331, `evidence_phy_gate` 6 of 6 bad inputs caught; smoke 77 records equal and four-state datagram equal with the count's terminal flip-flop forced 10 us after reset_n, commit 2e2bd20 (`runs/2026-12-24-phy-power-on-gate.md`) |
 | Gate-level runs with traffic | smoke test and four-state runs pass | 77 records equal, two datagrams, 1,745 s; four-state datagram of 290 bytes equal to the RTL's, 3,287 s, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-four-state-datagram.md`) |
 | CI run time | under twenty minutes on a quiet machine, not under load | 16 min 11 s at 2a07328 and 17 min 57 s at 68abaf4 idle, 34 min 49 s at 61ae8c6 beside a release run, 60 checks (`runs/2026-12-23-ci-time.md`) |
-| Doppler-rate tracking | planned, plan not yet reviewed, not built | specification, section Doppler-rate tracking, with its loop study (`make -C model/studies rate-loops`, `runs/2026-12-24-rate-tracking-plan.md`); the rate field and the second NCO accumulator carry zero |
+| Doppler-rate tracking | built in the estimators and remodulators, bit-exact with the model; plan reviewed first (design review rows 34 to 40); image not yet closed with it | estimator track step 357 to 368 cycles of 508, program 842 of 992 words, grade 7 out of context 115.04 to 121.74 MHz; remodulator re-alignment 16 answers, 1,740 logic cells, grade 7 out of context 111.82 to 122.67 MHz; `remod-rate` 29 of 29; estimator rate checks with 17 listed misses, commit a21bd13 (specification, section Doppler-rate tracking, Built against the plan; `runs/2026-12-24-rate-plan-review.md`, `runs/2026-12-24-rate-restart-trace.md`) |
+| ADC capture beside its pins | bound by the pre-place script | capture 163.32 to 166.56 MHz on grade 7 and 173.04 to 192.60 MHz on grade 8 on the seeds that routed, grade 7 seeds 1 and 2 stopped in router1, commit fbe07f7 (`runs/2026-12-24-capture-pinned.md`) |
 | Demodulator re-centre and block engine tests | met | seamless re-centre case catches the `recentre` rule fault; block engine testbench takes every data-dependent step to its row (longest run 153 of 172 cycles) and catches four one-cycle rule faults, commit 7b7c193 (`make -C tb/unit/demodulator test engine rule-faults`) |
 
 ## Known issues
@@ -115,17 +116,20 @@ Targets missed:
 5. The estimator's gain and phase error exceeds its 1.4 % allowance at 10 dB and below, because its loops are set for the pilot-only ripple (unit section Estimator, Update).
 6. CI keeps its twenty-minute aim only on a quiet machine, because under load it gets one session's share of the processors (`runs/2026-12-23-ci-time.md`).
 
-Failing tests (listed misses): none.
+Failing tests (listed misses), each with its reason in `tests/known_misses.txt`:
+
+- `estimator-rate-unit`, 10 entries (5 cases, each on the RTL's and the model's records), and `estimator-rate-dev`, 7 cases: the rate of the records is not within 3 times the class rate noise. The rate settles 0.52 s (middle class) and 1.21 s (high class) after a rate step, and in the low class a track start carries the acquisition's frequency error into the rate for about 1,000 slots, longer than the cases wait; repeated restarts raise the rate noise from 171 to 713 Hz/s rms. RTL and model agree in every case, and no design defect was found (`runs/2026-12-24-rate-restart-trace.md`, specification, section Doppler-rate tracking, Built against the plan).
 
 Parts not built:
 
-- Doppler-rate tracking. The plan is written (specification, section Doppler-rate tracking) but its independent review has not been done, and nothing of it is built. The plan's own study finds that rate tracking alone reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
-- A placement region that keeps the ADC capture logic next to its pins. Every box tried at the pins (x = 2 to 17, y = 34 to 57) kept the static placer in strict legalisation for 24 to 30 minutes on grade 7 seed 4 without a placement, because that area is 91 to 95 % full of link 0's demodulators. Grade 7 capture on seed 4 therefore still keeps only 3.1 % (123.72 MHz, `runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-capture-region.md`).
+- Doppler-rate tracking is not yet in a routed image, and release 3.0 has not run. The whole-RTL before-and-after figures are in `runs/2026-12-24-rate-tracking-before-after.md` as far as they ran. The plan's own study finds that rate tracking reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
 - Comparison of the model's `residual_all` and `composite_delayed` records at the top level (unit section System verification).
 
 Weaknesses found and not yet removed:
 
-- The power-on PHY gate added one ctrl flip-flop to the image after release 2.0, and this tree has been synthesized (557 s) but not placed and routed, so the release 2.0 figures are those of 61ae8c6.
+- With the capture bound beside its pins, grade 7 seeds 1 and 2 of the bba607f netlist stayed at 48,465 and 164,286 unrouted arcs in router1 for more than 15 minutes per 1,000 arcs and were stopped, while the other six seeds routed in 4,515 to 7,193 s with every clock met. The cause was not found, and release 2.0 routed all eight seeds (`runs/2026-12-24-capture-pinned.md`).
+- The remodulator takes 1,740 logic cells with the re-alignment, against its fit budget of 1,250 and the plan's estimate of about 1,400, and the estimator 3,622 against 2,600 (specification, section Doppler-rate tracking, Built against the plan).
+- No run reaches the estimator's frequency clamp, its rate clamp or the saturation of the record frequency, and the remodulator unit testbench's own reference does not re-align, so only the development harness checks jumps with a rate (unit sections Estimator and Remodulator).
 - The estimator picks the wrong alias in about 1 of 560 acquisitions at 4.8 dB, and the link recovers through a new search (unit section Estimator, Known issues).
 - Demodulator symbol records can come six cycles apart when a link's symbol clock runs fast (unit section Link demodulator, Known limits).
 - Per-unit EBR and multiplier use exceeds the requirements' estimates, and the device keeps 4 EBRs spare (unit sections Link demodulator, Remodulator and Estimator).
