@@ -152,11 +152,13 @@ requirements alone, before any RTL change.
        held by cancellation loses lock. The interface promised only about 60
        samples of late events.
      - medium
-     - The interface now states the loss and tells the host to write DELAYS
-       with the links disabled. Re-aligning the oscillator on an index jump
-       is not built.
-     - None yet. A top-level run with a DELAYS step of +/-5,580 samples in
-       mid-traffic would show it
+     - The interface states the loss and tells the host to write DELAYS
+       with the links disabled. The oscillator now re-aligns on an index
+       jump (specification, section Doppler-rate tracking). After a step
+       back no link loses lock, but a step forward still loses every weak
+       link, so the row stays open.
+     - ``delays_step``, which fails on both sides (run record *Doppler-rate
+       tracking on the whole RTL: before and after*)
    * - 13
      - A snapshot arm written one ctrl edge before ctrl's view of the dsp
        reset rises (a clock loss or lock loss, not a host reset) is sent and

@@ -1259,15 +1259,16 @@ for the update in progress and then goes ahead of the scan.
        every frame start for the deframers alone
    * - Write of DELAYS while links run
      - Each subtractor applies its new delay with the next sample. The
-       delayed stream jumps, the remodulators report late events for about
-       60 samples, and the latency of later frames changes by the
-       difference. Each remodulator's oscillator keeps stepping once per
-       request and is re-anchored only by its next parameter record, up to
-       the delay change plus 2,048 samples later, so cancellation is lost
-       meanwhile (a change of 100 samples at 25 kHz leaves 8 dB) and a link
-       held by cancellation can lose lock. The host should therefore write
-       DELAYS with the links disabled, as for SLOTS_PER_FRAME.
-     - Not run at the top level
+       delayed stream jumps, and the latency of later frames changes by the
+       difference. Each remodulator's oscillator re-aligns to its record on
+       the index jump. After a step to longer delays (D1 + 5,580, D2 +
+       4,820) stage 1 cancels again within 13 us, stage 2 answers zero for
+       about 55 us, both stages fall to 20 to 29 dB in parts of the next
+       750 us, and no link loses lock. After the step back every
+       demodulator of passes 2 and 3 loses lock and the weaker links lose
+       their tracks. The host should therefore write DELAYS with the links
+       disabled, as for SLOTS_PER_FRAME.
+     - delays_step, which fails after the step to shorter delays
    * - Write of DESKEW or DESKEW_FRAME while the ADC runs
      - The lane's DELAYF steps towards the new value by one 25 ps step
        every four capture cycles while data flows. Word alignment is not

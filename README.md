@@ -147,7 +147,8 @@ Weaknesses found and not yet removed:
 - The top-level testbench simulates only the plain adder form, and the carry-cell form is covered at unit level (unit section System verification, Not run or not checked).
 - Router2, which the flow no longer uses, stopped on an unroutable arc on one trial seed for a reason not established (`runs/2026-12-21-grade8-routing-trials.md`).
 - Shared carry chains carry false paths that nextpnr times, and nothing checks automatically that late sums stay at the top of a chain (unit sections Link demodulator and Remodulator).
-- A DELAYS write while links run leaves the remodulators' oscillators unaligned until their next record, and no run steps DELAYS in mid-traffic (unit section Remodulator, Known limitations; design review, row 12).
+- A DELAYS write while links run is not handled. With the re-alignment, a step to longer delays keeps every link locked but leaves windows of 20 to 29 dB for up to 750 us, and a step back to shorter delays loses every demodulator of passes 2 and 3 and the weaker links' tracks, for a reason not traced. `make -C tb/top delays_step` fails on both counts (`runs/2026-12-24-rate-tracking-before-after.md`; design review, row 12).
+- With every link at the 5,000 Hz/s rate limit, stage 1 suppresses link 3 of the pilot-only scenario by 29.66 dB, below 30 dB, and by 29.75 dB without the rate state (`make -C tb/top pilot_only_rate_limit`, `runs/2026-12-24-rate-tracking-before-after.md`).
 - A frame completed less than about 80 ns before ctrl sees a host dsp reset loses its count (interface document; design review, row 14).
 - The snapshot takes a stage's index and strobe from link 0, and the host was timed out of context on two seeds only (unit section Host interface, Snapshot; `runs/2026-12-23-snapshot-ebr.md`).
 - The RGMII receive budget rests on assumed figures, and its setting must come from a board sweep (interface document; design review, row 17).
