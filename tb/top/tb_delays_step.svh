@@ -45,17 +45,18 @@ end
 // Writing starts once every link is locked, ahead of the settling time, which keeps the file and the run time down.
 bit delays_writing = 0;
 
-always @(posedge dut.clk_dsp) if (delays_file != 0 && taps_started && !dut.dsp_hold) begin
+always @(posedge dut.clk_dsp) if (event_name == "delays_step" && taps_started && !dut.dsp_hold) begin
   longint stage_delay;
   if (dut.dsp_config.delay_d1 != delays_d1_seen || dut.dsp_config.delay_d2 != delays_d2_seen) begin
     if (delays_count > 0) begin
       delays_applied_at.push_back(delays_count);
-      $fdisplay(delays_file, "# step %0d %0d %0d", delays_count, dut.dsp_config.delay_d1, dut.dsp_config.delay_d2);
+      if (delays_file != 0)
+        $fdisplay(delays_file, "# step %0d %0d %0d", delays_count, dut.dsp_config.delay_d1, dut.dsp_config.delay_d2);
     end
     delays_d1_seen <= dut.dsp_config.delay_d1;
     delays_d2_seen <= dut.dsp_config.delay_d2;
   end
-  if (delays_writing) for (int stage = 0; stage < STAGES; stage++) begin
+  if (delays_file != 0 && delays_writing) for (int stage = 0; stage < STAGES; stage++) begin
     stage_delay = longint'(dut.dsp_config.delay_d1) + (stage == 1 ? longint'(dut.dsp_config.delay_d2) : 0);
     for (int link = 0; link < LINKS; link++)
       if (dut.u_core.remodulated[stage][link].strobe)

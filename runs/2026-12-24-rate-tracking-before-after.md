@@ -47,29 +47,29 @@ The rate state moves no figure by more than 0.1 dB. This is what the plan expect
 
 ## Estimator harness
 
-`make -C tb/dev/estimator test` passed 11 of 11 cases on the before side and AFTER_ESTIMATOR_COUNT on the after side. The figure is the rms gain and phase error of the parameter records after the first 120, with the harness's linear loop-noise figure in parentheses, against the allowance of 1.4 %.
+`make -C tb/dev/estimator test` passed 11 of 11 cases on the before side and 11 of 11 on the after side. The figure is the rms gain and phase error of the parameter records after the first 120, with the harness's linear loop-noise figure in parentheses, against the allowance of 1.4 %.
 
 | Case | Stage | Before | After |
 |---|---|---|---|
-| `track_drift`, 16 dB, 300 Hz/s | 1 | 2.296 % (2.608 %) | AFTER_TD1 |
-| `track_drift` | 2 | 1.943 % (1.914 %) | AFTER_TD2 |
-| `short_frame`, 10 dB | 1 | 2.803 % (2.398 %) | AFTER_SF1 |
-| `short_frame` | 2 | 2.668 % (2.278 %) | AFTER_SF2 |
+| `track_drift`, 16 dB, 300 Hz/s | 1 | 2.296 % (2.608 %) | 2.296 % (2.608 %) |
+| `track_drift` | 2 | 1.943 % (1.914 %) | 1.943 % (1.914 %) |
+| `short_frame`, 10 dB | 1 | 2.803 % (2.398 %) | 3.089 % (2.748 %) |
+| `short_frame` | 2 | 2.668 % (2.278 %) | 3.057 % (2.733 %) |
 
-The allowance is missed at both SNRs on both sides, as the specification already states.
+The allowance is missed at both SNRs on both sides, as the specification already states. At 16 dB, in the high class, the records are the same to the last digit. At 10 dB the low class now uses a phase gain of 2^-1 in place of 2^-2, and the error rises from 2.80 to 3.09 % at stage 1, close to the plan's linear figure of 2.75 % and the harness's own 2.748 %. `short_frame` has no rate, so it shows only the cost of the wider phase loop.
 
 ## Acquisition, model (one link at 4.8 dB Es/N0)
 
 | Case | Acquired, before | Acquired, after | Pass-3 SER before | Pass-3 SER after |
 |---|---|---|---|---|
-| acq_plus_25k | 4,303.8 us | AFTER_A1 | 8.472e-2 | AFTER_S1 |
-| acq_minus_25k | 4,303.8 us | AFTER_A2 | 7.986e-2 | AFTER_S2 |
-| acq_plus_9k77 | 4,303.8 us | AFTER_A3 | 9.271e-2 | AFTER_S3 |
-| acq_minus_9k77 | 4,303.8 us | AFTER_A4 | 8.472e-2 | AFTER_S4 |
-| acq_plus_19k5 | 4,303.8 us | AFTER_A5 | 9.444e-2 | AFTER_S5 |
-| acq_minus_19k5 | 4,303.8 us | AFTER_A6 | 8.264e-2 | AFTER_S6 |
+| acq_plus_25k | 4,303.8 us | 4,303.8 us | 8.472e-2 | 8.472e-2 |
+| acq_minus_25k | 4,303.8 us | 4,303.8 us | 7.986e-2 | 7.986e-2 |
+| acq_plus_9k77 | 4,303.8 us | 4,303.8 us | 9.271e-2 | 9.271e-2 |
+| acq_minus_9k77 | 4,303.8 us | 4,303.8 us | 8.472e-2 | 8.472e-2 |
+| acq_plus_19k5 | 4,303.8 us | 4,303.8 us | 9.444e-2 | 9.444e-2 |
+| acq_minus_19k5 | 4,303.8 us | 4,303.8 us | 8.264e-2 | 8.264e-2 |
 
-Acquisition is at 4,303.8 us of receiver time, 4,173.8 us of pass-3 input, within the 4.25 ms bound. Every SER is over 2,880 symbols.
+Acquisition is at 4,303.8 us of receiver time, 4,173.8 us of pass-3 input, within the 4.25 ms bound, and every SER is over 2,880 symbols. Nothing moved, because a track starts with a rate of zero and these cases have none.
 
 ## Data, reference scenario and latency
 
