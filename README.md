@@ -99,7 +99,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | No frames into a PHY held in reset | met in simulation, power-on PHY reset and PHY_CONTROL.reset | `phy_power_on` 46 passed, `phy_hold` 44, `phy_hold_traffic` 331, `evidence_phy_gate` 6 of 6 bad inputs caught; smoke 77 records equal and four-state datagram equal with the count's terminal flip-flop forced 10 us after reset_n, commit 2e2bd20 (`runs/2026-12-24-phy-power-on-gate.md`) |
 | Gate-level runs with traffic | smoke test and four-state runs pass | 77 records equal, two datagrams, 1,745 s; four-state datagram of 290 bytes equal to the RTL's, 3,287 s, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-four-state-datagram.md`) |
 | CI run time | under twenty minutes on a quiet machine, not under load | 16 min 11 s at 2a07328 and 17 min 57 s at 68abaf4 idle, 34 min 49 s at 61ae8c6 beside a release run, 60 checks (`runs/2026-12-23-ci-time.md`) |
-| Doppler-rate tracking | built in the estimators and remodulators, bit-exact with the model; plan reviewed first (design review rows 34 to 40); image not yet closed with it | estimator track step 357 to 368 cycles of 508, program 842 of 992 words, grade 7 out of context 115.04 to 121.74 MHz; remodulator re-alignment 16 answers, 1,740 logic cells, grade 7 out of context 111.82 to 122.67 MHz; `remod-rate` 29 of 29; estimator rate checks with 17 listed misses, commit a21bd13 (specification, section Doppler-rate tracking, Built against the plan; `runs/2026-12-24-rate-plan-review.md`, `runs/2026-12-24-rate-restart-trace.md`) |
+| Doppler-rate tracking | built in the estimators and remodulators, bit-exact with the model; plan reviewed first (design review rows 34 to 40); image not yet closed with it: 70,041 logic cells (83.7 %) after packing, every seed placed, routing stopped at the session end (`runs/2026-12-24-rate-tracking-pnr.md`) | estimator track step 357 to 368 cycles of 508, program 842 of 992 words, grade 7 out of context 115.04 to 121.74 MHz; remodulator re-alignment 16 answers, 1,740 logic cells, grade 7 out of context 111.82 to 122.67 MHz; `remod-rate` 29 of 29; estimator rate checks with 17 listed misses, commit a21bd13 (specification, section Doppler-rate tracking, Built against the plan; `runs/2026-12-24-rate-plan-review.md`, `runs/2026-12-24-rate-restart-trace.md`) |
 | ADC capture beside its pins | bound by the pre-place script | capture 163.32 to 166.56 MHz on grade 7 and 173.04 to 192.60 MHz on grade 8 on the seeds that routed, grade 7 seeds 1 and 2 stopped in router1, commit fbe07f7 (`runs/2026-12-24-capture-pinned.md`) |
 | Demodulator re-centre and block engine tests | met | seamless re-centre case catches the `recentre` rule fault; block engine testbench takes every data-dependent step to its row (longest run 153 of 172 cycles) and catches four one-cycle rule faults, commit 7b7c193 (`make -C tb/unit/demodulator test engine rule-faults`) |
 
