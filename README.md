@@ -100,7 +100,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Gate-level runs with traffic | smoke test and four-state runs pass | 77 records equal, two datagrams, 1,745 s; four-state datagram of 290 bytes equal to the RTL's, 3,287 s, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-four-state-datagram.md`) |
 | CI run time | under twenty minutes on a quiet machine, not under load | 16 min 11 s at 2a07328 and 17 min 57 s at 68abaf4 idle, 34 min 49 s at 61ae8c6 beside a release run, 60 checks (`runs/2026-12-23-ci-time.md`) |
 | Doppler-rate tracking | built in the estimators and remodulators, bit-exact with the model; plan reviewed first (design review rows 34 to 40); image not yet closed with it: 70,041 logic cells (83.7 %) after packing, every seed placed, routing stopped at the session end (`runs/2026-12-24-rate-tracking-pnr.md`) | estimator track step 357 to 368 cycles of 508, program 842 of 992 words, grade 7 out of context 115.04 to 121.74 MHz; remodulator re-alignment 16 answers, 1,740 logic cells, grade 7 out of context 111.82 to 122.67 MHz; `remod-rate` 29 of 29; estimator rate checks with 17 listed misses, commit a21bd13 (specification, section Doppler-rate tracking, Built against the plan; `runs/2026-12-24-rate-plan-review.md`, `runs/2026-12-24-rate-restart-trace.md`) |
-| ADC capture beside its pins | bound by the pre-place script | capture 163.32 to 166.56 MHz on grade 7 and 173.04 to 192.60 MHz on grade 8 on the seeds that routed, grade 7 seeds 1 and 2 stopped in router1, commit fbe07f7 (`runs/2026-12-24-capture-pinned.md`) |
+| ADC capture beside its pins | bound by the pre-place script | capture 163.32 to 166.56 MHz on grade 7 and 173.04 to 192.60 MHz on all four grade 8 seeds, grade 7 seeds 1 and 2 stopped in router1, commit fbe07f7 (`runs/2026-12-24-capture-pinned.md`) |
 | Demodulator re-centre and block engine tests | met | seamless re-centre case catches the `recentre` rule fault; block engine testbench takes every data-dependent step to its row (longest run 153 of 172 cycles) and catches four one-cycle rule faults, commit 7b7c193 (`make -C tb/unit/demodulator test engine rule-faults`) |
 
 ## Known issues
@@ -127,7 +127,7 @@ Parts not built:
 
 Weaknesses found and not yet removed:
 
-- With the capture bound beside its pins, grade 7 seeds 1 and 2 of the bba607f netlist stayed at 48,465 and 164,286 unrouted arcs in router1 for more than 15 minutes per 1,000 arcs and were stopped, while the other six seeds routed in 4,515 to 7,193 s with every clock met. The cause was not found, and release 2.0 routed all eight seeds (`runs/2026-12-24-capture-pinned.md`).
+- With the capture bound beside its pins, grade 7 seeds 1 and 2 of the bba607f netlist stayed at 48,465 and 164,286 unrouted arcs in router1 for more than 15 minutes per 1,000 arcs and were stopped, while the other six seeds routed in 4,515 to 10,092 s with every clock met. The cause was not found, and release 2.0 routed all eight seeds (`runs/2026-12-24-capture-pinned.md`).
 - The remodulator takes 1,740 logic cells with the re-alignment, against its fit budget of 1,250 and the plan's estimate of about 1,400, and the estimator 3,622 against 2,600 (specification, section Doppler-rate tracking, Built against the plan).
 - No run reaches the estimator's frequency clamp, its rate clamp or the saturation of the record frequency, and the remodulator unit testbench's own reference does not re-align, so only the development harness checks jumps with a rate (unit sections Estimator and Remodulator).
 - The estimator picks the wrong alias in about 1 of 560 acquisitions at 4.8 dB, and the link recovers through a new search (unit section Estimator, Known issues).

@@ -38,7 +38,7 @@ RuntimeError: floorplan: no cell matches the pinned prefix u_captur
 | 8, 1 (committed) | 181.79 | 99.80 | 169.72 | 161.86 | 106.53 | 4,515 s |
 | 8, 2 | 173.04 | 98.41 | 160.69 | 157.26 | 101.60 | 6,282 s |
 | 8, 3 | 192.60 | 101.45 | 168.78 | 164.20 | 102.98 | 6,987 s |
-| 8, 4 | G8S4 | | | | | |
+| 8, 4 | 189.72 | 99.97 | 154.75 | 164.28 | 102.91 | 10,092 s |
 
 Every routed seed met hold, kept all 38 crossing and reset fan-out rows within their bounds (capture shadow 2.10 ns of 8.33 on grade 7 seed 3, capture reset and hold fan-out 3.92 ns of 8.33), kept the capture budget slack of 1.983 ns and packed its bitstream. Figures in MHz.
 
@@ -46,7 +46,7 @@ Release 2.0 gave capture 123.72 to 143.45 MHz on grade 7 and 160.62 to 179.08 MH
 
 ## What failed or was not checked
 
-- Grade 7 seeds 1 and 2 did not route. From about 220,000 routed arcs on, each batch of 1,000 arcs took 100 to 880 s and the count of arcs left stopped falling, and we stopped both runs after 93 and 69 minutes of routing. Grade 8 seed 4 went through the same phase for about 30 minutes and then went on. Release 2.0 routed all eight seeds in 3,151 to 4,513 s, and the routed seeds here took 4,515 to 7,193 s on a machine that also ran 8 more place and route jobs and several simulations. We did not find which nets the router was fighting over, so whether the bound block causes it is open. Binding fewer cells per tile is the next trial.
+- Grade 7 seeds 1 and 2 did not route. From about 220,000 routed arcs on, each batch of 1,000 arcs took 100 to 880 s and the count of arcs left stopped falling, and we stopped both runs after 93 and 69 minutes of routing. Grade 8 seed 4 went through the same phase for about 30 minutes and then went on to finish. Release 2.0 routed all eight seeds in 3,151 to 4,513 s, and the routed seeds here took 4,515 to 10,092 s on a machine that also ran 8 more place and route jobs and several simulations. We did not find which nets the router was fighting over, so whether the bound block causes it is open. Binding fewer cells per tile is the next trial.
 - The release rule (committed seed and one other) is met on grade 8 and not on grade 7, where the committed seed did not route.
 - The first trial, with flip-flops bound apart from their LUTs, failed routing on all eight seeds (`Failed to find a route for arc 0 of net u_capture.u_stepper...`). Its figures are not kept.
 - The same rule runs in the place and route of the Doppler-rate tracking tree, which is recorded separately.
