@@ -75,17 +75,17 @@ Acquisition is at 4,303.8 us of receiver time, 4,173.8 us of pass-3 input, withi
 
 | Run | Figure | Before | After |
 |---|---|---|---|
-| data_links | link 1 SER, passes 1 to 3 | 0 of 17,328 each | AFTER_DL1 |
-| data_links | link 3 SER, pass 2 / pass 3 | 0.285 (3,650 of 12,790) / 0.250 (4,279 of 17,110) | AFTER_DL3 |
-| data_links | suppression, link 1 and link 3, stage 1 / stage 2 | 17.13/17.42 dB, 0.25/2.30 dB | AFTER_DLS |
-| data_links | link 3 pass 2 lock changes | 8 | AFTER_DLC |
-| reference | links locked | link 0 in every pass; link 1 acquired, never locked; links 2 and 3 not acquired; LOCK_STATUS 00010007 and then 00030007 | AFTER_RL |
-| reference | link 0 SER, each pass | 7.220e-2 (5,752 of 79,672) | AFTER_RS |
-| reference | suppression of link 0, stage 1 / stage 2 | 7.89/7.94 dB, the other links 0 | AFTER_RSUP |
-| latency_queue | latency of links 0 to 3 | 189.85 to 226.24 us | AFTER_LQ |
-| latency_cap_four | latency of links 0 to 3 | 449.85 to 486.25 us | AFTER_LC |
+| data_links | link 1 SER, passes 1 to 3 | 0 of 17,328 each | 0 of 17,328 each |
+| data_links | link 3 SER, pass 2 / pass 3 | 0.285 (3,650 of 12,790) / 0.250 (4,279 of 17,110) | 0.284 (3,638 of 12,790) / 0.250 (4,284 of 17,110) |
+| data_links | suppression, link 1 and link 3, stage 1 / stage 2 | 17.13/17.42 dB, 0.25/2.30 dB | 17.12/17.41 dB, 0.25/2.30 dB |
+| data_links | link 3 pass 2 lock changes | 8 | 8 |
+| reference | links locked | link 0 in every pass; link 1 acquired, never locked; links 2 and 3 not acquired; LOCK_STATUS 00010007 and then 00030007 | the same, with the same LOCK_STATUS reads |
+| reference | link 0 SER, each pass | 7.220e-2 (5,752 of 79,672) | 7.220e-2 (5,752 of 79,672) |
+| reference | suppression of link 0, stage 1 / stage 2 | 7.89/7.94 dB, the other links 0 | 7.91/7.97 dB, the other links 0 |
+| latency_queue | latency of links 0 to 3 | 189.85 to 226.24 us | 189.85 to 226.24 us |
+| latency_cap_four | latency of links 0 to 3 | 449.85 to 486.25 us | 449.85 to 486.25 us |
 
-Before: data_links 1,063 checks, reference 571 and both latency runs 866, every one passed. After: AFTER_COUNTS.
+Before: data_links 1,063 checks, reference 571 and both latency runs 866, every one passed. After: the same counts, every one passed. With data the change moves little. Link 3 of data_links makes 12 fewer pass-2 errors and 5 more pass-3 errors on the same symbols and locks as before, and the suppression figures move by 0.01 to 0.03 dB. The latencies are unchanged, because nothing in the decision or datagram path changed.
 
 ## DELAYS step
 
