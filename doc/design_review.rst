@@ -155,8 +155,8 @@ requirements alone, before any RTL change.
      - The interface states the loss and tells the host to write DELAYS
        with the links disabled. The oscillator now re-aligns on an index
        jump (specification, section Doppler-rate tracking). After a step
-       back no link loses lock, but a step forward still loses every weak
-       link, so the row stays open.
+       to longer delays no link loses lock, but a step to shorter delays
+       still loses every weak link, so the row stays open.
      - ``delays_step``, which fails on both sides (run record *Doppler-rate
        tracking on the whole RTL: before and after*)
    * - 13

@@ -1264,9 +1264,9 @@ for the update in progress and then goes ahead of the scan.
        the index jump. After a step to longer delays (D1 + 5,580, D2 +
        4,820) stage 1 cancels again within 13 us, stage 2 answers zero for
        about 55 us, both stages fall to 20 to 29 dB in parts of the next
-       750 us, and no link loses lock. After the step back every
-       demodulator of passes 2 and 3 loses lock and the weaker links lose
-       their tracks. The host should therefore write DELAYS with the links
+       750 us, and no link loses lock. After a step back to shorter delays
+       every demodulator of passes 2 and 3 loses lock and the weaker links
+       lose their tracks. The host should therefore write DELAYS with the links
        disabled, as for SLOTS_PER_FRAME.
      - delays_step, which fails after the step to shorter delays
    * - Write of DESKEW or DESKEW_FRAME while the ADC runs

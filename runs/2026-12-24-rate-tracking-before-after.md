@@ -5,7 +5,7 @@ Doppler-rate tracking gives the estimator track a rate state that every paramete
 | Side | RTL and model | Testbench of the new runs |
 |---|---|---|
 | Before | bba607f | 15f31a0 for `delays_step`, bac6e16 for `pilot_only_rate_limit` (RTL and model of bba607f) |
-| After | 23cfdd5 of integ26, merged as ec52777 | ec52777 (the same testbench as the before side) |
+| After | 23cfdd5 of integ26, merged as ec52777 | ec52777, whose testbench differs from 15f31a0 only in printed text |
 
 Commands, each side in its own worktree and build folder:
 
@@ -24,7 +24,7 @@ Commands, each side in its own worktree and build folder:
 | 2 | +4,300.0 Hz | +4,448.0 Hz |
 | 3 | -23,100.0 Hz | -23,248.0 Hz |
 
-`delays_step` runs the noise-free four-link pilot-only case `top_delays_step` (the `top_four_links` links with +2,000, -1,500, +3,000 and +1,200 Hz/s, 300 frames of 2 slots). Once LOCK_STATUS shows every link locked in pass 3, the host waits 1 ms and writes D1 = 8,180 and D2 = 7,420, and 4 ms later writes 2,600 and 2,600 back. Stage 1 input jumps back by 5,580 samples and stage 2 input by 10,400, then forward by the same. The checks are listed in the unit section System verification, DELAYS step. In short, every window of 512 samples (12.8 us) of answer time must be back at the specification's 30 dB within 25.6 us of each write, and no demodulator locked at the first write may lose lock, on the core outputs, in LOCK_STATUS read every 20 us and in LOCK_LOSSES.
+`delays_step` runs the noise-free four-link pilot-only case `top_delays_step` (the `top_four_links` links with +2,000, -1,500, +3,000 and +1,200 Hz/s, 300 frames of 2 slots). Once LOCK_STATUS shows every link locked in pass 3, the host waits 1 ms and writes D1 = 8,180 and D2 = 7,420, and 4 ms later writes 2,600 and 2,600 back. At the first write stage 1 input jumps back by 5,580 samples and stage 2 input by 10,400, and at the second it jumps forward by the same. The checks are listed in the unit section System verification, DELAYS step. In short, every window of 512 samples (12.8 us) of answer time must be back at the specification's 30 dB within 25.6 us of each write, and no demodulator locked at the first write may lose lock, on the core outputs, in LOCK_STATUS read every 20 us and in LOCK_LOSSES.
 
 ## Pilot-only suppression
 
@@ -91,7 +91,7 @@ Before: data_links 1,063 checks, reference 571 and both latency runs 866, every 
 
 Before the first write every window of every stage and link was at 34.5 dB or more on both sides, and every link was locked in passes 2 and 3 (LOCK_STATUS 000f6667, link 0 also in pass 1). Both writes were taken by dsp at composite samples 811,381 and 971,987 on both sides. The table gives, for each stage and link, the first window back at 30 dB after the write and the end of the last window below 30 dB before the next write (or the end of the run), both from the write.
 
-| Stage, link | Step back, before | Step back, after | Step forward, before | Step forward, after |
+| Stage, link | To longer delays, before | To longer delays, after | Back to 2,600, before | Back to 2,600, after |
 |---|---|---|---|---|
 | 1, 0 | 182.7 us, 3,651.5 us | 3.5 us, 272.3 us | 481.1 us, to the end | 58.7 us, to the end |
 | 1, 1 | 157.1, 3,869.1 | 3.5, 502.7 | 45.9, to the end | 7.5, to the end |
@@ -101,7 +101,7 @@ Before the first write every window of every stage and link was at 34.5 dB or mo
 | 2, 1 | 297.9, 3,101.1 | 67.5, 630.7 | 404.3, to the end | 404.3, to the end |
 | 2, 2 | 272.3, 4,009.9 | 67.5, 477.1 | never | 404.3, to the end |
 | 2, 3 | 310.7, 4,009.9 | 67.5, 745.9 | never | 404.3, to the end |
-| Demodulators that lost lock | all eight of passes 2 and 3, link 2 pass 2 first 372 us after the step back | none after the step back; all eight within 111 us of the step forward | | |
+| Demodulators that lost lock | all eight of passes 2 and 3, link 2 pass 2 first, 372 us after the first write | none | | all eight within 111 us of the second write |
 | Datagrams of links 0 to 3 after the last hold | 26, 5, 0, 0 | 26, 0, 0, 0 | | |
 
 Some lines of `windows_summary.txt` on the after side:
@@ -114,11 +114,11 @@ step 2 at composite sample 971987 (24299.67 us) to D1 2600 and D2 2600
 CHECK FAILED: step 2 stage 1 link 0: below 30.0 dB until 6497.1 us after the step (468 of 508 windows, first window back 58.7 us after it), lowest 10.6 dB, at most 25.6 us allowed
 ```
 
-Before the change, the oscillators keep stepping from the old index, so a stage cancels nothing until the next record. After the step back that is 157 to 183 us at stage 1 (links 0, 1 and 3) and 272 to 311 us at stage 2. That is the 7,628 and 12,448 samples (delay change plus one record) that the remodulator specifies, and the weaker links lose lock meanwhile and stay lost.
+Before the change, the oscillators keep stepping from the old index, so a stage cancels nothing until the next record. After the first write that is 157 to 183 us at stage 1 (links 0, 1 and 3) and 272 to 311 us at stage 2. That is the 7,628 and 12,448 samples (delay change plus one record) that the remodulator specifies, and the weaker links lose lock meanwhile and stay lost.
 
-After the change, stage 1 is back at 30 dB in the first window after the step back. Stage 2 answers zero for about 55 us first (four windows at 0.0 dB, then one at 1.8 dB), which is more than the 60 samples of refill and the 16 answers of one re-alignment that the remodulator specifies, and we did not trace why. Both stages then dip to 20 to 29 dB for 5 to 26 windows between 170 and 750 us after the step, and from 1 ms on every window is back at 33.2 dB or more (medians 38.2 to 41.9 dB). No demodulator loses lock after the step back. The step forward is a different case. Every demodulator of passes 2 and 3 loses lock within 110 us, stage 2 REMOD_LATE reaches 18,622 per link, links 1 to 3 lose their tracks (LOCK_STATUS 00010000 at the end of the run) and cancellation does not come back before the run ends, 6.5 ms later. We did not trace whether the estimator or the pass 2 and 3 demodulators give up first.
+After the change, stage 1 is back at 30 dB in the first window after the first write. Stage 2 answers zero for about 55 us first (four windows at 0.0 dB, then one at 1.8 dB), which is more than the 60 samples of refill and the 16 answers of one re-alignment that the remodulator specifies, and we did not trace why. Both stages then dip to 20 to 29 dB for 5 to 26 windows between 170 and 750 us after the write, and from 1 ms on every window is back at 33.2 dB or more (medians 38.2 to 41.9 dB). No demodulator loses lock after the first write. The second write is a different case. Every demodulator of passes 2 and 3 loses lock within 111 us, stage 2 REMOD_LATE reaches 18,622 per link, links 1 to 3 lose their tracks (LOCK_STATUS 00010000 at the end of the run) and cancellation does not come back before the run ends, 6.5 ms later. We did not trace whether the estimator or the pass 2 and 3 demodulators give up first.
 
-The run therefore fails on both sides. Design review row 12 is narrowed, not closed: a step back now costs a few hundred microseconds of reduced cancellation and no lock, but a step forward loses every weak link. The interface's advice to write DELAYS with the links disabled stands.
+The run therefore fails on both sides. Design review row 12 is narrowed but stays open. A step to longer delays now costs a few hundred microseconds of reduced cancellation and no lock, and a step to shorter delays still loses every weak link. The interface's advice to write DELAYS with the links disabled stands.
 
 ## Evidence
 
