@@ -122,7 +122,7 @@ Failing tests (listed misses), each with its reason in `tests/known_misses.txt`:
 
 Parts not built:
 
-- Doppler-rate tracking is not yet in a routed image, and release 3.0 has not run. The whole-RTL before-and-after figures are in `runs/2026-12-24-rate-tracking-before-after.md` as far as they ran. The plan's own study finds that rate tracking reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
+- Doppler-rate tracking is not yet in a routed image, and release 3.0 has not run. On the whole RTL the change moves no pilot-only, data, reference, latency or acquisition figure by more than 0.1 dB or one SER count in a thousand, and the estimator's gain and phase error at 10 dB rises from 2.80 to 3.09 % with the wider low-class phase gain (`runs/2026-12-24-rate-tracking-before-after.md`). The plan's own study finds that rate tracking reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
 - Comparison of the model's `residual_all` and `composite_delayed` records at the top level (unit section System verification).
 
 Weaknesses found and not yet removed:
