@@ -125,7 +125,7 @@ The run therefore fails on both sides. Design review row 12 is narrowed but stay
 - Window check, before side: the before RTL is the bad case of an oscillator that does not re-align, and all 16 window checks fail on it (table above).
 - Window check, planted: `delays_step_windows` zeroes the stage 1 answers of link 2 from 25 to 125 us after the first write and requires `CHECK FAILED: step 1 stage 1 link 2`. The target stops at the first window check on both sides, because the real run already fails, so this step did not run.
 - Lock check: `make -C tb/top delays_step_evidence` forces `demod_locked` of link 2 pass 3 low for 50 us, 500 us after the first write (holds of 1 ms). On the after side the forced fall is the first lock loss of the run, at 20,884.64 us, and the check failed (`unlock.log caught`, 1 passed, 0 failed), with link 2 pass 3 counted twice against once in `delays_step`. The same run on the before side also caught it. Both sides lose lock later in these runs anyway, so the forced fall is not the only fall that fails the check.
-- The evidence runs also failed `two DELAYS steps taken by dsp: 0`, because the testbench recorded the steps only when it wrote the answer file. Commit 22f78ab records them in every DELAYS step run. Its rerun of `delays_step_evidence` had not finished when this record was written, so the fix is not yet seen in a run.
+- The evidence runs also failed `two DELAYS steps taken by dsp: 0`, because the testbench recorded the steps only when it wrote the answer file. Commit 22f78ab records them in every DELAYS step run. Its rerun of `delays_step_evidence` on the after side no longer fails that check, and the lock check is still caught (10 falls, 35 of 72 LOCK_STATUS reads lacking a bit). The `delays_step` runs above wrote the answer file and took both steps.
 
 ## Not run or not checked
 
