@@ -289,8 +289,9 @@ for instance, (x0, y0, x1, y1, px, py) in pinned:
         if "$CCU2_COMB" in name:
             left += 1
             continue
-        if kind == "TRELLIS_FF" and data_driver(name) is not None:
-            if data_driver(name) not in member_set or "$CCU2_COMB" in data_driver(name):
+        driver = data_driver(name) if kind == "TRELLIS_FF" else None
+        if driver is not None:
+            if driver not in member_set or "$CCU2_COMB" in driver:
                 left += 1
             continue
         flops = data_flop(name) if kind == "TRELLIS_COMB" else []
@@ -314,6 +315,5 @@ for instance, (x0, y0, x1, y1, px, py) in pinned:
                 break
         if not placed:
             raise RuntimeError(f"floorplan: no legal site for {name} in the box of {instance}")
-    chains = left
-    print(f"floorplan: pinned {instance}: {bound} cells bound, {chains} carry and other cells held to "
+    print(f"floorplan: pinned {instance}: {bound} cells bound, {left} carry and other cells held to "
           f"({x0},{y0})-({x1},{y1})")
