@@ -35,13 +35,14 @@ Clocks
      - Drives
      - Constraint
    * - capture
-     - ``adc_dco``, ball H3 (PCLKT6_1), used directly
+     - ``adc_dco``, ball H3 (PCLKT6_1), through its DELAYF and a DCCA as
+       ``clk_capture``
      - 120
      - the ADC's, taken as 45 to 55 % in the capture timing budget
      - ``IDDRX1F`` and ``DELAYF`` of the five ADC lanes, the 2-to-6 gearbox,
        word alignment, the sample FIFO write side, the dco_monitor divider,
        PLL_ADC reference
-     - ``capture``, port ``adc_dco``
+     - ``capture``, net ``clk_capture``
    * - dsp
      - PLL_ADC CLKOP (``clk_dsp``)
      - 80
@@ -397,8 +398,9 @@ Clock loss
 
 The clock monitor in ctrl watches three signals: the synchronized
 dco_monitor toggle, the PLL_ADC lock and the sample FIFO window fault. The
-divider runs on the raw DCO and is never reset, because a divider inside the
-capture reset would stop at the first loss and never show the clock's return.
+divider runs on the delayed DCO (``clk_capture``) and is never reset, because
+a divider inside the capture reset would stop at the first loss and never
+show the clock's return.
 
 1. Detection. No toggle for 1 us declares the ADC clock lost, 1.00 to
    1.15 us after the last one, well inside the specification's 10 us.

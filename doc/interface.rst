@@ -307,10 +307,10 @@ failure.
 While DESKEW_CLOCK moves, the capture clock steps against all lanes by
 25 ps every four cycles, and so does the PLL_ADC reference. That is a
 frequency offset of 0.075 % for as long as the delay moves. We assume that
-PLL_ADC keeps lock through it, and this has not been checked. While any
-lane or clock delay moves, the capture leaves its word alignment and writes
-no sample, and it searches the alignment again once every delay has reached
-its setting. A capture reset leaves the clock delay where it is, because a
+PLL_ADC keeps lock through it, and this has not been checked. While the
+clock delay moves, the capture leaves its word alignment and writes no
+sample, and it searches the alignment again once the delay has reached its
+setting. A capture reset leaves the clock delay where it is, because a
 return to DEL_VALUE would be a phase jump of up to 3.175 ns on the PLL_ADC
 reference.
 
@@ -825,7 +825,8 @@ clock delay (RGMII-ID mode, assumed), so RXC sits in the middle of each
 nibble at the pins. A frame is accepted as an ARP request when all of these
 hold, and every other frame is dropped:
 
-* It begins with 0x55 bytes and the SFD, with no RX_ER in the preamble.
+* It begins with one or more 0x55 bytes and the SFD, with no RX_ER in the
+  preamble.
 * Its destination MAC is the broadcast address or MAC_SOURCE.
 * It is an ARP request (EtherType 0x0806, Ethernet and IPv4 address types,
   opcode 1) whose target IP equals IP_SOURCE.
@@ -833,10 +834,11 @@ hold, and every other frame is dropped:
 
 The reply goes to the requester's MAC and IP, from MAC_SOURCE and
 IP_SOURCE, padded to 60 bytes before the FCS (84 byte times with preamble
-and gap). One accepted request waits in eth_tx for its reply and a second
-one is held in eth_rx until the first reply starts. A request that arrives
-while both places are taken is dropped, which ARP tolerates. No receive
-counters exist.
+and gap). With the transmitter idle, the reply starts within 0.2 us after
+RX_DV falls at the end of the request. One accepted request waits in eth_tx
+for its reply and a second one is held in eth_rx until the first reply
+starts. A request that arrives while both places are taken is dropped, which
+ARP tolerates. No receive counters exist.
 
 RXC reaches the IDDRX1F cells through its PCLK pin and the primary clock
 tree, while RXD and RX_CTL go straight from their pads, so the cells would

@@ -203,8 +203,8 @@ frame checks take the flags a cycle later. The input registers sit at the pins a
 wherever the placer puts it, and with the compares in front of the checks the whole image had
 taken the byte through six LUT levels after a 3 ns route from the pins.
 
-- A frame begins with 0x55 bytes and the SFD 0xD5. Anything else, or RX_ER in the preamble,
-  discards the frame until RX_DV falls.
+- A frame begins with one or more 0x55 bytes and the SFD 0xD5. Anything else, or RX_ER in the
+  preamble, discards the frame until RX_DV falls.
 - The destination MAC must be the broadcast address or ``local_mac``.
 - Bytes 12 to 21 after the SFD must be 0x0806, 0x0001, 0x0800, 6, 4 and opcode 0x0001, and the
   target IP (bytes 38 to 41) must equal ``local_ip``. The target MAC is not checked.
