@@ -269,7 +269,14 @@ The domain resets keep to these rules as follows:
   two-flop synchronizer. The view can lag the lock loss by up to two ctrl
   cycles, and the reset term and a cleared source take different routes,
   which we allow one more cycle. Every toggle, request and level crossing
-  from dsp into ctrl therefore has four synchronizer stages instead of two.
+  from dsp into ctrl therefore has four synchronizer stages instead of two,
+  except the snapshot's arm acknowledge and report request, the shadow
+  acknowledge and the FIFO window fault, which have two. A snapshot report
+  replayed before ctrl's view of the reset rises is dropped by its id or
+  repeats the state already taken, an early shadow acknowledge only launches
+  the next copy, which the shadow drops after its reset, and ctrl ignores the
+  window fault while it sees capture or dsp in reset and for a hold-off
+  after.
 * A new term in any domain reset must be added to ctrl's view in the same
   way.
 

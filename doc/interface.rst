@@ -531,6 +531,10 @@ state of the other domains.
    * - 9 to 15
      - Reserved. A SNAPSHOT_CONTROL write with one of them is rejected.
 
+A residual tap carries a given index later than the composite tap, by
+2 D1 + 31 dsp cycles at stage 1 and 2 (D1 + D2) + 62 dsp cycles at stage 2,
+so captures of two taps are compared by index.
+
 Sample format
 -------------
 

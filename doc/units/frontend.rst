@@ -267,7 +267,7 @@ The budget of the lanes at the IDDRX1F, with its assumed ADC, board and device f
 
 The DCO reaches the ``IDDRX1F`` through its ``DELAYF``, general routing to the ``DCCA`` and the primary clock tree, so it is later at the register than at the pin. The lane delays and the clock delay each reach 3.175 ns, and together they cover more than a bit, so the sampling edge can be put in the middle of every lane for any clock-tree delay. The settings depend on the board and must be found by a sweep of ``DESKEW_CLOCK``, then ``DESKEW`` and ``DESKEW_FRAME``. The reset values 0 are not tuned values.
 
-The clock delay steps like a lane delay, but a capture reset does not return it to ``DEL_VALUE``. Its stepper has no reset and follows ``DESKEW_CLOCK`` only while the capture shadow is loaded, so PLL_ADC, which runs from clk_capture, never sees a phase jump. While the clock delay or a lane delay moves, the capture drops out of LOCKED and writes no word, because a step can cross a bit edge on some lanes before the FCO lane. The alignment is searched again once every delay has reached its setting. A move starts at least one cycle after the stepper's settled flag falls, so no word sampled during it reaches the holding stage.
+The clock delay steps like a lane delay, but a capture reset does not return it to ``DEL_VALUE``. Its stepper has no reset and follows ``DESKEW_CLOCK`` only while the capture shadow is loaded, so PLL_ADC, which runs from clk_capture, never sees a phase jump. While the clock delay moves, the capture drops out of LOCKED and writes no word, because a step can cross a bit edge on some lanes before the FCO lane. The alignment is searched again once the clock delay has reached its setting. A move starts at least one cycle after the stepper's settled flag falls, so no word sampled during it reaches the holding stage.
 
 Verification
 ------------
