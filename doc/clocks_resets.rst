@@ -444,7 +444,7 @@ changes, so at most one bit is in flight.
 
 The post-route script ``flow/check_crossings.py`` reads the routed delays
 from nextpnr and fails when a crossing net is not listed, exceeds its bound,
-or a listed crossing is not found. Its table, ``constraints/crossings.csv``,
+is driven by anything but a flip-flop output, or a listed crossing is not found. Its table, ``constraints/crossings.csv``,
 has one row per line below, with the clocks and the launching net or
 endpoint cell that match it.
 

@@ -453,8 +453,8 @@ Registers marked as shadowed are copied into their domain by a handshake
 that repeats without pause, so a write takes effect in its domain within
 250 ns. The demodulators, estimators, remodulators and subtractors take
 their fields through a register of their own, one dsp cycle later. After a
-reset of the domain the first copy arrives within 120 ns, and capture and
-dsp logic stay held until it has. The domain always receives the last value
+reset of the domain the first copy arrives within 250 ns, and capture,
+dsp and eth_tx logic stay held until it has. The domain always receives the last value
 written, and an intermediate value can be skipped. A value written while
 its domain is in reset or has no clock takes effect when the domain leaves
 reset. DELAYS rejects a delay above 8,180 samples, the most a subtractor's

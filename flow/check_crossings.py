@@ -6,6 +6,9 @@ import sys
 from pathlib import Path
 
 
+FLIP_FLOP_OUTPUTS = {"Q"}
+
+
 def clock_of(event):
     return re.sub(r"^(posedge|negedge)\s+", "", event or "")
 
@@ -99,6 +102,11 @@ def main():
                 problems.append(f"unlisted crossing {source} -> {destination}: net {net['net']} to {endpoint['cell']} ({delay:.2f} ns)")
                 continue
             row = found[0]
+            # A crossing must leave a flip-flop, because a synchronizer can take a glitch of a
+            # decoded value as a pulse.
+            if net.get("port") not in FLIP_FLOP_OUTPUTS:
+                problems.append(f"{row['name']}: net {net['net']} to {endpoint['cell']} is driven by "
+                                f"{net.get('driver')} port {net.get('port')}, not by a flip-flop")
             row["seen"] += 1
             row["worst"] = max(row["worst"], delay)
             if delay > row["bound"]:

@@ -44,7 +44,7 @@ All ports are in the dsp domain (``clk``, ``rst``).
    * - ``acquired``
      - out
      - logic
-     - high in the WAIT and TRACK states
+     - high in the WAIT and TRACK states, from a register that changes with the state
    * - ``state``
      - out
      - [2:0]

@@ -183,9 +183,10 @@ previous one has been acknowledged, without pause, so no trigger is needed.
 
 - A write reaches the destination within two round trips, at most 250 ns in every domain.
 - A destination reset sets the shadow to the register map's reset values and clears its
-  ``loaded`` flag. The next copy arrives within one round trip after the reset ends (at most
-  120 ns) and sets ``loaded``. A unit that must not run on reset values for those cycles waits
-  for ``loaded``.
+  ``loaded`` flag. The first copy that arrives after the reset was launched before the reset
+  ended and is dropped. The next one carries the value written last, arrives within two round
+  trips after the reset ends (at most 250 ns) and sets ``loaded``. A unit that must not run on
+  reset values for those cycles waits for ``loaded``.
 - The whole record changes in one destination cycle, but a change that the host makes in two
   writes (the two halves of a MAC address, for example) can arrive in two copies.
 - Writes while the destination is in reset or has no clock are kept in ctrl and arrive after

@@ -1035,6 +1035,7 @@ module estimator
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       mode <= IDLE;
+      acquired <= 1'b0;
       launch <= 1'b0;
       launch_address <= '0;
       shift_step <= 1'b0;
@@ -1090,6 +1091,7 @@ module estimator
       if (decision_event) begin
         if (!accept_q) begin
           mode <= SEARCH;
+          acquired <= 1'b0;
           window_count <= '0;
           best_metric <= '0;
         end else begin
@@ -1104,6 +1106,7 @@ module estimator
           last_block <= final_block;
           if (final_block) begin
             mode <= WAIT;
+            acquired <= 1'b1;
             block_last <= block_end;
             slot <= 7'(LAST_BLOCK + 8);
             next_slot <= 7'(LAST_BLOCK + 9);
@@ -1140,6 +1143,7 @@ module estimator
           end
         end else if (!enable_c) begin
           mode <= IDLE;
+          acquired <= 1'b0;
         end else if (mode == SEARCH) begin
           logic [13:0] best;
           logic [15:0] where;
@@ -1192,6 +1196,7 @@ module estimator
         end
         if (lost) begin
           mode <= event_enable ? SEARCH : IDLE;
+          acquired <= 1'b0;
           window_count <= '0;
           best_metric <= '0;
         end else begin
@@ -1442,7 +1447,6 @@ module estimator
     assign assist[p] = assist_record;
   end
 
-  assign acquired = mode >= WAIT;
   assign state = mode;
 
   // CHECKS
@@ -1462,6 +1466,8 @@ module estimator
       events <= 0;
       events_after_halt <= 0;
     end else begin
+      assert (acquired == (mode >= WAIT))
+        else $error("estimator %0d: acquired flag %0d in state %0d", LINK, acquired, mode);
       assert (!(event_now && (track_event || step_open)))
         else $error("estimator %0d: track event for slot %0d taken twice", LINK, next_slot);
       assert (!(track_event && block_launch) && !(launch && (running || launching)))

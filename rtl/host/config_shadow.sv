@@ -26,13 +26,21 @@ module config_shadow #(
     .destination_valid(arrived), .destination_data(carried), .destination_accept(1'b1)
   );
 
+  // The first copy after a destination reset was launched before the reset ended, with the
+  // value of that time, so it is dropped and the next one, launched after its acknowledge, is kept.
+  logic primed;
+
   always_ff @(posedge clk_destination or posedge rst_destination) begin
     if (rst_destination) begin
       shadow <= RESET_VALUE;
       loaded <= 1'b0;
+      primed <= 1'b0;
     end else if (arrived) begin
-      shadow <= carried;
-      loaded <= 1'b1;
+      primed <= 1'b1;
+      if (primed) begin
+        shadow <= carried;
+        loaded <= 1'b1;
+      end
     end
   end
 
