@@ -7,6 +7,7 @@ from pathlib import Path
 
 
 FLIP_FLOP_OUTPUTS = {"Q"}
+ASYNC_INPUTS = {"LSR"}
 
 
 def clock_of(event):
@@ -103,8 +104,9 @@ def main():
                 continue
             row = found[0]
             # A crossing must leave a flip-flop, because a synchronizer can take a glitch of a
-            # decoded value as a pulse.
-            if net.get("port") not in FLIP_FLOP_OUTPUTS:
+            # decoded value as a pulse. An asynchronous set or reset input is the exception, because
+            # it takes any pulse as a reset and its synchronizer releases it on its own clock.
+            if net.get("port") not in FLIP_FLOP_OUTPUTS and endpoint.get("port") not in ASYNC_INPUTS:
                 problems.append(f"{row['name']}: net {net['net']} to {endpoint['cell']} is driven by "
                                 f"{net.get('driver')} port {net.get('port')}, not by a flip-flop")
             row["seen"] += 1
