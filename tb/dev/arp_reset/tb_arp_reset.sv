@@ -6,6 +6,8 @@ module tb_arp_reset;
 
   localparam logic [47:0] WRITTEN_MAC = 48'hA1B2_C3D4_E5F6;
   localparam logic [31:0] WRITTEN_IP = 32'h0A0B_0C0D;
+  localparam logic [47:0] NEW_MAC = 48'h5E3C_91D0_47A2;
+  localparam logic [31:0] NEW_IP = 32'h0A0B_7A21;
   localparam logic [47:0] REQUESTER_MAC = 48'h0A00_0000_0007;
   localparam logic [31:0] REQUESTER_IP = 32'h0A00_0007;
 
@@ -19,7 +21,6 @@ module tb_arp_reset;
   always #4.0 clk_eth_tx = ~clk_eth_tx;
 
   // CONFIGURATION SHADOW, as the register file builds it
-  eth_tx_config_t written;
   eth_tx_config_t config_eth;
   logic config_loaded;
 
@@ -29,8 +30,9 @@ module tb_arp_reset;
     mac_destination: {RESET_MAC_DESTINATION_HIGH[15:0], RESET_MAC_DESTINATION_LOW},
     mac_source: {RESET_MAC_SOURCE_HIGH[15:0], RESET_MAC_SOURCE_LOW}};
 
-  assign written = '{udp_source_port: 16'd5000, udp_base_port: 16'd5000, ip_destination: 32'h0A0B_0C01,
-                     ip_source: WRITTEN_IP, mac_destination: 48'h0A0B_0C0D_0E0F, mac_source: WRITTEN_MAC};
+  // The live ctrl registers, changed on clk_ctrl as an SPI write would change them
+  eth_tx_config_t written = '{udp_source_port: 16'd5000, udp_base_port: 16'd5000, ip_destination: 32'h0A0B_0C01,
+                              ip_source: WRITTEN_IP, mac_destination: 48'h0A0B_0C0D_0E0F, mac_source: WRITTEN_MAC};
 
   config_shadow #(.WIDTH($bits(eth_tx_config_t)), .RESET_VALUE(RESET_CONFIG)) shadow (
     .clk_ctrl, .rst_ctrl, .value(written),
@@ -111,14 +113,26 @@ module tb_arp_reset;
   endfunction
 
   // Byte 0 is the first preamble byte, so the Ethernet source is at 14 and the ARP sender at 30 and 36.
-  task automatic check_reply(input int number, input string when);
+  task automatic check_reply(input int number, input string when, input logic [47:0] mac = WRITTEN_MAC,
+                             input logic [31:0] ip = WRITTEN_IP);
     check(replies.size() > number, $sformatf("ARP reply %s sent", when));
     if (replies.size() > number) begin
-      check(field48(replies[number], 14) == WRITTEN_MAC && field48(replies[number], 30) == WRITTEN_MAC,
-            $sformatf("ARP reply %s carries MAC_SOURCE: %012h", when, field48(replies[number], 14)));
-      check(field32(replies[number], 36) == WRITTEN_IP,
-            $sformatf("ARP reply %s carries IP_SOURCE: %08h", when, field32(replies[number], 36)));
+      check(field48(replies[number], 14) == mac && field48(replies[number], 30) == mac,
+            $sformatf("ARP reply %s carries MAC_SOURCE: source %012h, sender %012h, written %012h", when,
+                      field48(replies[number], 14), field48(replies[number], 30), mac));
+      check(field32(replies[number], 36) == ip,
+            $sformatf("ARP reply %s carries IP_SOURCE: %08h, written %08h", when, field32(replies[number], 36), ip));
     end
+  endtask
+
+  task automatic write_register(input logic [15:0] address, input logic [31:0] value);
+    @(posedge clk_ctrl);
+    case (address)
+      ADDR_MAC_SOURCE_HIGH: written.mac_source[47:32] <= value[15:0];
+      ADDR_MAC_SOURCE_LOW: written.mac_source[31:0] <= value;
+      ADDR_IP_SOURCE: written.ip_source <= value;
+      default: $fatal(1, "register %04h is not modelled", address);
+    endcase
   endtask
 
   task automatic request_arp();
@@ -141,6 +155,18 @@ module tb_arp_reset;
     #300.0 request_arp();
     #700.0 @(negedge clk_eth_tx) rst_eth_tx = 1'b0;
     #2000.0 check_reply(1, "after an eth_tx reset");
+
+    // Addresses written while eth_tx is in reset
+    // The request waits through the reset, so the reply must already carry the new addresses.
+    @(negedge clk_eth_tx) rst_eth_tx = 1'b1;
+    #2000.0 write_register(ADDR_MAC_SOURCE_HIGH, {16'h0, NEW_MAC[47:32]});
+    #1000.0 write_register(ADDR_MAC_SOURCE_LOW, NEW_MAC[31:0]);
+    #1000.0 write_register(ADDR_IP_SOURCE, NEW_IP);
+    #1000.0 request_arp();
+    #2000.0 @(negedge clk_eth_tx) rst_eth_tx = 1'b0;
+    #2000.0 check_reply(2, "held across an eth_tx reset with new addresses", NEW_MAC, NEW_IP);
+    #3000.0 request_arp();
+    #2000.0 check_reply(3, "to a request after that reset", NEW_MAC, NEW_IP);
 
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "ARP reset testbench failed");

@@ -5,7 +5,8 @@ PACKAGES := $(ROOT)/rtl/common/fsic_pkg.sv $(ROOT)/rtl/host/register_map_pkg.sv 
 CROSSINGS := $(addprefix $(ROOT)/rtl/common/,cdc_sync.sv cdc_pulse.sv cdc_handshake.sv cdc_event.sv)
 HOST := $(addprefix $(ROOT)/rtl/host/,config_shadow.sv counter_bank.sv spi_slave.sv clock_monitor.sv \
           reset_sequencer.sv register_file.sv status_leds.sv snapshot.sv mdio_master.sv host_interface.sv)
-SOURCES := $(PACKAGES) $(CROSSINGS) $(HOST)
+HOLDS := $(addprefix $(ROOT)/rtl/top/,reset_synchronizer.sv reset_tree.sv)
+SOURCES := $(PACKAGES) $(CROSSINGS) $(HOST) $(HOLDS)
 TESTBENCH := tb_host_unit.sv $(ROOT)/tb/top/spi_master.svh $(ROOT)/tb/top/sim_main.cpp
 
 VERILATOR_FLAGS := --cc --exe --build -j 8 --timing -O2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \

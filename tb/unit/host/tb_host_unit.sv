@@ -306,6 +306,81 @@ module tb_host_unit;
   always @(posedge pll_adc_locked) pll_lock_rise = $realtime;
   always @(posedge reset_eth_tx) eth_tx_reset_rises++;
 
+  // CONFIGURATION HOLDS, as the top level builds them
+  logic capture_hold, eth_tx_hold;
+  logic [0:0] dsp_hold;
+
+  reset_synchronizer capture_hold_sync (
+    .clk(clk_capture), .reset_in(rst_capture || !capture_config_loaded), .reset_out(capture_hold)
+  );
+
+  reset_tree #(.LEGS(1)) dsp_hold_tree (
+    .clk(clk_dsp), .reset_in(rst_dsp || !dsp_config_loaded), .reset_out(dsp_hold)
+  );
+
+  reset_synchronizer eth_tx_hold_sync (
+    .clk(clk_eth_tx), .reset_in(rst_eth_tx || !eth_tx_config_loaded), .reset_out(eth_tx_hold)
+  );
+
+  // DOMAIN STARTS
+  // Each domain's settings are taken on the falling clock edge after its hold falls, which is the
+  // value that its first running edge registers. eth_rx has no hold and is taken after loaded rises.
+  realtime capture_release = 0, dsp_release = 0, eth_tx_release = 0, eth_rx_release = 0;
+  real capture_reload_ns = -1.0, dsp_reload_ns = -1.0, eth_tx_reload_ns = -1.0, eth_rx_reload_ns = -1.0;
+  logic capture_was_held = 1'b1, dsp_was_held = 1'b1, eth_tx_was_held = 1'b1, eth_rx_was_loaded = 1'b0;
+  capture_config_t capture_config_at_start;
+  dsp_config_t dsp_config_at_start;
+  eth_tx_config_t eth_tx_config_at_start;
+  eth_rx_config_t eth_rx_config_at_start;
+  bit capture_started = 0, dsp_started = 0, eth_tx_started = 0, eth_rx_started = 0;
+
+  always @(negedge rst_capture) capture_release = $realtime;
+  always @(negedge rst_dsp) dsp_release = $realtime;
+  always @(negedge rst_eth_tx) eth_tx_release = $realtime;
+  always @(negedge rst_eth_rx) eth_rx_release = $realtime;
+  always @(posedge capture_config_loaded) capture_reload_ns = $realtime - capture_release;
+  always @(posedge dsp_config_loaded) dsp_reload_ns = $realtime - dsp_release;
+  always @(posedge eth_tx_config_loaded) eth_tx_reload_ns = $realtime - eth_tx_release;
+  always @(posedge eth_rx_config_loaded) eth_rx_reload_ns = $realtime - eth_rx_release;
+
+  always @(negedge clk_capture) begin
+    if (capture_was_held && !capture_hold) begin
+      capture_config_at_start = capture_config;
+      capture_started = 1;
+    end
+    capture_was_held = capture_hold;
+  end
+
+  always @(negedge clk_dsp) begin
+    if (dsp_was_held && !dsp_hold[0]) begin
+      dsp_config_at_start = dsp_config;
+      dsp_started = 1;
+    end
+    dsp_was_held = dsp_hold[0];
+  end
+
+  always @(negedge clk_eth_tx) begin
+    if (eth_tx_was_held && !eth_tx_hold) begin
+      eth_tx_config_at_start = eth_tx_config;
+      eth_tx_started = 1;
+    end
+    eth_tx_was_held = eth_tx_hold;
+  end
+
+  always @(negedge clk_eth_rx) begin
+    if (!eth_rx_was_loaded && eth_rx_config_loaded) begin
+      eth_rx_config_at_start = eth_rx_config;
+      eth_rx_started = 1;
+    end
+    eth_rx_was_loaded = eth_rx_config_loaded;
+  end
+
+  task automatic check_reload(input string domain, input real reload_ns);
+    $display("%s shadow loaded %0.1f ns after the end of its reset", domain, reload_ns);
+    check(reload_ns > 0.0 && reload_ns <= 250.0,
+          $sformatf("%s shadow loaded within 250 ns after its reset (%0.1f ns)", domain, reload_ns));
+  endtask
+
   // LOCKED DSP CONFIGURATION CHECK
   task automatic check_dsp_shadow(input string when);
     check(dsp_config.link_enable == 4'hA && dsp_config.remod_enable == 8'h5C && dsp_config.pilot_only == 1'b1
@@ -928,6 +1003,61 @@ module tb_host_unit;
     spi_write(RESET_CONTROL, 32'h0);
     #(1000.0);
     check(reset_dsp === 1'b0, "dsp leaves reset once the host bit is clear");
+
+    // Settings written during each domain reset
+    // Each domain must start on the value written during its reset. The check is made in the
+    // first cycle after the hold falls, which is the first cycle in which the domain runs.
+    $display("[%0.1f us] Settings written during each domain reset", $realtime / 1000.0);
+    spi_write(RESET_CONTROL, 32'h1);
+    #(1000.0);
+    spi_write(DESKEW, 32'h1122_3344);
+    #(1000.0);
+    capture_started = 0;
+    spi_write(RESET_CONTROL, 32'h0);
+    wait (capture_started);
+    check(capture_config_at_start.deskew[0] == 7'h44 && capture_config_at_start.deskew[1] == 7'h33
+          && capture_config_at_start.deskew[2] == 7'h22 && capture_config_at_start.deskew[3] == 7'h11
+          && capture_config_at_start.deskew_frame == 7'h55,
+          $sformatf("capture starts on the DESKEW written during its reset (D0 to D3 %02h %02h %02h %02h)",
+                    capture_config_at_start.deskew[0], capture_config_at_start.deskew[1],
+                    capture_config_at_start.deskew[2], capture_config_at_start.deskew[3]));
+    check_reload("capture", capture_reload_ns);
+
+    spi_write(RESET_CONTROL, 32'h2);
+    #(1000.0);
+    spi_write(GAIN, 32'h0ABC);
+    #(1000.0);
+    dsp_started = 0;
+    spi_write(RESET_CONTROL, 32'h0);
+    wait (dsp_started);
+    check(dsp_config_at_start.gain == 16'h0ABC && dsp_config_at_start.slots_per_frame == 4'd2,
+          $sformatf("dsp starts on the GAIN written during its reset (%04h)", dsp_config_at_start.gain));
+    check_reload("dsp", dsp_reload_ns);
+
+    spi_write(RESET_CONTROL, 32'h4);
+    wait (reset_eth_tx === 1'b1);
+    #(1000.0);
+    spi_write(MAC_SOURCE_LOW, 32'h5566_7788);
+    #(1000.0);
+    eth_tx_started = 0;
+    spi_write(RESET_CONTROL, 32'h0);
+    wait (eth_tx_started);
+    check(eth_tx_config_at_start.mac_source == 48'hA1B2_5566_7788,
+          $sformatf("eth_tx starts on the MAC_SOURCE written during its reset (%012h)",
+                    eth_tx_config_at_start.mac_source));
+    check_reload("eth_tx", eth_tx_reload_ns);
+
+    spi_write(RESET_CONTROL, 32'h8);
+    #(1000.0);
+    spi_write(IP_SOURCE, 32'hC0A8_0A77);
+    #(1000.0);
+    eth_rx_started = 0;
+    spi_write(RESET_CONTROL, 32'h0);
+    wait (eth_rx_started);
+    check(eth_rx_config_at_start.ip_source == 32'hC0A8_0A77 && eth_rx_config_at_start.mac_source == 48'hA1B2_5566_7788,
+          $sformatf("eth_rx shadow loaded with the IP_SOURCE written during its reset (%08h)",
+                    eth_rx_config_at_start.ip_source));
+    check_reload("eth_rx", eth_rx_reload_ns);
 
     // ctrl reset in mid-traffic, then a transfer in the first cycle after it
     $display("[%0.1f us] ctrl reset in mid-traffic, then a transfer in the first cycle after it", $realtime / 1000.0);
