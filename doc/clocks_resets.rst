@@ -446,7 +446,11 @@ The post-route script ``flow/check_crossings.py`` reads the routed delays
 from nextpnr and fails when a crossing net is not listed, exceeds its bound,
 is driven by anything but a flip-flop output, or a listed crossing is not found. Its table, ``constraints/crossings.csv``,
 has one row per line below, with the clocks and the launching net or
-endpoint cell that match it.
+endpoint cell that match it. The script's self-test (check
+crossings-check) runs it on two small reports against the status levels
+row. The ``estimator_acquired`` net leaves a flip-flop in one and must pass,
+and leaves a LUT in the other and must fail with a problem line that names
+the row, the net and the LUT.
 
 .. list-table:: Crossings and their routed bounds (worst of seeds 1 to 4 at commit b108629)
    :header-rows: 1

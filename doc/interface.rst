@@ -1228,9 +1228,10 @@ for the update in progress and then goes ahead of the scan.
        at any other time. The domain receives it with the first copy after
        its reset ends, and capture and dsp stay held until that copy has
        arrived. eth_tx and eth_rx do not wait for it (next row).
-     - host-unit, reload of values written before the reset; dsp_reset and
-       capture_reset read the settings back. A write during the reset is
-       not run.
+     - host-unit, reload of values written before the reset, and a write
+       during a host reset of each domain, which capture, dsp and eth_tx
+       must hold in their first cycle after the hold ends and eth_rx when
+       its shadow loads. dsp_reset and capture_reset read the settings back
    * - ARP request held in eth_rx across an eth_tx reset
      - The link layer's eth_tx side stays held until the first copy of
        the Ethernet settings after the reset has arrived, and the reply
@@ -1238,8 +1239,9 @@ for the update in progress and then goes ahead of the scan.
        MAC_SOURCE and IP_SOURCE (design review, row 18). Data datagrams
        wait for the flush handshake after the reset, which takes longer
        than the copy.
-     - arp-reset, with an evidence run without the hold that must fail on
-       both addresses
+     - arp-reset, with the addresses unchanged and with new addresses
+       written during the reset, and an evidence run without the hold that
+       must fail on both addresses
    * - A setting written in two registers (the halves of a MAC address)
      - The two writes can arrive in two copies. The MAC takes its addresses
        when it takes a descriptor, so a datagram that starts between the two

@@ -560,6 +560,11 @@ It covers:
 - ID in the first transfer after RESET_N, reset values, unmapped and not-built addresses,
 - write and read-back, reserved bits, auto-increment over seven words both ways,
 - the four shadows after writes, after a dsp reset and after a clock loss,
+- a write to each shadowed domain during its host reset (DESKEW, GAIN, MAC_SOURCE_LOW and
+  IP_SOURCE). The testbench builds the capture, dsp and eth_tx holds as the top level does, and
+  the written value must be in the shadow in the first cycle after the hold ends (for eth_rx,
+  which has no hold, when ``loaded`` rises). It prints the time from the end of each reset to
+  ``loaded`` and fails above 250 ns,
 - rejected SLOTS_PER_FRAME and DELAYS writes (a sum of 15,601, D1 or D2 of 8,181 and 8,191,
   with 8,180 taken), the write-one-to-clear and ``irq_n``,
 - counter events, 300 late pulses at the sample rate, a lock loss, a counter clear,

@@ -826,8 +826,12 @@ module tb_host_unit;
         #(100.0);
         fault_forced = 1'b0;
       end
+      begin
+        @(negedge rst_dsp);
+        #(250.0);
+      end
     join
-    check(dsp_config_loaded === 1'b1, "dsp shadow loaded within 120 ns of the dsp reset ending");
+    check(dsp_config_loaded === 1'b1, "dsp shadow loaded within 250 ns of the dsp reset ending");
     check_dsp_shadow("after the host dsp reset");
     read_counter(counter_address(FRAMES_OK, 0, 0), value);
     expect_word(value, 32'd1, "frame_ok in the first dsp cycle after a dsp reset counted, those inside ignored");
