@@ -453,13 +453,16 @@ changes, so at most one bit is in flight.
 
 The post-route script ``flow/check_crossings.py`` reads the routed delays
 from nextpnr and fails when a crossing net is not listed, exceeds its bound,
-is driven by anything but a flip-flop output, or a listed crossing is not found. Its table, ``constraints/crossings.csv``,
-has one row per line below, with the clocks and the launching net or
-endpoint cell that match it. The script's self-test (check
-crossings-check) runs it on two small reports against the status levels
-row. The ``estimator_acquired`` net leaves a flip-flop in one and must pass,
-and leaves a LUT in the other and must fail with a problem line that names
-the row, the net and the LUT.
+is driven by anything but a flip-flop output, or a listed crossing is not
+found. A decoded term may reach an asynchronous set or reset input, which
+takes any pulse as a reset. Its table, ``constraints/crossings.csv``, has
+one row per line below, with the clocks and the launching net or endpoint
+cell that match it. The script's self-test (check crossings-check) runs it
+on three small reports against the status levels row. The
+``estimator_acquired`` net leaves a flip-flop in one and must pass, leaves a
+LUT in another and must fail with a problem line that names the row, the net
+and the LUT, and leaves the LUT for an asynchronous reset input in the third
+and must pass.
 
 .. list-table:: Crossings and their routed bounds (worst of seeds 1 to 4 at commit b108629)
    :header-rows: 1

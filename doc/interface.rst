@@ -1231,9 +1231,10 @@ for the update in progress and then goes ahead of the scan.
        registers
    * - Register write while its domain is in reset or has no clock
      - The ctrl register takes the write at once, with the same limits as
-       at any other time. The domain receives it with the first copy after
-       its reset ends, and capture and dsp stay held until that copy has
-       arrived. eth_tx and eth_rx do not wait for it (next row).
+       at any other time. The domain receives it with the first copy kept
+       after its reset ends, and capture, dsp and eth_tx stay held until that
+       copy has arrived. eth_rx does not wait, so it filters on the reset
+       values of MAC_SOURCE and IP_SOURCE for up to 250 ns.
      - host-unit, reload of values written before the reset, and a write
        during a host reset of each domain, which capture, dsp and eth_tx
        must hold in their first cycle after the hold ends and eth_rx when
