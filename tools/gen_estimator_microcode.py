@@ -24,10 +24,11 @@ OPS = {  # gate, invert, carry
 SOURCES = {
     "rf": 0, "shr": 1, "shl4": 2, "lo16": 3, "imm": 4, "immh": 5,
     "angle": 6, "mag": 6, "acci": 7, "accq": 7, "mtime": 8, "mphase": 8, "product": 9,
-    "ampprod": 9, "slope": 10, "blocklast": 11, "zero": 12, "tsum": 13,
+    "ampprod": 9, "slope": 10, "blocklast": 11, "zero": 12, "tsum": 13, "hopsum": 14, "hop": 14,
+    "blockcount": 15,
 }
 SELECT = {"angle": 0, "mag": 1, "acci": 0, "accq": 1, "mtime": 0, "mphase": 1, "product": 0,
-          "ampprod": 1}
+          "ampprod": 1, "hopsum": 0, "hop": 1}
 LOADS = {
     "cx": 1, "cy_start": 2, "mul_a": 3, "mul_b": 4, "mag_half": 5, "addr": 6,
     "a_index": 7, "a_delay": 8, "a_phase": 9, "a_freq": 10,
@@ -45,9 +46,12 @@ CONDITIONS = {
 # REGISTER FILE
 # Track state in 0 to 4 and 12, acquisition sums in 5 to 12, and the rest temporaries of both.
 # The rate takes the word of the fractional timing, which the track start reads before it clears the rate.
+# FRAC holds the half A peak position from block 39 to block 71, and the period takes the word of the
+# early sum after block 71.
 TAU, THETA, PD, FREQ, AMP = 0, 1, 2, 3, 4
 COARSE, FINE, ESUM, CSUM, LSUM, SLOPE, BA, FRAC = 5, 6, 7, 8, 9, 10, 11, 12
 RATE = FRAC
+PERIOD, EIGHTP = ESUM, CSUM
 T0, T1 = 13, 14
 # block temporaries
 A1, BP, CM, EM = 0, 1, 2, 3
@@ -248,6 +252,25 @@ def program():
     emit("load accq | ld cx")
     emit("nop | ld cy_start")
     wait("coarse_wait5")
+
+    # tap hop, +1 when the late tap passes the on-time tap by a 32nd of it, -1 for the early tap
+    emit("load rf CM")
+    shift_right(5)
+    emit("load mag | st T0")
+    emit("sub rf CM")
+    emit("subb rf T0")
+    emit("br nonneg hop_late")
+    emit("+ load rf EM")
+    emit("sub rf CM")
+    emit("subb rf T0")
+    emit("br nonneg hop_load")
+    emit("+ not zero")
+    emit("load zero | br always hop_load")
+    emit("hop_late:")
+    emit("inc zero")
+    emit("hop_load:")
+    emit("nop | ld shift")
+
     emit("br first sums_first")
     emit("load mag")
     emit("add rf LSUM")
@@ -270,7 +293,7 @@ def program():
     emit("br spread divide")
     emit("nop | halt")
 
-    # FRACTIONAL TIMING AND BIAS
+    # PEAK OF EACH COARSE HALF AND BIAS
     emit("divide:")
     emit("load rf LSUM")
     emit("sub rf ESUM")
@@ -325,7 +348,7 @@ def program():
     emit("quotient_zero:")
     emit("load imm 0")
     emit("quotient_sign:")
-    emit("nop | st FRAC")
+    emit("nop | st QUO")
     shift_left(19)
     emit("load rf SLOPE | ld mul_a")
     emit("load shr")
@@ -334,11 +357,52 @@ def program():
     emit("load product")
     emit("load shl4")
     emit("load shl4")
-    emit("load rf COARSE | st T0")
+    emit("load hopsum | st T0")
+    emit("add rf QUO")
+    emit("load blockcount | st NUM")
+    emit("sub imm 56")
+    emit("br neg half_a")
+    emit("+ load rf COARSE")
+
+    # half B: bias, period and the fraction at block 79
     emit("load shr")
     emit("add rf T0")
-    emit("nop | st COARSE")
+    emit("load rf NUM | st COARSE")
+    emit("sub rf FRAC")
+    emit("load shl4 | st DEN")
+    emit("load shr | st T1")
+    emit("subb imm 7281 | st PERIOD")
+    emit("br nonneg period_high")
+    emit("+ load rf PERIOD")
+    emit("add imm 7281")
+    emit("br nonneg period_done")
+    emit("+ load imm -7281")
+    emit("nop | st PERIOD | br always period_done")
+    emit("period_high:")
+    emit("load imm 7281")
+    emit("nop | st PERIOD")
+    emit("period_done:")
+    emit("load rf T1")
+    emit("add rf T1")
+    emit("add rf T1")
+    emit("sub rf DEN")
+    shift_right(6)
+    emit("add rf NUM")
+    emit("sub hop")
+    emit("nop | st FRAC")
     emit("nop | halt")
+
+    # Half A adds twice its bias to the 64-block sum, which is halved after block 71. The half sums
+    # are cleared so that block 40 starts them.
+    emit("half_a:")
+    emit("add rf T0")
+    emit("add rf T0")
+    emit("load rf NUM | st COARSE")
+    emit("load zero | st FRAC")
+    emit("nop | st ESUM")
+    emit("nop | st CSUM")
+    emit("nop | st LSUM")
+    emit("nop | st SLOPE | halt")
 
     # TRACK START AND ACQUISITION ASSIST
     emit("finish:")
@@ -384,35 +448,56 @@ def program():
     emit("sub rf PD")
     emit("load rf BA | st T1")
     emit("sub rf T1")
+
+    # Phase at the integer sample of tau. The fraction is not limited, so the whole-sample step
+    # f x d takes two products, of the high and the low 16 bits of f.
     emit("load rf T0 | st THETA")
-    emit("br neg finish_minus")
-    emit("sub imm 256")
-    emit("br neg finish_step")
-    emit("load rf THETA")
-    emit("add rf FREQ")
-    emit("nop | st THETA | br always finish_step")
-    emit("finish_minus:")
-    emit("load rf THETA")
-    emit("sub rf FREQ")
+    shift_right(8)
+    emit("load rf FREQ | ld mul_b")
+    emit("load shl4")
+    emit("load shr")
+    emit("load rf FREQ | ld mul_a")
+    emit("load lo16")
+    emit("load product | st T1")
+    shift_left(16)
+    emit("load rf T1 | st T0")
+    shift_left(19)
+    emit("nop | ld mul_a")
+    emit("load rf T0")
+    emit("add product")
+    emit("add rf THETA")
     emit("nop | st THETA")
-    emit("finish_step:")
+
+    # nine and eight slots of period for the assist and the track
+    emit("load rf PERIOD")
+    shift_left(3)
+    emit("nop | st EIGHTP")
+    emit("add rf PERIOD")
+    emit("nop | st PD")
     freq_shifted(10)
     emit("load shl4 | st T0")
     emit("add rf THETA")
     emit("add rf T0 | st THETA")
+    emit("nop | st T0")
+    step_multiple("T0", "assist", "FREQ")
+    emit("load rf T0")
     emit("load rf TAU | ld a_phase")
     emit("add immh 18432")
+    emit("add rf PD")
     emit("add imm 128 | st T0")
     emit("load rf T0 | ld a_delay")
     emit("add immh -1024")
-    emit("load rf T0 | ld a_index")
-    emit("add immh 512")
-    emit("load rf TAU | ld event")
+    emit("load rf EIGHTP | ld a_index")
+    emit("nop | st PD")
+    step_multiple("THETA", "track", "FREQ")
+    emit("load rf TAU")
     emit("add immh 16384")
-    emit("load rf FREQ | st TAU")
+    emit("add rf PD")
+    emit("add immh 2560 | st TAU")
+    emit("load rf PERIOD | ld event")
+    emit("load rf FREQ | st PD")
     shift_left(13)
     emit("load imm 0 | st FREQ")
-    emit("nop | st PD")
     emit("nop | st RATE")
     emit("nop | st AMP | ld amp")
     emit("nop | ld ocount_clr")
