@@ -17,6 +17,8 @@ constexpr int32_t kRateLimit = (1 << 19) - 1;
 constexpr int kFreqFraction = 13;
 constexpr uint32_t kSlotSamples = 2048;
 constexpr int64_t kPhaseGate = int64_t(1) << 28;  // 22.5 degrees
+// Nine slots of period stay under one sample, so the assist's whole-sample step is -1, 0 or 1.
+constexpr int32_t kPeriodLimit = 7281;
 
 int64_t wrap30(int64_t value) {
   value &= (int64_t(1) << 30) - 1;
@@ -51,6 +53,17 @@ void limit_frequency(int64_t& freq, int32_t& rate) {
     freq = int64_t(whole > 0 ? kFreqLimit : -kFreqLimit) * (int64_t(1) << kFreqFraction);
     rate = 0;
   }
+}
+
+// Peak of a parabola through the early, on-time and late sums, 1/256 sample after the on-time taps.
+int64_t parabola(int64_t early, int64_t centre, int64_t late) {
+  const int64_t numerator = late - early;
+  const int64_t denominator = 2 * centre - early - late;
+  if (denominator <= 0) return 0;
+  const int64_t size = numerator < 0 ? -numerator : numerator;
+  int64_t quotient = (size * 128) / denominator;
+  if (quotient > 256) quotient = 256;
+  return numerator < 0 ? -quotient : quotient;
 }
 
 // Record frequency, the whole part of the track frequency 1,024 samples away. Half a slot of rate
@@ -158,8 +171,6 @@ void Estimator::acquisition(const SampleRecord& sample, int metric_regular, int 
       block_ = 0;
       block_end_ = uint16_t(best_index_ + 2 * kSlotSamples);
       timing_sum_ = {};
-      early_sum_ = centre_sum_ = late_sum_ = 0;
-      slope_sum_ = 0;
       coarse_sum_ = 0;
       fine_sum_ = 0;
       last_frame_block_ = -1;
@@ -240,6 +251,7 @@ void Estimator::acquisition(const SampleRecord& sample, int metric_regular, int 
     if (block_ == kTimingBlocks) {
       state_ = kCoarse;
       block_end_ = uint16_t(block_end_ + shift);
+      hop_offset_ = 0;
     }
     return;
   }
@@ -251,14 +263,25 @@ void Estimator::acquisition(const SampleRecord& sample, int metric_regular, int 
   cordic(half_i_[select + 1], half_q_[select + 1], second_angle, magnitude);
   cordic(half_i_[select] + half_i_[select + 1], half_q_[select] + half_q_[select + 1], block_angle, magnitude);
 
+  int hop = 0;
   if (state_ == kCoarse) {
     coarse_sum_ += int32_t(second_angle - first_angle);
     cordic(side_i_[select], side_q_[select], side_angle, early);
     cordic(side_i_[select + 1], side_q_[select + 1], side_angle, late);
-    early_sum_ += early;
-    centre_sum_ += magnitude;
-    late_sum_ += late;
-    slope_sum_ += kEstimatorBiasSlope[link_][frame_block ? 1 : 0];
+    const bool first = block_ == kTimingBlocks || block_ == kTimingBlocks + kHalfBlocks;
+    early_sum_ = (first ? 0 : early_sum_) + early;
+    centre_sum_ = (first ? 0 : centre_sum_) + magnitude;
+    late_sum_ = (first ? 0 : late_sum_) + late;
+    slope_sum_ = (first ? 0 : slope_sum_) + kEstimatorBiasSlope[link_][frame_block ? 1 : 0];
+    hop_sum_ = (first ? 0 : hop_sum_) + hop_offset_;
+
+    // TAP HOP
+    // The magnitude is symmetric about the peak, so a late tap above the on-time tap puts the peak more
+    // than half a sample late. The margin of 1/32 of the on-time tap moves the hop out to about 0.65 sample.
+    const int64_t margin = magnitude >> 5;
+    if (late - magnitude > margin) hop = 1;
+    else if (early - magnitude > margin) hop = -1;
+    hop_offset_ += hop;
   } else {
     fine_sum_ += int32_t(block_angle - block_angle_ - uint32_t(coarse_sum_));
   }
@@ -268,25 +291,28 @@ void Estimator::acquisition(const SampleRecord& sample, int metric_regular, int 
     finish_acquisition(slots);
     return;
   }
+  // HALF A PEAK
+  // The bias of the half-block difference at the half's tap lateness is taken out of the coarse sum.
+  if (block_ == kTimingBlocks + kHalfBlocks - 1) {
+    const int64_t fraction = parabola(early_sum_, centre_sum_, late_sum_);
+    position_ = int(fraction) + 8 * hop_sum_;
+    correction_ = (fraction * (slope_sum_ >> 1)) << 8;
+  }
+
+  // HALF B PEAK, PERIOD AND FRACTION
+  // Block 79 lies 23.5 blocks after the centre of half B, and FINE blocks make no hops.
   if (block_ == kTimingBlocks + kCoarseBlocks - 1) {
-    // Peak of a parabola through the early, on-time and late sums, then the bias of the
-    // half-block difference at that tap lateness is taken out of the coarse sum.
-    const int64_t numerator = late_sum_ - early_sum_;
-    const int64_t denominator = 2 * centre_sum_ - early_sum_ - late_sum_;
-    int64_t fraction = 0;
-    if (denominator > 0) {
-      const int64_t size = numerator < 0 ? -numerator : numerator;
-      int64_t quotient = (size * 128) / denominator;
-      if (quotient > 256) quotient = 256;
-      fraction = numerator < 0 ? -quotient : quotient;
-    }
-    fraction_ = int(fraction);
+    const int64_t fraction = parabola(early_sum_, centre_sum_, late_sum_);
+    const int position = int(fraction) + 8 * hop_sum_;
+    const int delta = position - position_;
+    period_ = clamp(int64_t(8) * delta, -kPeriodLimit, kPeriodLimit);
+    fraction_ = position - 256 * hop_offset_ + ((47 * delta) >> 6);
     // From here on the coarse sum holds the phase advance per slot, half the sum of 64 differences.
-    coarse_sum_ = (coarse_sum_ >> 1) + ((fraction * (slope_sum_ >> 1)) << 8);
+    coarse_sum_ = (coarse_sum_ >> 1) + correction_ + ((fraction * (slope_sum_ >> 1)) << 8);
     state_ = kFine;
   }
   ++block_;
-  block_end_ = uint16_t(block_end_ + kSlotSamples);
+  block_end_ = uint16_t(block_end_ + kSlotSamples + hop);
 }
 
 void Estimator::finish_acquisition(int slots) {
@@ -302,7 +328,8 @@ void Estimator::finish_acquisition(int slots) {
   const int frame_slot = block_ - last_frame_block_;
 
   // DEMODULATOR ASSIST
-  const uint32_t tau_assist = tau_ + (uint32_t(kAssistSlots * kSlotSamples) << 16);
+  const uint32_t tau_assist = tau_ + (uint32_t(kAssistSlots * kSlotSamples) << 16) + uint32_t(kAssistSlots * period_);
+  const int assist_step = diff16(uint16_t(tau_assist >> 16), uint16_t(reference + kAssistSlots * kSlotSamples));
   const uint32_t rounded = (tau_assist + 0x80u) >> 8;
   DemodAssist record;
   record.strobe = true;
@@ -312,7 +339,7 @@ void Estimator::finish_acquisition(int slots) {
   record.frame_slot = uint8_t(advance_slot(frame_slot, kAssistSlots, slots));
   record.delay_int = uint16_t(rounded >> 8);
   record.delay_frac = uint8_t(rounded);
-  record.phase = theta_ + (uint32_t(freq) << 14) + (uint32_t(freq) << 10);
+  record.phase = theta_ + (uint32_t(freq) << 14) + (uint32_t(freq) << 10) + times(freq, assist_step);
   record.freq = freq;
   assist_record_ = record;
   assist_pending_ = true;
@@ -322,14 +349,14 @@ void Estimator::finish_acquisition(int slots) {
   // The track starts on the slot before the assisted one, whose step lies ahead of the pass 2 input
   // for any D1 + D2 within the cap.
   constexpr int kSkip = kAssistSlots - 1;
-  tau_ += uint32_t(kSkip * kSlotSamples) << 16;
-  theta_ += uint32_t(freq) << 14;
+  tau_ += (uint32_t(kSkip * kSlotSamples) << 16) + uint32_t(kSkip * period_);
+  theta_ += (uint32_t(freq) << 14) + times(freq, diff16(uint16_t(tau_ >> 16), uint16_t(reference + kSkip * kSlotSamples)));
   // The rate of an earlier track is never carried into a new one.
   freq_ = int64_t(freq) * (int64_t(1) << kFreqFraction);
   rate_ = 0;
   slot_ = uint8_t((block_ + kSkip) & 127);
   frame_slot_ = uint8_t(advance_slot(frame_slot, kSkip, slots));
-  period_delta_ = 0;
+  period_delta_ = period_;
   amp_ = 0;
   started_ = false;
   good_ = 0;

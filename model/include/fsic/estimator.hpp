@@ -18,6 +18,7 @@ class Estimator {
   static constexpr int kConfirmThreshold = 512;
   static constexpr int kTimingBlocks = 8;
   static constexpr int kCoarseBlocks = 64;
+  static constexpr int kHalfBlocks = kCoarseBlocks / 2;
   static constexpr int kFineBlocks = 8;
   static constexpr int kLastBlock = kTimingBlocks + kCoarseBlocks + kFineBlocks - 1;
   static constexpr int kConsumeOffset = 512;
@@ -91,6 +92,11 @@ class Estimator {
   int block_peak_ = 0;
   int64_t early_sum_ = 0, centre_sum_ = 0, late_sum_ = 0;
   int64_t slope_sum_ = 0;
+  int hop_offset_ = 0;                           // taps after the TIMING grid, samples
+  int hop_sum_ = 0;                              // hop offsets of the current half
+  int position_ = 0;                             // half A peak after the grid, 1/256 sample
+  int64_t correction_ = 0;                       // half A bias of the coarse sum
+  int32_t period_ = 0;                           // 2^-16 sample per slot
   int fraction_ = 0;                             // peak after the on-time taps, 1/256 sample
   int64_t coarse_sum_ = 0;
   int64_t fine_sum_ = 0;
