@@ -388,6 +388,7 @@ std::vector<Case> read_cases(const std::string& path) {
       if (key == "freq") c.freq = value;
       else if (key == "freq_rate") c.freq_rate = value;
       else if (key == "delay") c.delay = value;
+      else if (key == "delay_rate_ppm") c.delay_rate = value * 1e-6;
       else if (key == "es_n0_db") c.es_n0_db = value;
       else if (key == "meas_snr_db") c.meas_snr_db = value;
       else if (key == "d1") c.d1 = int(value);
