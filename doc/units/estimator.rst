@@ -647,6 +647,34 @@ Synthesis (``yosys``, ``read_slang`` with ``FSIC_FUSED_CARRY`` defined, ``synth_
 
 The stage 2 record store moved from three EBRs to distributed RAM. Its block RAM read, without the output register, drove the remodulators' parameter inputs directly, and in the whole image it was the slowest dsp path (4.10 ns clock to output and 3.9 ns of routing into a stage 2 remodulator on seed 1). The store is now read into fabric registers, so every record and assist output of the unit comes from a flip-flop, and the records keep their content and cycle. The move costs 157 logic cells and 103 flip-flops per estimator and frees three EBRs, twelve in the image. Rerun at commit 92091f7 before the move, the same flow gave 3,396 logic cells, 2,498 flip-flops, eight EBRs and 138.97, 136.87 and 136.18 MHz. The amplitude scale per pilot sequence (section Update) came after the move, with its choice of sequence registered in front of the multiplier, and leaves 3,558 logic cells (2,006 LUT4s) and 2,603 flip-flops, with the same EBRs and multipliers, at 135.34, 130.75 and 132.45 MHz.
 
+The COARSE hops and the period (section Timing, frequency and frame phase) add the hop registers, two operand sources and 113 program words. Synthesis gives 2,086 LUT4s, 439 CCU2Cs, 88 TRELLIS_DPR16X4 and 2,691 flip-flops (before 2,008, 428, 88 and 2,670), with the same five EBRs and two multipliers. Out of context on grade 7 (``make -C tb/dev/estimator pnr GRADE=7``, seeds 1 to 4 side by side, at commit 43dd34d) the unit takes 3,730 logic cells, 108 more than before, and every seed meets 107 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Fmax at 3485320 (MHz)
+     - Fmax (MHz)
+     - Worst path
+   * - 1
+     - 120.26
+     - 114.88
+     - ``instruction`` source field through the operand select into ``accumulator``, 8.70 ns
+   * - 2
+     - 119.20
+     - 113.28
+     - ``instruction`` source field through the operand select into ``accumulator``, 8.83 ns
+   * - 3
+     - 115.04
+     - 110.13
+     - ``window_offset_c`` through the timing sum read into ``accumulator``, 9.08 ns
+   * - 4
+     - 121.74
+     - 114.31
+     - ``launching`` through the timing sum read into ``accumulator``, 8.75 ns
+
+The margin over 107 MHz is now 2.9 % on the worst seed. The two new sources widen the operand select that all four worst paths end in, so a further source is likely to cost more of it. Grade 8 was not run for this change.
+
 Before the change to the microcoded sequencer we measured where the cells went by tracing each LUT and carry cell of the synthesized netlist forward to the registers it feeds. The sequencer and its registers took about 3,630 of the 5,900 LUT and carry-cell units, the sign correlator 730, the search and block decisions 370, the CORDIC 340, the block accumulators 310, the record emitters 250 and the measurement rings 160.
 
 Implementation
@@ -655,41 +683,47 @@ Implementation
 The sequencer is a small microcoded machine with one 44-bit adder. A program is launched by a block decision or a track event and runs until a halt word.
 
 * The adder loads, increments, complements, negates, adds or subtracts an operand to or from an accumulator. The accumulator gate and the operand inversion sit in the carry cells.
-* The operand is taken from a register file of 16 words of 44 bits in distributed RAM, the accumulator shifted right by one place or left by four, its low 16 bits, a 16-bit immediate at bit 0 or at bit 16, the CORDIC angle or magnitude, a block sum, the measurement time or phase, a product of the shared multiplier, the rounded amplitude product, the link's bias slope, the last block index and a timing sum.
+* The operand is taken from a register file of 16 words of 44 bits in distributed RAM, the accumulator shifted right by one place or left by four, its low 16 bits, a 16-bit immediate at bit 0 or at bit 16, the CORDIC angle or magnitude, a block sum, the measurement time or phase, a product of the shared multiplier, the rounded amplitude product, the link's bias slope, the last block index, a timing sum, the hop sum or hop offset (8 H or 256 h) and the block count.
 * Stores and the loads of the CORDIC inputs, multiplier inputs, record and assist fields, event index, frequency, rate and gain take the accumulator through fixed wiring. A field that starts at bit 16 of a 16.16 value is loaded from there, so no index is shifted. In the same way the record frequency is loaded from bits 37 to 13 (F >> 13, saturated at +/-(2^23 - 1)) and the first multiplier input from bits 36 to 19 (F >> 19), because a right shift costs one word per place.
-* The program (842 words) and the CORDIC's arctangent table share one 1,024 by 36-bit ROM in two EBRs, the table in the top 32 words on the second port. The ROM's address register is the program counter, so every branch has one delay slot. ``tools/gen_estimator_microcode.py`` writes the ROM table between two marker lines of ``estimator.sv``, because the unit testbench compiles a fixed list of files, and its ``--check`` option fails when the table differs from the program.
+* The program (955 words) and the CORDIC's arctangent table share one 1,024 by 36-bit ROM in two EBRs, the table in the top 32 words on the second port. The ROM's address register is the program counter, so every branch has one delay slot. ``tools/gen_estimator_microcode.py`` writes the ROM table between two marker lines of ``estimator.sv``, because the unit testbench compiles a fixed list of files, and its ``--check`` option fails when the table differs from the program.
 * The arithmetic of every step is that of the step sequencer, so the model is unchanged. Because the datapath is 44 bits wide no acquisition sum wraps, 32-bit phase and timing differences are sign-extended from bit 31 by shifting, and every clamp is a compare and a branch. The division of the fractional timing is a loop of eight restoring steps.
+* The hop offset h (8 bits) and the hop sum H of the current COARSE half (13 bits) are fabric registers. A COARSE block decision adds h to H, or sets H to h in blocks 8 and 40, and the decision of block 7 clears h. Every block decision advances ``block_end`` by 2,048 samples. The program then loads the TIMING offset, or a COARSE block's hop of -1, 0 or 1, through the shift load, which adds it to ``block_end`` and, in a COARSE block, to h. A hop lands about 350 samples after its decision, and the next block's first tap comes about 1,900 samples after it.
+* Blocks 39 and 71 share the division and the bias product, and a sign branch on the block count parts them. Block 39 adds twice its bias to the coarse sum, because the sum is halved after block 71, and clears the half sums so that block 40 starts them. Its peak position waits in word 12 (``FRAC``) until block 71 replaces it with the fraction, and the period is kept in word 7 (``ESUM``) until the track start.
+* The fraction is not limited, so the whole-sample step f (floor(tau) - (n_79 - 126)) of the track start can exceed one sample. The program forms it from two products of the shared multiplier, one for the high and one for the low 16 bits of f. The steps d_8 and d_9 that the period adds are -1, 0 or 1 and take a compare each.
 * The track step starts the CORDIC on the measurement's pilot correlation in its first word. The prediction, the timing error and the offset product are computed while the CORDIC runs. The program reaches the CORDIC wait after the CORDIC has finished, so every word before the wait counts. The normal update therefore forms its new timing, period correction and moved phase after the wait, from the timing error kept in a register, and the restart does not pay for them.
 
-.. list-table:: Longest program runs in the unit testbench, cycles from the launch
+.. list-table:: Longest program runs, cycles from the launch
    :header-rows: 1
 
    * - Program
      - Cycles
      - Limit
    * - TIMING shift after block 7, to the halt
-     - 49
+     - 52
      - about 3,840
-   * - COARSE block, five CORDIC runs, to the halt
-     - 687
+   * - COARSE block, five CORDIC runs and the hop, to the halt
+     - 705
      - about 3,840
-   * - Block 71 with the division and bias, to the halt
-     - about 837 (831 at f60e9b0 and 6 new words, not measured)
+   * - Block 39 with the division and bias of half A, to the halt
+     - 867
+     - about 3,840
+   * - Block 71 with the division, bias, period and fraction, to the halt
+     - 882
      - about 3,840
    * - FINE block, to the halt
      - 165
      - about 3,840
    * - Block 79 and track start, to the armed assist
-     - 253
+     - 305
      - 503, when the assist leaves
    * - Track step with a normal update, to the stage 1 record
-     - 368
+     - 374
      - 508, when the record is due
    * - Track step with a restart, to the stage 1 record
-     - 273
+     - 275
      - 508, less two for every sample the record's index moves earlier
 
-The last three rows come from the probe in the unit's simulation checks at commit 3485320. The first four are the probe runs of section Parameter records at f60e9b0, and of them only block 71 changed in its program, by six words. The development harness figures that this table gave before (1,578 cycles for a COARSE block, 1,727 for block 71, 407 to the armed assist and 451 for a track step) were measured at commit 9ed4ca3, when a CORDIC run took 301 cycles. Commit 6f81183 made the CORDIC shift four places per cycle.
+The first five rows come from a probe bound into a scratch build of the development harness, over its eleven cases and eight scratch cases with a delay rate (``delay_rate_ppm``) of -40 to +30 ppm. The last three rows are the longest that the development harness itself printed in the same runs and in ``make -C tb/dev/estimator rate``. The track step program is unchanged, and its longest runs differ from the 368 and 273 cycles of commit 3485320 only because the tracks start from other values. The development harness figures that this table gave before (1,578 cycles for a COARSE block, 1,727 for block 71, 407 to the armed assist and 451 for a track step) were measured at commit 9ed4ca3, when a CORDIC run took 301 cycles. Commit 6f81183 made the CORDIC shift four places per cycle.
 
 Around the sequencer we also made these changes for area:
 
@@ -802,7 +836,7 @@ The track carries a rate R beside its frequency, as the specification's section 
    * - period correction
      - 2 (``PD``)
      - 1/65,536 sample per slot
-     - 0
+     - the acquired period P
    * - F
      - 3 (``FREQ``)
      - phase units per sample with 13 fraction bits, whole part within +/-(2^23 - 1)
@@ -816,7 +850,7 @@ The track carries a rate R beside its frequency, as the specification's section 
      - 18 bits
      - 0
 
-Word 12 holds the fractional timing until the track start has used it. The outlier gate forms the gain over four in each of its two compares, since the temporary that held it is gone.
+Word 12 holds the half A peak position from block 39 and the fractional timing from block 71 until the track start has used it. The outlier gate forms the gain over four in each of its two compares, since the temporary that held it is gone.
 
 Built against the plan
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -956,7 +990,7 @@ Checks
 Known issues
 ------------
 
-* The unit takes 3,622 logic cells against its fit budget of 2,600, so four estimators are about 4,100 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
+* The unit takes 3,730 logic cells against its fit budget of 2,600, so four estimators are about 4,500 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
 * The unit uses five EBRs, three more than the plan's two per estimator. The program ROM takes two of them because the program is longer than 480 words, and the measurement payloads take three although they save few logic cells. Moving the payloads (32 entries of 92 bits) to distributed RAM as well would cost about 370 logic cells per estimator (46 distributed RAM cells and a 92-bit read multiplexer).
 * The bound of 96 samples on a restart's step (section Parameter records) holds only for outliers in consecutive slots and a track that followed its link at the last update. A slot without a usable measurement neither counts as an outlier nor clears the count, while an outlier clears the miss count, so up to 31 missed slots can lie between two outliers and the restart can come up to 128 slots after the last update. The first measurement of a track also sets it directly, up to 63 slots after the track start, and a link whose delay changes by more than the period correction's 0.5 sample per slot leaves a growing error. In these cases a restart, or a normal update after a long run of outliers and missed slots, can move the stage 1 record's index by more than the 105 samples of slack, and the record then leaves later than the model's. No run covers them.
 * In ``pilot_only`` links 2 and 3 reach the specification's 30 dB at every stage but not the 33 dB design figure at stage 1 (32.84 and 30.71 dB), and link 3 misses it at stage 2 as well (32.94 dB). Before all four links are tracked (the last at about 19 ms) no stage meets it, because the links are found about 5 ms apart.
