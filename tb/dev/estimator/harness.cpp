@@ -304,16 +304,18 @@ struct Errors {
 };
 
 // ACQUISITION STATISTICS
-// Model only: repeated acquisitions of one link at 4.8 dB with random delay and phase.
-int monte_carlo(int runs) {
+// Model only: repeated acquisitions of one link at 4.8 dB with random delay and phase, and the
+// delay rate given in ppm.
+int monte_carlo(int runs, double delay_rate_ppm) {
   std::mt19937_64 rng(99);
   const double freqs[] = {25000, -25000, 19500, -19500, 9760, -9760, 0};
   int wrong_alias = 0, late_timing = 0, wrong_frame = 0, missing = 0, total = 0;
-  double worst_timing = 0;
+  double worst_timing = 0, timing_square = 0, freq_square = 0;
+  int right_alias = 0;
   for (int run = 0; run < runs; ++run) {
     for (int link = 0; link < 4; ++link) {
       for (double f : freqs) {
-        Case c{"mc", f, 0, 100 + 1900 * std::uniform_real_distribution<double>(0, 1)(rng), 0, 4000, 0, 4.8, 4.8, 12,
+        Case c{"mc", f, 0, 100 + 1900 * std::uniform_real_distribution<double>(0, 1)(rng), delay_rate_ppm * 1e-6, 4000, 0, 4.8, 4.8, 12,
                0, 0, link, 100};
         c.seed = unsigned(rng());
         Channel channel(c);
@@ -343,6 +345,10 @@ int monte_carlo(int runs) {
           if (std::fabs(freq_error) > 5000) {
             ++wrong_alias;
             std::printf("  wrong alias: link %d, %.0f Hz, error %.0f Hz, timing %+.3f\n", link, f, freq_error, timing);
+          } else {
+            ++right_alias;
+            timing_square += timing * timing;
+            freq_square += freq_error * freq_error;
           }
           if (std::fabs(timing) > 0.5) ++late_timing;
           if (a.frame_slot != channel.frame_slot(best)) ++wrong_frame;
@@ -352,9 +358,12 @@ int monte_carlo(int runs) {
       }
     }
   }
-  std::printf("monte carlo: %d acquisitions at 4.8 dB, %d not acquired in 100 slots, %d wrong alias, "
+  std::printf("monte carlo: %d acquisitions at 4.8 dB and %+.1f ppm, %d not acquired in 100 slots, %d wrong alias, "
               "%d timing beyond 0.5 sample (worst %.3f), %d wrong frame slot\n",
-              total, missing, wrong_alias, late_timing, worst_timing, wrong_frame);
+              total, delay_rate_ppm, missing, wrong_alias, late_timing, worst_timing, wrong_frame);
+  if (right_alias)
+    std::printf("  right alias: timing %.3f sample rms, frequency %.1f Hz rms\n", std::sqrt(timing_square / right_alias),
+                std::sqrt(freq_square / right_alias));
   return (missing || wrong_alias || wrong_frame) ? 1 : 0;
 }
 
@@ -412,7 +421,8 @@ std::vector<Case> read_cases(const std::string& path) {
 }
 
 int main(int argc, char** argv) {
-  if (argc > 2 && std::string(argv[1]) == "--monte-carlo") return monte_carlo(std::atoi(argv[2]));
+  if (argc > 2 && std::string(argv[1]) == "--monte-carlo")
+    return monte_carlo(std::atoi(argv[2]), argc > 3 ? std::atof(argv[3]) : 0.0);
   std::vector<Case> cases = {
       {"acq_plus25k", 25000, 0, 1234.3, 0, 4000, 0, 4.8, 4.8, 12, 2600, 2600, 0, 400},
       {"acq_minus25k", -25000, 0, 777.8, 0, 4000, 0, 4.8, 4.8, 12, 2600, 2600, 1, 400},
