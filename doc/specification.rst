@@ -85,6 +85,13 @@ pinout.
        monitor, reset sequencing, 8,192-sample snapshot, MDIO master and
        PHY reset
 
+The links may differ in delay by up to 100 us, in residual Doppler by
++/-25 kHz and in power by 20 dB. The delay of every link drifts, because the
+link's symbol clock differs from the ADC clock by the two oscillators' offsets
+and by the code Doppler of the relative motion. The receiver supports a delay
+rate of +/-25 ppm (7.5 km/s of range rate), within which a clean link is
+acquired and locked as at 0 ppm.
+
 We use one estimator per link rather than per pass because a link's
 parameters change slowly against the time between passes. The pass with the
 best SNR for a link refines the track that both of its remodulators use, so
@@ -1017,7 +1024,8 @@ The procedure for one link is:
    sequences over windows of 2,048 samples (one slot). A frequency offset of
    25 kHz turns the phase by only 0.08 turn over a 3.2 us pilot block, so
    detection needs no frequency search. Eight more blocks place the pilot
-   peak to the nearest sample.
+   peak to the nearest sample, and from then on the taps of each block
+   follow a drifting peak by whole samples.
 2. Coarse frequency. The phase between the two halves of each block's
    correlation gives an estimate that is unambiguous over +/-25 kHz. It is
    averaged over at least 16 blocks before the alias is chosen. Block-to-block
@@ -1031,10 +1039,12 @@ The procedure for one link is:
 3. Fine frequency and frame phase. Eight further blocks give the
    block-to-block estimate, and the coarse estimate chooses its alias. The
    frame-start sequence passes during the averaging because S is at most 12,
-   which gives the frame phase.
+   which gives the frame phase. The peak positions of the two halves of the
+   64 blocks give the delay rate.
 4. Start. One ``assist`` record with ``acquired`` set goes to all three
    demodulators, for a slot far enough ahead that the pass-1 demodulator can
-   still start on it at the D1 + D2 cap. The remodulators of the link are
+   still start on it at the D1 + D2 cap. The assist and the track start are
+   placed with the delay rate, and the track starts with it as its period. The remodulators of the link are
    enabled once the track has had a few updates.
 
 The times are derived in the unit section *Estimator*. At the system level

@@ -99,7 +99,7 @@ A window covers 2,048 consecutive samples. The largest metric of either sequence
 Timing, frequency and frame phase
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The next 80 pilot blocks are measured at the sign correlator peak time n_j = n_pk + 4096 + 2048 j, plus the integer correction below from block 8 on. Around each n_j the unit keeps, over the five samples n_j - 2 to n_j + 2, the sums of the regular and frame-start metrics and the largest metric of either. At n_j + 2 the block is accepted when that largest metric is at least 512, and a rejected block returns the unit to SEARCH. The block is a frame-start block when the frame-start sum is strictly the larger.
+The next 80 pilot blocks are measured at the sign correlator peak time n_j = n_pk + 4096 + 2048 j, plus the integer TIMING correction below from block 8 on and the hop offset h of the block from block 9 on. Around each n_j the unit keeps, over the five samples n_j - 2 to n_j + 2, the sums of the regular and frame-start metrics and the largest metric of either. At n_j + 2 the block is accepted when that largest metric is at least 512, and a rejected block returns the unit to SEARCH. The block is a frame-start block when the frame-start sum is strictly the larger.
 
 * Blocks 0 to 7 (TIMING) add the larger metric at each of the five offsets into five sums. After block 7 the offset with the largest sum (the earliest wins a tie) is added to the block timing, so the on-time taps of the later blocks sit within half a sample of the pilot peak.
 * Blocks 8 to 71 (COARSE) and 72 to 79 (FINE) accumulate full-precision sums of y over the 32 pilot symbols for both sequences. The on-time taps are the samples n_j - 124 + 4k, and the early and late taps are one sample before and after them.
@@ -110,8 +110,11 @@ The next 80 pilot blocks are measured at the sign correlator peak time n_j = n_p
 
 The sums of the block's own sequence are used. A serial CORDIC (24 iterations, 30-bit datapath, angle in 2^32 units per turn) gives the angle a_C of C = H_1 + H_2 in every block. In COARSE blocks it also gives the angles a_1 of H_1 and a_2 of H_2 and the magnitudes of E, C and L.
 
-* COARSE blocks add the wrapped differences a_2 - a_1 into a 40-bit coarse sum, and the three magnitudes into three sums. The half-block centres are 64 samples apart, so half the sum of 64 differences is the carrier phase advance over one slot (2,048 samples), without any wrap. This is the unambiguous estimate.
-* After block 71 the pilot peak lies mu = (L - E) / (2 (2C - E - L)) samples after the on-time taps. This is a parabola through the three magnitude sums, in 1/256 sample, truncated towards zero and limited to +/-128. The coarse sum is replaced by the per-slot advance (coarse sum >> 1) + mu x (W >> 1) x 2^8, where W sums over the 64 blocks the bias slope of each block's sequence.
+* COARSE blocks add the wrapped differences a_2 - a_1 into a 40-bit coarse sum. The half-block centres are 64 samples apart, so half the sum of 64 differences is the carrier phase advance over one slot (2,048 samples), without any wrap. This is the unambiguous estimate.
+* COARSE blocks also sum, separately for half A (blocks 8 to 39) and half B (blocks 40 to 71), the three magnitudes, the bias slope W of the block's sequence and the block's own hop offset (H). The first block of each half starts its sums.
+* Then each COARSE block decides a hop for the taps of all later blocks. The hop is +1 when L - C > C / 32 (shift right by 5), otherwise -1 when E - C > C / 32, and otherwise 0. The hop offset h is cleared when COARSE starts, and FINE blocks make no hops.
+* After block 39 the half A peak lies mu_A = (L - E) / (2 (2C - E - L)) samples after the on-time taps. This is a parabola through the half's three magnitude sums, in 1/256 sample, truncated towards zero and limited to +/-256. The peak position on the TIMING grid is p_A = mu_A + 8 H, because 8 H is the mean hop offset of the 32 blocks in 1/256 sample.
+* After block 71 the same gives mu_B and p_B. The peak has moved by delta = p_B - p_A over the 32 slots between the half centres, so the period is P = 8 delta in 2^-16 sample per slot (the unit of the track's period correction), clamped to +/-7,281. The peak on the taps of block 79, which lies 23.5 slots after the centre of half B, is mu = p_B - 256 h + ((47 delta) >> 6), and mu is not limited. The coarse sum is replaced by the per-slot advance (coarse sum >> 1) + (mu_A (W_A >> 1) + mu_B (W_B >> 1)) x 2^8.
 * FINE blocks sum r_j = wrap(a_C(j) - a_C(j-1) - per-slot advance), the block-to-block phase advance less the coarse estimate.
 * The frequency is f = (per-slot advance + (fine sum >> 3)) >> 11 in phase units per sample, clamped to +/-(2^23 - 1). The alias of the 19.53 kHz block-to-block ambiguity is therefore the one nearest to the coarse estimate.
 * Block 79 must have a frame-start block within the last S blocks. Otherwise the unit returns to SEARCH.
@@ -141,16 +144,24 @@ The half-block difference is biased when the taps are off the pilot peak, becaus
 
 A slope of 3,099 is 29.6 kHz of frequency per sample of offset. Without the correction a tap half a sample off moves link 1's coarse estimate by 15 kHz, which is past the alias margin. With it, only the error of the parabola remains. We expect that to be a few hundredths of a sample at 4.8 dB, which leaves about 1 kHz for link 1.
 
+The hops and the two halves are there for a drifting delay. The specification allows +/-25 ppm (section Design), which moves the pilot peak by 0.051 sample per slot, or 3.3 samples over the 64 COARSE blocks. The hops keep the early, on-time and late taps around the peak, and the period starts the track on the ramp, which its timing loop (2^-4, integral 2^-8 per slot) would take 60 to 100 slots to take up.
+
+* The correlation magnitude is symmetric about the peak, so a late magnitude above the on-time one puts the peak more than half a sample late. The margin of C / 32 moves the hop out to about 0.65 sample. A peak near half a sample can still hop back and forth on noise. This does no harm, because every block is measured on its own taps and H counts every hop.
+* When the blocks of a half sit on two tap positions, the parabola of the summed magnitudes gives their mean lateness, and 8 H adds back their mean offset.
+* The period limit keeps nine slots of period under one sample (9 x 7,281 = 65,529), so the whole-sample steps of the track start and the assist are -1, 0 or 1. The limit is 54 ppm.
+* The fraction is extrapolated from two halves rather than averaged over 64 blocks. At 4.8 dB this doubles the assist timing error to about 0.1 sample rms (see `Verification`_), against the half sample that the unit testbench allows.
+
 Track start
 ~~~~~~~~~~~
 
 After block 79 the unit computes, for the first pilot symbol of block 79:
 
-* timing tau = (n_79 - 126) + 0.5 + mu samples, in 16.16 format
+* timing tau = (n_79 - 126) + 0.5 + mu samples, in 16.16 format, where n_79 includes the hop offset
 * phase theta = a_C(79) - 62.5 f + f (floor(tau) - (n_79 - 126)), at the integer sample floor(tau)
 * frequency f
+* period P
 
-The assist below is built from these values. The track then starts eight slots later, at slot 87, with tau + 8 x 2048, theta + 16,384 f, frame slot (79 - last frame-start block + 8) mod S, gain 0 and period correction 0. Its first step is for slot 88, the slot that the assist names, so the step always lies ahead of the pass 2 input for any D1 + D2 up to the cap.
+The assist below is built from these values. The track then starts eight slots later, at slot 87, with timing tau_8 = tau + 8 x 2048 + 8 P x 2^-16, phase theta + (16,384 + d_8) f, frame slot (79 - last frame-start block + 8) mod S, gain 0 and period correction P. Here d_8 = floor(tau_8) - floor(tau) - 16,384 is the whole-sample step that the period adds. Its first step is for slot 88, the slot that the assist names, so the step always lies ahead of the pass 2 input for any D1 + D2 up to the cap.
 
 The assist goes to all three demodulators for slot 88, the first slot that the pass 1 demodulator can still start on when D1 + D2 is at its cap of 15,600 samples. It leaves on the pass 3 sample 256 samples after the last window sample of block 79 (n_79 + 258), so that it does not depend on how long the RTL takes for the last block.
 
@@ -162,22 +173,22 @@ The assist goes to all three demodulators for slot 88, the first slot that the p
    * - ``acquired``
      - 1
    * - ``index``
-     - integer part of tau + 9 x 2048, less 1024
+     - floor(tau_9) - 1024, with tau_9 = tau + 9 x 2048 + 9 P x 2^-16
    * - ``tag``
      - slot count 88, position 0
    * - ``frame_slot``
      - (frame slot + 9) mod S
    * - ``delay_int``, ``delay_frac``
-     - tau + 9 x 2048 rounded to 1/256 sample
+     - tau_9 rounded to 1/256 sample
    * - ``phase``
-     - theta + 17,408 f, the carrier phase at ``index``
+     - theta + (17,408 + d_9) f, the carrier phase at ``index``, with d_9 = floor(tau_9) - floor(tau) - 18,432
    * - ``freq``
      - f
 
 Acquisition time
 ~~~~~~~~~~~~~~~~
 
-Detection takes at most two search windows (4,096 samples), then the 80 blocks end 4,096 + 79 x 2,048 + 4 samples after the peak. A link present from the start of pass 3 input is therefore acquired (``acquired`` high) within 169,988 samples (4.25 ms) of pass 3 input. The assist leaves 256 samples later, and the demodulators start about 17,000 samples (0.43 ms) after that. At the D1 + D2 cap the assist is still 1,424 samples ahead of its index on the pass 1 input. In wall-clock time the pass 3 input trails the composite by D1 + D2. A search window without the pilot peak in it and every rejected block add to this.
+Detection takes at most two search windows (4,096 samples), then the 80 blocks end 4,096 + 79 x 2,048 + 4 samples after the peak. A link present from the start of pass 3 input is therefore acquired (``acquired`` high) within 169,988 samples (4.25 ms) of pass 3 input, plus the final hop offset, which is 3 samples at +25 ppm. The assist leaves 256 samples later, and the demodulators start about 17,000 samples (0.43 ms) after that. At the D1 + D2 cap the assist is still 1,424 samples ahead of its index on the pass 1 input. In wall-clock time the pass 3 input trails the composite by D1 + D2. A search window without the pilot peak in it and every rejected block add to this.
 
 Tracking
 --------
@@ -565,22 +576,95 @@ The development harness in ``tb/dev/estimator`` drives the Verilated RTL (all fo
      - Frequency error (Hz)
    * - ``acq_plus25k``
      - 4.19 ms
-     - +0.001
+     - -0.081
      - +1.7
    * - ``acq_minus25k``
      - 4.18 ms
-     - +0.110
-     - +11.8
+     - -0.015
+     - -13.9
    * - ``acq_near9k77``
      - 4.16 ms
-     - +0.009
+     - +0.076
      - -55.4
    * - ``acq_near19k5``
      - 4.20 ms
-     - -0.057
+     - -0.096
      - +2.6
 
-``harness --monte-carlo 20`` (model only) repeats the acquisition of every link at 4.8 dB for +/-25, +/-19.5, +/-9.76 and 0 kHz with random delay, phase and noise, 560 acquisitions in all. Every link was acquired with the right frame slot and a timing error under 0.21 sample. One acquisition (link 1 at 19.5 kHz) came out 12.2 kHz off, so the alias choice fails about once in 500 at this SINR. The demodulators then never lock, and the track is dropped after 64 slots and searched again.
+``harness_model --monte-carlo 20 PPM`` (model only) repeats the acquisition of every link at 4.8 dB for +/-25, +/-19.5, +/-9.76 and 0 kHz with random delay, phase and noise, 560 acquisitions in all, with the delay drifting at PPM (0 when it is left out). In every run every link was acquired with the right frame slot and no alias was wrong. One acquisition at +10 ppm (link 1 at 19.5 kHz) came out 2.44 kHz off, which is one turn in one of its eight FINE differences, and it is left out of the rms at that rate. When the alias is wrong the demodulators never lock, and the track is dropped after 64 slots and searched again.
+
+.. list-table:: Acquisition statistics at 4.8 dB, 560 acquisitions per delay rate
+   :header-rows: 1
+
+   * - Delay rate
+     - Timing error rms (sample)
+     - Worst timing error (sample)
+     - Frequency error rms (Hz)
+   * - 0
+     - 0.105
+     - 0.322
+     - 46.3
+   * - +5, -5 ppm
+     - 0.102, 0.103
+     - 0.365, 0.332
+     - 47.5, 46.2
+   * - +10, -10 ppm
+     - 0.103, 0.105
+     - 0.322, 0.355
+     - 46.9, 47.3
+   * - +25, -25 ppm
+     - 0.106, 0.103
+     - 0.370, 0.337
+     - 48.4, 47.9
+
+Delay drift
+~~~~~~~~~~~
+
+The composed receiver was run (``fsic_receiver --scenario CASE --diagnose FILE``) on one noiseless pilot-only link, ``slots 1``, ``frames 240``, ``pilot_only 1``, ``noise 0`` and ``link 0 level_db 0 delay_us 4.0 doppler_hz 5000 delay_rate_ppm R``. At every rate from -30 to +30 ppm the link is acquired at 4.28 ms, the pass 1 demodulator reports lock at 4.67 ms and pass 3 at 4.80 ms, as at 0 ppm, and all three stay locked to the end of the link. The table gives the largest timing error of the enabled parameter records and the lowest suppression of any 2,048-sample window of the diagnosis from 0.6 ms after the first locked pass 1 measurement. The model measures each stage against the link itself, so no second link is needed. Every stage keeps above 30 dB from that time at every rate.
+
+.. list-table:: One noiseless link under delay drift
+   :header-rows: 1
+
+   * - R (ppm)
+     - Worst record timing error, +R / -R (sample)
+     - Lowest window at +R, stage 1 / stage 2 (dB)
+     - Lowest window at -R, stage 1 / stage 2 (dB)
+   * - 0
+     - 0.004
+     - 41.2 / 41.5
+     - 41.2 / 41.5
+   * - 3
+     - 0.020 / 0.013
+     - 38.4 / 38.4
+     - 39.6 / 40.1
+   * - 5
+     - 0.021 / 0.010
+     - 37.7 / 37.7
+     - 39.8 / 39.8
+   * - 10
+     - 0.020 / 0.017
+     - 38.2 / 38.2
+     - 39.0 / 39.9
+   * - 17
+     - 0.017 / 0.006
+     - 37.6 / 37.8
+     - 38.9 / 38.9
+   * - 18
+     - 0.017 / 0.009
+     - 37.7 / 38.0
+     - 39.1 / 39.0
+   * - 20
+     - 0.016 / 0.010
+     - 37.5 / 38.0
+     - 38.9 / 38.9
+   * - 25
+     - 0.015 / 0.017
+     - 37.0 / 37.2
+     - 38.0 / 38.0
+   * - 30
+     - 0.015 / 0.016
+     - 37.0 / 37.0
+     - 37.7 / 37.7
 
 ``event_after_halt`` (link 0, -3 kHz, 12 dB, S = 12) glitches blocks 2 to 5 of every 24 in every stand-in, 1,900 samples early and half a turn off in phase. The fourth of them restarts the track 1,900 samples early, so that the next step is due before the restart's program halts. The case passes when RTL and model agree on every record and at least one track event is formed at the first pass 2 strobe after a halt. It has no tracking bound. In the current run 21 events of 512 were formed there, every one in the second cycle after the halt, which is the first with a pass 2 strobe. With the glitch at 1,000 samples (a scratch copy) no event meets a halt and the case fails.
 
@@ -597,7 +681,7 @@ The independent unit testbench (``make -C tb/unit/estimator test``) passes all 1
    make -C tb/dev/estimator test            # RTL against model, all cases
    make -C tb/dev/estimator test-fused      # the same with the carry-cell adders
    make -C tb/dev/estimator model           # model alone, with error figures
-   build/estimator/harness_model --monte-carlo 20
+   build/estimator/harness_model --monte-carlo 20 25
    make -C tb/dev/estimator pnr GRADE=7     # synthesis and out-of-context place and route, four seeds
 
 Resources and timing
@@ -964,7 +1048,8 @@ Known issues
 * The ``rate`` field is a usable estimate of the link's rate only after 1.21 s in the high class and 0.52 s in the middle class (section Rate settling). The records' phase and frequency do not depend on it.
 * The frequency saturation of the records and the frequency and rate clamps of the track are not reached by any run.
 * Pass 3 measurements are not used, although they are 0.4 to 0.8 dB better than pass 2 in the composed receiver.
-* The alias choice fails about once in 500 acquisitions at 4.8 dB, all seen on link 1, whose regular sequence has the largest bias slope.
+* The alias choice near 19.5 kHz is marginal on link 1, whose regular sequence has the largest bias slope. Of the 3,920 acquisitions at 4.8 dB under `Verification`_ none chose the wrong alias, and one came out 2.44 kHz off.
+* A hop decided in block 71 moves the taps of the FINE blocks away from those of block 71, and the first FINE difference then carries the change of a_C with the tap lateness. In a scratch copy of the model that forced a hop there, one noiseless link at 0 ppm came out 10 to 25 Hz off on links 0, 1 and 3 (1 Hz on link 2), against 0.05 Hz without it. At 4.8 dB the rms frequency error did not change measurably when block 71 made no hops (45.7 and 49.3 Hz at 0 and +25 ppm).
 * The ``pilot_i``, ``pilot_q`` scale and the ``meas.phase`` reference are assumptions (see `Interface assumptions`_). With the amplitude scale the mean gain error of the records in ``pilot_only`` is -0.14 to +0.07 % on every link and stage.
 * Re-centring assists to a demodulator that has lost lock while the track is good are not sent. A demodulator that drops out stays out until the track itself is lost.
 * The pass 1 and pass 2 inputs are never searched. A link is found only on the pass 3 residual.
