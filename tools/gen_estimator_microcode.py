@@ -359,6 +359,7 @@ def program():
     emit("load shl4")
     emit("load hopsum | st T0")
     emit("add rf QUO")
+    # The block count has already moved on, to 40 after block 39 and to 72 after block 71.
     emit("load blockcount | st NUM")
     emit("sub imm 56")
     emit("br neg half_a")
