@@ -347,9 +347,9 @@ Every step writes two records. The stage 2 record of slot T + 1 (the slot just m
 
 A CORDIC run takes 121 cycles. The sequencer programs and their longest runs are listed in the implementation section below. A block program must end before the taps of the next block start, about 3,840 cycles after its decision, and the last block must arm the assist within the 512 cycles before it leaves.
 
-A track step must write its stage 1 record within the 508 cycles from its launch to the record's due time (see `Track events`_), less two cycles for every sample by which the step moves the record's index earlier. A normal update writes the record 357 to 368 cycles after the launch and a restart 266 to 273 cycles after it, which leaves 70 and 117 samples. These are the longest runs that the probe in the unit's simulation checks (``longest_step``, ``longest_restart``) saw in ``make -C tb/dev/estimator test`` and ``make -C tb/unit/estimator test`` at commit 3485320, and an assertion there fails a step that writes its stage 1 record more than 508 cycles after its launch. With the bound lowered to 300 cycles in a scratch copy, the assertion stopped ``short_frame`` at a step of 368 cycles.
+A track step must write its stage 1 record within the 508 cycles from its launch to the record's due time (see `Track events`_), less two cycles for every sample by which the step moves the record's index earlier. A normal update writes the record 357 to 368 cycles after the launch and a restart 266 to 273 cycles after it, which leaves 70 and 117 samples. These are the longest runs that the probe in the unit's simulation checks (``longest_step``, ``longest_restart``) saw in ``make -C tb/dev/estimator test`` and ``make -C tb/unit/estimator test`` at commit 3485320, and an assertion there fails a step that writes its stage 1 record more than 508 cycles after its launch. With the bound lowered to 300 cycles in a scratch copy, the assertion stopped ``short_frame`` at a step of 368 cycles. With the acquisition that follows the delay rate, at 43dd34d, the longest runs in the same harnesses were 374 and 275 cycles, which leaves 67 and 116 samples.
 
-Before the rate state, at f60e9b0, the normal update took 309 to 313 cycles and the restart 290 to 296, and the unit testbench's restart case showed the margin directly: a step of 105 samples kept every record on time, one of 106 samples made the stage 1 record leave 4 cycles after the model's, one of 130 samples 50 cycles after it, and from about 360 samples the record left behind its index. That sweep was not repeated, so the new restart margin of 117 samples is arithmetic from the cycle counts. The stage 2 record is written earlier in the same program and is sent D2 - 1,792 samples after the step. At the lowest D2 of 2,352 samples it had 414 samples of slack after a normal update and 420 after a restart at f60e9b0. The rate terms put its write about 50 cycles later in a normal update, about 25 samples, which was not measured.
+Before the rate state, at f60e9b0, the normal update took 309 to 313 cycles and the restart 290 to 296, and the unit testbench's restart case showed the margin directly: a step of 105 samples kept every record on time, one of 106 samples made the stage 1 record leave 4 cycles after the model's, one of 130 samples 50 cycles after it, and from about 360 samples the record left behind its index. That sweep was not repeated, so the new restart margin of 116 samples is arithmetic from the cycle counts. The stage 2 record is written earlier in the same program and is sent D2 - 1,792 samples after the step. At the lowest D2 of 2,352 samples it had 414 samples of slack after a normal update and 420 after a restart at f60e9b0. The rate terms put its write about 50 cycles later in a normal update, about 25 samples, which was not measured.
 
 The track rules keep the step of a restart below that limit. A demodulator's instant moves by at most 24 samples per slot, 2^-6 sample per symbol through its period limit and 2^-5 through its timing correction. An outlier does not move the track, and the fourth outlier in a row restarts it from the measurement. With the outliers in consecutive slots the restart comes four slots after the last update and moves the record's index by at most 4 x 24 = 96 samples beyond the error left by that update. A normal update moves the index by a sixteenth of the timing error, and by at most one more sample through the clamped period correction, so it would need an error of about 1,100 samples to use up its 70. The cases in which these rules do not bound the step are given under Known issues below.
 
