@@ -100,6 +100,8 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Gate-level runs with traffic | smoke test and four-state runs pass | 77 records equal, two datagrams, 1,745 s; four-state datagram of 290 bytes equal to the RTL's, 3,287 s, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-four-state-datagram.md`) |
 | CI run time | under twenty minutes on a quiet machine, not under load | 16 min 11 s at 2a07328 and 17 min 57 s at 68abaf4 idle, 34 min 49 s at 61ae8c6 beside a release run, 60 checks (`runs/2026-12-23-ci-time.md`) |
 | Doppler-rate tracking | built in the estimators and remodulators, bit-exact with the model; plan reviewed first (design review rows 34 to 40); image not yet closed with it: 70,041 logic cells (83.7 %) after packing, every seed placed, routing stopped at the session end (`runs/2026-12-24-rate-tracking-pnr.md`) | estimator track step 357 to 368 cycles of 508, program 842 of 992 words, grade 7 out of context 115.04 to 121.74 MHz; remodulator re-alignment 16 answers, 1,740 logic cells, grade 7 out of context 111.82 to 122.67 MHz; `remod-rate` 29 of 29; estimator rate checks with 17 listed misses, commit a21bd13 (specification, section Doppler-rate tracking, Built against the plan; `runs/2026-12-24-rate-plan-review.md`, `runs/2026-12-24-rate-restart-trace.md`) |
+| Acquisition and tracking at a delay rate within +/-25 ppm | met in the model and in the estimator harnesses, RTL bit-exact with the model | one noiseless link locks at 4.80 ms at every rate from -30 to +30 ppm (never at 18 ppm and beyond before), lowest stage window from 0.6 ms after lock 37.0 dB (21.1 dB at +10 ppm before); 560 acquisitions at 4.8 dB per rate with no wrong alias at 0, +/-10 and +/-25 ppm; estimator program 955 of 992 words, grade 7 out of context 110.13 to 114.88 MHz, commit 43dd34d (`runs/2026-12-25-acquisition-delay-rate.md`, `runs/2026-12-25-acquisition-delay-rate-rtl.md`) |
+| Shadow settings written during a domain reset | met in the host unit and ARP reset testbenches | the first copy after a reset is dropped; capture, dsp, eth_tx and eth_rx load 83 to 125 ns after the reset ends, against 250 ns, commit 6494380 (`runs/2026-12-25-shadow-reset.md`) |
 | ADC capture beside its pins | bound by the pre-place script | capture 163.32 to 166.56 MHz on grade 7 and 173.04 to 192.60 MHz on all four grade 8 seeds, grade 7 seeds 1 and 2 stopped in router1, commit fbe07f7 (`runs/2026-12-24-capture-pinned.md`) |
 | Demodulator re-centre and block engine tests | met | seamless re-centre case catches the `recentre` rule fault; block engine testbench takes every data-dependent step to its row (longest run 153 of 172 cycles) and catches four one-cycle rule faults, commit 7b7c193 (`make -C tb/unit/demodulator test engine rule-faults`) |
 
@@ -119,6 +121,7 @@ Targets missed:
 Failing tests (listed misses), each with its reason in `tests/known_misses.txt`:
 
 - `estimator-rate-unit`, 10 entries (5 cases, each on the RTL's and the model's records), and `estimator-rate-dev`, 7 cases: the rate of the records is not within 3 times the class rate noise. The rate settles 0.52 s (middle class) and 1.21 s (high class) after a rate step, and in the low class a track start carries the acquisition's frequency error into the rate for about 1,000 slots, longer than the cases wait; repeated restarts raise the rate noise from 171 to 713 Hz/s rms. RTL and model agree in every case, and no design defect was found (`runs/2026-12-24-rate-restart-trace.md`, specification, section Doppler-rate tracking, Built against the plan).
+- `estimator-rate-unit`, 2 more entries (the ramp through 0 Hz on the RTL's and the model's records): 3.32 sigma against 3, where it passed at 2.40 before the acquisition followed the delay rate. The final blocks of that case now sit one sample later, so the track starts with -15 Hz instead of +13 Hz of frequency error, which the linear loop carries into the rate (`runs/2026-12-25-acquisition-delay-rate.md`).
 
 Parts not built:
 
@@ -139,7 +142,10 @@ Weaknesses found and not yet removed:
 - With all four links at the same delay the model delivers one link's frames, and pilot-only datagrams carry a zero frame counter (unit section System verification; `runs/2026-12-23-latency.md`).
 - Near D = 2,352 samples the model and the RTL can disagree by a few remodulator answers, and nothing was run there (unit section Remodulator, Known limitations).
 - The remodulator gives late answers for 25.6 us after every reset while it clears its symbol buffer (unit section Remodulator).
-- The specification states no limit on a link's delay rate. A timing step of up to 105 samples at an estimator restart keeps every record on time, but missed slots between outliers, a late first measurement or a delay rate above 0.5 sample per slot can exceed it (unit section Estimator, Parameter records and Known issues).
+- The specification supports a delay rate of +/-25 ppm, and the acquisition's period is clamped at 54 ppm. A timing step of up to 105 samples at an estimator restart keeps every record on time, but missed slots between outliers or a late first measurement can exceed it (unit section Estimator, Parameter records and Known issues).
+- Measuring the delay rate in acquisition doubles the assist timing error at 4.8 dB and 0 ppm, from 0.050 to 0.105 sample rms (worst 0.322), and starts the track with a period error of roughly 1 to 2 ppm from noise. A tap hop at block 71 moves the FINE blocks, which put a noiseless link 10 to 25 Hz off in a scratch trial. In the model's `rate_acq_minus_19k5` scenario the pass 1 demodulator's timing slips from 16.6 ms after the change and the track is found again, with 36 frames delivered against 45, for a reason not traced (`runs/2026-12-25-acquisition-delay-rate.md`).
+- The estimator meets its grade 7 out-of-context target by 2.9 % on its worst seed, and its worst paths end in the operand select that the new sources widen (`runs/2026-12-25-acquisition-delay-rate-rtl.md`).
+- eth_rx has no configuration hold, so for up to 250 ns after an eth_rx reset it filters ARP requests on the reset values of MAC_SOURCE and IP_SOURCE (interface document, Concurrent requests).
 - The demodulator copy whose re-centre keeps the job's correction passes the development harness, and only the unit testbench's seamless re-centre case catches it. The block engine's division and alignment reach their full rows only with correlations that the unit never produces, and its results are checked against the testbench's copy of the block arithmetic, not the model (unit section Link demodulator, Known limits).
 - A demodulator loop hold can keep a link below 3.0 dB held until the estimator restarts it, and the registered assist compare differs from an exact one at an index jump, which no run has (unit section Link demodulator, Known limits).
 - Line coverage leaves out 56 remodulator lines under `coverage_off` and does not measure the carry-cell adder form (unit section Release checks, Line coverage).
