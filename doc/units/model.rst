@@ -315,9 +315,11 @@ Measurements
 ~~~~~~~~~~~~
 
 * SER counts data symbols of locked records. A record is matched to the
-  transmitted symbol with its frame slot and position whose pulse peak is
-  the latest one at or before the record's input time, so the decision
-  latency must stay below one frame (two slots are enough at 576 symbols).
+  transmitted symbol with its frame slot and position whose pulse peak lies
+  nearest to the record's input time less the 576-symbol release. The same
+  match names the transmitted frame of a deframed frame, and it holds for
+  frames of one slot, which are shorter than the release (test
+  ``reference_receiver_one_slot_frames``).
 * Suppression of link k at stage i is the power of the link at the ADC input
   over the power of the difference between it and the stage's remodulated
   link k, over the samples from ``measure_from_us`` on. This is the power of
@@ -498,8 +500,6 @@ Known weaknesses
   matters only for a record that arrives at the last moment. The front-end
   correction model matched the RTL over 1.2 million samples in a Verilator
   run outside the repository.
-* SER matching assumes the decision latency is below one frame, which fails
-  for one-slot frames with the 576-symbol release.
 * Deframer buffer ownership, overflow and the eth_tx reset rules are not
   modelled. The front-end pipeline and the capture FIFO are left out of the
   latency.

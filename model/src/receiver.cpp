@@ -415,11 +415,13 @@ Measurement measure(const ChannelOutput& channel, const ReceiverRun& run, const 
   const int64_t frame_length = frame_symbols_count(config.slots);
   const double measure_from = config.measure_from_us * 1e-6 * kSampleRate;
 
-  // Maps a record to the transmitted symbol of the same slot position at or before its input time.
+  // Maps a record to the transmitted symbol of the same frame position nearest to its input time less the release
+  // lag. The lag is subtracted because it is longer than a frame of one slot.
   auto locate = [&](const TxLink& tx, int pass, const TimedSymbol& timed) -> int64_t {
     const int64_t in_frame = static_cast<int64_t>(timed.record.frame_slot) * kSlotSymbols + (timed.record.tag & 0x1FF);
     const double now = tx.truth.symbol_time(static_cast<double>(timed.time - pass_offset(pass, config)));
-    const int64_t frame = static_cast<int64_t>(std::floor((now - static_cast<double>(in_frame)) / static_cast<double>(frame_length)));
+    const double sent = now - config.release_lag;
+    const int64_t frame = std::llround((sent - static_cast<double>(in_frame)) / static_cast<double>(frame_length));
     const int64_t m = frame * frame_length + in_frame;
     if (frame < 0 || m >= static_cast<int64_t>(tx.symbols.size())) return -1;
     return m;

@@ -33,6 +33,34 @@ TEST(reference_receiver_noiseless) {
   CHECK(run.notes.empty());
 }
 
+TEST(reference_receiver_one_slot_frames) {
+  // A frame of one slot is shorter than the release lag, so each record must still pair with its own frame.
+  Scenario s;
+  s.name = "one_slot";
+  s.slots = 1;
+  s.frames = 4;
+  s.noise = false;
+  s.links[2].present = true;
+  s.links[2].delay_us = 7.7;
+  s.links[2].doppler_hz = 4000.0;
+  s.links[2].first_frame_count = 900;
+  const ChannelOutput channel = run_channel(s);
+  const ReceiverConfig config = receiver_config(s);
+  const Measurement m = measure(channel, run_reference_receiver(channel, config), config);
+  for (int pass = 0; pass < kPasses; ++pass) {
+    CHECK_EQ(m.ser[pass][2].errors, 0);
+    CHECK_EQ(m.ser[pass][2].symbols, 4 * 480);
+  }
+  int paired = 0;
+  for (const FrameResult& frame : m.frames) {
+    if (frame.tx_frame < 0) continue;
+    CHECK_EQ(static_cast<int64_t>(frame.frame_count), 900 + frame.tx_frame);
+    CHECK(frame.payload_matches);
+    ++paired;
+  }
+  CHECK_EQ(paired, 4);
+}
+
 TEST(reference_pilot_only_suppression) {
   Scenario s;
   s.name = "pilot_only";
