@@ -682,7 +682,52 @@ The independent unit testbench (``make -C tb/unit/estimator test``) passes all 1
    make -C tb/dev/estimator test-fused      # the same with the carry-cell adders
    make -C tb/dev/estimator model           # model alone, with error figures
    build/estimator/harness_model --monte-carlo 20 25
+   make -C tb/dev/estimator delay-rate      # delay-rate cases, RTL against model
    make -C tb/dev/estimator pnr GRADE=7     # synthesis and out-of-context place and route, four seeds
+
+Delay-rate checks
+~~~~~~~~~~~~~~~~~
+
+Three checks hold the estimator to the specification's delay rate of +/-25 ppm. Each was run on 9c88171 and on d8e482a, the commit before the COARSE hops and the period, with the same test files in both trees.
+
+The model check (``model-drift``, ``flow/check_drift.py``) runs ``fsic_receiver --diagnose`` and reads its report and diagnosis file. A line that does not parse, a missing acquisition line or a missing stage fails the check, and ``--self-test`` feeds it 13 bad inputs.
+
+* The one-link cases of `Delay drift`_ at +25 and -25 ppm must be acquired, and every pass must lock no later than half a slot (1,024 samples) after the 0 ppm case (``drift_one_link_0ppm``) and stay locked until the link ends. A lock is decided once per pilot block, and by the time of lock 25 ppm has moved the block by 0.12 us, so the half slot asks for the same block as at 0 ppm.
+* Two links (``drift_two_links_plus5ppm`` and ``drift_two_links_minus10ppm``) put link 1 at -20 dB, 37.3 us and -11 kHz beside link 0 drifting at +5 or -10 ppm. Every 2,048-sample window of link 0 from 0.6 ms after its first locked pass 1 measurement must reach 30 dB at both stages. Link 1 sits at the specification's power spread so that link 0 is measured at high SINR until link 1 is tracked.
+
+The development harness takes the cases of ``tests/cases/estimator_delay_rate_dev.txt`` with ``--delay-cases``. They are checked like the built-in cases, without the Doppler-rate checks, and ``timing_window 24`` adds one rule. The rms timing error of every 24 consecutive enabled records from the first must stay below 0.5 % of a symbol. The window is short against the 60 to 100 slots that the timing loop needs to take up a ramp on its own, and long enough that the stand-in's measurement noise (0.02 sample per block, about 0.25 % of a symbol rms in the records) stays near 0.34 % of a symbol.
+
+The top-level check is ``make -C tb/top delay_rate`` (unit section *System verification*).
+
+.. list-table:: Delay-rate checks, lowest suppression or worst 24-record timing rms at stage 1 / stage 2
+   :header-rows: 1
+
+   * - Case
+     - d8e482a
+     - 9c88171
+   * - ``drift_one_link_plus25ppm``, ``minus25ppm``
+     - acquired at 4.28 ms, never locked
+     - acquired at 4.28 ms, passes 1 to 3 locked at 4.669, 4.734 and 4.799 ms, as at 0 ppm
+   * - ``drift_two_links_plus5ppm``
+     - 27.0 / 27.6 dB
+     - 38.3 / 38.7 dB
+   * - ``drift_two_links_minus10ppm``
+     - 21.3 / 22.0 dB
+     - 32.5 / 35.4 dB
+   * - ``drift_plus25ppm`` (harness, link 0, 10 dB)
+     - assist 3.41 samples and 12.5 kHz off, 4.40 / 3.32 %
+     - 0.450 / 0.408 %
+   * - ``drift_minus25ppm`` (link 1)
+     - assist 3.31 samples and 39.0 kHz off, 10.36 / 9.70 %
+     - 0.311 / 0.302 %
+   * - ``drift_plus5ppm`` (link 2)
+     - 2.00 / 1.87 %
+     - 0.563 / 0.539 %, a listed miss
+   * - ``drift_plus3ppm`` (link 3)
+     - 1.17 / 1.10 %
+     - 0.422 / 0.408 %
+
+RTL and model agreed on every record of the four harness cases in both trees. ``drift_plus5ppm`` fails at 9c88171 because the period that the track starts with is about 1 ppm off at 10 dB in this case, so the timing error grows by about 0.002 sample per slot after the first measurement, to 0.68 % of a symbol at the twentieth record, before the loop takes the difference up (see Known issues below).
 
 Resources and timing
 --------------------
@@ -1074,6 +1119,9 @@ Checks
 Known issues
 ------------
 
+* The period that a track starts with comes from the parabola peaks of the two COARSE halves and carries their noise. In the development harness the rms timing error of the first 24 enabled records reaches 0.42 to 0.56 % of a symbol at 10 dB, with ``drift_plus5ppm`` above the 0.5 % rule. In a model-only sweep of the harness at 4.8 dB (three seeds each at 0, +3, +5, +25 and -25 ppm, 720 slots) 8 of 15 runs exceeded it, at 0.55 to 1.08 %, including two of three at 0 ppm (0.72 and 0.58 %), where d8e482a gave 0.34 % on every seed. After about 40 slots the error is back at the noise of the records.
+* With a second link at -6 dB instead of -20 dB, link 0 of the two-link cases falls below 30 dB after lock until link 1 is tracked (about 9.6 ms): 26.4 dB at +5 ppm and 26.7 dB at -10 ppm at stage 1, against 30.4 dB at 0 ppm, and at -10 dB 31.0 dB at -10 ppm. At +5 ppm the timing term dominates, with a fitted timing error of 0.10 sample from 6.5 to 7.1 ms, and at -10 ppm the gain and phase term, with 2.5 degrees. Once link 1 is tracked every stage keeps 37.8 dB or more. This was run on the model only.
+* At +/-25 ppm and 10 dB the Doppler rate of the records after the 508-slot settling exceeded 3 sigma in 3 of 6 model-only harness runs (3.10 to 3.96 sigma), with acquisition frequency errors of 31 to 43 Hz against 3 to 22 Hz at 0 to 5 ppm. This is the start transient of `Rate settling`_, and the delay-rate cases therefore leave the Doppler-rate checks out.
 * The unit takes 3,730 logic cells against its fit budget of 2,600, so four estimators are about 4,500 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
 * The unit uses five EBRs, three more than the plan's two per estimator. The program ROM takes two of them because the program is longer than 480 words, and the measurement payloads take three although they save few logic cells. Moving the payloads (32 entries of 92 bits) to distributed RAM as well would cost about 370 logic cells per estimator (46 distributed RAM cells and a 92-bit read multiplexer).
 * The bound of 96 samples on a restart's step (section Parameter records) holds only for outliers in consecutive slots and a track that followed its link at the last update. A slot without a usable measurement neither counts as an outlier nor clears the count, while an outlier clears the miss count, so up to 31 missed slots can lie between two outliers and the restart can come up to 128 slots after the last update. The first measurement of a track also sets it directly, up to 63 slots after the track start, and a link whose delay changes by more than the period correction's 0.5 sample per slot leaves a growing error. In these cases a restart, or a normal update after a long run of outliers and missed slots, can move the stage 1 record's index by more than the 105 samples of slack, and the record then leaves later than the model's. No run covers them.

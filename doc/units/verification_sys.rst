@@ -174,7 +174,9 @@ gave locked data decisions and, in passes 1 and 2 and outside pilot-only mode, t
 them has records made from data decisions. ``data_links`` names link 1 in every pass and link 3 in
 passes 2 and 3 (0x6070), and ``reference`` names link 0 in every pass (0x0007), as the specification's
 section Cancellation with data derives. ``+lock_status_every_us`` reads LOCK_STATUS over SPI at that
-period and prints it.
+period and prints it. With ``+expect_lock_status`` the run fails unless the last of those reads
+equals the given value and FRAMES_OK of every link acquired in it counts at least one frame at the
+end of the run.
 
 Outside pilot-only mode the run also fails when a stage has records made from data decisions of an
 acquired link whose demodulator in the stage's pass never locked. In ``data_links`` this is stage 1
@@ -308,6 +310,11 @@ times on this machine with the other targets running beside them, after a build 
      - as ``pilot_only`` with every link at 5,000 Hz/s, two rising and two falling, each link's Doppler at the
        first and last channel sample within +/-25 kHz
      - 18 min
+   * - ``delay_rate``
+     - ``top_delay_rate``
+     - one link drifting at +21 ppm with one slot per frame, LOCK_STATUS read every millisecond, the last
+       read 0x00010007 and FRAMES_OK of link 0 above zero
+     - 5 min
    * - ``delays_step``
      - ``top_delays_step``
      - D1 and D2 stepped to 8,180 and 7,420 once every link is locked in pass 3, and back 4 ms later, see
@@ -342,7 +349,7 @@ times on this machine with the other targets running beside them, after a build 
 The cases are ours and are turned into lanes and expected datagrams by ``fsic_channel --scenario`` and
 ``fsic_receiver --scenario ... --receiver units`` in the Makefile. All but ``pilot_only`` and
 ``reference``, the specification's scenarios, and ``top_data_links`` use no noise, and all but those
-two scenarios and the two four-link latency cases use two slots per frame.
+two scenarios, the two four-link latency cases and ``top_delay_rate`` use two slots per frame.
 
 .. list-table::
    :header-rows: 1
@@ -400,6 +407,10 @@ two scenarios and the two four-link latency cases use two slots per frame.
      - as ``top_four_links`` with +2,000, -1,500, +3,000 and +1,200 Hz/s
      - 300 frames, 30.7 ms
      -
+   * - ``top_delay_rate``
+     - link 0 at -6.2 kHz and a delay rate of +21 ppm, one slot per frame
+     - 180 frames, 9.23 ms, measured from 6 ms
+     - 4.16 ms
 
 The estimator acquires a link within 4.25 ms of pass 3 input, so every case carries at least 1.5 ms of
 frames after that. The four-link case needs pilot-only mode, because the unit models acquire a weaker
@@ -1249,6 +1260,9 @@ Not run or not checked
 
 * The MAC time-out cut with TX_ER, which needs a build with a short ``RESET_TIMEOUT_CYCLES``, at unit
   and at top level.
+* A delay rate at the pins other than +21 ppm on one noiseless link (``delay_rate``). The negative
+  rates, the +/-25 ppm limit, noise and a drifting link beside others were run in the model and the
+  estimator harness only.
 * Decisions per pass, remodulator outputs and residuals.
   The model does not export them, so the only internal taps compared are the FIFO output and the
   corrected composite.

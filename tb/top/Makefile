@@ -174,6 +174,12 @@ pilot_only_rate_limit: $(BINARY) $(BUILD)/cases/pilot_only_rate_limit/datagrams.
 	$(call run_case,pilot_only_rate_limit,$@,+remodulated_taps=remodulated_taps.txt)
 	$(call suppression,pilot_only_rate_limit,$@)
 
+# One link drifting at 21 ppm of delay rate, one slot per frame. The last LOCK_STATUS of the reads every millisecond
+# must show the link acquired and locked in every pass, and FRAMES_OK must count its frames.
+.PHONY: delay_rate
+delay_rate: $(BINARY) $(BUILD)/cases/top_delay_rate/datagrams.txt
+	$(call run_case,top_delay_rate,$@,+expect_locked=0007 +lock_status_every_us=1000 +expect_lock_status=00010007)
+
 # Snapshot smoke run of the composite and two residuals, directed, on the CI case without its dsp reset
 snapshot_smoke: $(BINARY) $(BUILD)/cases/top_ci/datagrams.txt
 	$(call run_case,top_ci,$@,+snapshot_taps=31)

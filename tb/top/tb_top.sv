@@ -818,6 +818,10 @@ module tb_top;
   string decision_taps = "";       // file for the SER measurement
   logic [15:0] expect_locked = '0; // bit 4 x link + pass - 1, as in LOCK_STATUS
   real lock_status_every_us = 0;
+  logic [31:0] expect_lock_status;  // last periodic LOCK_STATUS read, when given
+  bit check_lock_status = 0;
+  logic [31:0] lock_status_last = '0;
+  int lock_status_reads = 0;
 
   initial begin
     #(0.3);
@@ -826,6 +830,7 @@ module tb_top;
     void'($value$plusargs("decision_taps=%s", decision_taps));
     void'($value$plusargs("expect_locked=%h", expect_locked));
     void'($value$plusargs("lock_status_every_us=%f", lock_status_every_us));
+    check_lock_status = $value$plusargs("expect_lock_status=%h", expect_lock_status);
     if (!registers_only && adc_start >= 0)
       taps_open = model_taps_open({case_dir, "/ports"}, delay1, delay2, tap_corrupt, remodulated_taps,
                                   decision_taps) != 0;
@@ -912,6 +917,8 @@ module tb_top;
       while ($realtime < (run_us - 2.0 * lock_status_every_us) * 1000.0 && !taps_cut) begin
         spi_read(16'h0012, status);
         $display("[%0.2f us] LOCK_STATUS %08h at composite sample %0d", $realtime / 1000.0, status, tap_count);
+        lock_status_last = status;
+        lock_status_reads++;
         #(lock_status_every_us * 1000.0);
       end
     end
@@ -1205,6 +1212,16 @@ module tb_top;
       $display("link %0d: FRAMES_OK %0d CRC_ERRORS %0d OVERFLOWS %0d SYNC_LOSSES %0d", link, words[4 * link],
                words[4 * link + 1], words[4 * link + 2], words[4 * link + 3]);
     if (error_link >= 0) check(words[4 * error_link + 1] >= 1, "CRC_ERRORS counts the ADC data error");
+
+    // Lock and frames as the host sees them
+    if (check_lock_status) begin
+      check(lock_status_reads > 0 && lock_status_last == expect_lock_status,
+            $sformatf("last periodic LOCK_STATUS read %08h, expected %08h (%0d reads)", lock_status_last,
+                      expect_lock_status, lock_status_reads));
+      for (int link = 0; link < LINKS; link++)
+        if (expect_lock_status[16 + link])
+          check(words[4 * link] > 0, $sformatf("FRAMES_OK of link %0d counts frames: %0d", link, words[4 * link]));
+    end
     spi_read_words(16'h0110, 32, words);
     for (int link = 0; link < LINKS; link++)
       $display("link %0d: LOCK_LOSSES %0d %0d %0d MISALIGN %0d %0d REMOD_LATE %0d %0d", link, words[4 * link],

@@ -9,7 +9,7 @@ GRADE ?= 8
 PNR := $(BUILD)/grade$(GRADE)
 PNR_OPTIONS ?=
 
-.PHONY: all test rate test-fused model lint synth pnr fanout clean
+.PHONY: all test rate delay-rate test-fused model lint synth pnr fanout clean
 
 all: test
 
@@ -19,11 +19,14 @@ lint:
 
 PROBE := $(ROOT)/tb/unit/estimator/track_step_probe.sv
 
-$(BUILD)/sim/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp $(MODEL) $(PROBE)
-	mkdir -p $(BUILD)/sim
+# The Doppler-rate and delay-rate cases run from builds of their own, so that CI can run them side by side.
+HARNESS_BUILDS := sim sim_rate sim_delay
+
+$(HARNESS_BUILDS:%=$(BUILD)/%/Vestimator_harness): $(BUILD)/%/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp $(MODEL) $(PROBE)
+	mkdir -p $(BUILD)/$*
 	verilator --cc --exe --build -O2 -j 4 --assert -DESTIMATOR_EVENT_COUNT -Wno-fatal --top-module estimator_harness \
 	  -CFLAGS "-O2 -std=c++17 -I$(abspath $(ROOT))/model/include" \
-	  --Mdir $(BUILD)/sim -o Vestimator_harness $(RTL) $(PROBE) estimator_harness.sv harness.cpp $(abspath $(MODEL))
+	  --Mdir $(BUILD)/$* -o Vestimator_harness $(RTL) $(PROBE) estimator_harness.sv harness.cpp $(abspath $(MODEL))
 
 test: $(BUILD)/sim/Vestimator_harness
 	$(BUILD)/sim/Vestimator_harness
@@ -35,15 +38,12 @@ $(BUILD)/sim_fused/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp C
 	  -CFLAGS "-O2 -std=c++17 -I$(abspath $(ROOT))/model/include" \
 	  --Mdir $(BUILD)/sim_fused -o Vestimator_harness CCU2C.sv $(RTL) $(PROBE) estimator_harness.sv harness.cpp $(abspath $(MODEL))
 
-# Doppler-rate cases from the case file
-$(BUILD)/sim_rate/Vestimator_harness: $(RTL) estimator_harness.sv harness.cpp $(MODEL) $(PROBE)
-	mkdir -p $(BUILD)/sim_rate
-	verilator --cc --exe --build -O2 -j 4 --assert -DESTIMATOR_EVENT_COUNT -Wno-fatal --top-module estimator_harness \
-	  -CFLAGS "-O2 -std=c++17 -I$(abspath $(ROOT))/model/include" \
-	  --Mdir $(BUILD)/sim_rate -o Vestimator_harness $(RTL) $(PROBE) estimator_harness.sv harness.cpp $(abspath $(MODEL))
-
+# Doppler-rate and delay-rate cases from their case files
 rate: $(BUILD)/sim_rate/Vestimator_harness
 	$(BUILD)/sim_rate/Vestimator_harness --cases $(ROOT)/tests/cases/estimator_rate_dev.txt
+
+delay-rate: $(BUILD)/sim_delay/Vestimator_harness
+	$(BUILD)/sim_delay/Vestimator_harness --delay-cases $(ROOT)/tests/cases/estimator_delay_rate_dev.txt
 
 test-fused: $(BUILD)/sim_fused/Vestimator_harness
 	$(BUILD)/sim_fused/Vestimator_harness

@@ -53,7 +53,9 @@ struct Case {
     int settle;       // slots before the rate is checked again
   };
   std::vector<RateChange> rate_changes = {};
-  bool rate_case = false;
+  bool rate_case = false;     // Doppler-rate checks of the records
+  bool from_file = false;     // named PASS and FAIL lines, and the track step check
+  int timing_window = 0;      // enabled records per rms of the timing error from the first, 0 for none
 };
 
 constexpr double kRateLsb = kSampleRate * kSampleRate / 72057594037927936.0;  // Hz/s, 40e6^2 / 2^56
@@ -371,7 +373,7 @@ int monte_carlo(int runs, double delay_rate_ppm) {
 
 // CASE FILE
 // One case per line: a name, then key value pairs. Fields not given keep the defaults below.
-std::vector<Case> read_cases(const std::string& path) {
+std::vector<Case> read_cases(const std::string& path, bool rate_checks) {
   std::ifstream file(path);
   if (!file) {
     std::printf("FAIL cannot read %s\n", path.c_str());
@@ -385,7 +387,8 @@ std::vector<Case> read_cases(const std::string& path) {
     if (text.empty() || text[0] == '#') continue;
     std::istringstream words(text);
     Case c{"", 0, 0, 1000.5, 0, 3000, 0, 4.8, 10, 12, 2600, 2600, 0, 720};
-    c.rate_case = true;
+    c.rate_case = rate_checks;
+    c.from_file = true;
     words >> c.name;
     std::string key;
     while (words >> key) {
@@ -411,6 +414,7 @@ std::vector<Case> read_cases(const std::string& path) {
       else if (key == "change_slot") c.rate_changes.push_back({int(value), 0.0, 0});
       else if (key == "change_rate" && !c.rate_changes.empty()) c.rate_changes.back().rate = value;
       else if (key == "change_settle" && !c.rate_changes.empty()) c.rate_changes.back().settle = int(value);
+      else if (key == "timing_window") c.timing_window = std::max(0, int(value));
       else {
         std::printf("FAIL %s:%d: unknown key %s\n", path.c_str(), number, key.c_str());
         std::exit(1);
@@ -441,8 +445,9 @@ int main(int argc, char** argv) {
        {-1, -1}, 1950},
   };
   const char* only = argc > 1 ? argv[1] : nullptr;
-  if (argc > 2 && std::string(argv[1]) == "--cases") {
-    cases = read_cases(argv[2]);
+  if (argc > 2 && (std::string(argv[1]) == "--cases" || std::string(argv[1]) == "--delay-cases")) {
+    // Delay-rate cases take the checks of the built-in cases, without the Doppler-rate ones.
+    cases = read_cases(argv[2], std::string(argv[1]) == "--cases");
     only = argc > 3 ? argv[3] : nullptr;
   }
 
@@ -671,7 +676,7 @@ int main(int argc, char** argv) {
       missed += " bitexact;";
     }
     if (c.early != 0 && !c.rate_case && after_halt[c.link] == 0) ok = false;
-    if (c.rate_case) {
+    if (c.from_file) {
       std::printf("  track steps: %u, longest %u cycles from launch to the stage 1 record, %u launches before the "
                   "previous record\n", dut->step_count, dut->step_longest, dut->step_unwritten);
       if (dut->step_count == 0 || dut->step_longest > kStepCycles || dut->step_unwritten != 0) {
@@ -694,6 +699,7 @@ int main(int argc, char** argv) {
     if (assist_cycle < 0) {
       std::printf("  acquisition: none\n");
       ok = false;
+      missed += " acquisition;";
     } else {
       const long acquire_samples = acquire_pass3 - 0;
       const double t = first_assist.delay_int + first_assist.delay_frac / 256.0;
@@ -712,7 +718,10 @@ int main(int argc, char** argv) {
                   (int16_t(uint16_t(first_assist.index - uint16_t(acquire_pass3)))) / kSampleRate * 1e3);
       std::printf("  assist: timing error %+.3f samples, frequency error %+.1f Hz, frame slot %d (%s)\n", timing_error,
                   freq_error, first_assist.frame_slot, frame_ok ? "right" : "WRONG");
-      if (std::fabs(timing_error) > 1.0 || std::fabs(freq_error) > 500 || !frame_ok) ok = false;
+      if (std::fabs(timing_error) > 1.0 || std::fabs(freq_error) > 500 || !frame_ok) {
+        ok = false;
+        missed += " assist within one sample and 500 Hz with the right frame slot;";
+      }
     }
     // Expected rms of the gain and phase error for the loop gains that the stand-in's SNR selects: the
     // steady-state covariance of the phase, advance and rate loop (a posteriori for stage 2, one slot
@@ -819,7 +828,35 @@ int main(int argc, char** argv) {
         missed += " record noise within the loop noise of its class;";
       }
     }
-    if (c.rate_case)
+
+    // TIMING FROM THE TRACK START
+    // Every run of timing_window consecutive enabled records, from the first, keeps the rms timing error below
+    // 0.5 % of a symbol. A track that starts off the delay ramp fails here long before the settled window.
+    for (int s = 0; s < 2 && c.timing_window > 0; ++s) {
+      Errors all;
+      for (size_t k = 0; k < params[s].size(); ++k)
+        if (params[s][k].enable) all.add(channel, params[s][k], param_base[s][k]);
+      const size_t span = size_t(c.timing_window), count = all.timing_pct.size();
+      double worst = -1;
+      size_t worst_first = 0;
+      for (size_t first = 0; first + span <= count; ++first) {
+        double square = 0;
+        for (size_t k = first; k < first + span; ++k) square += all.timing_pct[k] * all.timing_pct[k];
+        const double rms = std::sqrt(square / double(span));
+        if (rms > worst) {
+          worst = rms;
+          worst_first = first;
+        }
+      }
+      std::printf("  stage %d timing from the first enabled record: %zu records, worst rms over %zu of them %.3f %% "
+                  "symbol from record %zu\n", s + 1, count, span, worst, worst_first);
+      if (count < span || !(worst < 0.5)) {
+        ok = false;
+        missed += " timing within 0.5 % of a symbol from the track start;";
+      }
+    }
+
+    if (c.from_file)
       std::printf("%s %s%s\n", ok ? "PASS" : "FAIL", c.name.c_str(), ok ? "" : (":" + missed).c_str());
     else
       std::printf("  %s\n", ok ? "PASS" : "FAIL");

@@ -81,7 +81,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Item | State | Figures |
 |---|---|---|
 | Specification, interface document, design review table | written | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst` |
-| Bit-exact C++ model with the channel | built, 25 unit tests pass | `make -C model test`; RTL and model agree record for record in every unit's harness |
+| Bit-exact C++ model with the channel | built, 30 unit tests pass | `make -C model test`; RTL and model agree record for record in every unit's harness |
 | Pilot-only suppression, 30 dB per stage | met once every link is tracked | 30.71 to 39.09 dB from 21 ms, commit 8713072 (`runs/2026-12-23-estimator-pilot-only.md`); `four_links` 38.6 to 41.7 dB |
 | Reference-scenario SER below 1e-3 after pass 3 | not met, expected | best pass 3 SER 5.3e-2 to 0.29 over six receivers, commit 5f8e83e (`runs/receiver-study.md`); whole RTL: link 0 locks at SER 7.2e-2, commit b244405 (`runs/2026-12-23-data-taps.md`) |
 | Acquisition over +/-25 kHz without alias error | met in the six runs | within 4.25 ms at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
@@ -120,6 +120,8 @@ Failing tests (listed misses), each with its reason in `tests/known_misses.txt`:
 
 - `estimator-rate-unit`, 10 entries (5 cases, each on the RTL's and the model's records), and `estimator-rate-dev`, 7 cases: the rate of the records is not within 3 times the class rate noise. The rate settles 0.52 s (middle class) and 1.21 s (high class) after a rate step, and in the low class a track start carries the acquisition's frequency error into the rate for about 1,000 slots, longer than the cases wait; repeated restarts raise the rate noise from 171 to 713 Hz/s rms. RTL and model agree in every case, and no design defect was found (`runs/2026-12-24-rate-restart-trace.md`, specification, section Doppler-rate tracking, Built against the plan).
 
+- `estimator-delay-rate-dev`, 1 of 4 cases: at +5 ppm the rms timing error of 24 consecutive records after the track start reaches 0.563 % of a symbol against 0.5 %, because the period that the track starts with is about 1 ppm off at 10 dB. RTL and model agree (unit section Estimator, Delay-rate checks).
+
 Parts not built:
 
 - Doppler-rate tracking is not yet in a routed image, and release 3.0 has not run. On the whole RTL the change moves no pilot-only, data, reference, latency or acquisition figure by more than 0.1 dB or one SER count in a thousand, and the estimator's gain and phase error at 10 dB rises from 2.80 to 3.09 % with the wider low-class phase gain (`runs/2026-12-24-rate-tracking-before-after.md`). The plan's own study finds that rate tracking reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
@@ -130,6 +132,7 @@ Weaknesses found and not yet removed:
 - With the capture bound beside its pins, grade 7 seeds 1 and 2 of the bba607f netlist stayed at 48,465 and 164,286 unrouted arcs in router1 for more than 15 minutes per 1,000 arcs and were stopped, while the other six seeds routed in 4,515 to 10,092 s with every clock met. The cause was not found, and release 2.0 routed all eight seeds (`runs/2026-12-24-capture-pinned.md`).
 - The remodulator takes 1,740 logic cells with the re-alignment, against its fit budget of 1,250 and the plan's estimate of about 1,400, and the estimator 3,622 against 2,600 (specification, section Doppler-rate tracking, Built against the plan).
 - No run reaches the estimator's frequency clamp, its rate clamp or the saturation of the record frequency, and the remodulator unit testbench's own reference does not re-align, so only the development harness checks jumps with a rate (unit sections Estimator and Remodulator).
+- The period that a track starts with carries the noise of the acquisition, so the records' timing error after the start exceeded 0.5 % of a symbol in 8 of 15 harness runs at 4.8 dB (0.55 to 1.08 %, two of them at 0 ppm) before the loop took it up in about 40 slots. A drifting link beside a second one 6 dB weaker misses 30 dB after lock until the second is tracked (26.4 dB at +5 ppm, 30.4 dB at 0 ppm), in the model (unit section Estimator, Known issues).
 - The estimator picks the wrong alias in about 1 of 560 acquisitions at 4.8 dB, and the link recovers through a new search (unit section Estimator, Known issues).
 - Demodulator symbol records can come six cycles apart when a link's symbol clock runs fast (unit section Link demodulator, Known limits).
 - Per-unit EBR and multiplier use exceeds the requirements' estimates, and the device keeps 4 EBRs spare (unit sections Link demodulator, Remodulator and Estimator).
@@ -139,7 +142,7 @@ Weaknesses found and not yet removed:
 - With all four links at the same delay the model delivers one link's frames, and pilot-only datagrams carry a zero frame counter (unit section System verification; `runs/2026-12-23-latency.md`).
 - Near D = 2,352 samples the model and the RTL can disagree by a few remodulator answers, and nothing was run there (unit section Remodulator, Known limitations).
 - The remodulator gives late answers for 25.6 us after every reset while it clears its symbol buffer (unit section Remodulator).
-- The specification states no limit on a link's delay rate. A timing step of up to 105 samples at an estimator restart keeps every record on time, but missed slots between outliers, a late first measurement or a delay rate above 0.5 sample per slot can exceed it (unit section Estimator, Parameter records and Known issues).
+- A timing step of up to 105 samples at an estimator restart keeps every record on time, but missed slots between outliers, a late first measurement or a delay rate above 0.5 sample per slot can exceed it (unit section Estimator, Parameter records and Known issues).
 - The demodulator copy whose re-centre keeps the job's correction passes the development harness, and only the unit testbench's seamless re-centre case catches it. The block engine's division and alignment reach their full rows only with correlations that the unit never produces, and its results are checked against the testbench's copy of the block arithmetic, not the model (unit section Link demodulator, Known limits).
 - A demodulator loop hold can keep a link below 3.0 dB held until the estimator restarts it, and the registered assist compare differs from an exact one at an index jump, which no run has (unit section Link demodulator, Known limits).
 - Line coverage leaves out 56 remodulator lines under `coverage_off` and does not measure the carry-cell adder form (unit section Release checks, Line coverage).
