@@ -81,7 +81,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Item | State | Figures |
 |---|---|---|
 | Specification, interface document, design review table | written | `doc/specification.rst`, `doc/interface.rst`, `doc/design_review.rst` |
-| Bit-exact C++ model with the channel | built, 25 unit tests pass | `make -C model test`; RTL and model agree record for record in every unit's harness |
+| Bit-exact C++ model with the channel | built, 30 unit tests pass | `make -C model test`; RTL and model agree record for record in every unit's harness |
 | Pilot-only suppression, 30 dB per stage | met once every link is tracked | 30.71 to 39.09 dB from 21 ms, commit 8713072 (`runs/2026-12-23-estimator-pilot-only.md`); `four_links` 38.6 to 41.7 dB |
 | Reference-scenario SER below 1e-3 after pass 3 | not met, expected | best pass 3 SER 5.3e-2 to 0.29 over six receivers, commit 5f8e83e (`runs/receiver-study.md`); whole RTL: link 0 locks at SER 7.2e-2, commit b244405 (`runs/2026-12-23-data-taps.md`) |
 | Acquisition over +/-25 kHz without alias error | met in the six runs | within 4.25 ms at 4.8 dB Es/N0, commit db19864 (`runs/acquisition.md`) |
@@ -100,7 +100,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Gate-level runs with traffic | smoke test and four-state runs pass | 77 records equal, two datagrams, 1,745 s; four-state datagram of 290 bytes equal to the RTL's, 3,287 s, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-four-state-datagram.md`) |
 | CI run time | under twenty minutes on a quiet machine, not under load | 16 min 11 s at 2a07328 and 17 min 57 s at 68abaf4 idle, 34 min 49 s at 61ae8c6 beside a release run, 60 checks (`runs/2026-12-23-ci-time.md`) |
 | Doppler-rate tracking | built in the estimators and remodulators, bit-exact with the model; plan reviewed first (design review rows 34 to 40); image not yet closed with it: 70,041 logic cells (83.7 %) after packing, every seed placed, routing stopped at the session end (`runs/2026-12-24-rate-tracking-pnr.md`) | estimator track step 357 to 368 cycles of 508, program 842 of 992 words, grade 7 out of context 115.04 to 121.74 MHz; remodulator re-alignment 16 answers, 1,740 logic cells, grade 7 out of context 111.82 to 122.67 MHz; `remod-rate` 29 of 29; estimator rate checks with 17 listed misses, commit a21bd13 (specification, section Doppler-rate tracking, Built against the plan; `runs/2026-12-24-rate-plan-review.md`, `runs/2026-12-24-rate-restart-trace.md`) |
-| Acquisition and tracking at a delay rate within +/-25 ppm | met in the model and in the estimator harnesses, RTL bit-exact with the model | one noiseless link locks at 4.80 ms at every rate from -30 to +30 ppm (never at 18 ppm and beyond before), lowest stage window from 0.6 ms after lock 37.0 dB (21.1 dB at +10 ppm before); 560 acquisitions at 4.8 dB per rate with no wrong alias at 0, +/-10 and +/-25 ppm; estimator program 955 of 992 words, grade 7 out of context 110.13 to 114.88 MHz, commit 43dd34d (`runs/2026-12-25-acquisition-delay-rate.md`, `runs/2026-12-25-acquisition-delay-rate-rtl.md`) |
+| Acquisition and tracking at a delay rate within +/-25 ppm | met on clean links in the model, the estimator harness and the whole RTL at the pins, RTL bit-exact with the model; at 10 dB the +5 ppm harness case misses the timing bound (listed miss) | whole RTL, one link at +21 ppm: every pass locks and FRAMES_OK counts 90 frames (`top-delay-rate`, `runs/2026-12-25-delay-rate-acceptance-tests.md`); one noiseless link locks at 4.80 ms at every rate from -30 to +30 ppm (never at 18 ppm and beyond before), lowest stage window from 0.6 ms after lock 37.0 dB (21.1 dB at +10 ppm before); 560 acquisitions at 4.8 dB per rate with no wrong alias at 0, +/-10 and +/-25 ppm; estimator program 955 of 992 words, grade 7 out of context 110.13 to 114.88 MHz, commit 43dd34d (`runs/2026-12-25-acquisition-delay-rate.md`, `runs/2026-12-25-acquisition-delay-rate-rtl.md`) |
 | Shadow settings written during a domain reset | met in the host unit and ARP reset testbenches | the first copy after a reset is dropped; capture, dsp, eth_tx and eth_rx load 83 to 125 ns after the reset ends, against 250 ns, commit 6494380 (`runs/2026-12-25-shadow-reset.md`) |
 | ADC capture beside its pins | bound by the pre-place script | capture 163.32 to 166.56 MHz on grade 7 and 173.04 to 192.60 MHz on all four grade 8 seeds, grade 7 seeds 1 and 2 stopped in router1, commit fbe07f7 (`runs/2026-12-24-capture-pinned.md`) |
 | Demodulator re-centre and block engine tests | met | seamless re-centre case catches the `recentre` rule fault; block engine testbench takes every data-dependent step to its row (longest run 153 of 172 cycles) and catches four one-cycle rule faults, commit 7b7c193 (`make -C tb/unit/demodulator test engine rule-faults`) |
@@ -123,6 +123,8 @@ Failing tests (listed misses), each with its reason in `tests/known_misses.txt`:
 - `estimator-rate-unit`, 10 entries (5 cases, each on the RTL's and the model's records), and `estimator-rate-dev`, 7 cases: the rate of the records is not within 3 times the class rate noise. The rate settles 0.52 s (middle class) and 1.21 s (high class) after a rate step, and in the low class a track start carries the acquisition's frequency error into the rate for about 1,000 slots, longer than the cases wait; repeated restarts raise the rate noise from 171 to 713 Hz/s rms. RTL and model agree in every case, and no design defect was found (`runs/2026-12-24-rate-restart-trace.md`, specification, section Doppler-rate tracking, Built against the plan).
 - `estimator-rate-unit`, 2 more entries (the ramp through 0 Hz on the RTL's and the model's records): 3.32 sigma against 3, where it passed at 2.40 before the acquisition followed the delay rate. The final blocks of that case now sit one sample later, so the track starts with -15 Hz instead of +13 Hz of frequency error, which the linear loop carries into the rate (`runs/2026-12-25-acquisition-delay-rate.md`).
 
+- `estimator-delay-rate-dev`, 1 of 4 cases: at +5 ppm the rms timing error of 24 consecutive records after the track start reaches 0.563 % of a symbol against 0.5 %, because the period that the track starts with is about 1 ppm off at 10 dB. RTL and model agree (unit section Estimator, Delay-rate checks).
+
 Parts not built:
 
 - Doppler-rate tracking is not yet in a routed image, and release 3.0 has not run. On the whole RTL the change moves no pilot-only, data, reference, latency or acquisition figure by more than 0.1 dB or one SER count in a thousand, and the estimator's gain and phase error at 10 dB rises from 2.80 to 3.09 % with the wider low-class phase gain (`runs/2026-12-24-rate-tracking-before-after.md`). The plan's own study finds that rate tracking reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
@@ -133,6 +135,7 @@ Weaknesses found and not yet removed:
 - With the capture bound beside its pins, grade 7 seeds 1 and 2 of the bba607f netlist stayed at 48,465 and 164,286 unrouted arcs in router1 for more than 15 minutes per 1,000 arcs and were stopped, while the other six seeds routed in 4,515 to 10,092 s with every clock met. The cause was not found, and release 2.0 routed all eight seeds (`runs/2026-12-24-capture-pinned.md`).
 - The remodulator takes 1,740 logic cells with the re-alignment, against its fit budget of 1,250 and the plan's estimate of about 1,400, and the estimator 3,622 against 2,600 (specification, section Doppler-rate tracking, Built against the plan).
 - No run reaches the estimator's frequency clamp, its rate clamp or the saturation of the record frequency, and the remodulator unit testbench's own reference does not re-align, so only the development harness checks jumps with a rate (unit sections Estimator and Remodulator).
+- The period that a track starts with carries the noise of the acquisition, so the records' timing error after the start exceeded 0.5 % of a symbol in 8 of 15 harness runs at 4.8 dB (0.55 to 1.08 %, two of them at 0 ppm) before the loop took it up in about 40 slots. A drifting link beside a second one 6 dB weaker misses 30 dB after lock until the second is tracked (26.4 dB at +5 ppm, 30.4 dB at 0 ppm), in the model (unit section Estimator, Known issues).
 - The estimator picks the wrong alias in about 1 of 560 acquisitions at 4.8 dB, and the link recovers through a new search (unit section Estimator, Known issues).
 - Demodulator symbol records can come six cycles apart when a link's symbol clock runs fast (unit section Link demodulator, Known limits).
 - Per-unit EBR and multiplier use exceeds the requirements' estimates, and the device keeps 4 EBRs spare (unit sections Link demodulator, Remodulator and Estimator).
