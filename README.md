@@ -34,6 +34,10 @@ Outside CI:
 
 `build/` should be a link to a folder under `/var/cache`. Every stage reruns when the content of its inputs changes.
 
+## Release checks at 58ba26b
+
+The current RTL, with the Doppler-rate tracking, the acquisition that follows the delay rate and the mends of the shadow reload and the acquired flag, went through `make -f flow/release.mk release` once, on a clean clone of 58ba26b with an empty HOME (`runs/2026-12-25-release-3.0.md`, grade 7 placement before routing `runs/2026-12-25-release-3.0-grade7-placement.png`). Synthesis (70,349 of 83,640 logic cells after packing, 84.1 %), the gate-level netlist, the pins, the netlist smoke test (77 records equal, two datagrams), both four-state runs (no unknown sample), line coverage (96.3 to 100 % per folder) and the full-length rates passed. Every seed of both grades placed, but router1 had not finished on any of them, with 30,853 to 53,414 arcs left after 6,457 to 6,779 s, when the run was stopped at the end of the session. This image is therefore not closed on either grade, and the release figures below are those of release 2.0, which does not contain these changes.
+
 ## Release 2.0
 
 Release 2.0 is the grade 7 and the grade 8 image from one set of sources, at commit 61ae8c6. `make -f flow/release.mk release` ran once on a clean checkout of 61ae8c6 with an empty HOME and passed every step in 111 minutes, with every clock met on all four seeds of both grades (`runs/2026-12-24-release-2.0-one-run.md`, grade 7 placement `runs/2026-12-24-release-2.0-one-run-grade7-placement.png`). CI passed 60 of 60 checks on the same commit. The RTL is that of the first release 2.0 run at 25b3743 (`runs/2026-12-24-release-2.0.md`), which failed its coverage step and missed grade 7 eth_tx on seed 3; since then the pre-place script keeps the registers behind the deframer EBR outputs next to their EBRs, and the four-state step also runs a datagram.
@@ -88,7 +92,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Latency at most 500 us, constant within 40 us | met at the RGMII pins of the RTL | 189.79 to 226.16 us (`latency_queue`), 269.79 to 306.16 us (`latency_wide`), commit cd08c5b (`runs/2026-12-23-latency.md`); 449.80 to 486.19 us at the D1 + D2 cap (`latency_cap_four`), commit 43f47f8 (`runs/2026-12-23-remodulator-buffer.md`) |
 | Every unit at full count, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC, host with snapshot and MDIO; 32 pins with pull modes (`runs/2026-12-23-rgmii-receive.md`) |
 | Top-level testbench against the model | 25 top-level checks in CI, all passing at commit 89daa1a | 62 internal streams in 17 groups equal the model's (`runs/2026-12-22-top-taps.md`, `runs/2026-12-23-data-taps.md`); checks listed in the unit section System verification |
-| Fit on the LFE5U-85F | packs, places and routes | release 2.0: 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops, 204 of 208 EBRs, 136 of 156 multipliers, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0: 64,875 logic cells (`runs/2026-12-23-release-1.0.md`) |
+| Fit on the LFE5U-85F | release 2.0 packs, places and routes; the current RTL packs and places, and did not finish routing | current RTL 70,349 logic cells (84.1 %), 65,984 flip-flops, commit 58ba26b (`runs/2026-12-25-release-3.0.md`); release 2.0: 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops, 204 of 208 EBRs, 136 of 156 multipliers, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0: 64,875 logic cells (`runs/2026-12-23-release-1.0.md`) |
 | Grade 8 place and route | every clock met on four seeds | release 2.0 dsp 97.78 to 104.82 MHz, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0 dsp 85.59 to 89.58 MHz, commit 8cce64d (`runs/2026-12-23-release-1.0.md`); merged image dsp 84.08 to 89.39 MHz, commit 8d21302 (`runs/2026-12-23-merged-both-grades.md`) |
 | Grade 7 place and route | every clock met on four seeds | release 2.0 dsp 82.71 to 91.11 MHz, eth_tx 142.76 to 155.67 MHz, commit 61ae8c6; release 1.0 dsp 75.83 to 77.48 MHz (`runs/2026-12-23-grade7-baseline.md`); eth_tx 121.34 MHz on seed 3 before the deframer EBR rule (`runs/2026-12-24-release-2.0.md`) |
 | Grade 7 timing changes | built and reviewed | design review rows 20 to 33; every changed unit meets its clock plus a third out of context on every finished seed (specification, section Grade 7 timing, Out of context); before and after figures in `runs/2026-12-24-grade7-loops-before-after.md` |
@@ -127,7 +131,7 @@ Failing tests (listed misses), each with its reason in `tests/known_misses.txt`:
 
 Parts not built:
 
-- Doppler-rate tracking is not yet in a routed image, and release 3.0 has not run. On the whole RTL the change moves no pilot-only, data, reference, latency or acquisition figure by more than 0.1 dB or one SER count in a thousand, and the estimator's gain and phase error at 10 dB rises from 2.80 to 3.09 % with the wider low-class phase gain (`runs/2026-12-24-rate-tracking-before-after.md`). The plan's own study finds that rate tracking reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
+- Doppler-rate tracking and the acquisition that follows the delay rate are not in a routed image. At 58ba26b every seed of both grades placed and router1 was still 30,853 to 53,414 arcs short after 6,457 to 6,779 s, removing about 7,000 arcs per 600 s at the end, for a reason not traced to nets (`runs/2026-12-25-release-3.0.md`). On the whole RTL the change moves no pilot-only, data, reference, latency or acquisition figure by more than 0.1 dB or one SER count in a thousand, and the estimator's gain and phase error at 10 dB rises from 2.80 to 3.09 % with the wider low-class phase gain (`runs/2026-12-24-rate-tracking-before-after.md`). The plan's own study finds that rate tracking reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
 - Comparison of the model's `residual_all` and `composite_delayed` records at the top level (unit section System verification).
 
 Weaknesses found and not yet removed:
