@@ -28,6 +28,6 @@ The placer's dsp estimates were 61.98 to 68.02 MHz on grade 7 and 70.05 to 76.66
 | Grade 8 seed 3 | 160,428 | 101,285 | 68,548 | 37,623 at 6,725 s |
 | Grade 8 seed 4 | 163,515 | 96,014 | 59,949 | 30,853 at 6,779 s |
 
-Router1 removed about 70,000 arcs in its first 1,500 s and about 7,000 per 600 s at the end (the last readings were taken at 21:08), so it would have needed at least another hour. Release 2.0, at 78.5 % of the logic cells, routed every seed in 3,151 to 4,513 s. The rate tree at b9c32b1 (83.7 %) had stopped with 54,000 to 97,000 arcs left at 5,000 to 6,000 s on a loaded machine, and this run on a quiet one is no faster, so load does not explain it. The likely cause is the 5.6 points of logic cells that the Doppler-rate tracking and the acquisition change added, in a die that the placement picture (`runs/2026-12-25-release-3.0-grade7-placement.png`, grade 7 seed 1 before routing) shows full. This was not traced to nets.
+Grade 7 seed 1 went from 245,835 arcs at 665 s of router time to 173,799 at 1,500 s, and the seeds removed about 7,000 arcs per 600 s at the end (the last readings were taken at 21:08), so it would have needed at least another hour. Release 2.0, at 78.5 % of the logic cells, routed every seed in 3,151 to 4,513 s. The rate tree at b9c32b1 (83.7 %) had stopped with 54,000 to 97,000 arcs left at 5,000 to 6,000 s on a loaded machine, and this run on a quiet one is no faster, so load does not explain it. The likely cause is the 5.6 points of logic cells that the Doppler-rate tracking and the acquisition change added, in a die that the placement picture (`runs/2026-12-25-release-3.0-grade7-placement.png`, grade 7 seed 1 before routing) shows full. This was not traced to nets.
 
 Not run: routing to the end, timing, hold, the crossing check with its new combinational-source rule on a routed image, the capture budget, the routed-pin check and the bitstream. The routed image of 58ba26b is therefore not shown on either grade.
