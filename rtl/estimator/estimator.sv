@@ -491,7 +491,7 @@ module estimator
   logic [13:0] larger;
   logic [16:0] block_regular, block_frame;
   logic [13:0] block_peak;
-  logic [16:0] timing_sum;
+  logic [16:0] timing_sum, timing_program_sum;
   logic [4:0]  timing_written;
   logic [2:0]  timing_address;
   logic [16:0] timing_sums [8];
@@ -602,8 +602,12 @@ module estimator
   assign timing_address = running ? timing_read : window_offset_c;
   assign timing_sum = timing_written[timing_address] ? timing_sums[timing_address] : '0;
 
-  always_ff @(posedge clk)
+  // The program reads a sum one cycle late from a register. Its address load is followed by
+  // a spare word, and the sums are written only in TIMING, where no program runs.
+  always_ff @(posedge clk) begin
     if (in_window && mode == TIMING) timing_sums[window_offset_c] <= timing_sum + 17'(larger);
+    timing_program_sum <= timing_sum;
+  end
 
   logic         record_enable;
   demod_assist_t assist_record;
@@ -896,10 +900,37 @@ module estimator
   end
 
   // FETCH-SIDE SELECTS
+  // instruction takes fetched on every edge, so a select decoded from fetched and registered is
+  // the decode of instruction in the following cycle. Only the live values stay combinational.
   word_t fetched_word;
   assign fetched_word = fetched;
   assign next_part = fetched_word.read[0];
 
+  logic take_register, take_right, take_left, take_low, take_immediate, take_high;
+  logic take_angle, take_magnitude, take_block, take_time, take_phase, take_product, take_amplitude;
+  logic take_slope, take_block_last, take_timing, take_hop_sum, take_hop, take_count;
+
+  always_ff @(posedge clk) begin
+    take_register <= fetched_word.source == S_REGISTER;
+    take_right <= fetched_word.source == S_RIGHT;
+    take_left <= fetched_word.source == S_LEFT4;
+    take_low <= fetched_word.source == S_LOW;
+    take_immediate <= fetched_word.source == S_IMMEDIATE;
+    take_high <= fetched_word.source == S_HIGH;
+    take_angle <= fetched_word.source == S_CORDIC && !fetched_word.read[0];
+    take_magnitude <= fetched_word.source == S_CORDIC && fetched_word.read[0];
+    take_block <= fetched_word.source == S_BLOCK;
+    take_time <= fetched_word.source == S_MEASUREMENT && !fetched_word.read[0];
+    take_phase <= fetched_word.source == S_MEASUREMENT && fetched_word.read[0];
+    take_product <= fetched_word.source == S_PRODUCT && !fetched_word.read[0];
+    take_amplitude <= fetched_word.source == S_PRODUCT && fetched_word.read[0];
+    take_slope <= fetched_word.source == S_SLOPE;
+    take_block_last <= fetched_word.source == S_BLOCK_LAST;
+    take_timing <= fetched_word.source == S_TIMING;
+    take_hop_sum <= fetched_word.source == S_HOP && !fetched_word.read[0];
+    take_hop <= fetched_word.source == S_HOP && fetched_word.read[0];
+    take_count <= fetched_word.source == S_BLOCK_COUNT;
+  end
 
   // A track step starts its CORDIC on the pilot correlation straight from the measurement.
   assign pilot_x = 30'($signed({chosen.pilot_i, 10'd0}));
@@ -910,79 +941,33 @@ module estimator
     else if (load == L_CORDIC_Y) pilot_select <= 1'b0;
 
   // OPERAND
-  // Every source is gated by its own select and the terms are ORed. Narrow sources share one
-  // sign bit, which fills the bits above them.
-  logic [15:0]      pick;
-  logic [WIDTH-1:0] extension;
-  logic             sign;
-  logic [1:0]       part;
-
-  always_comb begin
-    pick = '0;
-    pick[instruction.source] = 1'b1;
-    part = '0;
-    part[instruction.read[0]] = 1'b1;
-  end
-
-  always_comb begin
-    extension = '0;
-    sign = 1'b0;
-    case (instruction.source)
-      S_IMMEDIATE: begin
-        extension[WIDTH-1:16] = '1;
-        sign = immediate[15];
-      end
-      S_HIGH: begin
-        extension[WIDTH-1:32] = '1;
-        sign = immediate[15];
-      end
-      S_CORDIC: begin
-        extension[WIDTH-1:30] = '1;
-        sign = instruction.read[0] && cordic_magnitude[29];
-      end
-      S_BLOCK: begin
-        extension[WIDTH-1:ACC_WIDTH] = '1;
-        sign = acc_word[ACC_WIDTH-1];
-      end
-      S_PRODUCT: begin
-        extension[WIDTH-1:36] = '1;
-        sign = !instruction.read[0] && product[35];
-      end
-      S_SLOPE: begin
-        extension[WIDTH-1:18] = '1;
-        sign = frame_block ? SLOPE_FRAME[17] : SLOPE_REGULAR[17];
-      end
-      S_HOP: begin
-        extension[WIDTH-1:16] = '1;
-        sign = instruction.read[0] ? hop_offset[7] : hop_sum[12];
-      end
-      default: ;
-    endcase
-  end
-
-  logic [WIDTH-1:0] shifted, external;
+  // Every source is gated by its own select and the terms are ORed. Signed sources are
+  // sign-extended to the full width.
+  logic signed [17:0] slope;
+  logic [WIDTH-1:0]   shifted, external;
+  assign slope = frame_block ? SLOPE_FRAME : SLOPE_REGULAR;
   assign register_read = registers[instruction.read];
 
   always_comb begin
-    shifted = ({accumulator[WIDTH-1], accumulator[WIDTH-1:1]} & {WIDTH{pick[S_RIGHT]}})
-            | ({accumulator[WIDTH-5:0], 4'd0} & {WIDTH{pick[S_LEFT4]}})
-            | (WIDTH'(accumulator[15:0]) & {WIDTH{pick[S_LOW]}});
-    external = (WIDTH'($unsigned(immediate)) & {WIDTH{pick[S_IMMEDIATE]}})
-             | (WIDTH'({immediate, 16'd0}) & {WIDTH{pick[S_HIGH]}})
-             | (WIDTH'(cordic_angle) & {WIDTH{pick[S_CORDIC] && part[0]}})
-             | (WIDTH'($unsigned(cordic_magnitude)) & {WIDTH{pick[S_CORDIC] && part[1]}})
-             | (WIDTH'($unsigned(acc_word)) & {WIDTH{pick[S_BLOCK]}})
-             | (WIDTH'({chosen.index, chosen.frac, 8'd0}) & {WIDTH{pick[S_MEASUREMENT] && part[0]}})
-             | (WIDTH'(chosen.phase) & {WIDTH{pick[S_MEASUREMENT] && part[1]}})
-             | (WIDTH'($unsigned(product)) & {WIDTH{pick[S_PRODUCT] && part[0]}})
-             | (WIDTH'(amplitude_product[33:14]) & {WIDTH{pick[S_PRODUCT] && part[1]}})
-             | (WIDTH'($unsigned(frame_block ? SLOPE_FRAME : SLOPE_REGULAR)) & {WIDTH{pick[S_SLOPE]}})
-             | (WIDTH'({block_last, 16'd0}) & {WIDTH{pick[S_BLOCK_LAST]}})
-             | (WIDTH'(timing_sum) & {WIDTH{pick[S_TIMING]}})
-             | (WIDTH'({hop_sum, 3'd0}) & {WIDTH{pick[S_HOP] && part[0]}})
-             | (WIDTH'({hop_offset, 8'd0}) & {WIDTH{pick[S_HOP] && part[1]}})
-             | (WIDTH'(block) & {WIDTH{pick[S_BLOCK_COUNT]}});
-    operand = (register_read & {WIDTH{pick[S_REGISTER]}}) | shifted | external | (extension & {WIDTH{sign}});
+    shifted = ({accumulator[WIDTH-1], accumulator[WIDTH-1:1]} & {WIDTH{take_right}})
+            | ({accumulator[WIDTH-5:0], 4'd0} & {WIDTH{take_left}})
+            | (WIDTH'(accumulator[15:0]) & {WIDTH{take_low}});
+    external = (WIDTH'(immediate) & {WIDTH{take_immediate}})
+             | (WIDTH'($signed({immediate, 16'd0})) & {WIDTH{take_high}})
+             | (WIDTH'(cordic_angle) & {WIDTH{take_angle}})
+             | (WIDTH'(cordic_magnitude) & {WIDTH{take_magnitude}})
+             | (WIDTH'(acc_word) & {WIDTH{take_block}})
+             | (WIDTH'({chosen.index, chosen.frac, 8'd0}) & {WIDTH{take_time}})
+             | (WIDTH'(chosen.phase) & {WIDTH{take_phase}})
+             | (WIDTH'(product) & {WIDTH{take_product}})
+             | (WIDTH'(amplitude_product[33:14]) & {WIDTH{take_amplitude}})
+             | (WIDTH'(slope) & {WIDTH{take_slope}})
+             | (WIDTH'({block_last, 16'd0}) & {WIDTH{take_block_last}})
+             | (WIDTH'(timing_program_sum) & {WIDTH{take_timing}})
+             | (WIDTH'($signed({hop_sum, 3'd0})) & {WIDTH{take_hop_sum}})
+             | (WIDTH'($signed({hop_offset, 8'd0})) & {WIDTH{take_hop}})
+             | (WIDTH'(block) & {WIDTH{take_count}});
+    operand = (register_read & {WIDTH{take_register}}) | shifted | external;
   end
 
   // ADDER
@@ -1515,6 +1500,9 @@ module estimator
       halted <= {halted[0], running && instruction.condition == C_HALT};
       if (event_now) events <= events + 1;
       if (event_now && |halted) events_after_halt <= events_after_halt + 1;
+      assert (!(running && take_timing && timing_program_sum != timing_sum))
+        else $error("estimator %0d: registered timing sum %0d differs from the sum %0d at address %0d", LINK,
+                    timing_program_sum, timing_sum, timing_read);
     end
 
   // PROGRAM RUN LENGTHS
