@@ -834,10 +834,14 @@ module estimator
     for (int k = 0; k < 1024; k++)
       program_rom[k] = k < PROGRAM_WORDS ? PROGRAM[k] : k >= 992 ? 36'(ARCTANGENT[k - 992]) : '0;
 
-  // The CORDIC reads its arctangent table through the second port.
+  // The CORDIC reads its arctangent table through the second port, with a register behind the
+  // block RAM output to keep its slow clock-to-out off the z adder.
   logic [35:0] rotation_word;
-  always_ff @(posedge clk) rotation_word <= program_rom[{5'b11111, rotation_step}];
-  assign rotation = rotation_word[31:0];
+  always_ff @(posedge clk) begin
+    rotation_word <= program_rom[{5'b11111, rotation_step}];
+    rotation <= rotation_word[31:0];
+  end
+
 
   logic [35:0]  fetched;
   word_t        instruction;

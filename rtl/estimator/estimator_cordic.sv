@@ -9,7 +9,7 @@ module estimator_cordic (
   output logic [31:0]         angle,
   output logic signed [29:0]  magnitude,
   output logic [4:0]          rotation_step,   // arctangent table address
-  input  logic [31:0]         rotation         // atan(2^-i), one cycle after its address
+  input  logic [31:0]         rotation         // atan(2^-i), two cycles after its address
 );
 
   logic signed [29:0] x, y, x_sum, y_sum;
@@ -118,7 +118,9 @@ module estimator_cordic (
     end
   end
 
-  assign rotation_step = load ? 5'd0 : add ? step + 5'd1 : step;
+  // The table is read two cycles ahead, so the first address goes out with start. Every later
+  // iteration has at least one shift cycle before its add.
+  assign rotation_step = start || load ? 5'd0 : add ? step + 5'd1 : step;
   assign angle = z;
   assign magnitude = x;
 
