@@ -588,7 +588,6 @@ module estimator
 
   // SEQUENCER CONTROL
   logic               shift_step, frames_run;
-  logic [2:0]         timing_read;
   logic signed [2:0]  shift;
   logic signed [7:0]  hop_offset;       // COARSE taps after the TIMING grid, samples
   logic signed [12:0] hop_sum;          // hop offsets of the current COARSE half
@@ -599,7 +598,6 @@ module estimator
 
   // The five timing sums sit in distributed RAM, read at the window offset and by the search
   // for the largest. A sum not yet written in this acquisition reads as zero.
-  assign timing_address = running ? timing_read : window_offset_c;
   assign timing_sum = timing_written[timing_address] ? timing_sums[timing_address] : '0;
 
   // The program reads a sum one cycle late from a register. Its address load is followed by
@@ -842,7 +840,6 @@ module estimator
     rotation <= rotation_word[31:0];
   end
 
-
   logic [35:0]  fetched;
   word_t        instruction;
   logic [9:0]   program_counter, fetch_address;
@@ -1019,10 +1016,15 @@ module estimator
       L_MULTIPLY_B: multiply_b <= accumulator[17:0];
       L_MAGNITUDE:  magnitude_half <= accumulator[28:11];
       L_ADDRESS:    fsm_address <= instruction.low[1:0];
-      L_TIMING_ADDRESS: timing_read <= instruction.low[2:0];
       default: ;
     endcase
   end
+
+  // The timing sum address follows the window offset, and a running program holds its own.
+  // TIMING windows and programs never overlap, so the window read needs no select.
+  always_ff @(posedge clk)
+    if (load == L_TIMING_ADDRESS) timing_address <= instruction.low[2:0];
+    else if (valid[4] && !running) timing_address <= 3'(window_distance + 16'sd2);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -1504,9 +1506,12 @@ module estimator
       halted <= {halted[0], running && instruction.condition == C_HALT};
       if (event_now) events <= events + 1;
       if (event_now && |halted) events_after_halt <= events_after_halt + 1;
+      assert (!(in_window && mode == TIMING && timing_address != window_offset_c))
+        else $error("estimator %0d: timing sum read at %0d for a window write at %0d", LINK, timing_address,
+                    window_offset_c);
       assert (!(running && take_timing && timing_program_sum != timing_sum))
         else $error("estimator %0d: registered timing sum %0d differs from the sum %0d at address %0d", LINK,
-                    timing_program_sum, timing_sum, timing_read);
+                    timing_program_sum, timing_sum, timing_address);
     end
 
   // PROGRAM RUN LENGTHS
