@@ -802,7 +802,35 @@ The COARSE hops and the period (section Timing, frequency and frame phase) add t
      - 114.31
      - ``launching`` through the timing sum read into ``accumulator``, 8.75 ns
 
-The margin over 107 MHz is now 2.9 % on the worst seed. The two new sources widen the operand select that all four worst paths end in, so a further source is likely to cost more of it. Grade 8 was not run for this change.
+Grade 8 was not run for this change.
+
+The operand's source selects, the program's timing-sum read and the arctangent read were then registered, and the select of the timing-sum address was replaced by one register (section Implementation). Every record, program run and output cycle stays the same, so the model is unchanged. Out of context on grade 7 (``make -C tb/dev/estimator pnr GRADE=7``, seeds 1 to 3 side by side and then seed 4) the unit at commit 61093b9 takes 3,728 logic cells and 2,759 flip-flops, against 3,744 and 2,692 at 53de0c0 before the change. Synthesis gives 2,084 LUT4s and 439 CCU2Cs (before 2,072 and 451). The worst seed meets 107 MHz by 12.7 %, against 7.8 % before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Fmax at 53de0c0 (MHz)
+     - Fmax (MHz)
+     - Worst path
+   * - 1
+     - 115.35
+     - 124.55
+     - program ROM output through the source decode into ``take_hop_sum``, 8.03 ns
+   * - 2
+     - 116.05
+     - 120.57
+     - ``accumulator`` through the record frequency saturation into ``freq``, 8.29 ns
+   * - 3
+     - 118.16
+     - 124.56
+     - ``quadrature`` through the square table into ``metric_frame``, 8.03 ns
+   * - 4
+     - 120.06
+     - 124.91
+     - ``instruction`` condition field through the branch into the program ROM address, 8.01 ns
+
+Before the change the worst paths of seeds 1 to 3 ran from the ``instruction`` source field through the source decode and the operand select into ``accumulator`` (8.46 to 8.67 ns), and that of seed 4 from the arctangent ROM port through the CORDIC adder into ``z`` (8.33 ns). The worst paths no longer share a block.
 
 Before the change to the microcoded sequencer we measured where the cells went by tracing each LUT and carry cell of the synthesized netlist forward to the registers it feeds. The sequencer and its registers took about 3,630 of the 5,900 LUT and carry-cell units, the sign correlator 730, the search and block decisions 370, the CORDIC 340, the block accumulators 310, the record emitters 250 and the measurement rings 160.
 
@@ -815,6 +843,9 @@ The sequencer is a small microcoded machine with one 44-bit adder. A program is 
 * The operand is taken from a register file of 16 words of 44 bits in distributed RAM, the accumulator shifted right by one place or left by four, its low 16 bits, a 16-bit immediate at bit 0 or at bit 16, the CORDIC angle or magnitude, a block sum, the measurement time or phase, a product of the shared multiplier, the rounded amplitude product, the link's bias slope, the last block index, a timing sum, the hop sum or hop offset (8 H or 256 h) and the block count.
 * Stores and the loads of the CORDIC inputs, multiplier inputs, record and assist fields, event index, frequency, rate and gain take the accumulator through fixed wiring. A field that starts at bit 16 of a 16.16 value is loaded from there, so no index is shifted. In the same way the record frequency is loaded from bits 37 to 13 (F >> 13, saturated at +/-(2^23 - 1)) and the first multiplier input from bits 36 to 19 (F >> 19), because a right shift costs one word per place.
 * The program (955 words) and the CORDIC's arctangent table share one 1,024 by 36-bit ROM in two EBRs, the table in the top 32 words on the second port. The ROM's address register is the program counter, so every branch has one delay slot. ``tools/gen_estimator_microcode.py`` writes the ROM table between two marker lines of ``estimator.sv``, because the unit testbench compiles a fixed list of files, and its ``--check`` option fails when the table differs from the program.
+* ``instruction`` takes the fetched word on every edge, so the operand's source selects are flip-flops loaded from the fetched word, and only the live values (accumulator, register file, CORDIC, block sum, products, hop registers) pass through gates into the adder. Every signed source is sign-extended on its own term.
+* The program reads a timing sum from a register that holds the read of the cycle before. A ``tsum`` word must therefore come at least two words after its ``taddr`` load, and the sums must not be written in between. Every ``taddr`` load of the program is followed by a spare word, and the sums are written only in TIMING, where no program runs. The address register follows the window offset and holds the program's address while a program runs. A simulation assertion fails a running ``tsum`` word whose registered sum differs from the direct read, and another fails a TIMING window write whose read address is not the window offset.
+* The arctangent port of the ROM has a fabric register behind it, because the block RAM clock-to-out went straight into the CORDIC's z adder. The CORDIC puts out the table address two cycles before its add. The first address goes out with the start, and every later iteration has at least one shift cycle before its add.
 * The arithmetic of every step is that of the step sequencer, so the model is unchanged. Because the datapath is 44 bits wide no acquisition sum wraps, 32-bit phase and timing differences are sign-extended from bit 31 by shifting, and every clamp is a compare and a branch. The division of the fractional timing is a loop of eight restoring steps.
 * The hop offset h (8 bits) and the hop sum H of the current COARSE half (13 bits) are fabric registers. A COARSE block decision adds h to H, or sets H to h in blocks 8 and 40, and the decision of block 7 clears h. Every block decision advances ``block_end`` by 2,048 samples. The program then loads the TIMING offset, or a COARSE block's hop of -1, 0 or 1, through the shift load, which adds it to ``block_end`` and, in a COARSE block, to h. A hop lands about 350 samples after its decision, and the next block's first tap comes about 1,900 samples after it.
 * Blocks 39 and 71 share the division and the bias product, and a sign branch on the block count parts them. Block 39 adds twice its bias to the coarse sum, because the sum is halved after block 71, and clears the half sums so that block 40 starts them. Its peak position waits in word 12 (``FRAC``) until block 71 replaces it with the fraction, and the period is kept in word 7 (``ESUM``) until the track start.
@@ -1122,7 +1153,7 @@ Known issues
 * The period that a track starts with comes from the parabola peaks of the two COARSE halves and carries their noise. In the development harness the rms timing error of the first 24 enabled records reaches 0.42 to 0.56 % of a symbol at 10 dB, with ``drift_plus5ppm`` above the 0.5 % rule. In a model-only sweep of the harness at 4.8 dB (three seeds each at 0, +3, +5, +25 and -25 ppm, 720 slots) 8 of 15 runs exceeded it, at 0.55 to 1.08 %, including two of three at 0 ppm (0.72 and 0.58 %), where d8e482a gave 0.34 % on every seed. After about 40 slots the error is back at the noise of the records.
 * With a second link at -6 dB instead of -20 dB, link 0 of the two-link cases falls below 30 dB after lock until link 1 is tracked (about 9.6 ms): 26.4 dB at +5 ppm and 26.7 dB at -10 ppm at stage 1, against 30.4 dB at 0 ppm, and at -10 dB 31.0 dB at -10 ppm. At +5 ppm the timing term dominates, with a fitted timing error of 0.10 sample from 6.5 to 7.1 ms, and at -10 ppm the gain and phase term, with 2.5 degrees. Once link 1 is tracked every stage keeps 37.8 dB or more. This was run on the model only.
 * At +/-25 ppm and 10 dB the Doppler rate of the records after the 508-slot settling exceeded 3 sigma in 3 of 6 model-only harness runs (3.10 to 3.96 sigma), with acquisition frequency errors of 31 to 43 Hz against 3 to 22 Hz at 0 to 5 ppm. This is the start transient of `Rate settling`_, and the delay-rate cases therefore leave the Doppler-rate checks out.
-* The unit takes 3,730 logic cells against its fit budget of 2,600, so four estimators are about 4,500 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
+* The unit takes 3,728 logic cells against its fit budget of 2,600, so four estimators are about 4,500 cells over that budget. The operand selection of the sequencer is the largest single block (about 400 LUT4s), followed by the sign correlator and its popcounts (about 750).
 * The unit uses five EBRs, three more than the plan's two per estimator. The program ROM takes two of them because the program is longer than 480 words, and the measurement payloads take three although they save few logic cells. Moving the payloads (32 entries of 92 bits) to distributed RAM as well would cost about 370 logic cells per estimator (46 distributed RAM cells and a 92-bit read multiplexer).
 * The bound of 96 samples on a restart's step (section Parameter records) holds only for outliers in consecutive slots and a track that followed its link at the last update. A slot without a usable measurement neither counts as an outlier nor clears the count, while an outlier clears the miss count, so up to 31 missed slots can lie between two outliers and the restart can come up to 128 slots after the last update. The first measurement of a track also sets it directly, up to 63 slots after the track start, and a link whose delay changes by more than the period correction's 0.5 sample per slot leaves a growing error. In these cases a restart, or a normal update after a long run of outliers and missed slots, can move the stage 1 record's index by more than the 105 samples of slack, and the record then leaves later than the model's. No run covers them.
 * In ``pilot_only`` links 2 and 3 reach the specification's 30 dB at every stage but not the 33 dB design figure at stage 1 (32.84 and 30.71 dB), and link 3 misses it at stage 2 as well (32.94 dB). Before all four links are tracked (the last at about 19 ms) no stage meets it, because the links are found about 5 ms apart.

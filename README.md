@@ -151,7 +151,6 @@ Weaknesses found and not yet removed:
 - The remodulator gives late answers for 25.6 us after every reset while it clears its symbol buffer (unit section Remodulator).
 - The specification supports a delay rate of +/-25 ppm, and the acquisition's period is clamped at 54 ppm. A timing step of up to 105 samples at an estimator restart keeps every record on time, but missed slots between outliers or a late first measurement can exceed it (unit section Estimator, Parameter records and Known issues).
 - Measuring the delay rate in acquisition doubles the assist timing error at 4.8 dB and 0 ppm, from 0.050 to 0.105 sample rms (worst 0.322), and starts the track with a period error of roughly 1 to 2 ppm from noise. A tap hop at block 71 moves the FINE blocks, which put a noiseless link 10 to 25 Hz off in a scratch trial. In the model's `rate_acq_minus_19k5` scenario the pass 1 demodulator's timing slips from 16.6 ms after the change and the track is found again, with 36 frames delivered against 45, for a reason not traced (`runs/2026-12-25-acquisition-delay-rate.md`).
-- The estimator meets its grade 7 out-of-context target by 2.9 % on its worst seed, and its worst paths end in the operand select that the new sources widen (`runs/2026-12-25-acquisition-delay-rate-rtl.md`).
 - eth_rx has no configuration hold, so for up to 250 ns after an eth_rx reset it filters ARP requests on the reset values of MAC_SOURCE and IP_SOURCE (interface document, Concurrent requests).
 - The demodulator copy whose re-centre keeps the job's correction passes the development harness, and only the unit testbench's seamless re-centre case catches it. The block engine's division and alignment reach their full rows only with correlations that the unit never produces, and its results are checked against the testbench's copy of the block arithmetic, not the model (unit section Link demodulator, Known limits).
 - A demodulator loop hold can keep a link below 3.0 dB held until the estimator restarts it, and the registered assist compare differs from an exact one at an index jump, which no run has (unit section Link demodulator, Known limits).
