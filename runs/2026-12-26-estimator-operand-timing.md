@@ -62,6 +62,7 @@ The harness targets and the coverage run below were also run at 53de0c0, from a 
 | `make -C tb/unit/estimator event-fault`, `selfcheck`, `rate-faults` | every planted fault caught |
 | `make lint`, `make generated`, `make -C tb/dev/estimator lint` | passed, the assembled program matches the ROM table (955 words) |
 | `make -C tb/top ci` (top-ci) | 223 passed, 0 failed, parameter and assist records 0 differ |
+| `make -C tb/top four_links` (top-four-links) | 4,536 passed, 0 failed, 1,017 records per stage and 4 assists per pass 0 differ, suppression of the RTL's remodulated links 38.4 to 41.7 dB, as in the run record *Acquisition under delay drift: the estimator RTL against the model* |
 | `make -C tb/unit/estimator coverage` | `estimator.sv` 524 of 547 lines (95.8 %), CORDIC and popcount 100 %, the same 23 lines missed as at 53de0c0 |
 
 The longest program runs in the development harness are those of 53de0c0 (track step 368 cycles, restart 273, block 79 armed after 299).
