@@ -313,17 +313,12 @@ module remodulator
   logic                   jumped;            // the request at stage 0 does not follow the last one
   logic [INDEX_WIDTH-1:0] index_behind;      // ~(n + 16), read at stages -1 and 0
   logic [2*INDEX_WIDTH:0] index_sum;
-  logic [2*INDEX_WIDTH:0] active_sum;        // ~k and -k for the active record, stage -1
-  logic [2*INDEX_WIDTH:0] first_sum;         // the same for first, stage 0
-  logic [14:0]            active_magnitude;
-  logic                   active_negative;
-  logic [14:0]            first_magnitude;
-  logic                   first_negative;
-  logic [14:0]            offset_magnitude;  // abs(k) at stage 1, with -2^15 taken as 0
-  logic                   offset_negative;
+  logic [2*INDEX_WIDTH:0] offset_sum;        // ~k for first at the foot, for the active record above
+  logic [INDEX_WIDTH-1:0] realign_offset;    // k at stage 1
   logic                   restart;
   logic                   realign_start;
   logic                   realign_cancel;
+  logic                   realign_clear;     // stage 0, clears R k and the square
   logic [3:0]             zero_left;         // requests still to answer zero
   logic                   load_due;
   logic                   blank;
@@ -332,18 +327,21 @@ module remodulator
   logic                   product_step;      // cycles 1 to 14
   logic                   square_step;       // cycles 15 to 29
   logic                   keep_record;       // low in cycle 30, when the load registers take the result
-  logic [14:0]            digits;            // abs(k) rotated left once per cycle
+  logic [14:0]            digits;            // k from bit 1 up, abs(k) entering at the top
   logic                   negative;
+  logic                   complement;        // the bits of a negative k above its lowest one are inverted
   logic                   digit;
   logic                   minus;
-  logic [79:0]            product_sum;
-  logic [31:0]            phase_product;     // f k modulo 2^32
-  logic [46:0]            rate_product;      // R k
-  logic [56:0]            square_sum;
-  logic [56:0]            square_acc;        // phase 2^25 + R k^2
+  logic [65:0]            product_sum;
+  logic [30:0]            phase_product;     // phase + f k, shifted down once per step
+  logic [14:0]            phase_low;         // the bits shifted out of it
+  logic [31:0]            rate_product;      // R k = {rate_product, rate_low}
+  logic [14:0]            rate_low;
+  logic [47:0]            square_sum;
+  logic [46:0]            square_acc;        // R k^2 / 2^15
   logic [64:0]            load_sum;
   logic [31:0]            load_phase;
-  logic [55:0]            load_freq;
+  logic [31:0]            load_freq;         // freq_acc[55:24], the low bits are those of R k
 
   // Follow gap at stage -1, ~(n + 16) at stage -2
   remod_fused_adder #(
@@ -368,44 +366,23 @@ module remodulator
     if (entry_valid[ENTRY_STAGES-3]) index_behind <= index_sum[2*INDEX_WIDTH:INDEX_WIDTH+1];
 
   // OFFSET
-  // The active record is final at stage -1, but first can still change at the end of it. Both
-  // offsets are formed from registers, and activate only picks between them, so that no chain
-  // follows the head test in one cycle.
-  function automatic logic [15:0] magnitude(input logic [2*INDEX_WIDTH:0] sums);
-    logic [INDEX_WIDTH-1:0] complement;
-    logic [INDEX_WIDTH-1:0] negated;
-    complement = sums[INDEX_WIDTH-1:0];
-    negated    = sums[2*INDEX_WIDTH:INDEX_WIDTH+1];
-    return {!complement[15], complement[15] ? ~complement[14:0] : negated[14:0]};
-  endfunction
-
+  // Both records are settled at stage 0, so both offsets come from registers in one chain and
+  // activate only picks between them. A chain picked by activate was too slow.
   remod_fused_adder #(
     .WIDTH(2 * INDEX_WIDTH + 1), .MODE(0), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
-  ) active_adder (
-    .a({index_behind, 1'b1, index_behind}), .a_control('1),
-    .b({active.index, 1'b0, active.index}), .b_control('1),
-    .carry_in(1'b0), .sum(active_sum)
+  ) offset_adder (
+    .a({index_behind, 1'b0, index_behind}), .a_control('1),
+    .b({active.index, 1'b0, first.index}), .b_control('1),
+    .carry_in(1'b0), .sum(offset_sum)
   );
 
-  remod_fused_adder #(
-    .WIDTH(2 * INDEX_WIDTH + 1), .MODE(0), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
-  ) first_adder (
-    .a({index_behind, 1'b1, index_behind}), .a_control('1),
-    .b({first.index, 1'b0, first.index}), .b_control('1),
-    .carry_in(1'b0), .sum(first_sum)
-  );
-
-  assign {first_negative, first_magnitude} = magnitude(first_sum);
-
-  always_ff @(posedge clk) begin
-    if (entry_valid[ENTRY_STAGES-2]) {active_negative, active_magnitude} <= magnitude(active_sum);
-    offset_magnitude <= activate ? first_magnitude : active_magnitude;
-    offset_negative  <= activate ? first_negative : active_negative;
-  end
+  always_ff @(posedge clk)
+    realign_offset <= activate ? ~offset_sum[INDEX_WIDTH-1:0] : ~offset_sum[2*INDEX_WIDTH:INDEX_WIDTH+1];
 
   // CONTROL
-  assign restart = stage_valid[0] && (activate ? since_head != '0 : jumped);
-  assign blank   = realign_start || (stage_valid[1] && !realign_cancel && zero_left != 4'd0);
+  assign restart       = stage_valid[0] && (activate ? since_head != '0 : jumped);
+  assign realign_clear = activate || (stage_valid[0] && jumped);
+  assign blank         = realign_start || (stage_valid[1] && !realign_cancel && zero_left != 4'd0);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -460,62 +437,75 @@ module remodulator
       keep_record  <= !(realign_step == 5'd29 && !(stage_valid[0] && (activate || jumped)));
     end
 
-  // SHIFT AND ADD
-  // The top bit of abs(k) comes first, and after 15 rotations the square pass sees it again
-  assign digit = realign_start ? offset_magnitude[14] : digits[14];
-  assign minus = realign_start ? offset_negative : negative;
+  // DIGITS
+  // Bit j of abs(k) is used in cycle j, lowest first, and is formed on the way from k itself.
+  // It replaces bit 14 - j + 1 at the top, so the square pass finds abs(k) in the same order.
+  // k = -2^15 gives zero, as the rule requires.
+  assign digit = realign_start ? realign_offset[0] : digits[0] ^ complement;
+  assign minus = realign_start ? realign_offset[INDEX_WIDTH-1] : negative;
 
   always_ff @(posedge clk)
     if (realign_start) begin
-      digits   <= {offset_magnitude[13:0], offset_magnitude[14]};
-      negative <= offset_negative;
+      digits     <= {realign_offset[0], realign_offset[14:1]};
+      negative   <= realign_offset[INDEX_WIDTH-1];
+      complement <= realign_offset[INDEX_WIDTH-1] && realign_offset[0];
     end else if (realign_busy) begin
-      digits <= {digits[13:0], digits[14]};
+      digits     <= {digit, digits[14:1]};
+      complement <= product_step && realign_step != 5'd14 && (complement || (negative && digit));
     end
 
-  // f k at the foot, R k above it. The sign of k inverts each added term and enters as its carry.
-  remod_fused_adder #(.WIDTH(80), .MODE(6), .JUNCTION(80'(1) << 32)) product_adder (
-    .a({rate_product[45:0], 1'b0, minus, phase_product[30:0], 1'b0}),
-    .a_control({{47{digit}}, 1'b0, {32{digit}}}),
-    .b({{15{active.rate[31]}}, active.rate, 1'b0, active.freq}),
-    .b_control({{47{minus}}, 1'b0, {32{minus}}}),
+  // SHIFT AND ADD
+  // Both passes add plus or minus the operand or nothing and shift the sum down, so each
+  // accumulator is only one bit wider than its operand. phase + f k is kept modulo 2^32, which
+  // starts from the phase. R k and R k^2 / 2^15 are exact.
+  remod_fused_adder #(.WIDTH(66), .MODE(6), .JUNCTION(66'(1) << 32)) product_adder (
+    .a({rate_product[31], rate_product, minus, realign_start ? active.phase : {phase_product[30], phase_product}}),
+    .a_control({{33{digit}}, 1'b0, {32{digit}}}),
+    .b({active.rate[31], active.rate, 1'b0, active.freq}),
+    .b_control({{33{minus}}, 1'b0, {32{minus}}}),
     .carry_in(minus), .sum(product_sum)
   );
 
-  // The products start from zero in cycle 0, so they are cleared with the stage 0 decision
+  // R k also supplies the low 24 bits of the frequency load, so an activation clears it
   always_ff @(posedge clk)
-    if (restart) begin
-      rate_product  <= '0;
-      phase_product <= '0;
+    if (realign_clear) begin
+      rate_product <= '0;
+      rate_low     <= '0;
     end else if (realign_start || product_step) begin
-      rate_product  <= product_sum[79:33];
-      phase_product <= product_sum[31:0];
+      rate_product <= product_sum[65:34];
+      rate_low     <= {product_sum[33], rate_low[14:1]};
     end
 
-  remod_fused_adder #(.WIDTH(57), .MODE(6)) square_adder (
-    .a({square_acc[55:0], 1'b0}), .a_control({57{digit}}),
-    .b({{10{rate_product[46]}}, rate_product}), .b_control({57{minus}}),
+  always_ff @(posedge clk)
+    if (realign_start || product_step) begin
+      phase_product <= product_sum[31:1];
+      phase_low     <= {product_sum[0], phase_low[14:1]};
+    end
+
+  remod_fused_adder #(.WIDTH(48), .MODE(6)) square_adder (
+    .a({square_acc[46], square_acc}), .a_control({48{digit}}),
+    .b({rate_product[31], rate_product, rate_low}), .b_control({48{minus}}),
     .carry_in(minus), .sum(square_sum)
   );
 
   always_ff @(posedge clk)
-    if (realign_start)    square_acc <= {15'd0, active.phase, 10'd0};
-    else if (square_step) square_acc <= square_sum;
+    if (realign_clear)    square_acc <= '0;
+    else if (square_step) square_acc <= square_sum[47:1];
 
   // LOAD REGISTERS
   // The phase and the upper frequency sum pick the arriving record inside the chain
   remod_fused_adder #(.WIDTH(65), .MODE(2), .JUNCTION(65'(1) << 32)) load_adder (
-    .a({active.freq, 1'b0, square_acc[56:25]}),
+    .a({active.freq, 1'b0, square_acc[41:10]}),
     .a_control({{32{keep_record}}, 1'b0, {32{keep_record}}}),
     .b({first.freq, 1'b0, first.phase}),
-    .b_control({{9{rate_product[46]}}, rate_product[46:24], 1'b0, phase_product}),
+    .b_control({{9{rate_product[31]}}, rate_product[31:9], 1'b0, phase_product[16:0], phase_low}),
     .carry_in(1'b0), .sum(load_sum)
   );
 
   always_ff @(posedge clk)
     if (activate || !keep_record) begin
       load_phase <= load_sum[31:0];
-      load_freq  <= {load_sum[64:33], keep_record ? 24'd0 : rate_product[23:0]};
+      load_freq  <= load_sum[64:33];
     end
 
   // GAIN STORE
@@ -581,7 +571,7 @@ module remodulator
     .a({TAG_WIDTH'(HALF), 1'b0, (INDEX_WIDTH + 6)'(0), shift ? second.delay_frac[1] : param.delay_frac[1],
         freq_acc}),
     .a_control({{(TAG_WIDTH + INDEX_WIDTH + 8){shift}}, {56{oscillator_load}}}),
-    .b({second.tag, 1'b0, second.delay_int, second.delay_frac[7:2], 1'b0, load_freq}),
+    .b({second.tag, 1'b0, second.delay_int, second.delay_frac[7:2], 1'b0, load_freq, rate_product[8:0], rate_low}),
     .b_control({param.tag, 1'b0, param.delay_int, param.delay_frac[7:2], 1'b0, 56'(active.rate)}),
     .carry_in(1'b0), .sum(frequency_sum)
   );

@@ -71,7 +71,7 @@ $(FAULTS)/model_square/remodulator.cpp: $(ROOT)/model/src/remodulator.cpp Makefi
 
 $(FAULTS)/rtl_square/remodulator.sv: $(ROOT)/rtl/remod/remodulator.sv Makefile
 	@mkdir -p $(@D)
-	sed -e "s/\.b({{10{rate_product\[46\]}}, rate_product}), \.b_control({57{minus}}),/.b(57'd0), .b_control({57{minus}}),/" $< > $@
+	sed -e "s/\.b({rate_product\[31\], rate_product, rate_low}), \.b_control({48{minus}}),/.b(48'd0), .b_control({48{minus}}),/" $< > $@
 	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = 1 || \
 	  { echo "FAIL square fault changed $$changed lines, not 1"; rm -f $@; exit 1; }
 
