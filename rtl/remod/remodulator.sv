@@ -312,8 +312,7 @@ module remodulator
   logic                   index_seen;
   logic                   jumped;            // the request at stage 0 does not follow the last one
   logic [INDEX_WIDTH-1:0] index_behind;      // ~(n + 16), read at stages -1 and 0
-  logic [2*INDEX_WIDTH:0] index_sum;
-  logic [2*INDEX_WIDTH:0] offset_sum;        // ~k for first at the foot, for the active record above
+  logic [4*INDEX_WIDTH+2:0] offset_sum;      // follow gap, ~(n + 16), then ~k for first and active
   logic [INDEX_WIDTH-1:0] realign_offset;    // k at stage 1
   logic                   restart;
   logic                   realign_start;
@@ -329,28 +328,31 @@ module remodulator
   logic                   keep_record;       // low in cycle 30, when the load registers take the result
   logic [14:0]            digits;            // k from bit 1 up, abs(k) entering at the top
   logic                   negative;
-  logic                   complement;        // the bits of a negative k above its lowest one are inverted
+  logic                   complement;        // inverts the bits of a negative k above its lowest one
   logic                   digit;
   logic                   minus;
-  logic [65:0]            product_sum;
-  logic [30:0]            phase_product;     // phase + f k, shifted down once per step
-  logic [14:0]            phase_low;         // the bits shifted out of it
+  logic [90:0]            product_sum;
   logic [31:0]            rate_product;      // R k = {rate_product, rate_low}
   logic [14:0]            rate_low;
-  logic [47:0]            square_sum;
-  logic [46:0]            square_acc;        // R k^2 / 2^15
-  logic [64:0]            load_sum;
+  logic [56:0]            square_operand;    // R k + f 2^25
+  logic [55:0]            square_acc;        // (R k^2 + f k 2^25) / 2^15, modulo 2^(57 - step)
+  logic [97:0]            load_sum;
   logic [31:0]            load_phase;
   logic [31:0]            load_freq;         // freq_acc[55:24], the low bits are those of R k
 
-  // Follow gap at stage -1, ~(n + 16) at stage -2
-  remod_fused_adder #(
-    .WIDTH(2 * INDEX_WIDTH + 1), .MODE(1), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
-  ) index_adder (
-    .a({entry_index[ENTRY_HOPS-2], 1'b0, index_hop[0]}),
-    .a_control({{INDEX_WIDTH{1'b1}}, 1'b0, {INDEX_WIDTH{1'b1}}}),
-    .b({-INDEX_WIDTH'(REALIGN_REQUESTS), 1'b0, entry_index[ENTRY_HOPS-1]}),
-    .b_control('0), .carry_in(1'b0), .sum(index_sum)
+  // OFFSET CHAIN
+  // Follow gap at stage -1, ~(n + 16) at stage -2 and both offsets at stage 0. Both records are
+  // settled at stage 0, so the offsets come from registers and activate only picks between
+  // them. An offset picked by activate inside the chain was too slow.
+  localparam logic [4*INDEX_WIDTH+2:0] OFFSET_JUNCTION =
+    (4 * INDEX_WIDTH + 3)'(1) << INDEX_WIDTH | (4 * INDEX_WIDTH + 3)'(1) << (2 * INDEX_WIDTH + 1)
+    | (4 * INDEX_WIDTH + 3)'(1) << (3 * INDEX_WIDTH + 2);
+
+  remod_fused_adder #(.WIDTH(4 * INDEX_WIDTH + 3), .MODE(1), .JUNCTION(OFFSET_JUNCTION)) offset_adder (
+    .a({index_behind, 1'b0, index_behind, 1'b0, entry_index[ENTRY_HOPS-2], 1'b0, index_hop[0]}),
+    .a_control({(2 * INDEX_WIDTH + 2)'(0), {INDEX_WIDTH{1'b1}}, 1'b0, {INDEX_WIDTH{1'b1}}}),
+    .b({active.index, 1'b0, first.index, 1'b0, -INDEX_WIDTH'(REALIGN_REQUESTS), 1'b0, entry_index[ENTRY_HOPS-1]}),
+    .b_control('0), .carry_in(1'b0), .sum(offset_sum)
   );
 
   always_ff @(posedge clk or posedge rst)
@@ -359,25 +361,14 @@ module remodulator
       jumped     <= 1'b0;
     end else begin
       if (stage_valid[0]) index_seen <= 1'b1;
-      if (entry_valid[ENTRY_STAGES-2]) jumped <= index_seen && index_sum[INDEX_WIDTH-1:0] != '0;
+      if (entry_valid[ENTRY_STAGES-2]) jumped <= index_seen && offset_sum[INDEX_WIDTH-1:0] != '0;
     end
 
-  always_ff @(posedge clk)
-    if (entry_valid[ENTRY_STAGES-3]) index_behind <= index_sum[2*INDEX_WIDTH:INDEX_WIDTH+1];
-
-  // OFFSET
-  // Both records are settled at stage 0, so both offsets come from registers in one chain and
-  // activate only picks between them. A chain picked by activate was too slow.
-  remod_fused_adder #(
-    .WIDTH(2 * INDEX_WIDTH + 1), .MODE(0), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
-  ) offset_adder (
-    .a({index_behind, 1'b0, index_behind}), .a_control('1),
-    .b({active.index, 1'b0, first.index}), .b_control('1),
-    .carry_in(1'b0), .sum(offset_sum)
-  );
-
-  always_ff @(posedge clk)
-    realign_offset <= activate ? ~offset_sum[INDEX_WIDTH-1:0] : ~offset_sum[2*INDEX_WIDTH:INDEX_WIDTH+1];
+  always_ff @(posedge clk) begin
+    if (entry_valid[ENTRY_STAGES-3]) index_behind <= offset_sum[INDEX_WIDTH+1 +: INDEX_WIDTH];
+    realign_offset <= activate ? ~offset_sum[2*INDEX_WIDTH+2 +: INDEX_WIDTH]
+                               : ~offset_sum[3*INDEX_WIDTH+3 +: INDEX_WIDTH];
+  end
 
   // CONTROL
   assign restart       = stage_valid[0] && (activate ? since_head != '0 : jumped);
@@ -438,8 +429,8 @@ module remodulator
     end
 
   // DIGITS
-  // Bit j of abs(k) is used in cycle j, lowest first, and is formed on the way from k itself.
-  // It replaces bit 14 - j + 1 at the top, so the square pass finds abs(k) in the same order.
+  // Bit j of abs(k) is used in cycle j, lowest first, and is formed on the way from the bits of
+  // k. Each one enters digits at the top, so the square pass finds abs(k) in the same order.
   // k = -2^15 gives zero, as the rule requires.
   assign digit = realign_start ? realign_offset[0] : digits[0] ^ complement;
   assign minus = realign_start ? realign_offset[INDEX_WIDTH-1] : negative;
@@ -454,15 +445,15 @@ module remodulator
       complement <= product_step && realign_step != 5'd14 && (complement || (negative && digit));
     end
 
-  // SHIFT AND ADD
-  // Both passes add plus or minus the operand or nothing and shift the sum down, so each
-  // accumulator is only one bit wider than its operand. phase + f k is kept modulo 2^32, which
-  // starts from the phase. R k and R k^2 / 2^15 are exact.
-  remod_fused_adder #(.WIDTH(66), .MODE(6), .JUNCTION(66'(1) << 32)) product_adder (
-    .a({rate_product[31], rate_product, minus, realign_start ? active.phase : {phase_product[30], phase_product}}),
-    .a_control({{33{digit}}, 1'b0, {32{digit}}}),
-    .b({active.rate[31], active.rate, 1'b0, active.freq}),
-    .b_control({{33{minus}}, 1'b0, {32{minus}}}),
+  // PRODUCT CHAIN
+  // R k at the foot, the square above it. Each step adds plus or minus the operand or nothing
+  // and shifts the sum down, so R k is exact in one bit more than R, and its low bits shift out
+  // into rate_low. The square operand carries f 2^25, so the square pass also forms f k.
+  remod_fused_adder #(.WIDTH(91), .MODE(6), .JUNCTION(91'(1) << 33)) product_adder (
+    .a({square_acc[55], square_acc, minus, rate_product[31], rate_product}),
+    .a_control({{57{digit}}, 1'b0, {33{digit}}}),
+    .b({square_operand, 1'b0, active.rate[31], active.rate}),
+    .b_control({{57{minus}}, 1'b0, {33{minus}}}),
     .carry_in(minus), .sum(product_sum)
   );
 
@@ -472,40 +463,34 @@ module remodulator
       rate_product <= '0;
       rate_low     <= '0;
     end else if (realign_start || product_step) begin
-      rate_product <= product_sum[65:34];
-      rate_low     <= {product_sum[33], rate_low[14:1]};
+      rate_product <= product_sum[32:1];
+      rate_low     <= {product_sum[0], rate_low[14:1]};
     end
 
-  always_ff @(posedge clk)
-    if (realign_start || product_step) begin
-      phase_product <= product_sum[31:1];
-      phase_low     <= {product_sum[0], phase_low[14:1]};
-    end
-
-  remod_fused_adder #(.WIDTH(48), .MODE(6)) square_adder (
-    .a({square_acc[46], square_acc}), .a_control({48{digit}}),
-    .b({rate_product[31], rate_product, rate_low}), .b_control({48{minus}}),
-    .carry_in(minus), .sum(square_sum)
-  );
-
+  // Only the low 57 - j bits of the square are needed after step j, so it wraps
   always_ff @(posedge clk)
     if (realign_clear)    square_acc <= '0;
-    else if (square_step) square_acc <= square_sum[47:1];
+    else if (square_step) square_acc <= product_sum[90:35];
 
-  // LOAD REGISTERS
-  // The phase and the upper frequency sum pick the arriving record inside the chain
-  remod_fused_adder #(.WIDTH(65), .MODE(2), .JUNCTION(65'(1) << 32)) load_adder (
-    .a({active.freq, 1'b0, square_acc[41:10]}),
-    .a_control({{32{keep_record}}, 1'b0, {32{keep_record}}}),
-    .b({first.freq, 1'b0, first.phase}),
-    .b_control({{9{rate_product[31]}}, rate_product[31:9], 1'b0, phase_product[16:0], phase_low}),
+  // LOAD CHAIN
+  // The square operand at the foot, then the phase and the upper frequency sum, which pick the
+  // arriving record inside the chain
+  localparam logic [97:0] LOAD_JUNCTION = 98'(1) << 32 | 98'(1) << 65;
+
+  remod_fused_adder #(.WIDTH(98), .MODE(2), .JUNCTION(LOAD_JUNCTION)) load_adder (
+    .a({active.freq, 1'b0, square_acc[41:10], 1'b0, {10{rate_product[31]}}, rate_product[31:10]}),
+    .a_control({{32{keep_record}}, 1'b0, {32{keep_record}}, 33'd0}),
+    .b({first.freq, 1'b0, first.phase, 33'd0}),
+    .b_control({{9{rate_product[31]}}, rate_product[31:9], 1'b0, active.phase, 1'b0, active.freq}),
     .carry_in(1'b0), .sum(load_sum)
   );
 
+  assign square_operand = {load_sum[31:0], rate_product[9:0], rate_low};
+
   always_ff @(posedge clk)
     if (activate || !keep_record) begin
-      load_phase <= load_sum[31:0];
-      load_freq  <= load_sum[64:33];
+      load_phase <= load_sum[64:33];
+      load_freq  <= load_sum[97:66];
     end
 
   // GAIN STORE

@@ -71,7 +71,7 @@ $(FAULTS)/model_square/remodulator.cpp: $(ROOT)/model/src/remodulator.cpp Makefi
 
 $(FAULTS)/rtl_square/remodulator.sv: $(ROOT)/rtl/remod/remodulator.sv Makefile
 	@mkdir -p $(@D)
-	sed -e "s/\.b({rate_product\[31\], rate_product, rate_low}), \.b_control({48{minus}}),/.b(48'd0), .b_control({48{minus}}),/" $< > $@
+	sed -e "s/assign square_operand = {load_sum\[31:0\], rate_product\[9:0\], rate_low};/assign square_operand = {active.freq, 25'd0};/" $< > $@
 	@changed=$$(diff $< $@ | grep -c '^>'); test "$$changed" = 1 || \
 	  { echo "FAIL square fault changed $$changed lines, not 1"; rm -f $@; exit 1; }
 
