@@ -283,9 +283,11 @@ module remodulator
     first_next.rate      = shift ? second.rate : param.rate;
   end
 
+  // second is read only while two records wait, so it takes every accepted record. That keeps
+  // first_load, and one more level behind the head test, off its clock enable.
   always_ff @(posedge clk) begin
     if (shift || first_load) first <= first_next;
-    if (accept && !first_load)
+    if (accept)
       second <= '{enable: param.enable, index: param.index, tag: param.tag, delay_int: param.delay_int,
                   delay_frac: param.delay_frac[7:1], phase: param.phase, freq: param.freq, rate: param.rate};
   end
