@@ -2507,7 +2507,7 @@ full (unit sections Estimator and Remodulator).
    * - Remodulator logic cells and flip-flops
      - 1,254 and 2,251
      - about 1,400 and 2,440 (row 40: 1,550 to 1,650 cells)
-     - 1,740 and 2,589
+     - 1,624 and 2,517
      -
    * - Estimator out of context, grade 7, seeds 1 to 4
      - 115.82, 116.33, 118.11, 117.33 MHz
@@ -2517,10 +2517,10 @@ full (unit sections Estimator and Remodulator).
    * - Remodulator out of context, grade 7, seeds 1 to 4
      - 123.46, 118.55, 127.86, 122.67 MHz
      -
-     - 122.67, 117.79, 112.04, 111.82 MHz
+     - 120.63, 117.48, 119.93, 125.63 MHz
      - 107 MHz
 
-The built figures are from commits 3485320 (estimator) and 9a365a4
+The built figures are from commits 3485320 (estimator) and 459d956
 (remodulator), with the commands of section Timing on grade 7.
 
 Verification

@@ -342,7 +342,9 @@ offset are formed there, by adders that pick ``second`` or the arriving record i
 carry chain (mode 4), so ``second`` keeps the raw ``delay_int``, ``delay_frac`` and ``tag``.
 The other fields (index, phase, frequency, rate, enable) take a 113-bit select. The earlier
 two-slot ring needed a select for the head index and another for the active copy, 151 bits in
-all, and 187 with the gain.
+all, and 187 with the gain. ``second`` is read only while two records wait, so it takes every
+accepted record, even one that goes into ``first``. Its clock enable then leaves out
+``first_load``, which lies one logic level further behind the head test.
 
 The gains of the queued and active records are kept in four words of distributed RAM
 (``gain_store``, nine TRELLIS_DPR16X4), written when a record is accepted and read for the
@@ -438,7 +440,7 @@ output     low 17 bits of the rounding, output adder, K adder                   
 write      buffer write address, the clear count or a symbol tag                         12
 ========== ============================================================================ ======
 
-The 828 halves take 417 CCU2C, and the 10 chains 40 feed cells. The six chains of the oscillator
+The 828 halves take 417 CCU2C, and the 10 chains 40 feed cells. The three chains of the oscillator
 re-alignment come on top of these (section Oscillator re-alignment).
 
 ``remod_fused_adder`` gates, inverts or selects its operands inside the CCU2C cells when
@@ -546,7 +548,8 @@ with R the whole 32-bit ``rate``. Taking k at the loading request matters. Taken
 request, the phase would lag by 16 ``freq``, 3.6 degrees at 25 kHz.
 
 The arithmetic runs from the stage 1 cycle of the starting request (cycle 0), one bit of m per
-cycle, top bit first:
+cycle, lowest bit first. Every step adds plus or minus its operand or nothing (mode 6) and shifts
+the sum down by one place, so an accumulator is only one bit wider than its operand:
 
 .. list-table::
    :header-rows: 1
@@ -555,29 +558,50 @@ cycle, top bit first:
      - Work
      - Width
    * - -1
-     - k from ``index`` of the record that stage 1 will hold, ``first`` or the active one picked
-       inside the chain, as ~k and -k; the products are cleared
+     - k for first and for the active record from ~(n + 16), and the one of the record that stage 1
+       will hold picked by ``activate``; R k' and the square are cleared
      - 16 + 16
    * - 0 to 14
-     - f k' modulo 2^32 and R k', each step adding plus or minus the operand or nothing (mode 6)
-     - 32 + 47
+     - R k', whose low 15 bits leave the accumulator into ``rate_low``; bit j of m is formed from
+       k in cycle j
+     - 33
    * - 15 to 29
-     - phase 2^25 + m (R k') = phase 2^25 + R m^2, whose bits 56 to 25 hold phase plus the square
-       term
-     - 57
+     - m times the square operand (R k' + freq 2^25) with the sign of k, modulo 2^57, whose bits
+       41 to 10 then hold freq k' + floor(R m^2 / 2^25)
+     - 57 + 32
    * - 30
-     - phase and upper frequency sums written into the load registers
+     - phase plus that sum, and freq plus bits 46 to 24 of R k', written into the load registers
      - 32 + 32
 
-The accumulators no longer load from the active record. They load from ``load_phase`` and
-``load_freq`` (56 bits) through their record load as before, so the request path gains no select.
-An activation fills the load registers with the arriving record, and the re-alignment writes them
-in cycle 30. The active record itself is never changed, so a second jump within one record starts
-from the record and not from the first result. Cycle 30 has the parity of stage 1, and every
-activation happens at stage 0, so the write never meets an activation. An activation at stage 0 in
-cycle 29 still suppresses the write, and a simulation assertion reports a write in an activation
-cycle. The re-alignment state is cleared by ``rst``. The product and load registers have no reset,
-because no answer reads them before they are loaded.
+Bit j of m is bit j of k, inverted for a negative k once a lower bit of k has been 1. It is used in
+cycle j and then enters ``digits`` at the top, so after cycle 14 ``digits`` holds m for the square
+pass in the same order. k = -2^15 gives m = 0 without a test of its own.
+
+The square operand is R k' with freq added at bit 25, by a 32-bit adder at the foot of the load
+chain. Since m carries the sign of k in ``minus``, the square pass adds R m^2 and freq k' 2^25
+together, and f k' needs no accumulator of its own. After step j only the low 57 - j bits of the
+square are needed, so its accumulator wraps at 56 bits. R k' is exact in 47 bits.
+
+The accumulators load from ``load_phase``, from ``load_freq`` for ``freq_acc[55:24]`` and from the
+low 24 bits of R k' for the rest, through their record load as before, so the request path gains
+no select. An activation fills the load registers with the arriving record and clears R k', and
+the re-alignment writes the load registers in cycle 30. The active record itself is never
+changed, so a second jump within one record starts from the record and not from the first result.
+Cycle 30 has the parity of stage 1, and every activation happens at stage 0, so the write never
+meets an activation. An activation at stage 0 in cycle 29 still suppresses the write, and a
+simulation assertion reports a write in an activation cycle. The re-alignment state is cleared by
+``rst``. The product, square and load registers have no reset, because no answer reads them
+before they are loaded.
+
+The re-alignment has three chains of its own:
+
+========== ========================================================================= ======
+Chain      Sums, foot first                                                          Halves
+========== ========================================================================= ======
+offset     follow gap, ~(n + 16), ~k for first, ~k for the active record             67
+product    R k', the square                                                          91
+load       square operand, phase, upper frequency sum                                98
+========== ========================================================================= ======
 
 The rate term matters for long jumps only. At k = 7,628 (a DELAYS step of 5,580 samples plus a
 slot) it is 0.02 degrees at 3,000 Hz/s, and at k near 2^15 it reaches 0.36 degrees at 3,000 Hz/s
@@ -586,34 +610,31 @@ and 1.4 degrees at the rate clamp.
 Cost and timing
 ~~~~~~~~~~~~~~~
 
-The figures come from ``make -C tb/dev/remod ooc GRADE=7 UNITS=remodulator`` with ``SEEDS="1 2"``
-and ``SEEDS="3 4"`` run side by side at commit 9a365a4. The figures before the change are those of
-the plan at commit f60e9b0 (run record *Doppler-rate tracking plan*), and the RTL had not changed
-between the two.
+The figures come from the synthesis and nextpnr commands of
+``make -C tb/dev/remod ooc GRADE=7 UNITS=remodulator``, with three seeds side by side and the
+fourth on its own. The row f60e9b0 is the unit before the re-alignment (run record
+*Doppler-rate tracking plan*). The row a85f4f2 is the first form, which formed ~k and -k for both
+records and multiplied by abs(k) top bit first, and it was measured at 53de0c0.
 
 ============== =========== =========== ==========================================
-Unit           Logic cells Flip-flops  Fmax, seeds 1 / 2 / 3 / 4 (MHz)
+RTL            Logic cells Flip-flops  Fmax, seeds 1 / 2 / 3 / 4 (MHz)
 ============== =========== =========== ==========================================
 f60e9b0        1,254       2,251       123.46 / 118.55 / 127.86 / 122.67
-9a365a4        1,740       2,589       122.67 / 117.79 / 112.04 / 111.82
+a85f4f2        1,740       2,589       122.67 / 117.79 / 112.04 / 113.21
+459d956        1,624       2,517       120.63 / 117.48 / 119.93 / 125.63
 ============== =========== =========== ==========================================
 
-The unit grows by 486 logic cells and 338 flip-flops, with no EBR and no multiplier, where the plan
-expected about 150 and 190. The plan counted the three shift-and-add adders. The two offsets and
-their magnitudes, the jump test, the two final sums, the 88 load register bits and the kept record
-make up the rest. The re-alignment has six chains of its own (index 33, the two offsets 33 each,
-product 80, square 57 and load 65 halves). Eight units add about 3,900 cells, and the image would
-then hold about 69,700 of the device's 83,640 (83 %). The image has not been placed with them.
+The re-alignment costs 370 logic cells and 266 flip-flops, with no EBR and no multiplier, where the
+plan expected about 150 and 190. The plan counted only the shift-and-add adders, two here of 33
+and 57 halves. The offset chain, the square operand, the two final sums, the feed cells, the digit
+and control logic, the 64 load register bits and the kept record make up the rest.
 
-Every seed meets 107 MHz. The worst paths are those of the unit before the change, ``first``
-through the false carry path of the control chain into the symbol buffer write enable (8.93 and
-8.94 ns on seeds 3 and 4), into the clock enable of ``first`` (8.49 ns, seed 2) and, new, through
-``restart`` into the synchronous clear of ``rate_product`` (8.15 ns, seed 1). nextpnr reports only
-the worst path, so the delay of ``first`` into the load registers through the load chain was not
-measured by itself. It lies below the worst path of each seed. A first form picked the record
-inside the offset chain by ``activate``, which put a chain behind the head test. It reached only
-109.59 MHz on seed 1 (9.12 ns, ``first`` into ``offset_magnitude``), so both offsets are now formed
-from registers and ``activate`` only picks between them.
+Every seed meets 107 MHz, and no worst path runs through the re-alignment. They are the head test
+through ``shift`` into the peak adder of ``first`` (8.34 and 7.96 ns on seeds 3 and 4), ``first``
+through the false carry path of the control chain into the symbol buffer write enable (8.51 ns,
+seed 2) and a tap product of the pulse sum (8.29 ns, seed 1). nextpnr reports only the worst path,
+so the paths of the re-alignment were not measured by themselves. They lie below the worst path
+of each seed.
 
 Checks
 ~~~~~~
@@ -624,12 +645,17 @@ Checks
   jumps of +5,580, -5,580, +1 and -1 samples and k = +/-32,767, two jumps in one record, an
   activation away from its index and a record due 1 to 16 requests after a jump. With the square
   term removed from a scratch copy of the model (commit 841c7d8), 4 of the 6 jumps fail.
-* ``make -C tb/dev/remod test`` and ``make -C tb/unit/remodulator test`` pass unchanged at commit
-  9a365a4. Their only jump (back by 300) now re-aligns, and ``bitexact`` gives 16 fewer non-zero
-  answers (22,937). The unit testbench's own reference does not re-align. It still agrees there,
-  because the record active at that jump has zero frequency and rate.
-* ``make -C tb/dev/remod equivalence`` proves mode 6 and every new chain at commit 9a365a4.
-* No committed harness case drives jumps with a non-zero rate through the RTL yet.
+* ``make -C tb/dev/remod rate`` drives six jumps through the RTL with rates of +/-135,107 and
+  524,287, among them k = 32,767 and -32,751, and every answer must equal the model's.
+  ``make -C tb/dev/remod rate-faults`` plants the square term out of the RTL (the square operand
+  reduced to freq 2^25) and out of the model, and both must fail at k = +32,751.
+* ``make -C tb/dev/remod test``, ``rate``, ``rate-faults`` and ``make -C tb/unit/remodulator test``
+  print the same results at 459d956 as at 53de0c0. The only jump of ``test`` and of the unit
+  testbench (back by 300) re-aligns, and ``bitexact`` gives 22,937 non-zero answers. The unit testbench's own reference does
+  not re-align. It still agrees there, because the record active at that jump has zero frequency
+  and rate.
+* ``make -C tb/dev/remod equivalence`` proves every chain of the unit at 459d956, the three
+  re-alignment chains included.
 
 Known limitations
 -----------------

@@ -103,7 +103,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | No frames into a PHY held in reset | met in simulation, power-on PHY reset and PHY_CONTROL.reset | `phy_power_on` 46 passed, `phy_hold` 44, `phy_hold_traffic` 331, `evidence_phy_gate` 6 of 6 bad inputs caught; smoke 77 records equal and four-state datagram equal with the count's terminal flip-flop forced 10 us after reset_n, commit 2e2bd20 (`runs/2026-12-24-phy-power-on-gate.md`) |
 | Gate-level runs with traffic | smoke test and four-state runs pass | 77 records equal, two datagrams, 1,745 s; four-state datagram of 290 bytes equal to the RTL's, 3,287 s, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-four-state-datagram.md`) |
 | CI run time | under twenty minutes on a quiet machine, not under load | 16 min 11 s at 2a07328 and 17 min 57 s at 68abaf4 idle, 34 min 49 s at 61ae8c6 beside a release run, 60 checks (`runs/2026-12-23-ci-time.md`) |
-| Doppler-rate tracking | built in the estimators and remodulators, bit-exact with the model; plan reviewed first (design review rows 34 to 40); image not yet closed with it: 70,041 logic cells (83.7 %) after packing, every seed placed, routing stopped at the session end (`runs/2026-12-24-rate-tracking-pnr.md`) | estimator track step 357 to 368 cycles of 508, program 842 of 992 words, grade 7 out of context 115.04 to 121.74 MHz; remodulator re-alignment 16 answers, 1,740 logic cells, grade 7 out of context 111.82 to 122.67 MHz; `remod-rate` 29 of 29; estimator rate checks with 17 listed misses, commit a21bd13 (specification, section Doppler-rate tracking, Built against the plan; `runs/2026-12-24-rate-plan-review.md`, `runs/2026-12-24-rate-restart-trace.md`) |
+| Doppler-rate tracking | built in the estimators and remodulators, bit-exact with the model; plan reviewed first (design review rows 34 to 40); image not yet closed with it: 70,041 logic cells (83.7 %) after packing, every seed placed, routing stopped at the session end (`runs/2026-12-24-rate-tracking-pnr.md`) | estimator track step 357 to 368 cycles of 508, program 842 of 992 words, grade 7 out of context 115.04 to 121.74 MHz; remodulator re-alignment 16 answers, 1,624 logic cells, grade 7 out of context 117.48 to 125.63 MHz; `remod-rate` 29 of 29; estimator rate checks with 17 listed misses, commit a21bd13 (specification, section Doppler-rate tracking, Built against the plan; `runs/2026-12-24-rate-plan-review.md`, `runs/2026-12-24-rate-restart-trace.md`) |
 | Acquisition and tracking at a delay rate within +/-25 ppm | met on clean links in the model, the estimator harness and the whole RTL at the pins, RTL bit-exact with the model; at 10 dB the +5 ppm harness case misses the timing bound (listed miss) | whole RTL, one link at +21 ppm: every pass locks and FRAMES_OK counts 90 frames (`top-delay-rate`, `runs/2026-12-25-delay-rate-acceptance-tests.md`); one noiseless link locks at 4.80 ms at every rate from -30 to +30 ppm (never at 18 ppm and beyond before), lowest stage window from 0.6 ms after lock 37.0 dB (21.1 dB at +10 ppm before); 560 acquisitions at 4.8 dB per rate with no wrong alias at 0, +/-10 and +/-25 ppm; estimator program 955 of 992 words, grade 7 out of context 110.13 to 114.88 MHz, commit 43dd34d (`runs/2026-12-25-acquisition-delay-rate.md`, `runs/2026-12-25-acquisition-delay-rate-rtl.md`) |
 | Shadow settings written during a domain reset | met in the host unit and ARP reset testbenches | the first copy after a reset is dropped; capture, dsp, eth_tx and eth_rx load 83 to 125 ns after the reset ends, against 250 ns, commit 6494380 (`runs/2026-12-25-shadow-reset.md`) |
 | ADC capture beside its pins | bound by the pre-place script | capture 163.32 to 166.56 MHz on grade 7 and 173.04 to 192.60 MHz on all four grade 8 seeds, grade 7 seeds 1 and 2 stopped in router1, commit fbe07f7 (`runs/2026-12-24-capture-pinned.md`) |
@@ -137,7 +137,7 @@ Parts not built:
 Weaknesses found and not yet removed:
 
 - With the capture bound beside its pins, grade 7 seeds 1 and 2 of the bba607f netlist stayed at 48,465 and 164,286 unrouted arcs in router1 for more than 15 minutes per 1,000 arcs and were stopped, while the other six seeds routed in 4,515 to 10,092 s with every clock met. The cause was not found, and release 2.0 routed all eight seeds (`runs/2026-12-24-capture-pinned.md`).
-- The remodulator takes 1,740 logic cells with the re-alignment, against its fit budget of 1,250 and the plan's estimate of about 1,400, and the estimator 3,622 against 2,600 (specification, section Doppler-rate tracking, Built against the plan).
+- The remodulator takes 1,624 logic cells with the re-alignment, against its fit budget of 1,250 and the plan's estimate of about 1,400, and the estimator 3,622 against 2,600 (specification, section Doppler-rate tracking, Built against the plan).
 - No run reaches the estimator's frequency clamp, its rate clamp or the saturation of the record frequency, and the remodulator unit testbench's own reference does not re-align, so only the development harness checks jumps with a rate (unit sections Estimator and Remodulator).
 - The period that a track starts with carries the noise of the acquisition, so the records' timing error after the start exceeded 0.5 % of a symbol in 8 of 15 harness runs at 4.8 dB (0.55 to 1.08 %, two of them at 0 ppm) before the loop took it up in about 40 slots. A drifting link beside a second one 6 dB weaker misses 30 dB after lock until the second is tracked (26.4 dB at +5 ppm, 30.4 dB at 0 ppm), in the model (unit section Estimator, Known issues).
 - The estimator picks the wrong alias in about 1 of 560 acquisitions at 4.8 dB, and the link recovers through a new search (unit section Estimator, Known issues).
