@@ -449,8 +449,9 @@ module remodulator
 
   // PRODUCT CHAIN
   // R k at the foot, the square above it. Each step adds plus or minus the operand or nothing
-  // and shifts the sum down, so R k is exact in one bit more than R, and its low bits shift out
-  // into rate_low. The square operand carries f 2^25, so the square pass also forms f k.
+  // and shifts the sum down, so an accumulator is one bit wider than its operand, and the low
+  // bits of R k shift out into rate_low. The square operand carries f 2^25, so the square pass
+  // also forms f k.
   remod_fused_adder #(.WIDTH(91), .MODE(6), .JUNCTION(91'(1) << 33)) product_adder (
     .a({square_acc[55], square_acc, minus, rate_product[31], rate_product}),
     .a_control({{57{digit}}, 1'b0, {33{digit}}}),
