@@ -627,7 +627,9 @@ a85f4f2        1,740       2,589       122.67 / 117.79 / 112.04 / 113.21
 The re-alignment costs 370 logic cells and 266 flip-flops, with no EBR and no multiplier, where the
 plan expected about 150 and 190. The plan counted only the shift-and-add adders, two here of 33
 and 57 halves. The offset chain, the square operand, the two final sums, the feed cells, the digit
-and control logic, the 64 load register bits and the kept record make up the rest.
+and control logic, the 64 load register bits and the kept record make up the rest. With the eight
+units, synthesis and packing of the whole image give 69,421 of the device's 83,640 logic cells
+(83.0 %) and 65,408 flip-flops. The image has not been placed with them.
 
 Every seed meets 107 MHz, and no worst path runs through the re-alignment. They are the head test
 through ``shift`` into the peak adder of ``first`` (8.34 and 7.96 ns on seeds 3 and 4), ``first``
