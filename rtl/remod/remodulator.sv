@@ -310,7 +310,8 @@ module remodulator
   // index, answers zero for itself and the next 15 requests while the record is extended to
   // k = n + 16 - index, the index of the request that loads the result. The accumulators take
   // the result through their record load, from load registers that an activation fills with
-  // the record. Cycle 0 below is the stage 1 cycle of the starting request.
+  // the record and from R k, which an activation clears. Cycle 0 below is the stage 1 cycle of
+  // the starting request.
   logic                   index_seen;
   logic                   jumped;            // the request at stage 0 does not follow the last one
   logic [INDEX_WIDTH-1:0] index_behind;      // ~(n + 16), read at stages -1 and 0
