@@ -1,6 +1,6 @@
 # Remodulator re-alignment in fewer logic cells
 
-The oscillator re-alignment had made the remodulator 1,740 logic cells out of context, 486 more than before it and against a fit budget of 1,250, and the eight units put the image at 84.1 % of the device. The first form formed ~k and -k in a 33-bit adder for each of the two candidate records to get abs(k) and a sign, multiplied top bit first with an 80-bit product chain (f k and R k) and a 57-bit square chain preloaded with the phase, and combined them in a 65-bit load chain. We rebuilt it so that the loaded values and the cycles in which they are formed and loaded stay exactly the same (commits 9289138, 9bc8e05, 459d956 and 0cf8246, the last a comment only). Verilator 5.046, Yosys 0.69 and nextpnr 0.11 were used on a shared machine.
+The oscillator re-alignment had made the remodulator 1,740 logic cells out of context, 486 more than before it and against a fit budget of 1,250, and the eight units put the image at 84.1 % of the device. The first form formed ~k and -k in a 33-bit adder for each of the two candidate records to get abs(k) and a sign, multiplied top bit first with an 80-bit product chain (f k and R k) and a 57-bit square chain preloaded with the phase, and combined them in a 65-bit load chain. We rebuilt it so that the loaded values and the cycles in which they are formed and loaded stay exactly the same (commits 9289138, 9bc8e05 and 459d956, with comment changes in 0cf8246 and c22883c). Verilator 5.046, Yosys 0.69 and nextpnr 0.11 were used on a shared machine.
 
 ## Changes
 
@@ -66,6 +66,8 @@ The outputs of the following runs at 459d956 were compared line for line with th
 
 - The RTL square fault now reduces the square operand to freq 2^25, so it takes out R m^2 and keeps freq k'. Its phase errors equal those of the old fault to the unit, for example -16,776,160 units at k = 32,767.
 - `python3 flow/expect_misses.py top-ci -- make -C tb/top ci` passed with 223 passed, 0 failed, on 9bc8e05 and again on 459d956 with the same lines. Both remodulated-link taps matched the model (776,708 and 776,644 records, 0 differ).
+- `python3 flow/expect_misses.py top-delay-rate -- make -C tb/top delay_rate` passed on 459d956 with 987 passed, 0 failed, and both remodulated-link taps equal to the model (1,509,200 records each, 0 differ).
+- `python3 flow/expect_misses.py top-four-links -- make -C tb/top four_links` passed on 459d956 with 4,536 passed, 0 failed, every internal tap equal to the model (3,981,152 remodulated records per stage, 0 differ), and the suppression measurement with 8 passed, 0 failed, including its planted case (link 3 taken out of stage 1).
 - `make -C tb/dev/remod equivalence` proved all 26 cases at 459d956 (10 modes and widths, 16 chain parameter sets), among them the new chains of width 67 (mode 1), 91 (mode 6) and 98 (mode 2).
 - `make lint` passed, and `make -C tb/unit/remodulator coverage` gave 323 of 327 lines of `remodulator.sv` (98.8 %).
 - Before the RTL was written, a Python model of the new bit-level steps was compared with the model's formula for 24,728 cases (k from -40 to 40, -2^15, +/-32,767, 32,751, +/-5,580, +/-7,628, +/-16,384 and 3,000 random k, each with extreme and random freq and rate). All agreed. It is not committed.
@@ -74,5 +76,5 @@ The outputs of the following runs at 459d956 were compared line for line with th
 ## Not checked
 
 - The whole image was not placed or routed, so whether router1 now finishes is not known.
-- The other `make -C tb/top` cases, the model tests and the planted-fault check were not run. The model did not change.
+- The other `make -C tb/top` cases, the model tests and the planted-fault check were not run. The model did not change, and the two planted faults in `remodulator.sv` sit on lines that did not change.
 - nextpnr reports only the worst path, so the paths of the re-alignment were not timed by themselves.
