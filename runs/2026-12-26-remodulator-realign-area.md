@@ -64,10 +64,10 @@ The outputs of the following runs at 459d956 were compared line for line with th
 | `make -C tb/dev/remod rate` | 29 passed, 0 failed, `realign bitexact` 21,000 answers, 0 mismatches |
 | `make -C tb/dev/remod rate-faults` | rate fault, RTL square fault and model square fault detected |
 
-- The RTL square fault now reduces the square operand to freq 2^25, so it takes out R m^2 and keeps freq k'. Its phase errors equal those of the old fault to the unit, for example -16,776,160 units at k = 32,767.
+- The RTL square fault now reduces the square operand to freq 2^25, so it takes out R m^2 and keeps freq k'. Its phase errors equal those of the old fault exactly, for example -16,776,160 units at k = 32,767.
 - `python3 flow/expect_misses.py top-ci -- make -C tb/top ci` passed with 223 passed, 0 failed, on 9bc8e05 and again on 459d956 with the same lines. Both remodulated-link taps matched the model (776,708 and 776,644 records, 0 differ).
 - `python3 flow/expect_misses.py top-delay-rate -- make -C tb/top delay_rate` passed on 459d956 with 987 passed, 0 failed, and both remodulated-link taps equal to the model (1,509,200 records each, 0 differ).
-- `python3 flow/expect_misses.py top-four-links -- make -C tb/top four_links` passed on 459d956 with 4,536 passed, 0 failed, every internal tap equal to the model (3,981,152 remodulated records per stage, 0 differ), and the suppression measurement with 8 passed, 0 failed, including its planted case (link 3 taken out of stage 1).
+- `python3 flow/expect_misses.py top-four-links -- make -C tb/top four_links` passed on 459d956 with 4,536 passed, 0 failed, every internal tap equal to the model (3,981,152 remodulated records per stage, 0 differ), and the suppression measurement passed 8 of 8, while its planted case (link 3 taken out of stage 1) failed as it must.
 - `make -C tb/dev/remod equivalence` proved all 26 cases at 459d956 (10 modes and widths, 16 chain parameter sets), among them the new chains of width 67 (mode 1), 91 (mode 6) and 98 (mode 2).
 - `make lint` passed, and `make -C tb/unit/remodulator coverage` gave 323 of 327 lines of `remodulator.sv` (98.8 %).
 - Before the RTL was written, a Python model of the new bit-level steps was compared with the model's formula for 24,728 cases (k from -40 to 40, -2^15, +/-32,767, 32,751, +/-5,580, +/-7,628, +/-16,384 and 3,000 random k, each with extreme and random freq and rate). All agreed. It is not committed.
