@@ -283,9 +283,11 @@ module remodulator
     first_next.rate      = shift ? second.rate : param.rate;
   end
 
+  // second is read only while two records wait, so it takes every accepted record. That keeps
+  // first_load, and one more level behind the head test, off its clock enable.
   always_ff @(posedge clk) begin
     if (shift || first_load) first <= first_next;
-    if (accept && !first_load)
+    if (accept)
       second <= '{enable: param.enable, index: param.index, tag: param.tag, delay_int: param.delay_int,
                   delay_frac: param.delay_frac[7:1], phase: param.phase, freq: param.freq, rate: param.rate};
   end
@@ -308,22 +310,17 @@ module remodulator
   // index, answers zero for itself and the next 15 requests while the record is extended to
   // k = n + 16 - index, the index of the request that loads the result. The accumulators take
   // the result through their record load, from load registers that an activation fills with
-  // the record. Cycle 0 below is the stage 1 cycle of the starting request.
+  // the record and from R k, which an activation clears. Cycle 0 below is the stage 1 cycle of
+  // the starting request.
   logic                   index_seen;
   logic                   jumped;            // the request at stage 0 does not follow the last one
   logic [INDEX_WIDTH-1:0] index_behind;      // ~(n + 16), read at stages -1 and 0
-  logic [2*INDEX_WIDTH:0] index_sum;
-  logic [2*INDEX_WIDTH:0] active_sum;        // ~k and -k for the active record, stage -1
-  logic [2*INDEX_WIDTH:0] first_sum;         // the same for first, stage 0
-  logic [14:0]            active_magnitude;
-  logic                   active_negative;
-  logic [14:0]            first_magnitude;
-  logic                   first_negative;
-  logic [14:0]            offset_magnitude;  // abs(k) at stage 1, with -2^15 taken as 0
-  logic                   offset_negative;
+  logic [4*INDEX_WIDTH+2:0] offset_sum;      // follow gap, ~(n + 16), then ~k for first and active
+  logic [INDEX_WIDTH-1:0] realign_offset;    // k at stage 1
   logic                   restart;
   logic                   realign_start;
   logic                   realign_cancel;
+  logic                   realign_clear;     // stage 0, clears R k and the square
   logic [3:0]             zero_left;         // requests still to answer zero
   logic                   load_due;
   logic                   blank;
@@ -332,27 +329,33 @@ module remodulator
   logic                   product_step;      // cycles 1 to 14
   logic                   square_step;       // cycles 15 to 29
   logic                   keep_record;       // low in cycle 30, when the load registers take the result
-  logic [14:0]            digits;            // abs(k) rotated left once per cycle
+  logic [14:0]            digits;            // k from bit 1 up, abs(k) entering at the top
   logic                   negative;
+  logic                   complement;        // inverts the bits of a negative k above its lowest one
   logic                   digit;
   logic                   minus;
-  logic [79:0]            product_sum;
-  logic [31:0]            phase_product;     // f k modulo 2^32
-  logic [46:0]            rate_product;      // R k
-  logic [56:0]            square_sum;
-  logic [56:0]            square_acc;        // phase 2^25 + R k^2
-  logic [64:0]            load_sum;
+  logic [90:0]            product_sum;
+  logic [31:0]            rate_product;      // R k = {rate_product, rate_low}
+  logic [14:0]            rate_low;
+  logic [56:0]            square_operand;    // R k + f 2^25
+  logic [55:0]            square_acc;        // (R k^2 + f k 2^25) / 2^15, modulo 2^(57 - step)
+  logic [97:0]            load_sum;
   logic [31:0]            load_phase;
-  logic [55:0]            load_freq;
+  logic [31:0]            load_freq;         // freq_acc[55:24], the low bits are those of R k
 
-  // Follow gap at stage -1, ~(n + 16) at stage -2
-  remod_fused_adder #(
-    .WIDTH(2 * INDEX_WIDTH + 1), .MODE(1), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
-  ) index_adder (
-    .a({entry_index[ENTRY_HOPS-2], 1'b0, index_hop[0]}),
-    .a_control({{INDEX_WIDTH{1'b1}}, 1'b0, {INDEX_WIDTH{1'b1}}}),
-    .b({-INDEX_WIDTH'(REALIGN_REQUESTS), 1'b0, entry_index[ENTRY_HOPS-1]}),
-    .b_control('0), .carry_in(1'b0), .sum(index_sum)
+  // OFFSET CHAIN
+  // Follow gap at stage -1, ~(n + 16) at stage -2 and both offsets at stage 0. Both records are
+  // settled at stage 0, so the offsets come from registers and activate only picks between
+  // them. An offset picked by activate inside the chain was too slow.
+  localparam logic [4*INDEX_WIDTH+2:0] OFFSET_JUNCTION =
+    (4 * INDEX_WIDTH + 3)'(1) << INDEX_WIDTH | (4 * INDEX_WIDTH + 3)'(1) << (2 * INDEX_WIDTH + 1)
+    | (4 * INDEX_WIDTH + 3)'(1) << (3 * INDEX_WIDTH + 2);
+
+  remod_fused_adder #(.WIDTH(4 * INDEX_WIDTH + 3), .MODE(1), .JUNCTION(OFFSET_JUNCTION)) offset_adder (
+    .a({index_behind, 1'b0, index_behind, 1'b0, entry_index[ENTRY_HOPS-2], 1'b0, index_hop[0]}),
+    .a_control({(2 * INDEX_WIDTH + 2)'(0), {INDEX_WIDTH{1'b1}}, 1'b0, {INDEX_WIDTH{1'b1}}}),
+    .b({active.index, 1'b0, first.index, 1'b0, -INDEX_WIDTH'(REALIGN_REQUESTS), 1'b0, entry_index[ENTRY_HOPS-1]}),
+    .b_control('0), .carry_in(1'b0), .sum(offset_sum)
   );
 
   always_ff @(posedge clk or posedge rst)
@@ -361,51 +364,19 @@ module remodulator
       jumped     <= 1'b0;
     end else begin
       if (stage_valid[0]) index_seen <= 1'b1;
-      if (entry_valid[ENTRY_STAGES-2]) jumped <= index_seen && index_sum[INDEX_WIDTH-1:0] != '0;
+      if (entry_valid[ENTRY_STAGES-2]) jumped <= index_seen && offset_sum[INDEX_WIDTH-1:0] != '0;
     end
 
-  always_ff @(posedge clk)
-    if (entry_valid[ENTRY_STAGES-3]) index_behind <= index_sum[2*INDEX_WIDTH:INDEX_WIDTH+1];
-
-  // OFFSET
-  // The active record is final at stage -1, but first can still change at the end of it. Both
-  // offsets are formed from registers, and activate only picks between them, so that no chain
-  // follows the head test in one cycle.
-  function automatic logic [15:0] magnitude(input logic [2*INDEX_WIDTH:0] sums);
-    logic [INDEX_WIDTH-1:0] complement;
-    logic [INDEX_WIDTH-1:0] negated;
-    complement = sums[INDEX_WIDTH-1:0];
-    negated    = sums[2*INDEX_WIDTH:INDEX_WIDTH+1];
-    return {!complement[15], complement[15] ? ~complement[14:0] : negated[14:0]};
-  endfunction
-
-  remod_fused_adder #(
-    .WIDTH(2 * INDEX_WIDTH + 1), .MODE(0), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
-  ) active_adder (
-    .a({index_behind, 1'b1, index_behind}), .a_control('1),
-    .b({active.index, 1'b0, active.index}), .b_control('1),
-    .carry_in(1'b0), .sum(active_sum)
-  );
-
-  remod_fused_adder #(
-    .WIDTH(2 * INDEX_WIDTH + 1), .MODE(0), .JUNCTION((2 * INDEX_WIDTH + 1)'(1) << INDEX_WIDTH)
-  ) first_adder (
-    .a({index_behind, 1'b1, index_behind}), .a_control('1),
-    .b({first.index, 1'b0, first.index}), .b_control('1),
-    .carry_in(1'b0), .sum(first_sum)
-  );
-
-  assign {first_negative, first_magnitude} = magnitude(first_sum);
-
   always_ff @(posedge clk) begin
-    if (entry_valid[ENTRY_STAGES-2]) {active_negative, active_magnitude} <= magnitude(active_sum);
-    offset_magnitude <= activate ? first_magnitude : active_magnitude;
-    offset_negative  <= activate ? first_negative : active_negative;
+    if (entry_valid[ENTRY_STAGES-3]) index_behind <= offset_sum[INDEX_WIDTH+1 +: INDEX_WIDTH];
+    realign_offset <= activate ? ~offset_sum[2*INDEX_WIDTH+2 +: INDEX_WIDTH]
+                               : ~offset_sum[3*INDEX_WIDTH+3 +: INDEX_WIDTH];
   end
 
   // CONTROL
-  assign restart = stage_valid[0] && (activate ? since_head != '0 : jumped);
-  assign blank   = realign_start || (stage_valid[1] && !realign_cancel && zero_left != 4'd0);
+  assign restart       = stage_valid[0] && (activate ? since_head != '0 : jumped);
+  assign realign_clear = activate || (stage_valid[0] && jumped);
+  assign blank         = realign_start || (stage_valid[1] && !realign_cancel && zero_left != 4'd0);
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -460,62 +431,70 @@ module remodulator
       keep_record  <= !(realign_step == 5'd29 && !(stage_valid[0] && (activate || jumped)));
     end
 
-  // SHIFT AND ADD
-  // The top bit of abs(k) comes first, and after 15 rotations the square pass sees it again
-  assign digit = realign_start ? offset_magnitude[14] : digits[14];
-  assign minus = realign_start ? offset_negative : negative;
+  // DIGITS
+  // Bit j of abs(k) is used in cycle j, lowest first, and is formed on the way from the bits of
+  // k. Each one enters digits at the top, so the square pass finds abs(k) in the same order.
+  // k = -2^15 gives zero, as the rule requires.
+  assign digit = realign_start ? realign_offset[0] : digits[0] ^ complement;
+  assign minus = realign_start ? realign_offset[INDEX_WIDTH-1] : negative;
 
   always_ff @(posedge clk)
     if (realign_start) begin
-      digits   <= {offset_magnitude[13:0], offset_magnitude[14]};
-      negative <= offset_negative;
+      digits     <= {realign_offset[0], realign_offset[14:1]};
+      negative   <= realign_offset[INDEX_WIDTH-1];
+      complement <= realign_offset[INDEX_WIDTH-1] && realign_offset[0];
     end else if (realign_busy) begin
-      digits <= {digits[13:0], digits[14]};
+      digits     <= {digit, digits[14:1]};
+      complement <= product_step && realign_step != 5'd14 && (complement || (negative && digit));
     end
 
-  // f k at the foot, R k above it. The sign of k inverts each added term and enters as its carry.
-  remod_fused_adder #(.WIDTH(80), .MODE(6), .JUNCTION(80'(1) << 32)) product_adder (
-    .a({rate_product[45:0], 1'b0, minus, phase_product[30:0], 1'b0}),
-    .a_control({{47{digit}}, 1'b0, {32{digit}}}),
-    .b({{15{active.rate[31]}}, active.rate, 1'b0, active.freq}),
-    .b_control({{47{minus}}, 1'b0, {32{minus}}}),
+  // PRODUCT CHAIN
+  // R k at the foot, the square above it. Each step adds plus or minus the operand or nothing
+  // and shifts the sum down, so an accumulator is one bit wider than its operand, and the low
+  // bits of R k shift out into rate_low. The square operand carries f 2^25, so the square pass
+  // also forms f k.
+  remod_fused_adder #(.WIDTH(91), .MODE(6), .JUNCTION(91'(1) << 33)) product_adder (
+    .a({square_acc[55], square_acc, minus, rate_product[31], rate_product}),
+    .a_control({{57{digit}}, 1'b0, {33{digit}}}),
+    .b({square_operand, 1'b0, active.rate[31], active.rate}),
+    .b_control({{57{minus}}, 1'b0, {33{minus}}}),
     .carry_in(minus), .sum(product_sum)
   );
 
-  // The products start from zero in cycle 0, so they are cleared with the stage 0 decision
+  // R k also supplies the low 24 bits of the frequency load, so an activation clears it
   always_ff @(posedge clk)
-    if (restart) begin
-      rate_product  <= '0;
-      phase_product <= '0;
+    if (realign_clear) begin
+      rate_product <= '0;
+      rate_low     <= '0;
     end else if (realign_start || product_step) begin
-      rate_product  <= product_sum[79:33];
-      phase_product <= product_sum[31:0];
+      rate_product <= product_sum[32:1];
+      rate_low     <= {product_sum[0], rate_low[14:1]};
     end
 
-  remod_fused_adder #(.WIDTH(57), .MODE(6)) square_adder (
-    .a({square_acc[55:0], 1'b0}), .a_control({57{digit}}),
-    .b({{10{rate_product[46]}}, rate_product}), .b_control({57{minus}}),
-    .carry_in(minus), .sum(square_sum)
-  );
-
+  // Only the low 57 - j bits of the square are needed after step j, so it wraps
   always_ff @(posedge clk)
-    if (realign_start)    square_acc <= {15'd0, active.phase, 10'd0};
-    else if (square_step) square_acc <= square_sum;
+    if (realign_clear)    square_acc <= '0;
+    else if (square_step) square_acc <= product_sum[90:35];
 
-  // LOAD REGISTERS
-  // The phase and the upper frequency sum pick the arriving record inside the chain
-  remod_fused_adder #(.WIDTH(65), .MODE(2), .JUNCTION(65'(1) << 32)) load_adder (
-    .a({active.freq, 1'b0, square_acc[56:25]}),
-    .a_control({{32{keep_record}}, 1'b0, {32{keep_record}}}),
-    .b({first.freq, 1'b0, first.phase}),
-    .b_control({{9{rate_product[46]}}, rate_product[46:24], 1'b0, phase_product}),
+  // LOAD CHAIN
+  // The square operand at the foot, then the phase and the upper frequency sum, which pick the
+  // arriving record inside the chain
+  localparam logic [97:0] LOAD_JUNCTION = 98'(1) << 32 | 98'(1) << 65;
+
+  remod_fused_adder #(.WIDTH(98), .MODE(2), .JUNCTION(LOAD_JUNCTION)) load_adder (
+    .a({active.freq, 1'b0, square_acc[41:10], 1'b0, {10{rate_product[31]}}, rate_product[31:10]}),
+    .a_control({{32{keep_record}}, 1'b0, {32{keep_record}}, 33'd0}),
+    .b({first.freq, 1'b0, first.phase, 33'd0}),
+    .b_control({{9{rate_product[31]}}, rate_product[31:9], 1'b0, active.phase, 1'b0, active.freq}),
     .carry_in(1'b0), .sum(load_sum)
   );
 
+  assign square_operand = {load_sum[31:0], rate_product[9:0], rate_low};
+
   always_ff @(posedge clk)
     if (activate || !keep_record) begin
-      load_phase <= load_sum[31:0];
-      load_freq  <= {load_sum[64:33], keep_record ? 24'd0 : rate_product[23:0]};
+      load_phase <= load_sum[64:33];
+      load_freq  <= load_sum[97:66];
     end
 
   // GAIN STORE
@@ -581,7 +560,7 @@ module remodulator
     .a({TAG_WIDTH'(HALF), 1'b0, (INDEX_WIDTH + 6)'(0), shift ? second.delay_frac[1] : param.delay_frac[1],
         freq_acc}),
     .a_control({{(TAG_WIDTH + INDEX_WIDTH + 8){shift}}, {56{oscillator_load}}}),
-    .b({second.tag, 1'b0, second.delay_int, second.delay_frac[7:2], 1'b0, load_freq}),
+    .b({second.tag, 1'b0, second.delay_int, second.delay_frac[7:2], 1'b0, load_freq, rate_product[8:0], rate_low}),
     .b_control({param.tag, 1'b0, param.delay_int, param.delay_frac[7:2], 1'b0, 56'(active.rate)}),
     .carry_in(1'b0), .sum(frequency_sum)
   );
