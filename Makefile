@@ -36,8 +36,8 @@ model:
 	$(MAKE) -C tb/dev/linklayer model
 
 # SYNTHESIS
-$(BUILD)/synth/fusilier.json: $(RTL) flow/synth.sh
-	$(STAGE) --name synth --in $(RTL) flow/synth.sh tb/dev/remod/ccu2c_stub.sv --out $@ -- flow/synth.sh $(BUILD)/synth $(RTL)
+$(BUILD)/synth/fusilier.json: $(RTL) flow/synth.sh flow/ccu2c_fold.v flow/check_ccu2c_fold.py
+	$(STAGE) --name synth --in $(RTL) flow/synth.sh tb/dev/remod/ccu2c_stub.sv flow/ccu2c_fold.v flow/check_ccu2c_fold.py --out $@ -- flow/synth.sh $(BUILD)/synth $(RTL)
 
 synth: $(BUILD)/synth/fusilier.json
 	grep -E "LUT4|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|IDDRX1F|ODDRX1F|DELAYF|CCU2C" $(BUILD)/synth/utilization.txt | tail -12
