@@ -455,14 +455,18 @@ The post-route script ``flow/check_crossings.py`` reads the routed delays
 from nextpnr and fails when a crossing net is not listed, exceeds its bound,
 is driven by anything but a flip-flop output, or a listed crossing is not
 found. A decoded term may reach an asynchronous set or reset input, which
-takes any pulse as a reset. Its table, ``constraints/crossings.csv``, has
-one row per line below, with the clocks and the launching net or endpoint
-cell that match it. The script's self-test (check crossings-check) runs it
-on three small reports against the status levels row. The
-``estimator_acquired`` net leaves a flip-flop in one and must pass, leaves a
-LUT in another and must fail with a problem line that names the row, the net
-and the LUT, and leaves the LUT for an asynchronous reset input in the third
-and must pass.
+takes any pulse as a reset. The misalign and late counts are the other
+exception (``through`` is ``logic`` in their row). Their handshake holds each
+count until the counter bank has taken it, so the bank's select between the
+eight counts sits between the held bus and its register. The script's table,
+``constraints/crossings.csv``, has one row per line below, with the clocks
+and the launching net or endpoint cell that match it. The script's self-test
+(check crossings-check) runs it on four small reports. Against the status
+levels row, the ``estimator_acquired`` net leaves a flip-flop in one and must
+pass, leaves a LUT in another and must fail with a problem line that names
+the row, the net and the LUT, and leaves the LUT for an asynchronous reset
+input in the third and must pass. In the fourth, a held count reaches the
+counter bank through a LUT and must pass against its own row.
 
 .. list-table:: Crossings and their routed bounds (worst of seeds 1 to 4 at commit b108629)
    :header-rows: 1

@@ -32,6 +32,7 @@ def main():
                 "name": row["crossing"],
                 "fanout": row["source_clock"] == row["destination_clock"],
                 "through_registers": (row.get("through") or "") == "register",
+                "through_logic": (row.get("through") or "") == "logic",
                 "source": re.compile(row["source_clock"]),
                 "destination": re.compile(row["destination_clock"]),
                 "net": re.compile(row["net"]),
@@ -105,8 +106,11 @@ def main():
             row = found[0]
             # A crossing must leave a flip-flop, because a synchronizer can take a glitch of a
             # decoded value as a pulse. An asynchronous set or reset input is the exception, because
-            # it takes any pulse as a reset and its synchronizer releases it on its own clock.
-            if net.get("port") not in FLIP_FLOP_OUTPUTS and endpoint.get("port") not in ASYNC_INPUTS:
+            # it takes any pulse as a reset and its synchronizer releases it on its own clock. So is
+            # a row with through=logic, whose bus its handshake holds until the destination has
+            # taken it, so the destination's own select may sit between them.
+            if net.get("port") not in FLIP_FLOP_OUTPUTS and endpoint.get("port") not in ASYNC_INPUTS \
+                    and not row["through_logic"]:
                 problems.append(f"{row['name']}: net {net['net']} to {endpoint['cell']} is driven by "
                                 f"{net.get('driver')} port {net.get('port')}, not by a flip-flop")
             row["seen"] += 1
