@@ -34,9 +34,11 @@ Outside CI:
 
 `build/` should be a link to a folder under `/var/cache`. Every stage reruns when the content of its inputs changes.
 
-## Release checks at 58ba26b
+## Current RTL
 
-The current RTL, with the Doppler-rate tracking, the acquisition that follows the delay rate and the mends of the shadow reload and the acquired flag, went through `make -f flow/release.mk release` once, on a clean clone of 58ba26b with an empty HOME (`runs/2026-12-25-release-3.0.md`, grade 7 placement before routing `runs/2026-12-25-release-3.0-grade7-placement.png`). Synthesis (70,349 of 83,640 logic cells after packing, 84.1 %), the gate-level netlist, the pins, the netlist smoke test (77 records equal, two datagrams), both four-state runs (no unknown sample), line coverage (96.3 to 100 % per folder) and the full-length rates passed. Every seed of both grades placed, but router1 had not finished on any of them, with 30,853 to 53,414 arcs left after 6,457 to 6,779 s, when the run was stopped at the end of the session. This image is therefore not closed on either grade, and the release figures below are those of release 2.0, which does not contain these changes.
+The current RTL holds the Doppler-rate tracking, the acquisition that follows the delay rate, the mends of the shadow reload and the acquired flag, the estimator's registered operand selects and the smaller remodulator re-alignment, and synthesis now ties constant-low carry inputs high (`runs/2026-12-26-routing-congestion.md`). Its netlist, from commit 20c63a2, packs into 69,452 of 83,640 logic cells (83.0 %) with 65,676 flip-flops, 204 EBRs and 136 multipliers. Place and route with `flow/pnr.sh` met every clock, hold, crossing and the capture budget, with a bitstream, on grade 8 seeds 1 and 2 (dsp 104.43 and 102.72 MHz) and on grade 7 seeds 3 and 4 (dsp 93.82 and 88.33 MHz), in 4,595 to 6,958 s of router1. Grade 7 seeds 1 and 2, seed 1 being the committed seed, did not finish placement, because the static placer stayed in its final legalisation for more than two hours. Grade 8 seeds 3 and 4 were not run, and the release checks have not run on this RTL, so it is not a release.
+
+The release checks last ran at 58ba26b, before the estimator and remodulator changes, on a clean clone with an empty HOME (`runs/2026-12-25-release-3.0.md`). Synthesis (70,349 logic cells, 84.1 %), the gate-level netlist, the pins, the netlist smoke test (77 records equal, two datagrams), both four-state runs (no unknown sample), line coverage (96.3 to 100 % per folder) and the full-length rates passed, and router1 did not finish within the session. Its netlist was then placed and routed again with a 5.5-hour limit (`runs/2026-12-26-routing-congestion.md`). Grade 7 seeds 2 and 4 and grade 8 seeds 2 and 3 met every clock after 11,812 to 13,717 s of router1, grade 7 seed 3 missed dsp at 77.87 MHz, and the other three seeds were still routing after 14,000 s. The release figures below are those of release 2.0, which contains none of these changes.
 
 ## Release 2.0
 
@@ -92,9 +94,9 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Latency at most 500 us, constant within 40 us | met at the RGMII pins of the RTL | 189.79 to 226.16 us (`latency_queue`), 269.79 to 306.16 us (`latency_wide`), commit cd08c5b (`runs/2026-12-23-latency.md`); 449.80 to 486.19 us at the D1 + D2 cap (`latency_cap_four`), commit 43f47f8 (`runs/2026-12-23-remodulator-buffer.md`) |
 | Every unit at full count, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC, host with snapshot and MDIO; 32 pins with pull modes (`runs/2026-12-23-rgmii-receive.md`) |
 | Top-level testbench against the model | 25 top-level checks in CI, all passing at commit 89daa1a | 62 internal streams in 17 groups equal the model's (`runs/2026-12-22-top-taps.md`, `runs/2026-12-23-data-taps.md`); checks listed in the unit section System verification |
-| Fit on the LFE5U-85F | release 2.0 packs, places and routes; the current RTL packs and places, and did not finish routing | current RTL 70,349 logic cells (84.1 %), 65,984 flip-flops, commit 58ba26b (`runs/2026-12-25-release-3.0.md`); release 2.0: 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops, 204 of 208 EBRs, 136 of 156 multipliers, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0: 64,875 logic cells (`runs/2026-12-23-release-1.0.md`) |
-| Grade 8 place and route | every clock met on four seeds | release 2.0 dsp 97.78 to 104.82 MHz, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0 dsp 85.59 to 89.58 MHz, commit 8cce64d (`runs/2026-12-23-release-1.0.md`); merged image dsp 84.08 to 89.39 MHz, commit 8d21302 (`runs/2026-12-23-merged-both-grades.md`) |
-| Grade 7 place and route | every clock met on four seeds | release 2.0 dsp 82.71 to 91.11 MHz, eth_tx 142.76 to 155.67 MHz, commit 61ae8c6; release 1.0 dsp 75.83 to 77.48 MHz (`runs/2026-12-23-grade7-baseline.md`); eth_tx 121.34 MHz on seed 3 before the deframer EBR rule (`runs/2026-12-24-release-2.0.md`) |
+| Fit on the LFE5U-85F | release 2.0 packs, places and routes; the current RTL packs, and placed and routed on four of the six seeds run | current RTL 69,452 logic cells (83.0 %), 65,676 flip-flops, commit 20c63a2 (`runs/2026-12-26-routing-congestion.md`); 70,349 logic cells (84.1 %) at 58ba26b (`runs/2026-12-25-release-3.0.md`); release 2.0: 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops, 204 of 208 EBRs, 136 of 156 multipliers, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0: 64,875 logic cells (`runs/2026-12-23-release-1.0.md`) |
+| Grade 8 place and route | every clock met on four seeds of release 2.0; the current RTL met on the two seeds run | current RTL dsp 104.43 and 102.72 MHz on seeds 1 and 2, commit 20c63a2 (`runs/2026-12-26-routing-congestion.md`); release 2.0 dsp 97.78 to 104.82 MHz, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0 dsp 85.59 to 89.58 MHz, commit 8cce64d (`runs/2026-12-23-release-1.0.md`); merged image dsp 84.08 to 89.39 MHz, commit 8d21302 (`runs/2026-12-23-merged-both-grades.md`) |
+| Grade 7 place and route | every clock met on four seeds of release 2.0; the current RTL met on seeds 3 and 4, and seeds 1 and 2 did not finish placement | current RTL dsp 93.82 and 88.33 MHz, eth_tx 148.06 and 153.89 MHz on seeds 3 and 4, commit 20c63a2 (`runs/2026-12-26-routing-congestion.md`); release 2.0 dsp 82.71 to 91.11 MHz, eth_tx 142.76 to 155.67 MHz, commit 61ae8c6; release 1.0 dsp 75.83 to 77.48 MHz (`runs/2026-12-23-grade7-baseline.md`); eth_tx 121.34 MHz on seed 3 before the deframer EBR rule (`runs/2026-12-24-release-2.0.md`) |
 | Grade 7 timing changes | built and reviewed | design review rows 20 to 33; every changed unit meets its clock plus a third out of context on every finished seed (specification, section Grade 7 timing, Out of context); before and after figures in `runs/2026-12-24-grade7-loops-before-after.md` |
 | Hand-off documents | written | pin and bank plan, clock and reset plan with 37 crossing rows from the four seeds of b108629 (`runs/2026-12-23-grade8-merged-figures.md`), floorplan with 32 hard-block anchors |
 | Interface timing budgets | written, with assumed figures marked | capture budget slack 1.983 ns on every release 2.0 seed (`runs/2026-12-23-capture-clock-delay.md`); RGMII receive window 78 to 122 taps (`runs/2026-12-23-rgmii-receive.md`) |
@@ -103,8 +105,8 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | No frames into a PHY held in reset | met in simulation, power-on PHY reset and PHY_CONTROL.reset | `phy_power_on` 46 passed, `phy_hold` 44, `phy_hold_traffic` 331, `evidence_phy_gate` 6 of 6 bad inputs caught; smoke 77 records equal and four-state datagram equal with the count's terminal flip-flop forced 10 us after reset_n, commit 2e2bd20 (`runs/2026-12-24-phy-power-on-gate.md`) |
 | Gate-level runs with traffic | smoke test and four-state runs pass | 77 records equal, two datagrams, 1,745 s; four-state datagram of 290 bytes equal to the RTL's, 3,287 s, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`, `runs/2026-12-24-four-state-datagram.md`) |
 | CI run time | under twenty minutes on a quiet machine, not under load | 16 min 11 s at 2a07328 and 17 min 57 s at 68abaf4 idle, 34 min 49 s at 61ae8c6 beside a release run, 60 checks (`runs/2026-12-23-ci-time.md`) |
-| Doppler-rate tracking | built in the estimators and remodulators, bit-exact with the model; plan reviewed first (design review rows 34 to 40); image not yet closed with it: 70,041 logic cells (83.7 %) after packing, every seed placed, routing stopped at the session end (`runs/2026-12-24-rate-tracking-pnr.md`) | estimator track step 357 to 368 cycles of 508, program 842 of 992 words, grade 7 out of context 115.04 to 121.74 MHz; remodulator re-alignment 16 answers, 1,624 logic cells, grade 7 out of context 117.48 to 125.63 MHz; `remod-rate` 29 of 29; estimator rate checks with 17 listed misses, commit a21bd13 (specification, section Doppler-rate tracking, Built against the plan; `runs/2026-12-24-rate-plan-review.md`, `runs/2026-12-24-rate-restart-trace.md`) |
-| Acquisition and tracking at a delay rate within +/-25 ppm | met on clean links in the model, the estimator harness and the whole RTL at the pins, RTL bit-exact with the model; at 10 dB the +5 ppm harness case misses the timing bound (listed miss) | whole RTL, one link at +21 ppm: every pass locks and FRAMES_OK counts 90 frames (`top-delay-rate`, `runs/2026-12-25-delay-rate-acceptance-tests.md`); one noiseless link locks at 4.80 ms at every rate from -30 to +30 ppm (never at 18 ppm and beyond before), lowest stage window from 0.6 ms after lock 37.0 dB (21.1 dB at +10 ppm before); 560 acquisitions at 4.8 dB per rate with no wrong alias at 0, +/-10 and +/-25 ppm; estimator program 955 of 992 words, grade 7 out of context 110.13 to 114.88 MHz, commit 43dd34d (`runs/2026-12-25-acquisition-delay-rate.md`, `runs/2026-12-25-acquisition-delay-rate-rtl.md`) |
+| Doppler-rate tracking | built in the estimators and remodulators, bit-exact with the model; plan reviewed first (design review rows 34 to 40); image routed and met on grade 8 seeds 1 and 2 and grade 7 seeds 3 and 4 at 20c63a2, grade 7 seeds 1 and 2 not placed, release checks not run on it (`runs/2026-12-26-routing-congestion.md`) | estimator track step 357 to 368 cycles of 508, program 842 of 992 words, grade 7 out of context 115.04 to 121.74 MHz; remodulator re-alignment 16 answers; `remod-rate` 29 of 29; estimator rate checks with 17 listed misses, commit a21bd13; remodulator 1,624 logic cells, grade 7 out of context 117.48 to 125.63 MHz, commit 459d956 (`runs/2026-12-26-remodulator-realign-area.md`) (specification, section Doppler-rate tracking, Built against the plan; `runs/2026-12-24-rate-plan-review.md`, `runs/2026-12-24-rate-restart-trace.md`) |
+| Acquisition and tracking at a delay rate within +/-25 ppm | met on clean links in the model, the estimator harness and the whole RTL at the pins, RTL bit-exact with the model; at 10 dB the +5 ppm harness case misses the timing bound (listed miss) | whole RTL, one link at +21 ppm: every pass locks and FRAMES_OK counts 90 frames (`top-delay-rate`, `runs/2026-12-25-delay-rate-acceptance-tests.md`); one noiseless link locks at 4.80 ms at every rate from -30 to +30 ppm (never at 18 ppm and beyond before), lowest stage window from 0.6 ms after lock 37.0 dB (21.1 dB at +10 ppm before); 560 acquisitions at 4.8 dB per rate with no wrong alias at 0, +/-10 and +/-25 ppm; estimator program 955 of 992 words, commit 43dd34d (`runs/2026-12-25-acquisition-delay-rate.md`, `runs/2026-12-25-acquisition-delay-rate-rtl.md`); estimator grade 7 out of context 120.57 to 124.91 MHz with the registered operand selects, commit 61093b9 (`runs/2026-12-26-estimator-operand-timing.md`) |
 | Shadow settings written during a domain reset | met in the host unit and ARP reset testbenches | the first copy after a reset is dropped; capture, dsp, eth_tx and eth_rx load 83 to 125 ns after the reset ends, against 250 ns, commit 6494380 (`runs/2026-12-25-shadow-reset.md`) |
 | ADC capture beside its pins | bound by the pre-place script | capture 163.32 to 166.56 MHz on grade 7 and 173.04 to 192.60 MHz on all four grade 8 seeds, grade 7 seeds 1 and 2 stopped in router1, commit fbe07f7 (`runs/2026-12-24-capture-pinned.md`) |
 | Demodulator re-centre and block engine tests | met | seamless re-centre case catches the `recentre` rule fault; block engine testbench takes every data-dependent step to its row (longest run 153 of 172 cycles) and catches four one-cycle rule faults, commit 7b7c193 (`make -C tb/unit/demodulator test engine rule-faults`) |
@@ -131,11 +133,13 @@ Failing tests (listed misses), each with its reason in `tests/known_misses.txt`:
 
 Parts not built:
 
-- Doppler-rate tracking and the acquisition that follows the delay rate are not in a routed image. At 58ba26b every seed of both grades placed and router1 was still 30,853 to 53,414 arcs short after 6,457 to 6,779 s, removing about 7,000 arcs per 600 s at the end, for a reason not traced to nets (`runs/2026-12-25-release-3.0.md`). On the whole RTL the change moves no pilot-only, data, reference, latency or acquisition figure by more than 0.1 dB or one SER count in a thousand, and the estimator's gain and phase error at 10 dB rises from 2.80 to 3.09 % with the wider low-class phase gain (`runs/2026-12-24-rate-tracking-before-after.md`). The plan's own study finds that rate tracking reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
+- The image with the Doppler-rate tracking and the acquisition that follows the delay rate is not a release. At 20c63a2 it met every clock on grade 8 seeds 1 and 2 and grade 7 seeds 3 and 4, but grade 7 seeds 1 and 2 did not finish placement (below), grade 8 seeds 3 and 4 were not run and the release checks were not run on it (`runs/2026-12-26-routing-congestion.md`). On the whole RTL the change moves no pilot-only, data, reference, latency or acquisition figure by more than 0.1 dB or one SER count in a thousand, and the estimator's gain and phase error at 10 dB rises from 2.80 to 3.09 % with the wider low-class phase gain (`runs/2026-12-24-rate-tracking-before-after.md`). The plan's own study finds that rate tracking reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
 - Comparison of the model's `residual_all` and `composite_delayed` records at the top level (unit section System verification).
 
 Weaknesses found and not yet removed:
 
+- On grade 7 seeds 1 and 2 of the 20c63a2 netlist, the static placer stayed in its final legalisation (`Strict legalising 68832 cells`) for more than two hours at full load, while seeds 3 and 4 left it within minutes and the 58ba26b netlist placed on both. The cells it cannot settle were not found, and seed 1 is the committed seed (`runs/2026-12-26-routing-congestion.md`).
+- Router congestion in the 58ba26b image is spread evenly over the die, with no hotspot, and its most overused net was the constant-zero net. The carry-input map of synthesis gains about 10,000 arcs in router1 and was measured on one seed of each grade, and why 20c63a2 routes about twice as fast was not split between its three changes (`runs/2026-12-26-routing-congestion.md`).
 - With the capture bound beside its pins, grade 7 seeds 1 and 2 of the bba607f netlist stayed at 48,465 and 164,286 unrouted arcs in router1 for more than 15 minutes per 1,000 arcs and were stopped, while the other six seeds routed in 4,515 to 10,092 s with every clock met. The cause was not found, and release 2.0 routed all eight seeds (`runs/2026-12-24-capture-pinned.md`).
 - The remodulator takes 1,624 logic cells with the re-alignment, against its fit budget of 1,250 and the plan's estimate of about 1,400, and the estimator 3,622 against 2,600 (specification, section Doppler-rate tracking, Built against the plan).
 - No run reaches the estimator's frequency clamp, its rate clamp or the saturation of the record frequency, and the remodulator unit testbench's own reference does not re-align, so only the development harness checks jumps with a rate (unit sections Estimator and Remodulator).
