@@ -32,13 +32,15 @@ The map keeps router1 about 10,000 arcs ahead, a little more than the arcs it re
 
 | Seed | Router1 | dsp (MHz, 80) | eth_tx (125) | capture (120) | eth_rx (125) | ctrl (50) | Result |
 |---|---|---|---|---|---|---|---|
+| Grade 7 seed 1 | 14,527 s | 86.07 | 144.51 | 156.13 | 145.26 | 99.08 | met |
 | Grade 7 seed 2 | 13,717 s | 86.82 | 146.50 | 159.57 | 137.34 | 97.59 | met |
 | Grade 7 seed 3 | 14,114 s | 77.87 | 155.93 | 146.31 | 143.78 | 97.75 | dsp missed |
 | Grade 7 seed 4 | 12,713 s | 82.62 | 144.28 | 152.60 | 150.01 | 93.72 | met |
+| Grade 8 seed 1 | 14,608 s | 92.45 | 164.91 | 177.71 | 147.04 | 106.11 | met |
 | Grade 8 seed 2 | 11,812 s | 93.49 | 179.82 | 170.53 | 155.67 | 110.52 | met |
 | Grade 8 seed 3 | 13,367 s | 94.59 | 183.65 | 178.00 | 164.04 | 109.08 | met |
 
-Grade 7 seed 1 and grade 8 seeds 1 and 4 were still routing at about 14,000 s of router time (1,544 to 4,196 arcs left, going up and down) when this record was written. On the finished seeds hold had no violation, the capture budget held with 1.983 ns of slack and the bitstream packed. The crossing check failed on each of them with the flip-flop source rule as it stood, on the eight held late-count nets described below, and passes on their reports with the row as it is now. From start to finish the five took 13,106 to 15,238 s, and three of them more than the 14,400 s that `flow/pnr.sh` gives a release run, so the release would have failed on time as well. Grade 7 seed 3 misses 80 MHz by 2.7 %.
+Grade 8 seed 4 was still routing at 16,147 s of router time, with 951 arcs left, when this record was written. On the finished seeds hold had no violation, the capture budget held with 1.983 ns of slack and the bitstream packed. The crossing check failed on each of them with the flip-flop source rule as it stood, on the eight held late-count nets described below, and passes on their reports with the row as it is now. From start to finish the seven took 13,106 to 15,990 s, and five of them more than the 14,400 s that `flow/pnr.sh` gives a release run, so the release would have failed on time as well. Grade 7 seed 3 misses 80 MHz by 2.7 %.
 
 ## 20c63a2: carry-input map, estimator operand selects, smaller re-alignment
 
@@ -57,13 +59,14 @@ Router1 converged far faster than on 58ba26b: on grade 8 seed 1 it had 35,695 ar
 
 The placement of grade 7 seed 3 is in `runs/2026-12-26-routing-grade7-placement.png` (demodulators red, remodulators blue, estimators orange).
 
-Grade 7 seeds 1 and 2 did not finish placement. The static placer's last message on both is `Strict legalising 68832 cells...`, its final legalisation of the logic, and both were still in it, at full load of one core each, more than two hours later, where the other seeds had gone on within minutes. Both seeds placed the 58ba26b netlist, and seed 1 placed it with the carry-input map too. Which cells the legaliser cannot settle was not found. Seed 1 is the committed seed, so the release rule cannot be met on grade 7 until this is understood.
+Grade 7 seeds 1 and 2 did not finish placement. The static placer's last message on both is `Strict legalising 68832 cells...`, its final legalisation of the logic, and both were still in it, at full load of one core each, more than two hours later, where the other seeds had gone on within minutes. Both seeds placed the 58ba26b netlist, and seed 1 placed it with the carry-input map too. Which cells the legaliser cannot settle was not found. As one probe, the RTL of 20c63a2 was synthesized without the carry-input map and placed on grade 7 seed 1 (`--no-route`). It left the same legalisation of 68,832 cells within 12 minutes of the start and went on into the annealer. One seed cannot tell the map from placement chance, but the map is now a suspect. Seed 1 is the committed seed, so the release rule cannot be met on grade 7 until this is understood.
 
-The crossing check failed on grade 8 seed 2, the first routed image under its flip-flop source rule: the eight bits of one held late count reach the counter bank's amount register through the bank's select between the counts, whose LUTs launch the crossing net. The count is held by its handshake until the bank takes it, so this is the design, and the row of the misalign and late counts now allows logic between the held bus and its register (`through` is `logic`). The check then passes on that image and on the five finished seeds of 58ba26b, which failed on the same eight nets. The status levels case with a LUT source still fails in the self-test, and the held-count case failed once, as it must, when the row's `through` was removed by hand.
+The crossing check failed on grade 8 seed 2, the first routed image under its flip-flop source rule: the eight bits of one held late count reach the counter bank's amount register through the bank's select between the counts, whose LUTs launch the crossing net. The count is held by its handshake until the bank takes it, so this is the design, and the row of the misalign and late counts now allows logic between the held bus and its register (`through` is `logic`). The check then passes on that image and on the seven finished seeds of 58ba26b, which failed on the same eight nets. The status levels case with a LUT source still fails in the self-test, and the held-count case failed once, as it must, when the row's `through` was removed by hand.
 
 ## Not run or not finished
 
-- The release checks were not run on 20c63a2, so its netlist, smoke, four-state, coverage and rate steps have no result, and its grade 8 seeds 3 and 4 were not placed.
-- Grade 7 seeds 1 and 2 of 20c63a2 did not leave placement, and grade 7 seed 1 and grade 8 seeds 1 and 4 of 58ba26b did not finish routing, before the session ended.
+- The release checks were not run on 20c63a2, so its netlist, smoke, four-state, coverage and rate steps have no result.
+- Grade 8 seeds 3 and 4 of 20c63a2 were started at 02:08 and were still routing when this record was written.
+- Grade 7 seeds 1 and 2 of 20c63a2 did not leave placement, and grade 8 seed 4 of 58ba26b did not finish routing, before the session ended.
 - The carry-input map was tried on one seed of each grade, and its router1 figures were read only to 3,000 s.
 - Why router1 converges so much faster on 20c63a2 was not separated into its three changes. The map alone gave about 10,000 arcs, and the logic cells fell by 897.
