@@ -94,7 +94,7 @@ Figures name the commit and the run record (under `runs/`) that produced them.
 | Latency at most 500 us, constant within 40 us | met at the RGMII pins of the RTL | 189.79 to 226.16 us (`latency_queue`), 269.79 to 306.16 us (`latency_wide`), commit cd08c5b (`runs/2026-12-23-latency.md`); 449.80 to 486.19 us at the D1 + D2 cap (`latency_cap_four`), commit 43f47f8 (`runs/2026-12-23-remodulator-buffer.md`) |
 | Every unit at full count, every port on its pin | built | 12 demodulators, 8 remodulators, 4 estimators, 2 subtractors, 4 deframers, MAC, host with snapshot and MDIO; 32 pins with pull modes (`runs/2026-12-23-rgmii-receive.md`) |
 | Top-level testbench against the model | 25 top-level checks in CI, all passing at commit 89daa1a | 62 internal streams in 17 groups equal the model's (`runs/2026-12-22-top-taps.md`, `runs/2026-12-23-data-taps.md`); checks listed in the unit section System verification |
-| Fit on the LFE5U-85F | release 2.0 packs, places and routes; the current RTL packs, and placed and routed on four of the eight seeds run, two of which stayed in placement and two did not finish routing in the session | current RTL 69,452 logic cells (83.0 %), 65,676 flip-flops, commit 20c63a2 (`runs/2026-12-26-routing-congestion.md`); 70,349 logic cells (84.1 %) at 58ba26b (`runs/2026-12-25-release-3.0.md`); release 2.0: 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops, 204 of 208 EBRs, 136 of 156 multipliers, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0: 64,875 logic cells (`runs/2026-12-23-release-1.0.md`) |
+| Fit on the LFE5U-85F | release 2.0 packs, places and routes; the current RTL packs and was placed and routed on four seeds, while of the other four run two stayed in placement and two did not finish routing in the session | current RTL 69,452 logic cells (83.0 %), 65,676 flip-flops, commit 20c63a2 (`runs/2026-12-26-routing-congestion.md`); 70,349 logic cells (84.1 %) at 58ba26b (`runs/2026-12-25-release-3.0.md`); release 2.0: 65,664 of 83,640 logic cells (78.5 %), 62,467 flip-flops, 204 of 208 EBRs, 136 of 156 multipliers, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0: 64,875 logic cells (`runs/2026-12-23-release-1.0.md`) |
 | Grade 8 place and route | every clock met on four seeds of release 2.0; the current RTL met on seeds 1 and 2, and seeds 3 and 4 did not finish in the session | current RTL dsp 104.43 and 102.72 MHz on seeds 1 and 2, commit 20c63a2 (`runs/2026-12-26-routing-congestion.md`); release 2.0 dsp 97.78 to 104.82 MHz, commit 61ae8c6 (`runs/2026-12-24-release-2.0-one-run.md`); release 1.0 dsp 85.59 to 89.58 MHz, commit 8cce64d (`runs/2026-12-23-release-1.0.md`); merged image dsp 84.08 to 89.39 MHz, commit 8d21302 (`runs/2026-12-23-merged-both-grades.md`) |
 | Grade 7 place and route | every clock met on four seeds of release 2.0; the current RTL met on seeds 3 and 4, and seeds 1 and 2 did not finish placement | current RTL dsp 93.82 and 88.33 MHz, eth_tx 148.06 and 153.89 MHz on seeds 3 and 4, commit 20c63a2 (`runs/2026-12-26-routing-congestion.md`); release 2.0 dsp 82.71 to 91.11 MHz, eth_tx 142.76 to 155.67 MHz, commit 61ae8c6; release 1.0 dsp 75.83 to 77.48 MHz (`runs/2026-12-23-grade7-baseline.md`); eth_tx 121.34 MHz on seed 3 before the deframer EBR rule (`runs/2026-12-24-release-2.0.md`) |
 | Grade 7 timing changes | built and reviewed | design review rows 20 to 33; every changed unit meets its clock plus a third out of context on every finished seed (specification, section Grade 7 timing, Out of context); before and after figures in `runs/2026-12-24-grade7-loops-before-after.md` |
