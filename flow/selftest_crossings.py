@@ -7,10 +7,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests/cases/crossings"
-
-
-def clock_name(event):
-    return re.sub(r"^(posedge|negedge)\s+", "", event or "")
+sys.path.insert(0, str(ROOT / "flow"))
+from check_crossings import clock_of
 
 
 def table_for(tree, lines, header, name):
@@ -43,7 +41,7 @@ def main():
         table = table_for(tree, lines, header, row)
         report = CASES / case / "report.json"
         nets = [net for net in json.loads(report.read_text())["detailed_net_timings"]
-                if clock_name(net.get("event")) != clock_name(net["endpoints"][0].get("event"))]
+                if clock_of(net.get("event")) != clock_of(net["endpoints"][0].get("event"))]
         if len(nets) != 1:
             sys.exit(f"selftest_crossings: {case} holds {len(nets)} crossing nets, expected 1")
         crossing = nets[0]
