@@ -483,7 +483,7 @@ Changing the floorplan
 Deframer buffer outputs
 -----------------------
 
-The frame buffers of the four deframers are EBRs in row 22, read on eth_tx
+The frame buffers of the four deframers are EBRs in rows 22 and 46, read on eth_tx
 without the EBR output register. On grade 7 the EBR output comes 5.05 ns
 after the clock, so the net to the register behind it has about 2.5 ns. On
 seed 3 of the first release 2.0 run the placer pulled that register next to the MAC, 55
@@ -492,9 +492,21 @@ tiles from the EBR of deframer 3 (3.19 ns), and eth_tx reached only
 
 The pre-place script therefore keeps every flip-flop fed straight from a
 DO pin of a deframer EBR within 3 tiles of the EBR it belongs to, after the
-EBRs are bound. It makes one region per EBR and binds 32 flip-flops, and it
-stops before placement when it finds none. The net then spans at most
-about 6 tiles. With the rule, grade 7 eth_tx reaches 142.76 to 155.67 MHz
+EBRs are bound. It makes one region per EBR, holds the 32 flip-flops to
+their regions and binds them there itself, two of one EBR to a slice, in
+the free slices nearest the EBR. It stops before placement when it finds no
+such flip-flop or no legal site for one. The net then spans at most
+about 6 tiles.
+
+The region alone was not enough. nextpnr's legaliser places single cells
+one at a time and searches a held cell's box until it finds a legal site. A
+flip-flop is legal only in a slice whose other flip-flop has the same
+clock, set/reset and enable, and on grade 7 seeds 1 and 2 of the 20c63a2
+netlist every slice near the EBRs of deframer 3 (x = 118 and 120, y = 46)
+already held flip-flops of other units, so the legaliser searched for ever
+with 27 or 28 of the 32 registers still unplaced. With the registers bound
+first, all eight seeds placed of the same netlist passed legalisation
+(run record *Legalisation stall*). With the rule, grade 7 eth_tx reaches 142.76 to 155.67 MHz
 on the four seeds (run record *Deframer EBR output registers*).
 
 Capture beside its pins

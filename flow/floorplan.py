@@ -158,9 +158,23 @@ if empty:
 # DEFRAMER EBR OUTPUT REGISTERS
 # A deframer buffer is read on eth_tx, and on grade 7 its EBR output comes 5.05 ns after the clock.
 # The placer pulled the register behind it towards the MAC, up to 55 tiles away, so each register
-# fed straight from such an EBR output is kept within a few tiles of its EBR.
+# fed straight from such an EBR output is kept within a few tiles of its EBR. A region alone was
+# not enough: nextpnr's legaliser places single cells one by one and, for a cell held to a box,
+# searches the box until a site is legal. A flip-flop is legal only in a slice whose other
+# flip-flop shares its clock, set/reset and enable, and on some seeds every slice of a box had
+# taken a flip-flop of another unit first, so the legaliser searched for ever. The registers are
+# therefore bound here as well, two of one EBR to a slice, in the free slices nearest the EBR.
 NEAR_EBR = ("u_link_layer.gen_deframer",)
 NEAR_TILES = 3
+
+slices = {}
+for bel in ctx.getBels():
+    if ctx.getBelType(bel) != "TRELLIS_FF":
+        continue
+    site, flop = str(bel).rsplit(".FF", 1)
+    location = ctx.getBelLocation(bel)
+    entry = slices.setdefault(site, [None, None, location.x, location.y])
+    entry[int(flop)] = bel
 
 near = 0
 for name, cell in ctx.cells:
@@ -174,14 +188,43 @@ for name, cell in ctx.cells:
            min(location.x + NEAR_TILES, columns), min(location.y + NEAR_TILES, rows))
     region = f"{plain}.output_registers"
     ctx.createRectangularRegion(region, *box)
+    registers = []
     for port, info in cell.ports:
         if not str(port).startswith("DO") or info.net is None:
             continue
         for user in info.net.users:
             if str(user.cell.type) == "TRELLIS_FF" and str(user.port) in ("DI", "M"):
                 ctx.constrainCellToRegion(str(user.cell.name), region)
-                near += 1
-print(f"floorplan: {near} EBR output registers kept within {NEAR_TILES} tiles of their EBR")
+                registers.append(str(user.cell.name))
+    registers = sorted(set(registers))
+    near += len(registers)
+
+    # Free slices in the box, nearest the EBR first
+    free = sorted((abs(x - location.x) + abs(y - location.y), site, pair)
+                  for site, (*pair, x, y) in slices.items()
+                  if box[0] <= x <= box[2] and box[1] <= y <= box[3]
+                  and all(bel is not None and ctx.checkBelAvail(bel) for bel in pair))
+
+    def bind_group(group):
+        for index, (_, site, pair) in enumerate(free):
+            for register, bel in zip(group, pair):
+                ctx.bindBel(bel, ctx.cells[register], STRENGTH_USER)
+            if all(ctx.isBelLocationValid(bel, True) for bel in pair):
+                del free[index]
+                return True
+            for register, bel in zip(group, pair):
+                ctx.unbindBel(bel)
+        return False
+
+    for start in range(0, len(registers), 2):
+        group = registers[start:start + 2]
+        if bind_group(group):
+            continue
+        # Two that cannot share a slice take one each
+        for register in group:
+            if not bind_group([register]):
+                raise RuntimeError(f"floorplan: no legal site for {register} within {NEAR_TILES} tiles of its EBR")
+print(f"floorplan: {near} EBR output registers bound within {NEAR_TILES} tiles of their EBR")
 if near == 0:
     raise RuntimeError("floorplan: no register is fed from a deframer EBR output")
 
