@@ -36,7 +36,7 @@ Outside CI:
 
 ## Current RTL
 
-The current RTL holds the Doppler-rate tracking, the acquisition that follows the delay rate, the mends of the shadow reload and the acquired flag, the estimator's registered operand selects and the smaller remodulator re-alignment, and synthesis now ties constant-low carry inputs high (`runs/2026-12-26-routing-congestion.md`). Its netlist, from commit 20c63a2, packs into 69,452 of 83,640 logic cells (83.0 %) with 65,676 flip-flops, 204 EBRs and 136 multipliers. Place and route with `flow/pnr.sh` met every clock, hold, crossing and the capture budget, with a bitstream, on grade 8 seeds 1 and 2 (dsp 104.43 and 102.72 MHz) and on grade 7 seeds 3 and 4 (dsp 93.82 and 88.33 MHz), in 4,595 to 6,958 s of router1. Grade 7 seeds 1 and 2, seed 1 being the committed seed, did not finish placement, because the static placer stayed in its final legalisation for more than two hours. Grade 8 seeds 3 and 4 had not finished routing when this was written, and the release checks have not run on this RTL, so it is not a release.
+The current RTL holds the Doppler-rate tracking, the acquisition that follows the delay rate, the mends of the shadow reload and the acquired flag, the estimator's registered operand selects and the smaller remodulator re-alignment, and synthesis now ties constant-low carry inputs high (`runs/2026-12-26-routing-congestion.md`). Its netlist, from commit 20c63a2, packs into 69,452 of 83,640 logic cells (83.0 %) with 65,676 flip-flops, 204 EBRs and 136 multipliers. Place and route with `flow/pnr.sh` met every clock, hold, crossing and the capture budget, with a bitstream, on grade 8 seeds 1 and 2 (dsp 104.43 and 102.72 MHz) and on grade 7 seeds 3 and 4 (dsp 93.82 and 88.33 MHz), in 4,595 to 6,958 s of router1. Grade 7 seeds 1 and 2, seed 1 being the committed seed, did not finish placement, because the static placer stayed in its final legalisation for more than two hours. The legaliser could not place one of the deframer EBR output registers, which were held to boxes of 3 tiles; the pre-place script now binds them itself, and with that all eight seeds tried of the same netlist pass legalisation (`runs/2026-12-26-legalisation-stall.md`). The carry-input map was not the cause: without it, seed 3 stalled instead. Grade 8 seeds 3 and 4 had not finished routing when this was written, and the release checks have not run on this RTL, so it is not a release.
 
 The release checks last ran at 58ba26b, before the estimator and remodulator changes, on a clean clone with an empty HOME (`runs/2026-12-25-release-3.0.md`). Synthesis (70,349 logic cells, 84.1 %), the gate-level netlist, the pins, the netlist smoke test (77 records equal, two datagrams), both four-state runs (no unknown sample), line coverage (96.3 to 100 % per folder) and the full-length rates passed, and router1 did not finish within the session. Its netlist was then placed and routed again with a 5.5-hour limit (`runs/2026-12-26-routing-congestion.md`). Grade 7 seeds 1, 2 and 4 and grade 8 seeds 1, 2 and 3 met every clock after 11,812 to 14,608 s of router1, grade 7 seed 3 missed dsp at 77.87 MHz, and grade 8 seed 4 was still routing after 16,000 s. The release figures below are those of release 2.0, which contains none of these changes.
 
@@ -133,12 +133,12 @@ Failing tests (listed misses), each with its reason in `tests/known_misses.txt`:
 
 Parts not built:
 
-- The image with the Doppler-rate tracking and the acquisition that follows the delay rate is not a release. At 20c63a2 it met every clock on grade 8 seeds 1 and 2 and grade 7 seeds 3 and 4, but grade 7 seeds 1 and 2 did not finish placement (below), grade 8 seeds 3 and 4 did not finish in the session and the release checks were not run on it (`runs/2026-12-26-routing-congestion.md`). On the whole RTL the change moves no pilot-only, data, reference, latency or acquisition figure by more than 0.1 dB or one SER count in a thousand, and the estimator's gain and phase error at 10 dB rises from 2.80 to 3.09 % with the wider low-class phase gain (`runs/2026-12-24-rate-tracking-before-after.md`). The plan's own study finds that rate tracking reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
+- The image with the Doppler-rate tracking and the acquisition that follows the delay rate is not a release. At 20c63a2 it met every clock on grade 8 seeds 1 and 2 and grade 7 seeds 3 and 4, but grade 7 seeds 1 and 2 did not finish placement before the deframer EBR output registers were bound (`runs/2026-12-26-legalisation-stall.md`), grade 8 seeds 3 and 4 did not finish in the session and the release checks were not run on it (`runs/2026-12-26-routing-congestion.md`). On the whole RTL the change moves no pilot-only, data, reference, latency or acquisition figure by more than 0.1 dB or one SER count in a thousand, and the estimator's gain and phase error at 10 dB rises from 2.80 to 3.09 % with the wider low-class phase gain (`runs/2026-12-24-rate-tracking-before-after.md`). The plan's own study finds that rate tracking reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
 - Comparison of the model's `residual_all` and `composite_delayed` records at the top level (unit section System verification).
 
 Weaknesses found and not yet removed:
 
-- On grade 7 seeds 1 and 2 of the 20c63a2 netlist, the static placer stayed in its final legalisation (`Strict legalising 68832 cells`) for more than two hours at full load, while seeds 3 and 4 left it within minutes and the 58ba26b netlist placed on both. The cells it cannot settle were not found. The same RTL synthesized without the carry-input map left that legalisation on seed 1 within 12 minutes, which makes the map a suspect on one sample. Seed 1 is the committed seed (`runs/2026-12-26-routing-congestion.md`).
+- The pre-place script holds the MAC transmit core and the descriptor FIFO to regions without binding their cells. nextpnr's legaliser searches for ever when a held single cell finds no legal site in its box, which is what stopped grade 7 seeds 1 and 2 of 20c63a2 in placement: the deframer EBR output registers, held to boxes of 3 tiles, met slices that held flip-flops of other units. Those registers are now bound before placement and eight seeds passed legalisation, but the two regions can stall the same way if their boxes fill up (`runs/2026-12-26-legalisation-stall.md`).
 - Router congestion in the 58ba26b image is spread evenly over the die, with no hotspot, and its most overused net was the constant-zero net. The carry-input map of synthesis gains about 10,000 arcs in router1 and was measured on one seed of each grade, and why 20c63a2 routes about twice as fast was not split between its three changes (`runs/2026-12-26-routing-congestion.md`).
 - With the capture bound beside its pins, grade 7 seeds 1 and 2 of the bba607f netlist stayed at 48,465 and 164,286 unrouted arcs in router1 for more than 15 minutes per 1,000 arcs and were stopped, while the other six seeds routed in 4,515 to 10,092 s with every clock met. The cause was not found, and release 2.0 routed all eight seeds (`runs/2026-12-24-capture-pinned.md`).
 - The remodulator takes 1,624 logic cells with the re-alignment, against its fit budget of 1,250 and the plan's estimate of about 1,400, and the estimator 3,622 against 2,600 (specification, section Doppler-rate tracking, Built against the plan).
