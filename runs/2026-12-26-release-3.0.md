@@ -30,7 +30,7 @@
 
 "Met" means nextpnr ended normally, every clock met, no hold line, the crossing check (678 endpoints, 0 problems) and the capture budget (slack 1.983 ns) passed, and the bitstream was packed. The release rule (the committed seed and at least one other of each grade) is met on both grades. The grade 7 step still fails: `flow/release/pnr.sh` runs the routed-pin check on every seed, and seed 4 left no configuration to read. The three grade 7 seeds that met and all four of grade 8 passed it (32 ports each, 0 problems). The summary (`build/release/summary.md`) reads "1 of 9 steps failed", and the grade 7 log ends with `check_routed_pins: build/pnr/grade7_seed4/fusilier.config is missing`. The whole run took 258 minutes, to 10:22.
 
-Grade 7 seed 4 kept about 9,400 to 11,300 unrouted arcs from 8,500 s of router time on. Steps of 1,000 iterations took up to 709 s there, against 5 to 15 s before, and the count rose to 12,200 before it fell to 10,866 at the last reading. The placer-only figures that nextpnr printed at the limit (dsp 62.84, eth_tx 115.05, eth_rx 115.26 MHz) are from an unfinished routing and mean nothing. Which nets it kept ripping up was not read.
+Grade 7 seed 4 kept about 9,400 to 12,200 unrouted arcs from 8,500 s of router time on. Steps of 1,000 iterations took up to 709 s there, against 5 to 15 s before, and the count rose to 12,200 before it fell to 10,866 at the last reading. The clock figures in its summary (dsp 62.84, eth_tx 115.05, eth_rx 115.26 MHz) are the placer's estimates printed before routing, since routing never completed, and are not routed figures. Which nets it kept ripping up was not read.
 
 The worst dsp path of grade 7 seed 1 runs from the re-alignment's `first` register of a stage 1 remodulator through its control adder to the write enable of its buffer EBR, 11.76 ns with 8.50 ns of routing. The placement of grade 7 seed 1 is in `runs/2026-12-26-release-3.0-grade7-seed1-placement.png` (demodulators red, remodulators blue, estimators orange).
 
