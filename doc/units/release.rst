@@ -46,8 +46,8 @@ delay of every listed crossing, and ``ecppack`` for the bitstream.
 
 - Place and route uses the netlist that ``release-synth`` has just built (``make -o``), so an RTL
   edit during the run does not start a second synthesis.
-- A seed counts only if its log, timing summary, crossing summary and bitstream were all written
-  by this run. Files left from an earlier run are treated as missing, and a summary without its
+- A seed counts only if its log, timing summary, crossing summary, bitstream, routed configuration
+  and pin check were all written by this run. Files left from an earlier run are treated as missing, and a summary without its
   closing line (``hold:`` or the crossing endpoint count) is taken as a crashed check.
 - The release needs the committed seed and at least one other seed met, and all four reported.
 - The step fails if ``flow/pnr.sh`` or the Makefile passes ``--timing-allow-fail``,
@@ -70,7 +70,10 @@ After place and route, ``flow/release/check_routed_pins.py`` reads each seed's `
 and ``fusilier.config``. Every port must be placed on the PIO of its pin in the Trellis
 database, with the base type of its direction and I/O type, the 100 ohm termination where the
 plan asks for it, and the plan's VCCIO in every bank that drives an output. The release
-place-and-route step runs it on every seed and fails on any problem.
+place-and-route step runs it on every seed that left a routed configuration in that run, and
+``flow/release/collect_pnr.py`` counts a seed as met only if its check closes with ``0 problems``.
+A seed without a routed image, or whose check did not finish, is not met, and the release rule
+(the committed seed and one of the three others) decides the step, as it does for timing.
 
 Gate-level netlist
 ------------------

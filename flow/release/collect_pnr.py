@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
+import argparse
 import re
 import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
+PINS_DONE = r"\d+ ports checked in "
 USAGE = re.compile(r"^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 EXIT = re.compile(r"^nextpnr exit (\d+)$")
 
@@ -21,16 +23,18 @@ def problems_in(path, last_line):
     return problems
 
 
-def seed_result(grade, seed, start):
-    out = ROOT / f"build/pnr/grade{grade}_seed{seed}"
-    log, timing, crossings, capture, bitstream = (out / name for name in
-                                                  ("nextpnr.log", "timing.txt", "crossings.txt", "capture_budget.txt", "fusilier.bit"))
-    result = {"seed": seed, "notes": [], "clocks": []}
+def seed_result(pnr, release, grade, seed, start):
+    out = pnr / f"grade{grade}_seed{seed}"
+    log, timing, crossings, capture, bitstream, config = (
+        out / name for name in ("nextpnr.log", "timing.txt", "crossings.txt", "capture_budget.txt", "fusilier.bit",
+                                "fusilier.config"))
+    pins = release / f"pins_grade{grade}_seed{seed}.txt"
+    result = {"seed": seed, "notes": [], "clocks": [], "pins_line": None}
 
     # A file left over from an earlier run counts as missing.
     if not fresh(log, start):
         result.update(nextpnr="no log", usage="-", timing="not run", crossings="not run", capture="not run", bitstream="no",
-                      met=False)
+                      pins="not run", met=False)
         result["notes"].append(f"{log} was not written by this run")
         return result
 
@@ -57,29 +61,58 @@ def seed_result(grade, seed, start):
     result["crossings"] = "bounded" if not crossing_problems else f"{len(crossing_problems)} problems"
     result["capture"] = "holds" if not capture_problems else f"{len(capture_problems)} problems"
     result["bitstream"] = "yes" if fresh(bitstream, start) else "no"
-    result["notes"].extend(timing_problems[:5] + crossing_problems[:5] + capture_problems[:5])
+
+    # PINS IN THE ROUTED IMAGE
+    # The pin check reads the routed configuration. A seed that left none has no pins to check, and it
+    # counts as not met like any other seed that did not finish; the release rule then decides.
+    if not fresh(config, start):
+        pin_problems = ["no routed configuration from this run, so its pins were not checked"]
+        result["pins"] = "no image"
+    elif not fresh(pins, start):
+        pin_problems = [f"{pins.name} was not written by this run"]
+        result["pins"] = "not run"
+    else:
+        pin_problems = problems_in(pins, PINS_DONE)
+        result["pins"] = "checked" if not pin_problems else f"{len(pin_problems)} problems"
+        result["pins_line"] = next((line for line in pins.read_text().splitlines() if re.match(PINS_DONE, line)), None)
+    result["notes"].extend(timing_problems[:5] + crossing_problems[:5] + capture_problems[:5] + pin_problems[:5])
     result["met"] = (codes[-1:] == [0] and not timing_problems and not crossing_problems and not capture_problems
-                     and result["bitstream"] == "yes")
+                     and result["bitstream"] == "yes" and not pin_problems)
     return result
 
 
 def main():
-    grade, start_file, seeds = sys.argv[1], Path(sys.argv[2]), sys.argv[3:]
+    parser = argparse.ArgumentParser(description="Summarize the place-and-route seeds of one grade against the "
+                                                 "release rule.")
+    parser.add_argument("grade")
+    parser.add_argument("start_file", type=Path)
+    parser.add_argument("seeds", nargs="+")
+    parser.add_argument("--pnr", type=Path, default=ROOT / "build/pnr", help="folder of the seeds' results")
+    parser.add_argument("--release", type=Path, default=ROOT / "build/release", help="folder of the pin check files")
+    parser.add_argument("--seed-file", type=Path, default=ROOT / "flow/seed.txt", help="file naming the committed seed")
+    args = parser.parse_args()
+    grade, start_file, seeds = args.grade, args.start_file, args.seeds
     if not start_file.is_file():
         sys.exit(f"collect_pnr: {start_file} is missing")
     start = start_file.stat().st_mtime
-    committed = (ROOT / "flow/seed.txt").read_text().strip()
+    committed = args.seed_file.read_text().strip()
     if committed not in seeds or len(set(seeds)) < 4:
         sys.exit(f"collect_pnr: the seeds {' '.join(seeds)} must be four and include the committed seed {committed}")
 
-    results = [seed_result(grade, seed, start) for seed in seeds]
+    results = [seed_result(args.pnr, args.release, grade, seed, start) for seed in seeds]
     print(f"## Place and route, grade {grade}\n")
-    print("| Seed | nextpnr | Logic cells | Timing | Crossings | Capture budget | Bitstream | Verdict |")
-    print("|---|---|---|---|---|---|---|---|")
+    print("| Seed | nextpnr | Logic cells | Timing | Crossings | Capture budget | Bitstream | Pins | Verdict |")
+    print("|---|---|---|---|---|---|---|---|---|")
     for result in results:
         label = f"{result['seed']} (committed)" if result["seed"] == committed else result["seed"]
         print(f"| {label} | {result['nextpnr']} | {result['usage']} | {result['timing']} | {result['crossings']} "
-              f"| {result['capture']} | {result['bitstream']} | {'met' if result['met'] else 'not met'} |")
+              f"| {result['capture']} | {result['bitstream']} | {result['pins']} | "
+              f"{'met' if result['met'] else 'not met'} |")
+    print("\nPins in the routed image:\n\n```")
+    for result in results:
+        print(result["pins_line"] or f"seed {result['seed']}: pins not checked ({result['pins']})")
+    print("```")
+
     for result in results:
         if result["clocks"] or result["notes"]:
             print(f"\nSeed {result['seed']}:\n\n```")

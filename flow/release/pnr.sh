@@ -20,20 +20,19 @@ fi
 # in the meantime would otherwise start a second synthesis.
 make -o build/synth/fusilier.json pnr-seeds GRADE="$grade" SEEDS="$seeds" || status=1
 
-# SUMMARY
-python3 flow/release/collect_pnr.py "$grade" "$out/pnr_grade$grade.start" $seeds > "$out/pnr-grade$grade.md" || status=1
-
 # PINS AND I/O TYPES IN THE ROUTED IMAGE
-{
-  echo
-  echo "## Pins in the routed image, grade $grade"
-  echo
-  echo '```'
-  for seed in $seeds; do
-    python3 flow/release/check_routed_pins.py "build/pnr/grade${grade}_seed${seed}" > "$out/pins_grade${grade}_seed${seed}.txt" || status=1
-    grep -E '^(problem: |[0-9]+ ports checked)' "$out/pins_grade${grade}_seed${seed}.txt"
-  done
-  echo '```'
-} >> "$out/pnr-grade$grade.md"
+# Each seed that left a routed configuration in this run is checked; the summary counts a seed without
+# one, or with a pin check that did not finish clean, as not met.
+for seed in $seeds; do
+  dir="build/pnr/grade${grade}_seed${seed}"
+  pins="$out/pins_grade${grade}_seed${seed}.txt"
+  rm -f "$pins"
+  if [ "$dir/fusilier.config" -nt "$out/pnr_grade$grade.start" ]; then
+    python3 flow/release/check_routed_pins.py "$dir" > "$pins" 2>&1
+  fi
+done
+
+# SUMMARY AND RELEASE RULE
+python3 flow/release/collect_pnr.py "$grade" "$out/pnr_grade$grade.start" $seeds > "$out/pnr-grade$grade.md" || status=1
 cat "$out/pnr-grade$grade.md"
 exit $status

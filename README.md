@@ -36,7 +36,7 @@ Outside CI:
 
 ## Release checks at 0affc82
 
-Commit 0affc82 holds the grade 7 and the grade 8 image from one set of sources. It adds to release 2.0 the Doppler-rate tracking, the acquisition that follows the delay rate, the mends of the shadow reload and the acquired flag, the estimator's registered operand selects, the smaller remodulator re-alignment, the carry-input map of synthesis (constant-low carry inputs tied high, `runs/2026-12-26-routing-congestion.md`) and the deframer EBR output registers bound before placement (`runs/2026-12-26-legalisation-stall.md`). `make -f flow/release.mk release` ran once on a clean clone of 0affc82 with an empty HOME and took 258 minutes. Every step passed except place and route on grade 7: the release rule (the committed seed and one other) was met on both grades, with seeds 1, 2 and 3 of grade 7 and all four of grade 8 meeting every clock, but grade 7 seed 4 was still in router1 at the 14,400 s limit, and the step fails because its routed-pin check found no image to read. So this is not a release (`runs/2026-12-26-release-3.0.md`, grade 7 placement `runs/2026-12-26-release-3.0-grade7-seed1-placement.png`). CI passed 71 of 71 checks on e1ea0ad, which differs from 0affc82 only in this file.
+Commit 0affc82 holds the grade 7 and the grade 8 image from one set of sources. It adds to release 2.0 the Doppler-rate tracking, the acquisition that follows the delay rate, the mends of the shadow reload and the acquired flag, the estimator's registered operand selects, the smaller remodulator re-alignment, the carry-input map of synthesis (constant-low carry inputs tied high, `runs/2026-12-26-routing-congestion.md`) and the deframer EBR output registers bound before placement (`runs/2026-12-26-legalisation-stall.md`). `make -f flow/release.mk release` ran once on a clean clone of 0affc82 with an empty HOME and took 258 minutes. Every step passed except place and route on grade 7: the release rule (the committed seed and one other) was met on both grades, with seeds 1, 2 and 3 of grade 7 and all four of grade 8 meeting every clock, but grade 7 seed 4 was still in router1 at the 14,400 s limit, and the step failed because its routed-pin check found no image to read. The step now checks the pins of each seed that left a routed image and counts a seed without one as not met, so the release rule decides it (Release checks, section Pins); the release checks have not run since that change. So this is not a release (`runs/2026-12-26-release-3.0.md`, grade 7 placement `runs/2026-12-26-release-3.0-grade7-seed1-placement.png`). CI passed 71 of 71 checks on e1ea0ad, which differs from 0affc82 only in this file.
 
 | Release check | Grade 7 | Grade 8 |
 |---|---|---|
@@ -159,7 +159,6 @@ Parts not built:
 Weaknesses found and not yet removed:
 
 - Grade 7 seed 4 at 0affc82 stayed between about 9,400 and 12,200 unrouted arcs in router1 from 8,500 s of router time on, with up to 709 s per 1,000 iterations, and had 10,866 left at its 14,400 s limit; the other seven seeds finished in 6,442 to 9,343 s. The cause was not traced (`runs/2026-12-26-release-3.0.md`).
-- The release's place-and-route step fails when any seed leaves no routed image, although its release rule lets two of the three seeds beside the committed one miss, because the routed-pin check runs on every seed (`flow/release/pnr.sh`).
 - The Doppler-rate tracking moves no pilot-only, data, reference, latency or acquisition figure of the whole RTL by more than 0.1 dB or one SER count in a thousand, and the estimator's gain and phase error at 10 dB rises from 2.80 to 3.09 % with the wider low-class phase gain (`runs/2026-12-24-rate-tracking-before-after.md`). The plan's own study finds that rate tracking reaches neither the 1.4 % allowance at 10 and 16 dB nor the 33 dB aim for links 2 and 3, because the pilot-only ripple, not the ramp, sets the gains (`runs/2026-12-24-rate-tracking-plan.md`).
 - The pre-place script holds the MAC transmit core and the descriptor FIFO to regions without binding their cells. nextpnr's legaliser searches for ever when a held single cell finds no legal site in its box, which is what stopped grade 7 seeds 1 and 2 of 20c63a2 in placement: the deframer EBR output registers, held to boxes of 3 tiles, met slices that held flip-flops of other units. Those registers are now bound before placement and eight seeds passed legalisation, but the two regions can stall the same way if their boxes fill up (`runs/2026-12-26-legalisation-stall.md`).
 - Router congestion in the 58ba26b image is spread evenly over the die, with no hotspot, and its most overused net was the constant-zero net. The carry-input map of synthesis gains about 10,000 arcs in router1 and was measured on one seed of each grade, and why 20c63a2 routes about twice as fast was not split between its three changes (`runs/2026-12-26-routing-congestion.md`).
