@@ -709,12 +709,28 @@ Each checker was run once on a bad input and seen to fail:
   On the netlist transcript of the traffic run with two bytes of the first datagram set to 0xFF
   it reports the differing ``RGMII`` record and a UDP payload that is none of the model's (exit 1).
 - ``collect_pnr.py`` with no place and route output reports all four seeds as not run, and it
-  treats a crossing summary without its closing line as a crashed check.
+  treats a crossing summary without its closing line as a crashed check. CI runs
+  ``flow/release/selftest_collect_pnr.py`` as the check ``release-pnr-check``, which builds four
+  seed folders for each case of ``tests/cases/release_pnr/cases.txt`` from the clean seed files
+  beside it, runs the summary on them and compares its exit status, table cells and verdict line
+  with the case.
 - ``coverage_report.py`` fails every RTL directory that no testbench measures.
 - ``check_rates.py --self-test`` reads ``tests/cases/rates_bad.log``, a rate log with one line
   malformed, one figure left out, one symbol rate 2 % low and one failed testbench check, and must
   report all four. It must pass ``tests/cases/rates_good.log``, the figures of a full run. CI runs
   it as the check ``release-rates-check``, and the release step runs it before the simulation.
+
+The summary's cases cover each of the seven files of the committed seed older than the start
+file, a ``problem:`` line and a missing closing line in each of its four check summaries, the last
+``nextpnr exit`` line, a seed without a routed image (the committed seed, one other and three
+others), the committed seed read from the seed file, and seed lists of three, of four without the
+committed seed, of four with one repeated and of five. 28 of the 33 cases pass. Five are listed misses, because
+``collect_pnr.py`` departs from sections Place and route and Pins in two ways:
+
+- It does not read the count in a closing line. A pin check, capture budget or hold line that
+  counts problems but lists none below it is counted as met.
+- It asks for at least four distinct seeds, not exactly four. Five seeds, or five with one
+  repeated, are accepted, and the rule is then judged on four other seeds.
 
 Current state
 -------------

@@ -14,7 +14,7 @@ The test command, which CI runs, is:
 make test
 ```
 
-It runs every check in `tests/checks.txt` ten at a time, the longest first by the times in `tests/check_times.txt`, and ends with `N passed, N failed`. Failing tests that are known stay in and are listed in `tests/known_misses.txt` with their reason; a listed miss that starts to pass fails the run, and so does any unlisted failure. The checks are lint, the generated-file check, the pin check, the document check, the C++ model tests and a short scenario, the development and unit testbenches of every unit, the whole-design synthesis with `synth_ecp5 -nowidelut` (followed by `flow/ccu2c_fold.v`, which ties carry-cell C and D inputs high instead of low with the cell tables rewritten, and `flow/check_ccu2c_fold.py`, which compares every rewritten cell with its original over all inputs and must catch a corrupted table) and nextpnr packing for the device, the self-tests of the pin, rate, coverage, capture-budget and crossing checkers, and the planted-fault check (`tests/faults.csv`), which plants each drawn fault in a copy of the design or constraints and fails unless its check catches it.
+It runs every check in `tests/checks.txt` ten at a time, the longest first by the times in `tests/check_times.txt`, and ends with `N passed, N failed`. Failing tests that are known stay in and are listed in `tests/known_misses.txt` with their reason; a listed miss that starts to pass fails the run, and so does any unlisted failure. The checks are lint, the generated-file check, the pin check, the document check, the C++ model tests and a short scenario, the development and unit testbenches of every unit, the whole-design synthesis with `synth_ecp5 -nowidelut` (followed by `flow/ccu2c_fold.v`, which ties carry-cell C and D inputs high instead of low with the cell tables rewritten, and `flow/check_ccu2c_fold.py`, which compares every rewritten cell with its original over all inputs and must catch a corrupted table) and nextpnr packing for the device, the self-tests of the pin, rate, coverage, capture-budget and crossing checkers and of the place-and-route summary, and the planted-fault check (`tests/faults.csv`), which plants each drawn fault in a copy of the design or constraints and fails unless its check catches it.
 
 Outside CI:
 
