@@ -723,14 +723,9 @@ Each checker was run once on a bad input and seen to fail:
 The summary's cases cover each of the seven files of the committed seed older than the start
 file, a ``problem:`` line and a missing closing line in each of its four check summaries, the last
 ``nextpnr exit`` line, a seed without a routed image (the committed seed, one other and three
-others), the committed seed read from the seed file, and seed lists of three, of four without the
-committed seed, of four with one repeated and of five. 28 of the 33 cases pass. Five are listed misses, because
-``collect_pnr.py`` departs from sections Place and route and Pins in two ways:
-
-- It does not read the count in a closing line. A pin check, capture budget or hold line that
-  counts problems but lists none below it is counted as met.
-- It asks for at least four distinct seeds, not exactly four. Five seeds, or five with one
-  repeated, are accepted, and the rule is then judged on four other seeds.
+others), the committed seed read from the seed file, seed lists of three, of four without the
+committed seed, of four with one repeated and of five, and a pin, capture-budget or hold closing
+line whose count is not zero with no problem line above it. All 33 cases pass.
 
 Current state
 -------------

@@ -5,7 +5,10 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
-PINS_DONE = r"\d+ ports checked in "
+HOLD_DONE = re.compile(r"hold: (?P<count>\d+) violation lines")
+CROSSINGS_DONE = re.compile(r"\d+ crossing endpoints in the routed design")
+CAPTURE_DONE = re.compile(r"capture budget: (?P<count>\d+) problems")
+PINS_DONE = re.compile(r"\d+ ports checked in .*, (?P<count>\d+) problems$")
 USAGE = re.compile(r"^Info:\s+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 EXIT = re.compile(r"^nextpnr exit (\d+)$")
 
@@ -16,10 +19,14 @@ def fresh(path, start):
 
 def problems_in(path, last_line):
     # A checker that crashed leaves a summary without its closing line, which is a failure, not a clean result.
+    # Where the closing line counts problems, the count must be zero as well, whatever is listed above it.
     text = path.read_text().splitlines()
     problems = [line[len("problem: "):] for line in text if line.startswith("problem: ")]
-    if not any(re.match(last_line, line) for line in text):
-        problems.append(f"{path.name} has no '{last_line}' line, so its check did not complete")
+    closing = [match for line in text if (match := re.match(last_line, line))]
+    if not closing:
+        problems.append(f"{path.name} has no '{last_line.pattern}' line, so its check did not complete")
+    elif "count" in last_line.groupindex and int(closing[-1]["count"]) != 0:
+        problems.append(f"{path.name} closes with '{closing[-1][0]}'")
     return problems
 
 
@@ -49,12 +56,10 @@ def seed_result(pnr, release, grade, seed, start):
     result["usage"] = usage.get("TRELLIS_COMB", "not reported")
     result["notes"].extend(errors[:3])
 
-    timing_problems = problems_in(timing, r"hold: \d+ violation lines") if fresh(timing, start) \
-        else ["no timing summary from this run"]
-    crossing_problems = problems_in(crossings, r"\d+ crossing endpoints in the routed design") if fresh(crossings, start) \
+    timing_problems = problems_in(timing, HOLD_DONE) if fresh(timing, start) else ["no timing summary from this run"]
+    crossing_problems = problems_in(crossings, CROSSINGS_DONE) if fresh(crossings, start) \
         else ["no crossing summary from this run"]
-    capture_problems = problems_in(capture, r"capture budget: \d+ problems") if fresh(capture, start) \
-        else ["no capture budget from this run"]
+    capture_problems = problems_in(capture, CAPTURE_DONE) if fresh(capture, start) else ["no capture budget from this run"]
     if fresh(timing, start):
         result["clocks"] = [line for line in timing.read_text().splitlines() if not line.startswith("problem: ")]
     result["timing"] = "met" if not timing_problems else f"{len(timing_problems)} problems"
@@ -74,7 +79,7 @@ def seed_result(pnr, release, grade, seed, start):
     else:
         pin_problems = problems_in(pins, PINS_DONE)
         result["pins"] = "checked" if not pin_problems else f"{len(pin_problems)} problems"
-        result["pins_line"] = next((line for line in pins.read_text().splitlines() if re.match(PINS_DONE, line)), None)
+        result["pins_line"] = next((line for line in pins.read_text().splitlines() if PINS_DONE.match(line)), None)
     result["notes"].extend(timing_problems[:5] + crossing_problems[:5] + capture_problems[:5] + pin_problems[:5])
     result["met"] = (codes[-1:] == [0] and not timing_problems and not crossing_problems and not capture_problems
                      and result["bitstream"] == "yes" and not pin_problems)
@@ -96,7 +101,7 @@ def main():
         sys.exit(f"collect_pnr: {start_file} is missing")
     start = start_file.stat().st_mtime
     committed = args.seed_file.read_text().strip()
-    if committed not in seeds or len(set(seeds)) < 4:
+    if committed not in seeds or len(seeds) != 4 or len(set(seeds)) != 4:
         sys.exit(f"collect_pnr: the seeds {' '.join(seeds)} must be four and include the committed seed {committed}")
 
     results = [seed_result(args.pnr, args.release, grade, seed, start) for seed in seeds]
