@@ -736,3 +736,9 @@ met every clock with hold on all four seeds, with dsp at 85.59 to 89.58 MHz. The
 test compared 42 records equal, the four-state run checked 62,812 clock edges of ctrl and eth_tx
 with no unknown control output, every RTL folder has 95.4 % line coverage or more, and the rate
 run met every stated rate with all four links locked.
+
+Release 3.0 is commit 11f1a97, and its release target passed every step in 255 minutes (run
+record *Release 3.0 run at 11f1a97*). Seeds 1 to 3 of grade 7 and all four seeds of grade 8 met
+every clock with hold, with dsp at 83.42 to 89.49 MHz on grade 7 and 93.88 to 100.47 MHz on
+grade 8. Grade 7 seed 4 was still in router1 at its limit and counts as not met, which the
+release rule allows.
