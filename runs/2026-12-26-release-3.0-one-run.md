@@ -1,6 +1,6 @@
 # Release 3.0 run at 11f1a97
 
-`make -f flow/release.mk release` ran on a clean clone of 11f1a97 with an empty HOME, from 12:16. The RTL, the synthesis script and the pre-place script are those of 0affc82, whose release checks failed only their grade 7 place-and-route step (`runs/2026-12-26-release-3.0.md`). Since then the release place-and-route step checks the pins of each seed that left a routed configuration and counts a seed without one as not met, so that the release rule decides the step. Synthesis wrote a netlist byte for byte equal to that of the 0affc82 run (the same MD5), and every seed that finished placed and routed exactly as there (grade 7 seed 1 gave the same placement and configuration files). From 13:19 to 14:02 a CI run on a clean clone of 11f1a97 shared the machine (72 passed, 0 failed, 2,553 s).
+`make -f flow/release.mk release` ran on a clean clone of 11f1a97 with an empty HOME, from 12:16. The RTL, the synthesis script and the pre-place script are those of 0affc82, whose release checks failed only their grade 7 place-and-route step (`runs/2026-12-26-release-3.0.md`). Since then the release place-and-route step checks the pins of each seed that left a routed configuration and counts a seed without one as not met, so that the release rule decides the step. Synthesis wrote a netlist byte for byte equal to that of the 0affc82 run (the same MD5), and each of the seven seeds that finished wrote a routed configuration equal to that of the 0affc82 run. From 13:19 to 14:02 a CI run on a clean clone of 11f1a97 shared the machine (72 passed, 0 failed, 2,553 s).
 
 | Step | Result | Time |
 |---|---|---|
